@@ -1,0 +1,127 @@
+// eltanin-tp shared formats
+package eltanin_pkg;
+
+  // record kinds
+  typedef enum logic [3:0] {
+    KIND_ADDRESS  = 4'd0,
+    KIND_SYNC     = 4'd1,
+    KIND_TIMEBASE = 4'd2,
+    KIND_GAP      = 4'd3,
+    KIND_OPEN_GAP = 4'd4,
+    KIND_TRIGGER  = 4'd5,
+    KIND_EPOCH    = 4'd6
+  } record_kind_t;
+
+  // gap causes
+  localparam logic [3:0] CAUSE_OVERFLOW           = 4'd1;
+  localparam logic [3:0] CAUSE_BANK_FULL          = 4'd2;
+  localparam logic [3:0] CAUSE_STALL              = 4'd3;
+  localparam logic [3:0] CAUSE_CLOCK_LOSS         = 4'd4;
+  localparam logic [3:0] CAUSE_DECODE_RESET       = 4'd5;
+  localparam logic [3:0] CAUSE_DECODE_ERROR       = 4'd6;
+  localparam logic [3:0] CAUSE_FRAME_LOSS         = 4'd7;
+  localparam logic [3:0] CAUSE_BANK_UNCORRECTABLE = 4'd8;
+
+  // trigger sources
+  localparam logic [3:0] TRIGGER_ERROR_LINE    = 4'd1;
+  localparam logic [3:0] TRIGGER_WATCHDOG_LINE = 4'd2;
+  localparam logic [3:0] TRIGGER_ADDRESS_MATCH = 4'd3;
+  localparam logic [3:0] TRIGGER_ORDERED_PAIR  = 4'd4;
+  localparam logic [3:0] TRIGGER_HOST          = 4'd5;
+
+  // record layout
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [2:0]  core;
+    logic        mark;
+    logic [23:0] time_low;
+    logic [31:0] payload;
+  } record_t;
+
+  localparam int RECORD_BITS = 64;
+  localparam int WORD_BITS   = 72;
+  localparam int KEY_BITS    = 51;
+  localparam int BANK_DEPTH  = 4096;
+  localparam int NUM_CORES   = 8;
+
+  // packet headers
+  localparam logic [7:0] HEADER_PAD        = 8'h00;
+  localparam logic [7:0] HEADER_SYNC       = 8'h3a;
+  localparam logic [7:0] HEADER_OVERFLOW   = 8'h40;
+  localparam logic [31:0] SYNC_PATTERN     = 32'ha35cc53a;  // bytes 3a c5 5c a3, first byte in [7:0]
+  localparam logic [7:0] SOURCE_IDLE       = 8'hff;
+
+  // Hsiao SECDED(72,64) columns: weight-3 codes ascending, then the first eight weight-5 codes
+  localparam logic [7:0] SECDED_COLUMN [64] = '{
+    8'h07,8'h0b,8'h0d,8'h0e,8'h13,8'h15,8'h16,8'h19,8'h1a,8'h1c,8'h23,8'h25,8'h26,8'h29,8'h2a,8'h2c,
+    8'h31,8'h32,8'h34,8'h38,8'h43,8'h45,8'h46,8'h49,8'h4a,8'h4c,8'h51,8'h52,8'h54,8'h58,8'h61,8'h62,
+    8'h64,8'h68,8'h70,8'h83,8'h85,8'h86,8'h89,8'h8a,8'h8c,8'h91,8'h92,8'h94,8'h98,8'ha1,8'ha2,8'ha4,
+    8'ha8,8'hb0,8'hc1,8'hc2,8'hc4,8'hc8,8'hd0,8'he0,8'h1f,8'h2f,8'h37,8'h3b,8'h3d,8'h3e,8'h4f,8'h57
+  };
+
+  // check-bit masks, one per check bit, derived from the columns above
+  localparam logic [63:0] SECDED_MASK [8] = '{
+    64'hdf04225844b12cb7, 64'hef0844a88952555b, 64'hf710893112649a6d, 64'h7b2111c22388e38e,
+    64'hbd421e043c0f03f0, 64'h3e83e007c00ffc00, 64'hc0fc0007fff00000, 64'h00fffff800000000
+  };
+
+  localparam logic [1:0] ECC_OK            = 2'd0;
+  localparam logic [1:0] ECC_CORRECTED     = 2'd1;
+  localparam logic [1:0] ECC_UNCORRECTABLE = 2'd2;
+
+  function automatic logic [7:0] secded_encode(input logic [63:0] data);
+    logic [7:0] check;
+    for (int j = 0; j < 8; j++) check[j] = ^(data & SECDED_MASK[j]);
+    return check;
+  endfunction
+
+  function automatic logic [7:0] secded_syndrome(input logic [71:0] word);
+    return secded_encode(word[63:0]) ^ word[71:64];
+  endfunction
+
+  // correct a stored word; status is ECC_OK, ECC_CORRECTED or ECC_UNCORRECTABLE
+  function automatic logic [65:0] secded_decode(input logic [71:0] word);
+    logic [7:0]  syndrome;
+    logic [63:0] data;
+    logic [1:0]  status;
+    logic        hit;
+    syndrome = secded_syndrome(word);
+    data     = word[63:0];
+    hit      = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      if (syndrome == SECDED_COLUMN[i]) begin
+        data[i] = ~data[i];
+        hit     = 1'b1;
+      end
+    end
+    if (syndrome == 8'h00)                 status = ECC_OK;
+    else if (hit || $countones(syndrome) == 1) status = ECC_CORRECTED;
+    else                                   status = ECC_UNCORRECTABLE;
+    return {status, data};
+  endfunction
+
+  // even parity per byte
+  function automatic logic [7:0] byte_parity64(input logic [63:0] data);
+    logic [7:0] parity;
+    for (int i = 0; i < 8; i++) parity[i] = ^data[8*i +: 8];
+    return parity;
+  endfunction
+
+  function automatic logic [5:0] byte_parity48(input logic [47:0] data);
+    logic [5:0] parity;
+    for (int i = 0; i < 6; i++) parity[i] = ^data[8*i +: 8];
+    return parity;
+  endfunction
+
+  function automatic logic [3:0] byte_parity32(input logic [31:0] data);
+    logic [3:0] parity;
+    for (int i = 0; i < 4; i++) parity[i] = ^data[8*i +: 8];
+    return parity;
+  endfunction
+
+  // majority of three
+  function automatic logic [0:0] vote1(input logic a, input logic b, input logic c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+endpackage
