@@ -1,0 +1,508 @@
+==========================================
+eltanin-tp reference model and generator
+==========================================
+
+The reference model is a Python package, ``eltanin_model`` in ``model/``,
+that turns a scenario into the trace port's lane bits and into the records
+that the SDRAM buffer must hold afterwards. The generator builds the eight
+cores' packet streams and interleaves them on the port. The model then runs
+the same frames through eight stream parsers, the merge, the trigger and
+filter unit and the capture buffer, and writes the expected words bit for bit.
+It needs only Python 3 and its standard library.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Running it
+==========
+
+Run the generator from the repository root with ``model`` on the module path:
+
+.. code-block:: sh
+
+   PYTHONPATH=model /usr/bin/python3 -m eltanin_model.gen \
+       --case tests/cases/basic.json --out build/tb/basic
+
+It writes ``lanes.hex``, ``expected.hex``, ``events.txt`` and ``meta.json``
+into the output folder and exits with status 1 if the scenario is malformed or
+if its result depends on the hardware's latency (see `Timing decisions`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Option
+     - Effect
+   * - ``--case FILE``
+     - scenario file
+   * - ``--out DIR``
+     - output folder, created if needed
+   * - ``--seed N``
+     - replace the scenario's seed
+   * - ``--full-rate even``
+     - 1 ms of trace from all eight cores at the full port rate and a
+       6-byte average packet, in place of a scenario file
+   * - ``--full-rate burst``
+     - 1 ms in which core 0 alone fills the port with 2-byte packets for
+       about 29 us in every 100 us, while cores 1 to 7 stay live and silent
+   * - ``--duration-us N``
+     - length of a full-rate run (default 1,000)
+   * - ``--no-check``
+     - skip the reruns under the latency bounds
+
+The full-rate runs are for rate measurements outside CI. The lanes are
+written while the trace is generated, and the model keeps only the frames'
+payloads (about 25,000 frames per millisecond). A 1 ms run takes about 20 s.
+
+``model/smoke.py`` runs every file in ``tests/cases/`` through the model,
+checks the bounds, decodes the expected buffer and compares each core's
+ADDRESS records with the ones the generator emitted. It prints one line per
+case and ends with ``N passed, N failed``.
+
+
+Time base
+=========
+
+The generator counts time in ticks of 10 ns, one trace-clock cycle. The
+processor's 48-bit global timestamp counts the same ticks, so a record's
+timestamp is the tick at which its core emitted it, plus an offset. Tick 0 is
+the first trace-clock cycle. The trace starts with 2,048 idle frames (8,192
+ticks), and every tick in a scenario file is counted from the end of that
+training (tick 8,192 of the timeline). The timestamp at that point is the
+scenario's ``timestamp_start``.
+
+The model converts ticks to decode cycles with the nominal ratio of 0.75.
+Trace-clock drift is written into ``meta.json`` for the testbench to apply and
+is covered by the latency bounds below.
+
+
+Public interface
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``secded``
+     - ``encode(data64)`` returns the 8 check bits. ``decode(word72)``
+       returns ``(data64, status)`` with status ``"ok"``, ``"corrected"``
+       or ``"uncorrectable"``. ``word(data64)`` returns the 72-bit word.
+       ``COLUMNS`` holds the 64 data-bit columns.
+   * - ``record``
+     - ``KIND_ADDRESS`` (0) to ``KIND_EPOCH`` (6), ``CAUSE_OVERFLOW`` (1)
+       to ``CAUSE_BANK_UNCORRECTABLE`` (8), ``TRIGGER_ERROR_LINE`` (1) to
+       ``TRIGGER_HOST`` (5). ``Record(kind, core, mark, time24, payload)``
+       with ``pack()`` and ``Record.unpack(value)``, and constructors
+       ``address``, ``sync``, ``timebase``, ``gap``, ``open_gap``,
+       ``trigger`` and ``epoch`` that take a 48-bit timestamp.
+   * - ``packets``
+     - ``address(prev, new)`` and ``timestamp(prev, new)`` with the fewest
+       low bytes, ``sync(address, timestamp)`` (SYNC and full TIMESTAMP, 15
+       bytes), ``overflow()``, ``pad()``, ``length(header)``.
+   * - ``parser``
+     - ``StreamParser(core)``: ``feed(bytes)`` returns every record the
+       parser writes into its bank, TIMEBASE, GAP and OPEN_GAP included.
+       ``close(cause)`` closes the stream. ``watermark`` is the largest
+       timestamp seen, or ``None`` while the stream is closed.
+   * - ``generator``
+     - ``Generator(scenario)``: ``items()`` yields the port timeline,
+       ``stats()`` the per-core counts. ``lane_lines(frame)`` turns 16 frame
+       bytes into four ``lanes.hex`` lines.
+   * - ``merge``
+     - ``Merge``, the cycle model of the release rule, join wait, stall,
+       rejoin, discard and epoch. ``NOMINAL`` and ``BOUNDS`` are the latency
+       assumptions.
+   * - ``capture``
+     - ``TriggerFilter`` (trigger sources, post-trigger count, filter) and
+       ``CaptureBuffer`` (circular buffer with the block TIMEBASE).
+   * - ``reference``
+     - ``run(scenario)`` returns ``{"words", "state", "timing"}``: the
+       buffer in address order, the host-visible values by register name,
+       and values that depend on timing. ``check(scenario)`` reruns under
+       every bound and raises ``ScenarioError`` on a difference.
+   * - ``scenario``
+     - ``load(path)``, ``normalise(dict)``, the constants, and
+       ``ScenarioError``.
+
+
+Scenario files
+==============
+
+A scenario is a JSON object. Every key is optional except the ones a case
+needs, and an unknown key is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``name``, ``description``
+     -
+     - names the case in the outputs
+   * - ``seed``
+     - 1
+     - seed of every random choice
+   * - ``traffic_ticks``
+     - 1,000
+     - ticks in which cores emit records and periodic SYNCs
+   * - ``tail_ticks``
+     - 1,000
+     - ticks after the traffic in which cores send only TIMESTAMP packets.
+       It must be at least the largest core latency plus two keepalive
+       intervals plus 300.
+   * - ``timestamp_start``
+     - 0x1000
+     - timestamp at the end of training
+   * - ``capture_start``
+     - -100
+     - tick of the capture start, before the first core frame
+   * - ``drift_ppm``
+     - 0
+     - trace-clock period error, applied by the testbench
+   * - ``skew_ps``
+     - random
+     - 17 lane skews in ps (lanes 0 to 15, then the frame lane), otherwise
+       drawn from 0 to ``max_skew_ps`` (21,000)
+   * - ``cores``
+     -
+     - ``"default"`` and ``"0"`` to ``"7"``, each an object of the core keys
+       below
+   * - ``clock_stops``
+     - none
+     - list of ``{"at", "ticks", "processor_reset", "reset_timestamp"}``
+   * - ``events``
+     - none
+     - list of ``{"at", "event"}`` with event ``host_trigger``,
+       ``error_line``, ``watchdog_line`` (with ``width_ticks``, default 100)
+       or ``decode_reset``
+   * - ``bad_frames``
+     - none
+     - ticks at which a frame with the illegal source ID 0x5A is sent
+   * - ``merge``
+     - 1,500 and 600
+     - ``join_timeout_cycles`` and ``stall_limit_cycles``
+   * - ``trigger``
+     - free running
+     - ``post_count`` (``null`` never holds), ``pretrigger_count``,
+       ``enable`` (source numbers), ``match`` (list of ``{"lo", "hi",
+       "cores", "kinds"}``)
+   * - ``filter``
+     - nothing dropped
+     - ``drop_kinds`` (0 and 1), ``drop_cores``, ``drop_ranges`` (inclusive
+       address pairs)
+   * - ``capture``
+     - 33,553,408
+     - ``depth_words``, a multiple of 1,024
+   * - ``compare_after_ns``
+     - 3,000
+     - time after the last lane line at which the buffer is compared
+
+.. list-table:: Core keys
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``enabled``
+     - true
+     - a disabled core sends nothing and is disabled in the merge
+   * - ``latency_ticks``
+     - 40
+     - delay from emission to the port
+   * - ``start``
+     - 0
+     - tick of the core's first SYNC
+   * - ``rate``
+     - 0.05
+     - mean records per tick (above 1, several records share a timestamp)
+   * - ``address_bytes``
+     - [2, 4, 2, 1]
+     - weights of ADDRESS packets with 1 to 4 low bytes
+   * - ``segments``
+     - none
+     - list of ``{"at", ...}`` that change ``rate``, ``address_bytes`` or
+       ``hang`` from that tick on. A hung core sends nothing at all.
+   * - ``sync_interval_ticks``
+     - 3,000
+     - period of the SYNC packets
+   * - ``keepalive_ticks``
+     - 100
+     - a TIMESTAMP packet is sent when none was sent for this long
+   * - ``fifo_bytes``
+     - 4,096
+     - the core's trace FIFO. A packet that does not fit is lost, and the
+       core sends OVERFLOW and a SYNC once 64 bytes are free.
+   * - ``overflows``
+     - none
+     - list of ``{"at", "lost"}``: drop this many packets, then send
+       OVERFLOW and a SYNC
+   * - ``sync_split``
+     - none
+     - list of split points (1 to 14). A SYNC that starts a frame is moved
+       so that this many of its 15 bytes fall into the frame, the next
+       point for each SYNC.
+
+Every 4 ticks the port sends one frame. It serves the cores whose trace FIFO
+holds bytes that have reached the port, in turn, and takes up to 15 bytes
+from one of them, padding the rest with PAD. With no such core it sends an
+idle frame. A clock stop flushes every trace FIFO. The trace then restarts
+with 2,048 idle frames, every core opens with a SYNC, and after a processor
+reset the timestamp restarts from ``reset_timestamp`` at the clock's return.
+
+
+Output files
+============
+
+lanes.hex
+---------
+
+One line per trace-clock cycle, two 17-bit values in hex separated by a
+space: the lanes on the rising edge, then on the falling edge. Bits 15:0 are
+``trace_lane[15:0]`` and bit 16 is ``trace_frame``. The values are before any
+skew. A line ``@stop N`` means that the clock stops after the previous cycle
+for N ticks (N times the trace period) and the next line is its first cycle
+after the return.
+
+.. code-block:: text
+
+   1ffff 1ffff
+   00000 0ffff
+   00000 00000
+   00000 0ffff
+   @stop 500
+
+Read it with ``$fscanf(fd, "%s", token)``: a token that starts with ``@`` is
+followed by the stop length, any other token is the rising value and the next
+``%h`` is the falling value. Tick ``k`` of the timeline, counted over cycles
+and stops, starts at ``k * trace_period_ps``.
+
+expected.hex
+------------
+
+The SDRAM buffer, one 64-bit record per line in 16 hex digits, from word 0 up
+to the last word written. The file can be read with ``$readmemh``. If the
+buffer wrapped (``WRAPPED`` in ``meta.json``), the line number is still the
+word address, and ``WRITE_POINTER`` gives the oldest word. Word 0 of every
+1,024-word block is a block TIMEBASE. The check bits are not in the file, and
+``secded.encode`` gives them.
+
+events.txt
+----------
+
+One control event per line: the tick, the event name and a value, separated
+by spaces, in tick order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Event
+     - Value
+     - Action in the testbench
+   * - ``capture_start``
+     - 1
+     - start the capture (register command)
+   * - ``host_trigger``
+     - 1
+     - host trigger command
+   * - ``error_line``
+     - 1 or 0
+     - drive ``proc_error`` to this level (active high)
+   * - ``watchdog_line``
+     - 1 or 0
+     - drive the watchdog line to this level (active high)
+   * - ``decode_reset``
+     - 1
+     - close every stream with DECODE_RESET
+   * - ``end``
+     - 1
+     - the last lane line has been sent. Keep the clock running with idle
+       frames and compare the buffer at ``compare_tick``.
+
+meta.json
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Key
+     - Meaning
+   * - ``trace_period_ps``
+     - trace-clock period including drift
+   * - ``skew_ps``
+     - skew of lanes 0 to 15 and of the frame lane, in ps
+   * - ``traffic_start_tick``, ``capture_start_tick``, ``end_tick``,
+       ``compare_tick``
+     - timeline marks. Compare at ``compare_tick`` and well before
+       ``end_tick`` plus the stall limit, when the merge would close the
+       now silent streams.
+   * - ``clock_stops``
+     - tick, length and processor reset of every stop
+   * - ``lanes``
+     - line, cycle and stop counts of ``lanes.hex``
+   * - ``config``
+     - register settings the testbench must load: ``enabled_mask``,
+       ``join_timeout_cycles``, ``stall_limit_cycles``, ``post_count``,
+       trigger sources, match table, filter, ``depth_words``
+   * - ``expected_words``
+     - lines in ``expected.hex``
+   * - ``counters``
+     - host-visible values by register name (``WRITE_POINTER``,
+       ``TRIGGER_POSITION``, ``DISCARD_COUNT``, ``STALL_COUNT``,
+       ``FILTER_DROP_COUNT``, ``RELEASED_COUNT``, ``EPOCH_COUNT`` and
+       others) that do not depend on timing
+   * - ``model_timing``
+     - values that do depend on timing, for information: bank peaks under
+       the nominal latency and ``WAIT_KEY``
+   * - ``generator``
+     - per-core packet, record, SYNC, split-SYNC and overflow counts, and
+       the average packet bytes per record
+
+
+Timing decisions
+================
+
+Most of the output is a function of the streams alone, since the merge
+releases in key order. A few outcomes depend on when something happens: the
+end of the join wait, a stall, which records of a rejoining stream fall below
+the release key, where a TRIGGER for an external line or host command goes
+and where its count starts, and which frames a close request cuts off. The
+model decides them from the frame arrival times in the generator's timeline
+and the hardware's constants (join timeout 1,500 cycles, stall limit 600
+cycles, release of one word per decode cycle, clock loss detected 60 cycles
+after the last toggle).
+
+The hardware's latencies are not fixed to the cycle, so the model runs each
+scenario once under the nominal latencies and again under four bounds. The
+case is accepted only if every run gives the same words and counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Latency (decode cycles)
+     - nominal
+     - fast
+     - slow
+     - fast frames, slow events
+     - slow frames, fast events
+   * - frame end to records and watermark at the bank head
+     - 24
+     - 8
+     - 80
+     - 8
+     - 80
+   * - close request to OPEN_GAP at the head
+     - 4
+     - 2
+     - 12
+     - 2
+     - 12
+   * - line or host command to the trigger unit
+     - 8
+     - 2
+     - 40
+     - 40
+     - 2
+   * - last trace-clock edge to the close requests
+     - 64
+     - 61
+     - 120
+     - 120
+     - 61
+   * - cycles per released word
+     - 1
+     - 1
+     - 1.25
+     - 1
+     - 1.25
+   * - release before the compare time, at least
+     - 40
+     - 10
+     - 150
+     - 10
+     - 150
+
+A scenario meets these conditions:
+
+* Capture starts before the first core frame.
+* Every core's first SYNC reaches the port within the join timeout of the
+  capture start, unless the case is about the timeout.
+* A rejoining stream (after an overflow, a stall or a late join) resumes with
+  a key well above the release key, or the other cores are quiet around the
+  rejoin. A core with a short latency among cores with long ones gives such a
+  margin (10 ticks against 200 in ``overflow_resume``).
+* A hang lasts well beyond the stall limit, so that the stall close and the
+  core's first record after the hang are far apart.
+* A line assertion or host command falls in a stretch in which no core emits
+  records, starting at least 3 us before it and ending at least 3 us after.
+  The cores keep sending TIMESTAMP packets, so the largest watermark lands
+  inside the quiet stretch and the count starts at its first record.
+* A clock stop lasts longer than the detection time, and the banks drain
+  within the 2,048 idle frames that follow the clock's return.
+* No bank comes within 64 entries of the BANK_FULL limit. The model stops
+  with an error instead of deciding a BANK_FULL.
+* The tail is long enough that every record is released before the compare
+  time.
+
+A close request always cuts the stream behind every frame that reached the
+port before the clock stopped. A decode reset in traffic cuts between frames
+at a point that depends on the register write's timing, so a case with a
+decode reset needs every core quiet, TIMESTAMP packets included, across the
+event.
+
+
+Model rules
+===========
+
+Where the specification leaves a detail open, the model does the following:
+
+* A close request to a stream that is hunting writes nothing. A decode error
+  makes the parser hunt from the byte after the failing header.
+* A stream closed for STALL rejoins at its next ADDRESS or SYNC. The merge
+  writes the GAP itself, with the STALL OPEN_GAP's timestamp as the range
+  start. If the parser's own GAP comes first, that GAP reopens the stream.
+* Records of a rejoined stream below the release key are dropped, its SYNC
+  included, until the first record at or above it. A stream that joins after
+  the join timeout is treated in the same way.
+* A GAP below the release key takes the release key's timestamp. The release
+  key does not change.
+* The TRIGGER for an external line or host command takes the timestamp and
+  core of the last released ADDRESS, SYNC, GAP or OPEN_GAP (0 and 0 if none
+  since the capture start or the last EPOCH). It never goes between a merge
+  TIMEBASE and its record.
+* The largest watermark at an assertion is taken over every enabled stream's
+  last watermark since the capture start or the last EPOCH. The count starts
+  at the first word leaving the merge with a larger timestamp (a merge
+  TIMEBASE carries its record's timestamp), and that word is counted.
+* The post-trigger count counts words forwarded by the filter. Block
+  TIMEBASEs and the TRIGGER record are not counted. With a count of 0 the
+  capture holds at once.
+* The filter drops only ADDRESS and SYNC records.
+* The trigger unit's TIMEBASE before the first record forwarded after a
+  capture start is left out when that record is already a TIMEBASE (the
+  merge's), so a capture opens with one block TIMEBASE and one TIMEBASE.
+* A block TIMEBASE is written just before the first record of its block, so a
+  held buffer ends with a record. Its time and upper bits are those of the
+  last record written (zero in the first block). After an EPOCH they restart
+  from zero.
+* The first EPOCH record of a capture carries 1.
+
+
+What the model leaves out
+=========================
+
+The model never sets a mark bit and never writes BANK_FULL, FRAME_LOSS or
+BANK_UNCORRECTABLE gaps, because the scenarios inject no upsets and keep
+every bank and FIFO clear of its limit. It does not model the ordered-pair
+trigger, the arm and disarm commands after the automatic arm, a reset of a
+whole clock domain, the descriptor, the scrubber or the host link. Lane skew
+and drift are only passed to the testbench.

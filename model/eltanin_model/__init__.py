@@ -1,0 +1,1 @@
+"""Bit-exact reference model and trace generator of eltanin-tp."""

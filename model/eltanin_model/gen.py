@@ -1,0 +1,140 @@
+"""Command line: write the testbench files of one scenario."""
+
+import argparse
+import json
+import os
+import sys
+
+from . import reference
+from .generator import IDLE_LINES, frame_bytes, lane_lines
+from .scenario import TICK_NS, ScenarioError, load, normalise
+
+
+def full_rate_scenario(seed, duration_us, mode):
+    """Long run at the full port rate, 6-byte average packets or 2-byte bursts."""
+    ticks = duration_us * 1000 // TICK_NS
+    if mode == "burst":
+        # Core 0 alone: every 100 us it queues 6 us of 2-byte packets at 8 per tick, which
+        # keeps the port full for about 29 us, while cores 1 to 7 stay live and silent
+        segments = []
+        for start in range(0, ticks, 10000):
+            segments.append({"at": start, "rate": 8.0, "address_bytes": [1, 0, 0, 0]})
+            segments.append({"at": start + 600, "rate": 0.05, "address_bytes": [1, 2, 4, 3]})
+        cores = {"default": {"rate": 0.0},
+                 "0": {"rate": 0.0, "fifo_bytes": 1 << 20, "segments": segments}}
+    else:
+        cores = {"default": {"rate": 0.077, "address_bytes": [1, 2, 4, 3], "fifo_bytes": 1 << 16}}
+    return normalise({
+        "name": f"full_rate_{mode}",
+        "description": f"{duration_us} us at the full port rate ({mode})",
+        "seed": seed,
+        "traffic_ticks": ticks,
+        "tail_ticks": 6000,
+        "cores": cores,
+    })
+
+
+def write_case(scenario, out, check=True):
+    os.makedirs(out, exist_ok=True)
+    counts = {"lines": 0, "cycles": 0, "stops": 0}
+    lanes = open(os.path.join(out, "lanes.hex"), "w")
+
+    # Stream the lanes while the trace is generated
+    def line_sink(item):
+        if item[0] == "stop":
+            lanes.write(f"@stop {item[2]}\n")
+            counts["stops"] += 1
+            counts["lines"] += 1
+            return
+        lines = IDLE_LINES if item[0] == "idle" else lane_lines(frame_bytes(item))
+        lanes.write("\n".join(lines) + "\n")
+        counts["lines"] += 4
+        counts["cycles"] += 4
+
+    try:
+        trace = reference.Trace(scenario, line_sink)
+    finally:
+        lanes.close()
+    generator = trace.generator
+    print(f"{scenario['name']}: {counts['cycles']} trace cycles, {len(trace.frames)} core frames")
+
+    result = reference.run(scenario, reference.NOMINAL, trace)
+    if check:
+        print(f"{scenario['name']}: checking the result under the latency bounds")
+        reference.check(scenario, trace, result)
+
+    with open(os.path.join(out, "expected.hex"), "w") as handle:
+        for value in result["words"]:
+            handle.write(f"{value:016x}\n")
+    with open(os.path.join(out, "events.txt"), "w") as handle:
+        for tick, name, value in generator.events:
+            handle.write(f"{tick} {name} {value}\n")
+
+    trigger = scenario["trigger"]
+    meta = {
+        "name": scenario["name"],
+        "description": scenario["description"],
+        "seed": scenario["seed"],
+        "tick_ns": TICK_NS,
+        "trace_period_ps": 10000.0 * (1.0 + scenario["drift_ppm"] * 1e-6),
+        "skew_ps": generator.skew_ps,
+        "traffic_start_tick": generator.start,
+        "capture_start_tick": generator.capture_start_tick,
+        "end_tick": generator.end_tick,
+        "compare_tick": generator.end_tick + scenario["compare_after_ns"] // TICK_NS,
+        "clock_stops": [{key: stop[key] for key in ("tick", "ticks", "processor_reset")}
+                        for stop in generator.stops],
+        "lanes": counts,
+        "config": {
+            "enabled_mask": sum(1 << core for core in range(8) if scenario["cores"][core]["enabled"]),
+            "join_timeout_cycles": scenario["merge"]["join_timeout_cycles"],
+            "stall_limit_cycles": scenario["merge"]["stall_limit_cycles"],
+            "post_count": trigger["post_count"],
+            "pretrigger_count": trigger["pretrigger_count"],
+            "trigger_enable": trigger["enable"],
+            "trigger_match": trigger["match"],
+            "filter": scenario["filter"],
+            "depth_words": scenario["capture"]["depth_words"],
+        },
+        "expected_words": len(result["words"]),
+        "counters": result["state"],
+        "model_timing": result["timing"],
+        "latency_checked": check,
+        "generator": trace.stats,
+    }
+    with open(os.path.join(out, "meta.json"), "w") as handle:
+        json.dump(meta, handle, indent=1)
+        handle.write("\n")
+    print(f"{scenario['name']}: {len(result['words'])} expected words written to {out}")
+    return meta
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="eltanin_model.gen", description=__doc__)
+    parser.add_argument("--case", help="scenario JSON file")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--seed", type=int, help="override the scenario's seed")
+    parser.add_argument("--full-rate", choices=("even", "burst"),
+                        help="generate a long full-rate run instead of a scenario file")
+    parser.add_argument("--duration-us", type=int, default=1000, help="length of a full-rate run")
+    parser.add_argument("--no-check", action="store_true",
+                        help="skip the reruns under the latency bounds")
+    arguments = parser.parse_args(argv)
+    try:
+        if arguments.full_rate:
+            scenario = full_rate_scenario(arguments.seed or 1, arguments.duration_us, arguments.full_rate)
+        elif arguments.case:
+            scenario = load(arguments.case)
+            if arguments.seed is not None:
+                scenario["seed"] = arguments.seed
+        else:
+            parser.error("give --case or --full-rate")
+        write_case(scenario, arguments.out, check=not arguments.no_check)
+    except ScenarioError as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

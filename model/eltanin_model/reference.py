@@ -1,0 +1,188 @@
+"""Reference run: scenario in, SDRAM words and host-visible state out."""
+
+import hashlib
+
+from .capture import CaptureBuffer, TriggerFilter
+from .generator import Generator
+from .merge import BOUNDS, NOMINAL, Merge
+from .parser import StreamParser
+from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, TRIGGER_ERROR_LINE, TRIGGER_HOST,
+                     TRIGGER_WATCHDOG_LINE)
+from .scenario import TICK_NS, ScenarioError, normalise, tick_to_cycle
+
+EVENT_SOURCES = {"host_trigger": TRIGGER_HOST, "error_line": TRIGGER_ERROR_LINE,
+                 "watchdog_line": TRIGGER_WATCHDOG_LINE}
+
+
+class Trace:
+    """Port frames and control events of a scenario, collected once from the generator."""
+
+    def __init__(self, scenario, line_sink=None, log_records=False):
+        generator = Generator(scenario, log_records)
+        self.generator = generator
+        self.frames = []
+        self.bad_frames = 0
+        self.first_frame_tick = None
+        for item in generator.items():
+            if line_sink is not None:
+                line_sink(item)
+            if item[0] == "frame":
+                self.frames.append((item[1], item[2], item[3]))
+                if self.first_frame_tick is None:
+                    self.first_frame_tick = item[1]
+            elif item[0] == "bad":
+                self.bad_frames += 1
+        self.stats = generator.stats()
+
+
+def _clock_loss_cycle(trace, stop, timing):
+    """Cycle of the clock-loss close, which is ordered behind every frame received before the stop."""
+    cycle = tick_to_cycle(stop["tick"]) + timing.clock_loss_latency
+    before = [tick for tick, _, _ in trace.frames if tick < stop["tick"]]
+    if before:
+        cycle = max(cycle, tick_to_cycle(max(before) + 4) + timing.frame_latency + 1)
+    return cycle
+
+
+def _parse(trace, timing, enabled):
+    """Run the eight parsers in arrival order. Returns the merge inputs and parser counters."""
+    generator = trace.generator
+    inputs = []
+    order = 0
+    for tick, core, payload in trace.frames:
+        inputs.append((tick_to_cycle(tick + 4) + timing.frame_latency, 0, order, "frame", core, payload))
+        order += 1
+    for stop in generator.stops:
+        cycle = _clock_loss_cycle(trace, stop, timing)
+        inputs.append((cycle, 1, order, "close", None, CAUSE_CLOCK_LOSS))
+        order += 1
+    for tick, name, value in generator.events:
+        if name == "decode_reset":
+            inputs.append((tick_to_cycle(tick) + timing.event_latency, 1, order, "close", None,
+                           CAUSE_DECODE_RESET))
+            order += 1
+    inputs.sort()
+
+    parsers = [StreamParser(core) for core in range(8)]
+    per_core = [[] for _ in range(8)]
+    dropped_frames = [0] * 8
+    for cycle, _, _, action, core, argument in inputs:
+        if action == "frame":
+            if not enabled[core]:
+                dropped_frames[core] += 1
+                continue
+            records = parsers[core].feed(argument)
+            per_core[core].append((cycle, records, parsers[core].watermark))
+        else:
+            for parser in parsers:
+                if enabled[parser.core]:
+                    records = parser.close(argument)
+                    per_core[parser.core].append((cycle + timing.close_latency, records, None))
+    return per_core, parsers, dropped_frames
+
+
+def run(scenario, timing=NOMINAL, trace=None):
+    """Run the model once under one latency assumption.
+
+    Returns a dict with "words" (64-bit records in SDRAM address order,
+    offsets 0 up to the last written word) and "state" (host-visible values).
+    """
+    scenario = scenario if isinstance(scenario.get("cores"), list) else normalise(scenario)
+    trace = trace or Trace(scenario)
+    generator = trace.generator
+    enabled = [core["enabled"] for core in scenario["cores"]]
+    if trace.first_frame_tick is not None and trace.first_frame_tick < generator.capture_start_tick:
+        raise ScenarioError("capture must start before the first core frame")
+
+    per_core, parsers, dropped_frames = _parse(trace, timing, enabled)
+    buffer = CaptureBuffer(scenario["capture"]["depth_words"])
+    trigger_unit = TriggerFilter(scenario["trigger"], scenario["filter"], buffer)
+    merge = Merge(per_core, enabled, trigger_unit, timing,
+                  scenario["merge"]["join_timeout_cycles"], scenario["merge"]["stall_limit_cycles"])
+
+    # Control events in decode cycles
+    controls = {}
+    controls.setdefault(tick_to_cycle(generator.capture_start_tick), []).append(("capture_start", None))
+    for stop in generator.stops:
+        controls.setdefault(_clock_loss_cycle(trace, stop, timing), []).append(("clock_loss", None))
+    for tick, name, value in generator.events:
+        if name in EVENT_SOURCES and value == 1:
+            trigger_unit.schedule(tick_to_cycle(tick) + timing.event_latency, EVENT_SOURCES[name])
+
+    compare_tick = generator.end_tick + scenario["compare_after_ns"] // TICK_NS
+    end_cycle = tick_to_cycle(compare_tick) - timing.end_margin
+    for cycle in range(end_cycle + 1):
+        for action, _ in controls.get(cycle, ()):
+            if action == "capture_start":
+                merge.capture_start(cycle)
+            else:
+                merge.clock_loss(cycle)
+        merge.step(cycle)
+
+    release_key = list(merge.release_key) if merge.release_key is not None else None
+    state = {
+        "WRITE_POINTER": buffer.pointer,
+        "WRITTEN_COUNT": buffer.total,
+        "WRAPPED": buffer.wrapped,
+        "HELD": trigger_unit.held,
+        "TRIGGER_SOURCE": trigger_unit.source,
+        "TRIGGER_POSITION": trigger_unit.trigger_address,
+        "TRIGGER_KEY": list(trigger_unit.trigger_key) if trigger_unit.trigger_key else None,
+        "POST_REMAINING": trigger_unit.remaining,
+        "NOT_FORWARDED_COUNT": trigger_unit.after_hold,
+        "IGNORED_TRIGGER_COUNT": trigger_unit.ignored,
+        "FILTER_DROP_COUNT": list(trigger_unit.dropped),
+        "RELEASED_COUNT": merge.released,
+        "RELEASE_KEY": release_key,
+        "EPOCH_COUNT": merge.epochs,
+        "JOIN_TIMEOUT_COUNT": merge.join_timeouts,
+        "DISCARD_COUNT": [stream.discards for stream in merge.streams],
+        "STALL_COUNT": [stream.stall_closes for stream in merge.streams],
+        "STREAM_STATE": [stream.state for stream in merge.streams],
+        "DECODE_ERROR_COUNT": [parser.decode_errors for parser in parsers],
+        "OVERFLOW_MARKER_COUNT": [parser.overflows for parser in parsers],
+        "SYNC_COUNT": [parser.syncs for parser in parsers],
+        "FRAME_ERROR_COUNT": trace.bad_frames,
+        "DISABLED_CORE_FRAMES": dropped_frames,
+        "BLOCK_TIMEBASES": buffer.block_timebases,
+        "MERGE_TIMEBASES": merge.timebases,
+    }
+    unreleased = sum(len(stream.bank) + sum(len(item[1]) for item in stream.pending)
+                     for stream in merge.streams)
+    timing_state = {"WAIT_KEY": trigger_unit.bound,
+                    "bank_peak": [stream.peak_level for stream in merge.streams],
+                    "unreleased_at_end": unreleased}
+    return {"words": list(buffer.words), "state": state, "timing": timing_state}
+
+
+def digest(result):
+    hasher = hashlib.sha256()
+    for value in result["words"]:
+        hasher.update(value.to_bytes(8, "little"))
+    hasher.update(repr(sorted(result["state"].items())).encode())
+    return hasher.hexdigest()
+
+
+def check(scenario, trace=None, nominal=None):
+    """Rerun under the latency bounds and raise ScenarioError if any result differs."""
+    scenario = scenario if isinstance(scenario.get("cores"), list) else normalise(scenario)
+    trace = trace or Trace(scenario)
+    nominal = nominal or run(scenario, NOMINAL, trace)
+    reference = digest(nominal)
+    for timing in BOUNDS:
+        other = run(scenario, timing, trace)
+        if digest(other) == reference:
+            continue
+        words, other_words = nominal["words"], other["words"]
+        index = next((i for i, (a, b) in enumerate(zip(words, other_words)) if a != b),
+                     min(len(words), len(other_words)))
+        detail = f"first difference at word {index}"
+        if index < min(len(words), len(other_words)):
+            detail += f" ({words[index]:016x} vs {other_words[index]:016x})"
+        elif len(words) != len(other_words):
+            detail += f" (length {len(words)} vs {len(other_words)})"
+        else:
+            changed = [key for key in nominal["state"] if nominal["state"][key] != other["state"][key]]
+            detail = f"state differs in {changed}"
+        raise ScenarioError(f"result depends on latency ({timing.name}): {detail}")
+    return nominal
