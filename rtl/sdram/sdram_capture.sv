@@ -16,6 +16,7 @@ module sdram_capture
 
   // control, already in this clock domain
   input  logic        arm,             // pulse: start a new capture
+  input  logic        auto_start,      // level: start a capture from idle without a pulse
   input  logic        hold_request,    // level: post-trigger count has run out
   input  logic        self_refresh_request,
 
@@ -294,6 +295,7 @@ module sdram_capture
       end
 
       S_IDLE: begin
+        rec_ready = 1'b1;
         if (self_refresh_request) begin
           n.state              = S_CLOSE;
           n.reason             = CLOSE_FOR_SELF_REFRESH;
@@ -301,7 +303,7 @@ module sdram_capture
         end else if (c.refresh_due && c.timer == 14'd0) begin
           n.state  = S_CLOSE;
           n.reason = CLOSE_FOR_REFRESH;
-        end else if (arm && c.timer == 14'd0) begin
+        end else if ((arm || auto_start) && c.timer == 14'd0) begin
           n.recovered        = 1'b0;
           n.pointer          = 25'd0;
           n.wrapped          = 1'b0;
@@ -356,7 +358,7 @@ module sdram_capture
           cmd_address     = following_row_bank[14:2];
           n.next_open     = 1'b1;
           n.next_row_bank = following_row_bank;
-        end else if (c.timer == 14'd0 && (block_start || rec_valid)) begin
+        end else if (c.timer == 14'd0 && rec_valid) begin
           cmd            = CMD_WRITE;
           cmd_bank       = pointer_bank;
           cmd_address    = {3'b000, pointer_column};
@@ -368,6 +370,7 @@ module sdram_capture
             cmd_data  = {secded_encode(rec_data), rec_data};
             n.last_time = incoming.time_low;
             if (incoming.kind == KIND_TIMEBASE) n.upper_time = incoming.payload[23:0];
+            if (incoming.kind == KIND_EPOCH)    n.upper_time = 24'd0;
             if (incoming.kind == KIND_TRIGGER && !c.triggered) begin
               n.triggered        = 1'b1;
               n.trigger_position = c.pointer;
@@ -452,7 +455,9 @@ module sdram_capture
         end
       end
 
+      // a held capture ignores the merged stream
       S_HOLD: begin
+        rec_ready = 1'b1;
         if (self_refresh_request) begin
           n.state              = S_CLOSE;
           n.reason             = CLOSE_FOR_SELF_REFRESH;
