@@ -141,14 +141,11 @@ module sdram_capture
   endfunction
 
   // descriptor words, three copies at columns 0, 256 and 512 of the top row
-  function automatic logic [63:0] descriptor_word(input logic [1:0] index, input ctrl_t s);
-    case (index)
-      2'd0:    return {DESCRIPTOR_MAGIC, 16'h0001, 8'h00, s.descriptor_state};
-      2'd1:    return {s.wrapped, 38'd0, s.pointer};
-      2'd2:    return {s.triggered, 38'd0, s.trigger_position};
-      default: return {40'd0, s.upper_time};
-    endcase
-  endfunction
+  logic [63:0] descriptor_word [4];
+  assign descriptor_word[0] = {DESCRIPTOR_MAGIC, 16'h0001, 8'h00, c.descriptor_state};
+  assign descriptor_word[1] = {c.wrapped, 38'd0, c.pointer};
+  assign descriptor_word[2] = {c.triggered, 38'd0, c.trigger_position};
+  assign descriptor_word[3] = {40'd0, c.upper_time};
 
   // read capture on the falling edge, half a cycle after the SDRAM's own edge
   logic [71:0] read_falling;
@@ -171,8 +168,12 @@ module sdram_capture
   logic [1:0]  cmd_read_index;
 
   // record classification
-  record_t incoming;
-  assign incoming = record_t'(rec_data);
+  logic [3:0]  incoming_kind;
+  logic [23:0] incoming_time;
+  logic [23:0] incoming_upper;
+  assign incoming_kind  = rec_data[63:60];
+  assign incoming_time  = rec_data[55:32];
+  assign incoming_upper = rec_data[23:0];
 
   logic        block_start;
   logic [63:0] block_timebase;
@@ -187,10 +188,8 @@ module sdram_capture
   assign pointer_column = c.pointer[9:0];
 
   logic [14:0] following_row_bank;
-  logic [24:0] following_pointer;
-  assign following_pointer  = (c.pointer[24:10] == USABLE_WORDS[24:10] - 15'd1) ? 25'd0
-                            : {c.pointer[24:10] + 15'd1, 10'd0};
-  assign following_row_bank = following_pointer[24:10];
+  assign following_row_bank = (c.pointer[24:10] == USABLE_WORDS[24:10] - 15'd1) ? 15'd0
+                            : c.pointer[24:10] + 15'd1;
 
   always_comb begin
     n              = c;
@@ -368,10 +367,10 @@ module sdram_capture
           end else begin
             rec_ready = 1'b1;
             cmd_data  = {secded_encode(rec_data), rec_data};
-            n.last_time = incoming.time_low;
-            if (incoming.kind == KIND_TIMEBASE) n.upper_time = incoming.payload[23:0];
-            if (incoming.kind == KIND_EPOCH)    n.upper_time = 24'd0;
-            if (incoming.kind == KIND_TRIGGER && !c.triggered) begin
+            n.last_time = incoming_time;
+            if (incoming_kind == KIND_TIMEBASE) n.upper_time = incoming_upper;
+            if (incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
+            if (incoming_kind == KIND_TRIGGER && !c.triggered) begin
               n.triggered        = 1'b1;
               n.trigger_position = c.pointer;
             end
@@ -433,8 +432,7 @@ module sdram_capture
             cmd            = CMD_WRITE;
             cmd_bank       = DESCRIPTOR_BASE[11:10];
             cmd_address    = {3'b000, c.step[3:2], 6'd0, c.step[1:0]};
-            cmd_data       = {secded_encode(descriptor_word(c.step[1:0], c)),
-                              descriptor_word(c.step[1:0], c)};
+            cmd_data       = {secded_encode(descriptor_word[c.step[1:0]]), descriptor_word[c.step[1:0]]};
             cmd_write_data = 1'b1;
             n.step         = c.step + 4'd1;
             if (c.step == 4'd11) n.timer = 14'(T_WR);
