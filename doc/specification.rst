@@ -1,0 +1,1643 @@
+=========================
+eltanin-tp specification
+=========================
+
+eltanin-tp is a trace probe for an eight-core flight processor under beam test.
+It receives the processor's trace port, splits it into the eight per-core
+packet streams, expands each stream into 64-bit records and keeps each core's
+records in a reorder bank. A merge releases the records of all cores in global
+timestamp order, a trigger and filter unit watches the merged stream, and a
+capture unit keeps the most recent half second of it as a circular buffer in
+SDRAM. When the trigger fires and the post-trigger count has run out, the
+capture is held, and you read it over gigabit Ethernet. The device is an
+LFE5U-85F, speed grade 7, in the CABGA554 package.
+
+Control state is triplicated, stored words carry SECDED and datapath
+registers carry byte parity, so that an upset in the probe either leaves the
+output unchanged or marks the records it touched.
+
+The ports, registers, host messages and clock crossings are listed in the
+eltanin-tp interface description. This document gives the formats, the rules
+and the sizes.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Units and clocks
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 14 48
+
+   * - Unit
+     - Count
+     - Clock
+     - Job
+   * - Trace capture and deformatter
+     - 1
+     - trace, decode
+     - lane sampling, delay and bit slip, lane training and checking, frame
+       assembly, frame FIFO, deformatter, trace clock monitor
+   * - Stream parser
+     - 8
+     - decode
+     - packet decoding, timestamp and address expansion, gap handling
+   * - Reorder bank
+     - 8
+     - decode
+     - 4,096 records with SECDED, up to 4 writes and 1 read per cycle
+   * - Timestamp merge
+     - 1
+     - decode
+     - ordered release of one record per cycle
+   * - Trigger and filter
+     - 1
+     - decode
+     - trigger sources, match table, ordered pair, post-trigger count,
+       record filter
+   * - SDRAM capture
+     - 1
+     - sdram
+     - circular buffer, SECDED, refresh, descriptor, self-refresh, scrubber
+   * - Host link
+     - 1
+     - eth_rx, eth_tx
+     - RGMII MAC, ARP, UDP command protocol, register bridge, readout
+   * - Supervisor
+     - 1
+     - bus
+     - registers, vote health, ECC event counters, event log, clock
+       monitors, domain resets
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 40 32
+
+   * - Clock
+     - MHz
+     - Source
+     - Contents
+   * - ``trace_clk``
+     - 100
+     - processor, PCLK input in bank 6
+     - lane sampling, frame assembly, frame FIFO write
+   * - ``decode_clk``
+     - 75
+     - PLL A (25 MHz reference, VCO 600 MHz) divided by 8
+     - frame FIFO read, parsers, banks, merge, trigger and filter
+   * - ``sdram_clk``
+     - 100
+     - PLL A divided by 6
+     - SDRAM controller, descriptor, SDRAM scrubber
+   * - ``bus_clk``
+     - 50
+     - PLL A divided by 12
+     - register bus, supervisor, block-RAM scrubber
+   * - ``eth_tx_clk``
+     - 125
+     - PLL B (VCO 625 MHz) divided by 5
+     - MAC transmit, UDP engine, stored reply
+   * - ``eth_rx_clk``
+     - 125
+     - PHY receive clock, PCLK input in bank 0
+     - MAC receive
+   * - ``osc_clk``
+     - 25
+     - oscillator, PLL input pin in bank 0
+     - PLL reference only
+
+Every crossing between two of these clocks is treated as asynchronous, even
+between outputs of PLL A. No crossing relies on a timing exception.
+
+
+Sizes and margins
+=================
+
+The figures below are derived once here. The full-length simulations must show
+the burst-absorption and rate figures without probe-side loss.
+
+Trace port
+----------
+
+The port has 16 data lanes at double data rate on the 100 MHz trace clock:
+
+.. math::
+
+   16 \times 2 \times 100\ \text{MHz} = 3.2\ \text{Gb/s} = 400\ \text{MB/s}
+
+A frame is 16 bytes and one of them is the source ID, so the stream bytes are
+:math:`400 \times 15/16 = 375` MB/s. At the 75 MHz decode clock that is
+:math:`375 / 75 = 5` stream bytes per decode cycle. A frame takes 4 trace
+clocks, so the port carries :math:`100/4 = 25` M frames/s.
+
+Deformatter capacity
+--------------------
+
+The deformatter hands each frame to its parser as two beats of at most 8
+bytes, one beat per decode cycle, so a frame takes 2 decode cycles. Its
+capacity is :math:`75/2 = 37.5` M frames/s against the 25 M frames/s of the
+port, a margin of 50%. A trace clock 100 ppm fast delivers 25.0025 M frames/s
+and is absorbed with the same margin. The frame FIFO (512 frames) therefore
+fills only while the decode side is held (a decode-domain reset, or a parser
+that does not accept a beat), and it bridges such a hold for
+:math:`512 / 25\ \text{M/s} = 20.5` us.
+
+Record rate
+-----------
+
+At the customer's 6-byte average packet the port yields
+:math:`375 / 6 = 62.5` M records/s. A record is 8 bytes, so the merged stream
+is :math:`62.5 \times 8 = 500` MB/s. The merge releases at most one record per
+decode cycle (75 M records/s), 20% above the full-port rate.
+
+SDRAM bandwidth
+---------------
+
+The SDRAM is 72 bits wide (64 data, 8 check) at 100 MHz, a peak of 800 MB/s
+of record data. The full-port stream needs :math:`500/800 = 62.5\%` write
+efficiency. The controller is specified at 70% including refresh, which is
+560 MB/s or 70 M records/s. The 12% above the full-port rate covers the merge's
+TIMEBASE records, gap and trigger records, the block TIMEBASE (1 word in
+1,024, 0.1%) and row changes. During capture the SDRAM is only written, in
+sequential bursts with bank interleaving, so the efficiency reached should be
+well above 70%.
+
+Burst absorption
+----------------
+
+The merge can release a record only after every live core has shown a later
+timestamp, so its release lags the newest record by up to the interval between
+one core's TIMESTAMP packets. That interval is taken as 2 us (150 decode
+cycles, assumed, see `Assumptions`_), and during the lag nothing drains.
+
+When one core carries the full port in 2-byte packets, its parser receives
+:math:`5/2 = 2.5` packets, so 2.5 records, per decode cycle. During the
+150-cycle lag its bank takes :math:`2.5 \times 150 = 375` records. After that
+the bank drains at the SDRAM's 70 M records/s, which is
+:math:`70/75 = 0.933` records per decode cycle, and fills at
+:math:`2.5 - 0.933 = 1.57` records per cycle net:
+
+.. math::
+
+   150 + \frac{4096 - 375}{1.57} \approx 150 + 2370 \approx 2500\ \text{cycles}
+   \approx 33\ \text{us}
+
+When all eight cores burst evenly in 2-byte packets, the port still carries
+2.5 records per cycle in total, and the 32,768 entries of the eight banks fill
+at the same net rate:
+
+.. math::
+
+   150 + \frac{32768 - 375}{1.57} \approx 20800\ \text{cycles} \approx 275\ \text{us}
+
+These two figures (33 us and 275 us) are the burst-absorption targets. The
+parser's reserve of 12 entries (see `Reorder bank`_) changes them by less than
+1%.
+
+SDRAM depth
+-----------
+
+The buffer is five x16 SDR devices of 512 Mbit, each with 4 banks of 8,192
+rows and 1,024 columns (assumed parts), used 72 bits wide. It holds
+:math:`4 \times 8192 \times 1024 = 2^{25} = 33{,}554{,}432` words of 72 bits.
+The top 1,024 words are the descriptor region, so the circular buffer is
+:math:`2^{25} - 1024 = 33{,}553{,}408` words, or 32,767 blocks of 1,024 words.
+Each block is one block TIMEBASE and 1,023 records, so the buffer holds
+:math:`32767 \times 1023 = 33{,}520{,}641` records, which is 0.536 s at
+62.5 M records/s.
+
+Drain after a clock loss
+------------------------
+
+The eight banks hold at most 32,768 records. At the SDRAM's 70 M records/s
+they drain in at most :math:`32768 / 70\ \text{M/s} = 468` us, so a drain ends
+within 470 us.
+
+Clock-loss detection
+--------------------
+
+The trace clock is watched from ``decode_clk`` through a toggle that changes
+every 16 trace clocks (every 160 ns). The toggle passes a two-flop
+synchronizer and an edge detector (at most 3 decode cycles, 40 ns), and a
+counter cleared by each edge trips at 60 decode cycles (800 ns). In the worst
+case the clock stops just after a toggle edge, and the monitor trips after
+:math:`40 + 800 + 13.3 = 853` ns, so a stop is detected within 0.85 us, inside
+the required 1 us. Between two toggle edges of a running clock there are 12
+decode cycles, so the monitor does not trip on a trace clock slower than
+nominal by up to a factor of 5.
+
+The receive clock of the PHY is watched from ``bus_clk`` in the same way, with
+a toggle at ``eth_rx_clk``/16 (128 ns) and a trip at 50 bus cycles (1 us).
+
+Scrubbing
+---------
+
+The event log (512 words of 72 bits) is scrubbed at ``bus_clk`` one word per
+64 bus cycles. A pass takes :math:`512 \times 64 / 50\ \text{MHz} = 655` us,
+well under the required 10 ms. The held capture is scrubbed in 8-word bursts
+due on a fixed schedule, one every 100 SDRAM cycles (1 us), so a pass over
+:math:`2^{25}/8 = 4{,}194{,}304` bursts takes 4.2 s, under the required 10 s.
+A due burst waits at most for one other burst (0.7 us), so refresh and host
+reads do not lengthen the pass.
+
+Banks and FIFOs hold a word only until it is released or read, which is well
+under 1 ms, so they are not scrubbed.
+
+SDRAM refresh
+-------------
+
+The devices need 8,192 refreshes in 64 ms, one every 7.81 us. The controller
+refreshes every 750 SDRAM cycles (7.5 us), which leaves
+:math:`64\ \text{ms} \times (1 - 7.5/7.81) = 2.5` ms of slack in every 64 ms.
+The 100 us pause of the start-up sequence (see `Self-refresh and recovery`_)
+fits in that slack.
+
+Merge comparators
+-----------------
+
+The merge keeps a registered matrix of head comparisons. Eight heads need 28
+pairwise comparisons, the next entry of each bank against the seven other
+heads needs 56, and the watermark tests of each head against the seven other
+streams need 56 more, 140 comparisons of 51-bit keys in all. A 51-bit
+magnitude comparison costs about 51 LUTs on the carry chain, so a full-width
+matrix would take about 7,100 LUTs, above the customer's estimate of 4,000 for
+the whole merge.
+
+The comparisons are narrowed by splitting each key. The upper timestamp bits
+(47:24) of the eight streams change only when a TIMEBASE is folded, so their
+28-entry order matrix is kept registered and updated in the cycle after a
+fold, during which that head is not released. A watermark whose upper bits
+change updates its row of the matrix in the same way, and no release depends
+on that row in the cycle between. Each cycle then compares only
+the low 27 bits ({time[23:0], core}) of every pair, about
+:math:`140 \times 27 \approx 3{,}800` LUTs, plus about 700 LUTs for the upper
+matrix. The merge is therefore expected near 6,000 LUTs with its voters and
+stream logic, and its out-of-context run records the figure. The design is
+neither padded nor cut to meet the estimate.
+
+
+Trace frame
+===========
+
+Lanes and edges
+---------------
+
+The port has 16 data lanes ``trace_lane[15:0]`` and one frame-control lane
+``trace_frame``, all sampled on both edges of ``trace_clk``. One trace clock
+(one beat) carries 4 bytes, and a frame is 4 beats, 16 bytes, over 8 edges.
+Number the edges of a frame 0 to 7, so that edge :math:`e = 2b` is the rising
+edge of beat :math:`b` and edge :math:`2b + 1` its falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Edge of beat b
+     - Lanes 7:0
+     - Lanes 15:8
+     - ``trace_frame``
+   * - rising
+     - byte 4b
+     - byte 4b + 1
+     - 1 for b = 0, else 0
+   * - falling
+     - byte 4b + 2
+     - byte 4b + 3
+     - 1 for b = 0, else 0
+
+Lane :math:`i` carries bit :math:`i` of its byte (bit :math:`i - 8` on lanes
+15:8). Over the 8 edges of a frame, lane :math:`i < 8` therefore sees bit
+:math:`i` of bytes 0, 2, 4, ..., 14, and lane :math:`i \ge 8` sees bit
+:math:`i - 8` of bytes 1, 3, ..., 15. The frame-control lane shows the pattern
+1,1,0,0,0,0,0,0 over the 8 edges, and its two 1s mark beat 0.
+
+Source ID
+---------
+
+Byte 0 is the source ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Byte 0
+     - Frame
+   * - 0x00 to 0x07
+     - core frame: bytes 1 to 15 are the next 15 bytes of that core's packet
+       stream, in order
+   * - 0xFF
+     - idle or training frame, never written to the frame FIFO
+   * - any other value
+     - frame error: the frame is discarded and counted in the frame error
+       counter
+
+Idle and training frames
+------------------------
+
+An idle frame carries the pattern :math:`s = 1,1,0,1,0,0,0,1` on every data
+lane over the 8 edges. Its bytes are, in hex::
+
+   FF FF FF FF 00 00 FF FF 00 00 00 00 00 00 FF FF
+
+Every rotation of :math:`s` is distinct, so each lane can find its bit offset
+in the frame alone. The processor sends idle frames whenever it has no trace,
+and at least 2,048 idle frames (82 us) after its trace clock starts (assumed).
+The same frame is used for training and for checking lanes in traffic.
+
+Input sampling
+--------------
+
+Each of the 17 lanes passes a ``DELAYF`` input delay (128 taps, 25 ps per tap
+in the simulation model, 3.2 ns in all) and is then sampled by three fabric
+registers on the rising edge and three on the falling edge of ``trace_clk``.
+Each edge's three samples are voted, and parity is generated after the vote.
+An upset in one input register is therefore masked, and these registers are
+part of the fault-injection campaign. The tap setting held inside the
+``DELAYF`` cannot be triplicated and is the one unprotected element of the
+capture path (see the known-issues list).
+
+After the vote each lane passes a bit slip of 0 to 7 edges, which delays it so
+that its pattern lines up with the frame-control lane. Lanes arrive skewed by
+up to 4 UI (20 ns) plus a fraction of a UI, within the slip range.
+
+Lane training
+-------------
+
+Training sets the tap and bit slip of every lane from idle frames. The taps of
+a ``DELAYF`` can only be reset to their initial value and stepped, so they are
+moved only during training, and training runs only while every stream is
+closed. It runs after the trace clock returns from a loss, and when you write
+the training command. A training command first closes every stream with an
+OPEN_GAP(FRAME_LOSS), because no frames are written while training runs.
+
+For each lane, training steps the tap from 0 to 127. At each tap it observes
+4 consecutive 8-edge windows and records the tap as passing when all four show
+the same rotation of the lane's pattern (:math:`s` for a data lane,
+1,1,0,0,0,0,0,0 for the frame-control lane). It then picks the longest run of
+passing taps with one rotation, sets the tap to the centre of that run, and
+sets the bit slip from the rotation. You can override the result for any lane
+(OVERRIDE_ENABLE and LANE_OVERRIDE), and that lane then takes your tap and slip
+instead. Training passes when 64 consecutive idle
+frames are then received with no lane error, and fails on the training timeout
+(80 us by default), in which case the previous settings are loaded again.
+A sweep takes about 31 us (128 taps of 24 trace clocks), so training fits in
+the 82 us of idle frames that follow a clock start.
+
+Lane checking in traffic
+------------------------
+
+While frames flow, the frame-control lane is checked on every frame against
+1,1,0,0,0,0,0,0, and every data lane is checked against :math:`s` on every idle
+frame. A lane that differs is counted in its lane error counter and its
+failure flag is set. Taps are never moved in traffic. You retrain a failing
+lane with the training command.
+
+
+Frame FIFO and deformatter
+==========================
+
+Frame FIFO word
+---------------
+
+The frame FIFO carries core frames from ``trace_clk`` to ``decode_clk``. It is
+512 words of 144 bits (4 EBR), each word two SECDED(72,64) halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Data bits
+     - Field
+   * - 127:124
+     - kind: 0 to 7 core frame (the source ID), 0xF loss notice
+   * - 123:120
+     - zero
+   * - 119:0
+     - core frame: payload bytes 1 to 15, byte :math:`k` at bits
+       :math:`8(k-1)+7 : 8(k-1)`. Loss notice: bits 7:0 are the mask of cores
+       whose frames were dropped, the rest is zero.
+
+The stored word is ``{c_hi, data[127:64], c_lo, data[63:0]}``, where ``c_lo``
+and ``c_hi`` are the SECDED check bits of the two data halves. Idle frames are
+not written. The kind is protected by SECDED inside the FIFO and held in three
+copies on either side of it.
+
+When the FIFO is full, the write side drops the frame and sets the core's bit
+in a loss mask. As soon as there is room it writes a loss notice carrying the
+mask, before any later frame, and clears the mask.
+
+Deformatter
+-----------
+
+The deformatter reads one frame at a time and hands it to the parser named by
+its kind as two beats, bytes 1 to 8 (count 8) and bytes 9 to 15 (count 7), one
+beat per decode cycle. The kind is held in three copies from frame assembly to
+the parser select, and each copy drives one of the parser's three valid
+inputs.
+
+On a loss notice the deformatter closes every stream in the mask with cause
+FRAME_LOSS. On an uncorrectable word it cannot know the owner, so it closes
+every stream with cause FRAME_LOSS. A closed stream stays closed until the
+parser's next SYNC.
+
+
+Packet format
+=============
+
+Each core's stream is a sequence of packets. A packet is a header byte and its
+payload, at most 8 bytes in all. Multi-byte values are little-endian (the first
+payload byte is the least significant).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 54
+
+   * - Header
+     - Name
+     - Length
+     - Meaning
+   * - 0x00
+     - PAD
+     - 1
+     - filler, no record
+   * - 0x11 to 0x14
+     - ADDRESS
+     - 1 + n
+     - the n = hdr[2:0] payload bytes replace the low n bytes of the current
+       address, and one ADDRESS record is emitted
+   * - 0x21 to 0x26
+     - TIMESTAMP
+     - 1 + n
+     - the n = hdr[2:0] payload bytes replace the low n bytes of the current
+       48-bit timestamp, with no record
+   * - 0x3A C5 5C A3, then 4 bytes
+     - SYNC
+     - 8
+     - alignment pattern and the full 32-bit address. Must be followed at
+       once by a full TIMESTAMP (0x26 and 6 bytes)
+   * - 0x40
+     - OVERFLOW
+     - 1
+     - the processor's trace FIFO spilled. Data since the previous packet is
+       lost
+   * - any other
+     - reserved
+     - 
+     - decode error
+
+A SYNC and its TIMESTAMP are 15 bytes, and packets may straddle beats and
+frames. Every record takes the current timestamp. Every live core sends a
+TIMESTAMP packet at least every 2 us (assumed).
+
+Parser
+------
+
+A parser accepts one beat of up to 8 bytes per decode cycle and writes up to 4
+records per cycle into its bank. It looks 8 bytes ahead so that a packet that
+straddles two beats is decoded in the cycle its last byte arrives. Header and
+length are held in three copies or checked before use, as for every value that
+steers parsing.
+
+Until the first capture start after the decode domain leaves reset, every
+parser drops its bytes. From then on, a parser that is out of sync hunts for
+the pattern 3A C5 5C A3 at every byte position and accepts it only if the byte
+8 positions after the pattern start is 0x26. Bytes dropped while hunting are
+counted. Once the SYNC and its TIMESTAMP are complete, the parser writes into
+its bank, in this order: a TIMEBASE, a GAP if it has written an OPEN_GAP since
+its last SYNC, and the SYNC. A parser that hunts without having written an
+OPEN_GAP (at capture start) therefore opens with TIMEBASE and SYNC only.
+
+In sync, the following are decode errors: a reserved header, a 0x3A header not
+followed by C5 5C A3, a SYNC not followed at once by a full TIMESTAMP, and a
+TIMESTAMP that would move the timestamp backwards, SYNC included. Only the
+full TIMESTAMP of a SYNC found while hunting sets the timestamp without that
+check. On a decode error the
+parser writes an OPEN_GAP(DECODE_ERROR), counts the error and hunts from the
+byte after the failing header.
+
+On an OVERFLOW packet it writes an OPEN_GAP(OVERFLOW) and hunts. On a close
+request from the deformatter it writes an OPEN_GAP with the requested cause,
+acknowledges, and hunts. A close request to a parser that is already hunting
+writes nothing and is acknowledged at once.
+
+The parser tracks bits 47:24 of the last record it wrote. Before any record
+whose bits 47:24 differ from that value, and directly after each SYNC's
+timestamp is known, it writes a TIMEBASE carrying bits 47:24.
+
+The parser publishes its watermark, the largest timestamp it has seen, with
+each change.
+
+
+Records
+=======
+
+Every record is 64 bits. The same format is stored in the banks, passed to the
+capture unit, written to SDRAM and sent to the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:60
+     - kind
+     - 0 ADDRESS, 1 SYNC, 2 TIMEBASE, 3 GAP, 4 OPEN_GAP, 5 TRIGGER, 6 EPOCH,
+       7 to 15 reserved
+   * - 59:57
+     - core
+     - source core 0 to 7
+   * - 56
+     - mark
+     - set when a parity check or an uncorrectable word touched the record
+   * - 55:32
+     - time
+     - bits 23:0 of the 48-bit timestamp
+   * - 31:0
+     - payload
+     - by kind, below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Kind
+     - Payload
+   * - ADDRESS
+     - the full 32-bit address
+   * - SYNC
+     - the full 32-bit address
+   * - TIMEBASE
+     - [23:0] timestamp bits 47:24. [31] 1 for the capture unit's block
+       TIMEBASE, 0 for every other. [30:24] zero.
+   * - GAP
+     - bits 31:0 of the range start (the timestamp of the OPEN_GAP that
+       opened the range)
+   * - OPEN_GAP
+     - [31:28] cause, [27:0] zero
+   * - TRIGGER
+     - [31:28] source (1 error line, 2 watchdog line, 3 address match,
+       4 ordered pair, 5 host command), [27:0] zero
+   * - EPOCH
+     - epoch number. The first EPOCH after a capture start carries 1. Time
+       and core are 0.
+
+Ordering key
+------------
+
+The ordering key of a record is ``{timestamp[47:0], core[2:0]}``, 51 bits.
+Ties between cores are broken by core number, so the merged stream depends
+only on the eight input streams and not on arrival timing. Records of one core
+with the same timestamp keep their order of emission.
+
+TIMEBASE records
+----------------
+
+Three units write TIMEBASE records:
+
+* Each parser writes one into its own bank as described under `Parser`_. The
+  merge folds it into that stream's key and never releases it.
+* The merge writes one before a released record whose bits 47:24 differ from
+  the previous released record's, and before the first record after capture
+  start or after an EPOCH. Its time and core are those of that next record,
+  and its payload[23:0] that record's bits 47:24. The trigger unit writes one
+  in the same form before the first record it forwards after a capture start,
+  unless that record is itself a TIMEBASE.
+* The capture unit writes a block TIMEBASE (payload[31] = 1, core 0) as the
+  first word of every 1,024-word block of the SDRAM buffer, just before the
+  first record of that block, so a held buffer always ends with a record. Its
+  time and upper bits are those of the last record written. They are zero in
+  the first block of a capture, and they restart from zero after an EPOCH.
+
+A reader of the buffer therefore finds the full timestamp of every record from
+the nearest TIMEBASE before it, starting at the oldest complete block.
+
+Gap causes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 30 40
+
+   * - Code
+     - Cause
+     - Written by
+     - When
+   * - 1
+     - OVERFLOW
+     - parser
+     - OVERFLOW packet from the processor
+   * - 2
+     - BANK_FULL
+     - parser
+     - fewer than 12 free bank entries
+   * - 3
+     - STALL
+     - merge
+     - watermark has not advanced for the stall limit
+   * - 4
+     - CLOCK_LOSS
+     - parser, on close request
+     - trace clock lost
+   * - 5
+     - DECODE_RESET
+     - parser, on close request. Capture unit
+     - close command (PARSER_COMMAND). Decode domain reset, one OPEN_GAP per
+       core written by the capture unit
+   * - 6
+     - DECODE_ERROR
+     - parser
+     - decode error in sync
+   * - 7
+     - FRAME_LOSS
+     - parser, on close request
+     - frame FIFO overflow, uncorrectable frame FIFO word, lane training,
+       trace domain reset by register
+   * - 8
+     - BANK_UNCORRECTABLE
+     - merge
+     - uncorrectable bank word at a head
+
+An OPEN_GAP is keyed at the last timestamp its stream showed, with that
+stream's core. Two are keyed otherwise: the merge's OPEN_GAP(BANK_UNCORRECTABLE)
+takes the release key's timestamp (see `Uncorrectable head`_), and the capture
+unit's OPEN_GAP(DECODE_RESET) takes the time of the last record written (see
+`Resets`_). The range an OPEN_GAP opens ends at the stream's next GAP, or at
+its next SYNC after a decode-domain reset. A GAP is keyed at the larger of the
+resuming record's key and the merge's release key, and its core is always its
+own stream's.
+
+
+Stored words
+============
+
+SECDED(72,64)
+-------------
+
+Every stored word (banks, FIFOs, event log, SDRAM, host link RAMs) is 64 data
+bits and 8 check bits, a Hsiao code. The stored word is ``{c[7:0], d[63:0]}``
+(check bits in 71:64).
+
+The column of data bit :math:`i` is the :math:`i`-th entry of this list: the
+56 eight-bit values of weight 3 in increasing order, followed by the first 8
+values of weight 5 in increasing order. Check bit :math:`c[j]` is the XOR of
+every data bit whose column has bit :math:`j` set.
+
+.. list-table:: Data bit columns (bit: column, hex)
+   :widths: 12 12 12 12 12 12 12 12
+
+   * - 0: 07
+     - 1: 0B
+     - 2: 0D
+     - 3: 0E
+     - 4: 13
+     - 5: 15
+     - 6: 16
+     - 7: 19
+   * - 8: 1A
+     - 9: 1C
+     - 10: 23
+     - 11: 25
+     - 12: 26
+     - 13: 29
+     - 14: 2A
+     - 15: 2C
+   * - 16: 31
+     - 17: 32
+     - 18: 34
+     - 19: 38
+     - 20: 43
+     - 21: 45
+     - 22: 46
+     - 23: 49
+   * - 24: 4A
+     - 25: 4C
+     - 26: 51
+     - 27: 52
+     - 28: 54
+     - 29: 58
+     - 30: 61
+     - 31: 62
+   * - 32: 64
+     - 33: 68
+     - 34: 70
+     - 35: 83
+     - 36: 85
+     - 37: 86
+     - 38: 89
+     - 39: 8A
+   * - 40: 8C
+     - 41: 91
+     - 42: 92
+     - 43: 94
+     - 44: 98
+     - 45: A1
+     - 46: A2
+     - 47: A4
+   * - 48: A8
+     - 49: B0
+     - 50: C1
+     - 51: C2
+     - 52: C4
+     - 53: C8
+     - 54: D0
+     - 55: E0
+   * - 56: 1F
+     - 57: 2F
+     - 58: 37
+     - 59: 3B
+     - 60: 3D
+     - 61: 3E
+     - 62: 4F
+     - 63: 57
+
+Equivalently, :math:`c[j]` is the parity of ``d & M[j]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check bit
+     - Mask M[j] (hex)
+     - Data bits in it
+   * - c[0]
+     - DF04225844B12CB7
+     - 28
+   * - c[1]
+     - EF0844A88952555B
+     - 28
+   * - c[2]
+     - F710893112649A6D
+     - 28
+   * - c[3]
+     - 7B2111C22388E38E
+     - 27
+   * - c[4]
+     - BD421E043C0F03F0
+     - 27
+   * - c[5]
+     - 3E83E007C00FFC00
+     - 26
+   * - c[6]
+     - C0FC0007FFF00000
+     - 23
+   * - c[7]
+     - 00FFFFF800000000
+     - 21
+
+On a read the syndrome is the recomputed check bits XOR the stored ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - no error
+   * - equal to the column of data bit i
+     - data bit i is flipped back (corrected)
+   * - weight 1
+     - a check bit is wrong, the data is used as read (corrected)
+   * - any other
+     - uncorrectable
+
+Every double-bit error gives a syndrome of even weight and is therefore
+reported as uncorrectable. Test vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Data (hex)
+     - Check bits (hex)
+   * - 0000000000000000
+     - 00
+   * - 0000000000000001
+     - 07
+   * - 8000000000000000
+     - 57
+   * - 8000000000000001
+     - 50
+   * - 0123456789ABCDEF
+     - 42
+   * - FFFFFFFFFFFFFFFF
+     - D8
+
+Corrected and uncorrectable words
+---------------------------------
+
+A corrected word is used with its corrected data and counted. Where it is
+passed on to another store it is encoded afresh. An uncorrectable word is
+counted and handled by its reader:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Store
+     - Uncorrectable word
+   * - frame FIFO
+     - every stream is closed with FRAME_LOSS
+   * - reorder bank
+     - see `Uncorrectable head`_
+   * - record FIFO, readout FIFO, SDRAM
+     - the 72 stored bits are passed on unchanged, so the next reader finds
+       the word uncorrectable again. The host sees it flagged in the block
+       datagram. The capture unit takes neither a trigger position nor a
+       timestamp from such a word.
+   * - event log
+     - the entry is returned with the uncorrectable flag set
+   * - host link RAMs
+     - the frame or reply is dropped and counted
+
+The SDRAM scrubber writes back only corrected words.
+
+Datapath parity
+---------------
+
+A 64-bit record on a datapath register carries even parity per byte,
+``par[i] = ^data[8i+7:8i]``, 8 bits. A 48-bit watermark carries 6 such bits.
+A unit that checks a record and finds the parity wrong sets the record's mark
+bit when the record leaves it. A unit that writes a record into a store checks
+its parity in the same cycle and encodes the SECDED check bits after setting
+the mark.
+
+A value that steers parsing or ordering (source ID, header byte and length,
+head key, next-entry key, watermark, upper timestamp bits) is either held in
+three copies or checked in the cycle it is used, with the decision withheld
+and the value read again from its protected source when the check fails.
+
+
+Unit interfaces
+===============
+
+All signals below are in the ``decode_clk`` domain.
+
+Deformatter to parser
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``in_valid_tmr[2:0]``
+     - to parser
+     - three copies of "this beat is for parser p", each from its own copy of
+       the source ID
+   * - ``in_bytes[63:0]``
+     - to parser
+     - beat bytes, first stream byte in bits 7:0
+   * - ``in_parity[7:0]``
+     - to parser
+     - byte parity of ``in_bytes``
+   * - ``in_count[3:0]``
+     - to parser
+     - valid bytes in the beat, 8 or 7
+   * - ``in_ready``
+     - from parser
+     - the parser takes the beat in this cycle
+   * - ``close_req``, ``close_cause[3:0]``
+     - to parser
+     - close the stream now with this cause (FRAME_LOSS, CLOCK_LOSS,
+       DECODE_RESET)
+   * - ``close_ack``
+     - from parser
+     - the close is done (OPEN_GAP written, or the stream was closed)
+
+The parser votes the three valid copies. A beat is transferred in a cycle in
+which the vote and ``in_ready`` are both 1.
+
+Parser to bank
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``wr_count[2:0]``
+     - to bank
+     - records written this cycle, 0 to 4
+   * - ``wr_record[4][63:0]``
+     - to bank
+     - the records, entry 0 first
+   * - ``wr_parity[4][7:0]``
+     - to bank
+     - their byte parity
+   * - ``wm_in[47:0]``, ``wm_in_parity[5:0]``, ``wm_in_valid``
+     - to bank
+     - new watermark and its parity
+   * - ``bank_free[12:0]``
+     - from bank
+     - free entries
+
+Bank to merge
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``head_valid``, ``head_record[63:0]``, ``head_status[1:0]``
+     - to merge
+     - oldest entry and its decode status (0 ok, 1 corrected,
+       2 uncorrectable)
+   * - ``next_valid``, ``next_record[63:0]``, ``next_status[1:0]``
+     - to merge
+     - the entry after the head
+   * - ``pop``
+     - from merge
+     - remove the head. The next entry becomes the head in the next cycle
+   * - ``wm_out[47:0]``, ``wm_out_parity[5:0]``
+     - to merge
+     - watermark, delayed so that it never runs ahead of the records written
+       before it
+   * - ``empty``, ``level[12:0]``
+     - to merge
+     - no entry visible, number of entries
+
+Merge to trigger and filter, and on to the record FIFO
+------------------------------------------------------
+
+Each stage hands on records with ``out_valid``, ``out_record[63:0]``,
+``out_parity[7:0]`` and ``out_ready``. A record moves in a cycle in which
+``out_valid`` and ``out_ready`` are both 1. The record FIFO carries records
+from ``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
+
+
+Reorder bank
+============
+
+Each core has a bank of 4,096 entries of 72 bits (record and SECDED), built
+from 8 sub-banks of 512 entries (2 EBR each, 16 EBR per bank). Consecutive
+entries lie in consecutive sub-banks, so up to 4 writes (4 consecutive
+entries) and the head and next reads (2 consecutive entries) never share a
+sub-bank port. Each sub-bank has one write port and one read port.
+
+The bank checks the parity of each written record, sets the mark on a failure,
+and encodes SECDED. It delays the watermark so that ``wm_out`` changes only
+after every record written before the change is visible at the read side.
+An entry is freed only when the merge pops it.
+
+The parser keeps a reserve of 8 entries for its TIMEBASE and OPEN_GAP records.
+When fewer than :math:`8 + 4 = 12` entries are free it closes its stream with
+an OPEN_GAP(BANK_FULL) and drops bytes until the first SYNC that arrives after
+the bank has at least 1,024 free entries.
+
+
+Merge
+=====
+
+The merge releases one record per decode cycle, in key order, from the heads
+of the eight banks. It learns that a stream opens or closes from the records
+at its head, and it closes streams itself for STALL and BANK_UNCORRECTABLE.
+
+Stream states
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - DISABLED
+     - the core is not in CORE_ENABLE. The stream takes no part
+   * - WAIT_JOIN
+     - enabled, waiting for its first SYNC or GAP in a join wait
+   * - LIVE
+     - open. Its head key, or its watermark when its bank is empty, holds
+       the merge back
+   * - CLOSED
+     - closed by an OPEN_GAP, a join timeout or the merge, and holding
+       nothing back once its bank is empty
+
+Each stream's key is formed from its head record's time and core and from the
+stream's upper timestamp bits (47:24). The merge keeps the upper bits of each
+stream in three copies, so that a single upset there can neither hang nor
+misorder the merge.
+
+Head records
+------------
+
+The merge treats the record at the head of a stream by its kind:
+
+* A parser TIMEBASE is folded: the stream's upper bits take its payload[23:0]
+  and the record is popped without being released. The head that follows is
+  not released in the cycle after a fold.
+* A GAP or SYNC opens a WAIT_JOIN stream (see `Join wait`_) or a CLOSED one
+  (see `Rejoin`_). In a LIVE stream it is an ordinary record.
+* An OPEN_GAP closes the stream when it is released.
+* Every other record is an ordinary record.
+
+Release rule
+------------
+
+Let :math:`h` be the smallest head key. The merge releases that head when
+every other enabled stream :math:`j` meets one of these:
+
+* its bank has a head with a key greater than :math:`h`, or
+* it is LIVE with an empty bank and ``{wm_j, j}`` is greater than :math:`h`,
+  or
+* it is CLOSED with an empty bank.
+
+Nothing is released during a join wait. The release key is the largest key
+released so far, and it never decreases. A released OPEN_GAP, GAP or TRIGGER
+may carry the release key's timestamp on a lower core number, so the keys of
+the released records are nondecreasing in their timestamp, and in their full
+51 bits except at such records.
+
+Before a released record whose bits 47:24 differ from the previous released
+record's, and before the first record after capture start or an EPOCH, the
+merge releases its own TIMEBASE (see `TIMEBASE records`_).
+
+Join wait
+---------
+
+At capture start and after an EPOCH, every enabled stream that is not LIVE is
+set to WAIT_JOIN and nothing is released. A WAIT_JOIN stream becomes LIVE at
+its first SYNC or GAP, and the merge writes no GAP of its own for it. The wait
+ends when every enabled stream is LIVE or when JOIN_TIMEOUT decode cycles
+(20 us by default) have passed since it began. Streams still in WAIT_JOIN then
+become CLOSED, without an OPEN_GAP.
+
+The join timeout must exceed the longest time from capture start to a core's
+first SYNC. The default assumes that every core sends a SYNC at least every
+10 us and that its trace lags by at most 5 us (both assumed).
+
+Stall
+-----
+
+For every LIVE stream the merge counts decode cycles since the stream's
+watermark last advanced. When the count reaches STALL_LIMIT (600 cycles, 8 us,
+by default), the merge closes the stream behind the records already in its
+bank: it places an OPEN_GAP(STALL), keyed at ``{wm_j, j}``, after them, and
+the stream is closed when that OPEN_GAP is released. The stall limit must
+exceed the 2 us TIMESTAMP interval, so a healthy idle core is never closed.
+
+Rejoin
+------
+
+A CLOSED stream opens again at its reopening record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stream closed by
+     - Reopening record
+   * - a parser OPEN_GAP (overflow, bank full, decode error, close request)
+     - the parser's GAP before its next SYNC
+   * - the merge for STALL
+     - the next ADDRESS or SYNC at the head, or the parser's GAP if it comes
+       first
+   * - the merge for BANK_UNCORRECTABLE
+     - the next SYNC, or the parser's GAP before it
+   * - a join timeout
+     - the next SYNC, or the parser's GAP before it
+
+The merge then releases a GAP for the stream, keyed at the larger of the
+reopening record's key and the release key, and sets the stream LIVE. When the
+reopening record is the parser's GAP, that record is released in this form.
+Otherwise the merge writes the GAP and handles the reopening record after it
+as an ordinary record. The GAP's payload is bits 31:0 of the timestamp of the
+last OPEN_GAP released for that core, or 0 when none was released since
+capture start.
+
+A parser OPEN_GAP that reaches the head of a stream that the merge has already
+closed is popped and not released. The range of the merge's own OPEN_GAP
+covers it.
+
+Discard
+-------
+
+A record of a LIVE stream whose key is below the release key is dropped and
+counted in that core's DISCARD_COUNT. This happens only to a stream that
+rejoined behind the release key. GAP and OPEN_GAP records are never dropped.
+One that falls below the release key is released with the release key's
+timestamp.
+
+Uncorrectable head
+------------------
+
+When the head of a stream has an uncorrectable word, the merge releases a
+marked OPEN_GAP(BANK_UNCORRECTABLE) for that stream with the release key's
+timestamp, before any other record, and closes the stream. In a join wait it
+is the first record released after the wait. The merge then pops and counts
+the stream's entries, folding every TIMEBASE among them, until the next SYNC
+or GAP reaches the head, and the stream rejoins there as above. The TIMEBASE
+that the parser writes before every SYNC restores the upper bits, even when
+the lost word was itself a TIMEBASE. A further uncorrectable word during the
+discard is counted and opens no second gap. An uncorrectable next entry is
+never used, and is handled when it becomes the head.
+
+Checked values
+--------------
+
+Head keys, next-entry keys and watermarks arrive with parity. Each registered
+comparison carries the parity results of its operands from the same cycle,
+and no record is released in a cycle in which a result it depends on is
+invalid. A head or next entry that fails its check is read again from the
+bank, which frees an entry only on a pop, and is counted in
+HEAD_RELOAD_COUNT. A watermark that fails its check blocks every release that
+depends on it until its next update. A released record whose parity fails at
+the merge's output is marked.
+
+Drain and epoch
+---------------
+
+When the trace clock is lost, every stream is closed with CLOCK_LOSS and the
+merge drains: it releases by the rule above until every bank is empty and
+every enabled stream is CLOSED. The trace domain is held in reset meanwhile,
+so no new frame arrives, and the drain ends within 470 us.
+
+If the first SYNC or GAP to reach a head after the drain has a key below the
+release key, the processor has been reset. The merge then releases an EPOCH
+record (time 0, core 0, payload the epoch number), clears its release key
+and starts a join wait, so the new records are ordered from there. Otherwise
+the streams rejoin one by one as under `Rejoin`_.
+
+
+Trigger and filter
+==================
+
+The trigger and filter unit takes the merged stream, so every condition sees
+records in global time order. It evaluates the trigger sources on every
+record, inserts the TRIGGER record, drops filtered records, counts the
+post-trigger records and forwards the rest to the record FIFO.
+
+Capture start and forwarding
+----------------------------
+
+You start a capture with the start command of the capture unit
+(CAPTURE_COMMAND), which passes the start to the decode side. The decode side then starts the merge's join wait,
+clears its epoch count and watermark history, and restarts the trigger unit.
+When the decode domain leaves reset while a capture is running, it treats the
+end of the reset as a capture start.
+
+The unit forwards records only while the capture unit is running. At each
+capture start it writes a TIMEBASE before the first record it forwards (unless
+that record is the merge's TIMEBASE), and it becomes ARMED once it has
+forwarded PRETRIGGER_COUNT records if ARM_MODE[0] is set, or DISARMED
+otherwise. The arm and disarm commands move it between these states. Records
+that are not forwarded are counted in NOT_FORWARDED_COUNT.
+
+The whole buffer before the trigger is the pretrigger capture, up to
+33,520,641 records. A new start from HELD re-arms the probe: it begins a new
+capture at word 0 and overwrites the held one.
+
+Sources
+-------
+
+A source fires only if it is enabled in SOURCE_ENABLE and the unit is ARMED.
+The first source to fire writes the TRIGGER record and moves the unit on.
+Later firings are counted in IGNORED_TRIGGER_COUNT and write nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 36 36
+
+   * - Source
+     - Name
+     - Fires on
+     - TRIGGER record and post-trigger start
+   * - 1
+     - error line
+     - an accepted assertion of ``proc_error``
+     - at the release key. Start by the line rule below
+   * - 2
+     - watchdog line
+     - an accepted assertion of ``proc_watchdog``
+     - as source 1
+   * - 3
+     - address match
+     - an ADDRESS or SYNC record that matches a table entry with
+       MATCH_CONTROL[10] set
+     - directly after that record, with its time and core. Start at once
+   * - 4
+     - ordered pair
+     - the second match of the pair, within the window
+     - directly after that record, with its time and core. Start at once
+   * - 5
+     - host command
+     - the host trigger command
+     - at the release key. Start at once
+
+A TRIGGER record "at the release key" takes the time and core of the last
+released ADDRESS, SYNC, GAP or OPEN_GAP record (0 and 0 when there is none
+since the capture start or the last EPOCH). It is inserted at once, but never
+between a merge TIMEBASE and the record that TIMEBASE announces.
+
+The lines pass a two-flop synchronizer, and an assertion is accepted when the
+line is seen at its active level (LINE_POLARITY) on 2 consecutive decode
+cycles after being inactive. A pulse of 3 decode cycles (40 ns) at the pin is
+therefore always accepted. Accepted assertions are counted whether or not they
+fire.
+
+Match table and ordered pair
+----------------------------
+
+The table has 8 entries. Entry :math:`e` matches a record when the record's
+kind is enabled in MATCH_CONTROL[e] (ADDRESS, SYNC or both), its core is in
+the entry's core mask, and MATCH_LOW[e] :math:`\le` payload :math:`\le`
+MATCH_HIGH[e]. Every match is counted in MATCH_HIT_COUNT[e]. The table is
+configuration, held in three copies like all configuration. A record whose
+parity fails at the unit's input is marked and matches nothing.
+
+The ordered pair is enabled by PAIR_CONTROL[31]. While the unit is ARMED, a
+match of the first entry on the first core stores that record's timestamp,
+replacing any stored one. A later match of the second entry on the second core
+fires source 4 when a first match is stored and, if PAIR_WINDOW is not 0, the
+timestamp distance is at most PAIR_WINDOW. Since the stream is in key order,
+"later" is the merged order, and a tie in timestamp is decided by core number.
+Arming clears the stored match.
+
+Post-trigger count
+------------------
+
+After the trigger the unit is WAITING until the post-trigger count starts, then
+COUNTING while it forwards POST_COUNT more records, then DONE. In DONE it
+forwards nothing and tells the capture unit, which holds the capture. The
+count covers the words that the filter passes on. The TRIGGER record and the
+capture unit's block TIMEBASE records are not counted. With a POST_COUNT of 0
+the capture is held as soon as the count starts.
+
+For the error and watchdog lines, the records that the processor emitted just
+before the line was asserted are still in the banks. In the cycle of the
+accepted assertion the unit therefore notes :math:`W`, the largest watermark
+that any enabled stream has shown since the capture start or the last EPOCH.
+The count starts at the first of these:
+
+* the first word leaving the merge with a timestamp greater than :math:`W`
+  (a merge TIMEBASE carries the timestamp of its record), which is counted,
+  or
+* every enabled stream is CLOSED with an empty bank.
+
+The second condition covers a processor reset that follows the watchdog: the
+trace clock stops, every stream is closed and drained, and the count starts
+before the epoch that follows would clear the release key.
+
+For the other sources the count starts with the first word after the
+TRIGGER record.
+
+Filter
+------
+
+The filter acts on ADDRESS and SYNC records after the trigger unit has seen
+them, so a filtered record can still fire a trigger. You use it to keep
+uninteresting code out of the buffer. It drops a record when
+its kind is set in FILTER_KIND, or its core in FILTER_CORE, or its address is
+in an enabled range (FILTER_LOW[r] :math:`\le` payload :math:`\le`
+FILTER_HIGH[r]). Every drop is counted in the core's FILTER_DROP_COUNT.
+TIMEBASE, GAP, OPEN_GAP, TRIGGER and EPOCH records are never dropped, so the
+captured stream can always be decoded.
+
+
+SDRAM capture
+=============
+
+Buffer
+------
+
+The capture unit writes the forwarded records into a circular buffer of
+32,767 blocks of 1,024 words (word addresses 0 to 33,553,407). The first word
+of every block is a block TIMEBASE, so each block holds 1,023 records. A word
+address maps to the devices as column = address[9:0], bank = address[11:10],
+row = address[24:12], so the buffer is written a row at a time with the next
+bank opened ahead. When the write pointer passes the last word of the buffer it
+returns to 0 and the wrapped flag is set.
+
+A capture is read from the oldest complete block: the block after the write
+pointer's block when the buffer has wrapped, block 0 otherwise.
+
+States and commands
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - INIT
+     - start-up sequence after configuration or an sdram-domain reset
+   * - IDLE
+     - no capture. Received records are discarded and counted
+   * - RUNNING
+     - received records are written
+   * - HELD
+     - the capture is kept and scrubbed. Received records are discarded and
+       counted
+   * - SELF_REFRESH
+     - the devices are in self-refresh
+
+A start (from IDLE or HELD) sets the write pointer to 0, clears the wrapped and
+trigger flags, counts the capture, writes the descriptor and passes the
+start to the decode side. A stop (from RUNNING) holds the capture at
+once. The capture is also held when the trigger unit reports DONE and the
+record FIFO is empty. When the capture unit writes a TRIGGER record it records
+that word as the trigger position. A later TRIGGER record in the same capture
+moves the position. Commands in other states are refused (see the interface
+description).
+
+Descriptor
+----------
+
+The top 1,024 words (33,553,408 to 33,554,431) are the descriptor region. It
+holds three copies of the capture descriptor, at offsets 0, 256 and 512 of the
+region, each four words with SECDED:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Contents
+   * - 0
+     - 0x454C544E44455343 ("ELTNDESC")
+   * - 1
+     - [24:0] write pointer, [32] wrapped, [35:33] state (as CAPTURE_STATE),
+       [36] trigger position valid, other bits zero
+   * - 2
+     - [24:0] trigger position, other bits zero
+   * - 3
+     - [31:0] capture number, other bits zero
+
+The descriptor is written, copy 0 first, at a start, when the TRIGGER record is
+written, when the capture is held, and on entry to self-refresh.
+
+At start-up the unit reads the three copies. A copy counts when its magic word
+is right and none of its words is uncorrectable. When two counting copies
+agree, or only one counts, that copy is used, and CAPTURE_STATE[8] is set if
+any copy differed. A HELD descriptor restores the held capture (state HELD,
+CAPTURE_STATE[6] set) and all three copies are written again. Any other result
+leaves the unit IDLE. A RUNNING descriptor is never restored, because its
+write pointer is stale.
+
+SDRAM scrubbing
+---------------
+
+In IDLE and HELD the scrubber reads the whole SDRAM, descriptor region
+included, in 8-word bursts, one every SCRUB_INTERVAL cycles (100 by default).
+It writes back only words with a corrected single-bit error, and counts
+uncorrectable ones. A pass takes 4.2 s at the default interval.
+
+Self-refresh and recovery
+-------------------------
+
+Before the image is reloaded you command self-refresh entry. The capture unit
+stops a running capture as on a stop, writes the records it has already read
+from the record FIFO, ends a host block read, completes a pending scrub
+write-back, writes the descriptor, precharges all banks and enters
+self-refresh with CKE low. CLOCK_STATUS[4] then shows self-refresh, and a write
+of the reload key to RELOAD pulls ``reload_n`` low. The board holds CKE low
+while the device is configured.
+
+After configuration, or after an sdram-domain reset, the new image drives CKE
+low from its first cycle and runs this start-up sequence:
+
+#. run the SDRAM clock for 100 us with CKE low,
+#. raise CKE with NOP commands and wait 1 us,
+#. precharge all banks, issue 8 refreshes and load the mode register,
+#. read the descriptor as above.
+
+Devices in self-refresh leave it at the second step with their contents
+intact. Devices that were just powered up receive a valid initialization, and
+their descriptor reads as invalid. Both behaviours are assumptions (see
+`Assumptions`_), and the testbench's SDRAM model must follow them. A leave-self-refresh
+command, when no reload follows, runs steps 2 and 3 and returns to HELD.
+
+
+Host protocol
+=============
+
+The host talks to the probe over UDP to port 17748 (UDP_PORT). The message
+layouts are in the interface description, section Host messages.
+
+You give every request a sequence number, and you repeat a request with the
+same number when its reply is lost. The probe keeps the sequence number
+:math:`L` of the last request it executed and that request's reply:
+
+* a request with sequence number :math:`L` is answered from the stored reply
+  and not executed again,
+* a request with a sequence number from :math:`L + 1` to :math:`L + 65536`
+  (modulo :math:`2^{32}`) is executed, and its reply is stored,
+* any other sequence number is answered with a SEQUENCE error, which is not
+  stored.
+
+After configuration or an eth_tx reset no number is held, and the first
+request is executed whatever its number. Error replies other than SEQUENCE are
+stored like any reply, so a repeated request receives the same answer.
+
+READ_BLOCK returns the requested words as block datagrams of at most 128 words,
+each tagged with its SDRAM word offset. The host asks again for lost ones with
+a new READ_BLOCK request for the missing range. A repeated READ_BLOCK
+(sequence number :math:`L`) sends the block again from SDRAM, since a read has
+no effect on the probe. A request with a new sequence number ends a running
+block read after the datagram in progress. A running capture may change the
+buffer under a block read, so read a capture once it is HELD.
+
+A register access that ends with ``bus_err`` (domain in reset, clock stopped,
+no register) stops the request and returns BUS_ERROR with the words done so
+far. An unknown op returns BAD_OP, an address out of range BAD_ADDRESS, and a
+length out of range BAD_LENGTH.
+
+A full readout of the buffer is :math:`2^{25} \times 8 = 268` MB in 262,144
+datagrams. Each takes 1,118 bytes on the wire (1,052 bytes of payload, the
+UDP, IP and Ethernet headers, the check sequence, the preamble and the frame
+gap), so at the gigabit line rate the readout takes about 2.3 s.
+
+
+Resets
+======
+
+The device starts from configuration with every domain in reset. Each domain
+has its own reset, asserted asynchronously and released through a synchronizer
+in its own clock, and the supervisor can reset each one alone (DOMAIN_RESET,
+DOMAIN_HOLD). A loss of lock of PLL A resets every domain it clocks, and a loss
+of lock of PLL B resets ``eth_tx``.
+
+Every crossing FIFO and every toggle pair is reset as one unit. When either
+side's domain enters reset, the other side blocks the port, both pointers (or
+both toggles) are cleared together, and both sides acknowledge before either
+is released. No port accepts a transfer while the logic behind it is in reset:
+a register access ends with ``bus_err``, a FIFO shows full to its writer and
+empty to its reader, and the receive FIFO drops frames and counts them.
+
+RW registers keep their values through a reset of their own domain (they take
+their reset values at configuration). Every other register and all state of
+the domain are cleared, except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 24 34
+
+   * - Domain
+     - Cleared
+     - Kept
+     - Gap records
+   * - trace
+     - lane sampling and slip pipelines, frame alignment, lane checker, frame
+       FIFO (with its read side), trace counters, training status
+     - RW registers, the tap and slip in use (LANE_SETTING) and the
+       ``DELAYF`` state
+     - every open stream is closed: with CLOCK_LOSS when the supervisor
+       resets the domain after a clock loss, with FRAME_LOSS when you reset it
+   * - decode
+     - deformatter, parsers, banks and their contents, merge (stream states,
+       release key, epoch count), trigger and filter state, frame FIFO and
+       record FIFO (with their other sides), decode counters
+     - RW registers. CORE_ENABLE is applied as the domain leaves reset
+     - if a capture is running, the capture unit writes one
+       OPEN_GAP(DECODE_RESET) for each core 0 to 7, with the time of the
+       last record written. Each such range ends at the core's next SYNC
+   * - sdram
+     - controller, capture state, record FIFO and readout FIFO (with their
+       other sides), SDRAM counters
+     - RW registers, SDRAM contents and descriptor
+     - none. A running capture ends, a held one is restored by the start-up
+       sequence
+   * - eth_tx
+     - MAC transmit, UDP engine, stored reply and sequence number, readout
+       FIFO and receive FIFO (with their other sides), eth_tx counters
+     - RW registers (MAC, IP address, port)
+     - none. A running block read ends
+   * - eth_rx
+     - MAC receive, receive FIFO (with its read side), eth_rx counters
+     - nothing else
+     - none
+   * - bus
+     - supervisor state and counters, register bridge
+     - RW registers, event log contents
+     - none
+
+After a trace reset by register, the kept taps and slips are used, frame
+alignment is found again on ``trace_frame``, and no training runs. After a
+trace clock loss, the supervisor holds the trace domain in reset while the
+merge drains, releases it once the clock has run for TRACE_STEADY_TIME bus
+cycles, and training runs before frames are written.
+
+After a decode reset, the parsers drop their bytes until the next capture
+start. If the capture is running, the end of the reset is itself a capture
+start: every parser hunts for its first SYNC, the merge waits for the join,
+and the trigger unit writes its TIMEBASE and arms again by ARM_MODE. A trigger
+already recorded in the capture keeps its position until a new TRIGGER record
+is written.
+
+During a reset of ``sdram``, the record FIFO accepts nothing and the merge
+waits. A long hold (DOMAIN_HOLD) can therefore fill the banks, and the parsers
+then close their streams with BANK_FULL. After the reset the capture unit is
+not running, so the trigger unit forwards nothing.
+
+A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
+effect after the reply to that write is sent. ``eth_reset_n`` is low from
+configuration until PLL B locks and is not pulled by a domain reset.
+
+
+Protection
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - State
+     - Protection
+     - On an upset
+   * - control: FSM states, pointers, counters, configuration, stream states,
+       comparison results, per-stream upper timestamp bits
+     - three copies, each with its own voter reading all three, each copy in
+       its own hierarchy instance and its own placement region
+     - masked and counted in VOTE_MISMATCH
+   * - stored words: banks, FIFOs, event log, SDRAM, host link RAMs
+     - SECDED(72,64)
+     - single-bit errors corrected, uncorrectable words handled as under
+       `Corrected and uncorrectable words`_
+   * - event log
+     - SECDED and the ``bus_clk`` scrubber, a pass in 655 us
+     - corrected in place
+   * - held capture in SDRAM
+     - SECDED and the SDRAM scrubber, a pass in 4.2 s
+     - corrected in place
+   * - datapath registers
+     - even parity per byte
+     - the record is marked, never changed silently
+   * - values that steer parsing or ordering
+     - three copies, or checked in the cycle of use with the decision
+       withheld and the value read again
+     - masked
+   * - trace input registers
+     - three fabric registers per lane and edge, voted, parity after the
+       vote
+     - masked
+   * - ``DELAYF`` tap state
+     - none
+     - unprotected, see the known-issues list
+
+Triplicated state uses the module ``tmr_reg``, instantiated once per copy in a
+generate loop ``gen_copy[k]``, each copy in its own hierarchy instance kept
+with ``keep_hierarchy``. Each copy's voter
+feeds only its own copy's next-state logic, so the three copies stay distinct
+through synthesis. A netlist check after synthesis counts three distinct
+flip-flops and three voters for every triplicated bit, and the placement check
+confirms that the copies of each unit sit in three separate regions.
+
+Protection is shown by a fault-injection campaign on the synthesized,
+flattened design under Verilator. Every protected flip-flop, the trace input
+registers included, receives one upset at a chosen cycle, one at a time, and a
+sample of RAM bits does too. The output is compared with the bit-exact
+reference model: control and RAM upsets must leave it equal, and datapath
+upsets may only set mark bits. A datapath upset that causes a gap, a misrouted
+frame or a lost trigger counts as a miss, like a wrong record. Every miss goes
+on the known-issues list.
+
+
+Assumptions
+===========
+
+These figures come from the processor, the board or the parts and cannot be
+checked by the probe. If your processor or board differs, the figures that
+depend on them must be derived again. The testbench's generators and models
+follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Assumption
+     - Used by
+   * - every live core sends a TIMESTAMP packet at least every 2 us
+     - burst absorption, stall limit
+   * - every core sends a SYNC at least every 10 us, and its trace lags by at
+       most 5 us
+     - join timeout
+   * - the processor sends at least 2,048 idle frames (82 us) after its
+       trace clock starts, and idle frames whenever it has no trace
+     - lane training
+   * - lanes are skewed by at most 4 UI plus a fraction of a UI
+     - bit slip range
+   * - the error and watchdog lines stay asserted for at least 3 decode
+       cycles (40 ns)
+     - line synchronizer
+   * - five x16 512 Mbit SDR devices, 4 banks, 8,192 rows, 1,024 columns,
+       8,192 refreshes in 64 ms
+     - SDRAM depth, refresh
+   * - the devices leave self-refresh and accept a full initialization
+       through the start-up sequence, and the board holds CKE low during
+       configuration
+     - held capture across a reload
+   * - the PHY runs RGMII with internal delays in both directions
+     - host link timing
