@@ -148,7 +148,8 @@ module trigger_filter
     in_ready        = 1'b0;
     take            = 1'b0;
     write           = 1'b0;
-    starts_count    = c.state == T_WAIT_KEY && count_enable && in_valid && incoming_time > c.bound;
+    starts_count    = c.state == T_WAIT_KEY && count_enable && c.source != TRIGGER_HOST
+                      && in_valid && incoming_time > c.bound;
 
     if (c.insert) begin
       // the owed TRIGGER goes ahead of the next merged record
@@ -206,12 +207,13 @@ module trigger_filter
         n.scan_index = c.scan_index + 3'd1;
         if (c.scan_index == 3'(NUM_CORES - 1)) n.state = T_WAIT_KEY;
       end
-      // records emitted before the trigger stay in the banks until the
-      // stream passes the largest watermark, or every stream is closed and empty
+      // records emitted before a line rose stay in the banks until the
+      // stream passes the largest watermark, or every stream is closed and
+      // empty; a host command counts at once
       T_WAIT_KEY: begin
         if (!count_enable) begin
           n.state = T_RUNNING;
-        end else if (all_closed_empty && !starts_count) begin
+        end else if ((c.source == TRIGGER_HOST || all_closed_empty) && !starts_count) begin
           n.remaining = post_trigger_count;
           n.state     = (post_trigger_count == 32'd0) ? T_DONE : T_POST;
         end

@@ -1,0 +1,183 @@
+"""Capture buffer, trigger and filter tests"""
+
+from eltanin_model import capture
+from eltanin_model.record import Record
+
+from specification import (ADDRESS, BLOCK_FLAG, CLOCK_LOSS, EPOCH, ERROR_LINE, GAP, HOST_COMMAND, OPEN_GAP, SYNC,
+                           TIMEBASE, TRIGGER, ADDRESS_MATCH, cause_word, fields, pack, timebase_word)
+from streams import Bank, Released, run_merge
+
+BLOCK_ZERO = 0x2000000080000000
+
+
+def write_all(depth, values):
+    buffer = capture.CaptureBuffer(depth)
+    for value in values:
+        buffer.write(Record.unpack(value))
+    return buffer
+
+
+def port_image(values):
+    """Every word the buffer writes, by absolute position, from the block rule."""
+    out = []
+    upper = time = 0
+    for value in values:
+        if len(out) % 1024 == 0:
+            out.append(timebase_word(0, upper << 24 | time, block=True))
+        out.append(value)
+        record = fields(value)
+        if record["kind"] == TIMEBASE:
+            upper = record["payload"] & 0xFFFFFF
+        elif record["kind"] == EPOCH:
+            upper = 0
+        time = record["time"]
+    return out
+
+
+def test_first_block_opens_with_zero_block_timebase():
+    buffer = write_all(4096, [timebase_word(2, 0x5000010), pack(ADDRESS, 2, 0x5000010, 1)])
+    assert buffer.words == [BLOCK_ZERO, timebase_word(2, 0x5000010), pack(ADDRESS, 2, 0x5000010, 1)]
+
+
+def test_block_timebase_every_1024_words_carries_last_record():
+    values = [timebase_word(0, 0x5000010)] + [pack(ADDRESS, k % 8, 0x10 + k, k) for k in range(2500)]
+    buffer = write_all(4096, values)
+    words = buffer.words
+    assert len(words) == len(values) + 3
+    for block in range(3):
+        word = fields(words[1024 * block])
+        assert word["kind"] == TIMEBASE and word["core"] == 0 and word["payload"] & BLOCK_FLAG
+        assert word["payload"] & 0x7F000000 == 0
+    assert words[1024] == timebase_word(0, 0x5000000 | fields(words[1023])["time"], block=True)
+    assert words[2048] == timebase_word(0, 0x5000000 | fields(words[2047])["time"], block=True)
+    assert [word for index, word in enumerate(words) if index % 1024] == values
+
+
+def test_block_timebase_after_epoch_restarts_upper_bits():
+    values = [timebase_word(0, 0x7000001)] + [pack(ADDRESS, 0, 0x7000001, k) for k in range(1021)] \
+        + [pack(EPOCH, 0, 0, 1), timebase_word(0, 0x40), pack(SYNC, 0, 0x40, 9)]
+    words = write_all(4096, values).words
+    assert fields(words[1023])["kind"] == EPOCH
+    assert words[1024] == BLOCK_ZERO
+    assert words[1025:] == [timebase_word(0, 0x40), pack(SYNC, 0, 0x40, 9)]
+
+
+def test_wrap():
+    values = [pack(ADDRESS, k % 8, k, k) for k in range(3000)]
+    buffer = write_all(2048, values)
+    image = port_image(values)
+    assert len(image) == 3003
+    expected = [None] * 2048
+    for position, value in enumerate(image):
+        expected[position % 2048] = value
+    assert buffer.words == expected
+    assert buffer.pointer == 3003 % 2048
+    assert buffer.wrapped
+
+
+TRIGGER_FREE = {"post_count": None, "pretrigger_count": 0, "enable": [1, 2, 3, 5], "match": []}
+NO_FILTER = {"drop_kinds": [], "drop_cores": [], "drop_ranges": []}
+
+
+def run_capture(banks, cycles, trigger=None, filter_config=None, events=(), clock_loss=None):
+    buffer = capture.CaptureBuffer(1 << 16)
+    unit = capture.TriggerFilter(dict(TRIGGER_FREE, **(trigger or {})), filter_config or NO_FILTER, buffer)
+    for cycle, source in events:
+        unit.schedule(cycle, source)
+    run_merge(banks, cycles, sink=unit, clock_loss=clock_loss)
+    return buffer, unit
+
+
+def line_banks():
+    """Core 0's records wait in its bank for core 1 while a line is asserted at cycle 20."""
+    banks = {0: Bank(0), 1: Bank(1)}
+    banks[0].sync(1, 100)
+    banks[1].sync(1, 100)
+    banks[0].address(10, 110, 0x110)
+    banks[0].address(10, 120, 0x120, watermark=130)
+    banks[1].watermark(10, 105)
+    banks[1].address(30, 125, 0x125, watermark=140)
+    banks[0].address(40, 135, 0x135)
+    banks[0].address(40, 150, 0x150, watermark=160)
+    banks[1].address(50, 155, 0x155, watermark=170)
+    banks[0].address(70, 1100, 0x1100, watermark=1200)
+    banks[1].watermark(80, 1300)
+    return banks
+
+
+OPENING = [BLOCK_ZERO, timebase_word(0, 100), pack(SYNC, 0, 100, 0), pack(SYNC, 1, 100, 0)]
+
+
+def test_error_line_count_starts_past_largest_watermark():
+    # W = 130 (core 0) at the assertion, so 110, 120 and 125 are written but not counted
+    buffer, unit = run_capture(line_banks(), 200, trigger={"post_count": 2}, events=[(20, ERROR_LINE)])
+    assert buffer.words == OPENING + [
+        cause_word(TRIGGER, 1, 100, ERROR_LINE),
+        pack(ADDRESS, 0, 110, 0x110), pack(ADDRESS, 0, 120, 0x120), pack(ADDRESS, 1, 125, 0x125),
+        pack(ADDRESS, 0, 135, 0x135), pack(ADDRESS, 0, 150, 0x150)]
+    assert unit.held
+
+
+def test_host_command_count_starts_at_once():
+    buffer, unit = run_capture(line_banks(), 200, trigger={"post_count": 2}, events=[(20, HOST_COMMAND)])
+    assert buffer.words == OPENING + [
+        cause_word(TRIGGER, 1, 100, HOST_COMMAND),
+        pack(ADDRESS, 0, 110, 0x110), pack(ADDRESS, 0, 120, 0x120)]
+
+
+def test_address_match_trigger_follows_record_and_counts_at_once():
+    buffer, unit = run_capture(line_banks(), 200, trigger={
+        "post_count": 2, "enable": [3], "match": [{"lo": 0x120, "hi": 0x120}]})
+    assert buffer.words == OPENING + [
+        pack(ADDRESS, 0, 110, 0x110), pack(ADDRESS, 0, 120, 0x120), cause_word(TRIGGER, 0, 120, ADDRESS_MATCH),
+        pack(ADDRESS, 1, 125, 0x125), pack(ADDRESS, 0, 135, 0x135)]
+
+
+def reset_banks():
+    """A line at cycle 20, then a clock loss and a processor reset before W is passed."""
+    banks = {0: Bank(0), 1: Bank(1)}
+    banks[0].sync(1, 100, 0xA)
+    banks[1].sync(1, 100, 0xB)
+    banks[0].address(10, 120, 0x120, watermark=130)
+    banks[1].watermark(10, 125)
+    banks[0].close(44, CLOCK_LOSS)
+    banks[1].close(44, CLOCK_LOSS)
+    banks[0].sync(500, 50, 0xC, gap_start=130)
+    banks[1].sync(510, 60, 0xD, gap_start=125)
+    banks[0].watermark(600, 1000)
+    banks[1].watermark(600, 1000)
+    return banks
+
+
+def test_line_count_starts_when_every_stream_is_closed_and_empty():
+    buffer, unit = run_capture(reset_banks(), 700, trigger={"post_count": 1}, events=[(20, ERROR_LINE)],
+                               clock_loss=40)
+    assert buffer.words == [BLOCK_ZERO, timebase_word(0, 100), pack(SYNC, 0, 100, 0xA), pack(SYNC, 1, 100, 0xB),
+                            pack(ADDRESS, 0, 120, 0x120), cause_word(TRIGGER, 0, 120, ERROR_LINE),
+                            cause_word(OPEN_GAP, 1, 125, CLOCK_LOSS), cause_word(OPEN_GAP, 0, 130, CLOCK_LOSS),
+                            pack(EPOCH, 0, 0, 1)]
+    assert unit.held
+
+
+def test_filter_drops_only_address_and_sync():
+    banks = reset_banks()
+    merged = run_merge(reset_banks(), 700, sink=Released(), clock_loss=40).values()
+    buffer, unit = run_capture(banks, 700, filter_config={"drop_kinds": [], "drop_cores": [1],
+                                                          "drop_ranges": [[0x11F, 0x121], [0xC, 0xC]]},
+                               clock_loss=40)
+
+    def dropped(value):
+        record = fields(value)
+        return record["kind"] in (ADDRESS, SYNC) and (record["core"] == 1 or 0x11F <= record["payload"] <= 0x121
+                                                      or record["payload"] == 0xC)
+    kept = [value for value in merged if not dropped(value)]
+    assert buffer.words == [BLOCK_ZERO] + kept
+    assert {fields(value)["kind"] for value in kept} == {TIMEBASE, SYNC, GAP, OPEN_GAP, EPOCH}
+    assert any(fields(value)["kind"] == GAP and fields(value)["core"] == 1 for value in kept)
+
+
+def test_filter_drop_kinds():
+    merged = run_merge(reset_banks(), 700, sink=Released(), clock_loss=40).values()
+    buffer, unit = run_capture(reset_banks(), 700, filter_config={"drop_kinds": [SYNC], "drop_cores": [],
+                                                                   "drop_ranges": []}, clock_loss=40)
+    assert buffer.words == [BLOCK_ZERO] + [value for value in merged if fields(value)["kind"] != SYNC]
