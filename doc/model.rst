@@ -45,8 +45,8 @@ if its result depends on the hardware's latency (see `Timing decisions`_).
      - 1 ms of trace from all eight cores at the full port rate and a
        6-byte average packet, in place of a scenario file
    * - ``--full-rate burst``
-     - 1 ms in which core 0 alone fills the port with 2-byte packets for
-       about 29 us in every 100 us, while cores 1 to 7 stay live and silent
+     - 1 ms in which core 0 fills the port with 2-byte packets for 33 us in
+       every 100 us, while core 1 stays live and silent (see `Burst`_)
    * - ``--duration-us N``
      - length of a full-rate run (default 1,000)
    * - ``--no-check``
@@ -114,8 +114,8 @@ Public interface
        bytes into four ``lanes.hex`` lines.
    * - ``merge``
      - ``Merge``, the cycle model of the release rule, join wait, stall,
-       rejoin, discard and epoch. ``NOMINAL`` and ``BOUNDS`` are the latency
-       assumptions.
+       rejoin, discard and epoch (see `Merge and capture units`_).
+       ``NOMINAL`` and ``BOUNDS`` are the latency assumptions.
    * - ``capture``
      - ``TriggerFilter`` (trigger sources, post-trigger count, filter) and
        ``CaptureBuffer`` (circular buffer with the block TIMEBASE).
@@ -127,6 +127,45 @@ Public interface
    * - ``scenario``
      - ``load(path)``, ``normalise(dict)``, the constants, and
        ``ScenarioError``.
+
+Merge and capture units
+-----------------------
+
+The merge and the trigger unit can be driven without a scenario, which is
+how the tests build short cases by hand. Every time is in decode cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Call
+     - Effect
+   * - ``Merge(inputs, enabled, sink, timing, join_timeout, stall_limit)``
+     - ``inputs[c]`` lists core c's bank writes as ``(cycle, records,
+       watermark)`` in write order, where ``records`` are ``Record``
+       objects and ``watermark`` is the parser's value after them (``None``
+       once the stream is closed). ``enabled`` holds 8 flags, ``timing`` is
+       ``NOMINAL`` or an entry of ``BOUNDS``.
+   * - ``Merge.capture_start(cycle)``
+     - starts the join wait. Nothing is released before the first call.
+   * - ``Merge.clock_loss(cycle)``
+     - starts the drain. The close requests themselves come as OPEN_GAP
+       records in ``inputs``.
+   * - ``Merge.step(cycle)``
+     - runs one decode cycle. Call it for every cycle in order.
+   * - sink
+     - any object with ``put(cycle, record, timestamp)``, called for every
+       released word with its 48-bit timestamp, and ``cycle(merge,
+       cycle)``, called once per step before the release.
+       ``TriggerFilter`` is one.
+   * - ``TriggerFilter(trigger, filter, buffer)``
+     - takes the ``trigger`` and ``filter`` objects of a scenario and a
+       ``CaptureBuffer``. ``schedule(cycle, source)`` presents a line
+       (source 1 or 2) or a host command (5) at that cycle. ``held`` is true
+       once the post-trigger count has run out.
+   * - ``CaptureBuffer(depth_words)``
+     - ``words`` holds the buffer by address, ``pointer`` the next address
+       to write and ``wrapped`` whether it has wrapped.
 
 
 Scenario files
@@ -227,8 +266,9 @@ needs, and an unknown key is an error.
      - weights of ADDRESS packets with 1 to 4 low bytes
    * - ``segments``
      - none
-     - list of ``{"at", ...}`` that change ``rate``, ``address_bytes`` or
-       ``hang`` from that tick on. A hung core sends nothing at all.
+     - list of ``{"at", ...}`` that change ``rate``, ``address_bytes``,
+       ``fill_bytes``, ``shared_timestamps`` or ``hang`` from that tick on.
+       A hung core sends nothing at all.
    * - ``sync_interval_ticks``
      - 3,000
      - period of the SYNC packets
@@ -247,7 +287,19 @@ needs, and an unknown key is an error.
      - none
      - list of split points (1 to 14). A SYNC that starts a frame is moved
        so that this many of its 15 bytes fall into the frame, the next
-       point for each SYNC.
+       point for each SYNC. A SYNC that the packets ahead of it already
+       place across a frame boundary uses no point, so give each core its
+       own starting point to cover the list in a short case.
+   * - ``fill_bytes``
+     - 0
+     - above 0, ``rate`` is ignored and every tick the core adds records
+       until its trace FIFO holds this many bytes more than its latency
+       needs, so its packets follow each other on the port with no gap
+   * - ``shared_timestamps``
+     - false
+     - records take the last TIMESTAMP sent, and a TIMESTAMP goes ahead of
+       a record only once ``keepalive_ticks`` have passed since the last one.
+       When false, every record whose timestamp has moved gets a TIMESTAMP.
 
 Every 4 ticks the port sends one frame. It serves the cores whose trace FIFO
 holds bytes that have reached the port, in turn, and takes up to 15 bytes
@@ -382,7 +434,11 @@ after the last toggle).
 
 The hardware's latencies are not fixed to the cycle, so the model runs each
 scenario once under the nominal latencies and again under four bounds. The
-case is accepted only if every run gives the same words and counters.
+case is accepted only if every run gives the same words and counters. The
+slowest release, 1.07 cycles per word, is the SDRAM's specified 70 M
+records/s. The record FIFO lets the merge release faster while it fills, and
+a slower drain would fill a bank in the burst case before the specification's
+33 us.
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +477,9 @@ case is accepted only if every run gives the same words and counters.
    * - cycles per released word
      - 1
      - 1
-     - 1.25
+     - 1.07
      - 1
-     - 1.25
+     - 1.07
    * - release before the compare time, at least
      - 40
      - 10
@@ -467,22 +523,39 @@ Where the specification leaves a detail open, the model does the following:
 
 * A close request to a stream that is hunting writes nothing. A decode error
   makes the parser hunt from the byte after the failing header.
-* A stream closed for STALL rejoins at its next ADDRESS or SYNC. The merge
-  writes the GAP itself, with the STALL OPEN_GAP's timestamp as the range
-  start. If the parser's own GAP comes first, that GAP reopens the stream.
-* Records of a rejoined stream below the release key are dropped, its SYNC
-  included, until the first record at or above it. A stream that joins after
-  the join timeout is treated in the same way.
-* A GAP below the release key takes the release key's timestamp. The release
-  key does not change.
+* A LIVE stream is closed for STALL only while its bank is empty, once its
+  watermark has not advanced for the stall limit. The count still runs while
+  the bank holds records, so a stream whose last records were held back
+  closes as soon as they are released.
+* A stream closed for STALL rejoins at its next ADDRESS or SYNC, for which
+  the merge writes the GAP, or at the parser's GAP if that comes first. A
+  stream that missed the join timeout rejoins at its next SYNC in the same
+  way, or at the parser's GAP before it. A parser OPEN_GAP that reaches a
+  closed stream is popped and not released.
+* Every released GAP, the parser's included, carries bits 31:0 of the
+  timestamp of the last OPEN_GAP released for its core (as released), or 0
+  if none was released since the capture start. An EPOCH does not clear it.
+* A GAP or OPEN_GAP below the release key is released with the release
+  key's timestamp, and the release key does not change. Every other record
+  of a LIVE stream below the release key is dropped and counted, a SYNC
+  included.
+* After a clock loss the drain ends when every enabled stream is closed and
+  no bank holds a record from before the loss. Every stream is then set to
+  WAIT_JOIN and a join wait starts, whether or not an EPOCH follows. Its
+  timeout starts when the first SYNC or GAP reaches a head, because the
+  processor's 2,048 idle frames (82 us) outlast the join timeout. That SYNC
+  or GAP also decides the EPOCH. A resumed stream whose records reach its
+  head before the drain has ended stops the model with an error.
 * The TRIGGER for an external line or host command takes the timestamp and
   core of the last released ADDRESS, SYNC, GAP or OPEN_GAP (0 and 0 if none
   since the capture start or the last EPOCH). It never goes between a merge
   TIMEBASE and its record.
-* The largest watermark at an assertion is taken over every enabled stream's
-  last watermark since the capture start or the last EPOCH. The count starts
-  at the first word leaving the merge with a larger timestamp (a merge
-  TIMEBASE carries its record's timestamp), and that word is counted.
+* For a line, the largest watermark at the assertion is taken over every
+  enabled stream's last watermark since the capture start or the last
+  EPOCH. The count starts at the first word leaving the merge with a larger
+  timestamp (a merge TIMEBASE carries its record's timestamp), and that word
+  is counted. For a host command the count starts with the first word after
+  the TRIGGER.
 * The post-trigger count counts words forwarded by the filter. Block
   TIMEBASEs and the TRIGGER record are not counted. With a count of 0 the
   capture holds at once.
@@ -495,6 +568,38 @@ Where the specification leaves a detail open, the model does the following:
   last record written (zero in the first block). After an EPOCH they restart
   from zero.
 * The first EPOCH record of a capture carries 1.
+
+
+Burst
+=====
+
+``single_core_burst`` and ``--full-rate burst`` give a bank the fastest fill
+that the specification allows. Core 0 keeps its trace FIFO topped up with
+2-byte ADDRESS packets for 33 us and sends a TIMESTAMP only every 2 us, so
+its records share timestamps. Core 1 is live and silent, and its TIMESTAMPs
+come one tick ahead of core 0's, so that each batch of core 0's records
+waits the full 2 us for core 1's next watermark. The other cores are
+disabled, because every live core takes at least one of the 50 frames in
+each 2 us. Core 0 therefore gets 49 frames of 50, 2.45 records per decode
+cycle against the 2.5 of the specification's derivation, and on the port its
+TIMESTAMPs are 196 to 204 ticks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Release
+     - cycles per word
+     - bank peak (33 us)
+   * - nominal
+     - 1
+     - 3,718
+   * - SDRAM's 70 M records/s
+     - 1.07
+     - 3,873
+
+The peak stays below the 4,084 entries at which the parser closes its
+stream for BANK_FULL. Each full-rate burst gives the same peak.
 
 
 What the model leaves out

@@ -1,7 +1,7 @@
 """Trigger, filter and the circular SDRAM capture buffer."""
 
 from .record import (KIND_ADDRESS, KIND_SYNC, KIND_TIMEBASE, KIND_EPOCH, TIME_MASK,
-                     TRIGGER_ADDRESS_MATCH, timebase, trigger)
+                     TRIGGER_ADDRESS_MATCH, TRIGGER_HOST, timebase, trigger)
 from .scenario import BLOCK_WORDS
 
 
@@ -50,12 +50,13 @@ class TriggerFilter:
 
     The trigger fires once per capture. For the error line, the watchdog line
     and the host command, the TRIGGER record takes the key of the last released
-    record, and the post-trigger count starts at the first released word whose
-    timestamp is above the largest watermark seen at assertion, or as soon as
-    every enabled stream is closed with an empty bank. For an address match the
-    TRIGGER follows the matching record and the count starts at once. Counted
-    words are the records written after the count starts (block TIMEBASEs
-    excluded). A count of None leaves the capture running.
+    record. For the two lines the post-trigger count starts at the first
+    released word whose timestamp is above the largest watermark seen at
+    assertion, or as soon as every enabled stream is closed with an empty bank.
+    For a host command it starts at once. For an address match the TRIGGER
+    follows the matching record and the count starts at once. Counted words are
+    the records written after the count starts (block TIMEBASEs excluded). A
+    count of None leaves the capture running.
     """
 
     def __init__(self, trigger_config, filter_config, buffer):
@@ -167,6 +168,9 @@ class TriggerFilter:
             return
         timestamp, core = self.last_key if self.last_key is not None else (0, 0)
         self._fire(trigger(core, timestamp, source), source, timestamp)
+        if source == TRIGGER_HOST:
+            self._start_counting()
+            return
         values = list(self.last_watermarks.values())
         self.bound = max(values) if values else -1
         self.waiting = True

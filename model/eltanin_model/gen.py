@@ -14,14 +14,16 @@ def full_rate_scenario(seed, duration_us, mode):
     """Long run at the full port rate, 6-byte average packets or 2-byte bursts."""
     ticks = duration_us * 1000 // TICK_NS
     if mode == "burst":
-        # Core 0 alone: every 100 us it queues 6 us of 2-byte packets at 8 per tick, which
-        # keeps the port full for about 29 us, while cores 1 to 7 stay live and silent
+        # Core 0 fills the port with 2-byte packets for 33 us in every 100 us and sends a TIMESTAMP
+        # every 2 us. Core 1 stays live and silent, its TIMESTAMPs one tick ahead of core 0's.
         segments = []
-        for start in range(0, ticks, 10000):
-            segments.append({"at": start, "rate": 8.0, "address_bytes": [1, 0, 0, 0]})
-            segments.append({"at": start + 600, "rate": 0.05, "address_bytes": [1, 2, 4, 3]})
-        cores = {"default": {"rate": 0.0},
-                 "0": {"rate": 0.0, "fifo_bytes": 1 << 20, "segments": segments}}
+        for start in range(200, ticks, 10000):
+            segments.append({"at": start, "fill_bytes": 32, "address_bytes": [1, 0, 0, 0],
+                             "shared_timestamps": True})
+            segments.append({"at": start + 3300, "fill_bytes": 0, "shared_timestamps": False})
+        cores = {"default": {"enabled": False, "rate": 0.0, "keepalive_ticks": 200},
+                 "0": {"enabled": True, "fifo_bytes": 16384, "segments": segments},
+                 "1": {"enabled": True, "start": 199}}
     else:
         cores = {"default": {"rate": 0.077, "address_bytes": [1, 2, 4, 3], "fifo_bytes": 1 << 16}}
     return normalise({

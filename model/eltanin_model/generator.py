@@ -54,7 +54,8 @@ class _Core:
                       "timestamp_packets": 0}
 
     def parameters(self, relative):
-        parameters = {"rate": self.config["rate"], "address_bytes": self.config["address_bytes"], "hang": False}
+        parameters = {key: self.config[key] for key in ("rate", "address_bytes", "fill_bytes", "shared_timestamps")}
+        parameters["hang"] = False
         for segment in self.segments:
             if segment["at"] <= relative:
                 parameters.update({key: value for key, value in segment.items() if key != "at"})
@@ -130,33 +131,18 @@ class _Core:
                 return
             self.synced = True
 
-        # Draw this tick's records
-        rate = parameters["rate"] if relative < traffic_ticks else 0.0
-        count = int(rate)
-        if self.rng.random() < rate - count:
-            count += 1
-        weights = parameters["address_bytes"]
-        for _ in range(count):
-            size = self.rng.choices((1, 2, 3, 4), weights=weights)[0]
-            shift = 8 * (size - 1)
-            old_byte = (self.address >> shift) & 0xFF
-            new_byte = self.rng.randrange(256)
-            if size > 1 and new_byte == old_byte:
-                new_byte ^= 1 + self.rng.randrange(255)
-            low = (self.rng.randrange(1 << shift) if shift else 0) | (new_byte << shift)
-            mask = (1 << (8 * size)) - 1
-            self.address = (self.address & ~mask & 0xFFFFFFFF) | low
-            if timestamp != self.sent_timestamp:
-                if not self._push(tick, packets.timestamp(self.sent_timestamp, timestamp)):
-                    continue
-                self.sent_timestamp = timestamp
-                self.last_time_tick = tick
-                self.stats["timestamp_packets"] += 1
-            if self._push(tick, packets.address(self.sent_address, self.address)):
-                self.sent_address = self.address
-                self.stats["records"] += 1
-                if self.log is not None:
-                    self.log.append((self.sent_timestamp, self.address))
+        # Draw this tick's records, or top the FIFO up to keep the port full
+        if parameters["fill_bytes"] and relative < traffic_ticks:
+            target = parameters["fill_bytes"] + 4 * config["latency_ticks"]
+            while self.fifo_level < target and not self.lost:
+                self._record(tick, timestamp, parameters)
+        else:
+            rate = parameters["rate"] if relative < traffic_ticks else 0.0
+            count = int(rate)
+            if self.rng.random() < rate - count:
+                count += 1
+            for _ in range(count):
+                self._record(tick, timestamp, parameters)
 
         # Keep the watermark moving on a quiet core
         if tick - self.last_time_tick >= config["keepalive_ticks"] and timestamp != self.sent_timestamp:
@@ -164,6 +150,31 @@ class _Core:
                 self.sent_timestamp = timestamp
                 self.last_time_tick = tick
                 self.stats["timestamp_packets"] += 1
+
+    def _record(self, tick, timestamp, parameters):
+        size = self.rng.choices((1, 2, 3, 4), weights=parameters["address_bytes"])[0]
+        shift = 8 * (size - 1)
+        old_byte = (self.address >> shift) & 0xFF
+        new_byte = self.rng.randrange(256)
+        if size > 1 and new_byte == old_byte:
+            new_byte ^= 1 + self.rng.randrange(255)
+        low = (self.rng.randrange(1 << shift) if shift else 0) | (new_byte << shift)
+        mask = (1 << (8 * size)) - 1
+        self.address = (self.address & ~mask & 0xFFFFFFFF) | low
+
+        # Shared timestamps send a TIMESTAMP only once the keepalive interval has passed
+        due = not parameters["shared_timestamps"] or tick - self.last_time_tick >= self.config["keepalive_ticks"]
+        if timestamp != self.sent_timestamp and due:
+            if not self._push(tick, packets.timestamp(self.sent_timestamp, timestamp)):
+                return
+            self.sent_timestamp = timestamp
+            self.last_time_tick = tick
+            self.stats["timestamp_packets"] += 1
+        if self._push(tick, packets.address(self.sent_address, self.address)):
+            self.sent_address = self.address
+            self.stats["records"] += 1
+            if self.log is not None:
+                self.log.append((self.sent_timestamp, self.address))
 
     def ready(self, tick):
         return bool(self.fifo) and self.fifo[0].eligible <= tick

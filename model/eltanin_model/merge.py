@@ -11,7 +11,11 @@ DISABLED = "DISABLED"
 WAIT_JOIN = "WAIT_JOIN"
 LIVE = "LIVE"
 CLOSED = "CLOSED"
-STALLED = "STALLED"
+
+# Who closed a CLOSED stream, which sets its reopening record
+BY_PARSER = "parser"
+BY_STALL = "stall"
+BY_JOIN = "join timeout"
 
 # Bank margin kept free so that no scenario comes near the BANK_FULL decision
 BANK_MARGIN = 64
@@ -32,9 +36,9 @@ class Timing:
 NOMINAL = Timing("nominal", 24, 4, 8, 64, 1.0, 40)
 BOUNDS = (
     Timing("fast", 8, 2, 2, 61, 1.0, 10),
-    Timing("slow", 80, 12, 40, 120, 1.25, 150),
+    Timing("slow", 80, 12, 40, 120, 75 / 70, 150),
     Timing("fast frames, slow events", 8, 2, 40, 120, 1.0, 10),
-    Timing("slow frames, fast events", 80, 12, 2, 61, 1.25, 150),
+    Timing("slow frames, fast events", 80, 12, 2, 61, 75 / 70, 150),
 )
 
 
@@ -57,8 +61,8 @@ class _Stream:
         self.upper = 0
         self.watermark = None
         self.watermark_cycle = 0
-        self.rejoined = False
-        self.stall_start = 0
+        self.closed_by = None
+        self.last_open_gap = None
         self.stall_pending = False
         self.discards = 0
         self.stall_closes = 0
@@ -77,7 +81,12 @@ class Merge:
     write order, where watermark is the parser's value after those records
     (None once the stream is closed). sink receives every released word through
     sink.put(cycle, record, timestamp48) and is told of each cycle through
-    sink.cycle(merge, cycle).
+    sink.cycle(merge, cycle). Call capture_start() once, clock_loss() at each
+    loss of the trace clock, and step() for every cycle in order.
+
+    After a clock loss the drain ends once every stream is closed and no bank
+    holds an older record. A join wait follows every drain, and its timeout
+    starts at the first SYNC or GAP, since the processor's training outlasts it.
     """
 
     def __init__(self, inputs, enabled, sink, timing, join_timeout, stall_limit):
@@ -91,7 +100,7 @@ class Merge:
         self.release_key = None
         self.phase = "idle"
         self.join_deadline = None
-        self.after_loss = False
+        self.draining = False
         self.loss_cycle = None
         self.need_timebase = True
         self.last_upper = None
@@ -106,13 +115,16 @@ class Merge:
     def capture_start(self, cycle):
         self.phase = "join"
         self.join_deadline = cycle + self.join_timeout
+        self.draining = False
         self.need_timebase = True
         for stream in self.streams:
+            stream.last_open_gap = None
             if stream.enabled and stream.state != LIVE:
                 stream.state = WAIT_JOIN
+                stream.closed_by = None
 
     def clock_loss(self, cycle):
-        self.after_loss = True
+        self.draining = True
         self.loss_cycle = cycle
 
     # Observers used by the trigger unit
@@ -138,15 +150,21 @@ class Merge:
             if stream.enabled:
                 self._stall(stream, cycle)
                 self._head(stream, cycle)
+        if self.draining and self._drained():
+            self._end_drain()
         self.sink.cycle(self, cycle)
         if self.next_slot >= cycle + 1:
             return
         if self.phase == "join":
             if all(stream.state == LIVE for stream in self.streams if stream.enabled):
                 self.phase = "run"
-            elif cycle >= self.join_deadline:
+            elif self.join_deadline is not None and cycle >= self.join_deadline:
                 self.phase = "run"
                 self.join_timeouts += 1
+                for stream in self.streams:
+                    if stream.state == WAIT_JOIN:
+                        stream.state = CLOSED
+                        stream.closed_by = BY_JOIN
             else:
                 return
         self._release(cycle)
@@ -167,14 +185,21 @@ class Merge:
                 raise ScenarioError(f"bank {stream.core} reaches {level} entries, near the BANK_FULL decision")
 
     def _stall(self, stream, cycle):
-        if stream.state != LIVE or stream.stall_pending or stream.watermark is None:
+        if stream.state != LIVE or stream.stall_pending or stream.watermark is None or stream.bank:
             return
         if cycle - stream.watermark_cycle >= self.stall_limit:
-            # Close behind the records already visible, keyed at the watermark
+            # Close in the empty bank, keyed at the watermark
             stream.stall_pending = True
             stream.stall_closes += 1
             stream.bank.append(_Entry(open_gap(stream.core, stream.watermark, CAUSE_STALL),
                                       stream.watermark, stall=True))
+
+    def _reopens(self, stream, record):
+        if record.kind == KIND_GAP:
+            return True
+        if stream.closed_by == BY_STALL:
+            return record.kind in (KIND_ADDRESS, KIND_SYNC)
+        return stream.closed_by == BY_JOIN and record.kind == KIND_SYNC
 
     def _head(self, stream, cycle):
         while stream.bank:
@@ -186,48 +211,68 @@ class Merge:
                 continue
             key = (stream.key(entry), stream.core)
             opening = record.kind in (KIND_GAP, KIND_SYNC)
-            if stream.state in (CLOSED, WAIT_JOIN) and opening:
-                if self.after_loss:
-                    self._after_drain(stream, key, cycle)
-                stream.rejoined = self.release_key is not None
+            if stream.state != LIVE and opening and self.draining:
+                if not self._drained():
+                    busy = [other.core for other in self.streams
+                            if other is not stream and other.enabled and (other.bank or other.state == LIVE)]
+                    raise ScenarioError(f"cycle {cycle}: core {stream.core} resumes before the banks of cores "
+                                        f"{busy} have drained")
+                self._end_drain()
+            if stream.state == WAIT_JOIN and opening:
+                if self.join_deadline is None:
+                    self._first_after_drain(key, cycle)
                 stream.state = LIVE
                 stream.watermark_cycle = cycle
-            elif stream.state == STALLED and record.kind in (KIND_ADDRESS, KIND_SYNC):
-                # Rejoin after a stall: the merge writes the GAP itself
-                stream.bank.appendleft(_Entry(gap(stream.core, key[0], stream.stall_start), key[0]))
-                stream.state = LIVE
-                stream.rejoined = True
-                stream.watermark_cycle = cycle
-                continue
-            elif stream.state == STALLED and record.kind == KIND_GAP:
-                stream.state = LIVE
-                stream.rejoined = True
-                stream.watermark_cycle = cycle
-            if stream.state == LIVE and stream.rejoined and record.kind != KIND_GAP:
-                if self.release_key is not None and key < self.release_key:
-                    stream.discards += 1
+            elif stream.state == CLOSED:
+                if record.kind == KIND_OPEN_GAP:
+                    # The range of the merge's own OPEN_GAP covers the parser's
                     stream.bank.popleft()
                     continue
-                stream.rejoined = False
+                if not self._reopens(stream, record):
+                    raise ScenarioError(f"cycle {cycle}: core {stream.core} closed by {stream.closed_by} "
+                                        f"has kind {record.kind} at its head")
+                if record.kind != KIND_GAP:
+                    stream.bank.appendleft(_Entry(gap(stream.core, key[0], 0), key[0]))
+                stream.state = LIVE
+                stream.closed_by = None
+                stream.watermark_cycle = cycle
+                continue
+            if (stream.state == LIVE and record.kind not in (KIND_GAP, KIND_OPEN_GAP)
+                    and self.release_key is not None and key < self.release_key):
+                stream.discards += 1
+                stream.bank.popleft()
+                continue
             break
 
-    def _after_drain(self, stream, key, cycle):
-        self.after_loss = False
-        busy = [other.core for other in self.streams
-                if other is not stream and other.enabled and (other.bank or other.state == LIVE)]
-        if busy:
-            raise ScenarioError(f"cycle {cycle}: core {stream.core} resumes before the banks of cores "
-                                f"{busy} have drained")
+    def _drained(self):
+        """Every enabled stream closed, and every bank empty or holding only records after the loss."""
+        for stream in self.streams:
+            if not stream.enabled:
+                continue
+            if stream.state == LIVE:
+                return False
+            head = next((entry.record for entry in stream.bank if entry.record.kind != KIND_TIMEBASE), None)
+            if head is not None and head.kind not in (KIND_GAP, KIND_SYNC):
+                return False
+        return True
+
+    def _end_drain(self):
+        # Join wait with its timeout held until the first SYNC or GAP
+        self.draining = False
+        self.phase = "join"
+        self.join_deadline = None
+        for other in self.streams:
+            if other.enabled:
+                other.state = WAIT_JOIN
+                other.closed_by = None
+
+    def _first_after_drain(self, key, cycle):
+        self.join_deadline = cycle + self.join_timeout
         if self.release_key is not None and key < self.release_key:
             self.epochs += 1
             self.release_key = None
             self.need_timebase = True
             self._emit(cycle, epoch(self.epochs), 0)
-            self.phase = "join"
-            self.join_deadline = cycle + self.join_timeout
-            for other in self.streams:
-                if other.enabled:
-                    other.state = WAIT_JOIN
 
     def _emit(self, cycle, record, timestamp):
         self.sink.put(cycle, record, timestamp)
@@ -241,7 +286,8 @@ class Merge:
                 continue
             entry = stream.bank[0]
             key = (stream.key(entry), stream.core)
-            if entry.record.kind == KIND_GAP and self.release_key is not None and key < self.release_key:
+            if (entry.record.kind in (KIND_GAP, KIND_OPEN_GAP) and self.release_key is not None
+                    and key < self.release_key):
                 key = self.release_key
             if best is None or key < best[0]:
                 best = (key, stream)
@@ -260,7 +306,10 @@ class Merge:
         entry = owner.bank.popleft()
         record = entry.record
         timestamp = key[0]
-        record = Record(record.kind, record.core, record.mark, timestamp & TIME_MASK, record.payload)
+        payload = record.payload
+        if record.kind == KIND_GAP:
+            payload = 0 if owner.last_open_gap is None else owner.last_open_gap & 0xFFFFFFFF
+        record = Record(record.kind, record.core, record.mark, timestamp & TIME_MASK, payload)
         upper = timestamp >> 24
         if self.need_timebase or upper != self.last_upper:
             self.timebases += 1
@@ -270,8 +319,6 @@ class Merge:
         self._emit(cycle, record, timestamp)
         self.release_key = key
         if record.kind == KIND_OPEN_GAP:
-            if entry.stall:
-                owner.state = STALLED
-                owner.stall_start = timestamp
-            else:
-                owner.state = CLOSED
+            owner.state = CLOSED
+            owner.closed_by = BY_STALL if entry.stall else BY_PARSER
+            owner.last_open_gap = timestamp

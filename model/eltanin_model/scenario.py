@@ -33,6 +33,8 @@ CORE_DEFAULTS = {
     "overflows": [],
     "sync_split": [],
     "address_start": None,
+    "fill_bytes": 0,
+    "shared_timestamps": False,
 }
 
 SCENARIO_DEFAULTS = {
