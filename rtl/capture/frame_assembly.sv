@@ -1,0 +1,253 @@
+// Frame assembly and frame FIFO write
+module frame_assembly
+  import eltanin_pkg::*;
+#(
+  parameter int LANES = 17
+) (
+  input  logic                        trace_clk,
+  input  logic                        trace_rst,
+
+  // aligned beats and training state per copy
+  input  logic [2:0][LANES-1:0][1:0]  beat,
+  input  logic [2:0][1:0]             beat_index,
+  input  logic [2:0]                  aligned,
+  input  logic [2:0]                  running,
+
+  // idle-frame lane check per copy
+  output logic [2:0]                  idle_valid,
+  output logic [2:0][LANES-2:0]       idle_error,
+
+  // frame FIFO write port
+  input  logic [2:0]                  fifo_ready,
+  input  logic [2:0]                  fifo_clear,
+  output logic [2:0]                  fifo_write,
+  output logic [143:0]                fifo_data,
+
+  // status
+  output logic [7:0]                  loss_mask,
+  output logic [15:0]                 invalid_frames,
+  output logic [15:0]                 dropped_frames,
+  output logic                        parity_error,
+  output logic                        vote_mismatch
+);
+
+  // idle frame, byte 0 in the low byte
+  localparam logic [127:0] IDLE_FRAME = 128'hffff_0000_0000_0000_ffff_0000_ffff_ffff;
+
+  function automatic logic majority(input logic a, input logic b, input logic c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // vote the beat copies, then generate parity
+  logic [LANES-1:0][1:0] beat_voted;
+  logic [1:0]            index_voted;
+  logic [3:0][7:0]       beat_bytes;
+  logic [3:0]            beat_parity;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      for (int b = 0; b < 2; b++)
+        beat_voted[l][b] = majority(beat[0][l][b], beat[1][l][b], beat[2][l][b]);
+    for (int b = 0; b < 2; b++)
+      index_voted[b] = majority(beat_index[0][b], beat_index[1][b], beat_index[2][b]);
+    for (int i = 0; i < 8; i++) begin
+      beat_bytes[0][i] = beat_voted[i][1];
+      beat_bytes[1][i] = beat_voted[i + 8][1];
+      beat_bytes[2][i] = beat_voted[i][0];
+      beat_bytes[3][i] = beat_voted[i + 8][0];
+    end
+    for (int n = 0; n < 4; n++) beat_parity[n] = ^beat_bytes[n];
+  end
+
+  // collect bytes 1..11, then pass the whole frame on at beat 3
+  logic [11:1][7:0] frame_bytes;
+  logic [11:1]      frame_parity;
+  logic [15:1][7:0] out_bytes;
+  logic [15:1]      out_parity;
+  logic [143:0]     frame_word;
+
+  always_ff @(posedge trace_clk or posedge trace_rst) begin
+    if (trace_rst) begin
+      frame_bytes  <= '0;
+      frame_parity <= '0;
+      out_bytes    <= '0;
+      out_parity   <= '0;
+    end else begin
+      unique case (index_voted)
+        2'd0: begin
+          frame_bytes[3:1]  <= beat_bytes[3:1];
+          frame_parity[3:1] <= beat_parity[3:1];
+        end
+        2'd1: begin
+          frame_bytes[7:4]  <= beat_bytes;
+          frame_parity[7:4] <= beat_parity;
+        end
+        2'd2: begin
+          frame_bytes[11:8]  <= beat_bytes;
+          frame_parity[11:8] <= beat_parity;
+        end
+        2'd3: begin
+          out_bytes  <= {beat_bytes, frame_bytes};
+          out_parity <= {beat_parity, frame_parity};
+        end
+      endcase
+    end
+  end
+
+  // encode the frame word at the following beat 0, and check parity beside it
+  logic        out_poison;
+  logic        poison;
+  logic [2:0]  out_core_voted;
+  logic [63:0] word_low;
+  logic [63:0] word_high;
+
+  always_comb begin
+    out_poison = 1'b0;
+    for (int n = 1; n < 16; n++)
+      if (^out_bytes[n] != out_parity[n]) out_poison = 1'b1;
+    word_low  = out_bytes[8:1];
+    word_high = {1'b0, out_core_voted, 4'b0000, out_bytes[15:9]};
+  end
+
+  always_ff @(posedge trace_clk or posedge trace_rst) begin
+    if (trace_rst) begin
+      frame_word <= '0;
+      poison     <= 1'b0;
+    end else if (index_voted == 2'd0) begin
+      frame_word <= {secded_encode(word_high), word_high, secded_encode(word_low), word_low};
+      poison     <= out_poison;
+    end
+  end
+
+  // The poison flag (data bit 120) is added after encoding to keep the parity
+  // check out of the encoder path. The code is linear, so flipping the bit and
+  // its column in the check bits gives the same word as encoding it.
+  logic [143:0] poison_flip;
+
+  assign poison_flip  = {SECDED_COLUMN[56], 7'd0, 1'b1, 128'd0};
+  assign parity_error = poison;
+
+  typedef struct packed {
+    logic [7:0]  srcid;
+    logic [7:0]  out_srcid;
+    logic        out_core;
+    logic [2:0]  word_core;
+    logic        pending;
+    logic        was_running;
+    logic [7:0]  loss_mask;
+    logic [15:0] invalid_frames;
+    logic [15:0] dropped_frames;
+    logic        check_valid;
+    logic [LANES-2:0] check_error;
+  } state_t;
+
+  localparam int W = $bits(state_t);
+
+  logic [2:0][W-1:0] copy_q;
+  state_t [2:0]      voted;
+  logic [2:0]        mismatch;
+  logic [2:0]        send_notice;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    state_t cur;
+    state_t nxt;
+    logic   notice;
+    logic   frame_write;
+    logic   drop;
+    logic   core_frame;
+    logic   idle_candidate;
+    logic [15:0][7:0] frame_diff;
+
+    tmr_reg #(.WIDTH(W)) copy (
+      .clk(trace_clk), .rst(trace_rst),
+      .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));
+
+    assign voted[k] = cur;
+
+    // source ID copy k comes from beat copy k
+    always_comb begin
+      nxt = cur;
+      nxt.was_running = running[k];
+
+      for (int i = 0; i < 8; i++)
+        if (beat_index[k] == 2'd0) nxt.srcid[i] = beat[k][i][1];
+
+      core_frame = cur.srcid[7:3] == 5'd0;
+      if (beat_index[k] == 2'd3) begin
+        nxt.out_srcid = cur.srcid;
+        nxt.out_core  = running[k] && core_frame;
+        if (running[k] && !core_frame && cur.srcid != SOURCE_IDLE && cur.invalid_frames != 16'hffff)
+          nxt.invalid_frames = cur.invalid_frames + 16'd1;
+      end
+
+      // a loss notice goes ahead of any later frame
+      notice      = cur.loss_mask != 8'd0 && fifo_ready[k];
+      frame_write = !notice && cur.pending && fifo_ready[k];
+      drop        = cur.pending && !frame_write && beat_index[k] == 2'd0;
+
+      if (notice) nxt.loss_mask = 8'd0;
+      if (frame_write) nxt.pending = 1'b0;
+      if (beat_index[k] == 2'd0) begin
+        nxt.pending   = cur.out_core;
+        nxt.word_core = cur.out_srcid[2:0];
+      end
+      if (drop && !fifo_clear[k]) begin
+        nxt.loss_mask[cur.word_core] = 1'b1;
+        if (cur.dropped_frames != 16'hffff) nxt.dropped_frames = cur.dropped_frames + 16'd1;
+      end
+
+      // a clear of the FIFO closes every stream on its own
+      if (fifo_clear[k]) nxt.loss_mask = 8'd0;
+
+      // retraining in traffic loses frames of every core
+      if (cur.was_running && !running[k]) begin
+        nxt.loss_mask = 8'hff;
+        nxt.pending   = 1'b0;
+        nxt.out_core  = 1'b0;
+      end
+
+      // compare a near-idle frame with the idle pattern lane by lane, report a cycle later
+      idle_candidate = $countones(~cur.out_srcid) <= 1;
+      for (int n = 0; n < 16; n++)
+        frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
+      nxt.check_valid = aligned[k] && beat_index[k] == 2'd0 && idle_candidate;
+      for (int l = 0; l < LANES - 1; l++) begin
+        nxt.check_error[l] = 1'b0;
+        for (int e = 0; e < 8; e++)
+          if (frame_diff[2 * e + l / 8][l % 8]) nxt.check_error[l] = 1'b1;
+      end
+    end
+
+    assign fifo_write[k]  = notice || frame_write;
+    assign send_notice[k] = notice;
+
+    assign idle_valid[k] = cur.check_valid;
+    assign idle_error[k] = cur.check_error;
+  end
+
+  assign out_core_voted = {
+    majority(voted[0].out_srcid[2], voted[1].out_srcid[2], voted[2].out_srcid[2]),
+    majority(voted[0].out_srcid[1], voted[1].out_srcid[1], voted[2].out_srcid[1]),
+    majority(voted[0].out_srcid[0], voted[1].out_srcid[0], voted[2].out_srcid[0])
+  };
+
+  // loss notice word: kind 0xF, core mask in the low byte
+  logic        notice_voted;
+  logic [63:0] notice_low;
+  logic [63:0] notice_high;
+
+  assign notice_voted = majority(send_notice[0], send_notice[1], send_notice[2]);
+  assign notice_low   = {56'd0, voted[0].loss_mask};
+  assign notice_high  = {4'hf, 60'd0};
+
+  assign fifo_data = notice_voted
+      ? {secded_encode(notice_high), notice_high, secded_encode(notice_low), notice_low}
+      : frame_word ^ (poison ? poison_flip : 144'd0);
+
+  assign loss_mask      = voted[0].loss_mask;
+  assign invalid_frames = voted[0].invalid_frames;
+  assign dropped_frames = voted[0].dropped_frames;
+  assign vote_mismatch  = |mismatch;
+
+endmodule

@@ -1,0 +1,502 @@
+// eltanin-tp core
+module eltanin_core
+  import eltanin_pkg::*;
+  import merge_pkg::*;
+(
+  input  logic        trace_clk,
+  input  logic        decode_clk,
+  input  logic        sdram_clk,
+  input  logic        bus_clk,
+  input  logic        eth_tx_clk,
+  input  logic        eth_rx_clk,
+  input  logic        trace_rst,
+  input  logic        decode_rst,
+  input  logic        sdram_rst,
+  input  logic        bus_rst,
+  input  logic        eth_tx_rst,
+  input  logic        eth_rx_rst,
+  output logic [5:0]  domain_reset_request,
+  input  logic        pll_locked,
+
+  input  logic [16:0] lane_delayed,
+  output logic [16:0] delay_loadn,
+  output logic [16:0] delay_move,
+  output logic [16:0] delay_direction,
+  input  logic [16:0] delay_cflag,
+  input  logic        proc_error,
+  input  logic        proc_watchdog,
+
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [8:0]  sdram_dqm,
+  output logic [71:0] sdram_dq_out,
+  output logic        sdram_dq_oe,
+  input  logic [71:0] sdram_dq_in,
+
+  input  logic [7:0]  rgmii_rx_data,
+  input  logic [1:0]  rgmii_rx_ctl,
+  output logic [7:0]  rgmii_tx_data,
+  output logic [1:0]  rgmii_tx_ctl,
+  output logic        eth_mdc,
+  output logic        eth_mdio_out,
+  output logic        eth_mdio_oe,
+  input  logic        eth_mdio_in,
+  output logic        eth_reset_n,
+  input  logic        eth_int_n,
+
+  output logic        reload_request,
+  output logic [3:0]  led
+);
+
+  localparam int CORES = 8;
+  localparam int LANES = 17;
+
+  // The register bank and host link are not in the image yet. Until they are,
+  // these nets carry the register reset values and the commands stay idle.
+  /* verilator lint_off UNUSEDPARAM */
+  localparam bit SDRAM_CAPTURE_PRESENT = 1'b1;
+  /* verilator lint_on UNUSEDPARAM */
+
+  logic        capture_start;
+  logic        host_trigger;
+  logic        train_start;
+  logic        self_refresh_request;
+  logic [7:0]  core_enable;
+  logic [15:0] join_timeout;
+  logic [15:0] stall_limit;
+  logic [15:0] steady_toggles;
+  logic        count_enable;
+  logic [31:0] post_count;
+  logic [2:0]  source_enable;
+  logic [7:0]  filter_core;
+  logic [1:0]  filter_kind;
+  logic [31:0] filter_low [2];
+  logic [31:0] filter_high [2];
+  logic [1:0]  filter_range_enable;
+
+  assign capture_start        = 1'b0;
+  assign host_trigger         = 1'b0;
+  assign train_start          = 1'b0;
+  assign self_refresh_request = 1'b0;
+  assign core_enable          = 8'hff;
+  assign join_timeout         = 16'd1500;
+  assign stall_limit          = 16'd600;
+  assign steady_toggles       = 16'd63;
+  assign count_enable         = 1'b0;
+  assign post_count           = 32'h0100_0000;
+  assign source_enable        = 3'b111;
+  assign filter_core          = '0;
+  assign filter_kind          = '0;
+  assign filter_low           = '{2{32'h0}};
+  assign filter_high          = '{2{32'h0}};
+  assign filter_range_enable  = '0;
+
+  // ---------------------------------------------------------------- trace capture
+
+  logic [CORES-1:0][2:0]  in_valid_tmr;
+  logic [CORES-1:0][63:0] in_bytes;
+  logic [CORES-1:0][7:0]  in_parity;
+  logic [CORES-1:0][3:0]  in_count;
+  logic [CORES-1:0]       in_ready;
+  logic [CORES-1:0]       close_req;
+  logic [CORES-1:0][3:0]  close_cause;
+  logic [CORES-1:0]       close_ack;
+  logic                   clock_lost;
+  logic                   trace_reset_request;
+  logic                   trained;
+  logic                   training_failed;
+  logic [15:0]            invalid_frames;
+  logic [15:0]            dropped_frames;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  trace_capture #(.LANES(LANES), .CORES(CORES)) capture (
+    .trace_clk            (trace_clk),
+    .trace_rst            (trace_rst),
+    .decode_clk           (decode_clk),
+    .decode_rst           (decode_rst),
+    .lane_delayed         (lane_delayed),
+    .delay_loadn          (delay_loadn),
+    .delay_move           (delay_move),
+    .delay_direction      (delay_direction),
+    .delay_cflag          (delay_cflag),
+    .train_start          (train_start),
+    .override_enable      (1'b0),
+    .override_tap         ('0),
+    .override_slip        ('0),
+    .lane_tap             (),
+    .lane_slip            (),
+    .lane_errors          (),
+    .lane_fault           (),
+    .trained              (trained),
+    .training_failed      (training_failed),
+    .training_attempts    (),
+    .invalid_frames       (invalid_frames),
+    .dropped_frames       (dropped_frames),
+    .loss_mask            (),
+    .trace_parity_error   (),
+    .trace_vote_mismatch  (),
+    .in_valid_tmr         (in_valid_tmr),
+    .in_bytes             (in_bytes),
+    .in_parity            (in_parity),
+    .in_count             (in_count),
+    .in_ready             (in_ready),
+    .close_req            (close_req),
+    .close_cause          (close_cause),
+    .close_ack            (close_ack),
+    .steady_toggles       (steady_toggles),
+    .clock_lost           (clock_lost),
+    .trace_reset_request  (trace_reset_request),
+    .clock_loss_count     (),
+    .ecc_corrected        (),
+    .ecc_uncorrectable    (),
+    .decode_vote_mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------- parsers and banks
+
+  logic [CORES-1:0][2:0]       wr_count;
+  logic [CORES-1:0][3:0][63:0] wr_record;
+  logic [CORES-1:0][3:0][7:0]  wr_parity;
+  logic [CORES-1:0][47:0]      wm_in;
+  logic [CORES-1:0][5:0]       wm_in_parity;
+  logic [CORES-1:0]            wm_in_valid;
+  logic [CORES-1:0][12:0]      bank_free;
+
+  logic [CORES-1:0]            head_valid;
+  logic [CORES-1:0][63:0]      head_record;
+  logic [CORES-1:0][1:0]       head_status;
+  logic [CORES-1:0]            next_valid;
+  logic [CORES-1:0][63:0]      next_record;
+  logic [CORES-1:0][1:0]       next_status;
+  logic [CORES-1:0]            pop;
+  logic [CORES-1:0][47:0]      wm_out;
+  logic [CORES-1:0][5:0]       wm_out_parity;
+  logic [CORES-1:0]            empty;
+
+  for (genvar c = 0; c < CORES; c++) begin : gen_stream
+    /* verilator lint_off PINCONNECTEMPTY */
+    stream_parser #(.CORE(c)) parser (
+      .clk           (decode_clk),
+      .rst           (decode_rst),
+      .in_valid_tmr  (in_valid_tmr[c]),
+      .in_bytes      (in_bytes[c]),
+      .in_parity     (in_parity[c]),
+      .in_count      (in_count[c]),
+      .in_ready      (in_ready[c]),
+      .close_req     (close_req[c]),
+      .close_cause   (close_cause[c]),
+      .close_ack     (close_ack[c]),
+      .wr_count      (wr_count[c]),
+      .wr_record     (wr_record[c]),
+      .wr_parity     (wr_parity[c]),
+      .wm_in         (wm_in[c]),
+      .wm_in_parity  (wm_in_parity[c]),
+      .wm_in_valid   (wm_in_valid[c]),
+      .bank_free     (bank_free[c]),
+      .vote_mismatch ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    reorder_bank bank (
+      .clk           (decode_clk),
+      .rst           (decode_rst),
+      .wr_count      (wr_count[c]),
+      .wr_record     (wr_record[c]),
+      .wr_parity     (wr_parity[c]),
+      .wm_in         (wm_in[c]),
+      .wm_in_parity  (wm_in_parity[c]),
+      .wm_in_valid   (wm_in_valid[c]),
+      .bank_free     (bank_free[c]),
+      .head_valid    (head_valid[c]),
+      .head_record   (head_record[c]),
+      .head_parity   (),
+      .head_status   (head_status[c]),
+      .next_valid    (next_valid[c]),
+      .next_record   (next_record[c]),
+      .next_parity   (),
+      .next_status   (next_status[c]),
+      .pop           (pop[c]),
+      .wm_out        (wm_out[c]),
+      .wm_out_parity (wm_out_parity[c]),
+      .empty         (empty[c]),
+      .level         (),
+      .vote_mismatch ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // ---------------------------------------------------------------- capture start
+
+  // The start command is taken in the SDRAM domain, as the capture unit's
+  // register is, and reaches the decode domain as a toggle.
+  logic decode_start;
+  logic decode_released;
+  logic merge_start;
+
+  pulse_crossing start_crossing (
+    .source_clk  (sdram_clk),
+    .source_rst  (sdram_rst),
+    .pulse_in    (capture_start),
+    .target_clk  (decode_clk),
+    .target_rst  (decode_rst),
+    .pulse_out   (decode_start)
+  );
+
+  // the merge also starts when the decode domain leaves reset
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1), .RESET_VALUE(1'b1)) release_seen (
+    .clk      (decode_clk),
+    .rst      (decode_rst),
+    .next     (1'b0),
+    .value    (decode_released),
+    .mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign merge_start = decode_start | decode_released;
+
+  // After a decode reset in a running capture the trigger unit starts again,
+  // two cycles later than the merge so that the running flag has crossed.
+  logic [3:0] capture_state;
+  logic       sdram_running;
+  logic       decode_running;
+  logic [2:0] rearm_delay;
+  logic       trigger_arm;
+
+  // capture unit states RUN, CLOSE and REFRESH are a running capture
+  assign sdram_running = capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9;
+
+  sync_bits #(.WIDTH(1)) running_sync (
+    .clk (decode_clk),
+    .rst (decode_rst),
+    .d   (sdram_running),
+    .q   (decode_running)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(3), .RESET_VALUE(3'b001)) rearm_timer (
+    .clk      (decode_clk),
+    .rst      (decode_rst),
+    .next     ({rearm_delay[1:0], 1'b0}),
+    .value    (rearm_delay),
+    .mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign trigger_arm = decode_start | (rearm_delay[2] & decode_running);
+
+  // ---------------------------------------------------------------- merge
+
+  logic             merged_valid;
+  logic [63:0]      merged_record;
+  logic [7:0]       merged_parity;
+  logic             merged_ready;
+  logic [50:0]      release_key;
+  logic [7:0][1:0]  stream_state;
+  logic [7:0][15:0] discard_count;
+  logic [15:0]      epoch_count;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  timestamp_merge merge (
+    .clk                 (decode_clk),
+    .rst                 (decode_rst),
+    .head_valid          (head_valid),
+    .head_record         (head_record),
+    .head_status         (head_status),
+    .next_valid          (next_valid),
+    .next_record         (next_record),
+    .next_status         (next_status),
+    .pop                 (pop),
+    .wm_out              (wm_out),
+    .wm_out_parity       (wm_out_parity),
+    .empty               (empty),
+    .out_valid           (merged_valid),
+    .out_record          (merged_record),
+    .out_parity          (merged_parity),
+    .out_ready           (merged_ready),
+    .core_enable         (core_enable),
+    .join_timeout        (join_timeout),
+    .stall_limit         (stall_limit),
+    .capture_start       (merge_start),
+    .clock_loss          (clock_lost),
+    .release_key         (release_key),
+    .stream_state        (stream_state),
+    .discard_count       (discard_count),
+    .vote_mismatch_count (),
+    .epoch_count         (epoch_count)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------- trigger and filter
+
+  logic [47:0] watermark [CORES];
+  logic        all_closed_empty;
+  logic [1:0]  lines;
+  logic        stream_valid;
+  logic [63:0] stream_record;
+  logic        stream_ready;
+  logic        capturing;
+  logic        capture_done;
+
+  always_comb begin
+    all_closed_empty = 1'b1;
+    for (int c = 0; c < CORES; c++) begin
+      watermark[c] = wm_out[c];
+      if (stream_state[c] == STREAM_WAIT_JOIN || stream_state[c] == STREAM_LIVE || !empty[c])
+        all_closed_empty = 1'b0;
+    end
+  end
+
+  // synchronize the processor's lines
+  sync_bits #(.WIDTH(2)) line_sync (
+    .clk (decode_clk),
+    .rst (decode_rst),
+    .d   ({proc_watchdog, proc_error}),
+    .q   (lines)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  trigger_filter #(.NUM_RANGES(2)) trigger (
+    .clk                (decode_clk),
+    .rst                (decode_rst),
+    .in_valid           (merged_valid),
+    .in_record          (merged_record),
+    .in_parity          (merged_parity),
+    .in_ready           (merged_ready),
+    .out_valid          (stream_valid),
+    .out_record         (stream_record),
+    .out_ready          (stream_ready),
+    .watermark          (watermark),
+    .all_closed_empty   (all_closed_empty),
+    .error_line         (lines[0]),
+    .watchdog_line      (lines[1]),
+    .host_trigger       (host_trigger),
+    .arm                 (trigger_arm),
+    .count_enable        (count_enable),
+    .post_trigger_count  (post_count),
+    .source_enable       (source_enable),
+    .filter_core_mask    (filter_core),
+    .filter_kind_mask    (filter_kind),
+    .filter_low          (filter_low),
+    .filter_high         (filter_high),
+    .filter_range_enable (filter_range_enable),
+    .capturing          (capturing),
+    .capture_done       (capture_done),
+    .trigger_source     (),
+    .dropped_count      (),
+    .vote_mismatch      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------- record FIFO
+
+  logic        record_valid;
+  logic [63:0] record_data;
+  logic        record_ready;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  record_fifo records (
+    .wr_clk        (decode_clk),
+    .wr_rst        (decode_rst),
+    .in_valid      (stream_valid),
+    .in_record     (stream_record),
+    .in_ready      (stream_ready),
+    .rd_clk        (sdram_clk),
+    .rd_rst        (sdram_rst),
+    .out_valid     (record_valid),
+    .out_record    (record_data),
+    .out_ready     (record_ready),
+    .corrected     (),
+    .uncorrectable (),
+    .vote_mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------- SDRAM capture
+
+  logic        hold_request;
+  logic [24:0] write_pointer;
+  logic        wrapped;
+
+  sync_bits #(.WIDTH(1)) done_sync (
+    .clk (sdram_clk),
+    .rst (sdram_rst),
+    .d   (capture_done),
+    .q   (hold_request)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sdram_capture sdram (
+    .clk                  (sdram_clk),
+    .rst                  (sdram_rst),
+    .rec_valid            (record_valid),
+    .rec_data             (record_data),
+    .rec_ready            (record_ready),
+    .arm                  (capture_start),
+    .auto_start           (1'b0),
+    .hold_request         (hold_request),
+    .self_refresh_request (self_refresh_request),
+    .state_out            (capture_state),
+    .write_pointer        (write_pointer),
+    .wrapped              (wrapped),
+    .triggered            (),
+    .trigger_position     (),
+    .recovered            (),
+    .records_written      (),
+    .vote_mismatch        (),
+    .sdram_cke            (sdram_cke),
+    .sdram_cs_n           (sdram_cs_n),
+    .sdram_ras_n          (sdram_ras_n),
+    .sdram_cas_n          (sdram_cas_n),
+    .sdram_we_n           (sdram_we_n),
+    .sdram_ba             (sdram_ba),
+    .sdram_a              (sdram_a),
+    .sdram_dqm            (sdram_dqm),
+    .sdram_dq_out         (sdram_dq_out),
+    .sdram_dq_oe          (sdram_dq_oe),
+    .sdram_dq_in          (sdram_dq_in)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ---------------------------------------------------------------- host link (not yet present)
+
+  // The PHY leaves reset once PLL B has locked.
+  assign rgmii_tx_data = '0;
+  assign rgmii_tx_ctl  = '0;
+  assign eth_mdc       = 1'b0;
+  assign eth_mdio_out  = 1'b0;
+  assign eth_mdio_oe   = 1'b0;
+  assign eth_reset_n   = pll_locked;
+
+  // ---------------------------------------------------------------- supervisor (not yet present)
+
+  // The trace domain is held in reset while the trace clock is lost.
+  assign domain_reset_request = {5'b00000, trace_reset_request};
+  assign reload_request       = 1'b0;
+
+  // LEDs: bus clock heartbeat, trace clock running, capture running and held
+  logic [24:0] heartbeat;
+
+  always_ff @(posedge bus_clk or posedge bus_rst) begin
+    if (bus_rst) heartbeat <= '0;
+    else         heartbeat <= heartbeat + 25'd1;
+  end
+
+  assign led = {capture_done, capturing, !clock_lost, heartbeat[24]};
+
+  // inputs of units not yet present
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = ^{eth_tx_clk, eth_rx_clk, eth_tx_rst, eth_rx_rst, rgmii_rx_data, rgmii_rx_ctl,
+                           eth_mdio_in, eth_int_n, release_key, trained, training_failed, invalid_frames,
+                           dropped_frames, discard_count, epoch_count, write_pointer, wrapped};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

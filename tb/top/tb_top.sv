@@ -1,0 +1,852 @@
+// eltanin-tp top-level testbench
+`timescale 1ns / 1ps
+module tb_top;
+
+  import eltanin_pkg::*;
+
+  // board and clock settings, overridable by plusargs
+  real osc_ppm          = -40.0;
+  real sdram_clock_out  = 3.5;
+  real sdram_output     = 5.0;
+  real sdram_input      = 2.0;
+  real drain_ns         = 0.0;
+  real decode_reset_len = 200.0;
+  int  show_mismatches  = 10;
+  real start_limit_ns   = 300000.0;
+  real start_delay_ns   = 5000.0;
+  real trace_origin     = 0.0;
+
+  // pins
+  logic        osc_clk = 1'b0;
+  logic        trace_clk;
+  logic [15:0] trace_lane;
+  logic        trace_frame;
+  logic        proc_error    = 1'b0;
+  logic        proc_watchdog = 1'b0;
+  logic        eth_rxc;
+  logic [3:0]  eth_rxd;
+  logic        eth_rx_ctl;
+  logic        eth_txc;
+  logic [3:0]  eth_txd;
+  logic        eth_tx_ctl;
+  logic        eth_mdc;
+  wire         eth_mdio;
+  logic        eth_reset_n;
+  logic        eth_int_n;
+  logic        sdram_clk;
+  logic        sdram_cke;
+  logic        sdram_cs_n;
+  logic        sdram_ras_n;
+  logic        sdram_cas_n;
+  logic        sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  wire  [71:0] sdram_dq;
+  logic [8:0]  sdram_dqm;
+  logic        reload_n;
+  logic [3:0]  led;
+
+  pullup (eth_mdio);
+
+  eltanin_top dut (.*);
+
+  // oscillator
+  initial begin
+    real half;
+    real edge_time;
+    void'($value$plusargs("osc_ppm=%f", osc_ppm));
+    half      = 20.0 * (1.0 + osc_ppm * 1.0e-6);
+    edge_time = 1.0;
+    forever begin
+      edge_time = edge_time + half;
+      #(edge_time - $realtime) osc_clk = ~osc_clk;
+    end
+  end
+
+  // trace port
+  longint trace_tick;
+  bit     lanes_done;
+
+  lane_driver lanes (
+    .trace_clk   (trace_clk),
+    .trace_lane  (trace_lane),
+    .trace_frame (trace_frame),
+    .tick        (trace_tick),
+    .finished    (lanes_done)
+  );
+
+  // Ethernet PHY
+  rgmii_host phy (
+    .eth_rxc     (eth_rxc),
+    .eth_rxd     (eth_rxd),
+    .eth_rx_ctl  (eth_rx_ctl),
+    .eth_txc     (eth_txc),
+    .eth_txd     (eth_txd),
+    .eth_tx_ctl  (eth_tx_ctl),
+    .eth_reset_n (eth_reset_n),
+    .eth_int_n   (eth_int_n)
+  );
+
+  // SDRAM board: the clock pin, the controls and the data each have their own
+  // flight time, applied as transport delays in both directions
+  logic        device_clk = 1'b0;
+  logic        device_cke = 1'b0;
+  logic        device_cs_n = 1'b1;
+  logic        device_ras_n = 1'b1;
+  logic        device_cas_n = 1'b1;
+  logic        device_we_n = 1'b1;
+  logic [1:0]  device_ba = '0;
+  logic [12:0] device_a = '0;
+  logic [8:0]  device_dqm = '1;
+  logic [71:0] device_dq = '0;
+  logic        device_dq_driven = 1'b0;
+  logic [71:0] memory_dq_out;
+  logic [8:0]  memory_dq_oe;
+  logic [71:0] returned_dq = '0;
+  logic [8:0]  returned_oe = '0;
+
+  initial begin
+    void'($value$plusargs("sdram_clock_out_ns=%f", sdram_clock_out));
+    void'($value$plusargs("sdram_output_ns=%f", sdram_output));
+    void'($value$plusargs("sdram_input_ns=%f", sdram_input));
+  end
+
+  always @(sdram_clk) device_clk <= #(sdram_clock_out) sdram_clk;
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm) begin
+    device_cke   <= #(sdram_output) sdram_cke;
+    device_cs_n  <= #(sdram_output) sdram_cs_n;
+    device_ras_n <= #(sdram_output) sdram_ras_n;
+    device_cas_n <= #(sdram_output) sdram_cas_n;
+    device_we_n  <= #(sdram_output) sdram_we_n;
+    device_ba    <= #(sdram_output) sdram_ba;
+    device_a     <= #(sdram_output) sdram_a;
+    device_dqm   <= #(sdram_output) sdram_dqm;
+  end
+  always @(dut.sdram_dq_out, dut.sdram_dq_oe) begin
+    device_dq        <= #(sdram_output) dut.sdram_dq_out;
+    device_dq_driven <= #(sdram_output) dut.sdram_dq_oe;
+  end
+  always @(memory_dq_out, memory_dq_oe) begin
+    returned_dq <= #(sdram_input) memory_dq_out;
+    returned_oe <= #(sdram_input) memory_dq_oe;
+  end
+
+  for (genvar lane = 0; lane < 9; lane++) begin : gen_dq_return
+    assign sdram_dq[8 * lane +: 8] = returned_oe[lane] ? returned_dq[8 * lane +: 8] : 8'bz;
+  end
+
+  sdram_model memory (
+    .clk    (device_clk),
+    .cke    (device_cke),
+    .cs_n   (device_cs_n),
+    .ras_n  (device_ras_n),
+    .cas_n  (device_cas_n),
+    .we_n   (device_we_n),
+    .ba     (device_ba),
+    .a      (device_a),
+    .dqm    (device_dqm),
+    .dq     (device_dq),
+    .dq_out (memory_dq_out),
+    .dq_oe  (memory_dq_oe)
+  );
+
+  // bus contention at the device pins
+  int contention_errors = 0;
+  always @(posedge device_clk) begin
+    if (device_dq_driven && memory_dq_oe != '0) begin
+      contention_errors++;
+      if (contention_errors <= 5)
+        $display("%0d ns: ERROR: SDRAM data bus driven by both the probe and the memory", longint'($realtime));
+    end
+  end
+
+  // no unknown control output once the SDRAM domain is out of reset
+  int unknown_errors = 0;
+  bit outputs_checked = 1'b0;
+  always @(posedge dut.sdram_core_clk) begin
+    if (!dut.sdram_rst && dut.pll_locked) begin
+      outputs_checked <= 1'b1;
+      if ($isunknown({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,
+                      sdram_a, sdram_dqm, dut.sdram_dq_oe, eth_txc, eth_tx_ctl, eth_mdc,
+                      dut.eth_mdio_oe, eth_reset_n, reload_n, led})) begin
+        unknown_errors++;
+        if (unknown_errors <= 5)
+          $display("%0d ns: ERROR: unknown value on a control output", longint'($realtime));
+      end
+    end
+  end
+
+  // the probe must never ask for a reload in these cases
+  int reload_errors = 0;
+  always @(negedge reload_n) begin
+    if (dut.pll_locked) begin
+      reload_errors++;
+      $display("%0d ns: ERROR: reload requested", longint'($realtime));
+    end
+  end
+
+  // ---------------------------------------------------------------- case files
+
+  string  case_name;
+  string  case_dir;
+  string  out_dir;
+  string  meta_text;
+  real    trace_period_ps;
+  real    skew_ps [17];
+  longint compare_tick;
+  longint capture_start_tick;
+  longint expected_count;
+  logic [63:0] expected_words [$];
+  longint event_tick [$];
+  string  event_name [$];
+  int     event_value [$];
+  int     setup_errors = 0;
+
+  function automatic void setup_error(input string text);
+    setup_errors++;
+    $display("ERROR: %s", text);
+  endfunction
+
+  function automatic bit read_text(input string path, output string text);
+    int handle;
+    int character;
+    text   = "";
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    character = $fgetc(handle);
+    while (character >= 0) begin
+      text = {text, string'(8'(character))};
+      character = $fgetc(handle);
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // position just after "key": in the meta text, or -1
+  function automatic int find_key(input string key);
+    string quoted;
+    quoted = {"\"", key, "\""};
+    for (int index = 0; index + quoted.len() <= meta_text.len(); index++) begin
+      if (meta_text.substr(index, index + quoted.len() - 1) == quoted) begin
+        int position;
+        position = index + quoted.len();
+        while (position < meta_text.len() && (meta_text[position] == " " || meta_text[position] == ":"))
+          position++;
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // parse a number at position, moving position past it
+  function automatic bit parse_number(inout int position, output real value);
+    int start;
+    string digits;
+    while (position < meta_text.len() &&
+           (meta_text[position] == " " || meta_text[position] == "\n" || meta_text[position] == ","))
+      position++;
+    start = position;
+    while (position < meta_text.len() &&
+           ((meta_text[position] >= "0" && meta_text[position] <= "9") || meta_text[position] == "." ||
+            meta_text[position] == "-" || meta_text[position] == "e" || meta_text[position] == "E" ||
+            meta_text[position] == "+"))
+      position++;
+    if (position == start) return 1'b0;
+    digits = meta_text.substr(start, position - 1);
+    value  = digits.atoreal();
+    return 1'b1;
+  endfunction
+
+  function automatic real meta_number(input string key);
+    int  position;
+    real value;
+    position = find_key(key);
+    if (position < 0 || !parse_number(position, value)) begin
+      setup_error($sformatf("meta.json has no number '%s'", key));
+      return 0.0;
+    end
+    return value;
+  endfunction
+
+  // every number inside the bracketed list at key, nested lists flattened
+  function automatic bit meta_list(input string key, output real values [$], output int objects);
+    int position;
+    int depth;
+    real value;
+    values.delete();
+    objects  = 0;
+    position = find_key(key);
+    if (position < 0 || meta_text[position] != "[") return 1'b0;
+    depth = 0;
+    while (position < meta_text.len()) begin
+      if (meta_text[position] == "[") begin
+        depth++;
+        position++;
+      end else if (meta_text[position] == "]") begin
+        depth--;
+        position++;
+        if (depth == 0) return 1'b1;
+      end else if (meta_text[position] == "{") begin
+        objects++;
+        position++;
+      end else if ((meta_text[position] >= "0" && meta_text[position] <= "9") || meta_text[position] == "-") begin
+        if (parse_number(position, value)) values.push_back(value);
+      end else begin
+        position++;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // true, false or null at key: 1, 0 or -1
+  function automatic int meta_bool(input string key);
+    int position;
+    position = find_key(key);
+    if (position < 0) return -2;
+    if (meta_text.substr(position, position + 3) == "true") return 1;
+    if (meta_text.substr(position, position + 4) == "false") return 0;
+    if (meta_text.substr(position, position + 3) == "null") return -1;
+    return -2;
+  endfunction
+
+  // quoted strings inside the bracketed list at key
+  function automatic bit meta_strings(input string key, output string items [$]);
+    int position;
+    int start;
+    items.delete();
+    position = find_key(key);
+    if (position < 0 || meta_text[position] != "[") return 1'b0;
+    position++;
+    while (position < meta_text.len() && meta_text[position] != "]") begin
+      if (meta_text[position] == "\"") begin
+        start = position + 1;
+        position++;
+        while (position < meta_text.len() && meta_text[position] != "\"") position++;
+        items.push_back(meta_text.substr(start, position - 1));
+      end
+      position++;
+    end
+    return 1'b1;
+  endfunction
+
+  // host-visible values that the model fixes, read from the units
+  function automatic int compare_counters();
+    int    errors;
+    real   values [$];
+    int    objects;
+    string states [$];
+    string names [4] = '{"DISABLED", "WAIT_JOIN", "LIVE", "CLOSED"};
+    errors = 0;
+    if (longint'(meta_number("WRITE_POINTER")) != longint'(dut.core.write_pointer)) begin
+      errors++;
+      $display("  WRITE_POINTER %0d, expected %0.0f", dut.core.write_pointer, meta_number("WRITE_POINTER"));
+    end
+    if (meta_bool("WRAPPED") != int'(dut.core.wrapped)) begin
+      errors++;
+      $display("  WRAPPED %0d, expected %0d", dut.core.wrapped, meta_bool("WRAPPED"));
+    end
+    if (longint'(meta_number("EPOCH_COUNT")) != longint'(dut.core.epoch_count)) begin
+      errors++;
+      $display("  EPOCH_COUNT %0d, expected %0.0f", dut.core.epoch_count, meta_number("EPOCH_COUNT"));
+    end
+    if (!meta_list("DISCARD_COUNT", values, objects) || values.size() != 8) begin
+      errors++;
+      $display("  meta.json has no DISCARD_COUNT list");
+    end else begin
+      for (int core = 0; core < 8; core++)
+        if (longint'(values[core]) != longint'(dut.core.discard_count[core])) begin
+          errors++;
+          $display("  DISCARD_COUNT[%0d] %0d, expected %0.0f", core, dut.core.discard_count[core], values[core]);
+        end
+    end
+    if (!meta_strings("STREAM_STATE", states) || states.size() != 8) begin
+      errors++;
+      $display("  meta.json has no STREAM_STATE list");
+    end else begin
+      for (int core = 0; core < 8; core++)
+        if (states[core] != names[dut.core.stream_state[core]]) begin
+          errors++;
+          $display("  STREAM_STATE[%0d] %s, expected %s", core, names[dut.core.stream_state[core]], states[core]);
+        end
+    end
+    $display("counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE compared, %0d differing", errors);
+    return errors;
+  endfunction
+
+  // register settings of the case, forced onto the core's register stand-ins
+  logic [7:0]  set_core_enable;
+  logic [15:0] set_join_timeout;
+  logic [15:0] set_stall_limit;
+  logic        set_count_enable;
+  logic [31:0] set_post_count;
+  logic [2:0]  set_source_enable;
+  logic [7:0]  set_filter_core;
+  logic [1:0]  set_filter_kind;
+  logic [31:0] set_filter_low [2];
+  logic [31:0] set_filter_high [2];
+  logic [1:0]  set_filter_range;
+
+  task automatic load_settings();
+    real values [$];
+    int  objects;
+    int  position;
+    real value;
+
+    set_core_enable  = 8'(longint'(meta_number("enabled_mask")));
+    set_join_timeout = 16'(longint'(meta_number("join_timeout_cycles")));
+    set_stall_limit  = 16'(longint'(meta_number("stall_limit_cycles")));
+
+    // a null post-trigger count never holds the capture
+    position = find_key("post_count");
+    if (position < 0) setup_error("meta.json has no post_count");
+    set_count_enable = parse_number(position, value);
+    set_post_count   = set_count_enable ? 32'(longint'(value)) : 32'h0100_0000;
+
+    position = find_key("pretrigger_count");
+    if (position >= 0 && parse_number(position, value) && value != 0.0)
+      setup_error("PRETRIGGER_COUNT is not in the image's trigger unit");
+
+    // sources 1 error line, 2 watchdog line, 3 address match, 5 host
+    set_source_enable = '0;
+    if (!meta_list("trigger_enable", values, objects)) setup_error("meta.json has no trigger_enable list");
+    foreach (values[index]) begin
+      case (int'(values[index]))
+        1: set_source_enable[0] = 1'b1;
+        2: set_source_enable[1] = 1'b1;
+        5: set_source_enable[2] = 1'b1;
+        default: ;
+      endcase
+    end
+    if (!meta_list("trigger_match", values, objects)) setup_error("meta.json has no trigger_match list");
+    if (objects != 0) setup_error("the address match table is not in the image's trigger unit");
+
+    // filter
+    set_filter_kind = '0;
+    if (!meta_list("drop_kinds", values, objects)) setup_error("meta.json has no drop_kinds list");
+    foreach (values[index]) begin
+      if (values[index] == 0.0)      set_filter_kind[0] = 1'b1;
+      else if (values[index] == 1.0) set_filter_kind[1] = 1'b1;
+      else setup_error($sformatf("drop kind %0.0f cannot be filtered", values[index]));
+    end
+    set_filter_core = '0;
+    if (!meta_list("drop_cores", values, objects)) setup_error("meta.json has no drop_cores list");
+    foreach (values[index]) set_filter_core[int'(values[index]) % 8] = 1'b1;
+    set_filter_range = '0;
+    set_filter_low   = '{2{32'h0}};
+    set_filter_high  = '{2{32'h0}};
+    if (!meta_list("drop_ranges", values, objects)) setup_error("meta.json has no drop_ranges list");
+    if (values.size() > 4 || values.size() % 2 != 0) setup_error("at most two filter ranges fit the image");
+    for (int range = 0; range < 2 && 2 * range + 1 < values.size(); range++) begin
+      set_filter_range[range] = 1'b1;
+      set_filter_low[range]   = 32'(longint'(values[2 * range]));
+      set_filter_high[range]  = 32'(longint'(values[2 * range + 1]));
+    end
+
+    if (longint'(meta_number("depth_words")) != 64'd33553408)
+      setup_error("capture depth other than the full buffer is not in the image");
+
+    force dut.core.core_enable         = set_core_enable;
+    force dut.core.join_timeout        = set_join_timeout;
+    force dut.core.stall_limit         = set_stall_limit;
+    force dut.core.count_enable        = set_count_enable;
+    force dut.core.post_count          = set_post_count;
+    force dut.core.source_enable       = set_source_enable;
+    force dut.core.filter_core         = set_filter_core;
+    force dut.core.filter_kind         = set_filter_kind;
+    force dut.core.filter_low[0]       = set_filter_low[0];
+    force dut.core.filter_low[1]       = set_filter_low[1];
+    force dut.core.filter_high[0]      = set_filter_high[0];
+    force dut.core.filter_high[1]      = set_filter_high[1];
+    force dut.core.filter_range_enable = set_filter_range;
+    #1;
+    if (dut.core.core_enable !== set_core_enable || dut.core.filter_core !== set_filter_core ||
+        dut.core.filter_high[1] !== set_filter_high[1] || dut.core.post_count !== set_post_count)
+      setup_error("register settings did not reach the core");
+    $display("settings: cores %02h, join %0d, stall %0d, post count %s, sources %03b, filter kinds %02b cores %02h ranges %02b",
+             set_core_enable, set_join_timeout, set_stall_limit,
+             set_count_enable ? $sformatf("%0d", set_post_count) : "off", set_source_enable,
+             set_filter_kind, set_filter_core, set_filter_range);
+  endtask
+
+  task automatic load_case();
+    string path;
+    string text;
+    int    handle;
+    int    position;
+    real   value;
+    logic [63:0] word;
+
+    if (!$value$plusargs("case=%s", case_name)) begin
+      setup_error("no +case=NAME given");
+      return;
+    end
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = {"build/toptb/cases/", case_name};
+    if (!$value$plusargs("out_dir=%s", out_dir)) out_dir = case_dir;
+    $display("case %s from %s", case_name, case_dir);
+
+    // meta.json
+    if (!read_text({case_dir, "/meta.json"}, meta_text)) begin
+      setup_error({"cannot read ", case_dir, "/meta.json"});
+      return;
+    end
+    trace_period_ps    = meta_number("trace_period_ps");
+    compare_tick       = longint'(meta_number("compare_tick"));
+    capture_start_tick = longint'(meta_number("capture_start_tick"));
+    expected_count     = longint'(meta_number("expected_words"));
+    position = find_key("skew_ps");
+    if (position < 0 || meta_text[position] != "[") begin
+      setup_error("meta.json has no skew_ps list");
+    end else begin
+      position++;
+      for (int lane = 0; lane < 17; lane++) begin
+        if (!parse_number(position, value)) setup_error($sformatf("skew_ps entry %0d missing", lane));
+        skew_ps[lane] = value;
+      end
+    end
+
+    load_settings();
+
+    // expected.hex
+    path   = {case_dir, "/expected.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      setup_error({"cannot open ", path});
+    end else begin
+      while ($fgets(text, handle) != 0) begin
+        if (text.len() <= 1) continue;
+        if ($sscanf(text, "%h", word) != 1) begin
+          setup_error($sformatf("%s: cannot parse '%s'", path, text));
+          break;
+        end
+        expected_words.push_back(word);
+      end
+      $fclose(handle);
+      if (expected_words.size() != expected_count)
+        setup_error($sformatf("expected.hex has %0d words, meta.json says %0d", expected_words.size(), expected_count));
+    end
+
+    // events.txt
+    path   = {case_dir, "/events.txt"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      setup_error({"cannot open ", path});
+    end else begin
+      while ($fgets(text, handle) != 0) begin
+        longint tick;
+        string  name;
+        int     level;
+        if (text.len() <= 1) continue;
+        if ($sscanf(text, "%d %s %d", tick, name, level) != 3) begin
+          setup_error($sformatf("%s: cannot parse '%s'", path, text));
+          break;
+        end
+        event_tick.push_back(tick);
+        event_name.push_back(name);
+        event_value.push_back(level);
+      end
+      $fclose(handle);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- events
+
+  int event_errors = 0;
+
+  // hold the decode domain in reset for a while, as the supervisor would
+  task automatic reset_decode(input real length);
+    $display("%0d ns: decode-domain reset for %0.0f ns", longint'($realtime), length);
+    force dut.domain_reset_request[1] = 1'b1;
+    #(length);
+    force dut.domain_reset_request[1] = 1'b0;
+    release dut.domain_reset_request[1];
+  endtask
+
+  // pulse a decode-domain control that the host link will drive later
+  task automatic pulse_capture_start();
+    @(posedge dut.decode_clk);
+    force dut.core.capture_start = 1'b1;
+    @(posedge dut.decode_clk);
+    force dut.core.capture_start = 1'b0;
+    release dut.core.capture_start;
+  endtask
+
+  task automatic pulse_host_trigger();
+    @(posedge dut.decode_clk);
+    force dut.core.host_trigger = 1'b1;
+    @(posedge dut.decode_clk);
+    force dut.core.host_trigger = 1'b0;
+    release dut.core.host_trigger;
+  endtask
+
+  task automatic play_events();
+    for (int index = 0; index < event_tick.size(); index++) begin
+      wait (trace_tick >= event_tick[index]);
+      case (event_name[index])
+        "capture_start": begin
+          $display("%0d ns: tick %0d capture start", longint'($realtime), trace_tick);
+          pulse_capture_start();
+        end
+        "error_line": proc_error = event_value[index][0];
+        "watchdog_line": proc_watchdog = event_value[index][0];
+        "decode_reset": fork reset_decode(decode_reset_len); join_none
+        "host_trigger": begin
+          $display("%0d ns: tick %0d host trigger", longint'($realtime), trace_tick);
+          pulse_host_trigger();
+        end
+        "end": $display("%0d ns: tick %0d end of traffic", longint'($realtime), trace_tick);
+        default: begin
+          event_errors++;
+          $display("ERROR: unknown event '%s'", event_name[index]);
+        end
+      endcase
+    end
+  endtask
+
+  // decode reset outside the case, at a chosen tick
+  initial begin
+    longint reset_tick;
+    reset_tick = -1;
+    void'($value$plusargs("decode_reset_tick=%d", reset_tick));
+    void'($value$plusargs("decode_reset_ns=%f", decode_reset_len));
+    if (reset_tick >= 0) begin
+      wait (trace_tick >= reset_tick && trace_tick > 0);
+      $display("%0d ns: tick %0d decode reset (plusarg)", longint'($realtime), trace_tick);
+      reset_decode(decode_reset_len);
+    end
+  end
+
+  // ---------------------------------------------------------------- record tap
+
+  // Until the SDRAM controller is in the image, the records are taken where
+  // they leave the merge (or the trigger, once present) through hierarchical
+  // references, and compared without the capture unit's block TIMEBASE words.
+  logic [63:0] tapped_words [$];
+
+  always @(posedge dut.decode_clk) begin
+    if (dut.core.stream_valid && dut.core.stream_ready) tapped_words.push_back(dut.core.stream_record);
+  end
+
+  // records the parsers write into their banks, per core
+  longint parser_records [8];
+  initial foreach (parser_records[core]) parser_records[core] = 0;
+
+  always @(posedge dut.decode_clk) begin
+    for (int core = 0; core < 8; core++) parser_records[core] += dut.core.wr_count[core];
+  end
+
+  function automatic bit is_block_timebase(input logic [63:0] word);
+    return word[63:60] == 4'd2 && word[31];
+  endfunction
+
+  function automatic string describe(input logic [63:0] word);
+    string kinds [16] = '{"ADDRESS", "SYNC", "TIMEBASE", "GAP", "OPEN_GAP", "TRIGGER", "EPOCH",
+                          "kind7", "kind8", "kind9", "kind10", "kind11", "kind12", "kind13", "kind14", "kind15"};
+    return $sformatf("%016h %-8s core %0d mark %0d time %06h payload %08h",
+                     word, kinds[word[63:60]], word[59:57], word[56], word[55:32], word[31:0]);
+  endfunction
+
+  // compare two word lists and print the first mismatches
+  function automatic int compare_words(input string point, ref logic [63:0] actual [$], ref logic [63:0] expected [$]);
+    int mismatches;
+    int shown;
+    int length;
+    mismatches = 0;
+    shown      = 0;
+    length     = (actual.size() > expected.size()) ? actual.size() : expected.size();
+    for (int index = 0; index < length; index++) begin
+      bit differ;
+      differ = index >= actual.size() || index >= expected.size() || actual[index] !== expected[index];
+      if (differ) begin
+        mismatches++;
+        if (shown < show_mismatches) begin
+          shown++;
+          $display("  word %0d:", index);
+          $display("    expected %s", index < expected.size() ? describe(expected[index]) : "(none)");
+          $display("    actual   %s", index < actual.size() ? describe(actual[index]) : "(none)");
+        end
+      end
+    end
+    $display("%s: %0d words expected, %0d seen, %0d mismatching", point, expected.size(), actual.size(), mismatches);
+    return mismatches;
+  endfunction
+
+  // ---------------------------------------------------------------- SDRAM readback
+
+  // linear word address to {bank, row, column}: column in the low ten bits,
+  // then bank, then row, so consecutive pages rotate through the banks
+  function automatic logic [24:0] sdram_location(input longint word);
+    logic [24:0] linear;
+    linear = 25'(word);
+    return {linear[11:10], linear[24:12], linear[9:0]};
+  endfunction
+
+  // keep what was read back, in the format of expected.hex
+  function automatic void dump_words(input string path, ref logic [63:0] words [$]);
+    int handle;
+    handle = $fopen(path, "w");
+    if (handle == 0) begin
+      $display("ERROR: cannot write %s", path);
+      return;
+    end
+    foreach (words[index]) $fdisplay(handle, "%016h", words[index]);
+    $fclose(handle);
+  endfunction
+
+  function automatic int compare_sdram();
+    logic [63:0] stored [$];
+    logic [63:0] expected [$];
+    int          check_errors;
+    check_errors = 0;
+    expected     = expected_words;
+    for (longint word = 0; word < expected_words.size(); word++) begin
+      bit          present;
+      logic [71:0] value;
+      value = memory.peek(sdram_location(word), present);
+      if (!present) break;
+      if (value[71:64] !== secded_encode(value[63:0])) begin
+        check_errors++;
+        if (check_errors <= show_mismatches)
+          $display("  word %0d: check bits %02h, expected %02h", word, value[71:64], secded_encode(value[63:0]));
+      end
+      stored.push_back(value[63:0]);
+    end
+    if (check_errors != 0) $display("SDRAM: %0d words with wrong check bits", check_errors);
+    dump_words({out_dir, "/actual.hex"}, stored);
+    return compare_words("SDRAM buffer", stored, expected) + check_errors;
+  endfunction
+
+  // ---------------------------------------------------------------- run
+
+  initial begin
+    bit  lanes_ok;
+    bit  lanes_failed;
+    string compare_mode;
+    int  failures;
+    bit  sdram_present;
+    real compare_ns;
+    logic [63:0] expected_stream [$];
+
+    void'($value$plusargs("drain_ns=%f", drain_ns));
+    void'($value$plusargs("show=%d", show_mismatches));
+    failures     = 0;
+    lanes_failed = 1'b0;
+    load_case();
+
+    // Checking the checker: +check_compare=good fills the SDRAM model with the
+    // expected words through the back door and must pass; =bad also flips a
+    // data bit of word 3 and a check bit of word 7 and must fail.
+    if ($value$plusargs("check_compare=%s", compare_mode)) begin
+      if (setup_errors == 0) begin
+        foreach (expected_words[index]) begin
+          logic [71:0] word;
+          word = {secded_encode(expected_words[index]), expected_words[index]};
+          if (compare_mode == "bad" && index == 3) word[5] = ~word[5];
+          if (compare_mode == "bad" && index == 7) word[66] = ~word[66];
+          memory.poke(sdram_location(index), word);
+        end
+        $display("compared point: SDRAM model filled through the back door (%s)", compare_mode);
+        failures += compare_sdram();
+      end
+      failures += setup_errors;
+      $display("case %s: %s (%0d errors)", case_name, failures == 0 ? "PASS" : "FAIL", failures);
+      $display("%0d passed, %0d failed", failures == 0 ? 1 : 0, failures == 0 ? 0 : 1);
+      if (failures != 0) $fatal(1, "case %s failed", case_name);
+      $finish;
+    end
+
+    if (setup_errors == 0) begin
+      lanes.period_ns = trace_period_ps / 1000.0;
+      for (int lane = 0; lane < 17; lane++) lanes.skew_ns[lane] = skew_ps[lane] / 1000.0;
+      $display("trace clock %0.4f ns, lane skew %0.3f..%0.3f ns, compare at tick %0d, %0d expected words",
+               lanes.period_ns, min_skew() / 1000.0, max_skew() / 1000.0, compare_tick, expected_count);
+
+      // Start the trace once the SDRAM has finished its start-up sequence
+      // (100 us with CKE low and the rest), as the host would.
+      #100.0;
+      if (dut.core.SDRAM_CAPTURE_PRESENT) begin
+        fork
+          wait (memory.initialized);
+          #(start_limit_ns);
+        join_any
+        disable fork;
+        if (!memory.initialized) setup_error($sformatf("SDRAM not initialized after %0.0f ns", start_limit_ns));
+        #(start_delay_ns);
+      end
+      $display("%0d ns: trace starts", longint'($realtime));
+      trace_origin = $realtime;
+      fork
+        begin
+          lanes.play({case_dir, "/lanes.hex"}, lanes_ok);
+          if (!lanes_ok) lanes_failed = 1'b1;
+        end
+        play_events();
+      join_none
+      wait (trace_tick >= compare_tick || lanes_failed);
+      #(drain_ns);
+      compare_ns = $realtime;
+      if (!lanes_done) setup_error("lane file did not play to its end");
+      lanes.stop_driving();
+
+      // compare
+      sdram_present = dut.core.SDRAM_CAPTURE_PRESENT;
+      if (sdram_present) begin
+        $display("compared point: SDRAM buffer (all %0d words)", expected_words.size());
+        failures += compare_sdram();
+        failures += compare_counters();
+      end else begin
+        $display("compared point: record stream into the record FIFO (dut.core.stream_*), block TIMEBASE words removed; SDRAM controller not in the image");
+      end
+      foreach (expected_words[index])
+        if (!is_block_timebase(expected_words[index])) expected_stream.push_back(expected_words[index]);
+      if (!sdram_present) failures += compare_words("record stream", tapped_words, expected_stream);
+      else void'(compare_words("record stream (diagnostic only)", tapped_words, expected_stream));
+      $display("compared at %0d ns", longint'(compare_ns));
+    end
+
+    // summary
+    $display("capture: trained %0d, training failed %0d, invalid frames %0d, dropped frames %0d",
+             dut.core.trained, dut.core.training_failed, dut.core.invalid_frames, dut.core.dropped_frames);
+    $display("parsers: records written per core %0d %0d %0d %0d %0d %0d %0d %0d",
+             parser_records[0], parser_records[1], parser_records[2], parser_records[3],
+             parser_records[4], parser_records[5], parser_records[6], parser_records[7]);
+    memory.report();
+    phy.report();
+    failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors;
+    if (!outputs_checked) begin
+      $display("ERROR: the SDRAM domain never left reset, outputs unchecked");
+      failures++;
+    end
+    $display("case %s: %s (%0d errors)", case_name == "" ? "?" : case_name, failures == 0 ? "PASS" : "FAIL", failures);
+    $display("%0d passed, %0d failed", failures == 0 ? 1 : 0, failures == 0 ? 0 : 1);
+    if (failures != 0) $fatal(1, "case %s failed", case_name);
+    $finish;
+  end
+
+  function automatic real min_skew();
+    real value;
+    value = skew_ps[0];
+    foreach (skew_ps[lane]) if (skew_ps[lane] < value) value = skew_ps[lane];
+    return value;
+  endfunction
+
+  function automatic real max_skew();
+    real value;
+    value = skew_ps[0];
+    foreach (skew_ps[lane]) if (skew_ps[lane] > value) value = skew_ps[lane];
+    return value;
+  endfunction
+
+  // give up well after the compare point
+  initial begin
+    real limit_ns;
+    limit_ns = 0.0;
+    void'($value$plusargs("timeout_ns=%f", limit_ns));
+    wait (compare_tick > 0);
+    if (limit_ns == 0.0) limit_ns = 2.0 * compare_tick * 10.0 + start_limit_ns + 100000.0;
+    #(limit_ns);
+    $display("ERROR: time-out at %0.0f ns", limit_ns);
+    $display("0 passed, 1 failed");
+    $fatal(1, "time-out");
+  end
+
+endmodule
