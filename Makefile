@@ -1,0 +1,153 @@
+# eltanin-tp build and checks
+
+PYTHON    := /usr/bin/python3
+YOSYS     := yosys
+NEXTPNR   := nextpnr-ecp5
+ECPPACK   := ecppack
+VERILATOR := verilator
+
+export TMPDIR := /tmp
+
+BUILD      ?= build
+DESIGN_TOP := eltanin_top
+
+# Sources
+# Packages go first because Verilator reads files in order.
+RTL_PACKAGE := rtl/common/eltanin_pkg.sv
+RTL_ALL     := $(sort $(shell find rtl -name '*.sv' 2>/dev/null))
+RTL_FILES   ?= $(RTL_PACKAGE) $(filter %_pkg.sv,$(filter-out $(RTL_PACKAGE),$(RTL_ALL))) \
+               $(filter-out %_pkg.sv,$(RTL_ALL))
+LPF         := constraints/eltanin.lpf
+
+# Device
+NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
+
+# Synthesis
+SYNTH_OPTIONS := -nowidelut
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_JSON    := $(SYNTH_DIR)/$(DESIGN_TOP).json
+
+# Place and route
+SEED        ?= 1
+SEEDS       := 1 2 3 4
+PLACER      := heap
+PNR_OPTIONS := --placer $(PLACER) --threads 4
+PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
+
+TEST_TARGETS :=
+
+.PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check \
+        check-constraints planted check
+all: synth
+
+-include $(wildcard tb/unit/*/*.mk)
+-include $(wildcard tb/top/*.mk)
+-include $(wildcard formal/*.mk)
+
+# Pin plan
+pins:
+	$(PYTHON) scripts/pinplan.py
+
+pins-check:
+	$(PYTHON) scripts/pinplan.py --check
+
+# Synthesis
+SYNTH_FLOW := flow/synth.py flow/elaborate.tcl flow/synth_unit.tcl
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(DESIGN_TOP), logs in $(SYNTH_DIR)"
+	@$(PYTHON) flow/cell_stubs.py $(SYNTH_DIR)/cell_stubs.sv $(RTL_FILES)
+	@$(PYTHON) flow/stamp.py $(SYNTH_JSON),$(SYNTH_DIR)/utilization.txt \
+	  $(SYNTH_DIR)/cell_stubs.sv $(RTL_FILES) $(SYNTH_FLOW) -- \
+	  $(PYTHON) flow/synth.py --top $(DESIGN_TOP) --out $(SYNTH_DIR) --options="$(SYNTH_OPTIONS)" \
+	  $(RTL_FILES)
+
+# Packing only, for CI
+pack: synth
+	@mkdir -p $(BUILD)/pack
+	@echo "pack: log in $(BUILD)/pack/nextpnr.log"
+	@$(PYTHON) flow/stamp.py $(BUILD)/pack/nextpnr.log $(SYNTH_JSON) $(LPF) -- \
+	  $(NEXTPNR) $(NEXTPNR_DEVICE) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log --quiet
+	@grep -E "Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO):" $(BUILD)/pack/nextpnr.log || true
+	@! grep -E "does not exist in design|ignoring clock constraint|unconstrained IO" $(BUILD)/pack/nextpnr.log
+
+# Full place and route of one seed
+pnr: synth
+	@echo "pnr: seed $(SEED), log in $(PNR_DIR)/nextpnr.log"
+	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
+	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/pnr.sh -- \
+	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
+	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json; exit 1; }
+	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json
+
+pnr-seed-%: synth
+	@$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.log 2>&1 || true
+
+# run the seeds side by side, then report each
+pnr-seeds: synth
+	@mkdir -p $(BUILD)/pnr
+	@$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(SEEDS))
+	@status=0; for seed in $(SEEDS); do \
+	  echo "seed $$seed:"; \
+	  $(PYTHON) scripts/report_timing.py $(BUILD)/pnr/seed$$seed/report.json || status=1; \
+	done; exit $$status
+
+# Out-of-context run of one module
+UNIT ?= $(TOP)
+FREQ ?= 100
+OOC_DIR = $(BUILD)/ooc/$(UNIT)
+
+ooc:
+	@test -n "$(TOP)" || { echo "ooc: give TOP=module (and UNIT=name FREQ=MHz)"; exit 1; }
+	@mkdir -p $(OOC_DIR)
+	@echo "ooc: $(TOP) at $(FREQ) MHz, logs in $(OOC_DIR)"
+	@$(PYTHON) flow/cell_stubs.py $(OOC_DIR)/cell_stubs.sv $(RTL_FILES)
+	@$(PYTHON) flow/stamp.py $(OOC_DIR)/$(TOP).json,$(OOC_DIR)/utilization.txt \
+	  $(OOC_DIR)/cell_stubs.sv $(RTL_FILES) $(SYNTH_FLOW) -- \
+	  $(PYTHON) flow/synth.py --top $(TOP) --out $(OOC_DIR) --options="$(SYNTH_OPTIONS)" --depth 0 \
+	  $(RTL_FILES)
+	@$(PYTHON) flow/stamp.py $(OOC_DIR)/report.json $(OOC_DIR)/$(TOP).json -- \
+	  $(NEXTPNR) $(NEXTPNR_DEVICE) --json $(OOC_DIR)/$(TOP).json --out-of-context \
+	  --freq $(FREQ) $(PNR_OPTIONS) --report $(OOC_DIR)/report.json \
+	  --log $(OOC_DIR)/nextpnr.log --quiet \
+	  || { $(PYTHON) scripts/report_timing.py $(OOC_DIR)/report.json --all $(FREQ); exit 1; }
+	$(PYTHON) scripts/report_timing.py $(OOC_DIR)/report.json --all $(FREQ)
+
+# Lint
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@$(PYTHON) flow/cell_stubs.py $(LINT_DIR)/cell_stubs.sv $(RTL_FILES)
+	$(VERILATOR) --lint-only -Wall flow/lint_waivers.vlt \
+	  $(LINT_DIR)/cell_stubs.sv $(RTL_FILES)
+	@echo "lint: $(words $(RTL_FILES)) files clean"
+
+# Model tests
+model-test:
+	PYTHONPATH=model $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+# Netlist and constraint checks
+tmr-check: synth
+	$(PYTHON) scripts/tmr_check.py $(SYNTH_JSON) --kept $(SYNTH_DIR)/kept_instances.txt
+
+check-constraints:
+	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) \
+	  --nextpnr-options="$(NEXTPNR_DEVICE) $(PNR_OPTIONS)" --synth-options="$(SYNTH_OPTIONS)" \
+	  Makefile flow/elaborate.tcl flow/synth_unit.tcl flow/pnr.sh
+
+# Planted bugs
+planted:
+	$(PYTHON) scripts/plant_bugs.py run
+
+# Everything CI runs
+CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
+              check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
+
+check:
+	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --early synth -- $(CHECK_STEPS)
+
+print-%:
+	@echo '$($*)'
