@@ -5,101 +5,167 @@ module parser_decoder
 #(
   parameter int CORE = 0
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
+  input  logic             clk,
+  input  logic             rst,
 
-  input  logic                 group_valid,
-  input  logic [15:0][7:0]     group_bytes,
-  input  logic [15:0]          group_parity,
-  input  logic [3:0]           packet_valid,
-  input  logic [3:0][2:0]      packet_position,
-  input  logic [3:0][3:0]      packet_type,
-  input  logic [3:0][2:0]      packet_size,
-  input  logic [3:0]           group_cause,
-  output logic                 hold,
+  input  group_t           group,
 
-  input  logic [12:0]          bank_free,
-  output logic [2:0]           wr_count,
-  output logic [3:0][63:0]     wr_record,
-  output logic [3:0][7:0]      wr_parity,
-  output logic [47:0]          wm_in,
-  output logic [5:0]           wm_in_parity,
-  output logic                 wm_in_valid,
-  output logic [2:0]           control_mismatch,
-  output logic [2:0]           time_mismatch
+  input  logic [12:0]      bank_free,
+  output logic [2:0]       wr_count,
+  output logic [3:0][63:0] wr_record,
+  output logic [3:0][7:0]  wr_parity,
+  output logic [47:0]      wm_in,
+  output logic [5:0]       wm_in_parity,
+  output logic             wm_in_valid,
+  output logic [2:0]       control_mismatch,
+  output logic [2:0]       time_mismatch
 );
 
-  localparam logic [2:0]  CORE_ID      = 3'(CORE);
-  localparam logic [12:0] FREE_CLOSE   = 13'd12;
-  localparam logic [12:0] FREE_RESUME  = 13'd1024;
+  localparam logic [2:0]  CORE_ID     = 3'(CORE);
+  localparam int FREE_CLOSE  = 12;
 
-  // extracted group: payload bytes 1..7 of each packet
-  typedef struct packed {
-    logic [3:0]           packets;
-    logic [3:0][3:0]      kinds;
-    logic [3:0][2:0]      sizes;
-    logic [3:0]           cause;
-    logic [3:0][6:0][7:0] payload;
-    logic [3:0][6:0]      payload_parity;
-  } group_t;
+  // running timestamp and address, taken as if every packet were accepted (upper timestamp bytes
+  // triplicated, the rest with byte parity). They drift while the stream is closed, which is harmless
+  // because it reopens only through a SYNC and a full TIMESTAMP, and these replace every byte.
+  logic [2:0][8:0] stamp_low;
+  logic [2:0][8:0] stamp_high_q [3];
+  logic [2:0][8:0] stamp_high_voted [3];
+  logic [2:0][8:0] stamp_high_next;
+  logic [3:0][8:0] address;
 
-  logic   extracted_valid;
-  group_t extracted;
-  group_t rest;
-  group_t group;
-  logic   packets_valid;
+  // payload bytes of each slot, padded to six
+  logic [2:0][5:0][8:0] payload;
+  always_comb begin
+    payload = '0;
+    for (int m = 0; m < 6; m++) payload[0][m] = group.first[m];
+    for (int m = 0; m < 4; m++) payload[1][m] = group.second[m];
+    for (int m = 0; m < 2; m++) payload[2][m] = group.third[m];
+  end
 
-  logic [6:0][7:0][7:0] choice_byte;
-  logic [6:0][7:0]      choice_parity;
+  // replace low bytes in three steps and compare each step with the one before, side by side
+  logic [3:0][5:0][8:0] stamp_at;
+  logic [3:0][3:0][8:0] address_at;
+  logic [2:0]           backward;
+  logic [2:0]           crosses;
 
   always_comb begin
-    for (int m = 0; m < 7; m++) begin
-      for (int p = 0; p < 8; p++) begin
-        choice_byte[m][p]   = group_bytes[m + p + 1];
-        choice_parity[m][p] = group_parity[m + p + 1];
+    logic [5:0][8:0] stamp;
+    logic [3:0][8:0] value;
+    stamp         = {stamp_high_voted[0], stamp_low};
+    value         = address;
+    stamp_at[0]   = stamp;
+    address_at[0] = value;
+    for (int k = 0; k < 3; k++) begin
+      if (group.packets[k] && group.kind[k] == PACKET_TIMESTAMP) begin
+        for (int b = 0; b < 6; b++)
+          if (3'(b) < group.size[k]) stamp[b] = payload[k][b];
       end
+      if (group.packets[k] && group.kind[k] == PACKET_ADDRESS) begin
+        for (int b = 0; b < 4; b++)
+          if (3'(b) < group.size[k]) value[b] = payload[k][b];
+      end
+      if (k == 0 && group.packets[0] && group.kind[0] == PACKET_SYNC) begin
+        for (int b = 0; b < 4; b++) value[b] = group.first[b + 3];
+      end
+      stamp_at[k + 1]   = stamp;
+      address_at[k + 1] = value;
     end
   end
+
+  // only the bytes a slot can replace take part in its compare
+  function automatic logic stamp_below(input logic [5:0][8:0] next, input logic [5:0][8:0] last, input int bytes);
+    logic [47:0] next_value;
+    logic [47:0] last_value;
+    logic        parity_ok;
+    next_value = '0;
+    last_value = '0;
+    parity_ok  = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      if (b < bytes) begin
+        next_value[8*b +: 8] = next[b][7:0];
+        last_value[8*b +: 8] = last[b][7:0];
+        // withhold the ordering check on a byte that fails parity
+        if (^next[b] || ^last[b]) parity_ok = 1'b0;
+      end
+    end
+    return parity_ok && next_value < last_value;
+  endfunction
+
+  always_comb begin
+    backward[0] = stamp_below(stamp_at[1], stamp_at[0], 6);
+    backward[1] = stamp_below(stamp_at[2], stamp_at[1], 4);
+    backward[2] = stamp_below(stamp_at[3], stamp_at[2], 2);
+    for (int k = 0; k < 3; k++)
+      crosses[k] = {stamp_at[k + 1][5][7:0], stamp_at[k + 1][4][7:0], stamp_at[k + 1][3][7:0]} !=
+                   {stamp_at[k][5][7:0], stamp_at[k][4][7:0], stamp_at[k][3][7:0]};
+  end
+
+  assign stamp_high_next = stamp_at[3][5:3];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)        extracted_valid <= 1'b0;
-    else if (!hold) extracted_valid <= group_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      extracted.packets <= packet_valid;
-      extracted.kinds   <= packet_type;
-      extracted.sizes   <= packet_size;
-      extracted.cause   <= group_cause;
-      // headers sit in bytes 0..7, so each payload byte is an eight-way choice
-      for (int k = 0; k < 4; k++) begin
-        for (int m = 0; m < 7; m++) begin
-          extracted.payload[k][m]        <= choice_byte[m][packet_position[k]];
-          extracted.payload_parity[k][m] <= choice_parity[m][packet_position[k]];
-        end
-      end
+    if (rst) begin
+      stamp_low <= '0;
+      address   <= '0;
+    end else begin
+      stamp_low <= stamp_at[3][2:0];
+      address   <= address_at[3];
     end
   end
 
-  // keep a split group aside, since the extracted one moves on in the cycle the split is found
-  always_ff @(posedge clk) begin
-    if (!hold) rest <= extracted;
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_time
+    tmr_reg #(.WIDTH(27)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (stamp_high_q[(c + 1) % 3]),
+      .copy_b   (stamp_high_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (stamp_high_next),
+      .q        (stamp_high_q[c]),
+      .voted    (stamp_high_voted[c]),
+      .mismatch (time_mismatch[c])
+    );
   end
 
-  assign group         = hold ? rest : extracted;
-  assign packets_valid = hold | extracted_valid;
+  // decoded group towards the record stage
+  logic                 decoded_close;
+  logic [3:0]           decoded_cause;
+  logic [2:0]           decoded_packets;
+  logic [2:0][2:0]      decoded_kind;
+  logic [2:0]           decoded_backward;
+  logic [2:0]           decoded_crosses;
+  logic [3:0][5:0][8:0] decoded_stamp;
+  logic [2:0][3:0][8:0] decoded_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decoded_close   <= 1'b0;
+      decoded_packets <= '0;
+    end else begin
+      decoded_close   <= group.close;
+      decoded_packets <= group.packets;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_cause    <= group.cause;
+    decoded_kind     <= group.kind;
+    decoded_backward <= backward;
+    decoded_crosses  <= crosses;
+    decoded_stamp    <= stamp_at;
+    for (int k = 0; k < 3; k++) decoded_address[k] <= address_at[k + 1];
+  end
 
   // triplicated stream state
   typedef struct packed {
-    logic       live;
-    logic       gap_open;
-    logic       bank_closed;
-    logic       sync_pending;
-    logic       timebase_pending;
-    logic [3:0] done;
-    logic       busy;
+    logic live;
+    logic gap_open;
+    logic bank_closed;
+    logic sync_pending;
+    logic timebase_pending;
   } state_t;
+
+  localparam state_t STATE_RESET = '{live: 1'b0, gap_open: 1'b0, bank_closed: 1'b0, sync_pending: 1'b0,
+                                     timebase_pending: 1'b0};
 
   state_t state_q [3];
   state_t state_voted [3];
@@ -107,349 +173,271 @@ module parser_decoder
   state_t state;
   state_t state_new;
   assign state = state_voted[0];
-  assign hold  = state.busy;
 
-  // upper timestamp bits with their byte parity, triplicated
-  logic [26:0] high_q [3];
-  logic [26:0] high_voted [3];
-  logic [26:0] high_next [3];
-  logic        high_load;
-  logic [26:0] high_new;
+  // range start of the open gap, with byte parity
+  logic [3:0][8:0] gap_start;
+  logic [3:0][8:0] gap_start_new;
 
-  // datapath registers with byte parity
-  logic [23:0] time_low;
-  logic [2:0]  time_low_parity;
-  logic [31:0] address;
-  logic [3:0]  address_parity;
-  logic [31:0] gap_start;
-  logic [3:0]  gap_start_parity;
-
-  logic [23:0] time_low_new;
-  logic [2:0]  time_low_parity_new;
-  logic [31:0] address_new;
-  logic [3:0]  address_parity_new;
-  logic [31:0] gap_start_new;
-  logic [3:0]  gap_start_parity_new;
-
-  logic [12:0] free_now;
-  assign free_now = bank_free - 13'(wr_count);
-
-  logic [2:0]            record_count;
-
-  // per packet results: which of TIMEBASE, GAP or OPEN_GAP, ADDRESS or SYNC it writes
-  logic [3:0]            emit_timebase;
-  logic [3:0]            emit_gap;
-  logic [3:0]            emit_open;
-  logic [3:0]            emit_address;
-  logic [3:0]            emit_sync;
-  logic [3:0][3:0]       emit_cause;
-  logic [3:0][47:0]      stamp_at;
-  logic [3:0][5:0]       stamp_parity_at;
-  logic [3:0][31:0]      address_at;
-  logic [3:0][3:0]       address_parity_at;
-  logic [3:0][31:0]      gap_at;
-  logic [3:0][3:0]       gap_parity_at;
+  // free entries less the records on the write port and in the placing stage, against the close limit
+  // and 1,024, without a subtraction
+  logic       bank_low;
+  logic       bank_open;
+  logic [3:0] in_flight;
+  logic [2:0] placed_count;
 
   always_comb begin
-    logic        live, gap_open, bank_closed, sync_pending, timebase_pending, stop;
-    logic [3:0]  done;
-    logic [47:0] stamp;
-    logic [5:0]  stamp_parity;
-    logic [31:0] addr;
-    logic [3:0]  addr_parity;
-    logic [31:0] gap;
-    logic [3:0]  gap_parity;
-    logic [2:0]  used;
-    logic        bank_full;
+    logic [9:0] low;
+    logic       above;
+    low       = bank_free[9:0];
+    above     = bank_free[12:10] != 3'd0;
+    bank_low  = 1'b0;
+    bank_open = 1'b0;
+    for (int k = 0; k <= 8; k++) begin
+      if (in_flight == 4'(k)) begin
+        bank_low  = ~above && bank_free[9:5] == 5'd0 && low[4:0] < 5'(FREE_CLOSE + k);
+        bank_open = (bank_free[12:11] != 2'd0) || (bank_free[10] && low >= 10'(k));
+      end
+    end
+  end
 
-    live             = state.live;
-    gap_open         = state.gap_open;
-    bank_closed      = state.bank_closed;
-    sync_pending     = state.sync_pending;
-    timebase_pending = state.timebase_pending;
-    done             = state.done;
-    stamp            = {high_voted[0][23:0], time_low};
-    stamp_parity     = {high_voted[0][26:24], time_low_parity};
-    addr             = address;
-    addr_parity      = address_parity;
-    gap              = gap_start;
-    gap_parity       = gap_start_parity;
-    used             = 3'd0;
-    stop             = !packets_valid;
+  // records of each event: 0 is a bank-full or requested close, 1..3 the slots
+  logic [3:0]           emit_timebase;
+  logic [3:0]           emit_gap;
+  logic [3:0]           emit_main;
+  logic [3:0][3:0]      main_kind;
+  logic [3:0][3:0]      main_cause;
+  logic [3:0][1:0]      event_stamp;
 
-    emit_timebase     = '0;
-    emit_gap          = '0;
-    emit_open         = '0;
-    emit_address      = '0;
-    emit_sync         = '0;
-    emit_cause        = '0;
+  always_comb begin
+    state_t now;
+    now           = state;
+    gap_start_new = gap_start;
+    emit_timebase = '0;
+    emit_gap      = '0;
+    emit_main     = '0;
+    main_kind     = '0;
+    main_cause    = '0;
+    event_stamp   = {2'd3, 2'd2, 2'd1, 2'd0};
 
-    // close on a nearly full bank before anything else of the group, in packet 0's place
-    bank_full = packets_valid && live && free_now < FREE_CLOSE;
-    if (bank_full) begin
-      emit_timebase[0] = timebase_pending;
-      emit_open[0]     = 1'b1;
-      emit_cause[0]    = CAUSE_BANK_FULL;
-      live             = 1'b0;
-      gap_open         = 1'b1;
-      bank_closed      = 1'b1;
-      timebase_pending = 1'b0;
-      gap              = stamp[31:0];
-      gap_parity       = stamp_parity[3:0];
-      stop             = 1'b1;
+    // close on a nearly full bank ahead of the whole group
+    if ((decoded_close || decoded_packets != '0) && now.live && bank_low) begin
+      emit_timebase[0]     = now.timebase_pending;
+      emit_main[0]         = 1'b1;
+      main_kind[0]         = KIND_OPEN_GAP;
+      main_cause[0]        = CAUSE_BANK_FULL;
+      now.live             = 1'b0;
+      now.gap_open         = 1'b1;
+      now.bank_closed      = 1'b1;
+      now.timebase_pending = 1'b0;
+      gap_start_new        = decoded_stamp[0][3:0];
     end
 
-    for (int k = 0; k < 4; k++) begin
-      logic        n_live, n_gap_open, n_bank_closed, n_sync_pending, n_timebase_pending;
-      logic [47:0] n_stamp;
-      logic [5:0]  n_stamp_parity;
-      logic [31:0] n_addr;
-      logic [3:0]  n_addr_parity;
-      logic        close;
-      logic [3:0]  close_cause;
-      logic        backward;
-      logic        compare_ok;
-      logic        e_timebase, e_gap, e_address, e_sync;
-      logic [2:0]  count;
+    if (decoded_close) begin
+      if (now.live) begin
+        emit_timebase[0]     = now.timebase_pending;
+        emit_main[0]         = 1'b1;
+        main_kind[0]         = KIND_OPEN_GAP;
+        main_cause[0]        = decoded_cause;
+        now.live             = 1'b0;
+        now.gap_open         = 1'b1;
+        now.timebase_pending = 1'b0;
+        gap_start_new        = decoded_stamp[0][3:0];
+      end
+      now.sync_pending = 1'b0;
+    end
 
-      n_live             = live;
-      n_gap_open         = gap_open;
-      n_bank_closed      = bank_closed;
-      n_sync_pending     = sync_pending;
-      n_timebase_pending = timebase_pending;
-      n_stamp            = stamp;
-      n_stamp_parity     = stamp_parity;
-      n_addr             = addr;
-      n_addr_parity      = addr_parity;
-      close              = 1'b0;
-      close_cause        = CAUSE_DECODE_ERROR;
-      backward           = 1'b0;
-      compare_ok         = 1'b1;
-      e_timebase         = 1'b0;
-      e_gap              = 1'b0;
-      e_address          = 1'b0;
-      e_sync             = 1'b0;
-      count              = 3'd0;
-
-      if (!stop && group.packets[k] && !done[k]) begin
-        case (group.kinds[k])
-          TYPE_ADDRESS: begin
-            if (live) begin
-              for (int b = 0; b < 4; b++) begin
-                if (3'(b) < group.sizes[k]) begin
-                  n_addr[8*b +: 8] = group.payload[k][b];
-                  n_addr_parity[b] = group.payload_parity[k][b];
-                end
-              end
-              e_timebase         = timebase_pending;
-              e_address          = 1'b1;
-              n_timebase_pending = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      logic       close;
+      logic [3:0] cause;
+      close = 1'b0;
+      cause = CAUSE_DECODE_ERROR;
+      if (decoded_packets[k]) begin
+        case (decoded_kind[k])
+          PACKET_ADDRESS: begin
+            if (now.live) begin
+              emit_timebase[k + 1] = now.timebase_pending;
+              emit_main[k + 1]     = 1'b1;
+              main_kind[k + 1]     = KIND_ADDRESS;
+              now.timebase_pending = 1'b0;
             end
           end
 
-          TYPE_TIMESTAMP: begin
-            for (int b = 0; b < 6; b++) begin
-              if (3'(b) < group.sizes[k]) begin
-                n_stamp[8*b +: 8] = group.payload[k][b];
-                n_stamp_parity[b] = group.payload_parity[k][b];
-                // withhold the ordering check on a byte that fails parity
-                if (^group.payload[k][b] != group.payload_parity[k][b] || ^stamp[8*b +: 8] != stamp_parity[b])
-                  compare_ok = 1'b0;
-              end
-            end
-            backward = compare_ok && n_stamp < stamp;
-            if (sync_pending) begin
-              n_sync_pending = 1'b0;
-              if (live) begin
-                if (backward) begin
+          PACKET_TIMESTAMP: begin
+            if (now.sync_pending) begin
+              now.sync_pending = 1'b0;
+              if (now.live) begin
+                if (decoded_backward[k]) begin
                   close = 1'b1;
                 end else begin
-                  e_timebase         = 1'b1;
-                  e_sync             = 1'b1;
-                  n_timebase_pending = 1'b0;
+                  emit_timebase[k + 1] = 1'b1;
+                  emit_main[k + 1]     = 1'b1;
+                  main_kind[k + 1]     = KIND_SYNC;
+                  now.timebase_pending = 1'b0;
                 end
-              end else if (!bank_closed || free_now >= FREE_RESUME) begin
-                e_timebase         = 1'b1;
-                e_gap              = gap_open;
-                e_sync             = 1'b1;
-                n_live             = 1'b1;
-                n_gap_open         = 1'b0;
-                n_bank_closed      = 1'b0;
-                n_timebase_pending = 1'b0;
-              end else begin
-                n_stamp        = stamp;
-                n_stamp_parity = stamp_parity;
+              end else if (!now.bank_closed || bank_open) begin
+                emit_timebase[k + 1] = 1'b1;
+                emit_gap[k + 1]      = now.gap_open;
+                emit_main[k + 1]     = 1'b1;
+                main_kind[k + 1]     = KIND_SYNC;
+                now.live             = 1'b1;
+                now.gap_open         = 1'b0;
+                now.bank_closed      = 1'b0;
+                now.timebase_pending = 1'b0;
               end
-            end else if (live) begin
-              if (backward) begin
-                close = 1'b1;
-              end else if (n_stamp[47:24] != stamp[47:24]) begin
-                n_timebase_pending = 1'b1;
-              end
-            end else begin
-              n_stamp        = stamp;
-              n_stamp_parity = stamp_parity;
+            end else if (now.live) begin
+              if (decoded_backward[k]) close = 1'b1;
+              else if (decoded_crosses[k]) now.timebase_pending = 1'b1;
             end
           end
 
-          TYPE_SYNC: begin
-            for (int b = 0; b < 4; b++) begin
-              n_addr[8*b +: 8] = group.payload[k][b + 3];
-              n_addr_parity[b] = group.payload_parity[k][b + 3];
-            end
-            n_sync_pending = 1'b1;
+          PACKET_SYNC: now.sync_pending = 1'b1;
+
+          PACKET_OVERFLOW: begin
+            close = now.live;
+            cause = CAUSE_OVERFLOW;
           end
 
-          TYPE_OVERFLOW: begin
-            close       = live;
-            close_cause = CAUSE_OVERFLOW;
-          end
-
-          TYPE_ERROR: begin
-            close          = live;
-            n_sync_pending = 1'b0;
-          end
-
-          TYPE_CLOSE: begin
-            close          = live;
-            close_cause    = group.cause;
-            n_sync_pending = 1'b0;
+          PACKET_ERROR: begin
+            close            = now.live;
+            now.sync_pending = 1'b0;
           end
 
           default: ;
         endcase
-
-        // a close keeps the last good timestamp as the gap key
-        if (close) begin
-          e_timebase         = timebase_pending;
-          e_sync             = 1'b0;
-          n_live             = 1'b0;
-          n_gap_open         = 1'b1;
-          n_timebase_pending = 1'b0;
-          n_stamp            = stamp;
-          n_stamp_parity     = stamp_parity;
-        end
-
-        count = 3'(e_timebase) + 3'(e_gap) + 3'(close) + 3'(e_address) + 3'(e_sync);
-        if (4'(used) + 4'(count) > 4'd4) begin
-          stop = 1'b1;
-        end else begin
-          emit_timebase[k] = e_timebase;
-          emit_gap[k]      = e_gap;
-          emit_open[k]     = close;
-          emit_address[k]  = e_address;
-          emit_sync[k]     = e_sync;
-          emit_cause[k]    = close_cause;
-          used             = used + count;
-          live             = n_live;
-          gap_open         = n_gap_open;
-          bank_closed      = n_bank_closed;
-          sync_pending     = n_sync_pending;
-          timebase_pending = n_timebase_pending;
-          stamp            = n_stamp;
-          stamp_parity     = n_stamp_parity;
-          addr             = n_addr;
-          addr_parity      = n_addr_parity;
-          if (close) begin
-            gap        = stamp[31:0];
-            gap_parity = stamp_parity[3:0];
-          end
-          done[k]          = 1'b1;
-        end
       end
 
-      stamp_at[k]          = stamp;
-      stamp_parity_at[k]   = stamp_parity;
-      address_at[k]        = addr;
-      address_parity_at[k] = addr_parity;
-      gap_at[k]            = gap;
-      gap_parity_at[k]     = gap_parity;
+      // a close keeps the last accepted timestamp as the gap key
+      if (close) begin
+        emit_timebase[k + 1] = now.timebase_pending;
+        emit_main[k + 1]     = 1'b1;
+        main_kind[k + 1]     = KIND_OPEN_GAP;
+        main_cause[k + 1]    = cause;
+        event_stamp[k + 1]   = 2'(k);
+        now.live             = 1'b0;
+        now.gap_open         = 1'b1;
+        now.timebase_pending = 1'b0;
+        gap_start_new        = decoded_stamp[k][3:0];
+      end
     end
 
-    record_count = used;
-    if (bank_full) record_count = 3'(emit_timebase[0]) + 3'd1;
-
-    state_new.live             = live;
-    state_new.gap_open         = gap_open;
-    state_new.bank_closed      = bank_closed;
-    state_new.sync_pending     = sync_pending;
-    state_new.timebase_pending = timebase_pending;
-    state_new.busy             = packets_valid && ((done & group.packets) != group.packets);
-    state_new.done             = state_new.busy ? done : 4'd0;
-
-    high_load            = stamp[47:24] != high_voted[0][23:0] || stamp_parity[5:3] != high_voted[0][26:24];
-    high_new             = {stamp_parity[5:3], stamp[47:24]};
-    time_low_new         = stamp[23:0];
-    time_low_parity_new  = stamp_parity[2:0];
-    address_new          = addr;
-    address_parity_new   = addr_parity;
-    gap_start_new        = gap;
-    gap_start_parity_new = gap_parity;
+    state_new = now;
   end
 
-  // place the records of each packet into the four write slots, in packet order
-  logic [3:0][63:0] records;
-  logic [3:0][7:0]  records_parity;
+  // hold the records of each event for a cycle before they are placed
+  logic [3:0]           placed_timebase;
+  logic [3:0]           placed_gap;
+  logic [3:0]           placed_main;
+  logic [3:0][3:0]      placed_kind;
+  logic [3:0][3:0]      placed_cause;
+  logic [3:0][1:0]      placed_event;
+  logic [3:0][5:0][8:0] placed_stamp;
+  logic [2:0][3:0][8:0] placed_address;
+  logic [3:0][8:0]      placed_gap_start;
+  logic                 placed_live;
 
-  always_comb begin
-    logic [2:0] base;
-    records        = '0;
-    records_parity = '0;
-    base           = 3'd0;
-    for (int k = 0; k < 4; k++) begin
-      logic [2:0] count;
-      logic [2:0] first_gap, first_main;
-      count      = 3'(emit_timebase[k]) + 3'(emit_gap[k]) + 3'(emit_open[k]) +
-                   3'(emit_address[k]) + 3'(emit_sync[k]);
-      first_gap  = base + 3'(emit_timebase[k]);
-      first_main = first_gap + 3'(emit_gap[k]) + 3'(emit_open[k]);
-      for (int s = 0; s < 4; s++) begin
-        logic [3:0]  kind;
-        logic [31:0] body;
-        logic [3:0]  body_parity;
-        logic        hit;
-        hit         = 1'b0;
-        kind        = KIND_ADDRESS;
-        body        = address_at[k];
-        body_parity = address_parity_at[k];
-        if (emit_timebase[k] && 3'(s) == base) begin
-          hit         = 1'b1;
-          kind        = KIND_TIMEBASE;
-          body        = {8'h00, stamp_at[k][47:24]};
-          body_parity = {1'b0, stamp_parity_at[k][5:3]};
-        end
-        if (emit_gap[k] && 3'(s) == first_gap) begin
-          hit         = 1'b1;
-          kind        = KIND_GAP;
-          body        = gap_at[k];
-          body_parity = gap_parity_at[k];
-        end
-        if (emit_open[k] && 3'(s) == first_gap) begin
-          hit         = 1'b1;
-          kind        = KIND_OPEN_GAP;
-          body        = {emit_cause[k], 28'h0};
-          body_parity = {^emit_cause[k], 3'b000};
-        end
-        if ((emit_address[k] || emit_sync[k]) && 3'(s) == first_main) begin
-          hit         = 1'b1;
-          kind        = emit_sync[k] ? KIND_SYNC : KIND_ADDRESS;
-        end
-        if (hit) begin
-          records[s]        = {kind, CORE_ID, 1'b0, stamp_at[k][23:0], body};
-          records_parity[s] = {^{kind, CORE_ID}, stamp_parity_at[k][2:0], body_parity};
-        end
-      end
-      base = base + count;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      placed_timebase <= '0;
+      placed_gap      <= '0;
+      placed_main     <= '0;
+      placed_live     <= 1'b0;
+      placed_count    <= '0;
+      in_flight       <= '0;
+    end else begin
+      placed_timebase <= emit_timebase;
+      placed_gap      <= emit_gap;
+      placed_main     <= emit_main;
+      placed_live     <= state_new.live;
+      placed_count    <= 3'($countones({emit_timebase, emit_gap, emit_main}));
+      in_flight       <= 4'(placed_count) + 4'($countones({emit_timebase, emit_gap, emit_main}));
     end
   end
 
   always_ff @(posedge clk) begin
-    time_low         <= time_low_new;
-    time_low_parity  <= time_low_parity_new;
-    address          <= address_new;
-    address_parity   <= address_parity_new;
-    gap_start        <= gap_start_new;
-    gap_start_parity <= gap_start_parity_new;
+    placed_kind    <= main_kind;
+    placed_cause   <= main_cause;
+    placed_event   <= event_stamp;
+    placed_stamp   <= decoded_stamp;
+    placed_address <= decoded_address;
+    // a group may resume and close again, so its GAP takes the range start from before the group
+    placed_gap_start <= gap_start;
+  end
+
+  // place the records of each event into the four write slots, in order, as selects per slot
+  localparam logic [1:0] ROLE_ADDRESS  = 2'd0;
+  localparam logic [1:0] ROLE_TIMEBASE = 2'd1;
+  localparam logic [1:0] ROLE_GAP      = 2'd2;
+  localparam logic [1:0] ROLE_OPEN_GAP = 2'd3;
+
+  logic [2:0]      record_count;
+  logic [3:0][3:0] slot_kind;
+  logic [3:0][1:0] slot_role;
+  logic [3:0][1:0] slot_stamp;
+  logic [3:0][1:0] slot_address;
+  logic [3:0][3:0] slot_cause;
+
+  always_comb begin
+    logic [2:0] base;
+    slot_kind    = '0;
+    slot_role    = '0;
+    slot_stamp   = '0;
+    slot_address = '0;
+    slot_cause   = '0;
+    base         = 3'd0;
+    for (int e = 0; e < 4; e++) begin
+      logic [2:0] first_gap;
+      logic [2:0] first_main;
+      first_gap  = base + 3'(placed_timebase[e]);
+      first_main = first_gap + 3'(placed_gap[e]);
+      for (int r = 0; r < 4; r++) begin
+        if ((placed_timebase[e] && 3'(r) == base) || (placed_gap[e] && 3'(r) == first_gap) ||
+            (placed_main[e] && 3'(r) == first_main)) begin
+          slot_stamp[r]   = placed_event[e];
+          slot_address[r] = 2'(e == 0 ? 0 : e - 1);
+          slot_cause[r]   = placed_cause[e];
+        end
+        if (placed_timebase[e] && 3'(r) == base) begin
+          slot_kind[r] = KIND_TIMEBASE;
+          slot_role[r] = ROLE_TIMEBASE;
+        end
+        if (placed_gap[e] && 3'(r) == first_gap) begin
+          slot_kind[r] = KIND_GAP;
+          slot_role[r] = ROLE_GAP;
+        end
+        if (placed_main[e] && 3'(r) == first_main) begin
+          slot_kind[r] = placed_kind[e];
+          slot_role[r] = placed_kind[e] == KIND_OPEN_GAP ? ROLE_OPEN_GAP : ROLE_ADDRESS;
+        end
+      end
+      base = first_main + 3'(placed_main[e]);
+    end
+    record_count = base;
+  end
+
+  // build each slot's record from its selects; slots past the count are left as they fall
+  logic [3:0][63:0] records;
+  logic [3:0][7:0]  records_parity;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [5:0][8:0] stamp;
+      logic [3:0][8:0] body;
+      stamp = placed_stamp[slot_stamp[r]];
+      case (slot_role[r])
+        ROLE_TIMEBASE: body = {9'd0, stamp[5], stamp[4], stamp[3]};
+        ROLE_GAP:      body = placed_gap_start;
+        ROLE_OPEN_GAP: body = {{^slot_cause[r], slot_cause[r], 4'h0}, 27'd0};
+        default:       body = placed_address[slot_address[r]];
+      endcase
+      records[r] = {slot_kind[r], CORE_ID, 1'b0, stamp[2][7:0], stamp[1][7:0], stamp[0][7:0],
+                    body[3][7:0], body[2][7:0], body[1][7:0], body[0][7:0]};
+      records_parity[r] = {^{slot_kind[r], CORE_ID}, stamp[2][8], stamp[1][8], stamp[0][8],
+                           body[3][8], body[2][8], body[1][8], body[0][8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gap_start <= gap_start_new;
   end
 
   // bank write port and watermark
@@ -459,24 +447,22 @@ module parser_decoder
       wm_in_valid <= 1'b0;
     end else begin
       wr_count    <= record_count;
-      wm_in_valid <= state_new.live;
+      wm_in_valid <= placed_live;
     end
   end
 
   always_ff @(posedge clk) begin
     wr_record <= records;
     wr_parity <= records_parity;
-    wm_in        <= {high_new[23:0], time_low_new};
-    wm_in_parity <= {high_new[26:24], time_low_parity_new};
+    for (int b = 0; b < 6; b++) begin
+      wm_in[8*b +: 8] <= placed_stamp[3][b][7:0];
+      wm_in_parity[b] <= placed_stamp[3][b][8];
+    end
   end
 
-  // triplicated registers, one next-state copy per voter
-  localparam state_t STATE_RESET = '{live: 1'b0, gap_open: 1'b0, bank_closed: 1'b0, sync_pending: 1'b0,
-                                     timebase_pending: 1'b0, done: 4'd0, busy: 1'b0};
-
+  // triplicated stream state, one next-state copy per voter
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     assign state_next[c] = state_new;
-    assign high_next[c]  = high_load ? high_new : high_voted[c];
 
     tmr_reg #(.WIDTH($bits(state_t)), .RESET_VALUE(STATE_RESET)) copy (
       .clk      (clk),
@@ -488,18 +474,6 @@ module parser_decoder
       .q        (state_q[c]),
       .voted    (state_voted[c]),
       .mismatch (control_mismatch[c])
-    );
-
-    tmr_reg #(.WIDTH(27)) time_copy (
-      .clk      (clk),
-      .rst      (rst),
-      .copy_a   (high_q[(c + 1) % 3]),
-      .copy_b   (high_q[(c + 2) % 3]),
-      .load     (1'b1),
-      .next     (high_next[c]),
-      .q        (high_q[c]),
-      .voted    (high_voted[c]),
-      .mismatch (time_mismatch[c])
     );
   end
 

@@ -1,48 +1,53 @@
-// Stream parser byte codes
+// Stream parser packet codes
 package parser_pkg;
 
-  // packet types, as classified per stream byte
-  localparam logic [3:0] TYPE_PAD       = 4'd0;
-  localparam logic [3:0] TYPE_ADDRESS   = 4'd1;
-  localparam logic [3:0] TYPE_TIMESTAMP = 4'd2;
-  localparam logic [3:0] TYPE_SYNC      = 4'd3;
-  localparam logic [3:0] TYPE_OVERFLOW  = 4'd4;
-  localparam logic [3:0] TYPE_RESERVED  = 4'd5;
-  localparam logic [3:0] TYPE_PATTERN1  = 4'd6;   // 0xc5
-  localparam logic [3:0] TYPE_PATTERN2  = 4'd7;   // 0x5c
-  localparam logic [3:0] TYPE_PATTERN3  = 4'd8;   // 0xa3
-  // pseudo packets made by the window
-  localparam logic [3:0] TYPE_ERROR     = 4'd9;
-  localparam logic [3:0] TYPE_CLOSE     = 4'd10;
+  // packet kinds as seen by the decoder
+  localparam logic [2:0] PACKET_PAD       = 3'd0;
+  localparam logic [2:0] PACKET_ADDRESS   = 3'd1;
+  localparam logic [2:0] PACKET_TIMESTAMP = 3'd2;
+  localparam logic [2:0] PACKET_SYNC      = 3'd3;
+  localparam logic [2:0] PACKET_OVERFLOW  = 3'd4;
+  localparam logic [2:0] PACKET_ERROR     = 3'd5;
 
-  // byte code: {type, size}; size is the packet length minus one
-  localparam logic [6:0] CODE_FULL_TIMESTAMP = {TYPE_TIMESTAMP, 3'd6};
-
-  function automatic logic [6:0] byte_code(input logic [7:0] value);
-    logic [3:0] kind;
+  // size is the packet length minus one; a byte failing parity is an error header
+  typedef struct packed {
+    logic [2:0] kind;
     logic [2:0] size;
-    kind = TYPE_RESERVED;
-    size = 3'd0;
-    if (value == 8'h00) kind = TYPE_PAD;
-    else if (value >= 8'h11 && value <= 8'h14) begin
-      kind = TYPE_ADDRESS;
-      size = value[2:0];
-    end else if (value >= 8'h21 && value <= 8'h26) begin
-      kind = TYPE_TIMESTAMP;
-      size = value[2:0];
-    end else if (value == 8'h3a) begin
-      kind = TYPE_SYNC;
-      size = 3'd7;
-    end else if (value == 8'h40) kind = TYPE_OVERFLOW;
-    else if (value == 8'hc5) kind = TYPE_PATTERN1;
-    else if (value == 8'h5c) kind = TYPE_PATTERN2;
-    else if (value == 8'ha3) kind = TYPE_PATTERN3;
-    return {kind, size};
+  } header_t;
+
+  function automatic header_t classify(input logic [8:0] value);
+    header_t header;
+    header.kind = PACKET_ERROR;
+    header.size = 3'd0;
+    if (^value == 1'b0) begin
+      if (value[7:0] == 8'h00) begin
+        header.kind = PACKET_PAD;
+      end else if (value[7:3] == 5'b00010 && value[2:0] != 3'd0 && value[2:0] <= 3'd4) begin
+        header.kind = PACKET_ADDRESS;
+        header.size = value[2:0];
+      end else if (value[7:3] == 5'b00100 && value[2:0] != 3'd0 && value[2:0] != 3'd7) begin
+        header.kind = PACKET_TIMESTAMP;
+        header.size = value[2:0];
+      end else if (value[7:0] == 8'h3a) begin
+        header.kind = PACKET_SYNC;
+        header.size = 3'd7;
+      end else if (value[7:0] == 8'h40) begin
+        header.kind = PACKET_OVERFLOW;
+      end
+    end
+    return header;
   endfunction
 
-  function automatic logic is_reserved(input logic [3:0] kind);
-    return kind == TYPE_RESERVED || kind == TYPE_PATTERN1 ||
-           kind == TYPE_PATTERN2 || kind == TYPE_PATTERN3;
-  endfunction
+  // up to three packets placed into fixed slots; bytes are {parity, value}
+  typedef struct packed {
+    logic            close;
+    logic [3:0]      cause;
+    logic [2:0]      packets;
+    logic [2:0][2:0] kind;
+    logic [2:0][2:0] size;
+    logic [6:0][8:0] first;
+    logic [3:0][8:0] second;
+    logic [1:0][8:0] third;
+  } group_t;
 
 endpackage

@@ -1,315 +1,445 @@
-// Stream parser byte window
+// Stream parser byte ring and header walk
 module parser_window
   import parser_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic        clk,
+  input  logic        rst,
 
-  input  logic [2:0]       in_valid_tmr,
-  input  logic [63:0]      in_bytes,
-  input  logic [7:0]       in_parity,
-  input  logic [3:0]       in_count,
-  output logic             in_ready,
+  input  logic [2:0]  in_valid_tmr,
+  input  logic [63:0] in_bytes,
+  input  logic [7:0]  in_parity,
+  input  logic [3:0]  in_count,
+  output logic        in_ready,
 
-  input  logic             close_req,
-  input  logic [3:0]       close_cause,
-  output logic             close_ack,
+  input  logic        close_req,
+  input  logic [3:0]  close_cause,
+  output logic        close_ack,
 
-  input  logic             hold,
-  output logic             group_valid,
-  output logic [15:0][7:0] group_bytes,
-  output logic [15:0]      group_parity,
-  output logic [3:0]       packet_valid,
-  output logic [3:0][2:0]  packet_position,
-  output logic [3:0][3:0]  packet_type,
-  output logic [3:0][2:0]  packet_size,
-  output logic [3:0]       group_cause,
-  output logic [2:0]       control_mismatch
+  output group_t      group,
+  output logic [2:0]  control_mismatch
 );
 
   localparam int DEPTH = 16;
 
-  // triplicated control: beat FIFO pointers and counts, window length, hunt, close handshake
+  // triplicated control: ring pointers with lap bits, hunt, close handshake, beat FIFO
   typedef struct packed {
-    logic [1:0][3:0] beat_count;
-    logic            write_pointer;
-    logic            read_pointer;
-    logic [1:0]      beats;
-    logic [4:0]      length;
-    logic            hunt;
-    logic            close_done;
+    logic [3:0]       start;
+    logic             start_lap;
+    logic [3:0]       write;
+    logic             write_lap;
+    logic             hunt;
+    logic             close_done;
+    logic [1:0][3:0]  beat_count;
+    logic             fifo_write;
+    logic             fifo_read;
+    logic [1:0]       beats;
   } control_t;
 
-  localparam control_t CONTROL_RESET = '{beat_count: '0, write_pointer: 1'b0, read_pointer: 1'b0,
-                                         beats: 2'd0, length: 5'd0, hunt: 1'b1, close_done: 1'b0};
+  localparam control_t CONTROL_RESET = '{start: 4'd0, start_lap: 1'b0, write: 4'd0, write_lap: 1'b0,
+                                         hunt: 1'b1, close_done: 1'b0, beat_count: '0, fifo_write: 1'b0,
+                                         fifo_read: 1'b0, beats: 2'd0};
 
   control_t control_q [3];
   control_t control_voted [3];
   control_t control_next [3];
-
-  // shared decisions, taken from copy 0's vote
   control_t control;
   assign control = control_voted[0];
 
-  logic       in_valid;
-  logic       push;
-  logic       pop;
-  logic [4:0] consumed;
-  logic       hunt_next;
-  logic       close_take;
-  logic       close_release;
-
   // vote the beat valid and accept into the two-beat FIFO
+  logic in_valid;
+  logic push;
+  logic pop;
+
   assign in_valid = (in_valid_tmr[0] & in_valid_tmr[1]) | (in_valid_tmr[0] & in_valid_tmr[2]) |
                     (in_valid_tmr[1] & in_valid_tmr[2]);
   assign in_ready = control.beats != 2'd2;
   assign push     = in_valid & in_ready;
 
-  // beat FIFO data, each byte with its code and two parity bits
-  logic [1:0][7:0][7:0] fifo_byte;
-  logic [1:0][7:0]      fifo_byte_parity;
-  logic [1:0][7:0][6:0] fifo_code;
-  logic [1:0][7:0]      fifo_code_parity;
+  logic [1:0][7:0][8:0] fifo_byte;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      for (int b = 0; b < 8; b++) begin
-        fifo_byte[control.write_pointer][b]        <= in_bytes[8*b +: 8];
-        fifo_byte_parity[control.write_pointer][b] <= in_parity[b];
-        // classify a byte with a bad parity as reserved
-        if (^in_bytes[8*b +: 8] == in_parity[b]) begin
-          fifo_code[control.write_pointer][b]        <= byte_code(in_bytes[8*b +: 8]);
-          fifo_code_parity[control.write_pointer][b] <= ^byte_code(in_bytes[8*b +: 8]);
-        end else begin
-          fifo_code[control.write_pointer][b]        <= {TYPE_RESERVED, 3'd0};
-          fifo_code_parity[control.write_pointer][b] <= ^{TYPE_RESERVED, 3'd0};
-        end
-      end
+      for (int b = 0; b < 8; b++) fifo_byte[control.fifo_write][b] <= {in_parity[b], in_bytes[8*b +: 8]};
     end
   end
 
-  // window: bytes 0..length-1 are valid, a packet header is always at byte 0 when aligned
-  logic [DEPTH-1:0][7:0] window_byte;
-  logic [DEPTH-1:0]      window_byte_parity;
-  logic [DEPTH-1:0][6:0] window_code;
-  logic [DEPTH-1:0]      window_code_parity;
+  logic [7:0][8:0] head_byte;
+  logic [3:0]      head_count;
+  assign head_byte  = fifo_byte[control.fifo_read];
+  assign head_count = control.beat_count[control.fifo_read];
 
-  // check every code, and rebuild a failed one from its byte on the way to the next window
-  logic [DEPTH-1:0]      code_ok;
-  logic [DEPTH-1:0][6:0] code_fixed;
-  logic [DEPTH-1:0]      code_fixed_parity;
+  // header marks kept beside each ring byte, taken from the byte as it is written, with their own parity
+  typedef struct packed {
+    logic       parity;
+    logic [2:0] size;
+    logic       sync;
+    logic       error;
+    logic       c5;
+    logic       x5c;
+    logic       a3;
+    logic       x26;
+  } mark_t;
+
+  function automatic mark_t mark_of(input logic [8:0] value);
+    mark_t   mark;
+    header_t header;
+    logic    parity_ok;
+    header      = classify(value);
+    parity_ok   = ^value == 1'b0;
+    mark.size   = header.size;
+    mark.sync   = header.kind == PACKET_SYNC;
+    mark.error  = header.kind == PACKET_ERROR;
+    mark.c5     = parity_ok && value[7:0] == 8'hc5;
+    mark.x5c    = parity_ok && value[7:0] == 8'h5c;
+    mark.a3     = parity_ok && value[7:0] == 8'ha3;
+    mark.x26    = parity_ok && value[7:0] == 8'h26;
+    mark.parity = ^{mark.size, mark.sync, mark.error, mark.c5, mark.x5c, mark.a3, mark.x26};
+    return mark;
+  endfunction
+
+  // ring of bytes; byte i sits in lane i mod 8 of a beat written at the write pointer
+  logic [DEPTH-1:0][8:0] ring;
+  mark_t [DEPTH-1:0]     ring_mark;
+  logic [7:0][8:0]       lane;
+  mark_t [7:0]           lane_mark;
+  logic [DEPTH-1:0]      ring_load;
+
+  // positions the head beat fills, decoded from the registers ahead of the refill decision
+  logic [7:0]       count_mask;
+  logic [DEPTH-1:0] load_mask;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      lane[l]      = head_byte[3'(l) - control.write[2:0]];
+      lane_mark[l] = mark_of(lane[l]);
+    end
+    count_mask = '0;
+    for (int v = 0; v < 16; v++)
+      if (head_count == 4'(v)) count_mask = 8'((16'd1 << v) - 16'd1);
+    for (int i = 0; i < DEPTH; i++) begin
+      load_mask[i] = 1'b0;
+      for (int v = 0; v < DEPTH; v++)
+        if (control.write == 4'(v) && (i - v + DEPTH) % DEPTH < 8) load_mask[i] = count_mask[(i - v + DEPTH) % DEPTH];
+      ring_load[i] = pop & load_mask[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++)
+      if (ring_load[i]) begin
+        ring[i]      <= lane[i % 8];
+        ring_mark[i] <= lane_mark[i % 8];
+      end
+  end
+
+  // every ring byte as a possible header; a mark failing parity makes an error header
+  logic [DEPTH-1:0][2:0] size;
+  logic [DEPTH-1:0]      is_sync;
+  logic [DEPTH-1:0]      is_error;
+  logic [DEPTH-1:0]      mark_c5;
+  logic [DEPTH-1:0]      mark_5c;
+  logic [DEPTH-1:0]      mark_a3;
+  logic [DEPTH-1:0]      mark_26;
+  logic [DEPTH-1:0][3:0] need;
+  logic [DEPTH-1:0][8:1] avail;
+  logic [DEPTH-1:0]      complete;
+  logic [DEPTH-1:0]      sync_ok;
+  logic [DEPTH-1:0]      bad;
+  logic [DEPTH-1:0]      later;
+  logic [DEPTH-1:0]      fits_second;
+  logic [DEPTH-1:0]      fits_third;
+  logic [DEPTH-1:0]      write_at;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      code_ok[i] = ~^{window_code_parity[i], window_code[i]};
-      if (code_ok[i] || ^window_byte[i] != window_byte_parity[i]) begin
-        code_fixed[i]        = window_code[i];
-        code_fixed_parity[i] = window_code_parity[i];
-      end else begin
-        code_fixed[i]        = byte_code(window_byte[i]);
-        code_fixed_parity[i] = ^byte_code(window_byte[i]);
-      end
+      logic mark_ok;
+      mark_ok     = ^ring_mark[i] == 1'b0;
+      size[i]     = ring_mark[i].size;
+      is_sync[i]  = mark_ok & ring_mark[i].sync;
+      is_error[i] = ~mark_ok | ring_mark[i].error;
+      mark_c5[i]  = mark_ok & ring_mark[i].c5;
+      mark_5c[i]  = mark_ok & ring_mark[i].x5c;
+      mark_a3[i]  = mark_ok & ring_mark[i].a3;
+      mark_26[i]  = mark_ok & ring_mark[i].x26;
+      // a SYNC is decided only when its TIMESTAMP header is in
+      need[i]     = is_sync[i] ? 4'd8 : (is_error[i] ? 4'd0 : {1'b0, size[i]});
+      // thermometer of the bytes present from i onwards less one
+      avail[i] = '0;
+      for (int v = 0; v < DEPTH; v++)
+        if (control.write == 4'(v))
+          for (int n = 1; n <= 8; n++) avail[i][n] = (v - i - 1 + 2 * DEPTH) % DEPTH >= n;
+      complete[i] = 1'b1;
+      for (int n = 1; n <= 8; n++)
+        if (need[i] == 4'(n)) complete[i] = avail[i][n];
+      write_at[i] = control.write == 4'(i);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      sync_ok[i]     = mark_c5[(i + 1) % DEPTH] & mark_5c[(i + 2) % DEPTH] & mark_a3[(i + 3) % DEPTH] &
+                       mark_26[(i + 8) % DEPTH];
+      bad[i]         = is_error[i] | (is_sync[i] & ~sync_ok[i]);
+      later[i]       = complete[i] & ~write_at[i];
+      // the second slot takes at most 4 payload bytes and the third at most 2
+      fits_second[i] = bad[i] | (~is_sync[i] & size[i] <= 3'd4);
+      fits_third[i]  = bad[i] | (~is_sync[i] & size[i] <= 3'd2);
     end
   end
 
-  // classify the eight header positions
-  logic [7:0][3:0] kind;
-  logic [7:0][3:0] length;
-  logic [7:0]      complete;
-  logic [7:0]      pattern;
-  logic [7:0]      pattern_ok;
-  logic [7:0]      header_bad;
-  logic [7:0]      header_ready;
-
+  // header position after a packet at each byte; bit 4 flags a wrap
+  logic [DEPTH-1:0][4:0] next_at;
+  logic [DEPTH-1:0][4:0] after_at;
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      kind[i]         = window_code[i][6:3];
-      length[i]       = {1'b0, window_code[i][2:0]} + 4'd1;
-      complete[i]     = (kind[i] == TYPE_SYNC) ? (5'(i) + 5'd9 <= control.length)
-                                               : (5'(i) + 5'(length[i]) <= control.length);
-      pattern[i]      = window_code[i+1][6:3] == TYPE_PATTERN1 && window_code[i+2][6:3] == TYPE_PATTERN2 &&
-                        window_code[i+3][6:3] == TYPE_PATTERN3 && window_code[i+8] == CODE_FULL_TIMESTAMP;
-      pattern_ok[i]   = code_ok[i+1] & code_ok[i+2] & code_ok[i+3] & code_ok[i+8];
-      header_bad[i]   = is_reserved(kind[i]) || (kind[i] == TYPE_SYNC && !pattern[i]);
-      // withhold a header whose code fails parity until it is rebuilt
-      header_ready[i] = complete[i] & code_ok[i] & (kind[i] != TYPE_SYNC || pattern_ok[i]);
+    for (int i = 0; i < DEPTH; i++) begin
+      next_at[i]  = 5'(i) + 5'(size[i]) + 5'd1;
+      after_at[i] = 5'(i + 1);
     end
   end
 
-  // walk up to four packets with headers in bytes 0..7
-  logic [3:0]      walk_valid;
-  logic [3:0][2:0] walk_position;
-  logic [3:0][3:0] walk_type;
-  logic [3:0][2:0] walk_size;
-  logic [4:0]      walk_end;
-  logic            walk_error;
+  // ring state at the start
+  logic [DEPTH-1:0] start_at;
+  logic             same;
+  logic             empty;
+  logic             full;
+
+  always_comb for (int i = 0; i < DEPTH; i++) start_at[i] = control.start == 4'(i);
+  assign same  = control.start == control.write;
+  assign empty = same & (control.start_lap == control.write_lap);
+  assign full  = same & (control.start_lap != control.write_lap);
+
+  // walk three packets by pointer addition
+  logic             close_take;
+  logic             walking;
+  logic [4:0]       jump1, jump2, jump3;
+  logic [3:0]       at1, at2;
+  logic             valid1, valid2, valid3;
+  logic             error1, error2, error3;
+  logic             full_stamp_first;
+  logic [DEPTH-1:0] second_ok;
+  logic [DEPTH-1:0] third_ok;
+
+  assign close_take       = close_req & ~control.close_done;
+  assign walking          = ~control.hunt & ~close_take;
+  assign full_stamp_first = mark_26[control.start];
+  assign second_ok        = later & fits_second;
+  assign third_ok         = later & fits_third;
+
+  assign jump1  = next_at[control.start];
+  assign at1    = jump1[3:0];
+  assign jump2  = next_at[at1];
+  assign at2    = jump2[3:0];
+  assign jump3  = next_at[at2];
+
+  assign valid1 = walking & ~empty & complete[control.start];
+  assign error1 = bad[control.start];
+  assign valid2 = valid1 & ~error1 & second_ok[at1];
+  assign error2 = bad[at1];
+  // a full TIMESTAMP first leaves room for one more packet in the four write slots
+  assign valid3 = valid2 & ~error2 & ~full_stamp_first & third_ok[at2];
+  assign error3 = bad[at2];
+
+  // the walk wraps at most once, since it takes at most fifteen bytes
+  logic [4:0] walk_to;
+  logic [4:0] skip1, skip2, skip3;
+
+  assign skip1 = error1 ? after_at[control.start] : jump1;
+  assign skip2 = error2 ? after_at[at1] : jump2;
+  assign skip3 = error3 ? after_at[at2] : jump3;
 
   always_comb begin
-    logic [4:0] position;
-    logic       stopped;
-    walk_valid    = '0;
-    walk_position = '0;
-    walk_type     = '0;
-    walk_size     = '0;
-    walk_error    = 1'b0;
-    position      = 5'd0;
-    stopped       = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      if (!stopped && position < 5'd8) begin
-        if (header_ready[position[2:0]]) begin
-          walk_valid[s]    = 1'b1;
-          walk_position[s] = position[2:0];
-          walk_size[s]     = window_code[position[2:0]][2:0];
-          if (header_bad[position[2:0]]) begin
-            walk_type[s] = TYPE_ERROR;
-            walk_error   = 1'b1;
-            stopped      = 1'b1;
-            position     = position + 5'd1;
-          end else begin
-            walk_type[s] = kind[position[2:0]];
-            position     = position + 5'(length[position[2:0]]);
-          end
-        end else begin
-          stopped = 1'b1;
-        end
-      end
-    end
-    walk_end = position;
+    if (valid3)      walk_to[3:0] = skip3[3:0];
+    else if (valid2) walk_to[3:0] = skip2[3:0];
+    else if (valid1) walk_to[3:0] = skip1[3:0];
+    else             walk_to[3:0] = control.start;
+    walk_to[4] = (valid1 & skip1[4]) | (valid2 & skip2[4]) | (valid3 & skip3[4]);
   end
 
-  // hunt for 3a c5 5c a3 with 0x26 eight bytes on, one candidate per byte
-  logic [7:0] hunt_skip;
-  logic [7:0] hunt_found;
-  logic [3:0] hunt_end;
-  logic       hunt_hit;
+  // hunt: the first byte from the start that is a SYNC, undecided, or eight bytes on
+  logic [DEPTH-1:0]   hunt_found;
+  logic [DEPTH-1:0]   hunt_stop;
+  logic [2*DEPTH-1:0] hunt_doubled;
+  logic [2*DEPTH-1:0] hunt_grant;
+  logic [4:0]         hunt_to;
+  logic               hunt_hit;
 
   always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      logic decided;
-      decided       = 5'(j) + 5'd9 <= control.length && code_ok[j] && pattern_ok[j];
-      hunt_found[j] = decided && kind[j] == TYPE_SYNC && pattern[j];
-      hunt_skip[j]  = (5'(j) < control.length && code_ok[j] && kind[j] != TYPE_SYNC) ||
-                      (decided && kind[j] == TYPE_SYNC && !pattern[j]);
+    for (int i = 0; i < DEPTH; i++) begin
+      hunt_found[i] = is_sync[i] & complete[i] & sync_ok[i];
+      hunt_stop[i]  = (is_sync[i] & ~(complete[i] & ~sync_ok[i])) | (write_at[i] & ~full) |
+                      start_at[(i + DEPTH - 8) % DEPTH];
     end
-    hunt_end = 4'd8;
-    hunt_hit = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
-      if (!hunt_skip[j]) begin
-        hunt_end = 4'(j);
-        hunt_hit = hunt_found[j];
-      end
-    end
+    hunt_doubled = {hunt_stop, hunt_stop};
+    hunt_grant   = hunt_doubled & ~(hunt_doubled - {{DEPTH{1'b0}}, start_at});
+    hunt_to      = {|hunt_grant[2*DEPTH-1:DEPTH], 4'd0};
+    for (int i = 0; i < DEPTH; i++)
+      if (hunt_grant[i] || hunt_grant[i + DEPTH]) hunt_to[3:0] = hunt_to[3:0] | 4'(i);
+    hunt_hit     = |((hunt_grant[DEPTH-1:0] | hunt_grant[2*DEPTH-1:DEPTH]) & hunt_found);
   end
 
-  // choose this cycle's action: hold, close, hunt or walk
-  logic            emit;
-  logic [3:0]      emit_valid;
-  logic [3:0][3:0] emit_type;
-
-  assign close_take    = close_req & ~control.close_done & ~hold;
-  assign close_release = ~close_req & control.close_done;
-  assign close_ack     = control.close_done;
+  // next start and hunt state
+  logic [4:0]     start_to;
+  logic           hunt_next;
 
   always_comb begin
-    consumed   = 5'd0;
-    hunt_next  = control.hunt;
-    emit       = 1'b0;
-    emit_valid = '0;
-    emit_type  = walk_type;
-    if (hold) begin
-      consumed = 5'd0;
-    end else if (close_take) begin
-      emit          = 1'b1;
-      emit_valid    = 4'b0001;
-      emit_type[0]  = TYPE_CLOSE;
-      hunt_next     = 1'b1;
+    if (close_take) begin
+      start_to  = {1'b0, control.start};
+      hunt_next = 1'b1;
     end else if (control.hunt) begin
-      consumed  = {1'b0, hunt_end};
+      start_to  = hunt_to;
       hunt_next = ~hunt_hit;
     end else begin
-      consumed   = walk_end;
-      emit       = |walk_valid;
-      emit_valid = walk_valid;
-      hunt_next  = walk_error;
+      start_to  = walk_to;
+      hunt_next = (valid1 & error1) | (valid2 & error2) | (valid3 & error3);
     end
   end
 
-  // append the head beat behind the bytes left after this cycle
-  logic [7:0][7:0] head_byte;
-  logic [7:0]      head_byte_parity;
-  logic [7:0][6:0] head_code;
-  logic [7:0]      head_code_parity;
-  logic [3:0]      head_count;
-  logic [5:0]      room_needed;
+  // refill the ring from the FIFO head when the bytes left after this cycle leave room
+  logic [2:0] length1;
+  logic [2:0] length2;
+  logic [3:0] used;
+  logic [8:0] start_free;
+  logic       take_one;
+  logic       fits;
 
-  assign head_byte        = fifo_byte[control.read_pointer];
-  assign head_byte_parity = fifo_byte_parity[control.read_pointer];
-  assign head_code        = fifo_code[control.read_pointer];
-  assign head_code_parity = fifo_code_parity[control.read_pointer];
-  assign head_count       = control.beat_count[control.read_pointer];
-  assign room_needed      = 6'(control.length) - 6'(consumed) + 6'(head_count);
-  assign pop              = control.beats != 2'd0 && room_needed <= 6'(DEPTH);
-
-  // shift out the consumed bytes, then place the head beat right behind the rest
-  logic [4:0] remaining;
-  assign remaining = control.length - consumed;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [3:0] source;
-      logic [2:0] offset;
-      source = 4'(5'(i) + consumed);
-      offset = 3'(5'(i) - remaining);
-      if (5'(i) < remaining) begin
-        window_byte[i]        <= window_byte[source];
-        window_byte_parity[i] <= window_byte_parity[source];
-        window_code[i]        <= code_fixed[source];
-        window_code_parity[i] <= code_fixed_parity[source];
-      end else begin
-        window_byte[i]        <= head_byte[offset];
-        window_byte_parity[i] <= head_byte_parity[offset];
-        window_code[i]        <= head_code[offset];
-        window_code_parity[i] <= head_code_parity[offset];
+  always_comb begin
+    length1    = size[control.start];
+    length2    = size[at1];
+    // thermometer of the free bytes, from the bytes in use less one
+    used = control.write - control.start - 4'd1;
+    for (int n = 0; n <= 8; n++) start_free[n] = empty || used <= 4'(15 - n);
+    // count the bytes of the first packet as free when it is taken
+    take_one = valid1 & ~error1;
+    fits     = 1'b0;
+    for (int v = 1; v <= 8; v++) begin
+      if (head_count == 4'(v)) begin
+        fits = start_free[v];
+        for (int b = 1; b <= 8; b++)
+          if (take_one && length1 == 3'(b - 1)) fits = fits | start_free[v < b ? 0 : v - b];
       end
     end
   end
 
-  // group register towards the decoder, held while the decoder is busy
+  assign pop = control.beats != 2'd0 && fits;
+
+  // capture the ring from the start, so refills may reuse the bytes walked this cycle
+  logic [3:0] start_index;
+  assign start_index = control.start;
+
+  // turn the ring in two four-way steps
+  logic [DEPTH-1:0][8:0] turned_low;
+  logic [DEPTH-1:0][8:0] turned;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      case (start_index[1:0])
+        2'd0:    turned_low[j] = ring[j];
+        2'd1:    turned_low[j] = ring[(j + 1) % DEPTH];
+        2'd2:    turned_low[j] = ring[(j + 2) % DEPTH];
+        default: turned_low[j] = ring[(j + 3) % DEPTH];
+      endcase
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      case (start_index[3:2])
+        2'd0:    turned[j] = turned_low[j];
+        2'd1:    turned[j] = turned_low[(j + 4) % DEPTH];
+        2'd2:    turned[j] = turned_low[(j + 8) % DEPTH];
+        default: turned[j] = turned_low[(j + 12) % DEPTH];
+      endcase
+    end
+  end
+
+  logic                  pick_close;
+  logic [3:0]            pick_cause;
+  logic [2:0]            pick_packets;
+  logic [2:0]            pick_errors;
+  logic [2:0]            pick_second;
+  logic [3:0]            pick_third;
+  logic [DEPTH-1:0][8:0] pick_byte;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      group_valid <= 1'b0;
-    end else if (!hold) begin
-      group_valid <= emit;
+      pick_close   <= 1'b0;
+      pick_packets <= '0;
+    end else begin
+      pick_close   <= close_take;
+      pick_packets <= {valid3, valid2, valid1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      group_bytes     <= window_byte;
-      group_parity    <= window_byte_parity;
-      packet_valid    <= emit_valid;
-      packet_position <= walk_position;
-      packet_type     <= emit_type;
-      packet_size     <= walk_size;
-      group_cause     <= close_cause;
-    end
+    pick_cause  <= close_cause;
+    pick_errors <= {error3, error2, error1};
+    pick_second <= length1;
+    pick_third  <= 4'(length1) + 4'(length2);
+    pick_byte   <= turned;
   end
+
+  // place the packets into fixed slots: the second header is 1..8 bytes on, the third 2..13
+  logic [2:0][8:0] slot_header;
+  group_t          group_next;
+
+  function automatic logic [8:0] pick_second_byte(input logic [DEPTH-1:0][8:0] source, input int base,
+                                                  input logic [2:0] index);
+    logic [7:0][8:0] part;
+    for (int i = 0; i < 8; i++) part[i] = source[(base + i) % DEPTH];
+    return part[index];
+  endfunction
+
+  function automatic logic [8:0] pick_third_byte(input logic [DEPTH-1:0][8:0] source, input int base,
+                                                 input logic [3:0] index);
+    logic [8:0] value;
+    value = '0;
+    for (int i = 0; i < 12; i++)
+      if (index == 4'(i)) value = source[(base + i) % DEPTH];
+    return value;
+  endfunction
+
+  always_comb begin
+    slot_header[0] = pick_byte[0];
+    slot_header[1] = pick_second_byte(pick_byte, 1, pick_second);
+    slot_header[2] = pick_third_byte(pick_byte, 2, pick_third);
+    group_next.close   = pick_close;
+    group_next.cause   = pick_cause;
+    group_next.packets = pick_packets;
+    for (int k = 0; k < 3; k++) begin
+      header_t header;
+      header = classify(slot_header[k]);
+      group_next.kind[k] = pick_errors[k] ? PACKET_ERROR : header.kind;
+      group_next.size[k] = header.size;
+    end
+    for (int m = 0; m < 7; m++) group_next.first[m] = pick_byte[m + 1];
+    for (int m = 0; m < 4; m++) group_next.second[m] = pick_second_byte(pick_byte, m + 2, pick_second);
+    for (int m = 0; m < 2; m++) group_next.third[m] = pick_third_byte(pick_byte, m + 3, pick_third);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) group <= '0;
+    else     group <= group_next;
+  end
+
+  // close handshake
+  assign close_ack = control.close_done;
 
   // next control state, one copy per voter
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     always_comb begin
       control_t value;
+      logic [4:0] write_end;
       value = control_voted[c];
       if (push) begin
-        value.beat_count[value.write_pointer] = in_count;
-        value.write_pointer = ~value.write_pointer;
+        value.beat_count[value.fifo_write] = in_count;
+        value.fifo_write = ~value.fifo_write;
       end
-      if (pop) value.read_pointer = ~value.read_pointer;
-      value.beats  = value.beats + 2'(push) - 2'(pop);
-      value.length = value.length - consumed + (pop ? 5'(head_count) : 5'd0);
-      value.hunt   = hunt_next;
-      if (close_take)    value.close_done = 1'b1;
-      if (close_release) value.close_done = 1'b0;
+      write_end = 5'(value.write) + 5'(head_count);
+      if (pop) begin
+        value.fifo_read = ~value.fifo_read;
+        value.write     = write_end[3:0];
+        value.write_lap = value.write_lap ^ write_end[4];
+      end
+      value.beats     = value.beats + 2'(push) - 2'(pop);
+      value.start     = start_to[3:0];
+      value.start_lap = value.start_lap ^ start_to[4];
+      value.hunt      = hunt_next;
+      if (close_take) value.close_done = 1'b1;
+      else if (!close_req) value.close_done = 1'b0;
       control_next[c] = value;
     end
 

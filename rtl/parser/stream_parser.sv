@@ -28,15 +28,7 @@ module stream_parser #(
   output logic [8:0]       vote_mismatch
 );
 
-  logic             hold;
-  logic             group_valid;
-  logic [15:0][7:0] group_bytes;
-  logic [15:0]      group_parity;
-  logic [3:0]       packet_valid;
-  logic [3:0][2:0]  packet_position;
-  logic [3:0][3:0]  packet_type;
-  logic [3:0][2:0]  packet_size;
-  logic [3:0]       group_cause;
+  parser_pkg::group_t group;
 
   parser_window window (
     .clk              (clk),
@@ -49,30 +41,14 @@ module stream_parser #(
     .close_req        (close_req),
     .close_cause      (close_cause),
     .close_ack        (close_ack),
-    .hold             (hold),
-    .group_valid      (group_valid),
-    .group_bytes      (group_bytes),
-    .group_parity     (group_parity),
-    .packet_valid     (packet_valid),
-    .packet_position  (packet_position),
-    .packet_type      (packet_type),
-    .packet_size      (packet_size),
-    .group_cause      (group_cause),
+    .group            (group),
     .control_mismatch (vote_mismatch[2:0])
   );
 
   parser_decoder #(.CORE(CORE)) decoder (
     .clk              (clk),
     .rst              (rst),
-    .group_valid      (group_valid),
-    .group_bytes      (group_bytes),
-    .group_parity     (group_parity),
-    .packet_valid     (packet_valid),
-    .packet_position  (packet_position),
-    .packet_type      (packet_type),
-    .packet_size      (packet_size),
-    .group_cause      (group_cause),
-    .hold             (hold),
+    .group            (group),
     .bank_free        (bank_free),
     .wr_count         (wr_count),
     .wr_record        (wr_record),

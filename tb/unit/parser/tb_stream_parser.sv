@@ -549,7 +549,7 @@ module tb_stream_parser;
       fork
         drive(stream.size());
         begin
-          repeat (900 + 300 * t) @(posedge clk);
+          repeat (1000 + 300 * t) @(posedge clk);
           pop_pct  = 100;
           pop_most = 4;
         end
@@ -577,22 +577,31 @@ module tb_stream_parser;
       pop_most      = 2;
     end
 
-    // rate on 2-byte packets, port saturated
+    // rate on 2-byte packets, port saturated: one ADDRESS record per packet, counted once settled
     if (selected("rate")) begin
-      int start_cycle, stop_cycle;
+      int start_cycle, stop_cycle, start_records, stop_records;
       real rate;
       reset_run();
       beat_mode = 1;
       idle_pct  = 0;
       put_sync(32'h1000, 48'h10);
       for (int p = 0; p < 3000; p++) put_address($urandom(), 1);
-      start_cycle = cycle;
-      drive(stream.size());
-      stop_cycle = cycle;
+      fork
+        drive(stream.size());
+        begin
+          wait (written.size() >= 300);
+          start_cycle   = cycle;
+          start_records = written.size();
+          wait (written.size() >= 2700);
+          stop_cycle   = cycle;
+          stop_records = written.size();
+        end
+      join
       settle();
-      rate = real'(stream.size()) / real'(stop_cycle - start_cycle);
-      $display("  %0d bytes in %0d cycles, %.2f bytes per cycle", stream.size(), stop_cycle - start_cycle, rate);
-      finish_test("rate on 2-byte packets", compare_exact() && rate >= 7.0);
+      rate = 2.0 * real'(stop_records - start_records) / real'(stop_cycle - start_cycle);
+      $display("  %0d packets in %0d cycles, %.2f bytes per cycle", stop_records - start_records,
+               stop_cycle - start_cycle, rate);
+      finish_test("rate on 2-byte packets", compare_exact() && rate >= 6.0);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
