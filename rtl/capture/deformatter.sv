@@ -39,7 +39,7 @@ module deformatter
   // bits to flip in one slice for a syndrome
   function automatic logic [63:0] flips(input logic [7:0] syndrome);
     logic [63:0] result;
-    for (int i = 0; i < 64; i++) result[i] = syndrome == SECDED_COLUMN[i];
+    for (int i = 0; i < 64; i++) result[i] = syndrome == secded_column(i);
     return result;
   endfunction
 
@@ -184,7 +184,8 @@ module deformatter
       held_free    = !cur.held_valid || (deliver && cur.held_beat);
       // a notice waits for the held frame too, so that older frames reach their parsers first
       decoded_move = cur.decoded_valid && held_free && !flush;
-      decoded_free = !cur.decoded_valid || decoded_move;
+      // the raw word moves only into an empty stage, to keep the FIFO read enable short
+      decoded_free = !cur.decoded_valid;
       raw_move     = cur.raw_valid && decoded_free && !flush;
       new_close    = '0;
       new_cause    = CAUSE_FRAME_LOSS;

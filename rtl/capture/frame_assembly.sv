@@ -124,7 +124,7 @@ module frame_assembly
   // its column in the check bits gives the same word as encoding it.
   logic [143:0] poison_flip;
 
-  assign poison_flip  = {SECDED_COLUMN[56], 7'd0, 1'b1, 128'd0};
+  assign poison_flip  = {secded_column(56), 7'd0, 1'b1, 128'd0};
   assign parity_error = poison;
 
   typedef struct packed {

@@ -51,19 +51,93 @@ package eltanin_pkg;
   localparam logic [31:0] SYNC_PATTERN     = 32'ha35cc53a;  // bytes 3a c5 5c a3, first byte in [7:0]
   localparam logic [7:0] SOURCE_IDLE       = 8'hff;
 
-  // Hsiao SECDED(72,64) columns: weight-3 codes ascending, then the first eight weight-5 codes
-  localparam logic [7:0] SECDED_COLUMN [64] = '{
-    8'h07,8'h0b,8'h0d,8'h0e,8'h13,8'h15,8'h16,8'h19,8'h1a,8'h1c,8'h23,8'h25,8'h26,8'h29,8'h2a,8'h2c,
-    8'h31,8'h32,8'h34,8'h38,8'h43,8'h45,8'h46,8'h49,8'h4a,8'h4c,8'h51,8'h52,8'h54,8'h58,8'h61,8'h62,
-    8'h64,8'h68,8'h70,8'h83,8'h85,8'h86,8'h89,8'h8a,8'h8c,8'h91,8'h92,8'h94,8'h98,8'ha1,8'ha2,8'ha4,
-    8'ha8,8'hb0,8'hc1,8'hc2,8'hc4,8'hc8,8'hd0,8'he0,8'h1f,8'h2f,8'h37,8'h3b,8'h3d,8'h3e,8'h4f,8'h57
-  };
+  // Hsiao SECDED(72,64) column of data bit i: weight-3 codes ascending, then
+  // the first eight weight-5 codes. Functions rather than array parameters,
+  // which Icarus does not take.
+  function automatic logic [7:0] secded_column(input int index);
+    case (index)
+       0: return 8'h07;
+       1: return 8'h0b;
+       2: return 8'h0d;
+       3: return 8'h0e;
+       4: return 8'h13;
+       5: return 8'h15;
+       6: return 8'h16;
+       7: return 8'h19;
+       8: return 8'h1a;
+       9: return 8'h1c;
+      10: return 8'h23;
+      11: return 8'h25;
+      12: return 8'h26;
+      13: return 8'h29;
+      14: return 8'h2a;
+      15: return 8'h2c;
+      16: return 8'h31;
+      17: return 8'h32;
+      18: return 8'h34;
+      19: return 8'h38;
+      20: return 8'h43;
+      21: return 8'h45;
+      22: return 8'h46;
+      23: return 8'h49;
+      24: return 8'h4a;
+      25: return 8'h4c;
+      26: return 8'h51;
+      27: return 8'h52;
+      28: return 8'h54;
+      29: return 8'h58;
+      30: return 8'h61;
+      31: return 8'h62;
+      32: return 8'h64;
+      33: return 8'h68;
+      34: return 8'h70;
+      35: return 8'h83;
+      36: return 8'h85;
+      37: return 8'h86;
+      38: return 8'h89;
+      39: return 8'h8a;
+      40: return 8'h8c;
+      41: return 8'h91;
+      42: return 8'h92;
+      43: return 8'h94;
+      44: return 8'h98;
+      45: return 8'ha1;
+      46: return 8'ha2;
+      47: return 8'ha4;
+      48: return 8'ha8;
+      49: return 8'hb0;
+      50: return 8'hc1;
+      51: return 8'hc2;
+      52: return 8'hc4;
+      53: return 8'hc8;
+      54: return 8'hd0;
+      55: return 8'he0;
+      56: return 8'h1f;
+      57: return 8'h2f;
+      58: return 8'h37;
+      59: return 8'h3b;
+      60: return 8'h3d;
+      61: return 8'h3e;
+      62: return 8'h4f;
+      63: return 8'h57;
+      default: return 8'h00;
+    endcase
+  endfunction
 
-  // check-bit masks, one per check bit, derived from the columns above
-  localparam logic [63:0] SECDED_MASK [8] = '{
-    64'hdf04225844b12cb7, 64'hef0844a88952555b, 64'hf710893112649a6d, 64'h7b2111c22388e38e,
-    64'hbd421e043c0f03f0, 64'h3e83e007c00ffc00, 64'hc0fc0007fff00000, 64'h00fffff800000000
-  };
+  // check-bit masks, one per check bit, derived from the columns
+  function automatic logic [63:0] secded_mask(input int check);
+    case (check)
+      0: return 64'hdf04225844b12cb7;
+      1: return 64'hef0844a88952555b;
+      2: return 64'hf710893112649a6d;
+      3: return 64'h7b2111c22388e38e;
+      4: return 64'hbd421e043c0f03f0;
+      5: return 64'h3e83e007c00ffc00;
+      6: return 64'hc0fc0007fff00000;
+      7: return 64'h00fffff800000000;
+      default: return 64'h0;
+    endcase
+  endfunction
 
   localparam logic [1:0] ECC_OK            = 2'd0;
   localparam logic [1:0] ECC_CORRECTED     = 2'd1;
@@ -71,7 +145,7 @@ package eltanin_pkg;
 
   function automatic logic [7:0] secded_encode(input logic [63:0] data);
     logic [7:0] check;
-    for (int j = 0; j < 8; j++) check[j] = ^(data & SECDED_MASK[j]);
+    for (int j = 0; j < 8; j++) check[j] = ^(data & secded_mask(j));
     return check;
   endfunction
 
@@ -89,7 +163,7 @@ package eltanin_pkg;
     data     = word[63:0];
     hit      = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      if (syndrome == SECDED_COLUMN[i]) begin
+      if (syndrome == secded_column(i)) begin
         data[i] = ~data[i];
         hit     = 1'b1;
       end
