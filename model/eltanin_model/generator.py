@@ -204,6 +204,10 @@ class _Core:
         return bytes(payload)
 
 
+# idle ticks before a trace-clock stop
+STOP_QUIET_TICKS = 64
+
+
 class Generator:
     """Port timeline of a scenario.
 
@@ -325,9 +329,12 @@ class Generator:
                 tick += TICKS_PER_FRAME
                 continue
 
-            # Round-robin over the cores with eligible bytes
+            # Round-robin over the cores with eligible bytes. The port stays
+            # idle just before a clock stop, because the probe cannot sample
+            # bits that no later clock edge pushes through its input pipeline.
             chosen = None
-            for step in range(8):
+            quiet = bool(stops) and tick >= stops[0]["tick"] - STOP_QUIET_TICKS
+            for step in range(0 if quiet else 8):
                 index = (pointer + step) % 8
                 if self.cores[index].ready(tick):
                     chosen = index

@@ -16,7 +16,7 @@ TOP_SEARCH    := $(addprefix -y ,$(TOP_UNIT_DIRS))
 
 TOP_CELL_MODELS := $(sort $(wildcard sim/cells/*.sv))
 TOP_TB_SOURCES  := tb/top/sdram_model.sv tb/top/lane_driver.sv tb/top/rgmii_host.sv tb/top/tb_top.sv
-TOP_TB_FLAGS    := --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
+TOP_TB_FLAGS    := --binary -j 0 --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-ZERODLY -Wno-MULTITOP --x-assign unique --x-initial unique
 
 .PHONY: test-top lint-top test-top-sdram-model test-top-compare
