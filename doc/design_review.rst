@@ -5,11 +5,13 @@ eltanin-tp design review
 The architecture was reviewed against the requirements before any design
 work. Each finding below was shown with a concrete failing case, and the fix
 is part of the specification. A second review of the specification's first
-draft raised four more cases, listed in the second table. The last column
-names the scenario that you run in the top-level testbench
-(``tests/cases/<name>.json``) or the make target that covers each case. A test marked "not yet
-written" does not exist in the repository yet, and the known-issues list
-carries it until it does.
+draft raised four more cases, and the synthesis of the full design a fifth,
+listed in the second table. The Murphi models added the counterexamples of the
+third table. The last column names the scenario that you run in the
+top-level testbench (``tests/cases/<name>.json``), the make target or the unit
+test case that covers each case. A test marked "not yet written" does not
+exist in the repository yet, and the known-issues list carries it until it
+does.
 
 Severity is critical when the probe would write a wrong or misordered record
 without a mark or lose a whole stream, major when records are lost or a
@@ -60,8 +62,8 @@ Architecture review
        rejoins at its next ADDRESS or SYNC, and the absorption targets are
        derived with no drain during the lag (33 us for one core, 275 us for
        eight).
-     - ``single_core_burst``, full-length run ``make rate`` (not yet
-       written), ``hung_core`` (not yet written)
+     - ``single_core_burst``, full-length runs ``make rate`` (not yet
+       run), ``hung_core`` (not yet written)
    * - DR-04
      - Rewriting a ``DELAYF`` that sits at tap 80 takes a reset and 80 steps
        while the lane carries data. The sample point sweeps the eye and bits
@@ -153,57 +155,159 @@ Architecture review
 Second review
 =============
 
+The outcome column says where the fix now sits and what was found when the
+fix was checked against the RTL and the reference model.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 9 35 20
+   :widths: 5 22 8 22 25 18
 
    * - Case
      - Failing case
      - Severity
      - Fix
+     - Outcome
      - Covered by
    * - a
-     - The watchdog fires and the processor then resets. The trace clock
-       stops, the banks drain, and the next epoch clears the release key,
-       so it never passes the largest watermark seen at the assertion. The
-       count never starts, the capture keeps running and the records before
-       the error are overwritten.
+     - The watchdog line fires and the processor resets. The trace clock
+       stops, the banks drain, and the EPOCH clears the release key before
+       it has passed the watermark saved at the assertion. The post-trigger
+       count never starts, the capture keeps running and the records from
+       before the error are overwritten.
      - critical
-     - The count starts when a word beyond the watermark leaves the merge or
-       when every enabled stream is CLOSED with an empty bank, whichever
-       comes first.
+     - The count starts at the first released word above the saved
+       watermark, or as soon as every enabled stream is CLOSED with an empty
+       bank, whichever comes first.
+     - Fixed in ``rtl/trigger/trigger_filter.sv`` and in the model's
+       trigger unit. The RTL takes the watermarks from the banks 1 to 8
+       cycles after the assertion, and a stream that has not rejoined after
+       an EPOCH still shows its old watermark there (known issue).
      - ``watchdog_reset_trigger`` (not yet written)
    * - b
-     - A double-bit upset in a bank word reaches the head. Its key and kind
-       are unknown, so the merge can hang on it or release it out of order,
-       and if it was a TIMEBASE every later key of that stream is wrong.
+     - A double-bit upset in a bank word reaches a head. Its key and kind
+       cannot be trusted, so the merge either waits on it for ever, holding
+       all eight streams, or releases it out of order. An upset in a
+       stream's stored upper timestamp bits moves every later key of that
+       stream and hangs it.
      - major
      - The merge releases a marked OPEN_GAP(BANK_UNCORRECTABLE) at the
-       release key, discards the stream's entries up to its next SYNC (whose
-       TIMEBASE restores the upper bits), and the stream rejoins there. The
-       per-stream upper bits are triplicated, so a single upset there can
-       neither hang nor misorder the merge.
-     - ``bank_uncorrectable`` (not yet written)
+       release key, closes the stream and discards its entries up to the
+       next SYNC, whose TIMEBASE restores the upper bits. The upper bits of
+       every stream are kept in three copies.
+     - Fixed in ``rtl/merge``. The model never writes this gap, so the
+       top-level comparison does not reach it, and only the unit test shows
+       it.
+     - merge unit test (``make -f tb/unit/merge/merge.mk test-merge``),
+       cases bad_word and upsets
    * - c
      - An upset in an input register of a trace lane flips a bit before any
-       parity is generated. A source ID or packet byte changes, and the
-       record is wrong and unmarked.
+       parity exists. A source ID or a packet byte changes, and a wrong
+       record leaves the probe without a mark.
      - critical
      - Each lane is sampled after its ``DELAYF`` by three rising-edge and
-       three falling-edge fabric registers, voted, and parity is generated
-       after the vote. These registers are in the fault-injection campaign.
-       The ``DELAYF`` state stays unprotected and is on the known-issues
-       list.
-     - ``input_register_upset`` (not yet written), upset campaign
-       ``make inject`` (not yet written)
+       three falling-edge fabric registers, the samples of each edge are
+       voted, and parity is generated after the vote.
+     - Fixed in ``rtl/capture/capture_lanes.sv``. Each of the three copies
+       of the bit slip path reads the vote of all three registers. The
+       ``DELAYF`` tap state stays unprotected (known issue).
+     - fault injection on the input registers, upset campaign ``make
+       inject`` (not yet written)
    * - d
-     - The frame FIFO overflows while the decode side is held. Frames are
-       dropped without trace, and each affected parser joins bytes from
+     - A deformatter that passes 5 bytes per decode cycle matches the
+       port's rate exactly. A trace clock 100 ppm fast delivers 25.0025 M
+       frames/s, the frame FIFO fills slowly and overflows, frames are
+       dropped without a record, and each affected parser joins bytes from
        either side of the hole into wrong records.
      - major
-     - A full FIFO drops the frame and records the core in a loss mask, and
-       a loss notice is written before the next frame. The deformatter closes
-       those streams with OPEN_GAP(FRAME_LOSS) until their next SYNC. The
-       8-byte deformatter path gives the decode side 50% margin over the port
-       rate, so the FIFO fills only while the decode side is held.
-     - ``frame_fifo_overflow`` (not yet written)
+     - The deformatter hands a frame on as two beats of up to 8 bytes, one
+       frame per 2 decode cycles (37.5 M frames/s, 50% margin). A frame
+       dropped at a full FIFO is recorded in a loss mask, a loss notice goes
+       before the next frame, and the deformatter closes those streams with
+       OPEN_GAP(FRAME_LOSS).
+     - Fixed in ``rtl/capture/deformatter.sv`` and
+       ``rtl/capture/frame_assembly.sv``. The unit test fills the FIFO by
+       holding the parsers, not with a fast clock. The margin assumes that
+       every parser takes a beat per cycle, which the shared parser must
+       show again (case e).
+     - capture unit test (``make -f tb/unit/capture/capture.mk
+       test-capture``), case frame FIFO overflow, ``fast_clock_full_rate``
+       (not yet written)
+   * - e
+     - Eight stream parsers of about 5,800 LUT4 each, with the eight banks,
+       the merge and the other units, need 130,214 LUT4 (``make pack``,
+       triplicated copies kept) against the 83,640 of the device.
+     - critical
+     - One parsing engine with a context per core. The deformatter hands
+       one beat per cycle to one parser, and the port carries at most 5
+       bytes per decode cycle, so one engine sees all the work of eight.
+     - Being built. The eight-parser design does not fit (known issue).
+     - full-design ``make pack``, shared parser unit test (``make
+       test-sharedparser``, being written with the engine)
+
+
+Murphi counterexamples
+======================
+
+The Murphi models (formal/murphi) found the counterexamples below, numbered in
+the order of the run record ``runs/murphi-models.md``. Each is fixed in the
+rules, and each needs a test of the RTL. The host link is not built, so its
+tests do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - Item
+     - Counterexample
+     - Rule that fixes it
+     - Covered by
+   * - H1
+     - With one stored reply and two requests in flight, a repeat of the
+       older request is refused although it was executed.
+     - The probe keeps the replies of the last 2 sequence numbers, and the
+       host issues a new number only while every open request is less than
+       2 numbers behind it.
+     - ``host_replay_two_in_flight`` (not yet written)
+   * - H2
+     - After a skip, a stored reply answers a later request that reuses its
+       sequence number.
+     - A skip clears both stored replies.
+     - ``host_skip_clears_replies`` (not yet written)
+   * - H3
+     - A late duplicate of a request that the host has already seen
+       answered is refused (a fault of the model's check, not of the
+       rules).
+     - The refusal is dropped by the host. The test sends a late duplicate
+       and checks that nothing is executed.
+     - ``host_late_duplicate`` (not yet written)
+   * - M1
+     - A core whose first SYNC arrives after the join timeout is discarded
+       below the release key without any gap record.
+     - A stream still waiting at the timeout is closed and rejoins with a
+       merge GAP before its records.
+     - merge unit test, case join_timeout, and ``late_join``
+   * - M2
+     - A second clock loss before the first SYNC after a drain reaches its
+       head cancels the epoch decision, and that SYNC is discarded.
+     - The first SYNC or GAP at a head after the drain decides the epoch,
+       whatever happens in between.
+     - ``clock_stop_twice`` (not yet written)
+   * - M3
+     - An OPEN_GAP of a stream whose rejoined records were all discarded is
+       released below the release key.
+     - A GAP or OPEN_GAP below the release key takes the release key's
+       timestamp.
+     - ``gap_below_release`` (not yet written)
+   * - M4
+     - Raising a gap to the next key of its own core above the release key
+       lets alternating gaps push the release key past every real
+       timestamp, and real records are discarded.
+     - A raised gap takes the release key's timestamp and keeps its core.
+       The merge RTL still raises by core (known issue).
+     - ``alternating_gaps`` (not yet written)
+   * - M5
+     - Streams moved back to the join wait at an epoch are closed a second
+       time by the join timeout.
+     - Streams keep their state at an epoch, and the join wait ends when
+       every stream is LIVE again or at the timeout.
+     - ``epoch_join_timeout`` (not yet written)

@@ -137,7 +137,7 @@ Oscillator and Ethernet PHY
      - 0
      - LVCMOS33
      - A8
-     - low until PLL B locks
+     - low while either PLL is unlocked
    * - ``eth_int_n``
      - in
      - 0
@@ -266,7 +266,8 @@ Board control
      - 4
      - LVCMOS33
      - AA22
-     - wired to PROGRAMN on the board
+     - push-pull, low while a reload is requested. Wired to PROGRAMN on
+       the board
    * - ``led[3:0]``
      - out
      - 4
@@ -281,11 +282,12 @@ Clocks at the ports
 -------------------
 
 ``sdram_clk`` and ``eth_txc`` leave the device through an ``ODDRX1F`` clocked
-by the internal clock that times the interface (the SDRAM controller clock and
-``eth_tx_clk``), so each port carries that clock and its phase at the boundary.
+by the internal clock that times the interface (the SDRAM controller clock,
+net ``sdram_core_clk`` in the constraints, and ``eth_tx_clk``), with D0 = 1 and
+D1 = 0, so each port carries that clock in phase at the boundary.
 ``trace_clk``, ``eth_rxc`` and ``osc_clk`` enter on clock-capable pins. The
-timing budget of each interface, with its assumed figures, is kept with the
-constraints and the timing run records.
+SDRAM timing budget, with its assumed board figures, is in the
+specification, section SDRAM interface timing.
 
 
 Register bus
@@ -709,8 +711,9 @@ register is in the ``decode`` domain.
      - PARSER_STATE
      - RO
      - 0
-     - [1:0] 0 hunting, 1 in sync, 2 waiting for bank space. [7:4] cause of
-       the last close
+     - [1:0] 0 hunting, 1 in sync, 2 in sync and writing no record until
+       the next SYNC (after an OVERFLOW, a backward timestamp or a bank
+       full). [7:4] cause of the last close
    * - +1
      - DECODE_ERROR_COUNT
      - RC
@@ -745,7 +748,7 @@ register is in the ``decode`` domain.
      - HUNT_BYTE_COUNT
      - RC
      - 0
-     - bytes dropped while hunting or waiting for bank space
+     - bytes dropped while hunting or while the bank is full
    * - +8
      - BANK_PEAK
      - RC
@@ -1319,7 +1322,8 @@ Reply
    * - 5
      - 1
      - status
-     - 0 OK, 1 BAD_OP, 2 BAD_ADDRESS, 3 BUS_ERROR, 4 SEQUENCE, 5 BAD_LENGTH
+     - 0 OK, 1 BAD_OP, 2 BAD_ADDRESS, 3 BUS_ERROR, 4 OUT_OF_WINDOW,
+       5 BAD_LENGTH
    * - 6
      - 2
      - len
@@ -1341,7 +1345,7 @@ TRIGGER_STATUS. A word whose access fails reads 0xFFFFFFFF and sets its bit
 in addr, and the status stays OK.
 
 READ_BLOCK has no reply of this form unless it fails its checks (BAD_ADDRESS,
-BAD_LENGTH or SEQUENCE). Its data comes as block datagrams.
+BAD_LENGTH or OUT_OF_WINDOW). Its data comes as block datagrams.
 
 Block datagram
 --------------
@@ -1562,11 +1566,11 @@ EVENT_LOG_LOW) and the scrubber (reads and write-backs), all on ``bus_clk``.
 Reorder bank
 ------------
 
-An entry is never read in the cycle it is written. The read side counts an
-entry from the cycle after its write, and ``wm_out`` is delayed by the same
-amount, so the watermark never passes an entry that the merge cannot yet see.
-An entry popped in one cycle is counted as free from the next cycle, so the
-parser never writes an entry in the cycle it is freed.
+An entry is never read in the cycle it is written, and the watermark never
+passes an entry that the merge cannot yet see (the delays are in the
+specification, section Reorder bank). An entry popped in one cycle is counted
+as free from the next cycle, so the parser never writes an entry in the cycle
+it is freed.
 
 Frame FIFO
 ----------

@@ -24,19 +24,23 @@ that settles it is in the repository.
        report the lane at its next idle frame, and you retrain it.
      - open, no fix planned
    * - 2
-     - Host link not built
-     - The Ethernet MAC, ARP, the UDP command protocol, the register bridge
-       and the readout are a stub in this image. Nothing that the host
-       protocol, the host link registers or the block datagrams describe can
-       be exercised, and the register bus has no master outside the
-       testbench.
+     - Host link, supervisor and register bridge not built
+     - The Ethernet MAC, ARP, the UDP command protocol, the readout, the
+       register bridge and the supervisor (registers, domain resets, vote
+       and ECC counters, event log and its scrubber) are not in the image.
+       Every register setting is a net in ``eltanin_core`` at its reset
+       value, which the top-level testbench forces from the scenario, and
+       the capture start is a pulse in the sdram domain. Nothing that the
+       host protocol, the registers or the block datagrams describe can be
+       exercised.
      - open
    * - 3
-     - Scenarios and targets not yet written
-     - The design review names tests that do not exist yet (marked "not yet
-       written" there). Until they exist, the findings they cover are shown
-       only by the specification's arithmetic and by the tests that do
-       exist.
+     - Scenarios and tests not yet written
+     - The design review names tests that do not exist yet (marked "not
+       yet written" there), the host link tests for the Murphi
+       counterexamples among them. Until they exist, the findings they
+       cover are shown only by the specification's arithmetic, the Murphi
+       runs and the tests that do exist.
      - open
    * - 4
      - ``DELAYF`` range shorter than a UI
@@ -51,7 +55,7 @@ that settles it is in the repository.
        per edge instead of the I/O register. Whether the device routes the
        delay cell's output to the fabric for all 17 lanes, and with what
        skew among the three copies, has to be confirmed by the routed
-       design.
+       design, which does not exist yet (issue 12).
      - open
    * - 6
      - A parity failure at the trigger unit's input can lose a trigger
@@ -61,31 +65,142 @@ that settles it is in the repository.
        a mark, which the fault-injection campaign counts as a miss.
      - open
    * - 7
-     - No join wait after a clock loss without a processor reset
-     - After a drain the merge waits for the join only when it starts an
-       EPOCH. When the processor was not reset, the first core to resume
-       releases records, and a core whose trace lags by a few microseconds
-       rejoins below the release key and loses records up to that key. The
-       loss is shown by its GAP and counted in DISCARD_COUNT, so it is not
-       silent.
-     - open
-   * - 8
      - A running capture does not survive an ``sdram`` reset or a reload
        without self-refresh
      - The descriptor's write pointer is written at start, trigger, hold and
        self-refresh entry only, so a running capture cannot be found again.
        The capture unit comes back IDLE.
      - open, by design
-   * - 9
+   * - 8
      - Trace domain registers unreachable while the trace clock is stopped
      - Lane settings, lane counters and training status are held in the
        trace domain, so their reads end with ``bus_err`` after 5.12 us while
        the clock is stopped. CLOCK_STATUS shows the reason.
      - open, by design
+   * - 9
+     - Frames in flight at a trace-clock stop are lost
+     - A frame whose bits are still in the input sampling and bit slip
+       pipeline when the clock stops is never completed, because no later
+       edge pushes it through, and it falls into the CLOCK_LOSS range (the
+       specification's rule). With lanes skewed by up to about 21 ns this
+       can be the last frame or two before the stop. The RTL also drops the
+       frames still in the frame FIFO and the deformatter when the monitor
+       trips, within 0.85 us of the stop, where the specification parses
+       them first. The FIFO is empty by then unless the decode side was held
+       just before the stop. The generator keeps the port idle for the last
+       64 trace clocks before a stop, so the top-level cases do not exercise
+       either loss.
+     - open, by design for the input pipeline
    * - 10
-     - Merge above its LUT estimate
+     - Merge out-of-context figure not yet measured
      - The specification expects the merge near 6,000 LUTs against the
-       customer's estimate of 4,000 for the unit. The out-of-context run
-       gives the figure. The estimate is not a target, and the device has
-       room.
+       customer's estimate of 4,000 for the unit. The restructured merge
+       has no out-of-context run record yet, so neither its size nor its
+       clock rate is known.
      - open, to be measured
+   * - 11
+     - Stream parser misses 100 MHz out of context
+     - The restructured parser takes 5,757 LUT4 and reaches 62.7 to 65.4 MHz
+       in its out-of-context runs (``make -f tb/unit/parser/parser.mk
+       timing-parser``), against the 100 MHz target. The critical path runs
+       from the ring pointers through the refill decision into the ring byte
+       enables. The parser would limit ``decode_clk`` to about 62 MHz.
+     - open
+   * - 12
+     - Full design does not fit the device
+     - With eight parsers and the triplicated copies kept, ``make pack``
+       needs 130,214 LUT4 against the 83,640 of the LFE5U-85F. A shared
+       parsing engine with a context per core is being built (design
+       review, case e). Until it fits there is no routed design, no
+       full-design timing and no placement check of the copies.
+     - open, fix in progress
+   * - 13
+     - Fault-injection campaign not run
+     - The upset campaign (``make inject``) does not exist yet, so the
+       protection of the input registers, the datapath parity and the
+       triplicated control state is shown only by the unit tests that
+       inject upsets (merge cases upsets and control_upsets, capture case
+       trace datapath parity).
+     - open
+   * - 14
+     - Full-length rate runs not run
+     - The 1 ms full-rate runs of the top-level testbench (``make rate``)
+       have not been run, so the burst-absorption and rate targets are shown
+       only by the specification's arithmetic and the reference model.
+     - open
+   * - 15
+     - Four-state Icarus run not possible
+     - ``rtl/merge/merge_pkg.sv`` uses ``inside``, and the ``DELAYF`` cell
+       model and ``tb/top/tb_top.sv`` use constructs that Icarus 13 does not
+       accept. The top level runs only under Verilator, whose unknown
+       values are replaced by random ones (``--x-assign unique
+       --x-initial unique``), so an X reaching an output is not seen as X.
+     - open
+   * - 16
+     - No gap records for a decode-domain reset
+     - The specification has every parser close its stream with
+       OPEN_GAP(DECODE_RESET) as the decode domain leaves reset in a
+       running capture. The RTL has no such path: the parsers restart and
+       open with TIMEBASE and SYNC, so the records lost during the reset
+       leave no gap in the capture. The key that such an OPEN_GAP takes in
+       the merge's join wait is not yet fixed, and the model does not model
+       a domain reset.
+     - open
+   * - 17
+     - SDRAM capture exports no running flag
+     - ``eltanin_core`` decides that a capture is running from the capture
+       unit's state codes (7, 8 and 9). A change of that encoding would
+       silently stop the trigger unit from re-arming after a decode reset.
+     - open
+   * - 18
+     - Trigger unit incomplete
+     - ``rtl/trigger/trigger_filter.sv`` has the error line, the watchdog
+       line and the host command only. The address-match table, the ordered
+       pair, PRETRIGGER_COUNT, ARM_MODE with the arm and disarm commands and
+       LINE_POLARITY are missing, the filter has 2 address ranges instead of
+       4, and the filter drops share one counter.
+     - open
+   * - 19
+     - Trigger unit differs from the specification
+     - A line is accepted on one synchronized sample instead of two, so a
+       glitch of one decode cycle can fire it. :math:`W` is taken from the
+       banks' present watermarks 1 to 8 cycles after the assertion, not
+       from the last watermarks since the capture start or the last EPOCH.
+       A stream that has not rejoined after an EPOCH still shows its old,
+       larger watermark, so the count then starts only when every stream is
+       closed and empty. A TRIGGER can be inserted between a merge TIMEBASE
+       and its record, and a reader then decodes its time with the new upper
+       bits. The register holding the last released record, whose key the
+       TRIGGER takes, has no parity. Found by reading the RTL. The
+       top-level cases place their events in quiet stretches and do not
+       show these.
+     - open
+   * - 20
+     - Merge raises a gap by core
+     - When a GAP or OPEN_GAP below the release key has a smaller core than
+       the release key, ``rtl/merge/merge_stream.sv`` raises it to the next
+       timestamp instead of the release key's own timestamp, so the keys
+       leave in full 51-bit order. This is the
+       rule that the Murphi run rejected (design review, M4): alternating
+       gaps push the release key one tick per gap past the real timestamps,
+       and real records are discarded. The merge unit test checks full 51-bit
+       key order and so expects the RTL's rule, and the top-level cases keep
+       rejoins well above the release key.
+     - open
+   * - 21
+     - Merge passes the parser's GAP payload unchanged
+     - The specification gives every released GAP the range start of the
+       last OPEN_GAP released for its core. The merge passes the range start
+       that the parser wrote, which differs when the parser's OPEN_GAP was
+       raised to the release key or popped because the merge had already
+       closed the stream (STALL, BANK_UNCORRECTABLE, join timeout). Only the
+       GAP's payload differs, and the capture then differs from the model.
+     - open
+   * - 22
+     - SDRAM tRCD and tRP at 2 cycles
+     - The specification sets tRCD and tRP at 3 cycles (30 ns), so that a
+       part of 20 ns is met with the oscillator running fast.
+       ``rtl/sdram/sdram_capture.sv`` uses 2 cycles (20 ns), which such a
+       part misses by the oscillator's tolerance. The testbench's SDRAM
+       model has 15 ns figures and does not show it.
+     - open

@@ -304,7 +304,10 @@ needs, and an unknown key is an error.
 Every 4 ticks the port sends one frame. It serves the cores whose trace FIFO
 holds bytes that have reached the port, in turn, and takes up to 15 bytes
 from one of them, padding the rest with PAD. With no such core it sends an
-idle frame. A clock stop flushes every trace FIFO. The trace then restarts
+idle frame. For the last 64 ticks before a clock stop (``STOP_QUIET_TICKS``)
+the port sends only idle frames, because the probe loses a frame whose bits
+are still in its input pipeline when the clock stops, and the expected buffer
+would then depend on the lane skews. A clock stop flushes every trace FIFO. The trace then restarts
 with 2,048 idle frames, every core opens with a SYNC, and after a processor
 reset the timestamp restarts from ``reset_timestamp`` at the clock's return.
 
@@ -519,55 +522,19 @@ event.
 Model rules
 ===========
 
-Where the specification leaves a detail open, the model does the following:
+The model is the bit-exact reference for the specification's rules, and every
+rule it applies is stated there (sections Parser, Merge, Trigger and filter,
+and SDRAM capture). Its own choices are limited to the following:
 
-* A close request to a stream that is hunting writes nothing. A decode error
-  makes the parser hunt from the byte after the failing header.
-* A LIVE stream is closed for STALL only while its bank is empty, once its
-  watermark has not advanced for the stall limit. The count still runs while
-  the bank holds records, so a stream whose last records were held back
-  closes as soon as they are released.
-* A stream closed for STALL rejoins at its next ADDRESS or SYNC, for which
-  the merge writes the GAP, or at the parser's GAP if that comes first. A
-  stream that missed the join timeout rejoins at its next SYNC in the same
-  way, or at the parser's GAP before it. A parser OPEN_GAP that reaches a
-  closed stream is popped and not released.
-* Every released GAP, the parser's included, carries bits 31:0 of the
-  timestamp of the last OPEN_GAP released for its core (as released), or 0
-  if none was released since the capture start. An EPOCH does not clear it.
-* A GAP or OPEN_GAP below the release key is released with the release
-  key's timestamp, and the release key does not change. Every other record
-  of a LIVE stream below the release key is dropped and counted, a SYNC
-  included.
-* After a clock loss the drain ends when every enabled stream is closed and
-  no bank holds a record from before the loss. Every stream is then set to
-  WAIT_JOIN and a join wait starts, whether or not an EPOCH follows. Its
-  timeout starts when the first SYNC or GAP reaches a head, because the
-  processor's 2,048 idle frames (82 us) outlast the join timeout. That SYNC
-  or GAP also decides the EPOCH. A resumed stream whose records reach its
-  head before the drain has ended stops the model with an error.
-* The TRIGGER for an external line or host command takes the timestamp and
-  core of the last released ADDRESS, SYNC, GAP or OPEN_GAP (0 and 0 if none
-  since the capture start or the last EPOCH). It never goes between a merge
-  TIMEBASE and its record.
-* For a line, the largest watermark at the assertion is taken over every
-  enabled stream's last watermark since the capture start or the last
-  EPOCH. The count starts at the first word leaving the merge with a larger
-  timestamp (a merge TIMEBASE carries its record's timestamp), and that word
-  is counted. For a host command the count starts with the first word after
-  the TRIGGER.
-* The post-trigger count counts words forwarded by the filter. Block
-  TIMEBASEs and the TRIGGER record are not counted. With a count of 0 the
-  capture holds at once.
-* The filter drops only ADDRESS and SYNC records.
-* The trigger unit's TIMEBASE before the first record forwarded after a
-  capture start is left out when that record is already a TIMEBASE (the
-  merge's), so a capture opens with one block TIMEBASE and one TIMEBASE.
-* A block TIMEBASE is written just before the first record of its block, so a
-  held buffer ends with a record. Its time and upper bits are those of the
-  last record written (zero in the first block). After an EPOCH they restart
-  from zero.
-* The first EPOCH record of a capture carries 1.
+* A close request reaches the merge as an OPEN_GAP record in ``inputs``, and
+  ``Merge.clock_loss`` only starts the drain.
+* A resumed stream whose records reach its head before the drain has ended
+  stops the model with an error, because the scenario would then depend on
+  the drain time.
+* A bank that comes within 64 entries of the BANK_FULL limit stops the model
+  with an error instead of deciding a BANK_FULL.
+* The trigger unit's watermark history is cleared at capture start and at
+  every EPOCH record it receives.
 
 
 Burst
@@ -581,8 +548,8 @@ come one tick ahead of core 0's, so that each batch of core 0's records
 waits the full 2 us for core 1's next watermark. The other cores are
 disabled, because every live core takes at least one of the 50 frames in
 each 2 us. Core 0 therefore gets 49 frames of 50, 2.45 records per decode
-cycle against the 2.5 of the specification's derivation, and on the port its
-TIMESTAMPs are 196 to 204 ticks apart.
+cycle, the worst single-core rate that the specification derives, and on the
+port its TIMESTAMPs are 196 to 204 ticks apart.
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,11 @@ Units and clocks
      - oscillator, PLL input pin in bank 0
      - PLL reference only
 
+Both PLLs take ``osc_clk`` with CLKI_DIV 1 and feedback from CLKOP. PLL A has
+CLKFB_DIV 3, CLKOP_DIV 8 (``decode_clk``), CLKOS_DIV 6 (``sdram_clk``) and
+CLKOS2_DIV 12 (``bus_clk``), for a VCO of 600 MHz. PLL B has CLKFB_DIV 5 and
+CLKOP_DIV 5 (``eth_tx_clk``), for a VCO of 625 MHz.
+
 Every crossing between two of these clocks is treated as asynchronous, even
 between outputs of PLL A. No crossing relies on a timing exception.
 
@@ -173,29 +178,34 @@ timestamp, so its release lags the newest record by up to the interval between
 one core's TIMESTAMP packets. That interval is taken as 2 us (150 decode
 cycles, assumed, see `Assumptions`_), and during the lag nothing drains.
 
-When one core carries the full port in 2-byte packets, its parser receives
-:math:`5/2 = 2.5` packets, so 2.5 records, per decode cycle. During the
-150-cycle lag its bank takes :math:`2.5 \times 150 = 375` records. After that
-the bank drains at the SDRAM's 70 M records/s, which is
-:math:`70/75 = 0.933` records per decode cycle, and fills at
-:math:`2.5 - 0.933 = 1.57` records per cycle net:
+The port carries 50 frames in 2 us, and every live core takes at least one of
+them for its TIMESTAMP packet. When one core fills the rest of the port with
+2-byte packets while one other core is live and silent, it gets 49 frames of
+50, :math:`49 \times 15 / 2 / 150 = 2.45` records per decode cycle. With seven
+other live cores it gets 43 frames, 2.15 records per cycle, so 2.45 is the
+worst single-core rate. During the 150-cycle lag its bank takes
+:math:`2.45 \times 150 = 368` records. After that the bank drains at the
+SDRAM's 70 M records/s, which is :math:`70/75 = 0.933` records per decode
+cycle, and fills at :math:`2.45 - 0.933 = 1.52` records per cycle net. The
+parser closes the stream at 4,084 entries (see `Reorder bank`_), so:
 
 .. math::
 
-   150 + \frac{4096 - 375}{1.57} \approx 150 + 2370 \approx 2500\ \text{cycles}
-   \approx 33\ \text{us}
+   150 + \frac{4084 - 368}{1.52} \approx 150 + 2450 \approx 2600\ \text{cycles}
+   \approx 35\ \text{us}
 
-When all eight cores burst evenly in 2-byte packets, the port still carries
+When all eight cores burst evenly in 2-byte packets, the port carries at most
 2.5 records per cycle in total, and the 32,768 entries of the eight banks fill
-at the same net rate:
+at :math:`2.5 - 0.933 = 1.57` records per cycle net:
 
 .. math::
 
    150 + \frac{32768 - 375}{1.57} \approx 20800\ \text{cycles} \approx 275\ \text{us}
 
-These two figures (33 us and 275 us) are the burst-absorption targets. The
-parser's reserve of 12 entries (see `Reorder bank`_) changes them by less than
-1%.
+The burst-absorption targets are 33 us for one core and 275 us for eight. The
+reference model's ``single_core_burst`` case runs the one-core burst for
+33 us and gives the bank peaks (eltanin-tp reference model and generator,
+section Burst), both below 4,084.
 
 SDRAM depth
 -----------
@@ -254,6 +264,52 @@ refreshes every 750 SDRAM cycles (7.5 us), which leaves
 :math:`64\ \text{ms} \times (1 - 7.5/7.81) = 2.5` ms of slack in every 64 ms.
 The 100 us pause of the start-up sequence (see `Self-refresh and recovery`_)
 fits in that slack.
+
+SDRAM interface timing
+----------------------
+
+``sdram_clk`` leaves the device through an ``ODDRX1F`` with D0 = 1 and D1 = 0,
+in phase with the controller's clock. The controller launches commands and
+write data at its rising edge and captures read data on its falling edge. The
+devices run at CAS latency 2 with single-word bursts, and read data reach the
+controller CL + 2 = 4 cycles after the read command. The controller keeps
+tRCD and tRP at 3 cycles (30 ns), so that a part of 20 ns is met even with the
+oscillator running fast.
+
+The budget below uses the board flight times of the testbench, which are
+assumed (see `Assumptions`_), and the access time (5.4 ns) and output hold
+(3.0 ns) of the testbench's SDRAM model. Times are in ns from the controller's
+rising edge that launches a command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Event
+     - ns
+     - Margin
+   * - clock edge at the devices (flight 3.5 ns)
+     - 3.5
+     -
+   * - command at the devices (flight 5.0 ns)
+     - 5.0
+     - sampled at the device edge at 13.5, setup 8.5 ns
+   * - next command at the devices
+     - 15.0
+     - hold 1.5 ns after the edge at 13.5
+   * - read data valid at the controller (edge at 33.5, access 5.4, flight
+       2.0)
+     - 40.9
+     - captured on the falling edge at 45, setup 4.1 ns
+   * - read data change at the controller (edge at 43.5, hold 3.0, flight
+       2.0)
+     - 48.5
+     - hold 3.5 ns after the falling edge at 45
+
+Because the clock reaches the devices after the command, each command is
+sampled one full cycle after its launch, and the hold margin of 1.5 ns is the
+tightest figure. The flight times must be checked against the board before
+these margins are relied on.
 
 Merge comparators
 -----------------
@@ -443,6 +499,16 @@ FRAME_LOSS. On an uncorrectable word it cannot know the owner, so it closes
 every stream with cause FRAME_LOSS. A closed stream stays closed until the
 parser's next SYNC.
 
+When the trace clock monitor trips (see `Clock-loss detection`_), the
+deformatter closes every stream with cause CLOCK_LOSS. The close takes effect
+only after every frame that was written to the frame FIFO before the clock
+stopped has been parsed. A frame whose bits were still in the input sampling
+and bit slip pipeline when the clock stopped is lost, because no later clock
+edge pushes it through, and it falls into the CLOCK_LOSS range. With lanes
+skewed by up to about 21 ns, this can be the last frame or two before the
+stop. A processor that must not lose trace at a stop sends idle frames for
+its last few trace clocks.
+
 
 Packet format
 =============
@@ -489,46 +555,82 @@ payload byte is the least significant).
      - decode error
 
 A SYNC and its TIMESTAMP are 15 bytes, and packets may straddle beats and
-frames. Every record takes the current timestamp. Every live core sends a
-TIMESTAMP packet at least every 2 us (assumed).
+frames. Every record takes the current timestamp. The 48-bit timestamp counts
+ticks of 10 ns, one trace-clock cycle. Every live core sends a TIMESTAMP
+packet at least every 2 us (assumed).
 
 Parser
 ------
 
 A parser accepts one beat of up to 8 bytes per decode cycle and writes up to 4
 records per cycle into its bank. It looks 8 bytes ahead so that a packet that
-straddles two beats is decoded in the cycle its last byte arrives. Header and
-length are held in three copies or checked before use, as for every value that
-steers parsing.
+straddles two beats is decoded in the cycle its last byte arrives. It decodes
+at most 3 packets per cycle: the second packet of a cycle must be 5 bytes or
+shorter and the third 3 bytes or shorter, a SYNC is taken only as the first
+packet, and a full TIMESTAMP as the first packet allows only one more. Every
+group of packets therefore yields at most 4 records, TIMEBASE and GAP
+included. Header and length are held in three copies or checked before use,
+as for every value that steers parsing. A header byte whose input parity fails
+is treated as a reserved header, and a stored header length or kind whose
+parity fails makes that header a decode error.
 
 Until the first capture start after the decode domain leaves reset, every
 parser drops its bytes. From then on, a parser that is out of sync hunts for
 the pattern 3A C5 5C A3 at every byte position and accepts it only if the byte
 8 positions after the pattern start is 0x26. Bytes dropped while hunting are
 counted. Once the SYNC and its TIMESTAMP are complete, the parser writes into
-its bank, in this order: a TIMEBASE, a GAP if it has written an OPEN_GAP since
-its last SYNC, and the SYNC. A parser that hunts without having written an
-OPEN_GAP (at capture start) therefore opens with TIMEBASE and SYNC only.
+its bank a TIMEBASE and the SYNC if it has written no OPEN_GAP since the
+decode domain left reset, and a TIMEBASE, a GAP and the SYNC at every later
+resume.
 
 In sync, the following are decode errors: a reserved header, a 0x3A header not
 followed by C5 5C A3, a SYNC not followed at once by a full TIMESTAMP, and a
-TIMESTAMP that would move the timestamp backwards, SYNC included. Only the
-full TIMESTAMP of a SYNC found while hunting sets the timestamp without that
-check. On a decode error the
-parser writes an OPEN_GAP(DECODE_ERROR), counts the error and hunts from the
-byte after the failing header.
+TIMESTAMP that would move the timestamp backwards, the TIMESTAMP of a SYNC
+included. Only the full TIMESTAMP of a SYNC found while hunting sets the
+timestamp without that check. A decode error is counted.
 
-On an OVERFLOW packet it writes an OPEN_GAP(OVERFLOW) and hunts. On a close
-request from the deformatter it writes an OPEN_GAP with the requested cause,
-acknowledges, and hunts. A close request to a parser that is already hunting
-writes nothing and is acknowledged at once.
+Each event below closes the stream with an OPEN_GAP: DECODE_ERROR for a
+decode error, OVERFLOW for an OVERFLOW packet, BANK_FULL when the bank is
+full, and the requested cause for a close request from the deformatter. How
+the parser goes on depends on whether it can still trust the packet
+boundaries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Then the parser
+   * - reserved header, bad SYNC pattern, SYNC without its TIMESTAMP, close
+       request
+     - has lost packet alignment and hunts byte by byte from the byte after
+       the failing header
+   * - OVERFLOW packet, backward TIMESTAMP or SYNC, bank full
+     - keeps packet alignment, decodes packets but writes no record until
+       the next SYNC
+
+The parser acknowledges a close request once its OPEN_GAP is written. A close
+request to a parser whose stream is already closed writes nothing and is
+acknowledged at once.
 
 The parser tracks bits 47:24 of the last record it wrote. Before any record
-whose bits 47:24 differ from that value, and directly after each SYNC's
-timestamp is known, it writes a TIMEBASE carrying bits 47:24.
+whose bits 47:24 differ from that value, an OPEN_GAP included, and directly
+after each SYNC's timestamp is known, it writes a TIMEBASE carrying bits 47:24.
 
-The parser publishes its watermark, the largest timestamp it has seen, with
-each change.
+The parser's watermark is its current timestamp. It is valid in every cycle
+in which the stream is open, and it can drop at a SYNC that reopens the
+stream.
+
+Decode-domain reset
+-------------------
+
+The capture unit keeps running while the decode domain is reset, so the
+records lost during the reset must show as gaps. When the decode domain leaves
+reset while a capture is running, every parser of an enabled core closes its
+stream with an OPEN_GAP(DECODE_RESET) before it hunts for its first SYNC, and
+resumes at that SYNC with a GAP as after any close. The parser holds no
+timestamp at that point, and the key that this OPEN_GAP takes in the merge's
+join wait is not yet fixed (see the known-issues list).
 
 
 Records
@@ -645,9 +747,9 @@ Gap causes
      - trace clock lost
    * - 5
      - DECODE_RESET
-     - parser, on close request. Capture unit
-     - close command (PARSER_COMMAND). Decode domain reset, one OPEN_GAP per
-       core written by the capture unit
+     - parser
+     - close command (PARSER_COMMAND), decode domain leaving reset during a
+       running capture (see `Decode-domain reset`_)
    * - 6
      - DECODE_ERROR
      - parser
@@ -663,13 +765,12 @@ Gap causes
      - uncorrectable bank word at a head
 
 An OPEN_GAP is keyed at the last timestamp its stream showed, with that
-stream's core. Two are keyed otherwise: the merge's OPEN_GAP(BANK_UNCORRECTABLE)
-takes the release key's timestamp (see `Uncorrectable head`_), and the capture
-unit's OPEN_GAP(DECODE_RESET) takes the time of the last record written (see
-`Resets`_). The range an OPEN_GAP opens ends at the stream's next GAP, or at
-its next SYNC after a decode-domain reset. A GAP is keyed at the larger of the
-resuming record's key and the merge's release key, and its core is always its
-own stream's.
+stream's core. The merge's OPEN_GAP(STALL) is keyed at the stream's watermark,
+and its OPEN_GAP(BANK_UNCORRECTABLE) takes the release key's timestamp (see
+`Uncorrectable head`_). The range an OPEN_GAP opens ends at the stream's next
+GAP. A GAP is keyed at the larger of the resuming record's key and the merge's
+release key. A GAP or OPEN_GAP that is raised to the release key takes its
+timestamp and keeps its own core (see `Discard`_).
 
 
 Stored words
@@ -913,7 +1014,10 @@ Deformatter to parser
      - the close is done (OPEN_GAP written, or the stream was closed)
 
 The parser votes the three valid copies. A beat is transferred in a cycle in
-which the vote and ``in_ready`` are both 1.
+which the vote and ``in_ready`` are both 1. ``close_req`` and ``close_ack``
+form a four-phase handshake: the request stays high, with its cause, until the
+acknowledgement rises, and the acknowledgement stays high until the request
+falls.
 
 Parser to bank
 --------------
@@ -928,15 +1032,16 @@ Parser to bank
    * - ``wr_count[2:0]``
      - to bank
      - records written this cycle, 0 to 4
-   * - ``wr_record[4][63:0]``
+   * - ``wr_record[3:0][63:0]``
      - to bank
-     - the records, entry 0 first
-   * - ``wr_parity[4][7:0]``
+     - the records, packed, entry 0 first
+   * - ``wr_parity[3:0][7:0]``
      - to bank
      - their byte parity
    * - ``wm_in[47:0]``, ``wm_in_parity[5:0]``, ``wm_in_valid``
      - to bank
-     - new watermark and its parity
+     - watermark and its parity, valid in every cycle in which the stream is
+       open
    * - ``bank_free[12:0]``
      - from bank
      - free entries
@@ -951,11 +1056,13 @@ Bank to merge
    * - Signal
      - Direction
      - Meaning
-   * - ``head_valid``, ``head_record[63:0]``, ``head_status[1:0]``
+   * - ``head_valid``, ``head_record[63:0]``, ``head_parity[7:0]``,
+       ``head_status[1:0]``
      - to merge
-     - oldest entry and its decode status (0 ok, 1 corrected,
-       2 uncorrectable)
-   * - ``next_valid``, ``next_record[63:0]``, ``next_status[1:0]``
+     - oldest entry, its byte parity and its decode status (0 ok,
+       1 corrected, 2 uncorrectable)
+   * - ``next_valid``, ``next_record[63:0]``, ``next_parity[7:0]``,
+       ``next_status[1:0]``
      - to merge
      - the entry after the head
    * - ``pop``
@@ -967,7 +1074,7 @@ Bank to merge
        before it
    * - ``empty``, ``level[12:0]``
      - to merge
-     - no entry visible, number of entries
+     - number of entries, counted from the write port, and level 0
 
 Merge to trigger and filter, and on to the record FIFO
 ------------------------------------------------------
@@ -988,14 +1095,20 @@ entries) and the head and next reads (2 consecutive entries) never share a
 sub-bank port. Each sub-bank has one write port and one read port.
 
 The bank checks the parity of each written record, sets the mark on a failure,
-and encodes SECDED. It delays the watermark so that ``wm_out`` changes only
-after every record written before the change is visible at the read side.
-An entry is freed only when the merge pops it.
+and encodes SECDED. A written entry reaches the read side 5 cycles after its
+write, and ``wm_out`` lags ``wm_in`` by the same 5 cycles, so the watermark
+never passes an entry that the merge cannot yet see. Reads are issued only
+below the commit pointer and writes start at it, so no entry is read and
+written in one cycle (an assertion in the bank checks this). An entry is freed
+only when the merge pops it.
 
 The parser keeps a reserve of 8 entries for its TIMEBASE and OPEN_GAP records.
-When fewer than :math:`8 + 4 = 12` entries are free it closes its stream with
-an OPEN_GAP(BANK_FULL) and drops bytes until the first SYNC that arrives after
-the bank has at least 1,024 free entries.
+It takes the free count as ``bank_free`` less the records it is writing in
+that cycle and the records still in its last stage (up to 8). When fewer than
+:math:`8 + 4 = 12` entries are free it closes its stream with an
+OPEN_GAP(BANK_FULL), so it does so at 4,084 entries in use, and writes no
+record until the first SYNC that arrives after the bank has at least 1,024
+free entries.
 
 
 Merge
@@ -1067,12 +1180,16 @@ merge releases its own TIMEBASE (see `TIMEBASE records`_).
 Join wait
 ---------
 
-At capture start and after an EPOCH, every enabled stream that is not LIVE is
-set to WAIT_JOIN and nothing is released. A WAIT_JOIN stream becomes LIVE at
-its first SYNC or GAP, and the merge writes no GAP of its own for it. The wait
-ends when every enabled stream is LIVE or when JOIN_TIMEOUT decode cycles
-(20 us by default) have passed since it began. Streams still in WAIT_JOIN then
-become CLOSED, without an OPEN_GAP.
+At capture start and at the end of every drain (see `Drain and epoch`_),
+every enabled stream that is not LIVE is set to WAIT_JOIN and nothing is
+released. A WAIT_JOIN stream becomes LIVE at its first SYNC or GAP, and the
+merge writes no GAP of its own for it. The wait ends when every enabled stream
+is LIVE or when JOIN_TIMEOUT decode cycles (20 us by default) have passed.
+At capture start the timeout runs from the start. After a drain it runs from
+the first SYNC or GAP to reach a head, because the 2,048 idle frames (82 us)
+that follow the clock's return outlast the timeout. Streams still in WAIT_JOIN
+when the timeout expires become CLOSED, without an OPEN_GAP, and rejoin as
+under `Rejoin`_.
 
 The join timeout must exceed the longest time from capture start to a core's
 first SYNC. The default assumes that every core sends a SYNC at least every
@@ -1082,11 +1199,13 @@ Stall
 -----
 
 For every LIVE stream the merge counts decode cycles since the stream's
-watermark last advanced. When the count reaches STALL_LIMIT (600 cycles, 8 us,
-by default), the merge closes the stream behind the records already in its
-bank: it places an OPEN_GAP(STALL), keyed at ``{wm_j, j}``, after them, and
-the stream is closed when that OPEN_GAP is released. The stall limit must
-exceed the 2 us TIMESTAMP interval, so a healthy idle core is never closed.
+watermark last advanced. Once the count has reached STALL_LIMIT (600 cycles,
+8 us, by default) and the stream's bank is empty, the merge places an
+OPEN_GAP(STALL), keyed at ``{wm_j, j}``, at the stream's head, and the stream
+is closed when that OPEN_GAP is released. The count keeps running while the
+bank holds records, so a stream whose last records were held back is closed
+as soon as they have been released. The stall limit must exceed the 2 us
+TIMESTAMP interval, so a healthy idle core is never closed.
 
 Rejoin
 ------
@@ -1113,9 +1232,10 @@ The merge then releases a GAP for the stream, keyed at the larger of the
 reopening record's key and the release key, and sets the stream LIVE. When the
 reopening record is the parser's GAP, that record is released in this form.
 Otherwise the merge writes the GAP and handles the reopening record after it
-as an ordinary record. The GAP's payload is bits 31:0 of the timestamp of the
-last OPEN_GAP released for that core, or 0 when none was released since
-capture start.
+as an ordinary record. Every released GAP, the parser's included, carries
+bits 31:0 of the timestamp of the last OPEN_GAP released for that core, as
+released, or 0 when none was released since capture start. An EPOCH does not
+clear it. After a STALL close this range start is the STALL timestamp.
 
 A parser OPEN_GAP that reaches the head of a stream that the merge has already
 closed is popped and not released. The range of the merge's own OPEN_GAP
@@ -1125,10 +1245,11 @@ Discard
 -------
 
 A record of a LIVE stream whose key is below the release key is dropped and
-counted in that core's DISCARD_COUNT. This happens only to a stream that
-rejoined behind the release key. GAP and OPEN_GAP records are never dropped.
-One that falls below the release key is released with the release key's
-timestamp.
+counted in that core's DISCARD_COUNT, a SYNC included. This happens only to a
+stream that rejoined behind the release key. A cycle in which a record is
+dropped releases nothing. GAP and OPEN_GAP records are never dropped. One whose
+key is below the release key is released with the release key's timestamp and
+its own core, and the release key does not change.
 
 Uncorrectable head
 ------------------
@@ -1159,16 +1280,19 @@ the merge's output is marked.
 Drain and epoch
 ---------------
 
-When the trace clock is lost, every stream is closed with CLOCK_LOSS and the
-merge drains: it releases by the rule above until every bank is empty and
-every enabled stream is CLOSED. The trace domain is held in reset meanwhile,
-so no new frame arrives, and the drain ends within 470 us.
+When the trace clock is lost, every stream is closed with CLOCK_LOSS (see
+`Deformatter`_) and the merge drains: it releases by the rule above until
+every enabled stream is CLOSED and no bank holds a record from before the
+loss. The trace domain is held in reset meanwhile, so no new frame arrives,
+and the drain ends within 470 us. Every enabled stream is then set to
+WAIT_JOIN, and a join wait follows every drain.
 
 If the first SYNC or GAP to reach a head after the drain has a key below the
 release key, the processor has been reset. The merge then releases an EPOCH
-record (time 0, core 0, payload the epoch number), clears its release key
-and starts a join wait, so the new records are ordered from there. Otherwise
-the streams rejoin one by one as under `Rejoin`_.
+record (time 0, core 0, payload the epoch number), clears its release key,
+and the new records are ordered from there. That SYNC or GAP decides the
+epoch even if another clock loss begins before it reaches the head. In either
+case the join wait's timeout starts at that record.
 
 
 Trigger and filter
@@ -1273,12 +1397,14 @@ COUNTING while it forwards POST_COUNT more records, then DONE. In DONE it
 forwards nothing and tells the capture unit, which holds the capture. The
 count covers the words that the filter passes on. The TRIGGER record and the
 capture unit's block TIMEBASE records are not counted. With a POST_COUNT of 0
-the capture is held as soon as the count starts.
+the capture is held as soon as the count starts, and the word that would have
+started the count is not written.
 
 For the error and watchdog lines, the records that the processor emitted just
 before the line was asserted are still in the banks. In the cycle of the
-accepted assertion the unit therefore notes :math:`W`, the largest watermark
-that any enabled stream has shown since the capture start or the last EPOCH.
+accepted assertion the unit therefore notes :math:`W`, the largest of the last
+watermarks that the enabled streams have shown since the capture start or the
+last EPOCH, closed streams included.
 The count starts at the first of these:
 
 * the first word leaving the merge with a timestamp greater than :math:`W`
@@ -1290,8 +1416,8 @@ The second condition covers a processor reset that follows the watchdog: the
 trace clock stops, every stream is closed and drained, and the count starts
 before the epoch that follows would clear the release key.
 
-For the other sources the count starts with the first word after the
-TRIGGER record.
+For a host command, an address match and the ordered pair the count starts
+at once, with the first word after the TRIGGER record.
 
 Filter
 ------
@@ -1429,26 +1555,43 @@ layouts are in the interface description, section Host messages.
 
 You give every request a sequence number, and you repeat a request with the
 same number when its reply is lost. The probe keeps the sequence number
-:math:`L` of the last request it executed and that request's reply:
+:math:`L` of the last request it executed and the replies of the last two
+sequence numbers it executed:
 
-* a request with sequence number :math:`L` is answered from the stored reply
-  and not executed again,
+* a request whose reply is stored (:math:`L`, or :math:`L - 1` when it was
+  executed) is answered from the stored reply and not executed again,
 * a request with a sequence number from :math:`L + 1` to :math:`L + 65536`
   (modulo :math:`2^{32}`) is executed, and its reply is stored,
-* any other sequence number is answered with a SEQUENCE error, which is not
+* any other sequence number is answered with OUT_OF_WINDOW, which is not
   stored.
 
+A request more than one number ahead of :math:`L` skips the numbers between.
+The probe clears both stored replies before it stores the new one, and a
+skipped number is refused with OUT_OF_WINDOW from then on. OUT_OF_WINDOW
+therefore always means that the request was never executed.
+
+You may issue a new sequence number only while every request still waiting
+for its reply is less than 2 numbers behind it, so at most two requests are in
+flight and the probe holds the reply of each of them. A datagram is assumed
+never to outlive this window (see `Assumptions`_).
+
 After configuration or an eth_tx reset no number is held, and the first
-request is executed whatever its number. Error replies other than SEQUENCE are
-stored like any reply, so a repeated request receives the same answer.
+request is executed whatever its number. Error replies other than
+OUT_OF_WINDOW are stored like any reply, so a repeated request receives the
+same answer.
 
 READ_BLOCK returns the requested words as block datagrams of at most 128 words,
-each tagged with its SDRAM word offset. The host asks again for lost ones with
-a new READ_BLOCK request for the missing range. A repeated READ_BLOCK
-(sequence number :math:`L`) sends the block again from SDRAM, since a read has
-no effect on the probe. A request with a new sequence number ends a running
-block read after the datagram in progress. A running capture may change the
-buffer under a block read, so read a capture once it is HELD.
+each tagged with its SDRAM word offset. You ask again for lost words with a
+new READ_BLOCK request, under a new sequence number, for the missing range,
+and you drop block datagrams that carry the number of a request you have
+given up. A repeated READ_BLOCK with a stored sequence number reads the held
+capture again from SDRAM, since a read has no effect on the probe. A request
+with a new sequence number ends a running block read after the datagram in
+progress. A running capture may change the buffer under a block read, so read
+a capture once it is HELD.
+
+The Murphi model of these rules (formal/murphi/host_link.m) checks that no
+request is executed twice or after its refusal.
 
 A register access that ends with ``bus_err`` (domain in reset, clock stopped,
 no register) stops the request and returns BUS_ERROR with the words done so
@@ -1467,8 +1610,7 @@ Resets
 The device starts from configuration with every domain in reset. Each domain
 has its own reset, asserted asynchronously and released through a synchronizer
 in its own clock, and the supervisor can reset each one alone (DOMAIN_RESET,
-DOMAIN_HOLD). A loss of lock of PLL A resets every domain it clocks, and a loss
-of lock of PLL B resets ``eth_tx``.
+DOMAIN_HOLD). Every domain is held in reset while either PLL is unlocked.
 
 Every crossing FIFO and every toggle pair is reset as one unit. When either
 side's domain enters reset, the other side blocks the port, both pointers (or
@@ -1501,9 +1643,9 @@ the domain are cleared, except where the table says otherwise.
        release key, epoch count), trigger and filter state, frame FIFO and
        record FIFO (with their other sides), decode counters
      - RW registers. CORE_ENABLE is applied as the domain leaves reset
-     - if a capture is running, the capture unit writes one
-       OPEN_GAP(DECODE_RESET) for each core 0 to 7, with the time of the
-       last record written. Each such range ends at the core's next SYNC
+     - if a capture is running, every parser of an enabled core writes an
+       OPEN_GAP(DECODE_RESET) as the domain leaves reset (see
+       `Decode-domain reset`_)
    * - sdram
      - controller, capture state, record FIFO and readout FIFO (with their
        other sides), SDRAM counters
@@ -1543,8 +1685,8 @@ then close their streams with BANK_FULL. After the reset the capture unit is
 not running, so the trigger unit forwards nothing.
 
 A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
-effect after the reply to that write is sent. ``eth_reset_n`` is low from
-configuration until PLL B locks and is not pulled by a domain reset.
+effect after the reply to that write is sent. ``eth_reset_n`` is low while
+either PLL is unlocked and is not pulled by a domain reset.
 
 
 Protection
@@ -1619,6 +1761,8 @@ follow them.
 
    * - Assumption
      - Used by
+   * - the timestamp counts trace-clock cycles of 10 ns
+     - stall limit, join timeout, trigger wait
    * - every live core sends a TIMESTAMP packet at least every 2 us
      - burst absorption, stall limit
    * - every core sends a SYNC at least every 10 us, and its trace lags by at
@@ -1641,3 +1785,9 @@ follow them.
      - held capture across a reload
    * - the PHY runs RGMII with internal delays in both directions
      - host link timing
+   * - board flight times to and from the SDRAM: clock 3.5 ns, commands and
+       write data 5.0 ns, read data 2.0 ns
+     - SDRAM interface timing
+   * - a host datagram is delivered within the time the host takes to issue
+       two more sequence numbers, or never
+     - host protocol
