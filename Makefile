@@ -72,6 +72,9 @@ pack: synth
 	  --log $(BUILD)/pack/nextpnr.log --quiet
 	@grep -E "Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|TRELLIS_IO):" $(BUILD)/pack/nextpnr.log || true
 	@! grep -E "does not exist in design|ignoring clock constraint|unconstrained IO" $(BUILD)/pack/nextpnr.log
+	@awk '/Info:[ \t]+[A-Z0-9_]+:[ \t]+[0-9]+\/[ \t]*[0-9]+/ { split($$0, f, /[:\/%]/); \
+	  if (f[3] + 0 > f[4] + 0) { print "pack: " $$2 " over capacity: " f[3] + 0 " of " f[4] + 0; over = 1 } } \
+	  END { exit over }' $(BUILD)/pack/nextpnr.log
 
 # Full place and route of one seed
 pnr: synth
@@ -140,14 +143,14 @@ check-constraints:
 
 # Planted bugs
 planted:
-	$(PYTHON) scripts/plant_bugs.py run
+	$(PYTHON) scripts/plant_bugs.py run --work $(BUILD)/planted
 
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
               check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
 
 check:
-	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --early synth -- $(CHECK_STEPS)
+	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --early synth planted -- $(CHECK_STEPS)
 
 print-%:
 	@echo '$($*)'

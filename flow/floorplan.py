@@ -3,11 +3,12 @@
 # Run by nextpnr-ecp5 --pre-place, which provides ctx. Every cell under a copy0,
 # copy1, copy2 or gen_copy[k] hierarchy level goes into the region of its copy.
 # The three regions of a unit are adjacent and never overlap another region.
+import math
 import re
 
 COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012]))(?=\.|$)")
 INDEX = re.compile(r"\[(\d+)\]|(\d+)$")
-SLACK = 3
+SLACK = (2.0, 1.5, 1.1)
 CELLS_PER_TILE = 8
 
 
@@ -77,29 +78,46 @@ if not groups:
 
 
 # Reserve rectangles on a tile map so that no two regions overlap
-taken = set()
+taken = [[0] * (grid_y + 1) for _ in range(grid_x + 1)]
+summed = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
+
+
+def update_sums():
+    for x in range(grid_x + 1):
+        for y in range(grid_y + 1):
+            summed[x + 1][y + 1] = taken[x][y] + summed[x][y + 1] + summed[x + 1][y] - summed[x][y]
 
 
 def free(x0, y0, x1, y1):
     if x0 < 1 or y0 < 1 or x1 > grid_x - 1 or y1 > grid_y - 1:
         return False
-    return all((x, y) not in taken for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
+    used = summed[x1 + 1][y1 + 1] - summed[x0][y1 + 1] - summed[x1 + 1][y0] + summed[x0][y0]
+    return used == 0
 
 
 def reserve(x0, y0, x1, y1):
     for x in range(x0, x1 + 1):
         for y in range(y0, y1 + 1):
-            taken.add((x, y))
+            taken[x][y] = 1
+    update_sums()
 
 
-def place_strip(centre_x, centre_y, width, height):
-    """Search outwards from the anchor for room for three regions side by side."""
+def shapes(tiles):
+    """Region sizes near a square first, then flatter and taller ones."""
+    for aspect in (1.0, 0.5, 2.0, 0.25, 4.0, 0.125, 8.0):
+        width = max(2, math.ceil(math.sqrt(tiles * aspect)))
+        yield width, max(2, math.ceil(tiles / width))
+
+
+def place_strip(centre_x, centre_y, width, height, across):
+    """Search outwards from the anchor for room for three regions in a row or a column."""
+    total_x, total_y = (3 * width, height) if across else (width, 3 * height)
     for radius in range(0, max(grid_x, grid_y)):
         for dx in range(-radius, radius + 1):
             for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
-                x0 = int(centre_x - 1.5 * width) + dx
-                y0 = int(centre_y - height / 2) + dy
-                if free(x0, y0, x0 + 3 * width - 1, y0 + height - 1):
+                x0 = int(centre_x - total_x / 2) + dx
+                y0 = int(centre_y - total_y / 2) + dy
+                if free(x0, y0, x0 + total_x - 1, y0 + total_y - 1):
                     return x0, y0
     return None
 
@@ -108,21 +126,32 @@ def place_strip(centre_x, centre_y, width, height):
 for unit in sorted(groups, key=lambda u: -max(len(c) for c in groups[u])):
     copies = groups[unit]
     size = max(len(c) for c in copies)
-    tiles = max(4, SLACK * size // CELLS_PER_TILE + 1)
-    side = 2
-    while side * side < tiles:
-        side += 1
     centre_x, centre_y = centres[unit]
-    origin = place_strip(centre_x, centre_y, side, side)
-    if origin is None:
-        raise RuntimeError(f"floorplan: no room for the copies of {unit}")
-    x0, y0 = origin
-    reserve(x0, y0, x0 + 3 * side - 1, y0 + side - 1)
+    found = None
+
+    # shrink the margin before giving up, since a full device leaves little room
+    for slack in SLACK:
+        tiles = max(4, math.ceil(slack * size / CELLS_PER_TILE))
+        for width, height in shapes(tiles):
+            for across in (True, False):
+                origin = place_strip(centre_x, centre_y, width, height, across)
+                if origin:
+                    found = origin, width, height, across
+                    break
+            if found:
+                break
+        if found:
+            break
+    if found is None:
+        raise RuntimeError(f"floorplan: no room for the copies of {unit} ({size} cells each)")
+    (x0, y0), width, height, across = found
+    reserve(x0, y0, x0 + (3 if across else 1) * width - 1, y0 + (1 if across else 3) * height - 1)
     for copy, cells in enumerate(copies):
         region = f"{unit}.copy{copy}"
-        left = x0 + copy * side
-        ctx.createRectangularRegion(region, left, y0, left + side - 1, y0 + side - 1)
+        left = x0 + copy * width if across else x0
+        bottom = y0 if across else y0 + copy * height
+        ctx.createRectangularRegion(region, left, bottom, left + width - 1, bottom + height - 1)
         for cell in cells:
             ctx.constrainCellToRegion(cell, region)
-        print(f"floorplan: {region}: {len(cells)} cells in X{left}..{left + side - 1} "
-              f"Y{y0}..{y0 + side - 1}")
+        print(f"floorplan: {region}: {len(cells)} cells in X{left}..{left + width - 1} "
+              f"Y{bottom}..{bottom + height - 1}")

@@ -53,11 +53,13 @@ def main():
             process, handle, began = background[step]
             status = run_step(None, handle, max(1, args.timeout - (time.time() - began)), process)
             handle.close()
+            finished = os.path.getmtime(log)
         else:
             command = shlex.split(args.make) + ["--no-print-directory", step]
             with open(log, "w") as handle:
                 status = run_step(command, handle, args.timeout)
-        seconds = time.time() - began
+            finished = time.time()
+        seconds = finished - began
         lines = open(log, errors="replace").read().splitlines()
 
         # show the step's own summary line, or the tail on a failure

@@ -333,23 +333,10 @@ def run(args):
     os.makedirs(work, exist_ok=True)
     errors = []
 
-    # every check must pass on the unmodified tree, or a catch means nothing
+    # plant each fault in its own copy
     checks = sorted({r["check"] for r in rows})
     clean = os.path.join(work, "clean")
     copy_tree(clean)
-    clean_status = {}
-    print(f"plant_bugs: running {len(checks)} checks on a clean copy")
-    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        futures = {check: pool.submit(run_check, clean, check, os.path.join(work, f"clean-{check}.log"),
-                                      args.timeout, args.make_args) for check in checks}
-        for check, future in futures.items():
-            status, seconds = future.result()
-            clean_status[check] = status
-            print(f"  clean {check}: {'passes' if status == 0 else f'FAILS ({status})'} in {seconds:.0f} s")
-            if status != 0:
-                errors.append(f"{check} fails on the clean tree, see {work}/clean-{check}.log")
-
-    # plant each fault in its own copy
     prepared = []
     for row in rows:
         copy = os.path.join(work, row["id"])
@@ -361,14 +348,27 @@ def run(args):
             errors.append(str(error))
             print(f"  ERROR {error}")
 
-    caught = 0
-    print(f"plant_bugs: running {len(prepared)} planted copies")
+    # run every check on a clean copy alongside the planted copies, since a
+    # catch means nothing when the check fails without the fault
+    print(f"plant_bugs: running {len(checks)} checks on a clean copy and {len(prepared)} planted copies",
+          flush=True)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        futures = [(row, faulty, pool.submit(run_check, copy, row["check"],
-                                             os.path.join(work, f"{row['id']}.log"), args.timeout,
-                                             args.make_args))
-                   for row, copy, faulty in prepared]
-        for row, faulty, future in futures:
+        clean_runs = {check: pool.submit(run_check, clean, check, os.path.join(work, f"clean-{check}.log"),
+                                         args.timeout, args.make_args) for check in checks}
+        planted_runs = [(row, faulty, pool.submit(run_check, copy, row["check"],
+                                                  os.path.join(work, f"{row['id']}.log"), args.timeout,
+                                                  args.make_args))
+                        for row, copy, faulty in prepared]
+        clean_status = {}
+        for check, future in clean_runs.items():
+            status, seconds = future.result()
+            clean_status[check] = status
+            print(f"  clean {check}: {'passes' if status == 0 else f'FAILS ({status})'} in {seconds:.0f} s")
+            if status != 0:
+                errors.append(f"{check} fails on the clean tree, see {work}/clean-{check}.log")
+
+        caught = 0
+        for row, faulty, future in planted_runs:
             status, seconds = future.result()
             label = f"{row['id']} {row['file']} {row['operator']} ({row['check']}, {seconds:.0f} s)"
             if status == "timeout":
@@ -398,7 +398,7 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--table", default=os.path.join(ROOT, TABLE))
     run_parser.add_argument("--work", default=os.path.join(ROOT, WORK))
-    run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--jobs", type=int, default=8)
     run_parser.add_argument("--timeout", type=int, default=900)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--make-args", nargs="*", default=[], help="variables passed to every check")
