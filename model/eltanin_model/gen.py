@@ -54,7 +54,7 @@ def write_case(scenario, out, check=True):
         counts["cycles"] += 4
 
     try:
-        trace = reference.Trace(scenario, line_sink)
+        trace = reference.Trace(scenario, line_sink, log_records=scenario["check_emitted_before_line"])
     finally:
         lanes.close()
     generator = trace.generator
@@ -64,6 +64,9 @@ def write_case(scenario, out, check=True):
     if check:
         print(f"{scenario['name']}: checking the result under the latency bounds")
         reference.check(scenario, trace, result)
+    if scenario["check_emitted_before_line"]:
+        checked = reference.check_emitted_before_line(trace, result)
+        print(f"{scenario['name']}: all {checked} ADDRESS records emitted before the line are in the buffer")
 
     with open(os.path.join(out, "expected.hex"), "w") as handle:
         for value in result["words"]:
@@ -80,6 +83,7 @@ def write_case(scenario, out, check=True):
         "tick_ns": TICK_NS,
         "trace_period_ps": 10000.0 * (1.0 + scenario["drift_ppm"] * 1e-6),
         "skew_ps": generator.skew_ps,
+        "lane_uncertainty_ps": scenario["lane_uncertainty_ps"],
         "traffic_start_tick": generator.start,
         "capture_start_tick": generator.capture_start_tick,
         "end_tick": generator.end_tick,

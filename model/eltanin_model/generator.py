@@ -32,6 +32,7 @@ class _Core:
         self.index = index
         self.config = config
         self.log = None
+        self.log_ticks = None
         self.rng = random.Random(seed * 1009 + index * 7919 + 17)
         self.fifo = deque()
         self.fifo_level = 0
@@ -175,6 +176,7 @@ class _Core:
             self.stats["records"] += 1
             if self.log is not None:
                 self.log.append((self.sent_timestamp, self.address))
+                self.log_ticks.append(tick)
 
     def ready(self, tick):
         return bool(self.fifo) and self.fifo[0].eligible <= tick
@@ -219,7 +221,8 @@ class Generator:
       ("bad", tick, source, payload)      frame with an illegal source ID
       ("stop", tick, ticks)               trace clock stops for this many ticks
     A frame occupies ticks [tick, tick + 4). With log_records, cores[c].log
-    lists core c's ADDRESS records as (timestamp, address) in emission order.
+    lists core c's ADDRESS records as (timestamp, address) in emission order,
+    and cores[c].log_ticks the tick at which each was emitted.
     """
 
     def __init__(self, raw_scenario, log_records=False):
@@ -261,6 +264,7 @@ class Generator:
             # Keep every ADDRESS record pushed into a trace FIFO as (timestamp, address)
             for core in self.cores:
                 core.log = []
+                core.log_ticks = []
         self.port_stats = {"core_frames": 0, "idle_frames": 0, "bad_frames": 0}
 
     def _events(self):

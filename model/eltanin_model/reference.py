@@ -1,13 +1,14 @@
 """Reference run: scenario in, SDRAM words and host-visible state out."""
 
 import hashlib
+from collections import Counter
 
 from .capture import CaptureBuffer, TriggerFilter
 from .generator import Generator
 from .merge import BOUNDS, NOMINAL, Merge
 from .parser import StreamParser
-from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, TRIGGER_ERROR_LINE, TRIGGER_HOST,
-                     TRIGGER_WATCHDOG_LINE)
+from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, KIND_ADDRESS, TIME_MASK, TRIGGER_ERROR_LINE,
+                     TRIGGER_HOST, TRIGGER_WATCHDOG_LINE, Record)
 from .scenario import TICK_NS, ScenarioError, normalise, tick_to_cycle
 
 EVENT_SOURCES = {"host_trigger": TRIGGER_HOST, "error_line": TRIGGER_ERROR_LINE,
@@ -153,6 +154,41 @@ def run(scenario, timing=NOMINAL, trace=None):
                     "bank_peak": [stream.peak_level for stream in merge.streams],
                     "unreleased_at_end": unreleased}
     return {"words": list(buffer.words), "state": state, "timing": timing_state}
+
+
+def check_emitted_before_line(trace, result):
+    """Every ADDRESS record emitted before the first error or watchdog line must be in the buffer.
+
+    The trace must have been collected with log_records. Returns the number of
+    records checked and raises ScenarioError for a missing one.
+    """
+    generator = trace.generator
+    lines = [tick for tick, name, value in generator.events
+             if name in ("error_line", "watchdog_line") and value == 1]
+    if not lines:
+        raise ScenarioError("no error or watchdog line to check the records against")
+    if result["state"]["WRAPPED"]:
+        raise ScenarioError("the buffer wrapped, so records before the line may be overwritten")
+    if generator.cores[0].log is None:
+        raise ScenarioError("the trace was collected without its record log")
+    stored = Counter()
+    for value in result["words"]:
+        record = Record.unpack(value)
+        if record.kind == KIND_ADDRESS:
+            stored[(record.core, record.time24, record.payload)] += 1
+    checked = 0
+    for core in generator.cores:
+        for (timestamp, address), tick in zip(core.log, core.log_ticks):
+            if tick >= lines[0]:
+                continue
+            item = (core.index, timestamp & TIME_MASK, address)
+            if stored[item] == 0:
+                raise ScenarioError(f"core {core.index}: ADDRESS {address:08x} at timestamp {timestamp:#x}, "
+                                    f"emitted at tick {tick} before the line at tick {lines[0]}, "
+                                    "is not in the buffer")
+            stored[item] -= 1
+            checked += 1
+    return checked
 
 
 def digest(result):

@@ -48,6 +48,7 @@ SCENARIO_DEFAULTS = {
     "drift_ppm": 0.0,
     "skew_ps": None,
     "max_skew_ps": 21000,
+    "lane_uncertainty_ps": 0,
     "cores": {},
     "clock_stops": [],
     "events": [],
@@ -57,6 +58,7 @@ SCENARIO_DEFAULTS = {
     "filter": {"drop_kinds": [], "drop_cores": [], "drop_ranges": []},
     "capture": {"depth_words": DEFAULT_DEPTH_WORDS},
     "compare_after_ns": 3000,
+    "check_emitted_before_line": False,
 }
 
 EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset")

@@ -23,6 +23,11 @@ module lane_driver (
   bit     timeline_held = 1'b0;
   logic [16:0] lanes_now = '0;
 
+  // levels each lane carried inside core frames of the lane file
+  logic [16:0] core_ones  = '0;
+  logic [16:0] core_zeros = '0;
+  bit          core_frame = 1'b0;
+
   assign trace_lane  = lanes_now[15:0];
   assign trace_frame = lanes_now[16];
 
@@ -35,18 +40,36 @@ module lane_driver (
     void'($value$plusargs("trace_stop_ticks=%d", stop_ticks));
   end
 
-  // drive one lane edge after its own skew
+  // Drive one lane edge after its own skew. With an uncertainty window, a
+  // lane that changes level carries a random level across the window centred
+  // on its edge, so that a sample point near the edge reads wrong bits as a
+  // jittered eye would.
+  real         uncertainty_ns = 0.0;
+  logic [16:0] launched       = '0;
+
   task automatic launch(input logic [16:0] word);
     for (int lane = 0; lane < 17; lane++) begin
-      automatic int  index = lane;
-      automatic logic value = word[lane];
+      automatic int   index  = lane;
+      automatic logic value  = word[lane];
+      automatic bit   change = uncertainty_ns > 0.0 && word[lane] != launched[lane];
+      automatic real  start  = skew_ns[lane] > uncertainty_ns / 2.0 ? skew_ns[lane] - uncertainty_ns / 2.0 : 0.0;
+      automatic real  half   = (skew_ns[lane] + uncertainty_ns / 2.0 - start) / 2.0;
       fork
         begin
-          #(skew_ns[index]);
+          if (change) begin
+            #(start);
+            lanes_now[index] = 1'($urandom);
+            #(half);
+            lanes_now[index] = 1'($urandom);
+            #(half);
+          end else begin
+            #(skew_ns[index]);
+          end
           lanes_now[index] = value;
         end
       join_none
     end
+    launched = word;
   endtask
 
   // one trace clock: rising word, then falling word
@@ -119,6 +142,11 @@ module lane_driver (
         $fclose(handle);
         return;
       end
+      if (phase == 0) core_frame = rising[7:0] <= 8'h07;
+      if (core_frame) begin
+        core_ones  |= rising | falling;
+        core_zeros |= ~rising | ~falling;
+      end
       beat(rising, falling, edge_time);
       phase = (phase + 1) % 4;
       lines_read++;
@@ -135,6 +163,19 @@ module lane_driver (
     while (running) begin
       for (int index = 0; index < 4; index++)
         beat(IDLE_RISE[index], IDLE_FALL[index], edge_time);
+    end
+  endtask
+
+  // Idle frames outside a case, a number of trace clocks at a time. A call
+  // after a pause restarts the clock at once, so the pause is the stop.
+  real free_edge = 0.0;
+  int  free_beat = 0;
+
+  task automatic idle_cycles(input longint count);
+    if (free_edge < $realtime) free_edge = $realtime;
+    repeat (count) begin
+      beat(IDLE_RISE[free_beat], IDLE_FALL[free_beat], free_edge);
+      free_beat = (free_beat + 1) % 4;
     end
   endtask
 

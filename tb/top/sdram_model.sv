@@ -116,8 +116,15 @@ module sdram_model #(
   assign dq_out = dq_drive;
   assign dq_oe  = dq_enable;
 
+  // +sdram_in_self_refresh starts the devices in self-refresh with their
+  // contents kept, as after a reload of the image
   initial begin
     void'($value$plusargs("sdram_max_errors=%d", max_errors));
+    if ($test$plusargs("sdram_in_self_refresh")) begin
+      self_refresh = 1'b1;
+      initialized  = 1'b1;
+      $display("SDRAM: starting in self-refresh");
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_open[bank]       = 1'b0;
       bank_row[bank]        = '0;

@@ -14,7 +14,6 @@ module tb_top;
   int  show_mismatches  = 10;
   real start_limit_ns   = 300000.0;
   real start_delay_ns   = 5000.0;
-  real trace_origin     = 0.0;
 
   // pins
   logic        osc_clk = 1'b0;
@@ -122,8 +121,9 @@ module tb_top;
     device_a     <= #(sdram_output) sdram_a;
     device_dqm   <= #(sdram_output) sdram_dqm;
   end
-  always @(dut.sdram_dq_out, dut.sdram_dq_oe) begin
-    device_dq        <= #(sdram_output) dut.sdram_dq_out;
+  // the pins carry no direction, so the probe's own enable is looked up
+  always @(sdram_dq, dut.sdram_dq_oe) begin
+    device_dq        <= #(sdram_output) sdram_dq;
     device_dq_driven <= #(sdram_output) dut.sdram_dq_oe;
   end
   always @(memory_dq_out, memory_dq_oe) begin
@@ -193,6 +193,7 @@ module tb_top;
   string  meta_text;
   real    trace_period_ps;
   real    skew_ps [17];
+  real    uncertainty_ps = 0.0;
   longint compare_tick;
   longint capture_start_tick;
   longint expected_count;
@@ -369,7 +370,23 @@ module tb_top;
           $display("  STREAM_STATE[%0d] %s, expected %s", core, names[dut.core.stream_state[core]], states[core]);
         end
     end
-    $display("counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE compared, %0d differing", errors);
+    if (meta_bool("HELD") != int'(dut.core.capture_done)) begin
+      errors++;
+      $display("  HELD %0d, expected %0d", dut.core.capture_done, meta_bool("HELD"));
+    end
+    // a null position means that no TRIGGER was written
+    if (meta_bool("TRIGGER_POSITION") == -1) begin
+      if (dut.core.sdram.triggered) begin
+        errors++;
+        $display("  TRIGGER_POSITION %0d, expected none", dut.core.sdram.trigger_position);
+      end
+    end else if (!dut.core.sdram.triggered ||
+                 longint'(meta_number("TRIGGER_POSITION")) != longint'(dut.core.sdram.trigger_position)) begin
+      errors++;
+      $display("  TRIGGER_POSITION %0d (triggered %0d), expected %0.0f", dut.core.sdram.trigger_position,
+               dut.core.sdram.triggered, meta_number("TRIGGER_POSITION"));
+    end
+    $display("counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE, HELD, TRIGGER_POSITION compared, %0d differing", errors);
     return errors;
   endfunction
 
@@ -398,8 +415,12 @@ module tb_top;
 
     // a null post-trigger count never holds the capture
     position = find_key("post_count");
-    if (position < 0) setup_error("meta.json has no post_count");
-    set_count_enable = parse_number(position, value);
+    if (position < 0) begin
+      setup_error("meta.json has no post_count");
+      set_count_enable = 1'b0;
+    end else begin
+      set_count_enable = parse_number(position, value);
+    end
     set_post_count   = set_count_enable ? 32'(longint'(value)) : 32'h0100_0000;
 
     position = find_key("pretrigger_count");
@@ -493,6 +514,8 @@ module tb_top;
     compare_tick       = longint'(meta_number("compare_tick"));
     capture_start_tick = longint'(meta_number("capture_start_tick"));
     expected_count     = longint'(meta_number("expected_words"));
+    position = find_key("lane_uncertainty_ps");
+    if (position >= 0 && !parse_number(position, uncertainty_ps)) setup_error("bad lane_uncertainty_ps");
     position = find_key("skew_ps");
     if (position < 0 || meta_text[position] != "[") begin
       setup_error("meta.json has no skew_ps list");
@@ -553,8 +576,11 @@ module tb_top;
   int event_errors = 0;
 
   // hold the decode domain in reset for a while, as the supervisor would
+  bit decode_reset_forced = 1'b0;
+
   task automatic reset_decode(input real length);
     $display("%0d ns: decode-domain reset for %0.0f ns", longint'($realtime), length);
+    decode_reset_forced = 1'b1;
     force dut.domain_reset_request[1] = 1'b1;
     #(length);
     force dut.domain_reset_request[1] = 1'b0;
@@ -612,6 +638,24 @@ module tb_top;
       wait (trace_tick >= reset_tick && trace_tick > 0);
       $display("%0d ns: tick %0d decode reset (plusarg)", longint'($realtime), trace_tick);
       reset_decode(decode_reset_len);
+    end
+  end
+
+  // capture starts seen in the decode domain, for the decode-domain reset
+  int decode_starts = 0;
+  always @(posedge dut.decode_clk) if (dut.core.decode_start) decode_starts++;
+
+  // +decode_reset_access: a host trigger in the first decode cycle after a decode-domain reset
+  initial begin
+    if ($test$plusargs("decode_reset_access")) begin
+      wait (decode_reset_forced);
+      @(negedge dut.core.decode_rst);
+      @(posedge dut.decode_clk);
+      $display("%0d ns: host trigger in the first decode cycle after the reset", longint'($realtime));
+      force dut.core.host_trigger = 1'b1;
+      @(posedge dut.decode_clk);
+      force dut.core.host_trigger = 1'b0;
+      release dut.core.host_trigger;
     end
   end
 
@@ -715,6 +759,95 @@ module tb_top;
     return compare_words("SDRAM buffer", stored, expected) + check_errors;
   endfunction
 
+  // ---------------------------------------------------------------- clock-loss detection
+
+  // Stop the trace clock once at every value of the monitor's divide-by-16
+  // counter and time the clock-loss output from the last (falling) edge.
+  task automatic clock_loss_phase_test();
+    real limit_ns;
+    real detect_ns [16];
+    real last_edge;
+    real worst;
+    int  passed;
+    int  failed;
+    int  steps;
+
+    limit_ns = 1000.0;
+    void'($value$plusargs("clock_loss_limit_ns=%f", limit_ns));
+    passed = 0;
+    failed = 0;
+    worst  = 0.0;
+    lanes.period_ns = 10.0;
+    $display("clock loss: trace clock stopped at each of the 16 divider phases, limit %0.0f ns", limit_ns);
+
+    // start the clock and wait for a steady, monitored clock
+    wait (dut.pll_locked);
+    lanes.idle_cycles(2000);
+    steps = 0;
+    while (dut.core.clock_lost && steps < 1000) begin
+      lanes.idle_cycles(16);
+      steps++;
+    end
+    if (dut.core.clock_lost) begin
+      $display("ERROR: the clock-loss output never cleared with the trace clock running");
+      $display("0 passed, 16 failed");
+      $fatal(1, "clock-loss phase test could not start");
+    end
+    lanes.idle_cycles(200);
+
+    for (int phase = 0; phase < 16; phase++) begin
+      bit detected;
+
+      // run up to the phase, then stop after its falling edge
+      steps = 0;
+      do begin
+        lanes.idle_cycles(1);
+        steps++;
+      end while (dut.core.capture.divider.copy_q[0] != 4'(phase) && steps < 64);
+      last_edge = $realtime;
+      if (dut.core.capture.divider.copy_q[0] != 4'(phase) || dut.core.clock_lost) begin
+        $display("ERROR: phase %0d: divider at %0d, clock lost %0d before the stop", phase,
+                 dut.core.capture.divider.copy_q[0], dut.core.clock_lost);
+        failed++;
+        detect_ns[phase] = -1.0;
+        continue;
+      end
+
+      fork
+        wait (dut.core.clock_lost);
+        #(5000.0);
+      join_any
+      disable fork;
+      detected         = dut.core.clock_lost;
+      detect_ns[phase] = $realtime - last_edge;
+      if (detected && detect_ns[phase] < limit_ns) begin
+        passed++;
+        $display("phase %2d: clock loss after %0.1f ns: pass", phase, detect_ns[phase]);
+      end else begin
+        failed++;
+        if (detected) $display("phase %2d: clock loss after %0.1f ns: FAIL", phase, detect_ns[phase]);
+        else          $display("phase %2d: clock loss not seen within 5000 ns: FAIL", phase);
+      end
+      if (detect_ns[phase] > worst) worst = detect_ns[phase];
+
+      // restart and wait for the monitor to accept the clock again
+      steps = 0;
+      while (dut.core.clock_lost && steps < 1000) begin
+        lanes.idle_cycles(16);
+        steps++;
+      end
+      lanes.idle_cycles(200);
+    end
+
+    $write("clock loss: detection times (ns) by phase:");
+    foreach (detect_ns[phase]) $write(" %0.1f", detect_ns[phase]);
+    $write("\n");
+    $display("clock loss: worst %0.1f ns", worst);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "clock-loss phase test failed");
+    $finish;
+  endtask
+
   // ---------------------------------------------------------------- run
 
   initial begin
@@ -725,6 +858,12 @@ module tb_top;
     bit  sdram_present;
     real compare_ns;
     logic [63:0] expected_stream [$];
+
+    // the clock-loss test ends the simulation itself
+    if ($test$plusargs("clock_loss_phase")) begin
+      clock_loss_phase_test();
+      wait (1'b0);
+    end
 
     void'($value$plusargs("drain_ns=%f", drain_ns));
     void'($value$plusargs("show=%d", show_mismatches));
@@ -757,6 +896,9 @@ module tb_top;
     if (setup_errors == 0) begin
       lanes.period_ns = trace_period_ps / 1000.0;
       for (int lane = 0; lane < 17; lane++) lanes.skew_ns[lane] = skew_ps[lane] / 1000.0;
+      lanes.uncertainty_ns = uncertainty_ps / 1000.0;
+      if (uncertainty_ps > 0.0)
+        $display("lane edges uncertain over %0.0f ps", uncertainty_ps);
       $display("trace clock %0.4f ns, lane skew %0.3f..%0.3f ns, compare at tick %0d, %0d expected words",
                lanes.period_ns, min_skew() / 1000.0, max_skew() / 1000.0, compare_tick, expected_count);
 
@@ -765,15 +907,15 @@ module tb_top;
       #100.0;
       if (dut.core.SDRAM_CAPTURE_PRESENT) begin
         fork
-          wait (memory.initialized);
+          wait (memory.initialized && !memory.self_refresh && memory.count_refresh >= 2);
           #(start_limit_ns);
         join_any
         disable fork;
-        if (!memory.initialized) setup_error($sformatf("SDRAM not initialized after %0.0f ns", start_limit_ns));
+        if (!memory.initialized || memory.self_refresh)
+          setup_error($sformatf("SDRAM not initialized after %0.0f ns", start_limit_ns));
         #(start_delay_ns);
       end
       $display("%0d ns: trace starts", longint'($realtime));
-      trace_origin = $realtime;
       fork
         begin
           lanes.play({case_dir, "/lanes.hex"}, lanes_ok);
@@ -806,9 +948,24 @@ module tb_top;
     // summary
     $display("capture: trained %0d, training failed %0d, invalid frames %0d, dropped frames %0d",
              dut.core.trained, dut.core.training_failed, dut.core.invalid_frames, dut.core.dropped_frames);
+    $write("capture: lane skew/tap/slip");
+    for (int lane = 0; lane < 17; lane++)
+      $write(" %0d:%0.2f/%0d/%0d", lane, skew_ps[lane] / 1000.0, dut.core.capture.lane_tap[lane],
+             dut.core.capture.lane_slip[lane]);
+    $write("\n");
+
+    // a lane that never changes level inside a core frame is not checked by the case
+    if ((lanes.core_ones & lanes.core_zeros) != 17'h1ffff && lanes.core_ones != '0) begin
+      $display("ERROR: lanes %05h carried only one level inside core frames",
+               ~(lanes.core_ones & lanes.core_zeros) & 17'h1ffff);
+      failures++;
+    end else begin
+      $display("capture: every lane carried both levels inside core frames");
+    end
     $display("parsers: records written per core %0d %0d %0d %0d %0d %0d %0d %0d",
              parser_records[0], parser_records[1], parser_records[2], parser_records[3],
              parser_records[4], parser_records[5], parser_records[6], parser_records[7]);
+    $display("commands: %0d capture starts seen by the decode domain", decode_starts);
     memory.report();
     phy.report();
     failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors;

@@ -19,7 +19,7 @@ TOP_TB_SOURCES  := tb/top/sdram_model.sv tb/top/lane_driver.sv tb/top/rgmii_host
 TOP_TB_FLAGS    := --binary -j 0 --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-ZERODLY -Wno-MULTITOP --x-assign unique --x-initial unique
 
-.PHONY: test-top lint-top test-top-sdram-model test-top-compare
+.PHONY: test-top lint-top test-top-sdram-model test-top-compare test-top-clock-loss
 
 # Lint and elaborate the top with the units wired so far
 lint-top:
@@ -100,3 +100,17 @@ test-top: test-top-sdram-model test-top-compare $(TOP_TB_BIN)
 	test $$failed -eq 0
 
 TEST_TARGETS += test-top
+
+# Clock-loss detection time at each phase of the trace_clk/16 toggle.
+# TOP_CLOCK_LOSS_ARGS can tighten the limit (+clock_loss_limit_ns=N).
+test-top-clock-loss: $(TOP_TB_BIN)
+	@mkdir -p $(TOP_TB_DIR)/clock_loss
+	@echo "test-top-clock-loss: simulating, log in $(TOP_TB_DIR)/clock_loss/sim.log"
+	@timeout 600 $(TOP_TB_BIN) +clock_loss_phase $(TOP_CLOCK_LOSS_ARGS) > $(TOP_TB_DIR)/clock_loss/sim.log 2>&1; \
+	status=$$?; \
+	grep -E "^(clock loss|phase|ERROR|[0-9]+ passed)" $(TOP_TB_DIR)/clock_loss/sim.log; \
+	if [ $$status -eq 0 ] && grep -qx "16 passed, 0 failed" $(TOP_TB_DIR)/clock_loss/sim.log; then \
+	  echo "test-top-clock-loss: pass"; \
+	else echo "test-top-clock-loss: FAIL (exit $$status)"; exit 1; fi
+
+TEST_TARGETS += test-top-clock-loss
