@@ -45,8 +45,8 @@ module sdram_capture
 );
 
   // timing in sdram_clk cycles at 100 MHz
-  localparam int T_RP   = 2;
-  localparam int T_RCD  = 2;
+  localparam int T_RP   = 3;
+  localparam int T_RCD  = 3;
   localparam int T_RFC  = 7;
   localparam int T_WR   = 2;
   localparam int T_MRD  = 2;
