@@ -50,7 +50,8 @@ module record_fifo
   assign in_ready = vote1(wr_ready[0], wr_ready[1], wr_ready[2]);
 
   // Read-ahead: the FIFO's read data arrives a cycle after the read, so two
-  // stored words are kept here to sustain one record per cycle. The words stay
+  // stored words are kept here to sustain one record per cycle. A word leaving
+  // in this cycle frees its slot for the read issued now. The words stay
   // encoded until they leave, so SECDED covers these registers too.
   typedef struct packed {
     logic [1:0] count;
@@ -69,7 +70,7 @@ module record_fifo
   assign pop  = out_valid && out_ready;
 
   for (genvar k = 0; k < 3; k++) begin : gen_read
-    assign rd_en[k] = rd_valid[k] && (2'(ahead.count) + 2'(ahead.pending) < 2'd2);
+    assign rd_en[k] = rd_valid[k] && (3'(ahead.count) + 3'(ahead.pending) < 3'd2 + 3'(pop));
   end
 
   always_comb begin
