@@ -58,17 +58,18 @@ module lane_training #(
     P_SETTLE      = 4'd1,
     P_CHECK       = 4'd2,
     P_STEP        = 4'd3,
-    P_CENTRE_LOAD = 4'd4,
-    P_CENTRE_MOVE = 4'd5,
-    P_SLIP_WAIT   = 4'd6,
-    P_SLIP_PHASE  = 4'd7,
-    P_SLIP_CUT    = 4'd8,
-    P_SLIP_SET    = 4'd9,
-    P_LOCK_WAIT   = 4'd10,
-    P_LOCK_FIND   = 4'd11,
-    P_LOCK_CHECK  = 4'd12,
-    P_RUN         = 4'd13,
-    P_FAIL        = 4'd14
+    P_CENTRE_PICK = 4'd4,
+    P_CENTRE_LOAD = 4'd5,
+    P_CENTRE_MOVE = 4'd6,
+    P_SLIP_WAIT   = 4'd7,
+    P_SLIP_PHASE  = 4'd8,
+    P_SLIP_CUT    = 4'd9,
+    P_SLIP_SET    = 4'd10,
+    P_LOCK_WAIT   = 4'd11,
+    P_LOCK_FIND   = 4'd12,
+    P_LOCK_CHECK  = 4'd13,
+    P_RUN         = 4'd14,
+    P_FAIL        = 4'd15
   } phase_t;
 
   typedef struct packed {
@@ -111,6 +112,41 @@ module lane_training #(
     return result;
   endfunction
 
+  // Cut the edge circle at its widest gap, so that the lane after the gap lags
+  // most, then line up on an odd edge so that each pair holds one rising and
+  // one falling sample. The table is indexed by the set of occupied edges.
+  function automatic logic [767:0] cut_table();
+    logic [767:0] table_bits;
+    logic [3:0]   gap;
+    logic [3:0]   best_gap;
+    logic [2:0]   first;
+    logic         found_first;
+    logic         stop;
+    for (int occupied = 0; occupied < 256; occupied++) begin
+      best_gap    = '0;
+      first       = '0;
+      found_first = 1'b0;
+      for (int a = 0; a < 8; a++) begin
+        gap  = '0;
+        stop = 1'b0;
+        for (int z = 1; z < 8; z++) begin
+          if (!stop && !occupied[(a - z) & 7]) gap = gap + 4'd1;
+          else stop = 1'b1;
+        end
+        if (occupied[a] && (!found_first || gap > best_gap)) begin
+          found_first = 1'b1;
+          best_gap    = gap;
+          first       = 3'(a);
+        end
+      end
+      if (!first[0]) first = first - 3'd1;
+      table_bits[3 * occupied +: 3] = first;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [767:0] CUT_TABLE = cut_table();
+
   logic [2:0][W-1:0] copy_q;
   // only some fields are reported
   /* verilator lint_off UNUSEDSIGNAL */
@@ -123,6 +159,10 @@ module lane_training #(
     state_t             nxt;
     logic [LANES-1:0]   lane_valid;
     logic [LANES-1:0][2:0] lane_edge;
+    logic               edges_ready;
+    logic [7:0]         edges_occupied;
+    logic [LANES-1:0][2:0] edges;
+    logic [2:0]         cut;
     logic [1:0]         control_expected;
     logic               control_error;
 
@@ -153,28 +193,36 @@ module lane_training #(
       end
     end
 
+    // note, a clock later again, whether every working lane matched and where its edges lie
+    always_ff @(posedge trace_clk or posedge trace_rst) begin
+      if (trace_rst) begin
+        edges_ready    <= 1'b0;
+        edges_occupied <= '0;
+        edges          <= '0;
+      end else begin
+        edges_ready    <= &(lane_valid | cur.lane_fault);
+        edges          <= lane_edge;
+        edges_occupied <= '0;
+        for (int l = 0; l < LANES; l++)
+          if (!cur.lane_fault[l]) edges_occupied[lane_edge[l]] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge trace_clk or posedge trace_rst) begin
+      if (trace_rst) cut <= '0;
+      else           cut <= CUT_TABLE[3 * cur.occupied +: 3];
+    end
+
     always_comb begin
       control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
       control_error    = beat[k][FC] != control_expected;
     end
 
     always_comb begin
-      logic [3:0] gap;
-      logic [3:0] best_gap;
-      logic [2:0] first;
-      logic       found_first;
-      logic       stop;
-      logic       all_valid;
 
       nxt      = cur;
       nxt.load = 1'b0;
       nxt.move = '0;
-      gap      = '0;
-      best_gap = '0;
-      first    = '0;
-      found_first = 1'b0;
-      stop     = 1'b0;
-      all_valid = 1'b1;
 
       unique case (cur.phase)
         // reset every delay cell and the sweep results
@@ -225,7 +273,7 @@ module lane_training #(
           nxt.tap_bad = '0;
           if (cur.tap == 7'd127) begin
             nxt.lane_fault = cur.lane_fault | ~delay_cflag;
-            nxt.phase      = P_CENTRE_LOAD;
+            nxt.phase      = P_CENTRE_PICK;
           end else begin
             nxt.move  = '1;
             nxt.tap   = cur.tap + 7'd1;
@@ -234,21 +282,29 @@ module lane_training #(
         end
 
         // The sweep spans less than one unit interval, so the failing taps form
-        // one region at most. Settle each lane at the centre of the wider side.
+        // one region at most. Each lane settles at the centre of the wider side,
+        // and tap_bad marks the lanes whose lower side is wider.
+        P_CENTRE_PICK: begin
+          for (int l = 0; l < LANES; l++)
+            nxt.tap_bad[l] = cur.first_bad[l] >= 7'd127 - cur.last_bad[l];
+          nxt.phase = P_CENTRE_LOAD;
+        end
+
         P_CENTRE_LOAD: begin
-          nxt.load  = 1'b1;
-          nxt.tap   = '0;
-          nxt.timer = '0;
+          nxt.load    = 1'b1;
+          nxt.tap     = '0;
+          nxt.timer   = '0;
+          nxt.tap_bad = '0;
           for (int l = 0; l < LANES; l++) begin
             if (override_enable) begin
               nxt.lane_tap[l] = override_tap[l];
             end else if (!cur.seen_bad[l]) begin
               nxt.lane_tap[l] = 7'd64;
-            end else if (cur.first_bad[l] >= 7'd127 - cur.last_bad[l]) begin
+            end else if (cur.tap_bad[l]) begin
               nxt.lane_tap[l] = cur.first_bad[l] >> 1;
               if (cur.first_bad[l] == 7'd0) nxt.lane_fault[l] = 1'b1;
             end else begin
-              nxt.lane_tap[l] = 7'((8'(cur.last_bad[l]) + 8'd129) >> 1);
+              nxt.lane_tap[l] = 7'd64 + 7'((8'(cur.last_bad[l]) + 8'd1) >> 1);
             end
           end
           nxt.phase = P_CENTRE_MOVE;
@@ -285,40 +341,25 @@ module lane_training #(
 
         // note every lane's pattern edge in the same cycle
         P_SLIP_PHASE: begin
-          for (int l = 0; l < LANES; l++)
-            if (!cur.lane_fault[l] && !lane_valid[l]) all_valid = 1'b0;
           nxt.timer = cur.timer + 6'd1;
-          if (all_valid) begin
-            nxt.lane_slip = lane_edge;
-            nxt.occupied  = '0;
-            for (int l = 0; l < LANES; l++)
-              if (!cur.lane_fault[l]) nxt.occupied[lane_edge[l]] = 1'b1;
-            nxt.timer = '0;
-            nxt.phase = P_SLIP_CUT;
+          if (edges_ready && cur.timer != 6'd0) begin
+            nxt.lane_slip = edges;
+            nxt.occupied  = edges_occupied;
+            nxt.timer     = '0;
+            nxt.phase     = P_SLIP_CUT;
           end else if (cur.timer == PHASE_TIMEOUT) begin
             nxt.phase = P_FAIL;
           end
         end
 
-        // cut the edge circle at its widest gap: the lane after the gap lags most
+        // take the cut worked out from the occupied edges a clock earlier
         P_SLIP_CUT: begin
-          for (int a = 0; a < 8; a++) begin
-            gap  = '0;
-            stop = 1'b0;
-            for (int z = 1; z < 8; z++) begin
-              if (!stop && !cur.occupied[(a - z) & 7]) gap = gap + 4'd1;
-              else stop = 1'b1;
-            end
-            if (cur.occupied[a] && (!found_first || gap > best_gap)) begin
-              found_first = 1'b1;
-              best_gap    = gap;
-              first       = 3'(a);
-            end
+          nxt.timer = cur.timer + 6'd1;
+          if (cur.timer == 6'd1) begin
+            nxt.first = cut;
+            nxt.timer = '0;
+            nxt.phase = P_SLIP_SET;
           end
-          // line up on an odd edge so that each pair is one rising and one falling sample
-          if (!first[0]) first = first - 3'd1;
-          nxt.first = first;
-          nxt.phase = P_SLIP_SET;
         end
 
         P_SLIP_SET: begin

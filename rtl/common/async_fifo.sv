@@ -27,7 +27,7 @@ module async_fifo #(
   localparam int AW = $clog2(DEPTH);
   localparam int PW = AW + 1;
 
-  // The read side leads the joint reset. It clears its pointer and raises its
+  // The read side drives the joint reset. It clears its pointer and raises its
   // request, the write side clears and acknowledges, and the read side runs
   // again only after the write side has seen the request drop and released.
   // A side whose clock has stopped stays held in its own reset meanwhile.
