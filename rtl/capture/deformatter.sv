@@ -283,8 +283,8 @@ module deformatter
   assign steer_next = {fifo_data[135:132], fifo_data[CORES-1:0],
                        secded_syndrome(fifo_data[143:72]), secded_syndrome(fifo_data[71:0])};
 
-  for (genvar k = 0; k < 3; k++) begin : gen_steer
-    tmr_reg #(.WIDTH(28)) copy (
+  for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
+    tmr_reg #(.WIDTH(28), .USE_LOAD(1'b1)) copy (
       .clk(decode_clk), .rst(decode_rst),
       .copy_a(steer_q[(k + 1) % 3]), .copy_b(steer_q[(k + 2) % 3]),
       .load(load_raw[k]), .next(steer_next), .q(steer_q[k]), .voted(steer_voted[k]),

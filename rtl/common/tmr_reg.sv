@@ -6,7 +6,8 @@
 (* keep_hierarchy *)
 module tmr_reg #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit USE_LOAD = 1'b0       // 0: load is ignored and next is taken every cycle
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -22,11 +23,17 @@ module tmr_reg #(
   assign voted    = (q & copy_a) | (q & copy_b) | (copy_a & copy_b);
   assign mismatch = |(q ^ voted);
 
-  // write back the vote every cycle to scrub an upset copy
+  // Take next every cycle unless USE_LOAD is set. A constant load cannot be
+  // folded across the kept hierarchy, so the hold multiplexer would cost a
+  // LUT per bit in every copy. Without load, next is computed from the vote,
+  // which scrubs an upset copy.
+  logic load_used;
+  assign load_used = USE_LOAD ? load : 1'b1;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)       q <= RESET_VALUE;
-    else if (load) q <= next;
-    else           q <= voted;
+    if (rst)            q <= RESET_VALUE;
+    else if (load_used) q <= next;
+    else                q <= voted;
   end
 
 endmodule
