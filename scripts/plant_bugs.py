@@ -13,6 +13,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join("tests", "planted", "table.csv")
+# rows shown to be equivalent faults: id and the argument, one per line
+EQUIVALENT = os.path.join("tests", "planted", "equivalent.csv")
 WORK = os.path.join("build", "planted")
 FIELDS = ["id", "file", "anchor", "context", "operator", "position", "check"]
 CONSTRAINT_FILES = ["constraints/eltanin.lpf"]
@@ -200,6 +202,17 @@ def read_table(path):
     return rows
 
 
+def read_equivalent(path):
+    if not os.path.exists(path):
+        return {}
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        if set(row) != {"id", "argument"} or not row["argument"].strip():
+            sys.exit(f"plant_bugs: {path} needs columns id and argument, each row with an argument")
+    return {row["id"]: row["argument"].strip() for row in rows}
+
+
 def test_targets(root):
     result = subprocess.run(["make", "-s", "--no-print-directory", "-C", root, "print-TEST_TARGETS"],
                             capture_output=True, text=True)
@@ -325,6 +338,19 @@ def run(args):
     rows = read_table(args.table)
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
+
+    # equivalent faults stay in the table and are reported, not run
+    equivalent = read_equivalent(os.path.join(os.path.dirname(os.path.abspath(args.table)),
+                                              os.path.basename(EQUIVALENT)))
+    unknown = sorted(set(equivalent) - {r["id"] for r in read_table(args.table)})
+    if unknown:
+        print(f"plant_bugs: equivalent.csv names rows not in the table: {', '.join(unknown)}")
+        print("0 passed, 1 failed")
+        return 1
+    for row in rows:
+        if row["id"] in equivalent:
+            print(f"  equivalent {row['id']} {row['file']} {row['operator']}: {equivalent[row['id']]}")
+    rows = [r for r in rows if r["id"] not in equivalent]
     if not rows:
         print("plant_bugs: no rows to run")
         print("0 passed, 1 failed")
