@@ -11,12 +11,14 @@ CAPTURE_TB      := sim/cells/DELAYF.sv tb/unit/capture/tb_trace_capture.sv
 
 .PHONY: test-capture lint-capture print-capture-sources
 
+TEST_TARGETS += test-capture
+
 lint-capture:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module trace_capture $(CAPTURE_SOURCES)
 
 $(CAPTURE_BUILD)/obj/tb_trace_capture: $(CAPTURE_SOURCES) $(CAPTURE_TB)
 	mkdir -p $(CAPTURE_BUILD)
-	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary -j 0 --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-TIMESCALEMOD --top-module tb_trace_capture -Mdir $(CAPTURE_BUILD)/obj \
 	  -o tb_trace_capture $(CAPTURE_SOURCES) $(CAPTURE_TB)
 

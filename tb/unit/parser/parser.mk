@@ -10,6 +10,8 @@ TB_VERILATOR := verilator --binary --timing -j 0 -Wall -Wno-fatal -Wno-DECLFILEN
 
 .PHONY: test-parser test-bank lint-parser timing-parser timing-bank
 
+TEST_TARGETS += test-parser test-bank
+
 # run every seed and fail if one of them fails
 define run_seeds
 	@pass=0; fail=0; \
