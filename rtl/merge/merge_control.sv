@@ -104,23 +104,26 @@ module merge_control
       if (candidate[i]) candidate_key |= {observe.stream[i].key, 3'(i)};
   end
 
-  // decisions
-  always_comb begin
-    decision = '0;
-    decision.candidate = candidate;
-    decision.released  = release_now;
-    decision.epoch     = epoch_now;
-    decision.emit      = (|candidate) || epoch_now;
-    decision.drop      = discard | consume;
-    for (int i = 0; i < STREAMS; i++) begin
-      decision.pop[i] = discard[i] || consume[i] ||
-                        (release_now[i] && observe.stream[i].kind inside {BOUND_RECORD, BOUND_BAD_WORD});
-      decision.close_at_key[i] = release_now[i] &&
-        (observe.stream[i].kind inside {BOUND_STALL, BOUND_BAD_WORD} ||
-         (observe.stream[i].kind == BOUND_RECORD && observe.stream[i].record_kind == KIND_OPEN_GAP));
-      decision.close_at_release[i] = join_closing && current.state[i] == STREAM_WAIT_JOIN;
-    end
+  // Decisions for the datapath, in their own cell so that they share no
+  // logic with the next state of this copy, which sits elsewhere.
+  logic [7:0][3:0] record_kinds;
+
+  for (genvar i = 0; i < STREAMS; i++) begin : gen_record_kind
+    assign record_kinds[i] = observe.stream[i].record_kind;
   end
+
+  merge_effect effect (
+    .candidate    (candidate),
+    .release_now  (release_now),
+    .discard      (discard),
+    .consume      (consume),
+    .epoch_now    (epoch_now),
+    .join_closing (join_closing),
+    .state        (current.state),
+    .kind         (kinds),
+    .record_kind  (record_kinds),
+    .decision     (decision)
+  );
 
   // next state
   always_comb begin

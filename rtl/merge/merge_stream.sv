@@ -41,7 +41,7 @@ module merge_stream
 
   bound_t      bound;
   bound_t      bound_copy [3];
-  bound_t      bound_next;
+  (* keep *) bound_t bound_next;
   bound_t      load;
   bound_t      fast_value;
   logic        fast;
@@ -177,36 +177,29 @@ module merge_stream
     end
   end
 
-  // Compare each key source with the held bound before the key mux, so the
-  // comparison does not wait for the classification.
   always_comb begin
     unique case (key_select)
       KEY_RAW: begin
         {load.upper, load.low} = raw_ts;
         load.key_parity        = raw_parity;
-        key_stays  = raw_ts == {bound.upper, bound.low};
-        upper_same = steer.upper[INDEX] == release_upper;
       end
       KEY_LIFT: begin
         {load.upper, load.low} = lift_ts;
         load.key_parity        = raise ? raised_parity : raw_parity;
-        key_stays  = raise ? raised_ts == {bound.upper, bound.low} : raw_ts == {bound.upper, bound.low};
-        upper_same = raise ? raised_ts[47:24] == release_upper : steer.upper[INDEX] == release_upper;
       end
       KEY_WATERMARK: begin
         {load.upper, load.low} = watermark;
         load.key_parity        = watermark_parity;
-        key_stays  = watermark == {bound.upper, bound.low};
-        upper_same = watermark[47:24] == release_upper;
       end
       default: begin
         {load.upper, load.low} = '1;
         load.key_parity        = '0;
-        key_stays  = &{bound.upper, bound.low};
-        upper_same = &release_upper;
       end
     endcase
   end
+
+  assign key_stays  = {load.upper, load.low} == {bound.upper, bound.low};
+  assign upper_same = load.upper == release_upper;
 
   // next entry of the bank, usable directly after a release
   assign fast = next_valid && next_status != ECC_UNCORRECTABLE &&
@@ -226,11 +219,12 @@ module merge_stream
                      load.kind inside {BOUND_WATERMARK, BOUND_STALL, BOUND_RECORD};
 
   // Reload every cycle from the bank. The bound is held in three copies and
-  // read through their vote.
+  // read through their vote. The release select is kept as the last step
+  // before the copies, because it arrives late.
   always_comb begin
-    if (released) begin
-      bound_next = fast ? fast_value : '0;
-    end else if (drop) begin
+    if (released && fast) begin
+      bound_next = fast_value;
+    end else if (released || drop) begin
       bound_next = '0;
     end else begin
       bound_next            = load;
@@ -274,7 +268,8 @@ module merge_stream
     unique case (bound.kind)
       BOUND_GAP: begin
         record        = {KIND_GAP, CORE, !gap_start_sound, bound.low, gap_start};
-        record_parity = {^{KIND_GAP, CORE, !gap_start_sound}, bound.key_parity[2:0], gap_start_parity};
+        record_parity = {^{KIND_GAP, CORE, !gap_start_sound}, bound.key_parity[2:0],
+                         byte_parity32(gap_start)};
       end
       BOUND_STALL: begin
         record        = {KIND_OPEN_GAP, CORE, 1'b0, bound.low, CAUSE_STALL, 28'd0};

@@ -1,12 +1,14 @@
 # Timestamp merge unit test and out-of-context timing
 
 MERGE_RTL := rtl/common/eltanin_pkg.sv rtl/merge/merge_pkg.sv rtl/common/tmr_reg.sv \
-             rtl/common/tmr_vote.sv rtl/merge/merge_hold.sv rtl/merge/merge_decide.sv \
+             rtl/common/tmr_vote.sv rtl/merge/merge_hold.sv rtl/merge/merge_decide.sv rtl/merge/merge_effect.sv \
              rtl/merge/merge_control.sv rtl/merge/merge_stream.sv rtl/merge/timestamp_merge.sv
 MERGE_SIM    := build/merge/sim
 MERGE_TIMING := build/merge/timing
 
 .PHONY: test-merge lint-merge timing-merge
+
+TEST_TARGETS += test-merge
 
 test-merge: $(MERGE_SIM)/Vtb_timestamp_merge
 	$(MERGE_SIM)/Vtb_timestamp_merge | tee $(MERGE_SIM)/test.log

@@ -385,14 +385,19 @@ module tb_timestamp_merge;
   int stall_gaps     [CORES];
   int bad_gaps       [CORES];
   int skipped        [CORES];
+  int marked_gaps;
 
   task automatic check_rules(string name);
     int          position [CORES];
+    logic [31:0] open_start [CORES];
+    bit          open_seen [CORES];
     logic [23:0] upper;
     logic [50:0] previous;
     bit          started;
+    marked_gaps = 0;
     for (int c = 0; c < CORES; c++) begin
       position[c] = 0;
+      open_seen[c] = 1'b0;
       synthetic_gaps[c] = 0;
       stall_gaps[c] = 0;
       bad_gaps[c] = 0;
@@ -434,6 +439,10 @@ module tb_timestamp_merge;
       end
       previous = key;
       if (kind == KIND_TIMEBASE) continue;
+      if (kind == KIND_OPEN_GAP) begin
+        open_start[core] = {upper[7:0], record[55:32]};
+        open_seen[core] = 1'b1;
+      end
       if (kind == KIND_OPEN_GAP && record[31:28] == CAUSE_STALL) begin
         stall_gaps[core]++;
         continue;
@@ -449,6 +458,13 @@ module tb_timestamp_merge;
       if (kind == KIND_GAP && !(position[core] < sent[core].size() &&
                                 sent[core][position[core]].record[63:60] == KIND_GAP)) begin
         synthetic_gaps[core]++;
+        if (record[56]) begin
+          marked_gaps++;
+        end else if (open_seen[core] && record[31:0] != open_start[core]) begin
+          $display("  error: %s merge GAP %h does not start at its OPEN_GAP %h", name, record,
+                   open_start[core]);
+          errors++;
+        end
         continue;
       end
       // find the record in its core's emission order; the ones passed over were dropped
@@ -546,6 +562,14 @@ module tb_timestamp_merge;
   int upsets_done;
   int upset_mode;
 
+  // range start of the merge GAP of core 6, parity-protected
+  task automatic flip_gap_start(int bit_index);
+    logic [31:0] value;
+    value = dut.gen_stream[6].stream.gap_start;
+    value[bit_index] = ~value[bit_index];
+    dut.gen_stream[6].stream.gap_start = value;
+  endtask
+
   // control bits that steer the next decisions
   function automatic merge_pkg::control_t steering_bits();
     merge_pkg::control_t mask;
@@ -570,7 +594,9 @@ module tb_timestamp_merge;
       int stream;
       int bit_index;
       stream = $urandom_range(0, CORES - 1);
-      if (upset_mode == 1 && $urandom_range(0, 1) == 0) begin
+      if (upset_mode == 2 && $urandom_range(0, 49) == 0) begin
+        flip_gap_start($urandom_range(0, 31));
+      end else if (upset_mode == 1 && $urandom_range(0, 1) == 0) begin
         bit_index = $urandom_range(0, $bits(merge_pkg::bound_t) - 1);
         flip_bound(stream, $urandom_range(0, 2), bit_index);
       end else begin
@@ -775,7 +801,8 @@ module tb_timestamp_merge;
                stall_gaps[6], synthetic_gaps[6]);
       errors++;
     end
-    $display("  %0d upsets, %0d vote mismatch cycles", upsets_done, vote_mismatch_count);
+    $display("  %0d upsets, %0d vote mismatch cycles, %0d marked merge GAPs", upsets_done,
+             vote_mismatch_count, marked_gaps);
     finish_test("control_upsets");
 
     $display("%0d passed, %0d failed", passed, failed);
