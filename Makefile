@@ -150,7 +150,8 @@ CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synt
               check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
 
 check:
-	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --early synth planted -- $(CHECK_STEPS)
+	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
+	  --early synth planted -- $(CHECK_STEPS)
 
 print-%:
 	@echo '$($*)'

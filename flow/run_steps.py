@@ -28,11 +28,26 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--early", nargs="*", default=[], help="steps started at once in the background")
+    parser.add_argument("--misses", help="file of steps known to fail, one 'step: reason' a line")
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()
 
+    # listed misses still run; their failure is reported, not counted
+    misses = {}
+    if args.misses:
+        for number, line in enumerate(open(args.misses), 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            step, separator, reason = line.partition(":")
+            if not separator or not reason.strip():
+                print(f"{args.misses}:{number}: expected 'step: reason'")
+                print("0 passed, 1 failed")
+                return 1
+            misses[step.strip()] = reason.strip()
+
     os.makedirs(args.logs, exist_ok=True)
-    passed, failed = [], []
+    passed, failed, missed = [], [], []
     start = time.time()
 
     # start the long steps alongside the others
@@ -68,6 +83,14 @@ def main():
             passed.append(step)
             note = f" ({summary[-1].strip()})" if summary else ""
             print(f"      passed in {seconds:.0f} s{note}", flush=True)
+            if step in misses:
+                print(f"      note: {step} is listed as a miss but passed; take it off the list", flush=True)
+        elif step in misses:
+            missed.append(step)
+            print(f"      FAILED in {seconds:.0f} s (status {status}, log {log}), a listed miss: {misses[step]}",
+                  flush=True)
+            for line in lines[-10:]:
+                print(f"      | {line}")
         else:
             failed.append(step)
             print(f"      FAILED in {seconds:.0f} s (status {status}, log {log})", flush=True)
@@ -76,6 +99,8 @@ def main():
             sys.stdout.flush()
 
     print(f"check finished in {time.time() - start:.0f} s")
+    if missed:
+        print("listed misses, failing as known: " + " ".join(missed))
     if failed:
         print("failed steps: " + " ".join(failed))
     print(f"{len(passed)} passed, {len(failed)} failed")
