@@ -1,0 +1,526 @@
+// Shared parser packet decoder with per-core state
+module shared_parser_decoder
+  import eltanin_pkg::*;
+  import parser_pkg::*;
+#(
+  parameter int CORES = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  input  group_t                       group,
+  input  logic [2:0]                   group_core,
+
+  input  logic [CORES-1:0][12:0]       bank_free,
+  output logic [CORES-1:0][2:0]        wr_count,
+  output logic [CORES-1:0][3:0][63:0]  wr_record,
+  output logic [CORES-1:0][3:0][7:0]   wr_parity,
+  output logic [CORES-1:0][47:0]       wm_in,
+  output logic [CORES-1:0][5:0]        wm_in_parity,
+  output logic [CORES-1:0]             wm_in_valid,
+  output logic [2:0]                   control_mismatch,
+  output logic [2:0]                   state_mismatch,
+  output logic [2:0]                   time_mismatch
+);
+
+  localparam int FREE_CLOSE  = 12;
+
+  // triplicated core tags of the decode and place stages
+  typedef struct packed {
+    logic [2:0] decoded;
+    logic [2:0] placed;
+  } tag_t;
+
+  tag_t tag_q [3];
+  tag_t tag_voted [3];
+  tag_t tag;
+  assign tag = tag_voted[0];
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_tag
+    tmr_reg #(.WIDTH($bits(tag_t))) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (tag_q[(c + 1) % 3]),
+      .copy_b   (tag_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     ({group_core, tag_voted[c].decoded}),
+      .q        (tag_q[c]),
+      .voted    (tag_voted[c]),
+      .mismatch (control_mismatch[c])
+    );
+  end
+
+  // running timestamp and address of every core, taken as if every packet were accepted (upper
+  // timestamp bytes triplicated, the rest with byte parity). They drift while the stream is closed,
+  // which is harmless because it reopens only through a SYNC and a full TIMESTAMP, and these replace
+  // every byte. For the same reason they need no reset.
+  logic [2:0][8:0]            stamp_low;
+  logic [3:0][8:0]            address;
+  logic [2:0][8:0]            stamp_high_read [3];
+  logic [2:0][8:0]            stamp_high;
+  logic [2:0][8:0]            stamp_high_next;
+
+  assign stamp_high = (stamp_high_read[0] & stamp_high_read[1]) | (stamp_high_read[0] & stamp_high_read[2]) |
+                      (stamp_high_read[1] & stamp_high_read[2]);
+
+  // payload bytes of each slot, padded to six
+  logic [2:0][5:0][8:0] payload;
+  always_comb begin
+    payload = '0;
+    for (int m = 0; m < 6; m++) payload[0][m] = group.first[m];
+    for (int m = 0; m < 4; m++) payload[1][m] = group.second[m];
+    for (int m = 0; m < 2; m++) payload[2][m] = group.third[m];
+  end
+
+  // replace low bytes in three steps and compare each step with the one before, side by side
+  logic [3:0][5:0][8:0] stamp_at;
+  logic [3:0][3:0][8:0] address_at;
+  logic [2:0]           backward;
+  logic [2:0]           crosses;
+
+  always_comb begin
+    logic [5:0][8:0] stamp;
+    logic [3:0][8:0] value;
+    stamp         = {stamp_high, stamp_low};
+    value         = address;
+    stamp_at[0]   = stamp;
+    address_at[0] = value;
+    for (int k = 0; k < 3; k++) begin
+      if (group.packets[k] && group.kind[k] == PACKET_TIMESTAMP) begin
+        for (int b = 0; b < 6; b++)
+          if (3'(b) < group.size[k]) stamp[b] = payload[k][b];
+      end
+      if (group.packets[k] && group.kind[k] == PACKET_ADDRESS) begin
+        for (int b = 0; b < 4; b++)
+          if (3'(b) < group.size[k]) value[b] = payload[k][b];
+      end
+      if (k == 0 && group.packets[0] && group.kind[0] == PACKET_SYNC) begin
+        for (int b = 0; b < 4; b++) value[b] = group.first[b + 3];
+      end
+      stamp_at[k + 1]   = stamp;
+      address_at[k + 1] = value;
+    end
+  end
+
+  // only the bytes a slot can replace take part in its compare
+  function automatic logic stamp_below(input logic [5:0][8:0] next, input logic [5:0][8:0] last, input int bytes);
+    logic [47:0] next_value;
+    logic [47:0] last_value;
+    logic        parity_ok;
+    next_value = '0;
+    last_value = '0;
+    parity_ok  = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      if (b < bytes) begin
+        next_value[8*b +: 8] = next[b][7:0];
+        last_value[8*b +: 8] = last[b][7:0];
+        // withhold the ordering check on a byte that fails parity
+        if (^next[b] || ^last[b]) parity_ok = 1'b0;
+      end
+    end
+    return parity_ok && next_value < last_value;
+  endfunction
+
+  always_comb begin
+    backward[0] = stamp_below(stamp_at[1], stamp_at[0], 6);
+    backward[1] = stamp_below(stamp_at[2], stamp_at[1], 4);
+    backward[2] = stamp_below(stamp_at[3], stamp_at[2], 2);
+    for (int k = 0; k < 3; k++)
+      crosses[k] = {stamp_at[k + 1][5][7:0], stamp_at[k + 1][4][7:0], stamp_at[k + 1][3][7:0]} !=
+                   {stamp_at[k][5][7:0], stamp_at[k][4][7:0], stamp_at[k][3][7:0]};
+  end
+
+  assign stamp_high_next = stamp_at[3][5:3];
+
+  shared_parser_store #(.WIDTH(63), .ENTRIES(CORES), .RESET(1'b0)) running (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (1'b1),
+    .write_index (group_core),
+    .write_value ({stamp_at[3][2:0], address_at[3]}),
+    .read_index  (group_core),
+    .read_value  ({stamp_low, address})
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_time
+    shared_parser_store #(.WIDTH(27), .ENTRIES(CORES), .RESET(1'b0)) copy (
+      .clk         (clk),
+      .rst         (rst),
+      .write       (1'b1),
+      .write_index (group_core),
+      .write_value (stamp_high_next),
+      .read_index  (group_core),
+      .read_value  (stamp_high_read[c])
+    );
+    assign time_mismatch[c] = stamp_high_read[c] != stamp_high;
+  end
+
+  // decoded group towards the record stage
+  logic                 decoded_close;
+  logic [3:0]           decoded_cause;
+  logic [2:0]           decoded_packets;
+  logic [2:0][2:0]      decoded_kind;
+  logic [2:0]           decoded_backward;
+  logic [2:0]           decoded_crosses;
+  logic [3:0][5:0][8:0] decoded_stamp;
+  logic [2:0][3:0][8:0] decoded_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decoded_close   <= 1'b0;
+      decoded_packets <= '0;
+    end else begin
+      decoded_close   <= group.close;
+      decoded_packets <= group.packets;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decoded_cause    <= group.cause;
+    decoded_kind     <= group.kind;
+    decoded_backward <= backward;
+    decoded_crosses  <= crosses;
+    decoded_stamp    <= stamp_at;
+    for (int k = 0; k < 3; k++) decoded_address[k] <= address_at[k + 1];
+  end
+
+  // triplicated stream state
+  typedef struct packed {
+    logic live;
+    logic gap_open;
+    logic bank_closed;
+    logic sync_pending;
+    logic timebase_pending;
+  } state_t;
+
+  localparam state_t STATE_RESET = '{live: 1'b0, gap_open: 1'b0, bank_closed: 1'b0, sync_pending: 1'b0,
+                                     timebase_pending: 1'b0};
+
+  state_t state_read [3];
+  state_t state;
+  state_t state_new;
+  assign state = (state_read[0] & state_read[1]) | (state_read[0] & state_read[2]) |
+                 (state_read[1] & state_read[2]);
+
+  // range start of the open gap of every core, with byte parity
+  logic [3:0][8:0]            gap_start;
+  logic [3:0][8:0]            gap_start_new;
+
+  // free entries less the records on the write port and in the placing stage, against the close limit
+  // and 1,024, without a subtraction
+  logic       bank_low;
+  logic       bank_open;
+  logic [3:0] in_flight;
+  logic [2:0] placed_count;
+
+  always_comb begin
+    logic [9:0] low;
+    logic       above;
+    logic [12:0] free;
+    free      = bank_free[tag.decoded];
+    low       = free[9:0];
+    above     = free[12:10] != 3'd0;
+    bank_low  = 1'b0;
+    bank_open = 1'b0;
+    for (int k = 0; k <= 8; k++) begin
+      if (in_flight == 4'(k)) begin
+        bank_low  = ~above && free[9:5] == 5'd0 && low[4:0] < 5'(FREE_CLOSE + k);
+        bank_open = (free[12:11] != 2'd0) || (free[10] && low >= 10'(k));
+      end
+    end
+  end
+
+  // records of each event: 0 is a bank-full or requested close, 1..3 the slots
+  logic [3:0]           emit_timebase;
+  logic [3:0]           emit_gap;
+  logic [3:0]           emit_main;
+  logic [3:0][3:0]      main_kind;
+  logic [3:0][3:0]      main_cause;
+  logic [3:0][1:0]      event_stamp;
+
+  always_comb begin
+    state_t now;
+    now           = state;
+    gap_start_new = gap_start;
+    emit_timebase = '0;
+    emit_gap      = '0;
+    emit_main     = '0;
+    main_kind     = '0;
+    main_cause    = '0;
+    event_stamp   = {2'd3, 2'd2, 2'd1, 2'd0};
+
+    // close on a nearly full bank ahead of the whole group
+    if ((decoded_close || decoded_packets != '0) && now.live && bank_low) begin
+      emit_timebase[0]     = now.timebase_pending;
+      emit_main[0]         = 1'b1;
+      main_kind[0]         = KIND_OPEN_GAP;
+      main_cause[0]        = CAUSE_BANK_FULL;
+      now.live             = 1'b0;
+      now.gap_open         = 1'b1;
+      now.bank_closed      = 1'b1;
+      now.timebase_pending = 1'b0;
+      gap_start_new        = decoded_stamp[0][3:0];
+    end
+
+    if (decoded_close) begin
+      if (now.live) begin
+        emit_timebase[0]     = now.timebase_pending;
+        emit_main[0]         = 1'b1;
+        main_kind[0]         = KIND_OPEN_GAP;
+        main_cause[0]        = decoded_cause;
+        now.live             = 1'b0;
+        now.gap_open         = 1'b1;
+        now.timebase_pending = 1'b0;
+        gap_start_new        = decoded_stamp[0][3:0];
+      end
+      now.sync_pending = 1'b0;
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      logic       close;
+      logic [3:0] cause;
+      close = 1'b0;
+      cause = CAUSE_DECODE_ERROR;
+      if (decoded_packets[k]) begin
+        case (decoded_kind[k])
+          PACKET_ADDRESS: begin
+            if (now.live) begin
+              emit_timebase[k + 1] = now.timebase_pending;
+              emit_main[k + 1]     = 1'b1;
+              main_kind[k + 1]     = KIND_ADDRESS;
+              now.timebase_pending = 1'b0;
+            end
+          end
+
+          PACKET_TIMESTAMP: begin
+            if (now.sync_pending) begin
+              now.sync_pending = 1'b0;
+              if (now.live) begin
+                if (decoded_backward[k]) begin
+                  close = 1'b1;
+                end else begin
+                  emit_timebase[k + 1] = 1'b1;
+                  emit_main[k + 1]     = 1'b1;
+                  main_kind[k + 1]     = KIND_SYNC;
+                  now.timebase_pending = 1'b0;
+                end
+              end else if (!now.bank_closed || bank_open) begin
+                emit_timebase[k + 1] = 1'b1;
+                emit_gap[k + 1]      = now.gap_open;
+                emit_main[k + 1]     = 1'b1;
+                main_kind[k + 1]     = KIND_SYNC;
+                now.live             = 1'b1;
+                now.gap_open         = 1'b0;
+                now.bank_closed      = 1'b0;
+                now.timebase_pending = 1'b0;
+              end
+            end else if (now.live) begin
+              if (decoded_backward[k]) close = 1'b1;
+              else if (decoded_crosses[k]) now.timebase_pending = 1'b1;
+            end
+          end
+
+          PACKET_SYNC: now.sync_pending = 1'b1;
+
+          PACKET_OVERFLOW: begin
+            close = now.live;
+            cause = CAUSE_OVERFLOW;
+          end
+
+          PACKET_ERROR: begin
+            close            = now.live;
+            now.sync_pending = 1'b0;
+          end
+
+          default: ;
+        endcase
+      end
+
+      // a close keeps the last accepted timestamp as the gap key
+      if (close) begin
+        emit_timebase[k + 1] = now.timebase_pending;
+        emit_main[k + 1]     = 1'b1;
+        main_kind[k + 1]     = KIND_OPEN_GAP;
+        main_cause[k + 1]    = cause;
+        event_stamp[k + 1]   = 2'(k);
+        now.live             = 1'b0;
+        now.gap_open         = 1'b1;
+        now.timebase_pending = 1'b0;
+        gap_start_new        = decoded_stamp[k][3:0];
+      end
+    end
+
+    state_new = now;
+  end
+
+  // hold the records of each event for a cycle before they are placed
+  logic [3:0]           placed_timebase;
+  logic [3:0]           placed_gap;
+  logic [3:0]           placed_main;
+  logic [3:0][3:0]      placed_kind;
+  logic [3:0][3:0]      placed_cause;
+  logic [3:0][1:0]      placed_event;
+  logic [3:0][5:0][8:0] placed_stamp;
+  logic [2:0][3:0][8:0] placed_address;
+  logic [3:0][8:0]      placed_gap_start;
+  logic                 placed_live;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      placed_timebase <= '0;
+      placed_gap      <= '0;
+      placed_main     <= '0;
+      placed_live     <= 1'b0;
+      placed_count    <= '0;
+      in_flight       <= '0;
+    end else begin
+      placed_timebase <= emit_timebase;
+      placed_gap      <= emit_gap;
+      placed_main     <= emit_main;
+      placed_live     <= state_new.live;
+      placed_count    <= 3'($countones({emit_timebase, emit_gap, emit_main}));
+      in_flight       <= (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
+                         (tag.decoded == group_core ? 4'($countones({emit_timebase, emit_gap, emit_main})) : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_kind    <= main_kind;
+    placed_cause   <= main_cause;
+    placed_event   <= event_stamp;
+    placed_stamp   <= decoded_stamp;
+    placed_address <= decoded_address;
+    // a group may resume and close again, so its GAP takes the range start from before the group
+    placed_gap_start <= gap_start;
+  end
+
+  // place the records of each event into the four write slots, in order, as selects per slot
+  localparam logic [1:0] ROLE_ADDRESS  = 2'd0;
+  localparam logic [1:0] ROLE_TIMEBASE = 2'd1;
+  localparam logic [1:0] ROLE_GAP      = 2'd2;
+  localparam logic [1:0] ROLE_OPEN_GAP = 2'd3;
+
+  logic [2:0]      record_count;
+  logic [3:0][3:0] slot_kind;
+  logic [3:0][1:0] slot_role;
+  logic [3:0][1:0] slot_stamp;
+  logic [3:0][1:0] slot_address;
+  logic [3:0][3:0] slot_cause;
+
+  always_comb begin
+    logic [2:0] base;
+    slot_kind    = '0;
+    slot_role    = '0;
+    slot_stamp   = '0;
+    slot_address = '0;
+    slot_cause   = '0;
+    base         = 3'd0;
+    for (int e = 0; e < 4; e++) begin
+      logic [2:0] first_gap;
+      logic [2:0] first_main;
+      first_gap  = base + 3'(placed_timebase[e]);
+      first_main = first_gap + 3'(placed_gap[e]);
+      for (int r = 0; r < 4; r++) begin
+        if ((placed_timebase[e] && 3'(r) == base) || (placed_gap[e] && 3'(r) == first_gap) ||
+            (placed_main[e] && 3'(r) == first_main)) begin
+          slot_stamp[r]   = placed_event[e];
+          slot_address[r] = 2'(e == 0 ? 0 : e - 1);
+          slot_cause[r]   = placed_cause[e];
+        end
+        if (placed_timebase[e] && 3'(r) == base) begin
+          slot_kind[r] = KIND_TIMEBASE;
+          slot_role[r] = ROLE_TIMEBASE;
+        end
+        if (placed_gap[e] && 3'(r) == first_gap) begin
+          slot_kind[r] = KIND_GAP;
+          slot_role[r] = ROLE_GAP;
+        end
+        if (placed_main[e] && 3'(r) == first_main) begin
+          slot_kind[r] = placed_kind[e];
+          slot_role[r] = placed_kind[e] == KIND_OPEN_GAP ? ROLE_OPEN_GAP : ROLE_ADDRESS;
+        end
+      end
+      base = first_main + 3'(placed_main[e]);
+    end
+    record_count = base;
+  end
+
+  // build each slot's record from its selects; slots past the count are left as they fall
+  logic [3:0][63:0] records;
+  logic [3:0][7:0]  records_parity;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [5:0][8:0] stamp;
+      logic [3:0][8:0] body;
+      stamp = placed_stamp[slot_stamp[r]];
+      case (slot_role[r])
+        ROLE_TIMEBASE: body = {9'd0, stamp[5], stamp[4], stamp[3]};
+        ROLE_GAP:      body = placed_gap_start;
+        ROLE_OPEN_GAP: body = {{^slot_cause[r], slot_cause[r], 4'h0}, 27'd0};
+        default:       body = placed_address[slot_address[r]];
+      endcase
+      records[r] = {slot_kind[r], tag.placed, 1'b0, stamp[2][7:0], stamp[1][7:0], stamp[0][7:0],
+                    body[3][7:0], body[2][7:0], body[1][7:0], body[0][7:0]};
+      records_parity[r] = {^{slot_kind[r], tag.placed}, stamp[2][8], stamp[1][8], stamp[0][8],
+                           body[3][8], body[2][8], body[1][8], body[0][8]};
+    end
+  end
+
+  shared_parser_store #(.WIDTH(36), .ENTRIES(CORES), .RESET(1'b0)) gap (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (1'b1),
+    .write_index (tag.decoded),
+    .write_value (gap_start_new),
+    .read_index  (tag.decoded),
+    .read_value  (gap_start)
+  );
+
+  // bank write ports and watermarks; the records go to every bank and the count to one
+  logic [3:0][63:0] written_record;
+  logic [3:0][7:0]  written_parity;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wr_count    <= '0;
+      wm_in_valid <= '0;
+    end else begin
+      for (int p = 0; p < CORES; p++) begin
+        wr_count[p] <= tag.placed == 3'(p) ? record_count : 3'd0;
+        if (tag.placed == 3'(p)) wm_in_valid[p] <= placed_live;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_record <= records;
+    written_parity <= records_parity;
+    for (int p = 0; p < CORES; p++) begin
+      if (tag.placed == 3'(p)) begin
+        for (int b = 0; b < 6; b++) begin
+          wm_in[p][8*b +: 8] <= placed_stamp[3][b][7:0];
+          wm_in_parity[p][b] <= placed_stamp[3][b][8];
+        end
+      end
+    end
+  end
+
+  assign wr_record = {CORES{written_record}};
+  assign wr_parity = {CORES{written_parity}};
+
+  // triplicated stream state of every core
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_state
+    shared_parser_store #(.WIDTH($bits(state_t)), .ENTRIES(CORES), .RESET_VALUE(STATE_RESET)) copy (
+      .clk         (clk),
+      .rst         (rst),
+      .write       (1'b1),
+      .write_index (tag.decoded),
+      .write_value (state_new),
+      .read_index  (tag.decoded),
+      .read_value  (state_read[c])
+    );
+    assign state_mismatch[c] = state_read[c] != state;
+  end
+
+endmodule

@@ -1,0 +1,631 @@
+// Shared parser byte ring, context switch and header walk
+module shared_parser_window
+  import parser_pkg::*;
+#(
+  parameter int CORES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic [CORES-1:0][2:0]  in_valid_tmr,
+  input  logic [CORES-1:0][63:0] in_bytes,
+  input  logic [CORES-1:0][7:0]  in_parity,
+  input  logic [CORES-1:0][3:0]  in_count,
+  output logic [CORES-1:0]       in_ready,
+
+  input  logic [CORES-1:0]       close_req,
+  input  logic [CORES-1:0][3:0]  close_cause,
+  output logic [CORES-1:0]       close_ack,
+
+  output group_t                group,
+  output logic [2:0]            group_core,
+  output logic [2:0]            control_mismatch,
+  output logic [2:0]            context_mismatch
+);
+
+  localparam int DEPTH = 16;
+
+  // triplicated control: ring pointers of the current core, close handshakes, beat FIFO with
+  // core tags, and the core tags of the pick stages
+  typedef struct packed {
+    logic [3:0]            start;
+    logic                  start_lap;
+    logic [3:0]            write;
+    logic                  write_lap;
+    logic                  hunt;
+    logic [2:0]            current;
+    logic [CORES-1:0]      close_done;
+    logic [1:0][3:0]       beat_count;
+    logic [1:0][2:0]       beat_core;
+    logic                  fifo_write;
+    logic                  fifo_read;
+    logic [1:0]            beats;
+    logic [2:0]            pick_core;
+    logic [2:0]            group_core;
+    logic                  staged;
+    logic [2:0]            staged_core;
+    logic [3:0]            staged_start;
+    logic [3:0]            staged_count;
+    logic                  staged_hunt;
+  } control_t;
+
+  localparam control_t CONTROL_RESET = '{start: 4'd0, start_lap: 1'b0, write: 4'd0, write_lap: 1'b0,
+                                         hunt: 1'b1, current: 3'd0, close_done: '0, beat_count: '0,
+                                         beat_core: '0, fifo_write: 1'b0, fifo_read: 1'b0, beats: 2'd0,
+                                         pick_core: 3'd0, group_core: 3'd0, staged: 1'b0, staged_core: 3'd0,
+                                         staged_start: 4'd0, staged_count: 4'd0, staged_hunt: 1'b1};
+
+  control_t control_q [3];
+  control_t control_voted [3];
+  control_t control_next [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  control_t control;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign control = control_voted[0];
+
+  // vote each core's beat valid and take the beat of the core that has one
+  logic [CORES-1:0] core_valid;
+  logic             in_valid;
+  logic [63:0]      beat_bytes;
+  logic [7:0]       beat_parity;
+  logic [3:0]       beat_count;
+  logic             push;
+  logic             pop;
+
+  always_comb begin
+    beat_bytes  = '0;
+    beat_parity = '0;
+    beat_count  = '0;
+    for (int p = 0; p < CORES; p++) begin
+      core_valid[p] = (in_valid_tmr[p][0] & in_valid_tmr[p][1]) | (in_valid_tmr[p][0] & in_valid_tmr[p][2]) |
+                      (in_valid_tmr[p][1] & in_valid_tmr[p][2]);
+      beat_bytes  = beat_bytes | (in_bytes[p] & {64{core_valid[p]}});
+      beat_parity = beat_parity | (in_parity[p] & {8{core_valid[p]}});
+      beat_count  = beat_count | (in_count[p] & {4{core_valid[p]}});
+    end
+  end
+
+  assign in_valid = |core_valid;
+  assign in_ready = {CORES{control.beats != 2'd2}};
+  assign push     = in_valid & (control.beats != 2'd2);
+
+  logic [1:0][7:0][8:0] fifo_byte;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      for (int b = 0; b < 8; b++) fifo_byte[control.fifo_write][b] <= {beat_parity[b], beat_bytes[8*b +: 8]};
+    end
+  end
+
+  logic [7:0][8:0] head_byte;
+  logic [3:0]      head_count;
+  logic [2:0]      head_core;
+  logic            head_valid;
+  assign head_byte  = fifo_byte[control.fifo_read];
+  assign head_count = control.beat_count[control.fifo_read];
+  assign head_core  = control.beat_core[control.fifo_read];
+  assign head_valid = control.beats != 2'd0;
+
+  // header marks kept beside each ring byte, taken from the byte as it is written, with their own parity
+  typedef struct packed {
+    logic       parity;
+    logic [2:0] size;
+    logic       sync;
+    logic       error;
+    logic       c5;
+    logic       x5c;
+    logic       a3;
+    logic       x26;
+  } mark_t;
+
+  function automatic mark_t mark_of(input logic [8:0] value);
+    mark_t   mark;
+    header_t header;
+    logic    parity_ok;
+    header      = classify(value);
+    parity_ok   = ^value == 1'b0;
+    mark.size   = header.size;
+    mark.sync   = header.kind == PACKET_SYNC;
+    mark.error  = header.kind == PACKET_ERROR;
+    mark.c5     = parity_ok && value[7:0] == 8'hc5;
+    mark.x5c    = parity_ok && value[7:0] == 8'h5c;
+    mark.a3     = parity_ok && value[7:0] == 8'ha3;
+    mark.x26    = parity_ok && value[7:0] == 8'h26;
+    mark.parity = ^{mark.size, mark.sync, mark.error, mark.c5, mark.x5c, mark.a3, mark.x26};
+    return mark;
+  endfunction
+
+  // ring of bytes of the current core; byte i sits in lane i mod 8 of a beat written at the write pointer
+  logic [DEPTH-1:0][8:0] ring;
+  mark_t [DEPTH-1:0]     ring_mark;
+  logic [7:0][8:0]       lane;
+  mark_t [7:0]           lane_mark;
+  logic [DEPTH-1:0]      ring_load;
+
+  // A core switched out keeps at most eight bytes, which lie in the eight positions below the write
+  // pointer, so each lane holds one of them. A switch puts the carried lanes back into both halves of
+  // the ring at the saved start, and the beat after them.
+  logic                  switch;
+  logic                  switch_pop;
+  logic [3:0]            load_start;
+  logic [3:0]            load_count;
+  logic [3:0]            load_end;
+  logic [7:0][8:0]       load_byte;
+  mark_t [7:0]           load_mark;
+
+  // The head beat goes to the current core at the write pointer, or to the core switched in after
+  // its carried bytes. Which one is known from the head core alone, ahead of the walk.
+  logic [3:0]       refill_base;
+  logic [7:0]       count_mask;
+  logic [DEPTH-1:0] load_mask;
+
+  always_comb begin
+    load_end    = load_start + load_count;
+    refill_base = head_core == control.current ? control.write : load_end;
+    for (int l = 0; l < 8; l++) begin
+      lane[l]      = head_byte[3'(l) - refill_base[2:0]];
+      lane_mark[l] = mark_of(lane[l]);
+    end
+    count_mask = '0;
+    for (int v = 0; v < 16; v++)
+      if (head_count == 4'(v)) count_mask = 8'((16'd1 << v) - 16'd1);
+    for (int i = 0; i < DEPTH; i++) begin
+      load_mask[i] = 1'b0;
+      for (int v = 0; v < DEPTH; v++)
+        if (refill_base == 4'(v) && (i - v + DEPTH) % DEPTH < 8) load_mask[i] = count_mask[(i - v + DEPTH) % DEPTH];
+      ring_load[i]  = (pop | (switch & switch_pop)) & load_mask[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++)
+      if (ring_load[i]) begin
+        ring[i]      <= lane[i % 8];
+        ring_mark[i] <= lane_mark[i % 8];
+      end else if (switch) begin
+        ring[i]      <= load_byte[i % 8];
+        ring_mark[i] <= load_mark[i % 8];
+      end
+  end
+
+  // every ring byte as a possible header; a mark failing parity makes an error header
+  logic [DEPTH-1:0][2:0] size;
+  logic [DEPTH-1:0]      is_sync;
+  logic [DEPTH-1:0]      is_error;
+  logic [DEPTH-1:0]      mark_c5;
+  logic [DEPTH-1:0]      mark_5c;
+  logic [DEPTH-1:0]      mark_a3;
+  logic [DEPTH-1:0]      mark_26;
+  logic [DEPTH-1:0][3:0] need;
+  logic [DEPTH-1:0][8:1] avail;
+  logic [DEPTH-1:0]      complete;
+  logic [DEPTH-1:0]      sync_ok;
+  logic [DEPTH-1:0]      bad;
+  logic [DEPTH-1:0]      later;
+  logic [DEPTH-1:0]      fits_second;
+  logic [DEPTH-1:0]      fits_third;
+  logic [DEPTH-1:0]      write_at;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic mark_ok;
+      mark_ok     = ^ring_mark[i] == 1'b0;
+      size[i]     = ring_mark[i].size;
+      is_sync[i]  = mark_ok & ring_mark[i].sync;
+      is_error[i] = ~mark_ok | ring_mark[i].error;
+      mark_c5[i]  = mark_ok & ring_mark[i].c5;
+      mark_5c[i]  = mark_ok & ring_mark[i].x5c;
+      mark_a3[i]  = mark_ok & ring_mark[i].a3;
+      mark_26[i]  = mark_ok & ring_mark[i].x26;
+      // a SYNC is decided only when its TIMESTAMP header is in
+      need[i]     = is_sync[i] ? 4'd8 : (is_error[i] ? 4'd0 : {1'b0, size[i]});
+      // thermometer of the bytes present from i onwards less one
+      avail[i] = '0;
+      for (int v = 0; v < DEPTH; v++)
+        if (control.write == 4'(v))
+          for (int n = 1; n <= 8; n++) avail[i][n] = (v - i - 1 + 2 * DEPTH) % DEPTH >= n;
+      complete[i] = 1'b1;
+      for (int n = 1; n <= 8; n++)
+        if (need[i] == 4'(n)) complete[i] = avail[i][n];
+      write_at[i] = control.write == 4'(i);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      sync_ok[i]     = mark_c5[(i + 1) % DEPTH] & mark_5c[(i + 2) % DEPTH] & mark_a3[(i + 3) % DEPTH] &
+                       mark_26[(i + 8) % DEPTH];
+      bad[i]         = is_error[i] | (is_sync[i] & ~sync_ok[i]);
+      later[i]       = complete[i] & ~write_at[i];
+      // the second slot takes at most 4 payload bytes and the third at most 2
+      fits_second[i] = bad[i] | (~is_sync[i] & size[i] <= 3'd4);
+      fits_third[i]  = bad[i] | (~is_sync[i] & size[i] <= 3'd2);
+    end
+  end
+
+  // header position after a packet at each byte; bit 4 flags a wrap
+  logic [DEPTH-1:0][4:0] next_at;
+  logic [DEPTH-1:0][4:0] after_at;
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_at[i]  = 5'(i) + 5'(size[i]) + 5'd1;
+      after_at[i] = 5'(i + 1);
+    end
+  end
+
+  // ring state at the start
+  logic [DEPTH-1:0] start_at;
+  logic             same;
+  logic             empty;
+  logic             full;
+
+  always_comb for (int i = 0; i < DEPTH; i++) start_at[i] = control.start == 4'(i);
+  assign same  = control.start == control.write;
+  assign empty = same & (control.start_lap == control.write_lap);
+  assign full  = same & (control.start_lap != control.write_lap);
+
+  // walk three packets by pointer addition
+  logic             close_take;
+  logic             walking;
+  logic [4:0]       jump1, jump2, jump3;
+  logic [3:0]       at1, at2;
+  logic             valid1, valid2, valid3;
+  logic             error1, error2, error3;
+  logic             full_stamp_first;
+  logic [DEPTH-1:0] second_ok;
+  logic [DEPTH-1:0] third_ok;
+
+  assign close_take       = close_req[control.current] & ~control.close_done[control.current];
+  assign walking          = ~control.hunt & ~close_take;
+  assign full_stamp_first = mark_26[control.start];
+  assign second_ok        = later & fits_second;
+  assign third_ok         = later & fits_third;
+
+  assign jump1  = next_at[control.start];
+  assign at1    = jump1[3:0];
+  assign jump2  = next_at[at1];
+  assign at2    = jump2[3:0];
+  assign jump3  = next_at[at2];
+
+  assign valid1 = walking & ~empty & complete[control.start];
+  assign error1 = bad[control.start];
+  assign valid2 = valid1 & ~error1 & second_ok[at1];
+  assign error2 = bad[at1];
+  // a full TIMESTAMP first leaves room for one more packet in the four write slots
+  assign valid3 = valid2 & ~error2 & ~full_stamp_first & third_ok[at2];
+  assign error3 = bad[at2];
+
+  // the walk wraps at most once, since it takes at most fifteen bytes
+  logic [4:0] walk_to;
+  logic [4:0] skip1, skip2, skip3;
+
+  assign skip1 = error1 ? after_at[control.start] : jump1;
+  assign skip2 = error2 ? after_at[at1] : jump2;
+  assign skip3 = error3 ? after_at[at2] : jump3;
+
+  always_comb begin
+    if (valid3)      walk_to[3:0] = skip3[3:0];
+    else if (valid2) walk_to[3:0] = skip2[3:0];
+    else if (valid1) walk_to[3:0] = skip1[3:0];
+    else             walk_to[3:0] = control.start;
+    walk_to[4] = (valid1 & skip1[4]) | (valid2 & skip2[4]) | (valid3 & skip3[4]);
+  end
+
+  // hunt: the first byte from the start that is a SYNC, undecided, or eight bytes on
+  logic [DEPTH-1:0]   hunt_found;
+  logic [DEPTH-1:0]   hunt_stop;
+  logic [2*DEPTH-1:0] hunt_doubled;
+  logic [2*DEPTH-1:0] hunt_grant;
+  logic [4:0]         hunt_to;
+  logic               hunt_hit;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      hunt_found[i] = is_sync[i] & complete[i] & sync_ok[i];
+      hunt_stop[i]  = (is_sync[i] & ~(complete[i] & ~sync_ok[i])) | (write_at[i] & ~full) |
+                      start_at[(i + DEPTH - 8) % DEPTH];
+    end
+    hunt_doubled = {hunt_stop, hunt_stop};
+    hunt_grant   = hunt_doubled & ~(hunt_doubled - {{DEPTH{1'b0}}, start_at});
+    hunt_to      = {|hunt_grant[2*DEPTH-1:DEPTH], 4'd0};
+    for (int i = 0; i < DEPTH; i++)
+      if (hunt_grant[i] || hunt_grant[i + DEPTH]) hunt_to[3:0] = hunt_to[3:0] | 4'(i);
+    hunt_hit     = |((hunt_grant[DEPTH-1:0] | hunt_grant[2*DEPTH-1:DEPTH]) & hunt_found);
+  end
+
+  // next start and hunt state
+  logic [4:0]     start_to;
+  logic           hunt_next;
+
+  always_comb begin
+    if (close_take) begin
+      start_to  = {1'b0, control.start};
+      hunt_next = 1'b1;
+    end else if (control.hunt) begin
+      start_to  = hunt_to;
+      hunt_next = ~hunt_hit;
+    end else begin
+      start_to  = walk_to;
+      hunt_next = (valid1 & error1) | (valid2 & error2) | (valid3 & error3);
+    end
+  end
+
+  // Refill the ring from the FIFO head when the bytes left after this cycle leave room, counting
+  // the first packet as free when it is taken. The test is made for every possible start, so that
+  // the start pointer only selects its result.
+  logic [2:0]       length1;
+  logic [2:0]       length2;
+  logic [4:0]       free_bytes;
+  logic             count_ok;
+  logic             fits_now;
+  logic [DEPTH-1:0] fits_taken;
+  logic             fits;
+
+  always_comb begin
+    length1    = size[control.start];
+    length2    = size[at1];
+    free_bytes = 5'd16 - {full, control.write - control.start};
+    count_ok   = head_count != 4'd0 && head_count <= 4'd8;
+    fits_now   = 5'(head_count) <= free_bytes;
+    for (int i = 0; i < DEPTH; i++)
+      fits_taken[i] = complete[i] & ~bad[i] & (5'(head_count) <= free_bytes + 5'(size[i]) + 5'd1);
+    fits = count_ok & (fits_now | (walking & ~empty & fits_taken[control.start]));
+  end
+
+  assign pop = head_valid && head_core == control.current && fits;
+
+  // capture the ring from the start, so refills may reuse the bytes walked this cycle
+  logic [3:0] start_index;
+  assign start_index = control.start;
+
+  // turn the ring in two four-way steps
+  logic [DEPTH-1:0][8:0] turned_low;
+  logic [DEPTH-1:0][8:0] turned;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      case (start_index[1:0])
+        2'd0:    turned_low[j] = ring[j];
+        2'd1:    turned_low[j] = ring[(j + 1) % DEPTH];
+        2'd2:    turned_low[j] = ring[(j + 2) % DEPTH];
+        default: turned_low[j] = ring[(j + 3) % DEPTH];
+      endcase
+    end
+    for (int j = 0; j < DEPTH; j++) begin
+      case (start_index[3:2])
+        2'd0:    turned[j] = turned_low[j];
+        2'd1:    turned[j] = turned_low[(j + 4) % DEPTH];
+        2'd2:    turned[j] = turned_low[(j + 8) % DEPTH];
+        default: turned[j] = turned_low[(j + 12) % DEPTH];
+      endcase
+    end
+  end
+
+  logic                  pick_close;
+  logic [3:0]            pick_cause;
+  logic [2:0]            pick_packets;
+  logic [2:0]            pick_errors;
+  logic [2:0]            pick_second;
+  logic [3:0]            pick_third;
+  logic [DEPTH-1:0][8:0] pick_byte;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pick_close   <= 1'b0;
+      pick_packets <= '0;
+    end else begin
+      pick_close   <= close_take;
+      pick_packets <= {valid3, valid2, valid1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_cause  <= close_cause[control.current];
+    pick_errors <= {error3, error2, error1};
+    pick_second <= length1;
+    pick_third  <= 4'(length1) + 4'(length2);
+    pick_byte   <= turned;
+  end
+
+  // place the packets into fixed slots: the second header is 1..8 bytes on, the third 2..13
+  logic [2:0][8:0] slot_header;
+  group_t          group_next;
+
+  function automatic logic [8:0] pick_second_byte(input logic [DEPTH-1:0][8:0] source, input int base,
+                                                  input logic [2:0] index);
+    logic [7:0][8:0] part;
+    for (int i = 0; i < 8; i++) part[i] = source[(base + i) % DEPTH];
+    return part[index];
+  endfunction
+
+  function automatic logic [8:0] pick_third_byte(input logic [DEPTH-1:0][8:0] source, input int base,
+                                                 input logic [3:0] index);
+    logic [8:0] value;
+    value = '0;
+    for (int i = 0; i < 12; i++)
+      if (index == 4'(i)) value = source[(base + i) % DEPTH];
+    return value;
+  endfunction
+
+  always_comb begin
+    slot_header[0] = pick_byte[0];
+    slot_header[1] = pick_second_byte(pick_byte, 1, pick_second);
+    slot_header[2] = pick_third_byte(pick_byte, 2, pick_third);
+    group_next.close   = pick_close;
+    group_next.cause   = pick_cause;
+    group_next.packets = pick_packets;
+    for (int k = 0; k < 3; k++) begin
+      header_t header;
+      header = classify(slot_header[k]);
+      group_next.kind[k] = pick_errors[k] ? PACKET_ERROR : header.kind;
+      group_next.size[k] = header.size;
+    end
+    for (int m = 0; m < 7; m++) group_next.first[m] = pick_byte[m + 1];
+    for (int m = 0; m < 4; m++) group_next.second[m] = pick_second_byte(pick_byte, m + 2, pick_second);
+    for (int m = 0; m < 2; m++) group_next.third[m] = pick_third_byte(pick_byte, m + 3, pick_third);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) group <= '0;
+    else     group <= group_next;
+  end
+
+  // Drained: the current core has nothing it could walk next cycle without new bytes. The walk
+  // counts as drained when it stops at an incomplete packet, and the hunt only when it stands
+  // still, which keeps the hunt's long carry out of the switch and costs a cycle after a hunt.
+  logic drained_walk;
+  logic drained_hunt;
+  logic drained;
+
+  always_comb begin
+    drained_walk = walking & (~valid1 | (valid1 & ~error1 & ~later[at1]) | (valid2 & ~error2 & ~later[at2]));
+    drained_hunt = control.hunt & ~close_take & hunt_stop[control.start] & ~hunt_found[control.start];
+    drained      = (drained_walk | drained_hunt) & ~(head_valid & head_core == control.current);
+  end
+
+  // Next core, chosen a cycle ahead with its context: a pending close first, then the first beat
+  // of another core. A stage may go stale, and then the switch only finds nothing to walk.
+  logic       target_valid;
+  logic [2:0] target;
+  logic [2:0] second_core;
+
+  always_comb begin
+    second_core  = control.beat_core[~control.fifo_read];
+    target_valid = 1'b0;
+    target       = head_core;
+    for (int p = CORES - 1; p >= 0; p--) begin
+      if (close_req[p] && !control.close_done[p] && 3'(p) != control.current) begin
+        target_valid = 1'b1;
+        target       = 3'(p);
+      end
+    end
+    if (!target_valid) begin
+      if (head_valid && head_core != control.current) begin
+        target_valid = 1'b1;
+      end else if (control.beats == 2'd2 && second_core != control.current) begin
+        target_valid = 1'b1;
+        target       = second_core;
+      end
+    end
+  end
+
+  assign switch     = drained & control.staged & control.staged_core != control.current;
+  assign switch_pop = head_valid & head_core == control.staged_core;
+
+  // lanes of the bytes below the write pointer, for the save
+  logic [7:0][8:0] save_byte;
+  logic [3:0]      save_count;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      save_byte[k] = ((control.write - 4'd1 - 4'(k)) & 4'd8) == 4'd0 ? ring[k] : ring[k + 8];
+    save_count = control.write - start_to[3:0];
+  end
+
+  // carried bytes, start, count and hunt state of every core
+  logic [7:0][8:0] carry_read;
+  logic [8:0]      context_read [3];
+  logic [8:0]      context_voted;
+
+  shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) carry (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (switch),
+    .write_index (control.current),
+    .write_value (save_byte),
+    .read_index  (target),
+    .read_value  (carry_read)
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_context
+    shared_parser_store #(.WIDTH(9), .ENTRIES(CORES), .RESET_VALUE(9'b0000_0000_1)) copy (
+      .clk         (clk),
+      .rst         (rst),
+      .write       (switch),
+      .write_index (control_voted[c].current),
+      .write_value ({start_to[3:0], save_count, hunt_next}),
+      .read_index  (target),
+      .read_value  (context_read[c])
+    );
+  end
+
+  always_comb begin
+    context_voted = (context_read[0] & context_read[1]) | (context_read[0] & context_read[2]) |
+                    (context_read[1] & context_read[2]);
+    for (int c = 0; c < 3; c++) context_mismatch[c] = context_read[c] != context_voted;
+  end
+
+  // carried bytes of the staged core with their marks; a byte failing parity keeps it
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      load_byte[l] <= carry_read[l];
+      load_mark[l] <= mark_of(carry_read[l]);
+    end
+  end
+
+  assign load_start = control.staged_start;
+  assign load_count = control.staged_count;
+
+  // close handshakes
+  assign close_ack  = control.close_done;
+  assign group_core = control.group_core;
+
+  // next control state, one copy per voter
+  for (genvar c = 0; c < 3; c++) begin : gen_copy
+    always_comb begin
+      control_t   value;
+      logic [4:0] write_end;
+      logic [4:0] switch_end;
+      value = control_voted[c];
+      if (push) begin
+        value.beat_count[value.fifo_write] = beat_count;
+        value.beat_core[value.fifo_write]  = '0;
+        for (int p = 0; p < CORES; p++)
+          if (in_valid_tmr[p][c]) value.beat_core[value.fifo_write] = 3'(p);
+        value.fifo_write = ~value.fifo_write;
+      end
+      write_end  = 5'(value.write) + 5'(head_count);
+      switch_end = 5'(value.staged_start) + 5'(value.staged_count) + (switch_pop ? 5'(head_count) : 5'd0);
+      if (switch) begin
+        value.current    = value.staged_core;
+        value.start      = value.staged_start;
+        value.start_lap  = 1'b0;
+        value.write      = switch_end[3:0];
+        value.write_lap  = switch_end[4];
+        value.hunt       = value.staged_hunt;
+      end else begin
+        if (pop) begin
+          value.write     = write_end[3:0];
+          value.write_lap = value.write_lap ^ write_end[4];
+        end
+        value.start     = start_to[3:0];
+        value.start_lap = value.start_lap ^ start_to[4];
+        value.hunt      = hunt_next;
+      end
+      if (pop || (switch && switch_pop)) value.fifo_read = ~value.fifo_read;
+      value.beats = value.beats + 2'(push) - 2'(pop || (switch && switch_pop));
+      for (int p = 0; p < CORES; p++) begin
+        if (close_take && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
+        else if (!close_req[p]) value.close_done[p] = 1'b0;
+      end
+      value.staged       = target_valid;
+      value.staged_core  = target;
+      value.staged_start = context_voted[8:5];
+      value.staged_count = context_voted[4:1];
+      value.staged_hunt  = context_voted[0];
+      value.pick_core  = control_voted[c].current;
+      value.group_core = control_voted[c].pick_core;
+      control_next[c] = value;
+    end
+
+    tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE(CONTROL_RESET)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (control_q[(c + 1) % 3]),
+      .copy_b   (control_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (control_next[c]),
+      .q        (control_q[c]),
+      .voted    (control_voted[c]),
+      .mismatch (control_mismatch[c])
+    );
+  end
+
+endmodule

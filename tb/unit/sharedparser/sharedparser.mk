@@ -1,0 +1,48 @@
+# Shared parser: unit tests, lint and out-of-context timing
+
+SHARED_PARSER_BUILD := build/sharedparser
+SHARED_PARSER_RTL   := rtl/common/eltanin_pkg.sv rtl/parser/parser_pkg.sv rtl/common/tmr_reg.sv \
+                       rtl/parser/shared_parser_store.sv rtl/parser/shared_parser_window.sv \
+                       rtl/parser/shared_parser_decoder.sv rtl/parser/shared_parser.sv
+SHARED_PARSER_SEEDS ?= 1 2 3 4
+SHARED_PARSER_PNR_SEEDS ?= 1 2 3 4
+SHARED_PARSER_VERILATOR := verilator --binary --timing -j 0 -Wall -Wno-fatal -Wno-DECLFILENAME \
+                           -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-WIDTH -Wno-UNUSEDSIGNAL
+
+TEST_TARGETS += test-sharedparser
+
+.PHONY: test-sharedparser lint-sharedparser timing-sharedparser
+
+$(SHARED_PARSER_BUILD)/tb/tb_shared_parser: $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv
+	$(SHARED_PARSER_VERILATOR) --top-module tb_shared_parser -Mdir $(SHARED_PARSER_BUILD)/tb \
+	  $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv -o tb_shared_parser
+
+# run every seed and fail if one of them fails
+test-sharedparser: $(SHARED_PARSER_BUILD)/tb/tb_shared_parser
+	@pass=0; fail=0; \
+	for seed in $(SHARED_PARSER_SEEDS); do \
+	  echo "== shared parser seed $$seed"; \
+	  if $< +seed=$$seed; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	done; \
+	echo "shared parser: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+lint-sharedparser:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module shared_parser $(SHARED_PARSER_RTL)
+
+# synthesis with the hierarchy kept, then out-of-context place and route of every seed side by side
+timing-sharedparser:
+	mkdir -p $(SHARED_PARSER_BUILD)/timing
+	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_BUILD)/timing/yosys.log \
+	  -p "read_slang --keep-hierarchy $(SHARED_PARSER_RTL) --top shared_parser; \
+	      synth_ecp5 -top shared_parser -json $(SHARED_PARSER_BUILD)/timing/shared_parser.json; \
+	      tee -o $(SHARED_PARSER_BUILD)/timing/stat.txt stat -top shared_parser"
+	@fail=0; \
+	for seed in $(SHARED_PARSER_PNR_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed $$seed --quiet \
+	    --json $(SHARED_PARSER_BUILD)/timing/shared_parser.json \
+	    --log $(SHARED_PARSER_BUILD)/timing/pnr_seed$$seed.log > /dev/null 2>&1 & \
+	done; \
+	wait
+	$(PYTHON) tb/unit/sharedparser/timing_summary.py $(SHARED_PARSER_BUILD)/timing/yosys.log \
+	  $(foreach seed,$(SHARED_PARSER_PNR_SEEDS),$(SHARED_PARSER_BUILD)/timing/pnr_seed$(seed).log)
