@@ -1,0 +1,202 @@
+// Reorder bank array
+module bank_array
+  import eltanin_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // parser side
+  input  logic [7:0][2:0]       wr_count,
+  input  logic [7:0][3:0][63:0] wr_record,
+  input  logic [7:0][3:0][7:0]  wr_parity,
+  input  logic [7:0][47:0]      wm_in,
+  input  logic [7:0][5:0]       wm_in_parity,
+  input  logic [7:0]            wm_in_valid,
+  output logic [7:0][12:0]      bank_free,
+
+  // merge side
+  output logic [7:0]            head_valid,
+  output logic [7:0][63:0]      head_record,
+  output logic [7:0][7:0]       head_parity,
+  output logic [7:0][1:0]       head_status,
+  output logic [7:0]            next_valid,
+  output logic [7:0][63:0]      next_record,
+  output logic [7:0][7:0]       next_parity,
+  output logic [7:0][1:0]       next_status,
+  input  logic [7:0]            pop,
+  output logic [7:0][47:0]      wm_out,
+  output logic [7:0][5:0]       wm_out_parity,
+  output logic [7:0]            empty,
+  output logic [7:0][12:0]      level,
+
+  output logic [7:0][2:0]       vote_mismatch
+);
+
+  // pick the writing core
+  // Only one core writes in a cycle. Should two write at once, the lowest
+  // core is taken and the records of the others are lost. Their pointers and
+  // free counts stay put, and neither a mark bit nor a gap shows the loss.
+  logic [7:0]      writing;
+  logic [7:0]      granted;
+  logic [7:0][2:0] write_count;
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      writing[c]     = wr_count[c] != 3'd0;
+      granted[c]     = writing[c] && !taken;
+      taken          = taken || writing[c];
+      write_count[c] = granted[c] ? wr_count[c] : 3'd0;
+    end
+  end
+
+  // gather its records
+  // Pick from pairs of cores in their own hierarchy, then merge the pairs.
+  // Left flat, the one-hot select maps to nearly twice the LUTs.
+  localparam int PORT_BITS = 4 * 64 + 4 * 8;
+
+  logic [3:0][PORT_BITS-1:0] pair_port;
+  logic [3:0][63:0]          record;
+  logic [3:0][7:0]           parity;
+
+  for (genvar p = 0; p < 4; p++) begin : gen_pair
+    bank_array_pick #(.WIDTH(PORT_BITS)) pick (
+      .first_select  (granted[2*p]),
+      .first         ({wr_record[2*p], wr_parity[2*p]}),
+      .second_select (granted[2*p+1]),
+      .second        ({wr_record[2*p+1], wr_parity[2*p+1]}),
+      .picked        (pair_port[p])
+    );
+  end
+
+  assign {record, parity} = pair_port[0] | pair_port[1] | pair_port[2] | pair_port[3];
+
+  // check parity into the mark bit, encode and register the records
+  // Encode the record as received and fold the mark into the check bits
+  // afterwards, which keeps the parity check out of the encoder's path.
+  localparam logic [7:0] MARK_COLUMN = 8'h1f;
+
+  logic [3:0][71:0] stage_word;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [63:0] data;
+      logic [7:0]  check;
+      logic        mark;
+      data  = record[j];
+      check = secded_encode(record[j]);
+      mark  = byte_parity64(record[j]) != parity[j] && !data[56];
+      if (mark) begin
+        data[56] = 1'b1;
+        check    = check ^ MARK_COLUMN;
+      end
+      stage_word[j] <= {check, data};
+    end
+  end
+
+  // triplicated write control
+  // The low bits of every core's write pointer are kept here as well, so the
+  // rotation of the staged records is known without a path from the slices.
+  typedef struct packed {
+    logic [7:0][1:0] entry;         // write pointer bits 1:0 per core
+    logic [1:0]      rotation;      // sub-bank of the first staged record
+  } stage_t;
+
+  localparam int STAGE_BITS = $bits(stage_t);
+
+  logic [STAGE_BITS-1:0] stage_q [3];
+  logic [STAGE_BITS-1:0] stage_voted [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  stage_t                stage;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]            stage_mismatch;
+
+  assign stage = stage_voted[0];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    stage_t next_copy;
+    /* verilator lint_off UNUSEDSIGNAL */
+    stage_t voted_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    logic [7:0][1:0] next_entry;
+    logic [7:0][1:0] rotation_term;
+
+    assign voted_copy = stage_voted[k];
+
+    for (genvar c = 0; c < 8; c++) begin : gen_entry
+      assign next_entry[c]    = voted_copy.entry[c] + write_count[c][1:0];
+      assign rotation_term[c] = granted[c] ? voted_copy.entry[c] : 2'd0;
+    end
+
+    always_comb begin
+      next_copy.entry    = next_entry;
+      next_copy.rotation = '0;
+      for (int c = 0; c < 8; c++) next_copy.rotation |= rotation_term[c];
+    end
+
+    tmr_reg #(.WIDTH(STAGE_BITS)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (stage_q[(k + 1) % 3]),
+      .copy_b   (stage_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (next_copy),
+      .q        (stage_q[k]),
+      .voted    (stage_voted[k]),
+      .mismatch (stage_mismatch[k])
+    );
+  end
+
+  // rotate the staged records onto the sub-banks
+  // Record j goes to sub-bank (rotation + j) mod 4. Every slice registers the
+  // same words, and only the writing slice has a count to store them.
+  logic [3:0][71:0] write_word;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) write_word[s] = stage_word[2'(s) - stage.rotation];
+  end
+
+  // per-core slices
+  for (genvar c = 0; c < 8; c++) begin : gen_core
+    logic [2:0] slice_mismatch;
+
+    bank_array_slice slice (
+      .clk            (clk),
+      .rst            (rst),
+      .write_count    (write_count[c]),
+      .write_word     (write_word),
+      .wm_in          (wm_in[c]),
+      .wm_in_parity   (wm_in_parity[c]),
+      .wm_in_valid    (wm_in_valid[c]),
+      .bank_free      (bank_free[c]),
+      .head_valid     (head_valid[c]),
+      .head_record    (head_record[c]),
+      .head_parity    (head_parity[c]),
+      .head_status    (head_status[c]),
+      .next_valid     (next_valid[c]),
+      .next_record    (next_record[c]),
+      .next_parity    (next_parity[c]),
+      .next_status    (next_status[c]),
+      .pop            (pop[c]),
+      .wm_out         (wm_out[c]),
+      .wm_out_parity  (wm_out_parity[c]),
+      .empty          (empty[c]),
+      .level          (level[c]),
+      .vote_mismatch  (slice_mismatch)
+    );
+
+    assign vote_mismatch[c] = slice_mismatch | stage_mismatch;
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (!rst && $countones(writing) > 1)
+      $error("bank_array: cores %b write in one cycle", writing);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule

@@ -1,0 +1,247 @@
+// Bank array slice for one core
+module bank_array_slice
+  import eltanin_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  // shared write path
+  input  logic [2:0]       write_count,
+  input  logic [3:0][71:0] write_word,
+
+  // watermark
+  input  logic [47:0]      wm_in,
+  input  logic [5:0]       wm_in_parity,
+  input  logic             wm_in_valid,
+  output logic [12:0]      bank_free,
+
+  // merge side
+  output logic             head_valid,
+  output logic [63:0]      head_record,
+  output logic [7:0]       head_parity,
+  output logic [1:0]       head_status,
+  output logic             next_valid,
+  output logic [63:0]      next_record,
+  output logic [7:0]       next_parity,
+  output logic [1:0]       next_status,
+  input  logic             pop,
+  output logic [47:0]      wm_out,
+  output logic [5:0]       wm_out_parity,
+  output logic             empty,
+  output logic [12:0]      level,
+
+  output logic [2:0]       vote_mismatch
+);
+
+  localparam int SLOTS    = 5;
+  localparam int WM_DELAY = 5;
+
+  // triplicated pointers and counts
+  // The pointers run over 8,192 entries so that the level of a full bank can
+  // be told from an empty one. Records spend a cycle in the shared staging
+  // register and a cycle in this slice's write register before they reach
+  // the RAM, so the write pointer is the commit pointer plus both counts.
+  typedef struct packed {
+    logic [12:0] commit_pointer;    // first entry not yet in the RAM
+    logic [12:0] read_pointer;      // next entry to read
+    logic [2:0]  queued;
+    logic        fetch_valid;       // read data leaves the RAM this cycle
+    logic        decode_valid;      // read word is being decoded this cycle
+    logic [2:0]  staged;            // records in the shared staging register
+    logic [2:0]  loaded;            // records in the write register
+    logic        readable;          // read pointer below the commit pointer
+  } control_t;
+
+  localparam int CONTROL_BITS = $bits(control_t);
+
+  logic [CONTROL_BITS-1:0] control_q [3];
+  logic [CONTROL_BITS-1:0] control_voted [3];
+  control_t                control;
+  assign control = control_voted[0];
+
+  // read issue: one committed entry per cycle while the output queue has room for everything in flight
+  // The pointer comparison is registered in readable, which keeps it out of
+  // the path to the RAM read control.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic read_issue(input control_t state);
+    return state.readable && state.queued + 3'(state.fetch_valid) + 3'(state.decode_valid) < 3'(SLOTS);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic issue;
+  assign issue = read_issue(control);
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy
+    control_t voted_copy;
+    control_t next_copy;
+    logic     issue_copy;
+    logic     take_copy;
+
+    assign voted_copy = control_voted[c];
+    assign issue_copy = read_issue(voted_copy);
+    assign take_copy  = pop && voted_copy.queued != 3'd0;
+
+    always_comb begin
+      next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
+      next_copy.read_pointer  = voted_copy.read_pointer + 13'(issue_copy);
+      next_copy.queued        = voted_copy.queued + 3'(voted_copy.decode_valid) - 3'(take_copy);
+      next_copy.fetch_valid   = issue_copy;
+      next_copy.decode_valid  = voted_copy.fetch_valid;
+      next_copy.staged        = write_count;
+      next_copy.loaded        = voted_copy.staged;
+      next_copy.readable      = next_copy.read_pointer != next_copy.commit_pointer;
+    end
+
+    tmr_reg #(.WIDTH(CONTROL_BITS)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (control_q[(c + 1) % 3]),
+      .copy_b   (control_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (next_copy),
+      .q        (control_q[c]),
+      .voted    (control_voted[c]),
+      .mismatch (vote_mismatch[c])
+    );
+  end
+
+  // count the entries not yet popped
+  logic [12:0] unread;
+  logic [3:0]  pending;
+  logic [2:0]  in_flight;
+  assign unread    = control.commit_pointer - control.read_pointer;
+  assign pending   = 4'(control.staged) + 4'(control.loaded);
+  assign in_flight = control.queued + 3'(control.fetch_valid) + 3'(control.decode_valid);
+  assign level     = unread + 13'(pending) + 13'(in_flight);
+  assign bank_free = 13'd4096 - level;
+  assign empty     = level == 13'd0;
+
+  // register the shared words next to this bank's RAMs
+  logic [3:0][71:0] loaded_word;
+
+  always_ff @(posedge clk) begin
+    loaded_word <= write_word;
+  end
+
+  // entries commit_pointer .. commit_pointer+loaded-1 go to the RAM this cycle
+  logic [3:0]      ram_write;
+  logic [3:0][9:0] ram_write_row;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] slot;
+      slot             = 2'(s) - control.commit_pointer[1:0];
+      ram_write[s]     = 3'(slot) < control.loaded;
+      ram_write_row[s] = control.commit_pointer[11:2] + 10'(2'(s) < control.commit_pointer[1:0]);
+    end
+  end
+
+  // sub-bank RAMs, entry e in sub-bank e mod 4
+  logic [3:0]       ram_read;
+  logic [3:0][71:0] ram_read_word;
+
+  for (genvar s = 0; s < 4; s++) begin : gen_bank
+    assign ram_read[s] = issue && control.read_pointer[1:0] == 2'(s);
+
+    bank_array_ram #(.DEPTH(1024)) ram (
+      .clk           (clk),
+      .write_enable  (ram_write[s]),
+      .write_address (ram_write_row[s]),
+      .write_data    (loaded_word[s]),
+      .read_enable   (ram_read[s]),
+      .read_address  (control.read_pointer[11:2]),
+      .read_data     (ram_read_word[s])
+    );
+  end
+
+  // merge the sub-banks, where only the one read last cycle is non-zero, then correct
+  logic [71:0] read_word;
+
+  always_ff @(posedge clk) begin
+    logic [71:0] merged;
+    merged = '0;
+    for (int s = 0; s < 4; s++) merged |= ram_read_word[s];
+    read_word <= merged;
+  end
+
+  logic [65:0] corrected;
+  logic [7:0]  corrected_parity;
+  assign corrected        = secded_decode(read_word);
+  assign corrected_parity = byte_parity64(corrected[63:0]);
+
+  // output queue: slot 0 is the head, slot 1 the next entry
+  logic [SLOTS-1:0][63:0] slot_record;
+  logic [SLOTS-1:0][7:0]  slot_parity;
+  logic [SLOTS-1:0][1:0]  slot_status;
+  logic                   take;
+  logic [2:0]             fill;
+
+  assign take = pop && control.queued != 3'd0;
+  assign fill = control.queued - 3'(take);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (control.decode_valid && fill == 3'(i)) begin
+        slot_record[i] <= corrected[63:0];
+        slot_parity[i] <= corrected_parity;
+        slot_status[i] <= corrected[65:64];
+      end else if (take && i < SLOTS - 1) begin
+        slot_record[i] <= slot_record[i+1];
+        slot_parity[i] <= slot_parity[i+1];
+        slot_status[i] <= slot_status[i+1];
+      end
+    end
+  end
+
+  assign head_valid  = control.queued != 3'd0;
+  assign head_record = slot_record[0];
+  assign head_parity = slot_parity[0];
+  assign head_status = slot_status[0];
+  assign next_valid  = control.queued > 3'd1;
+  assign next_record = slot_record[1];
+  assign next_parity = slot_parity[1];
+  assign next_status = slot_status[1];
+
+  // delay the watermark by the write-to-head latency of an empty bank
+  logic [WM_DELAY-1:0]       delay_valid;
+  logic [WM_DELAY-1:0][47:0] delay_mark;
+  logic [WM_DELAY-1:0][5:0]  delay_parity;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) delay_valid <= '0;
+    else     delay_valid <= {delay_valid[WM_DELAY-2:0], wm_in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    delay_mark   <= {delay_mark[WM_DELAY-2:0], wm_in};
+    delay_parity <= {delay_parity[WM_DELAY-2:0], wm_in_parity};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wm_out        <= '0;
+      wm_out_parity <= '0;
+    end else if (delay_valid[WM_DELAY-1]) begin
+      wm_out        <= delay_mark[WM_DELAY-1];
+      wm_out_parity <= delay_parity[WM_DELAY-1];
+    end
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // A read never meets a write to the same entry, because reads stay below
+  // the commit pointer and writes start at it.
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int s = 0; s < 4; s++) begin
+        if (ram_write[s] && ram_read[s] && ram_write_row[s] == control.read_pointer[11:2])
+          $error("bank_array_slice: read and write of entry %0d in one cycle", {control.read_pointer[11:2], 2'(s)});
+      end
+      if (pop && !head_valid) $error("bank_array_slice: pop with no head");
+      if (13'(write_count) > bank_free) $error("bank_array_slice: write of %0d with %0d free", write_count, bank_free);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule

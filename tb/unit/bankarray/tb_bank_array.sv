@@ -1,0 +1,389 @@
+// Bank array unit testbench
+`timescale 1ns / 1ps
+
+module tb_bank_array;
+
+  localparam int CORES = 8;
+
+  logic                  clk = 1'b0;
+  logic                  rst = 1'b1;
+  logic [7:0][2:0]       wr_count = '0;
+  logic [7:0][3:0][63:0] wr_record = '0;
+  logic [7:0][3:0][7:0]  wr_parity = '0;
+  logic [7:0][47:0]      wm_in = '0;
+  logic [7:0][5:0]       wm_in_parity = '0;
+  logic [7:0]            wm_in_valid = '0;
+  logic [7:0][12:0]      bank_free;
+  logic [7:0]            head_valid;
+  logic [7:0][63:0]      head_record;
+  logic [7:0][7:0]       head_parity;
+  logic [7:0][1:0]       head_status;
+  logic [7:0]            next_valid;
+  logic [7:0][63:0]      next_record;
+  logic [7:0][7:0]       next_parity;
+  logic [7:0][1:0]       next_status;
+  logic [7:0]            pop = '0;
+  logic [7:0][47:0]      wm_out;
+  logic [7:0][5:0]       wm_out_parity;
+  logic [7:0]            empty;
+  logic [7:0][12:0]      level;
+  logic [7:0][2:0]       vote_mismatch;
+
+  always #5 clk = ~clk;
+
+  bank_array dut (.*);
+
+  function automatic logic [7:0] parity_of(input logic [63:0] value);
+    logic [7:0] parity;
+    for (int b = 0; b < 8; b++) parity[b] = ^value[8*b +: 8];
+    return parity;
+  endfunction
+
+  function automatic logic [5:0] mark_parity_of(input logic [47:0] value);
+    logic [5:0] parity;
+    for (int b = 0; b < 6; b++) parity[b] = ^value[8*b +: 8];
+    return parity;
+  endfunction
+
+  // reference per core: every record by order number, with the status expected at the head
+  logic [63:0]     sent_record [CORES][$];
+  logic [1:0]      sent_status [CORES][$];
+  int              written [CORES];
+  int              popped [CORES];
+  int              driven [CORES];
+  int              errors;
+  int              cycle;
+
+  // watermark source: records written up to the cycle each value was driven
+  longint unsigned mark_value [CORES][$];
+  int              mark_written [CORES][$];
+  int              mark_index [CORES];
+  int              consecutive_pops [CORES];
+  int              longest_run [CORES];
+  int              corrected_seen;
+  int              uncorrectable_seen;
+  int              watermark_checks;
+  int              core_switches;
+  int              last_core;
+
+  int  write_pct;
+  int  pop_pct;
+  int  bad_parity_pct;
+  int  inject_single_pct;
+  int  inject_double_pct;
+  int  collide_pct;
+  int  collisions;
+
+  // look into the slices and upset their RAMs
+  logic [12:0] probe_read_pointer [CORES];
+  logic [12:0] probe_commit_pointer [CORES];
+  int          probe_in_flight [CORES];
+  logic        probe_entry_ok [CORES];
+  logic        flip_valid [CORES];
+  logic [11:0] flip_entry [CORES];
+  int          flip_a [CORES];
+  int          flip_b [CORES];
+
+  for (genvar c = 0; c < CORES; c++) begin : gen_probe
+    assign probe_read_pointer[c]   = dut.gen_core[c].slice.control.read_pointer;
+    assign probe_commit_pointer[c] = dut.gen_core[c].slice.control.commit_pointer;
+    assign probe_entry_ok[c]       = dut.stage.entry[c] == 2'(dut.gen_core[c].slice.control.commit_pointer +
+                                                              13'(dut.gen_core[c].slice.pending));
+    assign probe_in_flight[c]      = int'(dut.gen_core[c].slice.control.queued) +
+                                     int'(dut.gen_core[c].slice.control.fetch_valid) +
+                                     int'(dut.gen_core[c].slice.control.decode_valid);
+
+    for (genvar s = 0; s < 4; s++) begin : gen_sub_bank
+      always @(negedge clk) begin
+        #1;
+        if (flip_valid[c] && int'(flip_entry[c][1:0]) == s) begin
+          dut.gen_core[c].slice.gen_bank[s].ram.memory[flip_entry[c][11:2]][flip_a[c]] ^= 1'b1;
+          if (flip_b[c] >= 0) dut.gen_core[c].slice.gen_bank[s].ram.memory[flip_entry[c][11:2]][flip_b[c]] ^= 1'b1;
+        end
+      end
+    end
+  end
+
+  // drive the ports on the falling edge, check on the rising edge
+  always @(negedge clk) begin
+    if (!rst) begin
+      int core;
+      int count;
+
+      // every core offers random records, and one core at most has a count
+      for (int c = 0; c < CORES; c++) begin
+        wr_count[c] = '0;
+        for (int j = 0; j < 4; j++) begin
+          wr_record[c][j] = {$urandom(), $urandom()};
+          wr_parity[c][j] = 8'($urandom());
+        end
+        driven[c] = 0;
+      end
+
+      // pick a core in random order, skipping full banks
+      core  = -1;
+      count = 0;
+      if ($urandom_range(0, 99) < write_pct) begin
+        int start;
+        start = $urandom_range(0, CORES - 1);
+        for (int k = 0; k < CORES && core < 0; k++) begin
+          if (bank_free[(start + k) % CORES] != 0) core = (start + k) % CORES;
+        end
+      end
+      if (core >= 0) begin
+        count = $urandom_range(1, 4);
+        if (count > int'(bank_free[core])) count = int'(bank_free[core]);
+        wr_count[core] = 3'(count);
+        for (int j = 0; j < 4; j++) begin
+          logic [63:0] record;
+          record             = {$urandom(), $urandom()};
+          record[56]         = 1'b0;
+          record[59:57]      = 3'(core);
+          wr_record[core][j] = record;
+          wr_parity[core][j] = parity_of(record);
+          if (j < count) begin
+            // a bad byte parity must come out marked
+            if ($urandom_range(0, 999) < bad_parity_pct) begin
+              int flipped;
+              flipped = $urandom_range(0, 7);
+              wr_parity[core][j][flipped] = ~wr_parity[core][j][flipped];
+              record[56] = 1'b1;
+            end
+            sent_record[core].push_back(record);
+            sent_status[core].push_back(2'd0);
+          end
+        end
+        written[core] += count;
+        driven[core]   = count;
+        if (core != last_core) core_switches++;
+        last_core = core;
+
+        // a higher core writing in the same cycle loses its records
+        if (core < CORES - 1 && $urandom_range(0, 99) < collide_pct) begin
+          int other;
+          other = $urandom_range(core + 1, CORES - 1);
+          if (bank_free[other] != 0) begin
+            wr_count[other] = 3'($urandom_range(1, bank_free[other] < 4 ? int'(bank_free[other]) : 4));
+            for (int j = 0; j < 4; j++) wr_parity[other][j] = parity_of(wr_record[other][j]);
+            collisions++;
+          end
+        end
+      end
+
+      for (int c = 0; c < CORES; c++) begin
+        wm_in[c]        = wm_in[c] + 48'($urandom_range(1, 3));
+        wm_in_parity[c] = mark_parity_of(wm_in[c]);
+        wm_in_valid[c]  = $urandom_range(0, 3) != 0;
+        if (wm_in_valid[c]) begin
+          mark_value[c].push_back(64'(wm_in[c]));
+          mark_written[c].push_back(written[c]);
+        end
+        pop[c] = head_valid[c] && $urandom_range(0, 99) < pop_pct;
+
+        // upset a stored entry that is not yet read
+        flip_valid[c] = 1'b0;
+        if (probe_commit_pointer[c] != probe_read_pointer[c]) begin
+          int order;
+          order         = popped[c] + probe_in_flight[c];
+          flip_entry[c] = probe_read_pointer[c][11:0];
+          flip_b[c]     = -1;
+          if ($urandom_range(0, 999) < inject_single_pct && sent_status[c][order] == 2'd0) begin
+            flip_a[c]     = $urandom_range(0, 71);
+            flip_valid[c] = 1'b1;
+            sent_status[c][order] = 2'd1;
+          end else if ($urandom_range(0, 999) < inject_double_pct && sent_status[c][order] == 2'd0) begin
+            flip_a[c]     = $urandom_range(0, 71);
+            flip_b[c]     = (flip_a[c] + $urandom_range(1, 71)) % 72;
+            flip_valid[c] = 1'b1;
+            sent_status[c][order] = 2'd2;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst) begin
+      for (int c = 0; c < CORES; c++) begin
+        int outstanding;
+        outstanding = written[c] - driven[c] - popped[c];
+
+        // free count and level follow the writes and pops of earlier cycles
+        if (int'(bank_free[c]) != 4096 - outstanding || int'(level[c]) != outstanding) begin
+          if (errors < 10) $display("  core %0d: free %0d level %0d, expected %0d outstanding", c, bank_free[c],
+                                    level[c], outstanding);
+          errors++;
+        end
+        if (empty[c] != (outstanding == 0)) begin
+          if (errors < 10) $display("  core %0d: empty %0d with %0d outstanding", c, empty[c], outstanding);
+          errors++;
+        end
+        if (head_valid[c]) begin
+          if (head_status[c] != sent_status[c][popped[c]] ||
+              (head_status[c] != 2'd2 && head_record[c] != sent_record[c][popped[c]])) begin
+            if (errors < 10) $display("  core %0d: head %016x status %0d, expected %016x status %0d", c,
+                                      head_record[c], head_status[c], sent_record[c][popped[c]],
+                                      sent_status[c][popped[c]]);
+            errors++;
+          end
+          if (head_status[c] != 2'd2 && head_parity[c] != parity_of(head_record[c])) errors++;
+        end
+        if (next_valid[c] && next_status[c] != 2'd2 &&
+            (next_record[c] != sent_record[c][popped[c] + 1] || next_status[c] != sent_status[c][popped[c] + 1] ||
+             next_parity[c] != parity_of(next_record[c]))) begin
+          if (errors < 10) $display("  core %0d: next %016x, expected %016x", c, next_record[c],
+                                    sent_record[c][popped[c] + 1]);
+          errors++;
+        end
+        if (next_valid[c] && !head_valid[c]) errors++;
+        if (!probe_entry_ok[c]) begin
+          if (errors < 10) $display("  core %0d: write control disagrees with the slice's write pointer", c);
+          errors++;
+        end
+        if (vote_mismatch[c] != 3'b000) begin
+          if (errors < 10) $display("  core %0d: vote mismatch %b", c, vote_mismatch[c]);
+          errors++;
+        end
+
+        // the watermark never runs ahead of the records at the read side
+        while (mark_index[c] < mark_value[c].size() && longint'(wm_out[c]) > mark_value[c][mark_index[c]])
+          mark_index[c]++;
+        if (mark_index[c] < mark_value[c].size() && longint'(wm_out[c]) == mark_value[c][mark_index[c]] &&
+            !head_valid[c]) begin
+          watermark_checks++;
+          if (popped[c] < mark_written[c][mark_index[c]]) begin
+            if (errors < 10) $display("  core %0d: watermark %012x shown with %0d records unread", c, wm_out[c],
+                                      mark_written[c][mark_index[c]] - popped[c]);
+            errors++;
+          end
+        end
+        if (wm_out_parity[c] != mark_parity_of(wm_out[c])) errors++;
+
+        if (pop[c]) begin
+          if (head_status[c] == 2'd1) corrected_seen++;
+          if (head_status[c] == 2'd2) uncorrectable_seen++;
+          popped[c]++;
+          consecutive_pops[c]++;
+          if (consecutive_pops[c] > longest_run[c]) longest_run[c] = consecutive_pops[c];
+        end else begin
+          consecutive_pops[c] = 0;
+        end
+      end
+    end
+  end
+
+  int passed;
+  int failed;
+
+  function automatic int total(input int counts [CORES]);
+    int sum;
+    sum = 0;
+    for (int c = 0; c < CORES; c++) sum += counts[c];
+    return sum;
+  endfunction
+
+  task automatic run(input string name, input int cycles, input int write_percent, input int pop_percent,
+                     input int single_permille, input int double_permille, input int parity_permille,
+                     input int collide_percent);
+    int start_errors;
+    write_pct          = write_percent;
+    pop_pct            = pop_percent;
+    inject_single_pct  = single_permille;
+    inject_double_pct  = double_permille;
+    collide_pct        = collide_percent;
+    bad_parity_pct     = parity_permille;
+    start_errors       = errors;
+    corrected_seen     = 0;
+    uncorrectable_seen = 0;
+    core_switches      = 0;
+    for (int c = 0; c < CORES; c++) longest_run[c] = 0;
+    $display("  running %s for %0d cycles", name, cycles);
+    repeat (cycles) @(posedge clk);
+    $display("  %s: %0d written, %0d popped, %0d writer changes, %0d corrected, %0d uncorrectable",
+             name, total(written), total(popped), core_switches, corrected_seen, uncorrectable_seen);
+    if (errors == start_errors) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", name, errors - start_errors);
+    end
+  endtask
+
+  // count a check made between runs
+  task automatic verdict(input string name, input bit ok);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  initial begin
+    int seed;
+    bit ok;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("bank array testbench, seed %0d", seed);
+    passed    = 0;
+    failed    = 0;
+    last_core = -1;
+    for (int c = 0; c < CORES; c++) flip_valid[c] = 1'b0;
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+
+    // Two cores at once break the interface rule, so the array's assertion
+    // fires on every such cycle. This run checks what the hardware keeps.
+    if ($test$plusargs("collide")) begin
+      run("two cores at once, lowest core kept", 8000, 80, 40, 0, 0, 0, 30);
+      verdict("collisions driven", collisions > 100);
+      $display("  %0d cycles with two writing cores", collisions);
+      run("drain", 6000, 0, 100, 0, 0, 0, 0);
+      verdict("every bank empty after drain", empty == 8'hff);
+    end else begin
+      run("sparse writes, watermark at an empty bank", 6000, 8, 100, 0, 0, 0, 0);
+      run("random writes and pops", 8000, 80, 30, 0, 0, 0, 0);
+
+      // fill every bank, one core per cycle
+      run("fill to full", 18000, 100, 0, 0, 0, 0, 0);
+      ok = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        if (bank_free[c] != 0) begin
+          $display("  core %0d did not fill: %0d free", c, bank_free[c]);
+          ok = 1'b0;
+        end
+      end
+      verdict("every bank full", ok);
+
+      run("drain with consecutive pops", 1500, 0, 100, 0, 0, 0, 0);
+      ok = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        if (longest_run[c] < 1000) begin
+          $display("  core %0d: pops not sustained on consecutive cycles (longest run %0d)", c, longest_run[c]);
+          ok = 1'b0;
+        end
+      end
+      verdict("head and next pops on consecutive cycles", ok);
+
+      run("single-bit upsets", 8000, 80, 40, 30, 0, 0, 0);
+      verdict("single-bit upsets seen at the head", corrected_seen > 0);
+      run("double-bit upsets", 8000, 80, 40, 0, 20, 0, 0);
+      verdict("double-bit upsets seen at the head", uncorrectable_seen > 0);
+      run("parity failure marks", 4000, 80, 40, 0, 0, 20, 0);
+      run("mixed, bursty", 12000, 50, 25, 10, 5, 5, 0);
+      run("drain", 6000, 0, 100, 0, 0, 0, 0);
+      verdict("every bank empty after drain", empty == 8'hff);
+      $display("  watermark checked at an empty read side in %0d cycles", watermark_checks);
+      verdict("watermark checked", watermark_checks > 1000);
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "bank array testbench failed");
+    $finish;
+  end
+
+endmodule
