@@ -13,6 +13,10 @@ mkdir -p "$out"
 # place and route
 # Every I/O is constrained and every clock must meet its target, so neither
 # --lpf-allow-unconstrained nor --timing-allow-fail is given.
+# A clock that misses its target fails the run, but nextpnr has written its
+# outputs by then, so the bitstream and the picture are still made for the
+# run record.
+status=0
 nextpnr-ecp5 "$@" \
   --json "$json" \
   --lpf "$lpf" \
@@ -20,8 +24,15 @@ nextpnr-ecp5 "$@" \
   --seed "$seed" \
   --report "$out/report.json" \
   --textcfg "$out/eltanin.config" \
+  --write "$out/routed.json" \
   --log "$out/nextpnr.log" \
-  --quiet
+  --quiet || status=$?
+test -s "$out/routed.json" || { echo "pnr: nextpnr wrote no routed design (status $status)"; exit 1; }
 
 # write the bitstream
 ecppack --compress --input "$out/eltanin.config" --bit "$out/eltanin.bit"
+
+# draw the placement
+/usr/bin/python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png"
+
+exit $status

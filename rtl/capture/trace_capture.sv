@@ -69,7 +69,7 @@ module trace_capture #(
   logic [2:0]             running;
   logic                   training_mismatch;
 
-  lane_training #(.LANES(LANES)) training (
+  lane_training_serial #(.LANES(LANES)) training (
     .trace_clk, .trace_rst, .history, .beat, .idle_valid, .idle_error,
     .delay_loadn, .delay_move, .delay_direction, .delay_cflag,
     .train_start, .override_enable, .override_tap, .override_slip,

@@ -179,58 +179,58 @@ module eltanin_core
   logic [CORES-1:0][5:0]       wm_out_parity;
   logic [CORES-1:0]            empty;
 
-  for (genvar c = 0; c < CORES; c++) begin : gen_stream
-    /* verilator lint_off PINCONNECTEMPTY */
-    stream_parser #(.CORE(c)) parser (
-      .clk           (decode_clk),
-      .rst           (decode_rst),
-      .in_valid_tmr  (in_valid_tmr[c]),
-      .in_bytes      (in_bytes[c]),
-      .in_parity     (in_parity[c]),
-      .in_count      (in_count[c]),
-      .in_ready      (in_ready[c]),
-      .close_req     (close_req[c]),
-      .close_cause   (close_cause[c]),
-      .close_ack     (close_ack[c]),
-      .wr_count      (wr_count[c]),
-      .wr_record     (wr_record[c]),
-      .wr_parity     (wr_parity[c]),
-      .wm_in         (wm_in[c]),
-      .wm_in_parity  (wm_in_parity[c]),
-      .wm_in_valid   (wm_in_valid[c]),
-      .bank_free     (bank_free[c]),
-      .vote_mismatch ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+  // one parsing engine serves every core, since the deformatter hands it one beat a cycle
+  /* verilator lint_off PINCONNECTEMPTY */
+  shared_parser #(.CORES(CORES)) parser (
+    .clk           (decode_clk),
+    .rst           (decode_rst),
+    .in_valid_tmr  (in_valid_tmr),
+    .in_bytes      (in_bytes),
+    .in_parity     (in_parity),
+    .in_count      (in_count),
+    .in_ready      (in_ready),
+    .close_req     (close_req),
+    .close_cause   (close_cause),
+    .close_ack     (close_ack),
+    .wr_count      (wr_count),
+    .wr_record     (wr_record),
+    .wr_parity     (wr_parity),
+    .wm_in         (wm_in),
+    .wm_in_parity  (wm_in_parity),
+    .wm_in_valid   (wm_in_valid),
+    .bank_free     (bank_free),
+    .vote_mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    reorder_bank bank (
-      .clk           (decode_clk),
-      .rst           (decode_rst),
-      .wr_count      (wr_count[c]),
-      .wr_record     (wr_record[c]),
-      .wr_parity     (wr_parity[c]),
-      .wm_in         (wm_in[c]),
-      .wm_in_parity  (wm_in_parity[c]),
-      .wm_in_valid   (wm_in_valid[c]),
-      .bank_free     (bank_free[c]),
-      .head_valid    (head_valid[c]),
-      .head_record   (head_record[c]),
-      .head_parity   (),
-      .head_status   (head_status[c]),
-      .next_valid    (next_valid[c]),
-      .next_record   (next_record[c]),
-      .next_parity   (),
-      .next_status   (next_status[c]),
-      .pop           (pop[c]),
-      .wm_out        (wm_out[c]),
-      .wm_out_parity (wm_out_parity[c]),
-      .empty         (empty[c]),
-      .level         (),
-      .vote_mismatch ()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-  end
+  // eight banks behind one write path, since one core is written a cycle
+  /* verilator lint_off PINCONNECTEMPTY */
+  bank_array banks (
+    .clk           (decode_clk),
+    .rst           (decode_rst),
+    .wr_count      (wr_count),
+    .wr_record     (wr_record),
+    .wr_parity     (wr_parity),
+    .wm_in         (wm_in),
+    .wm_in_parity  (wm_in_parity),
+    .wm_in_valid   (wm_in_valid),
+    .bank_free     (bank_free),
+    .head_valid    (head_valid),
+    .head_record   (head_record),
+    .head_parity   (),
+    .head_status   (head_status),
+    .next_valid    (next_valid),
+    .next_record   (next_record),
+    .next_parity   (),
+    .next_status   (next_status),
+    .pop           (pop),
+    .wm_out        (wm_out),
+    .wm_out_parity (wm_out_parity),
+    .empty         (empty),
+    .level         (),
+    .vote_mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------- capture start
 
