@@ -1,7 +1,8 @@
 # Floorplan of the triplicated copies
 #
-# Run by nextpnr-ecp5 --pre-place, which provides ctx. Every cell under a copy0,
-# copy1, copy2 or gen_copy[k] hierarchy level goes into the region of its copy.
+# Run by nextpnr-ecp5 --pre-place, which provides ctx. Every flip-flop under a
+# copy0, copy1, copy2 or gen_copy[k] hierarchy level goes into the region of
+# its copy.
 # The three regions of a unit are adjacent and never overlap another region.
 import math
 import re
@@ -64,6 +65,11 @@ def unit_of(prefix):
 groups = {}
 centres = {}
 for name, cell in ctx.cells:
+    # Only the copies' flip-flops are bound to regions. Their logic may hold
+    # carry chains, whose cells are clustered with cells that carry no
+    # hierarchy name, and a partly bound chain cannot be legalised.
+    if str(cell.type) != "TRELLIS_FF":
+        continue
     matches = list(COPY.finditer(name))
     if not matches:
         continue
