@@ -33,6 +33,8 @@ SEEDS       := 1 2 3 4
 PLACER      := heap
 PNR_OPTIONS := --placer $(PLACER) --threads 4
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
+# pre-place script binding the triplicated copies to their regions; empty for none
+FLOORPLAN   ?= flow/floorplan.py
 
 TEST_TARGETS :=
 
@@ -81,7 +83,7 @@ pnr: synth
 	@echo "pnr: seed $(SEED), log in $(PNR_DIR)/nextpnr.log"
 	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
 	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/pnr.sh -- \
-	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
+	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
 	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json; exit 1; }
 	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json
 

@@ -70,6 +70,11 @@ for name, cell in ctx.cells:
     # hierarchy name, and a partly bound chain cannot be legalised.
     if str(cell.type) != "TRELLIS_FF":
         continue
+    # a flip-flop fed by a carry output is clustered with its chain
+    data = cell.ports["DI"].net if "DI" in cell.ports else None
+    driver = data.driver.cell if data is not None and data.driver is not None else None
+    if driver is not None and "MODE" in driver.params and str(driver.params["MODE"]) == "CCU2":
+        continue
     matches = list(COPY.finditer(name))
     if not matches:
         continue

@@ -16,11 +16,18 @@ mkdir -p "$out"
 # A clock that misses its target fails the run, but nextpnr has written its
 # outputs by then, so the bitstream and the picture are still made for the
 # run record.
+# FLOORPLAN names the pre-place script; empty runs without one
+floorplan=${FLOORPLAN-flow/floorplan.py}
+pre_place=()
+if [ -n "$floorplan" ]; then
+  pre_place=(--pre-place "$floorplan")
+fi
+
 status=0
 nextpnr-ecp5 "$@" \
   --json "$json" \
   --lpf "$lpf" \
-  --pre-place flow/floorplan.py \
+  "${pre_place[@]}" \
   --seed "$seed" \
   --report "$out/report.json" \
   --textcfg "$out/eltanin.config" \
