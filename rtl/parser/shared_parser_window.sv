@@ -35,10 +35,10 @@ module shared_parser_window
     logic                  hunt;
     logic [2:0]            current;
     logic [CORES-1:0]      close_done;
-    logic [1:0][3:0]       beat_count;
-    logic [1:0][2:0]       beat_core;
-    logic                  fifo_write;
-    logic                  fifo_read;
+    logic [2:0][3:0]       beat_count;
+    logic [2:0][2:0]       beat_core;
+    logic [1:0]            fifo_write;
+    logic [1:0]            fifo_read;
     logic [1:0]            beats;
     logic [2:0]            pick_core;
     logic [2:0]            group_core;
@@ -51,7 +51,7 @@ module shared_parser_window
 
   localparam control_t CONTROL_RESET = '{start: 4'd0, start_lap: 1'b0, write: 4'd0, write_lap: 1'b0,
                                          hunt: 1'b1, current: 3'd0, close_done: '0, beat_count: '0,
-                                         beat_core: '0, fifo_write: 1'b0, fifo_read: 1'b0, beats: 2'd0,
+                                         beat_core: '0, fifo_write: 2'd0, fifo_read: 2'd0, beats: 2'd0,
                                          pick_core: 3'd0, group_core: 3'd0, staged: 1'b0, staged_core: 3'd0,
                                          staged_start: 4'd0, staged_count: 4'd0, staged_hunt: 1'b1};
 
@@ -86,10 +86,12 @@ module shared_parser_window
   end
 
   assign in_valid = |core_valid;
-  assign in_ready = {CORES{control.beats != 2'd2}};
-  assign push     = in_valid & (control.beats != 2'd2);
+  // Hold three beats, so that the next core's first beat is known while the current core's second
+  // beat is walked, and the switch costs no cycle of its own.
+  assign in_ready = {CORES{control.beats != 2'd3}};
+  assign push     = in_valid & (control.beats != 2'd3);
 
-  logic [1:0][7:0][8:0] fifo_byte;
+  logic [2:0][7:0][8:0] fifo_byte;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -110,6 +112,7 @@ module shared_parser_window
   typedef struct packed {
     logic       parity;
     logic [2:0] size;
+    logic       pad;
     logic       sync;
     logic       error;
     logic       c5;
@@ -125,13 +128,14 @@ module shared_parser_window
     header      = classify(value);
     parity_ok   = ^value == 1'b0;
     mark.size   = header.size;
+    mark.pad    = parity_ok && value[7:0] == 8'h00;
     mark.sync   = header.kind == PACKET_SYNC;
     mark.error  = header.kind == PACKET_ERROR;
     mark.c5     = parity_ok && value[7:0] == 8'hc5;
     mark.x5c    = parity_ok && value[7:0] == 8'h5c;
     mark.a3     = parity_ok && value[7:0] == 8'ha3;
     mark.x26    = parity_ok && value[7:0] == 8'h26;
-    mark.parity = ^{mark.size, mark.sync, mark.error, mark.c5, mark.x5c, mark.a3, mark.x26};
+    mark.parity = ^{mark.size, mark.pad, mark.sync, mark.error, mark.c5, mark.x5c, mark.a3, mark.x26};
     return mark;
   endfunction
 
@@ -190,6 +194,7 @@ module shared_parser_window
 
   // every ring byte as a possible header; a mark failing parity makes an error header
   logic [DEPTH-1:0][2:0] size;
+  logic [DEPTH-1:0]      is_pad;
   logic [DEPTH-1:0]      is_sync;
   logic [DEPTH-1:0]      is_error;
   logic [DEPTH-1:0]      mark_c5;
@@ -211,6 +216,7 @@ module shared_parser_window
       logic mark_ok;
       mark_ok     = ^ring_mark[i] == 1'b0;
       size[i]     = ring_mark[i].size;
+      is_pad[i]   = mark_ok & ring_mark[i].pad;
       is_sync[i]  = mark_ok & ring_mark[i].sync;
       is_error[i] = ~mark_ok | ring_mark[i].error;
       mark_c5[i]  = mark_ok & ring_mark[i].c5;
@@ -300,12 +306,35 @@ module shared_parser_window
   assign skip2 = error2 ? after_at[at1] : jump2;
   assign skip3 = error3 ? after_at[at2] : jump3;
 
+  // Skip the run of PAD bytes after the last packet walked, up to eight. The port fills most frames
+  // with PAD, and walking them three a cycle would let the engine fall behind a frame every three cycles.
+  logic [DEPTH-1:0][3:0] pad_run;
+  logic [DEPTH-1:0]      rest_empty;
+
   always_comb begin
-    if (valid3)      walk_to[3:0] = skip3[3:0];
-    else if (valid2) walk_to[3:0] = skip2[3:0];
-    else if (valid1) walk_to[3:0] = skip1[3:0];
-    else             walk_to[3:0] = control.start;
-    walk_to[4] = (valid1 & skip1[4]) | (valid2 & skip2[4]) | (valid3 & skip3[4]);
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [7:0] run;
+      logic       still;
+      still  = is_pad[i] & ~write_at[i];
+      run[0] = still;
+      for (int n = 1; n < 8; n++) begin
+        still  = still & is_pad[(i + n) % DEPTH] & avail[i][n];
+        run[n] = still;
+      end
+      pad_run[i]    = 4'($countones(run));
+      // nothing left but PAD from here, assuming a walk has taken the bytes before
+      rest_empty[i] = write_at[i];
+      for (int n = 0; n < 8; n++) if (run[n] && !avail[i][n + 1]) rest_empty[i] = 1'b1;
+    end
+  end
+
+  logic [4:0] walk_end;
+  always_comb begin
+    if (valid3)      walk_end[3:0] = skip3[3:0];
+    else if (valid2) walk_end[3:0] = skip2[3:0];
+    else             walk_end[3:0] = skip1[3:0];
+    walk_end[4] = (valid1 & skip1[4]) | (valid2 & skip2[4]) | (valid3 & skip3[4]);
+    walk_to     = valid1 ? walk_end + 5'(pad_run[walk_end[3:0]]) : {1'b0, control.start};
   end
 
   // hunt: the first byte from the start that is a SYNC, undecided, or eight bytes on
@@ -475,7 +504,8 @@ module shared_parser_window
   logic drained;
 
   always_comb begin
-    drained_walk = walking & (~valid1 | (valid1 & ~error1 & ~later[at1]) | (valid2 & ~error2 & ~later[at2]));
+    drained_walk = walking & (~valid1 | (valid1 & ~error1 & ~later[at1]) | (valid2 & ~error2 & ~later[at2]) |
+                              (valid1 & rest_empty[walk_end[3:0]]));
     drained_hunt = control.hunt & ~close_take & hunt_stop[control.start] & ~hunt_found[control.start];
     drained      = (drained_walk | drained_hunt) & ~(head_valid & head_core == control.current);
   end
@@ -487,7 +517,7 @@ module shared_parser_window
   logic [2:0] second_core;
 
   always_comb begin
-    second_core  = control.beat_core[~control.fifo_read];
+    second_core  = control.beat_core[control.fifo_read == 2'd2 ? 2'd0 : control.fifo_read + 2'd1];
     target_valid = 1'b0;
     target       = head_core;
     for (int p = CORES - 1; p >= 0; p--) begin
@@ -499,7 +529,7 @@ module shared_parser_window
     if (!target_valid) begin
       if (head_valid && head_core != control.current) begin
         target_valid = 1'b1;
-      end else if (control.beats == 2'd2 && second_core != control.current) begin
+      end else if (control.beats >= 2'd2 && second_core != control.current) begin
         target_valid = 1'b1;
         target       = second_core;
       end
@@ -579,7 +609,7 @@ module shared_parser_window
         value.beat_core[value.fifo_write]  = '0;
         for (int p = 0; p < CORES; p++)
           if (in_valid_tmr[p][c]) value.beat_core[value.fifo_write] = 3'(p);
-        value.fifo_write = ~value.fifo_write;
+        value.fifo_write = value.fifo_write == 2'd2 ? 2'd0 : value.fifo_write + 2'd1;
       end
       write_end  = 5'(value.write) + 5'(head_count);
       switch_end = 5'(value.staged_start) + 5'(value.staged_count) + (switch_pop ? 5'(head_count) : 5'd0);
@@ -599,7 +629,7 @@ module shared_parser_window
         value.start_lap = value.start_lap ^ start_to[4];
         value.hunt      = hunt_next;
       end
-      if (pop || (switch && switch_pop)) value.fifo_read = ~value.fifo_read;
+      if (pop || (switch && switch_pop)) value.fifo_read = value.fifo_read == 2'd2 ? 2'd0 : value.fifo_read + 2'd1;
       value.beats = value.beats + 2'(push) - 2'(pop || (switch && switch_pop));
       for (int p = 0; p < CORES; p++) begin
         if (close_take && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;

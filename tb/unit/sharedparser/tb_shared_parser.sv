@@ -448,6 +448,47 @@ module tb_shared_parser;
     @(posedge clk);
   endtask
 
+  // every core in turn, one frame each, as the port sends them under light load
+  task automatic drive_turns(input int frames);
+    for (int f = 0; f < frames; f++) begin
+      for (int c = 0; c < CORES; c++) begin
+        if (sent[c] < core_stream[c].size()) begin
+          put_beat(c, 8);
+          put_beat(c, 7);
+        end
+      end
+    end
+    in_valid_tmr <= '0;
+    @(posedge clk);
+  endtask
+
+  // frames of one to three short packets filled up with PAD
+  task automatic generate_padded_frames(input int core, input int frames);
+    generated_stamp   = 48'h10_0000 + 48'(core);
+    generated_address = 32'h1000 * core;
+    put_sync(generated_address, generated_stamp);
+    for (int f = 0; f < frames; f++) begin
+      int fill;
+      fill = stream.size() + 15;
+      for (int p = $urandom_range(1, 3); p > 0; p--) begin
+        if ($urandom_range(0, 1)) begin
+          generated_address = $urandom();
+          put_address(generated_address, $urandom_range(1, 2));
+        end else begin
+          longint unsigned next;
+          int n;
+          next = generated_stamp + 64'($urandom_range(1, 200));
+          n    = (next >> 8) == (generated_stamp >> 8) ? 1 : 2;
+          if ((next >> 16) != (generated_stamp >> 16)) n = 3;
+          stream.push_back(byte'(8'h20 + n));
+          for (int b = 0; b < n; b++) stream.push_back(byte'(next >> (8 * b)));
+          generated_stamp = next;
+        end
+      end
+      while (stream.size() < fill) stream.push_back(8'h00);
+    end
+  endtask
+
   task automatic settle();
     int quiet;
     quiet = 0;
@@ -865,6 +906,37 @@ module tb_shared_parser;
       $display("  %0d bytes in %0d cycles, %.2f bytes per cycle", stop_bytes - start_bytes,
                stop_cycle - start_cycle, rate);
       finish_test("all cores interleaved, rate on 2-byte packets", compare_cores(0, closures) && rate >= 5.0);
+    end
+
+    // every core in turn with padded frames, fed a beat a cycle. The port sends a frame every three
+    // cycles, and the engine must keep ahead of it when every frame is a core switch.
+    if (selected("padrate")) begin
+      int closures;
+      int frames;
+      real cycles_per_frame;
+      reset_run();
+      idle_pct = 0;
+      for (int c = 0; c < CORES; c++) begin
+        use_core(c);
+        generate_padded_frames(c, 200);
+        keep_core(c);
+      end
+      frames = 0;
+      fork
+        drive_turns(201);
+        begin
+          int start_cycle, start_beats;
+          repeat (200) @(posedge clk);
+          start_cycle = cycle;
+          start_beats = accepted_cycles;
+          repeat (2000) @(posedge clk);
+          frames           = (accepted_cycles - start_beats) / 2;
+          cycles_per_frame = real'(cycle - start_cycle) / real'(frames);
+        end
+      join
+      settle();
+      $display("  %0d frames in 2000 cycles, %.2f cycles per frame", frames, cycles_per_frame);
+      finish_test("all cores in turn, padded frames", compare_cores(0, closures) && cycles_per_frame <= 2.5);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
