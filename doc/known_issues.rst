@@ -92,19 +92,24 @@ that settles it is in the repository.
        either loss.
      - open, by design for the input pipeline
    * - 10
-     - Merge out-of-context figure not yet measured
-     - The specification expects the merge near 6,000 LUTs against the
-       customer's estimate of 4,000 for the unit. The restructured merge
-       has no out-of-context run record yet, so neither its size nor its
-       clock rate is known.
-     - open, to be measured
+     - Timestamp merge misses its clock and its size estimate
+     - The merge reaches 52.3 MHz alone against 100 MHz, and below its
+       75 MHz clock, with 23,860 LUT4 against the 4,000 estimate
+       (runs/ooc-merge.md). Its paths are 75 to 80% routing through a
+       control state of 665 bits in three copies. The merge also ignores
+       the banks' ``head_parity`` and ``next_parity``, so an upset in a
+       bank's output slot is not seen.
+     - open
    * - 11
-     - Stream parser misses 100 MHz out of context
-     - The restructured parser takes 5,757 LUT4 and reaches 62.7 to 65.4 MHz
-       in its out-of-context runs (``make -f tb/unit/parser/parser.mk
-       timing-parser``), against the 100 MHz target. The critical path runs
-       from the ring pointers through the refill decision into the ring byte
-       enables. The parser would limit ``decode_clk`` to about 62 MHz.
+     - Shared parser misses its clock
+     - The shared parsing engine reaches 39.2 to 42.8 MHz alone against
+       100 MHz, and below its 75 MHz clock (runs/ooc-shared-parser.md). The
+       path runs from the header walk through the PAD skip into the core
+       switch, and the walk must be pipelined. Full frames of 2-byte packets
+       take about 2.9 cycles a frame against the port's 3, a margin of 2 to
+       3%. The trace capture unit (87.4 MHz on ``trace_clk`` against
+       133 MHz, 90.9 MHz on ``decode_clk`` against 100 MHz) and the bank
+       array (70 MHz against 100 MHz) miss their out-of-context targets too.
      - open
    * - 12
      - Full design does not fit the device
@@ -123,10 +128,12 @@ that settles it is in the repository.
        trace datapath parity).
      - open
    * - 14
-     - Full-length rate runs not run
-     - The 1 ms full-rate runs of the top-level testbench (``make rate``)
-       have not been run, so the burst-absorption and rate targets are shown
-       only by the specification's arithmetic and the reference model.
+     - Rate runs incomplete
+     - ``make rate`` shows the full port at a 6-byte average for 1 ms, the
+       33 us single-core burst and 1 ms of bursts without loss
+       (runs/rate-full-port.md, runs/rate-single-core-burst.md), but the
+       even scenario carries 62.1 M records/s rather than 62.5 M, and the
+       eight-core burst of 275 us has no scenario and was not run.
      - open
    * - 15
      - Four-state Icarus run not possible
@@ -197,10 +204,48 @@ that settles it is in the repository.
        GAP's payload differs, and the capture then differs from the model.
      - open
    * - 22
-     - SDRAM tRCD and tRP at 2 cycles
-     - The specification sets tRCD and tRP at 3 cycles (30 ns), so that a
-       part of 20 ns is met with the oscillator running fast.
-       ``rtl/sdram/sdram_capture.sv`` uses 2 cycles (20 ns), which such a
-       part misses by the oscillator's tolerance. The testbench's SDRAM
-       model has 15 ns figures and does not show it.
+     - Placement regions of the triplicated copies cannot be legalised
+     - ``flow/floorplan.py`` binds each copy's flip-flops to a region of
+       its own. nextpnr then fails to legalise clusters whose next-state
+       LUT feeds the flip-flops of all three copies (one ``next`` shared by
+       the copies of ``tmr_field``), because the LUT is packed with one of
+       them. The routed runs use ``FLOORPLAN=`` and no regions, so the
+       separation of the copies is not shown by placement. The copies need
+       next-state logic of their own before they can be bound.
+     - open
+   * - 23
+     - Hold timing not reported
+     - nextpnr-ecp5 0.11 reports setup only, so ``scripts/report_timing.py``
+       checks setup, and no run here shows hold.
+     - open
+   * - 24
+     - A decode-domain reset repeats the capture start and loses the access after it
+     - In a decode-only reset in traffic (a scenario that was run and not
+       kept, because it fails), ``pulse_crossing`` resets its target side
+       alone while the source toggle keeps its value, so the decode domain
+       saw two capture starts, the hazard of design review DR-09. A host
+       trigger in the first decode cycle after the reset left no TRIGGER in
+       the buffer, most likely cancelled by the re-arm 2 to 3 cycles later
+       (not confirmed in a waveform). Issue 16 also applies.
+     - open
+   * - 25
+     - Unit sizes above the customer's estimates
+     - From the packed image: trace capture about 9,600 LUT4 (estimate
+       2,000), merge about 24,000 (4,000), bank array 10,949 for eight banks
+       (5,600), shared parser 8,758 (22,400 for eight parsers). The
+       estimates are not targets; the figures are recorded because the
+       merge and the capture unit hold most of the routing load.
+     - open
+   * - 26
+     - Checks with known gaps
+     - The netlist check counts only ``tmr_reg`` copies, so the shared
+       parser's three per-core store copies are not counted. The shared
+       parser's unit test did not catch a planted fault that ignores the
+       records in flight in the bank-full decision. The planted-bug runner
+       counts a check that fails at lint or build as a catch (P004 was
+       caught by the lint step of ``test-capture``). The lane error
+       counters of the serial training are one copy with parity, not
+       three. If two cores wrote the bank array in one cycle, the higher
+       core's records would be lost without a mark; the shared parser never
+       does this, and the testbench asserts it.
      - open

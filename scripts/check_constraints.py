@@ -55,7 +55,9 @@ FORBIDDEN = ["--lpf-allow-unconstrained", "--timing-allow-fail", "--ignore-loops
 REQUIRED_TEXT = {
     "flow/elaborate.tcl": ["read_slang --keep-hierarchy"],
     "flow/synth_unit.tcl": ["synth_ecp5 -top"],
-    "flow/pnr.sh": ["--pre-place flow/floorplan.py", "--report", "--lpf"],
+    "flow/pnr.sh": ["floorplan=${FLOORPLAN-flow/floorplan.py}", "pre_place=(--pre-place \"$floorplan\")",
+                    "--report", "--lpf"],
+    "Makefile": ["FLOORPLAN   ?= flow/floorplan.py"],
 }
 
 LPF_LINE = re.compile(

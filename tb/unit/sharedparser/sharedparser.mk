@@ -14,6 +14,7 @@ TEST_TARGETS += test-sharedparser
 .PHONY: test-sharedparser lint-sharedparser timing-sharedparser
 
 $(SHARED_PARSER_BUILD)/tb/tb_shared_parser: $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv
+	@mkdir -p $(SHARED_PARSER_BUILD)/tb
 	$(SHARED_PARSER_VERILATOR) --top-module tb_shared_parser -Mdir $(SHARED_PARSER_BUILD)/tb \
 	  $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv -o tb_shared_parser
 
