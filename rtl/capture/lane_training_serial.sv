@@ -60,6 +60,13 @@ module lane_training_serial #(
   localparam logic [8:0] LOCK_CYCLES   = 9'd32;
   localparam logic [8:0] PHASE_TIMEOUT = 9'd63;
 
+  // Before the first sweep, wait for a data lane to match its idle pattern for
+  // 16 clocks in a row, because taps checked while core frames are on the port
+  // fail and shift the centre. The time-out keeps training after a clock
+  // return, when no lane may match at tap 0, as before.
+  localparam logic [4:0] IDLE_END     = 5'd24;
+  localparam logic [8:0] IDLE_TIMEOUT = 9'd511;
+
   // one-hot, so that each phase test is a single bit of the vote
   typedef enum logic [14:0] {
     P_LOAD       = 15'h0001,
@@ -94,6 +101,8 @@ module lane_training_serial #(
     logic                   failed;
     logic [7:0]             attempts;
     logic [LANES-1:0]       lane_fault;
+    logic                   idle_seen;
+    logic [4:0]             idle_run;
   } state_t;
 
   localparam int W = $bits(state_t);
@@ -261,6 +270,7 @@ module lane_training_serial #(
     logic [6:0]             target;
     logic [1:0]             control_expected;
     logic                   control_error;
+    logic                   last_data_lane;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE)) copy (
       .clk(trace_clk), .rst(trace_rst),
@@ -381,6 +391,8 @@ module lane_training_serial #(
 
     assign target = override_enable ? picked_tap : centre_q;
 
+    assign last_data_lane = cur.lane == LANE_BITS'(FC - 1);
+
     always_comb begin
       control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
       control_error    = beat[k][FC] != control_expected;
@@ -401,6 +413,8 @@ module lane_training_serial #(
           nxt.lane       = '0;
           nxt.occupied   = '0;
           nxt.lane_fault = '0;
+          nxt.idle_seen  = 1'b0;
+          nxt.idle_run   = '0;
           nxt.step       = cur.step + 9'd1;
           if (reached(cur.step, 9'd2)) begin
             nxt.step  = '0;
@@ -414,7 +428,18 @@ module lane_training_serial #(
           nxt.first_bad = '0;
           nxt.last_bad  = '0;
           nxt.step      = cur.step + 9'd1;
-          if (reached(cur.step, SETTLE_CYCLES)) begin
+          if (!cur.idle_seen) begin
+            // try the data lanes in turn until one shows idle frames
+            nxt.idle_run = cur.idle_run + 5'd1;
+            if (cur.idle_run == IDLE_END || reached(cur.step, IDLE_TIMEOUT)) begin
+              nxt.lane      = '0;
+              nxt.idle_seen = 1'b1;
+              nxt.step      = '0;
+            end else if (cur.idle_run[4:3] != '0 && !sample_valid) begin
+              nxt.lane     = last_data_lane ? '0 : cur.lane + LANE_BITS'(1);
+              nxt.idle_run = '0;
+            end
+          end else if (reached(cur.step, SETTLE_CYCLES)) begin
             nxt.step  = '0;
             nxt.phase = P_SWEEP;
           end

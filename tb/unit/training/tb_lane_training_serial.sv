@@ -9,6 +9,8 @@ module tb_lane_training_serial;
   localparam int TAP_PS        = 25;
   localparam int EYE_MARGIN_PS = 500;
   localparam int LIMIT_CYCLES  = 8000;
+  localparam int TRAFFIC_CYCLES = 150;
+  localparam int IDLE_TIMEOUT  = 511;
 
   // idle pattern over the 8 edges of a frame
   localparam logic [7:0] DATA_EDGES    = 8'b1000_1011;
@@ -41,6 +43,7 @@ module tb_lane_training_serial;
   logic [LANES-1:0] tx_value = '0;
   logic [LANES-1:0] lane_pin = '0;
   int               lane_force = -1;
+  logic             traffic = 1'b0;
 
   task automatic arrive(input int lane, input logic value);
     int late;
@@ -59,6 +62,7 @@ module tb_lane_training_serial;
   task automatic launch();
     logic [LANES-1:0] next;
     next = {CONTROL_EDGES[tx_edge], {(LANES - 1){DATA_EDGES[tx_edge]}}};
+    if (traffic) next[LANES-2:0] = (LANES - 1)'(next_random());
     if (lane_force >= 0) next[lane_force] = ~next[lane_force];
     for (int l = 0; l < LANES; l++)
       if (next[l] != tx_value[l]) arrive(l, next[l]);
@@ -295,6 +299,26 @@ module tb_lane_training_serial;
     if (lane_errors[1] != '0) fail($sformatf("%s: lane errors after training", name));
   endtask
 
+  // retrain the serial unit with traffic on the data lanes for a while
+  int idle_wait;
+
+  task automatic retrain_in_traffic(input int traffic_cycles, output int cycles);
+    idle_wait = -1;
+    @(posedge trace_clk);
+    traffic        = 1'b1;
+    train_start[1] = 1'b1;
+    @(posedge trace_clk);
+    train_start[1] = 1'b0;
+    cycles = 1;
+    while (cycles < 4 * LIMIT_CYCLES && (cycles < 8 || !trained[1])) begin
+      @(posedge trace_clk);
+      cycles++;
+      if (cycles == traffic_cycles) traffic = 1'b0;
+      if (idle_wait < 0 && cycles > 4 && dut.status.idle_seen) idle_wait = cycles;
+    end
+    traffic = 1'b0;
+  endtask
+
   initial begin
     int unsigned seed;
     int          scenarios;
@@ -317,6 +341,47 @@ module tb_lane_training_serial;
       train_and_compare(name, s == 0);
       end_test(name);
     end
+
+    // Retrain while core frames are still on the port. Every lane must land
+    // within two taps of the idle training and on the same slip, or, where its
+    // edge lies near the middle of the sweep, on the other side of the edge
+    // and inside its eye.
+    begin_test("retrain in traffic");
+    begin
+      logic [LANES-1:0][6:0] trained_tap;
+      logic [LANES-1:0][2:0] trained_slip;
+      trained_tap  = lane_tap[1];
+      trained_slip = lane_slip[1];
+      retrain_in_traffic(TRAFFIC_CYCLES, cycles);
+      $display("  traffic for %0d clocks, idle seen after %0d clocks, trained after %0d clocks (%0d.%02d us)",
+               TRAFFIC_CYCLES, idle_wait, cycles, cycles / 100, cycles % 100);
+      if (!trained[1]) fail("serial unit did not train after traffic");
+      if (cycles > LIMIT_CYCLES + TRAFFIC_CYCLES) fail($sformatf("training after traffic took %0d clocks", cycles));
+      for (int l = 0; l < LANES; l++) begin
+        int distance;
+        distance = int'(lane_tap[1][l]) - int'(trained_tap[l]);
+        if (distance < 0) distance = -distance;
+        if (distance > 2 && (distance <= 32 || eye_distance(l, int'(lane_tap[1][l])) < EYE_MARGIN_PS))
+          fail($sformatf("lane %0d tap %0d slip %0d, idle training %0d %0d", l, lane_tap[1][l], lane_slip[1][l],
+                         trained_tap[l], trained_slip[l]));
+        else if (distance <= 2 && lane_slip[1][l] != trained_slip[l])
+          fail($sformatf("lane %0d slip %0d, idle training %0d", l, lane_slip[1][l], trained_slip[l]));
+        else if (distance > 2)
+          $display("  lane %0d tap %0d slip %0d, other side of the edge from %0d %0d", l, lane_tap[1][l],
+                   lane_slip[1][l], trained_tap[l], trained_slip[l]);
+      end
+      check_alignment(1, "retrain in traffic");
+    end
+    end_test("retrain in traffic");
+
+    // keep traffic on past the idle wait, which must give up and train as before
+    begin_test("idle wait time-out");
+    retrain_in_traffic(IDLE_TIMEOUT + 100, cycles);
+    $display("  idle wait ended after %0d clocks, trained after %0d clocks", idle_wait, cycles);
+    if (idle_wait < IDLE_TIMEOUT) fail($sformatf("idle wait ended after %0d clocks in traffic", idle_wait));
+    if (!trained[1]) fail("serial unit did not train after the time-out");
+    train_and_compare("after time-out", 1'b0);
+    end_test("idle wait time-out");
 
     // load the trained settings as an override, moved one tap each way
     begin_test("override");
