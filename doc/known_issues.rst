@@ -249,3 +249,14 @@ that settles it is in the repository.
        core's records would be lost without a mark; the shared parser never
        does this, and the testbench asserts it.
      - open
+   * - 27
+     - Capture unit test fails its frame FIFO overflow case
+     - ``make test-capture`` passes 10 of 11. In the frame FIFO overflow
+       case, on the default seed since the serial training's idle wait and
+       on seeds 2 and 3 before it, core 7 is closed with FRAME_LOSS although
+       none of its frames was dropped, and 15 FRAME_LOSS closes are counted
+       instead of 7. The cause, in the loss notice or the deformatter's
+       close path, has not been traced. ``make check`` runs the test as a
+       listed miss, and planted row P004 is checked by ``lint-capture``,
+       the step of ``test-capture`` that sees it.
+     - open
