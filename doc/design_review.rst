@@ -62,8 +62,7 @@ Architecture review
        rejoins at its next ADDRESS or SYNC, and the absorption targets are
        derived with no drain during the lag (33 us for one core, 275 us for
        eight).
-     - ``single_core_burst``, full-length runs ``make rate`` (not yet
-       run), ``hung_core`` (not yet written)
+     - ``single_core_burst``, full-length runs ``make rate``, ``hung_core``
    * - DR-04
      - Rewriting a ``DELAYF`` that sits at tap 80 takes a reset and 80 steps
        while the lane carries data. The sample point sweeps the eye and bits
@@ -74,7 +73,7 @@ Architecture review
        closed. In traffic every lane is checked against the frame-control
        pattern and the idle frames, and a failing lane is reported for
        retraining. The unprotected tap state is on the known-issues list.
-     - ``lane_training`` (not yet written)
+     - ``lane_training``
    * - DR-05
      - A SYNC with an alignment pattern, a 32-bit address and a 48-bit
        timestamp needs more than the 8-byte packet limit.
@@ -129,7 +128,7 @@ Architecture review
      - minor
      - The monitor runs on ``decode_clk`` with a toggle at ``trace_clk``/16
        and trips after 60 cycles, 0.85 us in the worst case.
-     - ``clock_loss_phase`` (not yet written)
+     - ``make test-top-clock-loss`` (worst 834.7 ns over 16 phases)
    * - DR-11
      - A full comparison matrix with next-entry comparisons needs 84
        comparators of 51 bits, about 4,000 LUTs before the watermark tests,
@@ -139,7 +138,7 @@ Architecture review
        narrows each comparison to 27 bits with a registered matrix of the
        upper bits, an expected 6,000 LUTs. The estimate is neither padded
        nor cut.
-     - merge out-of-context run ``make ooc``
+     - merge out-of-context run ``make timing-merge`` (runs/ooc-merge.md)
    * - DR-12
      - The error line fires with a post-trigger count of 0 during a burst.
        The TRIGGER record sits at the last released key while the records
@@ -149,7 +148,7 @@ Architecture review
      - For the error and watchdog lines the post-trigger count starts only
        when a word with a timestamp beyond the largest watermark seen at the
        assertion leaves the merge.
-     - ``error_trigger_burst`` (not yet written)
+     - ``error_trigger_burst``
 
 
 Second review
@@ -182,7 +181,7 @@ fix was checked against the RTL and the reference model.
        trigger unit. The RTL takes the watermarks from the banks 1 to 8
        cycles after the assertion, and a stream that has not rejoined after
        an EPOCH still shows its old watermark there (known issue).
-     - ``watchdog_reset_trigger`` (not yet written)
+     - ``watchdog_reset_trigger``
    * - b
      - A double-bit upset in a bank word reaches a head. Its key and kind
        cannot be trusted, so the merge either waits on it for ever, holding
@@ -240,9 +239,10 @@ fix was checked against the RTL and the reference model.
      - One parsing engine with a context per core. The deformatter hands
        one beat per cycle to one parser, and the port carries at most 5
        bytes per decode cycle, so one engine sees all the work of eight.
-     - Being built. The eight-parser design does not fit (known issue).
-     - full-design ``make pack``, shared parser unit test (``make
-       test-sharedparser``, being written with the engine)
+     - Fixed: the shared parser takes 8,758 LUT4 and the image packs into
+       76% of the logic cells.
+     - full-design ``make pack``, ``make test-sharedparser``,
+       runs/ooc-shared-parser.md
 
 
 Murphi counterexamples

@@ -50,12 +50,12 @@ that settles it is in the repository.
        centre. The tap step of the real device has not been measured here.
      - open
    * - 5
-     - ``DELAYF`` output to fabric registers not yet shown by place and route
-     - The input vote needs the delayed lane to reach three fabric flip-flops
-       per edge instead of the I/O register. Whether the device routes the
-       delay cell's output to the fabric for all 17 lanes, and with what
-       skew among the three copies, has to be confirmed by the routed
-       design, which does not exist yet (issue 12).
+     - ``DELAYF`` output to fabric registers not yet shown routed
+     - The input vote needs the delayed lane to reach three fabric
+       flip-flops per edge. The 17 ``DELAYF`` cells pack into I/O logic with
+       their outputs to fabric in the placed design, but the routed skew
+       among the three copies is not known, because routing did not finish
+       (issue 12).
      - open
    * - 6
      - A parity failure at the trigger unit's input can lose a trigger
@@ -112,13 +112,15 @@ that settles it is in the repository.
        array (70 MHz against 100 MHz) miss their out-of-context targets too.
      - open
    * - 12
-     - Full design does not fit the device
-     - With eight parsers and the triplicated copies kept, ``make pack``
-       needs 130,214 LUT4 against the 83,640 of the LFE5U-85F. A shared
-       parsing engine with a context per core is being built (design
-       review, case e). Until it fits there is no routed design, no
-       full-design timing and no placement check of the copies.
-     - open, fix in progress
+     - Whole image not routed, clocks far from their targets
+     - The image fits (76% of the logic cells) and places, but routing did
+       not finish in the recorded runs: router1 was too slow and router2
+       was still reducing overused wires after five iterations
+       (runs/pnr-whole-image). After placement nextpnr estimates decode_clk
+       at 28.76 MHz against 75, sdram_clk at 67.75 against 100 and
+       trace_clk at 90.96 against 100. There is no routed timing, no
+       bitstream of a routed design and no run on four finished seeds.
+     - open
    * - 13
      - Fault-injection campaign not run
      - The upset campaign (``make inject``) does not exist yet, so the

@@ -51,4 +51,39 @@ with numpy and pytest.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The figures below come from commit 2293f1c ("Remove the per-core parser and
+reorder bank that the image no longer uses"), the netlist of the routed runs,
+unless a line names another run. Later commits changed the serial lane
+training (an idle wait, 171 LUT4 more) and the flow settings, not the rest of
+the RTL.
+The known-issues list holds every miss with its reason.
+
+### Units
+
+| Unit | State | Unit test | Alone, out of context |
+|---|---|---|---|
+| Trace capture, lane training, deformatter | built | `test-capture` 10 of 11 (frame FIFO overflow case, a listed miss), `test-training` 9 of 9 on 3 seeds | 87.4 MHz on trace_clk (target 133), 90.9 MHz on decode_clk (target 100) before serial training; training alone 134.9 to 140.0 MHz |
+| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds | 39.2 to 42.8 MHz (target 100), 8,758 LUT4 (runs/ooc-shared-parser.md) |
+| Reorder banks (bank array) | built | `test-bankarray` 15 tests on 3 seeds and a collision run | 70.0 MHz (target 100), 10,949 LUT4 |
+| Timestamp merge | built | `test-merge` 12 of 12 | 52.3 MHz (target 100), 23,860 LUT4 (runs/ooc-merge.md) |
+| Trigger and filter | error and watchdog lines, host command, post-trigger count, filter; no match table or ordered pair | top level | not timed alone |
+| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh; no scrubber or host reads | top level | not timed alone |
+| Ethernet host link and register bridge | not built | | |
+| Registers, vote health, supervision | not built (register settings are nets at their reset values) | | |
+
+### Targets
+
+| Target | Result | Run |
+|---|---|---|
+| SDRAM buffer equal to the reference model, bit for bit | met in 12 of 12 short scenarios | `make test-top` |
+| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried) | runs/rate-full-port.md |
+| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,729 of 4,084 | runs/rate-single-core-burst.md |
+| Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
+| Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
+| Three flip-flops and a voter for every triplicated bit | met for 64 groups | `make tmr-check` |
+| Fits the LFE5U-85F | met: 63,964 of 83,640 logic cells (76%), 20,401 flip-flops (24%), 134 of 208 EBR, 144 of 365 I/O | `make pack`, `make pnr` |
+| Every clock met on four seeds, hold too | not met: placement completes, routing did not finish; after placement decode_clk 28.76 of 75 MHz, sdram_clk 67.75 of 100, trace_clk 90.96 of 100; hold not reported | runs/pnr-whole-image |
+| Copies in separate placement regions | not met: the regions cannot be legalised yet | known issues |
+| Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
+| Fault-injection campaign, coverage, netlist smoke test, four-state run | not run | known issues |
+| Host link, registers, scrubbers | not built | known issues |
