@@ -55,7 +55,7 @@ that settles it is in the repository.
        flip-flops per edge. The 17 ``DELAYF`` cells pack into I/O logic with
        their outputs to fabric in the placed design, but the routed skew
        among the three copies is not known, because routing did not finish
-       (issue 12).
+       (known issue 12).
      - open
    * - 6
      - A parity failure at the trigger unit's input can lose a trigger
@@ -228,7 +228,7 @@ that settles it is in the repository.
        saw two capture starts, the hazard of design review DR-09. A host
        trigger in the first decode cycle after the reset left no TRIGGER in
        the buffer, most likely cancelled by the re-arm 2 to 3 cycles later
-       (not confirmed in a waveform). Issue 16 also applies.
+       (not confirmed in a waveform). Known issue 16 also applies.
      - open
    * - 25
      - Unit sizes above the customer's estimates

@@ -1,4 +1,4 @@
-// Lane delay and bit-slip training
+// Parallel lane training, reference for the serial module's test
 module lane_training #(
   parameter int LANES = 17
 ) (
