@@ -76,8 +76,8 @@ The known-issues list holds every miss with its reason.
 | Target | Result | Run |
 |---|---|---|
 | SDRAM buffer equal to the reference model, bit for bit | met in 12 of 12 short scenarios | `make test-top` |
-| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried) | runs/rate-full-port.md |
-| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,729 of 4,084 | runs/rate-single-core-burst.md |
+| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried), rerun on commit 65e5b07 | runs/rate-full-port.md |
+| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,732 of 4,083 on commit 65e5b07 | runs/rate-single-core-burst.md |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
 | Three flip-flops and a voter for every triplicated bit | met for 64 groups | `make tmr-check` |

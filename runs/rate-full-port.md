@@ -91,3 +91,13 @@ microseconds.
   exists for it, and the 65.5 M words/s ceiling above would shorten it.
 - The trigger, the filter, the host link and the buffer's wrap. The capture is
   free running and 1 ms fills 0.2 % of the buffer.
+
+## Rerun with the shared parser and the bank array
+
+`make rate RATE_RUNS="even single_core_burst"` was run again on commit 65e5b07,
+which has the shared parser, the bank array, serial lane training and the
+record FIFO's read-ahead fix. The 1 ms run still matches the model bit for
+bit with no gap: 62,161 words, 62.10 records/us, bank peak 121 entries,
+frame FIFO peak 2 of 512, no dropped frame, and the SDRAM writing 61.74
+words/us on average and 74.00 in its busiest 10 us (ratio 0.9942 against the
+0.98 required).

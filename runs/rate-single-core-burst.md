@@ -84,3 +84,11 @@ gives the cause in detail.
   70 M/s, to find the actual BANK_FULL margin.
 - Trace-clock drift, lane upsets, a trigger during the burst (the
   specification's cover for the external-line trigger) and the buffer's wrap.
+
+## Rerun with the shared parser and the bank array
+
+The same case was run again on commit 65e5b07 (shared parser, bank array,
+serial lane training, record FIFO read-ahead fix). It matches the model bit
+for bit with no gap: 6,077 words, bank 0 peaking at 3,732 entries against
+the 4,083 limit, frame FIFO peak 1 of 512, no dropped frame, and the SDRAM
+writing 73.07 words/us, 75.10 in its busiest 10 us.

@@ -74,4 +74,9 @@ bound, and finish routing with router2 from the first session that can let it
 run to the end.
 
 The placement picture (placement.png) is drawn by scripts/placement_png.py
-from a run of seed 1 with `--no-route`, one colour per unit.
+from a run of seed 1 with `--no-route`, which gave the same estimates. Each
+tile takes the colour of the unit with most cells there: trace capture
+orange-yellow at the left edge by bank 6, shared parser light blue, banks
+green across the upper EBR rows, merge vermilion over the right half, trigger
+pink and SDRAM capture dark blue at the top right. The merge alone covers
+more than a third of the device.
