@@ -33,7 +33,15 @@ Runs outside CI:
 | `make rate` | full-length rate runs of the top-level testbench |
 | `make model` | the two Murphi models (rumur) |
 | `make pins` | regenerates the LPF and the pin table from the Trellis database |
+| `make model-test` | the reference model's tests (pytest) |
 | `make timing-<unit>` | a unit's own out-of-context run (merge, sharedparser, bankarray, training) |
+
+The reference model turns a scenario into the trace port's lane bits and the
+expected SDRAM buffer:
+
+    PYTHONPATH=model /usr/bin/python3 -m eltanin_model.gen --case tests/cases/basic.json --out build/basic
+
+doc/model.rst describes its options (`--full-rate` for long runs) and files.
 
 The tools are those installed on the build machine: Yosys with `read_slang`,
 nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur, and Debian's Python 3
