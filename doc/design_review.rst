@@ -120,7 +120,8 @@ Architecture review
      - Every crossing FIFO and toggle pair is reset as one unit, both sides
        acknowledge before release, and the span lost becomes a gap. No port
        accepts a transfer while the logic behind it is in reset.
-     - ``reset_each_domain`` (not yet written)
+     - ``test-top-decode-reset`` for the decode domain (capture starts and
+       an access in the first cycle), other domains not yet written
    * - DR-10
      - A monitor that trips after 1 us without a trace clock edge, plus
        synchronizer and handshake delays, detects a stop after about

@@ -1448,7 +1448,10 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - one destination period
    * - Capture run and start
      - sdram, decode
-     - run level through a two-flop synchronizer, start toggle
+     - run level through a two-flop synchronizer, start toggle. After a
+       reset of the decode side alone the start is masked for 3 decode
+       cycles while the synchronizers refill, and a host trigger taken
+       before the restart is applied one cycle after it
      - 13.3 ns
    * - Capture done
      - decode, sdram

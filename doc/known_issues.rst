@@ -221,14 +221,20 @@ that settles it is in the repository.
        checks setup, and no run here shows hold.
      - open
    * - 24
-     - A decode-domain reset repeats the capture start and loses the access after it
-     - In a decode-only reset in traffic (a scenario that was run and not
-       kept, because it fails), ``pulse_crossing`` resets its target side
-       alone while the source toggle keeps its value, so the decode domain
-       saw two capture starts, the hazard of design review DR-09. A host
-       trigger in the first decode cycle after the reset left no TRIGGER in
-       the buffer, most likely cancelled by the re-arm 2 to 3 cycles later
-       (not confirmed in a waveform). Known issue 16 also applies.
+     - A decode-domain reset is checked only in part
+     - ``make test-top-decode-reset`` resets the decode domain for 200 ns,
+       600 ticks into the basic case, and gives a host trigger in the first
+       decode cycle after the reset. It checks that exactly one capture
+       start crosses into the decode domain and that the trigger writes its
+       TRIGGER record, and it fails on the RTL before the fix (two starts,
+       no TRIGGER). The buffer is not compared with the reference model,
+       which keeps the records that the reset loses in the banks and closes
+       the parsers at their old timestamps (known issue 16). A reset of the
+       ``sdram`` domain alone clears the source toggle of the start crossing
+       and can show in the decode domain as one extra capture start while
+       the capture unit is not running. The trigger unit then forwards
+       nothing, and the next start command restarts it. Resets of the other
+       domains alone are not tested.
      - open
    * - 25
      - Unit sizes above the customer's estimates

@@ -292,6 +292,28 @@ module eltanin_core
 
   assign trigger_arm = decode_start | (rearm_delay[2] & decode_running);
 
+  // hold a host trigger until a start has passed
+  // A command taken in the first cycles after a decode reset, or in the
+  // cycle of a start, would be cancelled by the start, so it waits one cycle
+  // past it.
+  logic trigger_ready;
+  logic host_trigger_pending;
+  logic host_trigger_applied;
+
+  assign trigger_ready = rearm_delay == 3'b000 && !trigger_arm;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) host_trigger_hold (
+    .clk      (decode_clk),
+    .rst      (decode_rst),
+    .next     (!trigger_ready && (host_trigger || host_trigger_pending)),
+    .value    (host_trigger_pending),
+    .mismatch ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign host_trigger_applied = trigger_ready && (host_trigger || host_trigger_pending);
+
   // ---------------------------------------------------------------- merge
 
   logic             merged_valid;
@@ -377,7 +399,7 @@ module eltanin_core
     .all_closed_empty   (all_closed_empty),
     .error_line         (lines[0]),
     .watchdog_line      (lines[1]),
-    .host_trigger       (host_trigger),
+    .host_trigger       (host_trigger_applied),
     .arm                 (trigger_arm),
     .count_enable        (count_enable),
     .post_trigger_count  (post_count),

@@ -12,6 +12,8 @@ module pulse_crossing (
   logic [2:0] toggle_seen;
   logic       toggle_voted;
   logic       last_seen;
+  logic [1:0] settle;
+  logic       settled;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -49,8 +51,21 @@ module pulse_crossing (
     .mismatch ()
   );
 
+  // count the synchronizer refill after a target reset
+  // The synchronizers restart at zero while the source toggle keeps its
+  // level, so the first two samples after a reset of the target alone would
+  // read as a pulse. Pulses stay masked until the reference has caught up.
+  tmr_field #(.WIDTH(2)) target_settle (
+    .clk      (target_clk),
+    .rst      (target_rst),
+    .next     (settled ? settle : settle + 2'd1),
+    .value    (settle),
+    .mismatch ()
+  );
+
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign pulse_out = toggle_voted ^ last_seen;
+  assign settled   = settle == 2'd3;
+  assign pulse_out = settled && (toggle_voted ^ last_seen);
 
 endmodule

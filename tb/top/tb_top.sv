@@ -576,7 +576,8 @@ module tb_top;
   int event_errors = 0;
 
   // hold the decode domain in reset for a while, as the supervisor would
-  bit decode_reset_forced = 1'b0;
+  bit     decode_reset_forced = 1'b0;
+  longint capture_seen_tick   = -1;
 
   task automatic reset_decode(input real length);
     $display("%0d ns: decode-domain reset for %0.0f ns", longint'($realtime), length);
@@ -611,6 +612,7 @@ module tb_top;
         "capture_start": begin
           $display("%0d ns: tick %0d capture start", longint'($realtime), trace_tick);
           pulse_capture_start();
+          capture_seen_tick = trace_tick;
         end
         "error_line": proc_error = event_value[index][0];
         "watchdog_line": proc_watchdog = event_value[index][0];
@@ -628,12 +630,18 @@ module tb_top;
     end
   endtask
 
-  // decode reset outside the case, at a chosen tick
+  // decode reset outside the case, at a chosen tick or a tick count after the capture start
   initial begin
     longint reset_tick;
-    reset_tick = -1;
+    longint after_start;
+    reset_tick  = -1;
+    after_start = -1;
     void'($value$plusargs("decode_reset_tick=%d", reset_tick));
     void'($value$plusargs("decode_reset_ns=%f", decode_reset_len));
+    if ($value$plusargs("decode_reset_after_start=%d", after_start)) begin
+      wait (capture_seen_tick >= 0);
+      reset_tick = capture_seen_tick + after_start;
+    end
     if (reset_tick >= 0) begin
       wait (trace_tick >= reset_tick && trace_tick > 0);
       $display("%0d ns: tick %0d decode reset (plusarg)", longint'($realtime), trace_tick);
