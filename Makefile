@@ -39,7 +39,7 @@ FLOORPLAN   ?= flow/floorplan.py
 TEST_TARGETS :=
 
 .PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check \
-        check-constraints planted check
+        check-constraints test-hold-report planted check
 all: synth
 
 -include $(wildcard tb/unit/*/*.mk)
@@ -84,8 +84,8 @@ pnr: synth
 	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
 	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/pnr.sh -- \
 	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
-	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json; exit 1; }
-	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json
+	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log; exit 1; }
+	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
 
 pnr-seed-%: synth
 	@$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.log 2>&1 || true
@@ -96,7 +96,8 @@ pnr-seeds: synth
 	@$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(SEEDS))
 	@status=0; for seed in $(SEEDS); do \
 	  echo "seed $$seed:"; \
-	  $(PYTHON) scripts/report_timing.py $(BUILD)/pnr/seed$$seed/report.json || status=1; \
+	  $(PYTHON) scripts/report_timing.py $(BUILD)/pnr/seed$$seed/report.json \
+	    --log $(BUILD)/pnr/seed$$seed/nextpnr.log || status=1; \
 	done; exit $$status
 
 # Out-of-context run of one module
@@ -143,13 +144,32 @@ check-constraints:
 	  --nextpnr-options="$(NEXTPNR_DEVICE) $(PNR_OPTIONS)" --synth-options="$(SYNTH_OPTIONS)" \
 	  Makefile flow/elaborate.tcl flow/synth_unit.tcl flow/pnr.sh
 
+# Hold check of the timing report, on a design with a hold violation
+HOLD_CHECK_DIR := $(BUILD)/hold_check
+
+test-hold-report:
+	@mkdir -p $(HOLD_CHECK_DIR)
+	@echo "test-hold-report: place and route of tests/cases/hold_violation.v"
+	@$(YOSYS) -q -l $(HOLD_CHECK_DIR)/yosys.log -p "read_verilog tests/cases/hold_violation.v; \
+	  synth_ecp5 -top hold_violation -json $(HOLD_CHECK_DIR)/hold_violation.json"
+	@rm -f $(HOLD_CHECK_DIR)/nextpnr.log $(HOLD_CHECK_DIR)/report.json
+	@$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(HOLD_CHECK_DIR)/hold_violation.json \
+	  --lpf tests/cases/hold_violation.lpf --no-promote-globals --report $(HOLD_CHECK_DIR)/report.json \
+	  --log $(HOLD_CHECK_DIR)/nextpnr.log --quiet > /dev/null 2>&1 || true
+	@$(PYTHON) scripts/report_timing.py $(HOLD_CHECK_DIR)/report.json --all 50 \
+	  --log $(HOLD_CHECK_DIR)/nextpnr.log > $(HOLD_CHECK_DIR)/report.txt; \
+	status=$$?; grep "hold:" $(HOLD_CHECK_DIR)/report.txt; \
+	if [ $$status -ne 0 ] && grep -q "hold: 1 violations" $(HOLD_CHECK_DIR)/report.txt; then \
+	  echo "test-hold-report: hold violation caught (pass)"; \
+	else echo "test-hold-report: hold violation not caught (FAIL)"; exit 1; fi
+
 # Planted bugs
 planted:
 	$(PYTHON) scripts/plant_bugs.py run --work $(BUILD)/planted
 
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
-              check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
+              test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
 
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \

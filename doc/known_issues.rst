@@ -216,9 +216,15 @@ that settles it is in the repository.
        next-state logic of their own before they can be bound.
      - open
    * - 23
-     - Hold timing not reported
-     - nextpnr-ecp5 0.11 reports setup only, so ``scripts/report_timing.py``
-       checks setup, and no run here shows hold.
+     - Hold is checked with the clock network taken as ideal
+     - nextpnr-ecp5 0.11 analyses hold after routing and lists violations
+       only when there are some. ``scripts/report_timing.py --log`` counts
+       them and accepts a log as clean only when routing and the program
+       finished, and ``make test-hold-report`` shows that it catches the
+       violation of a small design whose second clock is delayed through
+       four LUTs. The analysis takes no delay for a clock on the global
+       network, so skew between the global clocks' branches is not in the
+       hold figures.
      - open
    * - 24
      - A decode-domain reset is checked only in part

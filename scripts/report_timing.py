@@ -29,6 +29,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--all", type=float, metavar="MHZ",
                         help="out-of-context run: every clock must reach this frequency")
+    parser.add_argument("--log", help="nextpnr log of the run, for the hold check")
     args = parser.parse_args()
 
     if not os.path.exists(args.report):
@@ -89,8 +90,45 @@ def main():
         print(f"  {name:<16} {'-':>8} {achieved[name]['achieved']:>9.2f}  FAIL (no target)")
         failed += 1
 
+    # hold, from the log
+    if args.log is not None:
+        hold_passed, hold_failed = check_hold(args.log)
+        passed += hold_passed
+        failed += hold_failed
+
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
+
+
+def check_hold(path):
+    """Count nextpnr's hold violations in a finished, routed run's log.
+
+    nextpnr prints its hold violations after routing only when there are
+    some, so a log is accepted as clean only if routing and the program
+    both finished.
+    """
+    try:
+        log = open(path).read()
+    except OSError as error:
+        print(f"  hold: cannot read {path} ({error})  FAIL")
+        return 0, 1
+    for marker in ("Info: Routing complete.", "Info: Program finished normally."):
+        if marker not in log:
+            print(f"  hold: '{marker}' missing from {path}, not checked  FAIL")
+            return 0, 1
+    counted = re.search(r"^Info: (\d+) Hold/min time violations", log, re.MULTILINE)
+    listed = re.findall(r"^ERROR: Hold/min time violation for (?:clock|path) '([^']*)'(?: -> '([^']*)')?",
+                        log, re.MULTILINE)
+    violations = int(counted.group(1)) if counted else 0
+    if listed and not counted:
+        print(f"  hold: violations listed without their count in {path}  FAIL")
+        return 0, 1
+    if violations == 0:
+        print("  hold: no violation  ok")
+        return 1, 0
+    pairs = sorted({" -> ".join(clock_name(name) for name in pair if name) for pair in listed})
+    print(f"  hold: {violations} violations ({'; '.join(pairs)})  FAIL")
+    return 0, 1
 
 
 if __name__ == "__main__":
