@@ -130,22 +130,46 @@ module clock_reset (
 
   // hold every domain in reset until both PLLs lock
   // Request order: trace, decode, sdram, bus, eth_rx, eth_tx.
+  // The resets of the three large domains drive thousands of flip-flops, so
+  // each goes through a DCCA onto a global net instead of fabric routing.
+  logic trace_rst_local;
+  logic decode_rst_local;
+  logic sdram_rst_local;
+
   reset_sync trace_reset (
     .clk     (trace_clk),
     .rst_in  (!pll_locked || domain_reset_request[0]),
-    .rst_out (trace_rst)
+    .rst_out (trace_rst_local)
+  );
+
+  DCCA trace_reset_buffer (
+    .CLKI (trace_rst_local),
+    .CE   (1'b1),
+    .CLKO (trace_rst)
   );
 
   reset_sync decode_reset (
     .clk     (decode_clk),
     .rst_in  (!pll_locked || domain_reset_request[1]),
-    .rst_out (decode_rst)
+    .rst_out (decode_rst_local)
+  );
+
+  DCCA decode_reset_buffer (
+    .CLKI (decode_rst_local),
+    .CE   (1'b1),
+    .CLKO (decode_rst)
   );
 
   reset_sync sdram_reset (
     .clk     (sdram_clk),
     .rst_in  (!pll_locked || domain_reset_request[2]),
-    .rst_out (sdram_rst)
+    .rst_out (sdram_rst_local)
+  );
+
+  DCCA sdram_reset_buffer (
+    .CLKI (sdram_rst_local),
+    .CE   (1'b1),
+    .CLKO (sdram_rst)
   );
 
   reset_sync bus_reset (

@@ -1,0 +1,11 @@
+// Behavioural model of the ECP5 DCCA clock buffer
+`timescale 1ns / 1ps
+module DCCA (
+  input  wire CLKI,
+  input  wire CE,
+  output wire CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
