@@ -265,12 +265,22 @@ that settles it is in the repository.
      - open
    * - 27
      - Capture unit test fails its frame FIFO overflow case
-     - ``make test-capture`` passes 10 of 11. In the frame FIFO overflow
-       case, on the default seed since the serial training's idle wait and
-       on seeds 2 and 3 before it, core 7 is closed with FRAME_LOSS although
-       none of its frames was dropped, and 15 FRAME_LOSS closes are counted
-       instead of 7. The cause, in the loss notice or the deformatter's
-       close path, has not been traced. ``make check`` runs the test as a
-       listed miss, and planted row P004 is checked by ``lint-capture``,
-       the step of ``test-capture`` that sees it.
+     - ``make test-capture`` passes 10 of 11 on the default seed and on
+       seeds 3 and 5, and 11 of 11 on seeds 1, 2, 4, 6, 7 and 8. A logged
+       run of the overflow case on the default seed shows the unit
+       following the specification: the stall drops 185 frames of cores 0
+       to 6, and their loss notice closes them. Afterwards the testbench's
+       parsers still refuse a beat on about 30% of cycles, so they take
+       about 26 M frames/s against the 25 M frames/s that arrive back to
+       back, and the full FIFO drops 14 more frames, one or two of them
+       from core 7. Each drop closes its core with FRAME_LOSS, as
+       the specification requires (Frame FIFO word, Deformatter). The case
+       expects no drop after the stall, so it counts 15 closes instead of 7
+       and calls core 7 untouched. With the parsers always ready in the
+       second burst (a copy of the testbench outside the repository) it
+       passes on the default seed and seeds 1, 3 and 5. The check stays as
+       written until its expectation is corrected against the
+       specification. ``make check`` runs it as a listed miss, and planted
+       row P004 is checked by ``lint-capture``, the step of
+       ``test-capture`` that sees it.
      - open

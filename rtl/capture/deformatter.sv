@@ -32,10 +32,6 @@ module deformatter
   output logic                       vote_mismatch
 );
 
-  localparam logic [1:0] WORD_CORE   = 2'd0;
-  localparam logic [1:0] WORD_NOTICE = 2'd1;
-  localparam logic [1:0] WORD_BAD    = 2'd2;
-
   // bits to flip in one slice for a syndrome
   function automatic logic [63:0] flips(input logic [7:0] syndrome);
     logic [63:0] result;
@@ -43,18 +39,22 @@ module deformatter
     return result;
   endfunction
 
-  // status of one slice: a data column or a single check bit is correctable
-  function automatic logic [1:0] slice_status(input logic [7:0] syndrome);
-    if (syndrome == 8'h00)                              return ECC_OK;
-    else if (flips(syndrome) != '0 || $countones(syndrome) == 1) return ECC_CORRECTED;
-    else                                                return ECC_UNCORRECTABLE;
+  // syndromes of a single flipped bit: a data column or one check bit
+  function automatic logic [255:0] single_table();
+    logic [255:0] result;
+    result = '0;
+    for (int i = 0; i < 64; i++) result[secded_column(i)] = 1'b1;
+    for (int i = 0; i < 8; i++) result[1 << i] = 1'b1;
+    return result;
   endfunction
 
-  // The syndrome is taken when the word leaves the FIFO, so the decode spans
-  // two cycles. The raw data then carries byte parity made from the stored
-  // bits, and every correction flips the parity of its byte as well. The
-  // source ID and the loss mask steer routing and closing, so they are kept in
-  // three copies with the syndrome and corrected copy by copy.
+  localparam logic [255:0] SINGLE = single_table();
+
+  // The syndrome is taken a clock after the word leaves the FIFO, so the
+  // decode spans three cycles. The raw data then carries byte parity made from
+  // the stored bits, and every correction flips the parity of its byte as well.
+  // The source ID and the loss mask steer routing and closing, so they are kept
+  // in three copies with the syndrome and corrected copy by copy.
   logic [127:0]     raw_data;
   logic [15:0]      raw_parity;
   logic [15:0]      syndrome;
@@ -82,15 +82,19 @@ module deformatter
 
   typedef struct packed {
     logic                  inflight;
+    logic                  fetched;
     logic                  raw_valid;
     logic                  decoded_valid;
-    logic [1:0]            decoded_type;
-    logic [2:0]            decoded_core;
+    logic                  decoded_bad;
+    logic [3:0]            decoded_kind;
     logic [CORES-1:0]      decoded_mask;
     logic                  decoded_corrected;
+    logic                  count_corrected;
+    logic                  count_uncorrectable;
     logic                  held_valid;
+    logic                  held_open;
     logic                  held_beat;
-    logic [2:0]            held_core;
+    logic [CORES-1:0]      held_select;
     logic                  lost_seen;
     logic                  clear_seen;
     logic [CORES-1:0]      close_pending;
@@ -119,6 +123,7 @@ module deformatter
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][W-1:0] copy_q;
   logic [2:0]        mismatch;
+  logic [2:0]        load_fetched;
   logic [2:0]        load_raw;
   logic [2:0]        load_decoded;
   logic [2:0]        load_held;
@@ -127,11 +132,15 @@ module deformatter
     state_t           cur;
     state_t           nxt;
     logic             flush;
+    logic             clearing;
     logic             deliver;
     logic             held_free;
     logic             decoded_move;
+    logic             core_move;
+    logic             notice_move;
     logic             decoded_free;
     logic             raw_move;
+    logic             fetched_move;
     logic [CORES-1:0] new_close;
     logic [3:0]       new_cause;
 
@@ -142,10 +151,12 @@ module deformatter
     logic [63:0]      flip_low;
     logic [63:0]      flip_high;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [1:0]       status_low;
-    logic [1:0]       status_high;
-    logic [1:0]       word_type;
+    logic [1:0]       single;
+    logic [1:0]       wrong;
+    logic             word_bad;
     logic             word_corrected;
+    logic             decoded_core;
+    logic             decoded_notice;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE)) copy (
       .clk(decode_clk), .rst(decode_rst),
@@ -159,84 +170,100 @@ module deformatter
     // correct this copy's source ID and loss mask
     assign steer = steer_voted[k];
 
+    // The word type is worked out from the registered status a cycle later,
+    // which keeps the syndrome decode out of the handshake logic.
     always_comb begin
-      status_low     = slice_status(steer[7:0]);
-      status_high    = slice_status(steer[15:8]);
+      single         = {SINGLE[steer[15:8]], SINGLE[steer[7:0]]};
+      wrong          = {steer[15:8] != 8'h00, steer[7:0] != 8'h00};
       flip_low       = flips(steer[7:0]);
       flip_high      = flips(steer[15:8]);
       kind           = steer[27:24] ^ flip_high[63:60];
       mask           = steer[23:16] ^ flip_low[CORES-1:0];
-      word_corrected = status_low == ECC_CORRECTED || status_high == ECC_CORRECTED;
-      if (status_low == ECC_UNCORRECTABLE || status_high == ECC_UNCORRECTABLE)
-        word_type = WORD_BAD;
-      else if (kind == 4'hf)
-        word_type = WORD_NOTICE;
-      else if (kind[3])
-        word_type = WORD_BAD;
-      else
-        word_type = WORD_CORE;
+      word_corrected = |(wrong & single);
+      word_bad       = |(wrong & ~single);
+      decoded_notice = !cur.decoded_bad && cur.decoded_kind == 4'hf;
+      decoded_core   = !cur.decoded_bad && !cur.decoded_kind[3];
     end
 
     always_comb begin
       nxt          = cur;
       flush        = lost[k] || fifo_clear[k];
-      deliver      = cur.held_valid && !flush && !cur.close_pending[cur.held_core] && in_ready[cur.held_core];
+      // The stages stop on a clear seen a clock late, because the clear comes
+      // from the FIFO state through logic. Whatever moves in that clock is
+      // dropped by the flush below.
+      clearing     = lost[k] || cur.clear_seen;
+      deliver      = cur.held_valid && cur.held_open && !clearing && |(cur.held_select & in_ready);
       held_free    = !cur.held_valid || (deliver && cur.held_beat);
-      // a notice waits for the held frame too, so that older frames reach their parsers first
-      decoded_move = cur.decoded_valid && held_free && !flush;
+      // A notice waits until the held frame has gone, so that older frames
+      // reach their parsers first. It does not follow the last beat in the
+      // same cycle, to keep the parser handshake out of the close logic.
+      core_move    = cur.decoded_valid && !clearing && decoded_core && held_free;
+      notice_move  = cur.decoded_valid && !clearing && !decoded_core && !cur.held_valid;
+      decoded_move = core_move || notice_move;
       // the raw word moves only into an empty stage, to keep the FIFO read enable short
       decoded_free = !cur.decoded_valid;
-      raw_move     = cur.raw_valid && decoded_free && !flush;
+      raw_move     = cur.raw_valid && decoded_free && !clearing;
       new_close    = '0;
       new_cause    = CAUSE_FRAME_LOSS;
 
       nxt.lost_seen  = lost[k];
       nxt.clear_seen = fifo_clear[k];
 
-      // hand the held frame on in two beats
+      // Hand the held frame on in two beats once its parser has no close
+      // pending. No close can be raised for that parser while the frame is
+      // held, so only its acknowledgement opens the way.
       if (deliver) begin
         nxt.held_beat = !cur.held_beat;
         if (cur.held_beat) nxt.held_valid = 1'b0;
       end
+      if (|(cur.held_select & close_ack)) nxt.held_open = 1'b1;
+
+      // count a word a cycle after it has moved on
+      nxt.count_corrected     = decoded_move && !flush && cur.decoded_corrected;
+      nxt.count_uncorrectable = notice_move && !flush && !decoded_notice;
+      if (cur.count_corrected && cur.corrected != 16'hffff) nxt.corrected = cur.corrected + 16'd1;
+      if (cur.count_uncorrectable && cur.uncorrectable != 16'hffff) nxt.uncorrectable = cur.uncorrectable + 16'd1;
 
       // act on the decoded word: hold a core frame, close on a notice or an uncorrectable word
-      if (decoded_move) begin
-        nxt.decoded_valid = 1'b0;
-        if (cur.decoded_corrected && cur.corrected != 16'hffff) nxt.corrected = cur.corrected + 16'd1;
-        unique case (cur.decoded_type)
-          WORD_CORE: begin
-            nxt.held_valid = 1'b1;
-            nxt.held_beat  = 1'b0;
-            nxt.held_core  = cur.decoded_core;
-          end
-          WORD_NOTICE: new_close = cur.decoded_mask;
-          default: begin
-            new_close = '1;
-            if (cur.uncorrectable != 16'hffff) nxt.uncorrectable = cur.uncorrectable + 16'd1;
-          end
-        endcase
+      if (decoded_move) nxt.decoded_valid = 1'b0;
+      if (core_move) begin
+        nxt.held_valid  = 1'b1;
+        nxt.held_open   = !cur.close_pending[cur.decoded_kind[2:0]] || close_ack[cur.decoded_kind[2:0]];
+        nxt.held_beat   = 1'b0;
+        nxt.held_select = CORES'(1) << cur.decoded_kind[2:0];
       end
+      if (notice_move) new_close = decoded_notice ? cur.decoded_mask : '1;
 
       // decode the raw word into the next stage
       if (raw_move) begin
         nxt.decoded_valid     = 1'b1;
-        nxt.decoded_type      = word_type;
-        nxt.decoded_core      = kind[2:0];
+        nxt.decoded_bad       = word_bad;
+        nxt.decoded_kind      = kind;
         nxt.decoded_mask      = mask;
         nxt.decoded_corrected = word_corrected;
       end
 
-      // read a word whenever the raw register will be free
-      fifo_read[k]    = fifo_valid[k] && !cur.inflight && (!cur.raw_valid || raw_move) && !flush;
-      nxt.inflight    = fifo_read[k];
-      nxt.raw_valid   = cur.inflight || (cur.raw_valid && !raw_move);
-      load_raw[k]     = cur.inflight;
-      load_decoded[k] = raw_move;
-      load_held[k]    = decoded_move && cur.decoded_type == WORD_CORE;
+      // Ask for a word whenever the fetch register will be free, and let the
+      // FIFO gate the request with its own valid flag. The request needs no
+      // flush term, because the FIFO is not valid in a clear and drops its
+      // read pointer on a clock loss, and the word in flight is dropped below.
+      fetched_move    = cur.fetched && (!cur.raw_valid || raw_move) && !clearing;
+      fifo_read[k]    = !cur.inflight && (!cur.fetched || !cur.raw_valid || !cur.decoded_valid);
+      nxt.inflight    = fifo_read[k] && fifo_valid[k];
+      nxt.fetched     = cur.inflight || (cur.fetched && !fetched_move);
+      nxt.raw_valid   = fetched_move || (cur.raw_valid && !raw_move);
+      // Load the data stages without the flush term. A flush clears their
+      // valid flags, so what they take then is never used.
+      load_fetched[k] = cur.inflight;
+      load_raw[k]     = cur.fetched && (!cur.raw_valid || !cur.decoded_valid);
+      load_decoded[k] = cur.raw_valid && !cur.decoded_valid;
+      load_held[k]    = cur.decoded_valid && decoded_core
+                     && (!cur.held_valid || (cur.held_beat && cur.held_open && |(cur.held_select & in_ready)));
 
       // drop what is in flight when the FIFO is cleared or the clock is lost
       if (flush) begin
         nxt.inflight      = 1'b0;
+        nxt.fetched       = 1'b0;
         nxt.raw_valid     = 1'b0;
         nxt.decoded_valid = 1'b0;
         nxt.held_valid    = 1'b0;
@@ -260,13 +287,35 @@ module deformatter
     end
 
     for (genvar p = 0; p < CORES; p++) begin : gen_valid
-      assign in_valid_tmr[p][k] = cur.held_valid && !flush && cur.held_core == p && !cur.close_pending[p];
+      assign in_valid_tmr[p][k] = cur.held_valid && !flush && cur.held_select[p] && !cur.close_pending[p];
     end
+
+`ifndef SYNTHESIS
+    // check the open flag against the close request it stands for
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge decode_clk) begin
+      if (!decode_rst && cur.held_valid && cur.held_open == |(cur.held_select & cur.close_pending))
+        $error("deformatter: copy %0d held frame open flag differs from its close request", k);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
   end
 
   function automatic logic majority(input logic a, input logic b, input logic c);
     return (a & b) | (a & c) | (b & c);
   endfunction
+
+  // Take the stored word straight from the block RAM, whose output has no
+  // register of its own and leaves too little of the clock for the syndrome.
+  // The word is still in its SECDED code here.
+  logic [143:0] fetched_word;
+
+  always_ff @(posedge decode_clk or posedge decode_rst) begin
+    if (decode_rst)
+      fetched_word <= '0;
+    else if (majority(load_fetched[0], load_fetched[1], load_fetched[2]))
+      fetched_word <= fifo_data;
+  end
 
   // raw data with parity of the stored bits
   always_ff @(posedge decode_clk or posedge decode_rst) begin
@@ -274,14 +323,14 @@ module deformatter
       raw_data   <= '0;
       raw_parity <= '0;
     end else if (majority(load_raw[0], load_raw[1], load_raw[2])) begin
-      raw_data   <= {fifo_data[135:72], fifo_data[63:0]};
-      raw_parity <= {byte_parity64(fifo_data[135:72]), byte_parity64(fifo_data[63:0])};
+      raw_data   <= {fetched_word[135:72], fetched_word[63:0]};
+      raw_parity <= {byte_parity64(fetched_word[135:72]), byte_parity64(fetched_word[63:0])};
     end
   end
 
   // syndrome, source ID and loss mask in three copies
-  assign steer_next = {fifo_data[135:132], fifo_data[CORES-1:0],
-                       secded_syndrome(fifo_data[143:72]), secded_syndrome(fifo_data[71:0])};
+  assign steer_next = {fetched_word[135:132], fetched_word[CORES-1:0],
+                       secded_syndrome(fetched_word[143:72]), secded_syndrome(fetched_word[71:0])};
 
   for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
     tmr_reg #(.WIDTH(28), .USE_LOAD(1'b1)) copy (

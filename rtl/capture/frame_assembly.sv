@@ -38,6 +38,15 @@ module frame_assembly
     return (a & b) | (a & c) | (b & c);
   endfunction
 
+  // source IDs with at most one bit clear, as a table to keep the adder out of the check
+  function automatic logic [255:0] near_idle_table();
+    logic [255:0] result;
+    for (int i = 0; i < 256; i++) result[i] = $countones(8'(~i)) <= 1;
+    return result;
+  endfunction
+
+  localparam logic [255:0] NEAR_IDLE = near_idle_table();
+
   // vote the beat copies, then generate parity
   logic [LANES-1:0][1:0] beat_voted;
   logic [1:0]            index_voted;
@@ -134,7 +143,12 @@ module frame_assembly
     logic [2:0]  word_core;
     logic        pending;
     logic        was_running;
+    logic        ready_seen;
+    logic        wrote;
+    logic        notice_due;
     logic [7:0]  loss_mask;
+    logic        count_invalid;
+    logic        count_dropped;
     logic [15:0] invalid_frames;
     logic [15:0] dropped_frames;
     logic        check_valid;
@@ -146,11 +160,11 @@ module frame_assembly
   logic [2:0][W-1:0] copy_q;
   state_t [2:0]      voted;
   logic [2:0]        mismatch;
-  logic [2:0]        send_notice;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     state_t cur;
     state_t nxt;
+    logic   attempt;
     logic   notice;
     logic   frame_write;
     logic   drop;
@@ -173,42 +187,60 @@ module frame_assembly
       for (int i = 0; i < 8; i++)
         if (beat_index[k] == 2'd0) nxt.srcid[i] = beat[k][i][1];
 
-      core_frame = cur.srcid[7:3] == 5'd0;
+      // count a frame a clock after the event
+      if (cur.count_invalid && cur.invalid_frames != 16'hffff) nxt.invalid_frames = cur.invalid_frames + 16'd1;
+      if (cur.count_dropped && cur.dropped_frames != 16'hffff) nxt.dropped_frames = cur.dropped_frames + 16'd1;
+
+      core_frame        = cur.srcid[7:3] == 5'd0;
+      nxt.count_invalid = beat_index[k] == 2'd3 && running[k] && !core_frame && cur.srcid != SOURCE_IDLE;
       if (beat_index[k] == 2'd3) begin
         nxt.out_srcid = cur.srcid;
         nxt.out_core  = running[k] && core_frame;
-        if (running[k] && !core_frame && cur.srcid != SOURCE_IDLE && cur.invalid_frames != 16'hffff)
-          nxt.invalid_frames = cur.invalid_frames + 16'd1;
       end
 
-      // a loss notice goes ahead of any later frame
-      notice      = cur.loss_mask != 8'd0 && fifo_ready[k];
-      frame_write = !notice && cur.pending && fifo_ready[k];
+      // Write only when the FIFO was ready a clock ago and nothing was written
+      // since, which keeps this clock's full flag out of the write. The FIFO
+      // then takes every word except in a joint reset, whose clear closes every
+      // stream anyway. A loss notice goes ahead of any later frame.
+      attempt     = cur.ready_seen && !cur.wrote && (cur.notice_due || cur.pending);
+      notice      = attempt && cur.notice_due;
+      frame_write = attempt && !cur.notice_due;
       drop        = cur.pending && !frame_write && beat_index[k] == 2'd0;
 
-      if (notice) nxt.loss_mask = 8'd0;
+      nxt.ready_seen = fifo_ready[k];
+      nxt.wrote      = attempt;
+
+      if (notice) begin
+        nxt.loss_mask  = 8'd0;
+        nxt.notice_due = 1'b0;
+      end
       if (frame_write) nxt.pending = 1'b0;
       if (beat_index[k] == 2'd0) begin
         nxt.pending   = cur.out_core;
         nxt.word_core = cur.out_srcid[2:0];
       end
+      nxt.count_dropped = drop && !fifo_clear[k];
       if (drop && !fifo_clear[k]) begin
         nxt.loss_mask[cur.word_core] = 1'b1;
-        if (cur.dropped_frames != 16'hffff) nxt.dropped_frames = cur.dropped_frames + 16'd1;
+        nxt.notice_due               = 1'b1;
       end
 
       // a clear of the FIFO closes every stream on its own
-      if (fifo_clear[k]) nxt.loss_mask = 8'd0;
+      if (fifo_clear[k]) begin
+        nxt.loss_mask  = 8'd0;
+        nxt.notice_due = 1'b0;
+      end
 
       // retraining in traffic loses frames of every core
       if (cur.was_running && !running[k]) begin
-        nxt.loss_mask = 8'hff;
-        nxt.pending   = 1'b0;
-        nxt.out_core  = 1'b0;
+        nxt.loss_mask  = 8'hff;
+        nxt.notice_due = 1'b1;
+        nxt.pending    = 1'b0;
+        nxt.out_core   = 1'b0;
       end
 
       // compare a near-idle frame with the idle pattern lane by lane, report a cycle later
-      idle_candidate = $countones(~cur.out_srcid) <= 1;
+      idle_candidate = NEAR_IDLE[cur.out_srcid];
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
       nxt.check_valid = aligned[k] && beat_index[k] == 2'd0 && idle_candidate;
@@ -219,8 +251,20 @@ module frame_assembly
       end
     end
 
-    assign fifo_write[k]  = notice || frame_write;
-    assign send_notice[k] = notice;
+    assign fifo_write[k] = attempt;
+
+`ifndef SYNTHESIS
+    // check that the FIFO took every write
+    logic refused;
+
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge trace_clk) begin
+      if (!trace_rst && refused && !fifo_clear[k])
+        $error("frame_assembly: copy %0d wrote to a FIFO that was not ready", k);
+      refused <= !trace_rst && attempt && !fifo_ready[k];
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     assign idle_valid[k] = cur.check_valid;
     assign idle_error[k] = cur.check_error;
@@ -232,12 +276,18 @@ module frame_assembly
     majority(voted[0].out_srcid[0], voted[1].out_srcid[0], voted[2].out_srcid[0])
   };
 
+  // Vote the notice flag apart from the copies' own voters, so that the wide
+  // data select does not load the write request.
+  state_t [2:0] stored;
+  logic         notice_voted;
+
+  assign stored       = copy_q;
+  assign notice_voted = majority(stored[0].notice_due, stored[1].notice_due, stored[2].notice_due);
+
   // loss notice word: kind 0xF, core mask in the low byte
-  logic        notice_voted;
   logic [63:0] notice_low;
   logic [63:0] notice_high;
 
-  assign notice_voted = majority(send_notice[0], send_notice[1], send_notice[2]);
   assign notice_low   = {56'd0, voted[0].loss_mask};
   assign notice_high  = {4'hf, 60'd0};
 

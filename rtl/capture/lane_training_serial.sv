@@ -238,6 +238,7 @@ module lane_training_serial #(
     state_t                 cur;
     state_t                 nxt;
     logic [LANES-1:0]       selected;
+    logic [LANES-1:0]       window_lane;
     logic [LANES-1:0]       tap_write;
     logic [LANES-1:0]       slip_write;
     logic [LANES-1:0]       tap_write_q;
@@ -271,6 +272,18 @@ module lane_training_serial #(
     logic [1:0]             control_expected;
     logic                   control_error;
     logic                   last_data_lane;
+    logic                   idle_done;
+    logic                   search;
+    logic                   search_skip;
+    logic                   move_done;
+    logic                   lane_done;
+    logic                   lane_zero;
+    logic                   lane_up;
+    logic                   step_zero;
+    logic                   step_one;
+    logic                   step_down;
+    logic                   step_up;
+    logic                   step_count;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE)) copy (
       .clk(trace_clk), .rst(trace_rst),
@@ -315,12 +328,14 @@ module lane_training_serial #(
 
     // Take the newest pair of the lane in training into a window of its own and
     // check it against the pattern, a clock later again. This copy's history
-    // feeds only this copy, so the registers stay triplicated.
+    // feeds only this copy, so the registers stay triplicated. The lane select
+    // of the window is registered. It lags a lane change by a clock, which the
+    // settling of at least SETTLE_CYCLES after every change covers.
     always_comb begin
       pair = '0;
       for (int l = 0; l < LANES; l++) begin
         selected[l] = cur.lane == LANE_BITS'(l);
-        pair        = pair | (selected[l] ? history[k][l][1:0] : 2'b00);
+        pair        = pair | (window_lane[l] ? history[k][l][1:0] : 2'b00);
       end
     end
 
@@ -331,10 +346,12 @@ module lane_training_serial #(
 
     always_ff @(posedge trace_clk or posedge trace_rst) begin
       if (trace_rst) begin
+        window_lane  <= '0;
         window       <= '0;
         sample_valid <= 1'b0;
         sample_edge  <= '0;
       end else begin
+        window_lane  <= selected;
         window       <= {window[7:0], pair};
         sample_valid <= found[3];
         sample_edge  <= found[2:0];
@@ -391,11 +408,44 @@ module lane_training_serial #(
 
     assign target = override_enable ? picked_tap : centre_q;
 
-    assign last_data_lane = cur.lane == LANE_BITS'(FC - 1);
+    // the search counts lanes from 0 to FC - 1 and the run from 0, so single bits decide
+    assign last_data_lane = (cur.lane & LANE_BITS'(FC - 1)) == LANE_BITS'(FC - 1);
+    assign idle_done      = (cur.idle_run & IDLE_END) == IDLE_END || reached(cur.step, IDLE_TIMEOUT);
 
     always_comb begin
       control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
       control_error    = beat[k][FC] != control_expected;
+    end
+
+    // Work out the step count and the lane number as short sums of terms,
+    // apart from the phase case below, because they sit on the longest paths.
+    always_comb begin
+      search      = in_phase(cur.phase, P_SETTLE) && !cur.idle_seen;
+      search_skip = search && !idle_done && cur.idle_run[4:3] != '0 && !sample_valid;
+      move_done   = in_phase(cur.phase, P_UP | P_DOWN) && reached(cur.step, MOVE_END);
+      lane_done   = (move_done && override_enable)
+                 || (in_phase(cur.phase, P_MEASURE) && settled && (fault_here_q || sample_valid))
+                 || (in_phase(cur.phase, P_SLIP) && settled && sample_valid);
+
+      lane_zero = in_phase(cur.phase, P_LOAD | P_FAIL) || (search && idle_done)
+               || (search_skip && last_data_lane) || (lane_done && last_lane_q);
+      lane_up   = (search_skip && !last_data_lane) || (lane_done && !last_lane_q);
+
+      step_zero = (in_phase(cur.phase, P_LOAD) && reached(cur.step, 9'd2))
+               || (search && idle_done)
+               || (in_phase(cur.phase, P_SETTLE) && cur.idle_seen && reached(cur.step, SETTLE_CYCLES))
+               || (in_phase(cur.phase, P_SWEEP) && reached(cur.step, SWEEP_END))
+               || (in_phase(cur.phase, P_PICK) && cur.step != 9'd0 && lower_q)
+               || move_done || lane_done
+               || (in_phase(cur.phase, P_LOCK_WAIT) && reached(cur.step, SETTLE_CYCLES))
+               || (in_phase(cur.phase, P_LOCK_FIND) && beat[k][FC] == 2'b11)
+               || (in_phase(cur.phase, P_RUN) && train_start)
+               || in_phase(cur.phase, P_CUT | P_FAIL);
+      step_one   = in_phase(cur.phase, P_PICK) && cur.step == 9'd0;
+      step_down  = in_phase(cur.phase, P_PICK) && cur.step != 9'd0 && !lower_q;
+      step_up    = in_phase(cur.phase, P_RELOAD) && reached(cur.step, 9'd2);
+      step_count = in_phase(cur.phase, P_LOAD | P_SETTLE | P_SWEEP | P_RELOAD | P_UP | P_DOWN | P_MEASURE
+                                     | P_SLIP | P_LOCK_WAIT | P_LOCK_FIND | P_LOCK_CHECK);
     end
 
     always_comb begin
@@ -410,16 +460,11 @@ module lane_training_serial #(
       unique case (1'b1)
         // reset every delay cell and the results
         in_phase(cur.phase, P_LOAD): begin
-          nxt.lane       = '0;
           nxt.occupied   = '0;
           nxt.lane_fault = '0;
           nxt.idle_seen  = 1'b0;
           nxt.idle_run   = '0;
-          nxt.step       = cur.step + 9'd1;
-          if (reached(cur.step, 9'd2)) begin
-            nxt.step  = '0;
-            nxt.phase = override_enable ? P_RELOAD : P_SETTLE;
-          end
+          if (reached(cur.step, 9'd2)) nxt.phase = override_enable ? P_RELOAD : P_SETTLE;
         end
 
         // let the lane's window fill at tap 0
@@ -427,27 +472,18 @@ module lane_training_serial #(
           nxt.seen_bad  = 1'b0;
           nxt.first_bad = '0;
           nxt.last_bad  = '0;
-          nxt.step      = cur.step + 9'd1;
           if (!cur.idle_seen) begin
             // try the data lanes in turn until one shows idle frames
             nxt.idle_run = cur.idle_run + 5'd1;
-            if (cur.idle_run == IDLE_END || reached(cur.step, IDLE_TIMEOUT)) begin
-              nxt.lane      = '0;
-              nxt.idle_seen = 1'b1;
-              nxt.step      = '0;
-            end else if (cur.idle_run[4:3] != '0 && !sample_valid) begin
-              nxt.lane     = last_data_lane ? '0 : cur.lane + LANE_BITS'(1);
-              nxt.idle_run = '0;
-            end
+            if (idle_done)        nxt.idle_seen = 1'b1;
+            else if (search_skip) nxt.idle_run  = '0;
           end else if (reached(cur.step, SETTLE_CYCLES)) begin
-            nxt.step  = '0;
             nxt.phase = P_SWEEP;
           end
         end
 
         // step through every tap and note the first and last failing one
         in_phase(cur.phase, P_SWEEP): begin
-          nxt.step = cur.step + 9'd1;
           if (checking && !sample_valid) begin
             if (!cur.seen_bad) nxt.first_bad = check_tap;
             nxt.last_bad = check_tap;
@@ -455,7 +491,6 @@ module lane_training_serial #(
           end
           if (reached(cur.step, SWEEP_END)) begin
             set_fault = !picked_cflag;
-            nxt.step  = '0;
             nxt.phase = P_PICK;
           end
         end
@@ -463,27 +498,18 @@ module lane_training_serial #(
         // Store the tap a clock later, then reach it the short way: down from
         // tap 127, or up from a reload.
         in_phase(cur.phase, P_PICK): begin
-          nxt.step = 9'd1;
           if (cur.step != 9'd0) begin
             write_tap = 1'b1;
             set_fault = edge_fault_q;
-            if (!lower_q) begin
-              nxt.step  = {1'b0, target, 1'b0};
-              nxt.phase = P_DOWN;
-            end else begin
-              nxt.step  = '0;
-              nxt.phase = P_RELOAD;
-            end
+            nxt.phase = lower_q ? P_RELOAD : P_DOWN;
           end
         end
 
         // an override goes straight here and is stored once picked
         in_phase(cur.phase, P_RELOAD): begin
-          nxt.step = cur.step + 9'd1;
           if (reached(cur.step, 9'd2)) begin
             write_tap  = override_enable;
             write_slip = override_enable;
-            nxt.step  = {1'b0, ~target, 1'b0};
             nxt.phase = P_UP;
           end
         end
@@ -491,16 +517,12 @@ module lane_training_serial #(
         // Move on every odd step up to MOVE_END. The start leaves room for
         // exactly the moves needed.
         in_phase(cur.phase, P_UP | P_DOWN): begin
-          nxt.step = cur.step + 9'd1;
           if (reached(cur.step, MOVE_END)) begin
-            nxt.step = '0;
             if (!override_enable) begin
               nxt.phase = P_MEASURE;
             end else if (last_lane_q) begin
-              nxt.lane  = '0;
               nxt.phase = P_LOCK_WAIT;
             end else begin
-              nxt.lane  = cur.lane + LANE_BITS'(1);
               nxt.phase = P_RELOAD;
             end
           end
@@ -508,15 +530,11 @@ module lane_training_serial #(
 
         // note the lane's pattern edge at its tap, then go on to the next lane
         in_phase(cur.phase, P_MEASURE): begin
-          nxt.step = cur.step + 9'd1;
           if (settled && (fault_here_q || sample_valid)) begin
             if (!fault_here_q) nxt.occupied[edge_now] = 1'b1;
-            nxt.step = '0;
             if (last_lane_q) begin
-              nxt.lane  = '0;
               nxt.phase = any_fault_q ? P_FAIL : P_CUT;
             end else begin
-              nxt.lane  = cur.lane + LANE_BITS'(1);
               nxt.phase = P_SETTLE;
             end
           end else if (reached(cur.step, PHASE_TIMEOUT)) begin
@@ -526,41 +544,27 @@ module lane_training_serial #(
 
         in_phase(cur.phase, P_CUT): begin
           nxt.first = CUT_TABLE[3 * cur.occupied +: 3];
-          nxt.step  = '0;
           nxt.phase = P_SLIP;
         end
 
         // measure every lane again and store its slip from the cut
         in_phase(cur.phase, P_SLIP): begin
-          nxt.step = cur.step + 9'd1;
           if (settled && sample_valid) begin
             write_slip = 1'b1;
-            nxt.step   = '0;
-            if (last_lane_q) begin
-              nxt.lane  = '0;
-              nxt.phase = P_LOCK_WAIT;
-            end else begin
-              nxt.lane = cur.lane + LANE_BITS'(1);
-            end
+            if (last_lane_q) nxt.phase = P_LOCK_WAIT;
           end else if (reached(cur.step, PHASE_TIMEOUT)) begin
             nxt.phase = P_FAIL;
           end
         end
 
         in_phase(cur.phase, P_LOCK_WAIT): begin
-          nxt.step = cur.step + 9'd1;
-          if (reached(cur.step, SETTLE_CYCLES)) begin
-            nxt.step  = '0;
-            nxt.phase = P_LOCK_FIND;
-          end
+          if (reached(cur.step, SETTLE_CYCLES)) nxt.phase = P_LOCK_FIND;
         end
 
         // find frame control and hold the beat count from there
         in_phase(cur.phase, P_LOCK_FIND): begin
-          nxt.step = cur.step + 9'd1;
           if (beat[k][FC] == 2'b11) begin
             nxt.beat  = 2'd1;
-            nxt.step  = '0;
             nxt.phase = P_LOCK_CHECK;
           end else if (reached(cur.step, PHASE_TIMEOUT)) begin
             nxt.phase = P_FAIL;
@@ -569,7 +573,6 @@ module lane_training_serial #(
 
         in_phase(cur.phase, P_LOCK_CHECK): begin
           nxt.beat = cur.beat + 2'd1;
-          nxt.step = cur.step + 9'd1;
           if (control_error || (idle_bad_q && !override_enable)) begin
             nxt.phase = P_FAIL;
           end else if (reached(cur.step, LOCK_CYCLES)) begin
@@ -582,22 +585,26 @@ module lane_training_serial #(
         in_phase(cur.phase, P_RUN): begin
           nxt.beat       = cur.beat + 2'd1;
           nxt.lane_fault = cur.lane_fault | error_event[k];
-          if (train_start) begin
-            nxt.step  = '0;
-            nxt.phase = P_LOAD;
-          end
+          if (train_start) nxt.phase = P_LOAD;
         end
 
         in_phase(cur.phase, P_FAIL): begin
           nxt.failed = 1'b1;
           if (cur.attempts != 8'hff) nxt.attempts = cur.attempts + 8'd1;
-          nxt.step  = '0;
-          nxt.lane  = '0;
           nxt.phase = P_LOAD;
         end
 
         default: nxt.phase = P_FAIL;
       endcase
+
+      if (step_zero)       nxt.step = '0;
+      else if (step_one)   nxt.step = 9'd1;
+      else if (step_down)  nxt.step = {1'b0, target, 1'b0};
+      else if (step_up)    nxt.step = {1'b0, ~target, 1'b0};
+      else if (step_count) nxt.step = cur.step + 9'd1;
+
+      if (lane_zero)    nxt.lane = '0;
+      else if (lane_up) nxt.lane = cur.lane + LANE_BITS'(1);
 
       if (set_fault) nxt.lane_fault = cur.lane_fault | selected;
       tap_write  = write_tap ? selected : '0;
