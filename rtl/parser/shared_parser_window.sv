@@ -26,7 +26,7 @@ module shared_parser_window
   localparam int DEPTH = 16;
 
   // triplicated control: ring pointers of the current core, close handshakes, beat FIFO with
-  // core tags, and the core tags of the pick stages
+  // core tags, the core tags of the pick stages, and the context of the core last switched out
   typedef struct packed {
     logic [3:0]            start;
     logic                  start_lap;
@@ -47,13 +47,20 @@ module shared_parser_window
     logic [3:0]            staged_start;
     logic [3:0]            staged_count;
     logic                  staged_hunt;
+    logic                  save;
+    logic [2:0]            save_core;
+    logic [3:0]            save_start;
+    logic [3:0]            save_count;
+    logic                  save_hunt;
   } control_t;
 
   localparam control_t CONTROL_RESET = '{start: 4'd0, start_lap: 1'b0, write: 4'd0, write_lap: 1'b0,
                                          hunt: 1'b1, current: 3'd0, close_done: '0, beat_count: '0,
                                          beat_core: '0, fifo_write: 2'd0, fifo_read: 2'd0, beats: 2'd0,
                                          pick_core: 3'd0, group_core: 3'd0, staged: 1'b0, staged_core: 3'd0,
-                                         staged_start: 4'd0, staged_count: 4'd0, staged_hunt: 1'b1};
+                                         staged_start: 4'd0, staged_count: 4'd0, staged_hunt: 1'b1,
+                                         save: 1'b0, save_core: 3'd0, save_start: 4'd0, save_count: 4'd0,
+                                         save_hunt: 1'b1};
 
   control_t control_q [3];
   control_t control_voted [3];
@@ -144,13 +151,15 @@ module shared_parser_window
   mark_t [DEPTH-1:0]     ring_mark;
   logic [7:0][8:0]       lane;
   mark_t [7:0]           lane_mark;
-  logic [DEPTH-1:0]      ring_load;
+  logic [DEPTH-1:0]      ring_enable;
+  logic [DEPTH-1:0]      ring_take;
 
   // A core switched out keeps at most eight bytes, which lie in the eight positions below the write
   // pointer, so each lane holds one of them. A switch puts the carried lanes back into both halves of
   // the ring at the saved start, and the beat after them.
-  logic                  switch;
   logic                  switch_pop;
+  logic                  switch_ready;
+  logic                  drained;
   logic [3:0]            load_start;
   logic [3:0]            load_count;
   logic [3:0]            load_end;
@@ -177,18 +186,18 @@ module shared_parser_window
       load_mask[i] = 1'b0;
       for (int v = 0; v < DEPTH; v++)
         if (refill_base == 4'(v) && (i - v + DEPTH) % DEPTH < 8) load_mask[i] = count_mask[(i - v + DEPTH) % DEPTH];
-      ring_load[i]  = (pop | (switch & switch_pop)) & load_mask[i];
+      // Take the lanes from an early test, since a pop and a switch never meet, and enable the
+      // write from the late pop and drained alone.
+      ring_take[i]   = load_mask[i] & head_valid & (head_core == control.current | head_core == control.staged_core);
+      ring_enable[i] = (pop & load_mask[i]) | (drained & switch_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++)
-      if (ring_load[i]) begin
-        ring[i]      <= lane[i % 8];
-        ring_mark[i] <= lane_mark[i % 8];
-      end else if (switch) begin
-        ring[i]      <= load_byte[i % 8];
-        ring_mark[i] <= load_mark[i % 8];
+      if (ring_enable[i]) begin
+        ring[i]      <= ring_take[i] ? lane[i % 8] : load_byte[i % 8];
+        ring_mark[i] <= ring_take[i] ? lane_mark[i % 8] : load_mark[i % 8];
       end
   end
 
@@ -246,66 +255,6 @@ module shared_parser_window
     end
   end
 
-  // header position after a packet at each byte; bit 4 flags a wrap
-  logic [DEPTH-1:0][4:0] next_at;
-  logic [DEPTH-1:0][4:0] after_at;
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      next_at[i]  = 5'(i) + 5'(size[i]) + 5'd1;
-      after_at[i] = 5'(i + 1);
-    end
-  end
-
-  // ring state at the start
-  logic [DEPTH-1:0] start_at;
-  logic             same;
-  logic             empty;
-  logic             full;
-
-  always_comb for (int i = 0; i < DEPTH; i++) start_at[i] = control.start == 4'(i);
-  assign same  = control.start == control.write;
-  assign empty = same & (control.start_lap == control.write_lap);
-  assign full  = same & (control.start_lap != control.write_lap);
-
-  // walk three packets by pointer addition
-  logic             close_take;
-  logic             walking;
-  logic [4:0]       jump1, jump2, jump3;
-  logic [3:0]       at1, at2;
-  logic             valid1, valid2, valid3;
-  logic             error1, error2, error3;
-  logic             full_stamp_first;
-  logic [DEPTH-1:0] second_ok;
-  logic [DEPTH-1:0] third_ok;
-
-  assign close_take       = close_req[control.current] & ~control.close_done[control.current];
-  assign walking          = ~control.hunt & ~close_take;
-  assign full_stamp_first = mark_26[control.start];
-  assign second_ok        = later & fits_second;
-  assign third_ok         = later & fits_third;
-
-  assign jump1  = next_at[control.start];
-  assign at1    = jump1[3:0];
-  assign jump2  = next_at[at1];
-  assign at2    = jump2[3:0];
-  assign jump3  = next_at[at2];
-
-  assign valid1 = walking & ~empty & complete[control.start];
-  assign error1 = bad[control.start];
-  assign valid2 = valid1 & ~error1 & second_ok[at1];
-  assign error2 = bad[at1];
-  // a full TIMESTAMP first leaves room for one more packet in the four write slots
-  assign valid3 = valid2 & ~error2 & ~full_stamp_first & third_ok[at2];
-  assign error3 = bad[at2];
-
-  // the walk wraps at most once, since it takes at most fifteen bytes
-  logic [4:0] walk_to;
-  logic [4:0] skip1, skip2, skip3;
-
-  assign skip1 = error1 ? after_at[control.start] : jump1;
-  assign skip2 = error2 ? after_at[at1] : jump2;
-  assign skip3 = error3 ? after_at[at2] : jump3;
-
   // Skip the run of PAD bytes after the last packet walked, up to eight. The port fills most frames
   // with PAD, and walking them three a cycle would let the engine fall behind a frame every three cycles.
   logic [DEPTH-1:0][3:0] pad_run;
@@ -328,13 +277,105 @@ module shared_parser_window
     end
   end
 
-  logic [4:0] walk_end;
+  // header position after a packet and after the PAD run at each byte; bit 4 flags a wrap
+  logic [DEPTH-1:0][4:0] next_at;
+  logic [DEPTH-1:0][4:0] after_at;
+  logic [DEPTH-1:0][4:0] pad_to;
   always_comb begin
-    if (valid3)      walk_end[3:0] = skip3[3:0];
-    else if (valid2) walk_end[3:0] = skip2[3:0];
-    else             walk_end[3:0] = skip1[3:0];
-    walk_end[4] = (valid1 & skip1[4]) | (valid2 & skip2[4]) | (valid3 & skip3[4]);
-    walk_to     = valid1 ? walk_end + 5'(pad_run[walk_end[3:0]]) : {1'b0, control.start};
+    // select constants rather than add, so that synthesis cannot move the adders behind the lookups
+    for (int i = 0; i < DEPTH; i++) begin
+      next_at[i]  = '0;
+      pad_to[i]   = '0;
+      after_at[i] = 5'(i + 1);
+      for (int d = 0; d < 8; d++) if (size[i] == 3'(d)) next_at[i] = 5'(i + d + 1);
+      for (int n = 0; n <= 8; n++) if (pad_run[i] == 4'(n)) pad_to[i] = 5'(i + n);
+    end
+  end
+
+  // ring state at the start
+  logic [DEPTH-1:0] start_at;
+  logic             same;
+  logic             empty;
+  logic             full;
+
+  always_comb for (int i = 0; i < DEPTH; i++) start_at[i] = control.start == 4'(i);
+  assign same  = control.start == control.write;
+  assign empty = same & (control.start_lap == control.write_lap);
+  assign full  = same & (control.start_lap != control.write_lap);
+
+  // The walk and the refill read the start from the other two voters, which spreads the load of
+  // the start over three nets.
+  logic [3:0] walk_start;
+  logic [3:0] refill_start;
+  assign walk_start   = control_voted[1].start;
+  assign refill_start = control_voted[2].start;
+
+  // walk three packets by pointer addition
+  logic             close_take;
+  logic             walking;
+  logic [4:0]       jump1, jump2, jump3;
+  logic [3:0]       at1, at2;
+  logic             valid1, valid2, valid3;
+  logic             error1, error2, error3;
+  logic             full_stamp_first;
+  logic [DEPTH-1:0] second_ok;
+  logic [DEPTH-1:0] third_ok;
+
+  assign close_take       = close_req[control.current] & ~control.close_done[control.current];
+  assign walking          = ~control.hunt & ~close_take;
+  assign full_stamp_first = mark_26[walk_start];
+  assign second_ok        = later & fits_second;
+  assign third_ok         = later & fits_third;
+
+  assign jump1  = next_at[walk_start];
+  assign at1    = jump1[3:0];
+  assign jump2  = next_at[at1];
+  assign at2    = jump2[3:0];
+  assign jump3  = next_at[at2];
+
+  assign valid1 = walking & ~empty & complete[walk_start];
+  assign error1 = bad[walk_start];
+  assign valid2 = valid1 & ~error1 & second_ok[at1];
+  assign error2 = bad[at1];
+  // a full TIMESTAMP first leaves room for one more packet in the four write slots
+  assign valid3 = valid2 & ~error2 & ~full_stamp_first & third_ok[at2];
+  assign error3 = bad[at2];
+
+  // End the walk after one, two or three packets side by side, each with its PAD run skipped, and
+  // choose one last. The walk wraps at most once, since it takes at most fifteen bytes.
+  logic [4:0] walk_to;
+  logic [4:0] skip1, skip2, skip3;
+  logic [4:0] end1, end2, end3;
+  logic       empty1, empty2, empty3;
+
+  always_comb begin
+    skip1  = error1 ? after_at[walk_start] : jump1;
+    skip2  = error2 ? after_at[at1] : jump2;
+    skip3  = error3 ? after_at[at2] : jump3;
+    end1   = pad_to[skip1[3:0]];
+    end2   = pad_to[skip2[3:0]];
+    end3   = pad_to[skip3[3:0]];
+    end1[4] = end1[4] | skip1[4];
+    end2[4] = end2[4] | skip2[4] | jump1[4];
+    end3[4] = end3[4] | skip3[4] | jump2[4] | jump1[4];
+    empty1 = rest_empty[skip1[3:0]];
+    empty2 = rest_empty[skip2[3:0]];
+    empty3 = rest_empty[skip3[3:0]];
+  end
+
+  logic walk_empty;
+  always_comb begin
+    if (valid3) begin
+      walk_to    = end3;
+      walk_empty = empty3;
+    end else if (valid2) begin
+      walk_to    = end2;
+      walk_empty = empty2;
+    end else begin
+      walk_to    = end1;
+      walk_empty = empty1;
+    end
+    if (!valid1) walk_to = {1'b0, control.start};
   end
 
   // hunt: the first byte from the start that is a SYNC, undecided, or eight bytes on
@@ -388,14 +429,14 @@ module shared_parser_window
   logic             fits;
 
   always_comb begin
-    length1    = size[control.start];
+    length1    = size[refill_start];
     length2    = size[at1];
-    free_bytes = 5'd16 - {full, control.write - control.start};
+    free_bytes = 5'd16 - {full, control.write - refill_start};
     count_ok   = head_count != 4'd0 && head_count <= 4'd8;
     fits_now   = 5'(head_count) <= free_bytes;
     for (int i = 0; i < DEPTH; i++)
       fits_taken[i] = complete[i] & ~bad[i] & (5'(head_count) <= free_bytes + 5'(size[i]) + 5'd1);
-    fits = count_ok & (fits_now | (walking & ~empty & fits_taken[control.start]));
+    fits = count_ok & (fits_now | (walking & ~empty & fits_taken[refill_start]));
   end
 
   assign pop = head_valid && head_core == control.current && fits;
@@ -501,11 +542,10 @@ module shared_parser_window
   // still, which keeps the hunt's long carry out of the switch and costs a cycle after a hunt.
   logic drained_walk;
   logic drained_hunt;
-  logic drained;
 
   always_comb begin
     drained_walk = walking & (~valid1 | (valid1 & ~error1 & ~later[at1]) | (valid2 & ~error2 & ~later[at2]) |
-                              (valid1 & rest_empty[walk_end[3:0]]));
+                              (valid1 & walk_empty));
     drained_hunt = control.hunt & ~close_take & hunt_stop[control.start] & ~hunt_found[control.start];
     drained      = (drained_walk | drained_hunt) & ~(head_valid & head_core == control.current);
   end
@@ -536,44 +576,54 @@ module shared_parser_window
     end
   end
 
-  assign switch     = drained & control.staged & control.staged_core != control.current;
+  assign switch_ready = control.staged & control.staged_core != control.current;
   assign switch_pop = head_valid & head_core == control.staged_core;
 
-  // lanes of the bytes below the write pointer, for the save
+  // lanes of the bytes below the write pointer, held a cycle for the save
   logic [7:0][8:0] save_byte;
-  logic [3:0]      save_count;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++)
-      save_byte[k] = ((control.write - 4'd1 - 4'(k)) & 4'd8) == 4'd0 ? ring[k] : ring[k + 8];
-    save_count = control.write - start_to[3:0];
+      save_byte[k] <= ((control.write - 4'd1 - 4'(k)) & 4'd8) == 4'd0 ? ring[k] : ring[k + 8];
   end
 
-  // carried bytes, start, count and hunt state of every core
+  // Carried bytes, start, count and hunt state of every core. The context of a core switched out
+  // is written a cycle later, which keeps the walk out of the store's write port. A stage that reads
+  // that core in the same cycle takes the held value instead.
+  logic [7:0][8:0] carry_stored;
   logic [7:0][8:0] carry_read;
+  logic [8:0]      context_saved [3];
+  logic [8:0]      context_stored [3];
   logic [8:0]      context_read [3];
   logic [8:0]      context_voted;
 
   shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) carry (
     .clk         (clk),
     .rst         (rst),
-    .write       (switch),
-    .write_index (control.current),
+    .write       (control.save),
+    .write_index (control.save_core),
     .write_value (save_byte),
     .read_index  (target),
-    .read_value  (carry_read)
+    .read_value  (carry_stored)
   );
 
+  assign carry_read = control.save && control.save_core == target ? save_byte : carry_stored;
+
   for (genvar c = 0; c < 3; c++) begin : gen_copy_context
+    assign context_saved[c] = {control_voted[c].save_start, control_voted[c].save_count, control_voted[c].save_hunt};
+
     shared_parser_store #(.WIDTH(9), .ENTRIES(CORES), .RESET_VALUE(9'b0000_0000_1)) copy (
       .clk         (clk),
       .rst         (rst),
-      .write       (switch),
-      .write_index (control_voted[c].current),
-      .write_value ({start_to[3:0], save_count, hunt_next}),
+      .write       (control_voted[c].save),
+      .write_index (control_voted[c].save_core),
+      .write_value (context_saved[c]),
       .read_index  (target),
-      .read_value  (context_read[c])
+      .read_value  (context_stored[c])
     );
+
+    assign context_read[c] = control_voted[c].save && control_voted[c].save_core == target ? context_saved[c]
+                                                                                          : context_stored[c];
   end
 
   always_comb begin
@@ -603,7 +653,10 @@ module shared_parser_window
       control_t   value;
       logic [4:0] write_end;
       logic [4:0] switch_end;
+      logic       switch_here;
       value = control_voted[c];
+      // each copy decides the switch from its own vote, so that no shared switch net reaches all three
+      switch_here = drained & value.staged & value.staged_core != value.current;
       if (push) begin
         value.beat_count[value.fifo_write] = beat_count;
         value.beat_core[value.fifo_write]  = '0;
@@ -613,7 +666,7 @@ module shared_parser_window
       end
       write_end  = 5'(value.write) + 5'(head_count);
       switch_end = 5'(value.staged_start) + 5'(value.staged_count) + (switch_pop ? 5'(head_count) : 5'd0);
-      if (switch) begin
+      if (switch_here) begin
         value.current    = value.staged_core;
         value.start      = value.staged_start;
         value.start_lap  = 1'b0;
@@ -629,8 +682,8 @@ module shared_parser_window
         value.start_lap = value.start_lap ^ start_to[4];
         value.hunt      = hunt_next;
       end
-      if (pop || (switch && switch_pop)) value.fifo_read = value.fifo_read == 2'd2 ? 2'd0 : value.fifo_read + 2'd1;
-      value.beats = value.beats + 2'(push) - 2'(pop || (switch && switch_pop));
+      if (pop || (switch_here && switch_pop)) value.fifo_read = value.fifo_read == 2'd2 ? 2'd0 : value.fifo_read + 2'd1;
+      value.beats = value.beats + 2'(push) - 2'(pop || (switch_here && switch_pop));
       for (int p = 0; p < CORES; p++) begin
         if (close_take && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
         else if (!close_req[p]) value.close_done[p] = 1'b0;
@@ -640,6 +693,11 @@ module shared_parser_window
       value.staged_start = context_voted[8:5];
       value.staged_count = context_voted[4:1];
       value.staged_hunt  = context_voted[0];
+      value.save       = switch_here;
+      value.save_core  = control_voted[c].current;
+      value.save_start = start_to[3:0];
+      value.save_count = control_voted[c].write - start_to[3:0];
+      value.save_hunt  = hunt_next;
       value.pick_core  = control_voted[c].current;
       value.group_core = control_voted[c].pick_core;
       control_next[c] = value;

@@ -41,3 +41,45 @@ take about 2.9 cycles per frame, because the walk takes three packets a
 cycle, which leaves 2 to 3% margin against the port.
 
 Not checked here: hold (nextpnr-ecp5 reports none).
+
+## Walk without the store write, after the first record
+
+The engine was timed again alone with the committed target
+(`make timing-sharedparser`, run two seeds at a time), which synthesizes with
+`synth_ecp5` and no `-nowidelut`, like the figures above. The untouched engine
+gave the recorded 39.2 to 42.8 MHz again. On seed 1 its worst path was
+23.34 ns (6.03 ns logic, 17.31 ns routing), from the start pointer's voter
+through three header lookups and their adders to the walk's end, through the
+PAD skip and its adder, and on into the count saved in the context store.
+
+Six changes were kept, each because it measured better. The context store is
+written a cycle later from triplicated holding fields, and a read of the same
+core in that cycle takes the held value. The three possible walk ends are
+prepared side by side with their PAD runs skipped and chosen by the packet
+count. Per-position header positions come from constants instead of adders.
+The ring write is selected by early signals. Each control copy decides the
+core switch from its own vote. The walk reads its start from the other two
+copies, so that copy 0's voter no longer drives everything.
+
+| Version | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| engine with PAD skip | 8,758 | 3,041 | 42.84 | 39.82 | 39.22 | 39.36 |
+| store written a cycle later, walk ends side by side | 9,503 | 3,152 | 50.38 | 50.15 | 48.91 | 49.39 |
+
+The rates are unchanged: 6.00 bytes per cycle for one core in 2-byte packets,
+5.09 to 5.13 for all cores in 2-byte packets, and 2.00 cycles for a padded
+round-robin frame. `make test-sharedparser` passed 310 tests on each of four
+seeds, `make test-top` 12 of 12, `make rate` 3 of 3 and `make tmr-check` 64
+of 64 on this version.
+
+## What failed
+
+The engine still misses 100 MHz and the 75 MHz decode clock. The worst path
+(19.9 to 20.5 ns, about 75% routing) runs from the start voter through the
+three header lookups and the drained test into the ring write enables of
+about 400 flip-flops. The walk was not split over two cycles, because one core
+at the full port needs three packets every cycle, and a registered core switch
+would add a cycle at each switch (a padded round-robin frame would take about
+3.0 cycles against the port's 3). The decoder stage comes next: alone it
+reaches 60.49 MHz on seed 1, from the decode-stage tag voter through the bank
+low compare into the in-flight record count. Hold was not checked.
