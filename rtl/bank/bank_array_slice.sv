@@ -154,7 +154,9 @@ module bank_array_slice
     );
   end
 
-  // merge the sub-banks, where only the one read last cycle is non-zero, then correct
+  // merge the sub-banks, where only the one read last cycle is non-zero
+  // The RAM output arrives late in the cycle, so nothing else comes before
+  // this register.
   logic [71:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -164,10 +166,73 @@ module bank_array_slice
     read_word <= merged;
   end
 
-  logic [65:0] corrected;
-  logic [7:0]  corrected_parity;
-  assign corrected        = secded_decode(read_word);
-  assign corrected_parity = byte_parity64(corrected[63:0]);
+  // find the flipped bit from the syndrome nibbles
+  // The nets are kept to steer synthesis towards a shallower decode.
+  (* keep *) logic [7:0]  syndrome;
+  (* keep *) logic [15:0] low_match;
+  (* keep *) logic [15:0] high_match;
+  logic [63:0] flip;
+  logic [7:0]  byte_flip;
+  logic [7:0]  read_parity;
+
+  always_comb begin
+    syndrome = secded_syndrome(read_word);
+    for (int v = 0; v < 16; v++) begin
+      low_match[v]  = syndrome[3:0] == 4'(v);
+      high_match[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int i = 0; i < 64; i++) begin
+      logic [7:0] column;
+      column  = secded_column(i);
+      flip[i] = low_match[column[3:0]] && high_match[column[7:4]];
+    end
+    for (int b = 0; b < 8; b++) byte_flip[b] = |flip[8*b +: 8];
+    read_parity = byte_parity64(read_word[63:0]);
+  end
+
+  // classify the syndrome from the weights of its nibbles
+  // Weights 1 and 3 are check and data columns, and eight weight-5 codes
+  // are data columns too. Every other non-zero syndrome is uncorrectable.
+  (* keep *) logic low_odd;
+  (* keep *) logic low_odd_or_zero;
+  (* keep *) logic low_zero_or_two;
+  (* keep *) logic low_zero;
+  (* keep *) logic low_one;
+  (* keep *) logic low_three;
+  (* keep *) logic high_zero;
+  (* keep *) logic high_one;
+  (* keep *) logic high_one_below_eight;
+  (* keep *) logic high_two;
+  (* keep *) logic high_three;
+  (* keep *) logic single_or_triple;
+  (* keep *) logic zero_single_or_triple;
+  (* keep *) logic pair_weighted;
+  (* keep *) logic weight_five_even_high;
+  (* keep *) logic weight_five_odd_high;
+  logic [1:0] read_status;
+
+  always_comb begin
+    low_odd               = ^syndrome[3:0];
+    low_odd_or_zero       = ^syndrome[3:0] || syndrome[3:0] == 4'd0;
+    low_zero_or_two       = $countones(syndrome[3:0]) == 0 || $countones(syndrome[3:0]) == 2;
+    low_zero              = syndrome[3:0] == 4'd0;
+    low_one               = $countones(syndrome[3:0]) == 1;
+    low_three             = $countones(syndrome[3:0]) == 3;
+    high_zero             = syndrome[7:4] == 4'd0;
+    high_one              = $countones(syndrome[7:4]) == 1;
+    high_one_below_eight  = $countones(syndrome[7:4]) == 1 && !syndrome[7];
+    high_two              = $countones(syndrome[7:4]) == 2;
+    high_three            = $countones(syndrome[7:4]) == 3;
+
+    single_or_triple      = (high_zero && low_odd) || (high_one && low_zero_or_two);
+    zero_single_or_triple = (high_zero && low_odd_or_zero) || (high_one && low_zero_or_two);
+    pair_weighted         = (high_two && low_one) || (high_three && low_zero);
+    weight_five_even_high = (high_match[3] && low_three) || (high_match[5] && low_match[7]);
+    weight_five_odd_high  = high_one_below_eight && low_match[15];
+
+    read_status[0] = single_or_triple || pair_weighted || weight_five_even_high || weight_five_odd_high;
+    read_status[1] = !(zero_single_or_triple || pair_weighted || weight_five_even_high || weight_five_odd_high);
+  end
 
   // output queue: slot 0 is the head, slot 1 the next entry
   logic [SLOTS-1:0][63:0] slot_record;
@@ -175,16 +240,21 @@ module bank_array_slice
   logic [SLOTS-1:0][1:0]  slot_status;
   logic                   take;
   logic [2:0]             fill;
+  logic [SLOTS-1:0]       load;
 
   assign take = pop && control.queued != 3'd0;
   assign fill = control.queued - 3'(take);
 
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) load[i] = control.decode_valid && fill == 3'(i);
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (control.decode_valid && fill == 3'(i)) begin
-        slot_record[i] <= corrected[63:0];
-        slot_parity[i] <= corrected_parity;
-        slot_status[i] <= corrected[65:64];
+      if (load[i]) begin
+        slot_record[i] <= read_word[63:0] ^ flip;
+        slot_parity[i] <= read_parity ^ byte_flip;
+        slot_status[i] <= read_status;
       end else if (take && i < SLOTS - 1) begin
         slot_record[i] <= slot_record[i+1];
         slot_parity[i] <= slot_parity[i+1];

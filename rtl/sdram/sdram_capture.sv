@@ -52,7 +52,8 @@ module sdram_capture
   localparam int T_MRD  = 2;
   localparam int T_XSR  = 8;
   localparam int CAS_LATENCY  = 2;
-  localparam int READ_LATENCY = CAS_LATENCY + 2;  // through the falling-edge capture register
+  localparam int READ_LATENCY = CAS_LATENCY + 3;  // through the falling-edge capture and the syndrome register
+  localparam int READ_SETTLE  = 2;                // idle cycles after the last read word before the row closes
 
   localparam logic [24:0] USABLE_WORDS    = 25'h1ff_fc00;
   localparam logic [24:0] DESCRIPTOR_BASE = 25'h1ff_fc00;
@@ -98,22 +99,33 @@ module sdram_capture
     CLOSE_FOR_SELF_REFRESH
   } close_reason_t;
 
+  // pointer comparisons, kept beside the pointer to avoid wide compares in the write decision
+  typedef struct packed {
+    logic first_column;             // column 0, where a block starts
+    logic column_from_4;            // column 4 or later
+    logic column_from_1000;         // column 1000 or later
+    logic last_column;              // column 1023
+    logic last_word;                // USABLE_WORDS - 1, the last word of the buffer
+  } pointer_flags_t;
+
   typedef struct packed {
     state_t        state;
     close_reason_t reason;
     logic [7:0]    descriptor_state;
     logic          self_refresh_after;
     logic [13:0]   timer;
+    logic          timer_zero;
     logic [9:0]    refresh_timer;
     logic          refresh_due;
     logic          refresh_count;
     logic [24:0]   pointer;
+    pointer_flags_t pointer_flags;
     logic          wrapped;
     logic          triggered;
     logic [24:0]   trigger_position;
     logic          row_open;        // the pointer's row is active and tRCD has passed
     logic          next_open;       // the following row is active
-    logic [14:0]   next_row_bank;   // {row, bank} of the following row
+    logic [14:0]   following;       // {row, bank} of the row after the pointer's
     logic          old_pending;     // previous row still to be precharged
     logic [1:0]    old_bank;
     logic [3:0]    step;            // descriptor word index
@@ -123,21 +135,43 @@ module sdram_capture
     logic [23:0]   last_time;
   } ctrl_t;
 
-  ctrl_t c, n, n_recovered;
+  ctrl_t c, n;
   logic  ctrl_mismatch;
   logic  written_mismatch;
 
-  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE('0)) u_ctrl (
+  // reset value, with the flags of timer 0 and pointer 0
+  function automatic ctrl_t reset_control();
+    ctrl_t value;
+    value                            = '0;
+    value.timer_zero                 = 1'b1;
+    value.pointer_flags.first_column = 1'b1;
+    value.following                  = 15'd1;
+    return value;
+  endfunction
+
+  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE(reset_control())) u_ctrl (
     .clk      (clk),
     .rst      (rst),
-    .next     (n_recovered),
+    .next     (n),
     .value    (c),
     .mismatch (ctrl_mismatch)
   );
 
   // SDRAM word address: {row[12:0], bank[1:0], column[9:0]}
-  function automatic logic [24:0] advance(input logic [24:0] pointer);
-    return (pointer == USABLE_WORDS - 25'd1) ? 25'd0 : pointer + 25'd1;
+  localparam logic [14:0] LAST_ROW_BANK = USABLE_WORDS[24:10] - 15'd1;
+
+  function automatic pointer_flags_t flags_of(input logic [24:0] pointer);
+    pointer_flags_t flags;
+    flags.first_column     = pointer[9:0] == 10'd0;
+    flags.column_from_4    = pointer[9:0] >= 10'd4;
+    flags.column_from_1000 = pointer[9:0] >= 10'd1000;
+    flags.last_column      = pointer[9:0] == 10'd1023;
+    flags.last_word        = pointer == USABLE_WORDS - 25'd1;
+    return flags;
+  endfunction
+
+  function automatic logic [14:0] row_after(input logic [14:0] row_bank);
+    return (row_bank == LAST_ROW_BANK) ? 15'd0 : row_bank + 15'd1;
   endfunction
 
   // descriptor words, three copies at columns 0, 256 and 512 of the top row
@@ -153,10 +187,32 @@ module sdram_capture
   always_ff @(negedge clk) read_falling <= sdram_dq_in;
   always_ff @(posedge clk) read_word    <= read_falling;
 
+  // register the syndrome, then correct
+  logic [71:0] read_held;
+  logic [7:0]  read_syndrome;
+  always_ff @(posedge clk) begin
+    read_held     <= read_word;
+    read_syndrome <= secded_syndrome(read_word);
+  end
+
   logic [READ_LATENCY-1:0] read_pending;
   logic [1:0]              read_index_pipe [READ_LATENCY];
   logic [65:0]             read_decoded;
-  assign read_decoded = secded_decode(read_word);
+
+  always_comb begin
+    logic hit;
+    read_decoded[63:0] = read_held[63:0];
+    hit                = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      if (read_syndrome == secded_column(i)) begin
+        read_decoded[i] = ~read_held[i];
+        hit             = 1'b1;
+      end
+    end
+    if (read_syndrome == 8'h00)                         read_decoded[65:64] = ECC_OK;
+    else if (hit || $countones(read_syndrome) == 1)     read_decoded[65:64] = ECC_CORRECTED;
+    else                                                read_decoded[65:64] = ECC_UNCORRECTABLE;
+  end
 
   // command outputs
   logic [3:0]  cmd;
@@ -175,10 +231,21 @@ module sdram_capture
   assign incoming_time  = rec_data[55:32];
   assign incoming_upper = rec_data[23:0];
 
-  logic        block_start;
   logic [63:0] block_timebase;
-  assign block_start    = (c.pointer[9:0] == 10'd0);
   assign block_timebase = {KIND_TIMEBASE, 3'd0, 1'b0, c.last_time, 8'h80, c.upper_time};
+
+  // encode the block TIMEBASE and the descriptor words a cycle ahead
+  // Their fields are stable for at least a cycle before they are written.
+  // The time of the last record changes at a write, and the next block
+  // starts no earlier than two cycles later, after the last column's tWR.
+  // The descriptor fields settle while the rows are closed.
+  logic [7:0] block_check;
+  logic [7:0] descriptor_check [4];
+
+  always_ff @(posedge clk) begin
+    block_check <= secded_encode(block_timebase);
+    for (int i = 0; i < 4; i++) descriptor_check[i] <= secded_encode(descriptor_word[i]);
+  end
 
   logic [1:0]  pointer_bank;
   logic [12:0] pointer_row;
@@ -187,310 +254,13 @@ module sdram_capture
   assign pointer_row    = c.pointer[24:12];
   assign pointer_column = c.pointer[9:0];
 
-  logic [14:0] following_row_bank;
-  assign following_row_bank = (c.pointer[24:10] == USABLE_WORDS[24:10] - 15'd1) ? 15'd0
-                            : c.pointer[24:10] + 15'd1;
-
-  always_comb begin
-    n              = c;
-    cmd            = CMD_NOP;
-    cmd_bank       = 2'd0;
-    cmd_address    = 13'd0;
-    cmd_data       = '0;
-    cmd_write_data = 1'b0;
-    cmd_read       = 1'b0;
-    cmd_read_index = 2'd0;
-    rec_ready      = 1'b0;
-
-    if (c.timer != 14'd0) n.timer = c.timer - 14'd1;
-
-    // refresh timer runs once the device is initialized
-    if (c.state > S_INIT_MODE && c.state != S_SELF_REFRESH) begin
-      if (c.refresh_timer == 10'd0) begin
-        n.refresh_timer = 10'(REFRESH_INTERVAL);
-        n.refresh_due   = 1'b1;
-      end else begin
-        n.refresh_timer = c.refresh_timer - 10'd1;
-      end
-    end
-
-    case (c.state)
-      S_INIT_WAIT: begin
-        if (c.timer == 14'd0 && c.settle == 5'd0) begin
-          n.settle = 5'd1;
-          n.timer  = 14'(INIT_WAIT);
-        end else if (c.timer == 14'd0) begin
-          n.state  = S_INIT_CKE;
-          n.timer  = 14'(T_XSR);
-          n.settle = 5'd0;
-        end
-      end
-
-      S_INIT_CKE: begin
-        if (c.timer == 14'd0) begin
-          cmd         = CMD_PRECHARGE;
-          cmd_address = 13'h0400;
-          n.state     = S_INIT_PRECHARGE;
-          n.timer     = 14'(T_RP - 1);
-        end
-      end
-
-      S_INIT_PRECHARGE: begin
-        if (c.timer == 14'd0) begin
-          cmd             = CMD_REFRESH;
-          n.state         = S_INIT_REFRESH;
-          n.timer         = 14'(T_RFC - 1);
-          n.refresh_count = 1'b0;
-        end
-      end
-
-      S_INIT_REFRESH: begin
-        if (c.timer == 14'd0) begin
-          if (!c.refresh_count) begin
-            cmd             = CMD_REFRESH;
-            n.refresh_count = 1'b1;
-            n.timer         = 14'(T_RFC - 1);
-          end else begin
-            cmd         = CMD_MODE;
-            cmd_address = MODE_VALUE;
-            n.state     = S_INIT_MODE;
-            n.timer     = 14'(T_MRD - 1);
-          end
-        end
-      end
-
-      S_INIT_MODE: begin
-        if (c.timer == 14'd0) begin
-          cmd         = CMD_ACTIVE;
-          cmd_bank    = DESCRIPTOR_BASE[11:10];
-          cmd_address = DESCRIPTOR_BASE[24:12];
-          n.state     = S_DESC_READ;
-          n.timer     = 14'(T_RCD - 1);
-          n.step      = 4'd0;
-          n.settle    = 5'd0;
-          n.refresh_timer = 10'(REFRESH_INTERVAL);
-        end
-      end
-
-      // read copy 0 of the descriptor, then copies 1 and 2 if copy 0 is bad
-      S_DESC_READ: begin
-        if (c.timer == 14'd0 && c.step < 4'd12) begin
-          cmd            = CMD_READ;
-          cmd_bank       = DESCRIPTOR_BASE[11:10];
-          cmd_address    = {3'b000, c.step[3:2], 6'd0, c.step[1:0]};
-          cmd_read       = 1'b1;
-          cmd_read_index = c.step[1:0];
-          n.step         = c.step + 4'd1;
-        end else if (c.step == 4'd12 && read_pending == '0 && c.settle != 5'd3) begin
-          n.settle = c.settle + 5'd1;
-        end else if (c.step == 4'd12 && read_pending == '0) begin
-          n.settle    = 5'd0;
-          cmd         = CMD_PRECHARGE;
-          cmd_address = 13'h0400;
-          n.timer     = 14'(T_RP - 1);
-          n.state     = c.recovered ? S_HOLD : S_IDLE;
-          n.step      = 4'd0;
-        end
-      end
-
-      S_IDLE: begin
-        rec_ready = 1'b1;
-        if (self_refresh_request) begin
-          n.state              = S_CLOSE;
-          n.reason             = CLOSE_FOR_SELF_REFRESH;
-          n.self_refresh_after = 1'b1;
-        end else if (c.refresh_due && c.timer == 14'd0) begin
-          n.state  = S_CLOSE;
-          n.reason = CLOSE_FOR_REFRESH;
-        end else if ((arm || auto_start) && c.timer == 14'd0) begin
-          n.recovered        = 1'b0;
-          n.pointer          = 25'd0;
-          n.wrapped          = 1'b0;
-          n.triggered        = 1'b0;
-          n.trigger_position = 25'd0;
-          n.row_open         = 1'b0;
-          n.next_open        = 1'b0;
-          n.old_pending      = 1'b0;
-          n.upper_time       = 24'd0;
-          n.last_time        = 24'd0;
-          n.descriptor_state = DESCRIPTOR_RUNNING;
-          n.state            = S_CLOSE;
-          n.reason           = CLOSE_FOR_DESCRIPTOR;
-          n.self_refresh_after = 1'b0;
-        end
-      end
-
-      S_RUN: begin
-        n.settle = rec_valid ? 5'd0 : ((c.settle == 5'h1f) ? c.settle : c.settle + 5'd1);
-        if (self_refresh_request || c.refresh_due
-            || (hold_request && c.settle >= 5'(HOLD_SETTLE))) begin
-          // wait out tWR, then close every row
-          if (c.timer == 14'd0) begin
-            n.state  = S_CLOSE;
-            n.timer  = 14'd5;
-            n.reason = self_refresh_request ? CLOSE_FOR_SELF_REFRESH
-                     : c.refresh_due        ? CLOSE_FOR_REFRESH
-                                            : CLOSE_FOR_DESCRIPTOR;
-            if (self_refresh_request) begin
-              n.descriptor_state   = DESCRIPTOR_SUSPENDED;
-              n.self_refresh_after = 1'b1;
-            end else if (!c.refresh_due) begin
-              n.descriptor_state   = DESCRIPTOR_HELD;
-              n.self_refresh_after = 1'b0;
-            end
-          end
-        end else if (!c.row_open) begin
-          if (c.timer == 14'd0) begin
-            cmd         = CMD_ACTIVE;
-            cmd_bank    = pointer_bank;
-            cmd_address = pointer_row;
-            n.row_open  = 1'b1;
-            n.timer     = 14'(T_RCD - 1);
-          end
-        end else if (c.old_pending && c.timer == 14'd0 && pointer_column >= 10'd4) begin
-          cmd           = CMD_PRECHARGE;
-          cmd_bank      = c.old_bank;
-          n.old_pending = 1'b0;
-        end else if (!c.next_open && pointer_column >= 10'd1000 && c.timer == 14'd0) begin
-          cmd             = CMD_ACTIVE;
-          cmd_bank        = following_row_bank[1:0];
-          cmd_address     = following_row_bank[14:2];
-          n.next_open     = 1'b1;
-          n.next_row_bank = following_row_bank;
-        end else if (c.timer == 14'd0 && rec_valid) begin
-          cmd            = CMD_WRITE;
-          cmd_bank       = pointer_bank;
-          cmd_address    = {3'b000, pointer_column};
-          cmd_write_data = 1'b1;
-          if (block_start) begin
-            cmd_data = {secded_encode(block_timebase), block_timebase};
-          end else begin
-            rec_ready = 1'b1;
-            cmd_data  = {secded_encode(rec_data), rec_data};
-            n.last_time = incoming_time;
-            if (incoming_kind == KIND_TIMEBASE) n.upper_time = incoming_upper;
-            if (incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
-            if (incoming_kind == KIND_TRIGGER && !c.triggered) begin
-              n.triggered        = 1'b1;
-              n.trigger_position = c.pointer;
-            end
-          end
-          n.pointer = advance(c.pointer);
-          if (advance(c.pointer) == 25'd0) n.wrapped = 1'b1;
-          // last column: move to the row opened ahead
-          if (pointer_column == 10'd1023) begin
-            n.old_pending = 1'b1;
-            n.old_bank    = pointer_bank;
-            n.row_open    = c.next_open;
-            n.next_open   = 1'b0;
-            n.timer       = 14'(T_WR - 1);
-          end
-        end
-      end
-
-      // tWR has passed: precharge every bank
-      S_CLOSE: begin
-        if (c.timer == 14'd0) begin
-          cmd           = CMD_PRECHARGE;
-          cmd_address   = 13'h0400;
-          n.row_open    = 1'b0;
-          n.next_open   = 1'b0;
-          n.old_pending = 1'b0;
-          n.timer       = 14'(T_RP - 1);
-          case (c.reason)
-            CLOSE_FOR_REFRESH: n.state = S_REFRESH;
-            default: begin
-              n.state = S_DESC_WRITE;
-              n.step  = 4'd0;
-            end
-          endcase
-        end
-      end
-
-      S_REFRESH: begin
-        if (c.timer == 14'd0 && c.refresh_due) begin
-          cmd           = CMD_REFRESH;
-          n.refresh_due = 1'b0;
-          n.timer       = 14'(T_RFC - 1);
-        end else if (c.timer == 14'd0) begin
-          n.state = (c.descriptor_state == DESCRIPTOR_RUNNING) ? S_RUN
-                  : (c.descriptor_state == 8'd0)               ? S_IDLE
-                                                               : S_HOLD;
-        end
-      end
-
-      // write the three descriptor copies, then close the row
-      S_DESC_WRITE: begin
-        if (c.timer == 14'd0) begin
-          if (c.step == 4'd0 && !c.row_open) begin
-            cmd         = CMD_ACTIVE;
-            cmd_bank    = DESCRIPTOR_BASE[11:10];
-            cmd_address = DESCRIPTOR_BASE[24:12];
-            n.row_open  = 1'b1;
-            n.timer     = 14'(T_RCD - 1);
-          end else if (c.step < 4'd12) begin
-            cmd            = CMD_WRITE;
-            cmd_bank       = DESCRIPTOR_BASE[11:10];
-            cmd_address    = {3'b000, c.step[3:2], 6'd0, c.step[1:0]};
-            cmd_data       = {secded_encode(descriptor_word[c.step[1:0]]), descriptor_word[c.step[1:0]]};
-            cmd_write_data = 1'b1;
-            n.step         = c.step + 4'd1;
-            if (c.step == 4'd11) n.timer = 14'(T_WR);
-          end else begin
-            cmd         = CMD_PRECHARGE;
-            cmd_address = 13'h0400;
-            n.row_open  = 1'b0;
-            n.timer     = 14'(T_RP - 1);
-            n.step      = 4'd0;
-            if (c.self_refresh_after) begin
-              n.state = S_SELF_REFRESH;
-            end else if (c.descriptor_state == DESCRIPTOR_RUNNING) begin
-              n.state = S_RUN;
-            end else begin
-              n.state = S_HOLD;
-            end
-          end
-        end
-      end
-
-      // a held capture ignores the merged stream
-      S_HOLD: begin
-        rec_ready = 1'b1;
-        if (self_refresh_request) begin
-          n.state              = S_CLOSE;
-          n.reason             = CLOSE_FOR_SELF_REFRESH;
-          n.self_refresh_after = 1'b1;
-        end else if (c.refresh_due && c.timer == 14'd0) begin
-          n.state  = S_CLOSE;
-          n.reason = CLOSE_FOR_REFRESH;
-        end else if (arm && c.timer == 14'd0) begin
-          n.recovered          = 1'b0;
-          n.pointer            = 25'd0;
-          n.wrapped            = 1'b0;
-          n.triggered          = 1'b0;
-          n.trigger_position   = 25'd0;
-          n.row_open           = 1'b0;
-          n.next_open          = 1'b0;
-          n.old_pending        = 1'b0;
-          n.upper_time         = 24'd0;
-          n.last_time          = 24'd0;
-          n.descriptor_state   = DESCRIPTOR_RUNNING;
-          n.state              = S_CLOSE;
-          n.reason             = CLOSE_FOR_DESCRIPTOR;
-          n.self_refresh_after = 1'b0;
-        end
-      end
-
-      S_SELF_REFRESH: begin
-        if (c.timer == 14'd0 && c.step == 4'd0) begin
-          cmd    = CMD_REFRESH;
-          n.step = 4'd1;
-        end
-      end
-
-      default: n.state = S_INIT_WAIT;
-    endcase
-  end
+  // flags of the word after the pointer
+  pointer_flags_t advanced_flags;
+  assign advanced_flags.first_column     = c.pointer_flags.last_column;
+  assign advanced_flags.column_from_4    = pointer_column >= 10'd3 && !c.pointer_flags.last_column;
+  assign advanced_flags.column_from_1000 = pointer_column >= 10'd999 && !c.pointer_flags.last_column;
+  assign advanced_flags.last_column      = pointer_column == 10'd1022;
+  assign advanced_flags.last_word        = c.pointer == USABLE_WORDS - 25'd2;
 
   // descriptor recovery at start-up: the first copy whose four words decode wins
   logic [63:0] recovered_words [4];
@@ -533,19 +303,289 @@ module sdram_capture
     end
   end
 
-  // recovered figures enter the triplicated state through its next value
+  // branch decisions
+  logic in_run;
+  logic refresh_running;
+  logic wait_state;
+  logic init_settle;
+  logic init_done;
+  logic init_precharge;
+  logic init_refresh;
+  logic init_refresh_again;
+  logic init_mode;
+  logic init_open_descriptor;
+  logic read_descriptor;
+  logic read_settle;
+  logic read_done;
+  logic recover;
+  logic leave_for_self_refresh;
+  logic leave_for_refresh;
+  logic start;
+  logic run_close;
+  logic run_open;
+  logic run_close_old;
+  logic run_open_next;
+  logic run_write;
+  logic run_record;
+  logic run_last_column;
+  logic close_rows;
+  logic refresh_issue;
+  logic write_open;
+  logic write_descriptor;
+  logic write_done;
+  logic self_refresh_issue;
+
+  logic [3:0]  next_state;
+  logic        timer_load;
+  logic [13:0] timer_value;
+  logic        step_clear;
+  logic        step_count_enable;
+
+  sdram_capture_decide #(
+    .HOLD_SETTLE (HOLD_SETTLE),
+    .READ_SETTLE (READ_SETTLE),
+    .INIT_WAIT   (INIT_WAIT),
+    .T_RP        (T_RP),
+    .T_RCD       (T_RCD),
+    .T_RFC       (T_RFC),
+    .T_WR        (T_WR),
+    .T_MRD       (T_MRD),
+    .T_XSR       (T_XSR)
+  ) decide (
+    .state                  (c.state),
+    .timer_zero             (c.timer_zero),
+    .settle                 (c.settle),
+    .refresh_due            (c.refresh_due),
+    .refresh_count          (c.refresh_count),
+    .step                   (c.step),
+    .row_open               (c.row_open),
+    .next_open              (c.next_open),
+    .old_pending            (c.old_pending),
+    .first_column           (c.pointer_flags.first_column),
+    .column_from_4          (c.pointer_flags.column_from_4),
+    .column_from_1000       (c.pointer_flags.column_from_1000),
+    .last_column            (c.pointer_flags.last_column),
+    .recovered              (c.recovered),
+    .close_for_refresh      (c.reason == CLOSE_FOR_REFRESH),
+    .self_refresh_after     (c.self_refresh_after),
+    .descriptor_running     (c.descriptor_state == DESCRIPTOR_RUNNING),
+    .descriptor_clear       (c.descriptor_state == 8'd0),
+    .self_refresh_request   (self_refresh_request),
+    .hold_request           (hold_request),
+    .arm                    (arm),
+    .auto_start             (auto_start),
+    .rec_valid              (rec_valid),
+    .reads_idle             (read_pending == '0),
+    .copy_good              (copy_good),
+    .in_run                 (in_run),
+    .refresh_running        (refresh_running),
+    .wait_state             (wait_state),
+    .init_settle            (init_settle),
+    .init_done              (init_done),
+    .init_precharge         (init_precharge),
+    .init_refresh           (init_refresh),
+    .init_refresh_again     (init_refresh_again),
+    .init_mode              (init_mode),
+    .init_open_descriptor   (init_open_descriptor),
+    .read_descriptor        (read_descriptor),
+    .read_settle            (read_settle),
+    .read_done              (read_done),
+    .recover                (recover),
+    .leave_for_self_refresh (leave_for_self_refresh),
+    .leave_for_refresh      (leave_for_refresh),
+    .start                  (start),
+    .run_close              (run_close),
+    .run_open               (run_open),
+    .run_close_old          (run_close_old),
+    .run_open_next          (run_open_next),
+    .run_write              (run_write),
+    .run_record             (run_record),
+    .run_last_column        (run_last_column),
+    .close_rows             (close_rows),
+    .refresh_issue          (refresh_issue),
+    .write_open             (write_open),
+    .write_descriptor       (write_descriptor),
+    .write_done             (write_done),
+    .self_refresh_issue     (self_refresh_issue),
+    .next_state             (next_state),
+    .timer_load             (timer_load),
+    .timer_value            (timer_value),
+    .step_clear             (step_clear),
+    .step_count             (step_count_enable)
+  );
+
+  // The decisions exclude each other, so each field below is an OR of the
+  // values its decisions select. This keeps the decisions close to the
+  // flip-flops, where a chain of priority multiplexers would not.
+  logic [13:0] timer_count;
+  logic [4:0]  settle_count;
+  logic [3:0]  step_count;
+  logic [24:0] pointer_count;
+
+  assign timer_count   = c.timer - 14'(!c.timer_zero);
+  assign settle_count  = (c.settle == 5'h1f) ? c.settle : c.settle + 5'd1;
+  assign step_count    = c.step + 4'd1;
+  assign pointer_count = c.pointer_flags.last_word ? 25'd0 : c.pointer + 25'd1;
+
   always_comb begin
-    n_recovered = n;
-    if (c.state == S_DESC_READ && copy_good && !c.recovered) begin
-      n_recovered.recovered        = 1'b1;
-      n_recovered.descriptor_state = DESCRIPTOR_HELD;
-      n_recovered.wrapped          = recovered_words[1][63];
-      n_recovered.pointer          = recovered_words[1][24:0];
-      n_recovered.triggered        = recovered_words[2][63];
-      n_recovered.trigger_position = recovered_words[2][24:0];
-      n_recovered.upper_time       = recovered_words[3][23:0];
+    n = c;
+
+    n.state = state_t'(next_state);
+
+    // why the rows are closed, and what the descriptor records
+    if (run_close) begin
+      n.reason = self_refresh_request ? CLOSE_FOR_SELF_REFRESH
+               : c.refresh_due        ? CLOSE_FOR_REFRESH
+                                      : CLOSE_FOR_DESCRIPTOR;
+      if (self_refresh_request) begin
+        n.descriptor_state   = DESCRIPTOR_SUSPENDED;
+        n.self_refresh_after = 1'b1;
+      end else if (!c.refresh_due) begin
+        n.descriptor_state   = DESCRIPTOR_HELD;
+        n.self_refresh_after = 1'b0;
+      end
+    end else if (leave_for_self_refresh) begin
+      n.reason             = CLOSE_FOR_SELF_REFRESH;
+      n.self_refresh_after = 1'b1;
+    end else if (leave_for_refresh) begin
+      n.reason = CLOSE_FOR_REFRESH;
+    end else if (start) begin
+      n.reason             = CLOSE_FOR_DESCRIPTOR;
+      n.descriptor_state   = DESCRIPTOR_RUNNING;
+      n.self_refresh_after = 1'b0;
+    end else if (recover) begin
+      n.descriptor_state = DESCRIPTOR_HELD;
     end
+
+    // command timer, loaded only with values above zero
+    n.timer      = timer_load ? timer_value : timer_count;
+    n.timer_zero = !timer_load && (c.timer_zero || c.timer == 14'd1);
+
+    // refresh timer, running once the device is initialized
+    if (refresh_running) begin
+      if (c.refresh_timer == 10'd0) begin
+        n.refresh_timer = 10'(REFRESH_INTERVAL);
+        n.refresh_due   = 1'b1;
+      end else begin
+        n.refresh_timer = c.refresh_timer - 10'd1;
+      end
+    end
+    if (init_open_descriptor) n.refresh_timer = 10'(REFRESH_INTERVAL);
+    if (refresh_issue)        n.refresh_due   = 1'b0;
+
+    if (init_refresh)       n.refresh_count = 1'b0;
+    if (init_refresh_again) n.refresh_count = 1'b1;
+
+    // write pointer and its flags
+    if (run_write) begin
+      n.pointer       = pointer_count;
+      n.pointer_flags = advanced_flags;
+      n.wrapped       = c.wrapped || c.pointer_flags.last_word;
+    end else if (recover) begin
+      n.pointer       = recovered_words[1][24:0];
+      n.pointer_flags = flags_of(recovered_words[1][24:0]);
+      n.wrapped       = recovered_words[1][63];
+    end else if (start) begin
+      n.pointer       = 25'd0;
+      n.pointer_flags = flags_of(25'd0);
+      n.wrapped       = 1'b0;
+    end
+
+    // the first trigger record
+    if (run_record && incoming_kind == KIND_TRIGGER && !c.triggered) begin
+      n.triggered        = 1'b1;
+      n.trigger_position = c.pointer;
+    end else if (recover) begin
+      n.triggered        = recovered_words[2][63];
+      n.trigger_position = recovered_words[2][24:0];
+    end else if (start) begin
+      n.triggered        = 1'b0;
+      n.trigger_position = 25'd0;
+    end
+
+    // times of the records, for the block TIMEBASE and the descriptor
+    if (run_record) begin
+      n.last_time = incoming_time;
+      if (incoming_kind == KIND_TIMEBASE) n.upper_time = incoming_upper;
+      if (incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
+    end else if (recover) begin
+      n.upper_time = recovered_words[3][23:0];
+    end else if (start) begin
+      n.last_time  = 24'd0;
+      n.upper_time = 24'd0;
+    end
+
+    // open rows: at the last column move to the row opened ahead
+    n.row_open    = (run_last_column && c.next_open) || run_open || write_open ||
+                    (c.row_open && !(run_last_column || start || close_rows || write_done));
+    n.next_open   = run_open_next || (c.next_open && !(run_last_column || start || close_rows));
+    n.old_pending = run_last_column || (c.old_pending && !(run_close_old || start || close_rows));
+    if (run_last_column) n.old_bank = pointer_bank;
+
+    if (run_last_column)  n.following = c.pointer_flags.last_word ? 15'd1 : row_after(c.following);
+    else if (recover)     n.following = row_after(recovered_words[1][24:10]);
+    else if (start)       n.following = 15'd1;
+
+    // descriptor word index
+    n.step = ({4{step_count_enable}}                                 & step_count)
+           | ({4{self_refresh_issue}}                                & 4'd1)
+           | ({4{!(step_clear || step_count_enable || self_refresh_issue)}} & c.step);
+
+    // idle count while running, and settling counts at start-up
+    n.settle = ({5{in_run && !rec_valid}} & settle_count)
+             | ({5{read_settle}}          & settle_count)
+             | ({5{init_settle}}          & 5'd1)
+             | ({5{!(in_run || read_settle || init_settle || init_done || init_open_descriptor || read_done)}} & c.settle);
+
+    if (recover)    n.recovered = 1'b1;
+    else if (start) n.recovered = 1'b0;
   end
+
+  if (INIT_WAIT < 1) begin : gen_init_wait_check
+    $error("sdram_capture: INIT_WAIT must be above zero");
+  end
+
+  // commands
+  logic       open_descriptor;
+  logic       precharge_all;
+  logic       any_refresh;
+  logic       descriptor_column;
+  logic [3:0] cmd_change;
+
+  assign open_descriptor   = init_open_descriptor || write_open;
+  assign precharge_all     = init_precharge || read_done || close_rows || write_done;
+  assign any_refresh       = init_refresh || init_refresh_again || refresh_issue || self_refresh_issue;
+  assign descriptor_column = read_descriptor || write_descriptor;
+
+  // commands are coded as their difference from NOP
+  assign cmd_change = ({4{run_write || write_descriptor}}                        & (CMD_WRITE ^ CMD_NOP))
+                    | ({4{run_open || run_open_next || open_descriptor}}         & (CMD_ACTIVE ^ CMD_NOP))
+                    | ({4{run_close_old || precharge_all}}                       & (CMD_PRECHARGE ^ CMD_NOP))
+                    | ({4{any_refresh}}                                          & (CMD_REFRESH ^ CMD_NOP))
+                    | ({4{init_mode}}                                            & (CMD_MODE ^ CMD_NOP))
+                    | ({4{read_descriptor}}                                      & (CMD_READ ^ CMD_NOP));
+
+  assign cmd         = CMD_NOP ^ cmd_change;
+  assign cmd_bank    = ({2{run_write || run_open}}                  & pointer_bank)
+                     | ({2{run_close_old}}                          & c.old_bank)
+                     | ({2{run_open_next}}                          & c.following[1:0])
+                     | ({2{open_descriptor || descriptor_column}}   & DESCRIPTOR_BASE[11:10]);
+  assign cmd_address = ({13{run_write}}                             & {3'b000, pointer_column})
+                     | ({13{run_open}}                              & pointer_row)
+                     | ({13{run_open_next}}                         & c.following[14:2])
+                     | ({13{precharge_all}}                         & 13'h0400)
+                     | ({13{init_mode}}                             & MODE_VALUE)
+                     | ({13{open_descriptor}}                       & DESCRIPTOR_BASE[24:12])
+                     | ({13{descriptor_column}}                     & {3'b000, c.step[3:2], 6'd0, c.step[1:0]});
+  assign cmd_data    = ({72{run_write && c.pointer_flags.first_column}} & {block_check, block_timebase})
+                     | ({72{run_record}}                               & {secded_encode(rec_data), rec_data})
+                     | ({72{write_descriptor}}                         & {descriptor_check[c.step[1:0]],
+                                                                          descriptor_word[c.step[1:0]]});
+  assign cmd_write_data = run_write || write_descriptor;
+  assign cmd_read       = read_descriptor;
+  assign cmd_read_index = read_descriptor ? c.step[1:0] : 2'd0;
+
+  assign rec_ready = wait_state || run_record;
 
   // output registers
   always_ff @(posedge clk or posedge rst) begin
@@ -559,7 +599,7 @@ module sdram_capture
       sdram_dq_oe  <= 1'b0;
     end else begin
       // CKE falls with the self-refresh command itself
-      sdram_cke    <= !(c.state == S_INIT_WAIT || (c.state == S_SELF_REFRESH && c.timer == 14'd0));
+      sdram_cke    <= !(c.state == S_INIT_WAIT || (c.state == S_SELF_REFRESH && c.timer_zero));
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= cmd;
       sdram_ba     <= cmd_bank;
       sdram_a      <= cmd_address;
@@ -578,8 +618,12 @@ module sdram_capture
   assign vote_mismatch    = ctrl_mismatch | written_mismatch;
 
   // record counter
+  // Select the incremented count rather than add the write decision as a
+  // carry, which would run it through the whole carry chain.
+  logic [31:0] written_plus;
   logic [31:0] written_next;
-  assign written_next = records_written + ((cmd_write_data && rec_ready) ? 32'd1 : 32'd0);
+  assign written_plus = records_written + 32'd1;
+  assign written_next = run_record ? written_plus : records_written;
   tmr_field #(.WIDTH(32)) u_written (
     .clk      (clk),
     .rst      (rst),
@@ -587,5 +631,15 @@ module sdram_capture
     .value    (records_written),
     .mismatch (written_mismatch)
   );
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // The check bits encoded a cycle ahead must match the word written.
+  always @(posedge clk) begin
+    if (!rst && cmd_write_data && cmd_data[71:64] != secded_encode(cmd_data[63:0]))
+      $error("sdram_capture: check bits %02x do not match word %016x", cmd_data[71:64], cmd_data[63:0]);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

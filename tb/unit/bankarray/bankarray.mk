@@ -49,6 +49,13 @@ $(BANK_ARRAY_BUILD)/timing/bank_array.json: $(BANK_ARRAY_RTL)
 
 synth-bankarray: $(BANK_ARRAY_BUILD)/timing/bank_array.json
 
+# 100 MHz is a third above decode_clk. Each seed has its own folder, and
+# BANK_ARRAY_SEED picks the seed.
+BANK_ARRAY_SEED ?= 1
+BANK_ARRAY_PNR  := $(BANK_ARRAY_BUILD)/timing/seed$(BANK_ARRAY_SEED)
+
 timing-bankarray: $(BANK_ARRAY_BUILD)/timing/bank_array.json
+	mkdir -p $(BANK_ARRAY_PNR)
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --router router2 \
-	  --threads 8 --json $< --report $(BANK_ARRAY_BUILD)/timing/report.json --log $(BANK_ARRAY_BUILD)/timing/nextpnr.log
+	  --threads 2 --seed $(BANK_ARRAY_SEED) --json $< --report $(BANK_ARRAY_PNR)/report.json \
+	  --log $(BANK_ARRAY_PNR)/nextpnr.log
