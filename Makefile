@@ -30,7 +30,7 @@ SYNTH_JSON    := $(SYNTH_DIR)/$(DESIGN_TOP).json
 # Place and route
 SEED        ?= 1
 SEEDS       := 1 2 3 4
-PLACER      := heap
+PLACER      := static
 PNR_OPTIONS := --placer $(PLACER) --threads 4 --router router2
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 # pre-place script binding the triplicated copies to their regions; empty for none

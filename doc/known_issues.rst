@@ -101,15 +101,21 @@ that settles it is in the repository.
        bank's output slot is not seen.
      - open
    * - 11
-     - Shared parser misses its clock
-     - The shared parsing engine reaches 39.2 to 42.8 MHz alone against
-       100 MHz, and below its 75 MHz clock (runs/ooc-shared-parser.md). The
-       path runs from the header walk through the PAD skip into the core
-       switch, and the walk must be pipelined. Full frames of 2-byte packets
+     - Shared parser, trace capture, bank array and SDRAM capture miss their clocks
+     - Alone, each unit misses its out-of-context target, a third above its
+       clock. The shared parser reaches 48.9 to 50.4 MHz against 100 MHz,
+       below its 75 MHz clock, on a path from the start voter through the
+       header walk and the drained test into the ring write enables
+       (runs/ooc-shared-parser.md). The walk cannot be split over two cycles
+       without losing the single-core rate or a cycle per core switch. The
+       trace capture unit reaches 109.7 to 114.1 MHz on ``trace_clk``
+       against 133 MHz and 96.6 to 112.0 MHz on ``decode_clk`` against
+       100 MHz, next limited inside ``async_fifo`` (runs/ooc-trace-capture.md).
+       The bank array reaches 75.2 to 78.9 MHz against 100 MHz, and the SDRAM
+       capture unit 84.0 to 96.2 MHz against 133 MHz, below its own 100 MHz
+       clock (runs/ooc-bank-array-sdram.md). Full frames of 2-byte packets
        take about 2.9 cycles a frame against the port's 3, a margin of 2 to
-       3%. The trace capture unit (87.4 MHz on ``trace_clk`` against
-       133 MHz, 90.9 MHz on ``decode_clk`` against 100 MHz) and the bank
-       array (70 MHz against 100 MHz) miss their out-of-context targets too.
+       3%.
      - open
    * - 12
      - Whole image not routed, clocks far from their targets
@@ -283,4 +289,46 @@ that settles it is in the repository.
        specification. ``make check`` runs it as a listed miss, and planted
        row P004 is checked by ``lint-capture``, the step of
        ``test-capture`` that sees it.
+     - open
+   * - 28
+     - Both frame FIFO sides limited inside ``async_fifo``
+     - Each side of ``async_fifo`` runs from a pointer voter through the Gray
+       compare, the ready or valid flag and the vote of the enables into the
+       RAM enables and the pointers (8.77 ns on ``trace_clk`` and 9.84 ns on
+       ``decode_clk`` on seed 4 of the capture unit alone). A registered ready
+       bit in each pointer copy was tried only in a scratch copy, with
+       results inside the spread between syntheses. The record FIFO uses the
+       same module.
+     - open
+   * - 29
+     - A clock-loss close can be reported as FRAME_LOSS
+     - Found by reading the deformatter: when the clock-loss monitor trips
+       while a FRAME_LOSS close is still pending for a stream, the CLOCK_LOSS
+       close is merged into it, and that parser writes FRAME_LOSS. No test
+       covers the case.
+     - open
+   * - 30
+     - Words between the frame FIFO and the deformatter carry SECDED, not parity
+     - The fetch register after the frame FIFO and the stage behind it hold
+       the word with its check bits and are corrected a cycle later, so an
+       upset there is corrected or marked by the code, not by parity. In the
+       SDRAM capture unit the held descriptor word is no longer corrected if it
+       is upset after its syndrome is taken (start-up only), and during the
+       start-up descriptor read the recovered pointer and trigger outputs
+       change a cycle later than before. The top-level testbench exercises
+       neither self-refresh nor descriptor recovery.
+     - open
+   * - 31
+     - Possibly unstable retrain check in the capture unit test
+     - In two scratch variants of the capture RTL, the retrain case's new
+       sweep landed 3 taps from the first training against the 2 allowed
+       (lane 6 at 36 against 39, lane 11 at 88 against 85). It was not seen
+       with the repository's testbench on nine seeds. The idle wait time-out
+       case of ``test-training`` needs a second training attempt on seed 1.
+     - open
+   * - 32
+     - Bank array write registers merged by synthesis
+     - Yosys merges the eight per-core write registers of the bank array
+       into one 288-bit set that drives all 128 RAMs, and its route (about
+       12 ns) limits two of four seeds of the unit alone.
      - open
