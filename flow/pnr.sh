@@ -10,6 +10,7 @@ shift 4
 
 mkdir -p "$out"
 
+# place and route
 # Every I/O is constrained and every clock must meet its target, so neither
 # --lpf-allow-unconstrained nor --timing-allow-fail is given.
 # A clock that misses its target fails the run, but nextpnr has written its
@@ -22,31 +23,11 @@ if [ -n "$floorplan" ]; then
   pre_place=(--pre-place "$floorplan")
 fi
 
-# place, timing-driven
+status=0
 nextpnr-ecp5 "$@" \
   --json "$json" \
   --lpf "$lpf" \
   "${pre_place[@]}" \
-  --seed "$seed" \
-  --no-route \
-  --write "$out/placed.json" \
-  --log "$out/place.log" \
-  --quiet || true
-test -s "$out/placed.json" || { echo "pnr: nextpnr wrote no placed design"; exit 1; }
-
-# route the placed design without timing weights
-# router2 scales an arc's congestion cost by 1 - criticality^2 (at least
-# 0.05). While the decode paths are more than twice their period, most merge
-# arcs are near-critical, overuse in the merge never resolves and grows after
-# 10 to 40 iterations, so routing ignores criticality. The timing report
-# after routing still checks every clock against its target.
-status=0
-nextpnr-ecp5 "$@" \
-  --json "$out/placed.json" \
-  --lpf "$lpf" \
-  --no-pack \
-  --no-place \
-  --no-tmdriv \
   --seed "$seed" \
   --report "$out/report.json" \
   --textcfg "$out/eltanin.config" \
