@@ -16,6 +16,7 @@ module merge_control
   logic [7:0]  stay;
   logic [7:0]  rise;
   logic [7:0]  same_upper;
+  logic [7:0]  choice;
   logic [7:0]  candidate;
   logic [7:0]  timebase;
   logic [7:0]  release_now;
@@ -30,7 +31,6 @@ module merge_control
   logic        epoch_now;
   logic        first_done;
   logic        join_closing;
-  logic [50:0] candidate_key;
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] value);
     return value + 16'(~&value);
@@ -63,6 +63,7 @@ module merge_control
     .timebase_due (current.timebase_due),
     .allow        (allow),
     .fast         (fast),
+    .choice       (choice),
     .candidate    (candidate),
     .timebase     (timebase),
     .release_now  (release_now),
@@ -98,14 +99,7 @@ module merge_control
                       (!(|probe_below) || can_out);
   assign epoch_now  = first_done && (|probe_below);
 
-  always_comb begin
-    candidate_key = '0;
-    for (int i = 0; i < STREAMS; i++)
-      if (candidate[i]) candidate_key |= {observe.stream[i].key, 3'(i)};
-  end
-
-  // Decisions for the datapath, in their own cell so that they share no
-  // logic with the next state of this copy, which sits elsewhere.
+  // decisions for the datapath
   logic [7:0][3:0] record_kinds;
 
   for (genvar i = 0; i < STREAMS; i++) begin : gen_record_kind
@@ -113,6 +107,7 @@ module merge_control
   end
 
   merge_effect effect (
+    .choice       (choice),
     .candidate    (candidate),
     .release_now  (release_now),
     .discard      (discard),
@@ -125,12 +120,26 @@ module merge_control
     .decision     (decision)
   );
 
+  // stall timer conditions
+  logic [7:0]  stall_counting;
+  logic [15:0] stall_last;
+
+  assign stall_last = observe.stall_limit - 16'd1;
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++)
+      stall_counting[i] = (current.mode == MODE_RUN || current.mode == MODE_DRAIN) &&
+                          current.state[i] == STREAM_LIVE && observe.stream[i].watermark_still &&
+                          observe.stream[i].kind inside {BOUND_WATERMARK, BOUND_STALL};
+  end
+
   // next state
   always_comb begin
     next = current;
     next.bubble    = |timebase;
     next.out_valid = (|candidate) || epoch_now || (current.out_valid && !observe.out_ready);
-    if (observe.mismatch) next.mismatch_count = saturate_increment(current.mismatch_count);
+    next.mismatch_seen = observe.mismatch;
+    if (current.mismatch_seen) next.mismatch_count = saturate_increment(current.mismatch_count);
 
     // Matrix of the next cycle. A row released from its next entry takes the
     // next-entry comparisons. Whether a bound has dropped since is applied
@@ -147,7 +156,7 @@ module merge_control
     next.popped    = release_now | discard | consume;
 
     // release key and merge TIMEBASE
-    if (|candidate) next.release_key = candidate_key;
+    if (|candidate) next.release_key = observe.chosen_key;
     if (|timebase) next.timebase_due = 1'b0;
 
     // stream events at the head
@@ -186,15 +195,16 @@ module merge_control
       end
     end
 
-    // stall timers
+    // Stall timers. The limit is compared with the present count, one below
+    // the limit, so that the compare runs beside the increment.
     for (int i = 0; i < STREAMS; i++) begin
-      if ((current.mode == MODE_RUN || current.mode == MODE_DRAIN) &&
-          current.state[i] == STREAM_LIVE && observe.stream[i].watermark_still &&
-          observe.stream[i].kind inside {BOUND_WATERMARK, BOUND_STALL})
+      if (stall_counting[i]) begin
         next.stall_count[i] = saturate_increment(current.stall_count[i]);
-      else
+        next.stalled[i]     = observe.stall_limit != '0 && current.stall_count[i] >= stall_last;
+      end else begin
         next.stall_count[i] = '0;
-      next.stalled[i] = observe.stall_limit != '0 && next.stall_count[i] >= observe.stall_limit;
+        next.stalled[i]     = 1'b0;
+      end
     end
 
     // modes

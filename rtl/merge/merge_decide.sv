@@ -1,5 +1,4 @@
 // Timestamp merge release decision, one copy
-(* keep_hierarchy *)
 module merge_decide
   import merge_pkg::*;
 (
@@ -14,6 +13,7 @@ module merge_decide
   input  logic            timebase_due,
   input  logic            allow,
   input  logic [7:0]      fast,
+  output logic [7:0]      choice,
   output logic [7:0]      candidate,
   output logic [7:0]      timebase,
   output logic [7:0]      release_now,
@@ -41,7 +41,8 @@ module merge_decide
       win[i] = 1'b1;
       for (int j = 0; j < STREAMS; j++)
         if (j != i) win[i] &= beat[i][j] && keep[j];
-      candidate[i]    = allow && win[i] && ready[i] && fresh[i];
+      choice[i]       = win[i] && ready[i] && fresh[i];
+      candidate[i]    = allow && choice[i];
       timebase[i]     = candidate[i] && (timebase_due || !same_upper[i]);
       release_now[i]  = candidate[i] && !(timebase_due || !same_upper[i]);
       fast_release[i] = release_now[i] && fast[i];

@@ -1,9 +1,9 @@
 // Timestamp merge decisions for the datapath, one copy
-(* keep_hierarchy *)
 module merge_effect
   import eltanin_pkg::*;
   import merge_pkg::*;
 (
+  input  logic [7:0]      choice,
   input  logic [7:0]      candidate,
   input  logic [7:0]      release_now,
   input  logic [7:0]      discard,
@@ -18,10 +18,10 @@ module merge_effect
 
   always_comb begin
     decision           = '0;
+    decision.choice    = choice;
     decision.candidate = candidate;
     decision.released  = release_now;
     decision.epoch     = epoch_now;
-    decision.emit      = (|candidate) || epoch_now;
     decision.drop      = discard | consume;
     for (int i = 0; i < STREAMS; i++) begin
       decision.pop[i] = discard[i] || consume[i] ||

@@ -63,6 +63,7 @@ package merge_pkg;
     logic [15:0]       join_count;
     logic [7:0][15:0]  discard_count;
     logic [15:0]       epoch;
+    logic              mismatch_seen;
     logic [15:0]       mismatch_count;
   } control_t;
 
@@ -102,6 +103,7 @@ package merge_pkg;
     logic [7:0][7:0]    head_beat;
     logic [7:0][7:0]    next_below;
     logic [7:0][7:0]    below_next;
+    logic [50:0]        chosen_key;
     logic               out_ready;
     logic               capture_start;
     logic               clock_loss;
@@ -113,10 +115,10 @@ package merge_pkg;
 
   // decisions of one control copy
   typedef struct packed {
+    logic [7:0] choice;
     logic [7:0] candidate;
     logic [7:0] released;
     logic       epoch;
-    logic       emit;
     logic [7:0] pop;
     logic [7:0] drop;
     logic [7:0] close_at_key;

@@ -41,7 +41,8 @@ module merge_stream
 
   bound_t      bound;
   bound_t      bound_copy [3];
-  (* keep *) bound_t bound_next;
+  bound_t      held;
+  bound_t      taken;
   bound_t      load;
   bound_t      fast_value;
   logic        fast;
@@ -69,23 +70,34 @@ module merge_stream
   logic [7:0]  timebase_parity;
   logic [5:0]  raw_parity;
   logic [5:0]  raised_parity;
+  logic [47:0] bound_key;
+  logic        stays_raw;
+  logic        stays_release;
+  logic        stays_release_next;
+  logic        stays_raised;
+  logic        stays_watermark;
+  logic        stays_top;
+  logic        raise_next;
+  logic        same_raw;
+  logic        same_raised;
+  logic        same_watermark;
+  logic        same_top;
 
   assign state         = steer.state[INDEX];
   assign head_kind     = head_record[63:60];
   assign release_upper = steer.release_key[50:27];
 
   // head key against the release key
-  assign raw_ts    = {steer.upper[INDEX], head_record[55:32]};
-  assign below     = {raw_ts, CORE} < steer.release_key;
-  assign raised_ts = ({1'b0, CORE} < {1'b0, steer.release_key[2:0]}) ? release_next_ts
-                                                                     : steer.release_key[50:3];
-  assign raise     = below || force_raise;
-  assign lift_ts   = raise ? raised_ts : raw_ts;
+  assign raw_ts     = {steer.upper[INDEX], head_record[55:32]};
+  assign below      = {raw_ts, CORE} < steer.release_key;
+  assign raise_next = {1'b0, CORE} < {1'b0, steer.release_key[2:0]};
+  assign raised_ts  = raise_next ? release_next_ts : steer.release_key[50:3];
+  assign raise      = below || force_raise;
+  assign lift_ts    = raise ? raised_ts : raw_ts;
 
   // byte parity of each key source, for the merged stream
   assign raw_parity    = {byte_parity24(steer.upper[INDEX]), byte_parity24(head_record[55:32])};
-  assign raised_parity = ({1'b0, CORE} < {1'b0, steer.release_key[2:0]}) ? release_next_parity
-                                                                         : release_parity;
+  assign raised_parity = raise_next ? release_next_parity : release_parity;
 
   assign watermark_sound = byte_parity48(watermark) == watermark_parity;
   assign gap_start_sound = byte_parity32(gap_start) == gap_start_parity;
@@ -198,8 +210,41 @@ module merge_stream
     endcase
   end
 
-  assign key_stays  = {load.upper, load.low} == {bound.upper, bound.low};
-  assign upper_same = load.upper == release_upper;
+  // Compare each key source in parallel and pick the result as the key is
+  // picked, so that no wide compare waits for the classification.
+  assign bound_key          = {bound.upper, bound.low};
+  assign stays_raw          = raw_ts == bound_key;
+  assign stays_release      = steer.release_key[50:3] == bound_key;
+  assign stays_release_next = release_next_ts == bound_key;
+  assign stays_raised       = raise_next ? stays_release_next : stays_release;
+  assign stays_watermark    = watermark == bound_key;
+  assign stays_top          = &bound_key;
+
+  assign same_raw       = steer.upper[INDEX] == release_upper;
+  assign same_raised    = !raise_next || release_next_ts[47:24] == release_upper;
+  assign same_watermark = watermark[47:24] == release_upper;
+  assign same_top       = &release_upper;
+
+  always_comb begin
+    unique case (key_select)
+      KEY_RAW: begin
+        key_stays  = stays_raw;
+        upper_same = same_raw;
+      end
+      KEY_LIFT: begin
+        key_stays  = raise ? stays_raised : stays_raw;
+        upper_same = raise ? same_raised : same_raw;
+      end
+      KEY_WATERMARK: begin
+        key_stays  = stays_watermark;
+        upper_same = same_watermark;
+      end
+      default: begin
+        key_stays  = stays_top;
+        upper_same = same_top;
+      end
+    endcase
+  end
 
   // next entry of the bank, usable directly after a release
   assign fast = next_valid && next_status != ECC_UNCORRECTABLE &&
@@ -219,27 +264,27 @@ module merge_stream
                      load.kind inside {BOUND_WATERMARK, BOUND_STALL, BOUND_RECORD};
 
   // Reload every cycle from the bank. The bound is held in three copies and
-  // read through their vote. The release select is kept as the last step
-  // before the copies, because it arrives late.
+  // read through their vote.
   always_comb begin
-    if (released && fast) begin
-      bound_next = fast_value;
-    end else if (released || drop) begin
-      bound_next = '0;
+    taken = fast ? fast_value : '0;
+    if (drop) begin
+      held = '0;
     end else begin
-      bound_next            = load;
-      bound_next.stay       = load_stay;
-      bound_next.rise       = load_rise;
-      bound_next.same_upper = upper_same;
+      held            = load;
+      held.stay       = load_stay;
+      held.rise       = load_rise;
+      held.same_upper = upper_same;
     end
   end
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     merge_hold #(.WIDTH($bits(bound_t))) copy (
-      .clk (clk),
-      .rst (rst),
-      .d   (bound_next),
-      .q   (bound_copy[k])
+      .clk   (clk),
+      .rst   (rst),
+      .take  (released),
+      .taken (taken),
+      .held  (held),
+      .q     (bound_copy[k])
     );
   end
 
@@ -306,6 +351,6 @@ module merge_stream
   assign fact.stay            = bound.stay;
   assign fact.rise            = bound.rise;
   assign fact.same_upper      = bound.same_upper;
-  assign fact.watermark_still = watermark == {bound.upper, bound.low};
+  assign fact.watermark_still = stays_watermark;
 
 endmodule

@@ -182,6 +182,17 @@ module timestamp_merge
     end
   end
 
+  // Select the key of the chosen head once for every copy. The choice does
+  // not wait for the release permission, which arrives late.
+  logic [50:0] chosen_key;
+
+  always_comb begin
+    chosen_key = '0;
+    for (int j = 0; j < STREAMS; j++)
+      if (decision.choice[j]) chosen_key |= {fact[j].key, 3'(j)};
+  end
+
+  assign observe.chosen_key    = chosen_key;
   assign observe.out_ready     = out_ready;
   assign observe.capture_start = capture_start;
   assign observe.clock_loss    = clock_loss;
@@ -202,7 +213,7 @@ module timestamp_merge
       selected_parity = byte_parity64(selected_record);
     end else begin
       for (int j = 0; j < STREAMS; j++) begin
-        if (decision.candidate[j]) begin
+        if (decision.choice[j]) begin
           selected_record |= offer[j];
           selected_parity |= offer_parity[j];
         end
@@ -214,7 +225,7 @@ module timestamp_merge
     if (rst) begin
       out_record <= '0;
       out_parity <= '0;
-    end else if (decision.emit) begin
+    end else if ((|decision.candidate) || decision.epoch) begin
       out_record <= selected_record;
       out_parity <= selected_parity;
     end

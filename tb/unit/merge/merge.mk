@@ -30,6 +30,10 @@ $(MERGE_TIMING)/merge.json: $(MERGE_RTL)
 	TMPDIR=/tmp yosys -q -l $(MERGE_TIMING)/yosys.log -p "read_slang --keep-hierarchy $(MERGE_RTL) \
 	  --top timestamp_merge; synth_ecp5 -top timestamp_merge -json $@; tee -o $(MERGE_TIMING)/cells.txt stat"
 
+# one seed per run, MERGE_SEED=1 to 4
+MERGE_SEED ?= 1
+
 timing-merge: $(MERGE_TIMING)/merge.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
-	  --json $< --report $(MERGE_TIMING)/report.json --log $(MERGE_TIMING)/nextpnr.log
+	  --seed $(MERGE_SEED) --threads 2 --json $< --report $(MERGE_TIMING)/report$(MERGE_SEED).json \
+	  --log $(MERGE_TIMING)/nextpnr$(MERGE_SEED).log

@@ -55,3 +55,52 @@ pipelined over two cycles with the next-entry compares covering the gap. The
 area is six times the 4,000-LUT estimate.
 
 Not checked here: hold (nextpnr-ecp5 reports none).
+
+## Release choice as the last step in each copy
+
+The merge was timed again with `make -f tb/unit/merge/merge.mk timing-merge
+MERGE_SEED=N`: the same synthesis, then nextpnr on seed N with `--threads 2`,
+two seeds at a time. On the committed version the worst path on both seeds
+ran from the mode bits through their voter, the release permission and the
+release search into a stream's next-bound logic, with the release select
+buried under about 8 levels of multiplexers by synthesis.
+
+The hold cell now takes the release choice as the last step in each copy, and
+its boundary keeps synthesis from folding the choice back into the search.
+The search also gives a choice that does not wait for the release permission,
+so the next release key is selected once, in `timestamp_merge`, and the
+output record is picked by that choice. Each stream compares every key source
+with its bound in parallel, the stall limit is compared beside the increment,
+and the vote-mismatch count goes through a triplicated flag, so it counts a
+cycle later. Each bound copy has its own release select, which costs about
+1,600 LUT4.
+
+| Version | LUT4 (Yosys) | LUT4 (nextpnr) | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| committed | 21,865 | 26,357 | 3,963 | 49.15 | 52.71 | not run | not run |
+| choice without the permission | 23,220 | 27,760 | 3,966 | 56.51 | 60.56 | not run | not run |
+| release choice last in each copy | 23,472 | 28,012 | 3,966 | 58.64 | 57.16 | 59.14 | 56.50 |
+
+Two further versions were stopped before routing finished. Splitting the
+release compare and increment carry chains lowered the estimate after
+placement to 34.6 and 36.2 MHz, because a carry cell costs only 0.06 ns on
+this device. A version with a separate vote of the search state and a
+registered release-open flag had the best estimate after placement (42.6 to
+44.6 MHz), but router1 still had 63,000 to 69,000 arcs to route after 17 to 18
+minutes when it was stopped.
+
+The release rule and rate are unchanged: the burst case of the unit test
+releases 4,027 records in 4,324 cycles, as before. `test-merge` passed 12 of
+12, `make tmr-check` 64 of 64 (1,998 flip-flops with 1,998 voters in the
+merge) and `make test-top` 12 of 12.
+
+## What failed
+
+The merge reaches 56.5 to 59.1 MHz on four seeds, below 100 MHz and below its
+75 MHz clock, with 72 to 86% of the critical delay in routing. Two paths are
+left: from the release key through the 48-bit increment and the next-bound
+choice into a copy's release select, and from a bound's voter through control
+copy 0 into the enable of the 72 output flip-flops. The triplicated state was
+not cut down, because the unit testbench reaches into the control, bound and
+decision structures by name and expects upsets in them to be masked. Hold was
+not checked.
