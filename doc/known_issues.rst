@@ -93,12 +93,19 @@ that settles it is in the repository.
      - open, by design for the input pipeline
    * - 10
      - Timestamp merge misses its clock and its size estimate
-     - The merge reaches 52.3 MHz alone against 100 MHz, and below its
-       75 MHz clock, with 23,860 LUT4 against the 4,000 estimate
-       (runs/ooc-merge.md). Its paths are 75 to 80% routing through a
-       control state of 665 bits in three copies. The merge also ignores
-       the banks' ``head_parity`` and ``next_parity``, so an upset in a
-       bank's output slot is not seen.
+     - The merge reaches 56.5 to 59.1 MHz alone on four seeds against
+       100 MHz, and below its 75 MHz clock, with 23,472 LUT4 against the
+       4,000 estimate (runs/ooc-merge.md). Its paths are 72 to 86% routing,
+       from the release key through the 48-bit increment into a copy's
+       release select, and from a bound's voter through a control copy into
+       the output enable. The same wiring keeps the whole image from routing
+       (known issue 12). The unit testbench reaches into the control, bound
+       and decision structures by name, so the triplicated state cannot be
+       cut down without changing it. The merge also ignores the banks'
+       ``head_parity`` and ``next_parity`` (it has no ports for them), so an
+       upset in a bank's output slot is not seen, and the counts of upsets
+       and marked gaps in the unit test's control_upsets case change with
+       the merge's structure while its output does not.
      - open
    * - 11
      - Shared parser, trace capture, bank array and SDRAM capture miss their clocks
@@ -119,13 +126,17 @@ that settles it is in the repository.
      - open
    * - 12
      - Whole image not routed, clocks far from their targets
-     - The image fits (76% of the logic cells) and places, but routing did
-       not finish in the recorded runs: router1 was too slow and router2
-       was still reducing overused wires after five iterations
-       (runs/pnr-whole-image). After placement nextpnr estimates decode_clk
-       at 28.76 MHz against 75, sdram_clk at 67.75 against 100 and
-       trace_clk at 90.96 against 100. There is no routed timing, no
-       bitstream of a routed design and no run on four finished seeds.
+     - The image fits (76% of the logic cells) and places on every seed, but
+       router2 does not converge: on every seed the overused wires fall to a
+       floor of 1,250 to 9,500 within 10 to 30 iterations and then grow
+       again, with or without timing weights and with the resets on global
+       nets (runs/pnr-whole-image). The congestion maps put the overuse in
+       the merge's part of the device. After placement nextpnr estimates
+       decode_clk at 26.4 to 27.6 MHz against 75, sdram_clk at 44.4 to 64.6
+       against 100 and trace_clk at 89.8 to 100.8 against 100 (netlist of
+       commit 4fc63d5). There is no routed timing, no hold figure of the
+       image, no bitstream of a routed design and no run on four finished
+       seeds.
      - open
    * - 13
      - Fault-injection campaign not run

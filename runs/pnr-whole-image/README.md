@@ -1,82 +1,114 @@
 # Place and route of the whole image
 
-The whole image of commit 2293f1c was synthesized with `make synth`
-(partitioned, `-nowidelut`) and placed and routed with `make pnr` on four
-seeds: `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer heap
---threads 4`, the LPF of constraints/eltanin.lpf, no allow-fail or
-allow-unconstrained option, and `FLOORPLAN=` (no placement regions, see
-below). The runs shared the machine with the checks and each other, four at
-a time.
+The whole image places on every seed in 9 to 15 minutes, but router2 does not
+finish routing it. On every seed and in every variant below, the overused
+wires fall to a floor between 1,250 and 9,500 within 10 to 30 iterations and
+then grow again. The overuse sits in the merge's part of the device, so the
+image has no routed timing, no hold figures and no routed bitstream yet.
 
-## What ran and what failed
+Each run used `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --threads 4
+--router router2`, the LPF of constraints/eltanin.lpf, no allow-fail or
+allow-unconstrained option, and `FLOORPLAN=` (no placement regions, known
+issues list). Synthesis was `make synth` (partitioned, `-nowidelut`). The
+runs shared the machine with unit timing runs and simulations.
 
-The first attempt bound the triplicated copies to regions with
-flow/floorplan.py and failed on every seed before placement finished: the
-placer could not legalise a carry chain, and after only flip-flops were
-bound, a next-state LUT packed with one copy's flip-flop but feeding all
-three. The copies of `tmr_field` share one next-state input, so the three
-regions pull one cluster apart. The recorded runs therefore use no regions.
+## Runs
 
-Placement then completed on every seed (HeAP 700 s, annealing 665 s on
-seed 1). Routing did not finish within the session. router1 had routed 8,500
-of 240,872 arcs after 11 minutes on each of the four seeds, so those runs
-were stopped and router2 became the flow's router. On seed 1, router2 cut
-the overused wires from 98,450 to 32,374 in five iterations of 3 to 10
-minutes each under load, and was still running when the session ended. No
-routed design, bitstream or routed timing exists yet, so the clocks below
-are nextpnr's estimates after placement.
+| Run | Netlist | Placement | Routing | Fewest overused wires (iteration) | Stopped at |
+|---|---|---|---|---|---|
+| A | d56407a | static, seeds 1 to 4 | router2, timing-driven | 7,479 (12), 8,690 (10), 1,252 (30), 7,947 (13) | 10,120 to 10,703 after 19 to 44 iterations |
+| B | 4fc63d5, resets on DCCA | static, seeds 1 to 4 | router2, timing-driven | 7,722 to 23,321 when stopped | 4 to 9 iterations, to change the routing |
+| C | 4fc63d5 | static, seeds 1 to 4, timing-driven | router2 on the placed design with `--no-tmdriv` | 7,006 (14), 9,514 (12), 6,807 (13), 8,462 (11) | 10,540 and 11,103 after 22 and 21 iterations |
+
+An earlier run of the netlist of commit 2293f1c with the HeAP placer left
+32,374 overused wires after five iterations of 3 to 10 minutes. With the
+static placer, the first iterations took 1 to 2 minutes and the overuse at
+iteration 6 was about half as large, so the static placer became the flow's
+placer.
+
+For run A the fewest overused wires are those of the iterations read while it
+ran, because run B overwrote its logs.
+
+Run B moved the three large resets onto global nets. A congestion map of
+run A's seed 2 (`--router2-heatmap`) had put the decode reset at the top of
+the overused nets: it drives 7,839 flip-flop LSR inputs (trace reset 2,605,
+sdram reset 983). nextpnr promotes only clock nets by itself, so each reset now
+leaves its synchronizer through a DCCA. The resets were routed on globals 5 to
+7, and the course of the overuse did not change.
+
+Run C tested whether the timing weights keep router2 from converging.
+router2 scales an arc's congestion cost by 1 - criticality^2, at least 0.05,
+and the decode paths are more than twice their period. Routing the placed
+design without timing weights gave the same floor and the same growth, so the
+weights are not the cause, and the flow routes timing-driven again.
+
+## Cause
+
+The congestion maps of run A (seed 2, iteration 5) and run C (seed 3,
+iteration 9) put the overuse in one block of the device, columns 64 to 112
+and rows 20 to 50, which the placement picture shows as the merge. The
+overused wires are the short general routing (H02, V02, H06, V06, H01, V01)
+rather than any special resource. The nets with most overused wires at
+iteration 9 of run C:
+
+```
+core.trigger.c[139],58
+core.merge.gen_copy[0].control.candidate[5],49
+core.trigger.c[138],47
+core.merge.gen_copy[0].control.candidate[7],41
+core.merge.gen_copy[0].control.candidate[0],37
+core.parser.wm_in_valid_TRELLIS_FF_Q_3_CE[0],30
+core.merge.gen_stream[5].stream.bound_next_LUT4_Z_10_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_D_1_Z[0],30
+core.merge.fact[34],26
+```
+
+The merge takes about 28,000 of the 84,900 placed cells. Its comparison
+matrix reads every stream's bound in three copies, and its release decision
+reads the whole matrix in each control copy, so the wiring it needs in its
+third of the device exceeds what the channels carry. Its start input fans
+out to 1,641 LUT inputs. The trigger's two busy nets are the scan index
+that selects one of eight 48-bit watermarks.
+
+## Figures after placement
+
+From run C, netlist of commit 4fc63d5, after placement:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| trace_clk | 100 | 89.84 | 98.55 | 97.24 | 100.82 |
+| decode_clk | 75 | 26.42 | 27.42 | 27.56 | 26.73 |
+| sdram_clk | 100 | 44.42 | 59.96 | 64.57 | 59.42 |
+| bus_clk | 50 | 398.88 | 398.88 | 398.88 | 398.88 |
+| eth_tx_clk, eth_rx_clk | 125 | no paths (host link not built) | | | |
 
 ```
 Info: 	          TRELLIS_IO:     144/    365    39%
+Info: 	                DCCA:       8/     56    14%
 Info: 	              DP16KD:     134/    208    64%
 Info: 	             EHXPLLL:       2/      4    50%
 Info: 	             IOLOGIC:      17/    224     7%
-Info: 	          TRELLIS_FF:   20401/  83640    24%
-Info: 	        TRELLIS_COMB:   63964/  83640    76%
-Info: Max frequency for clock '$glbnet$trace_clk$TRELLIS_IO_IN': 90.96 MHz (FAIL at 100.00 MHz)
-Info: Max frequency for clock          '$glbnet$sdram_core_clk': 67.75 MHz (FAIL at 100.00 MHz)
-Info: Max frequency for clock              '$glbnet$decode_clk': 28.76 MHz (FAIL at 75.00 MHz)
-Info: Max frequency for clock                 '$glbnet$bus_clk': 398.88 MHz (PASS at 50.00 MHz)
-Info: Clock '$glbnet$eth_tx_clk' has no interior paths
+Info: 	          TRELLIS_FF:   20428/  83640    24%
+Info: 	        TRELLIS_COMB:   64099/  83640    76%
+Info: SA placement time 723.36s
 ```
 
-| Clock | Target (MHz) | After placement, seed 1 (MHz) |
-|---|---|---|
-| trace_clk | 100 | 90.96 |
-| decode_clk | 75 | 28.76 |
-| sdram_clk | 100 | 67.75 |
-| bus_clk | 50 | 398.88 |
-| eth_tx_clk, eth_rx_clk | 125 | no paths (host link not built) |
+## Not checked
 
-| Resource | Used | Device |
-|---|---|---|
-| logic cells (TRELLIS_COMB) | 63,964 (76%) | 83,640 |
-| flip-flops | 20,401 (24%) | 83,640 |
-| EBR (DP16KD) | 134 (64%) | 208 |
-| I/O | 144 (39%) | 365 |
-| PLL | 2 | 4 |
+Without a routed design there is no routed timing, no hold figure, no skew
+of the 17 DELAYF outputs to their sampling registers and no bitstream of a
+routed image. The flow's hold check (`scripts/report_timing.py --log`) is
+shown working only on the small design of `make test-hold-report`.
 
-The 17 DELAYF cells packed into I/O logic with their outputs to fabric
-registers, so the input vote's path exists in the placed design; its routed
-skew is not known yet. Hold was not reported: nextpnr-ecp5 0.11 reports
-setup only.
+## Next steps
 
-## Cause and next steps
+The merge needs less wiring in its region: fewer bits in three copies, a
+release decision that does not read the whole matrix in every copy, and a
+registered start with a smaller fan-out. Its timing (43 to 60 MHz alone
+against 100 MHz) asks for the same changes. Until then a routed image is not
+expected from any seed.
 
-The decode clock is limited by the units that missed their clocks alone: the
-shared parser (39 to 43 MHz), the merge (52 MHz) and the bank array (70 MHz)
-lose more across the placed device. The congestion that slows routing comes
-from the same units: the merge's 665-bit control state in three copies with
-their voters and the shared parser's walk. The fixes are listed in the
-known-issues list: pipeline the parser's walk and the merge's release
-decision, give each copy its own next-state logic so that the regions can be
-bound, and finish routing with router2 from the first session that can let it
-run to the end.
-
-The placement picture (placement.png) is drawn by scripts/placement_png.py
-from a run of seed 1 with `--no-route`, which gave the same estimates. Each
-tile takes the colour of the unit with most cells there: trace capture
-orange-yellow at the left edge by bank 6, shared parser light blue, banks
-green across the upper EBR rows, merge vermilion over the right half, trigger
-pink and SDRAM capture dark blue at the top right. The merge alone covers
-more than a third of the device.
+The picture (placement.png) is drawn by scripts/placement_png.py from the
+placement of run C's seed 3. Each tile takes the colour of the unit with most
+cells there: trace capture orange-yellow at the left edge, shared parser
+light blue, banks green, merge vermilion over the upper right, trigger pink
+and SDRAM capture dark blue at the right edge.
