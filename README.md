@@ -15,10 +15,11 @@ The test command is
     make check
 
 It lints the RTL, runs the reference model's tests, every unit testbench, the
-top-level testbench against the reference model and the clock-loss timing
-test, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5,
-checks the triplication in the netlist, the constraints and the pin plan, and
-runs the planted-bug table. It prints its progress and ends with a line
+top-level testbench against the reference model, the clock-loss timing test
+and the decode-domain reset test, synthesizes the whole design with Yosys,
+packs it with nextpnr-ecp5, checks the triplication in the netlist, the hold
+check of the timing report, the constraints and the pin plan, and runs the
+planted-bug table. It prints its progress and ends with a line
 `N passed, N failed`. A step named in tests/known_misses.txt still runs, and
 its failure is printed with its reason instead of being counted. CI runs the
 same command through `.ci/run`, which installs what it needs.
@@ -29,12 +30,13 @@ Runs outside CI:
 |---|---|
 | `make pnr SEED=n` | place and route of the whole image, bitstream and placement picture |
 | `make pnr-seeds` | four seeds side by side |
+| `make pnr-seeds FLOORPLAN=` | the same without placement regions, as the recorded runs (the regions cannot be legalised yet) |
 | `make ooc TOP=module FREQ=MHz` | one unit alone, out of context |
 | `make rate` | full-length rate runs of the top-level testbench |
 | `make model` | the two Murphi models (rumur) |
 | `make pins` | regenerates the LPF and the pin table from the Trellis database |
 | `make model-test` | the reference model's tests (pytest) |
-| `make timing-<unit>` | a unit's own out-of-context run (merge, sharedparser, bankarray, training) |
+| `make timing-<unit>` | a unit's own out-of-context run (merge, sharedparser, bankarray, sdram, training) |
 
 The reference model turns a scenario into the trace port's lane bits and the
 expected SDRAM buffer:
@@ -59,23 +61,20 @@ with numpy and pytest.
 
 ## Status
 
-The figures below come from commit 2293f1c ("Remove the per-core parser and
-reorder bank that the image no longer uses"), the netlist of the routed runs,
-unless a line names another run. Later commits changed the serial lane
-training (an idle wait, 171 LUT4 more) and the flow settings, not the rest of
-the RTL.
-The known-issues list holds every miss with its reason.
+The figures below come from commit 792e68d ("Record the whole-image routing
+runs and their congestion maps") unless a line names another run. The
+known-issues list holds every miss with its reason.
 
 ### Units
 
 | Unit | State | Unit test | Alone, out of context |
 |---|---|---|---|
-| Trace capture, lane training, deformatter | built | `test-capture` 10 of 11 (frame FIFO overflow case, a listed miss), `test-training` 9 of 9 on 3 seeds | 87.4 MHz on trace_clk (target 133), 90.9 MHz on decode_clk (target 100) before serial training; training alone 134.9 to 140.0 MHz |
-| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds | 39.2 to 42.8 MHz (target 100), 8,758 LUT4 (runs/ooc-shared-parser.md) |
-| Reorder banks (bank array) | built | `test-bankarray` 15 tests on 3 seeds and a collision run | 70.0 MHz (target 100), 10,949 LUT4 |
-| Timestamp merge | built | `test-merge` 12 of 12 | 52.3 MHz (target 100), 23,860 LUT4 (runs/ooc-merge.md) |
+| Trace capture, lane training, deformatter | built | `test-capture` 10 of 11 (frame FIFO overflow case, a listed miss), `test-training` 9 of 9 on 3 seeds | 109.7 to 114.1 MHz on trace_clk (target 133), 96.6 to 112.0 MHz on decode_clk (target 100) (runs/ooc-trace-capture.md) |
+| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds | 48.9 to 50.4 MHz (target 100), 9,503 LUT4 (runs/ooc-shared-parser.md) |
+| Reorder banks (bank array) | built | `test-bankarray` 15 tests on 3 seeds and a collision run | 75.2 to 78.9 MHz (target 100), 10,849 LUT4 (runs/ooc-bank-array-sdram.md) |
+| Timestamp merge | built | `test-merge` 12 of 12 | 56.5 to 59.1 MHz (target 100), 23,472 LUT4 (runs/ooc-merge.md) |
 | Trigger and filter | error and watchdog lines, host command, post-trigger count, filter; no match table or ordered pair | top level | not timed alone |
-| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh; no scrubber or host reads | top level | not timed alone |
+| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh; no scrubber or host reads | top level | SDRAM capture 84.0 to 96.2 MHz (target 133) (runs/ooc-bank-array-sdram.md) |
 | Ethernet host link and register bridge | not built | | |
 | Registers, vote health, supervision | not built (register settings are nets at their reset values) | | |
 
@@ -84,13 +83,15 @@ The known-issues list holds every miss with its reason.
 | Target | Result | Run |
 |---|---|---|
 | SDRAM buffer equal to the reference model, bit for bit | met in 12 of 12 short scenarios | `make test-top` |
-| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried), rerun on commit 65e5b07 | runs/rate-full-port.md |
-| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,732 of 4,083 on commit 65e5b07 | runs/rate-single-core-burst.md |
+| Decode-domain reset in traffic: one capture start, an access in its first cycle kept | met; the buffer is not compared with the model | `make test-top-decode-reset` |
+| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried, SDRAM over buffer rate 0.9942) | runs/rate-full-port.md |
+| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,732 of 4,083 | runs/rate-single-core-burst.md |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit | met for 64 groups | `make tmr-check` |
-| Fits the LFE5U-85F | met: 63,964 of 83,640 logic cells (76%), 20,401 flip-flops (24%), 134 of 208 EBR, 144 of 365 I/O | `make pack`, `make pnr` |
-| Every clock met on four seeds, hold too | not met: placement completes, routing did not finish; after placement decode_clk 28.76 of 75 MHz, sdram_clk 67.75 of 100, trace_clk 90.96 of 100; hold not reported | runs/pnr-whole-image |
+| Three flip-flops and a voter for every triplicated bit | met for 66 groups, 2,056 bits | `make tmr-check` |
+| Fits the LFE5U-85F | met: 65,737 of 83,640 logic cells (78%), 20,896 flip-flops (24%), 134 of 208 EBR, 144 of 365 I/O | `make pack` |
+| Every clock met on four seeds, hold too | not met: the image places on every seed but router2 does not converge; after placement (commit 4fc63d5) decode_clk 26.4 to 27.6 of 75 MHz, sdram_clk 44.4 to 64.6 of 100, trace_clk 89.8 to 100.8 of 100; no routed timing or hold figure | runs/pnr-whole-image |
+| Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Copies in separate placement regions | not met: the regions cannot be legalised yet | known issues |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
 | Fault-injection campaign, coverage, netlist smoke test, four-state run | not run | known issues |

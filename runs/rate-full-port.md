@@ -101,3 +101,12 @@ bit with no gap: 62,161 words, 62.10 records/us, bank peak 121 entries,
 frame FIFO peak 2 of 512, no dropped frame, and the SDRAM writing 61.74
 words/us on average and 74.00 in its busiest 10 us (ratio 0.9942 against the
 0.98 required).
+
+`make rate` was run again on commit 792e68d with a clean working tree, after
+the frame FIFO fetch stage, the parser's delayed context write, the bank's
+nibble decode, the SDRAM controller's registered flags and the merge's
+per-copy release choice. All three runs passed. The 1 ms run matches the
+model bit for bit with no gap, and its figures are the same as on commit
+65e5b07: 62,161 words, bank peak 121 entries, frame FIFO peak 2 of 512, no
+dropped frame, 61.74 words/us written on average and 74.00 in the busiest
+10 us (ratio 0.9942). The simulation took 73 s.

@@ -92,3 +92,8 @@ serial lane training, record FIFO read-ahead fix). It matches the model bit
 for bit with no gap: 6,077 words, bank 0 peaking at 3,732 entries against
 the 4,083 limit, frame FIFO peak 1 of 512, no dropped frame, and the SDRAM
 writing 73.07 words/us, 75.10 in its busiest 10 us.
+
+On commit 792e68d (`make rate`, clean working tree) the case again matches
+the model bit for bit with no gap: 6,077 words, bank 0 peaking at 3,732
+entries against the 4,083 limit, frame FIFO peak 1 of 512, no dropped frame,
+and the SDRAM writing 73.08 words/us, 75.10 in its busiest 10 us.
