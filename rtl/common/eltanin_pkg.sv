@@ -153,15 +153,13 @@ package eltanin_pkg;
     return secded_encode(word[63:0]) ^ word[71:64];
   endfunction
 
-  // correct a stored word; status is ECC_OK, ECC_CORRECTED or ECC_UNCORRECTABLE
-  function automatic logic [65:0] secded_decode(input logic [71:0] word);
-    logic [7:0]  syndrome;
+  // correct a stored word from its syndrome; status is ECC_OK, ECC_CORRECTED or ECC_UNCORRECTABLE
+  function automatic logic [65:0] secded_correct(input logic [63:0] stored, input logic [7:0] syndrome);
     logic [63:0] data;
     logic [1:0]  status;
     logic        hit;
-    syndrome = secded_syndrome(word);
-    data     = word[63:0];
-    hit      = 1'b0;
+    data = stored;
+    hit  = 1'b0;
     for (int i = 0; i < 64; i++) begin
       if (syndrome == secded_column(i)) begin
         data[i] = ~data[i];
@@ -172,6 +170,10 @@ package eltanin_pkg;
     else if (hit || $countones(syndrome) == 1) status = ECC_CORRECTED;
     else                                   status = ECC_UNCORRECTABLE;
     return {status, data};
+  endfunction
+
+  function automatic logic [65:0] secded_decode(input logic [71:0] word);
+    return secded_correct(word[63:0], secded_syndrome(word));
   endfunction
 
   // even parity per byte

@@ -188,10 +188,10 @@ module sdram_capture
   always_ff @(posedge clk) read_word    <= read_falling;
 
   // register the syndrome, then correct
-  logic [71:0] read_held;
+  logic [63:0] read_held;
   logic [7:0]  read_syndrome;
   always_ff @(posedge clk) begin
-    read_held     <= read_word;
+    read_held     <= read_word[63:0];
     read_syndrome <= secded_syndrome(read_word);
   end
 
@@ -199,20 +199,7 @@ module sdram_capture
   logic [1:0]              read_index_pipe [READ_LATENCY];
   logic [65:0]             read_decoded;
 
-  always_comb begin
-    logic hit;
-    read_decoded[63:0] = read_held[63:0];
-    hit                = 1'b0;
-    for (int i = 0; i < 64; i++) begin
-      if (read_syndrome == secded_column(i)) begin
-        read_decoded[i] = ~read_held[i];
-        hit             = 1'b1;
-      end
-    end
-    if (read_syndrome == 8'h00)                         read_decoded[65:64] = ECC_OK;
-    else if (hit || $countones(read_syndrome) == 1)     read_decoded[65:64] = ECC_CORRECTED;
-    else                                                read_decoded[65:64] = ECC_UNCORRECTABLE;
-  end
+  assign read_decoded = secded_correct(read_held, read_syndrome);
 
   // command outputs
   logic [3:0]  cmd;
