@@ -126,17 +126,18 @@ that settles it is in the repository.
      - open
    * - 12
      - Whole image not routed, clocks far from their targets
-     - The image fits (76% of the logic cells) and places on every seed, but
+     - The image fits (78% of the logic cells) and places on every seed, but
        router2 does not converge: on every seed the overused wires fall to a
-       floor of 1,250 to 9,500 within 10 to 30 iterations and then grow
+       floor of 1,250 to 12,500 within 9 to 30 iterations and then grow
        again, with or without timing weights and with the resets on global
        nets (runs/pnr-whole-image). The congestion maps put the overuse in
        the merge's part of the device. After placement nextpnr estimates
-       decode_clk at 26.4 to 27.6 MHz against 75, sdram_clk at 44.4 to 64.6
-       against 100 and trace_clk at 89.8 to 100.8 against 100 (netlist of
-       commit 4fc63d5). There is no routed timing, no hold figure of the
-       image, no bitstream of a routed design and no run on four finished
-       seeds.
+       decode_clk at 27.0 to 29.9 MHz against 75, sdram_clk at 49.8 to 73.3
+       against 100 and trace_clk at 104.9 to 114.2 against 100 (netlist of
+       commit 792e68d). The image's worst decode path is not known, because
+       nextpnr prints it only after routing. There is no routed timing, no
+       hold figure of the image, no bitstream of a routed design and no run
+       on four finished seeds.
      - open
    * - 13
      - Fault-injection campaign not run

@@ -90,7 +90,7 @@ known-issues list holds every miss with its reason.
 | Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
 | Three flip-flops and a voter for every triplicated bit | met for 66 groups, 2,056 bits | `make tmr-check` |
 | Fits the LFE5U-85F | met: 65,737 of 83,640 logic cells (78%), 20,896 flip-flops (24%), 134 of 208 EBR, 144 of 365 I/O | `make pack` |
-| Every clock met on four seeds, hold too | not met: the image places on every seed but router2 does not converge; after placement (commit 4fc63d5) decode_clk 26.4 to 27.6 of 75 MHz, sdram_clk 44.4 to 64.6 of 100, trace_clk 89.8 to 100.8 of 100; no routed timing or hold figure | runs/pnr-whole-image |
+| Every clock met on four seeds, hold too | not met: the image places on every seed but router2 does not converge; after placement decode_clk 27.0 to 29.9 of 75 MHz, sdram_clk 49.8 to 73.3 of 100, trace_clk 104.9 to 114.2 of 100; no routed timing or hold figure | runs/pnr-whole-image |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Copies in separate placement regions | not met: the regions cannot be legalised yet | known issues |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |

@@ -2,7 +2,7 @@
 
 The whole image places on every seed in 9 to 15 minutes, but router2 does not
 finish routing it. On every seed and in every variant below, the overused
-wires fall to a floor between 1,250 and 9,500 within 10 to 30 iterations and
+wires fall to a floor between 1,250 and 12,500 within 9 to 30 iterations and
 then grow again. The overuse sits in the merge's part of the device, so the
 image has no routed timing, no hold figures and no routed bitstream yet.
 
@@ -19,6 +19,7 @@ runs shared the machine with unit timing runs and simulations.
 | A | d56407a | static, seeds 1 to 4 | router2, timing-driven | 7,479 (12), 8,690 (10), 1,252 (30), 7,947 (13) | 10,120 to 10,703 after 19 to 44 iterations |
 | B | 4fc63d5, resets on DCCA | static, seeds 1 to 4 | router2, timing-driven | 7,722 to 23,321 when stopped | 4 to 9 iterations, to change the routing |
 | C | 4fc63d5 | static, seeds 1 to 4, timing-driven | router2 on the placed design with `--no-tmdriv` | 7,006 (14), 9,514 (12), 6,807 (13), 8,462 (11) | 10,540 and 11,103 after 22 and 21 iterations |
+| D | 792e68d, units retimed | static, seeds 1 to 4 (`make pnr-seeds FLOORPLAN=`) | router2, timing-driven | 5,427 (13), 12,534 (9), 8,537 (11), 6,881 (13) | growing again at iteration 20 on seed 1 (8,810) |
 
 An earlier run of the netlist of commit 2293f1c with the HeAP placer left
 32,374 overused wires after five iterations of 3 to 10 minutes. With the
@@ -71,6 +72,21 @@ that selects one of eight 48-bit watermarks.
 
 ## Figures after placement
 
+From run D, netlist of commit 792e68d, after placement:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| trace_clk | 100 | 104.92 | 107.38 | 114.22 | 104.98 |
+| decode_clk | 75 | 29.88 | 28.04 | 28.79 | 26.96 |
+| sdram_clk | 100 | 68.36 | 73.34 | 49.76 | 55.65 |
+| bus_clk | 50 | 398.88 | 398.88 | 398.88 | 398.88 |
+
+The units of this netlist reach 48.9 to 59.1 MHz alone on `decode_clk`, but
+the image estimate stays near 28 MHz, so its worst decode path runs between
+units placed apart. nextpnr prints the path only after routing, so which path
+it is was not seen. Run D packed 65,737 logic cells (78%) and 20,896
+flip-flops and placed in 594 to 732 s.
+
 From run C, netlist of commit 4fc63d5, after placement:
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -103,7 +119,7 @@ shown working only on the small design of `make test-hold-report`.
 
 The merge needs less wiring in its region: fewer bits in three copies, a
 release decision that does not read the whole matrix in every copy, and a
-registered start with a smaller fan-out. Its timing (43 to 60 MHz alone
+registered start with a smaller fan-out. Its timing (56.5 to 59.1 MHz alone
 against 100 MHz) asks for the same changes. Until then a routed image is not
 expected from any seed.
 
