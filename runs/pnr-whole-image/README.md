@@ -43,6 +43,13 @@ and the decode paths are more than twice their period. Routing the placed
 design without timing weights gave the same floor and the same growth, so the
 weights are not the cause, and the flow routes timing-driven again.
 
+One placement of run C's netlist with HeAP at a density cap of 0.6
+(`--placer-heap-beta 0.6`, seed 1) spread the cells to test whether density
+alone is the cause. It estimated decode_clk at 31.93 MHz and sdram_clk at
+79.23 MHz after placement, but its wire length was 593,000 against about
+450,000 for the static placer, and router2 still had 24,015 overused wires at
+iteration 6 when it was stopped.
+
 ## Cause
 
 The congestion maps of run A (seed 2, iteration 5) and run C (seed 3,
