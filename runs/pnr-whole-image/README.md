@@ -19,7 +19,7 @@ runs shared the machine with unit timing runs and simulations.
 | A | d56407a | static, seeds 1 to 4 | router2, timing-driven | 7,479 (12), 8,690 (10), 1,252 (30), 7,947 (13) | 10,120 to 10,703 after 19 to 44 iterations |
 | B | 4fc63d5, resets on DCCA | static, seeds 1 to 4 | router2, timing-driven | 7,722 to 23,321 when stopped | 4 to 9 iterations, to change the routing |
 | C | 4fc63d5 | static, seeds 1 to 4, timing-driven | router2 on the placed design with `--no-tmdriv` | 7,006 (14), 9,514 (12), 6,807 (13), 8,462 (11) | 10,540 and 11,103 after 22 and 21 iterations |
-| D | 792e68d, units retimed | static, seeds 1 to 4 (`make pnr-seeds FLOORPLAN=`) | router2, timing-driven | 5,427 (13), 12,534 (9), 8,537 (11), 6,881 (13) | growing again at iteration 20 on seed 1 (8,810) |
+| D | 792e68d, units retimed | static, seeds 1 to 4 (`make pnr-seeds FLOORPLAN=`) | router2, timing-driven | 5,427 (13), 12,534 (9), 8,537 (11), 6,881 (13) | 13,043 to 13,791 after 13 to 25 iterations |
 
 An earlier run of the netlist of commit 2293f1c with the HeAP placer left
 32,374 overused wires after five iterations of 3 to 10 minutes. With the
