@@ -134,8 +134,10 @@ that settles it is in the repository.
        the merge's part of the device. After placement nextpnr estimates
        decode_clk at 27.0 to 29.9 MHz against 75, sdram_clk at 49.8 to 73.3
        against 100 and trace_clk at 104.9 to 114.2 against 100 (netlist of
-       commit 792e68d). The image's worst decode path is not known, because
-       nextpnr prints it only after routing. There is no routed timing, no
+       commit 792e68d). nextpnr prints the worst path only after routing. An
+       approximate path search over a placed seed puts it from the bank
+       array's bank-free compare into the shared parser's bank-full
+       decision, at about 30 ns across the device. There is no routed timing, no
        hold figure of the image, no bitstream of a routed design and no run
        on four finished seeds.
      - open

@@ -90,8 +90,15 @@ From run D, netlist of commit 792e68d, after placement:
 
 The units of this netlist reach 48.9 to 59.1 MHz alone on `decode_clk`, but
 the image estimate stays near 28 MHz, so its worst decode path runs between
-units placed apart. nextpnr prints the path only after routing, so which path
-it is was not seen. Run D packed 65,737 logic cells (78%) and 20,896
+units placed apart. nextpnr prints the path only after routing. A longest-path
+search over seed 1's placed design, written for this run and not kept (0.4 ns
+a LUT, 0.4 ns clock to output, 0.3 ns plus 0.06 ns a tile of Manhattan
+distance a connection), put the worst decode endpoints at about 30 ns, all on
+one path: from a bank's triplicated level through the bank array's bank-free
+compare into the shared parser's bank-full decision and its record emission.
+The unit tests cannot see it, because each unit is placed alone there. The
+next fix is to register the bank-free flags, with the parser counting one more
+cycle of records in flight. Run D packed 65,737 logic cells (78%) and 20,896
 flip-flops and placed in 594 to 732 s.
 
 From run C, netlist of commit 4fc63d5, after placement:
