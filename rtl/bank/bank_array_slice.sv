@@ -42,6 +42,7 @@ module bank_array_slice
   // register and a cycle in this slice's write register before they reach
   // the RAM, so the write pointer is the commit pointer plus both counts.
   typedef struct packed {
+    logic [12:0] free;              // 4,096 less the level, for the parser
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
     logic [12:0] read_pointer;      // next entry to read
     logic [2:0]  queued;
@@ -52,7 +53,8 @@ module bank_array_slice
     logic        readable;          // read pointer below the commit pointer
   } control_t;
 
-  localparam int CONTROL_BITS = $bits(control_t);
+  localparam int       CONTROL_BITS  = $bits(control_t);
+  localparam control_t CONTROL_RESET = '{free: 13'd4096, default: '0};
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
@@ -81,7 +83,11 @@ module bank_array_slice
     assign issue_copy = read_issue(voted_copy);
     assign take_copy  = pop && voted_copy.queued != 3'd0;
 
+    // The level rises by the records written and falls by the records
+    // popped, so the free count follows it a cycle ahead of the parser's use
+    // without the level's adders in the path to the parser.
     always_comb begin
+      next_copy.free           = voted_copy.free - 13'(write_count) + 13'(take_copy);
       next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
       next_copy.read_pointer  = voted_copy.read_pointer + 13'(issue_copy);
       next_copy.queued        = voted_copy.queued + 3'(voted_copy.decode_valid) - 3'(take_copy);
@@ -92,7 +98,7 @@ module bank_array_slice
       next_copy.readable      = next_copy.read_pointer != next_copy.commit_pointer;
     end
 
-    tmr_reg #(.WIDTH(CONTROL_BITS)) copy (
+    tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (control_q[(c + 1) % 3]),
@@ -113,7 +119,7 @@ module bank_array_slice
   assign pending   = 4'(control.staged) + 4'(control.loaded);
   assign in_flight = control.queued + 3'(control.fetch_valid) + 3'(control.decode_valid);
   assign level     = unread + 13'(pending) + 13'(in_flight);
-  assign bank_free = 13'd4096 - level;
+  assign bank_free = control.free;
   assign empty     = level == 13'd0;
 
   // register the shared words next to this bank's RAMs
@@ -309,6 +315,7 @@ module bank_array_slice
       end
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
       if (13'(write_count) > bank_free) $error("bank_array_slice: write of %0d with %0d free", write_count, bank_free);
+      if (bank_free != 13'd4096 - level) $error("bank_array_slice: free count %0d against level %0d", bank_free, level);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
