@@ -135,9 +135,13 @@ that settles it is in the repository.
        decode_clk at 27.0 to 29.9 MHz against 75, sdram_clk at 49.8 to 73.3
        against 100 and trace_clk at 104.9 to 114.2 against 100 (netlist of
        commit 792e68d). nextpnr prints the worst path only after routing. An
-       approximate path search over a placed seed puts it from the bank
+       approximate path search over a placed seed put it from the bank
        array's bank-free compare into the shared parser's bank-full
-       decision, at about 30 ns across the device. There is no routed timing, no
+       decision (about 30 ns), which commit 1e7afc7 registers, and then from
+       the merge's output through the trigger unit's ready back into the
+       merge's release decision and a bank's pop (about 33 ns). A skid stage
+       that cut this loop moved the end of the capture in one top-level case
+       and was not kept. There is no routed timing, no
        hold figure of the image, no bitstream of a routed design and no run
        on four finished seeds.
      - open

@@ -96,9 +96,19 @@ a LUT, 0.4 ns clock to output, 0.3 ns plus 0.06 ns a tile of Manhattan
 distance a connection), put the worst decode endpoints at about 30 ns, all on
 one path: from a bank's triplicated level through the bank array's bank-free
 compare into the shared parser's bank-full decision and its record emission.
-The unit tests cannot see it, because each unit is placed alone there. The
-next fix is to register the bank-free flags, with the parser counting one more
-cycle of records in flight. Run D packed 65,737 logic cells (78%) and 20,896
+The unit tests cannot see it, because each unit is placed alone there.
+
+Commit 1e7afc7 keeps each bank's free count as a triplicated register that
+follows the records written and popped, so the parser reads a voted register.
+One placement of that netlist (seed 1, `--no-route`) estimated decode_clk at
+25.19 MHz, trace_clk at 91.27 MHz and sdram_clk at 44.71 MHz, within the spread
+between placements seen above, and the same search no longer found the
+bank-free path. Its worst decode path, at about 33 ns, now runs from the
+merge's output register through the trigger unit's counter compares to the
+trigger unit's ready, back through the merge's release decision into a bank's
+pop and output slot. A registered skid stage between the merge and the
+trigger unit cut that loop, but in the watchdog_reset_trigger case the capture
+then held one word early (704 of 705 words), so it was not kept. Run D packed 65,737 logic cells (78%) and 20,896
 flip-flops and placed in 594 to 732 s.
 
 From run C, netlist of commit 4fc63d5, after placement:
