@@ -62,8 +62,11 @@ with numpy and pytest.
 ## Status
 
 The figures below come from commit 792e68d ("Record the whole-image routing
-runs and their congestion maps") unless a line names another run. The
-known-issues list holds every miss with its reason.
+runs and their congestion maps") unless a line names another run. Commit
+1e7afc7 then moved each bank's free count into a register; on it the bank
+array test, the top-level testbench (12 of 12), the decode-reset test, the
+rate runs (3 of 3) and the triplication check (66 groups, 2,160 bits) were
+run again and pass. The known-issues list holds every miss with its reason.
 
 ### Units
 
