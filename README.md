@@ -66,7 +66,8 @@ runs and their congestion maps") unless a line names another run. Commit
 1e7afc7 then moved each bank's free count into a register; on it the bank
 array test, the top-level testbench (12 of 12), the decode-reset test, the
 rate runs (3 of 3) and the triplication check (66 groups, 2,160 bits) were
-run again and pass. The known-issues list holds every miss with its reason.
+run again and pass, and the image packs into 67,133 logic cells (80%) and
+21,208 flip-flops. The known-issues list holds every miss with its reason.
 
 ### Units
 
