@@ -136,7 +136,7 @@ module bank_array
       for (int c = 0; c < 8; c++) next_copy.rotation |= rotation_term[c];
     end
 
-    tmr_reg #(.WIDTH(STAGE_BITS)) copy (
+    tmr_reg #(.WIDTH(STAGE_BITS), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (stage_q[(k + 1) % 3]),

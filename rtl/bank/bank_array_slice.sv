@@ -98,7 +98,7 @@ module bank_array_slice
       next_copy.readable      = next_copy.read_pointer != next_copy.commit_pointer;
     end
 
-    tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET)) copy (
+    tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (control_q[(c + 1) % 3]),

@@ -48,7 +48,7 @@ module clock_monitor (
     logic   edge_seen;
     logic   quiet_reached;
 
-    tmr_reg #(.WIDTH(W)) copy (
+    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
       .clk(decode_clk), .rst(decode_rst),
       .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));

@@ -13,7 +13,7 @@ module clock_toggle (
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     logic [3:0] cur;
 
-    tmr_reg #(.WIDTH(4)) copy (
+    tmr_reg #(.WIDTH(4), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(rst),
       .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
       .load(1'b1), .next(cur + 4'd1), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));

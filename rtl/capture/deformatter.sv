@@ -158,7 +158,7 @@ module deformatter
     logic             decoded_core;
     logic             decoded_notice;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(decode_clk), .rst(decode_rst),
       .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -333,7 +333,7 @@ module deformatter
                        secded_syndrome(fetched_word[143:72]), secded_syndrome(fetched_word[71:0])};
 
   for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
-    tmr_reg #(.WIDTH(28), .USE_LOAD(1'b1)) copy (
+    tmr_reg #(.WIDTH(28), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) copy (
       .clk(decode_clk), .rst(decode_rst),
       .copy_a(steer_q[(k + 1) % 3]), .copy_b(steer_q[(k + 2) % 3]),
       .load(load_raw[k]), .next(steer_next), .q(steer_q[k]), .voted(steer_voted[k]),

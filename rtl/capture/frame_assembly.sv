@@ -172,7 +172,7 @@ module frame_assembly
     logic   idle_candidate;
     logic [15:0][7:0] frame_diff;
 
-    tmr_reg #(.WIDTH(W)) copy (
+    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(trace_rst),
       .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));

@@ -285,7 +285,7 @@ module lane_training_serial #(
     logic                   step_up;
     logic                   step_count;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(trace_rst),
       .copy_a(copy_q[(k + 1) % 3]), .copy_b(copy_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(copy_q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -296,13 +296,13 @@ module lane_training_serial #(
 
     // one tap and one slip per lane, as in the DSSC detector DAQ firmware paper, section III-C
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
-      tmr_reg #(.WIDTH(7), .USE_LOAD(1'b1)) tap_copy (
+      tmr_reg #(.WIDTH(7), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) tap_copy (
         .clk(trace_clk), .rst(trace_rst),
         .copy_a(tap_q[(k + 1) % 3][l]), .copy_b(tap_q[(k + 2) % 3][l]),
         .load(tap_write_q[l]), .next(tap_value_q), .q(tap_q[k][l]), .voted(tap_voted[k][l]),
         .mismatch(tap_mismatch[k][l]));
 
-      tmr_reg #(.WIDTH(3), .USE_LOAD(1'b1)) slip_copy (
+      tmr_reg #(.WIDTH(3), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) slip_copy (
         .clk(trace_clk), .rst(trace_rst),
         .copy_a(slip_q[(k + 1) % 3][l]), .copy_b(slip_q[(k + 2) % 3][l]),
         .load(slip_write_q[l]), .next(slip_value_q), .q(slip_q[k][l]), .voted(slip_voted[k][l]),

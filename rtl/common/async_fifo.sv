@@ -92,7 +92,7 @@ module async_fifo #(
     logic [PW-1:0]    read_gray;
     logic             full;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER), .REPORT_MISMATCH(k == 0)) copy (
       .clk(wr_clk), .rst(wr_rst),
       .copy_a(wr_q[(k + 1) % 3]), .copy_b(wr_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(wr_q[k]), .voted(cur), .mismatch(wr_mismatch[k]));
@@ -137,7 +137,7 @@ module async_fifo #(
     logic [PW-1:0]    write_gray;
     logic             empty;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER), .REPORT_MISMATCH(k == 0)) copy (
       .clk(rd_clk), .rst(rd_rst),
       .copy_a(rd_q[(k + 1) % 3]), .copy_b(rd_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(rd_q[k]), .voted(cur), .mismatch(rd_mismatch[k]));

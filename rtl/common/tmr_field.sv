@@ -19,7 +19,7 @@ module tmr_field #(
   logic [2:0]       copy_mismatch;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) copy (
+    tmr_reg #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (copy_q[(k + 1) % 3]),

@@ -55,7 +55,7 @@ module timestamp_merge
       .decision (copy_decision[k])
     );
 
-    tmr_reg #(.WIDTH($bits(control_t))) copy (
+    tmr_reg #(.WIDTH($bits(control_t)), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (copy_q[(k + 1) % 3]),

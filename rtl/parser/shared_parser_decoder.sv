@@ -37,7 +37,7 @@ module shared_parser_decoder
   assign tag = tag_voted[0];
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy_tag
-    tmr_reg #(.WIDTH($bits(tag_t))) copy (
+    tmr_reg #(.WIDTH($bits(tag_t)), .REPORT_MISMATCH(c == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (tag_q[(c + 1) % 3]),

@@ -703,7 +703,7 @@ module shared_parser_window
       control_next[c] = value;
     end
 
-    tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE(CONTROL_RESET)) copy (
+    tmr_reg #(.WIDTH($bits(control_t)), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (control_q[(c + 1) % 3]),
