@@ -31,7 +31,10 @@ SYNTH_JSON    := $(SYNTH_DIR)/$(DESIGN_TOP).json
 SEED        ?= 1
 SEEDS       := 1 2 3 4
 PLACER      := static
-PNR_OPTIONS := --placer $(PLACER) --threads 4 --router router2
+# router2 runs with its alternative weights, which hold the weight of present
+# congestion constant. The default weights raise it every iteration, and on
+# this image the detours then added wire faster than they removed overuse.
+PNR_OPTIONS := --placer $(PLACER) --threads 4 --router router2 --router2-alt-weights
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 # pre-place script binding the triplicated copies to their regions; empty for none
 FLOORPLAN   ?= flow/floorplan.py
@@ -82,7 +85,7 @@ pack: synth
 pnr: synth
 	@echo "pnr: seed $(SEED), log in $(PNR_DIR)/nextpnr.log"
 	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
-	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/pnr.sh -- \
+	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/bank_plan.py flow/pnr.sh -- \
 	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
 	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log; exit 1; }
 	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log

@@ -16,11 +16,12 @@ mkdir -p "$out"
 # A clock that misses its target fails the run, but nextpnr has written its
 # outputs by then, so the bitstream and the picture are still made for the
 # run record.
-# FLOORPLAN names the pre-place script; empty runs without one
+# The bank RAMs always go to their planned sites. FLOORPLAN names the
+# pre-place script of the copy regions; empty runs without one.
 floorplan=${FLOORPLAN-flow/floorplan.py}
-pre_place=()
+pre_place=(--pre-place flow/bank_plan.py)
 if [ -n "$floorplan" ]; then
-  pre_place=(--pre-place "$floorplan")
+  pre_place+=(--pre-place "$floorplan")
 fi
 
 status=0

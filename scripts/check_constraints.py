@@ -55,7 +55,8 @@ FORBIDDEN = ["--lpf-allow-unconstrained", "--timing-allow-fail", "--ignore-loops
 REQUIRED_TEXT = {
     "flow/elaborate.tcl": ["read_slang --keep-hierarchy"],
     "flow/synth_unit.tcl": ["synth_ecp5 -top"],
-    "flow/pnr.sh": ["floorplan=${FLOORPLAN-flow/floorplan.py}", "pre_place=(--pre-place \"$floorplan\")",
+    "flow/pnr.sh": ["floorplan=${FLOORPLAN-flow/floorplan.py}", "pre_place=(--pre-place flow/bank_plan.py)",
+                    "pre_place+=(--pre-place \"$floorplan\")",
                     "--report", "--lpf"],
     "Makefile": ["FLOORPLAN   ?= flow/floorplan.py"],
 }
