@@ -28,7 +28,8 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_JSON    := $(SYNTH_DIR)/$(DESIGN_TOP).json
 
 # Place and route
-SEED        ?= 1
+# seed 3 is the seed whose routed run is recorded in runs/pnr-whole-image
+SEED        ?= 3
 SEEDS       := 1 2 3 4
 PLACER      := static
 # router2 runs with its alternative weights, which hold the weight of present
