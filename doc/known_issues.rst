@@ -50,12 +50,11 @@ that settles it is in the repository.
        centre. The tap step of the real device has not been measured here.
      - open
    * - 5
-     - ``DELAYF`` output to fabric registers not yet shown routed
+     - Skew of the ``DELAYF`` outputs to their fabric registers not known
      - The input vote needs the delayed lane to reach three fabric
        flip-flops per edge. The 17 ``DELAYF`` cells pack into I/O logic with
-       their outputs to fabric in the placed design, but the routed skew
-       among the three copies is not known, because routing did not finish
-       (known issue 12).
+       their outputs to fabric, and the image routes (known issue 12), but
+       the routed skew among the three copies has not been extracted.
      - open
    * - 6
      - A parity failure at the trigger unit's input can lose a trigger
@@ -98,8 +97,8 @@ that settles it is in the repository.
        4,000 estimate (runs/ooc-merge.md). Its paths are 72 to 86% routing,
        from the release key through the 48-bit increment into a copy's
        release select, and from a bound's voter through a control copy into
-       the output enable. The same wiring keeps the whole image from routing
-       (known issue 12). The unit testbench reaches into the control, bound
+       the output enable. The same wiring made the whole image hard to
+       route (known issue 12). The unit testbench reaches into the control, bound
        and decision structures by name, so the triplicated state cannot be
        cut down without changing it. The merge also ignores the banks'
        ``head_parity`` and ``next_parity`` (it has no ports for them), so an
@@ -125,25 +124,19 @@ that settles it is in the repository.
        3%.
      - open
    * - 12
-     - Whole image not routed, clocks far from their targets
-     - The image fits (78% of the logic cells) and places on every seed, but
-       router2 does not converge: on every seed the overused wires fall to a
-       floor of 1,250 to 12,500 within 9 to 30 iterations and then grow
-       again, with or without timing weights and with the resets on global
-       nets (runs/pnr-whole-image). The congestion maps put the overuse in
-       the merge's part of the device. After placement nextpnr estimates
-       decode_clk at 27.0 to 29.9 MHz against 75, sdram_clk at 49.8 to 73.3
-       against 100 and trace_clk at 104.9 to 114.2 against 100 (netlist of
-       commit 792e68d). nextpnr prints the worst path only after routing. An
-       approximate path search over a placed seed put it from the bank
-       array's bank-free compare into the shared parser's bank-full
-       decision (about 30 ns), which commit 1e7afc7 registers, and then from
-       the merge's output through the trigger unit's ready back into the
-       merge's release decision and a bank's pop (about 33 ns). A skid stage
-       that cut this loop moved the end of the capture in one top-level case
-       and was not kept. There is no routed timing, no
-       hold figure of the image, no bitstream of a routed design and no run
-       on four finished seeds.
+     - Image misses decode_clk and sdram_clk after routing
+     - Seed 3 of the routed run (RTL of commit 07c47c0, flow of commit
+       b9892c7) reaches trace_clk 110.99 MHz against 100, decode_clk 32.24
+       against 75, sdram_clk 63.12 against 100 and bus_clk 343.88 against
+       50, with no hold violation (runs/pnr-whole-image). The decode path
+       is the loop from the merge's output through the trigger unit's
+       filter compare and ready back into the merge's release decision and
+       a bank's pop, 86% routing between units placed apart. The sdram path
+       runs through the record FIFO's read select (nine LUT levels) and the
+       SDRAM capture unit's data word (five more) into the data output
+       register. Seeds 1, 2 and 4 did not finish routing (known issue 34).
+       The logic fills 74% of the cells, above the static placer's 70%
+       target, so the placement has no spare room.
      - open
    * - 13
      - Fault-injection campaign not run
@@ -237,7 +230,11 @@ that settles it is in the repository.
        the copies of ``tmr_field``), because the LUT is packed with one of
        them. The routed runs use ``FLOORPLAN=`` and no regions, so the
        separation of the copies is not shown by placement. The copies need
-       next-state logic of their own before they can be bound.
+       next-state logic of their own before they can be bound. The static
+       placer also does not spread cells within a region: with the bank
+       RAMs given as regions, the RAM overlap stayed at 41% and the
+       placement never legalised, so ``flow/bank_plan.py`` binds the RAMs to
+       sites instead.
      - open
    * - 23
      - Hold is checked with the clock network taken as ideal
@@ -268,11 +265,12 @@ that settles it is in the repository.
      - open
    * - 25
      - Unit sizes above the customer's estimates
-     - From the packed image: trace capture about 9,600 LUT4 (estimate
-       2,000), merge about 24,000 (4,000), bank array 10,949 for eight banks
-       (5,600), shared parser 8,758 (22,400 for eight parsers). The
-       estimates are not targets; the figures are recorded because the
-       merge and the capture unit hold most of the routing load.
+     - From synthesis of commit 07c47c0, in LUT4 and CCU2C carry cells:
+       trace capture 8,413 and 354 (estimate 2,000), merge 19,411 and 2,270
+       (4,000), bank array 10,929 and 680 for eight banks (5,600), shared
+       parser 8,518 and 202 (22,400 for eight parsers). The estimates are
+       not targets. The figures are recorded because the merge and the
+       banks hold most of the routing load.
      - open
    * - 26
      - Checks with known gaps
@@ -349,4 +347,23 @@ that settles it is in the repository.
      - Yosys merges the eight per-core write registers of the bank array
        into one 288-bit set that drives all 128 RAMs, and its route (about
        12 ns) limits two of four seeds of the unit alone.
+     - open
+   * - 33
+     - Routed delays of the clock crossings not checked path by path
+     - The crossing table of the interface description bounds the routed
+       delay of every crossing path, but no script checks them. On seed 3 of
+       the routed run nextpnr's largest delay between two clocks is 3.42 ns
+       (decode_clk to sdram_clk), below the smallest bound among the built
+       domains (10 ns), so no crossing path of that run exceeds its bound.
+       Other seeds and later netlists are not covered by this reading.
+     - open
+   * - 34
+     - Seeds 1, 2 and 4 of the image do not finish routing
+     - With the flow of commit b9892c7 seed 3 routed after 633 router2
+       iterations, but seeds 1, 2 and 4 still had 1,799, 2,249 and 1,444
+       overused wires after about two hours of routing (iterations 411,
+       415 and 666, fewest 1,332, 1,597 and 502) and were stopped. The
+       release rule of four reported seeds therefore has one routed seed.
+       The congestion sits in the merge's part of the device (known issues
+       10 and 12).
      - open

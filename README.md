@@ -28,7 +28,7 @@ Runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole image, bitstream and placement picture |
+| `make pnr SEED=n` | place and route of the whole image, bitstream and placement picture (seed 3 when none is given) |
 | `make pnr-seeds` | four seeds side by side |
 | `make pnr-seeds FLOORPLAN=` | the same without placement regions, as the recorded runs (the regions cannot be legalised yet) |
 | `make ooc TOP=module FREQ=MHz` | one unit alone, out of context |
@@ -61,13 +61,13 @@ with numpy and pytest.
 
 ## Status
 
-The figures below come from commit 792e68d ("Record the whole-image routing
-runs and their congestion maps") unless a line names another run. Commit
-1e7afc7 then moved each bank's free count into a register; on it the bank
-array test, the top-level testbench (12 of 12), the decode-reset test, the
-rate runs (3 of 3) and the triplication check (66 groups, 2,160 bits) were
-run again and pass, and the image packs into 67,133 logic cells (80%) and
-21,208 flip-flops. The known-issues list holds every miss with its reason.
+The figures below come from commit 07c47c0 ("Compare the copies of a
+triplicated register in one copy only"), with the place-and-route flow of
+commit b9892c7, unless a line names another run. On 07c47c0 `make check`
+passed (16 of 17 steps, `test-capture` a listed miss) and `make rate` passed 3 of
+3. The out-of-context figures of the units were measured on commit 792e68d
+and not repeated since. The known-issues list holds every miss with its
+reason.
 
 ### Units
 
@@ -92,9 +92,10 @@ run again and pass, and the image packs into 67,133 logic cells (80%) and
 | One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,732 of 4,083 | runs/rate-single-core-burst.md |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit | met for 66 groups, 2,056 bits | `make tmr-check` |
-| Fits the LFE5U-85F | met: 65,737 of 83,640 logic cells (78%), 20,896 flip-flops (24%), 134 of 208 EBR, 144 of 365 I/O | `make pack` |
-| Every clock met on four seeds, hold too | not met: the image places on every seed but router2 does not converge; after placement decode_clk 27.0 to 29.9 of 75 MHz, sdram_clk 49.8 to 73.3 of 100, trace_clk 104.9 to 114.2 of 100; no routed timing or hold figure | runs/pnr-whole-image |
+| Three flip-flops and a voter for every triplicated bit | met for 66 groups, 2,160 bits | `make tmr-check` |
+| Fits the LFE5U-85F | met: 61,936 of 83,640 logic cells (74%), 21,208 flip-flops (25%), 134 of 208 EBR, 144 I/O pins | `make pack` |
+| Whole image placed, routed and packed | met on seed 3 (633 router2 iterations, bitstream packed); seeds 1, 2 and 4 stopped after about two hours of routing with 1,444 to 2,249 overused wires | runs/pnr-whole-image |
+| Every clock met on four seeds, hold too | not met: seed 3 reaches trace_clk 110.99 of 100 MHz, decode_clk 32.24 of 75, sdram_clk 63.12 of 100, bus_clk 343.88 of 50, with no hold violation | runs/pnr-whole-image |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Copies in separate placement regions | not met: the regions cannot be legalised yet | known issues |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
