@@ -8,64 +8,79 @@ module pulse_crossing (
   output logic pulse_out
 );
 
-  logic       toggle;
+  logic [0:0] toggle_next  [3];
+  logic [0:0] toggle_voted [3];
   logic [2:0] toggle_seen;
-  logic       toggle_voted;
-  logic       last_seen;
-  logic [1:0] settle;
+  logic [0:0] seen_voted   [3];
+  logic [0:0] last_voted   [3];
+  logic [1:0] settle_next  [3];
+  logic [1:0] settle_voted [3];
   logic       settled;
 
   /* verilator lint_off PINCONNECTEMPTY */
 
   // flip the toggle on each source pulse
+  for (genvar k = 0; k < 3; k++) begin : gen_toggle
+    assign toggle_next[k] = toggle_voted[k] ^ pulse_in;
+  end
+
   tmr_field #(.WIDTH(1)) source_toggle (
-    .clk      (source_clk),
-    .rst      (source_rst),
-    .next     (toggle ^ pulse_in),
-    .value    (toggle),
-    .mismatch ()
+    .clk        (source_clk),
+    .rst        (source_rst),
+    .copy_next  (toggle_next),
+    .copy_voted (toggle_voted),
+    .value      (),
+    .mismatch   ()
   );
 
-  // synchronize three copies and vote them
+  // synchronize three copies and vote them once per target copy
   for (genvar k = 0; k < 3; k++) begin : gen_sync
     sync_bits #(.WIDTH(1)) toggle_sync (
       .clk (target_clk),
       .rst (target_rst),
-      .d   (toggle),
+      .d   (toggle_voted[k]),
       .q   (toggle_seen[k])
     );
   end
 
-  tmr_vote #(.WIDTH(1)) toggle_vote (
-    .a     (toggle_seen[0]),
-    .b     (toggle_seen[1]),
-    .c     (toggle_seen[2]),
-    .voted (toggle_voted)
-  );
+  for (genvar k = 0; k < 3; k++) begin : gen_vote
+    tmr_vote #(.WIDTH(1)) toggle_vote (
+      .a     (toggle_seen[0]),
+      .b     (toggle_seen[1]),
+      .c     (toggle_seen[2]),
+      .voted (seen_voted[k])
+    );
+  end
 
   tmr_field #(.WIDTH(1)) target_last (
-    .clk      (target_clk),
-    .rst      (target_rst),
-    .next     (toggle_voted),
-    .value    (last_seen),
-    .mismatch ()
+    .clk        (target_clk),
+    .rst        (target_rst),
+    .copy_next  (seen_voted),
+    .copy_voted (last_voted),
+    .value      (),
+    .mismatch   ()
   );
 
   // count the synchronizer refill after a target reset
   // The synchronizers restart at zero while the source toggle keeps its
   // level, so the first two samples after a reset of the target alone would
   // read as a pulse. Pulses stay masked until the reference has caught up.
+  for (genvar k = 0; k < 3; k++) begin : gen_settle
+    assign settle_next[k] = settle_voted[k] == 2'd3 ? settle_voted[k] : settle_voted[k] + 2'd1;
+  end
+
   tmr_field #(.WIDTH(2)) target_settle (
-    .clk      (target_clk),
-    .rst      (target_rst),
-    .next     (settled ? settle : settle + 2'd1),
-    .value    (settle),
-    .mismatch ()
+    .clk        (target_clk),
+    .rst        (target_rst),
+    .copy_next  (settle_next),
+    .copy_voted (settle_voted),
+    .value      (),
+    .mismatch   ()
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign settled   = settle == 2'd3;
-  assign pulse_out = settled && (toggle_voted ^ last_seen);
+  assign settled   = settle_voted[0] == 2'd3;
+  assign pulse_out = settled && (seen_voted[0][0] ^ last_voted[0][0]);
 
 endmodule
