@@ -179,6 +179,12 @@ module eltanin_core
   logic [CORES-1:0][5:0]       wm_out_parity;
   logic [CORES-1:0]            empty;
 
+  // Deformatter to parser needs no stage. Each in_valid_tmr copy is a gate
+  // of one deformatter copy's held flags, so the three copies stay three
+  // flip-flops apart, and the bytes come from the held register. in_ready
+  // and close_ack are the parser's registered beat count and close flags,
+  // and close_req is the deformatter's registered close flag.
+
   // one parsing engine serves every core, since the deformatter hands it one beat a cycle
   /* verilator lint_off PINCONNECTEMPTY */
   shared_parser #(.CORES(CORES)) parser (
@@ -202,6 +208,15 @@ module eltanin_core
     .vote_mismatch ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Parser to bank needs no stage. The write count, records, parity and
+  // watermark leave the parser's output registers, and bank_free is the
+  // bank's free-count register.
+  //
+  // Bank to merge is the one boundary without a stage. The heads, next
+  // entries and watermarks are bank registers, but the merge issues the pop
+  // from its release choice in the same cycle, because a stream must release
+  // on consecutive cycles.
 
   // eight banks behind one write path, since one core is written a cycle
   /* verilator lint_off PINCONNECTEMPTY */
@@ -250,24 +265,27 @@ module eltanin_core
   );
 
   // the merge also starts when the decode domain leaves reset
+  logic [0:0] released_voted [3];
+
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_field #(.WIDTH(1), .RESET_VALUE(1'b1)) release_seen (
-    .clk      (decode_clk),
-    .rst      (decode_rst),
-    .next     (1'b0),
-    .value    (decode_released),
-    .mismatch ()
+    .clk        (decode_clk),
+    .rst        (decode_rst),
+    .copy_next  ('{3{1'b0}}),
+    .copy_voted (released_voted),
+    .value      (),
+    .mismatch   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign merge_start = decode_start | decode_released;
+  assign decode_released = released_voted[0][0];
+  assign merge_start     = decode_start | decode_released;
 
   // After a decode reset in a running capture the trigger unit starts again,
   // two cycles later than the merge so that the running flag has crossed.
   logic [3:0] capture_state;
   logic       sdram_running;
   logic       decode_running;
-  logic [2:0] rearm_delay;
   logic       trigger_arm;
 
   // capture unit states RUN, CLOSE and REFRESH are a running capture
@@ -280,39 +298,45 @@ module eltanin_core
     .q   (decode_running)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tmr_field #(.WIDTH(3), .RESET_VALUE(3'b001)) rearm_timer (
-    .clk      (decode_clk),
-    .rst      (decode_rst),
-    .next     ({rearm_delay[1:0], 1'b0}),
-    .value    (rearm_delay),
-    .mismatch ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign trigger_arm = decode_start | (rearm_delay[2] & decode_running);
-
   // hold a host trigger until a start has passed
   // A command taken in the first cycles after a decode reset, or in the
   // cycle of a start, would be cancelled by the start, so it waits one cycle
   // past it.
-  logic trigger_ready;
-  logic host_trigger_pending;
-  logic host_trigger_applied;
+  logic [2:0] rearm_next   [3];
+  logic [2:0] rearm_voted  [3];
+  logic [0:0] pending_next [3];
+  logic [0:0] pending_voted [3];
+  logic       trigger_ready [3];
+  logic       host_trigger_applied;
 
-  assign trigger_ready = rearm_delay == 3'b000 && !trigger_arm;
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    assign trigger_ready[k] = rearm_voted[k] == 3'b000 && !(decode_start || (rearm_voted[k][2] && decode_running));
+    assign rearm_next[k]    = {rearm_voted[k][1:0], 1'b0};
+    assign pending_next[k]  = !trigger_ready[k] && (host_trigger || pending_voted[k][0]);
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(3), .RESET_VALUE(3'b001)) rearm_timer (
+    .clk        (decode_clk),
+    .rst        (decode_rst),
+    .copy_next  (rearm_next),
+    .copy_voted (rearm_voted),
+    .value      (),
+    .mismatch   ()
+  );
+
   tmr_field #(.WIDTH(1)) host_trigger_hold (
-    .clk      (decode_clk),
-    .rst      (decode_rst),
-    .next     (!trigger_ready && (host_trigger || host_trigger_pending)),
-    .value    (host_trigger_pending),
-    .mismatch ()
+    .clk        (decode_clk),
+    .rst        (decode_rst),
+    .copy_next  (pending_next),
+    .copy_voted (pending_voted),
+    .value      (),
+    .mismatch   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign host_trigger_applied = trigger_ready && (host_trigger || host_trigger_pending);
+  assign trigger_arm          = decode_start || (rearm_voted[0][2] && decode_running);
+  assign host_trigger_applied = trigger_ready[0] && (host_trigger || pending_voted[0][0]);
 
   // ---------------------------------------------------------------- merge
 
@@ -325,6 +349,8 @@ module eltanin_core
   logic [7:0][15:0] discard_count;
   logic [15:0]      epoch_count;
 
+  // Merge to trigger: out_valid and out_record leave the merge's output
+  // register, and merged_ready is the trigger unit's input stage register.
   /* verilator lint_off PINCONNECTEMPTY */
   timestamp_merge merge (
     .clk                 (decode_clk),
@@ -359,22 +385,45 @@ module eltanin_core
   // ---------------------------------------------------------------- trigger and filter
 
   logic [47:0] watermark [CORES];
-  logic        all_closed_empty;
+  logic [0:0]  closed_next  [3];
+  logic [0:0]  closed_voted [3];
   logic [1:0]  lines;
   logic        stream_valid;
   logic [63:0] stream_record;
+  logic [7:0]  stream_parity;
   logic        stream_ready;
   logic        capturing;
   logic        capture_done;
 
-  always_comb begin
-    all_closed_empty = 1'b1;
-    for (int c = 0; c < CORES; c++) begin
-      watermark[c] = wm_out[c];
-      if (stream_state[c] == STREAM_WAIT_JOIN || stream_state[c] == STREAM_LIVE || !empty[c])
-        all_closed_empty = 1'b0;
+  always_comb
+    for (int c = 0; c < CORES; c++) watermark[c] = wm_out[c];
+
+  // register "every stream closed with an empty bank", one compare per copy
+  // The bank's empty flag is a compare of its level sum, so the flag is
+  // taken into a register here rather than into the trigger unit's state.
+  for (genvar k = 0; k < 3; k++) begin : gen_closed
+    always_comb begin
+      closed_next[k] = 1'b1;
+      for (int c = 0; c < CORES; c++)
+        if (stream_state[c] == STREAM_WAIT_JOIN || stream_state[c] == STREAM_LIVE || !empty[c])
+          closed_next[k] = 1'b0;
     end
   end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) closed_empty (
+    .clk        (decode_clk),
+    .rst        (decode_rst),
+    .copy_next  (closed_next),
+    .copy_voted (closed_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Watermarks come from the banks' delay registers. The merge's stream
+  // states are voted registers and reach the trigger unit only through the
+  // register above.
 
   // synchronize the processor's lines
   sync_bits #(.WIDTH(2)) line_sync (
@@ -384,6 +433,8 @@ module eltanin_core
     .q   (lines)
   );
 
+  // The merge holds a record only in its output register, so it is idle
+  // when that register is empty. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
   trigger_filter #(.NUM_RANGES(2)) trigger (
     .clk                (decode_clk),
@@ -394,9 +445,11 @@ module eltanin_core
     .in_ready           (merged_ready),
     .out_valid          (stream_valid),
     .out_record         (stream_record),
+    .out_parity         (stream_parity),
     .out_ready          (stream_ready),
     .watermark          (watermark),
-    .all_closed_empty   (all_closed_empty),
+    .all_closed_empty   (closed_voted[0][0]),
+    .feed_idle          (!merged_valid),
     .error_line         (lines[0]),
     .watchdog_line      (lines[1]),
     .host_trigger       (host_trigger_applied),
@@ -418,6 +471,9 @@ module eltanin_core
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------- record FIFO
+
+  // Trigger to record FIFO: stream_valid and stream_record leave the trigger
+  // unit's output stage, which also registers stream_ready.
 
   logic        record_valid;
   logic [63:0] record_data;
@@ -518,7 +574,7 @@ module eltanin_core
   logic unused_inputs;
   assign unused_inputs = ^{eth_tx_clk, eth_rx_clk, eth_tx_rst, eth_rx_rst, rgmii_rx_data, rgmii_rx_ctl,
                            eth_mdio_in, eth_int_n, release_key, trained, training_failed, invalid_frames,
-                           dropped_frames, discard_count, epoch_count, write_pointer, wrapped};
+                           dropped_frames, discard_count, epoch_count, write_pointer, wrapped, stream_parity};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

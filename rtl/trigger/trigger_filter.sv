@@ -16,11 +16,13 @@ module trigger_filter
   // to the record FIFO
   output logic        out_valid,
   output logic [63:0] out_record,
+  output logic [7:0]  out_parity,
   input  logic        out_ready,
 
   // merge state
   input  logic [47:0] watermark [NUM_CORES],
   input  logic        all_closed_empty,
+  input  logic        feed_idle,           // no record held between the banks and in_valid
 
   // sources, synchronized to clk
   input  logic        error_line,
@@ -69,30 +71,61 @@ module trigger_filter
     logic [31:0] dropped;
   } ctrl_t;
 
-  ctrl_t c, n;
-  logic  ctrl_mismatch;
+  // input and output stages
+  // Both ports are registered on valid and ready, which keeps the filter's
+  // range compare out of the merge's release decision and the record FIFO's
+  // flags out of this unit's next state.
+  logic        head_valid;
+  logic [63:0] head_record;
+  logic [7:0]  head_parity;
+  logic        head_ready;
+  logic        head_empty;
+  logic        send_valid;
+  record_t     send_record;
+  logic        send_ready;
+  logic [1:0]  stage_mismatch;
 
-  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE('0)) u_ctrl (
-    .clk      (clk),
-    .rst      (rst),
-    .next     (n),
-    .value    (c),
-    .mismatch (ctrl_mismatch)
+  /* verilator lint_off PINCONNECTEMPTY */
+  skid_buffer #(.WIDTH(64)) input_stage (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (in_valid),
+    .in_data    (in_record),
+    .in_parity  (in_parity),
+    .in_ready   (in_ready),
+    .out_valid  (head_valid),
+    .out_data   (head_record),
+    .out_parity (head_parity),
+    .out_ready  (head_ready),
+    .empty      (head_empty),
+    .mismatch   (stage_mismatch[0])
   );
 
+  skid_buffer #(.WIDTH(64)) output_stage (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (send_valid),
+    .in_data    (send_record),
+    .in_parity  (byte_parity64(send_record)),
+    .in_ready   (send_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_record),
+    .out_parity (out_parity),
+    .out_ready  (out_ready),
+    .empty      (),
+    .mismatch   (stage_mismatch[1])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   record_t incoming;
-  assign incoming = record_t'(in_record);
+  assign incoming = record_t'(head_record);
 
   // a record whose parity check fails is passed on marked
   record_t checked;
   always_comb begin
     checked = incoming;
-    if (byte_parity64(in_record) != in_parity) checked.mark = 1'b1;
+    if (byte_parity64(head_record) != head_parity) checked.mark = 1'b1;
   end
-
-  logic [47:0] incoming_time;
-  assign incoming_time = {(incoming.kind == KIND_TIMEBASE) ? incoming.payload[23:0] : c.upper,
-                          incoming.time_low};
 
   // filter on ADDRESS and SYNC only
   logic in_range;
@@ -109,73 +142,78 @@ module trigger_filter
                      || (incoming.kind == KIND_SYNC && filter_kind_mask[1])
                      || filter_core_mask[incoming.core] || in_range);
 
-  // key of the last released record other than a TIMEBASE
-  record_t last_record;
+  // The line rule waits for the records already released to pass this
+  // unit's input, so that none of them is counted.
+  logic drained;
+  assign drained = all_closed_empty && feed_idle && head_empty;
 
-  record_t trigger_record;
-  always_comb begin
-    trigger_record         = last_record;
-    trigger_record.kind    = KIND_TRIGGER;
-    trigger_record.mark    = 1'b0;
-    trigger_record.payload = {c.source, 28'd0};
-  end
+  typedef enum logic [1:0] {
+    SEND_RECORD,
+    SEND_TRIGGER,
+    SEND_TIMEBASE
+  } send_t;
 
-  // the capture opens with a TIMEBASE when the merge's own one was not first
-  record_t start_timebase;
-  always_comb begin
-    start_timebase          = checked;
-    start_timebase.kind     = KIND_TIMEBASE;
-    start_timebase.mark     = 1'b0;
-    start_timebase.payload  = {8'd0, c.upper};
-  end
+  typedef struct packed {
+    ctrl_t next;
+    logic  head_ready;
+    logic  send_valid;
+    send_t send;
+    logic  take;
+  } step_t;
 
-  logic error_rise;
-  logic watchdog_rise;
-  logic fire;
-  assign error_rise    = error_line && !c.error_seen && source_enable[0];
-  assign watchdog_rise = watchdog_line && !c.watchdog_seen && source_enable[1];
-  assign fire          = c.state == T_ARMED && ((host_trigger && source_enable[2]) || error_rise || watchdog_rise);
+  // one cycle of the control state
+  function automatic step_t advance(input ctrl_t c);
+    step_t       s;
+    ctrl_t       n;
+    logic [47:0] incoming_time;
+    logic        error_rise;
+    logic        watchdog_rise;
+    logic        fire;
+    logic        starts_count;
+    logic        write;
 
-  logic starts_count;
-  logic take;
-  logic write;
-  always_comb begin
+    incoming_time = {(incoming.kind == KIND_TIMEBASE) ? incoming.payload[23:0] : c.upper,
+                     incoming.time_low};
+    error_rise    = error_line && !c.error_seen && source_enable[0];
+    watchdog_rise = watchdog_line && !c.watchdog_seen && source_enable[1];
+    fire          = c.state == T_ARMED && ((host_trigger && source_enable[2]) || error_rise || watchdog_rise);
+
     n               = c;
     n.error_seen    = error_line;
     n.watchdog_seen = watchdog_line;
-    out_valid       = 1'b0;
-    out_record      = checked;
-    in_ready        = 1'b0;
-    take            = 1'b0;
+    s.send_valid    = 1'b0;
+    s.send          = SEND_RECORD;
+    s.head_ready    = 1'b0;
+    s.take          = 1'b0;
     write           = 1'b0;
     starts_count    = c.state == T_WAIT_KEY && count_enable && c.source != TRIGGER_HOST
-                      && in_valid && incoming_time > c.bound;
+                      && head_valid && incoming_time > c.bound;
 
     if (c.insert) begin
       // the owed TRIGGER goes ahead of the next merged record
-      out_valid  = 1'b1;
-      out_record = trigger_record;
-      if (out_ready) n.insert = 1'b0;
+      s.send_valid = 1'b1;
+      s.send       = SEND_TRIGGER;
+      if (send_ready) n.insert = 1'b0;
     end else if (c.state == T_DONE || c.state == T_SCAN) begin
       // held: keep the merge draining; scanning: wait
-      in_ready = (c.state == T_DONE);
-      take     = in_valid && in_ready;
-    end else if (in_valid && !filtered && !c.forwarded && incoming.kind != KIND_TIMEBASE) begin
-      out_valid  = 1'b1;
-      out_record = start_timebase;
-      if (out_ready) n.forwarded = 1'b1;
+      s.head_ready = (c.state == T_DONE);
+      s.take       = head_valid && s.head_ready;
+    end else if (head_valid && !filtered && !c.forwarded && incoming.kind != KIND_TIMEBASE) begin
+      s.send_valid = 1'b1;
+      s.send       = SEND_TIMEBASE;
+      if (send_ready) n.forwarded = 1'b1;
     end else if (starts_count && post_trigger_count == 32'd0) begin
       // a zero count holds at once, before this word
-      in_ready = 1'b1;
-      take     = in_valid;
+      s.head_ready = 1'b1;
+      s.take       = head_valid;
     end else begin
-      out_valid = in_valid && !filtered;
-      in_ready  = out_ready || filtered;
-      take      = in_valid && in_ready;
-      write     = take && !filtered;
+      s.send_valid = head_valid && !filtered;
+      s.head_ready = send_ready || filtered;
+      s.take       = head_valid && s.head_ready;
+      write        = s.take && !filtered;
     end
 
-    if (take) begin
+    if (s.take) begin
       if (incoming.kind == KIND_TIMEBASE) n.upper = incoming.payload[23:0];
       if (incoming.kind == KIND_EPOCH)    n.upper = 24'd0;
       if (filtered || c.state == T_DONE)  n.dropped = c.dropped + 32'd1;
@@ -183,7 +221,7 @@ module trigger_filter
     if (write) n.forwarded = 1'b1;
 
     // the word that passes the bound is the first one counted
-    if (take && starts_count) begin
+    if (s.take && starts_count) begin
       n.remaining = post_trigger_count - ((write && post_trigger_count != 32'd0) ? 32'd1 : 32'd0);
       n.state     = (n.remaining == 32'd0) ? T_DONE : T_POST;
     end else if (write && c.state == T_POST) begin
@@ -209,11 +247,11 @@ module trigger_filter
       end
       // records emitted before a line rose stay in the banks until the
       // stream passes the largest watermark, or every stream is closed and
-      // empty; a host command counts at once
+      // drained; a host command counts at once
       T_WAIT_KEY: begin
         if (!count_enable) begin
           n.state = T_RUNNING;
-        end else if ((c.source == TRIGGER_HOST || all_closed_empty) && !starts_count) begin
+        end else if ((c.source == TRIGGER_HOST || drained) && !starts_count) begin
           n.remaining = post_trigger_count;
           n.state     = (post_trigger_count == 32'd0) ? T_DONE : T_POST;
         end
@@ -228,17 +266,77 @@ module trigger_filter
       n.remaining = 32'd0;
       n.dropped   = 32'd0;
     end
+
+    s.next = n;
+    return s;
+  endfunction
+
+  // control state, each copy stepped from its own vote
+  ctrl_t      copy_next  [3];
+  ctrl_t      copy_voted [3];
+  logic       ctrl_mismatch;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t      copy_step  [3];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    always_comb copy_step[k] = advance(copy_voted[k]);
+    assign copy_next[k] = copy_step[k].next;
   end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE('0)) u_ctrl (
+    .clk        (clk),
+    .rst        (rst),
+    .copy_next  (copy_next),
+    .copy_voted (copy_voted),
+    .value      (),
+    .mismatch   (ctrl_mismatch)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // copy 0 steers the datapath
+  /* verilator lint_off UNUSEDSIGNAL */
+  ctrl_t current;
+  step_t step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign current = copy_voted[0];
+  assign step    = copy_step[0];
+
+  // key of the last released record other than a TIMEBASE
+  record_t last_record;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) last_record <= '0;
-    else if (take && incoming.kind != KIND_TIMEBASE) last_record <= checked;
+    else if (step.take && incoming.kind != KIND_TIMEBASE) last_record <= checked;
   end
 
-  assign capturing      = (c.state != T_DONE);
-  assign capture_done   = (c.state == T_DONE);
-  assign trigger_source = c.source;
-  assign dropped_count  = c.dropped;
-  assign vote_mismatch  = ctrl_mismatch;
+  // the capture opens with a TIMEBASE when the merge's own one was not first
+  always_comb begin
+    send_record = checked;
+    case (step.send)
+      SEND_TRIGGER: begin
+        send_record         = last_record;
+        send_record.kind    = KIND_TRIGGER;
+        send_record.mark    = 1'b0;
+        send_record.payload = {current.source, 28'd0};
+      end
+      SEND_TIMEBASE: begin
+        send_record.kind    = KIND_TIMEBASE;
+        send_record.mark    = 1'b0;
+        send_record.payload = {8'd0, current.upper};
+      end
+      default: ;
+    endcase
+  end
+
+  assign send_valid = step.send_valid;
+  assign head_ready = step.head_ready;
+
+  assign capturing      = (current.state != T_DONE);
+  assign capture_done   = (current.state == T_DONE);
+  assign trigger_source = current.source;
+  assign dropped_count  = current.dropped;
+  assign vote_mismatch  = ctrl_mismatch | |stage_mismatch;
 
 endmodule
