@@ -1448,10 +1448,12 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - one destination period
    * - Capture run and start
      - sdram, decode
-     - run level through a two-flop synchronizer, start toggle. After a
-       reset of the decode side alone the start is masked for 3 decode
-       cycles while the synchronizers refill, and a host trigger taken
-       before the restart is applied one cycle after it
+     - run level through a two-flop synchronizer, start toggle in three
+       copies, each copy through its own two-flop synchronizer and the
+       three voted in each decode copy. After a reset of the decode side
+       alone the start is masked for 3 decode cycles while the
+       synchronizers refill, and a host trigger taken before the restart is
+       applied one cycle after it
      - 13.3 ns
    * - Capture done
      - decode, sdram
@@ -1495,6 +1497,13 @@ period of skew among the bits of a Gray-coded pointer or counter.
 
 The PLL lock outputs reach the fabric through the same two-flop
 synchronizers as the status bits.
+
+Inside ``decode_clk`` the units meet through registers only. Every boundary
+between two units is registered on valid and on ready, by the sending unit's
+own registers or by a skid buffer, so no combinational path crosses from one
+unit into the next. The one exception is the pop that the merge issues to a
+bank in the cycle of its release choice. The eltanin-tp specification lists
+each boundary under "Unit interfaces".
 
 
 Contention

@@ -979,6 +979,46 @@ Unit interfaces
 
 All signals below are in the ``decode_clk`` domain.
 
+Every boundary between two units is registered on both sides, so that no
+combinational path runs through the logic of two units. A signal that crosses
+a boundary leaves a flip-flop (or the voter of a triplicated register) in the
+sending unit, and a handshake is also registered in the opposite direction.
+Where the sending unit has no such register, a skid buffer is placed at the
+boundary. The skid buffer holds an output register and one skid register,
+passes one word per cycle when the receiver is always ready, and presents
+``out_valid`` and ``in_ready`` straight from its control register, which is
+triplicated. Its data registers carry the byte parity that comes in with the
+word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Boundary
+     - Registered by
+   * - deformatter to parser
+     - the deformatter's held frame and close flags, the parser's beat count
+       and close flags. Each copy of ``in_valid_tmr`` comes from its own
+       copy of the held flags
+   * - parser to bank
+     - the parser's write and watermark registers, the bank's free count
+   * - bank to merge
+     - the bank's head, next-entry and watermark registers. ``pop`` is not
+       registered (see below)
+   * - merge to trigger and filter
+     - the merge's output register, and the trigger unit's input skid
+       buffer for ``out_ready``
+   * - trigger and filter to record FIFO
+     - the trigger unit's output skid buffer
+   * - stream states and banks to trigger and filter
+     - a triplicated register in the core that holds "every enabled stream
+       is CLOSED with an empty bank"
+
+The pop from the merge to a bank is the one exception. The merge issues it in
+the cycle of its release choice, because a stream must be able to release on
+consecutive cycles, and a registered pop would let a stream release at most
+every other cycle.
+
 Deformatter to parser
 ---------------------
 
@@ -1081,8 +1121,12 @@ Merge to trigger and filter, and on to the record FIFO
 
 Each stage hands on records with ``out_valid``, ``out_record[63:0]``,
 ``out_parity[7:0]`` and ``out_ready``. A record moves in a cycle in which
-``out_valid`` and ``out_ready`` are both 1. The record FIFO carries records
-from ``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
+``out_valid`` and ``out_ready`` are both 1. The trigger and filter unit
+takes the merged stream into its input skid buffer and hands its own stream
+on from its output skid buffer. The two stages add two cycles between the
+merge and the record FIFO when nothing stalls, and the rate stays one record
+per cycle. The record FIFO carries records from
+``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
 
 
 Reorder bank
@@ -1410,11 +1454,18 @@ The count starts at the first of these:
 * the first word leaving the merge with a timestamp greater than :math:`W`
   (a merge TIMEBASE carries the timestamp of its record), which is counted,
   or
-* every enabled stream is CLOSED with an empty bank.
+* every enabled stream is CLOSED with an empty bank, and no record is in
+  flight between the banks and the unit.
 
 The second condition covers a processor reset that follows the watchdog: the
 trace clock stops, every stream is closed and drained, and the count starts
-before the epoch that follows would clear the release key.
+before the epoch that follows would clear the release key. A record is in
+flight while it is held in the merge's output register or in the unit's
+input skid buffer. Those records were released before the condition held, so
+they are written uncounted. The unit takes the closed-and-empty flag
+from a register, one cycle after the stream states and bank levels that it
+describes, and the in-flight test from the merge's ``out_valid`` and its own
+input stage.
 
 For a host command, an address match and the ordered pair the count starts
 at once, with the first word after the TRIGGER record.
@@ -1640,7 +1691,8 @@ the domain are cleared, except where the table says otherwise.
        resets the domain after a clock loss, with FRAME_LOSS when you reset it
    * - decode
      - deformatter, parsers, banks and their contents, merge (stream states,
-       release key, epoch count), trigger and filter state, frame FIFO and
+       release key, epoch count), trigger and filter state with its input and
+       output stages, frame FIFO and
        record FIFO (with their other sides), decode counters
      - RW registers. CORE_ENABLE is applied as the domain leaves reset
      - if a capture is running, every parser of an enabled core writes an
