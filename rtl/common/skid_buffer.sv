@@ -57,30 +57,37 @@ module skid_buffer #(
 
   // data registers, parity carried as it came in
   // They load whenever they are free, whether or not a word is offered, so
-  // that in_valid stays out of their enables. Copy 0's vote steers them.
-  control_t                current;
-  logic [WIDTH-1:0]        skid_data;
-  logic [PARITY_WIDTH-1:0] skid_parity;
+  // that in_valid stays out of their enables. Each third of them follows a
+  // different copy's vote, which splits the load enable into three nets.
+  localparam int BITS = WIDTH + PARITY_WIDTH;
 
-  assign current = copy_voted[0];
+  logic [BITS-1:0] incoming;
+  logic [BITS-1:0] skid_word;
+  logic [BITS-1:0] out_word;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      skid_data   <= '0;
-      skid_parity <= '0;
-      out_data    <= '0;
-      out_parity  <= '0;
-    end else begin
-      if (current.full && !out_ready && !current.skid) begin
-        skid_data   <= in_data;
-        skid_parity <= in_parity;
-      end
-      if (!current.full || out_ready) begin
-        out_data   <= current.skid ? skid_data : in_data;
-        out_parity <= current.skid ? skid_parity : in_parity;
+  assign incoming = {in_parity, in_data};
+
+  for (genvar k = 0; k < 3; k++) begin : gen_third
+    localparam int LOW  = k * BITS / 3;
+    localparam int HIGH = (k + 1) * BITS / 3 - 1;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        skid_word[HIGH:LOW] <= '0;
+        out_word[HIGH:LOW]  <= '0;
+      end else begin
+        if (copy_voted[k].full && !out_ready && !copy_voted[k].skid)
+          skid_word[HIGH:LOW] <= incoming[HIGH:LOW];
+        if (!copy_voted[k].full || out_ready)
+          out_word[HIGH:LOW] <= copy_voted[k].skid ? skid_word[HIGH:LOW] : incoming[HIGH:LOW];
       end
     end
   end
+
+  assign {out_parity, out_data} = out_word;
+
+  control_t current;
+  assign current = copy_voted[0];
 
   assign in_ready  = !current.skid;
   assign out_valid = current.full;

@@ -302,9 +302,9 @@ module eltanin_core
   // A command taken in the first cycles after a decode reset, or in the
   // cycle of a start, would be cancelled by the start, so it waits one cycle
   // past it.
-  logic [2:0] rearm_next   [3];
-  logic [2:0] rearm_voted  [3];
-  logic [0:0] pending_next [3];
+  logic [2:0] rearm_next    [3];
+  logic [2:0] rearm_voted   [3];
+  logic [0:0] pending_next  [3];
   logic [0:0] pending_voted [3];
   logic       trigger_ready [3];
   logic       host_trigger_applied;

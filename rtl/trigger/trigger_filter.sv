@@ -62,7 +62,8 @@ module trigger_filter
     logic [3:0]  source;
     logic        insert;        // a TRIGGER record is owed
     logic        forwarded;     // a word has been written since arming
-    logic [2:0]  scan_index;
+    logic [3:0]  scan_index;
+    logic [47:0] scanned;       // watermark taken in the last scan cycle
     logic [47:0] bound;
     logic [31:0] remaining;
     logic        error_seen;
@@ -71,13 +72,37 @@ module trigger_filter
     logic [31:0] dropped;
   } ctrl_t;
 
+  // filter on ADDRESS and SYNC only
+  // The decision is taken as a record enters the input stage and travels
+  // with it as a ninth byte, which keeps the range compares out of the
+  // handshake at the stage's output.
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t arriving;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic    arriving_in_range;
+  logic    arriving_filtered;
+
+  assign arriving = record_t'(in_record);
+
+  always_comb begin
+    arriving_in_range = 1'b0;
+    for (int i = 0; i < NUM_RANGES; i++)
+      if (filter_range_enable[i] && arriving.payload >= filter_low[i] && arriving.payload <= filter_high[i])
+        arriving_in_range = 1'b1;
+  end
+
+  assign arriving_filtered = (arriving.kind == KIND_ADDRESS || arriving.kind == KIND_SYNC)
+                          && ((arriving.kind == KIND_ADDRESS && filter_kind_mask[0])
+                              || (arriving.kind == KIND_SYNC && filter_kind_mask[1])
+                              || filter_core_mask[arriving.core] || arriving_in_range);
+
   // input and output stages
   // Both ports are registered on valid and ready, which keeps the filter's
   // range compare out of the merge's release decision and the record FIFO's
   // flags out of this unit's next state.
   logic        head_valid;
-  logic [63:0] head_record;
-  logic [7:0]  head_parity;
+  logic [64:0] head_word;
+  logic [8:0]  head_parity;
   logic        head_ready;
   logic        head_empty;
   logic        send_valid;
@@ -86,15 +111,15 @@ module trigger_filter
   logic [1:0]  stage_mismatch;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  skid_buffer #(.WIDTH(64)) input_stage (
+  skid_buffer #(.WIDTH(65)) input_stage (
     .clk        (clk),
     .rst        (rst),
     .in_valid   (in_valid),
-    .in_data    (in_record),
-    .in_parity  (in_parity),
+    .in_data    ({arriving_filtered, in_record}),
+    .in_parity  ({arriving_filtered, in_parity}),
     .in_ready   (in_ready),
     .out_valid  (head_valid),
-    .out_data   (head_record),
+    .out_data   (head_word),
     .out_parity (head_parity),
     .out_ready  (head_ready),
     .empty      (head_empty),
@@ -118,29 +143,23 @@ module trigger_filter
   /* verilator lint_on PINCONNECTEMPTY */
 
   record_t incoming;
-  assign incoming = record_t'(head_record);
+  logic    filtered;
+  assign incoming = record_t'(head_word[63:0]);
+  assign filtered = head_word[64];
 
   // a record whose parity check fails is passed on marked
   record_t checked;
   always_comb begin
     checked = incoming;
-    if (byte_parity64(head_record) != head_parity) checked.mark = 1'b1;
+    if (byte_parity64(head_word[63:0]) != head_parity[7:0] || head_parity[8] != filtered) checked.mark = 1'b1;
   end
 
-  // filter on ADDRESS and SYNC only
-  logic in_range;
-  always_comb begin
-    in_range = 1'b0;
-    for (int i = 0; i < NUM_RANGES; i++)
-      if (filter_range_enable[i] && incoming.payload >= filter_low[i] && incoming.payload <= filter_high[i])
-        in_range = 1'b1;
-  end
-
-  logic filtered;
-  assign filtered = (incoming.kind == KIND_ADDRESS || incoming.kind == KIND_SYNC)
-                 && ((incoming.kind == KIND_ADDRESS && filter_kind_mask[0])
-                     || (incoming.kind == KIND_SYNC && filter_kind_mask[1])
-                     || filter_core_mask[incoming.core] || in_range);
+  logic        count_zero;
+  logic        count_one;
+  logic [31:0] count_less_one;
+  assign count_zero     = post_trigger_count == 32'd0;
+  assign count_one      = post_trigger_count == 32'd1;
+  assign count_less_one = post_trigger_count - 32'd1;
 
   // The line rule waits for the records already released to pass this
   // unit's input, so that none of them is counted.
@@ -165,15 +184,17 @@ module trigger_filter
   function automatic step_t advance(input ctrl_t c);
     step_t       s;
     ctrl_t       n;
-    logic [47:0] incoming_time;
+    logic        above_bound;
     logic        error_rise;
     logic        watchdog_rise;
     logic        fire;
     logic        starts_count;
     logic        write;
 
-    incoming_time = {(incoming.kind == KIND_TIMEBASE) ? incoming.payload[23:0] : c.upper,
-                     incoming.time_low};
+    // compare both candidates for the upper bits and pick one after
+    above_bound   = (incoming.kind == KIND_TIMEBASE)
+                  ? {incoming.payload[23:0], incoming.time_low} > c.bound
+                  : {c.upper, incoming.time_low} > c.bound;
     error_rise    = error_line && !c.error_seen && source_enable[0];
     watchdog_rise = watchdog_line && !c.watchdog_seen && source_enable[1];
     fire          = c.state == T_ARMED && ((host_trigger && source_enable[2]) || error_rise || watchdog_rise);
@@ -181,13 +202,14 @@ module trigger_filter
     n               = c;
     n.error_seen    = error_line;
     n.watchdog_seen = watchdog_line;
+    n.scanned       = watermark[c.scan_index[2:0]];
     s.send_valid    = 1'b0;
     s.send          = SEND_RECORD;
     s.head_ready    = 1'b0;
     s.take          = 1'b0;
     write           = 1'b0;
     starts_count    = c.state == T_WAIT_KEY && count_enable && c.source != TRIGGER_HOST
-                      && head_valid && incoming_time > c.bound;
+                      && head_valid && above_bound;
 
     if (c.insert) begin
       // the owed TRIGGER goes ahead of the next merged record
@@ -202,15 +224,12 @@ module trigger_filter
       s.send_valid = 1'b1;
       s.send       = SEND_TIMEBASE;
       if (send_ready) n.forwarded = 1'b1;
-    end else if (starts_count && post_trigger_count == 32'd0) begin
-      // a zero count holds at once, before this word
-      s.head_ready = 1'b1;
-      s.take       = head_valid;
     end else begin
-      s.send_valid = head_valid && !filtered;
+      // a zero count holds at once, before this word
+      s.send_valid = head_valid && !filtered && !(starts_count && count_zero);
       s.head_ready = send_ready || filtered;
       s.take       = head_valid && s.head_ready;
-      write        = s.take && !filtered;
+      write        = s.take && !filtered && !(starts_count && count_zero);
     end
 
     if (s.take) begin
@@ -221,12 +240,14 @@ module trigger_filter
     if (write) n.forwarded = 1'b1;
 
     // the word that passes the bound is the first one counted
+    // The end of the count is judged on the value before the decrement, to
+    // keep the subtractor out of the state's path.
     if (s.take && starts_count) begin
-      n.remaining = post_trigger_count - ((write && post_trigger_count != 32'd0) ? 32'd1 : 32'd0);
-      n.state     = (n.remaining == 32'd0) ? T_DONE : T_POST;
+      n.remaining = (write && !count_zero) ? count_less_one : post_trigger_count;
+      n.state     = (count_zero || (write && count_one)) ? T_DONE : T_POST;
     end else if (write && c.state == T_POST) begin
       n.remaining = c.remaining - 32'd1;
-      if (n.remaining == 32'd0) n.state = T_DONE;
+      if (c.remaining == 32'd1) n.state = T_DONE;
     end
 
     case (c.state)
@@ -236,14 +257,15 @@ module trigger_filter
           n.source     = (host_trigger && source_enable[2]) ? TRIGGER_HOST
                        : error_rise ? TRIGGER_ERROR_LINE : TRIGGER_WATCHDOG_LINE;
           n.insert     = 1'b1;
-          n.scan_index = 3'd0;
+          n.scan_index = 4'd0;
           n.bound      = 48'd0;
         end
       end
+      // compare the watermark taken in the last cycle
       T_SCAN: begin
-        if (watermark[c.scan_index] > c.bound) n.bound = watermark[c.scan_index];
-        n.scan_index = c.scan_index + 3'd1;
-        if (c.scan_index == 3'(NUM_CORES - 1)) n.state = T_WAIT_KEY;
+        n.scan_index = c.scan_index + 4'd1;
+        if (c.scan_index != 4'd0 && c.scanned > c.bound) n.bound = c.scanned;
+        if (c.scan_index == 4'(NUM_CORES)) n.state = T_WAIT_KEY;
       end
       // records emitted before a line rose stay in the banks until the
       // stream passes the largest watermark, or every stream is closed and
@@ -253,7 +275,7 @@ module trigger_filter
           n.state = T_RUNNING;
         end else if ((c.source == TRIGGER_HOST || drained) && !starts_count) begin
           n.remaining = post_trigger_count;
-          n.state     = (post_trigger_count == 32'd0) ? T_DONE : T_POST;
+          n.state     = count_zero ? T_DONE : T_POST;
         end
       end
       default: ;
