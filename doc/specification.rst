@@ -1482,6 +1482,10 @@ FILTER_HIGH[r]). Every drop is counted in the core's FILTER_DROP_COUNT.
 TIMEBASE, GAP, OPEN_GAP, TRIGGER and EPOCH records are never dropped, so the
 captured stream can always be decoded.
 
+The unit decides whether to drop a record as the record enters its input
+skid buffer. A filter setting written while records are held there therefore
+acts only on the records that enter after the write.
+
 
 SDRAM capture
 =============
