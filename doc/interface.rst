@@ -1457,8 +1457,10 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - 13.3 ns
    * - Capture done
      - decode, sdram
-     - toggle sent no earlier than 4 decode cycles after the last record
-       was written into the record FIFO
+     - level through a two-flop synchronizer, raised only after the last
+       record has left the trigger unit's output stage. The capture unit
+       holds once it sees the level and the record FIFO has stayed empty for
+       16 sdram cycles, which covers the FIFO's crossing delay
      - 10 ns
    * - Vote and ECC event counters
      - each domain, bus

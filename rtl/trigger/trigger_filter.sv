@@ -108,9 +108,9 @@ module trigger_filter
   logic        send_valid;
   record_t     send_record;
   logic        send_ready;
+  logic        send_empty;
   logic [1:0]  stage_mismatch;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   skid_buffer #(.WIDTH(65)) input_stage (
     .clk        (clk),
     .rst        (rst),
@@ -137,10 +137,9 @@ module trigger_filter
     .out_data   (out_record),
     .out_parity (out_parity),
     .out_ready  (out_ready),
-    .empty      (),
+    .empty      (send_empty),
     .mismatch   (stage_mismatch[1])
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   record_t incoming;
   logic    filtered;
@@ -356,7 +355,8 @@ module trigger_filter
   assign head_ready = step.head_ready;
 
   assign capturing      = (current.state != T_DONE);
-  assign capture_done   = (current.state == T_DONE);
+  // report DONE once every word written before it has left the output stage
+  assign capture_done   = current.state == T_DONE && !current.insert && send_empty;
   assign trigger_source = current.source;
   assign dropped_count  = current.dropped;
   assign vote_mismatch  = ctrl_mismatch | |stage_mismatch;
