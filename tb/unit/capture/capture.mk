@@ -27,3 +27,44 @@ test-capture: lint-capture $(CAPTURE_BUILD)/obj/tb_trace_capture
 
 print-capture-sources:
 	@echo $(CAPTURE_SOURCES)
+
+# LUT4 by unit, from a synthesis that keeps every module apart
+CAPTURE_LUT := build/capture/lut
+
+.PHONY: lut-capture
+
+lut-capture:
+	mkdir -p $(CAPTURE_LUT)
+	TMPDIR=/tmp yosys -q -l $(CAPTURE_LUT)/yosys.log -p "read_slang --keep-hierarchy $(CAPTURE_SOURCES) \
+	  --top trace_capture; synth_ecp5 -nowidelut -noflatten -top trace_capture; \
+	  tee -q -o $(CAPTURE_LUT)/stat.txt stat -top trace_capture"
+	$(PYTHON) tb/unit/capture/lut_split.py $(CAPTURE_LUT)/stat.txt > $(CAPTURE_LUT)/split.txt; \
+	  status=$$?; cat $(CAPTURE_LUT)/split.txt; exit $$status
+
+# Out-of-context timing with trace_clk at 133 MHz and decode_clk at 100 MHz,
+# a third above each clock. CAPTURE_SEED picks the seed, and each seed has
+# its own folder.
+CAPTURE_TIMING := build/capture/timing
+CAPTURE_SEED   ?= 1
+CAPTURE_PNR     = $(CAPTURE_TIMING)/seed$(CAPTURE_SEED)
+
+.PHONY: synth-capture timing-capture
+
+$(CAPTURE_TIMING)/trace_capture.json: $(CAPTURE_SOURCES)
+	mkdir -p $(CAPTURE_TIMING)
+	TMPDIR=/tmp yosys -q -l $(CAPTURE_TIMING)/yosys.log -p "read_slang --keep-hierarchy $(CAPTURE_SOURCES) \
+	  --top trace_capture; synth_ecp5 -nowidelut -top trace_capture -json $@; \
+	  tee -q -o $(CAPTURE_TIMING)/cells.txt stat"
+
+synth-capture: $(CAPTURE_TIMING)/trace_capture.json
+
+timing-capture: $(CAPTURE_TIMING)/trace_capture.json
+	mkdir -p $(CAPTURE_PNR)
+	rm -f $(CAPTURE_PNR)/report.json $(CAPTURE_PNR)/nextpnr.log
+	-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --router router2 \
+	  --threads 2 --seed $(CAPTURE_SEED) --pre-pack tb/unit/capture/clocks.py --json $< \
+	  --report $(CAPTURE_PNR)/report.json --log $(CAPTURE_PNR)/nextpnr.log --quiet
+	$(PYTHON) tb/unit/capture/timing_check.py $(CAPTURE_PNR)/report.json --log $(CAPTURE_PNR)/nextpnr.log \
+	  --target trace_clk=133 --target decode_clk=100 > $(CAPTURE_PNR)/summary.txt; \
+	  status=$$?; cat $(CAPTURE_PNR)/summary.txt; exit $$status
+
