@@ -143,8 +143,6 @@ module frame_assembly
     logic [2:0]  word_core;
     logic        pending;
     logic        was_running;
-    logic        ready_seen;
-    logic        wrote;
     logic        notice_due;
     logic [7:0]  loss_mask;
     logic        count_invalid;
@@ -198,17 +196,11 @@ module frame_assembly
         nxt.out_core  = running[k] && core_frame;
       end
 
-      // Write only when the FIFO was ready a clock ago and nothing was written
-      // since, which keeps this clock's full flag out of the write. The FIFO
-      // then takes every word except in a joint reset, whose clear closes every
-      // stream anyway. A loss notice goes ahead of any later frame.
-      attempt     = cur.ready_seen && !cur.wrote && (cur.notice_due || cur.pending);
+      // a loss notice goes ahead of any later frame
+      attempt     = fifo_ready[k] && (cur.notice_due || cur.pending);
       notice      = attempt && cur.notice_due;
       frame_write = attempt && !cur.notice_due;
       drop        = cur.pending && !frame_write && beat_index[k] == 2'd0;
-
-      nxt.ready_seen = fifo_ready[k];
-      nxt.wrote      = attempt;
 
       if (notice) begin
         nxt.loss_mask  = 8'd0;
@@ -252,19 +244,6 @@ module frame_assembly
     end
 
     assign fifo_write[k] = attempt;
-
-`ifndef SYNTHESIS
-    // check that the FIFO took every write
-    logic refused;
-
-    /* verilator lint_off SYNCASYNCNET */
-    always @(posedge trace_clk) begin
-      if (!trace_rst && refused && !fifo_clear[k])
-        $error("frame_assembly: copy %0d wrote to a FIFO that was not ready", k);
-      refused <= !trace_rst && attempt && !fifo_ready[k];
-    end
-    /* verilator lint_on SYNCASYNCNET */
-`endif
 
     assign idle_valid[k] = cur.check_valid;
     assign idle_error[k] = cur.check_error;

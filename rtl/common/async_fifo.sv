@@ -50,14 +50,19 @@ module async_fifo #(
     return (a & b) | (a & c) | (b & c);
   endfunction
 
+  // The flag is the registered ready (write side) or valid (read side). It
+  // is worked out from this clock's pointers and one entry ahead, so the
+  // enables never wait for a pointer compare.
   typedef struct packed {
     logic [1:0]    state;
+    logic          flag;
     logic [PW-1:0] binary;
     logic [PW-1:0] gray;
+    logic [PW-1:0] gray_ahead;
   } pointer_t;
 
   localparam int W = $bits(pointer_t);
-  localparam logic [W-1:0] RESET_POINTER = {W_CLEAR, {PW{1'b0}}, {PW{1'b0}}};
+  localparam logic [W-1:0] RESET_POINTER = {W_CLEAR, 1'b0, {PW{1'b0}}, {PW{1'b0}}, PW'(1)};
 
   logic [2:0][W-1:0] wr_q;
   logic [2:0][W-1:0] rd_q;
@@ -89,8 +94,10 @@ module async_fifo #(
     pointer_t         nxt;
     logic [PW+1:0]    seen;
     logic             read_request;
-    logic [PW-1:0]    read_gray;
+    logic [PW-1:0]    full_gray;
     logic             full;
+    logic             nearly_full;
+    logic             take;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER), .REPORT_MISMATCH(k == 0)) copy (
       .clk(wr_clk), .rst(wr_rst),
@@ -102,28 +109,36 @@ module async_fifo #(
 
     assign wr_voted[k]  = cur;
     assign read_request = seen[PW+1];
-    assign read_gray    = seen[PW-1:0];
-    assign full         = cur.gray == {~read_gray[PW-1:PW-2], read_gray[PW-3:0]};
-    assign wr_ready[k]  = cur.state == W_RUN && !full && !read_request;
+    assign full_gray    = {~seen[PW-1:PW-2], seen[PW-3:0]};
+    assign full         = cur.gray == full_gray;
+    assign nearly_full  = cur.gray_ahead == full_gray;
+    assign take         = wr_en[k] && cur.flag;
+    assign wr_ready[k]  = cur.flag;
     assign wr_clear[k]  = cur.state != W_RUN;
 
+    // Ready is raised only while two entries are free, so a write taken in
+    // this clock still leaves room for one in the next. One entry of the
+    // depth is given up for a ready that needs no write enable.
     always_comb begin
       nxt = cur;
       unique case (cur.state)
         W_RUN: begin
           if (read_request) begin
-            nxt.state  = W_ACKED;
-            nxt.binary = '0;
-            nxt.gray   = '0;
-          end else if (wr_en[k] && !full) begin
-            nxt.binary = cur.binary + 1'b1;
-            nxt.gray   = to_gray(cur.binary + 1'b1);
+            nxt.state      = W_ACKED;
+            nxt.binary     = '0;
+            nxt.gray       = '0;
+            nxt.gray_ahead = PW'(1);
+          end else if (take) begin
+            nxt.binary     = cur.binary + 1'b1;
+            nxt.gray       = cur.gray_ahead;
+            nxt.gray_ahead = to_gray(cur.binary + PW'(2));
           end
         end
         W_CLEAR: if (read_request) nxt.state = W_ACKED;
         W_ACKED: if (!read_request) nxt.state = W_RUN;
         default: nxt.state = W_CLEAR;
       endcase
+      nxt.flag = nxt.state == W_RUN && !read_request && !full && !nearly_full;
     end
   end
 
@@ -136,6 +151,8 @@ module async_fifo #(
     logic             write_ack;
     logic [PW-1:0]    write_gray;
     logic             empty;
+    logic             nearly_empty;
+    logic             take;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_POINTER), .REPORT_MISMATCH(k == 0)) copy (
       .clk(rd_clk), .rst(rd_rst),
@@ -150,20 +167,26 @@ module async_fifo #(
     assign write_ack     = seen[PW];
     assign write_gray    = seen[PW-1:0];
     assign empty         = cur.gray == write_gray;
-    assign rd_valid[k]   = cur.state == R_RUN && !empty && !write_request;
+    assign nearly_empty  = cur.gray_ahead == write_gray;
+    assign take          = rd_en[k] && cur.flag;
+    assign rd_valid[k]   = cur.flag;
     assign rd_clear[k]   = cur.state != R_RUN;
 
+    // Valid drops in the clock after the last entry is read, because the
+    // pointer one entry ahead is compared beside the present one.
     always_comb begin
       nxt = cur;
       unique case (cur.state)
         R_RUN: begin
           if (write_request || rd_hold) begin
-            nxt.state  = R_CLEAR;
-            nxt.binary = '0;
-            nxt.gray   = '0;
-          end else if (rd_en[k] && !empty) begin
-            nxt.binary = cur.binary + 1'b1;
-            nxt.gray   = to_gray(cur.binary + 1'b1);
+            nxt.state      = R_CLEAR;
+            nxt.binary     = '0;
+            nxt.gray       = '0;
+            nxt.gray_ahead = PW'(1);
+          end else if (take) begin
+            nxt.binary     = cur.binary + 1'b1;
+            nxt.gray       = cur.gray_ahead;
+            nxt.gray_ahead = to_gray(cur.binary + PW'(2));
           end
         end
         R_CLEAR: if (write_ack && !rd_hold) nxt.state = R_DROP;
@@ -173,6 +196,7 @@ module async_fifo #(
         end
         default: nxt.state = R_CLEAR;
       endcase
+      nxt.flag = nxt.state == R_RUN && !write_request && !(take ? nearly_empty : empty);
     end
   end
 
@@ -182,13 +206,19 @@ module async_fifo #(
   logic             read_voted;
   logic [AW-1:0]    write_address;
   logic [AW-1:0]    read_address;
+  pointer_t [2:0]   wr_stored;
+  pointer_t [2:0]   rd_stored;
 
+  assign wr_stored = wr_q;
+  assign rd_stored = rd_q;
+
+  // vote the addresses from the flip-flops, not from the copies' own votes
   always_comb begin
     write_voted = majority(wr_en[0] && wr_ready[0], wr_en[1] && wr_ready[1], wr_en[2] && wr_ready[2]);
     read_voted  = majority(rd_en[0] && rd_valid[0], rd_en[1] && rd_valid[1], rd_en[2] && rd_valid[2]);
     for (int i = 0; i < AW; i++) begin
-      write_address[i] = majority(wr_voted[0].binary[i], wr_voted[1].binary[i], wr_voted[2].binary[i]);
-      read_address[i]  = majority(rd_voted[0].binary[i], rd_voted[1].binary[i], rd_voted[2].binary[i]);
+      write_address[i] = majority(wr_stored[0].binary[i], wr_stored[1].binary[i], wr_stored[2].binary[i]);
+      read_address[i]  = majority(rd_stored[0].binary[i], rd_stored[1].binary[i], rd_stored[2].binary[i]);
     end
   end
 
@@ -199,6 +229,22 @@ module async_fifo #(
   always_ff @(posedge rd_clk) begin
     if (read_voted) rd_data <= memory[read_address];
   end
+
+`ifndef SYNTHESIS
+  // check the flags against the pointers as each side sees them
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge wr_clk) begin
+    if (!wr_rst && write_voted && wr_voted[0].state == W_RUN
+        && wr_voted[0].gray == {~rd_voted[0].gray[PW-1:PW-2], rd_voted[0].gray[PW-3:0]})
+      $error("async_fifo: write taken while full");
+  end
+
+  always @(posedge rd_clk) begin
+    if (!rd_rst && read_voted && rd_voted[0].state == R_RUN && rd_voted[0].gray == wr_voted[0].gray)
+      $error("async_fifo: read taken while empty");
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign wr_vote_mismatch = |wr_mismatch;
   assign rd_vote_mismatch = |rd_mismatch;
