@@ -65,7 +65,6 @@ module deformatter
   logic [63:0]      data_low;
   logic [56:0]      data_high;
   logic [14:0]      word_parity;
-  logic [27:0]      steer_next;
   logic [2:0][27:0] steer_q;
   logic [2:0][27:0] steer_voted;
   logic [2:0]       steer_mismatch;
@@ -328,11 +327,14 @@ module deformatter
     end
   end
 
-  // syndrome, source ID and loss mask in three copies
-  assign steer_next = {fetched_word[135:132], fetched_word[CORES-1:0],
-                       secded_syndrome(fetched_word[143:72]), secded_syndrome(fetched_word[71:0])};
-
+  // Syndrome, source ID and loss mask in three copies. Each copy forms its
+  // own syndrome in a kept instance, because synthesis would merge three
+  // identical trees into one that feeds every copy.
   for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
+    logic [27:0] steer_next;
+
+    frame_steer steer (.word(fetched_word), .fields(steer_next));
+
     tmr_reg #(.WIDTH(28), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) copy (
       .clk(decode_clk), .rst(decode_rst),
       .copy_a(steer_q[(k + 1) % 3]), .copy_b(steer_q[(k + 2) % 3]),

@@ -236,10 +236,13 @@ module frame_assembly
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
       nxt.check_valid = aligned[k] && beat_index[k] == 2'd0 && idle_candidate;
+      // Gate each error with this copy's candidate test, so that the lanes
+      // of the odd bytes, which never see the source ID, still end in logic
+      // of their own copy.
       for (int l = 0; l < LANES - 1; l++) begin
         nxt.check_error[l] = 1'b0;
         for (int e = 0; e < 8; e++)
-          if (frame_diff[2 * e + l / 8][l % 8]) nxt.check_error[l] = 1'b1;
+          if (frame_diff[2 * e + l / 8][l % 8]) nxt.check_error[l] = idle_candidate;
       end
     end
 

@@ -6,7 +6,8 @@ CAPTURE_SOURCES := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tm
                    rtl/capture/lane_sample.sv rtl/capture/capture_lanes.sv \
                    rtl/capture/lane_training_serial.sv rtl/capture/frame_assembly.sv \
                    rtl/capture/clock_toggle.sv rtl/capture/clock_monitor.sv \
-                   rtl/capture/deformatter.sv rtl/capture/trace_capture.sv
+                   rtl/capture/frame_steer.sv rtl/capture/deformatter.sv \
+                   rtl/capture/trace_capture.sv
 CAPTURE_TB      := sim/cells/DELAYF.sv tb/unit/capture/tb_trace_capture.sv
 
 .PHONY: test-capture lint-capture print-capture-sources
@@ -68,3 +69,8 @@ timing-capture: $(CAPTURE_TIMING)/trace_capture.json
 	  --target trace_clk=133 --target decode_clk=100 > $(CAPTURE_PNR)/summary.txt; \
 	  status=$$?; cat $(CAPTURE_PNR)/summary.txt; exit $$status
 
+# no logic may feed two copies of a triplicated register
+.PHONY: copy-check-capture
+
+copy-check-capture: $(CAPTURE_TIMING)/trace_capture.json
+	$(PYTHON) tb/unit/capture/copy_check.py $<
