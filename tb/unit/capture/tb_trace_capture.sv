@@ -394,23 +394,47 @@ module tb_trace_capture;
     check_streams("invalid source ID", 1'b0);
     end_test("invalid source ID");
 
-    // fill the frame FIFO with the parsers stalled
+    // Fill the frame FIFO with the parsers stalled, then send frames of every
+    // core. The parsers still refuse some beats, so the FIFO can drop frames
+    // after the stall too, and every core that lost a frame must be closed.
     begin_test("frame FIFO overflow");
-    stall_all = 1'b1;
-    queue_frames(700, 8'h7f);
-    while (send_queue.size() > 0) @(posedge decode_clk);
-    wait_trace(100);
-    $display("  dropped %0d frames, pending loss mask %h", dropped_frames, loss_mask);
-    if (dropped_frames == 0) fail("nothing dropped");
-    if (loss_mask == 8'h00 || loss_mask[7]) fail($sformatf("loss mask %h", loss_mask));
-    baseline = close_total(CAUSE_FRAME_LOSS);
-    stall_all = 1'b0;
-    queue_frames(100, 8'hff);
-    drain(200);
-    $display("  FRAME_LOSS closes %0d, frames skipped per core %p", close_total(CAUSE_FRAME_LOSS) - baseline, skipped);
-    if (close_total(CAUSE_FRAME_LOSS) - baseline == 0) fail("no FRAME_LOSS close");
-    if (closes[7][CAUSE_FRAME_LOSS] != 0) fail("core 7 closed though none of its frames was dropped");
-    check_streams("overflow", 1'b0);
+    begin
+      int dropped_before;
+      int lost [CORES];
+      int closed [CORES];
+      int lost_total;
+      dropped_before = dropped_frames;
+      for (int p = 0; p < CORES; p++) begin
+        lost[p]   = skipped[p];
+        closed[p] = closes[p][CAUSE_FRAME_LOSS];
+      end
+      stall_all = 1'b1;
+      queue_frames(700, 8'h7f);
+      while (send_queue.size() > 0) @(posedge decode_clk);
+      wait_trace(100);
+      $display("  dropped %0d frames in the stall, pending loss mask %h", dropped_frames - dropped_before, loss_mask);
+      if (dropped_frames == dropped_before) fail("nothing dropped");
+      if (loss_mask == 8'h00 || loss_mask[7]) fail($sformatf("loss mask %h", loss_mask));
+      stall_all = 1'b0;
+      queue_frames(100, 8'hff);
+      drain(200);
+
+      // frames never received count as lost, whether a later frame showed the gap or not
+      lost_total = 0;
+      for (int p = 0; p < CORES; p++) begin
+        lost[p]   = skipped[p] - lost[p] + (skip_allowed[p] ? sent[p].size() : 0);
+        closed[p] = closes[p][CAUSE_FRAME_LOSS] - closed[p];
+        lost_total += lost[p];
+      end
+      $display("  dropped %0d frames in all, lost per core %p, FRAME_LOSS closes per core %p",
+               dropped_frames - dropped_before, lost, closed);
+      if (lost_total != dropped_frames - dropped_before)
+        fail($sformatf("%0d frames lost against %0d counted as dropped", lost_total, dropped_frames - dropped_before));
+      for (int p = 0; p < CORES; p++)
+        if ((lost[p] != 0) != (closed[p] != 0))
+          fail($sformatf("core %0d lost %0d frames and was closed %0d times for it", p, lost[p], closed[p]));
+      check_streams("overflow", 1'b1);
+    end
     end_test("frame FIFO overflow");
 
     // stop the trace clock at every phase of the divider
