@@ -145,10 +145,10 @@ The deformatter hands each frame to its parser as two beats of at most 8
 bytes, one beat per decode cycle, so a frame takes 2 decode cycles. Its
 capacity is :math:`75/2 = 37.5` M frames/s against the 25 M frames/s of the
 port, a margin of 50%. A trace clock 100 ppm fast delivers 25.0025 M frames/s
-and is absorbed with the same margin. The frame FIFO (512 frames) therefore
-fills only while the decode side is held (a decode-domain reset, or a parser
-that does not accept a beat), and it bridges such a hold for
-:math:`512 / 25\ \text{M/s} = 20.5` us.
+and is absorbed with the same margin. The frame FIFO therefore fills only while
+the decode side is held (a decode-domain reset, or a parser that does not
+accept a beat). It always takes 511 of its 512 frames (see `Frame FIFO word`_),
+so it bridges such a hold for :math:`511 / 25\ \text{M/s} = 20.4` us.
 
 Record rate
 -----------
@@ -409,15 +409,22 @@ Input sampling
 Each of the 17 lanes passes a ``DELAYF`` input delay (128 taps, 25 ps per tap
 in the simulation model, 3.2 ns in all) and is then sampled by three fabric
 registers on the rising edge and three on the falling edge of ``trace_clk``.
-Each edge's three samples are voted, and parity is generated after the vote.
-An upset in one input register is therefore masked, and these registers are
-part of the fault-injection campaign. The tap setting held inside the
+The lane path is kept in three copies from here to frame assembly. Each copy
+votes the three samples of each edge, shifts them into its own history
+register and applies its own bit slip of 0 to 7 edges, which delays the lane
+so that its pattern lines up with the frame-control lane. Lanes arrive skewed
+by up to 4 UI (20 ns) plus a fraction of a UI, within the slip range. The slip
+settings and the beat count are triplicated as well.
+
+The copies meet at frame assembly. The source ID (byte 0) is taken into its
+three copies straight from the three beat copies, and the payload bytes are
+voted bit by bit and given byte parity there. Parity cannot be formed earlier,
+because the bits of one byte come from eight lanes with different slips. An
+upset in an input, history or beat register, or in one copy of a slip
+setting, therefore reaches one copy only and is voted out. These registers
+are part of the fault-injection campaign. The tap setting held inside the
 ``DELAYF`` cannot be triplicated and is the one unprotected element of the
 capture path (see the known-issues list).
-
-After the vote each lane passes a bit slip of 0 to 7 edges, which delays it so
-that its pattern lines up with the frame-control lane. Lanes arrive skewed by
-up to 4 UI (20 ns) plus a fraction of a UI, within the slip range.
 
 Lane training
 -------------
@@ -425,22 +432,104 @@ Lane training
 Training sets the tap and bit slip of every lane from idle frames. The taps of
 a ``DELAYF`` can only be reset to their initial value and stepped, so they are
 moved only during training, and training runs only while every stream is
-closed. It runs after the trace clock returns from a loss, and when you write
-the training command. A training command first closes every stream with an
-OPEN_GAP(FRAME_LOSS), because no frames are written while training runs.
+closed. It runs when the trace domain leaves reset after the trace clock
+returns from a loss, and when you write the training command. A training
+command first closes every stream with an OPEN_GAP(FRAME_LOSS), because no
+frames are written while training runs.
 
-For each lane, training steps the tap from 0 to 127. At each tap it observes
-4 consecutive 8-edge windows and records the tap as passing when all four show
-the same rotation of the lane's pattern (:math:`s` for a data lane,
-1,1,0,0,0,0,0,0 for the frame-control lane). It then picks the longest run of
-passing taps with one rotation, sets the tap to the centre of that run, and
-sets the bit slip from the rotation. You can override the result for any lane
-(OVERRIDE_ENABLE and LANE_OVERRIDE), and that lane then takes your tap and slip
-instead. Training passes when 64 consecutive idle
-frames are then received with no lane error, and fails on the training timeout
-(80 us by default), in which case the previous settings are loaded again.
-A sweep takes about 31 us (128 taps of 24 trace clocks), so training fits in
-the 82 us of idle frames that follow a clock start.
+One sweep engine with triplicated state trains the 17 lanes in turn, data
+lanes 0 to 15 and then the frame-control lane. A lane passes a check when its
+last ten edges show a rotation of its pattern (:math:`s` for a data lane,
+1,1,0,0,0,0,0,0 for the frame-control lane). For each lane the engine:
+
+1. waits 9 clocks at tap 0 so that the lane's check window fills,
+2. steps the tap from 0 to 127 with one MOVE pulse every second clock and
+   checks the lane on every clock. A check covers five clocks, so it is
+   booked against the tap of six clocks earlier. The sweep takes 262 clocks,
+3. notes the first and the last failing tap. The 128 taps span less than a UI
+   (3.2 ns against 5 ns in the simulation model), so the failing taps form one
+   run at most, and the lane is set to the centre of the wider passing side,
+   or to tap 64 when no tap failed,
+4. reaches that tap the shorter way, down from tap 127, or up after a reset
+   to tap 0. For tap :math:`t` this takes :math:`257 - 2t` or
+   :math:`2t + 6` clocks, at most 132,
+5. waits at least 9 clocks and notes the edge at which the lane's pattern
+   starts.
+
+Before the first lane the engine waits until one data lane has passed 24
+checks in a row at tap 0, trying the data lanes in turn, because taps checked
+while core frames are on the port fail and shift the centre. It stops waiting
+after 511 clocks. After the last lane it cuts the circle of pattern edges at
+its widest gap, so that the lane after the gap is taken as the latest, checks
+every lane once more at its tap (9 clocks each) and sets its slip from its
+edge relative to the cut. It then finds the frame-control pattern (at most 4
+clocks) and checks the frame-control lane and the idle frames for 33 clocks.
+Training then passes and frames are written. A lane that shows no pattern
+within 63 clocks at its tap, a frame-control lane that is not found within
+63 clocks, or an error in the final check fails the attempt. The attempt is
+counted and training starts again from the first lane.
+
+When OVERRIDE_ENABLE is set, the engine skips the sweep and loads LANE_OVERRIDE
+(tap and slip) into every lane instead, then finds frame control and checks as
+above. The data-lane idle check is not applied then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 12 20
+
+   * - Step
+     - Clocks
+     - Times
+     - Clocks in all
+   * - reset the delays and wait for idle frames, shortest
+     - 28
+     - 1
+     - 28
+   * - wait at tap 0
+     - 9
+     - 17
+     - 153
+   * - sweep
+     - 262
+     - 17
+     - 4,454
+   * - reach the chosen tap, longest
+     - 132
+     - 17
+     - 2,244
+   * - note the pattern edge
+     - 9
+     - 17
+     - 153
+   * - cut and check each lane for its slip
+     - 1 + 9
+     - 1, 17
+     - 154
+   * - find frame control, longest, and check
+     - 9 + 4 + 33
+     - 1
+     - 46
+   * - total, longest with idle frames from the start
+     -
+     -
+     - 7,232
+
+At 10 ns a clock, training takes at most 72.3 us when idle frames are on the
+port from its start. The unit tests measured 67.9 to 68.5 us, because the
+chosen taps spread over the sweep.
+
+After a clock start, training can begin only when the trace domain leaves
+reset. The clock monitor releases it once the clock has run for the steady
+time, 63 toggles of 160 ns (10.1 us) in the image. With the toggle edge, the
+synchronizers and the reset release, training begins about 10.2 us after the
+clock starts, and it ends at most :math:`10.2 + 72.3 = 82.5` us after the
+clock starts. The processor sends 2,048 idle frames, 81.9 us, after its clock
+starts (assumed, see `Assumptions`_), so the worst case overruns them by
+0.6 us, and the final check of that case can see core frames and fail the
+attempt. At the measured 68.5 us, training ends at 78.7 us, 3.2 us inside the
+idle frames. The worst case fits only if the steady time is at most 9.4 us,
+or if the processor sends at least 2,063 idle frames. A training command in
+traffic has no such bound, because it first waits for idle frames.
 
 Lane checking in traffic
 ------------------------
@@ -480,6 +569,15 @@ The stored word is ``{c_hi, data[127:64], c_lo, data[63:0]}``, where ``c_lo``
 and ``c_hi`` are the SECDED check bits of the two data halves. Idle frames are
 not written. The kind is protected by SECDED inside the FIFO and held in three
 copies on either side of it.
+
+The FIFO's ready and valid flags are registers, so that no write or read
+enable waits for a pointer compare. Ready is set only while at least two words
+are free as the write side sees the read pointer, so a word written in one
+clock still leaves room for the next. The writer can therefore see the FIFO
+full with 511 words in it, and 511 frames are always taken. Valid is worked
+out from the read pointer and the pointer one word ahead, so it drops in the
+clock after the last word is read and no word is left behind. A new word
+reaches the read side one decode clock later than with unregistered flags.
 
 When the FIFO is full, the write side drops the frame and sets the core's bit
 in a loss mask. As soon as there is room it writes a loss notice carrying the
