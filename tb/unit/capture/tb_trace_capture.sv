@@ -601,6 +601,75 @@ module tb_trace_capture;
     check_streams("parity", 1'b0);
     end_test("trace datapath parity");
 
+    // Upset one copy of a lane history, beat, slip or beat count register, or of
+    // the source ID, in traffic. Every frame must still reach its own parser
+    // intact and unmarked, with no close and no lane error.
+    begin_test("upsets before the source ID vote");
+    begin
+      int   before_poisoned;
+      int   before_closes;
+      int   copy;
+      int   lane;
+      int   which;
+      logic [LANES-1:0][7:0] before_errors;
+      int   flipped [5];
+      before_poisoned = poisoned_frames;
+      before_closes   = close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS);
+      before_errors   = lane_errors;
+      for (int i = 0; i < 5; i++) flipped[i] = 0;
+      queue_frames(600, 8'hff);
+      while (send_queue.size() > 0) begin
+        repeat ($urandom_range(10, 30)) @(posedge trace_clk);
+        #1;
+        copy  = $urandom_range(2);
+        lane  = $urandom_range(LANES - 1);
+        which = $urandom_range(4);
+        unique case (which)
+          0: begin
+            int position;
+            position = $urandom_range(9);
+            case (copy)
+              0: dut.lanes.gen_copy[0].bits[lane][position] = ~dut.lanes.gen_copy[0].bits[lane][position];
+              1: dut.lanes.gen_copy[1].bits[lane][position] = ~dut.lanes.gen_copy[1].bits[lane][position];
+              default: dut.lanes.gen_copy[2].bits[lane][position] = ~dut.lanes.gen_copy[2].bits[lane][position];
+            endcase
+          end
+          1: dut.lanes.beat[copy][lane] = ~dut.lanes.beat[copy][lane];
+          2: begin
+            int position;
+            position = $urandom_range(2);
+            dut.training.slip_q[copy][lane][position] = ~dut.training.slip_q[copy][lane][position];
+          end
+          3: begin
+            int position;
+            position = $urandom_range(1);
+            case (copy)
+              0: dut.training.gen_copy[0].copy.q[58 + position] = ~dut.training.gen_copy[0].copy.q[58 + position];
+              1: dut.training.gen_copy[1].copy.q[58 + position] = ~dut.training.gen_copy[1].copy.q[58 + position];
+              default: dut.training.gen_copy[2].copy.q[58 + position] = ~dut.training.gen_copy[2].copy.q[58 + position];
+            endcase
+          end
+          default: begin
+            int position;
+            position = $urandom_range(7);
+            dut.assembly.copy_q[copy][$bits(dut.assembly.copy_q[0]) - 8 + position]
+              = ~dut.assembly.copy_q[copy][$bits(dut.assembly.copy_q[0]) - 8 + position];
+          end
+        endcase
+        flipped[which]++;
+      end
+      drain(50);
+      $display("  upsets: %0d history, %0d beat, %0d slip, %0d beat count, %0d source ID",
+               flipped[0], flipped[1], flipped[2], flipped[3], flipped[4]);
+      if (poisoned_frames != before_poisoned) fail("an upset before the vote marked a frame");
+      if (close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS) != before_closes)
+        fail("an upset before the vote closed a stream");
+      if (lane_errors != before_errors) fail("an upset before the vote counted a lane error");
+      if (lane_fault != '0) fail($sformatf("an upset before the vote set lane faults %b", lane_fault));
+      check_streams("upsets", 1'b0);
+    end
+    end_test("upsets before the source ID vote");
+
     if (training_attempts != 0) $display("  training attempts that failed: %0d", training_attempts);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "trace capture unit test failed");
