@@ -84,8 +84,9 @@ module deformatter
     logic                  fetched;
     logic                  raw_valid;
     logic                  decoded_valid;
-    logic                  decoded_bad;
-    logic [3:0]            decoded_kind;
+    logic                  decoded_core;
+    logic                  decoded_notice;
+    logic [2:0]            decoded_kind;
     logic [CORES-1:0]      decoded_mask;
     logic                  decoded_corrected;
     logic                  count_corrected;
@@ -154,8 +155,6 @@ module deformatter
     logic [1:0]       wrong;
     logic             word_bad;
     logic             word_corrected;
-    logic             decoded_core;
-    logic             decoded_notice;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(decode_clk), .rst(decode_rst),
@@ -180,8 +179,6 @@ module deformatter
       mask           = steer[23:16] ^ flip_low[CORES-1:0];
       word_corrected = |(wrong & single);
       word_bad       = |(wrong & ~single);
-      decoded_notice = !cur.decoded_bad && cur.decoded_kind == 4'hf;
-      decoded_core   = !cur.decoded_bad && !cur.decoded_kind[3];
     end
 
     always_comb begin
@@ -196,8 +193,8 @@ module deformatter
       // A notice waits until the held frame has gone, so that older frames
       // reach their parsers first. It does not follow the last beat in the
       // same cycle, to keep the parser handshake out of the close logic.
-      core_move    = cur.decoded_valid && !clearing && decoded_core && held_free;
-      notice_move  = cur.decoded_valid && !clearing && !decoded_core && !cur.held_valid;
+      core_move    = cur.decoded_valid && !clearing && cur.decoded_core && held_free;
+      notice_move  = cur.decoded_valid && !clearing && !cur.decoded_core && !cur.held_valid;
       decoded_move = core_move || notice_move;
       // the raw word moves only into an empty stage, to keep the FIFO read enable short
       decoded_free = !cur.decoded_valid;
@@ -219,7 +216,7 @@ module deformatter
 
       // count a word a cycle after it has moved on
       nxt.count_corrected     = decoded_move && !flush && cur.decoded_corrected;
-      nxt.count_uncorrectable = notice_move && !flush && !decoded_notice;
+      nxt.count_uncorrectable = notice_move && !flush && !cur.decoded_notice;
       if (cur.count_corrected && cur.corrected != 16'hffff) nxt.corrected = cur.corrected + 16'd1;
       if (cur.count_uncorrectable && cur.uncorrectable != 16'hffff) nxt.uncorrectable = cur.uncorrectable + 16'd1;
 
@@ -227,17 +224,18 @@ module deformatter
       if (decoded_move) nxt.decoded_valid = 1'b0;
       if (core_move) begin
         nxt.held_valid  = 1'b1;
-        nxt.held_open   = !cur.close_pending[cur.decoded_kind[2:0]] || close_ack[cur.decoded_kind[2:0]];
+        nxt.held_open   = !cur.close_pending[cur.decoded_kind] || close_ack[cur.decoded_kind];
         nxt.held_beat   = 1'b0;
-        nxt.held_select = CORES'(1) << cur.decoded_kind[2:0];
+        nxt.held_select = CORES'(1) << cur.decoded_kind;
       end
-      if (notice_move) new_close = decoded_notice ? cur.decoded_mask : '1;
+      if (notice_move) new_close = cur.decoded_notice ? cur.decoded_mask : '1;
 
       // decode the raw word into the next stage
       if (raw_move) begin
         nxt.decoded_valid     = 1'b1;
-        nxt.decoded_bad       = word_bad;
-        nxt.decoded_kind      = kind;
+        nxt.decoded_core      = !word_bad && !kind[3];
+        nxt.decoded_notice    = !word_bad && kind == 4'hf;
+        nxt.decoded_kind      = kind[2:0];
         nxt.decoded_mask      = mask;
         nxt.decoded_corrected = word_corrected;
       end
@@ -256,7 +254,7 @@ module deformatter
       load_fetched[k] = cur.inflight;
       load_raw[k]     = cur.fetched && (!cur.raw_valid || !cur.decoded_valid);
       load_decoded[k] = cur.raw_valid && !cur.decoded_valid;
-      load_held[k]    = cur.decoded_valid && decoded_core
+      load_held[k]    = cur.decoded_valid && cur.decoded_core
                      && (!cur.held_valid || (cur.held_beat && cur.held_open && |(cur.held_select & in_ready)));
 
       // drop what is in flight when the FIFO is cleared or the clock is lost
