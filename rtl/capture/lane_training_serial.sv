@@ -170,20 +170,6 @@ module lane_training_serial #(
     return (step & limit) == limit;
   endfunction
 
-  // Count up in plain logic rather than a carry chain. Synthesis maps the
-  // chain before it balances the LUT logic and then takes its sum as an early
-  // input, so the step and lane sums ended four LUTs deep in the next state.
-  function automatic logic [8:0] count_up(input logic [8:0] value);
-    logic [8:0] result;
-    logic       carry;
-    carry = 1'b1;
-    for (int i = 0; i < 9; i++) begin
-      result[i] = value[i] ^ carry;
-      carry     = carry & value[i];
-    end
-    return result;
-  endfunction
-
   logic [2:0][W-1:0]                copy_q;
   logic [2:0]                       mismatch;
   // only some fields are reported
@@ -298,10 +284,6 @@ module lane_training_serial #(
     logic                   step_down;
     logic                   step_up;
     logic                   step_count;
-    logic                   load_step;
-    logic                   count_step;
-    logic                   keep_step;
-    logic [8:0]             step_load;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(trace_rst),
@@ -468,7 +450,7 @@ module lane_training_serial #(
 
     always_comb begin
       nxt        = cur;
-      nxt.count  = 2'(count_up(9'(cur.count)));
+      nxt.count  = cur.count + 2'd1;
       write_tap  = 1'b0;
       write_slip = 1'b0;
       set_fault  = 1'b0;
@@ -492,7 +474,7 @@ module lane_training_serial #(
           nxt.last_bad  = '0;
           if (!cur.idle_seen) begin
             // try the data lanes in turn until one shows idle frames
-            nxt.idle_run = 5'(count_up(9'(cur.idle_run)));
+            nxt.idle_run = cur.idle_run + 5'd1;
             if (idle_done)        nxt.idle_seen = 1'b1;
             else if (search_skip) nxt.idle_run  = '0;
           end else if (reached(cur.step, SETTLE_CYCLES)) begin
@@ -615,16 +597,14 @@ module lane_training_serial #(
         default: nxt.phase = P_FAIL;
       endcase
 
-      // one-hot selects, so that the sums pass two levels at most
-      load_step  = !step_zero && (step_one || step_down || step_up);
-      count_step = !step_zero && !step_one && !step_down && !step_up && step_count;
-      keep_step  = !step_zero && !step_one && !step_down && !step_up && !step_count;
-      step_load  = step_one ? 9'd1 : {1'b0, step_up ? ~target : target, 1'b0};
-      nxt.step   = ({9{count_step}} & count_up(cur.step)) | ({9{keep_step}} & cur.step)
-                 | ({9{load_step}} & step_load);
+      if (step_zero)       nxt.step = '0;
+      else if (step_one)   nxt.step = 9'd1;
+      else if (step_down)  nxt.step = {1'b0, target, 1'b0};
+      else if (step_up)    nxt.step = {1'b0, ~target, 1'b0};
+      else if (step_count) nxt.step = cur.step + 9'd1;
 
-      nxt.lane = ({LANE_BITS{lane_up && !lane_zero}} & LANE_BITS'(count_up(9'(cur.lane))))
-               | ({LANE_BITS{!lane_up && !lane_zero}} & cur.lane);
+      if (lane_zero)    nxt.lane = '0;
+      else if (lane_up) nxt.lane = cur.lane + LANE_BITS'(1);
 
       if (set_fault) nxt.lane_fault = cur.lane_fault | selected;
       tap_write  = write_tap ? selected : '0;
