@@ -10,6 +10,7 @@ module frame_assembly
   // aligned beats and training state per copy
   input  logic [2:0][LANES-1:0][1:0]  beat,
   input  logic [2:0][1:0]             beat_index,
+  input  logic [2:0][1:0]             beat_next,
   input  logic [2:0]                  aligned,
   input  logic [2:0]                  running,
 
@@ -49,7 +50,6 @@ module frame_assembly
 
   // vote the beat copies, then generate parity
   logic [LANES-1:0][1:0] beat_voted;
-  logic [1:0]            index_voted;
   logic [3:0][7:0]       beat_bytes;
   logic [3:0]            beat_parity;
 
@@ -57,8 +57,6 @@ module frame_assembly
     for (int l = 0; l < LANES; l++)
       for (int b = 0; b < 2; b++)
         beat_voted[l][b] = majority(beat[0][l][b], beat[1][l][b], beat[2][l][b]);
-    for (int b = 0; b < 2; b++)
-      index_voted[b] = majority(beat_index[0][b], beat_index[1][b], beat_index[2][b]);
     for (int i = 0; i < 8; i++) begin
       beat_bytes[0][i] = beat_voted[i][1];
       beat_bytes[1][i] = beat_voted[i + 8][1];
@@ -67,6 +65,28 @@ module frame_assembly
     end
     for (int n = 0; n < 4; n++) beat_parity[n] = ^beat_bytes[n];
   end
+
+  // Keep the beat position one-hot in three copies, loaded a clock ahead from
+  // the training's next beat count. The byte enables then come from a vote of
+  // flip-flops and not through the vote and decode of the beat count, because
+  // each enable drives over a hundred flip-flops.
+  logic [2:0][3:0] position_q;
+  // only copy 0's vote drives the enables
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0][3:0] position_voted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]      position_mismatch;
+  logic [3:0]      position;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_position_copy
+    tmr_reg #(.WIDTH(4), .RESET_VALUE(4'b0001), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(trace_clk), .rst(trace_rst),
+      .copy_a(position_q[(k + 1) % 3]), .copy_b(position_q[(k + 2) % 3]),
+      .load(1'b1), .next(4'b0001 << beat_next[k]), .q(position_q[k]), .voted(position_voted[k]),
+      .mismatch(position_mismatch[k]));
+  end
+
+  assign position = position_voted[0];
 
   // collect bytes 1..11, then pass the whole frame on at beat 3
   logic [11:1][7:0] frame_bytes;
@@ -82,24 +102,22 @@ module frame_assembly
       out_bytes    <= '0;
       out_parity   <= '0;
     end else begin
-      unique case (index_voted)
-        2'd0: begin
-          frame_bytes[3:1]  <= beat_bytes[3:1];
-          frame_parity[3:1] <= beat_parity[3:1];
-        end
-        2'd1: begin
-          frame_bytes[7:4]  <= beat_bytes;
-          frame_parity[7:4] <= beat_parity;
-        end
-        2'd2: begin
-          frame_bytes[11:8]  <= beat_bytes;
-          frame_parity[11:8] <= beat_parity;
-        end
-        2'd3: begin
-          out_bytes  <= {beat_bytes, frame_bytes};
-          out_parity <= {beat_parity, frame_parity};
-        end
-      endcase
+      if (position[0]) begin
+        frame_bytes[3:1]  <= beat_bytes[3:1];
+        frame_parity[3:1] <= beat_parity[3:1];
+      end
+      if (position[1]) begin
+        frame_bytes[7:4]  <= beat_bytes;
+        frame_parity[7:4] <= beat_parity;
+      end
+      if (position[2]) begin
+        frame_bytes[11:8]  <= beat_bytes;
+        frame_parity[11:8] <= beat_parity;
+      end
+      if (position[3]) begin
+        out_bytes  <= {beat_bytes, frame_bytes};
+        out_parity <= {beat_parity, frame_parity};
+      end
     end
   end
 
@@ -122,7 +140,7 @@ module frame_assembly
     if (trace_rst) begin
       frame_word <= '0;
       poison     <= 1'b0;
-    end else if (index_voted == 2'd0) begin
+    end else if (position[0]) begin
       frame_word <= {secded_encode(word_high), word_high, secded_encode(word_low), word_low};
       poison     <= out_poison;
     end
@@ -280,6 +298,6 @@ module frame_assembly
   assign loss_mask      = voted[0].loss_mask;
   assign invalid_frames = voted[0].invalid_frames;
   assign dropped_frames = voted[0].dropped_frames;
-  assign vote_mismatch  = |mismatch;
+  assign vote_mismatch  = |mismatch | |position_mismatch;
 
 endmodule

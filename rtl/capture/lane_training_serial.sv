@@ -28,6 +28,7 @@ module lane_training_serial #(
   // alignment per copy
   output logic [2:0][LANES-1:0][2:0]  slip,
   output logic [2:0][1:0]             beat_index,
+  output logic [2:0][1:0]             beat_next,
   output logic [2:0]                  aligned,
   output logic [2:0]                  running,
 
@@ -626,6 +627,7 @@ module lane_training_serial #(
 
     assign slip[k]       = slip_voted[k];
     assign beat_index[k] = cur.beat;
+    assign beat_next[k]  = nxt.beat;
     assign aligned[k]    = in_phase(cur.phase, P_LOCK_CHECK) || in_phase(cur.phase, P_RUN);
     assign running[k]    = in_phase(cur.phase, P_RUN);
   end

@@ -65,6 +65,7 @@ module trace_capture #(
   logic [2:0]             idle_valid;
   logic [2:0][LANES-2:0]  idle_error;
   logic [2:0][1:0]        beat_index;
+  logic [2:0][1:0]        beat_next;
   logic [2:0]             aligned;
   logic [2:0]             running;
   logic                   training_mismatch;
@@ -73,7 +74,7 @@ module trace_capture #(
     .trace_clk, .trace_rst, .history, .beat, .idle_valid, .idle_error,
     .delay_loadn, .delay_move, .delay_direction, .delay_cflag,
     .train_start, .override_enable, .override_tap, .override_slip,
-    .slip, .beat_index, .aligned, .running,
+    .slip, .beat_index, .beat_next, .aligned, .running,
     .lane_tap, .lane_slip, .lane_errors, .lane_fault,
     .trained, .training_failed, .training_attempts,
     .vote_mismatch(training_mismatch));
@@ -86,7 +87,7 @@ module trace_capture #(
   logic         assembly_mismatch;
 
   frame_assembly #(.LANES(LANES)) assembly (
-    .trace_clk, .trace_rst, .beat, .beat_index, .aligned, .running,
+    .trace_clk, .trace_rst, .beat, .beat_index, .beat_next, .aligned, .running,
     .idle_valid, .idle_error,
     .fifo_ready, .fifo_clear(fifo_write_clear), .fifo_write, .fifo_data(fifo_write_data),
     .loss_mask, .invalid_frames, .dropped_frames, .parity_error(trace_parity_error),

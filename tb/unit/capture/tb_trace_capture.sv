@@ -586,7 +586,7 @@ module tb_trace_capture;
       int flips;
       flips = 0;
       while (flips < 3) begin
-        @(posedge trace_clk iff dut.assembly.index_voted == 2'd3);
+        @(posedge trace_clk iff dut.assembly.position[3]);
         #1;
         if (dut.assembly.gen_copy[0].cur.out_core) begin
           dut.assembly.out_bytes[5][3] = ~dut.assembly.out_bytes[5][3];
@@ -601,8 +601,8 @@ module tb_trace_capture;
     check_streams("parity", 1'b0);
     end_test("trace datapath parity");
 
-    // Upset one copy of a lane history, beat, slip or beat count register, or of
-    // the source ID, in traffic. Every frame must still reach its own parser
+    // Upset one copy of a lane history, beat, slip, beat count or beat position
+    // register, or of the source ID, in traffic. Every frame must still reach its own parser
     // intact and unmarked, with no close and no lane error.
     begin_test("upsets before the source ID vote");
     begin
@@ -612,18 +612,18 @@ module tb_trace_capture;
       int   lane;
       int   which;
       logic [LANES-1:0][7:0] before_errors;
-      int   flipped [5];
+      int   flipped [6];
       before_poisoned = poisoned_frames;
       before_closes   = close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS);
       before_errors   = lane_errors;
-      for (int i = 0; i < 5; i++) flipped[i] = 0;
+      for (int i = 0; i < 6; i++) flipped[i] = 0;
       queue_frames(600, 8'hff);
       while (send_queue.size() > 0) begin
         repeat ($urandom_range(10, 30)) @(posedge trace_clk);
         #1;
         copy  = $urandom_range(2);
         lane  = $urandom_range(LANES - 1);
-        which = $urandom_range(4);
+        which = $urandom_range(5);
         unique case (which)
           0: begin
             int position;
@@ -649,6 +649,11 @@ module tb_trace_capture;
               default: dut.training.gen_copy[2].copy.q[58 + position] = ~dut.training.gen_copy[2].copy.q[58 + position];
             endcase
           end
+          4: begin
+            int position;
+            position = $urandom_range(3);
+            dut.assembly.position_q[copy][position] = ~dut.assembly.position_q[copy][position];
+          end
           default: begin
             int position;
             position = $urandom_range(7);
@@ -659,8 +664,8 @@ module tb_trace_capture;
         flipped[which]++;
       end
       drain(50);
-      $display("  upsets: %0d history, %0d beat, %0d slip, %0d beat count, %0d source ID",
-               flipped[0], flipped[1], flipped[2], flipped[3], flipped[4]);
+      $display("  upsets: %0d history, %0d beat, %0d slip, %0d beat count, %0d beat position, %0d source ID",
+               flipped[0], flipped[1], flipped[2], flipped[3], flipped[4], flipped[5]);
       if (poisoned_frames != before_poisoned) fail("an upset before the vote marked a frame");
       if (close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS) != before_closes)
         fail("an upset before the vote closed a stream");
