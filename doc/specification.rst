@@ -462,8 +462,9 @@ while core frames are on the port fail and shift the centre. It stops waiting
 after 511 clocks. After the last lane it cuts the circle of pattern edges at
 its widest gap, so that the lane after the gap is taken as the latest, checks
 every lane once more at its tap (9 clocks each) and sets its slip from its
-edge relative to the cut. It then finds the frame-control pattern (at most 4
-clocks) and checks the frame-control lane and the idle frames for 33 clocks.
+edge relative to the cut. After 9 more clocks it finds the frame-control
+pattern (at most 4 clocks) and checks the frame-control lane and the idle
+frames for 33 clocks.
 Training then passes and frames are written. A lane that shows no pattern
 within 63 clocks at its tap, a frame-control lane that is not found within
 63 clocks, or an error in the final check fails the attempt. The attempt is

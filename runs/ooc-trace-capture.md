@@ -1,13 +1,133 @@
 # Trace capture out of context
 
 The trace capture unit (lanes, serial training, frame assembly, frame FIFO
+and deformatter) is timed alone with `make timing-capture CAPTURE_SEED=n`:
+`read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut` of `trace_capture`,
+then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context
+--placer static --router router2 --threads 2 --seed n`, with `trace_clk`
+constrained at 133 MHz and `decode_clk` at 100 MHz by a pre-pack script, a
+third above each clock. `tb/unit/capture/timing_check.py` checks both targets
+and hold. The earlier runs further down applied 133 MHz to both clocks with
+the HeAP placer, so the figures before this work were taken again with this
+flow on commit 1f08770. Seeds 1 to 4 ran two at a time.
+
+## Where the LUTs go
+
+`make lut-capture` synthesizes the unit with every module kept apart
+(`synth_ecp5 -nowidelut -noflatten`) and lists Yosys's `stat` by unit, checked
+against Yosys's own total. On commit 1f08770 it gives 8,392 LUT4 and 354
+carry cells. The whole-image synthesis of commit 07c47c0, which flattens the
+unit inside its partition, gave 8,413.
+
+| Unit | LUT4 | Carry cells | Flip-flops | Largest parts (LUT4) |
+|---|---|---|---|---|
+| lane training | 3,531 | 147 | 1,349 | taps and slips in three copies with their load multiplexers 1,241, sweep engine logic in three copies with the pattern match, edge-cut table and the single-copy lane error counters 1,891, state voters 394 |
+| deformatter | 1,928 | 48 | 949 | SECDED correction and byte parity of 120 bytes, steering and handshake logic 1,269, state copies and voters 455, steering copies 204 |
+| frame assembly | 1,112 | 48 | 626 | beat vote, parity, SECDED encoding, idle check in three copies 751, state copies and voters 361 |
+| frame FIFO | 709 | 30 | 276 | address votes, pointer sums and compares 449, pointer copies 188, synchronizer votes 72 |
+| lane sampling and slip | 663 | 0 | 714 | slip multiplexers of 17 lanes in three copies 561, input votes 102 |
+| clock-loss monitor | 417 | 81 | 127 | |
+| clock divider, top | 32 | 0 | 15 | |
+
+About three quarters of the area is the triplicated control and the lane
+training, which the 2,000-LUT estimate does not cover: every tap and slip is
+held three times with a load multiplexer per bit, and the sweep engine's
+pattern match and edge-cut table are built once per copy.
+
+## Cause and fix
+
+Before this work (commit 1f08770), `trace_clk` was limited on seeds 3 and 4 by
+the frame FIFO write: pointer vote, Gray full compare, ready, frame
+assembly's write decision, the vote of the write enables and the block RAM
+enable (8.74 and 9.40 ns). On seeds 1 and 2 it was the training engine's step
+logic (8.74 and 9.50 ns). `decode_clk` was limited by the deformatter's close
+logic, from the clock-loss monitor's vote through seven LUTs into a close
+request (9.46 to 10.07 ns).
+
+The frame FIFO now holds its ready and valid flags as registers in each
+pointer copy (commit 9a8586e). Ready is raised only while two entries are
+free, worked out from the present pointer and the pointer one entry ahead, so
+no write enable waits for a compare. Valid uses the same pair of compares and
+the read enable, so it drops in the clock after the last entry is read. Frame
+assembly writes on the registered ready directly. The FIFO write path left the
+critical list on every seed, and `decode_clk` then met 100 MHz on three seeds.
+Each copy of the deformatter's steering fields now forms its own syndrome, and
+each copy of the idle check its own gating (commit 0ca8ac7), to keep every copy
+on logic of its own. The deformatter's word class is held as two flags worked
+out when the word is decoded (commit 55e2dd5), and frame assembly's wide byte
+enables come from a triplicated one-hot beat position loaded a clock ahead
+(commit ca2e022), after one run showed the enable net from the beat-count vote
+at 9.38 ns.
+
+Two rewrites of the training engine's step and lane counting were tried and
+not kept. Sums in plain XOR and AND logic (commit f82b8fc, reverted in
+7e83f3a) and one-hot AND-OR selects on the carry-chain sums (a scratch copy of
+55e2dd5) both lengthened the `trace_clk` paths.
+
+| Version | Commit | LUT4 | `trace_clk`, seeds 1 to 4 (MHz, target 133) | `decode_clk`, seeds 1 to 4 (MHz, target 100) |
+|---|---|---|---|---|
+| before | 1f08770 | 8,392 | 114.36, 105.27, 114.42, 106.41 | 105.66, 99.32, 104.74, 101.44 |
+| registered FIFO flags, steering and idle check per copy | 0ca8ac7 | 8,931 | 120.99, 115.15, 115.71, 110.45 | 112.99, 108.42, 101.43, 92.87 |
+| step and lane sums in plain logic | f82b8fc | | 99.79, -, 107.43, - | 99.79, -, 96.08, - |
+| one-hot selects on carry-chain sums | scratch | | 106.58, -, 104.78, - | 112.56, -, 102.08, - |
+| word class flags, beat position register | ca2e022 | 9,030 | 121.18, 115.19, 112.78, 111.64 | 104.42, 114.14, 116.51, 114.51 |
+
+The netlist of the f82b8fc row was synthesized while the deformatter change
+of 55e2dd5 was being written, so it may hold it. LUT4 are from `make
+lut-capture`. From seed 1 of ca2e022:
+
+```
+Info: Critical path report for clock 'trace_clk' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source training.gen_copy[2].copy.q_TRELLIS_FF_Q_63.Q
+Info:      setup  0.00  8.25 Source training.gen_copy[0].copy.q_TRELLIS_FF_Q_67.DI
+Info: 1.92 ns logic, 6.34 ns routing
+ERROR: Max frequency for clock  'trace_clk': 121.18 MHz (FAIL at 133.01 MHz)
+```
+
+The LUT4 grew by 638: 406 in the deformatter, where each steering copy now
+forms its own syndrome (465 LUT4 for the three), 151 in the FIFO for the flag
+compares and the pointer one entry ahead, 53 in frame assembly and 28 in the
+training.
+
+## What failed
+
+`trace_clk` misses 133 MHz on every seed (best 121.18 MHz on seed 1). On all
+four seeds of ca2e022 the limit is the training engine: from a copy's vote of
+the step count or the lane number through five or six LUTs into the step count, the
+lane's check result or a tap write (8.25 to 8.96 ns, 77 to 81% routing). The
+engine decides its step, lane and phase in one clock from a 15-phase state,
+the step limits, the idle wait and the lane results. The next step would be
+to register the step-limit tests and the lane result terms a clock ahead, as
+the engine already does for its centre and lane tests, or to split the
+decision over two clocks. `decode_clk` meets 100 MHz on all four seeds. It is
+limited on seeds 1 to 3 by the deformatter's close path from the clock-loss
+monitor (8.58 to 9.58 ns) and on seed 4 by the held frame's load enable
+(8.73 ns).
+
+Three checks were shown to fail on a bad input: `make copy-check-capture`
+flags 2 of 42 register groups on the netlist of 1f08770 (the shared steering
+syndrome and idle check), `lut_split.py` refuses a `stat` output with one
+module block removed, and the capture unit test's upset case failed with
+misrouted frames on a scratch copy that flips two copies of a beat register
+at once. The FIFO's two simulation checks did not fire in any run of the
+repository's RTL. On scratch copies of `async_fifo` whose write side ignores
+its full flag, or whose read side keeps valid set, the capture unit test
+stopped on "write taken while full" and "read taken while empty". Hold was met
+on every run (nextpnr-ecp5 lists no hold violation).
+
+Not run: the whole-image place and route with these changes, and the
+fault-injection campaign.
+
+## Registered write decision and fetch stage (earlier run)
+
+The trace capture unit (lanes, serial training, frame assembly, frame FIFO
 and deformatter) was timed alone with
 `make ooc TOP=trace_capture FREQ=133 UNIT=trace_capture_seedN PNR_OPTIONS="--placer heap --threads 2 --router router2 --seed N"`
 for seeds 1 to 4, two at a time. The target applies 133 MHz to both clocks,
 so `decode_clk` is read against its own out-of-context target of 100 MHz. The
 earlier figures were taken the same way from the RTL before these changes.
 
-## Cause and fix
+### Cause and fix
 
 On `trace_clk` the worst path ran from the frame FIFO write pointer's vote
 and its Gray-code full compare, through the choice between a loss notice and
@@ -39,7 +159,7 @@ phases. `make test-training` passed 9 of 9 on seeds 1 to 3, `make test-top`
 `make test-capture` passed 10 of 11, the frame FIFO overflow case failing as
 before (known issues list).
 
-## What failed
+### What failed
 
 `trace_clk` misses 133 MHz on every seed and `decode_clk` misses 100 MHz on
 seed 3, on a deformatter close path of 10.35 ns (8.4 ns routing). The next
