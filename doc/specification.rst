@@ -516,7 +516,7 @@ above. The data-lane idle check is not applied then.
      - 7,232
 
 At 10 ns a clock, training takes at most 72.3 us when idle frames are on the
-port from its start. The unit tests measured 67.9 to 68.5 us, because the
+port from its start. The unit tests measured 67.5 to 68.5 us, because the
 chosen taps spread over the sweep.
 
 After a clock start, training can begin only when the trace domain leaves

@@ -71,6 +71,7 @@ not kept. Sums in plain XOR and AND logic (commit f82b8fc, reverted in
 | step and lane sums in plain logic | f82b8fc | | 99.79, -, 107.43, - | 99.79, -, 96.08, - |
 | one-hot selects on carry-chain sums | scratch | | 106.58, -, 104.78, - | 112.56, -, 102.08, - |
 | word class flags, beat position register | ca2e022 | 9,030 | 121.18, 115.19, 112.78, 111.64 | 104.42, 114.14, 116.51, 114.51 |
+| step-limit tests registered a clock ahead | scratch | | 117.84, 116.41, -, - | 106.63, 113.02, -, - |
 
 The netlist of the f82b8fc row was synthesized while the deformatter change
 of 55e2dd5 was being written, so it may hold it. LUT4 are from `make
@@ -93,13 +94,22 @@ training.
 
 `trace_clk` misses 133 MHz on every seed (best 121.18 MHz on seed 1). On all
 four seeds of ca2e022 the limit is the training engine: from a copy's vote of
-the step count or the lane number through five or six LUTs into the step count, the
-lane's check result or a tap write (8.25 to 8.96 ns, 77 to 81% routing). The
-engine decides its step, lane and phase in one clock from a 15-phase state,
-the step limits, the idle wait and the lane results. The next step would be
-to register the step-limit tests and the lane result terms a clock ahead, as
-the engine already does for its centre and lane tests, or to split the
-decision over two clocks. `decode_clk` meets 100 MHz on all four seeds. It is
+the step count or the lane number through five or six LUTs into the step
+count, the lane's check result or a tap write (8.25 to 8.96 ns, 77 to 81%
+routing). The engine decides its step, lane and phase in one clock from a
+15-phase state, the step limits, the idle wait and the lane results.
+
+A scratch copy of ca2e022 registered the idle wait's time-out, the end of a
+move and the phase time-outs a clock ahead, as the engine already does for
+its centre and lane tests, and took the lane's fault test from the registered
+lane select. It trained exactly as before (same clock counts on seeds 1 to 3,
+every registered term equal to its live value when used) but reached 117.84
+and 116.41 MHz on seeds 1 and 2, within the spread between syntheses, because
+the phase vote still passes five LUTs into the step count. It was not kept.
+Closing the gap needs the step, lane and phase decision split over two
+clocks, which changes the engine's timing and its tests.
+
+`decode_clk` meets 100 MHz on all four seeds. It is
 limited on seeds 1 to 3 by the deformatter's close path from the clock-loss
 monitor (8.58 to 9.58 ns) and on seed 4 by the held frame's load enable
 (8.73 ns).
