@@ -394,23 +394,47 @@ module tb_trace_capture;
     check_streams("invalid source ID", 1'b0);
     end_test("invalid source ID");
 
-    // fill the frame FIFO with the parsers stalled
+    // Fill the frame FIFO with the parsers stalled, then send frames of every
+    // core. The parsers still refuse some beats, so the FIFO can drop frames
+    // after the stall too, and every core that lost a frame must be closed.
     begin_test("frame FIFO overflow");
-    stall_all = 1'b1;
-    queue_frames(700, 8'h7f);
-    while (send_queue.size() > 0) @(posedge decode_clk);
-    wait_trace(100);
-    $display("  dropped %0d frames, pending loss mask %h", dropped_frames, loss_mask);
-    if (dropped_frames == 0) fail("nothing dropped");
-    if (loss_mask == 8'h00 || loss_mask[7]) fail($sformatf("loss mask %h", loss_mask));
-    baseline = close_total(CAUSE_FRAME_LOSS);
-    stall_all = 1'b0;
-    queue_frames(100, 8'hff);
-    drain(200);
-    $display("  FRAME_LOSS closes %0d, frames skipped per core %p", close_total(CAUSE_FRAME_LOSS) - baseline, skipped);
-    if (close_total(CAUSE_FRAME_LOSS) - baseline == 0) fail("no FRAME_LOSS close");
-    if (closes[7][CAUSE_FRAME_LOSS] != 0) fail("core 7 closed though none of its frames was dropped");
-    check_streams("overflow", 1'b0);
+    begin
+      int dropped_before;
+      int lost [CORES];
+      int closed [CORES];
+      int lost_total;
+      dropped_before = dropped_frames;
+      for (int p = 0; p < CORES; p++) begin
+        lost[p]   = skipped[p];
+        closed[p] = closes[p][CAUSE_FRAME_LOSS];
+      end
+      stall_all = 1'b1;
+      queue_frames(700, 8'h7f);
+      while (send_queue.size() > 0) @(posedge decode_clk);
+      wait_trace(100);
+      $display("  dropped %0d frames in the stall, pending loss mask %h", dropped_frames - dropped_before, loss_mask);
+      if (dropped_frames == dropped_before) fail("nothing dropped");
+      if (loss_mask == 8'h00 || loss_mask[7]) fail($sformatf("loss mask %h", loss_mask));
+      stall_all = 1'b0;
+      queue_frames(100, 8'hff);
+      drain(200);
+
+      // frames never received count as lost, whether a later frame showed the gap or not
+      lost_total = 0;
+      for (int p = 0; p < CORES; p++) begin
+        lost[p]   = skipped[p] - lost[p] + (skip_allowed[p] ? sent[p].size() : 0);
+        closed[p] = closes[p][CAUSE_FRAME_LOSS] - closed[p];
+        lost_total += lost[p];
+      end
+      $display("  dropped %0d frames in all, lost per core %p, FRAME_LOSS closes per core %p",
+               dropped_frames - dropped_before, lost, closed);
+      if (lost_total != dropped_frames - dropped_before)
+        fail($sformatf("%0d frames lost against %0d counted as dropped", lost_total, dropped_frames - dropped_before));
+      for (int p = 0; p < CORES; p++)
+        if ((lost[p] != 0) != (closed[p] != 0))
+          fail($sformatf("core %0d lost %0d frames and was closed %0d times for it", p, lost[p], closed[p]));
+      check_streams("overflow", 1'b1);
+    end
     end_test("frame FIFO overflow");
 
     // stop the trace clock at every phase of the divider
@@ -562,7 +586,7 @@ module tb_trace_capture;
       int flips;
       flips = 0;
       while (flips < 3) begin
-        @(posedge trace_clk iff dut.assembly.index_voted == 2'd3);
+        @(posedge trace_clk iff dut.assembly.position[3]);
         #1;
         if (dut.assembly.gen_copy[0].cur.out_core) begin
           dut.assembly.out_bytes[5][3] = ~dut.assembly.out_bytes[5][3];
@@ -576,6 +600,80 @@ module tb_trace_capture;
     if (poisoned_frames != 3) fail("poisoned frames not delivered with inverted parity");
     check_streams("parity", 1'b0);
     end_test("trace datapath parity");
+
+    // Upset one copy of a lane history, beat, slip, beat count or beat position
+    // register, or of the source ID, in traffic. Every frame must still reach its own parser
+    // intact and unmarked, with no close and no lane error.
+    begin_test("upsets before the source ID vote");
+    begin
+      int   before_poisoned;
+      int   before_closes;
+      int   copy;
+      int   lane;
+      int   which;
+      logic [LANES-1:0][7:0] before_errors;
+      int   flipped [6];
+      before_poisoned = poisoned_frames;
+      before_closes   = close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS);
+      before_errors   = lane_errors;
+      for (int i = 0; i < 6; i++) flipped[i] = 0;
+      queue_frames(600, 8'hff);
+      while (send_queue.size() > 0) begin
+        repeat ($urandom_range(10, 30)) @(posedge trace_clk);
+        #1;
+        copy  = $urandom_range(2);
+        lane  = $urandom_range(LANES - 1);
+        which = $urandom_range(5);
+        unique case (which)
+          0: begin
+            int position;
+            position = $urandom_range(9);
+            case (copy)
+              0: dut.lanes.gen_copy[0].bits[lane][position] = ~dut.lanes.gen_copy[0].bits[lane][position];
+              1: dut.lanes.gen_copy[1].bits[lane][position] = ~dut.lanes.gen_copy[1].bits[lane][position];
+              default: dut.lanes.gen_copy[2].bits[lane][position] = ~dut.lanes.gen_copy[2].bits[lane][position];
+            endcase
+          end
+          1: dut.lanes.beat[copy][lane] = ~dut.lanes.beat[copy][lane];
+          2: begin
+            int position;
+            position = $urandom_range(2);
+            dut.training.slip_q[copy][lane][position] = ~dut.training.slip_q[copy][lane][position];
+          end
+          3: begin
+            int position;
+            position = $urandom_range(1);
+            case (copy)
+              0: dut.training.gen_copy[0].copy.q[58 + position] = ~dut.training.gen_copy[0].copy.q[58 + position];
+              1: dut.training.gen_copy[1].copy.q[58 + position] = ~dut.training.gen_copy[1].copy.q[58 + position];
+              default: dut.training.gen_copy[2].copy.q[58 + position] = ~dut.training.gen_copy[2].copy.q[58 + position];
+            endcase
+          end
+          4: begin
+            int position;
+            position = $urandom_range(3);
+            dut.assembly.position_q[copy][position] = ~dut.assembly.position_q[copy][position];
+          end
+          default: begin
+            int position;
+            position = $urandom_range(7);
+            dut.assembly.copy_q[copy][$bits(dut.assembly.copy_q[0]) - 8 + position]
+              = ~dut.assembly.copy_q[copy][$bits(dut.assembly.copy_q[0]) - 8 + position];
+          end
+        endcase
+        flipped[which]++;
+      end
+      drain(50);
+      $display("  upsets: %0d history, %0d beat, %0d slip, %0d beat count, %0d beat position, %0d source ID",
+               flipped[0], flipped[1], flipped[2], flipped[3], flipped[4], flipped[5]);
+      if (poisoned_frames != before_poisoned) fail("an upset before the vote marked a frame");
+      if (close_total(CAUSE_FRAME_LOSS) + close_total(CAUSE_CLOCK_LOSS) != before_closes)
+        fail("an upset before the vote closed a stream");
+      if (lane_errors != before_errors) fail("an upset before the vote counted a lane error");
+      if (lane_fault != '0) fail($sformatf("an upset before the vote set lane faults %b", lane_fault));
+      check_streams("upsets", 1'b0);
+    end
+    end_test("upsets before the source ID vote");
 
     if (training_attempts != 0) $display("  training attempts that failed: %0d", training_attempts);
     $display("%0d passed, %0d failed", passed, failed);
