@@ -30,6 +30,7 @@ module shared_parser #(
 
   parser_pkg::group_t group;
   logic [2:0]         group_core;
+  logic [2:0][2:0]    group_core_copy;
   logic [2:0]         window_mismatch;
   logic [2:0]         context_mismatch;
   logic [2:0]         tag_mismatch;
@@ -49,6 +50,7 @@ module shared_parser #(
     .close_ack        (close_ack),
     .group            (group),
     .group_core       (group_core),
+    .group_core_copy  (group_core_copy),
     .control_mismatch (window_mismatch),
     .context_mismatch (context_mismatch)
   );
@@ -58,6 +60,7 @@ module shared_parser #(
     .rst              (rst),
     .group            (group),
     .group_core       (group_core),
+    .group_core_copy  (group_core_copy),
     .bank_free        (bank_free),
     .wr_count         (wr_count),
     .wr_record        (wr_record),

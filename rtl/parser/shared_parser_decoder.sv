@@ -10,6 +10,7 @@ module shared_parser_decoder
 
   input  group_t                       group,
   input  logic [2:0]                   group_core,
+  input  logic [2:0][2:0]              group_core_copy,
 
   input  logic [CORES-1:0][12:0]       bank_free,
   output logic [CORES-1:0][2:0]        wr_count,
@@ -43,7 +44,7 @@ module shared_parser_decoder
       .copy_a   (tag_q[(c + 1) % 3]),
       .copy_b   (tag_q[(c + 2) % 3]),
       .load     (1'b1),
-      .next     ({group_core, tag_voted[c].decoded}),
+      .next     ({group_core_copy[c], tag_voted[c].decoded}),
       .q        (tag_q[c]),
       .voted    (tag_voted[c]),
       .mismatch (control_mismatch[c])
@@ -56,12 +57,12 @@ module shared_parser_decoder
   // every byte. For the same reason they need no reset.
   logic [2:0][8:0]            stamp_low;
   logic [3:0][8:0]            address;
-  logic [2:0][8:0]            stamp_high_read [3];
+  logic [2:0][8:0]            stamp_high_q [3];
+  logic [2:0][8:0]            stamp_high_voted [3];
+  logic [2:0][8:0]            stamp_high_next [3];
   logic [2:0][8:0]            stamp_high;
-  logic [2:0][8:0]            stamp_high_next;
 
-  assign stamp_high = (stamp_high_read[0] & stamp_high_read[1]) | (stamp_high_read[0] & stamp_high_read[2]) |
-                      (stamp_high_read[1] & stamp_high_read[2]);
+  assign stamp_high = stamp_high_voted[0];
 
   // payload bytes of each slot, padded to six
   logic [2:0][5:0][8:0] payload;
@@ -130,8 +131,6 @@ module shared_parser_decoder
                    {stamp_at[k][5][7:0], stamp_at[k][4][7:0], stamp_at[k][3][7:0]};
   end
 
-  assign stamp_high_next = stamp_at[3][5:3];
-
   shared_parser_store #(.WIDTH(63), .ENTRIES(CORES), .RESET(1'b0)) running (
     .clk         (clk),
     .rst         (rst),
@@ -142,17 +141,29 @@ module shared_parser_decoder
     .read_value  ({stamp_low, address})
   );
 
+  // Each copy of the upper timestamp bytes replaces them from its own vote, so that no replacement
+  // LUT feeds two copies.
   for (genvar c = 0; c < 3; c++) begin : gen_copy_time
-    shared_parser_store #(.WIDTH(27), .ENTRIES(CORES), .RESET(1'b0)) copy (
+    always_comb begin
+      stamp_high_next[c] = stamp_high_voted[c];
+      for (int k = 0; k < 3; k++)
+        if (group.packets[k] && group.kind[k] == PACKET_TIMESTAMP)
+          for (int b = 3; b < 6; b++)
+            if (3'(b) < group.size[k]) stamp_high_next[c][b - 3] = payload[k][b];
+    end
+
+    shared_parser_store_copy #(.WIDTH(27), .ENTRIES(CORES), .REPORT_MISMATCH(c == 0)) copy (
       .clk         (clk),
-      .rst         (rst),
       .write       (1'b1),
-      .write_index (group_core),
-      .write_value (stamp_high_next),
-      .read_index  (group_core),
-      .read_value  (stamp_high_read[c])
+      .write_index (group_core_copy[c]),
+      .next        (stamp_high_next[c]),
+      .read_index  (group_core_copy[c]),
+      .copy_a      (stamp_high_q[(c + 1) % 3]),
+      .copy_b      (stamp_high_q[(c + 2) % 3]),
+      .q           (stamp_high_q[c]),
+      .voted       (stamp_high_voted[c]),
+      .mismatch    (time_mismatch[c])
     );
-    assign time_mismatch[c] = stamp_high_read[c] != stamp_high;
   end
 
   // decoded group towards the record stage
@@ -196,11 +207,14 @@ module shared_parser_decoder
   localparam state_t STATE_RESET = '{live: 1'b0, gap_open: 1'b0, bank_closed: 1'b0, sync_pending: 1'b0,
                                      timebase_pending: 1'b0};
 
-  state_t state_read [3];
-  state_t state;
-  state_t state_new;
-  assign state = (state_read[0] & state_read[1]) | (state_read[0] & state_read[2]) |
-                 (state_read[1] & state_read[2]);
+  localparam int STATE_BITS = $bits(state_t);
+
+  // each copy holds the state of every core and reads its own core tag
+  logic [CORES-1:0][STATE_BITS-1:0] state_q [3];
+  logic [CORES-1:0][STATE_BITS-1:0] state_voted [3];
+  logic [CORES-1:0][STATE_BITS-1:0] state_next [3];
+  state_t                           state_now [3];
+  state_t                           state_new [3];
 
   // range start of the open gap of every core, with byte parity
   logic [3:0][8:0]            gap_start;
@@ -231,47 +245,68 @@ module shared_parser_decoder
   end
 
   // records of each event: 0 is a bank-full or requested close, 1..3 the slots
-  logic [3:0]           emit_timebase;
-  logic [3:0]           emit_gap;
-  logic [3:0]           emit_main;
-  logic [3:0][3:0]      main_kind;
-  logic [3:0][3:0]      main_cause;
-  logic [3:0][1:0]      event_stamp;
+  typedef struct packed {
+    state_t          state;
+    logic [3:0]      emit_timebase;
+    logic [3:0]      emit_gap;
+    logic [3:0]      emit_main;
+    logic [3:0][3:0] main_kind;
+    logic [3:0][3:0] main_cause;
+    logic [3:0][1:0] event_stamp;
+    logic            gap_update;
+    logic [1:0]      gap_from;
+  } outcome_t;
 
-  always_comb begin
-    state_t now;
-    now           = state;
-    gap_start_new = gap_start;
-    emit_timebase = '0;
-    emit_gap      = '0;
-    emit_main     = '0;
-    main_kind     = '0;
-    main_cause    = '0;
-    event_stamp   = {2'd3, 2'd2, 2'd1, 2'd0};
+  function automatic outcome_t advance(input state_t current, input logic closing,
+                                       input logic [3:0] cause_in, input logic [2:0] packets,
+                                       input logic [2:0][2:0] kinds, input logic [2:0] backwards,
+                                       input logic [2:0] crossings, input logic low,
+                                       input logic open);
+    outcome_t        result;
+    state_t          now;
+    logic [3:0]      timebase;
+    logic [3:0]      gap;
+    logic [3:0]      main;
+    logic [3:0][3:0] record_kind;
+    logic [3:0][3:0] open_cause;
+    logic [3:0][1:0] stamp_of;
+    logic            gap_taken;
+    logic [1:0]      gap_slot;
+    now = current;
+    gap_taken = 1'b0;
+    gap_slot = 2'd0;
+    timebase = '0;
+    gap = '0;
+    main = '0;
+    record_kind = '0;
+    open_cause = '0;
+    stamp_of = {2'd3, 2'd2, 2'd1, 2'd0};
 
     // close on a nearly full bank ahead of the whole group
-    if ((decoded_close || decoded_packets != '0) && now.live && bank_low) begin
-      emit_timebase[0]     = now.timebase_pending;
-      emit_main[0]         = 1'b1;
-      main_kind[0]         = KIND_OPEN_GAP;
-      main_cause[0]        = CAUSE_BANK_FULL;
-      now.live             = 1'b0;
-      now.gap_open         = 1'b1;
-      now.bank_closed      = 1'b1;
+    if ((closing || packets != '0) && now.live && low) begin
+      timebase[0] = now.timebase_pending;
+      main[0] = 1'b1;
+      record_kind[0] = KIND_OPEN_GAP;
+      open_cause[0] = CAUSE_BANK_FULL;
+      now.live = 1'b0;
+      now.gap_open = 1'b1;
+      now.bank_closed = 1'b1;
       now.timebase_pending = 1'b0;
-      gap_start_new        = decoded_stamp[0][3:0];
+      gap_taken = 1'b1;
+      gap_slot = 2'd0;
     end
 
-    if (decoded_close) begin
+    if (closing) begin
       if (now.live) begin
-        emit_timebase[0]     = now.timebase_pending;
-        emit_main[0]         = 1'b1;
-        main_kind[0]         = KIND_OPEN_GAP;
-        main_cause[0]        = decoded_cause;
-        now.live             = 1'b0;
-        now.gap_open         = 1'b1;
+        timebase[0] = now.timebase_pending;
+        main[0] = 1'b1;
+        record_kind[0] = KIND_OPEN_GAP;
+        open_cause[0] = cause_in;
+        now.live = 1'b0;
+        now.gap_open = 1'b1;
         now.timebase_pending = 1'b0;
-        gap_start_new        = decoded_stamp[0][3:0];
+        gap_taken = 1'b1;
+        gap_slot = 2'd0;
       end
       now.sync_pending = 1'b0;
     end
@@ -281,13 +316,13 @@ module shared_parser_decoder
       logic [3:0] cause;
       close = 1'b0;
       cause = CAUSE_DECODE_ERROR;
-      if (decoded_packets[k]) begin
-        case (decoded_kind[k])
+      if (packets[k]) begin
+        case (kinds[k])
           PACKET_ADDRESS: begin
             if (now.live) begin
-              emit_timebase[k + 1] = now.timebase_pending;
-              emit_main[k + 1]     = 1'b1;
-              main_kind[k + 1]     = KIND_ADDRESS;
+              timebase[k + 1] = now.timebase_pending;
+              main[k + 1] = 1'b1;
+              record_kind[k + 1] = KIND_ADDRESS;
               now.timebase_pending = 1'b0;
             end
           end
@@ -296,27 +331,27 @@ module shared_parser_decoder
             if (now.sync_pending) begin
               now.sync_pending = 1'b0;
               if (now.live) begin
-                if (decoded_backward[k]) begin
+                if (backwards[k]) begin
                   close = 1'b1;
                 end else begin
-                  emit_timebase[k + 1] = 1'b1;
-                  emit_main[k + 1]     = 1'b1;
-                  main_kind[k + 1]     = KIND_SYNC;
+                  timebase[k + 1] = 1'b1;
+                  main[k + 1] = 1'b1;
+                  record_kind[k + 1] = KIND_SYNC;
                   now.timebase_pending = 1'b0;
                 end
-              end else if (!now.bank_closed || bank_open) begin
-                emit_timebase[k + 1] = 1'b1;
-                emit_gap[k + 1]      = now.gap_open;
-                emit_main[k + 1]     = 1'b1;
-                main_kind[k + 1]     = KIND_SYNC;
-                now.live             = 1'b1;
-                now.gap_open         = 1'b0;
-                now.bank_closed      = 1'b0;
+              end else if (!now.bank_closed || open) begin
+                timebase[k + 1] = 1'b1;
+                gap[k + 1] = now.gap_open;
+                main[k + 1] = 1'b1;
+                record_kind[k + 1] = KIND_SYNC;
+                now.live = 1'b1;
+                now.gap_open = 1'b0;
+                now.bank_closed = 1'b0;
                 now.timebase_pending = 1'b0;
               end
             end else if (now.live) begin
-              if (decoded_backward[k]) close = 1'b1;
-              else if (decoded_crosses[k]) now.timebase_pending = 1'b1;
+              if (backwards[k]) close = 1'b1;
+              else if (crossings[k]) now.timebase_pending = 1'b1;
             end
           end
 
@@ -338,20 +373,52 @@ module shared_parser_decoder
 
       // a close keeps the last accepted timestamp as the gap key
       if (close) begin
-        emit_timebase[k + 1] = now.timebase_pending;
-        emit_main[k + 1]     = 1'b1;
-        main_kind[k + 1]     = KIND_OPEN_GAP;
-        main_cause[k + 1]    = cause;
-        event_stamp[k + 1]   = 2'(k);
-        now.live             = 1'b0;
-        now.gap_open         = 1'b1;
+        timebase[k + 1] = now.timebase_pending;
+        main[k + 1] = 1'b1;
+        record_kind[k + 1] = KIND_OPEN_GAP;
+        open_cause[k + 1] = cause;
+        stamp_of[k + 1] = 2'(k);
+        now.live = 1'b0;
+        now.gap_open = 1'b1;
         now.timebase_pending = 1'b0;
-        gap_start_new        = decoded_stamp[k][3:0];
+        gap_taken = 1'b1;
+        gap_slot = 2'(k);
       end
     end
 
-    state_new = now;
+    result.state         = now;
+    result.emit_timebase = timebase;
+    result.emit_gap      = gap;
+    result.emit_main     = main;
+    result.main_kind     = record_kind;
+    result.main_cause    = open_cause;
+    result.event_stamp   = stamp_of;
+    result.gap_update    = gap_taken;
+    result.gap_from      = gap_slot;
+    return result;
+  endfunction
+
+  // the records come from copy 0's outcome, and every copy takes its next state from its own
+  outcome_t outcome;
+  logic [3:0]      emit_timebase;
+  logic [3:0]      emit_gap;
+  logic [3:0]      emit_main;
+  logic [3:0][3:0] main_kind;
+  logic [3:0][3:0] main_cause;
+  logic [3:0][1:0] event_stamp;
+
+  always_comb begin
+    outcome       = advance(state_now[0], decoded_close, decoded_cause, decoded_packets, decoded_kind,
+                            decoded_backward, decoded_crosses, bank_low, bank_open);
+    emit_timebase = outcome.emit_timebase;
+    emit_gap      = outcome.emit_gap;
+    emit_main     = outcome.emit_main;
+    main_kind     = outcome.main_kind;
+    main_cause    = outcome.main_cause;
+    event_stamp   = outcome.event_stamp;
+    gap_start_new = outcome.gap_update ? decoded_stamp[outcome.gap_from][3:0] : gap_start;
   end
+
 
   // hold the records of each event for a cycle before they are placed
   logic [3:0]           placed_timebase;
@@ -377,7 +444,7 @@ module shared_parser_decoder
       placed_timebase <= emit_timebase;
       placed_gap      <= emit_gap;
       placed_main     <= emit_main;
-      placed_live     <= state_new.live;
+      placed_live     <= outcome.state.live;
       placed_count    <= 3'($countones({emit_timebase, emit_gap, emit_main}));
       in_flight       <= (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
                          (tag.decoded == group_core ? 4'($countones({emit_timebase, emit_gap, emit_main})) : 4'd0);
@@ -511,16 +578,25 @@ module shared_parser_decoder
 
   // triplicated stream state of every core
   for (genvar c = 0; c < 3; c++) begin : gen_copy_state
-    shared_parser_store #(.WIDTH($bits(state_t)), .ENTRIES(CORES), .RESET_VALUE(STATE_RESET)) copy (
-      .clk         (clk),
-      .rst         (rst),
-      .write       (1'b1),
-      .write_index (tag.decoded),
-      .write_value (state_new),
-      .read_index  (tag.decoded),
-      .read_value  (state_read[c])
+    always_comb begin
+      state_now[c]  = state_t'(state_voted[c][tag_voted[c].decoded]);
+      state_new[c]  = advance(state_now[c], decoded_close, decoded_cause, decoded_packets, decoded_kind,
+                              decoded_backward, decoded_crosses, bank_low, bank_open).state;
+      state_next[c] = state_voted[c];
+      state_next[c][tag_voted[c].decoded] = state_new[c];
+    end
+
+    tmr_reg #(.WIDTH(CORES * STATE_BITS), .RESET_VALUE({CORES{STATE_RESET}}), .REPORT_MISMATCH(c == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (state_q[(c + 1) % 3]),
+      .copy_b   (state_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (state_next[c]),
+      .q        (state_q[c]),
+      .voted    (state_voted[c]),
+      .mismatch (state_mismatch[c])
     );
-    assign state_mismatch[c] = state_read[c] != state;
   end
 
 endmodule

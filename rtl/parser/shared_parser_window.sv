@@ -19,6 +19,7 @@ module shared_parser_window
 
   output group_t                group,
   output logic [2:0]            group_core,
+  output logic [2:0][2:0]       group_core_copy,
   output logic [2:0]            control_mismatch,
   output logic [2:0]            context_mismatch
 );
@@ -551,30 +552,48 @@ module shared_parser_window
   end
 
   // Next core, chosen a cycle ahead with its context: a pending close first, then the first beat
-  // of another core. A stage may go stale, and then the switch only finds nothing to walk.
-  logic       target_valid;
-  logic [2:0] target;
-  logic [2:0] second_core;
+  // of another core. A stage may go stale, and then the switch only finds nothing to walk. Every
+  // control copy chooses from its own vote.
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] core;
+  } target_t;
 
-  always_comb begin
-    second_core  = control.beat_core[control.fifo_read == 2'd2 ? 2'd0 : control.fifo_read + 2'd1];
-    target_valid = 1'b0;
-    target       = head_core;
+  function automatic target_t target_of(input logic [2:0] current, input logic [CORES-1:0] close_done,
+                                        input logic [1:0] beats, input logic [1:0] fifo_read,
+                                        input logic [2:0][2:0] beat_core, input logic [CORES-1:0] close_request);
+    target_t    result;
+    logic [2:0] first_core;
+    logic [2:0] second_core;
+    first_core   = beat_core[fifo_read];
+    second_core  = beat_core[fifo_read == 2'd2 ? 2'd0 : fifo_read + 2'd1];
+    result.valid = 1'b0;
+    result.core  = first_core;
     for (int p = CORES - 1; p >= 0; p--) begin
-      if (close_req[p] && !control.close_done[p] && 3'(p) != control.current) begin
-        target_valid = 1'b1;
-        target       = 3'(p);
+      if (close_request[p] && !close_done[p] && 3'(p) != current) begin
+        result.valid = 1'b1;
+        result.core  = 3'(p);
       end
     end
-    if (!target_valid) begin
-      if (head_valid && head_core != control.current) begin
-        target_valid = 1'b1;
-      end else if (control.beats >= 2'd2 && second_core != control.current) begin
-        target_valid = 1'b1;
-        target       = second_core;
+    if (!result.valid) begin
+      if (beats != 2'd0 && first_core != current) begin
+        result.valid = 1'b1;
+      end else if (beats >= 2'd2 && second_core != current) begin
+        result.valid = 1'b1;
+        result.core  = second_core;
       end
     end
-  end
+    return result;
+  endfunction
+
+  target_t    target_copy [3];
+  logic [2:0] target;
+
+  always_comb
+    for (int c = 0; c < 3; c++)
+      target_copy[c] = target_of(control_voted[c].current, control_voted[c].close_done, control_voted[c].beats,
+                                 control_voted[c].fifo_read, control_voted[c].beat_core, close_req);
+  assign target = target_copy[0].core;
 
   assign switch_ready = control.staged & control.staged_core != control.current;
   assign switch_pop = head_valid & head_core == control.staged_core;
@@ -590,12 +609,15 @@ module shared_parser_window
   // Carried bytes, start, count and hunt state of every core. The context of a core switched out
   // is written a cycle later, which keeps the walk out of the store's write port. A stage that reads
   // that core in the same cycle takes the held value instead.
-  logic [7:0][8:0] carry_stored;
-  logic [7:0][8:0] carry_read;
-  logic [8:0]      context_saved [3];
-  logic [8:0]      context_stored [3];
-  logic [8:0]      context_read [3];
-  logic [8:0]      context_voted;
+  localparam int CONTEXT_BITS = 9;
+
+  logic [7:0][8:0]                    carry_stored;
+  logic [7:0][8:0]                    carry_read;
+  logic [CONTEXT_BITS-1:0]            context_saved [3];
+  logic [CONTEXT_BITS-1:0]            context_read [3];
+  logic [CORES-1:0][CONTEXT_BITS-1:0] context_q [3];
+  logic [CORES-1:0][CONTEXT_BITS-1:0] context_voted [3];
+  logic [CORES-1:0][CONTEXT_BITS-1:0] context_next [3];
 
   shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) carry (
     .clk         (clk),
@@ -609,27 +631,28 @@ module shared_parser_window
 
   assign carry_read = control.save && control.save_core == target ? save_byte : carry_stored;
 
+  // Each copy keeps the context of every core and rewrites the switched-out core's entry from its
+  // own vote.
   for (genvar c = 0; c < 3; c++) begin : gen_copy_context
-    assign context_saved[c] = {control_voted[c].save_start, control_voted[c].save_count, control_voted[c].save_hunt};
+    always_comb begin
+      context_saved[c] = {control_voted[c].save_start, control_voted[c].save_count, control_voted[c].save_hunt};
+      context_next[c]  = context_voted[c];
+      if (control_voted[c].save) context_next[c][control_voted[c].save_core] = context_saved[c];
+      context_read[c]  = control_voted[c].save && control_voted[c].save_core == target_copy[c].core
+                         ? context_saved[c] : context_voted[c][target_copy[c].core];
+    end
 
-    shared_parser_store #(.WIDTH(9), .ENTRIES(CORES), .RESET_VALUE(9'b0000_0000_1)) copy (
-      .clk         (clk),
-      .rst         (rst),
-      .write       (control_voted[c].save),
-      .write_index (control_voted[c].save_core),
-      .write_value (context_saved[c]),
-      .read_index  (target),
-      .read_value  (context_stored[c])
+    tmr_reg #(.WIDTH(CORES * CONTEXT_BITS), .RESET_VALUE({CORES{9'b0000_0000_1}}), .REPORT_MISMATCH(c == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (context_q[(c + 1) % 3]),
+      .copy_b   (context_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (context_next[c]),
+      .q        (context_q[c]),
+      .voted    (context_voted[c]),
+      .mismatch (context_mismatch[c])
     );
-
-    assign context_read[c] = control_voted[c].save && control_voted[c].save_core == target ? context_saved[c]
-                                                                                          : context_stored[c];
-  end
-
-  always_comb begin
-    context_voted = (context_read[0] & context_read[1]) | (context_read[0] & context_read[2]) |
-                    (context_read[1] & context_read[2]);
-    for (int c = 0; c < 3; c++) context_mismatch[c] = context_read[c] != context_voted;
   end
 
   // carried bytes of the staged core with their marks; a byte failing parity keeps it
@@ -646,6 +669,8 @@ module shared_parser_window
   // close handshakes
   assign close_ack  = control.close_done;
   assign group_core = control.group_core;
+
+  always_comb for (int c = 0; c < 3; c++) group_core_copy[c] = control_voted[c].group_core;
 
   // next control state, one copy per voter
   for (genvar c = 0; c < 3; c++) begin : gen_copy
@@ -688,11 +713,11 @@ module shared_parser_window
         if (close_take && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
         else if (!close_req[p]) value.close_done[p] = 1'b0;
       end
-      value.staged       = target_valid;
-      value.staged_core  = target;
-      value.staged_start = context_voted[8:5];
-      value.staged_count = context_voted[4:1];
-      value.staged_hunt  = context_voted[0];
+      value.staged       = target_copy[c].valid;
+      value.staged_core  = target_copy[c].core;
+      value.staged_start = context_read[c][8:5];
+      value.staged_count = context_read[c][4:1];
+      value.staged_hunt  = context_read[c][0];
       value.save       = switch_here;
       value.save_core  = control_voted[c].current;
       value.save_start = start_to[3:0];

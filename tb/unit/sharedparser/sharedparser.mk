@@ -2,7 +2,8 @@
 
 SHARED_PARSER_BUILD := build/sharedparser
 SHARED_PARSER_RTL   := rtl/common/eltanin_pkg.sv rtl/parser/parser_pkg.sv rtl/common/tmr_reg.sv \
-                       rtl/parser/shared_parser_store.sv rtl/parser/shared_parser_window.sv \
+                       rtl/parser/shared_parser_store.sv rtl/parser/shared_parser_store_copy.sv \
+                       rtl/parser/shared_parser_window.sv \
                        rtl/parser/shared_parser_decoder.sv rtl/parser/shared_parser.sv
 SHARED_PARSER_SEEDS ?= 1 2 3 4
 SHARED_PARSER_PNR_SEEDS ?= 1 2 3 4
@@ -31,19 +32,26 @@ test-sharedparser: $(SHARED_PARSER_BUILD)/tb/tb_shared_parser
 lint-sharedparser:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module shared_parser $(SHARED_PARSER_RTL)
 
-# synthesis with the hierarchy kept, then out-of-context place and route of every seed side by side
+# Synthesis with the hierarchy kept, as in the image, then out-of-context place and route of every
+# seed, two at a time because the build machine is shared.
+SHARED_PARSER_TIMING := $(SHARED_PARSER_BUILD)/timing
+SHARED_PARSER_PNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 \
+                        --placer static --threads 2 --quiet --json $(SHARED_PARSER_TIMING)/shared_parser.json
+
 timing-sharedparser:
-	mkdir -p $(SHARED_PARSER_BUILD)/timing
-	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_BUILD)/timing/yosys.log \
+	mkdir -p $(SHARED_PARSER_TIMING)
+	@echo "timing-sharedparser: synthesis, log in $(SHARED_PARSER_TIMING)/yosys.log"
+	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_TIMING)/yosys.log \
 	  -p "read_slang --keep-hierarchy $(SHARED_PARSER_RTL) --top shared_parser; \
-	      synth_ecp5 -top shared_parser -json $(SHARED_PARSER_BUILD)/timing/shared_parser.json; \
-	      tee -o $(SHARED_PARSER_BUILD)/timing/stat.txt stat -top shared_parser"
-	@fail=0; \
-	for seed in $(SHARED_PARSER_PNR_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed $$seed --quiet \
-	    --json $(SHARED_PARSER_BUILD)/timing/shared_parser.json \
-	    --log $(SHARED_PARSER_BUILD)/timing/pnr_seed$$seed.log > /dev/null 2>&1 & \
-	done; \
-	wait
-	$(PYTHON) tb/unit/sharedparser/timing_summary.py $(SHARED_PARSER_BUILD)/timing/yosys.log \
-	  $(foreach seed,$(SHARED_PARSER_PNR_SEEDS),$(SHARED_PARSER_BUILD)/timing/pnr_seed$(seed).log)
+	      synth_ecp5 -nowidelut -top shared_parser -json $(SHARED_PARSER_TIMING)/shared_parser.json; \
+	      tee -o $(SHARED_PARSER_TIMING)/stat.txt stat -top shared_parser"
+	@set -- $(SHARED_PARSER_PNR_SEEDS); \
+	while [ $$# -gt 0 ]; do \
+	  for seed in $$1 $$2; do \
+	    echo "timing-sharedparser: seed $$seed, log in $(SHARED_PARSER_TIMING)/pnr_seed$$seed.log"; \
+	    $(SHARED_PARSER_PNR) --seed $$seed --log $(SHARED_PARSER_TIMING)/pnr_seed$$seed.log > /dev/null 2>&1 & \
+	  done; \
+	  wait; shift; [ $$# -gt 0 ] && shift; \
+	done; true
+	$(PYTHON) tb/unit/sharedparser/timing_summary.py $(SHARED_PARSER_TIMING)/yosys.log \
+	  $(foreach seed,$(SHARED_PARSER_PNR_SEEDS),$(SHARED_PARSER_TIMING)/pnr_seed$(seed).log)
