@@ -41,10 +41,11 @@ Units and clocks
      - trace, decode
      - lane sampling, delay and bit slip, lane training and checking, frame
        assembly, frame FIFO, deformatter, trace clock monitor
-   * - Stream parser
-     - 8
+   * - Shared parser
+     - 1
      - decode
-     - packet decoding, timestamp and address expansion, gap handling
+     - packet decoding of all eight streams with a context per core,
+       timestamp and address expansion, gap handling
    * - Reorder bank
      - 8
      - decode
@@ -141,14 +142,83 @@ clocks, so the port carries :math:`100/4 = 25` M frames/s.
 Deformatter capacity
 --------------------
 
-The deformatter hands each frame to its parser as two beats of at most 8
+The deformatter hands each frame to the parser as two beats of at most 8
 bytes, one beat per decode cycle, so a frame takes 2 decode cycles. Its
 capacity is :math:`75/2 = 37.5` M frames/s against the 25 M frames/s of the
 port, a margin of 50%. A trace clock 100 ppm fast delivers 25.0025 M frames/s
-and is absorbed with the same margin. The frame FIFO (512 frames) therefore
-fills only while the decode side is held (a decode-domain reset, or a parser
-that does not accept a beat), and it bridges such a hold for
+and is absorbed with the same margin. While the decode side is held (a
+decode-domain reset) the frame FIFO (512 frames) bridges the hold for
 :math:`512 / 25\ \text{M/s} = 20.5` us.
+
+Parser cycles per frame
+-----------------------
+
+One parsing engine serves the eight streams (see `Parser`_). In a decode
+cycle it walks up to 3 packets of one core, so its cost is set by the packet
+ends in a frame and not by its bytes. A core switch takes no cycle of its own:
+the next core's context and first beat are staged while the current core is
+walked, and the engine walks the next core in the cycle after the current core
+has nothing left to walk. A frame arrives as two beats in two cycles, so no
+frame takes fewer than 2 cycles.
+
+The worst frame has the most packet ends. Its packets are 2 bytes long (a
+header and one payload byte, the shortest packet that yields a record), its
+first byte completes a packet split from the same core's previous frame, and
+every frame is for a different core from the frame before it. Its 15 bytes are
+then one byte and seven whole packets, 8 packet ends, and it takes
+
+.. math::
+
+   \lceil 8 / 3 \rceil = 3\ \text{cycles}
+
+That core's next frame starts on a packet boundary and holds 7 packet ends and
+the header of the next split packet, which takes 3 cycles too. A run of PAD
+after a core's last packet in a frame adds no cycle, because the engine skips
+the run in the cycle in which it walks the packet before it. PAD elsewhere is
+walked as a 1-byte packet, and the processor is assumed to pad only after its
+last packet in a frame or before a SYNC (see `Assumptions`_). A frame of 6-byte
+packets holds at most 3 packet ends and takes the 2 cycles of its beats. A
+frame needs 3 cycles only with more than 6 packet ends, so a mix that averages
+6 bytes a packet stays close to 2 cycles a frame.
+
+The engine's figure on the worst frame is 3 cycles, and a test measures it
+as follows. Every core's stream is a SYNC with its full TIMESTAMP (15 bytes,
+exactly one frame), followed only by ADDRESS packets with one payload byte
+(0x11 and a byte), so that every second frame of a core begins with the second
+byte of a packet. The frames go to cores 0 to 7 in turn, and each frame is
+offered as its two beats (8 and 7 bytes) in the first cycles in which the
+parser takes them. From the cycle in which the parser takes the first beat of
+frame 101 to the cycle in which it takes the first beat of frame 1,101, at
+most 3,000 decode cycles may pass, and every record written must equal that of
+a byte-by-byte decode of the same stream.
+
+Frame FIFO margin
+-----------------
+
+The port delivers a frame every 3 decode cycles, 25 M frames/s, and the
+engine takes worst frames at :math:`75/3 = 25` M frames/s. With the trace
+clock 100 ppm fast the port delivers 25.0025 M frames/s, so the frame FIFO
+gains 2,500 frames/s. A burst of 2-byte packets is taken to last at most as
+long as the banks absorb it, 275 us for eight cores (see `Burst absorption`_),
+because a longer burst loses records to BANK_FULL in any case. Over 275 us the
+FIFO gains
+
+.. math::
+
+   2500\ \text{frames/s} \times 275\ \text{us} = 0.69\ \text{frames}
+
+of its 512. The FIFO would hold the deficit of any engine figure :math:`C`
+with
+
+.. math::
+
+   \left(25.0025 - \frac{75}{C}\right)\ \text{M/s} \times 275\ \text{us}
+   \le 512, \quad C \le 3.24\ \text{cycles}
+
+so the engine's 3 cycles leave 0.24 cycles per frame. A cycle lost at every
+core switch would give 4 cycles a frame, 18.75 M frames/s, and fill the FIFO
+in :math:`512 / 6.25\ \text{M/s} = 82` us. Frames of 6-byte packets take 2
+cycles, 37.5 M frames/s, 50% above the port, which holds indefinitely.
 
 Record rate
 -----------
@@ -562,17 +632,38 @@ packet at least every 2 us (assumed).
 Parser
 ------
 
-A parser accepts one beat of up to 8 bytes per decode cycle and writes up to 4
-records per cycle into its bank. It looks 8 bytes ahead so that a packet that
-straddles two beats is decoded in the cycle its last byte arrives. It decodes
-at most 3 packets per cycle: the second packet of a cycle must be 5 bytes or
-shorter and the third 3 bytes or shorter, a SYNC is taken only as the first
-packet, and a full TIMESTAMP as the first packet allows only one more. Every
-group of packets therefore yields at most 4 records, TIMEBASE and GAP
-included. Header and length are held in three copies or checked before use,
-as for every value that steers parsing. A header byte whose input parity fails
-is treated as a reserved header, and a stored header length or kind whose
-parity fails makes that header a decode error.
+One parsing engine decodes the eight streams. It keeps a context for every
+core, and in this document "the parser" of a stream means that stream's
+context and the engine's work on it. The engine walks one core at a time and
+writes that core's records into its bank, up to 4 records per cycle.
+
+The engine queues up to three beats from the deformatter. It copies the
+current core's beats into a 16-byte window and walks its packets from there.
+A packet is walked in the cycle in which its last byte is in the window, and a
+SYNC once the header byte after it is in as well. The walk takes at most 3
+packets per cycle: the second packet of a cycle must be 5 bytes or shorter and
+the third 3 bytes or shorter, a SYNC is taken only as the first packet, and a
+full TIMESTAMP as the first packet allows only one more. Every group of
+packets therefore yields at most 4 records, TIMEBASE and GAP included. A PAD
+byte is walked as a 1-byte packet, except that the run of PAD after the last
+packet of a cycle (up to 8 bytes, as far as they are in) is skipped in the
+same cycle.
+
+When the current core has nothing left to walk and the beat at the head of the
+queue is not its own, the engine saves its context: the bytes of its unfinished packet (at most 8), their
+position and the hunt state. It switches to the core of the next queued beat,
+or to a core with a pending close request, whose context and first beat it has
+staged in the cycle before, so the switch costs no cycle. The resulting
+cycles per frame are derived under `Parser cycles per frame`_.
+
+Header and length are held in three copies or checked before use, as for
+every value that steers parsing. A header byte whose input parity fails is
+treated as a reserved header, and a stored header length or kind whose parity
+fails makes that header a decode error. The context of every core (window
+position, carried byte count and hunt state), each stream's state and its
+upper timestamp bytes are held in three copies, and each copy takes its next
+value from its own vote. The carried bytes, the lower timestamp
+bytes, the address and the range start of an open gap carry byte parity.
 
 Until the first capture start after the decode domain leaves reset, every
 parser drops its bytes. From then on, a parser that is out of sync hunts for
@@ -1788,6 +1879,9 @@ follow them.
    * - board flight times to and from the SDRAM: clock 3.5 ns, commands and
        write data 5.0 ns, read data 2.0 ns
      - SDRAM interface timing
+   * - the processor writes PAD only after its last packet in a frame, or
+       before a SYNC
+     - parser cycles per frame
    * - a host datagram is delivered within the time the host takes to issue
        two more sequence numbers, or never
      - host protocol

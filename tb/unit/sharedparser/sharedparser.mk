@@ -12,7 +12,7 @@ SHARED_PARSER_VERILATOR := verilator --binary --timing -j 0 -Wall -Wno-fatal -Wn
 
 TEST_TARGETS += test-sharedparser
 
-.PHONY: test-sharedparser lint-sharedparser timing-sharedparser
+.PHONY: test-sharedparser lint-sharedparser timing-sharedparser area-sharedparser
 
 $(SHARED_PARSER_BUILD)/tb/tb_shared_parser: $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv
 	@mkdir -p $(SHARED_PARSER_BUILD)/tb
@@ -55,3 +55,14 @@ timing-sharedparser:
 	done; true
 	$(PYTHON) tb/unit/sharedparser/timing_summary.py $(SHARED_PARSER_TIMING)/yosys.log \
 	  $(foreach seed,$(SHARED_PARSER_PNR_SEEDS),$(SHARED_PARSER_TIMING)/pnr_seed$(seed).log)
+
+# LUT4 per module, with the window and the decoder kept as modules of their own
+SHARED_PARSER_AREA := $(SHARED_PARSER_BUILD)/area
+
+area-sharedparser:
+	mkdir -p $(SHARED_PARSER_AREA)
+	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_AREA)/yosys.log \
+	  -p "read_slang --keep-hierarchy $(SHARED_PARSER_RTL) --top shared_parser; hierarchy -top shared_parser; \
+	      setattr -mod -set keep_hierarchy 1 A:top %n; \
+	      synth_ecp5 -nowidelut -top shared_parser; tee -q -o $(SHARED_PARSER_AREA)/stat.txt stat -top shared_parser"
+	$(PYTHON) tb/unit/sharedparser/area_summary.py $(SHARED_PARSER_AREA)/stat.txt

@@ -5,6 +5,8 @@ import sys
 
 LUT_LIMIT = 10000
 FMAX_FLOOR = 75.0
+FMAX_TARGET = 100.0
+TARGET_SEEDS = 2
 
 
 def cells(log):
@@ -45,8 +47,11 @@ def main():
     for log, value in results:
         print(f"| {log} | {value:.2f} |")
     passed = failed = 0
+    reached = sum(value >= FMAX_TARGET for _, value in results)
     for name, ok in (("LUT4 within %d" % LUT_LIMIT, counts["LUT4"] <= LUT_LIMIT),
-                     ("best Fmax at least %.0f MHz" % FMAX_FLOOR, max(v for _, v in results) >= FMAX_FLOOR)):
+                     ("best Fmax at least %.0f MHz" % FMAX_FLOOR, max(v for _, v in results) >= FMAX_FLOOR),
+                     ("%.0f MHz on %d seeds (%d of %d)" % (FMAX_TARGET, TARGET_SEEDS, reached, len(results)),
+                      reached >= TARGET_SEEDS)):
         print(("PASS " if ok else "FAIL ") + name)
         passed += ok
         failed += not ok
