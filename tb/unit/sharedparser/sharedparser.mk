@@ -12,7 +12,7 @@ SHARED_PARSER_VERILATOR := verilator --binary --timing -j 0 -Wall -Wno-fatal -Wn
 
 TEST_TARGETS += test-sharedparser
 
-.PHONY: test-sharedparser lint-sharedparser timing-sharedparser area-sharedparser
+.PHONY: test-sharedparser lint-sharedparser timing-sharedparser area-sharedparser jumptable-sharedparser
 
 $(SHARED_PARSER_BUILD)/tb/tb_shared_parser: $(SHARED_PARSER_RTL) tb/unit/sharedparser/tb_shared_parser.sv
 	@mkdir -p $(SHARED_PARSER_BUILD)/tb
@@ -66,3 +66,14 @@ area-sharedparser:
 	      setattr -mod -set keep_hierarchy 1 A:top %n; \
 	      synth_ecp5 -nowidelut -top shared_parser; tee -q -o $(SHARED_PARSER_AREA)/stat.txt stat -top shared_parser"
 	$(PYTHON) tb/unit/sharedparser/area_summary.py $(SHARED_PARSER_AREA)/stat.txt
+
+# Size of a registered three-packet jump table over the 16 window positions, and the rate of one
+# core when the walk reads such tables a cycle behind the window (see runs/ooc-shared-parser.md)
+jumptable-sharedparser:
+	mkdir -p $(SHARED_PARSER_AREA)
+	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_AREA)/jump_table.log \
+	  -p "read_slang tb/unit/sharedparser/jump_table_sizing.sv --top jump_table_sizing; \
+	      synth_ecp5 -nowidelut -top jump_table_sizing; tee -q -o $(SHARED_PARSER_AREA)/jump_table.txt stat"
+	@grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF)\s*$$" $(SHARED_PARSER_AREA)/jump_table.txt \
+	  || { echo "jumptable-sharedparser: no cell counts"; exit 1; }
+	$(PYTHON) tb/unit/sharedparser/window_model.py
