@@ -650,20 +650,21 @@ packet of a cycle (up to 8 bytes, as far as they are in) is skipped in the
 same cycle.
 
 When the current core has nothing left to walk and the beat at the head of the
-queue is not its own, the engine saves its context: the bytes of its unfinished packet (at most 8), their
-position and the hunt state. It switches to the core of the next queued beat,
-or to a core with a pending close request, whose context and first beat it has
-staged in the cycle before, so the switch costs no cycle. The resulting
-cycles per frame are derived under `Parser cycles per frame`_.
+queue is not its own, the engine saves its context: the bytes of its
+unfinished packet (at most 8), their position and the hunt state. It switches
+to the core of the next queued beat, or to a core with a pending close
+request, whose context and first beat it has staged in the cycle before, so
+the switch costs no cycle. The resulting cycles per frame are derived under
+`Parser cycles per frame`_.
 
-Header and length are held in three copies or checked before use, as for
-every value that steers parsing. A header byte whose input parity fails is
-treated as a reserved header, and a stored header length or kind whose parity
-fails makes that header a decode error. The context of every core (window
-position, carried byte count and hunt state), each stream's state and its
-upper timestamp bytes are held in three copies, and each copy takes its next
-value from its own vote. The carried bytes, the lower timestamp
-bytes, the address and the range start of an open gap carry byte parity.
+Header and length are held in three copies or checked before use, as for every
+value that steers parsing. A header byte whose input parity fails is treated
+as a reserved header, and a stored header length or kind whose parity fails
+makes that header a decode error. The context of every core (window position,
+carried byte count and hunt state), each stream's state and its upper
+timestamp bytes are held in three copies, and each copy takes its next value
+from its own vote. The carried bytes, the lower timestamp bytes, the address
+and the range start of an open gap carry byte parity.
 
 Until the first capture start after the decode domain leaves reset, every
 parser drops its bytes. From then on, a parser that is out of sync hunts for
