@@ -73,7 +73,14 @@ jumptable-sharedparser:
 	mkdir -p $(SHARED_PARSER_AREA)
 	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_AREA)/jump_table.log \
 	  -p "read_slang tb/unit/sharedparser/jump_table_sizing.sv --top jump_table_sizing; \
-	      synth_ecp5 -nowidelut -top jump_table_sizing; tee -q -o $(SHARED_PARSER_AREA)/jump_table.txt stat"
+	      synth_ecp5 -nowidelut -top jump_table_sizing -json $(SHARED_PARSER_AREA)/jump_table.json; \
+	      tee -q -o $(SHARED_PARSER_AREA)/jump_table.txt stat"
 	@grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF)\s*$$" $(SHARED_PARSER_AREA)/jump_table.txt \
 	  || { echo "jumptable-sharedparser: no cell counts"; exit 1; }
+	@echo "jumptable-sharedparser: seed 1, log in $(SHARED_PARSER_AREA)/jump_table_pnr.log"
+	-@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --threads 2 \
+	  --quiet --seed 1 --json $(SHARED_PARSER_AREA)/jump_table.json --log $(SHARED_PARSER_AREA)/jump_table_pnr.log \
+	  > /dev/null 2>&1
+	@grep -E "Max frequency for clock" $(SHARED_PARSER_AREA)/jump_table_pnr.log | tail -1 | grep . \
+	  || { echo "jumptable-sharedparser: no maximum frequency"; exit 1; }
 	$(PYTHON) tb/unit/sharedparser/window_model.py

@@ -169,8 +169,10 @@ walk. None moved the figure outside the spread between seeds.
 
 The stage-ahead restructure was sized before it was built. A three-packet
 jump table over the 16 window positions, registered and without the
-completeness, SYNC and TIMESTAMP rules, takes 2,604 LUT4 and 143 carry cells
-(`make jumptable-sharedparser`). A table prepared a stage ahead sees the
+completeness, SYNC and TIMESTAMP rules, takes 2,614 LUT4 and 144 carry cells,
+and placed alone it reaches 57.96 MHz on seed 1 with 22 LUTs on its worst
+path (`make jumptable-sharedparser`), so preparing the table is as deep as the
+walk it replaces. A table prepared a stage ahead sees the
 window as it was a cycle before, and the cycle model in the same target shows
 what that costs one core at the full port in 2-byte packets:
 
@@ -185,9 +187,9 @@ what that costs one core at the full port in 2-byte packets:
 A table a cycle behind also has nothing for a core just switched in, so the
 worst frame would take 4 cycles unless a second, staged window keeps tables of
 its own. Keeping 6 bytes a cycle and a free switch therefore needs two windows
-of 20 to 24 bytes with full tables, several times the 2,604 LUT4 above, and
-the table path from the window's marks to the registered table is itself as
-deep as today's walk. It was not built.
+of 20 to 24 bytes with full tables, several times the 2,614 LUT4 above, and
+the table itself would then have to be prepared over more than one cycle. It
+was not built.
 
 ### What failed or was not run
 
