@@ -167,14 +167,14 @@ window's write enables into a select of a staged window for the next cycle's
 walk, and the worst path then ended in the control copies after the same
 walk. None moved the figure outside the spread between seeds.
 
-The stage-ahead restructure was sized before it was built. A three-packet
-jump table over the 16 window positions, registered and without the
-completeness, SYNC and TIMESTAMP rules, takes 2,614 LUT4 and 144 carry cells,
-and placed alone it reaches 57.96 MHz on seed 1 with 22 LUTs on its worst
-path (`make jumptable-sharedparser`), so preparing the table is as deep as the
-walk it replaces. A table prepared a stage ahead sees the
-window as it was a cycle before, and the cycle model in the same target shows
-what that costs one core at the full port in 2-byte packets:
+The stage-ahead restructure was sized before it was built. A three-packet jump
+table over the 16 window positions, registered and without the completeness,
+SYNC and TIMESTAMP rules, takes 2,614 LUT4 and 144 carry cells, and placed
+alone it reaches 57.96 MHz on seed 1 with 19 logic cells on its worst path
+(`make jumptable-sharedparser`), so preparing the table is as deep as the walk
+it replaces. A table prepared a stage ahead sees the window as it was a cycle
+before, and the cycle model in the same target shows what that costs one core
+at the full port in 2-byte packets:
 
 | Window | Refill | Tables | Bytes per cycle |
 |---|---|---|---|
