@@ -1195,12 +1195,21 @@ written in one cycle (an assertion in the bank checks this). An entry is freed
 only when the merge pops it.
 
 The parser keeps a reserve of 8 entries for its TIMEBASE and OPEN_GAP records.
-It takes the free count as ``bank_free`` less the records it is writing in
-that cycle and the records still in its last stage (up to 8). When fewer than
-:math:`8 + 4 = 12` entries are free it closes its stream with an
-OPEN_GAP(BANK_FULL), so it does so at 4,084 entries in use, and writes no
+It decides whether the bank is full a cycle before a group of packets is
+decoded, from ``bank_free`` of that cycle less the records in flight for the
+same core: those on the write port, those in its last stage and 4 for the group
+in the decode stage, whose own count is not known yet. That makes up to 12
+records in flight. When fewer than :math:`8 + 4 = 12` entries are free by this
+count, the parser closes its stream with an OPEN_GAP(BANK_FULL) and writes no
 record until the first SYNC that arrives after the bank has at least 1,024
-free entries.
+free entries by the same count.
+
+The count is never above the true free count once the records in flight are
+written, because the group in the decode stage writes at most 4 records and
+the bank can only gain entries in that cycle. It is at most 5 below, 4 for a
+group that writes no record and 1 for an entry popped in that cycle, so the
+parser closes its stream at 4,080 to 4,084 entries in use, and the 8 entries
+of the reserve hold.
 
 
 Merge

@@ -220,27 +220,38 @@ module shared_parser_decoder
   logic [3:0][8:0]            gap_start;
   logic [3:0][8:0]            gap_start_new;
 
-  // free entries less the records on the write port and in the placing stage, against the close limit
-  // and 1,024, without a subtraction
-  logic       bank_low;
-  logic       bank_open;
-  logic [3:0] in_flight;
-  logic [2:0] placed_count;
+  // Decide the bank's state a cycle ahead, for the group about to be decoded, so that the bank's free
+  // count stays out of the loop that picks the records. The group in the decode stage is taken to
+  // write 4 records, since its own count is only known at the end of the cycle.
+  logic        bank_low;
+  logic        bank_open;
+  logic        bank_low_next;
+  logic        bank_open_next;
+  logic [2:0]  placed_count;
+  logic [12:0] group_free;
+  logic [3:0]  group_in_flight;
 
   always_comb begin
-    logic [9:0] low;
-    logic       above;
-    logic [12:0] free;
-    free      = bank_free[tag.decoded];
-    low       = free[9:0];
-    above     = free[12:10] != 3'd0;
-    bank_low  = 1'b0;
-    bank_open = 1'b0;
-    for (int k = 0; k <= 8; k++) begin
-      if (in_flight == 4'(k)) begin
-        bank_low  = ~above && free[9:5] == 5'd0 && low[4:0] < 5'(FREE_CLOSE + k);
-        bank_open = (free[12:11] != 2'd0) || (free[10] && low >= 10'(k));
+    group_free      = bank_free[group_core];
+    group_in_flight = 4'(wr_count[group_core]) + (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
+                      (tag.decoded == group_core ? 4'd4 : 4'd0);
+    bank_low_next   = 1'b1;
+    bank_open_next  = 1'b0;
+    for (int k = 0; k <= 12; k++) begin
+      if (group_in_flight == 4'(k)) begin
+        bank_low_next  = group_free[12:5] == 8'd0 && group_free[4:0] < 5'(FREE_CLOSE + k);
+        bank_open_next = (group_free[12:11] != 2'd0) || (group_free[10] && group_free[9:0] >= 10'(k));
       end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bank_low  <= 1'b0;
+      bank_open <= 1'b1;
+    end else begin
+      bank_low  <= bank_low_next;
+      bank_open <= bank_open_next;
     end
   end
 
@@ -439,15 +450,12 @@ module shared_parser_decoder
       placed_main     <= '0;
       placed_live     <= 1'b0;
       placed_count    <= '0;
-      in_flight       <= '0;
     end else begin
       placed_timebase <= emit_timebase;
       placed_gap      <= emit_gap;
       placed_main     <= emit_main;
       placed_live     <= outcome.state.live;
       placed_count    <= 3'($countones({emit_timebase, emit_gap, emit_main}));
-      in_flight       <= (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
-                         (tag.decoded == group_core ? 4'($countones({emit_timebase, emit_gap, emit_main})) : 4'd0);
     end
   end
 
