@@ -67,8 +67,9 @@ area-sharedparser:
 	      synth_ecp5 -nowidelut -top shared_parser; tee -q -o $(SHARED_PARSER_AREA)/stat.txt stat -top shared_parser"
 	$(PYTHON) tb/unit/sharedparser/area_summary.py $(SHARED_PARSER_AREA)/stat.txt
 
-# Size of a registered three-packet jump table over the 16 window positions, and the rate of one
-# core when the walk reads such tables a cycle behind the window (see runs/ooc-shared-parser.md)
+# Size of a registered three-packet jump table over the 16 window positions, the same table split
+# over three stages for 24 positions, and the rate of one core when the walk reads such tables one
+# or more cycles behind the window (see runs/ooc-shared-parser.md)
 jumptable-sharedparser:
 	mkdir -p $(SHARED_PARSER_AREA)
 	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_AREA)/jump_table.log \
@@ -83,4 +84,16 @@ jumptable-sharedparser:
 	  > /dev/null 2>&1
 	@grep -E "Max frequency for clock" $(SHARED_PARSER_AREA)/jump_table_pnr.log | tail -1 | grep . \
 	  || { echo "jumptable-sharedparser: no maximum frequency"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(SHARED_PARSER_AREA)/jump_table_staged.log \
+	  -p "read_slang tb/unit/sharedparser/jump_table_staged.sv --top jump_table_staged; \
+	      synth_ecp5 -nowidelut -top jump_table_staged -json $(SHARED_PARSER_AREA)/jump_table_staged.json; \
+	      tee -q -o $(SHARED_PARSER_AREA)/jump_table_staged.txt stat"
+	@grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF)\s*$$" $(SHARED_PARSER_AREA)/jump_table_staged.txt \
+	  || { echo "jumptable-sharedparser: no cell counts for the staged table"; exit 1; }
+	@echo "jumptable-sharedparser: staged table, seed 1, log in $(SHARED_PARSER_AREA)/jump_table_staged_pnr.log"
+	-@nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --threads 2 \
+	  --quiet --seed 1 --json $(SHARED_PARSER_AREA)/jump_table_staged.json \
+	  --log $(SHARED_PARSER_AREA)/jump_table_staged_pnr.log > /dev/null 2>&1
+	@grep -E "Max frequency for clock" $(SHARED_PARSER_AREA)/jump_table_staged_pnr.log | tail -1 | grep . \
+	  || { echo "jumptable-sharedparser: no maximum frequency for the staged table"; exit 1; }
 	$(PYTHON) tb/unit/sharedparser/window_model.py

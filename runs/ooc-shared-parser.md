@@ -201,3 +201,96 @@ decoder's in-flight test has to leave its emit loop. Hold was not checked,
 since the unit's target writes no timing report. The whole-image runs, `make rate` and `make tmr-check` on the whole design were not
 repeated. The upper timestamp copies are distributed RAM and are not counted
 by the netlist check, which only knows `tmr_reg`.
+
+## Bank-full decision out of the decoder's loop, and the staged jump table
+
+### Decoder
+
+The decoder compared the bank's free count, less the records in flight, in the
+same cycle as it chose the records of a group, so the free count's multiplexer
+and compare sat in the loop from the stream state through the record choice
+back into the stream state. The decision is now registered a cycle ahead, from
+`bank_free` of the core whose group is about to be decoded, less the records
+on the write port, those in the last stage, and 4 for the group in the decode
+stage (up to 12 in flight). The specification derives the close at 4,080 to
+4,084 entries in use with the reserve of 8 kept.
+
+The decoder was placed alone with the unit's flow (`synth_ecp5 -nowidelut`,
+`--placer static --threads 2`, seed 1) from a scratch script that is not in
+the repository:
+
+| Version | LUT4 | Fmax, seed 1 (MHz) |
+|---|---|---|
+| cc82a43, before | 2,899 | 54.00 |
+| 96932a1, decision a cycle ahead | 2,917 | 73.29 |
+
+Its worst path now runs from a core tag's voter through the stream state's
+three packet steps into the next stream state (about 17 LUTs).
+
+### Engine
+
+`make timing-sharedparser` on commit 96932a1:
+
+| Version | LUT4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cc82a43, before (above) | 9,499 | 41.43 | 40.39 | 40.28 | 42.32 |
+| 96932a1 | 9,590 | 42.77 | 42.97 | 44.17 | 41.66 |
+
+The engine is limited by the window as before, and the change is inside the
+spread between seeds. The worst path of seed 1 is 20 LUTs, from a control
+copy's start through its voter, the three header lookups, the drained test and
+the switch into the ring's write enables:
+
+    Info:   clk-to-q  0.46  0.46 Source window.gen_copy[1].copy.q_TRELLIS_FF_Q_78.Q
+    Info:                          Sink window.gen_copy[1].copy.voted_LUT4_Z_71.D
+    ...
+    Info:                          Sink window.ring_TRELLIS_FF_Q_77.CE
+    Info:      setup  0.00  23.38 Source window.ring_TRELLIS_FF_Q_77.CE
+    Info: 4.62 ns logic, 18.76 ns routing
+
+`make area-sharedparser` gives the decoder 2,635 LUT4 (2,579 before) and the
+window 6,022 (unchanged), 9,650 in all. The rates are unchanged:
+`make test-sharedparser` passed 310 tests on each of four seeds with 6.00 bytes
+per cycle for one core in 2-byte packets, 5.09 to 5.13 for all cores and 2.00
+cycles for a padded round-robin frame, and `make test-top` passed 12 of 12.
+
+### Staged jump table
+
+A routed path of 20 LUTs at about 1.15 ns each leaves about 8 LUTs a stage at
+100 MHz. `make jumptable-sharedparser` now also places the reduced three-packet
+table split over three registered stages, one position lookup each (second
+header, third header, PAD run), over 24 positions. It still leaves out the
+completeness, SYNC and TIMESTAMP rules.
+
+| Table | Positions | LUT4 | CCU2C | FF | Fmax, seed 1 (MHz) |
+|---|---|---|---|---|---|
+| one stage | 16 | 2,614 | 144 | 240 | 57.96 |
+| three stages | 24 | 4,680 | 216 | 624 | 115.46 |
+
+The staged table is fast enough, but the walk then sees bytes three cycles
+after they are written. The cycle model, extended to tables two and three
+cycles behind, gives one core in 2-byte packets:
+
+| Window | Refill | Tables behind (cycles) | Bytes per cycle |
+|---|---|---|---|
+| 24 | walk counted | 2 | 6.00 |
+| 24 | walk not counted | 2 | 5.00 |
+| 32 | walk counted | 3 | 6.00 |
+| 32 | walk not counted | 3 | 5.00 |
+| 36 | walk not counted | 3 | 6.00 |
+
+### What failed or was not run
+
+The window was not rebuilt. With three table stages it needs about 36
+positions (32 if the refill counts the bytes walked, which puts the walk back
+into the refill), so the table alone comes to about 7,000 LUT4 by the figures
+above before its rules, and the staged window for the next core needs tables
+of its own. That is estimated at more than 14,000 LUT4 for the engine against
+the 10,000 of the unit's summary, and the estimate was not built. A table in
+fewer stages stays near the 58 MHz of the single stage. The engine therefore
+still misses 100 MHz and its 75 MHz clock, limited by the window's walk.
+
+The worst frame was not measured again, because the window is unchanged. Hold
+was not checked. The whole-image runs, `make rate` and `make tmr-check` were
+not repeated. The check of the staged table's maximum frequency was seen to
+fail once, with a stand-in for nextpnr that refused the staged table.
