@@ -267,6 +267,9 @@ completeness, SYNC and TIMESTAMP rules.
 | one stage | 16 | 2,614 | 144 | 240 | 57.96 |
 | three stages | 24 | 4,680 | 216 | 624 | 115.46 |
 
+Synthesized the same way with `read_slang -G POSITIONS=32` and `-G
+POSITIONS=36` (not placed), the staged table takes 6,273 and 7,048 LUT4.
+
 The staged table is fast enough, but the walk then sees bytes three cycles
 after they are written. The cycle model, extended to tables two and three
 cycles behind, gives one core in 2-byte packets:
@@ -283,8 +286,8 @@ cycles behind, gives one core in 2-byte packets:
 
 The window was not rebuilt. With three table stages it needs about 36
 positions (32 if the refill counts the bytes walked, which puts the walk back
-into the refill), so the table alone comes to about 7,000 LUT4 by the figures
-above before its rules, and the staged window for the next core needs tables
+into the refill), so the table alone takes 7,048 LUT4 (6,273 for 32) before its
+rules, and the staged window for the next core needs tables
 of its own. That is estimated at more than 14,000 LUT4 for the engine against
 the 10,000 of the unit's summary, and the estimate was not built. A table in
 fewer stages stays near the 58 MHz of the single stage. The engine therefore
