@@ -227,6 +227,12 @@ the repository:
 Its worst path now runs from a core tag's voter through the stream state's
 three packet steps into the next stream state (about 17 LUTs).
 
+With the records in flight left out of the new count (a scratch copy of the
+decoder, not committed), the unit testbench's bank cases fail on seeds 1 and 2:
+the free entries fall to 3 to 5 against the testbench's floor of 6, in 12 and
+15 of the 32 single-core cases on seeds 1 and 2, and in one of the four
+interleaved cases on seed 1.
+
 ### Engine
 
 `make timing-sharedparser` on commit 96932a1:
