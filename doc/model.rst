@@ -565,8 +565,8 @@ port its TIMESTAMPs are 196 to 204 ticks apart.
      - 1.07
      - 3,873
 
-The peak stays below the 4,084 entries at which the parser closes its
-stream for BANK_FULL. Each full-rate burst gives the same peak.
+The peak stays below the 4,080 entries at which the parser closes its stream
+for BANK_FULL at the earliest. Each full-rate burst gives the same peak.
 
 
 What the model leaves out

@@ -258,11 +258,12 @@ worst single-core rate. During the 150-cycle lag its bank takes
 :math:`2.45 \times 150 = 368` records. After that the bank drains at the
 SDRAM's 70 M records/s, which is :math:`70/75 = 0.933` records per decode
 cycle, and fills at :math:`2.45 - 0.933 = 1.52` records per cycle net. The
-parser closes the stream at 4,084 entries (see `Reorder bank`_), so:
+parser closes the stream at 4,080 entries at the earliest (see `Reorder
+bank`_), so:
 
 .. math::
 
-   150 + \frac{4084 - 368}{1.52} \approx 150 + 2450 \approx 2600\ \text{cycles}
+   150 + \frac{4080 - 368}{1.52} \approx 150 + 2440 \approx 2590\ \text{cycles}
    \approx 35\ \text{us}
 
 When all eight cores burst evenly in 2-byte packets, the port carries at most
@@ -276,7 +277,7 @@ at :math:`2.5 - 0.933 = 1.57` records per cycle net:
 The burst-absorption targets are 33 us for one core and 275 us for eight. The
 reference model's ``single_core_burst`` case runs the one-core burst for
 33 us and gives the bank peaks (eltanin-tp reference model and generator,
-section Burst), both below 4,084.
+section Burst), both below 4,080.
 
 SDRAM depth
 -----------
