@@ -10,9 +10,16 @@ from .generator import IDLE_LINES, frame_bytes, lane_lines
 from .scenario import TICK_NS, ScenarioError, load, normalise
 
 
+FULL_RATE_MODES = ("even", "burst", "single_core_even", "eight_core_burst")
+
+# length of the eight-core burst, the eight banks' absorption target
+EIGHT_CORE_BURST_TICKS = 27500
+
+
 def full_rate_scenario(seed, duration_us, mode):
-    """Long run at the full port rate, 6-byte average packets or 2-byte bursts."""
+    """Long run at the full port rate, with 6-byte average packets or 2-byte bursts."""
     ticks = duration_us * 1000 // TICK_NS
+    tail_ticks = 6000
     if mode == "burst":
         # Core 0 fills the port with 2-byte packets for 33 us in every 100 us and sends a TIMESTAMP
         # every 2 us. Core 1 stays live and silent, its TIMESTAMPs one tick ahead of core 0's.
@@ -24,14 +31,28 @@ def full_rate_scenario(seed, duration_us, mode):
         cores = {"default": {"enabled": False, "rate": 0.0, "keepalive_ticks": 200},
                  "0": {"enabled": True, "fifo_bytes": 16384, "segments": segments},
                  "1": {"enabled": True, "start": 199}}
+    elif mode == "single_core_even":
+        # Core 0 takes every frame that the seven idle cores leave free, which
+        # is 43 of every 50 with their TIMESTAMPs every 2 us.
+        cores = {"default": {"rate": 0.0, "keepalive_ticks": 200},
+                 "0": {"fill_bytes": 32, "mean_bytes": 6.0, "fifo_bytes": 1 << 16, "keepalive_ticks": 100}}
+    elif mode == "eight_core_burst":
+        # Every core fills its share of the port with 2-byte packets and
+        # sends a TIMESTAMP only every 2 us, then the banks drain.
+        burst = [{"at": 200, "fill_bytes": 32, "address_bytes": [1, 0, 0, 0], "shared_timestamps": True},
+                 {"at": 200 + EIGHT_CORE_BURST_TICKS, "fill_bytes": 0, "shared_timestamps": False}]
+        cores = {"default": {"rate": 0.0, "keepalive_ticks": 200, "fifo_bytes": 1 << 16, "segments": burst}}
+        ticks = max(ticks, 200 + EIGHT_CORE_BURST_TICKS)
     else:
-        cores = {"default": {"rate": 0.077, "address_bytes": [1, 2, 4, 3], "fifo_bytes": 1 << 16}}
+        # Every core keeps its trace FIFO topped up, so every frame carries 15
+        # stream bytes, and its records average exactly 6 stream bytes.
+        cores = {"default": {"fill_bytes": 32, "mean_bytes": 6.0, "fifo_bytes": 1 << 16, "latency_ticks": 8}}
     return normalise({
         "name": f"full_rate_{mode}",
         "description": f"{duration_us} us at the full port rate ({mode})",
         "seed": seed,
         "traffic_ticks": ticks,
-        "tail_ticks": 6000,
+        "tail_ticks": tail_ticks,
         "cores": cores,
     })
 
@@ -120,7 +141,7 @@ def main(argv=None):
     parser.add_argument("--case", help="scenario JSON file")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--seed", type=int, help="override the scenario's seed")
-    parser.add_argument("--full-rate", choices=("even", "burst"),
+    parser.add_argument("--full-rate", choices=FULL_RATE_MODES,
                         help="generate a long full-rate run instead of a scenario file")
     parser.add_argument("--duration-us", type=int, default=1000, help="length of a full-rate run")
     parser.add_argument("--no-check", action="store_true",

@@ -55,7 +55,8 @@ class _Core:
                       "timestamp_packets": 0}
 
     def parameters(self, relative):
-        parameters = {key: self.config[key] for key in ("rate", "address_bytes", "fill_bytes", "shared_timestamps")}
+        parameters = {key: self.config[key]
+                      for key in ("rate", "address_bytes", "fill_bytes", "shared_timestamps", "mean_bytes")}
         parameters["hang"] = False
         for segment in self.segments:
             if segment["at"] <= relative:
@@ -132,11 +133,15 @@ class _Core:
                 return
             self.synced = True
 
-        # Draw this tick's records, or top the FIFO up to keep the port full
+        # Draw this tick's records, or top the FIFO up to keep the port full.
+        # A mean size gives every record a tick of its own, so that its
+        # TIMESTAMP packet counts in the average.
         if parameters["fill_bytes"] and relative < traffic_ticks:
             target = parameters["fill_bytes"] + 4 * config["latency_ticks"]
             while self.fifo_level < target and not self.lost:
                 self._record(tick, timestamp, parameters)
+                if parameters["mean_bytes"]:
+                    break
         else:
             rate = parameters["rate"] if relative < traffic_ticks else 0.0
             count = int(rate)
@@ -152,8 +157,21 @@ class _Core:
                 self.last_time_tick = tick
                 self.stats["timestamp_packets"] += 1
 
+    def _size_for_mean(self, tick, timestamp, parameters):
+        """Address bytes that bring the stream bytes per record closest to the mean."""
+        due = not parameters["shared_timestamps"] or tick - self.last_time_tick >= self.config["keepalive_ticks"]
+        stamp_bytes = len(packets.timestamp(self.sent_timestamp, timestamp)) \
+            if timestamp != self.sent_timestamp and due else 0
+        records = self.stats["records"] + self.stats["syncs"] + 1
+        missing = parameters["mean_bytes"] * records - self.stats["bytes"] - stamp_bytes
+        length = int(missing + self.rng.random())
+        return min(max(length, 2), 5) - 1
+
     def _record(self, tick, timestamp, parameters):
-        size = self.rng.choices((1, 2, 3, 4), weights=parameters["address_bytes"])[0]
+        if parameters["mean_bytes"]:
+            size = self._size_for_mean(tick, timestamp, parameters)
+        else:
+            size = self.rng.choices((1, 2, 3, 4), weights=parameters["address_bytes"])[0]
         shift = 8 * (size - 1)
         old_byte = (self.address >> shift) & 0xFF
         new_byte = self.rng.randrange(256)

@@ -35,6 +35,7 @@ CORE_DEFAULTS = {
     "address_start": None,
     "fill_bytes": 0,
     "shared_timestamps": False,
+    "mean_bytes": None,
 }
 
 SCENARIO_DEFAULTS = {

@@ -4,7 +4,7 @@ RATE_DIR  := $(BUILD)/rate
 RATE_OBJ  := $(RATE_DIR)/obj
 RATE_BIN  := $(RATE_OBJ)/tb_top
 RATE_US   ?= 1000
-RATE_RUNS ?= even single_core_burst burst
+RATE_RUNS ?= even single_core_even single_core_burst burst eight_core_burst
 
 # This file is read before top.mk, so the prerequisites are listed here and
 # the top.mk variables are used in recipes only.
@@ -28,13 +28,18 @@ $(RATE_BIN): $(RATE_DEPS)
 
 rate-build: $(RATE_BIN)
 
-# Note the commit and the files that differ from it. The testbench is up to
-# date at this point, so this is also the state it was built from.
+# Note the commit. The run is refused on a working tree that differs from
+# it, so that every figure names the commit that made it, and the testbench
+# is up to date at this point, so it was built from that commit.
+RATE_SOURCES := rtl sim tb model tests/cases Makefile
+
 rate-source: $(RATE_BIN)
-	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; \
-	   echo "diff sha256 $$(git diff HEAD -- rtl sim tb model 2>/dev/null | sha256sum | cut -c1-16)"; \
-	   git status --porcelain -- rtl sim tb model 2>/dev/null | awk '{ print "changed " $$2 " (" $$1 ")" }'; \
-	 } > $(RATE_DIR)/source.txt
+	@commit=$$(git rev-parse HEAD 2>/dev/null) || { echo "rate: no git commit to name (FAIL)"; exit 1; }; \
+	if [ -n "$$(git status --porcelain -- $(RATE_SOURCES))" ]; then \
+	  git status --porcelain -- $(RATE_SOURCES) | sed 's/^/rate: uncommitted: /'; \
+	  echo "rate: commit these changes first (FAIL)"; exit 1; \
+	fi; \
+	echo "commit $$commit" > $(RATE_DIR)/source.txt
 	@sed 's/^/rate: /' $(RATE_DIR)/source.txt
 
 # Generate each run's stimulus, simulate it, and count the verdicts. A run
@@ -45,7 +50,7 @@ rate: rate-source
 	for name in $(RATE_RUNS); do \
 	  out=$(RATE_DIR)/$$name; mkdir -p $$out; \
 	  case $$name in \
-	    even|burst) source="--full-rate $$name --duration-us $(RATE_US)";; \
+	    even|burst|single_core_even|eight_core_burst) source="--full-rate $$name --duration-us $(RATE_US)";; \
 	    *) source="--case tests/cases/$$name.json";; \
 	  esac; \
 	  echo "rate: $$name: generating stimulus ($$source)"; \

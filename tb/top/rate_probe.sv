@@ -128,6 +128,7 @@ module rate_probe;
     longint first_tick;
     longint last_tick;
     longint window_peak;
+    longint inner;
   } buffer_t;
 
   function automatic buffer_t analyse(ref logic [63:0] words [$]);
@@ -166,8 +167,12 @@ module rate_probe;
     result.first_tick = ticks[0];
     result.last_tick  = ticks[ticks.size() - 1];
 
-    // busiest window of trace time
+    // busiest window of trace time, and the records away from both ends,
+    // where the trace FIFOs fill and drain
     window_ticks = longint'(WINDOW_NS / tick_ns);
+    foreach (ticks[index])
+      if (ticks[index] >= result.first_tick + window_ticks && ticks[index] < result.last_tick - window_ticks)
+        result.inner++;
     tail = 0;
     foreach (ticks[head]) begin
       while (ticks[head] - ticks[tail] >= window_ticks) tail++;
@@ -190,6 +195,8 @@ module rate_probe;
     $display("rate: %s buffer: timestamps %0d to %0d, %0.1f us of trace, %0.2f records/us, busiest %0.0f us %0.2f records/us",
              name, result.first_tick, result.last_tick, span_ns / 1000.0, per_us(result.data - 1, span_ns),
              WINDOW_NS / 1000.0, per_us(result.window_peak, WINDOW_NS));
+    $display("rate: %s buffer: %0.2f records/us without the first and last %0.0f us", name,
+             per_us(result.inner, span_ns - 2.0 * WINDOW_NS), WINDOW_NS / 1000.0);
     $display("rate: %s buffer: OPEN_GAP by cause 1..8: %0d %0d %0d %0d %0d %0d %0d %0d", name,
              result.open_gaps[1], result.open_gaps[2], result.open_gaps[3], result.open_gaps[4],
              result.open_gaps[5], result.open_gaps[6], result.open_gaps[7], result.open_gaps[8]);
@@ -250,6 +257,16 @@ module rate_probe;
       if (bank_peak[core] > max_bank) begin
         errors++;
         $display("rate: ERROR: bank %0d reached %0d entries", core, bank_peak[core]);
+      end
+    $display("rate: merge discards per core %0d %0d %0d %0d %0d %0d %0d %0d",
+             tb_top.dut.core.discard_count[0], tb_top.dut.core.discard_count[1],
+             tb_top.dut.core.discard_count[2], tb_top.dut.core.discard_count[3],
+             tb_top.dut.core.discard_count[4], tb_top.dut.core.discard_count[5],
+             tb_top.dut.core.discard_count[6], tb_top.dut.core.discard_count[7]);
+    for (int core = 0; core < CORES; core++)
+      if (tb_top.dut.core.discard_count[core] != 0) begin
+        errors++;
+        $display("rate: ERROR: the merge discarded %0d records of core %0d", tb_top.dut.core.discard_count[core], core);
       end
     if (tb_top.dut.core.dropped_frames != 0) begin
       errors++;

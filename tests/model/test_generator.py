@@ -4,7 +4,7 @@ import random
 
 import pytest
 
-from eltanin_model import generator
+from eltanin_model import gen, generator
 
 import specification as spec
 
@@ -116,3 +116,36 @@ def test_clock_stop_is_followed_by_training():
     assert timeline[index][2] == 100
     assert timeline[index + 1][1] == timeline[index][1] + 100
     assert [item[0] for item in timeline[index + 1:index + 2049]] == ["idle"] * 2048
+
+
+def carried_rate(mode, duration_us=200, margin_ticks=2000):
+    """ADDRESS and SYNC records per us with timestamps away from both ends of the traffic."""
+    scenario = gen.full_rate_scenario(3, duration_us, mode)
+    timeline = items(scenario)
+    frames = [("frame", spec.idle_frame() if item[0] == "idle" else bytes((item[2],)) + item[3])
+              for item in timeline]
+    decoders, counts = spec.decode_port(frames)
+    first = scenario["timestamp_start"] + margin_ticks
+    last = first + scenario["traffic_ticks"] - 2 * margin_ticks
+    records = 0
+    for decoder in decoders.values():
+        assert decoder.errors == 0
+        stamps = [timestamp for timestamp, _ in decoder.addresses] + [timestamp for timestamp, _ in decoder.syncs]
+        records += sum(1 for timestamp in stamps if first <= timestamp < last)
+    return records * 100 / (last - first), timeline
+
+
+def test_even_mode_fills_the_port_at_six_bytes():
+    rate, timeline = carried_rate("even")
+    assert abs(rate - 62.5) < 0.1
+    start = generator.TRAINING_TICKS
+    busy = [item for item in timeline if start + 400 <= item[1] < start + 20000]
+    assert busy and all(item[0] == "frame" for item in busy)
+
+
+def test_single_core_mode_leaves_the_idle_cores_their_timestamps():
+    rate, timeline = carried_rate("single_core_even")
+    assert abs(rate - 43 / 50 * 62.5) < 0.5
+    start = generator.TRAINING_TICKS
+    sources = {item[2] for item in timeline if item[0] == "frame" and start + 400 <= item[1] < start + 20000}
+    assert sources == set(range(8))
