@@ -123,6 +123,7 @@ def write_case(scenario, out, check=True):
             "filter": scenario["filter"],
             "depth_words": scenario["capture"]["depth_words"],
         },
+        "training_check": scenario["training_check"],
         "expected_words": len(result["words"]),
         "counters": result["state"],
         "model_timing": result["timing"],

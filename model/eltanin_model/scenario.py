@@ -60,6 +60,7 @@ SCENARIO_DEFAULTS = {
     "capture": {"depth_words": DEFAULT_DEPTH_WORDS},
     "compare_after_ns": 3000,
     "check_emitted_before_line": False,
+    "training_check": False,
 }
 
 EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset")

@@ -528,6 +528,7 @@ module tb_top;
     end
 
     load_settings();
+    training_check = meta_bool("training_check") == 1;
 
     // expected.hex
     path   = {case_dir, "/expected.hex"};
@@ -664,6 +665,68 @@ module tb_top;
       @(posedge dut.decode_clk);
       force dut.core.host_trigger = 1'b0;
       release dut.core.host_trigger;
+    end
+  end
+
+  // ---------------------------------------------------------------- training at a clock return
+
+  // With training_check in the case, the testbench does the supervisor's
+  // part of a clock loss. It holds the trace domain in reset from the loss
+  // until the clock has run TRACE_STEADY_TIME (500 bus cycles, 10 us) again,
+  // then times the training that follows against the idle frames that the
+  // processor sends after a clock start. The merge drain that the supervisor
+  // also waits for is not modelled.
+  bit  training_check    = 1'b0;
+  int  training_errors   = 0;
+  int  training_returns  = 0;
+  real steady_ns         = 10000.0;
+  real idle_after_ns     = 2048.0 * 40.0;
+  bit  training_pending  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("trace_steady_ns=%f", steady_ns));
+    wait (trace_tick > 0);
+    if (training_check) forever begin
+      real return_ns;
+      real release_ns;
+      real done_ns;
+      bit  restarted;
+
+      // hold the trace domain from the loss to a steady clock
+      @(posedge dut.core.clock_lost);
+      $display("%0d ns: clock loss, trace domain held in reset", longint'($realtime));
+      force dut.domain_reset_request[0] = 1'b1;
+      @(posedge trace_clk);
+      return_ns = $realtime;
+      training_returns++;
+      #(steady_ns);
+      restarted = !dut.core.trained;
+      force dut.domain_reset_request[0] = 1'b0;
+      release dut.domain_reset_request[0];
+      release_ns = $realtime;
+      $display("%0d ns: trace clock returned at %0d ns, trace domain released after %0.1f us",
+               longint'(release_ns), longint'(return_ns), (release_ns - return_ns) / 1000.0);
+
+      // time the training from the release, up to the end of the idle frames
+      training_pending = 1'b1;
+      fork
+        wait (dut.core.trained && !dut.trace_rst);
+        #(return_ns + idle_after_ns - $realtime);
+      join_any
+      disable fork;
+      training_pending = 1'b0;
+      done_ns = $realtime;
+      if (!restarted) begin
+        training_errors++;
+        $display("ERROR: training: the trace domain reset did not restart training");
+      end else if (!dut.core.trained) begin
+        training_errors++;
+        $display("ERROR: training: not trained when the idle frames end, %0.1f us after the release (failed %0d, attempts %0d)",
+                 (done_ns - release_ns) / 1000.0, dut.core.training_failed, dut.core.capture.training_attempts);
+      end else begin
+        $display("training: trained %0.1f us after the release, %0.1f us after the clock return, idle frames end %0.1f us after the return",
+                 (done_ns - release_ns) / 1000.0, (done_ns - return_ns) / 1000.0, idle_after_ns / 1000.0);
+      end
     end
   end
 
@@ -976,7 +1039,19 @@ module tb_top;
     $display("commands: %0d capture starts seen by the decode domain", decode_starts);
     memory.report();
     phy.report();
-    failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors;
+    if (training_check) begin
+      $display("training: %0d clock returns, %0d training errors", training_returns, training_errors);
+      if (training_returns == 0) begin
+        $display("ERROR: training: the case has no clock return to check");
+        failures++;
+      end
+      if (training_pending) begin
+        $display("ERROR: training: still running at the compare point");
+        failures++;
+      end
+    end
+    failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors
+              + training_errors;
     if (!outputs_checked) begin
       $display("ERROR: the SDRAM domain never left reset, outputs unchecked");
       failures++;
