@@ -10,7 +10,7 @@ from .generator import IDLE_LINES, frame_bytes, lane_lines
 from .scenario import TICK_NS, ScenarioError, load, normalise
 
 
-FULL_RATE_MODES = ("even", "burst", "single_core_even", "eight_core_burst")
+FULL_RATE_MODES = ("even", "burst", "single_core_even", "single_core_even_one_idle", "eight_core_burst")
 
 # length of the eight-core burst, the eight banks' absorption target
 EIGHT_CORE_BURST_TICKS = 27500
@@ -36,6 +36,12 @@ def full_rate_scenario(seed, duration_us, mode):
         # is 43 of every 50 with their TIMESTAMPs every 2 us.
         cores = {"default": {"rate": 0.0, "keepalive_ticks": 200},
                  "0": {"fill_bytes": 32, "mean_bytes": 6.0, "fifo_bytes": 1 << 16, "keepalive_ticks": 100}}
+    elif mode == "single_core_even_one_idle":
+        # With one idle core instead of seven, core 0 takes 49 frames of 50.
+        cores = {"default": {"enabled": False, "rate": 0.0, "keepalive_ticks": 200},
+                 "0": {"enabled": True, "fill_bytes": 32, "mean_bytes": 6.0, "fifo_bytes": 1 << 16,
+                       "keepalive_ticks": 100},
+                 "1": {"enabled": True}}
     elif mode == "eight_core_burst":
         # Every core fills its share of the port with 2-byte packets and
         # sends a TIMESTAMP only every 2 us, then the banks drain.

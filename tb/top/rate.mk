@@ -4,7 +4,7 @@ RATE_DIR  := $(BUILD)/rate
 RATE_OBJ  := $(RATE_DIR)/obj
 RATE_BIN  := $(RATE_OBJ)/tb_top
 RATE_US   ?= 1000
-RATE_RUNS ?= even single_core_even single_core_burst burst eight_core_burst
+RATE_RUNS ?= even single_core_even single_core_even_one_idle single_core_burst burst eight_core_burst
 
 # This file is read before top.mk, so the prerequisites are listed here and
 # the top.mk variables are used in recipes only.
@@ -50,7 +50,7 @@ rate: rate-source
 	for name in $(RATE_RUNS); do \
 	  out=$(RATE_DIR)/$$name; mkdir -p $$out; \
 	  case $$name in \
-	    even|burst|single_core_even|eight_core_burst) source="--full-rate $$name --duration-us $(RATE_US)";; \
+	    even|burst|single_core_even*|eight_core_burst) source="--full-rate $$name --duration-us $(RATE_US)";; \
 	    *) source="--case tests/cases/$$name.json";; \
 	  esac; \
 	  echo "rate: $$name: generating stimulus ($$source)"; \

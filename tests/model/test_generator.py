@@ -149,3 +149,8 @@ def test_single_core_mode_leaves_the_idle_cores_their_timestamps():
     start = generator.TRAINING_TICKS
     sources = {item[2] for item in timeline if item[0] == "frame" and start + 400 <= item[1] < start + 20000}
     assert sources == set(range(8))
+
+
+def test_single_core_mode_with_one_idle_core():
+    rate, _ = carried_rate("single_core_even_one_idle")
+    assert abs(rate - 49 / 50 * 62.5) < 0.5
