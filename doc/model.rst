@@ -41,12 +41,8 @@ if its result depends on the hardware's latency (see `Timing decisions`_).
      - output folder, created if needed
    * - ``--seed N``
      - replace the scenario's seed
-   * - ``--full-rate even``
-     - 1 ms of trace from all eight cores at the full port rate and a
-       6-byte average packet, in place of a scenario file
-   * - ``--full-rate burst``
-     - 1 ms in which core 0 fills the port with 2-byte packets for 33 us in
-       every 100 us, while core 1 stays live and silent (see `Burst`_)
+   * - ``--full-rate MODE``
+     - a full-rate run in place of a scenario file (see `Full-rate runs`_)
    * - ``--duration-us N``
      - length of a full-rate run (default 1,000)
    * - ``--no-check``
@@ -55,6 +51,45 @@ if its result depends on the hardware's latency (see `Timing decisions`_).
 The full-rate runs are for rate measurements outside CI. The lanes are
 written while the trace is generated, and the model keeps only the frames'
 payloads (about 25,000 frames per millisecond). A 1 ms run takes about 20 s.
+
+Full-rate runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mode
+     - Trace
+   * - ``even``
+     - all eight cores share the whole port with a 6-byte average
+   * - ``single_core_even``
+     - core 0 at a 6-byte average in every frame that seven live and idle
+       cores leave free
+   * - ``single_core_even_one_idle``
+     - the same with one idle core, the other six disabled
+   * - ``burst``
+     - core 0 fills the port with 2-byte packets for 33 us in every 100 us,
+       while core 1 stays live and silent (see `Burst`_)
+   * - ``eight_core_burst``
+     - all eight cores fill the port with 2-byte packets for 275 us, then
+       the banks drain for the rest of the run
+
+The 6-byte modes give the port's full record rate. Each busy core keeps its
+trace FIFO topped up (``fill_bytes``), so no frame carries PAD, and adds at
+most one record a tick, so every record gets its own TIMESTAMP packet. It
+chooses the low bytes of each ADDRESS so that its stream bytes (SYNCs and
+TIMESTAMPs included) per ADDRESS or SYNC record stay at ``mean_bytes``
+(6.0). With 15 stream bytes in every frame the port then carries
+:math:`25 \times 15 / 6 = 62.5` M records/s. The buffer of a 1 ms ``even``
+run gives 62.58 records/us over its whole span and 62.50 without its first
+and last 10 us, because about 64 bytes per core are still in the trace FIFOs
+when the traffic ends.
+
+An idle core sends a TIMESTAMP every 2 us, and each takes one of the 50
+frames that the port carries in that time. With seven idle cores, core 0
+gets 43 frames of 50, 53.75 M records/s or 0.72 records per decode cycle.
+With one idle core it gets 49 of 50, 61.25 M records/s or 0.82 a cycle.
 
 ``model/smoke.py`` runs every file in ``tests/cases/`` through the model,
 checks the bounds, decodes the expected buffer and compares each core's
@@ -241,6 +276,11 @@ needs, and an unknown key is an error.
    * - ``compare_after_ns``
      - 3,000
      - time after the last lane line at which the buffer is compared
+   * - ``training_check``
+     - false
+     - the testbench holds the trace domain in reset from each clock loss
+       until the clock has run 10 us again, then fails the case unless
+       training restarts and ends within the 2,048 idle frames
 
 .. list-table:: Core keys
    :header-rows: 1
@@ -267,7 +307,8 @@ needs, and an unknown key is an error.
    * - ``segments``
      - none
      - list of ``{"at", ...}`` that change ``rate``, ``address_bytes``,
-       ``fill_bytes``, ``shared_timestamps`` or ``hang`` from that tick on.
+       ``fill_bytes``, ``shared_timestamps``, ``mean_bytes`` or ``hang``
+       from that tick on.
        A hung core sends nothing at all.
    * - ``sync_interval_ticks``
      - 3,000
@@ -300,6 +341,11 @@ needs, and an unknown key is an error.
      - records take the last TIMESTAMP sent, and a TIMESTAMP goes ahead of
        a record only once ``keepalive_ticks`` have passed since the last one.
        When false, every record whose timestamp has moved gets a TIMESTAMP.
+   * - ``mean_bytes``
+     - none
+     - with ``fill_bytes``, the stream bytes per record that the ADDRESS
+       sizes are chosen to keep, in place of ``address_bytes``, with at
+       most one record a tick
 
 Every 4 ticks the port sends one frame. It serves the cores whose trace FIFO
 holds bytes that have reached the port, in turn, and takes up to 15 bytes
@@ -407,6 +453,8 @@ meta.json
      - register settings the testbench must load: ``enabled_mask``,
        ``join_timeout_cycles``, ``stall_limit_cycles``, ``post_count``,
        trigger sources, match table, filter, ``depth_words``
+   * - ``training_check``
+     - the scenario's ``training_check``
    * - ``expected_words``
      - lines in ``expected.hex``
    * - ``counters``
@@ -567,6 +615,12 @@ port its TIMESTAMPs are 196 to 204 ticks apart.
 
 The peak stays below the 4,084 entries at which the parser closes its
 stream for BANK_FULL. Each full-rate burst gives the same peak.
+
+In ``eight_core_burst`` every core keeps its trace FIFO topped up with
+2-byte packets for 275 us and sends a TIMESTAMP only every 2 us, all cores
+on the same ticks. The port then carries 2.5 records per decode cycle in
+all, and under the nominal release the eight bank peaks are 3,722 to 3,753
+entries.
 
 
 What the model leaves out
