@@ -110,3 +110,55 @@ model bit for bit with no gap, and its figures are the same as on commit
 65e5b07: 62,161 words, bank peak 121 entries, frame FIFO peak 2 of 512, no
 dropped frame, 61.74 words/us written on average and 74.00 in the busiest
 10 us (ratio 0.9942). The simulation took 73 s.
+
+## Generator at the full port rate
+
+The earlier runs carried 62.10 M records/s because of the generator, not
+the probe. Its even mode drew 0.077 records per tick per core, 61.6 M
+records/s in all, with a TIMESTAMP before nearly every record, and a core
+whose trace FIFO held fewer than 15 bytes that had reached the port sent a
+frame padded with PAD. The offered stream was therefore below the port's
+375 MB/s, and 6.03 stream bytes per record at a full port would still have
+given only 62.2 M.
+
+Each core now keeps its trace FIFO topped up, so every frame carries 15
+stream bytes, and it adds at most one record a tick, each with its own
+TIMESTAMP. It picks the size of each ADDRESS so that its stream bytes per
+ADDRESS or SYNC record stay at 6.0, SYNCs and TIMESTAMPs included. The port
+then offers 25 M frames/s x 15 bytes / 6 = 62.5 M records/s. The model tests
+measure it from the decoded port (`test_even_mode_fills_the_port_at_six_bytes`
+in `tests/model/test_generator.py`, 62.50 M over 200 us), and the same test
+on the previous settings gives 62.1 M and fails.
+
+`make rate` on commit e816091 (clean working tree, RTL of main at 1f08770)
+passed this run and the five others.
+
+| Figure | Commit 792e68d | Commit e816091 |
+|---|---|---|
+| ADDRESS and SYNC records in the buffer | 62,099 | 62,583 |
+| Words in the buffer | 62,161 | 62,646 |
+| Record rate over the buffer | 62.10 M/s | 62.58 M/s |
+| Record rate without the first and last 10 us | not measured | 62.50 M/s |
+| Busiest 10 us of trace | 69.40 M/s | 70.90 M/s |
+| SDRAM write rate, average and busiest 10 us | 61.74 and 74.00 M/s | 62.57 and 64.10 M/s |
+| Bank peak | 121 | 10 |
+| Frame FIFO peak | 2 of 512 | 2 of 512 |
+| OPEN_GAP, GAP, marked records, merge discards | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Simulation wall time | 73 s | 71 s |
+
+```text
+rate: even: actual buffer: timestamps 4096 to 104094, 1000.0 us of trace, 62.58 records/us, busiest 10 us 70.90 records/us
+rate: even: actual buffer: 62.50 records/us without the first and last 10 us
+rate: even: bank peak per core 9 9 10 9 10 10 10 10 (limit 4083), core 0 at 252324 ns
+rate: even: SDRAM rate over buffer rate 0.9997, at least 0.9800 required
+SDRAM buffer: 62646 words expected, 62646 seen, 0 mismatching
+```
+
+The whole buffer shows 62.58 M rather than 62.50 M because each core's trace
+FIFO still holds about 64 bytes when the traffic ends, and those records
+carry timestamps from inside the traffic. Away from the ends the rate is the
+port's. The bank peaks fall from 121 to 10 because every record now carries
+its own TIMESTAMP, so the watermarks of all eight cores move every few ticks.
+
+`make rate` now refuses a working tree that differs from its commit, and it
+also fails a run on any merge discard.

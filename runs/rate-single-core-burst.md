@@ -97,3 +97,9 @@ On commit 792e68d (`make rate`, clean working tree) the case again matches
 the model bit for bit with no gap: 6,077 words, bank 0 peaking at 3,732
 entries against the 4,083 limit, frame FIFO peak 1 of 512, no dropped frame,
 and the SDRAM writing 73.08 words/us, 75.10 in its busiest 10 us.
+
+`make rate` on commit e816091 (clean working tree, RTL of main at 1f08770)
+ran both again with the other four rate runs, and both passed. The case
+matches the model with bank 0 peaking at 3,732 entries, and the 1 ms run at
+3,739, with no OPEN_GAP, GAP, mark or merge discard. The eight-core burst
+that was not checked above now has its own run (runs/rate-eight-core-burst.md).
