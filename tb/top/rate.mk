@@ -28,7 +28,8 @@ $(RATE_BIN): $(RATE_DEPS)
 
 rate-build: $(RATE_BIN)
 
-# Note the commit. The run is refused on a working tree that differs from
+# Note the commit and the RTL folder (TOP_RTL_ROOT can point at another
+# commit's rtl/ exported outside the tree). The run is refused on a working tree that differs from
 # it, so that every figure names the commit that made it, and the testbench
 # is up to date at this point, so it was built from that commit.
 RATE_SOURCES := rtl sim tb model tests/cases Makefile
@@ -39,7 +40,7 @@ rate-source: $(RATE_BIN)
 	  git status --porcelain -- $(RATE_SOURCES) | sed 's/^/rate: uncommitted: /'; \
 	  echo "rate: commit these changes first (FAIL)"; exit 1; \
 	fi; \
-	echo "commit $$commit" > $(RATE_DIR)/source.txt
+	{ echo "commit $$commit"; echo "rtl from $(TOP_RTL_ROOT)"; } > $(RATE_DIR)/source.txt
 	@sed 's/^/rate: /' $(RATE_DIR)/source.txt
 
 # Generate each run's stimulus, simulate it, and count the verdicts. A run

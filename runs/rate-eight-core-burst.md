@@ -37,7 +37,7 @@ discard.
 |---|---|
 | Burst | 275 us, from 190.8 us of simulated time |
 | Records written by the parsers, per core | 6,353 |
-| Record rate during the burst | 184.8 M/s, 2.46 per decode cycle |
+| Records per decode cycle during the burst | about 2.46 (6,353 per core in 275 us, SYNCs and TIMEBASEs included) |
 | Bank peaks (model, nominal release) | 3,722 to 3,774 (3,722 to 3,753) |
 | Core 0 bank peak | at 471.0 us, at the end of the burst |
 | Frame FIFO peak | 1 of 512 |
@@ -55,8 +55,7 @@ rate: eight_core_burst: merge discards per core 0 0 0 0 0 0 0 0
 SDRAM buffer: 50603 words expected, 50603 seen, 0 mismatching
 ```
 
-The peaks rise from core 0 to core 7 by up to 52 entries, because the cores
-are served in turn and the merge takes equal keys in core order. They lie
+The peaks rise from core 0 to core 7 by up to 52 entries, and they lie
 within 21 entries of the model's, whose release takes one word every decode
 cycle.
 
