@@ -28,10 +28,11 @@ $(RATE_BIN): $(RATE_DEPS)
 
 rate-build: $(RATE_BIN)
 
-# Note the commit and the RTL folder (TOP_RTL_ROOT can point at another
-# commit's rtl/ exported outside the tree). The run is refused on a working tree that differs from
-# it, so that every figure names the commit that made it, and the testbench
-# is up to date at this point, so it was built from that commit.
+# Note the commit and the RTL folder, since TOP_RTL_ROOT can point at another
+# commit's rtl/ exported outside the tree. The run is refused on a working
+# tree that differs from its commit, so that every figure names the commit
+# that made it, and the testbench is up to date at this point, so it was
+# built from that commit.
 RATE_SOURCES := rtl sim tb model tests/cases Makefile
 
 rate-source: $(RATE_BIN)
