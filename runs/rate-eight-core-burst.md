@@ -68,3 +68,10 @@ cycle.
   burst.
 - Cores whose TIMESTAMPs fall on different ticks, which would stretch the
   wait of some banks.
+
+## On the RTL of main at 88d2628
+
+The testbench of commit 07dc7c2 on the RTL of main at 88d2628 (see
+runs/rate-full-port.md for the command) passed the run again with the same
+bank peaks (3,722 to 3,774), a frame FIFO peak of 2 and no gap, mark or
+discard.

@@ -162,3 +162,11 @@ its own TIMESTAMP, so the watermarks of all eight cores move every few ticks.
 
 `make rate` now refuses a working tree that differs from its commit, and it
 also fails a run on any merge discard.
+
+The six runs were repeated with the testbench of commit 07dc7c2 on the RTL of
+main at 88d2628, exported with `git archive 88d2628 rtl` into
+`build/main88` and selected with
+`make rate BUILD=build/main88 TOP_RTL_ROOT=build/main88/rtl`. All six passed.
+This run again carried 62.50 M records/s away from its ends, with bank peaks
+of 10, a frame FIFO peak of 2 and the SDRAM writing 62.57 words/us on
+average and 64.20 in its busiest 10 us.

@@ -103,3 +103,5 @@ ran both again with the other four rate runs, and both passed. The case
 matches the model with bank 0 peaking at 3,732 entries, and the 1 ms run at
 3,739, with no OPEN_GAP, GAP, mark or merge discard. The eight-core burst
 that was not checked above now has its own run (runs/rate-eight-core-burst.md).
+On the RTL of main at 88d2628, with the testbench of commit 07dc7c2, both
+passed again, with bank 0 peaks of 3,732 and 3,739.

@@ -67,3 +67,10 @@ SDRAM buffer: 61350 words expected, 61350 seen, 0 mismatching
 - The restructured two-stage merge. These runs are to be repeated on it
   with the same command.
 - Trace-clock drift, upsets and the buffer's wrap.
+
+## On the RTL of main at 88d2628
+
+The testbench of commit 07dc7c2 on the RTL of main at 88d2628 (see
+runs/rate-full-port.md for the command) passed both runs again, with 53.98
+and 61.28 M records/s away from the ends, bank 0 peaks of 111 and 126, frame
+FIFO peaks of 2, and no gap, mark or discard.
