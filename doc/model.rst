@@ -278,9 +278,9 @@ needs, and an unknown key is an error.
      - time after the last lane line at which the buffer is compared
    * - ``training_check``
      - false
-     - the testbench holds the trace domain in reset from each clock loss
-       until the clock has run 10 us again, then fails the case unless
-       training restarts and ends within the 2,048 idle frames
+     - the testbench fails the case unless every clock loss puts the trace
+       domain into reset and the training after it ends within the 2,048
+       idle frames that follow the clock's return
 
 .. list-table:: Core keys
    :header-rows: 1

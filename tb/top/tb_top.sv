@@ -670,61 +670,69 @@ module tb_top;
 
   // ---------------------------------------------------------------- training at a clock return
 
-  // With training_check in the case, the testbench does the supervisor's
-  // part of a clock loss. It holds the trace domain in reset from the loss
-  // until the clock has run TRACE_STEADY_TIME (500 bus cycles, 10 us) again,
-  // then times the training that follows against the idle frames that the
-  // processor sends after a clock start. The merge drain that the supervisor
-  // also waits for is not modelled.
+  // With training_check in the case, every clock loss must put the trace
+  // domain into reset, and the training that follows its release must end
+  // within the idle frames that the processor sends after a clock start
+  // (2,048 frames, or +training_idle_ns).
   bit  training_check    = 1'b0;
   int  training_errors   = 0;
   int  training_returns  = 0;
-  real steady_ns         = 10000.0;
   real idle_after_ns     = 2048.0 * 40.0;
   bit  training_pending  = 1'b0;
 
   initial begin
-    void'($value$plusargs("trace_steady_ns=%f", steady_ns));
+    void'($value$plusargs("training_idle_ns=%f", idle_after_ns));
     wait (trace_tick > 0);
     if (training_check) forever begin
       real return_ns;
       real release_ns;
       real done_ns;
-      bit  restarted;
+      bit  reset_seen;
 
-      // hold the trace domain from the loss to a steady clock
+      // wait for the loss and the clock's return
       @(posedge dut.core.clock_lost);
-      $display("%0d ns: clock loss, trace domain held in reset", longint'($realtime));
-      force dut.domain_reset_request[0] = 1'b1;
+      $display("%0d ns: clock loss", longint'($realtime));
       @(posedge trace_clk);
       return_ns = $realtime;
       training_returns++;
-      #(steady_ns);
-      restarted = !dut.core.trained;
-      force dut.domain_reset_request[0] = 1'b0;
-      release dut.domain_reset_request[0];
-      release_ns = $realtime;
-      $display("%0d ns: trace clock returned at %0d ns, trace domain released after %0.1f us",
-               longint'(release_ns), longint'(return_ns), (release_ns - return_ns) / 1000.0);
-
-      // time the training from the release, up to the end of the idle frames
       training_pending = 1'b1;
+
+      // the trace domain leaves reset once the clock is steady
+      reset_seen = 1'b0;
       fork
-        wait (dut.core.trained && !dut.trace_rst);
+        begin
+          wait (dut.trace_rst);
+          reset_seen = 1'b1;
+          wait (!dut.trace_rst);
+        end
+        #(idle_after_ns);
+      join_any
+      disable fork;
+      release_ns = $realtime;
+      if (!reset_seen || dut.trace_rst) begin
+        training_errors++;
+        training_pending = 1'b0;
+        $display("ERROR: training: the trace domain was %s after the clock loss",
+                 reset_seen ? "still in reset when the idle frames ended" : "not reset");
+        continue;
+      end
+      $display("%0d ns: trace clock returned at %0d ns, trace domain out of reset %0.1f us later, trained %0d",
+               longint'(release_ns), longint'(return_ns), (release_ns - return_ns) / 1000.0, dut.core.trained);
+
+      // time the training up to the end of the idle frames
+      fork
+        wait (dut.core.trained);
         #(return_ns + idle_after_ns - $realtime);
       join_any
       disable fork;
       training_pending = 1'b0;
       done_ns = $realtime;
-      if (!restarted) begin
+      if (!dut.core.trained) begin
         training_errors++;
-        $display("ERROR: training: the trace domain reset did not restart training");
-      end else if (!dut.core.trained) begin
-        training_errors++;
-        $display("ERROR: training: not trained when the idle frames end, %0.1f us after the release (failed %0d, attempts %0d)",
+        $display("ERROR: training: not trained when the idle frames end, %0.1f us after the reset (failed %0d, attempts %0d)",
                  (done_ns - release_ns) / 1000.0, dut.core.training_failed, dut.core.capture.training_attempts);
       end else begin
-        $display("training: trained %0.1f us after the release, %0.1f us after the clock return, idle frames end %0.1f us after the return",
+        $display("training: trained %0.1f us after the reset, %0.1f us after the clock return, idle frames end %0.1f us after the return",
                  (done_ns - release_ns) / 1000.0, (done_ns - return_ns) / 1000.0, idle_after_ns / 1000.0);
       end
     end
