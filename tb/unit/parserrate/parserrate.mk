@@ -3,9 +3,8 @@
 PARSER_RATE_BUILD := build/parserrate
 PARSER_RATE_BIN   := $(PARSER_RATE_BUILD)/obj/tb_parser_rate
 PARSER_RATE_DEPS  := $(sort $(wildcard rtl/common/*.sv rtl/parser/*.sv)) tb/unit/parserrate/tb_parser_rate.sv
-# One frame every 3 decode cycles is the port's frame rate. The
-# specification gives no cycles-per-frame figure of its own for the worst
-# frame yet, so the port's figure is the limit.
+# The port delivers one frame every 3 decode cycles, which is the limit
+# until the engine has a worst-frame figure of its own.
 PARSER_RATE_LIMIT ?= 3.0
 PARSER_RATE_SEED  ?= 1
 PARSER_RATE_ARGS  ?=
