@@ -528,6 +528,7 @@ module tb_top;
     end
 
     load_settings();
+    training_check = meta_bool("training_check") == 1;
 
     // expected.hex
     path   = {case_dir, "/expected.hex"};
@@ -664,6 +665,76 @@ module tb_top;
       @(posedge dut.decode_clk);
       force dut.core.host_trigger = 1'b0;
       release dut.core.host_trigger;
+    end
+  end
+
+  // ---------------------------------------------------------------- training at a clock return
+
+  // With training_check in the case, every clock loss must put the trace
+  // domain into reset, and the training that follows its release must end
+  // within the idle frames that the processor sends after a clock start
+  // (2,048 frames, or +training_idle_ns).
+  bit  training_check    = 1'b0;
+  int  training_errors   = 0;
+  int  training_returns  = 0;
+  real idle_after_ns     = 2048.0 * 40.0;
+  bit  training_pending  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("training_idle_ns=%f", idle_after_ns));
+    wait (trace_tick > 0);
+    if (training_check) forever begin
+      real return_ns;
+      real release_ns;
+      real done_ns;
+      bit  reset_seen;
+
+      // wait for the loss and the clock's return
+      @(posedge dut.core.clock_lost);
+      $display("%0d ns: clock loss", longint'($realtime));
+      @(posedge trace_clk);
+      return_ns = $realtime;
+      training_returns++;
+      training_pending = 1'b1;
+
+      // the trace domain leaves reset once the clock is steady
+      reset_seen = 1'b0;
+      fork
+        begin
+          wait (dut.trace_rst);
+          reset_seen = 1'b1;
+          wait (!dut.trace_rst);
+        end
+        #(idle_after_ns);
+      join_any
+      disable fork;
+      release_ns = $realtime;
+      if (!reset_seen || dut.trace_rst) begin
+        training_errors++;
+        training_pending = 1'b0;
+        $display("ERROR: training: the trace domain was %s after the clock loss",
+                 reset_seen ? "still in reset when the idle frames ended" : "not reset");
+        continue;
+      end
+      $display("%0d ns: trace clock returned at %0d ns, trace domain out of reset %0.1f us later, trained %0d",
+               longint'(release_ns), longint'(return_ns), (release_ns - return_ns) / 1000.0, dut.core.trained);
+
+      // time the training up to the end of the idle frames
+      fork
+        wait (dut.core.trained);
+        #(return_ns + idle_after_ns - $realtime);
+      join_any
+      disable fork;
+      training_pending = 1'b0;
+      done_ns = $realtime;
+      if (!dut.core.trained) begin
+        training_errors++;
+        $display("ERROR: training: not trained when the idle frames end, %0.1f us after the reset (failed %0d, attempts %0d)",
+                 (done_ns - release_ns) / 1000.0, dut.core.training_failed, dut.core.capture.training_attempts);
+      end else begin
+        $display("training: trained %0.1f us after the reset, %0.1f us after the clock return, idle frames end %0.1f us after the return",
+                 (done_ns - release_ns) / 1000.0, (done_ns - return_ns) / 1000.0, idle_after_ns / 1000.0);
+      end
     end
   end
 
@@ -976,7 +1047,19 @@ module tb_top;
     $display("commands: %0d capture starts seen by the decode domain", decode_starts);
     memory.report();
     phy.report();
-    failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors;
+    if (training_check) begin
+      $display("training: %0d clock returns, %0d training errors", training_returns, training_errors);
+      if (training_returns == 0) begin
+        $display("ERROR: training: the case has no clock return to check");
+        failures++;
+      end
+      if (training_pending) begin
+        $display("ERROR: training: still running at the compare point");
+        failures++;
+      end
+    end
+    failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors
+              + training_errors;
     if (!outputs_checked) begin
       $display("ERROR: the SDRAM domain never left reset, outputs unchecked");
       failures++;
