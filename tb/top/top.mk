@@ -89,7 +89,7 @@ test-top: test-top-sdram-model test-top-compare $(TOP_TB_BIN)
 	  fi; \
 	  echo "test-top: $$name: simulating, log in $$out/sim.log"; \
 	  timeout 3600 $(TOP_TB_BIN) +case=$$name +case_dir=$$out $(TOP_TB_ARGS) > $$out/sim.log 2>&1; status=$$?; \
-	  grep -E "^(compared|record stream|SDRAM|case |capture:|parsers:|counters:|ERROR)" $$out/sim.log | head -20; \
+	  grep -E "^(compared|record stream|SDRAM|case |capture:|training:|parsers:|counters:|ERROR)" $$out/sim.log | head -20; \
 	  if [ $$status -eq 0 ] && grep -qx "1 passed, 0 failed" $$out/sim.log; then \
 	    echo "test-top: $$name: pass"; passed=$$((passed + 1)); \
 	  else \
