@@ -1064,10 +1064,16 @@ Bank to merge
    * - ``next_valid``, ``next_record[63:0]``, ``next_parity[7:0]``,
        ``next_status[1:0]``
      - to merge
-     - the entry after the head
+     - the entry after the head, valid when at least two entries are queued
+   * - ``after_valid``, ``after_record[63:0]``, ``after_parity[7:0]``,
+       ``after_status[1:0]``
+     - to merge
+     - the entry after the next one, valid when at least three entries are
+       queued
    * - ``pop``
      - from merge
-     - remove the head. The next entry becomes the head in the next cycle
+     - remove the head. In the next cycle the next entry is the head and the
+       entry after next is the next entry
    * - ``wm_out[47:0]``, ``wm_out_parity[5:0]``
      - to merge
      - watermark, delayed so that it never runs ahead of the records written
@@ -1089,18 +1095,29 @@ Reorder bank
 ============
 
 Each core has a bank of 4,096 entries of 72 bits (record and SECDED), built
-from 8 sub-banks of 512 entries (2 EBR each, 16 EBR per bank). Consecutive
-entries lie in consecutive sub-banks, so up to 4 writes (4 consecutive
-entries) and the head and next reads (2 consecutive entries) never share a
-sub-bank port. Each sub-bank has one write port and one read port.
+from 4 sub-banks of 1,024 entries (4 EBR each, 16 EBR per bank). Consecutive
+entries lie in consecutive sub-banks, so the up to 4 records of one write
+never share a sub-bank port. Each sub-bank has one write port and one read
+port.
 
-The bank checks the parity of each written record, sets the mark on a failure,
-and encodes SECDED. A written entry reaches the read side 5 cycles after its
-write, and ``wm_out`` lags ``wm_in`` by the same 5 cycles, so the watermark
-never passes an entry that the merge cannot yet see. Reads are issued only
-below the commit pointer and writes start at it, so no entry is read and
-written in one cycle (an assertion in the bank checks this). An entry is freed
-only when the merge pops it.
+The eight banks share one write path, because only one core writes in a
+cycle. The bank array checks the parity of each written record, sets the mark
+on a failure, encodes SECDED and registers the words. It then rotates them
+onto the sub-banks of the writing core, registers them once more for all
+banks, and each bank registers them a third time next to its own RAMs. Reads
+are issued only below the commit pointer and writes start at it, so no entry
+is read and written in one cycle (an assertion in the bank checks this). A
+read word is registered, its syndrome is registered in three flip-flops per
+bit and voted, and the corrected entry enters the bank's output queue of 6
+entries, whose first three slots are the head, next and after outputs. A read
+is issued while the queue has room for every entry in flight, counting a pop
+in the same cycle as room, so a run of pops keeps three entries queued. An
+entry is freed only when the merge pops it.
+
+A record written in cycle :math:`t` into an empty bank is at the head in
+cycle :math:`t + 8`. A watermark given in cycle :math:`t` shows on ``wm_out``
+in cycle :math:`t + 8` as well, so it never passes an entry that the merge
+cannot yet see.
 
 The parser keeps a reserve of 8 entries for its TIMEBASE and OPEN_GAP records.
 It takes the free count as ``bank_free`` less the records it is writing in

@@ -23,6 +23,10 @@ module bank_array
   output logic [7:0][63:0]      next_record,
   output logic [7:0][7:0]       next_parity,
   output logic [7:0][1:0]       next_status,
+  output logic [7:0]            after_valid,
+  output logic [7:0][63:0]      after_record,
+  output logic [7:0][7:0]       after_parity,
+  output logic [7:0][1:0]       after_status,
   input  logic [7:0]            pop,
   output logic [7:0][47:0]      wm_out,
   output logic [7:0][5:0]       wm_out_parity,
@@ -36,20 +40,20 @@ module bank_array
   // Only one core writes in a cycle. Should two write at once, the lowest
   // core is taken and the records of the others are lost. Their pointers and
   // free counts stay put, and neither a mark bit nor a gap shows the loss.
-  logic [7:0]      writing;
-  logic [7:0]      granted;
-  logic [7:0][2:0] write_count;
+  // Every control copy has its own grant, so no grant LUT feeds two copies.
+  logic [2:0][7:0]      granted_copy;
+  logic [2:0][7:0][2:0] count_copy;
+  logic [7:0]           granted;
 
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int c = 0; c < 8; c++) begin
-      writing[c]     = wr_count[c] != 3'd0;
-      granted[c]     = writing[c] && !taken;
-      taken          = taken || writing[c];
-      write_count[c] = granted[c] ? wr_count[c] : 3'd0;
-    end
+  for (genvar k = 0; k < 3; k++) begin : gen_grant
+    bank_array_grant grant (
+      .wr_count    (wr_count),
+      .granted     (granted_copy[k]),
+      .write_count (count_copy[k])
+    );
   end
+
+  assign granted = granted_copy[0];
 
   // gather its records
   // Pick from pairs of cores in their own hierarchy, then merge the pairs.
@@ -126,8 +130,8 @@ module bank_array
     assign voted_copy = stage_voted[k];
 
     for (genvar c = 0; c < 8; c++) begin : gen_entry
-      assign next_entry[c]    = voted_copy.entry[c] + write_count[c][1:0];
-      assign rotation_term[c] = granted[c] ? voted_copy.entry[c] : 2'd0;
+      assign next_entry[c]    = voted_copy.entry[c] + count_copy[k][c][1:0];
+      assign rotation_term[c] = granted_copy[k][c] ? voted_copy.entry[c] : 2'd0;
     end
 
     always_comb begin
@@ -150,22 +154,29 @@ module bank_array
   end
 
   // rotate the staged records onto the sub-banks
-  // Record j goes to sub-bank (rotation + j) mod 4. Every slice registers the
-  // same words, and only the writing slice has a count to store them.
+  // Record j goes to sub-bank (rotation + j) mod 4. The rotated words are
+  // registered once here and again in every slice, so that the long routes to
+  // the eight slices start at a flip-flop and each slice register drives only
+  // its own RAMs.
   logic [3:0][71:0] write_word;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) write_word[s] = stage_word[2'(s) - stage.rotation];
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) write_word[s] <= stage_word[2'(s) - stage.rotation];
   end
 
   // per-core slices
   for (genvar c = 0; c < 8; c++) begin : gen_core
-    logic [2:0] slice_mismatch;
+    logic [2:0][2:0] slice_count;
+    logic [2:0]      slice_mismatch;
+
+    for (genvar k = 0; k < 3; k++) begin : gen_count
+      assign slice_count[k] = count_copy[k][c];
+    end
 
     bank_array_slice slice (
       .clk            (clk),
       .rst            (rst),
-      .write_count    (write_count[c]),
+      .write_count    (slice_count),
       .write_word     (write_word),
       .wm_in          (wm_in[c]),
       .wm_in_parity   (wm_in_parity[c]),
@@ -179,6 +190,10 @@ module bank_array
       .next_record    (next_record[c]),
       .next_parity    (next_parity[c]),
       .next_status    (next_status[c]),
+      .after_valid    (after_valid[c]),
+      .after_record   (after_record[c]),
+      .after_parity   (after_parity[c]),
+      .after_status   (after_status[c]),
       .pop            (pop[c]),
       .wm_out         (wm_out[c]),
       .wm_out_parity  (wm_out_parity[c]),
@@ -193,6 +208,8 @@ module bank_array
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
+    logic [7:0] writing;
+    for (int c = 0; c < 8; c++) writing[c] = wr_count[c] != 3'd0;
     if (!rst && $countones(writing) > 1)
       $error("bank_array: cores %b write in one cycle", writing);
   end

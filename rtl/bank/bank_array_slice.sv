@@ -1,4 +1,5 @@
 // Bank array slice for one core
+(* keep_hierarchy *)
 module bank_array_slice
   import eltanin_pkg::*;
 (
@@ -6,7 +7,7 @@ module bank_array_slice
   input  logic             rst,
 
   // shared write path
-  input  logic [2:0]       write_count,
+  input  logic [2:0][2:0]  write_count,     // one per control copy
   input  logic [3:0][71:0] write_word,
 
   // watermark
@@ -24,6 +25,10 @@ module bank_array_slice
   output logic [63:0]      next_record,
   output logic [7:0]       next_parity,
   output logic [1:0]       next_status,
+  output logic             after_valid,
+  output logic [63:0]      after_record,
+  output logic [7:0]       after_parity,
+  output logic [1:0]       after_status,
   input  logic             pop,
   output logic [47:0]      wm_out,
   output logic [5:0]       wm_out_parity,
@@ -33,22 +38,25 @@ module bank_array_slice
   output logic [2:0]       vote_mismatch
 );
 
-  localparam int SLOTS    = 5;
-  localparam int WM_DELAY = 5;
+  localparam int SLOTS    = 6;
+  localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
   // The pointers run over 8,192 entries so that the level of a full bank can
   // be told from an empty one. Records spend a cycle in the shared staging
-  // register and a cycle in this slice's write register before they reach
-  // the RAM, so the write pointer is the commit pointer plus both counts.
+  // register, a cycle in the shared rotation register and a cycle in this
+  // slice's write register before they reach the RAM, so the write pointer
+  // is the commit pointer plus the three counts.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
     logic [12:0] read_pointer;      // next entry to read
     logic [2:0]  queued;
     logic        fetch_valid;       // read data leaves the RAM this cycle
-    logic        decode_valid;      // read word is being decoded this cycle
+    logic        decode_valid;      // the read register holds the word read
+    logic        check_valid;       // the syndrome register holds it
     logic [2:0]  staged;            // records in the shared staging register
+    logic [2:0]  rotated;           // records in the shared rotation register
     logic [2:0]  loaded;            // records in the write register
     logic        readable;          // read pointer below the commit pointer
   } control_t;
@@ -62,16 +70,17 @@ module bank_array_slice
   assign control = control_voted[0];
 
   // read issue: one committed entry per cycle while the output queue has room for everything in flight
-  // The pointer comparison is registered in readable, which keeps it out of
-  // the path to the RAM read control.
+  // A pop in the same cycle counts as room, so that a run of pops keeps three
+  // entries queued behind the three stages of the read. The RAM itself is read whenever an entry is readable,
+  // and a read that is not issued is discarded, which keeps the merge's pop
+  // out of the path to the RAM read control.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic read_issue(input control_t state);
-    return state.readable && state.queued + 3'(state.fetch_valid) + 3'(state.decode_valid) < 3'(SLOTS);
+  function automatic logic read_issue(input control_t state, input logic take);
+    return state.readable &&
+           4'(state.queued) + 4'(state.fetch_valid) + 4'(state.decode_valid) + 4'(state.check_valid) <
+           4'(SLOTS) + 4'(take);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  logic issue;
-  assign issue = read_issue(control);
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     control_t voted_copy;
@@ -80,21 +89,23 @@ module bank_array_slice
     logic     take_copy;
 
     assign voted_copy = control_voted[c];
-    assign issue_copy = read_issue(voted_copy);
     assign take_copy  = pop && voted_copy.queued != 3'd0;
+    assign issue_copy = read_issue(voted_copy, take_copy);
 
     // The level rises by the records written and falls by the records
     // popped, so the free count follows it a cycle ahead of the parser's use
     // without the level's adders in the path to the parser.
     always_comb begin
-      next_copy.free           = voted_copy.free - 13'(write_count) + 13'(take_copy);
+      next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
       next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
       next_copy.read_pointer  = voted_copy.read_pointer + 13'(issue_copy);
-      next_copy.queued        = voted_copy.queued + 3'(voted_copy.decode_valid) - 3'(take_copy);
+      next_copy.queued        = voted_copy.queued + 3'(voted_copy.check_valid) - 3'(take_copy);
       next_copy.fetch_valid   = issue_copy;
       next_copy.decode_valid  = voted_copy.fetch_valid;
-      next_copy.staged        = write_count;
-      next_copy.loaded        = voted_copy.staged;
+      next_copy.check_valid   = voted_copy.decode_valid;
+      next_copy.staged        = write_count[c];
+      next_copy.rotated       = voted_copy.staged;
+      next_copy.loaded        = voted_copy.rotated;
       next_copy.readable      = next_copy.read_pointer != next_copy.commit_pointer;
     end
 
@@ -116,8 +127,8 @@ module bank_array_slice
   logic [3:0]  pending;
   logic [2:0]  in_flight;
   assign unread    = control.commit_pointer - control.read_pointer;
-  assign pending   = 4'(control.staged) + 4'(control.loaded);
-  assign in_flight = control.queued + 3'(control.fetch_valid) + 3'(control.decode_valid);
+  assign pending   = 4'(control.staged) + 4'(control.rotated) + 4'(control.loaded);
+  assign in_flight = control.queued + 3'(control.fetch_valid) + 3'(control.decode_valid) + 3'(control.check_valid);
   assign level     = unread + 13'(pending) + 13'(in_flight);
   assign bank_free = control.free;
   assign empty     = level == 13'd0;
@@ -147,7 +158,7 @@ module bank_array_slice
   logic [3:0][71:0] ram_read_word;
 
   for (genvar s = 0; s < 4; s++) begin : gen_bank
-    assign ram_read[s] = issue && control.read_pointer[1:0] == 2'(s);
+    assign ram_read[s] = control.readable && control.read_pointer[1:0] == 2'(s);
 
     bank_array_ram #(.DEPTH(1024)) ram (
       .clk           (clk),
@@ -172,6 +183,27 @@ module bank_array_slice
     read_word <= merged;
   end
 
+  // take the syndrome and the byte parity of the word read
+  // The syndrome is held in three flip-flops and voted where it is used, so
+  // that an upset there cannot flip a good bit or discard a good entry. An
+  // upset in the held data shows as a parity failure at the head.
+  logic [63:0] check_data;
+  logic [7:0]  check_parity;
+  logic [7:0]  check_syndrome [3];
+
+  always_ff @(posedge clk) begin
+    check_data   <= read_word[63:0];
+    check_parity <= byte_parity64(read_word[63:0]);
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_syndrome
+    bank_array_hold #(.WIDTH(8)) hold (
+      .clk (clk),
+      .d   (secded_syndrome(read_word)),
+      .q   (check_syndrome[k])
+    );
+  end
+
   // find the flipped bit from the syndrome nibbles
   // The nets are kept to steer synthesis towards a shallower decode.
   (* keep *) logic [7:0]  syndrome;
@@ -179,10 +211,10 @@ module bank_array_slice
   (* keep *) logic [15:0] high_match;
   logic [63:0] flip;
   logic [7:0]  byte_flip;
-  logic [7:0]  read_parity;
 
   always_comb begin
-    syndrome = secded_syndrome(read_word);
+    syndrome = (check_syndrome[0] & check_syndrome[1]) | (check_syndrome[0] & check_syndrome[2]) |
+               (check_syndrome[1] & check_syndrome[2]);
     for (int v = 0; v < 16; v++) begin
       low_match[v]  = syndrome[3:0] == 4'(v);
       high_match[v] = syndrome[7:4] == 4'(v);
@@ -193,7 +225,6 @@ module bank_array_slice
       flip[i] = low_match[column[3:0]] && high_match[column[7:4]];
     end
     for (int b = 0; b < 8; b++) byte_flip[b] = |flip[8*b +: 8];
-    read_parity = byte_parity64(read_word[63:0]);
   end
 
   // classify the syndrome from the weights of its nibbles
@@ -240,7 +271,7 @@ module bank_array_slice
     read_status[1] = !(zero_single_or_triple || pair_weighted || weight_five_even_high || weight_five_odd_high);
   end
 
-  // output queue: slot 0 is the head, slot 1 the next entry
+  // output queue: slot 0 is the head, slot 1 the next entry, slot 2 the one after
   logic [SLOTS-1:0][63:0] slot_record;
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
@@ -252,14 +283,14 @@ module bank_array_slice
   assign fill = control.queued - 3'(take);
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) load[i] = control.decode_valid && fill == 3'(i);
+    for (int i = 0; i < SLOTS; i++) load[i] = control.check_valid && fill == 3'(i);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (load[i]) begin
-        slot_record[i] <= read_word[63:0] ^ flip;
-        slot_parity[i] <= read_parity ^ byte_flip;
+        slot_record[i] <= check_data ^ flip;
+        slot_parity[i] <= check_parity ^ byte_flip;
         slot_status[i] <= read_status;
       end else if (take && i < SLOTS - 1) begin
         slot_record[i] <= slot_record[i+1];
@@ -277,6 +308,10 @@ module bank_array_slice
   assign next_record = slot_record[1];
   assign next_parity = slot_parity[1];
   assign next_status = slot_status[1];
+  assign after_valid  = control.queued > 3'd2;
+  assign after_record = slot_record[2];
+  assign after_parity = slot_parity[2];
+  assign after_status = slot_status[2];
 
   // delay the watermark by the write-to-head latency of an empty bank
   logic [WM_DELAY-1:0]       delay_valid;
@@ -314,7 +349,8 @@ module bank_array_slice
           $error("bank_array_slice: read and write of entry %0d in one cycle", {control.read_pointer[11:2], 2'(s)});
       end
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
-      if (13'(write_count) > bank_free) $error("bank_array_slice: write of %0d with %0d free", write_count, bank_free);
+      if (13'(write_count[0]) > bank_free)
+        $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
       if (bank_free != 13'd4096 - level) $error("bank_array_slice: free count %0d against level %0d", bank_free, level);
     end
   end

@@ -1,8 +1,8 @@
 # Bank array unit test, lint and out-of-context timing
 
 BANK_ARRAY_BUILD := build/bankarray
-BANK_ARRAY_RTL   := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/bank/bank_array_pick.sv rtl/bank/bank_array_ram.sv \
-                    rtl/bank/bank_array_slice.sv rtl/bank/bank_array.sv
+BANK_ARRAY_RTL   := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/bank/bank_array_grant.sv rtl/bank/bank_array_hold.sv rtl/bank/bank_array_pick.sv \
+                    rtl/bank/bank_array_ram.sv rtl/bank/bank_array_slice.sv rtl/bank/bank_array.sv
 BANK_ARRAY_SEEDS ?= 1 2 3
 
 TEST_TARGETS += test-bankarray
@@ -56,6 +56,6 @@ BANK_ARRAY_PNR  := $(BANK_ARRAY_BUILD)/timing/seed$(BANK_ARRAY_SEED)
 
 timing-bankarray: $(BANK_ARRAY_BUILD)/timing/bank_array.json
 	mkdir -p $(BANK_ARRAY_PNR)
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --router router2 \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --router router2 \
 	  --threads 2 --seed $(BANK_ARRAY_SEED) --json $< --report $(BANK_ARRAY_PNR)/report.json \
 	  --log $(BANK_ARRAY_PNR)/nextpnr.log

@@ -22,6 +22,10 @@ module tb_bank_array;
   logic [7:0][63:0]      next_record;
   logic [7:0][7:0]       next_parity;
   logic [7:0][1:0]       next_status;
+  logic [7:0]            after_valid;
+  logic [7:0][63:0]      after_record;
+  logic [7:0][7:0]       after_parity;
+  logic [7:0][1:0]       after_status;
   logic [7:0]            pop = '0;
   logic [7:0][47:0]      wm_out;
   logic [7:0][5:0]       wm_out_parity;
@@ -60,6 +64,12 @@ module tb_bank_array;
   int              mark_index [CORES];
   int              consecutive_pops [CORES];
   int              longest_run [CORES];
+  int              after_pops;
+  int              after_missing;
+  int              empty_write_cycle [CORES];
+  int              latency_low;
+  int              latency_high;
+  int              latency_count;
   int              corrected_seen;
   int              uncorrectable_seen;
   int              watermark_checks;
@@ -78,6 +88,7 @@ module tb_bank_array;
   logic [12:0] probe_read_pointer [CORES];
   logic [12:0] probe_commit_pointer [CORES];
   int          probe_in_flight [CORES];
+  int          probe_queued [CORES];
   logic        probe_entry_ok [CORES];
   logic        flip_valid [CORES];
   logic [11:0] flip_entry [CORES];
@@ -89,9 +100,11 @@ module tb_bank_array;
     assign probe_commit_pointer[c] = dut.gen_core[c].slice.control.commit_pointer;
     assign probe_entry_ok[c]       = dut.stage.entry[c] == 2'(dut.gen_core[c].slice.control.commit_pointer +
                                                               13'(dut.gen_core[c].slice.pending));
+    assign probe_queued[c]         = int'(dut.gen_core[c].slice.control.queued);
     assign probe_in_flight[c]      = int'(dut.gen_core[c].slice.control.queued) +
                                      int'(dut.gen_core[c].slice.control.fetch_valid) +
-                                     int'(dut.gen_core[c].slice.control.decode_valid);
+                                     int'(dut.gen_core[c].slice.control.decode_valid) +
+                                     int'(dut.gen_core[c].slice.control.check_valid);
 
     for (genvar s = 0; s < 4; s++) begin : gen_sub_bank
       always @(negedge clk) begin
@@ -209,6 +222,17 @@ module tb_bank_array;
         int outstanding;
         outstanding = written[c] - driven[c] - popped[c];
 
+        // time a record written to an empty bank until it shows at the head
+        if (driven[c] > 0 && outstanding == 0 && empty_write_cycle[c] < 0) empty_write_cycle[c] = cycle;
+        if (head_valid[c] && empty_write_cycle[c] >= 0) begin
+          int latency;
+          latency = cycle - empty_write_cycle[c];
+          if (latency < latency_low)  latency_low  = latency;
+          if (latency > latency_high) latency_high = latency;
+          latency_count++;
+          empty_write_cycle[c] = -1;
+        end
+
         // free count and level follow the writes and pops of earlier cycles
         if (int'(bank_free[c]) != 4096 - outstanding || int'(level[c]) != outstanding) begin
           if (errors < 10) $display("  core %0d: free %0d level %0d, expected %0d outstanding", c, bank_free[c],
@@ -237,6 +261,19 @@ module tb_bank_array;
           errors++;
         end
         if (next_valid[c] && !head_valid[c]) errors++;
+
+        // the entry after next, valid whenever three entries are queued
+        if (after_valid[c] != (probe_queued[c] >= 3) || (after_valid[c] && !next_valid[c])) begin
+          if (errors < 10) $display("  core %0d: after valid %0d with %0d queued", c, after_valid[c], probe_queued[c]);
+          errors++;
+        end
+        if (after_valid[c] && after_status[c] != 2'd2 &&
+            (after_record[c] != sent_record[c][popped[c] + 2] || after_status[c] != sent_status[c][popped[c] + 2] ||
+             after_parity[c] != parity_of(after_record[c]))) begin
+          if (errors < 10) $display("  core %0d: after %016x, expected %016x", c, after_record[c],
+                                    sent_record[c][popped[c] + 2]);
+          errors++;
+        end
         if (!probe_entry_ok[c]) begin
           if (errors < 10) $display("  core %0d: write control disagrees with the slice's write pointer", c);
           errors++;
@@ -261,6 +298,9 @@ module tb_bank_array;
         if (wm_out_parity[c] != mark_parity_of(wm_out[c])) errors++;
 
         if (pop[c]) begin
+          // a run of pops must find the entry after next ready while the RAM still holds entries
+          if (after_valid[c]) after_pops++;
+          else if (int'(level[c]) > 5 && consecutive_pops[c] > 0) after_missing++;
           if (head_status[c] == 2'd1) corrected_seen++;
           if (head_status[c] == 2'd2) uncorrectable_seen++;
           popped[c]++;
@@ -298,6 +338,8 @@ module tb_bank_array;
     uncorrectable_seen = 0;
     core_switches      = 0;
     for (int c = 0; c < CORES; c++) longest_run[c] = 0;
+    after_pops    = 0;
+    after_missing = 0;
     $display("  running %s for %0d cycles", name, cycles);
     repeat (cycles) @(posedge clk);
     $display("  %s: %0d written, %0d popped, %0d writer changes, %0d corrected, %0d uncorrectable",
@@ -332,6 +374,9 @@ module tb_bank_array;
     failed    = 0;
     last_core = -1;
     for (int c = 0; c < CORES; c++) flip_valid[c] = 1'b0;
+    for (int c = 0; c < CORES; c++) empty_write_cycle[c] = -1;
+    latency_low  = 1000;
+    latency_high = 0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 1'b0;
@@ -346,6 +391,10 @@ module tb_bank_array;
       verdict("every bank empty after drain", empty == 8'hff);
     end else begin
       run("sparse writes, watermark at an empty bank", 6000, 8, 100, 0, 0, 0, 0);
+      $display("  write to head of an empty bank: %0d to %0d cycles over %0d writes", latency_low, latency_high,
+               latency_count);
+      verdict("write to head of an empty bank in 8 cycles", latency_count > 100 && latency_low == 8 &&
+              latency_high == 8);
       run("random writes and pops", 8000, 80, 30, 0, 0, 0, 0);
 
       // fill every bank, one core per cycle
@@ -368,6 +417,8 @@ module tb_bank_array;
         end
       end
       verdict("head and next pops on consecutive cycles", ok);
+      $display("  %0d pops with the entry after next valid, %0d in a run without it", after_pops, after_missing);
+      verdict("entry after next ready through a run of pops", after_pops > 8000 && after_missing == 0);
 
       run("single-bit upsets", 8000, 80, 40, 30, 0, 0, 0);
       verdict("single-bit upsets seen at the head", corrected_seen > 0);
