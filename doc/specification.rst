@@ -1466,6 +1466,28 @@ returns to 0 and the wrapped flag is set.
 A capture is read from the oldest complete block: the block after the write
 pointer's block when the buffer has wrapped, block 0 otherwise.
 
+Record path
+-----------
+
+The record FIFO's read side passes every word through five registers: the
+FIFO's read register, a raw register, a read-ahead queue of 4 words, the
+syndrome register and the output register. The queue holds the words still
+encoded. The syndrome register also holds the byte parity of the data and the
+overall parity of the word, which equals the parity of the syndrome because
+every column of the code has odd weight, so an upset there marks the record.
+The output register holds the corrected record, with its mark set for an
+uncorrectable word or a parity failure. A read is issued while the queue has
+room for every word in flight, so one record per cycle is sustained without
+the capture unit's ready in the FIFO's read enable.
+
+The capture unit encodes each record as it arrives and keeps it in an input
+register with a spare behind it. Its ready is the spare's flag, and the data
+word of a write is selected from registers only (the input register, the
+block TIMEBASE or a descriptor word). A record therefore reaches the data
+pins at the earliest 7 cycles after the read side first reads it. The
+capture unit still takes one record per cycle while a row is open, so the
+write efficiency is unchanged.
+
 States and commands
 -------------------
 

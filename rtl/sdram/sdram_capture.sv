@@ -133,11 +133,56 @@ module sdram_capture
     logic          recovered;
     logic [23:0]   upper_time;      // timestamp bits 47:24 of the last record
     logic [23:0]   last_time;
+    logic          record_held;     // the input register holds a record
+    logic          record_spare;    // the spare input register holds one too
   } ctrl_t;
 
-  ctrl_t c, n;
-  logic  ctrl_mismatch;
-  logic  written_mismatch;
+  localparam int CTRL_BITS = $bits(ctrl_t);
+
+  // branch decisions of one control copy
+  typedef struct packed {
+    logic        in_run;
+    logic        refresh_running;
+    logic        wait_state;
+    logic        init_settle;
+    logic        init_done;
+    logic        init_precharge;
+    logic        init_refresh;
+    logic        init_refresh_again;
+    logic        init_mode;
+    logic        init_open_descriptor;
+    logic        read_descriptor;
+    logic        read_settle;
+    logic        read_done;
+    logic        recover;
+    logic        leave_for_self_refresh;
+    logic        leave_for_refresh;
+    logic        start;
+    logic        run_close;
+    logic        run_open;
+    logic        run_close_old;
+    logic        run_open_next;
+    logic        run_write;
+    logic        run_record;
+    logic        run_last_column;
+    logic        close_rows;
+    logic        refresh_issue;
+    logic        write_open;
+    logic        write_descriptor;
+    logic        write_done;
+    logic        self_refresh_issue;
+    logic [3:0]  next_state;
+    logic        timer_load;
+    logic [13:0] timer_value;
+    logic        step_clear;
+    logic        step_count;
+  } decision_t;
+
+  // the datapath reads copy 0, and the copies use every field
+  /* verilator lint_off UNUSEDSIGNAL */
+  ctrl_t     c;
+  decision_t d;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // reset value, with the flags of timer 0 and pointer 0
   function automatic ctrl_t reset_control();
@@ -149,13 +194,6 @@ module sdram_capture
     return value;
   endfunction
 
-  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE(reset_control())) u_ctrl (
-    .clk      (clk),
-    .rst      (rst),
-    .next     (n),
-    .value    (c),
-    .mismatch (ctrl_mismatch)
-  );
 
   // SDRAM word address: {row[12:0], bank[1:0], column[9:0]}
   localparam logic [14:0] LAST_ROW_BANK = USABLE_WORDS[24:10] - 15'd1;
@@ -210,13 +248,35 @@ module sdram_capture
   logic        cmd_read;
   logic [1:0]  cmd_read_index;
 
+  // input registers
+  // The records are encoded as they arrive and wait in the input register,
+  // with a spare behind it, so that the ready is a flip-flop's and the data
+  // word of a write is a selection among registers.
+  logic [71:0] held_word;
+  logic [71:0] spare_word;
+  logic [71:0] arriving_word;
+  logic        accept;
+  logic        consume;
+  logic        move;
+
+  assign arriving_word = {secded_encode(rec_data), rec_data};
+  assign rec_ready     = !c.record_spare;
+  assign accept        = rec_valid && !c.record_spare;
+  assign consume       = d.run_record || (d.wait_state && c.record_held);
+  assign move          = consume || !c.record_held;
+
+  always_ff @(posedge clk) begin
+    if (move)            held_word  <= c.record_spare ? spare_word : arriving_word;
+    if (accept && !move) spare_word <= arriving_word;
+  end
+
   // record classification
   logic [3:0]  incoming_kind;
   logic [23:0] incoming_time;
   logic [23:0] incoming_upper;
-  assign incoming_kind  = rec_data[63:60];
-  assign incoming_time  = rec_data[55:32];
-  assign incoming_upper = rec_data[23:0];
+  assign incoming_kind  = held_word[63:60];
+  assign incoming_time  = held_word[55:32];
+  assign incoming_upper = held_word[23:0];
 
   logic [63:0] block_timebase;
   assign block_timebase = {KIND_TIMEBASE, 3'd0, 1'b0, c.last_time, 8'h80, c.upper_time};
@@ -240,14 +300,6 @@ module sdram_capture
   assign pointer_bank   = c.pointer[11:10];
   assign pointer_row    = c.pointer[24:12];
   assign pointer_column = c.pointer[9:0];
-
-  // flags of the word after the pointer
-  pointer_flags_t advanced_flags;
-  assign advanced_flags.first_column     = c.pointer_flags.last_column;
-  assign advanced_flags.column_from_4    = pointer_column >= 10'd3 && !c.pointer_flags.last_column;
-  assign advanced_flags.column_from_1000 = pointer_column >= 10'd999 && !c.pointer_flags.last_column;
-  assign advanced_flags.last_column      = pointer_column == 10'd1022;
-  assign advanced_flags.last_word        = c.pointer == USABLE_WORDS - 25'd2;
 
   // descriptor recovery at start-up: the first copy whose four words decode wins
   logic [63:0] recovered_words [4];
@@ -290,243 +342,289 @@ module sdram_capture
     end
   end
 
-  // branch decisions
-  logic in_run;
-  logic refresh_running;
-  logic wait_state;
-  logic init_settle;
-  logic init_done;
-  logic init_precharge;
-  logic init_refresh;
-  logic init_refresh_again;
-  logic init_mode;
-  logic init_open_descriptor;
-  logic read_descriptor;
-  logic read_settle;
-  logic read_done;
-  logic recover;
-  logic leave_for_self_refresh;
-  logic leave_for_refresh;
-  logic start;
-  logic run_close;
-  logic run_open;
-  logic run_close_old;
-  logic run_open_next;
-  logic run_write;
-  logic run_record;
-  logic run_last_column;
-  logic close_rows;
-  logic refresh_issue;
-  logic write_open;
-  logic write_descriptor;
-  logic write_done;
-  logic self_refresh_issue;
-
-  logic [3:0]  next_state;
-  logic        timer_load;
-  logic [13:0] timer_value;
-  logic        step_clear;
-  logic        step_count_enable;
-
-  sdram_capture_decide #(
-    .HOLD_SETTLE (HOLD_SETTLE),
-    .READ_SETTLE (READ_SETTLE),
-    .INIT_WAIT   (INIT_WAIT),
-    .T_RP        (T_RP),
-    .T_RCD       (T_RCD),
-    .T_RFC       (T_RFC),
-    .T_WR        (T_WR),
-    .T_MRD       (T_MRD),
-    .T_XSR       (T_XSR)
-  ) decide (
-    .state                  (c.state),
-    .timer_zero             (c.timer_zero),
-    .settle                 (c.settle),
-    .refresh_due            (c.refresh_due),
-    .refresh_count          (c.refresh_count),
-    .step                   (c.step),
-    .row_open               (c.row_open),
-    .next_open              (c.next_open),
-    .old_pending            (c.old_pending),
-    .first_column           (c.pointer_flags.first_column),
-    .column_from_4          (c.pointer_flags.column_from_4),
-    .column_from_1000       (c.pointer_flags.column_from_1000),
-    .last_column            (c.pointer_flags.last_column),
-    .recovered              (c.recovered),
-    .close_for_refresh      (c.reason == CLOSE_FOR_REFRESH),
-    .self_refresh_after     (c.self_refresh_after),
-    .descriptor_running     (c.descriptor_state == DESCRIPTOR_RUNNING),
-    .descriptor_clear       (c.descriptor_state == 8'd0),
-    .self_refresh_request   (self_refresh_request),
-    .hold_request           (hold_request),
-    .arm                    (arm),
-    .auto_start             (auto_start),
-    .rec_valid              (rec_valid),
-    .reads_idle             (read_pending == '0),
-    .copy_good              (copy_good),
-    .in_run                 (in_run),
-    .refresh_running        (refresh_running),
-    .wait_state             (wait_state),
-    .init_settle            (init_settle),
-    .init_done              (init_done),
-    .init_precharge         (init_precharge),
-    .init_refresh           (init_refresh),
-    .init_refresh_again     (init_refresh_again),
-    .init_mode              (init_mode),
-    .init_open_descriptor   (init_open_descriptor),
-    .read_descriptor        (read_descriptor),
-    .read_settle            (read_settle),
-    .read_done              (read_done),
-    .recover                (recover),
-    .leave_for_self_refresh (leave_for_self_refresh),
-    .leave_for_refresh      (leave_for_refresh),
-    .start                  (start),
-    .run_close              (run_close),
-    .run_open               (run_open),
-    .run_close_old          (run_close_old),
-    .run_open_next          (run_open_next),
-    .run_write              (run_write),
-    .run_record             (run_record),
-    .run_last_column        (run_last_column),
-    .close_rows             (close_rows),
-    .refresh_issue          (refresh_issue),
-    .write_open             (write_open),
-    .write_descriptor       (write_descriptor),
-    .write_done             (write_done),
-    .self_refresh_issue     (self_refresh_issue),
-    .next_state             (next_state),
-    .timer_load             (timer_load),
-    .timer_value            (timer_value),
-    .step_clear             (step_clear),
-    .step_count             (step_count_enable)
-  );
-
+  // next state of one control copy, from its own vote and decisions
   // The decisions exclude each other, so each field below is an OR of the
   // values its decisions select. This keeps the decisions close to the
   // flip-flops, where a chain of priority multiplexers would not.
-  logic [13:0] timer_count;
-  logic [4:0]  settle_count;
-  logic [3:0]  step_count;
-  logic [24:0] pointer_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic ctrl_t advance(input ctrl_t now, input decision_t choice, input logic offered);
+    ctrl_t          n;
+    pointer_flags_t advanced_flags;
+    logic [13:0]    timer_count;
+    logic [4:0]     settle_count;
+    logic [3:0]     step_count;
+    logic [24:0]    pointer_count;
+    logic           leaving;
+    logic           vacant;
+    logic           taken;
 
-  assign timer_count   = c.timer - 14'(!c.timer_zero);
-  assign settle_count  = (c.settle == 5'h1f) ? c.settle : c.settle + 5'd1;
-  assign step_count    = c.step + 4'd1;
-  assign pointer_count = c.pointer_flags.last_word ? 25'd0 : c.pointer + 25'd1;
+    timer_count   = now.timer - 14'(!now.timer_zero);
+    settle_count  = (now.settle == 5'h1f) ? now.settle : now.settle + 5'd1;
+    step_count    = now.step + 4'd1;
+    pointer_count = now.pointer_flags.last_word ? 25'd0 : now.pointer + 25'd1;
 
-  always_comb begin
+    // flags of the word after the pointer
+    advanced_flags.first_column     = now.pointer_flags.last_column;
+    advanced_flags.column_from_4    = now.pointer[9:0] >= 10'd3 && !now.pointer_flags.last_column;
+    advanced_flags.column_from_1000 = now.pointer[9:0] >= 10'd999 && !now.pointer_flags.last_column;
+    advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
+    advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
+
     n = c;
 
-    n.state = state_t'(next_state);
+    n.state = state_t'(choice.next_state);
 
     // why the rows are closed, and what the descriptor records
-    if (run_close) begin
+    if (choice.run_close) begin
       n.reason = self_refresh_request ? CLOSE_FOR_SELF_REFRESH
-               : c.refresh_due        ? CLOSE_FOR_REFRESH
+               : now.refresh_due        ? CLOSE_FOR_REFRESH
                                       : CLOSE_FOR_DESCRIPTOR;
       if (self_refresh_request) begin
         n.descriptor_state   = DESCRIPTOR_SUSPENDED;
         n.self_refresh_after = 1'b1;
-      end else if (!c.refresh_due) begin
+      end else if (!now.refresh_due) begin
         n.descriptor_state   = DESCRIPTOR_HELD;
         n.self_refresh_after = 1'b0;
       end
-    end else if (leave_for_self_refresh) begin
+    end else if (choice.leave_for_self_refresh) begin
       n.reason             = CLOSE_FOR_SELF_REFRESH;
       n.self_refresh_after = 1'b1;
-    end else if (leave_for_refresh) begin
+    end else if (choice.leave_for_refresh) begin
       n.reason = CLOSE_FOR_REFRESH;
-    end else if (start) begin
+    end else if (choice.start) begin
       n.reason             = CLOSE_FOR_DESCRIPTOR;
       n.descriptor_state   = DESCRIPTOR_RUNNING;
       n.self_refresh_after = 1'b0;
-    end else if (recover) begin
+    end else if (choice.recover) begin
       n.descriptor_state = DESCRIPTOR_HELD;
     end
 
     // command timer, loaded only with values above zero
-    n.timer      = timer_load ? timer_value : timer_count;
-    n.timer_zero = !timer_load && (c.timer_zero || c.timer == 14'd1);
+    n.timer      = choice.timer_load ? choice.timer_value : timer_count;
+    n.timer_zero = !choice.timer_load && (now.timer_zero || now.timer == 14'd1);
 
     // refresh timer, running once the device is initialized
-    if (refresh_running) begin
-      if (c.refresh_timer == 10'd0) begin
+    if (choice.refresh_running) begin
+      if (now.refresh_timer == 10'd0) begin
         n.refresh_timer = 10'(REFRESH_INTERVAL);
         n.refresh_due   = 1'b1;
       end else begin
-        n.refresh_timer = c.refresh_timer - 10'd1;
+        n.refresh_timer = now.refresh_timer - 10'd1;
       end
     end
-    if (init_open_descriptor) n.refresh_timer = 10'(REFRESH_INTERVAL);
-    if (refresh_issue)        n.refresh_due   = 1'b0;
+    if (choice.init_open_descriptor) n.refresh_timer = 10'(REFRESH_INTERVAL);
+    if (choice.refresh_issue)        n.refresh_due   = 1'b0;
 
-    if (init_refresh)       n.refresh_count = 1'b0;
-    if (init_refresh_again) n.refresh_count = 1'b1;
+    if (choice.init_refresh)       n.refresh_count = 1'b0;
+    if (choice.init_refresh_again) n.refresh_count = 1'b1;
 
     // write pointer and its flags
-    if (run_write) begin
+    if (choice.run_write) begin
       n.pointer       = pointer_count;
       n.pointer_flags = advanced_flags;
-      n.wrapped       = c.wrapped || c.pointer_flags.last_word;
-    end else if (recover) begin
+      n.wrapped       = now.wrapped || now.pointer_flags.last_word;
+    end else if (choice.recover) begin
       n.pointer       = recovered_words[1][24:0];
       n.pointer_flags = flags_of(recovered_words[1][24:0]);
       n.wrapped       = recovered_words[1][63];
-    end else if (start) begin
+    end else if (choice.start) begin
       n.pointer       = 25'd0;
       n.pointer_flags = flags_of(25'd0);
       n.wrapped       = 1'b0;
     end
 
     // the first trigger record
-    if (run_record && incoming_kind == KIND_TRIGGER && !c.triggered) begin
+    if (choice.run_record && incoming_kind == KIND_TRIGGER && !now.triggered) begin
       n.triggered        = 1'b1;
-      n.trigger_position = c.pointer;
-    end else if (recover) begin
+      n.trigger_position = now.pointer;
+    end else if (choice.recover) begin
       n.triggered        = recovered_words[2][63];
       n.trigger_position = recovered_words[2][24:0];
-    end else if (start) begin
+    end else if (choice.start) begin
       n.triggered        = 1'b0;
       n.trigger_position = 25'd0;
     end
 
     // times of the records, for the block TIMEBASE and the descriptor
-    if (run_record) begin
+    if (choice.run_record) begin
       n.last_time = incoming_time;
       if (incoming_kind == KIND_TIMEBASE) n.upper_time = incoming_upper;
       if (incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
-    end else if (recover) begin
+    end else if (choice.recover) begin
       n.upper_time = recovered_words[3][23:0];
-    end else if (start) begin
+    end else if (choice.start) begin
       n.last_time  = 24'd0;
       n.upper_time = 24'd0;
     end
 
-    // open rows: at the last column move to the row opened ahead
-    n.row_open    = (run_last_column && c.next_open) || run_open || write_open ||
-                    (c.row_open && !(run_last_column || start || close_rows || write_done));
-    n.next_open   = run_open_next || (c.next_open && !(run_last_column || start || close_rows));
-    n.old_pending = run_last_column || (c.old_pending && !(run_close_old || start || close_rows));
-    if (run_last_column) n.old_bank = pointer_bank;
+    // open rows: at the last column vacant to the row opened ahead
+    n.row_open    = (choice.run_last_column && now.next_open) || choice.run_open || choice.write_open ||
+                    (now.row_open && !(choice.run_last_column || choice.start || choice.close_rows || choice.write_done));
+    n.next_open   = choice.run_open_next || (now.next_open && !(choice.run_last_column || choice.start || choice.close_rows));
+    n.old_pending = choice.run_last_column || (now.old_pending && !(choice.run_close_old || choice.start || choice.close_rows));
+    if (choice.run_last_column) n.old_bank = now.pointer[11:10];
 
-    if (run_last_column)  n.following = c.pointer_flags.last_word ? 15'd1 : row_after(c.following);
-    else if (recover)     n.following = row_after(recovered_words[1][24:10]);
-    else if (start)       n.following = 15'd1;
+    if (choice.run_last_column)  n.following = now.pointer_flags.last_word ? 15'd1 : row_after(now.following);
+    else if (choice.recover)     n.following = row_after(recovered_words[1][24:10]);
+    else if (choice.start)       n.following = 15'd1;
 
     // descriptor word index
-    n.step = ({4{step_count_enable}}                                 & step_count)
-           | ({4{self_refresh_issue}}                                & 4'd1)
-           | ({4{!(step_clear || step_count_enable || self_refresh_issue)}} & c.step);
+    n.step = ({4{choice.step_count}}                                          & step_count)
+           | ({4{choice.self_refresh_issue}}                                  & 4'd1)
+           | ({4{!(choice.step_clear || choice.step_count || choice.self_refresh_issue)}} & now.step);
 
     // idle count while running, and settling counts at start-up
-    n.settle = ({5{in_run && !rec_valid}} & settle_count)
-             | ({5{read_settle}}          & settle_count)
-             | ({5{init_settle}}          & 5'd1)
-             | ({5{!(in_run || read_settle || init_settle || init_done || init_open_descriptor || read_done)}} & c.settle);
+    n.settle = ({5{choice.in_run && !now.record_held}} & settle_count)
+             | ({5{choice.read_settle}}              & settle_count)
+             | ({5{choice.init_settle}}              & 5'd1)
+             | ({5{!(choice.in_run || choice.read_settle || choice.init_settle || choice.init_done || choice.init_open_descriptor ||
+                     choice.read_done)}}             & now.settle);
 
-    if (recover)    n.recovered = 1'b1;
-    else if (start) n.recovered = 1'b0;
+    if (choice.recover)    n.recovered = 1'b1;
+    else if (choice.start) n.recovered = 1'b0;
+
+    // input registers: the held record leaves when it is written or discarded
+    leaving        = choice.run_record || (choice.wait_state && now.record_held);
+    vacant           = leaving || !now.record_held;
+    taken         = offered && !now.record_spare;
+    n.record_held  = !vacant || now.record_spare || taken;
+    n.record_spare = (now.record_spare || taken) && !vacant;
+
+    return n;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // triplicated control, each copy with its own decisions and next state
+  logic [CTRL_BITS-1:0] ctrl_q [3];
+  logic [CTRL_BITS-1:0] ctrl_voted [3];
+  logic [2:0]           ctrl_mismatch;
+  logic [2:0][31:0]     written_q;
+  logic [2:0][31:0]     written_voted;
+  logic [2:0]           written_mismatch;
+  decision_t            decision [3];
+
+  assign c = ctrl_voted[0];
+  assign d = decision[0];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    ctrl_t       voted_copy;
+    ctrl_t       next_copy;
+    decision_t   decided;
+    logic [31:0] written_next;
+
+    assign voted_copy  = ctrl_voted[k];
+    assign decision[k] = decided;
+
+    sdram_capture_decide #(
+      .HOLD_SETTLE (HOLD_SETTLE),
+      .READ_SETTLE (READ_SETTLE),
+      .INIT_WAIT   (INIT_WAIT),
+      .T_RP        (T_RP),
+      .T_RCD       (T_RCD),
+      .T_RFC       (T_RFC),
+      .T_WR        (T_WR),
+      .T_MRD       (T_MRD),
+      .T_XSR       (T_XSR)
+    ) decide (
+      .state                  (voted_copy.state),
+      .timer_zero             (voted_copy.timer_zero),
+      .settle                 (voted_copy.settle),
+      .refresh_due            (voted_copy.refresh_due),
+      .refresh_count          (voted_copy.refresh_count),
+      .step                   (voted_copy.step),
+      .row_open               (voted_copy.row_open),
+      .next_open              (voted_copy.next_open),
+      .old_pending            (voted_copy.old_pending),
+      .first_column           (voted_copy.pointer_flags.first_column),
+      .column_from_4          (voted_copy.pointer_flags.column_from_4),
+      .column_from_1000       (voted_copy.pointer_flags.column_from_1000),
+      .last_column            (voted_copy.pointer_flags.last_column),
+      .recovered              (voted_copy.recovered),
+      .close_for_refresh      (voted_copy.reason == CLOSE_FOR_REFRESH),
+      .self_refresh_after     (voted_copy.self_refresh_after),
+      .descriptor_running     (voted_copy.descriptor_state == DESCRIPTOR_RUNNING),
+      .descriptor_clear       (voted_copy.descriptor_state == 8'd0),
+      .self_refresh_request   (self_refresh_request),
+      .hold_request           (hold_request),
+      .arm                    (arm),
+      .auto_start             (auto_start),
+      .rec_valid              (voted_copy.record_held),
+      .reads_idle             (read_pending == '0),
+      .copy_good              (copy_good),
+      .in_run                 (decided.in_run),
+      .refresh_running        (decided.refresh_running),
+      .wait_state             (decided.wait_state),
+      .init_settle            (decided.init_settle),
+      .init_done              (decided.init_done),
+      .init_precharge         (decided.init_precharge),
+      .init_refresh           (decided.init_refresh),
+      .init_refresh_again     (decided.init_refresh_again),
+      .init_mode              (decided.init_mode),
+      .init_open_descriptor   (decided.init_open_descriptor),
+      .read_descriptor        (decided.read_descriptor),
+      .read_settle            (decided.read_settle),
+      .read_done              (decided.read_done),
+      .recover                (decided.recover),
+      .leave_for_self_refresh (decided.leave_for_self_refresh),
+      .leave_for_refresh      (decided.leave_for_refresh),
+      .start                  (decided.start),
+      .run_close              (decided.run_close),
+      .run_open               (decided.run_open),
+      .run_close_old          (decided.run_close_old),
+      .run_open_next          (decided.run_open_next),
+      .run_write              (decided.run_write),
+      .run_record             (decided.run_record),
+      .run_last_column        (decided.run_last_column),
+      .close_rows             (decided.close_rows),
+      .refresh_issue          (decided.refresh_issue),
+      .write_open             (decided.write_open),
+      .write_descriptor       (decided.write_descriptor),
+      .write_done             (decided.write_done),
+      .self_refresh_issue     (decided.self_refresh_issue),
+      .next_state             (decided.next_state),
+      .timer_load             (decided.timer_load),
+      .timer_value            (decided.timer_value),
+      .step_clear             (decided.step_clear),
+      .step_count             (decided.step_count)
+    );
+
+    assign next_copy = advance(voted_copy, decided, rec_valid);
+
+    tmr_reg #(.WIDTH(CTRL_BITS), .RESET_VALUE(reset_control()), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (ctrl_q[(k + 1) % 3]),
+      .copy_b   (ctrl_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (next_copy),
+      .q        (ctrl_q[k]),
+      .voted    (ctrl_voted[k]),
+      .mismatch (ctrl_mismatch[k])
+    );
+
+    // record counter
+    // Select the incremented count rather than add the write decision as a
+    // carry, which would run it through the whole carry chain.
+    always_comb begin
+      if (voted_copy.state == S_IDLE && arm) written_next = 32'd0;
+      else if (decided.run_record)           written_next = written_voted[k] + 32'd1;
+      else                                   written_next = written_voted[k];
+    end
+
+    tmr_reg #(.WIDTH(32), .REPORT_MISMATCH(k == 0)) written (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (written_q[(k + 1) % 3]),
+      .copy_b   (written_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (written_next),
+      .q        (written_q[k]),
+      .voted    (written_voted[k]),
+      .mismatch (written_mismatch[k])
+    );
   end
+
+  assign records_written = written_voted[0];
 
   if (INIT_WAIT < 1) begin : gen_init_wait_check
     $error("sdram_capture: INIT_WAIT must be above zero");
@@ -539,40 +637,44 @@ module sdram_capture
   logic       descriptor_column;
   logic [3:0] cmd_change;
 
-  assign open_descriptor   = init_open_descriptor || write_open;
-  assign precharge_all     = init_precharge || read_done || close_rows || write_done;
-  assign any_refresh       = init_refresh || init_refresh_again || refresh_issue || self_refresh_issue;
-  assign descriptor_column = read_descriptor || write_descriptor;
+  assign open_descriptor   = d.init_open_descriptor || d.write_open;
+  assign precharge_all     = d.init_precharge || d.read_done || d.close_rows || d.write_done;
+  assign any_refresh       = d.init_refresh || d.init_refresh_again || d.refresh_issue || d.self_refresh_issue;
+  assign descriptor_column = d.read_descriptor || d.write_descriptor;
 
   // commands are coded as their difference from NOP
-  assign cmd_change = ({4{run_write || write_descriptor}}                        & (CMD_WRITE ^ CMD_NOP))
-                    | ({4{run_open || run_open_next || open_descriptor}}         & (CMD_ACTIVE ^ CMD_NOP))
-                    | ({4{run_close_old || precharge_all}}                       & (CMD_PRECHARGE ^ CMD_NOP))
+  assign cmd_change = ({4{d.run_write || d.write_descriptor}}                    & (CMD_WRITE ^ CMD_NOP))
+                    | ({4{d.run_open || d.run_open_next || open_descriptor}}     & (CMD_ACTIVE ^ CMD_NOP))
+                    | ({4{d.run_close_old || precharge_all}}                     & (CMD_PRECHARGE ^ CMD_NOP))
                     | ({4{any_refresh}}                                          & (CMD_REFRESH ^ CMD_NOP))
-                    | ({4{init_mode}}                                            & (CMD_MODE ^ CMD_NOP))
-                    | ({4{read_descriptor}}                                      & (CMD_READ ^ CMD_NOP));
+                    | ({4{d.init_mode}}                                          & (CMD_MODE ^ CMD_NOP))
+                    | ({4{d.read_descriptor}}                                    & (CMD_READ ^ CMD_NOP));
 
   assign cmd         = CMD_NOP ^ cmd_change;
-  assign cmd_bank    = ({2{run_write || run_open}}                  & pointer_bank)
-                     | ({2{run_close_old}}                          & c.old_bank)
-                     | ({2{run_open_next}}                          & c.following[1:0])
+  assign cmd_bank    = ({2{d.run_write || d.run_open}}              & pointer_bank)
+                     | ({2{d.run_close_old}}                        & c.old_bank)
+                     | ({2{d.run_open_next}}                        & c.following[1:0])
                      | ({2{open_descriptor || descriptor_column}}   & DESCRIPTOR_BASE[11:10]);
-  assign cmd_address = ({13{run_write}}                             & {3'b000, pointer_column})
-                     | ({13{run_open}}                              & pointer_row)
-                     | ({13{run_open_next}}                         & c.following[14:2])
+  assign cmd_address = ({13{d.run_write}}                           & {3'b000, pointer_column})
+                     | ({13{d.run_open}}                            & pointer_row)
+                     | ({13{d.run_open_next}}                       & c.following[14:2])
                      | ({13{precharge_all}}                         & 13'h0400)
-                     | ({13{init_mode}}                             & MODE_VALUE)
+                     | ({13{d.init_mode}}                           & MODE_VALUE)
                      | ({13{open_descriptor}}                       & DESCRIPTOR_BASE[24:12])
                      | ({13{descriptor_column}}                     & {3'b000, c.step[3:2], 6'd0, c.step[1:0]});
-  assign cmd_data    = ({72{run_write && c.pointer_flags.first_column}} & {block_check, block_timebase})
-                     | ({72{run_record}}                               & {secded_encode(rec_data), rec_data})
-                     | ({72{write_descriptor}}                         & {descriptor_check[c.step[1:0]],
-                                                                          descriptor_word[c.step[1:0]]});
-  assign cmd_write_data = run_write || write_descriptor;
-  assign cmd_read       = read_descriptor;
-  assign cmd_read_index = read_descriptor ? c.step[1:0] : 2'd0;
+  assign cmd_write_data = d.run_write || d.write_descriptor;
+  assign cmd_read       = d.read_descriptor;
+  assign cmd_read_index = d.read_descriptor ? c.step[1:0] : 2'd0;
 
-  assign rec_ready = wait_state || run_record;
+  // data word of the next write, from registers only
+  // The output register loads it in every cycle, so no decision is in its
+  // path. The SDRAM takes the data only with a write command, which comes
+  // from the decisions of the same cycle.
+  logic in_descriptor_write;
+  assign in_descriptor_write = c.state == S_DESC_WRITE;
+  assign cmd_data = in_descriptor_write             ? {descriptor_check[c.step[1:0]], descriptor_word[c.step[1:0]]}
+                  : c.pointer_flags.first_column    ? {block_check, block_timebase}
+                                                    : held_word;
 
   // output registers
   always_ff @(posedge clk or posedge rst) begin
@@ -602,29 +704,14 @@ module sdram_capture
   assign triggered        = c.triggered;
   assign trigger_position = c.trigger_position;
   assign recovered        = c.recovered;
-  assign vote_mismatch    = ctrl_mismatch | written_mismatch;
-
-  // record counter
-  // Select the incremented count rather than add the write decision as a
-  // carry, which would run it through the whole carry chain.
-  logic [31:0] written_plus;
-  logic [31:0] written_next;
-  assign written_plus = records_written + 32'd1;
-  assign written_next = run_record ? written_plus : records_written;
-  tmr_field #(.WIDTH(32)) u_written (
-    .clk      (clk),
-    .rst      (rst),
-    .next     (c.state == S_IDLE && arm ? 32'd0 : written_next),
-    .value    (records_written),
-    .mismatch (written_mismatch)
-  );
+  assign vote_mismatch    = |{ctrl_mismatch, written_mismatch};
 
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
-  // The check bits encoded a cycle ahead must match the word written.
+  // The check bits encoded ahead must match the word written.
   always @(posedge clk) begin
-    if (!rst && cmd_write_data && cmd_data[71:64] != secded_encode(cmd_data[63:0]))
-      $error("sdram_capture: check bits %02x do not match word %016x", cmd_data[71:64], cmd_data[63:0]);
+    if (!rst && sdram_dq_oe && sdram_dq_out[71:64] != secded_encode(sdram_dq_out[63:0]))
+      $error("sdram_capture: check bits %02x do not match word %016x", sdram_dq_out[71:64], sdram_dq_out[63:0]);
   end
   /* verilator lint_on SYNCASYNCNET */
 `endif

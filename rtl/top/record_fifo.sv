@@ -19,6 +19,8 @@ module record_fifo
   output logic        vote_mismatch
 );
 
+  localparam int AHEAD = 4;
+
   logic [2:0]  wr_ready;
   logic [2:0]  wr_clear;
   logic [2:0]  rd_en;
@@ -49,65 +51,129 @@ module record_fifo
 
   assign in_ready = vote1(wr_ready[0], wr_ready[1], wr_ready[2]);
 
-  // Read-ahead: the FIFO's read data arrives a cycle after the read, so two
-  // stored words are kept here to sustain one record per cycle. A word leaving
-  // in this cycle frees its slot for the read issued now. The words stay
-  // encoded until they leave, so SECDED covers these registers too.
+  // triplicated read control
+  // Words pass the FIFO's read register, a raw register, a read-ahead queue,
+  // the syndrome register and the output register. A read is issued while
+  // the queue has room for every word still on its way, which sustains one
+  // record per cycle without the output's ready in the FIFO's read enable.
   typedef struct packed {
-    logic [1:0] count;
-    logic       pending;
-  } ahead_t;
+    logic [2:0] queued;             // words in the read-ahead queue
+    logic       fetch;              // the FIFO's read data holds a word
+    logic       raw;                // the raw register holds a word
+    logic       checked;            // the syndrome register holds a word
+    logic       full;               // the output register holds a record
+  } read_t;
 
-  ahead_t      ahead_next;
-  ahead_t      ahead;
-  logic        ahead_mismatch;
-  logic [71:0] slot [2];
-  logic        push;
-  logic        pop;
-  logic [65:0] decoded;
+  localparam int READ_BITS = $bits(read_t);
 
-  assign push = ahead.pending;
-  assign pop  = out_valid && out_ready;
+  logic [READ_BITS-1:0] read_q [3];
+  logic [READ_BITS-1:0] read_voted [3];
+  logic [2:0]           read_mismatch;
+  /* verilator lint_off UNUSEDSIGNAL */
+  read_t                read;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  for (genvar k = 0; k < 3; k++) begin : gen_read
-    assign rd_en[k] = rd_valid[k] && (3'(ahead.count) + 3'(ahead.pending) < 3'd2 + 3'(pop));
+  assign read = read_voted[0];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    read_t voted_copy;
+    read_t next_copy;
+    logic  output_load;
+    logic  check_load;
+
+    assign voted_copy  = read_voted[k];
+    assign output_load = voted_copy.checked && (!voted_copy.full || out_ready);
+    assign check_load  = voted_copy.queued != 3'd0 && (!voted_copy.checked || output_load);
+    assign rd_en[k]    = rd_valid[k] &&
+                         3'(voted_copy.fetch) + 3'(voted_copy.raw) + voted_copy.queued < 3'(AHEAD);
+
+    always_comb begin
+      next_copy.queued  = voted_copy.queued + 3'(voted_copy.raw) - 3'(check_load);
+      next_copy.fetch   = rd_en[k];
+      next_copy.raw     = voted_copy.fetch;
+      next_copy.checked = check_load || (voted_copy.checked && !output_load);
+      next_copy.full    = output_load || (voted_copy.full && !out_ready);
+    end
+
+    tmr_reg #(.WIDTH(READ_BITS), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (rd_clk),
+      .rst      (rd_rst),
+      .copy_a   (read_q[(k + 1) % 3]),
+      .copy_b   (read_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (next_copy),
+      .q        (read_q[k]),
+      .voted    (read_voted[k]),
+      .mismatch (read_mismatch[k])
+    );
   end
 
-  always_comb begin
-    ahead_next         = ahead;
-    ahead_next.pending = vote1(rd_en[0], rd_en[1], rd_en[2]);
-    case ({push, pop})
-      2'b10:   ahead_next.count = ahead.count + 2'd1;
-      2'b01:   ahead_next.count = ahead.count - 2'd1;
-      default: ahead_next.count = ahead.count;
-    endcase
-  end
+  // strobes of the datapath, from copy 0
+  logic       pop;
+  logic       output_load;
+  logic       check_load;
+  logic [2:0] fill;
 
-  tmr_field #(.WIDTH($bits(ahead_t))) ahead_state (
-    .clk      (rd_clk),
-    .rst      (rd_rst),
-    .next     (ahead_next),
-    .value    (ahead),
-    .mismatch (ahead_mismatch)
-  );
+  assign pop         = read.full && out_ready;
+  assign output_load = read.checked && (!read.full || out_ready);
+  assign check_load  = read.queued != 3'd0 && (!read.checked || output_load);
+  assign fill        = read.queued - 3'(check_load);
 
-  // shift the read-ahead words
+  // register the FIFO's read data as it leaves the RAM
+  logic [71:0] raw_word;
+
+  always_ff @(posedge rd_clk) raw_word <= rd_data;
+
+  // queue the words still encoded, so SECDED covers them
+  logic [AHEAD-1:0][71:0] ahead_word;
+
   always_ff @(posedge rd_clk) begin
-    if (pop) slot[0] <= slot[1];
-    if (push) begin
-      if (ahead.count == 2'd0 || (ahead.count == 2'd1 && pop)) slot[0] <= rd_data;
-      else                                                   slot[1] <= rd_data;
+    for (int i = 0; i < AHEAD; i++) begin
+      if (read.raw && fill == 3'(i)) ahead_word[i] <= raw_word;
+      else if (check_load && i < AHEAD - 1) ahead_word[i] <= ahead_word[i+1];
     end
   end
 
-  // correct on the way out, mark what cannot be corrected
-  assign decoded    = secded_decode(slot[0]);
-  assign out_valid  = ahead.count != 2'd0;
-  assign out_record = {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE), decoded[55:0]};
+  // take the syndrome, with byte parity of the data and the word's overall parity
+  // The overall parity of a word equals the parity of its syndrome, because
+  // every column of the code has odd weight. An upset in this register then
+  // shows as a parity failure and marks the record.
+  logic [63:0] check_data;
+  logic [7:0]  check_syndrome;
+  logic [7:0]  check_parity;
+  logic        check_overall;
 
-  assign corrected     = pop && decoded[65:64] == ECC_CORRECTED;
-  assign uncorrectable = pop && decoded[65:64] == ECC_UNCORRECTABLE;
-  assign vote_mismatch = wr_mismatch | rd_mismatch | ahead_mismatch;
+  always_ff @(posedge rd_clk) begin
+    if (check_load) begin
+      check_data     <= ahead_word[0][63:0];
+      check_syndrome <= secded_syndrome(ahead_word[0]);
+      check_parity   <= byte_parity64(ahead_word[0][63:0]);
+      check_overall  <= ^ahead_word[0];
+    end
+  end
+
+  // correct into the output register, mark what cannot be corrected
+  logic [65:0] decoded;
+  logic        damaged;
+  logic [63:0] record_q;
+  logic [1:0]  status_q;
+
+  assign decoded = secded_correct(check_data, check_syndrome);
+  assign damaged = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
+
+  always_ff @(posedge rd_clk) begin
+    if (output_load) begin
+      record_q <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE) | damaged, decoded[55:0]};
+      status_q <= damaged ? ECC_UNCORRECTABLE : decoded[65:64];
+    end
+  end
+
+  assign out_valid  = read.full;
+  assign out_record = record_q;
+
+  assign corrected     = pop && status_q == ECC_CORRECTED;
+  assign uncorrectable = pop && status_q == ECC_UNCORRECTABLE;
+  assign vote_mismatch = wr_mismatch | rd_mismatch | (|read_mismatch);
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_clear;
