@@ -133,8 +133,10 @@ module sdram_capture
     logic          recovered;
     logic [23:0]   upper_time;      // timestamp bits 47:24 of the last record
     logic [23:0]   last_time;
-    logic          record_held;     // the input register holds a record
-    logic          record_spare;    // the spare input register holds one too
+    logic          record_held;     // an input register holds a record
+    logic          record_spare;    // both input registers hold one
+    logic          input_read;      // input register of the oldest record
+    logic          input_write;     // input register for the next record
   } ctrl_t;
 
   localparam int CTRL_BITS = $bits(ctrl_t);
@@ -249,25 +251,22 @@ module sdram_capture
   logic [1:0]  cmd_read_index;
 
   // input registers
-  // The records are encoded as they arrive and wait in the input register,
-  // with a spare behind it, so that the ready is a flip-flop's and the data
-  // word of a write is a selection among registers.
+  // The records are encoded as they arrive and wait in a pair of input
+  // registers used in turn, so that the ready is a flip-flop's, no decision
+  // enables a data register, and the data word of a write is a selection
+  // among registers.
+  logic [71:0] input_word [2];
   logic [71:0] held_word;
-  logic [71:0] spare_word;
   logic [71:0] arriving_word;
   logic        accept;
-  logic        consume;
-  logic        move;
 
   assign arriving_word = {secded_encode(rec_data), rec_data};
   assign rec_ready     = !c.record_spare;
   assign accept        = rec_valid && !c.record_spare;
-  assign consume       = d.run_record || (d.wait_state && c.record_held);
-  assign move          = consume || !c.record_held;
+  assign held_word     = input_word[c.input_read];
 
   always_ff @(posedge clk) begin
-    if (move)            held_word  <= c.record_spare ? spare_word : arriving_word;
-    if (accept && !move) spare_word <= arriving_word;
+    if (accept) input_word[c.input_write] <= arriving_word;
   end
 
   // record classification
@@ -355,7 +354,6 @@ module sdram_capture
     logic [3:0]     step_count;
     logic [24:0]    pointer_count;
     logic           leaving;
-    logic           vacant;
     logic           taken;
 
     timer_count   = now.timer - 14'(!now.timer_zero);
@@ -483,12 +481,13 @@ module sdram_capture
     if (choice.recover)    n.recovered = 1'b1;
     else if (choice.start) n.recovered = 1'b0;
 
-    // input registers: the held record leaves when it is written or discarded
+    // input registers: the oldest record leaves when it is written or discarded
     leaving        = choice.run_record || (choice.wait_state && now.record_held);
-    vacant           = leaving || !now.record_held;
-    taken         = offered && !now.record_spare;
-    n.record_held  = !vacant || now.record_spare || taken;
-    n.record_spare = (now.record_spare || taken) && !vacant;
+    taken          = offered && !now.record_spare;
+    n.record_held  = now.record_spare || taken || (now.record_held && !leaving);
+    n.record_spare = (now.record_spare && !leaving) || (now.record_held && !leaving && taken);
+    n.input_read   = now.input_read ^ leaving;
+    n.input_write  = now.input_write ^ taken;
 
     return n;
   endfunction

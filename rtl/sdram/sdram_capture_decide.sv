@@ -191,20 +191,20 @@ module sdram_capture_decide #(
   end
 
   // command timer loads, every value above zero
-  always_comb begin
-    timer_load  = 1'b1;
-    timer_value = 14'd0;
-    if (run_last_column)                                             timer_value = 14'(T_WR - 1);
-    else if (run_close)                                              timer_value = 14'd5;
-    else if (run_open || init_open_descriptor || write_open)         timer_value = 14'(T_RCD - 1);
-    else if (init_precharge || read_done || close_rows || write_done) timer_value = 14'(T_RP - 1);
-    else if (init_refresh || init_refresh_again || refresh_issue)    timer_value = 14'(T_RFC - 1);
-    else if (write_descriptor && step == 4'd11)                      timer_value = 14'(T_WR);
-    else if (init_settle)                                            timer_value = 14'(INIT_WAIT);
-    else if (init_done)                                              timer_value = 14'(T_XSR);
-    else if (init_mode)                                              timer_value = 14'(T_MRD - 1);
-    else                                                             timer_load  = 1'b0;
-  end
+  // The decisions exclude each other, so the value is an OR of the loads.
+  assign timer_load  = run_last_column || run_close || run_open || init_open_descriptor || write_open ||
+                       init_precharge || read_done || close_rows || write_done || init_refresh ||
+                       init_refresh_again || refresh_issue || (write_descriptor && step == 4'd11) ||
+                       init_settle || init_done || init_mode;
+  assign timer_value = ({14{run_last_column}}                                     & 14'(T_WR - 1))
+                     | ({14{run_close}}                                           & 14'd5)
+                     | ({14{run_open || init_open_descriptor || write_open}}      & 14'(T_RCD - 1))
+                     | ({14{init_precharge || read_done || close_rows || write_done}} & 14'(T_RP - 1))
+                     | ({14{init_refresh || init_refresh_again || refresh_issue}} & 14'(T_RFC - 1))
+                     | ({14{write_descriptor && step == 4'd11}}                   & 14'(T_WR))
+                     | ({14{init_settle}}                                         & 14'(INIT_WAIT))
+                     | ({14{init_done}}                                           & 14'(T_XSR))
+                     | ({14{init_mode}}                                           & 14'(T_MRD - 1));
 
   // descriptor word index
   assign step_clear = init_open_descriptor || read_done || write_done || (close_rows && !close_for_refresh);
