@@ -57,7 +57,7 @@ module record_fifo
   // the queue has room for every word still on its way, which sustains one
   // record per cycle without the output's ready in the FIFO's read enable.
   typedef struct packed {
-    logic [2:0] queued;             // words in the read-ahead queue
+    logic [AHEAD-1:0] filled;       // read-ahead slots in use, slot 0 first
     logic       fetch;              // the FIFO's read data holds a word
     logic       raw;                // the raw register holds a word
     logic       checked;            // the syndrome register holds a word
@@ -83,12 +83,15 @@ module record_fifo
 
     assign voted_copy  = read_voted[k];
     assign output_load = voted_copy.checked && (!voted_copy.full || out_ready);
-    assign check_load  = voted_copy.queued != 3'd0 && (!voted_copy.checked || output_load);
-    assign rd_en[k]    = rd_valid[k] &&
-                         3'(voted_copy.fetch) + 3'(voted_copy.raw) + voted_copy.queued < 3'(AHEAD);
+    assign check_load  = voted_copy.filled[0] && (!voted_copy.checked || output_load);
+    assign rd_en[k]    = rd_valid[k] && !voted_copy.filled[AHEAD - 1 - 32'(voted_copy.fetch) - 32'(voted_copy.raw)];
 
+    // The queue fill is a thermometer code, so that the queue's controls are
+    // a gate or two from the flip-flops.
     always_comb begin
-      next_copy.queued  = voted_copy.queued + 3'(voted_copy.raw) - 3'(check_load);
+      if (voted_copy.raw && !check_load)      next_copy.filled = {voted_copy.filled[AHEAD-2:0], 1'b1};
+      else if (check_load && !voted_copy.raw) next_copy.filled = {1'b0, voted_copy.filled[AHEAD-1:1]};
+      else                                    next_copy.filled = voted_copy.filled;
       next_copy.fetch   = rd_en[k];
       next_copy.raw     = voted_copy.fetch;
       next_copy.checked = check_load || (voted_copy.checked && !output_load);
@@ -109,15 +112,21 @@ module record_fifo
   end
 
   // strobes of the datapath, from copy 0
-  logic       pop;
-  logic       output_load;
-  logic       check_load;
-  logic [2:0] fill;
+  logic             pop;
+  logic             output_load;
+  logic             check_load;
+  logic [AHEAD-1:0] land;
+  logic [AHEAD-1:0] load;
+  logic [AHEAD-1:0] enable;
 
   assign pop         = read.full && out_ready;
   assign output_load = read.checked && (!read.full || out_ready);
-  assign check_load  = read.queued != 3'd0 && (!read.checked || output_load);
-  assign fill        = read.queued - 3'(check_load);
+  assign check_load  = read.filled[0] && (!read.checked || output_load);
+
+  // the raw word lands behind the last filled slot, or one lower when the queue moves
+  assign land   = {AHEAD{read.raw}} & {read.filled[AHEAD-2:0], 1'b1} & ~read.filled;
+  assign load   = check_load ? {1'b0, land[AHEAD-1:1]} : land;
+  assign enable = {AHEAD{check_load}} | land;
 
   // register the FIFO's read data as it leaves the RAM
   logic [71:0] raw_word;
@@ -129,8 +138,10 @@ module record_fifo
 
   always_ff @(posedge rd_clk) begin
     for (int i = 0; i < AHEAD; i++) begin
-      if (read.raw && fill == 3'(i)) ahead_word[i] <= raw_word;
-      else if (check_load && i < AHEAD - 1) ahead_word[i] <= ahead_word[i+1];
+      if (enable[i]) begin
+        if (load[i])             ahead_word[i] <= raw_word;
+        else if (i < AHEAD - 1)  ahead_word[i] <= ahead_word[i+1];
+      end
     end
   end
 

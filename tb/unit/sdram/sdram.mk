@@ -14,3 +14,33 @@ timing-sdram:
 timing-record-fifo:
 	$(MAKE) --no-print-directory ooc TOP=record_fifo UNIT=record_fifo_seed$(SDRAM_SEED) FREQ=133 \
 	  PNR_OPTIONS="--placer static --threads 2 --router router2 --seed $(SDRAM_SEED)"
+
+# Record FIFO unit test
+RECORD_FIFO_SIM   := build/recordfifo/sim
+RECORD_FIFO_RTL   := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv rtl/common/sync_bits.sv \
+                     rtl/common/async_fifo.sv rtl/top/record_fifo.sv
+RECORD_FIFO_SEEDS ?= 1 2 3
+
+TEST_TARGETS += test-recordfifo
+
+.PHONY: test-recordfifo
+
+$(RECORD_FIFO_SIM)/Vtb_record_fifo: $(RECORD_FIFO_RTL) tb/unit/sdram/tb_record_fifo.sv
+	mkdir -p $(RECORD_FIFO_SIM)
+	verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-UNUSEDPARAM \
+	  --top-module tb_record_fifo -Mdir $(RECORD_FIFO_SIM) -o Vtb_record_fifo \
+	  $(RECORD_FIFO_RTL) tb/unit/sdram/tb_record_fifo.sv > $(RECORD_FIFO_SIM)/build.log 2>&1 \
+	  || { tail -20 $(RECORD_FIFO_SIM)/build.log; exit 1; }
+
+# run every seed and fail if any of them fails or ends without its count line
+test-recordfifo: $(RECORD_FIFO_SIM)/Vtb_record_fifo
+	@pass=0; fail=0; \
+	for seed in $(RECORD_FIFO_SEEDS); do \
+	  echo "== record FIFO seed $$seed"; \
+	  if $< +seed=$$seed > $(RECORD_FIFO_SIM)/seed$$seed.log 2>&1 && \
+	     grep -q '^[0-9]* passed, 0 failed' $(RECORD_FIFO_SIM)/seed$$seed.log; then \
+	    pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -E '^(PASS|FAIL|[0-9]+ passed)|rror|  [0-9]+ (read cycles|upsets)' $(RECORD_FIFO_SIM)/seed$$seed.log | head -20; \
+	done; \
+	echo "record FIFO: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
