@@ -51,7 +51,7 @@ module bank_array_slice
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
     logic [12:0] read_pointer;      // next entry to read
-    logic [2:0]  queued;
+    logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds the word read
     logic        check_valid;       // the syndrome register holds it
@@ -71,14 +71,37 @@ module bank_array_slice
 
   // read issue: one committed entry per cycle while the output queue has room for everything in flight
   // A pop in the same cycle counts as room, so that a run of pops keeps three
-  // entries queued behind the three stages of the read. The RAM itself is read whenever an entry is readable,
-  // and a read that is not issued is discarded, which keeps the merge's pop
-  // out of the path to the RAM read control.
+  // entries queued behind the three stages of the read. The RAM itself is
+  // read whenever an entry is readable, and a read that is not issued is
+  // discarded, which keeps the merge's pop out of the path to the RAM read
+  // control.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic read_issue(input control_t state, input logic take);
-    return state.readable &&
-           4'(state.queued) + 4'(state.fetch_valid) + 4'(state.decode_valid) + 4'(state.check_valid) <
-           4'(SLOTS) + 4'(take);
+    logic [2:0] flight;
+    logic       room;
+    flight = 3'(state.fetch_valid) + 3'(state.decode_valid) + 3'(state.check_valid);
+    room   = 1'b1;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (3'(SLOTS - 1 - i) == flight && !take) room = !state.filled[i];
+      if (3'(SLOTS - i) == flight && take)      room = !state.filled[i];
+    end
+    return state.readable && room;
+  endfunction
+
+  // The queue fill is a thermometer code, so that the slot controls and the
+  // valid outputs are a gate or two from the flip-flops.
+  function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
+                                                  input logic take);
+    if (arrive && !take) return {filled[SLOTS-2:0], 1'b1};
+    if (take && !arrive) return {1'b0, filled[SLOTS-1:1]};
+    return filled;
+  endfunction
+
+  function automatic logic [2:0] queue_count(input logic [SLOTS-1:0] filled);
+    logic [2:0] count;
+    count = '0;
+    for (int i = 0; i < SLOTS; i++) count += 3'(filled[i]);
+    return count;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -89,7 +112,7 @@ module bank_array_slice
     logic     take_copy;
 
     assign voted_copy = control_voted[c];
-    assign take_copy  = pop && voted_copy.queued != 3'd0;
+    assign take_copy  = pop && voted_copy.filled[0];
     assign issue_copy = read_issue(voted_copy, take_copy);
 
     // The level rises by the records written and falls by the records
@@ -99,7 +122,7 @@ module bank_array_slice
       next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
       next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
       next_copy.read_pointer  = voted_copy.read_pointer + 13'(issue_copy);
-      next_copy.queued        = voted_copy.queued + 3'(voted_copy.check_valid) - 3'(take_copy);
+      next_copy.filled        = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
       next_copy.fetch_valid   = issue_copy;
       next_copy.decode_valid  = voted_copy.fetch_valid;
       next_copy.check_valid   = voted_copy.decode_valid;
@@ -128,7 +151,8 @@ module bank_array_slice
   logic [2:0]  in_flight;
   assign unread    = control.commit_pointer - control.read_pointer;
   assign pending   = 4'(control.staged) + 4'(control.rotated) + 4'(control.loaded);
-  assign in_flight = control.queued + 3'(control.fetch_valid) + 3'(control.decode_valid) + 3'(control.check_valid);
+  assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
+                     3'(control.check_valid);
   assign level     = unread + 13'(pending) + 13'(in_flight);
   assign bank_free = control.free;
   assign empty     = level == 13'd0;
@@ -276,39 +300,43 @@ module bank_array_slice
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
   logic                   take;
-  logic [2:0]             fill;
+  logic [SLOTS-1:0]       land;
   logic [SLOTS-1:0]       load;
+  logic [SLOTS-1:0]       enable;
 
-  assign take = pop && control.queued != 3'd0;
-  assign fill = control.queued - 3'(take);
+  // The word in the syndrome register lands behind the last filled slot, or
+  // one slot lower when the head leaves in the same cycle.
+  assign take = pop && control.filled[0];
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) load[i] = control.check_valid && fill == 3'(i);
-  end
+  assign land   = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
+  assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
+  assign enable = {SLOTS{take}} | land;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (load[i]) begin
-        slot_record[i] <= check_data ^ flip;
-        slot_parity[i] <= check_parity ^ byte_flip;
-        slot_status[i] <= read_status;
-      end else if (take && i < SLOTS - 1) begin
-        slot_record[i] <= slot_record[i+1];
-        slot_parity[i] <= slot_parity[i+1];
-        slot_status[i] <= slot_status[i+1];
+      if (enable[i]) begin
+        if (load[i]) begin
+          slot_record[i] <= check_data ^ flip;
+          slot_parity[i] <= check_parity ^ byte_flip;
+          slot_status[i] <= read_status;
+        end else if (i < SLOTS - 1) begin
+          slot_record[i] <= slot_record[i+1];
+          slot_parity[i] <= slot_parity[i+1];
+          slot_status[i] <= slot_status[i+1];
+        end
       end
     end
   end
 
-  assign head_valid  = control.queued != 3'd0;
+  assign head_valid  = control.filled[0];
   assign head_record = slot_record[0];
   assign head_parity = slot_parity[0];
   assign head_status = slot_status[0];
-  assign next_valid  = control.queued > 3'd1;
+  assign next_valid  = control.filled[1];
   assign next_record = slot_record[1];
   assign next_parity = slot_parity[1];
   assign next_status = slot_status[1];
-  assign after_valid  = control.queued > 3'd2;
+  assign after_valid  = control.filled[2];
   assign after_record = slot_record[2];
   assign after_parity = slot_parity[2];
   assign after_status = slot_status[2];

@@ -100,8 +100,8 @@ module tb_bank_array;
     assign probe_commit_pointer[c] = dut.gen_core[c].slice.control.commit_pointer;
     assign probe_entry_ok[c]       = dut.stage.entry[c] == 2'(dut.gen_core[c].slice.control.commit_pointer +
                                                               13'(dut.gen_core[c].slice.pending));
-    assign probe_queued[c]         = int'(dut.gen_core[c].slice.control.queued);
-    assign probe_in_flight[c]      = int'(dut.gen_core[c].slice.control.queued) +
+    assign probe_queued[c]         = $countones(dut.gen_core[c].slice.control.filled);
+    assign probe_in_flight[c]      = $countones(dut.gen_core[c].slice.control.filled) +
                                      int'(dut.gen_core[c].slice.control.fetch_valid) +
                                      int'(dut.gen_core[c].slice.control.decode_valid) +
                                      int'(dut.gen_core[c].slice.control.check_valid);
