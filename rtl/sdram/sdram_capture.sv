@@ -109,7 +109,7 @@ module sdram_capture
   } pointer_flags_t;
 
   typedef struct packed {
-    state_t        state;
+    logic [12:0]   state;           // one-hot, indexed by state_t
     close_reason_t reason;
     logic [7:0]    descriptor_state;
     logic          self_refresh_after;
@@ -173,7 +173,7 @@ module sdram_capture
     logic        write_descriptor;
     logic        write_done;
     logic        self_refresh_issue;
-    logic [3:0]  next_state;
+    logic [12:0] next_state;
     logic        timer_load;
     logic [13:0] timer_value;
     logic        step_clear;
@@ -191,6 +191,7 @@ module sdram_capture
     ctrl_t value;
     value                            = '0;
     value.timer_zero                 = 1'b1;
+    value.state[S_INIT_WAIT]         = 1'b1;
     value.pointer_flags.first_column = 1'b1;
     value.following                  = 15'd1;
     return value;
@@ -370,7 +371,7 @@ module sdram_capture
 
     n = c;
 
-    n.state = state_t'(choice.next_state);
+    n.state = choice.next_state;
 
     // why the rows are closed, and what the descriptor records
     if (choice.run_close) begin
@@ -605,7 +606,7 @@ module sdram_capture
     // Select the incremented count rather than add the write decision as a
     // carry, which would run it through the whole carry chain.
     always_comb begin
-      if (voted_copy.state == S_IDLE && arm) written_next = 32'd0;
+      if (voted_copy.state[S_IDLE] && arm)   written_next = 32'd0;
       else if (decided.run_record)           written_next = written_voted[k] + 32'd1;
       else                                   written_next = written_voted[k];
     end
@@ -670,7 +671,7 @@ module sdram_capture
   // path. The SDRAM takes the data only with a write command, which comes
   // from the decisions of the same cycle.
   logic in_descriptor_write;
-  assign in_descriptor_write = c.state == S_DESC_WRITE;
+  assign in_descriptor_write = c.state[S_DESC_WRITE];
   assign cmd_data = in_descriptor_write             ? {descriptor_check[c.step[1:0]], descriptor_word[c.step[1:0]]}
                   : c.pointer_flags.first_column    ? {block_check, block_timebase}
                                                     : held_word;
@@ -687,17 +688,22 @@ module sdram_capture
       sdram_dq_oe  <= 1'b0;
     end else begin
       // CKE falls with the self-refresh command itself
-      sdram_cke    <= !(c.state == S_INIT_WAIT || (c.state == S_SELF_REFRESH && c.timer_zero));
+      sdram_cke    <= !(c.state[S_INIT_WAIT] || (c.state[S_SELF_REFRESH] && c.timer_zero));
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= cmd;
       sdram_ba     <= cmd_bank;
       sdram_a      <= cmd_address;
-      sdram_dqm    <= (c.state == S_INIT_WAIT) ? 9'h1ff : 9'h000;
+      sdram_dqm    <= c.state[S_INIT_WAIT] ? 9'h1ff : 9'h000;
       sdram_dq_out <= cmd_data;
       sdram_dq_oe  <= cmd_write_data;
     end
   end
 
-  assign state_out        = c.state;
+  // encode the one-hot state as its code
+  always_comb begin
+    state_out = '0;
+    for (int i = 0; i < 13; i++) if (c.state[i]) state_out |= 4'(i);
+  end
+
   assign write_pointer    = c.pointer;
   assign wrapped          = c.wrapped;
   assign triggered        = c.triggered;

@@ -10,7 +10,7 @@ module sdram_capture_decide #(
   parameter int T_MRD       = 2,
   parameter int T_XSR       = 8
 ) (
-  input  logic [3:0] state,
+  input  logic [12:0] state,          // one-hot, indexed by the state codes
   input  logic       timer_zero,
   input  logic [4:0] settle,
   input  logic       refresh_due,
@@ -67,7 +67,7 @@ module sdram_capture_decide #(
   output logic       write_done,
   output logic       self_refresh_issue,
 
-  output logic [3:0]  next_state,
+  output logic [12:0] next_state,
   output logic        timer_load,
   output logic [13:0] timer_value,
   output logic        step_clear,
@@ -104,21 +104,22 @@ module sdram_capture_decide #(
   logic in_unknown;
   logic refresh_return;
 
-  assign in_init_wait      = state == S_INIT_WAIT;
-  assign in_init_cke       = state == S_INIT_CKE;
-  assign in_init_precharge = state == S_INIT_PRECHARGE;
-  assign in_init_refresh   = state == S_INIT_REFRESH;
-  assign in_init_mode      = state == S_INIT_MODE;
-  assign in_desc_read      = state == S_DESC_READ;
-  assign in_idle           = state == S_IDLE;
-  assign in_run            = state == S_RUN;
-  assign in_close          = state == S_CLOSE;
-  assign in_refresh        = state == S_REFRESH;
-  assign in_desc_write     = state == S_DESC_WRITE;
-  assign in_hold           = state == S_HOLD;
-  assign in_self_refresh   = state == S_SELF_REFRESH;
-  assign in_unknown        = state > S_SELF_REFRESH;
-  assign refresh_running   = state > S_INIT_MODE && state != S_SELF_REFRESH;
+  assign in_init_wait      = state[S_INIT_WAIT];
+  assign in_init_cke       = state[S_INIT_CKE];
+  assign in_init_precharge = state[S_INIT_PRECHARGE];
+  assign in_init_refresh   = state[S_INIT_REFRESH];
+  assign in_init_mode      = state[S_INIT_MODE];
+  assign in_desc_read      = state[S_DESC_READ];
+  assign in_idle           = state[S_IDLE];
+  assign in_run            = state[S_RUN];
+  assign in_close          = state[S_CLOSE];
+  assign in_refresh        = state[S_REFRESH];
+  assign in_desc_write     = state[S_DESC_WRITE];
+  assign in_hold           = state[S_HOLD];
+  assign in_self_refresh   = state[S_SELF_REFRESH];
+  assign in_unknown        = state == '0;
+  assign refresh_running   = !(in_init_wait || in_init_cke || in_init_precharge || in_init_refresh || in_init_mode ||
+                               in_self_refresh || in_unknown);
 
   // start-up
   assign init_settle          = in_init_wait && timer_zero && settle == 5'd0;
@@ -169,26 +170,35 @@ module sdram_capture_decide #(
   assign self_refresh_issue = in_self_refresh && timer_zero && step == 4'd0;
 
   // next state
-  logic [3:0] after_descriptor;
-  logic [3:0] after_refresh;
+  // The transitions exclude each other, so the next state is the present one
+  // when none is taken, or else the OR of the targets of the one taken.
+  logic [12:0] after_descriptor;
+  logic [12:0] after_refresh;
+  logic [12:0] target;
+  logic        leave;
 
-  assign after_descriptor = self_refresh_after ? S_SELF_REFRESH : descriptor_running ? S_RUN : S_HOLD;
-  assign after_refresh    = descriptor_running ? S_RUN : descriptor_clear ? S_IDLE : S_HOLD;
+  function automatic logic [12:0] only(input logic [3:0] code);
+    return 13'(1) << code;
+  endfunction
 
-  always_comb begin
-    next_state = state;
-    if (run_close || leave_for_self_refresh || leave_for_refresh || start) next_state = S_CLOSE;
-    if (in_unknown)           next_state = S_INIT_WAIT;
-    if (init_done)            next_state = S_INIT_CKE;
-    if (init_precharge)       next_state = S_INIT_PRECHARGE;
-    if (init_refresh)         next_state = S_INIT_REFRESH;
-    if (init_mode)            next_state = S_INIT_MODE;
-    if (init_open_descriptor) next_state = S_DESC_READ;
-    if (read_done)            next_state = recovered ? S_HOLD : S_IDLE;
-    if (close_rows)           next_state = close_for_refresh ? S_REFRESH : S_DESC_WRITE;
-    if (refresh_return)       next_state = after_refresh;
-    if (write_done)           next_state = after_descriptor;
-  end
+  assign after_descriptor = self_refresh_after ? only(S_SELF_REFRESH) : descriptor_running ? only(S_RUN) : only(S_HOLD);
+  assign after_refresh    = descriptor_running ? only(S_RUN) : descriptor_clear ? only(S_IDLE) : only(S_HOLD);
+
+  assign leave  = run_close || leave_for_self_refresh || leave_for_refresh || start || in_unknown || init_done ||
+                  init_precharge || init_refresh || init_mode || init_open_descriptor || read_done || close_rows ||
+                  refresh_return || write_done;
+  assign target = ({13{run_close || leave_for_self_refresh || leave_for_refresh || start}} & only(S_CLOSE))
+                | ({13{in_unknown}}           & only(S_INIT_WAIT))
+                | ({13{init_done}}            & only(S_INIT_CKE))
+                | ({13{init_precharge}}       & only(S_INIT_PRECHARGE))
+                | ({13{init_refresh}}         & only(S_INIT_REFRESH))
+                | ({13{init_mode}}            & only(S_INIT_MODE))
+                | ({13{init_open_descriptor}} & only(S_DESC_READ))
+                | ({13{read_done}}            & (recovered ? only(S_HOLD) : only(S_IDLE)))
+                | ({13{close_rows}}           & (close_for_refresh ? only(S_REFRESH) : only(S_DESC_WRITE)))
+                | ({13{refresh_return}}       & after_refresh)
+                | ({13{write_done}}           & after_descriptor);
+  assign next_state = leave ? target : state;
 
   // command timer loads, every value above zero
   // The decisions exclude each other, so the value is an OR of the loads.
