@@ -52,6 +52,7 @@ module bank_array_slice
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
     logic [12:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
+    logic [SLOTS-1:0] occupied;     // queue slots in use or claimed by a read in flight
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds the word read
     logic        check_valid;       // the syndrome register holds it
@@ -66,7 +67,9 @@ module bank_array_slice
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
+  /* verilator lint_off UNUSEDSIGNAL */
   control_t                control;
+  /* verilator lint_on UNUSEDSIGNAL */
   assign control = control_voted[0];
 
   // read issue: one committed entry per cycle while the output queue has room for everything in flight
@@ -77,19 +80,12 @@ module bank_array_slice
   // control.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic read_issue(input control_t state, input logic take);
-    logic [2:0] flight;
-    logic       room;
-    flight = 3'(state.fetch_valid) + 3'(state.decode_valid) + 3'(state.check_valid);
-    room   = 1'b1;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (3'(SLOTS - 1 - i) == flight && !take) room = !state.filled[i];
-      if (3'(SLOTS - i) == flight && take)      room = !state.filled[i];
-    end
-    return state.readable && room;
+    return state.readable && (!state.occupied[SLOTS-1] || take);
   endfunction
 
-  // The queue fill is a thermometer code, so that the slot controls and the
-  // valid outputs are a gate or two from the flip-flops.
+  // The queue fill and the slots claimed are thermometer codes, so that the
+  // slot controls, the read issue and the valid outputs are a gate or two
+  // from the flip-flops.
   function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
                                                   input logic take);
     if (arrive && !take) return {filled[SLOTS-2:0], 1'b1};
@@ -108,12 +104,20 @@ module bank_array_slice
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     control_t voted_copy;
     control_t next_copy;
-    logic     issue_copy;
-    logic     take_copy;
+    logic        issue_copy;
+    logic        take_copy;
+    logic [12:0] read_after;
+    logic        readable_after;
+    logic        readable_stay;
 
     assign voted_copy = control_voted[c];
     assign take_copy  = pop && voted_copy.filled[0];
     assign issue_copy = read_issue(voted_copy, take_copy);
+
+    // compare the commit pointer with both possible read pointers, then pick
+    assign read_after     = voted_copy.read_pointer + 13'd1;
+    assign readable_after = read_after != voted_copy.commit_pointer + 13'(voted_copy.loaded);
+    assign readable_stay  = voted_copy.read_pointer != voted_copy.commit_pointer + 13'(voted_copy.loaded);
 
     // The level rises by the records written and falls by the records
     // popped, so the free count follows it a cycle ahead of the parser's use
@@ -121,15 +125,16 @@ module bank_array_slice
     always_comb begin
       next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
       next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
-      next_copy.read_pointer  = voted_copy.read_pointer + 13'(issue_copy);
+      next_copy.read_pointer  = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled        = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
+      next_copy.occupied      = queue_next(voted_copy.occupied, issue_copy, take_copy);
       next_copy.fetch_valid   = issue_copy;
       next_copy.decode_valid  = voted_copy.fetch_valid;
       next_copy.check_valid   = voted_copy.decode_valid;
       next_copy.staged        = write_count[c];
       next_copy.rotated       = voted_copy.staged;
       next_copy.loaded        = voted_copy.rotated;
-      next_copy.readable      = next_copy.read_pointer != next_copy.commit_pointer;
+      next_copy.readable      = issue_copy ? readable_after : readable_stay;
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
