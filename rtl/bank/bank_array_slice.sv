@@ -50,9 +50,12 @@ module bank_array_slice
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
+    logic [12:0] commit_ahead;      // the commit pointer of the next cycle
+    logic [3:0][9:0] write_row;     // RAM row of each sub-bank's next write
     logic [12:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
     logic [SLOTS-1:0] occupied;     // queue slots in use or claimed by a read in flight
+    logic [SLOTS-1:0] landing;      // slot that the word in the syndrome register lands in without a pop
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds the word read
     logic        check_valid;       // the syndrome register holds it
@@ -114,19 +117,24 @@ module bank_array_slice
     assign take_copy  = pop && voted_copy.filled[0];
     assign issue_copy = read_issue(voted_copy, take_copy);
 
-    // compare the commit pointer with both possible read pointers, then pick
+    // compare the next commit pointer with both possible read pointers, then pick
     assign read_after     = voted_copy.read_pointer + 13'd1;
-    assign readable_after = read_after != voted_copy.commit_pointer + 13'(voted_copy.loaded);
-    assign readable_stay  = voted_copy.read_pointer != voted_copy.commit_pointer + 13'(voted_copy.loaded);
+    assign readable_after = read_after != voted_copy.commit_ahead;
+    assign readable_stay  = voted_copy.read_pointer != voted_copy.commit_ahead;
 
     // The level rises by the records written and falls by the records
     // popped, so the free count follows it a cycle ahead of the parser's use
     // without the level's adders in the path to the parser.
     always_comb begin
       next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
-      next_copy.commit_pointer = voted_copy.commit_pointer + 13'(voted_copy.loaded);
+      next_copy.commit_pointer = voted_copy.commit_ahead;
+      next_copy.commit_ahead   = voted_copy.commit_ahead + 13'(voted_copy.rotated);
+      for (int b = 0; b < 4; b++)
+        next_copy.write_row[b] = voted_copy.commit_ahead[11:2] + 10'(2'(b) < voted_copy.commit_ahead[1:0]);
       next_copy.read_pointer  = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled        = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
+      next_copy.landing       = {SLOTS{voted_copy.decode_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
+                                ~next_copy.filled;
       next_copy.occupied      = queue_next(voted_copy.occupied, issue_copy, take_copy);
       next_copy.fetch_valid   = issue_copy;
       next_copy.decode_valid  = voted_copy.fetch_valid;
@@ -178,7 +186,7 @@ module bank_array_slice
       logic [1:0] slot;
       slot             = 2'(s) - control.commit_pointer[1:0];
       ram_write[s]     = 3'(slot) < control.loaded;
-      ram_write_row[s] = control.commit_pointer[11:2] + 10'(2'(s) < control.commit_pointer[1:0]);
+      ram_write_row[s] = control.write_row[s];
     end
   end
 
@@ -310,10 +318,12 @@ module bank_array_slice
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle.
+  // one slot lower when the head leaves in the same cycle. The landing slot
+  // is kept one-hot in the control copies, so that only the pop lies between
+  // their vote and the slot controls.
   assign take = pop && control.filled[0];
+  assign land = control.landing;
 
-  assign land   = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
 
