@@ -1480,13 +1480,13 @@ uncorrectable word or a parity failure. A read is issued while the queue has
 room for every word in flight, so one record per cycle is sustained without
 the capture unit's ready in the FIFO's read enable.
 
-The capture unit encodes each record as it arrives and keeps it in an input
-register with a spare behind it. Its ready is the spare's flag, and the data
-word of a write is selected from registers only (the input register, the
-block TIMEBASE or a descriptor word). A record therefore reaches the data
-pins at the earliest 7 cycles after the read side first reads it. The
-capture unit still takes one record per cycle while a row is open, so the
-write efficiency is unchanged.
+The capture unit encodes each record as it arrives and keeps it in one of
+two input registers, used in turn. Its ready is low only while both hold a
+record, and the data word of a write is selected from registers only (the
+oldest input register, the block TIMEBASE or a descriptor word). A record
+therefore reaches the data pins at the earliest 7 cycles after the read side
+first reads it. The capture unit still takes one record per cycle while a row
+is open, so the write efficiency is unchanged.
 
 States and commands
 -------------------

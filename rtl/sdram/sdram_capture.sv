@@ -197,7 +197,6 @@ module sdram_capture
     return value;
   endfunction
 
-
   // SDRAM word address: {row[12:0], bank[1:0], column[9:0]}
   localparam logic [14:0] LAST_ROW_BANK = USABLE_WORDS[24:10] - 15'd1;
 
