@@ -166,7 +166,7 @@ The RAM's output register would take most of the 5.05 ns clock to output off
 that path, but Yosys does not infer it. The SDRAM capture unit misses 133 MHz
 on every seed with three different versions (best 97.60 MHz), limited by the
 depth of its run decision and next state (8 LUT levels from a vote, about 80%
-routing), and it stays below its own 100 MHz clock on seeds 2 to 4. The record
+routing), and it stays below its own 100 MHz clock on every seed. The record
 FIFO's read side misses 133 MHz on every seed, limited by the flag path inside
 `async_fifo`. The record FIFO's output register holds the corrected record
 without check bits until the capture unit encodes it again, so an upset there
