@@ -83,17 +83,23 @@ module tb_bank_array;
   int  inject_double_pct;
   int  collide_pct;
   int  collisions;
+  int  hold_flip_pct;
+  int  hold_flips;
 
   // look into the slices and upset their RAMs
   logic [12:0] probe_read_pointer [CORES];
   logic [12:0] probe_commit_pointer [CORES];
   int          probe_in_flight [CORES];
   int          probe_queued [CORES];
+  logic        probe_check_valid [CORES];
   logic        probe_entry_ok [CORES];
   logic        flip_valid [CORES];
   logic [11:0] flip_entry [CORES];
   int          flip_a [CORES];
   int          flip_b [CORES];
+  logic        hold_flip_valid [CORES];
+  int          hold_flip_copy [CORES];
+  int          hold_flip_bit [CORES];
 
   for (genvar c = 0; c < CORES; c++) begin : gen_probe
     assign probe_read_pointer[c]   = dut.gen_core[c].slice.control.read_pointer;
@@ -101,10 +107,21 @@ module tb_bank_array;
     assign probe_entry_ok[c]       = dut.stage.entry[c] == 2'(dut.gen_core[c].slice.control.commit_pointer +
                                                               13'(dut.gen_core[c].slice.pending));
     assign probe_queued[c]         = $countones(dut.gen_core[c].slice.control.filled);
+    assign probe_check_valid[c]    = dut.gen_core[c].slice.control.check_valid;
     assign probe_in_flight[c]      = $countones(dut.gen_core[c].slice.control.filled) +
                                      int'(dut.gen_core[c].slice.control.fetch_valid) +
                                      int'(dut.gen_core[c].slice.control.decode_valid) +
                                      int'(dut.gen_core[c].slice.control.check_valid);
+
+    // upset one copy of the held syndrome, which the vote must mask
+    for (genvar k = 0; k < 3; k++) begin : gen_hold
+      always @(negedge clk) begin
+        #1;
+        if (hold_flip_valid[c] && hold_flip_copy[c] == k)
+          dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]] =
+            ~dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]];
+      end
+    end
 
     for (genvar s = 0; s < 4; s++) begin : gen_sub_bank
       always @(negedge clk) begin
@@ -192,6 +209,11 @@ module tb_bank_array;
           mark_written[c].push_back(written[c]);
         end
         pop[c] = head_valid[c] && $urandom_range(0, 99) < pop_pct;
+
+        hold_flip_valid[c] = probe_check_valid[c] && $urandom_range(0, 999) < hold_flip_pct;
+        hold_flip_copy[c]  = $urandom_range(0, 2);
+        hold_flip_bit[c]   = $urandom_range(0, 7);
+        if (hold_flip_valid[c]) hold_flips++;
 
         // upset a stored entry that is not yet read
         flip_valid[c] = 1'b0;
@@ -374,6 +396,7 @@ module tb_bank_array;
     failed    = 0;
     last_core = -1;
     for (int c = 0; c < CORES; c++) flip_valid[c] = 1'b0;
+    for (int c = 0; c < CORES; c++) hold_flip_valid[c] = 1'b0;
     for (int c = 0; c < CORES; c++) empty_write_cycle[c] = -1;
     latency_low  = 1000;
     latency_high = 0;
@@ -425,6 +448,11 @@ module tb_bank_array;
       run("double-bit upsets", 8000, 80, 40, 0, 20, 0, 0);
       verdict("double-bit upsets seen at the head", uncorrectable_seen > 0);
       run("parity failure marks", 4000, 80, 40, 0, 0, 20, 0);
+      hold_flip_pct = 50;
+      run("upsets in one copy of the held syndrome", 8000, 80, 40, 0, 0, 0, 0);
+      hold_flip_pct = 0;
+      $display("  %0d held syndrome upsets", hold_flips);
+      verdict("held syndrome upsets masked", hold_flips > 100);
       run("mixed, bursty", 12000, 50, 25, 10, 5, 5, 0);
       run("drain", 6000, 0, 100, 0, 0, 0, 0);
       verdict("every bank empty after drain", empty == 8'hff);
