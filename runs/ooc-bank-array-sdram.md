@@ -42,6 +42,11 @@ an empty bank in 8 cycles instead of 6.
 | claimed slots, both read compares | e1a75b6 | 13,288 | 12,878 | 98.92 | 91.97 | 87.96 | 94.18 |
 | landing slot only | (not committed) | 13,536 | 13,022 | 91.91 | 94.69 | not run | not run |
 | landing slot, commit and write rows ahead | 3b01b78 | 15,528 | 14,294 | 108.01 | 106.84 | 101.96 | 89.40 |
+| the same with a row pair and no separate commit pointer | (not committed) | 14,768 | 13,550 | 89.41 | 94.14 | not run | not run |
+
+The last version kept the write rows as a row and its successor and dropped
+the separate commit pointer, to win back 760 LUT4. It missed on both seeds,
+on the slot controls and on the decode, so 3b01b78 stays.
 
 Seed 1 at 1f08770:
 
@@ -68,11 +73,13 @@ the route adds 5.81 ns to the RAM's 5.05 ns clock to output:
 
 The unit test checks the new slot against the expected entry in every cycle,
 that it is valid exactly when three entries are queued, that a run of pops
-from full banks never finds it empty while more than 6 entries remain, and
-that a record reaches the head of an empty bank in 8 cycles. Two altered
-copies of the RTL were run against it: one wired the after outputs to slot 1
-(caught by the per-cycle check) and one left the pop out of the read issue
-(caught with 11,960 pops in a run without the slot valid).
+from full banks never finds it empty while more than 6 entries remain, that a
+record reaches the head of an empty bank in 8 cycles, and that an upset in one
+copy of the held syndrome changes nothing. Three altered copies of the RTL
+were run against it: one wired the after outputs to slot 1 (caught by the
+per-cycle check), one left the pop out of the read issue (caught with 11,960
+pops in a run without the slot valid) and one used syndrome copy 0 alone
+(caught with 1,604 errors).
 
 ## Record FIFO and SDRAM capture
 
