@@ -129,7 +129,7 @@ does, at 133 MHz on the `sdram_clk` side:
 
 | Pair | Commit | LUT4 | FF | Seed 1 | Seed 2 (MHz) | Worst path |
 |---|---|---|---|---|---|---|
-| record FIFO and SDRAM capture | 1f08770 | 2,970 | 1,422 | 74.67 | 75.83 | across the boundary, 11 and 12 logic steps |
+| record FIFO and SDRAM capture | 1f08770 | 2,970 | 1,422 | 74.67 | 75.83 | across the boundary, 12 and 11 logic steps |
 | record FIFO and SDRAM capture | 3b01b78 | 4,181 | 1,837 | 94.22 | 91.26 | inside the capture unit's control, 8 and 9 steps |
 
 Before, seed 2 ran from the read-ahead slot through the decode, the encode
@@ -179,7 +179,8 @@ FIFO's read side misses 133 MHz on every seed, limited by the flag path inside
 without check bits until the capture unit encodes it again, so an upset there
 is written unmarked. The bank array grew from 10,873 to 15,528 LUT4 and the
 capture unit from 2,070 to 3,105, and the whole image packs at 68,934 of
-83,640 logic cells (82%, `make pack` on 3b01b78) against 74% before. Hold was
+83,640 logic cells (82%, `make pack` on 3b01b78). The image was not packed
+at 1f08770 here. The last recorded figure is 61,936 cells (74%) at 07c47c0. Hold was
 not checked in these runs, and the whole image was not placed and routed.
 `make lint` stops on four PINMISSING warnings, because `eltanin_core` leaves
 the bank array's new after outputs unconnected.
