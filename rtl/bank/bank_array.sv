@@ -45,7 +45,7 @@ module bank_array
   logic [2:0][7:0][2:0] count_copy;
   logic [7:0]           granted;
 
-  for (genvar k = 0; k < 3; k++) begin : gen_grant
+  for (genvar k = 0; k < 3; k++) begin : gen_grant_copy
     bank_array_grant grant (
       .wr_count    (wr_count),
       .granted     (granted_copy[k]),

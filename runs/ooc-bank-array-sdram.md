@@ -170,7 +170,9 @@ cycles without a record).
 The bank array meets 100 MHz on seeds 1 to 3 and misses it on seed 4
 (89.40 MHz), where a sub-bank is placed far from the bank's read register.
 The RAM's output register would take most of the 5.05 ns clock to output off
-that path, but Yosys does not infer it. The SDRAM capture unit misses 133 MHz
+that path, but Yosys does not infer it. In the whole image `flow/bank_plan.py`
+fixes each bank's 16 RAMs to neighbouring sites, which the out-of-context runs
+do not do. The SDRAM capture unit misses 133 MHz
 on every seed with three different versions (best 97.60 MHz), limited by the
 depth of its run decision and next state (8 LUT levels from a vote, about 80%
 routing), and it stays below its own 100 MHz clock on every seed. The record
