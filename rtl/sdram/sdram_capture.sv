@@ -455,11 +455,14 @@ module sdram_capture
       n.upper_time = 24'd0;
     end
 
-    // open rows: at the last column vacant to the row opened ahead
+    // open rows: at the last column move to the row opened ahead
     n.row_open    = (choice.run_last_column && now.next_open) || choice.run_open || choice.write_open ||
-                    (now.row_open && !(choice.run_last_column || choice.start || choice.close_rows || choice.write_done));
-    n.next_open   = choice.run_open_next || (now.next_open && !(choice.run_last_column || choice.start || choice.close_rows));
-    n.old_pending = choice.run_last_column || (now.old_pending && !(choice.run_close_old || choice.start || choice.close_rows));
+                    (now.row_open &&
+                     !(choice.run_last_column || choice.start || choice.close_rows || choice.write_done));
+    n.next_open   = choice.run_open_next ||
+                    (now.next_open && !(choice.run_last_column || choice.start || choice.close_rows));
+    n.old_pending = choice.run_last_column ||
+                    (now.old_pending && !(choice.run_close_old || choice.start || choice.close_rows));
     if (choice.run_last_column) n.old_bank = now.pointer[11:10];
 
     if (choice.run_last_column)  n.following = now.pointer_flags.last_word ? 15'd1 : row_after(now.following);
@@ -475,8 +478,8 @@ module sdram_capture
     n.settle = ({5{choice.in_run && !now.record_held}} & settle_count)
              | ({5{choice.read_settle}}              & settle_count)
              | ({5{choice.init_settle}}              & 5'd1)
-             | ({5{!(choice.in_run || choice.read_settle || choice.init_settle || choice.init_done || choice.init_open_descriptor ||
-                     choice.read_done)}}             & now.settle);
+             | ({5{!(choice.in_run || choice.read_settle || choice.init_settle || choice.init_done ||
+                     choice.init_open_descriptor || choice.read_done)}} & now.settle);
 
     if (choice.recover)    n.recovered = 1'b1;
     else if (choice.start) n.recovered = 1'b0;

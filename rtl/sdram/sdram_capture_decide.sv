@@ -181,7 +181,8 @@ module sdram_capture_decide #(
     return 13'(1) << code;
   endfunction
 
-  assign after_descriptor = self_refresh_after ? only(S_SELF_REFRESH) : descriptor_running ? only(S_RUN) : only(S_HOLD);
+  assign after_descriptor = self_refresh_after ? only(S_SELF_REFRESH)
+                          : descriptor_running ? only(S_RUN) : only(S_HOLD);
   assign after_refresh    = descriptor_running ? only(S_RUN) : descriptor_clear ? only(S_IDLE) : only(S_HOLD);
 
   assign leave  = run_close || leave_for_self_refresh || leave_for_refresh || start || in_unknown || init_done ||
