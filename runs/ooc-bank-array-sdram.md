@@ -104,11 +104,14 @@ random records, commands, resets and descriptor words (three seeds, about
 3.8 M cycles): every output matched in every cycle, and a copy with one wrong
 field bit differed in 81 cycles.
 
-Three versions of the capture unit were timed. Each triplicated copy now
+Four versions of the capture unit were timed. Each triplicated copy now
 computes its own decisions, which costs about 1,000 LUT4, and the first two
 versions were slower than the unit before. Taking the state one-hot, so that
 each decision reads its state bit straight from the vote, brought it back to
-about the figures before.
+about the figures before. Writing the wide fields' next values as an OR of
+the values that the decisions select, rather than as priority selections,
+was slower on both seeds and was not kept. Every version matched the unit
+before in the side-by-side simulation.
 
 | Unit | Version | Commit | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 (MHz) |
 |---|---|---|---|---|---|---|---|---|
@@ -116,6 +119,7 @@ about the figures before.
 | sdram_capture | per-copy decisions, input register and spare, registered data word | bf2c4b6 | 3,056 | 1,245 | 87.12 | 80.30 | not run | not run |
 | sdram_capture | input registers used in turn, timer load as an OR | f153746 | 2,988 | 1,107 | 82.66 | 84.79 | not run | not run |
 | sdram_capture | one-hot state | d2ae4c9 | 3,105 | 1,134 | 97.60 | 90.99 | 89.87 | 90.75 |
+| sdram_capture | wide fields as an OR of the selected values | (not committed) | 3,135 | 1,134 | 81.42 | 86.58 | not run | not run |
 | record_fifo rd_clk (target 133) | before | 1f08770 | 1,027 | 423 | 106.99 | 113.12 | not run | not run |
 | record_fifo rd_clk | pipelined read side | bf2c4b6 | 1,315 | 798 | 105.17 | 105.36 | not run | not run |
 | record_fifo rd_clk | fill as thermometer | a9aba92 | 1,308 | 801 | 95.99 | 101.60 | 105.84 | 103.57 |
@@ -173,7 +177,7 @@ The RAM's output register would take most of the 5.05 ns clock to output off
 that path, but Yosys does not infer it. In the whole image `flow/bank_plan.py`
 fixes each bank's 16 RAMs to neighbouring sites, which the out-of-context runs
 do not do. The SDRAM capture unit misses 133 MHz
-on every seed with three different versions (best 97.60 MHz), limited by the
+on every seed with four different versions (best 97.60 MHz), limited by the
 depth of its run decision and next state (8 LUT levels from a vote, about 80%
 routing), and it stays below its own 100 MHz clock on every seed. The record
 FIFO's read side misses 133 MHz on every seed, limited by the flag path inside
