@@ -22,6 +22,10 @@ module tb_bank_array;
   logic [7:0][63:0]      next_record;
   logic [7:0][7:0]       next_parity;
   logic [7:0][1:0]       next_status;
+  logic [7:0]            after_valid;
+  logic [7:0][63:0]      after_record;
+  logic [7:0][7:0]       after_parity;
+  logic [7:0][1:0]       after_status;
   logic [7:0]            pop = '0;
   logic [7:0][47:0]      wm_out;
   logic [7:0][5:0]       wm_out_parity;
@@ -60,6 +64,12 @@ module tb_bank_array;
   int              mark_index [CORES];
   int              consecutive_pops [CORES];
   int              longest_run [CORES];
+  int              after_pops;
+  int              after_missing;
+  int              empty_write_cycle [CORES];
+  int              latency_low;
+  int              latency_high;
+  int              latency_count;
   int              corrected_seen;
   int              uncorrectable_seen;
   int              watermark_checks;
@@ -73,25 +83,45 @@ module tb_bank_array;
   int  inject_double_pct;
   int  collide_pct;
   int  collisions;
+  int  hold_flip_pct;
+  int  hold_flips;
 
   // look into the slices and upset their RAMs
   logic [12:0] probe_read_pointer [CORES];
   logic [12:0] probe_commit_pointer [CORES];
   int          probe_in_flight [CORES];
+  int          probe_queued [CORES];
+  logic        probe_check_valid [CORES];
   logic        probe_entry_ok [CORES];
   logic        flip_valid [CORES];
   logic [11:0] flip_entry [CORES];
   int          flip_a [CORES];
   int          flip_b [CORES];
+  logic        hold_flip_valid [CORES];
+  int          hold_flip_copy [CORES];
+  int          hold_flip_bit [CORES];
 
   for (genvar c = 0; c < CORES; c++) begin : gen_probe
     assign probe_read_pointer[c]   = dut.gen_core[c].slice.control.read_pointer;
     assign probe_commit_pointer[c] = dut.gen_core[c].slice.control.commit_pointer;
     assign probe_entry_ok[c]       = dut.stage.entry[c] == 2'(dut.gen_core[c].slice.control.commit_pointer +
                                                               13'(dut.gen_core[c].slice.pending));
-    assign probe_in_flight[c]      = int'(dut.gen_core[c].slice.control.queued) +
+    assign probe_queued[c]         = $countones(dut.gen_core[c].slice.control.filled);
+    assign probe_check_valid[c]    = dut.gen_core[c].slice.control.check_valid;
+    assign probe_in_flight[c]      = $countones(dut.gen_core[c].slice.control.filled) +
                                      int'(dut.gen_core[c].slice.control.fetch_valid) +
-                                     int'(dut.gen_core[c].slice.control.decode_valid);
+                                     int'(dut.gen_core[c].slice.control.decode_valid) +
+                                     int'(dut.gen_core[c].slice.control.check_valid);
+
+    // upset one copy of the held syndrome, which the vote must mask
+    for (genvar k = 0; k < 3; k++) begin : gen_hold
+      always @(negedge clk) begin
+        #1;
+        if (hold_flip_valid[c] && hold_flip_copy[c] == k)
+          dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]] =
+            ~dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]];
+      end
+    end
 
     for (genvar s = 0; s < 4; s++) begin : gen_sub_bank
       always @(negedge clk) begin
@@ -180,6 +210,11 @@ module tb_bank_array;
         end
         pop[c] = head_valid[c] && $urandom_range(0, 99) < pop_pct;
 
+        hold_flip_valid[c] = probe_check_valid[c] && $urandom_range(0, 999) < hold_flip_pct;
+        hold_flip_copy[c]  = $urandom_range(0, 2);
+        hold_flip_bit[c]   = $urandom_range(0, 7);
+        if (hold_flip_valid[c]) hold_flips++;
+
         // upset a stored entry that is not yet read
         flip_valid[c] = 1'b0;
         if (probe_commit_pointer[c] != probe_read_pointer[c]) begin
@@ -209,6 +244,17 @@ module tb_bank_array;
         int outstanding;
         outstanding = written[c] - driven[c] - popped[c];
 
+        // time a record written to an empty bank until it shows at the head
+        if (driven[c] > 0 && outstanding == 0 && empty_write_cycle[c] < 0) empty_write_cycle[c] = cycle;
+        if (head_valid[c] && empty_write_cycle[c] >= 0) begin
+          int latency;
+          latency = cycle - empty_write_cycle[c];
+          if (latency < latency_low)  latency_low  = latency;
+          if (latency > latency_high) latency_high = latency;
+          latency_count++;
+          empty_write_cycle[c] = -1;
+        end
+
         // free count and level follow the writes and pops of earlier cycles
         if (int'(bank_free[c]) != 4096 - outstanding || int'(level[c]) != outstanding) begin
           if (errors < 10) $display("  core %0d: free %0d level %0d, expected %0d outstanding", c, bank_free[c],
@@ -237,6 +283,19 @@ module tb_bank_array;
           errors++;
         end
         if (next_valid[c] && !head_valid[c]) errors++;
+
+        // the entry after next, valid whenever three entries are queued
+        if (after_valid[c] != (probe_queued[c] >= 3) || (after_valid[c] && !next_valid[c])) begin
+          if (errors < 10) $display("  core %0d: after valid %0d with %0d queued", c, after_valid[c], probe_queued[c]);
+          errors++;
+        end
+        if (after_valid[c] && after_status[c] != 2'd2 &&
+            (after_record[c] != sent_record[c][popped[c] + 2] || after_status[c] != sent_status[c][popped[c] + 2] ||
+             after_parity[c] != parity_of(after_record[c]))) begin
+          if (errors < 10) $display("  core %0d: after %016x, expected %016x", c, after_record[c],
+                                    sent_record[c][popped[c] + 2]);
+          errors++;
+        end
         if (!probe_entry_ok[c]) begin
           if (errors < 10) $display("  core %0d: write control disagrees with the slice's write pointer", c);
           errors++;
@@ -261,6 +320,9 @@ module tb_bank_array;
         if (wm_out_parity[c] != mark_parity_of(wm_out[c])) errors++;
 
         if (pop[c]) begin
+          // a run of pops must find the entry after next ready while the RAM still holds entries
+          if (after_valid[c]) after_pops++;
+          else if (int'(level[c]) > 5 && consecutive_pops[c] > 0) after_missing++;
           if (head_status[c] == 2'd1) corrected_seen++;
           if (head_status[c] == 2'd2) uncorrectable_seen++;
           popped[c]++;
@@ -298,6 +360,8 @@ module tb_bank_array;
     uncorrectable_seen = 0;
     core_switches      = 0;
     for (int c = 0; c < CORES; c++) longest_run[c] = 0;
+    after_pops    = 0;
+    after_missing = 0;
     $display("  running %s for %0d cycles", name, cycles);
     repeat (cycles) @(posedge clk);
     $display("  %s: %0d written, %0d popped, %0d writer changes, %0d corrected, %0d uncorrectable",
@@ -332,6 +396,10 @@ module tb_bank_array;
     failed    = 0;
     last_core = -1;
     for (int c = 0; c < CORES; c++) flip_valid[c] = 1'b0;
+    for (int c = 0; c < CORES; c++) hold_flip_valid[c] = 1'b0;
+    for (int c = 0; c < CORES; c++) empty_write_cycle[c] = -1;
+    latency_low  = 1000;
+    latency_high = 0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 1'b0;
@@ -346,6 +414,10 @@ module tb_bank_array;
       verdict("every bank empty after drain", empty == 8'hff);
     end else begin
       run("sparse writes, watermark at an empty bank", 6000, 8, 100, 0, 0, 0, 0);
+      $display("  write to head of an empty bank: %0d to %0d cycles over %0d writes", latency_low, latency_high,
+               latency_count);
+      verdict("write to head of an empty bank in 8 cycles", latency_count > 100 && latency_low == 8 &&
+              latency_high == 8);
       run("random writes and pops", 8000, 80, 30, 0, 0, 0, 0);
 
       // fill every bank, one core per cycle
@@ -368,12 +440,19 @@ module tb_bank_array;
         end
       end
       verdict("head and next pops on consecutive cycles", ok);
+      $display("  %0d pops with the entry after next valid, %0d in a run without it", after_pops, after_missing);
+      verdict("entry after next ready through a run of pops", after_pops > 8000 && after_missing == 0);
 
       run("single-bit upsets", 8000, 80, 40, 30, 0, 0, 0);
       verdict("single-bit upsets seen at the head", corrected_seen > 0);
       run("double-bit upsets", 8000, 80, 40, 0, 20, 0, 0);
       verdict("double-bit upsets seen at the head", uncorrectable_seen > 0);
       run("parity failure marks", 4000, 80, 40, 0, 0, 20, 0);
+      hold_flip_pct = 50;
+      run("upsets in one copy of the held syndrome", 8000, 80, 40, 0, 0, 0, 0);
+      hold_flip_pct = 0;
+      $display("  %0d held syndrome upsets", hold_flips);
+      verdict("held syndrome upsets masked", hold_flips > 100);
       run("mixed, bursty", 12000, 50, 25, 10, 5, 5, 0);
       run("drain", 6000, 0, 100, 0, 0, 0, 0);
       verdict("every bank empty after drain", empty == 8'hff);
