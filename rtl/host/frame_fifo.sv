@@ -1,0 +1,205 @@
+// Receive frame FIFO
+module frame_fifo
+  import host_pkg::*;
+#(
+  parameter int DEPTH = 2048
+) (
+  // write side
+  input  logic        wr_clk,
+  input  logic        wr_rst,
+  input  logic        wr_open,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_data,
+  input  logic        wr_commit,
+  input  logic [15:0] wr_length,
+  output logic        wr_ready,
+
+  // read side, first word fall-through
+  input  logic        rd_clk,
+  input  logic        rd_rst,
+  input  logic        rd_pop,
+  output logic        rd_valid,
+  output logic [7:0]  rd_data,
+  output logic        rd_damaged,
+
+  output logic        wr_vote_mismatch,
+  output logic        rd_vote_mismatch
+);
+
+  localparam int AW = $clog2(DEPTH);
+  localparam int PW = AW + 1;
+
+  // A frame is written after two reserved bytes. A commit fills them with the
+  // frame length and only then publishes the write pointer, so the reader
+  // sees whole frames, each led by its length.
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  localparam logic [1:0] PHASE_DATA   = 2'd0;
+  localparam logic [1:0] PHASE_HIGH   = 2'd1;
+  localparam logic [1:0] PHASE_LOW    = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]    phase;
+    logic [PW-1:0] tentative;
+    logic [PW-1:0] committed;
+    logic [PW-1:0] gray;
+  } write_t;
+
+  typedef struct packed {
+    logic [PW-1:0] pointer;
+    logic [PW-1:0] gray;
+  } read_t;
+
+  localparam int WW = $bits(write_t);
+  localparam int RW = $bits(read_t);
+
+  logic [2:0][WW-1:0] wr_q;
+  logic [2:0][RW-1:0] rd_q;
+  logic [2:0][PW-1:0] wr_gray;
+  logic [2:0][PW-1:0] rd_gray;
+  logic [2:0][PW-1:0] wr_gray_seen;
+  logic [2:0][PW-1:0] rd_gray_seen;
+  logic [2:0]         wr_mismatch;
+  logic [2:0]         rd_mismatch;
+  logic [2:0]         copy_ready;
+  logic [2:0]         copy_valid;
+  logic [2:0]         copy_write;
+  logic [2:0][AW-1:0] copy_write_address;
+  logic [2:0][12:0]   copy_write_word;
+  logic [2:0][AW-1:0] copy_read_address;
+  logic [15:0]        length_held;
+
+  // synchronize every copy of each side's Gray pointer
+  for (genvar k = 0; k < 3; k++) begin : gen_sync
+    sync_bits #(.WIDTH(PW)) to_read (
+      .clk(rd_clk), .rst(rd_rst), .d(wr_gray[k]), .q(wr_gray_seen[k]));
+    sync_bits #(.WIDTH(PW)) to_write (
+      .clk(wr_clk), .rst(wr_rst), .d(rd_gray[k]), .q(rd_gray_seen[k]));
+  end
+
+  // write side
+  for (genvar k = 0; k < 3; k++) begin : gen_wr_copy
+    write_t        cur;
+    write_t        nxt;
+    logic [PW-1:0] read_gray;
+    logic [PW-1:0] read_binary;
+    logic [PW-1:0] used;
+
+    tmr_reg #(.WIDTH(WW), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(wr_clk), .rst(wr_rst),
+      .copy_a(wr_q[(k + 1) % 3]), .copy_b(wr_q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(wr_q[k]), .voted(cur), .mismatch(wr_mismatch[k]));
+
+    tmr_vote #(.WIDTH(PW)) seen_vote (
+      .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
+
+    // convert the reader's Gray pointer to binary
+    always_comb begin
+      read_binary[PW-1] = read_gray[PW-1];
+      for (int i = PW - 2; i >= 0; i--) read_binary[i] = read_binary[i+1] ^ read_gray[i];
+    end
+
+    assign used          = cur.tentative - read_binary;
+    assign copy_ready[k] = cur.phase == PHASE_DATA && used < PW'(DEPTH);
+    assign wr_gray[k]    = cur.gray;
+
+    always_comb begin
+      nxt                   = cur;
+      copy_write[k]         = 1'b0;
+      copy_write_address[k] = cur.tentative[AW-1:0];
+      copy_write_word[k]    = {byte_check(wr_data), wr_data};
+      case (cur.phase)
+        PHASE_DATA: begin
+          if (wr_open) begin
+            nxt.tentative = cur.committed + PW'(2);
+          end else if (wr_en && copy_ready[k]) begin
+            copy_write[k] = 1'b1;
+            nxt.tentative = cur.tentative + 1'b1;
+          end else if (wr_commit) begin
+            nxt.phase = PHASE_HIGH;
+          end
+        end
+        PHASE_HIGH: begin
+          copy_write[k]         = 1'b1;
+          copy_write_address[k] = cur.committed[AW-1:0];
+          copy_write_word[k]    = {byte_check(length_held[15:8]), length_held[15:8]};
+          nxt.phase             = PHASE_LOW;
+        end
+        PHASE_LOW: begin
+          copy_write[k]         = 1'b1;
+          copy_write_address[k] = cur.committed[AW-1:0] + 1'b1;
+          copy_write_word[k]    = {byte_check(length_held[7:0]), length_held[7:0]};
+          nxt.phase             = PHASE_DATA;
+          nxt.committed         = cur.tentative;
+          nxt.gray              = to_gray(cur.tentative);
+        end
+        default: nxt.phase = PHASE_DATA;
+      endcase
+    end
+  end
+
+  // read side
+  for (genvar k = 0; k < 3; k++) begin : gen_rd_copy
+    read_t         cur;
+    read_t         nxt;
+    logic [PW-1:0] write_gray;
+
+    tmr_reg #(.WIDTH(RW), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(rd_clk), .rst(rd_rst),
+      .copy_a(rd_q[(k + 1) % 3]), .copy_b(rd_q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(rd_q[k]), .voted(cur), .mismatch(rd_mismatch[k]));
+
+    tmr_vote #(.WIDTH(PW)) seen_vote (
+      .a(wr_gray_seen[0]), .b(wr_gray_seen[1]), .c(wr_gray_seen[2]), .voted(write_gray));
+
+    assign copy_valid[k] = cur.gray != write_gray;
+    assign rd_gray[k]    = cur.gray;
+
+    always_comb begin
+      nxt = cur;
+      if (rd_pop && copy_valid[k]) begin
+        nxt.pointer = cur.pointer + 1'b1;
+        nxt.gray    = to_gray(cur.pointer + 1'b1);
+      end
+      copy_read_address[k] = nxt.pointer[AW-1:0];
+    end
+  end
+
+  // Storage. The read address is the pointer's next value, so the output
+  // register always holds the word at the pointer. The word there was written
+  // before its frame was published, so it is stable when it is used.
+  logic [12:0] memory [DEPTH];
+  logic [12:0] read_word;
+  logic [8:0]  decoded;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_commit) length_held <= wr_length;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (copy_write[0]) memory[copy_write_address[0]] <= copy_write_word[0];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    read_word <= memory[copy_read_address[0]];
+  end
+
+  assign decoded    = byte_decode(read_word);
+  assign rd_data    = decoded[7:0];
+  assign rd_damaged = decoded[8];
+  assign rd_valid   = copy_valid[0];
+  assign wr_ready   = copy_ready[0];
+
+  assign wr_vote_mismatch = |wr_mismatch;
+  assign rd_vote_mismatch = |rd_mismatch;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_copies;
+  assign unused_copies = ^{copy_ready[2:1], copy_valid[2:1], copy_write[2:1], copy_write_address[2:1],
+                           copy_write_word[2:1], copy_read_address[2:1]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,929 @@
+// Host protocol engine
+module host_engine
+  import eltanin_pkg::*;
+  import host_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // addresses, taken between frames
+  input  logic [47:0] mac_address,
+  input  logic [31:0] ip_address,
+  input  logic [15:0] udp_port,
+
+  // receive frame FIFO, each frame led by its length
+  input  logic        rx_valid,
+  input  logic [7:0]  rx_data,
+  input  logic        rx_damaged,
+  output logic        rx_pop,
+
+  // transmit MAC
+  output logic        tx_valid,
+  output logic [7:0]  tx_data,
+  output logic        tx_last,
+  input  logic        tx_ready,
+
+  // register bridge
+  output logic        access_start,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata,
+
+  // block read request, count 0 stops the read in progress
+  output logic        block_start,
+  output logic [24:0] block_offset,
+  output logic [25:0] block_count,
+  input  logic        block_busy,
+  input  logic        block_cut,
+
+  // readout FIFO read side, one read enable per copy
+  output logic [2:0]  readout_read,
+  input  logic [2:0]  readout_valid,
+  input  logic [71:0] readout_word,
+
+  // events and status
+  output logic        event_arp_reply,
+  output logic        event_request,
+  output logic        event_replay,
+  output logic        event_error_reply,
+  output logic        event_ignored,
+  output logic        event_block_datagram,
+  output logic        sequence_held,
+  output logic [31:0] last_sequence,
+  output logic        block_running,
+  output logic        vote_mismatch
+);
+
+  // engine states
+  localparam logic [4:0] S_IDLE       = 5'd0;
+  localparam logic [4:0] S_RECEIVE    = 5'd1;
+  localparam logic [4:0] S_CHECK      = 5'd2;
+  localparam logic [4:0] S_COUNT      = 5'd3;
+  localparam logic [4:0] S_DECIDE     = 5'd4;
+  localparam logic [4:0] S_ACCESS     = 5'd5;
+  localparam logic [4:0] S_WRITE_DATA = 5'd6;
+  localparam logic [4:0] S_WAIT       = 5'd7;
+  localparam logic [4:0] S_STORE      = 5'd8;
+  localparam logic [4:0] S_SKIP       = 5'd9;
+  localparam logic [4:0] S_LOAD       = 5'd10;
+  localparam logic [4:0] S_PREPARE    = 5'd11;
+  localparam logic [4:0] S_SEND       = 5'd12;
+  localparam logic [4:0] S_FILL       = 5'd13;
+
+  // what follows the skip of the received frame
+  localparam logic [1:0] THEN_IDLE  = 2'd0;
+  localparam logic [1:0] THEN_REPLY = 2'd1;
+  localparam logic [1:0] THEN_ARP   = 2'd2;
+
+  // frame being sent
+  localparam logic [1:0] SEND_ARP   = 2'd0;
+  localparam logic [1:0] SEND_REPLY = 2'd1;
+  localparam logic [1:0] SEND_BLOCK = 2'd2;
+
+  // reply source
+  localparam logic SOURCE_STORE  = 1'b0;
+  localparam logic SOURCE_DIRECT = 1'b1;
+
+  // The frame starts after the two length bytes, so frame byte f is popped
+  // at index f + 2.
+  localparam int F = 2;
+
+  // store map: reply slot s at 64 s, block buffer at 128
+  localparam logic [7:0] BUFFER_BASE = 8'd128;
+
+  // a fill that sees no word for this long counts as cut off
+  localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
+
+  typedef struct packed {
+    logic [4:0]  state;
+    logic [11:0] index;
+    logic [11:0] length;
+    logic [7:0]  step;
+    logic [7:0]  fetched;
+    logic [2:0]  part;
+    logic [1:0]  then_action;
+    logic [1:0]  send_kind;
+    logic        source;
+    logic        slot;
+    logic [2:0]  status;
+    // sequence state
+    logic [31:0] last;
+    logic        held;
+    logic        previous_valid;
+    // block read state
+    logic        block_active;
+    logic        block_pending;
+    logic        block_cut;
+    logic        block_previous;
+    logic [24:0] block_offset;
+    logic [25:0] block_remaining;
+    logic [11:0] fill_timer;
+  } engine_t;
+
+  localparam int W = $bits(engine_t);
+
+  // ---------------------------------------------------------------- datapath registers
+
+  // addresses in use
+  logic [47:0] own_mac;
+  logic [31:0] own_ip;
+  logic [15:0] own_port;
+
+  // parsed request
+  logic [47:0] peer_mac;
+  logic [31:0] peer_ip;
+  logic [15:0] peer_port;
+  logic [15:0] ethertype;
+  logic        to_own_mac;
+  logic        to_broadcast;
+  logic        arp_fields_ok;
+  logic        ip_fields_ok;
+  logic        damaged;
+  logic [15:0] checksum;
+  logic [7:0]  checksum_high;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [31:0] request_seq;
+  logic [7:0]  request_op;
+  logic [15:0] request_len;
+  logic [31:0] request_addr;
+  logic [31:0] request_count;
+  logic [31:0] write_data;
+  logic [31:0] first_word;
+  logic [7:0]  failed;
+
+  // frame being sent
+  logic [31:0]  reply_seq;
+  logic [7:0]   reply_op;
+  logic [7:0]   reply_status;
+  logic [15:0]  reply_len;
+  logic [31:0]  reply_addr;
+  logic [11:0]  payload_length;
+  logic [15:0]  header_sum;
+  logic [15:0]  header_checksum;
+  logic [127:0] uncorrectable;
+  logic [63:0]  word_register;
+
+  // reply slots and block buffer
+  logic [71:0] store [256];
+  logic [71:0] store_q;
+  logic [65:0] store_decoded;
+
+  // readout word in flight from the FIFO
+  logic        fill_valid;
+  logic [7:0]  fill_address;
+  logic [65:0] fill_decoded;
+
+  // ---------------------------------------------------------------- triplicated control
+
+  logic [2:0][W-1:0] q;
+  logic [2:0]        mismatch;
+  engine_t           voted [3];
+
+  // actions of each copy; copy 0 drives the datapath
+  logic [2:0]        copy_pop;
+  logic [2:0]        copy_parse;
+  logic [2:0]        copy_take_config;
+  logic [2:0]        copy_access;
+  logic [2:0][15:0]  copy_access_address;
+  logic [2:0]        copy_take_wdata;
+  logic [2:0]        copy_take_rdata;
+  logic [2:0]        copy_store_write;
+  logic [2:0][7:0]   copy_store_address;
+  logic [2:0][7:0]   copy_read_address;
+  logic [2:0]        copy_direct;
+  logic [2:0]        copy_load_header;
+  logic [2:0]        copy_load_address;
+  logic [2:0]        copy_block_header;
+  logic [2:0]        copy_block_error;
+  logic [2:0]        copy_load_byte;
+  logic [2:0]        copy_load_word;
+  logic [2:0]        copy_fill_clear;
+  logic [2:0]        copy_send;
+  logic [2:0]        copy_last;
+  logic [2:0]        copy_block_start;
+  logic [2:0]        copy_event_arp;
+  logic [2:0]        copy_event_request;
+  logic [2:0]        copy_event_replay;
+  logic [2:0]        copy_event_error;
+  logic [2:0]        copy_event_ignored;
+  logic [2:0]        copy_event_block;
+
+  // checks on the parsed request
+  logic        request_ok;
+  logic        arp_ok;
+  logic [15:0] payload_bytes;
+  logic [7:0]  op_status;
+  logic [7:0]  op_words;
+
+  assign payload_bytes = udp_length - 16'd8;
+
+  assign arp_ok = ethertype == ETHERTYPE_ARP && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
+
+  // A request needs an IPv4 header without options, the own addresses, a
+  // good header checksum and a UDP length that matches the IP length.
+  assign request_ok = ethertype == ETHERTYPE_IPV4 && to_own_mac && ip_fields_ok && !damaged
+                   && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
+                   && udp_length == ip_length - 16'd20;
+
+  // status and register count of an executed request
+  always_comb begin
+    op_words  = request_len[7:0];
+    op_status = STATUS_OK;
+    case (request_op)
+      OP_READ_REG, OP_WRITE_REG: begin
+        if (request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
+            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00} : 16'd12))
+          op_status = STATUS_BAD_LENGTH;
+        else if (request_addr[31:16] != 16'd0 || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000)
+          op_status = STATUS_BAD_ADDRESS;
+      end
+      OP_READ_BLOCK: begin
+        op_words = 8'd0;
+        if (request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
+            || request_count > 32'(SDRAM_WORDS))
+          op_status = STATUS_BAD_LENGTH;
+        else if (request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS))
+          op_status = STATUS_BAD_ADDRESS;
+      end
+      OP_STATUS: begin
+        op_words = 8'd8;
+        if (request_len != 16'd0 || payload_bytes != 16'd12) op_status = STATUS_BAD_LENGTH;
+      end
+      default: begin
+        op_words  = 8'd0;
+        op_status = STATUS_BAD_OP;
+      end
+    endcase
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    engine_t     cur;
+    engine_t     nxt;
+    logic [31:0] seq_distance;
+    logic        execute;
+    logic        replay_last;
+    logic        replay_previous;
+    logic [11:0] last_index;
+    logic [11:0] data_start;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] data_offset;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  fill_words;
+    logic [7:0]  slot_base;
+
+    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(clk), .rst(rst),
+      .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
+
+    assign voted[k] = cur;
+
+    // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
+    assign seq_distance    = request_seq - cur.last;
+    assign execute         = !cur.held || (seq_distance != 32'd0 && seq_distance <= 32'h10000);
+    assign replay_last     = cur.held && seq_distance == 32'd0;
+    assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
+
+    assign slot_base   = {1'b0, cur.slot, 6'd0};
+    assign last_index  = cur.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
+    assign data_start  = cur.send_kind == SEND_BLOCK ? 12'd70 : 12'd54;
+    assign data_offset = cur.index - (data_start - 12'd4);
+    assign fill_words  = cur.block_remaining > 26'(BLOCK_WORDS) ? 8'(BLOCK_WORDS) : cur.block_remaining[7:0];
+
+    always_comb begin
+      nxt                    = cur;
+      copy_pop[k]            = 1'b0;
+      copy_parse[k]          = 1'b0;
+      copy_take_config[k]    = 1'b0;
+      copy_access[k]         = 1'b0;
+      copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
+                                                       : request_addr[15:0] + {8'd0, cur.step};
+      copy_take_wdata[k]     = 1'b0;
+      copy_take_rdata[k]     = 1'b0;
+      copy_store_write[k]    = 1'b0;
+      copy_store_address[k]  = slot_base;
+      copy_read_address[k]   = slot_base;
+      copy_direct[k]         = 1'b0;
+      copy_load_header[k]    = 1'b0;
+      copy_load_address[k]   = 1'b0;
+      copy_block_header[k]   = 1'b0;
+      copy_block_error[k]    = 1'b0;
+      copy_load_byte[k]      = 1'b0;
+      copy_load_word[k]      = 1'b0;
+      copy_fill_clear[k]     = 1'b0;
+      copy_send[k]           = 1'b0;
+      copy_last[k]           = cur.index == last_index;
+      copy_block_start[k]    = 1'b0;
+      copy_event_arp[k]      = 1'b0;
+      copy_event_request[k]  = 1'b0;
+      copy_event_replay[k]   = 1'b0;
+      copy_event_error[k]    = 1'b0;
+      copy_event_ignored[k]  = 1'b0;
+      copy_event_block[k]    = 1'b0;
+      readout_read[k]        = 1'b0;
+
+      if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
+
+      case (cur.state)
+        // frames go first, then a pending block request, then block datagrams
+        S_IDLE: begin
+          copy_take_config[k] = 1'b1;
+          nxt.index           = '0;
+          nxt.step            = '0;
+          nxt.fetched         = '0;
+          nxt.part            = '0;
+          nxt.fill_timer      = '0;
+          if (rx_valid) begin
+            nxt.state = S_RECEIVE;
+          end else if (cur.block_pending && !block_busy) begin
+            copy_block_start[k] = 1'b1;
+            nxt.block_pending   = 1'b0;
+          end else if (cur.block_active && !cur.block_pending && !block_busy) begin
+            copy_fill_clear[k] = 1'b1;
+            nxt.state          = S_FILL;
+          end
+        end
+
+        // pop the length and the headers up to the request's addr field
+        S_RECEIVE: begin
+          copy_pop[k]   = 1'b1;
+          copy_parse[k] = 1'b1;
+          nxt.index     = cur.index + 1'b1;
+          if (cur.index == 12'd0) nxt.length = {4'd0, rx_data};
+          if (cur.index == 12'd1) nxt.length = {cur.length[3:0], rx_data} + 12'(F);
+          if (cur.index == 12'(F + 53)) nxt.state = S_CHECK;
+        end
+
+        S_CHECK: begin
+          if (arp_ok) begin
+            nxt.then_action = THEN_ARP;
+            nxt.state       = S_SKIP;
+          end else if (!request_ok || payload_bytes < 16'd12
+                       || 12'(F + 14) + ip_length[11:0] > cur.length) begin
+            copy_event_ignored[k] = 1'b1;
+            nxt.then_action       = THEN_IDLE;
+            nxt.state             = S_SKIP;
+          end else if (request_op == OP_READ_BLOCK && payload_bytes >= 16'd16) begin
+            nxt.state = S_COUNT;
+          end else begin
+            nxt.state = S_DECIDE;
+          end
+        end
+
+        S_COUNT: begin
+          copy_pop[k]   = 1'b1;
+          copy_parse[k] = 1'b1;
+          nxt.index     = cur.index + 1'b1;
+          if (cur.index == 12'(F + 57)) nxt.state = S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          nxt.step        = '0;
+          nxt.part        = '0;
+          nxt.then_action = THEN_REPLY;
+          nxt.slot        = request_seq[0];
+          if (execute) begin
+            copy_event_request[k] = 1'b1;
+            nxt.held              = 1'b1;
+            nxt.last              = request_seq;
+            nxt.previous_valid    = cur.held && seq_distance == 32'd1;
+            nxt.source            = SOURCE_STORE;
+            nxt.status            = op_status[2:0];
+            // a new sequence number ends the block read in progress
+            nxt.block_active = 1'b0;
+            nxt.block_cut    = 1'b0;
+            if (cur.block_active) nxt.block_pending = 1'b1;
+            if (op_status != STATUS_OK) begin
+              nxt.state = S_STORE;
+            end else if (request_op == OP_READ_BLOCK) begin
+              nxt.then_action     = THEN_IDLE;
+              nxt.block_active    = 1'b1;
+              nxt.block_pending   = 1'b1;
+              nxt.block_previous  = 1'b0;
+              nxt.block_offset    = request_addr[24:0];
+              nxt.block_remaining = request_count[25:0];
+              nxt.state           = S_STORE;
+            end else begin
+              nxt.state = S_ACCESS;
+            end
+          end else if (replay_last || replay_previous) begin
+            copy_event_replay[k] = 1'b1;
+            nxt.source           = SOURCE_STORE;
+            nxt.state            = S_SKIP;
+          end else begin
+            copy_direct[k] = 1'b1;
+            nxt.source     = SOURCE_DIRECT;
+            nxt.state      = S_SKIP;
+          end
+        end
+
+        // one register access per step, a write after its data word
+        S_ACCESS: begin
+          nxt.part = '0;
+          if (request_op == OP_WRITE_REG) begin
+            nxt.state = S_WRITE_DATA;
+          end else begin
+            copy_access[k] = 1'b1;
+            nxt.state      = S_WAIT;
+          end
+        end
+
+        S_WRITE_DATA: begin
+          copy_pop[k]        = 1'b1;
+          copy_take_wdata[k] = 1'b1;
+          nxt.index          = cur.index + 1'b1;
+          nxt.part           = cur.part + 1'b1;
+          if (cur.part == 3'd3) begin
+            copy_access[k] = 1'b1;
+            nxt.state      = S_WAIT;
+          end
+        end
+
+        S_WAIT: begin
+          if (access_done) begin
+            copy_take_rdata[k]    = 1'b1;
+            copy_store_write[k]   = request_op != OP_WRITE_REG;
+            copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
+            nxt.step              = cur.step + 1'b1;
+            nxt.state             = S_ACCESS;
+            if (access_error && request_op != OP_STATUS) begin
+              copy_store_write[k] = 1'b0;
+              nxt.status          = STATUS_BUS_ERROR[2:0];
+              nxt.step            = cur.step;
+              nxt.state           = S_STORE;
+            end else if (cur.step + 1'b1 == op_words) begin
+              nxt.state = S_STORE;
+            end
+          end
+        end
+
+        // write the reply header, words 0 and 1 of the slot
+        S_STORE: begin
+          copy_store_write[k]   = 1'b1;
+          copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
+          nxt.part              = cur.part + 1'b1;
+          if (cur.part[0]) nxt.state = S_SKIP;
+        end
+
+        // drop the rest of the frame
+        S_SKIP: begin
+          nxt.part = '0;
+          if (cur.index == cur.length) begin
+            case (cur.then_action)
+              THEN_REPLY: begin
+                nxt.send_kind = SEND_REPLY;
+                if (cur.source == SOURCE_STORE) begin
+                  nxt.state = S_LOAD;
+                end else begin
+                  copy_event_error[k] = 1'b1;
+                  nxt.state           = S_PREPARE;
+                end
+              end
+              THEN_ARP: begin
+                nxt.send_kind     = SEND_ARP;
+                copy_event_arp[k] = 1'b1;
+                nxt.state         = S_PREPARE;
+              end
+              default: nxt.state = S_IDLE;
+            endcase
+          end else begin
+            copy_pop[k] = 1'b1;
+            nxt.index   = cur.index + 1'b1;
+          end
+        end
+
+        // Read the stored header, words 0 and 1 two cycles after their
+        // reads. A stored block read starts again.
+        S_LOAD: begin
+          copy_read_address[k] = slot_base + {7'd0, cur.part[0]};
+          nxt.part             = cur.part + 1'b1;
+          if (cur.part == 3'd2) copy_load_header[k] = 1'b1;
+          if (cur.part == 3'd3) begin
+            copy_load_address[k] = 1'b1;
+            nxt.part             = '0;
+            if (reply_op == (OP_READ_BLOCK | 8'h80) && reply_status == STATUS_OK) begin
+              nxt.block_active    = 1'b1;
+              nxt.block_pending   = 1'b1;
+              nxt.block_cut       = 1'b0;
+              nxt.block_previous  = reply_seq != cur.last;
+              nxt.block_offset    = store_decoded[56:32];
+              nxt.block_remaining = store_decoded[25:0];
+              nxt.state           = S_IDLE;
+            end else begin
+              copy_event_error[k] = reply_status != STATUS_OK;
+              nxt.state           = S_PREPARE;
+            end
+          end
+        end
+
+        // header checksum over five cycles, then the first byte
+        S_PREPARE: begin
+          nxt.part  = cur.part + 1'b1;
+          nxt.index = '0;
+          if (cur.part == 3'd6) begin
+            copy_load_byte[k] = 1'b1;
+            nxt.state         = S_SEND;
+          end
+        end
+
+        S_SEND: begin
+          copy_send[k]         = 1'b1;
+          copy_read_address[k] = (cur.send_kind == SEND_BLOCK ? BUFFER_BASE : slot_base + 8'd2)
+                               + {1'b0, data_offset[9:3]};
+          if (tx_ready) begin
+            copy_load_byte[k] = 1'b1;
+            copy_load_word[k] = data_offset[2:0] == 3'd2;
+            nxt.index         = cur.index + 1'b1;
+            if (copy_last[k]) begin
+              nxt.state = S_IDLE;
+              if (cur.send_kind == SEND_BLOCK) begin
+                copy_event_block[k] = 1'b1;
+                if (cur.step == 8'd0) begin
+                  nxt.block_active = 1'b0;
+                  nxt.block_cut    = 1'b0;
+                end else begin
+                  nxt.block_offset    = cur.block_offset + 25'(cur.step);
+                  nxt.block_remaining = cur.block_remaining - 26'(cur.step);
+                  if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
+                end
+              end
+            end
+          end
+        end
+
+        // Move the next datagram's words into the buffer. A frame waiting
+        // before the first word is served first. After a cut, or a read that
+        // stalls, the words that arrived go out, then a BUS_ERROR datagram.
+        S_FILL: begin
+          nxt.fill_timer = fill_valid ? 12'd0 : cur.fill_timer + 1'b1;
+          if (fill_valid) nxt.step = cur.step + 1'b1;
+          if (readout_valid[k] && cur.fetched != fill_words) begin
+            readout_read[k] = 1'b1;
+            nxt.fetched     = cur.fetched + 1'b1;
+          end
+          if (cur.step == fill_words && !fill_valid) begin
+            copy_block_header[k] = 1'b1;
+            nxt.send_kind        = SEND_BLOCK;
+            nxt.part             = '0;
+            nxt.state            = S_PREPARE;
+          end else if (cur.fetched == cur.step && !fill_valid && !readout_valid[k]
+                       && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT)) begin
+            copy_block_header[k] = 1'b1;
+            copy_block_error[k]  = cur.step == 8'd0;
+            nxt.send_kind        = SEND_BLOCK;
+            nxt.part             = '0;
+            nxt.block_cut        = 1'b1;
+            nxt.state            = S_PREPARE;
+          end else if (cur.fetched == 8'd0 && !fill_valid && (rx_valid || !cur.block_active)) begin
+            nxt.state = S_IDLE;
+          end
+        end
+
+        default: nxt.state = S_IDLE;
+      endcase
+    end
+  end
+
+  // copy 0 steers the datapath
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_t control;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign control = voted[0];
+
+  // ---------------------------------------------------------------- datapath
+
+  // addresses in use change only between frames
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      own_mac  <= '0;
+      own_ip   <= '0;
+      own_port <= '0;
+    end else if (copy_take_config[0]) begin
+      own_mac  <= mac_address;
+      own_ip   <= ip_address;
+      own_port <= udp_port;
+    end
+  end
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  // parse the received bytes by position
+  logic [11:0] position;
+  assign position = control.index - 12'(F);
+
+  always_ff @(posedge clk) begin
+    if (copy_parse[0]) begin
+      if (control.index == 12'd0) begin
+        to_own_mac    <= 1'b1;
+        to_broadcast  <= 1'b1;
+        arp_fields_ok <= 1'b1;
+        ip_fields_ok  <= 1'b1;
+        damaged       <= 1'b0;
+        checksum      <= '0;
+      end
+      if (rx_damaged && control.index >= 12'(F)) damaged <= 1'b1;
+
+      // Ethernet header
+      if (position < 12'd6) begin
+        if (rx_data != own_mac[8 * (5 - position[2:0]) +: 8]) to_own_mac <= 1'b0;
+        if (rx_data != 8'hff) to_broadcast <= 1'b0;
+      end
+      if (position >= 12'd6 && position < 12'd12) peer_mac <= {peer_mac[39:0], rx_data};
+      if (position == 12'd12 || position == 12'd13) ethertype <= {ethertype[7:0], rx_data};
+
+      // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
+      case (position)
+        12'd14, 12'd17, 12'd20: if (rx_data != 8'h00) arp_fields_ok <= 1'b0;
+        12'd15, 12'd21:         if (rx_data != 8'h01) arp_fields_ok <= 1'b0;
+        12'd16:                 if (rx_data != 8'h08) arp_fields_ok <= 1'b0;
+        12'd18:                 if (rx_data != 8'h06) arp_fields_ok <= 1'b0;
+        12'd19:                 if (rx_data != 8'h04) arp_fields_ok <= 1'b0;
+        default: ;
+      endcase
+      if (position >= 12'd38 && position < 12'd42 && rx_data != own_ip[8 * (41 - position[5:0]) +: 8])
+        arp_fields_ok <= 1'b0;
+
+      // IPv4 without options or fragments, UDP to the own port
+      if (position == 12'd14 && rx_data != 8'h45) ip_fields_ok <= 1'b0;
+      if (position == 12'd16 || position == 12'd17) ip_length <= {ip_length[7:0], rx_data};
+      if (position == 12'd20 && (rx_data[7] || rx_data[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
+      if (position == 12'd21 && rx_data != 8'h00) ip_fields_ok <= 1'b0;
+      if (position == 12'd23 && rx_data != 8'h11) ip_fields_ok <= 1'b0;
+      if (position >= 12'd30 && position < 12'd34 && rx_data != own_ip[8 * (33 - position[5:0]) +: 8])
+        ip_fields_ok <= 1'b0;
+      if (position >= 12'd36 && position < 12'd38 && rx_data != own_port[8 * (37 - position[5:0]) +: 8])
+        ip_fields_ok <= 1'b0;
+
+      // the sender's addresses; an ARP sender's IP address is at 28
+      if (ethertype == ETHERTYPE_ARP) begin
+        if (position >= 12'd28 && position < 12'd32) peer_ip <= {peer_ip[23:0], rx_data};
+      end else begin
+        if (position >= 12'd26 && position < 12'd30) peer_ip <= {peer_ip[23:0], rx_data};
+      end
+      if (position == 12'd34 || position == 12'd35) peer_port <= {peer_port[7:0], rx_data};
+      if (position == 12'd38 || position == 12'd39) udp_length <= {udp_length[7:0], rx_data};
+
+      // ones' complement sum of the IP header
+      if (position >= 12'd14 && position < 12'd34) begin
+        if (!position[0]) checksum_high <= rx_data;
+        else              checksum <= ones_add(checksum, {checksum_high, rx_data});
+      end
+
+      // request header and the block count
+      if (position >= 12'd42 && position < 12'd46) request_seq <= {request_seq[23:0], rx_data};
+      if (position == 12'd46) request_op <= rx_data;
+      if (position == 12'd48 || position == 12'd49) request_len <= {request_len[7:0], rx_data};
+      if (position >= 12'd50 && position < 12'd54) request_addr <= {request_addr[23:0], rx_data};
+      if (position >= 12'd54 && position < 12'd58) request_count <= {request_count[23:0], rx_data};
+    end
+    if (copy_take_wdata[0]) write_data <= {write_data[23:0], rx_data};
+    if (copy_load_address[0]) request_count <= store_decoded[31:0];
+  end
+
+  // register accesses
+  always_ff @(posedge clk) begin
+    if (copy_access[0]) begin
+      access_address <= copy_access_address[0];
+      access_wdata   <= copy_take_wdata[0] ? {write_data[23:0], rx_data} : write_data;
+      access_write   <= request_op == OP_WRITE_REG;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) access_start <= 1'b0;
+    else     access_start <= copy_access[0];
+  end
+
+  // read words go into the slot in pairs; a failed STATUS word reads all ones
+  logic [31:0] read_value;
+  assign read_value = access_error ? 32'hffffffff : access_rdata;
+
+  always_ff @(posedge clk) begin
+    if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
+    if (control.state == S_DECIDE) failed <= '0;
+    if (copy_take_rdata[0] && access_error) failed[control.step[2:0]] <= 1'b1;
+  end
+
+  logic [63:0] store_payload;
+  logic [31:0] header_address;
+
+  assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
+
+  always_comb begin
+    if (control.state == S_STORE) begin
+      if (control.part[0])
+        store_payload = {header_address, request_count};
+      else
+        store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
+    end else begin
+      store_payload = control.step[0] ? {first_word, read_value} : {read_value, 32'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_store_write[0]) store[copy_store_address[0]] <= {secded_encode(store_payload), store_payload};
+    else if (fill_valid)     store[fill_address] <= readout_word;
+  end
+
+  always_ff @(posedge clk) begin
+    store_q       <= store[copy_read_address[0]];
+    store_decoded <= secded_decode(store_q);
+  end
+
+  // readout words arrive one cycle after their read enable
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_valid   <= 1'b0;
+      fill_address <= BUFFER_BASE;
+    end else begin
+      fill_valid <= readout_read[0];
+      if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
+      else if (fill_valid)    fill_address <= fill_address + 1'b1;
+    end
+  end
+
+  assign fill_decoded = secded_decode(readout_word);
+
+  always_ff @(posedge clk) begin
+    if (copy_fill_clear[0]) uncorrectable <= '0;
+    else if (fill_valid && fill_decoded[65:64] == ECC_UNCORRECTABLE) uncorrectable[fill_address[6:0]] <= 1'b1;
+  end
+
+  // header of the frame to send
+  always_ff @(posedge clk) begin
+    if (copy_load_header[0]) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
+    if (copy_load_address[0]) reply_addr <= store_decoded[63:32];
+    if (copy_direct[0]) begin
+      reply_seq    <= request_seq;
+      reply_op     <= request_op | 8'h80;
+      reply_status <= STATUS_OUT_OF_WINDOW;
+      reply_len    <= '0;
+      reply_addr   <= request_addr;
+    end
+    if (copy_block_header[0]) begin
+      reply_seq    <= control.last - {31'd0, control.block_previous};
+      reply_op     <= OP_READ_BLOCK | 8'h80;
+      reply_status <= copy_block_error[0] ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_len    <= {8'd0, control.step};
+      reply_addr   <= {7'd0, control.block_offset};
+    end
+  end
+
+  // UDP payload length: the reply header and its register words, or a block
+  // datagram's header, flags and words
+  always_comb begin
+    if (control.send_kind == SEND_BLOCK)
+      payload_length = 12'd28 + {1'b0, reply_len[7:0], 3'd0};
+    else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
+      payload_length = 12'd12 + {2'b00, reply_len[7:0], 2'd0};
+    else
+      payload_length = 12'd12;
+  end
+
+  // IP header checksum, one term per cycle
+  logic [15:0] ip_total;
+  logic [15:0] udp_total;
+  logic [15:0] sum_term;
+  assign ip_total  = 16'd28 + {4'd0, payload_length};
+  assign udp_total = 16'd8 + {4'd0, payload_length};
+
+  always_comb begin
+    case (control.part)
+      3'd0:    sum_term = 16'hc511;
+      3'd1:    sum_term = ip_total;
+      3'd2:    sum_term = own_ip[31:16];
+      3'd3:    sum_term = own_ip[15:0];
+      3'd4:    sum_term = peer_ip[31:16];
+      default: sum_term = peer_ip[15:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE) begin
+      if (control.part == 3'd0)     header_sum <= sum_term;
+      else if (control.part < 3'd6) header_sum <= ones_add(header_sum, sum_term);
+      if (control.part == 3'd6)     header_checksum <= ~header_sum;
+    end
+  end
+
+  // byte b of the frame to send
+  function automatic logic [7:0] pick(input logic [63:0] value, input int index);
+    return value[8 * (7 - index) +: 8];
+  endfunction
+
+  logic [11:0] byte_index;
+  logic [7:0]  next_byte;
+
+  assign byte_index  = copy_send[0] ? control.index + 1'b1 : 12'd0;
+
+  always_comb begin
+    next_byte = 8'h00;
+    if (byte_index < 12'd6) begin
+      next_byte = pick({16'd0, peer_mac}, 2 + int'(byte_index));
+    end else if (byte_index < 12'd12) begin
+      next_byte = pick({16'd0, own_mac}, 2 + int'(byte_index) - 6);
+    end else if (control.send_kind == SEND_ARP) begin
+      case (byte_index)
+        12'd12: next_byte = 8'h08;
+        12'd13: next_byte = 8'h06;
+        12'd15: next_byte = 8'h01;
+        12'd16: next_byte = 8'h08;
+        12'd18: next_byte = 8'h06;
+        12'd19: next_byte = 8'h04;
+        12'd21: next_byte = 8'h02;
+        default: begin
+          if (byte_index >= 12'd22 && byte_index < 12'd28)
+            next_byte = pick({16'd0, own_mac}, 2 + int'(byte_index) - 22);
+          else if (byte_index >= 12'd28 && byte_index < 12'd32)
+            next_byte = pick({32'd0, own_ip}, 4 + int'(byte_index) - 28);
+          else if (byte_index >= 12'd32 && byte_index < 12'd38)
+            next_byte = pick({16'd0, peer_mac}, 2 + int'(byte_index) - 32);
+          else if (byte_index >= 12'd38 && byte_index < 12'd42)
+            next_byte = pick({32'd0, peer_ip}, 4 + int'(byte_index) - 38);
+        end
+      endcase
+    end else if (byte_index < 12'd42) begin
+      case (byte_index)
+        12'd12: next_byte = 8'h08;
+        12'd14: next_byte = 8'h45;
+        12'd16: next_byte = ip_total[15:8];
+        12'd17: next_byte = ip_total[7:0];
+        12'd20: next_byte = 8'h40;
+        12'd22: next_byte = 8'h40;
+        12'd23: next_byte = 8'h11;
+        12'd24: next_byte = header_checksum[15:8];
+        12'd25: next_byte = header_checksum[7:0];
+        12'd26, 12'd27, 12'd28, 12'd29: next_byte = pick({32'd0, own_ip}, 4 + int'(byte_index) - 26);
+        12'd30, 12'd31, 12'd32, 12'd33: next_byte = pick({32'd0, peer_ip}, 4 + int'(byte_index) - 30);
+        12'd34: next_byte = own_port[15:8];
+        12'd35: next_byte = own_port[7:0];
+        12'd36: next_byte = peer_port[15:8];
+        12'd37: next_byte = peer_port[7:0];
+        12'd38: next_byte = udp_total[15:8];
+        12'd39: next_byte = udp_total[7:0];
+        default: next_byte = 8'h00;
+      endcase
+    end else if (byte_index < 12'd54) begin
+      case (byte_index)
+        12'd42, 12'd43, 12'd44, 12'd45: next_byte = pick({32'd0, reply_seq}, 4 + int'(byte_index) - 42);
+        12'd46: next_byte = reply_op;
+        12'd47: next_byte = reply_status;
+        12'd48: next_byte = reply_len[15:8];
+        12'd49: next_byte = reply_len[7:0];
+        default: next_byte = pick({32'd0, reply_addr}, 4 + int'(byte_index) - 50);
+      endcase
+    end else if (control.send_kind == SEND_BLOCK && byte_index < 12'd70) begin
+      next_byte = uncorrectable[8 * (int'(byte_index) - 54) +: 8];
+    end else begin
+      next_byte = pick(word_register, int'(3'(byte_index[2:0] + 3'd2)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load_byte[0]) tx_data <= next_byte;
+    if (copy_load_word[0]) word_register <= store_decoded[63:0];
+  end
+
+  // ---------------------------------------------------------------- outputs
+
+  assign rx_pop       = copy_pop[0];
+  assign tx_valid     = copy_send[0];
+  assign tx_last      = copy_last[0];
+  assign block_start  = copy_block_start[0];
+  assign block_offset = control.block_offset;
+  assign block_count  = control.block_active ? control.block_remaining : 26'd0;
+
+  assign event_arp_reply      = copy_event_arp[0];
+  assign event_request        = copy_event_request[0];
+  assign event_replay         = copy_event_replay[0];
+  assign event_error_reply    = copy_event_error[0];
+  assign event_ignored        = copy_event_ignored[0];
+  assign event_block_datagram = copy_event_block[0];
+  assign sequence_held        = control.held;
+  assign last_sequence        = control.last;
+  assign block_running        = control.block_active;
+  assign vote_mismatch        = |mismatch;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_take_config[2:1], copy_access[2:1],
+                    copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
+                    copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
+                    copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
+                    copy_block_header[2:1], copy_block_error[2:1], copy_load_byte[2:1],
+                    copy_load_word[2:1], copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
+                    copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
+                    copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
+                    copy_event_block[2:1], voted[1], voted[2], store_decoded[65:64],
+                    fill_decoded[63:0], checksum_high, request_len[15:14]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,113 @@
+// Block read request and cut notice between eth_tx_clk and sdram_clk
+module readout_control (
+  // host side
+  input  logic        host_clk,
+  input  logic        host_rst,
+  input  logic        start,
+  input  logic [24:0] offset,
+  input  logic [25:0] count,
+  output logic        busy,
+  output logic        cut,
+
+  // SDRAM side
+  input  logic        sdram_clk,
+  input  logic        sdram_rst,
+  output logic        readout_start,
+  output logic [24:0] readout_offset,
+  output logic [25:0] readout_count,
+  input  logic        readout_cut,
+
+  output logic        vote_mismatch
+);
+
+  // host side: request toggle and the cut notice last seen
+  logic [2:0][1:0] host_q;
+  logic [2:0]      host_mismatch;
+  logic [2:0]      request_copy;
+  logic [2:0]      acknowledge_seen;
+  logic [2:0]      cut_seen;
+  logic [2:0]      copy_busy;
+  logic [2:0]      copy_cut;
+
+  // SDRAM side: acknowledge toggle and cut toggle
+  logic [2:0][1:0] sdram_q;
+  logic [2:0]      sdram_mismatch;
+  logic [2:0]      request_seen;
+  logic [2:0]      acknowledge_copy;
+  logic [2:0]      cut_copy;
+  logic [2:0]      copy_start;
+
+  // offset and count held from before the toggle until the acknowledgement
+  logic [24:0] held_offset;
+  logic [25:0] held_count;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_sync
+    sync_bits #(.WIDTH(1)) to_sdram (.clk(sdram_clk), .rst(sdram_rst), .d(request_copy[k]), .q(request_seen[k]));
+    sync_bits #(.WIDTH(2)) to_host (.clk(host_clk), .rst(host_rst), .d({cut_copy[k], acknowledge_copy[k]}),
+                                    .q({cut_seen[k], acknowledge_seen[k]}));
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_host_copy
+    logic [1:0] cur;
+    logic [1:0] nxt;
+    logic       acknowledged;
+    logic       cut_level;
+
+    tmr_reg #(.WIDTH(2), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(host_clk), .rst(host_rst),
+      .copy_a(host_q[(k + 1) % 3]), .copy_b(host_q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(host_q[k]), .voted(cur), .mismatch(host_mismatch[k]));
+
+    tmr_vote acknowledge_vote (
+      .a(acknowledge_seen[0]), .b(acknowledge_seen[1]), .c(acknowledge_seen[2]), .voted(acknowledged));
+    tmr_vote cut_vote (.a(cut_seen[0]), .b(cut_seen[1]), .c(cut_seen[2]), .voted(cut_level));
+
+    // [0] request toggle, [1] cut toggle taken
+    assign request_copy[k] = cur[0];
+    assign copy_busy[k]    = cur[0] != acknowledged;
+    assign copy_cut[k]     = cur[1] != cut_level;
+    assign nxt             = {cut_level, cur[0] ^ (start && !copy_busy[k])};
+  end
+
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) begin
+      held_offset <= '0;
+      held_count  <= '0;
+    end else if (start && !copy_busy[0]) begin
+      held_offset <= offset;
+      held_count  <= count;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_sdram_copy
+    logic [1:0] cur;
+    logic [1:0] nxt;
+    logic       requested;
+
+    tmr_reg #(.WIDTH(2), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(sdram_clk), .rst(sdram_rst),
+      .copy_a(sdram_q[(k + 1) % 3]), .copy_b(sdram_q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(sdram_q[k]), .voted(cur), .mismatch(sdram_mismatch[k]));
+
+    tmr_vote request_vote (.a(request_seen[0]), .b(request_seen[1]), .c(request_seen[2]), .voted(requested));
+
+    // [0] acknowledge toggle, [1] cut toggle
+    assign acknowledge_copy[k] = cur[0];
+    assign cut_copy[k]         = cur[1];
+    assign copy_start[k]       = requested != cur[0];
+    assign nxt                 = {cur[1] ^ readout_cut, requested};
+  end
+
+  assign busy           = copy_busy[0];
+  assign cut            = copy_cut[0];
+  assign readout_start  = copy_start[0];
+  assign readout_offset = held_offset;
+  assign readout_count  = held_count;
+  assign vote_mismatch  = |host_mismatch | |sdram_mismatch;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_copies;
+  assign unused_copies = ^{copy_busy[2:1], copy_cut[2:1], copy_start[2:1]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

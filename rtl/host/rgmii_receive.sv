@@ -1,0 +1,172 @@
+// RGMII receive MAC
+module rgmii_receive
+  import host_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // IDDRX1F outputs: [3:0] rising edge, [7:4] falling edge
+  input  logic [7:0]  rgmii_data,
+  input  logic [1:0]  rgmii_ctl,
+
+  // frame FIFO write side
+  output logic        fifo_open,
+  output logic        fifo_write,
+  output logic [7:0]  fifo_data,
+  output logic        fifo_commit,
+  output logic [15:0] fifo_length,
+  input  logic        fifo_ready,
+
+  // events
+  output logic        frame_good,
+  output logic        frame_bad_fcs,
+  output logic        frame_overflow,
+  output logic        vote_mismatch
+);
+
+  localparam logic [1:0] IDLE     = 2'd0;
+  localparam logic [1:0] PREAMBLE = 2'd1;
+  localparam logic [1:0] DATA     = 2'd2;
+  localparam logic [1:0] DISCARD  = 2'd3;
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
+  localparam int          MIN_FRAME   = 64;
+
+  typedef struct packed {
+    logic [1:0]  state;
+    logic [15:0] count;
+    logic        overflow;
+    logic        error;
+  } receive_t;
+
+  localparam int W = $bits(receive_t);
+
+  // register the IDDR outputs
+  logic [7:0] in_byte;
+  logic       in_valid;
+  logic       in_error;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_byte  <= '0;
+      in_valid <= 1'b0;
+      in_error <= 1'b0;
+    end else begin
+      in_byte  <= rgmii_data;
+      in_valid <= rgmii_ctl[0];
+      in_error <= rgmii_ctl[0] ^ rgmii_ctl[1];
+    end
+  end
+
+  // delay line that keeps the check sequence out of the FIFO, and the CRC
+  logic [3:0][7:0] delay;
+  logic [31:0]     crc;
+
+  logic [2:0][W-1:0] q;
+  logic [2:0]        mismatch;
+  logic [2:0]        copy_open;
+  logic [2:0]        copy_write;
+  logic [2:0]        copy_commit;
+  logic [2:0]        copy_good;
+  logic [2:0]        copy_bad;
+  logic [2:0]        copy_overflow;
+  logic [2:0]        copy_shift;
+  logic [2:0][15:0]  copy_length;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    receive_t cur;
+    receive_t nxt;
+    logic     ends_good;
+
+    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(clk), .rst(rst),
+      .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
+
+    assign ends_good = crc == CRC_RESIDUE && !cur.error && !cur.overflow && cur.count >= 16'(MIN_FRAME);
+
+    always_comb begin
+      nxt              = cur;
+      copy_open[k]     = 1'b0;
+      copy_write[k]    = 1'b0;
+      copy_commit[k]   = 1'b0;
+      copy_good[k]     = 1'b0;
+      copy_bad[k]      = 1'b0;
+      copy_overflow[k] = 1'b0;
+      copy_shift[k]    = 1'b0;
+      copy_length[k]   = cur.count - 16'd4;
+      case (cur.state)
+        IDLE: begin
+          if (in_valid) begin
+            nxt.state = in_byte == 8'h55 ? PREAMBLE : DISCARD;
+            nxt.count = 16'd1;
+          end
+        end
+        // The SFD is taken after two preamble bytes at least, so the FIFO has
+        // finished the previous commit when the next frame opens.
+        PREAMBLE: begin
+          if (!in_valid) begin
+            nxt.state = IDLE;
+          end else if (in_byte == 8'hd5 && cur.count >= 16'd2) begin
+            nxt.state    = DATA;
+            nxt.count    = '0;
+            nxt.overflow = 1'b0;
+            nxt.error    = in_error;
+            copy_open[k] = 1'b1;
+          end else if (in_byte == 8'h55) begin
+            if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
+          end else begin
+            nxt.state = DISCARD;
+          end
+        end
+        DATA: begin
+          if (in_valid) begin
+            copy_shift[k] = 1'b1;
+            if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
+            if (in_error) nxt.error = 1'b1;
+            if (cur.count >= 16'd4) begin
+              if (fifo_ready) copy_write[k] = 1'b1;
+              else            nxt.overflow  = 1'b1;
+            end
+          end else begin
+            nxt.state        = IDLE;
+            copy_commit[k]   = ends_good;
+            copy_good[k]     = ends_good;
+            copy_overflow[k] = cur.overflow;
+            copy_bad[k]      = !ends_good && !cur.overflow;
+          end
+        end
+        default: if (!in_valid) nxt.state = IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      delay <= '0;
+      crc   <= '1;
+    end else if (copy_open[0]) begin
+      crc <= '1;
+    end else if (copy_shift[0]) begin
+      delay <= {delay[2:0], in_byte};
+      crc   <= crc32_byte(crc, in_byte);
+    end
+  end
+
+  assign fifo_open      = copy_open[0];
+  assign fifo_write     = copy_write[0];
+  assign fifo_data      = delay[3];
+  assign fifo_commit    = copy_commit[0];
+  assign fifo_length    = copy_length[0];
+  assign frame_good     = copy_good[0];
+  assign frame_bad_fcs  = copy_bad[0];
+  assign frame_overflow = copy_overflow[0];
+  assign vote_mismatch  = |mismatch;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_copies;
+  assign unused_copies = ^{copy_open[2:1], copy_write[2:1], copy_commit[2:1], copy_good[2:1], copy_bad[2:1],
+                           copy_overflow[2:1], copy_shift[2:1], copy_length[2:1]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

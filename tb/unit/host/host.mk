@@ -1,0 +1,54 @@
+# Host link unit test, lint and out-of-context timing
+
+HOST_RTL := rtl/common/eltanin_pkg.sv rtl/host/host_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv \
+            rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+            rtl/host/frame_fifo.sv rtl/host/rgmii_receive.sv rtl/host/rgmii_transmit.sv \
+            rtl/host/register_bridge.sv rtl/host/readout_control.sv rtl/host/host_engine.sv \
+            rtl/host/host_link.sv
+HOST_TB  := sim/cells/IDDRX1F.sv sim/cells/ODDRX1F.sv tb/unit/host/tb_host_link.sv
+HOST_SIM := build/host/sim
+
+.PHONY: test-host test-host-verilator test-host-icarus lint-host timing-host
+
+TEST_TARGETS += test-host
+
+lint-host:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module host_link $(HOST_RTL)
+	@echo "lint-host: clean"
+
+test-host: lint-host test-host-verilator test-host-icarus
+
+$(HOST_SIM)/verilator/tb_host_link: $(HOST_RTL) $(HOST_TB)
+	mkdir -p $(HOST_SIM)/verilator
+	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_host_link -Mdir $(HOST_SIM)/verilator -o tb_host_link $(HOST_RTL) $(HOST_TB)
+
+# HOST_PLUSARGS=+bad_input sends every frame with a bad FCS, so the run must fail
+test-host-verilator: $(HOST_SIM)/verilator/tb_host_link
+	$(HOST_SIM)/verilator/tb_host_link $(HOST_PLUSARGS) | tee $(HOST_SIM)/verilator.log
+	grep -q '^[0-9]* passed, 0 failed' $(HOST_SIM)/verilator.log
+
+# Icarus cannot index a field of a packed struct array element with a loop
+# variable, which async_fifo does for its voted pointers. The Icarus run reads
+# a copy in which those two lines select the same bits by position.
+$(HOST_SIM)/icarus/async_fifo.sv: rtl/common/async_fifo.sv
+	mkdir -p $(HOST_SIM)/icarus
+	sed -E 's/(wr|rd)_voted\[([012])\]\.binary\[i\]/\1_voted[\2][PW + i]/g' $< > $@
+	! cmp -s $< $@
+
+$(HOST_SIM)/icarus/tb_host_link.vvp: $(HOST_RTL) $(HOST_TB) $(HOST_SIM)/icarus/async_fifo.sv
+	iverilog -g2012 -o $@ -s tb_host_link \
+	  $(patsubst rtl/common/async_fifo.sv,$(HOST_SIM)/icarus/async_fifo.sv,$(HOST_RTL)) $(HOST_TB) \
+	  2> $(HOST_SIM)/icarus/iverilog.log || { cat $(HOST_SIM)/icarus/iverilog.log; exit 1; }
+
+test-host-icarus: $(HOST_SIM)/icarus/tb_host_link.vvp
+	vvp -n $< $(HOST_PLUSARGS) | tee $(HOST_SIM)/icarus.log
+	grep -q '^[0-9]* passed, 0 failed' $(HOST_SIM)/icarus.log
+
+# 167 MHz is a third above the eth clocks; the bus and SDRAM sides are timed
+# at the same figure. HOST_SEED picks the seed, each in its own folder.
+HOST_SEED ?= 1
+
+timing-host:
+	$(MAKE) --no-print-directory ooc TOP=host_link UNIT=host_link_seed$(HOST_SEED) FREQ=167 \
+	  PNR_OPTIONS="--placer static --threads 2 --router router2 --seed $(HOST_SEED)"

@@ -1,0 +1,762 @@
+// Host link unit testbench
+`timescale 1ns / 1ps
+module tb_host_link;
+  import eltanin_pkg::*;
+  import host_pkg::*;
+
+  localparam logic [47:0] PROBE_MAC  = 48'h02454c544e01;
+  localparam logic [31:0] PROBE_IP   = 32'ha9fe0002;
+  localparam logic [15:0] PROBE_PORT = 16'd17748;
+  localparam logic [47:0] HOST_MAC   = 48'h020000000010;
+  localparam logic [31:0] HOST_IP    = 32'ha9fe0001;
+  localparam logic [15:0] HOST_PORT  = 16'd40000;
+
+  // register model map: the sdram block can be put in reset, 0x0700 never
+  // answers, nothing answers above 0x07FF
+  localparam logic [15:0] SCRATCH      = 16'h0002;
+  localparam logic [15:0] SDRAM_BASE   = 16'h0500;
+  localparam logic [15:0] SILENT_BASE  = 16'h0700;
+  localparam logic [15:0] MISSING_BASE = 16'h0800;
+
+  // ---------------------------------------------------------------- clocks and resets
+
+  logic eth_rx_clk = 1'b0;
+  logic eth_tx_clk = 1'b0;
+  logic bus_clk    = 1'b0;
+  logic sdram_clk  = 1'b0;
+  bit   bus_clock_running = 1'b1;
+
+  // the PHY's receive clock runs 100 ppm slow against the transmit clock
+  always #4.0004 eth_rx_clk = ~eth_rx_clk;
+  always #4 eth_tx_clk = ~eth_tx_clk;
+  always #10 if (bus_clock_running) bus_clk = ~bus_clk;
+  always #5 sdram_clk = ~sdram_clk;
+
+  logic eth_rx_rst = 1'b1;
+  logic eth_tx_rst = 1'b1;
+  logic bus_rst    = 1'b1;
+  logic sdram_rst  = 1'b1;
+
+  // ---------------------------------------------------------------- pins and I/O cells
+
+  logic       eth_rx_ctl = 1'b0;
+  logic [3:0] eth_rxd    = 4'h0;
+  logic       eth_txc;
+  logic [3:0] eth_txd;
+  logic       eth_tx_ctl;
+
+  logic [7:0] rgmii_rx_data;
+  logic [1:0] rgmii_rx_ctl;
+  logic [7:0] rgmii_tx_data;
+  logic [1:0] rgmii_tx_ctl;
+
+  for (genvar b = 0; b < 4; b++) begin : gen_rx_data
+    IDDRX1F rx_data (.D(eth_rxd[b]), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rgmii_rx_data[b]), .Q1(rgmii_rx_data[b + 4]));
+  end
+  IDDRX1F rx_control (.D(eth_rx_ctl), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(rgmii_rx_ctl[0]), .Q1(rgmii_rx_ctl[1]));
+
+  ODDRX1F tx_clock (.SCLK(eth_tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(eth_txc));
+  for (genvar b = 0; b < 4; b++) begin : gen_tx_data
+    ODDRX1F tx_data (.SCLK(eth_tx_clk), .RST(1'b0), .D0(rgmii_tx_data[b]), .D1(rgmii_tx_data[b + 4]), .Q(eth_txd[b]));
+  end
+  ODDRX1F tx_control (.SCLK(eth_tx_clk), .RST(1'b0), .D0(rgmii_tx_ctl[0]), .D1(rgmii_tx_ctl[1]), .Q(eth_tx_ctl));
+
+  // ---------------------------------------------------------------- device under test
+
+  logic        bus_req;
+  logic        bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [31:0] bus_rdata = '0;
+  logic        bus_ack   = 1'b0;
+  logic        bus_err   = 1'b0;
+
+  logic        readout_start;
+  logic [24:0] readout_offset;
+  logic [25:0] readout_count;
+  logic        readout_write = 1'b0;
+  logic [71:0] readout_word  = '0;
+  logic        readout_ready;
+  logic        readout_cut   = 1'b0;
+
+  logic        rx_frame_good;
+  logic        rx_fcs_error;
+  logic        rx_overflow;
+  logic        arp_reply;
+  logic        request_executed;
+  logic        request_replayed;
+  logic        error_reply;
+  logic        frame_ignored;
+  logic        frame_sent;
+  logic        block_datagram;
+  logic        sequence_held;
+  logic [31:0] last_sequence;
+  logic        block_running;
+  logic        rx_vote_mismatch;
+  logic        tx_vote_mismatch;
+  logic        bus_vote_mismatch;
+  logic        sdram_vote_mismatch;
+
+  host_link dut (
+    .eth_rx_clk, .eth_rx_rst, .rgmii_rx_data, .rgmii_rx_ctl,
+    .eth_tx_clk, .eth_tx_rst, .rgmii_tx_data, .rgmii_tx_ctl,
+    .mac_address (PROBE_MAC), .ip_address (PROBE_IP), .udp_port (PROBE_PORT),
+    .bus_clk, .bus_rst, .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_rdata, .bus_ack, .bus_err,
+    .sdram_clk, .sdram_rst, .readout_start, .readout_offset, .readout_count, .readout_write,
+    .readout_word, .readout_ready, .readout_cut,
+    .rx_frame_good, .rx_fcs_error, .rx_overflow, .arp_reply, .request_executed, .request_replayed,
+    .error_reply, .frame_ignored, .frame_sent, .block_datagram, .sequence_held, .last_sequence,
+    .block_running, .rx_vote_mismatch, .tx_vote_mismatch, .bus_vote_mismatch, .sdram_vote_mismatch
+  );
+
+  // ---------------------------------------------------------------- event counts
+
+  int count_good      = 0;
+  int count_fcs       = 0;
+  int count_ignored   = 0;
+  int count_executed  = 0;
+  int count_replayed  = 0;
+  int count_errors    = 0;
+  int count_datagrams = 0;
+  int count_mismatch  = 0;
+
+  always @(posedge eth_rx_clk) begin
+    if (rx_frame_good) count_good++;
+    if (rx_fcs_error) count_fcs++;
+    if (rx_vote_mismatch) count_mismatch++;
+  end
+
+  always @(posedge eth_tx_clk) begin
+    if (frame_ignored) count_ignored++;
+    if (request_executed) count_executed++;
+    if (request_replayed) count_replayed++;
+    if (error_reply) count_errors++;
+    if (block_datagram) count_datagrams++;
+    if (tx_vote_mismatch) count_mismatch++;
+  end
+
+  // ---------------------------------------------------------------- register model
+
+  logic [31:0] registers    [65536];
+  int          write_counts [65536];
+  bit          sdram_in_reset = 1'b0;
+  int          bus_accesses   = 0;
+
+  initial begin
+    for (int a = 0; a < 65536; a++) begin
+      registers[a]    = {16'h5a00 ^ a[15:0], a[15:0]};
+      write_counts[a] = 0;
+    end
+  end
+
+  always @(posedge bus_clk) begin
+    bus_ack <= 1'b0;
+    bus_err <= 1'b0;
+    if (bus_req) begin
+      bus_accesses++;
+      if (bus_addr >= MISSING_BASE || (sdram_in_reset && bus_addr[15:8] == SDRAM_BASE[15:8])) begin
+        bus_err <= 1'b1;
+      end else if (bus_addr[15:8] != SILENT_BASE[15:8]) begin
+        bus_ack <= 1'b1;
+        if (bus_write) begin
+          registers[bus_addr] <= bus_wdata;
+          write_counts[bus_addr]++;
+        end else begin
+          bus_rdata <= registers[bus_addr];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- SDRAM readout model
+
+  bit          read_active    = 1'b0;
+  logic [24:0] read_address   = '0;
+  logic [25:0] read_remaining = '0;
+  int          read_starts    = 0;
+  int          read_pause     = 0;
+
+  function automatic logic [63:0] held_data(input logic [24:0] address);
+    return {7'd0, address, ~address[23:0], 8'ha5};
+  endfunction
+
+  // every 97th word has one flipped bit, every 211th word two
+  function automatic logic [71:0] held_word(input logic [24:0] address);
+    logic [63:0] data;
+    logic [71:0] word;
+    data = held_data(address);
+    word = {secded_encode(data), data};
+    if (address % 97 == 5) word[13] = ~word[13];
+    if (address % 211 == 7) word[40:39] = ~word[40:39];
+    return word;
+  endfunction
+
+  always @(posedge sdram_clk) begin
+    readout_write <= 1'b0;
+    if (readout_cut) begin
+      read_active <= 1'b0;
+    end else if (readout_start) begin
+      read_starts++;
+      read_active    <= readout_count != 26'd0;
+      read_address   <= readout_offset;
+      read_remaining <= readout_count;
+    end else if (read_active && readout_ready && read_pause == 0) begin
+      readout_write  <= 1'b1;
+      readout_word   <= held_word(read_address);
+      read_address   <= read_address + 1'b1;
+      read_remaining <= read_remaining - 1'b1;
+      if (read_remaining == 26'd1) read_active <= 1'b0;
+    end
+    if (read_pause > 0) read_pause <= read_pause - 1;
+  end
+
+  // ---------------------------------------------------------------- host model, sending
+
+  byte unsigned frame [$];
+  bit           corrupt_fcs = 1'b0;
+  bit           bad_input   = 1'b0;
+
+  function automatic logic [31:0] crc_of_frame();
+    logic [31:0] crc;
+    crc = '1;
+    foreach (frame[i]) crc = crc32_byte(crc, frame[i]);
+    return ~crc;
+  endfunction
+
+  task automatic push16(input logic [15:0] value);
+    frame.push_back(value[15:8]);
+    frame.push_back(value[7:0]);
+  endtask
+
+  task automatic push32(input logic [31:0] value);
+    push16(value[31:16]);
+    push16(value[15:0]);
+  endtask
+
+  task automatic push48(input logic [47:0] value);
+    push16(value[47:32]);
+    push32(value[31:0]);
+  endtask
+
+  // drive one byte: low nibble before the rising edge, high nibble before the falling edge
+  task automatic drive_byte(input logic [7:0] value, input logic valid, input logic error);
+    @(negedge eth_rx_clk);
+    #2;
+    eth_rxd    = value[3:0];
+    eth_rx_ctl = valid;
+    @(posedge eth_rx_clk);
+    #2;
+    eth_rxd    = value[7:4];
+    eth_rx_ctl = valid ^ error;
+  endtask
+
+  task automatic send_frame();
+    logic [31:0] fcs;
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = crc_of_frame();
+    if (corrupt_fcs || bad_input) fcs[5] = ~fcs[5];
+    for (int i = 0; i < 7; i++) drive_byte(8'h55, 1'b1, 1'b0);
+    drive_byte(8'hd5, 1'b1, 1'b0);
+    foreach (frame[i]) drive_byte(frame[i], 1'b1, 1'b0);
+    for (int i = 0; i < 4; i++) drive_byte(fcs[8 * i +: 8], 1'b1, 1'b0);
+    for (int i = 0; i < 12; i++) drive_byte(8'h00, 1'b0, 1'b0);
+  endtask
+
+  // a request datagram; ip_error spoils the IP header checksum
+  logic [31:0] request_words [$];
+
+  task automatic build_request(input logic [31:0] seq, input logic [7:0] op, input logic [15:0] len,
+                               input logic [31:0] addr, input bit ip_error);
+    int          payload;
+    logic [31:0] sum;
+    logic [15:0] ip_length;
+    payload   = 12 + 4 * request_words.size();
+    ip_length = 16'(28 + payload);
+    sum = 32'h4500 + ip_length + 32'h4011 + HOST_IP[31:16] + HOST_IP[15:0] + PROBE_IP[31:16] + PROBE_IP[15:0];
+    sum = (sum & 32'hffff) + (sum >> 16);
+    sum = (sum & 32'hffff) + (sum >> 16);
+    if (ip_error) sum = sum ^ 32'h0100;
+    frame.delete();
+    push48(PROBE_MAC);
+    push48(HOST_MAC);
+    push16(ETHERTYPE_IPV4);
+    push16(16'h4500);
+    push16(ip_length);
+    push32(32'h0000_0000);
+    push16(16'h4011);
+    push16(~sum[15:0]);
+    push32(HOST_IP);
+    push32(PROBE_IP);
+    push16(HOST_PORT);
+    push16(PROBE_PORT);
+    push16(16'(8 + payload));
+    push16(16'h0000);
+    push32(seq);
+    frame.push_back(op);
+    frame.push_back(8'h00);
+    push16(len);
+    push32(addr);
+    foreach (request_words[i]) push32(request_words[i]);
+  endtask
+
+  task automatic send_request(input logic [31:0] seq, input logic [7:0] op, input logic [15:0] len,
+                              input logic [31:0] addr);
+    build_request(seq, op, len, addr, 1'b0);
+    send_frame();
+  endtask
+
+  // ---------------------------------------------------------------- host model, receiving
+
+  byte unsigned seen_bytes   [$];
+  int           seen_lengths [$];
+  int           bad_frames = 0;
+  byte unsigned collecting   [$];
+  bit           in_frame = 1'b0;
+  logic [3:0]   low_nibble;
+
+  // the PHY samples 2 ns after each edge of the forwarded clock
+  always @(posedge eth_txc) begin
+    #2;
+    low_nibble = eth_txd;
+    if (!eth_tx_ctl && in_frame) finish_frame();
+    in_frame = eth_tx_ctl;
+  end
+
+  always @(negedge eth_txc) begin
+    #2;
+    if (in_frame) collecting.push_back({eth_txd, low_nibble});
+  end
+
+  task automatic finish_frame();
+    logic [31:0] crc;
+    bit          good;
+    good = collecting.size() >= 72;
+    for (int i = 0; i < 7 && good; i++) if (collecting[i] != 8'h55) good = 1'b0;
+    if (good && collecting[7] != 8'hd5) good = 1'b0;
+    if (good) begin
+      crc = '1;
+      for (int i = 8; i < collecting.size(); i++) crc = crc32_byte(crc, collecting[i]);
+      if (crc != 32'hdebb20e3) good = 1'b0;
+    end
+    if (good) begin
+      for (int i = 8; i < collecting.size() - 4; i++) seen_bytes.push_back(collecting[i]);
+      seen_lengths.push_back(collecting.size() - 12);
+    end else begin
+      bad_frames++;
+    end
+    collecting.delete();
+  endtask
+
+  // take the next frame into reply, or time out
+  byte unsigned reply [$];
+
+  task automatic next_frame(input int timeout_us, output bit got);
+    int waited;
+    waited = 0;
+    while (seen_lengths.size() == 0 && waited < timeout_us * 125) begin
+      @(posedge eth_tx_clk);
+      waited++;
+    end
+    reply.delete();
+    got = seen_lengths.size() != 0;
+    if (got) begin
+      int length;
+      length = seen_lengths.pop_front();
+      for (int i = 0; i < length; i++) reply.push_back(seen_bytes.pop_front());
+    end
+  endtask
+
+  function automatic logic [15:0] get16(input int at);
+    return {reply[at], reply[at + 1]};
+  endfunction
+
+  function automatic logic [31:0] get32(input int at);
+    return {get16(at), get16(at + 2)};
+  endfunction
+
+  function automatic logic [63:0] get64(input int at);
+    return {get32(at), get32(at + 4)};
+  endfunction
+
+  // ---------------------------------------------------------------- checking
+
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      $display("  error: %s", what);
+      errors++;
+    end
+  endtask
+
+  task automatic finish_test(input string name);
+    if (errors == 0) begin
+      passed++;
+      $display("  pass %s", name);
+    end else begin
+      failed++;
+      $display("  FAIL %s (%0d errors)", name, errors);
+    end
+    errors = 0;
+  endtask
+
+  // check a UDP reply's headers and its own header fields
+  task automatic check_reply(input logic [31:0] seq, input logic [7:0] op, input logic [7:0] status,
+                             input logic [15:0] len, input logic [31:0] addr);
+    bit          got;
+    logic [31:0] sum;
+    next_frame(200, got);
+    check(got, $sformatf("no reply to seq %0d", seq));
+    if (!got) return;
+    check({reply[0], reply[1], reply[2], reply[3], reply[4], reply[5]} == HOST_MAC, "reply not to the host MAC");
+    check(get16(12) == ETHERTYPE_IPV4 && reply[23] == 8'h11, "reply is not UDP");
+    sum = 0;
+    for (int i = 14; i < 34; i += 2) sum += get16(i);
+    sum = (sum & 32'hffff) + (sum >> 16);
+    sum = (sum & 32'hffff) + (sum >> 16);
+    check(sum == 32'hffff, "reply IP header checksum wrong");
+    check(get32(30) == HOST_IP && get16(36) == HOST_PORT && get16(34) == PROBE_PORT, "reply addresses wrong");
+    check(get16(38) == get16(16) - 16'd20, "reply UDP length wrong");
+    check(get32(42) == seq, $sformatf("reply seq %0d, expected %0d", get32(42), seq));
+    check(reply[46] == (op | 8'h80), $sformatf("reply op 0x%02h", reply[46]));
+    check(reply[47] == status, $sformatf("seq %0d reply status %0d, expected %0d", seq, reply[47], status));
+    check(get16(48) == len, $sformatf("reply len %0d, expected %0d", get16(48), len));
+    check(get32(50) == addr, $sformatf("reply addr 0x%08h, expected 0x%08h", get32(50), addr));
+  endtask
+
+  task automatic expect_silence(input int timeout_us, input string what);
+    bit got;
+    next_frame(timeout_us, got);
+    check(!got, what);
+  endtask
+
+  task automatic write_registers(input logic [31:0] seq, input logic [15:0] addr, input int words,
+                                 input logic [31:0] base);
+    request_words.delete();
+    for (int i = 0; i < words; i++) request_words.push_back(base + i);
+    send_request(seq, OP_WRITE_REG, 16'(words), {16'd0, addr});
+    request_words.delete();
+  endtask
+
+  // one block datagram: offset, count, data and the uncorrectable flags
+  task automatic check_block(input logic [31:0] seq, input logic [24:0] offset, input int words);
+    bit got;
+    next_frame(200, got);
+    check(got, $sformatf("no block datagram at offset %0d", offset));
+    if (!got) return;
+    check(get32(42) == seq && reply[46] == 8'h83 && reply[47] == STATUS_OK,
+          $sformatf("block datagram header seq %0d op 0x%02h status %0d", get32(42), reply[46], reply[47]));
+    check(get16(48) == 16'(words), $sformatf("block datagram of %0d words, expected %0d", get16(48), words));
+    check(get32(50) == {7'd0, offset}, $sformatf("block datagram offset %0d, expected %0d", get32(50), offset));
+    check(get16(38) == 16'(8 + 28 + 8 * words), "block datagram UDP length wrong");
+    for (int i = 0; i < words && i < get16(48); i++) begin
+      logic [24:0] address;
+      logic [7:0]  flags;
+      bit          flagged;
+      address = offset + 25'(i);
+      flags   = reply[54 + i / 8];
+      flagged = flags[i % 8];
+      check(flagged == (address % 211 == 7), $sformatf("word %0d uncorrectable flag %0d", address, flagged));
+      if (address % 211 != 7)
+        check(get64(70 + 8 * i) == held_data(address), $sformatf("word %0d data 0x%016h", address, get64(70 + 8 * i)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  int count_before;
+  int accesses;
+  bit got;
+
+  initial begin
+    if ($test$plusargs("bad_input")) bad_input = 1'b1;
+    $display("host link testbench%s", bad_input ? ", every frame sent with a bad FCS" : "");
+
+    repeat (10) @(posedge bus_clk);
+    eth_rx_rst = 1'b0;
+    eth_tx_rst = 1'b0;
+    bus_rst    = 1'b0;
+    sdram_rst  = 1'b0;
+    repeat (20) @(posedge bus_clk);
+
+    $display("test outputs_known: no output is unknown after reset");
+    check(^{bus_req, bus_write, bus_addr, bus_wdata, readout_start, readout_offset, readout_count, readout_ready,
+            rgmii_tx_data, rgmii_tx_ctl, rx_frame_good, rx_fcs_error, rx_overflow, arp_reply, request_executed,
+            request_replayed, error_reply, frame_ignored, frame_sent, block_datagram, sequence_held,
+            last_sequence, block_running, rx_vote_mismatch, tx_vote_mismatch, bus_vote_mismatch,
+            sdram_vote_mismatch} !== 1'bx, "an output is unknown after reset");
+    finish_test("outputs_known");
+
+    $display("test arp: request for the probe's address is answered");
+    frame.delete();
+    push48(48'hffffffffffff);
+    push48(HOST_MAC);
+    push16(ETHERTYPE_ARP);
+    push16(16'h0001);
+    push16(16'h0800);
+    frame.push_back(8'd6);
+    frame.push_back(8'd4);
+    push16(16'h0001);
+    push48(HOST_MAC);
+    push32(HOST_IP);
+    push48(48'h0);
+    push32(PROBE_IP);
+    send_frame();
+    next_frame(100, got);
+    check(got, "no ARP reply");
+    if (got) begin
+      check(get16(12) == ETHERTYPE_ARP && get16(20) == 16'h0002, "not an ARP reply");
+      check({reply[22], reply[23], reply[24], reply[25], reply[26], reply[27]} == PROBE_MAC, "ARP sender MAC wrong");
+      check(get32(28) == PROBE_IP && get32(38) == HOST_IP, "ARP addresses wrong");
+      check({reply[0], reply[1], reply[2], reply[3], reply[4], reply[5]} == HOST_MAC, "ARP reply not to the host");
+    end
+    finish_test("arp");
+
+    $display("test write_read: WRITE_REG of 3 words, READ_REG of them");
+    write_registers(32'd100, SCRATCH, 3, 32'hc0de0000);
+    check_reply(32'd100, OP_WRITE_REG, STATUS_OK, 16'd3, {16'd0, SCRATCH});
+    check(registers[SCRATCH] == 32'hc0de0000 && registers[SCRATCH + 2] == 32'hc0de0002, "registers not written");
+    check(write_counts[SCRATCH] == 1 && write_counts[SCRATCH + 2] == 1, "write counts wrong");
+    send_request(32'd101, OP_READ_REG, 16'd5, {16'd0, SCRATCH});
+    check_reply(32'd101, OP_READ_REG, STATUS_OK, 16'd5, {16'd0, SCRATCH});
+    if (reply.size() >= 74) begin
+      check(get32(54) == 32'hc0de0000 && get32(62) == 32'hc0de0002, "read data wrong");
+      check(get32(66) == registers[SCRATCH + 3] && get32(70) == registers[SCRATCH + 4], "read data of the fifth word wrong");
+    end
+    finish_test("write_read");
+
+    $display("test repeated_write: a repeated write is answered from the stored reply");
+    write_registers(32'd102, 16'h0010, 1, 32'h11110000);
+    check_reply(32'd102, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h10);
+    count_before = count_executed;
+    write_registers(32'd102, 16'h0010, 1, 32'h11110000);
+    check_reply(32'd102, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h10);
+    check(write_counts[16'h0010] == 1, $sformatf("write executed %0d times", write_counts[16'h0010]));
+    check(count_executed == count_before, "repeat counted as executed");
+    finish_test("repeated_write");
+
+    $display("test lost_reply: the reply is lost and the host retries");
+    write_registers(32'd103, 16'h0011, 2, 32'h22220000);
+    next_frame(200, got);
+    check(got, "first reply missing");
+    write_registers(32'd103, 16'h0011, 2, 32'h22220000);
+    check_reply(32'd103, OP_WRITE_REG, STATUS_OK, 16'd2, 32'h11);
+    check(write_counts[16'h0011] == 1 && write_counts[16'h0012] == 1, "retry executed the write again");
+    finish_test("lost_reply");
+
+    // counterexample of the message model with one stored reply
+    $display("test two_in_flight: repeat of L - 1 after L is executed gets its stored reply");
+    write_registers(32'd104, 16'h0020, 1, 32'h33330000);
+    write_registers(32'd105, 16'h0021, 1, 32'h44440000);
+    check_reply(32'd104, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h20);
+    check_reply(32'd105, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h21);
+    write_registers(32'd104, 16'h0020, 1, 32'h33330000);
+    check_reply(32'd104, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h20);
+    check(write_counts[16'h0020] == 1 && write_counts[16'h0021] == 1, "a write ran twice");
+    finish_test("two_in_flight");
+
+    $display("test reordered: 107 overtakes 106, 106 is refused and never executed, 107 duplicated");
+    write_registers(32'd107, 16'h0031, 1, 32'h55550000);
+    write_registers(32'd106, 16'h0030, 1, 32'h66660000);
+    write_registers(32'd107, 16'h0031, 1, 32'h55550000);
+    check_reply(32'd107, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h31);
+    check_reply(32'd106, OP_WRITE_REG, STATUS_OUT_OF_WINDOW, 16'd0, 32'h30);
+    check_reply(32'd107, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h31);
+    check(write_counts[16'h0030] == 0, "the overtaken request was executed");
+    check(write_counts[16'h0031] == 1, "the duplicated request was executed twice");
+    finish_test("reordered");
+
+    // counterexample of the message model: stale stored reply after a skip
+    $display("test skip_clears_store: after a skip the older stored replies are gone");
+    write_registers(32'd108, 16'h0040, 1, 32'h77770000);
+    check_reply(32'd108, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h40);
+    write_registers(32'd111, 16'h0041, 1, 32'h88880000);
+    check_reply(32'd111, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h41);
+    write_registers(32'd108, 16'h0040, 1, 32'h77770000);
+    check_reply(32'd108, OP_WRITE_REG, STATUS_OUT_OF_WINDOW, 16'd0, 32'h40);
+    write_registers(32'd110, 16'h0042, 1, 32'h99990000);
+    check_reply(32'd110, OP_WRITE_REG, STATUS_OUT_OF_WINDOW, 16'd0, 32'h42);
+    write_registers(32'd111, 16'h0041, 1, 32'h88880000);
+    check_reply(32'd111, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h41);
+    check(write_counts[16'h0040] == 1 && write_counts[16'h0041] == 1 && write_counts[16'h0042] == 0,
+          "a refused or repeated write was executed");
+    finish_test("skip_clears_store");
+
+    // counterexample of the message model: a late duplicate of an answered request
+    $display("test late_duplicate: a duplicate delayed past two newer requests is refused");
+    write_registers(32'd112, 16'h0050, 1, 32'haaaa0000);
+    check_reply(32'd112, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h50);
+    send_request(32'd113, OP_READ_REG, 16'd1, 32'h50);
+    check_reply(32'd113, OP_READ_REG, STATUS_OK, 16'd1, 32'h50);
+    send_request(32'd114, OP_READ_REG, 16'd1, 32'h50);
+    check_reply(32'd114, OP_READ_REG, STATUS_OK, 16'd1, 32'h50);
+    write_registers(32'd112, 16'h0050, 1, 32'haaaa0000);
+    check_reply(32'd112, OP_WRITE_REG, STATUS_OUT_OF_WINDOW, 16'd0, 32'h50);
+    check(write_counts[16'h0050] == 1, "the late duplicate was executed");
+    send_request(32'd200000, OP_READ_REG, 16'd1, 32'h50);
+    check_reply(32'd200000, OP_READ_REG, STATUS_OUT_OF_WINDOW, 16'd0, 32'h50);
+    finish_test("late_duplicate");
+
+    $display("test bad_fcs: a frame with a bad check sequence is dropped");
+    count_before = count_fcs;
+    corrupt_fcs = 1'b1;
+    write_registers(32'd115, 16'h0060, 1, 32'hbbbb0000);
+    corrupt_fcs = 1'b0;
+    expect_silence(30, "a frame with a bad FCS was answered");
+    check(count_fcs == count_before + 1, "bad FCS not counted");
+    check(write_counts[16'h0060] == 0, "a frame with a bad FCS was executed");
+    write_registers(32'd115, 16'h0060, 1, 32'hbbbb0000);
+    check_reply(32'd115, OP_WRITE_REG, STATUS_OK, 16'd1, 32'h60);
+    finish_test("bad_fcs");
+
+    $display("test bad_ip_checksum: a datagram with a bad header checksum is dropped");
+    count_before = count_ignored;
+    request_words.delete();
+    request_words.push_back(32'hcccc0000);
+    build_request(32'd116, OP_WRITE_REG, 16'd1, 32'h61, 1'b1);
+    send_frame();
+    request_words.delete();
+    expect_silence(30, "a datagram with a bad IP checksum was answered");
+    check(count_ignored == count_before + 1, "bad IP checksum not counted as ignored");
+    check(write_counts[16'h0061] == 0, "a datagram with a bad IP checksum was executed");
+    finish_test("bad_ip_checksum");
+
+    $display("test error_replies: BAD_OP, BAD_LENGTH and BAD_ADDRESS, stored like other replies");
+    send_request(32'd117, 8'h09, 16'd0, 32'h0);
+    check_reply(32'd117, 8'h09, STATUS_BAD_OP, 16'd0, 32'h0);
+    send_request(32'd118, OP_READ_REG, 16'd65, 32'h0);
+    check_reply(32'd118, OP_READ_REG, STATUS_BAD_LENGTH, 16'd0, 32'h0);
+    send_request(32'd119, OP_READ_REG, 16'd2, 32'h0000ffff);
+    check_reply(32'd119, OP_READ_REG, STATUS_BAD_ADDRESS, 16'd0, 32'h0000ffff);
+    send_request(32'd119, OP_READ_REG, 16'd2, 32'h0000ffff);
+    check_reply(32'd119, OP_READ_REG, STATUS_BAD_ADDRESS, 16'd0, 32'h0000ffff);
+    finish_test("error_replies");
+
+    $display("test domain_in_reset: accesses to a domain in reset end with BUS_ERROR");
+    sdram_in_reset = 1'b1;
+    send_request(32'd120, OP_READ_REG, 16'd4, {16'd0, SDRAM_BASE - 16'd2});
+    check_reply(32'd120, OP_READ_REG, STATUS_BUS_ERROR, 16'd2, {16'd0, SDRAM_BASE - 16'd2});
+    if (reply.size() >= 62) check(get32(54) == registers[SDRAM_BASE - 2], "words before the error wrong");
+    write_registers(32'd121, SDRAM_BASE, 2, 32'hdddd0000);
+    check_reply(32'd121, OP_WRITE_REG, STATUS_BUS_ERROR, 16'd0, {16'd0, SDRAM_BASE});
+    check(write_counts[SDRAM_BASE] == 0, "a write into a domain in reset was performed");
+    send_request(32'd122, OP_STATUS, 16'd0, 32'h0);
+    check_reply(32'd122, OP_STATUS, STATUS_OK, 16'd8, 32'h00000070);
+    if (reply.size() >= 86) begin
+      check(get32(54) == registers[0] && get32(70) == 32'hffffffff, "STATUS words wrong");
+    end
+    sdram_in_reset = 1'b0;
+    finish_test("domain_in_reset");
+
+    $display("test register_timeout: a register that never answers ends with BUS_ERROR");
+    send_request(32'd123, OP_READ_REG, 16'd1, {16'd0, SILENT_BASE});
+    check_reply(32'd123, OP_READ_REG, STATUS_BUS_ERROR, 16'd0, {16'd0, SILENT_BASE});
+    send_request(32'd124, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    check_reply(32'd124, OP_READ_REG, STATUS_OK, 16'd1, {16'd0, SCRATCH});
+    finish_test("register_timeout");
+
+    $display("test bus_reset: the bus domain in reset answers at once with BUS_ERROR");
+    bus_rst = 1'b1;
+    accesses = bus_accesses;
+    write_registers(32'd125, SCRATCH, 1, 32'heeee0000);
+    check_reply(32'd125, OP_WRITE_REG, STATUS_BUS_ERROR, 16'd0, {16'd0, SCRATCH});
+    check(bus_accesses == accesses, "an access reached the bus in reset");
+    bus_rst = 1'b0;
+    repeat (10) @(posedge bus_clk);
+    send_request(32'd126, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    check_reply(32'd126, OP_READ_REG, STATUS_OK, 16'd1, {16'd0, SCRATCH});
+    if (reply.size() >= 58) check(get32(54) == 32'hc0de0000, "SCRATCH changed by the refused write");
+    finish_test("bus_reset");
+
+    $display("test bus_clock_stopped: with bus_clk stopped a read ends with BUS_ERROR after the time-out");
+    bus_clock_running = 1'b0;
+    send_request(32'd127, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    check_reply(32'd127, OP_READ_REG, STATUS_BUS_ERROR, 16'd0, {16'd0, SCRATCH});
+    send_request(32'd128, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    check_reply(32'd128, OP_READ_REG, STATUS_BUS_ERROR, 16'd0, {16'd0, SCRATCH});
+    bus_clock_running = 1'b1;
+    repeat (20) @(posedge bus_clk);
+    send_request(32'd129, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    check_reply(32'd129, OP_READ_REG, STATUS_OK, 16'd1, {16'd0, SCRATCH});
+    finish_test("bus_clock_stopped");
+
+    $display("test block_read: 300 words as datagrams of 128, 128 and 44 tagged with their offsets");
+    count_before = count_datagrams;
+    request_words.delete();
+    request_words.push_back(32'd300);
+    send_request(32'd130, OP_READ_BLOCK, 16'd0, 32'd1000);
+    request_words.delete();
+    check_block(32'd130, 25'd1000, 128);
+    check_block(32'd130, 25'd1128, 128);
+    check_block(32'd130, 25'd1256, 44);
+    expect_silence(20, "more block datagrams than asked for");
+    check(count_datagrams == count_before + 3, "block datagram count wrong");
+    finish_test("block_read");
+
+    $display("test block_retry: a lost datagram is asked for again, a repeated request reads again");
+    request_words.delete();
+    request_words.push_back(32'd200);
+    send_request(32'd131, OP_READ_BLOCK, 16'd0, 32'd5000);
+    next_frame(200, got);
+    check(got && get32(50) == 32'd5000, "first datagram missing");
+    check_block(32'd131, 25'd5128, 72);
+    request_words.delete();
+    request_words.push_back(32'd128);
+    send_request(32'd132, OP_READ_BLOCK, 16'd0, 32'd5000);
+    check_block(32'd132, 25'd5000, 128);
+    send_request(32'd132, OP_READ_BLOCK, 16'd0, 32'd5000);
+    check_block(32'd132, 25'd5000, 128);
+    request_words.delete();
+    finish_test("block_retry");
+
+    $display("test block_ended: a new request ends a running block read after its datagram");
+    request_words.delete();
+    request_words.push_back(32'd100000);
+    send_request(32'd133, OP_READ_BLOCK, 16'd0, 32'd20000);
+    request_words.delete();
+    check_block(32'd133, 25'd20000, 128);
+    send_request(32'd134, OP_READ_REG, 16'd1, {16'd0, SCRATCH});
+    for (int i = 0; i < 3; i++) begin
+      next_frame(200, got);
+      if (got && reply[46] == 8'h81) break;
+    end
+    check(got && get32(42) == 32'd134, "no reply to the request that ends the block read");
+    expect_silence(40, "block datagrams after the block read was ended");
+    finish_test("block_ended");
+
+    $display("test block_cut: a cut block read ends with a BUS_ERROR datagram");
+    read_pause = 2000;
+    request_words.delete();
+    request_words.push_back(32'd64);
+    send_request(32'd135, OP_READ_BLOCK, 16'd0, 32'd7000);
+    request_words.delete();
+    repeat (100) @(posedge sdram_clk);
+    readout_cut = 1'b1;
+    @(posedge sdram_clk);
+    readout_cut = 1'b0;
+    next_frame(100, got);
+    check(got && reply[46] == 8'h83 && reply[47] == STATUS_BUS_ERROR && get16(48) == 16'd0 && get32(50) == 32'd7000,
+          "no BUS_ERROR datagram naming the first word not sent");
+    finish_test("block_cut");
+
+    $display("test vote_health: no copy disagreed during the run");
+    check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
+    check(bad_frames == 0, $sformatf("%0d frames from the probe with a bad preamble or FCS", bad_frames));
+    finish_test("vote_health");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "host link testbench failed");
+    $finish;
+  end
+
+  // stop a hung run
+  initial begin
+    #50ms;
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "host link testbench timed out");
+  end
+
+endmodule
