@@ -43,6 +43,7 @@ module frame_fifo
 
   typedef struct packed {
     logic [1:0]    phase;
+    logic          room;
     logic [PW-1:0] tentative;
     logic [PW-1:0] committed;
     logic [PW-1:0] gray;
@@ -86,6 +87,7 @@ module frame_fifo
     write_t        nxt;
     logic [PW-1:0] read_gray;
     logic [PW-1:0] read_binary;
+    logic [PW-1:0] read_seen;
     logic [PW-1:0] used;
 
     tmr_reg #(.WIDTH(WW), .REPORT_MISMATCH(k == 0)) copy (
@@ -102,12 +104,20 @@ module frame_fifo
       for (int i = PW - 2; i >= 0; i--) read_binary[i] = read_binary[i+1] ^ read_gray[i];
     end
 
-    assign used          = cur.tentative - read_binary;
-    assign copy_ready[k] = cur.phase == PHASE_DATA && used < PW'(DEPTH);
+    // Space is judged a cycle late from a registered reader pointer, with one
+    // word in hand for the write that may happen meanwhile.
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+      if (wr_rst) read_seen <= '0;
+      else        read_seen <= read_binary;
+    end
+
+    assign used          = cur.tentative - read_seen;
+    assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;
     assign wr_gray[k]    = cur.gray;
 
     always_comb begin
       nxt                   = cur;
+      nxt.room              = used < PW'(DEPTH - 1);
       copy_write[k]         = 1'b0;
       copy_write_address[k] = cur.tentative[AW-1:0];
       copy_write_word[k]    = {byte_check(wr_data), wr_data};

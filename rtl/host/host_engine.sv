@@ -72,6 +72,13 @@ module host_engine
   localparam logic [4:0] S_PREPARE    = 5'd11;
   localparam logic [4:0] S_SEND       = 5'd12;
   localparam logic [4:0] S_FILL       = 5'd13;
+  localparam logic [4:0] S_SETTLE     = 5'd14;
+  localparam logic [4:0] S_CLASSIFY   = 5'd15;
+
+  // what the sequence number asks for
+  localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
+  localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
+  localparam logic [1:0] VERDICT_REFUSE  = 2'd2;
 
   // what follows the skip of the received frame
   localparam logic [1:0] THEN_IDLE  = 2'd0;
@@ -109,6 +116,8 @@ module host_engine
     logic        source;
     logic        slot;
     logic [2:0]  status;
+    logic [1:0]  verdict;
+    logic        adjacent;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -172,10 +181,27 @@ module host_engine
   logic [71:0] store_q;
   logic [65:0] store_decoded;
 
-  // readout word in flight from the FIFO
+  logic [71:0] store_pipe;
+  logic [11:0] last_index;
+  logic [11:0] byte_pointer;
+
+  // readout word in flight from the FIFO, then written to the buffer
   logic        fill_valid;
+  logic        fill_write;
+  logic [71:0] fill_word;
   logic [7:0]  fill_address;
   logic [65:0] fill_decoded;
+  logic        fill_flag;
+  logic [6:0]  fill_flag_index;
+
+  // received byte a cycle after its pop, with its position
+  logic        parse_valid;
+  logic        parse_first;
+  logic        parse_frame;
+  logic        parse_near;
+  logic [5:0]  parse_position;
+  logic [7:0]  parse_byte;
+  logic        parse_damaged;
 
   // ---------------------------------------------------------------- triplicated control
 
@@ -218,6 +244,13 @@ module host_engine
   logic [15:0] payload_bytes;
   logic [7:0]  op_status;
   logic [7:0]  op_words;
+
+  // the checks a cycle later, for the copies to decide on
+  logic        arp_ok_q;
+  logic        request_ok_q;
+  logic        block_count_q;
+  logic [7:0]  op_status_q;
+  logic [7:0]  op_words_q;
 
   assign payload_bytes = udp_length - 16'd8;
 
@@ -267,7 +300,6 @@ module host_engine
     logic        execute;
     logic        replay_last;
     logic        replay_previous;
-    logic [11:0] last_index;
     logic [11:0] data_start;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0] data_offset;
@@ -289,10 +321,9 @@ module host_engine
     assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
 
     assign slot_base   = {1'b0, cur.slot, 6'd0};
-    assign last_index  = cur.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
     assign data_start  = cur.send_kind == SEND_BLOCK ? 12'd70 : 12'd54;
-    assign data_offset = cur.index - (data_start - 12'd4);
-    assign fill_words  = cur.block_remaining > 26'(BLOCK_WORDS) ? 8'(BLOCK_WORDS) : cur.block_remaining[7:0];
+    assign data_offset = cur.index - (data_start - 12'd5);
+    assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
 
     always_comb begin
       nxt                    = cur;
@@ -355,30 +386,49 @@ module host_engine
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 12'd0) nxt.length = {4'd0, rx_data};
           if (cur.index == 12'd1) nxt.length = {cur.length[3:0], rx_data} + 12'(F);
-          if (cur.index == 12'(F + 53)) nxt.state = S_CHECK;
+          if (cur.index == 12'(F + 53)) begin
+            nxt.state = S_SETTLE;
+            nxt.part  = '0;
+          end
+        end
+
+        // let the parsed fields and their checks settle
+        S_SETTLE: begin
+          nxt.part = cur.part + 1'b1;
+          if (cur.part == 3'd2) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
         end
 
         S_CHECK: begin
-          if (arp_ok) begin
+          if (arp_ok_q) begin
             nxt.then_action = THEN_ARP;
             nxt.state       = S_SKIP;
-          end else if (!request_ok || payload_bytes < 16'd12
-                       || 12'(F + 14) + ip_length[11:0] > cur.length) begin
+          end else if (!request_ok_q) begin
             copy_event_ignored[k] = 1'b1;
             nxt.then_action       = THEN_IDLE;
             nxt.state             = S_SKIP;
-          end else if (request_op == OP_READ_BLOCK && payload_bytes >= 16'd16) begin
+          end else if (block_count_q) begin
             nxt.state = S_COUNT;
           end else begin
-            nxt.state = S_DECIDE;
+            nxt.state = S_CLASSIFY;
           end
+        end
+
+        S_CLASSIFY: begin
+          nxt.state    = S_DECIDE;
+          nxt.adjacent = seq_distance == 32'd1;
+          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
+          else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
+          else                                     nxt.verdict = VERDICT_REFUSE;
         end
 
         S_COUNT: begin
           copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 57)) nxt.state = S_DECIDE;
+          if (cur.index == 12'(F + 57)) begin
+            nxt.state = S_SETTLE;
+            nxt.part  = '0;
+          end
         end
 
         S_DECIDE: begin
@@ -386,18 +436,18 @@ module host_engine
           nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
           nxt.slot        = request_seq[0];
-          if (execute) begin
+          if (cur.verdict == VERDICT_EXECUTE) begin
             copy_event_request[k] = 1'b1;
             nxt.held              = 1'b1;
             nxt.last              = request_seq;
-            nxt.previous_valid    = cur.held && seq_distance == 32'd1;
+            nxt.previous_valid    = cur.held && cur.adjacent;
             nxt.source            = SOURCE_STORE;
-            nxt.status            = op_status[2:0];
+            nxt.status            = op_status_q[2:0];
             // a new sequence number ends the block read in progress
             nxt.block_active = 1'b0;
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
-            if (op_status != STATUS_OK) begin
+            if (op_status_q != STATUS_OK) begin
               nxt.state = S_STORE;
             end else if (request_op == OP_READ_BLOCK) begin
               nxt.then_action     = THEN_IDLE;
@@ -410,7 +460,7 @@ module host_engine
             end else begin
               nxt.state = S_ACCESS;
             end
-          end else if (replay_last || replay_previous) begin
+          end else if (cur.verdict == VERDICT_REPLAY) begin
             copy_event_replay[k] = 1'b1;
             nxt.source           = SOURCE_STORE;
             nxt.state            = S_SKIP;
@@ -455,7 +505,7 @@ module host_engine
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
               nxt.state           = S_STORE;
-            end else if (cur.step + 1'b1 == op_words) begin
+            end else if (cur.step + 1'b1 == op_words_q) begin
               nxt.state = S_STORE;
             end
           end
@@ -496,13 +546,13 @@ module host_engine
           end
         end
 
-        // Read the stored header, words 0 and 1 two cycles after their
+        // Read the stored header, words 0 and 1 three cycles after their
         // reads. A stored block read starts again.
         S_LOAD: begin
           copy_read_address[k] = slot_base + {7'd0, cur.part[0]};
           nxt.part             = cur.part + 1'b1;
-          if (cur.part == 3'd2) copy_load_header[k] = 1'b1;
-          if (cur.part == 3'd3) begin
+          if (cur.part == 3'd3) copy_load_header[k] = 1'b1;
+          if (cur.part == 3'd4) begin
             copy_load_address[k] = 1'b1;
             nxt.part             = '0;
             if (reply_op == (OP_READ_BLOCK | 8'h80) && reply_status == STATUS_OK) begin
@@ -536,7 +586,7 @@ module host_engine
                                + {1'b0, data_offset[9:3]};
           if (tx_ready) begin
             copy_load_byte[k] = 1'b1;
-            copy_load_word[k] = data_offset[2:0] == 3'd2;
+            copy_load_word[k] = data_offset[2:0] == 3'd3;
             nxt.index         = cur.index + 1'b1;
             if (copy_last[k]) begin
               nxt.state = S_IDLE;
@@ -559,18 +609,18 @@ module host_engine
         // before the first word is served first. After a cut, or a read that
         // stalls, the words that arrived go out, then a BUS_ERROR datagram.
         S_FILL: begin
-          nxt.fill_timer = fill_valid ? 12'd0 : cur.fill_timer + 1'b1;
-          if (fill_valid) nxt.step = cur.step + 1'b1;
+          nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
+          if (fill_write) nxt.step = cur.step + 1'b1;
           if (readout_valid[k] && cur.fetched != fill_words) begin
             readout_read[k] = 1'b1;
             nxt.fetched     = cur.fetched + 1'b1;
           end
-          if (cur.step == fill_words && !fill_valid) begin
+          if (cur.step == fill_words && !fill_valid && !fill_write) begin
             copy_block_header[k] = 1'b1;
             nxt.send_kind        = SEND_BLOCK;
             nxt.part             = '0;
             nxt.state            = S_PREPARE;
-          end else if (cur.fetched == cur.step && !fill_valid && !readout_valid[k]
+          end else if (cur.fetched == cur.step && !fill_valid && !fill_write && !readout_valid[k]
                        && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT)) begin
             copy_block_header[k] = 1'b1;
             copy_block_error[k]  = cur.step == 8'd0;
@@ -578,7 +628,7 @@ module host_engine
             nxt.part             = '0;
             nxt.block_cut        = 1'b1;
             nxt.state            = S_PREPARE;
-          end else if (cur.fetched == 8'd0 && !fill_valid && (rx_valid || !cur.block_active)) begin
+          end else if (cur.fetched == 8'd0 && (rx_valid || !cur.block_active)) begin
             nxt.state = S_IDLE;
           end
         end
@@ -615,13 +665,39 @@ module host_engine
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
-  // parse the received bytes by position
+  // register each popped byte with its position in the frame
   logic [11:0] position;
   assign position = control.index - 12'(F);
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) parse_valid <= 1'b0;
+    else     parse_valid <= copy_parse[0];
+  end
+
   always_ff @(posedge clk) begin
-    if (copy_parse[0]) begin
-      if (control.index == 12'd0) begin
+    parse_first    <= control.index == 12'd0;
+    parse_frame    <= control.index >= 12'(F);
+    parse_near     <= position[11:6] == 6'd0;
+    parse_position <= position[5:0];
+    parse_byte     <= rx_data;
+    parse_damaged  <= rx_damaged;
+  end
+
+  function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
+    return near && int'(position_now) >= first && int'(position_now) < first + count;
+  endfunction
+
+  // parse the received bytes by position
+  logic [5:0] p;
+  logic       n;
+  logic [7:0] b;
+  assign p = parse_position;
+  assign n = parse_near;
+  assign b = parse_byte;
+
+  always_ff @(posedge clk) begin
+    if (parse_valid) begin
+      if (parse_first) begin
         to_own_mac    <= 1'b1;
         to_broadcast  <= 1'b1;
         arp_fields_ok <= 1'b1;
@@ -629,63 +705,73 @@ module host_engine
         damaged       <= 1'b0;
         checksum      <= '0;
       end
-      if (rx_damaged && control.index >= 12'(F)) damaged <= 1'b1;
+      if (parse_damaged && parse_frame) damaged <= 1'b1;
 
       // Ethernet header
-      if (position < 12'd6) begin
-        if (rx_data != own_mac[8 * (5 - position[2:0]) +: 8]) to_own_mac <= 1'b0;
-        if (rx_data != 8'hff) to_broadcast <= 1'b0;
+      if (at(n, p, 0, 6)) begin
+        if (b != own_mac[8 * (5 - p[2:0]) +: 8]) to_own_mac <= 1'b0;
+        if (b != 8'hff) to_broadcast <= 1'b0;
       end
-      if (position >= 12'd6 && position < 12'd12) peer_mac <= {peer_mac[39:0], rx_data};
-      if (position == 12'd12 || position == 12'd13) ethertype <= {ethertype[7:0], rx_data};
+      if (at(n, p, 6, 6)) peer_mac <= {peer_mac[39:0], b};
+      if (at(n, p, 12, 2)) ethertype <= {ethertype[7:0], b};
 
       // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
-      case (position)
-        12'd14, 12'd17, 12'd20: if (rx_data != 8'h00) arp_fields_ok <= 1'b0;
-        12'd15, 12'd21:         if (rx_data != 8'h01) arp_fields_ok <= 1'b0;
-        12'd16:                 if (rx_data != 8'h08) arp_fields_ok <= 1'b0;
-        12'd18:                 if (rx_data != 8'h06) arp_fields_ok <= 1'b0;
-        12'd19:                 if (rx_data != 8'h04) arp_fields_ok <= 1'b0;
-        default: ;
-      endcase
-      if (position >= 12'd38 && position < 12'd42 && rx_data != own_ip[8 * (41 - position[5:0]) +: 8])
-        arp_fields_ok <= 1'b0;
+      if (n) begin
+        case (p)
+          6'd14, 6'd17, 6'd20: if (b != 8'h00) arp_fields_ok <= 1'b0;
+          6'd15, 6'd21:        if (b != 8'h01) arp_fields_ok <= 1'b0;
+          6'd16:               if (b != 8'h08) arp_fields_ok <= 1'b0;
+          6'd18:               if (b != 8'h06) arp_fields_ok <= 1'b0;
+          6'd19:               if (b != 8'h04) arp_fields_ok <= 1'b0;
+          default: ;
+        endcase
+      end
+      if (at(n, p, 38, 4) && b != own_ip[8 * (41 - p) +: 8]) arp_fields_ok <= 1'b0;
 
       // IPv4 without options or fragments, UDP to the own port
-      if (position == 12'd14 && rx_data != 8'h45) ip_fields_ok <= 1'b0;
-      if (position == 12'd16 || position == 12'd17) ip_length <= {ip_length[7:0], rx_data};
-      if (position == 12'd20 && (rx_data[7] || rx_data[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
-      if (position == 12'd21 && rx_data != 8'h00) ip_fields_ok <= 1'b0;
-      if (position == 12'd23 && rx_data != 8'h11) ip_fields_ok <= 1'b0;
-      if (position >= 12'd30 && position < 12'd34 && rx_data != own_ip[8 * (33 - position[5:0]) +: 8])
-        ip_fields_ok <= 1'b0;
-      if (position >= 12'd36 && position < 12'd38 && rx_data != own_port[8 * (37 - position[5:0]) +: 8])
-        ip_fields_ok <= 1'b0;
+      if (at(n, p, 14, 1) && b != 8'h45) ip_fields_ok <= 1'b0;
+      if (at(n, p, 16, 2)) ip_length <= {ip_length[7:0], b};
+      if (at(n, p, 20, 1) && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
+      if (at(n, p, 21, 1) && b != 8'h00) ip_fields_ok <= 1'b0;
+      if (at(n, p, 23, 1) && b != 8'h11) ip_fields_ok <= 1'b0;
+      if (at(n, p, 30, 4) && b != own_ip[8 * (33 - p) +: 8]) ip_fields_ok <= 1'b0;
+      if (at(n, p, 36, 2) && b != own_port[8 * (37 - p) +: 8]) ip_fields_ok <= 1'b0;
 
       // the sender's addresses; an ARP sender's IP address is at 28
       if (ethertype == ETHERTYPE_ARP) begin
-        if (position >= 12'd28 && position < 12'd32) peer_ip <= {peer_ip[23:0], rx_data};
+        if (at(n, p, 28, 4)) peer_ip <= {peer_ip[23:0], b};
       end else begin
-        if (position >= 12'd26 && position < 12'd30) peer_ip <= {peer_ip[23:0], rx_data};
+        if (at(n, p, 26, 4)) peer_ip <= {peer_ip[23:0], b};
       end
-      if (position == 12'd34 || position == 12'd35) peer_port <= {peer_port[7:0], rx_data};
-      if (position == 12'd38 || position == 12'd39) udp_length <= {udp_length[7:0], rx_data};
+      if (at(n, p, 34, 2)) peer_port <= {peer_port[7:0], b};
+      if (at(n, p, 38, 2)) udp_length <= {udp_length[7:0], b};
 
       // ones' complement sum of the IP header
-      if (position >= 12'd14 && position < 12'd34) begin
-        if (!position[0]) checksum_high <= rx_data;
-        else              checksum <= ones_add(checksum, {checksum_high, rx_data});
+      if (at(n, p, 14, 20)) begin
+        if (!p[0]) checksum_high <= b;
+        else       checksum <= ones_add(checksum, {checksum_high, b});
       end
 
       // request header and the block count
-      if (position >= 12'd42 && position < 12'd46) request_seq <= {request_seq[23:0], rx_data};
-      if (position == 12'd46) request_op <= rx_data;
-      if (position == 12'd48 || position == 12'd49) request_len <= {request_len[7:0], rx_data};
-      if (position >= 12'd50 && position < 12'd54) request_addr <= {request_addr[23:0], rx_data};
-      if (position >= 12'd54 && position < 12'd58) request_count <= {request_count[23:0], rx_data};
+      if (at(n, p, 42, 4)) request_seq <= {request_seq[23:0], b};
+      if (at(n, p, 46, 1)) request_op <= b;
+      if (at(n, p, 48, 2)) request_len <= {request_len[7:0], b};
+      if (at(n, p, 50, 4)) request_addr <= {request_addr[23:0], b};
+      if (at(n, p, 54, 4)) request_count <= {request_count[23:0], b};
     end
+  end
+
+  // checks for the copies, a cycle behind the fields
+  always_ff @(posedge clk) begin
+    arp_ok_q      <= arp_ok;
+    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && 12'(F + 14) + ip_length[10:0] <= control.length;
+    block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
+    op_status_q   <= op_status;
+    op_words_q    <= op_words;
+  end
+
+  always_ff @(posedge clk) begin
     if (copy_take_wdata[0]) write_data <= {write_data[23:0], rx_data};
-    if (copy_load_address[0]) request_count <= store_decoded[31:0];
   end
 
   // register accesses
@@ -730,31 +816,43 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (copy_store_write[0]) store[copy_store_address[0]] <= {secded_encode(store_payload), store_payload};
-    else if (fill_valid)     store[fill_address] <= readout_word;
+    else if (fill_write)     store[fill_address] <= fill_word;
   end
 
+  // The block RAM's output goes through a fabric register before the
+  // decoder, so a read takes three cycles to reach store_decoded.
   always_ff @(posedge clk) begin
     store_q       <= store[copy_read_address[0]];
-    store_decoded <= secded_decode(store_q);
+    store_pipe    <= store_q;
+    store_decoded <= secded_decode(store_pipe);
   end
 
-  // readout words arrive one cycle after their read enable
+  // readout words: FIFO output a cycle after the read, registered, then written
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_valid   <= 1'b0;
+      fill_write   <= 1'b0;
       fill_address <= BUFFER_BASE;
+      fill_flag    <= 1'b0;
     end else begin
       fill_valid <= readout_read[0];
+      fill_write <= fill_valid;
+      fill_flag  <= fill_write && fill_decoded[65:64] == ECC_UNCORRECTABLE;
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
-      else if (fill_valid)    fill_address <= fill_address + 1'b1;
+      else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
   end
 
-  assign fill_decoded = secded_decode(readout_word);
+  always_ff @(posedge clk) begin
+    if (fill_valid) fill_word <= readout_word;
+    fill_flag_index <= fill_address[6:0];
+  end
+
+  assign fill_decoded = secded_decode(fill_word);
 
   always_ff @(posedge clk) begin
     if (copy_fill_clear[0]) uncorrectable <= '0;
-    else if (fill_valid && fill_decoded[65:64] == ECC_UNCORRECTABLE) uncorrectable[fill_address[6:0]] <= 1'b1;
+    else if (fill_flag)     uncorrectable[fill_flag_index] <= 1'b1;
   end
 
   // header of the frame to send
@@ -811,80 +909,80 @@ module host_engine
       if (control.part == 3'd0)     header_sum <= sum_term;
       else if (control.part < 3'd6) header_sum <= ones_add(header_sum, sum_term);
       if (control.part == 3'd6)     header_checksum <= ~header_sum;
+      last_index <= control.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
     end
   end
 
-  // byte b of the frame to send
-  function automatic logic [7:0] pick(input logic [63:0] value, input int index);
-    return value[8 * (7 - index) +: 8];
-  endfunction
 
+  // The first byte is loaded at the end of the checksum, the next one with
+  // every byte taken. Bytes below 64 are picked by position, the rest are
+  // flags or words.
   logic [11:0] byte_index;
   logic [7:0]  next_byte;
+  logic [7:0]  header_byte;
+  logic [5:0]  i;
+  logic        arp;
 
-  assign byte_index  = copy_send[0] ? control.index + 1'b1 : 12'd0;
+  assign byte_index = copy_send[0] ? byte_pointer : 12'd0;
+  assign i          = byte_index[5:0];
+  assign arp        = control.send_kind == SEND_ARP;
 
   always_comb begin
-    next_byte = 8'h00;
-    if (byte_index < 12'd6) begin
-      next_byte = pick({16'd0, peer_mac}, 2 + int'(byte_index));
-    end else if (byte_index < 12'd12) begin
-      next_byte = pick({16'd0, own_mac}, 2 + int'(byte_index) - 6);
-    end else if (control.send_kind == SEND_ARP) begin
-      case (byte_index)
-        12'd12: next_byte = 8'h08;
-        12'd13: next_byte = 8'h06;
-        12'd15: next_byte = 8'h01;
-        12'd16: next_byte = 8'h08;
-        12'd18: next_byte = 8'h06;
-        12'd19: next_byte = 8'h04;
-        12'd21: next_byte = 8'h02;
-        default: begin
-          if (byte_index >= 12'd22 && byte_index < 12'd28)
-            next_byte = pick({16'd0, own_mac}, 2 + int'(byte_index) - 22);
-          else if (byte_index >= 12'd28 && byte_index < 12'd32)
-            next_byte = pick({32'd0, own_ip}, 4 + int'(byte_index) - 28);
-          else if (byte_index >= 12'd32 && byte_index < 12'd38)
-            next_byte = pick({16'd0, peer_mac}, 2 + int'(byte_index) - 32);
-          else if (byte_index >= 12'd38 && byte_index < 12'd42)
-            next_byte = pick({32'd0, peer_ip}, 4 + int'(byte_index) - 38);
-        end
-      endcase
-    end else if (byte_index < 12'd42) begin
-      case (byte_index)
-        12'd12: next_byte = 8'h08;
-        12'd14: next_byte = 8'h45;
-        12'd16: next_byte = ip_total[15:8];
-        12'd17: next_byte = ip_total[7:0];
-        12'd20: next_byte = 8'h40;
-        12'd22: next_byte = 8'h40;
-        12'd23: next_byte = 8'h11;
-        12'd24: next_byte = header_checksum[15:8];
-        12'd25: next_byte = header_checksum[7:0];
-        12'd26, 12'd27, 12'd28, 12'd29: next_byte = pick({32'd0, own_ip}, 4 + int'(byte_index) - 26);
-        12'd30, 12'd31, 12'd32, 12'd33: next_byte = pick({32'd0, peer_ip}, 4 + int'(byte_index) - 30);
-        12'd34: next_byte = own_port[15:8];
-        12'd35: next_byte = own_port[7:0];
-        12'd36: next_byte = peer_port[15:8];
-        12'd37: next_byte = peer_port[7:0];
-        12'd38: next_byte = udp_total[15:8];
-        12'd39: next_byte = udp_total[7:0];
-        default: next_byte = 8'h00;
-      endcase
-    end else if (byte_index < 12'd54) begin
-      case (byte_index)
-        12'd42, 12'd43, 12'd44, 12'd45: next_byte = pick({32'd0, reply_seq}, 4 + int'(byte_index) - 42);
-        12'd46: next_byte = reply_op;
-        12'd47: next_byte = reply_status;
-        12'd48: next_byte = reply_len[15:8];
-        12'd49: next_byte = reply_len[7:0];
-        default: next_byte = pick({32'd0, reply_addr}, 4 + int'(byte_index) - 50);
-      endcase
-    end else if (control.send_kind == SEND_BLOCK && byte_index < 12'd70) begin
-      next_byte = uncorrectable[8 * (int'(byte_index) - 54) +: 8];
-    end else begin
-      next_byte = pick(word_register, int'(3'(byte_index[2:0] + 3'd2)));
-    end
+    header_byte = 8'h00;
+    case (i)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       header_byte = peer_mac[8 * (5 - i) +: 8];
+      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     header_byte = own_mac[8 * (11 - i) +: 8];
+      6'd12:                                    header_byte = 8'h08;
+      6'd13:                                    header_byte = arp ? 8'h06 : 8'h00;
+      6'd14:                                    header_byte = arp ? 8'h00 : 8'h45;
+      6'd15:                                    header_byte = arp ? 8'h01 : 8'h00;
+      6'd16:                                    header_byte = arp ? 8'h08 : ip_total[15:8];
+      6'd17:                                    header_byte = arp ? 8'h00 : ip_total[7:0];
+      6'd18:                                    header_byte = arp ? 8'h06 : 8'h00;
+      6'd19:                                    header_byte = arp ? 8'h04 : 8'h00;
+      6'd20:                                    header_byte = arp ? 8'h00 : 8'h40;
+      6'd21:                                    header_byte = arp ? 8'h02 : 8'h00;
+      6'd22:                                    header_byte = arp ? own_mac[47:40] : 8'h40;
+      6'd23:                                    header_byte = arp ? own_mac[39:32] : 8'h11;
+      6'd24:                                    header_byte = arp ? own_mac[31:24] : header_checksum[15:8];
+      6'd25:                                    header_byte = arp ? own_mac[23:16] : header_checksum[7:0];
+      6'd26:                                    header_byte = arp ? own_mac[15:8] : own_ip[31:24];
+      6'd27:                                    header_byte = arp ? own_mac[7:0] : own_ip[23:16];
+      6'd28:                                    header_byte = arp ? own_ip[31:24] : own_ip[15:8];
+      6'd29:                                    header_byte = arp ? own_ip[23:16] : own_ip[7:0];
+      6'd30:                                    header_byte = arp ? own_ip[15:8] : peer_ip[31:24];
+      6'd31:                                    header_byte = arp ? own_ip[7:0] : peer_ip[23:16];
+      6'd32:                                    header_byte = arp ? peer_mac[47:40] : peer_ip[15:8];
+      6'd33:                                    header_byte = arp ? peer_mac[39:32] : peer_ip[7:0];
+      6'd34:                                    header_byte = arp ? peer_mac[31:24] : own_port[15:8];
+      6'd35:                                    header_byte = arp ? peer_mac[23:16] : own_port[7:0];
+      6'd36:                                    header_byte = arp ? peer_mac[15:8] : peer_port[15:8];
+      6'd37:                                    header_byte = arp ? peer_mac[7:0] : peer_port[7:0];
+      6'd38:                                    header_byte = arp ? peer_ip[31:24] : udp_total[15:8];
+      6'd39:                                    header_byte = arp ? peer_ip[23:16] : udp_total[7:0];
+      6'd40:                                    header_byte = arp ? peer_ip[15:8] : 8'h00;
+      6'd41:                                    header_byte = arp ? peer_ip[7:0] : 8'h00;
+      6'd42, 6'd43, 6'd44, 6'd45:               header_byte = reply_seq[8 * (45 - i) +: 8];
+      6'd46:                                    header_byte = reply_op;
+      6'd47:                                    header_byte = reply_status;
+      6'd48:                                    header_byte = reply_len[15:8];
+      6'd49:                                    header_byte = reply_len[7:0];
+      6'd50, 6'd51, 6'd52, 6'd53:               header_byte = reply_addr[8 * (53 - i) +: 8];
+      default:                                  header_byte = 8'h00;
+    endcase
+  end
+
+  always_comb begin
+    if (byte_index < 12'd54)
+      next_byte = header_byte;
+    else if (control.send_kind == SEND_BLOCK && byte_index < 12'd70)
+      next_byte = uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
+    else
+      next_byte = word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load_byte[0]) byte_pointer <= byte_index + 1'b1;
   end
 
   always_ff @(posedge clk) begin
