@@ -289,6 +289,79 @@ D1 = 0, so each port carries that clock in phase at the boundary.
 SDRAM timing budget, with its assumed board figures, is in the
 specification, section SDRAM interface timing.
 
+RGMII timing
+------------
+
+The PHY runs RGMII with its internal delays on both directions, so the data
+at the probe's pins is centred between the clock edges on receive and must be
+aligned with the clock on transmit. The receive pins are sampled by
+``IDDRX1F`` cells clocked by ``eth_rx_clk`` (``eth_rxc`` through its PCLK
+input and the primary clock network). The transmit pins, ``eth_txc``
+included, leave through ``ODDRX1F`` cells clocked by ``eth_tx_clk``, so clock
+and data take the same path. A nibble lasts half of the 8 ns period.
+
+The device figures below are the speed grade 7 entries of the Trellis timing
+database for LVCMOS33 pins and the I/O registers. The PHY and board figures
+are assumed and must be checked against the PHY's data sheet and the board
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure
+     - Value
+     - Source
+   * - PHY receive data valid before and after each ``eth_rxc`` edge
+     - 1.2 ns
+     - assumed (RGMII with internal delay)
+   * - PHY transmit input: data-to-clock skew it accepts at its pins
+     - ±0.5 ns
+     - assumed (RGMII with internal delay)
+   * - board skew between a clock and its data lines
+     - ±0.1 ns
+     - assumed
+   * - pad to fabric, LVCMOS33 input
+     - 0.956 to 1.055 ns
+     - Trellis database
+   * - ``IDDRX1F`` setup and hold
+     - 0.353 ns, 0.215 ns
+     - Trellis database
+   * - ``ODDRX1F`` clock to output
+     - 0.861 to 0.865 ns
+     - Trellis database
+   * - output buffer to pad, LVCMOS33
+     - 1.903 to 2.433 ns
+     - Trellis database
+
+On receive, the data and clock pads have the same input delay, so the spread
+of that delay (0.099 ns) and the board skew are charged to both sides. If
+:math:`T_{rx}` is the delay of the clock from its pad's fabric input to the
+``IDDRX1F`` cells, the margins are
+
+.. math::
+
+   \text{setup} = 1.2 - 0.1 - 0.099 - 0.353 + T_{rx} = 0.648 + T_{rx}
+
+   \text{hold} = 1.2 - 0.1 - 0.099 - 0.215 - T_{rx} = 0.786 - T_{rx}
+
+so the receive side closes only while :math:`T_{rx}` stays below 0.79 ns.
+The routed value of :math:`T_{rx}` has not been read from a routed image yet.
+A primary clock network usually delays a clock by more than that, and then
+the data and control pins need a fixed input delay of about
+:math:`T_{rx}` (``DELAYG``) or the PHY's receive delay must be replaced by a
+phase-shifted clock.
+
+On transmit, clock and data leave through identical cells, and the skew at
+the PHY's pins is the clock skew :math:`S_{tx}` among the five ``ODDRX1F``
+cells, the spread of their clock to output (0.004 ns), the spread of the
+output buffers and the board skew. With the full corner-to-corner spread of
+the output buffer (0.530 ns) the skew is :math:`0.634 + S_{tx}`, which
+exceeds the assumed ±0.5 ns. Buffers of one bank on one device track each
+other far more closely than that, and if they track within 0.1 ns the skew
+is :math:`0.204 + S_{tx}`. Neither the tracking nor :math:`S_{tx}` has been
+taken from a routed image.
+
 
 Register bus
 ============
@@ -1251,9 +1324,12 @@ Host messages
 The probe answers ARP requests for its IP address and UDP datagrams sent to
 its command port. It sends no ARP requests of its own, answers no ICMP, and
 replies to the MAC address, IP address and UDP port from which the request
-came. It drops IP fragments, datagrams with IP options and frames for other
-addresses, and counts them in RX_IGNORED_COUNT. Its datagrams are sent with a
-UDP checksum of zero, so the Ethernet check sequence alone protects them.
+came. It drops IP fragments, datagrams with IP options or a wrong header
+checksum and frames for other addresses, and counts them in
+RX_IGNORED_COUNT. Its datagrams are sent with a UDP checksum of zero, so the
+Ethernet check sequence alone protects them, and it does not check the UDP
+checksum of a request. The frames it accepts are listed in the
+specification, section Host protocol.
 
 Every multi-byte field below, the 64-bit words of a block datagram included,
 is sent most significant byte first. The rules for sequence numbers, replay
@@ -1423,9 +1499,11 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - pointer skew 10 ns, synchronizer input 8 ns
    * - Receive FIFO
      - eth_rx, eth_tx
-     - asynchronous FIFO of bytes with an end-of-frame flag. The write
-       pointer is published only at the end of a frame with a good check
-       sequence, so the read side sees whole frames only
+     - asynchronous FIFO of 2,048 bytes, each with SECDED(13,8), Gray
+       pointers. Each frame is led by its length, and the write pointer is
+       published only at the end of a frame with a good check sequence, so
+       the read side sees whole frames only. Both sides are reset when
+       either domain is
      - pointer skew 8 ns, synchronizer input 8 ns
    * - Register access
      - bus, each other domain
@@ -1440,12 +1518,20 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - toggle and held data 20 ns
    * - Register bridge
      - eth_tx, bus, and back
-     - request and acknowledge toggles, request fields and reply held
+     - request and acknowledge toggles, request fields and reply held. Both
+       sides are reset when either domain is. Time-outs of 1,024 bus cycles
+       and 4,096 eth_tx cycles
      - one destination period
    * - Block read request
      - eth_tx, sdram
-     - request and acknowledge toggles, offset and count held
+     - request and acknowledge toggles, offset and count held. The readout
+       FIFO is held in its joint reset until the acknowledgement. Both sides
+       are reset when either domain is
      - one destination period
+   * - Block read cut
+     - sdram, eth_tx
+     - toggle through a two-flop synchronizer
+     - 8 ns
    * - Capture run and start
      - sdram, decode
      - run level through a two-flop synchronizer, start toggle. After a

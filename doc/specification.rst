@@ -1551,7 +1551,34 @@ Host protocol
 =============
 
 The host talks to the probe over UDP to port 17748 (UDP_PORT). The message
-layouts are in the interface description, section Host messages.
+layouts are in the interface description, section Host messages. The link
+handles one frame at a time in ``eth_tx_clk``: it reads a received frame
+from the receive FIFO, executes or answers it, sends the reply and only then
+takes the next frame. Block datagrams are sent between frames.
+
+Frames
+------
+
+The receive MAC takes a frame after at least two preamble bytes and the SFD.
+It drops the frame, and the probe never sees it, when the check sequence is
+wrong, RX_ER is asserted, the frame is shorter than 64 bytes or longer than
+2,046 bytes, or the receive FIFO fills. Of the frames that arrive, the probe
+answers two kinds and counts every other one in RX_IGNORED_COUNT:
+
+* an ARP request (Ethernet, IPv4, sizes 6 and 4, operation 1) whose target
+  IP address is the probe's, sent to the probe's MAC address or to broadcast,
+* an IPv4 datagram to the probe's MAC and IP addresses with a 20-byte header,
+  no fragmentation (MF clear, offset 0), protocol UDP, a correct header
+  checksum, destination port UDP_PORT, a UDP length equal to the IP length
+  less 20, and at least the 12 bytes of a request header.
+
+The UDP checksum of a request is not checked, because the Ethernet check
+sequence already covers the datagram. A frame may carry padding after the IP
+length. MAC_LOW, MAC_HIGH, IP_ADDRESS and UDP_PORT are taken between frames,
+so a write to them applies from the frame after the reply to that write.
+
+Sequence numbers and replay
+---------------------------
 
 You give every request a sequence number, and you repeat a request with the
 same number when its reply is lost. The probe keeps the sequence number
@@ -1573,12 +1600,53 @@ therefore always means that the request was never executed.
 You may issue a new sequence number only while every request still waiting
 for its reply is less than 2 numbers behind it, so at most two requests are in
 flight and the probe holds the reply of each of them. A datagram is assumed
-never to outlive this window (see `Assumptions`_).
+never to outlive this window (see `Assumptions`_). You must never reuse a
+sequence number for a different request. The probe answers a stored number
+from its stored reply without comparing the request with the one it
+executed.
 
 After configuration or an eth_tx reset no number is held, and the first
 request is executed whatever its number. Error replies other than
 OUT_OF_WINDOW are stored like any reply, so a repeated request receives the
 same answer.
+
+A stored reply is kept in block RAM as 64-bit words with SECDED: the reply
+header in two words and the register words in pairs. Each of the two slots
+holds up to 34 words. The sequence state (:math:`L`, whether a number is
+held, whether the reply of :math:`L - 1` is stored), the engine's state and
+the block read's position are triplicated.
+
+Register access
+---------------
+
+READ_REG and WRITE_REG access consecutive addresses one at a time through
+the register bridge, and STATUS reads its eight registers the same way. The
+bridge crosses into ``bus_clk`` with a request toggle and an acknowledge
+toggle. The request's address, data and direction are held from before the
+request toggle until the acknowledgement, and the read data and status are
+held from before the acknowledge toggle until the next request.
+
+An access ends with an error in any of these cases:
+
+* the register answers with ``bus_err``,
+* the register does not answer within 1,024 bus cycles (20.5 us),
+* ``bus_clk`` stops or the acknowledgement does not come back within 4,096
+  ``eth_tx_clk`` cycles (32.8 us). Every later access then ends at once with
+  an error until the late acknowledgement arrives, so a late access is never
+  taken for a new one,
+* the bus domain is in reset. Its reset and the eth_tx reset reach both
+  sides of the bridge, so both toggles are cleared together, and an access
+  during the reset ends in the cycle after it starts.
+
+A register access that ends with an error (domain in reset, clock stopped, no
+register) stops the request and returns BUS_ERROR with the words done so
+far. A write that timed out may still be performed later, so read such a
+register back. An unknown op returns BAD_OP, an address out of range
+BAD_ADDRESS, and a length out of range or a datagram whose length does not
+match its op BAD_LENGTH. The checks are made in that order.
+
+Block reads
+-----------
 
 READ_BLOCK returns the requested words as block datagrams of at most 128 words,
 each tagged with its SDRAM word offset. You ask again for lost words with a
@@ -1590,18 +1658,88 @@ with a new sequence number ends a running block read after the datagram in
 progress. A running capture may change the buffer under a block read, so read
 a capture once it is HELD.
 
-The Murphi model of these rules (formal/murphi/host_link.m) checks that no
-request is executed twice or after its refusal.
+The link asks the capture unit for the words through the readout port below,
+collects the words of one datagram in a buffer, flags the uncorrectable ones,
+and then sends the datagram with the corrected words. A frame that arrives
+before the first word of a datagram is served first. When the capture unit
+cuts the read off, or no word arrives for 4,096 ``eth_tx_clk`` cycles
+(32.8 us), the words already collected are sent, followed by a BUS_ERROR block
+datagram that names the first word not sent, and the block read ends.
 
-A register access that ends with ``bus_err`` (domain in reset, clock stopped,
-no register) stops the request and returns BUS_ERROR with the words done so
-far. An unknown op returns BAD_OP, an address out of range BAD_ADDRESS, and a
-length out of range BAD_LENGTH.
+Readout port
+------------
+
+The readout port runs in ``sdram_clk`` and feeds the readout FIFO (512
+words). The words are the 72-bit words as read from SDRAM, data in [63:0] and
+check bits in [71:64], so SECDED covers the FIFO and the buffer too, and the
+host link decodes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``readout_start``
+     - out
+     - one cycle: abandon any read in progress and read from
+       ``readout_offset``, ``readout_count`` words (0 stops the read)
+   * - ``readout_offset[24:0]``
+     - out
+     - first word, held from ``readout_start`` until the next one
+   * - ``readout_count[25:0]``
+     - out
+     - words to read, held like ``readout_offset``
+   * - ``readout_write``
+     - in
+     - the next word in address order, in ``readout_word``
+   * - ``readout_word[71:0]``
+     - in
+     - SDRAM word with its check bits
+   * - ``readout_ready``
+     - out
+     - the FIFO takes a word in this cycle. A word written while it is low
+       is lost
+   * - ``readout_cut``
+     - in
+     - one cycle: the read in progress has ended early (self-refresh entry)
+
+A new request is crossed with a request toggle and acknowledged in
+``sdram_clk`` in the cycle of ``readout_start``. The link holds the readout
+FIFO in its joint reset from the request until the acknowledgement returns,
+so no word of an abandoned read is ever sent.
+
+Rates
+-----
 
 A full readout of the buffer is :math:`2^{25} \times 8 = 268` MB in 262,144
 datagrams. Each takes 1,118 bytes on the wire (1,052 bytes of payload, the
 UDP, IP and Ethernet headers, the check sequence, the preamble and the frame
-gap), so at the gigabit line rate the readout takes about 2.3 s.
+gap), 8.94 us at the line rate. The link collects a datagram's words only
+after the previous datagram has been handed to the MAC, so a datagram takes
+9.94 us in the unit testbench, whose readout FIFO never runs empty, and a
+full readout takes about 2.6 s.
+
+Model and specification
+-----------------------
+
+The Murphi model of these rules (formal/murphi/host_link.m) checks that no
+request is executed twice or after its refusal. The link follows every rule
+the model states. The model and this section differ in these points:
+
+* the model reports a stored sequence number that is reused for a different
+  request as an error, while the probe answers it from the stored reply. This
+  section therefore forbids the reuse,
+* the model answers a block read with all its datagrams at once, so it does
+  not check that a new sequence number ends a running block read,
+* the model has no error replies other than OUT_OF_WINDOW, so it does not
+  check that error replies are stored.
+
+The host link's unit testbench contains one test for each of the model's
+three counterexamples: the repeat of :math:`L - 1` after :math:`L` is
+executed, the stale stored reply after a skip, and a late duplicate of an
+answered request, which the probe refuses.
 
 
 Resets

@@ -98,10 +98,9 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
 
-    // convert the reader's Gray pointer to binary
+    // convert the reader's Gray pointer to binary, each bit as its own XOR tree
     always_comb begin
-      read_binary[PW-1] = read_gray[PW-1];
-      for (int i = PW - 2; i >= 0; i--) read_binary[i] = read_binary[i+1] ^ read_gray[i];
+      for (int i = 0; i < PW; i++) read_binary[i] = ^(read_gray >> i);
     end
 
     // Space is judged a cycle late from a registered reader pointer, with one

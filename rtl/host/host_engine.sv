@@ -876,7 +876,14 @@ module host_engine
   end
 
   // UDP payload length: the reply header and its register words, or a block
-  // datagram's header, flags and words
+  // datagram's header, flags and words. It is taken in the first cycle of
+  // the checksum, and the send fields below stay fixed through the frame.
+  logic [15:0] ip_total;
+  logic [15:0] udp_total;
+  logic [15:0] sum_term;
+  logic        send_arp;
+  logic        send_block;
+
   always_comb begin
     if (control.send_kind == SEND_BLOCK)
       payload_length = 12'd28 + {1'b0, reply_len[7:0], 3'd0};
@@ -886,12 +893,15 @@ module host_engine
       payload_length = 12'd12;
   end
 
-  // IP header checksum, one term per cycle
-  logic [15:0] ip_total;
-  logic [15:0] udp_total;
-  logic [15:0] sum_term;
-  assign ip_total  = 16'd28 + {4'd0, payload_length};
-  assign udp_total = 16'd8 + {4'd0, payload_length};
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE && control.part == 3'd0) begin
+      ip_total   <= 16'd28 + {4'd0, payload_length};
+      udp_total  <= 16'd8 + {4'd0, payload_length};
+      last_index <= control.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
+      send_arp   <= control.send_kind == SEND_ARP;
+      send_block <= control.send_kind == SEND_BLOCK;
+    end
+  end
 
   always_comb begin
     case (control.part)
@@ -909,7 +919,6 @@ module host_engine
       if (control.part == 3'd0)     header_sum <= sum_term;
       else if (control.part < 3'd6) header_sum <= ones_add(header_sum, sum_term);
       if (control.part == 3'd6)     header_checksum <= ~header_sum;
-      last_index <= control.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
     end
   end
 
@@ -923,9 +932,9 @@ module host_engine
   logic [5:0]  i;
   logic        arp;
 
-  assign byte_index = copy_send[0] ? byte_pointer : 12'd0;
+  assign byte_index = byte_pointer;
   assign i          = byte_index[5:0];
-  assign arp        = control.send_kind == SEND_ARP;
+  assign arp        = send_arp;
 
   always_comb begin
     header_byte = 8'h00;
@@ -975,14 +984,15 @@ module host_engine
   always_comb begin
     if (byte_index < 12'd54)
       next_byte = header_byte;
-    else if (control.send_kind == SEND_BLOCK && byte_index < 12'd70)
+    else if (send_block && byte_index < 12'd70)
       next_byte = uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
     else
       next_byte = word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
   end
 
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) byte_pointer <= byte_index + 1'b1;
+    if (control.state == S_PREPARE && control.part != 3'd6) byte_pointer <= '0;
+    else if (copy_load_byte[0])                            byte_pointer <= byte_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -309,6 +309,8 @@ module tb_host_link;
 
   byte unsigned seen_bytes   [$];
   int           seen_lengths [$];
+  realtime      seen_times   [$];
+  realtime      reply_time;
   int           bad_frames = 0;
   byte unsigned collecting   [$];
   bit           in_frame = 1'b0;
@@ -341,6 +343,7 @@ module tb_host_link;
     if (good) begin
       for (int i = 8; i < collecting.size() - 4; i++) seen_bytes.push_back(collecting[i]);
       seen_lengths.push_back(collecting.size() - 12);
+      seen_times.push_back($realtime);
     end else begin
       bad_frames++;
     end
@@ -361,7 +364,8 @@ module tb_host_link;
     got = seen_lengths.size() != 0;
     if (got) begin
       int length;
-      length = seen_lengths.pop_front();
+      length     = seen_lengths.pop_front();
+      reply_time = seen_times.pop_front();
       for (int i = 0; i < length; i++) reply.push_back(seen_bytes.pop_front());
     end
   endtask
@@ -467,6 +471,7 @@ module tb_host_link;
   // ---------------------------------------------------------------- tests
 
   int count_before;
+  realtime first_time;
   int accesses;
   bit got;
 
@@ -689,7 +694,9 @@ module tb_host_link;
     send_request(32'd130, OP_READ_BLOCK, 16'd0, 32'd1000);
     request_words.delete();
     check_block(32'd130, 25'd1000, 128);
+    first_time = reply_time;
     check_block(32'd130, 25'd1128, 128);
+    $display("  datagram period %0.0f ns, %0.0f ns of it on the wire", reply_time - first_time, 1118 * 8.0);
     check_block(32'd130, 25'd1256, 44);
     expect_silence(20, "more block datagrams than asked for");
     check(count_datagrams == count_before + 3, "block datagram count wrong");
