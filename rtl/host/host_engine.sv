@@ -223,8 +223,6 @@ module host_engine
   logic [2:0]        copy_direct;
   logic [2:0]        copy_load_header;
   logic [2:0]        copy_load_address;
-  logic [2:0]        copy_block_header;
-  logic [2:0]        copy_block_error;
   logic [2:0]        copy_load_byte;
   logic [2:0]        copy_load_word;
   logic [2:0]        copy_fill_clear;
@@ -305,6 +303,8 @@ module host_engine
     logic [11:0] data_offset;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]  fill_words;
+    logic        fill_stop;
+    logic        fill_leave;
     logic [7:0]  slot_base;
 
     tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
@@ -325,6 +325,13 @@ module host_engine
     assign data_offset = cur.index - (data_start - 12'd5);
     assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
 
+    // After a cut, or a read that stalls, the words that arrived go out and
+    // then a BUS_ERROR datagram. A frame waiting before the first word is
+    // served first. Neither reads another word.
+    assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
+                     && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
+    assign fill_leave = cur.fetched == 8'd0 && (rx_valid || !cur.block_active);
+
     always_comb begin
       nxt                    = cur;
       copy_pop[k]            = 1'b0;
@@ -341,8 +348,6 @@ module host_engine
       copy_direct[k]         = 1'b0;
       copy_load_header[k]    = 1'b0;
       copy_load_address[k]   = 1'b0;
-      copy_block_header[k]   = 1'b0;
-      copy_block_error[k]    = 1'b0;
       copy_load_byte[k]      = 1'b0;
       copy_load_word[k]      = 1'b0;
       copy_fill_clear[k]     = 1'b0;
@@ -605,31 +610,24 @@ module host_engine
           end
         end
 
-        // Move the next datagram's words into the buffer. A frame waiting
-        // before the first word is served first. After a cut, or a read that
-        // stalls, the words that arrived go out, then a BUS_ERROR datagram.
+        // move the next datagram's words into the buffer
         S_FILL: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           if (fill_write) nxt.step = cur.step + 1'b1;
-          if (readout_valid[k] && cur.fetched != fill_words) begin
+          if (cur.step == fill_words && !fill_valid && !fill_write) begin
+            nxt.send_kind = SEND_BLOCK;
+            nxt.part      = '0;
+            nxt.state     = S_PREPARE;
+          end else if (fill_stop) begin
+            nxt.send_kind = SEND_BLOCK;
+            nxt.part      = '0;
+            nxt.block_cut = 1'b1;
+            nxt.state     = S_PREPARE;
+          end else if (fill_leave) begin
+            nxt.state = S_IDLE;
+          end else if (readout_valid[k] && cur.fetched != fill_words) begin
             readout_read[k] = 1'b1;
             nxt.fetched     = cur.fetched + 1'b1;
-          end
-          if (cur.step == fill_words && !fill_valid && !fill_write) begin
-            copy_block_header[k] = 1'b1;
-            nxt.send_kind        = SEND_BLOCK;
-            nxt.part             = '0;
-            nxt.state            = S_PREPARE;
-          end else if (cur.fetched == cur.step && !fill_valid && !fill_write && !readout_valid[k]
-                       && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT)) begin
-            copy_block_header[k] = 1'b1;
-            copy_block_error[k]  = cur.step == 8'd0;
-            nxt.send_kind        = SEND_BLOCK;
-            nxt.part             = '0;
-            nxt.block_cut        = 1'b1;
-            nxt.state            = S_PREPARE;
-          end else if (cur.fetched == 8'd0 && (rx_valid || !cur.block_active)) begin
-            nxt.state = S_IDLE;
           end
         end
 
@@ -866,10 +864,10 @@ module host_engine
       reply_len    <= '0;
       reply_addr   <= request_addr;
     end
-    if (copy_block_header[0]) begin
+    if (control.state == S_PREPARE && control.part == 3'd0 && control.send_kind == SEND_BLOCK) begin
       reply_seq    <= control.last - {31'd0, control.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
-      reply_status <= copy_block_error[0] ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
       reply_len    <= {8'd0, control.step};
       reply_addr   <= {7'd0, control.block_offset};
     end
@@ -886,7 +884,7 @@ module host_engine
 
   always_comb begin
     if (control.send_kind == SEND_BLOCK)
-      payload_length = 12'd28 + {1'b0, reply_len[7:0], 3'd0};
+      payload_length = 12'd28 + {1'b0, control.step, 3'd0};
     else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
       payload_length = 12'd12 + {2'b00, reply_len[7:0], 2'd0};
     else
@@ -1026,7 +1024,7 @@ module host_engine
                     copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
                     copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
                     copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
-                    copy_block_header[2:1], copy_block_error[2:1], copy_load_byte[2:1],
+                    copy_load_byte[2:1],
                     copy_load_word[2:1], copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],

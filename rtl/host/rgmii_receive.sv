@@ -37,6 +37,8 @@ module rgmii_receive
     logic [15:0] count;
     logic        overflow;
     logic        error;
+    logic        filled;
+    logic        long_enough;
   } receive_t;
 
   localparam int W = $bits(receive_t);
@@ -61,6 +63,7 @@ module rgmii_receive
   // delay line that keeps the check sequence out of the FIFO, and the CRC
   logic [3:0][7:0] delay;
   logic [31:0]     crc;
+  logic            crc_match;
 
   logic [2:0][W-1:0] q;
   logic [2:0]        mismatch;
@@ -83,7 +86,7 @@ module rgmii_receive
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
-    assign ends_good = crc == CRC_RESIDUE && !cur.error && !cur.overflow && cur.count >= 16'(MIN_FRAME);
+    assign ends_good = crc_match && !cur.error && !cur.overflow && cur.long_enough;
 
     always_comb begin
       nxt              = cur;
@@ -108,10 +111,12 @@ module rgmii_receive
           if (!in_valid) begin
             nxt.state = IDLE;
           end else if (in_byte == 8'hd5 && cur.count >= 16'd2) begin
-            nxt.state    = DATA;
-            nxt.count    = '0;
-            nxt.overflow = 1'b0;
-            nxt.error    = in_error;
+            nxt.state       = DATA;
+            nxt.count       = '0;
+            nxt.overflow    = 1'b0;
+            nxt.error       = in_error;
+            nxt.filled      = 1'b0;
+            nxt.long_enough = 1'b0;
             copy_open[k] = 1'b1;
           end else if (in_byte == 8'h55) begin
             if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
@@ -123,8 +128,10 @@ module rgmii_receive
           if (in_valid) begin
             copy_shift[k] = 1'b1;
             if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
+            if (cur.count == 16'd3) nxt.filled = 1'b1;
+            if (cur.count == 16'(MIN_FRAME - 1)) nxt.long_enough = 1'b1;
             if (in_error) nxt.error = 1'b1;
-            if (cur.count >= 16'd4) begin
+            if (cur.filled) begin
               if (fifo_ready) copy_write[k] = 1'b1;
               else            nxt.overflow  = 1'b1;
             end
@@ -143,13 +150,16 @@ module rgmii_receive
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      delay <= '0;
-      crc   <= '1;
+      delay     <= '0;
+      crc       <= '1;
+      crc_match <= 1'b0;
     end else if (copy_open[0]) begin
-      crc <= '1;
+      crc       <= '1;
+      crc_match <= 1'b0;
     end else if (copy_shift[0]) begin
-      delay <= {delay[2:0], in_byte};
-      crc   <= crc32_byte(crc, in_byte);
+      delay     <= {delay[2:0], in_byte};
+      crc       <= crc32_byte(crc, in_byte);
+      crc_match <= crc32_byte(crc, in_byte) == CRC_RESIDUE;
     end
   end
 
