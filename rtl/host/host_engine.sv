@@ -110,6 +110,8 @@ module host_engine
     logic [11:0] length;
     logic [7:0]  step;
     logic [7:0]  fetched;
+    logic [7:0]  fill_count;
+    logic        frame_waiting;
     logic [2:0]  part;
     logic [1:0]  then_action;
     logic [1:0]  send_kind;
@@ -236,6 +238,23 @@ module host_engine
   logic [2:0]        copy_event_ignored;
   logic [2:0]        copy_event_block;
 
+  // bridge results, registered
+  logic        bridge_done;
+  logic        bridge_error;
+  logic [31:0] bridge_rdata;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bridge_done  <= 1'b0;
+      bridge_error <= 1'b0;
+      bridge_rdata <= '0;
+    end else begin
+      bridge_done  <= access_done;
+      bridge_error <= access_error;
+      bridge_rdata <= access_rdata;
+    end
+  end
+
   // checks on the parsed request
   logic        request_ok;
   logic        arp_ok;
@@ -322,7 +341,7 @@ module host_engine
 
     assign slot_base   = {1'b0, cur.slot, 6'd0};
     assign data_start  = cur.send_kind == SEND_BLOCK ? 12'd70 : 12'd54;
-    assign data_offset = cur.index - (data_start - 12'd5);
+    assign data_offset = cur.index - (data_start - 12'd6);
     assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
 
     // After a cut, or a read that stalls, the words that arrived go out and
@@ -330,7 +349,7 @@ module host_engine
     // served first. Neither reads another word.
     assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
                      && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
-    assign fill_leave = cur.fetched == 8'd0 && (rx_valid || !cur.block_active);
+    assign fill_leave = cur.fetched == 8'd0 && (cur.frame_waiting || !cur.block_active);
 
     always_comb begin
       nxt                    = cur;
@@ -363,6 +382,7 @@ module host_engine
       readout_read[k]        = 1'b0;
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
+      nxt.frame_waiting = rx_valid;
 
       case (cur.state)
         // frames go first, then a pending block request, then block datagrams
@@ -380,6 +400,7 @@ module host_engine
             nxt.block_pending   = 1'b0;
           end else if (cur.block_active && !cur.block_pending && !block_busy) begin
             copy_fill_clear[k] = 1'b1;
+            nxt.fill_count     = fill_words;
             nxt.state          = S_FILL;
           end
         end
@@ -499,13 +520,13 @@ module host_engine
         end
 
         S_WAIT: begin
-          if (access_done) begin
+          if (bridge_done) begin
             copy_take_rdata[k]    = 1'b1;
             copy_store_write[k]   = request_op != OP_WRITE_REG;
             copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
             nxt.step              = cur.step + 1'b1;
             nxt.state             = S_ACCESS;
-            if (access_error && request_op != OP_STATUS) begin
+            if (bridge_error && request_op != OP_STATUS) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
@@ -575,14 +596,12 @@ module host_engine
           end
         end
 
-        // header checksum over five cycles, then the first byte
+        // header checksum over five cycles, then the first two bytes
         S_PREPARE: begin
-          nxt.part  = cur.part + 1'b1;
-          nxt.index = '0;
-          if (cur.part == 3'd6) begin
-            copy_load_byte[k] = 1'b1;
-            nxt.state         = S_SEND;
-          end
+          nxt.part          = cur.part + 1'b1;
+          nxt.index         = '0;
+          copy_load_byte[k] = cur.part >= 3'd5;
+          if (cur.part == 3'd6) nxt.state = S_SEND;
         end
 
         S_SEND: begin
@@ -614,7 +633,7 @@ module host_engine
         S_FILL: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           if (fill_write) nxt.step = cur.step + 1'b1;
-          if (cur.step == fill_words && !fill_valid && !fill_write) begin
+          if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
             nxt.state     = S_PREPARE;
@@ -625,9 +644,9 @@ module host_engine
             nxt.state     = S_PREPARE;
           end else if (fill_leave) begin
             nxt.state = S_IDLE;
-          end else if (readout_valid[k] && cur.fetched != fill_words) begin
+          end else if (cur.fetched != cur.fill_count) begin
             readout_read[k] = 1'b1;
-            nxt.fetched     = cur.fetched + 1'b1;
+            if (readout_valid[k]) nxt.fetched = cur.fetched + 1'b1;
           end
         end
 
@@ -788,12 +807,12 @@ module host_engine
 
   // read words go into the slot in pairs; a failed STATUS word reads all ones
   logic [31:0] read_value;
-  assign read_value = access_error ? 32'hffffffff : access_rdata;
+  assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
 
   always_ff @(posedge clk) begin
     if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
     if (control.state == S_DECIDE) failed <= '0;
-    if (copy_take_rdata[0] && access_error) failed[control.step[2:0]] <= 1'b1;
+    if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
   end
 
   logic [63:0] store_payload;
@@ -812,9 +831,25 @@ module host_engine
     end
   end
 
+  // A reply word is written a cycle after it is formed. Nothing reads it
+  // sooner, because a load starts at least a cycle after the last store.
+  logic        store_write;
+  logic [7:0]  store_address;
+  logic [63:0] store_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) store_write <= 1'b0;
+    else     store_write <= copy_store_write[0];
+  end
+
   always_ff @(posedge clk) begin
-    if (copy_store_write[0]) store[copy_store_address[0]] <= {secded_encode(store_payload), store_payload};
-    else if (fill_write)     store[fill_address] <= fill_word;
+    store_address <= copy_store_address[0];
+    store_word    <= store_payload;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write)     store[store_address] <= {secded_encode(store_word), store_word};
+    else if (fill_write) store[fill_address] <= fill_word;
   end
 
   // The block RAM's output goes through a fabric register before the
@@ -833,7 +868,7 @@ module host_engine
       fill_address <= BUFFER_BASE;
       fill_flag    <= 1'b0;
     end else begin
-      fill_valid <= readout_read[0];
+      fill_valid <= readout_read[0] && readout_valid[0];
       fill_write <= fill_valid;
       fill_flag  <= fill_write && fill_decoded[65:64] == ECC_UNCORRECTABLE;
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
@@ -988,13 +1023,20 @@ module host_engine
       next_byte = word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
   end
 
+  // The byte after the one on offer waits in a second register, so the
+  // multiplexer has a whole cycle.
+  logic [7:0] byte_ahead;
+
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part != 3'd6) byte_pointer <= '0;
-    else if (copy_load_byte[0])                            byte_pointer <= byte_pointer + 1'b1;
+    if (control.state == S_PREPARE && control.part < 3'd5) byte_pointer <= '0;
+    else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) tx_data <= next_byte;
+    if (copy_load_byte[0]) begin
+      tx_data    <= byte_ahead;
+      byte_ahead <= next_byte;
+    end
     if (copy_load_word[0]) word_register <= store_decoded[63:0];
   end
 

@@ -39,6 +39,7 @@ module rgmii_receive
     logic        error;
     logic        filled;
     logic        long_enough;
+    logic [1:0]  preamble;
   } receive_t;
 
   localparam int W = $bits(receive_t);
@@ -101,8 +102,8 @@ module rgmii_receive
       case (cur.state)
         IDLE: begin
           if (in_valid) begin
-            nxt.state = in_byte == 8'h55 ? PREAMBLE : DISCARD;
-            nxt.count = 16'd1;
+            nxt.state    = in_byte == 8'h55 ? PREAMBLE : DISCARD;
+            nxt.preamble = 2'd1;
           end
         end
         // The SFD is taken after two preamble bytes at least, so the FIFO has
@@ -110,7 +111,7 @@ module rgmii_receive
         PREAMBLE: begin
           if (!in_valid) begin
             nxt.state = IDLE;
-          end else if (in_byte == 8'hd5 && cur.count >= 16'd2) begin
+          end else if (in_byte == 8'hd5 && cur.preamble == 2'd2) begin
             nxt.state       = DATA;
             nxt.count       = '0;
             nxt.overflow    = 1'b0;
@@ -119,7 +120,7 @@ module rgmii_receive
             nxt.long_enough = 1'b0;
             copy_open[k] = 1'b1;
           end else if (in_byte == 8'h55) begin
-            if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
+            nxt.preamble = 2'd2;
           end else begin
             nxt.state = DISCARD;
           end
