@@ -1317,6 +1317,11 @@ Host link (0x0600)
      - 0
      - block datagrams sent
 
+The host link reports every event that these counters count as a pulse of
+one cycle in the domain named, and LINK_STATUS and LAST_SEQUENCE as levels in
+``eth_tx``. The counters and the address registers themselves are kept with
+the other registers of their domain.
+
 
 Host messages
 =============

@@ -177,11 +177,13 @@ module frame_fifo
     end
   end
 
-  // Storage. The read address is the pointer's next value, so the output
-  // register always holds the word at the pointer. The word there was written
-  // before its frame was published, so it is stable when it is used.
+  // Storage. The read address is the pointer's next value, so the block
+  // RAM's output always holds the word at the pointer, and a fabric register
+  // presents the popped word in the cycle after its pop. The word there was
+  // written before its frame was published, so it is stable when it is read.
   logic [12:0] memory [DEPTH];
   logic [12:0] read_word;
+  logic [12:0] popped_word;
   logic [8:0]  decoded;
 
   always_ff @(posedge wr_clk) begin
@@ -193,10 +195,11 @@ module frame_fifo
   end
 
   always_ff @(posedge rd_clk) begin
-    read_word <= memory[copy_read_address[0]];
+    read_word   <= memory[copy_read_address[0]];
+    popped_word <= read_word;
   end
 
-  assign decoded    = byte_decode(read_word);
+  assign decoded    = byte_decode(popped_word);
   assign rd_data    = decoded[7:0];
   assign rd_damaged = decoded[8];
   assign rd_valid   = copy_valid[0];

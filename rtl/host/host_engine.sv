@@ -196,6 +196,8 @@ module host_engine
   logic        fill_flag;
   logic [6:0]  fill_flag_index;
 
+  logic [10:0] frame_length;
+
   // received byte a cycle after its pop, with its position
   logic        parse_valid;
   logic        parse_first;
@@ -393,7 +395,7 @@ module host_engine
           nxt.fetched         = '0;
           nxt.part            = '0;
           nxt.fill_timer      = '0;
-          if (rx_valid) begin
+          if (cur.frame_waiting) begin
             nxt.state = S_RECEIVE;
           end else if (cur.block_pending && !block_busy) begin
             copy_block_start[k] = 1'b1;
@@ -410,8 +412,6 @@ module host_engine
           copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'd0) nxt.length = {4'd0, rx_data};
-          if (cur.index == 12'd1) nxt.length = {cur.length[3:0], rx_data} + 12'(F);
           if (cur.index == 12'(F + 53)) begin
             nxt.state = S_SETTLE;
             nxt.part  = '0;
@@ -421,6 +421,7 @@ module host_engine
         // let the parsed fields and their checks settle
         S_SETTLE: begin
           nxt.part = cur.part + 1'b1;
+          if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
           if (cur.part == 3'd2) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
         end
 
@@ -508,19 +509,22 @@ module host_engine
           end
         end
 
+        // pop the four data bytes, the last arrives with the access
         S_WRITE_DATA: begin
-          copy_pop[k]        = 1'b1;
-          copy_take_wdata[k] = 1'b1;
-          nxt.index          = cur.index + 1'b1;
-          nxt.part           = cur.part + 1'b1;
-          if (cur.part == 3'd3) begin
+          nxt.part = cur.part + 1'b1;
+          if (cur.part == 3'd4) begin
             copy_access[k] = 1'b1;
             nxt.state      = S_WAIT;
+          end else begin
+            copy_pop[k]        = 1'b1;
+            copy_take_wdata[k] = 1'b1;
+            nxt.index          = cur.index + 1'b1;
           end
         end
 
         S_WAIT: begin
           if (bridge_done) begin
+            nxt.part              = '0;
             copy_take_rdata[k]    = 1'b1;
             copy_store_write[k]   = request_op != OP_WRITE_REG;
             copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
@@ -682,22 +686,51 @@ module host_engine
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
-  // register each popped byte with its position in the frame
+  // A popped byte arrives from the FIFO a cycle after its pop. Register it
+  // with its position in the frame, taken at the pop.
   logic [11:0] position;
+  logic        pop_valid;
+  logic        pop_first;
+  logic        pop_second;
+  logic        pop_frame;
+  logic        pop_near;
+  logic [5:0]  pop_position;
+  logic        parse_second;
+  logic        wdata_take;
+
   assign position = control.index - 12'(F);
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) parse_valid <= 1'b0;
-    else     parse_valid <= copy_parse[0];
+    if (rst) begin
+      pop_valid   <= 1'b0;
+      parse_valid <= 1'b0;
+      wdata_take  <= 1'b0;
+    end else begin
+      pop_valid   <= copy_parse[0];
+      parse_valid <= pop_valid;
+      wdata_take  <= copy_take_wdata[0];
+    end
   end
 
   always_ff @(posedge clk) begin
-    parse_first    <= control.index == 12'd0;
-    parse_frame    <= control.index >= 12'(F);
-    parse_near     <= position[11:6] == 6'd0;
-    parse_position <= position[5:0];
+    pop_first      <= control.index == 12'd0;
+    pop_second     <= control.index == 12'd1;
+    pop_frame      <= control.index >= 12'(F);
+    pop_near       <= position[11:6] == 6'd0;
+    pop_position   <= position[5:0];
+    parse_first    <= pop_first;
+    parse_second   <= pop_second;
+    parse_frame    <= pop_frame;
+    parse_near     <= pop_near;
+    parse_position <= pop_position;
     parse_byte     <= rx_data;
     parse_damaged  <= rx_damaged;
+  end
+
+  // frame length from the two bytes ahead of the frame
+  always_ff @(posedge clk) begin
+    if (parse_valid && parse_first)  frame_length[10:8] <= parse_byte[2:0];
+    if (parse_valid && parse_second) frame_length[7:0]  <= parse_byte;
   end
 
   function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
@@ -788,14 +821,14 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    if (copy_take_wdata[0]) write_data <= {write_data[23:0], rx_data};
+    if (wdata_take) write_data <= {write_data[23:0], rx_data};
   end
 
   // register accesses
   always_ff @(posedge clk) begin
     if (copy_access[0]) begin
       access_address <= copy_access_address[0];
-      access_wdata   <= copy_take_wdata[0] ? {write_data[23:0], rx_data} : write_data;
+      access_wdata   <= wdata_take ? {write_data[23:0], rx_data} : write_data;
       access_write   <= request_op == OP_WRITE_REG;
     end
   end

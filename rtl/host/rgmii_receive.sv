@@ -48,16 +48,22 @@ module rgmii_receive
   logic [7:0] in_byte;
   logic       in_valid;
   logic       in_error;
+  logic       in_preamble;
+  logic       in_sfd;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_byte  <= '0;
-      in_valid <= 1'b0;
-      in_error <= 1'b0;
+      in_byte     <= '0;
+      in_valid    <= 1'b0;
+      in_error    <= 1'b0;
+      in_preamble <= 1'b0;
+      in_sfd      <= 1'b0;
     end else begin
-      in_byte  <= rgmii_data;
-      in_valid <= rgmii_ctl[0];
-      in_error <= rgmii_ctl[0] ^ rgmii_ctl[1];
+      in_byte     <= rgmii_data;
+      in_valid    <= rgmii_ctl[0];
+      in_error    <= rgmii_ctl[0] ^ rgmii_ctl[1];
+      in_preamble <= rgmii_data == 8'h55;
+      in_sfd      <= rgmii_data == 8'hd5;
     end
   end
 
@@ -102,7 +108,7 @@ module rgmii_receive
       case (cur.state)
         IDLE: begin
           if (in_valid) begin
-            nxt.state    = in_byte == 8'h55 ? PREAMBLE : DISCARD;
+            nxt.state    = in_preamble ? PREAMBLE : DISCARD;
             nxt.preamble = 2'd1;
           end
         end
@@ -111,7 +117,7 @@ module rgmii_receive
         PREAMBLE: begin
           if (!in_valid) begin
             nxt.state = IDLE;
-          end else if (in_byte == 8'hd5 && cur.preamble == 2'd2) begin
+          end else if (in_sfd && cur.preamble == 2'd2) begin
             nxt.state       = DATA;
             nxt.count       = '0;
             nxt.overflow    = 1'b0;
@@ -119,7 +125,7 @@ module rgmii_receive
             nxt.filled      = 1'b0;
             nxt.long_enough = 1'b0;
             copy_open[k] = 1'b1;
-          end else if (in_byte == 8'h55) begin
+          end else if (in_preamble) begin
             nxt.preamble = 2'd2;
           end else begin
             nxt.state = DISCARD;

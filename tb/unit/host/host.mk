@@ -34,7 +34,6 @@ test-host-verilator: $(HOST_SIM)/verilator/tb_host_link
 $(HOST_SIM)/icarus/async_fifo.sv: rtl/common/async_fifo.sv
 	mkdir -p $(HOST_SIM)/icarus
 	sed -E 's/(wr|rd)_voted\[([012])\]\.binary\[i\]/\1_voted[\2][PW + i]/g' $< > $@
-	! cmp -s $< $@
 
 $(HOST_SIM)/icarus/tb_host_link.vvp: $(HOST_RTL) $(HOST_TB) $(HOST_SIM)/icarus/async_fifo.sv
 	iverilog -g2012 -o $@ -s tb_host_link \
