@@ -37,9 +37,10 @@ module frame_fifo
     return value ^ (value >> 1);
   endfunction
 
-  localparam logic [1:0] PHASE_DATA   = 2'd0;
-  localparam logic [1:0] PHASE_HIGH   = 2'd1;
-  localparam logic [1:0] PHASE_LOW    = 2'd2;
+  localparam logic [1:0] PHASE_DATA    = 2'd0;
+  localparam logic [1:0] PHASE_HIGH    = 2'd1;
+  localparam logic [1:0] PHASE_LOW     = 2'd2;
+  localparam logic [1:0] PHASE_PUBLISH = 2'd3;
 
   typedef struct packed {
     logic [1:0]    phase;
@@ -141,11 +142,14 @@ module frame_fifo
           copy_write[k]         = 1'b1;
           copy_write_address[k] = cur.committed[AW-1:0] + 1'b1;
           copy_write_word[k]    = {byte_check(length_held[7:0]), length_held[7:0]};
-          nxt.phase             = PHASE_DATA;
-          nxt.committed         = cur.tentative;
-          nxt.gray              = to_gray(cur.tentative);
+          nxt.phase             = PHASE_PUBLISH;
         end
-        default: nxt.phase = PHASE_DATA;
+        // publish a cycle after the last write, which is registered
+        default: begin
+          nxt.phase     = PHASE_DATA;
+          nxt.committed = cur.tentative;
+          nxt.gray      = to_gray(cur.tentative);
+        end
       endcase
     end
   end
@@ -173,14 +177,12 @@ module frame_fifo
         nxt.pointer = cur.pointer + 1'b1;
         nxt.gray    = to_gray(cur.pointer + 1'b1);
       end
-      copy_read_address[k] = nxt.pointer[AW-1:0];
+      copy_read_address[k] = cur.pointer[AW-1:0];
     end
   end
 
-  // Storage. The read address is the pointer's next value, so the block
-  // RAM's output always holds the word at the pointer, and a fabric register
-  // presents the popped word in the cycle after its pop. The word there was
-  // written before its frame was published, so it is stable when it is read.
+  // Storage. The block RAM reads the word at the pointer, and a fabric
+  // register presents it two cycles after its pop. Writes are registered.
   logic [12:0] memory [DEPTH];
   logic [12:0] read_word;
   logic [12:0] popped_word;
@@ -190,8 +192,19 @@ module frame_fifo
     if (wr_commit) length_held <= wr_length;
   end
 
+  logic          write_enable;
+  logic [AW-1:0] write_address;
+  logic [12:0]   write_word;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) write_enable <= 1'b0;
+    else        write_enable <= copy_write[0];
+  end
+
   always_ff @(posedge wr_clk) begin
-    if (copy_write[0]) memory[copy_write_address[0]] <= copy_write_word[0];
+    write_address <= copy_write_address[0];
+    write_word    <= copy_write_word[0];
+    if (write_enable) memory[write_address] <= write_word;
   end
 
   always_ff @(posedge rd_clk) begin

@@ -422,7 +422,7 @@ module host_engine
         S_SETTLE: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
-          if (cur.part == 3'd2) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
+          if (cur.part == 3'd3) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
         end
 
         S_CHECK: begin
@@ -512,10 +512,10 @@ module host_engine
         // pop the four data bytes, the last arrives with the access
         S_WRITE_DATA: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd4) begin
+          if (cur.part == 3'd5) begin
             copy_access[k] = 1'b1;
             nxt.state      = S_WAIT;
-          end else begin
+          end else if (cur.part < 3'd4) begin
             copy_pop[k]        = 1'b1;
             copy_take_wdata[k] = 1'b1;
             nxt.index          = cur.index + 1'b1;
@@ -686,8 +686,8 @@ module host_engine
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
-  // A popped byte arrives from the FIFO a cycle after its pop. Register it
-  // with its position in the frame, taken at the pop.
+  // A popped byte arrives from the FIFO two cycles after its pop. Register
+  // it with its position in the frame, taken at the pop.
   logic [11:0] position;
   logic        pop_valid;
   logic        pop_first;
@@ -696,19 +696,30 @@ module host_engine
   logic        pop_near;
   logic [5:0]  pop_position;
   logic        parse_second;
+  logic        wdata_pop;
   logic        wdata_take;
+  logic        held_valid;
+  logic        held_first;
+  logic        held_second;
+  logic        held_frame;
+  logic        held_near;
+  logic [5:0]  held_position;
 
   assign position = control.index - 12'(F);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pop_valid   <= 1'b0;
+      held_valid  <= 1'b0;
       parse_valid <= 1'b0;
+      wdata_pop   <= 1'b0;
       wdata_take  <= 1'b0;
     end else begin
       pop_valid   <= copy_parse[0];
-      parse_valid <= pop_valid;
-      wdata_take  <= copy_take_wdata[0];
+      held_valid  <= pop_valid;
+      parse_valid <= held_valid;
+      wdata_pop   <= copy_take_wdata[0];
+      wdata_take  <= wdata_pop;
     end
   end
 
@@ -718,11 +729,16 @@ module host_engine
     pop_frame      <= control.index >= 12'(F);
     pop_near       <= position[11:6] == 6'd0;
     pop_position   <= position[5:0];
-    parse_first    <= pop_first;
-    parse_second   <= pop_second;
-    parse_frame    <= pop_frame;
-    parse_near     <= pop_near;
-    parse_position <= pop_position;
+    held_first     <= pop_first;
+    held_second    <= pop_second;
+    held_frame     <= pop_frame;
+    held_near      <= pop_near;
+    held_position  <= pop_position;
+    parse_first    <= held_first;
+    parse_second   <= held_second;
+    parse_frame    <= held_frame;
+    parse_near     <= held_near;
+    parse_position <= held_position;
     parse_byte     <= rx_data;
     parse_damaged  <= rx_damaged;
   end

@@ -112,12 +112,12 @@ module rgmii_receive
             nxt.preamble = 2'd1;
           end
         end
-        // The SFD is taken after two preamble bytes at least, so the FIFO has
-        // finished the previous commit when the next frame opens.
+        // The SFD is taken after three preamble bytes at least, so the FIFO
+        // has finished the previous commit when the next frame opens.
         PREAMBLE: begin
           if (!in_valid) begin
             nxt.state = IDLE;
-          end else if (in_sfd && cur.preamble == 2'd2) begin
+          end else if (in_sfd && cur.preamble == 2'd3) begin
             nxt.state       = DATA;
             nxt.count       = '0;
             nxt.overflow    = 1'b0;
@@ -126,7 +126,7 @@ module rgmii_receive
             nxt.long_enough = 1'b0;
             copy_open[k] = 1'b1;
           end else if (in_preamble) begin
-            nxt.preamble = 2'd2;
+            if (cur.preamble != 2'd3) nxt.preamble = cur.preamble + 1'b1;
           end else begin
             nxt.state = DISCARD;
           end
