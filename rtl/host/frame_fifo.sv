@@ -104,8 +104,8 @@ module frame_fifo
       for (int i = 0; i < PW; i++) read_binary[i] = ^(read_gray >> i);
     end
 
-    // Space is judged a cycle late from a registered reader pointer, with one
-    // word in hand for the write that may happen meanwhile.
+    // Space is judged a cycle late from a registered reader pointer, with two
+    // words in hand for the writes already decided by then.
     always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) read_seen <= '0;
       else        read_seen <= read_binary;
@@ -117,7 +117,7 @@ module frame_fifo
 
     always_comb begin
       nxt                   = cur;
-      nxt.room              = used < PW'(DEPTH - 1);
+      nxt.room              = used < PW'(DEPTH - 2);
       copy_write[k]         = 1'b0;
       copy_write_address[k] = cur.tentative[AW-1:0];
       copy_write_word[k]    = {byte_check(wr_data), wr_data};

@@ -111,6 +111,8 @@ module host_engine
     logic [7:0]  step;
     logic [7:0]  fetched;
     logic [7:0]  fill_count;
+    logic        more;
+    logic        none;
     logic        frame_waiting;
     logic [2:0]  part;
     logic [1:0]  then_action;
@@ -228,7 +230,6 @@ module host_engine
   logic [2:0]        copy_load_header;
   logic [2:0]        copy_load_address;
   logic [2:0]        copy_load_byte;
-  logic [2:0]        copy_load_word;
   logic [2:0]        copy_fill_clear;
   logic [2:0]        copy_send;
   logic [2:0]        copy_last;
@@ -319,10 +320,6 @@ module host_engine
     logic        execute;
     logic        replay_last;
     logic        replay_previous;
-    logic [11:0] data_start;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [11:0] data_offset;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]  fill_words;
     logic        fill_stop;
     logic        fill_leave;
@@ -342,8 +339,6 @@ module host_engine
     assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
 
     assign slot_base   = {1'b0, cur.slot, 6'd0};
-    assign data_start  = cur.send_kind == SEND_BLOCK ? 12'd70 : 12'd54;
-    assign data_offset = cur.index - (data_start - 12'd6);
     assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
 
     // After a cut, or a read that stalls, the words that arrived go out and
@@ -351,7 +346,7 @@ module host_engine
     // served first. Neither reads another word.
     assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
                      && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
-    assign fill_leave = cur.fetched == 8'd0 && (cur.frame_waiting || !cur.block_active);
+    assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
 
     always_comb begin
       nxt                    = cur;
@@ -370,7 +365,6 @@ module host_engine
       copy_load_header[k]    = 1'b0;
       copy_load_address[k]   = 1'b0;
       copy_load_byte[k]      = 1'b0;
-      copy_load_word[k]      = 1'b0;
       copy_fill_clear[k]     = 1'b0;
       copy_send[k]           = 1'b0;
       copy_last[k]           = cur.index == last_index;
@@ -610,11 +604,8 @@ module host_engine
 
         S_SEND: begin
           copy_send[k]         = 1'b1;
-          copy_read_address[k] = (cur.send_kind == SEND_BLOCK ? BUFFER_BASE : slot_base + 8'd2)
-                               + {1'b0, data_offset[9:3]};
           if (tx_ready) begin
             copy_load_byte[k] = 1'b1;
-            copy_load_word[k] = data_offset[2:0] == 3'd3;
             nxt.index         = cur.index + 1'b1;
             if (copy_last[k]) begin
               nxt.state = S_IDLE;
@@ -648,14 +639,20 @@ module host_engine
             nxt.state     = S_PREPARE;
           end else if (fill_leave) begin
             nxt.state = S_IDLE;
-          end else if (cur.fetched != cur.fill_count) begin
-            readout_read[k] = 1'b1;
-            if (readout_valid[k]) nxt.fetched = cur.fetched + 1'b1;
           end
+
+          // A word read in the cycle of a stop is dropped, and the BUS_ERROR
+          // datagram names it as not sent.
+          readout_read[k] = cur.more && !fill_leave;
+          if (readout_read[k] && readout_valid[k]) nxt.fetched = cur.fetched + 1'b1;
         end
 
         default: nxt.state = S_IDLE;
       endcase
+
+      // fetch flags for the next cycle's read enable
+      nxt.more = nxt.fetched != nxt.fill_count;
+      nxt.none = nxt.fetched == 8'd0;
     end
   end
 
@@ -904,7 +901,7 @@ module host_engine
   // The block RAM's output goes through a fabric register before the
   // decoder, so a read takes three cycles to reach store_decoded.
   always_ff @(posedge clk) begin
-    store_q       <= store[copy_read_address[0]];
+    store_q       <= store[control.state == S_SEND ? send_address : copy_read_address[0]];
     store_pipe    <= store_q;
     store_decoded <= secded_decode(store_pipe);
   end
@@ -966,30 +963,29 @@ module host_engine
   logic        send_arp;
   logic        send_block;
 
-  always_comb begin
-    if (control.send_kind == SEND_BLOCK)
-      payload_length = 12'd28 + {1'b0, control.step, 3'd0};
-    else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
-      payload_length = 12'd12 + {2'b00, reply_len[7:0], 2'd0};
-    else
-      payload_length = 12'd12;
-  end
-
   always_ff @(posedge clk) begin
     if (control.state == S_PREPARE && control.part == 3'd0) begin
-      ip_total   <= 16'd28 + {4'd0, payload_length};
-      udp_total  <= 16'd8 + {4'd0, payload_length};
-      last_index <= control.send_kind == SEND_ARP ? 12'd41 : 12'd41 + payload_length;
+      if (control.send_kind == SEND_BLOCK)
+        payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
+      else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
+        payload_length <= 12'd12 + {2'b00, reply_len[7:0], 2'd0};
+      else
+        payload_length <= 12'd12;
       send_arp   <= control.send_kind == SEND_ARP;
       send_block <= control.send_kind == SEND_BLOCK;
+    end
+    if (control.state == S_PREPARE && control.part == 3'd1) begin
+      ip_total   <= 16'd28 + {4'd0, payload_length};
+      udp_total  <= 16'd8 + {4'd0, payload_length};
+      last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
     end
   end
 
   always_comb begin
     case (control.part)
       3'd0:    sum_term = 16'hc511;
-      3'd1:    sum_term = ip_total;
-      3'd2:    sum_term = own_ip[31:16];
+      3'd1:    sum_term = own_ip[31:16];
+      3'd2:    sum_term = ip_total;
       3'd3:    sum_term = own_ip[15:0];
       3'd4:    sum_term = peer_ip[31:16];
       default: sum_term = peer_ip[15:0];
@@ -1076,6 +1072,23 @@ module host_engine
   // multiplexer has a whole cycle.
   logic [7:0] byte_ahead;
 
+  // Words are read three cycles before their first byte is picked, which is
+  // two bytes after the one on offer. The address follows the byte pointer
+  // a cycle ahead, and the word is taken when the pointer's low bits are 5
+  // (data starts at byte 54 or 70).
+  logic [7:0]  send_address;
+  logic [11:0] word_offset;
+  logic [6:0]  word_index;
+  logic        send_slot;
+
+  assign word_offset = byte_pointer - (send_block ? 12'd65 : 12'd49);
+  assign word_index  = 7'(word_offset >> 3);
+
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE) send_slot <= control.slot;
+    send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
+  end
+
   always_ff @(posedge clk) begin
     if (control.state == S_PREPARE && control.part < 3'd5) byte_pointer <= '0;
     else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
@@ -1086,7 +1099,8 @@ module host_engine
       tx_data    <= byte_ahead;
       byte_ahead <= next_byte;
     end
-    if (copy_load_word[0]) word_register <= store_decoded[63:0];
+    if (copy_load_byte[0] && control.state == S_SEND && byte_pointer[2:0] == 3'd5)
+      word_register <= store_decoded[63:0];
   end
 
   // ---------------------------------------------------------------- outputs
@@ -1116,7 +1130,7 @@ module host_engine
                     copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
                     copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
                     copy_load_byte[2:1],
-                    copy_load_word[2:1], copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
+                    copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], voted[1], voted[2], store_decoded[65:64],

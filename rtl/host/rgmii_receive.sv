@@ -170,11 +170,25 @@ module rgmii_receive
     end
   end
 
-  assign fifo_open      = copy_open[0];
-  assign fifo_write     = copy_write[0];
-  assign fifo_data      = delay[3];
-  assign fifo_commit    = copy_commit[0];
-  assign fifo_length    = copy_length[0];
+  // FIFO commands leave through a register; the FIFO keeps a word of room
+  // in hand for the write in flight
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fifo_open   <= 1'b0;
+      fifo_write  <= 1'b0;
+      fifo_commit <= 1'b0;
+    end else begin
+      fifo_open   <= copy_open[0];
+      fifo_write  <= copy_write[0];
+      fifo_commit <= copy_commit[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_data   <= delay[3];
+    fifo_length <= copy_length[0];
+  end
+
   assign frame_good     = copy_good[0];
   assign frame_bad_fcs  = copy_bad[0];
   assign frame_overflow = copy_overflow[0];
