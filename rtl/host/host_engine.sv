@@ -186,6 +186,7 @@ module host_engine
   logic [65:0] store_decoded;
 
   logic [71:0] store_pipe;
+  logic [7:0]  send_address;
   logic [11:0] last_index;
   logic [11:0] byte_pointer;
 
@@ -1076,7 +1077,6 @@ module host_engine
   // two bytes after the one on offer. The address follows the byte pointer
   // a cycle ahead, and the word is taken when the pointer's low bits are 5
   // (data starts at byte 54 or 70).
-  logic [7:0]  send_address;
   logic [11:0] word_offset;
   logic [6:0]  word_index;
   logic        send_slot;
