@@ -1559,11 +1559,13 @@ takes the next frame. Block datagrams are sent between frames.
 Frames
 ------
 
-The receive MAC takes a frame after at least two preamble bytes and the SFD.
-It drops the frame, and the probe never sees it, when the check sequence is
-wrong, RX_ER is asserted, the frame is shorter than 64 bytes or longer than
-2,046 bytes, or the receive FIFO fills. Of the frames that arrive, the probe
-answers two kinds and counts every other one in RX_IGNORED_COUNT:
+The receive MAC takes a frame after at least three preamble bytes and the
+SFD. It drops the frame, and the probe never sees it, when the check
+sequence is wrong, RX_ER is asserted, the frame is shorter than 64 bytes, or
+the receive FIFO fills. An empty FIFO holds a frame of 2,044 bytes before
+its check sequence, so every frame of standard length fits. Of the frames
+that arrive, the probe answers two kinds and counts every other one in
+RX_IGNORED_COUNT:
 
 * an ARP request (Ethernet, IPv4, sizes 6 and 4, operation 1) whose target
   IP address is the probe's, sent to the probe's MAC address or to broadcast,

@@ -323,6 +323,7 @@ module host_engine
     logic        replay_previous;
     logic [7:0]  fill_words;
     logic        fill_stop;
+    logic        last_fetch;
     logic        fill_leave;
     logic [7:0]  slot_base;
 
@@ -348,6 +349,7 @@ module host_engine
     assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
                      && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
     assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
+    assign last_fetch = cur.fetched + 1'b1 == cur.fill_count;
 
     always_comb begin
       nxt                    = cur;
@@ -398,6 +400,8 @@ module host_engine
           end else if (cur.block_active && !cur.block_pending && !block_busy) begin
             copy_fill_clear[k] = 1'b1;
             nxt.fill_count     = fill_words;
+            nxt.more           = 1'b1;
+            nxt.none           = 1'b1;
             nxt.state          = S_FILL;
           end
         end
@@ -601,6 +605,18 @@ module host_engine
           nxt.index         = '0;
           copy_load_byte[k] = cur.part >= 3'd5;
           if (cur.part == 3'd6) nxt.state = S_SEND;
+
+          // move the block read past this datagram, whose header has the old offset
+          if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
+            if (cur.step == 8'd0) begin
+              nxt.block_active = 1'b0;
+              nxt.block_cut    = 1'b0;
+            end else begin
+              nxt.block_offset    = cur.block_offset + 25'(cur.step);
+              nxt.block_remaining = cur.block_remaining - 26'(cur.step);
+              if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
+            end
+          end
         end
 
         S_SEND: begin
@@ -609,18 +625,8 @@ module host_engine
             copy_load_byte[k] = 1'b1;
             nxt.index         = cur.index + 1'b1;
             if (copy_last[k]) begin
-              nxt.state = S_IDLE;
-              if (cur.send_kind == SEND_BLOCK) begin
-                copy_event_block[k] = 1'b1;
-                if (cur.step == 8'd0) begin
-                  nxt.block_active = 1'b0;
-                  nxt.block_cut    = 1'b0;
-                end else begin
-                  nxt.block_offset    = cur.block_offset + 25'(cur.step);
-                  nxt.block_remaining = cur.block_remaining - 26'(cur.step);
-                  if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
-                end
-              end
+              nxt.state           = S_IDLE;
+              copy_event_block[k] = cur.send_kind == SEND_BLOCK;
             end
           end
         end
@@ -645,15 +651,15 @@ module host_engine
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
           readout_read[k] = cur.more && !fill_leave;
-          if (readout_read[k] && readout_valid[k]) nxt.fetched = cur.fetched + 1'b1;
+          if (readout_read[k] && readout_valid[k]) begin
+            nxt.fetched = cur.fetched + 1'b1;
+            nxt.none    = 1'b0;
+            nxt.more    = !last_fetch;
+          end
         end
 
         default: nxt.state = S_IDLE;
       endcase
-
-      // fetch flags for the next cycle's read enable
-      nxt.more = nxt.fetched != nxt.fill_count;
-      nxt.none = nxt.fetched == 8'd0;
     end
   end
 
