@@ -122,6 +122,7 @@ module host_engine
     logic [2:0]  status;
     logic [1:0]  verdict;
     logic        adjacent;
+    logic        older;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -175,7 +176,7 @@ module host_engine
   logic [15:0]  reply_len;
   logic [31:0]  reply_addr;
   logic [11:0]  payload_length;
-  logic [15:0]  header_sum;
+  logic [19:0]  header_sum;
   logic [15:0]  header_checksum;
   logic [127:0] uncorrectable;
   logic [63:0]  word_register;
@@ -200,6 +201,8 @@ module host_engine
   logic [6:0]  fill_flag_index;
 
   logic [10:0] frame_length;
+  logic        stored_block;
+  logic        stored_error;
 
   // received byte a cycle after its pop, with its position
   logic        parse_valid;
@@ -442,6 +445,7 @@ module host_engine
         S_CLASSIFY: begin
           nxt.state    = S_DECIDE;
           nxt.adjacent = seq_distance == 32'd1;
+          nxt.older    = seq_distance == 32'hffffffff;
           if (execute)                             nxt.verdict = VERDICT_EXECUTE;
           else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
           else                                     nxt.verdict = VERDICT_REFUSE;
@@ -584,16 +588,16 @@ module host_engine
           if (cur.part == 3'd4) begin
             copy_load_address[k] = 1'b1;
             nxt.part             = '0;
-            if (reply_op == (OP_READ_BLOCK | 8'h80) && reply_status == STATUS_OK) begin
+            if (stored_block) begin
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
               nxt.block_cut       = 1'b0;
-              nxt.block_previous  = reply_seq != cur.last;
+              nxt.block_previous  = cur.older;
               nxt.block_offset    = store_decoded[56:32];
               nxt.block_remaining = store_decoded[25:0];
               nxt.state           = S_IDLE;
             end else begin
-              copy_event_error[k] = reply_status != STATUS_OK;
+              copy_event_error[k] = stored_error;
               nxt.state           = S_PREPARE;
             end
           end
@@ -941,8 +945,12 @@ module host_engine
     else if (fill_flag)     uncorrectable[fill_flag_index] <= 1'b1;
   end
 
-  // header of the frame to send
+  // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
+    if (copy_load_header[0]) begin
+      stored_block <= store_decoded[31:24] == (OP_READ_BLOCK | 8'h80) && store_decoded[23:16] == STATUS_OK;
+      stored_error <= store_decoded[23:16] != STATUS_OK;
+    end
     if (copy_load_header[0]) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
     if (copy_load_address[0]) reply_addr <= store_decoded[63:32];
     if (copy_direct[0]) begin
@@ -988,23 +996,34 @@ module host_engine
     end
   end
 
-  always_comb begin
-    case (control.part)
-      3'd0:    sum_term = 16'hc511;
-      3'd1:    sum_term = own_ip[31:16];
-      3'd2:    sum_term = ip_total;
-      3'd3:    sum_term = own_ip[15:0];
-      3'd4:    sum_term = peer_ip[31:16];
-      default: sum_term = peer_ip[15:0];
-    endcase
+  // The checksum runs through its own phases from the first checksum cycle,
+  // one carry chain a cycle, and is ready long before byte 24 is picked.
+  logic [3:0] sum_phase;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                                   sum_phase <= '0;
+    else if (control.state == S_PREPARE && control.part == 3'd0) sum_phase <= 4'd1;
+    else if (sum_phase == 4'd10)                               sum_phase <= '0;
+    else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE) begin
-      if (control.part == 3'd0)     header_sum <= sum_term;
-      else if (control.part < 3'd6) header_sum <= ones_add(header_sum, sum_term);
-      if (control.part == 3'd6)     header_checksum <= ~header_sum;
-    end
+    case (sum_phase)
+      4'd1:    sum_term <= 16'hc511;
+      4'd2:    sum_term <= own_ip[31:16];
+      4'd3:    sum_term <= ip_total;
+      4'd4:    sum_term <= own_ip[15:0];
+      4'd5:    sum_term <= peer_ip[31:16];
+      default: sum_term <= peer_ip[15:0];
+    endcase
+    case (sum_phase)
+      4'd2:                               header_sum <= {4'd0, sum_term};
+      4'd3, 4'd4, 4'd5, 4'd6, 4'd7:       header_sum <= header_sum + {4'd0, sum_term};
+      4'd8:                               header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
+      4'd9:                               header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
+      4'd10:                              header_checksum <= ~header_sum[15:0];
+      default: ;
+    endcase
   end
 
 

@@ -34,7 +34,7 @@ module rgmii_receive
 
   typedef struct packed {
     logic [1:0]  state;
-    logic [15:0] count;
+    logic [11:0] count;
     logic        overflow;
     logic        error;
     logic        filled;
@@ -104,7 +104,7 @@ module rgmii_receive
       copy_bad[k]      = 1'b0;
       copy_overflow[k] = 1'b0;
       copy_shift[k]    = 1'b0;
-      copy_length[k]   = cur.count - 16'd4;
+      copy_length[k]   = {4'd0, cur.count - 12'd4};
       case (cur.state)
         IDLE: begin
           if (in_valid) begin
@@ -134,9 +134,10 @@ module rgmii_receive
         DATA: begin
           if (in_valid) begin
             copy_shift[k] = 1'b1;
-            if (cur.count != 16'hffff) nxt.count = cur.count + 1'b1;
-            if (cur.count == 16'd3) nxt.filled = 1'b1;
-            if (cur.count == 16'(MIN_FRAME - 1)) nxt.long_enough = 1'b1;
+            // A frame long enough to wrap the count has overflowed the FIFO.
+            nxt.count = cur.count + 1'b1;
+            if (cur.count == 12'd3) nxt.filled = 1'b1;
+            if (cur.count == 12'(MIN_FRAME - 1)) nxt.long_enough = 1'b1;
             if (in_error) nxt.error = 1'b1;
             if (cur.filled) begin
               if (fifo_ready) copy_write[k] = 1'b1;
