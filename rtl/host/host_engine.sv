@@ -603,11 +603,11 @@ module host_engine
           end
         end
 
-        // header checksum over five cycles, then the first two bytes
+        // lengths and the checksum start, then the first four bytes
         S_PREPARE: begin
           nxt.part          = cur.part + 1'b1;
           nxt.index         = '0;
-          copy_load_byte[k] = cur.part >= 3'd5;
+          copy_load_byte[k] = cur.part >= 3'd3;
           if (cur.part == 3'd6) nxt.state = S_SEND;
 
           // move the block read past this datagram, whose header has the old offset
@@ -1085,18 +1085,35 @@ module host_engine
     endcase
   end
 
-  always_comb begin
-    if (byte_index < 12'd54)
-      next_byte = header_byte;
-    else if (send_block && byte_index < 12'd70)
-      next_byte = uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
-    else
-      next_byte = word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
+  // pick the candidates, then the byte, a register stage apart
+  logic [7:0] header_pick;
+  logic [7:0] flags_pick;
+  logic [7:0] word_pick;
+  logic [1:0] pick_select;
+
+  always_ff @(posedge clk) begin
+    if (copy_load_byte[0]) begin
+      header_pick <= header_byte;
+      flags_pick  <= uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
+      word_pick   <= word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
+      if (byte_index < 12'd54)                        pick_select <= 2'd0;
+      else if (send_block && byte_index < 12'd70)     pick_select <= 2'd1;
+      else                                            pick_select <= 2'd2;
+    end
   end
 
-  // The byte after the one on offer waits in a second register, so the
-  // multiplexer has a whole cycle.
+  always_comb begin
+    case (pick_select)
+      2'd0:    next_byte = header_pick;
+      2'd1:    next_byte = flags_pick;
+      default: next_byte = word_pick;
+    endcase
+  end
+
+  // The next two bytes after the one on offer wait in registers, so the
+  // picking has two cycles.
   logic [7:0] byte_ahead;
+  logic [7:0] byte_later;
 
   // Words are read three cycles before their first byte is picked, which is
   // two bytes after the one on offer. The address follows the byte pointer
@@ -1115,14 +1132,15 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part < 3'd5) byte_pointer <= '0;
+    if (control.state == S_PREPARE && control.part < 3'd3) byte_pointer <= '0;
     else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (copy_load_byte[0]) begin
       tx_data    <= byte_ahead;
-      byte_ahead <= next_byte;
+      byte_ahead <= byte_later;
+      byte_later <= next_byte;
     end
     if (copy_load_byte[0] && control.state == S_SEND && byte_pointer[2:0] == 3'd5)
       word_register <= store_decoded[63:0];

@@ -24,16 +24,17 @@ module rgmii_receive
   output logic        vote_mismatch
 );
 
-  localparam logic [1:0] IDLE     = 2'd0;
-  localparam logic [1:0] PREAMBLE = 2'd1;
-  localparam logic [1:0] DATA     = 2'd2;
-  localparam logic [1:0] DISCARD  = 2'd3;
+  localparam logic [2:0] IDLE     = 3'd0;
+  localparam logic [2:0] PREAMBLE = 3'd1;
+  localparam logic [2:0] DATA     = 3'd2;
+  localparam logic [2:0] DISCARD  = 3'd3;
+  localparam logic [2:0] FINISH   = 3'd4;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
   localparam int          MIN_FRAME   = 64;
 
   typedef struct packed {
-    logic [1:0]  state;
+    logic [2:0]  state;
     logic [11:0] count;
     logic        overflow;
     logic        error;
@@ -144,12 +145,16 @@ module rgmii_receive
               else            nxt.overflow  = 1'b1;
             end
           end else begin
-            nxt.state        = IDLE;
-            copy_commit[k]   = ends_good;
-            copy_good[k]     = ends_good;
-            copy_overflow[k] = cur.overflow;
-            copy_bad[k]      = !ends_good && !cur.overflow;
+            nxt.state = FINISH;
           end
+        end
+        // judge the frame a cycle after its last byte, on the registered CRC match
+        FINISH: begin
+          nxt.state        = IDLE;
+          copy_commit[k]   = ends_good;
+          copy_good[k]     = ends_good;
+          copy_overflow[k] = cur.overflow;
+          copy_bad[k]      = !ends_good && !cur.overflow;
         end
         default: if (!in_valid) nxt.state = IDLE;
       endcase
@@ -161,13 +166,14 @@ module rgmii_receive
       delay     <= '0;
       crc       <= '1;
       crc_match <= 1'b0;
-    end else if (copy_open[0]) begin
-      crc       <= '1;
-      crc_match <= 1'b0;
-    end else if (copy_shift[0]) begin
-      delay     <= {delay[2:0], in_byte};
-      crc       <= crc32_byte(crc, in_byte);
-      crc_match <= crc32_byte(crc, in_byte) == CRC_RESIDUE;
+    end else begin
+      crc_match <= crc == CRC_RESIDUE;
+      if (copy_open[0]) begin
+        crc <= '1;
+      end else if (copy_shift[0]) begin
+        delay <= {delay[2:0], in_byte};
+        crc   <= crc32_byte(crc, in_byte);
+      end
     end
   end
 
