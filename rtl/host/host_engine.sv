@@ -275,6 +275,9 @@ module host_engine
   logic        block_count_q;
   logic [7:0]  op_status_q;
   logic [7:0]  op_words_q;
+  logic        op_write;
+  logic        op_block;
+  logic        op_status_read;
 
   assign payload_bytes = udp_length - 16'd8;
 
@@ -479,7 +482,7 @@ module host_engine
             if (cur.block_active) nxt.block_pending = 1'b1;
             if (op_status_q != STATUS_OK) begin
               nxt.state = S_STORE;
-            end else if (request_op == OP_READ_BLOCK) begin
+            end else if (op_block) begin
               nxt.then_action     = THEN_IDLE;
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
@@ -504,7 +507,7 @@ module host_engine
         // one register access per step, a write after its data word
         S_ACCESS: begin
           nxt.part = '0;
-          if (request_op == OP_WRITE_REG) begin
+          if (op_write) begin
             nxt.state = S_WRITE_DATA;
           end else begin
             copy_access[k] = 1'b1;
@@ -529,11 +532,11 @@ module host_engine
           if (bridge_done) begin
             nxt.part              = '0;
             copy_take_rdata[k]    = 1'b1;
-            copy_store_write[k]   = request_op != OP_WRITE_REG;
+            copy_store_write[k]   = !op_write;
             copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
             nxt.step              = cur.step + 1'b1;
             nxt.state             = S_ACCESS;
-            if (bridge_error && request_op != OP_STATUS) begin
+            if (bridge_error && !op_status_read) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
@@ -840,6 +843,9 @@ module host_engine
     arp_ok_q      <= arp_ok;
     request_ok_q  <= request_ok && payload_bytes >= 16'd12 && 12'(F + 14) + ip_length[10:0] <= control.length;
     block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
+    op_write       <= request_op == OP_WRITE_REG;
+    op_block       <= request_op == OP_READ_BLOCK;
+    op_status_read <= request_op == OP_STATUS;
     op_status_q   <= op_status;
     op_words_q    <= op_words;
   end
