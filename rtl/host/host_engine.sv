@@ -387,7 +387,9 @@ module host_engine
       readout_read[k]        = 1'b0;
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
-      nxt.frame_waiting = rx_valid;
+      // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
+      // counts only from the second cycle in IDLE or FILL.
+      nxt.frame_waiting = rx_valid && (cur.state == S_IDLE || cur.state == S_FILL);
 
       case (cur.state)
         // frames go first, then a pending block request, then block datagrams
@@ -427,7 +429,7 @@ module host_engine
         S_SETTLE: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
-          if (cur.part == 3'd3) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
+          if (cur.part == 3'd4) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
         end
 
         S_CHECK: begin
@@ -518,7 +520,7 @@ module host_engine
         // pop the four data bytes, the last arrives with the access
         S_WRITE_DATA: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd5) begin
+          if (cur.part == 3'd6) begin
             copy_access[k] = 1'b1;
             nxt.state      = S_WAIT;
           end else if (cur.part < 3'd4) begin
@@ -697,61 +699,44 @@ module host_engine
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
-  // A popped byte arrives from the FIFO two cycles after its pop. Register
-  // it with its position in the frame, taken at the pop.
-  logic [11:0] position;
-  logic        pop_valid;
-  logic        pop_first;
-  logic        pop_second;
-  logic        pop_frame;
-  logic        pop_near;
-  logic [5:0]  pop_position;
-  logic        parse_second;
-  logic        wdata_pop;
-  logic        wdata_take;
-  logic        held_valid;
-  logic        held_first;
-  logic        held_second;
-  logic        held_frame;
-  logic        held_near;
-  logic [5:0]  held_position;
+  // The pop reaches the FIFO through a register, and the byte arrives three
+  // cycles after the pop was decided. Each pop's position in the frame is
+  // carried alongside until then, and both are registered for the parse.
+  logic [11:0]      position;
+  logic             parse_second;
+  logic             wdata_take;
+  logic [2:0]       pop_line_valid;
+  logic [2:0]       wdata_line;
+  logic [2:0][9:0]  pop_line;
 
   assign position = control.index - 12'(F);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pop_valid   <= 1'b0;
-      held_valid  <= 1'b0;
-      parse_valid <= 1'b0;
-      wdata_pop   <= 1'b0;
-      wdata_take  <= 1'b0;
+      pop_line_valid <= '0;
+      wdata_line     <= '0;
     end else begin
-      pop_valid   <= copy_parse[0];
-      held_valid  <= pop_valid;
-      parse_valid <= held_valid;
-      wdata_pop   <= copy_take_wdata[0];
-      wdata_take  <= wdata_pop;
+      pop_line_valid <= {pop_line_valid[1:0], copy_parse[0]};
+      wdata_line     <= {wdata_line[1:0], copy_take_wdata[0]};
     end
   end
 
+  assign wdata_take = wdata_line[2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) parse_valid <= 1'b0;
+    else     parse_valid <= pop_line_valid[2];
+  end
+
   always_ff @(posedge clk) begin
-    pop_first      <= control.index == 12'd0;
-    pop_second     <= control.index == 12'd1;
-    pop_frame      <= control.index >= 12'(F);
-    pop_near       <= position[11:6] == 6'd0;
-    pop_position   <= position[5:0];
-    held_first     <= pop_first;
-    held_second    <= pop_second;
-    held_frame     <= pop_frame;
-    held_near      <= pop_near;
-    held_position  <= pop_position;
-    parse_first    <= held_first;
-    parse_second   <= held_second;
-    parse_frame    <= held_frame;
-    parse_near     <= held_near;
-    parse_position <= held_position;
-    parse_byte     <= rx_data;
-    parse_damaged  <= rx_damaged;
+    pop_line <= {pop_line[1:0], {control.index == 12'd0, control.index == 12'd1, control.index >= 12'(F),
+                                 position[11:6] == 6'd0, position[5:0]}};
+  end
+
+  always_ff @(posedge clk) begin
+    {parse_first, parse_second, parse_frame, parse_near, parse_position} <= pop_line[2];
+    parse_byte    <= rx_data;
+    parse_damaged <= rx_damaged;
   end
 
   // frame length from the two bytes ahead of the frame
@@ -1154,7 +1139,10 @@ module host_engine
 
   // ---------------------------------------------------------------- outputs
 
-  assign rx_pop       = copy_pop[0];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rx_pop <= 1'b0;
+    else     rx_pop <= copy_pop[0];
+  end
   assign tx_valid     = copy_send[0];
   assign tx_last      = copy_last[0];
   assign block_start  = copy_block_start[0];
