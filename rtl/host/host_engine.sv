@@ -217,7 +217,6 @@ module host_engine
 
   logic [2:0][W-1:0] q;
   logic [2:0]        mismatch;
-  engine_t           voted [3];
 
   // actions of each copy; copy 0 drives the datapath
   logic [2:0]        copy_pop;
@@ -337,8 +336,6 @@ module host_engine
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
-
-    assign voted[k] = cur;
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
     assign seq_distance    = request_seq - cur.last;
@@ -672,11 +669,13 @@ module host_engine
     end
   end
 
-  // copy 0 steers the datapath
+  // The datapath reads its own vote of the three copies, so the copies'
+  // voters drive only their next-state logic.
   /* verilator lint_off UNUSEDSIGNAL */
   engine_t control;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign control = voted[0];
+
+  tmr_vote #(.WIDTH(W)) datapath_vote (.a(q[0]), .b(q[1]), .c(q[2]), .voted(control));
 
   // ---------------------------------------------------------------- datapath
 
@@ -1170,7 +1169,7 @@ module host_engine
                     copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
-                    copy_event_block[2:1], voted[1], voted[2], store_decoded[65:64],
+                    copy_event_block[2:1], store_decoded[65:64],
                     fill_decoded[63:0], checksum_high, request_len[15:14]};
   /* verilator lint_on UNUSEDSIGNAL */
 
