@@ -75,12 +75,10 @@ module host_engine
   localparam logic [4:0] S_SETTLE     = 5'd14;
   localparam logic [4:0] S_CLASSIFY   = 5'd15;
 
-  // what the request asks for, decided a cycle ahead
-  localparam logic [2:0] VERDICT_ACCESS = 3'd0;
-  localparam logic [2:0] VERDICT_BLOCK  = 3'd1;
-  localparam logic [2:0] VERDICT_ERROR  = 3'd2;
-  localparam logic [2:0] VERDICT_REPLAY = 3'd3;
-  localparam logic [2:0] VERDICT_REFUSE = 3'd4;
+  // what the sequence number asks for
+  localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
+  localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
+  localparam logic [1:0] VERDICT_REFUSE  = 2'd2;
 
   // what follows the skip of the received frame
   localparam logic [1:0] THEN_IDLE  = 2'd0;
@@ -122,8 +120,7 @@ module host_engine
     logic        source;
     logic        slot;
     logic [2:0]  status;
-    logic [2:0]  verdict;
-    logic        reading;
+    logic [1:0]  verdict;
     logic        adjacent;
     logic        older;
     // sequence state
@@ -359,7 +356,6 @@ module host_engine
 
     always_comb begin
       nxt                    = cur;
-      readout_read[k]        = cur.reading;
       copy_pop[k]            = 1'b0;
       copy_parse[k]          = 1'b0;
       copy_take_config[k]    = 1'b0;
@@ -385,6 +381,7 @@ module host_engine
       copy_event_error[k]    = 1'b0;
       copy_event_ignored[k]  = 1'b0;
       copy_event_block[k]    = 1'b0;
+      readout_read[k]        = 1'b0;
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
       // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
@@ -451,9 +448,7 @@ module host_engine
           nxt.state    = S_DECIDE;
           nxt.adjacent = seq_distance == 32'd1;
           nxt.older    = seq_distance == 32'hffffffff;
-          if (execute && op_status_q != STATUS_OK) nxt.verdict = VERDICT_ERROR;
-          else if (execute && op_block)            nxt.verdict = VERDICT_BLOCK;
-          else if (execute)                        nxt.verdict = VERDICT_ACCESS;
+          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
           else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
           else                                     nxt.verdict = VERDICT_REFUSE;
         end
@@ -473,7 +468,7 @@ module host_engine
           nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
           nxt.slot        = request_seq[0];
-          if (cur.verdict == VERDICT_ACCESS || cur.verdict == VERDICT_BLOCK || cur.verdict == VERDICT_ERROR) begin
+          if (cur.verdict == VERDICT_EXECUTE) begin
             copy_event_request[k] = 1'b1;
             nxt.held              = 1'b1;
             nxt.last              = request_seq;
@@ -484,9 +479,9 @@ module host_engine
             nxt.block_active = 1'b0;
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
-            if (cur.verdict == VERDICT_ERROR) begin
+            if (op_status_q != STATUS_OK) begin
               nxt.state = S_STORE;
-            end else if (cur.verdict == VERDICT_BLOCK) begin
+            end else if (op_block) begin
               nxt.then_action     = THEN_IDLE;
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
@@ -661,7 +656,8 @@ module host_engine
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
-          if (cur.reading && readout_valid[k]) begin
+          readout_read[k] = cur.more && !fill_leave;
+          if (readout_read[k] && readout_valid[k]) begin
             nxt.fetched = cur.fetched + 1'b1;
             nxt.none    = 1'b0;
             nxt.more    = !last_fetch;
@@ -670,9 +666,6 @@ module host_engine
 
         default: nxt.state = S_IDLE;
       endcase
-
-      // the FIFO read enable for the next cycle, from the next state alone
-      nxt.reading = nxt.state == S_FILL && nxt.more && !(nxt.none && (nxt.frame_waiting || !nxt.block_active));
     end
   end
 
