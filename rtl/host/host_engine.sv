@@ -1,0 +1,1176 @@
+// Host protocol engine
+module host_engine
+  import eltanin_pkg::*;
+  import host_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // addresses, taken between frames
+  input  logic [47:0] mac_address,
+  input  logic [31:0] ip_address,
+  input  logic [15:0] udp_port,
+
+  // receive frame FIFO, each frame led by its length
+  input  logic        rx_valid,
+  input  logic [7:0]  rx_data,
+  input  logic        rx_damaged,
+  output logic        rx_pop,
+
+  // transmit MAC
+  output logic        tx_valid,
+  output logic [7:0]  tx_data,
+  output logic        tx_last,
+  input  logic        tx_ready,
+
+  // register bridge
+  output logic        access_start,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata,
+
+  // block read request, count 0 stops the read in progress
+  output logic        block_start,
+  output logic [24:0] block_offset,
+  output logic [25:0] block_count,
+  input  logic        block_busy,
+  input  logic        block_cut,
+
+  // readout FIFO read side, one read enable per copy
+  output logic [2:0]  readout_read,
+  input  logic [2:0]  readout_valid,
+  input  logic [71:0] readout_word,
+
+  // events and status
+  output logic        event_arp_reply,
+  output logic        event_request,
+  output logic        event_replay,
+  output logic        event_error_reply,
+  output logic        event_ignored,
+  output logic        event_block_datagram,
+  output logic        sequence_held,
+  output logic [31:0] last_sequence,
+  output logic        block_running,
+  output logic        vote_mismatch
+);
+
+  // engine states
+  localparam logic [4:0] S_IDLE       = 5'd0;
+  localparam logic [4:0] S_RECEIVE    = 5'd1;
+  localparam logic [4:0] S_CHECK      = 5'd2;
+  localparam logic [4:0] S_COUNT      = 5'd3;
+  localparam logic [4:0] S_DECIDE     = 5'd4;
+  localparam logic [4:0] S_ACCESS     = 5'd5;
+  localparam logic [4:0] S_WRITE_DATA = 5'd6;
+  localparam logic [4:0] S_WAIT       = 5'd7;
+  localparam logic [4:0] S_STORE      = 5'd8;
+  localparam logic [4:0] S_SKIP       = 5'd9;
+  localparam logic [4:0] S_LOAD       = 5'd10;
+  localparam logic [4:0] S_PREPARE    = 5'd11;
+  localparam logic [4:0] S_SEND       = 5'd12;
+  localparam logic [4:0] S_FILL       = 5'd13;
+  localparam logic [4:0] S_SETTLE     = 5'd14;
+  localparam logic [4:0] S_CLASSIFY   = 5'd15;
+
+  // what the sequence number asks for
+  localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
+  localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
+  localparam logic [1:0] VERDICT_REFUSE  = 2'd2;
+
+  // what follows the skip of the received frame
+  localparam logic [1:0] THEN_IDLE  = 2'd0;
+  localparam logic [1:0] THEN_REPLY = 2'd1;
+  localparam logic [1:0] THEN_ARP   = 2'd2;
+
+  // frame being sent
+  localparam logic [1:0] SEND_ARP   = 2'd0;
+  localparam logic [1:0] SEND_REPLY = 2'd1;
+  localparam logic [1:0] SEND_BLOCK = 2'd2;
+
+  // reply source
+  localparam logic SOURCE_STORE  = 1'b0;
+  localparam logic SOURCE_DIRECT = 1'b1;
+
+  // The frame starts after the two length bytes, so frame byte f is popped
+  // at index f + 2.
+  localparam int F = 2;
+
+  // store map: reply slot s at 64 s, block buffer at 128
+  localparam logic [7:0] BUFFER_BASE = 8'd128;
+
+  // a fill that sees no word for this long counts as cut off
+  localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
+
+  typedef struct packed {
+    logic [4:0]  state;
+    logic [11:0] index;
+    logic [11:0] length;
+    logic [7:0]  step;
+    logic [7:0]  fetched;
+    logic [7:0]  fill_count;
+    logic        more;
+    logic        none;
+    logic        frame_waiting;
+    logic [2:0]  part;
+    logic [1:0]  then_action;
+    logic [1:0]  send_kind;
+    logic        source;
+    logic        slot;
+    logic [2:0]  status;
+    logic [1:0]  verdict;
+    logic        adjacent;
+    logic        older;
+    // sequence state
+    logic [31:0] last;
+    logic        held;
+    logic        previous_valid;
+    // block read state
+    logic        block_active;
+    logic        block_pending;
+    logic        block_cut;
+    logic        block_previous;
+    logic [24:0] block_offset;
+    logic [25:0] block_remaining;
+    logic [11:0] fill_timer;
+  } engine_t;
+
+  localparam int W = $bits(engine_t);
+
+  // ---------------------------------------------------------------- datapath registers
+
+  // addresses in use
+  logic [47:0] own_mac;
+  logic [31:0] own_ip;
+  logic [15:0] own_port;
+
+  // parsed request
+  logic [47:0] peer_mac;
+  logic [31:0] peer_ip;
+  logic [15:0] peer_port;
+  logic [15:0] ethertype;
+  logic        to_own_mac;
+  logic        to_broadcast;
+  logic        arp_fields_ok;
+  logic        ip_fields_ok;
+  logic        damaged;
+  logic [15:0] checksum;
+  logic [7:0]  checksum_high;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [31:0] request_seq;
+  logic [7:0]  request_op;
+  logic [15:0] request_len;
+  logic [31:0] request_addr;
+  logic [31:0] request_count;
+  logic [31:0] write_data;
+  logic [31:0] first_word;
+  logic [7:0]  failed;
+
+  // frame being sent
+  logic [31:0]  reply_seq;
+  logic [7:0]   reply_op;
+  logic [7:0]   reply_status;
+  logic [15:0]  reply_len;
+  logic [31:0]  reply_addr;
+  logic [11:0]  payload_length;
+  logic [19:0]  header_sum;
+  logic [15:0]  header_checksum;
+  logic [127:0] uncorrectable;
+  logic [63:0]  word_register;
+
+  // reply slots and block buffer
+  logic [71:0] store [256];
+  logic [71:0] store_q;
+  logic [65:0] store_decoded;
+
+  logic [71:0] store_pipe;
+  logic [7:0]  send_address;
+  logic [11:0] last_index;
+  logic [11:0] byte_pointer;
+
+  // readout word in flight from the FIFO, then written to the buffer
+  logic        fill_valid;
+  logic        fill_write;
+  logic [71:0] fill_word;
+  logic [7:0]  fill_address;
+  logic [65:0] fill_decoded;
+  logic        fill_flag;
+  logic [6:0]  fill_flag_index;
+
+  logic [10:0] frame_length;
+  logic        stored_block;
+  logic        stored_error;
+
+  // received byte a cycle after its pop, with its position
+  logic        parse_valid;
+  logic        parse_first;
+  logic        parse_frame;
+  logic        parse_near;
+  logic [5:0]  parse_position;
+  logic [7:0]  parse_byte;
+  logic        parse_damaged;
+
+  // ---------------------------------------------------------------- triplicated control
+
+  logic [2:0][W-1:0] q;
+  logic [2:0]        mismatch;
+
+  // actions of each copy; copy 0 drives the datapath
+  logic [2:0]        copy_pop;
+  logic [2:0]        copy_parse;
+  logic [2:0]        copy_take_config;
+  logic [2:0]        copy_access;
+  logic [2:0][15:0]  copy_access_address;
+  logic [2:0]        copy_take_wdata;
+  logic [2:0]        copy_take_rdata;
+  logic [2:0]        copy_store_write;
+  logic [2:0][7:0]   copy_store_address;
+  logic [2:0][7:0]   copy_read_address;
+  logic [2:0]        copy_direct;
+  logic [2:0]        copy_load_header;
+  logic [2:0]        copy_load_address;
+  logic [2:0]        copy_load_byte;
+  logic [2:0]        copy_fill_clear;
+  logic [2:0]        copy_send;
+  logic [2:0]        copy_last;
+  logic [2:0]        copy_block_start;
+  logic [2:0]        copy_event_arp;
+  logic [2:0]        copy_event_request;
+  logic [2:0]        copy_event_replay;
+  logic [2:0]        copy_event_error;
+  logic [2:0]        copy_event_ignored;
+  logic [2:0]        copy_event_block;
+
+  // bridge results, registered
+  logic        bridge_done;
+  logic        bridge_error;
+  logic [31:0] bridge_rdata;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bridge_done  <= 1'b0;
+      bridge_error <= 1'b0;
+      bridge_rdata <= '0;
+    end else begin
+      bridge_done  <= access_done;
+      bridge_error <= access_error;
+      bridge_rdata <= access_rdata;
+    end
+  end
+
+  // checks on the parsed request
+  logic        request_ok;
+  logic        arp_ok;
+  logic [15:0] payload_bytes;
+  logic [7:0]  op_status;
+  logic [7:0]  op_words;
+
+  // the checks a cycle later, for the copies to decide on
+  logic        arp_ok_q;
+  logic        request_ok_q;
+  logic        block_count_q;
+  logic [7:0]  op_status_q;
+  logic [7:0]  op_words_q;
+  logic        op_write;
+  logic        op_block;
+  logic        op_status_read;
+
+  assign payload_bytes = udp_length - 16'd8;
+
+  assign arp_ok = ethertype == ETHERTYPE_ARP && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
+
+  // A request needs an IPv4 header without options, the own addresses, a
+  // good header checksum and a UDP length that matches the IP length.
+  assign request_ok = ethertype == ETHERTYPE_IPV4 && to_own_mac && ip_fields_ok && !damaged
+                   && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
+                   && udp_length == ip_length - 16'd20;
+
+  // status and register count of an executed request
+  always_comb begin
+    op_words  = request_len[7:0];
+    op_status = STATUS_OK;
+    case (request_op)
+      OP_READ_REG, OP_WRITE_REG: begin
+        if (request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
+            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00} : 16'd12))
+          op_status = STATUS_BAD_LENGTH;
+        else if (request_addr[31:16] != 16'd0 || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000)
+          op_status = STATUS_BAD_ADDRESS;
+      end
+      OP_READ_BLOCK: begin
+        op_words = 8'd0;
+        if (request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
+            || request_count > 32'(SDRAM_WORDS))
+          op_status = STATUS_BAD_LENGTH;
+        else if (request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS))
+          op_status = STATUS_BAD_ADDRESS;
+      end
+      OP_STATUS: begin
+        op_words = 8'd8;
+        if (request_len != 16'd0 || payload_bytes != 16'd12) op_status = STATUS_BAD_LENGTH;
+      end
+      default: begin
+        op_words  = 8'd0;
+        op_status = STATUS_BAD_OP;
+      end
+    endcase
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    engine_t     cur;
+    engine_t     nxt;
+    logic [31:0] seq_distance;
+    logic        execute;
+    logic        replay_last;
+    logic        replay_previous;
+    logic [7:0]  fill_words;
+    logic        fill_stop;
+    logic        last_fetch;
+    logic        fill_leave;
+    logic [7:0]  slot_base;
+
+    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+      .clk(clk), .rst(rst),
+      .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
+      .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
+
+    // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
+    assign seq_distance    = request_seq - cur.last;
+    assign execute         = !cur.held || (seq_distance != 32'd0 && seq_distance <= 32'h10000);
+    assign replay_last     = cur.held && seq_distance == 32'd0;
+    assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
+
+    assign slot_base   = {1'b0, cur.slot, 6'd0};
+    assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+
+    // After a cut, or a read that stalls, the words that arrived go out and
+    // then a BUS_ERROR datagram. A frame waiting before the first word is
+    // served first. Neither reads another word.
+    assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
+                     && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
+    assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
+    assign last_fetch = cur.fetched + 1'b1 == cur.fill_count;
+
+    always_comb begin
+      nxt                    = cur;
+      copy_pop[k]            = 1'b0;
+      copy_parse[k]          = 1'b0;
+      copy_take_config[k]    = 1'b0;
+      copy_access[k]         = 1'b0;
+      copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
+                                                       : request_addr[15:0] + {8'd0, cur.step};
+      copy_take_wdata[k]     = 1'b0;
+      copy_take_rdata[k]     = 1'b0;
+      copy_store_write[k]    = 1'b0;
+      copy_store_address[k]  = slot_base;
+      copy_read_address[k]   = slot_base;
+      copy_direct[k]         = 1'b0;
+      copy_load_header[k]    = 1'b0;
+      copy_load_address[k]   = 1'b0;
+      copy_load_byte[k]      = 1'b0;
+      copy_fill_clear[k]     = 1'b0;
+      copy_send[k]           = 1'b0;
+      copy_last[k]           = cur.index == last_index;
+      copy_block_start[k]    = 1'b0;
+      copy_event_arp[k]      = 1'b0;
+      copy_event_request[k]  = 1'b0;
+      copy_event_replay[k]   = 1'b0;
+      copy_event_error[k]    = 1'b0;
+      copy_event_ignored[k]  = 1'b0;
+      copy_event_block[k]    = 1'b0;
+      readout_read[k]        = 1'b0;
+
+      if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
+      // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
+      // counts only from the second cycle in IDLE or FILL.
+      nxt.frame_waiting = rx_valid && (cur.state == S_IDLE || cur.state == S_FILL);
+
+      case (cur.state)
+        // frames go first, then a pending block request, then block datagrams
+        S_IDLE: begin
+          copy_take_config[k] = 1'b1;
+          nxt.index           = '0;
+          nxt.step            = '0;
+          nxt.fetched         = '0;
+          nxt.part            = '0;
+          nxt.fill_timer      = '0;
+          if (cur.frame_waiting) begin
+            nxt.state = S_RECEIVE;
+          end else if (cur.block_pending && !block_busy) begin
+            copy_block_start[k] = 1'b1;
+            nxt.block_pending   = 1'b0;
+          end else if (cur.block_active && !cur.block_pending && !block_busy) begin
+            copy_fill_clear[k] = 1'b1;
+            nxt.fill_count     = fill_words;
+            nxt.more           = 1'b1;
+            nxt.none           = 1'b1;
+            nxt.state          = S_FILL;
+          end
+        end
+
+        // pop the length and the headers up to the request's addr field
+        S_RECEIVE: begin
+          copy_pop[k]   = 1'b1;
+          copy_parse[k] = 1'b1;
+          nxt.index     = cur.index + 1'b1;
+          if (cur.index == 12'(F + 53)) begin
+            nxt.state = S_SETTLE;
+            nxt.part  = '0;
+          end
+        end
+
+        // let the parsed fields and their checks settle
+        S_SETTLE: begin
+          nxt.part = cur.part + 1'b1;
+          if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
+          if (cur.part == 3'd4) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
+        end
+
+        S_CHECK: begin
+          if (arp_ok_q) begin
+            nxt.then_action = THEN_ARP;
+            nxt.state       = S_SKIP;
+          end else if (!request_ok_q) begin
+            copy_event_ignored[k] = 1'b1;
+            nxt.then_action       = THEN_IDLE;
+            nxt.state             = S_SKIP;
+          end else if (block_count_q) begin
+            nxt.state = S_COUNT;
+          end else begin
+            nxt.state = S_CLASSIFY;
+          end
+        end
+
+        S_CLASSIFY: begin
+          nxt.state    = S_DECIDE;
+          nxt.adjacent = seq_distance == 32'd1;
+          nxt.older    = seq_distance == 32'hffffffff;
+          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
+          else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
+          else                                     nxt.verdict = VERDICT_REFUSE;
+        end
+
+        S_COUNT: begin
+          copy_pop[k]   = 1'b1;
+          copy_parse[k] = 1'b1;
+          nxt.index     = cur.index + 1'b1;
+          if (cur.index == 12'(F + 57)) begin
+            nxt.state = S_SETTLE;
+            nxt.part  = '0;
+          end
+        end
+
+        S_DECIDE: begin
+          nxt.step        = '0;
+          nxt.part        = '0;
+          nxt.then_action = THEN_REPLY;
+          nxt.slot        = request_seq[0];
+          if (cur.verdict == VERDICT_EXECUTE) begin
+            copy_event_request[k] = 1'b1;
+            nxt.held              = 1'b1;
+            nxt.last              = request_seq;
+            nxt.previous_valid    = cur.held && cur.adjacent;
+            nxt.source            = SOURCE_STORE;
+            nxt.status            = op_status_q[2:0];
+            // a new sequence number ends the block read in progress
+            nxt.block_active = 1'b0;
+            nxt.block_cut    = 1'b0;
+            if (cur.block_active) nxt.block_pending = 1'b1;
+            if (op_status_q != STATUS_OK) begin
+              nxt.state = S_STORE;
+            end else if (op_block) begin
+              nxt.then_action     = THEN_IDLE;
+              nxt.block_active    = 1'b1;
+              nxt.block_pending   = 1'b1;
+              nxt.block_previous  = 1'b0;
+              nxt.block_offset    = request_addr[24:0];
+              nxt.block_remaining = request_count[25:0];
+              nxt.state           = S_STORE;
+            end else begin
+              nxt.state = S_ACCESS;
+            end
+          end else if (cur.verdict == VERDICT_REPLAY) begin
+            copy_event_replay[k] = 1'b1;
+            nxt.source           = SOURCE_STORE;
+            nxt.state            = S_SKIP;
+          end else begin
+            copy_direct[k] = 1'b1;
+            nxt.source     = SOURCE_DIRECT;
+            nxt.state      = S_SKIP;
+          end
+        end
+
+        // one register access per step, a write after its data word
+        S_ACCESS: begin
+          nxt.part = '0;
+          if (op_write) begin
+            nxt.state = S_WRITE_DATA;
+          end else begin
+            copy_access[k] = 1'b1;
+            nxt.state      = S_WAIT;
+          end
+        end
+
+        // pop the four data bytes, the last arrives with the access
+        S_WRITE_DATA: begin
+          nxt.part = cur.part + 1'b1;
+          if (cur.part == 3'd6) begin
+            copy_access[k] = 1'b1;
+            nxt.state      = S_WAIT;
+          end else if (cur.part < 3'd4) begin
+            copy_pop[k]        = 1'b1;
+            copy_take_wdata[k] = 1'b1;
+            nxt.index          = cur.index + 1'b1;
+          end
+        end
+
+        S_WAIT: begin
+          if (bridge_done) begin
+            nxt.part              = '0;
+            copy_take_rdata[k]    = 1'b1;
+            copy_store_write[k]   = !op_write;
+            copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
+            nxt.step              = cur.step + 1'b1;
+            nxt.state             = S_ACCESS;
+            if (bridge_error && !op_status_read) begin
+              copy_store_write[k] = 1'b0;
+              nxt.status          = STATUS_BUS_ERROR[2:0];
+              nxt.step            = cur.step;
+              nxt.state           = S_STORE;
+            end else if (cur.step + 1'b1 == op_words_q) begin
+              nxt.state = S_STORE;
+            end
+          end
+        end
+
+        // write the reply header, words 0 and 1 of the slot
+        S_STORE: begin
+          copy_store_write[k]   = 1'b1;
+          copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
+          nxt.part              = cur.part + 1'b1;
+          if (cur.part[0]) nxt.state = S_SKIP;
+        end
+
+        // drop the rest of the frame
+        S_SKIP: begin
+          nxt.part = '0;
+          if (cur.index == cur.length) begin
+            case (cur.then_action)
+              THEN_REPLY: begin
+                nxt.send_kind = SEND_REPLY;
+                if (cur.source == SOURCE_STORE) begin
+                  nxt.state = S_LOAD;
+                end else begin
+                  copy_event_error[k] = 1'b1;
+                  nxt.state           = S_PREPARE;
+                end
+              end
+              THEN_ARP: begin
+                nxt.send_kind     = SEND_ARP;
+                copy_event_arp[k] = 1'b1;
+                nxt.state         = S_PREPARE;
+              end
+              default: nxt.state = S_IDLE;
+            endcase
+          end else begin
+            copy_pop[k] = 1'b1;
+            nxt.index   = cur.index + 1'b1;
+          end
+        end
+
+        // Read the stored header, words 0 and 1 three cycles after their
+        // reads. A stored block read starts again.
+        S_LOAD: begin
+          copy_read_address[k] = slot_base + {7'd0, cur.part[0]};
+          nxt.part             = cur.part + 1'b1;
+          if (cur.part == 3'd3) copy_load_header[k] = 1'b1;
+          if (cur.part == 3'd4) begin
+            copy_load_address[k] = 1'b1;
+            nxt.part             = '0;
+            if (stored_block) begin
+              nxt.block_active    = 1'b1;
+              nxt.block_pending   = 1'b1;
+              nxt.block_cut       = 1'b0;
+              nxt.block_previous  = cur.older;
+              nxt.block_offset    = store_decoded[56:32];
+              nxt.block_remaining = store_decoded[25:0];
+              nxt.state           = S_IDLE;
+            end else begin
+              copy_event_error[k] = stored_error;
+              nxt.state           = S_PREPARE;
+            end
+          end
+        end
+
+        // lengths and the checksum start, then the first four bytes
+        S_PREPARE: begin
+          nxt.part          = cur.part + 1'b1;
+          nxt.index         = '0;
+          copy_load_byte[k] = cur.part >= 3'd3;
+          if (cur.part == 3'd6) nxt.state = S_SEND;
+
+          // move the block read past this datagram, whose header has the old offset
+          if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
+            if (cur.step == 8'd0) begin
+              nxt.block_active = 1'b0;
+              nxt.block_cut    = 1'b0;
+            end else begin
+              nxt.block_offset    = cur.block_offset + 25'(cur.step);
+              nxt.block_remaining = cur.block_remaining - 26'(cur.step);
+              if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
+            end
+          end
+        end
+
+        S_SEND: begin
+          copy_send[k]         = 1'b1;
+          if (tx_ready) begin
+            copy_load_byte[k] = 1'b1;
+            nxt.index         = cur.index + 1'b1;
+            if (copy_last[k]) begin
+              nxt.state           = S_IDLE;
+              copy_event_block[k] = cur.send_kind == SEND_BLOCK;
+            end
+          end
+        end
+
+        // move the next datagram's words into the buffer
+        S_FILL: begin
+          nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
+          if (fill_write) nxt.step = cur.step + 1'b1;
+          if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
+            nxt.send_kind = SEND_BLOCK;
+            nxt.part      = '0;
+            nxt.state     = S_PREPARE;
+          end else if (fill_stop) begin
+            nxt.send_kind = SEND_BLOCK;
+            nxt.part      = '0;
+            nxt.block_cut = 1'b1;
+            nxt.state     = S_PREPARE;
+          end else if (fill_leave) begin
+            nxt.state = S_IDLE;
+          end
+
+          // A word read in the cycle of a stop is dropped, and the BUS_ERROR
+          // datagram names it as not sent.
+          readout_read[k] = cur.more && !fill_leave;
+          if (readout_read[k] && readout_valid[k]) begin
+            nxt.fetched = cur.fetched + 1'b1;
+            nxt.none    = 1'b0;
+            nxt.more    = !last_fetch;
+          end
+        end
+
+        default: nxt.state = S_IDLE;
+      endcase
+    end
+  end
+
+  // The datapath reads its own vote of the three copies, so the copies'
+  // voters drive only their next-state logic.
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_t control;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  tmr_vote #(.WIDTH(W)) datapath_vote (.a(q[0]), .b(q[1]), .c(q[2]), .voted(control));
+
+  // ---------------------------------------------------------------- datapath
+
+  // addresses in use change only between frames
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      own_mac  <= '0;
+      own_ip   <= '0;
+      own_port <= '0;
+    end else if (copy_take_config[0]) begin
+      own_mac  <= mac_address;
+      own_ip   <= ip_address;
+      own_port <= udp_port;
+    end
+  end
+
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[15:0] + {15'd0, sum[16]};
+  endfunction
+
+  // The pop reaches the FIFO through a register, and the byte arrives three
+  // cycles after the pop was decided. Each pop's position in the frame is
+  // carried alongside until then, and both are registered for the parse.
+  logic [11:0]      position;
+  logic             parse_second;
+  logic             wdata_take;
+  logic [2:0]       pop_line_valid;
+  logic [2:0]       wdata_line;
+  logic [2:0][9:0]  pop_line;
+
+  assign position = control.index - 12'(F);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pop_line_valid <= '0;
+      wdata_line     <= '0;
+    end else begin
+      pop_line_valid <= {pop_line_valid[1:0], copy_parse[0]};
+      wdata_line     <= {wdata_line[1:0], copy_take_wdata[0]};
+    end
+  end
+
+  assign wdata_take = wdata_line[2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) parse_valid <= 1'b0;
+    else     parse_valid <= pop_line_valid[2];
+  end
+
+  always_ff @(posedge clk) begin
+    pop_line <= {pop_line[1:0], {control.index == 12'd0, control.index == 12'd1, control.index >= 12'(F),
+                                 position[11:6] == 6'd0, position[5:0]}};
+  end
+
+  always_ff @(posedge clk) begin
+    {parse_first, parse_second, parse_frame, parse_near, parse_position} <= pop_line[2];
+    parse_byte    <= rx_data;
+    parse_damaged <= rx_damaged;
+  end
+
+  // frame length from the two bytes ahead of the frame
+  always_ff @(posedge clk) begin
+    if (parse_valid && parse_first)  frame_length[10:8] <= parse_byte[2:0];
+    if (parse_valid && parse_second) frame_length[7:0]  <= parse_byte;
+  end
+
+  function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
+    return near && int'(position_now) >= first && int'(position_now) < first + count;
+  endfunction
+
+  // parse the received bytes by position
+  logic [5:0] p;
+  logic       n;
+  logic [7:0] b;
+  assign p = parse_position;
+  assign n = parse_near;
+  assign b = parse_byte;
+
+  always_ff @(posedge clk) begin
+    if (parse_valid) begin
+      if (parse_first) begin
+        to_own_mac    <= 1'b1;
+        to_broadcast  <= 1'b1;
+        arp_fields_ok <= 1'b1;
+        ip_fields_ok  <= 1'b1;
+        damaged       <= 1'b0;
+        checksum      <= '0;
+      end
+      if (parse_damaged && parse_frame) damaged <= 1'b1;
+
+      // Ethernet header
+      if (at(n, p, 0, 6)) begin
+        if (b != own_mac[8 * (5 - p[2:0]) +: 8]) to_own_mac <= 1'b0;
+        if (b != 8'hff) to_broadcast <= 1'b0;
+      end
+      if (at(n, p, 6, 6)) peer_mac <= {peer_mac[39:0], b};
+      if (at(n, p, 12, 2)) ethertype <= {ethertype[7:0], b};
+
+      // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
+      if (n) begin
+        case (p)
+          6'd14, 6'd17, 6'd20: if (b != 8'h00) arp_fields_ok <= 1'b0;
+          6'd15, 6'd21:        if (b != 8'h01) arp_fields_ok <= 1'b0;
+          6'd16:               if (b != 8'h08) arp_fields_ok <= 1'b0;
+          6'd18:               if (b != 8'h06) arp_fields_ok <= 1'b0;
+          6'd19:               if (b != 8'h04) arp_fields_ok <= 1'b0;
+          default: ;
+        endcase
+      end
+      if (at(n, p, 38, 4) && b != own_ip[8 * (41 - p) +: 8]) arp_fields_ok <= 1'b0;
+
+      // IPv4 without options or fragments, UDP to the own port
+      if (at(n, p, 14, 1) && b != 8'h45) ip_fields_ok <= 1'b0;
+      if (at(n, p, 16, 2)) ip_length <= {ip_length[7:0], b};
+      if (at(n, p, 20, 1) && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
+      if (at(n, p, 21, 1) && b != 8'h00) ip_fields_ok <= 1'b0;
+      if (at(n, p, 23, 1) && b != 8'h11) ip_fields_ok <= 1'b0;
+      if (at(n, p, 30, 4) && b != own_ip[8 * (33 - p) +: 8]) ip_fields_ok <= 1'b0;
+      if (at(n, p, 36, 2) && b != own_port[8 * (37 - p) +: 8]) ip_fields_ok <= 1'b0;
+
+      // the sender's addresses; an ARP sender's IP address is at 28
+      if (ethertype == ETHERTYPE_ARP) begin
+        if (at(n, p, 28, 4)) peer_ip <= {peer_ip[23:0], b};
+      end else begin
+        if (at(n, p, 26, 4)) peer_ip <= {peer_ip[23:0], b};
+      end
+      if (at(n, p, 34, 2)) peer_port <= {peer_port[7:0], b};
+      if (at(n, p, 38, 2)) udp_length <= {udp_length[7:0], b};
+
+      // ones' complement sum of the IP header
+      if (at(n, p, 14, 20)) begin
+        if (!p[0]) checksum_high <= b;
+        else       checksum <= ones_add(checksum, {checksum_high, b});
+      end
+
+      // request header and the block count
+      if (at(n, p, 42, 4)) request_seq <= {request_seq[23:0], b};
+      if (at(n, p, 46, 1)) request_op <= b;
+      if (at(n, p, 48, 2)) request_len <= {request_len[7:0], b};
+      if (at(n, p, 50, 4)) request_addr <= {request_addr[23:0], b};
+      if (at(n, p, 54, 4)) request_count <= {request_count[23:0], b};
+    end
+  end
+
+  // checks for the copies, a cycle behind the fields
+  always_ff @(posedge clk) begin
+    arp_ok_q      <= arp_ok;
+    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && 12'(F + 14) + ip_length[10:0] <= control.length;
+    block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
+    op_write       <= request_op == OP_WRITE_REG;
+    op_block       <= request_op == OP_READ_BLOCK;
+    op_status_read <= request_op == OP_STATUS;
+    op_status_q   <= op_status;
+    op_words_q    <= op_words;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdata_take) write_data <= {write_data[23:0], rx_data};
+  end
+
+  // register accesses
+  always_ff @(posedge clk) begin
+    if (copy_access[0]) begin
+      access_address <= copy_access_address[0];
+      access_wdata   <= wdata_take ? {write_data[23:0], rx_data} : write_data;
+      access_write   <= request_op == OP_WRITE_REG;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) access_start <= 1'b0;
+    else     access_start <= copy_access[0];
+  end
+
+  // read words go into the slot in pairs; a failed STATUS word reads all ones
+  logic [31:0] read_value;
+  assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
+
+  always_ff @(posedge clk) begin
+    if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
+    if (control.state == S_DECIDE) failed <= '0;
+    if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
+  end
+
+  logic [63:0] store_payload;
+  logic [31:0] header_address;
+
+  assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
+
+  always_comb begin
+    if (control.state == S_STORE) begin
+      if (control.part[0])
+        store_payload = {header_address, request_count};
+      else
+        store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
+    end else begin
+      store_payload = control.step[0] ? {first_word, read_value} : {read_value, 32'd0};
+    end
+  end
+
+  // A reply word is written a cycle after it is formed. Nothing reads it
+  // sooner, because a load starts at least a cycle after the last store.
+  logic        store_write;
+  logic [7:0]  store_address;
+  logic [63:0] store_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) store_write <= 1'b0;
+    else     store_write <= copy_store_write[0];
+  end
+
+  always_ff @(posedge clk) begin
+    store_address <= copy_store_address[0];
+    store_word    <= store_payload;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_write)     store[store_address] <= {secded_encode(store_word), store_word};
+    else if (fill_write) store[fill_address] <= fill_word;
+  end
+
+  // The block RAM's output goes through a fabric register before the
+  // decoder, so a read takes three cycles to reach store_decoded.
+  always_ff @(posedge clk) begin
+    store_q       <= store[control.state == S_SEND ? send_address : copy_read_address[0]];
+    store_pipe    <= store_q;
+    store_decoded <= secded_decode(store_pipe);
+  end
+
+  // readout words: FIFO output a cycle after the read, registered, then written
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fill_valid   <= 1'b0;
+      fill_write   <= 1'b0;
+      fill_address <= BUFFER_BASE;
+      fill_flag    <= 1'b0;
+    end else begin
+      fill_valid <= readout_read[0] && readout_valid[0];
+      fill_write <= fill_valid;
+      fill_flag  <= fill_write && fill_decoded[65:64] == ECC_UNCORRECTABLE;
+      if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
+      else if (fill_write)    fill_address <= fill_address + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) fill_word <= readout_word;
+    fill_flag_index <= fill_address[6:0];
+  end
+
+  assign fill_decoded = secded_decode(fill_word);
+
+  always_ff @(posedge clk) begin
+    if (copy_fill_clear[0]) uncorrectable <= '0;
+    else if (fill_flag)     uncorrectable[fill_flag_index] <= 1'b1;
+  end
+
+  // header of the frame to send, and what a stored header asks for
+  always_ff @(posedge clk) begin
+    if (copy_load_header[0]) begin
+      stored_block <= store_decoded[31:24] == (OP_READ_BLOCK | 8'h80) && store_decoded[23:16] == STATUS_OK;
+      stored_error <= store_decoded[23:16] != STATUS_OK;
+    end
+    if (copy_load_header[0]) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
+    if (copy_load_address[0]) reply_addr <= store_decoded[63:32];
+    if (copy_direct[0]) begin
+      reply_seq    <= request_seq;
+      reply_op     <= request_op | 8'h80;
+      reply_status <= STATUS_OUT_OF_WINDOW;
+      reply_len    <= '0;
+      reply_addr   <= request_addr;
+    end
+    if (control.state == S_PREPARE && control.part == 3'd0 && control.send_kind == SEND_BLOCK) begin
+      reply_seq    <= control.last - {31'd0, control.block_previous};
+      reply_op     <= OP_READ_BLOCK | 8'h80;
+      reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_len    <= {8'd0, control.step};
+      reply_addr   <= {7'd0, control.block_offset};
+    end
+  end
+
+  // UDP payload length: the reply header and its register words, or a block
+  // datagram's header, flags and words. It is taken in the first cycle of
+  // the checksum, and the send fields below stay fixed through the frame.
+  logic [15:0] ip_total;
+  logic [15:0] udp_total;
+  logic [15:0] sum_term;
+  logic        send_arp;
+  logic        send_block;
+
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE && control.part == 3'd0) begin
+      if (control.send_kind == SEND_BLOCK)
+        payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
+      else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
+        payload_length <= 12'd12 + {2'b00, reply_len[7:0], 2'd0};
+      else
+        payload_length <= 12'd12;
+      send_arp   <= control.send_kind == SEND_ARP;
+      send_block <= control.send_kind == SEND_BLOCK;
+    end
+    if (control.state == S_PREPARE && control.part == 3'd1) begin
+      ip_total   <= 16'd28 + {4'd0, payload_length};
+      udp_total  <= 16'd8 + {4'd0, payload_length};
+      last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
+    end
+  end
+
+  // The checksum runs through its own phases from the first checksum cycle,
+  // one carry chain a cycle, and is ready long before byte 24 is picked.
+  logic [3:0] sum_phase;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                                   sum_phase <= '0;
+    else if (control.state == S_PREPARE && control.part == 3'd0) sum_phase <= 4'd1;
+    else if (sum_phase == 4'd10)                               sum_phase <= '0;
+    else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    case (sum_phase)
+      4'd1:    sum_term <= 16'hc511;
+      4'd2:    sum_term <= own_ip[31:16];
+      4'd3:    sum_term <= ip_total;
+      4'd4:    sum_term <= own_ip[15:0];
+      4'd5:    sum_term <= peer_ip[31:16];
+      default: sum_term <= peer_ip[15:0];
+    endcase
+    case (sum_phase)
+      4'd2:                               header_sum <= {4'd0, sum_term};
+      4'd3, 4'd4, 4'd5, 4'd6, 4'd7:       header_sum <= header_sum + {4'd0, sum_term};
+      4'd8:                               header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
+      4'd9:                               header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
+      4'd10:                              header_checksum <= ~header_sum[15:0];
+      default: ;
+    endcase
+  end
+
+
+  // The first byte is loaded at the end of the checksum, the next one with
+  // every byte taken. Bytes below 64 are picked by position, the rest are
+  // flags or words.
+  logic [11:0] byte_index;
+  logic [7:0]  next_byte;
+  logic [7:0]  header_byte;
+  logic [5:0]  i;
+  logic        arp;
+
+  assign byte_index = byte_pointer;
+  assign i          = byte_index[5:0];
+  assign arp        = send_arp;
+
+  always_comb begin
+    header_byte = 8'h00;
+    case (i)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       header_byte = peer_mac[8 * (5 - i) +: 8];
+      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     header_byte = own_mac[8 * (11 - i) +: 8];
+      6'd12:                                    header_byte = 8'h08;
+      6'd13:                                    header_byte = arp ? 8'h06 : 8'h00;
+      6'd14:                                    header_byte = arp ? 8'h00 : 8'h45;
+      6'd15:                                    header_byte = arp ? 8'h01 : 8'h00;
+      6'd16:                                    header_byte = arp ? 8'h08 : ip_total[15:8];
+      6'd17:                                    header_byte = arp ? 8'h00 : ip_total[7:0];
+      6'd18:                                    header_byte = arp ? 8'h06 : 8'h00;
+      6'd19:                                    header_byte = arp ? 8'h04 : 8'h00;
+      6'd20:                                    header_byte = arp ? 8'h00 : 8'h40;
+      6'd21:                                    header_byte = arp ? 8'h02 : 8'h00;
+      6'd22:                                    header_byte = arp ? own_mac[47:40] : 8'h40;
+      6'd23:                                    header_byte = arp ? own_mac[39:32] : 8'h11;
+      6'd24:                                    header_byte = arp ? own_mac[31:24] : header_checksum[15:8];
+      6'd25:                                    header_byte = arp ? own_mac[23:16] : header_checksum[7:0];
+      6'd26:                                    header_byte = arp ? own_mac[15:8] : own_ip[31:24];
+      6'd27:                                    header_byte = arp ? own_mac[7:0] : own_ip[23:16];
+      6'd28:                                    header_byte = arp ? own_ip[31:24] : own_ip[15:8];
+      6'd29:                                    header_byte = arp ? own_ip[23:16] : own_ip[7:0];
+      6'd30:                                    header_byte = arp ? own_ip[15:8] : peer_ip[31:24];
+      6'd31:                                    header_byte = arp ? own_ip[7:0] : peer_ip[23:16];
+      6'd32:                                    header_byte = arp ? peer_mac[47:40] : peer_ip[15:8];
+      6'd33:                                    header_byte = arp ? peer_mac[39:32] : peer_ip[7:0];
+      6'd34:                                    header_byte = arp ? peer_mac[31:24] : own_port[15:8];
+      6'd35:                                    header_byte = arp ? peer_mac[23:16] : own_port[7:0];
+      6'd36:                                    header_byte = arp ? peer_mac[15:8] : peer_port[15:8];
+      6'd37:                                    header_byte = arp ? peer_mac[7:0] : peer_port[7:0];
+      6'd38:                                    header_byte = arp ? peer_ip[31:24] : udp_total[15:8];
+      6'd39:                                    header_byte = arp ? peer_ip[23:16] : udp_total[7:0];
+      6'd40:                                    header_byte = arp ? peer_ip[15:8] : 8'h00;
+      6'd41:                                    header_byte = arp ? peer_ip[7:0] : 8'h00;
+      6'd42, 6'd43, 6'd44, 6'd45:               header_byte = reply_seq[8 * (45 - i) +: 8];
+      6'd46:                                    header_byte = reply_op;
+      6'd47:                                    header_byte = reply_status;
+      6'd48:                                    header_byte = reply_len[15:8];
+      6'd49:                                    header_byte = reply_len[7:0];
+      6'd50, 6'd51, 6'd52, 6'd53:               header_byte = reply_addr[8 * (53 - i) +: 8];
+      default:                                  header_byte = 8'h00;
+    endcase
+  end
+
+  // pick the candidates, then the byte, a register stage apart
+  logic [7:0] header_pick;
+  logic [7:0] flags_pick;
+  logic [7:0] word_pick;
+  logic [1:0] pick_select;
+
+  always_ff @(posedge clk) begin
+    if (copy_load_byte[0]) begin
+      header_pick <= header_byte;
+      flags_pick  <= uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
+      word_pick   <= word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
+      if (byte_index < 12'd54)                        pick_select <= 2'd0;
+      else if (send_block && byte_index < 12'd70)     pick_select <= 2'd1;
+      else                                            pick_select <= 2'd2;
+    end
+  end
+
+  always_comb begin
+    case (pick_select)
+      2'd0:    next_byte = header_pick;
+      2'd1:    next_byte = flags_pick;
+      default: next_byte = word_pick;
+    endcase
+  end
+
+  // The next two bytes after the one on offer wait in registers, so the
+  // picking has two cycles.
+  logic [7:0] byte_ahead;
+  logic [7:0] byte_later;
+
+  // Words are read three cycles before their first byte is picked, which is
+  // two bytes after the one on offer. The address follows the byte pointer
+  // a cycle ahead, and the word is taken when the pointer's low bits are 5
+  // (data starts at byte 54 or 70).
+  logic [11:0] word_offset;
+  logic [6:0]  word_index;
+  logic        send_slot;
+
+  assign word_offset = byte_pointer - (send_block ? 12'd65 : 12'd49);
+  assign word_index  = 7'(word_offset >> 3);
+
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE) send_slot <= control.slot;
+    send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
+  end
+
+  always_ff @(posedge clk) begin
+    if (control.state == S_PREPARE && control.part < 3'd3) byte_pointer <= '0;
+    else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load_byte[0]) begin
+      tx_data    <= byte_ahead;
+      byte_ahead <= byte_later;
+      byte_later <= next_byte;
+    end
+    if (copy_load_byte[0] && control.state == S_SEND && byte_pointer[2:0] == 3'd5)
+      word_register <= store_decoded[63:0];
+  end
+
+  // ---------------------------------------------------------------- outputs
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rx_pop <= 1'b0;
+    else     rx_pop <= copy_pop[0];
+  end
+  assign tx_valid     = copy_send[0];
+  assign tx_last      = copy_last[0];
+  assign block_start  = copy_block_start[0];
+  assign block_offset = control.block_offset;
+  assign block_count  = control.block_active ? control.block_remaining : 26'd0;
+
+  assign event_arp_reply      = copy_event_arp[0];
+  assign event_request        = copy_event_request[0];
+  assign event_replay         = copy_event_replay[0];
+  assign event_error_reply    = copy_event_error[0];
+  assign event_ignored        = copy_event_ignored[0];
+  assign event_block_datagram = copy_event_block[0];
+  assign sequence_held        = control.held;
+  assign last_sequence        = control.last;
+  assign block_running        = control.block_active;
+  assign vote_mismatch        = |mismatch;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_take_config[2:1], copy_access[2:1],
+                    copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
+                    copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
+                    copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
+                    copy_load_byte[2:1],
+                    copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
+                    copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
+                    copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
+                    copy_event_block[2:1], store_decoded[65:64],
+                    fill_decoded[63:0], checksum_high, request_len[15:14]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
