@@ -42,7 +42,7 @@ FLOORPLAN   ?= flow/floorplan.py
 
 TEST_TARGETS :=
 
-.PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check \
+.PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check test-tmr-check \
         check-constraints test-hold-report planted check
 all: synth
 
@@ -143,6 +143,28 @@ model-test:
 tmr-check: synth
 	$(PYTHON) scripts/tmr_check.py $(SYNTH_JSON) --kept $(SYNTH_DIR)/kept_instances.txt
 
+# Netlist check on two small designs, one whose copies share their next-state logic
+TMR_CASE_DIR := $(BUILD)/tmr_case
+TMR_CASE_RTL := rtl/common/tmr_reg.sv rtl/parser/shared_parser_store.sv tests/cases/tmr_shared_next.sv
+
+test-tmr-check:
+	@mkdir -p $(TMR_CASE_DIR)
+	@for top in tmr_own_next tmr_shared_next; do \
+	  echo "test-tmr-check: synthesis of $$top from tests/cases/tmr_shared_next.sv"; \
+	  $(YOSYS) -q -l $(TMR_CASE_DIR)/$$top.log -p "read_slang --keep-hierarchy --top $$top $(TMR_CASE_RTL); \
+	    hierarchy -top $$top; tee -q -o $(TMR_CASE_DIR)/$$top.kept select -list A:keep_hierarchy; \
+	    synth_ecp5 -top $$top $(SYNTH_OPTIONS) -json $(TMR_CASE_DIR)/$$top.json" || exit 1; \
+	done
+	@$(PYTHON) scripts/tmr_check.py $(TMR_CASE_DIR)/tmr_own_next.json --kept $(TMR_CASE_DIR)/tmr_own_next.kept \
+	  > $(TMR_CASE_DIR)/own.txt; status=$$?; cat $(TMR_CASE_DIR)/own.txt; \
+	if [ $$status -ne 0 ]; then echo "test-tmr-check: copies with their own logic refused (FAIL)"; exit 1; fi
+	@$(PYTHON) scripts/tmr_check.py $(TMR_CASE_DIR)/tmr_shared_next.json --kept $(TMR_CASE_DIR)/tmr_shared_next.kept \
+	  > $(TMR_CASE_DIR)/shared.txt; status=$$?; cat $(TMR_CASE_DIR)/shared.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  gen_copy\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
+	  && grep -q "FAIL  gen_copy_store\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
+	  echo "test-tmr-check: shared next-state logic caught (pass)"; \
+	else echo "test-tmr-check: shared next-state logic not caught (FAIL)"; exit 1; fi
+
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) \
 	  --nextpnr-options="$(NEXTPNR_DEVICE) $(PNR_OPTIONS)" --synth-options="$(SYNTH_OPTIONS)" \
@@ -173,7 +195,7 @@ planted:
 
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
-              test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
+              test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
 
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
