@@ -83,13 +83,19 @@ pack: synth
 	  END { exit over }' $(BUILD)/pack/nextpnr.log
 
 # Full place and route of one seed
+# The crossing check runs on every routed design, also when a clock misses.
 pnr: synth
 	@echo "pnr: seed $(SEED), log in $(PNR_DIR)/nextpnr.log"
-	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
+	@status=0; \
+	$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
 	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/bank_plan.py flow/pnr.sh -- \
 	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
-	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log; exit 1; }
-	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+	  || status=1; \
+	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log || status=1; \
+	if [ -s $(PNR_DIR)/routed.json ]; then \
+	  $(PYTHON) scripts/crossing_check.py $(PNR_DIR) --device="$(NEXTPNR_DEVICE)" || status=1; \
+	else echo "pnr: no routed design, crossing check not run"; status=1; fi; \
+	exit $$status
 
 pnr-seed-%: synth
 	@$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.log 2>&1 || true
@@ -102,6 +108,9 @@ pnr-seeds: synth
 	  echo "seed $$seed:"; \
 	  $(PYTHON) scripts/report_timing.py $(BUILD)/pnr/seed$$seed/report.json \
 	    --log $(BUILD)/pnr/seed$$seed/nextpnr.log || status=1; \
+	  crossings=$$($(PYTHON) scripts/crossing_check.py $(BUILD)/pnr/seed$$seed \
+	    --sdf $(BUILD)/pnr/seed$$seed/routed.sdf) || status=1; \
+	  echo "$$crossings" | grep -E "^crossing_check: .*bound|^[0-9]+ passed"; \
 	done; exit $$status
 
 # Out-of-context run of one module

@@ -1410,23 +1410,27 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - Method
      - Bound
    * - Frame FIFO
-     - trace, decode
+     - trace, decode, and back
      - asynchronous FIFO, 512 x 144, Gray pointers, two-flop synchronizers
-     - pointer skew 10 ns, synchronizer input 13.3 ns
+     - pointer skew one source period, synchronizer input one destination
+       period
    * - Record FIFO
-     - decode, sdram
+     - decode, sdram, and back
      - asynchronous FIFO, 512 x 72, Gray pointers
-     - pointer skew 13.3 ns, synchronizer input 10 ns
+     - pointer skew one source period, synchronizer input one destination
+       period
    * - Readout FIFO
-     - sdram, eth_tx
+     - sdram, eth_tx, and back
      - asynchronous FIFO, 512 x 72, Gray pointers
-     - pointer skew 10 ns, synchronizer input 8 ns
+     - pointer skew one source period, synchronizer input one destination
+       period
    * - Receive FIFO
-     - eth_rx, eth_tx
+     - eth_rx, eth_tx, and back
      - asynchronous FIFO of bytes with an end-of-frame flag. The write
        pointer is published only at the end of a frame with a good check
        sequence, so the read side sees whole frames only
-     - pointer skew 8 ns, synchronizer input 8 ns
+     - pointer skew one source period, synchronizer input one destination
+       period
    * - Register access
      - bus, each other domain
      - request toggle through a two-flop synchronizer, address and data
@@ -1495,6 +1499,24 @@ period of skew among the bits of a Gray-coded pointer or counter.
 
 The PLL lock outputs reach the fabric through the same two-flop
 synchronizers as the status bits.
+
+A period here is that of the clock constraint of the routed run.
+``make pnr`` checks every routed seed against this table with
+``scripts/crossing_check.py``. It has nextpnr write the routed delays as SDF
+and follows every path from a flip-flop or block RAM output in one domain,
+through logic, to a data, enable or reset pin in another. The path's delay
+(clock to output, routing and logic) must not exceed the tightest synchronizer
+bound that the table gives for that pair of domains. For a pair with a pointer
+skew bound, the spread of the delays into the bits of each capturing register
+must not exceed that bound. The check fails on a path between two domains
+that no row covers, on a row or an SDF statement it cannot read, on a clock of
+no known domain, and when nextpnr's own worst path for a pair is longer than
+the worst path the check found. A path from a pin is bounded from its first
+flip-flop, so it is not checked here. You can run the check on any routed run:
+
+.. code-block:: text
+
+   /usr/bin/python3 scripts/crossing_check.py build/pnr/seed3
 
 
 Contention
