@@ -37,8 +37,6 @@ PLACER      := static
 # this image the detours then added wire faster than they removed overuse.
 PNR_OPTIONS := --placer $(PLACER) --threads 4 --router router2 --router2-alt-weights
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
-# pre-place script binding the triplicated copies to their regions; empty for none
-FLOORPLAN   ?= flow/floorplan.py
 
 TEST_TARGETS :=
 
@@ -89,7 +87,7 @@ pnr: synth
 	@status=0; \
 	$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
 	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/bank_plan.py flow/pnr.sh -- \
-	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
+	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
 	  || status=1; \
 	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log || status=1; \
 	if [ -s $(PNR_DIR)/routed.json ]; then \

@@ -1,91 +1,159 @@
 # Floorplan of the triplicated copies
 #
-# Run by nextpnr-ecp5 --pre-place, which provides ctx. Every flip-flop under a
-# copy0, copy1, copy2 or gen_copy[k] hierarchy level goes into the region of
-# its copy.
-# The three regions of a unit are adjacent and never overlap another region.
+# Run by nextpnr-ecp5 --pre-place, which provides ctx, after flow/bank_plan.py.
+import json
 import math
+import os
 import re
 
-COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012]))(?=\.|$)")
-INDEX = re.compile(r"\[(\d+)\]|(\d+)$")
-SLACK = (2.0, 1.5, 1.1)
+COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012]))(?=\.)")
+INDEX = re.compile(r"\[(\d+)\]")
+UTILISATION = (0.70, 0.80, 0.90)
 CELLS_PER_TILE = 8
+BANKS = 8
+BANK_COLUMNS = 32
 
 
-# Find the device grid and the block RAM rows
+# Find the device grid and the bank RAM rows
 grid_x = grid_y = 0
-ebr_rows = set()
+ram_sites = {}
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     grid_x = max(grid_x, location.x)
     grid_y = max(grid_y, location.y)
     if ctx.getBelType(bel) == "DP16KD":
-        ebr_rows.add(location.y)
-ebr_rows = sorted(ebr_rows)
-middle_row = ebr_rows[len(ebr_rows) // 2] if ebr_rows else grid_y // 2
+        ram_sites.setdefault(location.y, set()).add(location.x)
+ram_rows = sorted(ram_sites)
+if not ram_rows:
+    raise RuntimeError("floorplan: no block RAM rows found")
+
+# The banks take the middle RAM columns of every row, two banks a row, as in
+# flow/bank_plan.py.
+columns = sorted(ram_sites[ram_rows[0]])
+first = (len(columns) - BANK_COLUMNS) // 2
+bank_left, bank_right = columns[first], columns[first + BANK_COLUMNS - 1]
+bank_middle = (bank_left + bank_right) / 2
+
+
+def bank_place(bank):
+    row = ram_rows[min(bank // 2, len(ram_rows) - 1)]
+    half = (bank_right - bank_left) / 2
+    x = bank_left + half * (bank % 2) + half / 2
+    return x, row + (2 if row < grid_y / 2 else -2)
+
+
+# The merge reads every bank head, so its copies sit in the rows between the
+# two middle RAM rows, where the read side of banks 2 to 5 faces them and
+# banks 0, 1, 6 and 7 are one RAM row further.
+middle = len(ram_rows) // 2
+merge_area = (bank_left, ram_rows[middle - 1] + 1, bank_right, ram_rows[middle] - 1)
 
 
 # Unit keywords and their target centres (fractions of the grid), from the
-# architecture's floorplan. The first path level that matches names the unit.
+# floorplan of the architecture. The first path level that matches names the unit.
 PLACES = [
     (("sdram",), (0.90, 0.50)),
     (("records", "record_fifo"), (0.84, 0.50)),
     (("capture", "trace", "deformat", "lane"), (0.06, 0.58)),
-    (("parser",), None),
+    (("parser",), (0.20, 0.30)),
     (("bank",), None),
-    (("merge",), (0.50, 0.50)),
-    (("trigger", "filter"), (0.70, 0.50)),
+    (("merge",), None),
+    (("trigger", "filter"), (0.80, 0.70)),
     (("host", "eth", "mac", "udp"), (0.15, 0.10)),
     (("supervisor", "register"), (0.35, 0.10)),
 ]
 
 
 def unit_of(prefix):
-    """Path of the unit that holds a triplicated group, and its target centre."""
+    """Unit path of a group of copies and the centre its regions are placed around."""
     parts = [p for p in prefix.split(".") if p]
-    index = 0
     for depth, part in enumerate(parts):
-        match = INDEX.search(part)
-        if match and match.group(1):
-            index = int(match.group(1))
         for words, place in PLACES:
-            if any(word in part.lower() for word in words):
-                unit = ".".join(parts[:depth + 1])
-                if words == ("parser",):
-                    return unit, ((0.14 + 0.10 * index) * grid_x, middle_row - 6)
-                if words == ("bank",):
-                    return unit, ((0.14 + 0.10 * index) * grid_x, middle_row + 2)
-                return unit, (place[0] * grid_x, place[1] * grid_y)
+            if not any(word in part.lower() for word in words):
+                continue
+            unit = ".".join(parts[:depth + 1])
+            if words == ("bank",):
+                core = next((INDEX.search(p) for p in parts[depth + 1:] if p.startswith("gen_core")), None)
+                if core:
+                    return unit + "." + parts[depth + 1], bank_place(int(core.group(1)))
+                return unit, (bank_middle, ram_rows[middle])
+            if words == ("merge",):
+                return unit, ((merge_area[0] + merge_area[2]) / 2, (merge_area[1] + merge_area[3]) / 2)
+            return unit, (place[0] * grid_x, place[1] * grid_y)
     unit = ".".join(parts[:2]) if parts[:1] == ["core"] else ".".join(parts[:1]) or "top"
     return unit, (0.50 * grid_x, 0.30 * grid_y)
 
 
-# Collect the copies of every unit
-groups = {}
-centres = {}
-for name, cell in ctx.cells:
-    # Only the copies' flip-flops are bound to regions. Their logic may hold
-    # carry chains, whose cells are clustered with cells that carry no
-    # hierarchy name, and a partly bound chain cannot be legalised.
-    if str(cell.type) != "TRELLIS_FF":
-        continue
-    # a flip-flop fed by a carry output is clustered with its chain
-    data = cell.ports["DI"].net if "DI" in cell.ports else None
-    driver = data.driver.cell if data is not None and data.driver is not None else None
-    if driver is not None and "MODE" in driver.params and str(driver.params["MODE"]) == "CCU2":
-        continue
+# Collect every copy's cells
+# A copy is everything below its copy level: the register copy, its voter and
+# the next-state logic instantiated beside it.
+copies = {}
+for item in ctx.cells:
+    name, cell = str(item.first), item.second
     matches = list(COPY.finditer(name))
     if not matches:
         continue
     last = matches[-1]
-    copy = int(last.group(1) or last.group(2))
-    unit, centre = unit_of(name[:last.start()])
-    groups.setdefault(unit, ([], [], []))[copy].append(name)
-    centres[unit] = centre
+    index = int(last.group(1) if last.group(1) is not None else last.group(2))
+    group = name[:last.start()] + name[last.start():last.end()].replace(f"[{index}]", "[*]").replace(
+        f"copy{index}", "copy*")
+    copies.setdefault(group, ([], [], []))[index].append(name)
 
-if not groups:
-    print("floorplan: no triplicated cells found")
+
+def mode(cell):
+    return str(cell.params["MODE"]) if "MODE" in cell.params else ""
+
+
+def chain_of(name):
+    """All carry cells linked to this one through their carry nets."""
+    seen, stack = {name}, [name]
+    while stack:
+        cell = ctx.cells[stack.pop()]
+        for port in ("FCI", "FCO"):
+            if port not in cell.ports or cell.ports[port].net is None:
+                continue
+            net = cell.ports[port].net
+            linked = [net.driver.cell] if net.driver.cell is not None else []
+            # pybind iterators only work in a plain loop
+            for user in net.users:
+                linked.append(user.cell)
+            for other in linked:
+                other_name = str(other.name)
+                if other_name not in seen and mode(other) == "CCU2":
+                    seen.add(other_name)
+                    stack.append(other_name)
+    return seen
+
+
+# Keep a carry chain whole: bind it only where every cell of it belongs to
+# one copy, and leave a flip-flop fed by an unbound chain free too, since it
+# is clustered with the chain.
+owner = {}
+for group, members in copies.items():
+    for index, names in enumerate(members):
+        for name in names:
+            owner[name] = (group, index)
+bound = {}
+skipped = 0
+for name, (group, index) in owner.items():
+    cell = ctx.cells[name]
+    if mode(cell) == "CCU2":
+        if all(owner.get(other) == (group, index) for other in chain_of(name)):
+            bound[name] = (group, index)
+        else:
+            skipped += 1
+for name, (group, index) in owner.items():
+    cell = ctx.cells[name]
+    if mode(cell) == "CCU2":
+        continue
+    if str(cell.type) == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
+        driver = cell.ports["DI"].net.driver.cell
+        if driver is not None and mode(driver) == "CCU2" and bound.get(str(driver.name)) != (group, index):
+            skipped += 1
+            continue
+    bound[name] = (group, index)
+print(f"floorplan: {len(copies)} groups of copies, {len(bound)} cells bound, "
+      f"{skipped} carry cells and their flip-flops left free")
 
 
 # Reserve rectangles on a tile map so that no two regions overlap
@@ -99,8 +167,9 @@ def update_sums():
             summed[x + 1][y + 1] = taken[x][y] + summed[x][y + 1] + summed[x + 1][y] - summed[x][y]
 
 
-def free(x0, y0, x1, y1):
-    if x0 < 1 or y0 < 1 or x1 > grid_x - 1 or y1 > grid_y - 1:
+def free(x0, y0, x1, y1, area=None):
+    limits = area or (2, 2, grid_x - 2, grid_y - 2)
+    if x0 < limits[0] or y0 < limits[1] or x1 > limits[2] or y1 > limits[3]:
         return False
     used = summed[x1 + 1][y1 + 1] - summed[x0][y1 + 1] - summed[x1 + 1][y0] + summed[x0][y0]
     return used == 0
@@ -113,56 +182,79 @@ def reserve(x0, y0, x1, y1):
     update_sums()
 
 
-def shapes(tiles):
+update_sums()
+
+
+def shapes(tiles, height=None):
     """Region sizes near a square first, then flatter and taller ones."""
+    if height:
+        yield max(2, math.ceil(tiles / height)), height
+        return
     for aspect in (1.0, 0.5, 2.0, 0.25, 4.0, 0.125, 8.0):
         width = max(2, math.ceil(math.sqrt(tiles * aspect)))
         yield width, max(2, math.ceil(tiles / width))
 
 
-def place_strip(centre_x, centre_y, width, height, across):
-    """Search outwards from the anchor for room for three regions in a row or a column."""
-    total_x, total_y = (3 * width, height) if across else (width, 3 * height)
+def place_row(centre_x, centre_y, widths, height, area=None):
+    """Search outwards from the centre for room for three regions side by side."""
+    total = sum(widths)
     for radius in range(0, max(grid_x, grid_y)):
         for dx in range(-radius, radius + 1):
             for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
-                x0 = int(centre_x - total_x / 2) + dx
-                y0 = int(centre_y - total_y / 2) + dy
-                if free(x0, y0, x0 + total_x - 1, y0 + total_y - 1):
+                x0 = int(centre_x - total / 2) + dx
+                y0 = int(centre_y - height / 2) + dy
+                if free(x0, y0, x0 + total - 1, y0 + height - 1, area):
                     return x0, y0
     return None
 
 
 # Constrain each copy to its own region
-for unit in sorted(groups, key=lambda u: -max(len(c) for c in groups[u])):
-    copies = groups[unit]
-    size = max(len(c) for c in copies)
-    centre_x, centre_y = centres[unit]
+# The merge's control copies go first, into the merge area, and every other
+# group searches outwards from its unit's centre for room left over.
+def size(names):
+    logic = sum(1 for n in names if str(ctx.cells[n].type) != "TRELLIS_FF")
+    flops = len(names) - logic
+    return max(logic, flops)
+
+
+regions = {}
+order = sorted(copies, key=lambda g: (not g.endswith("merge.gen_copy[*]"), -max(size(c) for c in copies[g])))
+for group in order:
+    members = [[n for n in names if n in bound] for names in copies[group]]
+    unit, (centre_x, centre_y) = unit_of(group)
+    in_merge = group.endswith("merge.gen_copy[*]")
+    area = merge_area if in_merge else None
+    height = merge_area[3] - merge_area[1] + 1 if in_merge else None
     found = None
 
-    # shrink the margin before giving up, since a full device leaves little room
-    for slack in SLACK:
-        tiles = max(4, math.ceil(slack * size / CELLS_PER_TILE))
-        for width, height in shapes(tiles):
-            for across in (True, False):
-                origin = place_strip(centre_x, centre_y, width, height, across)
-                if origin:
-                    found = origin, width, height, across
-                    break
-            if found:
+    # loosen the packing before giving up, since a full device leaves little room
+    for utilisation in UTILISATION:
+        tiles = [max(4, math.ceil(size(names) / CELLS_PER_TILE / utilisation)) for names in members]
+        for width, region_height in shapes(max(tiles), height):
+            widths = [max(2, math.ceil(t / region_height)) for t in tiles] if height else [width] * 3
+            origin = place_row(centre_x, centre_y, widths, region_height, area)
+            if origin:
+                found = origin, widths, region_height
                 break
         if found:
             break
     if found is None:
-        raise RuntimeError(f"floorplan: no room for the copies of {unit} ({size} cells each)")
-    (x0, y0), width, height, across = found
-    reserve(x0, y0, x0 + (3 if across else 1) * width - 1, y0 + (1 if across else 3) * height - 1)
-    for copy, cells in enumerate(copies):
-        region = f"{unit}.copy{copy}"
-        left = x0 + copy * width if across else x0
-        bottom = y0 if across else y0 + copy * height
-        ctx.createRectangularRegion(region, left, bottom, left + width - 1, bottom + height - 1)
-        for cell in cells:
-            ctx.constrainCellToRegion(cell, region)
-        print(f"floorplan: {region}: {len(cells)} cells in X{left}..{left + width - 1} "
-              f"Y{bottom}..{bottom + height - 1}")
+        raise RuntimeError(f"floorplan: no room for the copies of {group} ({[len(m) for m in members]} cells)")
+    (x0, y0), widths, region_height = found
+    reserve(x0, y0, x0 + sum(widths) - 1, y0 + region_height - 1)
+    left = x0
+    for index, names in enumerate(members):
+        region = f"{group}.region{index}"
+        right = left + widths[index] - 1
+        ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
+        for name in names:
+            ctx.constrainCellToRegion(name, region)
+        regions[region] = {"group": group, "copy": index, "box": [left, y0, right, y0 + region_height - 1],
+                           "cells": names}
+        print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}")
+        left = right + 1
+
+# write the regions for the placement picture and its check
+if os.environ.get("FLOORPLAN_REGIONS"):
+    with open(os.environ["FLOORPLAN_REGIONS"], "w") as handle:
+        json.dump(regions, handle)

@@ -16,19 +16,15 @@ mkdir -p "$out"
 # A clock that misses its target fails the run, but nextpnr has written its
 # outputs by then, so the bitstream and the picture are still made for the
 # run record.
-# The bank RAMs always go to their planned sites. FLOORPLAN names the
-# pre-place script of the copy regions; empty runs without one.
-floorplan=${FLOORPLAN-flow/floorplan.py}
-pre_place=(--pre-place flow/bank_plan.py)
-if [ -n "$floorplan" ]; then
-  pre_place+=(--pre-place "$floorplan")
-fi
-
+# The bank RAMs go to their planned sites and every triplicated copy to its
+# own region; flow/floorplan.py writes the regions for the placement check.
+rm -f "$out/regions.json"
 status=0
-nextpnr-ecp5 "$@" \
+FLOORPLAN_REGIONS="$out/regions.json" nextpnr-ecp5 "$@" \
   --json "$json" \
   --lpf "$lpf" \
-  "${pre_place[@]}" \
+  --pre-place flow/bank_plan.py \
+  --pre-place flow/floorplan.py \
   --seed "$seed" \
   --report "$out/report.json" \
   --textcfg "$out/eltanin.config" \
@@ -40,7 +36,8 @@ test -s "$out/routed.json" || { echo "pnr: nextpnr wrote no routed design (statu
 # write the bitstream
 ecppack --compress --input "$out/eltanin.config" --bit "$out/eltanin.bit"
 
-# draw the placement
-/usr/bin/python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png"
+# draw the placement and check that every copy sits in its own region
+/usr/bin/python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" \
+  --regions "$out/regions.json" || status=1
 
 exit $status

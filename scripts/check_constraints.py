@@ -55,10 +55,14 @@ FORBIDDEN = ["--lpf-allow-unconstrained", "--timing-allow-fail", "--ignore-loops
 REQUIRED_TEXT = {
     "flow/elaborate.tcl": ["read_slang --keep-hierarchy"],
     "flow/synth_unit.tcl": ["synth_ecp5 -top"],
-    "flow/pnr.sh": ["floorplan=${FLOORPLAN-flow/floorplan.py}", "pre_place=(--pre-place flow/bank_plan.py)",
-                    "pre_place+=(--pre-place \"$floorplan\")",
+    "flow/pnr.sh": ["--pre-place flow/bank_plan.py", "--pre-place flow/floorplan.py", "--regions",
                     "--report", "--lpf"],
-    "Makefile": ["FLOORPLAN   ?= flow/floorplan.py"],
+}
+
+# a routed run without the copies' regions is no longer a configuration
+FORBIDDEN_TEXT = {
+    "flow/pnr.sh": ["${FLOORPLAN"],
+    "Makefile": ["FLOORPLAN"],
 }
 
 LPF_LINE = re.compile(
@@ -165,6 +169,8 @@ def check_flow(nextpnr_options, synth_options, files, checker):
             checker.expect(option not in text, f"{path} uses {option}")
         for needed in REQUIRED_TEXT.get(path, []):
             checker.expect(needed in text, f"{path} lacks '{needed}'")
+        for unwanted in FORBIDDEN_TEXT.get(path, []):
+            checker.expect(unwanted not in text, f"{path} has '{unwanted}'")
 
 
 def main():

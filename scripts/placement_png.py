@@ -2,7 +2,8 @@
 """Placement picture of a routed design
 
 Reads the JSON that nextpnr writes with --write and draws one pixel block per
-tile, coloured by the unit that owns most of the cells placed there.
+tile, coloured by the unit that owns most of the cells placed there, with the
+outline of every copy's region when the regions are given.
 """
 
 import argparse
@@ -26,6 +27,7 @@ UNITS = [
 ]
 BACKGROUND = (255, 255, 255)
 GRID = (235, 235, 235)
+OUTLINES = [(0, 0, 0), (90, 90, 90), (255, 255, 255)]
 SCALE = 4
 
 
@@ -50,10 +52,37 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def check_regions(regions, location):
+    """Problems with the copies' regions: overlaps, empty copies and cells placed outside."""
+    problems = []
+    boxes = sorted(regions.items())
+    for index, (name, region) in enumerate(boxes):
+        x0, y0, x1, y1 = region["box"]
+        for other, second in boxes[index + 1:]:
+            a0, b0, a1, b1 = second["box"]
+            if x0 <= a1 and a0 <= x1 and y0 <= b1 and b0 <= y1:
+                problems.append(f"regions {name} and {other} overlap")
+        if not region["cells"]:
+            problems.append(f"region {name} holds no cells")
+        outside = [c for c in region["cells"] if c not in location or
+                   not (x0 <= location[c][0] <= x1 and y0 <= location[c][1] <= y1)]
+        if outside:
+            problems.append(f"region {name}: {len(outside)} of {len(region['cells'])} cells placed outside, "
+                            f"{outside[0]} among them")
+    groups = collections.defaultdict(set)
+    for region in regions.values():
+        groups[region["group"]].add(region["copy"])
+    for group, found in sorted(groups.items()):
+        if found != {0, 1, 2}:
+            problems.append(f"{group}: regions for copies {sorted(found)}, expected 0, 1 and 2")
+    return problems, len(groups)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("routed_json")
     parser.add_argument("png")
+    parser.add_argument("--regions", help="regions written by flow/floorplan.py, drawn and checked")
     args = parser.parse_args()
 
     with open(args.routed_json) as handle:
@@ -61,6 +90,7 @@ def main():
 
     # count cells per tile and unit
     tiles = collections.defaultdict(collections.Counter)
+    location = {}
     placed = 0
     for module in design["modules"].values():
         for name, cell in module.get("cells", {}).items():
@@ -72,9 +102,17 @@ def main():
                 sys.exit(f"placement_png: cannot read bel {bel!r} of {name}")
             x, y = int(match.group(1)), int(match.group(2))
             tiles[(x, y)][unit_of(name)] += 1
+            location[name] = (x, y)
             placed += 1
     if placed == 0:
         sys.exit("placement_png: no placed cells in the JSON (was it written after routing?)")
+    regions = {}
+    if args.regions:
+        try:
+            with open(args.regions) as handle:
+                regions = json.load(handle)
+        except (OSError, ValueError) as error:
+            sys.exit(f"placement_png: cannot read the regions: {error}")
 
     width_tiles = max(x for x, _ in tiles) + 1
     height_tiles = max(y for _, y in tiles) + 1
@@ -90,6 +128,17 @@ def main():
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(GRID if edge else colour)
 
+    # outline every region, copy 0 black, copy 1 dark grey and copy 2 white
+    for region in regions.values():
+        x0, y0, x1, y1 = (value * SCALE for value in region["box"])
+        x1, y1 = x1 + SCALE - 1, y1 + SCALE - 1
+        colour = bytes(OUTLINES[region["copy"] % len(OUTLINES)])
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                if (x in (x0, x1) or y in (y0, y1)) and x < width and y < height:
+                    offset = (y * width + x) * 3
+                    pixels[offset:offset + 3] = colour
+
     write_png(args.png, width, height, pixels)
     totals = collections.Counter()
     for counts in tiles.values():
@@ -99,6 +148,19 @@ def main():
         if totals[index]:
             print(f"  {unit:12s} rgb{colour} {totals[index]} cells")
 
+    # confirm that every copy sits in its own region
+    if args.regions:
+        problems, groups = check_regions(regions, location)
+        bound = sum(len(r["cells"]) for r in regions.values())
+        print(f"placement_png: {len(regions)} regions for {groups} groups of copies, {bound} cells bound")
+        for problem in problems:
+            print(f"placement_png: {problem}")
+        if problems or not regions:
+            print(f"placement_png: copies not in separate regions ({len(problems)} problems)")
+            return 1
+        print("placement_png: every bound cell is inside its copy's region")
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
