@@ -8,7 +8,7 @@ import re
 
 COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012]))(?=\.)")
 INDEX = re.compile(r"\[(\d+)\]")
-UTILISATION = (0.70, 0.80, 0.90)
+UTILISATION = (0.60, 0.70, 0.80, 0.90)
 CELLS_PER_TILE = 8
 BANKS = 8
 BANK_COLUMNS = 32
@@ -17,12 +17,15 @@ BANK_COLUMNS = 32
 # Find the device grid and the bank RAM rows
 grid_x = grid_y = 0
 ram_sites = {}
+logic_tiles = set()
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     grid_x = max(grid_x, location.x)
     grid_y = max(grid_y, location.y)
     if ctx.getBelType(bel) == "DP16KD":
         ram_sites.setdefault(location.y, set()).add(location.x)
+    elif ctx.getBelType(bel) == "TRELLIS_FF":
+        logic_tiles.add((location.x, location.y))
 ram_rows = sorted(ram_sites)
 if not ram_rows:
     raise RuntimeError("floorplan: no block RAM rows found")
@@ -184,6 +187,18 @@ def reserve(x0, y0, x1, y1):
 
 update_sums()
 
+# count the logic tiles of a rectangle, since RAM rows and a few others hold none
+logic_sums = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
+for x in range(grid_x + 1):
+    for y in range(grid_y + 1):
+        logic_sums[x + 1][y + 1] = ((x, y) in logic_tiles) + logic_sums[x][y + 1] + logic_sums[x + 1][y] - \
+            logic_sums[x][y]
+
+
+def capacity(x0, y0, x1, y1):
+    tiles = logic_sums[x1 + 1][y1 + 1] - logic_sums[x0][y1 + 1] - logic_sums[x1 + 1][y0] + logic_sums[x0][y0]
+    return tiles * CELLS_PER_TILE
+
 
 def shapes(tiles, height=None):
     """Region sizes near a square first, then flatter and taller ones."""
@@ -195,7 +210,7 @@ def shapes(tiles, height=None):
         yield width, max(2, math.ceil(tiles / width))
 
 
-def place_row(centre_x, centre_y, widths, height, area=None):
+def place_row(centre_x, centre_y, widths, height, needed, area=None):
     """Search outwards from the centre for room for three regions side by side."""
     total = sum(widths)
     for radius in range(0, max(grid_x, grid_y)):
@@ -203,7 +218,11 @@ def place_row(centre_x, centre_y, widths, height, area=None):
             for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
                 x0 = int(centre_x - total / 2) + dx
                 y0 = int(centre_y - height / 2) + dy
-                if free(x0, y0, x0 + total - 1, y0 + height - 1, area):
+                if not free(x0, y0, x0 + total - 1, y0 + height - 1, area):
+                    continue
+                lefts = [x0 + sum(widths[:k]) for k in range(3)]
+                if all(capacity(left, y0, left + widths[k] - 1, y0 + height - 1) >= needed[k]
+                       for k, left in enumerate(lefts)):
                     return x0, y0
     return None
 
@@ -229,10 +248,15 @@ for group in order:
 
     # loosen the packing before giving up, since a full device leaves little room
     for utilisation in UTILISATION:
-        tiles = [max(4, math.ceil(size(names) / CELLS_PER_TILE / utilisation)) for names in members]
+        needed = [size(names) / utilisation for names in members]
+        tiles = [max(4, math.ceil(n / CELLS_PER_TILE)) for n in needed]
         for width, region_height in shapes(max(tiles), height):
-            widths = [max(2, math.ceil(t / region_height)) for t in tiles] if height else [width] * 3
-            origin = place_row(centre_x, centre_y, widths, region_height, area)
+            if height:
+                rows = capacity(int(centre_x), merge_area[1], int(centre_x), merge_area[3]) // CELLS_PER_TILE
+                widths = [max(2, math.ceil(n / CELLS_PER_TILE / max(1, rows))) for n in needed]
+            else:
+                widths = [width] * 3
+            origin = place_row(centre_x, centre_y, widths, region_height, needed, area)
             if origin:
                 found = origin, widths, region_height
                 break
