@@ -1733,9 +1733,23 @@ Triplicated state uses the module ``tmr_reg``, instantiated once per copy in a
 generate loop ``gen_copy[k]``, each copy in its own hierarchy instance kept
 with ``keep_hierarchy``. Each copy's voter
 feeds only its own copy's next-state logic, so the three copies stay distinct
-through synthesis. A netlist check after synthesis counts three distinct
-flip-flops and three voters for every triplicated bit, and the placement check
-confirms that the copies of each unit sit in three separate regions.
+through synthesis. The shared parser keeps its per-core state in three copies
+of ``shared_parser_store`` named the same way.
+
+The netlist check (``make tmr-check``) counts three distinct flip-flops and
+three voters for every triplicated bit of a ``tmr_reg`` group, and the storage
+bits of every group of store copies. It then flattens the netlist and fails on
+any logic cell that drives a data, enable or reset pin of flip-flops or RAM
+bits in two copies of one group, either directly or through logic inside a
+copy's own instance. Clock pins are not followed, because every copy takes its
+domain's clock from the global network. Reset pins are followed like data, so
+a clear that is built from logic and shared by the copies is found. A domain
+reset comes from a reset synchronizer through a global buffer, neither of
+which is a logic cell, so it never counts. ``make test-tmr-check`` shows the
+check passing a small design whose copies compute their own next value and
+failing the same design with one next-state LUT for all three copies. The
+placement check confirms that every copy sits in its own region (see
+`Floorplan`_).
 
 Protection is shown by a fault-injection campaign on the synthesized,
 flattened design under Verilator. Every protected flip-flop, the trace input
@@ -1745,6 +1759,103 @@ reference model: control and RAM upsets must leave it equal, and datapath
 upsets may only set mark bits. A datapath upset that causes a gap, a misrouted
 frame or a lost trigger counts as a miss, like a wrong record. Every miss goes
 on the known-issues list.
+
+
+Floorplan
+=========
+
+Two nextpnr pre-place scripts fix the floorplan before placement, so every
+routed seed has it. ``flow/bank_plan.py`` binds the block RAMs of the reorder
+banks to sites, and ``flow/floorplan.py`` then binds every triplicated copy to
+a region of its own.
+
+The banks take the middle 32 RAM columns (X26 to X98) of the four RAM rows,
+two banks a row: banks 0 and 1 on row Y22, 2 and 3 on Y46, 4 and 5 on Y70,
+and 6 and 7 on Y82. Each sub-bank takes four neighbouring sites.
+
+A copy is everything below its copy level in the hierarchy (``gen_copy[k]``
+or ``copyK``): the register copy, its voter and the next-state logic
+instantiated beside it. The three copies of a group get three regions of
+equal height side by side, so that a voter reads the other copies across at
+most one region, and no two regions overlap. A region is sized so that the
+copy's logic cells or flip-flops, whichever are more, fill 60% of the logic
+tiles inside it (RAM rows hold none), and is allowed 70%, 80% and then 90%
+when there is no room. The merge's control copies are placed first, in the
+rows between the two middle RAM rows (Y47 to Y69) across the bank columns. The
+banks are read from there, banks 2 to 5 from the neighbouring RAM rows and
+banks 0, 1, 6 and 7 from one RAM row further. Every other group searches
+outwards from its unit's place for free room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Centre of its copies' regions
+   * - timestamp merge (bound copies)
+     - the merge rows, above or below the control copies
+   * - reorder bank n
+     - beside its own RAMs, two rows towards the middle of the device
+   * - trace capture
+     - left edge, 58% down
+   * - shared parser
+     - 20% across, 30% down
+   * - trigger and filter
+     - 80% across, 70% down
+   * - record FIFO
+     - 84% across, middle
+   * - SDRAM capture
+     - 90% across, middle
+   * - other groups
+     - middle, 30% down
+
+A carry chain is placed as one cluster, with the flip-flops that it feeds. A
+chain is bound only when all of its cells belong to one copy. A chain that
+mixes copies or takes in shared logic stays unbound, together with the
+flip-flops it feeds, because binding part of a cluster cannot be legalised.
+The floorplan script prints how many cells it leaves unbound.
+
+The flow uses nextpnr's static placer. Its global placement ignores the
+regions, and they are enforced when it legalises. The merge was placed alone
+(RTL of commit 1f08770, seed 1, ``--no-route``) with its control copies bound
+to three regions of 22 by 23 tiles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 24
+
+   * - Placer and cells bound
+     - Legal
+     - Tiles holding each copy's flip-flops
+     - Copy logic in its region
+   * - static, flip-flops and logic
+     - yes
+     - 327, 314, 267
+     - all bound cells
+   * - static, flip-flops only
+     - yes
+     - 199, 308, 180
+     - 37 to 50%
+   * - HeAP, flip-flops only
+     - yes
+     - 142, 134, 104
+     - 25 to 36%
+   * - HeAP, flip-flops and logic
+     - no
+     -
+     -
+
+With the copies' logic bound, HeAP stopped in its first legalisation with
+"Unable to find legal placement for all cells". With the flip-flops alone it
+packed them against the region edge nearest the rest of the design and left
+most of their logic outside. Pre-placing the copies' flip-flops on chosen
+sites was not tried.
+
+``scripts/placement_png.py`` reads the regions that the floorplan script
+writes (``regions.json`` in the run folder), outlines them on the placement
+picture (copy 0 black, copy 1 dark grey, copy 2 white) and fails when two
+regions overlap, when a group lacks one of its three copies, or when a bound
+cell lies outside its region. ``make pnr`` runs it on every seed.
 
 
 Assumptions
