@@ -1,6 +1,7 @@
 # Floorplan of the triplicated copies
 #
-# Run by nextpnr-ecp5 --pre-place, which provides ctx, after flow/bank_plan.py.
+# Run by nextpnr-ecp5 --pre-place, which provides ctx, after flow/bank_plan.py,
+# and again by --pre-route.
 import json
 import math
 import os
@@ -128,157 +129,214 @@ def chain_of(name):
     return seen
 
 
-# Keep a carry chain whole: bind it only where every cell of it belongs to
-# one copy, and leave a flip-flop fed by an unbound chain free too, since it
-# is clustered with the chain.
-owner = {}
-for group, members in copies.items():
-    for index, names in enumerate(members):
-        for name in names:
-            owner[name] = (group, index)
-bound = {}
-skipped = 0
-for name, (group, index) in owner.items():
-    cell = ctx.cells[name]
-    if mode(cell) == "CCU2":
-        if all(owner.get(other) == (group, index) for other in chain_of(name)):
-            bound[name] = (group, index)
-        else:
-            skipped += 1
-for name, (group, index) in owner.items():
-    cell = ctx.cells[name]
-    if mode(cell) == "CCU2":
-        continue
-    if str(cell.type) == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
-        driver = cell.ports["DI"].net.driver.cell
-        if driver is not None and mode(driver) == "CCU2" and bound.get(str(driver.name)) != (group, index):
-            skipped += 1
+def restore():
+    """Move every bound cell that placement left outside its region back into it."""
+    regions = json.load(open(os.environ["FLOORPLAN_REGIONS"]))
+    by_tile = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        by_tile.setdefault((location.x, location.y), []).append(bel)
+    moved = stuck = 0
+    for region in regions.values():
+        x0, y0, x1, y1 = region["box"]
+        for name in region["cells"]:
+            cell = ctx.cells[name]
+            here = ctx.getBelLocation(cell.bel)
+            if x0 <= here.x <= x1 and y0 <= here.y <= y1:
+                continue
+
+            # try the free sites of the region nearest to where the cell is
+            tiles = sorted(((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)),
+                           key=lambda t: abs(t[0] - here.x) + abs(t[1] - here.y))
+            old, strength = cell.bel, cell.belStrength
+            done = False
+            for tile in tiles:
+                for bel in by_tile.get(tile, ()):
+                    if not ctx.isValidBelForCellType(cell.type, bel) or not ctx.checkBelAvail(bel):
+                        continue
+                    ctx.unbindBel(old)
+                    ctx.bindBel(bel, cell, strength)
+                    if ctx.isBelLocationValid(bel) and ctx.isBelLocationValid(old):
+                        done = True
+                        break
+                    ctx.unbindBel(bel)
+                    ctx.bindBel(old, cell, strength)
+                if done:
+                    break
+            moved += done
+            stuck += not done
+    print(f"floorplan: {moved} cells moved back into their regions, {stuck} could not be")
+
+
+placed = any(ctx.cells[names[0]].bel is not None
+             for members in copies.values() for names in members if names)
+# The placer's refinement swaps a cell out of its region when another cell
+# takes its site, because it checks only the moving cell's region. Run again
+# before routing, this script puts such cells back.
+if placed:
+    restore()
+else:
+    # Keep a carry chain whole: bind it only where every cell of it belongs to
+    # one copy, and leave a flip-flop fed by an unbound chain free too, since it
+    # is clustered with the chain.
+    owner = {}
+    for group, members in copies.items():
+        for index, names in enumerate(members):
+            for name in names:
+                owner[name] = (group, index)
+    bound = {}
+    skipped = 0
+    for name, (group, index) in owner.items():
+        cell = ctx.cells[name]
+        if mode(cell) == "CCU2":
+            if all(owner.get(other) == (group, index) for other in chain_of(name)):
+                bound[name] = (group, index)
+            else:
+                skipped += 1
+    for name, (group, index) in owner.items():
+        cell = ctx.cells[name]
+        if mode(cell) == "CCU2":
             continue
-    bound[name] = (group, index)
-print(f"floorplan: {len(copies)} groups of copies, {len(bound)} cells bound, "
-      f"{skipped} carry cells and their flip-flops left free")
+        if str(cell.type) == "TRELLIS_FF" and "DI" in cell.ports and cell.ports["DI"].net is not None:
+            driver = cell.ports["DI"].net.driver.cell
+            if driver is not None and mode(driver) == "CCU2" and bound.get(str(driver.name)) != (group, index):
+                skipped += 1
+                continue
+        bound[name] = (group, index)
+    print(f"floorplan: {len(copies)} groups of copies, {len(bound)} cells bound, "
+          f"{skipped} carry cells and their flip-flops left free")
 
 
-# Reserve rectangles on a tile map so that no two regions overlap
-taken = [[0] * (grid_y + 1) for _ in range(grid_x + 1)]
-summed = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
+    # Reserve rectangles on a tile map so that no two regions overlap
+    taken = [[0] * (grid_y + 1) for _ in range(grid_x + 1)]
+    summed = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
 
 
-def update_sums():
-    for x in range(grid_x + 1):
-        for y in range(grid_y + 1):
-            summed[x + 1][y + 1] = taken[x][y] + summed[x][y + 1] + summed[x + 1][y] - summed[x][y]
+    def update_sums():
+        for x in range(grid_x + 1):
+            for y in range(grid_y + 1):
+                summed[x + 1][y + 1] = taken[x][y] + summed[x][y + 1] + summed[x + 1][y] - summed[x][y]
 
 
-def free(x0, y0, x1, y1, area=None):
-    limits = area or (2, 2, grid_x - 2, grid_y - 2)
-    if x0 < limits[0] or y0 < limits[1] or x1 > limits[2] or y1 > limits[3]:
-        return False
-    used = summed[x1 + 1][y1 + 1] - summed[x0][y1 + 1] - summed[x1 + 1][y0] + summed[x0][y0]
-    return used == 0
+    def free(x0, y0, x1, y1, area=None):
+        limits = area or (2, 2, grid_x - 2, grid_y - 2)
+        if x0 < limits[0] or y0 < limits[1] or x1 > limits[2] or y1 > limits[3]:
+            return False
+        used = summed[x1 + 1][y1 + 1] - summed[x0][y1 + 1] - summed[x1 + 1][y0] + summed[x0][y0]
+        return used == 0
 
 
-def reserve(x0, y0, x1, y1):
-    for x in range(x0, x1 + 1):
-        for y in range(y0, y1 + 1):
-            taken[x][y] = 1
+    def reserve(x0, y0, x1, y1):
+        for x in range(x0, x1 + 1):
+            for y in range(y0, y1 + 1):
+                taken[x][y] = 1
+        update_sums()
+
+
     update_sums()
 
-
-update_sums()
-
-# count the logic tiles of a rectangle, since RAM rows and a few others hold none
-logic_sums = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
-for x in range(grid_x + 1):
-    for y in range(grid_y + 1):
-        logic_sums[x + 1][y + 1] = ((x, y) in logic_tiles) + logic_sums[x][y + 1] + logic_sums[x + 1][y] - \
-            logic_sums[x][y]
+    # count the logic tiles of a rectangle, since RAM rows and a few others hold none
+    logic_sums = [[0] * (grid_y + 2) for _ in range(grid_x + 2)]
+    for x in range(grid_x + 1):
+        for y in range(grid_y + 1):
+            logic_sums[x + 1][y + 1] = ((x, y) in logic_tiles) + logic_sums[x][y + 1] + logic_sums[x + 1][y] - \
+                logic_sums[x][y]
 
 
-def capacity(x0, y0, x1, y1):
-    tiles = logic_sums[x1 + 1][y1 + 1] - logic_sums[x0][y1 + 1] - logic_sums[x1 + 1][y0] + logic_sums[x0][y0]
-    return tiles * CELLS_PER_TILE
+    def capacity(x0, y0, x1, y1):
+        tiles = logic_sums[x1 + 1][y1 + 1] - logic_sums[x0][y1 + 1] - logic_sums[x1 + 1][y0] + logic_sums[x0][y0]
+        return tiles * CELLS_PER_TILE
 
 
-def shapes(tiles, height=None):
-    """Region sizes near a square first, then flatter and taller ones."""
-    if height:
-        yield max(2, math.ceil(tiles / height)), height
-        return
-    for aspect in (1.0, 0.5, 2.0, 0.25, 4.0, 0.125, 8.0):
-        width = max(2, math.ceil(math.sqrt(tiles * aspect)))
-        yield width, max(2, math.ceil(tiles / width))
+    def shapes(tiles, height=None):
+        """Region sizes near a square first, then flatter and taller ones."""
+        if height:
+            yield max(2, math.ceil(tiles / height)), height
+            return
+        for aspect in (1.0, 0.5, 2.0, 0.25, 4.0, 0.125, 8.0):
+            width = max(2, math.ceil(math.sqrt(tiles * aspect)))
+            yield width, max(2, math.ceil(tiles / width))
 
 
-def place_row(centre_x, centre_y, widths, height, needed, area=None):
-    """Search outwards from the centre for room for three regions side by side."""
-    total = sum(widths)
-    for radius in range(0, max(grid_x, grid_y)):
-        for dx in range(-radius, radius + 1):
-            for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
-                x0 = int(centre_x - total / 2) + dx
-                y0 = int(centre_y - height / 2) + dy
-                if not free(x0, y0, x0 + total - 1, y0 + height - 1, area):
-                    continue
-                lefts = [x0 + sum(widths[:k]) for k in range(3)]
-                if all(capacity(left, y0, left + widths[k] - 1, y0 + height - 1) >= needed[k]
-                       for k, left in enumerate(lefts)):
-                    return x0, y0
-    return None
+    def place_row(centre_x, centre_y, widths, height, needed, area=None):
+        """Search outwards from the centre for room for three regions side by side."""
+        total = sum(widths)
+        for radius in range(0, max(grid_x, grid_y)):
+            for dx in range(-radius, radius + 1):
+                for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
+                    x0 = int(centre_x - total / 2) + dx
+                    y0 = int(centre_y - height / 2) + dy
+                    if not free(x0, y0, x0 + total - 1, y0 + height - 1, area):
+                        continue
+                    lefts = [x0 + sum(widths[:k]) for k in range(3)]
+                    if all(capacity(left, y0, left + widths[k] - 1, y0 + height - 1) >= needed[k]
+                           for k, left in enumerate(lefts)):
+                        return x0, y0
+        return None
 
 
-# Constrain each copy to its own region
-# The merge's control copies go first, into the merge area, and every other
-# group searches outwards from its unit's centre for room left over.
-def size(names):
-    logic = sum(1 for n in names if str(ctx.cells[n].type) != "TRELLIS_FF")
-    flops = len(names) - logic
-    return max(logic, flops)
+    # Constrain each copy to its own region
+    # The merge's control copies go first, into the merge area, and every other
+    # group searches outwards from its unit's centre for room left over.
+    # A distributed RAM takes the whole logic tile of its write port.
+    def size(names):
+        kinds = [str(ctx.cells[n].type) for n in names]
+        flops = kinds.count("TRELLIS_FF")
+        rams = kinds.count("TRELLIS_RAMW")
+        return max(len(kinds) - flops - rams, flops, rams * CELLS_PER_TILE)
+
+    # A carry chain runs across the tiles of one row, four cells a tile.
+    chain_tiles = {}
+    for name, key in bound.items():
+        if mode(ctx.cells[name]) == "CCU2":
+            span = math.ceil(len(chain_of(name)) / CELLS_PER_TILE) + 1
+            chain_tiles[key] = max(chain_tiles.get(key, 0), span)
 
 
-regions = {}
-order = sorted(copies, key=lambda g: (not g.endswith("merge.gen_copy[*]"), -max(size(c) for c in copies[g])))
-for group in order:
-    members = [[n for n in names if n in bound] for names in copies[group]]
-    unit, (centre_x, centre_y) = unit_of(group)
-    in_merge = group.endswith("merge.gen_copy[*]")
-    area = merge_area if in_merge else None
-    height = merge_area[3] - merge_area[1] + 1 if in_merge else None
-    found = None
+    regions = {}
+    order = sorted(copies, key=lambda g: (not g.endswith("merge.gen_copy[*]"), -max(size(c) for c in copies[g])))
+    for group in order:
+        members = [[n for n in names if n in bound] for names in copies[group]]
+        unit, (centre_x, centre_y) = unit_of(group)
+        in_merge = group.endswith("merge.gen_copy[*]")
+        area = merge_area if in_merge else None
+        height = merge_area[3] - merge_area[1] + 1 if in_merge else None
+        found = None
 
-    # loosen the packing before giving up, since a full device leaves little room
-    for utilisation in UTILISATION:
-        needed = [size(names) / utilisation for names in members]
-        tiles = [max(4, math.ceil(n / CELLS_PER_TILE)) for n in needed]
-        for width, region_height in shapes(max(tiles), height):
-            if height:
-                rows = capacity(int(centre_x), merge_area[1], int(centre_x), merge_area[3]) // CELLS_PER_TILE
-                widths = [max(2, math.ceil(n / CELLS_PER_TILE / max(1, rows))) for n in needed]
-            else:
-                widths = [width] * 3
-            origin = place_row(centre_x, centre_y, widths, region_height, needed, area)
-            if origin:
-                found = origin, widths, region_height
+        # loosen the packing before giving up, since a full device leaves little room
+        for utilisation in UTILISATION:
+            needed = [size(names) / utilisation for names in members]
+            tiles = [max(4, math.ceil(n / CELLS_PER_TILE)) for n in needed]
+            for width, region_height in shapes(max(tiles), height):
+                if height:
+                    rows = capacity(int(centre_x), merge_area[1], int(centre_x), merge_area[3]) // CELLS_PER_TILE
+                    widths = [max(2, math.ceil(n / CELLS_PER_TILE / max(1, rows))) for n in needed]
+                else:
+                    widths = [width] * 3
+                widths = [max(w, chain_tiles.get((group, k), 0)) for k, w in enumerate(widths)]
+                origin = place_row(centre_x, centre_y, widths, region_height, needed, area)
+                if origin:
+                    found = origin, widths, region_height
+                    break
+            if found:
                 break
-        if found:
-            break
-    if found is None:
-        raise RuntimeError(f"floorplan: no room for the copies of {group} ({[len(m) for m in members]} cells)")
-    (x0, y0), widths, region_height = found
-    reserve(x0, y0, x0 + sum(widths) - 1, y0 + region_height - 1)
-    left = x0
-    for index, names in enumerate(members):
-        region = f"{group}.region{index}"
-        right = left + widths[index] - 1
-        ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
-        for name in names:
-            ctx.constrainCellToRegion(name, region)
-        regions[region] = {"group": group, "copy": index, "box": [left, y0, right, y0 + region_height - 1],
-                           "cells": names}
-        print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}")
-        left = right + 1
+        if found is None:
+            raise RuntimeError(f"floorplan: no room for the copies of {group} ({[len(m) for m in members]} cells)")
+        (x0, y0), widths, region_height = found
+        reserve(x0, y0, x0 + sum(widths) - 1, y0 + region_height - 1)
+        left = x0
+        for index, names in enumerate(members):
+            region = f"{group}.region{index}"
+            right = left + widths[index] - 1
+            ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
+            for name in names:
+                ctx.constrainCellToRegion(name, region)
+            regions[region] = {"group": group, "copy": index, "box": [left, y0, right, y0 + region_height - 1],
+                               "cells": names}
+            print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}")
+            left = right + 1
 
-# write the regions for the placement picture and its check
-if os.environ.get("FLOORPLAN_REGIONS"):
-    with open(os.environ["FLOORPLAN_REGIONS"], "w") as handle:
-        json.dump(regions, handle)
+    # write the regions for the placement picture and its check
+    if os.environ.get("FLOORPLAN_REGIONS"):
+        with open(os.environ["FLOORPLAN_REGIONS"], "w") as handle:
+            json.dump(regions, handle)

@@ -17,7 +17,8 @@ mkdir -p "$out"
 # outputs by then, so the bitstream and the picture are still made for the
 # run record.
 # The bank RAMs go to their planned sites and every triplicated copy to its
-# own region; flow/floorplan.py writes the regions for the placement check.
+# own region. flow/floorplan.py writes the regions for the placement check,
+# and before routing it moves back the cells that placement left outside.
 rm -f "$out/regions.json"
 status=0
 FLOORPLAN_REGIONS="$out/regions.json" nextpnr-ecp5 "$@" \
@@ -25,6 +26,7 @@ FLOORPLAN_REGIONS="$out/regions.json" nextpnr-ecp5 "$@" \
   --lpf "$lpf" \
   --pre-place flow/bank_plan.py \
   --pre-place flow/floorplan.py \
+  --pre-route flow/floorplan.py \
   --seed "$seed" \
   --report "$out/report.json" \
   --textcfg "$out/eltanin.config" \

@@ -55,7 +55,8 @@ FORBIDDEN = ["--lpf-allow-unconstrained", "--timing-allow-fail", "--ignore-loops
 REQUIRED_TEXT = {
     "flow/elaborate.tcl": ["read_slang --keep-hierarchy"],
     "flow/synth_unit.tcl": ["synth_ecp5 -top"],
-    "flow/pnr.sh": ["--pre-place flow/bank_plan.py", "--pre-place flow/floorplan.py", "--regions",
+    "flow/pnr.sh": ["--pre-place flow/bank_plan.py", "--pre-place flow/floorplan.py",
+                    "--pre-route flow/floorplan.py", "--regions",
                     "--report", "--lpf"],
 }
 
