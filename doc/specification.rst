@@ -1780,7 +1780,9 @@ equal height side by side, so that a voter reads the other copies across at
 most one region, and no two regions overlap. A region is sized so that the
 copy's logic cells or flip-flops, whichever are more, fill 60% of the logic
 tiles inside it (RAM rows hold none), and is allowed 70%, 80% and then 90%
-when there is no room. The merge's control copies are placed first, in the
+when there is no room. A distributed RAM counts as a whole tile, and a region
+is at least one tile wider than the copy's longest bound carry chain, which
+runs along a row at eight carry cells a tile. The merge's control copies are placed first, in the
 rows between the two middle RAM rows (Y47 to Y69) across the bank columns. The
 banks are read from there, banks 2 to 5 from the neighbouring RAM rows and
 banks 0, 1, 6 and 7 from one RAM row further. Every other group searches
@@ -1816,7 +1818,12 @@ flip-flops it feeds, because binding part of a cluster cannot be legalised.
 The floorplan script prints how many cells it leaves unbound.
 
 The flow uses nextpnr's static placer. Its global placement ignores the
-regions, and they are enforced when it legalises. The merge was placed alone
+regions, and they are enforced when it legalises. Its refinement afterwards
+checks the region of the cell it moves but not of the cell it swaps out, so a
+few bound cells end up just outside their region (92, 8 and 15 cells of the
+merge's three control copies in the run below). ``flow/pnr.sh`` therefore
+runs the floorplan script again before routing, and it moves each such cell
+to the free site of its region nearest to it. The merge was placed alone
 (RTL of commit 1f08770, seed 1, ``--no-route``) with its control copies bound
 to three regions of 22 by 23 tiles:
 

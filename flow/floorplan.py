@@ -156,7 +156,7 @@ def restore():
                         continue
                     ctx.unbindBel(old)
                     ctx.bindBel(bel, cell, strength)
-                    if ctx.isBelLocationValid(bel) and ctx.isBelLocationValid(old):
+                    if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
                         done = True
                         break
                     ctx.unbindBel(bel)
@@ -285,7 +285,7 @@ else:
         rams = kinds.count("TRELLIS_RAMW")
         return max(len(kinds) - flops - rams, flops, rams * CELLS_PER_TILE)
 
-    # A carry chain runs across the tiles of one row, four cells a tile.
+    # A carry chain runs across the tiles of one row, eight carry cells a tile.
     chain_tiles = {}
     for name, key in bound.items():
         if mode(ctx.cells[name]) == "CCU2":
