@@ -293,6 +293,53 @@ else:
             chain_tiles[key] = max(chain_tiles.get(key, 0), span)
 
 
+    # Fix each copy's flip-flops on sites spread over its region. The static
+    # placer's global placement ignores regions, and its legaliser then
+    # searches outwards from where that placement put a cell, which takes
+    # hours for the whole image. Fixed flip-flops pull their copy's logic
+    # into the region instead.
+    from nextpnrpy_ecp5 import STRENGTH_USER
+
+    flop_sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            flop_sites.setdefault((location.x, location.y), []).append(bel)
+
+    def fix_flops(names, x0, y0, x1, y1):
+        flops = []
+        for name in names:
+            cell = ctx.cells[name]
+            if str(cell.type) != "TRELLIS_FF":
+                continue
+            driver = cell.ports["DI"].net.driver.cell if "DI" in cell.ports and cell.ports["DI"].net else None
+            if driver is None or mode(driver) != "CCU2":
+                flops.append(cell)
+        tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in flop_sites]
+        if not flops or not tiles:
+            return 0
+        quota = math.ceil(len(flops) / len(tiles))
+        count = math.ceil(len(flops) / quota)
+        spread = [tiles[k * len(tiles) // count] for k in range(count)]
+        fixed = 0
+        pending = list(flops)
+        for tile in spread + tiles:
+            taken_here = 0
+            for bel in flop_sites[tile]:
+                if not pending or taken_here >= quota:
+                    break
+                if not ctx.checkBelAvail(bel):
+                    continue
+                cell = pending[-1]
+                ctx.bindBel(bel, cell, STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    pending.pop()
+                    taken_here += 1
+                    fixed += 1
+                else:
+                    ctx.unbindBel(bel)
+        return fixed
+
     regions = {}
     order = sorted(copies, key=lambda g: (not g.endswith("merge.gen_copy[*]"), -max(size(c) for c in copies[g])))
     for group in order:
@@ -331,9 +378,11 @@ else:
             ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
             for name in names:
                 ctx.constrainCellToRegion(name, region)
+            fixed = fix_flops(names, left, y0, right, y0 + region_height - 1)
             regions[region] = {"group": group, "copy": index, "box": [left, y0, right, y0 + region_height - 1],
                                "cells": names}
-            print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}")
+            print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}, "
+                  f"{fixed} flip-flops fixed")
             left = right + 1
 
     # write the regions for the placement picture and its check
