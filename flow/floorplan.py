@@ -300,21 +300,43 @@ else:
     # into the region instead.
     from nextpnrpy_ecp5 import STRENGTH_USER
 
+    # Sites by tile, and the LUT site that pairs with each flip-flop site
+    # (SLICEA.FF0 with SLICEA.K0), since the packer keeps a flip-flop with the
+    # LUT that drives it.
     flop_sites = {}
+    lut_site = {}
+    luts = {}
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "TRELLIS_FF":
+        kind = ctx.getBelType(bel)
+        if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
             location = ctx.getBelLocation(bel)
-            flop_sites.setdefault((location.x, location.y), []).append(bel)
+            site = str(bel)
+            if kind == "TRELLIS_FF":
+                flop_sites.setdefault((location.x, location.y), []).append(bel)
+            else:
+                luts[site] = bel
+    for sites in flop_sites.values():
+        for bel in sites:
+            lut_site[str(bel)] = luts.get(str(bel).replace(".FF", ".K"))
 
     def fix_flops(names, x0, y0, x1, y1):
+        key = owner.get(names[0]) if names else None
         flops = []
+        paired = set()
         for name in names:
             cell = ctx.cells[name]
             if str(cell.type) != "TRELLIS_FF":
                 continue
-            driver = cell.ports["DI"].net.driver.cell if "DI" in cell.ports and cell.ports["DI"].net else None
-            if driver is None or mode(driver) != "CCU2":
-                flops.append(cell)
+            net = cell.ports["DI"].net if "DI" in cell.ports else None
+            driver = net.driver.cell if net is not None else None
+
+            # fix a flip-flop alone, or with its LUT when the LUT is the copy's own
+            if driver is None or str(driver.type) != "TRELLIS_COMB":
+                flops.append((cell, None))
+            elif mode(driver) in ("", "LOGIC") and owner.get(str(driver.name)) == key \
+                    and str(driver.name) not in paired and driver.bel is None:
+                paired.add(str(driver.name))
+                flops.append((cell, driver))
         tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in flop_sites]
         if not flops or not tiles:
             return 0
@@ -328,16 +350,21 @@ else:
             for bel in flop_sites[tile]:
                 if not pending or taken_here >= quota:
                     break
-                if not ctx.checkBelAvail(bel):
+                lut = lut_site.get(str(bel))
+                cell, driver = pending[-1]
+                if not ctx.checkBelAvail(bel) or (driver is not None and (lut is None or not ctx.checkBelAvail(lut))):
                     continue
-                cell = pending[-1]
                 ctx.bindBel(bel, cell, STRENGTH_USER)
-                if ctx.isBelLocationValid(bel, False):
+                if driver is not None:
+                    ctx.bindBel(lut, driver, STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False) and (driver is None or ctx.isBelLocationValid(lut, False)):
                     pending.pop()
                     taken_here += 1
                     fixed += 1
                 else:
                     ctx.unbindBel(bel)
+                    if driver is not None:
+                        ctx.unbindBel(lut)
         return fixed
 
     regions = {}
