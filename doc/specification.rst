@@ -1817,15 +1817,28 @@ mixes copies or takes in shared logic stays unbound, together with the
 flip-flops it feeds, because binding part of a cluster cannot be legalised.
 The floorplan script prints how many cells it leaves unbound.
 
-The flow uses nextpnr's static placer. Its global placement ignores the
-regions, and they are enforced when it legalises. Its refinement afterwards
-checks the region of the cell it moves but not of the cell it swaps out, so a
-few bound cells end up just outside their region (92, 8 and 15 cells of the
-merge's three control copies in the run below). ``flow/pnr.sh`` therefore
-runs the floorplan script again before routing, and it moves each such cell
-to the free site of its region nearest to it. The merge was placed alone
-(RTL of commit 1f08770, seed 1, ``--no-route``) with its control copies bound
-to three regions of 22 by 23 tiles:
+The flow uses nextpnr's static placer with the copies' logic bound to their
+regions and their flip-flops fixed. The placer's global placement ignores
+regions, and its legaliser searches outwards from where that placement put a
+cell, one random site at a time, so with regions alone the whole image was
+still legalising after 26 minutes (commit 9276648, seed 3). The floorplan
+script therefore fixes every copy flip-flop that no carry chain feeds on a
+site of its region, spread evenly over it, together with the LUT that drives
+it when that LUT belongs to the same copy. nextpnr packs a flip-flop with its
+driving LUT, so a fixed flip-flop whose LUT was left free kept the merge alone
+legalising for over 12 minutes (commit 87de3c2). A flip-flop driven by a LUT
+of another copy or of shared logic keeps its region only.
+
+The placer's refinement checks the region of the cell it moves but not that
+of the cell it swaps out, so a few bound cells end up just outside their
+region. ``flow/pnr.sh`` therefore runs the floorplan script again before
+routing, and it moves each such cell to the free site of its region nearest to
+it. In the merge's out-of-context run of commit 54c406e it moved 113 cells and
+left none outside.
+
+The merge was placed alone (RTL of commit 1f08770, seed 1, ``--no-route``)
+with its control copies bound to three regions of 22 by 23 tiles, before the
+flip-flops were fixed:
 
 .. list-table::
    :header-rows: 1
@@ -1838,7 +1851,7 @@ to three regions of 22 by 23 tiles:
    * - static, flip-flops and logic
      - yes
      - 327, 314, 267
-     - all bound cells
+     - all but 92, 8 and 15 cells
    * - static, flip-flops only
      - yes
      - 199, 308, 180
@@ -1853,14 +1866,18 @@ to three regions of 22 by 23 tiles:
      -
 
 With the copies' logic bound, HeAP stopped in its first legalisation with
-"Unable to find legal placement for all cells". With the flip-flops alone it
-packed them against the region edge nearest the rest of the design and left
-most of their logic outside. Pre-placing the copies' flip-flops on chosen
-sites was not tried.
+"Unable to find legal placement for all cells", and it did so again with the
+regions of commit 9276648. With the flip-flops alone it packed them against
+the region edge nearest the rest of the design and left most of their logic
+outside. With the flip-flops and their LUTs fixed (commit e924e49), the merge
+alone placed in 4 minutes 17 seconds, and the estimate after placement fell
+from 43.48 to 33.95 MHz. Its regions were not those of the image, because the
+merge's own netlist does not name the merge, so the two figures show the cost
+of fixing only roughly.
 
 ``scripts/placement_png.py`` reads the regions that the floorplan script
 writes (``regions.json`` in the run folder), outlines them on the placement
-picture (copy 0 black, copy 1 dark grey, copy 2 white) and fails when two
+picture (copy 0 black, copy 1 dark grey, copy 2 purple) and fails when two
 regions overlap, when a group lacks one of its three copies, or when a bound
 cell lies outside its region. ``make pnr`` runs it on every seed.
 

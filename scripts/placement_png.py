@@ -27,7 +27,7 @@ UNITS = [
 ]
 BACKGROUND = (255, 255, 255)
 GRID = (235, 235, 235)
-OUTLINES = [(0, 0, 0), (90, 90, 90), (255, 255, 255)]
+OUTLINES = [(0, 0, 0), (90, 90, 90), (120, 0, 160)]
 SCALE = 4
 
 
@@ -128,7 +128,7 @@ def main():
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(GRID if edge else colour)
 
-    # outline every region, copy 0 black, copy 1 dark grey and copy 2 white
+    # outline every region, copy 0 black, copy 1 dark grey and copy 2 purple
     for region in regions.values():
         x0, y0, x1, y1 = (value * SCALE for value in region["box"])
         x1, y1 = x1 + SCALE - 1, y1 + SCALE - 1
