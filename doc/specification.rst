@@ -1821,20 +1821,21 @@ The flow uses nextpnr's static placer with the copies' logic bound to their
 regions and their flip-flops fixed. The placer's global placement ignores
 regions, and its legaliser searches outwards from where that placement put a
 cell, one random site at a time, so with regions alone the whole image was
-still legalising after 26 minutes (commit 9276648, seed 3). The floorplan
+still legalising when it was stopped, 26 minutes after it started (commit
+9276648, seed 3). The floorplan
 script therefore fixes every copy flip-flop that no carry chain feeds on a
 site of its region, spread evenly over it, together with the LUT that drives
 it when that LUT belongs to the same copy. nextpnr packs a flip-flop with its
-driving LUT, so a fixed flip-flop whose LUT was left free kept the merge alone
-legalising for over 12 minutes (commit 87de3c2). A flip-flop driven by a LUT
+driving LUT, and with the flip-flops fixed but their LUTs free the merge alone
+was still legalising 10 minutes after legalisation began (commit 87de3c2). A flip-flop driven by a LUT
 of another copy or of shared logic keeps its region only.
 
 The placer's refinement checks the region of the cell it moves but not that
 of the cell it swaps out, so a few bound cells end up just outside their
 region. ``flow/pnr.sh`` therefore runs the floorplan script again before
 routing, and it moves each such cell to the free site of its region nearest to
-it. In the merge's out-of-context run of commit 54c406e it moved 113 cells and
-left none outside.
+it. In the merge's out-of-context run of commit 54c406e it moved 113 cells back
+and found a site for every one.
 
 The merge was placed alone (RTL of commit 1f08770, seed 1, ``--no-route``)
 with its control copies bound to three regions of 22 by 23 tiles, before the
