@@ -319,10 +319,16 @@ else:
         for bel in sites:
             lut_site[str(bel)] = luts.get(str(bel).replace(".FF", ".K"))
 
-    def fix_flops(names, x0, y0, x1, y1):
+    def flop_fanout(net):
+        count = 0
+        for user in net.users:
+            if str(user.cell.type) == "TRELLIS_FF":
+                count += 1
+        return count
+
+    def fix_flops(names, x0, y0, x1, y1, loose):
         key = owner.get(names[0]) if names else None
         flops = []
-        paired = set()
         for name in names:
             cell = ctx.cells[name]
             if str(cell.type) != "TRELLIS_FF":
@@ -330,12 +336,15 @@ else:
             net = cell.ports["DI"].net if "DI" in cell.ports else None
             driver = net.driver.cell if net is not None else None
 
-            # fix a flip-flop alone, or with its LUT when the LUT is the copy's own
+            # Fix a flip-flop alone, or with its LUT when the LUT is the copy's
+            # own and feeds no other flip-flop, since the packer pairs such a
+            # LUT with one of its flip-flops and the legaliser cannot move a
+            # pair whose two halves are fixed apart.
             if driver is None or str(driver.type) != "TRELLIS_COMB":
                 flops.append((cell, None))
-            elif mode(driver) in ("", "LOGIC") and owner.get(str(driver.name)) == key \
-                    and str(driver.name) not in paired and driver.bel is None:
-                paired.add(str(driver.name))
+            elif owner.get(str(driver.name)) != key:
+                loose.append(name)
+            elif mode(driver) in ("", "LOGIC") and flop_fanout(net) == 1 and driver.bel is None:
                 flops.append((cell, driver))
         tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in flop_sites]
         if not flops or not tiles:
@@ -403,13 +412,19 @@ else:
             region = f"{group}.region{index}"
             right = left + widths[index] - 1
             ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
-            for name in names:
+            loose = []
+            fixed = fix_flops(names, left, y0, right, y0 + region_height - 1, loose)
+
+            # A flip-flop fed by a LUT of another copy or of shared logic can be
+            # neither fixed with its LUT nor legalised in reasonable time, so it
+            # is left free and the placement check reports it.
+            kept = [name for name in names if name not in set(loose)]
+            for name in kept:
                 ctx.constrainCellToRegion(name, region)
-            fixed = fix_flops(names, left, y0, right, y0 + region_height - 1)
             regions[region] = {"group": group, "copy": index, "box": [left, y0, right, y0 + region_height - 1],
-                               "cells": names}
-            print(f"floorplan: {region}: {len(names)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}, "
-                  f"{fixed} flip-flops fixed")
+                               "cells": kept, "free": loose}
+            print(f"floorplan: {region}: {len(kept)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}, "
+                  f"{fixed} flip-flops fixed, {len(loose)} fed by shared logic left free")
             left = right + 1
 
     # write the regions for the placement picture and its check

@@ -64,6 +64,9 @@ def check_regions(regions, location):
                 problems.append(f"regions {name} and {other} overlap")
         if not region["cells"]:
             problems.append(f"region {name} holds no cells")
+        if region.get("free"):
+            problems.append(f"region {name}: {len(region['free'])} flip-flops left free because their "
+                            f"next-state logic is shared, {region['free'][0]} among them")
         outside = [c for c in region["cells"] if c not in location or
                    not (x0 <= location[c][0] <= x1 and y0 <= location[c][1] <= y1)]
         if outside:
