@@ -90,7 +90,9 @@ def unit_of(prefix):
 
 # Collect every copy's cells
 # A copy is everything below its copy level: the register copy, its voter and
-# the next-state logic instantiated beside it.
+# the next-state logic instantiated beside it. The groups of one unit share
+# its three regions, copy k of every group in region k, because a copy of one
+# group is often written from the same copy of another.
 copies = {}
 for item in ctx.cells:
     name, cell = str(item.first), item.second
@@ -101,7 +103,7 @@ for item in ctx.cells:
     index = int(last.group(1) if last.group(1) is not None else last.group(2))
     group = name[:last.start()] + name[last.start():last.end()].replace(f"[{index}]", "[*]").replace(
         f"copy{index}", "copy*")
-    copies.setdefault(group, ([], [], []))[index].append(name)
+    copies.setdefault(unit_of(group)[0], ([], [], []))[index].append(name)
 
 
 def mode(cell):
@@ -274,6 +276,27 @@ else:
                         return x0, y0
         return None
 
+    def place_column(centre_x, centre_y, width, heights, needed):
+        """Search outwards from the centre for room for three regions one above the other."""
+        total = sum(heights)
+        for radius in range(0, max(grid_x, grid_y)):
+            for dx in range(-radius, radius + 1):
+                for dy in (-radius, radius) if abs(dx) != radius else range(-radius, radius + 1):
+                    x0 = int(centre_x - width / 2) + dx
+                    y0 = int(centre_y - total / 2) + dy
+                    if not free(x0, y0, x0 + width - 1, y0 + total - 1):
+                        continue
+                    tops = [y0 + sum(heights[:k]) for k in range(3)]
+                    if all(capacity(x0, top, x0 + width - 1, top + heights[k] - 1) >= needed[k]
+                           for k, top in enumerate(tops)):
+                        return x0, y0
+        return None
+
+    def distance(boxes, x, y):
+        left, top = boxes[0][0], boxes[0][1]
+        right, bottom = boxes[-1][2], boxes[-1][3]
+        return abs((left + right) / 2 - x) + abs((top + bottom) / 2 - y)
+
 
     # Constrain each copy to its own region
     # The merge's control copies go first, into the merge area, and every other
@@ -377,11 +400,11 @@ else:
         return fixed
 
     regions = {}
-    order = sorted(copies, key=lambda g: (not g.endswith("merge.gen_copy[*]"), -max(size(c) for c in copies[g])))
+    order = sorted(copies, key=lambda g: (not g.endswith("merge"), -max(size(c) for c in copies[g])))
     for group in order:
         members = [[n for n in names if n in bound] for names in copies[group]]
         unit, (centre_x, centre_y) = unit_of(group)
-        in_merge = group.endswith("merge.gen_copy[*]")
+        in_merge = group.endswith("merge")
         area = merge_area if in_merge else None
         height = merge_area[3] - merge_area[1] + 1 if in_merge else None
         found = None
@@ -397,20 +420,32 @@ else:
                 else:
                     widths = [width] * 3
                 widths = [max(w, chain_tiles.get((group, k), 0)) for k, w in enumerate(widths)]
+
+                # try the three regions side by side, and one above the other
+                # away from the merge, keeping whichever lies nearer the centre
+                options = []
                 origin = place_row(centre_x, centre_y, widths, region_height, needed, area)
                 if origin:
-                    found = origin, widths, region_height
+                    lefts = [origin[0] + sum(widths[:k]) for k in range(3)]
+                    options.append([(lefts[k], origin[1], lefts[k] + widths[k] - 1, origin[1] + region_height - 1)
+                                    for k in range(3)])
+                if not height:
+                    column = place_column(centre_x, centre_y, widths[0], [region_height] * 3, needed)
+                    if column:
+                        options.append([(column[0], column[1] + k * region_height, column[0] + widths[0] - 1,
+                                          column[1] + (k + 1) * region_height - 1) for k in range(3)])
+                if options:
+                    found = min(options, key=lambda boxes: distance(boxes, centre_x, centre_y))
                     break
             if found:
                 break
         if found is None:
             raise RuntimeError(f"floorplan: no room for the copies of {group} ({[len(m) for m in members]} cells)")
-        (x0, y0), widths, region_height = found
-        reserve(x0, y0, x0 + sum(widths) - 1, y0 + region_height - 1)
-        left = x0
+        reserve(found[0][0], found[0][1], found[-1][2], found[-1][3])
         for index, names in enumerate(members):
             region = f"{group}.region{index}"
-            right = left + widths[index] - 1
+            left, y0, right, bottom = found[index]
+            region_height = bottom - y0 + 1
             ctx.createRectangularRegion(region, left, y0, right, y0 + region_height - 1)
             loose = []
             fixed = fix_flops(names, left, y0, right, y0 + region_height - 1, loose)
@@ -425,7 +460,6 @@ else:
                                "cells": kept, "free": loose}
             print(f"floorplan: {region}: {len(kept)} cells in X{left}..{right} Y{y0}..{y0 + region_height - 1}, "
                   f"{fixed} flip-flops fixed, {len(loose)} fed by shared logic left free")
-            left = right + 1
 
     # write the regions for the placement picture and its check
     if os.environ.get("FLOORPLAN_REGIONS"):
