@@ -1775,9 +1775,12 @@ and 6 and 7 on Y82. Each sub-bank takes four neighbouring sites.
 
 A copy is everything below its copy level in the hierarchy (``gen_copy[k]``
 or ``copyK``): the register copy, its voter and the next-state logic
-instantiated beside it. The three copies of a group get three regions of
-equal height side by side, so that a voter reads the other copies across at
-most one region, and no two regions overlap. A region is sized so that the
+instantiated beside it. Every unit gets three regions, and copy k of each of
+its groups goes into region k, because a copy of one group is often written
+from the same copy of another. The three regions stand side by side, or one
+above the other where that brings them nearer the unit's place, so that a
+voter reads the other copies across at most one region. No two regions
+overlap. A region is sized so that the
 copy's logic cells or flip-flops, whichever are more, fill 60% of the logic
 tiles inside it (RAM rows hold none), and is allowed 70%, 80% and then 90%
 when there is no room. A distributed RAM counts as a whole tile, and a region
@@ -1827,8 +1830,18 @@ script therefore fixes every copy flip-flop that no carry chain feeds on a
 site of its region, spread evenly over it, together with the LUT that drives
 it when that LUT belongs to the same copy. nextpnr packs a flip-flop with its
 driving LUT, and with the flip-flops fixed but their LUTs free the merge alone
-was still legalising 10 minutes after legalisation began (commit 87de3c2). A flip-flop driven by a LUT
-of another copy or of shared logic keeps its region only.
+was still legalising 10 minutes after legalisation began (commit 87de3c2). A
+LUT is fixed with its flip-flop only when it feeds no other flip-flop, since
+the packer pairs it with just one. A flip-flop driven by a LUT of another copy
+or of shared logic can be neither fixed with its LUT nor legalised in
+reasonable time, so it is left free (the whole image with such flip-flops
+kept in their regions was still legalising after 18 minutes, commit
+e924e49). The regions file lists these flip-flops and the placement check
+fails on them. On the netlist of commit 1f08770 they are 609. All but about
+30 are in the groups that the netlist check finds sharing next-state logic.
+The others (lane training, deformatter and merge control) are driven by a LUT
+that synthesis named after another copy, which the floorplan script, going by
+names, takes for that copy's.
 
 The placer's refinement checks the region of the cell it moves but not that
 of the cell it swaps out, so a few bound cells end up just outside their
