@@ -1889,6 +1889,37 @@ from 43.48 to 33.95 MHz. Its regions were not those of the image, because the
 merge's own netlist does not name the merge, so the two figures show the cost
 of fixing only roughly.
 
+The whole image (netlist of commit 1f08770, flow of commit b115da8, seed 3)
+legalised within about a minute of its global placement, and the restore step
+moved 879 cells back into their regions but found no site for 5. The regions
+cost speed. Estimates after placement against the recorded run without
+regions (flow of commit b9892c7, same RTL and seed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Target (MHz)
+     - Without regions
+     - With regions
+   * - trace_clk
+     - 100
+     - 107.32
+     - 57.71
+   * - decode_clk
+     - 75
+     - 26.34
+     - 22.67
+   * - sdram_clk
+     - 100
+     - 76.14
+     - 60.44
+   * - bus_clk
+     - 50
+     - 398.88
+     - 325.20
+
 ``scripts/placement_png.py`` reads the regions that the floorplan script
 writes (``regions.json`` in the run folder), outlines them on the placement
 picture (copy 0 black, copy 1 dark grey, copy 2 purple) and fails when two
