@@ -1920,6 +1920,14 @@ regions (flow of commit b9892c7, same RTL and seed):
      - 398.88
      - 325.20
 
+Routing was harder too. The first router2 iteration left 95,824 overused
+wires out of 1,144,564, against 48,537 out of 959,332 without regions, and
+the run was stopped in its second iteration, 48 minutes after routing began,
+so it has no routed result and no crossing or placement check. Most of the
+difference is expected to come from the groups that still share next-state
+logic and from the trace capture's regions, which found room only as three
+long strips across the top left. Neither was measured apart.
+
 ``scripts/placement_png.py`` reads the regions that the floorplan script
 writes (``regions.json`` in the run folder), outlines them on the placement
 picture (copy 0 black, copy 1 dark grey, copy 2 purple) and fails when two
