@@ -37,12 +37,10 @@ PLACER      := static
 # this image the detours then added wire faster than they removed overuse.
 PNR_OPTIONS := --placer $(PLACER) --threads 4 --router router2 --router2-alt-weights
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
-# pre-place script binding the triplicated copies to their regions; empty for none
-FLOORPLAN   ?= flow/floorplan.py
 
 TEST_TARGETS :=
 
-.PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check \
+.PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check test-tmr-check \
         check-constraints test-hold-report planted check
 all: synth
 
@@ -83,13 +81,19 @@ pack: synth
 	  END { exit over }' $(BUILD)/pack/nextpnr.log
 
 # Full place and route of one seed
+# The crossing check runs on every routed design, also when a clock misses.
 pnr: synth
 	@echo "pnr: seed $(SEED), log in $(PNR_DIR)/nextpnr.log"
-	@$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
+	@status=0; \
+	$(PYTHON) flow/stamp.py $(PNR_DIR)/eltanin.bit,$(PNR_DIR)/report.json \
 	  $(SYNTH_JSON) $(LPF) flow/floorplan.py flow/bank_plan.py flow/pnr.sh -- \
-	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
-	  || { $(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log; exit 1; }
-	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log
+	  flow/pnr.sh $(SYNTH_JSON) $(LPF) $(PNR_DIR) $(SEED) $(NEXTPNR_DEVICE) $(PNR_OPTIONS) \
+	  || status=1; \
+	$(PYTHON) scripts/report_timing.py $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log || status=1; \
+	if [ -s $(PNR_DIR)/routed.json ]; then \
+	  $(PYTHON) scripts/crossing_check.py $(PNR_DIR) --device="$(NEXTPNR_DEVICE)" || status=1; \
+	else echo "pnr: no routed design, crossing check not run"; status=1; fi; \
+	exit $$status
 
 pnr-seed-%: synth
 	@$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.log 2>&1 || true
@@ -102,6 +106,9 @@ pnr-seeds: synth
 	  echo "seed $$seed:"; \
 	  $(PYTHON) scripts/report_timing.py $(BUILD)/pnr/seed$$seed/report.json \
 	    --log $(BUILD)/pnr/seed$$seed/nextpnr.log || status=1; \
+	  crossings=$$($(PYTHON) scripts/crossing_check.py $(BUILD)/pnr/seed$$seed \
+	    --sdf $(BUILD)/pnr/seed$$seed/routed.sdf) || status=1; \
+	  echo "$$crossings" | grep -E "^crossing_check: .*bound|^[0-9]+ passed"; \
 	done; exit $$status
 
 # Out-of-context run of one module
@@ -143,6 +150,28 @@ model-test:
 tmr-check: synth
 	$(PYTHON) scripts/tmr_check.py $(SYNTH_JSON) --kept $(SYNTH_DIR)/kept_instances.txt
 
+# Netlist check on two small designs, one whose copies share their next-state logic
+TMR_CASE_DIR := $(BUILD)/tmr_case
+TMR_CASE_RTL := rtl/common/tmr_reg.sv rtl/parser/shared_parser_store.sv tests/cases/tmr_shared_next.sv
+
+test-tmr-check:
+	@mkdir -p $(TMR_CASE_DIR)
+	@for top in tmr_own_next tmr_shared_next; do \
+	  echo "test-tmr-check: synthesis of $$top from tests/cases/tmr_shared_next.sv"; \
+	  $(YOSYS) -q -l $(TMR_CASE_DIR)/$$top.log -p "read_slang --keep-hierarchy --top $$top $(TMR_CASE_RTL); \
+	    hierarchy -top $$top; tee -q -o $(TMR_CASE_DIR)/$$top.kept select -list A:keep_hierarchy; \
+	    synth_ecp5 -top $$top $(SYNTH_OPTIONS) -json $(TMR_CASE_DIR)/$$top.json" || exit 1; \
+	done
+	@$(PYTHON) scripts/tmr_check.py $(TMR_CASE_DIR)/tmr_own_next.json --kept $(TMR_CASE_DIR)/tmr_own_next.kept \
+	  > $(TMR_CASE_DIR)/own.txt; status=$$?; cat $(TMR_CASE_DIR)/own.txt; \
+	if [ $$status -ne 0 ]; then echo "test-tmr-check: copies with their own logic refused (FAIL)"; exit 1; fi
+	@$(PYTHON) scripts/tmr_check.py $(TMR_CASE_DIR)/tmr_shared_next.json --kept $(TMR_CASE_DIR)/tmr_shared_next.kept \
+	  > $(TMR_CASE_DIR)/shared.txt; status=$$?; cat $(TMR_CASE_DIR)/shared.txt; \
+	if [ $$status -ne 0 ] && grep -q "FAIL  gen_copy\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
+	  && grep -q "FAIL  gen_copy_store\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
+	  echo "test-tmr-check: shared next-state logic caught (pass)"; \
+	else echo "test-tmr-check: shared next-state logic not caught (FAIL)"; exit 1; fi
+
 check-constraints:
 	$(PYTHON) scripts/check_constraints.py --lpf $(LPF) \
 	  --nextpnr-options="$(NEXTPNR_DEVICE) $(PNR_OPTIONS)" --synth-options="$(SYNTH_OPTIONS)" \
@@ -173,7 +202,7 @@ planted:
 
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
-              test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
+              test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
 
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \

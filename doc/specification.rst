@@ -2170,9 +2170,23 @@ Triplicated state uses the module ``tmr_reg``, instantiated once per copy in a
 generate loop ``gen_copy[k]``, each copy in its own hierarchy instance kept
 with ``keep_hierarchy``. Each copy's voter
 feeds only its own copy's next-state logic, so the three copies stay distinct
-through synthesis. A netlist check after synthesis counts three distinct
-flip-flops and three voters for every triplicated bit, and the placement check
-confirms that the copies of each unit sit in three separate regions.
+through synthesis. The shared parser keeps its per-core state in three copies
+of ``shared_parser_store`` named the same way.
+
+The netlist check (``make tmr-check``) counts three distinct flip-flops and
+three voters for every triplicated bit of a ``tmr_reg`` group, and the storage
+bits of every group of store copies. It then flattens the netlist and fails on
+any logic cell that drives a data, enable or reset pin of flip-flops or RAM
+bits in two copies of one group, either directly or through logic inside a
+copy's own instance. Clock pins are not followed, because every copy takes its
+domain's clock from the global network. Reset pins are followed like data, so
+a clear that is built from logic and shared by the copies is found. A domain
+reset comes from a reset synchronizer through a global buffer, neither of
+which is a logic cell, so it never counts. ``make test-tmr-check`` shows the
+check passing a small design whose copies compute their own next value and
+failing the same design with one next-state LUT for all three copies. The
+placement check confirms that every copy sits in its own region (see
+`Floorplan`_).
 
 Protection is shown by a fault-injection campaign on the synthesized,
 flattened design under Verilator. Every protected flip-flop, the trace input
@@ -2182,6 +2196,180 @@ reference model: control and RAM upsets must leave it equal, and datapath
 upsets may only set mark bits. A datapath upset that causes a gap, a misrouted
 frame or a lost trigger counts as a miss, like a wrong record. Every miss goes
 on the known-issues list.
+
+
+Floorplan
+=========
+
+Two nextpnr pre-place scripts fix the floorplan before placement, so every
+routed seed has it. ``flow/bank_plan.py`` binds the block RAMs of the reorder
+banks to sites, and ``flow/floorplan.py`` then binds every triplicated copy to
+a region of its own.
+
+The banks take the middle 32 RAM columns (X26 to X98) of the four RAM rows,
+two banks a row: banks 0 and 1 on row Y22, 2 and 3 on Y46, 4 and 5 on Y70,
+and 6 and 7 on Y82. Each sub-bank takes four neighbouring sites.
+
+A copy is everything below its copy level in the hierarchy (``gen_copy[k]``
+or ``copyK``): the register copy, its voter and the next-state logic
+instantiated beside it. Every unit gets three regions, and copy k of each of
+its groups goes into region k, because a copy of one group is often written
+from the same copy of another. The three regions stand side by side, or one
+above the other where that brings them nearer the unit's place, so that a
+voter reads the other copies across at most one region. No two regions
+overlap. A region is sized so that the
+copy's logic cells or flip-flops, whichever are more, fill 60% of the logic
+tiles inside it (RAM rows hold none), and is allowed 70%, 80% and then 90%
+when there is no room. A distributed RAM counts as a whole tile, and a region
+is at least one tile wider than the copy's longest bound carry chain, which
+runs along a row at eight carry cells a tile. The merge's control copies are placed first, in the
+rows between the two middle RAM rows (Y47 to Y69) across the bank columns. The
+banks are read from there, banks 2 to 5 from the neighbouring RAM rows and
+banks 0, 1, 6 and 7 from one RAM row further. Every other group searches
+outwards from its unit's place for free room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Centre of its copies' regions
+   * - timestamp merge (bound copies)
+     - the merge rows, above or below the control copies
+   * - reorder bank n
+     - beside its own RAMs, two rows towards the middle of the device
+   * - trace capture
+     - left edge, 58% down
+   * - shared parser
+     - 20% across, 30% down
+   * - trigger and filter
+     - 80% across, 70% down
+   * - record FIFO
+     - 84% across, middle
+   * - SDRAM capture
+     - 90% across, middle
+   * - other groups
+     - middle, 30% down
+
+A carry chain is placed as one cluster, with the flip-flops that it feeds. A
+chain is bound only when all of its cells belong to one copy. A chain that
+mixes copies or takes in shared logic stays unbound, together with the
+flip-flops it feeds, because binding part of a cluster cannot be legalised.
+The floorplan script prints how many cells it leaves unbound.
+
+The flow uses nextpnr's static placer with the copies' logic bound to their
+regions and their flip-flops fixed. The placer's global placement ignores
+regions, and its legaliser searches outwards from where that placement put a
+cell, one random site at a time, so with regions alone the whole image was
+still legalising when it was stopped, 26 minutes after it started (commit
+9276648, seed 3). The floorplan
+script therefore fixes every copy flip-flop that no carry chain feeds on a
+site of its region, spread evenly over it, together with the LUT that drives
+it when that LUT belongs to the same copy. nextpnr packs a flip-flop with its
+driving LUT, and with the flip-flops fixed but their LUTs free the merge alone
+was still legalising 10 minutes after legalisation began (commit 87de3c2). A
+LUT is fixed with its flip-flop only when it feeds no other flip-flop, since
+the packer pairs it with just one. A flip-flop driven by a LUT of another copy
+or of shared logic can be neither fixed with its LUT nor legalised in
+reasonable time, so it is left free (the whole image with such flip-flops
+kept in their regions was still legalising after 18 minutes, commit
+e924e49). The regions file lists these flip-flops and the placement check
+fails on them. On the netlist of commit 1f08770 they are 609. All but about
+30 are in the groups that the netlist check finds sharing next-state logic.
+The others (lane training, deformatter and merge control) are driven by a LUT
+that synthesis named after another copy, which the floorplan script, going by
+names, takes for that copy's.
+
+The placer's refinement checks the region of the cell it moves but not that
+of the cell it swaps out, so a few bound cells end up just outside their
+region. ``flow/pnr.sh`` therefore runs the floorplan script again before
+routing, and it moves each such cell to the free site of its region nearest to
+it. In the merge's out-of-context run of commit 54c406e it moved 113 cells back
+and found a site for every one.
+
+The merge was placed alone (RTL of commit 1f08770, seed 1, ``--no-route``)
+with its control copies bound to three regions of 22 by 23 tiles, before the
+flip-flops were fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 24
+
+   * - Placer and cells bound
+     - Legal
+     - Tiles holding each copy's flip-flops
+     - Copy logic in its region
+   * - static, flip-flops and logic
+     - yes
+     - 327, 314, 267
+     - all but 92, 8 and 15 cells
+   * - static, flip-flops only
+     - yes
+     - 199, 308, 180
+     - 37 to 50%
+   * - HeAP, flip-flops only
+     - yes
+     - 142, 134, 104
+     - 25 to 36%
+   * - HeAP, flip-flops and logic
+     - no
+     -
+     -
+
+With the copies' logic bound, HeAP stopped in its first legalisation with
+"Unable to find legal placement for all cells", and it did so again with the
+regions of commit 9276648. With the flip-flops alone it packed them against
+the region edge nearest the rest of the design and left most of their logic
+outside. With the flip-flops and their LUTs fixed (commit e924e49), the merge
+alone placed in 4 minutes 17 seconds, and the estimate after placement fell
+from 43.48 to 33.95 MHz. Its regions were not those of the image, because the
+merge's own netlist does not name the merge, so the two figures show the cost
+of fixing only roughly.
+
+The whole image (netlist of commit 1f08770, flow of commit b115da8, seed 3)
+legalised within about a minute of its global placement, and the restore step
+moved 879 cells back into their regions but found no site for 5. The regions
+cost speed. Estimates after placement against the recorded run without
+regions (flow of commit b9892c7, same RTL and seed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Target (MHz)
+     - Without regions
+     - With regions
+   * - trace_clk
+     - 100
+     - 107.32
+     - 57.71
+   * - decode_clk
+     - 75
+     - 26.34
+     - 22.67
+   * - sdram_clk
+     - 100
+     - 76.14
+     - 60.44
+   * - bus_clk
+     - 50
+     - 398.88
+     - 325.20
+
+Routing was harder too. The first router2 iteration left 95,824 overused
+wires out of 1,144,564, against 48,537 out of 959,332 without regions, and
+the run was stopped in its second iteration, 48 minutes after routing began,
+so it has no routed result and no crossing or placement check. Most of the
+difference is expected to come from the groups that still share next-state
+logic and from the trace capture's regions, which found room only as three
+long strips across the top left. Neither was measured apart.
+
+``scripts/placement_png.py`` reads the regions that the floorplan script
+writes (``regions.json`` in the run folder), outlines them on the placement
+picture (copy 0 black, copy 1 dark grey, copy 2 purple) and fails when two
+regions overlap, when a group lacks one of its three copies, or when a bound
+cell lies outside its region. ``make pnr`` runs it on every seed.
 
 
 Assumptions
