@@ -198,7 +198,7 @@ fix was checked against the RTL and the reference model.
        top-level comparison does not reach it, and only the unit test shows
        it.
      - merge unit test (``make -f tb/unit/merge/merge.mk test-merge``),
-       cases bad_word and upsets
+       cases uncorrectable and parity
    * - c
      - An upset in an input register of a trace lane flips a bit before any
        parity exists. A source ID or a packet byte changes, and a wrong
@@ -268,19 +268,19 @@ tests do not exist yet.
      - The probe keeps the replies of the last 2 sequence numbers, and the
        host issues a new number only while every open request is less than
        2 numbers behind it.
-     - ``host_replay_two_in_flight`` (not yet written)
+     - host link unit test (``make test-host``), case two_in_flight
    * - H2
      - After a skip, a stored reply answers a later request that reuses its
        sequence number.
      - A skip clears both stored replies.
-     - ``host_skip_clears_replies`` (not yet written)
+     - host link unit test, case skip_clears_store
    * - H3
      - A late duplicate of a request that the host has already seen
        answered is refused (a fault of the model's check, not of the
        rules).
      - The refusal is dropped by the host. The test sends a late duplicate
        and checks that nothing is executed.
-     - ``host_late_duplicate`` (not yet written)
+     - host link unit test, case late_duplicate
    * - M1
      - A core whose first SYNC arrives after the join timeout is discarded
        below the release key without any gap record.
@@ -298,17 +298,90 @@ tests do not exist yet.
        released below the release key.
      - A GAP or OPEN_GAP below the release key takes the release key's
        timestamp.
-     - ``gap_below_release`` (not yet written)
+     - merge unit test, case gap_rules, and ``rejoin_below_release_key``
    * - M4
      - Raising a gap to the next key of its own core above the release key
        lets alternating gaps push the release key past every real
        timestamp, and real records are discarded.
      - A raised gap takes the release key's timestamp and keeps its core.
-       The merge RTL still raises by core (known issue).
-     - ``alternating_gaps`` (not yet written)
+     - merge unit test, case gap_rules, and ``rejoin_below_release_key``
+       (``alternating_gaps`` not yet written)
    * - M5
      - Streams moved back to the join wait at an epoch are closed a second
        time by the join timeout.
      - Streams keep their state at an epoch, and the join wait ends when
        every stream is LIVE again or at the timeout.
      - ``epoch_join_timeout`` (not yet written)
+
+
+Review of the changes after the first build
+===========================================
+
+The first routed image missed decode_clk and sdram_clk by far, and the plan was
+changed (shared comparison matrix in the merge, registered unit boundaries,
+prepared packet boundaries in the parser, copies in their own regions). The
+changed plan was reviewed in the same way, and the findings below are fixed in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-01
+     - With the choice for the next cycle taken from comparisons registered
+       a cycle earlier, and only the head and next entry compared, a stream
+       releases at most 2 records in 3 cycles. One core at the full port in
+       6-byte packets offers 0.83 records a cycle, so its bank fills in about
+       330 us and loses records to BANK_FULL.
+     - critical
+     - The bank shows the entry after next as well, the merge compares it,
+       and the pop is issued from the choice.
+     - merge unit test, case single_stream_run (one record a cycle over a
+       run of several hundred), rate runs ``single_core_even`` and
+       ``single_core_even_one_idle`` (runs/rate-single-core-even.md)
+   * - AR-02
+     - An upset in a single registered comparison result flips the order of
+       two good heads. All three control copies read the same flop, so the
+       later record leaves first and the earlier one is then discarded
+       below the release key without a mark.
+     - critical
+     - Each comparison result is registered in three flip-flops, one per
+       control copy, from the shared comparator, and each copy votes them.
+     - ``make tmr-check`` (counts the result flip-flops and their voters);
+       fault-injection campaign ``make inject`` (not yet written)
+   * - AR-03
+     - With a core switch at every frame, a frame of 2-byte packets needs 3
+       engine cycles against the port's one frame every 3 cycles. A cycle
+       lost per switch would fill the frame FIFO in 82 us.
+     - minor
+     - The specification derives the engine's cycles on the worst frame (3)
+       and the frame FIFO margin over the longest burst the banks absorb
+       with the trace clock 100 ppm fast.
+     - ``make test-parserrate`` (worst frame, measured 2.9997 cycles), rate
+       run ``eight_core_burst`` (runs/rate-eight-core-burst.md)
+   * - AR-04
+     - The specification described a parallel sweep of 24 trace clocks a
+       tap for every lane, 522 us against the 82 us of idle frames after a
+       clock start. The engine as built steps a tap every second clock and
+       takes lanes in turn.
+     - minor
+     - The specification gives the serial sweep as built and derives its
+       duration against the idle frames.
+     - ``clock_return_training`` (training time reported),
+       ``make test-training``
+   * - AR-05
+     - After the input vote each lane passes up to 7 single-copy slip
+       registers before frame assembly. An upset there turns a source ID
+       into another core's, and that core's parser decodes foreign bytes
+       without a mark.
+     - major
+     - The bit slip and frame assembly are kept in three copies up to the
+       point where the source ID is triplicated.
+     - capture unit test (``make test-capture``), case upsets before the
+       source ID vote; fault-injection campaign (not yet written)
+
