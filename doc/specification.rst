@@ -438,41 +438,53 @@ command first closes every stream with an OPEN_GAP(FRAME_LOSS), because no
 frames are written while training runs.
 
 One sweep engine with triplicated state trains the 17 lanes in turn, data
-lanes 0 to 15 and then the frame-control lane. A lane passes a check when its
-last ten edges show a rotation of its pattern (:math:`s` for a data lane,
-1,1,0,0,0,0,0,0 for the frame-control lane). For each lane the engine:
+lanes 0 to 15 and then the frame-control lane. The engine moves in steps of
+two clocks. It decides in the first clock of a step, from its vote and from
+terms registered a clock earlier, and applies the decision in the second, so
+no path of ``trace_clk`` carries a whole decision. A lane passes a check when
+its last ten edges show a rotation of its pattern (:math:`s` for a data lane,
+1,1,0,0,0,0,0,0 for the frame-control lane). The lane is checked on every
+clock. For each lane the engine:
 
-1. waits 9 clocks at tap 0 so that the lane's check window fills,
-2. steps the tap from 0 to 127 with one MOVE pulse every second clock and
-   checks the lane on every clock. A check covers five clocks, so it is
-   booked against the tap of six clocks earlier. The sweep takes 262 clocks,
+1. waits 4 steps at tap 0 so that the lane's check window fills,
+2. steps the tap from 0 to 127 with one MOVE pulse a step, and books the two
+   checks of every step against the tap of 4 steps earlier, because a check
+   covers five clocks and its window ends about six clocks after the tap was
+   loaded. The sweep takes 132 steps,
 3. notes the first and the last failing tap. The 128 taps span less than a UI
    (3.2 ns against 5 ns in the simulation model), so the failing taps form one
    run at most, and the lane is set to the centre of the wider passing side,
    or to tap 64 when no tap failed,
-4. reaches that tap the shorter way, down from tap 127, or up after a reset
-   to tap 0. For tap :math:`t` this takes :math:`257 - 2t` or
-   :math:`2t + 6` clocks, at most 132,
-5. waits at least 9 clocks and notes the edge at which the lane's pattern
-   starts.
+4. stores that tap and hands the lane to the mover in one step, then starts on
+   the next lane.
 
-Before the first lane the engine waits until one data lane has passed 24
-checks in a row at tap 0, trying the data lanes in turn, because taps checked
-while core frames are on the port fail and shift the centre. It stops waiting
-after 511 clocks. After the last lane it cuts the circle of pattern edges at
-its widest gap, so that the lane after the gap is taken as the latest, checks
-every lane once more at its tap (9 clocks each) and sets its slip from its
-edge relative to the cut. After 9 more clocks it finds the frame-control
-pattern (at most 4 clocks) and checks the frame-control lane and the idle
-frames for 33 clocks.
-Training then passes and frames are written. A lane that shows no pattern
-within 63 clocks at its tap, a frame-control lane that is not found within
-63 clocks, or an error in the final check fails the attempt. The attempt is
-counted and training starts again from the first lane.
+The mover is a second, triplicated counter that takes a swept lane to its tap
+while the engine sweeps the next lane. It reaches tap :math:`t` the shorter
+way, down from tap 127, or up after a reset of the delay to tap 0, with one
+MOVE pulse a step after a first step that sets DIRECTION or LOADN. This
+takes at most 64 steps, half a sweep, so the mover is always free when the
+engine hands it the next lane, and only the last lane's move adds to the
+training time.
 
-When OVERRIDE_ENABLE is set, the engine skips the sweep and loads LANE_OVERRIDE
-(tap and slip) into every lane instead, then finds frame control and checks as
-above. The data-lane idle check is not applied then.
+Before the first lane the engine waits until one data lane has passed 16
+checks in a row at tap 0, after its window has filled, trying the data lanes
+in turn, because taps checked while core frames are on the port fail and
+shift the centre. It stops waiting after 256 steps (512 clocks). After the
+last lane has reached its tap, the engine checks every lane at its tap and
+notes the edge at which its pattern starts, cuts the circle of edges at its
+widest gap, so that the lane after the gap is taken as the latest, then checks
+every lane once more and sets its slip from its edge relative to the cut.
+After 4 more steps it finds the frame-control pattern (at most 3 steps) and
+checks the frame-control lane and the idle frames over 32 clocks. Training then
+passes and frames are written. A lane that shows no pattern within 32 steps
+at its tap, a frame-control lane that is not found within 32 steps, or an
+error in the final check fails the attempt. The attempt is counted and
+training starts again from the first lane.
+
+When OVERRIDE_ENABLE is set, the engine skips the sweep and hands every lane
+to the mover with its LANE_OVERRIDE tap, one lane after the other, stores the
+tap and slip, then finds frame control and checks as above. The data-lane
+idle check is not applied then.
 
 .. list-table::
    :header-rows: 1
@@ -483,54 +495,49 @@ above. The data-lane idle check is not applied then.
      - Times
      - Clocks in all
    * - reset the delays and wait for idle frames, shortest
-     - 28
+     - 4 + 26
      - 1
-     - 28
-   * - wait at tap 0
-     - 9
+     - 30
+   * - wait at tap 0, sweep, store the tap
+     - 8 + 264 + 2
      - 17
-     - 153
-   * - sweep
-     - 262
+     - 4,658
+   * - reach the last lane's tap, longest
+     - 130
+     - 1
+     - 130
+   * - note each lane's pattern edge
+     - 10
      - 17
-     - 4,454
-   * - reach the chosen tap, longest
-     - 132
-     - 17
-     - 2,244
-   * - note the pattern edge
-     - 9
-     - 17
-     - 153
+     - 170
    * - cut and check each lane for its slip
-     - 1 + 9
+     - 2, 10
      - 1, 17
-     - 154
+     - 172
    * - find frame control, longest, and check
-     - 9 + 4 + 33
+     - 8 + 6 + 34
      - 1
-     - 46
+     - 48
    * - total, longest with idle frames from the start
      -
      -
-     - 7,232
+     - 5,208
 
-At 10 ns a clock, training takes at most 72.3 us when idle frames are on the
-port from its start. The unit tests measured 67.5 to 68.5 us, because the
-chosen taps spread over the sweep.
+At 10 ns a clock, training takes at most 52.1 us when idle frames are on the
+port from its start. The sweep is now the whole of the time that depends on
+the lanes, because every move but the last is hidden behind the next sweep.
+The unit tests measured 51.7 to 52.1 us.
 
 After a clock start, training can begin only when the trace domain leaves
 reset. The clock monitor releases it once the clock has run for the steady
 time, 63 toggles of 160 ns (10.1 us) in the image. With the toggle edge, the
 synchronizers and the reset release, training begins about 10.2 us after the
-clock starts, and it ends at most :math:`10.2 + 72.3 = 82.5` us after the
+clock starts, and it ends at most :math:`10.2 + 52.1 = 62.3` us after the
 clock starts. The processor sends 2,048 idle frames, 81.9 us, after its clock
-starts (assumed, see `Assumptions`_), so the worst case overruns them by
-0.6 us, and the final check of that case can see core frames and fail the
-attempt. At the measured 68.5 us, training ends at 78.7 us, 3.2 us inside the
-idle frames. The worst case fits only if the steady time is at most 9.4 us,
-or if the processor sends at least 2,063 idle frames. A training command in
-traffic has no such bound, because it first waits for idle frames.
+starts (assumed, see `Assumptions`_), so training ends at least 19.6 us
+before the first core frame can arrive. The margin covers a steady time of up
+to 29.7 us, or a processor that sends as few as 1,558 idle frames. A training
+command in traffic has no such bound, because it first waits for idle frames.
 
 Lane checking in traffic
 ------------------------

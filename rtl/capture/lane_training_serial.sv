@@ -50,50 +50,64 @@ module lane_training_serial #(
   localparam logic [7:0] DATA_PATTERN    = 8'h8b;
   localparam logic [7:0] CONTROL_PATTERN = 8'h03;
 
-  // The sweep moves one tap every second clock and checks on every clock. A
-  // check covers the five clocks of the pattern window, which ends about
-  // SWEEP_LAG clocks after the tap under test was loaded, so each result is
-  // booked against the tap of SWEEP_LAG clocks earlier.
-  localparam logic [8:0] SETTLE_CYCLES = 9'd8;
-  localparam logic [8:0] SWEEP_LAG     = 9'd6;
-  localparam logic [8:0] SWEEP_END     = 9'd255 + SWEEP_LAG;
-  localparam logic [8:0] MOVE_END      = 9'd254;
-  localparam logic [8:0] LOCK_CYCLES   = 9'd32;
-  localparam logic [8:0] PHASE_TIMEOUT = 9'd63;
+  // The engine decides in one clock and applies the decision in the next, so
+  // its state moves once every two clocks (a step). The sweep moves one tap a
+  // step. A check covers the five clocks of the pattern window, which ends
+  // about six clocks after the tap under test was loaded, so the two checks of
+  // a step are booked against the tap of SWEEP_LAG steps earlier.
+  localparam logic [7:0] LOAD_END      = 8'd1;
+  localparam logic [7:0] SETTLE_END    = 8'd3;
+  localparam logic [7:0] SWEEP_LAG     = 8'd4;
+  localparam logic [7:0] SWEEP_END     = 8'd127 + SWEEP_LAG;
+  localparam logic [7:0] LOCK_END      = 8'd16;
+  localparam logic [7:0] PHASE_TIMEOUT = 8'd31;
 
-  // Before the first sweep, wait for a data lane to match its idle pattern for
-  // 16 clocks in a row, because taps checked while core frames are on the port
-  // fail and shift the centre. The time-out keeps training after a clock
-  // return, when no lane may match at tap 0, as before.
-  localparam logic [4:0] IDLE_END     = 5'd24;
-  localparam logic [8:0] IDLE_TIMEOUT = 9'd511;
+  // Before the first sweep, wait for a data lane to pass 16 checks in a row
+  // after its window fills, because taps checked while core frames are on the
+  // port fail and shift the centre. The time-out keeps training after a clock
+  // return, when no lane may match at tap 0.
+  localparam logic [3:0] IDLE_END     = 4'd12;
+  localparam logic [7:0] IDLE_TIMEOUT = 8'd255;
 
   // one-hot, so that each phase test is a single bit of the vote
-  typedef enum logic [14:0] {
-    P_LOAD       = 15'h0001,
-    P_SETTLE     = 15'h0002,
-    P_SWEEP      = 15'h0004,
-    P_PICK       = 15'h0008,
-    P_RELOAD     = 15'h0010,
-    P_UP         = 15'h0020,
-    P_DOWN       = 15'h0040,
-    P_MEASURE    = 15'h0080,
-    P_CUT        = 15'h0100,
-    P_SLIP       = 15'h0200,
-    P_LOCK_WAIT  = 15'h0400,
-    P_LOCK_FIND  = 15'h0800,
-    P_LOCK_CHECK = 15'h1000,
-    P_RUN        = 15'h2000,
-    P_FAIL       = 15'h4000
+  typedef enum logic [12:0] {
+    P_LOAD       = 13'h0001,
+    P_SETTLE     = 13'h0002,
+    P_SWEEP      = 13'h0004,
+    P_PICK       = 13'h0008,
+    P_PARK       = 13'h0010,
+    P_MEASURE    = 13'h0020,
+    P_CUT        = 13'h0040,
+    P_SLIP       = 13'h0080,
+    P_LOCK_WAIT  = 13'h0100,
+    P_LOCK_FIND  = 13'h0200,
+    P_LOCK_CHECK = 13'h0400,
+    P_RUN        = 13'h0800,
+    P_FAIL       = 13'h1000
   } phase_t;
 
-  // shared sweep engine
+  // bit positions of the phases
+  localparam int LOAD_BIT         = 0;
+  localparam int SETTLE_BIT       = 1;
+  localparam int SWEEP_BIT        = 2;
+  localparam int PICK_BIT         = 3;
+  localparam int PARK_BIT         = 4;
+  localparam int MEASURE_BIT      = 5;
+  localparam int CUT_BIT          = 6;
+  localparam int SLIP_BIT         = 7;
+  localparam int LOCK_WAIT_BIT    = 8;
+  localparam int LOCK_FIND_BIT    = 9;
+  localparam int LOCK_CHECK_BIT   = 10;
+  localparam int RUN_BIT          = 11;
+  localparam int FAIL_BIT         = 12;
+
+  // Shared sweep engine and the mover, which takes a swept lane to its tap
+  // while the engine sweeps the next lane. The last three fields change on
+  // every clock, the others once a step.
   typedef struct packed {
     phase_t                 phase;
     logic [LANE_BITS-1:0]   lane;
-    logic [8:0]             step;
-    logic [1:0]             count;
-    logic [1:0]             beat;
+    logic [7:0]             step;
     logic                   seen_bad;
     logic [6:0]             first_bad;
     logic [6:0]             last_bad;
@@ -103,14 +117,50 @@ module lane_training_serial #(
     logic [7:0]             attempts;
     logic [LANES-1:0]       lane_fault;
     logic                   idle_seen;
-    logic [4:0]             idle_run;
+    logic [3:0]             idle_run;
+    logic [LANE_BITS-1:0]   move_lane;
+    logic [6:0]             move_left;
+    logic                   move_start;
+    logic                   move_reload;
+    logic                   move_down;
+    logic                   half;
+    logic [1:0]             count;
+    logic [1:0]             beat;
   } state_t;
 
   localparam int W = $bits(state_t);
 
-  localparam state_t RESET_STATE = state_t'({P_LOAD, (W - 15)'(0)});
+  localparam state_t RESET_STATE = state_t'({P_LOAD, (W - 13)'(0)});
 
-  function automatic logic in_phase(input logic [14:0] phase, input logic [14:0] set);
+  // one step's decision, held for the clock that applies it
+  typedef struct packed {
+    logic   go;
+    phase_t phase;
+    logic   step_zero;
+    logic   step_count;
+    logic   lane_zero;
+    logic   lane_up;
+    logic   clear;
+    logic   sweep_clear;
+    logic   bad;
+    logic   first_bad;
+    logic   sweep_move;
+    logic   cut;
+    logic   occupy;
+    logic   handoff;
+    logic   write_slip;
+    logic   set_fault;
+    logic   idle_count;
+    logic   idle_skip;
+    logic   idle_found;
+    logic   move_begin;
+    logic   move_step;
+    logic   fail;
+    logic   fail_count;
+    logic   pass;
+  } action_t;
+
+  function automatic logic in_phase(input logic [12:0] phase, input logic [12:0] set);
     return (phase & set) != '0;
   endfunction
 
@@ -167,7 +217,7 @@ module lane_training_serial #(
 
   // A step count that climbs by one from zero first holds every bit of a
   // limit exactly at that limit, so these tests skip the carry chain.
-  function automatic logic reached(input logic [8:0] step, input logic [8:0] limit);
+  function automatic logic reached(input logic [7:0] step, input logic [7:0] limit);
     return (step & limit) == limit;
   endfunction
 
@@ -177,6 +227,8 @@ module lane_training_serial #(
   /* verilator lint_off UNUSEDSIGNAL */
   state_t                           status;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]                       sweep_move_q;
+  logic [2:0]                       move_step_q;
 
   // per-lane results, three copies
   logic [2:0][LANES-1:0][6:0]       tap_q;
@@ -192,16 +244,18 @@ module lane_training_serial #(
 
   // Pick the override and CFLAG of the lane in training once, from a vote of
   // the three lane numbers, and register them. These inputs exist only once,
-  // so three pickers would not add protection. A pick is valid two clocks
-  // after the lane number changes.
+  // so three pickers would not add protection. The lane is decoded into a
+  // register first, so a pick is valid three clocks after the lane number
+  // changes, before the second clock of the second step.
   logic [2:0][LANE_BITS-1:0]        copy_lane;
   logic [LANE_BITS-1:0]             lane_voted;
-  logic [(1 << LANE_BITS)-1:0][6:0] tap_table;
-  logic [(1 << LANE_BITS)-1:0][2:0] slip_table;
-  logic [(1 << LANE_BITS)-1:0]      cflag_table;
+  logic [LANES-1:0]                 picked_lane;
   logic [6:0]                       picked_tap;
   logic [2:0]                       picked_slip;
   logic                             picked_cflag;
+  logic [6:0]                       lane_tap_pick;
+  logic [2:0]                       lane_slip_pick;
+  logic                             lane_cflag_pick;
 
   for (genvar k = 0; k < 3; k++) begin : gen_lane_number
     /* verilator lint_off UNUSEDSIGNAL */
@@ -214,30 +268,41 @@ module lane_training_serial #(
   tmr_vote #(.WIDTH(LANE_BITS)) lane_vote (
     .a(copy_lane[0]), .b(copy_lane[1]), .c(copy_lane[2]), .voted(lane_voted));
 
+  // select as an AND-OR of the one-hot lane
   always_comb begin
-    tap_table              = '0;
-    slip_table             = '0;
-    cflag_table            = '0;
-    tap_table[LANES-1:0]   = override_tap;
-    slip_table[LANES-1:0]  = override_slip;
-    cflag_table[LANES-1:0] = delay_cflag;
+    lane_tap_pick   = '0;
+    lane_slip_pick  = '0;
+    lane_cflag_pick = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_tap_pick   = lane_tap_pick | ({7{picked_lane[l]}} & override_tap[l]);
+      lane_slip_pick  = lane_slip_pick | ({3{picked_lane[l]}} & override_slip[l]);
+      lane_cflag_pick = lane_cflag_pick | (picked_lane[l] & delay_cflag[l]);
+    end
   end
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
+      picked_lane  <= '0;
       picked_tap   <= '0;
       picked_slip  <= '0;
       picked_cflag <= 1'b0;
     end else begin
-      picked_tap   <= tap_table[lane_voted];
-      picked_slip  <= slip_table[lane_voted];
-      picked_cflag <= cflag_table[lane_voted];
+      for (int l = 0; l < LANES; l++) picked_lane[l] <= lane_voted == LANE_BITS'(l);
+      picked_tap   <= lane_tap_pick;
+      picked_slip  <= lane_slip_pick;
+      picked_cflag <= lane_cflag_pick;
     end
   end
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     state_t                 cur;
     state_t                 nxt;
+    action_t [$bits(phase_t)-1:0] from_phase;
+    action_t [$bits(phase_t)-1:0] chosen_q;
+    action_t                others;
+    action_t                others_q;
+    logic                   phase_lost_q;
+    action_t                act;
     logic [LANES-1:0]       selected;
     logic [LANES-1:0]       window_lane;
     logic [LANES-1:0]       tap_write;
@@ -246,18 +311,18 @@ module lane_training_serial #(
     logic [LANES-1:0]       slip_write_q;
     logic [6:0]             tap_value_q;
     logic [2:0]             slip_value_q;
-    logic                   write_tap;
-    logic                   write_slip;
-    logic                   set_fault;
     logic [6:0]             tap_value;
     logic [2:0]             slip_value;
     logic [1:0]             pair;
     logic [9:0]             window;
     logic [3:0]             found;
     logic                   sample_valid;
+    logic                   valid_prev;
+    logic                   valid_prev2;
     logic [2:0]             sample_edge;
-    logic [2:0]             edge_now;
+    logic [2:0]             edge_q;
     logic [6:0]             check_tap;
+    logic [2:0]             cut_q;
     logic                   settled;
     logic                   checking;
     logic                   lower;
@@ -269,22 +334,17 @@ module lane_training_serial #(
     logic                   last_lane_q;
     logic                   any_fault_q;
     logic                   idle_bad_q;
+    logic                   start_q;
     logic [6:0]             target;
     logic [1:0]             control_expected;
     logic                   control_error;
+    logic                   frame_control;
+    logic                   frame_control_q;
+    logic                   lock_error_q;
+    logic                   lock_error_prev;
     logic                   last_data_lane;
     logic                   idle_done;
-    logic                   search;
-    logic                   search_skip;
-    logic                   move_done;
-    logic                   lane_done;
-    logic                   lane_zero;
-    logic                   lane_up;
-    logic                   step_zero;
-    logic                   step_one;
-    logic                   step_down;
-    logic                   step_up;
-    logic                   step_count;
+    logic                   mover_idle;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(trace_rst),
@@ -331,7 +391,7 @@ module lane_training_serial #(
     // check it against the pattern, a clock later again. This copy's history
     // feeds only this copy, so the registers stay triplicated. The lane select
     // of the window is registered. It lags a lane change by a clock, which the
-    // settling of at least SETTLE_CYCLES after every change covers.
+    // settling of four steps after every change covers.
     always_comb begin
       pair = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -351,29 +411,23 @@ module lane_training_serial #(
         window       <= '0;
         sample_valid <= 1'b0;
         sample_edge  <= '0;
+        valid_prev   <= 1'b0;
+        valid_prev2  <= 1'b0;
       end else begin
         window_lane  <= selected;
         window       <= {window[7:0], pair};
         sample_valid <= found[3];
         sample_edge  <= found[2:0];
+        valid_prev   <= sample_valid;
+        valid_prev2  <= valid_prev;
       end
     end
 
-    // Lanes are measured at different clocks, so refer every edge to the free
-    // count. Two unit intervals pass per clock, which keeps the edge parity.
-    assign edge_now = sample_edge - {cur.count, 1'b0};
-
-    // book the check on the tap of SWEEP_LAG clocks earlier, worked out a clock ahead
-    always_ff @(posedge trace_clk or posedge trace_rst) begin
-      if (trace_rst) check_tap <= '0;
-      else           check_tap <= 7'((cur.step + 9'd1 - SWEEP_LAG) >> 1);
-    end
-
     // from SWEEP_LAG on
-    assign checking = cur.step[8:3] != '0 || cur.step[2:1] == 2'b11;
+    assign checking = cur.step[7:2] != '0;
 
-    // at least SETTLE_CYCLES since the lane or its tap changed, below the time-out
-    assign settled = cur.step[5:3] != '0;
+    // at least four steps since the lane changed, below the time-out
+    assign settled = cur.step[4:2] != '0;
 
     // The sweep spans less than one unit interval, so the failing taps form
     // one region at most. The lane settles at the centre of the wider side.
@@ -384,26 +438,51 @@ module lane_training_serial #(
       else               centre = 7'd64 + 7'((8'(cur.last_bad) + 8'd1) >> 1);
     end
 
-    // Register the slow terms of the next state. Each is used a clock or more
-    // after its inputs last changed, and like the window it is rebuilt from
-    // this copy's vote every clock.
+    always_comb begin
+      control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
+      control_error    = beat[k][FC] != control_expected;
+      frame_control    = beat[k][FC] == 2'b11;
+    end
+
+    // Register the slow terms and the values that a step applies. Each is
+    // rebuilt from this copy's vote on every clock and used in the second
+    // clock of a step, when the state has not moved since the first. Lanes
+    // are measured at different clocks, so every edge is referred to the free
+    // count. Two unit intervals pass per clock, which keeps the edge parity.
     always_ff @(posedge trace_clk or posedge trace_rst) begin
       if (trace_rst) begin
-        lower_q      <= 1'b0;
-        centre_q     <= '0;
-        edge_fault_q <= 1'b0;
-        fault_here_q <= 1'b0;
-        last_lane_q  <= 1'b0;
-        any_fault_q  <= 1'b0;
-        idle_bad_q   <= 1'b0;
+        lower_q         <= 1'b0;
+        centre_q        <= '0;
+        edge_fault_q    <= 1'b0;
+        fault_here_q    <= 1'b0;
+        last_lane_q     <= 1'b0;
+        any_fault_q     <= 1'b0;
+        idle_bad_q      <= 1'b0;
+        start_q         <= 1'b0;
+        check_tap       <= '0;
+        edge_q          <= '0;
+        cut_q           <= '0;
+        frame_control_q <= 1'b0;
+        lock_error_q    <= 1'b0;
+        lock_error_prev <= 1'b0;
+        phase_lost_q    <= 1'b0;
       end else begin
-        lower_q      <= lower;
-        centre_q     <= centre;
-        edge_fault_q <= lower && cur.first_bad == 7'd0;
-        fault_here_q <= |(cur.lane_fault & selected);
-        last_lane_q  <= cur.lane == LANE_BITS'(FC);
-        any_fault_q  <= cur.lane_fault != '0;
-        idle_bad_q   <= idle_valid[k] && idle_error[k] != '0;
+        lower_q         <= lower;
+        centre_q        <= centre;
+        edge_fault_q    <= lower && cur.first_bad == 7'd0;
+        fault_here_q    <= |(cur.lane_fault & window_lane);
+        last_lane_q     <= cur.lane == LANE_BITS'(FC);
+        any_fault_q     <= cur.lane_fault != '0;
+        idle_bad_q      <= idle_valid[k] && idle_error[k] != '0;
+        start_q         <= train_start || (start_q && cur.half);
+        check_tap       <= 7'(cur.step - SWEEP_LAG);
+        edge_q          <= sample_edge - {cur.count, 1'b0};
+        cut_q           <= CUT_TABLE[3 * cur.occupied +: 3];
+        frame_control_q <= in_phase(cur.phase, P_LOCK_FIND) && frame_control;
+        lock_error_q    <= in_phase(cur.phase, P_LOCK_CHECK)
+                           && (control_error || (idle_bad_q && !override_enable));
+        lock_error_prev <= lock_error_q;
+        phase_lost_q    <= cur.phase == '0;
       end
     end
 
@@ -412,204 +491,280 @@ module lane_training_serial #(
     // the search counts lanes from 0 to FC - 1 and the run from 0, so single bits decide
     assign last_data_lane = (cur.lane & LANE_BITS'(FC - 1)) == LANE_BITS'(FC - 1);
     assign idle_done      = (cur.idle_run & IDLE_END) == IDLE_END || reached(cur.step, IDLE_TIMEOUT);
+    assign mover_idle     = !cur.move_start && cur.move_left == '0;
 
+    // decide the step in its first clock
     always_comb begin
-      control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
-      control_error    = beat[k][FC] != control_expected;
+      from_phase = '0;
+
+      // reset every delay cell and the results
+      from_phase[LOAD_BIT].clear     = 1'b1;
+      from_phase[LOAD_BIT].lane_zero = 1'b1;
+      if (reached(cur.step, LOAD_END)) begin
+        from_phase[LOAD_BIT].go        = 1'b1;
+        from_phase[LOAD_BIT].phase     = override_enable ? P_PICK : P_SETTLE;
+        from_phase[LOAD_BIT].step_zero = 1'b1;
+      end else begin
+        from_phase[LOAD_BIT].step_count = 1'b1;
+      end
+
+      // let the lane's window fill at tap 0
+      from_phase[SETTLE_BIT].sweep_clear = 1'b1;
+      if (!cur.idle_seen) begin
+        // try the data lanes in turn until one shows idle frames
+        from_phase[SETTLE_BIT].idle_count = 1'b1;
+        from_phase[SETTLE_BIT].step_count = 1'b1;
+        if (idle_done) begin
+          from_phase[SETTLE_BIT].idle_found = 1'b1;
+          from_phase[SETTLE_BIT].lane_zero  = 1'b1;
+          from_phase[SETTLE_BIT].step_zero  = 1'b1;
+        end else if (cur.idle_run[3:2] != '0 && !(sample_valid && valid_prev)) begin
+          from_phase[SETTLE_BIT].idle_skip = 1'b1;
+          from_phase[SETTLE_BIT].lane_zero = last_data_lane;
+          from_phase[SETTLE_BIT].lane_up   = !last_data_lane;
+        end
+      end else if (reached(cur.step, SETTLE_END)) begin
+        from_phase[SETTLE_BIT].go        = 1'b1;
+        from_phase[SETTLE_BIT].phase     = P_SWEEP;
+        from_phase[SETTLE_BIT].step_zero = 1'b1;
+      end else begin
+        from_phase[SETTLE_BIT].step_count = 1'b1;
+      end
+
+      // step through every tap and note the first and last failing one
+      from_phase[SWEEP_BIT].sweep_move = !cur.step[7] && cur.step[6:0] != 7'd127;
+      if (checking && !(valid_prev && valid_prev2)) begin
+        from_phase[SWEEP_BIT].bad       = 1'b1;
+        from_phase[SWEEP_BIT].first_bad = !cur.seen_bad;
+      end
+      if (reached(cur.step, SWEEP_END)) begin
+        from_phase[SWEEP_BIT].go        = 1'b1;
+        from_phase[SWEEP_BIT].phase     = P_PICK;
+        from_phase[SWEEP_BIT].step_zero = 1'b1;
+        from_phase[SWEEP_BIT].set_fault = !picked_cflag;
+      end else begin
+        from_phase[SWEEP_BIT].step_count = 1'b1;
+      end
+
+      // Store the lane's tap and hand the lane to the mover once it is free,
+      // then sweep the next lane, or wait for the last move.
+      if (mover_idle) begin
+        from_phase[PICK_BIT].handoff   = 1'b1;
+        from_phase[PICK_BIT].set_fault = !override_enable && edge_fault_q;
+        from_phase[PICK_BIT].step_zero = 1'b1;
+        from_phase[PICK_BIT].lane_zero = last_lane_q;
+        from_phase[PICK_BIT].lane_up   = !last_lane_q;
+        from_phase[PICK_BIT].go        = 1'b1;
+        if (last_lane_q)          from_phase[PICK_BIT].phase = P_PARK;
+        else if (override_enable) from_phase[PICK_BIT].phase = P_PICK;
+        else                      from_phase[PICK_BIT].phase = P_SETTLE;
+      end
+
+      if (mover_idle) begin
+        from_phase[PARK_BIT].go        = 1'b1;
+        from_phase[PARK_BIT].phase     = override_enable ? P_LOCK_WAIT : P_MEASURE;
+        from_phase[PARK_BIT].step_zero = 1'b1;
+      end
+
+      // note every lane's pattern edge at its tap
+      if (settled && (fault_here_q || sample_valid)) begin
+        from_phase[MEASURE_BIT].occupy    = !fault_here_q;
+        from_phase[MEASURE_BIT].step_zero = 1'b1;
+        from_phase[MEASURE_BIT].lane_zero = last_lane_q;
+        from_phase[MEASURE_BIT].lane_up   = !last_lane_q;
+        if (last_lane_q) begin
+          from_phase[MEASURE_BIT].go    = 1'b1;
+          from_phase[MEASURE_BIT].phase = any_fault_q ? P_FAIL : P_CUT;
+        end
+      end else if (reached(cur.step, PHASE_TIMEOUT)) begin
+        from_phase[MEASURE_BIT].go    = 1'b1;
+        from_phase[MEASURE_BIT].phase = P_FAIL;
+      end else begin
+        from_phase[MEASURE_BIT].step_count = 1'b1;
+      end
+
+      from_phase[CUT_BIT].cut       = 1'b1;
+      from_phase[CUT_BIT].go        = 1'b1;
+      from_phase[CUT_BIT].phase     = P_SLIP;
+      from_phase[CUT_BIT].step_zero = 1'b1;
+
+      // measure every lane again and store its slip from the cut
+      if (settled && sample_valid) begin
+        from_phase[SLIP_BIT].write_slip = 1'b1;
+        from_phase[SLIP_BIT].step_zero  = 1'b1;
+        from_phase[SLIP_BIT].lane_zero  = last_lane_q;
+        from_phase[SLIP_BIT].lane_up    = !last_lane_q;
+        if (last_lane_q) begin
+          from_phase[SLIP_BIT].go    = 1'b1;
+          from_phase[SLIP_BIT].phase = P_LOCK_WAIT;
+        end
+      end else if (reached(cur.step, PHASE_TIMEOUT)) begin
+        from_phase[SLIP_BIT].go    = 1'b1;
+        from_phase[SLIP_BIT].phase = P_FAIL;
+      end else begin
+        from_phase[SLIP_BIT].step_count = 1'b1;
+      end
+
+      if (reached(cur.step, SETTLE_END)) begin
+        from_phase[LOCK_WAIT_BIT].go        = 1'b1;
+        from_phase[LOCK_WAIT_BIT].phase     = P_LOCK_FIND;
+        from_phase[LOCK_WAIT_BIT].step_zero = 1'b1;
+      end else begin
+        from_phase[LOCK_WAIT_BIT].step_count = 1'b1;
+      end
+
+      // find frame control, in either clock of the step
+      if (frame_control || frame_control_q) begin
+        from_phase[LOCK_FIND_BIT].go        = 1'b1;
+        from_phase[LOCK_FIND_BIT].phase     = P_LOCK_CHECK;
+        from_phase[LOCK_FIND_BIT].step_zero = 1'b1;
+      end else if (reached(cur.step, PHASE_TIMEOUT)) begin
+        from_phase[LOCK_FIND_BIT].go    = 1'b1;
+        from_phase[LOCK_FIND_BIT].phase = P_FAIL;
+      end else begin
+        from_phase[LOCK_FIND_BIT].step_count = 1'b1;
+      end
+
+      // the check of both clocks arrives a step late
+      if (lock_error_q || lock_error_prev) begin
+        from_phase[LOCK_CHECK_BIT].go    = 1'b1;
+        from_phase[LOCK_CHECK_BIT].phase = P_FAIL;
+      end else if (reached(cur.step, LOCK_END)) begin
+        from_phase[LOCK_CHECK_BIT].go    = 1'b1;
+        from_phase[LOCK_CHECK_BIT].phase = P_RUN;
+        from_phase[LOCK_CHECK_BIT].pass  = 1'b1;
+      end else begin
+        from_phase[LOCK_CHECK_BIT].step_count = 1'b1;
+      end
+
+      // a command pulse is held until the first clock of a step
+      if (start_q) begin
+        from_phase[RUN_BIT].go        = 1'b1;
+        from_phase[RUN_BIT].phase     = P_LOAD;
+        from_phase[RUN_BIT].step_zero = 1'b1;
+      end
+
+      from_phase[FAIL_BIT].fail       = 1'b1;
+      from_phase[FAIL_BIT].fail_count = cur.attempts != 8'hff;
+      from_phase[FAIL_BIT].go         = 1'b1;
+      from_phase[FAIL_BIT].phase      = P_LOAD;
+      from_phase[FAIL_BIT].step_zero  = 1'b1;
+      from_phase[FAIL_BIT].lane_zero  = 1'b1;
+
+      // A phase vote without a bit set, seen a step late, leads to P_FAIL.
+      others = '0;
+      if (phase_lost_q) begin
+        others.go    = 1'b1;
+        others.phase = P_FAIL;
+      end
+
+      // one tap a step after a start step that loads the delay
+      if (cur.move_start)           others.move_begin = 1'b1;
+      else if (cur.move_left != '0) others.move_step  = 1'b1;
     end
 
-    // Work out the step count and the lane number as short sums of terms,
-    // apart from the phase case below, because they sit on the longest paths.
-    always_comb begin
-      search      = in_phase(cur.phase, P_SETTLE) && !cur.idle_seen;
-      search_skip = search && !idle_done && cur.idle_run[4:3] != '0 && !sample_valid;
-      move_done   = in_phase(cur.phase, P_UP | P_DOWN) && reached(cur.step, MOVE_END);
-      lane_done   = (move_done && override_enable)
-                 || (in_phase(cur.phase, P_MEASURE) && settled && (fault_here_q || sample_valid))
-                 || (in_phase(cur.phase, P_SLIP) && settled && sample_valid);
-
-      lane_zero = in_phase(cur.phase, P_LOAD | P_FAIL) || (search && idle_done)
-               || (search_skip && last_data_lane) || (lane_done && last_lane_q);
-      lane_up   = (search_skip && !last_data_lane) || (lane_done && !last_lane_q);
-
-      step_zero = (in_phase(cur.phase, P_LOAD) && reached(cur.step, 9'd2))
-               || (search && idle_done)
-               || (in_phase(cur.phase, P_SETTLE) && cur.idle_seen && reached(cur.step, SETTLE_CYCLES))
-               || (in_phase(cur.phase, P_SWEEP) && reached(cur.step, SWEEP_END))
-               || (in_phase(cur.phase, P_PICK) && cur.step != 9'd0 && lower_q)
-               || move_done || lane_done
-               || (in_phase(cur.phase, P_LOCK_WAIT) && reached(cur.step, SETTLE_CYCLES))
-               || (in_phase(cur.phase, P_LOCK_FIND) && beat[k][FC] == 2'b11)
-               || (in_phase(cur.phase, P_RUN) && train_start)
-               || in_phase(cur.phase, P_CUT | P_FAIL);
-      step_one   = in_phase(cur.phase, P_PICK) && cur.step == 9'd0;
-      step_down  = in_phase(cur.phase, P_PICK) && cur.step != 9'd0 && !lower_q;
-      step_up    = in_phase(cur.phase, P_RELOAD) && reached(cur.step, 9'd2);
-      step_count = in_phase(cur.phase, P_LOAD | P_SETTLE | P_SWEEP | P_RELOAD | P_UP | P_DOWN | P_MEASURE
-                                     | P_SLIP | P_LOCK_WAIT | P_LOCK_FIND | P_LOCK_CHECK);
+    // Register each phase's decision, gated by its own phase bit, in the
+    // first clock of the step and clear it in the second, so that every
+    // action is taken once. The second clock combines the phases as an
+    // AND-OR rather than a priority chain.
+    always_ff @(posedge trace_clk or posedge trace_rst) begin
+      if (trace_rst) begin
+        chosen_q <= '0;
+        others_q <= '0;
+      end else if (cur.half) begin
+        chosen_q <= '0;
+        others_q <= '0;
+      end else begin
+        for (int p = 0; p < $bits(phase_t); p++)
+          chosen_q[p] <= cur.phase[p] ? from_phase[p] : '0;
+        others_q <= others;
+      end
     end
 
     always_comb begin
-      nxt        = cur;
-      nxt.count  = cur.count + 2'd1;
-      write_tap  = 1'b0;
-      write_slip = 1'b0;
-      set_fault  = 1'b0;
+      act = others_q;
+      for (int p = 0; p < $bits(phase_t); p++) act = act | chosen_q[p];
+    end
+
+    assign sweep_move_q[k] = act.sweep_move;
+    assign move_step_q[k]  = act.move_step;
+
+    // apply the step in its second clock
+    always_comb begin
+      nxt       = cur;
+      nxt.half  = !cur.half;
+      nxt.count = cur.count + 2'd1;
+      nxt.beat  = in_phase(cur.phase, P_LOCK_FIND) && frame_control ? 2'd1 : cur.beat + 2'd1;
+
+      if (act.go) nxt.phase = act.phase;
+
+      if (act.step_zero)       nxt.step = '0;
+      else if (act.step_count) nxt.step = cur.step + 8'd1;
+
+      if (act.lane_zero)    nxt.lane = '0;
+      else if (act.lane_up) nxt.lane = cur.lane + LANE_BITS'(1);
+
+      if (act.sweep_clear) begin
+        nxt.seen_bad  = 1'b0;
+        nxt.first_bad = '0;
+        nxt.last_bad  = '0;
+      end
+      if (act.bad) begin
+        nxt.seen_bad = 1'b1;
+        nxt.last_bad = check_tap;
+        if (act.first_bad) nxt.first_bad = check_tap;
+      end
+
+      if (act.cut) nxt.first = cut_q;
+
+      if (act.clear)       nxt.occupied = '0;
+      else if (act.occupy) nxt.occupied[edge_q] = 1'b1;
+
+      if (act.fail)      nxt.failed = 1'b1;
+      else if (act.pass) nxt.failed = 1'b0;
+      if (act.fail_count) nxt.attempts = cur.attempts + 8'd1;
+
+      // mark lanes with errors in traffic on every clock
+      if (act.clear) begin
+        nxt.lane_fault = '0;
+      end else begin
+        if (in_phase(cur.phase, P_RUN)) nxt.lane_fault = nxt.lane_fault | error_event[k];
+        if (act.set_fault)              nxt.lane_fault = nxt.lane_fault | window_lane;
+      end
+
+      if (act.clear)      nxt.idle_seen = 1'b0;
+      if (act.idle_found) nxt.idle_seen = 1'b1;
+      if (act.clear || act.idle_skip) nxt.idle_run = '0;
+      else if (act.idle_count)        nxt.idle_run = cur.idle_run + 4'd1;
+
+      // Reach the lane's tap the short way: down from tap 127, or up after
+      // a reload. An override always reloads.
+      if (act.clear) begin
+        nxt.move_lane   = '0;
+        nxt.move_left   = '0;
+        nxt.move_start  = 1'b0;
+        nxt.move_reload = 1'b0;
+        nxt.move_down   = 1'b0;
+      end else if (act.handoff) begin
+        nxt.move_lane   = cur.lane;
+        nxt.move_start  = 1'b1;
+        nxt.move_reload = override_enable || lower_q;
+        nxt.move_down   = !override_enable && !lower_q;
+        if (override_enable) nxt.move_left = picked_tap;
+        else if (lower_q)    nxt.move_left = centre_q;
+        else                 nxt.move_left = ~centre_q;
+      end else begin
+        if (act.move_begin) begin
+          nxt.move_start  = 1'b0;
+          nxt.move_reload = 1'b0;
+        end
+        if (act.move_step) nxt.move_left = cur.move_left - 7'd1;
+      end
+
       tap_value  = target;
-      slip_value = override_enable ? picked_slip : edge_now - cur.first;
-
-      unique case (1'b1)
-        // reset every delay cell and the results
-        in_phase(cur.phase, P_LOAD): begin
-          nxt.occupied   = '0;
-          nxt.lane_fault = '0;
-          nxt.idle_seen  = 1'b0;
-          nxt.idle_run   = '0;
-          if (reached(cur.step, 9'd2)) nxt.phase = override_enable ? P_RELOAD : P_SETTLE;
-        end
-
-        // let the lane's window fill at tap 0
-        in_phase(cur.phase, P_SETTLE): begin
-          nxt.seen_bad  = 1'b0;
-          nxt.first_bad = '0;
-          nxt.last_bad  = '0;
-          if (!cur.idle_seen) begin
-            // try the data lanes in turn until one shows idle frames
-            nxt.idle_run = cur.idle_run + 5'd1;
-            if (idle_done)        nxt.idle_seen = 1'b1;
-            else if (search_skip) nxt.idle_run  = '0;
-          end else if (reached(cur.step, SETTLE_CYCLES)) begin
-            nxt.phase = P_SWEEP;
-          end
-        end
-
-        // step through every tap and note the first and last failing one
-        in_phase(cur.phase, P_SWEEP): begin
-          if (checking && !sample_valid) begin
-            if (!cur.seen_bad) nxt.first_bad = check_tap;
-            nxt.last_bad = check_tap;
-            nxt.seen_bad = 1'b1;
-          end
-          if (reached(cur.step, SWEEP_END)) begin
-            set_fault = !picked_cflag;
-            nxt.phase = P_PICK;
-          end
-        end
-
-        // Store the tap a clock later, then reach it the short way: down from
-        // tap 127, or up from a reload.
-        in_phase(cur.phase, P_PICK): begin
-          if (cur.step != 9'd0) begin
-            write_tap = 1'b1;
-            set_fault = edge_fault_q;
-            nxt.phase = lower_q ? P_RELOAD : P_DOWN;
-          end
-        end
-
-        // an override goes straight here and is stored once picked
-        in_phase(cur.phase, P_RELOAD): begin
-          if (reached(cur.step, 9'd2)) begin
-            write_tap  = override_enable;
-            write_slip = override_enable;
-            nxt.phase = P_UP;
-          end
-        end
-
-        // Move on every odd step up to MOVE_END. The start leaves room for
-        // exactly the moves needed.
-        in_phase(cur.phase, P_UP | P_DOWN): begin
-          if (reached(cur.step, MOVE_END)) begin
-            if (!override_enable) begin
-              nxt.phase = P_MEASURE;
-            end else if (last_lane_q) begin
-              nxt.phase = P_LOCK_WAIT;
-            end else begin
-              nxt.phase = P_RELOAD;
-            end
-          end
-        end
-
-        // note the lane's pattern edge at its tap, then go on to the next lane
-        in_phase(cur.phase, P_MEASURE): begin
-          if (settled && (fault_here_q || sample_valid)) begin
-            if (!fault_here_q) nxt.occupied[edge_now] = 1'b1;
-            if (last_lane_q) begin
-              nxt.phase = any_fault_q ? P_FAIL : P_CUT;
-            end else begin
-              nxt.phase = P_SETTLE;
-            end
-          end else if (reached(cur.step, PHASE_TIMEOUT)) begin
-            nxt.phase = P_FAIL;
-          end
-        end
-
-        in_phase(cur.phase, P_CUT): begin
-          nxt.first = CUT_TABLE[3 * cur.occupied +: 3];
-          nxt.phase = P_SLIP;
-        end
-
-        // measure every lane again and store its slip from the cut
-        in_phase(cur.phase, P_SLIP): begin
-          if (settled && sample_valid) begin
-            write_slip = 1'b1;
-            if (last_lane_q) nxt.phase = P_LOCK_WAIT;
-          end else if (reached(cur.step, PHASE_TIMEOUT)) begin
-            nxt.phase = P_FAIL;
-          end
-        end
-
-        in_phase(cur.phase, P_LOCK_WAIT): begin
-          if (reached(cur.step, SETTLE_CYCLES)) nxt.phase = P_LOCK_FIND;
-        end
-
-        // find frame control and hold the beat count from there
-        in_phase(cur.phase, P_LOCK_FIND): begin
-          if (beat[k][FC] == 2'b11) begin
-            nxt.beat  = 2'd1;
-            nxt.phase = P_LOCK_CHECK;
-          end else if (reached(cur.step, PHASE_TIMEOUT)) begin
-            nxt.phase = P_FAIL;
-          end
-        end
-
-        in_phase(cur.phase, P_LOCK_CHECK): begin
-          nxt.beat = cur.beat + 2'd1;
-          if (control_error || (idle_bad_q && !override_enable)) begin
-            nxt.phase = P_FAIL;
-          end else if (reached(cur.step, LOCK_CYCLES)) begin
-            nxt.failed = 1'b0;
-            nxt.phase  = P_RUN;
-          end
-        end
-
-        // mark lanes with errors in traffic
-        in_phase(cur.phase, P_RUN): begin
-          nxt.beat       = cur.beat + 2'd1;
-          nxt.lane_fault = cur.lane_fault | error_event[k];
-          if (train_start) nxt.phase = P_LOAD;
-        end
-
-        in_phase(cur.phase, P_FAIL): begin
-          nxt.failed = 1'b1;
-          if (cur.attempts != 8'hff) nxt.attempts = cur.attempts + 8'd1;
-          nxt.phase = P_LOAD;
-        end
-
-        default: nxt.phase = P_FAIL;
-      endcase
-
-      if (step_zero)       nxt.step = '0;
-      else if (step_one)   nxt.step = 9'd1;
-      else if (step_down)  nxt.step = {1'b0, target, 1'b0};
-      else if (step_up)    nxt.step = {1'b0, ~target, 1'b0};
-      else if (step_count) nxt.step = cur.step + 9'd1;
-
-      if (lane_zero)    nxt.lane = '0;
-      else if (lane_up) nxt.lane = cur.lane + LANE_BITS'(1);
-
-      if (set_fault) nxt.lane_fault = cur.lane_fault | selected;
-      tap_write  = write_tap ? selected : '0;
-      slip_write = write_slip ? selected : '0;
+      slip_value = override_enable ? picked_slip : edge_q - cur.first;
+      tap_write  = act.handoff ? window_lane : '0;
+      slip_write = (act.handoff && override_enable) || act.write_slip ? window_lane : '0;
     end
 
     // register the lane errors this copy sees in traffic
@@ -676,7 +831,17 @@ module lane_training_serial #(
     end
   end
 
-  // drive the delay cells from registers to keep MOVE free of voter glitches
+  // Drive the delay cells from registers to keep MOVE free of voter glitches.
+  // A MOVE pulse falls in the first clock of the step after its decision, so
+  // that DIRECTION and LOADN have settled a clock before it.
+  logic sweep_move_voted;
+  logic move_step_voted;
+
+  assign sweep_move_voted = (sweep_move_q[0] & sweep_move_q[1]) | (sweep_move_q[0] & sweep_move_q[2])
+                          | (sweep_move_q[1] & sweep_move_q[2]);
+  assign move_step_voted  = (move_step_q[0] & move_step_q[1]) | (move_step_q[0] & move_step_q[2])
+                          | (move_step_q[1] & move_step_q[2]);
+
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
       delay_loadn     <= '0;
@@ -684,13 +849,13 @@ module lane_training_serial #(
       delay_direction <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        logic selected;
-        selected           = status.lane == LANE_BITS'(l);
-        delay_loadn[l]     <= !(in_phase(status.phase, P_LOAD) || (selected && in_phase(status.phase, P_RELOAD)));
-        delay_move[l]      <= selected && status.step[0]
-                              && ((in_phase(status.phase, P_SWEEP) && status.step < 9'd254)
-                                  || in_phase(status.phase, P_UP) || in_phase(status.phase, P_DOWN));
-        delay_direction[l] <= selected && in_phase(status.phase, P_DOWN);
+        logic swept;
+        logic moved;
+        swept              = status.lane == LANE_BITS'(l);
+        moved              = status.move_lane == LANE_BITS'(l);
+        delay_loadn[l]     <= !(in_phase(status.phase, P_LOAD) || (moved && status.move_start && status.move_reload));
+        delay_move[l]      <= (swept && sweep_move_voted) || (moved && move_step_voted);
+        delay_direction[l] <= moved && status.move_down;
       end
     end
   end

@@ -644,9 +644,9 @@ module tb_trace_capture;
             int position;
             position = $urandom_range(1);
             case (copy)
-              0: dut.training.gen_copy[0].copy.q[58 + position] = ~dut.training.gen_copy[0].copy.q[58 + position];
-              1: dut.training.gen_copy[1].copy.q[58 + position] = ~dut.training.gen_copy[1].copy.q[58 + position];
-              default: dut.training.gen_copy[2].copy.q[58 + position] = ~dut.training.gen_copy[2].copy.q[58 + position];
+              0: dut.training.gen_copy[0].copy.q[position] = ~dut.training.gen_copy[0].copy.q[position];
+              1: dut.training.gen_copy[1].copy.q[position] = ~dut.training.gen_copy[1].copy.q[position];
+              default: dut.training.gen_copy[2].copy.q[position] = ~dut.training.gen_copy[2].copy.q[position];
             endcase
           end
           4: begin

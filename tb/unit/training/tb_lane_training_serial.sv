@@ -157,23 +157,32 @@ module tb_lane_training_serial;
                $time, dut.status.phase, dut.status.lane, dut.status.step, dut.status.first_bad,
                dut.status.last_bad, dut.status.seen_bad, dut.status.occupied);
 
-  // The serial unit registers some terms of its next state a clock ahead of
-  // use. Check in every copy that each one equals the live value when used.
+  // The serial unit decides in the first clock of a step and applies the
+  // decision in the second, with terms registered from the vote. Check in
+  // every copy that each one equals the live value when it is applied.
   int early_terms = 0;
 
   for (genvar k = 0; k < 3; k++) begin : gen_early
     always @(posedge trace_clk) begin
       if (!trace_rst) begin
-        if (dut.gen_copy[k].cur.phase == dut.P_PICK && dut.gen_copy[k].write_tap
+        if (dut.gen_copy[k].act.handoff && !override_enable
             && (dut.gen_copy[k].centre_q != dut.gen_copy[k].centre || dut.gen_copy[k].lower_q != dut.gen_copy[k].lower))
           early_terms++;
-        if (dut.gen_copy[k].cur.phase == dut.P_RELOAD && dut.gen_copy[k].write_tap
+        if (dut.gen_copy[k].act.handoff && override_enable
             && (dut.picked_tap != override_tap[dut.gen_copy[k].cur.lane]
                 || dut.picked_slip != override_slip[dut.gen_copy[k].cur.lane]))
           early_terms++;
-        if ((dut.gen_copy[k].cur.phase == dut.P_MEASURE || dut.gen_copy[k].cur.phase == dut.P_SLIP)
-            && dut.gen_copy[k].settled
-            && dut.gen_copy[k].last_lane_q != (dut.gen_copy[k].cur.lane == 5'(FC)))
+        if ((dut.gen_copy[k].act.handoff || dut.gen_copy[k].act.set_fault || dut.gen_copy[k].act.write_slip)
+            && dut.gen_copy[k].window_lane != 17'(1) << dut.gen_copy[k].cur.lane)
+          early_terms++;
+        if (dut.gen_copy[k].act.bad && dut.gen_copy[k].check_tap != 7'(dut.gen_copy[k].cur.step - 8'd4))
+          early_terms++;
+        if (!dut.gen_copy[k].cur.half && dut.gen_copy[k].last_lane_q != (dut.gen_copy[k].cur.lane == 5'(FC))
+            && ((dut.gen_copy[k].settled && (dut.gen_copy[k].cur.phase == dut.P_MEASURE
+                                             || dut.gen_copy[k].cur.phase == dut.P_SLIP))
+                || (dut.gen_copy[k].mover_idle && dut.gen_copy[k].cur.phase == dut.P_PICK)))
+          early_terms++;
+        if (dut.gen_copy[k].act != '0 && !dut.gen_copy[k].cur.half)
           early_terms++;
       end
     end
