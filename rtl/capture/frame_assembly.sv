@@ -9,7 +9,6 @@ module frame_assembly
 
   // aligned beats and training state per copy
   input  logic [2:0][LANES-1:0][1:0]  beat,
-  input  logic [2:0][1:0]             beat_index,
   input  logic [2:0][1:0]             beat_next,
   input  logic [2:0]                  aligned,
   input  logic [2:0]                  running,
@@ -69,12 +68,10 @@ module frame_assembly
   // Keep the beat position one-hot in three copies, loaded a clock ahead from
   // the training's next beat count. The byte enables then come from a vote of
   // flip-flops and not through the vote and decode of the beat count, because
-  // each enable drives over a hundred flip-flops.
+  // each enable drives over a hundred flip-flops. Each copy's frame control
+  // takes its beat from its own vote of the position too.
   logic [2:0][3:0] position_q;
-  // only copy 0's vote drives the enables
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][3:0] position_voted;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]      position_mismatch;
   logic [3:0]      position;
 
@@ -201,15 +198,15 @@ module frame_assembly
       nxt.was_running = running[k];
 
       for (int i = 0; i < 8; i++)
-        if (beat_index[k] == 2'd0) nxt.srcid[i] = beat[k][i][1];
+        if (position_voted[k][0]) nxt.srcid[i] = beat[k][i][1];
 
       // count a frame a clock after the event
       if (cur.count_invalid && cur.invalid_frames != 16'hffff) nxt.invalid_frames = cur.invalid_frames + 16'd1;
       if (cur.count_dropped && cur.dropped_frames != 16'hffff) nxt.dropped_frames = cur.dropped_frames + 16'd1;
 
       core_frame        = cur.srcid[7:3] == 5'd0;
-      nxt.count_invalid = beat_index[k] == 2'd3 && running[k] && !core_frame && cur.srcid != SOURCE_IDLE;
-      if (beat_index[k] == 2'd3) begin
+      nxt.count_invalid = position_voted[k][3] && running[k] && !core_frame && cur.srcid != SOURCE_IDLE;
+      if (position_voted[k][3]) begin
         nxt.out_srcid = cur.srcid;
         nxt.out_core  = running[k] && core_frame;
       end
@@ -218,14 +215,14 @@ module frame_assembly
       attempt     = fifo_ready[k] && (cur.notice_due || cur.pending);
       notice      = attempt && cur.notice_due;
       frame_write = attempt && !cur.notice_due;
-      drop        = cur.pending && !frame_write && beat_index[k] == 2'd0;
+      drop        = cur.pending && !frame_write && position_voted[k][0];
 
       if (notice) begin
         nxt.loss_mask  = 8'd0;
         nxt.notice_due = 1'b0;
       end
       if (frame_write) nxt.pending = 1'b0;
-      if (beat_index[k] == 2'd0) begin
+      if (position_voted[k][0]) begin
         nxt.pending   = cur.out_core;
         nxt.word_core = cur.out_srcid[2:0];
       end
@@ -253,7 +250,7 @@ module frame_assembly
       idle_candidate = NEAR_IDLE[cur.out_srcid];
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
-      nxt.check_valid = aligned[k] && beat_index[k] == 2'd0 && idle_candidate;
+      nxt.check_valid = aligned[k] && position_voted[k][0] && idle_candidate;
       // Gate each error with this copy's candidate test, so that the lanes
       // of the odd bytes, which never see the source ID, still end in logic
       // of their own copy.

@@ -64,7 +64,10 @@ module trace_capture #(
   // training
   logic [2:0]             idle_valid;
   logic [2:0][LANES-2:0]  idle_error;
+  // frame assembly follows the next beat count only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][1:0]        beat_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][1:0]        beat_next;
   logic [2:0]             aligned;
   logic [2:0]             running;
@@ -87,7 +90,7 @@ module trace_capture #(
   logic         assembly_mismatch;
 
   frame_assembly #(.LANES(LANES)) assembly (
-    .trace_clk, .trace_rst, .beat, .beat_index, .beat_next, .aligned, .running,
+    .trace_clk, .trace_rst, .beat, .beat_next, .aligned, .running,
     .idle_valid, .idle_error,
     .fifo_ready, .fifo_clear(fifo_write_clear), .fifo_write, .fifo_data(fifo_write_data),
     .loss_mask, .invalid_frames, .dropped_frames, .parity_error(trace_parity_error),
