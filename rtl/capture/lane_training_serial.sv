@@ -344,7 +344,10 @@ module lane_training_serial #(
     logic                   lock_error_prev;
     logic                   last_data_lane;
     logic                   idle_done;
-    logic                   mover_idle;
+    logic                   mover_idle_q;
+    logic                   timeout_q;
+    logic                   left_zero_q;
+    logic                   left_one_q;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(RESET_STATE), .REPORT_MISMATCH(k == 0)) copy (
       .clk(trace_clk), .rst(trace_rst),
@@ -466,6 +469,9 @@ module lane_training_serial #(
         lock_error_q    <= 1'b0;
         lock_error_prev <= 1'b0;
         phase_lost_q    <= 1'b0;
+        timeout_q       <= 1'b0;
+        left_zero_q     <= 1'b0;
+        left_one_q      <= 1'b0;
       end else begin
         lower_q         <= lower;
         centre_q        <= centre;
@@ -483,15 +489,30 @@ module lane_training_serial #(
                            && (control_error || (idle_bad_q && !override_enable));
         lock_error_prev <= lock_error_q;
         phase_lost_q    <= cur.phase == '0;
+        timeout_q       <= reached(cur.step, IDLE_TIMEOUT - 8'd1);
+        left_zero_q     <= cur.move_left == 7'd0;
+        left_one_q      <= cur.move_left == 7'd1;
       end
     end
 
     assign target = override_enable ? picked_tap : centre_q;
 
-    // the search counts lanes from 0 to FC - 1 and the run from 0, so single bits decide
+    // The search counts lanes from 0 to FC - 1 and the run from 0, so single
+    // bits decide. The time-out is tested on the count of the step before,
+    // one below the limit, because the search counts on every step.
     assign last_data_lane = (cur.lane & LANE_BITS'(FC - 1)) == LANE_BITS'(FC - 1);
-    assign idle_done      = (cur.idle_run & IDLE_END) == IDLE_END || reached(cur.step, IDLE_TIMEOUT);
-    assign mover_idle     = !cur.move_start && cur.move_left == '0;
+    assign idle_done      = (cur.idle_run & IDLE_END) == IDLE_END || timeout_q;
+
+    // Work out whether the mover is free after this step in its second clock,
+    // from the move count tested in the first, so that the next step's
+    // decision starts from a register.
+    always_ff @(posedge trace_clk or posedge trace_rst) begin
+      if (trace_rst) begin
+        mover_idle_q <= 1'b1;
+      end else if (cur.half) begin
+        mover_idle_q <= act.clear || (!act.handoff && (left_zero_q || (!cur.move_start && left_one_q)));
+      end
+    end
 
     // decide the step in its first clock
     always_comb begin
@@ -548,7 +569,7 @@ module lane_training_serial #(
 
       // Store the lane's tap and hand the lane to the mover once it is free,
       // then sweep the next lane, or wait for the last move.
-      if (mover_idle) begin
+      if (mover_idle_q) begin
         from_phase[PICK_BIT].handoff   = 1'b1;
         from_phase[PICK_BIT].set_fault = !override_enable && edge_fault_q;
         from_phase[PICK_BIT].step_zero = 1'b1;
@@ -560,7 +581,7 @@ module lane_training_serial #(
         else                      from_phase[PICK_BIT].phase = P_SETTLE;
       end
 
-      if (mover_idle) begin
+      if (mover_idle_q) begin
         from_phase[PARK_BIT].go        = 1'b1;
         from_phase[PARK_BIT].phase     = override_enable ? P_LOCK_WAIT : P_MEASURE;
         from_phase[PARK_BIT].step_zero = 1'b1;

@@ -160,11 +160,15 @@ module tb_lane_training_serial;
   // The serial unit decides in the first clock of a step and applies the
   // decision in the second, with terms registered from the vote. Check in
   // every copy that each one equals the live value when it is applied.
-  int early_terms = 0;
+  int   early_terms = 0;
+  logic reset_seen  = 1'b0;
+
+  // the registers hold no state before the first reset
+  always @(posedge trace_clk) if (trace_rst) reset_seen <= 1'b1;
 
   for (genvar k = 0; k < 3; k++) begin : gen_early
     always @(posedge trace_clk) begin
-      if (!trace_rst) begin
+      if (!trace_rst && reset_seen) begin
         if (dut.gen_copy[k].act.handoff && !override_enable
             && (dut.gen_copy[k].centre_q != dut.gen_copy[k].centre || dut.gen_copy[k].lower_q != dut.gen_copy[k].lower))
           early_terms++;
@@ -180,9 +184,15 @@ module tb_lane_training_serial;
         if (!dut.gen_copy[k].cur.half && dut.gen_copy[k].last_lane_q != (dut.gen_copy[k].cur.lane == 5'(FC))
             && ((dut.gen_copy[k].settled && (dut.gen_copy[k].cur.phase == dut.P_MEASURE
                                              || dut.gen_copy[k].cur.phase == dut.P_SLIP))
-                || (dut.gen_copy[k].mover_idle && dut.gen_copy[k].cur.phase == dut.P_PICK)))
+                || (dut.gen_copy[k].mover_idle_q && dut.gen_copy[k].cur.phase == dut.P_PICK)))
           early_terms++;
         if (dut.gen_copy[k].act != '0 && !dut.gen_copy[k].cur.half)
+          early_terms++;
+        if (!dut.gen_copy[k].cur.half
+            && dut.gen_copy[k].mover_idle_q != (!dut.gen_copy[k].cur.move_start && dut.gen_copy[k].cur.move_left == 7'd0))
+          early_terms++;
+        if (!dut.gen_copy[k].cur.half && dut.gen_copy[k].cur.phase == dut.P_SETTLE && !dut.gen_copy[k].cur.idle_seen
+            && dut.gen_copy[k].timeout_q != (dut.gen_copy[k].cur.step == 8'd255))
           early_terms++;
       end
     end
