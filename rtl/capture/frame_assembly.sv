@@ -118,17 +118,19 @@ module frame_assembly
     end
   end
 
-  // encode the frame word at the following beat 0, and check parity beside it
-  logic        out_poison;
+  // Encode the frame word at the following beat 0 and check the parity of
+  // every byte beside it. Join the byte checks into the poison flag a clock
+  // later, at beat 1, so that the check and the OR are not in one path. The
+  // frame is offered to the FIFO from beat 2, once its flag is set.
+  logic [15:1] byte_bad;
+  logic [15:1] byte_bad_q;
   logic        poison;
   logic [2:0]  out_core_voted;
   logic [63:0] word_low;
   logic [63:0] word_high;
 
   always_comb begin
-    out_poison = 1'b0;
-    for (int n = 1; n < 16; n++)
-      if (^out_bytes[n] != out_parity[n]) out_poison = 1'b1;
+    for (int n = 1; n < 16; n++) byte_bad[n] = ^out_bytes[n] != out_parity[n];
     word_low  = out_bytes[8:1];
     word_high = {1'b0, out_core_voted, 4'b0000, out_bytes[15:9]};
   end
@@ -136,10 +138,14 @@ module frame_assembly
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
       frame_word <= '0;
+      byte_bad_q <= '0;
       poison     <= 1'b0;
-    end else if (position[0]) begin
-      frame_word <= {secded_encode(word_high), word_high, secded_encode(word_low), word_low};
-      poison     <= out_poison;
+    end else begin
+      if (position[0]) begin
+        frame_word <= {secded_encode(word_high), word_high, secded_encode(word_low), word_low};
+        byte_bad_q <= byte_bad;
+      end
+      if (position[1]) poison <= byte_bad_q != '0;
     end
   end
 
@@ -221,8 +227,8 @@ module frame_assembly
         nxt.loss_mask  = 8'd0;
         nxt.notice_due = 1'b0;
       end
-      if (frame_write) nxt.pending = 1'b0;
-      if (position_voted[k][0]) begin
+      if (frame_write || position_voted[k][0]) nxt.pending = 1'b0;
+      if (position_voted[k][1]) begin
         nxt.pending   = cur.out_core;
         nxt.word_core = cur.out_srcid[2:0];
       end
