@@ -578,6 +578,12 @@ and ``c_hi`` are the SECDED check bits of the two data halves. Idle frames are
 not written. The kind is protected by SECDED inside the FIFO and held in three
 copies on either side of it.
 
+Frame assembly encodes a frame at beat 0 of the next frame and checks the
+parity of each of its bytes in the same clock. The byte results are joined a
+clock later, at beat 1, into the poison flag, which inverts data bit 120 and
+its check bits. The frame is then offered to the FIFO from beat 2 until the
+next beat 0, three clocks, and a frame not taken by then is dropped.
+
 The FIFO's ready and valid flags are registers, so that no write or read
 enable waits for a pointer compare. Ready is set only while at least two words
 are free as the write side sees the read pointer, so a word written in one

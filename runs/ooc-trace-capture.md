@@ -11,7 +11,123 @@ and hold. The earlier runs further down applied 133 MHz to both clocks with
 the HeAP placer, so the figures before this work were taken again with this
 flow on commit 1f08770. Seeds 1 to 4 ran two at a time.
 
-## Where the LUTs go
+## Training in two-clock steps
+
+### Cause and fix
+
+On commit ca2e022 every seed was limited by the serial training engine: a
+copy's vote of the step count or lane number passed five or six LUTs into
+the step count, a lane check or a tap write (8.25 to 8.96 ns). The engine
+decided its step, lane and phase in one clock.
+
+The engine now moves in steps of two clocks (commit c68cf6d). In the first
+clock each phase's decision is worked out from the vote and registered
+behind that phase's own bit, and in the second the phases are combined as an
+AND-OR and applied, after which the registers are cleared. The sweep still
+moves a tap every second clock and books two checks per tap against the tap
+of six and seven clocks earlier, as before. The lane number is decoded into
+a register before the override and CFLAG picker, and commit 066afd4
+registers the mover-free flag and the idle-wait time-out for the next step,
+which the testbench checks against their live values whenever a step is
+decided.
+
+To shorten training, a second triplicated counter (the mover) takes each
+swept lane to its tap while the engine sweeps the next lane, and every
+lane's pattern edge is noted in one pass after the last move. Each move
+takes at most 64 steps against the 136 steps of the next lane's settle and
+sweep, so only the last lane's move adds to the time. Frame assembly now
+takes beat 0 and beat 3 from its own vote of the beat position register
+(commit fa0a1ce) instead of decoding the training's voted beat count, after
+one run showed that net routed at 4.23 ns. On 066afd4 the training engine
+was on no seed's critical path, and frame assembly's parity check of the
+held frame limited two seeds, so commit 14be546 registers the 15 byte checks
+beside the encoding at beat 0 and joins them into the poison flag at beat 1.
+A frame is then offered to the frame FIFO from beat 2 to the next beat 0,
+three clocks instead of four.
+
+Two scratch steps were not kept. Registering the whole decision from a
+`unique case` on the phase, as one word, gave 106.42 and 124.53 MHz on seeds
+1 and 2, and the same decision written as an AND-OR gave 126.10 and 127.55
+MHz: the phase test, the conditions and the OR tree still sat in one clock.
+LUT4 are from `make lut-capture`. On 14be546 the training takes 3,747 LUT4
+and 1,631 flip-flops and frame assembly 1,176 LUT4, in a total of 9,250.
+
+| Version | Commit | LUT4 | `trace_clk`, seeds 1 to 4 (MHz, target 133) | `decode_clk`, seeds 1 to 4 (MHz, target 100) |
+|---|---|---|---|---|
+| before | ca2e022 | 9,030 | 121.18, 115.19, 112.78, 111.64 | 104.42, 114.14, 116.51, 114.51 |
+| two-clock steps, mover, registered picker | c68cf6d | 9,216 | 134.39, 111.68, 124.69, 113.24 | 113.62, 112.46, 108.26, 91.12 |
+| beat position in frame assembly | fa0a1ce | | 133.67, 132.28, 122.62, 119.56 | 114.09, 107.26, 101.65, 102.45 |
+| registered mover-free flag and time-out | 066afd4 | | 132.17, 120.38, 133.64, 126.61 | 112.17, 113.69, 115.96, 110.20 |
+| byte parity joined at beat 1 | 14be546 | 9,250 | 124.47, 134.37, 138.48, 132.31 | 93.24, 105.15, 107.11, 101.53 |
+
+From seeds 1 and 3 of 14be546:
+
+```
+ERROR: Max frequency for clock 'decode_clk': 93.24 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock  'trace_clk': 124.47 MHz (FAIL at 133.01 MHz)
+Info: Max frequency for clock 'decode_clk': 107.11 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock  'trace_clk': 138.48 MHz (PASS at 133.01 MHz)
+```
+
+On 14be546 `trace_clk` is limited on seed 1 by frame assembly's control
+copies (8.03 ns), on seed 2 by the frame FIFO write pointer (7.44 ns), on
+seed 3 by frame assembly (7.22 ns) and on seed 4 by the training engine's
+first clock (7.56 ns, 5.85 ns of it routing). `decode_clk` on seed 1 is
+limited by the deformatter, from its state vote through six LUTs into the
+load enable of its input bytes (10.73 ns, 2.52 ns on the last net). On
+066afd4 seeds 1 and 2 were limited by the parity check, from `out_bytes`
+through the byte parity and the OR of 15 bytes into the poison flag (7.57
+and 8.31 ns). On c68cf6d seeds 3 and 4 were limited by the frame FIFO write,
+from the pointer vote through the write request into the block RAM port
+(8.02 and 8.83 ns), and `decode_clk` on seed 4 by the clock-loss flag's net
+to the deformatter (4.65 ns of routing).
+
+### Training time
+
+The specification's lane training section derives the longest training as
+5,208 clocks (52.1 us), against 7,232 clocks (72.3 us) before. After a clock
+start it ends at most 62.3 us after the clock starts, 19.6 us inside the
+81.9 us of idle frames. The steady wait is unchanged at 63 toggles.
+`make test-training` measured 5,166 to 5,210 clocks on seeds 1 to 3 of
+066afd4 and 14be546 for the three skew scenarios (51.7 to 52.1 us). The
+scenario that trains from power-on (5,210 clocks on every seed) counts from
+the release of the testbench's reset, three clocks before the unit leaves
+reset. The override path took 2,270 to 2,338 clocks, and the idle wait of
+the time-out case gave up after 519 clocks. `make test-capture` measured
+52.1 us from reset.
+
+### What failed
+
+`trace_clk` reaches 133 MHz on seeds 2 and 3 of 14be546, but `decode_clk`
+misses 100 MHz on seed 1 of that commit (93.24 MHz), on a deformatter path
+that none of these commits changed. Commits fa0a1ce and 066afd4 met
+`decode_clk` on all four seeds but `trace_clk` on one seed each, and c68cf6d
+missed `decode_clk` on seed 4. The margins move from seed to seed with the
+placement.
+
+The retrain checks compare two sweeps of the same skews and allow 2 taps.
+`make test-training` fails on seed 3 (retrain in traffic, lane 8 at 94
+against 91) on every commit of this work. `make test-capture` failed its
+retrain case on c68cf6d to 066afd4 (lane 11 at 85 against 88) and passes 12
+of 12 on 14be546, where the changed write timing changes the testbench's
+random sequence. On seeds 1 to 10 of the testbench, the retrain-in-traffic
+case failed on 7 seeds with the engine of c68cf6d and on 3 with the engine
+of ca2e022, in each case one or two lanes landing exactly 3 taps away.
+Against the parallel reference, the taps of 677 lanes differed by a mean of
+-0.09 and a standard deviation of 1.02 taps, against -0.08 and 0.95 taps for
+679 lanes of the old engine. The checks per tap and their booking are the
+same in both engines, and no cause beyond the jitter of the testbench was
+found.
+
+The testbench's register check was shown to fail on a scratch copy whose
+sweep books each check one tap off (`registered next-state terms` failed on
+seed 1). `make copy-check-capture` passed 43 of 43 register groups on the
+netlist of 14be546. Not run: the whole-image place and route and the
+fault-injection campaign. Hold was met on every run.
+
+## FIFO flags, steering and beat position (earlier run)
+
+### Where the LUTs go
 
 `make lut-capture` synthesizes the unit with every module kept apart
 (`synth_ecp5 -nowidelut -noflatten`) and lists Yosys's `stat` by unit, checked
@@ -34,7 +150,7 @@ training, which the 2,000-LUT estimate does not cover: every tap and slip is
 held three times with a load multiplexer per bit, and the sweep engine's
 pattern match and edge-cut table are built once per copy.
 
-## Cause and fix
+### Cause and fix
 
 Before this work (commit 1f08770), `trace_clk` was limited on seeds 3 and 4 by
 the frame FIFO write: pointer vote, Gray full compare, ready, frame
@@ -90,7 +206,7 @@ forms its own syndrome (465 LUT4 for the three), 151 in the FIFO for the flag
 compares and the pointer one entry ahead, 53 in frame assembly and 28 in the
 training.
 
-## What failed
+### What failed
 
 `trace_clk` misses 133 MHz on every seed (best 121.18 MHz on seed 1). On all
 four seeds of ca2e022 the limit is the training engine: from a copy's vote of
