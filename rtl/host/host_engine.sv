@@ -43,6 +43,7 @@ module host_engine
   output logic [2:0]  readout_read,
   input  logic [2:0]  readout_valid,
   input  logic [71:0] readout_word,
+  input  logic [2:0]  readout_clear,
 
   // events and status
   output logic        event_arp_reply,
@@ -399,7 +400,9 @@ module host_engine
           nxt.fill_timer      = '0;
           if (cur.frame_waiting) begin
             nxt.state = S_RECEIVE;
-          end else if (cur.block_pending && !block_busy) begin
+          end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
+            // A request is started only while the FIFO runs, so that its
+            // write side clears for this request and not for the last one.
             copy_block_start[k] = 1'b1;
             nxt.block_pending   = 1'b0;
           end else if (cur.block_active && !cur.block_pending && !block_busy) begin

@@ -172,6 +172,8 @@ module host_link (
   logic [2:0]  readout_valid;
   logic [71:0] readout_data;
   logic [2:0]  readout_write_ready;
+  logic [2:0]  readout_write_clear;
+  logic [2:0]  readout_read_clear;
   logic        request_mismatch;
   logic        readout_write_mismatch;
   logic        readout_read_mismatch;
@@ -190,30 +192,29 @@ module host_link (
     .readout_offset (readout_offset),
     .readout_count  (readout_count),
     .readout_cut    (readout_cut),
+    .fifo_clear     (readout_write_clear),
     .vote_mismatch  (request_mismatch)
   );
 
   // The read side holds the FIFO in its joint reset while a request is on
   // its way, so no word of an abandoned read is sent.
-  /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(72), .DEPTH(512)) readout_fifo (
     .wr_clk           (sdram_clk),
     .wr_rst           (sdram_rst),
     .wr_en            ({3{readout_write}}),
     .wr_data          (readout_word),
     .wr_ready         (readout_write_ready),
-    .wr_clear         (),
+    .wr_clear         (readout_write_clear),
     .rd_clk           (eth_tx_clk),
     .rd_rst           (eth_tx_rst),
     .rd_hold          (block_busy),
     .rd_en            (readout_read),
     .rd_data          (readout_data),
     .rd_valid         (readout_valid),
-    .rd_clear         (),
+    .rd_clear         (readout_read_clear),
     .wr_vote_mismatch (readout_write_mismatch),
     .rd_vote_mismatch (readout_read_mismatch)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   assign readout_ready = readout_write_ready[0];
 
@@ -259,6 +260,7 @@ module host_link (
     .readout_read         (readout_read),
     .readout_valid        (readout_valid),
     .readout_word         (readout_data),
+    .readout_clear        (readout_read_clear),
     .event_arp_reply      (arp_reply),
     .event_request        (request_executed),
     .event_replay         (request_replayed),
