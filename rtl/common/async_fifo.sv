@@ -206,19 +206,31 @@ module async_fifo #(
   logic             read_voted;
   logic [AW-1:0]    write_address;
   logic [AW-1:0]    read_address;
-  pointer_t [2:0]   wr_stored;
-  pointer_t [2:0]   rd_stored;
+  logic [2:0][PW-1:0] wr_binary;
+  logic [2:0][PW-1:0] rd_binary;
 
-  assign wr_stored = wr_q;
-  assign rd_stored = rd_q;
+  // Take the binary pointers out of the flip-flops by field name first.
+  // Icarus cannot select a struct field of an array element with a loop
+  // variable, and a hand-counted bit offset would go stale with the layout.
+  for (genvar k = 0; k < 3; k++) begin : gen_binary
+    /* verilator lint_off UNUSEDSIGNAL */
+    pointer_t wr_stored;
+    pointer_t rd_stored;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign wr_stored    = wr_q[k];
+    assign rd_stored    = rd_q[k];
+    assign wr_binary[k] = wr_stored.binary;
+    assign rd_binary[k] = rd_stored.binary;
+  end
 
   // vote the addresses from the flip-flops, not from the copies' own votes
   always_comb begin
     write_voted = majority(wr_en[0] && wr_ready[0], wr_en[1] && wr_ready[1], wr_en[2] && wr_ready[2]);
     read_voted  = majority(rd_en[0] && rd_valid[0], rd_en[1] && rd_valid[1], rd_en[2] && rd_valid[2]);
     for (int i = 0; i < AW; i++) begin
-      write_address[i] = majority(wr_stored[0].binary[i], wr_stored[1].binary[i], wr_stored[2].binary[i]);
-      read_address[i]  = majority(rd_stored[0].binary[i], rd_stored[1].binary[i], rd_stored[2].binary[i]);
+      write_address[i] = majority(wr_binary[0][i], wr_binary[1][i], wr_binary[2][i]);
+      read_address[i]  = majority(rd_binary[0][i], rd_binary[1][i], rd_binary[2][i]);
     end
   end
 

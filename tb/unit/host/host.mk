@@ -28,16 +28,9 @@ test-host-verilator: $(HOST_SIM)/verilator/tb_host_link
 	$(HOST_SIM)/verilator/tb_host_link $(HOST_PLUSARGS) | tee $(HOST_SIM)/verilator.log
 	grep -q '^[0-9]* passed, 0 failed' $(HOST_SIM)/verilator.log
 
-# Icarus cannot index a field of a packed struct array element with a loop
-# variable, which async_fifo does for its voted pointers. The Icarus run reads
-# a copy in which those two lines select the same bits by position.
-$(HOST_SIM)/icarus/async_fifo.sv: rtl/common/async_fifo.sv
+$(HOST_SIM)/icarus/tb_host_link.vvp: $(HOST_RTL) $(HOST_TB)
 	mkdir -p $(HOST_SIM)/icarus
-	sed -E 's/(wr|rd)_voted\[([012])\]\.binary\[i\]/\1_voted[\2][PW + i]/g' $< > $@
-
-$(HOST_SIM)/icarus/tb_host_link.vvp: $(HOST_RTL) $(HOST_TB) $(HOST_SIM)/icarus/async_fifo.sv
-	iverilog -g2012 -o $@ -s tb_host_link \
-	  $(patsubst rtl/common/async_fifo.sv,$(HOST_SIM)/icarus/async_fifo.sv,$(HOST_RTL)) $(HOST_TB) \
+	iverilog -g2012 -o $@ -s tb_host_link $(HOST_RTL) $(HOST_TB) \
 	  2> $(HOST_SIM)/icarus/iverilog.log || { cat $(HOST_SIM)/icarus/iverilog.log; exit 1; }
 
 test-host-icarus: $(HOST_SIM)/icarus/tb_host_link.vvp
