@@ -92,11 +92,13 @@ module readout_control (
 
     tmr_vote request_vote (.a(request_seen[0]), .b(request_seen[1]), .c(request_seen[2]), .voted(requested));
 
+    // [0] acknowledge toggle, [1] cut toggle
+    assign acknowledge_copy[k] = cur[0];
+    assign cut_copy[k]         = cur[1];
+
     // Take a request only once the readout FIFO's write side is in its joint
     // reset. The request toggle gets here a clock ahead of the FIFO's reset,
     // and a word written in that gap would be cleared with the old ones.
-    assign acknowledge_copy[k] = cur[0];
-    assign cut_copy[k]         = cur[1];
     assign copy_start[k]       = requested != cur[0] && fifo_clear[k];
     assign nxt                 = {cur[1] ^ readout_cut, copy_start[k] ? requested : cur[0]};
   end
