@@ -1534,7 +1534,8 @@ period of skew among the bits of a Gray-coded pointer or counter.
    * - Block read request
      - eth_tx, sdram
      - request and acknowledge toggles, offset and count held. The readout
-       FIFO is held in its joint reset until the acknowledgement. Both sides
+       FIFO is held in its joint reset until the acknowledgement, which is
+       given only once the FIFO's write side is in that reset. Both sides
        are reset when either domain is
      - one destination period
    * - Block read cut

@@ -2016,10 +2016,12 @@ host link decodes them.
      - in
      - one cycle: the read in progress has ended early (self-refresh entry)
 
-A new request is crossed with a request toggle and acknowledged in
-``sdram_clk`` in the cycle of ``readout_start``. The link holds the readout
-FIFO in its joint reset from the request until the acknowledgement returns,
-so no word of an abandoned read is ever sent.
+The link starts a new request only while the readout FIFO's read side runs.
+The request is crossed with a request toggle, and the link holds the readout
+FIFO in its joint reset from the request until the acknowledgement returns.
+The request is acknowledged in ``sdram_clk``, in the cycle of
+``readout_start``, only once the FIFO's write side is in that joint reset, so
+no word of an abandoned read is sent and no word of the new read is cleared.
 
 Rates
 -----
