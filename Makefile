@@ -152,7 +152,8 @@ tmr-check: synth
 
 # Netlist check on two small designs, one whose copies share their next-state logic
 TMR_CASE_DIR := $(BUILD)/tmr_case
-TMR_CASE_RTL := rtl/common/tmr_reg.sv rtl/parser/shared_parser_store.sv tests/cases/tmr_shared_next.sv
+TMR_CASE_RTL := rtl/common/tmr_reg.sv rtl/parser/shared_parser_store.sv rtl/parser/shared_parser_store_copy.sv \
+                tests/cases/tmr_shared_next.sv
 
 test-tmr-check:
 	@mkdir -p $(TMR_CASE_DIR)
@@ -168,7 +169,8 @@ test-tmr-check:
 	@$(PYTHON) scripts/tmr_check.py $(TMR_CASE_DIR)/tmr_shared_next.json --kept $(TMR_CASE_DIR)/tmr_shared_next.kept \
 	  > $(TMR_CASE_DIR)/shared.txt; status=$$?; cat $(TMR_CASE_DIR)/shared.txt; \
 	if [ $$status -ne 0 ] && grep -q "FAIL  gen_copy\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
-	  && grep -q "FAIL  gen_copy_store\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
+	  && grep -q "FAIL  gen_copy_store\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
+	  && grep -q "FAIL  gen_copy_held\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
 	  echo "test-tmr-check: shared next-state logic caught (pass)"; \
 	else echo "test-tmr-check: shared next-state logic not caught (FAIL)"; exit 1; fi
 

@@ -13,6 +13,7 @@ LOGIC_TYPES = {"LUT4", "PFUMX", "L6MUX21", "CCU2C"}
 REGISTER_MODULE = "tmr_reg"
 REGISTER_SOURCE = "tmr_reg.sv"
 STORE_MODULE = "shared_parser_store"
+STORE_COPY_MODULE = "shared_parser_store_copy"
 COPY_PATTERNS = [
     re.compile(r"(gen_(?:\w+_)?copy(?:_\w+)?\[)([012])(\])"),
     re.compile(r"(^|\.)(?:copy)([012])(?=\.|$)"),
@@ -156,6 +157,69 @@ def check_store(name, module, problems):
     if rams != -(-width // 4) or entries > 16:
         problems.append(f"{name}: {rams} RAM cells for {entries} entries of {width} bits")
     return {"width": width, "entries": entries, "bits": width * entries, "kind": "RAM bits"}
+
+
+def check_store_copy(name, module, problems):
+    """One copy of a voted store: its entries in RAM read out on q, and a voter per bit."""
+    ports = module["ports"]
+    for port in ("q", "voted", "copy_a", "copy_b", "write_index"):
+        if port not in ports:
+            problems.append(f"{name}: port {port} missing")
+            return None
+    q, voted = ports["q"]["bits"], ports["voted"]["bits"]
+    copy_a, copy_b = ports["copy_a"]["bits"], ports["copy_b"]["bits"]
+    width = len(q)
+    entries = 2 ** len(ports["write_index"]["bits"])
+    driven = drivers(module)
+
+    # every bit of q is a RAM read output
+    rams = {n for n, c in module["cells"].items() if c["type"] in RAM_TYPES}
+    read_rams = set()
+    for index, bit in enumerate(q):
+        source = driven.get(bit)
+        if source is None or source[0] not in rams or source[1] != "DO":
+            problems.append(f"{name}: q[{index}] is not driven by a RAM read output")
+        else:
+            read_rams.add(source[0])
+    flops = sum(1 for c in module["cells"].values() if c["type"] in FLOP_TYPES)
+    if flops:
+        problems.append(f"{name}: {flops} flip-flops beside the RAM")
+
+    # a TRELLIS_DPR16X4 holds 16 words of 4 bits, so the widths round up to 4
+    if len(rams) != -(-width // 4) or len(read_rams) != len(rams) or entries > 16:
+        problems.append(f"{name}: {len(rams)} RAM cells for {entries} entries of {width} bits")
+
+    voters = 0
+    for index, bit in enumerate(voted):
+        source = driven.get(bit)
+        if source is None or module["cells"][source[0]]["type"] not in LOGIC_TYPES:
+            problems.append(f"{name}: voted[{index}] is not driven by voter logic in the instance")
+        elif not is_majority(module, driven, bit, [q[index], copy_a[index], copy_b[index]]):
+            problems.append(f"{name}: voted[{index}] is not the majority of the three copies")
+        else:
+            voters += 1
+    return {"width": width, "entries": entries, "bits": width * entries, "rams": len(rams),
+            "voters": voters}
+
+
+def check_copy_wiring(key, members, width, instances, modules, problems):
+    """In the common parent, every copy reads the other two copies' q on copy_a and copy_b."""
+    parent_names = {instances[n][0][0] for n in members.values()}
+    if len(parent_names) != 1:
+        problems.append(f"{key}: copies sit in different parents")
+        return
+    parent = modules[parent_names.pop()]
+    connections = {i: parent["cells"][instances[n][0][1]]["connections"] for i, n in members.items()}
+    for bit in range(width):
+        q = {i: connections[i]["q"][bit] for i in range(3)}
+        if len(set(q.values())) != 3 or not all(isinstance(v, int) for v in q.values()):
+            problems.append(f"{key}: q[{bit}] of the three copies is not three distinct nets")
+            continue
+        for i in range(3):
+            others = {q[j] for j in range(3) if j != i}
+            read = {connections[i]["copy_a"][bit], connections[i]["copy_b"][bit]}
+            if read != others:
+                problems.append(f"{key}: copy {i} bit {bit} does not read the other two copies")
 
 
 def store_voters(parent, reads):
@@ -362,7 +426,7 @@ def main():
     instances = defaultdict(list)
     for parent_name, parent in modules.items():
         for cell_name, cell in parent["cells"].items():
-            if cell["type"].startswith((REGISTER_MODULE + "$", STORE_MODULE + "$")):
+            if cell["type"].startswith((REGISTER_MODULE + "$", STORE_MODULE + "$", STORE_COPY_MODULE + "$")):
                 instances[cell["type"]].append((parent_name, cell_name))
 
     # flag register logic that synthesis flattened into its parent
@@ -384,14 +448,16 @@ def main():
     # group the copies by path
     groups = defaultdict(dict)
     stores = defaultdict(dict)
+    store_copies = defaultdict(dict)
     for name in sorted(modules):
-        for prefix, table in ((REGISTER_MODULE, groups), (STORE_MODULE, stores)):
+        for prefix, table in ((REGISTER_MODULE, groups), (STORE_MODULE, stores),
+                              (STORE_COPY_MODULE, store_copies)):
             if not name.startswith(prefix + "$"):
                 continue
             key = group_key(name[len(prefix) + 1:])
             if key is None:
                 # a store that holds no triplicated state has no copy index
-                if prefix == REGISTER_MODULE:
+                if prefix != STORE_MODULE:
                     problems.append(f"{name}: instance path names no copy index")
                 continue
             table[key[0]][key[1]] = name
@@ -418,24 +484,9 @@ def main():
 
         # check the wiring between the three copies in their parent
         if len(results) == 3 and len(widths) == 1 and all(len(instances[n]) == 1 for n in members.values()):
-            parent_names = {instances[n][0][0] for n in members.values()}
-            if len(parent_names) != 1:
-                problems.append(f"{key}: copies sit in different parents")
-            else:
-                parent = modules[parent_names.pop()]
-                connections = {i: parent["cells"][instances[n][0][1]]["connections"] for i, n in members.items()}
-                width = widths.pop()
-                for bit in range(width):
-                    q = {i: connections[i]["q"][bit] for i in range(3)}
-                    if len(set(q.values())) != 3 or not all(isinstance(v, int) for v in q.values()):
-                        problems.append(f"{key}: q[{bit}] of the three copies is not three distinct nets")
-                        continue
-                    for i in range(3):
-                        others = {q[j] for j in range(3) if j != i}
-                        read = {connections[i]["copy_a"][bit], connections[i]["copy_b"][bit]}
-                        if read != others:
-                            problems.append(f"{key}: copy {i} bit {bit} does not read the other two copies")
-                bits += width
+            width = widths.pop()
+            check_copy_wiring(key, members, width, instances, modules, problems)
+            bits += width
         if len(problems) == before:
             passed += 1
             flops = sum(r["flops"] for r in results.values())
@@ -482,6 +533,32 @@ def main():
             failed += 1
             print(f"  FAIL  {key}")
 
+    # count the voted store copies, whose entries sit in RAM with a voter per copy
+    for key in sorted(store_copies):
+        members = store_copies[key]
+        before = len(problems)
+        if sorted(members) != [0, 1, 2]:
+            problems.append(f"{key}: store copies {sorted(members)} present, expected 0, 1 and 2")
+        results = {i: check_store_copy(n, modules[n], problems) for i, n in sorted(members.items())}
+        shapes = {(r["width"], r["entries"]) for r in results.values() if r}
+        if len(shapes) > 1:
+            problems.append(f"{key}: store copies differ in shape {sorted(shapes)}")
+        if len(results) == 3 and all(results.values()) and len(shapes) == 1:
+            if all(len(instances[n]) == 1 for n in members.values()):
+                check_copy_wiring(key, members, results[0]["width"], instances, modules, problems)
+            else:
+                problems.append(f"{key}: a store copy is not instantiated exactly once")
+        if len(problems) == before:
+            passed += 1
+            store_bits += results[0]["bits"]
+            total = sum(r["bits"] for r in results.values())
+            voters = sum(r["voters"] for r in results.values())
+            print(f"  ok    {key}: {total} RAM bits in 3 copies of "
+                  f"{results[0]['entries']} x {results[0]['width']}, {voters} voters")
+        else:
+            failed += 1
+            print(f"  FAIL  {key}")
+
     # look for logic shared between the copies of one group
     print("tmr_check: logic shared between copies", flush=True)
     top = args.top or next((n for n, m in modules.items() if m.get("attributes", {}).get("top")), None)
@@ -507,7 +584,7 @@ def main():
     if problems and failed == 0:
         failed = 1
     print(f"tmr_check: {len(groups)} register groups, {bits} triplicated bits, "
-          f"{len(stores)} store groups, {store_bits} stored bits a copy")
+          f"{len(stores) + len(store_copies)} store groups, {store_bits} stored bits a copy")
     print(f"{passed} passed, {failed} failed")
     return 1 if problems else 0
 

@@ -8,6 +8,7 @@ module tmr_shared_next (
   input  logic [2:0] core,
   output logic [3:0] count,
   output logic [3:0] stored,
+  output logic [3:0] held,
   output logic       mismatch
 );
 
@@ -17,9 +18,14 @@ module tmr_shared_next (
   logic [3:0] next;
   logic [3:0] store_value;
   logic [3:0] store_read [3];
+  logic [3:0] held_next;
+  logic [3:0] held_q     [3];
+  logic [3:0] held_voted [3];
+  logic [2:0] held_mismatch;
 
   assign next        = copy_voted[0] + 4'(step);
   assign store_value = copy_voted[0] ^ {core, step};
+  assign held_next   = held_voted[0] + 4'd1;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     tmr_reg #(.WIDTH(4), .REPORT_MISMATCH(k == 0)) copy (
@@ -47,10 +53,26 @@ module tmr_shared_next (
     );
   end
 
+  for (genvar k = 0; k < 3; k++) begin : gen_copy_held
+    shared_parser_store_copy #(.WIDTH(4), .ENTRIES(8), .REPORT_MISMATCH(k == 0)) copy (
+      .clk         (clk),
+      .write       (step),
+      .write_index (core),
+      .next        (held_next),
+      .read_index  (core),
+      .copy_a      (held_q[(k + 1) % 3]),
+      .copy_b      (held_q[(k + 2) % 3]),
+      .q           (held_q[k]),
+      .voted       (held_voted[k]),
+      .mismatch    (held_mismatch[k])
+    );
+  end
+
   assign count    = copy_voted[0];
   assign stored   = (store_read[0] & store_read[1]) | (store_read[0] & store_read[2]) |
                     (store_read[1] & store_read[2]);
-  assign mismatch = |copy_mismatch;
+  assign held     = held_voted[0];
+  assign mismatch = |{copy_mismatch, held_mismatch};
 
 endmodule
 
@@ -62,6 +84,7 @@ module tmr_own_next (
   input  logic [2:0] core,
   output logic [3:0] count,
   output logic [3:0] stored,
+  output logic [3:0] held,
   output logic       mismatch
 );
 
@@ -71,6 +94,10 @@ module tmr_own_next (
   logic [3:0] next       [3];
   logic [3:0] store_value [3];
   logic [3:0] store_read [3];
+  logic [3:0] held_next  [3];
+  logic [3:0] held_q     [3];
+  logic [3:0] held_voted [3];
+  logic [2:0] held_mismatch;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     assign next[k]        = copy_voted[k] + 4'(step);
@@ -101,9 +128,29 @@ module tmr_own_next (
     );
   end
 
+  for (genvar k = 0; k < 3; k++) begin : gen_held_next
+    assign held_next[k] = held_voted[k] + 4'd1;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy_held
+    shared_parser_store_copy #(.WIDTH(4), .ENTRIES(8), .REPORT_MISMATCH(k == 0)) copy (
+      .clk         (clk),
+      .write       (step),
+      .write_index (core),
+      .next        (held_next[k]),
+      .read_index  (core),
+      .copy_a      (held_q[(k + 1) % 3]),
+      .copy_b      (held_q[(k + 2) % 3]),
+      .q           (held_q[k]),
+      .voted       (held_voted[k]),
+      .mismatch    (held_mismatch[k])
+    );
+  end
+
   assign count    = copy_voted[0];
   assign stored   = (store_read[0] & store_read[1]) | (store_read[0] & store_read[2]) |
                     (store_read[1] & store_read[2]);
-  assign mismatch = |copy_mismatch;
+  assign held     = held_voted[0];
+  assign mismatch = |{copy_mismatch, held_mismatch};
 
 endmodule
