@@ -341,12 +341,54 @@ module sdram_capture
     end
   end
 
+  // inputs that every control copy reads
+  // Each copy takes them through its own kept instance. Synthesis would
+  // otherwise merge the copies' identical logic on these inputs into cells
+  // that drive flip-flops of all three copies.
+  typedef struct packed {
+    logic                    self_refresh_request;
+    logic                    hold_request;
+    logic                    arm;
+    logic                    auto_start;
+    logic                    rec_valid;
+    logic [READ_LATENCY-1:0] read_pending;
+    logic                    copy_good;
+    logic [24:0]             recovered_pointer;
+    logic                    recovered_wrapped;
+    logic [24:0]             recovered_position;
+    logic                    recovered_triggered;
+    logic [23:0]             recovered_upper;
+    logic [3:0]              incoming_kind;
+    logic [23:0]             incoming_time;
+    logic [23:0]             incoming_upper;
+  } copy_inputs_t;
+
+  copy_inputs_t shared_inputs;
+
+  assign shared_inputs = '{
+    self_refresh_request: self_refresh_request,
+    hold_request:         hold_request,
+    arm:                  arm,
+    auto_start:           auto_start,
+    rec_valid:            rec_valid,
+    read_pending:         read_pending,
+    copy_good:            copy_good,
+    recovered_pointer:    recovered_words[1][24:0],
+    recovered_wrapped:    recovered_words[1][63],
+    recovered_position:   recovered_words[2][24:0],
+    recovered_triggered:  recovered_words[2][63],
+    recovered_upper:      recovered_words[3][23:0],
+    incoming_kind:        incoming_kind,
+    incoming_time:        incoming_time,
+    incoming_upper:       incoming_upper
+  };
+
   // next state of one control copy, from its own vote and decisions
   // The decisions exclude each other, so each field below is an OR of the
   // values its decisions select. This keeps the decisions close to the
   // flip-flops, where a chain of priority multiplexers would not.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic ctrl_t advance(input ctrl_t now, input decision_t choice, input logic offered);
+  function automatic ctrl_t advance(input ctrl_t now, input decision_t choice, input copy_inputs_t shared);
     ctrl_t          n;
     pointer_flags_t advanced_flags;
     logic [13:0]    timer_count;
@@ -368,16 +410,16 @@ module sdram_capture
     advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
     advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
 
-    n = c;
+    n = now;
 
     n.state = choice.next_state;
 
     // why the rows are closed, and what the descriptor records
     if (choice.run_close) begin
-      n.reason = self_refresh_request ? CLOSE_FOR_SELF_REFRESH
+      n.reason = shared.self_refresh_request ? CLOSE_FOR_SELF_REFRESH
                : now.refresh_due        ? CLOSE_FOR_REFRESH
                                       : CLOSE_FOR_DESCRIPTOR;
-      if (self_refresh_request) begin
+      if (shared.self_refresh_request) begin
         n.descriptor_state   = DESCRIPTOR_SUSPENDED;
         n.self_refresh_after = 1'b1;
       end else if (!now.refresh_due) begin
@@ -422,9 +464,9 @@ module sdram_capture
       n.pointer_flags = advanced_flags;
       n.wrapped       = now.wrapped || now.pointer_flags.last_word;
     end else if (choice.recover) begin
-      n.pointer       = recovered_words[1][24:0];
-      n.pointer_flags = flags_of(recovered_words[1][24:0]);
-      n.wrapped       = recovered_words[1][63];
+      n.pointer       = shared.recovered_pointer;
+      n.pointer_flags = flags_of(shared.recovered_pointer);
+      n.wrapped       = shared.recovered_wrapped;
     end else if (choice.start) begin
       n.pointer       = 25'd0;
       n.pointer_flags = flags_of(25'd0);
@@ -432,12 +474,12 @@ module sdram_capture
     end
 
     // the first trigger record
-    if (choice.run_record && incoming_kind == KIND_TRIGGER && !now.triggered) begin
+    if (choice.run_record && shared.incoming_kind == KIND_TRIGGER && !now.triggered) begin
       n.triggered        = 1'b1;
       n.trigger_position = now.pointer;
     end else if (choice.recover) begin
-      n.triggered        = recovered_words[2][63];
-      n.trigger_position = recovered_words[2][24:0];
+      n.triggered        = shared.recovered_triggered;
+      n.trigger_position = shared.recovered_position;
     end else if (choice.start) begin
       n.triggered        = 1'b0;
       n.trigger_position = 25'd0;
@@ -445,11 +487,11 @@ module sdram_capture
 
     // times of the records, for the block TIMEBASE and the descriptor
     if (choice.run_record) begin
-      n.last_time = incoming_time;
-      if (incoming_kind == KIND_TIMEBASE) n.upper_time = incoming_upper;
-      if (incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
+      n.last_time = shared.incoming_time;
+      if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
+      if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
     end else if (choice.recover) begin
-      n.upper_time = recovered_words[3][23:0];
+      n.upper_time = shared.recovered_upper;
     end else if (choice.start) begin
       n.last_time  = 24'd0;
       n.upper_time = 24'd0;
@@ -466,7 +508,7 @@ module sdram_capture
     if (choice.run_last_column) n.old_bank = now.pointer[11:10];
 
     if (choice.run_last_column)  n.following = now.pointer_flags.last_word ? 15'd1 : row_after(now.following);
-    else if (choice.recover)     n.following = row_after(recovered_words[1][24:10]);
+    else if (choice.recover)     n.following = row_after(shared.recovered_pointer[24:10]);
     else if (choice.start)       n.following = 15'd1;
 
     // descriptor word index
@@ -486,7 +528,7 @@ module sdram_capture
 
     // input registers: the oldest record leaves when it is written or discarded
     leaving        = choice.run_record || (choice.wait_state && now.record_held);
-    taken          = offered && !now.record_spare;
+    taken          = shared.rec_valid && !now.record_spare;
     n.record_held  = now.record_spare || taken || (now.record_held && !leaving);
     n.record_spare = (now.record_spare && !leaving) || (now.record_held && !leaving && taken);
     n.input_read   = now.input_read ^ leaving;
@@ -509,13 +551,19 @@ module sdram_capture
   assign d = decision[0];
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    ctrl_t       voted_copy;
-    ctrl_t       next_copy;
-    decision_t   decided;
-    logic [31:0] written_next;
+    ctrl_t        voted_copy;
+    ctrl_t        next_copy;
+    decision_t    decided;
+    copy_inputs_t own;
+    logic [31:0]  written_next;
 
     assign voted_copy  = ctrl_voted[k];
     assign decision[k] = decided;
+
+    sdram_copy_inputs #(.WIDTH($bits(copy_inputs_t))) inputs (
+      .shared (shared_inputs),
+      .own    (own)
+    );
 
     sdram_capture_decide #(
       .HOLD_SETTLE (HOLD_SETTLE),
@@ -546,13 +594,13 @@ module sdram_capture
       .self_refresh_after     (voted_copy.self_refresh_after),
       .descriptor_running     (voted_copy.descriptor_state == DESCRIPTOR_RUNNING),
       .descriptor_clear       (voted_copy.descriptor_state == 8'd0),
-      .self_refresh_request   (self_refresh_request),
-      .hold_request           (hold_request),
-      .arm                    (arm),
-      .auto_start             (auto_start),
+      .self_refresh_request   (own.self_refresh_request),
+      .hold_request           (own.hold_request),
+      .arm                    (own.arm),
+      .auto_start             (own.auto_start),
       .rec_valid              (voted_copy.record_held),
-      .reads_idle             (read_pending == '0),
-      .copy_good              (copy_good),
+      .reads_idle             (own.read_pending == '0),
+      .copy_good              (own.copy_good),
       .in_run                 (decided.in_run),
       .refresh_running        (decided.refresh_running),
       .wait_state             (decided.wait_state),
@@ -590,7 +638,7 @@ module sdram_capture
       .step_count             (decided.step_count)
     );
 
-    assign next_copy = advance(voted_copy, decided, rec_valid);
+    assign next_copy = advance(voted_copy, decided, own);
 
     tmr_reg #(.WIDTH(CTRL_BITS), .RESET_VALUE(reset_control()), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
@@ -608,7 +656,7 @@ module sdram_capture
     // Select the incremented count rather than add the write decision as a
     // carry, which would run it through the whole carry chain.
     always_comb begin
-      if (voted_copy.state[S_IDLE] && arm)   written_next = 32'd0;
+      if (voted_copy.state[S_IDLE] && own.arm) written_next = 32'd0;
       else if (decided.run_record)           written_next = written_voted[k] + 32'd1;
       else                                   written_next = written_voted[k];
     end
