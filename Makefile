@@ -170,7 +170,8 @@ test-tmr-check:
 	  > $(TMR_CASE_DIR)/shared.txt; status=$$?; cat $(TMR_CASE_DIR)/shared.txt; \
 	if [ $$status -ne 0 ] && grep -q "FAIL  gen_copy\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
 	  && grep -q "FAIL  gen_copy_store\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
-	  && grep -q "FAIL  gen_copy_held\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
+	  && grep -q "FAIL  gen_copy_held\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt \
+	  && grep -q "FAIL  gen_copy_relay\[\*\]\.copy: [0-9]* shared cells" $(TMR_CASE_DIR)/shared.txt; then \
 	  echo "test-tmr-check: shared next-state logic caught (pass)"; \
 	else echo "test-tmr-check: shared next-state logic not caught (FAIL)"; exit 1; fi
 

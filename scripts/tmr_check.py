@@ -262,6 +262,7 @@ class Flat:
         self.modules = modules
         self.cells = []
         self.next_net = 0
+        self.alias = {}
         top_module = modules[top]
         nets = {}
         for port in top_module["ports"].values():
@@ -269,6 +270,11 @@ class Flat:
                 if isinstance(bit, int) and bit not in nets:
                     nets[bit] = self.new_net()
         self.expand(top, "", nets)
+
+        # join the nets that a child module connects port to port
+        for cell in self.cells:
+            for port, bits in cell["connections"].items():
+                cell["connections"][port] = [self.find(b) if isinstance(b, int) else b for b in bits]
         self.sinks = defaultdict(list)
         self.drivers = {}
         for index, cell in enumerate(self.cells):
@@ -285,6 +291,16 @@ class Flat:
     def new_net(self):
         self.next_net += 1
         return self.next_net
+
+    def find(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            self.alias[second] = first
 
     def expand(self, name, path, nets):
         module = self.modules[name]
@@ -306,8 +322,14 @@ class Flat:
                 for port, bits in connections.items():
                     if port in child["ports"]:
                         for inner_bit, outer in zip(child["ports"][port]["bits"], bits):
-                            if isinstance(inner_bit, int):
-                                inner[inner_bit] = outer if isinstance(outer, int) else self.constant(outer)
+                            if not isinstance(inner_bit, int):
+                                continue
+                            outer = outer if isinstance(outer, int) else self.constant(outer)
+                            # a pass-through child puts one inner bit on two ports
+                            if inner_bit in inner:
+                                self.join(inner[inner_bit], outer)
+                            else:
+                                inner[inner_bit] = outer
                 self.expand(kind, full, inner)
             elif kind != "$scopeinfo":
                 self.cells.append({"name": full, "scope": path, "type": kind,

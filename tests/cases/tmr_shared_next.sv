@@ -9,6 +9,7 @@ module tmr_shared_next (
   output logic [3:0] count,
   output logic [3:0] stored,
   output logic [3:0] held,
+  output logic [3:0] relayed,
   output logic       mismatch
 );
 
@@ -22,10 +23,15 @@ module tmr_shared_next (
   logic [3:0] held_q     [3];
   logic [3:0] held_voted [3];
   logic [2:0] held_mismatch;
+  logic [3:0] relay_next;
+  logic [3:0] relay_q     [3];
+  logic [3:0] relay_voted [3];
+  logic [2:0] relay_mismatch;
 
   assign next        = copy_voted[0] + 4'(step);
   assign store_value = copy_voted[0] ^ {core, step};
   assign held_next   = held_voted[0] + 4'd1;
+  assign relay_next  = relay_voted[0] - 4'(step);
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     tmr_reg #(.WIDTH(4), .REPORT_MISMATCH(k == 0)) copy (
@@ -68,11 +74,33 @@ module tmr_shared_next (
     );
   end
 
+  for (genvar k = 0; k < 3; k++) begin : gen_copy_relay
+    logic [3:0] relayed_next;
+
+    tmr_relay relay (
+      .shared (relay_next),
+      .own    (relayed_next)
+    );
+
+    tmr_reg #(.WIDTH(4), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (relay_q[(k + 1) % 3]),
+      .copy_b   (relay_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (relayed_next),
+      .q        (relay_q[k]),
+      .voted    (relay_voted[k]),
+      .mismatch (relay_mismatch[k])
+    );
+  end
+
   assign count    = copy_voted[0];
   assign stored   = (store_read[0] & store_read[1]) | (store_read[0] & store_read[2]) |
                     (store_read[1] & store_read[2]);
   assign held     = held_voted[0];
-  assign mismatch = |{copy_mismatch, held_mismatch};
+  assign relayed  = relay_voted[0];
+  assign mismatch = |{copy_mismatch, held_mismatch, relay_mismatch};
 
 endmodule
 
@@ -85,6 +113,7 @@ module tmr_own_next (
   output logic [3:0] count,
   output logic [3:0] stored,
   output logic [3:0] held,
+  output logic [3:0] relayed,
   output logic       mismatch
 );
 
@@ -98,6 +127,9 @@ module tmr_own_next (
   logic [3:0] held_q     [3];
   logic [3:0] held_voted [3];
   logic [2:0] held_mismatch;
+  logic [3:0] relay_q     [3];
+  logic [3:0] relay_voted [3];
+  logic [2:0] relay_mismatch;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     assign next[k]        = copy_voted[k] + 4'(step);
@@ -147,10 +179,43 @@ module tmr_own_next (
     );
   end
 
+  for (genvar k = 0; k < 3; k++) begin : gen_copy_relay
+    logic [3:0] relay_next;
+
+    tmr_relay relay (
+      .shared (relay_voted[k] - 4'(step)),
+      .own    (relay_next)
+    );
+
+    tmr_reg #(.WIDTH(4), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (relay_q[(k + 1) % 3]),
+      .copy_b   (relay_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (relay_next),
+      .q        (relay_q[k]),
+      .voted    (relay_voted[k]),
+      .mismatch (relay_mismatch[k])
+    );
+  end
+
   assign count    = copy_voted[0];
   assign stored   = (store_read[0] & store_read[1]) | (store_read[0] & store_read[2]) |
                     (store_read[1] & store_read[2]);
   assign held     = held_voted[0];
-  assign mismatch = |{copy_mismatch, held_mismatch};
+  assign relayed  = relay_voted[0];
+  assign mismatch = |{copy_mismatch, held_mismatch, relay_mismatch};
+
+endmodule
+
+// Kept pass-through, which puts one net on two of its ports
+(* keep_hierarchy *)
+module tmr_relay (
+  input  logic [3:0] shared,
+  output logic [3:0] own
+);
+
+  assign own = shared;
 
 endmodule
