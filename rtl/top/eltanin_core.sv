@@ -75,9 +75,15 @@ module eltanin_core
   logic [2:0]  source_enable;
   logic [7:0]  filter_core;
   logic [1:0]  filter_kind;
-  logic [31:0] filter_low [2];
-  logic [31:0] filter_high [2];
-  logic [1:0]  filter_range_enable;
+  logic [31:0] filter_low [4];
+  logic [31:0] filter_high [4];
+  logic [3:0]  filter_range_enable;
+  logic        match_enable;
+  logic [31:0] pretrigger_count;
+  logic        arm_mode;
+  logic [2:1]  line_polarity;
+  logic        arm_command;
+  logic        disarm_command;
 
   assign capture_start        = 1'b0;
   assign host_trigger         = 1'b0;
@@ -92,9 +98,15 @@ module eltanin_core
   assign source_enable        = 3'b111;
   assign filter_core          = '0;
   assign filter_kind          = '0;
-  assign filter_low           = '{2{32'h0}};
-  assign filter_high          = '{2{32'h0}};
+  assign filter_low           = '{4{32'h0}};
+  assign filter_high          = '{4{32'h0}};
   assign filter_range_enable  = '0;
+  assign match_enable         = 1'b1;
+  assign pretrigger_count     = 32'd0;
+  assign arm_mode             = 1'b1;
+  assign line_polarity        = '0;
+  assign arm_command          = 1'b0;
+  assign disarm_command       = 1'b0;
 
   // ---------------------------------------------------------------- trace capture
 
@@ -385,6 +397,7 @@ module eltanin_core
   // ---------------------------------------------------------------- trigger and filter
 
   logic [47:0] watermark [CORES];
+  logic [5:0]  watermark_parity [CORES];
   logic [0:0]  closed_next  [3];
   logic [0:0]  closed_voted [3];
   logic [1:0]  lines;
@@ -396,7 +409,10 @@ module eltanin_core
   logic        capture_done;
 
   always_comb
-    for (int c = 0; c < CORES; c++) watermark[c] = wm_out[c];
+    for (int c = 0; c < CORES; c++) begin
+      watermark[c]        = wm_out[c];
+      watermark_parity[c] = wm_out_parity[c];
+    end
 
   // register "every stream closed with an empty bank", one compare per copy
   // The bank's empty flag is a compare of its level sum, so the flag is
@@ -436,37 +452,69 @@ module eltanin_core
   // The merge holds a record only in its output register, so it is idle
   // when that register is empty. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
-  trigger_filter #(.NUM_RANGES(2)) trigger (
-    .clk                (decode_clk),
-    .rst                (decode_rst),
-    .in_valid           (merged_valid),
-    .in_record          (merged_record),
-    .in_parity          (merged_parity),
-    .in_ready           (merged_ready),
-    .out_valid          (stream_valid),
-    .out_record         (stream_record),
-    .out_parity         (stream_parity),
-    .out_ready          (stream_ready),
-    .watermark          (watermark),
-    .all_closed_empty   (closed_voted[0][0]),
-    .feed_idle          (!merged_valid),
-    .error_line         (lines[0]),
-    .watchdog_line      (lines[1]),
-    .host_trigger       (host_trigger_applied),
-    .arm                 (trigger_arm),
+  // The match table keeps its reset contents and the scrub port is idle
+  // until the register bridge is built.
+  trigger_filter trigger (
+    .clk                 (decode_clk),
+    .rst                 (decode_rst),
+    .in_valid            (merged_valid),
+    .in_record           (merged_record),
+    .in_parity           (merged_parity),
+    .in_ready            (merged_ready),
+    .out_valid           (stream_valid),
+    .out_record          (stream_record),
+    .out_parity          (stream_parity),
+    .out_ready           (stream_ready),
+    .watermark           (watermark),
+    .watermark_parity    (watermark_parity),
+    .all_closed_empty    (closed_voted[0][0]),
+    .feed_idle           (!merged_valid),
+    .error_line          (lines[0]),
+    .watchdog_line       (lines[1]),
+    .start               (trigger_arm),
+    .arm_command         (arm_command),
+    .disarm_command      (disarm_command),
+    .host_trigger        (host_trigger_applied),
+    .clear_counts        (1'b0),
     .count_enable        (count_enable),
     .post_trigger_count  (post_count),
-    .source_enable       (source_enable),
+    .pretrigger_count    (pretrigger_count),
+    .arm_mode            (arm_mode),
+    .line_polarity       (line_polarity),
+    .source_enable       ({source_enable[2], 1'b0, match_enable, source_enable[1:0]}),
     .filter_core_mask    (filter_core),
     .filter_kind_mask    (filter_kind),
     .filter_low          (filter_low),
     .filter_high         (filter_high),
     .filter_range_enable (filter_range_enable),
-    .capturing          (capturing),
-    .capture_done       (capture_done),
-    .trigger_source     (),
-    .dropped_count      (),
-    .vote_mismatch      ()
+    .table_write         (1'b0),
+    .table_address       (4'd0),
+    .table_data          (64'd0),
+    .scrub_read          (1'b0),
+    .scrub_address       (4'd0),
+    .scrub_ack           (),
+    .scrub_word          (),
+    .scrub_write         (1'b0),
+    .scrub_write_word    (72'd0),
+    .scrub_dropped       (),
+    .capturing           (capturing),
+    .capture_done        (capture_done),
+    .trigger_state       (),
+    .trigger_source      (),
+    .fired_sources       (),
+    .post_remaining      (),
+    .wait_key            (),
+    .ignored_count       (),
+    .error_line_count    (),
+    .watchdog_line_count (),
+    .not_forwarded_count (),
+    .match_hit_count     (),
+    .core_drop_count     (),
+    .range_drop_count    (),
+    .table_lost          (),
+    .table_corrected_count (),
+    .table_uncorrectable (),
+    .vote_mismatch       ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

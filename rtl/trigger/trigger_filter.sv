@@ -2,7 +2,10 @@
 module trigger_filter
   import eltanin_pkg::*;
 #(
-  parameter int NUM_RANGES = 2
+  parameter int NUM_RANGES  = 4,
+  parameter int NUM_ENTRIES = 8,
+  localparam int TABLE_WORDS = 2 * NUM_ENTRIES,
+  localparam int TABLE_ADDRESS_BITS = $clog2(TABLE_WORDS)
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -21,102 +24,122 @@ module trigger_filter
 
   // merge state
   input  logic [47:0] watermark [NUM_CORES],
+  input  logic [5:0]  watermark_parity [NUM_CORES],
   input  logic        all_closed_empty,
   input  logic        feed_idle,           // no record held between the banks and in_valid
 
   // sources, synchronized to clk
   input  logic        error_line,
   input  logic        watchdog_line,
+
+  // commands, one cycle each
+  input  logic        start,               // a capture starts
+  input  logic        arm_command,
+  input  logic        disarm_command,
   input  logic        host_trigger,
+  input  logic        clear_counts,
 
   // configuration
-  input  logic        arm,                 // pulse: start a new capture
   input  logic        count_enable,        // 0 leaves the capture running after a trigger
   input  logic [31:0] post_trigger_count,
-  input  logic [2:0]  source_enable,       // {host, watchdog, error}
-  input  logic [7:0]  filter_core_mask,    // 1 drops that core's ADDRESS and SYNC records
+  input  logic [31:0] pretrigger_count,
+  input  logic        arm_mode,
+  input  logic [2:1]  line_polarity,       // 1: active low
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:1]  source_enable,       // source 4, the ordered pair, is not built
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]  filter_core_mask,
   input  logic [1:0]  filter_kind_mask,    // {SYNC, ADDRESS}
   input  logic [31:0] filter_low  [NUM_RANGES],
   input  logic [31:0] filter_high [NUM_RANGES],
   input  logic [NUM_RANGES-1:0] filter_range_enable,
 
+  // match table: configuration writes and the scrub port
+  input  logic                          table_write,
+  input  logic [TABLE_ADDRESS_BITS-1:0] table_address,
+  input  logic [63:0]                   table_data,
+  input  logic                          scrub_read,
+  input  logic [TABLE_ADDRESS_BITS-1:0] scrub_address,
+  output logic                          scrub_ack,
+  output logic [71:0]                   scrub_word,
+  input  logic                          scrub_write,
+  input  logic [71:0]                   scrub_write_word,
+  output logic                          scrub_dropped,
+
   // status
   output logic        capturing,
   output logic        capture_done,
+  output logic [2:0]  trigger_state,
   output logic [3:0]  trigger_source,
-  output logic [31:0] dropped_count,
+  output logic [5:1]  fired_sources,
+  output logic [31:0] post_remaining,
+  output logic [47:0] wait_key,
+  output logic [31:0] ignored_count,
+  output logic [31:0] error_line_count,
+  output logic [31:0] watchdog_line_count,
+  output logic [31:0] not_forwarded_count,
+  output logic [31:0] match_hit_count   [NUM_ENTRIES],
+  output logic [31:0] core_drop_count   [NUM_CORES],
+  output logic [31:0] range_drop_count  [NUM_RANGES],
+  output logic [TABLE_WORDS-1:0] table_lost,
+  output logic [31:0] table_corrected_count,
+  output logic        table_uncorrectable,
   output logic        vote_mismatch
 );
 
   typedef enum logic [2:0] {
-    T_ARMED,
-    T_SCAN,       // taking the largest watermark, one core a cycle
-    T_WAIT_KEY,   // TRIGGER written, count not started yet
-    T_POST,
-    T_RUNNING,    // triggered, no count
-    T_DONE
+    S_IDLE,
+    S_DISARMED,
+    S_ARMED,
+    S_WAITING,
+    S_COUNTING,
+    S_DONE,
+    S_RUNNING     // triggered with no count
   } state_t;
 
-  typedef struct packed {
-    state_t      state;
-    logic [3:0]  source;
-    logic        insert;        // a TRIGGER record is owed
-    logic        forwarded;     // a word has been written since arming
-    logic [3:0]  scan_index;
-    logic [47:0] scanned;       // watermark taken in the last scan cycle
-    logic [47:0] bound;
-    logic [31:0] remaining;
-    logic        error_seen;
-    logic        watchdog_seen;
-    logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
-    logic [31:0] dropped;
-  } ctrl_t;
-
-  // filter on ADDRESS and SYNC only
-  // The decision is taken as a record enters the input stage and travels
-  // with it as a ninth byte, which keeps the range compares out of the
-  // handshake at the stage's output.
+  // ---------------------------------------------------------------- filter
+  // The drop decision is taken as a record enters the input stage and
+  // travels with it, with the ranges that hold the record.
   /* verilator lint_off UNUSEDSIGNAL */
-  record_t arriving;
+  record_t                arriving;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic    arriving_in_range;
-  logic    arriving_filtered;
+  logic [NUM_RANGES-1:0]  arriving_ranges;
+  logic                   arriving_filtered;
+  logic                   arriving_kind_ok;
 
   assign arriving = record_t'(in_record);
 
-  always_comb begin
-    arriving_in_range = 1'b0;
-    for (int i = 0; i < NUM_RANGES; i++)
-      if (filter_range_enable[i] && arriving.payload >= filter_low[i] && arriving.payload <= filter_high[i])
-        arriving_in_range = 1'b1;
-  end
+  always_comb
+    for (int r = 0; r < NUM_RANGES; r++)
+      arriving_ranges[r] = filter_range_enable[r] && arriving.payload >= filter_low[r]
+                        && arriving.payload <= filter_high[r];
 
-  assign arriving_filtered = (arriving.kind == KIND_ADDRESS || arriving.kind == KIND_SYNC)
+  assign arriving_kind_ok  = arriving.kind == KIND_ADDRESS || arriving.kind == KIND_SYNC;
+  assign arriving_filtered = arriving_kind_ok
                           && ((arriving.kind == KIND_ADDRESS && filter_kind_mask[0])
                               || (arriving.kind == KIND_SYNC && filter_kind_mask[1])
-                              || filter_core_mask[arriving.core] || arriving_in_range);
+                              || filter_core_mask[arriving.core] || arriving_ranges != '0);
 
-  // input and output stages
-  // Both ports are registered on valid and ready, which keeps the filter's
-  // range compare out of the merge's release decision and the record FIFO's
-  // flags out of this unit's next state.
-  logic        head_valid;
-  logic [64:0] head_word;
-  logic [8:0]  head_parity;
-  logic        head_ready;
-  logic        head_empty;
-  logic        send_valid;
-  record_t     send_record;
-  logic        send_ready;
-  logic        send_empty;
-  logic [1:0]  stage_mismatch;
+  // ---------------------------------------------------------------- stages
+  localparam int HEAD_BITS = 64 + 1 + NUM_RANGES;
 
-  skid_buffer #(.WIDTH(65)) input_stage (
+  logic                  head_valid;
+  logic [HEAD_BITS-1:0]  head_word;
+  logic [8:0]            head_parity;
+  logic                  head_ready;
+  logic                  head_empty;
+  logic                  send_valid;
+  record_t               send_record;
+  logic                  send_ready;
+  logic                  send_empty;
+  logic [1:0]            stage_mismatch;
+
+  skid_buffer #(.WIDTH(HEAD_BITS)) input_stage (
     .clk        (clk),
     .rst        (rst),
     .in_valid   (in_valid),
-    .in_data    ({arriving_filtered, in_record}),
-    .in_parity  ({arriving_filtered, in_parity}),
+    .in_data    ({arriving_ranges, arriving_filtered, in_record}),
+    .in_parity  ({^{arriving_ranges, arriving_filtered}, in_parity}),
     .in_ready   (in_ready),
     .out_valid  (head_valid),
     .out_data   (head_word),
@@ -141,168 +164,519 @@ module trigger_filter
     .mismatch   (stage_mismatch[1])
   );
 
-  record_t incoming;
-  logic    filtered;
-  assign incoming = record_t'(head_word[63:0]);
-  assign filtered = head_word[64];
+  // ---------------------------------------------------------------- match table
+  logic [63:0]            table_data_q [TABLE_WORDS];
+  logic                   table_in_error [3];
+  logic [TABLE_WORDS-1:0] table_lost_copy [3];
+  logic                   table_mismatch;
+  logic                   table_corrected;
 
-  // a record whose parity check fails is passed on marked
-  record_t checked;
-  always_comb begin
-    checked = incoming;
-    if (byte_parity64(head_word[63:0]) != head_parity[7:0] || head_parity[8] != filtered) checked.mark = 1'b1;
+  trigger_match_table #(.NUM_ENTRIES(NUM_ENTRIES)) match_table (
+    .clk              (clk),
+    .rst              (rst),
+    .write            (table_write),
+    .write_address    (table_address),
+    .write_data       (table_data),
+    .scrub_read       (scrub_read),
+    .scrub_address    (scrub_address),
+    .scrub_ack        (scrub_ack),
+    .scrub_word       (scrub_word),
+    .scrub_write      (scrub_write),
+    .scrub_write_word (scrub_write_word),
+    .scrub_dropped    (scrub_dropped),
+    .data             (table_data_q),
+    .in_error         (table_in_error),
+    .lost             (table_lost_copy),
+    .corrected        (table_corrected),
+    .uncorrectable    (table_uncorrectable),
+    .mismatch         (table_mismatch)
+  );
+
+  assign table_lost = table_lost_copy[0];
+
+  // ---------------------------------------------------------------- largest watermark
+  // A tree of registered maxima gives W of cycle t in cycle t + 4. A core
+  // counts only once its watermark has moved since the capture start or the
+  // last EPOCH, which is carried as the top bit of each compare.
+  localparam int W_DELAY = 3;
+
+  typedef struct packed {
+    logic        ok;
+    logic        shown;
+    logic [47:0] value;
+    logic [5:0]  parity;
+  } wm_t;
+
+  function automatic wm_t wm_max(input wm_t a, input wm_t b);
+    wm_t m;
+    m    = ({a.shown, a.value} >= {b.shown, b.value}) ? a : b;
+    m.ok = a.ok && b.ok;
+    return m;
+  endfunction
+
+  logic [47:0]          wm_last   [NUM_CORES];
+  logic [NUM_CORES-1:0] wm_ok;
+  logic [NUM_CORES-1:0] wm_moved;
+  logic [NUM_CORES-1:0] moved_q [3];
+  logic [NUM_CORES-1:0] shown_now;
+  wm_t                  tree_in   [NUM_CORES];
+  wm_t                  tree_one  [4];
+  wm_t                  tree_two  [2];
+  wm_t                  tree_top;
+  logic [5:0]           wm_last_parity [NUM_CORES];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CORES; c++) begin
+      wm_last[c]        <= watermark[c];
+      wm_last_parity[c] <= watermark_parity[c];
+      wm_ok[c]          <= byte_parity48(watermark[c]) == watermark_parity[c];
+    end
   end
 
-  logic        count_zero;
-  logic        count_one;
-  logic [31:0] count_less_one;
-  assign count_zero     = post_trigger_count == 32'd0;
-  assign count_one      = post_trigger_count == 32'd1;
-  assign count_less_one = post_trigger_count - 32'd1;
+  always_comb
+    for (int c = 0; c < NUM_CORES; c++) wm_moved[c] = watermark[c] != wm_last[c];
 
-  // The line rule waits for the records already released to pass this
-  // unit's input, so that none of them is counted.
-  logic drained;
-  assign drained = all_closed_empty && feed_idle && head_empty;
+  for (genvar k = 0; k < 3; k++) begin : gen_moved
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) moved_q[k] <= '0;
+      else     moved_q[k] <= wm_moved;
+    end
+  end
+
+  always_comb
+    for (int c = 0; c < NUM_CORES; c++)
+      tree_in[c] = '{ok: wm_ok[c], shown: shown_now[c], value: wm_last[c], parity: wm_last_parity[c]};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) tree_one[i] <= wm_max(tree_in[2 * i], tree_in[2 * i + 1]);
+    for (int i = 0; i < 2; i++) tree_two[i] <= wm_max(tree_one[2 * i], tree_one[2 * i + 1]);
+    tree_top <= wm_max(tree_two[0], tree_two[1]);
+  end
+
+  logic w_ok;
+  assign w_ok = tree_top.ok && byte_parity48(tree_top.value) == tree_top.parity;
+
+  // ---------------------------------------------------------------- compare stages
+  // The match compares run once, from the input stage into the compare
+  // register, and are held there in one flip-flop per control copy. The
+  // table's syndromes of that same cycle arrive with them, and a compare
+  // made while a word was in error is made again from the compare register.
+  // The next stage forms each copy's flags and the bound compare into the
+  // decision register.
+  typedef struct packed {
+    logic [NUM_ENTRIES-1:0] qualified;   // kind, core and entry in service
+    logic [NUM_ENTRIES-1:0] fires;       // qualified and set to fire
+    logic [NUM_ENTRIES-1:0] above_low;
+    logic [NUM_ENTRIES-1:0] below_high;
+  } partial_t;
+
+  typedef struct packed {
+    logic above_bound;
+    logic fires_match;
+    logic undecided;     // parity failed on a byte that a match reads
+    logic filtered;
+    logic timebase;      // a TIMEBASE that passed its check
+    logic epoch;
+    logic keyed;         // ADDRESS, SYNC, GAP or OPEN_GAP
+    logic marked;        // the record's parity failed
+  } flags_t;
+
+  typedef struct packed {
+    state_t      state;
+    logic [3:0]  source;
+    logic        insert;        // a TRIGGER record is owed
+    logic        undecided;     // a marked TRIGGER for an undecided match is owed
+    logic        forwarded;     // a word has been written since the start
+    logic        after_timebase;
+    logic        noting;        // waiting for W
+    logic [1:0]  note_delay;
+    logic        recheck;       // the decision register's bound result predates W
+    logic        recheck_wait;
+    logic        self_arm;      // arm when the pretrigger count runs out
+    logic        bound_none;
+    logic [47:0] bound;
+    logic [31:0] remaining;
+    logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
+    logic [1:0]  line_active;
+    logic [1:0]  line_held;
+    logic [NUM_CORES-1:0] shown;
+    logic        compare_valid; // the compare register holds a record
+    logic        compare_fresh; // its results are checked this cycle
+    logic        compare_ok;    // its results passed their check
+    logic        replay;        // it is compared again this cycle
+    logic        decide_valid;  // the decision register holds a record
+  } ctrl_t;
+
+  ctrl_t  copy_next  [3];
+  ctrl_t  copy_voted [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  ctrl_t  current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign current   = copy_voted[0];
+  assign shown_now = current.shown;
+
+  // compare source, chosen by a plain flip-flop to keep a vote out of the
+  // compare path
+  logic                  replay;
+  logic [63:0]           compare_record;
+  logic [63:0]           held_record;
+  logic [NUM_RANGES-1:0] held_ranges;
+  logic                  held_filtered;
+  logic [8:0]            held_bad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t              compared;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign compare_record = replay ? held_record : head_word[63:0];
+  assign compared       = record_t'(compare_record);
+
+  // parity of the record as it enters; a replay keeps the first result
+  logic [8:0] head_bad;
+  assign head_bad = {^head_word[HEAD_BITS-1:64], byte_parity64(head_word[63:0])} ^ head_parity;
+
+  partial_t partial;
+  always_comb begin
+    for (int e = 0; e < NUM_ENTRIES; e++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [10:0] control;
+      low     = table_data_q[2 * e][31:0];
+      high    = table_data_q[2 * e][63:32];
+      control = table_data_q[2 * e + 1][10:0];
+      partial.qualified[e]  = ((compared.kind == KIND_ADDRESS && control[8]) || (compared.kind == KIND_SYNC && control[9]))
+                           && control[{1'b0, compared.core}]
+                           && !table_lost_copy[0][2 * e] && !table_lost_copy[0][2 * e + 1];
+      partial.fires[e]      = partial.qualified[e] && control[10];
+      partial.above_low[e]  = compared.payload >= low;
+      partial.below_high[e] = compared.payload <= high;
+    end
+  end
+
+  // compare register: the record once, the results per copy
+  partial_t              held_partial [3];
+
+
+  // decision register
+  logic [63:0]            decide_record;
+  logic [NUM_RANGES-1:0]  decide_ranges;
+  logic [NUM_ENTRIES-1:0] decide_hits;
+  flags_t                 decide_flags [3];
+  logic                   recheck_above [3];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t held;
+  record_t decided;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign held    = record_t'(held_record);
+  assign decided = record_t'(decide_record);
+
+  // bound compares: the record moving on, and the record held for a recheck
+  logic [23:0] upper_in_force;
+  logic        held_above;
+  logic        decided_above;
+
+  always_comb begin
+    logic [47:0] held_key;
+    logic [47:0] decided_key;
+    upper_in_force = current.upper;
+    if (current.decide_valid && decide_flags[0].timebase)   upper_in_force = decided.payload[23:0];
+    else if (current.decide_valid && decide_flags[0].epoch) upper_in_force = 24'd0;
+    held_key      = (held.kind == KIND_TIMEBASE) ? {held.payload[23:0], held.time_low}
+                                                 : {upper_in_force, held.time_low};
+    decided_key   = (decided.kind == KIND_TIMEBASE) ? {decided.payload[23:0], decided.time_low}
+                                                    : {current.upper, decided.time_low};
+    held_above    = current.bound_none || held_key > current.bound;
+    decided_above = current.bound_none || decided_key > current.bound;
+  end
+
+  // flags shared by the copies
+  flags_t held_flags;
+  always_comb begin
+    held_flags             = '0;
+    held_flags.above_bound = held_above;
+    held_flags.undecided   = held_bad[7] || held_bad[3:0] != '0;
+    held_flags.marked      = held_bad != '0;
+    held_flags.filtered    = held_filtered;
+    held_flags.timebase    = held.kind == KIND_TIMEBASE && held_bad == '0;
+    held_flags.epoch       = held.kind == KIND_EPOCH && held_bad == '0;
+    held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
+                          || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
+  end
+
+  // ---------------------------------------------------------------- control
+  logic count_zero;
+  logic count_one;
+  logic pretrigger_zero;
+  assign count_zero      = post_trigger_count == 32'd0;
+  assign count_one       = post_trigger_count == 32'd1;
+  assign pretrigger_zero = pretrigger_count == 32'd0;
 
   typedef enum logic [1:0] {
     SEND_RECORD,
     SEND_TRIGGER,
-    SEND_TIMEBASE
+    SEND_TIMEBASE,
+    SEND_UNDECIDED
   } send_t;
 
   typedef struct packed {
-    ctrl_t next;
-    logic  head_ready;
-    logic  send_valid;
-    send_t send;
-    logic  take;
+    ctrl_t      next;
+    logic       take;          // the decision register empties this cycle
+    logic       move;          // the compare register moves to the decision register
+    logic       load;          // the compare register loads from the input stage
+    logic       send_valid;
+    send_t      send;
+    logic       write;         // a taken record is written
+    logic       fired;
+    logic [5:1] firing;        // enabled sources that fired this cycle
+    logic [1:0] accepted;
+    logic       ignored;
   } step_t;
 
   // one cycle of the control state
-  function automatic step_t advance(input ctrl_t c);
-    step_t       s;
-    ctrl_t       n;
-    logic        above_bound;
-    logic        error_rise;
-    logic        watchdog_rise;
-    logic        fire;
-    logic        starts_count;
-    logic        write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic step_t advance(input ctrl_t c, input flags_t f, input logic recheck_result,
+                                    input logic table_bad, input logic select_bad,
+                                    input logic [NUM_CORES-1:0] moved);
+    step_t s;
+    ctrl_t n;
+    logic  held_back;
+    logic  usable;
+    logic  armed;
+    logic  forwarding;
+    logic  starts_count;
+    logic  own_timebase;
+    logic  fire;
+    logic  counts;
+    logic  above;
+    logic [1:0] active;
+    logic  drained;
+    logic  filtered;
+    logic  matched;
 
-    // compare both candidates for the upper bits and pick one after
-    above_bound   = (incoming.kind == KIND_TIMEBASE)
-                  ? {incoming.payload[23:0], incoming.time_low} > c.bound
-                  : {c.upper, incoming.time_low} > c.bound;
-    error_rise    = error_line && !c.error_seen && source_enable[0];
-    watchdog_rise = watchdog_line && !c.watchdog_seen && source_enable[1];
-    fire          = c.state == T_ARMED && ((host_trigger && source_enable[2]) || error_rise || watchdog_rise);
+    n = c;
+    s = '0;
 
-    n               = c;
-    n.error_seen    = error_line;
-    n.watchdog_seen = watchdog_line;
-    n.scanned       = watermark[c.scan_index[2:0]];
-    s.send_valid    = 1'b0;
-    s.send          = SEND_RECORD;
-    s.head_ready    = 1'b0;
-    s.take          = 1'b0;
-    write           = 1'b0;
-    starts_count    = c.state == T_WAIT_KEY && count_enable && c.source != TRIGGER_HOST
-                      && head_valid && above_bound;
+    // a record that fails its check is never dropped, and fires no match
+    filtered = f.filtered && !f.marked;
+    matched  = f.fires_match && !f.undecided;
+    above    = c.recheck ? recheck_result : f.above_bound;
 
-    if (c.insert) begin
-      // the owed TRIGGER goes ahead of the next merged record
+    // accept a line on two samples at its active level
+    active        = {watchdog_line ^ line_polarity[2], error_line ^ line_polarity[1]};
+    s.accepted    = active & c.line_active & ~c.line_held;
+    n.line_active = active;
+    n.line_held   = active & (c.line_held | s.accepted);
+
+    // the decision register waits for W and for its recheck
+    held_back  = c.noting || c.recheck_wait;
+    armed      = c.state == S_ARMED;
+    forwarding = c.state != S_IDLE && c.state != S_DONE;
+    drained    = all_closed_empty && feed_idle && head_empty && !c.compare_valid && !c.decide_valid;
+
+    // a line's count starts with the first word above W
+    starts_count = c.state == S_WAITING && !c.noting && !c.insert && c.decide_valid && !held_back && above;
+    own_timebase = forwarding && !c.forwarded && c.decide_valid && !filtered && !f.timebase;
+
+    if (c.insert && !c.after_timebase) begin
       s.send_valid = 1'b1;
       s.send       = SEND_TRIGGER;
       if (send_ready) n.insert = 1'b0;
-    end else if (c.state == T_DONE || c.state == T_SCAN) begin
-      // held: keep the merge draining; scanning: wait
-      s.head_ready = (c.state == T_DONE);
-      s.take       = head_valid && s.head_ready;
-    end else if (head_valid && !filtered && !c.forwarded && incoming.kind != KIND_TIMEBASE) begin
+    end else if (c.undecided && !c.after_timebase) begin
       s.send_valid = 1'b1;
-      s.send       = SEND_TIMEBASE;
-      if (send_ready) n.forwarded = 1'b1;
-    end else begin
-      // a zero count holds at once, before this word
-      s.send_valid = head_valid && !filtered && !(starts_count && count_zero);
-      s.head_ready = send_ready || filtered;
-      s.take       = head_valid && s.head_ready;
-      write        = s.take && !filtered && !(starts_count && count_zero);
+      s.send       = SEND_UNDECIDED;
+      if (send_ready) n.undecided = 1'b0;
+    end else if (c.decide_valid && !held_back) begin
+      if (!forwarding || filtered) begin
+        s.take = 1'b1;
+      end else if (own_timebase) begin
+        s.send_valid = 1'b1;
+        s.send       = SEND_TIMEBASE;
+        if (send_ready) n.forwarded = 1'b1;
+      end else begin
+        // a zero count holds at once, before this word
+        s.send_valid = !(starts_count && count_zero);
+        s.take       = send_ready || (starts_count && count_zero);
+        s.write      = s.take && s.send_valid;
+      end
     end
+
+    counts = s.write && !c.insert;
+    if (s.write) n.forwarded = 1'b1;
+    if (s.send == SEND_TIMEBASE && send_ready) counts = 1'b1;
 
     if (s.take) begin
-      if (incoming.kind == KIND_TIMEBASE) n.upper = incoming.payload[23:0];
-      if (incoming.kind == KIND_EPOCH)    n.upper = 24'd0;
-      if (filtered || c.state == T_DONE)  n.dropped = c.dropped + 32'd1;
+      if (f.timebase) n.upper = decided.payload[23:0];
+      if (f.epoch) begin
+        n.upper = 24'd0;
+        n.shown = '0;
+      end
+      n.after_timebase = f.timebase && !filtered && forwarding;
     end
-    if (write) n.forwarded = 1'b1;
 
-    // the word that passes the bound is the first one counted
-    // The end of the count is judged on the value before the decrement, to
-    // keep the subtractor out of the state's path.
-    if (s.take && starts_count) begin
-      n.remaining = (write && !count_zero) ? count_less_one : post_trigger_count;
-      n.state     = (count_zero || (write && count_one)) ? T_DONE : T_POST;
-    end else if (write && c.state == T_POST) begin
+    // the compare register's results are checked in the cycle after they were made
+    usable = c.compare_valid && !c.replay
+          && (c.compare_fresh ? !table_bad && !select_bad : c.compare_ok);
+    if (c.compare_fresh && !c.replay) begin
+      n.compare_fresh = 1'b0;
+      n.compare_ok    = !table_bad && !select_bad;
+    end
+    n.replay = c.compare_valid && !c.replay && c.compare_fresh && (table_bad || select_bad);
+    if (c.replay) n.compare_fresh = 1'b1;
+
+    // both registers move on together
+    s.move         = usable && (!c.decide_valid || s.take);
+    s.load         = !n.replay && !c.replay && (!c.compare_valid || s.move);
+    n.decide_valid = s.move || (c.decide_valid && !s.take);
+    if (s.take || s.move) n.recheck = 1'b0;
+    if (s.load) begin
+      n.compare_valid = head_valid;
+      n.compare_fresh = 1'b1;
+      n.compare_ok    = 1'b0;
+    end
+    n.shown = n.shown | moved;
+
+    // pretrigger count, then the automatic arm
+    if (c.self_arm && c.state == S_DISARMED && counts) begin
       n.remaining = c.remaining - 32'd1;
-      if (c.remaining == 32'd1) n.state = T_DONE;
+      if (c.remaining == 32'd1) begin
+        n.state    = S_ARMED;
+        n.self_arm = 1'b0;
+      end
     end
 
-    case (c.state)
-      T_ARMED: begin
-        if (fire) begin
-          n.state      = T_SCAN;
-          n.source     = (host_trigger && source_enable[2]) ? TRIGGER_HOST
-                       : error_rise ? TRIGGER_ERROR_LINE : TRIGGER_WATCHDOG_LINE;
-          n.insert     = 1'b1;
-          n.scan_index = 4'd0;
-          n.bound      = 48'd0;
-        end
-      end
-      // compare the watermark taken in the last cycle
-      T_SCAN: begin
-        n.scan_index = c.scan_index + 4'd1;
-        if (c.scan_index != 4'd0 && c.scanned > c.bound) n.bound = c.scanned;
-        if (c.scan_index == 4'(NUM_CORES)) n.state = T_WAIT_KEY;
-      end
-      // records emitted before a line rose stay in the banks until the
-      // stream passes the largest watermark, or every stream is closed and
-      // drained; a host command counts at once
-      T_WAIT_KEY: begin
-        if (!count_enable) begin
-          n.state = T_RUNNING;
-        end else if ((c.source == TRIGGER_HOST || drained) && !starts_count) begin
-          n.remaining = post_trigger_count;
-          n.state     = count_zero ? T_DONE : T_POST;
-        end
-      end
-      default: ;
-    endcase
+    // post-trigger count; the word that passes W is the first one counted
+    if (s.take && starts_count) begin
+      n.remaining = (s.write && !count_zero) ? post_trigger_count - 32'd1 : post_trigger_count;
+      n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
+    end else if (c.state == S_COUNTING && counts) begin
+      n.remaining = c.remaining - 32'd1;
+      if (c.remaining == 32'd1) n.state = S_DONE;
+    end
 
-    if (arm) begin
-      n.state     = T_ARMED;
+    // sources
+    s.firing[1] = s.accepted[0] && source_enable[1];
+    s.firing[2] = s.accepted[1] && source_enable[2];
+    s.firing[3] = s.take && matched && source_enable[3];
+    s.firing[4] = 1'b0;
+    s.firing[5] = host_trigger && source_enable[5];
+    fire        = armed && s.firing != '0;
+    s.fired     = fire;
+    s.ignored   = !armed && s.firing != '0;
+
+    if (armed && s.take && f.undecided && source_enable[3]) n.undecided = 1'b1;
+
+    if (fire) begin
+      n.insert = 1'b1;
+      n.source = s.firing[1] ? TRIGGER_ERROR_LINE
+               : s.firing[2] ? TRIGGER_WATCHDOG_LINE
+               : s.firing[3] ? TRIGGER_ADDRESS_MATCH : TRIGGER_HOST;
+      if (s.firing[1] || s.firing[2]) begin
+        // note W of this cycle when the tree has it
+        n.state      = S_WAITING;
+        n.noting     = 1'b1;
+        n.note_delay = 2'(W_DELAY);
+      end else if (!count_enable) begin
+        n.state = S_RUNNING;
+      end else begin
+        n.remaining = post_trigger_count;
+        n.state     = count_zero ? S_DONE : S_COUNTING;
+      end
+    end else if (arm_command && c.state == S_DISARMED) begin
+      n.state    = S_ARMED;
+      n.self_arm = 1'b0;
+    end else if (disarm_command && c.state == S_ARMED) begin
+      n.state = S_DISARMED;
+    end else if (disarm_command && c.state == S_DISARMED) begin
+      n.self_arm = 1'b0;
+    end
+
+    // take W, then compare the held decision against it a cycle later
+    n.recheck_wait = 1'b0;
+    if (c.noting) begin
+      if (c.note_delay != 2'd0) begin
+        n.note_delay = c.note_delay - 2'd1;
+      end else if (w_ok) begin
+        n.noting       = 1'b0;
+        n.bound        = tree_top.value;
+        n.bound_none   = !tree_top.shown;
+        n.recheck      = n.decide_valid;
+        n.recheck_wait = 1'b1;
+      end
+    end
+
+    // records released before the condition held are written uncounted
+    if (c.state == S_WAITING && !c.noting && !starts_count && drained) begin
+      if (!count_enable) begin
+        n.state = S_RUNNING;
+      end else begin
+        n.remaining = post_trigger_count;
+        n.state     = count_zero ? S_DONE : S_COUNTING;
+      end
+    end
+
+    if (start) begin
+      n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
+      n.self_arm  = arm_mode && !pretrigger_zero;
+      n.remaining = pretrigger_count;
       n.insert    = 1'b0;
+      n.undecided = 1'b0;
+      n.noting    = 1'b0;
+      n.recheck   = 1'b0;
       n.forwarded = 1'b0;
-      n.remaining = 32'd0;
-      n.dropped   = 32'd0;
+      n.shown     = moved;
+      n.source    = 4'd0;
+      // a command in the cycle of a start follows it
+      if (arm_command) begin
+        n.state    = S_ARMED;
+        n.self_arm = 1'b0;
+      end else if (disarm_command) begin
+        n.state    = S_DISARMED;
+        n.self_arm = 1'b0;
+      end
     end
 
     s.next = n;
     return s;
   endfunction
-
-  // control state, each copy stepped from its own vote
-  ctrl_t      copy_next  [3];
-  ctrl_t      copy_voted [3];
-  logic       ctrl_mismatch;
-  /* verilator lint_off UNUSEDSIGNAL */
-  step_t      copy_step  [3];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // control state, each copy stepped from its own vote and its own results
+  step_t copy_step [3];
+  logic  ctrl_mismatch;
+  logic  select_bad_q [3];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) replay <= 1'b0;
+    else     replay <= copy_next[0].replay;
+  end
+
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    always_comb copy_step[k] = advance(copy_voted[k]);
+    always_comb copy_step[k] = advance(copy_voted[k], decide_flags[k], recheck_above[k], table_in_error[k],
+                                       select_bad_q[k], moved_q[k]);
     assign copy_next[k] = copy_step[k].next;
+
+    // the compare source against this copy's vote
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) select_bad_q[k] <= 1'b0;
+      else     select_bad_q[k] <= replay != copy_voted[k].replay;
+    end
+
+    // this copy's results
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        held_partial[k]  <= '0;
+        decide_flags[k]  <= '0;
+        recheck_above[k] <= 1'b0;
+      end else begin
+        if (copy_step[k].load || copy_voted[k].replay) held_partial[k] <= partial;
+        if (copy_step[k].move) begin
+          decide_flags[k]             <= held_flags;
+          decide_flags[k].fires_match <= (held_partial[k].fires & held_partial[k].above_low
+                                          & held_partial[k].below_high) != '0;
+        end
+        recheck_above[k] <= decided_above;
+      end
+    end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -318,29 +692,67 @@ module trigger_filter
 
   // copy 0 steers the datapath
   /* verilator lint_off UNUSEDSIGNAL */
-  ctrl_t current;
   step_t step;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign current = copy_voted[0];
-  assign step    = copy_step[0];
+  assign step = copy_step[0];
 
-  // key of the last released record other than a TIMEBASE
-  record_t last_record;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) last_record <= '0;
-    else if (step.take && incoming.kind != KIND_TIMEBASE) last_record <= checked;
+  always_ff @(posedge clk) begin
+    if (step.load) begin
+      held_record   <= head_word[63:0];
+      held_filtered <= head_word[64];
+      held_ranges   <= head_word[HEAD_BITS-1:65];
+    end
+    if (step.load) held_bad <= head_bad;
+    if (step.move) begin
+      decide_record <= held_record;
+      decide_ranges <= held_ranges;
+      decide_hits   <= held_partial[0].qualified & held_partial[0].above_low & held_partial[0].below_high;
+    end
   end
 
-  // the capture opens with a TIMEBASE when the merge's own one was not first
+  assign head_ready = step.load;
+
+  // ---------------------------------------------------------------- written words
+
+  // key of the last released ADDRESS, SYNC, GAP or OPEN_GAP, with parity
+  logic [26:0] last_key;
+  logic [3:0]  last_key_parity;
+  logic        last_key_bad;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      last_key        <= '0;
+      last_key_parity <= '0;
+    end else if (start || (step.take && decide_flags[0].epoch)) begin
+      last_key        <= '0;
+      last_key_parity <= '0;
+    end else if (step.take && decide_flags[0].keyed) begin
+      last_key        <= {decided.core, decided.time_low};
+      last_key_parity <= {^decided.core, ^decided.time_low[23:16], ^decided.time_low[15:8], ^decided.time_low[7:0]};
+    end
+  end
+
+  assign last_key_bad = last_key_parity != {^last_key[26:24], ^last_key[23:16], ^last_key[15:8], ^last_key[7:0]};
+
   always_comb begin
-    send_record = checked;
+    send_record      = decided;
+    send_record.mark = decided.mark || decide_flags[0].marked;
     case (step.send)
       SEND_TRIGGER: begin
-        send_record         = last_record;
-        send_record.kind    = KIND_TRIGGER;
-        send_record.mark    = 1'b0;
-        send_record.payload = {current.source, 28'd0};
+        send_record          = '0;
+        send_record.kind     = KIND_TRIGGER;
+        send_record.core     = last_key[26:24];
+        send_record.time_low = last_key[23:0];
+        send_record.mark     = last_key_bad;
+        send_record.payload  = {current.source, 28'd0};
+      end
+      SEND_UNDECIDED: begin
+        send_record          = '0;
+        send_record.kind     = KIND_TRIGGER;
+        send_record.core     = last_key[26:24];
+        send_record.time_low = last_key[23:0];
+        send_record.mark     = 1'b1;
+        send_record.payload  = {TRIGGER_ADDRESS_MATCH, 1'b1, 27'd0};
       end
       SEND_TIMEBASE: begin
         send_record.kind    = KIND_TIMEBASE;
@@ -352,13 +764,57 @@ module trigger_filter
   end
 
   assign send_valid = step.send_valid;
-  assign head_ready = step.head_ready;
 
-  assign capturing      = (current.state != T_DONE);
+  // ---------------------------------------------------------------- status
+  logic [5:1] fired_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             fired_q <= '0;
+    else if (start)      fired_q <= '0;
+    else if (step.fired) fired_q <= step.firing;
+  end
+
+  assign capturing      = current.state != S_DONE;
   // report DONE once every word written before it has left the output stage
-  assign capture_done   = current.state == T_DONE && !current.insert && send_empty;
+  assign capture_done   = current.state == S_DONE && !current.insert && send_empty;
+  assign trigger_state  = (current.state == S_RUNNING) ? 3'd4 : current.state;
   assign trigger_source = current.source;
-  assign dropped_count  = current.dropped;
-  assign vote_mismatch  = ctrl_mismatch | |stage_mismatch;
+  assign fired_sources  = fired_q;
+  assign post_remaining = current.remaining;
+  assign wait_key       = current.bound;
+  assign vote_mismatch  = ctrl_mismatch | table_mismatch | |stage_mismatch;
+
+  // event counters, fed from copy 0's decision
+  logic not_forwarded;
+  assign not_forwarded = step.take && (current.state == S_IDLE || current.state == S_DONE);
+
+  trigger_counter ignored_counter (.clk(clk), .rst(rst), .clear(clear_counts),
+    .event_pulse(step.ignored), .count(ignored_count));
+  trigger_counter error_counter (.clk(clk), .rst(rst), .clear(clear_counts),
+    .event_pulse(step.accepted[0]), .count(error_line_count));
+  trigger_counter watchdog_counter (.clk(clk), .rst(rst), .clear(clear_counts),
+    .event_pulse(step.accepted[1]), .count(watchdog_line_count));
+  trigger_counter corrected_counter (.clk(clk), .rst(rst), .clear(clear_counts),
+    .event_pulse(table_corrected), .count(table_corrected_count));
+  trigger_counter not_forwarded_counter (.clk(clk), .rst(rst), .clear(clear_counts),
+    .event_pulse(not_forwarded), .count(not_forwarded_count));
+
+  for (genvar e = 0; e < NUM_ENTRIES; e++) begin : gen_hit
+    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
+      .event_pulse(step.take && decide_hits[e]), .count(match_hit_count[e]));
+  end
+
+  logic dropping;
+  assign dropping = step.take && decide_flags[0].filtered && !decide_flags[0].marked && !not_forwarded;
+
+  for (genvar c = 0; c < NUM_CORES; c++) begin : gen_core_drop
+    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
+      .event_pulse(dropping && decided.core == 3'(c)), .count(core_drop_count[c]));
+  end
+
+  for (genvar r = 0; r < NUM_RANGES; r++) begin : gen_range_drop
+    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
+      .event_pulse(dropping && decide_ranges[r]), .count(range_drop_count[r]));
+  end
 
 endmodule

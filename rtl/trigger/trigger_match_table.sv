@@ -1,0 +1,219 @@
+// Address-match table with SECDED
+module trigger_match_table
+  import eltanin_pkg::*;
+#(
+  parameter int NUM_ENTRIES = 8,
+  localparam int WORDS = 2 * NUM_ENTRIES,
+  localparam int ADDRESS_BITS = $clog2(WORDS),
+  localparam int CONTROL_BITS = 11
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // configuration writes, encoded here
+  input  logic                    write,
+  input  logic [ADDRESS_BITS-1:0] write_address,
+  input  logic [63:0]             write_data,
+
+  // scrub port
+  input  logic                    scrub_read,
+  input  logic [ADDRESS_BITS-1:0] scrub_address,
+  output logic                    scrub_ack,
+  output logic [71:0]             scrub_word,
+  input  logic                    scrub_write,
+  input  logic [71:0]             scrub_write_word,
+  output logic                    scrub_dropped,
+
+  // stored words, as read by the compares
+  output logic [63:0]             data [WORDS],
+
+  // per control copy: a word in service failed its check in the last cycle,
+  // and the words taken out
+  output logic                    in_error [3],
+  output logic [WORDS-1:0]        lost [3],
+  output logic                    corrected,
+  output logic                    uncorrectable,
+  output logic                    mismatch
+);
+
+  logic [71:0] stored [WORDS];
+
+  // syndrome of every word, registered once per control copy
+  logic [WORDS-1:0] word_error;
+  logic [WORDS-1:0] error_q [3];
+
+  always_comb
+    for (int w = 0; w < WORDS; w++) word_error[w] = secded_syndrome(stored[w]) != 8'h00;
+
+  // repair state: idle, read the word, correct it, write it back
+  typedef enum logic [1:0] {
+    REPAIR_IDLE,
+    REPAIR_READ,
+    REPAIR_FIX,
+    REPAIR_WRITE
+  } phase_t;
+
+  typedef struct packed {
+    phase_t                  phase;
+    logic [ADDRESS_BITS-1:0] address;
+    logic                    dirty;       // the word was written after the repair read it
+    logic                    rest;        // the flags still show the word just written
+    logic                    scrub_wait;  // a scrub read waits for the read path
+    logic                    scrub_busy;  // the scrub read is on the read path
+    logic                    scrub_dirty; // the scrubbed word was written after its read
+    logic [ADDRESS_BITS-1:0] scrub_at;
+    logic [WORDS-1:0]        lost;
+  } repair_t;
+
+  repair_t copy_next  [3];
+  repair_t copy_voted [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  repair_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign current = copy_voted[0];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_flags
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        error_q[k]  <= '0;
+        in_error[k] <= 1'b0;
+      end else begin
+        error_q[k]  <= word_error;
+        in_error[k] <= (word_error & ~copy_voted[k].lost) != '0;
+      end
+    end
+  end
+
+  // read path, shared by the repair and the scrub port
+  logic [71:0] read_word;
+  logic [71:0] fixed_word;
+  logic        fixed_bad;
+
+  logic [ADDRESS_BITS-1:0] read_address;
+  assign read_address = (current.phase == REPAIR_READ) ? current.address
+                      : scrub_read ? scrub_address : current.scrub_at;
+
+  always_ff @(posedge clk) read_word <= stored[read_address];
+
+  // correct the data bits, or the check bit that the syndrome names
+  logic [7:0]  read_syndrome;
+  logic [65:0] read_decoded;
+  assign read_syndrome = secded_syndrome(read_word);
+  assign read_decoded  = secded_decode(read_word);
+
+  always_ff @(posedge clk) begin
+    fixed_word <= {read_word[71:64] ^ (($countones(read_syndrome) == 1) ? read_syndrome : 8'h00),
+                   read_decoded[63:0]};
+    fixed_bad  <= read_decoded[65:64] == ECC_UNCORRECTABLE;
+  end
+
+  // writes this cycle
+  logic repair_writes;
+  logic scrub_writes;
+  assign repair_writes = current.phase == REPAIR_WRITE && !fixed_bad && !current.dirty
+                      && !(write && write_address == current.address);
+  assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    always_comb begin
+      repair_t                 s;
+      logic [WORDS-1:0]        pending;
+      logic [ADDRESS_BITS-1:0] first;
+      s       = copy_voted[k];
+      pending = error_q[k] & ~s.lost;
+      first   = '0;
+      for (int w = WORDS - 1; w >= 0; w--) if (pending[w]) first = ADDRESS_BITS'(w);
+
+      case (s.phase)
+        REPAIR_IDLE: begin
+          if (pending != '0 && !s.rest) begin
+            s.phase   = REPAIR_READ;
+            s.address = first;
+          end
+          s.rest = 1'b0;
+        end
+        REPAIR_READ: begin
+          s.phase = REPAIR_FIX;
+          s.dirty = 1'b0;
+        end
+        REPAIR_FIX:   s.phase = REPAIR_WRITE;
+        default: begin
+          s.phase = REPAIR_IDLE;
+          s.rest  = 1'b1;
+          if (fixed_bad && !s.dirty) s.lost[s.address] = 1'b1;
+        end
+      endcase
+
+      // the scrub read takes the read path when the repair leaves it free
+      if (scrub_read) begin
+        s.scrub_wait = 1'b1;
+        s.scrub_at   = scrub_address;
+      end
+      s.scrub_busy = 1'b0;
+      if ((scrub_read || copy_voted[k].scrub_wait) && copy_voted[k].phase != REPAIR_READ) begin
+        s.scrub_wait  = 1'b0;
+        s.scrub_busy  = 1'b1;
+        s.scrub_dirty = 1'b0;
+      end
+
+      // note writes to the words being read back
+      if (write && write_address == copy_voted[k].address) s.dirty = 1'b1;
+      if ((write || repair_writes) && (write ? write_address : copy_voted[k].address) == s.scrub_at)
+        s.scrub_dirty = 1'b1;
+      if (write) s.lost[write_address] = 1'b0;
+
+      copy_next[k] = s;
+    end
+    assign lost[k] = copy_voted[k].lost;
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH($bits(repair_t))) control (
+    .clk        (clk),
+    .rst        (rst),
+    .copy_next  (copy_next),
+    .copy_voted (copy_voted),
+    .value      (),
+    .mismatch   (mismatch)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // storage, one write a cycle
+  logic                    store;
+  logic [ADDRESS_BITS-1:0] store_address;
+  logic [71:0]             store_word;
+
+  always_comb begin
+    store         = write || repair_writes || scrub_writes;
+    store_address = write ? write_address : repair_writes ? current.address : current.scrub_at;
+    store_word    = write ? {secded_encode(write_data), write_data} : repair_writes ? fixed_word : scrub_write_word;
+  end
+
+  // A control word holds 11 bits. The rest of its data bits are stored as
+  // zero, so that its check and correction cover those 11 bits only.
+  function automatic logic [71:0] trimmed(input logic [71:0] word, input int w);
+    logic [71:0] kept;
+    kept = word;
+    if (w % 2 == 1) kept[63:CONTROL_BITS] = '0;
+    return kept;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int w = 0; w < WORDS; w++) stored[w] <= '0;
+    end else begin
+      for (int w = 0; w < WORDS; w++)
+        if (store && store_address == ADDRESS_BITS'(w)) stored[w] <= trimmed(store_word, w);
+    end
+  end
+
+  always_comb
+    for (int w = 0; w < WORDS; w++) data[w] = stored[w][63:0];
+
+  assign scrub_ack     = current.scrub_busy;
+  assign scrub_word    = read_word;
+  assign scrub_dropped = scrub_write && !scrub_writes;
+  assign corrected     = repair_writes;
+  assign uncorrectable = current.phase == REPAIR_WRITE && fixed_bad && !current.dirty;
+
+endmodule
