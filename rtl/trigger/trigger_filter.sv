@@ -297,6 +297,7 @@ module trigger_filter
     logic [47:0] bound;
     logic [31:0] remaining;
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
+    logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
     logic [1:0]  line_active;
     logic [1:0]  line_held;
     logic [NUM_CORES-1:0] shown;
@@ -305,6 +306,8 @@ module trigger_filter
     logic        compare_ok;    // its results passed their check
     logic        replay;        // it is compared again this cycle
     logic        decide_valid;  // the decision register holds a record
+    logic        queue_valid;   // so does the queue register behind it
+    logic        queue_stale;   // the queued record's bound result predates W
   } ctrl_t;
 
   ctrl_t  copy_next  [3];
@@ -356,12 +359,18 @@ module trigger_filter
   partial_t              held_partial [3];
 
 
-  // decision register
+  // decision register, and the queue register that lets the compare
+  // register move on without waiting for this cycle's decision
   logic [63:0]            decide_record;
   logic [NUM_RANGES-1:0]  decide_ranges;
   logic [NUM_ENTRIES-1:0] decide_hits;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
+  logic [63:0]            queue_record;
+  logic [NUM_RANGES-1:0]  queue_ranges;
+  logic [NUM_ENTRIES-1:0] queue_hits;
+  logic [NUM_ENTRIES-1:0] held_hits;
+  flags_t                 queue_flags [3];
 
   /* verilator lint_off UNUSEDSIGNAL */
   record_t held;
@@ -371,18 +380,14 @@ module trigger_filter
   assign decided = record_t'(decide_record);
 
   // bound compares: the record moving on, and the record held for a recheck
-  logic [23:0] upper_in_force;
   logic        held_above;
   logic        decided_above;
 
   always_comb begin
     logic [47:0] held_key;
     logic [47:0] decided_key;
-    upper_in_force = current.upper;
-    if (current.decide_valid && decide_flags[0].timebase)   upper_in_force = decided.payload[23:0];
-    else if (current.decide_valid && decide_flags[0].epoch) upper_in_force = 24'd0;
     held_key      = (held.kind == KIND_TIMEBASE) ? {held.payload[23:0], held.time_low}
-                                                 : {upper_in_force, held.time_low};
+                                                 : {current.tail_upper, held.time_low};
     decided_key   = (decided.kind == KIND_TIMEBASE) ? {decided.payload[23:0], decided.time_low}
                                                     : {current.upper, decided.time_low};
     held_above    = current.bound_none || held_key > current.bound;
@@ -421,7 +426,10 @@ module trigger_filter
   typedef struct packed {
     ctrl_t      next;
     logic       take;          // the decision register empties this cycle
-    logic       move;          // the compare register moves to the decision register
+    logic       move;          // the compare register moves on
+    logic       shift;         // the queue register moves to the decision register
+    logic       fill_decide;   // the compare register moves to the decision register
+    logic       fill_queue;    // the compare register moves to the queue register
     logic       load;          // the compare register loads from the input stage
     logic       send_valid;
     send_t      send;
@@ -471,7 +479,9 @@ module trigger_filter
     held_back  = c.noting || c.recheck_wait;
     armed      = c.state == S_ARMED;
     forwarding = c.state != S_IDLE && c.state != S_DONE;
-    drained    = all_closed_empty && feed_idle && head_empty && !c.compare_valid && !c.decide_valid;
+    drained    = all_closed_empty && feed_idle && head_empty && !c.compare_valid && !c.decide_valid
+              && !c.queue_valid;
+    n.recheck_wait = 1'b0;
 
     // a line's count starts with the first word above W
     starts_count = c.state == S_WAITING && !c.noting && !c.insert && c.decide_valid && !held_back && above;
@@ -523,11 +533,25 @@ module trigger_filter
     n.replay = c.compare_valid && !c.replay && c.compare_fresh && (table_bad || select_bad);
     if (c.replay) n.compare_fresh = 1'b1;
 
-    // both registers move on together
-    s.move         = usable && (!c.decide_valid || s.take);
-    s.load         = !n.replay && !c.replay && (!c.compare_valid || s.move);
-    n.decide_valid = s.move || (c.decide_valid && !s.take);
-    if (s.take || s.move) n.recheck = 1'b0;
+    // the compare register moves on when the two registers ahead were not
+    // both full, whatever this cycle's decision
+    s.move = usable && !(c.decide_valid && c.queue_valid);
+    s.load = !n.replay && !c.replay && (!c.compare_valid || s.move);
+    if (s.move && held_flags.timebase)   n.tail_upper = held.payload[23:0];
+    else if (s.move && held_flags.epoch) n.tail_upper = 24'd0;
+    if (s.take || !c.decide_valid) begin
+      s.shift        = c.queue_valid;
+      s.fill_decide  = !c.queue_valid && s.move;
+      s.fill_queue   = c.queue_valid && s.move;
+      n.decide_valid = c.queue_valid || s.move;
+      n.queue_valid  = s.fill_queue;
+      n.recheck      = s.shift && c.queue_stale;
+      n.recheck_wait = s.shift && c.queue_stale;
+      n.queue_stale  = 1'b0;
+    end else begin
+      s.fill_queue   = s.move;
+      n.queue_valid  = c.queue_valid || s.move;
+    end
     if (s.load) begin
       n.compare_valid = head_valid;
       n.compare_fresh = 1'b1;
@@ -591,7 +615,6 @@ module trigger_filter
     end
 
     // take W, then compare the held decision against it a cycle later
-    n.recheck_wait = 1'b0;
     if (c.noting) begin
       if (c.note_delay != 2'd0) begin
         n.note_delay = c.note_delay - 2'd1;
@@ -600,6 +623,7 @@ module trigger_filter
         n.bound        = tree_top.value;
         n.bound_none   = !tree_top.shown;
         n.recheck      = n.decide_valid;
+        n.queue_stale  = n.queue_valid;
         n.recheck_wait = 1'b1;
       end
     end
@@ -622,6 +646,7 @@ module trigger_filter
       n.undecided = 1'b0;
       n.noting    = 1'b0;
       n.recheck   = 1'b0;
+      n.queue_stale = 1'b0;
       n.forwarded = 1'b0;
       n.shown     = moved;
       n.source    = 4'd0;
@@ -644,6 +669,7 @@ module trigger_filter
   step_t copy_step [3];
   logic  ctrl_mismatch;
   logic  select_bad_q [3];
+  flags_t moving_flags [3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) replay <= 1'b0;
@@ -662,18 +688,23 @@ module trigger_filter
     end
 
     // this copy's results
+    always_comb begin
+      moving_flags[k]             = held_flags;
+      moving_flags[k].fires_match = (held_partial[k].fires & held_partial[k].above_low
+                                     & held_partial[k].below_high) != '0;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         held_partial[k]  <= '0;
         decide_flags[k]  <= '0;
+        queue_flags[k]   <= '0;
         recheck_above[k] <= 1'b0;
       end else begin
         if (copy_step[k].load || copy_voted[k].replay) held_partial[k] <= partial;
-        if (copy_step[k].move) begin
-          decide_flags[k]             <= held_flags;
-          decide_flags[k].fires_match <= (held_partial[k].fires & held_partial[k].above_low
-                                          & held_partial[k].below_high) != '0;
-        end
+        if (copy_step[k].shift)       decide_flags[k] <= queue_flags[k];
+        if (copy_step[k].fill_decide) decide_flags[k] <= moving_flags[k];
+        if (copy_step[k].fill_queue)  queue_flags[k]  <= moving_flags[k];
         recheck_above[k] <= decided_above;
       end
     end
@@ -703,14 +734,25 @@ module trigger_filter
       held_ranges   <= head_word[HEAD_BITS-1:65];
     end
     if (step.load) held_bad <= head_bad;
-    if (step.move) begin
+    if (step.shift) begin
+      decide_record <= queue_record;
+      decide_ranges <= queue_ranges;
+      decide_hits   <= queue_hits;
+    end
+    if (step.fill_decide) begin
       decide_record <= held_record;
       decide_ranges <= held_ranges;
-      decide_hits   <= held_partial[0].qualified & held_partial[0].above_low & held_partial[0].below_high;
+      decide_hits   <= held_hits;
+    end
+    if (step.fill_queue) begin
+      queue_record <= held_record;
+      queue_ranges <= held_ranges;
+      queue_hits   <= held_hits;
     end
   end
 
   assign head_ready = step.load;
+  assign held_hits  = held_partial[0].qualified & held_partial[0].above_low & held_partial[0].below_high;
 
   // ---------------------------------------------------------------- written words
 

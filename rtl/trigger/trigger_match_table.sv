@@ -57,7 +57,7 @@ module trigger_match_table
     phase_t                  phase;
     logic [ADDRESS_BITS-1:0] address;
     logic                    dirty;       // the word was written after the repair read it
-    logic                    rest;        // the flags still show the word just written
+    logic [1:0]              rest;        // cycles until the flags show the word just written
     logic                    scrub_wait;  // a scrub read waits for the read path
     logic                    scrub_busy;  // the scrub read is on the read path
     logic                    scrub_dirty; // the scrubbed word was written after its read
@@ -83,6 +83,15 @@ module trigger_match_table
       end
     end
   end
+
+  // storage, one write a cycle, a cycle after it is chosen
+  logic                    store;
+  logic [ADDRESS_BITS-1:0] store_address;
+  logic [71:0]             store_word;
+  logic                    store_q;
+  logic [ADDRESS_BITS-1:0] store_address_q;
+  logic                    store_address_parity;
+  logic [71:0]             store_word_q;
 
   // read path, shared by the repair and the scrub port
   logic [71:0] read_word;
@@ -126,20 +135,20 @@ module trigger_match_table
 
       case (s.phase)
         REPAIR_IDLE: begin
-          if (pending != '0 && !s.rest) begin
+          if (pending != '0 && s.rest == 2'd0) begin
             s.phase   = REPAIR_READ;
             s.address = first;
           end
-          s.rest = 1'b0;
+          if (s.rest != 2'd0) s.rest = s.rest - 2'd1;
         end
         REPAIR_READ: begin
           s.phase = REPAIR_FIX;
-          s.dirty = 1'b0;
+          s.dirty = store_q && store_address_q == s.address;
         end
         REPAIR_FIX:   s.phase = REPAIR_WRITE;
         default: begin
           s.phase = REPAIR_IDLE;
-          s.rest  = 1'b1;
+          s.rest  = 2'd2;
           if (fixed_bad && !s.dirty) s.lost[s.address] = 1'b1;
         end
       endcase
@@ -153,7 +162,7 @@ module trigger_match_table
       if ((scrub_read || copy_voted[k].scrub_wait) && copy_voted[k].phase != REPAIR_READ) begin
         s.scrub_wait  = 1'b0;
         s.scrub_busy  = 1'b1;
-        s.scrub_dirty = 1'b0;
+        s.scrub_dirty = store_q && store_address_q == s.scrub_at;
       end
 
       // note writes to the words being read back
@@ -178,11 +187,6 @@ module trigger_match_table
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // storage, one write a cycle
-  logic                    store;
-  logic [ADDRESS_BITS-1:0] store_address;
-  logic [71:0]             store_word;
-
   always_comb begin
     store         = write || repair_writes || scrub_writes;
     store_address = write ? write_address : repair_writes ? current.address : current.scrub_at;
@@ -198,12 +202,29 @@ module trigger_match_table
     return kept;
   endfunction
 
+  // The address and word registers load only with a write, so an upset of
+  // the enable repeats the last write. The address carries parity, and a
+  // write whose address fails the check is dropped rather than sent to
+  // another word.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) store_q <= 1'b0;
+    else     store_q <= store;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      store_address_q      <= store_address;
+      store_address_parity <= ^store_address;
+      store_word_q         <= store_word;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int w = 0; w < WORDS; w++) stored[w] <= '0;
-    end else begin
+    end else if (store_q && ^store_address_q == store_address_parity) begin
       for (int w = 0; w < WORDS; w++)
-        if (store && store_address == ADDRESS_BITS'(w)) stored[w] <= trimmed(store_word, w);
+        if (store_address_q == ADDRESS_BITS'(w)) stored[w] <= trimmed(store_word_q, w);
     end
   end
 

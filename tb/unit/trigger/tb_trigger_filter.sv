@@ -383,6 +383,35 @@ module tb_trigger_filter;
     expect_value("state", trigger_state, 5);
     finish_case("line_count_at_w");
 
+    // ------------------------------------------------------------ records queued while W is noted
+    reset_unit();
+    post_trigger_count = 32'd2;
+    start_capture();
+    set_watermark(0, 48'h100);
+    set_watermark(1, 48'h300);
+    cycles(4);
+    word_a = make(KIND_ADDRESS, 0, 24'h50, 32'h1);
+    send(make(KIND_TIMEBASE, 0, 24'h50, 32'h0));
+    send(word_a);
+    settle();
+    out_ready = 1'b0;
+    @(negedge clk) watchdog_line = 1'b1;
+    // these were compared against the old bound and must be compared again
+    send(word_b);
+    send(word_c);
+    send(word_d);
+    send(word_e);
+    send(word_f);
+    send(make(KIND_ADDRESS, 1, 24'h303, 32'h7));
+    cycles(20);
+    out_ready = 1'b1;
+    settle();
+    expect_value("WAIT_KEY", wait_key, 48'h300);
+    expected = '{make(KIND_TIMEBASE, 0, 24'h50, 32'h0), word_a, trigger_word(word_a, TRIGGER_WATCHDOG_LINE),
+                 word_b, word_c, word_d, word_e, word_f};
+    expect_words("queued at the note", expected);
+    finish_case("queued_at_note");
+
     // ------------------------------------------------------------ W since the last EPOCH
     reset_unit();
     post_trigger_count = 32'd1;
