@@ -902,7 +902,8 @@ stands for source :math:`n`.
      - SOURCE_ENABLE
      - RW
      - 0x3E
-     - [5:1] source mask
+     - [5:1] source mask. Bit 4 (ordered pair) has no effect in this
+       release
    * - 0x0403
      - LINE_POLARITY
      - RW
@@ -994,13 +995,14 @@ stands for source :math:`n`.
      - RW
      - 0
      - [2:0] first entry, [6:4] first core, [10:8] second entry,
-       [14:12] second core, [31] enable
+       [14:12] second core, [31] enable. Reserved in this release, the
+       ordered pair is not built
    * - 0x0431
      - PAIR_WINDOW
      - RW
      - 0
      - largest timestamp distance from first to second match, 0 for no
-       limit
+       limit. Reserved in this release
    * - 0x0432
      - PAIR_STATUS
      - RO
@@ -1016,6 +1018,17 @@ stands for source :math:`n`.
      - RO
      - 0
      - [15:0] its bits 47:32
+   * - 0x0435
+     - MATCH_TABLE_STATUS
+     - RO
+     - 0
+     - [15:0] table words taken out by an uncorrectable error. A write to
+       the word clears its bit
+   * - 0x0436
+     - MATCH_CORRECTED_COUNT
+     - RC
+     - 0
+     - table words corrected by the unit's repair
    * - 0x0440
      - FILTER_KIND
      - RW
@@ -1046,6 +1059,38 @@ stands for source :math:`n`.
      - RC
      - 0
      - records of core c dropped by the filter
+   * - 0x0458 to 0x045B
+     - FILTER_RANGE_DROP_COUNT[r]
+     - RC
+     - 0
+     - dropped records whose address lies in range r
+
+The match table is stored as 16 words of SECDED(72,64), two per entry (see
+the specification, section Match table). A write to MATCH_LOW[e] or
+MATCH_HIGH[e] rewrites word :math:`2e`, and a write to MATCH_CONTROL[e]
+word :math:`2e+1`, with new check bits. The ``bus_clk`` scrubber reaches the
+table through the decode domain's request and acknowledge toggle pair and the
+unit's scrub port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``scrub_read``, ``scrub_address[3:0]``
+     - to unit
+     - read word ``scrub_address``, one cycle
+   * - ``scrub_ack``, ``scrub_word[71:0]``
+     - from unit
+     - the word with its check bits in [71:64], one cycle
+   * - ``scrub_write``, ``scrub_write_word[71:0]``
+     - to unit
+     - write the word back to the address of the last scrub read, one cycle
+   * - ``scrub_dropped``
+     - from unit
+     - the write-back was dropped, in the cycle of ``scrub_write``
 
 SDRAM capture (0x0500)
 ----------------------
@@ -1614,6 +1659,16 @@ Trigger
    * - match table write while records are compared
      - order free for a record in that cycle. Disable an entry through
        MATCH_CONTROL before you change its bounds
+   * - scrub read while the repair reads a word
+     - the repair reads. The scrub read waits one cycle
+   * - scrub write-back to a word written since the scrub read
+     - dropped, and ``scrub_dropped`` is set. A host write or a repair
+       write-back in between counts
+   * - scrub write-back and host table write in one cycle
+     - the host write is stored, the write-back is dropped
+   * - scrub access and a compare of the same word
+     - cannot meet. The compares read the stored words directly, never
+       through the scrub port's read path
    * - stop or self-refresh entry while the post-trigger count runs
      - the capture is held at once. The TRIGGER record's position is kept
        if it was written

@@ -1347,21 +1347,70 @@ records in global time order. It evaluates the trigger sources on every
 record, inserts the TRIGGER record, drops filtered records, counts the
 post-trigger records and forwards the rest to the record FIFO.
 
+A record passes five registers in the unit. The input skid buffer takes it
+from the merge together with the filter's decision. The match compares run
+as the record leaves the input stage, and the compare register keeps their
+results beside it. On the way on, the unit forms the record's flags and
+compares its timestamp with the post-trigger bound. The record then waits in
+the decision register, or in the queue register behind it, which lets the
+compare register move on without waiting for the decision of the same cycle.
+The comparators are computed once, from parity-checked operands and the
+voted control state, and every result that steers the control is held in one
+flip-flop per control copy. The control copies decide on the record in the
+decision register, and the output skid buffer hands the written words on.
+With nothing held, the unit passes one record per cycle.
+
+A record stays in the compare register and is compared again, a cycle each
+time, while the table showed an error in the cycle of its compares or the
+compare source disagreed with the control's vote. When :math:`W` is noted, the
+records in the decision and queue registers are compared against it again,
+each in a cycle of its own, as it reaches the decision register.
+
 Capture start and forwarding
 ----------------------------
 
 You start a capture with the start command of the capture unit
-(CAPTURE_COMMAND), which passes the start to the decode side. The decode side then starts the merge's join wait,
-clears its epoch count and watermark history, and restarts the trigger unit.
-When the decode domain leaves reset while a capture is running, it treats the
-end of the reset as a capture start.
+(CAPTURE_COMMAND), which passes the start to the decode side. The decode side
+then starts the merge's join wait, clears its epoch count and watermark
+history, and restarts the trigger unit. When the decode domain leaves reset
+while a capture is running, it treats the end of the reset as a capture
+start.
 
-The unit forwards records only while the capture unit is running. At each
-capture start it writes a TIMEBASE before the first record it forwards (unless
-that record is the merge's TIMEBASE), and it becomes ARMED once it has
-forwarded PRETRIGGER_COUNT records if ARM_MODE[0] is set, or DISARMED
-otherwise. The arm and disarm commands move it between these states. Records
-that are not forwarded are counted in NOT_FORWARDED_COUNT.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - IDLE
+     - after a reset, before the first start. Nothing is forwarded
+   * - 1
+     - DISARMED
+     - records are forwarded, no source fires
+   * - 2
+     - ARMED
+     - records are forwarded, an enabled source fires
+   * - 3
+     - WAITING
+     - triggered, the post-trigger count has not started
+   * - 4
+     - COUNTING
+     - the post-trigger count runs
+   * - 5
+     - DONE
+     - nothing is forwarded and the capture unit holds the capture
+
+At each capture start the unit writes a TIMEBASE before the first record it
+forwards (unless that record is the merge's TIMEBASE). If ARM_MODE[0] is set,
+it becomes ARMED once it has forwarded PRETRIGGER_COUNT words, or at once for
+a count of 0. Otherwise it stays DISARMED until the arm command. The
+forwarded words include the unit's own TIMEBASE. The arm command moves the
+unit from DISARMED to
+ARMED and cancels a pending automatic arm. The disarm command moves it from
+ARMED to DISARMED, or cancels the pending automatic arm. Records that are not
+forwarded are counted in NOT_FORWARDED_COUNT.
 
 The whole buffer before the trigger is the pretrigger capture, up to
 33,520,641 records. A new start from HELD re-arms the probe: it begins a new
@@ -1372,7 +1421,9 @@ Sources
 
 A source fires only if it is enabled in SOURCE_ENABLE and the unit is ARMED.
 The first source to fire writes the TRIGGER record and moves the unit on.
-Later firings are counted in IGNORED_TRIGGER_COUNT and write nothing.
+Sources that fire in one cycle write one TRIGGER record, with the lowest
+source number. Later firings, and firings while the unit is not ARMED, are
+counted in IGNORED_TRIGGER_COUNT and write nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1397,41 +1448,86 @@ Later firings are counted in IGNORED_TRIGGER_COUNT and write nothing.
      - directly after that record, with its time and core. Start at once
    * - 4
      - ordered pair
-     - the second match of the pair, within the window
-     - directly after that record, with its time and core. Start at once
+     - not built in this release
+     -
    * - 5
      - host command
      - the host trigger command
      - at the release key. Start at once
 
 A TRIGGER record "at the release key" takes the time and core of the last
-released ADDRESS, SYNC, GAP or OPEN_GAP record (0 and 0 when there is none
-since the capture start or the last EPOCH). It is inserted at once, but never
-between a merge TIMEBASE and the record that TIMEBASE announces.
+released ADDRESS, SYNC, GAP or OPEN_GAP record, filtered records included
+(0 and 0 when there is none since the capture start or the last EPOCH). The
+register that holds this key carries byte parity, and a TRIGGER record whose
+key fails the check is written marked. The TRIGGER record is inserted ahead
+of the next record, but never between a merge TIMEBASE and the record that
+TIMEBASE announces. When the last word taken was a merge TIMEBASE, the
+TRIGGER record follows the next record and takes its key.
 
-The lines pass a two-flop synchronizer, and an assertion is accepted when the
+The lines pass a two-flop synchronizer. An assertion is accepted when the
 line is seen at its active level (LINE_POLARITY) on 2 consecutive decode
-cycles after being inactive. A pulse of 3 decode cycles (40 ns) at the pin is
-therefore always accepted. Accepted assertions are counted whether or not they
-fire.
+cycles after being inactive, so a glitch of one decode cycle never fires. A
+pulse of 3 decode cycles (40 ns) at the pin is always accepted. Accepted
+assertions are counted in ERROR_LINE_COUNT and WATCHDOG_LINE_COUNT whether or
+not they fire.
 
-Match table and ordered pair
-----------------------------
+Match table
+-----------
 
 The table has 8 entries. Entry :math:`e` matches a record when the record's
 kind is enabled in MATCH_CONTROL[e] (ADDRESS, SYNC or both), its core is in
 the entry's core mask, and MATCH_LOW[e] :math:`\le` payload :math:`\le`
-MATCH_HIGH[e]. Every match is counted in MATCH_HIT_COUNT[e]. The table is
-configuration, held in three copies like all configuration. A record whose
-parity fails at the unit's input is marked and matches nothing.
+MATCH_HIGH[e]. Every match is counted in MATCH_HIT_COUNT[e], whether or not
+the entry fires. A table write while records are compared is order free for
+the record in that cycle, so disable an entry through MATCH_CONTROL before
+you change its bounds.
 
-The ordered pair is enabled by PAIR_CONTROL[31]. While the unit is ARMED, a
-match of the first entry on the first core stores that record's timestamp,
-replacing any stored one. A later match of the second entry on the second core
-fires source 4 when a first match is stored and, if PAIR_WINDOW is not 0, the
-timestamp distance is at most PAIR_WINDOW. Since the stream is in key order,
-"later" is the merged order, and a tie in timestamp is decided by core number.
-Arming clears the stored match.
+The table is held in flip-flops as 16 words of SECDED(72,64). Word
+:math:`2e` holds MATCH_HIGH[e] in bits 63:32 and MATCH_LOW[e] in bits 31:0,
+and word :math:`2e+1` holds MATCH_CONTROL[e] in bits 10:0 with bits 63:11
+stored as zero. The check bits are encoded when a word is written. The
+compares read the stored data bits of every word in every cycle, and the
+syndromes of all 16 words are registered in the same cycle. A nonzero
+syndrome holds the record in the compare register and starts the table's
+repair:
+
+#. The lowest flagged word is read onto the table's read path.
+#. It is corrected, in its data or its check bits.
+#. The corrected word is written back, unless the word was written since
+   it was read.
+
+The held record is then compared again, so a single-bit upset in the table
+never changes a decision. The hold lasts about 7 cycles per corrected word. A
+word with an uncorrectable error is taken out: its entry matches nothing,
+the word is shown in MATCH_TABLE_STATUS, and the stream is not held for it.
+A write to the word brings the entry back.
+
+The table's scrub port gives the ``bus_clk`` scrubber, through the register
+bridge, a read of one word with its check bits and a write-back to the word
+it read last. The scrub read shares the read path with the repair and waits
+while a repair is reading. A write-back is dropped when the word was written
+by the host or by the repair since the scrub read, and when a host write
+arrives in the same cycle. The compares never read through this path, so a
+scrub access never meets a compare of the same word. A write-back stores the
+same data as the compares already read, or corrects a word that holds the
+stream anyway.
+
+The ordered pair (source 4, PAIR_CONTROL, PAIR_WINDOW) is left to a later
+release. Its registers are reserved, and source 4 never fires.
+
+Parity failure at the input
+---------------------------
+
+A record whose parity fails as it leaves the input stage is written marked, is
+never dropped by the filter, and neither updates the upper timestamp bits nor
+counts as an EPOCH. A
+failure in byte 7 (kind and core) or bytes 0 to 3 (payload) makes its match
+undecided. While the unit is ARMED and source 3 is enabled, such a record is
+followed by a marked TRIGGER record with payload [31:28] 3 and [27] 1, at
+the release key. The unit stays ARMED and its TRIGGER position is
+not set, so the buffer shows where a match may have been lost. A failure
+only in bytes 4 to 6 (time) leaves the match decided, and the record fires as
+usual.
 
 Post-trigger count
 ------------------
@@ -1448,7 +1544,10 @@ For the error and watchdog lines, the records that the processor emitted just
 before the line was asserted are still in the banks. In the cycle of the
 accepted assertion the unit therefore notes :math:`W`, the largest of the last
 watermarks that the enabled streams have shown since the capture start or the
-last EPOCH, closed streams included.
+last EPOCH, closed streams included. A stream has shown a watermark when its
+watermark has changed since that start or EPOCH, so a stream that has not
+rejoined after an EPOCH does not count with its old value. With no stream
+counted, every word passes :math:`W`.
 The count starts at the first of these:
 
 * the first word leaving the merge with a timestamp greater than :math:`W`
@@ -1460,27 +1559,38 @@ The count starts at the first of these:
 The second condition covers a processor reset that follows the watchdog: the
 trace clock stops, every stream is closed and drained, and the count starts
 before the epoch that follows would clear the release key. A record is in
-flight while it is held in the merge's output register or in the unit's
-input skid buffer. Those records were released before the condition held, so
-they are written uncounted. The unit takes the closed-and-empty flag
-from a register, one cycle after the stream states and bank levels that it
-describes, and the in-flight test from the merge's ``out_valid`` and its own
-input stage.
+flight while it is held in the merge's output register, in the unit's input
+skid buffer, compare register, queue register or decision register. Those
+records were released before
+the condition held, so they are written uncounted. The unit takes the
+closed-and-empty flag from a register, one cycle after the stream states and
+bank levels that it describes, and the in-flight test from the merge's
+``out_valid`` and its own stages.
 
-For a host command, an address match and the ordered pair the count starts
-at once, with the first word after the TRIGGER record.
+The unit forms :math:`W` in a tree of registered maxima over the eight
+watermarks, each checked against its parity as it enters the tree. The tree
+gives the value of a cycle 4 cycles later, and the unit holds its decision
+register until then, so the first record after the TRIGGER record is
+compared against :math:`W` of the assertion cycle. A watermark or a result
+that fails its check delays the note to the next cycle whose values pass.
+:math:`W` is shown in WAIT_KEY.
+
+For a host command and an address match the count starts at once, with the
+first word after the TRIGGER record.
 
 Filter
 ------
 
 The filter acts on ADDRESS and SYNC records after the trigger unit has seen
 them, so a filtered record can still fire a trigger. You use it to keep
-uninteresting code out of the buffer. It drops a record when
-its kind is set in FILTER_KIND, or its core in FILTER_CORE, or its address is
-in an enabled range (FILTER_LOW[r] :math:`\le` payload :math:`\le`
-FILTER_HIGH[r]). Every drop is counted in the core's FILTER_DROP_COUNT.
-TIMEBASE, GAP, OPEN_GAP, TRIGGER and EPOCH records are never dropped, so the
-captured stream can always be decoded.
+uninteresting code out of the buffer. It drops a record when its kind is set
+in FILTER_KIND, or its core in FILTER_CORE, or its address is in one of the 4
+enabled ranges (FILTER_LOW[r] :math:`\le` payload :math:`\le`
+FILTER_HIGH[r]). Every drop is counted in the core's FILTER_DROP_COUNT, and a
+drop of a record in range :math:`r` also in FILTER_RANGE_DROP_COUNT[r], so a
+record in two ranges counts in both. TIMEBASE, GAP, OPEN_GAP, TRIGGER and
+EPOCH records are never dropped, so the captured stream can always be
+decoded.
 
 The unit decides whether to drop a record as the record enters its input
 skid buffer. A filter setting written while records are held there therefore

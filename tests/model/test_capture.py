@@ -159,6 +159,29 @@ def test_line_count_starts_when_every_stream_is_closed_and_empty():
     assert unit.held
 
 
+def test_line_bound_leaves_out_watermarks_older_than_the_epoch():
+    # core 1 never rejoins after the processor reset, so its watermark of 125
+    # is not part of W; core 0 shows 80 after the EPOCH, and 90 starts the count
+    banks = {0: Bank(0), 1: Bank(1)}
+    banks[0].sync(1, 100, 0xA)
+    banks[1].sync(1, 100, 0xB)
+    banks[0].address(10, 120, 0x120, watermark=130)
+    banks[1].watermark(10, 125)
+    banks[0].close(44, CLOCK_LOSS)
+    banks[1].close(44, CLOCK_LOSS)
+    banks[0].sync(500, 50, 0xC, gap_start=130)
+    banks[0].address(650, 60, 0x60, watermark=80)
+    banks[0].address(750, 90, 0x90, watermark=95)
+    banks[0].address(760, 100, 0x100, watermark=105)
+    buffer = capture.CaptureBuffer(1 << 16)
+    unit = capture.TriggerFilter(dict(TRIGGER_FREE, post_count=1), NO_FILTER, buffer)
+    unit.schedule(700, ERROR_LINE)
+    run_merge(banks, 900, sink=unit, join_timeout=50, clock_loss=40)
+    trigger_at = buffer.words.index(cause_word(TRIGGER, 0, 60, ERROR_LINE))
+    assert buffer.words[trigger_at + 1:] == [pack(ADDRESS, 0, 90, 0x90)]
+    assert unit.held
+
+
 def test_filter_drops_only_address_and_sync():
     banks = reset_banks()
     merged = run_merge(reset_banks(), 700, sink=Released(), clock_loss=40).values()
