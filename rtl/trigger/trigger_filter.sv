@@ -87,15 +87,24 @@ module trigger_filter
   output logic        vote_mismatch
 );
 
-  typedef enum logic [2:0] {
-    S_IDLE,
-    S_DISARMED,
-    S_ARMED,
-    S_WAITING,
-    S_COUNTING,
-    S_DONE,
-    S_RUNNING     // triggered with no count
+  // one bit per state, so that a state test is a single flip-flop's vote
+  typedef enum logic [6:0] {
+    S_IDLE     = 7'b0000001,
+    S_DISARMED = 7'b0000010,
+    S_ARMED    = 7'b0000100,
+    S_WAITING  = 7'b0001000,
+    S_COUNTING = 7'b0010000,
+    S_DONE     = 7'b0100000,
+    S_RUNNING  = 7'b1000000   // triggered with no count
   } state_t;
+
+  localparam int IDLE     = 0;
+  localparam int DISARMED = 1;
+  localparam int ARMED    = 2;
+  localparam int WAITING  = 3;
+  localparam int COUNTING = 4;
+  localparam int DONE     = 5;
+  localparam int RUNNING  = 6;
 
   // ---------------------------------------------------------------- filter
   // The drop decision is taken as a record enters the input stage and
@@ -130,6 +139,7 @@ module trigger_filter
   logic                  head_empty;
   logic                  send_valid;
   record_t               send_record;
+  logic [7:0]            send_parity;
   logic                  send_ready;
   logic                  send_empty;
   logic [1:0]            stage_mismatch;
@@ -154,7 +164,7 @@ module trigger_filter
     .rst        (rst),
     .in_valid   (send_valid),
     .in_data    (send_record),
-    .in_parity  (byte_parity64(send_record)),
+    .in_parity  (send_parity),
     .in_ready   (send_ready),
     .out_valid  (out_valid),
     .out_data   (out_record),
@@ -296,6 +306,7 @@ module trigger_filter
     logic        bound_none;
     logic [47:0] bound;
     logic [31:0] remaining;
+    logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
     logic [1:0]  line_active;
@@ -309,6 +320,8 @@ module trigger_filter
     logic        queue_valid;   // so does the queue register behind it
     logic        queue_stale;   // the queued record's bound result predates W
   } ctrl_t;
+
+  localparam ctrl_t CTRL_RESET = '{state: S_IDLE, default: '0};
 
   ctrl_t  copy_next  [3];
   ctrl_t  copy_voted [3];
@@ -366,9 +379,6 @@ module trigger_filter
   logic [NUM_ENTRIES-1:0] decide_hits;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
-  logic [63:0]            queue_record;
-  logic [NUM_RANGES-1:0]  queue_ranges;
-  logic [NUM_ENTRIES-1:0] queue_hits;
   logic [NUM_ENTRIES-1:0] held_hits;
   flags_t                 queue_flags [3];
 
@@ -455,6 +465,7 @@ module trigger_filter
     logic  own_timebase;
     logic  fire;
     logic  counts;
+    logic  last_one;
     logic  above;
     logic [1:0] active;
     logic  drained;
@@ -463,6 +474,14 @@ module trigger_filter
 
     n = c;
     s = '0;
+
+    // take off the word counted in the last cycle
+    // The decrement runs from the vote alone, and the end of a count is
+    // judged on the value after it, which keeps the carry chain out of the
+    // decision's path.
+    n.remaining = c.remaining - {31'd0, c.counted};
+    n.counted   = 1'b0;
+    last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
 
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
@@ -477,14 +496,14 @@ module trigger_filter
 
     // the decision register waits for W and for its recheck
     held_back  = c.noting || c.recheck_wait;
-    armed      = c.state == S_ARMED;
-    forwarding = c.state != S_IDLE && c.state != S_DONE;
+    armed      = c.state[ARMED];
+    forwarding = !c.state[IDLE] && !c.state[DONE];
     drained    = all_closed_empty && feed_idle && head_empty && !c.compare_valid && !c.decide_valid
               && !c.queue_valid;
     n.recheck_wait = 1'b0;
 
     // a line's count starts with the first word above W
-    starts_count = c.state == S_WAITING && !c.noting && !c.insert && c.decide_valid && !held_back && above;
+    starts_count = c.state[WAITING] && !c.noting && !c.insert && c.decide_valid && !held_back && above;
     own_timebase = forwarding && !c.forwarded && c.decide_valid && !filtered && !f.timebase;
 
     if (c.insert && !c.after_timebase) begin
@@ -560,9 +579,9 @@ module trigger_filter
     n.shown = n.shown | moved;
 
     // pretrigger count, then the automatic arm
-    if (c.self_arm && c.state == S_DISARMED && counts) begin
-      n.remaining = c.remaining - 32'd1;
-      if (c.remaining == 32'd1) begin
+    if (c.self_arm && c.state[DISARMED] && counts) begin
+      n.counted = 1'b1;
+      if (last_one) begin
         n.state    = S_ARMED;
         n.self_arm = 1'b0;
       end
@@ -570,11 +589,12 @@ module trigger_filter
 
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
-      n.remaining = (s.write && !count_zero) ? post_trigger_count - 32'd1 : post_trigger_count;
+      n.remaining = post_trigger_count;
+      n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
-    end else if (c.state == S_COUNTING && counts) begin
-      n.remaining = c.remaining - 32'd1;
-      if (c.remaining == 32'd1) n.state = S_DONE;
+    end else if (c.state[COUNTING] && counts) begin
+      n.counted = 1'b1;
+      if (last_one) n.state = S_DONE;
     end
 
     // sources
@@ -603,14 +623,15 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.remaining = post_trigger_count;
+        n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
-    end else if (arm_command && c.state == S_DISARMED) begin
+    end else if (arm_command && c.state[DISARMED]) begin
       n.state    = S_ARMED;
       n.self_arm = 1'b0;
-    end else if (disarm_command && c.state == S_ARMED) begin
+    end else if (disarm_command && c.state[ARMED]) begin
       n.state = S_DISARMED;
-    end else if (disarm_command && c.state == S_DISARMED) begin
+    end else if (disarm_command && c.state[DISARMED]) begin
       n.self_arm = 1'b0;
     end
 
@@ -629,11 +650,12 @@ module trigger_filter
     end
 
     // records released before the condition held are written uncounted
-    if (c.state == S_WAITING && !c.noting && !starts_count && drained) begin
+    if (c.state[WAITING] && !c.noting && !starts_count && drained) begin
       if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
         n.remaining = post_trigger_count;
+        n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
     end
@@ -642,6 +664,7 @@ module trigger_filter
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
       n.remaining = pretrigger_count;
+      n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
       n.noting    = 1'b0;
@@ -711,7 +734,7 @@ module trigger_filter
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
-  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE('0)) u_ctrl (
+  tmr_field #(.WIDTH($bits(ctrl_t)), .RESET_VALUE(CTRL_RESET)) u_ctrl (
     .clk        (clk),
     .rst        (rst),
     .copy_next  (copy_next),
@@ -727,27 +750,35 @@ module trigger_filter
   /* verilator lint_on UNUSEDSIGNAL */
   assign step = copy_step[0];
 
-  always_ff @(posedge clk) begin
-    if (step.load) begin
-      held_record   <= head_word[63:0];
-      held_filtered <= head_word[64];
-      held_ranges   <= head_word[HEAD_BITS-1:65];
-    end
-    if (step.load) held_bad <= head_bad;
-    if (step.shift) begin
-      decide_record <= queue_record;
-      decide_ranges <= queue_ranges;
-      decide_hits   <= queue_hits;
-    end
-    if (step.fill_decide) begin
-      decide_record <= held_record;
-      decide_ranges <= held_ranges;
-      decide_hits   <= held_hits;
-    end
-    if (step.fill_queue) begin
-      queue_record <= held_record;
-      queue_ranges <= held_ranges;
-      queue_hits   <= held_hits;
+  // record registers
+  // Each third of them follows a different copy's step, which splits the
+  // load enables and the multiplexer selects into three nets.
+  localparam int HELD_BITS   = HEAD_BITS + 9;
+  localparam int DECIDE_BITS = 64 + NUM_RANGES + NUM_ENTRIES;
+
+  logic [HELD_BITS-1:0]   held_word;
+  logic [HELD_BITS-1:0]   held_next;
+  logic [DECIDE_BITS-1:0] decide_word;
+  logic [DECIDE_BITS-1:0] queue_word;
+  logic [DECIDE_BITS-1:0] moving_word;
+
+  assign held_next   = {head_bad, head_word[HEAD_BITS-1:65], head_word[64], head_word[63:0]};
+  assign {held_bad, held_ranges, held_filtered, held_record} = held_word;
+  assign moving_word = {held_hits, held_ranges, held_record};
+  assign {decide_hits, decide_ranges, decide_record} = decide_word;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_third
+    localparam int HELD_LOW    = k * HELD_BITS / 3;
+    localparam int HELD_HIGH   = (k + 1) * HELD_BITS / 3 - 1;
+    localparam int DECIDE_LOW  = k * DECIDE_BITS / 3;
+    localparam int DECIDE_HIGH = (k + 1) * DECIDE_BITS / 3 - 1;
+
+    always_ff @(posedge clk) begin
+      if (copy_step[k].load) held_word[HELD_HIGH:HELD_LOW] <= held_next[HELD_HIGH:HELD_LOW];
+      if (copy_step[k].shift || copy_step[k].fill_decide)
+        decide_word[DECIDE_HIGH:DECIDE_LOW] <= copy_step[k].shift ? queue_word[DECIDE_HIGH:DECIDE_LOW]
+                                                                  : moving_word[DECIDE_HIGH:DECIDE_LOW];
+      if (copy_step[k].fill_queue) queue_word[DECIDE_HIGH:DECIDE_LOW] <= moving_word[DECIDE_HIGH:DECIDE_LOW];
     end
   end
 
@@ -776,32 +807,50 @@ module trigger_filter
 
   assign last_key_bad = last_key_parity != {^last_key[26:24], ^last_key[23:16], ^last_key[15:8], ^last_key[7:0]};
 
+  // the four words that can be written, each with its parity
+  // The parity is formed on every candidate before the choice, which keeps
+  // the parity tree out of the path from the decision to the output stage.
+  record_t    word_record;
+  record_t    word_trigger;
+  record_t    word_undecided;
+  record_t    word_timebase;
+
   always_comb begin
-    send_record      = decided;
-    send_record.mark = decided.mark || decide_flags[0].marked;
+    word_record               = decided;
+    word_record.mark          = decided.mark || decide_flags[0].marked;
+    word_trigger              = '0;
+    word_trigger.kind         = KIND_TRIGGER;
+    word_trigger.core         = last_key[26:24];
+    word_trigger.time_low     = last_key[23:0];
+    word_trigger.mark         = last_key_bad;
+    word_trigger.payload      = {current.source, 28'd0};
+    word_undecided            = word_trigger;
+    word_undecided.mark       = 1'b1;
+    word_undecided.payload    = {TRIGGER_ADDRESS_MATCH, 1'b1, 27'd0};
+    word_timebase             = decided;
+    word_timebase.kind        = KIND_TIMEBASE;
+    word_timebase.mark        = 1'b0;
+    word_timebase.payload     = {8'd0, current.upper};
+  end
+
+  always_comb begin
     case (step.send)
       SEND_TRIGGER: begin
-        send_record          = '0;
-        send_record.kind     = KIND_TRIGGER;
-        send_record.core     = last_key[26:24];
-        send_record.time_low = last_key[23:0];
-        send_record.mark     = last_key_bad;
-        send_record.payload  = {current.source, 28'd0};
+        send_record = word_trigger;
+        send_parity = byte_parity64(word_trigger);
       end
       SEND_UNDECIDED: begin
-        send_record          = '0;
-        send_record.kind     = KIND_TRIGGER;
-        send_record.core     = last_key[26:24];
-        send_record.time_low = last_key[23:0];
-        send_record.mark     = 1'b1;
-        send_record.payload  = {TRIGGER_ADDRESS_MATCH, 1'b1, 27'd0};
+        send_record = word_undecided;
+        send_parity = byte_parity64(word_undecided);
       end
       SEND_TIMEBASE: begin
-        send_record.kind    = KIND_TIMEBASE;
-        send_record.mark    = 1'b0;
-        send_record.payload = {8'd0, current.upper};
+        send_record = word_timebase;
+        send_parity = byte_parity64(word_timebase);
       end
-      default: ;
+      default: begin
+        send_record = word_record;
+        send_parity = byte_parity64(word_record);
+      end
     endcase
   end
 
@@ -816,10 +865,16 @@ module trigger_filter
     else if (step.fired) fired_q <= step.firing;
   end
 
-  assign capturing      = current.state != S_DONE;
+  assign capturing      = !current.state[DONE];
   // report DONE once every word written before it has left the output stage
-  assign capture_done   = current.state == S_DONE && !current.insert && send_empty;
-  assign trigger_state  = (current.state == S_RUNNING) ? 3'd4 : current.state;
+  assign capture_done   = current.state[DONE] && !current.insert && send_empty;
+
+  // status code
+  always_comb begin
+    trigger_state = 3'd0;
+    for (int i = 1; i <= DONE; i++) if (current.state[i]) trigger_state = 3'(i);
+    if (current.state[RUNNING]) trigger_state = 3'd4;
+  end
   assign trigger_source = current.source;
   assign fired_sources  = fired_q;
   assign post_remaining = current.remaining;
@@ -828,7 +883,7 @@ module trigger_filter
 
   // event counters, fed from copy 0's decision
   logic not_forwarded;
-  assign not_forwarded = step.take && (current.state == S_IDLE || current.state == S_DONE);
+  assign not_forwarded = step.take && (current.state[IDLE] || current.state[DONE]);
 
   trigger_counter ignored_counter (.clk(clk), .rst(rst), .clear(clear_counts),
     .event_pulse(step.ignored), .count(ignored_count));

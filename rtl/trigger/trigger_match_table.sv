@@ -46,9 +46,10 @@ module trigger_match_table
     for (int w = 0; w < WORDS; w++) word_error[w] = secded_syndrome(stored[w]) != 8'h00;
 
   // repair state: idle, read the word, correct it, write it back
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     REPAIR_IDLE,
     REPAIR_READ,
+    REPAIR_CHECK,
     REPAIR_FIX,
     REPAIR_WRITE
   } phase_t;
@@ -104,16 +105,22 @@ module trigger_match_table
 
   always_ff @(posedge clk) read_word <= stored[read_address];
 
-  // correct the data bits, or the check bit that the syndrome names
-  logic [7:0]  read_syndrome;
-  logic [65:0] read_decoded;
-  assign read_syndrome = secded_syndrome(read_word);
-  assign read_decoded  = secded_decode(read_word);
+  // take the syndrome, then correct the data bits or the check bit it names
+  logic [71:0] checked_word;
+  logic [7:0]  checked_syndrome;
+  logic [65:0] correction;
 
   always_ff @(posedge clk) begin
-    fixed_word <= {read_word[71:64] ^ (($countones(read_syndrome) == 1) ? read_syndrome : 8'h00),
-                   read_decoded[63:0]};
-    fixed_bad  <= read_decoded[65:64] == ECC_UNCORRECTABLE;
+    checked_word     <= read_word;
+    checked_syndrome <= secded_syndrome(read_word);
+  end
+
+  assign correction = secded_correct(checked_word[63:0], checked_syndrome);
+
+  always_ff @(posedge clk) begin
+    fixed_word <= {checked_word[71:64] ^ (($countones(checked_syndrome) == 1) ? checked_syndrome : 8'h00),
+                   correction[63:0]};
+    fixed_bad  <= correction[65:64] == ECC_UNCORRECTABLE;
   end
 
   // writes this cycle
@@ -142,9 +149,10 @@ module trigger_match_table
           if (s.rest != 2'd0) s.rest = s.rest - 2'd1;
         end
         REPAIR_READ: begin
-          s.phase = REPAIR_FIX;
+          s.phase = REPAIR_CHECK;
           s.dirty = store_q && store_address_q == s.address;
         end
+        REPAIR_CHECK: s.phase = REPAIR_FIX;
         REPAIR_FIX:   s.phase = REPAIR_WRITE;
         default: begin
           s.phase = REPAIR_IDLE;
