@@ -1492,12 +1492,18 @@ syndrome holds the record in the compare register and starts the table's
 repair:
 
 #. The lowest flagged word is read onto the table's read path.
-#. It is corrected, in its data or its check bits.
+#. Its syndrome is taken, and the word is corrected in its data or its
+   check bits.
 #. The corrected word is written back, unless the word was written since
    it was read.
 
+Every table write, from the host, the repair or the scrubber, is registered
+and lands a cycle after it is chosen. The write address carries parity, and
+a write whose address fails the check is dropped rather than sent to another
+word.
+
 The held record is then compared again, so a single-bit upset in the table
-never changes a decision. The hold lasts about 7 cycles per corrected word. A
+never changes a decision. The hold lasts about 8 cycles per corrected word. A
 word with an uncorrectable error is taken out: its entry matches nothing,
 the word is shown in MATCH_TABLE_STATUS, and the stream is not held for it.
 A write to the word brings the entry back.
