@@ -882,8 +882,32 @@ module trigger_filter
   assign vote_mismatch  = ctrl_mismatch | table_mismatch | |stage_mismatch;
 
   // event counters, fed from copy 0's decision
+  // The record taken is noted in registers first, so that the counters add
+  // no load to the decision.
+  logic                   retired;
+  logic                   retired_unforwarded;
+  logic                   retired_dropped;
+  logic [2:0]             retired_core;
+  logic [NUM_ENTRIES-1:0] retired_hits;
+  logic [NUM_RANGES-1:0]  retired_ranges;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) retired <= 1'b0;
+    else     retired <= step.take;
+  end
+
+  always_ff @(posedge clk) begin
+    retired_unforwarded <= current.state[IDLE] || current.state[DONE];
+    retired_dropped     <= decide_flags[0].filtered && !decide_flags[0].marked;
+    retired_core        <= decided.core;
+    retired_hits        <= decide_hits;
+    retired_ranges      <= decide_ranges;
+  end
+
   logic not_forwarded;
-  assign not_forwarded = step.take && (current.state[IDLE] || current.state[DONE]);
+  logic dropping;
+  assign not_forwarded = retired && retired_unforwarded;
+  assign dropping      = retired && retired_dropped && !retired_unforwarded;
 
   trigger_counter ignored_counter (.clk(clk), .rst(rst), .clear(clear_counts),
     .event_pulse(step.ignored), .count(ignored_count));
@@ -898,20 +922,17 @@ module trigger_filter
 
   for (genvar e = 0; e < NUM_ENTRIES; e++) begin : gen_hit
     trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(step.take && decide_hits[e]), .count(match_hit_count[e]));
+      .event_pulse(retired && retired_hits[e]), .count(match_hit_count[e]));
   end
-
-  logic dropping;
-  assign dropping = step.take && decide_flags[0].filtered && !decide_flags[0].marked && !not_forwarded;
 
   for (genvar c = 0; c < NUM_CORES; c++) begin : gen_core_drop
     trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && decided.core == 3'(c)), .count(core_drop_count[c]));
+      .event_pulse(dropping && retired_core == 3'(c)), .count(core_drop_count[c]));
   end
 
   for (genvar r = 0; r < NUM_RANGES; r++) begin : gen_range_drop
     trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && decide_ranges[r]), .count(range_drop_count[r]));
+      .event_pulse(dropping && retired_ranges[r]), .count(range_drop_count[r]));
   end
 
 endmodule
