@@ -84,6 +84,9 @@ module eltanin_core
   logic [2:1]  line_polarity;
   logic        arm_command;
   logic        disarm_command;
+  logic        table_write;
+  logic [3:0]  table_address;
+  logic [63:0] table_data;
 
   assign capture_start        = 1'b0;
   assign host_trigger         = 1'b0;
@@ -107,6 +110,9 @@ module eltanin_core
   assign line_polarity        = '0;
   assign arm_command          = 1'b0;
   assign disarm_command       = 1'b0;
+  assign table_write          = 1'b0;
+  assign table_address        = '0;
+  assign table_data           = '0;
 
   // ---------------------------------------------------------------- trace capture
 
@@ -452,8 +458,8 @@ module eltanin_core
   // The merge holds a record only in its output register, so it is idle
   // when that register is empty. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
-  // The match table keeps its reset contents and the scrub port is idle
-  // until the register bridge is built.
+  // The scrub port is idle until the register bridge and the scrubber are
+  // built.
   trigger_filter trigger (
     .clk                 (decode_clk),
     .rst                 (decode_rst),
@@ -487,9 +493,9 @@ module eltanin_core
     .filter_low          (filter_low),
     .filter_high         (filter_high),
     .filter_range_enable (filter_range_enable),
-    .table_write         (1'b0),
-    .table_address       (4'd0),
-    .table_data          (64'd0),
+    .table_write         (table_write),
+    .table_address       (table_address),
+    .table_data          (table_data),
     .scrub_read          (1'b0),
     .scrub_address       (4'd0),
     .scrub_ack           (),
