@@ -889,7 +889,8 @@ capture unit, written to SDRAM and sent to the host.
      - [31:28] cause, [27:0] zero
    * - TRIGGER
      - [31:28] source (1 error line, 2 watchdog line, 3 address match,
-       4 ordered pair, 5 host command), [27:0] zero
+       4 ordered pair, 5 host command), [27] 1 for a match that a parity
+       failure left undecided (the record is marked), [26:0] zero
    * - EPOCH
      - epoch number. The first EPOCH after a capture start carries 1. Time
        and core are 0.
@@ -1335,9 +1336,10 @@ Each stage hands on records with ``out_valid``, ``out_record[63:0]``,
 ``out_parity[7:0]`` and ``out_ready``. A record moves in a cycle in which
 ``out_valid`` and ``out_ready`` are both 1. The trigger and filter unit
 takes the merged stream into its input skid buffer and hands its own stream
-on from its output skid buffer. The two stages add two cycles between the
-merge and the record FIFO when nothing stalls, and the rate stays one record
-per cycle. The record FIFO carries records from
+on from its output skid buffer. Its input skid buffer, compare register,
+decision register and output skid buffer add four cycles between the merge
+and the record FIFO when nothing stalls, and the rate stays one record per
+cycle. The record FIFO carries records from
 ``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
 
 
@@ -2279,6 +2281,11 @@ Protection
    * - event log
      - SECDED and the ``bus_clk`` scrubber, a pass in 655 us
      - corrected in place
+   * - match table (trigger unit)
+     - SECDED(72,64) in flip-flops, syndromes checked every cycle and
+       repaired by the unit, scrub port for the ``bus_clk`` scrubber
+     - corrected before any decision uses it. An uncorrectable word takes
+       its entry out
    * - held capture in SDRAM
      - SECDED and the SDRAM scrubber, a pass in 4.2 s
      - corrected in place
