@@ -357,7 +357,11 @@ module tb_shared_parser;
   int  accepted_bytes;
   bit  hold [CORES];
 
+  // Inputs change a step after the clock edge and the ready is read at the falling edge, so that
+  // the simulator's order of processes at the rising edge cannot move a beat by a cycle.
   task automatic put_beat(input int core, input int count);
+    bit ready_seen;
+    #1;
     for (int c = 0; c < CORES; c++) begin
       in_bytes[c]  <= {$urandom(), $urandom()};
       in_parity[c] <= 8'($urandom());
@@ -384,15 +388,18 @@ module tb_shared_parser;
       default: in_valid_tmr[core] <= 3'b111;
     endcase
     do begin
+      @(negedge clk);
+      ready_seen = in_ready[core];
       @(posedge clk);
       busy_cycles++;
-    end while (!in_ready[core]);
+    end while (!ready_seen);
     accepted_cycles++;
     accepted_bytes += count;
     sent[core] += count;
   endtask
 
   task automatic idle_beat();
+    #1;
     in_valid_tmr <= '0;
     if (strays && $urandom_range(0, 9) == 0) in_valid_tmr[$urandom_range(0, CORES - 1)] <= 3'b001 << $urandom_range(0, 2);
     @(posedge clk);
@@ -414,6 +421,7 @@ module tb_shared_parser;
       half = ~half;
     end
     idle_beat();
+    #1;
     in_valid_tmr <= '0;
   endtask
 
@@ -444,6 +452,7 @@ module tb_shared_parser;
       if (count > 7) count = 7;
       if (count > 0) put_beat(core, count);
     end
+    #1;
     in_valid_tmr <= '0;
     @(posedge clk);
   endtask
@@ -458,6 +467,7 @@ module tb_shared_parser;
         end
       end
     end
+    #1;
     in_valid_tmr <= '0;
     @(posedge clk);
   endtask
@@ -492,6 +502,7 @@ module tb_shared_parser;
   task automatic settle();
     int quiet;
     quiet = 0;
+    #1;
     in_valid_tmr <= '0;
     while (quiet < 20) begin
       @(posedge clk);
@@ -622,9 +633,11 @@ module tb_shared_parser;
           $display("  GAP range start %08x does not match the OPEN_GAP", written[w+1][31:0]);
           return 0;
         end
-        // find the same SYNC in the golden stream
+        // Find the same SYNC in the golden stream. A stream may repeat a SYNC with the same time,
+        // so the record after it must match as well.
         while (g + 1 < expected.size() &&
-               !(expected[g] == written[w] && expected[g+1] == written[w+2])) g++;
+               !(expected[g] == written[w] && expected[g+1] == written[w+2] &&
+                 (w + 3 >= written.size() || g + 2 >= expected.size() || expected[g+2] == written[w+3]))) g++;
         if (g + 1 >= expected.size()) begin
           $display("  resume SYNC %016x not found in the golden stream", written[w+2]);
           return 0;
