@@ -303,3 +303,74 @@ The worst frame was not measured again, because the window is unchanged. Hold
 was not checked. The whole-image runs, `make rate` and `make tmr-check` were
 not repeated. The check of the staged table's maximum frequency was seen to
 fail once, with a stand-in for nextpnr that refused the staged table.
+
+## Per-beat transition tables (commit 2c3a865, not kept)
+
+### Design
+
+The window walk was replaced by a table per beat. Each beat gets one row for
+every entry state of its core: the next header 0 to 7 bytes into the beat, a
+SYNC whose pattern ends 0 to 7 bytes into the beat, or a hunt for a pattern
+ending at byte 0 to 8 or later. The rows are computed from the beat and the
+core's last eight bytes over six registered stages (classification, three
+doublings of the header jumps, walk ends, rows), so they are outside any loop.
+The loop is the choice of one row by the core's carried state, in each control
+copy, with the last exit taken when the beat before was of the same core. The
+packet starts of the chosen row are ranked and listed behind the loop, cut four
+at a time into a 12-entry packet queue, and the queue step takes up to three
+packets of one core into the decoder's group. PAD needs no skip, because a PAD
+byte never reaches the queue. A close request is taken in a cycle without a
+beat.
+
+### Results
+
+`make timing-sharedparser` on commit 2c3a865:
+
+| Version | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| 96932a1, walk engine (above) | 9,590 | not recorded | 42.77 | 42.97 | 44.17 | 41.66 |
+| 2c3a865, per-beat tables | 16,162 | 7,009 | 72.77 | 67.00 | 70.63 | 72.31 |
+
+The window no longer limits the engine. On every seed the worst path is the
+decoder's, 14 cells from a core tag's voter through the stream state into the
+TIMEBASE emit, for example on seed 1:
+
+    Info:   clk-to-q  0.46  0.46 Source decoder.gen_copy_tag[2].copy.q_TRELLIS_FF_Q_4.Q
+    Info:                          Sink decoder.gen_copy_tag[0].copy.voted_LUT4_Z.C
+    ...
+    Info: 3.16 ns logic, 10.58 ns routing
+
+Of the 16,162 LUT4, the window and the decoder outside their copies take
+14,299, the window's control copies 1,224 and its context copies 319. The
+rates of `make test-sharedparser` were 6.00 bytes per cycle for one core in
+2-byte packets, 5.18 to 5.22 for all cores and 2.00 cycles per padded frame.
+`make test-top` passed 12 of 12.
+
+A scratch version that cut the packets in the queue-write stage itself
+reached 49.13 MHz on seed 1, with 19 cells on its worst path through the
+cut, so the cut was given a stage of its own.
+
+### Testbench
+
+The first runs of the tables lost or repeated beats in the interleaved cases.
+The testbench set its inputs with non-blocking assignments at the rising edge
+and read the ready at the same edge, and under Verilator the order of the
+processes decided which beat the design saw. Commit 5c3d11e drives the inputs
+1 ns after the edge and reads the ready at the falling edge. The walk engine
+passes 310 tests on each of seeds 1 to 4 with it, with its rates unchanged
+(6.00, 5.07 to 5.12 and 2.00).
+
+### What failed or was not run
+
+The tables were not kept. `make test-sharedparser` passed 310 tests on seeds
+1, 3 and 4 and 309 on seed 2, where 'all cores interleaved, bank full 3'
+fails: core 3's stream ends about 370 cycles after its bank starts to drain,
+with fewer than 1,024 entries free, so its last bank-full closure has no SYNC
+to resume at, and the test counts a closure without a resume as a failure.
+The engine also takes 16,162 LUT4 against room for about 14,000, and reaches
+67.00 to 72.77 MHz, not 100 MHz. The decoder's stream state loop was not
+taken apart, and the table stages, the rank and list stages and the queue
+were not sized down. The worst frame of the specification was not measured,
+and the specification still describes the walk engine. Hold was not checked,
+and the whole-image runs, `make rate` and `make tmr-check` were not run on the
+tables.
