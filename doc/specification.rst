@@ -302,14 +302,14 @@ Clock-loss detection
 --------------------
 
 The trace clock is watched from ``decode_clk`` through a toggle that changes
-every 16 trace clocks (every 160 ns). The toggle passes a two-flop
+every 8 trace clocks (every 80 ns, a period of 160 ns). The toggle passes a two-flop
 synchronizer and an edge detector (at most 3 decode cycles, 40 ns), and a
 counter cleared by each edge trips at 60 decode cycles (800 ns). In the worst
 case the clock stops just after a toggle edge, and the monitor trips after
 :math:`40 + 800 + 13.3 = 853` ns, so a stop is detected within 0.85 us, inside
-the required 1 us. Between two toggle edges of a running clock there are 12
+the required 1 us. Between two toggle edges of a running clock there are 6
 decode cycles, so the monitor does not trip on a trace clock slower than
-nominal by up to a factor of 5.
+nominal by up to a factor of 10.
 
 The receive clock of the PHY is watched from ``bus_clk`` in the same way, with
 a toggle at ``eth_rx_clk``/16 (128 ns) and a trip at 50 bus cycles (1 us).
@@ -602,13 +602,14 @@ The unit tests measured 51.7 to 52.1 us.
 
 After a clock start, training can begin only when the trace domain leaves
 reset. The clock monitor releases it once the clock has run for the steady
-time, 63 toggles of 160 ns (10.1 us) in the image. With the toggle edge, the
-synchronizers and the reset release, training begins about 10.2 us after the
-clock starts, and it ends at most :math:`10.2 + 52.1 = 62.3` us after the
-clock starts. The processor sends 2,048 idle frames, 81.9 us, after its clock
-starts (assumed, see `Assumptions`_), so training ends at least 19.6 us
-before the first core frame can arrive. The margin covers a steady time of up
-to 29.7 us, or a processor that sends as few as 1,558 idle frames. A training
+time, 63 toggle edges of 80 ns (5.0 us) in the image. With the toggle edge,
+the synchronizers and the reset release, training begins about 5.1 us after
+the clock starts (5.1 us in the top-level case ``clock_return_training``), and
+it ends at most :math:`5.1 + 52.1 = 57.2` us after the clock starts. The
+processor sends 2,048 idle frames, 81.9 us, after its clock starts (assumed,
+see `Assumptions`_), so training ends at least 24.7 us before the first core
+frame can arrive. The margin covers a steady time of up to 29.7 us, or a
+processor that sends as few as 1,430 idle frames. A training
 command in traffic has no such bound, because it first waits for idle frames.
 
 Lane checking in traffic
