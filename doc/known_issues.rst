@@ -24,23 +24,28 @@ that settles it is in the repository.
        report the lane at its next idle frame, and you retrain it.
      - open, no fix planned
    * - 2
-     - Host link, supervisor and register bridge not built
-     - The Ethernet MAC, ARP, the UDP command protocol, the readout, the
-       register bridge and the supervisor (registers, domain resets, vote
-       and ECC counters, event log and its scrubber) are not in the image.
-       Every register setting is a net in ``eltanin_core`` at its reset
-       value, which the top-level testbench forces from the scenario, and
-       the capture start is a pulse in the sdram domain. Nothing that the
-       host protocol, the registers or the block datagrams describe can be
-       exercised.
+     - Supervisor and register file not built, host link not in the image
+     - The supervisor (register file, per-domain resets from registers, vote
+       and ECC event counters, the clock monitors' status, the event log and
+       its scrubber, the reload sequence) and the bus_clk scrubbers are not
+       built. The host link (RGMII MAC, ARP, IPv4 and UDP, the command protocol
+       with replay, block reads and the register bridge) is built in rtl/host
+       and passes its unit test (make test-host, 21 cases under Verilator and
+       Icarus), but it is not wired into eltanin_core. Every register setting
+       is still a net in eltanin_core at its reset value, which the top-level
+       testbench forces from the scenario, and the capture start is a pulse in
+       the sdram domain.
      - open
    * - 3
      - Scenarios and tests not yet written
-     - The design review names tests that do not exist yet (marked "not
-       yet written" there), the host link tests for the Murphi
-       counterexamples among them. Until they exist, the findings they
-       cover are shown only by the specification's arithmetic, the Murphi
-       runs and the tests that do exist.
+     - The design review names tests that do not exist yet (marked "not yet
+       written" there): clock_stop_twice, alternating_gaps, epoch_join_timeout,
+       fast_clock_full_rate and the fault-injection campaign. Until they exist,
+       the findings they cover are shown only by the specification's
+       arithmetic, the Murphi runs and the tests that do exist. The top-level
+       testbench does not yet exercise the trigger unit's match table, ranges 2
+       and 3, ARM_MODE, PRETRIGGER_COUNT or LINE_POLARITY, and the reference
+       model does not model them.
      - open
    * - 4
      - ``DELAYF`` range shorter than a UI
@@ -55,13 +60,6 @@ that settles it is in the repository.
        flip-flops per edge. The 17 ``DELAYF`` cells pack into I/O logic with
        their outputs to fabric, and the image routes (known issue 12), but
        the routed skew among the three copies has not been extracted.
-     - open
-   * - 6
-     - A parity failure at the trigger unit's input can lose a trigger
-     - A record whose parity fails where the trigger unit reads it is marked
-       and matches nothing. If that record would have fired an address match
-       or the ordered pair, the capture differs from the model by more than
-       a mark, which the fault-injection campaign counts as a miss.
      - open
    * - 7
      - A running capture does not survive an ``sdram`` reset or a reload
@@ -107,21 +105,32 @@ that settles it is in the repository.
        the merge's structure while its output does not.
      - open
    * - 11
-     - Shared parser, trace capture, bank array and SDRAM capture miss their clocks
-     - Alone, each unit misses its out-of-context target, a third above its
-       clock. The shared parser reaches 48.9 to 50.4 MHz against 100 MHz,
-       below its 75 MHz clock, on a path from the start voter through the
-       header walk and the drained test into the ring write enables
-       (runs/ooc-shared-parser.md). The walk cannot be split over two cycles
-       without losing the single-core rate or a cycle per core switch. The
-       trace capture unit reaches 109.7 to 114.1 MHz on ``trace_clk``
-       against 133 MHz and 96.6 to 112.0 MHz on ``decode_clk`` against
-       100 MHz, next limited inside ``async_fifo`` (runs/ooc-trace-capture.md).
-       The bank array reaches 75.2 to 78.9 MHz against 100 MHz, and the SDRAM
-       capture unit 84.0 to 96.2 MHz against 133 MHz, below its own 100 MHz
-       clock (runs/ooc-bank-array-sdram.md). Full frames of 2-byte packets
-       take about 2.9 cycles a frame against the port's 3, a margin of 2 to
-       3%.
+     - Units miss their out-of-context targets
+     - Each unit was timed alone out of context a third above its clock with
+       the static placer. Met on at least two of four seeds: the trace capture
+       on trace_clk (124.47, 134.37, 138.48 and 132.31 MHz against 133, commit
+       14be546) and on decode_clk (93.24, 105.15, 107.11 and 101.53 MHz against
+       100), and the bank array (108.01, 106.84, 101.96 and 89.40 MHz against
+       100, commit 3b01b78). Missed: the shared parser reaches 41.66 to 44.17
+       MHz against 100 (commit 96932a1), below its 75 MHz clock, on the
+       three-packet walk from a control copy's start voter through three header
+       lookups and the drained test into the ring write enables. Three local
+       changes, a stage-ahead jump table (57.96 MHz in one stage, 115.46 MHz in
+       three, which needs a 36-byte window) and a per-beat transition table
+       (commit 2c3a865, 67.00 to 72.77 MHz with 16,162 LUT4, limited by the
+       decoder's stream state, not kept) were tried
+       (runs/ooc-shared-parser.md). The merge is known issue 10. The trigger
+       unit reaches 81.25 to 86.40 MHz against 100 (commit 87c2585,
+       runs/ooc-trigger.md), on the match table repair's read-address select
+       and on seven LUT levels from the control votes through the decision. The
+       SDRAM capture unit reaches 82.29 and 89.76 MHz on seeds 1 and 2 against
+       133 (commit dfbbf25), below its own 100 MHz clock, limited by its run
+       decision and next state after four versions
+       (runs/ooc-bank-array-sdram.md). The record FIFO's read side reaches
+       95.99 to 105.84 MHz against 133 (commit a9aba92). The host link reaches
+       83.93 to 86.81 MHz on eth_tx_clk against 167, below its 125 MHz clock
+       (commits eb837b7 and 49eb20a), on the engine's decision into its send
+       datapath.
      - open
    * - 12
      - Image misses decode_clk and sdram_clk after routing
@@ -140,19 +149,25 @@ that settles it is in the repository.
      - open
    * - 13
      - Fault-injection campaign not run
-     - The upset campaign (``make inject``) does not exist yet, so the
-       protection of the input registers, the datapath parity and the
-       triplicated control state is shown only by the unit tests that
-       inject upsets (merge cases upsets and control_upsets, capture case
-       trace datapath parity).
+     - The upset campaign (make inject) does not exist yet, so the protection
+       of the input registers, the datapath parity, the triplicated control
+       state, the merge's comparison result flip-flops (design review AR-02)
+       and the bit slip and frame assembly copies (AR-05) is shown only by the
+       unit tests that inject upsets (capture cases trace datapath parity and
+       upsets before the source ID vote, the bank array's held syndrome, the
+       merge and trigger cases with parity faults at their ports). No test
+       upsets the merge's triplicated control state.
      - open
    * - 14
-     - Rate runs incomplete
-     - ``make rate`` shows the full port at a 6-byte average for 1 ms, the
-       33 us single-core burst and 1 ms of bursts without loss
-       (runs/rate-full-port.md, runs/rate-single-core-burst.md), but the
-       even scenario carries 62.1 M records/s rather than 62.5 M, and the
-       eight-core burst of 275 us has no scenario and was not run.
+     - Rate runs not repeated on the latest RTL
+     - make rate runs six cases on a clean commit: the full port at 62.50 M
+       records/s, one core at 43 and at 49 of every 50 frames with a 6-byte
+       average, the 33 us and 1 ms single-core bursts, and the 275 us
+       eight-core burst. All passed with no OPEN_GAP, discard or dropped frame
+       (commit e816091, and with the testbench of 07dc7c2 on the RTL of
+       88d2628), with bank peaks up to 3,774 in the eight-core burst
+       (runs/rate-*.md). They have not been run on the RTL with the
+       restructured merge, the new bank latency and the complete trigger unit.
      - open
    * - 15
      - Four-state Icarus run not possible
@@ -179,28 +194,15 @@ that settles it is in the repository.
        silently stop the trigger unit from re-arming after a decode reset.
      - open
    * - 18
-     - Trigger unit incomplete
-     - ``rtl/trigger/trigger_filter.sv`` has the error line, the watchdog
-       line and the host command only. The address-match table, the ordered
-       pair, PRETRIGGER_COUNT, ARM_MODE with the arm and disarm commands and
-       LINE_POLARITY are missing, the filter has 2 address ranges instead of
-       4, and the filter drops share one counter.
-     - open
-   * - 19
-     - Trigger unit differs from the specification
-     - A line is accepted on one synchronized sample instead of two, so a
-       glitch of one decode cycle can fire it. :math:`W` is taken from the
-       banks' present watermarks 1 to 8 cycles after the assertion, not
-       from the last watermarks since the capture start or the last EPOCH.
-       A stream that has not rejoined after an EPOCH still shows its old,
-       larger watermark, so the count then starts only when every stream is
-       closed and empty. A TRIGGER can be inserted between a merge TIMEBASE
-       and its record, and a reader then decodes its time with the new upper
-       bits. The register holding the last released record, whose key the
-       TRIGGER takes, has no parity. Found by reading the RTL. The
-       top-level cases place their events in quiet stretches and do not
-       show these.
-     - open
+     - Trigger unit without the ordered pair
+     - The ordered pair (source 4, PAIR_CONTROL, PAIR_WINDOW) is not built and
+       source 4 never fires. The match table's write port, its scrub port, the
+       commands and the counter clear are idle nets in eltanin_core until the
+       register bridge and the scrubber exist, and the counters share one clear
+       input. The unit testbench (make test-trigger, 13 cases) covers the match
+       table, the four ranges, ARM_MODE, PRETRIGGER_COUNT and LINE_POLARITY,
+       and the top level does not (known issue 3).
+     - open, the ordered pair in a later release
    * - 20
      - Merge raises a gap by core
      - When a GAP or OPEN_GAP below the release key has a smaller core than
@@ -285,36 +287,14 @@ that settles it is in the repository.
        core's records would be lost without a mark; the shared parser never
        does this, and the testbench asserts it.
      - open
-   * - 27
-     - Capture unit test fails its frame FIFO overflow case
-     - ``make test-capture`` passes 10 of 11 on the default seed and on
-       seeds 3 and 5, and 11 of 11 on seeds 1, 2, 4, 6, 7 and 8. A logged
-       run of the overflow case on the default seed shows the unit
-       following the specification: the stall drops 185 frames of cores 0
-       to 6, and their loss notice closes them. Afterwards the testbench's
-       parsers still refuse a beat on about 30% of cycles, so they take
-       about 26 M frames/s against the 25 M frames/s that arrive back to
-       back, and the full FIFO drops 14 more frames, one or two of them
-       from core 7. Each drop closes its core with FRAME_LOSS, as
-       the specification requires (Frame FIFO word, Deformatter). The case
-       expects no drop after the stall, so it counts 15 closes instead of 7
-       and calls core 7 untouched. With the parsers always ready in the
-       second burst (a copy of the testbench outside the repository) it
-       passes on the default seed and seeds 1, 3 and 5. The check stays as
-       written until its expectation is corrected against the
-       specification. ``make check`` runs it as a listed miss, and planted
-       row P004 is checked by ``lint-capture``, the step of
-       ``test-capture`` that sees it.
-     - open
    * - 28
-     - Both frame FIFO sides limited inside ``async_fifo``
-     - Each side of ``async_fifo`` runs from a pointer voter through the Gray
-       compare, the ready or valid flag and the vote of the enables into the
-       RAM enables and the pointers (8.77 ns on ``trace_clk`` and 9.84 ns on
-       ``decode_clk`` on seed 4 of the capture unit alone). A registered ready
-       bit in each pointer copy was tried only in a scratch copy, with
-       results inside the spread between syntheses. The record FIFO uses the
-       same module.
+     - Asynchronous FIFO pointer update limits its sides
+     - The full and empty flags of async_fifo are registered and raised one
+       entry early (commit 9a8586e), and the frame FIFO is on no worst path of
+       the capture unit alone. The pointer update (voted pointer, carry chain,
+       next state) still limits the record FIFO's read side and the host link's
+       readout FIFO write side (6.97 to 7.26 ns on sdram_clk, commit 49eb20a,
+       seed 1).
      - open
    * - 29
      - A clock-loss close can be reported as FRAME_LOSS
@@ -335,27 +315,15 @@ that settles it is in the repository.
        neither self-refresh nor descriptor recovery.
      - open
    * - 31
-     - Possibly unstable retrain check in the capture unit test
-     - In two scratch variants of the capture RTL, the retrain case's new
-       sweep landed 3 taps from the first training against the 2 allowed
-       (lane 6 at 36 against 39, lane 11 at 88 against 85). It was not seen
-       with the repository's testbench on nine seeds. The idle wait time-out
-       case of ``test-training`` needs a second training attempt on seed 1.
-     - open
-   * - 32
-     - Bank array write registers merged by synthesis
-     - Yosys merges the eight per-core write registers of the bank array
-       into one 288-bit set that drives all 128 RAMs, and its route (about
-       12 ns) limits two of four seeds of the unit alone.
-     - open
-   * - 33
-     - Routed delays of the clock crossings not checked path by path
-     - The crossing table of the interface description bounds the routed
-       delay of every crossing path, but no script checks them. On seed 3 of
-       the routed run nextpnr's largest delay between two clocks is 3.42 ns
-       (decode_clk to sdram_clk), below the smallest bound among the built
-       domains (10 ns), so no crossing path of that run exceeds its bound.
-       Other seeds and later netlists are not covered by this reading.
+     - Retrain check of the lane training unit test fails on some seeds
+     - The retrain checks compare two sweeps of the same skews within 2 taps
+       and fail when one lane lands 3 taps away. With the two-clock training
+       engine of commit 14be546, make test-training fails on seed 3 (retrain in
+       traffic, lane 8 at 94 against 91). On seeds 1 to 10 the
+       retrain-in-traffic case failed on 7 seeds, against 3 with the engine of
+       ca2e022, and the spread of chosen taps against the parallel reference is
+       1.02 taps against 0.95. No cause beyond the testbench's edge jitter was
+       found. make check runs test-training as a listed miss.
      - open
    * - 34
      - Seeds 1, 2 and 4 of the image do not finish routing
@@ -366,4 +334,77 @@ that settles it is in the repository.
        release rule of four reported seeds therefore has one routed seed.
        The congestion sits in the merge's part of the device (known issues
        10 and 12).
+     - open
+   * - 35
+     - Shared parser has no margin on the worst frame
+     - With a core switch at every frame and 2-byte packets the engine takes 3
+       decode cycles a frame (make test-parserrate, 2.9997 measured over 6,880
+       frames, commit 83be84b), equal to the port's frame rate. The
+       specification shows that the frame FIFO holds any engine figure up to
+       3.24 cycles over the 275 us burst with the trace clock 100 ppm fast, so
+       nothing is lost, but a longer burst of such frames would fill the FIFO.
+     - open
+   * - 36
+     - PAD inside a frame is assumed absent
+     - PAD that is not after a core's last packet in a frame takes a packet
+       slot in the shared parser. Pairs of PAD between 2-byte packets would
+       make a frame take 4 cycles and fill the frame FIFO in about 82 us. The
+       specification assumes that the processor pads only after its last packet
+       in a frame or before a SYNC. Found by reading the walk rules; no test
+       covers it.
+     - open
+   * - 37
+     - Shared logic between triplicated copies
+     - make tmr-check fails on groups whose copies share next-state logic: the
+       shared parser's window control copies take their start pointer, write
+       pointer, hunt state and beat-queue pointers from one shared walk (5
+       cells), so one LUT feeds all three copies, and giving each copy its own
+       walk would roughly triple the walk logic. The merge's groups are listed
+       under known issue 10. make check runs tmr-check as a listed miss until
+       these groups are converted.
+     - open
+   * - 38
+     - Crossing paths through logic before the first synchronizer
+     - Some crossings pass through a LUT before their first synchronizer
+       flip-flop (core.sdram_running_LUT4_Z into running_sync, the trigger
+       unit's capture_done LUT into done_sync). A glitch of such a LUT can be
+       captured as a false level. Found in the crossing check's worst paths of
+       run K; not tested.
+     - open
+   * - 39
+     - Host link weaknesses
+     - The RGMII receive hold margin is 0.786 ns less the eth_rx_clk insertion
+       delay to the IDDR cells, which a primary clock network usually exceeds,
+       and the transmit skew is 0.634 ns plus the routed skew against an
+       assumed 0.5 ns; neither term has been read from a routed image, and a
+       fixed DELAYG may be needed. The host link's datapath registers (parsed
+       request fields, reply header, byte pipeline, uncorrectable bitmap) carry
+       no parity, so an upset can send a wrong reply with a good check sequence
+       or access a wrong address, and a double error in a stored reply is sent
+       unflagged. A full readout takes about 2.6 s (9.94 us a datagram,
+       measured) against the 2.3 s derived, because a datagram's words are
+       fetched only after the previous datagram is handed to the MAC. A reused
+       sequence number is not detected, a cut notice from an abandoned read can
+       end the read that replaced it, and a write that times out on the host
+       side may still be performed later. The link takes 7,027 LUT4 and 660
+       carry cells against its 4,000 estimate.
+     - open
+   * - 40
+     - Single-copy registers on the SDRAM side
+     - The record FIFO's output register holds the corrected record without
+       check bits until the capture unit encodes it again, so an upset there is
+       written unmarked, and the trigger unit's output parity is not checked by
+       the record FIFO. The capture unit's two input registers map to
+       distributed RAM, so the fault-injection campaign's flip-flop upsets do
+       not reach them (their words carry SECDED), and the held record's fields
+       reach the three control copies through one shared multiplexer.
+     - open
+   * - 41
+     - Netlist check groups copies by generated names
+     - scripts/tmr_check.py takes any storage cell whose generated name carries
+       a copy index as a copy, even outside a kept copy instance. On commit
+       93bfa43 this made 62 single recovery flip-flops of the SDRAM capture
+       unit a failing group, and the capture lanes, training, deformatter and
+       trigger output groups depend on the same rule. The bank's three held
+       syndrome copies are a datapath triple and are not counted.
      - open
