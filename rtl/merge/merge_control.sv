@@ -1,268 +1,269 @@
-// Timestamp merge control, one copy
+// Timestamp merge release loop, one copy
 (* keep_hierarchy *)
 module merge_control
   import eltanin_pkg::*;
   import merge_pkg::*;
 (
-  input  control_t  current,
-  input  observe_t  observe,
-  output control_t  next,
-  output decision_t decision
+  input  loop_t            current,
+  input  matrix_t          matrix,
+  input  logic             room,
+  input  logic             capture_start,
+  input  logic             clock_loss,
+  input  logic [7:0]       enable,
+  input  logic [15:0]      join_timeout,
+  input  logic [7:0][63:0] head_record,
+  input  logic [7:0][1:0]  head_status,
+  input  logic [7:0][47:0] watermark,
+  output loop_t            next,
+  output logic             epoch_now
 );
-
-  logic        can_out;
-  logic        allow;
-  logic [7:0]  fast;
-  logic [7:0]  stay;
-  logic [7:0]  rise;
-  logic [7:0]  same_upper;
-  logic [7:0]  choice;
-  logic [7:0]  candidate;
-  logic [7:0]  timebase;
-  logic [7:0]  release_now;
-  logic [7:0]  fast_release;
-  logic [7:0]  discard;
-  logic [7:0]  consume;
-  logic [7:0]  enter_live;
-  logic [7:0]  probe;
-  logic [7:0]  probe_below;
-  logic        all_joined;
-  logic        any_live;
-  logic        epoch_now;
-  logic        first_done;
-  logic        join_closing;
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] value);
     return value + 16'(~&value);
   endfunction
 
-  // release permission
-  assign can_out = !current.out_valid || observe.out_ready;
-  assign allow   = (current.mode == MODE_RUN || current.mode == MODE_DRAIN) && !current.bubble && can_out;
+  // bound of each stream in the coming cycle
+  logic [7:0]   popping;
+  bound_flags_t flag [8];
 
-  logic [7:0][3:0] kinds;
-
-  for (genvar i = 0; i < STREAMS; i++) begin : gen_fact
-    assign fast[i]       = observe.stream[i].fast;
-    assign kinds[i]      = observe.stream[i].kind;
-    assign stay[i]       = observe.stream[i].stay;
-    assign rise[i]       = observe.stream[i].rise;
-    assign same_upper[i] = observe.stream[i].same_upper;
-  end
-
-  // candidate search over the registered matrix
-  merge_decide decide (
-    .beat         (current.beat),
-    .fast_done    (current.fast_done),
-    .popped       (current.popped),
-    .kind         (kinds),
-    .stay         (stay),
-    .rise         (rise),
-    .same_upper   (same_upper),
-    .head_present (observe.head_present),
-    .timebase_due (current.timebase_due),
-    .allow        (allow),
-    .fast         (fast),
-    .choice       (choice),
-    .candidate    (candidate),
-    .timebase     (timebase),
-    .release_now  (release_now),
-    .fast_release (fast_release)
-  );
-
-  // head actions
   always_comb begin
-    for (int i = 0; i < STREAMS; i++) begin
-      discard[i]     = observe.stream[i].kind == BOUND_DISCARD && observe.head_present[i];
-      consume[i]     = observe.stream[i].kind == BOUND_TIMEBASE && observe.head_present[i] &&
-                       observe.head_sound[i];
-      enter_live[i]  = observe.stream[i].kind == BOUND_JOIN && current.state[i] == STREAM_WAIT_JOIN;
-      probe[i]       = observe.stream[i].kind == BOUND_PROBE;
-      probe_below[i] = probe[i] && observe.stream[i].below;
+    for (int j = 0; j < STREAMS; j++) begin
+      popping[j] = current.choice.pop[j];
+      flag[j]    = popping[j] ? matrix.next[j] : matrix.now[j];
     end
   end
+
+  // pick each pair's comparison by the pop of this cycle
+  logic [7:0][7:0] ahead;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_comb begin
+    ahead = '0;
+    for (int a = 0; a < STREAMS; a++) begin
+      for (int b = a + 1; b < STREAMS; b++) begin
+        int p;
+        p = pair_index(a, b);
+        if (popping[a]) begin
+          ahead[a][b] = matrix.first_a_next[p];
+          ahead[b][a] = matrix.second_a_next[p];
+        end else if (popping[b]) begin
+          ahead[a][b] = matrix.first_b_next[p];
+          ahead[b][a] = matrix.second_b_next[p];
+        end else begin
+          ahead[a][b] = matrix.first_now[p];
+          ahead[b][a] = matrix.second_now[p];
+        end
+      end
+    end
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The bounds of a cycle after a state change were formed from the old
+  // state, and a gap's raise from a release key that may have moved since.
+  logic blocked;
+  logic fresh;
+  logic running;
+  logic unsound;
+
+  assign blocked = current.changed || (|current.choice.stream && changes_state(current.choice.action));
+  assign fresh   = !current.released_last && !(|current.choice.stream && is_release(current.choice.action));
+
+  always_comb begin
+    unsound = 1'b0;
+    for (int j = 0; j < STREAMS; j++)
+      if (!flag[j].sound) unsound = 1'b1;
+  end
+
+  assign running = (current.mode == MODE_RUN || current.mode == MODE_DRAIN) && room && !blocked && !unsound;
+
+  // Pops that release nothing go first, because a closed stream's TIMEBASE
+  // or discard holds nothing back and would otherwise wait behind every
+  // release.
+  logic [7:0] chore_pick;
+  logic [7:0] bad_pick;
+  logic [7:0] release_pick;
+  logic [7:0] pick;
+
+  always_comb begin
+    chore_pick = '0;
+    bad_pick   = '0;
+    for (int j = STREAMS - 1; j >= 0; j--) begin
+      if (flag[j].chore) chore_pick = 8'(1) << j;
+      if (flag[j].bad)   bad_pick   = 8'(1) << j;
+    end
+    for (int j = 0; j < STREAMS; j++) begin
+      release_pick[j] = flag[j].candidate && (fresh || !flag[j].needs_fresh);
+      for (int i = 0; i < STREAMS; i++)
+        if (i != j) release_pick[j] &= ahead[j][i];
+    end
+
+    if (current.mode != MODE_IDLE && !blocked && |chore_pick) pick = chore_pick;
+    else if (running && fresh && |bad_pick)                   pick = bad_pick;
+    else if (running)                                         pick = release_pick;
+    else                                                      pick = '0;
+  end
+
+  choice_t choice;
+
+  always_comb begin
+    choice = '0;
+    for (int j = 0; j < STREAMS; j++) begin
+      choice.stream[j] = pick[j];
+      choice.pop[j]    = pick[j] && flag[j].pop;
+      choice.fold[j]   = pick[j] && flag[j].action == ACT_FOLD;
+      if (pick[j]) begin
+        choice.action = flag[j].action;
+        choice.raised = flag[j].raised;
+      end
+    end
+  end
+
+  // join and drain
+  logic       all_joined;
+  logic       any_live;
+  logic       join_closing;
+  logic [7:0] probe;
+  logic [7:0] probe_below;
+  logic       first_done;
 
   always_comb begin
     all_joined = 1'b1;
     any_live   = 1'b0;
-    for (int i = 0; i < STREAMS; i++) begin
-      if (current.state[i] == STREAM_WAIT_JOIN) all_joined = 1'b0;
-      if (current.state[i] == STREAM_LIVE) any_live = 1'b1;
+    for (int j = 0; j < STREAMS; j++) begin
+      if (current.state[j] == STREAM_WAIT_JOIN) all_joined = 1'b0;
+      if (current.state[j] == STREAM_LIVE) any_live = 1'b1;
+      probe[j]       = matrix.now[j].action == ACT_PROBE;
+      probe_below[j] = probe[j] && matrix.now[j].below;
     end
   end
 
-  // the join ends, or a clock loss closes streams still waiting
-  assign join_closing = current.mode == MODE_JOIN && !observe.capture_start &&
-                        (observe.clock_loss || all_joined || current.join_count >= observe.join_timeout);
+  assign join_closing = current.mode == MODE_JOIN && !capture_start &&
+                        (clock_loss || all_joined || current.join_count >= join_timeout);
+  assign first_done   = current.mode == MODE_FIRST && !clock_loss && !current.changed && (|probe) &&
+                        (!(|probe_below) || room);
+  assign epoch_now    = first_done && (|probe_below);
 
-  assign first_done = current.mode == MODE_FIRST && !observe.clock_loss && (|probe) &&
-                      (!(|probe_below) || can_out);
-  assign epoch_now  = first_done && (|probe_below);
-
-  // decisions for the datapath
-  logic [7:0][3:0] record_kinds;
-
-  for (genvar i = 0; i < STREAMS; i++) begin : gen_record_kind
-    assign record_kinds[i] = observe.stream[i].record_kind;
-  end
-
-  merge_effect effect (
-    .choice       (choice),
-    .candidate    (candidate),
-    .release_now  (release_now),
-    .discard      (discard),
-    .consume      (consume),
-    .epoch_now    (epoch_now),
-    .join_closing (join_closing),
-    .state        (current.state),
-    .kind         (kinds),
-    .record_kind  (record_kinds),
-    .decision     (decision)
-  );
-
-  // stall timer conditions
-  logic [7:0]  stall_counting;
-  logic [15:0] stall_last;
-
-  assign stall_last = observe.stall_limit - 16'd1;
+  // the choice of this cycle
+  logic [2:0]  core;
+  logic [3:0]  head_kind;
+  logic [50:0] record_key;
+  logic [50:0] stall_key;
 
   always_comb begin
-    for (int i = 0; i < STREAMS; i++)
-      stall_counting[i] = (current.mode == MODE_RUN || current.mode == MODE_DRAIN) &&
-                          current.state[i] == STREAM_LIVE && observe.stream[i].watermark_still &&
-                          observe.stream[i].kind inside {BOUND_WATERMARK, BOUND_STALL};
+    core = '0;
+    for (int j = 0; j < STREAMS; j++)
+      if (current.choice.stream[j]) core |= 3'(j);
   end
 
-  // next state
+  assign head_kind  = head_record[core][63:60];
+  assign record_key = {current.upper[core], head_record[core][55:32], core};
+  assign stall_key  = {watermark[core], core};
+
+  // events that change a stream's state
+  logic entering;
+  logic state_action;
+  logic closing_bad;
+
   always_comb begin
-    next = current;
-    next.bubble    = |timebase;
-    next.out_valid = (|candidate) || epoch_now || (current.out_valid && !observe.out_ready);
-    next.mismatch_seen = observe.mismatch;
-    if (current.mismatch_seen) next.mismatch_count = saturate_increment(current.mismatch_count);
+    entering = 1'b0;
+    for (int j = 0; j < STREAMS; j++)
+      if (current.state[j] == STREAM_WAIT_JOIN && matrix.now[j].action == ACT_JOIN) entering = 1'b1;
+  end
 
-    // Matrix of the next cycle. A row released from its next entry takes the
-    // next-entry comparisons. Whether a bound has dropped since is applied
-    // when the matrix is read.
-    for (int i = 0; i < STREAMS; i++) begin
-      for (int j = 0; j < STREAMS; j++) begin
-        if (j == i)                next.beat[i][j] = 1'b0;
-        else if (fast_release[i])  next.beat[i][j] = observe.next_below[i][j];
-        else if (fast_release[j])  next.beat[i][j] = observe.below_next[i][j];
-        else                       next.beat[i][j] = observe.head_beat[i][j];
-      end
-    end
-    next.fast_done = fast_release;
-    next.popped    = release_now | discard | consume;
+  assign state_action = |current.choice.stream && changes_state(current.choice.action);
+  assign closing_bad  = |current.choice.stream && current.choice.action == ACT_DISCARD &&
+                        current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE;
 
-    // release key and merge TIMEBASE
-    if (|candidate) next.release_key = observe.chosen_key;
-    if (|timebase) next.timebase_due = 1'b0;
+  always_comb begin
+    next               = current;
+    next.choice        = choice;
+    next.released_last = |current.choice.stream && is_release(current.choice.action);
 
-    // stream events at the head
-    for (int i = 0; i < STREAMS; i++) begin
-      if (consume[i]) next.upper[i] = observe.timebase[i];
-      if (discard[i]) begin
-        next.discard_count[i] = saturate_increment(current.discard_count[i]);
-        if (observe.stream[i].bad_word && current.state[i] == STREAM_CLOSED) next.wait_sync[i] = 1'b1;
-      end
-      if (enter_live[i]) next.state[i] = STREAM_LIVE;
-      if (release_now[i]) begin
-        unique case (observe.stream[i].kind)
-          BOUND_RECORD: begin
-            if (observe.stream[i].record_kind == KIND_OPEN_GAP) begin
-              next.state[i]     = STREAM_CLOSED;
-              next.wait_sync[i] = 1'b0;
-            end else if (observe.stream[i].record_kind == KIND_GAP) begin
-              next.state[i]     = STREAM_LIVE;
-              next.wait_sync[i] = 1'b0;
-            end
+    if (|current.choice.stream) begin
+      unique case (current.choice.action)
+        ACT_RECORD:
+          next.release_key = record_key;
+        ACT_GAP: begin
+          if (!current.choice.raised) next.release_key = record_key;
+          if (head_kind == KIND_OPEN_GAP) begin
+            next.state[core]     = STREAM_CLOSED;
+            next.closed_by[core] = CLOSED_BY_PARSER;
+          end else begin
+            next.state[core] = STREAM_LIVE;
           end
-          BOUND_GAP: begin
-            next.state[i]     = STREAM_LIVE;
-            next.wait_sync[i] = 1'b0;
-          end
-          BOUND_STALL: begin
-            next.state[i]     = STREAM_CLOSED;
-            next.wait_sync[i] = 1'b0;
-          end
-          BOUND_BAD_WORD: begin
-            next.state[i]     = STREAM_CLOSED;
-            next.wait_sync[i] = 1'b1;
-          end
-          default: ;
-        endcase
-      end
+        end
+        ACT_REJOIN: begin
+          if (!current.choice.raised) next.release_key = record_key;
+          next.state[core] = STREAM_LIVE;
+        end
+        ACT_STALL: begin
+          if (!current.choice.raised) next.release_key = stall_key;
+          next.state[core]     = STREAM_CLOSED;
+          next.closed_by[core] = CLOSED_BY_STALL;
+        end
+        ACT_BAD: begin
+          next.state[core]     = STREAM_CLOSED;
+          next.closed_by[core] = CLOSED_BY_SYNC;
+        end
+        ACT_FOLD:
+          next.upper[core] = head_record[core][23:0];
+        ACT_DISCARD:
+          if (current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE)
+            next.closed_by[core] = CLOSED_BY_SYNC;
+        default: ;
+      endcase
     end
 
-    // Stall timers. The limit is compared with the present count, one below
-    // the limit, so that the compare runs beside the increment.
-    for (int i = 0; i < STREAMS; i++) begin
-      if (stall_counting[i]) begin
-        next.stall_count[i] = saturate_increment(current.stall_count[i]);
-        next.stalled[i]     = observe.stall_limit != '0 && current.stall_count[i] >= stall_last;
-      end else begin
-        next.stall_count[i] = '0;
-        next.stalled[i]     = 1'b0;
-      end
-    end
+    // join waits end at a SYNC or GAP
+    for (int j = 0; j < STREAMS; j++)
+      if (current.state[j] == STREAM_WAIT_JOIN && matrix.now[j].action == ACT_JOIN)
+        next.state[j] = STREAM_LIVE;
 
     // modes
     unique case (current.mode)
       MODE_JOIN: begin
         next.join_count = saturate_increment(current.join_count);
         if (join_closing) begin
-          next.mode = observe.clock_loss ? MODE_DRAIN : MODE_RUN;
-          for (int i = 0; i < STREAMS; i++)
-            if (current.state[i] == STREAM_WAIT_JOIN) begin
-              next.state[i]     = STREAM_CLOSED;
-              next.wait_sync[i] = 1'b1;
+          next.mode = clock_loss ? MODE_DRAIN : MODE_RUN;
+          for (int j = 0; j < STREAMS; j++)
+            if (current.state[j] == STREAM_WAIT_JOIN) begin
+              next.state[j]     = STREAM_CLOSED;
+              next.closed_by[j] = CLOSED_BY_SYNC;
             end
         end
       end
       MODE_RUN:
-        if (observe.clock_loss) next.mode = MODE_DRAIN;
+        if (clock_loss) next.mode = MODE_DRAIN;
       MODE_DRAIN:
-        if (!observe.clock_loss && !any_live) next.mode = MODE_FIRST;
+        if (!clock_loss && !any_live) next.mode = MODE_FIRST;
       MODE_FIRST: begin
-        if (observe.clock_loss) next.mode = MODE_DRAIN;
-        else if (first_done) begin
+        if (clock_loss) begin
+          next.mode = MODE_DRAIN;
+        end else if (first_done) begin
           next.mode       = MODE_JOIN;
           next.join_count = '0;
-          for (int i = 0; i < STREAMS; i++)
-            if (current.state[i] != STREAM_DISABLED) begin
-              next.state[i]     = STREAM_WAIT_JOIN;
-              next.wait_sync[i] = 1'b0;
-            end
-          if (epoch_now) begin
-            next.release_key  = '0;
-            next.epoch        = current.epoch + 16'd1;
-            next.timebase_due = 1'b1;
-            next.bubble       = 1'b1;
-          end
+          for (int j = 0; j < STREAMS; j++)
+            if (current.state[j] != STREAM_DISABLED) next.state[j] = STREAM_WAIT_JOIN;
+          if (epoch_now) next.release_key = '0;
         end
       end
       default: ;
     endcase
 
     // capture start
-    if (observe.capture_start) begin
-      next.mode         = MODE_JOIN;
-      next.join_count   = '0;
-      next.release_key  = '0;
-      next.timebase_due = 1'b1;
-      next.bubble       = 1'b1;
-      next.epoch        = '0;
-      next.beat         = '0;
-      for (int i = 0; i < STREAMS; i++) begin
-        next.state[i]         = observe.enable[i] ? STREAM_WAIT_JOIN : STREAM_DISABLED;
-        next.wait_sync[i]     = 1'b0;
-        next.stalled[i]       = 1'b0;
-        next.stall_count[i]   = '0;
-        next.discard_count[i] = '0;
-        next.upper[i]         = '0;
+    if (capture_start) begin
+      next.mode        = MODE_JOIN;
+      next.join_count  = '0;
+      next.release_key = '0;
+      next.choice      = '0;
+      for (int j = 0; j < STREAMS; j++) begin
+        next.state[j]     = enable[j] ? STREAM_WAIT_JOIN : STREAM_DISABLED;
+        next.closed_by[j] = CLOSED_BY_PARSER;
+        next.upper[j]     = '0;
       end
     end
+
+    next.changed = capture_start || next.mode != current.mode || entering || state_action || closing_bad;
   end
 
 endmodule

@@ -2,12 +2,18 @@
 package merge_pkg;
 
   localparam int STREAMS = 8;
+  localparam int PAIRS   = STREAMS * (STREAMS - 1) / 2;
 
   // stream states
   localparam logic [1:0] STREAM_DISABLED  = 2'd0;
   localparam logic [1:0] STREAM_WAIT_JOIN = 2'd1;
   localparam logic [1:0] STREAM_LIVE      = 2'd2;
   localparam logic [1:0] STREAM_CLOSED    = 2'd3;
+
+  // who closed a CLOSED stream, which sets its reopening record
+  localparam logic [1:0] CLOSED_BY_PARSER = 2'd0;
+  localparam logic [1:0] CLOSED_BY_STALL  = 2'd1;
+  localparam logic [1:0] CLOSED_BY_SYNC   = 2'd2;
 
   // merge modes
   localparam logic [2:0] MODE_IDLE  = 3'd0;
@@ -16,126 +22,140 @@ package merge_pkg;
   localparam logic [2:0] MODE_DRAIN = 3'd3;
   localparam logic [2:0] MODE_FIRST = 3'd4;
 
-  // What a stream's bound register holds. The first group are keys that take
-  // part in the comparison matrix, the second are actions on the bank head.
-  localparam logic [3:0] BOUND_NONE      = 4'd0;
-  localparam logic [3:0] BOUND_RECORD    = 4'd1;
-  localparam logic [3:0] BOUND_GAP       = 4'd2;
-  localparam logic [3:0] BOUND_STALL     = 4'd3;
-  localparam logic [3:0] BOUND_BAD_WORD  = 4'd4;
-  localparam logic [3:0] BOUND_WATERMARK = 4'd5;
-  localparam logic [3:0] BOUND_INFINITE  = 4'd6;
-  localparam logic [3:0] BOUND_DISCARD   = 4'd7;
-  localparam logic [3:0] BOUND_TIMEBASE  = 4'd8;
-  localparam logic [3:0] BOUND_JOIN      = 4'd9;
-  localparam logic [3:0] BOUND_PROBE     = 4'd10;
+  // what the merge does with a stream's head
+  localparam logic [3:0] ACT_NONE    = 4'd0;
+  localparam logic [3:0] ACT_RECORD  = 4'd1;   // release an ADDRESS or SYNC and pop it
+  localparam logic [3:0] ACT_GAP     = 4'd2;   // release the parser's GAP or OPEN_GAP and pop it
+  localparam logic [3:0] ACT_REJOIN  = 4'd3;   // release a merge GAP, the head stays
+  localparam logic [3:0] ACT_STALL   = 4'd4;   // release a merge OPEN_GAP(STALL) at the watermark
+  localparam logic [3:0] ACT_BAD     = 4'd5;   // release OPEN_GAP(BANK_UNCORRECTABLE) and pop
+  localparam logic [3:0] ACT_FOLD    = 4'd6;   // take a TIMEBASE into the upper bits and pop
+  localparam logic [3:0] ACT_DISCARD = 4'd7;   // pop and count
+  localparam logic [3:0] ACT_DROP    = 4'd8;   // pop a parser OPEN_GAP of a closed stream
+  localparam logic [3:0] ACT_JOIN    = 4'd9;   // a SYNC or GAP ends this stream's join wait
+  localparam logic [3:0] ACT_PROBE   = 4'd10;  // first SYNC or GAP after a drain
 
-  // A stream's bound. stay, rise and same_upper compare it with the bound of
-  // the cycle before and with the release key of that cycle.
+  // how a bound holds the other streams back
+  localparam logic [1:0] HOLD_ALL  = 2'd0;     // unknown, nothing may leave
+  localparam logic [1:0] HOLD_KEY  = 2'd1;     // nothing above the key may leave
+  localparam logic [1:0] HOLD_NONE = 2'd2;
+
+  // one stream's bound for one cycle
   typedef struct packed {
-    logic [3:0]  kind;
-    logic        below;
-    logic        bad_word;
-    logic [3:0]  record_kind;
-    logic [23:0] upper;
-    logic [23:0] low;
-    logic [5:0]  key_parity;
-    logic        stay;
-    logic        rise;
-    logic        same_upper;
+    logic [3:0]  action;
+    logic [1:0]  hold;
+    logic        raisable;   // GAP, OPEN_GAP or merge gap, raised to the release key
+    logic        strict;     // a watermark or TIMEBASE bound, which no key may equal
+    logic        sound;      // the operands passed their parity checks
+    logic [50:0] key;
   } bound_t;
 
-  // triplicated control state, one copy per tmr_reg
+  // registered results of one stream, one set per control copy
+  typedef struct packed {
+    logic [3:0] action;
+    logic       candidate;   // released by the key order
+    logic       needs_fresh; // released at a key that depends on the release key
+    logic       bad;         // uncorrectable head of a live stream
+    logic       chore;       // popped without a release
+    logic       pop;
+    logic       sound;
+    logic       raised;
+    logic       below;       // key below the release key
+  } bound_flags_t;
+
+  // registered comparison results; for pair (a, b) with a < b, first = a
+  // goes before b, second = b goes before a, for each bound variant
+  typedef struct packed {
+    logic [PAIRS-1:0]         first_now;      // head of a against head of b
+    logic [PAIRS-1:0]         second_now;
+    logic [PAIRS-1:0]         first_a_next;   // next entry of a against head of b
+    logic [PAIRS-1:0]         second_a_next;
+    logic [PAIRS-1:0]         first_b_next;   // head of a against next entry of b
+    logic [PAIRS-1:0]         second_b_next;
+    bound_flags_t [STREAMS-1:0] now;
+    bound_flags_t [STREAMS-1:0] next;
+  } matrix_t;
+
+  // the choice issued in a cycle
+  typedef struct packed {
+    logic [7:0] stream;
+    logic [7:0] pop;
+    logic [7:0] fold;
+    logic [3:0] action;
+    logic       raised;
+  } choice_t;
+
+  // triplicated release loop
   typedef struct packed {
     logic [2:0]        mode;
-    logic              timebase_due;
-    logic              bubble;
-    logic              out_valid;
+    logic [15:0]       join_count;
+    logic              changed;        // state or mode changed at the last edge
+    logic              released_last;  // a record left in the cycle before
+    choice_t           choice;
     logic [7:0][1:0]   state;
-    logic [7:0]        wait_sync;
-    logic [7:0]        stalled;
+    logic [7:0][1:0]   closed_by;
     logic [50:0]       release_key;
     logic [7:0][23:0]  upper;
-    logic [7:0][7:0]   beat;
-    logic [7:0]        fast_done;
-    logic [7:0]        popped;
-    logic [7:0][15:0]  stall_count;
-    logic [15:0]       join_count;
-    logic [7:0][15:0]  discard_count;
-    logic [15:0]       epoch;
-    logic              mismatch_seen;
-    logic [15:0]       mismatch_count;
-  } control_t;
+  } loop_t;
 
-  // voted control fields read by the datapath
+  // triplicated stall timers
   typedef struct packed {
-    logic [2:0]       mode;
-    logic [7:0][1:0]  state;
-    logic [7:0]       wait_sync;
+    logic [7:0][15:0] count;
     logic [7:0]       stalled;
-    logic [50:0]      release_key;
-    logic [7:0][23:0] upper;
-    logic             timebase_due;
-  } steer_t;
+  } stall_t;
 
-  // what one stream's bound logic tells the matrix and the control copies
+  // triplicated status counters
   typedef struct packed {
-    logic [3:0]  kind;
-    logic        keyed;
-    logic        below;
-    logic        bad_word;
-    logic [3:0]  record_kind;
-    logic [47:0] key;
-    logic [23:0] next_low;
-    logic        fast;
-    logic        stay;
-    logic        rise;
-    logic        same_upper;
-    logic        watermark_still;
-  } stream_fact_t;
+    logic [7:0][15:0] discard;
+    logic [15:0]      reload;
+    logic [15:0]      mismatch;
+    logic             mismatch_seen;
+    logic [15:0]      epoch;
+  } status_t;
 
-  // datapath facts offered to every control copy
+  // triplicated output control
   typedef struct packed {
-    stream_fact_t [7:0] stream;
-    logic [7:0][23:0]   timebase;
-    logic [7:0]         head_sound;
-    logic [7:0]         head_present;
-    logic [7:0][7:0]    head_beat;
-    logic [7:0][7:0]    next_below;
-    logic [7:0][7:0]    below_next;
-    logic [50:0]        chosen_key;
-    logic               out_ready;
-    logic               capture_start;
-    logic               clock_loss;
-    logic               mismatch;
-    logic [7:0]         enable;
-    logic [15:0]        join_timeout;
-    logic [15:0]        stall_limit;
-  } observe_t;
+    logic [2:0]  write_pointer;
+    logic [2:0]  read_pointer;
+    logic        out_valid;
+    logic        timebase_due;
+    logic [23:0] last_upper;
+  } output_t;
 
-  // decisions of one control copy
+  // one entry of the output queue
   typedef struct packed {
-    logic [7:0] choice;
-    logic [7:0] candidate;
-    logic [7:0] released;
-    logic       epoch;
-    logic [7:0] pop;
-    logic [7:0] drop;
-    logic [7:0] close_at_key;
-    logic [7:0] close_at_release;
-  } decision_t;
+    logic        epoch;
+    logic [63:0] record;
+    logic [7:0]  parity;
+    logic [23:0] upper;
+    logic [2:0]  upper_parity;
+  } entry_t;
+
+  // pair index of streams a < b
+  function automatic int pair_index(input int a, input int b);
+    return a * (2 * STREAMS - a - 1) / 2 + (b - a - 1);
+  endfunction
 
   function automatic logic [2:0] byte_parity24(input logic [23:0] data);
     return {^data[23:16], ^data[15:8], ^data[7:0]};
   endfunction
 
-  function automatic logic is_key(input logic [3:0] kind);
-    return kind inside {BOUND_RECORD, BOUND_GAP, BOUND_STALL, BOUND_BAD_WORD,
-                        BOUND_WATERMARK, BOUND_INFINITE};
+  function automatic logic is_release(input logic [3:0] action);
+    return action == ACT_RECORD || action == ACT_GAP || action == ACT_REJOIN ||
+           action == ACT_STALL || action == ACT_BAD;
   endfunction
 
-  function automatic logic is_releasable(input logic [3:0] kind);
-    return kind inside {BOUND_RECORD, BOUND_GAP, BOUND_STALL, BOUND_BAD_WORD};
+  function automatic logic is_chore(input logic [3:0] action);
+    return action == ACT_FOLD || action == ACT_DISCARD || action == ACT_DROP;
+  endfunction
+
+  function automatic logic pops(input logic [3:0] action);
+    return action == ACT_RECORD || action == ACT_GAP || action == ACT_BAD || is_chore(action);
+  endfunction
+
+  // actions after which the stream's bounds were formed from an old state
+  function automatic logic changes_state(input logic [3:0] action);
+    return action == ACT_GAP || action == ACT_REJOIN || action == ACT_STALL || action == ACT_BAD;
   endfunction
 
 endpackage

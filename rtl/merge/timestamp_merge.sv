@@ -6,13 +6,19 @@ module timestamp_merge
   input  logic             clk,
   input  logic             rst,
 
-  // bank heads
+  // bank output queues
   input  logic [7:0]       head_valid,
   input  logic [7:0][63:0] head_record,
+  input  logic [7:0][7:0]  head_parity,
   input  logic [7:0][1:0]  head_status,
   input  logic [7:0]       next_valid,
   input  logic [7:0][63:0] next_record,
+  input  logic [7:0][7:0]  next_parity,
   input  logic [7:0][1:0]  next_status,
+  input  logic [7:0]       after_valid,
+  input  logic [7:0][63:0] after_record,
+  input  logic [7:0][7:0]  after_parity,
+  input  logic [7:0][1:0]  after_status,
   output logic [7:0]       pop,
   input  logic [7:0][47:0] wm_out,
   input  logic [7:0][5:0]  wm_out_parity,
@@ -35,210 +41,398 @@ module timestamp_merge
   output logic [50:0]      release_key,
   output logic [7:0][1:0]  stream_state,
   output logic [7:0][15:0] discard_count,
+  output logic [15:0]      reload_count,
   output logic [15:0]      vote_mismatch_count,
-  output logic [15:0]      epoch_count
+  output logic [15:0]      epoch_count,
+  output logic             idle
 );
 
-  // control copies
-  control_t  copy_q    [3];
-  control_t  copy_next [3];
-  control_t  copy_vote [3];
-  decision_t copy_decision [3];
-  logic [2:0] copy_mismatch;
-  observe_t  observe;
+  // release loop copies
+  loop_t      loop_q    [3];
+  loop_t      loop_next [3];
+  loop_t      loop_vote [3];
+  matrix_t    matrix_q    [3];
+  matrix_t    matrix_vote [3];
+  matrix_t    matrix;
+  logic [2:0] loop_mismatch;
+  logic [2:0] matrix_mismatch;
+  logic [2:0] epoch_now;
+  logic [2:0] room;
+  logic [2:0] push;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     merge_control control (
-      .current  (copy_vote[k]),
-      .observe  (observe),
-      .next     (copy_next[k]),
-      .decision (copy_decision[k])
+      .current       (loop_vote[k]),
+      .matrix        (matrix_vote[k]),
+      .room          (room[k]),
+      .capture_start (capture_start),
+      .clock_loss    (clock_loss),
+      .enable        (core_enable),
+      .join_timeout  (join_timeout),
+      .head_record   (head_record),
+      .head_status   (head_status),
+      .watermark     (wm_out),
+      .next          (loop_next[k]),
+      .epoch_now     (epoch_now[k])
     );
 
-    tmr_reg #(.WIDTH($bits(control_t)), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH($bits(loop_t)), .REPORT_MISMATCH(k == 0)) loop (
       .clk      (clk),
       .rst      (rst),
-      .copy_a   (copy_q[(k + 1) % 3]),
-      .copy_b   (copy_q[(k + 2) % 3]),
+      .copy_a   (loop_q[(k + 1) % 3]),
+      .copy_b   (loop_q[(k + 2) % 3]),
       .load     (1'b1),
-      .next     (copy_next[k]),
-      .q        (copy_q[k]),
-      .voted    (copy_vote[k]),
-      .mismatch (copy_mismatch[k])
+      .next     (loop_next[k]),
+      .q        (loop_q[k]),
+      .voted    (loop_vote[k]),
+      .mismatch (loop_mismatch[k])
+    );
+
+    // Every copy registers the shared comparators in flip-flops of its own,
+    // so that an upset in a result is voted out.
+    tmr_reg #(.WIDTH($bits(matrix_t)), .REPORT_MISMATCH(k == 0)) compare (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (matrix_q[(k + 1) % 3]),
+      .copy_b   (matrix_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (matrix),
+      .q        (matrix_q[k]),
+      .voted    (matrix_vote[k]),
+      .mismatch (matrix_mismatch[k])
+    );
+
+    assign push[k] = epoch_now[k] ||
+                     (|loop_vote[k].choice.stream && is_release(loop_vote[k].choice.action));
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  loop_t steer;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign steer = loop_vote[0];
+
+  status_t    status_q    [3];
+  status_t    status_next [3];
+  status_t    status_vote [3];
+  logic [2:0] status_mismatch;
+  logic       mismatch;
+
+  // stall timers
+  stall_t      stall_q    [3];
+  stall_t      stall_next [3];
+  stall_t      stall_vote [3];
+  logic [2:0]  stall_mismatch;
+  logic [7:0]  watermark_moved;
+  logic [7:0][47:0] watermark_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) watermark_last <= '0;
+    else     watermark_last <= wm_out;
+  end
+
+  always_comb begin
+    for (int j = 0; j < STREAMS; j++) watermark_moved[j] = wm_out[j] != watermark_last[j];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : gen_stall_copy
+    merge_stall control (
+      .current         (stall_vote[k]),
+      .mode            (loop_vote[k].mode),
+      .state           (loop_vote[k].state),
+      .watermark_moved (watermark_moved),
+      .stall_limit     (stall_limit),
+      .next            (stall_next[k])
+    );
+
+    tmr_reg #(.WIDTH($bits(stall_t)), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (stall_q[(k + 1) % 3]),
+      .copy_b   (stall_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (stall_next[k]),
+      .q        (stall_q[k]),
+      .voted    (stall_vote[k]),
+      .mismatch (stall_mismatch[k])
     );
   end
 
-  // vote the fields the datapath and the status ports read
-  typedef struct packed {
-    logic             out_valid;
-    logic [15:0]      epoch;
-    logic [7:0][15:0] discard_count;
-    logic [15:0]      mismatch_count;
-  } report_t;
-
-  steer_t  steer_copy [3];
-  report_t report_copy [3];
-  steer_t  steer;
-  report_t report;
-
-  for (genvar k = 0; k < 3; k++) begin : gen_view
-    assign steer_copy[k]  = '{mode: copy_q[k].mode, state: copy_q[k].state,
-                              wait_sync: copy_q[k].wait_sync, stalled: copy_q[k].stalled,
-                              release_key: copy_q[k].release_key, upper: copy_q[k].upper,
-                              timebase_due: copy_q[k].timebase_due};
-    assign report_copy[k] = '{out_valid: copy_q[k].out_valid, epoch: copy_q[k].epoch,
-                              discard_count: copy_q[k].discard_count,
-                              mismatch_count: copy_q[k].mismatch_count};
-  end
-
-  tmr_vote #(.WIDTH($bits(steer_t))) steer_vote (
-    .a(steer_copy[0]), .b(steer_copy[1]), .c(steer_copy[2]), .voted(steer)
-  );
-
-  tmr_vote #(.WIDTH($bits(report_t))) report_vote (
-    .a(report_copy[0]), .b(report_copy[1]), .c(report_copy[2]), .voted(report)
-  );
-
-  decision_t decision;
-  assign decision = copy_decision[0];
-
-  // stream bounds
-  stream_fact_t fact         [8];
-  logic [63:0]  offer        [8];
-  logic [7:0]   offer_parity [8];
-  logic [47:0]  release_next_ts;
-  logic [5:0]   release_parity;
-  logic [5:0]   release_next_parity;
-
-  assign release_next_ts     = steer.release_key[50:3] + 48'd1;
-  assign release_parity      = byte_parity48(steer.release_key[50:3]);
-  assign release_next_parity = byte_parity48(release_next_ts);
+  // bounds of every stream for the coming cycle
+  logic [47:0] head_time  [8];
+  logic [47:0] next_time  [8];
+  logic [47:0] after_time [8];
+  bound_t     bound_now  [8];
+  bound_t     bound_next [8];
+  logic [7:0] now_below, now_equal, next_below, next_equal;
+  logic [7:0] reload;
+  bound_flags_t now_flags  [8];
+  bound_flags_t next_flags [8];
 
   for (genvar j = 0; j < STREAMS; j++) begin : gen_stream
-    merge_stream #(.INDEX(j)) stream (
-      .clk              (clk),
-      .rst              (rst),
+    merge_bound #(.INDEX(j)) stream (
       .head_valid       (head_valid[j]),
       .head_record      (head_record[j]),
+      .head_parity      (head_parity[j]),
       .head_status      (head_status[j]),
       .next_valid       (next_valid[j]),
-      .next_kind        (next_record[j][63:60]),
-      .next_time        (next_record[j][55:32]),
+      .next_record      (next_record[j]),
+      .next_parity      (next_parity[j]),
       .next_status      (next_status[j]),
+      .after_valid      (after_valid[j]),
+      .after_record     (after_record[j]),
+      .after_parity     (after_parity[j]),
+      .after_status     (after_status[j]),
       .watermark        (wm_out[j]),
       .watermark_parity (wm_out_parity[j]),
       .empty            (empty[j]),
-      .steer            (steer),
-      .release_parity   (release_parity),
-      .release_next_ts  (release_next_ts),
-      .release_next_parity (release_next_parity),
-      .released         (decision.released[j]),
-      .drop             (decision.drop[j]),
-      .close_at_key     (decision.close_at_key[j]),
-      .close_at_release (decision.close_at_release[j]),
-      .fact             (fact[j]),
-      .offer            (offer[j]),
-      .offer_parity     (offer_parity[j])
+      .popped           (steer.choice.pop[j]),
+      .mode             (steer.mode),
+      .state            (steer.state[j]),
+      .closed_by        (steer.closed_by[j]),
+      .stalled          (stall_vote[0].stalled[j]),
+      .upper            (steer.upper[j]),
+      .release_key      (steer.release_key),
+      .head_time        (head_time[j]),
+      .next_time        (next_time[j]),
+      .after_time       (after_time[j]),
+      .now              (bound_now[j]),
+      .next             (bound_next[j]),
+      .now_below        (now_below[j]),
+      .now_equal        (now_equal[j]),
+      .next_below       (next_below[j]),
+      .next_equal       (next_equal[j]),
+      .now_flags        (now_flags[j]),
+      .next_flags       (next_flags[j]),
+      .reload           (reload[j])
     );
 
-    assign observe.stream[j]       = fact[j];
-    assign observe.timebase[j]     = head_record[j][23:0];
-    assign observe.head_sound[j]   = head_status[j] != ECC_UNCORRECTABLE;
-    assign observe.head_present[j] = head_valid[j];
+    assign matrix.now[j]  = now_flags[j];
+    assign matrix.next[j] = next_flags[j];
   end
 
-  // Comparison matrix: bounds against bounds, and next entries against
-  // bounds. A next entry shares its stream's upper bits, so only its low 24
-  // bits are compared. Core a < b breaks a tie of timestamps.
+  // x goes before y when x is released. A gap below the release key takes
+  // the release key, and a tie with it goes to the lower stream, except
+  // against a watermark or TIMEBASE bound.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic ahead(input bound_t x, input bound_t y, input logic x_less,
+                                  input logic x_below, input logic x_equal,
+                                  input logic y_below, input logic y_equal, input logic x_lower);
+    logic x_raised, y_raised;
+    x_raised = x.raisable && x_below;
+    y_raised = y.raisable && y_below;
+    if (y.hold == HOLD_ALL)     return 1'b0;
+    if (y.hold == HOLD_NONE)    return 1'b1;
+    if (x_raised && y_raised)   return x_lower;
+    if (x_raised)               return (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
+    if (y_raised)               return x_equal && x_lower;
+    return x_less;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Comparison matrix. Every pair compares the six entry pairs that the
+  // pop of this cycle can bring to the heads and next entries, and the pop
+  // picks the results. Stream a < b goes first on equal timestamps.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
-    assign observe.head_beat[a][a]  = 1'b0;
-    assign observe.next_below[a][a] = 1'b0;
-    assign observe.below_next[a][a] = 1'b0;
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
-      logic [23:0] upper_a, upper_b, low_a, low_b;
-      logic        upper_less;
-      logic        upper_equal;
-      logic        head_less;
-      logic        keyed;
+      localparam int P = pair_index(a, b);
+      logic head_head, next_head, head_next, after_head, next_next, head_after;
+      logic less_now, less_a_next, less_b_next;
+      logic popped_a, popped_b;
 
-      assign {upper_a, low_a} = fact[a].key;
-      assign {upper_b, low_b} = fact[b].key;
-      assign upper_less  = upper_a < upper_b;
-      assign upper_equal = upper_a == upper_b;
-      assign head_less   = upper_less || (upper_equal && low_a <= low_b);
-      assign keyed       = fact[a].keyed && fact[b].keyed;
+      assign head_head  = head_time[a] <= head_time[b];
+      assign next_head  = next_time[a] <= head_time[b];
+      assign head_next  = head_time[a] <= next_time[b];
+      assign after_head = after_time[a] <= head_time[b];
+      assign next_next  = next_time[a] <= next_time[b];
+      assign head_after = head_time[a] <= after_time[b];
 
-      assign observe.head_beat[a][b]  = keyed && head_less;
-      assign observe.head_beat[b][a]  = keyed && !head_less;
+      assign popped_a    = steer.choice.pop[a];
+      assign popped_b    = steer.choice.pop[b];
+      assign less_now    = popped_a ? next_head  : popped_b ? head_next  : head_head;
+      assign less_a_next = popped_a ? after_head : popped_b ? next_next  : next_head;
+      assign less_b_next = popped_a ? next_next  : popped_b ? head_after : head_next;
 
-      assign observe.next_below[a][b] = fact[a].fast && fact[b].keyed &&
-                                        (upper_less || (upper_equal && fact[a].next_low <= low_b));
-      assign observe.below_next[b][a] = fact[a].fast && fact[b].keyed &&
-                                        !(upper_less || (upper_equal && fact[a].next_low <= low_b));
-      assign observe.next_below[b][a] = fact[b].fast && fact[a].keyed &&
-                                        !upper_less && !(upper_equal && low_a <= fact[b].next_low);
-      assign observe.below_next[a][b] = fact[b].fast && fact[a].keyed &&
-                                        (upper_less || (upper_equal && low_a <= fact[b].next_low));
+      assign matrix.first_now[P]     = ahead(bound_now[a], bound_now[b], less_now,
+                                             now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
+      assign matrix.second_now[P]    = ahead(bound_now[b], bound_now[a], !less_now,
+                                             now_below[b], now_equal[b], now_below[a], now_equal[a], 1'b0);
+      assign matrix.first_a_next[P]  = ahead(bound_next[a], bound_now[b], less_a_next,
+                                             next_below[a], next_equal[a], now_below[b], now_equal[b], 1'b1);
+      assign matrix.second_a_next[P] = ahead(bound_now[b], bound_next[a], !less_a_next,
+                                             now_below[b], now_equal[b], next_below[a], next_equal[a], 1'b0);
+      assign matrix.first_b_next[P]  = ahead(bound_now[a], bound_next[b], less_b_next,
+                                             now_below[a], now_equal[a], next_below[b], next_equal[b], 1'b1);
+      assign matrix.second_b_next[P] = ahead(bound_next[b], bound_now[a], !less_b_next,
+                                             next_below[b], next_equal[b], now_below[a], now_equal[a], 1'b0);
     end
   end
 
-  // Select the key of the chosen head once for every copy. The choice does
-  // not wait for the release permission, which arrives late.
-  logic [50:0] chosen_key;
+  // the bank pops follow the choice register
+  assign pop = steer.choice.pop;
+
+  // range start of each core's last released OPEN_GAP
+  logic [7:0][31:0] range_start;
+  logic [7:0][3:0]  range_parity;
+
+  // record of the choice
+  logic [2:0]  core;
+  logic [63:0] head;
+  logic [7:0]  head_byte_parity;
+  logic        head_bad;
+  logic [3:0]  head_kind;
+  logic [23:0] time_value;
+  logic [2:0]  time_parity;
+  logic [23:0] upper_value;
+  logic [2:0]  upper_parity;
+  logic [31:0] range;
+  logic [3:0]  range_check;
+  logic        range_bad;
+  logic        releasing;
+  logic        closing;
+  entry_t      entry;
 
   always_comb begin
-    chosen_key = '0;
+    core = '0;
     for (int j = 0; j < STREAMS; j++)
-      if (decision.choice[j]) chosen_key |= {fact[j].key, 3'(j)};
+      if (steer.choice.stream[j]) core |= 3'(j);
   end
 
-  assign observe.chosen_key    = chosen_key;
-  assign observe.out_ready     = out_ready;
-  assign observe.capture_start = capture_start;
-  assign observe.clock_loss    = clock_loss;
-  assign observe.mismatch      = |copy_mismatch;
-  assign observe.enable        = core_enable;
-  assign observe.join_timeout  = join_timeout;
-  assign observe.stall_limit   = stall_limit;
+  assign head             = head_record[core];
+  assign head_byte_parity = head_parity[core];
+  assign head_bad         = head_status[core] == ECC_UNCORRECTABLE;
+  assign head_kind        = head[63:60];
+  assign range            = range_start[core];
+  assign range_check      = range_parity[core];
+  assign range_bad        = byte_parity32(range) != range_check;
+  assign releasing        = |steer.choice.stream && is_release(steer.choice.action);
 
-  // merged stream register
-  logic [63:0] selected_record;
-  logic [7:0]  selected_parity;
+  // timestamp of the released record
+  always_comb begin
+    if (steer.choice.raised || steer.choice.action == ACT_BAD) begin
+      {upper_value, time_value} = steer.release_key[50:3];
+      time_parity               = byte_parity24(time_value);
+    end else if (steer.choice.action == ACT_STALL) begin
+      {upper_value, time_value} = wm_out[core];
+      time_parity               = wm_out_parity[core][2:0];
+    end else begin
+      upper_value = steer.upper[core];
+      time_value  = head[55:32];
+      time_parity = head_byte_parity[6:4];
+    end
+    upper_parity = byte_parity24(upper_value);
+  end
 
   always_comb begin
-    selected_record = '0;
-    selected_parity = '0;
-    if (decision.epoch) begin
-      selected_record = {KIND_EPOCH, 3'd0, 1'b0, 24'd0, 16'd0, report.epoch + 16'd1};
-      selected_parity = byte_parity64(selected_record);
-    end else begin
-      for (int j = 0; j < STREAMS; j++) begin
-        if (decision.choice[j]) begin
-          selected_record |= offer[j];
-          selected_parity |= offer_parity[j];
+    entry.epoch        = 1'b0;
+    entry.upper        = upper_value;
+    entry.upper_parity = upper_parity;
+    closing            = 1'b0;
+    unique case (steer.choice.action)
+      ACT_GAP: begin
+        if (head_kind == KIND_GAP) begin
+          entry.record = {KIND_GAP, core, head[56] || range_bad, time_value, range};
+          entry.parity = {^{KIND_GAP, core, head[56] || range_bad}, time_parity, range_check};
+        end else begin
+          closing      = 1'b1;
+          entry.record = {head[63:57], head[56] || head_bad, time_value, head[31:0]};
+          entry.parity = {head_byte_parity[7] ^ (head_bad && !head[56]), time_parity, head_byte_parity[3:0]};
         end
       end
+      ACT_REJOIN: begin
+        entry.record = {KIND_GAP, core, range_bad, time_value, range};
+        entry.parity = {^{KIND_GAP, core, range_bad}, time_parity, range_check};
+      end
+      ACT_STALL: begin
+        closing      = 1'b1;
+        entry.record = {KIND_OPEN_GAP, core, 1'b0, time_value, CAUSE_STALL, 28'd0};
+        entry.parity = {^{KIND_OPEN_GAP, core}, time_parity, ^CAUSE_STALL, 3'b000};
+      end
+      ACT_BAD: begin
+        closing      = 1'b1;
+        entry.record = {KIND_OPEN_GAP, core, 1'b1, time_value, CAUSE_BANK_UNCORRECTABLE, 28'd0};
+        entry.parity = {!(^{KIND_OPEN_GAP, core}), time_parity, ^CAUSE_BANK_UNCORRECTABLE, 3'b000};
+      end
+      default: begin
+        entry.record = {head[63:57], head[56] || head_bad, head[55:0]};
+        entry.parity = {head_byte_parity[7] ^ (head_bad && !head[56]), head_byte_parity[6:0]};
+      end
+    endcase
+
+    // an EPOCH goes out alone
+    if (epoch_now[0]) begin
+      entry.epoch  = 1'b1;
+      entry.record = {KIND_EPOCH, 3'd0, 1'b0, 24'd0, 16'd0, status_vote[0].epoch + 16'd1};
+      entry.parity = byte_parity64(entry.record);
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      out_record <= '0;
-      out_parity <= '0;
-    end else if ((|decision.candidate) || decision.epoch) begin
-      out_record <= selected_record;
-      out_parity <= selected_parity;
+      range_start  <= '0;
+      range_parity <= '0;
+    end else if (capture_start) begin
+      range_start  <= '0;
+      range_parity <= '0;
+    end else if (releasing && closing) begin
+      range_start[core]  <= {upper_value[7:0], time_value};
+      range_parity[core] <= {upper_parity[0], time_parity};
     end
   end
 
-  assign out_valid = report.out_valid;
-  assign pop       = decision.pop;
+  // output queue and register
+  logic output_mismatch;
+  logic output_empty;
+
+  merge_output output_stage (
+    .clk           (clk),
+    .rst           (rst),
+    .push          (push),
+    .entry         (entry),
+    .capture_start (capture_start),
+    .room          (room),
+    .empty         (output_empty),
+    .mismatch      (output_mismatch),
+    .out_valid     (out_valid),
+    .out_record    (out_record),
+    .out_parity    (out_parity),
+    .out_ready     (out_ready)
+  );
+
+  assign idle = output_empty && !releasing;
+
+  // status counters
+  assign mismatch = |{loop_mismatch, matrix_mismatch, stall_mismatch, status_mismatch, output_mismatch};
+
+  for (genvar k = 0; k < 3; k++) begin : gen_status_copy
+    merge_status control (
+      .current       (status_vote[k]),
+      .choice        (loop_vote[k].choice),
+      .epoch_now     (epoch_now[k]),
+      .reload        (|reload),
+      .mismatch      (mismatch),
+      .capture_start (capture_start),
+      .next          (status_next[k])
+    );
+
+    tmr_reg #(.WIDTH($bits(status_t)), .REPORT_MISMATCH(k == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (status_q[(k + 1) % 3]),
+      .copy_b   (status_q[(k + 2) % 3]),
+      .load     (1'b1),
+      .next     (status_next[k]),
+      .q        (status_q[k]),
+      .voted    (status_vote[k]),
+      .mismatch (status_mismatch[k])
+    );
+  end
 
   // status
   assign release_key         = steer.release_key;
   assign stream_state        = steer.state;
-  assign discard_count       = report.discard_count;
-  assign vote_mismatch_count = report.mismatch_count;
-  assign epoch_count         = report.epoch;
+  assign discard_count       = status_vote[0].discard;
+  assign reload_count        = status_vote[0].reload;
+  assign vote_mismatch_count = status_vote[0].mismatch;
+  assign epoch_count         = status_vote[0].epoch;
 
 endmodule

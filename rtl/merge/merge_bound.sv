@@ -1,0 +1,267 @@
+// Timestamp merge bounds of one stream
+module merge_bound
+  import eltanin_pkg::*;
+  import merge_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  // bank output queue
+  input  logic        head_valid,
+  input  logic [63:0] head_record,
+  input  logic [7:0]  head_parity,
+  input  logic [1:0]  head_status,
+  input  logic        next_valid,
+  input  logic [63:0] next_record,
+  input  logic [7:0]  next_parity,
+  input  logic [1:0]  next_status,
+  input  logic        after_valid,
+  input  logic [63:0] after_record,
+  input  logic [7:0]  after_parity,
+  input  logic [1:0]  after_status,
+  input  logic [47:0] watermark,
+  input  logic [5:0]  watermark_parity,
+  input  logic        empty,
+
+  // voted control
+  input  logic        popped,
+  input  logic [2:0]  mode,
+  input  logic [1:0]  state,
+  input  logic [1:0]  closed_by,
+  input  logic        stalled,
+  input  logic [23:0] upper,
+  input  logic [50:0] release_key,
+
+  output logic [47:0]  head_time,
+  output logic [47:0]  next_time,
+  output logic [47:0]  after_time,
+  output bound_t       now,
+  output bound_t       next,
+  output logic         now_below,
+  output logic         now_equal,
+  output logic         next_below,
+  output logic         next_equal,
+  output bound_flags_t now_flags,
+  output bound_flags_t next_flags,
+  output logic         reload
+);
+
+  localparam logic [2:0] CORE = 3'(INDEX);
+
+  typedef struct packed {
+    logic        valid;
+    logic [63:0] record;
+    logic [7:0]  parity;
+    logic [1:0]  status;
+  } slot_t;
+
+  // the three entries and their upper bits
+  slot_t       head, second_slot, third_slot;
+  logic [23:0] upper_second, upper_third;
+
+  assign head        = '{valid: head_valid, record: head_record, parity: head_parity, status: head_status};
+  assign second_slot = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
+  assign third_slot  = '{valid: after_valid, record: after_record, parity: after_parity, status: after_status};
+
+  assign upper_second = head_record[63:60] == KIND_TIMEBASE ? head_record[23:0] : upper;
+  assign upper_third  = next_record[63:60] == KIND_TIMEBASE ? next_record[23:0] : upper_second;
+
+  // Check the bytes that steer the order: kind, core and time, and the upper
+  // bits of a TIMEBASE. A payload error is left for the output parity.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic steering_sound(input slot_t slot);
+    logic [7:0] actual;
+    actual = byte_parity64(slot.record) ^ slot.parity;
+    if (slot.record[63:60] == KIND_TIMEBASE) return actual[7:4] == '0 && actual[2:0] == '0;
+    return actual[7:4] == '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic watermark_sound;
+  assign watermark_sound = byte_parity48(watermark) == watermark_parity;
+
+  // classify an entry by the stream's state; the key goes to the compares
+  function automatic bound_t classify(input slot_t slot, input logic [23:0] stream_upper,
+                                      input logic known_empty);
+    bound_t     result;
+    logic [3:0] kind;
+    logic       good;
+    kind           = slot.record[63:60];
+    good           = slot.status != ECC_UNCORRECTABLE;
+    result.action   = ACT_NONE;
+    result.hold     = HOLD_ALL;
+    result.raisable = 1'b0;
+    result.strict   = 1'b0;
+    result.sound    = 1'b1;
+    result.key      = kind == KIND_TIMEBASE ? {slot.record[23:0], 24'd0, CORE}
+                                           : {stream_upper, slot.record[55:32], CORE};
+    if (mode == MODE_IDLE) begin
+      result.hold = HOLD_ALL;
+    end else if (slot.valid) begin
+      result.sound = !good || steering_sound(slot);
+      begin
+        unique case (state)
+          STREAM_LIVE: begin
+            result.hold = HOLD_KEY;
+            if (!good) begin
+              result.action = ACT_BAD;
+              result.hold   = HOLD_ALL;
+            end else if (kind == KIND_TIMEBASE) begin
+              result.action = ACT_FOLD;
+              result.strict = 1'b1;
+            end else if (kind == KIND_ADDRESS || kind == KIND_SYNC) begin
+              result.action = ACT_RECORD;
+            end else if (kind == KIND_GAP || kind == KIND_OPEN_GAP) begin
+              result.action   = ACT_GAP;
+              result.raisable = 1'b1;
+            end else begin
+              result.action = ACT_DISCARD;
+            end
+          end
+          STREAM_CLOSED: begin
+            result.hold = HOLD_NONE;
+            if (mode == MODE_DRAIN) begin
+              result.action = ACT_NONE;
+            end else if (!good) begin
+              result.action = ACT_DISCARD;
+            end else if (kind == KIND_TIMEBASE) begin
+              result.action = ACT_FOLD;
+            end else if (mode == MODE_FIRST) begin
+              if (kind == KIND_SYNC || kind == KIND_GAP) begin
+                result.action = ACT_PROBE;
+                result.hold   = HOLD_ALL;
+              end
+            end else if (kind == KIND_GAP) begin
+              result.action   = ACT_GAP;
+              result.hold     = HOLD_KEY;
+              result.raisable = 1'b1;
+            end else if (kind == KIND_OPEN_GAP) begin
+              result.action = ACT_DROP;
+            end else if (kind == KIND_SYNC || (kind == KIND_ADDRESS && closed_by == CLOSED_BY_STALL)) begin
+              result.action   = ACT_REJOIN;
+              result.hold     = HOLD_KEY;
+              result.raisable = 1'b1;
+            end else begin
+              result.action = ACT_DISCARD;
+            end
+          end
+          STREAM_WAIT_JOIN: begin
+            result.hold = HOLD_NONE;
+            if (good && kind == KIND_TIMEBASE) begin
+              result.action = ACT_FOLD;
+            end else if (good && (kind == KIND_SYNC || kind == KIND_GAP)) begin
+              result.action = ACT_JOIN;
+              result.hold   = HOLD_ALL;
+            end else begin
+              result.action = ACT_DISCARD;
+            end
+          end
+          default: begin
+            result.hold   = HOLD_NONE;
+            result.action = good && kind == KIND_TIMEBASE ? ACT_FOLD : ACT_DISCARD;
+          end
+        endcase
+      end
+    end else if (state == STREAM_LIVE) begin
+      // an empty bank is bounded by its watermark, unless entries are in flight
+      result.key    = {watermark, CORE};
+      result.strict = 1'b1;
+      if (known_empty) begin
+        result.hold  = HOLD_KEY;
+        result.sound = watermark_sound;
+        if (stalled) begin
+          result.action   = ACT_STALL;
+          result.raisable = 1'b1;
+        end
+      end
+    end else if (state != STREAM_WAIT_JOIN) begin
+      result.hold = HOLD_NONE;
+    end
+    return result;
+  endfunction
+
+  // Classify each entry as it would stand at the head, and compare its key
+  // with the release key. The pop of this cycle then picks two of them, so
+  // that no wide value waits for the pop.
+  bound_t head_bound, second_bound, third_bound;
+  logic   head_below, second_below, third_below;
+  logic   head_equal, second_equal, third_equal;
+
+  assign head_bound   = classify(head, upper, empty);
+  assign second_bound = classify(second_slot, upper_second, 1'b0);
+  assign third_bound  = classify(third_slot, upper_third, 1'b0);
+
+  assign head_time  = head_bound.key[50:3];
+  assign next_time  = second_bound.key[50:3];
+  assign after_time = third_bound.key[50:3];
+
+  assign head_below   = head_bound.key < release_key;
+  assign head_equal   = head_bound.key == release_key;
+  assign second_below = second_bound.key < release_key;
+  assign second_equal = second_bound.key == release_key;
+  assign third_below  = third_bound.key < release_key;
+  assign third_equal  = third_bound.key == release_key;
+
+  // A record of a live stream below the release key is dropped. Its key
+  // still holds the others back until it has gone.
+  function automatic bound_t dropped(input bound_t bound, input logic below);
+    bound_t result;
+    result = bound;
+    if (bound.action == ACT_RECORD && below) result.action = ACT_DISCARD;
+    return result;
+  endfunction
+
+  bound_t first, second;
+  logic   first_valid;
+
+  always_comb begin
+    if (popped) begin
+      first       = dropped(second_bound, second_below);
+      second      = dropped(third_bound, third_below);
+      first_valid = next_valid;
+      now_below   = second_below;
+      now_equal   = second_equal;
+      next_below  = third_below;
+      next_equal  = third_equal;
+    end else begin
+      first       = dropped(head_bound, head_below);
+      second      = dropped(second_bound, second_below);
+      first_valid = head_valid;
+      now_below   = head_below;
+      now_equal   = head_equal;
+      next_below  = second_below;
+      next_equal  = second_equal;
+    end
+
+    // the next bound only counts after a pop that leaves the state as it is
+    if (!first_valid || first.hold == HOLD_ALL || changes_state(first.action) || !pops(first.action)) begin
+      second.action = ACT_NONE;
+      second.hold   = HOLD_ALL;
+    end
+  end
+
+  assign now  = first;
+  assign next = second;
+
+  // flags for the choice, each release and pop withheld on a failed check
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic bound_flags_t flags(input bound_t value, input logic below);
+    bound_flags_t result;
+    result.action      = value.action;
+    result.candidate   = value.sound && (value.action == ACT_RECORD || changes_state(value.action)) &&
+                         value.action != ACT_BAD;
+    result.needs_fresh = changes_state(value.action) && value.action != ACT_BAD;
+    result.bad         = value.action == ACT_BAD;
+    result.chore       = value.sound && is_chore(value.action);
+    result.pop         = pops(value.action);
+    result.sound       = value.sound;
+    result.raised      = value.raisable && below;
+    result.below       = below;
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign now_flags  = flags(now, now_below);
+  assign next_flags = flags(next, next_below);
+  assign reload     = !first.sound;
+
+endmodule

@@ -1,0 +1,46 @@
+// Timestamp merge output queue control, one copy
+(* keep_hierarchy *)
+module merge_output_control
+  import merge_pkg::*;
+(
+  input  output_t     current,
+  input  logic        push,
+  input  logic        head_epoch,
+  input  logic [23:0] head_upper,
+  input  logic        out_ready,
+  input  logic        capture_start,
+  output output_t     next,
+  output logic        room,
+  output logic        load,
+  output logic        timebase
+);
+
+  logic [2:0] count;
+
+  assign count    = current.write_pointer - current.read_pointer;
+  assign room     = count <= 3'd2;
+  assign load     = count != '0 && (!current.out_valid || out_ready);
+  assign timebase = !head_epoch && (current.timebase_due || head_upper != current.last_upper);
+
+  always_comb begin
+    next           = current;
+    next.out_valid = load || (current.out_valid && !out_ready);
+    if (push) next.write_pointer = current.write_pointer + 3'd1;
+
+    // a merge TIMEBASE goes out ahead of the record that needs it
+    if (load) begin
+      if (head_epoch) begin
+        next.read_pointer = current.read_pointer + 3'd1;
+        next.timebase_due = 1'b1;
+      end else if (timebase) begin
+        next.last_upper   = head_upper;
+        next.timebase_due = 1'b0;
+      end else begin
+        next.read_pointer = current.read_pointer + 3'd1;
+      end
+    end
+
+    if (capture_start) next.timebase_due = 1'b1;
+  end
+
+endmodule

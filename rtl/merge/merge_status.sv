@@ -1,0 +1,37 @@
+// Timestamp merge status counters, one copy
+(* keep_hierarchy *)
+module merge_status
+  import merge_pkg::*;
+(
+  input  status_t    current,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  choice_t    choice,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic       epoch_now,
+  input  logic       reload,
+  input  logic       mismatch,
+  input  logic       capture_start,
+  output status_t    next
+);
+
+  function automatic logic [15:0] saturate_increment(input logic [15:0] value);
+    return value + 16'(~&value);
+  endfunction
+
+  always_comb begin
+    next               = current;
+    next.mismatch_seen = mismatch;
+    if (current.mismatch_seen) next.mismatch = saturate_increment(current.mismatch);
+    if (reload) next.reload = saturate_increment(current.reload);
+    if (epoch_now) next.epoch = current.epoch + 16'd1;
+    for (int j = 0; j < STREAMS; j++)
+      if (choice.stream[j] && choice.action == ACT_DISCARD)
+        next.discard[j] = saturate_increment(current.discard[j]);
+
+    if (capture_start) begin
+      next.discard = '0;
+      next.epoch   = '0;
+    end
+  end
+
+endmodule
