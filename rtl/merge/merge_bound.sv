@@ -31,9 +31,6 @@ module merge_bound
   input  logic [23:0] upper,
   input  logic [50:0] release_key,
 
-  output logic [47:0]  head_time,
-  output logic [47:0]  next_time,
-  output logic [47:0]  after_time,
   output bound_t       now,
   output bound_t       next,
   output logic         now_below,
@@ -54,16 +51,27 @@ module merge_bound
     logic [1:0]  status;
   } slot_t;
 
-  // the three entries and their upper bits
-  slot_t       head, second_slot, third_slot;
+  // entries at the head and next in the coming cycle, with their upper bits
+  slot_t       entry_now, entry_next;
   logic [23:0] upper_second, upper_third;
-
-  assign head        = '{valid: head_valid, record: head_record, parity: head_parity, status: head_status};
-  assign second_slot = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
-  assign third_slot  = '{valid: after_valid, record: after_record, parity: after_parity, status: after_status};
+  logic [23:0] upper_now, upper_next;
 
   assign upper_second = head_record[63:60] == KIND_TIMEBASE ? head_record[23:0] : upper;
   assign upper_third  = next_record[63:60] == KIND_TIMEBASE ? next_record[23:0] : upper_second;
+
+  always_comb begin
+    if (popped) begin
+      entry_now  = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
+      entry_next = '{valid: after_valid, record: after_record, parity: after_parity, status: after_status};
+      upper_now  = upper_second;
+      upper_next = upper_third;
+    end else begin
+      entry_now  = '{valid: head_valid, record: head_record, parity: head_parity, status: head_status};
+      entry_next = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
+      upper_now  = upper;
+      upper_next = upper_second;
+    end
+  end
 
   // Check the bytes that steer the order: kind, core and time, and the upper
   // bits of a TIMEBASE. A payload error is left for the output parity.
@@ -164,7 +172,7 @@ module merge_bound
     end else if (state == STREAM_LIVE) begin
       // an empty bank is bounded by its watermark, unless entries are in flight
       result.key    = {watermark, CORE};
-      result.strict = 1'b1;
+      result.strict = !stalled;
       if (known_empty) begin
         result.hold  = HOLD_KEY;
         result.sound = watermark_sound;
@@ -179,68 +187,33 @@ module merge_bound
     return result;
   endfunction
 
-  // Classify each entry as it would stand at the head, and compare its key
-  // with the release key. The pop of this cycle then picks two of them, so
-  // that no wide value waits for the pop.
-  bound_t head_bound, second_bound, third_bound;
-  logic   head_below, second_below, third_below;
-  logic   head_equal, second_equal, third_equal;
-
-  assign head_bound   = classify(head, upper, empty);
-  assign second_bound = classify(second_slot, upper_second, 1'b0);
-  assign third_bound  = classify(third_slot, upper_third, 1'b0);
-
-  assign head_time  = head_bound.key[50:3];
-  assign next_time  = second_bound.key[50:3];
-  assign after_time = third_bound.key[50:3];
-
-  assign head_below   = head_bound.key < release_key;
-  assign head_equal   = head_bound.key == release_key;
-  assign second_below = second_bound.key < release_key;
-  assign second_equal = second_bound.key == release_key;
-  assign third_below  = third_bound.key < release_key;
-  assign third_equal  = third_bound.key == release_key;
-
-  // A record of a live stream below the release key is dropped. Its key
-  // still holds the others back until it has gone.
-  function automatic bound_t dropped(input bound_t bound, input logic below);
-    bound_t result;
-    result = bound;
-    if (bound.action == ACT_RECORD && below) result.action = ACT_DISCARD;
-    return result;
-  endfunction
-
   bound_t first, second;
-  logic   first_valid;
 
   always_comb begin
-    if (popped) begin
-      first       = dropped(second_bound, second_below);
-      second      = dropped(third_bound, third_below);
-      first_valid = next_valid;
-      now_below   = second_below;
-      now_equal   = second_equal;
-      next_below  = third_below;
-      next_equal  = third_equal;
-    end else begin
-      first       = dropped(head_bound, head_below);
-      second      = dropped(second_bound, second_below);
-      first_valid = head_valid;
-      now_below   = head_below;
-      now_equal   = head_equal;
-      next_below  = second_below;
-      next_equal  = second_equal;
-    end
+    first  = classify(entry_now, upper_now, !popped && empty);
+    second = classify(entry_next, upper_next, 1'b0);
 
     // the next bound only counts after a pop that leaves the state as it is
-    if (!first_valid || first.hold == HOLD_ALL || changes_state(first.action) || !pops(first.action)) begin
+    if (!entry_now.valid || first.hold == HOLD_ALL || changes_state(first.action) || !pops(first.action)) begin
       second.action = ACT_NONE;
       second.hold   = HOLD_ALL;
     end
   end
 
-  assign now  = first;
-  assign next = second;
+  // against the release key
+  assign now_below  = first.key < release_key;
+  assign now_equal  = first.key == release_key;
+  assign next_below = second.key < release_key;
+  assign next_equal = second.key == release_key;
+
+  // A record of a live stream below the release key is dropped. Its key
+  // still holds the others back until it has gone.
+  always_comb begin
+    now  = first;
+    next = second;
+    if (first.action == ACT_RECORD && now_below)   now.action  = ACT_DISCARD;
+    if (second.action == ACT_RECORD && next_below) next.action = ACT_DISCARD;
+  end
 
   // flags for the choice, each release and pop withheld on a failed check
   /* verilator lint_off UNUSEDSIGNAL */

@@ -158,9 +158,6 @@ module timestamp_merge
   end
 
   // bounds of every stream for the coming cycle
-  logic [47:0] head_time  [8];
-  logic [47:0] next_time  [8];
-  logic [47:0] after_time [8];
   bound_t     bound_now  [8];
   bound_t     bound_next [8];
   logic [7:0] now_below, now_equal, next_below, next_equal;
@@ -192,9 +189,6 @@ module timestamp_merge
       .stalled          (stall_vote[0].stalled[j]),
       .upper            (steer.upper[j]),
       .release_key      (steer.release_key),
-      .head_time        (head_time[j]),
-      .next_time        (next_time[j]),
-      .after_time       (after_time[j]),
       .now              (bound_now[j]),
       .next             (bound_next[j]),
       .now_below        (now_below[j]),
@@ -229,28 +223,16 @@ module timestamp_merge
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Comparison matrix. Every pair compares the six entry pairs that the
-  // pop of this cycle can bring to the heads and next entries, and the pop
-  // picks the results. Stream a < b goes first on equal timestamps.
+  // Comparison matrix of heads and next entries. Stream a < b goes first on
+  // equal timestamps, so only the timestamps are compared.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
-      logic head_head, next_head, head_next, after_head, next_next, head_after;
       logic less_now, less_a_next, less_b_next;
-      logic popped_a, popped_b;
 
-      assign head_head  = head_time[a] <= head_time[b];
-      assign next_head  = next_time[a] <= head_time[b];
-      assign head_next  = head_time[a] <= next_time[b];
-      assign after_head = after_time[a] <= head_time[b];
-      assign next_next  = next_time[a] <= next_time[b];
-      assign head_after = head_time[a] <= after_time[b];
-
-      assign popped_a    = steer.choice.pop[a];
-      assign popped_b    = steer.choice.pop[b];
-      assign less_now    = popped_a ? next_head  : popped_b ? head_next  : head_head;
-      assign less_a_next = popped_a ? after_head : popped_b ? next_next  : next_head;
-      assign less_b_next = popped_a ? next_next  : popped_b ? head_after : head_next;
+      assign less_now    = bound_now[a].key[50:3] <= bound_now[b].key[50:3];
+      assign less_a_next = bound_next[a].key[50:3] <= bound_now[b].key[50:3];
+      assign less_b_next = bound_now[a].key[50:3] <= bound_next[b].key[50:3];
 
       assign matrix.first_now[P]     = ahead(bound_now[a], bound_now[b], less_now,
                                              now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
