@@ -314,26 +314,26 @@ these margins are relied on.
 Merge comparators
 -----------------
 
-The merge keeps a registered matrix of head comparisons. Eight heads need 28
-pairwise comparisons, the next entry of each bank against the seven other
-heads needs 56, and the watermark tests of each head against the seven other
-streams need 56 more, 140 comparisons of 51-bit keys in all. A 51-bit
-magnitude comparison costs about 51 LUTs on the carry chain, so a full-width
-matrix would take about 7,100 LUTs, above the customer's estimate of 4,000 for
-the whole merge.
+The merge's size follows from its comparators (see `Release pipeline`_).
+Every pair of the eight streams is compared three times, head against head
+and each next entry against the other head, 84 comparisons in all. Ties
+between streams are broken by stream number, so only the 48-bit timestamps
+are compared, each on 24 carry cells. Each of the 16 bounds is also compared
+with the 51-bit release key, for less than on 26 carry cells and for equality
+on about 20 LUTs. That makes :math:`84 \times 24 + 16 \times 26 = 2{,}432`
+carry cells, or 4,864 LUTs, and 320 LUTs for the equalities. The results
+(168 order bits and 192 flags) are registered three times, 1,080 flip-flops
+with one voter each.
 
-The comparisons are narrowed by splitting each key. The upper timestamp bits
-(47:24) of the eight streams change only when a TIMEBASE is folded, so their
-28-entry order matrix is kept registered and updated in the cycle after a
-fold, during which that head is not released. A watermark whose upper bits
-change updates its row of the matrix in the same way, and no release depends
-on that row in the cycle between. Each cycle then compares only
-the low 27 bits ({time[23:0], core}) of every pair, about
-:math:`140 \times 27 \approx 3{,}800` LUTs, plus about 700 LUTs for the upper
-matrix. The merge is therefore expected near 6,000 LUTs with its voters and
-stream logic, and its out-of-context run records the figure. The design is
-neither padded nor cut to meet the estimate.
-
+The compare stage also classifies two entries of every stream and picks its
+operands by the choice of the cycle, and the output stage picks the released
+record, about 5,000 LUTs together. Each of the three control copies takes
+about 1,600 LUTs for its choice and next state, and the registers of all
+triplicated groups with their voters about 4,000. With the stall timers and
+counters, the merge is expected near 16,000 LUTs and 3,100 carry cells
+(counters included), against the customer's estimate of 4,000 for the whole
+merge, and its out-of-context run records the figure. The design is neither
+padded nor cut to meet the estimate.
 
 Trace frame
 ===========
@@ -1149,8 +1149,9 @@ Head records
 The merge treats the record at the head of a stream by its kind:
 
 * A parser TIMEBASE is folded: the stream's upper bits take its payload[23:0]
-  and the record is popped without being released. The head that follows is
-  not released in the cycle after a fold.
+  and the record is popped without being released. The fold takes one cycle,
+  in which nothing is released, and the head that follows can leave in the
+  next cycle.
 * A GAP or SYNC opens a WAIT_JOIN stream (see `Join wait`_) or a CLOSED one
   (see `Rejoin`_). In a LIVE stream it is an ordinary record.
 * An OPEN_GAP closes the stream when it is released.
@@ -1168,14 +1169,116 @@ every other enabled stream :math:`j` meets one of these:
 * it is CLOSED with an empty bank.
 
 Nothing is released during a join wait. The release key is the largest key
-released so far, and it never decreases. A released OPEN_GAP, GAP or TRIGGER
-may carry the release key's timestamp on a lower core number, so the keys of
-the released records are nondecreasing in their timestamp, and in their full
-51 bits except at such records.
+released so far, and it never decreases. A GAP or OPEN_GAP whose key is below
+the release key counts as the release key itself when it is compared (see
+`Discard`_). When two heads then compare equal, the lower stream goes first,
+but a watermark equal to that key still holds it back. A released OPEN_GAP,
+GAP or TRIGGER may carry the release key's timestamp on a lower core number,
+so the keys of the released records are nondecreasing in their timestamp, and
+in their full 51 bits except at such records.
 
 Before a released record whose bits 47:24 differ from the previous released
 record's, and before the first record after capture start or an EPOCH, the
 merge releases its own TIMEBASE (see `TIMEBASE records`_).
+
+Release pipeline
+----------------
+
+The release takes three stages. In every cycle the compare stage forms a
+bound for each stream from the bank's head and next entries as they will
+stand in the next cycle, compares the bounds and registers the results. In
+the following cycle the choice stage reads the registered results and picks
+the stream to serve in the cycle after, and that choice register pops the
+bank and loads the released record into the output queue. A record therefore
+leaves the bank two cycles after the heads it was compared with were formed.
+
+A stream's bound is its head key, its watermark when its bank is empty, no
+bound at all (CLOSED with an empty bank), or unknown (entries in flight, a
+failed parity check). Each bound is classified by what the merge will do with
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Action
+     - Taken for
+   * - release
+     - an ADDRESS or SYNC of a LIVE stream, a GAP or OPEN_GAP of a LIVE stream,
+       the parser's GAP or the merge GAP that reopens a CLOSED stream, the
+       OPEN_GAP(STALL) of a stalled stream and the OPEN_GAP(BANK_UNCORRECTABLE)
+       of an uncorrectable head
+   * - pop only
+     - a TIMEBASE (folded), a record below the release key (counted in
+       DISCARD_COUNT), a record of a stream that is not open, and a parser
+       OPEN_GAP of a stream the merge has already closed
+   * - none
+     - a watermark, the first SYNC or GAP of a join wait, and a head held while
+       the merge drains
+
+The compare stage reads three entries of each bank, the head, the next entry
+and the entry after next, because the choice of the current cycle can pop one
+of them. For every stream it forms the bound of the coming head and the bound
+that stream would have after one more pop, and for every pair of streams it
+registers three comparisons: head against head, the next entry of each
+against the head of the other. The choice stage picks among them by its own
+pop of that cycle, so a stream that is popped in every cycle is still
+compared with its next entry, and a run of one stream leaves one record in
+every cycle. The bank must keep at least three entries queued during such a
+run. Each bound is also compared with the release key, which tells a record
+to discard and a GAP or OPEN_GAP to raise.
+
+Each comparison result and each classification is registered in three
+flip-flops, one for each control copy, fed from the one shared comparator.
+Each copy votes them and makes its own choice, so an upset in a result is
+voted out like an upset in the control state. The registered results cover
+the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Result
+     - Count
+     - Operands
+   * - head before head, both ways
+     - 2 x 28
+     - timestamps of the two bounds, with the flags of both
+   * - next entry of one stream before the head of the other, both ways
+     - 4 x 28
+     - timestamps of the two bounds, with the flags of both
+   * - bound action, release and pop flags, parity result
+     - 2 x 8
+     - the classified head and next entry
+   * - below the release key, raised
+     - 2 x 8
+     - the bound key against the release key
+
+Some choices are not taken at once, because their bounds were formed from a
+state or release key that the cycles in flight can change:
+
+* After a release that changes a stream's state (a GAP, an OPEN_GAP, a merge
+  GAP, OPEN_GAP(STALL) or OPEN_GAP(BANK_UNCORRECTABLE)), and after any change
+  of mode or join state, nothing is chosen until the compare stage has formed
+  the bounds from the new state. This leaves two cycles without a release
+  after such a release and one after a change of mode.
+* A GAP or OPEN_GAP is released only when no record has been released in the
+  two cycles before, because its raise depends on the release key.
+* A pop that releases nothing is chosen ahead of any release, so that a
+  closed stream's TIMEBASE or discard never waits behind a run of releases.
+
+The choice, the stream states, the release key, the upper bits of every
+stream, the mode and the join counter form the triplicated release loop. The
+stall timers, the status counters and the output queue's pointers have
+triplicated registers of their own, which are fed from the voted choice.
+
+The released record enters a queue of four entries, and the output register
+is loaded from it, so ``out_valid``, ``out_record`` and ``out_parity`` come from
+flip-flops (``out_valid`` through the vote of its three copies). The merge
+TIMEBASE is inserted when a record leaves the queue, and that record waits a
+cycle. The choice stage releases only while at most two entries are queued,
+which covers the two records in flight. ``idle`` is 1 when no record is in the
+queue, the output register or the choice register.
 
 Join wait
 ---------
@@ -1268,14 +1371,17 @@ never used, and is handled when it becomes the head.
 Checked values
 --------------
 
-Head keys, next-entry keys and watermarks arrive with parity. Each registered
-comparison carries the parity results of its operands from the same cycle,
-and no record is released in a cycle in which a result it depends on is
-invalid. A head or next entry that fails its check is read again from the
-bank, which frees an entry only on a pop, and is counted in
-HEAD_RELOAD_COUNT. A watermark that fails its check blocks every release that
-depends on it until its next update. A released record whose parity fails at
-the merge's output is marked.
+Head keys, next-entry keys and watermarks arrive with parity. The compare
+stage checks the kind, core and time bytes of each entry it reads, and the
+payload of a TIMEBASE, and registers the result with the bound. When the
+bound of any stream has failed its check, the choice stage releases nothing,
+and it pops nothing from that stream. The entry is then read again from the
+bank's output register in every cycle, and each cycle in which a head fails
+is counted in HEAD_RELOAD_COUNT. The bank frees an entry only on a pop, so
+nothing is lost. A watermark that fails its check holds every release in the
+same way until its next update. The merge does not check payload bytes. They
+travel with their parity to the merge's output, where a failure marks the
+record.
 
 Drain and epoch
 ---------------
