@@ -60,6 +60,27 @@ module timestamp_merge
   logic [2:0] room;
   logic [2:0] push;
 
+  logic [7:0][47:0] watermark_last;
+  logic [7:0][47:0] watermark_compared;
+  logic [7:0][5:0]  watermark_parity_last;
+  logic [7:0][5:0]  watermark_parity_compared;
+
+  // An OPEN_GAP(STALL) leaves two cycles after its watermark was compared,
+  // so it takes the watermark of that cycle and not a newer one.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      watermark_last            <= '0;
+      watermark_compared        <= '0;
+      watermark_parity_last     <= '0;
+      watermark_parity_compared <= '0;
+    end else begin
+      watermark_last            <= wm_out;
+      watermark_compared        <= watermark_last;
+      watermark_parity_last     <= wm_out_parity;
+      watermark_parity_compared <= watermark_parity_last;
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     merge_control control (
       .current       (loop_vote[k]),
@@ -71,7 +92,7 @@ module timestamp_merge
       .join_timeout  (join_timeout),
       .head_record   (head_record),
       .head_status   (head_status),
-      .watermark     (wm_out),
+      .watermark     (watermark_compared),
       .next          (loop_next[k]),
       .epoch_now     (epoch_now[k])
     );
@@ -123,13 +144,6 @@ module timestamp_merge
   stall_t      stall_vote [3];
   logic [2:0]  stall_mismatch;
   logic [7:0]  watermark_moved;
-  logic [7:0][47:0] watermark_last;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) watermark_last <= '0;
-    else     watermark_last <= wm_out;
-  end
-
   always_comb begin
     for (int j = 0; j < STREAMS; j++) watermark_moved[j] = wm_out[j] != watermark_last[j];
   end
@@ -294,8 +308,8 @@ module timestamp_merge
       {upper_value, time_value} = steer.release_key[50:3];
       time_parity               = byte_parity24(time_value);
     end else if (steer.choice.action == ACT_STALL) begin
-      {upper_value, time_value} = wm_out[core];
-      time_parity               = wm_out_parity[core][2:0];
+      {upper_value, time_value} = watermark_compared[core];
+      time_parity               = watermark_parity_compared[core][2:0];
     end else begin
       upper_value = steer.upper[core];
       time_value  = head[55:32];
