@@ -316,14 +316,14 @@ Merge comparators
 
 The merge's size follows from its comparators (see `Release pipeline`_).
 Every pair of the eight streams is compared three times, head against head
-and each next entry against the other head, 84 comparisons in all. Ties
-between streams are broken by stream number, so only the 48-bit timestamps
-are compared, each on 24 carry cells. Each of the 16 bounds is also compared
-with the 51-bit release key, for less than on 26 carry cells and for equality
-on about 20 LUTs. That makes :math:`84 \times 24 + 16 \times 26 = 2{,}432`
-carry cells, or 4,864 LUTs, and 320 LUTs for the equalities. The results
-(168 order bits and 192 flags) are registered three times, 1,080 flip-flops
-with one voter each.
+and each next entry against the other head, 84 comparisons in all. Each is a
+less-than of two 51-bit keys {timestamp, core} on 26 carry cells, and the
+core bits break a tie by stream number. Each of the 16 bounds is also
+compared with the 51-bit release key, for less than on 26 carry cells and for
+equality on about 20 LUTs. That makes :math:`100 \times 26 = 2{,}600` carry
+cells, or 5,200 LUTs, and 320 LUTs for the equalities. The results (168
+order bits and 192 flags) are registered three times, 1,080 flip-flops with
+one voter each.
 
 The compare stage also classifies two entries of every stream and picks its
 operands by the choice of the cycle, and the output stage picks the released
@@ -331,7 +331,7 @@ record, about 5,000 LUTs together. Each of the three control copies takes
 about 1,600 LUTs for its choice and next state, and the registers of all
 triplicated groups with their voters about 4,000. With the stall timers and
 counters, the merge is expected near 16,000 LUTs and 3,100 carry cells
-(counters included), against the customer's estimate of 4,000 for the whole
+(the counters' carry cells included), against the customer's estimate of 4,000 for the whole
 merge, and its out-of-context run records the figure. The design is neither
 padded nor cut to meet the estimate.
 
@@ -1243,10 +1243,10 @@ the following:
      - Operands
    * - head before head, both ways
      - 2 x 28
-     - timestamps of the two bounds, with the flags of both
+     - keys of the two bounds, with the flags of both
    * - next entry of one stream before the head of the other, both ways
      - 4 x 28
-     - timestamps of the two bounds, with the flags of both
+     - keys of the two bounds, with the flags of both
    * - bound action, release and pop flags, parity result
      - 2 x 8
      - the classified head and next entry

@@ -237,16 +237,18 @@ module timestamp_merge
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Comparison matrix of heads and next entries. Stream a < b goes first on
-  // equal timestamps, so only the timestamps are compared.
+  // Comparison matrix of heads and next entries. Each key carries its stream
+  // number, so stream a < b goes first on equal timestamps. A less-than on
+  // the whole key maps to one carry chain, where a less-or-equal on the
+  // timestamps alone took an equality compare as well.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
       logic less_now, less_a_next, less_b_next;
 
-      assign less_now    = bound_now[a].key[50:3] <= bound_now[b].key[50:3];
-      assign less_a_next = bound_next[a].key[50:3] <= bound_now[b].key[50:3];
-      assign less_b_next = bound_now[a].key[50:3] <= bound_next[b].key[50:3];
+      assign less_now    = bound_now[a].key < bound_now[b].key;
+      assign less_a_next = bound_next[a].key < bound_now[b].key;
+      assign less_b_next = bound_now[a].key < bound_next[b].key;
 
       assign matrix.first_now[P]     = ahead(bound_now[a], bound_now[b], less_now,
                                              now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
