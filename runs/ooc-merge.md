@@ -1,106 +1,130 @@
 # Timestamp merge out of context
 
-The merge was timed alone with `make -f tb/unit/merge/merge.mk timing-merge`:
-`read_slang --keep-hierarchy` and `synth_ecp5` of `timestamp_merge`, then
-`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100`,
-a third above its 75 MHz clock. The RTL is the merge of commit "Finish the
-timestamp merge with bounds in three copies and its unit tests", before the
-hold multiplexer was removed from the triplicated registers.
+The merge was timed alone with `make ooc TOP=timestamp_merge FREQ=100
+BUILD=build UNIT=<run> PNR_OPTIONS="--placer static --threads 2 --router
+router2 --router2-alt-weights --seed N"`: `flow/synth.py` with the hierarchy
+kept and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --out-of-context --freq 100`, a third above the 75 MHz decode
+clock. A second seed of the same netlist was placed by nextpnr with the same
+options. The machine ran at a load average of 20 to 47 on 15 cores, so most
+runs were stopped once the estimate after placement was known, and only the
+runs marked routed went to the end.
+
+## Where the LUTs went
+
+The merge before this change (commit 1f08770) was synthesized with
+`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut` and `stat` per module:
+
+| Part | Instances | LUT4 | CCU2C | FF |
+|---|---|---|---|---|
+| stream bounds (`merge_stream`) | 8 | 7,184 | 198 | 288 |
+| bound copies (`merge_hold`) | 24 | 1,608 | 0 | 1,608 |
+| bound and status voters (`tmr_vote`) | 10 | 976 | 0 | 0 |
+| control copies (`merge_control`) | 3 | 3,687 | 696 | 0 |
+| control registers (`tmr_reg`) | 3 | 3,103 | 0 | 1,998 |
+| matrix and output (`timestamp_merge`) | 1 | 2,871 | 1,376 | 72 |
+| total | | 19,429 | 2,270 | 3,966 |
+
+Over half of the logic sat in the per-stream bounds and their three copies,
+each copy with its own release select, and a third in the triplicated
+control state (665 bits, the status counters included) and its next-state
+logic.
 
 ## Cause and fix
 
-Each stream's bound (head key, next key, upper timestamp bits, freshness) feeds
-a registered matrix of 84 comparisons: 28 bound against bound, each split into
-a 24-bit upper compare, an upper equality and a 24-bit lower compare with the
-core tie-break free, and 56 next-entry compares on 24 bits, since a next entry
-shares its stream's upper bits. Eight more compare each head with the release
-key on 51 bits. The control state (665 bits) is held in three copies, each
-with its own release decision, and the voters sit in the release loop.
+Each control copy took its release decision from bounds that were voted,
+compared and selected in the same cycle, and the decision then popped the
+bank and reloaded every bound. The loop ran from a voter through the
+candidate search into the bound select of all eight streams, 72 to 86%
+routing across a block of a third of the device.
 
-The first routed version used a single parity-checked bound per stream and
-reached 42.7 MHz, its path running through the bound's parity and freshness
-into the control copies. Holding the bounds in three copies and storing
-freshness with the bound gave 57.1 MHz. Later changes moved logic between
-the decision and the datapath without gaining.
+The merge now forms the bounds from the bank's head, next entry and entry
+after next, compares them once and registers every result in three
+flip-flops, one per control copy. Each copy takes the choice for the next
+cycle from its own vote of the results, and the banks are popped from the
+choice register. Stall timers, status counters and the output queue are out
+of the release loop. The same synthesis of commit f53e27e splits as follows:
 
-| Version | Change | LUT4 | Fmax (MHz) |
-|---|---|---|---|
-| v5 | hierarchy kept, bound parity | 21,655 | 42.7 |
-| v8 | bounds in three copies, freshness stored with the bound | 22,868 | 57.1 |
-| v9 | merged-record parity built from parts | 23,392 | 56.9 |
-| v10 | release select inside each bound copy | 24,780 | 52.8 |
-| committed | datapath decisions in their own cell | 23,860 | 52.3 |
+| Part | Instances | LUT4 | CCU2C | FF |
+|---|---|---|---|---|
+| bounds, matrix and output queue (`timestamp_merge`) | 1 | 7,271 | 2,420 | 1,176 |
+| release loop copies (`merge_control`) | 3 | 4,920 | 48 | 0 |
+| triplicated registers with voters (`tmr_reg`) | 15 | 4,499 | 0 | 3,090 |
+| status counters (`merge_status`) | 3 | 705 | 264 | 0 |
+| stall timers (`merge_stall`) | 3 | 573 | 408 | 0 |
+| output queue control (`merge_output_control`) | 3 | 207 | 0 | 0 |
+| total | | 18,175 | 3,140 | 4,266 |
 
-From the committed version:
+## Runs
+
+| Version | Change | LUT4 | CCU2C | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| before (04e3c35) | per-copy bounds, decision in the cycle | 23,472 | | 3,966 | 58.64 | 57.16 |
+| 1 | registered compares, operands picked by the decoded choice | 18,522 | 3,140 | 3,498 | 34.43 (routed) | 27.36 (placed) |
+| 2 | pop bit in the choice register, parity off the compare path | 18,414 | 3,140 | 3,834 | 34.83 (placed) | not run |
+| 3 (31c87a8) | six compares per pair, the pop picks the results | 25,218 | 5,354 | 3,834 | 29.25 (placed) | not run |
+| 4 | voters of its own for every stream | 22,522 | 3,140 | 3,834 | 25.07 (placed) | 28.47 (placed) |
+| 5 (2a35aaa) | version 2 with the stalled-bound fix, timestamps compared with less-or-equal | 21,739 | 3,140 | 3,834 | 28.53 (placed) | 29.83 (placed) |
+| 5, ports registered | version 5 in a harness that registers every port | 21,843 | 3,140 | 3,834 | 29.37 (placed) | not run |
+| 7 (f53e27e) | 51-bit less-than on the whole key | 18,165 | 3,140 | 4,266 | 30.25 (placed) | 28.53 (placed) |
+
+LUT4, CCU2C and FF are Yosys `stat` counts of the netlist that was placed
+(the `units/top.json.stat` of each run). For version 7, nextpnr packed
+24,595 LUT4 with the carry cells. The harness of the registered run is a
+scratch file that was not committed. The "before" row is the last run of
+the earlier record, made with the unit's own timing target (Yosys without `-nowidelut`); its seeds 3 and 4
+gave 59.14 and 56.50 MHz. A placed figure is nextpnr's estimate after
+placement, which came within 1% of the routed result for version 1. Version
+6 (169f1be) adds two watermark registers to version 5 and was not timed.
+
+Version 1, seed 1, routed:
 
 ```
-Info:     Total LUT4s:     28352/83640    33%
-Info:      Total DFFs:      3963/83640     4%
-ERROR: Max frequency for clock 'clk': 52.29 MHz (FAIL at 100.00 MHz)
+Info:     Total LUT4s:     24952/83640    29%
+Info:      Total DFFs:      3498/83640     4%
+ERROR: Max frequency for clock 'clk': 34.43 MHz (FAIL at 100.00 MHz)
 ```
 
-The LUT4 split from Yosys: bound logic 8,600, triplicated register copies
-6,470, control copies 4,900, matrix and output 2,760, voters 980. Carry
-cells: 1,376 in the matrix and 672 in counters.
+Its limiting path, 29.05 ns, starts at a flip-flop of the choice register,
+passes the voter of copy 0 and the decode of the pop, and then spends 10.0 ns
+on one net to the operand select of a stream's after-next entry. From there
+it runs through the key select into a 51-bit compare chain and three levels
+of the ordering logic into a result flip-flop. The pop of every stream
+selected about 150 operand bits, placed across the whole matrix.
+
+The attempts after it each took a different cause:
+
+* Version 2 kept the choice's pop as a flip-flop bit of its own, so that one
+  voter drives the operand select, and moved the parity checks off the
+  compare path. The estimate rose by 1% on seed 1.
+* Version 3 removed the operand select from the compare path altogether by
+  comparing all six entry pairs that a pop can bring forward, so the pop
+  only picks registered results. The carry cells rose by 70%, routing began
+  with 21,590 overused wires, and the estimate fell to 29.25 MHz.
+* Version 4 gave every stream voters of its own for the control it reads, so
+  that no voter drives the whole matrix. The voters added 4,100 LUT4 and the
+  estimates fell to 25.07 and 28.47 MHz.
+* Version 7 compares whole 51-bit keys with less-than. Version 5 compared
+  the 48-bit timestamps with less-or-equal, which Yosys mapped to a carry
+  chain and a separate equality per comparison, 3,560 LUT4 more.
+
+The registered harness gave the same estimate as version 5 (29.37 against
+28.53 MHz), so the unplaced ports of the out-of-context run are not the
+cause. Routing of version 5, seed 1, was stopped at iteration 155 with 2,581
+wires still overused.
 
 ## What failed
 
-The unit misses 100 MHz alone and also its 75 MHz clock. The critical path is
-19.1 ns, 14.4 ns of it routing, from a control copy's voter through the
-candidate search and the release into a stream's bound select. At a third of
-the device the loop spans a large area, so the next steps are fewer bits in
-the triplicated state (the hold multiplexer of each triplicated bit is
-already gone), a placement region of its own, and a release decision
-pipelined over two cycles with the next-entry compares covering the gap. The
-area is six times the 4,000-LUT estimate.
+The merge misses 100 MHz on every run, and also its 75 MHz clock, at about
+a third of the device. Its LUT4 count fell from 19,429 to 18,175 in the same
+synthesis, while its carry cells rose by 870. What limits every version is the size of the
+matrix against the single-cycle loop from the choice register through the
+operand select and the compares back to the results. The estimate of
+version 5, seed 2, after placement has about 600 endpoints with a slack
+between -17 and -23.5 ns against the 10 ns period, so no single path
+dominates. A
+further step would narrow the compares (the upper timestamp bits change only
+at a fold) and keep the matrix in a region of its own.
 
-Not checked here: hold (nextpnr-ecp5 reports none).
-
-## Release choice as the last step in each copy
-
-The merge was timed again with `make -f tb/unit/merge/merge.mk timing-merge
-MERGE_SEED=N`: the same synthesis, then nextpnr on seed N with `--threads 2`,
-two seeds at a time. On the committed version the worst path on both seeds
-ran from the mode bits through their voter, the release permission and the
-release search into a stream's next-bound logic, with the release select
-buried under about 8 levels of multiplexers by synthesis.
-
-The hold cell now takes the release choice as the last step in each copy, and
-its boundary keeps synthesis from folding the choice back into the search.
-The search also gives a choice that does not wait for the release permission,
-so the next release key is selected once, in `timestamp_merge`, and the
-output record is picked by that choice. Each stream compares every key source
-with its bound in parallel, the stall limit is compared beside the increment,
-and the vote-mismatch count goes through a triplicated flag, so it counts a
-cycle later. Each bound copy has its own release select, which costs about
-1,600 LUT4.
-
-| Version | LUT4 (Yosys) | LUT4 (nextpnr) | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|---|---|
-| committed | 21,865 | 26,357 | 3,963 | 49.15 | 52.71 | not run | not run |
-| choice without the permission | 23,220 | 27,760 | 3,966 | 56.51 | 60.56 | not run | not run |
-| release choice last in each copy | 23,472 | 28,012 | 3,966 | 58.64 | 57.16 | 59.14 | 56.50 |
-
-Two further versions were stopped before routing finished. Splitting the
-release compare and increment carry chains lowered the estimate after
-placement to 34.6 and 36.2 MHz, because a carry cell costs only 0.06 ns on
-this device. A version with a separate vote of the search state and a
-registered release-open flag had the best estimate after placement (42.6 to
-44.6 MHz), but router1 still had 63,000 to 69,000 arcs to route after 17 to 18
-minutes when it was stopped.
-
-The release rule and rate are unchanged: the burst case of the unit test
-releases 4,027 records in 4,324 cycles, as before. `test-merge` passed 12 of
-12, `make tmr-check` 64 of 64 (1,998 flip-flops with 1,998 voters in the
-merge) and `make test-top` 12 of 12.
-
-## What failed
-
-The merge reaches 56.5 to 59.1 MHz on four seeds, below 100 MHz and below its
-75 MHz clock, with 72 to 86% of the critical delay in routing. Two paths are
-left: from the release key through the 48-bit increment and the next-bound
-choice into a copy's release select, and from a bound's voter through control
-copy 0 into the enable of the 72 output flip-flops. The triplicated state was
-not cut down, because the unit testbench reaches into the control, bound and
-decision structures by name and expects upsets in them to be masked. Hold was
-not checked.
+Not run: seeds 3 and 4 of any version, routing of versions 2 to 7, hold
+(nextpnr-ecp5 reports none out of context).
