@@ -235,6 +235,6 @@ module merge_bound
 
   assign now_flags  = flags(now, now_below);
   assign next_flags = flags(next, next_below);
-  assign reload     = !first.sound;
+  assign reload     = entry_now.valid && !first.sound;
 
 endmodule
