@@ -66,7 +66,7 @@ of the release loop. The same synthesis of commit f53e27e splits as follows:
 | 4 | voters of its own for every stream | 22,522 | 3,140 | 3,834 | 25.07 (placed) | 28.47 (placed) |
 | 5 (2a35aaa) | version 2 with the stalled-bound fix, timestamps compared with less-or-equal | 21,739 | 3,140 | 3,834 | 28.53 (placed) | 29.83 (placed) |
 | 5, ports registered | version 5 in a harness that registers every port | 21,843 | 3,140 | 3,834 | 29.37 (placed) | not run |
-| 7 (f53e27e) | 51-bit less-than on the whole key | 18,165 | 3,140 | 4,266 | 30.25 (placed) | 28.53 (placed) |
+| 7 (f53e27e) | 51-bit less-than on the whole key | 18,165 | 3,140 | 4,266 | 30.25 (placed) | 36.36 (routed) |
 
 LUT4, CCU2C and FF are Yosys `stat` counts of the netlist that was placed
 (the `units/top.json.stat` of each run). For version 7, nextpnr packed
@@ -74,7 +74,8 @@ LUT4, CCU2C and FF are Yosys `stat` counts of the netlist that was placed
 scratch file that was not committed. The "before" row is the last run of
 the earlier record, made with the unit's own timing target (Yosys without `-nowidelut`); its seeds 3 and 4
 gave 59.14 and 56.50 MHz. A placed figure is nextpnr's estimate after
-placement, which came within 1% of the routed result for version 1. Version
+placement, which came within 1% of the routed result for version 1 and
+22% below it for version 7, seed 2. Version
 6 (169f1be) adds two watermark registers to version 5 and was not timed.
 
 Version 1, seed 1, routed:
@@ -92,7 +93,22 @@ it runs through the key select into a 51-bit compare chain and three levels
 of the ordering logic into a result flip-flop. The pop of every stream
 selected about 150 operand bits, placed across the whole matrix.
 
-The attempts after it each took a different cause:
+Version 7, seed 2, routed (estimate after placement 28.53 MHz):
+
+```
+Info:     Total LUT4s:     24595/83640    29%
+Info:      Total DFFs:      4266/83640     5%
+ERROR: Max frequency for clock 'clk': 36.36 MHz (FAIL at 100.00 MHz)
+```
+
+Its limiting path, 27.5 ns with 23.5 ns of routing, starts at a flip-flop of
+control copy 0, passes the copy's voter and three levels of a stream's bound
+classification (state, stall flag, head valid), then takes 5.7 ns of routing
+to the release-key compare of stream 4. The compare's result passes four
+levels of the ordering logic into a result flip-flop of copy 1. No net on it
+is long by itself; the path crosses the block four times.
+
+The attempts after version 1 each took a different cause:
 
 * Version 2 kept the choice's pop as a flip-flop bit of its own, so that one
   voter drives the operand select, and moved the parity checks off the
@@ -115,16 +131,19 @@ wires still overused.
 
 ## What failed
 
-The merge misses 100 MHz on every run, and also its 75 MHz clock, at about
-a third of the device. Its LUT4 count fell from 19,429 to 18,175 in the same
-synthesis, while its carry cells rose by 870. What limits every version is the size of the
-matrix against the single-cycle loop from the choice register through the
-operand select and the compares back to the results. The estimate of
-version 5, seed 2, after placement has about 600 endpoints with a slack
-between -17 and -23.5 ns against the 10 ns period, so no single path
-dominates. A
-further step would narrow the compares (the upper timestamp bits change only
-at a fold) and keep the matrix in a region of its own.
+The merge misses 100 MHz on every run, and also its 75 MHz clock, with 29%
+of the device's LUT4 after packing. The best routed figure is 36.36 MHz
+(version 7, seed 2), against 56.50 to 59.14 MHz before the change. Its LUT4
+count fell from 19,429 to 18,175 in the same synthesis, while its carry
+cells rose by 870. What limits every version is the spread of the bound
+classification and the compares across the block against a one-cycle path
+from the control registers back into the registered results, 80 to 86% of
+it routing. The estimate of version 5, seed 2, after placement has about 600
+endpoints with a slack between -17 and -23.5 ns against the 10 ns period, so
+no single path dominates. A further step would narrow the compares (the
+upper timestamp bits change only at a fold), register the classified bounds
+before they are compared, and keep the matrix in a region of its own.
 
-Not run: seeds 3 and 4 of any version, routing of versions 2 to 7, hold
-(nextpnr-ecp5 reports none out of context).
+Not run: seeds 3 and 4 of any version, routing of versions 2 to 6 and of
+version 7 on seed 1 (stopped at iteration 355 with 414 wires overused), hold (nextpnr-ecp5 reports none out of
+context). Commit 6d4e3e3 changes only the reload count and was not timed.
