@@ -3,7 +3,14 @@
 module tb_timestamp_merge;
   import eltanin_pkg::*;
 
-  localparam int CORES = 8;
+  localparam int CORES      = 8;
+  localparam int BANK_DELAY = 5;
+  localparam int RUN_LENGTH = 200;
+
+  localparam logic [1:0] STATE_DISABLED  = 2'd0;
+  localparam logic [1:0] STATE_WAIT_JOIN = 2'd1;
+  localparam logic [1:0] STATE_LIVE      = 2'd2;
+  localparam logic [1:0] STATE_CLOSED    = 2'd3;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -12,10 +19,16 @@ module tb_timestamp_merge;
   // device under test
   logic [7:0]       head_valid;
   logic [7:0][63:0] head_record;
+  logic [7:0][7:0]  head_parity;
   logic [7:0][1:0]  head_status;
   logic [7:0]       next_valid;
   logic [7:0][63:0] next_record;
+  logic [7:0][7:0]  next_parity;
   logic [7:0][1:0]  next_status;
+  logic [7:0]       after_valid;
+  logic [7:0][63:0] after_record;
+  logic [7:0][7:0]  after_parity;
+  logic [7:0][1:0]  after_status;
   logic [7:0]       pop;
   logic [7:0][47:0] wm_out;
   logic [7:0][5:0]  wm_out_parity;
@@ -32,780 +45,1104 @@ module tb_timestamp_merge;
   logic [50:0]      release_key;
   logic [7:0][1:0]  stream_state;
   logic [7:0][15:0] discard_count;
+  logic [15:0]      reload_count;
   logic [15:0]      vote_mismatch_count;
   logic [15:0]      epoch_count;
+  logic             idle;
 
   timestamp_merge dut (.*);
 
-  // scenario knobs
-  int          ready_percent;
-  int          slow_next_percent;
-  logic [47:0] base_ts;
-  int          ticks_per_cycle;
-  int          start_cycle [CORES];
-  int          lag         [CORES];
-  int          rate        [CORES];
-  int          stall_from  [CORES];
-  int          stall_to    [CORES];
-  bit          stall_hold;
-  int          bad_at      [CORES];
-  int          generate_until;
-  int          loss_at;
-  int          loss_cycles;
-  logic [47:0] restart_ts;
-  bit          generating;
+  // Random numbers
 
-  // core generators and bank models
-  logic [65:0] bank       [CORES][$];
-  logic [47:0] watermark  [CORES];
-  logic [47:0] last_ts    [CORES];
-  logic [23:0] last_upper [CORES];
-  bit          synced     [CORES];
-  int          sequence_number [CORES];
-  int          sync_countdown  [CORES];
-  int          pushed_bad [CORES];
-  int          cycle;
-  int          epoch_index;
+  logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
 
-  // expected records: per core, in emission order, with full timestamps
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // Bank model
+
   typedef struct {
     logic [63:0] record;
-    logic [47:0] ts;
-    int          epoch;
-    bit          bad;
-  } sent_t;
-  sent_t sent [CORES][$];
+    logic [1:0]  status;
+    int          written;
+    int          bad_until;
+    logic [63:0] flip;
+    bit          seen_bad;
+  } entry_t;
 
-  // observed output
-  logic [63:0] received [$];
+  entry_t      bank [CORES][$];
+  logic [47:0] wm_in [CORES];
+  logic [47:0] wm_pipe [CORES][BANK_DELAY];
+  logic [47:0] wm_flip [CORES];
+  int          wm_bad_until [CORES];
+  int          wm_changed_at [CORES];
+  int          cycle = 0;
+  int          ready_percent = 100;
+  int          bad_events;
+  int          bad_presentations;
 
-  int passed = 0;
-  int failed = 0;
-  int errors;
+  function automatic int visible_entries(int core);
+    int count = 0;
+    while (count < bank[core].size() && bank[core][count].written + BANK_DELAY <= cycle) count++;
+    return count;
+  endfunction
 
-  function automatic logic [63:0] make_record(logic [3:0] kind, int core, logic [47:0] ts,
+  function automatic logic [63:0] presented(int core, int index);
+    entry_t entry = bank[core][index];
+    return cycle < entry.bad_until ? entry.record ^ entry.flip : entry.record;
+  endfunction
+
+  // Count a corrupted head or next entry once per entry and once per cycle
+  function automatic void note_bad_slot(int core, int index);
+    if (cycle < bank[core][index].bad_until) begin
+      bad_presentations++;
+      if (!bank[core][index].seen_bad) bad_events++;
+      bank[core][index].seen_bad = 1'b1;
+    end
+  endfunction
+
+  // Checker state
+
+  typedef enum int {
+    EXPECT_RELEASE,
+    EXPECT_DISCARD,
+    EXPECT_FOLD,
+    EXPECT_DROP,
+    EXPECT_LOST,
+    EXPECT_LOST_TIMEBASE,
+    EXPECT_MERGE_GAP,
+    EXPECT_STALL,
+    EXPECT_UNCORRECTABLE
+  } expect_kind_t;
+
+  typedef struct {
+    expect_kind_t kind;
+    logic [63:0]  record;
+    logic [47:0]  ts;
+    int           epoch;
+  } expect_t;
+
+  expect_t     expected [CORES][$];
+  logic [50:0] key_released;
+  logic [23:0] last_upper;
+  bit          need_timebase;
+  bit          timebase_pending;
+  logic [63:0] timebase_word;
+  logic [31:0] last_open_gap [CORES];
+  int          current_epoch;
+  int          epochs_allowed;
+  int          discard_low [CORES];
+  int          discard_high [CORES];
+  int          raised_gaps;
+  int          stall_released_at [CORES];
+  logic [63:0] released_word [$];
+  int          released_at [$];
+  int          errors;
+
+  // Stimulus state
+  logic [23:0] parser_upper [CORES];
+  bit          parser_synced [CORES];
+  int          stimulus_epoch;
+  int          start_cycle;
+  int          address_count;
+
+  function automatic bit is_silent(expect_kind_t kind);
+    return kind inside {EXPECT_DISCARD, EXPECT_FOLD, EXPECT_DROP, EXPECT_LOST, EXPECT_LOST_TIMEBASE};
+  endfunction
+
+  function automatic void fail(string message);
+    $display("  error: cycle %0d: %s", cycle, message);
+    errors++;
+  endfunction
+
+  function automatic logic [63:0] make_record(logic [3:0] kind, int core, logic mark, logic [47:0] ts,
                                               logic [31:0] payload);
-    return {kind, 3'(core), 1'b0, ts[23:0], payload};
+    return {kind, 3'(core), mark, ts[23:0], payload};
   endfunction
 
-  task automatic push(int core, logic [63:0] record, logic [47:0] ts, bit bad);
-    sent_t item;
-    bank[core].push_back({bad ? ECC_UNCORRECTABLE : ECC_OK, record});
-    if (record[63:60] != KIND_TIMEBASE || bad) begin
-      item.record = record;
-      item.ts     = ts;
-      item.epoch  = epoch_index;
-      item.bad    = bad;
-      sent[core].push_back(item);
-    end
-  endtask
-
-  // emit one record of a core, with its TIMEBASE when the upper bits change
-  task automatic emit(int core, logic [47:0] ts);
-    logic [31:0] payload;
-    bit          sync;
-    bit          bad;
-    sync = !synced[core] || sync_countdown[core] == 0;
-    bad  = bad_at[core] >= 0 && sequence_number[core] == bad_at[core] && pushed_bad[core] == 0;
-    if (sync || ts[47:24] != last_upper[core]) begin
-      push(core, make_record(KIND_TIMEBASE, core, ts, {8'd0, ts[47:24]}), ts, 1'b0);
-      last_upper[core] = ts[47:24];
-    end
-    payload = {sync ? 4'h8 : 4'h1, 4'(core), 24'(sequence_number[core])};
-    sequence_number[core]++;
-    if (bad) pushed_bad[core] = 1;
-    push(core, make_record(sync ? KIND_SYNC : KIND_ADDRESS, core, ts, payload), ts, bad);
-    sync_countdown[core] = sync ? 40 + $urandom_range(0, 80) : sync_countdown[core] - 1;
-    synced[core] = 1'b1;
-    last_ts[core] = ts;
-  endtask
-
-  // a hung core's time stands still, so it resumes behind the others
-  function automatic logic [47:0] core_time(int core, int at);
-    int held;
-    held = 0;
-    if (stall_hold && stall_to[core] >= 0 && at >= stall_to[core]) held = stall_to[core] - stall_from[core];
-    return base_ts + 48'((at - held) * ticks_per_cycle) - 48'(lag[core]);
+  function automatic string show(logic [63:0] record);
+    return $sformatf("%h (kind %0d core %0d mark %0d time %h payload %h)", record, record[63:60],
+                     record[59:57], record[56], record[55:32], record[31:0]);
   endfunction
 
-  // one decode cycle of every bank
+  // Take the silent entries at the front of a core's expectations
+  function automatic void take_silent(int core);
+    while (expected[core].size() > 0 && is_silent(expected[core][0].kind))
+      void'(expected[core].pop_front());
+  endfunction
+
+  // Check one released word against the expectations and the release rule
+  function automatic void check_word(logic [63:0] word, logic [7:0] parity);
+    logic [3:0]  kind;
+    int          core;
+    expect_t     item;
+    logic [47:0] ts;
+    logic [63:0] want;
+    bit          raised;
+    bit          new_upper;
+
+    released_word.push_back(word);
+    released_at.push_back(cycle);
+    if (parity !== byte_parity64(word)) fail($sformatf("output parity %h on %s", parity, show(word)));
+    kind = word[63:60];
+    core = int'(word[59:57]);
+
+    if (kind == KIND_TIMEBASE) begin
+      if (timebase_pending) fail($sformatf("two TIMEBASE records in a row, %s", show(word)));
+      timebase_pending = 1'b1;
+      timebase_word = word;
+      return;
+    end
+
+    if (kind == KIND_EPOCH) begin
+      if (current_epoch >= epochs_allowed) fail($sformatf("unexpected EPOCH %s", show(word)));
+      if (timebase_pending) fail("TIMEBASE before an EPOCH");
+      current_epoch++;
+      want = make_record(KIND_EPOCH, 0, 1'b0, 48'd0, 32'(current_epoch));
+      if (word !== want) fail($sformatf("EPOCH %s, expected %s", show(word), show(want)));
+      key_released = '0;
+      need_timebase = 1'b1;
+      timebase_pending = 1'b0;
+      return;
+    end
+
+    take_silent(core);
+    if (expected[core].size() == 0) begin
+      fail($sformatf("unexpected record %s", show(word)));
+      timebase_pending = 1'b0;
+      return;
+    end
+    item = expected[core].pop_front();
+    if (item.epoch != current_epoch)
+      fail($sformatf("record of epoch %0d released in epoch %0d: %s", item.epoch, current_epoch, show(word)));
+
+    // Expected word before the gap rules
+    ts = item.ts;
+    case (item.kind)
+      EXPECT_RELEASE:       want = item.record;
+      EXPECT_MERGE_GAP:     want = make_record(KIND_GAP, core, 1'b0, ts, 32'd0);
+      EXPECT_STALL:         want = make_record(KIND_OPEN_GAP, core, 1'b0, ts, {CAUSE_STALL, 28'd0});
+      EXPECT_UNCORRECTABLE: begin
+        ts = key_released[50:3];
+        want = make_record(KIND_OPEN_GAP, core, 1'b1, ts, {CAUSE_BANK_UNCORRECTABLE, 28'd0});
+      end
+      default:              want = item.record;
+    endcase
+
+    // Raise a GAP or OPEN_GAP below the release key to its timestamp
+    raised = item.kind == EXPECT_UNCORRECTABLE;
+    if (want[63:60] inside {KIND_GAP, KIND_OPEN_GAP} && {ts, 3'(core)} < key_released) begin
+      ts = key_released[50:3];
+      raised = 1'b1;
+      raised_gaps++;
+    end
+    want[55:32] = ts[23:0];
+    if (want[63:60] == KIND_GAP) want[31:0] = last_open_gap[core];
+
+    if (word !== want) fail($sformatf("released %s, expected %s (timestamp %h)", show(word), show(want), ts));
+    if (item.kind == EXPECT_STALL) stall_released_at[core] = cycle;
+
+    // Keys never decrease, except at a raised gap, which keeps the release key
+    if (!raised) begin
+      if ({ts, 3'(core)} < key_released)
+        fail($sformatf("key %h below the release key %h: %s", {ts, 3'(core)}, key_released, show(word)));
+      key_released = {ts, 3'(core)};
+    end
+
+    // Merge TIMEBASE ahead of a change of the upper bits
+    new_upper = need_timebase || ts[47:24] != last_upper;
+    if (new_upper && !timebase_pending)
+      fail($sformatf("no TIMEBASE before %s with upper bits %h", show(word), ts[47:24]));
+    if (!new_upper && timebase_pending)
+      fail($sformatf("TIMEBASE %s before %s without a change of the upper bits", show(timebase_word), show(word)));
+    if (timebase_pending) begin
+      logic [63:0] timebase_want;
+      timebase_want = make_record(KIND_TIMEBASE, core, 1'b0, ts, {8'd0, ts[47:24]});
+      if (timebase_word !== timebase_want)
+        fail($sformatf("TIMEBASE %s, expected %s", show(timebase_word), show(timebase_want)));
+    end
+    timebase_pending = 1'b0;
+    need_timebase = 1'b0;
+    last_upper = ts[47:24];
+    if (word[63:60] == KIND_OPEN_GAP) last_open_gap[core] = ts[31:0];
+  endfunction
+
+  // Bank outputs, pops and the output sink, one decode cycle at a time
   always @(posedge clk) begin
     if (rst) begin
-      for (int c = 0; c < CORES; c++) bank[c].delete();
-      head_valid <= '0;
-      next_valid <= '0;
-      empty      <= '1;
-      cycle      <= 0;
+      head_valid  <= '0;
+      next_valid  <= '0;
+      after_valid <= '0;
+      empty       <= '1;
+      out_ready   <= 1'b0;
     end else begin
-      if (generating && loss_at >= 0 && cycle == loss_at) begin
-        close_all_streams();
-        clock_loss <= 1'b1;
-      end
-      if (generating && loss_at >= 0 && cycle == loss_at + loss_cycles) begin
-        clock_loss <= 1'b0;
-        base_ts = restart_ts - 48'(cycle * ticks_per_cycle);
-        epoch_index = 1;
-        reopen_all_streams();
-      end
+      cycle++;
+
       for (int c = 0; c < CORES; c++) begin
         if (pop[c]) begin
-          if (bank[c].size() == 0 || !head_valid[c]) begin
-            $display("  error: pop of empty bank %0d at cycle %0d", c, cycle);
-            errors++;
-          end else begin
-            void'(bank[c].pop_front());
-          end
+          if (!head_valid[c] || bank[c].size() == 0) fail($sformatf("pop of bank %0d without a head", c));
+          else void'(bank[c].pop_front());
         end
       end
-      if (generating) begin
-        for (int c = 0; c < CORES; c++) begin
-          logic [47:0] now;
-          now = core_time(c, cycle);
-          if (cycle >= start_cycle[c] && cycle < generate_until &&
-              !(cycle >= stall_from[c] && cycle < stall_to[c]) &&
-              !(loss_at >= 0 && cycle >= loss_at && cycle < loss_at + loss_cycles)) begin
-            if (!synced[c]) begin
-              emit(c, now);
-            end else if ($urandom_range(0, 99) < rate[c]) begin
-              int count;
-              count = $urandom_range(1, 3);
-              for (int n = 0; n < count; n++) emit(c, now);
-            end
-            if (synced[c] && ($urandom_range(0, 2) == 0 || last_ts[c] == now)) watermark[c] = now;
-          end else if (cycle >= generate_until && synced[c] &&
-                       !(cycle >= stall_from[c] && cycle < stall_to[c])) begin
-            watermark[c] = now;
-          end
-        end
-      end
+
+      if (out_valid && out_ready) check_word(out_record, out_parity);
+      if (idle && out_valid) fail("idle while out_valid is asserted");
+      if (vote_mismatch_count != 0) fail($sformatf("vote mismatch count %0d", vote_mismatch_count));
+
       for (int c = 0; c < CORES; c++) begin
-        head_valid[c]    <= bank[c].size() > 0;
-        empty[c]         <= bank[c].size() == 0;
-        head_record[c]   <= bank[c].size() > 0 ? bank[c][0][63:0] : 64'hx;
-        head_status[c]   <= bank[c].size() > 0 ? bank[c][0][65:64] : 2'd0;
-        next_valid[c]    <= bank[c].size() > 1 && $urandom_range(0, 99) >= slow_next_percent;
-        next_record[c]   <= bank[c].size() > 1 ? bank[c][1][63:0] : 64'hx;
-        next_status[c]   <= bank[c].size() > 1 ? bank[c][1][65:64] : 2'd0;
-        wm_out[c]        <= watermark[c];
-        wm_out_parity[c] <= byte_parity48(watermark[c]);
+        int          visible;
+        logic [47:0] watermark;
+        visible = visible_entries(c);
+        head_valid[c]  <= visible >= 1;
+        next_valid[c]  <= visible >= 2;
+        after_valid[c] <= visible >= 3;
+        head_record[c]  <= visible >= 1 ? presented(c, 0) : 64'h0;
+        head_parity[c]  <= visible >= 1 ? byte_parity64(bank[c][0].record) : 8'h0;
+        head_status[c]  <= visible >= 1 ? bank[c][0].status : ECC_OK;
+        next_record[c]  <= visible >= 2 ? presented(c, 1) : 64'h0;
+        next_parity[c]  <= visible >= 2 ? byte_parity64(bank[c][1].record) : 8'h0;
+        next_status[c]  <= visible >= 2 ? bank[c][1].status : ECC_OK;
+        after_record[c] <= visible >= 3 ? presented(c, 2) : 64'h0;
+        after_parity[c] <= visible >= 3 ? byte_parity64(bank[c][2].record) : 8'h0;
+        after_status[c] <= visible >= 3 ? bank[c][2].status : ECC_OK;
+        if (visible >= 1) note_bad_slot(c, 0);
+        if (visible >= 2) note_bad_slot(c, 1);
+        empty[c] <= bank[c].size() == 0;
+
+        // Watermark delayed like the entries
+        watermark = wm_pipe[c][BANK_DELAY - 1];
+        for (int stage = BANK_DELAY - 1; stage > 0; stage--) wm_pipe[c][stage] = wm_pipe[c][stage - 1];
+        wm_pipe[c][0] = wm_in[c];
+        if (watermark != wm_out[c]) wm_changed_at[c] = cycle;
+        wm_out[c]        <= cycle < wm_bad_until[c] ? watermark ^ wm_flip[c] : watermark;
+        wm_out_parity[c] <= byte_parity48(watermark);
       end
-      cycle <= cycle + 1;
+
+      out_ready <= chance(ready_percent);
     end
   end
 
-  // cycle trace for debugging
-  int trace_from = -1;
-  int trace_to = -1;
-  initial begin
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
-  end
-  always @(posedge clk)
-    if (!rst && cycle >= trace_from && cycle < trace_to)
-      $display("  cycle %0d cand %b rel %b pop %b out %b/%b %h key %h kinds %h", cycle,
-               dut.decision.candidate, dut.decision.released, pop,
-               out_valid, out_ready, out_record, release_key,
-               {dut.fact[7].kind, dut.fact[6].kind, dut.fact[5].kind, dut.fact[4].kind,
-                dut.fact[3].kind, dut.fact[2].kind, dut.fact[1].kind, dut.fact[0].kind});
+  // Stimulus helpers
 
-  // release rate while bank 0 holds a backlog
-  int busy_cycles;
-  int busy_releases;
-
-  always @(posedge clk) begin
-    if (!rst && bank[0].size() > 8 && out_ready) begin
-      busy_cycles++;
-      if (out_valid) busy_releases++;
-    end
-  end
-
-  always @(posedge clk)
-    if ($test$plusargs("debug_stall") && !rst && cycle >= 195 && cycle < 330 && cycle % 5 == 0)
-      $display("  cycle %0d mode %0d state2 %0d kind2 %0d key2 %h count2 %0d stalled2 %b keyunch %b bank2 %0d wm2 %h",
-               cycle, dut.steer.mode, stream_state[2], dut.fact[2].kind, dut.fact[2].key,
-               dut.copy_vote[0].stall_count[2], dut.copy_vote[0].stalled[2], dut.fact[2].watermark_still,
-               bank[2].size(), wm_out[2]);
-
-  // output sink
-  always @(posedge clk) begin
-    if (!rst && out_valid && out_ready) begin
-      received.push_back(out_record);
-      if (byte_parity64(out_record) != out_parity) begin
-        $display("  error: output parity mismatch on %h", out_record);
-        errors++;
-      end
-    end
-    out_ready <= $urandom_range(0, 99) < ready_percent;
-  end
-
-  // clock loss: every parser closes its stream at its last timestamp
-  task automatic close_all_streams();
-    for (int c = 0; c < CORES; c++)
-      if (synced[c] && core_enable[c]) begin
-        logic [47:0] seen;
-        seen = core_time(c, cycle - 1);
-        push(c, make_record(KIND_OPEN_GAP, c, seen, {CAUSE_CLOCK_LOSS, 28'd0}), seen, 1'b0);
-        watermark[c] = seen;
-        last_ts[c] = seen;
-      end
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk);
   endtask
 
-  // after the clock returns the processor restarts at a low time
-  task automatic reopen_all_streams();
-    for (int c = 0; c < CORES; c++) begin
-      logic [47:0] now;
-      now = core_time(c, cycle);
-      if (synced[c] && core_enable[c]) begin
-        push(c, make_record(KIND_TIMEBASE, c, now, {8'd0, now[47:24]}), now, 1'b0);
-        push(c, make_record(KIND_GAP, c, now, last_ts[c][31:0]), now, 1'b0);
-        last_upper[c] = now[47:24];
-        sync_countdown[c] = 0;
+  function automatic void push_entry(int core, logic [63:0] record, logic [1:0] status, expect_kind_t kind,
+                                     logic [47:0] ts);
+    entry_t  entry;
+    expect_t item;
+    entry.record    = record;
+    entry.status    = status;
+    entry.written   = cycle;
+    entry.bad_until = 0;
+    entry.flip      = '0;
+    entry.seen_bad  = 1'b0;
+    bank[core].push_back(entry);
+    item.kind   = kind;
+    item.record = record;
+    item.ts     = ts;
+    item.epoch  = stimulus_epoch;
+    expected[core].push_back(item);
+    case (kind)
+      EXPECT_DISCARD, EXPECT_LOST: begin
+        discard_low[core]++;
+        discard_high[core]++;
       end
+      EXPECT_LOST_TIMEBASE, EXPECT_UNCORRECTABLE: discard_high[core]++;
+      default: ;
+    endcase
+  endfunction
+
+  // An expectation for a record that the merge writes itself
+  function automatic void expect_merge(int core, expect_kind_t kind, logic [47:0] ts);
+    expect_t item;
+    item.kind   = kind;
+    item.record = '0;
+    item.ts     = ts;
+    item.epoch  = stimulus_epoch;
+    expected[core].push_back(item);
+  endfunction
+
+  function automatic void write_timebase(int core, logic [47:0] ts, expect_kind_t kind = EXPECT_FOLD);
+    push_entry(core, make_record(KIND_TIMEBASE, core, 1'b0, ts, {8'd0, ts[47:24]}), ECC_OK, kind, ts);
+    parser_upper[core] = ts[47:24];
+    parser_synced[core] = 1'b1;
+  endfunction
+
+  // A parser record, with its TIMEBASE when the upper bits move
+  function automatic void write_record(int core, logic [3:0] kind, logic [47:0] ts, logic [31:0] payload,
+                                       expect_kind_t fate = EXPECT_RELEASE, logic mark = 1'b0);
+    if (!parser_synced[core] || ts[47:24] != parser_upper[core])
+      write_timebase(core, ts, fate == EXPECT_LOST ? EXPECT_LOST_TIMEBASE : EXPECT_FOLD);
+    push_entry(core, make_record(kind, core, mark, ts, payload), ECC_OK, fate, ts);
+    wm_in[core] = ts;
+  endfunction
+
+  function automatic void write_address(int core, logic [47:0] ts, expect_kind_t fate = EXPECT_RELEASE);
+    address_count++;
+    write_record(core, KIND_ADDRESS, ts, {4'ha, 4'(core), 24'(address_count)}, fate, chance(2));
+  endfunction
+
+  function automatic void write_sync(int core, logic [47:0] ts, expect_kind_t fate = EXPECT_RELEASE);
+    address_count++;
+    write_timebase(core, ts, fate == EXPECT_LOST ? EXPECT_LOST_TIMEBASE : EXPECT_FOLD);
+    write_record(core, KIND_SYNC, ts, {4'h5, 4'(core), 24'(address_count)}, fate);
+  endfunction
+
+  // Parser resume after its own OPEN_GAP: TIMEBASE, GAP and SYNC
+  function automatic void write_resume(int core, logic [47:0] ts, logic [31:0] range_start,
+                                       expect_kind_t gap_fate, expect_kind_t sync_fate);
+    address_count++;
+    write_timebase(core, ts);
+    write_record(core, KIND_GAP, ts, range_start, gap_fate);
+    write_record(core, KIND_SYNC, ts, {4'h5, 4'(core), 24'(address_count)}, sync_fate);
+  endfunction
+
+  function automatic void write_open_gap(int core, logic [47:0] ts, logic [3:0] cause,
+                                         expect_kind_t fate = EXPECT_RELEASE);
+    write_record(core, KIND_OPEN_GAP, ts, {cause, 28'd0}, fate);
+  endfunction
+
+  // An entry whose stored word is uncorrectable; its contents are garbage
+  function automatic void write_uncorrectable(int core, expect_kind_t fate);
+    logic [63:0] garbage;
+    garbage = {random_word(), random_word()};
+    push_entry(core, garbage, ECC_UNCORRECTABLE, fate, '0);
+  endfunction
+
+  function automatic void set_watermark(int core, logic [47:0] ts);
+    wm_in[core] = ts;
+  endfunction
+
+  // Fate of a record of a stream that rejoins, decided while the merge is drained
+  function automatic expect_kind_t fate_by_key(int core, logic [47:0] ts);
+    return {ts, 3'(core)} < key_released ? EXPECT_DISCARD : EXPECT_RELEASE;
+  endfunction
+
+  // Corrupt the head (index 0) or next (index 1) entry as the bank presents it
+  task automatic corrupt_entry(int core, int index, logic [63:0] flip, int cycles);
+    if (visible_entries(core) <= index) begin
+      fail($sformatf("no entry %0d in bank %0d to corrupt", index, core));
+      return;
     end
+    bank[core][index].flip = flip;
+    bank[core][index].bad_until = cycle + 1 + cycles;
   endtask
 
-  task automatic reset_scenario();
+  task automatic corrupt_watermark(int core, logic [47:0] flip, int cycles);
+    wm_flip[core] = flip;
+    wm_bad_until[core] = cycle + 1 + cycles;
+  endtask
+
+  // Case bookkeeping
+
+  string case_name;
+  int    case_errors_before;
+  int    passed = 0;
+  int    failed = 0;
+
+  task automatic reset_all();
     rst = 1'b1;
-    generating = 1'b0;
     capture_start = 1'b0;
     clock_loss = 1'b0;
     core_enable = 8'hff;
     join_timeout = 16'd1500;
     stall_limit = 16'd600;
-    ready_percent = 95;
-    slow_next_percent = 0;
-    base_ts = 48'h0000_00ff_f000;
-    ticks_per_cycle = 3;
-    stall_hold = 1'b1;
-    generate_until = 4000;
-    loss_at = -1;
-    loss_cycles = 0;
-    restart_ts = 48'h0;
-    epoch_index = 0;
-    received.delete();
-    errors = 0;
-    busy_cycles = 0;
-    busy_releases = 0;
     for (int c = 0; c < CORES; c++) begin
-      start_cycle[c] = 0;
-      lag[c] = 10 + 37 * c;
-      rate[c] = 1 + c;
-      stall_from[c] = -1;
-      stall_to[c] = -1;
-      bad_at[c] = -1;
-      pushed_bad[c] = 0;
-      watermark[c] = '0;
-      last_ts[c] = '0;
-      last_upper[c] = '0;
-      synced[c] = 1'b0;
-      sequence_number[c] = 0;
-      sync_countdown[c] = 0;
-      sent[c].delete();
+      bank[c].delete();
+      expected[c].delete();
+      wm_in[c] = '0;
+      for (int stage = 0; stage < BANK_DELAY; stage++) wm_pipe[c][stage] = '0;
+      wm_flip[c] = '0;
+      wm_bad_until[c] = 0;
+      wm_changed_at[c] = 0;
+      last_open_gap[c] = '0;
+      discard_low[c] = 0;
+      discard_high[c] = 0;
+      stall_released_at[c] = -1;
+      parser_upper[c] = '0;
+      parser_synced[c] = 1'b0;
     end
-  endtask
-
-  task automatic run_scenario(int drain_cycles);
+    key_released = '0;
+    last_upper = '0;
+    need_timebase = 1'b1;
+    timebase_pending = 1'b0;
+    current_epoch = 0;
+    epochs_allowed = 0;
+    stimulus_epoch = 0;
+    raised_gaps = 0;
+    bad_events = 0;
+    bad_presentations = 0;
+    released_word.delete();
+    released_at.delete();
     repeat (4) @(posedge clk);
+    @(negedge clk);
     rst = 1'b0;
-    @(posedge clk);
-    capture_start <= 1'b1;
-    @(posedge clk);
-    capture_start <= 1'b0;
-    generating = 1'b1;
-    while (cycle < generate_until + drain_cycles) begin
-      int quiet;
-      @(posedge clk);
-      quiet = 0;
-      for (int c = 0; c < CORES; c++) quiet += bank[c].size();
-      if (cycle > generate_until + 200 && quiet == 0) break;
-    end
-    repeat (50) @(posedge clk);
+    tick(2);
   endtask
 
-  // expected output: every sent record in key order, merge TIMEBASE on upper changes
-  function automatic void expected_order(int epoch, ref logic [63:0] order [$]);
-    int          index [CORES];
-    logic [23:0] upper;
-    bit          first;
-    first = 1'b1;
-    upper = '0;
-    for (int c = 0; c < CORES; c++) index[c] = 0;
-    forever begin
-      int          best;
-      logic [50:0] best_key;
-      best = -1;
-      best_key = '1;
-      for (int c = 0; c < CORES; c++) begin
-        while (index[c] < sent[c].size() && sent[c][index[c]].epoch != epoch) index[c]++;
-        if (index[c] < sent[c].size()) begin
-          logic [50:0] key;
-          key = {sent[c][index[c]].ts, 3'(c)};
-          if (best < 0 || key < best_key) begin
-            best = c;
-            best_key = key;
-          end
-        end
-      end
-      if (best < 0) break;
-      if (first || best_key[50:27] != upper) begin
-        logic [63:0] record;
-        record = sent[best][index[best]].record;
-        order.push_back({KIND_TIMEBASE, record[59:57], 1'b0, record[55:32], 8'd0, best_key[50:27]});
-        upper = best_key[50:27];
-        first = 1'b0;
-      end
-      order.push_back(sent[best][index[best]].record);
-      index[best]++;
-    end
+  task automatic begin_case(string name, int ready);
+    case_name = name;
+    case_errors_before = errors;
+    ready_percent = ready;
+    $display("case %s (out_ready %0d%%): started", name, ready);
+    reset_all();
+  endtask
+
+  task automatic pulse_capture_start();
+    capture_start = 1'b1;
+    start_cycle = cycle;
+    tick();
+    capture_start = 1'b0;
+    need_timebase = 1'b1;
+    for (int c = 0; c < CORES; c++) last_open_gap[c] = '0;
+  endtask
+
+  function automatic int queued_entries();
+    int count = 0;
+    for (int c = 0; c < CORES; c++) count += bank[c].size();
+    return count;
   endfunction
 
-  // compare the whole output with the expected order
-  task automatic check_exact(string name, bit with_epoch);
-    logic [63:0] order [$];
-    expected_order(0, order);
-    if (with_epoch) begin
-      order.push_back({KIND_EPOCH, 3'd0, 1'b0, 24'd0, 32'd1});
-      expected_order(1, order);
-    end
-    if (order.size() != received.size()) begin
-      $display("  error: %s expected %0d records, received %0d", name, order.size(), received.size());
-      errors++;
-    end
-    for (int n = 0; n < order.size() && n < received.size(); n++) begin
-      if (order[n] !== received[n]) begin
-        $display("  error: %s record %0d expected %h received %h", name, n, order[n], received[n]);
-        errors++;
-        break;
+  function automatic int pending_outputs();
+    int count = 0;
+    for (int c = 0; c < CORES; c++)
+      foreach (expected[c][n]) if (!is_silent(expected[c][n].kind)) count++;
+    return count;
+  endfunction
+
+  // Wait until every bank is empty and the merge holds nothing
+  task automatic wait_drained(int limit, string what);
+    int waited = 0;
+    int quiet = 0;
+    while (quiet < 4) begin
+      bit busy = !idle || out_valid;
+      for (int c = 0; c < CORES; c++) if (bank[c].size() != 0) busy = 1'b1;
+      quiet = busy ? 0 : quiet + 1;
+      if (waited++ > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d records still expected)", what, limit,
+                       pending_outputs()));
+        for (int c = 0; c < CORES; c++)
+          if (bank[c].size() != 0 || expected[c].size() != 0)
+            $display("  bank %0d: %0d entries, head %s, state %0d, watermark %h, %0d expectations", c,
+                     bank[c].size(), bank[c].size() > 0 ? show(bank[c][0].record) : "none", stream_state[c],
+                     wm_out[c], expected[c].size());
+        return;
       end
+      tick();
+    end
+    for (int c = 0; c < CORES; c++) take_silent(c);
+    if (pending_outputs() != 0) fail($sformatf("%s: %0d expected records never released", what, pending_outputs()));
+  endtask
+
+  // Wait until the merge has released a given number of words
+  task automatic wait_released(int count, int limit, string what);
+    int waited = 0;
+    while (released_word.size() < count) begin
+      if (waited++ > limit) begin
+        fail($sformatf("%s: %0d of %0d words after %0d cycles", what, released_word.size(), count, limit));
+        return;
+      end
+      tick();
     end
   endtask
 
-  // rule checks that hold in every scenario
-  int synthetic_gaps [CORES];
-  int stall_gaps     [CORES];
-  int bad_gaps       [CORES];
-  int skipped        [CORES];
-  int marked_gaps;
-
-  task automatic check_rules(string name);
-    int          position [CORES];
-    logic [31:0] open_start [CORES];
-    bit          open_seen [CORES];
-    logic [23:0] upper;
-    logic [50:0] previous;
-    bit          started;
-    marked_gaps = 0;
-    for (int c = 0; c < CORES; c++) begin
-      position[c] = 0;
-      open_seen[c] = 1'b0;
-      synthetic_gaps[c] = 0;
-      stall_gaps[c] = 0;
-      bad_gaps[c] = 0;
-      skipped[c] = 0;
-    end
-    upper = '0;
-    previous = '0;
-    started = 1'b0;
-    foreach (received[n]) begin
-      logic [63:0] record;
-      logic [3:0]  kind;
-      int          core;
-      logic [50:0] key;
-      record = received[n];
-      kind = record[63:60];
-      core = int'(record[59:57]);
-      if (kind == KIND_EPOCH) begin
-        previous = '0;
-        started = 1'b0;
-        continue;
-      end
-      if (kind == KIND_TIMEBASE) begin
-        upper = record[23:0];
-        started = 1'b1;
-        if (n + 1 >= received.size() || received[n + 1][59:32] != {record[59:57], 1'b0, record[55:32]} &&
-            received[n + 1][59:57] != record[59:57]) begin
-          $display("  error: %s TIMEBASE at %0d does not match the next record", name, n);
-          errors++;
-        end
-      end
-      if (!started) begin
-        $display("  error: %s record %0d before any TIMEBASE", name, n);
-        errors++;
-      end
-      key = {upper, record[55:32], 3'(core)};
-      if (key < previous) begin
-        $display("  error: %s key order broken at %0d: %h after %h", name, n, key, previous);
-        errors++;
-      end
-      previous = key;
-      if (kind == KIND_TIMEBASE) continue;
-      if (kind == KIND_OPEN_GAP) begin
-        open_start[core] = {upper[7:0], record[55:32]};
-        open_seen[core] = 1'b1;
-      end
-      if (kind == KIND_OPEN_GAP && record[31:28] == CAUSE_STALL) begin
-        stall_gaps[core]++;
-        continue;
-      end
-      if (kind == KIND_OPEN_GAP && record[31:28] == CAUSE_BANK_UNCORRECTABLE) begin
-        if (!record[56]) begin
-          $display("  error: %s bank error gap is not marked", name);
-          errors++;
-        end
-        bad_gaps[core]++;
-        continue;
-      end
-      if (kind == KIND_GAP && !(position[core] < sent[core].size() &&
-                                sent[core][position[core]].record[63:60] == KIND_GAP)) begin
-        synthetic_gaps[core]++;
-        if (record[56]) begin
-          marked_gaps++;
-        end else if (open_seen[core] && record[31:0] != open_start[core]) begin
-          $display("  error: %s merge GAP %h does not start at its OPEN_GAP %h", name, record,
-                   open_start[core]);
-          errors++;
-        end
-        continue;
-      end
-      // find the record in its core's emission order; the ones passed over were dropped
-      begin
-        bit found;
-        found = 1'b0;
-        while (position[core] < sent[core].size()) begin
-          sent_t item;
-          item = sent[core][position[core]];
-          position[core]++;
-          if (item.record[63:60] == kind && item.record[31:0] == record[31:0] && !item.bad) begin
-            found = 1'b1;
-            if ((kind == KIND_ADDRESS || kind == KIND_SYNC) &&
-                ({upper, record[55:32]} != item.ts || item.record != record)) begin
-              $display("  error: %s record %h decodes to %h, sent at %h", name, record,
-                       {upper, record[55:32]}, item.ts);
-              errors++;
-            end
-            if ((kind == KIND_GAP || kind == KIND_OPEN_GAP) && {upper, record[55:32]} < item.ts) begin
-              $display("  error: %s gap %h below its own key", name, record);
-              errors++;
-            end
-            break;
-          end
-          if (!item.bad) skipped[core]++;
-        end
-        if (!found) begin
-          $display("  error: %s record %h of core %0d is not in its emission order", name, record, core);
-          errors++;
-        end
-      end
-    end
-    for (int c = 0; c < CORES; c++) begin
-      if (position[c] < sent[c].size()) begin
-        $display("  error: %s core %0d: %0d records never left, first %h", name, c,
-                 sent[c].size() - position[c], sent[c][position[c]].record);
-        errors++;
-      end
-      if (skipped[c] != int'(discard_count[c])) begin
-        $display("  error: %s core %0d dropped %0d records, discard counter says %0d", name, c,
-                 skipped[c], discard_count[c]);
-        errors++;
-      end
-      if (bank[c].size() != 0) begin
-        $display("  error: %s bank %0d still holds %0d entries", name, c, bank[c].size());
-        errors++;
-      end
-    end
+  task automatic expect_states(logic [1:0] want [CORES], string what);
+    for (int c = 0; c < CORES; c++)
+      if (stream_state[c] !== want[c])
+        fail($sformatf("%s: stream %0d in state %0d, expected %0d", what, c, stream_state[c], want[c]));
   endtask
 
-  task automatic finish_test(string name);
-    if ($test$plusargs("dump")) begin
-      int fd;
-      fd = $fopen({"build/merge/sim/", name, ".out"}, "w");
-      foreach (received[n]) $fdisplay(fd, "%h", received[n]);
-      $fclose(fd);
+  task automatic expect_state(int core, logic [1:0] want, string what);
+    if (stream_state[core] !== want)
+      fail($sformatf("%s: stream %0d in state %0d, expected %0d", what, core, stream_state[core], want));
+  endtask
+
+  task automatic end_case();
+    wait_drained(20000, "end of case");
+    if (timebase_pending) fail("TIMEBASE left without its record");
+    for (int c = 0; c < CORES; c++) begin
+      if (int'(discard_count[c]) < discard_low[c] || int'(discard_count[c]) > discard_high[c])
+        fail($sformatf("DISCARD_COUNT[%0d] is %0d, expected %0d to %0d", c, discard_count[c],
+                       discard_low[c], discard_high[c]));
     end
-    if (errors != 0) begin
-      $display("  release key %h mode %0d beat %h due %b out_valid %b cand %b",
-               release_key, dut.steer.mode, dut.copy_vote[0].beat,
-               dut.copy_vote[0].timebase_due, out_valid, dut.decision.candidate);
-      for (int c = 0; c < CORES; c++)
-        $display("  stream %0d state %0d bound kind %0d key %h stay %b rise %b same %b bank %0d",
-                 c, stream_state[c], dut.fact[c].kind, dut.fact[c].key, dut.fact[c].stay,
-                 dut.fact[c].rise, dut.fact[c].same_upper, bank[c].size());
-    end
-    if (errors == 0) begin
+    if (int'(epoch_count) != current_epoch || current_epoch != epochs_allowed)
+      fail($sformatf("EPOCH_COUNT %0d, EPOCH records %0d, expected %0d", epoch_count, current_epoch,
+                     epochs_allowed));
+    if (release_key !== key_released)
+      fail($sformatf("release key %h, expected %h", release_key, key_released));
+    if (errors == case_errors_before) begin
       passed++;
-      $display("PASS %s (%0d records out, release key %h)", name, received.size(), release_key);
+      $display("case %s: pass (%0d words released)", case_name, released_word.size());
     end else begin
       failed++;
-      $display("FAIL %s (%0d errors)", name, errors);
+      $display("case %s: FAIL (%0d errors)", case_name, errors - case_errors_before);
     end
   endtask
 
-  // upsets in the bound registers and in one control copy at a time
-  `define FLIP_COPY(n, k) begin value = dut.gen_stream[n].stream.gen_copy[k].copy.q; value[bit_index] = ~value[bit_index]; dut.gen_stream[n].stream.gen_copy[k].copy.q = value; end
-  `define FLIP_BOUND(n) n: case (copy) 0: `FLIP_COPY(n, 0) 1: `FLIP_COPY(n, 1) default: `FLIP_COPY(n, 2) endcase
-
-  task automatic flip_bound(int stream, int copy, int bit_index);
-    merge_pkg::bound_t value;
-    case (stream)
-      `FLIP_BOUND(0)
-      `FLIP_BOUND(1)
-      `FLIP_BOUND(2)
-      `FLIP_BOUND(3)
-      `FLIP_BOUND(4)
-      `FLIP_BOUND(5)
-      `FLIP_BOUND(6)
-      `FLIP_BOUND(7)
-      default: ;
-    endcase
+  // Bring every enabled stream live with a SYNC at base + core and drain
+  task automatic join_all(logic [47:0] base);
+    pulse_capture_start();
+    for (int c = 0; c < CORES; c++) if (core_enable[c]) write_sync(c, base + 48'(c));
+    tick();
+    for (int c = 0; c < CORES; c++) if (core_enable[c]) set_watermark(c, base + 48'd16);
+    wait_drained(2000, "join");
   endtask
 
-  int upsets_done;
-  int upset_mode;
-
-  // range start of the merge GAP of core 6, parity-protected
-  task automatic flip_gap_start(int bit_index);
-    logic [31:0] value;
-    value = dut.gen_stream[6].stream.gap_start;
-    value[bit_index] = ~value[bit_index];
-    dut.gen_stream[6].stream.gap_start = value;
-  endtask
-
-  // control bits that steer the next decisions
-  function automatic merge_pkg::control_t steering_bits();
-    merge_pkg::control_t mask;
-    mask = '0;
-    mask.mode = '1;
-    mask.timebase_due = 1'b1;
-    mask.out_valid = 1'b1;
-    mask.state = '1;
-    mask.wait_sync = '1;
-    mask.stalled = '1;
-    mask.release_key = '1;
-    mask.upper = '1;
-    mask.beat = '1;
-    mask.fast_done = '1;
-    mask.popped = '1;
-    mask.bubble = 1'b1;
-    return mask;
+  function automatic int first_index(logic [63:0] word);
+    foreach (released_word[n]) if (released_word[n] == word) return n;
+    return -1;
   endfunction
 
-  always @(negedge clk) begin
-    if (upset_mode != 0 && !rst && cycle > 100 && $urandom_range(0, 9) == 0) begin
-      int stream;
-      int bit_index;
-      stream = $urandom_range(0, CORES - 1);
-      if (upset_mode == 2 && $urandom_range(0, 49) == 0) begin
-        flip_gap_start($urandom_range(0, 31));
-      end else if (upset_mode == 1 && $urandom_range(0, 1) == 0) begin
-        bit_index = $urandom_range(0, $bits(merge_pkg::bound_t) - 1);
-        flip_bound(stream, $urandom_range(0, 2), bit_index);
-      end else begin
-        merge_pkg::control_t value;
-        merge_pkg::control_t mask;
-        mask = steering_bits();
-        do bit_index = $urandom_range(0, $bits(merge_pkg::control_t) - 1);
-        while (upset_mode == 2 && !mask[bit_index]);
-        case (stream % 3)
-          0: begin value = dut.gen_copy[0].copy.q; value[bit_index] = ~value[bit_index]; dut.gen_copy[0].copy.q = value; end
-          1: begin value = dut.gen_copy[1].copy.q; value[bit_index] = ~value[bit_index]; dut.gen_copy[1].copy.q = value; end
-          default: begin value = dut.gen_copy[2].copy.q; value[bit_index] = ~value[bit_index]; dut.gen_copy[2].copy.q = value; end
-        endcase
-      end
-      upsets_done++;
+  // Cases
+
+  // One stream releases a long run with one key per TIMESTAMP, and the run
+  // crosses a carry into bit 24, so one TIMEBASE is folded inside it.
+  task automatic case_single_stream_run(int ready);
+    logic [47:0] first_key;
+    logic [47:0] second_key;
+    int          start_index;
+    int          carry_index;
+    int          span;
+
+    begin_case("single_stream_run", ready);
+    join_all(48'h0000_12ff_ff00);
+    first_key  = 48'h0000_12ff_fff0;
+    second_key = 48'h0000_1300_0002;
+    for (int c = 0; c < CORES; c++) if (c != 3) set_watermark(c, second_key + 48'd100);
+    tick(BANK_DELAY + 2);
+
+    start_index = released_word.size();
+    $display("  writing %0d records at %h and %0d at %h on core 3", RUN_LENGTH, first_key, RUN_LENGTH, second_key);
+    for (int n = 0; n < 2 * RUN_LENGTH; n++) begin
+      write_address(3, n < RUN_LENGTH ? first_key : second_key);
+      if (n % 4 == 3) tick();
     end
-  end
+    wait_drained(4 * RUN_LENGTH, "run");
+
+    // Measure the rate only with out_ready held high
+    carry_index = start_index + RUN_LENGTH;
+    if (ready == 100 && released_word.size() - start_index != 2 * RUN_LENGTH + 1)
+      fail($sformatf("run gave %0d words, expected %0d", released_word.size() - start_index, 2 * RUN_LENGTH + 1));
+    else if (ready == 100 && released_word[carry_index][63:60] != KIND_TIMEBASE)
+      fail("merge TIMEBASE not between the two keys");
+    else if (ready == 100) begin
+      span = released_at[released_at.size() - 1] - released_at[start_index];
+      $display("  %0d words in %0d cycles", released_word.size() - start_index, span + 1);
+      for (int n = start_index + 1; n < released_word.size(); n++) begin
+        int gap = released_at[n] - released_at[n - 1];
+        if (n != carry_index && n != carry_index + 1 && gap != 1)
+          fail($sformatf("run word %0d left %0d cycles after the one before", n - start_index, gap));
+      end
+
+      // The fold takes its own pop, and the head after it waits one more cycle
+      span = released_at[carry_index + 1] - released_at[carry_index - 1];
+      $display("  %0d cycles from the last record before the carry to the first after it", span);
+      if (span != 3) fail($sformatf("fold across the carry takes %0d cycles, expected 3", span));
+    end
+    end_case();
+  endtask
+
+  // Eight streams with random keys, ties between cores, lagging watermarks
+  // and long silent stretches
+  task automatic case_release_rule(int ready, logic [7:0] enable, bit faults);
+    logic [47:0] now;
+    logic [47:0] core_time [CORES];
+    int          lag [CORES];
+    int          rate [CORES];
+    int          silent_until [CORES];
+    int          reload_before;
+    int          injected = 0;
+    string       name;
+
+    name = $sformatf("release_rule enable %h", enable);
+    if (faults) name = {name, " with parity faults"};
+    begin_case(name, ready);
+    core_enable = enable;
+    stall_limit = 16'hffff;
+    now = 48'h0000_4fff_f000;
+    join_all(now);
+    now += 48'd16;
+    for (int c = 0; c < CORES; c++) begin
+      core_time[c] = now;
+      lag[c] = random_range(0, 3) * random_range(0, 20);
+      rate[c] = c == 6 ? 1 : random_range(4, 30);
+      silent_until[c] = 0;
+    end
+    reload_before = int'(reload_count);
+
+    for (int step = 0; step < 4000; step++) begin
+      now += 48'(random_range(0, 3));
+      for (int c = 0; c < CORES; c++) begin
+        logic [47:0] target;
+        if (!enable[c]) continue;
+        if (chance(1)) lag[c] = random_range(0, 3) * random_range(0, 20);
+        target = now - 48'(lag[c]);
+        if (target > core_time[c]) core_time[c] = target;
+        if (cycle < silent_until[c]) continue;
+        if (chance(1) && random_range(0, 3) == 0) begin
+          silent_until[c] = cycle + random_range(50, 300);
+          continue;
+        end
+        if (chance(rate[c]) && queued_entries() < 600) begin
+          int count = random_range(1, 4);
+          for (int n = 0; n < count; n++) begin
+            if (n == 0 && chance(3)) write_sync(c, core_time[c]);
+            else write_address(c, core_time[c]);
+          end
+        end else if (chance(40)) begin
+          set_watermark(c, core_time[c]);
+        end
+      end
+
+      // Corrupt a presented head or next entry for a few cycles
+      if (faults && step % 97 == 50) begin
+        int core = random_range(0, CORES - 1);
+        int index = random_range(0, 1);
+        if (enable[core] && visible_entries(core) > index + 1) begin
+          corrupt_entry(core, index, 64'd1 << random_range(32, 55), random_range(1, 4));
+          injected++;
+        end
+      end
+      tick();
+    end
+
+    $display("  %0d records written, draining", address_count);
+    for (int c = 0; c < CORES; c++) if (enable[c]) set_watermark(c, now + 48'd1000);
+    wait_drained(20000, "drain");
+    if (faults) begin
+      $display("  %0d corruptions, %0d entries seen bad, HEAD_RELOAD_COUNT %0d", injected, bad_events,
+               int'(reload_count) - reload_before);
+      if (int'(reload_count) - reload_before < bad_events ||
+          int'(reload_count) - reload_before > bad_presentations)
+        fail($sformatf("HEAD_RELOAD_COUNT rose by %0d for %0d corrupted entries over %0d head and next cycles",
+                       int'(reload_count) - reload_before, bad_events, bad_presentations));
+    end
+    end_case();
+  endtask
+
+  // Watermark ties: {wm_j, j} must exceed the head key
+  task automatic case_watermark_ties(int ready);
+    logic [47:0] base;
+    logic [47:0] held;
+    int          count;
+
+    begin_case("watermark_ties", ready);
+    base = 48'h0000_0100_0000;
+    join_all(base);
+    held = base + 48'h100;
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'h1000);
+    set_watermark(1, held - 48'd1);
+    tick(BANK_DELAY + 2);
+
+    // Core 1's watermark below the head holds it
+    count = released_word.size();
+    write_address(2, held);
+    tick(60);
+    if (released_word.size() != count) fail("released while core 1's watermark is below the head");
+
+    // {held, 1} is still below {held, 2}
+    set_watermark(1, held);
+    tick(60);
+    if (released_word.size() != count) fail("released while core 1's watermark equals the head's time");
+
+    // Core 1's own record at the same time goes first
+    write_address(1, held);
+    set_watermark(1, held + 48'd1);
+    wait_released(count + 2, 100, "tie on time");
+
+    // {held + 1, 5} is above {held + 1, 2}, so core 5 does not hold core 2
+    count = released_word.size();
+    set_watermark(5, held + 48'd1);
+    tick(BANK_DELAY + 2);
+    write_address(2, held + 48'd1);
+    set_watermark(1, held + 48'd2);
+    wait_released(count + 1, 60, "higher core at the same watermark");
+    set_watermark(5, base + 48'h1000);
+    end_case();
+  endtask
+
+  // Join wait: cores join late with lower keys, so nothing may leave before the last
+  task automatic case_join_wait(int ready);
+    logic [47:0] base;
+    int          last_sync_cycle;
+
+    begin_case("join_wait", ready);
+    base = 48'h0000_0300_0000;
+    pulse_capture_start();
+    for (int c = 0; c < CORES; c++) begin
+      tick(37);
+      if (c == CORES - 1) expect_state(c, STATE_WAIT_JOIN, "before the last SYNC");
+      write_sync(c, base + 48'd400 - 48'(40 * c));
+      write_address(c, base + 48'd420 - 48'(40 * c));
+      last_sync_cycle = cycle;
+    end
+    if (released_word.size() != 0) fail("released before every stream joined");
+    tick(BANK_DELAY + 10);
+    expect_state(7, STATE_LIVE, "after the last SYNC");
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd1000);
+    wait_drained(2000, "join");
+    if (released_word.size() > 0 && released_at[0] < last_sync_cycle + BANK_DELAY)
+      fail($sformatf("first word at cycle %0d, before the last SYNC reached its head at %0d", released_at[0],
+                     last_sync_cycle + BANK_DELAY));
+    end_case();
+  endtask
+
+  // Join timeout: two cores miss the join, then rejoin above and below the release key
+  task automatic case_join_timeout(int ready);
+    logic [47:0] base;
+    logic [1:0]  states [CORES];
+
+    begin_case("join_timeout", ready);
+    join_timeout = 16'd300;
+    base = 48'h0000_0500_0000;
+    pulse_capture_start();
+    for (int c = 0; c < 6; c++) write_sync(c, base + 48'(c));
+    for (int c = 0; c < 6; c++) set_watermark(c, base + 48'd100);
+    tick(200);
+    if (released_word.size() != 0) fail("released before the join timeout");
+    wait_released(1, 200, "join timeout");
+    if (released_word.size() > 0) begin
+      $display("  first word %0d cycles after the capture start", released_at[0] - start_cycle);
+      if (released_at[0] < start_cycle + 300) fail("released before the join timeout expired");
+      if (released_at[0] > start_cycle + 300 + 64) fail("join timeout took more than 64 cycles to end the wait");
+    end
+    wait_drained(1000, "after the timeout");
+    states = '{STATE_LIVE, STATE_LIVE, STATE_LIVE, STATE_LIVE, STATE_LIVE, STATE_LIVE, STATE_CLOSED, STATE_CLOSED};
+    expect_states(states, "after the join timeout");
+
+    // Core 6 rejoins above the release key: a GAP with range start 0
+    write_address(1, base + 48'd1000);
+    for (int c = 0; c < 6; c++) set_watermark(c, base + 48'd5000);
+    wait_drained(1000, "release key moved");
+    expect_merge(6, EXPECT_MERGE_GAP, base + 48'd3000);
+    write_sync(6, base + 48'd3000);
+    set_watermark(6, base + 48'd5000);
+    wait_drained(1000, "core 6 rejoins");
+    expect_state(6, STATE_LIVE, "core 6 rejoined");
+
+    // Core 7 rejoins below it: the GAP takes the release key's timestamp, the SYNC is discarded
+    expect_merge(7, EXPECT_MERGE_GAP, base + 48'd500);
+    write_sync(7, base + 48'd500, fate_by_key(7, base + 48'd500));
+    write_address(7, base + 48'd2000, fate_by_key(7, base + 48'd2000));
+    write_address(7, base + 48'd3500, fate_by_key(7, base + 48'd3500));
+    set_watermark(7, base + 48'd5000);
+    wait_drained(1000, "core 7 rejoins");
+    expect_state(7, STATE_LIVE, "core 7 rejoined");
+    if (raised_gaps == 0) fail("no GAP was raised to the release key");
+    end_case();
+  endtask
+
+  // Gap rules: GAP and OPEN_GAP below the release key, range starts, stall closes
+  task automatic case_gap_rules(int ready);
+    logic [47:0] base;
+    logic [47:0] key;
+    logic [47:0] stalled_at;
+    int          raised_before;
+
+    begin_case("gap_rules", ready);
+    stall_limit = 16'd200;
+    base = 48'h0000_2000_0000;
+    join_all(base);
+
+    // Core 4 closes above the release key, so its OPEN_GAP keeps its own time
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd40);
+    write_open_gap(4, base + 48'd20, CAUSE_OVERFLOW);
+    wait_drained(500, "core 4 closes");
+    expect_state(4, STATE_CLOSED, "after OPEN_GAP(OVERFLOW)");
+
+    // The others move the release key to {base + 500, 6}
+    for (int c = 0; c < CORES; c++) if (c != 4) set_watermark(c, base + 48'd600);
+    write_address(6, base + 48'd500);
+    wait_drained(500, "release key moved");
+
+    // Core 4 resumes below it: its GAP takes the release key's timestamp on core 4
+    $display("  core 4 rejoins below release key %h", key_released);
+    raised_before = raised_gaps;
+    write_resume(4, base + 48'd300, base[31:0] + 32'd20, EXPECT_RELEASE, EXPECT_DISCARD);
+    write_address(4, base + 48'd400, EXPECT_DISCARD);
+
+    // It overflows again while still behind, and resumes behind once more
+    write_open_gap(4, base + 48'd450, CAUSE_DECODE_ERROR);
+    write_resume(4, base + 48'd460, base[31:0] + 32'd450, EXPECT_RELEASE, EXPECT_DISCARD);
+    write_address(4, base + 48'd480, EXPECT_DISCARD);
+    write_address(4, base + 48'd900);
+    for (int c = 0; c < CORES; c++) if (c != 4) set_watermark(c, base + 48'd2000);
+    set_watermark(4, base + 48'd950);
+    wait_drained(1000, "core 4 behind the release key");
+    if (raised_gaps - raised_before != 3) fail($sformatf("%0d gaps raised, expected 3", raised_gaps - raised_before));
+    expect_state(4, STATE_LIVE, "core 4 after its resume");
+
+    // Core 2 stalls at its watermark
+    for (int c = 0; c < CORES; c++) if (c != 2) set_watermark(c, base + 48'd2100);
+    stalled_at = base + 48'd2050;
+    set_watermark(2, stalled_at);
+    expect_merge(2, EXPECT_STALL, stalled_at);
+    for (int step = 0; step < 8; step++) begin
+      tick(50);
+      for (int c = 0; c < CORES; c++) if (c != 2) set_watermark(c, base + 48'd2100 + 48'(step));
+    end
+    wait_drained(1000, "core 2 stalls");
+    expect_state(2, STATE_CLOSED, "after the stall");
+    if (stall_released_at[2] < 0) fail("no OPEN_GAP(STALL) for core 2");
+    else begin
+      $display("  OPEN_GAP(STALL) %0d cycles after the watermark stopped", stall_released_at[2] - wm_changed_at[2]);
+      if (stall_released_at[2] < wm_changed_at[2] + 200) fail("OPEN_GAP(STALL) before the stall limit");
+      if (stall_released_at[2] > wm_changed_at[2] + 200 + 64) fail("OPEN_GAP(STALL) more than 64 cycles late");
+    end
+
+    // The release key moves on, and core 2 resumes behind it with an ADDRESS
+    write_address(6, base + 48'd3000);
+    for (int c = 0; c < CORES; c++) if (c != 2) set_watermark(c, base + 48'd4000);
+    wait_drained(1000, "release key moved");
+    raised_before = raised_gaps;
+    key = stalled_at + 48'd50;
+    expect_merge(2, EXPECT_MERGE_GAP, key);
+    write_address(2, key, fate_by_key(2, key));
+    write_address(2, base + 48'd3100, fate_by_key(2, base + 48'd3100));
+    set_watermark(2, base + 48'd3200);
+    wait_drained(1000, "core 2 rejoins");
+    if (raised_gaps - raised_before != 1) fail("GAP after the stall was not raised");
+    expect_state(2, STATE_LIVE, "core 2 after its rejoin");
+
+    // Core 5 stalls, its parser's OPEN_GAP is dropped, and its parser's GAP rejoins below
+    for (int c = 0; c < CORES; c++) if (c != 5) set_watermark(c, base + 48'd4100);
+    stalled_at = base + 48'd4050;
+    set_watermark(5, stalled_at);
+    expect_merge(5, EXPECT_STALL, stalled_at);
+    for (int step = 0; step < 8; step++) begin
+      tick(50);
+      for (int c = 0; c < CORES; c++) if (c != 5) set_watermark(c, base + 48'd4100 + 48'(step));
+    end
+    wait_drained(1000, "core 5 stalls");
+    write_address(6, base + 48'd5000);
+    for (int c = 0; c < CORES; c++) if (c != 5) set_watermark(c, base + 48'd6000);
+    wait_drained(1000, "release key moved");
+    raised_before = raised_gaps;
+    write_open_gap(5, stalled_at + 48'd10, CAUSE_FRAME_LOSS, EXPECT_DROP);
+    write_resume(5, stalled_at + 48'd20, stalled_at[31:0] + 32'd10, EXPECT_RELEASE, EXPECT_DISCARD);
+    write_address(5, base + 48'd5100);
+    set_watermark(5, base + 48'd5200);
+    wait_drained(1000, "core 5 rejoins");
+    if (raised_gaps - raised_before != 1) fail("parser GAP after the stall was not raised");
+
+    // A GAP above the release key keeps its own time and carries the last range start
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd6500);
+    write_open_gap(3, base + 48'd6000, CAUSE_OVERFLOW);
+    wait_drained(1000, "core 3 closes");
+    write_resume(3, base + 48'd6100, base[31:0] + 32'd6000, EXPECT_RELEASE, EXPECT_RELEASE);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd7000);
+    end_case();
+  endtask
+
+  // Clock loss: every stream closes, the merge drains, and the processor restarts low
+  task automatic case_drain_epoch(int ready);
+    logic [47:0] base;
+    logic [47:0] restart;
+    logic [47:0] core_time [CORES];
+    logic [1:0]  states [CORES];
+    int          last_gap_cycle;
+    int          count;
+
+    begin_case("drain_epoch", ready);
+    base = 48'h0000_7fff_ff00;
+    join_all(base);
+    for (int c = 0; c < CORES; c++) core_time[c] = base + 48'd16;
+
+    // Traffic across a carry into bit 24
+    for (int step = 0; step < 400; step++) begin
+      for (int c = 0; c < CORES; c++) begin
+        core_time[c] += 48'(random_range(0, 2));
+        if (chance(30)) write_address(c, core_time[c]);
+        else set_watermark(c, core_time[c]);
+      end
+      tick();
+    end
+
+    // Loss: each parser closes at its last timestamp, nothing new arrives
+    $display("  clock loss at cycle %0d", cycle);
+    clock_loss = 1'b1;
+    tick(3);
+    for (int c = 0; c < CORES; c++) write_open_gap(c, core_time[c], CAUSE_CLOCK_LOSS);
+    wait_drained(5000, "drain");
+    tick(20);
+    states = '{default: STATE_WAIT_JOIN};
+    expect_states(states, "after the drain");
+    tick(50);
+    clock_loss = 1'b0;
+    tick(100);
+
+    // The processor was reset: the first GAP is below the release key, so an EPOCH follows
+    restart = 48'h0000_0000_0200;
+    epochs_allowed = 1;
+    stimulus_epoch = 1;
+    count = released_word.size();
+    for (int c = 0; c < CORES; c++) begin
+      write_resume(c, restart + 48'(3 * c), core_time[c][31:0], EXPECT_RELEASE, EXPECT_RELEASE);
+      last_gap_cycle = cycle;
+      tick(30);
+    end
+    for (int c = 0; c < CORES; c++) set_watermark(c, restart + 48'd100);
+    wait_drained(2000, "after the restart");
+    for (int n = count; n < released_word.size(); n++)
+      if (released_word[n][63:60] != KIND_EPOCH && released_at[n] < last_gap_cycle + BANK_DELAY)
+        fail($sformatf("word %s released before the last stream rejoined", show(released_word[n])));
+
+    // A second loss with the timestamps going on gives no EPOCH
+    for (int c = 0; c < CORES; c++) core_time[c] = restart + 48'd100;
+    for (int step = 0; step < 100; step++) begin
+      for (int c = 0; c < CORES; c++) begin
+        core_time[c] += 48'(random_range(0, 2));
+        if (chance(20)) write_address(c, core_time[c]);
+      end
+      tick();
+    end
+    clock_loss = 1'b1;
+    tick(3);
+    for (int c = 0; c < CORES; c++) write_open_gap(c, core_time[c], CAUSE_CLOCK_LOSS);
+    wait_drained(5000, "second drain");
+    tick(50);
+    clock_loss = 1'b0;
+    tick(100);
+    for (int c = 0; c < CORES; c++) begin
+      write_resume(c, restart + 48'h1000 + 48'(5 * c), core_time[c][31:0], EXPECT_RELEASE, EXPECT_RELEASE);
+      tick(10);
+    end
+    for (int c = 0; c < CORES; c++) set_watermark(c, restart + 48'h2000);
+    end_case();
+  endtask
+
+  // Uncorrectable heads: a marked OPEN_GAP at the release key, then the discard to the next SYNC or GAP
+  task automatic case_uncorrectable(int ready);
+    logic [47:0] base;
+    logic [47:0] key;
+    int          count;
+
+    begin_case("uncorrectable", ready);
+    base = 48'h0000_0a00_0000;
+    join_all(base);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd1000);
+    set_watermark(2, base + 48'd1003);
+    write_address(6, base + 48'd200);
+    wait_drained(500, "release key moved");
+
+    // Core 1's good head waits for core 2 while the uncorrectable entry sits behind it
+    write_address(1, base + 48'd1005);
+    write_uncorrectable(1, EXPECT_UNCORRECTABLE);
+    write_address(1, base + 48'd1010, EXPECT_LOST);
+    write_uncorrectable(1, EXPECT_LOST);
+    write_address(1, base + 48'd1020, EXPECT_LOST);
+    write_record(1, KIND_ADDRESS, 48'h0000_0b00_0000, 32'h1111_0000, EXPECT_LOST);
+    key = base + 48'd1030;
+    expect_merge(1, EXPECT_MERGE_GAP, key);
+    write_timebase(1, key, EXPECT_LOST_TIMEBASE);
+    write_record(1, KIND_SYNC, key, 32'h5100_0000);
+    write_address(1, base + 48'd1040);
+    set_watermark(1, base + 48'd1050);
+    count = released_word.size();
+    tick(40);
+    if (released_word.size() != count) fail("released while the uncorrectable entry was only the next entry");
+    set_watermark(2, base + 48'd2000);
+    for (int c = 0; c < CORES; c++) if (c != 1) set_watermark(c, base + 48'd2000);
+    wait_drained(1000, "core 1");
+    expect_state(1, STATE_LIVE, "core 1 after the SYNC");
+
+    // Core 3 reopens at its parser's GAP instead
+    write_uncorrectable(3, EXPECT_UNCORRECTABLE);
+    write_address(3, base + 48'd2010, EXPECT_LOST);
+    write_timebase(3, base + 48'd2020, EXPECT_LOST_TIMEBASE);
+    write_record(3, KIND_GAP, base + 48'd2020, base[31:0] + 32'd2010);
+    write_record(3, KIND_SYNC, base + 48'd2020, 32'h5300_0000);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd3000);
+    wait_drained(1000, "core 3");
+    end_case();
+  endtask
+
+  // Parity failures on heads, next entries and a watermark
+  task automatic case_parity(int ready);
+    logic [47:0] base;
+    int          reload_before;
+    int          count;
+
+    begin_case("parity", ready);
+    stall_limit = 16'hffff;
+    base = 48'h0000_0c00_0000;
+    join_all(base);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'h4000);
+    set_watermark(5, base + 48'h50);
+    tick(BANK_DELAY + 2);
+    reload_before = int'(reload_count);
+
+    // Core 0's head would read lower than everything, core 3's next entry too
+    for (int n = 0; n < 4; n++) write_address(0, base + 48'h100 + 48'(n));
+    for (int n = 0; n < 4; n++) write_address(3, base + 48'h100 + 48'(n));
+    tick(BANK_DELAY + 4);
+    corrupt_entry(0, 0, 64'd1 << 40, 12);
+    corrupt_entry(3, 1, 64'd1 << 40, 12);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'h1000);
+    wait_drained(500, "head and next faults");
+
+    // Core 5's watermark reads higher than it is while core 2 waits for it
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'h4000);
+    set_watermark(5, base + 48'h2000);
+    tick(BANK_DELAY + 2);
+    write_address(2, base + 48'h2100);
+    tick(BANK_DELAY + 2);
+    count = released_word.size();
+    corrupt_watermark(5, 48'h1000, 8);
+    tick(20);
+    if (released_word.size() != count) fail("released against a watermark that failed its check");
+    write_address(5, base + 48'h2050);
+    set_watermark(2, base + 48'h4000);
+    set_watermark(5, base + 48'h4000);
+    wait_drained(500, "watermark fault");
+
+    $display("  %0d corrupted entries over %0d head and next cycles, HEAD_RELOAD_COUNT %0d", bad_events,
+             bad_presentations, int'(reload_count) - reload_before);
+    if (int'(reload_count) - reload_before < bad_events ||
+        int'(reload_count) - reload_before > bad_presentations)
+      fail("HEAD_RELOAD_COUNT does not count the corrupted entries");
+    end_case();
+  endtask
+
+  // Run every case, then the summary
 
   initial begin
-    upset_mode = 0;
-    upsets_done = 0;
-    out_ready = 1'b0;
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    errors = 0;
+    address_count = 0;
 
-    $display("test basic: eight cores, exact order");
-    reset_scenario();
-    run_scenario(2000);
-    check_exact("basic", 1'b0);
-    check_rules("basic");
-    finish_test("basic");
-
-    $display("test carry: bit 24 carries at different times per core, slow next entries");
-    reset_scenario();
-    base_ts = 48'h0000_0fff_fe00;
-    for (int c = 0; c < CORES; c++) lag[c] = 200 * c;
-    slow_next_percent = 30;
-    ready_percent = 70;
-    run_scenario(2000);
-    check_exact("carry", 1'b0);
-    check_rules("carry");
-    finish_test("carry");
-
-    $display("test late_join: core 3 joins 800 cycles late");
-    reset_scenario();
-    start_cycle[3] = 800;
-    lag[3] = 2000;
-    run_scenario(2000);
-    check_exact("late_join", 1'b0);
-    check_rules("late_join");
-    finish_test("late_join");
-
-    $display("test join_timeout: core 5 joins after the timeout");
-    reset_scenario();
-    start_cycle[5] = 2200;
-    lag[5] = 6000;
-    run_scenario(2000);
-    check_rules("join_timeout");
-    if (synthetic_gaps[5] != 1 || skipped[5] == 0) begin
-      $display("  error: core 5 expected one merge GAP and dropped records, saw %0d gaps, %0d drops",
-               synthetic_gaps[5], skipped[5]);
-      errors++;
-    end
-    finish_test("join_timeout");
-
-    $display("test stall: core 2 stalls for 1000 cycles and rejoins");
-    reset_scenario();
-    stall_from[2] = 1500;
-    stall_to[2] = 2500;
-    run_scenario(2000);
-    check_rules("stall");
-    if (stall_gaps[2] != 1 || synthetic_gaps[2] != 1 || skipped[2] == 0) begin
-      $display("  error: core 2 expected one STALL gap, one merge GAP and drops, saw %0d, %0d, %0d",
-               stall_gaps[2], synthetic_gaps[2], skipped[2]);
-      errors++;
-    end
-    finish_test("stall");
-
-    $display("test rejoins: every core stalls once and rejoins among equal timestamps");
-    reset_scenario();
-    ticks_per_cycle = 1;
-    stall_limit = 16'd40;
-    stall_hold = 1'b0;
-    for (int c = 0; c < CORES; c++) begin
-      lag[c] = 5;
-      rate[c] = 4;
-      stall_from[c] = 400 + 150 * c;
-      stall_to[c] = 400 + 150 * c + 150;
-    end
-    run_scenario(2000);
-    check_rules("rejoins");
-    for (int c = 0; c < CORES; c++)
-      if (stall_gaps[c] != 1 || synthetic_gaps[c] != 1) begin
-        $display("  error: core %0d expected one STALL gap and one merge GAP, saw %0d, %0d", c,
-                 stall_gaps[c], synthetic_gaps[c]);
-        errors++;
-      end
-    finish_test("rejoins");
-
-    // A stream closed for stalling rejoins at a plain record whose key can fall
-    // just above the release key, while another stream's head is being released.
-    $display("test rejoin_race: a stalled core rejoins next to a releasing core, 24 phases");
-    begin
-      int race_errors;
-      race_errors = 0;
-      for (int phase = 0; phase < 24; phase++) begin
-        reset_scenario();
-        ticks_per_cycle = 1;
-        stall_limit = 16'd40;
-        stall_hold = 1'b0;
-        generate_until = 900;
-        for (int c = 0; c < CORES; c++) begin
-          rate[c] = 0;
-          lag[c] = 5;
-        end
-        rate[1] = 25;
-        lag[1] = 24;
-        rate[2] = 12;
-        lag[2] = 24 + phase % 12;
-        stall_from[2] = 200;
-        stall_to[2] = 400 + phase;
-        run_scenario(1500);
-        check_rules("rejoin_race");
-        if (stall_gaps[2] != 1 || synthetic_gaps[2] != 1) begin
-          $display("  error: phase %0d core 2 expected one STALL gap and one merge GAP, saw %0d, %0d",
-                   phase, stall_gaps[2], synthetic_gaps[2]);
-          errors++;
-        end
-        race_errors += errors;
-      end
-      errors = race_errors;
-    end
-    finish_test("rejoin_race");
-
-    $display("test epoch: clock loss, drain, processor restarts at a low time");
-    reset_scenario();
-    loss_at = 2000;
-    loss_cycles = 300;
-    restart_ts = 48'h0000_0000_1000;
-    generate_until = 5000;
-    run_scenario(2000);
-    check_exact("epoch", 1'b1);
-    check_rules("epoch");
-    if (epoch_count != 16'd1) begin
-      $display("  error: epoch counter %0d", epoch_count);
-      errors++;
-    end
-    finish_test("epoch");
-
-    $display("test bad_word: uncorrectable word at the head of bank 4");
-    reset_scenario();
-    bad_at[4] = 60;
-    run_scenario(2000);
-    check_rules("bad_word");
-    if (bad_gaps[4] != 1 || synthetic_gaps[4] != 1) begin
-      $display("  error: bank 4 expected one marked gap and one merge GAP, saw %0d, %0d",
-               bad_gaps[4], synthetic_gaps[4]);
-      errors++;
-    end
-    finish_test("bad_word");
-
-    $display("test burst: core 0 alone at full rate, seven cores idle");
-    reset_scenario();
-    ready_percent = 100;
-    for (int c = 1; c < CORES; c++) rate[c] = 0;
-    rate[0] = 100;
-    generate_until = 2000;
-    run_scenario(6000);
-    check_exact("burst", 1'b0);
-    check_rules("burst");
-    $display("  %0d releases in %0d cycles with a backlog in bank 0", busy_releases, busy_cycles);
-    if (busy_releases * 100 < busy_cycles * 90) begin
-      $display("  error: release rate below 0.90 per cycle");
-      errors++;
-    end
-    finish_test("burst");
-
-    $display("test upsets: bound and control upsets, output must not change");
-    reset_scenario();
-    upsets_done = 0;
-    upset_mode = 1;
-    run_scenario(2000);
-    upset_mode = 0;
-    check_exact("upsets", 1'b0);
-    check_rules("upsets");
-    $display("  %0d upsets, %0d vote mismatch cycles", upsets_done, vote_mismatch_count);
-    if (upsets_done == 0 || vote_mismatch_count == 0) begin
-      $display("  error: the upsets reached no check");
-      errors++;
-    end
-    finish_test("upsets");
-
-    $display("test control_upsets: upsets in the steering control bits of one copy at a time");
-    reset_scenario();
-    upsets_done = 0;
-    upset_mode = 2;
-    stall_from[6] = 1200;
-    stall_to[6] = 2200;
-    run_scenario(2000);
-    upset_mode = 0;
-    check_rules("control_upsets");
-    if (stall_gaps[6] != 1 || synthetic_gaps[6] != 1) begin
-      $display("  error: core 6 expected one STALL gap and one merge GAP, saw %0d, %0d",
-               stall_gaps[6], synthetic_gaps[6]);
-      errors++;
-    end
-    $display("  %0d upsets, %0d vote mismatch cycles, %0d marked merge GAPs", upsets_done,
-             vote_mismatch_count, marked_gaps);
-    finish_test("control_upsets");
+    case_single_stream_run(100);
+    case_single_stream_run(70);
+    case_release_rule(100, 8'hff, 1'b0);
+    case_release_rule(70, 8'hdf, 1'b0);
+    case_release_rule(70, 8'hff, 1'b1);
+    case_watermark_ties(100);
+    case_join_wait(70);
+    case_join_timeout(70);
+    case_gap_rules(100);
+    case_gap_rules(70);
+    case_drain_epoch(70);
+    case_uncorrectable(70);
+    case_parity(100);
+    case_parity(70);
 
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "merge unit test failed");
     $finish;
   end
 
