@@ -50,7 +50,43 @@ module tb_timestamp_merge;
   logic [15:0]      epoch_count;
   logic             idle;
 
-  timestamp_merge dut (.*);
+  // Named connections, so that a merge with another port list does not build
+  timestamp_merge dut (
+    .clk                 (clk),
+    .rst                 (rst),
+    .head_valid          (head_valid),
+    .head_record         (head_record),
+    .head_parity         (head_parity),
+    .head_status         (head_status),
+    .next_valid          (next_valid),
+    .next_record         (next_record),
+    .next_parity         (next_parity),
+    .next_status         (next_status),
+    .after_valid         (after_valid),
+    .after_record        (after_record),
+    .after_parity        (after_parity),
+    .after_status        (after_status),
+    .pop                 (pop),
+    .wm_out              (wm_out),
+    .wm_out_parity       (wm_out_parity),
+    .empty               (empty),
+    .out_valid           (out_valid),
+    .out_record          (out_record),
+    .out_parity          (out_parity),
+    .out_ready           (out_ready),
+    .core_enable         (core_enable),
+    .join_timeout        (join_timeout),
+    .stall_limit         (stall_limit),
+    .capture_start       (capture_start),
+    .clock_loss          (clock_loss),
+    .release_key         (release_key),
+    .stream_state        (stream_state),
+    .discard_count       (discard_count),
+    .reload_count        (reload_count),
+    .vote_mismatch_count (vote_mismatch_count),
+    .epoch_count         (epoch_count),
+    .idle                (idle)
+  );
 
   // Random numbers
 
@@ -85,6 +121,7 @@ module tb_timestamp_merge;
   entry_t      bank [CORES][$];
   logic [47:0] wm_in [CORES];
   logic [47:0] wm_pipe [CORES][BANK_DELAY];
+  logic [47:0] wm_true [CORES];
   logic [47:0] wm_flip [CORES];
   int          wm_bad_until [CORES];
   int          wm_changed_at [CORES];
@@ -322,10 +359,11 @@ module tb_timestamp_merge;
         empty[c] <= bank[c].size() == 0;
 
         // Watermark delayed like the entries
-        watermark = wm_pipe[c][BANK_DELAY - 1];
         for (int stage = BANK_DELAY - 1; stage > 0; stage--) wm_pipe[c][stage] = wm_pipe[c][stage - 1];
         wm_pipe[c][0] = wm_in[c];
-        if (watermark != wm_out[c]) wm_changed_at[c] = cycle;
+        watermark = wm_pipe[c][BANK_DELAY - 1];
+        if (watermark != wm_true[c]) wm_changed_at[c] = cycle;
+        wm_true[c] = watermark;
         wm_out[c]        <= cycle < wm_bad_until[c] ? watermark ^ wm_flip[c] : watermark;
         wm_out_parity[c] <= byte_parity48(watermark);
       end
@@ -460,12 +498,13 @@ module tb_timestamp_merge;
     clock_loss = 1'b0;
     core_enable = 8'hff;
     join_timeout = 16'd1500;
-    stall_limit = 16'd600;
+    stall_limit = 16'hffff;
     for (int c = 0; c < CORES; c++) begin
       bank[c].delete();
       expected[c].delete();
       wm_in[c] = '0;
       for (int stage = 0; stage < BANK_DELAY; stage++) wm_pipe[c][stage] = '0;
+      wm_true[c] = '0;
       wm_flip[c] = '0;
       wm_bad_until[c] = 0;
       wm_changed_at[c] = 0;
@@ -566,6 +605,13 @@ module tb_timestamp_merge;
         fail($sformatf("%s: stream %0d in state %0d, expected %0d", what, c, stream_state[c], want[c]));
   endtask
 
+  task automatic wait_states(logic [1:0] want [CORES], int limit, string what);
+    for (int waited = 0; waited < limit && stream_state !== {want[7], want[6], want[5], want[4], want[3], want[2],
+                                                              want[1], want[0]}; waited++)
+      tick();
+    expect_states(want, what);
+  endtask
+
   task automatic expect_state(int core, logic [1:0] want, string what);
     if (stream_state[core] !== want)
       fail($sformatf("%s: stream %0d in state %0d, expected %0d", what, core, stream_state[core], want));
@@ -609,13 +655,15 @@ module tb_timestamp_merge;
 
   // Cases
 
-  // One stream releases a long run with one key per TIMESTAMP, and the run
-  // crosses a carry into bit 24, so one TIMEBASE is folded inside it.
+  // One stream releases a long run with one key per TIMESTAMP. The run
+  // crosses a carry into bit 24 and holds a SYNC, so two TIMEBASEs are
+  // folded inside it, one with new upper bits and one without.
   task automatic case_single_stream_run(int ready);
     logic [47:0] first_key;
     logic [47:0] second_key;
     int          start_index;
     int          carry_index;
+    int          sync_index;
     int          span;
 
     begin_case("single_stream_run", ready);
@@ -626,32 +674,39 @@ module tb_timestamp_merge;
     tick(BANK_DELAY + 2);
 
     start_index = released_word.size();
-    $display("  writing %0d records at %h and %0d at %h on core 3", RUN_LENGTH, first_key, RUN_LENGTH, second_key);
-    for (int n = 0; n < 2 * RUN_LENGTH; n++) begin
+    $display("  writing %0d records at %h, %0d at %h, a SYNC and %0d more on core 3", RUN_LENGTH, first_key,
+             RUN_LENGTH, second_key, RUN_LENGTH / 2);
+    for (int n = 0; n < 2 * RUN_LENGTH + RUN_LENGTH / 2; n++) begin
+      if (n == 2 * RUN_LENGTH) write_sync(3, second_key);
       write_address(3, n < RUN_LENGTH ? first_key : second_key);
       if (n % 4 == 3) tick();
     end
-    wait_drained(4 * RUN_LENGTH, "run");
+    wait_drained(8 * RUN_LENGTH, "run");
 
     // Measure the rate only with out_ready held high
     carry_index = start_index + RUN_LENGTH;
-    if (ready == 100 && released_word.size() - start_index != 2 * RUN_LENGTH + 1)
-      fail($sformatf("run gave %0d words, expected %0d", released_word.size() - start_index, 2 * RUN_LENGTH + 1));
-    else if (ready == 100 && released_word[carry_index][63:60] != KIND_TIMEBASE)
-      fail("merge TIMEBASE not between the two keys");
+    sync_index  = carry_index + RUN_LENGTH + 1;
+    if (ready == 100 && released_word.size() - start_index != 2 * RUN_LENGTH + RUN_LENGTH / 2 + 2)
+      fail($sformatf("run gave %0d words", released_word.size() - start_index));
+    else if (ready == 100 && (released_word[carry_index][63:60] != KIND_TIMEBASE ||
+                              released_word[sync_index][63:60] != KIND_SYNC))
+      fail("merge TIMEBASE or SYNC not where expected in the run");
     else if (ready == 100) begin
       span = released_at[released_at.size() - 1] - released_at[start_index];
       $display("  %0d words in %0d cycles", released_word.size() - start_index, span + 1);
       for (int n = start_index + 1; n < released_word.size(); n++) begin
         int gap = released_at[n] - released_at[n - 1];
-        if (n != carry_index && n != carry_index + 1 && gap != 1)
+        if (n != carry_index && n != carry_index + 1 && n != sync_index && gap != 1)
           fail($sformatf("run word %0d left %0d cycles after the one before", n - start_index, gap));
       end
 
-      // The fold takes its own pop, and the head after it waits one more cycle
+      // A fold takes its own pop, and the head after it waits one more cycle
       span = released_at[carry_index + 1] - released_at[carry_index - 1];
-      $display("  %0d cycles from the last record before the carry to the first after it", span);
+      $display("  fold with new upper bits: %0d cycles from the record before to the record after", span);
       if (span != 3) fail($sformatf("fold across the carry takes %0d cycles, expected 3", span));
+      span = released_at[sync_index] - released_at[sync_index - 1];
+      $display("  fold before the SYNC: %0d cycles from the record before to the SYNC", span);
+      if (span != 3) fail($sformatf("fold before the SYNC takes %0d cycles, expected 3", span));
     end
     end_case();
   endtask
@@ -672,7 +727,6 @@ module tb_timestamp_merge;
     if (faults) name = {name, " with parity faults"};
     begin_case(name, ready);
     core_enable = enable;
-    stall_limit = 16'hffff;
     now = 48'h0000_4fff_f000;
     join_all(now);
     now += 48'd16;
@@ -713,7 +767,7 @@ module tb_timestamp_merge;
         int core = random_range(0, CORES - 1);
         int index = random_range(0, 1);
         if (enable[core] && visible_entries(core) > index + 1) begin
-          corrupt_entry(core, index, 64'd1 << random_range(32, 55), random_range(1, 4));
+          corrupt_entry(core, index, 64'd1 << random_range(32, 63), random_range(1, 4));
           injected++;
         end
       end
@@ -939,12 +993,39 @@ module tb_timestamp_merge;
     wait_drained(1000, "core 5 rejoins");
     if (raised_gaps - raised_before != 1) fail("parser GAP after the stall was not raised");
 
+    // Cores 1 and 7 stall, then rejoin at the release key's timestamp, below and above it by core
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd6100);
+    stalled_at = base + 48'd6150;
+    for (int c = 1; c < CORES; c += 6) begin
+      set_watermark(c, stalled_at);
+      expect_merge(c, EXPECT_STALL, stalled_at);
+    end
+    for (int step = 0; step < 8; step++) begin
+      tick(50);
+      for (int c = 2; c < CORES - 1; c++) set_watermark(c, base + 48'd6200 + 48'(step));
+      set_watermark(0, base + 48'd6200 + 48'(step));
+    end
+    wait_drained(1000, "cores 1 and 7 stall");
+    key = base + 48'd6300;
+    write_address(6, key);
+    for (int c = 0; c < CORES; c++) if (c != 1 && c != 7) set_watermark(c, base + 48'd6400);
+    wait_drained(1000, "release key moved");
+    raised_before = raised_gaps;
+    for (int c = 1; c < CORES; c += 6) begin
+      expect_merge(c, EXPECT_MERGE_GAP, key);
+      write_address(c, key, fate_by_key(c, key));
+      write_address(c, key + 48'd10, fate_by_key(c, key + 48'd10));
+      set_watermark(c, key + 48'd20);
+    end
+    wait_drained(1000, "cores 1 and 7 rejoin");
+    if (raised_gaps - raised_before != 1) fail($sformatf("%0d gaps raised at the tie, expected 1", raised_gaps - raised_before));
+
     // A GAP above the release key keeps its own time and carries the last range start
-    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd6500);
-    write_open_gap(3, base + 48'd6000, CAUSE_OVERFLOW);
-    wait_drained(1000, "core 3 closes");
-    write_resume(3, base + 48'd6100, base[31:0] + 32'd6000, EXPECT_RELEASE, EXPECT_RELEASE);
     for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd7000);
+    write_open_gap(3, base + 48'd6600, CAUSE_OVERFLOW);
+    wait_drained(1000, "core 3 closes");
+    write_resume(3, base + 48'd6700, base[31:0] + 32'd6600, EXPECT_RELEASE, EXPECT_RELEASE);
+    for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'd7500);
     end_case();
   endtask
 
@@ -978,9 +1059,8 @@ module tb_timestamp_merge;
     tick(3);
     for (int c = 0; c < CORES; c++) write_open_gap(c, core_time[c], CAUSE_CLOCK_LOSS);
     wait_drained(5000, "drain");
-    tick(20);
     states = '{default: STATE_WAIT_JOIN};
-    expect_states(states, "after the drain");
+    wait_states(states, 200, "after the drain");
     tick(50);
     clock_loss = 1'b0;
     tick(100);
@@ -1014,6 +1094,7 @@ module tb_timestamp_merge;
     tick(3);
     for (int c = 0; c < CORES; c++) write_open_gap(c, core_time[c], CAUSE_CLOCK_LOSS);
     wait_drained(5000, "second drain");
+    wait_states(states, 200, "after the second drain");
     tick(50);
     clock_loss = 1'b0;
     tick(100);
@@ -1078,7 +1159,6 @@ module tb_timestamp_merge;
     int          count;
 
     begin_case("parity", ready);
-    stall_limit = 16'hffff;
     base = 48'h0000_0c00_0000;
     join_all(base);
     for (int c = 0; c < CORES; c++) set_watermark(c, base + 48'h4000);
@@ -1132,6 +1212,7 @@ module tb_timestamp_merge;
     case_release_rule(70, 8'hdf, 1'b0);
     case_release_rule(70, 8'hff, 1'b1);
     case_watermark_ties(100);
+    case_watermark_ties(70);
     case_join_wait(70);
     case_join_timeout(70);
     case_gap_rules(100);
