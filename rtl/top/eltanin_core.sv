@@ -174,6 +174,12 @@ module eltanin_core
   logic [CORES-1:0]            next_valid;
   logic [CORES-1:0][63:0]      next_record;
   logic [CORES-1:0][1:0]       next_status;
+  logic [CORES-1:0][7:0]       head_parity;
+  logic [CORES-1:0][7:0]       next_parity;
+  logic [CORES-1:0]            after_valid;
+  logic [CORES-1:0][63:0]      after_record;
+  logic [CORES-1:0][7:0]       after_parity;
+  logic [CORES-1:0][1:0]       after_status;
   logic [CORES-1:0]            pop;
   logic [CORES-1:0][47:0]      wm_out;
   logic [CORES-1:0][5:0]       wm_out_parity;
@@ -232,16 +238,16 @@ module eltanin_core
     .bank_free     (bank_free),
     .head_valid    (head_valid),
     .head_record   (head_record),
-    .head_parity   (),
+    .head_parity   (head_parity),
     .head_status   (head_status),
     .next_valid    (next_valid),
     .next_record   (next_record),
-    .next_parity   (),
+    .next_parity   (next_parity),
     .next_status   (next_status),
-    .after_valid   (),
-    .after_record  (),
-    .after_parity  (),
-    .after_status  (),
+    .after_valid   (after_valid),
+    .after_record  (after_record),
+    .after_parity  (after_parity),
+    .after_status  (after_status),
     .pop           (pop),
     .wm_out        (wm_out),
     .wm_out_parity (wm_out_parity),
@@ -352,6 +358,7 @@ module eltanin_core
   logic [7:0][1:0]  stream_state;
   logic [7:0][15:0] discard_count;
   logic [15:0]      epoch_count;
+  logic             merge_idle;
 
   // Merge to trigger: out_valid and out_record leave the merge's output
   // register, and merged_ready is the trigger unit's input stage register.
@@ -361,10 +368,16 @@ module eltanin_core
     .rst                 (decode_rst),
     .head_valid          (head_valid),
     .head_record         (head_record),
+    .head_parity         (head_parity),
     .head_status         (head_status),
     .next_valid          (next_valid),
     .next_record         (next_record),
+    .next_parity         (next_parity),
     .next_status         (next_status),
+    .after_valid         (after_valid),
+    .after_record        (after_record),
+    .after_parity        (after_parity),
+    .after_status        (after_status),
     .pop                 (pop),
     .wm_out              (wm_out),
     .wm_out_parity       (wm_out_parity),
@@ -381,8 +394,10 @@ module eltanin_core
     .release_key         (release_key),
     .stream_state        (stream_state),
     .discard_count       (discard_count),
+    .reload_count        (),
     .vote_mismatch_count (),
-    .epoch_count         (epoch_count)
+    .epoch_count         (epoch_count),
+    .idle                (merge_idle)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -437,8 +452,8 @@ module eltanin_core
     .q   (lines)
   );
 
-  // The merge holds a record only in its output register, so it is idle
-  // when that register is empty. The trigger unit adds its own input stage.
+  // The merge reports idle when no record is left in its pipeline or its
+  // output queue. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
   trigger_filter #(.NUM_RANGES(2)) trigger (
     .clk                (decode_clk),
@@ -453,7 +468,7 @@ module eltanin_core
     .out_ready          (stream_ready),
     .watermark          (watermark),
     .all_closed_empty   (closed_voted[0][0]),
-    .feed_idle          (!merged_valid),
+    .feed_idle          (merge_idle),
     .error_line         (lines[0]),
     .watchdog_line      (lines[1]),
     .host_trigger       (host_trigger_applied),
