@@ -133,11 +133,6 @@ module merge_bound
               result.action = ACT_DISCARD;
             end else if (kind == KIND_TIMEBASE) begin
               result.action = ACT_FOLD;
-            end else if (mode == MODE_FIRST) begin
-              if (kind == KIND_SYNC || kind == KIND_GAP) begin
-                result.action = ACT_PROBE;
-                result.hold   = HOLD_ALL;
-              end
             end else if (kind == KIND_GAP) begin
               result.action   = ACT_GAP;
               result.hold     = HOLD_KEY;
@@ -157,7 +152,7 @@ module merge_bound
             if (good && kind == KIND_TIMEBASE) begin
               result.action = ACT_FOLD;
             end else if (good && (kind == KIND_SYNC || kind == KIND_GAP)) begin
-              result.action = ACT_JOIN;
+              result.action = mode == MODE_FIRST ? ACT_PROBE : ACT_JOIN;
               result.hold   = HOLD_ALL;
             end else begin
               result.action = ACT_DISCARD;

@@ -7,6 +7,8 @@ module merge_control
   input  loop_t            current,
   input  matrix_t          matrix,
   input  logic             room,
+  input  logic             quiet,
+  input  logic [7:0]       empty,
   input  logic             capture_start,
   input  logic             clock_loss,
   input  logic [7:0]       enable,
@@ -139,7 +141,7 @@ module merge_control
 
   assign join_closing = current.mode == MODE_JOIN && !capture_start &&
                         (clock_loss || all_joined || current.join_count >= join_timeout);
-  assign first_done   = current.mode == MODE_FIRST && !clock_loss && !current.changed && (|probe) &&
+  assign first_done   = current.mode == MODE_FIRST && !current.changed && (|probe) &&
                         (!(|probe_below) || room);
   assign epoch_now    = first_done && (|probe_below);
 
@@ -234,19 +236,24 @@ module merge_control
       end
       MODE_RUN:
         if (clock_loss) next.mode = MODE_DRAIN;
+      // The drain ends once the banks and the output are empty, so that the
+      // closed and empty state is seen outside for a cycle. Without the clock
+      // a held head can keep a bank from emptying, so its return ends it too.
       MODE_DRAIN:
-        if (!clock_loss && !any_live) next.mode = MODE_FIRST;
-      MODE_FIRST: begin
-        if (clock_loss) begin
-          next.mode = MODE_DRAIN;
-        end else if (first_done) begin
-          next.mode       = MODE_JOIN;
-          next.join_count = '0;
+        if (!any_live && (!clock_loss || (&empty && quiet))) begin
+          next.mode = MODE_FIRST;
           for (int j = 0; j < STREAMS; j++)
             if (current.state[j] != STREAM_DISABLED) next.state[j] = STREAM_WAIT_JOIN;
+        end
+
+      // The first SYNC or GAP after a drain decides the epoch even when the
+      // clock is lost again before it arrives, so a loss is not seen here.
+      MODE_FIRST:
+        if (first_done) begin
+          next.mode       = MODE_JOIN;
+          next.join_count = '0;
           if (epoch_now) next.release_key = '0;
         end
-      end
       default: ;
     endcase
 

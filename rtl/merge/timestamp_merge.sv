@@ -57,6 +57,7 @@ module timestamp_merge
   logic [2:0] loop_mismatch;
   logic [2:0] matrix_mismatch;
   logic [2:0] epoch_now;
+  logic       output_empty;
   logic [2:0] room;
   logic [2:0] push;
 
@@ -86,6 +87,8 @@ module timestamp_merge
       .current       (loop_vote[k]),
       .matrix        (matrix_vote[k]),
       .room          (room[k]),
+      .quiet         (output_empty),
+      .empty         (empty),
       .capture_start (capture_start),
       .clock_loss    (clock_loss),
       .enable        (core_enable),
@@ -379,7 +382,6 @@ module timestamp_merge
 
   // output queue and register
   logic output_mismatch;
-  logic output_empty;
 
   merge_output output_stage (
     .clk           (clk),
