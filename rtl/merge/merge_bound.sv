@@ -73,17 +73,6 @@ module merge_bound
     end
   end
 
-  // Check the bytes that steer the order: kind, core and time, and the upper
-  // bits of a TIMEBASE. A payload error is left for the output parity.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic steering_sound(input slot_t slot);
-    logic [7:0] actual;
-    actual = byte_parity64(slot.record) ^ slot.parity;
-    if (slot.record[63:60] == KIND_TIMEBASE) return actual[7:4] == '0 && actual[2:0] == '0;
-    return actual[7:4] == '0;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   logic watermark_sound;
   assign watermark_sound = byte_parity48(watermark) == watermark_parity;
 
@@ -105,7 +94,7 @@ module merge_bound
     if (mode == MODE_IDLE) begin
       result.hold = HOLD_ALL;
     end else if (slot.valid) begin
-      result.sound = !good || steering_sound(slot);
+      result.sound = !good || steering_sound(slot.record, slot.parity);
       begin
         unique case (state)
           STREAM_LIVE: begin

@@ -14,10 +14,12 @@ module merge_control
   input  logic [7:0]       enable,
   input  logic [15:0]      join_timeout,
   input  logic [7:0][63:0] head_record,
+  input  logic [7:0][7:0]  head_parity,
   input  logic [7:0][1:0]  head_status,
   input  logic [7:0][47:0] watermark,
   output loop_t            next,
-  output logic             epoch_now
+  output logic             epoch_now,
+  output logic             reread
 );
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] value);
@@ -157,6 +159,15 @@ module merge_control
       if (current.choice.stream[j]) core |= 3'(j);
   end
 
+  // Check the chosen head again as the bank presents it now. Its bound was
+  // formed two cycles earlier, so an upset since then would otherwise be
+  // released or popped. The choice is then dropped and the head read again.
+  logic taken;
+
+  assign reread = |current.choice.stream && current.choice.action != ACT_STALL &&
+                  head_status[core] != ECC_UNCORRECTABLE && !steering_sound(head_record[core], head_parity[core]);
+  assign taken  = |current.choice.stream && !reread;
+
   assign head_kind  = head_record[core][63:60];
   assign record_key = {current.upper[core], head_record[core][55:32], core};
   assign stall_key  = {watermark[core], core};
@@ -172,16 +183,16 @@ module merge_control
       if (current.state[j] == STREAM_WAIT_JOIN && matrix.now[j].action == ACT_JOIN) entering = 1'b1;
   end
 
-  assign state_action = |current.choice.stream && changes_state(current.choice.action);
-  assign closing_bad  = |current.choice.stream && current.choice.action == ACT_DISCARD &&
+  assign state_action = taken && changes_state(current.choice.action);
+  assign closing_bad  = taken && current.choice.action == ACT_DISCARD &&
                         current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE;
 
   always_comb begin
     next               = current;
-    next.choice        = choice;
-    next.released_last = |current.choice.stream && is_release(current.choice.action);
+    next.choice        = reread ? '0 : choice;
+    next.released_last = taken && is_release(current.choice.action);
 
-    if (|current.choice.stream) begin
+    if (taken) begin
       unique case (current.choice.action)
         ACT_RECORD:
           next.release_key = record_key;
@@ -270,7 +281,9 @@ module merge_control
       end
     end
 
-    next.changed = capture_start || next.mode != current.mode || entering || state_action || closing_bad;
+    // a dropped choice leaves bounds formed for its pop, so wait for new ones
+    next.changed = capture_start || next.mode != current.mode || entering || state_action || closing_bad ||
+                   reread;
   end
 
 endmodule

@@ -140,6 +140,17 @@ package merge_pkg;
     return {^data[23:16], ^data[15:8], ^data[7:0]};
   endfunction
 
+  // Check the bytes that steer the order: kind, core and time, and the upper
+  // bits of a TIMEBASE. A payload error is left for the output parity.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic steering_sound(input logic [63:0] record, input logic [7:0] parity);
+    logic [7:0] actual;
+    actual = eltanin_pkg::byte_parity64(record) ^ parity;
+    if (record[63:60] == eltanin_pkg::KIND_TIMEBASE) return actual[7:4] == '0 && actual[2:0] == '0;
+    return actual[7:4] == '0;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   function automatic logic is_release(input logic [3:0] action);
     return action == ACT_RECORD || action == ACT_GAP || action == ACT_REJOIN ||
            action == ACT_STALL || action == ACT_BAD;

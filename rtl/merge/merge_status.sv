@@ -8,6 +8,7 @@ module merge_status
   input  choice_t    choice,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic       epoch_now,
+  input  logic       reread,
   input  logic       reload,
   input  logic       mismatch,
   input  logic       capture_start,
@@ -25,7 +26,7 @@ module merge_status
     if (reload) next.reload = saturate_increment(current.reload);
     if (epoch_now) next.epoch = current.epoch + 16'd1;
     for (int j = 0; j < STREAMS; j++)
-      if (choice.stream[j] && choice.action == ACT_DISCARD)
+      if (choice.stream[j] && !reread && choice.action == ACT_DISCARD)
         next.discard[j] = saturate_increment(current.discard[j]);
 
     if (capture_start) begin

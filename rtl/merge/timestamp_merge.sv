@@ -57,6 +57,7 @@ module timestamp_merge
   logic [2:0] loop_mismatch;
   logic [2:0] matrix_mismatch;
   logic [2:0] epoch_now;
+  logic [2:0] reread;
   logic       output_empty;
   logic [2:0] room;
   logic [2:0] push;
@@ -94,10 +95,12 @@ module timestamp_merge
       .enable        (core_enable),
       .join_timeout  (join_timeout),
       .head_record   (head_record),
+      .head_parity   (head_parity),
       .head_status   (head_status),
       .watermark     (watermark_compared),
       .next          (loop_next[k]),
-      .epoch_now     (epoch_now[k])
+      .epoch_now     (epoch_now[k]),
+      .reread        (reread[k])
     );
 
     tmr_reg #(.WIDTH($bits(loop_t)), .REPORT_MISMATCH(k == 0)) loop (
@@ -127,7 +130,7 @@ module timestamp_merge
     );
 
     assign push[k] = epoch_now[k] ||
-                     (|loop_vote[k].choice.stream && is_release(loop_vote[k].choice.action));
+                     (|loop_vote[k].choice.stream && is_release(loop_vote[k].choice.action) && !reread[k]);
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -269,7 +272,7 @@ module timestamp_merge
   end
 
   // the bank pops follow the choice register
-  assign pop = steer.choice.pop;
+  assign pop = reread[0] ? '0 : steer.choice.pop;
 
   // range start of each core's last released OPEN_GAP
   logic [7:0][31:0] range_start;
@@ -305,7 +308,7 @@ module timestamp_merge
   assign range            = range_start[core];
   assign range_check      = range_parity[core];
   assign range_bad        = byte_parity32(range) != range_check;
-  assign releasing        = |steer.choice.stream && is_release(steer.choice.action);
+  assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
 
   // timestamp of the released record
   always_comb begin
@@ -408,7 +411,8 @@ module timestamp_merge
       .current       (status_vote[k]),
       .choice        (loop_vote[k].choice),
       .epoch_now     (epoch_now[k]),
-      .reload        (|reload),
+      .reread        (reread[k]),
+      .reload        (|reload || reread[k]),
       .mismatch      (mismatch),
       .capture_start (capture_start),
       .next          (status_next[k])
