@@ -37,8 +37,8 @@ module merge_bound
   output logic         now_equal,
   output logic         next_below,
   output logic         next_equal,
-  output bound_flags_t now_flags,
-  output bound_flags_t next_flags,
+  output bound_terms_t now_terms,
+  output bound_terms_t next_terms,
   output logic         reload
 );
 
@@ -88,13 +88,15 @@ module merge_bound
     result.hold     = HOLD_ALL;
     result.raisable = 1'b0;
     result.strict   = 1'b0;
-    result.sound    = 1'b1;
+    result.checked  = 1'b0;
+    result.passed   = 1'b1;
     result.key      = kind == KIND_TIMEBASE ? {slot.record[23:0], 24'd0, CORE}
                                            : {stream_upper, slot.record[55:32], CORE};
     if (mode == MODE_IDLE) begin
       result.hold = HOLD_ALL;
     end else if (slot.valid) begin
-      result.sound = !good || steering_sound(slot.record, slot.parity);
+      result.checked = good;
+      result.passed  = steering_sound(slot.record, slot.parity);
       begin
         unique case (state)
           STREAM_LIVE: begin
@@ -158,8 +160,9 @@ module merge_bound
       result.key    = {watermark, CORE};
       result.strict = !stalled;
       if (known_empty) begin
-        result.hold  = HOLD_KEY;
-        result.sound = watermark_sound;
+        result.hold    = HOLD_KEY;
+        result.checked = 1'b1;
+        result.passed  = watermark_sound;
         if (stalled) begin
           result.action   = ACT_STALL;
           result.raisable = 1'b1;
@@ -172,6 +175,9 @@ module merge_bound
   endfunction
 
   bound_t first, second;
+
+  assign now  = first;
+  assign next = second;
 
   always_comb begin
     first  = classify(entry_now, upper_now, !popped && empty);
@@ -190,35 +196,33 @@ module merge_bound
   assign next_below = second.key < release_key;
   assign next_equal = second.key == release_key;
 
-  // A record of a live stream below the release key is dropped. Its key
-  // still holds the others back until it has gone.
-  always_comb begin
-    now  = first;
-    next = second;
-    if (first.action == ACT_RECORD && now_below)   now.action  = ACT_DISCARD;
-    if (second.action == ACT_RECORD && next_below) next.action = ACT_DISCARD;
-  end
-
-  // flags for the choice, each release and pop withheld on a failed check
+  // Terms of the flags for the choice, each release and pop withheld on a
+  // failed check. A record of a live stream below the release key is
+  // dropped, and its key still holds the others back until it has gone.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic bound_flags_t flags(input bound_t value, input logic below);
-    bound_flags_t result;
-    result.action      = value.action;
-    result.candidate   = value.sound && (value.action == ACT_RECORD || changes_state(value.action)) &&
-                         value.action != ACT_BAD;
-    result.needs_fresh = changes_state(value.action) && value.action != ACT_BAD;
-    result.bad         = value.action == ACT_BAD;
-    result.chore       = value.sound && is_chore(value.action);
-    result.pop         = pops(value.action);
-    result.sound       = value.sound;
-    result.raised      = value.raisable && below;
-    result.below       = below;
+  function automatic bound_terms_t terms(input bound_t value, input logic below);
+    bound_terms_t result;
+    logic         sound;
+    sound               = !value.checked || value.passed;
+    result.action       = value.action;
+    result.record_below = value.action == ACT_RECORD && below;
+    result.candidate    = sound && (value.action == ACT_RECORD || changes_state(value.action)) &&
+                          value.action != ACT_BAD;
+    result.needs_fresh  = changes_state(value.action) && value.action != ACT_BAD;
+    result.bad          = value.action == ACT_BAD;
+    result.chore        = sound && is_chore(value.action);
+    result.pop          = pops(value.action);
+    result.checked      = value.checked;
+    result.passed       = value.passed;
+    result.raisable     = value.raisable;
+    result.below        = below;
+    result.probe        = value.action == ACT_PROBE;
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign now_flags  = flags(now, now_below);
-  assign next_flags = flags(next, next_below);
-  assign reload     = entry_now.valid && !first.sound;
+  assign now_terms  = terms(first, now_below);
+  assign next_terms = terms(second, next_below);
+  assign reload     = entry_now.valid && first.checked && !first.passed;
 
 endmodule

@@ -137,7 +137,7 @@ module merge_control
       if (current.state[j] == STREAM_WAIT_JOIN) all_joined = 1'b0;
       if (current.state[j] == STREAM_LIVE) any_live = 1'b1;
       probe[j]       = matrix.now[j].action == ACT_PROBE;
-      probe_below[j] = probe[j] && matrix.now[j].below;
+      probe_below[j] = matrix.now[j].probe_below;
     end
   end
 

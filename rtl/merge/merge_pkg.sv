@@ -46,9 +46,33 @@ package merge_pkg;
     logic [1:0]  hold;
     logic        raisable;   // GAP, OPEN_GAP or merge gap, raised to the release key
     logic        strict;     // a watermark or TIMEBASE bound, which no key may equal
-    logic        sound;      // the operands passed their parity checks
+    logic        checked;    // the operands carry a parity check
+    logic        passed;     // and they passed it
     logic [50:0] key;
   } bound_t;
+
+  // one stream's results before the last logic level, which each copy adds
+  typedef struct packed {
+    logic [3:0] action;
+    logic       record_below; // a record below the release key, dropped
+    logic       candidate;
+    logic       needs_fresh;
+    logic       bad;
+    logic       chore;
+    logic       pop;
+    logic       checked;
+    logic       passed;
+    logic       raisable;
+    logic       below;
+    logic       probe;
+  } bound_terms_t;
+
+  // one order result before the last logic level: the key compare decides,
+  // or the flags force the value
+  typedef struct packed {
+    logic use_less;
+    logic forced;
+  } order_t;
 
   // registered results of one stream, one set per control copy
   typedef struct packed {
@@ -60,7 +84,7 @@ package merge_pkg;
     logic       pop;
     logic       sound;
     logic       raised;
-    logic       below;       // key below the release key
+    logic       probe_below; // first SYNC or GAP after a drain below the release key
   } bound_flags_t;
 
   // registered comparison results; for pair (a, b) with a < b, first = a
@@ -75,6 +99,21 @@ package merge_pkg;
     bound_flags_t [STREAMS-1:0] now;
     bound_flags_t [STREAMS-1:0] next;
   } matrix_t;
+
+  // the shared compares, finished by each copy into its matrix_t
+  typedef struct packed {
+    logic [PAIRS-1:0]           less_now;
+    logic [PAIRS-1:0]           less_a_next;
+    logic [PAIRS-1:0]           less_b_next;
+    order_t [PAIRS-1:0]         first_now;
+    order_t [PAIRS-1:0]         second_now;
+    order_t [PAIRS-1:0]         first_a_next;
+    order_t [PAIRS-1:0]         second_a_next;
+    order_t [PAIRS-1:0]         first_b_next;
+    order_t [PAIRS-1:0]         second_b_next;
+    bound_terms_t [STREAMS-1:0] now;
+    bound_terms_t [STREAMS-1:0] next;
+  } compare_t;
 
   // the choice issued in a cycle
   typedef struct packed {

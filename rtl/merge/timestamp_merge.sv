@@ -52,8 +52,9 @@ module timestamp_merge
   loop_t      loop_next [3];
   loop_t      loop_vote [3];
   matrix_t    matrix_q    [3];
+  matrix_t    matrix_next [3];
   matrix_t    matrix_vote [3];
-  matrix_t    matrix;
+  compare_t   comparison;
   logic [2:0] loop_mismatch;
   logic [2:0] matrix_mismatch;
   logic [2:0] epoch_now;
@@ -115,15 +116,21 @@ module timestamp_merge
       .mismatch (loop_mismatch[k])
     );
 
-    // Every copy registers the shared comparators in flip-flops of its own,
-    // so that an upset in a result is voted out.
+    // Every copy finishes the shared compares with a last logic level of its
+    // own and registers them, so that an upset in a result is voted out and
+    // no LUT feeds the flip-flops of two copies.
+    merge_result result (
+      .compare (comparison),
+      .matrix  (matrix_next[k])
+    );
+
     tmr_reg #(.WIDTH($bits(matrix_t)), .REPORT_MISMATCH(k == 0)) compare (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (matrix_q[(k + 1) % 3]),
       .copy_b   (matrix_q[(k + 2) % 3]),
       .load     (1'b1),
-      .next     (matrix),
+      .next     (matrix_next[k]),
       .q        (matrix_q[k]),
       .voted    (matrix_vote[k]),
       .mismatch (matrix_mismatch[k])
@@ -182,8 +189,6 @@ module timestamp_merge
   bound_t     bound_next [8];
   logic [7:0] now_below, now_equal, next_below, next_equal;
   logic [7:0] reload;
-  bound_flags_t now_flags  [8];
-  bound_flags_t next_flags [8];
 
   for (genvar j = 0; j < STREAMS; j++) begin : gen_stream
     merge_bound #(.INDEX(j)) stream (
@@ -215,31 +220,35 @@ module timestamp_merge
       .now_equal        (now_equal[j]),
       .next_below       (next_below[j]),
       .next_equal       (next_equal[j]),
-      .now_flags        (now_flags[j]),
-      .next_flags       (next_flags[j]),
+      .now_terms        (comparison.now[j]),
+      .next_terms       (comparison.next[j]),
       .reload           (reload[j])
     );
-
-    assign matrix.now[j]  = now_flags[j];
-    assign matrix.next[j] = next_flags[j];
   end
 
   // x goes before y when x is released. A gap below the release key takes
   // the release key, and a tie with it goes to the lower stream, except
-  // against a watermark or TIMEBASE bound.
+  // against a watermark or TIMEBASE bound. Where none of these applies the
+  // key compare decides, which each copy selects itself.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic ahead(input bound_t x, input bound_t y, input logic x_less,
-                                  input logic x_below, input logic x_equal,
-                                  input logic y_below, input logic y_equal, input logic x_lower);
-    logic x_raised, y_raised;
-    x_raised = x.raisable && x_below;
-    y_raised = y.raisable && y_below;
-    if (y.hold == HOLD_ALL)     return 1'b0;
-    if (y.hold == HOLD_NONE)    return 1'b1;
-    if (x_raised && y_raised)   return x_lower;
-    if (x_raised)               return (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
-    if (y_raised)               return x_equal && x_lower;
-    return x_less;
+  function automatic order_t ahead(input bound_t x, input bound_t y,
+                                   input logic x_below, input logic x_equal,
+                                   input logic y_below, input logic y_equal, input logic x_lower);
+    order_t result;
+    logic   x_raised, y_raised;
+    x_raised        = x.raisable && x_below;
+    y_raised        = y.raisable && y_below;
+    result.use_less = 1'b0;
+    if (y.hold == HOLD_ALL)        result.forced = 1'b0;
+    else if (y.hold == HOLD_NONE)  result.forced = 1'b1;
+    else if (x_raised && y_raised) result.forced = x_lower;
+    else if (x_raised)             result.forced = (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
+    else if (y_raised)             result.forced = x_equal && x_lower;
+    else begin
+      result.use_less = 1'b1;
+      result.forced   = 1'b0;
+    end
+    return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -250,24 +259,23 @@ module timestamp_merge
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
-      logic less_now, less_a_next, less_b_next;
 
-      assign less_now    = bound_now[a].key < bound_now[b].key;
-      assign less_a_next = bound_next[a].key < bound_now[b].key;
-      assign less_b_next = bound_now[a].key < bound_next[b].key;
+      assign comparison.less_now[P]    = bound_now[a].key < bound_now[b].key;
+      assign comparison.less_a_next[P] = bound_next[a].key < bound_now[b].key;
+      assign comparison.less_b_next[P] = bound_now[a].key < bound_next[b].key;
 
-      assign matrix.first_now[P]     = ahead(bound_now[a], bound_now[b], less_now,
-                                             now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
-      assign matrix.second_now[P]    = ahead(bound_now[b], bound_now[a], !less_now,
-                                             now_below[b], now_equal[b], now_below[a], now_equal[a], 1'b0);
-      assign matrix.first_a_next[P]  = ahead(bound_next[a], bound_now[b], less_a_next,
-                                             next_below[a], next_equal[a], now_below[b], now_equal[b], 1'b1);
-      assign matrix.second_a_next[P] = ahead(bound_now[b], bound_next[a], !less_a_next,
-                                             now_below[b], now_equal[b], next_below[a], next_equal[a], 1'b0);
-      assign matrix.first_b_next[P]  = ahead(bound_now[a], bound_next[b], less_b_next,
-                                             now_below[a], now_equal[a], next_below[b], next_equal[b], 1'b1);
-      assign matrix.second_b_next[P] = ahead(bound_next[b], bound_now[a], !less_b_next,
-                                             next_below[b], next_equal[b], now_below[a], now_equal[a], 1'b0);
+      assign comparison.first_now[P]     = ahead(bound_now[a], bound_now[b],
+                                              now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
+      assign comparison.second_now[P]    = ahead(bound_now[b], bound_now[a],
+                                              now_below[b], now_equal[b], now_below[a], now_equal[a], 1'b0);
+      assign comparison.first_a_next[P]  = ahead(bound_next[a], bound_now[b],
+                                              next_below[a], next_equal[a], now_below[b], now_equal[b], 1'b1);
+      assign comparison.second_a_next[P] = ahead(bound_now[b], bound_next[a],
+                                              now_below[b], now_equal[b], next_below[a], next_equal[a], 1'b0);
+      assign comparison.first_b_next[P]  = ahead(bound_now[a], bound_next[b],
+                                              now_below[a], now_equal[a], next_below[b], next_equal[b], 1'b1);
+      assign comparison.second_b_next[P] = ahead(bound_next[b], bound_now[a],
+                                              next_below[b], next_equal[b], now_below[a], now_equal[a], 1'b0);
     end
   end
 

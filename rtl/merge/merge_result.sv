@@ -1,0 +1,48 @@
+// Timestamp merge compare results, one copy
+(* keep_hierarchy *)
+module merge_result
+  import merge_pkg::*;
+(
+  input  compare_t compare,
+  output matrix_t  matrix
+);
+
+  function automatic logic pick(input order_t order, input logic less);
+    return order.use_less ? less : order.forced;
+  endfunction
+
+  // Finish one stream's flags from its pre-decoded terms. A record below the
+  // release key becomes a discard here.
+  function automatic bound_flags_t finish(input bound_terms_t terms);
+    bound_flags_t flags;
+    logic         sound;
+    sound             = !terms.checked || terms.passed;
+    flags.action      = terms.record_below ? ACT_DISCARD : terms.action;
+    flags.candidate   = terms.candidate && !terms.record_below;
+    flags.needs_fresh = terms.needs_fresh && !terms.record_below;
+    flags.bad         = terms.bad && !terms.record_below;
+    flags.chore       = terms.chore || (terms.record_below && sound);
+    flags.pop         = terms.pop || terms.record_below;
+    flags.sound       = sound;
+    flags.raised      = terms.raisable && terms.below;
+    flags.probe_below = terms.probe && terms.below;
+    return flags;
+  endfunction
+
+  // finish the pair comparisons
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      matrix.first_now[p]     = pick(compare.first_now[p], compare.less_now[p]);
+      matrix.second_now[p]    = pick(compare.second_now[p], !compare.less_now[p]);
+      matrix.first_a_next[p]  = pick(compare.first_a_next[p], compare.less_a_next[p]);
+      matrix.second_a_next[p] = pick(compare.second_a_next[p], !compare.less_a_next[p]);
+      matrix.first_b_next[p]  = pick(compare.first_b_next[p], compare.less_b_next[p]);
+      matrix.second_b_next[p] = pick(compare.second_b_next[p], !compare.less_b_next[p]);
+    end
+    for (int j = 0; j < STREAMS; j++) begin
+      matrix.now[j]  = finish(compare.now[j]);
+      matrix.next[j] = finish(compare.next[j]);
+    end
+  end
+
+endmodule
