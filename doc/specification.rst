@@ -1491,11 +1491,15 @@ every cycle. The bank must keep at least three entries queued during such a
 run. Each bound is also compared with the release key, which tells a record
 to discard and a GAP or OPEN_GAP to raise.
 
-Each comparison result and each classification is registered in three
-flip-flops, one for each control copy, fed from the one shared comparator.
-Each copy votes them and makes its own choice, so an upset in a result is
-voted out like an upset in the control state. The registered results cover
-the following:
+The comparators are shared, but each control copy adds the last logic level
+of every result itself and registers it in a flip-flop of its own. For an
+order result the shared logic gives the key compare, whether that compare
+decides, and the value when it does not, and the copy selects between them.
+For a classification it gives the action and flags before a record below the
+release key is turned into a discard, and the copy applies that. No LUT
+therefore feeds the result flip-flops of two copies. Each copy votes the
+results and makes its own choice, so an upset in a result is voted out like
+an upset in the control state. The registered results cover the following:
 
 .. list-table::
    :header-rows: 1
@@ -1513,7 +1517,7 @@ the following:
    * - bound action, release and pop flags, parity result
      - 2 x 8
      - the classified head and next entry
-   * - below the release key, raised
+   * - raised, first SYNC or GAP after a drain below the release key
      - 2 x 8
      - the bound key against the release key
 
@@ -1641,7 +1645,15 @@ bound of any stream has failed its check, the choice stage releases nothing,
 and it pops nothing from that stream. The entry is then read again from the
 bank's output register in every cycle, and each cycle in which a head fails
 is counted in HEAD_RELOAD_COUNT. The bank frees an entry only on a pop, so
-nothing is lost. A watermark that fails its check holds every release in the
+nothing is lost.
+
+Because the compare stage reads an entry two cycles before the choice
+register pops it, every control copy checks the chosen head again, as the
+bank presents it in the cycle of the pop. When that check fails, the cycle
+releases and pops nothing, changes no state, and is counted in
+HEAD_RELOAD_COUNT. The choice of the following cycle is then dropped, because
+its bounds were formed for the pop, and the head is compared again. A
+watermark that fails its check holds every release in the
 same way until its next update. The merge does not check payload bytes. They
 travel with their parity to the merge's output, where a failure marks the
 record.
@@ -1653,8 +1665,13 @@ When the trace clock is lost, every stream is closed with CLOCK_LOSS (see
 `Deformatter`_) and the merge drains: it releases by the rule above until
 every enabled stream is CLOSED and no bank holds a record from before the
 loss. The trace domain is held in reset meanwhile, so no new frame arrives,
-and the drain ends within 470 us. Every enabled stream is then set to
-WAIT_JOIN, and a join wait follows every drain.
+and the drain ends within 470 us. The drain is over once no stream is LIVE
+and every bank and the output queue are empty, or once the trace clock has
+returned with no stream LIVE, because a CLOSED stream's head is held during
+the drain and can keep its bank from emptying. Every enabled stream is then
+set to WAIT_JOIN, and a join wait follows every drain. The streams stay
+CLOSED with empty banks for at least one cycle before that, which is the state
+that the trigger and filter unit waits for after a watchdog or error line.
 
 If the first SYNC or GAP to reach a head after the drain has a key below the
 release key, the processor has been reset. The merge then releases an EPOCH
