@@ -162,10 +162,16 @@ module merge_control
   // Check the chosen head again as the bank presents it now. Its bound was
   // formed two cycles earlier, so an upset since then would otherwise be
   // released or popped. The choice is then dropped and the head read again.
-  logic taken;
+  // Every head is checked and the choice only picks the result, which keeps
+  // the check off the path from the voted choice.
+  logic [7:0] head_failed;
+  logic       taken;
 
-  assign reread = |current.choice.stream && current.choice.action != ACT_STALL &&
-                  head_status[core] != ECC_UNCORRECTABLE && !steering_sound(head_record[core], head_parity[core]);
+  always_comb
+    for (int j = 0; j < STREAMS; j++)
+      head_failed[j] = head_status[j] != ECC_UNCORRECTABLE && !steering_sound(head_record[j], head_parity[j]);
+
+  assign reread = |(current.choice.stream & head_failed) && current.choice.action != ACT_STALL;
   assign taken  = |current.choice.stream && !reread;
 
   assign head_kind  = head_record[core][63:60];
