@@ -147,3 +147,85 @@ before they are compared, and keep the matrix in a region of its own.
 Not run: seeds 3 and 4 of any version, routing of versions 2 to 6 and of
 version 7 on seed 1 (stopped at iteration 355 with 414 wires overused), hold (nextpnr-ecp5 reports none out of
 context). Commit 6d4e3e3 changes only the reload count and was not timed.
+
+## Per-copy compare level
+
+The netlist check that refuses logic shared between the copies of a
+triplicated group found 360 cells in `core.merge.gen_copy[*].compare`: every
+compare result and stream flag was made by one LUT that fed the result
+flip-flop of all three copies. The check was run on the synthesis of commit
+a4788c1 with the version of `scripts/tmr_check.py` that carries that test
+(commit 0c35298, run from a scratch copy because this branch holds the
+earlier version).
+
+Commit 7313675 stops the shared logic one level short. For each order result
+it gives the 51-bit compare, a flag that says whether the compare decides and
+the value when it does not, and for each stream the terms of its flags before
+a record below the release key becomes a discard. Each copy finishes them in
+a kept instance of its own (`merge_result`, one LUT4 per result bit) before
+its result register. The same check on the full synthesis of 7313675 no
+longer names the merge: 2 of 81 groups share next-state logic (the parser
+window and the SDRAM capture), against 3 of 81 before. On the merge's own
+out-of-context netlists the check gives "1 of 5 groups share next-state
+logic" (360 cells) for a4788c1 and "0 of 5" for 7313675 and 684a9f8. The
+merge testbench log is the same before and after the commit.
+
+The two versions were synthesized by the out-of-context flow above and split
+with `stat` per module:
+
+| Part | a4788c1 LUT4 | 7313675 LUT4 | 684a9f8 LUT4 |
+|---|---|---|---|
+| bounds, matrix and output queue (`timestamp_merge`) | 7,288 | 7,327 | 7,327 |
+| release loop copies (`merge_control`, 3) | 4,920 | 5,412 | 5,817 |
+| compare result copies (`merge_result`, 3) | | 1,080 | 1,080 |
+| total | 18,192 | 19,806 | 20,211 |
+
+CCU2C (3,140) and flip-flops (4,266) are the same in all three. Of the 1,614 LUT4
+added, 1,080 are the copies' own result level and 492 are in the release
+loop copies, which since a4788c1 also check the chosen head again in the
+releasing cycle and end the drain on empty banks (commits 956830b and
+9c0a6fa).
+
+| Commit | Change | LUT4 | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| a4788c1 | before these changes | 18,192 | 43.51 (routed), 38.70 (placed) | not run |
+| 7313675 | drain end, head check in the releasing cycle, per-copy result level | 19,806 | 38.34 (routed), 35.16 (placed) | stopped during placement |
+| 684a9f8 | every head checked in each copy, the choice picks the result | 20,211 | 44.51 (routed), 36.70 (placed) | 35.25 (placed) |
+
+All runs used the options at the top of this record. The seed 2 runs took
+the seed 1 netlist straight into `nextpnr-ecp5` with `--seed 2`. nextpnr
+packed 26,641 LUT4 for 684a9f8, 31% of the device.
+
+The routed run of 7313675 reports:
+
+```
+Info: 2.96 ns logic, 23.12 ns routing
+ERROR: Max frequency for clock 'clk': 38.34 MHz (FAIL at 100.00 MHz)
+```
+
+Its limiting path, 26.08 ns, runs from a flip-flop of loop copy 1 through
+the voter of copy 0 and the decode of the chosen stream into the check of
+the chosen head in the releasing cycle, and from there through the epoch and
+release-key next state into a loop flip-flop of copy 0. The select of the
+chosen head and its parity tree sat behind the voted choice. Commit 684a9f8
+checks all eight heads in each copy straight from the bank registers and
+lets the choice pick the result.
+
+The routed run of 684a9f8, seed 1, reports:
+
+```
+Info: 3.16 ns logic, 19.31 ns routing
+ERROR: Max frequency for clock 'clk': 44.51 MHz (FAIL at 100.00 MHz)
+```
+
+Its limiting path, 22.47 ns, starts at loop copy 1, passes the voter of
+copy 0 and the bound classification of stream 5 (stall flag), the shared
+order terms and the result LUT of copy 2 into a result flip-flop of that
+copy. The limiting path of a4788c1 (22.98 ns) took the same classification
+into a release-key compare chain and the ordering logic. On seed 1 the merge
+with all three changes is 2% faster than before them, and the per-copy
+result level is not on the limiting path. It still misses 100 MHz and the
+75 MHz decode clock, as before.
+
+Not run: a second routed seed of any of the three commits (684a9f8, seed 2,
+was still routing when this record was written), seeds 3 and 4, and hold.
