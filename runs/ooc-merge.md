@@ -227,5 +227,6 @@ with all three changes is 2% faster than before them, and the per-copy
 result level is not on the limiting path. It still misses 100 MHz and the
 75 MHz decode clock, as before.
 
-Not run: a second routed seed of any of the three commits (684a9f8, seed 2,
-was still routing when this record was written), seeds 3 and 4, and hold.
+Not run: a second routed seed of any of the three commits (routing of
+684a9f8, seed 2, was stopped at iteration 398 with one wire still
+overused), seeds 3 and 4, and hold.
