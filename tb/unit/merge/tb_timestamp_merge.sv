@@ -700,13 +700,14 @@ module tb_timestamp_merge;
           fail($sformatf("run word %0d left %0d cycles after the one before", n - start_index, gap));
       end
 
-      // A fold takes its own pop, and the head after it waits one more cycle
+      // A fold costs at most one release cycle and the merge TIMEBASE one
+      // word, so the output queue may hide the fold but never adds to it
       span = released_at[carry_index + 1] - released_at[carry_index - 1];
       $display("  fold with new upper bits: %0d cycles from the record before to the record after", span);
-      if (span != 3) fail($sformatf("fold across the carry takes %0d cycles, expected 3", span));
+      if (span > 3) fail($sformatf("fold across the carry takes %0d cycles, at most 3 expected", span));
       span = released_at[sync_index] - released_at[sync_index - 1];
       $display("  fold before the SYNC: %0d cycles from the record before to the SYNC", span);
-      if (span != 3) fail($sformatf("fold before the SYNC takes %0d cycles, expected 3", span));
+      if (span > 2) fail($sformatf("fold before the SYNC takes %0d cycles, at most 2 expected", span));
     end
     end_case();
   endtask
