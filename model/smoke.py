@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eltanin_model import reference, scenario  # noqa: E402
-from eltanin_model.record import (KIND_ADDRESS, KIND_EPOCH, KIND_OPEN_GAP, KIND_SYNC,  # noqa: E402
+from eltanin_model.record import (KIND_ADDRESS, KIND_EPOCH, KIND_SYNC,  # noqa: E402
                                   KIND_TIMEBASE, BLOCK_TIMEBASE_FLAG, Record, TIME_MASK)
 
 
@@ -41,6 +41,8 @@ def check_case(path):
     state = result["state"]
 
     # Order: nondecreasing timestamp inside an epoch, and key order for stream records
+    # A raised OPEN_GAP takes the release key's timestamp with its own core, so
+    # it is held to the timestamp order only.
     last = (-1, -1)
     last_key = (-1, -1, -1)
     per_core = [[] for _ in range(8)]
@@ -48,7 +50,7 @@ def check_case(path):
         if (epoch, timestamp) < last:
             raise AssertionError(f"timestamp goes back at {record}")
         last = (epoch, timestamp)
-        if record.kind in (KIND_ADDRESS, KIND_SYNC, KIND_OPEN_GAP):
+        if record.kind in (KIND_ADDRESS, KIND_SYNC):
             key = (epoch, timestamp, record.core)
             if key < last_key:
                 raise AssertionError(f"key goes back at {record}")
