@@ -90,19 +90,23 @@ that settles it is in the repository.
      - open, by design for the input pipeline
    * - 10
      - Timestamp merge misses its clock and its size estimate
-     - The merge reaches 56.5 to 59.1 MHz alone on four seeds against
-       100 MHz, and below its 75 MHz clock, with 23,472 LUT4 against the
-       4,000 estimate (runs/ooc-merge.md). Its paths are 72 to 86% routing,
-       from the release key through the 48-bit increment into a copy's
-       release select, and from a bound's voter through a control copy into
-       the output enable. The same wiring made the whole image hard to
-       route (known issue 12). The unit testbench reaches into the control, bound
-       and decision structures by name, so the triplicated state cannot be
-       cut down without changing it. The merge also ignores the banks'
-       ``head_parity`` and ``next_parity`` (it has no ports for them), so an
-       upset in a bank's output slot is not seen, and the counts of upsets
-       and marked gaps in the unit test's control_upsets case change with
-       the merge's structure while its output does not.
+     - The merge was restructured into a registered compare stage and a choice
+       register: the bounds of every stream (head, next entry, entry after
+       next, watermark) are compared once, each result is registered in three
+       flip-flops with the last logic level in each copy, and the banks are
+       popped from the choice (runs/ooc-merge.md). It releases a run from one
+       stream at one record a cycle (merge unit test, 502 words in 503 cycles),
+       follows the specification's gap rules and checks the banks' parity.
+       Alone it routes at 44.51 MHz on seed 1 (commit 684a9f8) against 100 MHz,
+       below its 75 MHz clock and below the 56.5 to 59.1 MHz of the merge
+       before the change, with 20,211 LUT4 and 3,140 carry cells against the
+       4,000 estimate. Seven versions were timed (operands picked by the
+       decoded choice, the pop as a register bit, six compares per pair, voters
+       per stream, whole-key less-than, a per-copy last level, and a per-copy
+       head check). The limiting paths are 80 to 86% routing, from a control
+       copy's voter through a stream's bound classification and the release-key
+       compare into a result flip-flop, and they cross the merge's block
+       several times. Seeds 3 and 4 and hold were not run alone.
      - open
    * - 11
      - Units miss their out-of-context targets
@@ -170,12 +174,15 @@ that settles it is in the repository.
        restructured merge, the new bank latency and the complete trigger unit.
      - open
    * - 15
-     - Four-state Icarus run not possible
-     - ``rtl/merge/merge_pkg.sv`` uses ``inside``, and the ``DELAYF`` cell
-       model and ``tb/top/tb_top.sv`` use constructs that Icarus 13 does not
-       accept. The top level runs only under Verilator, whose unknown
-       values are replaced by random ones (``--x-assign unique
-       --x-initial unique``), so an X reaching an output is not seen as X.
+     - Four-state Icarus run of the top level not possible
+     - The ``DELAYF`` cell model and ``tb/top/tb_top.sv`` use constructs that
+       Icarus 13 does not accept, so the top level runs only under Verilator,
+       whose unknown values are replaced by random ones (``--x-assign unique
+       --x-initial unique``), and an X reaching an output is not seen as X. The
+       RTL no longer uses ``inside``, and the host link's unit test runs under
+       Icarus and checks that no output is unknown after reset (make
+       test-host). Whether every other unit's RTL reads in Icarus has not been
+       tried.
      - open
    * - 16
      - No gap records for a decode-domain reset
@@ -203,27 +210,6 @@ that settles it is in the repository.
        table, the four ranges, ARM_MODE, PRETRIGGER_COUNT and LINE_POLARITY,
        and the top level does not (known issue 3).
      - open, the ordered pair in a later release
-   * - 20
-     - Merge raises a gap by core
-     - When a GAP or OPEN_GAP below the release key has a smaller core than
-       the release key, ``rtl/merge/merge_stream.sv`` raises it to the next
-       timestamp instead of the release key's own timestamp, so the keys
-       leave in full 51-bit order. This is the
-       rule that the Murphi run rejected (design review, M4): alternating
-       gaps push the release key one tick per gap past the real timestamps,
-       and real records are discarded. The merge unit test checks full 51-bit
-       key order and so expects the RTL's rule, and the top-level cases keep
-       rejoins well above the release key.
-     - open
-   * - 21
-     - Merge passes the parser's GAP payload unchanged
-     - The specification gives every released GAP the range start of the
-       last OPEN_GAP released for its core. The merge passes the range start
-       that the parser wrote, which differs when the parser's OPEN_GAP was
-       raised to the release key or popped because the merge had already
-       closed the stream (STALL, BANK_UNCORRECTABLE, join timeout). Only the
-       GAP's payload differs, and the capture then differs from the model.
-     - open
    * - 22
      - Placement regions of the triplicated copies cannot be legalised
      - ``flow/floorplan.py`` binds each copy's flip-flops to a region of
@@ -359,9 +345,10 @@ that settles it is in the repository.
        shared parser's window control copies take their start pointer, write
        pointer, hunt state and beat-queue pointers from one shared walk (5
        cells), so one LUT feeds all three copies, and giving each copy its own
-       walk would roughly triple the walk logic. The merge's groups are listed
-       under known issue 10. make check runs tmr-check as a listed miss until
-       these groups are converted.
+       walk would roughly triple the walk logic. Two cells of the trigger
+       unit's next-state logic (core.trigger.copy_next_LUT4_Z_126 and _356)
+       feed all three copies of its control group. make check runs tmr-check
+       as a listed miss until these groups are converted.
      - open
    * - 38
      - Crossing paths through logic before the first synchronizer
@@ -407,4 +394,27 @@ that settles it is in the repository.
        unit a failing group, and the capture lanes, training, deformatter and
        trigger output groups depend on the same rule. The bank's three held
        syndrome copies are a datapath triple and are not counted.
+     - open
+   * - 42
+     - A bank output slot upset holds the merge
+     - While a head fails its parity check the merge releases nothing from it
+       and counts a reload. The bank has no port to fetch the entry again from
+       its RAM, so an upset that stays in a bank's output slot holds the merge
+       until a decode reset. The specification asks for the head to be read
+       again from the bank. Found by reading the merge and the bank; no test
+       upsets a slot that stays wrong.
+     - open
+   * - 43
+     - Merge and trigger details found by their unit tests
+     - An uncorrectable head during a join wait is discarded without an
+       OPEN_GAP, where the specification releases OPEN_GAP(BANK_UNCORRECTABLE)
+       first after the wait. After a drain every enabled stream is WAIT_JOIN,
+       so the core's "every stream closed with an empty bank" flag for the
+       post-trigger count is true for only one cycle after the drain ends;
+       watchdog_reset_trigger passes, but the rule would read better as "no
+       stream LIVE and every bank empty", which needs the reference model to
+       follow. The merge's drain ends on empty banks and an empty output queue
+       or on the clock's return, and a CLOSED stream's head is held during a
+       drain, so records behind an earlier close reach the join wait only after
+       the clock returns.
      - open
