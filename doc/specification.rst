@@ -1219,8 +1219,8 @@ word.
    * - trigger and filter to record FIFO
      - the trigger unit's output skid buffer
    * - stream states and banks to trigger and filter
-     - a triplicated register in the core that holds "every enabled stream
-       is CLOSED with an empty bank"
+     - a triplicated register in the core that holds "no enabled stream is
+       LIVE and every bank is empty"
 
 The pop from the merge to a bank is the one exception. The merge issues it in
 the cycle of its release choice, because a stream must be able to release on
@@ -1917,8 +1917,9 @@ The count starts at the first of these:
 * the first word leaving the merge with a timestamp greater than :math:`W`
   (a merge TIMEBASE carries the timestamp of its record), which is counted,
   or
-* every enabled stream is CLOSED with an empty bank, and no record is in
-  flight between the banks and the unit.
+* no enabled stream is LIVE and every bank is empty (a stream waiting to
+  join counts as closed), and no record is in flight between the banks and
+  the unit.
 
 The second condition covers a processor reset that follows the watchdog: the
 trace clock stops, every stream is closed and drained, and the count starts

@@ -439,14 +439,14 @@ module eltanin_core
       watermark_parity[c] = wm_out_parity[c];
     end
 
-  // register "every stream closed with an empty bank", one compare per copy
+  // register "no stream live and every bank empty", one compare per copy
   // The bank's empty flag is a compare of its level sum, so the flag is
   // taken into a register here rather than into the trigger unit's state.
   for (genvar k = 0; k < 3; k++) begin : gen_closed
     always_comb begin
       closed_next[k] = 1'b1;
       for (int c = 0; c < CORES; c++)
-        if (stream_state[c] == STREAM_WAIT_JOIN || stream_state[c] == STREAM_LIVE || !empty[c])
+        if (stream_state[c] == STREAM_LIVE || !empty[c])
           closed_next[k] = 1'b0;
     end
   end
