@@ -347,7 +347,9 @@ that settles it is in the repository.
        cells), so one LUT feeds all three copies, and giving each copy its own
        walk would roughly triple the walk logic. Two cells of the trigger
        unit's next-state logic (core.trigger.copy_next_LUT4_Z_126 and _356)
-       feed all three copies of its control group. make check runs tmr-check
+       feed all three copies of its control group, and one cell
+       (core.merge.mismatch_LUT4_Z) feeds all three copies of the merge's
+       status counters. make check runs tmr-check
        as a listed miss until these groups are converted.
      - open
    * - 38
@@ -405,16 +407,12 @@ that settles it is in the repository.
        upsets a slot that stays wrong.
      - open
    * - 43
-     - Merge and trigger details found by their unit tests
+     - Merge details found by its unit test
      - An uncorrectable head during a join wait is discarded without an
        OPEN_GAP, where the specification releases OPEN_GAP(BANK_UNCORRECTABLE)
-       first after the wait. After a drain every enabled stream is WAIT_JOIN,
-       so the core's "every stream closed with an empty bank" flag for the
-       post-trigger count is true for only one cycle after the drain ends;
-       watchdog_reset_trigger passes, but the rule would read better as "no
-       stream LIVE and every bank empty", which needs the reference model to
-       follow. The merge's drain ends on empty banks and an empty output queue
-       or on the clock's return, and a CLOSED stream's head is held during a
-       drain, so records behind an earlier close reach the join wait only after
-       the clock returns.
+       first after the wait. The merge's drain ends on empty banks and an empty
+       output queue or on the clock's return, and a CLOSED stream's head is
+       held during a drain, so records behind an earlier close reach the join
+       wait only after the clock returns. Neither is covered by a top-level
+       case.
      - open
