@@ -18,6 +18,30 @@ PASS merge_release: 2867047 states, 45930681 rules fired in 211s.
 | host_link.m | 7,751,617 | 73,136,882 | 95 s | no error |
 | merge_release.m | 2,867,047 | 45,930,681 | 211 s | no error |
 
+## Release pipeline model after the merge restructure
+
+The merge model now follows the restructured release pipeline cycle by
+cycle: it carries out the previous choice, takes the next choice from
+registered bounds only (the popped stream's next entry included), and then
+registers new bounds. To stay inside the five-minute limit it uses
+timestamps 0 and 1 and leaves out clock loss, drain and epoch, TIMEBASE
+records and per-record order tags (formal/murphi/README.rst). On the commit
+that adds the per-copy compare level and the release-cycle head check
+(820f728), `make model` gave:
+
+```
+PASS host_link: 7751617 states, 73136882 rules fired in 77s.
+PASS merge_release: 2472764 states, 16279869 rules fired in 53s.
+2 passed, 0 failed
+```
+
+Its progress check found one fault while the pipeline was built: a stalled
+stream's OPEN_GAP was treated as a bound that nothing may equal, and against a
+gap raised to the release key the merge held back a releasable record for ever
+(`merge holds back a releasable record`, 475,324 states). A stalled bound may
+now tie. The figures in the table above are those of the model before the
+restructure.
+
 ## Size cuts
 
 The first complete host link run, with 2 registers, 2 repeats and a sequence
