@@ -309,7 +309,7 @@ module trigger_filter
     logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
-    logic [1:0]  line_active;
+    logic [1:0]  line_first;    // one sample at the active level, not yet accepted
     logic [1:0]  line_held;
     logic [NUM_CORES-1:0] shown;
     logic        compare_valid; // the compare register holds a record
@@ -489,10 +489,13 @@ module trigger_filter
     above    = c.recheck ? recheck_result : f.above_bound;
 
     // accept a line on two samples at its active level
-    active        = {watchdog_line ^ line_polarity[2], error_line ^ line_polarity[1]};
-    s.accepted    = active & c.line_active & ~c.line_held;
-    n.line_active = active;
-    n.line_held   = active & (c.line_held | s.accepted);
+    // Keep the first sample as a flag formed with the copy's vote. A plain
+    // copy of the line is the same function in all three copies, and
+    // synthesis merges it into one LUT that feeds every copy.
+    active       = {watchdog_line ^ line_polarity[2], error_line ^ line_polarity[1]};
+    s.accepted   = active & c.line_first;
+    n.line_first = active & ~c.line_first & ~c.line_held;
+    n.line_held  = active & (c.line_held | c.line_first);
 
     // the decision register waits for W and for its recheck
     held_back  = c.noting || c.recheck_wait;

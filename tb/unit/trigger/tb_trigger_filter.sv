@@ -333,6 +333,20 @@ module tb_trigger_filter;
     cycles(6);
     expect_value("WATCHDOG_LINE_COUNT", watchdog_line_count, 1);
     expect_value("state after a disabled source", trigger_state, 2);
+    // count a held line once, and a one-cycle return not at all
+    @(negedge clk) watchdog_line = 1'b1;
+    cycles(10);
+    @(negedge clk) watchdog_line = 1'b0;
+    @(negedge clk) watchdog_line = 1'b1;
+    @(negedge clk) watchdog_line = 1'b0;
+    cycles(6);
+    expect_value("WATCHDOG_LINE_COUNT after a held line", watchdog_line_count, 2);
+    // count a return of two cycles again
+    @(negedge clk) watchdog_line = 1'b1;
+    cycles(2);
+    @(negedge clk) watchdog_line = 1'b0;
+    cycles(6);
+    expect_value("WATCHDOG_LINE_COUNT after a second pulse", watchdog_line_count, 3);
     @(negedge clk) error_line = 1'b0;
     cycles(2);
     @(negedge clk) error_line = 1'b1;
