@@ -345,11 +345,10 @@ that settles it is in the repository.
        shared parser's window control copies take their start pointer, write
        pointer, hunt state and beat-queue pointers from one shared walk (5
        cells), so one LUT feeds all three copies, and giving each copy its own
-       walk would roughly triple the walk logic. Two cells of the trigger
-       unit's next-state logic (core.trigger.copy_next_LUT4_Z_126 and _356)
-       feed all three copies of its control group, and one cell
+       walk would roughly triple the walk logic. One cell
        (core.merge.mismatch_LUT4_Z) feeds all three copies of the merge's
-       status counters. make check runs tmr-check
+       status counters. The trigger unit's control group passes since each
+       copy keeps its first line sample as a flag formed with its own vote. make check runs tmr-check
        as a listed miss until these groups are converted.
      - open
    * - 38

@@ -14,29 +14,30 @@ The test command is
 
     make check
 
-It lints the RTL, runs the reference model's tests, every unit testbench, the
-top-level testbench against the reference model, the clock-loss timing test
-and the decode-domain reset test, synthesizes the whole design with Yosys,
-packs it with nextpnr-ecp5, checks the triplication in the netlist, the hold
-check of the timing report, the constraints and the pin plan, and runs the
-planted-bug table. It prints its progress and ends with a line
-`N passed, N failed`. A step named in tests/known_misses.txt still runs, and
-its failure is printed with its reason instead of being counted. CI runs the
-same command through `.ci/run`, which installs what it needs.
+It lints the RTL, runs the reference model's tests, every unit testbench (the
+host link's under Verilator and Icarus), the top-level testbench against the
+reference model, the clock-loss timing test and the decode-domain reset test,
+synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
+triplication in the netlist (and that the check fails on a design whose copies
+share next-state logic), the hold check of the timing report, the constraints
+and the pin plan, and runs the planted-bug table. It prints its progress and
+ends with a line `N passed, N failed`. A step named in tests/known_misses.txt
+still runs, and its failure is printed with its reason instead of being
+counted. CI runs the same command through `.ci/run`, which installs what it
+needs.
 
 Runs outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole image, bitstream and placement picture (seed 3 when none is given) |
+| `make pnr SEED=n` | place and route of the whole image with every triplicated copy in its own region, bitstream, placement picture, placement check and crossing-delay check (seed 3 when none is given) |
 | `make pnr-seeds` | four seeds side by side |
-| `make pnr-seeds FLOORPLAN=` | the same without placement regions, as the recorded runs (the regions cannot be legalised yet) |
 | `make ooc TOP=module FREQ=MHz` | one unit alone, out of context |
-| `make rate` | full-length rate runs of the top-level testbench |
+| `make timing-<unit>` | a unit's own out-of-context run (merge, sharedparser, bankarray, sdram, training, capture, trigger, host) |
+| `make rate` | full-length rate runs of the top-level testbench on a clean commit (`RATE_RUNS=` picks runs) |
 | `make model` | the two Murphi models (rumur) |
 | `make pins` | regenerates the LPF and the pin table from the Trellis database |
 | `make model-test` | the reference model's tests (pytest) |
-| `make timing-<unit>` | a unit's own out-of-context run (merge, sharedparser, bankarray, sdram, training) |
 
 The reference model turns a scenario into the trace port's lane bits and the
 expected SDRAM buffer:
@@ -46,8 +47,8 @@ expected SDRAM buffer:
 doc/model.rst describes its options (`--full-rate` for long runs) and files.
 
 The tools are those installed on the build machine: Yosys with `read_slang`,
-nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur, and Debian's Python 3
-with numpy and pytest.
+nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
+`make model`), and Debian's Python 3 with numpy and pytest.
 
 ## Documents
 

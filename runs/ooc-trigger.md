@@ -36,7 +36,8 @@ they are chosen.
 | 5a293d1, first complete unit | 6,181 | 1,066 | 3,676 | 73.29 | 73.56 | not run | not run |
 | 7ab564b, queue register | 6,578 | 1,064 | 3,933 | 83.42 | 76.44 | not run | not run |
 | aa11bfd, shorter control paths | 6,544 | 1,048 | 4,031 | 84.62 | 85.45 | 85.08 | 86.11 |
-| 87c2585, counters behind the decision (in the image) | 6,541 | 1,048 | 4,049 | 85.08 | 86.40 | 83.57 | 81.25 |
+| 87c2585, counters behind the decision | 6,541 | 1,048 | 4,049 | 85.08 | 86.40 | 83.57 | 81.25 |
+| 903a298, own first line sample in every copy | 6,446 | 1,048 | 4,049 | 89.33 | not run | not run | not run |
 
 Achieved frequencies are in MHz against 100 MHz.
 
