@@ -124,8 +124,8 @@ that settles it is in the repository.
        (commit 2c3a865, 67.00 to 72.77 MHz with 16,162 LUT4, limited by the
        decoder's stream state, not kept) were tried
        (runs/ooc-shared-parser.md). The merge is known issue 10. The trigger
-       unit reaches 81.25 to 86.40 MHz against 100 (commit 87c2585,
-       runs/ooc-trigger.md), on the match table repair's read-address select
+       unit reaches 81.25 to 86.40 MHz against 100 (commit 87c2585) and
+       89.33 MHz on seed 1 of commit 903a298 (runs/ooc-trigger.md), on the match table repair's read-address select
        and on seven LUT levels from the control votes through the decision. The
        SDRAM capture unit reaches 82.29 and 89.76 MHz on seeds 1 and 2 against
        133 (commit dfbbf25), below its own 100 MHz clock, limited by its run
