@@ -162,17 +162,6 @@ that settles it is in the repository.
        merge and trigger cases with parity faults at their ports). No test
        upsets the merge's triplicated control state.
      - open
-   * - 14
-     - Rate runs not repeated on the latest RTL
-     - make rate runs six cases on a clean commit: the full port at 62.50 M
-       records/s, one core at 43 and at 49 of every 50 frames with a 6-byte
-       average, the 33 us and 1 ms single-core bursts, and the 275 us
-       eight-core burst. All passed with no OPEN_GAP, discard or dropped frame
-       (commit e816091, and with the testbench of 07dc7c2 on the RTL of
-       88d2628), with bank peaks up to 3,774 in the eight-core burst
-       (runs/rate-*.md). They have not been run on the RTL with the
-       restructured merge, the new bank latency and the complete trigger unit.
-     - open
    * - 15
      - Four-state Icarus run of the top level not possible
      - The ``DELAYF`` cell model and ``tb/top/tb_top.sv`` use constructs that
