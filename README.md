@@ -62,43 +62,54 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 07c47c0 ("Compare the copies of a
-triplicated register in one copy only"), with the place-and-route flow of
-commit b9892c7, unless a line names another run. On 07c47c0 `make check`
-passed (16 of 17 steps, `test-capture` a listed miss) and `make rate` passed 3 of
-3. The out-of-context figures of the units were measured on commit 792e68d
-and not repeated since. The known-issues list holds every miss with its
-reason.
+The figures below come from commit 4a2bbbd ("Give the trigger unit's seed 1
+figure after the line flag change"), whose RTL is that of this README's
+commit, unless a line names another run. On 4a2bbbd `make check` passed 20 of
+22 steps with `test-training` and `tmr-check` failing as listed misses. The
+image no longer fits the device with room for the placer: it packs into 96% of
+the logic cells, the placement regions of the triplicated copies cannot be
+made at that size, and no run of this RTL has been routed
+(runs/pnr-restructured-image). The host link is built and tested alone but is
+not in the image, and the supervisor is not built. The known-issues list holds
+every miss with its reason.
 
 ### Units
 
-| Unit | State | Unit test | Alone, out of context |
-|---|---|---|---|
-| Trace capture, lane training, deformatter | built | `test-capture` 10 of 11 (frame FIFO overflow case, a listed miss), `test-training` 9 of 9 on 3 seeds | 109.7 to 114.1 MHz on trace_clk (target 133), 96.6 to 112.0 MHz on decode_clk (target 100) (runs/ooc-trace-capture.md) |
-| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds | 48.9 to 50.4 MHz (target 100), 9,503 LUT4 (runs/ooc-shared-parser.md) |
-| Reorder banks (bank array) | built | `test-bankarray` 15 tests on 3 seeds and a collision run | 75.2 to 78.9 MHz (target 100), 10,849 LUT4 (runs/ooc-bank-array-sdram.md) |
-| Timestamp merge | built | `test-merge` 12 of 12 | 56.5 to 59.1 MHz (target 100), 23,472 LUT4 (runs/ooc-merge.md) |
-| Trigger and filter | error and watchdog lines, host command, post-trigger count, filter; no match table or ordered pair | top level | not timed alone |
-| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh; no scrubber or host reads | top level | SDRAM capture 84.0 to 96.2 MHz (target 133) (runs/ooc-bank-array-sdram.md) |
-| Ethernet host link and register bridge | not built | | |
-| Registers, vote health, supervision | not built (register settings are nets at their reset values) | | |
+Out-of-context targets are a third above each clock: 133 MHz for trace_clk
+and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks. Sizes
+are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 4a2bbbd.
+
+| Unit | State | Unit test | Alone, out of context | Size |
+|---|---|---|---|---|
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly | `test-capture` 12 of 12, `test-training` 9 of 9 on seeds 1 and 2, 8 of 9 on seed 3 (listed miss) | trace_clk 124.47, 134.37, 138.48, 132.31 MHz and decode_clk 93.24, 105.15, 107.11, 101.53 MHz on seeds 1 to 4 (14be546): met on two seeds (runs/ooc-trace-capture.md) | 9,209 and 377 |
+| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds, `test-parserrate` 4 of 4 (worst frame 2.9997 cycles) | 41.66 to 44.17 MHz (96932a1), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,581 and 228 |
+| Reorder banks (bank array) | built, entry after next exposed | `test-bankarray` 19 tests on 3 seeds and a collision run | 108.01, 106.84, 101.96, 89.40 MHz (3b01b78): met on three seeds (runs/ooc-bank-array-sdram.md) | 15,418 and 920 |
+| Timestamp merge | restructured: registered compares, choice register, gap rules and parity of the specification | `test-merge` 15 of 15 | 44.51 MHz on seed 1 (684a9f8), missed, below its 75 MHz clock (runs/ooc-merge.md) | 20,217 and 3,140 |
+| Trigger and filter | complete but for the ordered pair | `test-trigger` 13 of 13, top level | 81.25 to 86.40 MHz (87c2585), 89.33 on seed 1 (903a298), missed (runs/ooc-trigger.md) | 6,430 and 1,048 |
+| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, pipelined read side and data word; no scrubber or readout port | `test-recordfifo` 9 tests on 3 seeds, top level | SDRAM capture 82.29 and 89.76 MHz (dfbbf25), record FIFO read side 95.99 to 105.84 MHz (a9aba92), missed (runs/ooc-bank-array-sdram.md) | 4,646 and 292 |
+| Ethernet host link and register bridge | built, not in the image | `test-host` 21 of 21 under Verilator and Icarus | eth_tx_clk 84.66 to 86.81 MHz, missed, below its 125 MHz clock; eth_rx_clk 123.76 to 131.04 MHz (eb837b7, 49eb20a) | 7,027 and 660 alone |
+| Registers, vote health, supervision, scrubbers | not built (register settings are nets at their reset values) | | | |
 
 ### Targets
 
 | Target | Result | Run |
 |---|---|---|
-| SDRAM buffer equal to the reference model, bit for bit | met in 12 of 12 short scenarios | `make test-top` |
+| SDRAM buffer equal to the reference model, bit for bit | met in 14 of 14 short scenarios, a rejoin below the release key and a training at a clock return among them | `make test-top` |
 | Decode-domain reset in traffic: one capture start, an access in its first cycle kept | met; the buffer is not compared with the model | `make test-top-decode-reset` |
-| Full port at a 6-byte average for 1 ms with no probe-side loss | met (62.1 M records/s carried, SDRAM over buffer rate 0.9942) | runs/rate-full-port.md |
-| One core at the full port in 2-byte packets for 33 us with no loss | met, bank peak 3,732 of 4,083 | runs/rate-single-core-burst.md |
+| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried, SDRAM over buffer rate 0.9998 (820f728) | runs/rate-restructured-merge.md |
+| One core at the port rate with a 6-byte average for 1 ms | met: bank peak 112 (43 of 50 frames) and 127 (49 of 50 frames), no loss (820f728) | runs/rate-restructured-merge.md |
+| Bursts of 2-byte packets: one core for 33 us, eight cores for 275 us | met: bank peaks 3,735 and 3,722 to 3,760 of 4,083, no loss (820f728) | runs/rate-restructured-merge.md |
+| Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
-| Murphi models of the host link and the merge | no error, 95 s and 211 s | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit | met for 66 groups, 2,160 bits | `make tmr-check` |
-| Fits the LFE5U-85F | met: 61,936 of 83,640 logic cells (74%), 21,208 flip-flops (25%), 134 of 208 EBR, 144 I/O pins | `make pack` |
-| Whole image placed, routed and packed | met on seed 3 (633 router2 iterations, bitstream packed); seeds 1, 2 and 4 stopped after about two hours of routing with 1,444 to 2,249 overused wires | runs/pnr-whole-image |
-| Every clock met on four seeds, hold too | not met: seed 3 reaches trace_clk 110.99 of 100 MHz, decode_clk 32.24 of 75, sdram_clk 63.12 of 100, bus_clk 343.88 of 50, with no hold violation | runs/pnr-whole-image |
+| Lane training inside the idle frames after a clock start | met: 52.1 us worst case derived, ends 24.7 us before the first core frame | specification, `clock_return_training` |
+| Murphi models of the host link and the merge's release pipeline | no error, 77 s and 53 s (820f728) | runs/murphi-models.md |
+| Three flip-flops and a voter for every triplicated bit | met for 77 groups, 3,346 bits, and 1 store group | `make tmr-check` |
+| No logic cell feeds flip-flops of two copies | not met: the shared parser's window group and one merge status cell | `make tmr-check`, known issues |
+| Fits the LFE5U-85F with room to place | not met: 80,702 of 83,640 logic cells (96%), 32,209 flip-flops (38%), 134 of 208 EBR, 144 I/O pins | `make pack` |
+| Whole image routed on four seeds, every clock and hold met | not met: no run of the restructured RTL routed; the last routed image is run K (07c47c0) | runs/pnr-restructured-image, runs/pnr-whole-image |
+| Copies in separate placement regions | not met: the floorplan finds no room for the merge's copies at 96% | runs/pnr-restructured-image |
+| Every clock-crossing path within its bound | met on seed 3 of run K (150 paths, worst 3.421 ns against 10 ns); checked by `make pnr` on every routed seed | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
-| Copies in separate placement regions | not met: the regions cannot be legalised yet | known issues |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault-injection campaign, coverage, netlist smoke test, four-state run | not run | known issues |
-| Host link, registers, scrubbers | not built | known issues |
+| Fault-injection campaign, coverage, netlist smoke test, four-state run of the top level | not run | known issues |
+| Supervisor, registers, scrubbers, host link in the image | not built | known issues |
