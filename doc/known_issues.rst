@@ -137,19 +137,17 @@ that settles it is in the repository.
        datapath.
      - open
    * - 12
-     - Image misses decode_clk and sdram_clk after routing
-     - Seed 3 of the routed run (RTL of commit 07c47c0, flow of commit
-       b9892c7) reaches trace_clk 110.99 MHz against 100, decode_clk 32.24
-       against 75, sdram_clk 63.12 against 100 and bus_clk 343.88 against
-       50, with no hold violation (runs/pnr-whole-image). The decode path
-       is the loop from the merge's output through the trigger unit's
-       filter compare and ready back into the merge's release decision and
-       a bank's pop, 86% routing between units placed apart. The sdram path
-       runs through the record FIFO's read select (nine LUT levels) and the
-       SDRAM capture unit's data word (five more) into the data output
-       register. Seeds 1, 2 and 4 did not finish routing (known issue 34).
-       The logic fills 74% of the cells, above the static placer's 70%
-       target, so the placement has no spare room.
+     - Restructured image not routed
+     - No run of the restructured RTL routed (runs/pnr-restructured-image).
+       Without placement regions, commit 9cfeb55 (87% of the logic cells)
+       placed on seed 1 with estimates of trace_clk 115.02, decode_clk 38.47,
+       sdram_clk 105.17 and bus_clk 358.29 MHz, and its routing still had
+       12,066 overused wires after 61 router2 iterations when it was stopped.
+       decode_clk is limited by the shared parser and the merge, which miss
+       their clock alone (known issues 10 and 11). The sdram_clk path of run K
+       through the record FIFO's read select and the data word is gone. The
+       last routed image is seed 3 of run K (RTL of 07c47c0), whose seeds 1, 2
+       and 4 did not finish routing (runs/pnr-whole-image).
      - open
    * - 13
      - Fault-injection campaign not run
@@ -200,18 +198,22 @@ that settles it is in the repository.
        and the top level does not (known issue 3).
      - open, the ordered pair in a later release
    * - 22
-     - Placement regions of the triplicated copies cannot be legalised
-     - ``flow/floorplan.py`` binds each copy's flip-flops to a region of
-       its own. nextpnr then fails to legalise clusters whose next-state
-       LUT feeds the flip-flops of all three copies (one ``next`` shared by
-       the copies of ``tmr_field``), because the LUT is packed with one of
-       them. The routed runs use ``FLOORPLAN=`` and no regions, so the
-       separation of the copies is not shown by placement. The copies need
-       next-state logic of their own before they can be bound. The static
-       placer also does not spread cells within a region: with the bank
-       RAMs given as regions, the RAM overlap stayed at 41% and the
-       placement never legalised, so ``flow/bank_plan.py`` binds the RAMs to
-       sites instead.
+     - Copies cannot be placed in their regions at the image's size
+     - Every routed run now binds each triplicated copy to its own region
+       (flow/floorplan.py gives each unit three regions and fixes each copy's
+       flip-flops, with a LUT that feeds only that flip-flop, on sites spread
+       over its region; the placement check of make pnr fails on a bound cell
+       outside its region or a flip-flop left free). On commit d6b09e7 (88% of
+       the logic cells) seed 3 failed to legalise, seed 4 was still legalising
+       after 52 minutes, and seeds 1 and 2 placed with estimates of trace_clk
+       46.32 and 45.28, decode_clk 24.96 and 24.88 and sdram_clk 78.63 and
+       79.52 MHz, moved 1,521 and 1,497 cells back into their regions before
+       routing but could not move 478 and 503, and began routing with 122,262
+       and 122,579 overused wires, against 60,394 without regions. On commit
+       820f728 (96%) the floorplan finds no room for the merge's copies (6,327,
+       4,867 and 4,867 cells). The static placer ignores regions in its global
+       placement and only meets them at legalisation, and its refinement can
+       swap cells out of their regions, which the step before routing repairs.
      - open
    * - 23
      - Hold is checked with the clock network taken as ideal
@@ -241,26 +243,27 @@ that settles it is in the repository.
        domains alone are not tested.
      - open
    * - 25
-     - Unit sizes above the customer's estimates
-     - From synthesis of commit 07c47c0, in LUT4 and CCU2C carry cells:
-       trace capture 8,413 and 354 (estimate 2,000), merge 19,411 and 2,270
-       (4,000), bank array 10,929 and 680 for eight banks (5,600), shared
-       parser 8,518 and 202 (22,400 for eight parsers). The estimates are
-       not targets. The figures are recorded because the merge and the
-       banks hold most of the routing load.
+     - Unit sizes far above the customer's estimates
+     - From the whole-image synthesis of commit 4a2bbbd, in LUT4 and carry
+       cells: merge 20,217 and 3,140 (estimate 4,000), bank array 15,418 and
+       920 (5,600 for eight banks), trace capture 9,209 and 377 (2,000), shared
+       parser 9,581 and 228 (22,400 for eight parsers), trigger unit 6,430 and
+       1,048 (3,000), SDRAM capture and record FIFO 4,646 and 292 (3,500). The
+       host link alone takes 7,027 and 660 (4,000). The estimates are not
+       targets, but the sum no longer leaves the placer room (known issue 44).
      - open
    * - 26
      - Checks with known gaps
-     - The netlist check counts only ``tmr_reg`` copies, so the shared
-       parser's three per-core store copies are not counted. The shared
-       parser's unit test did not catch a planted fault that ignores the
-       records in flight in the bank-full decision. The planted-bug runner
-       counts a check that fails at lint or build as a catch (P004 was
-       caught by the lint step of ``test-capture``). The lane error
-       counters of the serial training are one copy with parity, not
-       three. If two cores wrote the bank array in one cycle, the higher
-       core's records would be lost without a mark; the shared parser never
-       does this, and the testbench asserts it.
+     - The planted-bug runner counts a check that fails at lint or build as a
+       catch (P004 is caught by the lint step of test-capture). The lane error
+       counters of the serial training are one copy with parity, not three. If
+       two cores wrote the bank array in one cycle, the higher core's records
+       would be lost without a mark; the shared parser never does this, and the
+       testbench asserts it. The netlist check counts the shared parser's store
+       copies but not their votes, which synthesis merges into the users of the
+       read values. The shared parser's unit test catches a bank-full count
+       without the records in flight (12 and 15 of 32 bank cases on seeds 1 and
+       2), but the planted-bug table has no row for it.
      - open
    * - 28
      - Asynchronous FIFO pointer update limits its sides
@@ -299,16 +302,6 @@ that settles it is in the repository.
        ca2e022, and the spread of chosen taps against the parallel reference is
        1.02 taps against 0.95. No cause beyond the testbench's edge jitter was
        found. make check runs test-training as a listed miss.
-     - open
-   * - 34
-     - Seeds 1, 2 and 4 of the image do not finish routing
-     - With the flow of commit b9892c7 seed 3 routed after 633 router2
-       iterations, but seeds 1, 2 and 4 still had 1,799, 2,249 and 1,444
-       overused wires after about two hours of routing (iterations 411,
-       415 and 666, fewest 1,332, 1,597 and 502) and were stopped. The
-       release rule of four reported seeds therefore has one routed seed.
-       The congestion sits in the merge's part of the device (known issues
-       10 and 12).
      - open
    * - 35
      - Shared parser has no margin on the worst frame
@@ -403,4 +396,17 @@ that settles it is in the repository.
        held during a drain, so records behind an earlier close reach the join
        wait only after the clock returns. Neither is covered by a top-level
        case.
+     - open
+   * - 44
+     - Image too large for the device with room to place
+     - The image packs into 80,702 of 83,640 logic cells (96%) at commit
+       4a2bbbd, against the static placer's 70% target and the plan's estimate
+       of about 66% with the host link and supervisor included. Per-copy
+       next-state logic roughly tripled the control logic of every unit (the
+       bank array grew by about 4,700 LUT4 and the SDRAM capture unit by about
+       1,000), the complete trigger unit doubled, and the restructured merge
+       did not shrink. The host link (8,781 logic cells alone) and the
+       supervisor cannot be added at these sizes. The merge's comparison and
+       stream logic, the bank array's triplicated pointers and the per-copy
+       state of the trigger and capture units are the largest items.
      - open
