@@ -35,12 +35,12 @@ SDRAM copy inputs and the placement regions. Commit 820f728 is the RTL of
 
 ## Estimates after placement
 
-| Clock | Target (MHz) | Run K, routed | L0 seed 1 | L1 seed 1 | L1 seed 2 |
-|---|---|---|---|---|---|
-| trace_clk | 100 | 110.99 | 115.02 | 46.32 | 45.28 |
-| decode_clk | 75 | 32.24 | 38.47 | 24.96 | 24.88 |
-| sdram_clk | 100 | 63.12 | 105.17 | 78.63 | 79.52 |
-| bus_clk | 50 | 343.88 | 358.29 | 310.85 | 398.88 |
+| Clock | Target (MHz) | Run K, routed | L0 seed 1 | L1 seed 1 | L1 seed 2 | P0 seed 1 |
+|---|---|---|---|---|---|---|
+| trace_clk | 100 | 110.99 | 115.02 | 46.32 | 45.28 | 156.40 |
+| decode_clk | 75 | 32.24 | 38.47 | 24.96 | 24.88 | 37.75 |
+| sdram_clk | 100 | 63.12 | 105.17 | 78.63 | 79.52 | 84.38 |
+| bus_clk | 50 | 343.88 | 358.29 | 310.85 | 398.88 | 291.55 |
 
 Without regions the SDRAM side now meets its clock after placement (105.17
 MHz against 63.12 routed in run K), because the record FIFO's read side and
@@ -91,3 +91,14 @@ No routed result, so no hold figures, no crossing-delay check and no
 placement check of regions on a routed run of this RTL. Seeds 2 and 4 of L0,
 seeds 2 to 4 of L2 and P0 were not run. The placement picture is of P0, with
 no regions, since no run with regions wrote a placed design.
+
+## Placement picture
+
+placement.png is P0 (commit 820f728, seed 1, no regions, placed in 1,172 s of
+simulated annealing), drawn by `scripts/placement_png.py`: trace capture
+orange-yellow (14,335 cells), shared parser sky blue (13,635), bank array
+green (31,779), merge vermilion (30,939), trigger unit pink (12,627), SDRAM
+side dark blue (5,043), other grey (5,109), counted in nextpnr's cells. The
+merge and the banks fill the middle and the bottom of the device, and no area
+is left free.
+
