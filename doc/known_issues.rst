@@ -142,7 +142,8 @@ that settles it is in the repository.
        Without placement regions, commit 9cfeb55 (87% of the logic cells)
        placed on seed 1 with estimates of trace_clk 115.02, decode_clk 38.47,
        sdram_clk 105.17 and bus_clk 358.29 MHz, and its routing still had
-       12,066 overused wires after 61 router2 iterations when it was stopped.
+       12,185 overused wires after 63 router2 iterations (fewest 12,066) when
+       it was stopped.
        decode_clk is limited by the shared parser and the merge, which miss
        their clock alone (known issues 10 and 11). The sdram_clk path of run K
        through the record FIFO's read select and the data word is gone. The

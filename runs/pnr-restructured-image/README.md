@@ -10,7 +10,7 @@ failed to legalise, one was still legalising after 52 minutes, and two began
 routing with 122,000 overused wires and did not finish their second router
 iteration in 52 minutes. At 96% the floorplan finds no room for the merge's
 copies. Without regions, at 87%, the image placed, and routing still had
-12,066 overused wires after 61 iterations.
+12,185 overused wires after 63 iterations (fewest 12,066).
 
 Every run used `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer
 static --threads 4 --router router2 --router2-alt-weights`, the LPF of
@@ -23,7 +23,7 @@ allow-unconstrained option. Synthesis was `make synth` (partitioned,
 
 | Run | Commit | Logic cells | Regions | Seeds | Outcome |
 |---|---|---|---|---|---|
-| L0 | 9cfeb55 | 73,391 (87%) | none | 1, 3 | placed; seed 1 routing with 12,066 overused wires at iteration 61, stopped; seed 3 stopped at iteration 10 (17,986) to free the machine |
+| L0 | 9cfeb55 | 73,391 (87%) | none | 1, 3 | placed; seed 1 routing with 12,185 overused wires at iteration 63 (fewest 12,066 at 61), stopped after 1 h 56 min in all; seed 3 stopped at iteration 10 (17,986) to free the machine |
 | L1 | d6b09e7 | 73,681 (88%) | `flow/floorplan.py` (`make pnr-seeds`) | 1 to 4 | seed 3: "Unable to find legal placement"; seed 4 still legalising after 52 min; seeds 1 and 2 placed, 122,262 and 122,579 overused wires after iteration 1, no second iteration in 52 min; stopped |
 | L2 | 820f728 | 80,839 (96%) | `flow/floorplan.py` | 1 | "floorplan: no room for the copies of core.merge ([6327, 4867, 4867] cells)" before placement |
 | P0 | 820f728 | 80,839 (96%) | none | 1 | placement only (`--no-route`), for the picture below |
@@ -57,6 +57,7 @@ Info: 	        TRELLIS_COMB:   73391/  83640    87%
 Info:     iter=1 wires=1140850 overused=60394 overuse=64241 archfail=NA
 Info:     iter=20 wires=1179771 overused=14676 overuse=14878 archfail=NA
 Info:     iter=61 wires=1190758 overused=12066 overuse=12166 archfail=NA
+Info:     iter=63 wires=1191520 overused=12185 overuse=12305 archfail=NA
 
 L1 seed 1 (d6b09e7, regions)
 floorplan: 20 groups of copies, 38424 cells bound, 5676 carry cells and their flip-flops left free
