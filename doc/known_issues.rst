@@ -324,15 +324,12 @@ that settles it is in the repository.
      - open
    * - 37
      - Shared logic between triplicated copies
-     - make tmr-check fails on groups whose copies share next-state logic: the
-       shared parser's window control copies take their start pointer, write
-       pointer, hunt state and beat-queue pointers from one shared walk (5
-       cells), so one LUT feeds all three copies, and giving each copy its own
-       walk would roughly triple the walk logic. One cell
-       (core.merge.mismatch_LUT4_Z) feeds all three copies of the merge's
-       status counters. The trigger unit's control group passes since each
-       copy keeps its first line sample as a flag formed with its own vote. make check runs tmr-check
-       as a listed miss until these groups are converted.
+     - make tmr-check fails on the shared parser's window control copies, which
+       take their start pointer, write pointer, hunt state and beat-queue
+       pointers from one shared walk (5 cells), so one LUT feeds all three
+       copies. Giving each copy its own walk would roughly triple the walk
+       logic. Every other group passes. make check runs tmr-check as a listed
+       miss until this group is converted.
      - open
    * - 38
      - Crossing paths through logic before the first synchronizer

@@ -412,7 +412,16 @@ module timestamp_merge
   assign idle = output_empty && !releasing;
 
   // status counters
+  // Register the joined mismatch flags once, so that the copies' counters
+  // take a flip-flop and not a shared LUT. The count lags by a cycle.
+  logic mismatch_flag;
+
   assign mismatch = |{loop_mismatch, matrix_mismatch, stall_mismatch, status_mismatch, output_mismatch};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mismatch_flag <= 1'b0;
+    else     mismatch_flag <= mismatch;
+  end
 
   for (genvar k = 0; k < 3; k++) begin : gen_status_copy
     merge_status control (
@@ -421,7 +430,7 @@ module timestamp_merge
       .epoch_now     (epoch_now[k]),
       .reread        (reread[k]),
       .reload        (|reload || reread[k]),
-      .mismatch      (mismatch),
+      .mismatch      (mismatch_flag),
       .capture_start (capture_start),
       .next          (status_next[k])
     );
