@@ -62,10 +62,10 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 4a2bbbd ("Give the trigger unit's seed 1
-figure after the line flag change"), whose RTL is that of this README's
-commit, unless a line names another run. On 4a2bbbd `make check` passed 20 of
-22 steps with `test-training` and `tmr-check` failing as listed misses. The
+The figures below come from commit 9583396 ("Feed the merge's status copies
+a registered mismatch flag"), whose RTL is that of this README's commit,
+unless a line names another run. On 9583396 `make check` passed 20 of 22
+steps with `test-training` and `tmr-check` failing as listed misses. The
 image no longer fits the device with room for the placer: it packs into 96% of
 the logic cells, the placement regions of the triplicated copies cannot be
 made at that size, and no run of this RTL has been routed
@@ -77,14 +77,14 @@ every miss with its reason.
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
 and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks. Sizes
-are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 4a2bbbd.
+are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 9583396.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
 | Trace capture, lane training, deformatter | built, three copies through slip and assembly | `test-capture` 12 of 12, `test-training` 9 of 9 on seeds 1 and 2, 8 of 9 on seed 3 (listed miss) | trace_clk 124.47, 134.37, 138.48, 132.31 MHz and decode_clk 93.24, 105.15, 107.11, 101.53 MHz on seeds 1 to 4 (14be546): met on two seeds (runs/ooc-trace-capture.md) | 9,209 and 377 |
 | Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds, `test-parserrate` 4 of 4 (worst frame 2.9997 cycles) | 41.66 to 44.17 MHz (96932a1), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,581 and 228 |
 | Reorder banks (bank array) | built, entry after next exposed | `test-bankarray` 19 tests on 3 seeds and a collision run | 108.01, 106.84, 101.96, 89.40 MHz (3b01b78): met on three seeds (runs/ooc-bank-array-sdram.md) | 15,418 and 920 |
-| Timestamp merge | restructured: registered compares, choice register, gap rules and parity of the specification | `test-merge` 15 of 15 | 44.51 MHz on seed 1 (684a9f8), missed, below its 75 MHz clock (runs/ooc-merge.md) | 20,217 and 3,140 |
+| Timestamp merge | restructured: registered compares, choice register, gap rules and parity of the specification | `test-merge` 15 of 15 | 44.51 MHz on seed 1 (684a9f8), missed, below its 75 MHz clock (runs/ooc-merge.md) | 20,582 and 3,140 |
 | Trigger and filter | complete but for the ordered pair | `test-trigger` 13 of 13, top level | 81.25 to 86.40 MHz (87c2585), 89.33 on seed 1 (903a298), missed (runs/ooc-trigger.md) | 6,430 and 1,048 |
 | Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, pipelined read side and data word; no scrubber or readout port | `test-recordfifo` 9 tests on 3 seeds, top level | SDRAM capture 82.29 and 89.76 MHz (dfbbf25), record FIFO read side 95.99 to 105.84 MHz (a9aba92), missed (runs/ooc-bank-array-sdram.md) | 4,646 and 292 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 21 of 21 under Verilator and Icarus | eth_tx_clk 84.66 to 86.81 MHz, missed, below its 125 MHz clock; eth_rx_clk 123.76 to 131.04 MHz (eb837b7, 49eb20a) | 7,027 and 660 alone |
@@ -105,7 +105,7 @@ are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 4a2bbbd.
 | Murphi models of the host link and the merge's release pipeline | no error, 77 s and 53 s (820f728) | runs/murphi-models.md |
 | Three flip-flops and a voter for every triplicated bit | met for 77 groups, 3,346 bits, and 1 store group | `make tmr-check` |
 | No logic cell feeds flip-flops of two copies | not met: the shared parser's window group (5 cells); every other group passes | `make tmr-check`, known issues |
-| Fits the LFE5U-85F with room to place | not met: 80,702 of 83,640 logic cells (96%), 32,209 flip-flops (38%), 134 of 208 EBR, 144 I/O pins | `make pack` |
+| Fits the LFE5U-85F with room to place | not met: 81,067 of 83,640 logic cells (96%), 32,210 flip-flops (38%), 134 of 208 EBR, 144 I/O pins | `make pack` |
 | Whole image routed on four seeds, every clock and hold met | not met: no run of the restructured RTL routed; the last routed image is run K (07c47c0) | runs/pnr-restructured-image, runs/pnr-whole-image |
 | Copies in separate placement regions | not met: the floorplan finds no room for the merge's copies at 96% | runs/pnr-restructured-image |
 | Every clock-crossing path within its bound | met on seed 3 of run K (150 paths, worst 3.421 ns against 10 ns); checked by `make pnr` on every routed seed | `scripts/crossing_check.py` |
