@@ -47,6 +47,7 @@ all: synth
 -include $(wildcard tb/unit/*/*.mk)
 -include $(wildcard tb/top/*.mk)
 -include $(wildcard formal/*.mk)
+-include $(wildcard tb/inject/*.mk)
 
 # Pin plan
 pins:
