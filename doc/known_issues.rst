@@ -322,15 +322,6 @@ that settles it is in the repository.
        in a frame or before a SYNC. Found by reading the walk rules; no test
        covers it.
      - open
-   * - 37
-     - Shared logic between triplicated copies
-     - make tmr-check fails on the shared parser's window control copies, which
-       take their start pointer, write pointer, hunt state and beat-queue
-       pointers from one shared walk (5 cells), so one LUT feeds all three
-       copies. Giving each copy its own walk would roughly triple the walk
-       logic. Every other group passes. make check runs tmr-check as a listed
-       miss until this group is converted.
-     - open
    * - 38
      - Crossing paths through logic before the first synchronizer
      - Some crossings pass through a LUT before their first synchronizer

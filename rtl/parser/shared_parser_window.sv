@@ -401,22 +401,9 @@ module shared_parser_window
     hunt_hit     = |((hunt_grant[DEPTH-1:0] | hunt_grant[2*DEPTH-1:DEPTH]) & hunt_found);
   end
 
-  // next start and hunt state
-  logic [4:0]     start_to;
-  logic           hunt_next;
-
-  always_comb begin
-    if (close_take) begin
-      start_to  = {1'b0, control.start};
-      hunt_next = 1'b1;
-    end else if (control.hunt) begin
-      start_to  = hunt_to;
-      hunt_next = ~hunt_hit;
-    end else begin
-      start_to  = walk_to;
-      hunt_next = (valid1 & error1) | (valid2 & error2) | (valid3 & error3);
-    end
-  end
+  // walk ended on a bad header
+  logic walk_error;
+  assign walk_error = (valid1 & error1) | (valid2 & error2) | (valid3 & error3);
 
   // Refill the ring from the FIFO head when the bytes left after this cycle leave room, counting
   // the first packet as free when it is taken. The test is made for every possible start, so that
@@ -679,7 +666,23 @@ module shared_parser_window
       logic [4:0] write_end;
       logic [4:0] switch_end;
       logic       switch_here;
+      logic       close_here;
+      logic [4:0] start_here;
+      logic       hunt_here;
       value = control_voted[c];
+
+      // pick the next start from this copy's own vote, so that the last level before each copy is its own
+      close_here = close_req[value.current] & ~value.close_done[value.current];
+      if (close_here) begin
+        start_here = {1'b0, value.start};
+        hunt_here  = 1'b1;
+      end else if (value.hunt) begin
+        start_here = hunt_to;
+        hunt_here  = ~hunt_hit;
+      end else begin
+        start_here = walk_to;
+        hunt_here  = walk_error;
+      end
       // each copy decides the switch from its own vote, so that no shared switch net reaches all three
       switch_here = drained & value.staged & value.staged_core != value.current;
       if (push) begin
@@ -703,14 +706,14 @@ module shared_parser_window
           value.write     = write_end[3:0];
           value.write_lap = value.write_lap ^ write_end[4];
         end
-        value.start     = start_to[3:0];
-        value.start_lap = value.start_lap ^ start_to[4];
-        value.hunt      = hunt_next;
+        value.start     = start_here[3:0];
+        value.start_lap = value.start_lap ^ start_here[4];
+        value.hunt      = hunt_here;
       end
       if (pop || (switch_here && switch_pop)) value.fifo_read = value.fifo_read == 2'd2 ? 2'd0 : value.fifo_read + 2'd1;
       value.beats = value.beats + 2'(push) - 2'(pop || (switch_here && switch_pop));
       for (int p = 0; p < CORES; p++) begin
-        if (close_take && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
+        if (close_here && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
         else if (!close_req[p]) value.close_done[p] = 1'b0;
       end
       value.staged       = target_copy[c].valid;
@@ -720,9 +723,9 @@ module shared_parser_window
       value.staged_hunt  = context_read[c][0];
       value.save       = switch_here;
       value.save_core  = control_voted[c].current;
-      value.save_start = start_to[3:0];
-      value.save_count = control_voted[c].write - start_to[3:0];
-      value.save_hunt  = hunt_next;
+      value.save_start = start_here[3:0];
+      value.save_count = control_voted[c].write - start_here[3:0];
+      value.save_hunt  = hunt_here;
       value.pick_core  = control_voted[c].current;
       value.group_core = control_voted[c].pick_core;
       control_next[c] = value;

@@ -104,7 +104,7 @@ are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 9583396.
 | Lane training inside the idle frames after a clock start | met: 52.1 us worst case derived, ends 24.7 us before the first core frame | specification, `clock_return_training` |
 | Murphi models of the host link and the merge's release pipeline | no error, 77 s and 53 s (820f728) | runs/murphi-models.md |
 | Three flip-flops and a voter for every triplicated bit | met for 77 groups, 3,346 bits, and 1 store group | `make tmr-check` |
-| No logic cell feeds flip-flops of two copies | not met: the shared parser's window group (5 cells); every other group passes | `make tmr-check`, known issues |
+| No logic cell feeds flip-flops of two copies | met for all 80 groups (parser window converted in the commit after e62d5de) | `make tmr-check` |
 | Fits the LFE5U-85F with room to place | not met: 81,067 of 83,640 logic cells (96%), 32,210 flip-flops (38%), 134 of 208 EBR, 144 I/O pins | `make pack` |
 | Whole image routed on four seeds, every clock and hold met | not met: no run of the restructured RTL routed; the last routed image is run K (07c47c0) | runs/pnr-restructured-image, runs/pnr-whole-image |
 | Copies in separate placement regions | not met: the floorplan finds no room for the merge's copies at 96% | runs/pnr-restructured-image |
