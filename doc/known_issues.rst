@@ -323,12 +323,12 @@ that settles it is in the repository.
        covers it.
      - open
    * - 38
-     - Crossing paths through logic before the first synchronizer
-     - Some crossings pass through a LUT before their first synchronizer
-       flip-flop (core.sdram_running_LUT4_Z into running_sync, the trigger
-       unit's capture_done LUT into done_sync). A glitch of such a LUT can be
-       captured as a false level. Found in the crossing check's worst paths of
-       run K; not tested.
+     - Crossing path through logic before the first synchronizer
+     - The trigger unit's capture_done flag passes through a LUT before its
+       first synchronizer flip-flop (done_sync in sdram_clk), and a glitch of
+       that LUT can be captured as a false level. Found in the crossing check's
+       worst paths of run K; not tested. The other such path, the capture
+       unit's running flag into running_sync, is now registered in sdram_clk.
      - open
    * - 39
      - Host link weaknesses

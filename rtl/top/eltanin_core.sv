@@ -317,7 +317,11 @@ module eltanin_core
   logic       trigger_arm;
 
   // capture unit states RUN, CLOSE and REFRESH are a running capture
-  assign sdram_running = capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9;
+  // The flag is registered in sdram_clk, so that no LUT glitch reaches the synchronizer.
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) sdram_running <= 1'b0;
+    else           sdram_running <= capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9;
+  end
 
   sync_bits #(.WIDTH(1)) running_sync (
     .clk (decode_clk),
