@@ -2,6 +2,7 @@
 #
 # Run by nextpnr-ecp5 --pre-place, which provides ctx, after flow/bank_plan.py,
 # and again by --pre-route.
+import itertools
 import json
 import math
 import os
@@ -10,6 +11,7 @@ import re
 COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012]))(?=\.)")
 INDEX = re.compile(r"\[(\d+)\]")
 UTILISATION = (0.60, 0.70, 0.80, 0.90)
+ASPECTS = ((0.5, 1.0, 2.0), (0.25, 4.0), (0.125, 8.0))
 CELLS_PER_TILE = 8
 BANKS = 8
 BANK_COLUMNS = 32
@@ -112,22 +114,26 @@ def mode(cell):
 
 def chain_of(name):
     """All carry cells linked to this one through their carry nets."""
+    # Follow only FCO-to-FCI links, since a constant carry input net joins
+    # the first cells of many unrelated chains.
     seen, stack = {name}, [name]
     while stack:
         cell = ctx.cells[stack.pop()]
-        for port in ("FCI", "FCO"):
-            if port not in cell.ports or cell.ports[port].net is None:
-                continue
-            net = cell.ports[port].net
-            linked = [net.driver.cell] if net.driver.cell is not None else []
+        linked = []
+        if "FCI" in cell.ports and cell.ports["FCI"].net is not None:
+            driver = cell.ports["FCI"].net.driver
+            if driver.cell is not None and str(driver.port) == "FCO":
+                linked.append(driver.cell)
+        if "FCO" in cell.ports and cell.ports["FCO"].net is not None:
             # pybind iterators only work in a plain loop
-            for user in net.users:
-                linked.append(user.cell)
-            for other in linked:
-                other_name = str(other.name)
-                if other_name not in seen and mode(other) == "CCU2":
-                    seen.add(other_name)
-                    stack.append(other_name)
+            for user in cell.ports["FCO"].net.users:
+                if str(user.port) == "FCI":
+                    linked.append(user.cell)
+        for other in linked:
+            other_name = str(other.name)
+            if other_name not in seen and mode(other) == "CCU2":
+                seen.add(other_name)
+                stack.append(other_name)
     return seen
 
 
@@ -250,14 +256,15 @@ else:
         return tiles * CELLS_PER_TILE
 
 
-    def shapes(tiles, height=None):
-        """Region sizes near a square first, then flatter and taller ones."""
+    def shapes(tiles, aspects, height=None):
+        """Region sizes of the given aspect ratios, or of a fixed height."""
         if height:
             yield max(2, math.ceil(tiles / height)), height
             return
-        for aspect in (1.0, 0.5, 2.0, 0.25, 4.0, 0.125, 8.0):
-            width = max(2, math.ceil(math.sqrt(tiles * aspect)))
-            yield width, max(2, math.ceil(tiles / width))
+        # allow for the RAM rows that a region may cross, which hold no logic
+        for aspect, scale in itertools.product(aspects, (1.0, 1.15, 1.3)):
+            width = max(2, math.ceil(math.sqrt(tiles * scale * aspect)))
+            yield width, max(2, math.ceil(tiles * scale / width))
 
 
     def place_row(centre_x, centre_y, widths, height, needed, area=None):
@@ -291,6 +298,11 @@ else:
                            for k, top in enumerate(tops)):
                         return x0, y0
         return None
+
+    def spread(boxes):
+        """Distance between the centres of the first and last copy's regions."""
+        first, last = boxes[0], boxes[-1]
+        return abs(first[0] + first[2] - last[0] - last[2]) / 2 + abs(first[1] + first[3] - last[1] - last[3]) / 2
 
     def distance(boxes, x, y):
         left, top = boxes[0][0], boxes[0][1]
@@ -409,11 +421,13 @@ else:
         height = merge_area[3] - merge_area[1] + 1 if in_merge else None
         found = None
 
-        # loosen the packing before giving up, since a full device leaves little room
-        for utilisation in UTILISATION:
+        # Loosen the packing before giving up, since a full device leaves little
+        # room, and try flat or tall regions only when no compact one fits at
+        # any packing, because a long strip stretches the copy's own paths.
+        for aspects, utilisation in itertools.product(ASPECTS, UTILISATION):
             needed = [size(names) / utilisation for names in members]
             tiles = [max(4, math.ceil(n / CELLS_PER_TILE)) for n in needed]
-            for width, region_height in shapes(max(tiles), height):
+            for width, region_height in shapes(max(tiles), aspects, height):
                 if height:
                     rows = capacity(int(centre_x), merge_area[1], int(centre_x), merge_area[3]) // CELLS_PER_TILE
                     widths = [max(2, math.ceil(n / CELLS_PER_TILE / max(1, rows))) for n in needed]
@@ -434,8 +448,9 @@ else:
                     if column:
                         options.append([(column[0], column[1] + k * region_height, column[0] + widths[0] - 1,
                                           column[1] + (k + 1) * region_height - 1) for k in range(3)])
+                # keep the copies close to each other as well as to the unit's centre
                 if options:
-                    found = min(options, key=lambda boxes: distance(boxes, centre_x, centre_y))
+                    found = min(options, key=lambda boxes: distance(boxes, centre_x, centre_y) + spread(boxes))
                     break
             if found:
                 break
