@@ -105,7 +105,9 @@ module frame_fifo
     end
 
     // Space is judged a cycle late from a registered reader pointer, with two
-    // words in hand for the writes already decided by then.
+    // words in hand for the writes already decided by then. Below DEPTH - 2
+    // is tested on the bits, so no second carry chain follows the
+    // subtraction.
     always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) read_seen <= '0;
       else        read_seen <= read_binary;
@@ -117,7 +119,7 @@ module frame_fifo
 
     always_comb begin
       nxt                   = cur;
-      nxt.room              = used < PW'(DEPTH - 2);
+      nxt.room              = !used[PW-1] && used[AW-1:1] != '1;
       copy_write[k]         = 1'b0;
       copy_write_address[k] = cur.tentative[AW-1:0];
       copy_write_word[k]    = {byte_check(wr_data), wr_data};

@@ -28,7 +28,8 @@ module rgmii_receive
   localparam logic [2:0] PREAMBLE = 3'd1;
   localparam logic [2:0] DATA     = 3'd2;
   localparam logic [2:0] DISCARD  = 3'd3;
-  localparam logic [2:0] FINISH   = 3'd4;
+  localparam logic [2:0] SETTLE   = 3'd4;
+  localparam logic [2:0] FINISH   = 3'd5;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
   localparam int          MIN_FRAME   = 64;
@@ -145,10 +146,12 @@ module rgmii_receive
               else            nxt.overflow  = 1'b1;
             end
           end else begin
-            nxt.state = FINISH;
+            nxt.state = SETTLE;
           end
         end
-        // judge the frame a cycle after its last byte, on the registered CRC match
+        // wait for the last byte to pass the CRC register
+        SETTLE: nxt.state = FINISH;
+        // judge the frame on the registered CRC match
         FINISH: begin
           nxt.state        = IDLE;
           copy_commit[k]   = ends_good;
@@ -161,6 +164,26 @@ module rgmii_receive
     end
   end
 
+  // The CRC takes each byte a cycle after the decision, so its update starts
+  // at a flip-flop. The frame is judged two cycles after its last byte.
+  logic       crc_clear;
+  logic       crc_take;
+  logic [7:0] crc_byte;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc_clear <= 1'b0;
+      crc_take  <= 1'b0;
+    end else begin
+      crc_clear <= copy_open[0];
+      crc_take  <= copy_shift[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_byte <= in_byte;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       delay     <= '0;
@@ -168,12 +191,9 @@ module rgmii_receive
       crc_match <= 1'b0;
     end else begin
       crc_match <= crc == CRC_RESIDUE;
-      if (copy_open[0]) begin
-        crc <= '1;
-      end else if (copy_shift[0]) begin
-        delay <= {delay[2:0], in_byte};
-        crc   <= crc32_byte(crc, in_byte);
-      end
+      if (copy_shift[0]) delay <= {delay[2:0], in_byte};
+      if (crc_clear)     crc <= '1;
+      else if (crc_take) crc <= crc32_byte(crc, crc_byte);
     end
   end
 

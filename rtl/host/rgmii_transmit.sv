@@ -40,10 +40,7 @@ module rgmii_transmit
   logic [31:0]       crc;
   logic [2:0][W-1:0] q;
   logic [2:0]        mismatch;
-  logic [2:0]        copy_ready;
   logic [2:0]        copy_enable;
-  logic [2:0]        copy_crc_clear;
-  logic [2:0]        copy_crc_take;
   logic [2:0][7:0]   copy_byte;
   logic [2:0]        copy_sent;
 
@@ -69,15 +66,11 @@ module rgmii_transmit
 
     always_comb begin
       nxt               = cur;
-      copy_ready[k]     = 1'b0;
       copy_enable[k]    = 1'b0;
-      copy_crc_clear[k] = 1'b0;
-      copy_crc_take[k]  = 1'b0;
       copy_byte[k]      = 8'h00;
       copy_sent[k]      = 1'b0;
       case (cur.state)
         IDLE: begin
-          copy_crc_clear[k] = 1'b1;
           if (frame_valid) begin
             nxt.state = PREAMBLE;
             nxt.count = '0;
@@ -85,7 +78,6 @@ module rgmii_transmit
         end
         PREAMBLE: begin
           copy_enable[k]    = 1'b1;
-          copy_crc_clear[k] = 1'b1;
           copy_byte[k]      = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
           nxt.count         = cur.count + 1'b1;
           if (cur.count[2:0] == 3'd7) begin
@@ -94,9 +86,7 @@ module rgmii_transmit
           end
         end
         DATA: begin
-          copy_ready[k]    = 1'b1;
           copy_enable[k]   = 1'b1;
-          copy_crc_take[k] = 1'b1;
           copy_byte[k]     = frame_data;
           if (cur.count != 11'h7ff) nxt.count = cur.count + 1'b1;
           if (frame_last) begin
@@ -110,7 +100,6 @@ module rgmii_transmit
         end
         PAD: begin
           copy_enable[k]   = 1'b1;
-          copy_crc_take[k] = 1'b1;
           nxt.count        = cur.count + 1'b1;
           if (cur.count + 1'b1 == MIN_DATA) begin
             nxt.state = FCS;
@@ -136,11 +125,28 @@ module rgmii_transmit
     end
   end
 
-  // CRC over the data and padding
+  // CRC over the data and padding, steered by flags registered from copy 0's
+  // next state so that the update starts at flip-flops
+  logic crc_clear;
+  logic crc_take;
+  logic crc_data;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                    crc <= '1;
-    else if (copy_crc_clear[0]) crc <= '1;
-    else if (copy_crc_take[0])  crc <= crc32_byte(crc, copy_byte[0]);
+    if (rst) begin
+      crc_clear <= 1'b1;
+      crc_take  <= 1'b0;
+      crc_data  <= 1'b0;
+    end else begin
+      crc_clear <= gen_copy[0].nxt.state == IDLE || gen_copy[0].nxt.state == PREAMBLE;
+      crc_take  <= gen_copy[0].nxt.state == DATA || gen_copy[0].nxt.state == PAD;
+      crc_data  <= gen_copy[0].nxt.state == DATA;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            crc <= '1;
+    else if (crc_clear) crc <= '1;
+    else if (crc_take)  crc <= crc32_byte(crc, crc_data ? frame_data : 8'h00);
   end
 
   // register the pins, TX_ER never asserted
@@ -154,14 +160,19 @@ module rgmii_transmit
     end
   end
 
-  assign frame_ready   = copy_ready[0];
+  // Ready is registered from copy 0's next state, so the engine's byte
+  // enables start at a flip-flop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) frame_ready <= 1'b0;
+    else     frame_ready <= gen_copy[0].nxt.state == DATA;
+  end
+
   assign frame_sent    = copy_sent[0];
   assign vote_mismatch = |mismatch;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_copies;
-  assign unused_copies = ^{copy_ready[2:1], copy_enable[2:1], copy_crc_clear[2:1], copy_crc_take[2:1],
-                           copy_byte[2:1], copy_sent[2:1]};
+  assign unused_copies = ^{copy_enable[2:1], copy_byte[2:1], copy_sent[2:1]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
