@@ -222,20 +222,13 @@ module host_engine
   // actions of each copy; copy 0 drives the datapath
   logic [2:0]        copy_pop;
   logic [2:0]        copy_parse;
-  logic [2:0]        copy_take_config;
   logic [2:0]        copy_access;
   logic [2:0][15:0]  copy_access_address;
   logic [2:0]        copy_take_wdata;
   logic [2:0]        copy_take_rdata;
   logic [2:0]        copy_store_write;
   logic [2:0][7:0]   copy_store_address;
-  logic [2:0][7:0]   copy_read_address;
-  logic [2:0]        copy_direct;
-  logic [2:0]        copy_load_header;
-  logic [2:0]        copy_load_address;
-  logic [2:0]        copy_load_byte;
   logic [2:0]        copy_fill_clear;
-  logic [2:0]        copy_send;
   logic [2:0]        copy_last;
   logic [2:0]        copy_block_start;
   logic [2:0]        copy_event_arp;
@@ -359,7 +352,6 @@ module host_engine
       nxt                    = cur;
       copy_pop[k]            = 1'b0;
       copy_parse[k]          = 1'b0;
-      copy_take_config[k]    = 1'b0;
       copy_access[k]         = 1'b0;
       copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
                                                        : request_addr[15:0] + {8'd0, cur.step};
@@ -367,13 +359,7 @@ module host_engine
       copy_take_rdata[k]     = 1'b0;
       copy_store_write[k]    = 1'b0;
       copy_store_address[k]  = slot_base;
-      copy_read_address[k]   = slot_base;
-      copy_direct[k]         = 1'b0;
-      copy_load_header[k]    = 1'b0;
-      copy_load_address[k]   = 1'b0;
-      copy_load_byte[k]      = 1'b0;
       copy_fill_clear[k]     = 1'b0;
-      copy_send[k]           = 1'b0;
       copy_last[k]           = cur.index == last_index;
       copy_block_start[k]    = 1'b0;
       copy_event_arp[k]      = 1'b0;
@@ -392,12 +378,11 @@ module host_engine
       case (cur.state)
         // frames go first, then a pending block request, then block datagrams
         S_IDLE: begin
-          copy_take_config[k] = 1'b1;
-          nxt.index           = '0;
-          nxt.step            = '0;
-          nxt.fetched         = '0;
-          nxt.part            = '0;
-          nxt.fill_timer      = '0;
+          nxt.index      = '0;
+          nxt.step       = '0;
+          nxt.fetched    = '0;
+          nxt.part       = '0;
+          nxt.fill_timer = '0;
           if (cur.frame_waiting) begin
             nxt.state = S_RECEIVE;
           end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
@@ -500,9 +485,8 @@ module host_engine
             nxt.source           = SOURCE_STORE;
             nxt.state            = S_SKIP;
           end else begin
-            copy_direct[k] = 1'b1;
-            nxt.source     = SOURCE_DIRECT;
-            nxt.state      = S_SKIP;
+            nxt.source = SOURCE_DIRECT;
+            nxt.state  = S_SKIP;
           end
         end
 
@@ -587,12 +571,9 @@ module host_engine
         // Read the stored header, words 0 and 1 three cycles after their
         // reads. A stored block read starts again.
         S_LOAD: begin
-          copy_read_address[k] = slot_base + {7'd0, cur.part[0]};
-          nxt.part             = cur.part + 1'b1;
-          if (cur.part == 3'd3) copy_load_header[k] = 1'b1;
+          nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd4) begin
-            copy_load_address[k] = 1'b1;
-            nxt.part             = '0;
+            nxt.part = '0;
             if (stored_block) begin
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
@@ -610,9 +591,8 @@ module host_engine
 
         // lengths and the checksum start, then the first four bytes
         S_PREPARE: begin
-          nxt.part          = cur.part + 1'b1;
-          nxt.index         = '0;
-          copy_load_byte[k] = cur.part >= 3'd3;
+          nxt.part  = cur.part + 1'b1;
+          nxt.index = '0;
           if (cur.part == 3'd6) nxt.state = S_SEND;
 
           // move the block read past this datagram, whose header has the old offset
@@ -629,10 +609,8 @@ module host_engine
         end
 
         S_SEND: begin
-          copy_send[k]         = 1'b1;
           if (tx_ready) begin
-            copy_load_byte[k] = 1'b1;
-            nxt.index         = cur.index + 1'b1;
+            nxt.index = cur.index + 1'b1;
             if (copy_last[k]) begin
               nxt.state           = S_IDLE;
               copy_event_block[k] = cur.send_kind == SEND_BLOCK;
@@ -672,13 +650,108 @@ module host_engine
     end
   end
 
-  // The datapath reads its own vote of the three copies, so the copies'
+  // The datapath reads its own vote of the fields it uses, so the copies'
   // voters drive only their next-state logic.
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_t control;
-  /* verilator lint_on UNUSEDSIGNAL */
+  typedef struct packed {
+    logic [11:0] index;
+    logic [11:0] length;
+    logic [7:0]  step;
+    logic        part;
+    logic [2:0]  status;
+    logic        slot;
+    logic [1:0]  send_kind;
+    logic [31:0] last;
+    logic        held;
+    logic        block_active;
+    logic        block_previous;
+    logic [24:0] block_offset;
+    logic [25:0] block_remaining;
+  } datapath_t;
 
-  tmr_vote #(.WIDTH(W)) datapath_vote (.a(q[0]), .b(q[1]), .c(q[2]), .voted(control));
+  localparam int DW = $bits(datapath_t);
+
+  logic [2:0][DW-1:0] datapath_copy;
+  datapath_t          control;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_datapath_fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    engine_t stored;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign stored           = q[k];
+    assign datapath_copy[k] = {stored.index, stored.length, stored.step, stored.part[0], stored.status,
+                               stored.slot, stored.send_kind, stored.last, stored.held, stored.block_active,
+                               stored.block_previous, stored.block_offset, stored.block_remaining};
+  end
+
+  tmr_vote #(.WIDTH(DW)) datapath_vote (
+    .a(datapath_copy[0]), .b(datapath_copy[1]), .c(datapath_copy[2]), .voted(control));
+
+  // Decode the datapath's steps a cycle ahead from copy 0's next state, so
+  // that the datapath's enables and selects start at flip-flops. Copy 0's
+  // next state is computed from its vote, so it is the voted state of the
+  // next cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_t ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign ahead = gen_copy[0].nxt;
+
+  logic at_idle;
+  logic at_decide;
+  logic at_store;
+  logic at_send;
+  logic at_prepare;
+  logic at_prepare_first;
+  logic at_prepare_second;
+  logic at_prepare_clear;
+  logic at_prepare_bytes;
+  logic at_block_header;
+  logic at_load_header;
+  logic at_load_address;
+  logic at_direct;
+  logic at_last;
+  logic [7:0] load_read_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      at_idle           <= 1'b1;
+      at_decide         <= 1'b0;
+      at_store          <= 1'b0;
+      at_send           <= 1'b0;
+      at_prepare        <= 1'b0;
+      at_prepare_first  <= 1'b0;
+      at_prepare_second <= 1'b0;
+      at_prepare_clear  <= 1'b0;
+      at_prepare_bytes  <= 1'b0;
+      at_block_header   <= 1'b0;
+      at_load_header    <= 1'b0;
+      at_load_address   <= 1'b0;
+      at_direct         <= 1'b0;
+      at_last           <= 1'b0;
+      load_read_address <= '0;
+    end else begin
+      at_idle           <= ahead.state == S_IDLE;
+      at_decide         <= ahead.state == S_DECIDE;
+      at_store          <= ahead.state == S_STORE;
+      at_send           <= ahead.state == S_SEND;
+      at_prepare        <= ahead.state == S_PREPARE;
+      at_prepare_first  <= ahead.state == S_PREPARE && ahead.part == 3'd0;
+      at_prepare_second <= ahead.state == S_PREPARE && ahead.part == 3'd1;
+      at_prepare_clear  <= ahead.state == S_PREPARE && ahead.part < 3'd3;
+      at_prepare_bytes  <= ahead.state == S_PREPARE && ahead.part >= 3'd3;
+      at_block_header   <= ahead.state == S_PREPARE && ahead.part == 3'd0 && ahead.send_kind == SEND_BLOCK;
+      at_load_header    <= ahead.state == S_LOAD && ahead.part == 3'd3;
+      at_load_address   <= ahead.state == S_LOAD && ahead.part == 3'd4;
+      at_direct         <= ahead.state == S_DECIDE && ahead.verdict != VERDICT_EXECUTE
+                           && ahead.verdict != VERDICT_REPLAY;
+      at_last           <= ahead.index == last_index;
+      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state == S_LOAD && ahead.part[0]};
+    end
+  end
+
+  // bytes are taken in the last cycles of PREPARE and whenever the MAC takes one
+  logic load_byte;
+  assign load_byte = at_prepare_bytes || (at_send && tx_ready);
 
   // ---------------------------------------------------------------- datapath
 
@@ -688,7 +761,7 @@ module host_engine
       own_mac  <= '0;
       own_ip   <= '0;
       own_port <= '0;
-    end else if (copy_take_config[0]) begin
+    end else if (at_idle) begin
       own_mac  <= mac_address;
       own_ip   <= ip_address;
       own_port <= udp_port;
@@ -825,10 +898,14 @@ module host_engine
     end
   end
 
-  // checks for the copies, a cycle behind the fields
+  // checks for the copies, a cycle behind the fields, with the end of the
+  // IP datagram added up a cycle before its compare
+  logic [11:0] ip_end;
+
   always_ff @(posedge clk) begin
+    ip_end        <= 12'(F + 14) + {1'b0, ip_length[10:0]};
     arp_ok_q      <= arp_ok;
-    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && 12'(F + 14) + ip_length[10:0] <= control.length;
+    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= control.length;
     block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
     op_write       <= request_op == OP_WRITE_REG;
     op_block       <= request_op == OP_READ_BLOCK;
@@ -861,7 +938,7 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
-    if (control.state == S_DECIDE) failed <= '0;
+    if (at_decide) failed <= '0;
     if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
   end
 
@@ -871,8 +948,8 @@ module host_engine
   assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
 
   always_comb begin
-    if (control.state == S_STORE) begin
-      if (control.part[0])
+    if (at_store) begin
+      if (control.part)
         store_payload = {header_address, request_count};
       else
         store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
@@ -905,7 +982,7 @@ module host_engine
   // The block RAM's output goes through a fabric register before the
   // decoder, so a read takes three cycles to reach store_decoded.
   always_ff @(posedge clk) begin
-    store_q       <= store[control.state == S_SEND ? send_address : copy_read_address[0]];
+    store_q       <= store[at_send ? send_address : load_read_address];
     store_pipe    <= store_q;
     store_decoded <= secded_decode(store_pipe);
   end
@@ -940,20 +1017,20 @@ module host_engine
 
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
-    if (copy_load_header[0]) begin
+    if (at_load_header) begin
       stored_block <= store_decoded[31:24] == (OP_READ_BLOCK | 8'h80) && store_decoded[23:16] == STATUS_OK;
       stored_error <= store_decoded[23:16] != STATUS_OK;
     end
-    if (copy_load_header[0]) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
-    if (copy_load_address[0]) reply_addr <= store_decoded[63:32];
-    if (copy_direct[0]) begin
+    if (at_load_header) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
+    if (at_load_address) reply_addr <= store_decoded[63:32];
+    if (at_direct) begin
       reply_seq    <= request_seq;
       reply_op     <= request_op | 8'h80;
       reply_status <= STATUS_OUT_OF_WINDOW;
       reply_len    <= '0;
       reply_addr   <= request_addr;
     end
-    if (control.state == S_PREPARE && control.part == 3'd0 && control.send_kind == SEND_BLOCK) begin
+    if (at_block_header) begin
       reply_seq    <= control.last - {31'd0, control.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
       reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
@@ -972,7 +1049,7 @@ module host_engine
   logic        send_block;
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part == 3'd0) begin
+    if (at_prepare_first) begin
       if (control.send_kind == SEND_BLOCK)
         payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
       else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
@@ -982,7 +1059,7 @@ module host_engine
       send_arp   <= control.send_kind == SEND_ARP;
       send_block <= control.send_kind == SEND_BLOCK;
     end
-    if (control.state == S_PREPARE && control.part == 3'd1) begin
+    if (at_prepare_second) begin
       ip_total   <= 16'd28 + {4'd0, payload_length};
       udp_total  <= 16'd8 + {4'd0, payload_length};
       last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
@@ -995,7 +1072,7 @@ module host_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                                   sum_phase <= '0;
-    else if (control.state == S_PREPARE && control.part == 3'd0) sum_phase <= 4'd1;
+    else if (at_prepare_first)                                 sum_phase <= 4'd1;
     else if (sum_phase == 4'd10)                               sum_phase <= '0;
     else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
   end
@@ -1085,7 +1162,7 @@ module host_engine
   logic [1:0] pick_select;
 
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) begin
+    if (load_byte) begin
       header_pick <= header_byte;
       flags_pick  <= uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
       word_pick   <= word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
@@ -1120,22 +1197,22 @@ module host_engine
   assign word_index  = 7'(word_offset >> 3);
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE) send_slot <= control.slot;
+    if (at_prepare) send_slot <= control.slot;
     send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
   end
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part < 3'd3) byte_pointer <= '0;
-    else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
+    if (at_prepare_clear) byte_pointer <= '0;
+    else if (load_byte)   byte_pointer <= byte_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) begin
+    if (load_byte) begin
       tx_data    <= byte_ahead;
       byte_ahead <= byte_later;
       byte_later <= next_byte;
     end
-    if (copy_load_byte[0] && control.state == S_SEND && byte_pointer[2:0] == 3'd5)
+    if (load_byte && at_send && byte_pointer[2:0] == 3'd5)
       word_register <= store_decoded[63:0];
   end
 
@@ -1145,8 +1222,8 @@ module host_engine
     if (rst) rx_pop <= 1'b0;
     else     rx_pop <= copy_pop[0];
   end
-  assign tx_valid     = copy_send[0];
-  assign tx_last      = copy_last[0];
+  assign tx_valid     = at_send;
+  assign tx_last      = at_last;
   assign block_start  = copy_block_start[0];
   assign block_offset = control.block_offset;
   assign block_count  = control.block_active ? control.block_remaining : 26'd0;
@@ -1164,12 +1241,10 @@ module host_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_take_config[2:1], copy_access[2:1],
+  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_access[2:1],
                     copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
-                    copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
-                    copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
-                    copy_load_byte[2:1],
-                    copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
+                    copy_store_write[2:1], copy_store_address[2:1],
+                    copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], store_decoded[65:64],
