@@ -179,7 +179,6 @@ module host_engine
   logic [11:0]  payload_length;
   logic [19:0]  header_sum;
   logic [15:0]  header_checksum;
-  logic [127:0] uncorrectable;
   logic [63:0]  word_register;
 
   // reply slots and block buffer
@@ -198,10 +197,12 @@ module host_engine
   logic [71:0] fill_word;
   logic [7:0]  fill_address;
   logic [65:0] fill_decoded;
-  logic        fill_flag;
-  logic [6:0]  fill_flag_index;
+  logic        flag_write;
+  logic        flag_value;
+  logic [6:0]  flag_index;
 
   logic [10:0] frame_length;
+  logic [11:0] frame_end;
   logic        stored_block;
   logic        stored_error;
 
@@ -413,7 +414,7 @@ module host_engine
         // let the parsed fields and their checks settle
         S_SETTLE: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
+          if (cur.part == 3'd0) nxt.length = frame_end;
           if (cur.part == 3'd4) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
         end
 
@@ -818,6 +819,7 @@ module host_engine
   always_ff @(posedge clk) begin
     if (parse_valid && parse_first)  frame_length[10:8] <= parse_byte[2:0];
     if (parse_valid && parse_second) frame_length[7:0]  <= parse_byte;
+    frame_end <= {1'b0, frame_length} + 12'(F);
   end
 
   function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
@@ -993,11 +995,11 @@ module host_engine
       fill_valid   <= 1'b0;
       fill_write   <= 1'b0;
       fill_address <= BUFFER_BASE;
-      fill_flag    <= 1'b0;
+      flag_write   <= 1'b0;
     end else begin
       fill_valid <= readout_read[0] && readout_valid[0];
       fill_write <= fill_valid;
-      fill_flag  <= fill_write && fill_decoded[65:64] == ECC_UNCORRECTABLE;
+      flag_write <= fill_write;
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
       else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
@@ -1005,15 +1007,11 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
-    fill_flag_index <= fill_address[6:0];
+    flag_value <= fill_decoded[65:64] == ECC_UNCORRECTABLE;
+    flag_index <= fill_address[6:0];
   end
 
   assign fill_decoded = secded_decode(fill_word);
-
-  always_ff @(posedge clk) begin
-    if (copy_fill_clear[0]) uncorrectable <= '0;
-    else if (fill_flag)     uncorrectable[fill_flag_index] <= 1'b1;
-  end
 
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
@@ -1161,10 +1159,31 @@ module host_engine
   logic [7:0] word_pick;
   logic [1:0] pick_select;
 
+  // flags byte k covers words 8 k to 8 k + 7 and goes out as byte 54 + k
+  logic [3:0] flags_byte;
+  logic [7:0] flags_read;
+  logic [7:0] flags_valid;
+
+  assign flags_byte = byte_index[3:0] + 4'd10;
+
+  // Uncorrectable flags, one small RAM per bit of a flags byte, written for
+  // every word filled. Flags left from an earlier datagram are masked off by
+  // the word count when they are read.
+  for (genvar column = 0; column < 8; column++) begin : gen_flags
+    logic flag_memory [16];
+
+    always_ff @(posedge clk) begin
+      if (flag_write && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
+    end
+
+    assign flags_read[column]  = flag_memory[flags_byte];
+    assign flags_valid[column] = {1'b0, flags_byte, 3'(column)} < control.step;
+  end
+
   always_ff @(posedge clk) begin
     if (load_byte) begin
       header_pick <= header_byte;
-      flags_pick  <= uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
+      flags_pick  <= flags_read & flags_valid;
       word_pick   <= word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
       if (byte_index < 12'd54)                        pick_select <= 2'd0;
       else if (send_block && byte_index < 12'd70)     pick_select <= 2'd1;

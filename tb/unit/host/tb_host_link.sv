@@ -466,7 +466,18 @@ module tb_host_link;
       if (address % 211 != 7)
         check(get64(70 + 8 * i) == held_data(address), $sformatf("word %0d data 0x%016h", address, get64(70 + 8 * i)));
     end
+    check(flags_clear_from(words), $sformatf("flags set beyond the %0d words of the datagram", words));
   endtask
+
+  // the flags of the words a datagram does not carry are clear
+  function automatic bit flags_clear_from(input int words);
+    for (int i = words; i < BLOCK_WORDS; i++) begin
+      logic [7:0] flags;
+      flags = reply[54 + i / 8];
+      if (flags[i % 8]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // ---------------------------------------------------------------- tests
 
@@ -746,7 +757,19 @@ module tb_host_link;
     next_frame(100, got);
     check(got && reply[46] == 8'h83 && reply[47] == STATUS_BUS_ERROR && get16(48) == 16'd0 && get32(50) == 32'd7000,
           "no BUS_ERROR datagram naming the first word not sent");
+    check(got && flags_clear_from(0), "flags set in the BUS_ERROR datagram");
     finish_test("block_cut");
+
+    // Word 2117 is flagged and sits at index 100 of the first datagram, so
+    // the 20-word datagram after it must not carry that flag again.
+    $display("test block_short_flags: a short datagram carries no flag of the datagram before it");
+    request_words.delete();
+    request_words.push_back(32'd148);
+    send_request(32'd136, OP_READ_BLOCK, 16'd0, 32'd2017);
+    request_words.delete();
+    check_block(32'd136, 25'd2017, 128);
+    check_block(32'd136, 25'd2145, 20);
+    finish_test("block_short_flags");
 
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
