@@ -87,7 +87,8 @@ module frame_fifo
     write_t        cur;
     write_t        nxt;
     logic [PW-1:0] read_gray;
-    logic [PW-1:0] read_binary;
+    logic [PW-1:0] read_gray_held;
+    logic [PW-1:0] read_upper;
     logic [PW-1:0] read_seen;
     logic [PW-1:0] used;
 
@@ -99,19 +100,26 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
 
-    // convert the reader's Gray pointer to binary, each bit as its own XOR tree
-    always_comb begin
-      for (int i = 0; i < PW; i++) read_binary[i] = ^(read_gray >> i);
+    // Convert the reader's Gray pointer to binary over two registered
+    // stages, the upper half first. The reader's pointer is seen three cycles
+    // late, which only leaves the room estimate low.
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+      if (wr_rst) begin
+        read_gray_held <= '0;
+        read_upper     <= '0;
+        read_seen      <= '0;
+      end else begin
+        read_gray_held <= read_gray;
+        for (int i = 0; i < PW; i++)
+          read_upper[i] <= i >= PW / 2 ? ^(read_gray_held >> i) : read_gray_held[i];
+        for (int i = 0; i < PW; i++)
+          read_seen[i] <= i >= PW / 2 ? read_upper[i] : read_upper[PW / 2] ^ (^(read_upper[PW/2-1:0] >> i));
+      end
     end
 
-    // Space is judged a cycle late from a registered reader pointer, with two
-    // words in hand for the writes already decided by then. Below DEPTH - 2
-    // is tested on the bits, so no second carry chain follows the
-    // subtraction.
-    always_ff @(posedge wr_clk or posedge wr_rst) begin
-      if (wr_rst) read_seen <= '0;
-      else        read_seen <= read_binary;
-    end
+    // Space is judged from the registered reader pointer, with two words in
+    // hand for the writes already decided by then. Below DEPTH - 2 is tested
+    // on the bits, so no second carry chain follows the subtraction.
 
     assign used          = cur.tentative - read_seen;
     assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;

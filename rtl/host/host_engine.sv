@@ -58,23 +58,27 @@ module host_engine
   output logic        vote_mismatch
 );
 
-  // engine states
-  localparam logic [4:0] S_IDLE       = 5'd0;
-  localparam logic [4:0] S_RECEIVE    = 5'd1;
-  localparam logic [4:0] S_CHECK      = 5'd2;
-  localparam logic [4:0] S_COUNT      = 5'd3;
-  localparam logic [4:0] S_DECIDE     = 5'd4;
-  localparam logic [4:0] S_ACCESS     = 5'd5;
-  localparam logic [4:0] S_WRITE_DATA = 5'd6;
-  localparam logic [4:0] S_WAIT       = 5'd7;
-  localparam logic [4:0] S_STORE      = 5'd8;
-  localparam logic [4:0] S_SKIP       = 5'd9;
-  localparam logic [4:0] S_LOAD       = 5'd10;
-  localparam logic [4:0] S_PREPARE    = 5'd11;
-  localparam logic [4:0] S_SEND       = 5'd12;
-  localparam logic [4:0] S_FILL       = 5'd13;
-  localparam logic [4:0] S_SETTLE     = 5'd14;
-  localparam logic [4:0] S_CLASSIFY   = 5'd15;
+  // engine states, one hot: each name is the index of its state bit
+  localparam int S_IDLE       = 0;
+  localparam int S_RECEIVE    = 1;
+  localparam int S_CHECK      = 2;
+  localparam int S_COUNT      = 3;
+  localparam int S_DECIDE     = 4;
+  localparam int S_ACCESS     = 5;
+  localparam int S_WRITE_DATA = 6;
+  localparam int S_WAIT       = 7;
+  localparam int S_STORE      = 8;
+  localparam int S_SKIP       = 9;
+  localparam int S_LOAD       = 10;
+  localparam int S_PREPARE    = 11;
+  localparam int S_SEND       = 12;
+  localparam int S_FILL       = 13;
+  localparam int S_SETTLE     = 14;
+  localparam int S_CLASSIFY   = 15;
+
+  function automatic logic [15:0] enter(input int state);
+    return 16'(1) << state;
+  endfunction
 
   // what the sequence number asks for
   localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
@@ -106,7 +110,7 @@ module host_engine
   localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
 
   typedef struct packed {
-    logic [4:0]  state;
+    logic [15:0] state;
     logic [11:0] index;
     logic [11:0] length;
     logic [7:0]  step;
@@ -139,6 +143,9 @@ module host_engine
   } engine_t;
 
   localparam int W = $bits(engine_t);
+
+  // reset into IDLE, whose bit is the lowest of the state field at the top
+  localparam logic [W-1:0] ENGINE_RESET = W'(1) << (W - 16);
 
   // ---------------------------------------------------------------- datapath registers
 
@@ -327,7 +334,7 @@ module host_engine
     logic        fill_leave;
     logic [7:0]  slot_base;
 
-    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -374,18 +381,18 @@ module host_engine
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
       // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
       // counts only from the second cycle in IDLE or FILL.
-      nxt.frame_waiting = rx_valid && (cur.state == S_IDLE || cur.state == S_FILL);
+      nxt.frame_waiting = rx_valid && (cur.state[S_IDLE] || cur.state[S_FILL]);
 
-      case (cur.state)
+      unique case (1'b1)
         // frames go first, then a pending block request, then block datagrams
-        S_IDLE: begin
+        cur.state[S_IDLE]: begin
           nxt.index      = '0;
           nxt.step       = '0;
           nxt.fetched    = '0;
           nxt.part       = '0;
           nxt.fill_timer = '0;
           if (cur.frame_waiting) begin
-            nxt.state = S_RECEIVE;
+            nxt.state = enter(S_RECEIVE);
           end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
             // A request is started only while the FIFO runs, so that its
             // write side clears for this request and not for the last one.
@@ -396,45 +403,45 @@ module host_engine
             nxt.fill_count     = fill_words;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
-            nxt.state          = S_FILL;
+            nxt.state          = enter(S_FILL);
           end
         end
 
         // pop the length and the headers up to the request's addr field
-        S_RECEIVE: begin
+        cur.state[S_RECEIVE]: begin
           copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 12'(F + 53)) begin
-            nxt.state = S_SETTLE;
+            nxt.state = enter(S_SETTLE);
             nxt.part  = '0;
           end
         end
 
         // let the parsed fields and their checks settle
-        S_SETTLE: begin
+        cur.state[S_SETTLE]: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd0) nxt.length = frame_end;
-          if (cur.part == 3'd4) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
+          if (cur.part == 3'd4) nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
         end
 
-        S_CHECK: begin
+        cur.state[S_CHECK]: begin
           if (arp_ok_q) begin
             nxt.then_action = THEN_ARP;
-            nxt.state       = S_SKIP;
+            nxt.state       = enter(S_SKIP);
           end else if (!request_ok_q) begin
             copy_event_ignored[k] = 1'b1;
             nxt.then_action       = THEN_IDLE;
-            nxt.state             = S_SKIP;
+            nxt.state             = enter(S_SKIP);
           end else if (block_count_q) begin
-            nxt.state = S_COUNT;
+            nxt.state = enter(S_COUNT);
           end else begin
-            nxt.state = S_CLASSIFY;
+            nxt.state = enter(S_CLASSIFY);
           end
         end
 
-        S_CLASSIFY: begin
-          nxt.state    = S_DECIDE;
+        cur.state[S_CLASSIFY]: begin
+          nxt.state    = enter(S_DECIDE);
           nxt.adjacent = seq_distance == 32'd1;
           nxt.older    = seq_distance == 32'hffffffff;
           if (execute)                             nxt.verdict = VERDICT_EXECUTE;
@@ -442,17 +449,17 @@ module host_engine
           else                                     nxt.verdict = VERDICT_REFUSE;
         end
 
-        S_COUNT: begin
+        cur.state[S_COUNT]: begin
           copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 12'(F + 57)) begin
-            nxt.state = S_SETTLE;
+            nxt.state = enter(S_SETTLE);
             nxt.part  = '0;
           end
         end
 
-        S_DECIDE: begin
+        cur.state[S_DECIDE]: begin
           nxt.step        = '0;
           nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
@@ -469,7 +476,7 @@ module host_engine
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
             if (op_status_q != STATUS_OK) begin
-              nxt.state = S_STORE;
+              nxt.state = enter(S_STORE);
             end else if (op_block) begin
               nxt.then_action     = THEN_IDLE;
               nxt.block_active    = 1'b1;
@@ -477,37 +484,37 @@ module host_engine
               nxt.block_previous  = 1'b0;
               nxt.block_offset    = request_addr[24:0];
               nxt.block_remaining = request_count[25:0];
-              nxt.state           = S_STORE;
+              nxt.state           = enter(S_STORE);
             end else begin
-              nxt.state = S_ACCESS;
+              nxt.state = enter(S_ACCESS);
             end
           end else if (cur.verdict == VERDICT_REPLAY) begin
             copy_event_replay[k] = 1'b1;
             nxt.source           = SOURCE_STORE;
-            nxt.state            = S_SKIP;
+            nxt.state            = enter(S_SKIP);
           end else begin
             nxt.source = SOURCE_DIRECT;
-            nxt.state  = S_SKIP;
+            nxt.state  = enter(S_SKIP);
           end
         end
 
         // one register access per step, a write after its data word
-        S_ACCESS: begin
+        cur.state[S_ACCESS]: begin
           nxt.part = '0;
           if (op_write) begin
-            nxt.state = S_WRITE_DATA;
+            nxt.state = enter(S_WRITE_DATA);
           end else begin
             copy_access[k] = 1'b1;
-            nxt.state      = S_WAIT;
+            nxt.state      = enter(S_WAIT);
           end
         end
 
         // pop the four data bytes, the last arrives with the access
-        S_WRITE_DATA: begin
+        cur.state[S_WRITE_DATA]: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd6) begin
             copy_access[k] = 1'b1;
-            nxt.state      = S_WAIT;
+            nxt.state      = enter(S_WAIT);
           end else if (cur.part < 3'd4) begin
             copy_pop[k]        = 1'b1;
             copy_take_wdata[k] = 1'b1;
@@ -515,53 +522,53 @@ module host_engine
           end
         end
 
-        S_WAIT: begin
+        cur.state[S_WAIT]: begin
           if (bridge_done) begin
             nxt.part              = '0;
             copy_take_rdata[k]    = 1'b1;
             copy_store_write[k]   = !op_write;
             copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
             nxt.step              = cur.step + 1'b1;
-            nxt.state             = S_ACCESS;
+            nxt.state             = enter(S_ACCESS);
             if (bridge_error && !op_status_read) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
-              nxt.state           = S_STORE;
+              nxt.state           = enter(S_STORE);
             end else if (cur.step + 1'b1 == op_words_q) begin
-              nxt.state = S_STORE;
+              nxt.state = enter(S_STORE);
             end
           end
         end
 
         // write the reply header, words 0 and 1 of the slot
-        S_STORE: begin
+        cur.state[S_STORE]: begin
           copy_store_write[k]   = 1'b1;
           copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
           nxt.part              = cur.part + 1'b1;
-          if (cur.part[0]) nxt.state = S_SKIP;
+          if (cur.part[0]) nxt.state = enter(S_SKIP);
         end
 
         // drop the rest of the frame
-        S_SKIP: begin
+        cur.state[S_SKIP]: begin
           nxt.part = '0;
           if (cur.index == cur.length) begin
             case (cur.then_action)
               THEN_REPLY: begin
                 nxt.send_kind = SEND_REPLY;
                 if (cur.source == SOURCE_STORE) begin
-                  nxt.state = S_LOAD;
+                  nxt.state = enter(S_LOAD);
                 end else begin
                   copy_event_error[k] = 1'b1;
-                  nxt.state           = S_PREPARE;
+                  nxt.state           = enter(S_PREPARE);
                 end
               end
               THEN_ARP: begin
                 nxt.send_kind     = SEND_ARP;
                 copy_event_arp[k] = 1'b1;
-                nxt.state         = S_PREPARE;
+                nxt.state         = enter(S_PREPARE);
               end
-              default: nxt.state = S_IDLE;
+              default: nxt.state = enter(S_IDLE);
             endcase
           end else begin
             copy_pop[k] = 1'b1;
@@ -571,7 +578,7 @@ module host_engine
 
         // Read the stored header, words 0 and 1 three cycles after their
         // reads. A stored block read starts again.
-        S_LOAD: begin
+        cur.state[S_LOAD]: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd4) begin
             nxt.part = '0;
@@ -582,19 +589,19 @@ module host_engine
               nxt.block_previous  = cur.older;
               nxt.block_offset    = store_decoded[56:32];
               nxt.block_remaining = store_decoded[25:0];
-              nxt.state           = S_IDLE;
+              nxt.state           = enter(S_IDLE);
             end else begin
               copy_event_error[k] = stored_error;
-              nxt.state           = S_PREPARE;
+              nxt.state           = enter(S_PREPARE);
             end
           end
         end
 
         // lengths and the checksum start, then the first four bytes
-        S_PREPARE: begin
+        cur.state[S_PREPARE]: begin
           nxt.part  = cur.part + 1'b1;
           nxt.index = '0;
-          if (cur.part == 3'd6) nxt.state = S_SEND;
+          if (cur.part == 3'd6) nxt.state = enter(S_SEND);
 
           // move the block read past this datagram, whose header has the old offset
           if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
@@ -609,31 +616,31 @@ module host_engine
           end
         end
 
-        S_SEND: begin
+        cur.state[S_SEND]: begin
           if (tx_ready) begin
             nxt.index = cur.index + 1'b1;
             if (copy_last[k]) begin
-              nxt.state           = S_IDLE;
+              nxt.state           = enter(S_IDLE);
               copy_event_block[k] = cur.send_kind == SEND_BLOCK;
             end
           end
         end
 
         // move the next datagram's words into the buffer
-        S_FILL: begin
+        cur.state[S_FILL]: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           if (fill_write) nxt.step = cur.step + 1'b1;
           if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
-            nxt.state     = S_PREPARE;
+            nxt.state     = enter(S_PREPARE);
           end else if (fill_stop) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
             nxt.block_cut = 1'b1;
-            nxt.state     = S_PREPARE;
+            nxt.state     = enter(S_PREPARE);
           end else if (fill_leave) begin
-            nxt.state = S_IDLE;
+            nxt.state = enter(S_IDLE);
           end
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
@@ -646,7 +653,7 @@ module host_engine
           end
         end
 
-        default: nxt.state = S_IDLE;
+        default: nxt.state = enter(S_IDLE);
       endcase
     end
   end
@@ -731,22 +738,22 @@ module host_engine
       at_last           <= 1'b0;
       load_read_address <= '0;
     end else begin
-      at_idle           <= ahead.state == S_IDLE;
-      at_decide         <= ahead.state == S_DECIDE;
-      at_store          <= ahead.state == S_STORE;
-      at_send           <= ahead.state == S_SEND;
-      at_prepare        <= ahead.state == S_PREPARE;
-      at_prepare_first  <= ahead.state == S_PREPARE && ahead.part == 3'd0;
-      at_prepare_second <= ahead.state == S_PREPARE && ahead.part == 3'd1;
-      at_prepare_clear  <= ahead.state == S_PREPARE && ahead.part < 3'd3;
-      at_prepare_bytes  <= ahead.state == S_PREPARE && ahead.part >= 3'd3;
-      at_block_header   <= ahead.state == S_PREPARE && ahead.part == 3'd0 && ahead.send_kind == SEND_BLOCK;
-      at_load_header    <= ahead.state == S_LOAD && ahead.part == 3'd3;
-      at_load_address   <= ahead.state == S_LOAD && ahead.part == 3'd4;
-      at_direct         <= ahead.state == S_DECIDE && ahead.verdict != VERDICT_EXECUTE
+      at_idle           <= ahead.state[S_IDLE];
+      at_decide         <= ahead.state[S_DECIDE];
+      at_store          <= ahead.state[S_STORE];
+      at_send           <= ahead.state[S_SEND];
+      at_prepare        <= ahead.state[S_PREPARE];
+      at_prepare_first  <= ahead.state[S_PREPARE] && ahead.part == 3'd0;
+      at_prepare_second <= ahead.state[S_PREPARE] && ahead.part == 3'd1;
+      at_prepare_clear  <= ahead.state[S_PREPARE] && ahead.part < 3'd3;
+      at_prepare_bytes  <= ahead.state[S_PREPARE] && ahead.part >= 3'd3;
+      at_block_header   <= ahead.state[S_PREPARE] && ahead.part == 3'd0 && ahead.send_kind == SEND_BLOCK;
+      at_load_header    <= ahead.state[S_LOAD] && ahead.part == 3'd3;
+      at_load_address   <= ahead.state[S_LOAD] && ahead.part == 3'd4;
+      at_direct         <= ahead.state[S_DECIDE] && ahead.verdict != VERDICT_EXECUTE
                            && ahead.verdict != VERDICT_REPLAY;
       at_last           <= ahead.index == last_index;
-      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state == S_LOAD && ahead.part[0]};
+      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state[S_LOAD] && ahead.part[0]};
     end
   end
 
@@ -1163,8 +1170,17 @@ module host_engine
   logic [3:0] flags_byte;
   logic [7:0] flags_read;
   logic [7:0] flags_valid;
+  logic       flags_full;
+  logic       flags_partial;
+  logic [7:0] flags_partial_mask;
 
-  assign flags_byte = byte_index[3:0] + 4'd10;
+  assign flags_byte    = byte_index[3:0] + 4'd10;
+  assign flags_full    = control.step[7] || flags_byte < control.step[6:3];
+  assign flags_partial = !control.step[7] && flags_byte == control.step[6:3];
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(control.step[2:0]);
+  end
 
   // Uncorrectable flags, one small RAM per bit of a flags byte, written for
   // every word filled. Flags left from an earlier datagram are masked off by
@@ -1177,7 +1193,7 @@ module host_engine
     end
 
     assign flags_read[column]  = flag_memory[flags_byte];
-    assign flags_valid[column] = {1'b0, flags_byte, 3'(column)} < control.step;
+    assign flags_valid[column] = flags_full || (flags_partial && flags_partial_mask[column]);
   end
 
   always_ff @(posedge clk) begin

@@ -103,8 +103,19 @@ module readout_control (
     assign nxt                 = {cur[1] ^ readout_cut, copy_start[k] ? requested : cur[0]};
   end
 
-  assign busy           = copy_busy[0];
-  assign cut            = copy_cut[0];
+  // Busy and cut leave through registers, so the engine's next state
+  // starts at flip-flops. Busy rises with the request toggle and falls a
+  // cycle after the acknowledgement, and the cut notice is a cycle late.
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) begin
+      busy <= 1'b0;
+      cut  <= 1'b0;
+    end else begin
+      busy <= gen_host_copy[0].nxt[0] != gen_host_copy[0].acknowledged;
+      cut  <= copy_cut[0];
+    end
+  end
+
   assign readout_start  = copy_start[0];
   assign readout_offset = held_offset;
   assign readout_count  = held_count;
