@@ -128,6 +128,8 @@ module host_engine
     logic [1:0]  verdict;
     logic        adjacent;
     logic        older;
+    logic        seq_same;
+    logic        seq_ahead;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -290,29 +292,44 @@ module host_engine
                    && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
                    && udp_length == ip_length - 16'd20;
 
+  // The length and address checks are registered before the status is
+  // picked, so the status is two cycles behind the fields. It is read only
+  // in DECIDE, which follows the settle cycles and the two CLASSIFY cycles.
+  logic register_length_bad;
+  logic register_address_bad;
+  logic block_length_bad;
+  logic block_address_bad;
+  logic status_length_bad;
+
+  always_ff @(posedge clk) begin
+    register_length_bad  <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
+                            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00}
+                                                                            : 16'd12);
+    register_address_bad <= request_addr[31:16] != 16'd0
+                            || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000;
+    block_length_bad     <= request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
+                            || request_count > 32'(SDRAM_WORDS);
+    block_address_bad    <= request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS);
+    status_length_bad    <= request_len != 16'd0 || payload_bytes != 16'd12;
+  end
+
   // status and register count of an executed request
   always_comb begin
     op_words  = request_len[7:0];
     op_status = STATUS_OK;
     case (request_op)
       OP_READ_REG, OP_WRITE_REG: begin
-        if (request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
-            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00} : 16'd12))
-          op_status = STATUS_BAD_LENGTH;
-        else if (request_addr[31:16] != 16'd0 || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000)
-          op_status = STATUS_BAD_ADDRESS;
+        if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
+        else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
       end
       OP_READ_BLOCK: begin
         op_words = 8'd0;
-        if (request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
-            || request_count > 32'(SDRAM_WORDS))
-          op_status = STATUS_BAD_LENGTH;
-        else if (request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS))
-          op_status = STATUS_BAD_ADDRESS;
+        if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
+        else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
       end
       OP_STATUS: begin
         op_words = 8'd8;
-        if (request_len != 16'd0 || payload_bytes != 16'd12) op_status = STATUS_BAD_LENGTH;
+        if (status_length_bad) op_status = STATUS_BAD_LENGTH;
       end
       default: begin
         op_words  = 8'd0;
@@ -341,9 +358,9 @@ module host_engine
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
     assign seq_distance    = request_seq - cur.last;
-    assign execute         = !cur.held || (seq_distance != 32'd0 && seq_distance <= 32'h10000);
-    assign replay_last     = cur.held && seq_distance == 32'd0;
-    assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
+    assign execute         = !cur.held || cur.seq_ahead;
+    assign replay_last     = cur.held && cur.seq_same;
+    assign replay_previous = cur.held && cur.previous_valid && cur.older;
 
     assign slot_base   = {1'b0, cur.slot, 6'd0};
     assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
@@ -422,7 +439,10 @@ module host_engine
         cur.state[S_SETTLE]: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd0) nxt.length = frame_end;
-          if (cur.part == 3'd4) nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
+          if (cur.part == 3'd4) begin
+            nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
+            nxt.part  = '0;
+          end
         end
 
         cur.state[S_CHECK]: begin
@@ -440,13 +460,20 @@ module host_engine
           end
         end
 
+        // compare the sequence number with L, then decide on the compares
         cur.state[S_CLASSIFY]: begin
-          nxt.state    = enter(S_DECIDE);
-          nxt.adjacent = seq_distance == 32'd1;
-          nxt.older    = seq_distance == 32'hffffffff;
-          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
-          else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
-          else                                     nxt.verdict = VERDICT_REFUSE;
+          nxt.part = 3'd1;
+          if (cur.part == 3'd0) begin
+            nxt.adjacent  = seq_distance == 32'd1;
+            nxt.older     = seq_distance == 32'hffffffff;
+            nxt.seq_same  = seq_distance == 32'd0;
+            nxt.seq_ahead = seq_distance != 32'd0 && seq_distance <= 32'h10000;
+          end else begin
+            nxt.state = enter(S_DECIDE);
+            if (execute)                             nxt.verdict = VERDICT_EXECUTE;
+            else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
+            else                                     nxt.verdict = VERDICT_REFUSE;
+          end
         end
 
         cur.state[S_COUNT]: begin

@@ -771,6 +771,19 @@ module tb_host_link;
     check_block(32'd136, 25'd2145, 20);
     finish_test("block_short_flags");
 
+    $display("test block_errors: a READ_BLOCK past the buffer or of no words is refused");
+    request_words.delete();
+    request_words.push_back(32'd16);
+    send_request(32'd137, OP_READ_BLOCK, 16'd0, 32'h01fffff8);
+    check_reply(32'd137, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h01fffff8);
+    request_words.delete();
+    request_words.push_back(32'd0);
+    send_request(32'd138, OP_READ_BLOCK, 16'd0, 32'd0);
+    check_reply(32'd138, OP_READ_BLOCK, STATUS_BAD_LENGTH, 16'd0, 32'd0);
+    request_words.delete();
+    expect_silence(20, "block datagrams after a refused READ_BLOCK");
+    finish_test("block_errors");
+
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
     check(bad_frames == 0, $sformatf("%0d frames from the probe with a bad preamble or FCS", bad_frames));
