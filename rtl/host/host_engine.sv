@@ -735,12 +735,7 @@ module host_engine
   logic at_decide;
   logic at_store;
   logic at_send;
-  logic at_prepare;
   logic at_prepare_first;
-  logic at_prepare_second;
-  logic at_prepare_clear;
-  logic at_prepare_bytes;
-  logic at_block_header;
   logic at_load_header;
   logic at_load_address;
   logic at_direct;
@@ -753,12 +748,7 @@ module host_engine
       at_decide         <= 1'b0;
       at_store          <= 1'b0;
       at_send           <= 1'b0;
-      at_prepare        <= 1'b0;
       at_prepare_first  <= 1'b0;
-      at_prepare_second <= 1'b0;
-      at_prepare_clear  <= 1'b0;
-      at_prepare_bytes  <= 1'b0;
-      at_block_header   <= 1'b0;
       at_load_header    <= 1'b0;
       at_load_address   <= 1'b0;
       at_direct         <= 1'b0;
@@ -769,20 +759,35 @@ module host_engine
       at_decide         <= ahead.state[S_DECIDE];
       at_store          <= ahead.state[S_STORE];
       at_send           <= ahead.state[S_SEND];
-      at_prepare        <= ahead.state[S_PREPARE];
       at_prepare_first  <= ahead.state[S_PREPARE] && ahead.part == 3'd0;
-      at_prepare_second <= ahead.state[S_PREPARE] && ahead.part == 3'd1;
-      at_prepare_clear  <= ahead.state[S_PREPARE] && ahead.part < 3'd3;
-      at_prepare_bytes  <= ahead.state[S_PREPARE] && ahead.part >= 3'd3;
-      at_block_header   <= ahead.state[S_PREPARE] && ahead.part == 3'd0 && ahead.send_kind == SEND_BLOCK;
       at_load_header    <= ahead.state[S_LOAD] && ahead.part == 3'd3;
       at_load_address   <= ahead.state[S_LOAD] && ahead.part == 3'd4;
       at_direct         <= ahead.state[S_DECIDE] && ahead.verdict != VERDICT_EXECUTE
                            && ahead.verdict != VERDICT_REPLAY;
-      at_last           <= ahead.index == last_index;
+      at_last           <= (tx_ready ? control.index + 12'd1 : control.index) == last_index;
       load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state[S_LOAD] && ahead.part[0]};
     end
   end
+
+  // PREPARE always runs its seven cycles, so its later steps follow its
+  // first through a shift register
+  logic [6:1] prepare_line;
+  logic       at_prepare;
+  logic       at_prepare_second;
+  logic       at_prepare_clear;
+  logic       at_prepare_bytes;
+  logic       at_block_header;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) prepare_line <= '0;
+    else     prepare_line <= {prepare_line[5:1], at_prepare_first};
+  end
+
+  assign at_prepare        = at_prepare_first || |prepare_line;
+  assign at_prepare_second = prepare_line[1];
+  assign at_prepare_clear  = at_prepare_first || |prepare_line[2:1];
+  assign at_prepare_bytes  = |prepare_line[6:3];
+  assign at_block_header   = at_prepare_first && control.send_kind == SEND_BLOCK;
 
   // bytes are taken in the last cycles of PREPARE and whenever the MAC takes one
   logic load_byte;
