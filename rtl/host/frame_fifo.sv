@@ -90,7 +90,8 @@ module frame_fifo
     logic [PW-1:0] read_gray_held;
     logic [PW-1:0] read_upper;
     logic [PW-1:0] read_seen;
-    logic [PW-1:0] used;
+    logic [PW-1:0] read_limit;
+    logic [PW-1:0] used_ahead;
 
     tmr_reg #(.WIDTH(WW), .REPORT_MISMATCH(k == 0)) copy (
       .clk(wr_clk), .rst(wr_rst),
@@ -101,33 +102,36 @@ module frame_fifo
       .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
 
     // Convert the reader's Gray pointer to binary over two registered
-    // stages, the upper half first. The reader's pointer is seen three cycles
-    // late, which only leaves the room estimate low.
+    // stages, the upper half first, then take off the two words in hand. The
+    // reader's pointer is seen four cycles late, which only leaves the room
+    // estimate low.
     always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) begin
         read_gray_held <= '0;
         read_upper     <= '0;
         read_seen      <= '0;
+        read_limit     <= ~PW'(1);
       end else begin
         read_gray_held <= read_gray;
         for (int i = 0; i < PW; i++)
           read_upper[i] <= i >= PW / 2 ? ^(read_gray_held >> i) : read_gray_held[i];
         for (int i = 0; i < PW; i++)
           read_seen[i] <= i >= PW / 2 ? read_upper[i] : read_upper[PW / 2] ^ (^(read_upper[PW/2-1:0] >> i));
+        read_limit <= read_seen - PW'(2);
       end
     end
 
     // Space is judged from the registered reader pointer, with two words in
-    // hand for the writes already decided by then. Below DEPTH - 2 is tested
-    // on the bits, so no second carry chain follows the subtraction.
-
-    assign used          = cur.tentative - read_seen;
+    // hand for the writes already decided by then. The words used plus two
+    // stay below 2 DEPTH, so their top bit alone tells DEPTH - 2 words or
+    // more, and no logic follows the subtraction.
+    assign used_ahead    = cur.tentative - read_limit;
     assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;
     assign wr_gray[k]    = cur.gray;
 
     always_comb begin
       nxt                   = cur;
-      nxt.room              = !used[PW-1] && used[AW-1:1] != '1;
+      nxt.room              = !used_ahead[AW];
       copy_write[k]         = 1'b0;
       copy_write_address[k] = cur.tentative[AW-1:0];
       copy_write_word[k]    = {byte_check(wr_data), wr_data};

@@ -113,6 +113,7 @@ module tb_host_link;
 
   int count_good      = 0;
   int count_fcs       = 0;
+  int count_overflow  = 0;
   int count_ignored   = 0;
   int count_executed  = 0;
   int count_replayed  = 0;
@@ -123,6 +124,7 @@ module tb_host_link;
   always @(posedge eth_rx_clk) begin
     if (rx_frame_good) count_good++;
     if (rx_fcs_error) count_fcs++;
+    if (rx_overflow) count_overflow++;
     if (rx_vote_mismatch) count_mismatch++;
   end
 
@@ -783,6 +785,34 @@ module tb_host_link;
     request_words.delete();
     expect_silence(20, "block datagrams after a refused READ_BLOCK");
     finish_test("block_errors");
+
+    // An empty receive FIFO takes the 2,044 bytes before the check sequence
+    // that the specification gives. As built it fills all 2,048 words with
+    // the two length bytes and 2,046 frame bytes, and drops a longer frame.
+    $display("test receive_fifo_room: an empty receive FIFO takes 2,044 and 2,046 bytes and drops 2,047");
+    expect_silence(10, "a frame before the long frames");
+    for (int size = 2044; size <= 2047; size += (size == 2044 ? 2 : 1)) begin
+      int good_before;
+      int overflow_before;
+      int ignored_before;
+      good_before     = count_good;
+      overflow_before = count_overflow;
+      ignored_before  = count_ignored;
+      frame.delete();
+      push48(48'h020000000099);
+      push48(HOST_MAC);
+      push16(ETHERTYPE_IPV4);
+      while (frame.size() < size) frame.push_back(8'(frame.size()));
+      send_frame();
+      expect_silence(30, "a reply to a frame for another address");
+      if (size < 2047)
+        check(count_good == good_before + 1 && count_overflow == overflow_before && count_ignored == ignored_before + 1,
+              $sformatf("a frame of %0d bytes was not taken whole", size));
+      else
+        check(count_good == good_before && count_overflow == overflow_before + 1 && count_ignored == ignored_before,
+              $sformatf("a frame of %0d bytes was not dropped as an overflow", size));
+    end
+    finish_test("receive_fifo_room");
 
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
