@@ -58,23 +58,27 @@ module host_engine
   output logic        vote_mismatch
 );
 
-  // engine states
-  localparam logic [4:0] S_IDLE       = 5'd0;
-  localparam logic [4:0] S_RECEIVE    = 5'd1;
-  localparam logic [4:0] S_CHECK      = 5'd2;
-  localparam logic [4:0] S_COUNT      = 5'd3;
-  localparam logic [4:0] S_DECIDE     = 5'd4;
-  localparam logic [4:0] S_ACCESS     = 5'd5;
-  localparam logic [4:0] S_WRITE_DATA = 5'd6;
-  localparam logic [4:0] S_WAIT       = 5'd7;
-  localparam logic [4:0] S_STORE      = 5'd8;
-  localparam logic [4:0] S_SKIP       = 5'd9;
-  localparam logic [4:0] S_LOAD       = 5'd10;
-  localparam logic [4:0] S_PREPARE    = 5'd11;
-  localparam logic [4:0] S_SEND       = 5'd12;
-  localparam logic [4:0] S_FILL       = 5'd13;
-  localparam logic [4:0] S_SETTLE     = 5'd14;
-  localparam logic [4:0] S_CLASSIFY   = 5'd15;
+  // engine states, one hot: each name is the index of its state bit
+  localparam int S_IDLE       = 0;
+  localparam int S_RECEIVE    = 1;
+  localparam int S_CHECK      = 2;
+  localparam int S_COUNT      = 3;
+  localparam int S_DECIDE     = 4;
+  localparam int S_ACCESS     = 5;
+  localparam int S_WRITE_DATA = 6;
+  localparam int S_WAIT       = 7;
+  localparam int S_STORE      = 8;
+  localparam int S_SKIP       = 9;
+  localparam int S_LOAD       = 10;
+  localparam int S_PREPARE    = 11;
+  localparam int S_SEND       = 12;
+  localparam int S_FILL       = 13;
+  localparam int S_SETTLE     = 14;
+  localparam int S_CLASSIFY   = 15;
+
+  function automatic logic [15:0] enter(input int state);
+    return 16'(1) << state;
+  endfunction
 
   // what the sequence number asks for
   localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
@@ -106,7 +110,7 @@ module host_engine
   localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
 
   typedef struct packed {
-    logic [4:0]  state;
+    logic [15:0] state;
     logic [11:0] index;
     logic [11:0] length;
     logic [7:0]  step;
@@ -124,6 +128,8 @@ module host_engine
     logic [1:0]  verdict;
     logic        adjacent;
     logic        older;
+    logic        seq_same;
+    logic        seq_ahead;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -139,6 +145,9 @@ module host_engine
   } engine_t;
 
   localparam int W = $bits(engine_t);
+
+  // reset into IDLE, whose bit is the lowest of the state field at the top
+  localparam logic [W-1:0] ENGINE_RESET = W'(1) << (W - 16);
 
   // ---------------------------------------------------------------- datapath registers
 
@@ -179,7 +188,6 @@ module host_engine
   logic [11:0]  payload_length;
   logic [19:0]  header_sum;
   logic [15:0]  header_checksum;
-  logic [127:0] uncorrectable;
   logic [63:0]  word_register;
 
   // reply slots and block buffer
@@ -198,10 +206,12 @@ module host_engine
   logic [71:0] fill_word;
   logic [7:0]  fill_address;
   logic [65:0] fill_decoded;
-  logic        fill_flag;
-  logic [6:0]  fill_flag_index;
+  logic        flag_write;
+  logic        flag_value;
+  logic [6:0]  flag_index;
 
   logic [10:0] frame_length;
+  logic [11:0] frame_end;
   logic        stored_block;
   logic        stored_error;
 
@@ -222,20 +232,13 @@ module host_engine
   // actions of each copy; copy 0 drives the datapath
   logic [2:0]        copy_pop;
   logic [2:0]        copy_parse;
-  logic [2:0]        copy_take_config;
   logic [2:0]        copy_access;
   logic [2:0][15:0]  copy_access_address;
   logic [2:0]        copy_take_wdata;
   logic [2:0]        copy_take_rdata;
   logic [2:0]        copy_store_write;
   logic [2:0][7:0]   copy_store_address;
-  logic [2:0][7:0]   copy_read_address;
-  logic [2:0]        copy_direct;
-  logic [2:0]        copy_load_header;
-  logic [2:0]        copy_load_address;
-  logic [2:0]        copy_load_byte;
   logic [2:0]        copy_fill_clear;
-  logic [2:0]        copy_send;
   logic [2:0]        copy_last;
   logic [2:0]        copy_block_start;
   logic [2:0]        copy_event_arp;
@@ -289,29 +292,44 @@ module host_engine
                    && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
                    && udp_length == ip_length - 16'd20;
 
+  // The length and address checks are registered before the status is
+  // picked, so the status is two cycles behind the fields. It is read only
+  // in DECIDE, which follows the settle cycles and the two CLASSIFY cycles.
+  logic register_length_bad;
+  logic register_address_bad;
+  logic block_length_bad;
+  logic block_address_bad;
+  logic status_length_bad;
+
+  always_ff @(posedge clk) begin
+    register_length_bad  <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
+                            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00}
+                                                                            : 16'd12);
+    register_address_bad <= request_addr[31:16] != 16'd0
+                            || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000;
+    block_length_bad     <= request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
+                            || request_count > 32'(SDRAM_WORDS);
+    block_address_bad    <= request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS);
+    status_length_bad    <= request_len != 16'd0 || payload_bytes != 16'd12;
+  end
+
   // status and register count of an executed request
   always_comb begin
     op_words  = request_len[7:0];
     op_status = STATUS_OK;
     case (request_op)
       OP_READ_REG, OP_WRITE_REG: begin
-        if (request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
-            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00} : 16'd12))
-          op_status = STATUS_BAD_LENGTH;
-        else if (request_addr[31:16] != 16'd0 || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000)
-          op_status = STATUS_BAD_ADDRESS;
+        if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
+        else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
       end
       OP_READ_BLOCK: begin
         op_words = 8'd0;
-        if (request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
-            || request_count > 32'(SDRAM_WORDS))
-          op_status = STATUS_BAD_LENGTH;
-        else if (request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS))
-          op_status = STATUS_BAD_ADDRESS;
+        if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
+        else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
       end
       OP_STATUS: begin
         op_words = 8'd8;
-        if (request_len != 16'd0 || payload_bytes != 16'd12) op_status = STATUS_BAD_LENGTH;
+        if (status_length_bad) op_status = STATUS_BAD_LENGTH;
       end
       default: begin
         op_words  = 8'd0;
@@ -333,16 +351,16 @@ module host_engine
     logic        fill_leave;
     logic [7:0]  slot_base;
 
-    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
     assign seq_distance    = request_seq - cur.last;
-    assign execute         = !cur.held || (seq_distance != 32'd0 && seq_distance <= 32'h10000);
-    assign replay_last     = cur.held && seq_distance == 32'd0;
-    assign replay_previous = cur.held && cur.previous_valid && seq_distance == 32'hffffffff;
+    assign execute         = !cur.held || cur.seq_ahead;
+    assign replay_last     = cur.held && cur.seq_same;
+    assign replay_previous = cur.held && cur.previous_valid && cur.older;
 
     assign slot_base   = {1'b0, cur.slot, 6'd0};
     assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
@@ -359,7 +377,6 @@ module host_engine
       nxt                    = cur;
       copy_pop[k]            = 1'b0;
       copy_parse[k]          = 1'b0;
-      copy_take_config[k]    = 1'b0;
       copy_access[k]         = 1'b0;
       copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
                                                        : request_addr[15:0] + {8'd0, cur.step};
@@ -367,13 +384,7 @@ module host_engine
       copy_take_rdata[k]     = 1'b0;
       copy_store_write[k]    = 1'b0;
       copy_store_address[k]  = slot_base;
-      copy_read_address[k]   = slot_base;
-      copy_direct[k]         = 1'b0;
-      copy_load_header[k]    = 1'b0;
-      copy_load_address[k]   = 1'b0;
-      copy_load_byte[k]      = 1'b0;
       copy_fill_clear[k]     = 1'b0;
-      copy_send[k]           = 1'b0;
       copy_last[k]           = cur.index == last_index;
       copy_block_start[k]    = 1'b0;
       copy_event_arp[k]      = 1'b0;
@@ -387,19 +398,18 @@ module host_engine
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
       // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
       // counts only from the second cycle in IDLE or FILL.
-      nxt.frame_waiting = rx_valid && (cur.state == S_IDLE || cur.state == S_FILL);
+      nxt.frame_waiting = rx_valid && (cur.state[S_IDLE] || cur.state[S_FILL]);
 
-      case (cur.state)
+      unique case (1'b1)
         // frames go first, then a pending block request, then block datagrams
-        S_IDLE: begin
-          copy_take_config[k] = 1'b1;
-          nxt.index           = '0;
-          nxt.step            = '0;
-          nxt.fetched         = '0;
-          nxt.part            = '0;
-          nxt.fill_timer      = '0;
+        cur.state[S_IDLE]: begin
+          nxt.index      = '0;
+          nxt.step       = '0;
+          nxt.fetched    = '0;
+          nxt.part       = '0;
+          nxt.fill_timer = '0;
           if (cur.frame_waiting) begin
-            nxt.state = S_RECEIVE;
+            nxt.state = enter(S_RECEIVE);
           end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
             // A request is started only while the FIFO runs, so that its
             // write side clears for this request and not for the last one.
@@ -410,63 +420,73 @@ module host_engine
             nxt.fill_count     = fill_words;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
-            nxt.state          = S_FILL;
+            nxt.state          = enter(S_FILL);
           end
         end
 
         // pop the length and the headers up to the request's addr field
-        S_RECEIVE: begin
+        cur.state[S_RECEIVE]: begin
           copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 12'(F + 53)) begin
-            nxt.state = S_SETTLE;
+            nxt.state = enter(S_SETTLE);
             nxt.part  = '0;
           end
         end
 
         // let the parsed fields and their checks settle
-        S_SETTLE: begin
+        cur.state[S_SETTLE]: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd0) nxt.length = frame_length + 12'(F);
-          if (cur.part == 3'd4) nxt.state = cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY;
-        end
-
-        S_CHECK: begin
-          if (arp_ok_q) begin
-            nxt.then_action = THEN_ARP;
-            nxt.state       = S_SKIP;
-          end else if (!request_ok_q) begin
-            copy_event_ignored[k] = 1'b1;
-            nxt.then_action       = THEN_IDLE;
-            nxt.state             = S_SKIP;
-          end else if (block_count_q) begin
-            nxt.state = S_COUNT;
-          end else begin
-            nxt.state = S_CLASSIFY;
-          end
-        end
-
-        S_CLASSIFY: begin
-          nxt.state    = S_DECIDE;
-          nxt.adjacent = seq_distance == 32'd1;
-          nxt.older    = seq_distance == 32'hffffffff;
-          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
-          else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
-          else                                     nxt.verdict = VERDICT_REFUSE;
-        end
-
-        S_COUNT: begin
-          copy_pop[k]   = 1'b1;
-          copy_parse[k] = 1'b1;
-          nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 57)) begin
-            nxt.state = S_SETTLE;
+          if (cur.part == 3'd0) nxt.length = frame_end;
+          if (cur.part == 3'd4) begin
+            nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
             nxt.part  = '0;
           end
         end
 
-        S_DECIDE: begin
+        cur.state[S_CHECK]: begin
+          if (arp_ok_q) begin
+            nxt.then_action = THEN_ARP;
+            nxt.state       = enter(S_SKIP);
+          end else if (!request_ok_q) begin
+            copy_event_ignored[k] = 1'b1;
+            nxt.then_action       = THEN_IDLE;
+            nxt.state             = enter(S_SKIP);
+          end else if (block_count_q) begin
+            nxt.state = enter(S_COUNT);
+          end else begin
+            nxt.state = enter(S_CLASSIFY);
+          end
+        end
+
+        // compare the sequence number with L, then decide on the compares
+        cur.state[S_CLASSIFY]: begin
+          nxt.part = 3'd1;
+          if (cur.part == 3'd0) begin
+            nxt.adjacent  = seq_distance == 32'd1;
+            nxt.older     = seq_distance == 32'hffffffff;
+            nxt.seq_same  = seq_distance == 32'd0;
+            nxt.seq_ahead = seq_distance != 32'd0 && seq_distance <= 32'h10000;
+          end else begin
+            nxt.state = enter(S_DECIDE);
+            if (execute)                             nxt.verdict = VERDICT_EXECUTE;
+            else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
+            else                                     nxt.verdict = VERDICT_REFUSE;
+          end
+        end
+
+        cur.state[S_COUNT]: begin
+          copy_pop[k]   = 1'b1;
+          copy_parse[k] = 1'b1;
+          nxt.index     = cur.index + 1'b1;
+          if (cur.index == 12'(F + 57)) begin
+            nxt.state = enter(S_SETTLE);
+            nxt.part  = '0;
+          end
+        end
+
+        cur.state[S_DECIDE]: begin
           nxt.step        = '0;
           nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
@@ -483,7 +503,7 @@ module host_engine
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
             if (op_status_q != STATUS_OK) begin
-              nxt.state = S_STORE;
+              nxt.state = enter(S_STORE);
             end else if (op_block) begin
               nxt.then_action     = THEN_IDLE;
               nxt.block_active    = 1'b1;
@@ -491,38 +511,37 @@ module host_engine
               nxt.block_previous  = 1'b0;
               nxt.block_offset    = request_addr[24:0];
               nxt.block_remaining = request_count[25:0];
-              nxt.state           = S_STORE;
+              nxt.state           = enter(S_STORE);
             end else begin
-              nxt.state = S_ACCESS;
+              nxt.state = enter(S_ACCESS);
             end
           end else if (cur.verdict == VERDICT_REPLAY) begin
             copy_event_replay[k] = 1'b1;
             nxt.source           = SOURCE_STORE;
-            nxt.state            = S_SKIP;
+            nxt.state            = enter(S_SKIP);
           end else begin
-            copy_direct[k] = 1'b1;
-            nxt.source     = SOURCE_DIRECT;
-            nxt.state      = S_SKIP;
+            nxt.source = SOURCE_DIRECT;
+            nxt.state  = enter(S_SKIP);
           end
         end
 
         // one register access per step, a write after its data word
-        S_ACCESS: begin
+        cur.state[S_ACCESS]: begin
           nxt.part = '0;
           if (op_write) begin
-            nxt.state = S_WRITE_DATA;
+            nxt.state = enter(S_WRITE_DATA);
           end else begin
             copy_access[k] = 1'b1;
-            nxt.state      = S_WAIT;
+            nxt.state      = enter(S_WAIT);
           end
         end
 
         // pop the four data bytes, the last arrives with the access
-        S_WRITE_DATA: begin
+        cur.state[S_WRITE_DATA]: begin
           nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd6) begin
             copy_access[k] = 1'b1;
-            nxt.state      = S_WAIT;
+            nxt.state      = enter(S_WAIT);
           end else if (cur.part < 3'd4) begin
             copy_pop[k]        = 1'b1;
             copy_take_wdata[k] = 1'b1;
@@ -530,53 +549,53 @@ module host_engine
           end
         end
 
-        S_WAIT: begin
+        cur.state[S_WAIT]: begin
           if (bridge_done) begin
             nxt.part              = '0;
             copy_take_rdata[k]    = 1'b1;
             copy_store_write[k]   = !op_write;
             copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
             nxt.step              = cur.step + 1'b1;
-            nxt.state             = S_ACCESS;
+            nxt.state             = enter(S_ACCESS);
             if (bridge_error && !op_status_read) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
-              nxt.state           = S_STORE;
+              nxt.state           = enter(S_STORE);
             end else if (cur.step + 1'b1 == op_words_q) begin
-              nxt.state = S_STORE;
+              nxt.state = enter(S_STORE);
             end
           end
         end
 
         // write the reply header, words 0 and 1 of the slot
-        S_STORE: begin
+        cur.state[S_STORE]: begin
           copy_store_write[k]   = 1'b1;
           copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
           nxt.part              = cur.part + 1'b1;
-          if (cur.part[0]) nxt.state = S_SKIP;
+          if (cur.part[0]) nxt.state = enter(S_SKIP);
         end
 
         // drop the rest of the frame
-        S_SKIP: begin
+        cur.state[S_SKIP]: begin
           nxt.part = '0;
           if (cur.index == cur.length) begin
             case (cur.then_action)
               THEN_REPLY: begin
                 nxt.send_kind = SEND_REPLY;
                 if (cur.source == SOURCE_STORE) begin
-                  nxt.state = S_LOAD;
+                  nxt.state = enter(S_LOAD);
                 end else begin
                   copy_event_error[k] = 1'b1;
-                  nxt.state           = S_PREPARE;
+                  nxt.state           = enter(S_PREPARE);
                 end
               end
               THEN_ARP: begin
                 nxt.send_kind     = SEND_ARP;
                 copy_event_arp[k] = 1'b1;
-                nxt.state         = S_PREPARE;
+                nxt.state         = enter(S_PREPARE);
               end
-              default: nxt.state = S_IDLE;
+              default: nxt.state = enter(S_IDLE);
             endcase
           end else begin
             copy_pop[k] = 1'b1;
@@ -586,13 +605,10 @@ module host_engine
 
         // Read the stored header, words 0 and 1 three cycles after their
         // reads. A stored block read starts again.
-        S_LOAD: begin
-          copy_read_address[k] = slot_base + {7'd0, cur.part[0]};
-          nxt.part             = cur.part + 1'b1;
-          if (cur.part == 3'd3) copy_load_header[k] = 1'b1;
+        cur.state[S_LOAD]: begin
+          nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd4) begin
-            copy_load_address[k] = 1'b1;
-            nxt.part             = '0;
+            nxt.part = '0;
             if (stored_block) begin
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
@@ -600,20 +616,19 @@ module host_engine
               nxt.block_previous  = cur.older;
               nxt.block_offset    = store_decoded[56:32];
               nxt.block_remaining = store_decoded[25:0];
-              nxt.state           = S_IDLE;
+              nxt.state           = enter(S_IDLE);
             end else begin
               copy_event_error[k] = stored_error;
-              nxt.state           = S_PREPARE;
+              nxt.state           = enter(S_PREPARE);
             end
           end
         end
 
         // lengths and the checksum start, then the first four bytes
-        S_PREPARE: begin
-          nxt.part          = cur.part + 1'b1;
-          nxt.index         = '0;
-          copy_load_byte[k] = cur.part >= 3'd3;
-          if (cur.part == 3'd6) nxt.state = S_SEND;
+        cur.state[S_PREPARE]: begin
+          nxt.part  = cur.part + 1'b1;
+          nxt.index = '0;
+          if (cur.part == 3'd6) nxt.state = enter(S_SEND);
 
           // move the block read past this datagram, whose header has the old offset
           if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
@@ -628,33 +643,31 @@ module host_engine
           end
         end
 
-        S_SEND: begin
-          copy_send[k]         = 1'b1;
+        cur.state[S_SEND]: begin
           if (tx_ready) begin
-            copy_load_byte[k] = 1'b1;
-            nxt.index         = cur.index + 1'b1;
+            nxt.index = cur.index + 1'b1;
             if (copy_last[k]) begin
-              nxt.state           = S_IDLE;
+              nxt.state           = enter(S_IDLE);
               copy_event_block[k] = cur.send_kind == SEND_BLOCK;
             end
           end
         end
 
         // move the next datagram's words into the buffer
-        S_FILL: begin
+        cur.state[S_FILL]: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           if (fill_write) nxt.step = cur.step + 1'b1;
           if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
-            nxt.state     = S_PREPARE;
+            nxt.state     = enter(S_PREPARE);
           end else if (fill_stop) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
             nxt.block_cut = 1'b1;
-            nxt.state     = S_PREPARE;
+            nxt.state     = enter(S_PREPARE);
           end else if (fill_leave) begin
-            nxt.state = S_IDLE;
+            nxt.state = enter(S_IDLE);
           end
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
@@ -667,18 +680,118 @@ module host_engine
           end
         end
 
-        default: nxt.state = S_IDLE;
+        default: nxt.state = enter(S_IDLE);
       endcase
     end
   end
 
-  // The datapath reads its own vote of the three copies, so the copies'
+  // The datapath reads its own vote of the fields it uses, so the copies'
   // voters drive only their next-state logic.
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_t control;
-  /* verilator lint_on UNUSEDSIGNAL */
+  typedef struct packed {
+    logic [11:0] index;
+    logic [11:0] length;
+    logic [7:0]  step;
+    logic        part;
+    logic [2:0]  status;
+    logic        slot;
+    logic [1:0]  send_kind;
+    logic [31:0] last;
+    logic        held;
+    logic        block_active;
+    logic        block_previous;
+    logic [24:0] block_offset;
+    logic [25:0] block_remaining;
+  } datapath_t;
 
-  tmr_vote #(.WIDTH(W)) datapath_vote (.a(q[0]), .b(q[1]), .c(q[2]), .voted(control));
+  localparam int DW = $bits(datapath_t);
+
+  logic [2:0][DW-1:0] datapath_copy;
+  datapath_t          control;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_datapath_fields
+    /* verilator lint_off UNUSEDSIGNAL */
+    engine_t stored;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign stored           = q[k];
+    assign datapath_copy[k] = {stored.index, stored.length, stored.step, stored.part[0], stored.status,
+                               stored.slot, stored.send_kind, stored.last, stored.held, stored.block_active,
+                               stored.block_previous, stored.block_offset, stored.block_remaining};
+  end
+
+  tmr_vote #(.WIDTH(DW)) datapath_vote (
+    .a(datapath_copy[0]), .b(datapath_copy[1]), .c(datapath_copy[2]), .voted(control));
+
+  // Decode the datapath's steps a cycle ahead from copy 0's next state, so
+  // that the datapath's enables and selects start at flip-flops. Copy 0's
+  // next state is computed from its vote, so it is the voted state of the
+  // next cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  engine_t ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign ahead = gen_copy[0].nxt;
+
+  logic at_idle;
+  logic at_decide;
+  logic at_store;
+  logic at_send;
+  logic at_prepare_first;
+  logic at_load_header;
+  logic at_load_address;
+  logic at_direct;
+  logic at_last;
+  logic [7:0] load_read_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      at_idle           <= 1'b1;
+      at_decide         <= 1'b0;
+      at_store          <= 1'b0;
+      at_send           <= 1'b0;
+      at_prepare_first  <= 1'b0;
+      at_load_header    <= 1'b0;
+      at_load_address   <= 1'b0;
+      at_direct         <= 1'b0;
+      at_last           <= 1'b0;
+      load_read_address <= '0;
+    end else begin
+      at_idle           <= ahead.state[S_IDLE];
+      at_decide         <= ahead.state[S_DECIDE];
+      at_store          <= ahead.state[S_STORE];
+      at_send           <= ahead.state[S_SEND];
+      at_prepare_first  <= ahead.state[S_PREPARE] && ahead.part == 3'd0;
+      at_load_header    <= ahead.state[S_LOAD] && ahead.part == 3'd3;
+      at_load_address   <= ahead.state[S_LOAD] && ahead.part == 3'd4;
+      at_direct         <= ahead.state[S_DECIDE] && ahead.verdict != VERDICT_EXECUTE
+                           && ahead.verdict != VERDICT_REPLAY;
+      at_last           <= (tx_ready ? control.index + 12'd1 : control.index) == last_index;
+      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state[S_LOAD] && ahead.part[0]};
+    end
+  end
+
+  // PREPARE always runs its seven cycles, so its later steps follow its
+  // first through a shift register
+  logic [6:1] prepare_line;
+  logic       at_prepare;
+  logic       at_prepare_second;
+  logic       at_prepare_clear;
+  logic       at_prepare_bytes;
+  logic       at_block_header;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) prepare_line <= '0;
+    else     prepare_line <= {prepare_line[5:1], at_prepare_first};
+  end
+
+  assign at_prepare        = at_prepare_first || |prepare_line;
+  assign at_prepare_second = prepare_line[1];
+  assign at_prepare_clear  = at_prepare_first || |prepare_line[2:1];
+  assign at_prepare_bytes  = |prepare_line[6:3];
+  assign at_block_header   = at_prepare_first && control.send_kind == SEND_BLOCK;
+
+  // bytes are taken in the last cycles of PREPARE and whenever the MAC takes one
+  logic load_byte;
+  assign load_byte = at_prepare_bytes || (at_send && tx_ready);
 
   // ---------------------------------------------------------------- datapath
 
@@ -688,7 +801,7 @@ module host_engine
       own_mac  <= '0;
       own_ip   <= '0;
       own_port <= '0;
-    end else if (copy_take_config[0]) begin
+    end else if (at_idle) begin
       own_mac  <= mac_address;
       own_ip   <= ip_address;
       own_port <= udp_port;
@@ -745,6 +858,7 @@ module host_engine
   always_ff @(posedge clk) begin
     if (parse_valid && parse_first)  frame_length[10:8] <= parse_byte[2:0];
     if (parse_valid && parse_second) frame_length[7:0]  <= parse_byte;
+    frame_end <= {1'b0, frame_length} + 12'(F);
   end
 
   function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
@@ -825,10 +939,14 @@ module host_engine
     end
   end
 
-  // checks for the copies, a cycle behind the fields
+  // checks for the copies, a cycle behind the fields, with the end of the
+  // IP datagram added up a cycle before its compare
+  logic [11:0] ip_end;
+
   always_ff @(posedge clk) begin
+    ip_end        <= 12'(F + 14) + {1'b0, ip_length[10:0]};
     arp_ok_q      <= arp_ok;
-    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && 12'(F + 14) + ip_length[10:0] <= control.length;
+    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= control.length;
     block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
     op_write       <= request_op == OP_WRITE_REG;
     op_block       <= request_op == OP_READ_BLOCK;
@@ -861,7 +979,7 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
-    if (control.state == S_DECIDE) failed <= '0;
+    if (at_decide) failed <= '0;
     if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
   end
 
@@ -871,8 +989,8 @@ module host_engine
   assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
 
   always_comb begin
-    if (control.state == S_STORE) begin
-      if (control.part[0])
+    if (at_store) begin
+      if (control.part)
         store_payload = {header_address, request_count};
       else
         store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
@@ -905,7 +1023,7 @@ module host_engine
   // The block RAM's output goes through a fabric register before the
   // decoder, so a read takes three cycles to reach store_decoded.
   always_ff @(posedge clk) begin
-    store_q       <= store[control.state == S_SEND ? send_address : copy_read_address[0]];
+    store_q       <= store[at_send ? send_address : load_read_address];
     store_pipe    <= store_q;
     store_decoded <= secded_decode(store_pipe);
   end
@@ -916,11 +1034,11 @@ module host_engine
       fill_valid   <= 1'b0;
       fill_write   <= 1'b0;
       fill_address <= BUFFER_BASE;
-      fill_flag    <= 1'b0;
+      flag_write   <= 1'b0;
     end else begin
       fill_valid <= readout_read[0] && readout_valid[0];
       fill_write <= fill_valid;
-      fill_flag  <= fill_write && fill_decoded[65:64] == ECC_UNCORRECTABLE;
+      flag_write <= fill_write;
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
       else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
@@ -928,32 +1046,28 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
-    fill_flag_index <= fill_address[6:0];
+    flag_value <= fill_decoded[65:64] == ECC_UNCORRECTABLE;
+    flag_index <= fill_address[6:0];
   end
 
   assign fill_decoded = secded_decode(fill_word);
 
-  always_ff @(posedge clk) begin
-    if (copy_fill_clear[0]) uncorrectable <= '0;
-    else if (fill_flag)     uncorrectable[fill_flag_index] <= 1'b1;
-  end
-
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
-    if (copy_load_header[0]) begin
+    if (at_load_header) begin
       stored_block <= store_decoded[31:24] == (OP_READ_BLOCK | 8'h80) && store_decoded[23:16] == STATUS_OK;
       stored_error <= store_decoded[23:16] != STATUS_OK;
     end
-    if (copy_load_header[0]) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
-    if (copy_load_address[0]) reply_addr <= store_decoded[63:32];
-    if (copy_direct[0]) begin
+    if (at_load_header) {reply_seq, reply_op, reply_status, reply_len} <= store_decoded[63:0];
+    if (at_load_address) reply_addr <= store_decoded[63:32];
+    if (at_direct) begin
       reply_seq    <= request_seq;
       reply_op     <= request_op | 8'h80;
       reply_status <= STATUS_OUT_OF_WINDOW;
       reply_len    <= '0;
       reply_addr   <= request_addr;
     end
-    if (control.state == S_PREPARE && control.part == 3'd0 && control.send_kind == SEND_BLOCK) begin
+    if (at_block_header) begin
       reply_seq    <= control.last - {31'd0, control.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
       reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
@@ -972,7 +1086,7 @@ module host_engine
   logic        send_block;
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part == 3'd0) begin
+    if (at_prepare_first) begin
       if (control.send_kind == SEND_BLOCK)
         payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
       else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
@@ -982,7 +1096,7 @@ module host_engine
       send_arp   <= control.send_kind == SEND_ARP;
       send_block <= control.send_kind == SEND_BLOCK;
     end
-    if (control.state == S_PREPARE && control.part == 3'd1) begin
+    if (at_prepare_second) begin
       ip_total   <= 16'd28 + {4'd0, payload_length};
       udp_total  <= 16'd8 + {4'd0, payload_length};
       last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
@@ -995,7 +1109,7 @@ module host_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                                   sum_phase <= '0;
-    else if (control.state == S_PREPARE && control.part == 3'd0) sum_phase <= 4'd1;
+    else if (at_prepare_first)                                 sum_phase <= 4'd1;
     else if (sum_phase == 4'd10)                               sum_phase <= '0;
     else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
   end
@@ -1084,10 +1198,40 @@ module host_engine
   logic [7:0] word_pick;
   logic [1:0] pick_select;
 
+  // flags byte k covers words 8 k to 8 k + 7 and goes out as byte 54 + k
+  logic [3:0] flags_byte;
+  logic [7:0] flags_read;
+  logic [7:0] flags_valid;
+  logic       flags_full;
+  logic       flags_partial;
+  logic [7:0] flags_partial_mask;
+
+  assign flags_byte    = byte_index[3:0] + 4'd10;
+  assign flags_full    = control.step[7] || flags_byte < control.step[6:3];
+  assign flags_partial = !control.step[7] && flags_byte == control.step[6:3];
+
+  always_comb begin
+    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(control.step[2:0]);
+  end
+
+  // Uncorrectable flags, one small RAM per bit of a flags byte, written for
+  // every word filled. Flags left from an earlier datagram are masked off by
+  // the word count when they are read.
+  for (genvar column = 0; column < 8; column++) begin : gen_flags
+    logic flag_memory [16];
+
+    always_ff @(posedge clk) begin
+      if (flag_write && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
+    end
+
+    assign flags_read[column]  = flag_memory[flags_byte];
+    assign flags_valid[column] = flags_full || (flags_partial && flags_partial_mask[column]);
+  end
+
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) begin
+    if (load_byte) begin
       header_pick <= header_byte;
-      flags_pick  <= uncorrectable[8 * (int'(byte_index[4:0]) + 10) % 128 +: 8];
+      flags_pick  <= flags_read & flags_valid;
       word_pick   <= word_register[8 * ((13 - int'(byte_index[2:0])) % 8) +: 8];
       if (byte_index < 12'd54)                        pick_select <= 2'd0;
       else if (send_block && byte_index < 12'd70)     pick_select <= 2'd1;
@@ -1120,22 +1264,22 @@ module host_engine
   assign word_index  = 7'(word_offset >> 3);
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE) send_slot <= control.slot;
+    if (at_prepare) send_slot <= control.slot;
     send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
   end
 
   always_ff @(posedge clk) begin
-    if (control.state == S_PREPARE && control.part < 3'd3) byte_pointer <= '0;
-    else if (copy_load_byte[0])                           byte_pointer <= byte_pointer + 1'b1;
+    if (at_prepare_clear) byte_pointer <= '0;
+    else if (load_byte)   byte_pointer <= byte_pointer + 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (copy_load_byte[0]) begin
+    if (load_byte) begin
       tx_data    <= byte_ahead;
       byte_ahead <= byte_later;
       byte_later <= next_byte;
     end
-    if (copy_load_byte[0] && control.state == S_SEND && byte_pointer[2:0] == 3'd5)
+    if (load_byte && at_send && byte_pointer[2:0] == 3'd5)
       word_register <= store_decoded[63:0];
   end
 
@@ -1145,8 +1289,8 @@ module host_engine
     if (rst) rx_pop <= 1'b0;
     else     rx_pop <= copy_pop[0];
   end
-  assign tx_valid     = copy_send[0];
-  assign tx_last      = copy_last[0];
+  assign tx_valid     = at_send;
+  assign tx_last      = at_last;
   assign block_start  = copy_block_start[0];
   assign block_offset = control.block_offset;
   assign block_count  = control.block_active ? control.block_remaining : 26'd0;
@@ -1164,12 +1308,10 @@ module host_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_take_config[2:1], copy_access[2:1],
+  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_access[2:1],
                     copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
-                    copy_store_write[2:1], copy_store_address[2:1], copy_read_address[2:1],
-                    copy_direct[2:1], copy_load_header[2:1], copy_load_address[2:1],
-                    copy_load_byte[2:1],
-                    copy_fill_clear[2:1], copy_send[2:1], copy_last[2:1],
+                    copy_store_write[2:1], copy_store_address[2:1],
+                    copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], store_decoded[65:64],

@@ -113,6 +113,7 @@ module tb_host_link;
 
   int count_good      = 0;
   int count_fcs       = 0;
+  int count_overflow  = 0;
   int count_ignored   = 0;
   int count_executed  = 0;
   int count_replayed  = 0;
@@ -123,6 +124,7 @@ module tb_host_link;
   always @(posedge eth_rx_clk) begin
     if (rx_frame_good) count_good++;
     if (rx_fcs_error) count_fcs++;
+    if (rx_overflow) count_overflow++;
     if (rx_vote_mismatch) count_mismatch++;
   end
 
@@ -466,7 +468,18 @@ module tb_host_link;
       if (address % 211 != 7)
         check(get64(70 + 8 * i) == held_data(address), $sformatf("word %0d data 0x%016h", address, get64(70 + 8 * i)));
     end
+    check(flags_clear_from(words), $sformatf("flags set beyond the %0d words of the datagram", words));
   endtask
+
+  // the flags of the words a datagram does not carry are clear
+  function automatic bit flags_clear_from(input int words);
+    for (int i = words; i < BLOCK_WORDS; i++) begin
+      logic [7:0] flags;
+      flags = reply[54 + i / 8];
+      if (flags[i % 8]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // ---------------------------------------------------------------- tests
 
@@ -746,7 +759,60 @@ module tb_host_link;
     next_frame(100, got);
     check(got && reply[46] == 8'h83 && reply[47] == STATUS_BUS_ERROR && get16(48) == 16'd0 && get32(50) == 32'd7000,
           "no BUS_ERROR datagram naming the first word not sent");
+    check(got && flags_clear_from(0), "flags set in the BUS_ERROR datagram");
     finish_test("block_cut");
+
+    // Word 2117 is flagged and sits at index 100 of the first datagram, so
+    // the 20-word datagram after it must not carry that flag again.
+    $display("test block_short_flags: a short datagram carries no flag of the datagram before it");
+    request_words.delete();
+    request_words.push_back(32'd148);
+    send_request(32'd136, OP_READ_BLOCK, 16'd0, 32'd2017);
+    request_words.delete();
+    check_block(32'd136, 25'd2017, 128);
+    check_block(32'd136, 25'd2145, 20);
+    finish_test("block_short_flags");
+
+    $display("test block_errors: a READ_BLOCK past the buffer or of no words is refused");
+    request_words.delete();
+    request_words.push_back(32'd16);
+    send_request(32'd137, OP_READ_BLOCK, 16'd0, 32'h01fffff8);
+    check_reply(32'd137, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h01fffff8);
+    request_words.delete();
+    request_words.push_back(32'd0);
+    send_request(32'd138, OP_READ_BLOCK, 16'd0, 32'd0);
+    check_reply(32'd138, OP_READ_BLOCK, STATUS_BAD_LENGTH, 16'd0, 32'd0);
+    request_words.delete();
+    expect_silence(20, "block datagrams after a refused READ_BLOCK");
+    finish_test("block_errors");
+
+    // An empty receive FIFO takes the 2,044 bytes before the check sequence
+    // that the specification gives. As built it fills all 2,048 words with
+    // the two length bytes and 2,046 frame bytes, and drops a longer frame.
+    $display("test receive_fifo_room: an empty receive FIFO takes 2,044 and 2,046 bytes and drops 2,047");
+    expect_silence(10, "a frame before the long frames");
+    for (int size = 2044; size <= 2047; size += (size == 2044 ? 2 : 1)) begin
+      int good_before;
+      int overflow_before;
+      int ignored_before;
+      good_before     = count_good;
+      overflow_before = count_overflow;
+      ignored_before  = count_ignored;
+      frame.delete();
+      push48(48'h020000000099);
+      push48(HOST_MAC);
+      push16(ETHERTYPE_IPV4);
+      while (frame.size() < size) frame.push_back(8'(frame.size()));
+      send_frame();
+      expect_silence(30, "a reply to a frame for another address");
+      if (size < 2047)
+        check(count_good == good_before + 1 && count_overflow == overflow_before && count_ignored == ignored_before + 1,
+              $sformatf("a frame of %0d bytes was not taken whole", size));
+      else
+        check(count_good == good_before && count_overflow == overflow_before + 1 && count_ignored == ignored_before,
+              $sformatf("a frame of %0d bytes was not dropped as an overflow", size));
+    end
+    finish_test("receive_fifo_room");
 
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
