@@ -45,8 +45,11 @@ module capture_lanes #(
 
     // pick the pair at the lane's slip, earlier edge in bit 1
     always_comb begin
-      for (int l = 0; l < LANES; l++)
-        slipped[l] = bits[l][{1'b0, slip[k][l]} +: 2];
+      for (int l = 0; l < LANES; l++) begin
+        logic [2:0] even;
+        for (int j = 0; j < 3; j++) even[j] = bits[l][2 * slip[k][l][2:1] + j];
+        slipped[l] = slip[k][l][0] ? even[2:1] : even[1:0];
+      end
     end
 
     always_ff @(posedge trace_clk or posedge trace_rst) begin
