@@ -61,22 +61,21 @@ module clock_monitor (
       edge_seen     = level != cur.level;
       quiet_reached = cur.quiet == QUIET_LIMIT - 6'd1;
       nxt.level     = level;
-      nxt.quiet     = edge_seen ? 6'd0 : (quiet_reached ? cur.quiet : cur.quiet + 6'd1);
+      nxt.quiet     = edge_seen ? 6'd0 : cur.quiet + 6'(!quiet_reached);
+
+      // Count trips and toggles with the enable as carry in, so that neither
+      // counter needs a hold multiplexer. Sixty quiet cycles restart the
+      // toggle count in either state.
+      nxt.loss_count = cur.loss_count
+                     + 16'(!cur.lost && !edge_seen && quiet_reached && cur.loss_count != 16'hffff);
+      if (!edge_seen && quiet_reached) nxt.steady = '0;
+      else nxt.steady = cur.steady + 16'(cur.lost && edge_seen && cur.steady != 16'hffff);
 
       if (!cur.lost) begin
         // trip after sixty cycles without an edge
-        if (!edge_seen && quiet_reached) begin
-          nxt.lost   = 1'b1;
-          nxt.steady = '0;
-          if (cur.loss_count != 16'hffff) nxt.loss_count = cur.loss_count + 16'd1;
-        end
+        if (!edge_seen && quiet_reached) nxt.lost = 1'b1;
       end else begin
-        // count toggles of a steady clock, restart on any pause
-        if (edge_seen) begin
-          if (cur.steady != 16'hffff) nxt.steady = cur.steady + 16'd1;
-        end else if (quiet_reached) begin
-          nxt.steady = '0;
-        end
+        // leave once the clock has been steady long enough
         if (cur.steady != 16'd0 && cur.steady >= steady_toggles) begin
           nxt.lost  = 1'b0;
           nxt.quiet = '0;

@@ -206,9 +206,9 @@ module frame_assembly
       for (int i = 0; i < 8; i++)
         if (position_voted[k][0]) nxt.srcid[i] = beat[k][i][1];
 
-      // count a frame a clock after the event
-      if (cur.count_invalid && cur.invalid_frames != 16'hffff) nxt.invalid_frames = cur.invalid_frames + 16'd1;
-      if (cur.count_dropped && cur.dropped_frames != 16'hffff) nxt.dropped_frames = cur.dropped_frames + 16'd1;
+      // count a frame a clock after the event, the enable as carry in
+      nxt.invalid_frames = cur.invalid_frames + 16'(cur.count_invalid && cur.invalid_frames != 16'hffff);
+      nxt.dropped_frames = cur.dropped_frames + 16'(cur.count_dropped && cur.dropped_frames != 16'hffff);
 
       core_frame        = cur.srcid[7:3] == 5'd0;
       nxt.count_invalid = position_voted[k][3] && running[k] && !core_frame && cur.srcid != SOURCE_IDLE;
