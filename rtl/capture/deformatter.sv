@@ -98,12 +98,19 @@ module deformatter
     logic                  lost_seen;
     logic                  clear_seen;
     logic [CORES-1:0]      close_pending;
-    logic [CORES-1:0][3:0] close_cause;
+    logic [CORES-1:0][1:0] close_cause;
     logic [15:0]           corrected;
     logic [15:0]           uncorrectable;
   } state_t;
 
   localparam int W = $bits(state_t);
+
+  // A close cause is one of FRAME_LOSS, CLOCK_LOSS and DECODE_RESET, which
+  // differ in their two low bits only, so only those bits are stored.
+  if (CAUSE_CLOCK_LOSS[3:2] != CAUSE_FRAME_LOSS[3:2] || CAUSE_DECODE_RESET[3:2] != CAUSE_FRAME_LOSS[3:2])
+  begin : gen_cause_check
+    $error("deformatter: close causes differ above their two stored bits");
+  end
 
   // every stream is closed with DECODE_RESET when the reset ends
   localparam logic [W-1:0] RESET_STATE = reset_state();
@@ -113,7 +120,7 @@ module deformatter
     state               = '0;
     state.clear_seen    = 1'b1;
     state.close_pending = '1;
-    state.close_cause   = {CORES{CAUSE_DECODE_RESET}};
+    state.close_cause   = {CORES{CAUSE_DECODE_RESET[1:0]}};
     return state;
   endfunction
 
@@ -142,7 +149,7 @@ module deformatter
     logic             raw_move;
     logic             fetched_move;
     logic [CORES-1:0] new_close;
-    logic [3:0]       new_cause;
+    logic [1:0]       new_cause;
 
     logic [27:0]      steer;
     logic [3:0]       kind;
@@ -200,7 +207,7 @@ module deformatter
       decoded_free = !cur.decoded_valid;
       raw_move     = cur.raw_valid && decoded_free && !clearing;
       new_close    = '0;
-      new_cause    = CAUSE_FRAME_LOSS;
+      new_cause    = CAUSE_FRAME_LOSS[1:0];
 
       nxt.lost_seen  = lost[k];
       nxt.clear_seen = fifo_clear[k];
@@ -214,11 +221,12 @@ module deformatter
       end
       if (|(cur.held_select & close_ack)) nxt.held_open = 1'b1;
 
-      // count a word a cycle after it has moved on
+      // Count a word a cycle after it has moved on. The count enable is added
+      // as the carry in, so the counter needs no hold multiplexer.
       nxt.count_corrected     = decoded_move && !flush && cur.decoded_corrected;
       nxt.count_uncorrectable = notice_move && !flush && !cur.decoded_notice;
-      if (cur.count_corrected && cur.corrected != 16'hffff) nxt.corrected = cur.corrected + 16'd1;
-      if (cur.count_uncorrectable && cur.uncorrectable != 16'hffff) nxt.uncorrectable = cur.uncorrectable + 16'd1;
+      nxt.corrected     = cur.corrected + 16'(cur.count_corrected && cur.corrected != 16'hffff);
+      nxt.uncorrectable = cur.uncorrectable + 16'(cur.count_uncorrectable && cur.uncorrectable != 16'hffff);
 
       // act on the decoded word: hold a core frame, close on a notice or an uncorrectable word
       if (decoded_move) nxt.decoded_valid = 1'b0;
@@ -267,7 +275,7 @@ module deformatter
       end
       if (lost[k] && !cur.lost_seen) begin
         new_close = '1;
-        new_cause = CAUSE_CLOCK_LOSS;
+        new_cause = CAUSE_CLOCK_LOSS[1:0];
       end else if (fifo_clear[k] && !cur.clear_seen && !lost[k]) begin
         new_close = '1;
       end
@@ -387,7 +395,7 @@ module deformatter
     assign in_parity[p]   = beat_parity;
     assign in_count[p]    = beat_count;
     assign close_req[p]   = status.close_pending[p];
-    assign close_cause[p] = status.close_cause[p];
+    assign close_cause[p] = {CAUSE_FRAME_LOSS[3:2], status.close_cause[p]};
   end
 
   assign ecc_corrected     = status.corrected;
