@@ -206,12 +206,16 @@ module frame_assembly
       for (int i = 0; i < 8; i++)
         if (position_voted[k][0]) nxt.srcid[i] = beat[k][i][1];
 
-      // count a frame a clock after the event, the enable as carry in
-      nxt.invalid_frames = cur.invalid_frames + 16'(cur.count_invalid && cur.invalid_frames != 16'hffff);
-      nxt.dropped_frames = cur.dropped_frames + 16'(cur.count_dropped && cur.dropped_frames != 16'hffff);
+      // Count a frame a clock after the event, with the count flag as the
+      // adder's carry in, and leave the flag clear at a full count. Testing
+      // the count a clock early is exact because each event is tied to one
+      // beat position, so two never come in consecutive clocks.
+      nxt.invalid_frames = cur.invalid_frames + 16'(cur.count_invalid);
+      nxt.dropped_frames = cur.dropped_frames + 16'(cur.count_dropped);
 
       core_frame        = cur.srcid[7:3] == 5'd0;
-      nxt.count_invalid = position_voted[k][3] && running[k] && !core_frame && cur.srcid != SOURCE_IDLE;
+      nxt.count_invalid = position_voted[k][3] && running[k] && !core_frame && cur.srcid != SOURCE_IDLE
+                       && cur.invalid_frames != 16'hffff;
       if (position_voted[k][3]) begin
         nxt.out_srcid = cur.srcid;
         nxt.out_core  = running[k] && core_frame;
@@ -232,7 +236,7 @@ module frame_assembly
         nxt.pending   = cur.out_core;
         nxt.word_core = cur.out_srcid[2:0];
       end
-      nxt.count_dropped = drop && !fifo_clear[k];
+      nxt.count_dropped = drop && !fifo_clear[k] && cur.dropped_frames != 16'hffff;
       if (drop && !fifo_clear[k]) begin
         nxt.loss_mask[cur.word_core] = 1'b1;
         nxt.notice_due               = 1'b1;
@@ -268,6 +272,16 @@ module frame_assembly
     end
 
     assign fifo_write[k] = attempt;
+
+`ifndef SYNTHESIS
+    // check that no count flag is raised in two clocks in a row
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge trace_clk) begin
+      if (!trace_rst && ((cur.count_invalid && nxt.count_invalid) || (cur.count_dropped && nxt.count_dropped)))
+        $error("frame_assembly: copy %0d count flag raised in two clocks in a row", k);
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     assign idle_valid[k] = cur.check_valid;
     assign idle_error[k] = cur.check_error;
