@@ -242,13 +242,10 @@ module lane_training_serial #(
   logic [2:0][LANES-1:0]            slip_mismatch;
   logic [2:0][LANES-1:0]            error_event;
 
-  // The slow terms of a step are functions of the voted state alone, so they
+  // Most slow terms of a step are functions of the voted state alone, so they
   // are worked out once and loaded into one register per copy. Each copy
   // reads only its own register, so an upset there reaches one copy.
   typedef struct packed {
-    logic             lower;
-    logic [6:0]       centre;
-    logic             edge_fault;
     logic             last_lane;
     logic             any_fault;
     logic [6:0]       check_tap;
@@ -331,11 +328,8 @@ module lane_training_serial #(
     logic [2:0]             cut_q;
     logic                   settled;
     logic                   checking;
-    // live terms, which the testbench compares with the registered ones
-    /* verilator lint_off UNUSEDSIGNAL */
     logic                   lower;
     logic [6:0]             centre;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic                   lower_q;
     logic [6:0]             centre_q;
     logic                   edge_fault_q;
@@ -442,12 +436,18 @@ module lane_training_serial #(
       frame_control    = beat[k][FC] == 2'b11;
     end
 
+    // The sweep spans less than one unit interval, so the failing taps form
+    // one region at most. The lane settles at the centre of the wider side.
+    // It is worked out in every copy, because as one shared term the compare
+    // and its routing to three registers limited trace_clk.
+    always_comb begin
+      lower = cur.seen_bad && cur.first_bad >= 7'd127 - cur.last_bad;
+      if (!cur.seen_bad) centre = 7'd64;
+      else if (lower)    centre = cur.first_bad >> 1;
+      else               centre = 7'd64 + 7'((8'(cur.last_bad) + 8'd1) >> 1);
+    end
+
     // this copy's registers of the slow terms
-    assign lower        = terms.lower;
-    assign centre       = terms.centre;
-    assign lower_q      = terms_q[k].lower;
-    assign centre_q     = terms_q[k].centre;
-    assign edge_fault_q = terms_q[k].edge_fault;
     assign last_lane_q  = terms_q[k].last_lane;
     assign any_fault_q  = terms_q[k].any_fault;
     assign check_tap    = terms_q[k].check_tap;
@@ -458,13 +458,16 @@ module lane_training_serial #(
     assign left_one_q   = terms_q[k].left_one;
     assign window_lane  = terms_q[k].window_lane;
 
-    // Register the terms that rest on this copy's own samples and inputs. Each
+    // Register the other terms from this copy's vote, samples and inputs. Each
     // is rebuilt on every clock and used in the second clock of a step, when
     // the state has not moved since the first. Lanes are measured at
     // different clocks, so every edge is referred to the free count. Two unit
     // intervals pass per clock, which keeps the edge parity.
     always_ff @(posedge trace_clk or posedge trace_rst) begin
       if (trace_rst) begin
+        lower_q         <= 1'b0;
+        centre_q        <= '0;
+        edge_fault_q    <= 1'b0;
         fault_here_q    <= 1'b0;
         idle_bad_q      <= 1'b0;
         start_q         <= 1'b0;
@@ -473,6 +476,9 @@ module lane_training_serial #(
         lock_error_q    <= 1'b0;
         lock_error_prev <= 1'b0;
       end else begin
+        lower_q         <= lower;
+        centre_q        <= centre;
+        edge_fault_q    <= lower && cur.first_bad == 7'd0;
         fault_here_q    <= |(cur.lane_fault & window_lane);
         idle_bad_q      <= idle_valid[k] && idle_error[k] != '0;
         start_q         <= train_start || (start_q && cur.half);
@@ -797,14 +803,7 @@ module lane_training_serial #(
     assign running[k]    = in_phase(cur.phase, P_RUN);
   end
 
-  // The sweep spans less than one unit interval, so the failing taps form one
-  // region at most. The lane settles at the centre of the wider side.
   always_comb begin
-    terms.lower = status.seen_bad && status.first_bad >= 7'd127 - status.last_bad;
-    if (!status.seen_bad) terms.centre = 7'd64;
-    else if (terms.lower) terms.centre = status.first_bad >> 1;
-    else                  terms.centre = 7'd64 + 7'((8'(status.last_bad) + 8'd1) >> 1);
-    terms.edge_fault = terms.lower && status.first_bad == 7'd0;
     terms.last_lane  = status.lane == LANE_BITS'(FC);
     terms.any_fault  = status.lane_fault != '0;
     terms.check_tap  = 7'(status.step - SWEEP_LAG);
