@@ -242,22 +242,13 @@ module lane_training_serial #(
   logic [2:0][LANES-1:0]            slip_mismatch;
   logic [2:0][LANES-1:0]            error_event;
 
-  // The cut of the edge circle and the lane decode are functions of the
-  // voted state alone, so they are worked out once and loaded into one
-  // register per copy. Each copy reads only its own register, so an upset
-  // there reaches one copy.
-  typedef struct packed {
-    logic [2:0]       cut;
-    logic [LANES-1:0] window_lane;
-  } terms_t;
-
-  terms_t       terms;
-  terms_t [2:0] terms_q;
-
-  // Pick the override and CFLAG of the lane in training once, from copy 0's
-  // registered lane decode, and register them. These inputs exist only once,
-  // so three pickers would not add protection. A pick is valid three clocks
-  // after the lane number changes, before the second clock of the second step.
+  // Pick the override and CFLAG of the lane in training once, from a vote of
+  // the three lane numbers, and register them. These inputs exist only once,
+  // so three pickers would not add protection. The lane is decoded into a
+  // register first, so a pick is valid three clocks after the lane number
+  // changes, before the second clock of the second step.
+  logic [2:0][LANE_BITS-1:0]        copy_lane;
+  logic [LANE_BITS-1:0]             lane_voted;
   logic [LANES-1:0]                 picked_lane;
   logic [6:0]                       picked_tap;
   logic [2:0]                       picked_slip;
@@ -266,7 +257,16 @@ module lane_training_serial #(
   logic [2:0]                       lane_slip_pick;
   logic                             lane_cflag_pick;
 
-  assign picked_lane = terms_q[0].window_lane;
+  for (genvar k = 0; k < 3; k++) begin : gen_lane_number
+    /* verilator lint_off UNUSEDSIGNAL */
+    state_t copy_state;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign copy_state   = copy_q[k];
+    assign copy_lane[k] = copy_state.lane;
+  end
+
+  tmr_vote #(.WIDTH(LANE_BITS)) lane_vote (
+    .a(copy_lane[0]), .b(copy_lane[1]), .c(copy_lane[2]), .voted(lane_voted));
 
   // select as an AND-OR of the one-hot lane
   always_comb begin
@@ -282,10 +282,12 @@ module lane_training_serial #(
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
+      picked_lane  <= '0;
       picked_tap   <= '0;
       picked_slip  <= '0;
       picked_cflag <= 1'b0;
     end else begin
+      for (int l = 0; l < LANES; l++) picked_lane[l] <= lane_voted == LANE_BITS'(l);
       picked_tap   <= lane_tap_pick;
       picked_slip  <= lane_slip_pick;
       picked_cflag <= lane_cflag_pick;
@@ -301,6 +303,7 @@ module lane_training_serial #(
     action_t                others_q;
     logic                   phase_lost_q;
     action_t                act;
+    logic [LANES-1:0]       selected;
     logic [LANES-1:0]       window_lane;
     logic [LANES-1:0]       tap_write;
     logic [LANES-1:0]       slip_write;
@@ -390,11 +393,14 @@ module lane_training_serial #(
     // Take the newest pair of the lane in training into a window of its own and
     // check it against the pattern, a clock later again. This copy's history
     // feeds only this copy, so the registers stay triplicated. The lane select
-    // of the window is this copy's registered decode. It lags a lane change by
-    // a clock, which the settling of four steps after every change covers.
+    // of the window is registered. It lags a lane change by a clock, which the
+    // settling of four steps after every change covers.
     always_comb begin
       pair = '0;
-      for (int l = 0; l < LANES; l++) pair = pair | (window_lane[l] ? history[k][l][1:0] : 2'b00);
+      for (int l = 0; l < LANES; l++) begin
+        selected[l] = cur.lane == LANE_BITS'(l);
+        pair        = pair | (window_lane[l] ? history[k][l][1:0] : 2'b00);
+      end
     end
 
     always_comb begin
@@ -404,12 +410,14 @@ module lane_training_serial #(
 
     always_ff @(posedge trace_clk or posedge trace_rst) begin
       if (trace_rst) begin
+        window_lane  <= '0;
         window       <= '0;
         sample_valid <= 1'b0;
         sample_edge  <= '0;
         valid_prev   <= 1'b0;
         valid_prev2  <= 1'b0;
       end else begin
+        window_lane  <= selected;
         window       <= {window[7:0], pair};
         sample_valid <= found[3];
         sample_edge  <= found[2:0];
@@ -424,16 +432,8 @@ module lane_training_serial #(
     // at least four steps since the lane changed, below the time-out
     assign settled = cur.step[4:2] != '0;
 
-    always_comb begin
-      control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
-      control_error    = beat[k][FC] != control_expected;
-      frame_control    = beat[k][FC] == 2'b11;
-    end
-
     // The sweep spans less than one unit interval, so the failing taps form
     // one region at most. The lane settles at the centre of the wider side.
-    // It is worked out in every copy, because as one shared term the compare
-    // and its routing to three registers limited trace_clk.
     always_comb begin
       lower = cur.seen_bad && cur.first_bad >= 7'd127 - cur.last_bad;
       if (!cur.seen_bad) centre = 7'd64;
@@ -441,15 +441,17 @@ module lane_training_serial #(
       else               centre = 7'd64 + 7'((8'(cur.last_bad) + 8'd1) >> 1);
     end
 
-    // this copy's registers of the shared terms
-    assign cut_q       = terms_q[k].cut;
-    assign window_lane = terms_q[k].window_lane;
+    always_comb begin
+      control_expected = (cur.beat == 2'd0) ? 2'b11 : 2'b00;
+      control_error    = beat[k][FC] != control_expected;
+      frame_control    = beat[k][FC] == 2'b11;
+    end
 
-    // Register the other terms from this copy's vote, samples and inputs. Each
-    // is rebuilt on every clock and used in the second clock of a step, when
-    // the state has not moved since the first. Lanes are measured at
-    // different clocks, so every edge is referred to the free count. Two unit
-    // intervals pass per clock, which keeps the edge parity.
+    // Register the slow terms and the values that a step applies. Each is
+    // rebuilt from this copy's vote on every clock and used in the second
+    // clock of a step, when the state has not moved since the first. Lanes
+    // are measured at different clocks, so every edge is referred to the free
+    // count. Two unit intervals pass per clock, which keeps the edge parity.
     always_ff @(posedge trace_clk or posedge trace_rst) begin
       if (trace_rst) begin
         lower_q         <= 1'b0;
@@ -458,17 +460,18 @@ module lane_training_serial #(
         fault_here_q    <= 1'b0;
         last_lane_q     <= 1'b0;
         any_fault_q     <= 1'b0;
+        idle_bad_q      <= 1'b0;
+        start_q         <= 1'b0;
         check_tap       <= '0;
+        edge_q          <= '0;
+        cut_q           <= '0;
+        frame_control_q <= 1'b0;
+        lock_error_q    <= 1'b0;
+        lock_error_prev <= 1'b0;
         phase_lost_q    <= 1'b0;
         timeout_q       <= 1'b0;
         left_zero_q     <= 1'b0;
         left_one_q      <= 1'b0;
-        idle_bad_q      <= 1'b0;
-        start_q         <= 1'b0;
-        edge_q          <= '0;
-        frame_control_q <= 1'b0;
-        lock_error_q    <= 1'b0;
-        lock_error_prev <= 1'b0;
       end else begin
         lower_q         <= lower;
         centre_q        <= centre;
@@ -476,18 +479,19 @@ module lane_training_serial #(
         fault_here_q    <= |(cur.lane_fault & window_lane);
         last_lane_q     <= cur.lane == LANE_BITS'(FC);
         any_fault_q     <= cur.lane_fault != '0;
-        check_tap       <= 7'(cur.step - SWEEP_LAG);
-        phase_lost_q    <= cur.phase == '0;
-        timeout_q       <= reached(cur.step, IDLE_TIMEOUT - 8'd1);
-        left_zero_q     <= cur.move_left == 7'd0;
-        left_one_q      <= cur.move_left == 7'd1;
         idle_bad_q      <= idle_valid[k] && idle_error[k] != '0;
         start_q         <= train_start || (start_q && cur.half);
+        check_tap       <= 7'(cur.step - SWEEP_LAG);
         edge_q          <= sample_edge - {cur.count, 1'b0};
+        cut_q           <= CUT_TABLE[3 * cur.occupied +: 3];
         frame_control_q <= in_phase(cur.phase, P_LOCK_FIND) && frame_control;
         lock_error_q    <= in_phase(cur.phase, P_LOCK_CHECK)
                            && (control_error || (idle_bad_q && !override_enable));
         lock_error_prev <= lock_error_q;
+        phase_lost_q    <= cur.phase == '0;
+        timeout_q       <= reached(cur.step, IDLE_TIMEOUT - 8'd1);
+        left_zero_q     <= cur.move_left == 7'd0;
+        left_one_q      <= cur.move_left == 7'd1;
       end
     end
 
@@ -804,18 +808,6 @@ module lane_training_serial #(
     assign running[k]    = in_phase(cur.phase, P_RUN);
   end
 
-  always_comb begin
-    terms.cut = CUT_TABLE[3 * status.occupied +: 3];
-    for (int l = 0; l < LANES; l++) terms.window_lane[l] = status.lane == LANE_BITS'(l);
-  end
-
-  // Keep each copy's register in an instance of its own, because synthesis
-  // merges flip-flops with the same input.
-  for (genvar k = 0; k < 3; k++) begin : gen_terms
-    term_register #(.WIDTH($bits(terms_t))) hold (
-      .clk(trace_clk), .rst(trace_rst), .d(terms), .q(terms_q[k]));
-  end
-
   // Count lane errors in one copy with a parity bit per counter, because three
   // copies of 17 counters would cost more than the rest of the unit. A counter
   // that fails its parity is set to 255 and flagged as a vote mismatch.
@@ -827,7 +819,6 @@ module lane_training_serial #(
 
   logic [LANES-1:0][7:0] count_sum;
 
-  // add the count as a carry in, with no hold multiplexer after the adder
   always_comb
     for (int l = 0; l < LANES; l++) begin
       parity_bad[l] = ^{errors[l], errors_parity[l]};
@@ -905,24 +896,3 @@ module lane_training_serial #(
   assign vote_mismatch     = |mismatch | |tap_mismatch | |slip_mismatch | |parity_bad;
 
 endmodule
-
-// Register of the training's slow terms, one instance per copy. It lives in
-// this file because the unit tests list their source files.
-/* verilator lint_off DECLFILENAME */
-(* keep_hierarchy *)
-module term_register #(
-  parameter int WIDTH = 1
-) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
-);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) q <= '0;
-    else     q <= d;
-  end
-
-endmodule
-/* verilator lint_on DECLFILENAME */

@@ -6,7 +6,14 @@ LUT4 and 377 CCU2C, or 9,963 logic cells counting a CCU2C as two, in the
 whole-image synthesis of commit e62d5de, whose RTL is that of 8d1ad0b. The
 target was 6,000 logic cells with the same function, protection and tests.
 It was not reached. Commit fc1bb4b takes 9,183 logic cells, 780 (7.8%)
-fewer.
+fewer. Its last step was then reverted on main, so the training is that of
+3e7929b (9,334 logic cells for the unit): fc1bb4b loads one shared
+computation of the cut table and lane decode into the registers of all
+three copies, so a LUT there drives flip-flops of every copy, which the
+triplication rule forbids. The netlist check did not see it, because it
+does not treat the `gen_terms` registers as copies. On 3e7929b `trace_clk`
+reached 126.84, 130.36, 142.59 and 136.18 MHz and `decode_clk` 104.79,
+106.59, 112.42 and 112.12 MHz on seeds 1 to 4, both met on seeds 3 and 4.
 
 The whole-image figures are the row `eltanin_top.core.capture` of
 `build/synth/utilization.txt` after `make synth`. The split by module comes
