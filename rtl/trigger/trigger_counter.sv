@@ -21,13 +21,13 @@ module trigger_counter (
     end
   end
 
-  // Clear synchronously, so that the clear drives the flip-flops' reset
-  // input rather than a LUT per bit. Bit 0 takes an event that arrived with
-  // the clear, which is counted after it.
+  // Take the saturation from the carry out of the increment, which costs one
+  // more carry cell instead of a 32-input AND.
   logic [31:0] next;
+  logic        saturated;
   logic        counting;
-  assign next     = count + 32'd1;
-  assign counting = pending && count != '1;
+  assign {saturated, next} = {1'b0, count} + 33'd1;
+  assign counting  = pending && !saturated;
 
   always_ff @(posedge clk) begin
     if (clearing)      count[31:1] <= '0;
