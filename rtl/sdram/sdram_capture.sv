@@ -60,9 +60,9 @@ module sdram_capture
   localparam logic [31:0] DESCRIPTOR_MAGIC = 32'h454c_5444;
 
   // descriptor states
-  localparam logic [7:0] DESCRIPTOR_RUNNING   = 8'd1;
-  localparam logic [7:0] DESCRIPTOR_HELD      = 8'd2;
-  localparam logic [7:0] DESCRIPTOR_SUSPENDED = 8'd3;
+  localparam logic [1:0] DESCRIPTOR_RUNNING   = 2'd1;
+  localparam logic [1:0] DESCRIPTOR_HELD      = 2'd2;
+  localparam logic [1:0] DESCRIPTOR_SUSPENDED = 2'd3;
 
   // commands {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_NOP       = 4'b0111;
@@ -111,7 +111,7 @@ module sdram_capture
   typedef struct packed {
     logic [12:0]   state;           // one-hot, indexed by state_t
     close_reason_t reason;
-    logic [7:0]    descriptor_state;
+    logic [1:0]    descriptor_state;
     logic          self_refresh_after;
     logic [13:0]   timer;
     logic          timer_zero;
@@ -125,7 +125,6 @@ module sdram_capture
     logic [24:0]   trigger_position;
     logic          row_open;        // the pointer's row is active and tRCD has passed
     logic          next_open;       // the following row is active
-    logic [14:0]   following;       // {row, bank} of the row after the pointer's
     logic          old_pending;     // previous row still to be precharged
     logic [1:0]    old_bank;
     logic [3:0]    step;            // descriptor word index
@@ -193,7 +192,6 @@ module sdram_capture
     value.timer_zero                 = 1'b1;
     value.state[S_INIT_WAIT]         = 1'b1;
     value.pointer_flags.first_column = 1'b1;
-    value.following                  = 15'd1;
     return value;
   endfunction
 
@@ -216,7 +214,7 @@ module sdram_capture
 
   // descriptor words, three copies at columns 0, 256 and 512 of the top row
   logic [63:0] descriptor_word [4];
-  assign descriptor_word[0] = {DESCRIPTOR_MAGIC, 16'h0001, 8'h00, c.descriptor_state};
+  assign descriptor_word[0] = {DESCRIPTOR_MAGIC, 16'h0001, 14'h0000, c.descriptor_state};
   assign descriptor_word[1] = {c.wrapped, 38'd0, c.pointer};
   assign descriptor_word[2] = {c.triggered, 38'd0, c.trigger_position};
   assign descriptor_word[3] = {40'd0, c.upper_time};
@@ -296,9 +294,15 @@ module sdram_capture
   logic [1:0]  pointer_bank;
   logic [12:0] pointer_row;
   logic [9:0]  pointer_column;
+  logic [14:0] following;
   assign pointer_bank   = c.pointer[11:10];
   assign pointer_row    = c.pointer[24:12];
   assign pointer_column = c.pointer[9:0];
+
+  // {row, bank} of the row opened ahead
+  // It is always the row after the pointer's, so it is formed from the voted
+  // pointer rather than held as triplicated state.
+  assign following = row_after(c.pointer[24:10]);
 
   // descriptor recovery at start-up: the first copy whose four words decode wins
   logic [63:0] recovered_words [4];
@@ -335,8 +339,8 @@ module sdram_capture
     end else begin
       copy_good <= copy_done && !recovered_bad && read_decoded[65:64] != ECC_UNCORRECTABLE
                    && recovered_words[0][63:32] == DESCRIPTOR_MAGIC
-                   && (recovered_words[0][7:0] == DESCRIPTOR_HELD
-                       || recovered_words[0][7:0] == DESCRIPTOR_SUSPENDED);
+                   && (recovered_words[0][7:0] == 8'(DESCRIPTOR_HELD)
+                       || recovered_words[0][7:0] == 8'(DESCRIPTOR_SUSPENDED));
       if (copy_done) read_copy <= read_copy + 2'd1;
     end
   end
@@ -507,10 +511,6 @@ module sdram_capture
                     (now.old_pending && !(choice.run_close_old || choice.start || choice.close_rows));
     if (choice.run_last_column) n.old_bank = now.pointer[11:10];
 
-    if (choice.run_last_column)  n.following = now.pointer_flags.last_word ? 15'd1 : row_after(now.following);
-    else if (choice.recover)     n.following = row_after(shared.recovered_pointer[24:10]);
-    else if (choice.start)       n.following = 15'd1;
-
     // descriptor word index
     n.step = ({4{choice.step_count}}                                          & step_count)
            | ({4{choice.self_refresh_issue}}                                  & 4'd1)
@@ -593,7 +593,7 @@ module sdram_capture
       .close_for_refresh      (voted_copy.reason == CLOSE_FOR_REFRESH),
       .self_refresh_after     (voted_copy.self_refresh_after),
       .descriptor_running     (voted_copy.descriptor_state == DESCRIPTOR_RUNNING),
-      .descriptor_clear       (voted_copy.descriptor_state == 8'd0),
+      .descriptor_clear       (voted_copy.descriptor_state == 2'd0),
       .self_refresh_request   (own.self_refresh_request),
       .hold_request           (own.hold_request),
       .arm                    (own.arm),
@@ -703,11 +703,11 @@ module sdram_capture
   assign cmd         = CMD_NOP ^ cmd_change;
   assign cmd_bank    = ({2{d.run_write || d.run_open}}              & pointer_bank)
                      | ({2{d.run_close_old}}                        & c.old_bank)
-                     | ({2{d.run_open_next}}                        & c.following[1:0])
+                     | ({2{d.run_open_next}}                        & following[1:0])
                      | ({2{open_descriptor || descriptor_column}}   & DESCRIPTOR_BASE[11:10]);
   assign cmd_address = ({13{d.run_write}}                           & {3'b000, pointer_column})
                      | ({13{d.run_open}}                            & pointer_row)
-                     | ({13{d.run_open_next}}                       & c.following[14:2])
+                     | ({13{d.run_open_next}}                       & following[14:2])
                      | ({13{precharge_all}}                         & 13'h0400)
                      | ({13{d.init_mode}}                           & MODE_VALUE)
                      | ({13{open_descriptor}}                       & DESCRIPTOR_BASE[24:12])
