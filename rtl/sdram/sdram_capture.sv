@@ -198,11 +198,26 @@ module sdram_capture
   // SDRAM word address: {row[12:0], bank[1:0], column[9:0]}
   localparam logic [14:0] LAST_ROW_BANK = USABLE_WORDS[24:10] - 15'd1;
 
+  // column at or above a constant, as plain logic from the top bit down
+  // A compare against a constant is a few LUTs this way, where synthesis
+  // would otherwise build a carry chain of five cells.
+  function automatic logic column_at_least(input logic [9:0] column, input logic [9:0] bound);
+    logic above;
+    logic equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 9; i >= 0; i--) begin
+      above = above || (equal && column[i] && !bound[i]);
+      equal = equal && column[i] == bound[i];
+    end
+    return above || equal;
+  endfunction
+
   function automatic pointer_flags_t flags_of(input logic [24:0] pointer);
     pointer_flags_t flags;
     flags.first_column     = pointer[9:0] == 10'd0;
-    flags.column_from_4    = pointer[9:0] >= 10'd4;
-    flags.column_from_1000 = pointer[9:0] >= 10'd1000;
+    flags.column_from_4    = column_at_least(pointer[9:0], 10'd4);
+    flags.column_from_1000 = column_at_least(pointer[9:0], 10'd1000);
     flags.last_column      = pointer[9:0] == 10'd1023;
     flags.last_word        = pointer == USABLE_WORDS - 25'd1;
     return flags;
@@ -345,6 +360,11 @@ module sdram_capture
     end
   end
 
+  // flags of the recovered pointer, formed once and registered for the copies
+  // The pointer word lands two cycles before its copy is judged.
+  pointer_flags_t recovered_flags;
+  always_ff @(posedge clk) recovered_flags <= flags_of(recovered_words[1][24:0]);
+
   // inputs that every control copy reads
   // Each copy takes them through its own kept instance. Synthesis would
   // otherwise merge the copies' identical logic on these inputs into cells
@@ -358,6 +378,7 @@ module sdram_capture
     logic [READ_LATENCY-1:0] read_pending;
     logic                    copy_good;
     logic [24:0]             recovered_pointer;
+    pointer_flags_t          recovered_flags;
     logic                    recovered_wrapped;
     logic [24:0]             recovered_position;
     logic                    recovered_triggered;
@@ -378,6 +399,7 @@ module sdram_capture
     read_pending:         read_pending,
     copy_good:            copy_good,
     recovered_pointer:    recovered_words[1][24:0],
+    recovered_flags:      recovered_flags,
     recovered_wrapped:    recovered_words[1][63],
     recovered_position:   recovered_words[2][24:0],
     recovered_triggered:  recovered_words[2][63],
@@ -409,8 +431,8 @@ module sdram_capture
 
     // flags of the word after the pointer
     advanced_flags.first_column     = now.pointer_flags.last_column;
-    advanced_flags.column_from_4    = now.pointer[9:0] >= 10'd3 && !now.pointer_flags.last_column;
-    advanced_flags.column_from_1000 = now.pointer[9:0] >= 10'd999 && !now.pointer_flags.last_column;
+    advanced_flags.column_from_4    = column_at_least(now.pointer[9:0], 10'd3) && !now.pointer_flags.last_column;
+    advanced_flags.column_from_1000 = column_at_least(now.pointer[9:0], 10'd999) && !now.pointer_flags.last_column;
     advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
     advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
 
@@ -469,7 +491,7 @@ module sdram_capture
       n.wrapped       = now.wrapped || now.pointer_flags.last_word;
     end else if (choice.recover) begin
       n.pointer       = shared.recovered_pointer;
-      n.pointer_flags = flags_of(shared.recovered_pointer);
+      n.pointer_flags = shared.recovered_flags;
       n.wrapped       = shared.recovered_wrapped;
     end else if (choice.start) begin
       n.pointer       = 25'd0;
