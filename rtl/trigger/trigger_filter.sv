@@ -426,6 +426,13 @@ module trigger_filter
   assign count_one       = post_trigger_count == 32'd1;
   assign pretrigger_zero = pretrigger_count == 32'd0;
 
+  // value that a load of the remaining count takes
+  // Every load in the cycle of a start takes the pretrigger count, and every
+  // other load the post-trigger count, so the choice is made once here and
+  // each copy selects only between it and its own decrement.
+  logic [31:0] count_load;
+  assign count_load = start ? pretrigger_count : post_trigger_count;
+
   typedef enum logic [1:0] {
     SEND_RECORD,
     SEND_TRIGGER,
@@ -592,7 +599,7 @@ module trigger_filter
 
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
-      n.remaining = post_trigger_count;
+      n.remaining = count_load;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -625,7 +632,7 @@ module trigger_filter
       end else if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = post_trigger_count;
+        n.remaining = count_load;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -657,7 +664,7 @@ module trigger_filter
       if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = post_trigger_count;
+        n.remaining = count_load;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -666,7 +673,7 @@ module trigger_filter
     if (start) begin
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
-      n.remaining = pretrigger_count;
+      n.remaining = count_load;
       n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
