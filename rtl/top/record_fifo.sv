@@ -57,7 +57,8 @@ module record_fifo
   // the queue has room for every word still on its way, which sustains one
   // record per cycle without the output's ready in the FIFO's read enable.
   typedef struct packed {
-    logic [AHEAD-1:0] filled;       // read-ahead slots in use, slot 0 first
+    logic [AHEAD-1:0] filled;       // read-ahead words queued, as a thermometer
+    logic [1:0]       head;         // queue slot of the oldest word
     logic       fetch;              // the FIFO's read data holds a word
     logic       raw;                // the raw register holds a word
     logic       checked;            // the syndrome register holds a word
@@ -92,6 +93,7 @@ module record_fifo
       if (voted_copy.raw && !check_load)      next_copy.filled = {voted_copy.filled[AHEAD-2:0], 1'b1};
       else if (check_load && !voted_copy.raw) next_copy.filled = {1'b0, voted_copy.filled[AHEAD-1:1]};
       else                                    next_copy.filled = voted_copy.filled;
+      next_copy.head    = voted_copy.head + 2'(check_load);
       next_copy.fetch   = rd_en[k];
       next_copy.raw     = voted_copy.fetch;
       next_copy.checked = check_load || (voted_copy.checked && !output_load);
@@ -115,18 +117,17 @@ module record_fifo
   logic             pop;
   logic             output_load;
   logic             check_load;
-  logic [AHEAD-1:0] land;
-  logic [AHEAD-1:0] load;
-  logic [AHEAD-1:0] enable;
 
   assign pop         = read.full && out_ready;
   assign output_load = read.checked && (!read.full || out_ready);
   assign check_load  = read.filled[0] && (!read.checked || output_load);
 
-  // the raw word lands behind the last filled slot, or one lower when the queue moves
-  assign land   = {AHEAD{read.raw}} & {read.filled[AHEAD-2:0], 1'b1} & ~read.filled;
-  assign load   = check_load ? {1'b0, land[AHEAD-1:1]} : land;
-  assign enable = {AHEAD{check_load}} | land;
+  // the raw word lands in the slot after the last word queued
+  logic [1:0] tail;
+  always_comb begin
+    tail = read.head;
+    for (int i = 0; i < AHEAD; i++) tail = tail + 2'(read.filled[i]);
+  end
 
   // register the FIFO's read data as it leaves the RAM
   logic [71:0] raw_word;
@@ -134,16 +135,15 @@ module record_fifo
   always_ff @(posedge rd_clk) raw_word <= rd_data;
 
   // queue the words still encoded, so SECDED covers them
-  logic [AHEAD-1:0][71:0] ahead_word;
+  // The queue is distributed RAM written at the tail and read at the head,
+  // which needs neither flip-flops nor a shift multiplexer for its words.
+  (* ram_style = "distributed" *)
+  logic [71:0] ahead_ram [AHEAD];
+  logic [71:0] ahead_word;
 
-  always_ff @(posedge rd_clk) begin
-    for (int i = 0; i < AHEAD; i++) begin
-      if (enable[i]) begin
-        if (load[i])             ahead_word[i] <= raw_word;
-        else if (i < AHEAD - 1)  ahead_word[i] <= ahead_word[i+1];
-      end
-    end
-  end
+  always_ff @(posedge rd_clk) if (read.raw) ahead_ram[tail] <= raw_word;
+
+  assign ahead_word = ahead_ram[read.head];
 
   // take the syndrome, with byte parity of the data and the word's overall parity
   // The overall parity of a word equals the parity of its syndrome, because
@@ -156,10 +156,10 @@ module record_fifo
 
   always_ff @(posedge rd_clk) begin
     if (check_load) begin
-      check_data     <= ahead_word[0][63:0];
-      check_syndrome <= secded_syndrome(ahead_word[0]);
-      check_parity   <= byte_parity64(ahead_word[0][63:0]);
-      check_overall  <= ^ahead_word[0];
+      check_data     <= ahead_word[63:0];
+      check_syndrome <= secded_syndrome(ahead_word);
+      check_parity   <= byte_parity64(ahead_word[63:0]);
+      check_overall  <= ^ahead_word;
     end
   end
 
