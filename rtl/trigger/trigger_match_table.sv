@@ -103,21 +103,7 @@ module trigger_match_table
   assign read_address = (current.phase == REPAIR_READ) ? current.address
                       : scrub_read ? scrub_address : current.scrub_at;
 
-  // read as an AND-OR over the words with a one-hot select
-  // It takes about 50 fewer LUTs than the multiplexer tree that synthesis
-  // builds from an indexed read.
-  logic [WORDS-1:0] read_select;
-  logic [71:0]      read_any;
-
-  always_comb begin
-    read_any = '0;
-    for (int w = 0; w < WORDS; w++) begin
-      read_select[w] = read_address == ADDRESS_BITS'(w);
-      read_any       = read_any | ({72{read_select[w]}} & stored[w]);
-    end
-  end
-
-  always_ff @(posedge clk) read_word <= read_any;
+  always_ff @(posedge clk) read_word <= stored[read_address];
 
   // take the syndrome, then correct the data bits or the check bit it names
   logic [71:0] checked_word;
