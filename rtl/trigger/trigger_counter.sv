@@ -27,8 +27,11 @@ module trigger_counter (
   logic        saturated;
   logic        counting;
   assign {saturated, next} = {1'b0, count} + 33'd1;
-  assign counting  = pending && !saturated;
+  assign counting          = pending && !saturated;
 
+  // Clear synchronously, so that the clear drives the flip-flops' reset
+  // input rather than a LUT per bit. Bit 0 takes an event that arrived with
+  // the clear, which is counted after it.
   always_ff @(posedge clk) begin
     if (clearing)      count[31:1] <= '0;
     else if (counting) count[31:1] <= next[31:1];
