@@ -127,9 +127,12 @@ than the run-to-run spread of about 40 cells.
 | core.sdram and core.records, 07fb32b | 4,192 | 201 | 1,659 | 4,594 | 4,000 |
 
 The whole image went from 65,966 LUT4 and 6,018 CCU2C to 65,298 and 5,952,
-and from 107 to 125 `TRELLIS_DPR16X4`. `make tmr-check` on the synthesis of
-07fb32b fails only on `core.parser.window` with 5 shared cells, as on
-8d1ad0b. The SDRAM control group has 507 flip-flops and 507 voters (570
+and from 107 to 125 `TRELLIS_DPR16X4`. The bank array and the trace capture,
+whose RTL did not change, came out 82 LUT4 larger and 9 smaller, which is
+the spread that a change elsewhere in the elaborated design brings to a
+partition's synthesis. `make tmr-check` at 8bdf463 repeated the synthesis
+with the same counts and fails only on `core.parser.window` with 5 shared
+cells, as on 8d1ad0b. The SDRAM control group has 507 flip-flops and 507 voters (570
 before), and the record FIFO's read group 30 (24 before).
 
 At 07fb32b `make test-trigger` passes 13 of 13, `make test-recordfifo` 3 of
