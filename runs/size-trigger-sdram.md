@@ -110,8 +110,8 @@ of holding it in the control group cost 33 cells more than it saved. Nine
 event counters that never count in the same cycle (NOT_FORWARDED_COUNT and
 the eight FILTER_DROP_COUNT) sharing one increment cost 44 cells more, the
 selection of the counts outweighing the carry cells. A 3-bit trigger source
-and a shared zero test for the end of the count changed the total by less
-than the run-to-run spread of about 40 cells.
+and a shared zero test for the end of the count came out 25 cells larger
+each.
 
 ## Results
 
