@@ -539,7 +539,10 @@ module sdram_capture
            | ({4{!(choice.step_clear || choice.step_count || choice.self_refresh_issue)}} & now.step);
 
     // idle count while running, and settling counts at start-up
-    n.settle = ({5{choice.in_run && !now.record_held}} & settle_count)
+    // While running, only idle cycles after the hold request count, so that a
+    // record sent before the trigger unit's DONE has crossed the record FIFO
+    // before the capture is held.
+    n.settle = ({5{choice.in_run && !now.record_held && shared.hold_request}} & settle_count)
              | ({5{choice.read_settle}}              & settle_count)
              | ({5{choice.init_settle}}              & 5'd1)
              | ({5{!(choice.in_run || choice.read_settle || choice.init_settle || choice.init_done ||

@@ -321,7 +321,9 @@ module trigger_filter
     logic        queue_stale;   // the queued record's bound result predates W
   } ctrl_t;
 
-  localparam ctrl_t CTRL_RESET = '{state: S_IDLE, default: '0};
+  // Both lines start as held, so that a line must be seen inactive before
+  // it is accepted, whatever its polarity and the synchronizer's reset value.
+  localparam ctrl_t CTRL_RESET = '{state: S_IDLE, line_held: 2'b11, default: '0};
 
   ctrl_t  copy_next  [3];
   ctrl_t  copy_voted [3];
