@@ -6,6 +6,7 @@ import os
 import sys
 
 from . import reference
+from .capture import match_table_words
 from .generator import IDLE_LINES, frame_bytes, lane_lines
 from .scenario import TICK_NS, ScenarioError, load, normalise
 
@@ -124,8 +125,11 @@ def write_case(scenario, out, check=True):
             "stall_limit_cycles": scenario["merge"]["stall_limit_cycles"],
             "post_count": trigger["post_count"],
             "pretrigger_count": trigger["pretrigger_count"],
+            "arm_mode": int(trigger["arm_mode"] == "auto"),
+            "line_polarity": sum(1 << source for source in trigger["active_low"]),
             "trigger_enable": trigger["enable"],
             "trigger_match": trigger["match"],
+            "match_table": [f"{word:016x}" for word in match_table_words(trigger["match"])],
             "filter": scenario["filter"],
             "depth_words": scenario["capture"]["depth_words"],
         },

@@ -4,7 +4,7 @@ import random
 from collections import deque
 
 from . import packets
-from .scenario import (FRAME_PAYLOAD, IDLE_FRAME, TICKS_PER_FRAME,
+from .scenario import (FRAME_PAYLOAD, IDLE_FRAME, LINE_SOURCES, TICKS_PER_FRAME,
                        TRAINING_FRAMES, ScenarioError, normalise)
 
 TRAINING_TICKS = TRAINING_FRAMES * TICKS_PER_FRAME
@@ -287,14 +287,19 @@ class Generator:
 
     def _events(self):
         events = [(self.capture_start_tick, "capture_start", 1)]
+        active_low = self.scenario["trigger"]["active_low"]
         for event in self.scenario["events"]:
             tick = self.start + event["at"]
             name = event["event"]
-            if name in ("error_line", "watchdog_line"):
+            if name in LINE_SOURCES:
+                # the value is the pin level, inverted for an active-low line
                 width = event.get("width_ticks", 100)
-                events.append((tick, name, 1))
-                events.append((tick + width, name, 0))
+                low = LINE_SOURCES[name] in active_low
+                events.append((tick, name, int(not low)))
+                events.append((tick + width, name, int(low)))
             else:
+                if tick < self.capture_start_tick and name in ("arm", "disarm"):
+                    raise ScenarioError("an arm or disarm command before the capture start has no effect")
                 events.append((tick, name, 1))
         events.append((self.end_tick, "end", 1))
         events.sort(key=lambda item: item[0])

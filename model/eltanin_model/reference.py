@@ -9,10 +9,12 @@ from .merge import BOUNDS, NOMINAL, Merge
 from .parser import StreamParser
 from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, KIND_ADDRESS, TIME_MASK, TRIGGER_ERROR_LINE,
                      TRIGGER_HOST, TRIGGER_WATCHDOG_LINE, Record)
-from .scenario import TICK_NS, ScenarioError, normalise, tick_to_cycle
+from .scenario import LINE_SOURCES, TICK_NS, ScenarioError, normalise, tick_to_cycle
 
-EVENT_SOURCES = {"host_trigger": TRIGGER_HOST, "error_line": TRIGGER_ERROR_LINE,
-                 "watchdog_line": TRIGGER_WATCHDOG_LINE}
+# a line pulse of 3 decode cycles is always accepted, one shorter than a
+# decode cycle never
+DECODE_PERIOD_NS = 40 / 3
+LINE_ACCEPTED_NS = 40
 
 
 class Trace:
@@ -106,9 +108,27 @@ def run(scenario, timing=NOMINAL, trace=None):
     controls.setdefault(tick_to_cycle(generator.capture_start_tick), []).append(("capture_start", None))
     for stop in generator.stops:
         controls.setdefault(_clock_loss_cycle(trace, stop, timing), []).append(("clock_loss", None))
+    active_low = scenario["trigger"]["active_low"]
+    asserted = {}
     for tick, name, value in generator.events:
-        if name in EVENT_SOURCES and value == 1:
-            trigger_unit.schedule(tick_to_cycle(tick) + timing.event_latency, EVENT_SOURCES[name])
+        cycle = tick_to_cycle(tick) + timing.event_latency
+        if name == "host_trigger":
+            trigger_unit.schedule(cycle, TRIGGER_HOST)
+        elif name in ("arm", "disarm"):
+            trigger_unit.schedule(cycle, name)
+        elif name in LINE_SOURCES:
+            # a line pulse is accepted from its start if it is long enough
+            # for two decode samples, and never if it fits between two edges
+            source = LINE_SOURCES[name]
+            if value == (0 if source in active_low else 1):
+                asserted[name] = tick
+            elif name in asserted:
+                start = asserted.pop(name)
+                width_ns = (tick - start) * TICK_NS
+                if width_ns >= LINE_ACCEPTED_NS:
+                    trigger_unit.schedule(tick_to_cycle(start) + timing.event_latency, source)
+                elif width_ns >= DECODE_PERIOD_NS:
+                    raise ScenarioError(f"a {name} pulse of {width_ns} ns may or may not be accepted")
 
     compare_tick = generator.end_tick + scenario["compare_after_ns"] // TICK_NS
     end_cycle = tick_to_cycle(compare_tick) - timing.end_margin
@@ -132,7 +152,12 @@ def run(scenario, timing=NOMINAL, trace=None):
         "POST_REMAINING": trigger_unit.remaining,
         "NOT_FORWARDED_COUNT": trigger_unit.after_hold,
         "IGNORED_TRIGGER_COUNT": trigger_unit.ignored,
+        "TRIGGER_STATE": trigger_unit.state,
         "FILTER_DROP_COUNT": list(trigger_unit.dropped),
+        "FILTER_RANGE_DROP_COUNT": list(trigger_unit.range_dropped),
+        "MATCH_HIT_COUNT": list(trigger_unit.hits),
+        "ERROR_LINE_COUNT": trigger_unit.line_counts[TRIGGER_ERROR_LINE],
+        "WATCHDOG_LINE_COUNT": trigger_unit.line_counts[TRIGGER_WATCHDOG_LINE],
         "RELEASED_COUNT": merge.released,
         "RELEASE_KEY": release_key,
         "EPOCH_COUNT": merge.epochs,
@@ -163,8 +188,9 @@ def check_emitted_before_line(trace, result):
     records checked and raises ScenarioError for a missing one.
     """
     generator = trace.generator
+    active_low = generator.scenario["trigger"]["active_low"]
     lines = [tick for tick, name, value in generator.events
-             if name in ("error_line", "watchdog_line") and value == 1]
+             if name in LINE_SOURCES and value == (0 if LINE_SOURCES[name] in active_low else 1)]
     if not lines:
         raise ScenarioError("no error or watchdog line to check the records against")
     if result["state"]["WRAPPED"]:

@@ -55,7 +55,8 @@ SCENARIO_DEFAULTS = {
     "events": [],
     "bad_frames": [],
     "merge": {"join_timeout_cycles": JOIN_TIMEOUT_CYCLES, "stall_limit_cycles": STALL_LIMIT_CYCLES},
-    "trigger": {"post_count": None, "pretrigger_count": 0, "enable": [1, 2, 3, 5], "match": []},
+    "trigger": {"post_count": None, "pretrigger_count": 0, "arm_mode": "auto", "active_low": [],
+                "enable": [1, 2, 3, 5], "match": []},
     "filter": {"drop_kinds": [], "drop_cores": [], "drop_ranges": []},
     "capture": {"depth_words": DEFAULT_DEPTH_WORDS},
     "compare_after_ns": 3000,
@@ -63,7 +64,8 @@ SCENARIO_DEFAULTS = {
     "training_check": False,
 }
 
-EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset")
+EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset", "arm", "disarm")
+LINE_SOURCES = {"error_line": 1, "watchdog_line": 2}
 
 
 class ScenarioError(Exception):
@@ -98,6 +100,8 @@ def normalise(raw):
     for event in scenario["events"]:
         if event.get("event") not in EVENT_NAMES:
             raise ScenarioError(f"unknown event {event!r}")
+    if not set(scenario["trigger"]["active_low"]) <= set(LINE_SOURCES.values()):
+        raise ScenarioError("active_low takes the line sources 1 and 2")
     if scenario["capture"]["depth_words"] % BLOCK_WORDS:
         raise ScenarioError("capture depth must be a multiple of 1,024 words")
     return scenario

@@ -1,7 +1,10 @@
 """Capture buffer, trigger and filter tests"""
 
+import pytest
+
 from eltanin_model import capture
 from eltanin_model.record import Record
+from eltanin_model.scenario import ScenarioError
 
 from specification import (ADDRESS, BLOCK_FLAG, CLOCK_LOSS, EPOCH, ERROR_LINE, GAP, HOST_COMMAND, OPEN_GAP, SYNC,
                            TIMEBASE, TRIGGER, ADDRESS_MATCH, cause_word, fields, pack, timebase_word)
@@ -106,6 +109,7 @@ def line_banks():
 
 
 OPENING = [BLOCK_ZERO, timebase_word(0, 100), pack(SYNC, 0, 100, 0), pack(SYNC, 1, 100, 0)]
+OPENING_WORDS = len(OPENING)
 
 
 def test_error_line_count_starts_past_largest_watermark():
@@ -204,3 +208,101 @@ def test_filter_drop_kinds():
     buffer, unit = run_capture(reset_banks(), 700, filter_config={"drop_kinds": [SYNC], "drop_cores": [],
                                                                    "drop_ranges": []}, clock_loss=40)
     assert buffer.words == [BLOCK_ZERO] + [value for value in merged if fields(value)["kind"] != SYNC]
+
+
+def test_match_table_words_hold_bounds_and_control():
+    words = capture.match_table_words([{"lo": 0x1000, "hi": 0x1FFF, "cores": [1, 3], "kinds": [ADDRESS]},
+                                       {"lo": 5, "hi": 5, "kinds": [SYNC], "fire": False}])
+    assert len(words) == 16
+    assert words[0] == 0x00001FFF00001000
+    assert words[1] == 1 << 10 | 1 << 8 | 0b1010
+    assert words[2] == 0x0000000500000005
+    assert words[3] == 1 << 9 | 0xFF
+    assert words[4:] == [0] * 12
+
+
+def test_match_entry_without_fire_counts_hits_only():
+    buffer, unit = run_capture(line_banks(), 200, trigger={
+        "post_count": 2, "enable": [3], "match": [{"lo": 0x120, "hi": 0x135, "fire": False}]})
+    assert not any(fields(word)["kind"] == TRIGGER for word in buffer.words)
+    assert unit.hits == [3, 0, 0, 0, 0, 0, 0, 0]
+    assert unit.ignored == 0
+
+
+def test_match_core_mask_and_kinds():
+    buffer, unit = run_capture(line_banks(), 200, trigger={"enable": [3], "match": [
+        {"lo": 0x110, "hi": 0x1100, "cores": [1], "kinds": [ADDRESS], "fire": False},
+        {"lo": 0, "hi": 0xFFFFFFFF, "kinds": [SYNC], "fire": False},
+        {"lo": 0x110, "hi": 0x1100, "cores": [0], "kinds": [SYNC]}]})
+    assert unit.hits[:3] == [2, 2, 0]
+    assert unit.source is None
+
+
+def test_match_on_a_dropped_record_fires_after_it():
+    buffer, unit = run_capture(line_banks(), 200, trigger={
+        "post_count": 2, "enable": [3], "match": [{"lo": 0x120, "hi": 0x120}]},
+        filter_config=dict(NO_FILTER, drop_ranges=[[0x120, 0x120]]))
+    assert buffer.words == OPENING + [
+        pack(ADDRESS, 0, 110, 0x110), cause_word(TRIGGER, 0, 120, ADDRESS_MATCH),
+        pack(ADDRESS, 1, 125, 0x125), pack(ADDRESS, 0, 135, 0x135)]
+    assert unit.dropped[0] == 1 and unit.range_dropped == [1, 0, 0, 0]
+
+
+def test_later_matches_are_ignored():
+    buffer, unit = run_capture(line_banks(), 200, trigger={
+        "enable": [3], "match": [{"lo": 0x120, "hi": 0x150}]})
+    assert [fields(word)["kind"] for word in buffer.words].count(TRIGGER) == 1
+    assert unit.hits[0] == 4 and unit.ignored == 3
+
+
+def test_four_ranges_count_their_own_drops():
+    ranges = [[0x110, 0x110], [0x120, 0x125], [0x125, 0x135], [0x1000, 0x2000]]
+    buffer, unit = run_capture(line_banks(), 200, filter_config=dict(NO_FILTER, drop_ranges=ranges))
+    # 0x125 lies in ranges 1 and 2 and counts in both
+    assert unit.range_dropped == [1, 2, 2, 1]
+    assert unit.dropped == [4, 1, 0, 0, 0, 0, 0, 0]
+    kept = [fields(word)["payload"] for word in buffer.words if fields(word)["kind"] == ADDRESS]
+    assert kept == [0x150, 0x155]
+
+
+def test_table_and_filter_limits():
+    with pytest.raises(ScenarioError):
+        run_capture(line_banks(), 10, filter_config=dict(NO_FILTER, drop_ranges=[[0, 1]] * 5))
+    with pytest.raises(ScenarioError):
+        run_capture(line_banks(), 10, trigger={"match": [{"lo": 0, "hi": 1}] * 9})
+
+
+def test_word_that_completes_the_pretrigger_count_cannot_fire():
+    # forwarded words: TIMEBASE, two SYNCs, 0x110, then 0x120 as the fifth
+    match = [{"lo": 0x120, "hi": 0x135}]
+    buffer, unit = run_capture(line_banks(), 200, trigger={"pretrigger_count": 5, "enable": [3], "match": match})
+    assert buffer.words[OPENING_WORDS + 3] == cause_word(TRIGGER, 1, 125, ADDRESS_MATCH)
+    assert unit.ignored == 1 + 1
+    buffer, unit = run_capture(line_banks(), 200, trigger={"pretrigger_count": 4, "enable": [3], "match": match})
+    assert buffer.words[OPENING_WORDS + 2] == cause_word(TRIGGER, 0, 120, ADDRESS_MATCH)
+
+
+def test_manual_arm_mode_waits_for_the_arm_command():
+    match = {"enable": [3, 5], "arm_mode": "manual", "match": [{"lo": 0x120, "hi": 0x120}, {"lo": 0x1100, "hi": 0x1100}]}
+    buffer, unit = run_capture(line_banks(), 200, trigger=match, events=[(20, HOST_COMMAND)])
+    assert unit.source is None and unit.ignored == 3 and unit.state == "DISARMED"
+    buffer, unit = run_capture(line_banks(), 200, trigger=match, events=[(60, "arm")])
+    assert unit.source == ADDRESS_MATCH and unit.trigger_key == (1100, 0) and unit.ignored == 1
+
+
+def test_disarm_command():
+    match = {"enable": [3], "arm_mode": "manual", "match": [{"lo": 0x120, "hi": 0x120}, {"lo": 0x1100, "hi": 0x1100}]}
+    buffer, unit = run_capture(line_banks(), 200, trigger=match, events=[(5, "arm"), (20, "disarm"), (60, "arm")])
+    assert unit.trigger_key == (1100, 0) and unit.ignored == 1
+    # a disarm before the automatic arm cancels it, and the arm command arms at once
+    automatic = dict(match, arm_mode="auto", pretrigger_count=2)
+    buffer, unit = run_capture(line_banks(), 200, trigger=automatic, events=[(0, "disarm")])
+    assert unit.source is None and unit.state == "DISARMED"
+    buffer, unit = run_capture(line_banks(), 200, trigger=automatic, events=[(0, "disarm"), (20, "arm")])
+    assert unit.trigger_key == (120, 0)
+
+
+def test_commands_after_the_trigger_change_nothing():
+    match = {"enable": [3], "match": [{"lo": 0x120, "hi": 0x120}]}
+    buffer, unit = run_capture(line_banks(), 200, trigger=match, events=[(60, "disarm"), (70, "arm")])
+    assert unit.trigger_key == (120, 0) and unit.state == "COUNTING"

@@ -204,14 +204,20 @@ def test_triggers(case):
     sources = [EVENT_SOURCES[event["event"]] for event in case.scenario.get("events", [])
                if event["event"] in EVENT_SOURCES]
     triggers = [(index, record) for index, record, _, _ in case.buffer if record["kind"] == TRIGGER]
-    assert [record["payload"] >> 28 for _, record in triggers] == sources[:1]
     counters = case.meta["counters"]
+    settings = case.scenario.get("trigger", {})
+    if settings.get("match") or settings.get("arm_mode") == "manual" or settings.get("pretrigger_count"):
+        # the table and the arming decide which source fires
+        fired = [counters["TRIGGER_SOURCE"]] if counters["TRIGGER_SOURCE"] else []
+        assert [record["payload"] >> 28 for _, record in triggers] == fired
+    else:
+        assert [record["payload"] >> 28 for _, record in triggers] == sources[:1]
     post_count = case.scenario.get("trigger", {}).get("post_count")
     if triggers:
         position = triggers[0][0]
         assert counters["TRIGGER_POSITION"] == position
-        if post_count is not None and sources[0] == 5:
-            # A host command starts the count at once
+        if post_count is not None and counters["TRIGGER_SOURCE"] in (3, 5):
+            # A host command and an address match start the count at once
             after = [index for index in range(position + 1, len(case.words)) if index % 1024]
             assert len(after) == post_count
             assert counters["HELD"]
