@@ -224,6 +224,8 @@ module tb_top;
   endfunction
 
   // position just after "key": in the meta text, or -1
+  // A quoted string equal to the key (a case named after a setting) is
+  // skipped, since only a key is followed by a colon.
   function automatic int find_key(input string key);
     string quoted;
     quoted = {"\"", key, "\""};
@@ -231,8 +233,10 @@ module tb_top;
       if (meta_text.substr(index, index + quoted.len() - 1) == quoted) begin
         int position;
         position = index + quoted.len();
-        while (position < meta_text.len() && (meta_text[position] == " " || meta_text[position] == ":"))
-          position++;
+        while (position < meta_text.len() && meta_text[position] == " ") position++;
+        if (position >= meta_text.len() || meta_text[position] != ":") continue;
+        position++;
+        while (position < meta_text.len() && meta_text[position] == " ") position++;
         return position;
       end
     end
@@ -386,7 +390,78 @@ module tb_top;
       $display("  TRIGGER_POSITION %0d (triggered %0d), expected %0.0f", dut.core.sdram.trigger_position,
                dut.core.sdram.triggered, meta_number("TRIGGER_POSITION"));
     end
-    $display("counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE, HELD, TRIGGER_POSITION compared, %0d differing", errors);
+    errors += compare_trigger_counters();
+    $display("counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE, HELD, TRIGGER_POSITION and the trigger unit's compared, %0d differing", errors);
+    return errors;
+  endfunction
+
+  // one counter list of meta.json against the unit's counters
+  function automatic int compare_list(input string name, input longint actual [$]);
+    real values [$];
+    int  objects;
+    int  errors;
+    errors = 0;
+    if (!meta_list(name, values, objects) || values.size() != actual.size()) begin
+      $display("  meta.json has no %s list of %0d", name, actual.size());
+      return 1;
+    end
+    foreach (actual[index])
+      if (longint'(values[index]) != actual[index]) begin
+        errors++;
+        $display("  %s[%0d] %0d, expected %0.0f", name, index, actual[index], values[index]);
+      end
+    return errors;
+  endfunction
+
+  function automatic int compare_trigger_counters();
+    longint actual [$];
+    int     errors;
+    string  states [6] = '{"IDLE", "DISARMED", "ARMED", "WAITING", "COUNTING", "DONE"};
+    string  expected_state;
+    int     position;
+    errors = 0;
+
+    actual.delete();
+    for (int core = 0; core < 8; core++) actual.push_back(longint'(dut.core.trigger.core_drop_count[core]));
+    errors += compare_list("FILTER_DROP_COUNT", actual);
+    actual.delete();
+    for (int range = 0; range < 4; range++) actual.push_back(longint'(dut.core.trigger.range_drop_count[range]));
+    errors += compare_list("FILTER_RANGE_DROP_COUNT", actual);
+    actual.delete();
+    for (int entry = 0; entry < 8; entry++) actual.push_back(longint'(dut.core.trigger.match_hit_count[entry]));
+    errors += compare_list("MATCH_HIT_COUNT", actual);
+
+    if (longint'(meta_number("ERROR_LINE_COUNT")) != longint'(dut.core.trigger.error_line_count)) begin
+      errors++;
+      $display("  ERROR_LINE_COUNT %0d, expected %0.0f", dut.core.trigger.error_line_count,
+               meta_number("ERROR_LINE_COUNT"));
+    end
+    if (longint'(meta_number("WATCHDOG_LINE_COUNT")) != longint'(dut.core.trigger.watchdog_line_count)) begin
+      errors++;
+      $display("  WATCHDOG_LINE_COUNT %0d, expected %0.0f", dut.core.trigger.watchdog_line_count,
+               meta_number("WATCHDOG_LINE_COUNT"));
+    end
+    if (longint'(meta_number("IGNORED_TRIGGER_COUNT")) != longint'(dut.core.trigger.ignored_count)) begin
+      errors++;
+      $display("  IGNORED_TRIGGER_COUNT %0d, expected %0.0f", dut.core.trigger.ignored_count,
+               meta_number("IGNORED_TRIGGER_COUNT"));
+    end
+
+    // state by name
+    position = find_key("TRIGGER_STATE");
+    expected_state = "";
+    if (position >= 0 && meta_text[position] == "\"") begin
+      position++;
+      while (position < meta_text.len() && meta_text[position] != "\"") begin
+        expected_state = {expected_state, string'(meta_text[position])};
+        position++;
+      end
+    end
+    if (dut.core.trigger.trigger_state > 3'd5 || states[dut.core.trigger.trigger_state] != expected_state) begin
+      errors++;
+      $display("  TRIGGER_STATE %0d, expected %s", dut.core.trigger.trigger_state, expected_state);
+    end
+    $display("counters: FILTER_DROP_COUNT, FILTER_RANGE_DROP_COUNT, MATCH_HIT_COUNT, ERROR_LINE_COUNT, WATCHDOG_LINE_COUNT, IGNORED_TRIGGER_COUNT, TRIGGER_STATE compared, %0d differing", errors);
     return errors;
   endfunction
 
@@ -399,15 +474,21 @@ module tb_top;
   logic [2:0]  set_source_enable;
   logic [7:0]  set_filter_core;
   logic [1:0]  set_filter_kind;
-  logic [31:0] set_filter_low [2];
-  logic [31:0] set_filter_high [2];
-  logic [1:0]  set_filter_range;
+  logic [31:0] set_filter_low [4];
+  logic [31:0] set_filter_high [4];
+  logic [3:0]  set_filter_range;
+  logic        set_match_enable;
+  logic [31:0] set_pretrigger_count;
+  logic        set_arm_mode;
+  logic [2:1]  set_line_polarity;
+  logic [63:0] set_match_table [16];
 
   task automatic load_settings();
-    real values [$];
-    int  objects;
-    int  position;
-    real value;
+    real   values [$];
+    int    objects;
+    int    position;
+    real   value;
+    string words [$];
 
     set_core_enable  = 8'(longint'(meta_number("enabled_mask")));
     set_join_timeout = 16'(longint'(meta_number("join_timeout_cycles")));
@@ -423,23 +504,32 @@ module tb_top;
     end
     set_post_count   = set_count_enable ? 32'(longint'(value)) : 32'h0100_0000;
 
-    position = find_key("pretrigger_count");
-    if (position >= 0 && parse_number(position, value) && value != 0.0)
-      setup_error("PRETRIGGER_COUNT is not in the image's trigger unit");
+    set_pretrigger_count = 32'(longint'(meta_number("pretrigger_count")));
+    set_arm_mode         = meta_number("arm_mode") != 0.0;
+    set_line_polarity    = 2'(longint'(meta_number("line_polarity")) >> 1);
 
     // sources 1 error line, 2 watchdog line, 3 address match, 5 host
     set_source_enable = '0;
+    set_match_enable  = 1'b0;
     if (!meta_list("trigger_enable", values, objects)) setup_error("meta.json has no trigger_enable list");
     foreach (values[index]) begin
       case (int'(values[index]))
         1: set_source_enable[0] = 1'b1;
         2: set_source_enable[1] = 1'b1;
+        3: set_match_enable     = 1'b1;
         5: set_source_enable[2] = 1'b1;
         default: ;
       endcase
     end
-    if (!meta_list("trigger_match", values, objects)) setup_error("meta.json has no trigger_match list");
-    if (objects != 0) setup_error("the address match table is not in the image's trigger unit");
+
+    // match table words, written through the table port before the trace starts
+    if (!meta_strings("match_table", words) || words.size() != 16) begin
+      setup_error("meta.json has no match_table of 16 words");
+    end else begin
+      foreach (words[index])
+        if ($sscanf(words[index], "%h", set_match_table[index]) != 1)
+          setup_error($sformatf("match_table word %0d: cannot parse '%s'", index, words[index]));
+    end
 
     // filter
     set_filter_kind = '0;
@@ -453,11 +543,11 @@ module tb_top;
     if (!meta_list("drop_cores", values, objects)) setup_error("meta.json has no drop_cores list");
     foreach (values[index]) set_filter_core[int'(values[index]) % 8] = 1'b1;
     set_filter_range = '0;
-    set_filter_low   = '{2{32'h0}};
-    set_filter_high  = '{2{32'h0}};
+    set_filter_low   = '{4{32'h0}};
+    set_filter_high  = '{4{32'h0}};
     if (!meta_list("drop_ranges", values, objects)) setup_error("meta.json has no drop_ranges list");
-    if (values.size() > 4 || values.size() % 2 != 0) setup_error("at most two filter ranges fit the image");
-    for (int range = 0; range < 2 && 2 * range + 1 < values.size(); range++) begin
+    if (values.size() > 8 || values.size() % 2 != 0) setup_error("the filter has four ranges");
+    for (int range = 0; range < 4 && 2 * range + 1 < values.size(); range++) begin
       set_filter_range[range] = 1'b1;
       set_filter_low[range]   = 32'(longint'(values[2 * range]));
       set_filter_high[range]  = 32'(longint'(values[2 * range + 1]));
@@ -476,17 +566,71 @@ module tb_top;
     force dut.core.filter_kind         = set_filter_kind;
     force dut.core.filter_low[0]       = set_filter_low[0];
     force dut.core.filter_low[1]       = set_filter_low[1];
+    force dut.core.filter_low[2]       = set_filter_low[2];
+    force dut.core.filter_low[3]       = set_filter_low[3];
     force dut.core.filter_high[0]      = set_filter_high[0];
     force dut.core.filter_high[1]      = set_filter_high[1];
+    force dut.core.filter_high[2]      = set_filter_high[2];
+    force dut.core.filter_high[3]      = set_filter_high[3];
     force dut.core.filter_range_enable = set_filter_range;
+    force dut.core.match_enable        = set_match_enable;
+    force dut.core.pretrigger_count    = set_pretrigger_count;
+    force dut.core.arm_mode            = set_arm_mode;
+    force dut.core.line_polarity       = set_line_polarity;
+
+    // the lines rest at their inactive level
+    proc_error    = set_line_polarity[1];
+    proc_watchdog = set_line_polarity[2];
     #1;
     if (dut.core.core_enable !== set_core_enable || dut.core.filter_core !== set_filter_core ||
-        dut.core.filter_high[1] !== set_filter_high[1] || dut.core.post_count !== set_post_count)
+        dut.core.filter_high[1] !== set_filter_high[1] || dut.core.filter_high[3] !== set_filter_high[3] ||
+        dut.core.post_count !== set_post_count || dut.core.pretrigger_count !== set_pretrigger_count ||
+        dut.core.arm_mode !== set_arm_mode || dut.core.line_polarity !== set_line_polarity ||
+        dut.core.match_enable !== set_match_enable)
       setup_error("register settings did not reach the core");
-    $display("settings: cores %02h, join %0d, stall %0d, post count %s, sources %03b, filter kinds %02b cores %02h ranges %02b",
+    $display("settings: cores %02h, join %0d, stall %0d, post count %s, sources %03b match %0d, filter kinds %02b cores %02h ranges %04b",
              set_core_enable, set_join_timeout, set_stall_limit,
-             set_count_enable ? $sformatf("%0d", set_post_count) : "off", set_source_enable,
+             set_count_enable ? $sformatf("%0d", set_post_count) : "off", set_source_enable, set_match_enable,
              set_filter_kind, set_filter_core, set_filter_range);
+    $display("settings: pretrigger count %0d, arm mode %0d, line polarity %02b", set_pretrigger_count,
+             set_arm_mode, set_line_polarity);
+  endtask
+
+  // write the match table through the table port, a word a decode cycle,
+  // and read it back from the unit's stored words
+  // +match_table_skip=N leaves word N unwritten, which the readback must catch.
+  logic        table_write_drive   = 1'b0;
+  logic [3:0]  table_address_drive = '0;
+  logic [63:0] table_data_drive    = '0;
+
+  task automatic load_match_table();
+    int entries;
+    int skipped;
+    entries = 0;
+    skipped = -1;
+    void'($value$plusargs("match_table_skip=%d", skipped));
+    @(posedge dut.decode_clk);
+    force dut.core.table_write   = table_write_drive;
+    force dut.core.table_address = table_address_drive;
+    force dut.core.table_data    = table_data_drive;
+    for (int word = 0; word < 16; word++) begin
+      table_write_drive   <= word != skipped;
+      table_address_drive <= 4'(word);
+      table_data_drive    <= set_match_table[word];
+      if (word % 2 == 1 && set_match_table[word][9:8] != 2'b00) entries++;
+      @(posedge dut.decode_clk);
+    end
+    table_write_drive <= 1'b0;
+    @(posedge dut.decode_clk);
+    release dut.core.table_write;
+    release dut.core.table_address;
+    release dut.core.table_data;
+    repeat (3) @(posedge dut.decode_clk);
+    for (int word = 0; word < 16; word++)
+      if (dut.core.trigger.table_data_q[word] !== set_match_table[word])
+        setup_error($sformatf("match table word %0d reads %016h after its write, expected %016h", word,
+                              dut.core.trigger.table_data_q[word], set_match_table[word]));
+    $display("%0d ns: match table written, %0d entries in use", longint'($realtime), entries);
   endtask
 
   task automatic load_case();
@@ -589,21 +733,38 @@ module tb_top;
     release dut.domain_reset_request[1];
   endtask
 
-  // pulse a decode-domain control that the host link will drive later
+  // pulse the start command for one sdram_clk cycle, the domain that takes it
+  // A decode-cycle pulse can span two sdram_clk edges, which starts the
+  // capture twice and flips the start toggle back before the decode side sees it.
   task automatic pulse_capture_start();
-    @(posedge dut.decode_clk);
+    @(posedge dut.sdram_core_clk);
     force dut.core.capture_start = 1'b1;
-    @(posedge dut.decode_clk);
+    @(posedge dut.sdram_core_clk);
     force dut.core.capture_start = 1'b0;
     release dut.core.capture_start;
   endtask
 
+  // pulse a decode-domain command that the register bridge will drive later
   task automatic pulse_host_trigger();
     @(posedge dut.decode_clk);
     force dut.core.host_trigger = 1'b1;
     @(posedge dut.decode_clk);
     force dut.core.host_trigger = 1'b0;
     release dut.core.host_trigger;
+  endtask
+
+  task automatic pulse_arm(input bit arm);
+    @(posedge dut.decode_clk);
+    if (arm) force dut.core.arm_command = 1'b1;
+    else     force dut.core.disarm_command = 1'b1;
+    @(posedge dut.decode_clk);
+    if (arm) begin
+      force dut.core.arm_command = 1'b0;
+      release dut.core.arm_command;
+    end else begin
+      force dut.core.disarm_command = 1'b0;
+      release dut.core.disarm_command;
+    end
   endtask
 
   task automatic play_events();
@@ -621,6 +782,14 @@ module tb_top;
         "host_trigger": begin
           $display("%0d ns: tick %0d host trigger", longint'($realtime), trace_tick);
           pulse_host_trigger();
+        end
+        "arm": begin
+          $display("%0d ns: tick %0d arm command", longint'($realtime), trace_tick);
+          pulse_arm(1'b1);
+        end
+        "disarm": begin
+          $display("%0d ns: tick %0d disarm command", longint'($realtime), trace_tick);
+          pulse_arm(1'b0);
         end
         "end": $display("%0d ns: tick %0d end of traffic", longint'($realtime), trace_tick);
         default: begin
@@ -994,6 +1163,8 @@ module tb_top;
           setup_error($sformatf("SDRAM not initialized after %0.0f ns", start_limit_ns));
         #(start_delay_ns);
       end
+      if (dut.core.decode_rst) setup_error("decode domain still in reset before the trace starts");
+      load_match_table();
       $display("%0d ns: trace starts", longint'($realtime));
       fork
         begin
