@@ -152,8 +152,10 @@ Public interface
        rejoin, discard and epoch (see `Merge and capture units`_).
        ``NOMINAL`` and ``BOUNDS`` are the latency assumptions.
    * - ``capture``
-     - ``TriggerFilter`` (trigger sources, post-trigger count, filter) and
-       ``CaptureBuffer`` (circular buffer with the block TIMEBASE).
+     - ``TriggerFilter`` (arming, trigger sources, match table, post-trigger
+       count, filter and their counters), ``CaptureBuffer`` (circular buffer
+       with the block TIMEBASE) and ``match_table_words(match)``, the 16
+       table words of a scenario's ``match`` list.
    * - ``reference``
      - ``run(scenario)`` returns ``{"words", "state", "timing"}``: the
        buffer in address order, the host-visible values by register name,
@@ -195,9 +197,12 @@ how the tests build short cases by hand. Every time is in decode cycles.
        ``TriggerFilter`` is one.
    * - ``TriggerFilter(trigger, filter, buffer)``
      - takes the ``trigger`` and ``filter`` objects of a scenario and a
-       ``CaptureBuffer``. ``schedule(cycle, source)`` presents a line
-       (source 1 or 2) or a host command (5) at that cycle. ``held`` is true
-       once the post-trigger count has run out.
+       ``CaptureBuffer``. ``schedule(cycle, action)`` presents an accepted
+       line assertion (source 1 or 2), a host command (5) or the command
+       ``"arm"`` or ``"disarm"`` at that cycle. ``state`` is the
+       TRIGGER_STATE name and ``held`` is true once the post-trigger count
+       has run out. ``hits``, ``dropped``, ``range_dropped``, ``ignored``
+       and ``line_counts`` are the unit's counters.
    * - ``CaptureBuffer(depth_words)``
      - ``words`` holds the buffer by address, ``pointer`` the next address
        to write and ``wrapped`` whether it has wrapped.
@@ -253,8 +258,8 @@ needs, and an unknown key is an error.
    * - ``events``
      - none
      - list of ``{"at", "event"}`` with event ``host_trigger``,
-       ``error_line``, ``watchdog_line`` (with ``width_ticks``, default 100)
-       or ``decode_reset``
+       ``error_line``, ``watchdog_line`` (an assertion of ``width_ticks``,
+       default 100), ``arm``, ``disarm`` or ``decode_reset``
    * - ``bad_frames``
      - none
      - ticks at which a frame with the illegal source ID 0x5A is sent
@@ -263,13 +268,14 @@ needs, and an unknown key is an error.
      - ``join_timeout_cycles`` and ``stall_limit_cycles``
    * - ``trigger``
      - free running
-     - ``post_count`` (``null`` never holds), ``pretrigger_count``,
-       ``enable`` (source numbers), ``match`` (list of ``{"lo", "hi",
-       "cores", "kinds"}``)
+     - ``post_count`` (``null`` never holds), ``pretrigger_count`` (0),
+       ``arm_mode`` (``"auto"`` or ``"manual"``), ``active_low`` (line
+       sources 1 and 2 that are active low), ``enable`` (source numbers,
+       1, 2, 3 and 5), ``match`` (up to 8 table entries, see below)
    * - ``filter``
      - nothing dropped
-     - ``drop_kinds`` (0 and 1), ``drop_cores``, ``drop_ranges`` (inclusive
-       address pairs)
+     - ``drop_kinds`` (0 and 1), ``drop_cores``, ``drop_ranges`` (up to 4
+       inclusive address pairs, ranges 0 to 3 in order)
    * - ``capture``
      - 33,553,408
      - ``depth_words``, a multiple of 1,024
@@ -281,6 +287,31 @@ needs, and an unknown key is an error.
      - the testbench fails the case unless every clock loss puts the trace
        domain into reset and the training after it ends within the 2,048
        idle frames that follow the clock's return
+
+Entry :math:`e` of ``match`` is table entry :math:`e`, and the testbench
+writes it as MATCH_LOW[e], MATCH_HIGH[e] and MATCH_CONTROL[e]. The entries
+after the list are left at zero, which matches nothing.
+
+.. list-table:: Match entry keys
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Key
+     - Default
+     - Meaning
+   * - ``lo``, ``hi``
+     -
+     - inclusive payload bounds (MATCH_LOW and MATCH_HIGH)
+   * - ``cores``
+     - all
+     - cores whose records match (MATCH_CONTROL[7:0])
+   * - ``kinds``
+     - [0, 1]
+     - record kinds that match, 0 for ADDRESS and 1 for SYNC (MATCH_CONTROL[9:8])
+   * - ``fire``
+     - true
+     - the entry fires the trigger by itself (MATCH_CONTROL[10]). An entry
+       that does not fire only counts its hits.
 
 .. list-table:: Core keys
    :header-rows: 1
@@ -415,10 +446,17 @@ by spaces, in tick order.
      - host trigger command
    * - ``error_line``
      - 1 or 0
-     - drive ``proc_error`` to this level (active high)
+     - drive ``proc_error`` to this level. An assertion of an active-low
+       line is written as 0 and its end as 1.
    * - ``watchdog_line``
      - 1 or 0
-     - drive the watchdog line to this level (active high)
+     - drive ``proc_watchdog`` to this level, as for the error line
+   * - ``arm``
+     - 1
+     - arm command (TRIGGER_COMMAND[0])
+   * - ``disarm``
+     - 1
+     - disarm command (TRIGGER_COMMAND[1])
    * - ``decode_reset``
      - 1
      - close every stream with DECODE_RESET
@@ -452,15 +490,22 @@ meta.json
    * - ``config``
      - register settings the testbench must load: ``enabled_mask``,
        ``join_timeout_cycles``, ``stall_limit_cycles``, ``post_count``,
-       trigger sources, match table, filter, ``depth_words``
+       ``pretrigger_count``, ``arm_mode`` (ARM_MODE, 1 for the automatic
+       arm), ``line_polarity`` (LINE_POLARITY), trigger sources, the
+       scenario's ``trigger_match`` list, ``match_table`` (the 16 table
+       words in hex, word :math:`2e` holding MATCH_HIGH[e] and MATCH_LOW[e]
+       and word :math:`2e+1` MATCH_CONTROL[e]), filter, ``depth_words``.
+       The lines rest at their inactive level.
    * - ``training_check``
      - the scenario's ``training_check``
    * - ``expected_words``
      - lines in ``expected.hex``
    * - ``counters``
      - host-visible values by register name (``WRITE_POINTER``,
-       ``TRIGGER_POSITION``, ``DISCARD_COUNT``, ``STALL_COUNT``,
-       ``FILTER_DROP_COUNT``, ``RELEASED_COUNT``, ``EPOCH_COUNT`` and
+       ``TRIGGER_POSITION``, ``TRIGGER_STATE``, ``DISCARD_COUNT``,
+       ``STALL_COUNT``, ``FILTER_DROP_COUNT``, ``FILTER_RANGE_DROP_COUNT``,
+       ``MATCH_HIT_COUNT``, ``IGNORED_TRIGGER_COUNT``, ``ERROR_LINE_COUNT``,
+       ``WATCHDOG_LINE_COUNT``, ``RELEASED_COUNT``, ``EPOCH_COUNT`` and
        others) that do not depend on timing
    * - ``model_timing``
      - values that do depend on timing, for information: bank peaks under
@@ -477,7 +522,8 @@ Most of the output is a function of the streams alone, since the merge
 releases in key order. A few outcomes depend on when something happens: the
 end of the join wait, a stall, which records of a rejoining stream fall below
 the release key, where a TRIGGER for an external line or host command goes
-and where its count starts, and which frames a close request cuts off. The
+and where its count starts, which records an arm or disarm command lets
+fire, and which frames a close request cuts off. The
 model decides them from the frame arrival times in the generator's timeline
 and the hardware's constants (join timeout 1,500 cycles, stall limit 600
 cycles, release of one word per decode cycle, clock loss detected 60 cycles
@@ -513,7 +559,7 @@ a slower drain would fill a bank in the burst case before the specification's
      - 12
      - 2
      - 12
-   * - line or host command to the trigger unit
+   * - line or command to the trigger unit
      - 8
      - 2
      - 40
@@ -553,6 +599,13 @@ A scenario meets these conditions:
   records, starting at least 3 us before it and ending at least 3 us after.
   The cores keep sending TIMESTAMP packets, so the largest watermark lands
   inside the quiet stretch and the count starts at its first record.
+* An arm or disarm command comes after the capture start, and no record
+  that could fire is emitted from 3 us before it to 1 us after it. Under
+  the slow bound a record can be released more than 2 us after it was
+  emitted.
+* A line pulse is at least 40 ns long (3 decode cycles), which is always
+  accepted, or shorter than a decode cycle (13.3 ns, one tick), which is
+  never accepted. The model refuses a pulse in between.
 * A clock stop lasts longer than the detection time, and the banks drain
   within the 2,048 idle frames that follow the clock's return.
 * No bank comes within 64 entries of the BANK_FULL limit. The model stops
@@ -583,6 +636,8 @@ and SDRAM capture). Its own choices are limited to the following:
   with an error instead of deciding a BANK_FULL.
 * The trigger unit's watermark history is cleared at capture start and at
   every EPOCH record it receives.
+* An accepted line assertion reaches the trigger unit from the start of its
+  pulse, with the latency of a command.
 
 
 Burst
@@ -629,6 +684,6 @@ What the model leaves out
 The model never sets a mark bit and never writes BANK_FULL, FRAME_LOSS or
 BANK_UNCORRECTABLE gaps, because the scenarios inject no upsets and keep
 every bank and FIFO clear of its limit. It does not model the ordered-pair
-trigger, the arm and disarm commands after the automatic arm, a reset of a
-whole clock domain, the descriptor, the scrubber or the host link. Lane skew
+trigger, the match table's repair and scrub port, a reset of a whole clock
+domain, the descriptor, the scrubber or the host link. Lane skew
 and drift are only passed to the testbench.

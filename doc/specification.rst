@@ -1764,11 +1764,15 @@ At each capture start the unit writes a TIMEBASE before the first record it
 forwards (unless that record is the merge's TIMEBASE). If ARM_MODE[0] is set,
 it becomes ARMED once it has forwarded PRETRIGGER_COUNT words, or at once for
 a count of 0. Otherwise it stays DISARMED until the arm command. The
-forwarded words include the unit's own TIMEBASE. The arm command moves the
-unit from DISARMED to
-ARMED and cancels a pending automatic arm. The disarm command moves it from
-ARMED to DISARMED, or cancels the pending automatic arm. Records that are not
-forwarded are counted in NOT_FORWARDED_COUNT.
+forwarded words include the unit's own TIMEBASE. A record's match is decided
+with the state from before the record is counted, so the word that completes
+the count cannot fire and the next record can. The arm command moves the
+unit from DISARMED to ARMED and cancels a pending automatic arm. The disarm
+command moves it from ARMED to DISARMED, or cancels the pending automatic arm.
+Both commands are ignored in the other states. A source that fires in the
+cycle of a command is decided with the state before the command, and a
+command in the cycle of a capture start acts after the start. Records that
+are not forwarded are counted in NOT_FORWARDED_COUNT.
 
 The whole buffer before the trigger is the pretrigger capture, up to
 33,520,641 records. A new start from HELD re-arms the probe: it begins a new
@@ -1780,8 +1784,10 @@ Sources
 A source fires only if it is enabled in SOURCE_ENABLE and the unit is ARMED.
 The first source to fire writes the TRIGGER record and moves the unit on.
 Sources that fire in one cycle write one TRIGGER record, with the lowest
-source number. Later firings, and firings while the unit is not ARMED, are
-counted in IGNORED_TRIGGER_COUNT and write nothing.
+source number. Later firings, and firings while the unit is not ARMED, write
+nothing. IGNORED_TRIGGER_COUNT counts the cycles with such firings, once
+however many sources fire in the cycle, and it also counts matches in
+records that arrive after the capture is DONE.
 
 .. list-table::
    :header-rows: 1
@@ -1836,9 +1842,9 @@ The table has 8 entries. Entry :math:`e` matches a record when the record's
 kind is enabled in MATCH_CONTROL[e] (ADDRESS, SYNC or both), its core is in
 the entry's core mask, and MATCH_LOW[e] :math:`\le` payload :math:`\le`
 MATCH_HIGH[e]. Every match is counted in MATCH_HIT_COUNT[e], whether or not
-the entry fires. A table write while records are compared is order free for
-the record in that cycle, so disable an entry through MATCH_CONTROL before
-you change its bounds.
+the entry fires and whether or not the record is forwarded. A table write
+while records are compared is order free for the record in that cycle, so
+disable an entry through MATCH_CONTROL before you change its bounds.
 
 The table is held in flip-flops as 16 words of SECDED(72,64). Word
 :math:`2e` holds MATCH_HIGH[e] in bits 63:32 and MATCH_LOW[e] in bits 31:0,
@@ -1952,8 +1958,10 @@ uninteresting code out of the buffer. It drops a record when its kind is set
 in FILTER_KIND, or its core in FILTER_CORE, or its address is in one of the 4
 enabled ranges (FILTER_LOW[r] :math:`\le` payload :math:`\le`
 FILTER_HIGH[r]). Every drop is counted in the core's FILTER_DROP_COUNT, and a
-drop of a record in range :math:`r` also in FILTER_RANGE_DROP_COUNT[r], so a
-record in two ranges counts in both. TIMEBASE, GAP, OPEN_GAP, TRIGGER and
+drop of a record in range :math:`r` also in FILTER_RANGE_DROP_COUNT[r],
+whichever rule dropped it, so a record in two ranges counts in both. A
+record that arrives while the unit is IDLE or DONE is not forwarded and is
+counted in NOT_FORWARDED_COUNT only. TIMEBASE, GAP, OPEN_GAP, TRIGGER and
 EPOCH records are never dropped, so the captured stream can always be
 decoded.
 
