@@ -1,0 +1,863 @@
+// Supervisor unit testbench
+`timescale 1ns / 1ps
+
+// register block of one unit, answering after a set number of its cycles
+module unit_model #(
+  parameter int UNIT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [10:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  int          delay
+);
+
+  logic [31:0] memory [32];
+  int          accesses = 0;
+  int          writes   = 0;
+  logic [10:0] last_address = '0;
+  int          countdown;
+  logic        waiting;
+
+  initial for (int i = 0; i < 32; i++) memory[i] = {8'(UNIT), 8'hA5, 11'(i), 5'd0};
+
+  // take the access at once, acknowledge later
+  always @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+      waiting   <= 1'b0;
+      countdown <= 0;
+    end else begin
+      reg_ack <= 1'b0;
+      if (reg_req) begin
+        accesses     = accesses + 1;
+        last_address = reg_addr;
+        if (reg_write) begin
+          memory[reg_addr[4:0]] <= reg_wdata;
+          writes = writes + 1;
+        end
+        reg_rdata <= memory[reg_addr[4:0]];
+        countdown <= delay;
+        waiting   <= 1'b1;
+      end else if (waiting) begin
+        if (countdown == 0) begin
+          reg_ack <= 1'b1;
+          waiting <= 1'b0;
+        end else begin
+          countdown <= countdown - 1;
+        end
+      end
+    end
+  end
+
+endmodule
+
+module tb_supervisor;
+  import eltanin_pkg::*;
+  import supervisor_pkg::*;
+
+  // ---------------------------------------------------------------- clocks
+
+  logic bus_clk    = 1'b0;
+  logic trace_clk  = 1'b0;
+  logic decode_clk = 1'b0;
+  logic sdram_clk  = 1'b0;
+  logic eth_tx_clk = 1'b0;
+  logic eth_rx_clk = 1'b0;
+  bit   trace_run  = 1'b1;
+  bit   decode_run = 1'b1;
+  bit   rx_run     = 1'b1;
+
+  always #10 bus_clk = ~bus_clk;
+  always #5 if (trace_run) trace_clk = ~trace_clk;
+  always #6.667 if (decode_run) decode_clk = ~decode_clk;
+  always #5 sdram_clk = ~sdram_clk;
+  always #4 eth_tx_clk = ~eth_tx_clk;
+  always #4.0004 if (rx_run) eth_rx_clk = ~eth_rx_clk;
+
+  // ---------------------------------------------------------------- resets as clock_reset makes them
+
+  logic                pll_locked = 1'b0;
+  logic [TARGETS-1:0]  domain_reset_request;
+  logic                bus_rst;
+  logic [TARGETS-1:0]  domain_rst;
+  logic [TARGETS-1:0]  unit_clk;
+
+  assign unit_clk = {eth_rx_clk, eth_tx_clk, sdram_clk, decode_clk, trace_clk};
+
+  reset_sync bus_reset (.clk(bus_clk), .rst_in(!pll_locked), .rst_out(bus_rst));
+
+  // +plant_external_reset pulses the eth_tx reset from outside the supervisor
+  // in mid-access, so the toggle pair is not reset as one unit and the run
+  // must fail
+  bit   plant_external_reset = 1'b0;
+  logic external_reset       = 1'b0;
+
+  logic [TARGETS-1:0] external;
+  assign external = {1'b0, external_reset, 3'b000};
+
+  for (genvar u = 0; u < TARGETS; u++) begin : gen_reset
+    logic reset_in;
+    logic reset_out;
+    assign reset_in      = !pll_locked || domain_reset_request[u] || external[u];
+    assign domain_rst[u] = reset_out;
+    reset_sync domain_reset (.clk(unit_clk[u]), .rst_in(reset_in), .rst_out(reset_out));
+  end
+
+  // ---------------------------------------------------------------- device under test
+
+  logic        bus_req   = 1'b0;
+  logic        bus_write = 1'b0;
+  logic [15:0] bus_addr  = '0;
+  logic [31:0] bus_wdata = '0;
+  logic        bus_ack;
+  logic        bus_err;
+  logic [31:0] bus_rdata;
+
+  logic [TARGETS-1:0][2:0]  target_request;
+  logic [TARGETS-1:0]       target_write;
+  logic [TARGETS-1:0][10:0] target_address;
+  logic [TARGETS-1:0][31:0] target_wdata;
+  logic [TARGETS-1:0][2:0]  target_acknowledge;
+  logic [TARGETS-1:0][31:0] target_rdata;
+
+  logic               pll_a_locked       = 1'b1;
+  logic               pll_b_locked       = 1'b1;
+  logic               sdram_self_refresh = 1'b0;
+  logic               merge_draining     = 1'b0;
+  logic [DOMAINS-1:0] vote_mismatch      = '0;
+  logic [15:0]        ecc_corrected      = '0;
+  logic [15:0]        ecc_uncorrectable  = '0;
+  logic               reload_n;
+
+  supervisor dut (
+    .bus_clk(bus_clk), .bus_rst(bus_rst),
+    .bus_req(bus_req), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_ack(bus_ack), .bus_err(bus_err), .bus_rdata(bus_rdata),
+    .target_request(target_request), .target_write(target_write), .target_address(target_address),
+    .target_wdata(target_wdata), .target_acknowledge(target_acknowledge), .target_rdata(target_rdata),
+    .trace_clk(trace_clk), .decode_clk(decode_clk), .sdram_clk(sdram_clk),
+    .eth_tx_clk(eth_tx_clk), .eth_rx_clk(eth_rx_clk),
+    .trace_rst(domain_rst[0]), .decode_rst(domain_rst[1]), .sdram_rst(domain_rst[2]),
+    .eth_tx_rst(domain_rst[3]), .eth_rx_rst(domain_rst[4]),
+    .domain_reset_request(domain_reset_request),
+    .pll_a_locked(pll_a_locked), .pll_b_locked(pll_b_locked),
+    .sdram_self_refresh(sdram_self_refresh), .merge_draining(merge_draining),
+    .vote_mismatch(vote_mismatch), .ecc_corrected(ecc_corrected), .ecc_uncorrectable(ecc_uncorrectable),
+    .reload_n(reload_n));
+
+  // ---------------------------------------------------------------- one target and unit per domain
+
+  int          unit_delay [TARGETS];
+  logic [TARGETS-1:0] reg_req;
+  logic [TARGETS-1:0] reg_write;
+  logic [TARGETS-1:0][10:0] reg_addr;
+  logic [TARGETS-1:0][31:0] reg_wdata;
+  logic [TARGETS-1:0] reg_ack;
+  logic [TARGETS-1:0][31:0] reg_rdata;
+  logic [TARGETS-1:0] target_mismatch;
+
+  initial for (int t = 0; t < TARGETS; t++) unit_delay[t] = 2;
+
+  for (genvar u = 0; u < TARGETS; u++) begin : gen_unit
+    register_target target (
+      .clk(unit_clk[u]), .rst(domain_rst[u]),
+      .request(target_request[u]), .held_write(target_write[u]), .held_address(target_address[u]),
+      .held_wdata(target_wdata[u]), .acknowledge(target_acknowledge[u]), .reply_rdata(target_rdata[u]),
+      .reg_req(reg_req[u]), .reg_write(reg_write[u]), .reg_addr(reg_addr[u]), .reg_wdata(reg_wdata[u]),
+      .reg_ack(reg_ack[u]), .reg_rdata(reg_rdata[u]), .vote_mismatch(target_mismatch[u]));
+
+    unit_model #(.UNIT(u)) model (
+      .clk(unit_clk[u]), .rst(domain_rst[u]),
+      .reg_req(reg_req[u]), .reg_write(reg_write[u]), .reg_addr(reg_addr[u]), .reg_wdata(reg_wdata[u]),
+      .reg_ack(reg_ack[u]), .reg_rdata(reg_rdata[u]), .delay(unit_delay[u]));
+  end
+
+  // ---------------------------------------------------------------- checks
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at %0t ns: %s", $time, what);
+    end
+  endtask
+
+  function automatic int accesses_of(input int t);
+    case (t)
+      0: return gen_unit[0].model.accesses;
+      1: return gen_unit[1].model.accesses;
+      2: return gen_unit[2].model.accesses;
+      3: return gen_unit[3].model.accesses;
+      default: return gen_unit[4].model.accesses;
+    endcase
+  endfunction
+
+  function automatic int writes_of(input int t);
+    case (t)
+      0: return gen_unit[0].model.writes;
+      1: return gen_unit[1].model.writes;
+      2: return gen_unit[2].model.writes;
+      3: return gen_unit[3].model.writes;
+      default: return gen_unit[4].model.writes;
+    endcase
+  endfunction
+
+  function automatic logic [10:0] last_address_of(input int t);
+    case (t)
+      0: return gen_unit[0].model.last_address;
+      1: return gen_unit[1].model.last_address;
+      2: return gen_unit[2].model.last_address;
+      3: return gen_unit[3].model.last_address;
+      default: return gen_unit[4].model.last_address;
+    endcase
+  endfunction
+
+  logic [TARGETS-1:0] domain_status;
+  assign domain_status = dut.gen_copy[0].blocked;
+
+  // ---------------------------------------------------------------- bus master
+
+  logic [31:0] reply;
+  bit          reply_error;
+  int          reply_cycles;
+  int          bus_errors = 0;
+
+  // drive an access from this negedge, wait for its end
+  task automatic start_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    bus_req   = 1'b1;
+    bus_write = write;
+    bus_addr  = address;
+    bus_wdata = data;
+    @(negedge bus_clk);
+    bus_req      = 1'b0;
+    reply_cycles = 1;
+    while (!bus_ack && !bus_err && reply_cycles < 5000) begin
+      @(negedge bus_clk);
+      reply_cycles++;
+    end
+    check(bus_ack ^ bus_err, $sformatf("access to 0x%04h ends with exactly one of ack and err", address));
+    reply       = bus_rdata;
+    reply_error = bus_err;
+    if (bus_err) bus_errors++;
+    @(negedge bus_clk);
+    check(!bus_ack && !bus_err, $sformatf("access to 0x%04h ends in one cycle", address));
+  endtask
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    @(negedge bus_clk);
+    start_access(write, address, data);
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    access(1'b1, address, data);
+    check(!reply_error, $sformatf("write of 0x%04h acknowledged", address));
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    access(1'b0, address, '0);
+    check(!reply_error, $sformatf("read of 0x%04h acknowledged", address));
+    data = reply;
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    read_reg(address, value);
+    check(value === expected, $sformatf("%s reads 0x%08h, expected 0x%08h", name, value, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [1:0] reason,
+                              input int cycles, input string name);
+    logic [31:0] value;
+    access(write, address, 32'h0BAD0BAD);
+    check(reply_error, $sformatf("%s ends with bus_err", name));
+    if (cycles > 0) check(reply_cycles == cycles, $sformatf("%s ends after %0d cycles, expected %0d", name,
+                                                            reply_cycles, cycles));
+    read_reg({8'h00, REG_LAST_BUS_ERROR}, value);
+    check(value === {14'd0, reason, address}, $sformatf("%s LAST_BUS_ERROR 0x%08h", name, value));
+  endtask
+
+  task automatic bus_cycles(input int n);
+    repeat (n) @(negedge bus_clk);
+  endtask
+
+  // ---------------------------------------------------------------- events in their own clocks
+
+  task automatic domain_negedge(input int d);
+    case (d)
+      0: @(negedge trace_clk);
+      1: @(negedge decode_clk);
+      2: @(negedge sdram_clk);
+      3: @(negedge bus_clk);
+      4: @(negedge eth_tx_clk);
+      default: @(negedge eth_rx_clk);
+    endcase
+  endtask
+
+  // kind 0 vote mismatch of domain index, 1 corrected and 2 uncorrectable of memory index
+  task automatic hold_event(input int kind, input int index, input int cycles);
+    int d;
+    d = kind == 0 ? index : int'(memory_domain(index));
+    domain_negedge(d);
+    case (kind)
+      0: vote_mismatch[index] = 1'b1;
+      1: ecc_corrected[index] = 1'b1;
+      default: ecc_uncorrectable[index] = 1'b1;
+    endcase
+    repeat (cycles) domain_negedge(d);
+    case (kind)
+      0: vote_mismatch[index] = 1'b0;
+      1: ecc_corrected[index] = 1'b0;
+      default: ecc_uncorrectable[index] = 1'b0;
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------- store access for planted errors
+
+  function automatic logic [71:0] codeword(input logic [63:0] data);
+    return {secded_encode(data), data};
+  endfunction
+
+  task automatic plant_count(input logic [5:0] word, input logic [31:0] value);
+    logic [71:0] stored;
+    stored = dut.store.memory[{4'b1000, word}];
+    dut.store.memory[{4'b1000, word}] = codeword({stored[63:32], value});
+  endtask
+
+  // ---------------------------------------------------------------- scenario
+
+  bit short_run;
+  int cycle = 0;
+  int visit_last [64];
+  int visit_gap  = 0;
+
+  logic [31:0] value;
+  logic [31:0] other;
+  int          start_time;
+  int          expected_errors;
+  int          before_accesses;
+  int          before_writes;
+  int          totals [64];
+  int          logged [64];
+  int          last_time [64];
+  bit          paced;
+  int          entries;
+  logic [63:0] entry;
+  int          pass_start;
+  int          pass_cycles;
+  logic [71:0] saved;
+
+  initial begin
+    $display("tb_supervisor: start");
+    plant_external_reset = $test$plusargs("plant_external_reset");
+    short_run            = $test$plusargs("short");
+    for (int i = 0; i < 64; i++) begin
+      totals[i] = 0;
+      logged[i] = 0;
+      last_time[i] = -1000;
+    end
+
+    repeat (5) @(negedge bus_clk);
+    pll_locked = 1'b1;
+    bus_cycles(100);
+    check(domain_status == 5'b0, "every domain out of reset after lock");
+
+    // reset values and access types of every supervisor register
+    $display("tb_supervisor: reset values and access types");
+    expect_reg(16'h0000, 32'h454C544E, "ID");
+    expect_reg(16'h0001, 32'h00010000, "VERSION");
+    expect_reg(16'h0002, 32'h0, "SCRATCH");
+    expect_reg(16'h0004, 32'h0, "DOMAIN_RESET");
+    expect_reg(16'h0005, 32'h0, "DOMAIN_HOLD");
+    expect_reg(16'h0006, 32'h0, "DOMAIN_STATUS");
+    expect_reg(16'h0007, 32'h0000000F, "CLOCK_STATUS");
+    for (int d = 0; d < 5; d++) expect_reg(16'h0008 + 16'(d), 32'h0, $sformatf("RESET_COUNT[%0d]", d));
+    expect_reg(16'h0010, 32'h0, "TRACE_LOSS_COUNT");
+    expect_reg(16'h0011, 32'h0, "RX_LOSS_COUNT");
+    expect_reg(16'h0012, 32'd500, "TRACE_STEADY_TIME");
+    expect_reg(16'h0013, 32'h0, "BUS_ERROR_COUNT");
+    expect_reg(16'h0014, 32'h0, "RELOAD");
+    expect_reg(16'h0015, 32'h0, "LAST_BUS_ERROR");
+    for (int d = 0; d < 6; d++) expect_reg(16'h0018 + 16'(d), 32'h0, $sformatf("VOTE_MISMATCH[%0d]", d));
+    for (int m = 0; m < 16; m++) begin
+      expect_reg(16'h0020 + 16'(m), 32'h0, $sformatf("ECC_CORRECTED[%0d]", m));
+      expect_reg(16'h0030 + 16'(m), 32'h0, $sformatf("ECC_UNCORRECTABLE[%0d]", m));
+    end
+    expect_reg(16'h0040, 32'h0, "EVENT_LOG_COUNT");
+    expect_reg(16'h0041, 32'h0, "EVENT_LOG_INDEX");
+    expect_reg(16'h0042, 32'h0, "EVENT_LOG_LOW");
+    expect_reg(16'h0043, 32'h0, "EVENT_LOG_HIGH");
+    expect_reg(16'h0044, 32'h0, "EVENT_LOG_STATUS");
+    expect_reg(16'h0045, 32'h0, "LOG_SCRUB_PASSES");
+
+    // RW registers keep every listed bit and only those
+    write_reg(16'h0002, 32'hDEADBEEF);
+    expect_reg(16'h0002, 32'hDEADBEEF, "SCRATCH after write");
+    write_reg(16'h0002, 32'h12345678);
+    expect_reg(16'h0002, 32'h12345678, "SCRATCH after second write");
+    write_reg(16'h0012, 32'hFFFF1234);
+    expect_reg(16'h0012, 32'h00001234, "TRACE_STEADY_TIME keeps [15:0]");
+    write_reg(16'h0012, 32'd500);
+    write_reg(16'h0041, 32'hFFFFFFFF);
+    expect_reg(16'h0041, 32'h000001FF, "EVENT_LOG_INDEX keeps [8:0]");
+    write_reg(16'h0041, 32'h0);
+
+    // RO registers ignore writes, WO registers read 0
+    write_reg(16'h0000, 32'h0);
+    expect_reg(16'h0000, 32'h454C544E, "ID after write");
+    write_reg(16'h0001, 32'h0);
+    expect_reg(16'h0001, 32'h00010000, "VERSION after write");
+    write_reg(16'h0006, 32'h1F);
+    expect_reg(16'h0006, 32'h0, "DOMAIN_STATUS after write");
+    write_reg(16'h0007, 32'h0);
+    expect_reg(16'h0007, 32'h0000000F, "CLOCK_STATUS after write");
+    write_reg(16'h0015, 32'hFFFFFFFF);
+    expect_reg(16'h0015, 32'h0, "LAST_BUS_ERROR after write");
+    write_reg(16'h0040, 32'h55);
+    expect_reg(16'h0040, 32'h0, "EVENT_LOG_COUNT after write");
+    write_reg(16'h0042, 32'h55);
+    write_reg(16'h0043, 32'h55);
+    write_reg(16'h0044, 32'h55);
+    expect_reg(16'h0043, 32'h0, "EVENT_LOG_HIGH after write");
+    expect_reg(16'h0044, 32'h0, "EVENT_LOG_STATUS after write");
+    write_reg(16'h0045, 32'h55);
+    expect_reg(16'h0045, 32'h0, "LOG_SCRUB_PASSES after write");
+
+    // UPTIME counts microseconds
+    read_reg(16'h0003, value);
+    start_time = $time;
+    bus_cycles(500);
+    read_reg(16'h0003, other);
+    check(other - value >= 32'd9 && other - value <= 32'd12,
+          $sformatf("UPTIME advanced %0d us in %0d ns", other - value, $time - start_time));
+    write_reg(16'h0003, 32'h0);
+    read_reg(16'h0003, value);
+    check(value >= other, "UPTIME ignores writes");
+
+    // CLOCK_STATUS fields from their inputs
+    pll_b_locked = 1'b0;
+    bus_cycles(4);
+    expect_reg(16'h0007, 32'h00000007, "CLOCK_STATUS without PLL B lock");
+    pll_b_locked = 1'b1;
+    pll_a_locked = 1'b0;
+    bus_cycles(4);
+    expect_reg(16'h0007, 32'h0000000B, "CLOCK_STATUS without PLL A lock");
+    pll_a_locked = 1'b1;
+    bus_cycles(4);
+
+    // addresses that no register answers end after one cycle
+    $display("tb_supervisor: missing registers");
+    expected_errors = 0;
+    begin
+      logic [15:0] missing [24];
+      missing = '{16'h000D, 16'h000F, 16'h0016, 16'h0017, 16'h001E, 16'h001F, 16'h0046, 16'h00FF, 16'h010C,
+                  16'h0121, 16'h0161, 16'h020B, 16'h0281, 16'h030C, 16'h0320, 16'h0437, 16'h0443, 16'h045C,
+                  16'h050E, 16'h0606, 16'h061A, 16'h0700, 16'h0800, 16'hFFFF};
+      for (int i = 0; i < 24; i++) begin
+        expect_error(i % 2 == 1, missing[i], REASON_MISSING, 1, $sformatf("access to 0x%04h", missing[i]));
+        expected_errors++;
+      end
+    end
+    bus_cycles(200);
+    expect_reg(16'h0013, 32'(expected_errors), "BUS_ERROR_COUNT after the missing registers");
+    totals[6'h13] += expected_errors;
+
+    // every domain answers through its toggle pair
+    $display("tb_supervisor: accesses through the toggle pairs");
+    begin
+      logic [15:0] address [10];
+      int          unit [10];
+      address = '{16'h0102, 16'h0150, 16'h010A, 16'h0201, 16'h0302, 16'h0405, 16'h0501, 16'h0600, 16'h0613,
+                  16'h0611};
+      unit    = '{0, 0, 1, 1, 1, 1, 2, 3, 3, 4};
+      for (int i = 0; i < 10; i++) begin
+        write_reg(address[i], 32'hC0DE0000 + 32'(i));
+        check(last_address_of(unit[i]) == address[i][10:0],
+              $sformatf("write of 0x%04h reaches unit %0d", address[i], unit[i]));
+        expect_reg(address[i], 32'hC0DE0000 + 32'(i), $sformatf("read back of 0x%04h", address[i]));
+      end
+    end
+
+    // DOMAIN_HOLD holds, an access to a held domain ends in the next cycle
+    $display("tb_supervisor: held domains");
+    write_reg(16'h0005, 32'hFFFFFFFF);
+    expect_reg(16'h0005, 32'h7, "DOMAIN_HOLD keeps [2:0]");
+    bus_cycles(20);
+    expect_reg(16'h0006, 32'h7, "DOMAIN_STATUS with three domains held");
+    expect_error(1'b1, 16'h0300, REASON_IN_RESET, 1, "write to the held decode domain");
+    expect_error(1'b0, 16'h0102, REASON_IN_RESET, 1, "read of the held trace domain");
+    expect_error(1'b0, 16'h0505, REASON_IN_RESET, 1, "read of the held sdram domain");
+    expected_errors += 3;
+    write_reg(16'h0005, 32'h0);
+    bus_cycles(20);
+    expect_reg(16'h0006, 32'h0, "DOMAIN_STATUS after the hold");
+    expect_reg(16'h0302, 32'hC0DE0004, "decode register after the hold");
+    for (int d = 0; d < 3; d++) totals[8 + d] += 1;
+
+    // DOMAIN_RESET pulses a domain
+    write_reg(16'h0004, 32'h2);
+    bus_cycles(20);
+    expect_reg(16'h0006, 32'h0, "DOMAIN_STATUS after a decode reset pulse");
+    expect_reg(16'h0009, 32'h2, "RESET_COUNT[1] after hold and pulse");
+    totals[9] += 1;
+    expect_reg(16'h0004, 32'h0, "DOMAIN_RESET reads 0");
+
+    // an access to a stopped domain times out after 256 cycles
+    $display("tb_supervisor: time-out");
+    before_accesses = accesses_of(1);
+    before_writes   = writes_of(1);
+    decode_run = 1'b0;
+    bus_cycles(4);
+    expect_error(1'b1, 16'h0301, REASON_TIMEOUT, 256, "write to the stopped decode domain");
+    expect_error(1'b0, 16'h0302, REASON_TIMEOUT, 256, "read while the timed-out write is pending");
+    expected_errors += 2;
+    decode_run = 1'b1;
+    bus_cycles(20);
+    check(writes_of(1) == before_writes + 1, "timed-out write performed once after the clock returns");
+    expect_reg(16'h0301, 32'h0BAD0BAD, "timed-out write landed");
+    check(accesses_of(1) == before_accesses + 2, "the pending read was never issued");
+
+    // a toggle pair reset in mid-access, and an access in the first cycle after it
+    $display("tb_supervisor: eth_tx reset in mid-access");
+    write_reg(16'h0004, 32'h8);
+    start_time = $time;
+    bus_cycles(3900);
+    check(domain_status == 5'b0, "eth_tx reset not applied before the reply delay");
+    unit_delay[3]   = 100000;
+    before_accesses = accesses_of(3);
+    before_writes   = writes_of(3);
+    if (plant_external_reset) begin
+      $display("tb_supervisor: planting an eth_tx reset from outside the supervisor");
+      fork
+        access(1'b1, 16'h0601, 32'h600DF00D);
+        begin
+          bus_cycles(20);
+          unit_delay[3] = 2;
+          @(negedge eth_tx_clk) external_reset = 1'b1;
+          @(negedge eth_tx_clk) external_reset = 1'b0;
+        end
+      join
+    end else begin
+      access(1'b1, 16'h0601, 32'h600DF00D);
+    end
+    check(reply_error && reply_cycles < 256, $sformatf("access ended by the reset after %0d cycles", reply_cycles));
+    expected_errors++;
+    check(($time - start_time) / 20 >= 4095, "eth_tx reset applied after the reply delay");
+    unit_delay[3] = 2;
+    check(domain_status[3] == 1'b1, "eth_tx still in reset when the error is seen");
+    while (domain_status[3] == 1'b1) @(negedge bus_clk);
+    start_access(1'b0, 16'h0601, '0);
+    check(!reply_error && reply === 32'h600DF00D, $sformatf("first access after the reset reads 0x%08h", reply));
+    read_reg(16'h0015, value);
+    check(value === {14'd0, REASON_IN_RESET, 16'h0601}, "LAST_BUS_ERROR names the reset");
+    check(accesses_of(3) == before_accesses + 2, "no access repeated after the reset");
+    check(writes_of(3) == before_writes + 1, "the interrupted write performed exactly once");
+    totals[11] += 1;
+
+    // the same for eth_rx
+    write_reg(16'h0004, 32'h10);
+    bus_cycles(3900);
+    unit_delay[4]   = 100000;
+    before_accesses = accesses_of(4);
+    access(1'b1, 16'h0612, 32'h0000AAAA);
+    check(reply_error, "eth_rx access ended by the reset");
+    expected_errors++;
+    unit_delay[4] = 2;
+    check(domain_status[4] == 1'b1, "eth_rx still in reset when the error is seen");
+    while (domain_status[4] == 1'b1) @(negedge bus_clk);
+    start_access(1'b1, 16'h0612, 32'h0000BBBB);
+    check(!reply_error, "first eth_rx access after the reset acknowledged");
+    expect_reg(16'h0612, 32'h0000BBBB, "eth_rx register after the reset");
+    check(accesses_of(4) == before_accesses + 3, "no eth_rx access repeated after the reset");
+    totals[12] += 1;
+
+    // trace clock loss: held in reset while the merge drains, released once steady
+    $display("tb_supervisor: trace clock loss");
+    write_reg(16'h0012, 32'd200);
+    unit_delay[0]   = 100000;
+    before_accesses = accesses_of(0);
+    merge_draining  = 1'b1;
+    fork
+      access(1'b1, 16'h0103, 32'h00C0FFEE);
+      begin
+        bus_cycles(20);
+        trace_run = 1'b0;
+      end
+    join
+    check(reply_error && reply_cycles < 256,
+          $sformatf("trace access ended by the loss after %0d cycles", reply_cycles));
+    expected_errors++;
+    read_reg(16'h0015, value);
+    check(value === {14'd0, REASON_IN_RESET, 16'h0103}, "LAST_BUS_ERROR names the trace reset");
+    expect_reg(16'h0007, 32'h0000000E, "CLOCK_STATUS with the trace clock stopped");
+    expect_reg(16'h0006, 32'h1, "DOMAIN_STATUS holds the trace domain");
+    bus_cycles(300);
+    unit_delay[0] = 2;
+    trace_run = 1'b1;
+    bus_cycles(400);
+    check(domain_status[0] == 1'b1, "trace domain held while the merge drains");
+    merge_draining = 1'b0;
+    while (domain_status[0] == 1'b1) @(negedge bus_clk);
+    start_access(1'b0, 16'h0103, '0);
+    check(!reply_error, "first trace access after the loss acknowledged");
+    check(accesses_of(0) == before_accesses + 2, "no trace access repeated after the loss");
+    expect_reg(16'h0010, 32'h1, "TRACE_LOSS_COUNT");
+    expect_reg(16'h0008, 32'h2, "RESET_COUNT[0] after hold and loss");
+    expect_reg(16'h0007, 32'h0000000F, "CLOCK_STATUS after the trace clock returns");
+    totals[6'h10] += 1;
+    totals[8] += 1;
+
+    // a second loss without a drain is released TRACE_STEADY_TIME cycles after the clock returns
+    trace_run = 1'b0;
+    bus_cycles(200);
+    check(domain_status[0] == 1'b1, "trace domain held after the second loss");
+    trace_run  = 1'b1;
+    start_time = $time;
+    while (domain_status[0] == 1'b1) @(negedge bus_clk);
+    check(($time - start_time) / 20 >= 200 && ($time - start_time) / 20 <= 220,
+          $sformatf("trace domain released %0d cycles after the clock returned", ($time - start_time) / 20));
+    totals[6'h10] += 1;
+    totals[8] += 1;
+
+    // receive clock loss
+    rx_run = 1'b0;
+    bus_cycles(200);
+    expect_reg(16'h0007, 32'h0000000D, "CLOCK_STATUS with the receive clock stopped");
+    rx_run = 1'b1;
+    bus_cycles(50);
+    expect_reg(16'h0011, 32'h1, "RX_LOSS_COUNT");
+    expect_reg(16'h0007, 32'h0000000F, "CLOCK_STATUS after the receive clock returns");
+    totals[6'h11] += 1;
+
+    // vote and ECC counters from every domain
+    $display("tb_supervisor: vote and ECC counters");
+    fork
+      for (int d = 0; d < 6; d++) hold_event(0, d, 3 + d);
+      for (int m = 0; m < 16; m++) hold_event(1, m, 1 + m);
+      for (int m = 0; m < 16; m++) hold_event(2, m, 20 - m);
+    join
+    bus_cycles(300);
+    for (int d = 0; d < 6; d++) begin
+      expect_reg(16'h0018 + 16'(d), 32'(3 + d), $sformatf("VOTE_MISMATCH[%0d]", d));
+      totals[6'h18 + d] += 3 + d;
+    end
+    for (int m = 0; m < 16; m++) begin
+      expect_reg(16'h0020 + 16'(m), 32'(1 + m), $sformatf("ECC_CORRECTED[%0d]", m));
+      expect_reg(16'h0030 + 16'(m), 32'(20 - m), $sformatf("ECC_UNCORRECTABLE[%0d]", m));
+      totals[6'h20 + m] += 1 + m;
+      totals[6'h30 + m] += 20 - m;
+    end
+
+    // clear by any write, saturate at the top
+    write_reg(16'h0018, 32'h12345678);
+    expect_reg(16'h0018, 32'h0, "VOTE_MISMATCH[0] after clear");
+    hold_event(0, 0, 7);
+    bus_cycles(200);
+    expect_reg(16'h0018, 32'd7, "VOTE_MISMATCH[0] counts after clear");
+    totals[6'h18] += 7;
+    plant_count(6'h19, 32'hFFFFFFFC);
+    hold_event(0, 1, 10);
+    bus_cycles(200);
+    expect_reg(16'h0019, 32'hFFFFFFFF, "VOTE_MISMATCH[1] saturates");
+    totals[6'h19] += 10;
+    write_reg(16'h0019, 32'h0);
+    expect_reg(16'h0019, 32'h0, "VOTE_MISMATCH[1] after clear");
+
+    // a source in the fastest domain every cycle, while bus reads take store slots
+    write_reg(16'h001C, 32'h0);
+    fork
+      hold_event(0, 4, 3000);
+      hold_event(2, 12, 2500);
+      for (int i = 0; i < 60; i++) read_reg(16'h0002, value);
+    join
+    bus_cycles(600);
+    expect_reg(16'h001C, 32'd3000, "VOTE_MISMATCH[4] after 3,000 eth_tx cycles");
+    expect_reg(16'h003C, 32'd2508, "ECC_UNCORRECTABLE[12] after 2,500 more");
+    totals[6'h1C] += 3000;
+    totals[6'h3C] += 2500;
+
+    // bus errors so far, then clear
+    expect_reg(16'h0013, 32'(expected_errors), "BUS_ERROR_COUNT");
+    totals[6'h13] = expected_errors;
+    write_reg(16'h0013, 32'h0);
+    expect_reg(16'h0013, 32'h0, "BUS_ERROR_COUNT after clear");
+    for (int d = 0; d < 5; d++) begin
+      read_reg(16'h0008 + 16'(d), value);
+      check(value == 32'(totals[8 + d]), $sformatf("RESET_COUNT[%0d] reads %0d, expected %0d", d, value,
+                                                     totals[8 + d]));
+    end
+
+    // reload refused outside self-refresh
+    $display("tb_supervisor: reload");
+    expect_error(1'b1, 16'h0014, REASON_REFUSED, 1, "RELOAD outside self-refresh");
+    check(reload_n === 1'b1, "reload_n stays high after a refused reload");
+    totals[6'h13] += 1;
+
+    // event log: every count reaches the log, no source more often than once in 1,024 cycles
+    $display("tb_supervisor: event log");
+    bus_cycles(10000);
+    read_reg(16'h0040, value);
+    entries = int'(value);
+    check(entries > 40 && entries < 512, $sformatf("EVENT_LOG_COUNT %0d", entries));
+    paced = 1'b1;
+    for (int i = 0; i < entries; i++) begin
+      int word;
+      write_reg(16'h0041, 32'(i));
+      read_reg(16'h0042, value);
+      read_reg(16'h0043, other);
+      entry = {other, value};
+      expect_reg(16'h0044, 32'h0, $sformatf("EVENT_LOG_STATUS of entry %0d", i));
+      case (entry[31:28])
+        KIND_VOTE:          word = 6'h18 + int'(entry[27:24]);
+        KIND_CORRECTED:     word = 6'h20 + int'(entry[23:20]);
+        KIND_UNCORRECTABLE: word = 6'h30 + int'(entry[23:20]);
+        KIND_CLOCK_LOSS:    word = entry[27:24] == 4'd0 ? 6'h10 : 6'h11;
+        KIND_RESET:         word = 8 + (entry[27:24] <= 4'd2 ? int'(entry[27:24]) : int'(entry[27:24]) - 1);
+        KIND_BUS_ERROR:     word = 6'h13;
+        default:            word = 0;
+      endcase
+      check(word != 0, $sformatf("entry %0d has a known kind (0x%016h)", i, entry));
+      if (word >= 6'h20) check(entry[27:24] == memory_domain(int'(entry[23:20])),
+                               $sformatf("entry %0d names the memory's domain", i));
+      if (int'(entry[63:32]) - last_time[word] < 20) paced = 1'b0;
+      last_time[word] = int'(entry[63:32]);
+      logged[word] += int'(entry[19:0]);
+    end
+    check(paced, "no source logged twice within 1,024 bus cycles");
+    for (int w = 8; w < 64; w++) begin
+      if (w == 6'h13) continue;
+      check(logged[w] == totals[w], $sformatf("word 0x%02h: %0d events logged, %0d counted", w, logged[w],
+                                              totals[w]));
+    end
+    check(logged[6'h13] == totals[6'h13], $sformatf("bus errors: %0d logged, %0d made", logged[6'h13],
+                                                   totals[6'h13]));
+
+    // +short leaves out the waits for whole scrub passes, for the four-state run
+    if (short_run) begin
+      $display("tb_supervisor: scrub passes left out (+short)");
+    end else begin
+      // scrubbing: a planted single-bit error is corrected within one pass
+      $display("tb_supervisor: scrubber");
+      read_reg(16'h002D, other);
+      read_reg(16'h0045, value);
+      dut.store.memory[400] = dut.store.memory[400] ^ 72'h000000_0000_0002_0000;
+      start_time = $time;
+      while (dut.store.memory[400] != 72'd0 && ($time - start_time) / 20 < 40000) @(negedge bus_clk);
+      check(dut.store.memory[400] == 72'd0,
+            $sformatf("single-bit error corrected by the scrubber after %0d cycles", ($time - start_time) / 20));
+      check(($time - start_time) / 20 <= 32768 + 16, "correction within one scrub pass of 655 us");
+      bus_cycles(200);
+      expect_reg(16'h002D, other + 32'd1, "ECC_CORRECTED[13] counts the scrubbed word");
+
+      // a scrub pass takes 32,768 cycles
+      while (dut.gen_copy[0].cur.scrub_address != 9'd511) @(negedge bus_clk);
+      while (dut.gen_copy[0].cur.scrub_address == 9'd511) @(negedge bus_clk);
+      pass_start = $time;
+      while (dut.gen_copy[0].cur.scrub_address != 9'd511) @(negedge bus_clk);
+      while (dut.gen_copy[0].cur.scrub_address == 9'd511) @(negedge bus_clk);
+      pass_cycles = ($time - pass_start) / 20;
+      check(pass_cycles >= 32768 && pass_cycles <= 32768 + 64, $sformatf("scrub pass of %0d cycles", pass_cycles));
+      read_reg(16'h0045, other);
+      check(other >= value + 32'd2, $sformatf("LOG_SCRUB_PASSES advanced from %0d to %0d", value, other));
+    end
+
+    // a planted error in a counter word is corrected at its visit
+    saved = dut.store.memory[{4'b1000, 6'h20}];
+    dut.store.memory[{4'b1000, 6'h20}] = saved ^ (72'd1 << 3);
+    bus_cycles(200);
+    check(dut.store.memory[{4'b1000, 6'h20}] == saved, "counter word corrected at its visit");
+    expect_reg(16'h0020, 32'd1, "ECC_CORRECTED[0] after its word was corrected");
+
+    // a single-bit error in an entry is corrected on a read
+    read_reg(16'h002D, other);
+    write_reg(16'h0041, 32'd1);
+    read_reg(16'h0042, value);
+    dut.store.memory[1] = dut.store.memory[1] ^ (72'd1 << 5);
+    expect_reg(16'h0042, value, "entry with a single-bit error reads corrected");
+    expect_reg(16'h0044, 32'h0, "EVENT_LOG_STATUS clear after a corrected read");
+
+    // a double-bit error is counted and reported
+    read_reg(16'h003D, value);
+    dut.store.memory[2] = dut.store.memory[2] ^ 72'h3;
+    write_reg(16'h0041, 32'd2);
+    read_reg(16'h0042, other);
+    expect_reg(16'h0044, 32'h1, "EVENT_LOG_STATUS reports the uncorrectable entry");
+    write_reg(16'h0041, 32'd3);
+    read_reg(16'h0042, other);
+    expect_reg(16'h0044, 32'h0, "EVENT_LOG_STATUS clear on a good entry");
+    if (!short_run) begin
+      bus_cycles(33000);
+      read_reg(16'h003D, other);
+      check(other >= value + 32'd2, $sformatf("ECC_UNCORRECTABLE[13] counts the entry: %0d to %0d", value, other));
+      bus_cycles(4000);
+      begin
+        bit found;
+        found = 1'b0;
+        read_reg(16'h0040, value);
+        for (int i = entries; i < int'(value); i++) begin
+          write_reg(16'h0041, 32'(i));
+          read_reg(16'h0042, other);
+          if (other[31:20] == {KIND_UNCORRECTABLE, DOMAIN_BUS, 4'd13}) found = 1'b1;
+        end
+        check(found, "event log holds an uncorrectable entry for the event log");
+      end
+    end
+
+    // reload accepted in self-refresh, with the key only
+    sdram_self_refresh = 1'b1;
+    bus_cycles(4);
+    expect_reg(16'h0007, 32'h0000001F, "CLOCK_STATUS in self-refresh");
+    write_reg(16'h0014, 32'h12345678);
+    check(reload_n === 1'b1, "reload_n stays high without the key");
+    write_reg(16'h0014, 32'h52454C44);
+    bus_cycles(2);
+    check(reload_n === 1'b0, "reload_n low after the key in self-refresh");
+
+    check(target_mismatch == '0, "no vote mismatch in the targets");
+    check(visit_gap > 0 && visit_gap <= 400, $sformatf("counted words visited at least every %0d cycles", visit_gap));
+    $display("tb_supervisor: longest gap between visits %0d bus cycles", visit_gap);
+    $display("tb_supervisor: done at %0t ns", $time);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // longest gap between two visits of a counted word
+  initial for (int i = 0; i < 64; i++) visit_last[i] = -1;
+
+  always @(negedge bus_clk) begin
+    cycle++;
+    if (!bus_rst && dut.decision.issue && dut.decision.read_address[9]) begin
+      if (dut.decision.read_address[5:0] >= 6'h18 && visit_last[dut.decision.read_address[5:0]] >= 0 &&
+          cycle - visit_last[dut.decision.read_address[5:0]] > visit_gap)
+        visit_gap = cycle - visit_last[dut.decision.read_address[5:0]];
+      visit_last[dut.decision.read_address[5:0]] = cycle;
+    end
+  end
+
+  // the first unknown on a control output after reset fails the run
+  always @(negedge bus_clk) begin
+    if (!bus_rst && pll_locked &&
+        (^{bus_ack, bus_err, reload_n, domain_reset_request, target_request}) === 1'bx) begin
+      failed++;
+      $display("FAIL at %0t ns: unknown control output (ack %b, err %b, reload_n %b, resets %b, requests %b)", $time,
+               bus_ack, bus_err, reload_n, domain_reset_request, target_request);
+    end
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL: time limit");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
