@@ -70,6 +70,7 @@ module supervisor
     logic [9:0] address;
     logic       bus;
     logic       write;
+    logic       clear;
     logic       plus;
     logic       zero;
     logic       drop;
@@ -272,8 +273,8 @@ module supervisor
   logic [63:0]              s2_data;
   logic [1:0]               s2_ecc;
   logic [GRAY_BITS-1:0]     s2_gray;
-  logic [71:0]              s3_word;
-  logic [71:0]              entry_word;
+  logic [63:0]              s3_data;
+  logic [63:0]              entry_data;
 
   // ---------------------------------------------------------------- control copies
 
@@ -541,6 +542,7 @@ module supervisor
       end else if (cur.busy && cur.target == TARGET_LOCAL && !cur.issued) begin
         candidate.bus   = 1'b1;
         candidate.write = bus_write;
+        candidate.clear = bus_write && offset < 8'h40 && word_clearable(word);
         if (offset == REG_EVENT_LOG_LOW) begin
           candidate.kind    = OP_READ;
           candidate.address = {1'b0, kcur.log_index};
@@ -666,32 +668,29 @@ module supervisor
   logic [5:0]  s2_word;
   logic [11:0] source;
   logic        gray_word;
-  logic        clearing;
   logic [GRAY_BITS:0] delta;
   logic [32:0] count_sum;
   logic [18:0] since_sum;
   logic [3:0]  window;
-  logic [71:0] s3_next;
-  logic [71:0] entry_next;
+  logic [63:0] s3_next;
+  logic [63:0] entry_next;
 
   // fold the counted events into the word at its visit
   always_comb begin
     s2_word   = state_view.s2.address[5:0];
     source    = word_source(s2_word);
     gray_word = s2_word >= 6'h18;
-    clearing  = state_view.s2.bus && state_view.s2.write && word_clearable(s2_word);
     window    = keep_view.uptime[8:5];
     if (gray_word) delta = state_view.s2_blocked ? '0 : {1'b0, s2_gray - s2_data[41:32]};
     else           delta = {{GRAY_BITS{1'b0}}, state_view.s2.plus};
-    count_sum = (clearing ? 33'd0 : {1'b0, s2_data[31:0]}) + 33'(delta);
+    count_sum = (state_view.s2.clear ? 33'd0 : {1'b0, s2_data[31:0]}) + 33'(delta);
     since_sum = {1'b0, s2_data[59:42]} + 19'(delta);
 
     visit_data = s2_data;
     if (gray_word) visit_data[41:32] = state_view.s2_blocked ? '0 : s2_gray;
     visit_data[31:0]  = (count_sum[32] && word_clearable(s2_word)) ? 32'hFFFFFFFF : count_sum[31:0];
     visit_data[59:42] = since_sum[18] ? 18'h3FFFF : since_sum[17:0];
-    entry_next = {secded_encode({keep_view.uptime, source, 2'b00, visit_data[59:42]}), keep_view.uptime, source,
-                  2'b00, visit_data[59:42]};
+    entry_next = {keep_view.uptime, source, 2'b00, visit_data[59:42]};
     entry_made = 1'b0;
     if (state_view.s2.zero) begin
       visit_data[63:42] = '0;
@@ -704,8 +703,7 @@ module supervisor
       visit_data[63:60] = window;
     end
 
-    if (state_view.s2.kind == OP_SCRUB) s3_next = {secded_encode(s2_data), s2_data};
-    else                                s3_next = {secded_encode(visit_data), visit_data};
+    s3_next = state_view.s2.kind == OP_SCRUB ? s2_data : visit_data;
   end
 
   path_t decision;
@@ -765,15 +763,19 @@ module supervisor
       s2_ecc  <= decoded[65:64];
       s2_gray <= gray_binary;
     end
-    if (decision.s3_load)    s3_word    <= s3_next;
-    if (decision.entry_load) entry_word <= entry_next;
+    if (decision.s3_load)    s3_data    <= s3_next;
+    if (decision.entry_load) entry_data <= entry_next;
   end
 
   assign store_read          = decision.advance;
   assign store_read_address  = decision.read_address;
   assign store_write         = decision.write_enable;
   assign store_write_address = decision.write_address;
-  assign store_write_word    = decision.write_entry ? entry_word : s3_word;
+  // encode at the write port, a cycle after the new value is formed
+  logic [63:0] write_data;
+
+  assign write_data          = decision.write_entry ? entry_data : s3_data;
+  assign store_write_word    = {secded_encode(write_data), write_data};
 
   assign log_corrected     = decision.ecc_corrected;
   assign log_uncorrectable = decision.ecc_uncorrectable;

@@ -47,17 +47,20 @@ test-supervisor-icarus: $(SUPERVISOR_SIM)/icarus/tb_supervisor.vvp
 	@vvp -n $< +short $(SUPERVISOR_PLUSARGS) | tee $(SUPERVISOR_SIM)/icarus.log
 	@grep -qx "[1-9][0-9]* passed, 0 failed" $(SUPERVISOR_SIM)/icarus.log
 
-# hierarchy-kept synthesis alone, cell counts per module in stat.txt
+# hierarchy-kept synthesis alone, cell counts per module in stat.txt, then
+# the netlist check of its copies
 SUPERVISOR_AREA := $(BUILD)/supervisor/area
 
 area-supervisor:
 	@mkdir -p $(SUPERVISOR_AREA)
 	$(YOSYS) -q -l $(SUPERVISOR_AREA)/yosys.log -p "read_slang --keep-hierarchy --top supervisor $(SUPERVISOR_RTL); \
-	  hierarchy -top supervisor; synth_ecp5 -top supervisor $(SYNTH_OPTIONS) -noflatten; \
+	  hierarchy -top supervisor; tee -q -o $(SUPERVISOR_AREA)/kept.txt select -list A:keep_hierarchy; \
+	  synth_ecp5 -top supervisor $(SYNTH_OPTIONS) -noflatten -json $(SUPERVISOR_AREA)/supervisor.json; \
 	  tee -q -o $(SUPERVISOR_AREA)/stat.txt stat -top supervisor"
 	@awk '/=== design hierarchy ===/ { total = 1 } total && /(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$/ { print "area-supervisor: " $$2 " " $$1 }' \
 	  $(SUPERVISOR_AREA)/stat.txt
 	@grep -q "DP16KD" $(SUPERVISOR_AREA)/stat.txt || { echo "area-supervisor: no block RAM in the netlist"; exit 1; }
+	$(PYTHON) scripts/tmr_check.py $(SUPERVISOR_AREA)/supervisor.json --kept $(SUPERVISOR_AREA)/kept.txt
 
 # 67 MHz is a third above bus_clk. SUPERVISOR_SEED picks the seed, each in its own folder.
 SUPERVISOR_SEED ?= 1
