@@ -399,7 +399,13 @@ only master.
      - access failed, one cycle, in place of ``bus_ack``
 
 A master holds ``bus_addr`` and ``bus_wdata`` from ``bus_req`` until the
-acknowledgement, and starts no new access before it. Every domain other than
+acknowledgement, and starts no new access before it. In each other domain the
+toggle pair ends in a target (``register_target``) that hands the access to
+the unit's register block as a one-cycle ``reg_req`` with ``reg_write``,
+``reg_addr[10:0]`` and ``reg_wdata``, which stay valid until the block
+answers. The block answers with a one-cycle ``reg_ack`` in a later cycle,
+with ``reg_rdata`` valid for a read, and sees no new request before it has
+answered. Every domain other than
 ``bus_clk`` sits behind a request and acknowledge toggle pair. An access to a
 domain that the supervisor holds in reset ends with ``bus_err`` in the cycle
 after ``bus_req``. An access to a domain whose clock has stopped ends with
@@ -502,7 +508,8 @@ Every supervisor register is in the ``bus`` domain.
      - WO
      -
      - write 1 to reset a domain: [0] trace, [1] decode, [2] sdram,
-       [3] eth_tx, [4] eth_rx
+       [3] eth_tx, [4] eth_rx. Bits 3 and 4 take effect 4,096 bus cycles
+       (82 us) after the write
    * - 0x0005
      - DOMAIN_HOLD
      - RW
@@ -512,7 +519,7 @@ Every supervisor register is in the ``bus`` domain.
      - DOMAIN_STATUS
      - RO
      -
-     - [4:0] domain in reset, bits as DOMAIN_RESET
+     - [4:0] domain in reset or about to be, bits as DOMAIN_RESET
    * - 0x0007
      - CLOCK_STATUS
      - RO
@@ -538,8 +545,8 @@ Every supervisor register is in the ``bus`` domain.
      - TRACE_STEADY_TIME
      - RW
      - 500
-     - bus cycles the trace clock must run before the trace domain leaves
-       reset after a loss
+     - [15:0] bus cycles the trace clock must run before the trace domain
+       leaves reset after a loss
    * - 0x0013
      - BUS_ERROR_COUNT
      - RC
@@ -555,8 +562,8 @@ Every supervisor register is in the ``bus`` domain.
      - LAST_BUS_ERROR
      - RO
      - 0
-     - [15:0] address of the last ``bus_err``, [17:16] reason (1 domain in
-       reset, 2 timeout, 3 no register)
+     - [15:0] address of the last ``bus_err``, [17:16] reason (0 write
+       refused, 1 domain in reset, 2 timeout, 3 no register)
    * - 0x0018 to 0x001D
      - VOTE_MISMATCH[d]
      - RC
@@ -652,6 +659,28 @@ Each entry of the event log is 64 bits:
 
 The supervisor makes an entry when one of its counters changes, at most one
 entry per bus cycle, and at most one per kind and source in 1,024 bus cycles.
+Events that a source adds sooner go into its next entry, which follows within
+110 us. A reset entry names its domain in the VOTE_MISMATCH numbering, and a
+bus error entry names the bus domain (d = 3), whatever the address. The event
+log's own memory (m = 13) also holds the supervisor's counters, so a corrected
+counter word counts in ECC_CORRECTED[13].
+
+The counters of the supervisor are kept in the event log's memory with SECDED
+and are brought up to date at least every 400 bus cycles (8 us). When you
+clear a counter fed from another domain, the events that have crossed into
+``bus_clk`` but were not yet added are counted after the clear. While a domain
+is held in reset its events are not counted. A bus reset clears every counter
+within 64 bus cycles, and an access to a counter waits until then. UPTIME,
+EVENT_LOG_COUNT, the RW registers and the log entries are kept through a bus
+reset.
+
+A domain is held in reset while its DOMAIN_HOLD bit is set, for a
+DOMAIN_RESET pulse until the domain shows the reset, and after a trace clock
+loss until the merge has drained and the trace clock has run for
+TRACE_STEADY_TIME bus cycles. The supervisor counts a trace clock loss when it
+sees no edge of its ``trace_clk``/16 toggle for 50 bus cycles, the same rule
+as for the receive clock. Every reset of a domain, whatever its cause, counts
+in RESET_COUNT once the domain shows it.
 
 Trace capture (0x0100)
 ----------------------
@@ -1605,8 +1634,8 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - 10 ns
    * - Vote and ECC event counters
      - each domain, bus
-     - 16-bit Gray-coded counters, two-flop synchronizers. The supervisor
-       adds the differences
+     - 10-bit Gray-coded counters, two-flop synchronizers. The supervisor
+       adds the differences at least every 400 bus cycles
      - skew one source period, synchronizer input 20 ns
    * - Status bits (domain in reset, clock running, self-refresh, lock)
      - each domain, bus
@@ -1617,10 +1646,16 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - toggle at ``trace_clk``/16, two-flop synchronizer, trips after 60
        cycles without an edge
      - 13.3 ns
+   * - Trace clock supervision
+     - trace, bus
+     - free-running toggle at ``trace_clk``/16, kept running through a
+       trace reset, two-flop synchronizer, trips after 50 cycles without an
+       edge
+     - 20 ns
    * - Receive clock monitor
      - eth_rx, bus
-     - toggle at ``eth_rx_clk``/16, two-flop synchronizer, trips after 50
-       cycles without an edge
+     - free-running toggle at ``eth_rx_clk``/16, two-flop synchronizer,
+       trips after 50 cycles without an edge
      - 20 ns
    * - Error and watchdog lines
      - pins, decode
@@ -1635,7 +1670,11 @@ period of skew among the bits of a Gray-coded pointer or counter.
    * - FIFO and toggle-pair resets
      - both sides of each FIFO and toggle pair
      - reset request and acknowledge toggles. Both sides clear together and
-       both acknowledge before either is released
+       both acknowledge before either is released. For a register toggle
+       pair the request is the supervisor's reset request of the domain and
+       the acknowledge is the domain's reset seen in ``bus_clk``. The bus side
+       clears its toggle while either is set, and the request is held until
+       the acknowledge is seen
      - one destination period
 
 The PLL lock outputs reach the fabric through the same two-flop

@@ -328,6 +328,21 @@ reads do not lengthen the pass.
 Banks and FIFOs hold a word only until it is released or read, which is well
 under 1 ms, so they are not scrubbed.
 
+Supervisor counters
+-------------------
+
+The supervisor keeps its 64 counter words beside the event log and visits
+them in turn, one a bus cycle, adding the events of each source since its last
+visit. Other work takes a visit slot from time to time: a register access (at
+most one in 3 bus cycles), a scrub read (one in 64), a local event (at most 9
+pending, each of which can also wait up to 4 cycles behind a word in flight)
+and the write of a log entry (at most one per source in a round, 46 sources).
+A round of :math:`L` bus cycles therefore obeys
+:math:`L \le 64 + L/3 + 1 + 9 \times 5 + 46`, so :math:`L \le 234`, well
+inside the 400 bus cycles (8 us) allowed here. A source in ``eth_tx_clk`` adds at
+most one event a cycle, which is :math:`400 \times 125/50 = 1{,}000` events in
+400 bus cycles, so a 10-bit Gray count (1,023) never wraps between two visits.
+
 SDRAM refresh
 -------------
 
@@ -2358,7 +2373,7 @@ the domain are cleared, except where the table says otherwise.
      - none
    * - bus
      - supervisor state and counters, register bridge
-     - RW registers, event log contents
+     - RW registers, event log contents, UPTIME and EVENT_LOG_COUNT
      - none
 
 After a trace reset by register, the kept taps and slips are used, frame
@@ -2380,7 +2395,16 @@ then close their streams with BANK_FULL. After the reset the capture unit is
 not running, so the trigger unit forwards nothing.
 
 A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
-effect after the reply to that write is sent. ``eth_reset_n`` is low while
+effect after the reply to that write is sent. The supervisor applies it
+4,096 bus cycles (82 us) after the write, which is longer than the reply
+takes with a block datagram ahead of it.
+
+A domain is reset only by the supervisor's reset request or while a PLL is
+unlocked, which also resets the bus domain. The bus side of each register
+toggle pair clears its toggle as soon as it raises the request, and the
+supervisor holds the request until it sees the domain in reset, so the
+target side is cleared before it can leave reset and no access is taken
+twice. ``eth_reset_n`` is low while
 either PLL is unlocked and is not pulled by a domain reset.
 
 
@@ -2399,13 +2423,19 @@ Protection
      - three copies, each with its own voter reading all three, each copy in
        its own hierarchy instance and its own placement region
      - masked and counted in VOTE_MISMATCH
-   * - stored words: banks, FIFOs, event log, SDRAM, host link RAMs
+   * - stored words: banks, FIFOs, event log, supervisor counters, SDRAM,
+       host link RAMs
      - SECDED(72,64)
      - single-bit errors corrected, uncorrectable words handled as under
        `Corrected and uncorrectable words`_
    * - event log
      - SECDED and the ``bus_clk`` scrubber, a pass in 655 us
      - corrected in place
+   * - supervisor counters
+     - SECDED, every word read and written back at its visit, at least
+       every 8 us
+     - corrected in place. An uncorrectable word is written back as read
+       and counted once
    * - match table (trigger unit)
      - SECDED(72,64) in flip-flops, syndromes checked every cycle and
        repaired by the unit, scrub port for the ``bus_clk`` scrubber
