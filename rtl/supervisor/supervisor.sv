@@ -536,10 +536,7 @@ module supervisor
       entry_address = {1'b0, kcur.log_count[8:0]};
       candidate     = '0;
       candidate.valid = 1'b1;
-      if (cur.sweep) begin
-        candidate.address = {4'b1000, cur.round};
-        candidate.zero    = cur.round != REG_SCRATCH[5:0];
-      end else if (cur.busy && cur.target == TARGET_LOCAL && !cur.issued) begin
+      if (!cur.sweep && cur.busy && cur.target == TARGET_LOCAL && !cur.issued) begin
         candidate.bus   = 1'b1;
         candidate.write = bus_write;
         candidate.clear = bus_write && offset < 8'h40 && word_clearable(word);
@@ -549,10 +546,10 @@ module supervisor
         end else begin
           candidate.address = {4'b1000, word};
         end
-      end else if (cur.scrub_due) begin
+      end else if (!cur.sweep && cur.scrub_due) begin
         candidate.kind    = OP_SCRUB;
         candidate.address = {1'b0, cur.scrub_address};
-      end else if (cur.pending != '0) begin
+      end else if (!cur.sweep && cur.pending != '0) begin
         candidate.plus = 1'b1;
         if      (cur.pending[0]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0]};
         else if (cur.pending[1]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0] + 6'd1};
@@ -565,14 +562,22 @@ module supervisor
         else                     candidate.address = {4'b1000, WORD_SCRUB_PASSES};
       end else begin
         candidate.address = {4'b1000, cur.round};
+        candidate.zero    = cur.sweep && cur.round != REG_SCRATCH[5:0];
       end
 
       // never read a word that is still on its way to the store
-      conflict = (cur.s1.valid && cur.s1.address == candidate.address) ||
-                 (cur.sr.valid && cur.sr.address == candidate.address) ||
-                 (cur.s2.valid && cur.s2.address == candidate.address) ||
-                 (cur.s3_write && cur.s3_address == candidate.address) ||
-                 (cur.entry && entry_address == candidate.address);
+      // Only visits write counter words, and only the scrubber and the
+      // logger write log words, so each kind of word is compared with its
+      // own writers.
+      if (candidate.address[9]) begin
+        conflict = (cur.s1.valid && cur.s1.address[9] && cur.s1.address[5:0] == candidate.address[5:0]) ||
+                   (cur.sr.valid && cur.sr.address[9] && cur.sr.address[5:0] == candidate.address[5:0]) ||
+                   (cur.s2.valid && cur.s2.address[9] && cur.s2.address[5:0] == candidate.address[5:0]) ||
+                   (cur.s3_write && cur.s3_address[9] && cur.s3_address[5:0] == candidate.address[5:0]);
+      end else begin
+        conflict = (cur.s3_write && !cur.s3_address[9] && cur.s3_address[8:0] == candidate.address[8:0]) ||
+                   (cur.entry && kcur.log_count[8:0] == candidate.address[8:0]);
+      end
       p.advance      = !stall;
       p.issue        = !stall && !conflict;
       p.read_address = candidate.address;
@@ -607,8 +612,7 @@ module supervisor
         nxt.sr.drop    = cur.s1.drop || (cur.entry && entry_address == cur.s1.address);
         nxt.s2         = cur.sr;
         nxt.s2.drop    = cur.sr.drop || (cur.entry && entry_address == cur.sr.address);
-        nxt.s2_blocked = cur.sr.address[5:0] >= 6'h18 &&
-                         (blocked & (TARGETS'(1) << domain_target(source_domain(int'(p.gray_index))))) != '0;
+        nxt.s2_blocked = (blocked & word_targets(cur.sr.address[5:0])) != '0;
         nxt.s3_write   = cur.s2.valid && write_back;
         nxt.s3_scrub   = cur.s2.kind == OP_SCRUB;
         nxt.s3_address = cur.s2.address;
