@@ -276,6 +276,30 @@ module supervisor
   logic [63:0]              s3_data;
   logic [63:0]              entry_data;
 
+  // ---------------------------------------------------------------- store access of the bus
+
+  // The master holds the address and data of an access until its end, so a
+  // store access waiting for its turn takes its decode from this register.
+  typedef struct packed {
+    logic       write;
+    logic       clear;
+    logic       log_read;
+    logic [5:0] word;
+  } access_t;
+
+  access_t held_access;
+
+  always_ff @(posedge bus_clk or posedge bus_rst) begin
+    if (bus_rst) begin
+      held_access <= '0;
+    end else begin
+      held_access.write    <= bus_write;
+      held_access.clear    <= bus_write && bus_addr[7:6] == 2'b00 && word_clearable(bus_addr[5:0]);
+      held_access.log_read <= bus_addr[7:0] == REG_EVENT_LOG_LOW;
+      held_access.word     <= bus_addr[7:0] == REG_LOG_SCRUB_PASSES ? WORD_SCRUB_PASSES : bus_addr[5:0];
+    end
+  end
+
   // ---------------------------------------------------------------- control copies
 
   // Three flip-flops that come up 1 from configuration and are 0 from the
@@ -343,7 +367,6 @@ module supervisor
     logic [TARGETS-1:0]      new_mask;
     logic [TARGETS-1:0]      busy_mask;
     logic                    store_access;
-    logic [5:0]              word;
     logic                    trace_edge;
     logic                    rx_edge;
     logic                    finish;
@@ -429,7 +452,6 @@ module supervisor
       busy_mask    = TARGETS'(1) << cur.target;
       store_access = offset == REG_SCRATCH || offset == REG_EVENT_LOG_LOW || offset == REG_LOG_SCRUB_PASSES ||
                      (offset < 8'h40 && word_clearable(offset[5:0]));
-      word         = offset == REG_LOG_SCRUB_PASSES ? WORD_SCRUB_PASSES : offset[5:0];
 
       if (bus_req && !cur.busy) begin
         if (target == TARGET_NONE) begin
@@ -538,13 +560,13 @@ module supervisor
       candidate.valid = 1'b1;
       if (!cur.sweep && cur.busy && cur.target == TARGET_LOCAL && !cur.issued) begin
         candidate.bus   = 1'b1;
-        candidate.write = bus_write;
-        candidate.clear = bus_write && offset < 8'h40 && word_clearable(word);
-        if (offset == REG_EVENT_LOG_LOW) begin
+        candidate.write = held_access.write;
+        candidate.clear = held_access.clear;
+        if (held_access.log_read) begin
           candidate.kind    = OP_READ;
           candidate.address = {1'b0, kcur.log_index};
         end else begin
-          candidate.address = {4'b1000, word};
+          candidate.address = {4'b1000, held_access.word};
         end
       end else if (!cur.sweep && cur.scrub_due) begin
         candidate.kind    = OP_SCRUB;

@@ -812,6 +812,19 @@ module tb_supervisor;
       end
     end
 
+    // every event counter clears on a write of any value
+    begin
+      logic [15:0] counter [15];
+      counter = '{16'h0008, 16'h0009, 16'h000A, 16'h000B, 16'h000C, 16'h0010, 16'h0011, 16'h0013, 16'h001A,
+                  16'h001D, 16'h0021, 16'h002F, 16'h0030, 16'h003C, 16'h003F};
+      for (int i = 0; i < 15; i++) begin
+        read_reg(counter[i], value);
+        check(value != 32'd0, $sformatf("counter 0x%04h holds a count before its clear", counter[i]));
+        write_reg(counter[i], 32'hFFFFFFFF);
+        expect_reg(counter[i], 32'h0, $sformatf("counter 0x%04h after a write", counter[i]));
+      end
+    end
+
     // reload accepted in self-refresh, with the key only
     sdram_self_refresh = 1'b1;
     bus_cycles(4);
