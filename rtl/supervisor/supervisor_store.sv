@@ -9,12 +9,13 @@ module supervisor_store (
   output logic [71:0] read_word
 );
 
-  // An all-zero word is a valid codeword, so the store starts clean.
+  // An all-zero word is a valid codeword, so the store starts clean. A word
+  // is never read in the cycle it is written, so no collision logic is built.
+  (* no_rw_check *)
   logic [71:0] memory [1024];
 
   initial begin
     for (int i = 0; i < 1024; i++) memory[i] = '0;
-    read_word = '0;
   end
 
   always_ff @(posedge clk) begin
