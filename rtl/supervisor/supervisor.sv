@@ -616,7 +616,8 @@ module supervisor
           nxt.scrub_address = cur.scrub_address + 9'd1;
           events[EVENT_SCRUB_PASS] = cur.scrub_address == 9'd511;
         end else if (cur.pending != '0) begin
-          consumed = cur.pending & (~cur.pending + 1'b1);
+          // take the lowest pending event, without a carry chain
+          for (int i = LOCAL_EVENTS - 1; i >= 0; i--) if (cur.pending[i]) consumed = LOCAL_EVENTS'(1) << i;
         end else begin
           nxt.round = cur.round + 6'd1;
         end
