@@ -93,6 +93,7 @@ module supervisor
     logic                    busy;
     logic [2:0]              target;
     logic [TARGETS-1:0]      request_now;
+    logic [LOCAL_EVENTS-1:0] pending_now;
     logic [TARGETS-1:0]      new_mask;
     logic [TARGETS-1:0]      busy_mask;
     logic                    issued;
@@ -364,6 +365,7 @@ module supervisor
     logic [7:0]              offset;
     logic [2:0]              target;
     logic [TARGETS-1:0]      request_now;
+    logic [LOCAL_EVENTS-1:0] pending_now;
     logic [TARGETS-1:0]      new_mask;
     logic [TARGETS-1:0]      busy_mask;
     logic                    store_access;
@@ -448,6 +450,7 @@ module supervisor
       offset       = bus_addr[7:0];
       target       = register_target(bus_addr);
       request_now  = cur.request;
+      pending_now  = cur.pending;
       new_mask     = TARGETS'(1) << target;
       busy_mask    = TARGETS'(1) << cur.target;
       store_access = offset == REG_SCRATCH || offset == REG_EVENT_LOG_LOW || offset == REG_LOG_SCRUB_PASSES ||
@@ -603,7 +606,7 @@ module supervisor
       p.advance      = !stall;
       p.issue        = !stall && !conflict;
       p.read_address = candidate.address;
-      p.gray_index   = cur.sr.address[5:0] - 6'h18;
+      p.gray_index   = cur.s1.address[5:0];
 
       if (p.issue) begin
         if (cur.sweep) begin
@@ -617,7 +620,7 @@ module supervisor
           events[EVENT_SCRUB_PASS] = cur.scrub_address == 9'd511;
         end else if (cur.pending != '0) begin
           // take the lowest pending event, without a carry chain
-          for (int i = LOCAL_EVENTS - 1; i >= 0; i--) if (cur.pending[i]) consumed = LOCAL_EVENTS'(1) << i;
+          for (int i = LOCAL_EVENTS - 1; i >= 0; i--) if (pending_now[i]) consumed = LOCAL_EVENTS'(1) << i;
         end else begin
           nxt.round = cur.round + 6'd1;
         end
@@ -773,12 +776,23 @@ module supervisor
   // output delay leaves no room for in the same cycle
   logic [71:0] raw_word;
 
-  always_ff @(posedge bus_clk) begin
-    if (decision.advance) raw_word <= read_word;
+  // sample the count of the word's source as the word is read, convert it a
+  // cycle later
+  logic [63:0][GRAY_BITS-1:0] gray_by_word;
+
+  always_comb begin
+    gray_by_word = '0;
+    for (int s = 0; s < SOURCES; s++) gray_by_word[24 + s] = gray_seen[s];
   end
 
-  assign decoded     = secded_decode(raw_word);
-  assign gray_sample = decision.gray_index < 6'(SOURCES) ? gray_seen[decision.gray_index] : '0;
+  always_ff @(posedge bus_clk) begin
+    if (decision.advance) begin
+      raw_word    <= read_word;
+      gray_sample <= gray_by_word[decision.gray_index];
+    end
+  end
+
+  assign decoded = secded_decode(raw_word);
 
   always_comb begin
     for (int i = 0; i < GRAY_BITS; i++) gray_binary[i] = ^(gray_sample >> i);
