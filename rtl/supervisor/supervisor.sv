@@ -701,6 +701,7 @@ module supervisor
   logic [GRAY_BITS:0] delta;
   logic [32:0] count_sum;
   logic [18:0] since_sum;
+  logic        since_grows;
   logic [3:0]  window;
   logic [63:0] s3_next;
   logic [63:0] entry_next;
@@ -716,6 +717,11 @@ module supervisor
     count_sum = (state_view.s2.clear ? 33'd0 : {1'b0, s2_data[31:0]}) + 33'(delta);
     since_sum = {1'b0, s2_data[59:42]} + 19'(delta);
 
+    // decide on an entry from compares, not from the sum
+    if (gray_word) since_grows = !state_view.s2_blocked && s2_gray != s2_data[41:32];
+    else           since_grows = state_view.s2.plus;
+    since_grows = since_grows || s2_data[59:42] != 18'd0;
+
     visit_data = s2_data;
     if (gray_word) visit_data[41:32] = state_view.s2_blocked ? '0 : s2_gray;
     visit_data[31:0]  = (count_sum[32] && word_clearable(s2_word)) ? 32'hFFFFFFFF : count_sum[31:0];
@@ -727,7 +733,7 @@ module supervisor
       visit_data[31:0]  = '0;
     end else if (state_view.s2.bus && state_view.s2.write && s2_word == REG_SCRATCH[5:0]) begin
       visit_data[31:0] = bus_wdata;
-    end else if (source[11:8] != 4'd0 && visit_data[59:42] != 18'd0 && (window - s2_data[63:60]) >= 4'd2) begin
+    end else if (source[11:8] != 4'd0 && since_grows && (window - s2_data[63:60]) >= 4'd2) begin
       entry_made        = 1'b1;
       visit_data[59:42] = '0;
       visit_data[63:60] = window;
