@@ -375,6 +375,11 @@ module supervisor
     logic                    stall;
     op_t                     candidate;
     logic                    conflict;
+    logic                    bus_waiting;
+    logic [5:0]              pending_word;
+    logic [5:0]              compared;
+    logic [2:0]              counter_busy;
+    logic [1:0]              log_busy;
     logic [9:0]              entry_address;
     logic                    corrected;
     logic                    write_back;
@@ -561,47 +566,61 @@ module supervisor
       entry_address = {1'b0, kcur.log_count[8:0]};
       candidate     = '0;
       candidate.valid = 1'b1;
-      if (!cur.sweep && cur.busy && cur.target == TARGET_LOCAL && !cur.issued) begin
+      bus_waiting     = !cur.sweep && cur.busy && cur.target == TARGET_LOCAL && !cur.issued;
+      if      (cur.pending[0]) pending_word = REG_RESET_COUNT[5:0];
+      else if (cur.pending[1]) pending_word = REG_RESET_COUNT[5:0] + 6'd1;
+      else if (cur.pending[2]) pending_word = REG_RESET_COUNT[5:0] + 6'd2;
+      else if (cur.pending[3]) pending_word = REG_RESET_COUNT[5:0] + 6'd3;
+      else if (cur.pending[4]) pending_word = REG_RESET_COUNT[5:0] + 6'd4;
+      else if (cur.pending[5]) pending_word = REG_TRACE_LOSS_COUNT[5:0];
+      else if (cur.pending[6]) pending_word = REG_RX_LOSS_COUNT[5:0];
+      else if (cur.pending[7]) pending_word = REG_BUS_ERROR_COUNT[5:0];
+      else                     pending_word = WORD_SCRUB_PASSES;
+
+      // never read a word that is still on its way to the store
+      // Only visits write counter words, and only the scrubber and the
+      // logger write log words. Every candidate is compared with its own
+      // writers in parallel, and the choice below picks one result.
+      for (int c = 0; c < 3; c++) begin
+        case (c)
+          0:       compared = held_access.word;
+          1:       compared = pending_word;
+          default: compared = cur.round;
+        endcase
+        counter_busy[c] = (cur.s1.valid && cur.s1.address[9] && cur.s1.address[5:0] == compared) ||
+                          (cur.sr.valid && cur.sr.address[9] && cur.sr.address[5:0] == compared) ||
+                          (cur.s2.valid && cur.s2.address[9] && cur.s2.address[5:0] == compared) ||
+                          (cur.s3_write && cur.s3_address[9] && cur.s3_address[5:0] == compared);
+      end
+      log_busy[0] = (cur.s3_write && !cur.s3_address[9] && cur.s3_address[8:0] == kcur.log_index) ||
+                    (cur.entry && kcur.log_count[8:0] == kcur.log_index);
+      log_busy[1] = (cur.s3_write && !cur.s3_address[9] && cur.s3_address[8:0] == cur.scrub_address) ||
+                    (cur.entry && kcur.log_count[8:0] == cur.scrub_address);
+
+      if (bus_waiting) begin
         candidate.bus   = 1'b1;
         candidate.write = held_access.write;
         candidate.clear = held_access.clear;
         if (held_access.log_read) begin
           candidate.kind    = OP_READ;
           candidate.address = {1'b0, kcur.log_index};
+          conflict          = log_busy[0];
         end else begin
           candidate.address = {4'b1000, held_access.word};
+          conflict          = counter_busy[0];
         end
       end else if (!cur.sweep && cur.scrub_due) begin
         candidate.kind    = OP_SCRUB;
         candidate.address = {1'b0, cur.scrub_address};
+        conflict          = log_busy[1];
       end else if (!cur.sweep && cur.pending != '0) begin
-        candidate.plus = 1'b1;
-        if      (cur.pending[0]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0]};
-        else if (cur.pending[1]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0] + 6'd1};
-        else if (cur.pending[2]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0] + 6'd2};
-        else if (cur.pending[3]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0] + 6'd3};
-        else if (cur.pending[4]) candidate.address = {4'b1000, REG_RESET_COUNT[5:0] + 6'd4};
-        else if (cur.pending[5]) candidate.address = {4'b1000, REG_TRACE_LOSS_COUNT[5:0]};
-        else if (cur.pending[6]) candidate.address = {4'b1000, REG_RX_LOSS_COUNT[5:0]};
-        else if (cur.pending[7]) candidate.address = {4'b1000, REG_BUS_ERROR_COUNT[5:0]};
-        else                     candidate.address = {4'b1000, WORD_SCRUB_PASSES};
+        candidate.plus    = 1'b1;
+        candidate.address = {4'b1000, pending_word};
+        conflict          = counter_busy[1];
       end else begin
         candidate.address = {4'b1000, cur.round};
         candidate.zero    = cur.sweep && cur.round != REG_SCRATCH[5:0];
-      end
-
-      // never read a word that is still on its way to the store
-      // Only visits write counter words, and only the scrubber and the
-      // logger write log words, so each kind of word is compared with its
-      // own writers.
-      if (candidate.address[9]) begin
-        conflict = (cur.s1.valid && cur.s1.address[9] && cur.s1.address[5:0] == candidate.address[5:0]) ||
-                   (cur.sr.valid && cur.sr.address[9] && cur.sr.address[5:0] == candidate.address[5:0]) ||
-                   (cur.s2.valid && cur.s2.address[9] && cur.s2.address[5:0] == candidate.address[5:0]) ||
-                   (cur.s3_write && cur.s3_address[9] && cur.s3_address[5:0] == candidate.address[5:0]);
-      end else begin
-        conflict = (cur.s3_write && !cur.s3_address[9] && cur.s3_address[8:0] == candidate.address[8:0]) ||
-                   (cur.entry && kcur.log_count[8:0] == candidate.address[8:0]);
+        conflict          = counter_busy[2];
       end
       p.advance      = !stall;
       p.issue        = !stall && !conflict;
