@@ -1,4 +1,4 @@
-// Event count in the event's own clock, read by the supervisor
+// Event count in the event's own clock
 module event_source #(
   parameter int WIDTH = 10
 ) (

@@ -1,4 +1,4 @@
-// Supervisor: register bus fabric, supervisor registers, resets and event log
+// Supervisor and register bus fabric
 module supervisor
   import eltanin_pkg::*;
   import supervisor_pkg::*;
@@ -792,18 +792,15 @@ module supervisor
     end
   end
 
-  // decode the word read, sample its source with it
-  logic [65:0] decoded;
-  logic [GRAY_BITS-1:0] gray_binary;
-  logic [GRAY_BITS-1:0] gray_sample;
-
-  // register the word read before the decode, which the block RAM's long
-  // output delay leaves no room for in the same cycle
-  logic [71:0] raw_word;
-
-  // sample the count of the word's source as the word is read, convert it a
-  // cycle later
+  logic [65:0]                decoded;
+  logic [GRAY_BITS-1:0]       gray_binary;
+  logic [GRAY_BITS-1:0]       gray_sample;
+  logic [71:0]                raw_word;
   logic [63:0][GRAY_BITS-1:0] gray_by_word;
+
+  // Register the word read before the decode, because the block RAM's output
+  // delay leaves no room for the decoder in the same cycle. The count of the
+  // word's source is sampled with it and converted a cycle later.
 
   always_comb begin
     gray_by_word = '0;
