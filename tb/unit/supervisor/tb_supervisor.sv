@@ -825,6 +825,35 @@ module tb_supervisor;
       end
     end
 
+    // a bus reset clears the counters and keeps the RW registers, UPTIME and the log
+    $display("tb_supervisor: bus reset");
+    hold_event(0, 2, 5);
+    bus_cycles(200);
+    expect_reg(16'h001A, 32'd5, "VOTE_MISMATCH[2] before the bus reset");
+    write_reg(16'h0002, 32'hA5A55A5A);
+    write_reg(16'h0012, 32'd321);
+    write_reg(16'h0041, 32'd7);
+    read_reg(16'h0040, other);
+    read_reg(16'h0003, value);
+    pll_locked = 1'b0;
+    bus_cycles(50);
+    pll_locked = 1'b1;
+    bus_cycles(10);
+    access(1'b0, 16'h001A, '0);
+    check(!reply_error && reply == 32'd0, $sformatf("VOTE_MISMATCH[2] reads %0d after the bus reset", reply));
+    check(reply_cycles > 2, $sformatf("counter read waits for the clearing sweep (%0d cycles)", reply_cycles));
+    expect_reg(16'h0002, 32'hA5A55A5A, "SCRATCH kept through the bus reset");
+    expect_reg(16'h0012, 32'd321, "TRACE_STEADY_TIME kept through the bus reset");
+    expect_reg(16'h0041, 32'd7, "EVENT_LOG_INDEX kept through the bus reset");
+    expect_reg(16'h0040, other, "EVENT_LOG_COUNT kept through the bus reset");
+    expect_reg(16'h0015, 32'd0, "LAST_BUS_ERROR cleared by the bus reset");
+    read_reg(16'h0003, other);
+    check(other > value, "UPTIME kept through the bus reset");
+    for (int d = 0; d < 5; d++) expect_reg(16'h0008 + 16'(d), 32'h0, $sformatf("RESET_COUNT[%0d] after the bus reset", d));
+    bus_cycles(100);
+    check(domain_status == '0, "every domain out of reset after the bus reset");
+    expect_reg(16'h0501, 32'hC0DE0006, "sdram register through its pair after the bus reset");
+
     // reload accepted in self-refresh, with the key only
     sdram_self_refresh = 1'b1;
     bus_cycles(4);
@@ -848,6 +877,7 @@ module tb_supervisor;
 
   always @(negedge bus_clk) begin
     cycle++;
+    if (bus_rst) for (int i = 0; i < 64; i++) visit_last[i] = -1;
     if (!bus_rst && dut.decision.issue && dut.decision.read_address[9]) begin
       if (dut.decision.read_address[5:0] >= 6'h18 && visit_last[dut.decision.read_address[5:0]] >= 0 &&
           cycle - visit_last[dut.decision.read_address[5:0]] > visit_gap)
