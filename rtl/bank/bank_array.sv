@@ -102,9 +102,17 @@ module bank_array
   // triplicated write control
   // The low bits of every core's write pointer are kept here as well, so the
   // rotation of the staged records is known without a path from the slices.
+  // The records in each register of the write path belong to one core, so
+  // their count and core are kept here once rather than in every slice.
   typedef struct packed {
     logic [7:0][1:0] entry;         // write pointer bits 1:0 per core
     logic [1:0]      rotation;      // sub-bank of the first staged record
+    logic [2:0]      staged_count;  // records in the staging register
+    logic [2:0]      staged_core;
+    logic [2:0]      rotated_count; // records in the rotation register
+    logic [2:0]      rotated_core;
+    logic [2:0]      loaded_count;  // records in the slices' write registers
+    logic [2:0]      loaded_core;
   } stage_t;
 
   localparam int STAGE_BITS = $bits(stage_t);
@@ -135,9 +143,19 @@ module bank_array
     end
 
     always_comb begin
-      next_copy.entry    = next_entry;
-      next_copy.rotation = '0;
-      for (int c = 0; c < 8; c++) next_copy.rotation |= rotation_term[c];
+      next_copy.entry        = next_entry;
+      next_copy.rotation     = '0;
+      next_copy.staged_count = '0;
+      next_copy.staged_core  = '0;
+      for (int c = 0; c < 8; c++) begin
+        next_copy.rotation     |= rotation_term[c];
+        next_copy.staged_count |= count_copy[k][c];
+        next_copy.staged_core  |= granted_copy[k][c] ? 3'(c) : 3'd0;
+      end
+      next_copy.rotated_count = voted_copy.staged_count;
+      next_copy.rotated_core  = voted_copy.staged_core;
+      next_copy.loaded_count  = voted_copy.rotated_count;
+      next_copy.loaded_core   = voted_copy.rotated_core;
     end
 
     tmr_reg #(.WIDTH(STAGE_BITS), .REPORT_MISMATCH(k == 0)) copy (
@@ -167,16 +185,38 @@ module bank_array
   // per-core slices
   for (genvar c = 0; c < 8; c++) begin : gen_core
     logic [2:0][2:0] slice_count;
+    logic [2:0][2:0] slice_load;
+    logic [3:0]      slice_pending;
     logic [2:0]      slice_mismatch;
 
+    // give each slice copy the grant and the write register count of its own control copy
     for (genvar k = 0; k < 3; k++) begin : gen_count
+      /* verilator lint_off UNUSEDSIGNAL */
+      stage_t voted_copy;
+      /* verilator lint_on UNUSEDSIGNAL */
+      assign voted_copy     = stage_voted[k];
       assign slice_count[k] = count_copy[k][c];
+      assign slice_load[k]  = voted_copy.loaded_core == 3'(c) ? voted_copy.loaded_count : 3'd0;
     end
+
+    // The slice uses the records in flight only in its checks, so synthesis ties them off.
+`ifndef SYNTHESIS
+    always_comb begin
+      slice_pending = '0;
+      if (stage.staged_core == 3'(c))  slice_pending += 4'(stage.staged_count);
+      if (stage.rotated_core == 3'(c)) slice_pending += 4'(stage.rotated_count);
+      if (stage.loaded_core == 3'(c))  slice_pending += 4'(stage.loaded_count);
+    end
+`else
+    assign slice_pending = '0;
+`endif
 
     bank_array_slice slice (
       .clk            (clk),
       .rst            (rst),
       .write_count    (slice_count),
+      .load_count     (slice_load),
+      .write_pending  (slice_pending),
       .write_word     (write_word),
       .wm_in          (wm_in[c]),
       .wm_in_parity   (wm_in_parity[c]),

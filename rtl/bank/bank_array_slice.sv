@@ -8,6 +8,8 @@ module bank_array_slice
 
   // shared write path
   input  logic [2:0][2:0]  write_count,     // one per control copy
+  input  logic [2:0][2:0]  load_count,      // records in the write register, one per control copy
+  input  logic [3:0]       write_pending,   // records granted and not yet in the RAM
   input  logic [3:0][71:0] write_word,
 
   // watermark
@@ -42,16 +44,15 @@ module bank_array_slice
   localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
-  // The pointers run over 8,192 entries so that the level of a full bank can
-  // be told from an empty one. Records spend a cycle in the shared staging
-  // register, a cycle in the shared rotation register and a cycle in this
-  // slice's write register before they reach the RAM, so the write pointer
-  // is the commit pointer plus the three counts.
+  // The pointers run over 8,192 entries so that a full bank can be told from
+  // an empty one. Records spend a cycle in the shared staging register, a
+  // cycle in the shared rotation register and a cycle in this slice's write
+  // register before they reach the RAM. Their counts are kept with the shared
+  // write control, which gives each copy here the records in the write
+  // register.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [12:0] commit_pointer;    // first entry not yet in the RAM
-    logic [12:0] commit_ahead;      // the commit pointer of the next cycle
-    logic [3:0][9:0] write_row;     // RAM row of each sub-bank's next write
     logic [12:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
     logic [SLOTS-1:0] occupied;     // queue slots in use or claimed by a read in flight
@@ -59,9 +60,6 @@ module bank_array_slice
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds the word read
     logic        check_valid;       // the syndrome register holds it
-    logic [2:0]  staged;            // records in the shared staging register
-    logic [2:0]  rotated;           // records in the shared rotation register
-    logic [2:0]  loaded;            // records in the write register
     logic        readable;          // read pointer below the commit pointer
   } control_t;
 
@@ -109,6 +107,7 @@ module bank_array_slice
     control_t next_copy;
     logic        issue_copy;
     logic        take_copy;
+    logic [12:0] commit_after;
     logic [12:0] read_after;
     logic        readable_after;
     logic        readable_stay;
@@ -118,31 +117,23 @@ module bank_array_slice
     assign issue_copy = read_issue(voted_copy, take_copy);
 
     // compare the next commit pointer with both possible read pointers, then pick
+    assign commit_after   = voted_copy.commit_pointer + 13'(load_count[c]);
     assign read_after     = voted_copy.read_pointer + 13'd1;
-    assign readable_after = read_after != voted_copy.commit_ahead;
-    assign readable_stay  = voted_copy.read_pointer != voted_copy.commit_ahead;
+    assign readable_after = read_after != commit_after;
+    assign readable_stay  = voted_copy.read_pointer != commit_after;
 
-    // The level rises by the records written and falls by the records
-    // popped, so the free count follows it a cycle ahead of the parser's use
-    // without the level's adders in the path to the parser.
     always_comb begin
       next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
-      next_copy.commit_pointer = voted_copy.commit_ahead;
-      next_copy.commit_ahead   = voted_copy.commit_ahead + 13'(voted_copy.rotated);
-      for (int b = 0; b < 4; b++)
-        next_copy.write_row[b] = voted_copy.commit_ahead[11:2] + 10'(2'(b) < voted_copy.commit_ahead[1:0]);
-      next_copy.read_pointer  = issue_copy ? read_after : voted_copy.read_pointer;
-      next_copy.filled        = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
-      next_copy.landing       = {SLOTS{voted_copy.decode_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
-                                ~next_copy.filled;
-      next_copy.occupied      = queue_next(voted_copy.occupied, issue_copy, take_copy);
-      next_copy.fetch_valid   = issue_copy;
-      next_copy.decode_valid  = voted_copy.fetch_valid;
-      next_copy.check_valid   = voted_copy.decode_valid;
-      next_copy.staged        = write_count[c];
-      next_copy.rotated       = voted_copy.staged;
-      next_copy.loaded        = voted_copy.rotated;
-      next_copy.readable      = issue_copy ? readable_after : readable_stay;
+      next_copy.commit_pointer = commit_after;
+      next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
+      next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
+      next_copy.landing        = {SLOTS{voted_copy.decode_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
+                                 ~next_copy.filled;
+      next_copy.occupied       = queue_next(voted_copy.occupied, issue_copy, take_copy);
+      next_copy.fetch_valid    = issue_copy;
+      next_copy.decode_valid   = voted_copy.fetch_valid;
+      next_copy.check_valid    = voted_copy.decode_valid;
+      next_copy.readable       = issue_copy ? readable_after : readable_stay;
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
@@ -158,17 +149,10 @@ module bank_array_slice
     );
   end
 
-  // count the entries not yet popped
-  logic [12:0] unread;
-  logic [3:0]  pending;
-  logic [2:0]  in_flight;
-  assign unread    = control.commit_pointer - control.read_pointer;
-  assign pending   = 4'(control.staged) + 4'(control.rotated) + 4'(control.loaded);
-  assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
-                     3'(control.check_valid);
-  assign level     = unread + 13'(pending) + 13'(in_flight);
+  // take the level from the free count
   assign bank_free = control.free;
-  assign empty     = level == 13'd0;
+  assign level     = 13'd4096 - control.free;
+  assign empty     = control.free == 13'd4096;
 
   // register the shared words next to this bank's RAMs
   logic [3:0][71:0] loaded_word;
@@ -178,15 +162,21 @@ module bank_array_slice
   end
 
   // entries commit_pointer .. commit_pointer+loaded-1 go to the RAM this cycle
+  // Sub-banks below the commit pointer's own take the row after its row.
+  logic [9:0]      commit_row;
+  logic [9:0]      commit_row_after;
   logic [3:0]      ram_write;
   logic [3:0][9:0] ram_write_row;
+
+  assign commit_row       = control.commit_pointer[11:2];
+  assign commit_row_after = commit_row + 10'd1;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [1:0] slot;
       slot             = 2'(s) - control.commit_pointer[1:0];
-      ram_write[s]     = 3'(slot) < control.loaded;
-      ram_write_row[s] = control.write_row[s];
+      ram_write[s]     = 3'(slot) < load_count[0];
+      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? commit_row_after : commit_row;
     end
   end
 
@@ -382,6 +372,13 @@ module bank_array_slice
   end
 
 `ifndef SYNTHESIS
+  // count the entries in flight, for the level check and the testbench
+  logic [3:0] pending;
+  logic [2:0] in_flight;
+  assign pending   = write_pending;
+  assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
+                     3'(control.check_valid);
+
   /* verilator lint_off SYNCASYNCNET */
   // A read never meets a write to the same entry, because reads stay below
   // the commit pointer and writes start at it.
@@ -394,7 +391,8 @@ module bank_array_slice
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
       if (13'(write_count[0]) > bank_free)
         $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
-      if (bank_free != 13'd4096 - level) $error("bank_array_slice: free count %0d against level %0d", bank_free, level);
+      if (level != control.commit_pointer - control.read_pointer + 13'(pending) + 13'(in_flight))
+        $error("bank_array_slice: level %0d against the pointers", level);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
