@@ -44,19 +44,19 @@ module bank_array_slice
   localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
-  // The pointers run over 8,192 entries so that a full bank can be told from
-  // an empty one. Records spend a cycle in the shared staging register, a
+  // The pointers wrap at 4,096 entries. The commit pointer can never lead the
+  // read pointer by a whole bank, because a read is issued as soon as an entry
+  // is committed and the queue and the reads in flight then hold entries of
+  // the level, so equal pointers always mean that nothing is readable. Records spend a cycle in the shared staging register, a
   // cycle in the shared rotation register and a cycle in this slice's write
   // register before they reach the RAM. Their counts are kept with the shared
   // write control, which gives each copy here the records in the write
   // register.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
-    logic [12:0] commit_pointer;    // first entry not yet in the RAM
-    logic [12:0] read_pointer;      // next entry to read
+    logic [11:0] commit_pointer;    // first entry not yet in the RAM
+    logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
-    logic [SLOTS-1:0] occupied;     // queue slots in use or claimed by a read in flight
-    logic [SLOTS-1:0] landing;      // slot that the word in the syndrome register lands in without a pop
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds the word read
     logic        check_valid;       // the syndrome register holds it
@@ -78,15 +78,17 @@ module bank_array_slice
   // entries queued behind the three stages of the read. The RAM itself is
   // read whenever an entry is readable, and a read that is not issued is
   // discarded, which keeps the merge's pop out of the path to the RAM read
-  // control.
+  // control. The queue is full when the slots filled and the reads in flight
+  // make up all of them.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic read_issue(input control_t state, input logic take);
-    return state.readable && (!state.occupied[SLOTS-1] || take);
+    logic [1:0] claimed;
+    claimed = 2'(state.fetch_valid) + 2'(state.decode_valid) + 2'(state.check_valid);
+    return state.readable && (!state.filled[SLOTS - 1 - int'(claimed)] || take);
   endfunction
 
-  // The queue fill and the slots claimed are thermometer codes, so that the
-  // slot controls, the read issue and the valid outputs are a gate or two
-  // from the flip-flops.
+  // The queue fill is a thermometer code, so that the slot controls and the
+  // valid outputs are a gate or two from the flip-flops.
   function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
                                                   input logic take);
     if (arrive && !take) return {filled[SLOTS-2:0], 1'b1};
@@ -107,29 +109,30 @@ module bank_array_slice
     control_t next_copy;
     logic        issue_copy;
     logic        take_copy;
-    logic [12:0] commit_after;
-    logic [12:0] read_after;
+    logic [11:0] commit_after;
+    logic [11:0] read_after;
     logic        readable_after;
     logic        readable_stay;
+    logic [3:0]  free_change;
 
     assign voted_copy = control_voted[c];
     assign take_copy  = pop && voted_copy.filled[0];
     assign issue_copy = read_issue(voted_copy, take_copy);
 
+    // add the pop and subtract the write in one adder
+    assign free_change = 4'(take_copy) - 4'(write_count[c]);
+
     // compare the next commit pointer with both possible read pointers, then pick
-    assign commit_after   = voted_copy.commit_pointer + 13'(load_count[c]);
-    assign read_after     = voted_copy.read_pointer + 13'd1;
+    assign commit_after   = voted_copy.commit_pointer + 12'(load_count[c]);
+    assign read_after     = voted_copy.read_pointer + 12'd1;
     assign readable_after = read_after != commit_after;
     assign readable_stay  = voted_copy.read_pointer != commit_after;
 
     always_comb begin
-      next_copy.free           = voted_copy.free - 13'(write_count[c]) + 13'(take_copy);
+      next_copy.free           = voted_copy.free + {{9{free_change[3]}}, free_change};
       next_copy.commit_pointer = commit_after;
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
-      next_copy.landing        = {SLOTS{voted_copy.decode_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
-                                 ~next_copy.filled;
-      next_copy.occupied       = queue_next(voted_copy.occupied, issue_copy, take_copy);
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = voted_copy.fetch_valid;
       next_copy.check_valid    = voted_copy.decode_valid;
@@ -308,11 +311,9 @@ module bank_array_slice
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle. The landing slot
-  // is kept one-hot in the control copies, so that only the pop lies between
-  // their vote and the slot controls.
+  // one slot lower when the head leaves in the same cycle.
   assign take = pop && control.filled[0];
-  assign land = control.landing;
+  assign land = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
@@ -373,8 +374,10 @@ module bank_array_slice
 
 `ifndef SYNTHESIS
   // count the entries in flight, for the level check and the testbench
-  logic [3:0] pending;
-  logic [2:0] in_flight;
+  logic [11:0] unread;
+  logic [3:0]  pending;
+  logic [2:0]  in_flight;
+  assign unread    = control.commit_pointer - control.read_pointer;
   assign pending   = write_pending;
   assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
                      3'(control.check_valid);
@@ -391,7 +394,7 @@ module bank_array_slice
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
       if (13'(write_count[0]) > bank_free)
         $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
-      if (level != control.commit_pointer - control.read_pointer + 13'(pending) + 13'(in_flight))
+      if (level != 13'(unread) + 13'(pending) + 13'(in_flight))
         $error("bank_array_slice: level %0d against the pointers", level);
     end
   end
