@@ -111,8 +111,6 @@ module bank_array
     logic [2:0]      staged_core;
     logic [2:0]      rotated_count; // records in the rotation register
     logic [2:0]      rotated_core;
-    logic [2:0]      loaded_count;  // records in the slices' write registers
-    logic [2:0]      loaded_core;
   } stage_t;
 
   localparam int STAGE_BITS = $bits(stage_t);
@@ -154,8 +152,6 @@ module bank_array
       end
       next_copy.rotated_count = voted_copy.staged_count;
       next_copy.rotated_core  = voted_copy.staged_core;
-      next_copy.loaded_count  = voted_copy.rotated_count;
-      next_copy.loaded_core   = voted_copy.rotated_core;
     end
 
     tmr_reg #(.WIDTH(STAGE_BITS), .REPORT_MISMATCH(k == 0)) copy (
@@ -185,18 +181,18 @@ module bank_array
   // per-core slices
   for (genvar c = 0; c < 8; c++) begin : gen_core
     logic [2:0][2:0] slice_count;
-    logic [2:0][2:0] slice_load;
+    logic [2:0][2:0] slice_rotate;
     logic [3:0]      slice_pending;
     logic [2:0]      slice_mismatch;
 
-    // give each slice copy the grant and the write register count of its own control copy
+    // give each slice copy the grant and the rotation register count of its own control copy
     for (genvar k = 0; k < 3; k++) begin : gen_count
       /* verilator lint_off UNUSEDSIGNAL */
       stage_t voted_copy;
       /* verilator lint_on UNUSEDSIGNAL */
-      assign voted_copy     = stage_voted[k];
-      assign slice_count[k] = count_copy[k][c];
-      assign slice_load[k]  = voted_copy.loaded_core == 3'(c) ? voted_copy.loaded_count : 3'd0;
+      assign voted_copy      = stage_voted[k];
+      assign slice_count[k]  = count_copy[k][c];
+      assign slice_rotate[k] = voted_copy.rotated_core == 3'(c) ? voted_copy.rotated_count : 3'd0;
     end
 
     // The slice uses the records in flight only in its checks, so synthesis ties them off.
@@ -205,7 +201,6 @@ module bank_array
       slice_pending = '0;
       if (stage.staged_core == 3'(c))  slice_pending += 4'(stage.staged_count);
       if (stage.rotated_core == 3'(c)) slice_pending += 4'(stage.rotated_count);
-      if (stage.loaded_core == 3'(c))  slice_pending += 4'(stage.loaded_count);
     end
 `else
     assign slice_pending = '0;
@@ -215,7 +210,7 @@ module bank_array
       .clk            (clk),
       .rst            (rst),
       .write_count    (slice_count),
-      .load_count     (slice_load),
+      .rotate_count   (slice_rotate),
       .write_pending  (slice_pending),
       .write_word     (write_word),
       .wm_in          (wm_in[c]),

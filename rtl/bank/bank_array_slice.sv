@@ -8,8 +8,8 @@ module bank_array_slice
 
   // shared write path
   input  logic [2:0][2:0]  write_count,     // one per control copy
-  input  logic [2:0][2:0]  load_count,      // records in the write register, one per control copy
-  input  logic [3:0]       write_pending,   // records granted and not yet in the RAM
+  input  logic [2:0][2:0]  rotate_count,    // records in the rotation register, one per control copy
+  input  logic [3:0]       write_pending,   // records in the staging and rotation registers
   input  logic [3:0][71:0] write_word,
 
   // watermark
@@ -40,31 +40,34 @@ module bank_array_slice
   output logic [2:0]       vote_mismatch
 );
 
-  localparam int SLOTS    = 6;
+  localparam int SLOTS    = 5;
   localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
-  // The pointers wrap at 4,096 entries. The commit pointer can never lead the
+  // The pointers wrap at 4,096 entries. The commit pointer never leads the
   // read pointer by a whole bank, because a read is issued as soon as an entry
-  // is committed and the queue and the reads in flight then hold entries of
-  // the level, so equal pointers always mean that nothing is readable. Records spend a cycle in the shared staging register, a
-  // cycle in the shared rotation register and a cycle in this slice's write
-  // register before they reach the RAM. Their counts are kept with the shared
-  // write control, which gives each copy here the records in the write
-  // register.
+  // is committed and the entries read then count in the level, so equal
+  // pointers always mean that nothing is readable. Records spend a cycle in
+  // the shared staging register, a cycle in the shared rotation register and
+  // a cycle in this slice's write register before they reach the RAM. The
+  // counts of the shared registers are kept with the shared write control.
+  // The row after the commit pointer's row is kept as well, so that a write
+  // address is one multiplexer from the vote.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [11:0] commit_pointer;    // first entry not yet in the RAM
+    logic [9:0]  commit_row_after;  // commit pointer bits 11:2 plus one
+    logic [2:0]  loaded;            // records in the write register
     logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
     logic        fetch_valid;       // read data leaves the RAM this cycle
-    logic        decode_valid;      // the read register holds the word read
+    logic        decode_valid;      // the read register holds a word read
     logic        check_valid;       // the syndrome register holds it
     logic        readable;          // read pointer below the commit pointer
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
-  localparam control_t CONTROL_RESET = '{free: 13'd4096, default: '0};
+  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_row_after: 10'd1, default: '0};
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
@@ -78,13 +81,22 @@ module bank_array_slice
   // entries queued behind the three stages of the read. The RAM itself is
   // read whenever an entry is readable, and a read that is not issued is
   // discarded, which keeps the merge's pop out of the path to the RAM read
-  // control. The queue is full when the slots filled and the reads in flight
-  // make up all of them.
+  // control. The slots and the read register hold six entries, so the queue
+  // is full when the slots filled and the reads in flight make up six.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic read_issue(input control_t state, input logic take);
     logic [1:0] claimed;
+    logic       full;
     claimed = 2'(state.fetch_valid) + 2'(state.decode_valid) + 2'(state.check_valid);
-    return state.readable && (!state.filled[SLOTS - 1 - int'(claimed)] || take);
+    full    = claimed != 2'd0 && state.filled[SLOTS - int'(claimed)];
+    return state.readable && (!full || take);
+  endfunction
+
+  // A word moves on from the read register only if the slots will have room
+  // for it a cycle later without a pop. Otherwise it waits there, where SECDED
+  // still covers it, and no read is in flight behind it.
+  function automatic logic read_advance(input control_t state, input logic [SLOTS-1:0] filled_after);
+    return !state.decode_valid || !filled_after[SLOTS-1];
   endfunction
 
   // The queue fill is a thermometer code, so that the slot controls and the
@@ -109,7 +121,9 @@ module bank_array_slice
     control_t next_copy;
     logic        issue_copy;
     logic        take_copy;
+    logic        advance_copy;
     logic [11:0] commit_after;
+    logic        row_carry;
     logic [11:0] read_after;
     logic        readable_after;
     logic        readable_stay;
@@ -123,7 +137,8 @@ module bank_array_slice
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
 
     // compare the next commit pointer with both possible read pointers, then pick
-    assign commit_after   = voted_copy.commit_pointer + 12'(load_count[c]);
+    assign commit_after   = voted_copy.commit_pointer + 12'(voted_copy.loaded);
+    assign row_carry      = 3'(voted_copy.commit_pointer[1:0]) + voted_copy.loaded >= 3'd4;
     assign read_after     = voted_copy.read_pointer + 12'd1;
     assign readable_after = read_after != commit_after;
     assign readable_stay  = voted_copy.read_pointer != commit_after;
@@ -131,11 +146,14 @@ module bank_array_slice
     always_comb begin
       next_copy.free           = voted_copy.free + {{9{free_change[3]}}, free_change};
       next_copy.commit_pointer = commit_after;
+      next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
+      next_copy.loaded         = rotate_count[c];
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
+      advance_copy             = read_advance(voted_copy, next_copy.filled);
       next_copy.fetch_valid    = issue_copy;
-      next_copy.decode_valid   = voted_copy.fetch_valid;
-      next_copy.check_valid    = voted_copy.decode_valid;
+      next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
+      next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
     end
 
@@ -167,19 +185,17 @@ module bank_array_slice
   // entries commit_pointer .. commit_pointer+loaded-1 go to the RAM this cycle
   // Sub-banks below the commit pointer's own take the row after its row.
   logic [9:0]      commit_row;
-  logic [9:0]      commit_row_after;
   logic [3:0]      ram_write;
   logic [3:0][9:0] ram_write_row;
 
-  assign commit_row       = control.commit_pointer[11:2];
-  assign commit_row_after = commit_row + 10'd1;
+  assign commit_row = control.commit_pointer[11:2];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [1:0] slot;
       slot             = 2'(s) - control.commit_pointer[1:0];
-      ram_write[s]     = 3'(slot) < load_count[0];
-      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? commit_row_after : commit_row;
+      ram_write[s]     = 3'(slot) < control.loaded;
+      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? control.commit_row_after : commit_row;
     end
   end
 
@@ -205,12 +221,18 @@ module bank_array_slice
   // The RAM output arrives late in the cycle, so nothing else comes before
   // this register.
   logic [71:0] read_word;
+  logic        take;
+  logic        read_move;
+
+  assign take      = pop && control.filled[0];
+
+  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid, take));
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
     merged = '0;
     for (int s = 0; s < 4; s++) merged |= ram_read_word[s];
-    read_word <= merged;
+    if (read_move) read_word <= merged;
   end
 
   // take the syndrome and the byte parity of the word read
@@ -305,14 +327,12 @@ module bank_array_slice
   logic [SLOTS-1:0][63:0] slot_record;
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
-  logic                   take;
   logic [SLOTS-1:0]       land;
   logic [SLOTS-1:0]       load;
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
   // one slot lower when the head leaves in the same cycle.
-  assign take = pop && control.filled[0];
   assign land = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
@@ -378,7 +398,7 @@ module bank_array_slice
   logic [3:0]  pending;
   logic [2:0]  in_flight;
   assign unread    = control.commit_pointer - control.read_pointer;
-  assign pending   = write_pending;
+  assign pending   = write_pending + 4'(control.loaded);
   assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
                      3'(control.check_valid);
 
