@@ -44,19 +44,21 @@ module bank_array_slice
   localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
-  // The pointers wrap at 4,096 entries. The commit pointer never leads the
-  // read pointer by a whole bank, because a read is issued as soon as an entry
-  // is committed and the entries read then count in the level, so equal
-  // pointers always mean that nothing is readable. Records spend a cycle in
-  // the shared staging register, a cycle in the shared rotation register and
-  // a cycle in this slice's write register before they reach the RAM. The
-  // counts of the shared registers are kept with the shared write control.
-  // The row after the commit pointer's row is kept as well, so that a write
-  // address is one multiplexer from the vote.
+  // A pointer holds a RAM row in bits 11:2 and a sub-bank in bits 1:0. The
+  // rows follow a de Bruijn sequence of all 1,024 rows rather than a binary
+  // count, so the row after a pointer's row is its shift plus one feedback
+  // bit, and a write address is one multiplexer from the vote. The pointers
+  // wrap after 4,096 entries. The commit pointer never leads the read pointer
+  // by a whole bank, because a read is issued as soon as an entry is
+  // committed and the entries read then count in the level, so equal pointers
+  // always mean that nothing is readable. Records spend a cycle in the shared
+  // staging register, a cycle in the shared rotation register and a cycle in
+  // this slice's write register before they reach the RAM. The counts of the
+  // shared registers are kept with the shared write control.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [11:0] commit_pointer;    // first entry not yet in the RAM
-    logic [9:0]  commit_row_after;  // commit pointer bits 11:2 plus one
+    logic        commit_feedback;   // feedback bit of the commit pointer's row
     logic [2:0]  loaded;            // records in the write register
     logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
@@ -67,7 +69,7 @@ module bank_array_slice
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
-  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_row_after: 10'd1, default: '0};
+  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_feedback: 1'b1, default: '0};
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
@@ -99,6 +101,20 @@ module bank_array_slice
     return !state.decode_valid || !filled_after[SLOTS-1];
   endfunction
 
+  // step a row through all 1,024 values
+  // The taps of x^10 + x^7 + 1 give 1,023 rows, and the zero test inserts
+  // the all-zero row after row 1.
+  function automatic logic row_feedback(input logic [9:0] row);
+    return row[9] ^ row[6] ^ (row[8:0] == 9'd0);
+  endfunction
+
+  function automatic logic [11:0] pointer_step(input logic [11:0] pointer, input logic [2:0] count,
+                                               input logic feedback);
+    logic [2:0] entry;
+    entry = 3'(pointer[1:0]) + count;
+    return {entry[2] ? {pointer[10:2], feedback} : pointer[11:2], entry[1:0]};
+  endfunction
+
   // The queue fill is a thermometer code, so that the slot controls and the
   // valid outputs are a gate or two from the flip-flops.
   function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
@@ -123,7 +139,6 @@ module bank_array_slice
     logic        take_copy;
     logic        advance_copy;
     logic [11:0] commit_after;
-    logic        row_carry;
     logic [11:0] read_after;
     logic        readable_after;
     logic        readable_stay;
@@ -137,16 +152,15 @@ module bank_array_slice
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
 
     // compare the next commit pointer with both possible read pointers, then pick
-    assign commit_after   = voted_copy.commit_pointer + 12'(voted_copy.loaded);
-    assign row_carry      = 3'(voted_copy.commit_pointer[1:0]) + voted_copy.loaded >= 3'd4;
-    assign read_after     = voted_copy.read_pointer + 12'd1;
+    assign commit_after   = pointer_step(voted_copy.commit_pointer, voted_copy.loaded, voted_copy.commit_feedback);
+    assign read_after     = pointer_step(voted_copy.read_pointer, 3'd1, row_feedback(voted_copy.read_pointer[11:2]));
     assign readable_after = read_after != commit_after;
     assign readable_stay  = voted_copy.read_pointer != commit_after;
 
     always_comb begin
       next_copy.free           = voted_copy.free + {{9{free_change[3]}}, free_change};
       next_copy.commit_pointer = commit_after;
-      next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
+      next_copy.commit_feedback = row_feedback(commit_after[11:2]);
       next_copy.loaded         = rotate_count[c];
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
@@ -185,17 +199,19 @@ module bank_array_slice
   // entries commit_pointer .. commit_pointer+loaded-1 go to the RAM this cycle
   // Sub-banks below the commit pointer's own take the row after its row.
   logic [9:0]      commit_row;
+  logic [9:0]      commit_row_after;
   logic [3:0]      ram_write;
   logic [3:0][9:0] ram_write_row;
 
-  assign commit_row = control.commit_pointer[11:2];
+  assign commit_row       = control.commit_pointer[11:2];
+  assign commit_row_after = {commit_row[8:0], control.commit_feedback};
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [1:0] slot;
       slot             = 2'(s) - control.commit_pointer[1:0];
       ram_write[s]     = 3'(slot) < control.loaded;
-      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? control.commit_row_after : commit_row;
+      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? commit_row_after : commit_row;
     end
   end
 
@@ -394,10 +410,17 @@ module bank_array_slice
 
 `ifndef SYNTHESIS
   // count the entries in flight, for the level check and the testbench
-  logic [11:0] unread;
+  // The rows of the pointers are no binary count, so the committed entries
+  // not yet read are counted here.
+  logic [12:0] unread;
   logic [3:0]  pending;
   logic [2:0]  in_flight;
-  assign unread    = control.commit_pointer - control.read_pointer;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) unread <= '0;
+    else     unread <= unread + 13'(control.loaded) - 13'(read_issue(control, take));
+  end
+
   assign pending   = write_pending + 4'(control.loaded);
   assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
                      3'(control.check_valid);
@@ -414,8 +437,10 @@ module bank_array_slice
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
       if (13'(write_count[0]) > bank_free)
         $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
-      if (level != 13'(unread) + 13'(pending) + 13'(in_flight))
+      if (level != unread + 13'(pending) + 13'(in_flight))
         $error("bank_array_slice: level %0d against the pointers", level);
+      if (control.readable != (unread != 13'd0))
+        $error("bank_array_slice: readable flag %0d with %0d entries unread", control.readable, unread);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
