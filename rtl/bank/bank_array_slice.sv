@@ -62,6 +62,7 @@ module bank_array_slice
     logic [2:0]  loaded;            // records in the write register
     logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
+    logic [SLOTS-1:0] landing;      // slot that the word in the syndrome register lands in without a pop
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds a word read
     logic        check_valid;       // the syndrome register holds it
@@ -168,6 +169,8 @@ module bank_array_slice
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
+      next_copy.landing        = {SLOTS{next_copy.check_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
+                                 ~next_copy.filled;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
     end
 
@@ -348,8 +351,10 @@ module bank_array_slice
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle.
-  assign land = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
+  // one slot lower when the head leaves in the same cycle. The landing slot
+  // is kept one-hot in the control copies, so that only the pop lies between
+  // their vote and the slot controls.
+  assign land = control.landing;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
