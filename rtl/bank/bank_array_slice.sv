@@ -63,6 +63,8 @@ module bank_array_slice
     logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
     logic [SLOTS-1:0] landing;      // slot that the word in the syndrome register lands in without a pop
+    logic        move_on_take;      // the read register moves on if the head leaves
+    logic        move_on_stay;      // the read register moves on if the head stays
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds a word read
     logic        check_valid;       // the syndrome register holds it
@@ -70,7 +72,8 @@ module bank_array_slice
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
-  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_feedback: 1'b1, default: '0};
+  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_feedback: 1'b1, move_on_take: 1'b1, move_on_stay: 1'b1,
+                                        default: '0};
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
@@ -97,9 +100,14 @@ module bank_array_slice
 
   // A word moves on from the read register only if the slots will have room
   // for it a cycle later without a pop. Otherwise it waits there, where SECDED
-  // still covers it, and no read is in flight behind it.
-  function automatic logic read_advance(input control_t state, input logic [SLOTS-1:0] filled_after);
-    return !state.decode_valid || !filled_after[SLOTS-1];
+  // still covers it, and no read is in flight behind it. The decision for
+  // either pop is kept in the control copies, so that only the pop lies
+  // between their vote and the read register's enable.
+  function automatic logic read_advance(input logic decode_valid, input logic check_valid,
+                                        input logic [SLOTS-1:0] filled, input logic take);
+    logic [SLOTS-1:0] filled_after;
+    filled_after = queue_next(filled, check_valid, take);
+    return !decode_valid || !filled_after[SLOTS-1];
   endfunction
 
   // step a row through all 1,024 values
@@ -165,10 +173,12 @@ module bank_array_slice
       next_copy.loaded         = rotate_count[c];
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
-      advance_copy             = read_advance(voted_copy, next_copy.filled);
+      advance_copy             = take_copy ? voted_copy.move_on_take : voted_copy.move_on_stay;
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
+      next_copy.move_on_take   = read_advance(next_copy.decode_valid, next_copy.check_valid, next_copy.filled, 1'b1);
+      next_copy.move_on_stay   = read_advance(next_copy.decode_valid, next_copy.check_valid, next_copy.filled, 1'b0);
       next_copy.landing        = {SLOTS{next_copy.check_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
                                  ~next_copy.filled;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
@@ -245,7 +255,7 @@ module bank_array_slice
 
   assign take      = pop && control.filled[0];
 
-  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid, take));
+  assign read_move = take ? control.move_on_take : control.move_on_stay;
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
