@@ -44,27 +44,22 @@ module bank_array_slice
   localparam int WM_DELAY = 7;
 
   // triplicated pointers and counts
-  // A pointer holds a RAM row in bits 11:2 and a sub-bank in bits 1:0. The
-  // rows follow a de Bruijn sequence of all 1,024 rows rather than a binary
-  // count, so the row after a pointer's row is its shift plus one feedback
-  // bit, and a write address is one multiplexer from the vote. The pointers
-  // wrap after 4,096 entries. The commit pointer never leads the read pointer
-  // by a whole bank, because a read is issued as soon as an entry is
-  // committed and the entries read then count in the level, so equal pointers
-  // always mean that nothing is readable. Records spend a cycle in the shared
-  // staging register, a cycle in the shared rotation register and a cycle in
-  // this slice's write register before they reach the RAM. The counts of the
-  // shared registers are kept with the shared write control.
+  // The pointers wrap at 4,096 entries. The commit pointer never leads the
+  // read pointer by a whole bank, because a read is issued as soon as an entry
+  // is committed and the entries read then count in the level, so equal
+  // pointers always mean that nothing is readable. Records spend a cycle in
+  // the shared staging register, a cycle in the shared rotation register and
+  // a cycle in this slice's write register before they reach the RAM. The
+  // counts of the shared registers are kept with the shared write control.
+  // The row after the commit pointer's row is kept as well, so that a write
+  // address is one multiplexer from the vote.
   typedef struct packed {
     logic [12:0] free;              // 4,096 less the level, for the parser
     logic [11:0] commit_pointer;    // first entry not yet in the RAM
-    logic        commit_feedback;   // feedback bit of the commit pointer's row
+    logic [9:0]  commit_row_after;  // commit pointer bits 11:2 plus one
     logic [2:0]  loaded;            // records in the write register
     logic [11:0] read_pointer;      // next entry to read
     logic [SLOTS-1:0] filled;       // queue slots in use, slot 0 first
-    logic [SLOTS-1:0] landing;      // slot that the word in the syndrome register lands in without a pop
-    logic        move_on_take;      // the read register moves on if the head leaves
-    logic        move_on_stay;      // the read register moves on if the head stays
     logic        fetch_valid;       // read data leaves the RAM this cycle
     logic        decode_valid;      // the read register holds a word read
     logic        check_valid;       // the syndrome register holds it
@@ -72,8 +67,7 @@ module bank_array_slice
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
-  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_feedback: 1'b1, move_on_take: 1'b1, move_on_stay: 1'b1,
-                                        default: '0};
+  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_row_after: 10'd1, default: '0};
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];
@@ -100,28 +94,9 @@ module bank_array_slice
 
   // A word moves on from the read register only if the slots will have room
   // for it a cycle later without a pop. Otherwise it waits there, where SECDED
-  // still covers it, and no read is in flight behind it. The decision for
-  // either pop is kept in the control copies, so that only the pop lies
-  // between their vote and the read register's enable.
-  function automatic logic read_advance(input logic decode_valid, input logic check_valid,
-                                        input logic [SLOTS-1:0] filled, input logic take);
-    logic [SLOTS-1:0] filled_after;
-    filled_after = queue_next(filled, check_valid, take);
-    return !decode_valid || !filled_after[SLOTS-1];
-  endfunction
-
-  // step a row through all 1,024 values
-  // The taps of x^10 + x^7 + 1 give 1,023 rows, and the zero test inserts
-  // the all-zero row after row 1.
-  function automatic logic row_feedback(input logic [9:0] row);
-    return row[9] ^ row[6] ^ (row[8:0] == 9'd0);
-  endfunction
-
-  function automatic logic [11:0] pointer_step(input logic [11:0] pointer, input logic [2:0] count,
-                                               input logic feedback);
-    logic [2:0] entry;
-    entry = 3'(pointer[1:0]) + count;
-    return {entry[2] ? {pointer[10:2], feedback} : pointer[11:2], entry[1:0]};
+  // still covers it, and no read is in flight behind it.
+  function automatic logic read_advance(input control_t state, input logic [SLOTS-1:0] filled_after);
+    return !state.decode_valid || !filled_after[SLOTS-1];
   endfunction
 
   // The queue fill is a thermometer code, so that the slot controls and the
@@ -148,6 +123,7 @@ module bank_array_slice
     logic        take_copy;
     logic        advance_copy;
     logic [11:0] commit_after;
+    logic        row_carry;
     logic [11:0] read_after;
     logic        readable_after;
     logic        readable_stay;
@@ -161,26 +137,23 @@ module bank_array_slice
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
 
     // compare the next commit pointer with both possible read pointers, then pick
-    assign commit_after   = pointer_step(voted_copy.commit_pointer, voted_copy.loaded, voted_copy.commit_feedback);
-    assign read_after     = pointer_step(voted_copy.read_pointer, 3'd1, row_feedback(voted_copy.read_pointer[11:2]));
+    assign commit_after   = voted_copy.commit_pointer + 12'(voted_copy.loaded);
+    assign row_carry      = 3'(voted_copy.commit_pointer[1:0]) + voted_copy.loaded >= 3'd4;
+    assign read_after     = voted_copy.read_pointer + 12'd1;
     assign readable_after = read_after != commit_after;
     assign readable_stay  = voted_copy.read_pointer != commit_after;
 
     always_comb begin
       next_copy.free           = voted_copy.free + {{9{free_change[3]}}, free_change};
       next_copy.commit_pointer = commit_after;
-      next_copy.commit_feedback = row_feedback(commit_after[11:2]);
+      next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
       next_copy.loaded         = rotate_count[c];
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
       next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
-      advance_copy             = take_copy ? voted_copy.move_on_take : voted_copy.move_on_stay;
+      advance_copy             = read_advance(voted_copy, next_copy.filled);
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
-      next_copy.move_on_take   = read_advance(next_copy.decode_valid, next_copy.check_valid, next_copy.filled, 1'b1);
-      next_copy.move_on_stay   = read_advance(next_copy.decode_valid, next_copy.check_valid, next_copy.filled, 1'b0);
-      next_copy.landing        = {SLOTS{next_copy.check_valid}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
-                                 ~next_copy.filled;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
     end
 
@@ -212,19 +185,17 @@ module bank_array_slice
   // entries commit_pointer .. commit_pointer+loaded-1 go to the RAM this cycle
   // Sub-banks below the commit pointer's own take the row after its row.
   logic [9:0]      commit_row;
-  logic [9:0]      commit_row_after;
   logic [3:0]      ram_write;
   logic [3:0][9:0] ram_write_row;
 
-  assign commit_row       = control.commit_pointer[11:2];
-  assign commit_row_after = {commit_row[8:0], control.commit_feedback};
+  assign commit_row = control.commit_pointer[11:2];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [1:0] slot;
       slot             = 2'(s) - control.commit_pointer[1:0];
       ram_write[s]     = 3'(slot) < control.loaded;
-      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? commit_row_after : commit_row;
+      ram_write_row[s] = 2'(s) < control.commit_pointer[1:0] ? control.commit_row_after : commit_row;
     end
   end
 
@@ -255,7 +226,7 @@ module bank_array_slice
 
   assign take      = pop && control.filled[0];
 
-  assign read_move = take ? control.move_on_take : control.move_on_stay;
+  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid, take));
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
@@ -361,10 +332,8 @@ module bank_array_slice
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle. The landing slot
-  // is kept one-hot in the control copies, so that only the pop lies between
-  // their vote and the slot controls.
-  assign land = control.landing;
+  // one slot lower when the head leaves in the same cycle.
+  assign land = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
@@ -425,17 +394,10 @@ module bank_array_slice
 
 `ifndef SYNTHESIS
   // count the entries in flight, for the level check and the testbench
-  // The rows of the pointers are no binary count, so the committed entries
-  // not yet read are counted here.
-  logic [12:0] unread;
+  logic [11:0] unread;
   logic [3:0]  pending;
   logic [2:0]  in_flight;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) unread <= '0;
-    else     unread <= unread + 13'(control.loaded) - 13'(read_issue(control, take));
-  end
-
+  assign unread    = control.commit_pointer - control.read_pointer;
   assign pending   = write_pending + 4'(control.loaded);
   assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
                      3'(control.check_valid);
@@ -452,10 +414,8 @@ module bank_array_slice
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
       if (13'(write_count[0]) > bank_free)
         $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
-      if (level != unread + 13'(pending) + 13'(in_flight))
+      if (level != 13'(unread) + 13'(pending) + 13'(in_flight))
         $error("bank_array_slice: level %0d against the pointers", level);
-      if (control.readable != (unread != 13'd0))
-        $error("bank_array_slice: readable flag %0d with %0d entries unread", control.readable, unread);
     end
   end
   /* verilator lint_on SYNCASYNCNET */
