@@ -135,7 +135,9 @@ little from the whole image.
 
 The RTL of 8ce2dbe is that of 3435d26, so its figures stand. Seed 3 was not
 run on 8d1ad0b. The earlier record gives 101.96 MHz for it at 3b01b78, whose
-bank RTL matches 8d1ad0b apart from the grant copies' names.
+bank RTL matches 8d1ad0b apart from the grant copies' names, and 89.40 MHz
+for seed 4. Seed 4 reaches 96.70 MHz at 3435d26, limited like the old seed 4
+by a sub-bank placed far (29 columns) from the read register.
 
 At 3435d26, seed 1 is limited by the read register into the held syndrome
 (7.73 of 9.23 ns routing), seed 2 by the commit pointer's vote through the
@@ -169,4 +171,5 @@ leaves open. With the issue rule off by one slot it found differences in
 over 12,000 cycles. This comparison is not in the repository.
 
 Not run: `make check` as a whole, the rate runs, the fault-injection
-campaign, placement and routing of the whole image, and seeds above 3.
+campaign, placement and routing of the whole image, seed 4 on the commits
+other than 3435d26, and seeds above 4.
