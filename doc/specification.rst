@@ -1376,11 +1376,13 @@ banks, and each bank registers them a third time next to its own RAMs. Reads
 are issued only below the commit pointer and writes start at it, so no entry
 is read and written in one cycle (an assertion in the bank checks this). A
 read word is registered, its syndrome is registered in three flip-flops per
-bit and voted, and the corrected entry enters the bank's output queue of 6
+bit and voted, and the corrected entry enters the bank's output queue of 5
 entries, whose first three slots are the head, next and after outputs. A read
-is issued while the queue has room for every entry in flight, counting a pop
-in the same cycle as room, so a run of pops keeps three entries queued. An
-entry is freed only when the merge pops it.
+word stays in the read register while the queue would have no room for it a
+cycle later without a pop, so the queue and the read register hold 6 entries.
+A read is issued while they have room for every entry in flight, counting a
+pop in the same cycle as room, so a run of pops keeps three entries queued.
+An entry is freed only when the merge pops it.
 
 A record written in cycle :math:`t` into an empty bank is at the head in
 cycle :math:`t + 8`. A watermark given in cycle :math:`t` shows on ``wm_out``

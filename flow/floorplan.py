@@ -12,6 +12,7 @@ COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012])
 INDEX = re.compile(r"\[(\d+)\]")
 UTILISATION = (0.60, 0.70, 0.80, 0.90)
 ASPECTS = ((0.5, 1.0, 2.0), (0.25, 4.0), (0.125, 8.0))
+FIX_FLOPS = os.environ.get("FLOORPLAN_FIX_FLOPS", "1") == "1"
 CELLS_PER_TILE = 8
 BANKS = 8
 BANK_COLUMNS = 32
@@ -382,7 +383,7 @@ else:
             elif mode(driver) in ("", "LOGIC") and flop_fanout(net) == 1 and driver.bel is None:
                 flops.append((cell, driver))
         tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in flop_sites]
-        if not flops or not tiles:
+        if not flops or not tiles or not FIX_FLOPS:
             return 0
         quota = math.ceil(len(flops) / len(tiles))
         count = math.ceil(len(flops) / quota)
