@@ -188,13 +188,24 @@ module merge_bound
       second.action = ACT_NONE;
       second.hold   = HOLD_ALL;
     end
+
+    // Give the next bound the upper bits of the head bound, so that every
+    // compare of a stream shares one upper compare. A next bound that counts
+    // is an ordinary record behind a popped head, and its upper bits are
+    // then those of the head key. A TIMEBASE there is folded before anything
+    // is released, and a watermark there holds everything.
+    second.key[50:27] = first.key[50:27];
   end
 
-  // against the release key
-  assign now_below  = first.key < release_key;
-  assign now_equal  = first.key == release_key;
-  assign next_below = second.key < release_key;
-  assign next_equal = second.key == release_key;
+  // against the release key, upper bits once for both bounds
+  logic upper_below, upper_equal;
+
+  assign upper_below = first.key[50:27] < release_key[50:27];
+  assign upper_equal = first.key[50:27] == release_key[50:27];
+  assign now_below   = upper_below || (upper_equal && first.key[26:0] < release_key[26:0]);
+  assign now_equal   = upper_equal && first.key[26:0] == release_key[26:0];
+  assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
+  assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
 
   // Terms of the flags for the choice, each release and pop withheld on a
   // failed check. A record of a live stream below the release key is

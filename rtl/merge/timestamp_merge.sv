@@ -252,17 +252,26 @@ module timestamp_merge
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Comparison matrix of heads and next entries. Each key carries its stream
-  // number, so stream a < b goes first on equal timestamps. A less-than on
-  // the whole key maps to one carry chain, where a less-or-equal on the
-  // timestamps alone took an equality compare as well.
+  // Comparison matrix of heads and next entries. Stream a < b goes first on
+  // equal timestamps, so a goes first when b's timestamp is not below its
+  // own. The next bounds carry the upper bits of their heads, so one upper
+  // compare serves the three compares of a pair, and each adds a 24-bit
+  // compare of the low timestamp bits.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
 
-      assign comparison.less_now[P]    = bound_now[a].key < bound_now[b].key;
-      assign comparison.less_a_next[P] = bound_next[a].key < bound_now[b].key;
-      assign comparison.less_b_next[P] = bound_now[a].key < bound_next[b].key;
+      logic upper_less, upper_equal;
+
+      assign upper_less  = bound_now[a].key[50:27] < bound_now[b].key[50:27];
+      assign upper_equal = bound_now[a].key[50:27] == bound_now[b].key[50:27];
+
+      assign comparison.less_now[P]    = upper_less ||
+                                         (upper_equal && !(bound_now[b].key[26:3] < bound_now[a].key[26:3]));
+      assign comparison.less_a_next[P] = upper_less ||
+                                         (upper_equal && !(bound_now[b].key[26:3] < bound_next[a].key[26:3]));
+      assign comparison.less_b_next[P] = upper_less ||
+                                         (upper_equal && !(bound_next[b].key[26:3] < bound_now[a].key[26:3]));
 
       assign comparison.first_now[P]     = ahead(bound_now[a], bound_now[b],
                                               now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
