@@ -114,7 +114,6 @@ module merge_control
     for (int j = 0; j < STREAMS; j++) begin
       choice.stream[j] = pick[j];
       choice.pop[j]    = pick[j] && flag[j].pop;
-      choice.fold[j]   = pick[j] && flag[j].action == ACT_FOLD;
       if (pick[j]) begin
         choice.action = flag[j].action;
         choice.raised = flag[j].raised;
@@ -148,10 +147,7 @@ module merge_control
   assign epoch_now    = first_done && (|probe_below);
 
   // the choice of this cycle
-  logic [2:0]  core;
-  logic [3:0]  head_kind;
-  logic [50:0] record_key;
-  logic [50:0] stall_key;
+  logic [2:0] core;
 
   always_comb begin
     core = '0;
@@ -174,63 +170,86 @@ module merge_control
   assign reread = |(current.choice.stream & head_failed) && current.choice.action != ACT_STALL;
   assign taken  = |current.choice.stream && !reread;
 
-  assign head_kind  = head_record[core][63:60];
-  assign record_key = {current.upper[core], head_record[core][55:32], core};
-  assign stall_key  = {watermark[core], core};
+  // Pick the chosen stream's key by the one-hot choice, an AND-OR that takes
+  // fewer LUTs than a multiplexer on the encoded core.
+  logic [47:0] record_time;
+  logic [47:0] stall_time;
+  logic [50:0] record_key;
+  logic [50:0] stall_key;
+
+  always_comb begin
+    record_time = '0;
+    stall_time  = '0;
+    for (int j = 0; j < STREAMS; j++) begin
+      record_time |= {current.upper[j], head_record[j][55:32]} & {48{current.choice.stream[j]}};
+      stall_time  |= watermark[j] & {48{current.choice.stream[j]}};
+    end
+  end
+
+  assign record_key = {record_time, core};
+  assign stall_key  = {stall_time, core};
 
   // events that change a stream's state
-  logic entering;
-  logic state_action;
-  logic closing_bad;
+  logic       entering;
+  logic [7:0] closed_bad;
+  logic       state_action;
+  logic       closing_bad;
 
   always_comb begin
     entering = 1'b0;
-    for (int j = 0; j < STREAMS; j++)
+    for (int j = 0; j < STREAMS; j++) begin
       if (current.state[j] == STREAM_WAIT_JOIN && matrix.now[j].action == ACT_JOIN) entering = 1'b1;
+      closed_bad[j] = current.state[j] == STREAM_CLOSED && head_status[j] == ECC_UNCORRECTABLE;
+    end
   end
 
   assign state_action = taken && changes_state(current.choice.action);
-  assign closing_bad  = taken && current.choice.action == ACT_DISCARD &&
-                        current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE;
+  assign closing_bad  = taken && current.choice.action == ACT_DISCARD && |(current.choice.stream & closed_bad);
 
   always_comb begin
     next               = current;
     next.choice        = reread ? '0 : choice;
     next.released_last = taken && is_release(current.choice.action);
 
+    // release key
     if (taken) begin
       unique case (current.choice.action)
-        ACT_RECORD:
-          next.release_key = record_key;
-        ACT_GAP: begin
-          if (!current.choice.raised) next.release_key = record_key;
-          if (head_kind == KIND_OPEN_GAP) begin
-            next.state[core]     = STREAM_CLOSED;
-            next.closed_by[core] = CLOSED_BY_PARSER;
-          end else begin
-            next.state[core] = STREAM_LIVE;
-          end
-        end
-        ACT_REJOIN: begin
-          if (!current.choice.raised) next.release_key = record_key;
-          next.state[core] = STREAM_LIVE;
-        end
-        ACT_STALL: begin
-          if (!current.choice.raised) next.release_key = stall_key;
-          next.state[core]     = STREAM_CLOSED;
-          next.closed_by[core] = CLOSED_BY_STALL;
-        end
-        ACT_BAD: begin
-          next.state[core]     = STREAM_CLOSED;
-          next.closed_by[core] = CLOSED_BY_SYNC;
-        end
-        ACT_FOLD:
-          next.upper[core] = head_record[core][23:0];
-        ACT_DISCARD:
-          if (current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE)
-            next.closed_by[core] = CLOSED_BY_SYNC;
+        ACT_RECORD:          next.release_key = record_key;
+        ACT_GAP, ACT_REJOIN: if (!current.choice.raised) next.release_key = record_key;
+        ACT_STALL:           if (!current.choice.raised) next.release_key = stall_key;
         default: ;
       endcase
+    end
+
+    // state, closing cause and upper bits of the chosen stream
+    for (int j = 0; j < STREAMS; j++) begin
+      if (taken && current.choice.stream[j]) begin
+        unique case (current.choice.action)
+          ACT_GAP: begin
+            if (head_record[j][63:60] == KIND_OPEN_GAP) begin
+              next.state[j]     = STREAM_CLOSED;
+              next.closed_by[j] = CLOSED_BY_PARSER;
+            end else begin
+              next.state[j] = STREAM_LIVE;
+            end
+          end
+          ACT_REJOIN:
+            next.state[j] = STREAM_LIVE;
+          ACT_STALL: begin
+            next.state[j]     = STREAM_CLOSED;
+            next.closed_by[j] = CLOSED_BY_STALL;
+          end
+          ACT_BAD: begin
+            next.state[j]     = STREAM_CLOSED;
+            next.closed_by[j] = CLOSED_BY_SYNC;
+          end
+          ACT_FOLD:
+            next.upper[j] = head_record[j][23:0];
+          ACT_DISCARD:
+            if (closed_bad[j]) next.closed_by[j] = CLOSED_BY_SYNC;
+          default: ;
+        endcase
+      end
     end
 
     // join waits end at a SYNC or GAP

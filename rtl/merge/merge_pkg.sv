@@ -119,7 +119,6 @@ package merge_pkg;
   typedef struct packed {
     logic [7:0] stream;
     logic [7:0] pop;
-    logic [7:0] fold;
     logic [3:0] action;
     logic       raised;
   } choice_t;
