@@ -1593,6 +1593,12 @@ bank holds records, so a stream whose last records were held back is closed
 as soon as they have been released. The stall limit must exceed the 2 us
 TIMESTAMP interval, so a healthy idle core is never closed.
 
+Each stream's timer counts down from the stall limit. It starts again
+whenever the stream's watermark advances, the stream is not LIVE, or the
+merge is in neither its release mode nor a drain, and it takes STALL_LIMIT
+only then. A new limit therefore applies to a running count from its next
+start.
+
 Rejoin
 ------
 

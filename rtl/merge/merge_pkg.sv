@@ -136,9 +136,9 @@ package merge_pkg;
     logic [7:0][23:0]  upper;
   } loop_t;
 
-  // triplicated stall timers
+  // triplicated stall timers, cycles left to the stall limit
   typedef struct packed {
-    logic [7:0][15:0] count;
+    logic [7:0][15:0] left;
     logic [7:0]       stalled;
   } stall_t;
 

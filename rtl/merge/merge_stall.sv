@@ -15,16 +15,17 @@ module merge_stall
 
   logic [15:0] stall_last;
 
-  // compare with the present count, one below the limit, beside the increment
+  // Count down from one below the limit, so that the stall is a test for
+  // zero and not a compare with the limit in every stream.
   assign stall_last = stall_limit - 16'd1;
 
   always_comb begin
     for (int j = 0; j < STREAMS; j++) begin
       if ((mode == MODE_RUN || mode == MODE_DRAIN) && state[j] == STREAM_LIVE && !watermark_moved[j]) begin
-        next.count[j]   = current.count[j] + 16'(~&current.count[j]);
-        next.stalled[j] = stall_limit != '0 && current.count[j] >= stall_last;
+        next.left[j]    = current.left[j] - 16'(|current.left[j]);
+        next.stalled[j] = stall_limit != '0 && current.left[j] == '0;
       end else begin
-        next.count[j]   = '0;
+        next.left[j]    = stall_last;
         next.stalled[j] = 1'b0;
       end
     end
