@@ -1670,8 +1670,10 @@ is counted in HEAD_RELOAD_COUNT. The bank frees an entry only on a pop, so
 nothing is lost.
 
 Because the compare stage reads an entry two cycles before the choice
-register pops it, every control copy checks the chosen head again, as the
-bank presents it in the cycle of the pop. When that check fails, the cycle
+register pops it, the chosen head is checked again, as the bank presents it
+in the cycle of the pop. Every head is checked once in that cycle, and each
+control copy takes the result of the stream it has chosen. When that check
+fails, the cycle
 releases and pops nothing, changes no state, and is counted in
 HEAD_RELOAD_COUNT. The choice of the following cycle is then dropped, because
 its bounds were formed for the pop, and the head is compared again. A

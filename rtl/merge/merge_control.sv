@@ -14,8 +14,8 @@ module merge_control
   input  logic [7:0]       enable,
   input  logic [15:0]      join_timeout,
   input  logic [7:0][63:0] head_record,
-  input  logic [7:0][7:0]  head_parity,
   input  logic [7:0][1:0]  head_status,
+  input  logic [7:0]       head_failed,
   input  logic [7:0][47:0] watermark,
   output loop_t            next,
   output logic             epoch_now,
@@ -155,17 +155,9 @@ module merge_control
       if (current.choice.stream[j]) core |= 3'(j);
   end
 
-  // Check the chosen head again as the bank presents it now. Its bound was
-  // formed two cycles earlier, so an upset since then would otherwise be
-  // released or popped. The choice is then dropped and the head read again.
-  // Every head is checked and the choice only picks the result, which keeps
-  // the check off the path from the voted choice.
-  logic [7:0] head_failed;
-  logic       taken;
-
-  always_comb
-    for (int j = 0; j < STREAMS; j++)
-      head_failed[j] = head_status[j] != ECC_UNCORRECTABLE && !steering_sound(head_record[j], head_parity[j]);
+  // Drop the choice when its head fails the check in the releasing cycle,
+  // and read the head again.
+  logic taken;
 
   assign reread = |(current.choice.stream & head_failed) && current.choice.action != ACT_STALL;
   assign taken  = |current.choice.stream && !reread;

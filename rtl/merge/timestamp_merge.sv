@@ -84,6 +84,16 @@ module timestamp_merge
     end
   end
 
+  // Check every head again as the bank presents it now. Its bound was formed
+  // two cycles earlier, so an upset since then would otherwise be released
+  // or popped. Each copy picks the result by its own choice, which keeps the
+  // check off the path from the voted choice.
+  logic [7:0] head_failed;
+
+  always_comb
+    for (int j = 0; j < STREAMS; j++)
+      head_failed[j] = head_status[j] != ECC_UNCORRECTABLE && !steering_sound(head_record[j], head_parity[j]);
+
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     merge_control control (
       .current       (loop_vote[k]),
@@ -96,8 +106,8 @@ module timestamp_merge
       .enable        (core_enable),
       .join_timeout  (join_timeout),
       .head_record   (head_record),
-      .head_parity   (head_parity),
       .head_status   (head_status),
+      .head_failed   (head_failed),
       .watermark     (watermark_compared),
       .next          (loop_next[k]),
       .epoch_now     (epoch_now[k]),
