@@ -207,22 +207,14 @@ module merge_bound
   assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
   assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
 
-  // Terms of the flags for the choice, each release and pop withheld on a
-  // failed check. A record of a live stream below the release key is
-  // dropped, and its key still holds the others back until it has gone.
+  // Terms of the flags for the choice. A record of a live stream below the
+  // release key is dropped, and its key still holds the others back until it
+  // has gone.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic bound_terms_t terms(input bound_t value, input logic below);
     bound_terms_t result;
-    logic         sound;
-    sound               = !value.checked || value.passed;
     result.action       = value.action;
     result.record_below = value.action == ACT_RECORD && below;
-    result.candidate    = sound && (value.action == ACT_RECORD || changes_state(value.action)) &&
-                          value.action != ACT_BAD;
-    result.needs_fresh  = changes_state(value.action) && value.action != ACT_BAD;
-    result.bad          = value.action == ACT_BAD;
-    result.chore        = sound && is_chore(value.action);
-    result.pop          = pops(value.action);
     result.checked      = value.checked;
     result.passed       = value.passed;
     result.raisable     = value.raisable;

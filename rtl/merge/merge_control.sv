@@ -26,14 +26,22 @@ module merge_control
     return value + 16'(~&value);
   endfunction
 
-  // bound of each stream in the coming cycle
+  // Bound of each stream in the coming cycle, and what may be done with it.
+  // A release other than a record changes a stream's state and needs a
+  // fresh release key.
   logic [7:0]   popping;
   bound_flags_t flag [8];
+  logic [7:0]   candidate;
+  logic [7:0]   needs_fresh;
+  logic [7:0]   chore;
 
   always_comb begin
     for (int j = 0; j < STREAMS; j++) begin
-      popping[j] = current.choice.pop[j];
-      flag[j]    = popping[j] ? matrix.next[j] : matrix.now[j];
+      popping[j]     = current.choice.pop[j];
+      flag[j]        = popping[j] ? matrix.next[j] : matrix.now[j];
+      candidate[j]   = flag[j].sound && is_candidate(flag[j].action);
+      needs_fresh[j] = flag[j].action != ACT_RECORD;
+      chore[j]       = flag[j].sound && is_chore(flag[j].action);
     end
   end
 
@@ -92,11 +100,11 @@ module merge_control
     chore_pick = '0;
     bad_pick   = '0;
     for (int j = STREAMS - 1; j >= 0; j--) begin
-      if (flag[j].chore) chore_pick = 8'(1) << j;
-      if (flag[j].bad)   bad_pick   = 8'(1) << j;
+      if (chore[j])                    chore_pick = 8'(1) << j;
+      if (flag[j].action == ACT_BAD)   bad_pick   = 8'(1) << j;
     end
     for (int j = 0; j < STREAMS; j++) begin
-      release_pick[j] = flag[j].candidate && (fresh || !flag[j].needs_fresh);
+      release_pick[j] = candidate[j] && (fresh || !needs_fresh[j]);
       for (int i = 0; i < STREAMS; i++)
         if (i != j) release_pick[j] &= ahead[j][i];
     end
@@ -113,7 +121,7 @@ module merge_control
     choice = '0;
     for (int j = 0; j < STREAMS; j++) begin
       choice.stream[j] = pick[j];
-      choice.pop[j]    = pick[j] && flag[j].pop;
+      choice.pop[j]    = pick[j] && pops(flag[j].action);
       if (pick[j]) begin
         choice.action = flag[j].action;
         choice.raised = flag[j].raised;
@@ -136,7 +144,7 @@ module merge_control
       if (current.state[j] == STREAM_WAIT_JOIN) all_joined = 1'b0;
       if (current.state[j] == STREAM_LIVE) any_live = 1'b1;
       probe[j]       = matrix.now[j].action == ACT_PROBE;
-      probe_below[j] = matrix.now[j].probe_below;
+      probe_below[j] = matrix.probe_below[j];
     end
   end
 

@@ -55,11 +55,6 @@ package merge_pkg;
   typedef struct packed {
     logic [3:0] action;
     logic       record_below; // a record below the release key, dropped
-    logic       candidate;
-    logic       needs_fresh;
-    logic       bad;
-    logic       chore;
-    logic       pop;
     logic       checked;
     logic       passed;
     logic       raisable;
@@ -74,17 +69,12 @@ package merge_pkg;
     logic forced;
   } order_t;
 
-  // registered results of one stream, one set per control copy
+  // registered results of one stream, one set per control copy; the choice
+  // decodes its release and pop flags from the action
   typedef struct packed {
     logic [3:0] action;
-    logic       candidate;   // released by the key order
-    logic       needs_fresh; // released at a key that depends on the release key
-    logic       bad;         // uncorrectable head of a live stream
-    logic       chore;       // popped without a release
-    logic       pop;
     logic       sound;
     logic       raised;
-    logic       probe_below; // first SYNC or GAP after a drain below the release key
   } bound_flags_t;
 
   // registered comparison results; for pair (a, b) with a < b, first = a
@@ -98,6 +88,7 @@ package merge_pkg;
     logic [PAIRS-1:0]         second_b_next;
     bound_flags_t [STREAMS-1:0] now;
     bound_flags_t [STREAMS-1:0] next;
+    logic [STREAMS-1:0]         probe_below; // first SYNC or GAP after a drain below the release key
   } matrix_t;
 
   // the shared compares, finished by each copy into its matrix_t
@@ -192,6 +183,11 @@ package merge_pkg;
   function automatic logic is_release(input logic [3:0] action);
     return action == ACT_RECORD || action == ACT_GAP || action == ACT_REJOIN ||
            action == ACT_STALL || action == ACT_BAD;
+  endfunction
+
+  // releases that wait for the key order
+  function automatic logic is_candidate(input logic [3:0] action);
+    return action == ACT_RECORD || action == ACT_GAP || action == ACT_REJOIN || action == ACT_STALL;
   endfunction
 
   function automatic logic is_chore(input logic [3:0] action);

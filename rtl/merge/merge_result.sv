@@ -3,7 +3,9 @@
 module merge_result
   import merge_pkg::*;
 (
+  /* verilator lint_off UNUSEDSIGNAL */
   input  compare_t compare,
+  /* verilator lint_on UNUSEDSIGNAL */
   output matrix_t  matrix
 );
 
@@ -11,23 +13,17 @@ module merge_result
     return order.use_less ? less : order.forced;
   endfunction
 
-  // Finish one stream's flags from its pre-decoded terms. A record below the
-  // release key becomes a discard here.
+  // Finish one stream's flags from its terms. A record below the release key
+  // becomes a discard here.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic bound_flags_t finish(input bound_terms_t terms);
     bound_flags_t flags;
-    logic         sound;
-    sound             = !terms.checked || terms.passed;
-    flags.action      = terms.record_below ? ACT_DISCARD : terms.action;
-    flags.candidate   = terms.candidate && !terms.record_below;
-    flags.needs_fresh = terms.needs_fresh && !terms.record_below;
-    flags.bad         = terms.bad && !terms.record_below;
-    flags.chore       = terms.chore || (terms.record_below && sound);
-    flags.pop         = terms.pop || terms.record_below;
-    flags.sound       = sound;
-    flags.raised      = terms.raisable && terms.below;
-    flags.probe_below = terms.probe && terms.below;
+    flags.action = terms.record_below ? ACT_DISCARD : terms.action;
+    flags.sound  = !terms.checked || terms.passed;
+    flags.raised = terms.raisable && terms.below;
     return flags;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // finish the pair comparisons
   always_comb begin
@@ -40,8 +36,9 @@ module merge_result
       matrix.second_b_next[p] = pick(compare.second_b_next[p], !compare.less_b_next[p]);
     end
     for (int j = 0; j < STREAMS; j++) begin
-      matrix.now[j]  = finish(compare.now[j]);
-      matrix.next[j] = finish(compare.next[j]);
+      matrix.now[j]         = finish(compare.now[j]);
+      matrix.next[j]        = finish(compare.next[j]);
+      matrix.probe_below[j] = compare.now[j].probe && compare.now[j].below;
     end
   end
 
