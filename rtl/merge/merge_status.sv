@@ -19,6 +19,19 @@ module merge_status
     return value + 16'(~&value);
   endfunction
 
+  // One incrementer serves the discard counters, because a cycle discards
+  // at most one record.
+  logic [15:0] discard_chosen;
+  logic        discarding;
+
+  always_comb begin
+    discard_chosen = '0;
+    for (int j = 0; j < STREAMS; j++)
+      discard_chosen |= current.discard[j] & {16{choice.stream[j]}};
+  end
+
+  assign discarding = !reread && choice.action == ACT_DISCARD;
+
   always_comb begin
     next               = current;
     next.mismatch_seen = mismatch;
@@ -26,8 +39,7 @@ module merge_status
     if (reload) next.reload = saturate_increment(current.reload);
     if (epoch_now) next.epoch = current.epoch + 16'd1;
     for (int j = 0; j < STREAMS; j++)
-      if (choice.stream[j] && !reread && choice.action == ACT_DISCARD)
-        next.discard[j] = saturate_increment(current.discard[j]);
+      if (choice.stream[j] && discarding) next.discard[j] = saturate_increment(discard_chosen);
 
     if (capture_start) begin
       next.discard = '0;
