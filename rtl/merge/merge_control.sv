@@ -19,7 +19,9 @@ module merge_control
   input  logic [7:0][47:0] watermark,
   output loop_t            next,
   output logic             epoch_now,
-  output logic             reread
+  output logic             reread,
+  output logic [47:0]      record_time,
+  output logic [47:0]      stall_time
 );
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] value);
@@ -171,9 +173,8 @@ module merge_control
   assign taken  = |current.choice.stream && !reread;
 
   // Pick the chosen stream's key by the one-hot choice, an AND-OR that takes
-  // fewer LUTs than a multiplexer on the encoded core.
-  logic [47:0] record_time;
-  logic [47:0] stall_time;
+  // fewer LUTs than a multiplexer on the encoded core. Copy 0's timestamps
+  // also go into the released record.
   logic [50:0] record_key;
   logic [50:0] stall_key;
 

@@ -59,6 +59,10 @@ module timestamp_merge
   logic [2:0] matrix_mismatch;
   logic [2:0] epoch_now;
   logic [2:0] reread;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] record_time [3];
+  logic [47:0] stall_time  [3];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       output_empty;
   logic [2:0] room;
   logic [2:0] push;
@@ -111,7 +115,9 @@ module timestamp_merge
       .watermark     (watermark_compared),
       .next          (loop_next[k]),
       .epoch_now     (epoch_now[k]),
-      .reread        (reread[k])
+      .reread        (reread[k]),
+      .record_time   (record_time[k]),
+      .stall_time    (stall_time[k])
     );
 
     tmr_reg #(.WIDTH($bits(loop_t)), .REPORT_MISMATCH(k == 0)) loop (
@@ -337,18 +343,19 @@ module timestamp_merge
   assign range_bad        = byte_parity32(range) != range_check;
   assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
 
-  // timestamp of the released record
+  // Take the timestamp of the released record from control copy 0, which
+  // picks it for its release key by the vote that steers this record. The
+  // parity still comes from the watermark or head that gave the time.
   always_comb begin
     if (steer.choice.raised || steer.choice.action == ACT_BAD) begin
       {upper_value, time_value} = steer.release_key[50:3];
       time_parity               = byte_parity24(time_value);
     end else if (steer.choice.action == ACT_STALL) begin
-      {upper_value, time_value} = watermark_compared[core];
+      {upper_value, time_value} = stall_time[0];
       time_parity               = watermark_parity_compared[core][2:0];
     end else begin
-      upper_value = steer.upper[core];
-      time_value  = head[55:32];
-      time_parity = head_byte_parity[6:4];
+      {upper_value, time_value} = record_time[0];
+      time_parity               = head_byte_parity[6:4];
     end
     upper_parity = byte_parity24(upper_value);
   end
