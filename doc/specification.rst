@@ -388,24 +388,29 @@ Merge comparators
 
 The merge's size follows from its comparators (see `Release pipeline`_).
 Every pair of the eight streams is compared three times, head against head
-and each next entry against the other head, 84 comparisons in all. Each is a
-less-than of two 51-bit keys {timestamp, core} on 26 carry cells, and the
-core bits break a tie by stream number. Each of the 16 bounds is also
-compared with the 51-bit release key, for less than on 26 carry cells and for
-equality on about 20 LUTs. That makes :math:`100 \times 26 = 2{,}600` carry
-cells, or 5,200 LUTs, and 320 LUTs for the equalities. The results (168
-order bits and 192 flags) are registered three times, 1,080 flip-flops with
-one voter each.
+and each next entry against the other head, 84 comparisons in all. A next
+entry that counts has the upper timestamp bits of its head, so each pair
+compares its upper bits (47:24) once, for less than on 12 carry cells and
+for equality on about 8 LUTs, and each of its three comparisons adds a
+less-than of the low bits (23:0) on 12 carry cells. The core bits need no
+compare, because the lower stream goes first on equal timestamps. Each of
+the 16 bounds is also compared with the release key, its stream's upper bits
+once on 12 carry cells and its low 27 bits on 14. That makes
+:math:`28 \times 48 = 1{,}344` carry cells for the pairs and
+:math:`8 \times 40 = 320` for the release key. The results (168 order bits
+and 104 flags) are registered three times, 816 flip-flops with one voter
+each.
 
 The compare stage also classifies two entries of every stream and picks its
-operands by the choice of the cycle, and the output stage picks the released
-record, about 5,000 LUTs together. Each of the three control copies takes
-about 1,600 LUTs for its choice and next state, and the registers of all
-triplicated groups with their voters about 4,000. With the stall timers and
-counters, the merge is expected near 16,000 LUTs and 3,100 carry cells
-(the counters' carry cells included), against the customer's estimate of 4,000 for the whole
-merge, and its out-of-context run records the figure. The design is neither
-padded nor cut to meet the estimate.
+operands by the choice of the cycle, about 4,200 LUTs for the eight streams,
+and the output stage picks the released record, about 1,100. Each of the
+three control copies takes about 1,500 LUTs for its choice and next state,
+most of them for picking the chosen stream's key, and the registers of all
+triplicated groups with their voters about 4,200. With the stall timers and
+counters, the merge is expected near 18,000 LUTs and 2,000 carry cells (the
+counters' carry cells included), against the customer's estimate of 4,000
+for the whole merge, and its out-of-context run records the figure. The
+design is neither padded nor cut to meet the estimate.
 
 Trace frame
 ===========
@@ -1507,6 +1512,13 @@ every cycle. The bank must keep at least three entries queued during such a
 run. Each bound is also compared with the release key, which tells a record
 to discard and a GAP or OPEN_GAP to raise.
 
+A next entry counts only when it is an ordinary record behind a popped head.
+A TIMEBASE there is folded before anything else is chosen, and a watermark
+there holds every release. The next bound therefore takes the upper
+timestamp bits of the head bound, and the three comparisons of a pair share
+one compare of the upper bits. Each bound's compare with the release key
+shares its upper bits the same way.
+
 The comparators are shared, but each control copy adds the last logic level
 of every result itself and registers it in a flip-flop of its own. For an
 order result the shared logic gives the key compare, whether that compare
@@ -1530,12 +1542,19 @@ an upset in the control state. The registered results cover the following:
    * - next entry of one stream before the head of the other, both ways
      - 4 x 28
      - keys of the two bounds, with the flags of both
-   * - bound action, release and pop flags, parity result
+   * - bound action (a record below the release key as a discard), parity
+       result
      - 2 x 8
      - the classified head and next entry
-   * - raised, first SYNC or GAP after a drain below the release key
+   * - raised
      - 2 x 8
      - the bound key against the release key
+   * - first SYNC or GAP after a drain below the release key
+     - 8
+     - the head key against the release key
+
+Each copy decodes the release, pop and chore flags of a bound from its action
+and parity result where it makes the choice.
 
 Some choices are not taken at once, because their bounds were formed from a
 state or release key that the cycles in flight can change:
