@@ -138,7 +138,6 @@ package merge_pkg;
     logic [7:0][15:0] discard;
     logic [15:0]      reload;
     logic [15:0]      mismatch;
-    logic             mismatch_seen;
     logic [15:0]      epoch;
   } status_t;
 

@@ -33,9 +33,8 @@ module merge_status
   assign discarding = !reread && choice.action == ACT_DISCARD;
 
   always_comb begin
-    next               = current;
-    next.mismatch_seen = mismatch;
-    if (current.mismatch_seen) next.mismatch = saturate_increment(current.mismatch);
+    next = current;
+    if (mismatch) next.mismatch = saturate_increment(current.mismatch);
     if (reload) next.reload = saturate_increment(current.reload);
     if (epoch_now) next.epoch = current.epoch + 16'd1;
     for (int j = 0; j < STREAMS; j++)
