@@ -307,6 +307,32 @@ module timestamp_merge
   // the bank pops follow the choice register
   assign pop = reread[0] ? '0 : steer.choice.pop;
 
+`ifndef SYNTHESIS
+  // A next bound takes the upper bits of its head. Check that the order
+  // results of a next bound whose own upper bits differ, a live stream's
+  // TIMEBASE, are never read: when its stream pops, copy 0 either releases
+  // nothing or has a chore to choose ahead of any release.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [7:0] next_upper_differs;
+
+  always @(posedge clk) begin
+    for (int j = 0; j < STREAMS; j++) begin
+      logic [3:0]  kind;
+      logic [23:0] payload;
+      logic        valid;
+      kind    = steer.choice.pop[j] ? after_record[j][63:60] : next_record[j][63:60];
+      payload = steer.choice.pop[j] ? after_record[j][23:0] : next_record[j][23:0];
+      valid   = steer.choice.pop[j] ? after_valid[j] : next_valid[j];
+      next_upper_differs[j] <= !rst && valid && bound_next[j].hold == HOLD_KEY &&
+                               kind == KIND_TIMEBASE && payload != bound_next[j].key[50:27];
+      if (!rst && next_upper_differs[j] && steer.choice.pop[j] && gen_copy[0].control.running &&
+          !(|gen_copy[0].control.chore_pick))
+        $error("timestamp_merge: stream %0d's next TIMEBASE bound can steer a release", j);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
   // range start of each core's last released OPEN_GAP
   logic [7:0][31:0] range_start;
   logic [7:0][3:0]  range_parity;
