@@ -102,8 +102,8 @@ module merge_control
     chore_pick = '0;
     bad_pick   = '0;
     for (int j = STREAMS - 1; j >= 0; j--) begin
-      if (chore[j])                    chore_pick = 8'(1) << j;
-      if (flag[j].action == ACT_BAD)   bad_pick   = 8'(1) << j;
+      if (chore[j])                  chore_pick = 8'(1) << j;
+      if (flag[j].action == ACT_BAD) bad_pick   = 8'(1) << j;
     end
     for (int j = 0; j < STREAMS; j++) begin
       release_pick[j] = candidate[j] && (fresh || !needs_fresh[j]);
