@@ -230,3 +230,32 @@ result level is not on the limiting path. It still misses 100 MHz and the
 Not run: a second routed seed of any of the three commits (routing of
 684a9f8, seed 2, was stopped at iteration 398 with one wire still
 overused), seeds 3 and 4, and hold.
+
+## After the size cut
+
+The merge's size cut (see the run record Timestamp merge size) shortened
+the compares and moved the key select. The merge was timed again with the
+options at the top of this record, each run from an export of its commit,
+and every run below was routed to the end:
+
+| Commit | Change | Seed 1 | Seed 2 | LUT4 after packing |
+|---|---|---|---|---|
+| 8d1ad0b | before the cut | 42.95 | | 26,537 |
+| 8db247c | shared upper-bit compares, one-hot key select | 47.74 | not run | 24,359 |
+| e046e0f | stall timers counting down, head check once, stream flags decoded in the choice | 48.59 | not run | 22,608 |
+| 32d32fa | one discard incrementer, output timestamp from control copy 0 | 47.63 | 46.05 | 22,228 |
+| 0e8bee6 | mismatch count from the registered flag | 47.83 | 42.60 | 22,093 |
+
+The limiting path of 8d1ad0b, seed 1 (23.28 ns, 20.12 ns of it routing),
+runs from loop copy 1 through the voter of copy 0, the pop select of a
+stream's entry and its parity check into the reload count of status copy 2.
+That of 0e8bee6, seed 1 (20.91 ns, 16.95 ns routing), runs from loop copy 0
+through its voter and a stream's operand select into the upper-bit compare
+with the release key and on through the order terms into a result flip-flop
+of copy 0. On seed 2, 0e8bee6 is limited by the output record instead (23.48
+ns, 20.73 ns routing): the net from the voter of loop copy 0 to the record
+build takes 8.02 ns, and the record then passes ten LUTs into the output
+queue's RAM. The merge still misses 100 MHz and its 75 MHz clock on every
+run.
+
+Not run: seeds 3 and 4, hold, and a second seed of 8db247c and e046e0f.

@@ -3,8 +3,9 @@
 The merge was rebuilt in smaller parts without taking out a record rule, a
 parity check, a triplicated group or its voters. In the whole-image synthesis
 it falls from 26,862 to 22,086 logic cells (LUT4 plus two per CCU2C), 18%
-fewer, and it routes alone at 47.83 MHz on seed 1 against 44.51 MHz before.
-The aim of 14,000 logic cells was not reached.
+fewer, and it routes alone at 47.83 MHz on seed 1 against 42.95 MHz for
+8d1ad0b and 44.51 MHz for 684a9f8. The aim of 14,000 logic cells was not
+reached.
 
 ## Where the cells were
 
@@ -156,10 +157,11 @@ each from an export of its commit. Every run routed:
 | Commit | Seed 1 | Seed 2 | LUT4 after packing |
 |---|---|---|---|
 | 684a9f8 (earlier record) | 44.51 | stopped in routing | 26,641 |
+| 8d1ad0b | 42.95 | | 26,537 |
 | 8db247c | 47.74 | not run | 24,359 |
 | e046e0f | 48.59 | not run | 22,608 |
 | 32d32fa | 47.63 | 46.05 | 22,228 |
-| 0e8bee6 | 47.83 | not run | 22,093 |
+| 0e8bee6 | 47.83 | 42.60 | 22,093 |
 
 0e8bee6, seed 1:
 
@@ -172,8 +174,12 @@ Its limiting path, 20.91 ns, starts at loop copy 0, passes the copy's voter
 and the pop select of a stream's operands into the upper-bit compare with
 the release key (12 carry cells), and from there through the order terms and
 the result LUT of copy 0 into a result flip-flop. The compares with the
-release key are half as long as before, and the merge is 7% faster than on
-684a9f8, but it still misses 100 MHz and the 75 MHz decode clock.
+release key are half as long as before, and on seed 1 the merge is 11%
+faster than 8d1ad0b and 7% faster than 684a9f8, but it still misses 100 MHz
+and the 75 MHz decode clock. On seed 2, 0e8bee6 is limited by the output
+record instead (23.48 ns): the net from the voter of loop copy 0 to the
+record build takes 8.02 ns on that placement, and 32d32fa, which differs by
+one status bit, reached 46.05 MHz on the same seed.
 
 ## What is left
 
@@ -191,6 +197,5 @@ the base needs its own update rule, and the fold across a carry in 3 cycles
 that the unit test checks limits how late that update may come.
 
 Not run: `make check` as a whole, the rate runs, fault injection (no test
-upsets the merge's control state), hold, seeds 3 and 4, a second seed of
-0e8bee6, and the top-level and whole-image runs on the other intermediate
-commits.
+upsets the merge's control state), hold, seeds 3 and 4, and the top-level
+and whole-image runs on the other intermediate commits.
