@@ -240,7 +240,7 @@ and every run below was routed to the end:
 
 | Commit | Change | Seed 1 | Seed 2 | LUT4 after packing |
 |---|---|---|---|---|
-| 8d1ad0b | before the cut | 42.95 | | 26,537 |
+| 8d1ad0b | before the cut | 42.95 | 42.20 | 26,537 |
 | 8db247c | shared upper-bit compares, one-hot key select | 47.74 | not run | 24,359 |
 | e046e0f | stall timers counting down, head check once, stream flags decoded in the choice | 48.59 | not run | 22,608 |
 | 32d32fa | one discard incrementer, output timestamp from control copy 0 | 47.63 | 46.05 | 22,228 |
@@ -255,7 +255,7 @@ with the release key and on through the order terms into a result flip-flop
 of copy 0. On seed 2, 0e8bee6 is limited by the output record instead (23.48
 ns, 20.73 ns routing): the net from the voter of loop copy 0 to the record
 build takes 8.02 ns, and the record then passes ten LUTs into the output
-queue's RAM. The merge still misses 100 MHz and its 75 MHz clock on every
-run.
+queue's RAM, still above the 42.20 MHz of 8d1ad0b on that seed. The merge
+still misses 100 MHz and its 75 MHz clock on every run.
 
 Not run: seeds 3 and 4, hold, and a second seed of 8db247c and e046e0f.

@@ -157,7 +157,7 @@ each from an export of its commit. Every run routed:
 | Commit | Seed 1 | Seed 2 | LUT4 after packing |
 |---|---|---|---|
 | 684a9f8 (earlier record) | 44.51 | stopped in routing | 26,641 |
-| 8d1ad0b | 42.95 | | 26,537 |
+| 8d1ad0b | 42.95 | 42.20 | 26,537 |
 | 8db247c | 47.74 | not run | 24,359 |
 | e046e0f | 48.59 | not run | 22,608 |
 | 32d32fa | 47.63 | 46.05 | 22,228 |
@@ -178,8 +178,9 @@ release key are half as long as before, and on seed 1 the merge is 11%
 faster than 8d1ad0b and 7% faster than 684a9f8, but it still misses 100 MHz
 and the 75 MHz decode clock. On seed 2, 0e8bee6 is limited by the output
 record instead (23.48 ns): the net from the voter of loop copy 0 to the
-record build takes 8.02 ns on that placement, and 32d32fa, which differs by
-one status bit, reached 46.05 MHz on the same seed.
+record build takes 8.02 ns on that placement. That is still above the 42.20
+MHz of 8d1ad0b on seed 2, and 32d32fa, which differs by one status bit,
+reached 46.05 MHz on the same seed.
 
 ## What is left
 
