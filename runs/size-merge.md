@@ -26,7 +26,7 @@ no RTL:
 | total | | 20,582 | 3,140 | 4,267 | 26,862 |
 
 The carry cells were mostly the 84 pairwise compares of 51-bit keys and the
-16 compares with the release key. Each control copy spent about 700 LUT4 on
+16 compares with the release key. Each control copy spent over 700 LUT4 on
 the next value of its release key, most of it picking the chosen stream's
 head key and watermark, and about 270 on a parity check of every head. The
 compare result register held 360 bits a copy, 192 of them stream flags that
@@ -36,8 +36,8 @@ follow from fewer bits.
 
 Each step was measured with the synthesis step of `make ooc
 TOP=timestamp_merge` (`flow/synth.py`, hierarchy kept, `synth_ecp5
--nowidelut`), which counts a few hundred LUT4 fewer than the merge's
-partition in the whole image.
+-nowidelut`), which counts 140 to 480 LUT4 fewer than the merge's partition
+in the whole image.
 
 | Commit | Change | LUT4 | CCU2C | Logic cells |
 |---|---|---|---|---|
