@@ -188,30 +188,33 @@ module merge_bound
       second.action = ACT_NONE;
       second.hold   = HOLD_ALL;
     end
+
+    // Give the next bound the upper bits of the head bound, so that every
+    // compare of a stream shares one upper compare. A next bound that counts
+    // is an ordinary record behind a popped head, and its upper bits are
+    // then those of the head key. A TIMEBASE there is folded before anything
+    // is released, and a watermark there holds everything.
+    second.key[50:27] = first.key[50:27];
   end
 
-  // against the release key
-  assign now_below  = first.key < release_key;
-  assign now_equal  = first.key == release_key;
-  assign next_below = second.key < release_key;
-  assign next_equal = second.key == release_key;
+  // against the release key, upper bits once for both bounds
+  logic upper_below, upper_equal;
 
-  // Terms of the flags for the choice, each release and pop withheld on a
-  // failed check. A record of a live stream below the release key is
-  // dropped, and its key still holds the others back until it has gone.
+  assign upper_below = first.key[50:27] < release_key[50:27];
+  assign upper_equal = first.key[50:27] == release_key[50:27];
+  assign now_below   = upper_below || (upper_equal && first.key[26:0] < release_key[26:0]);
+  assign now_equal   = upper_equal && first.key[26:0] == release_key[26:0];
+  assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
+  assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
+
+  // Terms of the flags for the choice. A record of a live stream below the
+  // release key is dropped, and its key still holds the others back until it
+  // has gone.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic bound_terms_t terms(input bound_t value, input logic below);
     bound_terms_t result;
-    logic         sound;
-    sound               = !value.checked || value.passed;
     result.action       = value.action;
     result.record_below = value.action == ACT_RECORD && below;
-    result.candidate    = sound && (value.action == ACT_RECORD || changes_state(value.action)) &&
-                          value.action != ACT_BAD;
-    result.needs_fresh  = changes_state(value.action) && value.action != ACT_BAD;
-    result.bad          = value.action == ACT_BAD;
-    result.chore        = sound && is_chore(value.action);
-    result.pop          = pops(value.action);
     result.checked      = value.checked;
     result.passed       = value.passed;
     result.raisable     = value.raisable;

@@ -14,26 +14,36 @@ module merge_control
   input  logic [7:0]       enable,
   input  logic [15:0]      join_timeout,
   input  logic [7:0][63:0] head_record,
-  input  logic [7:0][7:0]  head_parity,
   input  logic [7:0][1:0]  head_status,
+  input  logic [7:0]       head_failed,
   input  logic [7:0][47:0] watermark,
   output loop_t            next,
   output logic             epoch_now,
-  output logic             reread
+  output logic             reread,
+  output logic [47:0]      record_time,
+  output logic [47:0]      stall_time
 );
 
   function automatic logic [15:0] saturate_increment(input logic [15:0] value);
     return value + 16'(~&value);
   endfunction
 
-  // bound of each stream in the coming cycle
+  // Bound of each stream in the coming cycle, and what may be done with it.
+  // A release other than a record changes a stream's state and needs a
+  // fresh release key.
   logic [7:0]   popping;
   bound_flags_t flag [8];
+  logic [7:0]   candidate;
+  logic [7:0]   needs_fresh;
+  logic [7:0]   chore;
 
   always_comb begin
     for (int j = 0; j < STREAMS; j++) begin
-      popping[j] = current.choice.pop[j];
-      flag[j]    = popping[j] ? matrix.next[j] : matrix.now[j];
+      popping[j]     = current.choice.pop[j];
+      flag[j]        = popping[j] ? matrix.next[j] : matrix.now[j];
+      candidate[j]   = flag[j].sound && is_candidate(flag[j].action);
+      needs_fresh[j] = flag[j].action != ACT_RECORD;
+      chore[j]       = flag[j].sound && is_chore(flag[j].action);
     end
   end
 
@@ -92,11 +102,11 @@ module merge_control
     chore_pick = '0;
     bad_pick   = '0;
     for (int j = STREAMS - 1; j >= 0; j--) begin
-      if (flag[j].chore) chore_pick = 8'(1) << j;
-      if (flag[j].bad)   bad_pick   = 8'(1) << j;
+      if (chore[j])                  chore_pick = 8'(1) << j;
+      if (flag[j].action == ACT_BAD) bad_pick   = 8'(1) << j;
     end
     for (int j = 0; j < STREAMS; j++) begin
-      release_pick[j] = flag[j].candidate && (fresh || !flag[j].needs_fresh);
+      release_pick[j] = candidate[j] && (fresh || !needs_fresh[j]);
       for (int i = 0; i < STREAMS; i++)
         if (i != j) release_pick[j] &= ahead[j][i];
     end
@@ -113,8 +123,7 @@ module merge_control
     choice = '0;
     for (int j = 0; j < STREAMS; j++) begin
       choice.stream[j] = pick[j];
-      choice.pop[j]    = pick[j] && flag[j].pop;
-      choice.fold[j]   = pick[j] && flag[j].action == ACT_FOLD;
+      choice.pop[j]    = pick[j] && pops(flag[j].action);
       if (pick[j]) begin
         choice.action = flag[j].action;
         choice.raised = flag[j].raised;
@@ -137,7 +146,7 @@ module merge_control
       if (current.state[j] == STREAM_WAIT_JOIN) all_joined = 1'b0;
       if (current.state[j] == STREAM_LIVE) any_live = 1'b1;
       probe[j]       = matrix.now[j].action == ACT_PROBE;
-      probe_below[j] = matrix.now[j].probe_below;
+      probe_below[j] = matrix.probe_below[j];
     end
   end
 
@@ -148,10 +157,7 @@ module merge_control
   assign epoch_now    = first_done && (|probe_below);
 
   // the choice of this cycle
-  logic [2:0]  core;
-  logic [3:0]  head_kind;
-  logic [50:0] record_key;
-  logic [50:0] stall_key;
+  logic [2:0] core;
 
   always_comb begin
     core = '0;
@@ -159,78 +165,92 @@ module merge_control
       if (current.choice.stream[j]) core |= 3'(j);
   end
 
-  // Check the chosen head again as the bank presents it now. Its bound was
-  // formed two cycles earlier, so an upset since then would otherwise be
-  // released or popped. The choice is then dropped and the head read again.
-  // Every head is checked and the choice only picks the result, which keeps
-  // the check off the path from the voted choice.
-  logic [7:0] head_failed;
-  logic       taken;
-
-  always_comb
-    for (int j = 0; j < STREAMS; j++)
-      head_failed[j] = head_status[j] != ECC_UNCORRECTABLE && !steering_sound(head_record[j], head_parity[j]);
+  // Drop the choice when its head fails the check in the releasing cycle,
+  // and read the head again.
+  logic taken;
 
   assign reread = |(current.choice.stream & head_failed) && current.choice.action != ACT_STALL;
   assign taken  = |current.choice.stream && !reread;
 
-  assign head_kind  = head_record[core][63:60];
-  assign record_key = {current.upper[core], head_record[core][55:32], core};
-  assign stall_key  = {watermark[core], core};
+  // Pick the chosen stream's key by the one-hot choice, an AND-OR that takes
+  // fewer LUTs than a multiplexer on the encoded core. Copy 0's timestamps
+  // also go into the released record.
+  logic [50:0] record_key;
+  logic [50:0] stall_key;
+
+  always_comb begin
+    record_time = '0;
+    stall_time  = '0;
+    for (int j = 0; j < STREAMS; j++) begin
+      record_time |= {current.upper[j], head_record[j][55:32]} & {48{current.choice.stream[j]}};
+      stall_time  |= watermark[j] & {48{current.choice.stream[j]}};
+    end
+  end
+
+  assign record_key = {record_time, core};
+  assign stall_key  = {stall_time, core};
 
   // events that change a stream's state
-  logic entering;
-  logic state_action;
-  logic closing_bad;
+  logic       entering;
+  logic [7:0] closed_bad;
+  logic       state_action;
+  logic       closing_bad;
 
   always_comb begin
     entering = 1'b0;
-    for (int j = 0; j < STREAMS; j++)
+    for (int j = 0; j < STREAMS; j++) begin
       if (current.state[j] == STREAM_WAIT_JOIN && matrix.now[j].action == ACT_JOIN) entering = 1'b1;
+      closed_bad[j] = current.state[j] == STREAM_CLOSED && head_status[j] == ECC_UNCORRECTABLE;
+    end
   end
 
   assign state_action = taken && changes_state(current.choice.action);
-  assign closing_bad  = taken && current.choice.action == ACT_DISCARD &&
-                        current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE;
+  assign closing_bad  = taken && current.choice.action == ACT_DISCARD && |(current.choice.stream & closed_bad);
 
   always_comb begin
     next               = current;
     next.choice        = reread ? '0 : choice;
     next.released_last = taken && is_release(current.choice.action);
 
+    // release key
     if (taken) begin
       unique case (current.choice.action)
-        ACT_RECORD:
-          next.release_key = record_key;
-        ACT_GAP: begin
-          if (!current.choice.raised) next.release_key = record_key;
-          if (head_kind == KIND_OPEN_GAP) begin
-            next.state[core]     = STREAM_CLOSED;
-            next.closed_by[core] = CLOSED_BY_PARSER;
-          end else begin
-            next.state[core] = STREAM_LIVE;
-          end
-        end
-        ACT_REJOIN: begin
-          if (!current.choice.raised) next.release_key = record_key;
-          next.state[core] = STREAM_LIVE;
-        end
-        ACT_STALL: begin
-          if (!current.choice.raised) next.release_key = stall_key;
-          next.state[core]     = STREAM_CLOSED;
-          next.closed_by[core] = CLOSED_BY_STALL;
-        end
-        ACT_BAD: begin
-          next.state[core]     = STREAM_CLOSED;
-          next.closed_by[core] = CLOSED_BY_SYNC;
-        end
-        ACT_FOLD:
-          next.upper[core] = head_record[core][23:0];
-        ACT_DISCARD:
-          if (current.state[core] == STREAM_CLOSED && head_status[core] == ECC_UNCORRECTABLE)
-            next.closed_by[core] = CLOSED_BY_SYNC;
+        ACT_RECORD:          next.release_key = record_key;
+        ACT_GAP, ACT_REJOIN: if (!current.choice.raised) next.release_key = record_key;
+        ACT_STALL:           if (!current.choice.raised) next.release_key = stall_key;
         default: ;
       endcase
+    end
+
+    // state, closing cause and upper bits of the chosen stream
+    for (int j = 0; j < STREAMS; j++) begin
+      if (taken && current.choice.stream[j]) begin
+        unique case (current.choice.action)
+          ACT_GAP: begin
+            if (head_record[j][63:60] == KIND_OPEN_GAP) begin
+              next.state[j]     = STREAM_CLOSED;
+              next.closed_by[j] = CLOSED_BY_PARSER;
+            end else begin
+              next.state[j] = STREAM_LIVE;
+            end
+          end
+          ACT_REJOIN:
+            next.state[j] = STREAM_LIVE;
+          ACT_STALL: begin
+            next.state[j]     = STREAM_CLOSED;
+            next.closed_by[j] = CLOSED_BY_STALL;
+          end
+          ACT_BAD: begin
+            next.state[j]     = STREAM_CLOSED;
+            next.closed_by[j] = CLOSED_BY_SYNC;
+          end
+          ACT_FOLD:
+            next.upper[j] = head_record[j][23:0];
+          ACT_DISCARD:
+            if (closed_bad[j]) next.closed_by[j] = CLOSED_BY_SYNC;
+          default: ;
+        endcase
+      end
     end
 
     // join waits end at a SYNC or GAP

@@ -59,6 +59,10 @@ module timestamp_merge
   logic [2:0] matrix_mismatch;
   logic [2:0] epoch_now;
   logic [2:0] reread;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] record_time [3];
+  logic [47:0] stall_time  [3];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       output_empty;
   logic [2:0] room;
   logic [2:0] push;
@@ -84,6 +88,16 @@ module timestamp_merge
     end
   end
 
+  // Check every head again as the bank presents it now. Its bound was formed
+  // two cycles earlier, so an upset since then would otherwise be released
+  // or popped. Each copy picks the result by its own choice, which keeps the
+  // check off the path from the voted choice.
+  logic [7:0] head_failed;
+
+  always_comb
+    for (int j = 0; j < STREAMS; j++)
+      head_failed[j] = head_status[j] != ECC_UNCORRECTABLE && !steering_sound(head_record[j], head_parity[j]);
+
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     merge_control control (
       .current       (loop_vote[k]),
@@ -96,12 +110,14 @@ module timestamp_merge
       .enable        (core_enable),
       .join_timeout  (join_timeout),
       .head_record   (head_record),
-      .head_parity   (head_parity),
       .head_status   (head_status),
+      .head_failed   (head_failed),
       .watermark     (watermark_compared),
       .next          (loop_next[k]),
       .epoch_now     (epoch_now[k]),
-      .reread        (reread[k])
+      .reread        (reread[k]),
+      .record_time   (record_time[k]),
+      .stall_time    (stall_time[k])
     );
 
     tmr_reg #(.WIDTH($bits(loop_t)), .REPORT_MISMATCH(k == 0)) loop (
@@ -252,17 +268,26 @@ module timestamp_merge
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Comparison matrix of heads and next entries. Each key carries its stream
-  // number, so stream a < b goes first on equal timestamps. A less-than on
-  // the whole key maps to one carry chain, where a less-or-equal on the
-  // timestamps alone took an equality compare as well.
+  // Comparison matrix of heads and next entries. Stream a < b goes first on
+  // equal timestamps, so a goes first when b's timestamp is not below its
+  // own. The next bounds carry the upper bits of their heads, so one upper
+  // compare serves the three compares of a pair, and each adds a 24-bit
+  // compare of the low timestamp bits.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
 
-      assign comparison.less_now[P]    = bound_now[a].key < bound_now[b].key;
-      assign comparison.less_a_next[P] = bound_next[a].key < bound_now[b].key;
-      assign comparison.less_b_next[P] = bound_now[a].key < bound_next[b].key;
+      logic upper_less, upper_equal;
+
+      assign upper_less  = bound_now[a].key[50:27] < bound_now[b].key[50:27];
+      assign upper_equal = bound_now[a].key[50:27] == bound_now[b].key[50:27];
+
+      assign comparison.less_now[P]    = upper_less ||
+                                         (upper_equal && !(bound_now[b].key[26:3] < bound_now[a].key[26:3]));
+      assign comparison.less_a_next[P] = upper_less ||
+                                         (upper_equal && !(bound_now[b].key[26:3] < bound_next[a].key[26:3]));
+      assign comparison.less_b_next[P] = upper_less ||
+                                         (upper_equal && !(bound_next[b].key[26:3] < bound_now[a].key[26:3]));
 
       assign comparison.first_now[P]     = ahead(bound_now[a], bound_now[b],
                                               now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
@@ -281,6 +306,32 @@ module timestamp_merge
 
   // the bank pops follow the choice register
   assign pop = reread[0] ? '0 : steer.choice.pop;
+
+`ifndef SYNTHESIS
+  // A next bound takes the upper bits of its head. Check that the order
+  // results of a next bound whose own upper bits differ, a live stream's
+  // TIMEBASE, are never read: when its stream pops, copy 0 either releases
+  // nothing or has a chore to choose ahead of any release.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [7:0] next_upper_differs;
+
+  always @(posedge clk) begin
+    for (int j = 0; j < STREAMS; j++) begin
+      logic [3:0]  kind;
+      logic [23:0] payload;
+      logic        valid;
+      kind    = steer.choice.pop[j] ? after_record[j][63:60] : next_record[j][63:60];
+      payload = steer.choice.pop[j] ? after_record[j][23:0] : next_record[j][23:0];
+      valid   = steer.choice.pop[j] ? after_valid[j] : next_valid[j];
+      next_upper_differs[j] <= !rst && valid && bound_next[j].hold == HOLD_KEY &&
+                               kind == KIND_TIMEBASE && payload != bound_next[j].key[50:27];
+      if (!rst && next_upper_differs[j] && steer.choice.pop[j] && gen_copy[0].control.running &&
+          !(|gen_copy[0].control.chore_pick))
+        $error("timestamp_merge: stream %0d's next TIMEBASE bound can steer a release", j);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // range start of each core's last released OPEN_GAP
   logic [7:0][31:0] range_start;
@@ -318,18 +369,19 @@ module timestamp_merge
   assign range_bad        = byte_parity32(range) != range_check;
   assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
 
-  // timestamp of the released record
+  // Take the timestamp of the released record from control copy 0, which
+  // picks it for its release key by the vote that steers this record. The
+  // parity still comes from the watermark or head that gave the time.
   always_comb begin
     if (steer.choice.raised || steer.choice.action == ACT_BAD) begin
       {upper_value, time_value} = steer.release_key[50:3];
       time_parity               = byte_parity24(time_value);
     end else if (steer.choice.action == ACT_STALL) begin
-      {upper_value, time_value} = watermark_compared[core];
+      {upper_value, time_value} = stall_time[0];
       time_parity               = watermark_parity_compared[core][2:0];
     end else begin
-      upper_value = steer.upper[core];
-      time_value  = head[55:32];
-      time_parity = head_byte_parity[6:4];
+      {upper_value, time_value} = record_time[0];
+      time_parity               = head_byte_parity[6:4];
     end
     upper_parity = byte_parity24(upper_value);
   end
