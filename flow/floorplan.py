@@ -12,7 +12,7 @@ COPY = re.compile(r"(?:^|\.)(?:gen_(?:\w+_)?copy(?:_\w+)?\[([012])\]|copy([012])
 INDEX = re.compile(r"\[(\d+)\]")
 UTILISATION = (0.60, 0.70, 0.80, 0.90)
 ASPECTS = ((0.5, 1.0, 2.0), (0.25, 4.0), (0.125, 8.0))
-FIX_FLOPS = os.environ.get("FLOORPLAN_FIX_FLOPS", "1") == "1"
+FIX_FLOPS = os.environ.get("FLOORPLAN_FIX_FLOPS", "0") == "1"
 CELLS_PER_TILE = 8
 BANKS = 8
 BANK_COLUMNS = 32
@@ -49,11 +49,13 @@ def bank_place(bank):
     return x, row + (2 if row < grid_y / 2 else -2)
 
 
-# The merge reads every bank head, so its copies sit in the rows between the
-# two middle RAM rows, where the read side of banks 2 to 5 faces them and
-# banks 0, 1, 6 and 7 are one RAM row further.
+# The merge reads every bank head, so its copies sit across the middle RAM
+# rows, where the read side of banks 2 to 5 faces them and banks 0, 1, 6 and
+# 7 are one RAM row further. The band between the two middle rows alone left
+# the copies at 90% packing with the merge's shared logic crowded round them.
 middle = len(ram_rows) // 2
-merge_area = (bank_left, ram_rows[middle - 1] + 1, bank_right, ram_rows[middle] - 1)
+merge_area = (bank_left, ram_rows[max(0, middle - 2)] + 1, bank_right,
+              ram_rows[min(len(ram_rows) - 1, middle + 1)] - 1)
 
 
 # Unit keywords and their target centres (fractions of the grid), from the
@@ -329,11 +331,13 @@ else:
             chain_tiles[key] = max(chain_tiles.get(key, 0), span)
 
 
-    # Fix each copy's flip-flops on sites spread over its region. The static
-    # placer's global placement ignores regions, and its legaliser then
-    # searches outwards from where that placement put a cell, which takes
-    # hours for the whole image. Fixed flip-flops pull their copy's logic
-    # into the region instead.
+    # Fixing each copy's flip-flops on sites spread over its region
+    # (FLOORPLAN_FIX_FLOPS=1) pulls the copy's logic into the region before the
+    # static placer's legaliser runs, but it ignores where the flip-flops'
+    # logic wants to be. On the 80% image of the size cuts it gave 904,000
+    # wires and a trace_clk estimate of 50 MHz after placement, against
+    # 798,000 and 122 MHz with the regions alone, and legalising took
+    # minutes, not hours, so the flip-flops are left free by default.
     from nextpnrpy_ecp5 import STRENGTH_USER
 
     # Sites by tile, and the LUT site that pairs with each flip-flop site
