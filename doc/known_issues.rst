@@ -24,17 +24,22 @@ that settles it is in the repository.
        report the lane at its next idle frame, and you retrain it.
      - open, no fix planned
    * - 2
-     - Supervisor and register file not built, host link not in the image
-     - The supervisor (register file, per-domain resets from registers, vote
-       and ECC event counters, the clock monitors' status, the event log and
-       its scrubber, the reload sequence) and the bus_clk scrubbers are not
-       built. The host link (RGMII MAC, ARP, IPv4 and UDP, the command protocol
-       with replay, block reads and the register bridge) is built in rtl/host
-       and passes its unit test (make test-host, 21 cases under Verilator and
-       Icarus), but it is not wired into eltanin_core. Every register setting
-       is still a net in eltanin_core at its reset value, which the top-level
-       testbench forces from the scenario, and the capture start is a pulse in
-       the sdram domain.
+     - Supervisor and host link not in the image
+     - The supervisor (rtl/supervisor: register bus fabric with the per-domain
+       request and acknowledge pairs, the supervisor registers, event and ECC
+       counters as SECDED words, the event log with its scrubber, the
+       per-domain reset controller and the reload command) is built and passes
+       make test-supervisor (2,510 checks under Verilator, 2,449 under Icarus,
+       commit b69e44f), and meets 67 MHz alone on seeds 1 to 4
+       (runs/ooc-supervisor.md). The host link (RGMII MAC, ARP, IPv4 and UDP,
+       the command protocol with replay, block reads and the register bridge)
+       is built in rtl/host and passes make test-host (24 cases under Verilator
+       and Icarus). Neither is wired into eltanin_core, the units have no
+       register ports, and clock_reset still takes the trace reset from the
+       capture unit. Every register setting is still a net in eltanin_core,
+       which the top-level testbench forces from the scenario, and the capture
+       start is a pulse in the sdram domain. Neither fits the image at its
+       present size (known issue 44).
      - open
    * - 3
      - Scenarios and tests not yet written
@@ -42,10 +47,7 @@ that settles it is in the repository.
        written" there): clock_stop_twice, alternating_gaps, epoch_join_timeout,
        fast_clock_full_rate and the fault-injection campaign. Until they exist,
        the findings they cover are shown only by the specification's
-       arithmetic, the Murphi runs and the tests that do exist. The top-level
-       testbench does not yet exercise the trigger unit's match table, ranges 2
-       and 3, ARM_MODE, PRETRIGGER_COUNT or LINE_POLARITY, and the reference
-       model does not model them.
+       arithmetic, the Murphi runs and the tests that do exist.
      - open
    * - 4
      - ``DELAYF`` range shorter than a UI
@@ -90,33 +92,34 @@ that settles it is in the repository.
      - open, by design for the input pipeline
    * - 10
      - Timestamp merge misses its clock and its size estimate
-     - The merge was restructured into a registered compare stage and a choice
-       register: the bounds of every stream (head, next entry, entry after
-       next, watermark) are compared once, each result is registered in three
-       flip-flops with the last logic level in each copy, and the banks are
-       popped from the choice (runs/ooc-merge.md). It releases a run from one
-       stream at one record a cycle (merge unit test, 502 words in 503 cycles),
-       follows the specification's gap rules and checks the banks' parity.
-       Alone it routes at 44.51 MHz on seed 1 (commit 684a9f8) against 100 MHz,
-       below its 75 MHz clock and below the 56.5 to 59.1 MHz of the merge
-       before the change, with 20,211 LUT4 and 3,140 carry cells against the
-       4,000 estimate. Seven versions were timed (operands picked by the
-       decoded choice, the pop as a register bit, six compares per pair, voters
-       per stream, whole-key less-than, a per-copy last level, and a per-copy
-       head check). The limiting paths are 80 to 86% routing, from a control
-       copy's voter through a stream's bound classification and the release-key
-       compare into a result flip-flop, and they cross the merge's block
-       several times. Seeds 3 and 4 and hold were not run alone.
+     - The merge has a registered compare stage and a choice register: the
+       bounds of every stream (head, next entry, entry after next, watermark)
+       are compared once, each result is registered in three flip-flops with
+       the last logic level in each copy, and the banks are popped from the
+       choice (runs/ooc-merge.md). It releases a run from one stream at one
+       record a cycle (merge unit test, 502 words in 503 cycles), follows the
+       specification's gap rules and checks the banks' parity. Each pair
+       compares its upper timestamp bits once and adds a 24-bit compare of the
+       low bits for each of its three comparisons (runs/size-merge.md). Alone
+       it routes at 47.83 MHz on seed 1 and 42.60 MHz on seed 2 (commit
+       0e8bee6) against 100 MHz targeted, below its 75 MHz clock, with 18,062
+       LUT4 and 2,012 carry cells in the whole-image synthesis against the
+       4,000 estimate. The limiting paths are 81 to 88% routing, from a loop
+       copy's voter through a stream's operand select into the release-key
+       compare, or on seed 2 into the output record build. Seeds 3 and 4 and
+       hold were not run alone.
      - open
    * - 11
      - Units miss their out-of-context targets
      - Each unit was timed alone out of context a third above its clock with
        the static placer. Met on at least two of four seeds: the trace capture
-       on trace_clk (124.47, 134.37, 138.48 and 132.31 MHz against 133, commit
-       14be546) and on decode_clk (93.24, 105.15, 107.11 and 101.53 MHz against
-       100), and the bank array (108.01, 106.84, 101.96 and 89.40 MHz against
-       100, commit 3b01b78). Missed: the shared parser reaches 41.66 to 44.17
-       MHz against 100 (commit 96932a1), below its 75 MHz clock, on the
+       on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against 133) and
+       decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against 100), both on
+       seeds 3 and 4 (commit 3e7929b, runs/size-capture.md), and the bank array
+       (108.37, 101.52, 97.09 and 96.70 MHz against 100, commit 3435d26,
+       runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40 MHz before its size
+       work). Missed: the shared parser reaches 40.89 to 44.17 MHz against 100
+       (commits 96932a1 and 95daca3), below its 75 MHz clock, on the
        three-packet walk from a control copy's start voter through three header
        lookups and the drained test into the ring write enables. Three local
        changes, a stage-ahead jump table (57.96 MHz in one stage, 115.46 MHz in
@@ -124,17 +127,19 @@ that settles it is in the repository.
        (commit 2c3a865, 67.00 to 72.77 MHz with 16,162 LUT4, limited by the
        decoder's stream state, not kept) were tried
        (runs/ooc-shared-parser.md). The merge is known issue 10. The trigger
-       unit reaches 81.25 to 86.40 MHz against 100 (commit 87c2585) and
-       89.33 MHz on seed 1 of commit 903a298 (runs/ooc-trigger.md), on the match table repair's read-address select
-       and on seven LUT levels from the control votes through the decision. The
-       SDRAM capture unit reaches 82.29 and 89.76 MHz on seeds 1 and 2 against
-       133 (commit dfbbf25), below its own 100 MHz clock, limited by its run
-       decision and next state after four versions
-       (runs/ooc-bank-array-sdram.md). The record FIFO's read side reaches
-       95.99 to 105.84 MHz against 133 (commit a9aba92). The host link reaches
-       83.93 to 86.81 MHz on eth_tx_clk against 167, below its 125 MHz clock
-       (commits eb837b7 and 49eb20a), on the engine's decision into its send
-       datapath.
+       unit reaches 89.13, 87.51, 89.90 and 88.04 MHz on seeds 1 to 4 against
+       100 (commit 07fb32b, runs/size-trigger-sdram.md), on the control votes
+       through the decision and on the match table repair's read path. The
+       SDRAM capture unit reaches 96.33 and 91.22 MHz on seeds 1 and 2 against
+       133 (commit 07fb32b), below its own 100 MHz clock, limited by its run
+       decision and next state, and the record FIFO's read side 106.91 and
+       119.77 MHz against 133, from the vote of the queue head through the
+       distributed RAM and the overall parity. The host link reaches 89.13 to
+       95.47 MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit 5208de5),
+       below its 125 MHz clock, after five runs (runs/ooc-host.md), on seven to
+       nine LUT levels of the engine's next-state logic from the copies' votes,
+       and eth_rx_clk 135.91 to 151.93 MHz, on the receive FIFO's write pointer
+       update.
      - open
    * - 12
      - Restructured image not routed
@@ -193,10 +198,12 @@ that settles it is in the repository.
      - The ordered pair (source 4, PAIR_CONTROL, PAIR_WINDOW) is not built and
        source 4 never fires. The match table's write port, its scrub port, the
        commands and the counter clear are idle nets in eltanin_core until the
-       register bridge and the scrubber exist, and the counters share one clear
-       input. The unit testbench (make test-trigger, 13 cases) covers the match
-       table, the four ranges, ARM_MODE, PRETRIGGER_COUNT and LINE_POLARITY,
-       and the top level does not (known issue 3).
+       register bridge and the scrubber are wired, and the counters share one
+       clear input. The unit testbench (make test-trigger, 13 cases) covers the
+       match table, the four ranges, ARM_MODE, PRETRIGGER_COUNT and
+       LINE_POLARITY, and the top-level cases match_trigger, filter_ranges,
+       pretrigger_count, arm_command and active_low_line load the table through
+       its write port and force the other settings.
      - open, the ordered pair in a later release
    * - 22
      - Copies cannot be placed in their regions at the image's size
@@ -245,13 +252,22 @@ that settles it is in the repository.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
-     - From the whole-image synthesis of commit 4a2bbbd, in LUT4 and carry
-       cells: merge 20,217 and 3,140 (estimate 4,000), bank array 15,418 and
-       920 (5,600 for eight banks), trace capture 9,209 and 377 (2,000), shared
-       parser 9,581 and 228 (22,400 for eight parsers), trigger unit 6,430 and
-       1,048 (3,000), SDRAM capture and record FIFO 4,646 and 292 (3,500). The
-       host link alone takes 7,027 and 660 (4,000). The estimates are not
-       targets, but the sum no longer leaves the placer room (known issue 44).
+     - From the whole-image synthesis of commit 495402f, in LUT4 and carry
+       cells: merge 18,138 and 2,012 (estimate 4,000), bank array 11,578 and
+       632 (5,600 for eight banks), trace capture 8,573 and 377 (2,000), shared
+       parser 9,647 and 228 (22,400 for eight parsers), trigger unit 6,114 and
+       1,073 (3,000), SDRAM capture and record FIFO 4,186 and 201 with 18
+       distributed RAMs (3,500). Alone, the host link takes 7,140 and 696
+       (commit 5208de5; 4,000), 5,548 logic cells of it in the protocol engine,
+       and the supervisor 5,159 and 484 with 4 block RAMs (commit b172e70;
+       3,000 and 2). The largest remaining items are the triplicated state
+       itself (three flip-flops, three voters and three copies of next-state
+       logic per bit, and a mismatch compare), the merge's stream bounds and
+       pair compares, the bank array's shared write path (record pick, rotation
+       and encoders, about 2,300 logic cells) and the trigger unit's table
+       decode and watermark tree (runs/size-merge.md, runs/size-banks.md,
+       runs/size-trigger-sdram.md). The estimates are not
+       targets, but the sum does not leave the placer room (known issue 44).
      - open
    * - 26
      - Checks with known gaps
@@ -271,9 +287,8 @@ that settles it is in the repository.
      - The full and empty flags of async_fifo are registered and raised one
        entry early (commit 9a8586e), and the frame FIFO is on no worst path of
        the capture unit alone. The pointer update (voted pointer, carry chain,
-       next state) still limits the record FIFO's read side and the host link's
-       readout FIFO write side (6.97 to 7.26 ns on sdram_clk, commit 49eb20a,
-       seed 1).
+       next state) still limits the host link's readout FIFO write side
+       (sdram_clk 142.86 to 149.52 MHz against 167, commit 5208de5).
      - open
    * - 29
      - A clock-loss close can be reported as FRAME_LOSS
@@ -335,18 +350,21 @@ that settles it is in the repository.
      - The RGMII receive hold margin is 0.786 ns less the eth_rx_clk insertion
        delay to the IDDR cells, which a primary clock network usually exceeds,
        and the transmit skew is 0.634 ns plus the routed skew against an
-       assumed 0.5 ns; neither term has been read from a routed image, and a
+       assumed 0.5 ns. Neither term has been read from a routed image, and a
        fixed DELAYG may be needed. The host link's datapath registers (parsed
-       request fields, reply header, byte pipeline, uncorrectable bitmap) carry
-       no parity, so an upset can send a wrong reply with a good check sequence
-       or access a wrong address, and a double error in a stored reply is sent
-       unflagged. A full readout takes about 2.6 s (9.94 us a datagram,
-       measured) against the 2.3 s derived, because a datagram's words are
-       fetched only after the previous datagram is handed to the MAC. A reused
-       sequence number is not detected, a cut notice from an abandoned read can
-       end the read that replaced it, and a write that times out on the host
-       side may still be performed later. The link takes 7,027 LUT4 and 660
-       carry cells against its 4,000 estimate.
+       request fields, reply header, byte pipeline) carry no parity, so an
+       upset can send a wrong reply with a good check sequence or access a
+       wrong address, and a double error in a stored reply is sent unflagged. A
+       full readout takes about 2.6 s (9.94 us a datagram, measured) against
+       the 2.3 s derived, because a datagram's words are fetched only after the
+       previous datagram is handed to the MAC. A reused sequence number is not
+       detected, a cut notice from an abandoned read can end the read that
+       replaced it, and a write that times out on the host side may still be
+       performed later. The uncorrectable flags of a block datagram sit in
+       distributed RAM, out of reach of the flip-flop fault injection. An empty
+       receive FIFO takes a frame of 2,046 bytes before its check sequence and
+       drops one of 2,047 (test receive_fifo_room), two more than the
+       specification's 2,044.
      - open
    * - 40
      - Single-copy registers on the SDRAM side
@@ -398,4 +416,16 @@ that settles it is in the repository.
        supervisor cannot be added at these sizes. The merge's comparison and
        stream logic, the bank array's triplicated pointers and the per-copy
        state of the trigger and capture units are the largest items.
+     - open
+   * - 45
+     - Supervisor registers without check bits
+     - In the supervisor, the decoded word, the word being written (counter or
+       log entry) and the bus reply registers hold data for one cycle without
+       check bits, so an upset writes a wrong counter or entry as a valid
+       codeword. The held address and data of each toggle pair are single
+       copies, as in the register bridge. The 10-bit event counts in their
+       source domains and their synchronizers are single copies, so an upset
+       miscounts a VOTE_MISMATCH or ECC counter by up to 1,023. A DOMAIN_RESET
+       of eth_tx or eth_rx is applied 82 us after the write, not on a signal
+       that the reply has been sent.
      - open
