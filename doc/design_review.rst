@@ -121,7 +121,11 @@ Architecture review
        acknowledge before release, and the span lost becomes a gap. No port
        accepts a transfer while the logic behind it is in reset.
      - ``test-top-decode-reset`` for the decode domain (capture starts and
-       an access in the first cycle), other domains not yet written
+       an access in the first cycle). ``test-supervisor`` for the register
+       toggle pairs of trace, eth_tx and eth_rx: a reset in mid-access, an
+       access in the first cycle after it, and a planted outside reset that
+       repeats the access. The crossing FIFOs of the other domains not yet
+       written
    * - DR-10
      - A monitor that trips after 1 us without a trace clock edge, plus
        synchronizer and handshake delays, detects a stop after about
