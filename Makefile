@@ -41,7 +41,7 @@ PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 TEST_TARGETS :=
 
 .PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check test-tmr-check \
-        check-constraints test-hold-report planted check
+        check-constraints test-hold-report planted check results
 all: synth
 
 -include $(wildcard tb/unit/*/*.mk)
@@ -211,6 +211,15 @@ CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synt
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
 	  --early synth planted -- $(CHECK_STEPS)
+
+# Every result of the run records, from committed files (outside CI, hours)
+RESULT_TIMING := timing-capture timing-training timing-sharedparser timing-bankarray timing-merge \
+                 timing-trigger timing-sdram timing-record-fifo timing-host timing-supervisor
+
+results:
+	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/results --timeout 86400 \
+	  --misses tests/known_misses.txt -- \
+	  check pnr-seeds $(RESULT_TIMING) rate model test-top-netlist test-inject-sample inject
 
 print-%:
 	@echo '$($*)'

@@ -38,6 +38,11 @@ Runs outside CI:
 | `make model` | the two Murphi models (rumur) |
 | `make pins` | regenerates the LPF and the pin table from the Trellis database |
 | `make model-test` | the reference model's tests (pytest) |
+| `make test-top-netlist` | the top-level testbench on the synthesized netlist (basic case), the netlist smoke test |
+| `make inject` | the fault-injection campaign: one upset in every flip-flop of the synthesized netlist and a sample of RAM and SDRAM bits (about 11 hours on eight cores) |
+| `make test-inject-sample` | 180 upsets of the campaign, failing on any miss not listed in tb/inject/known_misses.txt |
+| `make test-inject-planted` | the campaign on planted SDRAM words that it must report as misses |
+| `make results` | every target above and `make check`, one after another, from committed files |
 
 The reference model turns a scenario into the trace port's lane bits and the
 expected SDRAM buffer:
@@ -57,6 +62,7 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/known_issues.rst: the known-issues list, every miss with its reason
 - doc/model.rst: the reference model and trace generator
+- doc/fault_injection.rst: the netlist testbench and the fault-injection campaign
 - doc/pins.rst: the pin plan (generated)
 - runs/: records of the runs that decided something
 
