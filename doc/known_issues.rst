@@ -156,15 +156,21 @@ that settles it is in the repository.
        and 4 did not finish routing (runs/pnr-whole-image).
      - open
    * - 13
-     - Fault-injection campaign not run
-     - The upset campaign (make inject) does not exist yet, so the protection
-       of the input registers, the datapath parity, the triplicated control
-       state, the merge's comparison result flip-flops (design review AR-02)
-       and the bit slip and frame assembly copies (AR-05) is shown only by the
-       unit tests that inject upsets (capture cases trace datapath parity and
-       upsets before the source ID vote, the bank array's held syndrome, the
-       merge and trigger cases with parity faults at their ports). No test
-       upsets the merge's triplicated control state.
+     - Fault-injection campaign run on samples only
+     - make inject flips one flip-flop of the synthesized netlist at a time and
+       a sample of block RAM and SDRAM bits, during traffic in the basic case,
+       and classifies each upset against the reference model
+       (doc/fault_injection.rst). On the RTL of e62d5de, 552 of 32,210
+       flip-flops were upset in three campaigns (runs/fault-injection.md).
+       Every input sampling register (102), 185 merge comparison results
+       (AR-02), 123 slip and assembly copies (AR-05) and 45 other triplicated
+       copies left the buffer equal to the model. A 180-upset sample (seed 1)
+       missed on 6 datapath registers (known issues 40, 42 and 46). The
+       whole-netlist run (about 11 hours on eight cores) has not been made, the
+       distributed RAM and the DELAYF tap state are not upset, and every upset
+       falls during traffic, none during start-up, training or a clock stop.
+       The sample is not in make check: its netlist testbench takes 26 to 34
+       minutes and 4.1 GB to build, against the 20 minutes that CI aims at.
      - open
    * - 15
      - Four-state Icarus run of the top level not possible
@@ -374,7 +380,10 @@ that settles it is in the repository.
        the record FIFO. The capture unit's two input registers map to
        distributed RAM, so the fault-injection campaign's flip-flop upsets do
        not reach them (their words carry SECDED), and the held record's fields
-       reach the three control copies through one shared multiplexer.
+       reach the three control copies through one shared multiplexer. Confirmed
+       by the upset sample (seed 1, RTL of e62d5de): upsets of the record
+       FIFO's record_q (a time bit and a kind bit) and of the trigger unit's
+       held_word (a payload bit) were written unmarked.
      - open
    * - 41
      - Netlist check groups copies by generated names
@@ -391,8 +400,10 @@ that settles it is in the repository.
        and counts a reload. The bank has no port to fetch the entry again from
        its RAM, so an upset that stays in a bank's output slot holds the merge
        until a decode reset. The specification asks for the head to be read
-       again from the bank. Found by reading the merge and the bank; no test
-       upsets a slot that stays wrong.
+       again from the bank. Confirmed by the upset sample (seed 1, RTL of
+       e62d5de): an upset of a bank's slot_record, and in a development run of
+       slot_parity and check_data, stopped every write after the record. Other
+       upsets of the same registers were marked.
      - open
    * - 43
      - Merge details found by its unit test
@@ -428,4 +439,21 @@ that settles it is in the repository.
        miscounts a VOTE_MISMATCH or ECC counter by up to 1,023. A DOMAIN_RESET
        of eth_tx or eth_rx is applied 82 us after the write, not on a signal
        that the reply has been sent.
+     - open
+   * - 46
+     - Parser datapath upsets lose records
+     - In the upset sample (seed 1, RTL of e62d5de), an upset of the decoder's
+       placed_stamp lost core 0's records with no mark or gap, and an upset of
+       the window's pick_byte closed core 1 with an unmarked OPEN_GAP until its
+       next SYNC. The specification counts a gap from a single datapath upset
+       as a miss. Both are listed in tb/inject/known_misses.txt.
+     - open
+   * - 47
+     - Netlist simulation limits
+     - The host trigger and the decode-domain reset request have no input on
+       the netlist, since synthesis folds the register stand-ins into the
+       logic, so the cases that use either cannot run there, and only the basic
+       case runs as the netlist smoke test. The filter-range hook's bit order
+       is unchecked. The DP16KD simulation model is the project's own and is
+       checked only by the basic case.
      - open
