@@ -35,3 +35,34 @@ wait while one core carries the port.
 Not run: a fast or drifting trace clock, upsets, a buffer wrap, and the
 trigger unit's change after 820f728 (commit 903a298, which re-encodes the line
 flag and leaves the record stream of these runs unchanged).
+
+## Repeated after the size work
+
+The six runs were repeated on commit f65e023, which has the smaller merge
+(shared upper-bit compares, stall timers counting down), the bank array with
+five queue slots and a waiting read word, the trigger unit's and the capture
+unit's smaller logic, and the fixes to the capture hold and the line reset.
+The tree was clean, and every run passed with the buffer and counters equal
+to the reference model, no OPEN_GAP, GAP, mark, merge discard or dropped
+frame. `make rate` took 9 min 43 s with four place-and-route runs sharing the
+machine.
+
+```
+rate: commit f65e02329bd48cbed696c7d3844c0ed14b567422
+rate: even: SDRAM rate over buffer rate 0.9999, at least 0.9800 required
+rate: single_core_even_one_idle: bank peak per core 127 2 0 0 0 0 0 0 (limit 4083), core 0 at 192967 ns
+rate: eight_core_burst: bank peak per core 3722 3722 3722 3730 3730 3739 3752 3760 (limit 4083), core 0 at 471262 ns
+```
+
+| Run | Carried (words/us) | Bank peak (limit 4,083) | Frame FIFO peak |
+|---|---|---|---|
+| even | 62.57 | 6 | 2 |
+| single_core_even | 53.98 | 112 | 2 |
+| single_core_even_one_idle | 61.26 | 127 | 2 |
+| single_core_burst | 73.21 | 3,735 | 1 |
+| burst | 61.18 | 3,738 | 2 |
+| eight_core_burst | 51.02 | 3,722 to 3,760 | 2 |
+
+The bank peaks are those of 820f728. The carried rates match to the last
+digit but for the single-core burst (73.21 words/us against 73.15), whose
+difference was not looked into.
