@@ -49,13 +49,13 @@ def bank_place(bank):
     return x, row + (2 if row < grid_y / 2 else -2)
 
 
-# The merge reads every bank head, so its copies sit across the middle RAM
-# rows, where the read side of banks 2 to 5 faces them and banks 0, 1, 6 and
-# 7 are one RAM row further. The band between the two middle rows alone left
-# the copies at 90% packing with the merge's shared logic crowded round them.
+# The merge reads every bank head, so its copies sit in the rows between the
+# two middle RAM rows, where the read side of banks 2 to 5 faces them and
+# banks 0, 1, 6 and 7 are one RAM row further. An area across three bands of
+# rows, which let the copies be packed more loosely, kept the static placer's
+# legaliser busy for over 50 minutes on every seed.
 middle = len(ram_rows) // 2
-merge_area = (bank_left, ram_rows[max(0, middle - 2)] + 1, bank_right,
-              ram_rows[min(len(ram_rows) - 1, middle + 1)] - 1)
+merge_area = (bank_left, ram_rows[middle - 1] + 1, bank_right, ram_rows[middle] - 1)
 
 
 # Unit keywords and their target centres (fractions of the grid), from the
