@@ -58,6 +58,8 @@ module eltanin_core
 
   // The register bank and host link are not in the image yet. Until they are,
   // these nets carry the register reset values and the commands stay idle.
+  // The values come from a kept instance, so that a netlist simulation can
+  // drive them as the RTL testbench forces them.
   /* verilator lint_off UNUSEDPARAM */
   localparam bit SDRAM_CAPTURE_PRESENT = 1'b1;
   /* verilator lint_on UNUSEDPARAM */
@@ -88,31 +90,43 @@ module eltanin_core
   logic [3:0]  table_address;
   logic [63:0] table_data;
 
-  assign capture_start        = 1'b0;
-  assign host_trigger         = 1'b0;
-  assign train_start          = 1'b0;
-  assign self_refresh_request = 1'b0;
-  assign core_enable          = 8'hff;
-  assign join_timeout         = 16'd1500;
-  assign stall_limit          = 16'd600;
-  assign steady_toggles       = 16'd63;
-  assign count_enable         = 1'b0;
-  assign post_count           = 32'h0100_0000;
-  assign source_enable        = 3'b111;
-  assign filter_core          = '0;
-  assign filter_kind          = '0;
-  assign filter_low           = '{4{32'h0}};
-  assign filter_high          = '{4{32'h0}};
-  assign filter_range_enable  = '0;
-  assign match_enable         = 1'b1;
-  assign pretrigger_count     = 32'd0;
-  assign arm_mode             = 1'b1;
-  assign line_polarity        = '0;
-  assign arm_command          = 1'b0;
-  assign disarm_command       = 1'b0;
-  assign table_write          = 1'b0;
-  assign table_address        = '0;
-  assign table_data           = '0;
+  logic [3:0][31:0] standin_filter_low;
+  logic [3:0][31:0] standin_filter_high;
+  logic             decode_reset_request;
+
+  register_standin standin (
+    .capture_start        (capture_start),
+    .host_trigger         (host_trigger),
+    .train_start          (train_start),
+    .self_refresh_request (self_refresh_request),
+    .core_enable          (core_enable),
+    .join_timeout         (join_timeout),
+    .stall_limit          (stall_limit),
+    .steady_toggles       (steady_toggles),
+    .count_enable         (count_enable),
+    .post_count           (post_count),
+    .source_enable        (source_enable),
+    .filter_core          (filter_core),
+    .filter_kind          (filter_kind),
+    .filter_low           (standin_filter_low),
+    .filter_high          (standin_filter_high),
+    .filter_range_enable  (filter_range_enable),
+    .match_enable         (match_enable),
+    .pretrigger_count     (pretrigger_count),
+    .arm_mode             (arm_mode),
+    .line_polarity        (line_polarity),
+    .arm_command          (arm_command),
+    .disarm_command       (disarm_command),
+    .table_write          (table_write),
+    .table_address        (table_address),
+    .table_data           (table_data),
+    .decode_reset_request (decode_reset_request)
+  );
+
+  for (genvar r = 0; r < 4; r++) begin : gen_range
+    assign filter_low[r]  = standin_filter_low[r];
+    assign filter_high[r] = standin_filter_high[r];
+  end
 
   // ---------------------------------------------------------------- trace capture
 
@@ -632,8 +646,9 @@ module eltanin_core
 
   // ---------------------------------------------------------------- supervisor (not yet present)
 
-  // The trace domain is held in reset while the trace clock is lost.
-  assign domain_reset_request = {5'b00000, trace_reset_request};
+  // The trace domain is held in reset while the trace clock is lost. The
+  // decode request is idle until the supervisor is built.
+  assign domain_reset_request = {4'b0000, decode_reset_request, trace_reset_request};
   assign reload_request       = 1'b0;
 
   // LEDs: bus clock heartbeat, trace clock running, capture running and held
