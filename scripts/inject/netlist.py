@@ -8,23 +8,17 @@ import subprocess
 import sys
 import time
 
-# Register stand-ins of eltanin_core that reach a unit's port as constants.
-# The testbench forces them on the RTL, so the netlist takes them from ports
-# of its own: (port, width, [(cell, cell port, [(cell bit, port bit)])]).
-HOOKS = [
-    ("hook_capture_start", 1, [("core.start_crossing", "pulse_in", [(0, 0)]),
-                               ("core.sdram", "arm", [(0, 0)])]),
-    ("hook_core_enable", 8, [("core.merge", "core_enable", [(k, k) for k in range(8)])]),
-    ("hook_join_timeout", 16, [("core.merge", "join_timeout", [(k, k) for k in range(16)])]),
-    ("hook_stall_limit", 16, [("core.merge", "stall_limit", [(k, k) for k in range(16)])]),
-    ("hook_count_enable", 1, [("core.trigger", "count_enable", [(0, 0)])]),
-    ("hook_post_count", 32, [("core.trigger", "post_trigger_count", [(k, k) for k in range(32)])]),
-    ("hook_source_enable", 3, [("core.trigger", "source_enable", [(0, 0), (1, 1), (4, 2)])]),
-    ("hook_filter_core", 8, [("core.trigger", "filter_core_mask", [(k, k) for k in range(8)])]),
-    ("hook_filter_kind", 2, [("core.trigger", "filter_kind_mask", [(k, k) for k in range(2)])]),
-    ("hook_filter_low", 64, [("core.trigger", "filter_low", [(k, k) for k in range(64)])]),
-    ("hook_filter_high", 64, [("core.trigger", "filter_high", [(k, k) for k in range(64)])]),
-    ("hook_filter_range_enable", 4, [("core.trigger", "filter_range_enable", [(k, k) for k in range(4)])]),
+# Outputs of eltanin_core's register stand-in instance, which the testbench
+# forces on the RTL. The netlist takes them from input ports instead, each
+# named standin_ and the output's name.
+STANDIN = "core.standin"
+STANDIN_PORTS = [
+    ("capture_start", 1), ("host_trigger", 1), ("train_start", 1), ("self_refresh_request", 1),
+    ("core_enable", 8), ("join_timeout", 16), ("stall_limit", 16), ("steady_toggles", 16), ("count_enable", 1),
+    ("post_count", 32), ("source_enable", 3), ("filter_core", 8), ("filter_kind", 2), ("filter_low", 128),
+    ("filter_high", 128), ("filter_range_enable", 4), ("match_enable", 1), ("pretrigger_count", 32),
+    ("arm_mode", 1), ("line_polarity", 2), ("arm_command", 1), ("disarm_command", 1), ("table_write", 1),
+    ("table_address", 4), ("table_data", 64), ("decode_reset_request", 1),
 ]
 
 # nets that tb/inject/netlist_top.sv reads, kept through the clean-up
@@ -33,7 +27,10 @@ KEPT = ["core.stream_valid", "core.stream_ready", "core.stream_record", "core.wr
         "core.decode_rst", "core.decode_start", "core.clock_lost", "core.trained", "core.training_failed",
         "core.invalid_frames", "core.dropped_frames", "core.sdram.triggered", "core.sdram.trigger_position",
         "core.capture.lane_tap", "core.capture.lane_slip", "core.capture.training_attempts",
-        "core.capture.divider.copy_q", "core.trace_reset_request", "decode_clk", "sdram_core_clk", "pll_locked",
+        "core.capture.divider.copy_q", "core.trace_reset_request", "core.trigger.table_data_q",
+        "core.trigger.core_drop_count", "core.trigger.range_drop_count", "core.trigger.match_hit_count",
+        "core.trigger.error_line_count", "core.trigger.watchdog_line_count", "core.trigger.ignored_count",
+        "core.trigger.trigger_state", "decode_clk", "sdram_core_clk", "pll_locked",
         "trace_rst", "sdram_rst", "sdram_dq_oe", "eth_mdio_oe"]
 
 TOP = "eltanin_top"
@@ -64,21 +61,32 @@ def add_port(module, name, direction, bits):
 
 def hook(design):
     module = design["modules"][TOP]
-    next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
-    for port, width, targets in HOOKS:
-        bits = list(range(next_bit, next_bit + width))
-        next_bit += width
-        add_port(module, port, "input", bits)
-        for cell_name, cell_port, pairs in targets:
-            cell = module["cells"].get(cell_name)
-            if cell is None or cell_port not in cell["connections"]:
-                fail(f"no port {cell_name}.{cell_port} for {port}")
-            connection = cell["connections"][cell_port]
-            for cell_bit, port_bit in pairs:
-                if cell_bit >= len(connection) or connection[cell_bit] not in ("0", "1"):
-                    fail(f"{cell_name}.{cell_port}[{cell_bit}] is not a constant, so {port} has no stand-in to replace")
-                connection[cell_bit] = bits[port_bit]
-        print(f"netlist: {port} drives {', '.join(f'{c}.{p}' for c, p, _ in targets)}", flush=True)
+    cell = module["cells"].get(STANDIN)
+    if cell is None:
+        fail(f"no {STANDIN} instance in the netlist, so the register stand-ins cannot be driven")
+    expected = dict(STANDIN_PORTS)
+    found = {port: len(bits) for port, bits in cell["connections"].items()}
+    if found != expected:
+        changed = sorted(set(found.items()) ^ set(expected.items()))
+        fail(f"{STANDIN} ports differ from the list in this script: {changed}")
+
+    # The stand-in's output nets become input ports, and the stand-in goes.
+    drivers = {}
+    for name, other in module["cells"].items():
+        for port, bits in other["connections"].items():
+            if other.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers.setdefault(bit, []).append(name)
+    for port, _ in STANDIN_PORTS:
+        bits = cell["connections"][port]
+        for bit in bits:
+            if not isinstance(bit, int) or drivers.get(bit) != [STANDIN]:
+                fail(f"{STANDIN}.{port} drives a constant or a net with another driver")
+        if f"standin_{port}" in module["netnames"]:
+            fail(f"the netlist already has a net standin_{port}")
+        add_port(module, f"standin_{port}", "input", bits)
+    del module["cells"][STANDIN]
+    print(f"netlist: {len(STANDIN_PORTS)} register stand-ins of {STANDIN} are input ports", flush=True)
 
 
 def public_names(module):
@@ -162,7 +170,7 @@ def main():
     if not os.path.isfile(args.synth_json):
         fail(f"no {args.synth_json}, run make synth first")
 
-    # hook the register stand-ins
+    # drive the register stand-ins from ports
     design = json.load(open(args.synth_json))
     hook(design)
     hooked = os.path.join(args.out, "hooked.json")

@@ -44,37 +44,61 @@ module eltanin_top (
 
   // The top-level testbench reaches into the RTL's hierarchy. These scopes
   // give it the same names, tied to the netlist's nets, and the register
-  // stand-ins that it forces drive the netlist's hook ports.
+  // stand-ins that it forces drive the netlist's standin_ ports.
   if (1) begin : core
     bit          SDRAM_CAPTURE_PRESENT = 1'b1;
     logic        capture_start;
     logic        host_trigger;
+    logic        train_start;
+    logic        self_refresh_request;
     logic [7:0]  core_enable;
     logic [15:0] join_timeout;
     logic [15:0] stall_limit;
+    logic [15:0] steady_toggles;
     logic        count_enable;
     logic [31:0] post_count;
     logic [2:0]  source_enable;
     logic [7:0]  filter_core;
     logic [1:0]  filter_kind;
-    logic [31:0] filter_low [2];
-    logic [31:0] filter_high [2];
-    logic [1:0]  filter_range_enable;
+    logic [31:0] filter_low [4];
+    logic [31:0] filter_high [4];
+    logic [3:0]  filter_range_enable;
+    logic        match_enable;
+    logic [31:0] pretrigger_count;
+    logic        arm_mode;
+    logic [2:1]  line_polarity;
+    logic        arm_command;
+    logic        disarm_command;
+    logic        table_write;
+    logic [3:0]  table_address;
+    logic [63:0] table_data;
 
-    // register reset values, as in eltanin_core
-    assign capture_start       = 1'b0;
-    assign host_trigger        = 1'b0;
-    assign core_enable         = 8'hff;
-    assign join_timeout        = 16'd1500;
-    assign stall_limit         = 16'd600;
-    assign count_enable        = 1'b0;
-    assign post_count          = 32'h0100_0000;
-    assign source_enable       = 3'b111;
-    assign filter_core         = '0;
-    assign filter_kind         = '0;
-    assign filter_low          = '{2{32'h0}};
-    assign filter_high         = '{2{32'h0}};
-    assign filter_range_enable = '0;
+    // register reset values, as in register_standin
+    assign capture_start        = 1'b0;
+    assign host_trigger         = 1'b0;
+    assign train_start          = 1'b0;
+    assign self_refresh_request = 1'b0;
+    assign core_enable          = 8'hff;
+    assign join_timeout         = 16'd1500;
+    assign stall_limit          = 16'd600;
+    assign steady_toggles       = 16'd63;
+    assign count_enable         = 1'b0;
+    assign post_count           = 32'h0100_0000;
+    assign source_enable        = 3'b111;
+    assign filter_core          = '0;
+    assign filter_kind          = '0;
+    assign filter_low           = '{4{32'h0}};
+    assign filter_high          = '{4{32'h0}};
+    assign filter_range_enable  = '0;
+    assign match_enable         = 1'b1;
+    assign pretrigger_count     = 32'd0;
+    assign arm_mode             = 1'b1;
+    assign line_polarity        = '0;
+    assign arm_command          = 1'b0;
+    assign disarm_command       = 1'b0;
+    assign table_write          = 1'b0;
+    assign table_address        = '0;
+    assign table_data           = '0;
 
     logic        stream_valid, stream_ready;
     logic [63:0] stream_record;
@@ -119,6 +143,34 @@ module eltanin_top (
       assign trigger_position = netlist.\core.sdram.trigger_position ;
     end
 
+    // An unpacked array of the RTL is one vector in the netlist, with
+    // element 0 in its top bits.
+    if (1) begin : trigger
+      logic [63:0] table_data_q [16];
+      logic [31:0] core_drop_count [8];
+      logic [31:0] range_drop_count [4];
+      logic [31:0] match_hit_count [8];
+      logic [31:0] error_line_count;
+      logic [31:0] watchdog_line_count;
+      logic [31:0] ignored_count;
+      logic [2:0]  trigger_state;
+
+      for (genvar word = 0; word < 16; word++) begin : gen_word
+        assign table_data_q[word] = netlist.\core.trigger.table_data_q [64 * (15 - word) +: 64];
+      end
+      for (genvar index = 0; index < 8; index++) begin : gen_core
+        assign core_drop_count[index] = netlist.\core.trigger.core_drop_count [32 * (7 - index) +: 32];
+        assign match_hit_count[index] = netlist.\core.trigger.match_hit_count [32 * (7 - index) +: 32];
+      end
+      for (genvar index = 0; index < 4; index++) begin : gen_range
+        assign range_drop_count[index] = netlist.\core.trigger.range_drop_count [32 * (3 - index) +: 32];
+      end
+      assign error_line_count    = netlist.\core.trigger.error_line_count ;
+      assign watchdog_line_count = netlist.\core.trigger.watchdog_line_count ;
+      assign ignored_count       = netlist.\core.trigger.ignored_count ;
+      assign trigger_state       = netlist.\core.trigger.trigger_state ;
+    end
+
     if (1) begin : capture
       logic [16:0][6:0] lane_tap;
       logic [16:0][2:0] lane_slip;
@@ -134,24 +186,15 @@ module eltanin_top (
         assign copy_q = netlist.\core.capture.divider.copy_q ;
       end
     end
-
-    // The host trigger is folded into the top partition's logic, so the
-    // netlist has no net to drive. A run that asks for it cannot pass.
-    always @(posedge host_trigger) begin
-      $display("ERROR: host trigger asked for, but the netlist has no host trigger input");
-      $fatal(1, "host trigger not in the netlist");
-    end
   end
 
-  // the domain reset request that the testbench forces is a constant in the netlist
+  // The decode-domain request is a stand-in port of the netlist, and the
+  // others are the netlist's own nets.
   logic [5:0] domain_reset_request;
 
-  assign domain_reset_request = {5'b00000, netlist.\core.trace_reset_request };
-
-  always @(posedge domain_reset_request[1]) begin
-    $display("ERROR: decode-domain reset asked for, but the netlist has no reset request input");
-    $fatal(1, "decode-domain reset not in the netlist");
-  end
+  assign domain_reset_request[0]   = netlist.\core.trace_reset_request ;
+  assign domain_reset_request[1]   = 1'b0;
+  assign domain_reset_request[5:2] = '0;
 
   // nets that the testbench reads at the top
   logic decode_clk, sdram_core_clk, pll_locked, trace_rst, sdram_rst, sdram_dq_oe, eth_mdio_oe;
@@ -193,18 +236,32 @@ module eltanin_top (
     .sdram_dqm                (sdram_dqm),
     .reload_n                 (reload_n),
     .led                      (led),
-    .hook_capture_start       (core.capture_start),
-    .hook_core_enable         (core.core_enable),
-    .hook_join_timeout        (core.join_timeout),
-    .hook_stall_limit         (core.stall_limit),
-    .hook_count_enable        (core.count_enable),
-    .hook_post_count          (core.post_count),
-    .hook_source_enable       (core.source_enable),
-    .hook_filter_core         (core.filter_core),
-    .hook_filter_kind         (core.filter_kind),
-    .hook_filter_low          ({core.filter_low[1], core.filter_low[0]}),
-    .hook_filter_high         ({core.filter_high[1], core.filter_high[0]}),
-    .hook_filter_range_enable ({2'b00, core.filter_range_enable}),
+    .standin_capture_start        (core.capture_start),
+    .standin_host_trigger         (core.host_trigger),
+    .standin_train_start          (core.train_start),
+    .standin_self_refresh_request (core.self_refresh_request),
+    .standin_core_enable          (core.core_enable),
+    .standin_join_timeout         (core.join_timeout),
+    .standin_stall_limit          (core.stall_limit),
+    .standin_steady_toggles       (core.steady_toggles),
+    .standin_count_enable         (core.count_enable),
+    .standin_post_count           (core.post_count),
+    .standin_source_enable        (core.source_enable),
+    .standin_filter_core          (core.filter_core),
+    .standin_filter_kind          (core.filter_kind),
+    .standin_filter_low           ({core.filter_low[3], core.filter_low[2], core.filter_low[1], core.filter_low[0]}),
+    .standin_filter_high          ({core.filter_high[3], core.filter_high[2], core.filter_high[1], core.filter_high[0]}),
+    .standin_filter_range_enable  (core.filter_range_enable),
+    .standin_match_enable         (core.match_enable),
+    .standin_pretrigger_count     (core.pretrigger_count),
+    .standin_arm_mode             (core.arm_mode),
+    .standin_line_polarity        (core.line_polarity),
+    .standin_arm_command          (core.arm_command),
+    .standin_disarm_command       (core.disarm_command),
+    .standin_table_write          (core.table_write),
+    .standin_table_address        (core.table_address),
+    .standin_table_data           (core.table_data),
+    .standin_decode_reset_request (domain_reset_request[1]),
     .inject_ff                (inject_ff),
     .inject_ram               (inject_ram),
     .inject_bit               (inject_bit),
