@@ -157,11 +157,13 @@ def run_verdict(job_dir, expected, status):
     if stored is None:
         return "failed", "no words read back"
     verdict, note = classify(expected, stored)
-    counters = re.search(r"^counters: .* compared, (\d+) differing", log, re.M)
+    # The testbench prints the trigger unit's counters on a line of their own
+    # before the line that counts them with the rest, so take the largest.
+    counters = [int(count) for count in re.findall(r"^counters: .* compared, (\d+) differing", log, re.M)]
     if not counters:
         return "failed", "no counter line"
-    if int(counters.group(1)) and verdict in ("equal", "corrected"):
-        return "miss", f"{counters.group(1)} host-visible counters differ"
+    if max(counters) and verdict in ("equal", "corrected"):
+        return "miss", f"{max(counters)} host-visible counters differ"
     for pattern in (r"^ERROR: SDRAM data bus driven", r"^\d+ ns: ERROR: unknown value", r"ERROR: reload requested",
                     r"ERROR: time-out"):
         if re.search(pattern, log, re.M):
