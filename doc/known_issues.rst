@@ -142,18 +142,19 @@ that settles it is in the repository.
        update.
      - open
    * - 12
-     - Restructured image not routed
-     - No run of the restructured RTL routed (runs/pnr-restructured-image).
-       Without placement regions, commit 9cfeb55 (87% of the logic cells)
-       placed on seed 1 with estimates of trace_clk 115.02, decode_clk 38.47,
-       sdram_clk 105.17 and bus_clk 358.29 MHz, and its routing still had
-       12,185 overused wires after 63 router2 iterations (fewest 12,066) when
-       it was stopped.
-       decode_clk is limited by the shared parser and the merge, which miss
-       their clock alone (known issues 10 and 11). The sdram_clk path of run K
-       through the record FIFO's read select and the data word is gone. The
-       last routed image is seed 3 of run K (RTL of 07c47c0), whose seeds 1, 2
-       and 4 did not finish routing (runs/pnr-whole-image).
+     - Image not routed
+     - No run of the present RTL routed. Commit efa953f (84% of the logic
+       cells) placed with its copies in their regions on seeds 1 to 3, with
+       estimates of trace_clk 117.91 to 119.92, decode_clk 29.93 to 31.12 and
+       sdram_clk 86.99 to 89.76 MHz, but routing still had 95,468 to 96,662
+       overused wires after eight router2 iterations (2 h 35 min) when it was
+       stopped, and seed 4 did not leave strict legalisation
+       (runs/pnr-sized-image). decode_clk is limited by the shared parser and
+       the merge, which miss their clock alone (known issues 10 and 11). The
+       last routed image is seed 3 of run K (RTL of 07c47c0), whose seeds 1,
+       2 and 4 did not finish routing (runs/pnr-whole-image). There is no
+       routed hold figure and no routed crossing-delay check of the present
+       RTL.
      - open
    * - 13
      - Fault-injection campaign run on samples only
@@ -212,22 +213,20 @@ that settles it is in the repository.
        its write port and force the other settings.
      - open, the ordered pair in a later release
    * - 22
-     - Copies cannot be placed in their regions at the image's size
-     - Every routed run now binds each triplicated copy to its own region
-       (flow/floorplan.py gives each unit three regions and fixes each copy's
-       flip-flops, with a LUT that feeds only that flip-flop, on sites spread
-       over its region; the placement check of make pnr fails on a bound cell
-       outside its region or a flip-flop left free). On commit d6b09e7 (88% of
-       the logic cells) seed 3 failed to legalise, seed 4 was still legalising
-       after 52 minutes, and seeds 1 and 2 placed with estimates of trace_clk
-       46.32 and 45.28, decode_clk 24.96 and 24.88 and sdram_clk 78.63 and
-       79.52 MHz, moved 1,521 and 1,497 cells back into their regions before
-       routing but could not move 478 and 503, and began routing with 122,262
-       and 122,579 overused wires, against 60,394 without regions. On commit
-       820f728 (96%) the floorplan finds no room for the merge's copies (6,327,
-       4,867 and 4,867 cells). The static placer ignores regions in its global
-       placement and only meets them at legalisation, and its refinement can
-       swap cells out of their regions, which the step before routing repairs.
+     - Copies in their regions do not route at the image's size
+     - Every routed run binds each triplicated copy to its own region
+       (flow/floorplan.py gives each unit three compact regions, and before
+       routing it moves back the cells that placement left outside). At
+       commit efa953f (84%) seeds 1 to 3 placed, moved 1,270 to 1,395 cells
+       back and could not move 91 to 97, and began routing with about 98,000
+       overused wires, against 60,394 without regions at 87% (commit
+       9cfeb55). Routing removed about 400 a iteration and was stopped. Seed
+       4, and all four seeds of an earlier floorplan with the merge over
+       three bands (commit 018d148), stayed in strict legalisation for over
+       50 minutes. The merge's three regions hold 14,033 cells in one band
+       between the middle RAM rows, and the votes between its copies cross
+       that band (runs/pnr-sized-image). The static placer ignores regions in
+       its global placement and only meets them at legalisation.
      - open
    * - 23
      - Hold is checked with the clock network taken as ideal
@@ -417,16 +416,19 @@ that settles it is in the repository.
      - open
    * - 44
      - Image too large for the device with room to place
-     - The image packs into 80,702 of 83,640 logic cells (96%) at commit
-       4a2bbbd, against the static placer's 70% target and the plan's estimate
-       of about 66% with the host link and supervisor included. Per-copy
-       next-state logic roughly tripled the control logic of every unit (the
-       bank array grew by about 4,700 LUT4 and the SDRAM capture unit by about
-       1,000), the complete trigger unit doubled, and the restructured merge
-       did not shrink. The host link (8,781 logic cells alone) and the
-       supervisor cannot be added at these sizes. The merge's comparison and
-       stream logic, the bank array's triplicated pointers and the per-copy
-       state of the trigger and capture units are the largest items.
+     - The image packs into 70,256 of 83,640 logic cells (84%) at commit
+       efa953f, against the static placer's 70% target and the plan's
+       estimate of about 66% with the host link and supervisor included, and
+       with its copies in their regions it does not route (known issue 22).
+       From the whole-image synthesis, in LUT4 and carry cells: merge 18,077
+       and 2,012, bank array 11,591 and 632, shared parser 9,647 and 228,
+       trace capture 8,573 and 377, trigger unit 6,136 and 1,073, SDRAM
+       capture 2,895 and 140, record FIFO 1,287 and 61. Per-copy next-state
+       logic roughly tripled the control logic of every unit. The host link
+       (8,532 logic cells alone) and the supervisor (5,159 LUT4 and 484 carry
+       cells alone) would bring the image above the device's size, so neither
+       is in it. The merge and the bank array, half of the logic, are the
+       largest items left to cut.
      - open
    * - 45
      - Supervisor registers without check bits

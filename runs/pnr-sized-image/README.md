@@ -1,0 +1,100 @@
+# Place and route of the sized-down image
+
+The image of commit efa953f, with every unit cut down in size, does not route.
+It packs into 70,256 of 83,640 logic cells (84%, down from 96% at 4a2bbbd),
+and with every triplicated copy bound to its own region three seeds of four
+placed and began routing with about 98,000 overused wires. After eight router2
+iterations, in about two and a half hours, each still had 95,500 to 96,700, so
+the runs were stopped. The fourth seed was still in strict legalisation when
+it was stopped, as were all four seeds of an earlier floorplan (run M1). No
+seed wrote a routed design, so there is no routed timing, hold figure,
+crossing-delay check or bitstream of this RTL.
+
+Every run used `make pnr-seeds` (`nextpnr-ecp5 --85k --package CABGA554
+--speed 7 --placer static --threads 4 --router router2 --router2-alt-weights`
+with `flow/bank_plan.py` and `flow/floorplan.py`, the LPF of
+constraints/eltanin.lpf) and no allow-fail or allow-unconstrained option.
+Synthesis was `make synth` (partitioned, `-nowidelut`, 54 s).
+
+## Runs
+
+| Run | Commit | Logic cells | Floorplan | Seeds | Outcome |
+|---|---|---|---|---|---|
+| M1 | 018d148 | 70,285 (84%) | merge over three bands of the middle RAM rows | 1 to 4 | all four still in strict legalisation after 50 min, stopped |
+| M2 | efa953f | 70,256 (84%) | merge in one band between the two middle RAM rows (commit 8b68549), no flip-flops fixed | 1 to 4 | seeds 1 to 3 placed and routed eight iterations with 95,468 to 96,662 overused wires left, stopped after 2 h 35 min; seed 4 still in strict legalisation, stopped |
+
+Commit efa953f is the RTL of 8b68549 with the register stand-ins kept in an
+instance of their own, so that a netlist simulation can drive them. Its
+synthesis differs from 8b68549 by 29 LUT4 fewer and 22 more in the trigger
+unit. M1 ran on the machine of an earlier session, whose logs are lost, so
+only the figures above remain of it.
+
+## Figures after placement
+
+| Clock | Target (MHz) | M2 seed 1 | M2 seed 2 | M2 seed 3 |
+|---|---|---|---|---|
+| trace_clk | 100 | 119.92 | 117.91 | 117.91 |
+| decode_clk | 75 | 30.32 | 29.93 | 31.12 |
+| sdram_clk | 100 | 88.63 | 89.76 | 86.99 |
+| bus_clk | 50 | 398.88 | 398.88 | 398.88 |
+
+| | M2 seed 1 | M2 seed 2 | M2 seed 3 |
+|---|---|---|---|
+| SA placement time | 354 s | 350 s | 315 s |
+| HPWL after legalisation | 910,478 | 911,946 | 907,725 |
+| cells moved back into their regions before routing | 1,395 | 1,270 | 1,311 |
+| cells that could not be moved back | 94 | 97 | 91 |
+| overused wires, router2 iteration 1 | 98,249 | 99,143 | 99,509 |
+| overused wires, router2 iteration 8 | 95,468 | 96,662 | 96,116 |
+
+```
+M2 seed 1 (efa953f)
+Info: 	        TRELLIS_COMB:   70256/  83640    83%
+floorplan: 20 groups of copies, 36681 cells bound, 4184 carry cells and their flip-flops left free
+floorplan: core.merge.region0: 5613 cells in X26..55 Y47..69, 0 flip-flops fixed, 0 fed by shared logic left free
+floorplan: 1395 cells moved back into their regions, 94 could not be
+Info: Max frequency for clock              '$glbnet$decode_clk': 30.32 MHz (FAIL at 75.00 MHz)
+Info:     iter=1 wires=1264749 overused=98249 overuse=116086 archfail=NA
+Info:     iter=8 wires=1336785 overused=95468 overuse=109235 archfail=NA
+```
+
+With regions, trace_clk now meets its target after placement (117.91 to
+119.92 MHz, against 45 to 46 MHz with the strip regions of run L1 in the
+record of the restructured image), because the capture unit's three regions
+are compact blocks beside its pins. sdram_clk is at 87 to 90 MHz after
+placement. decode_clk stays near 30 MHz, well below the 42 to 48 MHz that the
+merge and the shared parser reach alone (runs/size-merge.md,
+runs/ooc-shared-parser.md). The post-placement report gives no path, so the
+worst decode paths of this run are not named here.
+
+## Cause
+
+Routing does not converge because the regions concentrate the logic. Without
+regions, commit 9cfeb55 (87%) began routing with 60,394 overused wires; with
+regions at 84% every seed begins with about 98,000, and router2 removes only
+about 400 a iteration. The merge's three regions hold 14,033 cells in a band
+of 72 columns by 23 rows, and its copies exchange their votes across that
+band, so the short wires between the regions are used many times over. The
+image is still 14 points above the static placer's 70% target, and the host
+link and the supervisor are not yet in it (known issue 44).
+
+The next step follows from this. The logic must shrink further before the
+regions can route: the merge (18,077 LUT4 and 2,012 carry cells in this
+synthesis, against the specification's estimate of 4,000) and the bank array
+(11,591 and 632) hold half of it. Loosening the regions would trade the
+separation of the copies, which the requirements fix, for routability, so it
+was not tried.
+
+## Not run or not checked
+
+No seed routed, so there are no routed clock figures, no hold figures, no
+crossing-delay check and no placement check of a routed design. Seed 4 of
+M2 did not leave strict legalisation. The worst paths after placement were not
+extracted. The runs shared the machine with a placement-only run for the
+picture below and with `make check`.
+
+## Placement picture
+
+placement.png is a placement-only run of commit efa953f, seed 1
+(`--no-route`), with the regions of `flow/floorplan.py` drawn as outlines, by
+`scripts/placement_png.py`.
