@@ -96,5 +96,15 @@ picture below and with `make check`.
 ## Placement picture
 
 placement.png is a placement-only run of commit efa953f, seed 1
-(`--no-route`), with the regions of `flow/floorplan.py` drawn as outlines, by
-`scripts/placement_png.py`.
+(`--no-route`, SA placement 325 s, the same estimates as M2 seed 1), drawn by
+`scripts/placement_png.py` with the regions of `flow/floorplan.py` as
+outlines: trace capture orange-yellow, shared parser sky blue, bank array
+green, merge vermilion, trigger unit pink, SDRAM side dark blue, other grey.
+The merge's three regions fill the band between the middle RAM rows. Because
+a placement-only run stops before the step that moves cells back into their
+regions, the picture's placement check reports 86 problems, among them 66 of
+the trigger unit's 232 cells of its second region placed outside. The check
+also lists flip-flops that `flow/floorplan.py` leaves free because a LUT of
+theirs feeds more than one cell (207 to 231 in each trigger region), which is
+a placement rule and not the netlist check of `make tmr-check`, which finds
+no group sharing next-state logic.
