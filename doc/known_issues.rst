@@ -451,11 +451,15 @@ that settles it is in the repository.
        as a miss. Both are listed in tb/inject/known_misses.txt.
      - open
    * - 47
-     - Netlist simulation limits
-     - The host trigger and the decode-domain reset request have no input on
-       the netlist, since synthesis folds the register stand-ins into the
-       logic, so the cases that use either cannot run there, and only the basic
-       case runs as the netlist smoke test. The filter-range hook's bit order
-       is unchecked. The DP16KD simulation model is the project's own and is
-       checked only by the basic case.
+     - Netlist simulation does not build
+     - The top-level testbench now reaches into the trigger unit's match
+       table, ranges and commands, which the netlist wrapper
+       (tb/inject/netlist_top.sv) and scripts/inject/netlist.py do not
+       provide, so make test-top-netlist, make test-inject-sample and make
+       inject fail to build on commit efa953f. The register stand-ins are now
+       kept in an instance of their own (rtl/top/register_standin.sv), so
+       that the netlist can take them from ports, but the wrapper was not
+       finished. The last netlist runs are those of e62d5de
+       (runs/fault-injection.md). The DP16KD simulation model is the
+       project's own and was checked only by the basic case.
      - open

@@ -68,54 +68,56 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 9583396 ("Feed the merge's status copies
-a registered mismatch flag"), whose RTL is that of this README's commit,
-unless a line names another run. On 9583396 `make check` passed 20 of 22
-steps with `test-training` and `tmr-check` failing as listed misses. The
-image no longer fits the device with room for the placer: it packs into 96% of
-the logic cells, the placement regions of the triplicated copies cannot be
-made at that size, and no run of this RTL has been routed
-(runs/pnr-restructured-image). The host link is built and tested alone but is
-not in the image, and the supervisor is not built. The known-issues list holds
-every miss with its reason.
+The figures below come from commit efa953f, whose RTL is that of this
+README's commit, unless a line names another run. On d2193c5 (the same RTL)
+`make check` passed 22 of 23 steps with `test-training` failing as a listed
+miss; its one other failure, `model-test`, was a missing pytest on the build
+machine, and the step passed once pytest was installed (455 tests), as
+`.ci/run` installs it. The image packs into 84% of the logic cells with every
+unit sized down, and with its triplicated copies in their own regions it
+places on three seeds of four but does not route (runs/pnr-sized-image). The
+host link and the supervisor are built and tested alone, but they do not fit
+beside the rest and are not in the image. The known-issues list holds every
+miss with its reason.
 
 ### Units
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
-and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks. Sizes
-are LUT4 and carry cells (CCU2C) of the whole-image synthesis of 9583396.
+and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks and
+67 MHz for bus_clk. Sizes are LUT4 and carry cells (CCU2C) of the whole-image
+synthesis of efa953f, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
-| Trace capture, lane training, deformatter | built, three copies through slip and assembly | `test-capture` 12 of 12, `test-training` 9 of 9 on seeds 1 and 2, 8 of 9 on seed 3 (listed miss) | trace_clk 124.47, 134.37, 138.48, 132.31 MHz and decode_clk 93.24, 105.15, 107.11, 101.53 MHz on seeds 1 to 4 (14be546): met on two seeds (runs/ooc-trace-capture.md) | 9,209 and 377 |
-| Shared parser (all eight streams) | built | `test-sharedparser` 310 tests on each of 4 seeds, `test-parserrate` 4 of 4 (worst frame 2.9997 cycles) | 41.66 to 44.17 MHz (96932a1), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,581 and 228 |
-| Reorder banks (bank array) | built, entry after next exposed | `test-bankarray` 19 tests on 3 seeds and a collision run | 108.01, 106.84, 101.96, 89.40 MHz (3b01b78): met on three seeds (runs/ooc-bank-array-sdram.md) | 15,418 and 920 |
-| Timestamp merge | restructured: registered compares, choice register, gap rules and parity of the specification | `test-merge` 15 of 15 | 44.51 MHz on seed 1 (684a9f8), missed, below its 75 MHz clock (runs/ooc-merge.md) | 20,582 and 3,140 |
-| Trigger and filter | complete but for the ordered pair | `test-trigger` 13 of 13, top level | 81.25 to 86.40 MHz (87c2585), 89.33 on seed 1 (903a298), missed (runs/ooc-trigger.md) | 6,430 and 1,048 |
-| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, pipelined read side and data word; no scrubber or readout port | `test-recordfifo` 9 tests on 3 seeds, top level | SDRAM capture 82.29 and 89.76 MHz (dfbbf25), record FIFO read side 95.99 to 105.84 MHz (a9aba92), missed (runs/ooc-bank-array-sdram.md) | 4,646 and 292 |
-| Ethernet host link and register bridge | built, not in the image | `test-host` 21 of 21 under Verilator and Icarus | eth_tx_clk 84.66 to 86.81 MHz, missed, below its 125 MHz clock; eth_rx_clk 123.76 to 131.04 MHz (eb837b7, 49eb20a) | 7,027 and 660 alone |
-| Registers, vote health, supervision, scrubbers | not built (register settings are nets at their reset values) | | | |
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly | `test-capture`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4: met on seeds 3 and 4 (runs/size-capture.md) | 8,573 and 377 |
+| Shared parser (all eight streams) | built | `test-sharedparser`, `test-parserrate` | 43.73 and 40.89 MHz on seeds 1 and 2 (95daca3), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,647 and 228 |
+| Reorder banks (bank array) | built, five-slot output queue | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26, the RTL kept): met on two seeds (runs/size-banks.md) | 11,591 and 632 |
+| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.83 MHz on seed 1 (0e8bee6), missed, below its 75 MHz clock (runs/size-merge.md) | 18,077 and 2,012 |
+| Trigger and filter | complete but for the ordered pair | `test-trigger` 13 of 13, five top-level cases | 89.13, 87.51, 89.90, 88.04 MHz on seeds 1 to 4 (07fb32b), missed (runs/size-trigger-sdram.md) | 6,136 and 1,073 |
+| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh | `test-recordfifo`, top level | see runs/size-trigger-sdram.md, missed | 4,182 and 201 |
+| Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 80.17 to 93.81 MHz (96b93aa), missed, below its 125 MHz clock; eth_rx_clk 120.54 to 149.25 MHz (runs/ooc-host.md) | 8,532 logic cells alone |
+| Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator and Icarus | 71.26, 69.73, 73.55, 70.49 MHz on seeds 1 to 4 (b172e70): met (runs/ooc-supervisor.md) | 5,117 and 489, 4 EBR alone |
 
 ### Targets
 
 | Target | Result | Run |
 |---|---|---|
-| SDRAM buffer equal to the reference model, bit for bit | met in 14 of 14 short scenarios, a rejoin below the release key and a training at a clock return among them | `make test-top` |
+| SDRAM buffer equal to the reference model, bit for bit | met in 19 of 19 short scenarios | `make test-top` |
 | Decode-domain reset in traffic: one capture start, an access in its first cycle kept | met; the buffer is not compared with the model | `make test-top-decode-reset` |
-| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried, SDRAM over buffer rate 0.9998 (820f728) | runs/rate-restructured-merge.md |
-| One core at the port rate with a 6-byte average for 1 ms | met: bank peak 112 (43 of 50 frames) and 127 (49 of 50 frames), no loss (820f728) | runs/rate-restructured-merge.md |
-| Bursts of 2-byte packets: one core for 33 us, eight cores for 275 us | met: bank peaks 3,735 and 3,722 to 3,760 of 4,083, no loss (820f728) | runs/rate-restructured-merge.md |
+| Reset of every other domain alone, in traffic | not tested (known issue 24) | |
+| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried (f65e023) | runs/rate-restructured-merge.md |
+| One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks within 4,083 (f65e023) | runs/rate-restructured-merge.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
-| Lane training inside the idle frames after a clock start | met: 52.1 us worst case derived, ends 24.7 us before the first core frame | specification, `clock_return_training` |
-| Murphi models of the host link and the merge's release pipeline | no error, 77 s and 53 s (820f728) | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit | met for 77 groups, 3,346 bits, and 1 store group | `make tmr-check` |
-| No logic cell feeds flip-flops of two copies | met for all 80 groups (parser window converted in the commit after e62d5de) | `make tmr-check` |
-| Fits the LFE5U-85F with room to place | not met: 81,067 of 83,640 logic cells (96%), 32,210 flip-flops (38%), 134 of 208 EBR, 144 I/O pins | `make pack` |
-| Whole image routed on four seeds, every clock and hold met | not met: no run of the restructured RTL routed; the last routed image is run K (07c47c0) | runs/pnr-restructured-image, runs/pnr-whole-image |
-| Copies in separate placement regions | not met: the floorplan finds no room for the merge's copies at 96% | runs/pnr-restructured-image |
-| Every clock-crossing path within its bound | met on seed 3 of run K (150 paths, worst 3.421 ns against 10 ns); checked by `make pnr` on every routed seed | `scripts/crossing_check.py` |
+| Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
+| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 81 groups, 2,714 triplicated bits, 1 store group, 159 passed, 0 failed | `make tmr-check` |
+| Fits the LFE5U-85F with room to place | not met: 70,256 of 83,640 logic cells (84%), 29,438 flip-flops (35%), 134 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
+| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation | runs/pnr-sized-image |
+| Copies in separate placement regions | met at placement on seeds 1 to 3, with 91 to 97 cells that could not be moved back; not routed | runs/pnr-sized-image |
+| Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault-injection campaign, coverage, netlist smoke test, four-state run of the top level | not run | known issues |
-| Supervisor, registers, scrubbers, host link in the image | not built | known issues |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de, six datapath misses listed; the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Netlist smoke test | passed on e62d5de; the netlist testbench does not build on efa953f (known issue 47) | `make test-top-netlist` |
+| Coverage and the four-state run of the top level | not run | known issues |
+| Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
