@@ -23,12 +23,14 @@ partitions are joined but not flattened, and writes
 ``build/inject/netlist/netlist.v`` and the cell table ``cells.txt``. It
 changes the netlist in four steps:
 
-#. The register stand-ins of ``eltanin_core`` reach the units' ports as
-   constants. Each of those port bits is connected to a new input of the
-   top level (``hook_capture_start``, ``hook_core_enable`` and so on), so that
-   the testbench can give the scenario's settings and the capture start. The
-   script stops if a port bit that it expects to replace is no longer a
-   constant.
+#. The register stand-ins of ``eltanin_core`` come from the kept instance
+   ``core.standin`` (``rtl/top/register_standin.sv``). The script removes
+   the instance and makes each of its outputs an input of the top level,
+   named ``standin_`` and the output's name (``standin_host_trigger``,
+   ``standin_filter_low`` and so on), so that the testbench can drive the
+   scenario's settings and commands. The script stops if the instance is
+   missing, if its ports differ from the script's list, or if an output is
+   a constant or has a second driver.
 #. Yosys flattens the design, with the ``keep_hierarchy`` attributes
    removed.
 #. Every ``TRELLIS_FF`` becomes an ``inject_ff`` and every ``DP16KD`` an
@@ -83,11 +85,19 @@ compares the buffer and the host-visible counters as ``make test-top`` does.
 ``make test-top-netlist`` runs it on one case (``basic`` unless you give
 ``INJECT_CASE=``).
 
-Two of the testbench's controls have no input on the netlist. The host
-trigger is folded into logic of the top partition, and the decode-domain
-reset request is a constant. A scenario that uses either fails with an
-``ERROR`` line. To reach them, ``eltanin_core`` would have to keep the
-register stand-ins in a kept instance of their own.
+Every control that ``tb_top`` forces on the RTL reaches the netlist,
+among them the host trigger, the arm and disarm commands, the match table's
+write port and the decode-domain reset request. Run a case with
+``INJECT_CASE=<name>``, for example::
+
+   make test-top-netlist INJECT_CASE=filter_ranges
+
+Note that the match table readback of ``tb_top`` fails on the netlist for
+every case with a non-empty table (``match_trigger``, ``pretrigger_count``,
+``arm_command``). The wrapper reads ``core.trigger.table_data_q``, and that
+net has no driver in the synthesized trigger partition, so it reads zero
+although the trigger fires from the written table. The buffer and the
+counters of those cases are still compared and were equal.
 
 
 Running it
