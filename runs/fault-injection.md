@@ -229,4 +229,4 @@ its cause was not traced. All six are true misses and are now listed in
 
 Not run: `make test-inject-planted`, `make inject`, and the other cases
 on the netlist. With the new list the sample passed in 377 s (172 passed,
-8 listed misses, 0 misses), the same verdict for every upset.
+8 listed misses, 0 misses). Only the totals were compared with the first run.
