@@ -451,15 +451,26 @@ that settles it is in the repository.
        as a miss. Both are listed in tb/inject/known_misses.txt.
      - open
    * - 47
-     - Netlist simulation does not build
-     - The top-level testbench now reaches into the trigger unit's match
-       table, ranges and commands, which the netlist wrapper
-       (tb/inject/netlist_top.sv) and scripts/inject/netlist.py do not
-       provide, so make test-top-netlist, make test-inject-sample and make
-       inject fail to build on commit efa953f. The register stand-ins are now
-       kept in an instance of their own (rtl/top/register_standin.sv), so
-       that the netlist can take them from ports, but the wrapper was not
-       finished. The last netlist runs are those of e62d5de
-       (runs/fault-injection.md). The DP16KD simulation model is the
-       project's own and was checked only by the basic case.
+     - Netlist simulation limits
+     - Every register stand-in reaches the netlist as a standin_ input, so
+       the host trigger, the arm and disarm commands, the table write port
+       and the decode-domain reset run there. On commit efa953f the cases
+       basic, host_trigger, filter_ranges and active_low_line pass on the
+       netlist, which confirms the filter-range bit order, and the
+       decode-domain reset check passes when run on the netlist binary by
+       hand (no make target). match_trigger, pretrigger_count and arm_command
+       fail on the match table readback only: the net
+       core.trigger.table_data_q that the wrapper reads has no driver in the
+       synthesized trigger partition and reads zero, while their buffers and
+       counters are equal (runs/fault-injection.md). The DP16KD simulation
+       model is the project's own and is checked only by these cases.
+     - open
+   * - 48
+     - Trigger event counters and a capture input register miss upsets
+     - The trigger unit's event counters (ignored, error line, watchdog line,
+       core drop, range drop, match hit) are single registers without check
+       bits, so an upset changes a host-visible count. In the upset sample of
+       commit efa953f (seed 1) five such upsets were misses, and one upset of
+       core.capture.in_bytes wrote a wrong unmarked record, whose cause has
+       not been traced. All six are listed in tb/inject/known_misses.txt.
      - open

@@ -118,6 +118,6 @@ synthesis of efa953f, or of the unit alone where it is not in the image.
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
 | Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de, six datapath misses listed; the whole-netlist campaign has not been run | runs/fault-injection.md |
-| Netlist smoke test | passed on e62d5de; the netlist testbench does not build on efa953f (known issue 47) | `make test-top-netlist` |
+| Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Coverage and the four-state run of the top level | not run | known issues |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
