@@ -474,3 +474,35 @@ that settles it is in the repository.
        core.capture.in_bytes wrote a wrong unmarked record, whose cause has
        not been traced. All six are listed in tb/inject/known_misses.txt.
      - open
+   * - 49
+     - A trace reset by register retrains the lanes
+     - A trial run that reset the trace domain alone for 1 us in traffic (a
+       testbench change not in the repository) showed every parser closing
+       its stream with OPEN_GAP(FRAME_LOSS) and no transfer crossing into the
+       reset, but all 17 lanes came back with other taps or slips and
+       training ran again, so no frame after the reset was decoded before the
+       run ended. The specification keeps LANE_SETTING and the DELAYF state
+       through a trace reset. lane_training_serial takes its reset from the
+       trace domain reset, which clears its tap and slip registers.
+     - open
+   * - 50
+     - An sdram reset gives extra capture starts in the decode domain
+     - In the same kind of trial run, a 30 us reset of the sdram domain alone
+       with a capture start in its first cycle after it gave three capture
+       starts in the decode domain where the specification allows one: one
+       when the reset clears the start crossing's toggle (known issue 24),
+       and one from the start given while the capture unit was in INIT, which
+       the specification refuses but the start crossing passes on. The
+       capture unit came back IDLE with write pointer 0 as specified, and the
+       record stream then carried more words than the buffer, which suggests
+       that the trigger unit forwarded records after the reset. That last
+       point was not confirmed.
+     - open
+   * - 51
+     - An sdram reset in traffic breaks the SDRAM timing
+     - The sdram domain reset can leave a row open and stops refresh for the
+       reset and the 100 us start-up wait that follows it. In the trial run
+       the testbench's SDRAM model reported refreshes owed and a bank open
+       longer than tRAS max. A held capture would need its refresh kept
+       through such a reset.
+     - open
