@@ -41,7 +41,7 @@ PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 TEST_TARGETS :=
 
 .PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check test-tmr-check \
-        check-constraints test-hold-report planted check results
+        check-constraints test-hold-report planted test-inject-ci check results
 all: synth
 
 -include $(wildcard tb/unit/*/*.mk)
@@ -204,13 +204,20 @@ test-hold-report:
 planted:
 	$(PYTHON) scripts/plant_bugs.py run --work $(BUILD)/planted
 
+# Upset sample of CI
+# It synthesizes into a build folder of its own, so that it can start at once
+# beside the main synthesis and the netlist build overlaps the other steps.
+test-inject-ci:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD)/inject-ci INJECT_BUILD_JOBS=8 test-inject-sample test-inject-planted
+
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
-              test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted)
+              test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted) \
+              test-inject-ci
 
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
-	  --early synth planted -- $(CHECK_STEPS)
+	  --timeout 3600 --early synth planted test-inject-ci -- $(CHECK_STEPS)
 
 # Every result of the run records, from committed files (outside CI, hours)
 RESULT_TIMING := timing-capture timing-training timing-sharedparser timing-bankarray timing-merge \

@@ -46,8 +46,8 @@ instances and the netlist's own names, the Verilog was 77 MB and Verilator
 wrote about 700 MB of C++ after 15 minutes in its front end. The generated
 names make the difference, because Verilator repeats a net's name in every
 statement that uses it and the netlist's names run to 200 characters. With both changes the
-Verilog is 32 MB, and the build takes 26 to 34 minutes and 4.1 GB at most
-(see the run record). The build options are ``-O2`` for Verilator, ``-O1`` for
+Verilog is 32 MB, and the build takes 9 to 34 minutes and 4.1 GB at most,
+depending on the load of the machine (see the run record). The build options are ``-O2`` for Verilator, ``-O1`` for
 the C++ compiler, and ``--x-assign fast --x-initial fast``, because every
 cell model gives its storage an initial value. ``INJECT_BUILD_JOBS`` (4) sets
 the compile jobs.
@@ -114,7 +114,10 @@ Running it
        of ``make test-top``
    * - ``make test-inject-sample``
      - a sample of 180 upsets spread over the flip-flop classes and the
-       memories, for CI
+       memories
+   * - ``make test-inject-ci``
+     - the sample and ``make test-inject-planted`` in a build folder of their
+       own (``build/inject-ci``), as ``make check`` runs them
    * - ``make inject``
      - every flip-flop of the netlist, and ``INJECT_RAM_BITS`` bits of each
        memory

@@ -158,20 +158,23 @@ that settles it is in the repository.
      - open
    * - 13
      - Fault-injection campaign run on samples only
-     - make inject flips one flip-flop of the synthesized netlist at a time and
-       a sample of block RAM and SDRAM bits, during traffic in the basic case,
-       and classifies each upset against the reference model
+     - make inject flips one flip-flop of the synthesized netlist at a time
+       and a sample of block RAM and SDRAM bits, during traffic in the basic
+       case, and classifies each upset against the reference model
        (doc/fault_injection.rst). On the RTL of e62d5de, 552 of 32,210
        flip-flops were upset in three campaigns (runs/fault-injection.md).
        Every input sampling register (102), 185 merge comparison results
        (AR-02), 123 slip and assembly copies (AR-05) and 45 other triplicated
-       copies left the buffer equal to the model. A 180-upset sample (seed 1)
-       missed on 6 datapath registers (known issues 40, 42 and 46). The
-       whole-netlist run (about 11 hours on eight cores) has not been made, the
-       distributed RAM and the DELAYF tap state are not upset, and every upset
-       falls during traffic, none during start-up, training or a clock stop.
-       The sample is not in make check: its netlist testbench takes 26 to 34
-       minutes and 4.1 GB to build, against the 20 minutes that CI aims at.
+       copies left the buffer equal to the model. The 180-upset sample (seed
+       1) now runs in make check through make test-inject-ci, and on commit
+       654a162 it gave 172 passes and the 8 listed misses of
+       tb/inject/known_misses.txt (known issues 40, 42, 46 and 48). That step
+       took 45 minutes on a machine shared with other jobs (netlist testbench
+       build 1,586 s with four compile jobs), so make check now runs longer
+       than the 20 minutes that CI aims at. The whole-netlist run (about 11
+       hours on eight cores) has not been made, the distributed RAM and the
+       DELAYF tap state are not upset, and every upset falls during traffic,
+       none during start-up, training or a clock stop.
      - open
    * - 15
      - Four-state Icarus run of the top level not possible

@@ -20,7 +20,7 @@ reference model, the clock-loss timing test and the decode-domain reset test,
 synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the constraints
-and the pin plan, and runs the planted-bug table. It prints its progress and
+and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own, started at once beside the other steps). It prints its progress and
 ends with a line `N passed, N failed`. A step named in tests/known_misses.txt
 still runs, and its failure is printed with its reason instead of being
 counted. CI runs the same command through `.ci/run`, which installs what it
@@ -40,8 +40,6 @@ Runs outside CI:
 | `make model-test` | the reference model's tests (pytest) |
 | `make test-top-netlist` | the top-level testbench on the synthesized netlist (basic case), the netlist smoke test |
 | `make inject` | the fault-injection campaign: one upset in every flip-flop of the synthesized netlist and a sample of RAM and SDRAM bits (about 11 hours on eight cores) |
-| `make test-inject-sample` | 180 upsets of the campaign, failing on any miss not listed in tb/inject/known_misses.txt |
-| `make test-inject-planted` | the campaign on planted SDRAM words that it must report as misses |
 | `make results` | every target above and `make check`, one after another, from committed files |
 
 The reference model turns a scenario into the trace port's lane bits and the
@@ -117,7 +115,7 @@ synthesis of efa953f, or of the unit alone where it is not in the image.
 | Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de, six datapath misses listed; the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the CI sample of 180 upsets passes on 654a162 with 8 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Coverage and the four-state run of the top level | not run | known issues |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
