@@ -88,8 +88,14 @@ COVERAGE_RUN_DIRS    = $(addprefix $(COVERAGE_DIR)/runs/,$(TOP_TB_CASES) clock_l
 COVERAGE_REPORT_ARGS = $(addprefix --unit rtl/,$(COVERAGE_UNITS)) --outside rtl/host --outside rtl/supervisor \
                        --exclude tb --exclude sim/cells --limit $(COVERAGE_LIMIT)
 
+# Print the commit for the run record. An uncommitted source is named,
+# because the figure of such a tree belongs to no commit.
+COVERAGE_SOURCES := rtl sim tb model tests/cases scripts/coverage_report.py Makefile
+
 coverage:
 	@start=$$(date +%s); \
+	echo "coverage: commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; \
+	git status --porcelain -- $(COVERAGE_SOURCES) | sed 's/^/coverage: uncommitted: /'; \
 	$(MAKE) --no-print-directory coverage-runs || exit 1; \
 	passed=0; failed=0; files=""; \
 	for out in $(COVERAGE_RUN_DIRS); do \
