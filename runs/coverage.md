@@ -54,8 +54,8 @@ carry no points. Twelve files of the image therefore have no coverable line:
 the three packages (eltanin_pkg, merge_pkg, parser_pkg) and nine files of
 assignments and instances only (clock_toggle, frame_steer, trace_capture,
 shared_parser, bank_array_pick, sdram_copy_inputs, tmr_vote, clock_reset,
-register_standin). Their logic is exercised through the blocks that use it,
-but it is not counted. Toggle and expression coverage were not measured.
+register_standin). Their logic is not counted, whether or not the runs
+exercise it. Toggle and expression coverage were not measured.
 
 The script fails on a line of the coverage data or of the lcov output that it
 cannot parse, on a missing file and on data without a coverable RTL line. The
@@ -74,7 +74,9 @@ coverage-doctored: empty: refused (pass)
 
 The last two columns are those of commit fceb912, which adds the three cases
 described below and makes 24 runs. Its target took 107 s with the testbench
-already built.
+already built. It was repeated from an empty build folder on commit 017ae47,
+which changes no source of the runs, with the same figures in 280 s, 92 s of
+them spent building.
 
 | Unit | a1ba4a3 covered | Coverable | Covered (%) | fceb912 covered | Covered (%) |
 |---|---:|---:|---:|---:|---:|
