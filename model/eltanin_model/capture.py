@@ -11,6 +11,10 @@ FILTER_RANGES = 4
 # decision comes before the arm and disarm commands
 COMMAND_RANK = {"arm": 10, "disarm": 11}
 
+# decode cycles before an sdram reset in which no word may be forwarded, so
+# that the capture's last word does not depend on the record path's latency
+SDRAM_RESET_QUIET_CYCLES = 150
+
 
 class CaptureBuffer:
     """Circular buffer of 64-bit records with a block TIMEBASE opening every 1,024-word block.
@@ -148,6 +152,8 @@ class TriggerFilter:
         self.after_hold = 0
         self.ignored = 0
         self.forwarded_any = False
+        self.stopped = False
+        self.last_forward_cycle = None
 
     def schedule(self, cycle, action):
         """Queue a source number (1, 2 or 5) or the command "arm" or "disarm" for a decode cycle."""
@@ -157,6 +163,8 @@ class TriggerFilter:
 
     @property
     def state(self):
+        if self.stopped:
+            return "IDLE"
         if self.held:
             return "DONE"
         if self.fired:
@@ -184,6 +192,24 @@ class TriggerFilter:
     def reset_watermarks(self):
         self.last_watermarks.clear()
 
+    def capture_end(self, cycle):
+        """The capture unit stops running (sdram-domain reset): nothing is forwarded from now on.
+
+        The unit shows IDLE until the next capture start, which the model does
+        not take after a reset.
+        """
+        if self.held:
+            raise ScenarioError("an sdram reset of a held capture is not modelled")
+        if self.last_forward_cycle is not None and self.last_forward_cycle >= cycle - SDRAM_RESET_QUIET_CYCLES:
+            raise ScenarioError(f"a word is forwarded at cycle {self.last_forward_cycle}, within "
+                                f"{SDRAM_RESET_QUIET_CYCLES} cycles before the sdram reset at cycle {cycle}, "
+                                "so the capture's last word would depend on the record path's latency")
+        self.stopped = True
+        self.armed = False
+        self.self_arm = False
+        self.waiting = False
+        self.counting = False
+
     def put(self, cycle, record, timestamp):
         if record.kind == KIND_EPOCH:
             self.reset_watermarks()
@@ -191,7 +217,7 @@ class TriggerFilter:
             if entry.hit(record):
                 self.hits[index] += 1
         fires = TRIGGER_ADDRESS_MATCH in self.enable and self._fires(record)
-        if self.held:
+        if self.held or self.stopped:
             self.after_hold += 1
             self.ignored += fires
             return
@@ -213,6 +239,7 @@ class TriggerFilter:
                 self._write(timebase(record.core, timestamp))
             armed = self._armed()
             self._write(record)
+            self.last_forward_cycle = cycle
         if record.kind == KIND_EPOCH:
             self.last_key = None
         elif record.kind != KIND_TIMEBASE:
@@ -228,10 +255,10 @@ class TriggerFilter:
     # Internal steps
 
     def _armed(self):
-        return self.armed and not self.fired
+        return self.armed and not self.fired and not self.stopped
 
     def _arm_command(self):
-        if not self.fired and not self.armed:
+        if not self.fired and not self.armed and not self.stopped:
             self.armed = True
             self.self_arm = False
 

@@ -134,6 +134,8 @@ def write_case(scenario, out, check=True):
             "depth_words": scenario["capture"]["depth_words"],
         },
         "training_check": scenario["training_check"],
+        "domain_resets": {name: [dict(reset) for reset in resets] for name, resets in generator.resets.items()},
+        "capture_end": bool(generator.resets["sdram_reset"]),
         "expected_words": len(result["words"]),
         "counters": result["state"],
         "model_timing": result["timing"],

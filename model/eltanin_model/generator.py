@@ -4,7 +4,7 @@ import random
 from collections import deque
 
 from . import packets
-from .scenario import (FRAME_PAYLOAD, IDLE_FRAME, LINE_SOURCES, TICKS_PER_FRAME,
+from .scenario import (DOMAIN_RESETS, FRAME_PAYLOAD, IDLE_FRAME, LINE_SOURCES, TICKS_PER_FRAME,
                        TRAINING_FRAMES, ScenarioError, normalise)
 
 TRAINING_TICKS = TRAINING_FRAMES * TICKS_PER_FRAME
@@ -274,7 +274,9 @@ class Generator:
             if stop["resume"] >= self.end_tick:
                 raise ScenarioError("trace must resume before the end of the scenario")
         self.capture_start_tick = self.start + scenario["capture_start"]
+        self.resets = {name: [] for name in DOMAIN_RESETS}
         self.events = self._events()
+        self._check_resets()
         self.skew_ps = self._skew()
         self.bad_frames = sorted(self.start + _round_up(tick, TICKS_PER_FRAME) for tick in scenario["bad_frames"])
         self.cores = [_Core(index, scenario["cores"][index], self.seed) for index in range(8)]
@@ -291,7 +293,13 @@ class Generator:
         for event in self.scenario["events"]:
             tick = self.start + event["at"]
             name = event["event"]
-            if name in LINE_SOURCES:
+            if name in DOMAIN_RESETS:
+                # a reset starts at a frame boundary, and its value is its length in ticks
+                tick = self.start + _round_up(event["at"], TICKS_PER_FRAME)
+                ticks = _round_up(event["ticks"], TICKS_PER_FRAME)
+                self.resets[name].append({"tick": tick, "ticks": ticks, "end": tick + ticks})
+                events.append((tick, name, ticks))
+            elif name in LINE_SOURCES:
                 # the value is the pin level, inverted for an active-low line
                 width = event.get("width_ticks", 100)
                 low = LINE_SOURCES[name] in active_low
@@ -304,6 +312,26 @@ class Generator:
         events.append((self.end_tick, "end", 1))
         events.sort(key=lambda item: item[0])
         return events
+
+    def _check_resets(self):
+        for name, resets in self.resets.items():
+            resets.sort(key=lambda item: item["tick"])
+            for reset in resets:
+                if reset["tick"] <= self.capture_start_tick or reset["end"] >= self.end_tick:
+                    raise ScenarioError(f"a {name} must lie between the capture start and the end of the trace")
+            for earlier, later in zip(resets, resets[1:]):
+                if later["tick"] < earlier["end"] + STOP_QUIET_TICKS:
+                    raise ScenarioError(f"{name} events overlap")
+        for reset in self.resets["trace_reset"]:
+            for stop in self.stops:
+                if reset["tick"] < stop["resume"] and stop["tick"] < reset["end"] + STOP_QUIET_TICKS:
+                    raise ScenarioError("a trace reset overlaps a clock stop")
+
+    def _quiet(self, tick, stops):
+        """The port stays idle just before a clock stop or a trace reset."""
+        if stops and tick >= stops[0]["tick"] - STOP_QUIET_TICKS:
+            return True
+        return any(reset["tick"] - STOP_QUIET_TICKS <= tick < reset["tick"] for reset in self.resets["trace_reset"])
 
     def _skew(self):
         if self.scenario["skew_ps"] is not None:
@@ -358,9 +386,10 @@ class Generator:
 
             # Round-robin over the cores with eligible bytes. The port stays
             # idle just before a clock stop, because the probe cannot sample
-            # bits that no later clock edge pushes through its input pipeline.
+            # bits that no later clock edge pushes through its input pipeline,
+            # and just before a trace reset, whose frames in flight are lost.
             chosen = None
-            quiet = bool(stops) and tick >= stops[0]["tick"] - STOP_QUIET_TICKS
+            quiet = self._quiet(tick, stops)
             for step in range(0 if quiet else 8):
                 index = (pointer + step) % 8
                 if self.cores[index].ready(tick):

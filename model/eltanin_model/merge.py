@@ -31,14 +31,15 @@ class Timing:
     clock_loss_latency: int     # last trace-clock edge to the close requests
     release_period: float       # decode cycles per released word
     end_margin: int             # cycles before the compare time that a word must be released by
+    align_ticks: int = 40       # end of a trace reset to the first frame written again
 
 
-NOMINAL = Timing("nominal", 24, 4, 8, 64, 1.0, 40)
+NOMINAL = Timing("nominal", 24, 4, 8, 64, 1.0, 40, 40)
 BOUNDS = (
-    Timing("fast", 8, 2, 2, 61, 1.0, 10),
-    Timing("slow", 80, 12, 40, 120, 75 / 70, 150),
-    Timing("fast frames, slow events", 8, 2, 40, 120, 1.0, 10),
-    Timing("slow frames, fast events", 80, 12, 2, 61, 75 / 70, 150),
+    Timing("fast", 8, 2, 2, 61, 1.0, 10, 4),
+    Timing("slow", 80, 12, 40, 120, 75 / 70, 150, 200),
+    Timing("fast frames, slow events", 8, 2, 40, 120, 1.0, 10, 200),
+    Timing("slow frames, fast events", 80, 12, 2, 61, 75 / 70, 150, 4),
 )
 
 
@@ -109,6 +110,7 @@ class Merge:
         self.join_timeouts = 0
         self.released = 0
         self.timebases = 0
+        self.held = False
 
     # Control inputs
 
@@ -126,6 +128,10 @@ class Merge:
     def clock_loss(self, cycle):
         self.draining = True
         self.loss_cycle = cycle
+
+    def hold(self, held):
+        """Release nothing while the record FIFO accepts nothing (an sdram-domain reset)."""
+        self.held = held
 
     # Observers used by the trigger unit
 
@@ -153,7 +159,7 @@ class Merge:
         if self.draining and self._drained():
             self._end_drain()
         self.sink.cycle(self, cycle)
-        if self.next_slot >= cycle + 1:
+        if self.next_slot >= cycle + 1 or self.held:
             return
         if self.phase == "join":
             if all(stream.state == LIVE for stream in self.streams if stream.enabled):

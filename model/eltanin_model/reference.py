@@ -7,8 +7,8 @@ from .capture import CaptureBuffer, TriggerFilter
 from .generator import Generator
 from .merge import BOUNDS, NOMINAL, Merge
 from .parser import StreamParser
-from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, KIND_ADDRESS, TIME_MASK, TRIGGER_ERROR_LINE,
-                     TRIGGER_HOST, TRIGGER_WATCHDOG_LINE, Record)
+from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, CAUSE_FRAME_LOSS, KIND_ADDRESS, TIME_MASK,
+                     TRIGGER_ERROR_LINE, TRIGGER_HOST, TRIGGER_WATCHDOG_LINE, Record)
 from .scenario import LINE_SOURCES, TICK_NS, ScenarioError, normalise, tick_to_cycle
 
 # a line pulse of 3 decode cycles is always accepted, one shorter than a
@@ -47,13 +47,39 @@ def _clock_loss_cycle(trace, stop, timing):
     return cycle
 
 
+def _trace_reset_lost(generator, tick, timing):
+    """A frame on the port while the trace domain is reset, or before frame alignment is found again."""
+    return any(reset["tick"] <= tick < reset["end"] + timing.align_ticks
+               for reset in generator.resets["trace_reset"])
+
+
+def _trace_reset_cycle(trace, reset, timing):
+    """Cycle of the FRAME_LOSS close, after every frame written before the reset has been parsed.
+
+    The port is idle for the quiet time before the reset, so every frame
+    before it has left the frame FIFO by then.
+    """
+    cycle = tick_to_cycle(reset["tick"]) + timing.event_latency
+    before = [tick for tick, _, _ in trace.frames if tick < reset["tick"]]
+    if before:
+        cycle = max(cycle, tick_to_cycle(max(before) + 4) + timing.frame_latency + 1)
+    return cycle
+
+
 def _parse(trace, timing, enabled):
     """Run the eight parsers in arrival order. Returns the merge inputs and parser counters."""
     generator = trace.generator
     inputs = []
     order = 0
+    lost = 0
     for tick, core, payload in trace.frames:
+        if _trace_reset_lost(generator, tick, timing):
+            lost += 1
+            continue
         inputs.append((tick_to_cycle(tick + 4) + timing.frame_latency, 0, order, "frame", core, payload))
+        order += 1
+    for reset in generator.resets["trace_reset"]:
+        inputs.append((_trace_reset_cycle(trace, reset, timing), 1, order, "close", None, CAUSE_FRAME_LOSS))
         order += 1
     for stop in generator.stops:
         cycle = _clock_loss_cycle(trace, stop, timing)
@@ -81,7 +107,7 @@ def _parse(trace, timing, enabled):
                 if enabled[parser.core]:
                     records = parser.close(argument)
                     per_core[parser.core].append((cycle + timing.close_latency, records, None))
-    return per_core, parsers, dropped_frames
+    return per_core, parsers, dropped_frames, lost
 
 
 def run(scenario, timing=NOMINAL, trace=None):
@@ -97,7 +123,7 @@ def run(scenario, timing=NOMINAL, trace=None):
     if trace.first_frame_tick is not None and trace.first_frame_tick < generator.capture_start_tick:
         raise ScenarioError("capture must start before the first core frame")
 
-    per_core, parsers, dropped_frames = _parse(trace, timing, enabled)
+    per_core, parsers, dropped_frames, lost_frames = _parse(trace, timing, enabled)
     buffer = CaptureBuffer(scenario["capture"]["depth_words"])
     trigger_unit = TriggerFilter(scenario["trigger"], scenario["filter"], buffer)
     merge = Merge(per_core, enabled, trigger_unit, timing,
@@ -108,6 +134,11 @@ def run(scenario, timing=NOMINAL, trace=None):
     controls.setdefault(tick_to_cycle(generator.capture_start_tick), []).append(("capture_start", None))
     for stop in generator.stops:
         controls.setdefault(_clock_loss_cycle(trace, stop, timing), []).append(("clock_loss", None))
+    # An sdram reset ends the capture at once, and the merge waits until the
+    # record FIFO accepts again.
+    for reset in generator.resets["sdram_reset"]:
+        controls.setdefault(tick_to_cycle(reset["tick"]), []).append(("capture_end", None))
+        controls.setdefault(tick_to_cycle(reset["end"]) + timing.event_latency, []).append(("merge_resume", None))
     active_low = scenario["trigger"]["active_low"]
     asserted = {}
     for tick, name, value in generator.events:
@@ -136,8 +167,13 @@ def run(scenario, timing=NOMINAL, trace=None):
         for action, _ in controls.get(cycle, ()):
             if action == "capture_start":
                 merge.capture_start(cycle)
-            else:
+            elif action == "clock_loss":
                 merge.clock_loss(cycle)
+            elif action == "capture_end":
+                trigger_unit.capture_end(cycle)
+                merge.hold(True)
+            else:
+                merge.hold(False)
         merge.step(cycle)
 
     release_key = list(merge.release_key) if merge.release_key is not None else None
@@ -173,10 +209,14 @@ def run(scenario, timing=NOMINAL, trace=None):
         "BLOCK_TIMEBASES": buffer.block_timebases,
         "MERGE_TIMEBASES": merge.timebases,
     }
+    if generator.resets["sdram_reset"]:
+        # the capture unit's own state is cleared, the buffer's words are kept
+        state.update({"WRITE_POINTER": 0, "WRAPPED": False, "TRIGGER_POSITION": None})
     unreleased = sum(len(stream.bank) + sum(len(item[1]) for item in stream.pending)
                      for stream in merge.streams)
     timing_state = {"WAIT_KEY": trigger_unit.bound,
                     "bank_peak": [stream.peak_level for stream in merge.streams],
+                    "trace_reset_lost_frames": lost_frames,
                     "unreleased_at_end": unreleased}
     return {"words": list(buffer.words), "state": state, "timing": timing_state}
 

@@ -64,7 +64,10 @@ SCENARIO_DEFAULTS = {
     "training_check": False,
 }
 
-EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset", "arm", "disarm")
+EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset", "arm", "disarm",
+               "trace_reset", "sdram_reset")
+# domain resets by register, each held for its "ticks"
+DOMAIN_RESETS = ("trace_reset", "sdram_reset")
 LINE_SOURCES = {"error_line": 1, "watchdog_line": 2}
 
 
@@ -100,6 +103,8 @@ def normalise(raw):
     for event in scenario["events"]:
         if event.get("event") not in EVENT_NAMES:
             raise ScenarioError(f"unknown event {event!r}")
+        if event["event"] in DOMAIN_RESETS and not (isinstance(event.get("ticks"), int) and event["ticks"] > 0):
+            raise ScenarioError(f"a domain reset needs its length in ticks: {event!r}")
     if not set(scenario["trigger"]["active_low"]) <= set(LINE_SOURCES.values()):
         raise ScenarioError("active_low takes the line sources 1 and 2")
     if scenario["capture"]["depth_words"] % BLOCK_WORDS:

@@ -779,6 +779,10 @@ module tb_top;
         "error_line": proc_error = event_value[index][0];
         "watchdog_line": proc_watchdog = event_value[index][0];
         "decode_reset": fork reset_decode(decode_reset_len); join_none
+        "trace_reset": if (skip_domain_resets) $display("%0d ns: tick %0d trace reset skipped (plusarg)", longint'($realtime), trace_tick);
+                       else fork reset_trace(longint'(event_value[index])); join_none
+        "sdram_reset": if (skip_domain_resets) $display("%0d ns: tick %0d sdram reset skipped (plusarg)", longint'($realtime), trace_tick);
+                       else fork reset_sdram(longint'(event_value[index])); join_none
         "host_trigger": begin
           $display("%0d ns: tick %0d host trigger", longint'($realtime), trace_tick);
           pulse_host_trigger();
@@ -834,6 +838,339 @@ module tb_top;
       @(posedge dut.decode_clk);
       force dut.core.host_trigger = 1'b0;
       release dut.core.host_trigger;
+    end
+  end
+
+  // ---------------------------------------------------------------- trace and sdram domain resets
+
+  // A case can reset the trace or the sdram domain alone for a number of
+  // ticks, as a register write to DOMAIN_RESET would. +skip_domain_resets
+  // leaves the case's resets out, which their checks must catch.
+  bit     skip_domain_resets = 1'b0;
+  bit     trace_reset_done   = 1'b0;
+  bit     sdram_reset_done   = 1'b0;
+  longint trace_reset_end_tick = -1;
+  real    sdram_reset_release_ns = -1.0;
+  int     reset_errors = 0;
+
+  initial skip_domain_resets = $test$plusargs("skip_domain_resets");
+
+  function automatic void reset_error(input string text);
+    reset_errors++;
+    $display("%0d ns: ERROR: %s", longint'($realtime), text);
+  endfunction
+
+  // DELAYF taps as the cell model holds them
+  int delay_tap [17];
+
+  for (genvar lane = 0; lane < 17; lane++) begin : gen_tap_probe
+    assign delay_tap[lane] = dut.gen_lane_delay[lane].delay.tap;
+  end
+
+  // delay cell activity after a trace reset by register
+  int delay_moves   = 0;
+  int delay_loads   = 0;
+  bit delay_watched = 1'b0;
+
+  always @(posedge trace_clk) begin
+    if (delay_watched) begin
+      delay_moves += $countones(dut.delay_move);
+      delay_loads += $countones(~dut.delay_loadn);
+    end
+  end
+
+  // records each parser writes after the trace reset
+  longint records_after_reset [8];
+  initial foreach (records_after_reset[core]) records_after_reset[core] = 0;
+
+  always @(posedge dut.decode_clk) begin
+    if (trace_reset_done)
+      for (int core = 0; core < 8; core++) records_after_reset[core] += dut.core.wr_count[core];
+  end
+
+  task automatic reset_trace(input longint ticks);
+    int     taps_before [17];
+    logic [6:0] setting_tap [17];
+    logic [2:0] setting_slip [17];
+    longint start_tick;
+    int     kept;
+
+    start_tick = trace_tick;
+    foreach (taps_before[lane]) begin
+      taps_before[lane]  = delay_tap[lane];
+      setting_tap[lane]  = dut.core.capture.lane_tap[lane];
+      setting_slip[lane] = dut.core.capture.lane_slip[lane];
+    end
+    $display("%0d ns: tick %0d trace-domain reset for %0d ticks", longint'($realtime), trace_tick, ticks);
+    delay_watched = 1'b1;
+    force dut.domain_reset_request[0] = 1'b1;
+    wait (trace_tick >= start_tick + ticks);
+    force dut.domain_reset_request[0] = 1'b0;
+    release dut.domain_reset_request[0];
+
+    // the port carries traffic on in the first trace cycle after the reset
+    @(negedge dut.trace_rst);
+    @(posedge trace_clk);
+    trace_reset_end_tick = trace_tick;
+    trace_reset_done     = 1'b1;
+    if (lanes.core_frame)
+      $display("%0d ns: tick %0d trace-domain reset ends, the port carries a core frame", longint'($realtime), trace_tick);
+    else
+      $display("%0d ns: tick %0d trace-domain reset ends, the port carries an idle frame", longint'($realtime), trace_tick);
+
+    // the taps and slips in use are kept
+    repeat (64) @(posedge trace_clk);
+    kept = 0;
+    foreach (taps_before[lane]) begin
+      if (delay_tap[lane] == taps_before[lane] && dut.core.capture.lane_tap[lane] == setting_tap[lane]
+          && dut.core.capture.lane_slip[lane] == setting_slip[lane]) begin
+        kept++;
+      end else if (lane - kept < 3) begin
+        $display("  lane %0d: DELAYF tap %0d, tap %0d, slip %0d before the reset, %0d, %0d, %0d after", lane,
+                 taps_before[lane], setting_tap[lane], setting_slip[lane], delay_tap[lane],
+                 dut.core.capture.lane_tap[lane], dut.core.capture.lane_slip[lane]);
+      end
+    end
+    $display("%0d ns: trace reset: taps and slips kept on %0d of 17 lanes", longint'($realtime), kept);
+    if (kept != 17) reset_error("trace reset: taps or slips changed");
+  endtask
+
+  // after the run: no training, and every enabled core decoded again
+  task automatic check_trace_reset();
+    int silent;
+    $display("trace reset: %0d MOVE and %0d LOADN pulses to the delay cells after the reset", delay_moves, delay_loads);
+    if (delay_moves != 0 || delay_loads != 0) reset_error("trace reset: the delay cells were moved, training ran");
+    silent = 0;
+    for (int core = 0; core < 8; core++)
+      if (set_core_enable[core] && records_after_reset[core] == 0) silent++;
+    $display("trace reset: records written per core after the reset %0d %0d %0d %0d %0d %0d %0d %0d",
+             records_after_reset[0], records_after_reset[1], records_after_reset[2], records_after_reset[3],
+             records_after_reset[4], records_after_reset[5], records_after_reset[6], records_after_reset[7]);
+    if (silent != 0) reset_error($sformatf("trace reset: %0d enabled cores wrote no record after the reset", silent));
+  endtask
+
+  // SDRAM words kept through an sdram reset, taken once the commands in flight have landed
+  localparam longint DESCRIPTOR_WORD = 64'd33553408;
+  logic [71:0] kept_words [$];
+  bit          kept_present [$];
+  longint      writes_before_reset = -1;
+  string       sdram_access = "";
+  int          capture_state_after = -1;
+
+  initial void'($value$plusargs("sdram_reset_access=%s", sdram_access));
+
+  function automatic longint kept_address(input int index);
+    // buffer words first, then the three descriptor copies
+    int copy;
+    if (index < kept_words.size() - 12) return longint'(index);
+    copy = (index - (kept_words.size() - 12)) / 4;
+    return DESCRIPTOR_WORD + 256 * copy + (index - (kept_words.size() - 12)) % 4;
+  endfunction
+
+  task automatic snapshot_sdram();
+    int words;
+    bit present;
+    kept_words.delete();
+    kept_present.delete();
+    words = expected_words.size() + 1024;
+    for (int index = 0; index < words + 12; index++) begin
+      kept_words.push_back('0);
+      kept_present.push_back(1'b0);
+    end
+    foreach (kept_words[index]) begin
+      kept_words[index]   = memory.peek(sdram_location(kept_address(index)), present);
+      kept_present[index] = present;
+    end
+    writes_before_reset = memory.count_write;
+  endtask
+
+  task automatic reset_sdram(input longint ticks);
+    longint start_tick;
+    start_tick = trace_tick;
+    $display("%0d ns: tick %0d sdram-domain reset for %0d ticks, capture state %0d", longint'($realtime), trace_tick,
+             ticks, dut.core.capture_state);
+    force dut.domain_reset_request[2] = 1'b1;
+    #200.0;
+    snapshot_sdram();
+    wait (trace_tick >= start_tick + ticks);
+    force dut.domain_reset_request[2] = 1'b0;
+    release dut.domain_reset_request[2];
+    @(negedge dut.sdram_rst);
+    sdram_reset_release_ns = $realtime;
+    sdram_reset_done       = 1'b1;
+    $display("%0d ns: tick %0d sdram-domain reset ends, capture state %0d", longint'($realtime), trace_tick,
+             dut.core.capture_state);
+
+    // +sdram_reset_access=first gives a start in the first sdram cycle after
+    // the reset, =wait one 50 us into the start-up wait
+    if (sdram_access == "wait") #50000.0;
+    if (sdram_access == "first" || sdram_access == "wait") begin
+      @(posedge dut.sdram_core_clk);
+      if (sdram_access == "first")
+        $display("%0d ns: capture start in the first sdram cycle after the reset, capture state %0d",
+                 longint'($realtime), dut.core.capture_state);
+      else
+        $display("%0d ns: capture start in the start-up wait after the reset, capture state %0d",
+                 longint'($realtime), dut.core.capture_state);
+      force dut.core.capture_start = 1'b1;
+      @(posedge dut.sdram_core_clk);
+      force dut.core.capture_start = 1'b0;
+      release dut.core.capture_start;
+    end
+  endtask
+
+  // after the run: the capture unit has finished its start-up and kept the buffer and descriptor
+  task automatic check_sdram_reset();
+    int changed;
+    int present_words;
+    bit present;
+    logic [71:0] value;
+
+    fork
+      wait (!dut.sdram_rst && dut.core.capture_state >= 4'd6);
+      #(150000.0);
+    join_any
+    disable fork;
+    capture_state_after = dut.core.capture_state;
+    $display("sdram reset: capture state %0d %0.1f us after the reset", capture_state_after,
+             ($realtime - sdram_reset_release_ns) / 1000.0);
+    if (capture_state_after != 6) reset_error("sdram reset: the capture unit is not IDLE after its start-up");
+
+    changed       = 0;
+    present_words = 0;
+    foreach (kept_words[index]) begin
+      value = memory.peek(sdram_location(kept_address(index)), present);
+      if (kept_present[index]) present_words++;
+      if (present != kept_present[index] || (present && value !== kept_words[index])) begin
+        changed++;
+        if (changed <= 5)
+          $display("  word %0d: %s%018h before the reset, %s%018h after", kept_address(index),
+                   kept_present[index] ? "" : "unwritten ", kept_words[index], present ? "" : "unwritten ", value);
+      end
+    end
+    $display("sdram reset: %0d of %0d buffer and descriptor words changed, %0d written before the reset",
+             changed, kept_words.size(), present_words);
+    if (changed != 0) reset_error("sdram reset: SDRAM contents or descriptor changed");
+    $display("sdram reset: %0d SDRAM writes after the reset", memory.count_write - writes_before_reset);
+    if (memory.count_write != writes_before_reset) reset_error("sdram reset: the SDRAM was written after the reset");
+  endtask
+
+  // ---------------------------------------------------------------- port monitors
+
+  // No crossing takes a transfer while the logic on either side is in reset.
+  // A side learns of the other side's reset through a two-flop synchronizer
+  // and a register, so a transfer in the first 3 cycles of its own clock
+  // after the other side's reset is asserted is allowed. The same 3 cycles
+  // are allowed after the capture unit stops running, for its running flag.
+  localparam int RESET_SEEN_CYCLES = 3;
+  int monitor_errors = 0;
+
+  function automatic void monitor_error(input string text);
+    monitor_errors++;
+    if (monitor_errors <= 20) $display("%0d ns: ERROR: monitor: %s", longint'($realtime), text);
+  endfunction
+
+  // frame FIFO, written in trace_clk and read in decode_clk
+  int trace_sees_decode_reset = 0;
+  always @(posedge trace_clk) begin
+    if (dut.core.capture.frame_fifo.write_voted) begin
+      if (dut.trace_rst) monitor_error("frame FIFO written while the trace domain is in reset");
+      else if (dut.decode_rst && trace_sees_decode_reset >= RESET_SEEN_CYCLES)
+        monitor_error("frame FIFO written while the decode domain is in reset");
+    end
+    trace_sees_decode_reset <= dut.decode_rst ? trace_sees_decode_reset + 1 : 0;
+  end
+
+  int decode_sees_trace_reset = 0;
+  always @(posedge dut.decode_clk) begin
+    if (dut.core.capture.frame_fifo.read_voted) begin
+      if (dut.decode_rst) monitor_error("frame FIFO read while the decode domain is in reset");
+      else if (dut.trace_rst && decode_sees_trace_reset >= RESET_SEEN_CYCLES)
+        monitor_error("frame FIFO read while the trace domain is in reset");
+    end
+    decode_sees_trace_reset <= dut.trace_rst ? decode_sees_trace_reset + 1 : 0;
+  end
+
+  // record FIFO, written in decode_clk and read in sdram_clk, and the start
+  // crossing into decode_clk
+  int decode_sees_sdram_reset = 0;
+  int decode_sees_capture_stop = 0;
+  bit capture_stopped;
+
+  always @(posedge dut.decode_clk) begin
+    capture_stopped = dut.sdram_rst || dut.core.capture_state <= 4'd6;
+    if (dut.core.stream_valid && dut.core.stream_ready) begin
+      if (dut.decode_rst) monitor_error("record FIFO written while the decode domain is in reset");
+      else if (dut.sdram_rst && decode_sees_sdram_reset >= RESET_SEEN_CYCLES)
+        monitor_error("record FIFO written while the sdram domain is in reset");
+      else if (capture_stopped && decode_sees_capture_stop >= RESET_SEEN_CYCLES)
+        monitor_error($sformatf("trigger unit forwarded a record while the capture unit is not running (state %0d)",
+                                dut.core.capture_state));
+    end
+    if (dut.core.decode_start) begin
+      if (dut.decode_rst) monitor_error("capture start taken while the decode domain is in reset");
+      else if (dut.sdram_rst && decode_sees_sdram_reset >= RESET_SEEN_CYCLES)
+        monitor_error("capture start crossed while the sdram domain is in reset");
+    end
+    decode_sees_sdram_reset  <= dut.sdram_rst ? decode_sees_sdram_reset + 1 : 0;
+    decode_sees_capture_stop <= capture_stopped ? decode_sees_capture_stop + 1 : 0;
+  end
+
+  // +plant_frame_read takes a frame FIFO read in the middle of a trace reset
+  initial begin
+    if ($test$plusargs("plant_frame_read")) begin
+      wait (trace_reset_done == 1'b0 && dut.trace_rst && trace_tick > 0 && delay_watched);
+      #500.0;
+      $display("%0d ns: planted frame FIFO read for 4 decode cycles (plusarg)", longint'($realtime));
+      @(posedge dut.decode_clk);
+      force dut.core.capture.frame_fifo.read_voted = 1'b1;
+      repeat (4) @(posedge dut.decode_clk);
+      release dut.core.capture.frame_fifo.read_voted;
+    end
+  end
+
+  // +plant_stray_transfer shows a transfer on the record FIFO's write port
+  // in the middle of an sdram reset
+  initial begin
+    if ($test$plusargs("plant_stray_transfer")) begin
+      wait (dut.sdram_rst && trace_tick > 0 && sdram_reset_release_ns < 0.0 && writes_before_reset >= 0);
+      #10000.0;
+      $display("%0d ns: planted record FIFO valid and ready for 8 decode cycles (plusarg)", longint'($realtime));
+      @(posedge dut.decode_clk);
+      force dut.core.stream_valid = 1'b1;
+      force dut.core.stream_ready = 1'b1;
+      repeat (8) @(posedge dut.decode_clk);
+      release dut.core.stream_valid;
+      release dut.core.stream_ready;
+    end
+  end
+
+  int sdram_sees_decode_reset = 0;
+  always @(posedge dut.sdram_core_clk) begin
+    if (dut.core.records.fifo.read_voted || (dut.core.record_valid && dut.core.record_ready)) begin
+      if (dut.sdram_rst) monitor_error("record FIFO read while the sdram domain is in reset");
+      else if (dut.decode_rst && sdram_sees_decode_reset >= RESET_SEEN_CYCLES)
+        monitor_error("record FIFO read while the decode domain is in reset");
+    end
+    sdram_sees_decode_reset <= dut.decode_rst ? sdram_sees_decode_reset + 1 : 0;
+  end
+
+  // every start that reaches the decode domain was accepted by the capture
+  // unit (IDLE 6 or HELD 11); sampled mid-cycle, as the capture unit takes it
+  int starts_accepted = 0;
+  int starts_crossed  = 0;
+
+  always @(negedge dut.sdram_core_clk) begin
+    if (dut.core.capture_start && !dut.sdram_rst && (dut.core.capture_state == 4'd6 || dut.core.capture_state == 4'd11))
+      starts_accepted++;
+  end
+
+  always @(posedge dut.decode_clk) begin
+    if (dut.core.decode_start && !dut.decode_rst) begin
+      starts_crossed++;
+      if (starts_crossed > starts_accepted)
+        monitor_error($sformatf("capture start %0d reached the decode domain, %0d accepted by the capture unit",
+                                starts_crossed, starts_accepted));
     end
   end
 
@@ -1005,6 +1342,24 @@ module tb_top;
     if (check_errors != 0) $display("SDRAM: %0d words with wrong check bits", check_errors);
     dump_words({out_dir, "/actual.hex"}, stored);
     return compare_words("SDRAM buffer", stored, expected) + check_errors;
+  endfunction
+
+  // an sdram reset ends the capture, so no word follows the expected ones
+  function automatic int compare_capture_end();
+    bit present;
+    void'(memory.peek(sdram_location(expected_words.size()), present));
+    $display("capture end: word %0d %s", expected_words.size(), present ? "written" : "unwritten");
+    return present ? 1 : 0;
+  endfunction
+
+  // a non-empty list of resets of this kind in meta.json
+  function automatic bit meta_has_reset(input string key);
+    int position;
+    position = find_key(key);
+    if (position < 0 || meta_text[position] != "[") return 1'b0;
+    position++;
+    while (position < meta_text.len() && (meta_text[position] == " " || meta_text[position] == "\n")) position++;
+    return position < meta_text.len() && meta_text[position] != "]";
   endfunction
 
   // ---------------------------------------------------------------- clock-loss detection
@@ -1179,12 +1534,19 @@ module tb_top;
       if (!lanes_done) setup_error("lane file did not play to its end");
       lanes.stop_driving();
 
+      // the case's own domain resets, and the capture unit's start-up after an sdram reset
+      if (meta_has_reset("trace_reset") && !trace_reset_done) reset_error("the case's trace reset was not applied");
+      if (meta_has_reset("sdram_reset") && !sdram_reset_done) reset_error("the case's sdram reset was not applied");
+      if (trace_reset_done) check_trace_reset();
+      if (sdram_reset_done) check_sdram_reset();
+
       // compare
       sdram_present = dut.core.SDRAM_CAPTURE_PRESENT;
       if (sdram_present) begin
         $display("compared point: SDRAM buffer (all %0d words)", expected_words.size());
         failures += compare_sdram();
         failures += compare_counters();
+        if (meta_bool("capture_end") == 1) failures += compare_capture_end();
       end else begin
         $display("compared point: record stream into the record FIFO (dut.core.stream_*), block TIMEBASE words removed; SDRAM controller not in the image");
       end
@@ -1216,6 +1578,8 @@ module tb_top;
              parser_records[0], parser_records[1], parser_records[2], parser_records[3],
              parser_records[4], parser_records[5], parser_records[6], parser_records[7]);
     $display("commands: %0d capture starts seen by the decode domain", decode_starts);
+    $display("monitors: %0d capture starts accepted by the capture unit, %0d crossed, %0d monitor errors",
+             starts_accepted, starts_crossed, monitor_errors);
     memory.report();
     phy.report();
     if (training_check) begin
@@ -1230,7 +1594,7 @@ module tb_top;
       end
     end
     failures += setup_errors + memory.errors + contention_errors + unknown_errors + reload_errors + event_errors
-              + training_errors;
+              + training_errors + monitor_errors + reset_errors;
     if (!outputs_checked) begin
       $display("ERROR: the SDRAM domain never left reset, outputs unchecked");
       failures++;
