@@ -1147,10 +1147,16 @@ module tb_top;
 
   int sdram_sees_decode_reset = 0;
   always @(posedge dut.sdram_core_clk) begin
-    if (dut.core.records.fifo.read_voted || (dut.core.record_valid && dut.core.record_ready)) begin
+    if (dut.core.records.fifo.read_voted) begin
       if (dut.sdram_rst) monitor_error("record FIFO read while the sdram domain is in reset");
       else if (dut.decode_rst && sdram_sees_decode_reset >= RESET_SEEN_CYCLES)
         monitor_error("record FIFO read while the decode domain is in reset");
+    end
+    if (dut.core.record_valid && dut.core.record_ready) begin
+      if (dut.sdram_rst) monitor_error("record FIFO handed a record on while the sdram domain is in reset");
+      else if (dut.decode_rst && sdram_sees_decode_reset >= RESET_SEEN_CYCLES)
+        monitor_error($sformatf("record FIFO handed a record on %0d sdram cycles into a decode-domain reset",
+                                sdram_sees_decode_reset + 1));
     end
     sdram_sees_decode_reset <= dut.decode_rst ? sdram_sees_decode_reset + 1 : 0;
   end
