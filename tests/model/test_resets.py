@@ -1,8 +1,12 @@
 """Trace and sdram domain resets in the reference model"""
 
 import copy
+import json
+import os
 
 import pytest
+from conftest import CASES_DIR
+from test_cases import generate
 
 from eltanin_model import reference
 from eltanin_model.generator import STOP_QUIET_TICKS, TRAINING_TICKS, Generator
@@ -183,3 +187,26 @@ def test_no_forwarding_or_arming_after_the_capture_ends(sdram_run):
     assert state["TRIGGER_STATE"] == "IDLE" and state["TRIGGER_SOURCE"] is None
     assert state["IGNORED_TRIGGER_COUNT"] == 1
     assert not [word for word in records(result["words"]) if word["kind"] == 5]
+
+
+@pytest.mark.parametrize("name", ["trace_reset", "sdram_reset"])
+def test_reset_cases_generate(name, build_dir):
+    # the testbench's reset cases stay free of latency-dependent decisions
+    out = generate(os.path.join(CASES_DIR, "resets", name + ".json"), os.path.join(build_dir, "resets", name))
+    with open(os.path.join(out, "meta.json")) as handle:
+        meta = json.load(handle)
+    with open(os.path.join(out, "events.txt")) as handle:
+        events = [line.split() for line in handle if line.strip()]
+    assert meta["latency_checked"] and meta["expected_words"] > 0
+    assert len(meta["domain_resets"][name]) == 1
+    assert meta["capture_end"] == (name == "sdram_reset")
+    reset = meta["domain_resets"][name][0]
+    assert [name, str(reset["ticks"])] in [event[1:] for event in events]
+    words = records(int(line, 16) for line in open(os.path.join(out, "expected.hex")) if line.strip())
+    closes = [word for word in words if word["kind"] == OPEN_GAP]
+    if name == "trace_reset":
+        assert sorted(word["core"] for word in closes) == list(range(8))
+        assert all(word["payload"] >> 28 == FRAME_LOSS for word in closes)
+        assert meta["counters"]["DISCARD_COUNT"] == [0] * 8
+    else:
+        assert not closes and meta["counters"]["WRITE_POINTER"] == 0
