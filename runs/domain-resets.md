@@ -1,0 +1,205 @@
+# Trace and sdram domain resets alone
+
+Two top-level cases reset one clock domain alone in mid-traffic, as a write to
+DOMAIN_RESET would, and compare the SDRAM buffer with the reference model,
+which now models both resets. Port monitors in the testbench watch every
+crossing in every case. On commit e13a137 both reset targets fail, for the
+faults that known issues 24, 49, 50 and 51 describe, and both are listed in
+tests/known_misses.txt. Every case of `make test-top` passes with the monitors
+in, and the monitors find one further fault in the decode-domain reset run.
+
+## The cases
+
+| Case | Traffic | Reset | Access after the reset |
+|---|---|---|---|
+| `tests/cases/resets/trace_reset.json` | eight cores at about 80% of the port | trace domain, 1 us (100 ticks) at tick 1,200 | core frames on the pins from the first trace cycle after the reset |
+| `tests/cases/resets/sdram_reset.json` | eight cores at about 80% of the port | sdram domain, 30 us (3,000 ticks) at tick 1,200 | a start command in the first sdram cycle after the reset, or 50 us into the start-up wait |
+
+The cases lie in a folder of their own, so `make test-top` does not pick them
+up. A scenario gives a reset as an event, for example `{"event":
+"trace_reset", "at": 1200, "ticks": 100}`, and the testbench forces the
+domain's bit of `domain_reset_request` for that many ticks.
+
+Each case keeps its result free of the hardware's latency, as every model case
+must:
+
+- The port is idle for 64 ticks before a trace reset, so every frame before
+  it has been parsed when the streams close. The frames from the start of the
+  reset until frame alignment is found again are lost. The model takes that
+  time as 40 ticks and checks 4 and 200. The cores' SYNCs come 32 ticks apart
+  and the cores send no records while they resume, so that no stream rejoins
+  behind the release key, which would depend on the parser's timing per core.
+- The cores send no records for 6 us before the sdram reset and resume as it
+  begins. The model refuses a case in which a word is forwarded within 150
+  decode cycles (2 us) before the reset, because the capture's last word would
+  then depend on the record path.
+
+## What is checked
+
+Trace reset (`make test-top-trace-reset`, `tb/top/check_trace_reset.py`):
+
+- the buffer equals the model's: every open stream closes with
+  OPEN_GAP(FRAME_LOSS) keyed at the last timestamp it showed, and resumes at
+  its next SYNC behind a GAP that names that timestamp,
+- the DELAYF taps and the taps and slips in use are the same after the reset,
+  and no MOVE or LOADN pulse reaches a delay cell, so no training runs,
+- every enabled core writes records again after the reset, so frame alignment
+  was found again,
+- no port monitor reports.
+
+Sdram reset (`make test-top-sdram-reset`, `tb/top/check_sdram_reset.py`),
+once with each access:
+
+- the start command falls in INIT, where the specification refuses it, and
+  exactly one capture start (the case's own) reaches the decode domain,
+- the capture unit is IDLE after its start-up, with WRITE_POINTER 0, and the
+  trigger unit shows IDLE,
+- every buffer word and the three descriptor copies are unchanged, the SDRAM
+  sees no write after the reset, and the buffer ends at the model's last word,
+- the SDRAM model reports no timing violation (refresh owed, tRAS max and the
+  rest),
+- no port monitor reports, so the record FIFO took nothing during the reset
+  and the trigger unit forwarded nothing while the capture unit was not
+  running.
+
+## Port monitors
+
+The monitors run in every case of the top-level testbench, and each report
+fails the case.
+
+| Monitor | Clock | Fails on |
+|---|---|---|
+| frame FIFO write | trace_clk | a write while the trace or the decode domain is in reset |
+| frame FIFO read | decode_clk | a read while the decode or the trace domain is in reset |
+| record FIFO write port | decode_clk | a transfer while the decode or the sdram domain is in reset, or while the capture unit is in its start-up or IDLE |
+| record FIFO read and handoff | sdram_clk | a read, or a record handed to the capture unit, while the sdram or the decode domain is in reset |
+| capture start crossing | decode_clk | a start while the sdram domain is in reset, or more starts than the capture unit accepted in IDLE or HELD |
+
+A side learns of the other side's reset through a two-flop synchronizer and a
+register, so a transfer in the first 3 cycles of its own clock after the other
+side's reset is asserted is allowed. The same 3 cycles are allowed after the
+capture unit stops running. A transfer while a side's own domain is in reset
+is never allowed.
+
+## Results
+
+Commands, run on commit e13a137 (the model tests on fbcc963, whose testbench
+and model are the same):
+
+```sh
+make model-test
+make test-top
+make test-top-decode-reset
+make test-top-clock-loss
+make test-top-trace-reset
+make test-top-sdram-reset
+```
+
+| Target | Result | Wall time |
+|---|---|---|
+| `model-test` | pass, 470 tests (15 of them new) | 24 s |
+| `test-top` | pass, 19 of 19 cases, no monitor report | not timed |
+| `test-top-decode-reset` | pass, with one monitor report in its log (below) | 9 s |
+| `test-top-clock-loss` | pass, 16 of 16 phases | 4 s |
+| `test-top-trace-reset` | fail, listed miss (known issue 49) | 27 s |
+| `test-top-sdram-reset` | fail, listed miss (known issues 24, 50, 51) | 37 s |
+
+### Trace reset
+
+The streams close as specified: the first 567 words, the eight
+OPEN_GAP(FRAME_LOSS) records among them, equal the model's. The reset then
+reloads every delay cell and training runs again, so nothing is decoded after
+it before the run ends.
+
+```text
+202094 ns: tick 9392 trace-domain reset for 100 ticks
+203130 ns: tick 9495 trace-domain reset ends, the port carries a core frame
+203770 ns: trace reset: taps and slips kept on 0 of 17 lanes
+trace reset: 1011 MOVE and 1846 LOADN pulses to the delay cells after the reset
+trace reset: records written per core after the reset 0 0 0 0 0 0 0 0
+SDRAM buffer: 984 words expected, 567 seen, 417 mismatching
+monitors: 1 capture starts accepted by the capture unit, 1 crossed, 0 monitor errors
+```
+
+The same case was run on a copy of the RTL outside the repository in which the
+lane training is not reset by a register reset of the trace domain (its reset
+input gated off while the testbench holds the reset). There every check
+passed: the taps, slips and delay cells were kept, all eight cores decoded
+again, and the buffer equalled the model's 984 words with no counter
+differing. That run shows the case and the model's records after the reset to
+be right, and places the fault in the lane training's reset.
+
+### Sdram reset
+
+The buffer, the descriptor and the capture's end are as specified, and the
+start command is taken in INIT. Three faults remain:
+
+| Check | Start in the first cycle | Start in the start-up wait |
+|---|---|---|
+| capture starts in the decode domain (1 allowed) | 3 | 3 |
+| records forwarded while the capture unit is not running | 14 | 534 |
+| SDRAM timing violations | 2 | 2 |
+| buffer and descriptor words changed, SDRAM writes after the reset | 0, 0 | 0, 0 |
+| buffer against the model (306 words) | equal | equal |
+| capture unit after its start-up | IDLE | IDLE |
+
+```text
+202094 ns: tick 9392 sdram-domain reset for 3000 ticks, capture state 7
+202126 ns: ERROR: monitor: capture start 2 reached the decode domain, 1 accepted by the capture unit
+232137 ns: capture start in the first sdram cycle after the reset, capture state 0
+232178 ns: ERROR: monitor: capture start 3 reached the decode domain, 1 accepted by the capture unit
+232205 ns: ERROR: monitor: trigger unit forwarded a record while the capture unit is not running (state 0)
+274779 ns: SDRAM ERROR: refresh interval: 9 refreshes owed at 7812.5 ns each
+320727 ns: SDRAM ERROR: bank 0 open longer than tRAS max
+sdram reset: 0 of 1342 buffer and descriptor words changed, 318 written before the reset
+```
+
+The second start appears 32 ns into the reset, when the reset clears the start
+crossing's toggle, and the third is the refused start passed on. The decode
+side restarts for each, so the merge discards records and the trigger unit
+arms again (DISCARD_COUNT and TRIGGER_STATE differ from the model). It then
+forwards records into the record FIFO while the capture unit is in INIT. This
+confirms the last point of known issue 50. The record FIFO took nothing during
+the reset itself.
+
+### Decode-domain reset
+
+In `make test-top-decode-reset` the record FIFO hands a record to the capture
+unit 7 sdram cycles after the decode domain enters reset:
+
+```text
+195104 ns: decode-domain reset for 200 ns
+195168 ns: ERROR: monitor: record FIFO handed a record on 7 sdram cycles into a decode-domain reset
+```
+
+The record FIFO leaves the joint reset's read-side clear unused, so the words
+already in its read-ahead queue still reach the capture unit. The
+specification clears the record FIFO with its other side in a decode reset.
+The records are ones forwarded before the reset, so the buffer keeps records
+that the specification drops. The target's check counts the capture starts and
+the TRIGGER record only, so it still passes.
+
+### Bad runs
+
+Each target also runs bad inputs, which must fail:
+
+| Target | Bad run | Caught by |
+|---|---|---|
+| `test-top-trace-reset` | `+skip_domain_resets` | the check: no reset in the log |
+| `test-top-trace-reset` | `+plant_frame_read`, a frame FIFO read 500 ns into the reset | `monitor: frame FIFO read while the trace domain is in reset` |
+| `test-top-sdram-reset` | `+plant_stray_transfer`, valid and ready on the record FIFO's write port 10 us into the reset | `monitor: record FIFO written while the sdram domain is in reset` |
+| `test-top-sdram-reset` | `+skip_domain_resets` | the check: no reset in the log |
+
+All four were caught on e13a137. The other monitors (frame FIFO write, record
+FIFO read while the sdram domain is in reset) were not seen to fire on a
+planted fault.
+
+## Not run
+
+- A decode-domain reset in the model. The key of its OPEN_GAP(DECODE_RESET)
+  is not fixed by the specification.
+- The sdram case on RTL with the faults above fixed, so TRIGGER_STATE IDLE
+  after the reset and the merge's wait during it are checked only against the
+  model.
+- Resets at other points of the traffic, longer trace resets, an sdram reset
+  of a held capture, and the cases on the netlist or under Icarus.
