@@ -16,7 +16,7 @@ reset_stimulus = mkdir -p $(3) && rm -f $(3)/*.log $(3)/actual.hex && \
 
 # A 1 us trace reset in mid-traffic of eight cores, compared with the
 # reference model. Two bad runs must fail: one that skips the reset, and one
-# that takes a frame FIFO read in the middle of it.
+# that takes frame FIFO reads and writes in the middle of it.
 TOP_TRACE_RESET_DIR := $(TOP_RESET_DIR)/trace_reset
 
 test-top-trace-reset: $(TOP_RESET_BIN)
@@ -33,22 +33,23 @@ test-top-trace-reset: $(TOP_RESET_BIN)
 	if $(PYTHON) tb/top/check_trace_reset.py $$out/skip.log $$out/skip/actual.hex $$out/meta.json > $$out/skip_check.log; then \
 	  echo "$@: run without the reset passed the check (FAIL)"; verdict=1; \
 	else grep -m 1 "FAIL" $$out/skip_check.log; echo "$@: run without the reset caught (pass)"; fi; \
-	echo "$@: bad run with a frame FIFO read in the reset, log in $$out/plant.log"; \
+	echo "$@: bad run with frame FIFO reads and writes in the reset, log in $$out/plant.log"; \
 	mkdir -p $$out/plant; \
-	timeout 600 $(TOP_TB_BIN) +case=trace_reset +case_dir=$$out +out_dir=$$out/plant +plant_frame_read \
+	timeout 600 $(TOP_TB_BIN) +case=trace_reset +case_dir=$$out +out_dir=$$out/plant +plant_trace_transfers \
 	  > $$out/plant.log 2>&1; \
 	if grep -q "ERROR: monitor: frame FIFO read while the trace domain is in reset" $$out/plant.log \
+	   && grep -q "ERROR: monitor: frame FIFO written while the trace domain is in reset" $$out/plant.log \
 	   && ! $(PYTHON) tb/top/check_trace_reset.py $$out/plant.log $$out/plant/actual.hex $$out/meta.json > /dev/null; then \
-	  echo "$@: planted frame FIFO read caught (pass)"; \
-	else echo "$@: planted frame FIFO read not caught (FAIL)"; verdict=1; fi; \
+	  echo "$@: planted frame FIFO read and write caught (pass)"; \
+	else echo "$@: planted frame FIFO read or write not caught (FAIL)"; verdict=1; fi; \
 	if [ $$verdict -eq 0 ]; then echo "$@: pass"; else echo "$@: FAIL"; exit 1; fi
 
 TEST_TARGETS += test-top-trace-reset
 
 # A 30 us sdram reset in mid-traffic, with a capture start in the first sdram
 # cycle after it and, in a second run, one in the start-up wait. Both starts
-# must be refused. A bad run that hands the record FIFO a record in the
-# middle of the reset must fail. The runs go two at a time.
+# must be refused. A bad run with record FIFO writes and reads in the middle
+# of the reset must fail, and so must one without the reset. The runs go two at a time.
 TOP_SDRAM_RESET_DIR := $(TOP_RESET_DIR)/sdram_reset
 
 test-top-sdram-reset: $(TOP_RESET_BIN)
@@ -68,15 +69,16 @@ test-top-sdram-reset: $(TOP_RESET_BIN)
 	  $(PYTHON) tb/top/check_sdram_reset.py $$out/$$access.log $$out/$$access/actual.hex $$out/meta.json $$access \
 	    || verdict=1; \
 	done; \
-	echo "$@: bad runs with a record offered in the reset and without the reset, logs in $$out/plant.log and $$out/skip.log"; \
+	echo "$@: bad runs with record FIFO transfers in the reset and without the reset, logs in $$out/plant.log and $$out/skip.log"; \
 	timeout 600 $(TOP_TB_BIN) +case=sdram_reset +case_dir=$$out +out_dir=$$out/plant +sdram_reset_access=first \
-	  +plant_stray_transfer > $$out/plant.log 2>&1 & \
+	  +plant_sdram_transfers > $$out/plant.log 2>&1 & \
 	timeout 600 $(TOP_TB_BIN) +case=sdram_reset +case_dir=$$out +out_dir=$$out/skip +skip_domain_resets \
 	  > $$out/skip.log 2>&1; wait; \
 	if grep -q "ERROR: monitor: record FIFO written while the sdram domain is in reset" $$out/plant.log \
+	   && grep -q "ERROR: monitor: record FIFO read while the sdram domain is in reset" $$out/plant.log \
 	   && ! $(PYTHON) tb/top/check_sdram_reset.py $$out/plant.log $$out/plant/actual.hex $$out/meta.json first > /dev/null; then \
-	  echo "$@: planted record FIFO write caught (pass)"; \
-	else echo "$@: planted record FIFO write not caught (FAIL)"; verdict=1; fi; \
+	  echo "$@: planted record FIFO write and read caught (pass)"; \
+	else echo "$@: planted record FIFO write or read not caught (FAIL)"; verdict=1; fi; \
 	if $(PYTHON) tb/top/check_sdram_reset.py $$out/skip.log $$out/skip/actual.hex $$out/meta.json first > $$out/skip_check.log; then \
 	  echo "$@: run without the reset passed the check (FAIL)"; verdict=1; \
 	else grep -m 1 "FAIL" $$out/skip_check.log; echo "$@: run without the reset caught (pass)"; fi; \

@@ -1067,7 +1067,7 @@ module tb_top;
 
   function automatic void monitor_error(input string text);
     monitor_errors++;
-    if (monitor_errors <= 20) $display("%0d ns: ERROR: monitor: %s", longint'($realtime), text);
+    if (monitor_errors <= 50) $display("%0d ns: ERROR: monitor: %s", longint'($realtime), text);
   endfunction
 
   // frame FIFO, written in trace_clk and read in decode_clk
@@ -1116,32 +1116,41 @@ module tb_top;
     decode_sees_capture_stop <= capture_stopped ? decode_sees_capture_stop + 1 : 0;
   end
 
-  // +plant_frame_read takes a frame FIFO read in the middle of a trace reset
+  // +plant_trace_transfers takes a frame FIFO read and a frame FIFO write in
+  // the middle of a trace reset
   initial begin
-    if ($test$plusargs("plant_frame_read")) begin
+    if ($test$plusargs("plant_trace_transfers")) begin
       wait (trace_reset_done == 1'b0 && dut.trace_rst && trace_tick > 0 && delay_watched);
       #500.0;
-      $display("%0d ns: planted frame FIFO read for 4 decode cycles (plusarg)", longint'($realtime));
+      $display("%0d ns: planted frame FIFO reads and writes for 4 cycles each (plusarg)", longint'($realtime));
       @(posedge dut.decode_clk);
       force dut.core.capture.frame_fifo.read_voted = 1'b1;
       repeat (4) @(posedge dut.decode_clk);
       release dut.core.capture.frame_fifo.read_voted;
+      @(posedge trace_clk);
+      force dut.core.capture.frame_fifo.write_voted = 1'b1;
+      repeat (4) @(posedge trace_clk);
+      release dut.core.capture.frame_fifo.write_voted;
     end
   end
 
-  // +plant_stray_transfer shows a transfer on the record FIFO's write port
-  // in the middle of an sdram reset
+  // +plant_sdram_transfers shows a transfer on the record FIFO's write port
+  // and takes a record FIFO read in the middle of an sdram reset
   initial begin
-    if ($test$plusargs("plant_stray_transfer")) begin
+    if ($test$plusargs("plant_sdram_transfers")) begin
       wait (dut.sdram_rst && trace_tick > 0 && sdram_reset_release_ns < 0.0 && writes_before_reset >= 0);
       #10000.0;
-      $display("%0d ns: planted record FIFO valid and ready for 8 decode cycles (plusarg)", longint'($realtime));
+      $display("%0d ns: planted record FIFO writes and reads for 8 and 4 cycles (plusarg)", longint'($realtime));
       @(posedge dut.decode_clk);
       force dut.core.stream_valid = 1'b1;
       force dut.core.stream_ready = 1'b1;
       repeat (8) @(posedge dut.decode_clk);
       release dut.core.stream_valid;
       release dut.core.stream_ready;
+      @(posedge dut.sdram_core_clk);
+      force dut.core.records.fifo.read_voted = 1'b1;
+      repeat (4) @(posedge dut.sdram_core_clk);
+      release dut.core.records.fifo.read_voted;
     end
   end
 
