@@ -3,7 +3,7 @@
 Two top-level cases reset one clock domain alone in mid-traffic, as a write to
 DOMAIN_RESET would, and compare the SDRAM buffer with the reference model,
 which now models both resets. Port monitors in the testbench watch every
-crossing in every case. On commit e13a137 both reset targets fail, for the
+crossing in every case. On commit a27d1ca both reset targets fail, for the
 faults that known issues 24, 49, 50 and 51 describe, and both are listed in
 tests/known_misses.txt. Every case of `make test-top` passes with the monitors
 in, and the monitors find one further fault in the decode-domain reset run.
@@ -83,8 +83,7 @@ is never allowed.
 
 ## Results
 
-Commands, run on commit e13a137 (the model tests on fbcc963, whose testbench
-and model are the same):
+Commands, run on commit a27d1ca:
 
 ```sh
 make model-test
@@ -97,12 +96,12 @@ make test-top-sdram-reset
 
 | Target | Result | Wall time |
 |---|---|---|
-| `model-test` | pass, 470 tests (15 of them new) | 24 s |
+| `model-test` | pass, 470 tests (15 of them new) | 30 s |
 | `test-top` | pass, 19 of 19 cases, no monitor report | not timed |
-| `test-top-decode-reset` | pass, with one monitor report in its log (below) | 9 s |
-| `test-top-clock-loss` | pass, 16 of 16 phases | 4 s |
-| `test-top-trace-reset` | fail, listed miss (known issue 49) | 27 s |
-| `test-top-sdram-reset` | fail, listed miss (known issues 24, 50, 51) | 37 s |
+| `test-top-decode-reset` | pass, with one monitor report in its log (below) | 14 s |
+| `test-top-clock-loss` | pass, 16 of 16 phases | 5 s |
+| `test-top-trace-reset` | fail, listed miss (known issue 49) | 40 s |
+| `test-top-sdram-reset` | fail, listed miss (known issues 24, 50, 51) | 55 s |
 
 ### Trace reset
 
@@ -121,13 +120,14 @@ SDRAM buffer: 984 words expected, 567 seen, 417 mismatching
 monitors: 1 capture starts accepted by the capture unit, 1 crossed, 0 monitor errors
 ```
 
-The same case was run on a copy of the RTL outside the repository in which the
-lane training is not reset by a register reset of the trace domain (its reset
-input gated off while the testbench holds the reset). There every check
-passed: the taps, slips and delay cells were kept, all eight cores decoded
-again, and the buffer equalled the model's 984 words with no counter
-differing. That run shows the case and the model's records after the reset to
-be right, and places the fault in the lane training's reset.
+The same case was run with the testbench of commit bd9528b on a copy of the
+RTL outside the repository in which the lane training is not reset by a
+register reset of the trace domain (its reset input gated off while the
+testbench holds the reset). There every check passed: the taps, slips and
+delay cells were kept, all eight cores decoded again, and the buffer equalled
+the model's 984 words with no counter differing. That run shows the case and
+the model's records after the reset to be right, and places the fault in the
+lane training's reset.
 
 ### Sdram reset
 
@@ -186,13 +186,15 @@ Each target also runs bad inputs, which must fail:
 | Target | Bad run | Caught by |
 |---|---|---|
 | `test-top-trace-reset` | `+skip_domain_resets` | the check: no reset in the log |
-| `test-top-trace-reset` | `+plant_frame_read`, a frame FIFO read 500 ns into the reset | `monitor: frame FIFO read while the trace domain is in reset` |
-| `test-top-sdram-reset` | `+plant_stray_transfer`, valid and ready on the record FIFO's write port 10 us into the reset | `monitor: record FIFO written while the sdram domain is in reset` |
+| `test-top-trace-reset` | `+plant_trace_transfers`, frame FIFO reads and writes 500 ns into the reset | `monitor: frame FIFO read while the trace domain is in reset` and `frame FIFO written while the trace domain is in reset` |
+| `test-top-sdram-reset` | `+plant_sdram_transfers`, valid and ready on the record FIFO's write port and record FIFO reads 10 us into the reset | `monitor: record FIFO written while the sdram domain is in reset` and `record FIFO read while the sdram domain is in reset` |
 | `test-top-sdram-reset` | `+skip_domain_resets` | the check: no reset in the log |
 
-All four were caught on e13a137. The other monitors (frame FIFO write, record
-FIFO read while the sdram domain is in reset) were not seen to fire on a
-planted fault.
+All four were caught on a27d1ca. The capture start, forwarding and handoff
+reports fired on the RTL itself, as above. The reports for a frame FIFO or
+record FIFO transfer while the decode domain is in reset, for a handoff while
+the sdram domain is in reset and for a start while either domain is in reset
+were not seen to fire.
 
 ## Not run
 
