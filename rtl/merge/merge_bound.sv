@@ -145,6 +145,8 @@ module merge_bound
             end else if (good && (kind == KIND_SYNC || kind == KIND_GAP)) begin
               result.action = mode == MODE_FIRST ? ACT_PROBE : ACT_JOIN;
               result.hold   = HOLD_ALL;
+            end else if (good && kind == KIND_OPEN_GAP) begin
+              result.action = ACT_DROP;
             end else begin
               result.action = ACT_DISCARD;
             end

@@ -197,8 +197,7 @@ passes in `make test-top` and under the coverage build.
 | watchdog_reset_no_count (a line trigger with no post-trigger count, then a processor reset) | trigger_filter.sv 667 |
 | hung_core_overflow (a parser OPEN_GAP(OVERFLOW) on a stream the merge closed for stalling) | merge_bound.sv 131-132 |
 
-A fourth case, hung_core_clock_stop, failed and was not added, because the
-cases in tests/cases must pass. Core 3 hangs until the merge closes it for
+A fourth case, hung_core_clock_stop, failed on the RTL of 654a162. Core 3 hangs until the merge closes it for
 stalling, and the trace clock then stops for 5 us with core 3 still closed.
 The buffer was equal to the model, word for word, but the RTL counted a
 discard:
@@ -234,6 +233,12 @@ popped without a count), and the case is the following, from seed 89:
   "clock_stops": [{"at": 2000, "ticks": 500, "processor_reset": false}]
 }
 ```
+
+The case is now tests/cases/hung_core_clock_stop.json, and merge_bound.sv
+pops a parser OPEN_GAP in the join wait without a count. The case passes on
+that commit, as do hung_core, late_join and clock_stop_epoch run with it
+(`make test-top TOP_TB_CASES=...`). The coverage figures above are from the
+commits named there and were not measured again with the fix.
 
 ## Not run
 
