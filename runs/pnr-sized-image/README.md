@@ -22,6 +22,7 @@ Synthesis was `make synth` (partitioned, `-nowidelut`, 54 s).
 |---|---|---|---|---|---|
 | M1 | 018d148 | 70,285 (84%) | merge over three bands of the middle RAM rows | 1 to 4 | all four still in strict legalisation after 50 min, stopped |
 | M2 | efa953f | 70,256 (84%) | merge in one band between the two middle RAM rows (commit 8b68549), no flip-flops fixed | 1 to 4 | seeds 1 to 3 placed and routed eight iterations with 95,468 to 96,662 overused wires left, stopped after 2 h 35 min; seed 4 still in strict legalisation, stopped |
+| M3 | 654a162 (RTL and flow of efa953f) | 70,256 (84%) | as M2, with `--router2-heatmap` | 1 | placed as M2 seed 1, stopped after router2 iteration 1 to read the congestion maps |
 
 Commit efa953f is the RTL of 8b68549 with the register stand-ins kept in an
 instance of their own, so that a netlist simulation can drive them. Its
@@ -84,6 +85,48 @@ synthesis, against the specification's estimate of 4,000) and the bank array
 (11,591 and 632) hold half of it. Loosening the regions would trade the
 separation of the copies, which the requirements fix, for routability, so it
 was not tried.
+
+## Where the overuse sits
+
+Run M3 repeated M2 seed 1 on the same netlist (the RTL of efa953f, which
+654a162 still has) with `--router2-heatmap`, and was stopped after router2's
+first iteration. Placement was identical to M2 seed 1 (the same estimates,
+1,395 cells moved back, 98,249 overused wires). The congestion maps of that
+iteration give the cause more precisely than the cell counts above.
+
+Overuse summed over blocks of 16 columns by 12 rows is 9,000 to 11,200 in the
+blocks that cover X48 to X79, Y48 to Y83, and 1,100 to 3,800 in most other
+blocks, so the middle of the device, the merge band and the bank rows on
+either side of it, carries three to four times the overuse of the rest. By
+net, the merge's nets carry 45% of the summed overuse, the bank array 18%,
+the shared parser 9%, the trace capture 9% and the trigger unit 6%. The
+worst single nets are fan-outs that cross the merge band:
+
+| Net | Overuse on its wires |
+|---|---|
+| core.merge_start (capture start to the merge, trigger and banks) | 885 |
+| core.merge.loop_vote[605] to [612] (copy 0's voted choice, which steers the shared datapath) | 215 to 281 each |
+| core.merge.loop_vote[922] to [929] | 119 to 154 each |
+| core.banks.granted[0] to [7] (the shared write path's grants) | 155 to 187 each |
+| core.parser.window.control[77] to [80] | 147 to 210 each |
+
+```
+Info:     iter=1 wires=1264749 overused=98249 overuse=116086 archfail=NA
+WIRE_TYPE_H02,84439,99274,6618,615,58,3,1,0,
+WIRE_TYPE_H06,38419,35465,14265,4979,1748,506,115,7,
+WIRE_TYPE_V02,84466,91985,14208,1221,99,18,3,0,
+```
+
+The short wires (H02, V02) are the most overused, and the six-tile wires
+(H06) the most overused several times over, as in runs A to D of the first
+image. The steering vote of copy 0 is the merge's one-hot choice and its
+action, which select the released record among eight banks and pop the banks,
+so a few bits drive hundreds of LUTs spread between the merge band and the
+bank read side. The next run should register these steering bits once more
+near their users (one copy per bank row, from the voted value, as the output
+register already is), drive the capture start to its users through a
+register tree, and shrink the merge, since no placement option removes the
+demand in the middle rows.
 
 ## Not run or not checked
 
