@@ -4,6 +4,7 @@ module lane_training_serial #(
 ) (
   input  logic                        trace_clk,
   input  logic                        trace_rst,
+  input  logic                        setting_rst,
 
   // lane samples per copy
   input  logic [2:0][LANES-1:0][9:0]  history,
@@ -141,6 +142,7 @@ module lane_training_serial #(
     logic   lane_zero;
     logic   lane_up;
     logic   clear;
+    logic   forget;
     logic   sweep_clear;
     logic   bad;
     logic   first_bad;
@@ -229,6 +231,9 @@ module lane_training_serial #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]                       sweep_move_q;
   logic [2:0]                       move_step_q;
+  logic [2:0]                       kept_q;
+  logic [2:0]                       kept_voted;
+  logic [2:0]                       kept_mismatch;
 
   // per-lane results, three copies
   logic [2:0][LANES-1:0][6:0]       tap_q;
@@ -358,16 +363,25 @@ module lane_training_serial #(
       assign status = cur;
     end
 
+    // The lane settings and the flag that they are complete are kept through
+    // a trace reset by register, because the DELAYF taps cannot be read back.
+    // Only a clock loss or configuration clears them.
+    tmr_reg #(.WIDTH(1), .REPORT_MISMATCH(k == 0)) kept_copy (
+      .clk(trace_clk), .rst(setting_rst),
+      .copy_a(kept_q[(k + 1) % 3]), .copy_b(kept_q[(k + 2) % 3]),
+      .load(1'b1), .next(act.pass || (kept_voted[k] && !act.forget)), .q(kept_q[k]),
+      .voted(kept_voted[k]), .mismatch(kept_mismatch[k]));
+
     // one tap and one slip per lane, as in the DSSC detector DAQ firmware paper, section III-C
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
       tmr_reg #(.WIDTH(7), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) tap_copy (
-        .clk(trace_clk), .rst(trace_rst),
+        .clk(trace_clk), .rst(setting_rst),
         .copy_a(tap_q[(k + 1) % 3][l]), .copy_b(tap_q[(k + 2) % 3][l]),
         .load(tap_write_q[l]), .next(tap_value_q), .q(tap_q[k][l]), .voted(tap_voted[k][l]),
         .mismatch(tap_mismatch[k][l]));
 
       tmr_reg #(.WIDTH(3), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) slip_copy (
-        .clk(trace_clk), .rst(trace_rst),
+        .clk(trace_clk), .rst(setting_rst),
         .copy_a(slip_q[(k + 1) % 3][l]), .copy_b(slip_q[(k + 2) % 3][l]),
         .load(slip_write_q[l]), .next(slip_value_q), .q(slip_q[k][l]), .voted(slip_voted[k][l]),
         .mismatch(slip_mismatch[k][l]));
@@ -518,14 +532,21 @@ module lane_training_serial #(
     always_comb begin
       from_phase = '0;
 
-      // reset every delay cell and the results
-      from_phase[LOAD_BIT].clear     = 1'b1;
-      from_phase[LOAD_BIT].lane_zero = 1'b1;
-      if (reached(cur.step, LOAD_END)) begin
+      // Find frame alignment again on the kept settings after a reset by
+      // register. Otherwise reset every delay cell and the results.
+      if (kept_voted[k]) begin
+        from_phase[LOAD_BIT].go        = 1'b1;
+        from_phase[LOAD_BIT].phase     = P_LOCK_WAIT;
+        from_phase[LOAD_BIT].step_zero = 1'b1;
+      end else if (reached(cur.step, LOAD_END)) begin
+        from_phase[LOAD_BIT].clear     = 1'b1;
+        from_phase[LOAD_BIT].lane_zero = 1'b1;
         from_phase[LOAD_BIT].go        = 1'b1;
         from_phase[LOAD_BIT].phase     = override_enable ? P_PICK : P_SETTLE;
         from_phase[LOAD_BIT].step_zero = 1'b1;
       end else begin
+        from_phase[LOAD_BIT].clear      = 1'b1;
+        from_phase[LOAD_BIT].lane_zero  = 1'b1;
         from_phase[LOAD_BIT].step_count = 1'b1;
       end
 
@@ -663,9 +684,11 @@ module lane_training_serial #(
         from_phase[RUN_BIT].go        = 1'b1;
         from_phase[RUN_BIT].phase     = P_LOAD;
         from_phase[RUN_BIT].step_zero = 1'b1;
+        from_phase[RUN_BIT].forget    = 1'b1;
       end
 
       from_phase[FAIL_BIT].fail       = 1'b1;
+      from_phase[FAIL_BIT].forget     = 1'b1;
       from_phase[FAIL_BIT].fail_count = cur.attempts != 8'hff;
       from_phase[FAIL_BIT].go         = 1'b1;
       from_phase[FAIL_BIT].phase      = P_LOAD;
@@ -859,7 +882,8 @@ module lane_training_serial #(
 
   // Drive the delay cells from registers to keep MOVE free of voter glitches.
   // A MOVE pulse falls in the first clock of the step after its decision, so
-  // that DIRECTION and LOADN have settled a clock before it.
+  // that DIRECTION and LOADN have settled a clock before it. LOADN is high in
+  // reset, so that a trace reset leaves the taps where they are.
   logic sweep_move_voted;
   logic move_step_voted;
 
@@ -870,7 +894,7 @@ module lane_training_serial #(
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
-      delay_loadn     <= '0;
+      delay_loadn     <= '1;
       delay_move      <= '0;
       delay_direction <= '0;
     end else begin
@@ -879,7 +903,8 @@ module lane_training_serial #(
         logic moved;
         swept              = status.lane == LANE_BITS'(l);
         moved              = status.move_lane == LANE_BITS'(l);
-        delay_loadn[l]     <= !(in_phase(status.phase, P_LOAD) || (moved && status.move_start && status.move_reload));
+        delay_loadn[l]     <= !((in_phase(status.phase, P_LOAD) && !kept_voted[0])
+                                || (moved && status.move_start && status.move_reload));
         delay_move[l]      <= (swept && sweep_move_voted) || (moved && move_step_voted);
         delay_direction[l] <= moved && status.move_down;
       end
@@ -893,6 +918,6 @@ module lane_training_serial #(
   assign trained           = in_phase(status.phase, P_RUN);
   assign training_failed   = status.failed;
   assign training_attempts = status.attempts;
-  assign vote_mismatch     = |mismatch | |tap_mismatch | |slip_mismatch | |parity_bad;
+  assign vote_mismatch     = |mismatch | |kept_mismatch | |tap_mismatch | |slip_mismatch | |parity_bad;
 
 endmodule

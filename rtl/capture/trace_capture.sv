@@ -7,6 +7,7 @@ module trace_capture #(
   input  logic                        trace_rst,
   input  logic                        decode_clk,
   input  logic                        decode_rst,
+  input  logic                        por,
 
   // lanes and delay cells (trace_clk)
   input  logic [LANES-1:0]            lane_delayed,
@@ -73,8 +74,14 @@ module trace_capture #(
   logic [2:0]             running;
   logic                   training_mismatch;
 
+  // Clear the lane settings, and so arm training, at configuration and on the
+  // monitor's clock-loss request only. A trace reset by register keeps them.
+  logic setting_rst;
+
+  reset_sync setting_reset (.clk(trace_clk), .rst_in(por || trace_reset_request), .rst_out(setting_rst));
+
   lane_training_serial #(.LANES(LANES)) training (
-    .trace_clk, .trace_rst, .history, .beat, .idle_valid, .idle_error,
+    .trace_clk, .trace_rst, .setting_rst, .history, .beat, .idle_valid, .idle_error,
     .delay_loadn, .delay_move, .delay_direction, .delay_cflag,
     .train_start, .override_enable, .override_tap, .override_slip,
     .slip, .beat_index, .beat_next, .aligned, .running,

@@ -151,6 +151,7 @@ module eltanin_core
     .trace_rst            (trace_rst),
     .decode_clk           (decode_clk),
     .decode_rst           (decode_rst),
+    .por                  (!pll_locked),
     .lane_delayed         (lane_delayed),
     .delay_loadn          (delay_loadn),
     .delay_move           (delay_move),

@@ -16,14 +16,28 @@ module tb_lane_training_serial;
   localparam logic [7:0] DATA_EDGES    = 8'b1000_1011;
   localparam logic [7:0] CONTROL_EDGES = 8'b0000_0011;
 
-  // clock and reset
+  // clock and resets
+  // The reference keeps its own reset. The serial unit's trace reset also
+  // follows a reset by register and a clock loss, and its settings reset
+  // follows a clock loss only. +plant_setting_reset ties the settings reset
+  // to every trace reset, which must fail the reset-by-register test.
   logic trace_clk = 1'b0;
   logic por       = 1'b1;
+  logic register_reset = 1'b0;
+  logic clock_loss     = 1'b0;
+  logic plant_setting_reset;
+  logic reference_rst;
   logic trace_rst;
+  logic setting_rst;
+
+  initial plant_setting_reset = $test$plusargs("plant_setting_reset");
 
   always #5000 trace_clk = ~trace_clk;
 
-  reset_sync trace_reset (.clk(trace_clk), .rst_in(por), .rst_out(trace_rst));
+  reset_sync reference_reset (.clk(trace_clk), .rst_in(por), .rst_out(reference_rst));
+  reset_sync trace_reset (.clk(trace_clk), .rst_in(por | register_reset | clock_loss), .rst_out(trace_rst));
+  reset_sync setting_reset (.clk(trace_clk), .rst_in(por | clock_loss | (plant_setting_reset & register_reset)),
+                            .rst_out(setting_rst));
 
   // seeded generator, so that a run can be repeated
   int unsigned rng_state = 32'd1;
@@ -44,6 +58,10 @@ module tb_lane_training_serial;
   logic [LANES-1:0] lane_pin = '0;
   int               lane_force = -1;
   logic             traffic = 1'b0;
+  logic [15:0]      traffic_recent = '0;
+
+  // note recent traffic, so that the idle check skips bits still in the lanes
+  always @(posedge trace_clk) traffic_recent <= {traffic_recent[14:0], traffic};
 
   task automatic arrive(input int lane, input logic value);
     int late;
@@ -103,6 +121,10 @@ module tb_lane_training_serial;
 
   int delay_tap [2][LANES];
 
+  logic [1:0] unit_rst;
+
+  assign unit_rst = {trace_rst, reference_rst};
+
   for (genvar u = 0; u < 2; u++) begin : gen_unit
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
       DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
@@ -112,13 +134,13 @@ module tb_lane_training_serial;
     end
 
     capture_lanes #(.LANES(LANES)) lanes (
-      .trace_clk, .trace_rst, .lane_delayed(delayed[u]), .slip(slip[u]),
+      .trace_clk, .trace_rst(unit_rst[u]), .lane_delayed(delayed[u]), .slip(slip[u]),
       .history(history[u]), .beat(beat[u]));
 
-    // idle check on every beat, as frame assembly does once a frame
+    // idle check on every beat outside traffic, as frame assembly does on idle frames
     for (genvar k = 0; k < 3; k++) begin : gen_idle
       always_comb begin
-        idle_valid[u][k] = aligned[u][k];
+        idle_valid[u][k] = aligned[u][k] && !traffic && traffic_recent == '0;
         for (int l = 0; l < LANES - 1; l++)
           idle_error[u][k][l] = beat[u][k][l] != {DATA_EDGES[2 * beat_index[u][k]], DATA_EDGES[2 * beat_index[u][k] + 1]};
       end
@@ -126,7 +148,7 @@ module tb_lane_training_serial;
   end
 
   lane_training #(.LANES(LANES)) reference (
-    .trace_clk, .trace_rst, .history(history[0]), .beat(beat[0]),
+    .trace_clk, .trace_rst(reference_rst), .history(history[0]), .beat(beat[0]),
     .idle_valid(idle_valid[0]), .idle_error(idle_error[0]),
     .delay_loadn(delay_loadn[0]), .delay_move(delay_move[0]),
     .delay_direction(delay_direction[0]), .delay_cflag(delay_cflag[0]),
@@ -137,7 +159,7 @@ module tb_lane_training_serial;
     .training_attempts(training_attempts[0]), .vote_mismatch(vote_mismatch[0]));
 
   lane_training_serial #(.LANES(LANES)) dut (
-    .trace_clk, .trace_rst, .history(history[1]), .beat(beat[1]),
+    .trace_clk, .trace_rst, .setting_rst, .history(history[1]), .beat(beat[1]),
     .idle_valid(idle_valid[1]), .idle_error(idle_error[1]),
     .delay_loadn(delay_loadn[1]), .delay_move(delay_move[1]),
     .delay_direction(delay_direction[1]), .delay_cflag(delay_cflag[1]),
@@ -195,6 +217,23 @@ module tb_lane_training_serial;
             && dut.gen_copy[k].timeout_q != (dut.gen_copy[k].cur.step == 8'd255))
           early_terms++;
       end
+    end
+  end
+
+  // Count what would disturb the kept settings: a LOADN or MOVE pulse at any
+  // delay cell, and every clock of the serial unit in a training phase.
+  logic watch_cells = 1'b0;
+  int   cell_loads  = 0;
+  int   cell_moves  = 0;
+  int   train_steps = 0;
+
+  always @(posedge trace_clk) begin
+    if (watch_cells) begin
+      if (delay_loadn[1] != '1) cell_loads++;
+      if (delay_move[1] != '0) cell_moves++;
+      if (dut.status.phase == dut.P_SETTLE || dut.status.phase == dut.P_SWEEP || dut.status.phase == dut.P_PICK
+          || dut.status.phase == dut.P_MEASURE || dut.status.phase == dut.P_SLIP)
+        train_steps++;
     end
   end
 
@@ -475,6 +514,68 @@ module tb_lane_training_serial;
       if (lane_errors[1][9] != 8'hff) fail("counter with bad parity not set to 255");
     end
     end_test("upsets");
+
+    // Reset the trace domain by register for 1 us while core frames are on
+    // the port. The taps, slips and delay cells must stay as they are, no
+    // training phase may run, and frame alignment must return in traffic.
+    begin_test("trace reset by register in traffic");
+    begin
+      logic [LANES-1:0][6:0] kept_tap;
+      logic [LANES-1:0][2:0] kept_slip;
+      int                    kept_cell [LANES];
+      int                    relock;
+      kept_tap  = lane_tap[1];
+      kept_slip = lane_slip[1];
+      for (int l = 0; l < LANES; l++) kept_cell[l] = delay_tap[1][l];
+      cell_loads  = 0;
+      cell_moves  = 0;
+      train_steps = 0;
+      watch_cells = 1'b1;
+      traffic     = 1'b1;
+      repeat (50) @(posedge trace_clk);
+      register_reset = 1'b1;
+      repeat (100) @(posedge trace_clk);
+      register_reset = 1'b0;
+      @(posedge trace_clk iff !trace_rst);
+      wait_trained(1, LIMIT_CYCLES, relock);
+      repeat (200) @(posedge trace_clk);
+      $display("  aligned again %0d clocks after the release, in traffic; %0d LOADN and %0d MOVE clocks, %0d training clocks",
+               relock, cell_loads, cell_moves, train_steps);
+      if (!trained[1]) fail("serial unit not aligned after the reset");
+      if (relock > 100) fail($sformatf("alignment took %0d clocks", relock));
+      if (cell_loads != 0 || cell_moves != 0) fail("delay cells moved");
+      if (train_steps != 0) fail("training ran after a reset by register");
+      if (lane_errors[1][FC] != 8'd0) fail($sformatf("%0d frame-control errors in traffic", lane_errors[1][FC]));
+      traffic = 1'b0;
+      repeat (20) @(posedge trace_clk);
+      watch_cells = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_tap[1][l] != kept_tap[l] || lane_slip[1][l] != kept_slip[l])
+          fail($sformatf("lane %0d tap %0d slip %0d, before the reset %0d %0d", l, lane_tap[1][l], lane_slip[1][l],
+                         kept_tap[l], kept_slip[l]));
+        if (delay_tap[1][l] != kept_cell[l])
+          fail($sformatf("lane %0d delay cell at tap %0d, before the reset %0d", l, delay_tap[1][l], kept_cell[l]));
+      end
+      check_alignment(1, "trace reset by register");
+      if (lane_errors[1] != '0) fail("lane errors after the reset");
+    end
+    end_test("trace reset by register in traffic");
+
+    // a clock loss clears the settings and trains again
+    begin_test("trace reset after a clock loss");
+    begin
+      train_steps = 0;
+      watch_cells = 1'b1;
+      @(posedge trace_clk);
+      clock_loss = 1'b1;
+      repeat (100) @(posedge trace_clk);
+      clock_loss = 1'b0;
+      train_and_compare("trace reset after a clock loss", 1'b1);
+      watch_cells = 1'b0;
+      $display("  %0d training clocks", train_steps);
+      if (train_steps < 1000) fail("no training after a clock loss");
+    end
+    end_test("trace reset after a clock loss");
 
     begin_test("registered next-state terms");
     $display("  %0d uses of a registered term that differed from its live value", early_terms);

@@ -22,7 +22,8 @@ $(TRAINING_RUN)/tb_lane_training_serial: $(TRAINING_SIM) $(TRAINING_TB)
 	  -Wno-TIMESCALEMOD --top-module tb_lane_training_serial -Mdir $(TRAINING_RUN)/obj \
 	  -o ../tb_lane_training_serial $(TRAINING_SIM) $(TRAINING_TB)
 
-# run every seed and fail if any of them fails or ends without its count line
+# Run every seed and fail if any of them fails or ends without its count line,
+# then check that a settings reset planted on every trace reset is caught.
 test-training: lint-training $(TRAINING_RUN)/tb_lane_training_serial
 	@pass=0; fail=0; \
 	for seed in $(TRAINING_SEEDS); do \
@@ -32,6 +33,11 @@ test-training: lint-training $(TRAINING_RUN)/tb_lane_training_serial
 	    pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	  grep -E '^[0-9]+ (test|pass|FAIL|ERROR)|trained after|^[0-9]+ passed' $(TRAINING_RUN)/seed$$seed.log | head -60; \
 	done; \
+	echo "== serial lane training seed 1, settings reset with every trace reset (planted)"; \
+	$(TRAINING_RUN)/tb_lane_training_serial +seed=1 +plant_setting_reset > $(TRAINING_RUN)/planted.log 2>&1; \
+	grep -E 'aligned again|^[0-9]+ (pass|FAIL): trace reset' $(TRAINING_RUN)/planted.log; \
+	if grep -q 'FAIL: trace reset by register in traffic' $(TRAINING_RUN)/planted.log; then \
+	  echo "planted settings reset: caught"; else echo "planted settings reset: not caught"; fail=$$((fail + 1)); fi; \
 	echo "serial lane training: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
