@@ -13,9 +13,20 @@ module pulse_crossing (
   logic [2:0] toggle_seen;
   logic [0:0] seen_voted   [3];
   logic [0:0] last_voted   [3];
-  logic [1:0] settle_next  [3];
-  logic [1:0] settle_voted [3];
-  logic       settled;
+
+  // reset the toggle pair as one unit
+  // Either domain's reset clears both toggles at once, and each side leaves
+  // reset through its own synchronizer once both domains have, so a reset of
+  // one side alone can neither make a pulse nor leave a stale toggle behind.
+  // A pulse taken while either side is in reset is dropped.
+  logic pair_rst;
+  logic source_pair_rst;
+  logic target_pair_rst;
+
+  assign pair_rst = source_rst || target_rst;
+
+  reset_sync source_reset (.clk(source_clk), .rst_in(pair_rst), .rst_out(source_pair_rst));
+  reset_sync target_reset (.clk(target_clk), .rst_in(pair_rst), .rst_out(target_pair_rst));
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -26,7 +37,7 @@ module pulse_crossing (
 
   tmr_field #(.WIDTH(1)) source_toggle (
     .clk        (source_clk),
-    .rst        (source_rst),
+    .rst        (source_pair_rst),
     .copy_next  (toggle_next),
     .copy_voted (toggle_voted),
     .value      (),
@@ -37,7 +48,7 @@ module pulse_crossing (
   for (genvar k = 0; k < 3; k++) begin : gen_sync
     sync_bits #(.WIDTH(1)) toggle_sync (
       .clk (target_clk),
-      .rst (target_rst),
+      .rst (target_pair_rst),
       .d   (toggle_voted[k]),
       .q   (toggle_seen[k])
     );
@@ -54,33 +65,15 @@ module pulse_crossing (
 
   tmr_field #(.WIDTH(1)) target_last (
     .clk        (target_clk),
-    .rst        (target_rst),
+    .rst        (target_pair_rst),
     .copy_next  (seen_voted),
     .copy_voted (last_voted),
     .value      (),
     .mismatch   ()
   );
 
-  // count the synchronizer refill after a target reset
-  // The synchronizers restart at zero while the source toggle keeps its
-  // level, so the first two samples after a reset of the target alone would
-  // read as a pulse. Pulses stay masked until the reference has caught up.
-  for (genvar k = 0; k < 3; k++) begin : gen_settle
-    assign settle_next[k] = settle_voted[k] == 2'd3 ? settle_voted[k] : settle_voted[k] + 2'd1;
-  end
-
-  tmr_field #(.WIDTH(2)) target_settle (
-    .clk        (target_clk),
-    .rst        (target_rst),
-    .copy_next  (settle_next),
-    .copy_voted (settle_voted),
-    .value      (),
-    .mismatch   ()
-  );
-
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign settled   = settle_voted[0] == 2'd3;
-  assign pulse_out = settled && (seen_voted[0][0] ^ last_voted[0][0]);
+  assign pulse_out = seen_voted[0][0] ^ last_voted[0][0];
 
 endmodule
