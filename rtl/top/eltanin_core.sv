@@ -493,6 +493,30 @@ module eltanin_core
     .q   (lines)
   );
 
+  // return the trigger unit to IDLE with an sdram reset
+  // The capture unit is not running after its reset, so the trigger unit must
+  // forward nothing until the next start. The reset is taken into decode_clk
+  // first, so that the trigger unit enters and leaves it on a clock edge
+  // while the merge beside it runs on.
+  logic sdram_reset_seen;
+  logic trigger_rst_local;
+  logic trigger_rst;
+
+  sync_bits #(.WIDTH(1)) sdram_reset_sync (
+    .clk (decode_clk),
+    .rst (decode_rst),
+    .d   (sdram_rst),
+    .q   (sdram_reset_seen)
+  );
+
+  assign trigger_rst_local = decode_rst || sdram_reset_seen;
+
+  DCCA trigger_reset_buffer (
+    .CLKI (trigger_rst_local),
+    .CE   (1'b1),
+    .CLKO (trigger_rst)
+  );
+
   // The merge reports idle when no record is left in its pipeline or its
   // output queue. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -500,7 +524,7 @@ module eltanin_core
   // built.
   trigger_filter trigger (
     .clk                 (decode_clk),
-    .rst                 (decode_rst),
+    .rst                 (trigger_rst),
     .in_valid            (merged_valid),
     .in_record           (merged_record),
     .in_parity           (merged_parity),
