@@ -331,11 +331,16 @@ module eltanin_core
   logic       decode_running;
   logic       trigger_arm;
 
-  // capture unit states RUN, CLOSE and REFRESH are a running capture
-  // The flag is registered in sdram_clk, so that no LUT glitch reaches the synchronizer.
+  // capture unit states RUN, CLOSE, REFRESH and DESC_WRITE are a running capture
+  // The flag is registered in sdram_clk, so that no LUT glitch reaches the
+  // synchronizer. DESC_WRITE counts, because a start and a TRIGGER record
+  // write the descriptor with the capture running. A decode reset ending
+  // there must still restart the trigger unit, since the start toggle that
+  // it cleared is not sent again.
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) sdram_running <= 1'b0;
-    else           sdram_running <= capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9;
+    else           sdram_running <= capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9
+                                 || capture_state == 4'd10;
   end
 
   sync_bits #(.WIDTH(1)) running_sync (
