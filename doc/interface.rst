@@ -974,7 +974,9 @@ Every merge register is in the ``decode`` domain.
 Trigger and filter (0x0400)
 ---------------------------
 
-Every trigger and filter register is in the ``decode`` domain. Source numbers
+Every trigger and filter register is in the ``decode`` domain. The unit is
+also reset by an ``sdram`` reset, which clears TRIGGER_STATUS and the counters
+below as a decode reset does and keeps the RW registers. Source numbers
 are those of the TRIGGER record (1 error line, 2 watchdog line, 3 address
 match, 4 ordered pair, 5 host command), and bit :math:`n` of a source mask
 stands for source :math:`n`.

@@ -524,8 +524,8 @@ Lane training
 Training sets the tap and bit slip of every lane from idle frames. The taps of
 a ``DELAYF`` can only be reset to their initial value and stepped, so they are
 moved only during training, and training runs only while every stream is
-closed. It runs when the trace domain leaves reset after the trace clock
-returns from a loss, and when you write the training command. A training
+closed. It runs after configuration, when the trace domain leaves reset after
+a trace clock loss, and when you write the training command. A training
 command first closes every stream with an OPEN_GAP(FRAME_LOSS), because no
 frames are written while training runs.
 
@@ -631,6 +631,19 @@ see `Assumptions`_), so training ends at least 24.7 us before the first core
 frame can arrive. The margin covers a steady time of up to 29.7 us, or a
 processor that sends as few as 1,430 idle frames. A training
 command in traffic has no such bound, because it first waits for idle frames.
+
+The tap and slip of every lane (LANE_SETTING) are kept through a trace reset
+by register, together with a flag that a training has passed with them. They
+have a reset of their own, which is asserted at configuration and by the
+clock monitor's loss request, so a clock loss clears them along with the
+trace domain and a reset by register does not. The training command and a
+failed attempt clear the flag. When the trace domain leaves reset with the
+flag set, the engine does not train. It keeps LOADN high and moves no tap,
+waits 4 steps, finds the frame-control pattern and checks it over 32 clocks as
+at the end of training. This takes 48 clocks (0.48 us) in the unit test, in
+traffic as well as on idle frames, because the frame-control lane carries its
+pattern in every frame. If the pattern is not found or the check fails, the
+attempt fails and training runs.
 
 Lane checking in traffic
 ------------------------
@@ -2365,6 +2378,15 @@ is released. No port accepts a transfer while the logic behind it is in reset:
 a register access ends with ``bus_err``, a FIFO shows full to its writer and
 empty to its reader, and the receive FIFO drops frames and counts them.
 
+A pulse crossing (the capture start) has no acknowledge. Either domain's reset
+clears its source toggle and its target synchronizers at once, and each side
+leaves that reset through its own synchronizer once both domains are out of
+reset. A reset of either side therefore never makes a pulse. A pulse sent
+while either side is in reset, or still on its way when a reset begins, is
+dropped. For the capture start this is covered by the decode side, which
+treats the end of a decode reset in a running capture as a start, and by the
+sdram side, whose reset ends the capture that the start began.
+
 RW registers keep their values through a reset of their own domain (they take
 their reset values at configuration). Every other register and all state of
 the domain are cleared, except where the table says otherwise.
@@ -2395,7 +2417,8 @@ the domain are cleared, except where the table says otherwise.
        `Decode-domain reset`_)
    * - sdram
      - controller, capture state, record FIFO and readout FIFO (with their
-       other sides), SDRAM counters
+       other sides), SDRAM counters, and the trigger and filter unit with its
+       counters (see below)
      - RW registers, SDRAM contents and descriptor
      - none. A running capture ends, a held one is restored by the start-up
        sequence
@@ -2417,7 +2440,10 @@ After a trace reset by register, the kept taps and slips are used, frame
 alignment is found again on ``trace_frame``, and no training runs. After a
 trace clock loss, the supervisor holds the trace domain in reset while the
 merge drains, releases it once the clock has run for TRACE_STEADY_TIME bus
-cycles, and training runs before frames are written.
+cycles, and training runs before frames are written. The trace domain tells
+the two causes apart by the clock monitor's loss request, which also resets
+the kept lane settings (see `Lane training`_). A reset by register does not
+reach them.
 
 After a decode reset, the parsers drop their bytes until the next capture
 start. If the capture is running, the end of the reset is itself a capture
@@ -2426,10 +2452,16 @@ and the trigger unit writes its TIMEBASE and arms again by ARM_MODE. A trigger
 already recorded in the capture keeps its position until a new TRIGGER record
 is written.
 
-During a reset of ``sdram``, the record FIFO accepts nothing and the merge
-waits. A long hold (DOMAIN_HOLD) can therefore fill the banks, and the parsers
-then close their streams with BANK_FULL. After the reset the capture unit is
-not running, so the trigger unit forwards nothing.
+A reset of ``sdram`` also resets the trigger and filter unit, two decode
+cycles after it is asserted and released, because the capture unit is not
+running after the reset. The trigger unit is then IDLE and forwards nothing
+until the next capture start, and its status and counters are cleared as in
+a decode reset. While the trigger unit is in reset it takes the records that
+the merge releases and drops them uncounted, so the banks do not fill during
+a long hold (DOMAIN_HOLD). The record FIFO accepts nothing during the reset.
+The capture unit's running flag, which the decode side reads at the end of a
+decode reset, counts the descriptor writes of a running capture, so that a
+decode reset ending during one still restarts the trigger unit.
 
 A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
 effect after the reply to that write is sent. The supervisor applies it
