@@ -363,9 +363,9 @@ module lane_training_serial #(
       assign status = cur;
     end
 
-    // The lane settings and the flag that they are complete are kept through
-    // a trace reset by register, because the DELAYF taps cannot be read back.
-    // Only a clock loss or configuration clears them.
+    // Keep the lane settings and the flag that they are complete through a
+    // trace reset by register, because the DELAYF taps cannot be read back.
+    // Their own reset comes from configuration and a clock loss only.
     tmr_reg #(.WIDTH(1), .REPORT_MISMATCH(k == 0)) kept_copy (
       .clk(trace_clk), .rst(setting_rst),
       .copy_a(kept_q[(k + 1) % 3]), .copy_b(kept_q[(k + 2) % 3]),
