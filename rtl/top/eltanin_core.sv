@@ -294,14 +294,43 @@ module eltanin_core
 
   // The start command is taken in the SDRAM domain, as the capture unit's
   // register is, and reaches the decode domain as a toggle.
-  logic decode_start;
-  logic decode_released;
-  logic merge_start;
+  logic       decode_start;
+  logic       decode_released;
+  logic       merge_start;
+  logic [3:0] capture_state;
+
+  // pass on only the starts that the capture unit takes
+  // The capture unit refuses a start outside IDLE and HELD, and while a
+  // refresh or self-refresh is due, without a sign of it. A start is noted
+  // here and crosses once the capture unit reaches RUN after CLOSE and
+  // DESC_WRITE, and any other state drops it.
+  logic [0:0] start_noted_next  [3];
+  logic [0:0] start_noted_voted [3];
+  logic       start_taken;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_start_noted
+    assign start_noted_next[k] = (capture_start && (capture_state == 4'd6 || capture_state == 4'd11)
+                                  && !self_refresh_request)
+                              || (start_noted_voted[k][0] && (capture_state == 4'd8 || capture_state == 4'd10));
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) start_noted (
+    .clk        (sdram_clk),
+    .rst        (sdram_rst),
+    .copy_next  (start_noted_next),
+    .copy_voted (start_noted_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign start_taken = start_noted_voted[0][0] && capture_state == 4'd7;
 
   pulse_crossing start_crossing (
     .source_clk  (sdram_clk),
     .source_rst  (sdram_rst),
-    .pulse_in    (capture_start),
+    .pulse_in    (start_taken),
     .target_clk  (decode_clk),
     .target_rst  (decode_rst),
     .pulse_out   (decode_start)
@@ -326,7 +355,6 @@ module eltanin_core
 
   // After a decode reset in a running capture the trigger unit starts again,
   // two cycles later than the merge so that the running flag has crossed.
-  logic [3:0] capture_state;
   logic       sdram_running;
   logic       decode_running;
   logic       trigger_arm;
