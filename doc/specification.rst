@@ -2385,7 +2385,10 @@ reset. A reset of either side therefore never makes a pulse. A pulse sent
 while either side is in reset, or still on its way when a reset begins, is
 dropped. For the capture start this is covered by the decode side, which
 treats the end of a decode reset in a running capture as a start, and by the
-sdram side, whose reset ends the capture that the start began.
+sdram side, whose reset ends the capture that the start began. The capture
+start enters its crossing only when the capture unit has taken it and
+reached RUN, so a start that the capture unit refuses, such as one given
+during its start-up after an sdram reset, never reaches the decode side.
 
 RW registers keep their values through a reset of their own domain (they take
 their reset values at configuration). Every other register and all state of
