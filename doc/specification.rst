@@ -2463,12 +2463,11 @@ a decode reset. While the trigger unit is in reset it takes the records that
 the merge releases and drops them uncounted, so the banks do not fill during
 a long hold (DOMAIN_HOLD). The record FIFO accepts nothing during the reset.
 
-The decode side reads the capture unit's running flag at the end of a decode
-reset. The flag is taken from the capture unit's state (RUN, CLOSE, REFRESH
-and DESC_WRITE), so a decode reset that ends while a running capture writes
-its descriptor still restarts the trigger unit. The flag is also set while
-an idle or held capture refreshes or writes its descriptor (see the
-known-issues list).
+The decode side reads a running flag from the sdram side at the end of a
+decode reset. The flag is set by the start that crosses and stays set while
+the capture unit is in RUN, CLOSE, REFRESH or DESC_WRITE, so it covers the
+descriptor writes of a running capture and not the refreshes of an idle or
+held one.
 
 A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
 effect after the reply to that write is sent. The supervisor applies it

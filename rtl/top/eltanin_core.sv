@@ -359,16 +359,35 @@ module eltanin_core
   logic       decode_running;
   logic       trigger_arm;
 
-  // capture unit states RUN, CLOSE, REFRESH and DESC_WRITE are a running capture
-  // The flag is registered in sdram_clk, so that no LUT glitch reaches the
-  // synchronizer. DESC_WRITE counts, because a start and a TRIGGER record
-  // write the descriptor with the capture running. A decode reset ending
-  // there must still restart the trigger unit, since the start toggle that
-  // it cleared is not sent again.
+  // note a running capture
+  // The flag is set by the start that crosses and held through RUN, CLOSE,
+  // REFRESH and DESC_WRITE. The state alone does not tell, because an idle or
+  // held capture passes CLOSE and REFRESH for its refreshes, and a running
+  // one passes DESC_WRITE when it writes its descriptor.
+  logic [0:0] running_next  [3];
+  logic [0:0] running_voted [3];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_running
+    assign running_next[k] = start_taken
+                          || (running_voted[k][0] && (capture_state == 4'd7 || capture_state == 4'd8
+                                                      || capture_state == 4'd9 || capture_state == 4'd10));
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) running_flag (
+    .clk        (sdram_clk),
+    .rst        (sdram_rst),
+    .copy_next  (running_next),
+    .copy_voted (running_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // register the vote, so that no LUT glitch reaches the synchronizer
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) sdram_running <= 1'b0;
-    else           sdram_running <= capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9
-                                 || capture_state == 4'd10;
+    else           sdram_running <= running_voted[0][0];
   end
 
   sync_bits #(.WIDTH(1)) running_sync (
