@@ -640,7 +640,8 @@ trace domain and a reset by register does not. The training command and a
 failed attempt clear the flag. When the trace domain leaves reset with the
 flag set, the engine does not train. It keeps LOADN high and moves no tap,
 waits 4 steps, finds the frame-control pattern and checks it over 32 clocks as
-at the end of training. This takes 48 clocks (0.48 us) in the unit test, in
+at the end of training. This took 48 clocks (0.48 us) after the release in
+traffic on seeds 1 to 3 of ``make test-training`` (commit e6506da). It works in
 traffic as well as on idle frames, because the frame-control lane carries its
 pattern in every frame. If the pattern is not found or the check fails, the
 attempt fails and training runs.
