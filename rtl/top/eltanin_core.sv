@@ -151,6 +151,7 @@ module eltanin_core
     .trace_rst            (trace_rst),
     .decode_clk           (decode_clk),
     .decode_rst           (decode_rst),
+    .por                  (!pll_locked),
     .lane_delayed         (lane_delayed),
     .delay_loadn          (delay_loadn),
     .delay_move           (delay_move),
@@ -293,14 +294,43 @@ module eltanin_core
 
   // The start command is taken in the SDRAM domain, as the capture unit's
   // register is, and reaches the decode domain as a toggle.
-  logic decode_start;
-  logic decode_released;
-  logic merge_start;
+  logic       decode_start;
+  logic       decode_released;
+  logic       merge_start;
+  logic [3:0] capture_state;
+
+  // pass on only the starts that the capture unit takes
+  // The capture unit refuses a start outside IDLE and HELD, and while a
+  // refresh or self-refresh is due, without a sign of it. A start is noted
+  // here and crosses once the capture unit reaches RUN after CLOSE and
+  // DESC_WRITE, and any other state drops it.
+  logic [0:0] start_noted_next  [3];
+  logic [0:0] start_noted_voted [3];
+  logic       start_taken;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_start_noted
+    assign start_noted_next[k] = (capture_start && (capture_state == 4'd6 || capture_state == 4'd11)
+                                  && !self_refresh_request)
+                              || (start_noted_voted[k][0] && (capture_state == 4'd8 || capture_state == 4'd10));
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) start_noted (
+    .clk        (sdram_clk),
+    .rst        (sdram_rst),
+    .copy_next  (start_noted_next),
+    .copy_voted (start_noted_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign start_taken = start_noted_voted[0][0] && capture_state == 4'd7;
 
   pulse_crossing start_crossing (
     .source_clk  (sdram_clk),
     .source_rst  (sdram_rst),
-    .pulse_in    (capture_start),
+    .pulse_in    (start_taken),
     .target_clk  (decode_clk),
     .target_rst  (decode_rst),
     .pulse_out   (decode_start)
@@ -325,16 +355,39 @@ module eltanin_core
 
   // After a decode reset in a running capture the trigger unit starts again,
   // two cycles later than the merge so that the running flag has crossed.
-  logic [3:0] capture_state;
   logic       sdram_running;
   logic       decode_running;
   logic       trigger_arm;
 
-  // capture unit states RUN, CLOSE and REFRESH are a running capture
-  // The flag is registered in sdram_clk, so that no LUT glitch reaches the synchronizer.
+  // note a running capture
+  // The flag is set by the start that crosses and held through RUN, CLOSE,
+  // REFRESH and DESC_WRITE. The state alone does not tell, because an idle or
+  // held capture passes CLOSE and REFRESH for its refreshes, and a running
+  // one passes DESC_WRITE when it writes its descriptor.
+  logic [0:0] running_next  [3];
+  logic [0:0] running_voted [3];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_running
+    assign running_next[k] = start_taken
+                          || (running_voted[k][0] && (capture_state == 4'd7 || capture_state == 4'd8
+                                                      || capture_state == 4'd9 || capture_state == 4'd10));
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) running_flag (
+    .clk        (sdram_clk),
+    .rst        (sdram_rst),
+    .copy_next  (running_next),
+    .copy_voted (running_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // register the vote, so that no LUT glitch reaches the synchronizer
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) sdram_running <= 1'b0;
-    else           sdram_running <= capture_state == 4'd7 || capture_state == 4'd8 || capture_state == 4'd9;
+    else           sdram_running <= running_voted[0][0];
   end
 
   sync_bits #(.WIDTH(1)) running_sync (
@@ -492,6 +545,30 @@ module eltanin_core
     .q   (lines)
   );
 
+  // return the trigger unit to IDLE with an sdram reset
+  // The capture unit is not running after its reset, so the trigger unit must
+  // forward nothing until the next start. The reset is taken into decode_clk
+  // first, so that the trigger unit enters and leaves it on a clock edge
+  // while the merge beside it runs on.
+  logic sdram_reset_seen;
+  logic trigger_rst_local;
+  logic trigger_rst;
+
+  sync_bits #(.WIDTH(1)) sdram_reset_sync (
+    .clk (decode_clk),
+    .rst (decode_rst),
+    .d   (sdram_rst),
+    .q   (sdram_reset_seen)
+  );
+
+  assign trigger_rst_local = decode_rst || sdram_reset_seen;
+
+  DCCA trigger_reset_buffer (
+    .CLKI (trigger_rst_local),
+    .CE   (1'b1),
+    .CLKO (trigger_rst)
+  );
+
   // The merge reports idle when no record is left in its pipeline or its
   // output queue. The trigger unit adds its own input stage.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -499,7 +576,7 @@ module eltanin_core
   // built.
   trigger_filter trigger (
     .clk                 (decode_clk),
-    .rst                 (decode_rst),
+    .rst                 (trigger_rst),
     .in_valid            (merged_valid),
     .in_record           (merged_record),
     .in_parity           (merged_parity),
