@@ -93,6 +93,7 @@ module eltanin_core
   logic [3:0][31:0] standin_filter_low;
   logic [3:0][31:0] standin_filter_high;
   logic             decode_reset_request;
+  logic             trace_reset_command;
 
   register_standin standin (
     .capture_start        (capture_start),
@@ -120,7 +121,8 @@ module eltanin_core
     .table_write          (table_write),
     .table_address        (table_address),
     .table_data           (table_data),
-    .decode_reset_request (decode_reset_request)
+    .decode_reset_request (decode_reset_request),
+    .trace_reset_command  (trace_reset_command)
   );
 
   for (genvar r = 0; r < 4; r++) begin : gen_range
@@ -725,7 +727,7 @@ module eltanin_core
 
   // The trace domain is held in reset while the trace clock is lost. The
   // decode request is idle until the supervisor is built.
-  assign domain_reset_request = {4'b0000, decode_reset_request, trace_reset_request};
+  assign domain_reset_request = {4'b0000, decode_reset_request, trace_reset_command | trace_reset_request};
   assign reload_request       = 1'b0;
 
   // LEDs: bus clock heartbeat, trace clock running, capture running and held

@@ -28,7 +28,8 @@ module register_standin (
   output logic             table_write,
   output logic [3:0]       table_address,
   output logic [63:0]      table_data,
-  output logic             decode_reset_request
+  output logic             decode_reset_request,
+  output logic             trace_reset_command
 );
 
   // register reset values, commands idle
@@ -58,5 +59,6 @@ module register_standin (
   assign table_address        = '0;
   assign table_data           = '0;
   assign decode_reset_request = 1'b0;
+  assign trace_reset_command  = 1'b0;
 
 endmodule

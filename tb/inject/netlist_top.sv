@@ -72,6 +72,7 @@ module eltanin_top (
     logic        table_write;
     logic [3:0]  table_address;
     logic [63:0] table_data;
+    logic        trace_reset_command;
 
     // register reset values, as in register_standin
     assign capture_start        = 1'b0;
@@ -99,6 +100,7 @@ module eltanin_top (
     assign table_write          = 1'b0;
     assign table_address        = '0;
     assign table_data           = '0;
+    assign trace_reset_command  = 1'b0;
 
     logic        stream_valid, stream_ready;
     logic [63:0] stream_record;
@@ -262,6 +264,7 @@ module eltanin_top (
     .standin_table_address        (core.table_address),
     .standin_table_data           (core.table_data),
     .standin_decode_reset_request (domain_reset_request[1]),
+    .standin_trace_reset_command  (core.trace_reset_command),
     .inject_ff                (inject_ff),
     .inject_ram               (inject_ram),
     .inject_bit               (inject_bit),

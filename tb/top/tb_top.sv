@@ -903,10 +903,12 @@ module tb_top;
     end
     $display("%0d ns: tick %0d trace-domain reset for %0d ticks", longint'($realtime), trace_tick, ticks);
     delay_watched = 1'b1;
-    force dut.domain_reset_request[0] = 1'b1;
+    // The register's stand-in, not the request itself, since the clock
+    // monitor's loss request drives the same request and arms training.
+    force dut.core.trace_reset_command = 1'b1;
     wait (trace_tick >= start_tick + ticks);
-    force dut.domain_reset_request[0] = 1'b0;
-    release dut.domain_reset_request[0];
+    force dut.core.trace_reset_command = 1'b0;
+    release dut.core.trace_reset_command;
 
     // the port carries traffic on in the first trace cycle after the reset
     @(negedge dut.trace_rst);
