@@ -53,14 +53,16 @@ module record_fifo
 
   // triplicated read control
   // Words pass the FIFO's read register, a raw register, a read-ahead queue,
-  // the syndrome register and the output register. A read is issued while
-  // the queue has room for every word still on its way, which sustains one
-  // record per cycle without the output's ready in the FIFO's read enable.
+  // the head register, the syndrome register and the output register. A read
+  // is issued while the queue has room for every word still on its way, which
+  // sustains one record per cycle without the output's ready in the FIFO's
+  // read enable.
   typedef struct packed {
     logic [AHEAD-1:0] filled;       // read-ahead words queued, as a thermometer
     logic [1:0]       head;         // queue slot of the oldest word
     logic       fetch;              // the FIFO's read data holds a word
     logic       raw;                // the raw register holds a word
+    logic       front;              // the head register holds a word
     logic       checked;            // the syndrome register holds a word
     logic       full;               // the output register holds a record
   } read_t;
@@ -81,21 +83,24 @@ module record_fifo
     read_t next_copy;
     logic  output_load;
     logic  check_load;
+    logic  front_load;
 
     assign voted_copy  = read_voted[k];
     assign output_load = voted_copy.checked && (!voted_copy.full || out_ready);
-    assign check_load  = voted_copy.filled[0] && (!voted_copy.checked || output_load);
+    assign check_load  = voted_copy.front && (!voted_copy.checked || output_load);
+    assign front_load  = voted_copy.filled[0] && (!voted_copy.front || check_load);
     assign rd_en[k]    = rd_valid[k] && !voted_copy.filled[AHEAD - 1 - 32'(voted_copy.fetch) - 32'(voted_copy.raw)];
 
     // The queue fill is a thermometer code, so that the queue's controls are
     // a gate or two from the flip-flops.
     always_comb begin
-      if (voted_copy.raw && !check_load)      next_copy.filled = {voted_copy.filled[AHEAD-2:0], 1'b1};
-      else if (check_load && !voted_copy.raw) next_copy.filled = {1'b0, voted_copy.filled[AHEAD-1:1]};
+      if (voted_copy.raw && !front_load)      next_copy.filled = {voted_copy.filled[AHEAD-2:0], 1'b1};
+      else if (front_load && !voted_copy.raw) next_copy.filled = {1'b0, voted_copy.filled[AHEAD-1:1]};
       else                                    next_copy.filled = voted_copy.filled;
-      next_copy.head    = voted_copy.head + 2'(check_load);
+      next_copy.head    = voted_copy.head + 2'(front_load);
       next_copy.fetch   = rd_en[k];
       next_copy.raw     = voted_copy.fetch;
+      next_copy.front   = front_load || (voted_copy.front && !check_load);
       next_copy.checked = check_load || (voted_copy.checked && !output_load);
       next_copy.full    = output_load || (voted_copy.full && !out_ready);
     end
@@ -114,13 +119,18 @@ module record_fifo
   end
 
   // strobes of the datapath, from copy 0
+  // Each register loads whenever its word may be replaced, including while
+  // it is empty, so that its enable is a gate from the flip-flops. The
+  // control bits say which registers hold words.
   logic             pop;
-  logic             output_load;
-  logic             check_load;
+  logic             output_open;
+  logic             check_open;
+  logic             front_open;
 
   assign pop         = read.full && out_ready;
-  assign output_load = read.checked && (!read.full || out_ready);
-  assign check_load  = read.filled[0] && (!read.checked || output_load);
+  assign output_open = !read.full || out_ready;
+  assign check_open  = !read.checked || output_open;
+  assign front_open  = !read.front || check_open;
 
   // the raw word lands in the slot after the last word queued
   logic [1:0] tail;
@@ -139,11 +149,12 @@ module record_fifo
   // which needs neither flip-flops nor a shift multiplexer for its words.
   (* ram_style = "distributed" *)
   logic [71:0] ahead_ram [AHEAD];
-  logic [71:0] ahead_word;
+  logic [71:0] front_word;
 
   always_ff @(posedge rd_clk) if (read.raw) ahead_ram[tail] <= raw_word;
 
-  assign ahead_word = ahead_ram[read.head];
+  // register the head word, so that the syndrome starts from flip-flops
+  always_ff @(posedge rd_clk) if (front_open) front_word <= ahead_ram[read.head];
 
   // take the syndrome, with byte parity of the data and the word's overall parity
   // The overall parity of a word equals the parity of its syndrome, because
@@ -155,11 +166,11 @@ module record_fifo
   logic        check_overall;
 
   always_ff @(posedge rd_clk) begin
-    if (check_load) begin
-      check_data     <= ahead_word[63:0];
-      check_syndrome <= secded_syndrome(ahead_word);
-      check_parity   <= byte_parity64(ahead_word[63:0]);
-      check_overall  <= ^ahead_word;
+    if (check_open) begin
+      check_data     <= front_word[63:0];
+      check_syndrome <= secded_syndrome(front_word);
+      check_parity   <= byte_parity64(front_word[63:0]);
+      check_overall  <= ^front_word;
     end
   end
 
@@ -173,7 +184,7 @@ module record_fifo
   assign damaged = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
 
   always_ff @(posedge rd_clk) begin
-    if (output_load) begin
+    if (output_open) begin
       record_q <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE) | damaged, decoded[55:0]};
       status_q <= damaged ? ECC_UNCORRECTABLE : decoded[65:64];
     end

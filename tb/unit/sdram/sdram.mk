@@ -1,19 +1,21 @@
 # SDRAM capture and record FIFO out-of-context timing
 
 # 133 MHz is a third above sdram_clk. Each seed has its own folder under
-# build/ooc, and SDRAM_SEED picks the seed. The record FIFO is timed alone
-# with both of its clocks at 133 MHz, and only rd_clk is its read side.
-SDRAM_SEED ?= 1
+# build/ooc, and SEED (or SDRAM_SEED) picks the seed. The record FIFO is timed
+# alone with both of its clocks at 133 MHz, and only rd_clk is its read side.
+# nextpnr runs on one thread, so that seeds can run side by side.
+SDRAM_SEED ?= $(if $(filter command line,$(origin SEED)),$(SEED),1)
+SDRAM_PNR  := --placer static --threads 1 --router router2 --router2-alt-weights --seed $(SDRAM_SEED)
 
 .PHONY: timing-sdram timing-record-fifo
 
 timing-sdram:
 	$(MAKE) --no-print-directory ooc TOP=sdram_capture UNIT=sdram_capture_seed$(SDRAM_SEED) FREQ=133 \
-	  PNR_OPTIONS="--placer static --threads 2 --router router2 --seed $(SDRAM_SEED)"
+	  PNR_OPTIONS="$(SDRAM_PNR)"
 
 timing-record-fifo:
 	$(MAKE) --no-print-directory ooc TOP=record_fifo UNIT=record_fifo_seed$(SDRAM_SEED) FREQ=133 \
-	  PNR_OPTIONS="--placer static --threads 2 --router router2 --seed $(SDRAM_SEED)"
+	  PNR_OPTIONS="$(SDRAM_PNR)"
 
 # Record FIFO unit test
 RECORD_FIFO_SIM   := build/recordfifo/sim

@@ -80,7 +80,7 @@ module tb_record_fifo;
   end
 
   always @(posedge rd_clk) begin
-    if (dut.output_load) check_flipped <= 1'b0;
+    if (dut.read.checked && dut.output_open) check_flipped <= 1'b0;
     if (!rd_rst) begin
       if (out_valid && out_ready) begin
         if (sent.size() == 0) begin
@@ -172,12 +172,17 @@ module tb_record_fifo;
     verdict("one record per read cycle", busy_cycles > 250 && stalled_cycles == 0);
 
     run("single-bit upsets on the way to the read-ahead queue", 20000, 60, 50, 20);
+
+    // let the last upset words leave before counting
+    flip_pct = 0;
+    repeat (64) @(posedge rd_clk);
     $display("  %0d upsets, %0d corrected, %0d marked", flips_expected, corrected_seen, marked_seen);
     verdict("upsets corrected", corrected_seen > 0 && corrected_seen == flips_expected && marked_seen == 0);
 
     check_flip_pct = 20;
     run("single-bit upsets in the syndrome register", 20000, 60, 50, 0);
     check_flip_pct = 0;
+    repeat (64) @(posedge rd_clk);
     $display("  %0d records marked, %0d expected", marked_seen, marked.num());
     verdict("upsets marked", marked_seen > 0 && marked_seen == marked.num());
     run("drain", 4000, 0, 100, 0);
