@@ -19,6 +19,7 @@ module sdram_capture
   input  logic        auto_start,      // level: start a capture from idle without a pulse
   input  logic        hold_request,    // level: post-trigger count has run out
   input  logic        self_refresh_request,
+  input  logic        reset_request = 1'b0,  // level, any clock: the sdram domain is about to be reset
 
   // status
   output logic [3:0]  state_out,
@@ -29,6 +30,9 @@ module sdram_capture
   output logic        recovered,
   output logic [31:0] records_written,
   output logic        vote_mismatch,
+  output logic        start_accepted,  // pulse: a start was accepted, for the decode side
+  output logic        command_refused, // the last start was refused
+  output logic        reset_ready,     // the devices are in self-refresh or not yet started
 
   // SDRAM pins, registered here
   output logic        sdram_cke,
@@ -102,13 +106,47 @@ module sdram_capture
   // pointer comparisons, kept beside the pointer to avoid wide compares in the write decision
   typedef struct packed {
     logic first_column;             // column 0, where a block starts
+    logic column_3;                 // column 3
     logic column_from_4;            // column 4 or later
+    logic column_999;               // column 999
     logic column_from_1000;         // column 1000 or later
     logic last_column;              // column 1023
     logic last_word;                // USABLE_WORDS - 1, the last word of the buffer
   } pointer_flags_t;
 
+  // decisions, registered and applied in the following cycle
   typedef struct packed {
+    logic run_write;
+    logic run_close;
+    logic run_open;
+    logic run_close_old;
+    logic run_open_next;
+    logic init_settle;
+    logic init_done;
+    logic init_precharge;
+    logic init_refresh;
+    logic init_refresh_again;
+    logic init_mode;
+    logic init_open_descriptor;
+    logic read_descriptor;
+    logic read_settle;
+    logic read_done;
+    logic recover;
+    logic leave_for_self_refresh;
+    logic leave_for_refresh;
+    logic start;
+    logic close_rows;
+    logic refresh_issue;
+    logic refresh_return;
+    logic write_open;
+    logic write_descriptor;
+    logic write_done;
+    logic self_refresh_issue;
+    logic unknown;
+  } action_t;
+
+  typedef struct packed {
+    action_t       action;
     logic [12:0]   state;           // one-hot, indexed by state_t
     close_reason_t reason;
     logic [1:0]    descriptor_state;
@@ -136,53 +174,18 @@ module sdram_capture
     logic          record_spare;    // both input registers hold one
     logic          input_read;      // input register of the oldest record
     logic          input_write;     // input register for the next record
+    logic          stop;            // a running capture must stop
+    logic          start_pending;   // an accepted start waits for the rows to be free
+    logic          start_taken;     // a start was accepted in the last cycle
+    logic          refused;         // the last start was refused
   } ctrl_t;
 
   localparam int CTRL_BITS = $bits(ctrl_t);
 
-  // branch decisions of one control copy
-  typedef struct packed {
-    logic        in_run;
-    logic        refresh_running;
-    logic        wait_state;
-    logic        init_settle;
-    logic        init_done;
-    logic        init_precharge;
-    logic        init_refresh;
-    logic        init_refresh_again;
-    logic        init_mode;
-    logic        init_open_descriptor;
-    logic        read_descriptor;
-    logic        read_settle;
-    logic        read_done;
-    logic        recover;
-    logic        leave_for_self_refresh;
-    logic        leave_for_refresh;
-    logic        start;
-    logic        run_close;
-    logic        run_open;
-    logic        run_close_old;
-    logic        run_open_next;
-    logic        run_write;
-    logic        run_record;
-    logic        run_last_column;
-    logic        close_rows;
-    logic        refresh_issue;
-    logic        write_open;
-    logic        write_descriptor;
-    logic        write_done;
-    logic        self_refresh_issue;
-    logic [12:0] next_state;
-    logic        timer_load;
-    logic [13:0] timer_value;
-    logic        step_clear;
-    logic        step_count;
-  } decision_t;
-
   // the datapath reads copy 0, and the copies use every field
   /* verilator lint_off UNUSEDSIGNAL */
-  ctrl_t     c;
-  decision_t d;
+  ctrl_t   c;
+  action_t act;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // reset value, with the flags of timer 0 and pointer 0
@@ -216,7 +219,9 @@ module sdram_capture
   function automatic pointer_flags_t flags_of(input logic [24:0] pointer);
     pointer_flags_t flags;
     flags.first_column     = pointer[9:0] == 10'd0;
+    flags.column_3         = pointer[9:0] == 10'd3;
     flags.column_from_4    = column_at_least(pointer[9:0], 10'd4);
+    flags.column_999       = pointer[9:0] == 10'd999;
     flags.column_from_1000 = column_at_least(pointer[9:0], 10'd1000);
     flags.last_column      = pointer[9:0] == 10'd1023;
     flags.last_word        = pointer == USABLE_WORDS - 25'd1;
@@ -225,6 +230,10 @@ module sdram_capture
 
   function automatic logic [14:0] row_after(input logic [14:0] row_bank);
     return (row_bank == LAST_ROW_BANK) ? 15'd0 : row_bank + 15'd1;
+  endfunction
+
+  function automatic logic [12:0] only(input logic [3:0] code);
+    return 13'(1) << code;
   endfunction
 
   // descriptor words, three copies at columns 0, 256 and 512 of the top row
@@ -254,14 +263,16 @@ module sdram_capture
 
   assign read_decoded = secded_correct(read_held, read_syndrome);
 
-  // command outputs
-  logic [3:0]  cmd;
-  logic [1:0]  cmd_bank;
-  logic [12:0] cmd_address;
-  logic [71:0] cmd_data;
-  logic        cmd_write_data;
-  logic        cmd_read;
-  logic [1:0]  cmd_read_index;
+  // command stage, a register ahead of the pins
+  logic [3:0]  stage_cmd;
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_address;
+  logic [71:0] stage_data;
+  logic        stage_write;
+  logic        stage_read;
+  logic [1:0]  stage_read_index;
+  logic        stage_cke;
+  logic        stage_dqm;
 
   // input registers
   // The records are encoded as they arrive and wait in a pair of input
@@ -332,8 +343,8 @@ module sdram_capture
       for (int i = 0; i < READ_LATENCY; i++) read_index_pipe[i] <= 2'd0;
       for (int i = 0; i < 4; i++) recovered_words[i] <= '0;
     end else begin
-      read_pending       <= {read_pending[READ_LATENCY-2:0], cmd_read};
-      read_index_pipe[0] <= cmd_read_index;
+      read_pending       <= {read_pending[READ_LATENCY-2:0], stage_read};
+      read_index_pipe[0] <= stage_read_index;
       for (int i = 1; i < READ_LATENCY; i++) read_index_pipe[i] <= read_index_pipe[i-1];
       if (read_pending[READ_LATENCY-1]) begin
         recovered_words[read_index_pipe[READ_LATENCY-1]] <= read_decoded[63:0];
@@ -365,17 +376,27 @@ module sdram_capture
   pointer_flags_t recovered_flags;
   always_ff @(posedge clk) recovered_flags <= flags_of(recovered_words[1][24:0]);
 
+  // reset request, taken like a self-refresh request
+  logic reset_request_sync;
+
+  sync_bits #(.WIDTH(1)) reset_request_input (
+    .clk (clk),
+    .rst (rst),
+    .d   (reset_request),
+    .q   (reset_request_sync)
+  );
+
   // inputs that every control copy reads
   // Each copy takes them through its own kept instance. Synthesis would
   // otherwise merge the copies' identical logic on these inputs into cells
   // that drive flip-flops of all three copies.
   typedef struct packed {
-    logic                    self_refresh_request;
+    logic                    stop_request;
     logic                    hold_request;
     logic                    arm;
     logic                    auto_start;
     logic                    rec_valid;
-    logic [READ_LATENCY-1:0] read_pending;
+    logic [READ_LATENCY:0]   reads_in_flight;
     logic                    copy_good;
     logic [24:0]             recovered_pointer;
     pointer_flags_t          recovered_flags;
@@ -391,12 +412,12 @@ module sdram_capture
   copy_inputs_t shared_inputs;
 
   assign shared_inputs = '{
-    self_refresh_request: self_refresh_request,
+    stop_request:         self_refresh_request || reset_request_sync,
     hold_request:         hold_request,
     arm:                  arm,
     auto_start:           auto_start,
     rec_valid:            rec_valid,
-    read_pending:         read_pending,
+    reads_in_flight:      {read_pending, stage_read},
     copy_good:            copy_good,
     recovered_pointer:    recovered_words[1][24:0],
     recovered_flags:      recovered_flags,
@@ -409,20 +430,39 @@ module sdram_capture
     incoming_upper:       incoming_upper
   };
 
-  // next state of one control copy, from its own vote and decisions
-  // The decisions exclude each other, so each field below is an OR of the
-  // values its decisions select. This keeps the decisions close to the
-  // flip-flops, where a chain of priority multiplexers would not.
+  // next state of one control copy, from its own vote
+  // Every field but the decisions follows the decisions of the previous
+  // cycle, which are registered. The decisions exclude each other, so each
+  // field below is an OR of the values its decisions select.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic ctrl_t advance(input ctrl_t now, input decision_t choice, input copy_inputs_t shared);
+  function automatic ctrl_t advance(input ctrl_t now, input action_t decided, input copy_inputs_t shared);
     ctrl_t          n;
+    action_t        a;
     pointer_flags_t advanced_flags;
     logic [13:0]    timer_count;
     logic [4:0]     settle_count;
     logic [3:0]     step_count;
     logic [24:0]    pointer_count;
+    logic           write_record;
+    logic           write_last_column;
+    logic           timer_load;
+    logic [13:0]    timer_value;
+    logic           step_clear;
+    logic           step_advance;
+    logic           in_run;
+    logic           wait_state;
+    logic           refresh_running;
+    logic           close_for_refresh;
+    logic           acceptable;
+    logic           accepted;
     logic           leaving;
     logic           taken;
+    logic           leave;
+    logic [12:0]    target;
+    logic [12:0]    after_descriptor;
+    logic [12:0]    after_refresh;
+
+    a = now.action;
 
     timer_count   = now.timer - 14'(!now.timer_zero);
     settle_count  = (now.settle == 5'h1f) ? now.settle : now.settle + 5'd1;
@@ -431,46 +471,94 @@ module sdram_capture
 
     // flags of the word after the pointer
     advanced_flags.first_column     = now.pointer_flags.last_column;
+    advanced_flags.column_3         = now.pointer[9:0] == 10'd2;
     advanced_flags.column_from_4    = column_at_least(now.pointer[9:0], 10'd3) && !now.pointer_flags.last_column;
+    advanced_flags.column_999       = now.pointer[9:0] == 10'd998;
     advanced_flags.column_from_1000 = column_at_least(now.pointer[9:0], 10'd999) && !now.pointer_flags.last_column;
     advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
     advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
 
+    write_record      = a.run_write && !now.pointer_flags.first_column;
+    write_last_column = a.run_write && now.pointer_flags.last_column;
+    in_run            = now.state[S_RUN];
+    wait_state        = now.state[S_IDLE] || now.state[S_HOLD];
+    close_for_refresh = now.reason == CLOSE_FOR_REFRESH;
+    refresh_running   = !(now.state[S_INIT_WAIT] || now.state[S_INIT_CKE] || now.state[S_INIT_PRECHARGE] ||
+                          now.state[S_INIT_REFRESH] || now.state[S_INIT_MODE] || now.state[S_SELF_REFRESH] ||
+                          now.state == '0);
+
     n = now;
 
-    n.state = choice.next_state;
+    n.action = decided;
 
-    // why the rows are closed, and what the descriptor records
-    if (choice.run_close) begin
-      n.reason = shared.self_refresh_request ? CLOSE_FOR_SELF_REFRESH
-               : now.refresh_due        ? CLOSE_FOR_REFRESH
-                                      : CLOSE_FOR_DESCRIPTOR;
-      if (shared.self_refresh_request) begin
+    // state transitions
+    // The transitions exclude each other, so the next state is the present
+    // one when none is taken, or else the OR of the targets of the one taken.
+    after_descriptor = now.self_refresh_after ? only(S_SELF_REFRESH)
+                     : now.descriptor_state == DESCRIPTOR_RUNNING ? only(S_RUN) : only(S_HOLD);
+    after_refresh    = now.descriptor_state == DESCRIPTOR_RUNNING ? only(S_RUN)
+                     : now.descriptor_state == 2'd0 ? only(S_IDLE) : only(S_HOLD);
+
+    leave  = a.run_close || a.leave_for_self_refresh || a.leave_for_refresh || a.start || a.unknown ||
+             a.init_done || a.init_precharge || a.init_refresh || a.init_mode || a.init_open_descriptor ||
+             a.read_done || a.close_rows || a.refresh_return || a.write_done;
+    target = ({13{a.run_close || a.leave_for_self_refresh || a.leave_for_refresh || a.start}} & only(S_CLOSE))
+           | ({13{a.unknown}}              & only(S_INIT_WAIT))
+           | ({13{a.init_done}}            & only(S_INIT_CKE))
+           | ({13{a.init_precharge}}       & only(S_INIT_PRECHARGE))
+           | ({13{a.init_refresh}}         & only(S_INIT_REFRESH))
+           | ({13{a.init_mode}}            & only(S_INIT_MODE))
+           | ({13{a.init_open_descriptor}} & only(S_DESC_READ))
+           | ({13{a.read_done}}            & (now.recovered ? only(S_HOLD) : only(S_IDLE)))
+           | ({13{a.close_rows}}           & (close_for_refresh ? only(S_REFRESH) : only(S_DESC_WRITE)))
+           | ({13{a.refresh_return}}       & after_refresh)
+           | ({13{a.write_done}}           & after_descriptor);
+    n.state = leave ? target : now.state;
+
+    // why the rows are being closed, and what the descriptor records
+    if (a.run_close) begin
+      n.reason = shared.stop_request ? CLOSE_FOR_SELF_REFRESH
+               : now.refresh_due     ? CLOSE_FOR_REFRESH
+                                     : CLOSE_FOR_DESCRIPTOR;
+      if (shared.stop_request) begin
         n.descriptor_state   = DESCRIPTOR_SUSPENDED;
         n.self_refresh_after = 1'b1;
       end else if (!now.refresh_due) begin
         n.descriptor_state   = DESCRIPTOR_HELD;
         n.self_refresh_after = 1'b0;
       end
-    end else if (choice.leave_for_self_refresh) begin
+    end else if (a.leave_for_self_refresh) begin
       n.reason             = CLOSE_FOR_SELF_REFRESH;
       n.self_refresh_after = 1'b1;
-    end else if (choice.leave_for_refresh) begin
+    end else if (a.leave_for_refresh) begin
       n.reason = CLOSE_FOR_REFRESH;
-    end else if (choice.start) begin
+    end else if (a.start) begin
       n.reason             = CLOSE_FOR_DESCRIPTOR;
       n.descriptor_state   = DESCRIPTOR_RUNNING;
       n.self_refresh_after = 1'b0;
-    end else if (choice.recover) begin
+    end else if (a.recover) begin
       n.descriptor_state = DESCRIPTOR_HELD;
     end
 
     // command timer, loaded only with values above zero
-    n.timer      = choice.timer_load ? choice.timer_value : timer_count;
-    n.timer_zero = !choice.timer_load && (now.timer_zero || now.timer == 14'd1);
+    timer_load  = write_last_column || a.run_close || a.run_open || a.init_open_descriptor || a.write_open ||
+                  a.init_precharge || a.read_done || a.close_rows || a.write_done || a.init_refresh ||
+                  a.init_refresh_again || a.refresh_issue || (a.write_descriptor && now.step == 4'd11) ||
+                  a.init_settle || a.init_done || a.init_mode;
+    timer_value = ({14{write_last_column}}                                              & 14'(T_WR - 1))
+                | ({14{a.run_close}}                                                    & 14'd5)
+                | ({14{a.run_open || a.init_open_descriptor || a.write_open}}           & 14'(T_RCD - 1))
+                | ({14{a.init_precharge || a.read_done || a.close_rows || a.write_done}} & 14'(T_RP - 1))
+                | ({14{a.init_refresh || a.init_refresh_again || a.refresh_issue}}      & 14'(T_RFC - 1))
+                | ({14{a.write_descriptor && now.step == 4'd11}}                        & 14'(T_WR))
+                | ({14{a.init_settle}}                                                  & 14'(INIT_WAIT))
+                | ({14{a.init_done}}                                                    & 14'(T_XSR))
+                | ({14{a.init_mode}}                                                    & 14'(T_MRD - 1));
+    n.timer      = timer_load ? timer_value : timer_count;
+    n.timer_zero = !timer_load && (now.timer_zero || now.timer == 14'd1);
 
     // refresh timer, running once the device is initialized
-    if (choice.refresh_running) begin
+    if (refresh_running) begin
       if (now.refresh_timer == 10'd0) begin
         n.refresh_timer = 10'(REFRESH_INTERVAL);
         n.refresh_due   = 1'b1;
@@ -478,81 +566,94 @@ module sdram_capture
         n.refresh_timer = now.refresh_timer - 10'd1;
       end
     end
-    if (choice.init_open_descriptor) n.refresh_timer = 10'(REFRESH_INTERVAL);
-    if (choice.refresh_issue)        n.refresh_due   = 1'b0;
+    if (a.init_open_descriptor) n.refresh_timer = 10'(REFRESH_INTERVAL);
+    if (a.refresh_issue)        n.refresh_due   = 1'b0;
 
-    if (choice.init_refresh)       n.refresh_count = 1'b0;
-    if (choice.init_refresh_again) n.refresh_count = 1'b1;
+    if (a.init_refresh)       n.refresh_count = 1'b0;
+    if (a.init_refresh_again) n.refresh_count = 1'b1;
 
     // write pointer and its flags
-    if (choice.run_write) begin
+    if (a.run_write) begin
       n.pointer       = pointer_count;
       n.pointer_flags = advanced_flags;
       n.wrapped       = now.wrapped || now.pointer_flags.last_word;
-    end else if (choice.recover) begin
+    end else if (a.recover) begin
       n.pointer       = shared.recovered_pointer;
       n.pointer_flags = shared.recovered_flags;
       n.wrapped       = shared.recovered_wrapped;
-    end else if (choice.start) begin
+    end else if (a.start) begin
       n.pointer       = 25'd0;
       n.pointer_flags = flags_of(25'd0);
       n.wrapped       = 1'b0;
     end
 
     // the first trigger record
-    if (choice.run_record && shared.incoming_kind == KIND_TRIGGER && !now.triggered) begin
+    if (write_record && shared.incoming_kind == KIND_TRIGGER && !now.triggered) begin
       n.triggered        = 1'b1;
       n.trigger_position = now.pointer;
-    end else if (choice.recover) begin
+    end else if (a.recover) begin
       n.triggered        = shared.recovered_triggered;
       n.trigger_position = shared.recovered_position;
-    end else if (choice.start) begin
+    end else if (a.start) begin
       n.triggered        = 1'b0;
       n.trigger_position = 25'd0;
     end
 
     // times of the records, for the block TIMEBASE and the descriptor
-    if (choice.run_record) begin
+    if (write_record) begin
       n.last_time = shared.incoming_time;
       if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
       if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
-    end else if (choice.recover) begin
+    end else if (a.recover) begin
       n.upper_time = shared.recovered_upper;
-    end else if (choice.start) begin
+    end else if (a.start) begin
       n.last_time  = 24'd0;
       n.upper_time = 24'd0;
     end
 
     // open rows: at the last column move to the row opened ahead
-    n.row_open    = (choice.run_last_column && now.next_open) || choice.run_open || choice.write_open ||
-                    (now.row_open &&
-                     !(choice.run_last_column || choice.start || choice.close_rows || choice.write_done));
-    n.next_open   = choice.run_open_next ||
-                    (now.next_open && !(choice.run_last_column || choice.start || choice.close_rows));
-    n.old_pending = choice.run_last_column ||
-                    (now.old_pending && !(choice.run_close_old || choice.start || choice.close_rows));
-    if (choice.run_last_column) n.old_bank = now.pointer[11:10];
+    n.row_open    = (write_last_column && now.next_open) || a.run_open || a.write_open ||
+                    (now.row_open && !(write_last_column || a.start || a.close_rows || a.write_done));
+    n.next_open   = a.run_open_next ||
+                    (now.next_open && !(write_last_column || a.start || a.close_rows));
+    n.old_pending = write_last_column ||
+                    (now.old_pending && !(a.run_close_old || a.start || a.close_rows));
+    if (write_last_column) n.old_bank = now.pointer[11:10];
 
     // descriptor word index
-    n.step = ({4{choice.step_count}}                                          & step_count)
-           | ({4{choice.self_refresh_issue}}                                  & 4'd1)
-           | ({4{!(choice.step_clear || choice.step_count || choice.self_refresh_issue)}} & now.step);
+    step_clear   = a.init_open_descriptor || a.read_done || a.write_done || (a.close_rows && !close_for_refresh);
+    step_advance = a.read_descriptor || a.write_descriptor;
+    n.step = ({4{step_advance}}                                               & step_count)
+           | ({4{a.self_refresh_issue}}                                       & 4'd1)
+           | ({4{!(step_clear || step_advance || a.self_refresh_issue)}}      & now.step);
 
     // idle count while running, and settling counts at start-up
     // While running, only idle cycles after the hold request count, so that a
     // record sent before the trigger unit's DONE has crossed the record FIFO
     // before the capture is held.
-    n.settle = ({5{choice.in_run && !now.record_held && shared.hold_request}} & settle_count)
-             | ({5{choice.read_settle}}              & settle_count)
-             | ({5{choice.init_settle}}              & 5'd1)
-             | ({5{!(choice.in_run || choice.read_settle || choice.init_settle || choice.init_done ||
-                     choice.init_open_descriptor || choice.read_done)}} & now.settle);
+    n.settle = ({5{in_run && !now.record_held && shared.hold_request}} & settle_count)
+             | ({5{a.read_settle}}              & settle_count)
+             | ({5{a.init_settle}}              & 5'd1)
+             | ({5{!(in_run || a.read_settle || a.init_settle || a.init_done ||
+                     a.init_open_descriptor || a.read_done)}} & now.settle);
 
-    if (choice.recover)    n.recovered = 1'b1;
-    else if (choice.start) n.recovered = 1'b0;
+    // stop of a running capture, taken a cycle after its cause
+    n.stop = shared.stop_request || now.refresh_due || (shared.hold_request && now.settle >= 5'(HOLD_SETTLE));
+
+    if (a.recover)    n.recovered = 1'b1;
+    else if (a.start) n.recovered = 1'b0;
+
+    // start commands: taken in IDLE and HELD, also while a refresh runs from them
+    acceptable = (wait_state && !a.start) ||
+                 ((now.state[S_CLOSE] || now.state[S_REFRESH]) && close_for_refresh &&
+                  now.descriptor_state != DESCRIPTOR_RUNNING);
+    accepted   = acceptable && (shared.arm || (shared.auto_start && now.state[S_IDLE] && !now.start_pending));
+    n.start_pending = accepted || (now.start_pending && !a.start);
+    n.start_taken   = accepted;
+    n.refused       = (shared.arm && !acceptable) || (now.refused && !accepted);
 
     // input registers: the oldest record leaves when it is written or discarded
-    leaving        = choice.run_record || (choice.wait_state && now.record_held);
+    leaving        = write_record || (wait_state && now.record_held);
     taken          = shared.rec_valid && !now.record_spare;
     n.record_held  = now.record_spare || taken || (now.record_held && !leaving);
     n.record_spare = (now.record_spare && !leaving) || (now.record_held && !leaving && taken);
@@ -570,37 +671,25 @@ module sdram_capture
   logic [2:0][31:0]     written_q;
   logic [2:0][31:0]     written_voted;
   logic [2:0]           written_mismatch;
-  decision_t            decision [3];
 
-  assign c = ctrl_voted[0];
-  assign d = decision[0];
+  assign c   = ctrl_voted[0];
+  assign act = c.action;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     ctrl_t        voted_copy;
     ctrl_t        next_copy;
-    decision_t    decided;
+    action_t      decided;
     copy_inputs_t own;
     logic [31:0]  written_next;
 
-    assign voted_copy  = ctrl_voted[k];
-    assign decision[k] = decided;
+    assign voted_copy = ctrl_voted[k];
 
     sdram_copy_inputs #(.WIDTH($bits(copy_inputs_t))) inputs (
       .shared (shared_inputs),
       .own    (own)
     );
 
-    sdram_capture_decide #(
-      .HOLD_SETTLE (HOLD_SETTLE),
-      .READ_SETTLE (READ_SETTLE),
-      .INIT_WAIT   (INIT_WAIT),
-      .T_RP        (T_RP),
-      .T_RCD       (T_RCD),
-      .T_RFC       (T_RFC),
-      .T_WR        (T_WR),
-      .T_MRD       (T_MRD),
-      .T_XSR       (T_XSR)
-    ) decide (
+    sdram_capture_decide #(.READ_SETTLE(READ_SETTLE)) decide (
       .state                  (voted_copy.state),
       .timer_zero             (voted_copy.timer_zero),
       .settle                 (voted_copy.settle),
@@ -611,24 +700,27 @@ module sdram_capture
       .next_open              (voted_copy.next_open),
       .old_pending            (voted_copy.old_pending),
       .first_column           (voted_copy.pointer_flags.first_column),
+      .column_3               (voted_copy.pointer_flags.column_3),
       .column_from_4          (voted_copy.pointer_flags.column_from_4),
+      .column_999             (voted_copy.pointer_flags.column_999),
       .column_from_1000       (voted_copy.pointer_flags.column_from_1000),
       .last_column            (voted_copy.pointer_flags.last_column),
       .recovered              (voted_copy.recovered),
-      .close_for_refresh      (voted_copy.reason == CLOSE_FOR_REFRESH),
-      .self_refresh_after     (voted_copy.self_refresh_after),
-      .descriptor_running     (voted_copy.descriptor_state == DESCRIPTOR_RUNNING),
-      .descriptor_clear       (voted_copy.descriptor_state == 2'd0),
-      .self_refresh_request   (own.self_refresh_request),
-      .hold_request           (own.hold_request),
-      .arm                    (own.arm),
-      .auto_start             (own.auto_start),
-      .rec_valid              (voted_copy.record_held),
-      .reads_idle             (own.read_pending == '0),
+      .stop                   (voted_copy.stop),
+      .start_pending          (voted_copy.start_pending),
+      .stop_request           (own.stop_request),
+      .record_held            (voted_copy.record_held),
+      .record_spare           (voted_copy.record_spare),
+      .rec_valid              (own.rec_valid),
+      .reads_idle             (own.reads_in_flight == '0),
       .copy_good              (own.copy_good),
-      .in_run                 (decided.in_run),
-      .refresh_running        (decided.refresh_running),
-      .wait_state             (decided.wait_state),
+      .free                   (voted_copy.action == '0),
+      .writing                (voted_copy.action.run_write),
+      .run_write              (decided.run_write),
+      .run_close              (decided.run_close),
+      .run_open               (decided.run_open),
+      .run_close_old          (decided.run_close_old),
+      .run_open_next          (decided.run_open_next),
       .init_settle            (decided.init_settle),
       .init_done              (decided.init_done),
       .init_precharge         (decided.init_precharge),
@@ -643,24 +735,14 @@ module sdram_capture
       .leave_for_self_refresh (decided.leave_for_self_refresh),
       .leave_for_refresh      (decided.leave_for_refresh),
       .start                  (decided.start),
-      .run_close              (decided.run_close),
-      .run_open               (decided.run_open),
-      .run_close_old          (decided.run_close_old),
-      .run_open_next          (decided.run_open_next),
-      .run_write              (decided.run_write),
-      .run_record             (decided.run_record),
-      .run_last_column        (decided.run_last_column),
       .close_rows             (decided.close_rows),
       .refresh_issue          (decided.refresh_issue),
+      .refresh_return         (decided.refresh_return),
       .write_open             (decided.write_open),
       .write_descriptor       (decided.write_descriptor),
       .write_done             (decided.write_done),
       .self_refresh_issue     (decided.self_refresh_issue),
-      .next_state             (decided.next_state),
-      .timer_load             (decided.timer_load),
-      .timer_value            (decided.timer_value),
-      .step_clear             (decided.step_clear),
-      .step_count             (decided.step_count)
+      .unknown                (decided.unknown)
     );
 
     assign next_copy = advance(voted_copy, decided, own);
@@ -681,9 +763,11 @@ module sdram_capture
     // Select the incremented count rather than add the write decision as a
     // carry, which would run it through the whole carry chain.
     always_comb begin
-      if (voted_copy.state[S_IDLE] && own.arm) written_next = 32'd0;
-      else if (decided.run_record)           written_next = written_voted[k] + 32'd1;
-      else                                   written_next = written_voted[k];
+      if (voted_copy.action.start) written_next = 32'd0;
+      else if (voted_copy.action.run_write && !voted_copy.pointer_flags.first_column)
+        written_next = written_voted[k] + 32'd1;
+      else
+        written_next = written_voted[k];
     end
 
     tmr_reg #(.WIDTH(32), .REPORT_MISMATCH(k == 0)) written (
@@ -705,51 +789,77 @@ module sdram_capture
     $error("sdram_capture: INIT_WAIT must be above zero");
   end
 
-  // commands
-  logic       open_descriptor;
-  logic       precharge_all;
-  logic       any_refresh;
-  logic       descriptor_column;
-  logic [3:0] cmd_change;
+  // commands of the decisions that apply, from copy 0
+  logic        open_descriptor;
+  logic        precharge_all;
+  logic        any_refresh;
+  logic        descriptor_column;
+  logic [3:0]  cmd_change;
+  logic [3:0]  cmd;
+  logic [1:0]  cmd_bank;
+  logic [12:0] cmd_address;
+  logic [71:0] cmd_data;
 
-  assign open_descriptor   = d.init_open_descriptor || d.write_open;
-  assign precharge_all     = d.init_precharge || d.read_done || d.close_rows || d.write_done;
-  assign any_refresh       = d.init_refresh || d.init_refresh_again || d.refresh_issue || d.self_refresh_issue;
-  assign descriptor_column = d.read_descriptor || d.write_descriptor;
+  assign open_descriptor   = act.init_open_descriptor || act.write_open;
+  assign precharge_all     = act.init_precharge || act.read_done || act.close_rows || act.write_done;
+  assign any_refresh       = act.init_refresh || act.init_refresh_again || act.refresh_issue || act.self_refresh_issue;
+  assign descriptor_column = act.read_descriptor || act.write_descriptor;
 
   // commands are coded as their difference from NOP
-  assign cmd_change = ({4{d.run_write || d.write_descriptor}}                    & (CMD_WRITE ^ CMD_NOP))
-                    | ({4{d.run_open || d.run_open_next || open_descriptor}}     & (CMD_ACTIVE ^ CMD_NOP))
-                    | ({4{d.run_close_old || precharge_all}}                     & (CMD_PRECHARGE ^ CMD_NOP))
-                    | ({4{any_refresh}}                                          & (CMD_REFRESH ^ CMD_NOP))
-                    | ({4{d.init_mode}}                                          & (CMD_MODE ^ CMD_NOP))
-                    | ({4{d.read_descriptor}}                                    & (CMD_READ ^ CMD_NOP));
+  assign cmd_change = ({4{act.run_write || act.write_descriptor}}                    & (CMD_WRITE ^ CMD_NOP))
+                    | ({4{act.run_open || act.run_open_next || open_descriptor}}     & (CMD_ACTIVE ^ CMD_NOP))
+                    | ({4{act.run_close_old || precharge_all}}                       & (CMD_PRECHARGE ^ CMD_NOP))
+                    | ({4{any_refresh}}                                              & (CMD_REFRESH ^ CMD_NOP))
+                    | ({4{act.init_mode}}                                            & (CMD_MODE ^ CMD_NOP))
+                    | ({4{act.read_descriptor}}                                      & (CMD_READ ^ CMD_NOP));
 
   assign cmd         = CMD_NOP ^ cmd_change;
-  assign cmd_bank    = ({2{d.run_write || d.run_open}}              & pointer_bank)
-                     | ({2{d.run_close_old}}                        & c.old_bank)
-                     | ({2{d.run_open_next}}                        & following[1:0])
+  assign cmd_bank    = ({2{act.run_write || act.run_open}}          & pointer_bank)
+                     | ({2{act.run_close_old}}                      & c.old_bank)
+                     | ({2{act.run_open_next}}                      & following[1:0])
                      | ({2{open_descriptor || descriptor_column}}   & DESCRIPTOR_BASE[11:10]);
-  assign cmd_address = ({13{d.run_write}}                           & {3'b000, pointer_column})
-                     | ({13{d.run_open}}                            & pointer_row)
-                     | ({13{d.run_open_next}}                       & following[14:2])
+  assign cmd_address = ({13{act.run_write}}                         & {3'b000, pointer_column})
+                     | ({13{act.run_open}}                          & pointer_row)
+                     | ({13{act.run_open_next}}                     & following[14:2])
                      | ({13{precharge_all}}                         & 13'h0400)
-                     | ({13{d.init_mode}}                           & MODE_VALUE)
+                     | ({13{act.init_mode}}                         & MODE_VALUE)
                      | ({13{open_descriptor}}                       & DESCRIPTOR_BASE[24:12])
                      | ({13{descriptor_column}}                     & {3'b000, c.step[3:2], 6'd0, c.step[1:0]});
-  assign cmd_write_data = d.run_write || d.write_descriptor;
-  assign cmd_read       = d.read_descriptor;
-  assign cmd_read_index = d.read_descriptor ? c.step[1:0] : 2'd0;
 
-  // data word of the next write, from registers only
-  // The output register loads it in every cycle, so no decision is in its
-  // path. The SDRAM takes the data only with a write command, which comes
-  // from the decisions of the same cycle.
-  logic in_descriptor_write;
-  assign in_descriptor_write = c.state[S_DESC_WRITE];
-  assign cmd_data = in_descriptor_write             ? {descriptor_check[c.step[1:0]], descriptor_word[c.step[1:0]]}
+  // data word of the write, from registers only
+  // The stage loads it in every cycle, so no decision is in its path. The
+  // SDRAM takes the data only with a write command, which leaves the stage
+  // in the same cycle.
+  assign cmd_data = c.state[S_DESC_WRITE]           ? {descriptor_check[c.step[1:0]], descriptor_word[c.step[1:0]]}
                   : c.pointer_flags.first_column    ? {block_check, block_timebase}
                                                     : held_word;
+
+  // command stage
+  // CKE falls with the self-refresh command itself and stays low after it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stage_cmd        <= CMD_NOP;
+      stage_bank       <= 2'd0;
+      stage_address    <= 13'd0;
+      stage_write      <= 1'b0;
+      stage_read       <= 1'b0;
+      stage_read_index <= 2'd0;
+      stage_cke        <= 1'b0;
+      stage_dqm        <= 1'b1;
+    end else begin
+      stage_cmd        <= cmd;
+      stage_bank       <= cmd_bank;
+      stage_address    <= cmd_address;
+      stage_write      <= act.run_write || act.write_descriptor;
+      stage_read       <= act.read_descriptor;
+      stage_read_index <= act.read_descriptor ? c.step[1:0] : 2'd0;
+      stage_cke        <= !(c.state[S_INIT_WAIT] ||
+                            (c.state[S_SELF_REFRESH] && (act.self_refresh_issue || c.step != 4'd0)));
+      stage_dqm        <= c.state[S_INIT_WAIT];
+    end
+  end
+
+  always_ff @(posedge clk) stage_data <= cmd_data;
 
   // output registers
   always_ff @(posedge clk or posedge rst) begin
@@ -762,15 +872,21 @@ module sdram_capture
       sdram_dq_out <= '0;
       sdram_dq_oe  <= 1'b0;
     end else begin
-      // CKE falls with the self-refresh command itself
-      sdram_cke    <= !(c.state[S_INIT_WAIT] || (c.state[S_SELF_REFRESH] && c.timer_zero));
-      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= cmd;
-      sdram_ba     <= cmd_bank;
-      sdram_a      <= cmd_address;
-      sdram_dqm    <= c.state[S_INIT_WAIT] ? 9'h1ff : 9'h000;
-      sdram_dq_out <= cmd_data;
-      sdram_dq_oe  <= cmd_write_data;
+      sdram_cke    <= stage_cke;
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= stage_cmd;
+      sdram_ba     <= stage_bank;
+      sdram_a      <= stage_address;
+      sdram_dqm    <= {9{stage_dqm}};
+      sdram_dq_out <= stage_data;
+      sdram_dq_oe  <= stage_write;
     end
+  end
+
+  // ready for the domain reset once CKE is low at the pins, in self-refresh or before start-up
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset_ready <= 1'b0;
+    else     reset_ready <= !sdram_cke && !stage_cke &&
+                            (c.state[S_INIT_WAIT] || (c.state[S_SELF_REFRESH] && c.step != 4'd0));
   end
 
   // encode the one-hot state as its code
@@ -784,6 +900,8 @@ module sdram_capture
   assign triggered        = c.triggered;
   assign trigger_position = c.trigger_position;
   assign recovered        = c.recovered;
+  assign start_accepted   = c.start_taken;
+  assign command_refused  = c.refused;
   assign vote_mismatch    = |{ctrl_mismatch, written_mismatch};
 
 `ifndef SYNTHESIS

@@ -1,14 +1,6 @@
 // SDRAM capture branch decisions
 module sdram_capture_decide #(
-  parameter int HOLD_SETTLE = 16,
-  parameter int READ_SETTLE = 3,
-  parameter int INIT_WAIT   = 10000,
-  parameter int T_RP        = 3,
-  parameter int T_RCD       = 3,
-  parameter int T_RFC       = 7,
-  parameter int T_WR        = 2,
-  parameter int T_MRD       = 2,
-  parameter int T_XSR       = 8
+  parameter int READ_SETTLE = 3
 ) (
   input  logic [12:0] state,          // one-hot, indexed by the state codes
   input  logic       timer_zero,
@@ -20,25 +12,28 @@ module sdram_capture_decide #(
   input  logic       next_open,
   input  logic       old_pending,
   input  logic       first_column,
+  input  logic       column_3,
   input  logic       column_from_4,
+  input  logic       column_999,
   input  logic       column_from_1000,
   input  logic       last_column,
   input  logic       recovered,
-  input  logic       close_for_refresh,
-  input  logic       self_refresh_after,
-  input  logic       descriptor_running,
-  input  logic       descriptor_clear,
-  input  logic       self_refresh_request,
-  input  logic       hold_request,
-  input  logic       arm,
-  input  logic       auto_start,
+  input  logic       stop,
+  input  logic       start_pending,
+  input  logic       stop_request,
+  input  logic       record_held,
+  input  logic       record_spare,
   input  logic       rec_valid,
   input  logic       reads_idle,
   input  logic       copy_good,
+  input  logic       free,            // no action applies in this cycle
+  input  logic       writing,         // a write applies in this cycle
 
-  output logic       in_run,
-  output logic       refresh_running,
-  output logic       wait_state,
+  output logic       run_write,
+  output logic       run_close,
+  output logic       run_open,
+  output logic       run_close_old,
+  output logic       run_open_next,
   output logic       init_settle,
   output logic       init_done,
   output logic       init_precharge,
@@ -53,25 +48,14 @@ module sdram_capture_decide #(
   output logic       leave_for_self_refresh,
   output logic       leave_for_refresh,
   output logic       start,
-  output logic       run_close,
-  output logic       run_open,
-  output logic       run_close_old,
-  output logic       run_open_next,
-  output logic       run_write,
-  output logic       run_record,
-  output logic       run_last_column,
   output logic       close_rows,
   output logic       refresh_issue,
+  output logic       refresh_return,
   output logic       write_open,
   output logic       write_descriptor,
   output logic       write_done,
   output logic       self_refresh_issue,
-
-  output logic [12:0] next_state,
-  output logic        timer_load,
-  output logic [13:0] timer_value,
-  output logic        step_clear,
-  output logic        step_count
+  output logic       unknown
 );
 
   // state codes, in the order of state_t in sdram_capture
@@ -96,13 +80,13 @@ module sdram_capture_decide #(
   logic in_init_mode;
   logic in_desc_read;
   logic in_idle;
+  logic in_run;
   logic in_close;
   logic in_refresh;
   logic in_desc_write;
   logic in_hold;
   logic in_self_refresh;
-  logic in_unknown;
-  logic refresh_return;
+  logic wait_state;
 
   assign in_init_wait      = state[S_INIT_WAIT];
   assign in_init_cke       = state[S_INIT_CKE];
@@ -117,108 +101,72 @@ module sdram_capture_decide #(
   assign in_desc_write     = state[S_DESC_WRITE];
   assign in_hold           = state[S_HOLD];
   assign in_self_refresh   = state[S_SELF_REFRESH];
-  assign in_unknown        = state == '0;
-  assign refresh_running   = !(in_init_wait || in_init_cke || in_init_precharge || in_init_refresh || in_init_mode ||
-                               in_self_refresh || in_unknown);
+  assign wait_state        = in_idle || in_hold;
+  assign unknown           = state == '0;
+
+  // A decision is taken only in a cycle in which no earlier one applies, so
+  // that every decision sees the state its predecessor left. Writes are the
+  // exception, one follows another in every cycle of a row.
 
   // start-up
-  assign init_settle          = in_init_wait && timer_zero && settle == 5'd0;
-  assign init_done            = in_init_wait && timer_zero && settle != 5'd0;
-  assign init_precharge       = in_init_cke && timer_zero;
-  assign init_refresh         = in_init_precharge && timer_zero;
-  assign init_refresh_again   = in_init_refresh && timer_zero && !refresh_count;
-  assign init_mode            = in_init_refresh && timer_zero && refresh_count;
-  assign init_open_descriptor = in_init_mode && timer_zero;
+  logic ready;
+  assign ready = free && timer_zero;
+
+  assign init_settle          = ready && in_init_wait && settle == 5'd0;
+  assign init_done            = ready && in_init_wait && settle != 5'd0;
+  assign init_precharge       = ready && in_init_cke;
+  assign init_refresh         = ready && in_init_precharge;
+  assign init_refresh_again   = ready && in_init_refresh && !refresh_count;
+  assign init_mode            = ready && in_init_refresh && refresh_count;
+  assign init_open_descriptor = ready && in_init_mode;
 
   // descriptor read: copy 0, then copies 1 and 2 if copy 0 is bad
-  assign read_descriptor = in_desc_read && timer_zero && step < 4'd12;
-  assign read_settle     = in_desc_read && step == 4'd12 && reads_idle && settle != 5'(READ_SETTLE);
-  assign read_done       = in_desc_read && step == 4'd12 && reads_idle && settle == 5'(READ_SETTLE);
+  // The recovery follows the judgement of a copy in any cycle, because that
+  // judgement lasts one cycle only.
+  assign read_descriptor = ready && in_desc_read && step < 4'd12;
+  assign read_settle     = free && in_desc_read && step == 4'd12 && reads_idle && settle != 5'(READ_SETTLE);
+  assign read_done       = free && in_desc_read && step == 4'd12 && reads_idle && settle == 5'(READ_SETTLE);
   assign recover         = in_desc_read && copy_good && !recovered;
 
-  // idle and held
-  assign wait_state             = in_idle || in_hold;
-  assign leave_for_self_refresh = wait_state && self_refresh_request;
-  assign leave_for_refresh      = wait_state && !self_refresh_request && refresh_due && timer_zero;
-  assign start                  = !self_refresh_request && !refresh_due && timer_zero &&
-                                  ((in_idle && (arm || auto_start)) || (in_hold && arm));
+  // idle and held: an accepted start goes ahead of self-refresh
+  logic self_refresh_wanted;
+  assign self_refresh_wanted    = stop_request && !start_pending;
+  assign leave_for_self_refresh = free && wait_state && self_refresh_wanted;
+  assign leave_for_refresh      = ready && wait_state && refresh_due && !self_refresh_wanted;
+  assign start                  = ready && wait_state && start_pending && !refresh_due;
 
   // running
-  logic run_stop;
+  // A write that applies now decides the next one from the column after its
+  // own and from the record behind it, so that the writes of a row follow
+  // each other in every cycle.
   logic close_old_due;
   logic open_next_due;
+  logic row_ready;
+  logic continues;
+  logic record_now;
+  logic record_after;
 
-  assign run_stop        = self_refresh_request || refresh_due || (hold_request && settle >= 5'(HOLD_SETTLE));
-  assign close_old_due   = old_pending && column_from_4;
-  assign open_next_due   = !next_open && column_from_1000;
-  assign run_close       = in_run && timer_zero && run_stop;
-  assign run_open        = in_run && timer_zero && !run_stop && !row_open;
-  assign run_close_old   = in_run && timer_zero && !run_stop && row_open && close_old_due;
-  assign run_open_next   = in_run && timer_zero && !run_stop && row_open && !close_old_due && open_next_due;
-  assign run_write       = in_run && timer_zero && !run_stop && row_open && !close_old_due && !open_next_due &&
-                           rec_valid;
-  assign run_record      = run_write && !first_column;
-  assign run_last_column = run_write && last_column;
+  assign close_old_due = old_pending && column_from_4;
+  assign open_next_due = !next_open && column_from_1000;
+  assign row_ready     = row_open && !close_old_due && !open_next_due;
+  assign continues     = !(old_pending && column_3) && !(!next_open && column_999) && !last_column;
+  assign record_now    = record_held || (rec_valid && !record_spare);
+  assign record_after  = first_column ? record_now : (record_spare || (rec_valid && !record_spare));
+
+  assign run_write     = in_run && !stop && ((writing && continues && record_after) ||
+                                             (ready && row_ready && record_now));
+  assign run_close     = ready && in_run && stop;
+  assign run_open      = ready && in_run && !stop && !row_open;
+  assign run_close_old = ready && in_run && !stop && row_open && close_old_due;
+  assign run_open_next = ready && in_run && !stop && row_open && !close_old_due && open_next_due;
 
   // closing, refresh, descriptor write and self-refresh
-  assign close_rows         = in_close && timer_zero;
-  assign refresh_issue      = in_refresh && timer_zero && refresh_due;
-  assign refresh_return     = in_refresh && timer_zero && !refresh_due;
-  assign write_open         = in_desc_write && timer_zero && step == 4'd0 && !row_open;
-  assign write_descriptor   = in_desc_write && timer_zero && !(step == 4'd0 && !row_open) && step < 4'd12;
-  assign write_done         = in_desc_write && timer_zero && !(step == 4'd0 && !row_open) && step >= 4'd12;
-  assign self_refresh_issue = in_self_refresh && timer_zero && step == 4'd0;
-
-  // next state
-  // The transitions exclude each other, so the next state is the present one
-  // when none is taken, or else the OR of the targets of the one taken.
-  logic [12:0] after_descriptor;
-  logic [12:0] after_refresh;
-  logic [12:0] target;
-  logic        leave;
-
-  function automatic logic [12:0] only(input logic [3:0] code);
-    return 13'(1) << code;
-  endfunction
-
-  assign after_descriptor = self_refresh_after ? only(S_SELF_REFRESH)
-                          : descriptor_running ? only(S_RUN) : only(S_HOLD);
-  assign after_refresh    = descriptor_running ? only(S_RUN) : descriptor_clear ? only(S_IDLE) : only(S_HOLD);
-
-  assign leave  = run_close || leave_for_self_refresh || leave_for_refresh || start || in_unknown || init_done ||
-                  init_precharge || init_refresh || init_mode || init_open_descriptor || read_done || close_rows ||
-                  refresh_return || write_done;
-  assign target = ({13{run_close || leave_for_self_refresh || leave_for_refresh || start}} & only(S_CLOSE))
-                | ({13{in_unknown}}           & only(S_INIT_WAIT))
-                | ({13{init_done}}            & only(S_INIT_CKE))
-                | ({13{init_precharge}}       & only(S_INIT_PRECHARGE))
-                | ({13{init_refresh}}         & only(S_INIT_REFRESH))
-                | ({13{init_mode}}            & only(S_INIT_MODE))
-                | ({13{init_open_descriptor}} & only(S_DESC_READ))
-                | ({13{read_done}}            & (recovered ? only(S_HOLD) : only(S_IDLE)))
-                | ({13{close_rows}}           & (close_for_refresh ? only(S_REFRESH) : only(S_DESC_WRITE)))
-                | ({13{refresh_return}}       & after_refresh)
-                | ({13{write_done}}           & after_descriptor);
-  assign next_state = leave ? target : state;
-
-  // command timer loads, every value above zero
-  // The decisions exclude each other, so the value is an OR of the loads.
-  assign timer_load  = run_last_column || run_close || run_open || init_open_descriptor || write_open ||
-                       init_precharge || read_done || close_rows || write_done || init_refresh ||
-                       init_refresh_again || refresh_issue || (write_descriptor && step == 4'd11) ||
-                       init_settle || init_done || init_mode;
-  assign timer_value = ({14{run_last_column}}                                     & 14'(T_WR - 1))
-                     | ({14{run_close}}                                           & 14'd5)
-                     | ({14{run_open || init_open_descriptor || write_open}}      & 14'(T_RCD - 1))
-                     | ({14{init_precharge || read_done || close_rows || write_done}} & 14'(T_RP - 1))
-                     | ({14{init_refresh || init_refresh_again || refresh_issue}} & 14'(T_RFC - 1))
-                     | ({14{write_descriptor && step == 4'd11}}                   & 14'(T_WR))
-                     | ({14{init_settle}}                                         & 14'(INIT_WAIT))
-                     | ({14{init_done}}                                           & 14'(T_XSR))
-                     | ({14{init_mode}}                                           & 14'(T_MRD - 1));
-
-  // descriptor word index
-  assign step_clear = init_open_descriptor || read_done || write_done || (close_rows && !close_for_refresh);
-  assign step_count = read_descriptor || write_descriptor;
+  assign close_rows         = ready && in_close;
+  assign refresh_issue      = ready && in_refresh && refresh_due;
+  assign refresh_return     = ready && in_refresh && !refresh_due;
+  assign write_open         = ready && in_desc_write && step == 4'd0 && !row_open;
+  assign write_descriptor   = ready && in_desc_write && !(step == 4'd0 && !row_open) && step < 4'd12;
+  assign write_done         = ready && in_desc_write && !(step == 4'd0 && !row_open) && step >= 4'd12;
+  assign self_refresh_issue = ready && in_self_refresh && step == 4'd0;
 
 endmodule
