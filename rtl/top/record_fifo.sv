@@ -65,6 +65,8 @@ module record_fifo
     logic       front;              // the head register holds a word
     logic       checked;            // the syndrome register holds a word
     logic       full;               // the output register holds a record
+    logic       room_after_read;    // room for a read, if the last cycle read
+    logic       room_after_idle;    // room for a read, if it did not
   } read_t;
 
   localparam int READ_BITS = $bits(read_t);
@@ -89,7 +91,7 @@ module record_fifo
     assign output_load = voted_copy.checked && (!voted_copy.full || out_ready);
     assign check_load  = voted_copy.front && (!voted_copy.checked || output_load);
     assign front_load  = voted_copy.filled[0] && (!voted_copy.front || check_load);
-    assign rd_en[k]    = rd_valid[k] && !voted_copy.filled[AHEAD - 1 - 32'(voted_copy.fetch) - 32'(voted_copy.raw)];
+    assign rd_en[k]    = rd_valid[k] && (voted_copy.fetch ? voted_copy.room_after_read : voted_copy.room_after_idle);
 
     // The queue fill is a thermometer code, so that the queue's controls are
     // a gate or two from the flip-flops.
@@ -103,6 +105,11 @@ module record_fifo
       next_copy.front   = front_load || (voted_copy.front && !check_load);
       next_copy.checked = check_load || (voted_copy.checked && !output_load);
       next_copy.full    = output_load || (voted_copy.full && !out_ready);
+
+      // room for the next cycle's read, for either outcome of this cycle's
+      // The read enable is then a gate on flags, with no queue arithmetic.
+      next_copy.room_after_read = !next_copy.filled[AHEAD - 2 - 32'(voted_copy.fetch)];
+      next_copy.room_after_idle = !next_copy.filled[AHEAD - 1 - 32'(voted_copy.fetch)];
     end
 
     tmr_reg #(.WIDTH(READ_BITS), .REPORT_MISMATCH(k == 0)) copy (
