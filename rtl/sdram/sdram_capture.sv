@@ -174,6 +174,7 @@ module sdram_capture
     logic          record_spare;    // both input registers hold one
     logic          input_read;      // input register of the oldest record
     logic          input_write;     // input register for the next record
+    logic          phase;           // toggles every cycle, decisions other than writes on one phase
     logic          stop;            // a running capture must stop
     logic          start_pending;   // an accepted start waits for the rows to be free
     logic          start_taken;     // a start was accepted in the last cycle
@@ -284,13 +285,19 @@ module sdram_capture
   logic [71:0] arriving_word;
   logic        accept;
 
+  // The registers are addressed from flip-flops that follow copy 0's next
+  // state, so that no vote and its routing lie between the control and the
+  // record fields that the copies read.
+  logic read_slot;
+  logic write_slot;
+
   assign arriving_word = {secded_encode(rec_data), rec_data};
   assign rec_ready     = !c.record_spare;
   assign accept        = rec_valid && !c.record_spare;
-  assign held_word     = input_word[c.input_read];
+  assign held_word     = input_word[read_slot];
 
   always_ff @(posedge clk) begin
-    if (accept) input_word[c.input_write] <= arriving_word;
+    if (accept) input_word[write_slot] <= arriving_word;
   end
 
   // record classification
@@ -484,8 +491,7 @@ module sdram_capture
     wait_state        = now.state[S_IDLE] || now.state[S_HOLD];
     close_for_refresh = now.reason == CLOSE_FOR_REFRESH;
     refresh_running   = !(now.state[S_INIT_WAIT] || now.state[S_INIT_CKE] || now.state[S_INIT_PRECHARGE] ||
-                          now.state[S_INIT_REFRESH] || now.state[S_INIT_MODE] || now.state[S_SELF_REFRESH] ||
-                          now.state == '0);
+                          now.state[S_INIT_REFRESH] || now.state[S_INIT_MODE] || now.state[S_SELF_REFRESH]);
 
     n = now;
 
@@ -637,6 +643,12 @@ module sdram_capture
              | ({5{!(in_run || a.read_settle || a.init_settle || a.init_done ||
                      a.init_open_descriptor || a.read_done)}} & now.settle);
 
+    // Decisions other than writes are taken every second cycle, so that one
+    // never sees the state before its predecessor applies. This costs a
+    // cycle now and then, where a test of all registered decisions would
+    // cost logic levels in every decision.
+    n.phase = !now.phase;
+
     // stop of a running capture, taken a cycle after its cause
     n.stop = shared.stop_request || now.refresh_due || (shared.hold_request && now.settle >= 5'(HOLD_SETTLE));
 
@@ -714,7 +726,7 @@ module sdram_capture
       .rec_valid              (own.rec_valid),
       .reads_idle             (own.reads_in_flight == '0),
       .copy_good              (own.copy_good),
-      .free                   (voted_copy.action == '0),
+      .free                   (voted_copy.phase && !voted_copy.action.run_write),
       .writing                (voted_copy.action.run_write),
       .run_write              (decided.run_write),
       .run_close              (decided.run_close),
@@ -784,6 +796,17 @@ module sdram_capture
   end
 
   assign records_written = written_voted[0];
+
+  // input register addresses, equal to the voted fields of the same cycle
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_slot  <= 1'b0;
+      write_slot <= 1'b0;
+    end else begin
+      read_slot  <= gen_copy[0].next_copy.input_read;
+      write_slot <= gen_copy[0].next_copy.input_write;
+    end
+  end
 
   if (INIT_WAIT < 1) begin : gen_init_wait_check
     $error("sdram_capture: INIT_WAIT must be above zero");

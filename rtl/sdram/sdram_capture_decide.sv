@@ -26,7 +26,7 @@ module sdram_capture_decide #(
   input  logic       rec_valid,
   input  logic       reads_idle,
   input  logic       copy_good,
-  input  logic       free,            // no action applies in this cycle
+  input  logic       free,            // neither a write nor another decision applies in this cycle
   input  logic       writing,         // a write applies in this cycle
 
   output logic       run_write,
@@ -106,7 +106,9 @@ module sdram_capture_decide #(
 
   // A decision is taken only in a cycle in which no earlier one applies, so
   // that every decision sees the state its predecessor left. Writes are the
-  // exception, one follows another in every cycle of a row.
+  // exception, one follows another in every cycle of a row. The recovery and
+  // the return from an unknown state change no field that another decision
+  // reads before it applies.
 
   // start-up
   logic ready;
