@@ -78,7 +78,12 @@ module record_fifo
   read_t                read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign read = read_voted[0];
+  // The datapath reads copy 0 through a kept instance, so that synthesis
+  // cannot route the copy's next state through the datapath's strobes.
+  sdram_copy_inputs #(.WIDTH(READ_BITS)) datapath_view (
+    .shared (read_voted[0]),
+    .own    (read)
+  );
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     read_t voted_copy;
@@ -88,17 +93,25 @@ module record_fifo
     logic  front_load;
 
     assign voted_copy  = read_voted[k];
+    // each load written out flat, so that none waits for the one after it
     assign output_load = voted_copy.checked && (!voted_copy.full || out_ready);
-    assign check_load  = voted_copy.front && (!voted_copy.checked || output_load);
-    assign front_load  = voted_copy.filled[0] && (!voted_copy.front || check_load);
+    assign check_load  = voted_copy.front && (!voted_copy.checked || !voted_copy.full || out_ready);
+    assign front_load  = voted_copy.filled[0] &&
+                         (!voted_copy.front || !voted_copy.checked || !voted_copy.full || out_ready);
     assign rd_en[k]    = rd_valid[k] && (voted_copy.fetch ? voted_copy.room_after_read : voted_copy.room_after_idle);
 
     // The queue fill is a thermometer code, so that the queue's controls are
     // a gate or two from the flip-flops.
+    logic [AHEAD-1:0] filled_next;
+
     always_comb begin
-      if (voted_copy.raw && !front_load)      next_copy.filled = {voted_copy.filled[AHEAD-2:0], 1'b1};
-      else if (front_load && !voted_copy.raw) next_copy.filled = {1'b0, voted_copy.filled[AHEAD-1:1]};
-      else                                    next_copy.filled = voted_copy.filled;
+      if (voted_copy.raw && !front_load)      filled_next = {voted_copy.filled[AHEAD-2:0], 1'b1};
+      else if (front_load && !voted_copy.raw) filled_next = {1'b0, voted_copy.filled[AHEAD-1:1]};
+      else                                    filled_next = voted_copy.filled;
+    end
+
+    always_comb begin
+      next_copy.filled  = filled_next;
       next_copy.head    = voted_copy.head + 2'(front_load);
       next_copy.fetch   = rd_en[k];
       next_copy.raw     = voted_copy.fetch;
@@ -108,8 +121,8 @@ module record_fifo
 
       // room for the next cycle's read, for either outcome of this cycle's
       // The read enable is then a gate on flags, with no queue arithmetic.
-      next_copy.room_after_read = !next_copy.filled[AHEAD - 2 - 32'(voted_copy.fetch)];
-      next_copy.room_after_idle = !next_copy.filled[AHEAD - 1 - 32'(voted_copy.fetch)];
+      next_copy.room_after_read = !filled_next[AHEAD - 2 - 32'(voted_copy.fetch)];
+      next_copy.room_after_idle = !filled_next[AHEAD - 1 - 32'(voted_copy.fetch)];
     end
 
     tmr_reg #(.WIDTH(READ_BITS), .REPORT_MISMATCH(k == 0)) copy (
@@ -136,8 +149,8 @@ module record_fifo
 
   assign pop         = read.full && out_ready;
   assign output_open = !read.full || out_ready;
-  assign check_open  = !read.checked || output_open;
-  assign front_open  = !read.front || check_open;
+  assign check_open  = !read.checked || !read.full || out_ready;
+  assign front_open  = !read.front || !read.checked || !read.full || out_ready;
 
   // the raw word lands in the slot after the last word queued
   logic [1:0] tail;
@@ -182,26 +195,30 @@ module record_fifo
   end
 
   // correct into the output register, mark what cannot be corrected
+  // The parity failure is held in a flag of its own and marks the record on
+  // its way out, which keeps the parity compare off the correction's path.
   logic [65:0] decoded;
   logic        damaged;
   logic [63:0] record_q;
   logic [1:0]  status_q;
+  logic        damaged_q;
 
   assign decoded = secded_correct(check_data, check_syndrome);
   assign damaged = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
 
   always_ff @(posedge rd_clk) begin
     if (output_open) begin
-      record_q <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE) | damaged, decoded[55:0]};
-      status_q <= damaged ? ECC_UNCORRECTABLE : decoded[65:64];
+      record_q  <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE), decoded[55:0]};
+      status_q  <= decoded[65:64];
+      damaged_q <= damaged;
     end
   end
 
   assign out_valid  = read.full;
-  assign out_record = record_q;
+  assign out_record = {record_q[63:57], record_q[56] | damaged_q, record_q[55:0]};
 
-  assign corrected     = pop && status_q == ECC_CORRECTED;
-  assign uncorrectable = pop && status_q == ECC_UNCORRECTABLE;
+  assign corrected     = pop && status_q == ECC_CORRECTED && !damaged_q;
+  assign uncorrectable = pop && (status_q == ECC_UNCORRECTABLE || damaged_q);
   assign vote_mismatch = wr_mismatch | rd_mismatch | (|read_mismatch);
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -20,7 +20,7 @@ timing-record-fifo:
 # Record FIFO unit test
 RECORD_FIFO_SIM   := build/recordfifo/sim
 RECORD_FIFO_RTL   := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv rtl/common/sync_bits.sv \
-                     rtl/common/async_fifo.sv rtl/top/record_fifo.sv
+                     rtl/common/async_fifo.sv rtl/sdram/sdram_copy_inputs.sv rtl/top/record_fifo.sv
 RECORD_FIFO_SEEDS ?= 1 2 3
 
 TEST_TARGETS += test-recordfifo
