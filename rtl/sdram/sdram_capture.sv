@@ -56,7 +56,7 @@ module sdram_capture
   localparam int T_MRD  = 2;
   localparam int T_XSR  = 8;
   localparam int CAS_LATENCY  = 2;
-  localparam int READ_LATENCY = CAS_LATENCY + 3;  // through the falling-edge capture and the syndrome register
+  localparam int READ_LATENCY = CAS_LATENCY + 4;  // through the falling-edge capture, read_word and the syndrome register
   localparam int READ_SETTLE  = 2;                // idle cycles after the last read word before the row closes
 
   localparam logic [24:0] USABLE_WORDS    = 25'h1ff_fc00;
