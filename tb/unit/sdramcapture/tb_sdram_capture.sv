@@ -1,0 +1,442 @@
+// SDRAM capture unit testbench
+`timescale 1ns / 1ps
+module tb_sdram_capture;
+  import eltanin_pkg::*;
+
+  // board flight times as in the top-level testbench
+  localparam real CLOCK_OUT = 3.5;
+  localparam real OUTPUT    = 5.0;
+  localparam real INPUT     = 2.0;
+
+  // a refresh falls due every 751 cycles and waits at most 64 for the rows
+  localparam real REFRESH_GAP = 8150.0;
+
+  // state codes of the unit
+  localparam logic [3:0] S_INIT_WAIT    = 4'd0;
+  localparam logic [3:0] S_IDLE         = 4'd6;
+  localparam logic [3:0] S_RUN          = 4'd7;
+  localparam logic [3:0] S_HOLD         = 4'd11;
+  localparam logic [3:0] S_SELF_REFRESH = 4'd12;
+
+  logic        clk = 1'b0;
+  logic        rst = 1'b1;
+  logic        rec_valid = 1'b0;
+  logic [63:0] rec_data = '0;
+  logic        rec_ready;
+  logic        arm = 1'b0;
+  logic        hold_request = 1'b0;
+  logic        reset_request = 1'b0;
+  logic [3:0]  state_out;
+  logic [24:0] write_pointer;
+  logic        wrapped;
+  logic        triggered;
+  logic [24:0] trigger_position;
+  logic        recovered;
+  logic [31:0] records_written;
+  logic        vote_mismatch;
+  logic        start_accepted;
+  logic        command_refused;
+  logic        reset_ready;
+  logic        sdram_cke;
+  logic        sdram_cs_n;
+  logic        sdram_ras_n;
+  logic        sdram_cas_n;
+  logic        sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [8:0]  sdram_dqm;
+  logic [71:0] sdram_dq_out;
+  logic        sdram_dq_oe;
+  wire  [71:0] sdram_dq_in;
+
+  always #5 clk = ~clk;
+
+  sdram_capture dut (
+    .clk                  (clk),
+    .rst                  (rst),
+    .rec_valid            (rec_valid),
+    .rec_data             (rec_data),
+    .rec_ready            (rec_ready),
+    .arm                  (arm),
+    .auto_start           (1'b0),
+    .hold_request         (hold_request),
+    .self_refresh_request (1'b0),
+    .reset_request        (reset_request),
+    .state_out            (state_out),
+    .write_pointer        (write_pointer),
+    .wrapped              (wrapped),
+    .triggered            (triggered),
+    .trigger_position     (trigger_position),
+    .recovered            (recovered),
+    .records_written      (records_written),
+    .vote_mismatch        (vote_mismatch),
+    .start_accepted       (start_accepted),
+    .command_refused      (command_refused),
+    .reset_ready          (reset_ready),
+    .sdram_cke            (sdram_cke),
+    .sdram_cs_n           (sdram_cs_n),
+    .sdram_ras_n          (sdram_ras_n),
+    .sdram_cas_n          (sdram_cas_n),
+    .sdram_we_n           (sdram_we_n),
+    .sdram_ba             (sdram_ba),
+    .sdram_a              (sdram_a),
+    .sdram_dqm            (sdram_dqm),
+    .sdram_dq_out         (sdram_dq_out),
+    .sdram_dq_oe          (sdram_dq_oe),
+    .sdram_dq_in          (sdram_dq_in)
+  );
+
+  // board between the unit and the devices
+  logic        device_clk = 1'b0;
+  logic        device_cke = 1'b0;
+  logic        device_cs_n = 1'b1;
+  logic        device_ras_n = 1'b1;
+  logic        device_cas_n = 1'b1;
+  logic        device_we_n = 1'b1;
+  logic [1:0]  device_ba = '0;
+  logic [12:0] device_a = '0;
+  logic [8:0]  device_dqm = '1;
+  logic [71:0] device_dq = '0;
+  logic [71:0] memory_dq_out;
+  logic [8:0]  memory_dq_oe;
+  logic [71:0] returned_dq = '0;
+  logic [8:0]  returned_oe = '0;
+
+  always @(clk) device_clk <= #(CLOCK_OUT) clk;
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm,
+           sdram_dq_out) begin
+    device_cke   <= #(OUTPUT) sdram_cke;
+    device_cs_n  <= #(OUTPUT) sdram_cs_n;
+    device_ras_n <= #(OUTPUT) sdram_ras_n;
+    device_cas_n <= #(OUTPUT) sdram_cas_n;
+    device_we_n  <= #(OUTPUT) sdram_we_n;
+    device_ba    <= #(OUTPUT) sdram_ba;
+    device_a     <= #(OUTPUT) sdram_a;
+    device_dqm   <= #(OUTPUT) sdram_dqm;
+    device_dq    <= #(OUTPUT) sdram_dq_out;
+  end
+  always @(memory_dq_out, memory_dq_oe) begin
+    returned_dq <= #(INPUT) memory_dq_out;
+    returned_oe <= #(INPUT) memory_dq_oe;
+  end
+
+  for (genvar lane = 0; lane < 9; lane++) begin : gen_dq_return
+    assign sdram_dq_in[8 * lane +: 8] = returned_oe[lane] ? returned_dq[8 * lane +: 8] : 8'bz;
+  end
+
+  sdram_model memory (
+    .clk    (device_clk),
+    .cke    (device_cke),
+    .cs_n   (device_cs_n),
+    .ras_n  (device_ras_n),
+    .cas_n  (device_cas_n),
+    .we_n   (device_we_n),
+    .ba     (device_ba),
+    .a      (device_a),
+    .dqm    (device_dqm),
+    .dq     (device_dq),
+    .dq_out (memory_dq_out),
+    .dq_oe  (memory_dq_oe)
+  );
+
+  // ---------------------------------------------------------------- checks
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic verdict(input string name, input bit ok);
+    if (ok) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // refresh spacing at the pins while the devices run on their own clock
+  // A self-refresh entry, a domain reset and the start-up wait end the count.
+  real    last_refresh   = -1.0;
+  real    worst_gap      = 0.0;
+  int     refresh_count  = 0;
+  int     gap_errors     = 0;
+  logic [3:0] pin_command;
+
+  assign pin_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+
+  always @(posedge clk) begin
+    if (rst || !sdram_cke) begin
+      last_refresh = -1.0;
+    end else if (pin_command == 4'b0001) begin
+      refresh_count++;
+      if (last_refresh >= 0.0) begin
+        if ($realtime - last_refresh > worst_gap) worst_gap = $realtime - last_refresh;
+        if ($realtime - last_refresh > REFRESH_GAP) begin
+          gap_errors++;
+          if (gap_errors <= 5)
+            $display("%0d ns: ERROR: %0.1f ns since the last refresh", longint'($realtime),
+                     $realtime - last_refresh);
+        end
+      end
+      last_refresh = $realtime;
+    end
+  end
+
+  // the vote must never see a difference in these runs
+  int mismatch_cycles = 0;
+  always @(posedge clk) if (!rst && vote_mismatch) mismatch_cycles++;
+
+  // start pulses
+  int accepted_count = 0;
+  always @(posedge clk) if (!rst && start_accepted) accepted_count++;
+
+  // ---------------------------------------------------------------- records
+
+  logic [63:0] sent [$];
+
+  task automatic pulse_arm();
+    @(negedge clk);
+    arm = 1'b1;
+    @(negedge clk);
+    arm = 1'b0;
+  endtask
+
+  function automatic logic [63:0] make_record(input int index, input bit trigger);
+    logic [63:0] value;
+    value = {$urandom(), $urandom()};
+    case ($urandom_range(0, 19))
+      0:       value[63:60] = KIND_TIMEBASE;
+      1:       value[63:60] = KIND_EPOCH;
+      default: value[63:60] = KIND_ADDRESS;
+    endcase
+    if (trigger) value[63:60] = KIND_TRIGGER;
+    value[56] = 1'b0;
+    value[55:32] = 24'(index * 3);
+    return value;
+  endfunction
+
+  // offer count records, with gaps now and then, and keep the accepted ones
+  // The ready comes from flip-flops, so a record offered at the falling edge
+  // is taken at the next rising edge when the ready is high then.
+  task automatic send_records(input int count, input int trigger_at, input int gap_percent);
+    int index;
+    bit holding;
+    index   = 0;
+    holding = 1'b0;
+    while (index < count) begin
+      @(negedge clk);
+      if (!holding) begin
+        if ($urandom_range(0, 99) < gap_percent) begin
+          rec_valid = 1'b0;
+        end else begin
+          rec_valid = 1'b1;
+          rec_data  = make_record(sent.size(), index == trigger_at);
+        end
+      end
+      if (rec_valid && rec_ready) begin
+        sent.push_back(rec_data);
+        index++;
+        holding = 1'b0;
+      end else begin
+        holding = rec_valid;
+      end
+    end
+    @(negedge clk);
+    rec_valid = 1'b0;
+  endtask
+
+  // word address to the model's {bank, row, column}
+  function automatic logic [24:0] location(input logic [24:0] word);
+    return {word[11:10], word[24:12], word[9:0]};
+  endfunction
+
+  // expected buffer from word 0 to the write pointer
+  // Column 0 of every block holds the block TIMEBASE built from the last
+  // record written before it.
+  int          expected_trigger;
+  logic [63:0] expected_words [$];
+
+  function automatic void build_expected(input int words);
+    logic [23:0] last_time;
+    logic [23:0] upper_time;
+    int          next_record;
+    expected_words.delete();
+    expected_trigger = -1;
+    last_time   = '0;
+    upper_time  = '0;
+    next_record = 0;
+    for (int word = 0; word < words; word++) begin
+      if (word % 1024 == 0) begin
+        expected_words.push_back({KIND_TIMEBASE, 3'd0, 1'b0, last_time, 8'h80, upper_time});
+      end else begin
+        logic [63:0] record;
+        record = sent[next_record];
+        next_record++;
+        expected_words.push_back(record);
+        if (record[63:60] == KIND_TRIGGER && expected_trigger < 0) expected_trigger = word;
+        last_time = record[55:32];
+        if (record[63:60] == KIND_TIMEBASE) upper_time = record[23:0];
+        if (record[63:60] == KIND_EPOCH)    upper_time = '0;
+      end
+    end
+  endfunction
+
+  // read the buffer back from the devices and compare it
+  function automatic int compare_buffer(input string point, input int words);
+    int mismatches;
+    mismatches = 0;
+    build_expected(words);
+    for (int word = 0; word < words; word++) begin
+      bit          present;
+      logic [71:0] value;
+      value = memory.peek(location(25'(word)), present);
+      if (!present || value[63:0] !== expected_words[word] || value[71:64] !== secded_encode(value[63:0])) begin
+        mismatches++;
+        if (mismatches <= 5)
+          $display("  %s: word %0d is %018x (present %0d), expected %016x", point, word, value, present,
+                   expected_words[word]);
+      end
+    end
+    $display("  %s: %0d words compared, %0d mismatching", point, words, mismatches);
+    return mismatches;
+  endfunction
+
+  function automatic bit any_row_open();
+    for (int bank = 0; bank < 4; bank++) if (memory.bank_open[bank]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_state(input logic [3:0] code, input int limit, output bit reached);
+    reached = 1'b0;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(posedge clk);
+      if (state_out == code) begin
+        reached = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- sequence
+
+  initial begin
+    int          seed;
+    bit          reached;
+    bit          no_handshake;
+    int          held_words;
+    int          held_records;
+    logic [24:0] held_pointer;
+    logic [24:0] held_position;
+    bit          held_triggered;
+    int          model_errors;
+
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    no_handshake = $test$plusargs("reset_without_handshake");
+    $display("SDRAM capture testbench, seed %0d%s", seed, no_handshake ? ", reset without handshake" : "");
+
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+
+    // a start during the start-up wait is refused and not passed on
+    $display("  start command during INIT");
+    repeat (100) @(posedge clk);
+    pulse_arm();
+    repeat (4) @(posedge clk);
+    verdict("start in INIT refused", state_out == S_INIT_WAIT && accepted_count == 0 && command_refused);
+    wait_state(S_IDLE, 20000, reached);
+    repeat (20) @(posedge clk);
+    verdict("unit IDLE after start-up, refused start not taken", reached && state_out == S_IDLE &&
+            accepted_count == 0);
+
+    // capture a record stream and hold it
+    $display("  capture of 2500 records");
+    pulse_arm();
+    wait_state(S_RUN, 200, reached);
+    verdict("start in IDLE accepted", reached && accepted_count == 1 && !command_refused);
+    send_records(2500, 1200, 20);
+    repeat (4) @(posedge clk);
+    hold_request = 1'b1;
+    wait_state(S_HOLD, 500, reached);
+    hold_request = 1'b0;
+    held_words = int'(write_pointer);
+    $display("  held at word %0d, %0d records written, trigger at %0d", held_words, records_written,
+             trigger_position);
+    verdict("capture held with every record written", reached && records_written == 32'(sent.size()) &&
+            held_words == sent.size() + (sent.size() + 1022) / 1023);
+    verdict("capture words", compare_buffer("first capture", held_words) == 0 && triggered &&
+            int'(trigger_position) == expected_trigger);
+
+    // a second capture, reset in mid-burst with a row open
+    $display("  second capture with an sdram reset in a burst");
+    sent.delete();
+    pulse_arm();
+    wait_state(S_RUN, 200, reached);
+    verdict("start in HELD accepted", reached && accepted_count == 2);
+    fork
+      send_records(3000, 700, 0);
+      begin
+        // wait until the rows of the second block are open and writes flow
+        wait (sent.size() > 1500 && any_row_open());
+        @(negedge clk);
+        $display("%0d ns: reset request with a row open, %0d records accepted", longint'($realtime), sent.size());
+        if (!no_handshake) begin
+          reset_request = 1'b1;
+          wait (reset_ready);
+          $display("%0d ns: ready for the reset", longint'($realtime));
+          @(negedge clk);
+        end
+
+        // the capture as the devices hold it at the reset
+        held_records   = int'(records_written);
+        held_pointer   = write_pointer;
+        held_position  = trigger_position;
+        held_triggered = triggered;
+        rst = 1'b1;
+      end
+    join_any
+    wait (rst);
+    disable fork;
+    @(negedge clk);
+    rec_valid = 1'b0;
+    $display("  reset at word %0d with %0d records written", held_pointer, held_records);
+
+    // the domain stays in reset for 30 us, then starts up
+    #30000;
+    @(negedge clk);
+    reset_request = 1'b0;
+    rst = 1'b0;
+    wait_state(S_HOLD, 20000, reached);
+    repeat (20) @(posedge clk);
+    $display("  after the reset: state %0d, recovered %0d, pointer %0d, trigger %0d", state_out, recovered,
+             write_pointer, trigger_position);
+    verdict("held capture restored after the reset", reached && recovered && write_pointer == held_pointer &&
+            triggered == held_triggered && trigger_position == held_position);
+    verdict("held capture read back equal", held_records > 1500 &&
+            compare_buffer("after reset", int'(held_pointer)) == 0 && int'(held_position) == expected_trigger);
+
+    // some refreshes while held
+    repeat (3000) @(posedge clk);
+
+    memory.report();
+    model_errors = memory.errors;
+    $display("  %0d refreshes, longest gap %0.1f ns against %0.1f, %0d gaps too long", refresh_count, worst_gap,
+             REFRESH_GAP, gap_errors);
+    verdict("refresh interval", refresh_count > 10 && gap_errors == 0);
+    verdict("SDRAM timing (tRAS max, refreshes owed and the rest)", model_errors == 0);
+    verdict("no vote mismatch", mismatch_cycles == 0);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // give up on a hung run
+  initial begin
+    #5ms;
+    $display("ERROR: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
