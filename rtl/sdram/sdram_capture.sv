@@ -56,7 +56,7 @@ module sdram_capture
   localparam int T_MRD  = 2;
   localparam int T_XSR  = 8;
   localparam int CAS_LATENCY  = 2;
-  localparam int READ_LATENCY = CAS_LATENCY + 5;  // falling-edge capture, read_word, two syndrome stages
+  localparam int READ_LATENCY = CAS_LATENCY + 4;  // through the falling-edge capture, read_word and the syndrome register
   localparam int READ_SETTLE  = 2;                // idle cycles after the last read word before the row closes
 
   localparam logic [24:0] USABLE_WORDS    = 25'h1ff_fc00;
@@ -272,20 +272,12 @@ module sdram_capture
   always_ff @(negedge clk) read_falling <= sdram_dq_in;
   always_ff @(posedge clk) read_word    <= read_falling;
 
-  // register the syndrome in two halves, then correct
-  // The halves keep each check bit's XOR tree to a few levels, which
-  // synthesis otherwise chains through the trees of the other check bits.
-  logic [63:0] read_data;
-  logic [7:0]  read_low;
-  logic [7:0]  read_high;
+  // register the syndrome, then correct
   logic [63:0] read_held;
   logic [7:0]  read_syndrome;
   always_ff @(posedge clk) begin
-    read_data     <= read_word[63:0];
-    read_low      <= secded_encode({32'd0, read_word[31:0]});
-    read_high     <= secded_encode({read_word[63:32], 32'd0}) ^ read_word[71:64];
-    read_held     <= read_data;
-    read_syndrome <= read_low ^ read_high;
+    read_held     <= read_word[63:0];
+    read_syndrome <= secded_syndrome(read_word);
   end
 
   logic [READ_LATENCY-1:0] read_pending;

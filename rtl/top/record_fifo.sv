@@ -180,25 +180,17 @@ module record_fifo
   // The overall parity of a word equals the parity of its syndrome, because
   // every column of the code has odd weight. An upset in this register then
   // shows as a parity failure and marks the record.
-  // The check terms pass a kept instance, so that synthesis cannot fold the
-  // register's enable into their XOR trees.
   logic [63:0] check_data;
   logic [7:0]  check_syndrome;
   logic [7:0]  check_parity;
   logic        check_overall;
-  logic [16:0] check_terms;
-
-  sdram_copy_inputs #(.WIDTH(17)) check_view (
-    .shared ({secded_syndrome(front_word), byte_parity64(front_word[63:0]), ^front_word}),
-    .own    (check_terms)
-  );
 
   always_ff @(posedge rd_clk) begin
     if (check_open) begin
       check_data     <= front_word[63:0];
-      check_syndrome <= check_terms[16:9];
-      check_parity   <= check_terms[8:1];
-      check_overall  <= check_terms[0];
+      check_syndrome <= secded_syndrome(front_word);
+      check_parity   <= byte_parity64(front_word[63:0]);
+      check_overall  <= ^front_word;
     end
   end
 
