@@ -244,28 +244,6 @@ module sdram_capture
   assign descriptor_word[2] = {c.triggered, 38'd0, c.trigger_position};
   assign descriptor_word[3] = {40'd0, c.upper_time};
 
-  // status of a syndrome, from a table built at elaboration
-  // The table is one function of eight inputs, a few LUT levels, where the
-  // compare against every column of the code is several more.
-  function automatic logic [255:0] uncorrectable_table();
-    logic [255:0] table_bits;
-    for (int syndrome = 0; syndrome < 256; syndrome++) begin
-      logic hit;
-      hit = $countones(8'(syndrome)) == 1;
-      for (int i = 0; i < 64; i++) if (secded_column(i) == 8'(syndrome)) hit = 1'b1;
-      table_bits[syndrome] = syndrome != 0 && !hit;
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [255:0] UNCORRECTABLE = uncorrectable_table();
-
-  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
-    if (syndrome == 8'h00)         return ECC_OK;
-    else if (UNCORRECTABLE[syndrome]) return ECC_UNCORRECTABLE;
-    else                           return ECC_CORRECTED;
-  endfunction
-
   // read capture on the falling edge, half a cycle after the SDRAM's own edge
   logic [71:0] read_falling;
   logic [71:0] read_word;
@@ -284,9 +262,7 @@ module sdram_capture
   logic [1:0]              read_index_pipe [READ_LATENCY];
   logic [65:0]             read_decoded;
 
-  logic [63:0] read_corrected;
-  assign read_corrected = 64'(secded_correct(read_held, read_syndrome));
-  assign read_decoded = {syndrome_status(read_syndrome), read_corrected};
+  assign read_decoded = secded_correct(read_held, read_syndrome);
 
   // command stage, a register ahead of the pins
   logic [3:0]  stage_cmd;
@@ -495,7 +471,7 @@ module sdram_capture
 
     a = now.action;
 
-    timer_count   = now.timer_zero ? 14'd0 : now.timer - 14'd1;
+    timer_count   = now.timer - 14'(!now.timer_zero);
     settle_count  = (now.settle == 5'h1f) ? now.settle : now.settle + 5'd1;
     step_count    = now.step + 4'd1;
     pointer_count = now.pointer_flags.last_word ? 25'd0 : now.pointer + 25'd1;

@@ -194,28 +194,6 @@ module record_fifo
     end
   end
 
-  // status of a syndrome, from a table built at elaboration
-  // The table is one function of eight inputs, a few LUT levels, where the
-  // compare against every column of the code is several more.
-  function automatic logic [255:0] uncorrectable_table();
-    logic [255:0] table_bits;
-    for (int syndrome = 0; syndrome < 256; syndrome++) begin
-      logic hit;
-      hit = $countones(8'(syndrome)) == 1;
-      for (int i = 0; i < 64; i++) if (secded_column(i) == 8'(syndrome)) hit = 1'b1;
-      table_bits[syndrome] = syndrome != 0 && !hit;
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [255:0] UNCORRECTABLE = uncorrectable_table();
-
-  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
-    if (syndrome == 8'h00)         return ECC_OK;
-    else if (UNCORRECTABLE[syndrome]) return ECC_UNCORRECTABLE;
-    else                           return ECC_CORRECTED;
-  endfunction
-
   // correct into the output register, mark what cannot be corrected
   // The parity failure is held in a flag of its own and marks the record on
   // its way out, which keeps the parity compare off the correction's path.
@@ -225,9 +203,7 @@ module record_fifo
   logic [1:0]  status_q;
   logic        damaged_q;
 
-  logic [63:0] corrected_word;
-  assign corrected_word = 64'(secded_correct(check_data, check_syndrome));
-  assign decoded = {syndrome_status(check_syndrome), corrected_word};
+  assign decoded = secded_correct(check_data, check_syndrome);
   assign damaged = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
 
   always_ff @(posedge rd_clk) begin
