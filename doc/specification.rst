@@ -346,11 +346,21 @@ most one event a cycle, which is :math:`400 \times 125/50 = 1{,}000` events in
 SDRAM refresh
 -------------
 
-The devices need 8,192 refreshes in 64 ms, one every 7.81 us. The controller
-refreshes every 750 SDRAM cycles (7.5 us), which leaves
-:math:`64\ \text{ms} \times (1 - 7.5/7.81) = 2.5` ms of slack in every 64 ms.
-The 100 us pause of the start-up sequence (see `Self-refresh and recovery`_)
-fits in that slack.
+The devices need 8,192 refreshes in 64 ms, one every 7.81 us. A refresh
+falls due every 751 SDRAM cycles (7.51 us), which leaves
+:math:`64\ \text{ms} \times (1 - 7.51/7.81) = 2.5` ms of slack in every 64
+ms. A refresh that falls due waits for the rows to close: a running capture
+stops, closes its rows and returns after the refresh, and a descriptor write
+in progress finishes first. The wait is at most 64 cycles, so two refreshes
+are never more than 815 cycles (8.15 us) apart while the devices run on the
+controller's refresh, and the average interval stays 7.51 us.
+
+The devices refresh themselves in self-refresh, which the controller enters
+before a requested ``sdram`` reset (see `Reset request`_), so such a reset
+and the 100 us pause of the start-up sequence after it cost no refresh. A
+reset while a PLL is unlocked and the pause after configuration are not
+covered by self-refresh. The 100 us pause then fits in the slack, but the
+reset itself has no bound (see `Resets`_).
 
 SDRAM interface timing
 ----------------------
@@ -358,8 +368,11 @@ SDRAM interface timing
 ``sdram_clk`` leaves the device through an ``ODDRX1F`` with D0 = 1 and D1 = 0,
 in phase with the controller's clock. The controller launches commands and
 write data at its rising edge and captures read data on its falling edge. The
-devices run at CAS latency 2 with single-word bursts, and read data reach the
-controller CL + 2 = 4 cycles after the read command. The controller keeps
+devices run at CAS latency 2 with single-word bursts. Read data are captured
+on the falling edge 3.5 cycles after the read command leaves the output
+register and reach ``read_word`` at 4 cycles (CL + 2). The syndrome register
+follows, and the controller takes the corrected word at CL + 4 = 6 cycles.
+The controller keeps
 tRCD and tRP at 3 cycles (30 ns), so that a part of 20 ns is met even with the
 oscillator running fast.
 
@@ -384,14 +397,14 @@ rising edge that launches a command.
    * - next command at the devices
      - 15.0
      - hold 1.5 ns after the edge at 13.5
-   * - read data valid at the controller (edge at 33.5, access 5.4, flight
+   * - read data valid at the controller (edge at 23.5, access 5.4, flight
        2.0)
-     - 40.9
-     - captured on the falling edge at 45, setup 4.1 ns
-   * - read data change at the controller (edge at 43.5, hold 3.0, flight
+     - 30.9
+     - captured on the falling edge at 35, setup 4.1 ns
+   * - read data change at the controller (edge at 33.5, hold 3.0, flight
        2.0)
-     - 48.5
-     - hold 3.5 ns after the falling edge at 45
+     - 38.5
+     - hold 3.5 ns after the falling edge at 35
 
 Because the clock reaches the devices after the command, each command is
 sampled one full cycle after its launch, and the hold margin of 1.5 ns is the
@@ -2034,24 +2047,49 @@ pointer's block when the buffer has wrapped, block 0 otherwise.
 Record path
 -----------
 
-The record FIFO's read side passes every word through five registers: the
-FIFO's read register, a raw register, a read-ahead queue of 4 words, the
-syndrome register and the output register. The queue holds the words still
-encoded. The syndrome register also holds the byte parity of the data and the
-overall parity of the word, which equals the parity of the syndrome because
-every column of the code has odd weight, so an upset there marks the record.
-The output register holds the corrected record, with its mark set for an
-uncorrectable word or a parity failure. A read is issued while the queue has
-room for every word in flight, so one record per cycle is sustained without
-the capture unit's ready in the FIFO's read enable.
+The record FIFO's read side passes every word through six registers: the
+FIFO's read register, a raw register, a read-ahead queue of 4 words, the head
+register, the syndrome register and the output register. The queue and the
+head register hold the words still encoded. The syndrome register also holds
+the byte parity of the data and the overall parity of the word, which equals
+the parity of the syndrome because every column of the code has odd weight,
+so an upset there marks the record. The output register holds the corrected
+record and a flag for a parity failure, and the record leaves with its mark
+set for an uncorrectable word or a parity failure. A read is issued while the
+queue has room for every word in flight, so one record per cycle is sustained
+without the capture unit's ready in the FIFO's read enable. The room for the
+next read is registered for either outcome of the present cycle's read, so
+the read enable is a gate on registered flags.
 
 The capture unit encodes each record as it arrives and keeps it in one of
 two input registers, used in turn. Its ready is low only while both hold a
 record, and the data word of a write is selected from registers only (the
-oldest input register, the block TIMEBASE or a descriptor word). A record
-therefore reaches the data pins at the earliest 7 cycles after the read side
-first reads it. The capture unit still takes one record per cycle while a row
-is open, so the write efficiency is unchanged.
+oldest input register, the block TIMEBASE or a descriptor word). The word
+passes the command stage before the output register. A record therefore
+reaches the data pins at the earliest 10 cycles after the read side first
+reads it. The capture unit still takes one record per cycle while a row is
+open.
+
+Commands
+--------
+
+Each control copy decides from its voted state and registers its decisions
+as part of that state. The decisions apply in the next cycle: the copy's next
+state follows from them, and copy 0's decisions form the command, address and
+data word in the command stage, a register ahead of the output registers.
+Every command therefore leaves the pins two cycles after its decision, and
+the timers count from the cycle in which the decision applies.
+
+A decision other than a write is taken only on every second cycle and never
+in a cycle in which a write applies, so that it sees the state that the
+previous decision left. Writes follow each other in every cycle of a row. A
+write that applies decides the next one from the column after its own and
+from the record behind it, and it ends the run before column 4 of a new row
+while the old row is still open, before column 1,000 while the next row is
+not open, and at the last column. A row open, a precharge of the old row
+and a row opened ahead each cost a few cycles. In the unit testbench a
+capture fed back to back wrote 1,500 words in 1,533 cycles of RUNNING, 98%,
+against the 70% that the SDRAM budget needs.
 
 States and commands
 -------------------
@@ -2076,8 +2114,16 @@ States and commands
 
 A start (from IDLE or HELD) sets the write pointer to 0, clears the wrapped and
 trigger flags, counts the capture, writes the descriptor and passes the
-start to the decode side. A stop (from RUNNING) holds the capture at
-once. The capture is also held when the trigger unit reports DONE and the
+start to the decode side. The capture unit accepts a start in IDLE and HELD,
+also while a refresh taken from those states runs, and refuses it in every
+other state, INIT included. A start in the cycle in which an earlier start
+takes effect is refused as well. An accepted start waits for a refresh in
+progress and then runs ahead of a self-refresh request. The unit reports
+each accepted start with a one-cycle pulse (``start_accepted``), and only
+that pulse is passed to the decode side, so a refused start reaches neither
+the trigger unit nor the merge. A refused start sets CAPTURE_STATE[7]
+(``command_refused``), and the next accepted start clears it. A stop (from
+RUNNING) holds the capture at once. The capture is also held when the trigger unit reports DONE and the
 record FIFO is empty. When the capture unit writes a TRIGGER record it records
 that word as the trigger position. A later TRIGGER record in the same capture
 moves the position. Commands in other states are refused (see the interface
@@ -2149,6 +2195,36 @@ intact. Devices that were just powered up receive a valid initialization, and
 their descriptor reads as invalid. Both behaviours are assumptions (see
 `Assumptions`_), and the testbench's SDRAM model must follow them. A leave-self-refresh
 command, when no reload follows, runs steps 2 and 3 and returns to HELD.
+
+Reset request
+-------------
+
+An ``sdram`` reset requested by the supervisor is taken like a self-refresh
+entry before the domain enters reset. The capture unit takes the request
+(``reset_request``, a level that it synchronizes into ``sdram_clk``), and a
+running capture stops as on a stop: the write in progress completes, the
+records still in the input registers are dropped, the rows are closed, the
+descriptor is written as SUSPENDED and the devices enter self-refresh with
+CKE low. In IDLE and HELD the unit closes its rows, writes the descriptor and
+enters self-refresh in the same way. During the start-up sequence it finishes
+the sequence first, except in the 100 us wait, where CKE is already low. The
+unit then raises ``reset_ready``, one cycle after the self-refresh command
+has left the output register, and only then may the domain enter reset. In
+the unit testbench a request in a running capture was ready after 55 cycles.
+
+During the reset the output registers hold CKE low and NOP, so the devices
+stay in self-refresh. After the reset the start-up sequence runs as after a
+reload: the devices leave self-refresh at its second step, and the SUSPENDED
+or HELD descriptor restores the capture as HELD. A capture that was running
+at the request is therefore held, not lost.
+
+The unit's reset does not end the request. The domain must stay in reset
+until the request falls, so that the unit does not see the request again
+when it leaves reset. A request during the start-up sequence waits for the
+sequence to finish, a few microseconds at most, and one during the 100 us
+wait is ready at once. A unit that does not raise ``reset_ready`` within 10
+us of the request is reset without it, as after a PLL unlock (see
+`Resets`_).
 
 
 Host protocol
@@ -2397,8 +2473,10 @@ the domain are cleared, except where the table says otherwise.
      - controller, capture state, record FIFO and readout FIFO (with their
        other sides), SDRAM counters
      - RW registers, SDRAM contents and descriptor
-     - none. A running capture ends, a held one is restored by the start-up
-       sequence
+     - none. After a requested reset a running or held capture is restored
+       as HELD by the start-up sequence. After a reset while a PLL is
+       unlocked a running capture ends and a held one is restored if its
+       descriptor still reads
    * - eth_tx
      - MAC transmit, UDP engine, stored reply and sequence number, readout
        FIFO and receive FIFO (with their other sides), eth_tx counters
@@ -2426,10 +2504,24 @@ and the trigger unit writes its TIMEBASE and arms again by ARM_MODE. A trigger
 already recorded in the capture keeps its position until a new TRIGGER record
 is written.
 
+The supervisor's ``sdram`` reset is a handshake with the capture unit. The
+supervisor raises the request, the capture unit puts the devices into
+self-refresh and raises ``reset_ready`` (see `Reset request`_), and the
+domain enters reset only then, and stays in reset until the request falls.
+The devices refresh themselves for the reset and the 100 us wait after it,
+and no row is open. A reset while a PLL is unlocked cannot wait for the
+handshake, because ``sdram_clk`` may have stopped. The domain then enters
+reset at once: a row that was open stays open, and no refresh is issued for
+the reset and the 100 us wait. The open row exceeds tRAS max (120 us) once
+the reset lasts more than 20 us, and a reset longer than the refresh slack
+(2.5 ms in 64 ms) misses refreshes, so SDRAM contents can be lost. The start-up sequence then restores a held capture only if its
+descriptor reads, and words lost in it are marked by SECDED when they are
+read.
+
 During a reset of ``sdram``, the record FIFO accepts nothing and the merge
 waits. A long hold (DOMAIN_HOLD) can therefore fill the banks, and the parsers
 then close their streams with BANK_FULL. After the reset the capture unit is
-not running, so the trigger unit forwards nothing.
+HELD or IDLE, not running, so the trigger unit forwards nothing.
 
 A reset of ``eth_tx`` or ``eth_rx`` written through the host link takes
 effect after the reply to that write is sent. The supervisor applies it

@@ -186,6 +186,15 @@ module tb_sdram_capture;
   int mismatch_cycles = 0;
   always @(posedge clk) if (!rst && vote_mismatch) mismatch_cycles++;
 
+  // write efficiency of the second capture, whose records come back to back
+  bit     measure_run  = 1'b0;
+  longint run_cycles   = 0;
+  longint run_writes   = 0;
+  always @(posedge clk) begin
+    if (measure_run && !rst && state_out == S_RUN) run_cycles++;
+    if (measure_run && !rst && sdram_dq_oe) run_writes++;
+  end
+
   // start pulses
   int accepted_count = 0;
   always @(posedge clk) if (!rst && start_accepted) accepted_count++;
@@ -374,6 +383,7 @@ module tb_sdram_capture;
     pulse_arm();
     wait_state(S_RUN, 200, reached);
     verdict("start in HELD accepted", reached && accepted_count == 2);
+    measure_run = 1'b1;
     fork
       send_records(3000, 700, 0);
       begin
@@ -381,6 +391,8 @@ module tb_sdram_capture;
         wait (sent.size() > 1500 && any_row_open());
         @(negedge clk);
         $display("%0d ns: reset request with a row open, %0d records accepted", longint'($realtime), sent.size());
+        measure_run = 1'b0;
+        $display("  %0d writes in %0d cycles of RUN", run_writes, run_cycles);
         if (!no_handshake) begin
           reset_request = 1'b1;
           wait (reset_ready);
