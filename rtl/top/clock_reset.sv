@@ -4,6 +4,7 @@ module clock_reset (
   input  logic       trace_clk,
   input  logic       eth_rx_clk,
   input  logic [5:0] domain_reset_request,
+  input  logic       sdram_reset_ready,
   output logic       decode_clk,
   output logic       sdram_clk,
   output logic       bus_clk,
@@ -162,7 +163,7 @@ module clock_reset (
 
   reset_sync sdram_reset (
     .clk     (sdram_clk),
-    .rst_in  (!pll_locked || domain_reset_request[2]),
+    .rst_in  (!pll_locked || (domain_reset_request[2] && (sdram_reset_ready || sdram_rst_local))),
     .rst_out (sdram_rst_local)
   );
 

@@ -16,6 +16,7 @@ module eltanin_core
   input  logic        eth_tx_rst,
   input  logic        eth_rx_rst,
   output logic [5:0]  domain_reset_request,
+  output logic        sdram_reset_ready,
   input  logic        pll_locked,
 
   input  logic [16:0] lane_delayed,
@@ -94,6 +95,7 @@ module eltanin_core
   logic [3:0][31:0] standin_filter_high;
   logic             decode_reset_request;
   logic             trace_reset_command;
+  logic             sdram_reset_command;
 
   register_standin standin (
     .capture_start        (capture_start),
@@ -122,7 +124,8 @@ module eltanin_core
     .table_address        (table_address),
     .table_data           (table_data),
     .decode_reset_request (decode_reset_request),
-    .trace_reset_command  (trace_reset_command)
+    .trace_reset_command  (trace_reset_command),
+    .sdram_reset_command  (sdram_reset_command)
   );
 
   for (genvar r = 0; r < 4; r++) begin : gen_range
@@ -302,32 +305,9 @@ module eltanin_core
   logic [3:0] capture_state;
 
   // pass on only the starts that the capture unit takes
-  // The capture unit refuses a start outside IDLE and HELD, and while a
-  // refresh or self-refresh is due, without a sign of it. A start is noted
-  // here and crosses once the capture unit reaches RUN after CLOSE and
-  // DESC_WRITE, and any other state drops it.
-  logic [0:0] start_noted_next  [3];
-  logic [0:0] start_noted_voted [3];
-  logic       start_taken;
-
-  for (genvar k = 0; k < 3; k++) begin : gen_start_noted
-    assign start_noted_next[k] = (capture_start && (capture_state == 4'd6 || capture_state == 4'd11)
-                                  && !self_refresh_request)
-                              || (start_noted_voted[k][0] && (capture_state == 4'd8 || capture_state == 4'd10));
-  end
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  tmr_field #(.WIDTH(1)) start_noted (
-    .clk        (sdram_clk),
-    .rst        (sdram_rst),
-    .copy_next  (start_noted_next),
-    .copy_voted (start_noted_voted),
-    .value      (),
-    .mismatch   ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign start_taken = start_noted_voted[0][0] && capture_state == 4'd7;
+  // It refuses a start outside IDLE and HELD and pulses start_accepted for
+  // one it takes, so a start in its start-up after a reset never crosses.
+  logic start_taken;
 
   pulse_crossing start_crossing (
     .source_clk  (sdram_clk),
@@ -691,6 +671,10 @@ module eltanin_core
     .auto_start           (1'b0),
     .hold_request         (hold_request),
     .self_refresh_request (self_refresh_request),
+    .reset_request        (sdram_reset_command),
+    .start_accepted       (start_taken),
+    .command_refused      (),
+    .reset_ready          (sdram_reset_ready),
     .state_out            (capture_state),
     .write_pointer        (write_pointer),
     .wrapped              (wrapped),
@@ -727,7 +711,8 @@ module eltanin_core
 
   // The trace domain is held in reset while the trace clock is lost. The
   // decode request is idle until the supervisor is built.
-  assign domain_reset_request = {4'b0000, decode_reset_request, trace_reset_command | trace_reset_request};
+  assign domain_reset_request = {3'b000, sdram_reset_command, decode_reset_request,
+                                 trace_reset_command | trace_reset_request};
   assign reload_request       = 1'b0;
 
   // LEDs: bus clock heartbeat, trace clock running, capture running and held

@@ -29,7 +29,8 @@ module register_standin (
   output logic [3:0]       table_address,
   output logic [63:0]      table_data,
   output logic             decode_reset_request,
-  output logic             trace_reset_command
+  output logic             trace_reset_command,
+  output logic             sdram_reset_command
 );
 
   // register reset values, commands idle
@@ -60,5 +61,6 @@ module register_standin (
   assign table_data           = '0;
   assign decode_reset_request = 1'b0;
   assign trace_reset_command  = 1'b0;
+  assign sdram_reset_command  = 1'b0;
 
 endmodule

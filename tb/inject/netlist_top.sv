@@ -73,6 +73,7 @@ module eltanin_top (
     logic [3:0]  table_address;
     logic [63:0] table_data;
     logic        trace_reset_command;
+    logic        sdram_reset_command;
 
     // register reset values, as in register_standin
     assign capture_start        = 1'b0;
@@ -101,6 +102,7 @@ module eltanin_top (
     assign table_address        = '0;
     assign table_data           = '0;
     assign trace_reset_command  = 1'b0;
+    assign sdram_reset_command  = 1'b0;
 
     logic        stream_valid, stream_ready;
     logic [63:0] stream_record;
@@ -265,6 +267,7 @@ module eltanin_top (
     .standin_table_data           (core.table_data),
     .standin_decode_reset_request (domain_reset_request[1]),
     .standin_trace_reset_command  (core.trace_reset_command),
+    .standin_sdram_reset_command  (core.sdram_reset_command),
     .inject_ff                (inject_ff),
     .inject_ram               (inject_ram),
     .inject_bit               (inject_bit),

@@ -991,12 +991,25 @@ module tb_top;
     start_tick = trace_tick;
     $display("%0d ns: tick %0d sdram-domain reset for %0d ticks, capture state %0d", longint'($realtime), trace_tick,
              ticks, dut.core.capture_state);
-    force dut.domain_reset_request[2] = 1'b1;
+    // The register's stand-in, as the supervisor would request it: the
+    // capture unit puts the devices into self-refresh before the domain
+    // enters reset, so the contents are taken once the reset is in.
+    force dut.core.sdram_reset_command = 1'b1;
+    fork
+      wait (dut.sdram_rst);
+      #20us;
+    join_any
+    disable fork;
+    if (!dut.sdram_rst) begin
+      $display("%0d ns: ERROR: sdram reset: the domain did not enter reset within 20 us of the request",
+               longint'($realtime));
+      event_errors++;
+    end
     #200.0;
     snapshot_sdram();
     wait (trace_tick >= start_tick + ticks);
-    force dut.domain_reset_request[2] = 1'b0;
-    release dut.domain_reset_request[2];
+    force dut.core.sdram_reset_command = 1'b0;
+    release dut.core.sdram_reset_command;
     @(negedge dut.sdram_rst);
     sdram_reset_release_ns = $realtime;
     sdram_reset_done       = 1'b1;
