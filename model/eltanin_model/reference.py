@@ -209,9 +209,8 @@ def run(scenario, timing=NOMINAL, trace=None):
         "BLOCK_TIMEBASES": buffer.block_timebases,
         "MERGE_TIMEBASES": merge.timebases,
     }
-    if generator.resets["sdram_reset"]:
-        # the capture unit's own state is cleared, the buffer's words are kept
-        state.update({"WRITE_POINTER": 0, "WRAPPED": False, "TRIGGER_POSITION": None})
+    # A requested sdram reset suspends a running capture, and the start-up
+    # sequence restores it as HELD with its pointer, so the state stands.
     unreleased = sum(len(stream.bank) + sum(len(item[1]) for item in stream.pending)
                      for stream in merge.streams)
     timing_state = {"WAIT_KEY": trigger_unit.bound,

@@ -60,9 +60,9 @@ def main():
     check(monitors and monitors.group(1) == "0",
           "no record forwarded or crossing taken into the reset or while the capture unit is not running")
 
-    # the capture ended and the buffer and descriptor were kept
+    # the capture was suspended and restored as HELD, with the buffer and descriptor kept
     state = line(r"^sdram reset: capture state (\d+) ")
-    check(state and state.group(1) == "6", "capture unit IDLE after its start-up")
+    check(state and state.group(1) == "11", "capture unit HELD after its start-up")
     kept = line(r"^sdram reset: (\d+) of \d+ buffer and descriptor words changed")
     check(kept and kept.group(1) == "0", "SDRAM contents and descriptor kept")
     writes = line(r"^sdram reset: (\d+) SDRAM writes after the reset$")

@@ -1049,7 +1049,8 @@ module tb_top;
     capture_state_after = dut.core.capture_state;
     $display("sdram reset: capture state %0d %0.1f us after the reset", capture_state_after,
              ($realtime - sdram_reset_release_ns) / 1000.0);
-    if (capture_state_after != 6) reset_error("sdram reset: the capture unit is not IDLE after its start-up");
+    // a requested reset suspends a running capture, and the start-up restores it as HELD
+    if (capture_state_after != 11) reset_error("sdram reset: the capture unit is not HELD after its start-up");
 
     changed       = 0;
     present_words = 0;
