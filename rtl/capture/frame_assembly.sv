@@ -170,6 +170,7 @@ module frame_assembly
     logic        count_dropped;
     logic [15:0] invalid_frames;
     logic [15:0] dropped_frames;
+    logic        frame_aligned;
     logic        check_valid;
     logic [LANES-2:0] check_error;
   } state_t;
@@ -260,7 +261,11 @@ module frame_assembly
       idle_candidate = NEAR_IDLE[cur.out_srcid];
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
-      nxt.check_valid = aligned[k] && position_voted[k][0] && idle_candidate;
+      // Check only a frame whose source ID was taken while aligned. The
+      // frame that spans the change of the beat count is a mix of two
+      // frames, and in traffic its source ID can look like an idle one.
+      if (position_voted[k][0]) nxt.frame_aligned = aligned[k];
+      nxt.check_valid = aligned[k] && position_voted[k][0] && cur.frame_aligned && idle_candidate;
       // Gate each error with this copy's candidate test, so that the lanes
       // of the odd bytes, which never see the source ID, still end in logic
       // of their own copy.
