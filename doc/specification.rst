@@ -567,8 +567,10 @@ notes the edge at which its pattern starts, cuts the circle of edges at its
 widest gap, so that the lane after the gap is taken as the latest, then checks
 every lane once more and sets its slip from its edge relative to the cut.
 After 4 more steps it finds the frame-control pattern (at most 3 steps) and
-checks the frame-control lane and the idle frames over 32 clocks. Training then
-passes and frames are written. A lane that shows no pattern within 32 steps
+checks the frame-control lane and the idle frames over 32 clocks. A frame is
+compared with the idle pattern only if its source ID was taken after frame
+control was found, because the frame that spans the new beat count is a mix of
+two frames. Training then passes and frames are written. A lane that shows no pattern within 32 steps
 at its tap, a frame-control lane that is not found within 32 steps, or an
 error in the final check fails the attempt. The attempt is counted and
 training starts again from the first lane.
@@ -643,8 +645,10 @@ waits 4 steps, finds the frame-control pattern and checks it over 32 clocks as
 at the end of training. This took 48 clocks (0.48 us) after the release in
 traffic on seeds 1 to 3 of ``make test-training`` (commit e6506da). It works in
 traffic as well as on idle frames, because the frame-control lane carries its
-pattern in every frame. If the pattern is not found or the check fails, the
-attempt fails and training runs.
+pattern in every frame. The data lanes are checked only on the idle frames
+that arrive in the 32 clocks, so in dense traffic the check may rest on the
+frame-control lane alone, and a core frame never fails it. If the pattern is
+not found or the check fails, the attempt fails and training runs.
 
 Lane checking in traffic
 ------------------------
@@ -2441,7 +2445,8 @@ the domain are cleared, except where the table says otherwise.
      - none
 
 After a trace reset by register, the kept taps and slips are used, frame
-alignment is found again on ``trace_frame``, and no training runs. After a
+alignment is found again on ``trace_frame``, and no training runs. Idle frames
+are not needed for this, so the reset can end with core frames on the port. After a
 trace clock loss, the supervisor holds the trace domain in reset while the
 merge drains, releases it once the clock has run for TRACE_STEADY_TIME bus
 cycles, and training runs before frames are written. The trace domain tells
