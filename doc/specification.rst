@@ -570,9 +570,9 @@ After 4 more steps it finds the frame-control pattern (at most 3 steps) and
 checks the frame-control lane and the idle frames over 32 clocks. A frame is
 compared with the idle pattern only if its source ID was taken after frame
 control was found, because the frame that spans the new beat count is a mix of
-two frames. Training then passes and frames are written. A lane that shows no pattern within 32 steps
-at its tap, a frame-control lane that is not found within 32 steps, or an
-error in the final check fails the attempt. The attempt is counted and
+two frames. Training then passes and frames are written. A lane that shows no
+pattern within 32 steps at its tap, a frame-control lane that is not found
+within 32 steps, or an error in the final check fails the attempt. The attempt is counted and
 training starts again from the first lane.
 
 When OVERRIDE_ENABLE is set, the engine skips the sweep and hands every lane
@@ -647,8 +647,9 @@ traffic on seeds 1 to 3 of ``make test-training`` (commit e6506da). It works in
 traffic as well as on idle frames, because the frame-control lane carries its
 pattern in every frame. The data lanes are checked only on the idle frames
 that arrive in the 32 clocks, so in dense traffic the check may rest on the
-frame-control lane alone, and a core frame never fails it. If the pattern is
-not found or the check fails, the attempt fails and training runs.
+frame-control lane alone. A core frame is never compared with the idle
+pattern. If the pattern is not found or the check fails, the attempt fails and
+training runs.
 
 Lane checking in traffic
 ------------------------
@@ -2446,9 +2447,9 @@ the domain are cleared, except where the table says otherwise.
 
 After a trace reset by register, the kept taps and slips are used, frame
 alignment is found again on ``trace_frame``, and no training runs. Idle frames
-are not needed for this, so the reset can end with core frames on the port. After a
-trace clock loss, the supervisor holds the trace domain in reset while the
-merge drains, releases it once the clock has run for TRACE_STEADY_TIME bus
+are not needed for this, so the reset can end with core frames on the port.
+After a trace clock loss, the supervisor holds the trace domain in reset while
+the merge drains, releases it once the clock has run for TRACE_STEADY_TIME bus
 cycles, and training runs before frames are written. The trace domain tells
 the two causes apart by the clock monitor's loss request, which also resets
 the kept lane settings (see `Lane training`_). A reset by register does not
