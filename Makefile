@@ -46,6 +46,7 @@ all: synth
 
 -include $(wildcard tb/unit/*/*.mk)
 -include $(wildcard tb/top/*.mk)
+-include $(wildcard tb/fourstate/*.mk)
 -include $(wildcard formal/*.mk)
 -include $(wildcard tb/inject/*.mk)
 

@@ -67,7 +67,15 @@ module bank_array_slice
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
-  localparam control_t CONTROL_RESET = '{free: 13'd4096, commit_row_after: 10'd1, default: '0};
+  function automatic control_t control_reset();
+    control_t value;
+    value                  = '0;
+    value.free             = 13'd4096;
+    value.commit_row_after = 10'd1;
+    return value;
+  endfunction
+
+  localparam control_t CONTROL_RESET = control_reset();
 
   logic [CONTROL_BITS-1:0] control_q [3];
   logic [CONTROL_BITS-1:0] control_voted [3];

@@ -10,7 +10,7 @@ module tmr_field #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic [WIDTH-1:0] copy_next [3] = '{default: '0},
+  input  logic [WIDTH-1:0] copy_next [3] = '{'0, '0, '0},
   output logic [WIDTH-1:0] copy_voted [3],
   // one next value for all copies, for the units not yet converted
   input  logic [WIDTH-1:0] next = '0,

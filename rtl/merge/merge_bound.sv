@@ -61,13 +61,13 @@ module merge_bound
 
   always_comb begin
     if (popped) begin
-      entry_now  = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
-      entry_next = '{valid: after_valid, record: after_record, parity: after_parity, status: after_status};
+      entry_now  = '{next_valid, next_record, next_parity, next_status};
+      entry_next = '{after_valid, after_record, after_parity, after_status};
       upper_now  = upper_second;
       upper_next = upper_third;
     end else begin
-      entry_now  = '{valid: head_valid, record: head_record, parity: head_parity, status: head_status};
-      entry_next = '{valid: next_valid, record: next_record, parity: next_parity, status: next_status};
+      entry_now  = '{head_valid, head_record, head_parity, head_status};
+      entry_next = '{next_valid, next_record, next_parity, next_status};
       upper_now  = upper;
       upper_next = upper_second;
     end

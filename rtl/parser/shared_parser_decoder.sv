@@ -204,8 +204,7 @@ module shared_parser_decoder
     logic timebase_pending;
   } state_t;
 
-  localparam state_t STATE_RESET = '{live: 1'b0, gap_open: 1'b0, bank_closed: 1'b0, sync_pending: 1'b0,
-                                     timebase_pending: 1'b0};
+  localparam state_t STATE_RESET = '0;
 
   localparam int STATE_BITS = $bits(state_t);
 
@@ -586,10 +585,13 @@ module shared_parser_decoder
 
   // triplicated stream state of every core
   for (genvar c = 0; c < 3; c++) begin : gen_copy_state
+    outcome_t copy_outcome;
+
     always_comb begin
       state_now[c]  = state_t'(state_voted[c][tag_voted[c].decoded]);
-      state_new[c]  = advance(state_now[c], decoded_close, decoded_cause, decoded_packets, decoded_kind,
-                              decoded_backward, decoded_crosses, bank_low, bank_open).state;
+      copy_outcome  = advance(state_now[c], decoded_close, decoded_cause, decoded_packets, decoded_kind,
+                              decoded_backward, decoded_crosses, bank_low, bank_open);
+      state_new[c]  = copy_outcome.state;
       state_next[c] = state_voted[c];
       state_next[c][tag_voted[c].decoded] = state_new[c];
     end

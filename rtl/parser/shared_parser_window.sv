@@ -55,13 +55,16 @@ module shared_parser_window
     logic                  save_hunt;
   } control_t;
 
-  localparam control_t CONTROL_RESET = '{start: 4'd0, start_lap: 1'b0, write: 4'd0, write_lap: 1'b0,
-                                         hunt: 1'b1, current: 3'd0, close_done: '0, beat_count: '0,
-                                         beat_core: '0, fifo_write: 2'd0, fifo_read: 2'd0, beats: 2'd0,
-                                         pick_core: 3'd0, group_core: 3'd0, staged: 1'b0, staged_core: 3'd0,
-                                         staged_start: 4'd0, staged_count: 4'd0, staged_hunt: 1'b1,
-                                         save: 1'b0, save_core: 3'd0, save_start: 4'd0, save_count: 4'd0,
-                                         save_hunt: 1'b1};
+  function automatic control_t control_reset();
+    control_t value;
+    value             = '0;
+    value.hunt        = 1'b1;
+    value.staged_hunt = 1'b1;
+    value.save_hunt   = 1'b1;
+    return value;
+  endfunction
+
+  localparam control_t CONTROL_RESET = control_reset();
 
   control_t control_q [3];
   control_t control_voted [3];

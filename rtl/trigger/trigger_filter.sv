@@ -255,7 +255,7 @@ module trigger_filter
 
   always_comb
     for (int c = 0; c < NUM_CORES; c++)
-      tree_in[c] = '{ok: wm_ok[c], shown: shown_now[c], value: wm_last[c], parity: wm_last_parity[c]};
+      tree_in[c] = '{wm_ok[c], shown_now[c], wm_last[c], wm_last_parity[c]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) tree_one[i] <= wm_max(tree_in[2 * i], tree_in[2 * i + 1]);
@@ -323,7 +323,15 @@ module trigger_filter
 
   // Both lines start as held, so that a line must be seen inactive before
   // it is accepted, whatever its polarity and the synchronizer's reset value.
-  localparam ctrl_t CTRL_RESET = '{state: S_IDLE, line_held: 2'b11, default: '0};
+  function automatic ctrl_t ctrl_reset();
+    ctrl_t value;
+    value           = '0;
+    value.state     = S_IDLE;
+    value.line_held = 2'b11;
+    return value;
+  endfunction
+
+  localparam ctrl_t CTRL_RESET = ctrl_reset();
 
   ctrl_t  copy_next  [3];
   ctrl_t  copy_voted [3];

@@ -31,16 +31,7 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
   // transport delay so that every input edge is kept
-  always @(A) begin
-    fork
-      automatic logic value   = A;
-      automatic int   wait_ps = tap * TAP_PS;
-      begin
-        #(wait_ps);
-        Z = value;
-      end
-    join_none
-  end
+  always @(A) Z <= #(tap * TAP_PS) A;
 
   initial begin
     if (DEL_MODE != "USER_DEFINED")

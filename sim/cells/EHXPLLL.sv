@@ -71,10 +71,14 @@ module EHXPLLL #(
   localparam real VCO_MIN = 400.0;
   localparam real VCO_MAX = 800.0;
 
+  // Compare a string variable, not the parameter, because Icarus 13 aborts on
+  // a constant compare of strings of different lengths.
   function automatic int feedback_divider();
-    if (FEEDBK_PATH == "CLKOS")  return CLKOS_DIV;
-    if (FEEDBK_PATH == "CLKOS2") return CLKOS2_DIV;
-    if (FEEDBK_PATH == "CLKOS3") return CLKOS3_DIV;
+    string path;
+    path = FEEDBK_PATH;
+    if (path == "CLKOS")  return CLKOS_DIV;
+    if (path == "CLKOS2") return CLKOS2_DIV;
+    if (path == "CLKOS3") return CLKOS3_DIV;
     return CLKOP_DIV;
   endfunction
 
