@@ -391,22 +391,22 @@ module sdram_capture
   copy_inputs_t shared_inputs;
 
   assign shared_inputs = '{
-    self_refresh_request,
-    hold_request,
-    arm,
-    auto_start,
-    rec_valid,
-    read_pending,
-    copy_good,
-    recovered_words[1][24:0],
-    recovered_flags,
-    recovered_words[1][63],
-    recovered_words[2][24:0],
-    recovered_words[2][63],
-    recovered_words[3][23:0],
-    incoming_kind,
-    incoming_time,
-    incoming_upper
+    self_refresh_request: self_refresh_request,
+    hold_request:         hold_request,
+    arm:                  arm,
+    auto_start:           auto_start,
+    rec_valid:            rec_valid,
+    read_pending:         read_pending,
+    copy_good:            copy_good,
+    recovered_pointer:    recovered_words[1][24:0],
+    recovered_flags:      recovered_flags,
+    recovered_wrapped:    recovered_words[1][63],
+    recovered_position:   recovered_words[2][24:0],
+    recovered_triggered:  recovered_words[2][63],
+    recovered_upper:      recovered_words[3][23:0],
+    incoming_kind:        incoming_kind,
+    incoming_time:        incoming_time,
+    incoming_upper:       incoming_upper
   };
 
   // next state of one control copy, from its own vote and decisions

@@ -313,7 +313,7 @@ module eltanin_core
   tmr_field #(.WIDTH(1), .RESET_VALUE(1'b1)) release_seen (
     .clk        (decode_clk),
     .rst        (decode_rst),
-    .copy_next  ('{1'b0, 1'b0, 1'b0}),
+    .copy_next  ('{3{1'b0}}),
     .copy_voted (released_voted),
     .value      (),
     .mismatch   ()
