@@ -585,7 +585,9 @@ module shared_parser_decoder
 
   // triplicated stream state of every core
   for (genvar c = 0; c < 3; c++) begin : gen_copy_state
+    /* verilator lint_off UNUSEDSIGNAL */
     outcome_t copy_outcome;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
       state_now[c]  = state_t'(state_voted[c][tag_voted[c].decoded]);
