@@ -286,6 +286,26 @@ module tb_four_state;
     end
   end
 
+  // what the design reached, for the record of the run
+  // Commands are taken at the falling edge of the SDRAM clock pin, half a
+  // cycle after the controller launches them.
+  realtime cke_high = -1.0;
+  int      commands [8];
+
+  initial for (int code = 0; code < 8; code++) commands[code] = 0;
+
+  always @(negedge sdram_clk) begin
+    if (sdram_cke === 1'b1 && cke_high < 0.0) begin
+      cke_high = $realtime;
+      $display("%0.3f ns: SDRAM clock enable high", $realtime);
+    end
+    if (checking && sdram_cs_n === 1'b0 && !unknown(72'({sdram_ras_n, sdram_cas_n, sdram_we_n})))
+      commands[{sdram_ras_n, sdram_cas_n, sdram_we_n}]++;
+  end
+
+  always @(posedge dut.core.trained) $display("%0.3f ns: lane training done", $realtime);
+  always @(posedge dut.core.training_failed) $display("%0.3f ns: lane training failed", $realtime);
+
   int failures;
 
   initial begin
@@ -339,6 +359,8 @@ module tb_four_state;
     end
     for (int domain = 0; domain < 6; domain++)
       $display("  %-6s domain released at %0.3f ns", domain_name[domain], release_time[domain]);
+    $display("SDRAM commands after reset: mode %0d, refresh %0d, precharge %0d, activate %0d, write %0d, read %0d",
+             commands[0], commands[1], commands[2], commands[3], commands[4], commands[5]);
     if (input_errors > 0) begin
       $display("ERROR: %0d samples with an unknown input", input_errors);
       failures++;
