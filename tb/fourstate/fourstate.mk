@@ -4,7 +4,7 @@ FOUR_STATE_DIR      := $(BUILD)/fourstate
 FOUR_STATE_TB       := tb/fourstate/tb_four_state.sv
 FOUR_STATE_CELLS    := $(sort $(wildcard sim/cells/*.sv))
 FOUR_STATE_UNITS    := common capture parser bank merge trigger sdram top
-FOUR_STATE_CHECK_NS ?= 5000
+FOUR_STATE_CHECK_NS ?= 60000
 FOUR_STATE_OUTPUTS  := 23
 
 # packages first, then every other file of the units
@@ -14,9 +14,9 @@ FOUR_STATE_RTL := rtl/common/eltanin_pkg.sv \
 
 # Icarus 13 does not read the RTL itself (test-four-state-rtl), so read_slang,
 # the synthesis front end, elaborates it without optimisation and writes it
-# back as Verilog. Every process becomes multiplexers, so an unknown select
-# gives an unknown result where an if in the RTL takes its else branch: this
-# model hides no X that the RTL would show.
+# back as Verilog. Every process becomes multiplexers, and an unknown select
+# then gives an unknown result where an if in the RTL would take its else
+# branch, so the model tends to show more X than the RTL, not less.
 #
 # $(1) is the list of RTL files, $(2) the folder of the run and $(3) the
 # time checked after reset in ns.

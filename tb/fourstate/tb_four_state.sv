@@ -335,9 +335,11 @@ module tb_four_state;
     checking    = 1'b1;
     check_start = $realtime;
     $display("%0.3f ns: every domain out of reset, checking outputs for %0.0f ns", $realtime, check_ns);
+    $fflush();
     for (int step = 1; step * 1000.0 <= check_ns; step++) begin
       #1000.0;
       $display("%0.3f ns: %0d ns checked, %0d samples", $realtime, step * 1000, sample_count);
+      $fflush();
     end
     checking = 1'b0;
 
