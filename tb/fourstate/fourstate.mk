@@ -18,8 +18,8 @@ FOUR_STATE_RTL := rtl/common/eltanin_pkg.sv \
 # then gives an unknown result where an if in the RTL would take its else
 # branch, so the model tends to show more X than the RTL, not less.
 #
-# $(1) is the list of RTL files, $(2) the folder of the run and $(3) the
-# time checked after reset in ns.
+# $(1) is the list of RTL files, $(2) the folder of the run, $(3) the time
+# checked after reset in ns and $(4) more plusargs.
 define four_state_run
 	@mkdir -p $(2)
 	@echo "four-state: elaborating $(firstword $(1)) and the rest with read_slang, log in $(2)/yosys.log"
@@ -33,11 +33,11 @@ define four_state_run
 	  $(FOUR_STATE_TB) > $(2)/iverilog.log 2>&1 \
 	  || { tail -20 $(2)/iverilog.log; echo "four-state: Icarus compile failed"; exit 1; }
 	@echo "four-state: simulating, log in $(2)/sim.log"
-	@{ timeout 1200 vvp -n $(2)/tb_four_state.vvp +check_ns=$(3) 2>&1; echo "four-state: vvp exit $$?"; } \
+	@{ timeout 1800 vvp -n $(2)/tb_four_state.vvp +check_ns=$(3) $(4) 2>&1; echo "four-state: vvp exit $$?"; } \
 	  | tee $(2)/sim.log
 endef
 
-.PHONY: test-four-state test-four-state-run test-four-state-planted test-four-state-rtl
+.PHONY: test-four-state test-four-state-run test-four-state-planted test-four-state-traffic test-four-state-rtl
 
 test-four-state-run:
 	$(call four_state_run,$(FOUR_STATE_RTL),$(FOUR_STATE_DIR)/run,$(FOUR_STATE_CHECK_NS))
@@ -69,6 +69,25 @@ test-four-state-planted:
 test-four-state: test-four-state-run test-four-state-planted
 
 TEST_TARGETS += test-four-state
+
+# Trace traffic of the basic case once the SDRAM has started, with its
+# capture start, checked until 5 us after the lane file ends (about 8 min)
+FOUR_STATE_TRAFFIC := $(FOUR_STATE_DIR)/traffic
+
+test-four-state-traffic:
+	@mkdir -p $(FOUR_STATE_TRAFFIC)/basic
+	@echo "test-four-state-traffic: generating the basic case"
+	@PYTHONPATH=model $(PYTHON) -m eltanin_model.gen --case tests/cases/basic.json \
+	  --out $(FOUR_STATE_TRAFFIC)/basic > $(FOUR_STATE_TRAFFIC)/gen.log 2>&1 \
+	  || { tail -5 $(FOUR_STATE_TRAFFIC)/gen.log; exit 1; }
+	$(call four_state_run,$(FOUR_STATE_RTL),$(FOUR_STATE_TRAFFIC),$(FOUR_STATE_CHECK_NS),\
+	  +lanes=$(FOUR_STATE_TRAFFIC)/basic/lanes.hex +events=$(FOUR_STATE_TRAFFIC)/basic/events.txt)
+	@if grep -qx "$(FOUR_STATE_OUTPUTS) outputs known after reset, 0 unknown" $(FOUR_STATE_TRAFFIC)/sim.log \
+	   && grep -q "trace traffic ends" $(FOUR_STATE_TRAFFIC)/sim.log \
+	   && grep -qx "four-state: vvp exit 0" $(FOUR_STATE_TRAFFIC)/sim.log \
+	   && ! grep -q "ERROR" $(FOUR_STATE_TRAFFIC)/sim.log; then \
+	  echo "test-four-state-traffic: no unknown output in traffic: pass"; \
+	else echo "test-four-state-traffic: FAIL"; exit 1; fi
 
 # The same testbench on the RTL itself, which Icarus 13 does not yet read
 FOUR_STATE_RTL_DIR := $(FOUR_STATE_DIR)/rtl

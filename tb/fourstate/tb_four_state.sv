@@ -90,25 +90,115 @@ module tb_four_state;
     forever #4.0 eth_rxc = !eth_rxc;
   end
 
-  // trace port, 100 MHz, idle frames only
+  // trace port, 100 MHz, idle frames
   // The lanes change a quarter period after each clock edge, so that the eye
   // is centred on the edges before training moves any delay. Beat 0 is in
   // the low bits.
   localparam logic [67:0] IDLE_RISE = {17'h00000, 17'h00000, 17'h00000, 17'h1ffff};
   localparam logic [67:0] IDLE_FALL = {17'h0ffff, 17'h00000, 17'h0ffff, 17'h1ffff};
 
+  // A lane file of the reference model (+lanes=path) is played from the
+  // first frame boundary after traffic_go, one line a trace clock, and idle
+  // frames follow it.
+  string  lanes_path      = "";
+  int     lanes_file      = 0;
+  bit     traffic_armed   = 1'b0;
+  bit     traffic_go      = 1'b0;
+  real    traffic_limit_ns = 400000.0;
+  bit     traffic_running = 1'b0;
+  bit     traffic_done    = 1'b0;
+  longint trace_tick      = 0;
+  int     traffic_errors  = 0;
+
+  task automatic next_beat(input int beat_index, output logic [16:0] rise_word, output logic [16:0] fall_word);
+    string text;
+    rise_word = IDLE_RISE[17 * beat_index +: 17];
+    fall_word = IDLE_FALL[17 * beat_index +: 17];
+    if (beat_index == 0 && traffic_go && !traffic_running && !traffic_done) begin
+      traffic_running = 1'b1;
+      $display("%0.3f ns: trace traffic starts from %s", $realtime, lanes_path);
+    end
+    if (traffic_running) begin
+      if ($fgets(text, lanes_file) == 0) begin
+        if (beat_index != 0) begin
+          traffic_errors++;
+          $display("ERROR: %s ends in the middle of a frame", lanes_path);
+        end
+        traffic_running = 1'b0;
+        traffic_done    = 1'b1;
+        $display("%0.3f ns: trace traffic ends after %0d clocks", $realtime, trace_tick);
+      end else if ($sscanf(text, "%h %h", rise_word, fall_word) != 2) begin
+        traffic_errors++;
+        $display("ERROR: %s: cannot play '%s'", lanes_path, text);
+        rise_word = IDLE_RISE[17 * beat_index +: 17];
+        fall_word = IDLE_FALL[17 * beat_index +: 17];
+      end else begin
+        trace_tick++;
+      end
+    end
+  endtask
+
   initial begin
-    int beat_index;
+    int          beat_index;
+    logic [16:0] rise_word;
+    logic [16:0] fall_word;
     beat_index = 0;
+    next_beat(beat_index, rise_word, fall_word);
     #3.0;
     forever begin
       trace_clk = 1'b1;
-      #2.5 {trace_frame, trace_lane} = IDLE_FALL[17 * beat_index +: 17];
+      #2.5 {trace_frame, trace_lane} = fall_word;
       #2.5 trace_clk = 1'b0;
       beat_index = (beat_index + 1) % 4;
-      #2.5 {trace_frame, trace_lane} = IDLE_RISE[17 * beat_index +: 17];
+      next_beat(beat_index, rise_word, fall_word);
+      #2.5 {trace_frame, trace_lane} = rise_word;
       #2.5;
     end
+  end
+
+  // Start the capture at the tick of the case's events file, for one SDRAM
+  // clock, as the test-top testbench does. Other events are not played.
+  string  events_path = "";
+  longint start_tick  = -1;
+
+  initial begin
+    int     events_file;
+    longint tick;
+    string  event_name;
+    int     event_value;
+    if ($value$plusargs("lanes=%s", lanes_path)) begin
+      lanes_file = $fopen(lanes_path, "r");
+      if (lanes_file == 0) begin
+        traffic_errors++;
+        $display("ERROR: cannot open %s", lanes_path);
+      end
+    end
+    if ($value$plusargs("events=%s", events_path)) begin
+      events_file = $fopen(events_path, "r");
+      if (events_file == 0) begin
+        traffic_errors++;
+        $display("ERROR: cannot open %s", events_path);
+      end else begin
+        while ($fscanf(events_file, "%d %s %d", tick, event_name, event_value) == 3) begin
+          if (event_name == "capture_start") start_tick = tick;
+          else if (event_name != "end") begin
+            traffic_errors++;
+            $display("ERROR: event %s is not played by this testbench", event_name);
+          end
+        end
+        $fclose(events_file);
+      end
+    end
+  end
+
+  initial begin
+    wait (start_tick >= 0 && traffic_running && trace_tick >= start_tick);
+    @(posedge dut.sdram_core_clk);
+    $display("%0.3f ns: tick %0d capture start", $realtime, trace_tick);
+    force dut.core.capture_start = 1'b1;
+    @(posedge dut.sdram_core_clk);
+    force dut.core.capture_start = 1'b0;
+    release dut.core.capture_start;
   end
 
   // ---------------------------------------------------------------- outputs
@@ -336,10 +426,26 @@ module tb_four_state;
     check_start = $realtime;
     $display("%0.3f ns: every domain out of reset, checking outputs for %0.0f ns", $realtime, check_ns);
     $fflush();
-    for (int step = 1; step * 1000.0 <= check_ns; step++) begin
+    // With a lane file the check goes on until 5 us after its end.
+    for (int step = 1; step * 1000.0 <= check_ns || (lanes_file != 0 && !traffic_done); step++) begin
       #1000.0;
       $display("%0.3f ns: %0d ns checked, %0d samples", $realtime, step * 1000, sample_count);
       $fflush();
+      if (lanes_file != 0 && !traffic_armed && commands[1] >= 2) begin
+        $display("%0.3f ns: SDRAM refreshing, trace traffic in 5 us", $realtime);
+        traffic_armed = 1'b1;
+        traffic_go <= #5000.0 1'b1;
+      end
+      if (traffic_done && step * 1000.0 > check_ns) begin
+        #5000.0;
+        break;
+      end
+      if (step * 1000.0 > check_ns + traffic_limit_ns) begin
+        $display("%0.3f ns: ERROR: trace traffic not done %0.0f ns after the check time", $realtime,
+                 traffic_limit_ns);
+        failures++;
+        break;
+      end
     end
     checking = 1'b0;
 
@@ -363,6 +469,10 @@ module tb_four_state;
       $display("  %-6s domain released at %0.3f ns", domain_name[domain], release_time[domain]);
     $display("SDRAM commands after reset: mode %0d, refresh %0d, precharge %0d, activate %0d, write %0d, read %0d",
              commands[0], commands[1], commands[2], commands[3], commands[4], commands[5]);
+    if (traffic_errors > 0) begin
+      $display("ERROR: %0d errors in the trace traffic", traffic_errors);
+      failures++;
+    end
     if (input_errors > 0) begin
       $display("ERROR: %0d samples with an unknown input", input_errors);
       failures++;
