@@ -202,6 +202,11 @@ the numbers of the generated names removed the two are the same.
 | `PYTHON_CPU_COUNT=3 make synth` | 330be2c | 21 partitions, 29,438 TRELLIS_FF, 58,321 LUT4, 134 DP16KD | 3 min 29 s |
 | `make test-top` | 330be2c | 19 passed, 0 failed | 3 min 41 s |
 
+On f701b21, whose RTL is that of 330be2c, `make lint` (12 s) and `make
+lint-top` (19 s) were clean again, `make test-top` passed 19 of 19 in
+3 min 28 s, and `make synth` found its netlist up to date because none of
+its inputs had changed.
+
 `PYTHON_CPU_COUNT=3` limits the synthesis to three Yosys processes at a time
 on the shared machine, and changes nothing else.
 
