@@ -71,7 +71,7 @@ test-four-state: test-four-state-run test-four-state-planted
 TEST_TARGETS += test-four-state
 
 # Trace traffic of the basic case once the SDRAM has started, with its
-# capture start, checked until 5 us after the lane file ends (about 8 min)
+# capture start, checked until 5 us after the lane file ends (about 5 min)
 FOUR_STATE_TRAFFIC := $(FOUR_STATE_DIR)/traffic
 
 test-four-state-traffic:
