@@ -307,7 +307,33 @@ module eltanin_core
   // pass on only the starts that the capture unit takes
   // It refuses a start outside IDLE and HELD and pulses start_accepted for
   // one it takes, so a start in its start-up after a reset never crosses.
-  logic start_taken;
+  // The accepted start is noted until the unit reaches RUN, after the rows
+  // are free and the descriptor is written, and crosses then, so the decode
+  // side's running flag is set while the unit is running.
+  logic       start_accepted;
+  logic [0:0] start_noted_next  [3];
+  logic [0:0] start_noted_voted [3];
+  logic       start_taken;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_start_noted
+    assign start_noted_next[k] = start_accepted
+                              || (start_noted_voted[k][0] && (capture_state == 4'd6 || capture_state == 4'd8
+                                                              || capture_state == 4'd9 || capture_state == 4'd10
+                                                              || capture_state == 4'd11));
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH(1)) start_noted (
+    .clk        (sdram_clk),
+    .rst        (sdram_rst),
+    .copy_next  (start_noted_next),
+    .copy_voted (start_noted_voted),
+    .value      (),
+    .mismatch   ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign start_taken = start_noted_voted[0][0] && capture_state == 4'd7;
 
   pulse_crossing start_crossing (
     .source_clk  (sdram_clk),
@@ -672,7 +698,7 @@ module eltanin_core
     .hold_request         (hold_request),
     .self_refresh_request (self_refresh_request),
     .reset_request        (sdram_reset_command),
-    .start_accepted       (start_taken),
+    .start_accepted       (start_accepted),
     .command_refused      (),
     .reset_ready          (sdram_reset_ready),
     .state_out            (capture_state),
