@@ -123,6 +123,9 @@ module record_fifo
       // The read enable is then a gate on flags, with no queue arithmetic.
       next_copy.room_after_read = !filled_next[AHEAD - 2 - 32'(voted_copy.fetch)];
       next_copy.room_after_idle = !filled_next[AHEAD - 1 - 32'(voted_copy.fetch)];
+
+      // drop every word on its way while the FIFO is cleared with its other side
+      if (rd_clear[k]) next_copy = '0;
     end
 
     tmr_reg #(.WIDTH(READ_BITS), .REPORT_MISMATCH(k == 0)) copy (
@@ -223,7 +226,7 @@ module record_fifo
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_clear;
-  assign unused_clear = ^{wr_clear, rd_clear};
+  assign unused_clear = ^wr_clear;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -39,6 +39,17 @@ def main():
     else:
         print("check_decode_reset: one capture start crossed to the decode domain")
 
+    # no port may take a transfer while the logic behind it is in reset
+    monitors = re.search(r"^monitors: .*, (\d+) monitor errors$", log, re.MULTILINE)
+    if not monitors:
+        print("check_decode_reset: FAIL, no monitor summary in the log")
+        failures += 1
+    elif int(monitors.group(1)) != 0:
+        print(f"check_decode_reset: FAIL, {monitors.group(1)} port monitor errors")
+        failures += 1
+    else:
+        print("check_decode_reset: no transfer across a crossing into the reset")
+
     # look for the TRIGGER record of the host command
     triggers = sum(1 for word in words if word >> 60 == 5)
     if triggers != 1:
