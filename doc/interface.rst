@@ -1622,10 +1622,11 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - sdram, decode
      - run level through a two-flop synchronizer, start toggle in three
        copies, each copy through its own two-flop synchronizer and the
-       three voted in each decode copy. After a reset of the decode side
-       alone the start is masked for 3 decode cycles while the
-       synchronizers refill, and a host trigger taken before the restart is
-       applied one cycle after it
+       three voted in each decode copy. Only a start that the capture unit
+       takes crosses, once the unit reaches RUN, and the run level is a
+       triplicated flag set by that start. A reset of either side clears
+       both sides of the toggle pair together, and each side leaves reset
+       through its own synchronizer once both domains are out of reset
      - 13.3 ns
    * - Capture done
      - decode, sdram

@@ -64,11 +64,14 @@ that settles it is in the repository.
        the routed skew among the three copies has not been extracted.
      - open
    * - 7
-     - A running capture does not survive an ``sdram`` reset or a reload
-       without self-refresh
-     - The descriptor's write pointer is written at start, trigger, hold and
-       self-refresh entry only, so a running capture cannot be found again.
-       The capture unit comes back IDLE.
+     - A running capture does not survive a reload without self-refresh or an
+       ``sdram`` reset while a PLL is unlocked
+     - A requested ``sdram`` reset now suspends a running capture and
+       restores it as HELD (make test-top-sdram-reset). At a reload without
+       self-refresh, and at a reset while a PLL is unlocked, which cannot
+       wait for the handshake, the descriptor's write pointer is the one
+       written at start, trigger, hold or self-refresh entry, so a running
+       capture cannot be found again and the capture unit comes back IDLE.
      - open, by design
    * - 8
      - Trace domain registers unreachable while the trace clock is stopped
@@ -177,25 +180,29 @@ that settles it is in the repository.
        none during start-up, training or a clock stop.
      - open
    * - 15
-     - Four-state Icarus run of the top level not possible
-     - The ``DELAYF`` cell model and ``tb/top/tb_top.sv`` use constructs that
-       Icarus 13 does not accept, so the top level runs only under Verilator,
-       whose unknown values are replaced by random ones (``--x-assign unique
-       --x-initial unique``), and an X reaching an output is not seen as X. The
-       RTL no longer uses ``inside``, and the host link's unit test runs under
-       Icarus and checks that no output is unknown after reset (make
-       test-host). Whether every other unit's RTL reads in Icarus has not been
-       tried.
+     - Four-state run of the top level on the elaborated design only
+     - make test-four-state runs eltanin_top as read_slang elaborates it,
+       written back as Verilog without optimisation, under Icarus 13 with the
+       cell models of sim/cells. In 60 us after reset all 23 outputs and cell
+       controls checked are known, and a planted missing reset is caught
+       (runs/four-state.md). Icarus 13 does not read the RTL itself (make
+       test-four-state-rtl fails): members of elements of unpacked struct
+       arrays, variable indices after a member, variable indices into
+       multi-dimensional packed arrays followed by a further select, and enum
+       assignments from a conditional without a cast. The elaborated model
+       turns every process into multiplexers, so an unknown select gives an
+       unknown where the RTL would take its else branch.
      - open
    * - 16
      - No gap records for a decode-domain reset
      - The specification has every parser close its stream with
-       OPEN_GAP(DECODE_RESET) as the decode domain leaves reset in a
-       running capture. The RTL has no such path: the parsers restart and
-       open with TIMEBASE and SYNC, so the records lost during the reset
-       leave no gap in the capture. The key that such an OPEN_GAP takes in
-       the merge's join wait is not yet fixed, and the model does not model
-       a domain reset.
+       OPEN_GAP(DECODE_RESET) as the decode domain leaves reset in a running
+       capture. The RTL has no such path: the parsers restart and open with
+       TIMEBASE and SYNC, so the records lost during the reset leave no gap
+       in the capture. The key that such an OPEN_GAP takes in the merge's
+       join wait is not yet fixed. The reference model now models a trace and
+       an sdram reset alone (trace_reset and sdram_reset events), but not a
+       decode-domain reset.
      - open
    * - 17
      - SDRAM capture exports no running flag
@@ -243,20 +250,24 @@ that settles it is in the repository.
        hold figures.
      - open
    * - 24
-     - A decode-domain reset is checked only in part
-     - ``make test-top-decode-reset`` resets the decode domain for 200 ns,
-       600 ticks into the basic case, and gives a host trigger in the first
-       decode cycle after the reset. It checks that exactly one capture
-       start crosses into the decode domain and that the trigger writes its
-       TRIGGER record, and it fails on the RTL before the fix (two starts,
-       no TRIGGER). The buffer is not compared with the reference model,
-       which keeps the records that the reset loses in the banks and closes
-       the parsers at their old timestamps (known issue 16). A reset of the
-       ``sdram`` domain alone clears the source toggle of the start crossing
-       and can show in the decode domain as one extra capture start while
-       the capture unit is not running. The trigger unit then forwards
-       nothing, and the next start command restarts it. Resets of the other
-       domains alone are not tested.
+     - Single-domain resets checked in part
+     - A reset of the trace, decode or sdram domain alone in traffic is a
+       top-level case: make test-top-trace-reset (1 us by register, a core
+       frame on the pins in the first trace cycle after it, taps and slips
+       kept, every stream closed with FRAME_LOSS and resumed, buffer equal to
+       the model), make test-top-sdram-reset (30 us in a running capture with
+       a start in the first sdram cycle after it, or in the start-up wait,
+       refused; one start crosses, nothing forwarded, contents and descriptor
+       kept, no SDRAM timing violation, buffer equal to the model) and make
+       test-top-decode-reset (200 ns, one capture start and the TRIGGER of a
+       host trigger in its first decode cycle). Port monitors in every case
+       fail a transfer across a crossing into a reset. The decode case's
+       buffer is not compared with the model (known issue 16). The bus,
+       eth_tx and eth_rx resets are not tested, because the supervisor and
+       the host link are not in the image. The time to find frame alignment
+       after a trace reset has no bound in the specification; the model
+       assumes 40 ticks (0.4 us) and the run took 48 clocks in the training
+       unit test.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
@@ -306,15 +317,16 @@ that settles it is in the repository.
        covers the case.
      - open
    * - 30
-     - Words between the frame FIFO and the deformatter carry SECDED, not parity
+     - Words between the frame FIFO and the deformatter carry SECDED, not
+       parity
      - The fetch register after the frame FIFO and the stage behind it hold
        the word with its check bits and are corrected a cycle later, so an
        upset there is corrected or marked by the code, not by parity. In the
-       SDRAM capture unit the held descriptor word is no longer corrected if it
-       is upset after its syndrome is taken (start-up only), and during the
-       start-up descriptor read the recovered pointer and trigger outputs
-       change a cycle later than before. The top-level testbench exercises
-       neither self-refresh nor descriptor recovery.
+       SDRAM capture unit the held descriptor word is no longer corrected if
+       it is upset after its syndrome is taken (start-up only). The top-level
+       testbench exercises self-refresh entry and descriptor recovery only
+       through the sdram reset case; a reload is tested in the SDRAM capture
+       unit's testbench only.
      - open
    * - 31
      - Retrain check of the lane training unit test fails on some seeds
@@ -477,35 +489,42 @@ that settles it is in the repository.
        core.capture.in_bytes wrote a wrong unmarked record, whose cause has
        not been traced. All six are listed in tb/inject/known_misses.txt.
      - open
-   * - 49
-     - A trace reset by register retrains the lanes
-     - A trial run that reset the trace domain alone for 1 us in traffic (a
-       testbench change not in the repository) showed every parser closing
-       its stream with OPEN_GAP(FRAME_LOSS) and no transfer crossing into the
-       reset, but all 17 lanes came back with other taps or slips and
-       training ran again, so no frame after the reset was decoded before the
-       run ended. The specification keeps LANE_SETTING and the DELAYF state
-       through a trace reset. lane_training_serial takes its reset from the
-       trace domain reset, which clears its tap and slip registers.
-     - open
-   * - 50
-     - An sdram reset gives extra capture starts in the decode domain
-     - In the same kind of trial run, a 30 us reset of the sdram domain alone
-       with a capture start in its first cycle after it gave three capture
-       starts in the decode domain where the specification allows one: one
-       when the reset clears the start crossing's toggle (known issue 24),
-       and one from the start given while the capture unit was in INIT, which
-       the specification refuses but the start crossing passes on. The
-       capture unit came back IDLE with write pointer 0 as specified, and the
-       record stream then carried more words than the buffer, which suggests
-       that the trigger unit forwarded records after the reset. That last
-       point was not confirmed.
-     - open
    * - 51
-     - An sdram reset in traffic breaks the SDRAM timing
-     - The sdram domain reset can leave a row open and stops refresh for the
-       reset and the 100 us start-up wait that follows it. In the trial run
-       the testbench's SDRAM model reported refreshes owed and a bank open
-       longer than tRAS max. A held capture would need its refresh kept
-       through such a reset.
+     - An ``sdram`` reset without the handshake breaks the SDRAM timing
+     - A requested ``sdram`` reset waits until the capture unit has put the
+       devices into self-refresh (make test-top-sdram-reset and make
+       test-sdramcapture show no open row and no refresh owed). A reset while
+       a PLL is unlocked cannot wait, so a row can stay open past tRAS max
+       and refresh stops for the reset and the 100 us start-up wait after it,
+       as the specification says. The specification also has the supervisor
+       reset the domain without the handshake when reset_ready does not rise
+       within 10 us; the supervisor is not in the image, so that fallback is
+       not built, and a capture unit that never raises reset_ready holds the
+       request.
+     - open
+   * - 52
+     - Parser window reads unwritten ring bytes after reset
+     - In the four-state run with traffic (make test-four-state-traffic, not
+       in make check), the shared parser window's hunt tests ring bytes that
+       have never been written, because the ring has no reset. drained and
+       every ring write enable are unknown from the first decode cycle, the
+       unknown reaches the record FIFO's valid, and once a capture starts the
+       SDRAM command outputs (14 of 23 outputs known). On hardware the first
+       hunt decision after configuration or a decode-domain reset depends on
+       whatever the ring held.
+     - open
+   * - 53
+     - RTL paths that no top-level case reaches
+     - make coverage counts 2,411 of 2,575 RTL lines of the image (93.6%)
+       reached by the top-level cases (runs/coverage.md, on the RTL of
+       654a162). The 164 lines left are constant functions evaluated while
+       Verilator elaborates, paths that only an upset reaches, inputs tied
+       off in eltanin_core (training command, self-refresh request, scrub
+       port, tap override), behaviour that the model leaves out (BANK_FULL,
+       malformed packets, a second capture start), and lane and PLL
+       conditions that the testbench cannot set. The serial training unit
+       test checks idle frames with an ideal stand-in, so it does not see the
+       frames that frame assembly checks while its beat count realigns; only
+       make test-top-trace-reset covers that path. Coverage was not measured
+       again on the later RTL.
      - open

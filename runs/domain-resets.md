@@ -205,3 +205,28 @@ were not seen to fire.
   model.
 - Resets at other points of the traffic, longer trace resets, an sdram reset
   of a held capture, and the cases on the netlist or under Icarus.
+
+# After the fixes
+
+The faults that the runs above found were fixed in the RTL, and both targets
+were run again on the merged tree before commit f575c19 (the lane settings
+kept through a trace reset by register, the start crossing reset on both
+sides together and fed only by starts that the capture unit takes, the
+trigger unit reset with the sdram domain, the sdram reset taken through a
+self-refresh handshake, and frame assembly comparing only frames aligned
+from their source ID with the idle pattern).
+
+| Target | Result |
+|---|---|
+| `make test-top-trace-reset` | pass: taps and slips kept on 17 of 17 lanes, no MOVE or LOADN pulse, records decoded after the reset on every core, buffer equal to the model (984 words); both bad runs caught |
+| `make test-top-sdram-reset` | pass in both runs: one start crossed, nothing forwarded while the unit was not running, contents and descriptor kept, no write after the reset, 0 SDRAM timing violations, capture HELD after its start-up, buffer equal to the model (306 words); both bad runs caught |
+| `make test-top-decode-reset` | pass, with 0 monitor errors |
+
+The specification now restores a capture that was running at a requested
+sdram reset as HELD, with its write pointer, so the testbench, its check
+and the model expect HELD where they expected IDLE above. The monitor report
+of `test-top-decode-reset` (a record handed on 8 sdram cycles into a decode
+reset) came from the record FIFO's read side, which ignored the joint reset's
+clear. Its read-ahead words are now dropped while the FIFO is cleared, and
+`check_decode_reset.py` fails on any monitor error; on the run before that
+fix it reported `FAIL, 1 port monitor errors`.
