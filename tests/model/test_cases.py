@@ -61,6 +61,18 @@ class Case:
                 if record["kind"] == kind and (core is None or record["core"] == core)]
 
 
+def closed_by_stall(case, core, tick):
+    """A core hung past the stall limit is closed by the merge until its hang ends."""
+    # stall limit in decode cycles of 40/3 ns, ticks of 10 ns
+    stall_ticks = case.meta["config"]["stall_limit_cycles"] * 4 // 3
+    segments = case.core_config(core).get("segments", [])
+    for segment, following in zip(segments, segments[1:] + [None]):
+        end = following["at"] if following else float("inf")
+        if segment.get("hang") and segment["at"] + stall_ticks < tick <= end:
+            return True
+    return False
+
+
 @pytest.fixture(scope="module", params=CASES)
 def case(request, build_dir):
     name = request.param
@@ -143,7 +155,9 @@ def test_epochs(case):
     assert epochs == list(range(1, resets + 1))
     for core in case.enabled():
         losses = [record for _, record in case.records(OPEN_GAP, core) if record["payload"] >> 28 == CLOCK_LOSS]
-        assert len(losses) == len(case.scenario.get("clock_stops", [])), f"core {core}"
+        # a parser OPEN_GAP that reaches a stream the merge has closed is not released
+        expected = sum(1 for stop in case.scenario.get("clock_stops", []) if not closed_by_stall(case, core, stop["at"]))
+        assert len(losses) == expected, f"core {core}"
 
 
 def test_addresses_are_from_the_port(case):
@@ -164,7 +178,9 @@ def test_addresses_are_from_the_port(case):
 def test_overflow_markers_become_open_gaps(case):
     for core, decoder in case.decoders.items():
         markers = [record for _, record in case.records(OPEN_GAP, core) if record["payload"] >> 28 == OVERFLOW_CAUSE]
-        assert len(markers) == decoder.overflows, f"core {core}"
+        dropped = sum(1 for overflow in case.core_config(core).get("overflows", [])
+                      if closed_by_stall(case, core, overflow["at"]))
+        assert len(markers) == decoder.overflows - dropped, f"core {core}"
 
 
 def test_gap_range_starts(case):
