@@ -31,7 +31,23 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
   // transport delay so that every input edge is kept
+  // Icarus takes no automatic variables in a fork, and under Verilator the
+  // capture unit test fails with the intra-assignment form, so each simulator
+  // reads its own.
+`ifdef VERILATOR
+  always @(A) begin
+    fork
+      automatic logic value   = A;
+      automatic int   wait_ps = tap * TAP_PS;
+      begin
+        #(wait_ps);
+        Z = value;
+      end
+    join_none
+  end
+`else
   always @(A) Z <= #(tap * TAP_PS) A;
+`endif
 
   initial begin
     if (DEL_MODE != "USER_DEFINED")
