@@ -19,6 +19,7 @@ STANDIN_PORTS = [
     ("filter_high", 128), ("filter_range_enable", 4), ("match_enable", 1), ("pretrigger_count", 32),
     ("arm_mode", 1), ("line_polarity", 2), ("arm_command", 1), ("disarm_command", 1), ("table_write", 1),
     ("table_address", 4), ("table_data", 64), ("decode_reset_request", 1),
+    ("trace_reset_command", 1), ("sdram_reset_command", 1),
 ]
 
 # nets that tb/inject/netlist_top.sv reads, kept through the clean-up
