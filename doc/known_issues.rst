@@ -115,34 +115,37 @@ that settles it is in the repository.
    * - 11
      - Units miss their out-of-context targets
      - Each unit was timed alone out of context a third above its clock with
-       the static placer. Met on at least two of four seeds: the trace capture
-       on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against 133) and
-       decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against 100), both on
-       seeds 3 and 4 (commit 3e7929b, runs/size-capture.md), and the bank array
-       (108.37, 101.52, 97.09 and 96.70 MHz against 100, commit 3435d26,
-       runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40 MHz before its size
-       work). Missed: the shared parser reaches 40.89 to 44.17 MHz against 100
-       (commits 96932a1 and 95daca3), below its 75 MHz clock, on the
-       three-packet walk from a control copy's start voter through three header
-       lookups and the drained test into the ring write enables. Three local
-       changes, a stage-ahead jump table (57.96 MHz in one stage, 115.46 MHz in
-       three, which needs a 36-byte window) and a per-beat transition table
-       (commit 2c3a865, 67.00 to 72.77 MHz with 16,162 LUT4, limited by the
-       decoder's stream state, not kept) were tried
-       (runs/ooc-shared-parser.md). The merge is known issue 10. The trigger
-       unit reaches 89.13, 87.51, 89.90 and 88.04 MHz on seeds 1 to 4 against
-       100 (commit 07fb32b, runs/size-trigger-sdram.md), on the control votes
-       through the decision and on the match table repair's read path. The
-       SDRAM capture unit reaches 96.33 and 91.22 MHz on seeds 1 and 2 against
-       133 (commit 07fb32b), below its own 100 MHz clock, limited by its run
-       decision and next state, and the record FIFO's read side 106.91 and
-       119.77 MHz against 133, from the vote of the queue head through the
-       distributed RAM and the overall parity. The host link reaches 89.13 to
-       95.47 MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit 5208de5),
-       below its 125 MHz clock, after five runs (runs/ooc-host.md), on seven to
-       nine LUT levels of the engine's next-state logic from the copies' votes,
-       and eth_rx_clk 135.91 to 151.93 MHz, on the receive FIFO's write pointer
-       update.
+       the static placer. Met on at least two of four seeds: the trace
+       capture on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against
+       133) and decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against
+       100), both on seeds 3 and 4 (commit 3e7929b, runs/size-capture.md),
+       and the bank array (108.37, 101.52, 97.09 and 96.70 MHz against 100,
+       commit 3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
+       MHz before its size work). Missed: the shared parser reaches 40.89 to
+       44.17 MHz against 100 (commits 96932a1 and 95daca3), below its 75 MHz
+       clock, on the three-packet walk from a control copy's start voter
+       through three header lookups and the drained test into the ring write
+       enables. Three local changes, a stage-ahead jump table (57.96 MHz in
+       one stage, 115.46 MHz in three, which needs a 36-byte window) and a
+       per-beat transition table (commit 2c3a865, 67.00 to 72.77 MHz with
+       16,162 LUT4, limited by the decoder's stream state, not kept) were
+       tried (runs/ooc-shared-parser.md). The merge is known issue 10. The
+       trigger unit reaches 89.13, 87.51, 89.90 and 88.04 MHz on seeds 1 to 4
+       against 100 (commit 07fb32b, runs/size-trigger-sdram.md), on the
+       control votes through the decision and on the match table repair's
+       read path. The SDRAM capture unit, with its decisions registered and
+       applied a cycle later, reaches 108.12, 123.09, 111.01 and 97.29 MHz on
+       seeds 1 to 4 against 133 (83.79 to 93.66 before), on paths of one to
+       four LUT levels whose delay is mostly routing across the unit, and the
+       record FIFO's read side 144.38, 132.66, 129.23 and 129.94 MHz, met on
+       seed 1 only, on the syndrome-to-status path, after four measured
+       attempts (commit 3ee8cb4, runs/ooc-sdram-133.md; the clear of the
+       record FIFO's read-ahead words added later was not timed). The host
+       link reaches 89.13 to 95.47 MHz on eth_tx_clk against 167 on seeds 1
+       to 4 (commit 5208de5), below its 125 MHz clock, after five runs
+       (runs/ooc-host.md), on seven to nine LUT levels of the engine's
+       next-state logic from the copies' votes, and eth_rx_clk 135.91 to
+       151.93 MHz, on the receive FIFO's write pointer update.
      - open
    * - 12
      - Image not routed
@@ -431,19 +434,19 @@ that settles it is in the repository.
      - open
    * - 44
      - Image too large for the device with room to place
-     - The image packs into 70,256 of 83,640 logic cells (84%) at commit
-       efa953f, against the static placer's 70% target and the plan's
+     - The image packs into 70,416 of 83,640 logic cells (84%) at commit
+       88061a2, against the static placer's 70% target and the plan's
        estimate of about 66% with the host link and supervisor included, and
        with its copies in their regions it does not route (known issue 22).
-       From the whole-image synthesis, in LUT4 and carry cells: merge 18,077
-       and 2,012, bank array 11,591 and 632, shared parser 9,647 and 228,
-       trace capture 8,573 and 377, trigger unit 6,136 and 1,073, SDRAM
-       capture 2,895 and 140, record FIFO 1,287 and 61. Per-copy next-state
-       logic roughly tripled the control logic of every unit. The host link
-       (8,532 logic cells alone) and the supervisor (5,159 LUT4 and 484 carry
-       cells alone) would bring the image above the device's size, so neither
-       is in it. The merge and the bank array, half of the logic, are the
-       largest items left to cut.
+       From the whole-image synthesis of that commit, in LUT4 and carry
+       cells: merge 18,032 and 2,012, bank array 11,561 and 632, shared
+       parser 9,661 and 228, trace capture 8,607 and 377, trigger unit 6,117
+       and 1,073, SDRAM capture 3,043 and 140, record FIFO 1,337 and 60.
+       Per-copy next-state logic roughly tripled the control logic of every
+       unit. The host link (8,532 logic cells alone) and the supervisor
+       (5,159 LUT4 and 484 carry cells alone) would bring the image above the
+       device's size, so neither is in it. The merge and the bank array, half
+       of the logic, are the largest items left to cut.
      - open
    * - 45
      - Supervisor registers without check bits
@@ -487,7 +490,15 @@ that settles it is in the repository.
        bits, so an upset changes a host-visible count. In the upset sample of
        commit efa953f (seed 1) five such upsets were misses, and one upset of
        core.capture.in_bytes wrote a wrong unmarked record, whose cause has
-       not been traced. All six are listed in tb/inject/known_misses.txt.
+       not been traced. All six are listed in tb/inject/known_misses.txt. A
+       form with the 25 counters held as 13 SECDED words in flip-flops,
+       visited by one corrector, was built and passed the trigger unit test
+       with a planted double-bit error, but it took 4,130 LUT4 against 325
+       and grew the trigger unit from 6,185 to 10,322 LUT4 alone, which the
+       image cannot take at its present size (known issue 44), and it
+       cancelled the TRIGGER owed by a firing when a capture start came in
+       the next cycle. It is not in the repository. Counters kept in a block
+       RAM with SECDED are the cheaper form to try next.
      - open
    * - 51
      - An ``sdram`` reset without the handshake breaks the SDRAM timing

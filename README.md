@@ -16,8 +16,9 @@ The test command is
 
 It lints the RTL, runs the reference model's tests, every unit testbench (the
 host link's under Verilator and Icarus), the top-level testbench against the
-reference model, the clock-loss timing test and the decode-domain reset test,
-synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
+reference model, the clock-loss timing test, the resets of the trace, decode
+and sdram domains alone, the four-state run of the elaborated top level under
+Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the constraints
 and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own, started at once beside the other steps). It prints its progress and
@@ -40,6 +41,8 @@ Runs outside CI:
 | `make model-test` | the reference model's tests (pytest) |
 | `make test-top-netlist` | the top-level testbench on the synthesized netlist (basic case), the netlist smoke test |
 | `make inject` | the fault-injection campaign: one upset in every flip-flop of the synthesized netlist and a sample of RAM and SDRAM bits (about 11 hours on eight cores) |
+| `make coverage` | line coverage of the RTL by the top-level cases, failing under 90% |
+| `make test-four-state-traffic` | the four-state run with a capture in traffic (fails, known issue 52) |
 | `make results` | every target above and `make check`, one after another, from committed files |
 
 The reference model turns a scenario into the trace port's lane bits and the
@@ -66,33 +69,31 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit efa953f, whose RTL is that of this
-README's commit, unless a line names another run. On d2193c5 (the same RTL)
-`make check` passed 22 of 23 steps with `test-training` failing as a listed
-miss; its one other failure, `model-test`, was a missing pytest on the build
-machine, and the step passed once pytest was installed (455 tests), as
-`.ci/run` installs it. The image packs into 84% of the logic cells with every
-unit sized down, and with its triplicated copies in their own regions it
-places on three seeds of four but does not route (runs/pnr-sized-image). The
-host link and the supervisor are built and tested alone, but they do not fit
-beside the rest and are not in the image. The known-issues list holds every
-miss with its reason.
+The figures below come from commit 88061a2, whose RTL is that of this
+README's commit, unless a line names another run. The image packs into 84% of
+the logic cells and, with its triplicated copies in their own regions, places
+on three seeds of four but does not route (runs/pnr-sized-image). The routing
+congestion maps put three to four times the overuse in the merge's band in
+the middle of the device. The host link and the supervisor are built and
+tested alone, but they do not fit beside the rest and are not in the image.
+The known-issues list holds every miss with its reason.
 
 ### Units
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
 and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks and
 67 MHz for bus_clk. Sizes are LUT4 and carry cells (CCU2C) of the whole-image
-synthesis of efa953f, or of the unit alone where it is not in the image.
+synthesis of 88061a2, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
-| Trace capture, lane training, deformatter | built, three copies through slip and assembly | `test-capture`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4: met on seeds 3 and 4 (runs/size-capture.md) | 8,573 and 377 |
-| Shared parser (all eight streams) | built | `test-sharedparser`, `test-parserrate` | 43.73 and 40.89 MHz on seeds 1 and 2 (95daca3), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,647 and 228 |
-| Reorder banks (bank array) | built, five-slot output queue | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26, the RTL kept): met on two seeds (runs/size-banks.md) | 11,591 and 632 |
-| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.83 MHz on seed 1 (0e8bee6), missed, below its 75 MHz clock (runs/size-merge.md) | 18,077 and 2,012 |
-| Trigger and filter | complete but for the ordered pair | `test-trigger` 13 of 13, five top-level cases | 89.13, 87.51, 89.90, 88.04 MHz on seeds 1 to 4 (07fb32b), missed (runs/size-trigger-sdram.md) | 6,136 and 1,073 |
-| Record FIFO and SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh | `test-recordfifo`, top level | see runs/size-trigger-sdram.md, missed | 4,182 and 201 |
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly, lane settings kept through a trace reset by register | `test-capture`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4 (3e7929b): met on seeds 3 and 4 (runs/size-capture.md) | 8,607 and 377 |
+| Shared parser (all eight streams) | built | `test-sharedparser`, `test-parserrate` | 43.73 and 40.89 MHz on seeds 1 and 2 (95daca3), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,661 and 228 |
+| Reorder banks (bank array) | built, five-slot output queue | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26): met on two seeds (runs/size-banks.md) | 11,561 and 632 |
+| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.83 MHz on seed 1 (0e8bee6), missed, below its 75 MHz clock (runs/size-merge.md) | 18,032 and 2,012 |
+| Trigger and filter | complete but for the ordered pair; event counters without check bits (known issue 48) | `test-trigger` 13 of 13 | 89.13, 87.51, 89.90, 88.04 MHz on seeds 1 to 4 (07fb32b), missed (runs/size-trigger-sdram.md) | 6,117 and 1,073 |
+| SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,043 and 140 |
+| Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 144.38, 132.66, 129.23, 129.94 MHz (3ee8cb4): met on seed 1 only (runs/ooc-sdram-133.md) | 1,337 and 60 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 80.17 to 93.81 MHz (96b93aa), missed, below its 125 MHz clock; eth_rx_clk 120.54 to 149.25 MHz (runs/ooc-host.md) | 8,532 logic cells alone |
 | Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator and Icarus | 71.26, 69.73, 73.55, 70.49 MHz on seeds 1 to 4 (b172e70): met (runs/ooc-supervisor.md) | 5,117 and 489, 4 EBR alone |
 
@@ -100,22 +101,22 @@ synthesis of efa953f, or of the unit alone where it is not in the image.
 
 | Target | Result | Run |
 |---|---|---|
-| SDRAM buffer equal to the reference model, bit for bit | met in 19 of 19 short scenarios | `make test-top` |
-| Decode-domain reset in traffic: one capture start, an access in its first cycle kept | met; the buffer is not compared with the model | `make test-top-decode-reset` |
-| Reset of every other domain alone, in traffic | not tested (known issue 24) | |
+| SDRAM buffer equal to the reference model, bit for bit | met in 23 of 23 short scenarios | `make test-top` |
+| Reset of the trace, decode or sdram domain alone in traffic, with an access in the first cycle after it | met for trace and sdram (buffer equal to the model, no transfer into a reset, taps and slips kept, SDRAM timing kept) and for decode (one start, the access kept, buffer not compared); bus, eth_tx and eth_rx not tested (known issue 24) | `make test-top-trace-reset`, `make test-top-sdram-reset`, `make test-top-decode-reset`, runs/domain-resets.md |
 | Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried (f65e023) | runs/rate-restructured-merge.md |
 | One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks within 4,083 (f65e023) | runs/rate-restructured-merge.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 81 groups, 2,714 triplicated bits, 1 store group, 159 passed, 0 failed | `make tmr-check` |
-| Fits the LFE5U-85F with room to place | not met: 70,256 of 83,640 logic cells (84%), 29,438 flip-flops (35%), 134 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
-| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation | runs/pnr-sized-image |
-| Copies in separate placement regions | met at placement on seeds 1 to 3, with 91 to 97 cells that could not be moved back; not routed | runs/pnr-sized-image |
+| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 83 groups, 2,753 triplicated bits, 1 store group, 163 passed, 0 failed | `make tmr-check` |
+| Fits the LFE5U-85F with room to place | not met: 70,416 of 83,640 logic cells (84%), 29,748 flip-flops (35%), 134 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
+| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 of efa953f placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation; the RTL has changed since (reset paths, SDRAM side, a discard rule of the merge, frame assembly) and was not placed again | runs/pnr-sized-image |
+| Copies in separate placement regions | met at placement on seeds 1 to 3 of efa953f, with 91 to 97 cells that could not be moved back; not routed | runs/pnr-sized-image |
 | Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the CI sample of 180 upsets passes on 654a162 with 8 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 180-upset sample runs in `make check` and passed on 654a162 with 8 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
-| Coverage and the four-state run of the top level | not run | known issues |
+| Testbench covers 90% of the RTL's lines | met: 2,411 of 2,575 lines (93.6%) on the RTL of 654a162 with three added cases; not measured again since | `make coverage`, runs/coverage.md |
+| Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15), and the run with traffic fails (known issue 52) | `make test-four-state`, runs/four-state.md |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
