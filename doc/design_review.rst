@@ -124,8 +124,12 @@ Architecture review
        an access in the first cycle). ``test-supervisor`` for the register
        toggle pairs of trace, eth_tx and eth_rx: a reset in mid-access, an
        access in the first cycle after it, and a planted outside reset that
-       repeats the access. The crossing FIFOs of the other domains not yet
-       written
+       repeats the access. ``test-top-trace-reset`` and
+       ``test-top-sdram-reset`` for a reset of the trace or sdram domain alone
+       in traffic, with port monitors on the frame FIFO, the record FIFO and
+       the start crossing in every top-level case, and ``test-crossing`` for
+       the start crossing with a reset of either side at every phase. The
+       crossings of bus, eth_tx and eth_rx in the image not yet written
    * - DR-10
      - A monitor that trips after 1 us without a trace clock edge, plus
        synchronizer and handshake delays, detects a stop after about
