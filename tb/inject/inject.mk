@@ -28,7 +28,7 @@ INJECT_SOURCES := $(RTL_PACKAGE) $(sort $(wildcard sim/cells/*.sv)) tb/inject/in
 
 # -O1 for the C++ compile, which takes most of the build. Every cell model
 # gives its storage an initial value, so unknowns need no random values.
-INJECT_FLAGS := --binary -j $(INJECT_BUILD_JOBS) --timing --timescale 1ns/1ps -O2 -CFLAGS -O1 \
+INJECT_FLAGS := --binary -j $(INJECT_BUILD_JOBS) --timing --timescale 1ns/1ps -O2 -CFLAGS -O1 +define+ELTANIN_NETLIST \
                 --x-assign fast --x-initial fast \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-MODDUP
 

@@ -860,6 +860,27 @@ module tb_top;
     $display("%0d ns: ERROR: %s", longint'($realtime), text);
   endfunction
 
+`ifdef ELTANIN_NETLIST
+  // The netlist keeps none of the internal names that the domain resets and
+  // the port monitors read, so a case with a domain reset fails there.
+  int monitor_errors  = 0;
+  int starts_accepted = 0;
+  int starts_crossed  = 0;
+
+  task automatic reset_trace(input longint ticks);
+    reset_error("trace reset: not available on the netlist");
+  endtask
+
+  task automatic reset_sdram(input longint ticks);
+    reset_error("sdram reset: not available on the netlist");
+  endtask
+
+  task automatic check_trace_reset();
+  endtask
+
+  task automatic check_sdram_reset();
+  endtask
+`else
   // DELAYF taps as the cell model holds them
   int delay_tap [17];
 
@@ -1204,6 +1225,8 @@ module tb_top;
                                 starts_crossed, starts_accepted));
     end
   end
+
+`endif
 
   // ---------------------------------------------------------------- training at a clock return
 
