@@ -174,13 +174,16 @@ that settles it is in the repository.
        copies left the buffer equal to the model. The 180-upset sample (seed
        1) now runs in make check through make test-inject-ci, and on commit
        654a162 it gave 172 passes and the 8 listed misses of
-       tb/inject/known_misses.txt (known issues 40, 42, 46 and 48). That step
-       took 45 minutes on a machine shared with other jobs (netlist testbench
-       build 1,586 s with four compile jobs), so make check now runs longer
-       than the 20 minutes that CI aims at. The whole-netlist run (about 11
-       hours on eight cores) has not been made, the distributed RAM and the
-       DELAYF tap state are not upset, and every upset falls during traffic,
-       none during start-up, training or a clock stop.
+       tb/inject/known_misses.txt (known issues 40, 42, 46 and 48), and on
+       the RTL of 88061a2 it drew other flip-flops and found three more
+       misses (known issue 54). That step took 45 minutes on a machine shared
+       with other jobs (netlist testbench build 1,586 s with four compile
+       jobs; 1,107 s with eight in the CI run of the later RTL), so make
+       check now runs longer than the 20 minutes that CI aims at. The
+       whole-netlist run (about 11 hours on eight cores) has not been made,
+       the distributed RAM and the DELAYF tap state are not upset, and every
+       upset falls during traffic, none during start-up, training or a clock
+       stop.
      - open
    * - 15
      - Four-state run of the top level on the elaborated design only
@@ -538,4 +541,19 @@ that settles it is in the repository.
        frames that frame assembly checks while its beat count realigns; only
        make test-top-trace-reset covers that path. Coverage was not measured
        again on the later RTL.
+     - open
+
+   * - 54
+     - Upset misses new in the sample of the RTL of 88061a2
+     - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets) drew
+       other flip-flops than that of 654a162, and three of them missed: an
+       upset of clocks.sdram_reset.rst_out reset the sdram domain alone,
+       without its self-refresh handshake, and changed two host-visible
+       counters (every domain's reset synchronizer is one chain of
+       flip-flops, not three); an upset of core.capture.assembly.frame_parity
+       bit 9 wrote a wrong unmarked record (word 418, kind and payload
+       changed), whose cause has not been traced; and an upset of
+       core.trigger.decide_word bit 71 changed a host-visible count. All
+       three are listed in tb/inject/known_misses.txt so that the sample
+       passes.
      - open
