@@ -115,7 +115,7 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 | Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 181-upset sample runs in `make check`, and on the RTL of 88061a2 it found 3 new misses, now listed (known issue 54); the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 181-upset sample runs in `make check`, and on the RTL of 88061a2 it found 3 new misses, now listed (known issue 54), then passed with 167 passes and 14 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Testbench covers 90% of the RTL's lines | met: 2,411 of 2,575 lines (93.6%) on the RTL of 654a162 with three added cases; not measured again since | `make coverage`, runs/coverage.md |
 | Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15), and the run with traffic fails (known issue 52) | `make test-four-state`, runs/four-state.md |
