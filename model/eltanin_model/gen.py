@@ -11,7 +11,13 @@ from .generator import IDLE_LINES, frame_bytes, lane_lines
 from .scenario import TICK_NS, ScenarioError, load, normalise
 
 
-FULL_RATE_MODES = ("even", "burst", "single_core_even", "single_core_even_one_idle", "eight_core_burst")
+FULL_RATE_MODES = ("even", "burst", "single_core_even", "single_core_even_one_idle", "eight_core_burst",
+                   "fast_clock_full_rate", "fast_clock_eight_core_burst")
+
+# The fast-clock runs repeat a run with the trace clock 100 ppm fast, the
+# port's worst case against the deformatter and the frame FIFO.
+FAST_CLOCK_MODES = {"fast_clock_full_rate": "even", "fast_clock_eight_core_burst": "eight_core_burst"}
+FAST_CLOCK_PPM = -100.0
 
 # length of the eight-core burst, the eight banks' absorption target
 EIGHT_CORE_BURST_TICKS = 27500
@@ -21,6 +27,9 @@ def full_rate_scenario(seed, duration_us, mode):
     """Long run at the full port rate, with 6-byte average packets or 2-byte bursts."""
     ticks = duration_us * 1000 // TICK_NS
     tail_ticks = 6000
+    drift_ppm = 0.0
+    if mode in FAST_CLOCK_MODES:
+        mode, drift_ppm = FAST_CLOCK_MODES[mode], FAST_CLOCK_PPM
     if mode == "burst":
         # Core 0 fills the port with 2-byte packets for 33 us in every 100 us and sends a TIMESTAMP
         # every 2 us. Core 1 stays live and silent, its TIMESTAMPs one tick ahead of core 0's.
@@ -56,8 +65,9 @@ def full_rate_scenario(seed, duration_us, mode):
         cores = {"default": {"fill_bytes": 32, "mean_bytes": 6.0, "fifo_bytes": 1 << 16, "latency_ticks": 8}}
     return normalise({
         "name": f"full_rate_{mode}",
-        "description": f"{duration_us} us at the full port rate ({mode})",
+        "description": f"{duration_us} us at the full port rate ({mode}, trace clock drift {drift_ppm:+.0f} ppm)",
         "seed": seed,
+        "drift_ppm": drift_ppm,
         "traffic_ticks": ticks,
         "tail_ticks": tail_ticks,
         "cores": cores,

@@ -4,7 +4,8 @@ RATE_DIR  := $(BUILD)/rate
 RATE_OBJ  := $(RATE_DIR)/obj
 RATE_BIN  := $(RATE_OBJ)/tb_top
 RATE_US   ?= 1000
-RATE_RUNS ?= even single_core_even single_core_even_one_idle single_core_burst burst eight_core_burst
+RATE_RUNS ?= even single_core_even single_core_even_one_idle single_core_burst burst eight_core_burst \
+             fast_clock_full_rate fast_clock_eight_core_burst
 
 # This file is read before top.mk, so the prerequisites are listed here and
 # the top.mk variables are used in recipes only.
@@ -52,14 +53,14 @@ rate: rate-source
 	for name in $(RATE_RUNS); do \
 	  out=$(RATE_DIR)/$$name; mkdir -p $$out; \
 	  case $$name in \
-	    even|burst|single_core_even*|eight_core_burst) source="--full-rate $$name --duration-us $(RATE_US)";; \
+	    even|burst|single_core_even*|eight_core_burst|fast_clock_*) source="--full-rate $$name --duration-us $(RATE_US)";; \
 	    *) source="--case tests/cases/$$name.json";; \
 	  esac; \
 	  echo "rate: $$name: generating stimulus ($$source)"; \
 	  if ! PYTHONPATH=model $(PYTHON) -m eltanin_model.gen $$source --out $$out > $$out/gen.log 2>&1; then \
 	    tail -5 $$out/gen.log; echo "rate: $$name: FAIL (stimulus generation)"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  case $$name in even) extra="$(RATE_ARGS_even)";; *) extra="";; esac; \
+	  case $$name in even|fast_clock_full_rate) extra="$(RATE_ARGS_even)";; *) extra="";; esac; \
 	  echo "rate: $$name: simulating, log in $$out/sim.log"; \
 	  start=$$(date +%s); \
 	  timeout 7200 $(RATE_BIN) +case=$$name +case_dir=$$out $(RATE_ARGS) $$extra > $$out/sim.log 2>&1; status=$$?; \
