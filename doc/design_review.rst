@@ -91,7 +91,9 @@ Architecture review
        which their parity passes. A failed head is read again from the bank,
        a failed watermark blocks release until its next update, and the
        upper timestamp bits are triplicated.
-     - upset campaign ``make inject`` (not yet written)
+     - upset samples of ``make inject`` and ``make test-inject-ci``
+       (runs/fault-injection.md); a bank output slot upset holds the
+       merge (known issue 42); the whole campaign not run
    * - DR-07
      - An upset turns source ID 3 into 7 after the frame FIFO. Parser 3
        loses 15 bytes in mid-packet and decodes later bytes as headers, so
@@ -101,7 +103,8 @@ Architecture review
        parser select. An uncorrectable frame FIFO word closes every stream
        with FRAME_LOSS. A datapath upset that causes a gap or a misrouted
        frame counts as a protection miss.
-     - upset campaign ``make inject`` (not yet written)
+     - upset samples of ``make inject`` and ``make test-inject-ci``
+       (runs/fault-injection.md); the whole campaign not run
    * - DR-08
      - Bank 2 still holds 4,000 records near the release key when the
        processor resets and the clock returns. A new epoch starts at core
@@ -218,8 +221,8 @@ fix was checked against the RTL and the reference model.
      - Fixed in ``rtl/capture/capture_lanes.sv``. Each of the three copies
        of the bit slip path reads the vote of all three registers. The
        ``DELAYF`` tap state stays unprotected (known issue).
-     - fault injection on the input registers, upset campaign ``make
-       inject`` (not yet written)
+     - fault injection on the input registers: 102 input sampling
+       registers upset by ``make inject`` (runs/fault-injection.md)
    * - d
      - A deformatter that passes 5 bytes per decode cycle matches the
        port's rate exactly. A trace clock 100 ppm fast delivers 25.0025 M
@@ -238,8 +241,8 @@ fix was checked against the RTL and the reference model.
        every parser takes a beat per cycle, which the shared parser must
        show again (case e).
      - capture unit test (``make -f tb/unit/capture/capture.mk
-       test-capture``), case frame FIFO overflow, ``fast_clock_full_rate``
-       (not yet written)
+       test-capture``), case frame FIFO overflow, and the rate runs
+       ``fast_clock_full_rate`` and ``fast_clock_eight_core_burst``
    * - e
      - Eight stream parsers of about 5,800 LUT4 each, with the eight banks,
        the merge and the other units, need 130,214 LUT4 (``make pack``,
@@ -259,8 +262,7 @@ Murphi counterexamples
 
 The Murphi models (formal/murphi) found the counterexamples below, numbered in
 the order of the run record ``runs/murphi-models.md``. Each is fixed in the
-rules, and each needs a test of the RTL. The host link is not built, so its
-tests do not exist yet.
+rules, and each needs a test of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,7 @@ tests do not exist yet.
        head cancels the epoch decision, and that SYNC is discarded.
      - The first SYNC or GAP at a head after the drain decides the epoch,
        whatever happens in between.
-     - ``clock_stop_twice`` (not yet written)
+     - ``clock_stop_twice``
    * - M3
      - An OPEN_GAP of a stream whose rejoined records were all discarded is
        released below the release key.
@@ -313,13 +315,13 @@ tests do not exist yet.
        timestamp, and real records are discarded.
      - A raised gap takes the release key's timestamp and keeps its core.
      - merge unit test, case gap_rules, and ``rejoin_below_release_key``
-       (``alternating_gaps`` not yet written)
+       and ``alternating_gaps``
    * - M5
      - Streams moved back to the join wait at an epoch are closed a second
        time by the join timeout.
      - Streams keep their state at an epoch, and the join wait ends when
        every stream is LIVE again or at the timeout.
-     - ``epoch_join_timeout`` (not yet written)
+     - ``epoch_join_timeout``
 
 
 Review of the changes after the first build
@@ -361,7 +363,8 @@ the specification.
      - Each comparison result is registered in three flip-flops, one per
        control copy, from the shared comparator, and each copy votes them.
      - ``make tmr-check`` (counts the result flip-flops and their voters);
-       fault-injection campaign ``make inject`` (not yet written)
+       185 result flip-flops upset by ``make inject``
+       (runs/fault-injection.md)
    * - AR-03
      - With a core switch at every frame, a frame of 2-byte packets needs 3
        engine cycles against the port's one frame every 3 cycles. A cycle
@@ -391,5 +394,6 @@ the specification.
      - The bit slip and frame assembly are kept in three copies up to the
        point where the source ID is triplicated.
      - capture unit test (``make test-capture``), case upsets before the
-       source ID vote; fault-injection campaign (not yet written)
+       source ID vote; 123 slip and assembly copies upset by ``make
+       inject`` (runs/fault-injection.md)
 
