@@ -41,14 +41,6 @@ that settles it is in the repository.
        start is a pulse in the sdram domain. Neither fits the image at its
        present size (known issue 44).
      - open
-   * - 3
-     - Scenarios and tests not yet written
-     - The design review names tests that do not exist yet (marked "not yet
-       written" there): clock_stop_twice, alternating_gaps, epoch_join_timeout,
-       fast_clock_full_rate and the fault-injection campaign. Until they exist,
-       the findings they cover are shown only by the specification's
-       arithmetic, the Murphi runs and the tests that do exist.
-     - open
    * - 4
      - ``DELAYF`` range shorter than a UI
      - The 128 taps of 25 ps (the simulation model's figure) span 3.2 ns, 64%
@@ -542,7 +534,6 @@ that settles it is in the repository.
        make test-top-trace-reset covers that path. Coverage was not measured
        again on the later RTL.
      - open
-
    * - 54
      - Upset misses new in the sample of the RTL of 88061a2
      - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets) drew
