@@ -315,16 +315,21 @@ that settles it is in the repository.
        covers the case.
      - open
    * - 30
-     - Words between the frame FIFO and the deformatter carry SECDED, not
-       parity
-     - The fetch register after the frame FIFO and the stage behind it hold
-       the word with its check bits and are corrected a cycle later, so an
-       upset there is corrected or marked by the code, not by parity. In the
-       SDRAM capture unit the held descriptor word is no longer corrected if
-       it is upset after its syndrome is taken (start-up only). The top-level
-       testbench exercises self-refresh entry and descriptor recovery only
-       through the sdram reset case; a reload is tested in the SDRAM capture
-       unit's testbench only.
+     - Words between the frame FIFO and the deformatter carry SECDED,
+       not parity
+     - The fetch register after the frame FIFO and the stage behind it
+       hold the word with its check bits and are corrected a cycle
+       later, so an upset there is corrected or marked by the code,
+       not by parity. In the SDRAM capture unit the held descriptor
+       word is no longer corrected if it is upset after its syndrome
+       is taken (start-up only). make test-top-reload takes a held
+       capture through self-refresh, a reset of every domain and the
+       start-up, and finds it again equal to the model, but it resets
+       the domains by dropping PLL A's lock, not by configuring a new
+       image, so flip-flops without a reset and the block RAM keep
+       their values in that run. The self-refresh request and the
+       reload command are stand-in nets until the supervisor is in the
+       image (known issue 2).
      - open
    * - 31
      - Retrain check of the lane training unit test fails on some seeds

@@ -1505,6 +1505,103 @@ module tb_top;
     $finish;
   endtask
 
+  // ---------------------------------------------------------------- reload of a held capture
+
+  // +reload_after_compare puts a held capture through a reload once the
+  // case has been compared: self-refresh by request, then every domain reset
+  // by dropping PLL A's lock for 20 us, as configuration of a new image
+  // would, then the start-up with CKE held low. Flip-flops without a reset
+  // and block RAM keep their values here, where a real reload clears them.
+  bit reload_after_compare;
+  initial reload_after_compare = $test$plusargs("reload_after_compare");
+
+`ifdef ELTANIN_NETLIST
+  task automatic reload_held_capture();
+    reset_error("reload: not available on the netlist");
+  endtask
+`else
+  task automatic reload_held_capture();
+    logic [24:0] pointer_before;
+    logic        wrapped_before;
+    int          changed;
+    bit          present;
+    logic [71:0] value;
+    real         released_ns;
+
+    $display("%0d ns: reload: capture state %0d, write pointer %0d, wrapped %0d", longint'($realtime),
+             dut.core.capture_state, dut.core.write_pointer, dut.core.wrapped);
+    if (dut.core.capture_state != 4'd11) begin
+      reset_error("reload: the case does not end with a held capture");
+      return;
+    end
+    pointer_before = dut.core.write_pointer;
+    wrapped_before = dut.core.wrapped;
+    snapshot_sdram();
+
+    // request self-refresh and wait for the devices to enter it
+    force dut.core.self_refresh_request = 1'b1;
+    fork
+      wait (memory.self_refresh);
+      #20us;
+    join_any
+    disable fork;
+    if (!memory.self_refresh) begin
+      reset_error("reload: the devices did not enter self-refresh within 20 us of the request");
+      release dut.core.self_refresh_request;
+      return;
+    end
+    $display("%0d ns: reload: devices in self-refresh, capture state %0d", longint'($realtime),
+             dut.core.capture_state);
+
+    // +reload_corrupt flips a data bit of buffer word 5 while the devices
+    // sleep, which both checks below must catch
+    if ($test$plusargs("reload_corrupt")) begin
+      value = memory.peek(sdram_location(5), present);
+      value[9] = ~value[9];
+      memory.poke(sdram_location(5), value);
+      $display("%0d ns: reload: word 5 corrupted on purpose", longint'($realtime));
+    end
+
+    // reset every domain as a new image starts
+    #1us;
+    force dut.clocks.pll_a_locked = 1'b0;
+    #20us;
+    release dut.core.self_refresh_request;
+    release dut.clocks.pll_a_locked;
+    @(negedge dut.sdram_rst);
+    released_ns = $realtime;
+    $display("%0d ns: reload: sdram domain out of reset, devices %s", longint'($realtime),
+             memory.self_refresh ? "still in self-refresh" : "out of self-refresh");
+    if (!memory.self_refresh) reset_error("reload: the devices left self-refresh before the new start-up");
+
+    // the start-up finds the held capture from its descriptor
+    fork
+      wait (dut.core.capture_state == 4'd11);
+      #300us;
+    join_any
+    disable fork;
+    $display("reload: capture state %0d %0.1f us after the reset", dut.core.capture_state,
+             ($realtime - released_ns) / 1000.0);
+    if (dut.core.capture_state != 4'd11) reset_error("reload: the held capture was not found again");
+    if (dut.core.write_pointer !== pointer_before || dut.core.wrapped !== wrapped_before)
+      reset_error($sformatf("reload: write pointer %0d and wrapped %0d after the reload, %0d and %0d before",
+                            dut.core.write_pointer, dut.core.wrapped, pointer_before, wrapped_before));
+
+    changed = 0;
+    foreach (kept_words[index]) begin
+      value = memory.peek(sdram_location(kept_address(index)), present);
+      if (present != kept_present[index] || (present && value !== kept_words[index])) begin
+        changed++;
+        if (changed <= 5)
+          $display("  word %0d: %s%018h before the reload, %s%018h after", kept_address(index),
+                   kept_present[index] ? "" : "unwritten ", kept_words[index], present ? "" : "unwritten ", value);
+      end
+    end
+    $display("reload: %0d of %0d buffer and descriptor words changed", changed, kept_words.size());
+    if (changed != 0) reset_error("reload: SDRAM contents or descriptor changed");
+  endtask
+`endif
+
   // ---------------------------------------------------------------- run
 
   initial begin
@@ -1609,6 +1706,13 @@ module tb_top;
       if (!sdram_present) failures += compare_words("record stream", tapped_words, expected_stream);
       else void'(compare_words("record stream (diagnostic only)", tapped_words, expected_stream));
       $display("compared at %0d ns", longint'(compare_ns));
+
+      // a held capture read back again after a reload
+      if (reload_after_compare && sdram_present) begin
+        reload_held_capture();
+        $display("compared point: SDRAM buffer after the reload (all %0d words)", expected_words.size());
+        failures += compare_sdram();
+      end
     end
 
     // summary

@@ -1,0 +1,33 @@
+# Reload of a held capture: the host_trigger case ends held, is compared,
+# then goes through self-refresh, a reset of every domain and the start-up,
+# and its buffer is compared again. The second run corrupts a word during
+# the reload and must fail on it.
+TOP_RELOAD_DIR := $(TOP_TB_DIR)/reload
+
+test-top-reload: $(TOP_TB_BIN)
+	@mkdir -p $(TOP_RELOAD_DIR)
+	@rm -f $(TOP_RELOAD_DIR)/sim.log $(TOP_RELOAD_DIR)/corrupt.log
+	@echo "test-top-reload: generating stimulus"
+	@PYTHONPATH=model $(PYTHON) -m eltanin_model.gen --case tests/cases/host_trigger.json \
+	  --out $(TOP_RELOAD_DIR) > $(TOP_RELOAD_DIR)/gen.log 2>&1 \
+	  || { tail -5 $(TOP_RELOAD_DIR)/gen.log; echo "test-top-reload: FAIL (stimulus generation)"; exit 1; }
+	@echo "test-top-reload: simulating, log in $(TOP_RELOAD_DIR)/sim.log"
+	@timeout 1800 $(TOP_TB_BIN) +case=host_trigger +case_dir=$(TOP_RELOAD_DIR) +reload_after_compare \
+	  +timeout_ns=3000000 > $(TOP_RELOAD_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E "reload|^(compared point|SDRAM buffer|case |ERROR)" $(TOP_RELOAD_DIR)/sim.log | head -20; \
+	if [ $$status -eq 0 ] && grep -qx "1 passed, 0 failed" $(TOP_RELOAD_DIR)/sim.log \
+	   && grep -q "^compared point: SDRAM buffer after the reload" $(TOP_RELOAD_DIR)/sim.log \
+	   && grep -q "^reload: 0 of [0-9]* buffer and descriptor words changed" $(TOP_RELOAD_DIR)/sim.log; then \
+	  echo "test-top-reload: held capture found again and equal to the model: pass"; \
+	else echo "test-top-reload: FAIL (exit $$status)"; exit 1; fi
+	@echo "test-top-reload: simulating with a word corrupted during the reload, log in $(TOP_RELOAD_DIR)/corrupt.log"
+	@timeout 1800 $(TOP_TB_BIN) +case=host_trigger +case_dir=$(TOP_RELOAD_DIR) +reload_after_compare \
+	  +reload_corrupt +timeout_ns=3000000 > $(TOP_RELOAD_DIR)/corrupt.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "ERROR: reload: SDRAM contents or descriptor changed" $(TOP_RELOAD_DIR)/corrupt.log \
+	   && grep -qx "0 passed, 1 failed" $(TOP_RELOAD_DIR)/corrupt.log; then \
+	  echo "test-top-reload: corrupted word caught: pass"; \
+	else echo "test-top-reload: corrupted word not caught: FAIL (exit $$status)"; exit 1; fi
+
+TEST_TARGETS += test-top-reload
