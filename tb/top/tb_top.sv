@@ -1007,6 +1007,25 @@ module tb_top;
     writes_before_reset = memory.count_write;
   endtask
 
+  // words that differ from the snapshot, the first five shown
+  function automatic int changed_since_snapshot(input string event_name);
+    int          changed;
+    bit          present;
+    logic [71:0] value;
+    changed = 0;
+    foreach (kept_words[index]) begin
+      value = memory.peek(sdram_location(kept_address(index)), present);
+      if (present != kept_present[index] || (present && value !== kept_words[index])) begin
+        changed++;
+        if (changed <= 5)
+          $display("  word %0d: %s%018h before the %s, %s%018h after", kept_address(index),
+                   kept_present[index] ? "" : "unwritten ", kept_words[index], event_name,
+                   present ? "" : "unwritten ", value);
+      end
+    end
+    return changed;
+  endfunction
+
   task automatic reset_sdram(input longint ticks);
     longint start_tick;
     start_tick = trace_tick;
@@ -1059,8 +1078,6 @@ module tb_top;
   task automatic check_sdram_reset();
     int changed;
     int present_words;
-    bit present;
-    logic [71:0] value;
 
     fork
       wait (!dut.sdram_rst && dut.core.capture_state >= 4'd6);
@@ -1073,18 +1090,9 @@ module tb_top;
     // a requested reset suspends a running capture, and the start-up restores it as HELD
     if (capture_state_after != 11) reset_error("sdram reset: the capture unit is not HELD after its start-up");
 
-    changed       = 0;
+    changed       = changed_since_snapshot("reset");
     present_words = 0;
-    foreach (kept_words[index]) begin
-      value = memory.peek(sdram_location(kept_address(index)), present);
-      if (kept_present[index]) present_words++;
-      if (present != kept_present[index] || (present && value !== kept_words[index])) begin
-        changed++;
-        if (changed <= 5)
-          $display("  word %0d: %s%018h before the reset, %s%018h after", kept_address(index),
-                   kept_present[index] ? "" : "unwritten ", kept_words[index], present ? "" : "unwritten ", value);
-      end
-    end
+    foreach (kept_present[index]) if (kept_present[index]) present_words++;
     $display("sdram reset: %0d of %0d buffer and descriptor words changed, %0d written before the reset",
              changed, kept_words.size(), present_words);
     if (changed != 0) reset_error("sdram reset: SDRAM contents or descriptor changed");
@@ -1587,16 +1595,7 @@ module tb_top;
       reset_error($sformatf("reload: write pointer %0d and wrapped %0d after the reload, %0d and %0d before",
                             dut.core.write_pointer, dut.core.wrapped, pointer_before, wrapped_before));
 
-    changed = 0;
-    foreach (kept_words[index]) begin
-      value = memory.peek(sdram_location(kept_address(index)), present);
-      if (present != kept_present[index] || (present && value !== kept_words[index])) begin
-        changed++;
-        if (changed <= 5)
-          $display("  word %0d: %s%018h before the reload, %s%018h after", kept_address(index),
-                   kept_present[index] ? "" : "unwritten ", kept_words[index], present ? "" : "unwritten ", value);
-      end
-    end
+    changed = changed_since_snapshot("reload");
     $display("reload: %0d of %0d buffer and descriptor words changed", changed, kept_words.size());
     if (changed != 0) reset_error("reload: SDRAM contents or descriptor changed");
   endtask
