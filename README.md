@@ -17,7 +17,7 @@ The test command is
 It lints the RTL, runs the reference model's tests, every unit testbench (the
 host link's under Verilator and Icarus), the top-level testbench against the
 reference model, the clock-loss timing test, the resets of the trace, decode
-and sdram domains alone, the four-state run of the elaborated top level under
+and sdram domains alone, the reload of a held capture, the four-state run of the elaborated top level under
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the constraints
@@ -108,6 +108,7 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 | Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7) | runs/rate-fast-clock.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
+| Held capture survives a reload | met in simulation: self-refresh by request, every domain reset by PLL A's lock, the capture HELD again 100.8 us after the reset with its descriptor, buffer equal to the model; the reload is a reset, not a configuration, and the request is a stand-in net (known issue 30) (dd4040b) | `make test-top-reload` |
 | Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
 | Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 83 groups, 2,753 triplicated bits, 1 store group, 163 passed, 0 failed | `make tmr-check` |
 | Fits the LFE5U-85F with room to place | not met: 70,416 of 83,640 logic cells (84%), 29,748 flip-flops (35%), 134 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
