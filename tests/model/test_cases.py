@@ -10,6 +10,7 @@ import pytest
 
 from conftest import CASES_DIR, MODEL_DIR, ROOT
 from eltanin_model import reference
+from eltanin_model.scenario import TICKS_PER_FRAME, TRAINING_FRAMES
 
 import specification as spec
 from specification import (ADDRESS, BLOCK_FLAG, CLOCK_LOSS, EPOCH, GAP, OPEN_GAP, OVERFLOW_CAUSE, STALL, SYNC,
@@ -17,6 +18,7 @@ from specification import (ADDRESS, BLOCK_FLAG, CLOCK_LOSS, EPOCH, GAP, OPEN_GAP
 
 CASES = sorted(os.path.splitext(os.path.basename(path))[0] for path in glob.glob(os.path.join(CASES_DIR, "*.json")))
 EVENT_SOURCES = {"error_line": 1, "watchdog_line": 2, "host_trigger": 5}
+TRAINING_TICKS = TRAINING_FRAMES * TICKS_PER_FRAME
 
 
 def test_cases_present():
@@ -149,14 +151,36 @@ def test_buffer_order_within_epoch(case):
             last_key[epoch] = key
 
 
+def synced_at_stops(case):
+    """For each stop in order, the cores that sent a SYNC on the port since the previous stop."""
+    decoders = {core: spec.StreamDecoder() for core in range(8)}
+    seen = {core: 0 for core in range(8)}
+    synced = []
+    for item in case.frames:
+        if item[0] == "stop":
+            synced.append({core for core in range(8) if len(decoders[core].syncs) > seen[core]})
+            seen = {core: len(decoders[core].syncs) for core in range(8)}
+            continue
+        frame = item[1]
+        if frame[0] < 8:
+            decoders[frame[0]].feed_frame(frame[1:])
+    return synced
+
+
 def test_epochs(case):
     epochs = [record["payload"] for _, record in case.records(EPOCH)]
     resets = sum(1 for stop in case.scenario.get("clock_stops", []) if stop.get("processor_reset"))
     assert epochs == list(range(1, resets + 1))
+    stops = sorted(case.scenario.get("clock_stops", []), key=lambda stop: stop["at"])
+    synced = synced_at_stops(case)
+    assert len(synced) == len(stops)
     for core in case.enabled():
         losses = [record for _, record in case.records(OPEN_GAP, core) if record["payload"] >> 28 == CLOCK_LOSS]
-        # a parser OPEN_GAP that reaches a stream the merge has closed is not released
-        expected = sum(1 for stop in case.scenario.get("clock_stops", []) if not closed_by_stall(case, core, stop["at"]))
+        # A parser OPEN_GAP that reaches a stream the merge has closed is not
+        # released, and a stream that has not synced again since the last stop
+        # is still closed at the next.
+        expected = sum(1 for stop, cores in zip(stops, synced)
+                       if core in cores and not closed_by_stall(case, core, stop["at"]))
         assert len(losses) == expected, f"core {core}"
 
 
@@ -193,11 +217,21 @@ def test_gap_range_starts(case):
             assert record["payload"] == last_open.get(record["core"], 0), f"core {record['core']}"
 
 
+def closed_by_clock_stop(case, tick):
+    """A stream stays closed from a stop until the port resumes after it, and a core that hangs from then on sends no SYNC."""
+    for stop in case.scenario.get("clock_stops", []):
+        if stop["at"] <= tick < stop["at"] + stop["ticks"] + TRAINING_TICKS:
+            return True
+    return False
+
+
 def test_hung_cores_are_closed_for_stall(case):
     for core in range(8):
-        if any(segment.get("hang") for segment in case.core_config(core).get("segments", [])):
+        hangs = [segment for segment in case.core_config(core).get("segments", []) if segment.get("hang")]
+        if hangs:
             stalls = [record for _, record in case.records(OPEN_GAP, core) if record["payload"] >> 28 == STALL]
-            assert len(stalls) == 1
+            expected = sum(1 for segment in hangs if not closed_by_clock_stop(case, segment["at"]))
+            assert len(stalls) == expected, f"core {core}"
             assert any(record["core"] == core for _, record in case.records(GAP))
 
 
