@@ -24,6 +24,10 @@ module shared_parser #(
   output logic [CORES-1:0]            wm_in_valid,
   input  logic [CORES-1:0][12:0]      bank_free,
 
+  // decode reset in a running capture
+  input  logic [2:0]                  resume,
+  input  logic [CORES-1:0]            core_enable,
+
   // vote health
   output logic [CORES-1:0][8:0]       vote_mismatch
 );
@@ -61,6 +65,8 @@ module shared_parser #(
     .group            (group),
     .group_core       (group_core),
     .group_core_copy  (group_core_copy),
+    .resume           (resume),
+    .core_enable      (core_enable),
     .bank_free        (bank_free),
     .wr_count         (wr_count),
     .wr_record        (wr_record),

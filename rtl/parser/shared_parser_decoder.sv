@@ -12,6 +12,10 @@ module shared_parser_decoder
   input  logic [2:0]                   group_core,
   input  logic [2:0][2:0]              group_core_copy,
 
+  // decode domain left reset in a running capture, one pulse per state copy
+  input  logic [2:0]                   resume,
+  input  logic [CORES-1:0]             core_enable,
+
   input  logic [CORES-1:0][12:0]       bank_free,
   output logic [CORES-1:0][2:0]        wr_count,
   output logic [CORES-1:0][3:0][63:0]  wr_record,
@@ -202,6 +206,7 @@ module shared_parser_decoder
     logic bank_closed;
     logic sync_pending;
     logic timebase_pending;
+    logic range_lost;
   } state_t;
 
   localparam state_t STATE_RESET = '0;
@@ -356,6 +361,7 @@ module shared_parser_decoder
                 record_kind[k + 1] = KIND_SYNC;
                 now.live = 1'b1;
                 now.gap_open = 1'b0;
+                now.range_lost = 1'b0;
                 now.bank_closed = 1'b0;
                 now.timebase_pending = 1'b0;
               end
@@ -440,6 +446,7 @@ module shared_parser_decoder
   logic [3:0][5:0][8:0] placed_stamp;
   logic [2:0][3:0][8:0] placed_address;
   logic [3:0][8:0]      placed_gap_start;
+  logic                 placed_range_lost;
   logic                 placed_live;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -466,6 +473,7 @@ module shared_parser_decoder
     placed_address <= decoded_address;
     // a group may resume and close again, so its GAP takes the range start from before the group
     placed_gap_start <= gap_start;
+    placed_range_lost <= state_now[0].range_lost;
   end
 
   // place the records of each event into the four write slots, in order, as selects per slot
@@ -530,7 +538,7 @@ module shared_parser_decoder
       stamp = placed_stamp[slot_stamp[r]];
       case (slot_role[r])
         ROLE_TIMEBASE: body = {9'd0, stamp[5], stamp[4], stamp[3]};
-        ROLE_GAP:      body = placed_gap_start;
+        ROLE_GAP:      body = placed_range_lost ? '0 : placed_gap_start;
         ROLE_OPEN_GAP: body = {{^slot_cause[r], slot_cause[r], 4'h0}, 27'd0};
         default:       body = placed_address[slot_address[r]];
       endcase
@@ -596,6 +604,19 @@ module shared_parser_decoder
       state_new[c]  = copy_outcome.state;
       state_next[c] = state_voted[c];
       state_next[c][tag_voted[c].decoded] = state_new[c];
+
+      // open a gap without a range start on every enabled stream
+      // The decode reset has cleared the last timestamp, so the GAP at the
+      // first SYNC carries range start 0, as the merge's own GAP does.
+      for (int p = 0; p < CORES; p++) begin
+        state_t held;
+        held = state_t'(state_next[c][p]);
+        if (resume[c] && core_enable[p] && !held.live) begin
+          held.gap_open   = 1'b1;
+          held.range_lost = 1'b1;
+        end
+        state_next[c][p] = held;
+      end
     end
 
     tmr_reg #(.WIDTH(CORES * STATE_BITS), .RESET_VALUE({CORES{STATE_RESET}}), .REPORT_MISMATCH(c == 0)) copy (

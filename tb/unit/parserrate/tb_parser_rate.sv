@@ -25,6 +25,8 @@ module tb_parser_rate;
   logic [CORES-1:0]            wm_in_valid;
   logic [CORES-1:0][12:0]      bank_free;
   logic [CORES-1:0][8:0]       vote_mismatch;
+  logic [2:0]                  resume = '0;
+  logic [CORES-1:0]            core_enable = '1;
 
   // decode clock, 75 MHz
   always #6.667 clk = ~clk;

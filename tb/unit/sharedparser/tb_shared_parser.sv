@@ -23,6 +23,8 @@ module tb_shared_parser;
   logic [CORES-1:0]            wm_in_valid;
   logic [CORES-1:0][12:0]      bank_free;
   logic [CORES-1:0][8:0]       vote_mismatch;
+  logic [2:0]                  resume = '0;
+  logic [CORES-1:0]            core_enable = '1;
 
   always #5 clk = ~clk;
 
