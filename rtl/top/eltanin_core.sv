@@ -230,6 +230,8 @@ module eltanin_core
   // and close_req is the deformatter's registered close flag.
 
   // one parsing engine serves every core, since the deformatter hands it one beat a cycle
+  logic [2:0] parser_resume;
+
   /* verilator lint_off PINCONNECTEMPTY */
   shared_parser #(.CORES(CORES)) parser (
     .clk           (decode_clk),
@@ -249,6 +251,8 @@ module eltanin_core
     .wm_in_parity  (wm_in_parity),
     .wm_in_valid   (wm_in_valid),
     .bank_free     (bank_free),
+    .resume        (parser_resume),
+    .core_enable   (core_enable),
     .vote_mismatch ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -420,6 +424,7 @@ module eltanin_core
     assign trigger_ready[k] = rearm_voted[k] == 3'b000 && !(decode_start || (rearm_voted[k][2] && decode_running));
     assign rearm_next[k]    = {rearm_voted[k][1:0], 1'b0};
     assign pending_next[k]  = !trigger_ready[k] && (host_trigger || pending_voted[k][0]);
+    assign parser_resume[k] = rearm_voted[k][2] && decode_running;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
