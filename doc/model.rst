@@ -259,7 +259,10 @@ needs, and an unknown key is an error.
      - none
      - list of ``{"at", "event"}`` with event ``host_trigger``,
        ``error_line``, ``watchdog_line`` (an assertion of ``width_ticks``,
-       default 100), ``arm``, ``disarm`` or ``decode_reset``
+       default 100), ``arm`` or ``disarm``, or ``{"at", "event", "ticks"}``
+       with event ``trace_reset``, ``decode_reset`` or ``sdram_reset`` (a
+       domain reset of that length). A ``decode_reset`` may add
+       ``"access": "host_trigger"``
    * - ``bad_frames``
      - none
      - ticks at which a frame with the illegal source ID 0x5A is sent
@@ -458,8 +461,12 @@ by spaces, in tick order.
      - 1
      - disarm command (TRIGGER_COMMAND[1])
    * - ``decode_reset``
+     - ticks
+     - hold the decode domain in reset for this many ticks
+   * - ``decode_reset_access``
      - 1
-     - close every stream with DECODE_RESET
+     - give a host trigger in the first decode cycle after the next decode
+       reset
    * - ``end``
      - 1
      - the last lane line has been sent. Keep the clock running with idle
@@ -583,6 +590,12 @@ a slower drain would fill a bank in the burst case before the specification's
      - 150
      - 10
      - 150
+   * - end of a decode reset to the first frame parsed (ticks)
+     - 8
+     - 0
+     - 40
+     - 40
+     - 0
 
 A scenario meets these conditions:
 
@@ -614,10 +627,15 @@ A scenario meets these conditions:
   time.
 
 A close request always cuts the stream behind every frame that reached the
-port before the clock stopped. A decode reset in traffic cuts between frames
-at a point that depends on the register write's timing, so a case with a
-decode reset needs every core quiet, TIMESTAMP packets included, across the
-event.
+port before the clock stopped. A decode reset loses whatever the decode
+domain holds at that moment, so the model refuses one while a record waits in
+a bank or a word has been forwarded within 150 decode cycles (2 us) before
+it. The cores must therefore send no records for about 5 us before the
+reset, as the ``decode_reset`` case does. After the reset every
+parser hunts from a frame that depends on the reset's timing, which the model
+takes as 0 to 40 ticks after its end, so each core's first SYNC must come
+later than that. The model takes one decode reset per scenario, in a running
+capture before any trigger, and without clock stops or other domain resets.
 
 
 Model rules

@@ -297,8 +297,11 @@ class Generator:
                 # a reset starts at a frame boundary, and its value is its length in ticks
                 tick = self.start + _round_up(event["at"], TICKS_PER_FRAME)
                 ticks = _round_up(event["ticks"], TICKS_PER_FRAME)
-                self.resets[name].append({"tick": tick, "ticks": ticks, "end": tick + ticks})
+                self.resets[name].append({"tick": tick, "ticks": ticks, "end": tick + ticks,
+                                          "access": event.get("access")})
                 events.append((tick, name, ticks))
+                if event.get("access"):
+                    events.append((tick, "decode_reset_access", 1))
             elif name in LINE_SOURCES:
                 # the value is the pin level, inverted for an active-low line
                 width = event.get("width_ticks", 100)

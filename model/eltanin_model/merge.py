@@ -32,14 +32,15 @@ class Timing:
     release_period: float       # decode cycles per released word
     end_margin: int             # cycles before the compare time that a word must be released by
     align_ticks: int = 40       # end of a trace reset to the first frame written again
+    resume_ticks: int = 8       # end of a decode reset to the first frame parsed again
 
 
-NOMINAL = Timing("nominal", 24, 4, 8, 64, 1.0, 40, 40)
+NOMINAL = Timing("nominal", 24, 4, 8, 64, 1.0, 40, 40, 8)
 BOUNDS = (
-    Timing("fast", 8, 2, 2, 61, 1.0, 10, 4),
-    Timing("slow", 80, 12, 40, 120, 75 / 70, 150, 200),
-    Timing("fast frames, slow events", 8, 2, 40, 120, 1.0, 10, 200),
-    Timing("slow frames, fast events", 80, 12, 2, 61, 75 / 70, 150, 4),
+    Timing("fast", 8, 2, 2, 61, 1.0, 10, 4, 0),
+    Timing("slow", 80, 12, 40, 120, 75 / 70, 150, 200, 40),
+    Timing("fast frames, slow events", 8, 2, 40, 120, 1.0, 10, 200, 40),
+    Timing("slow frames, fast events", 80, 12, 2, 61, 75 / 70, 150, 4, 0),
 )
 
 

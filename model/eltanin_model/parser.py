@@ -105,6 +105,15 @@ class StreamParser:
         del buffer[:position]
         return out
 
+    def lose_range(self):
+        """Open a gap without a range start, as a decode reset in a running capture leaves it.
+
+        The stream resumes at its first SYNC with a TIMEBASE, a GAP whose
+        range start is 0 and the SYNC.
+        """
+        if not self.in_sync:
+            self.gap_start = 0
+
     def close(self, cause):
         """Close the stream now (frame loss, clock loss, decode reset)."""
         out = []

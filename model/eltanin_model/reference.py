@@ -3,11 +3,11 @@
 import hashlib
 from collections import Counter
 
-from .capture import CaptureBuffer, TriggerFilter
+from .capture import SDRAM_RESET_QUIET_CYCLES, CaptureBuffer, TriggerFilter
 from .generator import Generator
 from .merge import BOUNDS, NOMINAL, Merge
 from .parser import StreamParser
-from .record import (CAUSE_CLOCK_LOSS, CAUSE_DECODE_RESET, CAUSE_FRAME_LOSS, KIND_ADDRESS, TIME_MASK,
+from .record import (CAUSE_CLOCK_LOSS, CAUSE_FRAME_LOSS, KIND_ADDRESS, KIND_TIMEBASE, TIME_MASK,
                      TRIGGER_ERROR_LINE, TRIGGER_HOST, TRIGGER_WATCHDOG_LINE, Record)
 from .scenario import LINE_SOURCES, TICK_NS, ScenarioError, normalise, tick_to_cycle
 
@@ -66,13 +66,32 @@ def _trace_reset_cycle(trace, reset, timing):
     return cycle
 
 
-def _parse(trace, timing, enabled):
-    """Run the eight parsers in arrival order. Returns the merge inputs and parser counters."""
+def _decode_reset(generator):
+    """The scenario's decode reset, or None. It is modelled alone, once per scenario."""
+    resets = generator.resets["decode_reset"]
+    if not resets:
+        return None
+    if len(resets) > 1:
+        raise ScenarioError("the model takes one decode reset per scenario")
+    if generator.stops or generator.resets["trace_reset"] or generator.resets["sdram_reset"]:
+        raise ScenarioError("a decode reset is modelled without clock stops and other domain resets")
+    return resets[0]
+
+
+def _parse(trace, timing, enabled, first_tick=None, last_tick=None, lost_range=False):
+    """Run the eight parsers in arrival order. Returns the merge inputs and parser counters.
+
+    Only frames from first_tick up to last_tick are parsed. With lost_range
+    every enabled stream starts with a gap open and no range start, as after a
+    decode reset in a running capture.
+    """
     generator = trace.generator
     inputs = []
     order = 0
     lost = 0
     for tick, core, payload in trace.frames:
+        if (first_tick is not None and tick < first_tick) or (last_tick is not None and tick >= last_tick):
+            continue
         if _trace_reset_lost(generator, tick, timing):
             lost += 1
             continue
@@ -85,14 +104,13 @@ def _parse(trace, timing, enabled):
         cycle = _clock_loss_cycle(trace, stop, timing)
         inputs.append((cycle, 1, order, "close", None, CAUSE_CLOCK_LOSS))
         order += 1
-    for tick, name, value in generator.events:
-        if name == "decode_reset":
-            inputs.append((tick_to_cycle(tick) + timing.event_latency, 1, order, "close", None,
-                           CAUSE_DECODE_RESET))
-            order += 1
     inputs.sort()
 
     parsers = [StreamParser(core) for core in range(8)]
+    if lost_range:
+        for parser in parsers:
+            if enabled[parser.core]:
+                parser.lose_range()
     per_core = [[] for _ in range(8)]
     dropped_frames = [0] * 8
     for cycle, _, _, action, core, argument in inputs:
@@ -110,6 +128,28 @@ def _parse(trace, timing, enabled):
     return per_core, parsers, dropped_frames, lost
 
 
+def _check_decode_reset(merge, trigger_unit, cycle):
+    """Refuse a decode reset whose outcome would depend on the record path's latency.
+
+    Every record before the reset must have left the merge and the record
+    FIFO, so that the buffer holds exactly the records released before it.
+    """
+    if trigger_unit.held or trigger_unit.stopped:
+        raise ScenarioError("the model takes a decode reset only in a running capture")
+    if trigger_unit.fired:
+        raise ScenarioError("a decode reset after the trigger is not modelled")
+    for stream in merge.streams:
+        waiting = [entry.record for entry in stream.bank]
+        waiting += [record for _, records, _ in stream.pending for record in records]
+        if any(record.kind != KIND_TIMEBASE for record in waiting):
+            raise ScenarioError(f"core {stream.core} has records in its bank or parser at the decode reset "
+                                f"(cycle {cycle})")
+    if (trigger_unit.last_forward_cycle is not None
+            and trigger_unit.last_forward_cycle >= cycle - SDRAM_RESET_QUIET_CYCLES):
+        raise ScenarioError(f"a word is forwarded at cycle {trigger_unit.last_forward_cycle}, within "
+                            f"{SDRAM_RESET_QUIET_CYCLES} cycles before the decode reset at cycle {cycle}")
+
+
 def run(scenario, timing=NOMINAL, trace=None):
     """Run the model once under one latency assumption.
 
@@ -123,11 +163,27 @@ def run(scenario, timing=NOMINAL, trace=None):
     if trace.first_frame_tick is not None and trace.first_frame_tick < generator.capture_start_tick:
         raise ScenarioError("capture must start before the first core frame")
 
-    per_core, parsers, dropped_frames, lost_frames = _parse(trace, timing, enabled)
+    decode_reset = _decode_reset(generator)
+    per_core, parsers, dropped_frames, lost_frames = _parse(trace, timing, enabled,
+                                                            last_tick=decode_reset["tick"] if decode_reset else None)
     buffer = CaptureBuffer(scenario["capture"]["depth_words"])
     trigger_unit = TriggerFilter(scenario["trigger"], scenario["filter"], buffer)
     merge = Merge(per_core, enabled, trigger_unit, timing,
                   scenario["merge"]["join_timeout_cycles"], scenario["merge"]["stall_limit_cycles"])
+
+    # The decode reset clears the parsers, banks, merge and trigger unit, and
+    # the capture goes on. Its end starts them again as a capture start does.
+    # Every enabled stream then opens with a GAP at its first SYNC.
+    if decode_reset:
+        reset_cycle = tick_to_cycle(decode_reset["tick"]) + timing.event_latency
+        resume_cycle = tick_to_cycle(decode_reset["end"]) + timing.event_latency
+        later_core, later_parsers, dropped_frames, _ = _parse(
+            trace, timing, enabled, first_tick=decode_reset["end"] + timing.resume_ticks, lost_range=True)
+        later_trigger = TriggerFilter(scenario["trigger"], scenario["filter"], buffer)
+        later_merge = Merge(later_core, enabled, later_trigger, timing,
+                            scenario["merge"]["join_timeout_cycles"], scenario["merge"]["stall_limit_cycles"])
+        if decode_reset["access"] == "host_trigger":
+            later_trigger.schedule(resume_cycle, TRIGGER_HOST)
 
     # Control events in decode cycles
     controls = {}
@@ -143,10 +199,16 @@ def run(scenario, timing=NOMINAL, trace=None):
     asserted = {}
     for tick, name, value in generator.events:
         cycle = tick_to_cycle(tick) + timing.event_latency
+        unit = trigger_unit
+        if decode_reset and name in ("host_trigger", "arm", "disarm") + tuple(LINE_SOURCES):
+            if reset_cycle - SDRAM_RESET_QUIET_CYCLES <= cycle < resume_cycle + SDRAM_RESET_QUIET_CYCLES:
+                raise ScenarioError(f"{name} at tick {tick} is too close to the decode reset")
+            if cycle >= resume_cycle:
+                unit = later_trigger
         if name == "host_trigger":
-            trigger_unit.schedule(cycle, TRIGGER_HOST)
+            unit.schedule(cycle, TRIGGER_HOST)
         elif name in ("arm", "disarm"):
-            trigger_unit.schedule(cycle, name)
+            unit.schedule(cycle, name)
         elif name in LINE_SOURCES:
             # a line pulse is accepted from its start if it is long enough
             # for two decode samples, and never if it fits between two edges
@@ -157,13 +219,20 @@ def run(scenario, timing=NOMINAL, trace=None):
                 start = asserted.pop(name)
                 width_ns = (tick - start) * TICK_NS
                 if width_ns >= LINE_ACCEPTED_NS:
-                    trigger_unit.schedule(tick_to_cycle(start) + timing.event_latency, source)
+                    unit.schedule(tick_to_cycle(start) + timing.event_latency, source)
                 elif width_ns >= DECODE_PERIOD_NS:
                     raise ScenarioError(f"a {name} pulse of {width_ns} ns may or may not be accepted")
 
     compare_tick = generator.end_tick + scenario["compare_after_ns"] // TICK_NS
     end_cycle = tick_to_cycle(compare_tick) - timing.end_margin
     for cycle in range(end_cycle + 1):
+        if decode_reset and cycle == reset_cycle:
+            _check_decode_reset(merge, trigger_unit, cycle)
+        if decode_reset and reset_cycle <= cycle < resume_cycle:
+            continue
+        if decode_reset and cycle == resume_cycle:
+            merge, trigger_unit, parsers = later_merge, later_trigger, later_parsers
+            merge.capture_start(cycle)
         for action, _ in controls.get(cycle, ()):
             if action == "capture_start":
                 merge.capture_start(cycle)

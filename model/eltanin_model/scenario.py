@@ -67,7 +67,9 @@ SCENARIO_DEFAULTS = {
 EVENT_NAMES = ("host_trigger", "error_line", "watchdog_line", "decode_reset", "arm", "disarm",
                "trace_reset", "sdram_reset")
 # domain resets by register, each held for its "ticks"
-DOMAIN_RESETS = ("trace_reset", "sdram_reset")
+DOMAIN_RESETS = ("trace_reset", "decode_reset", "sdram_reset")
+# what a decode reset's case does in the first decode cycle after it
+DECODE_RESET_ACCESSES = (None, "host_trigger")
 LINE_SOURCES = {"error_line": 1, "watchdog_line": 2}
 
 
@@ -105,6 +107,8 @@ def normalise(raw):
             raise ScenarioError(f"unknown event {event!r}")
         if event["event"] in DOMAIN_RESETS and not (isinstance(event.get("ticks"), int) and event["ticks"] > 0):
             raise ScenarioError(f"a domain reset needs its length in ticks: {event!r}")
+        if event.get("access") not in DECODE_RESET_ACCESSES or ("access" in event and event["event"] != "decode_reset"):
+            raise ScenarioError(f"only a decode reset takes an access, and only a host trigger: {event!r}")
     if not set(scenario["trigger"]["active_low"]) <= set(LINE_SOURCES.values()):
         raise ScenarioError("active_low takes the line sources 1 and 2")
     if scenario["capture"]["depth_words"] % BLOCK_WORDS:

@@ -1,4 +1,4 @@
-"""Trace and sdram domain resets in the reference model"""
+"""Trace, decode and sdram domain resets in the reference model"""
 
 import copy
 import json
@@ -8,7 +8,7 @@ import pytest
 from conftest import CASES_DIR
 from test_cases import generate
 
-from eltanin_model import reference
+from eltanin_model import packets, reference
 from eltanin_model.generator import STOP_QUIET_TICKS, TRAINING_TICKS, Generator
 from eltanin_model.parser import StreamParser
 from eltanin_model.scenario import ScenarioError, normalise
@@ -22,6 +22,16 @@ TRACE_RESET = {
     "tail_ticks": 600,
     "cores": {"default": {"rate": 0.05, "sync_interval_ticks": 800}},
     "events": [{"event": "trace_reset", "at": 1200, "ticks": 100}],
+}
+
+DECODE_RESET = {
+    "name": "decode_reset_unit",
+    "seed": 5,
+    "traffic_ticks": 2600,
+    "tail_ticks": 600,
+    "cores": {"default": {"rate": 0.05, "sync_interval_ticks": 800,
+                          "segments": [{"at": 900, "rate": 0.0}, {"at": 1400, "rate": 0.05}]}},
+    "events": [{"event": "decode_reset", "at": 1400, "ticks": 100}],
 }
 
 SDRAM_RESET = {
@@ -62,7 +72,7 @@ def trace_run():
 
 
 def test_reset_events_need_a_length():
-    for name in ("trace_reset", "sdram_reset"):
+    for name in ("trace_reset", "decode_reset", "sdram_reset"):
         with pytest.raises(ScenarioError, match="length in ticks"):
             scenario(TRACE_RESET, events=[{"event": name, "at": 1200}])
 
@@ -190,7 +200,137 @@ def test_no_forwarding_or_arming_after_the_capture_ends(sdram_run):
     assert not [word for word in records(result["words"]) if word["kind"] == 5]
 
 
-@pytest.mark.parametrize("name", ["trace_reset", "sdram_reset"])
+@pytest.fixture(scope="module")
+def decode_run():
+    raw = scenario(DECODE_RESET)
+    trace = reference.Trace(raw)
+    return raw, trace, reference.check(raw, trace)
+
+
+def first_syncs_after(trace, tick):
+    """Each core's first SYNC timestamp on the port at or after a tick."""
+    parsers = {core: StreamParser(core) for core in range(8)}
+    found = {}
+    for frame_tick, core, payload in trace.frames:
+        if frame_tick < tick or core in found:
+            continue
+        for record in parsers[core].feed(payload):
+            if record.kind == SYNC:
+                found[core] = record.time24
+                break
+    return found
+
+
+def test_decode_reset_resumes_every_stream_with_a_gap(decode_run):
+    _, trace, result = decode_run
+    words = records(result["words"])
+    reset = trace.generator.resets["decode_reset"][0]
+    syncs = first_syncs_after(trace, reset["end"])
+    assert sorted(syncs) == list(range(8))
+    # no OPEN_GAP reaches the buffer, and each stream's first record after
+    # the reset is a GAP with range start 0 keyed at its first SYNC
+    assert not [word for word in words if word["kind"] == OPEN_GAP]
+    for core in range(8):
+        gaps = [index for index, word in enumerate(words) if word["kind"] == GAP and word["core"] == core]
+        assert len(gaps) == 1, f"core {core}"
+        gap = words[gaps[0]]
+        assert gap["payload"] == 0 and gap["time"] == syncs[core], f"core {core}"
+        after = [word for word in words[gaps[0] + 1:] if word["core"] == core and word["kind"] != TIMEBASE]
+        assert after[0]["kind"] == SYNC and after[0]["time"] == syncs[core], f"core {core}"
+
+
+def test_decode_reset_keeps_the_buffer_in_key_order(decode_run):
+    raw, _, result = decode_run
+    # the timestamps stay below 2^24 ticks here, so time24 orders them
+    assert raw["timestamp_start"] + raw["traffic_ticks"] + raw["tail_ticks"] < 1 << 24
+    keys = [(word["time"], word["core"]) for word in records(result["words"])
+            if word["kind"] in (ADDRESS, SYNC, GAP, OPEN_GAP)]
+    assert keys == sorted(keys)
+
+
+def test_decode_reset_loses_only_the_records_of_the_reset(decode_run):
+    _, trace, result = decode_run
+    plain = reference.run(scenario(DECODE_RESET, events=[]))
+    plain_words = records(plain["words"])
+    words = records(result["words"])
+    reset = trace.generator.resets["decode_reset"][0]
+    syncs = first_syncs_after(trace, reset["end"])
+    addresses = [(word["core"], word["time"], word["payload"]) for word in words if word["kind"] == ADDRESS]
+    # every ADDRESS of the plain run is kept, except those a core sent from
+    # the reset on and before its first SYNC after it
+    start = scenario(DECODE_RESET)["timestamp_start"] + DECODE_RESET["events"][0]["at"]
+    expected = [(word["core"], word["time"], word["payload"]) for word in plain_words
+                if word["kind"] == ADDRESS and not (start <= word["time"] < syncs[word["core"]])]
+    assert sorted(addresses) == sorted(expected)
+    assert len(addresses) < len([word for word in plain_words if word["kind"] == ADDRESS])
+
+
+def test_decode_reset_restarts_the_merge_and_the_trigger_unit(decode_run):
+    _, _, result = decode_run
+    state = result["state"]
+    assert state["STREAM_STATE"] == ["LIVE"] * 8 and state["JOIN_TIMEOUT_COUNT"] == 0
+    assert state["SYNC_COUNT"] == [2] * 8
+    assert state["TRIGGER_STATE"] == "ARMED" and state["TRIGGER_POSITION"] is None
+
+
+def test_decode_reset_with_a_host_trigger_after_it():
+    events = [dict(DECODE_RESET["events"][0], access="host_trigger")]
+    result = reference.check(scenario(DECODE_RESET, events=events))
+    words = records(result["words"])
+    triggers = [index for index, word in enumerate(words) if word["kind"] == 5]
+    assert len(triggers) == 1
+    # the trigger unit has lost the last key, so the TRIGGER takes key 0 and
+    # comes before every record after the reset
+    assert words[triggers[0]]["time"] == 0 and words[triggers[0]]["core"] == 0
+    assert result["state"]["TRIGGER_POSITION"] == triggers[0]
+    assert not [word for word in words[:triggers[0]] if word["kind"] == GAP]
+
+
+def test_decode_reset_leaves_a_disabled_core_alone():
+    default = DECODE_RESET["cores"]["default"]
+    raw = scenario(DECODE_RESET, cores={"default": default, "6": {"enabled": False}})
+    words = records(reference.check(raw)["words"])
+    assert not [word for word in words if word["core"] == 6 and word["kind"] != TIMEBASE]
+    assert sorted(word["core"] for word in words if word["kind"] == GAP) == [0, 1, 2, 3, 4, 5, 7]
+
+
+def test_decode_reset_next_to_records_is_undecided():
+    raw = scenario(DECODE_RESET, cores={"default": dict(DECODE_RESET["cores"]["default"], segments=[])})
+    with pytest.raises(ScenarioError, match="decode reset"):
+        reference.run(raw)
+
+
+def test_decode_reset_with_another_reset_is_not_modelled():
+    events = DECODE_RESET["events"] + [{"event": "trace_reset", "at": 2000, "ticks": 100}]
+    raw = scenario(DECODE_RESET, events=events)
+    with pytest.raises(ScenarioError, match="without clock stops and other domain resets"):
+        reference.run(raw)
+
+
+def test_command_next_to_a_decode_reset_is_refused():
+    events = DECODE_RESET["events"] + [{"event": "host_trigger", "at": 1450}]
+    with pytest.raises(ScenarioError, match="too close to the decode reset"):
+        reference.run(scenario(DECODE_RESET, events=events))
+
+
+def test_only_a_decode_reset_takes_an_access():
+    with pytest.raises(ScenarioError, match="takes an access"):
+        scenario(DECODE_RESET, events=[{"event": "trace_reset", "at": 1400, "ticks": 100, "access": "host_trigger"}])
+
+
+def test_parser_with_a_lost_range_resumes_with_gap_zero():
+    parser = StreamParser(2)
+    parser.lose_range()
+    stream = packets.sync(0x1234, 0x2000123) + packets.address(0x1234, 0x1238)
+    out = parser.feed(stream)
+    assert [record.kind for record in out] == [TIMEBASE, GAP, SYNC, ADDRESS]
+    assert out[1].payload == 0 and out[1].time24 == 0x000123
+    # a live stream keeps going without a gap
+    parser.lose_range()
+    assert [record.kind for record in parser.feed(packets.address(0x1238, 0x1240))] == [ADDRESS]
+
+
+@pytest.mark.parametrize("name", ["trace_reset", "decode_reset", "sdram_reset"])
 def test_reset_cases_generate(name, build_dir):
     # the testbench's reset cases stay free of latency-dependent decisions
     out = generate(os.path.join(CASES_DIR, "resets", name + ".json"), os.path.join(build_dir, "resets", name))
@@ -205,7 +345,12 @@ def test_reset_cases_generate(name, build_dir):
     assert [name, str(reset["ticks"])] in [event[1:] for event in events]
     words = records(int(line, 16) for line in open(os.path.join(out, "expected.hex")) if line.strip())
     closes = [word for word in words if word["kind"] == OPEN_GAP]
-    if name == "trace_reset":
+    if name == "decode_reset":
+        gaps = [word for word in words if word["kind"] == GAP]
+        assert not closes and sorted(word["core"] for word in gaps) == list(range(8))
+        assert all(word["payload"] == 0 for word in gaps)
+        assert ["decode_reset_access", "1"] in [event[1:] for event in events]
+    elif name == "trace_reset":
         assert sorted(word["core"] for word in closes) == list(range(8))
         assert all(word["payload"] >> 28 == FRAME_LOSS for word in closes)
         assert meta["counters"]["DISCARD_COUNT"] == [0] * 8
