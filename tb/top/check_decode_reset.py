@@ -2,61 +2,71 @@
 """Decode-domain reset checks on one top-level run"""
 
 import argparse
+import json
 import re
 import sys
+
+SYNC = 1
+GAP = 3
+OPEN_GAP = 4
+TRIGGER = 5
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sim_log")
     parser.add_argument("actual_hex")
+    parser.add_argument("meta_json")
     arguments = parser.parse_args()
 
     try:
         log = open(arguments.sim_log).read()
         words = [int(line, 16) for line in open(arguments.actual_hex) if line.strip()]
-    except (OSError, ValueError) as error:
+        meta = json.load(open(arguments.meta_json))
+        enabled = [core for core in range(8) if meta["config"]["enabled_mask"] >> core & 1]
+    except (OSError, ValueError, KeyError) as error:
         print(f"check_decode_reset: cannot read the run: {error}")
         return 1
 
     failures = 0
 
-    # require a finished run that saw the reset and the access
-    for needed in (r"^case \S+: (PASS|FAIL)", r"decode-domain reset for",
-                   r"host trigger in the first decode cycle after the reset"):
-        if not re.search(needed, log, re.MULTILINE):
-            print(f"check_decode_reset: FAIL, no line matching '{needed}' in the log")
+    def check(passed, text):
+        nonlocal failures
+        print(f"check_decode_reset: {text}: {'pass' if passed else 'FAIL'}")
+        if not passed:
             failures += 1
 
-    # count the capture starts seen by the decode domain
-    starts = re.search(r"^commands: (\d+) capture starts seen by the decode domain", log, re.MULTILINE)
-    if not starts:
-        print("check_decode_reset: FAIL, no count of capture starts in the log")
-        failures += 1
-    elif int(starts.group(1)) != 1:
-        print(f"check_decode_reset: FAIL, {starts.group(1)} capture starts crossed, 1 expected")
-        failures += 1
-    else:
-        print("check_decode_reset: one capture start crossed to the decode domain")
+    def line(pattern):
+        return re.search(pattern, log, re.MULTILINE)
 
-    # no port may take a transfer while the logic behind it is in reset
-    monitors = re.search(r"^monitors: .*, (\d+) monitor errors$", log, re.MULTILINE)
-    if not monitors:
-        print("check_decode_reset: FAIL, no monitor summary in the log")
-        failures += 1
-    elif int(monitors.group(1)) != 0:
-        print(f"check_decode_reset: FAIL, {monitors.group(1)} port monitor errors")
-        failures += 1
-    else:
-        print("check_decode_reset: no transfer across a crossing into the reset")
+    # the reset and the access right after it
+    check(line(r"decode-domain reset for \d+ ticks$"), "the decode domain was reset")
+    check(line(r"host trigger in the first decode cycle after the reset$"),
+          "a host trigger in the first decode cycle after the reset")
 
-    # look for the TRIGGER record of the host command
-    triggers = sum(1 for word in words if word >> 60 == 5)
-    if triggers != 1:
-        print(f"check_decode_reset: FAIL, {triggers} TRIGGER records in {len(words)} words, 1 expected")
-        failures += 1
-    else:
-        print(f"check_decode_reset: the host trigger after the reset wrote its TRIGGER record")
+    # exactly one capture start crossed, the case's own
+    starts = line(r"^commands: (\d+) capture starts seen by the decode domain")
+    check(starts and starts.group(1) == "1",
+          f"{starts.group(1) if starts else 'no count of'} capture starts crossed to the decode domain, 1 expected")
+
+    # one GAP with range start 0 per enabled core after the TRIGGER, ahead of its SYNC
+    triggers = [index for index, word in enumerate(words) if word >> 60 == TRIGGER]
+    check(len(triggers) == 1, f"{len(triggers)} TRIGGER records in {len(words)} words, 1 expected")
+    after = triggers[0] + 1 if len(triggers) == 1 else len(words)
+    for core in enabled:
+        ours = [(index, word >> 60, word & 0xFFFFFFFF) for index, word in enumerate(words[after:], after)
+                if (word >> 57) & 7 == core and word >> 60 in (SYNC, GAP, OPEN_GAP)]
+        first = ours[0] if ours else None
+        check(first is not None and first[1] == GAP and first[2] == 0 and len(ours) > 1 and ours[1][1] == SYNC,
+              f"core {core}: resumed after the reset with a GAP of range start 0 and its SYNC"
+              if first else f"core {core}: no GAP or SYNC after the reset")
+
+    # crossings and the model comparison
+    monitors = line(r"^monitors: \d+ capture starts accepted by the capture unit, \d+ crossed, (\d+) monitor errors$")
+    check(monitors and monitors.group(1) == "0", "no transfer across a crossing into the reset")
+    check(line(r"^SDRAM buffer: (\d+) words expected, \1 seen, 0 mismatching$"),
+          "buffer equal to the reference model")
+    check(line(r"^case \S+: PASS"), "case verdict")
 
     print("check_decode_reset: " + ("pass" if failures == 0 else f"FAIL ({failures})"))
     return 0 if failures == 0 else 1

@@ -1,4 +1,4 @@
-# Trace and sdram domain resets alone
+# Trace, decode and sdram domain resets alone
 
 # This file is read before top.mk, so the testbench binary is named here and
 # the top.mk variables are used in recipes only.
@@ -6,7 +6,7 @@ TOP_RESET_BIN   := $(BUILD)/toptb/obj/tb_top
 TOP_RESET_DIR   := $(BUILD)/toptb/resets
 TOP_RESET_CASES := tests/cases/resets
 
-.PHONY: test-top-trace-reset test-top-sdram-reset
+.PHONY: test-top-trace-reset test-top-decode-reset test-top-sdram-reset
 
 # Generate a reset case's stimulus into a folder: $(call reset_stimulus,target,case,folder)
 reset_stimulus = mkdir -p $(3) && rm -f $(3)/*.log $(3)/actual.hex && \
@@ -45,6 +45,36 @@ test-top-trace-reset: $(TOP_RESET_BIN)
 	if [ $$verdict -eq 0 ]; then echo "$@: pass"; else echo "$@: FAIL"; exit 1; fi
 
 TEST_TARGETS += test-top-trace-reset
+
+# A 1 us decode reset in mid-traffic of eight cores with a host trigger in the
+# first decode cycle after it, compared with the reference model. Two bad runs
+# must fail: one whose parsers open no gap after the reset, and one without
+# the reset. The three runs go side by side.
+TOP_DECODE_RESET_DIR := $(TOP_RESET_DIR)/decode_reset
+
+test-top-decode-reset: $(TOP_RESET_BIN)
+	@$(call reset_stimulus,$@,decode_reset,$(TOP_DECODE_RESET_DIR))
+	@out=$(TOP_DECODE_RESET_DIR); mkdir -p $$out/plant $$out/skip; \
+	echo "$@: simulating the reset, log in $$out/sim.log"; \
+	echo "$@: bad runs without the reset gap and without the reset, logs in $$out/plant.log and $$out/skip.log"; \
+	timeout 600 $(TOP_TB_BIN) +case=decode_reset +case_dir=$$out > $$out/sim.log 2>&1 & \
+	timeout 600 $(TOP_TB_BIN) +case=decode_reset +case_dir=$$out +out_dir=$$out/plant +plant_no_reset_gap \
+	  > $$out/plant.log 2>&1 & \
+	timeout 600 $(TOP_TB_BIN) +case=decode_reset +case_dir=$$out +out_dir=$$out/skip +skip_domain_resets \
+	  > $$out/skip.log 2>&1; wait; \
+	grep -E "decode-domain reset|after the reset|^(SDRAM buffer|monitors|commands|case |ERROR)" $$out/sim.log | head -30; \
+	$(PYTHON) tb/top/check_decode_reset.py $$out/sim.log $$out/actual.hex $$out/meta.json; verdict=$$?; \
+	if grep -q "parsers open no gap after a decode reset (plusarg)" $$out/plant.log \
+	   && ! $(PYTHON) tb/top/check_decode_reset.py $$out/plant.log $$out/plant/actual.hex $$out/meta.json \
+	     > $$out/plant_check.log; then \
+	  grep -m 3 "FAIL" $$out/plant_check.log; echo "$@: run without the reset gap caught (pass)"; \
+	else echo "$@: run without the reset gap passed the check (FAIL)"; verdict=1; fi; \
+	if $(PYTHON) tb/top/check_decode_reset.py $$out/skip.log $$out/skip/actual.hex $$out/meta.json > $$out/skip_check.log; then \
+	  echo "$@: run without the reset passed the check (FAIL)"; verdict=1; \
+	else grep -m 1 "FAIL" $$out/skip_check.log; echo "$@: run without the reset caught (pass)"; fi; \
+	if [ $$verdict -eq 0 ]; then echo "$@: pass"; else echo "$@: FAIL"; exit 1; fi
+
+TEST_TARGETS += test-top-decode-reset
 
 # A 30 us sdram reset in mid-traffic, with a capture start in the first sdram
 # cycle after it and, in a second run, one in the start-up wait. Both starts

@@ -733,6 +733,18 @@ module tb_top;
     release dut.domain_reset_request[1];
   endtask
 
+  // the same for a case's reset, which is given in ticks
+  task automatic reset_decode_ticks(input longint ticks);
+    longint start_tick;
+    start_tick = trace_tick;
+    $display("%0d ns: tick %0d decode-domain reset for %0d ticks", longint'($realtime), trace_tick, ticks);
+    decode_reset_forced = 1'b1;
+    force dut.domain_reset_request[1] = 1'b1;
+    wait (trace_tick >= start_tick + ticks);
+    force dut.domain_reset_request[1] = 1'b0;
+    release dut.domain_reset_request[1];
+  endtask
+
   // pulse the start command for one sdram_clk cycle, the domain that takes it
   // A decode-cycle pulse can span two sdram_clk edges, which starts the
   // capture twice and flips the start toggle back before the decode side sees it.
@@ -778,7 +790,9 @@ module tb_top;
         end
         "error_line": proc_error = event_value[index][0];
         "watchdog_line": proc_watchdog = event_value[index][0];
-        "decode_reset": fork reset_decode(decode_reset_len); join_none
+        "decode_reset": if (skip_domain_resets) $display("%0d ns: tick %0d decode reset skipped (plusarg)", longint'($realtime), trace_tick);
+                        else fork reset_decode_ticks(longint'(event_value[index])); join_none
+        "decode_reset_access": decode_reset_access = 1'b1;
         "trace_reset": if (skip_domain_resets) $display("%0d ns: tick %0d trace reset skipped (plusarg)", longint'($realtime), trace_tick);
                        else fork reset_trace(longint'(event_value[index])); join_none
         "sdram_reset": if (skip_domain_resets) $display("%0d ns: tick %0d sdram reset skipped (plusarg)", longint'($realtime), trace_tick);
@@ -827,11 +841,15 @@ module tb_top;
   int decode_starts = 0;
   always @(posedge dut.decode_clk) if (dut.core.decode_start) decode_starts++;
 
-  // +decode_reset_access: a host trigger in the first decode cycle after a decode-domain reset
+  // a host trigger in the first decode cycle after a decode-domain reset, by
+  // plusarg or by the case
+  bit decode_reset_access = 1'b0;
+
   initial begin
-    if ($test$plusargs("decode_reset_access")) begin
-      wait (decode_reset_forced);
-      @(negedge dut.core.decode_rst);
+    if ($test$plusargs("decode_reset_access")) decode_reset_access = 1'b1;
+    wait (decode_reset_forced);
+    @(negedge dut.core.decode_rst);
+    if (decode_reset_access) begin
       @(posedge dut.decode_clk);
       $display("%0d ns: host trigger in the first decode cycle after the reset", longint'($realtime));
       force dut.core.host_trigger = 1'b1;
@@ -840,6 +858,17 @@ module tb_top;
       release dut.core.host_trigger;
     end
   end
+
+`ifndef ELTANIN_NETLIST
+  // Open no gap after a decode reset, as the parsers did before they had the
+  // rule, so that the buffer comparison must fail.
+  initial begin
+    if ($test$plusargs("plant_no_reset_gap")) begin
+      $display("parsers open no gap after a decode reset (plusarg)");
+      force dut.core.parser_resume = 3'b000;
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------- trace and sdram domain resets
 

@@ -19,7 +19,7 @@ TOP_TB_SOURCES  := tb/top/sdram_model.sv tb/top/lane_driver.sv tb/top/rgmii_host
 TOP_TB_FLAGS    := --binary -j 0 --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
                    -Wno-ZERODLY -Wno-MULTITOP --x-assign unique --x-initial unique
 
-.PHONY: test-top lint-top test-top-sdram-model test-top-compare test-top-clock-loss test-top-decode-reset
+.PHONY: test-top lint-top test-top-sdram-model test-top-compare test-top-clock-loss
 
 # Lint and elaborate the top with the units wired so far
 lint-top:
@@ -114,23 +114,3 @@ test-top-clock-loss: $(TOP_TB_BIN)
 	else echo "test-top-clock-loss: FAIL (exit $$status)"; exit 1; fi
 
 TEST_TARGETS += test-top-clock-loss
-
-# Decode-domain reset in mid-traffic with a host trigger in its first cycle.
-# The reference model does not model the records lost in the reset, so the
-# buffer comparison of this run is not the verdict: the check counts the
-# capture starts that crossed and looks for the TRIGGER record.
-TOP_DECODE_RESET_DIR := $(TOP_TB_DIR)/decode_reset
-
-test-top-decode-reset: $(TOP_TB_BIN)
-	@mkdir -p $(TOP_DECODE_RESET_DIR)
-	@rm -f $(TOP_DECODE_RESET_DIR)/sim.log $(TOP_DECODE_RESET_DIR)/actual.hex
-	@echo "test-top-decode-reset: generating stimulus"
-	@PYTHONPATH=model $(PYTHON) -m eltanin_model.gen --case tests/cases/basic.json \
-	  --out $(TOP_DECODE_RESET_DIR) > $(TOP_DECODE_RESET_DIR)/gen.log 2>&1 \
-	  || { tail -5 $(TOP_DECODE_RESET_DIR)/gen.log; exit 1; }
-	@echo "test-top-decode-reset: simulating, log in $(TOP_DECODE_RESET_DIR)/sim.log"
-	@timeout 3600 $(TOP_TB_BIN) +case=basic +case_dir=$(TOP_DECODE_RESET_DIR) \
-	  +decode_reset_after_start=600 +decode_reset_access > $(TOP_DECODE_RESET_DIR)/sim.log 2>&1 || true
-	@$(PYTHON) tb/top/check_decode_reset.py $(TOP_DECODE_RESET_DIR)/sim.log $(TOP_DECODE_RESET_DIR)/actual.hex
-
-TEST_TARGETS += test-top-decode-reset
