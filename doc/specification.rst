@@ -838,9 +838,10 @@ parser drops its bytes. From then on, a parser that is out of sync hunts for
 the pattern 3A C5 5C A3 at every byte position and accepts it only if the byte
 8 positions after the pattern start is 0x26. Bytes dropped while hunting are
 counted. Once the SYNC and its TIMESTAMP are complete, the parser writes into
-its bank a TIMEBASE and the SYNC if it has written no OPEN_GAP since the
+its bank a TIMEBASE and the SYNC if its stream has not been closed since the
 decode domain left reset, and a TIMEBASE, a GAP and the SYNC at every later
-resume.
+resume. A reset in a running capture leaves the stream closed (see
+`Decode-domain reset`_).
 
 In sync, the following are decode errors: a reserved header, a 0x3A header not
 followed by C5 5C A3, a SYNC not followed at once by a full TIMESTAMP, and a
@@ -883,13 +884,63 @@ stream.
 Decode-domain reset
 -------------------
 
-The capture unit keeps running while the decode domain is reset, so the
-records lost during the reset must show as gaps. When the decode domain leaves
-reset while a capture is running, every parser of an enabled core closes its
-stream with an OPEN_GAP(DECODE_RESET) before it hunts for its first SYNC, and
-resumes at that SYNC with a GAP as after any close. The parser holds no
-timestamp at that point, and the key that this OPEN_GAP takes in the merge's
-join wait is not yet fixed (see the known-issues list).
+The capture unit keeps running while the decode domain is reset, but every
+record that the decode domain holds is lost: the frames in the frame FIFO,
+the parsers' unfinished packets, the banks, the merge, the trigger unit and
+the record FIFO. The records that a core sends while the domain is in reset,
+and until its first SYNC after the reset, are lost as well. The buffer shows
+the loss as a GAP on every enabled core.
+
+When the decode domain leaves reset with a capture running, the parser of
+every enabled core closes its stream without writing a record. This happens
+in the cycle in which the trigger unit arms again, two decode cycles after
+the end of the reset, once the running flag has crossed. The parser hunts for
+a SYNC as after any loss of packet alignment, and at the stream's first SYNC
+after the reset it writes these records into its bank, in this order and all
+keyed at that SYNC's timestamp:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Record
+     - Payload
+   * - TIMEBASE
+     - bits 47:24 of the SYNC's timestamp
+   * - GAP
+     - range start 0
+   * - SYNC
+     - the SYNC's address
+
+The range start is 0 because the reset has cleared the last timestamp that
+the stream showed. The lost range of that core starts after its last record
+before the reset, which you find earlier in the buffer, and ends at the GAP.
+
+The merge treats the end of the reset as a capture start (see `Capture start
+and forwarding`_). It waits for every enabled core as at capture start, with
+the join timeout counted from the end of the reset, and each stream joins at
+its GAP. Nothing is released until every enabled stream has joined or the
+timeout has expired, and the release key starts again from zero. The merge
+releases each GAP at its SYNC's key with range start 0, as it does for every
+GAP when no OPEN_GAP was released for that core since the start. Each core
+sends its first SYNC after the reset has ended, so every record released
+after the reset has a timestamp above those already in the buffer, and the
+buffer stays in nondecreasing key order unless the processor's timestamps
+were reset meanwhile.
+
+The parser writes no OPEN_GAP for a decode reset. In the join wait the merge
+pops a parser OPEN_GAP at the head of a WAIT_JOIN stream without releasing it
+(see `Release pipeline`_), so such a record would never reach the buffer, and
+the group that completes a SYNC can already fill the four write slots. The
+buffer therefore does not name the cause. A GAP with range start 0 marks a
+stream that resumed without an OPEN_GAP of its own since the start: after a
+decode reset, after a join timeout, or when the stream was closed before the
+capture start.
+
+A host command given in the first decode cycles after the reset waits until
+the trigger unit has armed again. The trigger unit has lost the key of the
+last released record, so the command's TRIGGER takes key 0 (time 0, core 0)
+and is written ahead of every record after the reset.
 
 
 Records
@@ -1008,8 +1059,7 @@ Gap causes
    * - 5
      - DECODE_RESET
      - parser
-     - close command (PARSER_COMMAND), decode domain leaving reset during a
-       running capture (see `Decode-domain reset`_)
+     - close command (PARSER_COMMAND)
    * - 6
      - DECODE_ERROR
      - parser
@@ -2497,9 +2547,9 @@ the domain are cleared, except where the table says otherwise.
        output stages, frame FIFO and
        record FIFO (with their other sides), decode counters
      - RW registers. CORE_ENABLE is applied as the domain leaves reset
-     - if a capture is running, every parser of an enabled core writes an
-       OPEN_GAP(DECODE_RESET) as the domain leaves reset (see
-       `Decode-domain reset`_)
+     - if a capture is running, every enabled stream resumes at its first SYNC
+       after the reset with a GAP of range start 0, and no OPEN_GAP is
+       written (see `Decode-domain reset`_)
    * - sdram
      - controller, capture state, record FIFO and readout FIFO (with their
        other sides), SDRAM counters, and the trigger and filter unit with its
