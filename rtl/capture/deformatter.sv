@@ -281,9 +281,12 @@ module deformatter
       end
 
       // close requests stay up until the parser acknowledges
+      // A clock loss takes over a close that is still waiting, so that the
+      // parser writes CLOCK_LOSS unless it has already taken the close.
       for (int p = 0; p < CORES; p++) begin
         if (cur.close_pending[p]) begin
           if (close_ack[p]) nxt.close_pending[p] = 1'b0;
+          else if (new_close[p] && new_cause == CAUSE_CLOCK_LOSS[1:0]) nxt.close_cause[p] = new_cause;
         end else if (new_close[p]) begin
           nxt.close_pending[p] = 1'b1;
           nxt.close_cause[p]   = new_cause;
