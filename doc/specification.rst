@@ -746,6 +746,11 @@ skewed by up to about 21 ns, this can be the last frame or two before the
 stop. A processor that must not lose trace at a stop sends idle frames for
 its last few trace clocks.
 
+A CLOCK_LOSS close that finds an earlier close of a stream still waiting for
+its parser takes it over, so the parser writes CLOCK_LOSS unless it has
+already taken that close. A later FRAME_LOSS leaves a waiting CLOCK_LOSS as it
+is.
+
 
 Packet format
 =============
@@ -1367,7 +1372,9 @@ The parser votes the three valid copies. A beat is transferred in a cycle in
 which the vote and ``in_ready`` are both 1. ``close_req`` and ``close_ack``
 form a four-phase handshake: the request stays high, with its cause, until the
 acknowledgement rises, and the acknowledgement stays high until the request
-falls.
+falls. The one change of cause while the request waits is the takeover by
+CLOCK_LOSS (see `Deformatter`_), and the parser writes the cause of the cycle
+in which it takes the close.
 
 Parser to bank
 --------------
