@@ -230,3 +230,156 @@ reset) came from the record FIFO's read side, which ignored the joint reset's
 clear. Its read-ahead words are now dropped while the FIFO is cleared, and
 `check_decode_reset.py` fails on any monitor error; on the run before that
 fix it reported `FAIL, 1 port monitor errors`.
+
+# Decode-domain reset against the model
+
+The specification had every parser of an enabled core write
+OPEN_GAP(DECODE_RESET) as the decode domain left reset in a running capture,
+without saying what key it takes. The RTL wrote nothing: the parsers started
+again from their reset state and opened with TIMEBASE and SYNC, so the
+records lost in the reset left no mark in the buffer. The model did not model
+the reset, and `make test-top-decode-reset` compared nothing but the capture
+starts and the TRIGGER record.
+
+Reading the merge settled the rule. The end of a decode reset is a capture
+start for the merge (`merge_start` is the crossed start or the decode side's
+release), so it waits for every enabled core as at capture start. In that
+join wait a parser OPEN_GAP at the head of a WAIT_JOIN stream is popped
+without being released (ACT_DROP in `merge_bound`), so an OPEN_GAP written
+ahead of a stream's first SYNC can never reach the buffer, whatever its key.
+The group that completes a SYNC can also already fill the four write slots
+(TIMEBASE, GAP, SYNC and one more packet). The rule is therefore that the
+parser of every enabled core closes its stream without a record, in the cycle
+in which the trigger unit arms again, and resumes at its first SYNC with
+TIMEBASE, GAP and SYNC, the GAP carrying range start 0. The merge releases
+that GAP at the SYNC's key with range start 0, so the buffer stays in key
+order against the records written before the reset.
+
+The decoder takes one pulse per control copy (the re-arm cycle with the
+running flag crossed) and the core enables, and keeps a flag per core in its
+triplicated state so that the GAP's payload is 0. The model gained the reset
+as an event with its length in ticks, and the target now runs a case of its
+own against the model.
+
+## The case
+
+| Case | Traffic | Reset | Access after the reset |
+|---|---|---|---|
+| `tests/cases/resets/decode_reset.json` | eight cores at about 80% of the port | decode domain, 1 us (100 ticks) at tick 1,400 | a host trigger in the first decode cycle after the reset |
+
+The cores send no records for 5 us before the reset, so every record before
+it is in the buffer when it begins. The model refuses a reset while a record
+waits in a bank or within 150 decode cycles (2 us) of a forwarded word. The
+traffic goes on through the reset, and the cores' first SYNCs after it come
+at ticks 1,600 to 1,824, clear of the 0 to 40 ticks after the reset in which
+the first frame parsed again is taken to fall.
+
+## What is checked
+
+`make test-top-decode-reset` (`tb/top/check_decode_reset.py`):
+
+- the decode domain was reset and the host trigger fell in the first decode
+  cycle after it,
+- exactly one capture start crossed to the decode domain,
+- one TRIGGER record, and after it every enabled core's first GAP, SYNC or
+  OPEN_GAP is a GAP with range start 0 followed by its SYNC,
+- no port monitor reports,
+- the buffer, the counters and the trigger state equal the model's.
+
+A run whose parsers open no gap (`+plant_no_reset_gap`, the pulse forced to 0,
+which behaves as the parsers did before) and a run without the reset
+(`+skip_domain_resets`) must fail the check.
+
+## Results
+
+Commands, run on commit 069e6e1 with a clean tree:
+
+```sh
+make model-test
+make test-top
+make test-top-decode-reset
+make test-top-trace-reset
+make test-top-sdram-reset
+make test-top-clock-loss
+make test-sharedparser
+make test-capture
+make test-deformatter
+make tmr-check
+make lint
+make lint-top
+make test-four-state-run
+```
+
+| Target | Result | Wall time |
+|---|---|---|
+| `model-test` | pass, 534 tests | 35 s |
+| `test-top` | pass, 23 of 23 cases | 8 min 42 s with the testbench build |
+| `test-top-decode-reset` | pass, buffer equal to the model (1,079 words), both bad runs caught | 15 s |
+| `test-top-trace-reset` | pass, both bad runs caught | 2 min 4 s |
+| `test-top-sdram-reset` | pass, both bad runs caught | 49 s |
+| `test-top-clock-loss` | pass, 16 of 16 phases | 4 s |
+| `test-sharedparser` | pass, 4 of 4 (310 checks) | not timed |
+| `test-capture` | pass, 12 of 12 | 3 min 12 s |
+| `test-deformatter` | pass, 5 of 5, planted copy caught | not timed |
+| `tmr-check` | pass, 163 passed, 0 of 83 groups share next-state logic | 5 min 16 s |
+| `lint`, `lint-top` | clean | 25 s, 22 s |
+| `test-four-state-run` | pass, no unknown output after reset | 2 min 26 s |
+
+```text
+204175 ns: tick 9592 decode-domain reset for 100 ticks
+205219 ns: host trigger in the first decode cycle after the reset
+SDRAM buffer: 1079 words expected, 1079 seen, 0 mismatching
+counters: WRITE_POINTER, WRAPPED, EPOCH_COUNT, DISCARD_COUNT, STREAM_STATE, HELD, TRIGGER_POSITION and the trigger unit's compared, 0 differing
+monitors: 1 capture starts accepted by the capture unit, 1 crossed, 0 monitor errors
+case decode_reset: PASS (0 errors)
+```
+
+| Decode reset case | Parsers without the gap (`+plant_no_reset_gap`) | Commit 069e6e1 |
+|---|---|---|
+| GAP records after the reset | 0 | 8, range start 0 |
+| buffer words seen (1,079 expected) | 1,071 | 1,079 |
+| words against the model | 601 mismatching | equal |
+| streams LIVE after the join wait | 8 | 8 |
+
+The buffer holds the TRIGGER of the host command at word 476 with time 0 and
+core 0, after the records written before the reset and ahead of every record
+after it, because the trigger unit has lost the key of the last released
+record. The model does the same, and the specification now says so.
+
+The tmr-check count went from 164 to 163 with the deformatter change below.
+The netlist of commit d7716b6 held one flip-flop named after the deformatter's
+next state in its copy 0 only, which the check counted as a group of its own.
+That flip-flop is gone from the netlist of 069e6e1, and every other group is
+the same in both.
+
+### Bad runs
+
+| Check | Bad run | Caught by |
+|---|---|---|
+| `test-top-decode-reset` | `+plant_no_reset_gap` | the check: no GAP of range start 0 on any core, buffer 1,071 words with 601 mismatching |
+| `test-top-decode-reset` | `+skip_domain_resets` | the check: no reset in the log, no TRIGGER, 603 words mismatching |
+| `make model-test`, decode reset tests | a copy of `model/` whose parser opens no gap, through `MODEL_DIR` | 4 of 12 tests failed, among them the case generation and the parser's lost range |
+| `test-deformatter` | a copy of the deformatter without the takeover below | `FAIL the clock loss takes over the waiting close of core 2: request 1, cause 7, 4 expected` |
+
+## Clock loss during a waiting close
+
+A CLOCK_LOSS close that found a FRAME_LOSS close of the same stream still
+waiting for its parser was dropped, so that parser wrote FRAME_LOSS. The
+pending cause now turns into CLOCK_LOSS, which the parser writes unless it has
+already taken the close. `make test-deformatter` holds one parser busy with a
+waiting FRAME_LOSS close, loses the clock, and expects CLOCK_LOSS on that
+request, and it checks that a later loss notice leaves a waiting CLOCK_LOSS as
+it is. The top-level cases, the clock-loss phases and `test-capture` pass with
+the change.
+
+## Not run
+
+- The drop of a parser OPEN_GAP at a WAIT_JOIN head is taken from the merge's
+  RTL and its specification, and no run with such an OPEN_GAP was made.
+- A decode reset with no capture running, in a held capture, after a trigger,
+  near a clock stop or another domain reset, and with a disabled core on the
+  top level (the model covers the disabled core). The model refuses the
+  cases it does not take.
+- The shared parser's unit testbench ties the new inputs off and does not
+  test them. The decoder was not run out of context after the change.
+- The decode reset case on the netlist and under Icarus.
