@@ -927,10 +927,15 @@ the join timeout counted from the end of the reset, and each stream joins at
 its GAP. Nothing is released until every enabled stream has joined or the
 timeout has expired, and the release key starts again from zero. The merge
 releases each GAP at its SYNC's key with range start 0, as it does for every
-GAP when no OPEN_GAP was released for that core since the start. Each core
-sends its first SYNC after the reset has ended, so every record released
-after the reset has a timestamp above those already in the buffer, and the
-buffer stays in nondecreasing key order unless the processor's timestamps
+GAP when no OPEN_GAP was released for that core since the start.
+
+The buffer stays in nondecreasing key order across the reset. A record was
+released before the reset only once every live stream had shown a larger key
+(its head or its watermark), and each stream's records after the reset come
+later in its stream than that key. Besides the TRIGGER described below, two
+cases break the order, because the release key that would have discarded the
+older records is lost: a stream that was closed at the reset and resumes with
+a SYNC older than records already released, and a processor whose timestamps
 were reset meanwhile.
 
 The parser writes no OPEN_GAP for a decode reset. In the join wait the merge
