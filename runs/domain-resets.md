@@ -308,6 +308,7 @@ make tmr-check
 make lint
 make lint-top
 make test-four-state-run
+make test-top-netlist INJECT_BUILD_JOBS=3
 ```
 
 | Target | Result | Wall time |
@@ -324,6 +325,7 @@ make test-four-state-run
 | `tmr-check` | pass, 163 passed, 0 of 83 groups share next-state logic | 5 min 16 s |
 | `lint`, `lint-top` | clean | 25 s, 22 s |
 | `test-four-state-run` | pass, no unknown output after reset | 2 min 26 s |
+| `test-top-netlist` | pass, basic case on the synthesized netlist | 38 min with the netlist build |
 
 ```text
 204175 ns: tick 9592 decode-domain reset for 100 ticks
