@@ -127,6 +127,22 @@ package merge_pkg;
     logic [7:0][23:0]  upper;
   } loop_t;
 
+  // steering bits of one stream, a copy of the loop's own beside that
+  // stream's bounds
+  typedef struct packed {
+    logic       pop;
+    logic [2:0] mode;
+    logic [1:0] state;
+    logic [1:0] closed_by;
+  } steer_t;
+
+  // the choice as the output record reads it
+  typedef struct packed {
+    logic [7:0] stream;
+    logic [3:0] action;
+    logic       raised;
+  } record_choice_t;
+
   // triplicated stall timers, cycles left to the stall limit
   typedef struct packed {
     logic [7:0][15:0] left;
