@@ -51,11 +51,27 @@ module merge_bound
     logic [1:0]  status;
   } slot_t;
 
-  // upper bits behind the head and the next entry
+  // entries at the head and next in the coming cycle, with their upper bits
+  slot_t       entry_now, entry_next;
   logic [23:0] upper_second, upper_third;
+  logic [23:0] upper_now, upper_next;
 
   assign upper_second = head_record[63:60] == KIND_TIMEBASE ? head_record[23:0] : upper;
   assign upper_third  = next_record[63:60] == KIND_TIMEBASE ? next_record[23:0] : upper_second;
+
+  always_comb begin
+    if (popped) begin
+      entry_now  = '{next_valid, next_record, next_parity, next_status};
+      entry_next = '{after_valid, after_record, after_parity, after_status};
+      upper_now  = upper_second;
+      upper_next = upper_third;
+    end else begin
+      entry_now  = '{head_valid, head_record, head_parity, head_status};
+      entry_next = '{next_valid, next_record, next_parity, next_status};
+      upper_now  = upper;
+      upper_next = upper_second;
+    end
+  end
 
   logic watermark_sound;
   assign watermark_sound = byte_parity48(watermark) == watermark_parity;
@@ -160,42 +176,17 @@ module merge_bound
     return result;
   endfunction
 
-  // Classify the head, the next entry and the entry after next on their own,
-  // and let the pop pick among the results. The pop then comes last on the
-  // paths into the compares and the order terms. The next entry is the head
-  // after a pop and the next bound without one, so it is classified once.
-  slot_t  head_slot, next_slot, after_slot;
-  bound_t head_bound, next_bound, after_bound;
-
-  assign head_slot  = '{head_valid, head_record, head_parity, head_status};
-  assign next_slot  = '{next_valid, next_record, next_parity, next_status};
-  assign after_slot = '{after_valid, after_record, after_parity, after_status};
-
-  always_comb begin
-    head_bound  = classify(head_slot, upper, empty);
-    next_bound  = classify(next_slot, upper_second, 1'b0);
-    after_bound = classify(after_slot, upper_third, 1'b0);
-  end
-
-  // the next bound only counts after a pop that leaves the state as it is
-  function automatic logic counts_next(input logic valid, input logic [1:0] hold, input logic [3:0] action);
-    return valid && hold != HOLD_ALL && !changes_state(action) && pops(action);
-  endfunction
-
-  logic   head_counts_next, next_counts_next;
   bound_t first, second;
-
-  assign head_counts_next = counts_next(head_valid, head_bound.hold, head_bound.action);
-  assign next_counts_next = counts_next(next_valid, next_bound.hold, next_bound.action);
 
   assign now  = first;
   assign next = second;
 
   always_comb begin
-    first  = popped ? next_bound : head_bound;
-    second = popped ? after_bound : next_bound;
+    first  = classify(entry_now, upper_now, !popped && empty);
+    second = classify(entry_next, upper_next, 1'b0);
 
-    if (!(popped ? next_counts_next : head_counts_next)) begin
+    // the next bound only counts after a pop that leaves the state as it is
+    if (!entry_now.valid || first.hold == HOLD_ALL || changes_state(first.action) || !pops(first.action)) begin
       second.action = ACT_NONE;
       second.hold   = HOLD_ALL;
     end
@@ -208,36 +199,15 @@ module merge_bound
     second.key[50:27] = first.key[50:27];
   end
 
-  // Compare the head and the next entry with the release key before the pop
-  // picks them, the upper bits once for each and the low bits of the entry
-  // after next as well.
-  logic head_upper_below, head_upper_equal, next_upper_below, next_upper_equal;
-  logic head_low_below, head_low_equal, next_low_below, next_low_equal, after_low_below, after_low_equal;
+  // against the release key, upper bits once for both bounds
+  logic upper_below, upper_equal;
 
-  assign head_upper_below = head_bound.key[50:27] < release_key[50:27];
-  assign head_upper_equal = head_bound.key[50:27] == release_key[50:27];
-  assign next_upper_below = next_bound.key[50:27] < release_key[50:27];
-  assign next_upper_equal = next_bound.key[50:27] == release_key[50:27];
-  assign head_low_below   = head_bound.key[26:0] < release_key[26:0];
-  assign head_low_equal   = head_bound.key[26:0] == release_key[26:0];
-  assign next_low_below   = next_bound.key[26:0] < release_key[26:0];
-  assign next_low_equal   = next_bound.key[26:0] == release_key[26:0];
-  assign after_low_below  = after_bound.key[26:0] < release_key[26:0];
-  assign after_low_equal  = after_bound.key[26:0] == release_key[26:0];
-
-  always_comb begin
-    if (popped) begin
-      now_below  = next_upper_below || (next_upper_equal && next_low_below);
-      now_equal  = next_upper_equal && next_low_equal;
-      next_below = next_upper_below || (next_upper_equal && after_low_below);
-      next_equal = next_upper_equal && after_low_equal;
-    end else begin
-      now_below  = head_upper_below || (head_upper_equal && head_low_below);
-      now_equal  = head_upper_equal && head_low_equal;
-      next_below = head_upper_below || (head_upper_equal && next_low_below);
-      next_equal = head_upper_equal && next_low_equal;
-    end
-  end
+  assign upper_below = first.key[50:27] < release_key[50:27];
+  assign upper_equal = first.key[50:27] == release_key[50:27];
+  assign now_below   = upper_below || (upper_equal && first.key[26:0] < release_key[26:0]);
+  assign now_equal   = upper_equal && first.key[26:0] == release_key[26:0];
+  assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
+  assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
 
   // Terms of the flags for the choice. A record of a live stream below the
   // release key is dropped, and its key still holds the others back until it
@@ -258,6 +228,6 @@ module merge_bound
 
   assign now_terms  = terms(first, now_below);
   assign next_terms = terms(second, next_below);
-  assign reload     = (popped ? next_valid : head_valid) && first.checked && !first.passed;
+  assign reload     = entry_now.valid && first.checked && !first.passed;
 
 endmodule
