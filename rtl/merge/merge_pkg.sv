@@ -128,12 +128,14 @@ package merge_pkg;
   } loop_t;
 
   // steering bits of one stream, a copy of the loop's own beside that
-  // stream's bounds
+  // stream's bounds, with the mode and closing cause decoded
   typedef struct packed {
     logic       pop;
-    logic [2:0] mode;
+    logic       mode_idle;
+    logic       mode_drain;
+    logic       mode_first;
     logic [1:0] state;
-    logic [1:0] closed_by;
+    logic       closed_by_stall;
   } steer_t;
 
   // the choice as the output record reads it

@@ -218,8 +218,9 @@ module timestamp_merge
     // bounds of all eight streams. They hold the loop's values in every
     // cycle, and their voters sit beside the stream's bounds.
     for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
-      assign steer_next[k] = {loop_next[k].choice.pop[j], loop_next[k].mode, loop_next[k].state[j],
-                              loop_next[k].closed_by[j]};
+      assign steer_next[k] = {loop_next[k].choice.pop[j], loop_next[k].mode == MODE_IDLE,
+                              loop_next[k].mode == MODE_DRAIN, loop_next[k].mode == MODE_FIRST,
+                              loop_next[k].state[j], loop_next[k].closed_by[j] == CLOSED_BY_STALL};
 
       tmr_reg #(.WIDTH($bits(steer_t)), .REPORT_MISMATCH(k == 0)) steer (
         .clk      (clk),
@@ -253,9 +254,11 @@ module timestamp_merge
       .watermark_parity (wm_out_parity[j]),
       .empty            (empty[j]),
       .popped           (steer_vote[0].pop),
-      .mode             (steer_vote[0].mode),
+      .mode_idle        (steer_vote[0].mode_idle),
+      .mode_drain       (steer_vote[0].mode_drain),
+      .mode_first       (steer_vote[0].mode_first),
       .state            (steer_vote[0].state),
-      .closed_by        (steer_vote[0].closed_by),
+      .closed_by_stall  (steer_vote[0].closed_by_stall),
       .stalled          (stall_vote[0].stalled[j]),
       .upper            (steer.upper[j]),
       .release_key      (steer.release_key),
