@@ -24,11 +24,9 @@ module merge_bound
 
   // voted control
   input  logic        popped,
-  input  logic        mode_idle,
-  input  logic        mode_drain,
-  input  logic        mode_first,
+  input  logic [2:0]  mode,
   input  logic [1:0]  state,
-  input  logic        closed_by_stall,
+  input  logic [1:0]  closed_by,
   input  logic        stalled,
   input  logic [23:0] upper,
   input  logic [50:0] release_key,
@@ -94,7 +92,7 @@ module merge_bound
     result.passed   = 1'b1;
     result.key      = kind == KIND_TIMEBASE ? {slot.record[23:0], 24'd0, CORE}
                                            : {stream_upper, slot.record[55:32], CORE};
-    if (mode_idle) begin
+    if (mode == MODE_IDLE) begin
       result.hold = HOLD_ALL;
     end else if (slot.valid) begin
       result.checked = good;
@@ -120,7 +118,7 @@ module merge_bound
           end
           STREAM_CLOSED: begin
             result.hold = HOLD_NONE;
-            if (mode_drain) begin
+            if (mode == MODE_DRAIN) begin
               result.action = ACT_NONE;
             end else if (!good) begin
               result.action = ACT_DISCARD;
@@ -132,7 +130,7 @@ module merge_bound
               result.raisable = 1'b1;
             end else if (kind == KIND_OPEN_GAP) begin
               result.action = ACT_DROP;
-            end else if (kind == KIND_SYNC || (kind == KIND_ADDRESS && closed_by_stall)) begin
+            end else if (kind == KIND_SYNC || (kind == KIND_ADDRESS && closed_by == CLOSED_BY_STALL)) begin
               result.action   = ACT_REJOIN;
               result.hold     = HOLD_KEY;
               result.raisable = 1'b1;
@@ -145,7 +143,7 @@ module merge_bound
             if (good && kind == KIND_TIMEBASE) begin
               result.action = ACT_FOLD;
             end else if (good && (kind == KIND_SYNC || kind == KIND_GAP)) begin
-              result.action = mode_first ? ACT_PROBE : ACT_JOIN;
+              result.action = mode == MODE_FIRST ? ACT_PROBE : ACT_JOIN;
               result.hold   = HOLD_ALL;
             end else if (good && kind == KIND_OPEN_GAP) begin
               result.action = ACT_DROP;

@@ -127,24 +127,6 @@ package merge_pkg;
     logic [7:0][23:0]  upper;
   } loop_t;
 
-  // steering bits of one stream, a copy of the loop's own beside that
-  // stream's bounds, with the mode and closing cause decoded
-  typedef struct packed {
-    logic       pop;
-    logic       mode_idle;
-    logic       mode_drain;
-    logic       mode_first;
-    logic [1:0] state;
-    logic       closed_by_stall;
-  } steer_t;
-
-  // the choice as the output record reads it
-  typedef struct packed {
-    logic [7:0] stream;
-    logic [3:0] action;
-    logic       raised;
-  } record_choice_t;
-
   // triplicated stall timers, cycles left to the stall limit
   typedef struct packed {
     logic [7:0][15:0] left;

@@ -201,42 +201,12 @@ module timestamp_merge
   end
 
   // bounds of every stream for the coming cycle
-  bound_t          bound_now  [8];
-  bound_t          bound_next [8];
-  logic [7:0]      now_below, now_equal, next_below, next_equal;
-  logic [7:0]      reload;
-  logic [7:0]      stream_pop;
-  logic [7:0][2:0] steer_mismatch;
+  bound_t     bound_now  [8];
+  bound_t     bound_next [8];
+  logic [7:0] now_below, now_equal, next_below, next_equal;
+  logic [7:0] reload;
 
   for (genvar j = 0; j < STREAMS; j++) begin : gen_stream
-    steer_t steer_q    [3];
-    steer_t steer_next [3];
-    steer_t steer_vote [3];
-
-    // Give every stream three flip-flops of its own for each steering bit,
-    // loaded with the loop's next values, so that no loop voter drives the
-    // bounds of all eight streams. They hold the loop's values in every
-    // cycle, and their voters sit beside the stream's bounds.
-    for (genvar k = 0; k < 3; k++) begin : gen_steer_copy
-      assign steer_next[k] = {loop_next[k].choice.pop[j], loop_next[k].mode == MODE_IDLE,
-                              loop_next[k].mode == MODE_DRAIN, loop_next[k].mode == MODE_FIRST,
-                              loop_next[k].state[j], loop_next[k].closed_by[j] == CLOSED_BY_STALL};
-
-      tmr_reg #(.WIDTH($bits(steer_t)), .REPORT_MISMATCH(k == 0)) steer (
-        .clk      (clk),
-        .rst      (rst),
-        .copy_a   (steer_q[(k + 1) % 3]),
-        .copy_b   (steer_q[(k + 2) % 3]),
-        .load     (1'b1),
-        .next     (steer_next[k]),
-        .q        (steer_q[k]),
-        .voted    (steer_vote[k]),
-        .mismatch (steer_mismatch[j][k])
-      );
-    end
-
-    assign stream_pop[j] = steer_vote[0].pop;
-
     merge_bound #(.INDEX(j)) stream (
       .head_valid       (head_valid[j]),
       .head_record      (head_record[j]),
@@ -253,12 +223,10 @@ module timestamp_merge
       .watermark        (wm_out[j]),
       .watermark_parity (wm_out_parity[j]),
       .empty            (empty[j]),
-      .popped           (steer_vote[0].pop),
-      .mode_idle        (steer_vote[0].mode_idle),
-      .mode_drain       (steer_vote[0].mode_drain),
-      .mode_first       (steer_vote[0].mode_first),
-      .state            (steer_vote[0].state),
-      .closed_by_stall  (steer_vote[0].closed_by_stall),
+      .popped           (steer.choice.pop[j]),
+      .mode             (steer.mode),
+      .state            (steer.state[j]),
+      .closed_by        (steer.closed_by[j]),
       .stalled          (stall_vote[0].stalled[j]),
       .upper            (steer.upper[j]),
       .release_key      (steer.release_key),
@@ -337,7 +305,7 @@ module timestamp_merge
   end
 
   // the bank pops follow the choice register
-  assign pop = reread[0] ? '0 : stream_pop;
+  assign pop = reread[0] ? '0 : steer.choice.pop;
 
 `ifndef SYNTHESIS
   // A next bound takes the upper bits of its head. Check that the order
@@ -365,32 +333,6 @@ module timestamp_merge
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
-  // The output record takes the choice from three flip-flops of its own for
-  // each bit, for the same reason as the bounds.
-  record_choice_t record_q    [3];
-  record_choice_t record_next [3];
-  record_choice_t record_vote [3];
-  logic [2:0]     record_mismatch;
-
-  for (genvar k = 0; k < 3; k++) begin : gen_record_copy
-    assign record_next[k] = {loop_next[k].choice.stream, loop_next[k].choice.action, loop_next[k].choice.raised};
-
-    tmr_reg #(.WIDTH($bits(record_choice_t)), .REPORT_MISMATCH(k == 0)) choice (
-      .clk      (clk),
-      .rst      (rst),
-      .copy_a   (record_q[(k + 1) % 3]),
-      .copy_b   (record_q[(k + 2) % 3]),
-      .load     (1'b1),
-      .next     (record_next[k]),
-      .q        (record_q[k]),
-      .voted    (record_vote[k]),
-      .mismatch (record_mismatch[k])
-    );
-  end
-
-  record_choice_t chosen;
-  assign chosen = record_vote[0];
-
   // range start of each core's last released OPEN_GAP
   logic [7:0][31:0] range_start;
   logic [7:0][3:0]  range_parity;
@@ -415,7 +357,7 @@ module timestamp_merge
   always_comb begin
     core = '0;
     for (int j = 0; j < STREAMS; j++)
-      if (chosen.stream[j]) core |= 3'(j);
+      if (steer.choice.stream[j]) core |= 3'(j);
   end
 
   assign head             = head_record[core];
@@ -425,16 +367,16 @@ module timestamp_merge
   assign range            = range_start[core];
   assign range_check      = range_parity[core];
   assign range_bad        = byte_parity32(range) != range_check;
-  assign releasing        = |chosen.stream && is_release(chosen.action) && !reread[0];
+  assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
 
   // Take the timestamp of the released record from control copy 0, which
   // picks it for its release key by the vote that steers this record. The
   // parity still comes from the watermark or head that gave the time.
   always_comb begin
-    if (chosen.raised || chosen.action == ACT_BAD) begin
+    if (steer.choice.raised || steer.choice.action == ACT_BAD) begin
       {upper_value, time_value} = steer.release_key[50:3];
       time_parity               = byte_parity24(time_value);
-    end else if (chosen.action == ACT_STALL) begin
+    end else if (steer.choice.action == ACT_STALL) begin
       {upper_value, time_value} = stall_time[0];
       time_parity               = watermark_parity_compared[core][2:0];
     end else begin
@@ -449,7 +391,7 @@ module timestamp_merge
     entry.upper        = upper_value;
     entry.upper_parity = upper_parity;
     closing            = 1'b0;
-    unique case (chosen.action)
+    unique case (steer.choice.action)
       ACT_GAP: begin
         if (head_kind == KIND_GAP) begin
           entry.record = {KIND_GAP, core, head[56] || range_bad, time_value, range};
@@ -526,8 +468,7 @@ module timestamp_merge
   // take a flip-flop and not a shared LUT. The count lags by a cycle.
   logic mismatch_flag;
 
-  assign mismatch = |{loop_mismatch, matrix_mismatch, stall_mismatch, status_mismatch, output_mismatch,
-                      steer_mismatch, record_mismatch};
+  assign mismatch = |{loop_mismatch, matrix_mismatch, stall_mismatch, status_mismatch, output_mismatch};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) mismatch_flag <= 1'b0;
