@@ -199,16 +199,14 @@ module merge_bound
     second.key[50:27] = first.key[50:27];
   end
 
-  // Compare each bound with the release key on one carry chain of the whole
-  // key. A shared upper compare needs an equality tree and a LUT to join it
-  // with the low compare, and those levels lay on the longest paths. The
-  // equality outputs still share the upper bits.
-  logic upper_equal;
+  // against the release key, upper bits once for both bounds
+  logic upper_below, upper_equal;
 
+  assign upper_below = first.key[50:27] < release_key[50:27];
   assign upper_equal = first.key[50:27] == release_key[50:27];
-  assign now_below   = first.key < release_key;
+  assign now_below   = upper_below || (upper_equal && first.key[26:0] < release_key[26:0]);
   assign now_equal   = upper_equal && first.key[26:0] == release_key[26:0];
-  assign next_below  = second.key < release_key;
+  assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
   assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
 
   // Terms of the flags for the choice. A record of a live stream below the
