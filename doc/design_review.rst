@@ -123,8 +123,8 @@ Architecture review
      - Every crossing FIFO and toggle pair is reset as one unit, both sides
        acknowledge before release, and the span lost becomes a gap. No port
        accepts a transfer while the logic behind it is in reset.
-     - ``test-top-decode-reset`` for the decode domain (capture starts and
-       an access in the first cycle). ``test-supervisor`` for the register
+     - ``test-top-decode-reset`` for the decode domain (a host trigger in
+       the first cycle, buffer equal to the model). ``test-supervisor`` for the register
        toggle pairs of trace, eth_tx and eth_rx: a reset in mid-access, an
        access in the first cycle after it, and a planted outside reset that
        repeats the access. ``test-top-trace-reset`` and

@@ -192,21 +192,28 @@ that settles it is in the repository.
        unknown where the RTL would take its else branch.
      - open
    * - 16
-     - No gap records for a decode-domain reset
-     - The specification has every parser close its stream with
-       OPEN_GAP(DECODE_RESET) as the decode domain leaves reset in a running
-       capture. The RTL has no such path: the parsers restart and open with
-       TIMEBASE and SYNC, so the records lost during the reset leave no gap
-       in the capture. The key that such an OPEN_GAP takes in the merge's
-       join wait is not yet fixed. The reference model now models a trace and
-       an sdram reset alone (trace_reset and sdram_reset events), but not a
-       decode-domain reset.
+     - Decode reset gap does not name its cause
+     - After a decode-domain reset in a running capture every enabled
+       stream resumes at its first SYNC with a GAP of range start 0,
+       and make test-top-decode-reset finds the buffer equal to the
+       model. No OPEN_GAP(DECODE_RESET) reaches the buffer: the merge
+       treats the end of the reset as a capture start and pops a
+       parser OPEN_GAP at a WAIT_JOIN head unreleased, and the group
+       of writes that completes a SYNC has no free slot for it. The
+       buffer shows the loss but not its cause, as after a
+       join-timeout rejoin. Key order also breaks for a stream that
+       was closed at the reset and resumes with a SYNC older than
+       records already released. Naming the cause needs the merge to
+       release such an OPEN_GAP after the join and a write slot for it
+       in the parser.
      - open
    * - 17
      - SDRAM capture exports no running flag
-     - ``eltanin_core`` decides that a capture is running from the capture
-       unit's state codes (7, 8 and 9). A change of that encoding would
-       silently stop the trigger unit from re-arming after a decode reset.
+     - eltanin_core decides that a capture is running, and which
+       states keep a start noted, from the capture unit's state codes
+       (6 to 11). A change of that encoding would silently stop the
+       trigger unit from re-arming and the parsers from opening their
+       gaps after a decode reset.
      - open
    * - 18
      - Trigger unit without the ordered pair
@@ -249,23 +256,27 @@ that settles it is in the repository.
      - open
    * - 24
      - Single-domain resets checked in part
-     - A reset of the trace, decode or sdram domain alone in traffic is a
-       top-level case: make test-top-trace-reset (1 us by register, a core
-       frame on the pins in the first trace cycle after it, taps and slips
-       kept, every stream closed with FRAME_LOSS and resumed, buffer equal to
-       the model), make test-top-sdram-reset (30 us in a running capture with
-       a start in the first sdram cycle after it, or in the start-up wait,
-       refused; one start crosses, nothing forwarded, contents and descriptor
-       kept, no SDRAM timing violation, buffer equal to the model) and make
-       test-top-decode-reset (200 ns, one capture start and the TRIGGER of a
-       host trigger in its first decode cycle). Port monitors in every case
-       fail a transfer across a crossing into a reset. The decode case's
-       buffer is not compared with the model (known issue 16). The bus,
-       eth_tx and eth_rx resets are not tested, because the supervisor and
-       the host link are not in the image. The time to find frame alignment
-       after a trace reset has no bound in the specification; the model
-       assumes 40 ticks (0.4 us) and the run took 48 clocks in the training
-       unit test.
+     - A reset of the trace, decode or sdram domain alone in traffic
+       is a top-level case: make test-top-trace-reset (1 us by
+       register, a core frame on the pins in the first trace cycle
+       after it, taps and slips kept, every stream closed with
+       FRAME_LOSS and resumed, buffer equal to the model), make
+       test-top-sdram-reset (30 us in a running capture with a start
+       in the first sdram cycle after it, or in the start-up wait,
+       refused; one start crosses, nothing forwarded, contents and
+       descriptor kept, no SDRAM timing violation, buffer equal to the
+       model) and make test-top-decode-reset (1 us in mid-traffic of
+       eight cores, a host trigger in its first decode cycle, every
+       enabled stream resumed with a GAP of range start 0, buffer
+       equal to the model). Port monitors in every case fail a
+       transfer across a crossing into a reset. The bus, eth_tx and
+       eth_rx resets are not tested, because the supervisor and the
+       host link are not in the image. A decode reset with no capture
+       running, in a held capture, next to a clock stop or another
+       domain reset, or with a disabled core is not a top-level case.
+       The time to find frame alignment after a trace reset has no
+       bound in the specification; the model assumes 40 ticks (0.4 us)
+       and the run took 48 clocks in the training unit test.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
@@ -306,13 +317,6 @@ that settles it is in the repository.
        the capture unit alone. The pointer update (voted pointer, carry chain,
        next state) still limits the host link's readout FIFO write side
        (sdram_clk 142.86 to 149.52 MHz against 167, commit 5208de5).
-     - open
-   * - 29
-     - A clock-loss close can be reported as FRAME_LOSS
-     - Found by reading the deformatter: when the clock-loss monitor trips
-       while a FRAME_LOSS close is still pending for a stream, the CLOCK_LOSS
-       close is merged into it, and that parser writes FRAME_LOSS. No test
-       covers the case.
      - open
    * - 30
      - Words between the frame FIFO and the deformatter carry SECDED,
@@ -552,4 +556,13 @@ that settles it is in the repository.
        core.trigger.decide_word bit 71 changed a host-visible count. All
        three are listed in tb/inject/known_misses.txt, and the sample then
        gave 167 passes, 14 listed misses and no other miss.
+     - open
+   * - 55
+     - TRIGGER at key 0 after a decode reset
+     - The trigger unit loses the key of the last released record in a
+       decode-domain reset. A host command taken before the first
+       record after the reset therefore writes its TRIGGER with time 0
+       and core 0, after the records written before the reset, and the
+       buffer's key order breaks there (word 476 of the decode_reset
+       case, which the model expects).
      - open

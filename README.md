@@ -102,7 +102,7 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 | Target | Result | Run |
 |---|---|---|
 | SDRAM buffer equal to the reference model, bit for bit | met in 26 of 26 short scenarios (the three added at 3e8f1bb run on the RTL of ca2618c) | `make test-top` |
-| Reset of the trace, decode or sdram domain alone in traffic, with an access in the first cycle after it | met for trace and sdram (buffer equal to the model, no transfer into a reset, taps and slips kept, SDRAM timing kept) and for decode (one start, the access kept, buffer not compared); bus, eth_tx and eth_rx not tested (known issue 24) | `make test-top-trace-reset`, `make test-top-sdram-reset`, `make test-top-decode-reset`, runs/domain-resets.md |
+| Reset of the trace, decode or sdram domain alone in traffic, with an access in the first cycle after it | met for trace and sdram (buffer equal to the model, no transfer into a reset, taps and slips kept, SDRAM timing kept) and for decode (every enabled stream resumed with a GAP of range start 0, buffer equal to the model); bus, eth_tx and eth_rx not tested (known issue 24) | `make test-top-trace-reset`, `make test-top-sdram-reset`, `make test-top-decode-reset`, runs/domain-resets.md |
 | Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried (f65e023) | runs/rate-restructured-merge.md |
 | One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks within 4,083 (f65e023) | runs/rate-restructured-merge.md |
 | Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7) | runs/rate-fast-clock.md |
