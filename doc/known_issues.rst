@@ -87,22 +87,35 @@ that settles it is in the repository.
      - open, by design for the input pipeline
    * - 10
      - Timestamp merge misses its clock and its size estimate
-     - The merge has a registered compare stage and a choice register: the
-       bounds of every stream (head, next entry, entry after next, watermark)
-       are compared once, each result is registered in three flip-flops with
-       the last logic level in each copy, and the banks are popped from the
-       choice (runs/ooc-merge.md). It releases a run from one stream at one
-       record a cycle (merge unit test, 502 words in 503 cycles), follows the
-       specification's gap rules and checks the banks' parity. Each pair
-       compares its upper timestamp bits once and adds a 24-bit compare of the
-       low bits for each of its three comparisons (runs/size-merge.md). Alone
-       it routes at 47.83 MHz on seed 1 and 42.60 MHz on seed 2 (commit
-       0e8bee6) against 100 MHz targeted, below its 75 MHz clock, with 18,062
-       LUT4 and 2,012 carry cells in the whole-image synthesis against the
-       4,000 estimate. The limiting paths are 81 to 88% routing, from a loop
-       copy's voter through a stream's operand select into the release-key
-       compare, or on seed 2 into the output record build. Seeds 3 and 4 and
-       hold were not run alone.
+     - The merge has a registered compare stage and a choice register:
+       the bounds of every stream (head, next entry, entry after next,
+       watermark) are compared once, each result is registered in
+       three flip-flops with the last logic level in each copy, and
+       the banks are popped from the choice (runs/ooc-merge.md). It
+       releases a run from one stream at one record a cycle (merge
+       unit test, 502 words in 503 cycles), follows the
+       specification's gap rules and checks the banks' parity. Each
+       pair compares its upper timestamp bits once and adds a 24-bit
+       compare of the low bits for each of its three comparisons
+       (runs/size-merge.md). It takes 18,032 LUT4 and 2,012 carry
+       cells in the whole-image synthesis against the 4,000 estimate.
+       Alone it routes at 47.75, 47.45, 46.34 and 47.68 MHz on seeds 1
+       to 4 (RTL of ca2618c) against 100 MHz targeted, below its 75
+       MHz clock. Its limiting paths pass 11 to 13 LUTs with 17.8 to
+       18.2 ns of routing, from a loop copy's pop through a stream's
+       bound and release-key compare into a result flip-flop, or on
+       seed 3 through the loop's reread test. Four changes were
+       measured and taken out again: per-stream triplicated steering
+       copies, classification before the pop, the same copies with a
+       decoded mode, and release-key compares on one carry chain
+       (runs/merge-loop.md). None was faster on average, because one
+       stream's bound logic is spread over the unit by its seven pair
+       compares, so a local copy of its steering bits cannot sit
+       beside all its users. The merge needs a shorter compare stage
+       (a pipeline stage before the pair compares with one more bank
+       entry in view, to keep one record a cycle) or a floorplan that
+       keeps each stream's bounds with its pair compares. Hold was not
+       run alone.
      - open
    * - 11
      - Units miss their out-of-context targets
