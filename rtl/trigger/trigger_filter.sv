@@ -306,6 +306,8 @@ module trigger_filter
     logic        bound_none;
     logic [47:0] bound;
     logic [31:0] remaining;
+    logic        reload;        // remaining takes its count in this cycle
+    logic        reload_pretrigger;
     logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
@@ -436,12 +438,13 @@ module trigger_filter
   assign count_one       = post_trigger_count == 32'd1;
   assign pretrigger_zero = pretrigger_count == 32'd0;
 
-  // value that a load of the remaining count takes
-  // Every load in the cycle of a start takes the pretrigger count, and every
-  // other load the post-trigger count, so the choice is made once here and
-  // each copy selects only between it and its own decrement.
-  logic [31:0] count_load;
-  assign count_load = start ? pretrigger_count : post_trigger_count;
+  // tests of the two counts that a reload can take
+  logic pretrigger_one;
+  logic pretrigger_two;
+  logic count_two;
+  assign pretrigger_one = pretrigger_count == 32'd1;
+  assign pretrigger_two = pretrigger_count == 32'd2;
+  assign count_two      = post_trigger_count == 32'd2;
 
   typedef enum logic [1:0] {
     SEND_RECORD,
@@ -493,12 +496,22 @@ module trigger_filter
     s = '0;
 
     // take off the word counted in the last cycle
-    // The decrement runs from the vote alone, and the end of a count is
-    // judged on the value after it, which keeps the carry chain out of the
-    // decision's path.
-    n.remaining = c.remaining - {31'd0, c.counted};
-    n.counted   = 1'b0;
-    last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+    // A load of the count is noted as a reload flag and lands here a cycle
+    // later, below the decrement. The decision then drives one flag instead
+    // of 32 selects, and the load and the decrement run from votes alone.
+    // Every load in the cycle of a start takes the pretrigger count, every
+    // other load the post-trigger count.
+    if (c.reload) begin
+      n.remaining = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
+      last_one    = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
+                                        : (c.counted ? count_two : count_one);
+    end else begin
+      n.remaining = c.remaining - {31'd0, c.counted};
+      last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+    end
+    n.counted           = 1'b0;
+    n.reload            = 1'b0;
+    n.reload_pretrigger = 1'b0;
 
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
@@ -609,7 +622,7 @@ module trigger_filter
 
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
-      n.remaining = count_load;
+      n.reload    = 1'b1;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -642,7 +655,7 @@ module trigger_filter
       end else if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = count_load;
+        n.reload    = 1'b1;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -674,7 +687,7 @@ module trigger_filter
       if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = count_load;
+        n.reload    = 1'b1;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -683,7 +696,8 @@ module trigger_filter
     if (start) begin
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
-      n.remaining = count_load;
+      n.reload    = 1'b1;
+      n.reload_pretrigger = 1'b1;
       n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
@@ -897,7 +911,8 @@ module trigger_filter
   end
   assign trigger_source = current.source;
   assign fired_sources  = fired_q;
-  assign post_remaining = current.remaining;
+  assign post_remaining = !current.reload ? current.remaining
+                        : current.reload_pretrigger ? pretrigger_count : post_trigger_count;
   assign wait_key       = current.bound;
   assign vote_mismatch  = ctrl_mismatch | table_mismatch | |stage_mismatch;
 

@@ -59,7 +59,7 @@ module trigger_match_table
     logic [ADDRESS_BITS-1:0] address;
     logic                    dirty;       // the word was written after the repair read it
     logic [1:0]              rest;        // cycles until the flags show the word just written
-    logic                    scrub_wait;  // a scrub read waits for the read path
+    logic                    scrub_wait;  // a scrub read waits for the read path or for its address
     logic                    scrub_busy;  // the scrub read is on the read path
     logic                    scrub_dirty; // the scrubbed word was written after its read
     logic [ADDRESS_BITS-1:0] scrub_at;
@@ -95,17 +95,42 @@ module trigger_match_table
   logic [71:0]             store_word_q;
 
   // read path, shared by the repair and the scrub port
+  // The read address is registered from copy 0's next state, which keeps the
+  // votes and the address choice out of the read multiplexer's path. It
+  // carries parity, and a word read from an address that fails the check is
+  // written back neither by the repair nor by the scrubber.
   logic [71:0] read_word;
   logic [71:0] fixed_word;
   logic        fixed_bad;
 
   logic [ADDRESS_BITS-1:0] read_address;
-  assign read_address = (current.phase == REPAIR_READ) ? current.address
-                      : scrub_read ? scrub_address : current.scrub_at;
+  logic [ADDRESS_BITS-1:0] read_address_next;
+  logic                    read_address_parity;
+  logic                    misread;
+  logic                    read_misread;
+  logic                    checked_misread;
+  logic                    fixed_misread;
 
-  always_ff @(posedge clk) read_word <= stored[read_address];
+  assign read_address_next = (copy_next[0].phase == REPAIR_READ) ? copy_next[0].address : copy_next[0].scrub_at;
 
-  // take the syndrome, then correct the data bits or the check bit it names
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_address        <= '0;
+      read_address_parity <= 1'b0;
+    end else begin
+      read_address        <= read_address_next;
+      read_address_parity <= ^read_address_next;
+    end
+  end
+
+  assign misread = ^read_address != read_address_parity;
+
+  always_ff @(posedge clk) begin
+    read_word    <= stored[read_address];
+    read_misread <= misread;
+  end
+
+  // take the syndrome, then correct the data bits or the check bits it names
   logic [71:0] checked_word;
   logic [7:0]  checked_syndrome;
   logic [65:0] correction;
@@ -113,6 +138,7 @@ module trigger_match_table
   always_ff @(posedge clk) begin
     checked_word     <= read_word;
     checked_syndrome <= secded_syndrome(read_word);
+    checked_misread  <= read_misread;
   end
 
   assign correction = secded_correct(checked_word[63:0], checked_syndrome);
@@ -121,12 +147,13 @@ module trigger_match_table
     fixed_word <= {checked_word[71:64] ^ (($countones(checked_syndrome) == 1) ? checked_syndrome : 8'h00),
                    correction[63:0]};
     fixed_bad  <= correction[65:64] == ECC_UNCORRECTABLE;
+    fixed_misread <= checked_misread;
   end
 
   // writes this cycle
   logic repair_writes;
   logic scrub_writes;
-  assign repair_writes = current.phase == REPAIR_WRITE && !fixed_bad && !current.dirty
+  assign repair_writes = current.phase == REPAIR_WRITE && !fixed_bad && !fixed_misread && !current.dirty
                       && !(write && write_address == current.address);
   assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
 
@@ -157,20 +184,21 @@ module trigger_match_table
         default: begin
           s.phase = REPAIR_IDLE;
           s.rest  = 2'd2;
-          if (fixed_bad && !s.dirty) s.lost[s.address] = 1'b1;
+          if (fixed_bad && !fixed_misread && !s.dirty) s.lost[s.address] = 1'b1;
         end
       endcase
 
-      // the scrub read takes the read path when the repair leaves it free
+      // the scrub read takes the read path from the registered address, a
+      // cycle after its request, when the repair leaves the path free
+      s.scrub_busy = 1'b0;
+      if (copy_voted[k].scrub_wait && copy_voted[k].phase != REPAIR_READ) begin
+        s.scrub_wait  = 1'b0;
+        s.scrub_busy  = 1'b1;
+        s.scrub_dirty = (store_q && store_address_q == s.scrub_at) || misread;
+      end
       if (scrub_read) begin
         s.scrub_wait = 1'b1;
         s.scrub_at   = scrub_address;
-      end
-      s.scrub_busy = 1'b0;
-      if ((scrub_read || copy_voted[k].scrub_wait) && copy_voted[k].phase != REPAIR_READ) begin
-        s.scrub_wait  = 1'b0;
-        s.scrub_busy  = 1'b1;
-        s.scrub_dirty = store_q && store_address_q == s.scrub_at;
       end
 
       // note writes to the words being read back
@@ -243,6 +271,6 @@ module trigger_match_table
   assign scrub_word    = read_word;
   assign scrub_dropped = scrub_write && !scrub_writes;
   assign corrected     = repair_writes;
-  assign uncorrectable = current.phase == REPAIR_WRITE && fixed_bad && !current.dirty;
+  assign uncorrectable = current.phase == REPAIR_WRITE && fixed_bad && !fixed_misread && !current.dirty;
 
 endmodule

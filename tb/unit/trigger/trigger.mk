@@ -6,6 +6,7 @@ TRIGGER_RTL    := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr
 TRIGGER_SIM    := $(BUILD)/trigger/sim
 TRIGGER_TIMING := $(BUILD)/trigger/timing
 TRIGGER_SEEDS  ?= 1 2 3 4
+TRIGGER_JOBS   ?= 3
 TRIGGER_PLANT  ?= 0
 
 TEST_TARGETS += test-trigger
@@ -33,20 +34,22 @@ lint-trigger:
 	  hierarchy -check -top trigger_filter"
 	@echo "lint-trigger: clean"
 
-# partitioned synthesis as in make ooc, then every seed at 100 MHz, two at a time
+# partitioned synthesis as in make ooc, then every seed at 100 MHz on one
+# thread each, three at a time
 timing-trigger:
 	@mkdir -p $(TRIGGER_TIMING)
 	@$(PYTHON) flow/cell_stubs.py $(TRIGGER_TIMING)/cell_stubs.sv $(RTL_FILES)
 	$(PYTHON) flow/synth.py --top trigger_filter --out $(TRIGGER_TIMING) --options="$(SYNTH_OPTIONS)" \
 	  --depth 0 $(TRIGGER_TIMING)/cell_stubs.sv $(RTL_FILES)
-	@$(MAKE) --no-print-directory -j2 $(addprefix trigger-seed-,$(TRIGGER_SEEDS))
+	@$(MAKE) --no-print-directory -j$(TRIGGER_JOBS) $(addprefix trigger-seed-,$(TRIGGER_SEEDS))
 	@status=0; for seed in $(TRIGGER_SEEDS); do \
 	  echo "seed $$seed:"; \
 	  $(PYTHON) scripts/report_timing.py $(TRIGGER_TIMING)/report$$seed.json --all 100 || status=1; \
 	done; exit $$status
 
 trigger-seed-%:
+	@echo "timing-trigger: seed $*, log in $(TRIGGER_TIMING)/nextpnr$*.log"
 	@rm -f $(TRIGGER_TIMING)/report$*.json
 	-@$(NEXTPNR) $(NEXTPNR_DEVICE) --json $(TRIGGER_TIMING)/trigger_filter.json --out-of-context --freq 100 \
-	  --placer $(PLACER) --threads 2 --router router2 --router2-alt-weights --seed $* \
+	  --placer $(PLACER) --threads 1 --router router2 --router2-alt-weights --seed $* \
 	  --report $(TRIGGER_TIMING)/report$*.json --log $(TRIGGER_TIMING)/nextpnr$*.log --quiet > /dev/null 2>&1
