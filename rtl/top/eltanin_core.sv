@@ -642,6 +642,13 @@ module eltanin_core
     .table_lost          (),
     .table_corrected_count (),
     .table_uncorrectable (),
+    .count_read          (1'b0),
+    .count_index         (5'd0),
+    .count_ack           (),
+    .count_data          (),
+    .count_corrected_count (),
+    .count_uncorrectable_count (),
+    .count_uncorrectable (),
     .vote_mismatch       ()
   );
   /* verilator lint_on PINCONNECTEMPTY */

@@ -84,6 +84,15 @@ module trigger_filter
   output logic [TABLE_WORDS-1:0] table_lost,
   output logic [31:0] table_corrected_count,
   output logic        table_uncorrectable,
+
+  // event counters: host read of one counter, and the store's own errors
+  input  logic        count_read,
+  input  logic [4:0]  count_index,
+  output logic        count_ack,
+  output logic [31:0] count_data,
+  output logic [31:0] count_corrected_count,
+  output logic [31:0] count_uncorrectable_count,
+  output logic        count_uncorrectable,
   output logic        vote_mismatch
 );
 
@@ -289,6 +298,9 @@ module trigger_filter
     logic epoch;
     logic keyed;         // ADDRESS, SYNC, GAP or OPEN_GAP
     logic marked;        // the record's parity failed
+    logic [NUM_ENTRIES-1:0] hits;
+    logic [2:0]             core;
+    logic [NUM_RANGES-1:0]  ranges;
   } flags_t;
 
   typedef struct packed {
@@ -387,11 +399,8 @@ module trigger_filter
   // decision register, and the queue register that lets the compare
   // register move on without waiting for this cycle's decision
   logic [63:0]            decide_record;
-  logic [NUM_RANGES-1:0]  decide_ranges;
-  logic [NUM_ENTRIES-1:0] decide_hits;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
-  logic [NUM_ENTRIES-1:0] held_hits;
   flags_t                 queue_flags [3];
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -428,6 +437,8 @@ module trigger_filter
     held_flags.epoch       = held.kind == KIND_EPOCH && held_bad == '0;
     held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
                           || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
+    held_flags.core        = held.core;
+    held_flags.ranges      = held_ranges;
   end
 
   // ---------------------------------------------------------------- control
@@ -511,7 +522,6 @@ module trigger_filter
     end
     n.counted           = 1'b0;
     n.reload            = 1'b0;
-    n.reload_pretrigger = 1'b0;
 
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
@@ -623,6 +633,7 @@ module trigger_filter
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
       n.reload    = 1'b1;
+      n.reload_pretrigger = 1'b0;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -656,6 +667,7 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
+        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -688,6 +700,7 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
+        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -749,6 +762,8 @@ module trigger_filter
       moving_flags[k]             = held_flags;
       moving_flags[k].fires_match = (held_partial[k].fires & held_partial[k].above_low
                                      & held_partial[k].below_high) != '0;
+      moving_flags[k].hits        = held_partial[k].qualified & held_partial[k].above_low
+                                  & held_partial[k].below_high;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -788,7 +803,7 @@ module trigger_filter
   // Each third of them follows a different copy's step, which splits the
   // load enables and the multiplexer selects into three nets.
   localparam int HELD_BITS   = HEAD_BITS + 9;
-  localparam int DECIDE_BITS = 64 + NUM_RANGES + NUM_ENTRIES;
+  localparam int DECIDE_BITS = 64;
 
   logic [HELD_BITS-1:0]   held_word;
   logic [HELD_BITS-1:0]   held_next;
@@ -798,8 +813,8 @@ module trigger_filter
 
   assign held_next   = {head_bad, head_word[HEAD_BITS-1:65], head_word[64], head_word[63:0]};
   assign {held_bad, held_ranges, held_filtered, held_record} = held_word;
-  assign moving_word = {held_hits, held_ranges, held_record};
-  assign {decide_hits, decide_ranges, decide_record} = decide_word;
+  assign moving_word   = held_record;
+  assign decide_record = decide_word;
 
   for (genvar k = 0; k < 3; k++) begin : gen_third
     localparam int HELD_LOW    = k * HELD_BITS / 3;
@@ -817,7 +832,6 @@ module trigger_filter
   end
 
   assign head_ready = step.load;
-  assign held_hits  = held_partial[0].qualified & held_partial[0].above_low & held_partial[0].below_high;
 
   // ---------------------------------------------------------------- written words
 
@@ -892,6 +906,7 @@ module trigger_filter
 
   // ---------------------------------------------------------------- status
   logic [5:1] fired_q;
+  logic       counts_mismatch;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)             fired_q <= '0;
@@ -914,60 +929,97 @@ module trigger_filter
   assign post_remaining = !current.reload ? current.remaining
                         : current.reload_pretrigger ? pretrigger_count : post_trigger_count;
   assign wait_key       = current.bound;
-  assign vote_mismatch  = ctrl_mismatch | table_mismatch | |stage_mismatch;
+  assign vote_mismatch  = ctrl_mismatch | table_mismatch | counts_mismatch | |stage_mismatch;
 
-  // event counters, fed from copy 0's decision
-  // The record taken is noted in registers first, so that the counters add
-  // no load to the decision.
-  logic                   retired;
-  logic                   retired_unforwarded;
-  logic                   retired_dropped;
-  logic [2:0]             retired_core;
-  logic [NUM_ENTRIES-1:0] retired_hits;
-  logic [NUM_RANGES-1:0]  retired_ranges;
+  // ---------------------------------------------------------------- event counters
+  // Each control copy counts from its own decision, noted in its own
+  // registers behind the decision, so that an upset between the decision and
+  // the counters is outvoted like one of the control state.
+  localparam int EVENTS       = 5 + NUM_ENTRIES + NUM_CORES + NUM_RANGES;
+  localparam int HIT_EVENT    = 4;
+  localparam int DROP_EVENT   = HIT_EVENT + NUM_ENTRIES;
+  localparam int RANGE_EVENT  = DROP_EVENT + NUM_CORES;
+  localparam int REPAIR_EVENT = RANGE_EVENT + NUM_RANGES;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) retired <= 1'b0;
-    else     retired <= step.take;
+  logic [EVENTS-1:0] copy_events [3];
+  logic [31:0]       counts [EVENTS + 2];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_events
+    logic       retired;
+    logic       retired_unforwarded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    flags_t     retired_flags;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [2:0] sourced;
+    logic       dropping;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        retired <= 1'b0;
+        sourced <= '0;
+      end else begin
+        retired <= copy_step[k].take;
+        sourced <= {copy_step[k].accepted, copy_step[k].ignored};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      retired_unforwarded <= copy_voted[k].state[IDLE] || copy_voted[k].state[DONE];
+      retired_flags       <= decide_flags[k];
+    end
+
+    assign dropping = retired && retired_flags.filtered && !retired_flags.marked && !retired_unforwarded;
+
+    always_comb begin
+      copy_events[k]    = '0;
+      copy_events[k][0] = sourced[0];
+      copy_events[k][1] = sourced[1];
+      copy_events[k][2] = sourced[2];
+      copy_events[k][3] = retired && retired_unforwarded;
+      for (int e = 0; e < NUM_ENTRIES; e++) copy_events[k][HIT_EVENT + e] = retired && retired_flags.hits[e];
+      for (int c = 0; c < NUM_CORES; c++)
+        copy_events[k][DROP_EVENT + c] = dropping && retired_flags.core == 3'(c);
+      for (int r = 0; r < NUM_RANGES; r++)
+        copy_events[k][RANGE_EVENT + r] = dropping && retired_flags.ranges[r];
+      copy_events[k][REPAIR_EVENT] = table_corrected;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    retired_unforwarded <= current.state[IDLE] || current.state[DONE];
-    retired_dropped     <= decide_flags[0].filtered && !decide_flags[0].marked;
-    retired_core        <= decided.core;
-    retired_hits        <= decide_hits;
-    retired_ranges      <= decide_ranges;
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  trigger_counters #(.EVENTS(EVENTS)) counters (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (clear_counts),
+    .event_pulse   (copy_events),
+    .read          (count_read),
+    .read_index    (count_index),
+    .read_ack      (count_ack),
+    .read_count    (count_data),
+    .count         (counts),
+    .corrected     (),
+    .uncorrectable (count_uncorrectable),
+    .mismatch      (counts_mismatch)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  logic not_forwarded;
-  logic dropping;
-  assign not_forwarded = retired && retired_unforwarded;
-  assign dropping      = retired && retired_dropped && !retired_unforwarded;
-
-  trigger_counter ignored_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.ignored), .count(ignored_count));
-  trigger_counter error_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.accepted[0]), .count(error_line_count));
-  trigger_counter watchdog_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.accepted[1]), .count(watchdog_line_count));
-  trigger_counter corrected_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(table_corrected), .count(table_corrected_count));
-  trigger_counter not_forwarded_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(not_forwarded), .count(not_forwarded_count));
+  assign ignored_count             = counts[0];
+  assign error_line_count          = counts[1];
+  assign watchdog_line_count       = counts[2];
+  assign not_forwarded_count       = counts[3];
+  assign table_corrected_count     = counts[REPAIR_EVENT];
+  assign count_corrected_count     = counts[EVENTS];
+  assign count_uncorrectable_count = counts[EVENTS + 1];
 
   for (genvar e = 0; e < NUM_ENTRIES; e++) begin : gen_hit
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(retired && retired_hits[e]), .count(match_hit_count[e]));
+    assign match_hit_count[e] = counts[HIT_EVENT + e];
   end
 
   for (genvar c = 0; c < NUM_CORES; c++) begin : gen_core_drop
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && retired_core == 3'(c)), .count(core_drop_count[c]));
+    assign core_drop_count[c] = counts[DROP_EVENT + c];
   end
 
   for (genvar r = 0; r < NUM_RANGES; r++) begin : gen_range_drop
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && retired_ranges[r]), .count(range_drop_count[r]));
+    assign range_drop_count[r] = counts[RANGE_EVENT + r];
   end
 
 endmodule

@@ -68,6 +68,13 @@ module tb_trigger_filter;
   logic [15:0] table_lost;
   logic [31:0] table_corrected_count;
   logic        table_uncorrectable;
+  logic        count_read;
+  logic [4:0]  count_index;
+  logic        count_ack;
+  logic [31:0] count_data;
+  logic [31:0] count_corrected_count;
+  logic [31:0] count_uncorrectable_count;
+  logic        count_uncorrectable;
   logic        vote_mismatch;
 
   trigger_filter dut (.*);
@@ -78,6 +85,7 @@ module tb_trigger_filter;
   int plant  = 0;
   int uncorrectable_seen;
   int dropped_seen;
+  int count_uncorrectable_seen;
 
   // stimulus queue and received words
   logic [63:0] sending  [$];
@@ -124,6 +132,7 @@ module tb_trigger_filter;
     end
     if (table_uncorrectable) uncorrectable_seen++;
     if (scrub_dropped)       dropped_seen++;
+    if (count_uncorrectable) count_uncorrectable_seen++;
   end
 
   task automatic cycles(input int count);
@@ -186,6 +195,8 @@ module tb_trigger_filter;
     scrub_address    = '0;
     scrub_write      = 1'b0;
     scrub_write_word = '0;
+    count_read       = 1'b0;
+    count_index      = '0;
     out_ready        = 1'b1;
     for (int c = 0; c < NUM_CORES; c++) set_watermark(c, 48'd0);
     cycles(4);
@@ -194,6 +205,12 @@ module tb_trigger_filter;
     received.delete();
     errors = 0;
     uncorrectable_seen = 0;
+    count_uncorrectable_seen = 0;
+  endtask
+
+  // wait until every event has been added to its stored word, two visits
+  task automatic wait_counts();
+    cycles(40);
   endtask
 
   task automatic start_capture();
@@ -256,14 +273,61 @@ module tb_trigger_filter;
     scrub_write = 1'b0;
   endtask
 
+  // counters alone, for events on every counter in every cycle
+  logic              rate_rst;
+  logic [24:0]       rate_events [3];
+  logic              rate_ack;
+  logic [31:0]       rate_data;
+  logic [31:0]       rate_count [27];
+  logic              rate_corrected;
+  logic              rate_uncorrectable;
+  logic              rate_mismatch;
+
+  trigger_counters #(.EVENTS(25)) rate_counters (
+    .clk           (clk),
+    .rst           (rate_rst),
+    .clear         (1'b0),
+    .event_pulse   (rate_events),
+    .read          (1'b0),
+    .read_index    (5'd0),
+    .read_ack      (rate_ack),
+    .read_count    (rate_data),
+    .count         (rate_count),
+    .corrected     (rate_corrected),
+    .uncorrectable (rate_uncorrectable),
+    .mismatch      (rate_mismatch)
+  );
+
+  // wait until the counter word is just written, so that it stays out of
+  // flight for the next ten cycles
+  task automatic after_visit(input int word);
+    do @(negedge clk); while (dut.counters.current.write_word != 4'(word));
+    @(negedge clk);
+  endtask
+
+  task automatic read_count(input int index, output logic [31:0] value);
+    @(negedge clk);
+    count_read  = 1'b1;
+    count_index = 5'(index);
+    @(negedge clk);
+    count_read = 1'b0;
+    while (!count_ack) @(negedge clk);
+    value = count_data;
+  endtask
+
   logic [63:0] expected [$];
   logic [63:0] word_a, word_b, word_c, word_d, word_e, word_f;
   logic [71:0] stored;
   logic [71:0] again;
+  logic [31:0] value;
+  int          rate_cycles;
+  int          pending_low;
 
   initial begin
     void'($value$plusargs("plant=%d", plant));
-    if (plant != 0) $display("planted fault %0d: the filter range test drives a payload one above its range", plant);
+    if (plant == 1) $display("planted fault 1: the filter range test drives a payload one above its range");
+    if (plant == 2) $display("planted fault 2: the single-bit counter error is planted as a double-bit error");
+    if (plant == 3) $display("planted fault 3: one pending count of the rate test is upset in all three copies");
 
     // ------------------------------------------------------------ forwarding
     reset_unit();
@@ -271,6 +335,7 @@ module tb_trigger_filter;
     send(make(KIND_ADDRESS, 1, 24'h10, 32'h100));
     settle();
     expect_words("idle", '{});
+    wait_counts();
     expect_value("NOT_FORWARDED_COUNT", not_forwarded_count, 1);
     start_capture();
     expect_value("state after start", trigger_state, 2);
@@ -303,9 +368,11 @@ module tb_trigger_filter;
     expect_words("host command", expected);
     expect_value("TRIGGER_STATUS state", trigger_state, 5);
     expect_value("capture done", capture_done, 1);
+    wait_counts();
     expect_value("NOT_FORWARDED_COUNT", not_forwarded_count, 1);
     pulse(host_trigger);
     cycles(4);
+    wait_counts();
     expect_value("IGNORED_TRIGGER_COUNT", ignored_count, 1);
     finish_case("host_command");
 
@@ -323,6 +390,7 @@ module tb_trigger_filter;
     @(negedge clk) error_line = 1'b0;
     @(negedge clk) error_line = 1'b1;
     cycles(6);
+    wait_counts();
     expect_value("ERROR_LINE_COUNT after a glitch", error_line_count, 0);
     expect_value("state after a glitch", trigger_state, 2);
     // a watchdog pulse of two cycles at its (high) active level fires
@@ -331,6 +399,7 @@ module tb_trigger_filter;
     cycles(2);
     @(negedge clk) watchdog_line = 1'b0;
     cycles(6);
+    wait_counts();
     expect_value("WATCHDOG_LINE_COUNT", watchdog_line_count, 1);
     expect_value("state after a disabled source", trigger_state, 2);
     // count a held line once, and a one-cycle return not at all
@@ -340,12 +409,14 @@ module tb_trigger_filter;
     @(negedge clk) watchdog_line = 1'b1;
     @(negedge clk) watchdog_line = 1'b0;
     cycles(6);
+    wait_counts();
     expect_value("WATCHDOG_LINE_COUNT after a held line", watchdog_line_count, 2);
     // count a return of two cycles again
     @(negedge clk) watchdog_line = 1'b1;
     cycles(2);
     @(negedge clk) watchdog_line = 1'b0;
     cycles(6);
+    wait_counts();
     expect_value("WATCHDOG_LINE_COUNT after a second pulse", watchdog_line_count, 3);
     @(negedge clk) error_line = 1'b0;
     cycles(2);
@@ -353,6 +424,7 @@ module tb_trigger_filter;
     all_closed_empty = 1'b1;
     feed_idle        = 1'b1;
     cycles(12);
+    wait_counts();
     expect_value("ERROR_LINE_COUNT", error_line_count, 1);
     expect_value("TRIGGER source", trigger_source, TRIGGER_ERROR_LINE);
     expect_value("state after the error line", trigger_state, 4);
@@ -528,6 +600,7 @@ module tb_trigger_filter;
     cycles(4);
     expected = '{make(KIND_TIMEBASE, 0, 24'h1, 32'h0), word_a, word_b};
     expect_words("filter", expected);
+    wait_counts();
     expect_value("FILTER_RANGE_DROP_COUNT[0]", range_drop_count[0], 1);
     expect_value("FILTER_RANGE_DROP_COUNT[1]", range_drop_count[1], 2);
     expect_value("FILTER_RANGE_DROP_COUNT[2]", range_drop_count[2], 1);
@@ -538,6 +611,7 @@ module tb_trigger_filter;
     expect_value("FILTER_DROP_COUNT[1]", core_drop_count[1], 1);
     pulse(clear_counts);
     cycles(2);
+    wait_counts();
     expect_value("FILTER_RANGE_DROP_COUNT[1] after clear", range_drop_count[1], 0);
     finish_case("filter_ranges");
 
@@ -548,6 +622,7 @@ module tb_trigger_filter;
     expect_value("state with ARM_MODE 0", trigger_state, 1);
     pulse(host_trigger);
     cycles(4);
+    wait_counts();
     expect_value("IGNORED_TRIGGER_COUNT while disarmed", ignored_count, 1);
     pulse(arm_command);
     expect_value("state after arm", trigger_state, 2);
@@ -571,6 +646,7 @@ module tb_trigger_filter;
     send(make(KIND_ADDRESS, 0, 24'h9, 32'h2));
     settle();
     expect_value("state after 3 words", trigger_state, 2);
+    wait_counts();
     expect_value("IGNORED_TRIGGER_COUNT", ignored_count, 0);
     finish_case("arm_modes");
 
@@ -595,6 +671,7 @@ module tb_trigger_filter;
     expected = '{make(KIND_TIMEBASE, 0, 24'h1, 32'h0), make(KIND_ADDRESS, 4, 24'h2, 32'h4010),
                  make(KIND_SYNC, 1, 24'h2, 32'h5010), word_a, trigger_word(word_a, TRIGGER_ADDRESS_MATCH), word_b};
     expect_words("match", expected);
+    wait_counts();
     expect_value("MATCH_HIT_COUNT[0]", match_hit_count[0], 1);
     expect_value("MATCH_HIT_COUNT[1]", match_hit_count[1], 1);
     expect_value("TRIGGER source", trigger_source, TRIGGER_ADDRESS_MATCH);
@@ -610,6 +687,7 @@ module tb_trigger_filter;
     // a single-bit error in the low bound is repaired before any compare uses it
     scrub_store(stored ^ (72'd1 << 14));
     cycles(10);
+    wait_counts();
     expect_value("MATCH_CORRECTED_COUNT", table_corrected_count, 1);
     scrub_fetch(0, again);
     if (again !== stored) error($sformatf("word 0 after repair is %h", again));
@@ -619,6 +697,7 @@ module tb_trigger_filter;
     if (again !== {secded_encode({53'd0, 11'h400 | 11'h100 | 11'h0ff}), 53'd0, 11'h400 | 11'h100 | 11'h0ff})
       error($sformatf("scrub read of word 3 during a repair is %h", again));
     cycles(10);
+    wait_counts();
     expect_value("MATCH_CORRECTED_COUNT", table_corrected_count, 2);
     // a write-back after a host write to the word is dropped
     scrub_fetch(0, again);
@@ -627,6 +706,7 @@ module tb_trigger_filter;
     scrub_store(again ^ 72'd1);
     expect_value("dropped write-backs", dropped_seen, 1);
     cycles(10);
+    wait_counts();
     expect_value("MATCH_CORRECTED_COUNT after a dropped write-back", table_corrected_count, 2);
     // a double-bit error in entry 1 takes the entry out
     scrub_fetch(2, stored);
@@ -678,6 +758,99 @@ module tb_trigger_filter;
                  word_b, trigger_word(word_b, TRIGGER_ADDRESS_MATCH)};
     expect_words("input parity", expected);
     finish_case("input_parity");
+
+    // ------------------------------------------------------------ counter word errors
+    // NOT_FORWARDED_COUNT is the high half of counter word 1.
+    reset_unit();
+    for (int n = 0; n < 20; n++) send(make(KIND_ADDRESS, 1, 24'(n), 32'h100));
+    settle();
+    wait_counts();
+    expect_value("NOT_FORWARDED_COUNT", not_forwarded_count, 20);
+    // a single-bit error, planted while records keep arriving
+    after_visit(1);
+    if (plant == 2) dut.counters.memory[1] = dut.counters.memory[1] ^ (72'h0c << 32);
+    else            dut.counters.memory[1] = dut.counters.memory[1] ^ (72'h04 << 32);
+    for (int n = 0; n < 30; n++) send(make(KIND_ADDRESS, 2, 24'(n), 32'h200));
+    settle();
+    wait_counts();
+    expect_value("NOT_FORWARDED_COUNT after a single-bit error", not_forwarded_count, 50);
+    expect_value("corrected counter words", count_corrected_count, 1);
+    expect_value("uncorrectable counter words", count_uncorrectable_count, 0);
+    if (secded_syndrome(dut.counters.memory[1]) != 8'h00) error("counter word 1 not written back clean");
+    read_count(3, value);
+    expect_value("NOT_FORWARDED_COUNT read through the port", value, 50);
+    // a double-bit error is reported and counted once
+    after_visit(1);
+    dut.counters.memory[1] = dut.counters.memory[1] ^ (72'h300 << 32);
+    for (int n = 0; n < 5; n++) send(make(KIND_ADDRESS, 3, 24'(n), 32'h300));
+    settle();
+    wait_counts();
+    expect_value("uncorrectable counter words", count_uncorrectable_count, 1);
+    expect_value("uncorrectable reports", count_uncorrectable_seen, 1);
+    expect_value("NOT_FORWARDED_COUNT after a double-bit error", not_forwarded_count, (50 ^ 32'h300) + 5);
+    if (secded_syndrome(dut.counters.memory[1]) != 8'h00) error("counter word 1 not rewritten with new check bits");
+    read_count(25, value);
+    expect_value("COUNT_CORRECTED_COUNT read through the port", value, 1);
+    // the clear empties every counter
+    pulse(clear_counts);
+    wait_counts();
+    expect_value("NOT_FORWARDED_COUNT after a clear", not_forwarded_count, 0);
+    expect_value("corrected counter words after a clear", count_corrected_count, 0);
+    expect_value("uncorrectable counter words after a clear", count_uncorrectable_count, 0);
+    finish_case("counter_errors");
+
+    // ------------------------------------------------------------ an event on every counter in every cycle
+    errors   = 0;
+    rate_rst = 1'b1;
+    for (int k = 0; k < 3; k++) rate_events[k] = '0;
+    cycles(4);
+    rate_rst = 1'b0;
+    cycles(40);
+    rate_cycles = 1000;
+    // lowest bit of the first pending count in the visit state
+    pending_low = $bits(rate_counters.current) - 27 * 4;
+    for (int k = 0; k < 3; k++) rate_events[k] = '1;
+    for (int n = 0; n < rate_cycles; n++) begin
+      @(negedge clk);
+      if (plant == 3 && n == 500) begin
+        rate_counters.control.gen_copy[0].copy.q[pending_low + 2] = ~rate_counters.control.gen_copy[0].copy.q[pending_low + 2];
+        rate_counters.control.gen_copy[1].copy.q[pending_low + 2] = ~rate_counters.control.gen_copy[1].copy.q[pending_low + 2];
+        rate_counters.control.gen_copy[2].copy.q[pending_low + 2] = ~rate_counters.control.gen_copy[2].copy.q[pending_low + 2];
+      end
+    end
+    for (int k = 0; k < 3; k++) rate_events[k] = '0;
+    cycles(40);
+    for (int i = 0; i < 25; i++)
+      expect_value($sformatf("counter %0d after an event in every cycle", i), rate_count[i], rate_cycles);
+    expect_value("corrected words", rate_count[25], 0);
+    expect_value("uncorrectable words", rate_count[26], 0);
+    if (rate_mismatch) error("vote mismatch in the counters alone");
+    finish_case("counter_rate");
+
+    // ------------------------------------------------------------ capture start in the cycle after a firing
+    reset_unit();
+    start_capture();
+    word_a = make(KIND_ADDRESS, 4, 24'h60, 32'h60);
+    send(make(KIND_TIMEBASE, 4, 24'h60, 32'h0));
+    send(word_a);
+    settle();
+    @(negedge clk);
+    host_trigger = 1'b1;
+    @(negedge clk);
+    host_trigger = 1'b0;
+    start        = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    settle();
+    expected = '{make(KIND_TIMEBASE, 4, 24'h60, 32'h0), word_a, trigger_word(word_a, TRIGGER_HOST)};
+    expect_words("firing then start", expected);
+    expect_value("state after the start", trigger_state, 2);
+    word_b = make(KIND_ADDRESS, 4, 24'h61, 32'h61);
+    send(word_b);
+    settle();
+    expected = '{make(KIND_TIMEBASE, 4, 24'h61, 32'h0), word_b};
+    expect_words("after the start", expected);
+    finish_case("trigger_then_start");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -1,7 +1,7 @@
 # Trigger and filter unit: test, lint and out-of-context timing
 
 TRIGGER_RTL    := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_field.sv \
-                  rtl/common/skid_buffer.sv rtl/trigger/trigger_counter.sv \
+                  rtl/common/skid_buffer.sv rtl/trigger/trigger_counters.sv \
                   rtl/trigger/trigger_match_table.sv rtl/trigger/trigger_filter.sv
 TRIGGER_SIM    := $(BUILD)/trigger/sim
 TRIGGER_TIMING := $(BUILD)/trigger/timing
@@ -20,11 +20,22 @@ $(TRIGGER_SIM)/tb_trigger_filter: $(TRIGGER_RTL) tb/unit/trigger/tb_trigger_filt
 	  $(TRIGGER_RTL) tb/unit/trigger/tb_trigger_filter.sv > $(TRIGGER_SIM)/build.log 2>&1 \
 	  || { tail -30 $(TRIGGER_SIM)/build.log; echo "test-trigger: build failed"; exit 1; }
 
-# TRIGGER_PLANT=1 drives a record outside its filter range, which must fail
+# TRIGGER_PLANT=1 drives a record outside its filter range, which must fail.
+# The target then plants a double-bit error where the counter case expects a
+# single-bit one, and upsets one pending count in all three copies, and each
+# of those runs must fail its case.
 test-trigger: $(TRIGGER_SIM)/tb_trigger_filter
 	@echo "test-trigger: running the unit testbench"
 	@$< +plant=$(TRIGGER_PLANT) | tee $(TRIGGER_SIM)/test.log
 	@grep -qx "[1-9][0-9]* passed, 0 failed" $(TRIGGER_SIM)/test.log
+	@for run in "2 counter_errors" "3 counter_rate"; do \
+	  set -- $$run; \
+	  echo "test-trigger: planted fault $$1, case $$2 must fail"; \
+	  $< +plant=$$1 > $(TRIGGER_SIM)/planted$$1.log; \
+	  grep -q "^case $$2: FAIL" $(TRIGGER_SIM)/planted$$1.log \
+	    && echo "test-trigger: planted fault $$1 caught" \
+	    || { echo "test-trigger: planted fault $$1 not caught"; exit 1; }; \
+	done
 
 # Verilator, then the elaboration that synthesis uses
 lint-trigger:

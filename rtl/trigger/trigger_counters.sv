@@ -1,0 +1,234 @@
+// Event counters in block RAM
+module trigger_counters
+  import eltanin_pkg::*;
+#(
+  parameter int EVENTS = 25,
+  localparam int COUNTERS = EVENTS + 2,
+  localparam int WORDS = (COUNTERS + 1) / 2,
+  localparam int ADDRESS_BITS = $clog2(WORDS),
+  localparam int INDEX_BITS = $clog2(COUNTERS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  clear,
+  input  logic [EVENTS-1:0]     event_pulse [3],   // one vector per control copy
+
+  // host read of one counter
+  input  logic                  read,
+  input  logic [INDEX_BITS-1:0] read_index,
+  output logic                  read_ack,
+  output logic [31:0]           read_count,
+
+  // every counter as last written
+  output logic [31:0]           count [COUNTERS],
+  output logic                  corrected,
+  output logic                  uncorrectable,
+  output logic                  mismatch
+);
+
+  localparam int PENDING_BITS = 4;
+  localparam int TAKEN_BITS   = PENDING_BITS + 1;
+
+  // Each word passes four stages, one word per cycle: its read is issued,
+  // its pending events are taken, it is checked and added to, and it is
+  // written back. A word is visited every WORDS cycles, so a pending count
+  // holds at most WORDS events.
+  typedef struct packed {
+    logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
+    logic [1:0][TAKEN_BITS-1:0]            taken;       // events of the word being added to
+    logic [1:0][TAKEN_BITS-1:0]            retained;    // events of a corrected word
+    logic                                  retain_valid;
+    logic [ADDRESS_BITS-1:0]                  retain_word;
+    logic [WORDS-1:0]                      taking;      // one-hot, the word whose events are taken
+    logic [WORDS-1:0]                      zeroing;     // cleared at the word's next visit
+    logic                                  add_zero;    // the word being added to is cleared
+    logic [ADDRESS_BITS-1:0]                  read_word;
+    logic [ADDRESS_BITS-1:0]                  take_word;
+    logic [ADDRESS_BITS-1:0]                  add_word;
+    logic [ADDRESS_BITS-1:0]                  write_word;
+    logic                                  reading;     // a host read waits for its word
+    logic [INDEX_BITS-1:0]                 read_index;
+  } visit_t;
+
+  function automatic visit_t visit_reset();
+    visit_t value;
+    value            = '0;
+    value.zeroing    = '1;
+    value.add_zero   = 1'b1;
+    value.taking     = WORDS'(1) << (WORDS - 1);
+    value.take_word  = ADDRESS_BITS'(WORDS - 1);
+    value.add_word   = ADDRESS_BITS'(WORDS - 2);
+    value.write_word = ADDRESS_BITS'(WORDS - 3);
+    return value;
+  endfunction
+
+  localparam visit_t VISIT_RESET = visit_reset();
+
+  function automatic logic [ADDRESS_BITS-1:0] after(input logic [ADDRESS_BITS-1:0] word);
+    return (word == ADDRESS_BITS'(WORDS - 1)) ? '0 : word + 1'b1;
+  endfunction
+
+  visit_t copy_next  [3];
+  visit_t copy_voted [3];
+  /* verilator lint_off UNUSEDSIGNAL */
+  visit_t current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign current = copy_voted[0];
+
+  // store
+  // Every word is written in every visit, so the write port has no enable
+  // that an upset could take away. Reads and writes never meet on a word.
+  (* ram_style = "block", no_rw_check *)
+  logic [71:0] memory [WORDS];
+  logic [71:0] read_word;
+  logic [71:0] raw_q;
+  logic [71:0] write_q;
+
+  initial begin
+    for (int w = 0; w < WORDS; w++) memory[w] = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    memory[current.write_word] <= write_q;
+    read_word <= memory[current.read_word];
+  end
+
+  // register the word read, because the block RAM's output delay leaves no
+  // room for the check in the same cycle
+  always_ff @(posedge clk) raw_q <= read_word;
+
+  // check the word and add its events
+  logic        adding_zero;
+  logic [7:0]  syndrome;
+  logic [65:0] correction;
+  logic        fixable;
+  logic        broken;
+  logic [32:0] sum [2];
+  logic [63:0] total;
+  logic [71:0] fixed_word;
+  logic [71:0] write_next;
+
+  assign adding_zero = current.add_zero;
+  assign syndrome    = secded_syndrome(raw_q);
+  assign correction  = secded_correct(raw_q[63:0], syndrome);
+  assign fixable     = !adding_zero && correction[65:64] == ECC_CORRECTED;
+  assign broken      = !adding_zero && correction[65:64] == ECC_UNCORRECTABLE;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      sum[h] = {1'b0, adding_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(current.taken[h]);
+      total[32 * h +: 32] = sum[h][32] ? 32'hFFFF_FFFF : sum[h][31:0];
+    end
+  end
+
+  // A corrected word is written back as corrected, and its events wait for
+  // its next visit. An uncorrectable word takes its events and new check
+  // bits, so it is counted once.
+  assign fixed_word = {raw_q[71:64] ^ (($countones(syndrome) == 1) ? syndrome : 8'h00), correction[63:0]};
+  assign write_next = fixable ? fixed_word : {secded_encode(total), total};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) write_q <= '0;
+    else     write_q <= write_next;
+  end
+
+  // each copy steps from its own vote and its own events
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    always_comb begin
+      visit_t                 c;
+      visit_t                 n;
+      logic [COUNTERS-1:0]    arrived;
+      logic [1:0][TAKEN_BITS-1:0] held;
+      logic                   retain_hit;
+
+      c = copy_voted[k];
+      n = c;
+
+      arrived = {broken, fixable, event_pulse[k]};
+
+      // advance the stages
+      n.read_word  = after(c.read_word);
+      n.take_word  = c.read_word;
+      n.add_word   = c.take_word;
+      n.write_word = c.add_word;
+      for (int w = 0; w < WORDS; w++) n.taking[w] = c.read_word == ADDRESS_BITS'(w);
+
+      // take the events of one word, with those kept from a corrected visit
+      held = '0;
+      for (int w = 0; w < WORDS; w++)
+        if (c.taking[w])
+          for (int h = 0; h < 2; h++)
+            if (2 * w + h < COUNTERS) held[h] = TAKEN_BITS'(c.pending[2 * w + h]);
+      retain_hit = c.retain_valid && c.retain_word == c.take_word;
+      for (int h = 0; h < 2; h++) n.taken[h] = held[h] + (retain_hit ? c.retained[h] : '0);
+      if (retain_hit) n.retain_valid = 1'b0;
+
+      for (int i = 0; i < COUNTERS; i++)
+        n.pending[i] = (c.taking[i / 2] ? '0 : c.pending[i]) + PENDING_BITS'(arrived[i]);
+
+      // keep the events of a corrected word for its next visit
+      if (fixable) begin
+        n.retain_valid = 1'b1;
+        n.retain_word  = c.add_word;
+        n.retained     = c.taken;
+      end
+      n.add_zero            = c.zeroing[c.take_word];
+      n.zeroing[c.add_word] = 1'b0;
+
+      // host read, answered as the word is written
+      if (c.reading && c.write_word == c.read_index[INDEX_BITS-1:1]) n.reading = 1'b0;
+      if (read) begin
+        n.reading    = 1'b1;
+        n.read_index = read_index;
+      end
+
+      // An event in the cycle of the clear is counted after it. Events
+      // taken before it are dropped, and every word is written as zero plus
+      // its new events at its next visit.
+      if (clear) begin
+        for (int i = 0; i < COUNTERS; i++) n.pending[i] = PENDING_BITS'(arrived[i]);
+        n.taken        = '0;
+        n.retain_valid = 1'b0;
+        n.zeroing      = '1;
+        n.add_zero     = 1'b1;
+      end
+
+      copy_next[k] = n;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tmr_field #(.WIDTH($bits(visit_t)), .RESET_VALUE(VISIT_RESET)) control (
+    .clk        (clk),
+    .rst        (rst),
+    .copy_next  (copy_next),
+    .copy_voted (copy_voted),
+    .value      (),
+    .mismatch   (mismatch)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // show each counter as written
+  // An upset of these registers lasts until the word's next visit.
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_count
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)                                           count[i] <= '0;
+      else if (current.write_word == ADDRESS_BITS'(i / 2)) count[i] <= write_q[32 * (i % 2) +: 32];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_ack      <= 1'b0;
+      read_count    <= '0;
+      corrected     <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      read_ack      <= current.reading && current.write_word == current.read_index[INDEX_BITS-1:1];
+      if (current.reading) read_count <= write_q[32 * current.read_index[0] +: 32];
+      corrected     <= fixable;
+      uncorrectable <= broken;
+    end
+  end
+
+endmodule
