@@ -1133,6 +1133,16 @@ stands for source :math:`n`.
      - RC
      - 0
      - table words corrected by the unit's repair
+   * - 0x0437
+     - COUNT_CORRECTED_COUNT
+     - RC
+     - 0
+     - counter words corrected at their visit
+   * - 0x0438
+     - COUNT_UNCORRECTABLE_COUNT
+     - RC
+     - 0
+     - counter words found uncorrectable at their visit
    * - 0x0440
      - FILTER_KIND
      - RW
@@ -1195,6 +1205,29 @@ unit's scrub port:
    * - ``scrub_dropped``
      - from unit
      - the write-back was dropped, in the cycle of ``scrub_write``
+
+The event counters (RC registers above) are kept in a block RAM with SECDED
+(see the specification, section Event counters). The register bridge reads
+one counter through the unit's counter read port, and the answer comes at
+the counter word's next write, within 16 decode cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``count_read``, ``count_index[4:0]``
+     - to unit
+     - read counter ``count_index``, one cycle, with the index of the
+       specification's counter table
+   * - ``count_ack``, ``count_data[31:0]``
+     - from unit
+     - the count, one cycle
+   * - ``count_uncorrectable``
+     - from unit
+     - a counter word was found uncorrectable, one cycle
 
 SDRAM capture (0x0500)
 ----------------------

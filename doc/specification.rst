@@ -2045,6 +2045,69 @@ The unit decides whether to drop a record as the record enters its input
 skid buffer. A filter setting written while records are held there therefore
 acts only on the records that enter after the write.
 
+Event counters
+--------------
+
+The unit's 25 event counters, and two counts of the counter store's own
+errors, are held in one block RAM as 14 SECDED(72,64) words of two counts
+each. Every count saturates at 0xFFFFFFFF. The clear input sets every count
+to 0 and counts an event of the same cycle after it. The counter index below
+is the index of the host read port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Word
+     - Bits 31:0 (even index)
+     - Bits 63:32 (odd index)
+   * - 0
+     - 0: IGNORED_TRIGGER_COUNT
+     - 1: ERROR_LINE_COUNT
+   * - 1
+     - 2: WATCHDOG_LINE_COUNT
+     - 3: NOT_FORWARDED_COUNT
+   * - 2 to 5
+     - 4 + e: MATCH_HIT_COUNT[e], e even
+     - 4 + e: MATCH_HIT_COUNT[e], e odd
+   * - 6 to 9
+     - 12 + c: FILTER_DROP_COUNT[c], c even
+     - 12 + c: FILTER_DROP_COUNT[c], c odd
+   * - 10 and 11
+     - 20 + r: FILTER_RANGE_DROP_COUNT[r], r even
+     - 20 + r: FILTER_RANGE_DROP_COUNT[r], r odd
+   * - 12
+     - 24: MATCH_CORRECTED_COUNT
+     - 25: COUNT_CORRECTED_COUNT
+   * - 13
+     - 26: COUNT_UNCORRECTABLE_COUNT
+     - always 0
+
+Each control copy notes the events of its own decision in registers of its
+own and adds them to its own pending count of every counter, 4 bits wide and
+triplicated like the control state. The words are visited in turn, one per
+cycle, by a pipeline of four stages: the read of the word, the take of its
+two pending counts, the check and the add, and the write. A word is therefore
+visited every 14 cycles, and a counter gains at most one event a cycle, so a
+pending count holds at most 14 events. A word is written at every visit, so
+the write port has no enable.
+
+The check and the add run side by side on the word as read. A word with no
+error, or with an uncorrectable one, is written with its events added and new
+check bits. A corrected word is written back as corrected, and its events are
+kept in a triplicated slot and added at its next visit. An uncorrectable word
+is thus counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
+``count_uncorrectable`` output, and its counts are those read, as the
+specification allows for an uncorrectable word. A corrected word is counted
+in COUNT_CORRECTED_COUNT. A second corrected word within one round, before
+the first one's events are added, overwrites the slot and loses its events.
+
+An event shows in its count within 18 cycles, or 32 cycles when its word is
+corrected in between. The host reads a count through the unit's counter read
+port, which answers at the word's next write, within 16 cycles. The unit also
+shows every count as last written, in registers that the next visit of the
+word rewrites, for the register stand-ins of the top level.
+
 
 SDRAM capture
 =============
