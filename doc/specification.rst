@@ -2086,23 +2086,25 @@ is the index of the host read port.
 Each control copy notes the events of its own decision in registers of its
 own and adds them to its own pending count of every counter, 4 bits wide and
 triplicated like the control state. The words are visited in turn, one per
-cycle, by a pipeline of four stages: the read of the word, the take of its
-two pending counts, the check and the add, and the write. A word is therefore
-visited every 14 cycles, and a counter gains at most one event a cycle, so a
-pending count holds at most 14 events. A word is written at every visit, so
-the write port has no enable.
+cycle, by a pipeline of five stages: the read of the word, the take of its
+two pending counts, the add and the syndrome, the choice of the word to
+write, and the write. A word is therefore visited every 14 cycles, and a
+counter gains at most one event a cycle, so a pending count holds at most 14
+events. A word is written at every visit, so the write port has no enable.
 
-The check and the add run side by side on the word as read. A word with no
-error, or with an uncorrectable one, is written with its events added and new
-check bits. A corrected word is written back as corrected, and its events are
-kept in a triplicated slot and added at its next visit. An uncorrectable word
+The add runs on the word as read, beside its syndrome, and the sum is
+registered with its new check bits, so an upset of the sum or of the word
+being written reaches the store as a single-bit error that the next visit
+corrects. A word with no error, or with an uncorrectable one, is written
+with its events added. A corrected word is written back as corrected, and
+its events are kept in a triplicated slot and added at its next visit. An uncorrectable word
 is thus counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
 ``count_uncorrectable`` output, and its counts are those read, as the
 specification allows for an uncorrectable word. A corrected word is counted
 in COUNT_CORRECTED_COUNT. A second corrected word within one round, before
 the first one's events are added, overwrites the slot and loses its events.
 
-An event shows in its count within 18 cycles, or 32 cycles when its word is
+An event shows in its count within 19 cycles, or 33 cycles when its word is
 corrected in between. The host reads a count through the unit's counter read
 port, which answers at the word's next write, within 16 cycles. The unit also
 shows every count as last written, in registers that the next visit of the

@@ -29,36 +29,41 @@ module trigger_counters
   localparam int PENDING_BITS = 4;
   localparam int TAKEN_BITS   = PENDING_BITS + 1;
 
-  // Each word passes four stages, one word per cycle: its read is issued,
-  // its pending events are taken, it is checked and added to, and it is
-  // written back. A word is visited every WORDS cycles, so a pending count
-  // holds at most WORDS events.
+  // Each word passes five stages, one word per cycle: its read is issued,
+  // its pending events are taken, it is checked and added to, the word to
+  // write is chosen, and it is written. A word is visited every WORDS
+  // cycles, so a pending count holds at most WORDS events.
   typedef struct packed {
     logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
     logic [1:0][TAKEN_BITS-1:0]            taken;       // events of the word being added to
+    logic [1:0][TAKEN_BITS-1:0]            chosen;      // the same a stage later
     logic [1:0][TAKEN_BITS-1:0]            retained;    // events of a corrected word
     logic                                  retain_valid;
-    logic [ADDRESS_BITS-1:0]                  retain_word;
+    logic [ADDRESS_BITS-1:0]               retain_word;
     logic [WORDS-1:0]                      taking;      // one-hot, the word whose events are taken
     logic [WORDS-1:0]                      zeroing;     // cleared at the word's next visit
     logic                                  add_zero;    // the word being added to is cleared
-    logic [ADDRESS_BITS-1:0]                  read_word;
-    logic [ADDRESS_BITS-1:0]                  take_word;
-    logic [ADDRESS_BITS-1:0]                  add_word;
-    logic [ADDRESS_BITS-1:0]                  write_word;
+    logic                                  choose_zero;
+    logic [ADDRESS_BITS-1:0]               read_word;
+    logic [ADDRESS_BITS-1:0]               take_word;
+    logic [ADDRESS_BITS-1:0]               add_word;
+    logic [ADDRESS_BITS-1:0]               choose_word;
+    logic [ADDRESS_BITS-1:0]               write_word;
     logic                                  reading;     // a host read waits for its word
     logic [INDEX_BITS-1:0]                 read_index;
   } visit_t;
 
   function automatic visit_t visit_reset();
     visit_t value;
-    value            = '0;
-    value.zeroing    = '1;
-    value.add_zero   = 1'b1;
-    value.taking     = WORDS'(1) << (WORDS - 1);
-    value.take_word  = ADDRESS_BITS'(WORDS - 1);
-    value.add_word   = ADDRESS_BITS'(WORDS - 2);
-    value.write_word = ADDRESS_BITS'(WORDS - 3);
+    value             = '0;
+    value.zeroing     = '1;
+    value.add_zero    = 1'b1;
+    value.choose_zero = 1'b1;
+    value.taking      = WORDS'(1) << (WORDS - 1);
+    value.take_word   = ADDRESS_BITS'(WORDS - 1);
+    value.add_word    = ADDRESS_BITS'(WORDS - 2);
+    value.choose_word = ADDRESS_BITS'(WORDS - 3);
+    value.write_word  = ADDRESS_BITS'(WORDS - 4);
     return value;
   endfunction
 
@@ -97,49 +102,59 @@ module trigger_counters
   // room for the check in the same cycle
   always_ff @(posedge clk) raw_q <= read_word;
 
-  // check the word and add its events
-  logic        adding_zero;
-  logic [7:0]  syndrome;
-  logic [65:0] correction;
-  logic        fixable;
-  logic        broken;
+  // add the events to the word as read, and take its syndrome
+  // The sum is registered with its check bits, so an upset of either
+  // register is a single-bit error of the word written, which its next
+  // visit corrects.
   logic [32:0] sum [2];
   logic [63:0] total;
-  logic [71:0] fixed_word;
-  logic [71:0] write_next;
-
-  assign adding_zero = current.add_zero;
-  assign syndrome    = secded_syndrome(raw_q);
-  assign correction  = secded_correct(raw_q[63:0], syndrome);
-  assign fixable     = !adding_zero && correction[65:64] == ECC_CORRECTED;
-  assign broken      = !adding_zero && correction[65:64] == ECC_UNCORRECTABLE;
+  logic [63:0] total_q;
+  logic [7:0]  total_check_q;
+  logic [71:0] read_q;
+  logic [7:0]  syndrome_q;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      sum[h] = {1'b0, adding_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(current.taken[h]);
+      sum[h] = {1'b0, current.add_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(current.taken[h]);
       total[32 * h +: 32] = sum[h][32] ? 32'hFFFF_FFFF : sum[h][31:0];
     end
   end
 
+  always_ff @(posedge clk) begin
+    total_q       <= total;
+    total_check_q <= secded_encode(total);
+    read_q        <= raw_q;
+    syndrome_q    <= secded_syndrome(raw_q);
+  end
+
+  // choose the word to write
   // A corrected word is written back as corrected, and its events wait for
   // its next visit. An uncorrectable word takes its events and new check
   // bits, so it is counted once.
-  assign fixed_word = {raw_q[71:64] ^ (($countones(syndrome) == 1) ? syndrome : 8'h00), correction[63:0]};
-  assign write_next = fixable ? fixed_word : {secded_encode(total), total};
+  logic [65:0] correction;
+  logic        fixable;
+  logic        broken;
+  logic [71:0] fixed_word;
+
+  assign correction = secded_correct(read_q[63:0], syndrome_q);
+  assign fixable    = !current.choose_zero && correction[65:64] == ECC_CORRECTED;
+  assign broken     = !current.choose_zero && correction[65:64] == ECC_UNCORRECTABLE;
+  assign fixed_word = {read_q[71:64] ^ (($countones(syndrome_q) == 1) ? syndrome_q : 8'h00), correction[63:0]};
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) write_q <= '0;
-    else     write_q <= write_next;
+    if (rst)          write_q <= '0;
+    else if (fixable) write_q <= fixed_word;
+    else              write_q <= {total_check_q, total_q};
   end
 
   // each copy steps from its own vote and its own events
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     always_comb begin
-      visit_t                 c;
-      visit_t                 n;
-      logic [COUNTERS-1:0]    arrived;
+      visit_t                     c;
+      visit_t                     n;
+      logic [COUNTERS-1:0]        arrived;
       logic [1:0][TAKEN_BITS-1:0] held;
-      logic                   retain_hit;
+      logic                       retain_hit;
 
       c = copy_voted[k];
       n = c;
@@ -147,11 +162,16 @@ module trigger_counters
       arrived = {broken, fixable, event_pulse[k]};
 
       // advance the stages
-      n.read_word  = after(c.read_word);
-      n.take_word  = c.read_word;
-      n.add_word   = c.take_word;
-      n.write_word = c.add_word;
+      n.read_word   = after(c.read_word);
+      n.take_word   = c.read_word;
+      n.add_word    = c.take_word;
+      n.choose_word = c.add_word;
+      n.write_word  = c.choose_word;
       for (int w = 0; w < WORDS; w++) n.taking[w] = c.read_word == ADDRESS_BITS'(w);
+      n.add_zero    = c.zeroing[c.take_word];
+      n.choose_zero = c.add_zero;
+      n.chosen      = c.taken;
+      n.zeroing[c.add_word] = 1'b0;
 
       // take the events of one word, with those kept from a corrected visit
       held = '0;
@@ -169,11 +189,9 @@ module trigger_counters
       // keep the events of a corrected word for its next visit
       if (fixable) begin
         n.retain_valid = 1'b1;
-        n.retain_word  = c.add_word;
-        n.retained     = c.taken;
+        n.retain_word  = c.choose_word;
+        n.retained     = c.chosen;
       end
-      n.add_zero            = c.zeroing[c.take_word];
-      n.zeroing[c.add_word] = 1'b0;
 
       // host read, answered as the word is written
       if (c.reading && c.write_word == c.read_index[INDEX_BITS-1:1]) n.reading = 1'b0;
@@ -188,6 +206,7 @@ module trigger_counters
       if (clear) begin
         for (int i = 0; i < COUNTERS; i++) n.pending[i] = PENDING_BITS'(arrived[i]);
         n.taken        = '0;
+        n.chosen       = '0;
         n.retain_valid = 1'b0;
         n.zeroing      = '1;
         n.add_zero     = 1'b1;

@@ -779,6 +779,21 @@ module tb_trigger_filter;
     if (secded_syndrome(dut.counters.memory[1]) != 8'h00) error("counter word 1 not written back clean");
     read_count(3, value);
     expect_value("NOT_FORWARDED_COUNT read through the port", value, 50);
+    // upsets of the sum and of the word written, each a single-bit error of the stored word
+    fork
+      for (int n = 0; n < 40; n++) send(make(KIND_ADDRESS, 2, 24'(n), 32'h200));
+      begin
+        do @(negedge clk); while (dut.counters.current.choose_word != 4'd1);
+        dut.counters.total_q[35] = ~dut.counters.total_q[35];
+        cycles(20);
+        do @(negedge clk); while (dut.counters.current.write_word != 4'd1);
+        dut.counters.write_q[40] = ~dut.counters.write_q[40];
+      end
+    join
+    settle();
+    wait_counts();
+    expect_value("NOT_FORWARDED_COUNT after upsets of the sum and the written word", not_forwarded_count, 90);
+    expect_value("corrected counter words after the pipeline upsets", count_corrected_count, 3);
     // a double-bit error is reported and counted once
     after_visit(1);
     dut.counters.memory[1] = dut.counters.memory[1] ^ (72'h300 << 32);
@@ -787,10 +802,11 @@ module tb_trigger_filter;
     wait_counts();
     expect_value("uncorrectable counter words", count_uncorrectable_count, 1);
     expect_value("uncorrectable reports", count_uncorrectable_seen, 1);
-    expect_value("NOT_FORWARDED_COUNT after a double-bit error", not_forwarded_count, (50 ^ 32'h300) + 5);
+    expect_value("corrected counter words", count_corrected_count, 3);
+    expect_value("NOT_FORWARDED_COUNT after a double-bit error", not_forwarded_count, (90 ^ 32'h300) + 5);
     if (secded_syndrome(dut.counters.memory[1]) != 8'h00) error("counter word 1 not rewritten with new check bits");
     read_count(25, value);
-    expect_value("COUNT_CORRECTED_COUNT read through the port", value, 1);
+    expect_value("COUNT_CORRECTED_COUNT read through the port", value, 3);
     // the clear empties every counter
     pulse(clear_counts);
     wait_counts();
