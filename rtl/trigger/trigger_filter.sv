@@ -411,19 +411,28 @@ module trigger_filter
   assign decided = record_t'(decide_record);
 
   // bound compares: the record moving on, and the record held for a recheck
+  // Each key is compared in both forms, as a TIMEBASE and with the upper
+  // bits held as state, and the kind picks a result. A key chosen ahead of
+  // one compare was mapped to LUTs and put nine levels between the votes
+  // and the flags, where a borrow chain puts one.
   logic        held_above;
   logic        decided_above;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [48:0] held_own_borrow;
+  logic [48:0] held_upper_borrow;
+  logic [48:0] decided_own_borrow;
+  logic [48:0] decided_upper_borrow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    logic [47:0] held_key;
-    logic [47:0] decided_key;
-    held_key      = (held.kind == KIND_TIMEBASE) ? {held.payload[23:0], held.time_low}
-                                                 : {current.tail_upper, held.time_low};
-    decided_key   = (decided.kind == KIND_TIMEBASE) ? {decided.payload[23:0], decided.time_low}
-                                                    : {current.upper, decided.time_low};
-    held_above    = current.bound_none || held_key > current.bound;
-    decided_above = current.bound_none || decided_key > current.bound;
-  end
+  assign held_own_borrow      = {1'b0, current.bound} - {1'b0, held.payload[23:0], held.time_low};
+  assign held_upper_borrow    = {1'b0, current.bound} - {1'b0, current.tail_upper, held.time_low};
+  assign decided_own_borrow   = {1'b0, current.bound} - {1'b0, decided.payload[23:0], decided.time_low};
+  assign decided_upper_borrow = {1'b0, current.bound} - {1'b0, current.upper, decided.time_low};
+
+  assign held_above    = current.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
+                                                                             : held_upper_borrow[48]);
+  assign decided_above = current.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
+                                                                                : decided_upper_borrow[48]);
 
   // flags shared by the copies
   flags_t held_flags;

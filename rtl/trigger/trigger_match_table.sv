@@ -161,11 +161,18 @@ module trigger_match_table
     always_comb begin
       repair_t                 s;
       logic [WORDS-1:0]        pending;
+      logic [WORDS-1:0]        lowest;
       logic [ADDRESS_BITS-1:0] first;
       s       = copy_voted[k];
       pending = error_q[k] & ~s.lost;
-      first   = '0;
-      for (int w = WORDS - 1; w >= 0; w--) if (pending[w]) first = ADDRESS_BITS'(w);
+
+      // lowest flagged word, one-hot and then as its address
+      // A loop of priority selects became a chain of eight LUT levels.
+      for (int w = 0; w < WORDS; w++) lowest[w] = pending[w] && (pending & WORDS'((1 << w) - 1)) == '0;
+      first = '0;
+      for (int w = 0; w < WORDS; w++)
+        for (int b = 0; b < ADDRESS_BITS; b++)
+          if (w[b]) first[b] = first[b] | lowest[w];
 
       case (s.phase)
         REPAIR_IDLE: begin
