@@ -1209,7 +1209,7 @@ unit's scrub port:
 The event counters (RC registers above) are kept in a block RAM with SECDED
 (see the specification, section Event counters). The register bridge reads
 one counter through the unit's counter read port, and the answer comes at
-the counter word's next write, within 16 decode cycles:
+the counter word's next write, within 15 decode cycles:
 
 .. list-table::
    :header-rows: 1

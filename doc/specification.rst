@@ -2086,29 +2086,31 @@ is the index of the host read port.
 Each control copy notes the events of its own decision in registers of its
 own and adds them to its own pending count of every counter, 4 bits wide and
 triplicated like the control state. The words are visited in turn, one per
-cycle, by a pipeline of five stages: the read of the word, the take of its
-two pending counts, the add and the syndrome, the choice of the word to
-write, and the write. A word is therefore visited every 14 cycles, and a
-counter gains at most one event a cycle, so a pending count holds at most 14
-events. A word is written at every visit, so the write port has no enable.
+cycle, by a pipeline of five stages: the read of the word with the take of
+its two pending counts, the add of any events kept from its last visit, the
+sum and the syndrome, the choice of the word to write, and the write. A word
+is therefore visited every 14 cycles, and a counter gains at most one event a
+cycle, so a pending count holds at most 14 events. A word is written at every
+visit, so the write port has no enable.
 
-The add runs on the word as read, beside its syndrome, and the sum is
+The sum is formed on the word as read, beside its syndrome, and is
 registered with its new check bits, so an upset of the sum or of the word
 being written reaches the store as a single-bit error that the next visit
-corrects. A word with no error, or with an uncorrectable one, is written
-with its events added. A corrected word is written back as corrected, and
-its events are kept in a triplicated slot and added at its next visit. An uncorrectable word
-is thus counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
-``count_uncorrectable`` output, and its counts are those read, as the
-specification allows for an uncorrectable word. A corrected word is counted
-in COUNT_CORRECTED_COUNT. A second corrected word within one round, before
-the first one's events are added, overwrites the slot and loses its events.
+corrects. A word with a zero syndrome is written with its events added. A
+word with an error is written back corrected, or as read when it is
+uncorrectable, and its events are kept in a triplicated slot. Its next visit
+adds them and writes an uncorrectable word with new check bits, so the word
+is counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
+``count_uncorrectable`` output, with the counts as read. A corrected word is
+counted in COUNT_CORRECTED_COUNT. A second word with an error within one
+round, before the first one's events are added, takes the slot and the first
+one's events are lost.
 
-An event shows in its count within 19 cycles, or 33 cycles when its word is
-corrected in between. The host reads a count through the unit's counter read
-port, which answers at the word's next write, within 16 cycles. The unit also
-shows every count as last written, in registers that the next visit of the
-word rewrites, for the register stand-ins of the top level.
+An event shows in its count within 20 cycles, or 34 cycles when its word is
+written back in between. The host reads a count through the unit's counter
+read port, which answers at the word's next write, within 15 cycles. The
+unit also shows every count as last written, in registers that the next
+visit of the word rewrites, for the register stand-ins of the top level.
 
 
 SDRAM capture

@@ -29,21 +29,26 @@ module trigger_counters
   localparam int PENDING_BITS = 4;
   localparam int TAKEN_BITS   = PENDING_BITS + 1;
 
-  // Each word passes five stages, one word per cycle: its read is issued,
-  // its pending events are taken, it is checked and added to, the word to
-  // write is chosen, and it is written. A word is visited every WORDS
-  // cycles, so a pending count holds at most WORDS events.
+  // Each word passes five stages, one word per cycle: its read is issued and
+  // its pending events are taken, the events kept from an earlier visit are
+  // added to them, the sum and the syndrome are formed, the word to write is
+  // chosen, and it is written. A word is visited every WORDS cycles, so a
+  // pending count holds at most WORDS events.
   typedef struct packed {
     logic [COUNTERS-1:0][PENDING_BITS-1:0] pending;
-    logic [1:0][TAKEN_BITS-1:0]            taken;       // events of the word being added to
+    logic [1:0][PENDING_BITS-1:0]          held;        // events taken from pending
+    logic [1:0][TAKEN_BITS-1:0]            taken;       // the same with the kept ones, at the add
     logic [1:0][TAKEN_BITS-1:0]            chosen;      // the same a stage later
-    logic [1:0][TAKEN_BITS-1:0]            retained;    // events of a corrected word
-    logic                                  retain_valid;
-    logic [ADDRESS_BITS-1:0]               retain_word;
-    logic [WORDS-1:0]                      taking;      // one-hot, the word whose events are taken
+    logic [1:0][TAKEN_BITS-1:0]            kept;        // events of a word written back as read
+    logic                                  keep_valid;
+    logic [ADDRESS_BITS-1:0]               keep_word;
+    logic                                  accept_valid; // re-encode an uncorrectable word
+    logic [ADDRESS_BITS-1:0]               accept_word;
+    logic [WORDS-1:0]                      taking;      // one-hot, the word being read
     logic [WORDS-1:0]                      zeroing;     // cleared at the word's next visit
-    logic                                  add_zero;    // the word being added to is cleared
+    logic                                  add_zero;
     logic                                  choose_zero;
+    logic                                  choose_accept;
     logic [ADDRESS_BITS-1:0]               read_word;
     logic [ADDRESS_BITS-1:0]               take_word;
     logic [ADDRESS_BITS-1:0]               add_word;
@@ -59,7 +64,7 @@ module trigger_counters
     value.zeroing     = '1;
     value.add_zero    = 1'b1;
     value.choose_zero = 1'b1;
-    value.taking      = WORDS'(1) << (WORDS - 1);
+    value.taking      = WORDS'(1);
     value.take_word   = ADDRESS_BITS'(WORDS - 1);
     value.add_word    = ADDRESS_BITS'(WORDS - 2);
     value.choose_word = ADDRESS_BITS'(WORDS - 3);
@@ -128,38 +133,51 @@ module trigger_counters
   end
 
   // choose the word to write
-  // A corrected word is written back as corrected, and its events wait for
-  // its next visit. An uncorrectable word takes its events and new check
-  // bits, so it is counted once.
+  // A word that shows an error is written back corrected, or as read when
+  // uncorrectable, and its events are kept for its next visit. That visit
+  // adds them, and re-encodes an uncorrectable word, which is counted once.
+  // The choice needs only a nonzero syndrome, and the outcome is classified
+  // beside it for the counts.
   logic [65:0] correction;
-  logic        fixable;
-  logic        broken;
+  logic        flagged;
+  logic        keeping;
+  logic        fixable_q;
+  logic        broken_q;
   logic [71:0] fixed_word;
 
   assign correction = secded_correct(read_q[63:0], syndrome_q);
-  assign fixable    = !current.choose_zero && correction[65:64] == ECC_CORRECTED;
-  assign broken     = !current.choose_zero && correction[65:64] == ECC_UNCORRECTABLE;
+  assign flagged    = syndrome_q != 8'h00;
+  assign keeping    = flagged && !current.choose_zero && !current.choose_accept;
   assign fixed_word = {read_q[71:64] ^ (($countones(syndrome_q) == 1) ? syndrome_q : 8'h00), correction[63:0]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)          write_q <= '0;
-    else if (fixable) write_q <= fixed_word;
+    else if (keeping) write_q <= fixed_word;
     else              write_q <= {total_check_q, total_q};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fixable_q <= 1'b0;
+      broken_q  <= 1'b0;
+    end else begin
+      fixable_q <= !current.choose_zero && !current.choose_accept && correction[65:64] == ECC_CORRECTED;
+      broken_q  <= !current.choose_zero && !current.choose_accept && correction[65:64] == ECC_UNCORRECTABLE;
+    end
   end
 
   // each copy steps from its own vote and its own events
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     always_comb begin
-      visit_t                     c;
-      visit_t                     n;
-      logic [COUNTERS-1:0]        arrived;
-      logic [1:0][TAKEN_BITS-1:0] held;
-      logic                       retain_hit;
+      visit_t              c;
+      visit_t              n;
+      logic [COUNTERS-1:0] arrived;
+      logic                keep_hit;
 
       c = copy_voted[k];
       n = c;
 
-      arrived = {broken, fixable, event_pulse[k]};
+      arrived = {broken_q, fixable_q, event_pulse[k]};
 
       // advance the stages
       n.read_word   = after(c.read_word);
@@ -167,30 +185,37 @@ module trigger_counters
       n.add_word    = c.take_word;
       n.choose_word = c.add_word;
       n.write_word  = c.choose_word;
-      for (int w = 0; w < WORDS; w++) n.taking[w] = c.read_word == ADDRESS_BITS'(w);
-      n.add_zero    = c.zeroing[c.take_word];
-      n.choose_zero = c.add_zero;
-      n.chosen      = c.taken;
-      n.zeroing[c.add_word] = 1'b0;
+      for (int w = 0; w < WORDS; w++) n.taking[w] = after(c.read_word) == ADDRESS_BITS'(w);
 
-      // take the events of one word, with those kept from a corrected visit
-      held = '0;
+      // take the events of the word being read
+      n.held = '0;
       for (int w = 0; w < WORDS; w++)
-        if (c.taking[w])
-          for (int h = 0; h < 2; h++)
-            if (2 * w + h < COUNTERS) held[h] = TAKEN_BITS'(c.pending[2 * w + h]);
-      retain_hit = c.retain_valid && c.retain_word == c.take_word;
-      for (int h = 0; h < 2; h++) n.taken[h] = held[h] + (retain_hit ? c.retained[h] : '0);
-      if (retain_hit) n.retain_valid = 1'b0;
-
+        for (int h = 0; h < 2; h++)
+          if (2 * w + h < COUNTERS && c.taking[w]) n.held[h] = n.held[h] | c.pending[2 * w + h];
       for (int i = 0; i < COUNTERS; i++)
         n.pending[i] = (c.taking[i / 2] ? '0 : c.pending[i]) + PENDING_BITS'(arrived[i]);
 
-      // keep the events of a corrected word for its next visit
-      if (fixable) begin
-        n.retain_valid = 1'b1;
-        n.retain_word  = c.choose_word;
-        n.retained     = c.chosen;
+      // add the events kept from the word's last visit
+      keep_hit = c.keep_valid && c.keep_word == c.take_word;
+      for (int h = 0; h < 2; h++) n.taken[h] = TAKEN_BITS'(c.held[h]) + (keep_hit ? c.kept[h] : '0);
+      if (keep_hit) n.keep_valid = 1'b0;
+      n.add_zero = c.zeroing[c.take_word];
+
+      n.chosen        = c.taken;
+      n.choose_zero   = c.add_zero;
+      n.choose_accept = c.accept_valid && c.accept_word == c.add_word;
+      n.zeroing[c.add_word] = 1'b0;
+
+      // keep the events of a word written back as read
+      if (flagged && !c.choose_zero && !c.choose_accept) begin
+        n.keep_valid = 1'b1;
+        n.keep_word  = c.choose_word;
+        n.kept       = c.chosen;
+      end
+      if (c.choose_accept) n.accept_valid = 1'b0;
+      if (broken_q) begin
+        n.accept_valid = 1'b1;
+        n.accept_word  = c.write_word;
       end
 
       // host read, answered as the word is written
@@ -205,9 +230,11 @@ module trigger_counters
       // its new events at its next visit.
       if (clear) begin
         for (int i = 0; i < COUNTERS; i++) n.pending[i] = PENDING_BITS'(arrived[i]);
+        n.held         = '0;
         n.taken        = '0;
         n.chosen       = '0;
-        n.retain_valid = 1'b0;
+        n.keep_valid   = 1'b0;
+        n.accept_valid = 1'b0;
         n.zeroing      = '1;
         n.add_zero     = 1'b1;
       end
@@ -231,23 +258,22 @@ module trigger_counters
   // An upset of these registers lasts until the word's next visit.
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_count
     always_ff @(posedge clk or posedge rst) begin
-      if (rst)                                           count[i] <= '0;
+      if (rst)                                             count[i] <= '0;
       else if (current.write_word == ADDRESS_BITS'(i / 2)) count[i] <= write_q[32 * (i % 2) +: 32];
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_ack      <= 1'b0;
-      read_count    <= '0;
-      corrected     <= 1'b0;
-      uncorrectable <= 1'b0;
+      read_ack   <= 1'b0;
+      read_count <= '0;
     end else begin
-      read_ack      <= current.reading && current.write_word == current.read_index[INDEX_BITS-1:1];
+      read_ack <= current.reading && current.write_word == current.read_index[INDEX_BITS-1:1];
       if (current.reading) read_count <= write_q[32 * current.read_index[0] +: 32];
-      corrected     <= fixable;
-      uncorrectable <= broken;
     end
   end
+
+  assign corrected     = fixable_q;
+  assign uncorrectable = broken_q;
 
 endmodule
