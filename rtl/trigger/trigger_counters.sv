@@ -110,7 +110,12 @@ module trigger_counters
   // add the events to the word as read, and take its syndrome
   // The sum is registered with its check bits, so an upset of either
   // register is a single-bit error of the word written, which its next
-  // visit corrects.
+  // visit corrects. The events added come from a register loaded with copy
+  // 0's next value, which keeps the vote out of the carry chain. The
+  // register is passed on and compared with the voted events a stage later,
+  // and a word whose events disagree is written back as read.
+  logic [1:0][TAKEN_BITS-1:0] addend_q;
+  logic [1:0][TAKEN_BITS-1:0] addend_chosen_q;
   logic [32:0] sum [2];
   logic [63:0] total;
   logic [63:0] total_q;
@@ -120,8 +125,18 @@ module trigger_counters
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      sum[h] = {1'b0, current.add_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(current.taken[h]);
+      sum[h] = {1'b0, current.add_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(addend_q[h]);
       total[32 * h +: 32] = sum[h][32] ? 32'hFFFF_FFFF : sum[h][31:0];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      addend_q        <= '0;
+      addend_chosen_q <= '0;
+    end else begin
+      addend_q        <= copy_next[0].taken;
+      addend_chosen_q <= addend_q;
     end
   end
 
@@ -134,12 +149,14 @@ module trigger_counters
 
   // choose the word to write
   // A word that shows an error is written back corrected, or as read when
-  // uncorrectable, and its events are kept for its next visit. That visit
+  // uncorrectable, and its events are kept for its next visit. A word being
+  // cleared is written as zero instead. That visit
   // adds them, and re-encodes an uncorrectable word, which is counted once.
   // The choice needs only a nonzero syndrome, and the outcome is classified
   // beside it for the counts.
   logic [65:0] correction;
   logic        flagged;
+  logic        misadded;
   logic        keeping;
   logic        fixable_q;
   logic        broken_q;
@@ -147,13 +164,15 @@ module trigger_counters
 
   assign correction = secded_correct(read_q[63:0], syndrome_q);
   assign flagged    = syndrome_q != 8'h00;
-  assign keeping    = flagged && !current.choose_zero && !current.choose_accept;
+  assign misadded   = addend_chosen_q != current.chosen;
+  assign keeping    = misadded || (flagged && !current.choose_zero && !current.choose_accept);
   assign fixed_word = {read_q[71:64] ^ (($countones(syndrome_q) == 1) ? syndrome_q : 8'h00), correction[63:0]};
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)          write_q <= '0;
-    else if (keeping) write_q <= fixed_word;
-    else              write_q <= {total_check_q, total_q};
+    if (rst)                                 write_q <= '0;
+    else if (keeping && current.choose_zero) write_q <= '0;
+    else if (keeping)                        write_q <= fixed_word;
+    else                                     write_q <= {total_check_q, total_q};
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -207,7 +226,7 @@ module trigger_counters
       n.zeroing[c.add_word] = 1'b0;
 
       // keep the events of a word written back as read
-      if (flagged && !c.choose_zero && !c.choose_accept) begin
+      if (misadded || (flagged && !c.choose_zero && !c.choose_accept)) begin
         n.keep_valid = 1'b1;
         n.keep_word  = c.choose_word;
         n.kept       = c.chosen;

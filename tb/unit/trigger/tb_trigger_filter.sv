@@ -788,11 +788,15 @@ module tb_trigger_filter;
         cycles(20);
         do @(negedge clk); while (dut.counters.current.write_word != 4'd1);
         dut.counters.write_q[40] = ~dut.counters.write_q[40];
+        cycles(20);
+        do @(negedge clk); while (dut.counters.current.add_word != 4'd1);
+        dut.counters.addend_q[1][0] = ~dut.counters.addend_q[1][0];
       end
     join
     settle();
     wait_counts();
-    expect_value("NOT_FORWARDED_COUNT after upsets of the sum and the written word", not_forwarded_count, 90);
+    expect_value("NOT_FORWARDED_COUNT after upsets of the sum, the events added and the word written",
+                 not_forwarded_count, 90);
     expect_value("corrected counter words after the pipeline upsets", count_corrected_count, 3);
     // a double-bit error is reported and counted once
     after_visit(1);
