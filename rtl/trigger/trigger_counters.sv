@@ -105,7 +105,12 @@ module trigger_counters
 
   // register the word read, because the block RAM's output delay leaves no
   // room for the check in the same cycle
-  always_ff @(posedge clk) raw_q <= read_word;
+  // A word being cleared is taken as zero through the register's reset, with
+  // copy 0's next value, which keeps the vote out of the carry chain.
+  always_ff @(posedge clk) begin
+    if (copy_next[0].add_zero) raw_q <= '0;
+    else                       raw_q <= read_word;
+  end
 
   // add the events to the word as read, and take its syndrome
   // The sum is registered with its check bits, so an upset of either
@@ -125,7 +130,7 @@ module trigger_counters
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      sum[h] = {1'b0, current.add_zero ? 32'd0 : raw_q[32 * h +: 32]} + 33'(addend_q[h]);
+      sum[h] = {1'b0, raw_q[32 * h +: 32]} + 33'(addend_q[h]);
       total[32 * h +: 32] = sum[h][32] ? 32'hFFFF_FFFF : sum[h][31:0];
     end
   end
