@@ -2096,9 +2096,12 @@ visit, so the write port has no enable.
 The sum is formed on the word as read, beside its syndrome, and is
 registered with its new check bits, so an upset of the sum or of the word
 being written reaches the store as a single-bit error that the next visit
-corrects. A word with a zero syndrome is written with its events added. A
-word with an error is written back corrected, or as read when it is
-uncorrectable, and its events are kept in a triplicated slot. Its next visit
+corrects. The events added come from a plain register, which is compared
+with the voted events a stage later. A word with a zero syndrome and agreeing
+events is written with its events added. A word with an error is written
+back corrected, or as read when it is uncorrectable, a word whose events
+disagree is written back as read, and in either case its events are kept in
+a triplicated slot. Its next visit
 adds them and writes an uncorrectable word with new check bits, so the word
 is counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
 ``count_uncorrectable`` output, with the counts as read. A corrected word is

@@ -71,3 +71,119 @@ repair's read path and the table write path), the watermark tree and the
 
 Hold was not examined beyond nextpnr's own report. The unit was not placed
 in the whole image.
+
+## Event counters in block RAM, and the unit at 100 MHz
+
+### Counters
+
+The 25 event counters were single 32-bit registers, so an upset changed a
+host-visible count (five misses in the upset sample of efa953f). They are now
+14 SECDED(72,64) words in one block RAM (`trigger_counters`, two DP16KD), with
+two new counts of the store's own corrected and uncorrectable words. Each
+control copy notes the events of its own decision in its own registers and
+adds them to its own 4-bit pending count of every counter. A pipeline of five
+stages visits one word a cycle, so a word comes round every 14 cycles and a
+pending count never holds more than 14 events. The specification's section
+"Event counters" gives the layout, the stages and the latencies.
+
+The sum is registered with its check bits, and the events added come from a
+plain register that is compared with the voted events a stage later. An upset
+of any pipeline register therefore reaches the store as a single-bit error,
+or makes the visit write the word back as read, and in both cases the events
+wait in a triplicated slot for the word's next visit. The hits, the core and
+the ranges of a record now travel in each copy's flags, so the decision
+register holds the record alone and its upsets no longer reach a count.
+
+The counts are read one at a time through a new read port. The unit also
+shows every count as last written, in registers that each visit rewrites, for
+the register stand-ins and the testbenches that read them by name.
+
+### Timing
+
+Every figure comes from `make timing-trigger TRIGGER_SEEDS="..." TRIGGER_JOBS=2`
+or `TRIGGER_JOBS=3` on the named commit of this work, with the commands given
+at the top of this record (one thread a seed). The LUT4, CCU2C and flip-flop
+counts are the synthesis totals of the netlist. Commit ca2618c is the unit
+before this work (the RTL of 654a162 in the assignment patterns that Icarus
+reads), synthesized the same way. Commit 313e484 carries over the reload flag
+and the registered table read address of the earlier timing branch, whose
+figures there were 88.01, 92.41, 91.27 and 92.49 MHz; it was not timed again.
+
+| Commit | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| ca2618c, before | 6,185 | 1,073 | 4,049 | 89.13 | 87.51 | 89.90 | 88.04 |
+| 74e5f07, counters in block RAM | 8,741 | 748 | 4,961 | 58.25 | 66.05 | not run | not run |
+| 0c99185, sum registered | 8,918 | 748 | 5,158 | 75.13 | 75.65 | 75.46 | not run |
+| bcb4805, events taken at the read | 8,723 | 800 | 5,201 | 87.60 | 88.82 | 92.58 | not run |
+| ace6456, events added from a register | 8,816 | 800 | 5,221 | 88.00 | 85.59 | 84.60 | 87.95 |
+| 1dceafa, cleared word through the reset | 8,743 | 800 | 5,221 | 95.62 | 93.25 | 92.82 | 91.25 |
+
+The seeds of ca2618c are those of 07fb32b in the run record "Size of the
+trigger unit and the SDRAM side", whose unit RAM is the same; the synthesis
+of ca2618c here gave the same totals. Bcb4805 also holds the bound compares
+as borrow chains and the table's lowest flagged word one-hot (a6631f8), both
+from the earlier timing branch.
+
+The first counter store checked, corrected and added in one stage, from the
+word read through its syndrome, the correction and the outcome into the
+pending counts, eleven LUT levels with 12.18 ns of routing:
+
+    Info:   clk-to-q  0.46  0.46 Source counters.raw_q_TRELLIS_FF_Q_17.Q
+    Info: 2.96 ns logic, 12.18 ns routing
+
+Each later commit removed the worst path of the one before it: the sum
+registered with its check bits and the word chosen in a stage of its own
+(0c99185), the events taken at the read and the word chosen on a nonzero
+syndrome alone (bcb4805), and the votes of the events and of the clear flag
+taken out of the carry chain (ace6456, 1dceafa). At 1dceafa no worst path
+runs through the counter pipeline. They run from a control vote through the
+decision into the flag registers (seed 1, 10.46 ns with 8.75 ns of routing)
+or a control copy (seed 3), from the table repair's vote through its
+corrected flag into the pending count of MATCH_CORRECTED_COUNT (seed 2), and
+from the repair's vote into the read address parity (seed 4):
+
+    Info:   clk-to-q  0.46  0.46 Source match_table.control.gen_copy[0].copy.q_TRELLIS_FF_Q_28.Q
+    Info: 2.33 ns logic, 8.39 ns routing
+      clk                100.00     93.25  FAIL (misses by 6.75 MHz)
+
+The split of the unit comes from a synthesis with `read_slang
+--keep-hierarchy` and `keep_hierarchy` on the counter store, the match table
+and the skid buffers, as in the size record. The counter store takes 1,708
+LUT4, 54 CCU2C, 1,215 flip-flops and two DP16KD of its own, and its
+triplicated visit state of 213 bits another 921 LUT4 and 639 flip-flops, of
+which 282 LUT4 report vote mismatches. The 25 registers it replaces took 325
+LUT4, 400 CCU2C and 850 flip-flops. About 900 LUT4 of the store are the
+pending counts with their voters and adders, and about 600 the check,
+correction, sum and encode.
+
+### Checks
+
+On 1dceafa `make test-trigger` passes 16 of 16 and catches its two planted
+faults: a double-bit error where the counter case plants a single-bit one,
+and an upset of one pending count in all three copies of the rate case. The
+counter case plants single-bit and double-bit errors in a stored word and
+upsets the sum, the events added and the word being written, while records
+arrive. The rate case drives an event on all 25 counters of a separate
+store in every cycle for 1,000 cycles and expects every count at 1,000. A
+copy of the RTL without the compare of the events added failed the counter
+case (89 against 90); it was not kept. `make test-top` passes 23 of 23,
+`make lint` (64 files) and `make lint-top` are clean, and the image
+synthesis (`flow/synth.py` as `make synth` runs it) gives core.trigger 8,748
+LUT4, 800 CCU2C, 5,221 flip-flops and 2 DP16KD, and the image 61,191 LUT4,
+4,262 CCU2C, 30,920 flip-flops and 136 DP16KD. `scripts/tmr_check.py` on that
+netlist, the command of `make tmr-check`, passes 164 of 164 (80 register
+groups, 2,968 triplicated bits).
+
+### What failed or was not checked
+
+The unit still misses 100 MHz on every seed: 91.25 to 95.62 MHz at 1dceafa
+against 87.51 to 89.90 before. The paths left are those of the control's
+decision and of the table repair, which this work did not change. It grew by
+2,558 LUT4 and fell by 273 CCU2C, most of it the pending counts and their
+voters. The count view registers are single registers. Their upsets last
+until the word's next visit, at most 20 cycles, and a host read in that time
+through the read port is not affected. A second word with an error within one
+round loses the first one's events. The host link is not wired, so the read
+port and the two new counts are open in eltanin_core and are reached only by
+the unit testbench. Hold was not examined beyond nextpnr's own report, and
+the unit was not placed in the whole image.
