@@ -92,7 +92,8 @@ of any pipeline register therefore reaches the store as a single-bit error,
 or makes the visit write the word back as read, and in both cases the events
 wait in a triplicated slot for the word's next visit. The hits, the core and
 the ranges of a record now travel in each copy's flags, so the decision
-register holds the record alone and its upsets no longer reach a count.
+register holds the record alone. Its bit 71 was hit bit 3, whose upset
+changed MATCH_HIT_COUNT[3] in the upset sample of 88061a2.
 
 The counts are read one at a time through a new read port. The unit also
 shows every count as last written, in registers that each visit rewrites, for
@@ -104,9 +105,11 @@ Every figure comes from `make timing-trigger TRIGGER_SEEDS="..." TRIGGER_JOBS=2`
 or `TRIGGER_JOBS=3` on the named commit of this work, with the commands given
 at the top of this record (one thread a seed). The LUT4, CCU2C and flip-flop
 counts are the synthesis totals of the netlist. Commit ca2618c is the unit
-before this work (the RTL of 654a162 in the assignment patterns that Icarus
-reads), synthesized the same way. Commit 313e484 carries over the reload flag
-and the registered table read address of the earlier timing branch, whose
+before this work, synthesized the same way; it was not placed, and its row
+gives the seeds recorded for 07fb32b in the run record "Size of the trigger
+unit and the SDRAM side", whose trigger RTL differs only in the assignment
+patterns that Icarus reads. Commit 313e484 carries over the reload flag and
+the registered table read address of the earlier timing branch, whose
 figures there were 88.01, 92.41, 91.27 and 92.49 MHz; it was not timed again.
 
 | Commit | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -118,11 +121,8 @@ figures there were 88.01, 92.41, 91.27 and 92.49 MHz; it was not timed again.
 | ace6456, events added from a register | 8,816 | 800 | 5,221 | 88.00 | 85.59 | 84.60 | 87.95 |
 | 1dceafa, cleared word through the reset | 8,743 | 800 | 5,221 | 95.62 | 93.25 | 92.82 | 91.25 |
 
-The seeds of ca2618c are those of 07fb32b in the run record "Size of the
-trigger unit and the SDRAM side", whose unit RAM is the same; the synthesis
-of ca2618c here gave the same totals. Bcb4805 also holds the bound compares
-as borrow chains and the table's lowest flagged word one-hot (a6631f8), both
-from the earlier timing branch.
+Bcb4805 also holds the bound compares as borrow chains and the table's
+lowest flagged word one-hot (a6631f8), both from the earlier timing branch.
 
 The first counter store checked, corrected and added in one stage, from the
 word read through its syndrome, the correction and the outcome into the
@@ -152,9 +152,9 @@ and the skid buffers, as in the size record. The counter store takes 1,708
 LUT4, 54 CCU2C, 1,215 flip-flops and two DP16KD of its own, and its
 triplicated visit state of 213 bits another 921 LUT4 and 639 flip-flops, of
 which 282 LUT4 report vote mismatches. The 25 registers it replaces took 325
-LUT4, 400 CCU2C and 850 flip-flops. About 900 LUT4 of the store are the
-pending counts with their voters and adders, and about 600 the check,
-correction, sum and encode.
+LUT4, 400 CCU2C and 850 flip-flops. By a count of the logic per bit, not
+measured, about 900 LUT4 of the store are the pending counts with their
+voters and adders, and about 600 the check, correction, sum and encode.
 
 ### Checks
 
@@ -181,8 +181,8 @@ against 87.51 to 89.90 before. The paths left are those of the control's
 decision and of the table repair, which this work did not change. It grew by
 2,558 LUT4 and fell by 273 CCU2C, most of it the pending counts and their
 voters. The count view registers are single registers. Their upsets last
-until the word's next visit, at most 20 cycles, and a host read in that time
-through the read port is not affected. A second word with an error within one
+until the word's next write, at most 14 cycles, and a host read through the
+read port is not affected. A second word with an error within one
 round loses the first one's events. The host link is not wired, so the read
 port and the two new counts are open in eltanin_core and are reached only by
 the unit testbench. Hold was not examined beyond nextpnr's own report, and
