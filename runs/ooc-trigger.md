@@ -172,7 +172,24 @@ synthesis (`flow/synth.py` as `make synth` runs it) gives core.trigger 8,748
 LUT4, 800 CCU2C, 5,221 flip-flops and 2 DP16KD, and the image 61,191 LUT4,
 4,262 CCU2C, 30,920 flip-flops and 136 DP16KD. `scripts/tmr_check.py` on that
 netlist, the command of `make tmr-check`, passes 164 of 164 (80 register
-groups, 2,968 triplicated bits).
+groups, 2,968 triplicated bits). `make test-four-state` passes (23 outputs
+known after reset, and the planted copy caught).
+
+The upset sample ran on the same netlist, as `make test-inject-ci` runs it
+but two runs at a time (`make BUILD=build/inject-ci INJECT_BUILD_JOBS=2
+SAMPLE_JOBS=2 test-inject-sample test-inject-planted`):
+
+    inject: 183 passed, 3 listed misses, 0 misses
+    test-inject-planted: two silent wrong words caught, two corrected words passed (pass)
+
+It drew five count view registers, five flip-flops of the store's visit
+state, the read register and six bits of the store's block RAMs, and all
+passed. The six RAM bits lay at addresses above the 14 words in use, so no
+upset of a stored count was drawn. One upset of the decision register
+(payload bit 18) wrote its record wrong and unmarked, which the listed miss
+of the decision register still covers with its reason now given as such. The
+listed miss of the old counter registers matches no cell of this netlist
+and is removed.
 
 ### What failed or was not checked
 
