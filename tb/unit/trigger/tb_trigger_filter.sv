@@ -299,7 +299,7 @@ module tb_trigger_filter;
   );
 
   // wait until the counter word is just written, so that it stays out of
-  // flight for the next ten cycles
+  // flight for the next nine cycles
   task automatic after_visit(input int word);
     do @(negedge clk); while (dut.counters.current.write_word != 4'(word));
     @(negedge clk);
