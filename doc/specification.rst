@@ -2107,6 +2107,76 @@ The unit decides whether to drop a record as the record enters its input
 skid buffer. A filter setting written while records are held there therefore
 acts only on the records that enter after the write.
 
+Event counters
+--------------
+
+The unit's 25 event counters, and two counts of the counter store's own
+errors, are held in one block RAM as 14 SECDED(72,64) words of two counts
+each. Every count saturates at 0xFFFFFFFF. The clear input sets every count
+to 0 and counts an event of the same cycle after it. The counter index below
+is the index of the host read port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Word
+     - Bits 31:0 (even index)
+     - Bits 63:32 (odd index)
+   * - 0
+     - 0: IGNORED_TRIGGER_COUNT
+     - 1: ERROR_LINE_COUNT
+   * - 1
+     - 2: WATCHDOG_LINE_COUNT
+     - 3: NOT_FORWARDED_COUNT
+   * - 2 to 5
+     - 4 + e: MATCH_HIT_COUNT[e], e even
+     - 4 + e: MATCH_HIT_COUNT[e], e odd
+   * - 6 to 9
+     - 12 + c: FILTER_DROP_COUNT[c], c even
+     - 12 + c: FILTER_DROP_COUNT[c], c odd
+   * - 10 and 11
+     - 20 + r: FILTER_RANGE_DROP_COUNT[r], r even
+     - 20 + r: FILTER_RANGE_DROP_COUNT[r], r odd
+   * - 12
+     - 24: MATCH_CORRECTED_COUNT
+     - 25: COUNT_CORRECTED_COUNT
+   * - 13
+     - 26: COUNT_UNCORRECTABLE_COUNT
+     - always 0
+
+Each control copy notes the events of its own decision in registers of its
+own and adds them to its own pending count of every counter, 4 bits wide and
+triplicated like the control state. The words are visited in turn, one per
+cycle, by a pipeline of five stages: the read of the word with the take of
+its two pending counts, the add of any events kept from its last visit, the
+sum and the syndrome, the choice of the word to write, and the write. A word
+is therefore visited every 14 cycles, and a counter gains at most one event a
+cycle, so a pending count holds at most 14 events. A word is written at every
+visit, so the write port has no enable.
+
+The sum is formed on the word as read, beside its syndrome, and is
+registered with its new check bits, so an upset of the sum or of the word
+being written reaches the store as a single-bit error that the next visit
+corrects. The events added come from a plain register, which is compared
+with the voted events a stage later. A word with a zero syndrome and agreeing
+events is written with its events added. A word with an error is written
+back corrected, or as read when it is uncorrectable, a word whose events
+disagree is written back as read, and in either case its events are kept in
+a triplicated slot. Its next visit
+adds them and writes an uncorrectable word with new check bits, so the word
+is counted once, in COUNT_UNCORRECTABLE_COUNT and on the unit's
+``count_uncorrectable`` output, with the counts as read. A corrected word is
+counted in COUNT_CORRECTED_COUNT. A second word with an error within one
+round, before the first one's events are added, takes the slot and the first
+one's events are lost.
+
+An event shows in its count within 20 cycles, or 34 cycles when its word is
+written back in between. The host reads a count through the unit's counter
+read port, which answers at the word's next write, within 15 cycles. The
+unit also shows every count as last written, in registers that the next
+visit of the word rewrites, for the register stand-ins of the top level.
+
 
 SDRAM capture
 =============

@@ -84,6 +84,15 @@ module trigger_filter
   output logic [TABLE_WORDS-1:0] table_lost,
   output logic [31:0] table_corrected_count,
   output logic        table_uncorrectable,
+
+  // event counters: host read of one counter, and the store's own errors
+  input  logic        count_read,
+  input  logic [4:0]  count_index,
+  output logic        count_ack,
+  output logic [31:0] count_data,
+  output logic [31:0] count_corrected_count,
+  output logic [31:0] count_uncorrectable_count,
+  output logic        count_uncorrectable,
   output logic        vote_mismatch
 );
 
@@ -289,6 +298,9 @@ module trigger_filter
     logic epoch;
     logic keyed;         // ADDRESS, SYNC, GAP or OPEN_GAP
     logic marked;        // the record's parity failed
+    logic [NUM_ENTRIES-1:0] hits;
+    logic [2:0]             core;
+    logic [NUM_RANGES-1:0]  ranges;
   } flags_t;
 
   typedef struct packed {
@@ -306,6 +318,8 @@ module trigger_filter
     logic        bound_none;
     logic [47:0] bound;
     logic [31:0] remaining;
+    logic        reload;        // remaining takes its count in this cycle
+    logic        reload_pretrigger;
     logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
@@ -385,11 +399,8 @@ module trigger_filter
   // decision register, and the queue register that lets the compare
   // register move on without waiting for this cycle's decision
   logic [63:0]            decide_record;
-  logic [NUM_RANGES-1:0]  decide_ranges;
-  logic [NUM_ENTRIES-1:0] decide_hits;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
-  logic [NUM_ENTRIES-1:0] held_hits;
   flags_t                 queue_flags [3];
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -400,19 +411,28 @@ module trigger_filter
   assign decided = record_t'(decide_record);
 
   // bound compares: the record moving on, and the record held for a recheck
+  // Each key is compared in both forms, as a TIMEBASE and with the upper
+  // bits held as state, and the kind picks a result. A key chosen ahead of
+  // one compare was mapped to LUTs and put nine levels between the votes
+  // and the flags, where a borrow chain puts one.
   logic        held_above;
   logic        decided_above;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [48:0] held_own_borrow;
+  logic [48:0] held_upper_borrow;
+  logic [48:0] decided_own_borrow;
+  logic [48:0] decided_upper_borrow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    logic [47:0] held_key;
-    logic [47:0] decided_key;
-    held_key      = (held.kind == KIND_TIMEBASE) ? {held.payload[23:0], held.time_low}
-                                                 : {current.tail_upper, held.time_low};
-    decided_key   = (decided.kind == KIND_TIMEBASE) ? {decided.payload[23:0], decided.time_low}
-                                                    : {current.upper, decided.time_low};
-    held_above    = current.bound_none || held_key > current.bound;
-    decided_above = current.bound_none || decided_key > current.bound;
-  end
+  assign held_own_borrow      = {1'b0, current.bound} - {1'b0, held.payload[23:0], held.time_low};
+  assign held_upper_borrow    = {1'b0, current.bound} - {1'b0, current.tail_upper, held.time_low};
+  assign decided_own_borrow   = {1'b0, current.bound} - {1'b0, decided.payload[23:0], decided.time_low};
+  assign decided_upper_borrow = {1'b0, current.bound} - {1'b0, current.upper, decided.time_low};
+
+  assign held_above    = current.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
+                                                                             : held_upper_borrow[48]);
+  assign decided_above = current.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
+                                                                                : decided_upper_borrow[48]);
 
   // flags shared by the copies
   flags_t held_flags;
@@ -426,6 +446,8 @@ module trigger_filter
     held_flags.epoch       = held.kind == KIND_EPOCH && held_bad == '0;
     held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
                           || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
+    held_flags.core        = held.core;
+    held_flags.ranges      = held_ranges;
   end
 
   // ---------------------------------------------------------------- control
@@ -436,12 +458,13 @@ module trigger_filter
   assign count_one       = post_trigger_count == 32'd1;
   assign pretrigger_zero = pretrigger_count == 32'd0;
 
-  // value that a load of the remaining count takes
-  // Every load in the cycle of a start takes the pretrigger count, and every
-  // other load the post-trigger count, so the choice is made once here and
-  // each copy selects only between it and its own decrement.
-  logic [31:0] count_load;
-  assign count_load = start ? pretrigger_count : post_trigger_count;
+  // tests of the two counts that a reload can take
+  logic pretrigger_one;
+  logic pretrigger_two;
+  logic count_two;
+  assign pretrigger_one = pretrigger_count == 32'd1;
+  assign pretrigger_two = pretrigger_count == 32'd2;
+  assign count_two      = post_trigger_count == 32'd2;
 
   typedef enum logic [1:0] {
     SEND_RECORD,
@@ -493,12 +516,21 @@ module trigger_filter
     s = '0;
 
     // take off the word counted in the last cycle
-    // The decrement runs from the vote alone, and the end of a count is
-    // judged on the value after it, which keeps the carry chain out of the
-    // decision's path.
-    n.remaining = c.remaining - {31'd0, c.counted};
-    n.counted   = 1'b0;
-    last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+    // A load of the count is noted as a reload flag and lands here a cycle
+    // later, below the decrement. The decision then drives one flag instead
+    // of 32 selects, and the load and the decrement run from votes alone.
+    // Every load in the cycle of a start takes the pretrigger count, every
+    // other load the post-trigger count.
+    if (c.reload) begin
+      n.remaining = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
+      last_one    = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
+                                        : (c.counted ? count_two : count_one);
+    end else begin
+      n.remaining = c.remaining - {31'd0, c.counted};
+      last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+    end
+    n.counted           = 1'b0;
+    n.reload            = 1'b0;
 
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
@@ -609,7 +641,8 @@ module trigger_filter
 
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
-      n.remaining = count_load;
+      n.reload    = 1'b1;
+      n.reload_pretrigger = 1'b0;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -642,7 +675,8 @@ module trigger_filter
       end else if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = count_load;
+        n.reload    = 1'b1;
+        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -674,7 +708,8 @@ module trigger_filter
       if (!count_enable) begin
         n.state = S_RUNNING;
       end else begin
-        n.remaining = count_load;
+        n.reload    = 1'b1;
+        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -683,7 +718,8 @@ module trigger_filter
     if (start) begin
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
-      n.remaining = count_load;
+      n.reload    = 1'b1;
+      n.reload_pretrigger = 1'b1;
       n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
@@ -735,6 +771,8 @@ module trigger_filter
       moving_flags[k]             = held_flags;
       moving_flags[k].fires_match = (held_partial[k].fires & held_partial[k].above_low
                                      & held_partial[k].below_high) != '0;
+      moving_flags[k].hits        = held_partial[k].qualified & held_partial[k].above_low
+                                  & held_partial[k].below_high;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -774,7 +812,7 @@ module trigger_filter
   // Each third of them follows a different copy's step, which splits the
   // load enables and the multiplexer selects into three nets.
   localparam int HELD_BITS   = HEAD_BITS + 9;
-  localparam int DECIDE_BITS = 64 + NUM_RANGES + NUM_ENTRIES;
+  localparam int DECIDE_BITS = 64;
 
   logic [HELD_BITS-1:0]   held_word;
   logic [HELD_BITS-1:0]   held_next;
@@ -784,8 +822,8 @@ module trigger_filter
 
   assign held_next   = {head_bad, head_word[HEAD_BITS-1:65], head_word[64], head_word[63:0]};
   assign {held_bad, held_ranges, held_filtered, held_record} = held_word;
-  assign moving_word = {held_hits, held_ranges, held_record};
-  assign {decide_hits, decide_ranges, decide_record} = decide_word;
+  assign moving_word   = held_record;
+  assign decide_record = decide_word;
 
   for (genvar k = 0; k < 3; k++) begin : gen_third
     localparam int HELD_LOW    = k * HELD_BITS / 3;
@@ -803,7 +841,6 @@ module trigger_filter
   end
 
   assign head_ready = step.load;
-  assign held_hits  = held_partial[0].qualified & held_partial[0].above_low & held_partial[0].below_high;
 
   // ---------------------------------------------------------------- written words
 
@@ -878,6 +915,7 @@ module trigger_filter
 
   // ---------------------------------------------------------------- status
   logic [5:1] fired_q;
+  logic       counts_mismatch;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)             fired_q <= '0;
@@ -897,62 +935,100 @@ module trigger_filter
   end
   assign trigger_source = current.source;
   assign fired_sources  = fired_q;
-  assign post_remaining = current.remaining;
+  assign post_remaining = !current.reload ? current.remaining
+                        : current.reload_pretrigger ? pretrigger_count : post_trigger_count;
   assign wait_key       = current.bound;
-  assign vote_mismatch  = ctrl_mismatch | table_mismatch | |stage_mismatch;
+  assign vote_mismatch  = ctrl_mismatch | table_mismatch | counts_mismatch | |stage_mismatch;
 
-  // event counters, fed from copy 0's decision
-  // The record taken is noted in registers first, so that the counters add
-  // no load to the decision.
-  logic                   retired;
-  logic                   retired_unforwarded;
-  logic                   retired_dropped;
-  logic [2:0]             retired_core;
-  logic [NUM_ENTRIES-1:0] retired_hits;
-  logic [NUM_RANGES-1:0]  retired_ranges;
+  // ---------------------------------------------------------------- event counters
+  // Each control copy counts from its own decision, noted in its own
+  // registers behind the decision, so that an upset between the decision and
+  // the counters is outvoted like one of the control state.
+  localparam int EVENTS       = 5 + NUM_ENTRIES + NUM_CORES + NUM_RANGES;
+  localparam int HIT_EVENT    = 4;
+  localparam int DROP_EVENT   = HIT_EVENT + NUM_ENTRIES;
+  localparam int RANGE_EVENT  = DROP_EVENT + NUM_CORES;
+  localparam int REPAIR_EVENT = RANGE_EVENT + NUM_RANGES;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) retired <= 1'b0;
-    else     retired <= step.take;
+  logic [EVENTS-1:0] copy_events [3];
+  logic [31:0]       counts [EVENTS + 2];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_events
+    logic       retired;
+    logic       retired_unforwarded;
+    /* verilator lint_off UNUSEDSIGNAL */
+    flags_t     retired_flags;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [2:0] sourced;
+    logic       dropping;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        retired <= 1'b0;
+        sourced <= '0;
+      end else begin
+        retired <= copy_step[k].take;
+        sourced <= {copy_step[k].accepted, copy_step[k].ignored};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      retired_unforwarded <= copy_voted[k].state[IDLE] || copy_voted[k].state[DONE];
+      retired_flags       <= decide_flags[k];
+    end
+
+    assign dropping = retired && retired_flags.filtered && !retired_flags.marked && !retired_unforwarded;
+
+    always_comb begin
+      copy_events[k]    = '0;
+      copy_events[k][0] = sourced[0];
+      copy_events[k][1] = sourced[1];
+      copy_events[k][2] = sourced[2];
+      copy_events[k][3] = retired && retired_unforwarded;
+      for (int e = 0; e < NUM_ENTRIES; e++) copy_events[k][HIT_EVENT + e] = retired && retired_flags.hits[e];
+      for (int c = 0; c < NUM_CORES; c++)
+        copy_events[k][DROP_EVENT + c] = dropping && retired_flags.core == 3'(c);
+      for (int r = 0; r < NUM_RANGES; r++)
+        copy_events[k][RANGE_EVENT + r] = dropping && retired_flags.ranges[r];
+      copy_events[k][REPAIR_EVENT] = table_corrected;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    retired_unforwarded <= current.state[IDLE] || current.state[DONE];
-    retired_dropped     <= decide_flags[0].filtered && !decide_flags[0].marked;
-    retired_core        <= decided.core;
-    retired_hits        <= decide_hits;
-    retired_ranges      <= decide_ranges;
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  trigger_counters #(.EVENTS(EVENTS)) counters (
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (clear_counts),
+    .event_pulse   (copy_events),
+    .read          (count_read),
+    .read_index    (count_index),
+    .read_ack      (count_ack),
+    .read_count    (count_data),
+    .count         (counts),
+    .corrected     (),
+    .uncorrectable (count_uncorrectable),
+    .mismatch      (counts_mismatch)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  logic not_forwarded;
-  logic dropping;
-  assign not_forwarded = retired && retired_unforwarded;
-  assign dropping      = retired && retired_dropped && !retired_unforwarded;
-
-  trigger_counter ignored_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.ignored), .count(ignored_count));
-  trigger_counter error_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.accepted[0]), .count(error_line_count));
-  trigger_counter watchdog_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(step.accepted[1]), .count(watchdog_line_count));
-  trigger_counter corrected_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(table_corrected), .count(table_corrected_count));
-  trigger_counter not_forwarded_counter (.clk(clk), .rst(rst), .clear(clear_counts),
-    .event_pulse(not_forwarded), .count(not_forwarded_count));
+  assign ignored_count             = counts[0];
+  assign error_line_count          = counts[1];
+  assign watchdog_line_count       = counts[2];
+  assign not_forwarded_count       = counts[3];
+  assign table_corrected_count     = counts[REPAIR_EVENT];
+  assign count_corrected_count     = counts[EVENTS];
+  assign count_uncorrectable_count = counts[EVENTS + 1];
 
   for (genvar e = 0; e < NUM_ENTRIES; e++) begin : gen_hit
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(retired && retired_hits[e]), .count(match_hit_count[e]));
+    assign match_hit_count[e] = counts[HIT_EVENT + e];
   end
 
   for (genvar c = 0; c < NUM_CORES; c++) begin : gen_core_drop
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && retired_core == 3'(c)), .count(core_drop_count[c]));
+    assign core_drop_count[c] = counts[DROP_EVENT + c];
   end
 
   for (genvar r = 0; r < NUM_RANGES; r++) begin : gen_range_drop
-    trigger_counter counter (.clk(clk), .rst(rst), .clear(clear_counts),
-      .event_pulse(dropping && retired_ranges[r]), .count(range_drop_count[r]));
+    assign range_drop_count[r] = counts[RANGE_EVENT + r];
   end
 
 endmodule
