@@ -135,10 +135,11 @@ that settles it is in the repository.
        per-beat transition table (commit 2c3a865, 67.00 to 72.77 MHz with
        16,162 LUT4, limited by the decoder's stream state, not kept) were
        tried (runs/ooc-shared-parser.md). The merge is known issue 10. The
-       trigger unit reaches 89.13, 87.51, 89.90 and 88.04 MHz on seeds 1 to 4
-       against 100 (commit 07fb32b, runs/size-trigger-sdram.md), on the
-       control votes through the decision and on the match table repair's
-       read path. The SDRAM capture unit, with its decisions registered and
+       trigger unit reaches 95.62, 93.25, 92.82 and 91.25 MHz on seeds 1 to 4
+       against 100 (commit 1dceafa, runs/ooc-trigger.md; 87.51 to 89.90
+       before), on the control votes through the decision and on the match
+       table repair's vote through its corrected flag and read-address
+       parity. The SDRAM capture unit, with its decisions registered and
        applied a cycle later, reaches 108.12, 123.09, 111.01 and 97.29 MHz on
        seeds 1 to 4 against 133 (83.79 to 93.66 before), on paths of one to
        four LUT levels whose delay is mostly routing across the unit, and the
@@ -230,15 +231,18 @@ that settles it is in the repository.
      - open
    * - 18
      - Trigger unit without the ordered pair
-     - The ordered pair (source 4, PAIR_CONTROL, PAIR_WINDOW) is not built and
-       source 4 never fires. The match table's write port, its scrub port, the
-       commands and the counter clear are idle nets in eltanin_core until the
-       register bridge and the scrubber are wired, and the counters share one
-       clear input. The unit testbench (make test-trigger, 13 cases) covers the
-       match table, the four ranges, ARM_MODE, PRETRIGGER_COUNT and
-       LINE_POLARITY, and the top-level cases match_trigger, filter_ranges,
-       pretrigger_count, arm_command and active_low_line load the table through
-       its write port and force the other settings.
+     - The ordered pair (source 4, PAIR_CONTROL, PAIR_WINDOW) is not
+       built and source 4 never fires. The match table's write port,
+       its scrub port, the commands, the counter clear and the counter
+       read port (count_read, count_index) are idle nets in
+       eltanin_core, and count_uncorrectable is open, until the
+       register bridge and the scrubber are wired. The counters share
+       one clear input. The unit testbench (make test-trigger, 16
+       cases) covers the match table, the four ranges, ARM_MODE,
+       PRETRIGGER_COUNT, LINE_POLARITY and the counter store, and the
+       top-level cases match_trigger, filter_ranges, pretrigger_count,
+       arm_command and active_low_line load the table through its
+       write port and force the other settings.
      - open, the ordered pair in a later release
    * - 22
      - Copies in their regions do not route at the image's size
@@ -501,21 +505,22 @@ that settles it is in the repository.
        model is the project's own and is checked only by these cases.
      - open
    * - 48
-     - Trigger event counters and a capture input register miss upsets
-     - The trigger unit's event counters (ignored, error line, watchdog line,
-       core drop, range drop, match hit) are single registers without check
-       bits, so an upset changes a host-visible count. In the upset sample of
-       commit efa953f (seed 1) five such upsets were misses, and one upset of
-       core.capture.in_bytes wrote a wrong unmarked record, whose cause has
-       not been traced. All six are listed in tb/inject/known_misses.txt. A
-       form with the 25 counters held as 13 SECDED words in flip-flops,
-       visited by one corrector, was built and passed the trigger unit test
-       with a planted double-bit error, but it took 4,130 LUT4 against 325
-       and grew the trigger unit from 6,185 to 10,322 LUT4 alone, which the
-       image cannot take at its present size (known issue 44), and it
-       cancelled the TRIGGER owed by a firing when a capture start came in
-       the next cycle. It is not in the repository. Counters kept in a block
-       RAM with SECDED are the cheaper form to try next.
+     - Trigger event counters cost 2,560 LUT4, and a capture input
+       register misses upsets
+     - The trigger unit's 25 event counters are held in a block RAM as
+       14 SECDED words with triplicated pending counts, visited one
+       word a cycle (commit 1dceafa, make test-trigger cases
+       counter_errors, counter_rate and trigger_then_start). The count
+       view ports that the testbenches read are single registers
+       rewritten at every visit, so an upset there lasts at most 14
+       cycles, and a second word with an error within one 14-cycle
+       round loses the first word's pending events. The store grew the
+       trigger unit from 6,185 to 8,743 LUT4 alone and the image's
+       block RAM from 134 to 136 DP16KD (known issue 44). In the upset
+       sample of commit efa953f (seed 1) one upset of
+       core.capture.in_bytes wrote a wrong unmarked record, whose
+       cause has not been traced; it is listed in
+       tb/inject/known_misses.txt.
      - open
    * - 51
      - An ``sdram`` reset without the handshake breaks the SDRAM timing
