@@ -64,6 +64,7 @@ module bank_array_slice
     logic        decode_valid;      // the read register holds a word read
     logic        check_valid;       // the syndrome register holds it
     logic        readable;          // read pointer below the commit pointer
+    logic        rereading;         // the head is being read again from the RAM
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
@@ -124,11 +125,19 @@ module bank_array_slice
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Read the head again from the RAM when it fails the merge's own check,
+  // because the merge then neither releases nor pops it. The entry is freed
+  // only by a pop, so the RAM still holds it.
+  logic head_failed;
+
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     control_t voted_copy;
     control_t next_copy;
     logic        issue_copy;
     logic        take_copy;
+    logic        reread_copy;
+    logic        arrive_copy;
+    logic [11:0] head_entry;
     logic        advance_copy;
     logic [11:0] commit_after;
     logic        row_carry;
@@ -140,6 +149,12 @@ module bank_array_slice
     assign voted_copy = control_voted[c];
     assign take_copy  = pop && voted_copy.filled[0];
     assign issue_copy = read_issue(voted_copy, take_copy);
+
+    // The reread word replaces the head and takes no slot of its own.
+    assign reread_copy = voted_copy.filled[0] && head_failed && !voted_copy.rereading && !take_copy;
+    assign arrive_copy = voted_copy.check_valid && !voted_copy.rereading;
+    assign head_entry  = voted_copy.read_pointer - 12'(queue_count(voted_copy.filled)) -
+                         12'(voted_copy.fetch_valid) - 12'(voted_copy.decode_valid) - 12'(voted_copy.check_valid);
 
     // add the pop and subtract the write in one adder
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
@@ -157,12 +172,24 @@ module bank_array_slice
       next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
       next_copy.loaded         = rotate_count[c];
       next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
-      next_copy.filled         = queue_next(voted_copy.filled, voted_copy.check_valid, take_copy);
+      next_copy.filled         = queue_next(voted_copy.filled, arrive_copy, take_copy);
       advance_copy             = read_advance(voted_copy, next_copy.filled);
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
+      next_copy.rereading      = voted_copy.rereading && !voted_copy.check_valid;
+
+      // drop the queue behind the head and every read in flight, then read from the head's entry
+      if (reread_copy) begin
+        next_copy.read_pointer = head_entry;
+        next_copy.filled       = SLOTS'(1);
+        next_copy.fetch_valid  = 1'b0;
+        next_copy.decode_valid = 1'b0;
+        next_copy.check_valid  = 1'b0;
+        next_copy.readable     = 1'b1;
+        next_copy.rereading    = 1'b1;
+      end
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
@@ -234,7 +261,7 @@ module bank_array_slice
 
   assign take      = pop && control.filled[0];
 
-  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid, take));
+  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid && !control.rereading, take));
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
@@ -340,8 +367,10 @@ module bank_array_slice
   logic [SLOTS-1:0]       enable;
 
   // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle.
-  assign land = {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
+  // one slot lower when the head leaves in the same cycle. A reread word
+  // lands on the head.
+  assign land = control.rereading ? SLOTS'(control.check_valid)
+                                  : {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
@@ -361,6 +390,8 @@ module bank_array_slice
       end
     end
   end
+
+  assign head_failed = slot_status[0] != ECC_UNCORRECTABLE && !merge_pkg::steering_sound(slot_record[0], slot_parity[0]);
 
   assign head_valid  = control.filled[0];
   assign head_record = slot_record[0];
@@ -407,8 +438,9 @@ module bank_array_slice
   logic [2:0]  in_flight;
   assign unread    = control.commit_pointer - control.read_pointer;
   assign pending   = write_pending + 4'(control.loaded);
+  // a reread head is counted in its slot and again in the read
   assign in_flight = queue_count(control.filled) + 3'(control.fetch_valid) + 3'(control.decode_valid) +
-                     3'(control.check_valid);
+                     3'(control.check_valid) - 3'(control.rereading);
 
   /* verilator lint_off SYNCASYNCNET */
   // A read never meets a write to the same entry, because reads stay below
@@ -420,6 +452,7 @@ module bank_array_slice
           $error("bank_array_slice: read and write of entry %0d in one cycle", {control.read_pointer[11:2], 2'(s)});
       end
       if (pop && !head_valid) $error("bank_array_slice: pop with no head");
+      if (pop && control.rereading) $error("bank_array_slice: pop of a head being read again");
       if (13'(write_count[0]) > bank_free)
         $error("bank_array_slice: write of %0d with %0d free", write_count[0], bank_free);
       if (level != 13'(unread) + 13'(pending) + 13'(in_flight))

@@ -85,6 +85,10 @@ module tb_bank_array;
   int  collisions;
   int  hold_flip_pct;
   int  hold_flips;
+  int  slot_flip_pct;
+  int  slot_flips;
+  int  slot_recoveries;
+  bit  merge_pops;
 
   // look into the slices and upset their RAMs
   logic [12:0] probe_read_pointer [CORES];
@@ -100,6 +104,11 @@ module tb_bank_array;
   logic        hold_flip_valid [CORES];
   int          hold_flip_copy [CORES];
   int          hold_flip_bit [CORES];
+
+  // an upset output slot, by the order number of its entry
+  logic        slot_upset [CORES];
+  int          slot_upset_order [CORES];
+  int          slot_upset_cycle [CORES];
 
   for (genvar c = 0; c < CORES; c++) begin : gen_probe
     assign probe_read_pointer[c]   = dut.gen_core[c].slice.control.read_pointer;
@@ -121,6 +130,32 @@ module tb_bank_array;
           dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]] =
             ~dut.gen_core[c].slice.gen_syndrome[k].hold.q[hold_flip_bit[c]];
       end
+    end
+
+    // Upset a steering bit of the head or next slot. The merge neither
+    // releases nor pops a head that fails this check, so the bank must read
+    // it again from its RAM.
+    always @(negedge clk) begin
+      #1;
+      if (!rst && !slot_upset[c] && head_valid[c] && head_status[c] == 2'd0 && $urandom_range(0, 999) < slot_flip_pct)
+      begin
+        int slot;
+        int bit_index;
+        slot      = next_valid[c] && next_status[c] == 2'd0 && $urandom_range(0, 1) == 1 ? 1 : 0;
+        bit_index = $urandom_range(0, 35);
+        if (bit_index < 32) dut.gen_core[c].slice.slot_record[slot][32 + bit_index] ^= 1'b1;
+        else                dut.gen_core[c].slice.slot_parity[slot][bit_index - 28] ^= 1'b1;
+        slot_upset[c]       = 1'b1;
+        slot_upset_order[c] = popped[c] + slot;
+        slot_upset_cycle[c] = cycle;
+        slot_flips++;
+      end
+    end
+
+    always @(negedge clk) begin
+      #2;
+      if (merge_pops && pop[c] && head_status[c] != 2'd2 && !merge_pkg::steering_sound(head_record[c], head_parity[c]))
+        pop[c] = 1'b0;
     end
 
     for (genvar s = 0; s < 4; s++) begin : gen_sub_bank
@@ -265,7 +300,23 @@ module tb_bank_array;
           if (errors < 10) $display("  core %0d: empty %0d with %0d outstanding", c, empty[c], outstanding);
           errors++;
         end
-        if (head_valid[c]) begin
+        // an upset entry must come back as it was written
+        if (slot_upset[c] && head_valid[c] && popped[c] == slot_upset_order[c] &&
+            head_record[c] == sent_record[c][popped[c]] && head_parity[c] == parity_of(head_record[c])) begin
+          slot_upset[c] = 1'b0;
+          slot_recoveries++;
+        end
+        if (slot_upset[c] && cycle - slot_upset_cycle[c] > 200) begin
+          if (errors < 10) $display("  core %0d: upset entry %0d not read again in 200 cycles", c,
+                                    slot_upset_order[c]);
+          errors++;
+          slot_upset[c] = 1'b0;
+        end
+        if (slot_upset[c] && pop[c] && popped[c] == slot_upset_order[c]) begin
+          if (errors < 10) $display("  core %0d: upset head %0d popped", c, popped[c]);
+          errors++;
+        end
+        if (head_valid[c] && !(slot_upset[c] && popped[c] == slot_upset_order[c])) begin
           if (head_status[c] != sent_status[c][popped[c]] ||
               (head_status[c] != 2'd2 && head_record[c] != sent_record[c][popped[c]])) begin
             if (errors < 10) $display("  core %0d: head %016x status %0d, expected %016x status %0d", c,
@@ -275,7 +326,7 @@ module tb_bank_array;
           end
           if (head_status[c] != 2'd2 && head_parity[c] != parity_of(head_record[c])) errors++;
         end
-        if (next_valid[c] && next_status[c] != 2'd2 &&
+        if (next_valid[c] && next_status[c] != 2'd2 && !(slot_upset[c] && popped[c] + 1 == slot_upset_order[c]) &&
             (next_record[c] != sent_record[c][popped[c] + 1] || next_status[c] != sent_status[c][popped[c] + 1] ||
              next_parity[c] != parity_of(next_record[c]))) begin
           if (errors < 10) $display("  core %0d: next %016x, expected %016x", c, next_record[c],
@@ -397,6 +448,7 @@ module tb_bank_array;
     last_core = -1;
     for (int c = 0; c < CORES; c++) flip_valid[c] = 1'b0;
     for (int c = 0; c < CORES; c++) hold_flip_valid[c] = 1'b0;
+    for (int c = 0; c < CORES; c++) slot_upset[c] = 1'b0;
     for (int c = 0; c < CORES; c++) empty_write_cycle[c] = -1;
     latency_low  = 1000;
     latency_high = 0;
@@ -453,6 +505,14 @@ module tb_bank_array;
       hold_flip_pct = 0;
       $display("  %0d held syndrome upsets", hold_flips);
       verdict("held syndrome upsets masked", hold_flips > 100);
+      merge_pops    = 1'b1;
+      slot_flip_pct = 20;
+      run("upsets of the head and next slots", 12000, 60, 40, 0, 0, 0, 0);
+      slot_flip_pct = 0;
+      run("settle after slot upsets", 200, 0, 0, 0, 0, 0, 0);
+      merge_pops    = 1'b0;
+      $display("  %0d slot upsets, %0d read again from the RAM", slot_flips, slot_recoveries);
+      verdict("slot upsets read again", slot_flips > 100 && slot_recoveries == slot_flips);
       run("mixed, bursty", 12000, 50, 25, 10, 5, 5, 0);
       run("drain", 6000, 0, 100, 0, 0, 0, 0);
       verdict("every bank empty after drain", empty == 8'hff);
