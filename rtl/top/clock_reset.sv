@@ -4,6 +4,7 @@ module clock_reset (
   input  logic       trace_clk,
   input  logic       eth_rx_clk,
   input  logic [5:0] domain_reset_request,
+  input  logic       trace_reset_request,
   input  logic       sdram_reset_ready,
   output logic       decode_clk,
   output logic       sdram_clk,
@@ -130,16 +131,24 @@ module clock_reset (
   assign pll_locked = pll_a_locked & pll_b_locked;
 
   // hold every domain in reset until both PLLs lock
-  // Request order: trace, decode, sdram, bus, eth_rx, eth_tx.
+  // Request order: trace, decode, sdram, bus, eth_rx, eth_tx. The trace
+  // domain is also held while the trace clock is lost.
   // The resets of the three large domains drive thousands of flip-flops, so
   // each goes through a DCCA onto a global net instead of fabric routing.
-  logic trace_rst_local;
-  logic decode_rst_local;
-  logic sdram_rst_local;
+  // Every synchronizer takes the raw lock and request signals, because each
+  // of its three chains must work out its own set condition.
+  logic [1:0] locked;
+  logic       trace_rst_local;
+  logic       decode_rst_local;
+  logic       sdram_rst_local;
 
-  reset_sync trace_reset (
+  assign locked = {pll_b_locked, pll_a_locked};
+
+  reset_sync #(.VOTED(1'b1), .REQUESTS(2)) trace_reset (
     .clk     (trace_clk),
-    .rst_in  (!pll_locked || domain_reset_request[0]),
+    .locked  (locked),
+    .request ({trace_reset_request, domain_reset_request[0]}),
+    .ready   (1'b1),
     .rst_out (trace_rst_local)
   );
 
@@ -149,9 +158,11 @@ module clock_reset (
     .CLKO (trace_rst)
   );
 
-  reset_sync decode_reset (
+  reset_sync #(.VOTED(1'b1)) decode_reset (
     .clk     (decode_clk),
-    .rst_in  (!pll_locked || domain_reset_request[1]),
+    .locked  (locked),
+    .request (domain_reset_request[1]),
+    .ready   (1'b1),
     .rst_out (decode_rst_local)
   );
 
@@ -161,9 +172,12 @@ module clock_reset (
     .CLKO (decode_rst)
   );
 
-  reset_sync sdram_reset (
+  // reset the sdram domain once its devices are in self-refresh
+  reset_sync #(.VOTED(1'b1)) sdram_reset (
     .clk     (sdram_clk),
-    .rst_in  (!pll_locked || (domain_reset_request[2] && (sdram_reset_ready || sdram_rst_local))),
+    .locked  (locked),
+    .request (domain_reset_request[2]),
+    .ready   (sdram_reset_ready),
     .rst_out (sdram_rst_local)
   );
 
@@ -173,21 +187,27 @@ module clock_reset (
     .CLKO (sdram_rst)
   );
 
-  reset_sync bus_reset (
+  reset_sync #(.VOTED(1'b1)) bus_reset (
     .clk     (bus_clk),
-    .rst_in  (!pll_locked || domain_reset_request[3]),
+    .locked  (locked),
+    .request (domain_reset_request[3]),
+    .ready   (1'b1),
     .rst_out (bus_rst)
   );
 
-  reset_sync eth_rx_reset (
+  reset_sync #(.VOTED(1'b1)) eth_rx_reset (
     .clk     (eth_rx_clk),
-    .rst_in  (!pll_locked || domain_reset_request[4]),
+    .locked  (locked),
+    .request (domain_reset_request[4]),
+    .ready   (1'b1),
     .rst_out (eth_rx_rst)
   );
 
-  reset_sync eth_tx_reset (
+  reset_sync #(.VOTED(1'b1)) eth_tx_reset (
     .clk     (eth_tx_clk),
-    .rst_in  (!pll_locked || domain_reset_request[5]),
+    .locked  (locked),
+    .request (domain_reset_request[5]),
+    .ready   (1'b1),
     .rst_out (eth_tx_rst)
   );
 

@@ -16,6 +16,7 @@ module eltanin_core
   input  logic        eth_tx_rst,
   input  logic        eth_rx_rst,
   output logic [5:0]  domain_reset_request,
+  output logic        trace_reset_request,
   output logic        sdram_reset_ready,
   input  logic        pll_locked,
 
@@ -144,7 +145,6 @@ module eltanin_core
   logic [CORES-1:0][3:0]  close_cause;
   logic [CORES-1:0]       close_ack;
   logic                   clock_lost;
-  logic                   trace_reset_request;
   logic                   trained;
   logic                   training_failed;
   logic [15:0]            invalid_frames;
@@ -735,10 +735,10 @@ module eltanin_core
 
   // ---------------------------------------------------------------- supervisor (not yet present)
 
-  // The trace domain is held in reset while the trace clock is lost. The
-  // decode request is idle until the supervisor is built.
-  assign domain_reset_request = {3'b000, sdram_reset_command, decode_reset_request,
-                                 trace_reset_command | trace_reset_request};
+  // The trace domain is also held in reset while the trace clock is lost,
+  // through trace_reset_request. The decode request is idle until the
+  // supervisor is built.
+  assign domain_reset_request = {3'b000, sdram_reset_command, decode_reset_request, trace_reset_command};
   assign reload_request       = 1'b0;
 
   // LEDs: bus clock heartbeat, trace clock running, capture running and held

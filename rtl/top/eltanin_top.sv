@@ -46,6 +46,7 @@ module eltanin_top (
   logic        eth_rx_rst;
   logic        eth_tx_rst;
   logic [5:0]  domain_reset_request;
+  logic        trace_reset_request;
   logic        sdram_reset_ready;
 
   logic [16:0] lane_pin;
@@ -73,6 +74,7 @@ module eltanin_top (
     .trace_clk            (trace_clk),
     .eth_rx_clk           (eth_rxc),
     .domain_reset_request (domain_reset_request),
+    .trace_reset_request  (trace_reset_request),
     .sdram_reset_ready    (sdram_reset_ready),
     .decode_clk           (decode_clk),
     .sdram_clk            (sdram_core_clk),
@@ -183,6 +185,7 @@ module eltanin_top (
     .eth_tx_rst           (eth_tx_rst),
     .eth_rx_rst           (eth_rx_rst),
     .domain_reset_request (domain_reset_request),
+    .trace_reset_request  (trace_reset_request),
     .sdram_reset_ready    (sdram_reset_ready),
     .pll_locked           (pll_locked),
     .lane_delayed         (lane_delayed),
