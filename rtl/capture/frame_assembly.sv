@@ -47,10 +47,9 @@ module frame_assembly
 
   localparam logic [255:0] NEAR_IDLE = near_idle_table();
 
-  // vote the beat copies, then generate parity
+  // vote the beat copies
   logic [LANES-1:0][1:0] beat_voted;
   logic [3:0][7:0]       beat_bytes;
-  logic [3:0]            beat_parity;
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
@@ -62,7 +61,6 @@ module frame_assembly
       beat_bytes[2][i] = beat_voted[i][0];
       beat_bytes[3][i] = beat_voted[i + 8][0];
     end
-    for (int n = 0; n < 4; n++) beat_parity[n] = ^beat_bytes[n];
   end
 
   // Keep the beat position one-hot in three copies, loaded a clock ahead from
@@ -85,77 +83,85 @@ module frame_assembly
 
   assign position = position_voted[0];
 
-  // collect bytes 1..11, then pass the whole frame on at beat 3
+  // take each beat's share of the frame word's check bits from the voted bytes
+  // The code is linear, so the check bits of the word are the XOR of the
+  // shares of its bytes. They are made beside the bytes and not from the
+  // stored bytes, so that an upset of a stored byte or check bit reaches the
+  // frame FIFO as a single-bit error, which the deformatter corrects. Byte k
+  // of the frame is data bits 8k-1:8k-8 of the word.
+  logic [7:0] beat_check_low;
+  logic [7:0] beat_check_high;
+
+  always_comb begin
+    beat_check_low  = '0;
+    beat_check_high = '0;
+    if (position[0]) beat_check_low = secded_encode({40'd0, beat_bytes[3:1]});
+    if (position[1]) beat_check_low = secded_encode({8'd0, beat_bytes, 24'd0});
+    if (position[2]) begin
+      beat_check_low  = secded_encode({beat_bytes[0], 56'd0});
+      beat_check_high = secded_encode({40'd0, beat_bytes[3:1]});
+    end
+    if (position[3]) beat_check_high = secded_encode({8'd0, beat_bytes, 24'd0});
+  end
+
+  // collect bytes 1..11 and their check bits, then pass the whole frame on at beat 3
   logic [11:1][7:0] frame_bytes;
-  logic [11:1]      frame_parity;
+  logic [7:0]       frame_check_low;
+  logic [7:0]       frame_check_high;
   logic [15:1][7:0] out_bytes;
-  logic [15:1]      out_parity;
+  logic [7:0]       out_check_low;
+  logic [7:0]       out_check_high;
   logic [143:0]     frame_word;
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) begin
-      frame_bytes  <= '0;
-      frame_parity <= '0;
-      out_bytes    <= '0;
-      out_parity   <= '0;
+      frame_bytes      <= '0;
+      frame_check_low  <= '0;
+      frame_check_high <= '0;
+      out_bytes        <= '0;
+      out_check_low    <= '0;
+      out_check_high   <= '0;
     end else begin
       if (position[0]) begin
-        frame_bytes[3:1]  <= beat_bytes[3:1];
-        frame_parity[3:1] <= beat_parity[3:1];
+        frame_bytes[3:1] <= beat_bytes[3:1];
+        frame_check_low  <= beat_check_low;
       end
       if (position[1]) begin
-        frame_bytes[7:4]  <= beat_bytes;
-        frame_parity[7:4] <= beat_parity;
+        frame_bytes[7:4] <= beat_bytes;
+        frame_check_low  <= frame_check_low ^ beat_check_low;
       end
       if (position[2]) begin
-        frame_bytes[11:8]  <= beat_bytes;
-        frame_parity[11:8] <= beat_parity;
+        frame_bytes[11:8] <= beat_bytes;
+        frame_check_low   <= frame_check_low ^ beat_check_low;
+        frame_check_high  <= beat_check_high;
       end
       if (position[3]) begin
-        out_bytes  <= {beat_bytes, frame_bytes};
-        out_parity <= {beat_parity, frame_parity};
+        out_bytes      <= {beat_bytes, frame_bytes};
+        out_check_low  <= frame_check_low;
+        out_check_high <= frame_check_high ^ beat_check_high;
       end
     end
   end
 
-  // Encode the frame word at the following beat 0 and check the parity of
-  // every byte beside it. Join the byte checks into the poison flag a clock
-  // later, at beat 1, so that the check and the OR are not in one path. The
-  // frame is offered to the FIFO from beat 2, once its flag is set.
-  logic [15:1] byte_bad;
-  logic [15:1] byte_bad_q;
-  logic        poison;
+  // Form the frame word at the following beat 0, adding the core's share of
+  // the check bits. The frame is offered to the FIFO from beat 2.
   logic [2:0]  out_core_voted;
   logic [63:0] word_low;
   logic [63:0] word_high;
 
-  always_comb begin
-    for (int n = 1; n < 16; n++) byte_bad[n] = ^out_bytes[n] != out_parity[n];
-    word_low  = out_bytes[8:1];
-    word_high = {1'b0, out_core_voted, 4'b0000, out_bytes[15:9]};
-  end
+  assign word_low  = out_bytes[8:1];
+  assign word_high = {1'b0, out_core_voted, 4'b0000, out_bytes[15:9]};
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
-    if (trace_rst) begin
-      frame_word <= '0;
-      byte_bad_q <= '0;
-      poison     <= 1'b0;
-    end else begin
-      if (position[0]) begin
-        frame_word <= {secded_encode(word_high), word_high, secded_encode(word_low), word_low};
-        byte_bad_q <= byte_bad;
-      end
-      if (position[1]) poison <= byte_bad_q != '0;
-    end
+    if (trace_rst) frame_word <= '0;
+    else if (position[0])
+      frame_word <= {out_check_high ^ secded_encode({1'b0, out_core_voted, 60'd0}), word_high,
+                     out_check_low, word_low};
   end
 
-  // The poison flag (data bit 120) is added after encoding to keep the parity
-  // check out of the encoder path. The code is linear, so flipping the bit and
-  // its column in the check bits gives the same word as encoding it.
-  logic [143:0] poison_flip;
-
-  assign poison_flip  = {secded_column(56), 7'd0, 1'b1, 128'd0};
-  assign parity_error = poison;
+  // The flag stays for the capture unit's status. An upset of the assembled
+  // frame is corrected at the FIFO's read side and is not seen here.
+  assign parity_error = 1'b0;
 
   typedef struct packed {
     logic [7:0]  srcid;
@@ -315,7 +321,7 @@ module frame_assembly
 
   assign fifo_data = notice_voted
       ? {secded_encode(notice_high), notice_high, secded_encode(notice_low), notice_low}
-      : frame_word ^ (poison ? poison_flip : 144'd0);
+      : frame_word;
 
   assign loss_mask      = voted[0].loss_mask;
   assign invalid_frames = voted[0].invalid_frames;

@@ -579,27 +579,40 @@ module tb_trace_capture;
     end
     end_test("retrain on command and override");
 
-    // flip a bit of a frame between its parity and its encoding
-    begin_test("trace datapath parity");
-    queue_frames(40, 8'hff);
+    // upset a stored byte or check bit of an assembled frame, which the FIFO's read side must correct
+    begin_test("trace datapath upsets");
+    queue_frames(60, 8'hff);
     begin
       int flips;
-      flips = 0;
-      while (flips < 3) begin
-        @(posedge trace_clk iff dut.assembly.position[3]);
+      int start_corrected;
+      int start_uncorrectable;
+      flips               = 0;
+      start_corrected     = ecc_corrected;
+      start_uncorrectable = ecc_uncorrectable;
+      while (flips < 6) begin
+        @(posedge trace_clk iff dut.assembly.position[flips < 4 ? 3 : 2]);
         #1;
-        if (dut.assembly.gen_copy[0].cur.out_core) begin
-          dut.assembly.out_bytes[5][3] = ~dut.assembly.out_bytes[5][3];
+        if (flips < 4 ? dut.assembly.gen_copy[0].cur.out_core : dut.assembly.gen_copy[0].cur.srcid[7:3] == 5'd0) begin
+          case (flips)
+            0: dut.assembly.out_bytes[5][3]     = ~dut.assembly.out_bytes[5][3];
+            1: dut.assembly.out_bytes[14][0]    = ~dut.assembly.out_bytes[14][0];
+            2: dut.assembly.out_check_low[1]    = ~dut.assembly.out_check_low[1];
+            3: dut.assembly.out_check_high[6]   = ~dut.assembly.out_check_high[6];
+            4: dut.assembly.frame_check_low[4]  = ~dut.assembly.frame_check_low[4];
+            default: dut.assembly.frame_bytes[2][7] = ~dut.assembly.frame_bytes[2][7];
+          endcase
           flips++;
           repeat (8) @(posedge trace_clk);
         end
       end
+      drain(50);
+      $display("  %0d upsets, corrected %0d, uncorrectable %0d, poisoned frames %0d", flips,
+               ecc_corrected - start_corrected, ecc_uncorrectable - start_uncorrectable, poisoned_frames);
+      if (ecc_corrected - start_corrected != flips) fail("upsets of the assembled frame not corrected");
+      if (ecc_uncorrectable != start_uncorrectable || poisoned_frames != 0) fail("assembled frame upset not single-bit");
     end
-    drain(50);
-    $display("  poisoned frames received %0d", poisoned_frames);
-    if (poisoned_frames != 3) fail("poisoned frames not delivered with inverted parity");
-    check_streams("parity", 1'b0);
-    end_test("trace datapath parity");
+    check_streams("datapath upsets", 1'b0);
+    end_test("trace datapath upsets");
 
     // Upset one copy of a lane history, beat, slip, beat count or beat position
     // register, or of the source ID, in traffic. Every frame must still reach its own parser
