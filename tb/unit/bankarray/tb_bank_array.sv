@@ -88,6 +88,8 @@ module tb_bank_array;
   int  slot_flip_pct;
   int  slot_flips;
   int  slot_recoveries;
+  int  head_reread_low;
+  int  head_reread_high;
   bit  merge_pops;
 
   // look into the slices and upset their RAMs
@@ -109,6 +111,7 @@ module tb_bank_array;
   logic        slot_upset [CORES];
   int          slot_upset_order [CORES];
   int          slot_upset_cycle [CORES];
+  logic        slot_upset_head [CORES];
 
   for (genvar c = 0; c < CORES; c++) begin : gen_probe
     assign probe_read_pointer[c]   = dut.gen_core[c].slice.control.read_pointer;
@@ -148,6 +151,7 @@ module tb_bank_array;
         slot_upset[c]       = 1'b1;
         slot_upset_order[c] = popped[c] + slot;
         slot_upset_cycle[c] = cycle;
+        slot_upset_head[c]  = slot == 0;
         slot_flips++;
       end
     end
@@ -305,6 +309,10 @@ module tb_bank_array;
             head_record[c] == sent_record[c][popped[c]] && head_parity[c] == parity_of(head_record[c])) begin
           slot_upset[c] = 1'b0;
           slot_recoveries++;
+          if (slot_upset_head[c]) begin
+            if (cycle - slot_upset_cycle[c] < head_reread_low)  head_reread_low  = cycle - slot_upset_cycle[c];
+            if (cycle - slot_upset_cycle[c] > head_reread_high) head_reread_high = cycle - slot_upset_cycle[c];
+          end
         end
         if (slot_upset[c] && cycle - slot_upset_cycle[c] > 200) begin
           if (errors < 10) $display("  core %0d: upset entry %0d not read again in 200 cycles", c,
@@ -450,8 +458,10 @@ module tb_bank_array;
     for (int c = 0; c < CORES; c++) hold_flip_valid[c] = 1'b0;
     for (int c = 0; c < CORES; c++) slot_upset[c] = 1'b0;
     for (int c = 0; c < CORES; c++) empty_write_cycle[c] = -1;
-    latency_low  = 1000;
-    latency_high = 0;
+    latency_low      = 1000;
+    latency_high     = 0;
+    head_reread_low  = 1000;
+    head_reread_high = 0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 1'b0;
@@ -511,7 +521,8 @@ module tb_bank_array;
       slot_flip_pct = 0;
       run("settle after slot upsets", 200, 0, 0, 0, 0, 0, 0);
       merge_pops    = 1'b0;
-      $display("  %0d slot upsets, %0d read again from the RAM", slot_flips, slot_recoveries);
+      $display("  %0d slot upsets, %0d read again from the RAM, a head upset good again after %0d to %0d cycles",
+               slot_flips, slot_recoveries, head_reread_low, head_reread_high);
       verdict("slot upsets read again", slot_flips > 100 && slot_recoveries == slot_flips);
       run("mixed, bursty", 12000, 50, 25, 10, 5, 5, 0);
       run("drain", 6000, 0, 100, 0, 0, 0, 0);
