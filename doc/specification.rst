@@ -1421,6 +1421,16 @@ A read is issued while they have room for every entry in flight, counting a
 pop in the same cycle as room, so a run of pops keeps three entries queued.
 An entry is freed only when the merge pops it.
 
+An upset in the output queue or the read register leaves an entry whose
+parity fails. When the head fails the merge's check of its kind, core and
+time bytes (see `Checked values`_), the merge neither releases nor pops it,
+and the bank reads it again from its RAM, which still holds it. The bank
+makes the same check on its head in every cycle. On a failure it drops the
+entries queued behind the head and the reads in flight, and reads again from
+the head's entry. The word read replaces the head 5 cycles after the failure,
+and the entries behind it follow as after any read. A head that fails only
+in its payload bytes is released with its mark set (see `Datapath parity`_).
+
 A record written in cycle :math:`t` into an empty bank is at the head in
 cycle :math:`t + 8`. A watermark given in cycle :math:`t` shows on ``wm_out``
 in cycle :math:`t + 8` as well, so it never passes an entry that the merge
@@ -2453,6 +2463,14 @@ has its own reset, asserted asynchronously and released through a synchronizer
 in its own clock, and the supervisor can reset each one alone (DOMAIN_RESET,
 DOMAIN_HOLD). Every domain is held in reset while either PLL is unlocked.
 
+Each domain's synchronizer is three chains of 3 flip-flops, and the domain
+reset is the vote of their last stages, so an upset in one chain neither
+asserts nor releases it. Each chain forms its own set condition from the two
+PLL lock signals, the domain's requests and, for ``sdram``, ``reset_ready``
+and its own vote of the three chains, which holds a requested reset once it
+has begun. The trace domain's requests are the register request and the
+clock-loss request of the capture unit.
+
 Every crossing FIFO and every toggle pair is reset as one unit. When either
 side's domain enters reset, the other side blocks the port, both pointers (or
 both toggles) are cleared together, and both sides acknowledge before either
@@ -2648,9 +2666,9 @@ bits in two copies of one group, either directly or through logic inside a
 copy's own instance. Clock pins are not followed, because every copy takes its
 domain's clock from the global network. Reset pins are followed like data, so
 a clear that is built from logic and shared by the copies is found. A domain
-reset comes from a reset synchronizer through a global buffer, neither of
-which is a logic cell, so it never counts. ``make test-tmr-check`` shows the
-check passing a small design whose copies compute their own next value and
+reset comes from the vote of its synchronizer's chains through a global
+buffer, which is not a logic cell, so it never counts. ``make
+test-tmr-check`` shows the check passing a small design whose copies compute their own next value and
 failing the same design with one next-state LUT for all three copies. The
 placement check confirms that every copy sits in its own region (see
 `Floorplan`_).
