@@ -230,3 +230,146 @@ its cause was not traced. All six are true misses and are now listed in
 Not run: `make test-inject-planted`, `make inject`, and the other cases
 on the netlist. With the new list the sample passed in 377 s (172 passed,
 8 listed misses, 0 misses). Only the totals were compared with the first run.
+
+# Reset synchronizers, frame assembly and bank output slots
+
+The CI sample on the RTL of 88061a2 listed three misses: an upset of the sdram
+domain's reset synchronizer, of a parity bit in frame assembly and of a bank
+output slot. Each was run again on the netlist of commit ca2618c, whose RTL
+is that of 88061a2, by upsetting the same flip-flop at the tick that the seed
+1 sample gives it. The netlist testbench took a job list of its own
+(`+inject_list`), and each run was classified by the verdict function of
+`scripts/inject/campaign.py`. The same upsets were then run on the netlist of
+commit 5f76929, which holds the three fixes.
+
+## Reset synchronizers
+
+Every domain reset came from one chain of three flip-flops, so an upset of its
+last stage asserted the sdram domain's reset for a cycle, without the
+self-refresh handshake:
+
+```
+job 1 clocks.sdram_reset.rst_out_TRELLIS_FF_Q (clocks.sdram_rst_local) tick 9852: miss 2 host-visible counters differ
+```
+
+Each domain reset is now the vote of three kept chains (`reset_sync` with
+`VOTED` set). Each chain forms its own set condition from the PLL locks, the
+requests, `reset_ready` and its own vote of the three chains, so that no logic
+cell sets two chains. For that reason the trace domain's clock-loss request
+reaches `clock_reset` as a port of its own instead of through an OR with the
+register request. `make tmr-check` counts the chains of the trace, decode,
+sdram and bus resets as four more groups of storage copies. The eth_rx and
+eth_tx synchronizers drive nothing in the image, so synthesis removes them,
+as it removed their single chains before. A copy of the voted synchronizer
+whose chains share one OR in front of their set inputs was synthesized alone,
+and the check's search for shared logic found that OR on the reset pins of
+all three chains.
+
+## Frame assembly parity
+
+The upset of `frame_parity[1]` (cell `frame_parity_TRELLIS_FF_Q_9`) at tick
+9033 gave a wrong byte parity to a good byte. Frame assembly then poisoned the
+whole frame, the deformatter inverted the parity of all 15 bytes, and the
+parser took the frame's header as reserved. Word 418 is the resulting
+OPEN_GAP(DECODE_ERROR) of core 0, and core 0's records are lost up to its
+next SYNC:
+
+```
+job 16 core.capture.assembly.frame_parity_TRELLIS_FF_Q_9 (core.capture.assembly.frame_parity[1]) tick 9033: miss word 418: 400012ea60000000 against 0e0012ea3de7bdd5
+```
+
+The parity stopped protecting the byte where one failing byte poisoned the
+frame. Frame assembly now keeps the frame word's SECDED check bits beside the
+bytes instead of byte parity. Each beat's share of the check bits is formed
+from the voted beat, in parallel with storing the bytes, so that an upset of
+a stored byte or check bit reaches the frame FIFO as a single-bit error,
+which the deformatter corrects. The poison flag is gone. `make test-capture`
+upsets two stored bytes, a byte being collected and three check-bit
+registers of written frames and expects six corrections. With the old frame
+assembly the same upsets (on bytes only, since the check-bit registers do not
+exist there) gave six poisoned frames and the test failed.
+
+## Bank output slots
+
+Two of the 14 slot and read-register upsets of the seed 1 sample stopped
+every write behind the record (known issue 42):
+
+```
+job 12 core.banks.gen_core[5].slice.slot_record_TRELLIS_FF_Q_237 (core.next_record[364]) tick 8568: miss word 121: missing or uncorrectable against 080010c84d623e4e
+job 13 core.banks.gen_core[5].slice.slot_record_TRELLIS_FF_Q_60 (core.banks.gen_core[5].slice.slot_record[312]) tick 8764: miss word 246: missing or uncorrectable against 0e0011ab4ca498ee
+```
+
+The merge neither releases nor pops a head that fails its check of the kind,
+core and time bytes. The bank's slice now makes the same check on its head,
+with the merge package's own function, and when it fails it drops its queue
+behind the head and its reads in flight and reads again from the head's
+entry. The word replaces the head 5 cycles later (`make test-bankarray`, 812,
+914 and 944 slot upsets on seeds 1 to 3, each read again). The same
+testbench fails on the slice without the reread. The merge's own reread
+signal is not a port of the merge, which this change leaves alone, so the
+bank repeats the check instead of taking it.
+
+## Before and after
+
+| Upset | Tick | 88061a2 RTL (ca2618c) | 5f76929 |
+|---|---|---|---|
+| sdram reset synchronizer, last stage | 9852 | miss, 2 counters | equal, on each of the 9 flip-flops of the three chains |
+| trace and decode reset, last stage of chain 0 | 9852 | not run | equal |
+| frame assembly, byte 1's protection | 9033 | miss (`frame_parity[1]`) | equal, on each of the 8 bits of `frame_check_low`, of `out_check_low` and of `frame_bytes[7:0]` |
+| bank slots and read register, 14 cells of the sample | 8276 to 9620 | 8 equal, 4 marked, 2 misses | 10 equal, 4 marked |
+
+An equal verdict does not show that the upset met live data, since a
+register can be upset while it holds nothing that is used. The unit tests
+above show the corrections themselves.
+
+## CI sample
+
+`make test-inject-ci` on 5f76929 (seed 1): the netlist has 29,786 flip-flops
+and the sample drew other cells than before. The build took 2,306 s. Among
+the draws were `frame_check_low[1]` at tick 9033, equal, and 48 bank datapath
+upsets, 44 equal and 4 marked. No reset chain was drawn. Two misses were not
+listed, in units that this change does not touch:
+
+```
+inject: MISS, job 112 ff core.parser.window.ring_TRELLIS_FF_Q_60 at tick 8877: word 309: 4200122460000000 against 06001224f89b0682
+inject: MISS, job 126 ff core.trigger.gen_core_drop[0].counter.event_pulse_TRELLIS_FF_DI at tick 9409: 1 host-visible counters differ
+inject: 181 runs, 16.7 s a run on average, 879 s in all with 4 at a time
+inject: 172 passed, 7 listed misses, 2 misses
+```
+
+Word 309 is an OPEN_GAP(DECODE_ERROR) of core 1, and the trigger unit's
+event pulse register is a single flip-flop in front of a counter without
+check bits. The same two upsets at the same ticks on the netlist of ca2618c
+gave the same two misses, word 309 included, so neither comes from this
+change. Both are now listed in `tb/inject/known_misses.txt`, and the
+lines of the reset synchronizers, the frame parity and the bank slots are
+removed. With the new list the same command passed, the sample in 774 s
+(156 equal, 12 corrected, 4 marked, 9 listed misses) and the planted check
+with its two silent words caught:
+
+```
+inject: 172 passed, 9 listed misses, 0 misses
+test-inject-planted: two silent wrong words caught, two corrected words passed (pass)
+```
+
+## Cost
+
+Whole-image synthesis, LUT4, CCU2C and flip-flops:
+
+| Unit | 88061a2 | 5f76929 |
+|---|---|---|
+| bank array | 11,561, 632, 12,202 | 12,761, 776, 12,226 |
+| trace capture | 8,607, 377, 4,332 | 8,556, 377, 4,322 |
+| each domain reset | 0, 0, 3 | 10, 0, 9 |
+| image | 58,473, 4,535, 29,748 | 59,680, 4,679, 29,786 |
+
+## Not run or not checked
+
+- `make pack`, place and route and the out-of-context timing of the capture
+  unit and the bank array. The path from the beat vote through a share of the
+  check bits is deeper than the parity path it replaces.
+- Upsets of a reset chain during a requested sdram reset or while a PLL is
+  unlocked, and an upset of the bank's head during a join wait or a drain.
+- Yosys reports a logic loop in every chain, through the vote that holds a
+  requested reset and the asynchronous set. The single chain had the same
+  loop through `clock_reset`, across a partition boundary.
