@@ -432,17 +432,6 @@ that settles it is in the repository.
        trigger output groups depend on the same rule. The bank's three held
        syndrome copies are a datapath triple and are not counted.
      - open
-   * - 42
-     - A bank output slot upset holds the merge
-     - While a head fails its parity check the merge releases nothing from it
-       and counts a reload. The bank has no port to fetch the entry again from
-       its RAM, so an upset that stays in a bank's output slot holds the merge
-       until a decode reset. The specification asks for the head to be read
-       again from the bank. Confirmed by the upset sample (seed 1, RTL of
-       e62d5de): an upset of a bank's slot_record, and in a development run of
-       slot_parity and check_data, stopped every write after the record. Other
-       upsets of the same registers were marked.
-     - open
    * - 43
      - Merge details found by its unit test
      - An uncorrectable head during a join wait is discarded without an
@@ -483,11 +472,16 @@ that settles it is in the repository.
      - open
    * - 46
      - Parser datapath upsets lose records
-     - In the upset sample (seed 1, RTL of e62d5de), an upset of the decoder's
-       placed_stamp lost core 0's records with no mark or gap, and an upset of
-       the window's pick_byte closed core 1 with an unmarked OPEN_GAP until its
-       next SYNC. The specification counts a gap from a single datapath upset
-       as a miss. Both are listed in tb/inject/known_misses.txt.
+     - In the upset sample (seed 1, RTL of e62d5de), an upset of the
+       decoder's placed_stamp lost core 0's records with no mark or
+       gap, and an upset of the window's pick_byte closed core 1 with
+       an unmarked OPEN_GAP until its next SYNC. In the sample of the
+       RTL of 5f76929 an upset of a parser window ring byte (ring bit
+       60) closed core 1 with an unmarked OPEN_GAP(DECODE_ERROR),
+       presumably a header that failed its parity and was taken as
+       reserved, not traced further. The specification counts a gap
+       from a single datapath upset as a miss. All three are listed in
+       tb/inject/known_misses.txt.
      - open
    * - 47
      - Netlist simulation limits
@@ -562,18 +556,21 @@ that settles it is in the repository.
        again on the later RTL.
      - open
    * - 54
-     - Upset misses new in the sample of the RTL of 88061a2
-     - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets) drew
-       other flip-flops than that of 654a162, and three of them missed: an
-       upset of clocks.sdram_reset.rst_out reset the sdram domain alone,
-       without its self-refresh handshake, and changed two host-visible
-       counters (every domain's reset synchronizer is one chain of
-       flip-flops, not three); an upset of core.capture.assembly.frame_parity
-       bit 9 wrote a wrong unmarked record (word 418, kind and payload
-       changed), whose cause has not been traced; and an upset of
-       core.trigger.decide_word bit 71 changed a host-visible count. All
-       three are listed in tb/inject/known_misses.txt, and the sample then
-       gave 167 passes, 14 listed misses and no other miss.
+     - Upset misses new in the samples of 88061a2 and 1dceafa
+     - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets)
+       found three new misses. Two are fixed: every domain's reset
+       synchronizer in clock_reset is now three chains voted at the
+       output (commit ff8f73d), and frame assembly carries SECDED
+       check bits instead of byte parity (commit 5f76929), because one
+       failing byte parity poisoned the whole frame, which the parser
+       then took as a reserved header and closed with an unmarked
+       OPEN_GAP(DECODE_ERROR). The same upsets at the same ticks leave
+       the buffer equal to the model on the new netlist
+       (runs/fault-injection.md). The third remains: an upset of
+       core.trigger.decide_word writes its record unmarked (payload
+       bit 18 in the sample of 1dceafa), because the trigger unit's
+       decision register holds the record without check bits. Hit
+       counts no longer pass through it.
      - open
    * - 55
      - TRIGGER at key 0 after a decode reset
@@ -583,4 +580,12 @@ that settles it is in the repository.
        and core 0, after the records written before the reset, and the
        buffer's key order breaks there (word 476 of the decode_reset
        case, which the model expects).
+     - open
+   * - 56
+     - Unit-local reset synchronizers are single chains
+     - The domain resets of clock_reset are voted from three chains,
+       but the capture unit's setting and toggle resets, the pulse
+       crossing's pair resets and the host link's own synchronizers
+       are still one chain each, so an upset there can assert or
+       release the reset it drives.
      - open

@@ -703,11 +703,12 @@ and ``c_hi`` are the SECDED check bits of the two data halves. Idle frames are
 not written. The kind is protected by SECDED inside the FIFO and held in three
 copies on either side of it.
 
-Frame assembly encodes a frame at beat 0 of the next frame and checks the
-parity of each of its bytes in the same clock. The byte results are joined a
-clock later, at beat 1, into the poison flag, which inverts data bit 120 and
-its check bits. The frame is then offered to the FIFO from beat 2 until the
-next beat 0, three clocks, and a frame not taken by then is dropped.
+Frame assembly forms each beat's share of the SECDED check bits from the
+voted beat and stores it beside the beat's bytes. At beat 0 of the next frame
+it adds the core's share, and it offers the word to the FIFO from beat 2 until
+the next beat 0, three clocks. A frame not taken by then is dropped. An upset
+of a stored byte or check bit therefore reaches the FIFO as a single-bit
+error, which the deformatter corrects.
 
 The FIFO's ready and valid flags are registers, so that no write or read
 enable waits for a pointer compare. Ready is set only while at least two words
