@@ -216,9 +216,15 @@ CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synt
               test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted) \
               test-inject-ci
 
+# The top-level testbench is built once, ahead of the steps that run it.
+CHECK_JOBS ?= 6
+
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
-	  --timeout 3600 --early synth planted test-inject-ci -- $(CHECK_STEPS)
+	  --timeout 3600 --jobs $(CHECK_JOBS) --first test-inject-ci synth planted test-top \
+	  --after "synth: pack tmr-check" \
+	  --after "$(TOP_TB_BIN): test-top test-top-clock-loss test-top-decode-reset test-top-trace-reset test-top-sdram-reset" \
+	  -- $(CHECK_STEPS)
 
 # Every result of the run records, from committed files (outside CI, hours)
 RESULT_TIMING := timing-capture timing-training timing-sharedparser timing-bankarray timing-merge \

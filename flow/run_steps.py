@@ -2,6 +2,8 @@
 # Check runner
 import argparse
 import os
+import re
+import resource
 import shlex
 import signal
 import subprocess
@@ -9,17 +11,65 @@ import sys
 import time
 
 
-def run_step(command, handle, timeout, started=None):
-    """Run or await one step in its own process group; kill the group on a time-out."""
-    process = started or subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT,
-                                          start_new_session=True)
-    try:
-        return process.wait(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.wait()
-        handle.write(f"\ntimed out after {timeout:.0f} s\n")
-        return "timeout"
+class Task:
+    def __init__(self, name, counted):
+        self.name = name
+        self.counted = counted
+        self.needs = []
+        self.process = None
+        self.handle = None
+        self.log = None
+        self.began = None
+        self.seconds = 0.0
+        self.cpu = 0.0
+        self.status = None
+        self.done = False
+
+
+def log_name(name):
+    return re.sub(r"[^\w.-]+", "_", name).strip("_")
+
+
+def parse_after(values, steps):
+    """Prerequisites from 'GOAL: STEP STEP' values; a goal that is not a step is a make goal of its own."""
+    needs = {}
+    for value in values:
+        goal, separator, dependents = value.partition(":")
+        goal = goal.strip()
+        if not separator or not goal or not dependents.split():
+            raise ValueError(f"--after '{value}': expected 'goal: step...'")
+        for step in dependents.split():
+            if step in steps:
+                needs.setdefault(step, []).append(goal)
+    return needs
+
+
+def start(task, make, logs):
+    task.log = os.path.join(logs, f"{log_name(task.name)}.log")
+    task.handle = open(task.log, "w")
+    command = shlex.split(make) + ["--no-print-directory", task.name]
+    task.process = subprocess.Popen(command, stdout=task.handle, stderr=subprocess.STDOUT, start_new_session=True)
+    task.began = time.time()
+
+
+def reap(task, timeout):
+    """Collect a finished task; kill its process group once it runs past the time-out."""
+    pid, wait_status, usage = os.wait4(task.process.pid, os.WNOHANG)
+    if pid == 0:
+        if time.time() - task.began < timeout:
+            return False
+        os.killpg(task.process.pid, signal.SIGKILL)
+        pid, wait_status, usage = os.wait4(task.process.pid, 0)
+        task.handle.write(f"\ntimed out after {timeout:.0f} s\n")
+        task.status = "timeout"
+    else:
+        task.status = os.waitstatus_to_exitcode(wait_status)
+    task.process.returncode = task.status if task.status != "timeout" else -signal.SIGKILL
+    task.handle.close()
+    task.seconds = time.time() - task.began
+    task.cpu = usage.ru_utime + usage.ru_stime
+    task.done = True
+    return True
 
 
 def main():
@@ -27,7 +77,10 @@ def main():
     parser.add_argument("--make", default="make")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
-    parser.add_argument("--early", nargs="*", default=[], help="steps started at once in the background")
+    parser.add_argument("--jobs", type=int, default=1, help="steps run at once")
+    parser.add_argument("--first", nargs="*", default=[], help="steps started ahead of the others, in this order")
+    parser.add_argument("--after", action="append", default=[], metavar="GOAL: STEP...",
+                        help="steps that start once GOAL is made; a GOAL that is not a step is made on its own")
     parser.add_argument("--misses", help="file of steps known to fail, one 'step: reason' a line")
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()
@@ -46,59 +99,108 @@ def main():
                 return 1
             misses[step.strip()] = reason.strip()
 
+    # order the steps and their prerequisites
+    try:
+        needs = parse_after(args.after, args.steps)
+    except ValueError as error:
+        print(f"run_steps: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    steps = [step for step in args.first if step in args.steps]
+    steps += [step for step in args.steps if step not in steps]
+    tasks = {}
+    for step in steps:
+        tasks[step] = Task(step, True)
+    for step, goals in needs.items():
+        for goal in goals:
+            if goal not in tasks:
+                tasks[goal] = Task(goal, False)
+            tasks[step].needs.append(tasks[goal])
+    queue = []
+    for step in steps:
+        for goal in tasks[step].needs:
+            if goal not in queue:
+                queue.append(goal)
+        if tasks[step] not in queue:
+            queue.append(tasks[step])
+    for task in queue:
+        if task.needs and queue.index(task) < max(queue.index(goal) for goal in task.needs):
+            print(f"run_steps: {task.name} must start after a step that waits for it")
+            print("0 passed, 1 failed")
+            return 1
+
     os.makedirs(args.logs, exist_ok=True)
+    numbers = {step: index for index, step in enumerate(steps, 1)}
     passed, failed, missed = [], [], []
-    start = time.time()
+    running = []
+    began = time.time()
+    print(f"check: {len(steps)} steps, {args.jobs} at a time, load {os.getloadavg()[0]:.1f}", flush=True)
 
-    # start the long steps alongside the others
-    background = {}
-    for step in args.early:
-        if step in args.steps:
-            handle = open(os.path.join(args.logs, f"{step}.log"), "w")
-            command = shlex.split(args.make) + ["--no-print-directory", step]
-            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
-            background[step] = (process, handle, time.time())
-            print(f"started {step} in the background", flush=True)
+    def label(task):
+        return f"[{numbers[task.name]}/{len(steps)}] {task.name}" if task.counted else f"[make] {task.name}"
 
-    for index, step in enumerate(args.steps, 1):
-        log = os.path.join(args.logs, f"{step}.log")
-        print(f"[{index}/{len(args.steps)}] {step} ...", flush=True)
-        began = time.time()
-        if step in background:
-            process, handle, began = background[step]
-            status = run_step(None, handle, max(1, args.timeout - (time.time() - began)), process)
-            handle.close()
-            finished = os.path.getmtime(log)
-        else:
-            command = shlex.split(args.make) + ["--no-print-directory", step]
-            with open(log, "w") as handle:
-                status = run_step(command, handle, args.timeout)
-            finished = time.time()
-        seconds = finished - began
-        lines = open(log, errors="replace").read().splitlines()
-
-        # show the step's own summary line, or the tail on a failure
+    def report(task, lines, note=""):
+        if not task.counted:
+            if task.status == "not run":
+                print(f"{label(task)}: FAILED without running{note}", flush=True)
+            elif task.status == 0:
+                print(f"{label(task)}: made in {task.seconds:.0f} s, {task.cpu:.0f} CPU s", flush=True)
+            else:
+                print(f"{label(task)}: FAILED in {task.seconds:.0f} s (status {task.status}, log {task.log})")
+                for line in lines[-25:]:
+                    print(f"      | {line}")
+                sys.stdout.flush()
+            return
+        timing = f"in {task.seconds:.0f} s, {task.cpu:.0f} CPU s" if task.log else "without running"
         summary = [line for line in lines if " passed, " in line and " failed" in line]
-        if status == 0:
-            passed.append(step)
+        if task.status == 0:
+            passed.append(task.name)
             note = f" ({summary[-1].strip()})" if summary else ""
-            print(f"      passed in {seconds:.0f} s{note}", flush=True)
-            if step in misses:
-                print(f"      note: {step} is listed as a miss but passed; take it off the list", flush=True)
-        elif step in misses:
-            missed.append(step)
-            print(f"      FAILED in {seconds:.0f} s (status {status}, log {log}), a listed miss: {misses[step]}",
-                  flush=True)
+            print(f"{label(task)}: passed {timing}{note}", flush=True)
+            if task.name in misses:
+                print(f"      note: {task.name} is listed as a miss but passed; take it off the list", flush=True)
+        elif task.name in misses and note == "":
+            missed.append(task.name)
+            print(f"{label(task)}: FAILED {timing} (status {task.status}, log {task.log}), "
+                  f"a listed miss: {misses[task.name]}", flush=True)
             for line in lines[-10:]:
                 print(f"      | {line}")
         else:
-            failed.append(step)
-            print(f"      FAILED in {seconds:.0f} s (status {status}, log {log})", flush=True)
+            failed.append(task.name)
+            where = f" (status {task.status}, log {task.log})" if task.log else ""
+            print(f"{label(task)}: FAILED {timing}{note}{where}", flush=True)
             for line in lines[-25:]:
                 print(f"      | {line}")
-            sys.stdout.flush()
+        sys.stdout.flush()
 
-    print(f"check finished in {time.time() - start:.0f} s")
+    # run every task once its prerequisites are made, up to --jobs at once
+    while queue or running:
+        for task in list(running):
+            if reap(task, args.timeout):
+                running.remove(task)
+                report(task, open(task.log, errors="replace").read().splitlines())
+
+        for task in list(queue):
+            if len(running) >= args.jobs:
+                break
+            if not all(goal.done for goal in task.needs):
+                continue
+            queue.remove(task)
+            broken = [goal.name for goal in task.needs if goal.status != 0]
+            if broken:
+                # a step whose prerequisite failed cannot run, so it fails
+                task.status = "not run"
+                task.done = True
+                report(task, [], f" because {' '.join(broken)} failed")
+                continue
+            start(task, args.make, args.logs)
+            running.append(task)
+            print(f"{label(task)} started, log in {task.log}", flush=True)
+        time.sleep(0.5)
+
+    used = resource.getrusage(resource.RUSAGE_CHILDREN)
+    print(f"check finished in {time.time() - began:.0f} s, {used.ru_utime + used.ru_stime:.0f} CPU s, "
+          f"load {os.getloadavg()[0]:.1f}")
     if missed:
         print("listed misses, failing as known: " + " ".join(missed))
     if failed:
