@@ -44,10 +44,12 @@ def parse_after(values, steps):
     return needs
 
 
-def start(task, make, logs):
+def start(task, make, logs, favoured):
     task.log = os.path.join(logs, f"{log_name(task.name)}.log")
     task.handle = open(task.log, "w")
     command = shlex.split(make) + ["--no-print-directory", task.name]
+    if favoured and task.name not in favoured:
+        command = ["nice", "-n", "10"] + command
     task.process = subprocess.Popen(command, stdout=task.handle, stderr=subprocess.STDOUT, start_new_session=True)
     task.began = time.time()
 
@@ -79,8 +81,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--jobs", type=int, default=1, help="steps run at once")
     parser.add_argument("--first", nargs="*", default=[], help="steps started ahead of the others, in this order")
+    parser.add_argument("--favour", nargs="*", default=[],
+                        help="steps of the longest chain; the others run at a lower priority (nice 10)")
     parser.add_argument("--after", action="append", default=[], metavar="GOAL: STEP...",
                         help="steps that start once GOAL is made; a GOAL that is not a step is made on its own")
+    parser.add_argument("--serial", action="append", default=[], metavar="STEP...",
+                        help="steps that never run at the same time as each other")
     parser.add_argument("--misses", help="file of steps known to fail, one 'step: reason' a line")
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()
@@ -129,6 +135,7 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
+    serial = [group.split() for group in args.serial]
     os.makedirs(args.logs, exist_ok=True)
     numbers = {step: index for index, step in enumerate(steps, 1)}
     passed, failed, missed = [], [], []
@@ -185,6 +192,8 @@ def main():
                 break
             if not all(goal.done for goal in task.needs):
                 continue
+            if any(task.name in group and other.name in group for group in serial for other in running):
+                continue
             queue.remove(task)
             broken = [goal.name for goal in task.needs if goal.status != 0]
             if broken:
@@ -193,7 +202,7 @@ def main():
                 task.done = True
                 report(task, [], f" because {' '.join(broken)} failed")
                 continue
-            start(task, args.make, args.logs)
+            start(task, args.make, args.logs, args.favour)
             running.append(task)
             print(f"{label(task)} started, log in {task.log}", flush=True)
         time.sleep(0.5)
