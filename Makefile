@@ -41,7 +41,7 @@ PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 TEST_TARGETS :=
 
 .PHONY: all pins pins-check synth pack pnr pnr-seeds ooc lint model-test tmr-check test-tmr-check \
-        check-constraints test-hold-report planted test-inject-ci check results
+        check-constraints test-hold-report planted check results
 all: synth
 
 -include $(wildcard tb/unit/*/*.mk)
@@ -205,24 +205,21 @@ test-hold-report:
 planted:
 	$(PYTHON) scripts/plant_bugs.py run --work $(BUILD)/planted
 
-# Upset sample of CI
-# It synthesizes into a build folder of its own, so that it can start at once
-# beside the main synthesis and the netlist build overlaps the other steps.
-test-inject-ci:
-	@$(MAKE) --no-print-directory BUILD=$(BUILD)/inject-ci INJECT_BUILD_JOBS=8 test-inject-sample test-inject-planted
-
 # Everything CI runs
 CHECK_STEPS = lint $(if $(wildcard tests/model),model-test) $(TEST_TARGETS) synth pack tmr-check \
               test-tmr-check test-hold-report check-constraints pins-check $(if $(wildcard tests/planted/table.csv),planted) \
               test-inject-ci
 
-# The top-level testbench is built once, ahead of the steps that run it.
+# The upset sample is the longest chain, so the other steps run at a lower
+# priority beside it. The top-level testbench is built once, ahead of the
+# steps that run it. Pack and tmr-check both run the synth recipe, whose
+# stamp check rewrites the cell stubs, so they never run at the same time.
 CHECK_JOBS ?= 6
 
 check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
-	  --timeout 3600 --jobs $(CHECK_JOBS) --first test-inject-ci synth planted test-top \
-	  --after "synth: pack tmr-check" \
+	  --timeout 3600 --jobs $(CHECK_JOBS) --first test-inject-ci synth planted test-top --favour test-inject-ci \
+	  --after "synth: pack tmr-check" --serial "pack tmr-check" \
 	  --after "$(TOP_TB_BIN): test-top test-top-clock-loss test-top-decode-reset test-top-trace-reset test-top-sdram-reset" \
 	  -- $(CHECK_STEPS)
 

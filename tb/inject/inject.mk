@@ -26,13 +26,18 @@ INJECT_SOURCES := $(RTL_PACKAGE) $(sort $(wildcard sim/cells/*.sv)) tb/inject/in
                   tb/inject/inject_tbuf.sv $(INJECT_NETLIST) tb/inject/netlist_top.sv tb/top/sdram_model.sv \
                   tb/top/lane_driver.sv tb/top/rgmii_host.sv tb/top/tb_top.sv tb/inject/tb_inject.sv
 
-# -O1 for the C++ compile, which takes most of the build. Every cell model
-# gives its storage an initial value, so unknowns need no random values.
-INJECT_FLAGS := --binary -j $(INJECT_BUILD_JOBS) --timing --timescale 1ns/1ps -O2 -CFLAGS -O1 +define+ELTANIN_NETLIST \
+# The C++ of the evaluation code is compiled with -O1 and the rest, which
+# runs once before the first fork, with -O0 at a tenth of the compile time.
+# The combinational optimiser runs once, on the scoped design only, because
+# its passes before and after inlining took 130 s of the front end and left
+# the C++ at the same size. Every cell model gives its storage an initial
+# value, so unknowns need no random values.
+INJECT_FLAGS := --binary -j $(INJECT_BUILD_JOBS) --timing --timescale 1ns/1ps -O2 +define+ELTANIN_NETLIST \
+                -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -fno-dfg-pre-inline -fno-dfg-post-inline \
                 --x-assign fast --x-initial fast \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-MODDUP
 
-.PHONY: inject-netlist test-top-netlist inject test-inject-sample test-inject-planted
+.PHONY: inject-netlist inject-bin test-top-netlist inject test-inject-sample test-inject-planted test-inject-ci
 
 $(INJECT_CELLS): $(INJECT_NETLIST)
 
@@ -54,6 +59,9 @@ $(INJECT_BIN): $(INJECT_SOURCES) tb/inject/inject_fork.cpp tb/inject/inject.mk
 	  tb/inject/inject_fork.cpp --top-module tb_inject -Mdir $(INJECT_OBJ) -o tb_inject \
 	  > $(INJECT_DIR)/build.log 2>&1 || { tail -30 $(INJECT_DIR)/build.log; echo "inject: build failed"; exit 1; }; \
 	cat $(INJECT_DIR)/build.time
+
+inject-bin: inject-netlist
+	@$(MAKE) --no-print-directory $(INJECT_BIN) $(INJECT_STIM)/meta.json
 
 $(INJECT_STIM)/meta.json: tests/cases/$(INJECT_CASE).json
 	@mkdir -p $(INJECT_STIM)
@@ -98,3 +106,13 @@ test-inject-planted: inject-netlist
 	   && grep -q "^inject: 2 passed, 0 listed misses, 2 misses$$" $(INJECT_DIR)/planted.txt; then \
 	  echo "test-inject-planted: two silent wrong words caught, two corrected words passed (pass)"; \
 	else echo "test-inject-planted: planted wrong words not caught as expected (FAIL)"; exit 1; fi
+
+# Upset sample of CI
+# It synthesizes into a build folder of its own, so that it starts at once
+# beside the main synthesis. The testbench is built alone first, so that the
+# sample and the planted words then run side by side on the same binary.
+INJECT_CI_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD)/inject-ci INJECT_BUILD_JOBS=14 SAMPLE_JOBS=12
+
+test-inject-ci:
+	@$(INJECT_CI_MAKE) inject-bin
+	@$(INJECT_CI_MAKE) -j2 test-inject-sample test-inject-planted
