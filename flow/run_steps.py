@@ -131,7 +131,7 @@ def main():
             queue.append(tasks[step])
     for task in queue:
         if task.needs and queue.index(task) < max(queue.index(goal) for goal in task.needs):
-            print(f"run_steps: {task.name} must start after a step that waits for it")
+            print(f"run_steps: {task.name} is ordered ahead of its prerequisite")
             print("0 passed, 1 failed")
             return 1
 
