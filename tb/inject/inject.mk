@@ -28,12 +28,12 @@ INJECT_SOURCES := $(RTL_PACKAGE) $(sort $(wildcard sim/cells/*.sv)) tb/inject/in
 
 # The C++ of the evaluation code is compiled with -O1 and the rest, which
 # runs once before the first fork, with -O0 at a tenth of the compile time.
-# The combinational optimiser runs once, on the scoped design only, because
-# its passes before and after inlining took 130 s of the front end and left
-# the C++ at the same size. Every cell model gives its storage an initial
-# value, so unknowns need no random values.
+# The combinational optimiser is off, because its three passes took 200 s of
+# the front end, and without them the C++ is 9% larger and runs as fast.
+# Every cell model gives its storage an initial value, so unknowns need no
+# random values.
 INJECT_FLAGS := --binary -j $(INJECT_BUILD_JOBS) --timing --timescale 1ns/1ps -O2 +define+ELTANIN_NETLIST \
-                -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -fno-dfg-pre-inline -fno-dfg-post-inline \
+                -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -fno-dfg \
                 --x-assign fast --x-initial fast \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-MODDUP
 
