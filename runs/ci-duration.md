@@ -1,7 +1,7 @@
 # Duration of make check
 
 `make check` took 2,387 s in its last CI run and the aim is 20 minutes. The
-changes of commits 5043f0a to ae119a0 run the independent steps six at a time,
+changes of commits 5043f0a to 50f7d95 run the independent steps six at a time,
 build the netlist testbench in 30% less time and run the CI upset sample
 twelve at a time beside the planted words. From clean build folders on the
 shared 15-core build machine, make check took 3,245 s before (commit ca2618c)
@@ -9,9 +9,10 @@ and 2,747 s after (commit ae119a0), with the other jobs of the machine putting
 a mean load of 23 and 29 on the two runs. The aim is not met. Every step but
 the upset sample now ends within 12 minutes, and the sample's own chain of
 synthesis, netlist, testbench build and upset runs is estimated at about 30
-minutes on an otherwise idle machine. Most of that chain is Verilator's front
-end on the flattened netlist, which neither the compile options nor the jobs
-change.
+minutes on an otherwise idle machine, or 28 minutes with the combinational
+optimiser of the build turned off (commit 50f7d95). Most of that chain is
+Verilator's front end on the flattened netlist, which neither the compile
+options nor the jobs change.
 
 ## Method
 
@@ -20,7 +21,7 @@ Each run took a fresh clone of its commit and an empty build folder, and ran
 path, as `.ci/run` sets them, under `/usr/bin/time -v`. `MAKE` pointed at a
 wrapper that ran every make call under `/usr/bin/time`, for the wall and CPU
 seconds of each step and of the stages inside test-inject-ci. The load average
-was sampled every 30 s. The machine was shared with five other jobs, which ran
+was sampled every 30 s. The machine was shared with other jobs, which ran
 their own syntheses, netlist builds and place-and-route beside both runs, and
 the front-end measurements below ran beside the run before (one to three
 processes). Wall-clock figures of the two runs are therefore not those of a CI
@@ -38,8 +39,10 @@ Before, the steps ran one at a time, with synth, planted and test-inject-ci
 started at once in the background. After, six run at a time with synth before
 pack and tmr-check, one build of the top-level testbench before the five steps
 that run it, pack and tmr-check never together, and every step but
-test-inject-ci at nice 10. The durations are each step's own, wall and CPU
-seconds.
+test-inject-ci at nice 10. The planted step has no prerequisite, because
+each planted copy builds and runs its checks in a build folder of its own and
+never reads the main synthesis. The durations are each step's own, wall and
+CPU seconds.
 
 | Step | Before, wall | Before, CPU | After, wall | After, CPU |
 |---|---|---|---|---|
@@ -102,7 +105,9 @@ The estimate for an idle 15-core machine is 235 s of synthesis, 170 s of
 netlist, 870 s of front end, 170 s of compile (2,058 CPU s on 14 jobs and the
 two precompiled headers) and 340 s of sample, about 1,790 s or 30 minutes. The
 same estimate for the chain before gives about 2,600 s, close to the 2,387 s
-of the last CI run.
+of the last CI run. With the optimiser off (commit 50f7d95) the front end is
+about 90 s shorter and the compile about 15 s longer, about 1,710 s or 28
+minutes.
 
 ## Front end of the netlist build
 
@@ -135,9 +140,13 @@ The second and third rows ran side by side under a higher load than the first
 (the parameter stage alone took 256 s and 248 s in them against 199 s), so the
 stages other than the parameter stage are the fair comparison: 780 s, 627 s
 and 536 s. Turning off the two passes around inlining saves about 150 s and
-leaves the C++ at the same size, and make check now does so. Turning off the
-third as well saves 90 s more but writes 9% more C++. The last row gave
-`inject_ff` its index as an input port in a copy of the netlist and of the
+leaves the C++ at the same size, which the run after used. Turning off the
+third as well saves 90 s more and writes 9% more C++. Built with the compile
+options above (three jobs, 1,770 CPU s), this model ran the basic case in
+198.9 s against 197.9 s for the model of the run after, the two side by side,
+with the same buffer, and its sample (two at a time) gave the same results for
+all 182 jobs as the run before. The build now turns the optimiser off
+(`-fno-dfg`, commit 50f7d95). The last row gave `inject_ff` its index as an input port in a copy of the netlist and of the
 model, which took the elaboration from 322 s to 46 s. That change belongs to
 scripts/inject/netlist.py and tb/inject/inject_ff.sv and is not made here.
 
@@ -215,7 +224,8 @@ make: *** [Makefile:220: check] Error 1
   this change: the index of `inject_ff` as a port (about 250 s of front end),
   and the synthesis and the netlist writing (about 400 s before the build can
   start).
-- `-fno-dfg` was measured in the front end only.
+- `-fno-dfg` was checked by its parts (front end, compile, the basic case
+  and the sample), not by a make check.
 - No third make check was run on the changed build, and there was no run on an
   idle machine. The 30-minute figure is an estimate from the stage figures.
 - The documented build options and `INJECT_BUILD_JOBS` of the fault-injection
