@@ -9,7 +9,7 @@ and 2,747 s after (commit ae119a0), with the other jobs of the machine putting
 a mean load of 23 and 29 on the two runs. The aim is not met. Every step but
 the upset sample now ends within 12 minutes, and the sample's own chain of
 synthesis, netlist, testbench build and upset runs is estimated at about 30
-minutes on an otherwise idle machine, or 28 minutes with the combinational
+minutes on an otherwise idle machine, or 26 minutes with the combinational
 optimiser of the build turned off (commit 50f7d95). Most of that chain is
 Verilator's front end on the flattened netlist, which neither the compile
 options nor the jobs change.
@@ -105,8 +105,12 @@ The estimate for an idle 15-core machine is 235 s of synthesis, 170 s of
 netlist, 870 s of front end, 170 s of compile (2,058 CPU s on 14 jobs and the
 two precompiled headers) and 340 s of sample, about 1,790 s or 30 minutes. The
 same estimate for the chain before gives about 2,600 s, close to the 2,387 s
-of the last CI run. With the optimiser off (commit 50f7d95) the front end is
-about 90 s shorter and the compile about 15 s longer, about 1,710 s or 28
+of the last CI run. With the optimiser off, the committed rule (commit
+74368e3, `make BUILD=build/inject-ci INJECT_BUILD_JOBS=3 inject-bin` on the
+netlist of the run after) built the testbench in 1,018 s at a load of 5, with
+611 s of front end (elab 229, cvt 381) and 372 s of compile on three jobs, and
+`make test-inject-planted` then passed on it. With that front end and the
+compile about 15 s longer than above, the estimate is about 1,540 s or 26
 minutes.
 
 ## Front end of the netlist build
@@ -227,6 +231,7 @@ make: *** [Makefile:220: check] Error 1
 - `-fno-dfg` was checked by its parts (front end, compile, the basic case
   and the sample), not by a make check.
 - No third make check was run on the changed build, and there was no run on an
-  idle machine. The 30-minute figure is an estimate from the stage figures.
+  idle machine. The 30 and 26-minute figures are estimates from the stage
+  figures.
 - The documented build options and `INJECT_BUILD_JOBS` of the fault-injection
   document's netlist testbench section still describe the old build.
