@@ -213,6 +213,8 @@ module shared_parser_decoder
   logic [CORES-1:0][STATE_BITS-1:0] state_voted [3];
   logic [CORES-1:0][STATE_BITS-1:0] state_next [3];
   state_t                           state_now [3];
+  logic [2:0]                       entry_mismatch;
+  logic [2:0]                       table_mismatch;
   state_t                           state_new [3];
 
   // range start of the open gap of every core, with byte parity
@@ -583,6 +585,31 @@ module shared_parser_decoder
   assign wr_record = {CORES{written_record}};
   assign wr_parity = {CORES{written_parity}};
 
+  // Read the state of the group's core a cycle ahead, from the decode stage's result when the two
+  // groups share a core, so that the state loop starts at a register and not at a table read.
+  logic [STATE_BITS-1:0] entry_q [3];
+  logic [STATE_BITS-1:0] entry_voted [3];
+  logic [STATE_BITS-1:0] entry_next [3];
+
+  for (genvar c = 0; c < 3; c++) begin : gen_copy_entry
+    assign entry_next[c] = group_core_copy[c] == tag_voted[c].decoded ? STATE_BITS'(state_new[c])
+                                                                      : state_voted[c][group_core_copy[c]];
+
+    tmr_reg #(.WIDTH(STATE_BITS), .RESET_VALUE(STATE_RESET), .REPORT_MISMATCH(c == 0)) copy (
+      .clk      (clk),
+      .rst      (rst),
+      .copy_a   (entry_q[(c + 1) % 3]),
+      .copy_b   (entry_q[(c + 2) % 3]),
+      .load     (1'b1),
+      .next     (entry_next[c]),
+      .q        (entry_q[c]),
+      .voted    (entry_voted[c]),
+      .mismatch (entry_mismatch[c])
+    );
+  end
+
+  assign state_mismatch = table_mismatch | entry_mismatch;
+
   // triplicated stream state of every core
   for (genvar c = 0; c < 3; c++) begin : gen_copy_state
     /* verilator lint_off UNUSEDSIGNAL */
@@ -590,7 +617,7 @@ module shared_parser_decoder
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
-      state_now[c]  = state_t'(state_voted[c][tag_voted[c].decoded]);
+      state_now[c]  = state_t'(entry_voted[c]);
       copy_outcome  = advance(state_now[c], decoded_close, decoded_cause, decoded_packets, decoded_kind,
                               decoded_backward, decoded_crosses, bank_low, bank_open);
       state_new[c]  = copy_outcome.state;
@@ -607,7 +634,7 @@ module shared_parser_decoder
       .next     (state_next[c]),
       .q        (state_q[c]),
       .voted    (state_voted[c]),
-      .mismatch (state_mismatch[c])
+      .mismatch (table_mismatch[c])
     );
   end
 

@@ -1,4 +1,4 @@
-// Shared parser byte ring, context switch and header walk
+// Shared parser beat tables, walk state and packet step
 module shared_parser_window
   import parser_pkg::*;
 #(
@@ -24,43 +24,75 @@ module shared_parser_window
   output logic [2:0]            context_mismatch
 );
 
-  localparam int DEPTH = 16;
+  localparam int LIST = 12;
 
-  // triplicated control: ring pointers of the current core, close handshakes, beat FIFO with
-  // core tags, the core tags of the pick stages, and the context of the core last switched out
+  // Walk state of a core, relative to the start of its next beat. In sync, the next header lies d
+  // bytes on and the packet before it has m bytes in already. Pending, a SYNC header lies 8 - d
+  // bytes back and its pattern ends at byte d. Hunting, a pattern may end at byte d or later.
+  localparam logic [1:0] MODE_SYNC    = 2'd0;
+  localparam logic [1:0] MODE_PENDING = 2'd1;
+  localparam logic [1:0] MODE_HUNT    = 2'd2;
+
   typedef struct packed {
-    logic [3:0]            start;
-    logic                  start_lap;
-    logic [3:0]            write;
-    logic                  write_lap;
-    logic                  hunt;
-    logic [2:0]            current;
-    logic [CORES-1:0]      close_done;
-    logic [2:0][3:0]       beat_count;
-    logic [2:0][2:0]       beat_core;
-    logic [1:0]            fifo_write;
-    logic [1:0]            fifo_read;
-    logic [1:0]            beats;
-    logic [2:0]            pick_core;
-    logic [2:0]            group_core;
-    logic                  staged;
-    logic [2:0]            staged_core;
-    logic [3:0]            staged_start;
-    logic [3:0]            staged_count;
-    logic                  staged_hunt;
-    logic                  save;
-    logic [2:0]            save_core;
-    logic [3:0]            save_start;
-    logic [3:0]            save_count;
-    logic                  save_hunt;
+    logic [1:0] mode;
+    logic [3:0] d;
+    logic [2:0] m;
+  } state_t;
+
+  localparam state_t HUNT_START = '{MODE_HUNT, 4'd8, 3'd0};
+  localparam state_t HUNT_HERE  = '{MODE_HUNT, 4'd0, 3'd0};
+
+  // a table row; keep adds the beat's bytes to the carried m
+  typedef struct packed {
+    state_t exit;
+    logic   keep;
+  } row_t;
+
+  // pipeline stages: input, history, classify, three doublings, walk ends, rows (the walk step),
+  // packet starts, ranks, start list, row
+  localparam int STAGE_A = 0;
+  localparam int STAGE_B = 1;
+  localparam int STAGE_F = 5;
+  localparam int STAGE_G = 6;
+  localparam int STAGE_R = 7;
+  localparam int STAGE_H = 8;
+  localparam int STAGE_X = 11;
+  localparam int STAGES  = 12;
+
+  typedef struct packed {
+    logic       valid;
+    logic       close;
+    logic [2:0] core;
+    logic [3:0] count;
+  } tag_t;
+
+  // triplicated control: stage tags, close handshakes, the walk step's bypass, the row slots and
+  // the packet cursor of the head row
+  typedef struct packed {
+    logic [CORES-1:0]  close_seen;
+    logic [CORES-1:0]  close_done;
+    tag_t [STAGES-1:0] tag;
+    logic              same;
+    state_t            pre;
+    state_t            last;
+    state_t            entry;
+    logic [3:0]        total;
+    logic [1:0]        head;
+    logic [1:0]        rows;
+    logic [3:0]        cursor;
+    logic [2:0][3:0]   row_total;
+    logic [2:0][2:0]   row_core;
+    logic [2:0]        row_close;
+    logic [2:0]        pick_core;
+    logic [2:0]        group_core;
   } control_t;
 
   function automatic control_t control_reset();
     control_t value;
-    value             = '0;
-    value.hunt        = 1'b1;
-    value.staged_hunt = 1'b1;
-    value.save_hunt   = 1'b1;
+    value       = '0;
+    value.pre   = HUNT_START;
+    value.last  = HUNT_START;
+    value.entry = HUNT_START;
     return value;
   endfunction
 
@@ -74,453 +106,680 @@ module shared_parser_window
   /* verilator lint_on UNUSEDSIGNAL */
   assign control = control_voted[0];
 
+  logic advance;
+  logic [2:0] close_core;
+
+  // Every stage moves on while a row slot is free, as each copy sees it. The slots are three, so
+  // that the head row's successor is in place when the head row is used up.
+  logic go_copy [3];
+  assign advance = go_copy[0];
+
+  always_comb
+    for (int c = 0; c < 3; c++)
+      go_copy[c] = ~control_voted[c].tag[STAGE_X].valid | control_voted[c].rows != 2'd3;
+
   // vote each core's beat valid and take the beat of the core that has one
   logic [CORES-1:0] core_valid;
-  logic             in_valid;
   logic [63:0]      beat_bytes;
   logic [7:0]       beat_parity;
-  logic [3:0]       beat_count;
-  logic             push;
-  logic             pop;
 
   always_comb begin
     beat_bytes  = '0;
     beat_parity = '0;
-    beat_count  = '0;
     for (int p = 0; p < CORES; p++) begin
       core_valid[p] = (in_valid_tmr[p][0] & in_valid_tmr[p][1]) | (in_valid_tmr[p][0] & in_valid_tmr[p][2]) |
                       (in_valid_tmr[p][1] & in_valid_tmr[p][2]);
       beat_bytes  = beat_bytes | (in_bytes[p] & {64{core_valid[p]}});
       beat_parity = beat_parity | (in_parity[p] & {8{core_valid[p]}});
-      beat_count  = beat_count | (in_count[p] & {4{core_valid[p]}});
     end
+    close_core    = '0;
+    for (int p = CORES - 1; p >= 0; p--)
+      if (control.close_seen[p] && !control.close_done[p]) close_core = 3'(p);
   end
 
-  assign in_valid = |core_valid;
-  // Hold three beats, so that the next core's first beat is known while the current core's second
-  // beat is walked, and the switch costs no cycle of its own.
-  assign in_ready = {CORES{control.beats != 2'd3}};
-  assign push     = in_valid & (control.beats != 2'd3);
+  // A close request is registered and then taken in a cycle without a beat, which the port leaves
+  // at least every third cycle. The ready then depends on the row slots alone.
+  assign in_ready = {CORES{advance}};
 
-  logic [2:0][7:0][8:0] fifo_byte;
+  // input stage
+  logic [7:0][8:0] a_byte;
+  logic [3:0]      a_cause;
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      for (int b = 0; b < 8; b++) fifo_byte[control.fifo_write][b] <= {beat_parity[b], beat_bytes[8*b +: 8]};
+    if (advance) begin
+      for (int b = 0; b < 8; b++) a_byte[b] <= {beat_parity[b], beat_bytes[8*b +: 8]};
+      a_cause <= close_cause[close_core];
     end
   end
 
-  logic [7:0][8:0] head_byte;
-  logic [3:0]      head_count;
-  logic [2:0]      head_core;
-  logic            head_valid;
-  assign head_byte  = fifo_byte[control.fifo_read];
-  assign head_count = control.beat_count[control.fifo_read];
-  assign head_core  = control.beat_core[control.fifo_read];
-  assign head_valid = control.beats != 2'd0;
+  // Each core's last eight bytes, kept whatever its walk state, so that a SYNC pattern and a
+  // packet split across beats can be read from them. The beat before of the same core is
+  // still in the history stage, so its result is taken from there.
+  logic [7:0][8:0]  b_byte;
+  logic [7:0][8:0]  b_hist;
+  logic [3:0]       b_cause;
+  logic [15:0][8:0] b_comb;
+  logic [7:0][8:0]  b_after;
+  logic [7:0][8:0]  hist_stored;
+  logic [7:0][8:0]  hist_read;
 
-  // header marks kept beside each ring byte, taken from the byte as it is written, with their own parity
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      b_comb[j]     = b_hist[j];
+      b_comb[j + 8] = b_byte[j];
+    end
+    for (int i = 0; i < 8; i++) begin
+      b_after[i] = b_hist[i];
+      for (int v = 1; v <= 8; v++)
+        if (control.tag[STAGE_B].count == 4'(v)) b_after[i] = b_comb[i + v];
+    end
+  end
+
+  shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) history (
+    .clk         (clk),
+    .rst         (rst),
+    .write       (control.tag[STAGE_B].valid & advance),
+    .write_index (control.tag[STAGE_B].core),
+    .write_value (b_after),
+    .read_index  (control.tag[STAGE_A].core),
+    .read_value  (hist_stored)
+  );
+
+  assign hist_read = control.tag[STAGE_B].valid && control.tag[STAGE_B].core == control.tag[STAGE_A].core
+                     ? b_after : hist_stored;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      b_byte  <= a_byte;
+      b_hist  <= hist_read;
+      b_cause <= a_cause;
+    end
+  end
+
+  // classify every byte of the beat as a header, and find the SYNC patterns that end in it
   typedef struct packed {
-    logic       parity;
-    logic [2:0] size;
-    logic       pad;
-    logic       sync;
-    logic       error;
-    logic       c5;
-    logic       x5c;
-    logic       a3;
-    logic       x26;
-  } mark_t;
+    logic [7:0][3:0] jump;
+    logic [7:0][7:0] seen;
+    logic [7:0]      emits;
+    logic [7:0]      to_pending;
+    logic [7:0]      to_hunt;
+    logic [7:0]      found;
+  } walk_t;
 
-  function automatic mark_t mark_of(input logic [8:0] value);
-    mark_t   mark;
-    header_t header;
-    logic    parity_ok;
-    header      = classify(value);
-    parity_ok   = ^value == 1'b0;
-    mark.size   = header.size;
-    mark.pad    = parity_ok && value[7:0] == 8'h00;
-    mark.sync   = header.kind == PACKET_SYNC;
-    mark.error  = header.kind == PACKET_ERROR;
-    mark.c5     = parity_ok && value[7:0] == 8'hc5;
-    mark.x5c    = parity_ok && value[7:0] == 8'h5c;
-    mark.a3     = parity_ok && value[7:0] == 8'ha3;
-    mark.x26    = parity_ok && value[7:0] == 8'h26;
-    mark.parity = ^{mark.size, mark.pad, mark.sync, mark.error, mark.c5, mark.x5c, mark.a3, mark.x26};
-    return mark;
+  function automatic logic byte_is(input logic [8:0] value, input logic [7:0] pattern);
+    return ^value == 1'b0 && value[7:0] == pattern;
   endfunction
 
-  // ring of bytes of the current core; byte i sits in lane i mod 8 of a beat written at the write pointer
-  logic [DEPTH-1:0][8:0] ring;
-  mark_t [DEPTH-1:0]     ring_mark;
-  logic [7:0][8:0]       lane;
-  mark_t [7:0]           lane_mark;
-  logic [DEPTH-1:0]      ring_enable;
-  logic [DEPTH-1:0]      ring_take;
-
-  // A core switched out keeps at most eight bytes, which lie in the eight positions below the write
-  // pointer, so each lane holds one of them. A switch puts the carried lanes back into both halves of
-  // the ring at the saved start, and the beat after them.
-  logic                  switch_pop;
-  logic                  switch_ready;
-  logic                  drained;
-  logic [3:0]            load_start;
-  logic [3:0]            load_count;
-  logic [3:0]            load_end;
-  logic [7:0][8:0]       load_byte;
-  mark_t [7:0]           load_mark;
-
-  // The head beat goes to the current core at the write pointer, or to the core switched in after
-  // its carried bytes. Which one is known from the head core alone, ahead of the walk.
-  logic [3:0]       refill_base;
-  logic [7:0]       count_mask;
-  logic [DEPTH-1:0] load_mask;
+  walk_t            c_walk_next;
+  logic [3:0]       b_count;
+  assign b_count = control.tag[STAGE_B].count;
 
   always_comb begin
-    load_end    = load_start + load_count;
-    refill_base = head_core == control.current ? control.write : load_end;
-    for (int l = 0; l < 8; l++) begin
-      lane[l]      = head_byte[3'(l) - refill_base[2:0]];
-      lane_mark[l] = mark_of(lane[l]);
+    for (int i = 0; i < 8; i++) begin
+      header_t    header;
+      logic       in_beat;
+      logic [3:0] length;
+      header = classify(b_byte[i]);
+      in_beat = 4'(i) < b_count;
+      length = 4'(header.size) + 4'd1;
+      c_walk_next.to_pending[i] = in_beat & header.kind == PACKET_SYNC;
+      c_walk_next.to_hunt[i]    = in_beat & header.kind == PACKET_ERROR;
+      c_walk_next.jump[i]       = in_beat && header.kind != PACKET_SYNC && header.kind != PACKET_ERROR
+                                  ? 4'(i) + length : 4'(i);
+      c_walk_next.seen[i]       = in_beat ? 8'(1 << i) : 8'd0;
+      c_walk_next.emits[i]      = in_beat & ((header.kind != PACKET_SYNC && header.kind != PACKET_PAD &&
+                                             4'(i) + length <= b_count) | header.kind == PACKET_ERROR);
+      c_walk_next.found[i]      = in_beat & byte_is(b_comb[i], 8'h3a) & byte_is(b_comb[i + 1], 8'hc5) &
+                                  byte_is(b_comb[i + 2], 8'h5c) & byte_is(b_comb[i + 3], 8'ha3) &
+                                  byte_is(b_comb[i + 8], 8'h26);
     end
-    count_mask = '0;
-    for (int v = 0; v < 16; v++)
-      if (head_count == 4'(v)) count_mask = 8'((16'd1 << v) - 16'd1);
-    for (int i = 0; i < DEPTH; i++) begin
-      load_mask[i] = 1'b0;
-      for (int v = 0; v < DEPTH; v++)
-        if (refill_base == 4'(v) && (i - v + DEPTH) % DEPTH < 8) load_mask[i] = count_mask[(i - v + DEPTH) % DEPTH];
-      // Take the lanes from an early test, since a pop and a switch never meet, and enable the
-      // write from the late pop and drained alone.
-      ring_take[i]   = load_mask[i] & head_valid & (head_core == control.current | head_core == control.staged_core);
-      ring_enable[i] = (pop & load_mask[i]) | (drained & switch_ready);
+  end
+
+  // Table stages carry a parity bit over their steering fields. A failed check makes the beat a
+  // decode error in the walk step.
+  walk_t            c_walk, d_walk, e_walk, f_walk;
+  logic             c_parity, d_parity, e_parity, f_parity;
+  logic             c_bad, d_bad, e_bad, f_bad;
+  logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
+  logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
+
+  // double the jumps: after three stages each start holds its walk's end and the bytes it met
+  function automatic walk_t doubled(input walk_t walk);
+    walk_t result;
+    result = walk;
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0] step;
+      step = walk.jump[i];
+      if (step < 4'd8) begin
+        result.jump[i] = walk.jump[step[2:0]];
+        result.seen[i] = walk.seen[i] | walk.seen[step[2:0]];
+      end
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      c_bad <= 1'b0;
+      d_bad <= 1'b0;
+      e_bad <= 1'b0;
+      f_bad <= 1'b0;
+    end else if (advance) begin
+      c_bad <= 1'b0;
+      d_bad <= c_bad | (^{c_walk, c_parity});
+      e_bad <= d_bad | (^{d_walk, d_parity});
+      f_bad <= e_bad | (^{e_walk, e_parity});
+    end
+  end
+
+  walk_t d_walk_next, e_walk_next, f_walk_next;
+  assign d_walk_next = doubled(c_walk);
+  assign e_walk_next = doubled(d_walk);
+  assign f_walk_next = doubled(e_walk);
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      c_walk   <= c_walk_next;
+      c_parity <= ^c_walk_next;
+      d_walk   <= d_walk_next;
+      d_parity <= ^d_walk_next;
+      e_walk   <= e_walk_next;
+      e_parity <= ^e_walk_next;
+      f_walk   <= f_walk_next;
+      f_parity <= ^f_walk_next;
+      c_comb   <= b_comb;
+      d_comb   <= c_comb;
+      e_comb   <= d_comb;
+      f_comb   <= e_comb;
+      g_comb   <= f_comb;
+      r_comb   <= g_comb;
+      h_comb   <= r_comb;
+      i_comb   <= h_comb;
+      j_comb   <= i_comb;
+      c_cause  <= b_cause;
+      d_cause  <= c_cause;
+      e_cause  <= d_cause;
+      f_cause  <= e_cause;
+      g_cause  <= f_cause;
+      r_cause  <= g_cause;
+      h_cause  <= r_cause;
+      i_cause  <= h_cause;
+      j_cause  <= i_cause;
+    end
+  end
+
+  // walk end from every start, and the first pattern end from every position
+  typedef struct packed {
+    state_t [7:0]    exit;
+    logic [7:0][7:0] emit;
+    logic [7:0]      found;
+    logic [8:0]      hunt_hit;
+    logic [8:0][2:0] hunt_at;
+  } ends_t;
+
+  ends_t      g_ends_next;
+  ends_t      g_ends;
+  logic       g_parity;
+  logic       g_bad;
+  logic [3:0] f_count;
+  assign f_count = control.tag[STAGE_F].count;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [3:0] last;
+      logic [3:0] stop;
+      stop = f_walk.jump[s];
+      last = 4'(s);
+      for (int i = 0; i < 8; i++) if (f_walk.seen[s][i]) last = 4'(i);
+      g_ends_next.exit[s].m = 3'd0;
+      if (stop < f_count && f_walk.to_pending[stop[2:0]]) begin
+        g_ends_next.exit[s].mode = MODE_PENDING;
+        g_ends_next.exit[s].d    = stop + 4'd8 - f_count;
+      end else if (stop < f_count) begin
+        g_ends_next.exit[s].mode = MODE_HUNT;
+        g_ends_next.exit[s].d    = stop + 4'd9 - f_count;
+      end else begin
+        g_ends_next.exit[s].mode = MODE_SYNC;
+        g_ends_next.exit[s].d    = stop - f_count;
+        if (stop != f_count) g_ends_next.exit[s].m = 3'(f_count - last);
+      end
+      g_ends_next.emit[s] = f_walk.seen[s] & f_walk.emits;
+    end
+    g_ends_next.found = f_walk.found;
+    for (int x = 0; x <= 8; x++) begin
+      g_ends_next.hunt_hit[x] = 1'b0;
+      g_ends_next.hunt_at[x]  = 3'd0;
+      for (int q = 7; q >= x; q--)
+        if (f_walk.found[q]) begin
+          g_ends_next.hunt_hit[x] = 1'b1;
+          g_ends_next.hunt_at[x]  = 3'(q);
+        end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          g_bad <= 1'b0;
+    else if (advance) g_bad <= f_bad | (^{f_walk, f_parity});
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      g_ends   <= g_ends_next;
+      g_parity <= ^g_ends_next;
+    end
+  end
+
+  // one row for every entry state: sync 0..7, pending 0..7, hunting 0..8
+  typedef struct packed {
+    row_t [7:0] in_sync;
+    row_t [7:0] pending;
+    row_t [8:0] hunt;
+  } rows_t;
+
+  rows_t      r_rows_next;
+  rows_t      r_rows;
+  logic       r_rows_parity;
+  ends_t      r_ends;
+  logic       r_bad;
+  logic [3:0] g_count;
+  assign g_count = control.tag[STAGE_G].count;
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic [3:0] after;
+      after = 4'(d + 1);
+      if (4'(d) < g_count) begin
+        r_rows_next.in_sync[d] = '{g_ends.exit[d], 1'b0};
+        if (g_ends.found[d])             r_rows_next.pending[d] = '{g_ends.exit[d], 1'b0};
+        else if (g_ends.hunt_hit[after]) r_rows_next.pending[d] = '{g_ends.exit[g_ends.hunt_at[after]], 1'b0};
+        else                             r_rows_next.pending[d] = '{HUNT_HERE, 1'b0};
+      end else begin
+        r_rows_next.in_sync[d] = '{'{MODE_SYNC, 4'(d) - g_count, 3'd0}, 4'(d) != g_count};
+        r_rows_next.pending[d] = '{'{MODE_PENDING, 4'(d) - g_count, 3'd0}, 1'b0};
+      end
+    end
+    for (int x = 0; x <= 8; x++) begin
+      if (4'(x) < g_count)
+        r_rows_next.hunt[x] = '{g_ends.hunt_hit[x] ? g_ends.exit[g_ends.hunt_at[x]] : HUNT_HERE, 1'b0};
+      else
+        r_rows_next.hunt[x] = '{'{MODE_HUNT, 4'(x) - g_count, 3'd0}, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          r_bad <= 1'b0;
+    else if (advance) r_bad <= g_bad | (^{g_ends, g_parity});
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      r_rows        <= r_rows_next;
+      r_rows_parity <= ^r_rows_next;
+      r_ends        <= g_ends;
+    end
+  end
+
+  // The walk step: each copy takes its core's entry state (or the last exit when the beat before
+  // was of the same core), picks that row, and writes the exit back. The row check runs beside it.
+  logic   rows_bad;
+  state_t exit_copy [3];
+  state_t entry_copy [3];
+  assign rows_bad = r_bad | (^{r_rows, r_rows_parity});
+
+  function automatic row_t row_of(input rows_t rows, input logic [1:0] mode, input logic [3:0] d);
+    row_t row;
+    case (mode)
+      MODE_SYNC:    row = rows.in_sync[d[2:0]];
+      MODE_PENDING: row = rows.pending[d[2:0]];
+      default:      row = rows.hunt[d];
+    endcase
+    return row;
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      row_t   row;
+      state_t entry;
+      state_t result;
+      entry = control_voted[c].same ? control_voted[c].last : control_voted[c].pre;
+      row   = row_of(r_rows, entry.mode, entry.d);
+      result = row.exit;
+      if (row.keep) result.m = entry.m + 3'(control_voted[c].tag[STAGE_R].count);
+      // a close hunts from the first byte not yet decoded
+      if (control_voted[c].tag[STAGE_R].close) begin
+        result.mode = MODE_HUNT;
+        result.m    = 3'd0;
+        case (entry.mode)
+          MODE_SYNC:    result.d = 4'd8 - 4'(entry.m);
+          MODE_PENDING: result.d = entry.d;
+          default:      result.d = entry.d;
+        endcase
+      end else if (rows_bad) begin
+        result = HUNT_HERE;
+      end
+      entry_copy[c] = entry;
+      exit_copy[c]  = result;
+    end
+  end
+
+  // Packet starts of the beat, over its history (0..7) and its own bytes (8..15): a packet split
+  // from the beats before, a SYNC whose pattern ended here, and the walk from the entry state.
+  logic [15:0]     h_start_next;
+  logic [15:0]     h_error_next;
+  logic [15:0]     h_start;
+  logic [15:0]     h_error;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ends_t           h_ends;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic            h_bad;
+  state_t          h_entry;
+  logic [3:0]      h_count;
+  assign h_entry = control.entry;
+  assign h_count = control.tag[STAGE_H].count;
+
+  always_comb begin
+    logic [2:0] from;
+    logic       walk;
+    h_start_next = '0;
+    h_error_next = '0;
+    from = h_entry.d[2:0];
+    walk = 1'b0;
+    if (h_entry.d < h_count) begin
+      case (h_entry.mode)
+        MODE_SYNC: begin
+          walk = 1'b1;
+          if (h_entry.d != 4'd0) h_start_next[4'd8 - 4'(h_entry.m)] = 1'b1;
+        end
+        MODE_PENDING: begin
+          h_start_next[h_entry.d] = 1'b1;
+          if (h_ends.found[h_entry.d[2:0]]) begin
+            walk = 1'b1;
+          end else begin
+            h_error_next[h_entry.d] = 1'b1;
+            if (h_ends.hunt_hit[h_entry.d + 4'd1]) begin
+              from = h_ends.hunt_at[h_entry.d + 4'd1];
+              walk = 1'b1;
+              h_start_next[4'(from)] = 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (h_ends.hunt_hit[h_entry.d]) begin
+            from = h_ends.hunt_at[h_entry.d];
+            walk = 1'b1;
+            h_start_next[4'(from)] = 1'b1;
+          end
+        end
+      endcase
+    end else if (h_entry.mode == MODE_SYNC && h_entry.d == h_count && h_entry.d != 4'd0) begin
+      h_start_next[4'd8 - 4'(h_entry.m)] = 1'b1;
+    end
+    if (walk) h_start_next[15:8] = h_ends.emit[from];
+    if (control.tag[STAGE_H].close) begin
+      h_start_next = '0;
+      h_error_next = '0;
+    end else if (h_bad) begin
+      h_start_next = 16'h0100;
+      h_error_next = 16'h0100;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          h_bad <= 1'b0;
+    else if (advance) h_bad <= rows_bad & control.tag[STAGE_R].valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      h_ends  <= r_ends;
+      h_start <= h_start_next;
+      h_error <= h_error_next;
+    end
+  end
+
+  // rank the starts, then list them in stream order with their slot tests
+  typedef struct packed {
+    logic error;
+    logic full_stamp;
+    logic fits_third;
+    logic fits_second;
+  } meta_t;
+
+  logic [15:0][3:0]     i_rank;
+  logic [15:0]          i_start;
+  logic [15:0]          i_error;
+  logic [3:0]           i_total;
+  logic [LIST-1:0][3:0] j_list;
+  meta_t [LIST-1:0]     j_meta;
+  logic [15:0][3:0]     i_rank_next;
+  logic [3:0]           i_total_next;
+  logic [LIST-1:0][3:0] j_list_next;
+  meta_t [LIST-1:0]     j_meta_next;
+  meta_t [15:0]         i_meta;
+
+  always_comb begin
+    logic [3:0] rank;
+    rank = '0;
+    for (int j = 0; j < 16; j++) begin
+      i_rank_next[j] = rank;
+      rank           = rank + 4'(h_start[j]);
+    end
+    i_total_next = rank;
+    for (int j = 0; j < 16; j++) begin
+      header_t header;
+      header = classify(j_comb[j]);
+      if (i_error[j]) header = '{PACKET_ERROR, 3'd0};
+      i_meta[j].error       = header.kind == PACKET_ERROR;
+      i_meta[j].full_stamp  = header.kind == PACKET_TIMESTAMP && header.size == 3'd6;
+      i_meta[j].fits_third  = header.size <= 3'd2;
+      i_meta[j].fits_second = header.size <= 3'd4;
+    end
+    for (int k = 0; k < LIST; k++) begin
+      j_list_next[k] = '0;
+      j_meta_next[k] = '0;
+      for (int j = 0; j < 16; j++)
+        if (i_start[j] && i_rank[j] == 4'(k)) begin
+          j_list_next[k] = j_list_next[k] | 4'(j);
+          j_meta_next[k] = j_meta_next[k] | i_meta[j];
+        end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      if (ring_enable[i]) begin
-        ring[i]      <= ring_take[i] ? lane[i % 8] : load_byte[i % 8];
-        ring_mark[i] <= ring_take[i] ? lane_mark[i % 8] : load_mark[i % 8];
-      end
-  end
-
-  // every ring byte as a possible header; a mark failing parity makes an error header
-  logic [DEPTH-1:0][2:0] size;
-  logic [DEPTH-1:0]      is_pad;
-  logic [DEPTH-1:0]      is_sync;
-  logic [DEPTH-1:0]      is_error;
-  logic [DEPTH-1:0]      mark_c5;
-  logic [DEPTH-1:0]      mark_5c;
-  logic [DEPTH-1:0]      mark_a3;
-  logic [DEPTH-1:0]      mark_26;
-  logic [DEPTH-1:0][3:0] need;
-  logic [DEPTH-1:0][8:1] avail;
-  logic [DEPTH-1:0]      complete;
-  logic [DEPTH-1:0]      sync_ok;
-  logic [DEPTH-1:0]      bad;
-  logic [DEPTH-1:0]      later;
-  logic [DEPTH-1:0]      fits_second;
-  logic [DEPTH-1:0]      fits_third;
-  logic [DEPTH-1:0]      write_at;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic mark_ok;
-      mark_ok     = ^ring_mark[i] == 1'b0;
-      size[i]     = ring_mark[i].size;
-      is_pad[i]   = mark_ok & ring_mark[i].pad;
-      is_sync[i]  = mark_ok & ring_mark[i].sync;
-      is_error[i] = ~mark_ok | ring_mark[i].error;
-      mark_c5[i]  = mark_ok & ring_mark[i].c5;
-      mark_5c[i]  = mark_ok & ring_mark[i].x5c;
-      mark_a3[i]  = mark_ok & ring_mark[i].a3;
-      mark_26[i]  = mark_ok & ring_mark[i].x26;
-      // a SYNC is decided only when its TIMESTAMP header is in
-      need[i]     = is_sync[i] ? 4'd8 : (is_error[i] ? 4'd0 : {1'b0, size[i]});
-      // thermometer of the bytes present from i onwards less one
-      avail[i] = '0;
-      for (int v = 0; v < DEPTH; v++)
-        if (control.write == 4'(v))
-          for (int n = 1; n <= 8; n++) avail[i][n] = (v - i - 1 + 2 * DEPTH) % DEPTH >= n;
-      complete[i] = 1'b1;
-      for (int n = 1; n <= 8; n++)
-        if (need[i] == 4'(n)) complete[i] = avail[i][n];
-      write_at[i] = control.write == 4'(i);
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      sync_ok[i]     = mark_c5[(i + 1) % DEPTH] & mark_5c[(i + 2) % DEPTH] & mark_a3[(i + 3) % DEPTH] &
-                       mark_26[(i + 8) % DEPTH];
-      bad[i]         = is_error[i] | (is_sync[i] & ~sync_ok[i]);
-      later[i]       = complete[i] & ~write_at[i];
-      // the second slot takes at most 4 payload bytes and the third at most 2
-      fits_second[i] = bad[i] | (~is_sync[i] & size[i] <= 3'd4);
-      fits_third[i]  = bad[i] | (~is_sync[i] & size[i] <= 3'd2);
+    if (advance) begin
+      i_rank  <= i_rank_next;
+      i_total <= i_total_next;
+      i_start <= h_start;
+      i_error <= h_error;
+      j_list  <= j_list_next;
+      j_meta  <= j_meta_next;
     end
   end
 
-  // Skip the run of PAD bytes after the last packet walked, up to eight. The port fills most frames
-  // with PAD, and walking them three a cycle would let the engine fall behind a frame every three cycles.
-  logic [DEPTH-1:0][3:0] pad_run;
-  logic [DEPTH-1:0]      rest_empty;
+  logic [15:0][8:0] x_comb;
+  logic [3:0]       x_cause;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [7:0] run;
-      logic       still;
-      still  = is_pad[i] & ~write_at[i];
-      run[0] = still;
-      for (int n = 1; n < 8; n++) begin
-        still  = still & is_pad[(i + n) % DEPTH] & avail[i][n];
-        run[n] = still;
-      end
-      pad_run[i]    = 4'($countones(run));
-      // nothing left but PAD from here, assuming a walk has taken the bytes before
-      rest_empty[i] = write_at[i];
-      for (int n = 0; n < 8; n++) if (run[n] && !avail[i][n + 1]) rest_empty[i] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      x_comb  <= j_comb;
+      x_cause <= j_cause;
     end
   end
 
-  // header position after a packet and after the PAD run at each byte; bit 4 flags a wrap
-  logic [DEPTH-1:0][4:0] next_at;
-  logic [DEPTH-1:0][4:0] after_at;
-  logic [DEPTH-1:0][4:0] pad_to;
-  always_comb begin
-    // select constants rather than add, so that synthesis cannot move the adders behind the lookups
-    for (int i = 0; i < DEPTH; i++) begin
-      next_at[i]  = '0;
-      pad_to[i]   = '0;
-      after_at[i] = 5'(i + 1);
-      for (int d = 0; d < 8; d++) if (size[i] == 3'(d)) next_at[i] = 5'(i + d + 1);
-      for (int n = 0; n <= 8; n++) if (pad_run[i] == 4'(n)) pad_to[i] = 5'(i + n);
+  // slot a number of places on from another, of three
+  function automatic logic [1:0] slot_plus(input logic [1:0] slot, input logic [1:0] places);
+    logic [2:0] sum;
+    sum = 3'(slot) + 3'(places);
+    return sum >= 3'd3 ? 2'(sum - 3'd3) : 2'(sum);
+  endfunction
+
+  // Row slots: the beat's bytes with its history, its packet list and its close cause. A row is
+  // written into the slot after the last one in use and read from the head slot and the one after.
+  logic [2:0][15:0][8:0]       row_comb;
+  logic [2:0][LIST-1:0][3:0]   row_list;
+  meta_t [2:0][LIST-1:0]       row_meta;
+  logic [2:0][3:0]             row_cause;
+  logic [1:0]                  row_write;
+
+  assign row_write = slot_plus(control.head, control.rows);
+
+  always_ff @(posedge clk) begin
+    if (advance && control.tag[STAGE_X].valid) begin
+      row_comb[row_write]  <= x_comb;
+      row_list[row_write]  <= j_list;
+      row_meta[row_write]  <= j_meta;
+      row_cause[row_write] <= x_cause;
     end
   end
 
-  // ring state at the start
-  logic [DEPTH-1:0] start_at;
-  logic             same;
-  logic             empty;
-  logic             full;
+  // The packet step takes up to three packets of one core from the head row at the cursor and
+  // from the row after it, if the slot tests allow. Each copy decides from its own vote.
+  typedef struct packed {
+    logic       close;
+    logic [2:0] packets;
+    logic       done;
+    logic [3:0] cursor;
+    logic [1:0] from_next;
+    logic [1:0] next_slot;
+  } step_t;
 
-  always_comb for (int i = 0; i < DEPTH; i++) start_at[i] = control.start == 4'(i);
-  assign same  = control.start == control.write;
-  assign empty = same & (control.start_lap == control.write_lap);
-  assign full  = same & (control.start_lap != control.write_lap);
+  function automatic logic [1:0] slot_after(input logic [1:0] slot);
+    return slot == 2'd2 ? 2'd0 : slot + 2'd1;
+  endfunction
 
-  // The walk and the refill read the start from the other two voters, which spreads the load of
-  // the start over three nets.
-  logic [3:0] walk_start;
-  logic [3:0] refill_start;
-  assign walk_start   = control_voted[1].start;
-  assign refill_start = control_voted[2].start;
+  function automatic step_t step_of(input control_t value, input meta_t [2:0][LIST-1:0] meta);
+    step_t      step;
+    logic [1:0] head;
+    logic [1:0] next;
+    logic       head_valid;
+    logic       linked;
+    logic [3:0] left;
+    logic [3:0] next_total;
+    meta_t      first;
+    meta_t      second;
+    meta_t      third;
+    logic       has_first;
+    logic       has_second;
+    logic       has_third;
+    logic [2:0] taken;
+    head       = value.head;
+    next       = slot_after(value.head);
+    head_valid = value.rows != 2'd0;
+    linked     = value.rows >= 2'd2 && !value.row_close[head] && !value.row_close[next] &&
+                 value.row_core[next] == value.row_core[head];
+    left       = value.row_total[head] - value.cursor;
+    next_total = linked ? value.row_total[next] : 4'd0;
+    first      = meta[head][value.cursor];
+    second     = left >= 4'd2 ? meta[head][value.cursor + 4'd1] : meta[next][0];
+    third      = left >= 4'd3 ? meta[head][value.cursor + 4'd2] : (left == 4'd2 ? meta[next][0] : meta[next][1]);
+    has_first  = head_valid && !value.row_close[head] && left != 4'd0;
+    has_second = left >= 4'd2 || (left == 4'd1 && next_total >= 4'd1);
+    has_third  = left >= 4'd3 || (left == 4'd2 && next_total >= 4'd1) || (left == 4'd1 && next_total >= 4'd2);
+    taken[0]   = has_first;
+    taken[1]   = taken[0] & has_second & ~first.error & second.fits_second;
+    taken[2]   = taken[1] & has_third & ~second.error & ~first.full_stamp & third.fits_third;
+    step.close     = head_valid & value.row_close[head];
+    step.packets   = taken;
+    step.done      = head_valid && (value.row_close[head] || left <= 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]));
+    step.from_next = left >= 4'd3 ? 2'd0 : 2'(taken[2]) + 2'(taken[1] && left == 4'd1);
+    step.cursor    = step.done ? 4'(step.from_next) : value.cursor + 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]);
+    step.next_slot = next;
+    return step;
+  endfunction
 
-  // walk three packets by pointer addition
-  logic             close_take;
-  logic             walking;
-  logic [4:0]       jump1, jump2, jump3;
-  logic [3:0]       at1, at2;
-  logic             valid1, valid2, valid3;
-  logic             error1, error2, error3;
-  logic             full_stamp_first;
-  logic [DEPTH-1:0] second_ok;
-  logic [DEPTH-1:0] third_ok;
+  step_t step_copy [3];
 
-  assign close_take       = close_req[control.current] & ~control.close_done[control.current];
-  assign walking          = ~control.hunt & ~close_take;
-  assign full_stamp_first = mark_26[walk_start];
-  assign second_ok        = later & fits_second;
-  assign third_ok         = later & fits_third;
+  always_comb for (int c = 0; c < 3; c++) step_copy[c] = step_of(control_voted[c], row_meta);
 
-  assign jump1  = next_at[walk_start];
-  assign at1    = jump1[3:0];
-  assign jump2  = next_at[at1];
-  assign at2    = jump2[3:0];
-  assign jump3  = next_at[at2];
-
-  assign valid1 = walking & ~empty & complete[walk_start];
-  assign error1 = bad[walk_start];
-  assign valid2 = valid1 & ~error1 & second_ok[at1];
-  assign error2 = bad[at1];
-  // a full TIMESTAMP first leaves room for one more packet in the four write slots
-  assign valid3 = valid2 & ~error2 & ~full_stamp_first & third_ok[at2];
-  assign error3 = bad[at2];
-
-  // End the walk after one, two or three packets side by side, each with its PAD run skipped, and
-  // choose one last. The walk wraps at most once, since it takes at most fifteen bytes.
-  logic [4:0] walk_to;
-  logic [4:0] skip1, skip2, skip3;
-  logic [4:0] end1, end2, end3;
-  logic       empty1, empty2, empty3;
-
-  always_comb begin
-    skip1  = error1 ? after_at[walk_start] : jump1;
-    skip2  = error2 ? after_at[at1] : jump2;
-    skip3  = error3 ? after_at[at2] : jump3;
-    end1   = pad_to[skip1[3:0]];
-    end2   = pad_to[skip2[3:0]];
-    end3   = pad_to[skip3[3:0]];
-    end1[4] = end1[4] | skip1[4];
-    end2[4] = end2[4] | skip2[4] | jump1[4];
-    end3[4] = end3[4] | skip3[4] | jump2[4] | jump1[4];
-    empty1 = rest_empty[skip1[3:0]];
-    empty2 = rest_empty[skip2[3:0]];
-    empty3 = rest_empty[skip3[3:0]];
-  end
-
-  logic walk_empty;
-  always_comb begin
-    if (valid3) begin
-      walk_to    = end3;
-      walk_empty = empty3;
-    end else if (valid2) begin
-      walk_to    = end2;
-      walk_empty = empty2;
-    end else begin
-      walk_to    = end1;
-      walk_empty = empty1;
-    end
-    if (!valid1) walk_to = {1'b0, control.start};
-  end
-
-  // hunt: the first byte from the start that is a SYNC, undecided, or eight bytes on
-  logic [DEPTH-1:0]   hunt_found;
-  logic [DEPTH-1:0]   hunt_stop;
-  logic [2*DEPTH-1:0] hunt_doubled;
-  logic [2*DEPTH-1:0] hunt_grant;
-  logic [4:0]         hunt_to;
-  logic               hunt_hit;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      hunt_found[i] = is_sync[i] & complete[i] & sync_ok[i];
-      hunt_stop[i]  = (is_sync[i] & ~(complete[i] & ~sync_ok[i])) | (write_at[i] & ~full) |
-                      start_at[(i + DEPTH - 8) % DEPTH];
-    end
-    hunt_doubled = {hunt_stop, hunt_stop};
-    hunt_grant   = hunt_doubled & ~(hunt_doubled - {{DEPTH{1'b0}}, start_at});
-    hunt_to      = {|hunt_grant[2*DEPTH-1:DEPTH], 4'd0};
-    for (int i = 0; i < DEPTH; i++)
-      if (hunt_grant[i] || hunt_grant[i + DEPTH]) hunt_to[3:0] = hunt_to[3:0] | 4'(i);
-    hunt_hit     = |((hunt_grant[DEPTH-1:0] | hunt_grant[2*DEPTH-1:DEPTH]) & hunt_found);
-  end
-
-  // walk ended on a bad header
-  logic walk_error;
-  assign walk_error = (valid1 & error1) | (valid2 & error2) | (valid3 & error3);
-
-  // Refill the ring from the FIFO head when the bytes left after this cycle leave room, counting
-  // the first packet as free when it is taken. The test is made for every possible start, so that
-  // the start pointer only selects its result.
-  logic [2:0]       length1;
-  logic [2:0]       length2;
-  logic [4:0]       free_bytes;
-  logic             count_ok;
-  logic             fits_now;
-  logic [DEPTH-1:0] fits_taken;
-  logic             fits;
-
-  always_comb begin
-    length1    = size[refill_start];
-    length2    = size[at1];
-    free_bytes = 5'd16 - {full, control.write - refill_start};
-    count_ok   = head_count != 4'd0 && head_count <= 4'd8;
-    fits_now   = 5'(head_count) <= free_bytes;
-    for (int i = 0; i < DEPTH; i++)
-      fits_taken[i] = complete[i] & ~bad[i] & (5'(head_count) <= free_bytes + 5'(size[i]) + 5'd1);
-    fits = count_ok & (fits_now | (walking & ~empty & fits_taken[refill_start]));
-  end
-
-  assign pop = head_valid && head_core == control.current && fits;
-
-  // capture the ring from the start, so refills may reuse the bytes walked this cycle
-  logic [3:0] start_index;
-  assign start_index = control.start;
-
-  // turn the ring in two four-way steps
-  logic [DEPTH-1:0][8:0] turned_low;
-  logic [DEPTH-1:0][8:0] turned;
-
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      case (start_index[1:0])
-        2'd0:    turned_low[j] = ring[j];
-        2'd1:    turned_low[j] = ring[(j + 1) % DEPTH];
-        2'd2:    turned_low[j] = ring[(j + 2) % DEPTH];
-        default: turned_low[j] = ring[(j + 3) % DEPTH];
-      endcase
-    end
-    for (int j = 0; j < DEPTH; j++) begin
-      case (start_index[3:2])
-        2'd0:    turned[j] = turned_low[j];
-        2'd1:    turned[j] = turned_low[(j + 4) % DEPTH];
-        2'd2:    turned[j] = turned_low[(j + 8) % DEPTH];
-        default: turned[j] = turned_low[(j + 12) % DEPTH];
-      endcase
-    end
-  end
-
-  logic                  pick_close;
-  logic [3:0]            pick_cause;
-  logic [2:0]            pick_packets;
-  logic [2:0]            pick_errors;
-  logic [2:0]            pick_second;
-  logic [3:0]            pick_third;
-  logic [DEPTH-1:0][8:0] pick_byte;
+  // pick the slot and position of each packet, then read their bytes a cycle later
+  logic [2:0][1:0] pick_slot;
+  logic [2:0][3:0] pick_at;
+  logic [2:0]      pick_packets;
+  logic            pick_close;
+  logic [3:0]      pick_cause;
+  meta_t [2:0]     pick_meta;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pick_close   <= 1'b0;
       pick_packets <= '0;
     end else begin
-      pick_close   <= close_take;
-      pick_packets <= {valid3, valid2, valid1};
+      pick_close   <= step_copy[0].close;
+      pick_packets <= step_copy[0].packets;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_cause  <= close_cause[control.current];
-    pick_errors <= {error3, error2, error1};
-    pick_second <= length1;
-    pick_third  <= 4'(length1) + 4'(length2);
-    pick_byte   <= turned;
+    logic [1:0] head;
+    logic [1:0] next;
+    logic [3:0] cursor;
+    logic [3:0] left;
+    head   = control.head;
+    next   = step_copy[0].next_slot;
+    cursor = control.cursor;
+    left   = control.row_total[head] - cursor;
+    pick_cause   <= row_cause[head];
+    pick_slot[0] <= head;
+    pick_at[0]   <= row_list[head][cursor];
+    pick_meta[0] <= row_meta[head][cursor];
+    if (left >= 4'd2) begin
+      pick_slot[1] <= head;
+      pick_at[1]   <= row_list[head][cursor + 4'd1];
+      pick_meta[1] <= row_meta[head][cursor + 4'd1];
+    end else begin
+      pick_slot[1] <= next;
+      pick_at[1]   <= row_list[next][0];
+      pick_meta[1] <= row_meta[next][0];
+    end
+    if (left >= 4'd3) begin
+      pick_slot[2] <= head;
+      pick_at[2]   <= row_list[head][cursor + 4'd2];
+      pick_meta[2] <= row_meta[head][cursor + 4'd2];
+    end else begin
+      pick_slot[2] <= next;
+      pick_at[2]   <= row_list[next][left == 4'd2 ? 4'd0 : 4'd1];
+      pick_meta[2] <= row_meta[next][left == 4'd2 ? 4'd0 : 4'd1];
+    end
   end
 
-  // place the packets into fixed slots: the second header is 1..8 bytes on, the third 2..13
-  logic [2:0][8:0] slot_header;
-  group_t          group_next;
-
-  function automatic logic [8:0] pick_second_byte(input logic [DEPTH-1:0][8:0] source, input int base,
-                                                  input logic [2:0] index);
-    logic [7:0][8:0] part;
-    for (int i = 0; i < 8; i++) part[i] = source[(base + i) % DEPTH];
-    return part[index];
+  // bytes of a packet from its start, in four shift steps of 8, 4, 2 and 1 bytes
+  function automatic logic [7:0][8:0] packet_from(input logic [15:0][8:0] source, input logic [3:0] start);
+    logic [14:0][8:0] by_eight;
+    logic [10:0][8:0] by_four;
+    logic [8:0][8:0]  by_two;
+    logic [7:0][8:0]  result;
+    for (int i = 0; i < 15; i++) by_eight[i] = start[3] ? (i + 8 < 16 ? source[i + 8] : 9'd0) : source[i];
+    for (int i = 0; i < 11; i++) by_four[i] = start[2] ? by_eight[i + 4] : by_eight[i];
+    for (int i = 0; i < 9; i++) by_two[i] = start[1] ? by_four[i + 2] : by_four[i];
+    for (int i = 0; i < 8; i++) result[i] = start[0] ? by_two[i + 1] : by_two[i];
+    return result;
   endfunction
 
-  function automatic logic [8:0] pick_third_byte(input logic [DEPTH-1:0][8:0] source, input int base,
-                                                 input logic [3:0] index);
-    logic [8:0] value;
-    value = '0;
-    for (int i = 0; i < 12; i++)
-      if (index == 4'(i)) value = source[(base + i) % DEPTH];
-    return value;
-  endfunction
+  // Group from the picked packets. The header is classified again from its byte, and a packet whose
+  // listed slot tests disagree with it becomes a decode error.
+  group_t group_next;
 
   always_comb begin
-    slot_header[0] = pick_byte[0];
-    slot_header[1] = pick_second_byte(pick_byte, 1, pick_second);
-    slot_header[2] = pick_third_byte(pick_byte, 2, pick_third);
+    logic [2:0][7:0][8:0] slot_byte;
+    for (int k = 0; k < 3; k++) slot_byte[k] = packet_from(row_comb[pick_slot[k]], pick_at[k]);
+    group_next         = '0;
     group_next.close   = pick_close;
     group_next.cause   = pick_cause;
     group_next.packets = pick_packets;
     for (int k = 0; k < 3; k++) begin
       header_t header;
-      header = classify(slot_header[k]);
-      group_next.kind[k] = pick_errors[k] ? PACKET_ERROR : header.kind;
+      logic    agree;
+      header = classify(slot_byte[k][0]);
+      if (pick_meta[k].error) header = '{PACKET_ERROR, 3'd0};
+      agree  = pick_meta[k].fits_second == (header.size <= 3'd4) && pick_meta[k].fits_third == (header.size <= 3'd2) &&
+               pick_meta[k].full_stamp == (header.kind == PACKET_TIMESTAMP && header.size == 3'd6) &&
+               pick_meta[k].error == (header.kind == PACKET_ERROR);
+      group_next.kind[k] = agree ? header.kind : PACKET_ERROR;
       group_next.size[k] = header.size;
     end
-    for (int m = 0; m < 7; m++) group_next.first[m] = pick_byte[m + 1];
-    for (int m = 0; m < 4; m++) group_next.second[m] = pick_second_byte(pick_byte, m + 2, pick_second);
-    for (int m = 0; m < 2; m++) group_next.third[m] = pick_third_byte(pick_byte, m + 3, pick_third);
+    for (int m = 0; m < 7; m++) group_next.first[m] = slot_byte[0][m + 1];
+    for (int m = 0; m < 4; m++) group_next.second[m] = slot_byte[1][m + 1];
+    for (int m = 0; m < 2; m++) group_next.third[m] = slot_byte[2][m + 1];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -528,111 +787,19 @@ module shared_parser_window
     else     group <= group_next;
   end
 
-  // Drained: the current core has nothing it could walk next cycle without new bytes. The walk
-  // counts as drained when it stops at an incomplete packet, and the hunt only when it stands
-  // still, which keeps the hunt's long carry out of the switch and costs a cycle after a hunt.
-  logic drained_walk;
-  logic drained_hunt;
+  // per-core walk state, one copy per voter
+  logic [CORES-1:0][$bits(state_t)-1:0] context_q [3];
+  logic [CORES-1:0][$bits(state_t)-1:0] context_voted [3];
+  logic [CORES-1:0][$bits(state_t)-1:0] context_next [3];
 
-  always_comb begin
-    drained_walk = walking & (~valid1 | (valid1 & ~error1 & ~later[at1]) | (valid2 & ~error2 & ~later[at2]) |
-                              (valid1 & walk_empty));
-    drained_hunt = control.hunt & ~close_take & hunt_stop[control.start] & ~hunt_found[control.start];
-    drained      = (drained_walk | drained_hunt) & ~(head_valid & head_core == control.current);
-  end
-
-  // Next core, chosen a cycle ahead with its context: a pending close first, then the first beat
-  // of another core. A stage may go stale, and then the switch only finds nothing to walk. Every
-  // control copy chooses from its own vote.
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] core;
-  } target_t;
-
-  function automatic target_t target_of(input logic [2:0] current, input logic [CORES-1:0] close_done,
-                                        input logic [1:0] beats, input logic [1:0] fifo_read,
-                                        input logic [2:0][2:0] beat_core, input logic [CORES-1:0] close_request);
-    target_t    result;
-    logic [2:0] first_core;
-    logic [2:0] second_core;
-    first_core   = beat_core[fifo_read];
-    second_core  = beat_core[fifo_read == 2'd2 ? 2'd0 : fifo_read + 2'd1];
-    result.valid = 1'b0;
-    result.core  = first_core;
-    for (int p = CORES - 1; p >= 0; p--) begin
-      if (close_request[p] && !close_done[p] && 3'(p) != current) begin
-        result.valid = 1'b1;
-        result.core  = 3'(p);
-      end
-    end
-    if (!result.valid) begin
-      if (beats != 2'd0 && first_core != current) begin
-        result.valid = 1'b1;
-      end else if (beats >= 2'd2 && second_core != current) begin
-        result.valid = 1'b1;
-        result.core  = second_core;
-      end
-    end
-    return result;
-  endfunction
-
-  target_t    target_copy [3];
-  logic [2:0] target;
-
-  always_comb
-    for (int c = 0; c < 3; c++)
-      target_copy[c] = target_of(control_voted[c].current, control_voted[c].close_done, control_voted[c].beats,
-                                 control_voted[c].fifo_read, control_voted[c].beat_core, close_req);
-  assign target = target_copy[0].core;
-
-  assign switch_ready = control.staged & control.staged_core != control.current;
-  assign switch_pop = head_valid & head_core == control.staged_core;
-
-  // lanes of the bytes below the write pointer, held a cycle for the save
-  logic [7:0][8:0] save_byte;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++)
-      save_byte[k] <= ((control.write - 4'd1 - 4'(k)) & 4'd8) == 4'd0 ? ring[k] : ring[k + 8];
-  end
-
-  // Carried bytes, start, count and hunt state of every core. The context of a core switched out
-  // is written a cycle later, which keeps the walk out of the store's write port. A stage that reads
-  // that core in the same cycle takes the held value instead.
-  localparam int CONTEXT_BITS = 9;
-
-  logic [7:0][8:0]                    carry_stored;
-  logic [7:0][8:0]                    carry_read;
-  logic [CONTEXT_BITS-1:0]            context_saved [3];
-  logic [CONTEXT_BITS-1:0]            context_read [3];
-  logic [CORES-1:0][CONTEXT_BITS-1:0] context_q [3];
-  logic [CORES-1:0][CONTEXT_BITS-1:0] context_voted [3];
-  logic [CORES-1:0][CONTEXT_BITS-1:0] context_next [3];
-
-  shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) carry (
-    .clk         (clk),
-    .rst         (rst),
-    .write       (control.save),
-    .write_index (control.save_core),
-    .write_value (save_byte),
-    .read_index  (target),
-    .read_value  (carry_stored)
-  );
-
-  assign carry_read = control.save && control.save_core == target ? save_byte : carry_stored;
-
-  // Each copy keeps the context of every core and rewrites the switched-out core's entry from its
-  // own vote.
   for (genvar c = 0; c < 3; c++) begin : gen_copy_context
     always_comb begin
-      context_saved[c] = {control_voted[c].save_start, control_voted[c].save_count, control_voted[c].save_hunt};
-      context_next[c]  = context_voted[c];
-      if (control_voted[c].save) context_next[c][control_voted[c].save_core] = context_saved[c];
-      context_read[c]  = control_voted[c].save && control_voted[c].save_core == target_copy[c].core
-                         ? context_saved[c] : context_voted[c][target_copy[c].core];
+      context_next[c] = context_voted[c];
+      if (control_voted[c].tag[STAGE_R].valid && go_copy[c])
+        context_next[c][control_voted[c].tag[STAGE_R].core] = exit_copy[c];
     end
 
-    tmr_reg #(.WIDTH(CORES * CONTEXT_BITS), .RESET_VALUE({CORES{9'b0000_0000_1}}), .REPORT_MISMATCH(c == 0)) copy (
+    tmr_reg #(.WIDTH(CORES * $bits(state_t)), .RESET_VALUE({CORES{HUNT_START}}), .REPORT_MISMATCH(c == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (context_q[(c + 1) % 3]),
@@ -645,91 +812,80 @@ module shared_parser_window
     );
   end
 
-  // carried bytes of the staged core with their marks; a byte failing parity keeps it
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 8; l++) begin
-      load_byte[l] <= carry_read[l];
-      load_mark[l] <= mark_of(carry_read[l]);
-    end
-  end
-
-  assign load_start = control.staged_start;
-  assign load_count = control.staged_count;
-
-  // close handshakes
-  assign close_ack  = control.close_done;
-  assign group_core = control.group_core;
-
+  assign close_ack       = control.close_done;
+  assign group_core      = control.group_core;
   always_comb for (int c = 0; c < 3; c++) group_core_copy[c] = control_voted[c].group_core;
 
   // next control state, one copy per voter
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     always_comb begin
       control_t   value;
-      logic [4:0] write_end;
-      logic [4:0] switch_end;
-      logic       switch_here;
-      logic       close_here;
-      logic [4:0] start_here;
-      logic       hunt_here;
+      step_t      step;
+      logic       go;
+      logic       closing;
+      logic [2:0] closing_core;
+      logic       own_valid;
+      logic [2:0] own_core;
+      logic [3:0] own_count;
+      logic       writing;
+      logic [1:0] write_slot;
       value = control_voted[c];
+      step  = step_copy[c];
+      go    = go_copy[c];
 
-      // pick the next start from this copy's own vote, so that the last level before each copy is its own
-      close_here = close_req[value.current] & ~value.close_done[value.current];
-      if (close_here) begin
-        start_here = {1'b0, value.start};
-        hunt_here  = 1'b1;
-      end else if (value.hunt) begin
-        start_here = hunt_to;
-        hunt_here  = ~hunt_hit;
-      end else begin
-        start_here = walk_to;
-        hunt_here  = walk_error;
-      end
-      // each copy decides the switch from its own vote, so that no shared switch net reaches all three
-      switch_here = drained & value.staged & value.staged_core != value.current;
-      if (push) begin
-        value.beat_count[value.fifo_write] = beat_count;
-        value.beat_core[value.fifo_write]  = '0;
-        for (int p = 0; p < CORES; p++)
-          if (in_valid_tmr[p][c]) value.beat_core[value.fifo_write] = 3'(p);
-        value.fifo_write = value.fifo_write == 2'd2 ? 2'd0 : value.fifo_write + 2'd1;
-      end
-      write_end  = 5'(value.write) + 5'(head_count);
-      switch_end = 5'(value.staged_start) + 5'(value.staged_count) + (switch_pop ? 5'(head_count) : 5'd0);
-      if (switch_here) begin
-        value.current    = value.staged_core;
-        value.start      = value.staged_start;
-        value.start_lap  = 1'b0;
-        value.write      = switch_end[3:0];
-        value.write_lap  = switch_end[4];
-        value.hunt       = value.staged_hunt;
-      end else begin
-        if (pop) begin
-          value.write     = write_end[3:0];
-          value.write_lap = value.write_lap ^ write_end[4];
+      closing      = 1'b0;
+      closing_core = '0;
+      for (int p = CORES - 1; p >= 0; p--)
+        if (value.close_seen[p] && !value.close_done[p]) begin
+          closing      = 1'b1;
+          closing_core = 3'(p);
         end
-        value.start     = start_here[3:0];
-        value.start_lap = value.start_lap ^ start_here[4];
-        value.hunt      = hunt_here;
+      own_valid = 1'b0;
+      own_core  = '0;
+      own_count = '0;
+      for (int p = 0; p < CORES; p++)
+        if (in_valid_tmr[p][c]) begin
+          own_valid = 1'b1;
+          own_core  = 3'(p);
+          own_count = in_count[p];
+        end
+
+      // row written from the last stage
+      writing    = go & control_voted[c].tag[STAGE_X].valid;
+      write_slot = slot_plus(control_voted[c].head, control_voted[c].rows);
+      if (writing) begin
+        value.row_total[write_slot] = control_voted[c].total;
+        value.row_core[write_slot]  = control_voted[c].tag[STAGE_X].core;
+        value.row_close[write_slot] = control_voted[c].tag[STAGE_X].close;
       end
-      if (pop || (switch_here && switch_pop)) value.fifo_read = value.fifo_read == 2'd2 ? 2'd0 : value.fifo_read + 2'd1;
-      value.beats = value.beats + 2'(push) - 2'(pop || (switch_here && switch_pop));
-      for (int p = 0; p < CORES; p++) begin
-        if (close_here && 3'(p) == control_voted[c].current) value.close_done[p] = 1'b1;
-        else if (!close_req[p]) value.close_done[p] = 1'b0;
+
+      if (go) begin
+        // stage tags move on
+        for (int s = STAGE_X; s > 0; s--) value.tag[s] = control_voted[c].tag[s - 1];
+        value.tag[STAGE_A] = '0;
+        if (own_valid) begin
+          value.tag[STAGE_A] = '{1'b1, 1'b0, own_core, own_count};
+        end else if (closing) begin
+          value.tag[STAGE_A] = '{1'b1, 1'b1, closing_core, 4'd0};
+          value.close_done[closing_core] = 1'b1;
+        end
+
+        // walk step and the entry read for the beat behind it
+        if (control_voted[c].tag[STAGE_R].valid) value.last = exit_copy[c];
+        value.same  = control_voted[c].tag[STAGE_G].valid & control_voted[c].tag[STAGE_R].valid &
+                      control_voted[c].tag[STAGE_G].core == control_voted[c].tag[STAGE_R].core;
+        value.pre   = context_voted[c][control_voted[c].tag[STAGE_G].core];
+        value.entry = entry_copy[c];
+        value.total = i_total;
       end
-      value.staged       = target_copy[c].valid;
-      value.staged_core  = target_copy[c].core;
-      value.staged_start = context_read[c][8:5];
-      value.staged_count = context_read[c][4:1];
-      value.staged_hunt  = context_read[c][0];
-      value.save       = switch_here;
-      value.save_core  = control_voted[c].current;
-      value.save_start = start_here[3:0];
-      value.save_count = control_voted[c].write - start_here[3:0];
-      value.save_hunt  = hunt_here;
-      value.pick_core  = control_voted[c].current;
+      for (int p = 0; p < CORES; p++) if (!control_voted[c].close_seen[p]) value.close_done[p] = 1'b0;
+      value.close_seen = close_req;
+
+      // packet step
+      value.cursor = step.cursor;
+      if (step.done) value.head = step.next_slot;
+      value.rows = control_voted[c].rows - 2'(step.done) + 2'(writing);
+      value.pick_core  = control_voted[c].row_core[control_voted[c].head];
       value.group_core = control_voted[c].pick_core;
       control_next[c] = value;
     end
