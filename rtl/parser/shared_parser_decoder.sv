@@ -224,26 +224,34 @@ module shared_parser_decoder
   // Decide the bank's state a cycle ahead, for the group about to be decoded, so that the bank's free
   // count stays out of the loop that picks the records. The group in the decode stage is taken to
   // write 4 records, since its own count is only known at the end of the cycle.
-  logic        bank_low;
-  logic        bank_open;
-  logic        bank_low_next;
-  logic        bank_open_next;
-  logic [2:0]  placed_count;
-  logic [12:0] group_free;
-  logic [3:0]  group_in_flight;
+  logic             bank_low;
+  logic             bank_open;
+  logic             bank_low_next;
+  logic             bank_open_next;
+  logic [2:0]       placed_count;
+  logic [CORES-1:0] core_low;
+  logic [CORES-1:0] core_open;
 
+  // Work the test out for every core and select by the group's core last, so that the core tag
+  // only drives a multiplexer.
   always_comb begin
-    group_free      = bank_free[group_core];
-    group_in_flight = 4'(wr_count[group_core]) + (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
-                      (tag.decoded == group_core ? 4'd4 : 4'd0);
-    bank_low_next   = 1'b1;
-    bank_open_next  = 1'b0;
-    for (int k = 0; k <= 12; k++) begin
-      if (group_in_flight == 4'(k)) begin
-        bank_low_next  = group_free[12:5] == 8'd0 && group_free[4:0] < 5'(FREE_CLOSE + k);
-        bank_open_next = (group_free[12:11] != 2'd0) || (group_free[10] && group_free[9:0] >= 10'(k));
+    for (int p = 0; p < CORES; p++) begin
+      logic [12:0] free;
+      logic [3:0]  in_flight;
+      free         = bank_free[p];
+      in_flight    = 4'(wr_count[p]) + (tag.placed == 3'(p) ? 4'(placed_count) : 4'd0) +
+                     (tag.decoded == 3'(p) ? 4'd4 : 4'd0);
+      core_low[p]  = 1'b1;
+      core_open[p] = 1'b0;
+      for (int k = 0; k <= 12; k++) begin
+        if (in_flight == 4'(k)) begin
+          core_low[p]  = free[12:5] == 8'd0 && free[4:0] < 5'(FREE_CLOSE + k);
+          core_open[p] = (free[12:11] != 2'd0) || (free[10] && free[9:0] >= 10'(k));
+        end
       end
     end
+    bank_low_next  = core_low[group_core];
+    bank_open_next = core_open[group_core];
   end
 
   always_ff @(posedge clk or posedge rst) begin

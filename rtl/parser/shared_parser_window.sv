@@ -226,7 +226,7 @@ module shared_parser_window
       c_walk_next.to_hunt[i]    = in_beat & header.kind == PACKET_ERROR;
       c_walk_next.jump[i]       = in_beat && header.kind != PACKET_SYNC && header.kind != PACKET_ERROR
                                   ? 4'(i) + length : 4'(i);
-      c_walk_next.seen[i]       = in_beat ? 8'(1 << i) : 8'd0;
+      c_walk_next.seen[i]       = 8'(1 << i);
       c_walk_next.emits[i]      = in_beat & ((header.kind != PACKET_SYNC && header.kind != PACKET_PAD &&
                                              4'(i) + length <= b_count) | header.kind == PACKET_ERROR);
       c_walk_next.found[i]      = in_beat & byte_is(b_comb[i], 8'h3a) & byte_is(b_comb[i + 1], 8'hc5) &
@@ -243,17 +243,29 @@ module shared_parser_window
   logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
   logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
 
-  // double the jumps: after three stages each start holds its walk's end and the bytes it met
-  function automatic walk_t doubled(input walk_t walk);
+  // Follow the jumps from every start, over a few positions a stage. The bytes met so far replace
+  // each start's mask, and the jumps stay those of single packets until the last stage.
+  function automatic walk_t reached(input walk_t walk, input int low, input int high);
     walk_t result;
     result = walk;
-    for (int i = 0; i < 8; i++) begin
-      logic [3:0] step;
-      step = walk.jump[i];
-      if (step < 4'd8) begin
-        result.jump[i] = walk.jump[step[2:0]];
-        result.seen[i] = walk.seen[i] | walk.seen[step[2:0]];
-      end
+    for (int s = 0; s < 8; s++)
+      for (int j = low; j < high; j++)
+        if (j > s)
+          for (int i = s; i < j; i++)
+            if (walk.jump[i] == 4'(j) && walk.jump[i] != 4'(i) && result.seen[s][i]) result.seen[s][j] = 1'b1;
+    return result;
+  endfunction
+
+  // a start's walk ends at the first byte that does not jump, or at the first jump past the beat
+  function automatic walk_t ended(input walk_t walk, input logic [7:0] in_beat);
+    walk_t result;
+    result = reached(walk, 6, 8);
+    for (int s = 0; s < 8; s++) begin
+      result.jump[s] = '0;
+      for (int i = 0; i < 8; i++)
+        if (result.seen[s][i] && (walk.jump[i] == 4'(i) || walk.jump[i] >= 4'd8))
+          result.jump[s] = result.jump[s] | walk.jump[i];
+      result.seen[s] = result.seen[s] & in_beat;
     end
     return result;
   endfunction
@@ -272,10 +284,14 @@ module shared_parser_window
     end
   end
 
-  walk_t d_walk_next, e_walk_next, f_walk_next;
-  assign d_walk_next = doubled(c_walk);
-  assign e_walk_next = doubled(d_walk);
-  assign f_walk_next = doubled(e_walk);
+  walk_t      d_walk_next, e_walk_next, f_walk_next;
+  logic [7:0] e_in_beat;
+
+  always_comb for (int i = 0; i < 8; i++) e_in_beat[i] = 4'(i) < control.tag[STAGE_F - 1].count;
+
+  assign d_walk_next = reached(c_walk, 1, 4);
+  assign e_walk_next = reached(d_walk, 4, 6);
+  assign f_walk_next = ended(e_walk, e_in_beat);
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -647,49 +663,53 @@ module shared_parser_window
     return slot == 2'd2 ? 2'd0 : slot + 2'd1;
   endfunction
 
-  function automatic step_t step_of(input control_t value, input meta_t [2:0][LIST-1:0] meta);
+  function automatic step_t step_of(input logic [1:0] head, input logic [1:0] rows, input logic [3:0] cursor,
+                                    input logic [2:0][3:0] row_total, input logic [2:0][2:0] row_core,
+                                    input logic [2:0] row_close, input meta_t [2:0][LIST-1:0] meta);
     step_t      step;
-    logic [1:0] head;
     logic [1:0] next;
     logic       head_valid;
     logic       linked;
     logic [3:0] left;
     logic [3:0] next_total;
+    /* verilator lint_off UNUSEDSIGNAL */
     meta_t      first;
     meta_t      second;
     meta_t      third;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic       has_first;
     logic       has_second;
     logic       has_third;
     logic [2:0] taken;
-    head       = value.head;
-    next       = slot_after(value.head);
-    head_valid = value.rows != 2'd0;
-    linked     = value.rows >= 2'd2 && !value.row_close[head] && !value.row_close[next] &&
-                 value.row_core[next] == value.row_core[head];
-    left       = value.row_total[head] - value.cursor;
-    next_total = linked ? value.row_total[next] : 4'd0;
-    first      = meta[head][value.cursor];
-    second     = left >= 4'd2 ? meta[head][value.cursor + 4'd1] : meta[next][0];
-    third      = left >= 4'd3 ? meta[head][value.cursor + 4'd2] : (left == 4'd2 ? meta[next][0] : meta[next][1]);
-    has_first  = head_valid && !value.row_close[head] && left != 4'd0;
+    next       = slot_after(head);
+    head_valid = rows != 2'd0;
+    linked     = rows >= 2'd2 && !row_close[head] && !row_close[next] && row_core[next] == row_core[head];
+    left       = row_total[head] - cursor;
+    next_total = linked ? row_total[next] : 4'd0;
+    first      = meta[head][cursor];
+    second     = left >= 4'd2 ? meta[head][cursor + 4'd1] : meta[next][0];
+    third      = left >= 4'd3 ? meta[head][cursor + 4'd2] : (left == 4'd2 ? meta[next][0] : meta[next][1]);
+    has_first  = head_valid && !row_close[head] && left != 4'd0;
     has_second = left >= 4'd2 || (left == 4'd1 && next_total >= 4'd1);
     has_third  = left >= 4'd3 || (left == 4'd2 && next_total >= 4'd1) || (left == 4'd1 && next_total >= 4'd2);
     taken[0]   = has_first;
     taken[1]   = taken[0] & has_second & ~first.error & second.fits_second;
     taken[2]   = taken[1] & has_third & ~second.error & ~first.full_stamp & third.fits_third;
-    step.close     = head_valid & value.row_close[head];
+    step.close     = head_valid & row_close[head];
     step.packets   = taken;
-    step.done      = head_valid && (value.row_close[head] || left <= 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]));
+    step.done      = head_valid && (row_close[head] || left <= 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]));
     step.from_next = left >= 4'd3 ? 2'd0 : 2'(taken[2]) + 2'(taken[1] && left == 4'd1);
-    step.cursor    = step.done ? 4'(step.from_next) : value.cursor + 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]);
+    step.cursor    = step.done ? 4'(step.from_next) : cursor + 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]);
     step.next_slot = next;
     return step;
   endfunction
 
   step_t step_copy [3];
 
-  always_comb for (int c = 0; c < 3; c++) step_copy[c] = step_of(control_voted[c], row_meta);
+  always_comb
+    for (int c = 0; c < 3; c++)
+      step_copy[c] = step_of(control_voted[c].head, control_voted[c].rows, control_voted[c].cursor,
+                             control_voted[c].row_total, control_voted[c].row_core, control_voted[c].row_close, row_meta);
 
   // pick the slot and position of each packet, then read their bytes a cycle later
   logic [2:0][1:0] pick_slot;
@@ -820,7 +840,9 @@ module shared_parser_window
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     always_comb begin
       control_t   value;
+      /* verilator lint_off UNUSEDSIGNAL */
       step_t      step;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic       go;
       logic       closing;
       logic [2:0] closing_core;
@@ -876,7 +898,8 @@ module shared_parser_window
                       control_voted[c].tag[STAGE_G].core == control_voted[c].tag[STAGE_R].core;
         value.pre   = context_voted[c][control_voted[c].tag[STAGE_G].core];
         value.entry = entry_copy[c];
-        value.total = i_total;
+        // the count of a bubble is never used, and is cleared so that it holds no unwritten value
+        value.total = control_voted[c].tag[STAGE_X - 1].valid ? i_total : 4'd0;
       end
       for (int p = 0; p < CORES; p++) if (!control_voted[c].close_seen[p]) value.close_done[p] = 1'b0;
       value.close_seen = close_req;
