@@ -229,29 +229,56 @@ module shared_parser_decoder
   logic             bank_low_next;
   logic             bank_open_next;
   logic [2:0]       placed_count;
+
+  function automatic logic low_of(input logic [12:0] free, input logic [3:0] in_flight);
+    logic low;
+    low = 1'b1;
+    for (int k = 0; k <= 12; k++)
+      if (in_flight == 4'(k)) low = free[12:5] == 8'd0 && free[4:0] < 5'(FREE_CLOSE + k);
+    return low;
+  endfunction
+
+  function automatic logic open_of(input logic [12:0] free, input logic [3:0] in_flight);
+    logic open;
+    open = 1'b0;
+    for (int k = 0; k <= 12; k++)
+      if (in_flight == 4'(k)) open = (free[12:11] != 2'd0) || (free[10] && free[9:0] >= 10'(k));
+    return open;
+  endfunction
+
+  // Only the cores in the decode and place stages have records in flight beyond the write port, so
+  // their tests are worked out from the stage tags alone, and every other core's from its write
+  // port. The group's core then only selects among them.
   logic [CORES-1:0] core_low;
   logic [CORES-1:0] core_open;
+  logic             decoded_low;
+  logic             decoded_open;
+  logic             placed_low;
+  logic             placed_open;
 
-  // Work the test out for every core and select by the group's core last, so that the core tag
-  // only drives a multiplexer.
   always_comb begin
+    logic [3:0] decoded_in_flight;
+    logic [3:0] placed_in_flight;
     for (int p = 0; p < CORES; p++) begin
-      logic [12:0] free;
-      logic [3:0]  in_flight;
-      free         = bank_free[p];
-      in_flight    = 4'(wr_count[p]) + (tag.placed == 3'(p) ? 4'(placed_count) : 4'd0) +
-                     (tag.decoded == 3'(p) ? 4'd4 : 4'd0);
-      core_low[p]  = 1'b1;
-      core_open[p] = 1'b0;
-      for (int k = 0; k <= 12; k++) begin
-        if (in_flight == 4'(k)) begin
-          core_low[p]  = free[12:5] == 8'd0 && free[4:0] < 5'(FREE_CLOSE + k);
-          core_open[p] = (free[12:11] != 2'd0) || (free[10] && free[9:0] >= 10'(k));
-        end
-      end
+      core_low[p]  = low_of(bank_free[p], 4'(wr_count[p]));
+      core_open[p] = open_of(bank_free[p], 4'(wr_count[p]));
     end
-    bank_low_next  = core_low[group_core];
-    bank_open_next = core_open[group_core];
+    decoded_in_flight = 4'(wr_count[tag.decoded]) + (tag.placed == tag.decoded ? 4'(placed_count) : 4'd0) + 4'd4;
+    placed_in_flight  = 4'(wr_count[tag.placed]) + 4'(placed_count);
+    decoded_low       = low_of(bank_free[tag.decoded], decoded_in_flight);
+    decoded_open      = open_of(bank_free[tag.decoded], decoded_in_flight);
+    placed_low        = low_of(bank_free[tag.placed], placed_in_flight);
+    placed_open       = open_of(bank_free[tag.placed], placed_in_flight);
+    if (group_core == tag.decoded) begin
+      bank_low_next  = decoded_low;
+      bank_open_next = decoded_open;
+    end else if (group_core == tag.placed) begin
+      bank_low_next  = placed_low;
+      bank_open_next = placed_open;
+    end else begin
+      bank_low_next  = core_low[group_core];
+      bank_open_next = core_open[group_core];
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -24,7 +24,7 @@ module shared_parser_window
   output logic [2:0]            context_mismatch
 );
 
-  localparam int LIST = 12;
+  localparam int LIST = 10;
 
   // Walk state of a core, relative to the start of its next beat. In sync, the next header lies d
   // bytes on and the packet before it has m bytes in already. Pending, a SYNC header lies 8 - d
@@ -400,15 +400,21 @@ module shared_parser_window
   logic [3:0] g_count;
   assign g_count = control.tag[STAGE_G].count;
 
+  // exit of the walk from the first pattern at or after each byte
+  function automatic state_t [8:0] first_exits(input logic [7:0] found, input state_t [7:0] exit);
+    state_t [8:0] result;
+    result[8] = HUNT_HERE;
+    for (int x = 7; x >= 0; x--) result[x] = found[x] ? exit[x] : result[x + 1];
+    return result;
+  endfunction
+
   always_comb begin
+    state_t [8:0] first_exit;
+    first_exit = first_exits(g_ends.found, g_ends.exit);
     for (int d = 0; d < 8; d++) begin
-      logic [3:0] after;
-      after = 4'(d + 1);
       if (4'(d) < g_count) begin
         r_rows_next.in_sync[d] = '{g_ends.exit[d], 1'b0};
-        if (g_ends.found[d])             r_rows_next.pending[d] = '{g_ends.exit[d], 1'b0};
-        else if (g_ends.hunt_hit[after]) r_rows_next.pending[d] = '{g_ends.exit[g_ends.hunt_at[after]], 1'b0};
-        else                             r_rows_next.pending[d] = '{HUNT_HERE, 1'b0};
+        r_rows_next.pending[d] = '{g_ends.found[d] ? g_ends.exit[d] : first_exit[d + 1], 1'b0};
       end else begin
         r_rows_next.in_sync[d] = '{'{MODE_SYNC, 4'(d) - g_count, 3'd0}, 4'(d) != g_count};
         r_rows_next.pending[d] = '{'{MODE_PENDING, 4'(d) - g_count, 3'd0}, 1'b0};
@@ -416,7 +422,7 @@ module shared_parser_window
     end
     for (int x = 0; x <= 8; x++) begin
       if (4'(x) < g_count)
-        r_rows_next.hunt[x] = '{g_ends.hunt_hit[x] ? g_ends.exit[g_ends.hunt_at[x]] : HUNT_HERE, 1'b0};
+        r_rows_next.hunt[x] = '{first_exit[x], 1'b0};
       else
         r_rows_next.hunt[x] = '{'{MODE_HUNT, 4'(x) - g_count, 3'd0}, 1'b0};
     end
