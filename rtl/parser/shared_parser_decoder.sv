@@ -224,60 +224,25 @@ module shared_parser_decoder
   // Decide the bank's state a cycle ahead, for the group about to be decoded, so that the bank's free
   // count stays out of the loop that picks the records. The group in the decode stage is taken to
   // write 4 records, since its own count is only known at the end of the cycle.
-  logic             bank_low;
-  logic             bank_open;
-  logic             bank_low_next;
-  logic             bank_open_next;
-  logic [2:0]       placed_count;
-
-  function automatic logic low_of(input logic [12:0] free, input logic [3:0] in_flight);
-    logic low;
-    low = 1'b1;
-    for (int k = 0; k <= 12; k++)
-      if (in_flight == 4'(k)) low = free[12:5] == 8'd0 && free[4:0] < 5'(FREE_CLOSE + k);
-    return low;
-  endfunction
-
-  function automatic logic open_of(input logic [12:0] free, input logic [3:0] in_flight);
-    logic open;
-    open = 1'b0;
-    for (int k = 0; k <= 12; k++)
-      if (in_flight == 4'(k)) open = (free[12:11] != 2'd0) || (free[10] && free[9:0] >= 10'(k));
-    return open;
-  endfunction
-
-  // Only the cores in the decode and place stages have records in flight beyond the write port, so
-  // their tests are worked out from the stage tags alone, and every other core's from its write
-  // port. The group's core then only selects among them.
-  logic [CORES-1:0] core_low;
-  logic [CORES-1:0] core_open;
-  logic             decoded_low;
-  logic             decoded_open;
-  logic             placed_low;
-  logic             placed_open;
+  logic        bank_low;
+  logic        bank_open;
+  logic        bank_low_next;
+  logic        bank_open_next;
+  logic [2:0]  placed_count;
+  logic [12:0] group_free;
+  logic [3:0]  group_in_flight;
 
   always_comb begin
-    logic [3:0] decoded_in_flight;
-    logic [3:0] placed_in_flight;
-    for (int p = 0; p < CORES; p++) begin
-      core_low[p]  = low_of(bank_free[p], 4'(wr_count[p]));
-      core_open[p] = open_of(bank_free[p], 4'(wr_count[p]));
-    end
-    decoded_in_flight = 4'(wr_count[tag.decoded]) + (tag.placed == tag.decoded ? 4'(placed_count) : 4'd0) + 4'd4;
-    placed_in_flight  = 4'(wr_count[tag.placed]) + 4'(placed_count);
-    decoded_low       = low_of(bank_free[tag.decoded], decoded_in_flight);
-    decoded_open      = open_of(bank_free[tag.decoded], decoded_in_flight);
-    placed_low        = low_of(bank_free[tag.placed], placed_in_flight);
-    placed_open       = open_of(bank_free[tag.placed], placed_in_flight);
-    if (group_core == tag.decoded) begin
-      bank_low_next  = decoded_low;
-      bank_open_next = decoded_open;
-    end else if (group_core == tag.placed) begin
-      bank_low_next  = placed_low;
-      bank_open_next = placed_open;
-    end else begin
-      bank_low_next  = core_low[group_core];
-      bank_open_next = core_open[group_core];
+    group_free      = bank_free[group_core];
+    group_in_flight = 4'(wr_count[group_core]) + (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
+                      (tag.decoded == group_core ? 4'd4 : 4'd0);
+    bank_low_next   = 1'b1;
+    bank_open_next  = 1'b0;
+    for (int k = 0; k <= 12; k++) begin
+      if (group_in_flight == 4'(k)) begin
+        bank_low_next  = group_free[12:5] == 8'd0 && group_free[4:0] < 5'(FREE_CLOSE + k);
+        bank_open_next = (group_free[12:11] != 2'd0) || (group_free[10] && group_free[9:0] >= 10'(k));
+      end
     end
   end
 

@@ -573,10 +573,12 @@ module shared_parser_window
   logic [3:0]           i_total;
   logic [LIST-1:0][3:0] j_list;
   meta_t [LIST-1:0]     j_meta;
+  logic [LIST-1:0]      j_check;
   logic [15:0][3:0]     i_rank_next;
   logic [3:0]           i_total_next;
   logic [LIST-1:0][3:0] j_list_next;
   meta_t [LIST-1:0]     j_meta_next;
+  logic [LIST-1:0]      j_check_next;
   meta_t [15:0]         i_meta;
 
   always_comb begin
@@ -604,6 +606,7 @@ module shared_parser_window
           j_list_next[k] = j_list_next[k] | 4'(j);
           j_meta_next[k] = j_meta_next[k] | i_meta[j];
         end
+      j_check_next[k] = ^{j_list_next[k], j_meta_next[k]};
     end
   end
 
@@ -615,6 +618,7 @@ module shared_parser_window
       i_error <= h_error;
       j_list  <= j_list_next;
       j_meta  <= j_meta_next;
+      j_check <= j_check_next;
     end
   end
 
@@ -640,6 +644,7 @@ module shared_parser_window
   logic [2:0][15:0][8:0]       row_comb;
   logic [2:0][LIST-1:0][3:0]   row_list;
   meta_t [2:0][LIST-1:0]       row_meta;
+  logic [2:0][LIST-1:0]        row_check;
   logic [2:0][3:0]             row_cause;
   logic [1:0]                  row_write;
 
@@ -650,6 +655,7 @@ module shared_parser_window
       row_comb[row_write]  <= x_comb;
       row_list[row_write]  <= j_list;
       row_meta[row_write]  <= j_meta;
+      row_check[row_write] <= j_check;
       row_cause[row_write] <= x_cause;
     end
   end
@@ -715,7 +721,8 @@ module shared_parser_window
   always_comb
     for (int c = 0; c < 3; c++)
       step_copy[c] = step_of(control_voted[c].head, control_voted[c].rows, control_voted[c].cursor,
-                             control_voted[c].row_total, control_voted[c].row_core, control_voted[c].row_close, row_meta);
+                             control_voted[c].row_total, control_voted[c].row_core, control_voted[c].row_close,
+                             row_meta);
 
   // pick the slot and position of each packet, then read their bytes a cycle later
   logic [2:0][1:0] pick_slot;
@@ -724,6 +731,7 @@ module shared_parser_window
   logic            pick_close;
   logic [3:0]      pick_cause;
   meta_t [2:0]     pick_meta;
+  logic [2:0]      pick_check;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -748,23 +756,28 @@ module shared_parser_window
     pick_slot[0] <= head;
     pick_at[0]   <= row_list[head][cursor];
     pick_meta[0] <= row_meta[head][cursor];
+    pick_check[0] <= row_check[head][cursor];
     if (left >= 4'd2) begin
       pick_slot[1] <= head;
       pick_at[1]   <= row_list[head][cursor + 4'd1];
       pick_meta[1] <= row_meta[head][cursor + 4'd1];
+      pick_check[1] <= row_check[head][cursor + 4'd1];
     end else begin
       pick_slot[1] <= next;
       pick_at[1]   <= row_list[next][0];
       pick_meta[1] <= row_meta[next][0];
+      pick_check[1] <= row_check[next][0];
     end
     if (left >= 4'd3) begin
       pick_slot[2] <= head;
       pick_at[2]   <= row_list[head][cursor + 4'd2];
       pick_meta[2] <= row_meta[head][cursor + 4'd2];
+      pick_check[2] <= row_check[head][cursor + 4'd2];
     end else begin
       pick_slot[2] <= next;
       pick_at[2]   <= row_list[next][left == 4'd2 ? 4'd0 : 4'd1];
       pick_meta[2] <= row_meta[next][left == 4'd2 ? 4'd0 : 4'd1];
+      pick_check[2] <= row_check[next][left == 4'd2 ? 4'd0 : 4'd1];
     end
   end
 
@@ -782,7 +795,7 @@ module shared_parser_window
   endfunction
 
   // Group from the picked packets. The header is classified again from its byte, and a packet whose
-  // listed slot tests disagree with it becomes a decode error.
+  // listed slot tests disagree with it, or whose list entry fails its check, becomes a decode error.
   group_t group_next;
 
   always_comb begin
@@ -799,7 +812,8 @@ module shared_parser_window
       if (pick_meta[k].error) header = '{PACKET_ERROR, 3'd0};
       agree  = pick_meta[k].fits_second == (header.size <= 3'd4) && pick_meta[k].fits_third == (header.size <= 3'd2) &&
                pick_meta[k].full_stamp == (header.kind == PACKET_TIMESTAMP && header.size == 3'd6) &&
-               pick_meta[k].error == (header.kind == PACKET_ERROR);
+               pick_meta[k].error == (header.kind == PACKET_ERROR) &&
+               ^{pick_at[k], pick_meta[k], pick_check[k]} == 1'b0;
       group_next.kind[k] = agree ? header.kind : PACKET_ERROR;
       group_next.size[k] = header.size;
     end
