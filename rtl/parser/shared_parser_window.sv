@@ -904,7 +904,9 @@ module shared_parser_window
       if (go) begin
         // stage tags move on
         for (int s = STAGE_X; s > 0; s--) value.tag[s] = control_voted[c].tag[s - 1];
-        value.tag[STAGE_A] = '0;
+        // A bubble keeps the count of the tag before it, so that each copy's count passes a
+        // multiplexer of its own and the deformatter's count drives no flip-flop of two copies.
+        value.tag[STAGE_A] = '{1'b0, 1'b0, control_voted[c].tag[STAGE_A].core, control_voted[c].tag[STAGE_A].count};
         if (own_valid) begin
           value.tag[STAGE_A] = '{1'b1, 1'b0, own_core, own_count};
         end else if (closing) begin
