@@ -154,13 +154,13 @@ so it bridges such a hold for :math:`511 / 25\ \text{M/s} = 20.4` us.
 Parser cycles per frame
 -----------------------
 
-One parsing engine serves the eight streams (see `Parser`_). In a decode
-cycle it walks up to 3 packets of one core, so its cost is set by the packet
-ends in a frame and not by its bytes. A core switch takes no cycle of its own:
-the next core's context and first beat are staged while the current core is
-walked, and the engine walks the next core in the cycle after the current core
-has nothing left to walk. A frame arrives as two beats in two cycles, so no
-frame takes fewer than 2 cycles.
+One parsing engine serves the eight streams (see `Parser`_). It takes one
+beat a cycle into its pipeline, and in each cycle its packet step hands the
+decoder up to 3 packets of one core, so a frame costs the 2 cycles of its
+beats or its packet ends in threes, whichever is more. PAD bytes and the bytes
+dropped while hunting never take a packet slot. The packet step continues from
+one beat's packets into the next beat's only within one core, so a frame for a
+core other than that of the frame before it always starts a new group.
 
 The worst frame has the most packet ends. Its packets are 2 bytes long (a
 header and one payload byte, the shortest packet that yields a record), its
@@ -173,14 +173,11 @@ then one byte and seven whole packets, 8 packet ends, and it takes
    \lceil 8 / 3 \rceil = 3\ \text{cycles}
 
 That core's next frame starts on a packet boundary and holds 7 packet ends and
-the header of the next split packet, which takes 3 cycles too. A run of PAD
-after a core's last packet in a frame adds no cycle, because the engine skips
-the run in the cycle in which it walks the packet before it. PAD elsewhere is
-walked as a 1-byte packet, and the processor is assumed to pad only after its
-last packet in a frame or before a SYNC (see `Assumptions`_). A frame of 6-byte
-packets holds at most 3 packet ends and takes the 2 cycles of its beats. A
-frame needs 3 cycles only with more than 6 packet ends, so a mix that averages
-6 bytes a packet stays close to 2 cycles a frame.
+the header of the next split packet, which takes 3 cycles too. PAD anywhere in
+a frame only removes packet ends. A frame of 6-byte packets holds at most 3
+packet ends and takes the 2 cycles of its beats. A frame needs 3 cycles only
+with more than 6 packet ends, so a mix that averages 6 bytes a packet stays
+close to 2 cycles a frame.
 
 The engine's figure on the worst frame is 3 cycles, and a test measures it
 as follows. Every core's stream is a SYNC with its full TIMESTAMP (15 bytes,
@@ -801,37 +798,52 @@ Parser
 
 One parsing engine decodes the eight streams. It keeps a context for every
 core, and in this document "the parser" of a stream means that stream's
-context and the engine's work on it. The engine walks one core at a time and
-writes that core's records into its bank, up to 4 records per cycle.
+context and the engine's work on it. The engine writes one core's records into
+its bank in a cycle, up to 4 records.
 
-The engine queues up to three beats from the deformatter. It copies the
-current core's beats into a 16-byte window and walks its packets from there.
-A packet is walked in the cycle in which its last byte is in the window, and a
-SYNC once the header byte after it is in as well. The walk takes at most 3
-packets per cycle: the second packet of a cycle must be 5 bytes or shorter and
-the third 3 bytes or shorter, a SYNC is taken only as the first packet, and a
-full TIMESTAMP as the first packet allows only one more. Every group of
-packets therefore yields at most 4 records, TIMEBASE and GAP included. A PAD
-byte is walked as a 1-byte packet, except that the run of PAD after the last
-packet of a cycle (up to 8 bytes, as far as they are in) is skipped in the
-same cycle.
+Every beat from the deformatter passes a pipeline of 12 stages. The engine
+keeps each core's last 8 stream bytes and puts them in front of the beat, so
+that a packet split across beats and a SYNC pattern begun in an earlier beat
+are in view. From these 16 bytes it works out where the beat's packets begin
+for every state in which the core can enter the beat, and the state in which
+the core then leaves it. A core enters a beat in sync with its next header 0
+to 7 bytes into the beat, waiting for the pattern of a SYNC whose header lies
+up to 8 bytes back, or hunting from byte 0 to 8, which makes 25 entry states.
+These results depend only on the beat and the bytes before it. The only step
+that depends on the core's past is the choice of one result by the state that
+the core's previous beat left, and it takes one cycle, so the beats of one
+core follow each other without a gap.
 
-When the current core has nothing left to walk and the beat at the head of the
-queue is not its own, the engine saves its context: the bytes of its
-unfinished packet (at most 8), their position and the hunt state. It switches
-to the core of the next queued beat, or to a core with a pending close
-request, whose context and first beat it has staged in the cycle before, so
-the switch costs no cycle. The resulting cycles per frame are derived under
-`Parser cycles per frame`_.
+A packet is listed in the beat that brings its last byte, and a SYNC in the
+beat that brings the header byte after it. PAD bytes and the bytes dropped
+while hunting are not listed, so a beat lists at most 10 packets. The beat's
+16 bytes and its packet list are written into one of three row slots. In each
+cycle the packet step takes up to 3 packets of one core from the head row,
+and from the row after it when that row belongs to the same core. The second
+packet of a cycle must be 5 bytes or shorter and the third 3 bytes or shorter,
+a SYNC is taken only as the first packet, a full TIMESTAMP as the first packet
+allows only one more, and no packet follows a decode error in the same cycle.
+Every group of packets therefore yields at most 4 records, TIMEBASE and GAP
+included. The bytes of the packets are read from the row slots a cycle later.
+Each row stays at the head for at least one cycle, and the pipeline stops
+taking beats while the three slots are full. The resulting cycles per frame
+are derived under `Parser cycles per frame`_.
 
-Header and length are held in three copies or checked before use, as for every
-value that steers parsing. A header byte whose input parity fails is treated
-as a reserved header, and a stored header length or kind whose parity fails
-makes that header a decode error. The context of every core (window position,
-carried byte count and hunt state), each stream's state and its upper
-timestamp bytes are held in three copies, and each copy takes its next value
-from its own vote. The carried bytes, the lower timestamp bytes, the address
-and the range start of an open gap carry byte parity.
+A close request is taken in a cycle without a beat and passes the pipeline
+as an entry of its own, behind every beat that the core sent before it.
+
+Every value that steers parsing is held in three copies or checked before
+use. A header byte whose input parity fails is treated as a reserved header.
+The results of the table stages carry a parity bit each, and a failed check
+makes the beat a decode error, after which the core hunts. Each entry of a
+packet list carries a parity bit over its position and slot tests, the header
+byte read for the group is classified again, and a packet whose entry fails
+its check or whose header disagrees with its slot tests becomes a decode
+error. The entry state of every core, the stage tags, the row slots' packet
+counts and cores, the packet step's position, each stream's state and its
+upper timestamp bytes are held in three copies, and each copy takes its next
+value from its own vote. The carried bytes, the lower timestamp bytes, the
+address and the range start of an open gap carry byte parity.
 
 Until the first capture start after the decode domain leaves reset, every
 parser drops its bytes. From then on, a parser that is out of sync hunts for
@@ -868,9 +880,9 @@ boundaries:
      - keeps packet alignment, decodes packets but writes no record until
        the next SYNC
 
-The parser acknowledges a close request once its OPEN_GAP is written. A close
-request to a parser whose stream is already closed writes nothing and is
-acknowledged at once.
+The parser acknowledges a close request as soon as the close enters its
+pipeline, and writes the OPEN_GAP when the close has passed it. A close
+request to a parser whose stream is already closed writes nothing.
 
 The parser tracks bits 47:24 of the last record it wrote. Before any record
 whose bits 47:24 differ from that value, an OPEN_GAP included, and directly
@@ -2880,9 +2892,6 @@ follow them.
    * - board flight times to and from the SDRAM: clock 3.5 ns, commands and
        write data 5.0 ns, read data 2.0 ns
      - SDRAM interface timing
-   * - the processor writes PAD only after its last packet in a frame, or
-       before a SYNC
-     - parser cycles per frame
    * - a host datagram is delivered within the time the host takes to issue
        two more sequence numbers, or never
      - host protocol

@@ -374,3 +374,92 @@ were not sized down. The worst frame of the specification was not measured,
 and the specification still describes the walk engine. Hold was not checked,
 and the whole-image runs, `make rate` and `make tmr-check` were not run on the
 tables.
+
+## Per-beat tables with row slots (fourth attempt)
+
+### Design
+
+The window walk was replaced by the per-beat tables of the third attempt
+(commit 2c3a865), so that the only loop left in the window is the choice of
+one table row by the core's entry state. Its 12-entry packet queue, which kept
+the bytes of every packet, was replaced by three row slots. A row holds the
+beat's 16 bytes (the core's last eight and the beat) and its list of packet
+starts, at most ten. The packet step takes up to three packets of one core
+from the head row and from the row after it when that row is of the same
+core, and the packet bytes are read from the slots a cycle later. The three
+doubling stages became a forward pass over the beat's eight positions in the
+same stages, and the hunt rows take the exit of the first pattern at or after
+each byte from a chain. Every list entry carries a parity bit over its
+position and slot tests.
+
+The decoder was changed in one place: it reads the stream state of the next
+group's core a cycle ahead into a triplicated register (`gen_copy_entry`),
+from its own result when both groups share a core, so that its state loop
+starts at a register. Two versions of a bank-full test per core were tried and
+dropped again (0ccf8ee, db819ef), because they moved the worst path to the
+decoder's tag voters.
+
+### Results
+
+`make timing-sharedparser`:
+
+| Version | Change | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| 2c3a865 window on ca2618c (not committed) | third attempt on the current flow | 16,213 | 7,009 | 71.51 | 63.69 | 66.19 | 62.28 |
+| 42f815c | row slots, decoder entry register | 14,583 | 6,321 | 77.28 | 76.25 | 76.37 | 77.58 |
+| 0ccf8ee | forward pass, bank-full test per core | 13,456 | 6,094 | 66.99 | 71.34 | 64.94 | 71.03 |
+| db819ef | hunt chain, ten entries, test per stage core | 12,860 | 5,974 | 76.67 | 74.40 | not run | not run |
+| 3793bff | list parity, decoder's own bank-full test | 12,544 | 6,017 | 73.72 | 74.50 | 75.25 | 76.99 |
+
+On 3793bff the worst path is 13 to 14 cells and about 77% routing, on seeds 1
+and 4 from a window control copy's voter through the group's core into the
+decoder's bank-full test, and on seeds 2 and 3 inside the window's control
+copies:
+
+    Info:   clk-to-q  0.46  0.46 Source window.gen_copy[1].copy.q_TRELLIS_FF_Q_3.Q
+    ...
+    Info:                          Sink decoder.bank_low_next_TRELLIS_FF_DI.DI
+    Info: 3.16 ns logic, 10.40 ns routing
+
+`make area-sharedparser` gives, in LUT4:
+
+| Module | 42f815c | 0ccf8ee |
+|---|---|---|
+| window | 10,477 | 8,919 |
+| window control copies (3) | 842 | 842 |
+| window context copies (3) | 319 | 319 |
+| decoder with its copies | 3,034 | 3,401 |
+| total | 14,678 | 13,487 |
+
+The window was also synthesized alone with one part at a time replaced by a
+trivial stand-in (scratch copies, not committed). In 42f815c the doubling
+stages took about 1,940 LUT4, the packet byte read 1,470, the packet lists
+890 and the hunt rows 780. In 0ccf8ee each core's last eight bytes took about
+490, the pick stage 420, the row choice in the three copies 390 and the table
+parity 200.
+
+Rates on 166c84f, which differs from 3793bff only in the count a bubble
+keeps: `make test-sharedparser` passed 310 tests on each of seeds 1 to 4 with
+6.00 bytes per cycle for one core in 2-byte packets, 5.17 to 5.21 for all
+cores and 2.00 cycles per padded frame. `make test-parserrate` gave 2.9977
+cycles per frame on the worst frame, 2.0000 with runs of 5 and 13 PAD between
+the packets (3.0 on the walk engine) and 2.1419 with random runs. On 42f815c it
+failed with `PARSER_RATE_LIMIT=2.9` as it must. `make lint` passed. A scratch copy that inverts the list
+parity bit of the second entry failed 8 of 8 basic tests on seed 1.
+
+### What failed or was not run
+
+The engine misses 100 MHz on every seed. It reaches the 75 MHz decode clock on
+seeds 3 and 4 of 3793bff and on all four seeds of 42f815c, so it is not above
+75 MHz on every seed. It takes 12,544 LUT4 against 9,661 for the walk engine
+and the 10,000 of the unit's summary. The decoder's bank-full test and the
+window's control copies now limit it, and the decoder's record placement was
+not restructured.
+
+`make tmr-check` on 166c84f fails 1 of 85 groups: 8 of the deformatter's
+voted count cells drive the data pins of all three window control copies
+directly, because synthesis maps the tag's count load onto the flip-flops'
+enable and set. Keeping a bubble's count did not change this. `make
+test-top` passed 23 of 23 cases on 166c84f. The whole-image place and route, `make rate`, the four-state runs and
+the fault-injection campaign were not run on the new engine, and hold was not
+checked.
