@@ -220,7 +220,7 @@ check:
 	@$(PYTHON) flow/run_steps.py --make "$(MAKE)" --logs $(BUILD)/check --misses tests/known_misses.txt \
 	  --timeout 3600 --jobs $(CHECK_JOBS) --first test-inject-ci synth planted test-top --favour test-inject-ci \
 	  --after "synth: pack tmr-check" --serial "pack tmr-check" \
-	  --after "$(TOP_TB_BIN): test-top test-top-clock-loss test-top-decode-reset test-top-trace-reset test-top-sdram-reset" \
+	  --after "$(TOP_TB_BIN): test-top test-top-clock-loss test-top-decode-reset test-top-trace-reset test-top-sdram-reset test-top-reload" \
 	  -- $(CHECK_STEPS)
 
 # Every result of the run records, from committed files (outside CI, hours)

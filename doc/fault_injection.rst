@@ -46,11 +46,15 @@ instances and the netlist's own names, the Verilog was 77 MB and Verilator
 wrote about 700 MB of C++ after 15 minutes in its front end. The generated
 names make the difference, because Verilator repeats a net's name in every
 statement that uses it and the netlist's names run to 200 characters. With both changes the
-Verilog is 32 MB, and the build takes 9 to 34 minutes and 4.1 GB at most,
-depending on the load of the machine (see the run record). The build options are ``-O2`` for Verilator, ``-O1`` for
-the C++ compiler, and ``--x-assign fast --x-initial fast``, because every
-cell model gives its storage an initial value. ``INJECT_BUILD_JOBS`` (4) sets
-the compile jobs.
+Verilog is 32 MB. Every upset flip-flop takes its own index as constant port
+bits rather than as a parameter, so Verilator elaborates a few variants of the
+cell instead of one module per flip-flop. The build options are ``-O2`` for
+Verilator with its combinational optimiser off (``-fno-dfg``), ``-O1`` for the
+evaluation code and ``-O0`` for the code that runs once, and ``--x-assign fast
+--x-initial fast``, because every cell model gives its storage an initial
+value. ``INJECT_BUILD_JOBS`` sets the compile jobs; the CI sample builds with
+14. The build times are in the run records of the fault-injection campaign
+and of the duration of ``make check``.
 
 Verilator then builds the netlist with the cell models where Yosys installs
 them (``$(yosys-config --datdir)/ecp5/cells_sim.v``, for ``TRELLIS_FF`` and

@@ -138,10 +138,14 @@ def instrument(design, table_path):
             clock = cell["connections"]["CLK"][0]
             if clock not in clocks:
                 clocks.append(clock)
+            # The index goes in as constant bits, not as a parameter, so
+            # that Verilator elaborates a few cell variants and not one
+            # module per flip-flop.
             cell["type"] = "inject_ff"
-            cell["parameters"]["INJECT_INDEX"] = format(index, "032b")
             cell["connections"]["INJECT_FF"] = ff_bits
             cell["port_directions"]["INJECT_FF"] = "input"
+            cell["connections"]["INJECT_SELF"] = ["1" if index >> bit & 1 else "0" for bit in range(FF_WIDTH)]
+            cell["port_directions"]["INJECT_SELF"] = "input"
             edge = "fall" if parameter_text(cell["parameters"].get("CLKMUX", "CLK")) == "INV" else "rise"
             net = names.get(cell["connections"]["Q"][0], "-")
             table.write(f"ff {index} {name} {net} {clocks.index(clock)} {edge}\n")

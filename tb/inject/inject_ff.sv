@@ -7,8 +7,7 @@ module inject_ff #(
   parameter         LSRMUX  = "LSR",
   parameter         SRMODE  = "LSR_OVER_CE",
   parameter         REGSET  = "RESET",
-  parameter [127:0] LSRMODE = "LSR",
-  parameter int     INJECT_INDEX = 0
+  parameter [127:0] LSRMODE = "LSR"
 ) (
   input  logic        CLK,
   input  logic        LSR,
@@ -16,7 +15,8 @@ module inject_ff #(
   input  logic        DI,
   input  logic        M,
   output logic        Q,
-  input  logic [16:0] INJECT_FF
+  input  logic [16:0] INJECT_FF,
+  input  logic [16:0] INJECT_SELF
 );
 
   // An upset inverts the value that the flip-flop holds after the edge at
@@ -35,7 +35,7 @@ module inject_ff #(
     assign enable = CE;
   end
 
-  assign hit = INJECT_FF == 17'(INJECT_INDEX);
+  assign hit = INJECT_FF == INJECT_SELF;
 
   TRELLIS_FF #(
     .GSR     (GSR),
