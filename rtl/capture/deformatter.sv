@@ -20,7 +20,7 @@ module deformatter
   output logic [CORES-1:0][2:0]      in_valid_tmr,
   output logic [CORES-1:0][63:0]     in_bytes,
   output logic [CORES-1:0][7:0]      in_parity,
-  output logic [CORES-1:0][3:0]      in_count,
+  output logic [CORES-1:0][2:0][3:0] in_count_tmr,
   input  logic [CORES-1:0]           in_ready,
   output logic [CORES-1:0]           close_req,
   output logic [CORES-1:0][3:0]      close_cause,
@@ -296,6 +296,7 @@ module deformatter
 
     for (genvar p = 0; p < CORES; p++) begin : gen_valid
       assign in_valid_tmr[p][k] = cur.held_valid && !flush && cur.held_select[p] && !cur.close_pending[p];
+      assign in_count_tmr[p][k] = cur.held_beat ? 4'd7 : 4'd8;
     end
 
 `ifndef SYNTHESIS
@@ -379,24 +380,20 @@ module deformatter
 
   logic [63:0] beat_bytes;
   logic [7:0]  beat_parity;
-  logic [3:0]  beat_count;
 
   always_comb begin
     if (status.held_beat) begin
       beat_bytes  = {8'h00, held_bytes[119:64]};
       beat_parity = {1'b0, held_parity[14:8]};
-      beat_count  = 4'd7;
     end else begin
       beat_bytes  = held_bytes[63:0];
       beat_parity = held_parity[7:0];
-      beat_count  = 4'd8;
     end
   end
 
   for (genvar p = 0; p < CORES; p++) begin : gen_parser
     assign in_bytes[p]    = beat_bytes;
     assign in_parity[p]   = beat_parity;
-    assign in_count[p]    = beat_count;
     assign close_req[p]   = status.close_pending[p];
     assign close_cause[p] = {CAUSE_FRAME_LOSS[3:2], status.close_cause[p]};
   end

@@ -38,7 +38,7 @@ module trace_capture #(
   output logic [CORES-1:0][2:0]       in_valid_tmr,
   output logic [CORES-1:0][63:0]      in_bytes,
   output logic [CORES-1:0][7:0]       in_parity,
-  output logic [CORES-1:0][3:0]       in_count,
+  output logic [CORES-1:0][2:0][3:0]  in_count_tmr,
   input  logic [CORES-1:0]            in_ready,
   output logic [CORES-1:0]            close_req,
   output logic [CORES-1:0][3:0]       close_cause,
@@ -143,7 +143,7 @@ module trace_capture #(
   deformatter #(.CORES(CORES)) deformat (
     .decode_clk, .decode_rst,
     .fifo_data(fifo_read_data), .fifo_valid, .fifo_clear(fifo_read_clear), .fifo_read,
-    .lost, .in_valid_tmr, .in_bytes, .in_parity, .in_count, .in_ready,
+    .lost, .in_valid_tmr, .in_bytes, .in_parity, .in_count_tmr, .in_ready,
     .close_req, .close_cause, .close_ack, .ecc_corrected, .ecc_uncorrectable,
     .vote_mismatch(deformatter_mismatch));
 

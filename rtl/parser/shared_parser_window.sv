@@ -10,7 +10,7 @@ module shared_parser_window
   input  logic [CORES-1:0][2:0]  in_valid_tmr,
   input  logic [CORES-1:0][63:0] in_bytes,
   input  logic [CORES-1:0][7:0]  in_parity,
-  input  logic [CORES-1:0][3:0]  in_count,
+  input  logic [CORES-1:0][2:0][3:0] in_count_tmr,
   output logic [CORES-1:0]       in_ready,
 
   input  logic [CORES-1:0]       close_req,
@@ -889,7 +889,7 @@ module shared_parser_window
         if (in_valid_tmr[p][c]) begin
           own_valid = 1'b1;
           own_core  = 3'(p);
-          own_count = in_count[p];
+          own_count = in_count_tmr[p][c];
         end
 
       // row written from the last stage

@@ -139,7 +139,7 @@ module eltanin_core
   logic [CORES-1:0][2:0]  in_valid_tmr;
   logic [CORES-1:0][63:0] in_bytes;
   logic [CORES-1:0][7:0]  in_parity;
-  logic [CORES-1:0][3:0]  in_count;
+  logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]       in_ready;
   logic [CORES-1:0]       close_req;
   logic [CORES-1:0][3:0]  close_cause;
@@ -181,7 +181,7 @@ module eltanin_core
     .in_valid_tmr         (in_valid_tmr),
     .in_bytes             (in_bytes),
     .in_parity            (in_parity),
-    .in_count             (in_count),
+    .in_count_tmr         (in_count_tmr),
     .in_ready             (in_ready),
     .close_req            (close_req),
     .close_cause          (close_cause),
@@ -239,7 +239,7 @@ module eltanin_core
     .in_valid_tmr  (in_valid_tmr),
     .in_bytes      (in_bytes),
     .in_parity     (in_parity),
-    .in_count      (in_count),
+    .in_count_tmr  (in_count_tmr),
     .in_ready      (in_ready),
     .close_req     (close_req),
     .close_cause   (close_cause),

@@ -58,7 +58,7 @@ module tb_trace_capture;
   logic [CORES-1:0][2:0]  in_valid_tmr;
   logic [CORES-1:0][63:0] in_bytes;
   logic [CORES-1:0][7:0]  in_parity;
-  logic [CORES-1:0][3:0]  in_count;
+  logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]       in_ready = '0;
   logic [CORES-1:0]       close_req;
   logic [CORES-1:0][3:0]  close_cause;
@@ -216,18 +216,20 @@ module tb_trace_capture;
 
       if (valid && in_ready[p]) begin
         // a poisoned frame arrives with every byte parity inverted
-        used = in_count[p] == 4'd7 ? 8'h7f : 8'hff;
+        if (in_count_tmr[p][1] != in_count_tmr[p][0] || in_count_tmr[p][2] != in_count_tmr[p][0])
+          fail($sformatf("parser %0d beat count copies differ", p));
+        used = in_count_tmr[p][0] == 4'd7 ? 8'h7f : 8'hff;
         if (((in_parity[p] ^ ~byte_parity64(in_bytes[p])) & used) == 8'h00 && (!have_first[p] || poisoned[p]))
           poisoned[p] = 1'b1;
         else if (((in_parity[p] ^ byte_parity64(in_bytes[p])) & used) != 8'h00 || poisoned[p])
           fail($sformatf("parser %0d byte parity mismatch", p));
         if (!have_first[p]) begin
-          if (in_count[p] != 4'd8) fail($sformatf("parser %0d first beat count %0d", p, in_count[p]));
+          if (in_count_tmr[p][0] != 4'd8) fail($sformatf("parser %0d first beat count %0d", p, in_count_tmr[p][0]));
           first_beat[p] = in_bytes[p];
           have_first[p] = 1'b1;
         end else begin
-          if (in_count[p] != 4'd7 || in_bytes[p][63:56] != 8'h00)
-            fail($sformatf("parser %0d second beat count %0d", p, in_count[p]));
+          if (in_count_tmr[p][0] != 4'd7 || in_bytes[p][63:56] != 8'h00)
+            fail($sformatf("parser %0d second beat count %0d", p, in_count_tmr[p][0]));
           if (poisoned[p]) begin
             if (sent[p].size() == 0 || $countones(sent[p][0] ^ {in_bytes[p][55:0], first_beat[p]}) != 1)
               fail($sformatf("parser %0d poisoned frame is not the next frame with one bit flipped", p));

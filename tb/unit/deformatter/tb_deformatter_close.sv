@@ -16,7 +16,7 @@ module tb_deformatter_close;
   logic [CORES-1:0][2:0]      in_valid_tmr;
   logic [CORES-1:0][63:0]     in_bytes;
   logic [CORES-1:0][7:0]      in_parity;
-  logic [CORES-1:0][3:0]      in_count;
+  logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]           in_ready = '1;
   logic [CORES-1:0]           close_req;
   logic [CORES-1:0][3:0]      close_cause;

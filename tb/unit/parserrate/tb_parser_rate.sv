@@ -13,6 +13,12 @@ module tb_parser_rate;
   logic [CORES-1:0][63:0]      in_bytes = '0;
   logic [CORES-1:0][7:0]       in_parity = '0;
   logic [CORES-1:0][3:0]       in_count = '0;
+  logic [CORES-1:0][2:0][3:0]  in_count_tmr;
+
+  // every control copy sees the same beat count
+  for (genvar core = 0; core < CORES; core++) begin : gen_count
+    assign in_count_tmr[core] = {3{in_count[core]}};
+  end
   logic [CORES-1:0]            in_ready;
   logic [CORES-1:0]            close_req = '0;
   logic [CORES-1:0][3:0]       close_cause = '0;
