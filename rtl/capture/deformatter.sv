@@ -22,7 +22,7 @@ module deformatter
   output logic [CORES-1:0][7:0]      in_parity,
   output logic [CORES-1:0][2:0][3:0] in_count_tmr,
   input  logic [CORES-1:0]           in_ready,
-  output logic [CORES-1:0]           close_req,
+  output logic [CORES-1:0][2:0]      close_req_tmr,
   output logic [CORES-1:0][3:0]      close_cause,
   input  logic [CORES-1:0]           close_ack,
 
@@ -297,6 +297,7 @@ module deformatter
     for (genvar p = 0; p < CORES; p++) begin : gen_valid
       assign in_valid_tmr[p][k] = cur.held_valid && !flush && cur.held_select[p] && !cur.close_pending[p];
       assign in_count_tmr[p][k] = cur.held_beat ? 4'd7 : 4'd8;
+      assign close_req_tmr[p][k] = cur.close_pending[p];
     end
 
 `ifndef SYNTHESIS
@@ -394,7 +395,6 @@ module deformatter
   for (genvar p = 0; p < CORES; p++) begin : gen_parser
     assign in_bytes[p]    = beat_bytes;
     assign in_parity[p]   = beat_parity;
-    assign close_req[p]   = status.close_pending[p];
     assign close_cause[p] = {CAUSE_FRAME_LOSS[3:2], status.close_cause[p]};
   end
 

@@ -40,7 +40,7 @@ module trace_capture #(
   output logic [CORES-1:0][7:0]       in_parity,
   output logic [CORES-1:0][2:0][3:0]  in_count_tmr,
   input  logic [CORES-1:0]            in_ready,
-  output logic [CORES-1:0]            close_req,
+  output logic [CORES-1:0][2:0]       close_req_tmr,
   output logic [CORES-1:0][3:0]       close_cause,
   input  logic [CORES-1:0]            close_ack,
 
@@ -144,7 +144,7 @@ module trace_capture #(
     .decode_clk, .decode_rst,
     .fifo_data(fifo_read_data), .fifo_valid, .fifo_clear(fifo_read_clear), .fifo_read,
     .lost, .in_valid_tmr, .in_bytes, .in_parity, .in_count_tmr, .in_ready,
-    .close_req, .close_cause, .close_ack, .ecc_corrected, .ecc_uncorrectable,
+    .close_req_tmr, .close_cause, .close_ack, .ecc_corrected, .ecc_uncorrectable,
     .vote_mismatch(deformatter_mismatch));
 
   assign trace_vote_mismatch  = training_mismatch | assembly_mismatch | toggle_mismatch

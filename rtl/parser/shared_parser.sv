@@ -11,7 +11,7 @@ module shared_parser #(
   input  logic [CORES-1:0][7:0]       in_parity,
   input  logic [CORES-1:0][2:0][3:0]  in_count_tmr,
   output logic [CORES-1:0]            in_ready,
-  input  logic [CORES-1:0]            close_req,
+  input  logic [CORES-1:0][2:0]       close_req_tmr,
   input  logic [CORES-1:0][3:0]       close_cause,
   output logic [CORES-1:0]            close_ack,
 
@@ -49,7 +49,7 @@ module shared_parser #(
     .in_parity        (in_parity),
     .in_count_tmr     (in_count_tmr),
     .in_ready         (in_ready),
-    .close_req        (close_req),
+    .close_req_tmr    (close_req_tmr),
     .close_cause      (close_cause),
     .close_ack        (close_ack),
     .group            (group),

@@ -13,7 +13,7 @@ module shared_parser_window
   input  logic [CORES-1:0][2:0][3:0] in_count_tmr,
   output logic [CORES-1:0]       in_ready,
 
-  input  logic [CORES-1:0]       close_req,
+  input  logic [CORES-1:0][2:0]  close_req_tmr,
   input  logic [CORES-1:0][3:0]  close_cause,
   output logic [CORES-1:0]       close_ack,
 
@@ -924,7 +924,7 @@ module shared_parser_window
         value.total = control_voted[c].tag[STAGE_X - 1].valid ? i_total : 4'd0;
       end
       for (int p = 0; p < CORES; p++) if (!control_voted[c].close_seen[p]) value.close_done[p] = 1'b0;
-      value.close_seen = close_req;
+      for (int p = 0; p < CORES; p++) value.close_seen[p] = close_req_tmr[p][c];
 
       // packet step
       value.cursor = step.cursor;

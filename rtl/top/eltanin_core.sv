@@ -141,7 +141,7 @@ module eltanin_core
   logic [CORES-1:0][7:0]  in_parity;
   logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]       in_ready;
-  logic [CORES-1:0]       close_req;
+  logic [CORES-1:0][2:0]  close_req_tmr;
   logic [CORES-1:0][3:0]  close_cause;
   logic [CORES-1:0]       close_ack;
   logic                   clock_lost;
@@ -183,7 +183,7 @@ module eltanin_core
     .in_parity            (in_parity),
     .in_count_tmr         (in_count_tmr),
     .in_ready             (in_ready),
-    .close_req            (close_req),
+    .close_req_tmr        (close_req_tmr),
     .close_cause          (close_cause),
     .close_ack            (close_ack),
     .steady_toggles       (steady_toggles),
@@ -227,7 +227,8 @@ module eltanin_core
   // of one deformatter copy's held flags, so the three copies stay three
   // flip-flops apart, and the bytes come from the held register. in_ready
   // and close_ack are the parser's registered beat count and close flags,
-  // and close_req is the deformatter's registered close flag.
+  // and each close_req_tmr copy is one deformatter copy's registered close
+  // flag.
 
   // one parsing engine serves every core, since the deformatter hands it one beat a cycle
   logic [2:0] parser_resume;
@@ -241,7 +242,7 @@ module eltanin_core
     .in_parity     (in_parity),
     .in_count_tmr  (in_count_tmr),
     .in_ready      (in_ready),
-    .close_req     (close_req),
+    .close_req_tmr (close_req_tmr),
     .close_cause   (close_cause),
     .close_ack     (close_ack),
     .wr_count      (wr_count),

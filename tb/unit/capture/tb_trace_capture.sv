@@ -61,6 +61,12 @@ module tb_trace_capture;
   logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]       in_ready = '0;
   logic [CORES-1:0]       close_req;
+  logic [CORES-1:0][2:0]     close_req_tmr;
+
+  // copy 0 of the close request
+  for (genvar core = 0; core < CORES; core++) begin : gen_close
+    assign close_req[core] = close_req_tmr[core][0];
+  end
   logic [CORES-1:0][3:0]  close_cause;
   logic [CORES-1:0]       close_ack = '0;
   logic [15:0]            steady_toggles = 16'd32;

@@ -19,6 +19,12 @@ module tb_deformatter_close;
   logic [CORES-1:0][2:0][3:0] in_count_tmr;
   logic [CORES-1:0]           in_ready = '1;
   logic [CORES-1:0]           close_req;
+  logic [CORES-1:0][2:0]     close_req_tmr;
+
+  // copy 0 of the close request
+  for (genvar core = 0; core < CORES; core++) begin : gen_close
+    assign close_req[core] = close_req_tmr[core][0];
+  end
   logic [CORES-1:0][3:0]      close_cause;
   logic [CORES-1:0]           close_ack = '0;
   logic [15:0]                ecc_corrected;

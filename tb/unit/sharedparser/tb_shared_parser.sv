@@ -19,6 +19,12 @@ module tb_shared_parser;
   end
   logic [CORES-1:0]            in_ready;
   logic [CORES-1:0]            close_req = '0;
+  logic [CORES-1:0][2:0]       close_req_tmr;
+
+  // every control copy sees the same close request
+  for (genvar core = 0; core < CORES; core++) begin : gen_close
+    assign close_req_tmr[core] = {3{close_req[core]}};
+  end
   logic [CORES-1:0][3:0]       close_cause = '0;
   logic [CORES-1:0]            close_ack;
   logic [CORES-1:0][2:0]       wr_count;
