@@ -600,8 +600,18 @@ module shared_parser_decoder
   logic [STATE_BITS-1:0] entry_next [3];
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy_entry
-    assign entry_next[c] = group_core_copy[c] == tag_voted[c].decoded ? STATE_BITS'(state_new[c])
-                                                                      : state_voted[c][group_core_copy[c]];
+    // The gap that a decode reset opens is written into the table in this
+    // same cycle, so the state read ahead must take it too.
+    always_comb begin
+      state_t entry;
+      entry = state_t'(group_core_copy[c] == tag_voted[c].decoded ? STATE_BITS'(state_new[c])
+                                                                  : state_voted[c][group_core_copy[c]]);
+      if (resume[c] && core_enable[group_core_copy[c]] && !entry.live) begin
+        entry.gap_open   = 1'b1;
+        entry.range_lost = 1'b1;
+      end
+      entry_next[c] = STATE_BITS'(entry);
+    end
 
     tmr_reg #(.WIDTH(STATE_BITS), .RESET_VALUE(STATE_RESET), .REPORT_MISMATCH(c == 0)) copy (
       .clk      (clk),
