@@ -119,39 +119,49 @@ that settles it is in the repository.
      - open
    * - 11
      - Units miss their out-of-context targets
-     - Each unit was timed alone out of context a third above its clock with
-       the static placer. Met on at least two of four seeds: the trace
-       capture on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against
-       133) and decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against
-       100), both on seeds 3 and 4 (commit 3e7929b, runs/size-capture.md),
-       and the bank array (108.37, 101.52, 97.09 and 96.70 MHz against 100,
-       commit 3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
-       MHz before its size work). Missed: the shared parser reaches 40.89 to
-       44.17 MHz against 100 (commits 96932a1 and 95daca3), below its 75 MHz
-       clock, on the three-packet walk from a control copy's start voter
-       through three header lookups and the drained test into the ring write
-       enables. Three local changes, a stage-ahead jump table (57.96 MHz in
-       one stage, 115.46 MHz in three, which needs a 36-byte window) and a
-       per-beat transition table (commit 2c3a865, 67.00 to 72.77 MHz with
-       16,162 LUT4, limited by the decoder's stream state, not kept) were
-       tried (runs/ooc-shared-parser.md). The merge is known issue 10. The
-       trigger unit reaches 95.62, 93.25, 92.82 and 91.25 MHz on seeds 1 to 4
-       against 100 (commit 1dceafa, runs/ooc-trigger.md; 87.51 to 89.90
-       before), on the control votes through the decision and on the match
-       table repair's vote through its corrected flag and read-address
-       parity. The SDRAM capture unit, with its decisions registered and
-       applied a cycle later, reaches 108.12, 123.09, 111.01 and 97.29 MHz on
-       seeds 1 to 4 against 133 (83.79 to 93.66 before), on paths of one to
-       four LUT levels whose delay is mostly routing across the unit, and the
-       record FIFO's read side 144.38, 132.66, 129.23 and 129.94 MHz, met on
-       seed 1 only, on the syndrome-to-status path, after four measured
-       attempts (commit 3ee8cb4, runs/ooc-sdram-133.md; the clear of the
-       record FIFO's read-ahead words added later was not timed). The host
-       link reaches 89.13 to 95.47 MHz on eth_tx_clk against 167 on seeds 1
-       to 4 (commit 5208de5), below its 125 MHz clock, after five runs
-       (runs/ooc-host.md), on seven to nine LUT levels of the engine's
-       next-state logic from the copies' votes, and eth_rx_clk 135.91 to
-       151.93 MHz, on the receive FIFO's write pointer update.
+     - Each unit was timed alone out of context a third above its
+       clock with the static placer. Met on at least two of four
+       seeds: the trace capture on trace_clk (126.84, 130.36, 142.59
+       and 136.18 MHz against 133) and decode_clk (104.79, 106.59,
+       112.42 and 112.12 MHz against 100), both on seeds 3 and 4
+       (commit 3e7929b, runs/size-capture.md), and the bank array
+       (108.37, 101.52, 97.09 and 96.70 MHz against 100, commit
+       3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
+       MHz before its size work). The bank array's reread of a failed
+       head (commit b37d465, 1,200 LUT4 more) and frame assembly's
+       check bits (commit 5f76929) were not timed alone. Missed: the
+       shared parser, rebuilt with per-beat entry-state tables and row
+       slots (commit 3793bff), reaches 73.72, 74.50, 75.25 and 76.99
+       MHz on seeds 1 to 4 against 100, so its 75 MHz clock is met on
+       two seeds only, with 12,544 LUT4 against 9,661 for the walk
+       engine (40.89 to 44.17 MHz, commits 96932a1 and 95daca3). The
+       header walk is no longer a loop; the worst path runs from a
+       window control copy's voter through the group's core into the
+       decoder's bank-full test, or stays inside the window's control
+       copies. Three local changes, a stage-ahead jump table and a
+       per-beat transition table were tried before
+       (runs/ooc-shared-parser.md, fourth attempt). The timing of
+       commit a59c173, which hands each window control copy its own
+       beat count, was not measured. The merge is known issue 10. The
+       trigger unit reaches 95.62, 93.25, 92.82 and 91.25 MHz on seeds
+       1 to 4 against 100 (commit 1dceafa, runs/ooc-trigger.md; 87.51
+       to 89.90 before), on the control votes through the decision and
+       on the match table repair's vote through its corrected flag and
+       read-address parity. The SDRAM capture unit, with its decisions
+       registered and applied a cycle later, reaches 108.12, 123.09,
+       111.01 and 97.29 MHz on seeds 1 to 4 against 133 (83.79 to
+       93.66 before), on paths of one to four LUT levels whose delay
+       is mostly routing across the unit, and the record FIFO's read
+       side 144.38, 132.66, 129.23 and 129.94 MHz, met on seed 1 only,
+       on the syndrome-to-status path, after four measured attempts
+       (commit 3ee8cb4, runs/ooc-sdram-133.md; the clear of the record
+       FIFO's read-ahead words added later was not timed). The host
+       link reaches 89.13 to 95.47 MHz on eth_tx_clk against 167 on
+       seeds 1 to 4 (commit 5208de5), below its 125 MHz clock, after
+       five runs (runs/ooc-host.md), on seven to nine LUT levels of
+       the engine's next-state logic from the copies' votes, and
+       eth_rx_clk 135.91 to 151.93 MHz, on the receive FIFO's write
+       pointer update.
      - open
    * - 12
      - Image not routed
@@ -365,21 +375,16 @@ that settles it is in the repository.
      - open
    * - 35
      - Shared parser has no margin on the worst frame
-     - With a core switch at every frame and 2-byte packets the engine takes 3
-       decode cycles a frame (make test-parserrate, 2.9997 measured over 6,880
-       frames, commit 83be84b), equal to the port's frame rate. The
-       specification shows that the frame FIFO holds any engine figure up to
-       3.24 cycles over the 275 us burst with the trace clock 100 ppm fast, so
-       nothing is lost, but a longer burst of such frames would fill the FIFO.
-     - open
-   * - 36
-     - PAD inside a frame is assumed absent
-     - PAD that is not after a core's last packet in a frame takes a packet
-       slot in the shared parser. Pairs of PAD between 2-byte packets would
-       make a frame take 4 cycles and fill the frame FIFO in about 82 us. The
-       specification assumes that the processor pads only after its last packet
-       in a frame or before a SYNC. Found by reading the walk rules; no test
-       covers it.
+     - With a core switch at every frame and 2-byte packets the engine
+       takes 3 decode cycles a frame (make test-parserrate, 2.9977
+       measured on the per-beat table engine of commit 166c84f; 2.9997
+       on the walk engine of 83be84b), equal to the port's frame rate.
+       The specification shows that the frame FIFO holds any engine
+       figure up to 3.24 cycles over the 275 us burst with the trace
+       clock 100 ppm fast, so nothing is lost (the rate run
+       fast_clock_eight_core_burst peaked at 2 of 512 frames on the
+       walk engine), but a longer burst of such frames would fill the
+       FIFO.
      - open
    * - 38
      - Crossing path through logic before the first synchronizer
@@ -528,17 +533,6 @@ that settles it is in the repository.
        within 10 us; the supervisor is not in the image, so that fallback is
        not built, and a capture unit that never raises reset_ready holds the
        request.
-     - open
-   * - 52
-     - Parser window reads unwritten ring bytes after reset
-     - In the four-state run with traffic (make test-four-state-traffic, not
-       in make check), the shared parser window's hunt tests ring bytes that
-       have never been written, because the ring has no reset. drained and
-       every ring write enable are unknown from the first decode cycle, the
-       unknown reaches the record FIFO's valid, and once a capture starts the
-       SDRAM command outputs (14 of 23 outputs known). On hardware the first
-       hunt decision after configuration or a decode-domain reset depends on
-       whatever the ring held.
      - open
    * - 53
      - RTL paths that no top-level case reaches

@@ -42,7 +42,7 @@ Runs outside CI:
 | `make test-top-netlist` | the top-level testbench on the synthesized netlist (basic case), the netlist smoke test |
 | `make inject` | the fault-injection campaign: one upset in every flip-flop of the synthesized netlist and a sample of RAM and SDRAM bits (about 11 hours on eight cores) |
 | `make coverage` | line coverage of the RTL by the top-level cases, failing under 90% |
-| `make test-four-state-traffic` | the four-state run with a capture in traffic (fails, known issue 52) |
+| `make test-four-state-traffic` | the four-state run with a capture in traffic |
 | `make results` | every target above and `make check`, one after another, from committed files |
 
 The reference model turns a scenario into the trace port's lane bits and the
@@ -120,5 +120,5 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 | Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 181-upset sample runs in `make check`, and on the RTL of 88061a2 it found 3 new misses, now listed (known issue 54), then passed with 167 passes and 14 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Testbench covers 90% of the RTL's lines | met: 2,411 of 2,575 lines (93.6%) on the RTL of 654a162 with three added cases; not measured again since | `make coverage`, runs/coverage.md |
-| Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15), and the run with traffic fails (known issue 52) | `make test-four-state`, runs/four-state.md |
+| Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |

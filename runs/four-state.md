@@ -119,6 +119,22 @@ zero after configuration, but after a decode-domain reset in traffic it
 holds the bytes of the last run, and the hunt's first decision then depends
 on them.
 
+The per-beat table parser (runs/ooc-shared-parser.md, fourth attempt)
+replaced the ring. Each core's last eight bytes start from their initial
+value, the hunt from reset never reads them, and the pipeline registers
+without a reset are used only behind a valid tag. `make
+test-four-state-traffic` on the RTL of commit a59c173 then passed:
+
+```
+208558.000 ns: trace traffic ends after 9992 clocks
+SDRAM commands after reset: mode 1, refresh 16, precharge 18, activate 6, write 654, read 12
+23 outputs known after reset, 0 unknown
+test-four-state-traffic: no unknown output in traffic: pass
+```
+
+The traffic run stays outside make check. It took about 15 minutes here,
+beside other jobs.
+
 ## Planted fault
 
 `make test-four-state` also runs `test-four-state-planted`. It copies rtl/ to

@@ -463,3 +463,23 @@ enable and set. Keeping a bubble's count did not change this. `make
 test-top` passed 23 of 23 cases on 166c84f. The whole-image place and route, `make rate`, the four-state runs and
 the fault-injection campaign were not run on the new engine, and hold was not
 checked.
+
+### After integration
+
+The eight shared cells were the deformatter's copy 0 votes of its close
+flags, which the new window registers in every control copy, and its beat
+count. Commits a59c173 and 3d8e84b make the deformatter hand each window control
+copy the beat count and the close request of its own deformatter copy
+(`in_count_tmr`, `close_req_tmr`), as it already did with the valid. `make
+tmr-check` on the whole image then passed 170 checks with 88 groups of storage
+copies and 3,103 triplicated bits, and none shared.
+
+The decode reset case failed on the engine as merged: core 0 resumed with its
+SYNC but without the reset's GAP. The decoder reads the stream state of the
+next group's core a cycle ahead, and the gap that the reset opens in the state
+table in that cycle did not reach the state read ahead. Commit 01c1d95 opens
+it there too, and `make test-top-decode-reset` passed.
+
+On a59c173 all eight rate runs passed (runs/rate-table-parser.md) and `make
+test-four-state-traffic` passed with 23 outputs known (runs/four-state.md).
+The engine was not timed alone again after these commits.
