@@ -307,22 +307,26 @@ that settles it is in the repository.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
-     - From the whole-image synthesis of commit 495402f, in LUT4 and carry
-       cells: merge 18,138 and 2,012 (estimate 4,000), bank array 11,578 and
-       632 (5,600 for eight banks), trace capture 8,573 and 377 (2,000), shared
-       parser 9,647 and 228 (22,400 for eight parsers), trigger unit 6,114 and
-       1,073 (3,000), SDRAM capture and record FIFO 4,186 and 201 with 18
-       distributed RAMs (3,500). Alone, the host link takes 7,140 and 696
-       (commit 5208de5; 4,000), 5,548 logic cells of it in the protocol engine,
-       and the supervisor 5,159 and 484 with 4 block RAMs (commit b172e70;
-       3,000 and 2). The largest remaining items are the triplicated state
-       itself (three flip-flops, three voters and three copies of next-state
-       logic per bit, and a mismatch compare), the merge's stream bounds and
-       pair compares, the bank array's shared write path (record pick, rotation
-       and encoders, about 2,300 logic cells) and the trigger unit's table
-       decode and watermark tree (runs/size-merge.md, runs/size-banks.md,
-       runs/size-trigger-sdram.md). The estimates are not
-       targets, but the sum does not leave the placer room (known issue 44).
+     - From the whole-image synthesis of commit 01c1d95, in LUT4 and
+       carry cells: merge 18,117 and 2,012 (estimate 4,000), bank
+       array 12,785 and 776 (5,600 for eight banks), trace capture
+       8,577 and 377 (2,000), shared parser 12,817 and 106 (22,400 for
+       eight parsers), trigger unit 8,747 and 800 (3,000), SDRAM
+       capture and record FIFO 4,367 and 200 (3,500). Alone, the host
+       link takes 7,140 and 696 (commit 5208de5; 4,000), 5,548 logic
+       cells of it in the protocol engine, and the supervisor 5,159
+       and 484 with 4 block RAMs (commit b172e70; 3,000 and 2). The
+       largest remaining items are the triplicated state itself (three
+       flip-flops, three voters and three copies of next-state logic
+       per bit, and a mismatch compare), the merge's stream bounds and
+       pair compares, the bank array's shared write path (record pick,
+       rotation and encoders, about 2,300 logic cells) and its reread
+       of a failed head, the parser's per-beat entry-state tables, the
+       trigger unit's table decode, watermark tree and counter store
+       (runs/size-merge.md, runs/size-banks.md,
+       runs/size-trigger-sdram.md, runs/ooc-shared-parser.md,
+       runs/ooc-trigger.md). The estimates are not targets, but the
+       sum does not leave the placer room (known issue 44).
      - open
    * - 26
      - Checks with known gaps
@@ -449,19 +453,27 @@ that settles it is in the repository.
      - open
    * - 44
      - Image too large for the device with room to place
-     - The image packs into 70,416 of 83,640 logic cells (84%) at commit
-       88061a2, against the static placer's 70% target and the plan's
-       estimate of about 66% with the host link and supervisor included, and
-       with its copies in their regions it does not route (known issue 22).
-       From the whole-image synthesis of that commit, in LUT4 and carry
-       cells: merge 18,032 and 2,012, bank array 11,561 and 632, shared
-       parser 9,661 and 228, trace capture 8,607 and 377, trigger unit 6,117
-       and 1,073, SDRAM capture 3,043 and 140, record FIFO 1,337 and 60.
-       Per-copy next-state logic roughly tripled the control logic of every
-       unit. The host link (8,532 logic cells alone) and the supervisor
-       (5,159 LUT4 and 484 carry cells alone) would bring the image above the
-       device's size, so neither is in it. The merge and the bank array, half
-       of the logic, are the largest items left to cut.
+     - The image packs into 76,882 of 83,640 logic cells (91%) at
+       commit 01c1d95, up from 70,416 (84%) at 88061a2, against the
+       static placer's 70% target and the plan's estimate of about 66%
+       with the host link and supervisor included, and with its copies
+       in their regions the smaller image of 88061a2 did not route
+       (known issue 22). From the whole-image synthesis of 01c1d95, in
+       LUT4 and carry cells: merge 18,117 and 2,012, bank array 12,785
+       and 776, shared parser 12,817 and 106, trigger unit 8,747 and
+       800, trace capture 8,577 and 377, SDRAM capture 3,035 and 140,
+       record FIFO 1,332 and 60; 65,565 LUT4, 4,284 carry cells,
+       33,853 flip-flops and 136 DP16KD in all. The growth since
+       88061a2 comes from protection and timing work: the per-beat
+       table parser (+3,156 LUT4, twice as fast alone), the trigger's
+       counters in block RAM with SECDED (+2,630) and the banks'
+       reread of a failed head (+1,224). Per-copy next-state logic
+       roughly tripled the control logic of every unit. The host link
+       (8,532 logic cells alone) and the supervisor (5,159 LUT4 and
+       484 carry cells alone) would bring the image above the device's
+       size, so neither is in it. The merge, the bank array and the
+       parser, over half of the logic, are the largest items left to
+       cut.
      - open
    * - 45
      - Supervisor registers without check bits

@@ -67,14 +67,14 @@ coverage-clock-loss: $(COVERAGE_BIN)
 coverage-decode-reset: $(COVERAGE_BIN)
 	@out=$(COVERAGE_DIR)/runs/decode_reset; rm -rf $$out; mkdir -p $$out; \
 	echo "coverage: decode_reset: generating stimulus"; \
-	if ! PYTHONPATH=model $(PYTHON) -m eltanin_model.gen --case tests/cases/basic.json --out $$out \
+	if ! PYTHONPATH=model $(PYTHON) -m eltanin_model.gen --case tests/cases/resets/decode_reset.json --out $$out \
 	     > $$out/gen.log 2>&1; then \
 	  tail -5 $$out/gen.log; echo "FAIL (stimulus generation)" > $$out/verdict; \
 	else \
 	  echo "coverage: decode_reset: simulating, log in $$out/sim.log"; \
-	  timeout 3600 $(COVERAGE_BIN) +case=basic +case_dir=$$out +decode_reset_after_start=600 +decode_reset_access \
+	  timeout 3600 $(COVERAGE_BIN) +case=decode_reset +case_dir=$$out \
 	    +verilator+coverage+file+$$out/coverage.dat > $$out/sim.log 2>&1; \
-	  if $(PYTHON) tb/top/check_decode_reset.py $$out/sim.log $$out/actual.hex > $$out/check.log 2>&1; \
+	  if $(PYTHON) tb/top/check_decode_reset.py $$out/sim.log $$out/actual.hex $$out/meta.json > $$out/check.log 2>&1; \
 	  then echo pass; else echo "FAIL (check_decode_reset)"; fi > $$out/verdict; \
 	fi; \
 	echo "coverage: decode_reset: $$(cat $$out/verdict)"
