@@ -548,18 +548,21 @@ that settles it is in the repository.
      - open
    * - 53
      - RTL paths that no top-level case reaches
-     - make coverage counts 2,411 of 2,575 RTL lines of the image (93.6%)
-       reached by the top-level cases (runs/coverage.md, on the RTL of
-       654a162). The 164 lines left are constant functions evaluated while
-       Verilator elaborates, paths that only an upset reaches, inputs tied
-       off in eltanin_core (training command, self-refresh request, scrub
-       port, tap override), behaviour that the model leaves out (BANK_FULL,
-       malformed packets, a second capture start), and lane and PLL
-       conditions that the testbench cannot set. The serial training unit
-       test checks idle frames with an ideal stand-in, so it does not see the
-       frames that frame assembly checks while its beat count realigns; only
-       make test-top-trace-reset covers that path. Coverage was not measured
-       again on the later RTL.
+     - make coverage counts 2,805 of 3,031 RTL lines of the image
+       (92.5%) reached by the top-level cases (runs/coverage.md, on
+       the RTL of 01c1d95), and the trigger unit alone 87.7%. The 226
+       lines left are constant functions evaluated while Verilator
+       elaborates, paths that only an upset or a planted error reaches
+       (the trigger's counter store among them), inputs tied off in
+       eltanin_core (training command, scrub port, tap override,
+       counter read port), behaviour that the model leaves out
+       (BANK_FULL, malformed packets, a second capture start), and
+       lane and PLL conditions that the testbench cannot set. The
+       serial training unit test checks idle frames with an ideal
+       stand-in, so it does not see the frames that frame assembly
+       checks while its beat count realigns; only make
+       test-top-trace-reset covers that path, and it is not among the
+       coverage runs.
      - open
    * - 54
      - Upset misses new in the samples of 88061a2 and 1dceafa

@@ -119,6 +119,6 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
 | Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 181-upset sample runs in `make check`, and on the RTL of 88061a2 it found 3 new misses, now listed (known issue 54), then passed with 167 passes and 14 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
-| Testbench covers 90% of the RTL's lines | met: 2,411 of 2,575 lines (93.6%) on the RTL of 654a162 with three added cases; not measured again since | `make coverage`, runs/coverage.md |
+| Testbench covers 90% of the RTL's lines | met: 2,805 of 3,031 lines (92.5%) on the RTL of 01c1d95; the trigger unit alone 87.7% | `make coverage`, runs/coverage.md |
 | Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |

@@ -250,3 +250,37 @@ These were not part of the measurement:
 - the unit testbenches, and the host link's and the supervisor's testbenches
 - toggle and expression coverage, and any seed or lane skew other than the
   cases' own
+
+## Coverage of the RTL of 01c1d95
+
+`make coverage` was run again on commit 01c1d95 with the coverage target's
+decode reset run moved to the case `tests/cases/resets/decode_reset.json`
+(the commit after it), because the decode reset now has a case of its own and
+the old run on the basic case no longer passes its check. All 28 runs passed,
+with the three cases added since 654a162 (clock_stop_twice,
+epoch_join_timeout, alternating_gaps). The per-beat table parser, the trigger
+unit's counter store, the banks' reread and the voted reset synchronizers
+are in this RTL.
+
+| Unit | Lines covered | Lines coverable | Covered (%) |
+|---|---:|---:|---:|
+| rtl/capture | 606 | 672 | 90.1 |
+| rtl/parser | 751 | 782 | 96.0 |
+| rtl/bank | 159 | 174 | 91.3 |
+| rtl/merge | 405 | 424 | 95.5 |
+| rtl/trigger | 489 | 557 | 87.7 |
+| rtl/sdram | 250 | 274 | 91.2 |
+| rtl/top | 51 | 51 | 100.0 |
+| rtl/common | 94 | 97 | 96.9 |
+| total | 2805 | 3031 | 92.5 |
+
+```
+coverage: 2805 of 3031 RTL lines covered, 92.5% against 90% (pass)
+coverage: report in build/coverage/report.md, took 349 s
+```
+
+The target is met for the image as a whole. The trigger unit is below 90%
+on its own, mostly in the counter store's error paths, which only a planted
+error or an upset reaches, and the unit testbench covers them. The reset
+cases of tests/cases/resets other than the decode reset, the reload case and
+the rate runs are not among the coverage runs.
