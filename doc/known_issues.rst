@@ -421,16 +421,19 @@ that settles it is in the repository.
      - open
    * - 40
      - Single-copy registers on the SDRAM side
-     - The record FIFO's output register holds the corrected record without
-       check bits until the capture unit encodes it again, so an upset there is
-       written unmarked, and the trigger unit's output parity is not checked by
-       the record FIFO. The capture unit's two input registers map to
-       distributed RAM, so the fault-injection campaign's flip-flop upsets do
-       not reach them (their words carry SECDED), and the held record's fields
-       reach the three control copies through one shared multiplexer. Confirmed
-       by the upset sample (seed 1, RTL of e62d5de): upsets of the record
-       FIFO's record_q (a time bit and a kind bit) and of the trigger unit's
-       held_word (a payload bit) were written unmarked.
+     - The record FIFO's output register holds the corrected record
+       without check bits until the capture unit encodes it again, so
+       an upset there is written unmarked, and the trigger unit's
+       output parity is not checked by the record FIFO. The capture
+       unit's two input registers map to distributed RAM, so the
+       fault-injection campaign's flip-flop upsets do not reach them
+       (their words carry SECDED), and the held record's fields reach
+       the three control copies through one shared multiplexer.
+       Confirmed by the upset samples: upsets of the record FIFO's
+       record_q (a time bit and a kind bit) and of the trigger unit's
+       held_word (a payload bit) on the RTL of e62d5de, and of the
+       trigger unit's out_record (a time bit) on the RTL of 01c1d95,
+       were written unmarked.
      - open
    * - 41
      - Netlist check groups copies by generated names
@@ -489,16 +492,24 @@ that settles it is in the repository.
      - open
    * - 46
      - Parser datapath upsets lose records
-     - In the upset sample (seed 1, RTL of e62d5de), an upset of the
-       decoder's placed_stamp lost core 0's records with no mark or
-       gap, and an upset of the window's pick_byte closed core 1 with
-       an unmarked OPEN_GAP until its next SYNC. In the sample of the
-       RTL of 5f76929 an upset of a parser window ring byte (ring bit
-       60) closed core 1 with an unmarked OPEN_GAP(DECODE_ERROR),
-       presumably a header that failed its parity and was taken as
-       reserved, not traced further. The specification counts a gap
-       from a single datapath upset as a miss. All three are listed in
-       tb/inject/known_misses.txt.
+     - The specification counts a gap or a wrong record from a single
+       datapath upset as a miss. In the upset sample (seed 1) of the
+       RTL of e62d5de, an upset of the decoder's placed_stamp lost
+       core 0's records with no mark or gap, and an upset of the
+       window's pick_byte closed core 1 with an unmarked OPEN_GAP
+       until its next SYNC; on 5f76929 an upset of a ring byte did the
+       same. The per-beat table engine of 01c1d95 has no ring, but its
+       sample drew four upsets in the window (the table stage
+       registers g_ends, j_comb and r_comb, and the row pick's
+       pick_slot) that closed a stream with an unmarked
+       OPEN_GAP(DECODE_ERROR) or built a record from the wrong bytes,
+       and one in the decoder's written_record that was stored as a
+       wrong unmarked record. The table stages and the row pick carry
+       no check of their own; only the packet list entries carry
+       parity. All are listed in tb/inject/known_misses.txt. A parity
+       bit per table stage word, checked where the entry state picks
+       its result, with the beat taken again on a failure, is the fix
+       to try.
      - open
    * - 47
      - Netlist simulation limits
