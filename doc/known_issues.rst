@@ -180,26 +180,23 @@ that settles it is in the repository.
      - open
    * - 13
      - Fault-injection campaign run on samples only
-     - make inject flips one flip-flop of the synthesized netlist at a time
-       and a sample of block RAM and SDRAM bits, during traffic in the basic
-       case, and classifies each upset against the reference model
-       (doc/fault_injection.rst). On the RTL of e62d5de, 552 of 32,210
-       flip-flops were upset in three campaigns (runs/fault-injection.md).
-       Every input sampling register (102), 185 merge comparison results
-       (AR-02), 123 slip and assembly copies (AR-05) and 45 other triplicated
-       copies left the buffer equal to the model. The 180-upset sample (seed
-       1) now runs in make check through make test-inject-ci, and on commit
-       654a162 it gave 172 passes and the 8 listed misses of
-       tb/inject/known_misses.txt (known issues 40, 42, 46 and 48), and on
-       the RTL of 88061a2 it drew other flip-flops and found three more
-       misses (known issue 54). That step took 45 minutes on a machine shared
-       with other jobs (netlist testbench build 1,586 s with four compile
-       jobs; 1,107 s with eight in the CI run of the later RTL), so make
-       check now runs longer than the 20 minutes that CI aims at. The
-       whole-netlist run (about 11 hours on eight cores) has not been made,
-       the distributed RAM and the DELAYF tap state are not upset, and every
-       upset falls during traffic, none during start-up, training or a clock
-       stop.
+     - make inject flips one flip-flop of the synthesized netlist at a
+       time and a sample of block RAM and SDRAM bits, during traffic
+       in the basic case, and classifies each upset against the
+       reference model (doc/fault_injection.rst). On the RTL of
+       e62d5de, 552 of 32,210 flip-flops were upset in three campaigns
+       (runs/fault-injection.md). Every input sampling register (102),
+       185 merge comparison results (AR-02), 123 slip and assembly
+       copies (AR-05) and 45 other triplicated copies left the buffer
+       equal to the model. The 186-upset sample (seed 1) runs in make
+       check through make test-inject-ci. It draws other flip-flops
+       whenever the netlist changes, and on the RTL of 01c1d95 (33,853
+       flip-flops) it found six misses, five in the new parser engine
+       and one in the trigger unit's output record (known issues 40
+       and 46), which are now listed. The whole-netlist run (about 11
+       hours on eight cores) has not been made, the distributed RAM
+       and the DELAYF tap state are not upset, and every upset falls
+       during traffic, none during start-up, training or a clock stop.
      - open
    * - 15
      - Four-state run of the top level on the elaborated design only
@@ -608,4 +605,17 @@ that settles it is in the repository.
        crossing's pair resets and the host link's own synchronizers
        are still one chain each, so an upset there can assert or
        release the reset it drives.
+     - open
+   * - 57
+     - make check takes longer than 20 minutes
+     - make check runs its steps six at a time, and the upset sample's
+       chain (synthesis, netlist, Verilator build, 186 runs twelve at
+       a time) is the longest. The CI dry run from a clean clone on
+       commit 01c1d95 took 1,590 s (26.5 minutes) on this machine with
+       one other job beside it: the Verilator build of the netlist
+       testbench took 691 s (elaboration 48 s after the upset index
+       became a port, conversion 398 s, C++ 199 s on 14 jobs) and the
+       sample 455 s; every other step had ended after about 11
+       minutes. The CI run of ca2618c took 2,387 s
+       (runs/ci-duration.md).
      - open
