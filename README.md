@@ -21,7 +21,7 @@ and sdram domains alone, the reload of a held capture, the four-state run of the
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the constraints
-and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own, started at once beside the other steps). It prints its progress and
+and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own). The steps run six at a time, the upset sample's chain first, and make check took 26.5 minutes from a clean clone on 01c1d95 against the 20 aimed at (known issue 57). It prints its progress and
 ends with a line `N passed, N failed`. A step named in tests/known_misses.txt
 still runs, and its failure is printed with its reason instead of being
 counted. CI runs the same command through `.ci/run`, which installs what it
@@ -69,31 +69,34 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 88061a2, whose RTL is that of this
-README's commit, unless a line names another run. The image packs into 84% of
-the logic cells and, with its triplicated copies in their own regions, places
-on three seeds of four but does not route (runs/pnr-sized-image). The routing
-congestion maps put three to four times the overuse in the merge's band in
-the middle of the device. The host link and the supervisor are built and
-tested alone, but they do not fit beside the rest and are not in the image.
-The known-issues list holds every miss with its reason.
+The figures below come from commit 01c1d95, whose RTL is that of this
+README's commit, unless a line names another run. The image packs into 91% of
+the logic cells, up from 84% at 88061a2, because the parser was rebuilt to run
+twice as fast and the trigger counters and bank heads gained protection. With
+its triplicated copies in their own regions the smaller image of 88061a2
+placed on three seeds of four but did not route (runs/pnr-sized-image), and
+the present image has not been placed. The merge misses its clock alone by
+a third, and the parser reaches it on two seeds of four. The host link and
+the supervisor are built and tested alone, but they do not fit beside the
+rest and are not in the image. The known-issues list holds every miss with
+its reason.
 
 ### Units
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
 and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks and
 67 MHz for bus_clk. Sizes are LUT4 and carry cells (CCU2C) of the whole-image
-synthesis of 88061a2, or of the unit alone where it is not in the image.
+synthesis of 01c1d95, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
-| Trace capture, lane training, deformatter | built, three copies through slip and assembly, lane settings kept through a trace reset by register | `test-capture`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4 (3e7929b): met on seeds 3 and 4 (runs/size-capture.md) | 8,607 and 377 |
-| Shared parser (all eight streams) | built | `test-sharedparser`, `test-parserrate` | 43.73 and 40.89 MHz on seeds 1 and 2 (95daca3), missed, below its 75 MHz clock (runs/ooc-shared-parser.md) | 9,661 and 228 |
-| Reorder banks (bank array) | built, five-slot output queue | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26): met on two seeds (runs/size-banks.md) | 11,561 and 632 |
-| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.83 MHz on seed 1 (0e8bee6), missed, below its 75 MHz clock (runs/size-merge.md) | 18,032 and 2,012 |
-| Trigger and filter | complete but for the ordered pair; event counters without check bits (known issue 48) | `test-trigger` 13 of 13 | 89.13, 87.51, 89.90, 88.04 MHz on seeds 1 to 4 (07fb32b), missed (runs/size-trigger-sdram.md) | 6,117 and 1,073 |
-| SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,043 and 140 |
-| Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 144.38, 132.66, 129.23, 129.94 MHz (3ee8cb4): met on seed 1 only (runs/ooc-sdram-133.md) | 1,337 and 60 |
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4 (3e7929b): met on seeds 3 and 4 (runs/size-capture.md); the check bits were not timed | 8,577 and 377 |
+| Shared parser (all eight streams) | built, per-beat entry-state tables and row slots | `test-sharedparser`, `test-parserrate` (worst frame 2.9977 cycles) | 73.72, 74.50, 75.25, 76.99 MHz on seeds 1 to 4 (3793bff), missed, its 75 MHz clock met on two seeds (runs/ooc-shared-parser.md); not timed after the integration fixes | 12,817 and 106 |
+| Reorder banks (bank array) | built, five-slot output queue, a head that fails the merge's check read again from its RAM | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26): met on two seeds (runs/size-banks.md); the reread was not timed | 12,785 and 776 |
+| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c), missed, below its 75 MHz clock; four changes measured and taken out (runs/merge-loop.md) | 18,117 and 2,012 |
+| Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED | `test-trigger` 16 of 16 | 95.62, 93.25, 92.82, 91.25 MHz on seeds 1 to 4 (1dceafa), missed (runs/ooc-trigger.md) | 8,747 and 800 |
+| SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,035 and 140 |
+| Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 144.38, 132.66, 129.23, 129.94 MHz (3ee8cb4): met on seed 1 only (runs/ooc-sdram-133.md) | 1,332 and 60 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 80.17 to 93.81 MHz (96b93aa), missed, below its 125 MHz clock; eth_rx_clk 120.54 to 149.25 MHz (runs/ooc-host.md) | 8,532 logic cells alone |
 | Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator and Icarus | 71.26, 69.73, 73.55, 70.49 MHz on seeds 1 to 4 (b172e70): met (runs/ooc-supervisor.md) | 5,117 and 489, 4 EBR alone |
 
@@ -101,23 +104,23 @@ synthesis of 88061a2, or of the unit alone where it is not in the image.
 
 | Target | Result | Run |
 |---|---|---|
-| SDRAM buffer equal to the reference model, bit for bit | met in 26 of 26 short scenarios (the three added at 3e8f1bb run on the RTL of ca2618c) | `make test-top` |
+| SDRAM buffer equal to the reference model, bit for bit | met in 26 of 26 short scenarios | `make test-top` |
 | Reset of the trace, decode or sdram domain alone in traffic, with an access in the first cycle after it | met for trace and sdram (buffer equal to the model, no transfer into a reset, taps and slips kept, SDRAM timing kept) and for decode (every enabled stream resumed with a GAP of range start 0, buffer equal to the model); bus, eth_tx and eth_rx not tested (known issue 24) | `make test-top-trace-reset`, `make test-top-sdram-reset`, `make test-top-decode-reset`, runs/domain-resets.md |
-| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.57 words/us carried (f65e023) | runs/rate-restructured-merge.md |
-| One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks within 4,083 (f65e023) | runs/rate-restructured-merge.md |
-| Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7) | runs/rate-fast-clock.md |
+| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.50 records/us (a59c173) | runs/rate-table-parser.md |
+| One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks 3,734 to 3,762 of 4,083 (a59c173) | runs/rate-table-parser.md |
+| Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7 and a59c173) | runs/rate-fast-clock.md, runs/rate-table-parser.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Held capture survives a reload | met in simulation: self-refresh by request, every domain reset by PLL A's lock, the capture HELD again 100.8 us after the reset with its descriptor, buffer equal to the model; the reload is a reset, not a configuration, and the request is a stand-in net (known issue 30) (dd4040b) | `make test-top-reload` |
 | Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 83 groups, 2,753 triplicated bits, 1 store group, 163 passed, 0 failed | `make tmr-check` |
-| Fits the LFE5U-85F with room to place | not met: 70,416 of 83,640 logic cells (84%), 29,748 flip-flops (35%), 134 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
-| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 of efa953f placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation; the RTL has changed since (reset paths, SDRAM side, a discard rule of the merge, frame assembly) and was not placed again | runs/pnr-sized-image |
+| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 88 groups of storage copies, 3,103 triplicated bits, 1 store group, 170 passed, 0 failed | `make tmr-check` |
+| Fits the LFE5U-85F with room to place | not met: 76,882 of 83,640 logic cells (91%), 33,853 flip-flops (40%), 136 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
+| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 of efa953f placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation; the RTL has changed and grown since and was not placed again | runs/pnr-sized-image |
 | Copies in separate placement regions | met at placement on seeds 1 to 3 of efa953f, with 91 to 97 cells that could not be moved back; not routed | runs/pnr-sized-image |
 | Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 181-upset sample runs in `make check`, and on the RTL of 88061a2 it found 3 new misses, now listed (known issue 54), then passed with 167 passes and 14 listed misses; the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 186-upset sample runs in `make check`, and on the RTL of 01c1d95 it found 6 misses, five in the new parser engine, now listed (known issues 40 and 46); the reset synchronizer and frame parity misses of 88061a2 are fixed; the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Testbench covers 90% of the RTL's lines | met: 2,805 of 3,031 lines (92.5%) on the RTL of 01c1d95; the trigger unit alone 87.7% | `make coverage`, runs/coverage.md |
 | Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |

@@ -235,3 +235,25 @@ make: *** [Makefile:220: check] Error 1
   figures.
 - The documented build options and `INJECT_BUILD_JOBS` of the fault-injection
   document's netlist testbench section still describe the old build.
+
+## Dry run of 01c1d95
+
+The upset index became a port of `inject_ff` (commit da4bc86), and the fault
+injection document now gives the build options. `.ci/run` was then run from
+a clean clone of commit 01c1d95 with an empty HOME, with `make coverage`
+running beside it for about six minutes. It took 1,590 s. Every step but
+test-inject-ci had ended about 11 minutes in (planted 574 s, test-top 434 s),
+and the Verilator build of the netlist testbench took 691 s:
+
+```
+- Verilator: Walltime 690.925 s (elab=47.502, cvt=397.801, bld=199.076); cpu 534.880 s on 14 threads; allocated 5968.414 MB
+inject: 186 runs, 18.0 s a run on average, 455 s in all with 12 at a time
+exit 2 after 1590 s
+```
+
+Elaboration fell from about 322 s to 48 s, as the trial had shown. The run
+failed only on six upset misses that the sample drew on the new parser
+engine and the trigger unit's output record; they were listed, and
+test-inject-ci was run again in that clone. The 20-minute aim is still
+missed by 6.5 minutes, nearly all of it in the conversion and compile of the
+netlist testbench and the sample itself.

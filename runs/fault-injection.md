@@ -373,3 +373,39 @@ Whole-image synthesis, LUT4, CCU2C and flip-flops:
 - Yosys reports a logic loop in every chain, through the vote that holds a
   requested reset and the asynchronous set. The single chain had the same
   loop through `clock_reset`, across a partition boundary.
+
+## CI sample on 01c1d95
+
+The sample of `make test-inject-ci` (seed 1, 150 flip-flops and 36 memory
+bits of the 33,853 flip-flops and 136 block RAMs) ran in the CI dry run of
+commit 01c1d95, which holds the per-beat table parser, the trigger unit's
+counter store, the voted resets, the check bits through frame assembly and
+the banks' reread. It drew other cells than before and found six misses:
+
+```
+inject: MISS, job 90 ff core.parser.decoder.written_record_TRELLIS_FF_Q_97 at tick 9154: word 475: 0200134e63784242 against 0800134d87c9dad4
+inject: MISS, job 94 ff core.parser.window.g_ends_TRELLIS_FF_Q_37 at tick 9115: word 432: 4c00130360000000 against 0c001303c98b5b27
+inject: MISS, job 102 ff core.parser.window.j_comb_TRELLIS_FF_Q_130 at tick 8699: word 240: 0e0011a62010f0f2 against 000011a660bf150a
+inject: MISS, job 105 ff core.parser.window.pick_slot_TRELLIS_FF_Q_5 at tick 8304: word 22: 4000101c60000000 against 0000101c80281e32
+inject: MISS, job 106 ff core.parser.window.r_comb_TRELLIS_FF_Q_62 at tick 9050: word 412: 4c0012df60000000 against 020012e4daa2efbc
+inject: MISS, job 136 ff core.trigger.out_record_TRELLIS_FF_Q_53 at tick 8687: word 180: 0a20112c69031713 against 0a00112c69031713
+inject: 180 passed, 0 listed misses, 6 misses
+```
+
+Four are stage registers of the window's per-beat tables and its row pick,
+which carry no check of their own: an upset moves a packet boundary, and the
+stream is closed with an unmarked OPEN_GAP(DECODE_ERROR) (words 22, 412 and
+432) or a record is built from the wrong bytes (word 240). The fifth is the
+decoder's record register before the bank write, and the sixth the trigger
+unit's output record, both written unmarked. The causes were read from the
+words and the register names, not traced in waveforms. All six were listed in
+tb/inject/known_misses.txt (known issues 40 and 46), and the step was run
+again in the same clone:
+
+```
+inject: 186 runs, 19.6 s a run on average, 508 s in all with 12 at a time
+inject: 180 passed, 6 listed misses, 0 misses
+```
+
+The misses listed for the ring and the pick byte of the walk engine name
+registers that no longer exist and match nothing.
