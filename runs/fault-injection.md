@@ -407,5 +407,5 @@ inject: 186 runs, 19.6 s a run on average, 508 s in all with 12 at a time
 inject: 180 passed, 6 listed misses, 0 misses
 ```
 
-The misses listed for the ring and the pick byte of the walk engine name
-registers that no longer exist and match nothing.
+The lines listed for the ring and the pick byte of the walk engine named
+registers that no longer exist, and they were taken out of the list.
