@@ -726,8 +726,8 @@ Deformatter
 The deformatter reads one frame at a time and hands it to the parser named by
 its kind as two beats, bytes 1 to 8 (count 8) and bytes 9 to 15 (count 7), one
 beat per decode cycle. The kind is held in three copies from frame assembly to
-the parser select, and each copy drives one of the parser's three valid
-inputs.
+the parser select, and each deformatter copy drives the valid, the beat count
+and the close request of one of the parser's three control copies.
 
 On a loss notice the deformatter closes every stream in the mask with cause
 FRAME_LOSS. On an uncorrectable word it cannot know the owner, so it closes
