@@ -492,21 +492,20 @@ that settles it is in the repository.
      - The specification counts a gap or a wrong record from a single
        datapath upset as a miss. In the upset sample (seed 1) of the
        RTL of e62d5de, an upset of the decoder's placed_stamp lost
-       core 0's records with no mark or gap, and an upset of the
-       window's pick_byte closed core 1 with an unmarked OPEN_GAP
-       until its next SYNC; on 5f76929 an upset of a ring byte did the
-       same. The per-beat table engine of 01c1d95 has no ring, but its
-       sample drew four upsets in the window (the table stage
-       registers g_ends, j_comb and r_comb, and the row pick's
-       pick_slot) that closed a stream with an unmarked
-       OPEN_GAP(DECODE_ERROR) or built a record from the wrong bytes,
-       and one in the decoder's written_record that was stored as a
-       wrong unmarked record. The table stages and the row pick carry
-       no check of their own; only the packet list entries carry
-       parity. All are listed in tb/inject/known_misses.txt. A parity
-       bit per table stage word, checked where the entry state picks
-       its result, with the beat taken again on a failure, is the fix
-       to try.
+       core 0's records with no mark or gap. The per-beat table engine
+       of 01c1d95 replaced the walk engine's ring and pick byte, whose
+       upsets had closed a stream with an unmarked OPEN_GAP, but its
+       sample drew four misses in the window and one in the decoder.
+       Upsets of the table stages g_ends and r_comb failed the stage
+       parity, which turns the beat into a decode error and closes the
+       stream with an unmarked OPEN_GAP(DECODE_ERROR); an upset of the
+       row pick's slot select, which carries no check, did the same;
+       an upset of the byte stage j_comb gave an unmarked record of
+       another core; and an upset of the decoder's written_record was
+       stored as a wrong unmarked record. All are listed in
+       tb/inject/known_misses.txt. Taking the beat again from the held
+       bytes on a stage parity failure, and a check on the row pick
+       and the byte stages, are the fixes to try.
      - open
    * - 47
      - Netlist simulation limits

@@ -392,10 +392,12 @@ inject: MISS, job 136 ff core.trigger.out_record_TRELLIS_FF_Q_53 at tick 8687: w
 inject: 180 passed, 0 listed misses, 6 misses
 ```
 
-Four are stage registers of the window's per-beat tables and its row pick,
-which carry no check of their own: an upset moves a packet boundary, and the
-stream is closed with an unmarked OPEN_GAP(DECODE_ERROR) (words 22, 412 and
-432) or a record is built from the wrong bytes (word 240). The fifth is the
+Four are stage registers of the window's per-beat tables and its row pick.
+The table stages carry a parity bit, and a failure turns the beat into a
+decode error, so the stream is closed with an unmarked OPEN_GAP(DECODE_ERROR)
+(words 412 and 432), which the specification counts as a miss. The row pick's
+slot select carries no check (word 22, also an OPEN_GAP), and an upset of a
+byte stage (j_comb) gave an unmarked record of another core (word 240). The fifth is the
 decoder's record register before the bank write, and the sixth the trigger
 unit's output record, both written unmarked. The causes were read from the
 words and the register names, not traced in waveforms. All six were listed in
