@@ -615,6 +615,7 @@ that settles it is in the repository.
        testbench took 691 s (elaboration 48 s after the upset index
        became a port, conversion 398 s, C++ 199 s on 14 jobs) and the
        sample 455 s; every other step had ended after about 11
-       minutes. The CI run of ca2618c took 2,387 s
+       minutes. A second dry run, of a0fd1fc, passed in 1,703 s (28.4
+       minutes). The CI run of ca2618c took 2,387 s
        (runs/ci-duration.md).
      - open

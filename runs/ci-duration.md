@@ -257,3 +257,12 @@ engine and the trigger unit's output record; they were listed, and
 test-inject-ci was run again in that clone. The 20-minute aim is still
 missed by 6.5 minutes, nearly all of it in the conversion and compile of the
 netlist testbench and the sample itself.
+
+A second dry run from a clean clone of a0fd1fc, with the six misses listed,
+passed 30 steps with test-training as its listed miss, in 1,703 s:
+
+```
+[1/31] test-inject-ci: passed in 1702 s, 6914 CPU s
+check finished in 1703 s, 12776 CPU s, load 10.8
+30 passed, 0 failed
+```
