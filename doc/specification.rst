@@ -226,6 +226,13 @@ At the customer's 6-byte average packet the port yields
 is :math:`62.5 \times 8 = 500` MB/s. The merge releases at most one record per
 decode cycle (75 M records/s), 20% above the full-port rate.
 
+From a full backlog the merge must release at least 0.84 records a decode
+cycle (:math:`62.5/75 = 0.833`) whatever the mix of streams, and at least 0.99
+a cycle during a run from one stream, because a core's records between two
+timestamp packets share one key. ``make test-mergerate`` holds the merge to
+both figures on single-stream, alternating, rotating, run-length and random
+mixes.
+
 SDRAM bandwidth
 ---------------
 

@@ -15,7 +15,7 @@ The test command is
     make check
 
 It lints the RTL, runs the reference model's tests, every unit testbench (the
-host link's under Verilator and Icarus), the top-level testbench against the
+host link's under Verilator and Icarus, and the merge's release-rate test), the top-level testbench against the
 reference model, the clock-loss timing test, the resets of the trace, decode
 and sdram domains alone, the reload of a held capture, the four-state run of the elaborated top level under
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
@@ -110,6 +110,7 @@ synthesis of 01c1d95, or of the unit alone where it is not in the image.
 | One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks 3,734 to 3,762 of 4,083 (a59c173) | runs/rate-table-parser.md |
 | Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7 and a59c173) | runs/rate-fast-clock.md, runs/rate-table-parser.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
+| Merge release rate from a full backlog, 0.99 a cycle from one stream and 0.84 in any mix | met on a93ef0e: 1.000 from one stream, 0.996 alternating, 0.972 for rotation, runs and random mixes (480 in 494 cycles, a 2-cycle pause where a bank runs empty); fails as it must with the figures scaled by 1.2 | `make test-mergerate` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Held capture survives a reload | met in simulation: self-refresh by request, every domain reset by PLL A's lock, the capture HELD again 100.8 us after the reset with its descriptor, buffer equal to the model; the reload is a reset, not a configuration, and the request is a stand-in net (known issue 30) (dd4040b) | `make test-top-reload` |
 | Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
