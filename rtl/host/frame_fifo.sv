@@ -46,6 +46,7 @@ module frame_fifo
     logic [1:0]    phase;
     logic          room;
     logic [PW-1:0] tentative;
+    logic [PW-1:0] restart;
     logic [PW-1:0] committed;
     logic [PW-1:0] gray;
   } write_t;
@@ -57,6 +58,9 @@ module frame_fifo
 
   localparam int WW = $bits(write_t);
   localparam int RW = $bits(read_t);
+
+  // the first frame's data starts after its two reserved bytes
+  localparam logic [WW-1:0] WRITE_RESET = WW'(2) << (2 * PW);
 
   logic [2:0][WW-1:0] wr_q;
   logic [2:0][RW-1:0] rd_q;
@@ -93,7 +97,7 @@ module frame_fifo
     logic [PW-1:0] read_limit;
     logic [PW-1:0] used_ahead;
 
-    tmr_reg #(.WIDTH(WW), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(WW), .RESET_VALUE(WRITE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(wr_clk), .rst(wr_rst),
       .copy_a(wr_q[(k + 1) % 3]), .copy_b(wr_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(wr_q[k]), .voted(cur), .mismatch(wr_mismatch[k]));
@@ -129,22 +133,21 @@ module frame_fifo
     assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;
     assign wr_gray[k]    = cur.gray;
 
+    // The receive MAC writes only after it saw ready, and it opens and
+    // writes only in the data phase, at least four cycles after a commit.
+    // The pointer therefore takes every write and open without looking at
+    // the phase or the room, so the write enable goes straight into the
+    // carry chain and a single LUT follows it.
     always_comb begin
       nxt                   = cur;
       nxt.room              = !used_ahead[AW];
-      copy_write[k]         = 1'b0;
+      nxt.tentative         = wr_open ? cur.restart : cur.tentative + PW'(wr_en);
+      copy_write[k]         = wr_en;
       copy_write_address[k] = cur.tentative[AW-1:0];
       copy_write_word[k]    = {byte_check(wr_data), wr_data};
       case (cur.phase)
         PHASE_DATA: begin
-          if (wr_open) begin
-            nxt.tentative = cur.committed + PW'(2);
-          end else if (wr_en && copy_ready[k]) begin
-            copy_write[k] = 1'b1;
-            nxt.tentative = cur.tentative + 1'b1;
-          end else if (wr_commit) begin
-            nxt.phase = PHASE_HIGH;
-          end
+          if (wr_commit) nxt.phase = PHASE_HIGH;
         end
         PHASE_HIGH: begin
           copy_write[k]         = 1'b1;
@@ -162,6 +165,7 @@ module frame_fifo
         default: begin
           nxt.phase     = PHASE_DATA;
           nxt.committed = cur.tentative;
+          nxt.restart   = cur.tentative + PW'(2);
           nxt.gray      = to_gray(cur.tentative);
         end
       endcase

@@ -111,13 +111,16 @@ module host_engine
 
   typedef struct packed {
     logic [15:0] state;
-    logic [11:0] index;
-    logic [11:0] length;
+    logic [5:0]  index;
+    logic [11:0] left;
+    logic        left_zero;
+    logic        counted;
     logic [7:0]  step;
-    logic [7:0]  fetched;
-    logic [7:0]  fill_count;
+    logic [7:0]  to_fetch;
+    logic [1:0]  in_flight;
     logic        more;
     logic        none;
+    logic        timer_out;
     logic        frame_waiting;
     logic [2:0]  part;
     logic [1:0]  then_action;
@@ -130,6 +133,8 @@ module host_engine
     logic        older;
     logic        seq_same;
     logic        seq_ahead;
+    logic        empty_datagram;
+    logic        final_datagram;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -197,7 +202,8 @@ module host_engine
 
   logic [71:0] store_pipe;
   logic [7:0]  send_address;
-  logic [11:0] last_index;
+  logic [11:0] last_pointer;
+  logic [11:0] last_before;
   logic [11:0] byte_pointer;
 
   // readout word in flight from the FIFO, then written to the buffer
@@ -212,8 +218,18 @@ module host_engine
 
   logic [10:0] frame_length;
   logic [11:0] frame_end;
+  logic [11:0] frame_rest;
   logic        stored_block;
   logic        stored_error;
+
+  // compares held for the copies
+  logic [31:0] seq_distance;
+  logic        distance_adjacent;
+  logic        distance_older;
+  logic        distance_same;
+  logic        distance_ahead;
+  logic        step_final;
+  logic        at_last;
 
   // received byte a cycle after its pop, with its position
   logic        parse_valid;
@@ -233,13 +249,10 @@ module host_engine
   logic [2:0]        copy_pop;
   logic [2:0]        copy_parse;
   logic [2:0]        copy_access;
-  logic [2:0][15:0]  copy_access_address;
   logic [2:0]        copy_take_wdata;
   logic [2:0]        copy_take_rdata;
   logic [2:0]        copy_store_write;
-  logic [2:0][7:0]   copy_store_address;
   logic [2:0]        copy_fill_clear;
-  logic [2:0]        copy_last;
   logic [2:0]        copy_block_start;
   logic [2:0]        copy_event_arp;
   logic [2:0]        copy_event_request;
@@ -276,8 +289,9 @@ module host_engine
   logic        arp_ok_q;
   logic        request_ok_q;
   logic        block_count_q;
-  logic [7:0]  op_status_q;
-  logic [7:0]  op_words_q;
+  logic [2:0]  op_status_q;
+  logic [7:0]  op_words_last;
+  logic        op_failed;
   logic        op_write;
   logic        op_block;
   logic        op_status_read;
@@ -338,18 +352,22 @@ module host_engine
     endcase
   end
 
+  // Each copy decides from its vote, from registered inputs and from
+  // compares that are held a cycle ahead, either in the copy (bytes left,
+  // words to fetch, the fill timer) or in the datapath (sequence distance,
+  // last register step, last byte), where their inputs stand still for at
+  // least a cycle before a copy reads them.
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    engine_t     cur;
-    engine_t     nxt;
-    logic [31:0] seq_distance;
-    logic        execute;
-    logic        replay_last;
-    logic        replay_previous;
-    logic [7:0]  fill_words;
-    logic        fill_stop;
-    logic        last_fetch;
-    logic        fill_leave;
-    logic [7:0]  slot_base;
+    engine_t    cur;
+    engine_t    nxt;
+    logic       execute;
+    logic       replay_last;
+    logic       replay_previous;
+    logic [7:0] fill_words;
+    logic       pop;
+    logic       fetch;
+    logic       flight_clear;
+    logic       fill_leave;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
@@ -357,43 +375,45 @@ module host_engine
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
-    assign seq_distance    = request_seq - cur.last;
     assign execute         = !cur.held || cur.seq_ahead;
     assign replay_last     = cur.held && cur.seq_same;
     assign replay_previous = cur.held && cur.previous_valid && cur.older;
 
-    assign slot_base   = {1'b0, cur.slot, 6'd0};
-    assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+    assign fill_words = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+
+    assign pop = cur.state[S_RECEIVE] || cur.state[S_COUNT] || (cur.state[S_WRITE_DATA] && !cur.part[2])
+              || (cur.state[S_SKIP] && !cur.left_zero);
 
     // After a cut, or a read that stalls, the words that arrived go out and
     // then a BUS_ERROR datagram. A frame waiting before the first word is
     // served first. Neither reads another word.
-    assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
-                     && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
-    assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
-    assign last_fetch = cur.fetched + 1'b1 == cur.fill_count;
+    assign flight_clear = cur.in_flight == 2'd0 && !fill_valid && !fill_write;
+    assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
+    assign fetch        = readout_read[k] && readout_valid[k];
 
     always_comb begin
-      nxt                    = cur;
-      copy_pop[k]            = 1'b0;
-      copy_parse[k]          = 1'b0;
-      copy_access[k]         = 1'b0;
-      copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
-                                                       : request_addr[15:0] + {8'd0, cur.step};
-      copy_take_wdata[k]     = 1'b0;
-      copy_take_rdata[k]     = 1'b0;
-      copy_store_write[k]    = 1'b0;
-      copy_store_address[k]  = slot_base;
-      copy_fill_clear[k]     = 1'b0;
-      copy_last[k]           = cur.index == last_index;
-      copy_block_start[k]    = 1'b0;
-      copy_event_arp[k]      = 1'b0;
-      copy_event_request[k]  = 1'b0;
-      copy_event_replay[k]   = 1'b0;
-      copy_event_error[k]    = 1'b0;
-      copy_event_ignored[k]  = 1'b0;
-      copy_event_block[k]    = 1'b0;
-      readout_read[k]        = 1'b0;
+      nxt                   = cur;
+      copy_pop[k]           = pop;
+      copy_parse[k]         = 1'b0;
+      copy_access[k]        = 1'b0;
+      copy_take_wdata[k]    = 1'b0;
+      copy_take_rdata[k]    = 1'b0;
+      copy_store_write[k]   = 1'b0;
+      copy_fill_clear[k]    = 1'b0;
+      copy_block_start[k]   = 1'b0;
+      copy_event_arp[k]     = 1'b0;
+      copy_event_request[k] = 1'b0;
+      copy_event_replay[k]  = 1'b0;
+      copy_event_error[k]   = 1'b0;
+      copy_event_ignored[k] = 1'b0;
+      copy_event_block[k]   = 1'b0;
+      readout_read[k]       = 1'b0;
+
+      // count the bytes left, and whether none is, a pop ahead
+      if (pop) begin
+        nxt.left      = cur.left - 1'b1;
+        nxt.left_zero = cur.left == 12'd1;
+      end
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
       // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
@@ -405,9 +425,10 @@ module host_engine
         cur.state[S_IDLE]: begin
           nxt.index      = '0;
           nxt.step       = '0;
-          nxt.fetched    = '0;
           nxt.part       = '0;
+          nxt.in_flight  = '0;
           nxt.fill_timer = '0;
+          nxt.timer_out  = 1'b0;
           if (cur.frame_waiting) begin
             nxt.state = enter(S_RECEIVE);
           end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
@@ -417,7 +438,7 @@ module host_engine
             nxt.block_pending   = 1'b0;
           end else if (cur.block_active && !cur.block_pending && !block_busy) begin
             copy_fill_clear[k] = 1'b1;
-            nxt.fill_count     = fill_words;
+            nxt.to_fetch       = fill_words;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
             nxt.state          = enter(S_FILL);
@@ -426,21 +447,25 @@ module host_engine
 
         // pop the length and the headers up to the request's addr field
         cur.state[S_RECEIVE]: begin
-          copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 53)) begin
-            nxt.state = enter(S_SETTLE);
-            nxt.part  = '0;
+          if (cur.index == 6'(F + 53)) begin
+            nxt.state   = enter(S_SETTLE);
+            nxt.part    = '0;
+            nxt.counted = 1'b0;
           end
         end
 
-        // let the parsed fields and their checks settle
+        // Let the parsed fields and their checks settle. The bytes left are
+        // taken once, after the headers.
         cur.state[S_SETTLE]: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd0) nxt.length = frame_end;
+          if (cur.part == 3'd0 && !cur.counted) begin
+            nxt.left      = frame_rest;
+            nxt.left_zero = 1'b0;
+          end
           if (cur.part == 3'd4) begin
-            nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
+            nxt.state = enter(cur.counted ? S_CLASSIFY : S_CHECK);
             nxt.part  = '0;
           end
         end
@@ -460,14 +485,14 @@ module host_engine
           end
         end
 
-        // compare the sequence number with L, then decide on the compares
+        // take the sequence compares, then decide on them
         cur.state[S_CLASSIFY]: begin
           nxt.part = 3'd1;
           if (cur.part == 3'd0) begin
-            nxt.adjacent  = seq_distance == 32'd1;
-            nxt.older     = seq_distance == 32'hffffffff;
-            nxt.seq_same  = seq_distance == 32'd0;
-            nxt.seq_ahead = seq_distance != 32'd0 && seq_distance <= 32'h10000;
+            nxt.adjacent  = distance_adjacent;
+            nxt.older     = distance_older;
+            nxt.seq_same  = distance_same;
+            nxt.seq_ahead = distance_ahead;
           end else begin
             nxt.state = enter(S_DECIDE);
             if (execute)                             nxt.verdict = VERDICT_EXECUTE;
@@ -477,12 +502,12 @@ module host_engine
         end
 
         cur.state[S_COUNT]: begin
-          copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 57)) begin
-            nxt.state = enter(S_SETTLE);
-            nxt.part  = '0;
+          if (cur.index == 6'(F + 57)) begin
+            nxt.state   = enter(S_SETTLE);
+            nxt.part    = '0;
+            nxt.counted = 1'b1;
           end
         end
 
@@ -497,12 +522,12 @@ module host_engine
             nxt.last              = request_seq;
             nxt.previous_valid    = cur.held && cur.adjacent;
             nxt.source            = SOURCE_STORE;
-            nxt.status            = op_status_q[2:0];
+            nxt.status            = op_status_q;
             // a new sequence number ends the block read in progress
             nxt.block_active = 1'b0;
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
-            if (op_status_q != STATUS_OK) begin
+            if (op_failed) begin
               nxt.state = enter(S_STORE);
             end else if (op_block) begin
               nxt.then_action     = THEN_IDLE;
@@ -542,27 +567,24 @@ module host_engine
           if (cur.part == 3'd6) begin
             copy_access[k] = 1'b1;
             nxt.state      = enter(S_WAIT);
-          end else if (cur.part < 3'd4) begin
-            copy_pop[k]        = 1'b1;
+          end else if (!cur.part[2]) begin
             copy_take_wdata[k] = 1'b1;
-            nxt.index          = cur.index + 1'b1;
           end
         end
 
         cur.state[S_WAIT]: begin
           if (bridge_done) begin
-            nxt.part              = '0;
-            copy_take_rdata[k]    = 1'b1;
-            copy_store_write[k]   = !op_write;
-            copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
-            nxt.step              = cur.step + 1'b1;
-            nxt.state             = enter(S_ACCESS);
+            nxt.part            = '0;
+            copy_take_rdata[k]  = 1'b1;
+            copy_store_write[k] = !op_write;
+            nxt.step            = cur.step + 1'b1;
+            nxt.state           = enter(S_ACCESS);
             if (bridge_error && !op_status_read) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
               nxt.state           = enter(S_STORE);
-            end else if (cur.step + 1'b1 == op_words_q) begin
+            end else if (step_final) begin
               nxt.state = enter(S_STORE);
             end
           end
@@ -570,16 +592,15 @@ module host_engine
 
         // write the reply header, words 0 and 1 of the slot
         cur.state[S_STORE]: begin
-          copy_store_write[k]   = 1'b1;
-          copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
-          nxt.part              = cur.part + 1'b1;
+          copy_store_write[k] = 1'b1;
+          nxt.part            = cur.part + 1'b1;
           if (cur.part[0]) nxt.state = enter(S_SKIP);
         end
 
         // drop the rest of the frame
         cur.state[S_SKIP]: begin
           nxt.part = '0;
-          if (cur.index == cur.length) begin
+          if (cur.left_zero) begin
             case (cur.then_action)
               THEN_REPLY: begin
                 nxt.send_kind = SEND_REPLY;
@@ -597,9 +618,6 @@ module host_engine
               end
               default: nxt.state = enter(S_IDLE);
             endcase
-          end else begin
-            copy_pop[k] = 1'b1;
-            nxt.index   = cur.index + 1'b1;
           end
         end
 
@@ -626,42 +644,48 @@ module host_engine
 
         // lengths and the checksum start, then the first four bytes
         cur.state[S_PREPARE]: begin
-          nxt.part  = cur.part + 1'b1;
-          nxt.index = '0;
+          nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd6) nxt.state = enter(S_SEND);
 
-          // move the block read past this datagram, whose header has the old offset
-          if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
-            if (cur.step == 8'd0) begin
-              nxt.block_active = 1'b0;
-              nxt.block_cut    = 1'b0;
-            end else begin
+          // Move the block read past this datagram, whose header has the old
+          // offset. Whether it was empty or the last is held first, and the
+          // read ends two cycles later.
+          if (cur.send_kind == SEND_BLOCK) begin
+            if (cur.part == 3'd0) begin
               nxt.block_offset    = cur.block_offset + 25'(cur.step);
               nxt.block_remaining = cur.block_remaining - 26'(cur.step);
-              if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
+              nxt.empty_datagram  = cur.step == 8'd0;
+            end
+            if (cur.part == 3'd1) nxt.final_datagram = cur.block_remaining == 26'd0;
+            if (cur.part == 3'd2) begin
+              if (cur.empty_datagram) begin
+                nxt.block_active = 1'b0;
+                nxt.block_cut    = 1'b0;
+              end else if (cur.final_datagram) begin
+                nxt.block_active = 1'b0;
+              end
             end
           end
         end
 
+        // the datapath flags the last byte, as it does for the MAC
         cur.state[S_SEND]: begin
-          if (tx_ready) begin
-            nxt.index = cur.index + 1'b1;
-            if (copy_last[k]) begin
-              nxt.state           = enter(S_IDLE);
-              copy_event_block[k] = cur.send_kind == SEND_BLOCK;
-            end
+          if (tx_ready && at_last) begin
+            nxt.state           = enter(S_IDLE);
+            copy_event_block[k] = cur.send_kind == SEND_BLOCK;
           end
         end
 
         // move the next datagram's words into the buffer
         cur.state[S_FILL]: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
+          nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
           if (fill_write) nxt.step = cur.step + 1'b1;
-          if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
+          if (flight_clear && !cur.more) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
             nxt.state     = enter(S_PREPARE);
-          end else if (fill_stop) begin
+          end else if (flight_clear && (cur.block_cut || cur.timer_out)) begin
             nxt.send_kind = SEND_BLOCK;
             nxt.part      = '0;
             nxt.block_cut = 1'b1;
@@ -673,10 +697,11 @@ module host_engine
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
           readout_read[k] = cur.more && !fill_leave;
-          if (readout_read[k] && readout_valid[k]) begin
-            nxt.fetched = cur.fetched + 1'b1;
-            nxt.none    = 1'b0;
-            nxt.more    = !last_fetch;
+          nxt.in_flight   = cur.in_flight + 2'(fetch) - 2'(fill_write);
+          if (fetch) begin
+            nxt.to_fetch = cur.to_fetch - 1'b1;
+            nxt.none     = 1'b0;
+            nxt.more     = cur.to_fetch != 8'd1;
           end
         end
 
@@ -688,10 +713,11 @@ module host_engine
   // The datapath reads its own vote of the fields it uses, so the copies'
   // voters drive only their next-state logic.
   typedef struct packed {
-    logic [11:0] index;
-    logic [11:0] length;
+    logic [15:0] state;
+    logic [5:0]  index;
     logic [7:0]  step;
-    logic        part;
+    logic [2:0]  part;
+    logic [1:0]  verdict;
     logic [2:0]  status;
     logic        slot;
     logic [1:0]  send_kind;
@@ -714,60 +740,36 @@ module host_engine
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign stored           = q[k];
-    assign datapath_copy[k] = {stored.index, stored.length, stored.step, stored.part[0], stored.status,
-                               stored.slot, stored.send_kind, stored.last, stored.held, stored.block_active,
-                               stored.block_previous, stored.block_offset, stored.block_remaining};
+    assign datapath_copy[k] = {stored.state, stored.index, stored.step, stored.part, stored.verdict,
+                               stored.status, stored.slot, stored.send_kind, stored.last, stored.held,
+                               stored.block_active, stored.block_previous, stored.block_offset,
+                               stored.block_remaining};
   end
 
   tmr_vote #(.WIDTH(DW)) datapath_vote (
     .a(datapath_copy[0]), .b(datapath_copy[1]), .c(datapath_copy[2]), .voted(control));
 
-  // Decode the datapath's steps a cycle ahead from copy 0's next state, so
-  // that the datapath's enables and selects start at flip-flops. Copy 0's
-  // next state is computed from its vote, so it is the voted state of the
-  // next cycle.
-  /* verilator lint_off UNUSEDSIGNAL */
-  engine_t ahead;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign ahead = gen_copy[0].nxt;
-
-  logic at_idle;
-  logic at_decide;
-  logic at_store;
-  logic at_send;
-  logic at_prepare_first;
-  logic at_load_header;
-  logic at_load_address;
-  logic at_direct;
-  logic at_last;
+  // The state is one hot, so the datapath's steps are its voted state bits,
+  // at most with the part alongside.
+  logic       at_idle;
+  logic       at_decide;
+  logic       at_store;
+  logic       at_send;
+  logic       at_prepare_first;
+  logic       at_load_header;
+  logic       at_load_address;
+  logic       at_direct;
   logic [7:0] load_read_address;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      at_idle           <= 1'b1;
-      at_decide         <= 1'b0;
-      at_store          <= 1'b0;
-      at_send           <= 1'b0;
-      at_prepare_first  <= 1'b0;
-      at_load_header    <= 1'b0;
-      at_load_address   <= 1'b0;
-      at_direct         <= 1'b0;
-      at_last           <= 1'b0;
-      load_read_address <= '0;
-    end else begin
-      at_idle           <= ahead.state[S_IDLE];
-      at_decide         <= ahead.state[S_DECIDE];
-      at_store          <= ahead.state[S_STORE];
-      at_send           <= ahead.state[S_SEND];
-      at_prepare_first  <= ahead.state[S_PREPARE] && ahead.part == 3'd0;
-      at_load_header    <= ahead.state[S_LOAD] && ahead.part == 3'd3;
-      at_load_address   <= ahead.state[S_LOAD] && ahead.part == 3'd4;
-      at_direct         <= ahead.state[S_DECIDE] && ahead.verdict != VERDICT_EXECUTE
-                           && ahead.verdict != VERDICT_REPLAY;
-      at_last           <= (tx_ready ? control.index + 12'd1 : control.index) == last_index;
-      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state[S_LOAD] && ahead.part[0]};
-    end
-  end
+  assign at_idle           = control.state[S_IDLE];
+  assign at_decide         = control.state[S_DECIDE];
+  assign at_store          = control.state[S_STORE];
+  assign at_send           = control.state[S_SEND];
+  assign at_prepare_first  = control.state[S_PREPARE] && control.part == 3'd0;
+  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd3;
+  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd4;
+  assign at_direct         = control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
+  assign load_read_address = {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
 
   // PREPARE always runs its seven cycles, so its later steps follow its
   // first through a shift register
@@ -817,14 +819,14 @@ module host_engine
   // The pop reaches the FIFO through a register, and the byte arrives three
   // cycles after the pop was decided. Each pop's position in the frame is
   // carried alongside until then, and both are registered for the parse.
-  logic [11:0]      position;
+  logic [5:0]       position;
   logic             parse_second;
   logic             wdata_take;
   logic [2:0]       pop_line_valid;
   logic [2:0]       wdata_line;
   logic [2:0][9:0]  pop_line;
 
-  assign position = control.index - 12'(F);
+  assign position = control.index - 6'(F);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -844,8 +846,8 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    pop_line <= {pop_line[1:0], {control.index == 12'd0, control.index == 12'd1, control.index >= 12'(F),
-                                 position[11:6] == 6'd0, position[5:0]}};
+    pop_line <= {pop_line[1:0], {control.index == 6'd0, control.index == 6'd1, control.index >= 6'(F),
+                                 control.index >= 6'(F), position}};
   end
 
   always_ff @(posedge clk) begin
@@ -859,6 +861,11 @@ module host_engine
     if (parse_valid && parse_first)  frame_length[10:8] <= parse_byte[2:0];
     if (parse_valid && parse_second) frame_length[7:0]  <= parse_byte;
     frame_end <= {1'b0, frame_length} + 12'(F);
+  end
+
+  // bytes left after the F + 54 popped before SETTLE
+  always_ff @(posedge clk) begin
+    frame_rest <= {1'b0, frame_length} - 12'd54;
   end
 
   function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
@@ -946,13 +953,26 @@ module host_engine
   always_ff @(posedge clk) begin
     ip_end        <= 12'(F + 14) + {1'b0, ip_length[10:0]};
     arp_ok_q      <= arp_ok;
-    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= control.length;
+    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= frame_end;
     block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
     op_write       <= request_op == OP_WRITE_REG;
     op_block       <= request_op == OP_READ_BLOCK;
     op_status_read <= request_op == OP_STATUS;
-    op_status_q   <= op_status;
-    op_words_q    <= op_words;
+    op_status_q    <= op_status[2:0];
+    op_failed      <= op_status != STATUS_OK;
+    op_words_last  <= op_words - 8'd1;
+  end
+
+  // The sequence distance is taken a cycle before its compares, and both
+  // long before CLASSIFY reads them. The last register step is compared
+  // while its access runs.
+  always_ff @(posedge clk) begin
+    seq_distance      <= request_seq - control.last;
+    distance_adjacent <= seq_distance == 32'd1;
+    distance_older    <= seq_distance == 32'hffffffff;
+    distance_same     <= seq_distance == 32'd0;
+    distance_ahead    <= seq_distance != 32'd0 && seq_distance <= 32'h10000;
+    step_final        <= control.step == op_words_last;
   end
 
   always_ff @(posedge clk) begin
@@ -962,7 +982,8 @@ module host_engine
   // register accesses
   always_ff @(posedge clk) begin
     if (copy_access[0]) begin
-      access_address <= copy_access_address[0];
+      access_address <= op_status_read ? status_address(control.step[2:0])
+                                       : request_addr[15:0] + {8'd0, control.step};
       access_wdata   <= wdata_take ? {write_data[23:0], rx_data} : write_data;
       access_write   <= request_op == OP_WRITE_REG;
     end
@@ -990,7 +1011,7 @@ module host_engine
 
   always_comb begin
     if (at_store) begin
-      if (control.part)
+      if (control.part[0])
         store_payload = {header_address, request_count};
       else
         store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
@@ -1011,7 +1032,8 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    store_address <= copy_store_address[0];
+    store_address <= at_store ? {1'b0, control.slot, 5'd0, control.part[0]}
+                              : {1'b0, control.slot, 6'd0} + 8'd2 + {1'b0, control.step[7:1]};
     store_word    <= store_payload;
   end
 
@@ -1099,7 +1121,8 @@ module host_engine
     if (at_prepare_second) begin
       ip_total   <= 16'd28 + {4'd0, payload_length};
       udp_total  <= 16'd8 + {4'd0, payload_length};
-      last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
+      last_pointer <= send_arp ? 12'd45 : 12'd45 + payload_length;
+      last_before  <= send_arp ? 12'd44 : 12'd44 + payload_length;
     end
   end
 
@@ -1273,6 +1296,14 @@ module host_engine
     else if (load_byte)   byte_pointer <= byte_pointer + 1'b1;
   end
 
+  // The byte on offer is four behind the pointer, so it is the last when
+  // the pointer stands at last_pointer.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            at_last <= 1'b0;
+    else if (load_byte) at_last <= byte_pointer == last_before;
+    else                at_last <= byte_pointer == last_pointer;
+  end
+
   always_ff @(posedge clk) begin
     if (load_byte) begin
       tx_data    <= byte_ahead;
@@ -1309,8 +1340,7 @@ module host_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_access[2:1],
-                    copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
-                    copy_store_write[2:1], copy_store_address[2:1],
+                    copy_take_wdata[2:1], copy_take_rdata[2:1], copy_store_write[2:1],
                     copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
