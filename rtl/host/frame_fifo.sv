@@ -54,6 +54,7 @@ module frame_fifo
   typedef struct packed {
     logic [PW-1:0] pointer;
     logic [PW-1:0] gray;
+    logic          valid;
   } read_t;
 
   localparam int WW = $bits(write_t);
@@ -186,12 +187,16 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(wr_gray_seen[0]), .b(wr_gray_seen[1]), .c(wr_gray_seen[2]), .voted(write_gray));
 
-    assign copy_valid[k] = cur.gray != write_gray;
+    // Valid is registered, so it stays up for a cycle after the last pop
+    // of the last frame. The engine pops only inside a frame and looks for
+    // the next one a cycle later.
+    assign copy_valid[k] = cur.valid;
     assign rd_gray[k]    = cur.gray;
 
     always_comb begin
-      nxt = cur;
-      if (rd_pop && copy_valid[k]) begin
+      nxt       = cur;
+      nxt.valid = cur.gray != write_gray;
+      if (rd_pop && cur.valid) begin
         nxt.pointer = cur.pointer + 1'b1;
         nxt.gray    = to_gray(cur.pointer + 1'b1);
       end

@@ -122,6 +122,7 @@ module host_engine
     logic        none;
     logic        timer_out;
     logic        frame_waiting;
+    logic        skipped;
     logic [2:0]  part;
     logic [1:0]  then_action;
     logic [1:0]  send_kind;
@@ -211,8 +212,6 @@ module host_engine
   logic        fill_write;
   logic [71:0] fill_word;
   logic [7:0]  fill_address;
-  logic [65:0] fill_decoded;
-  logic        flag_write;
   logic        flag_value;
   logic [6:0]  flag_index;
 
@@ -416,9 +415,11 @@ module host_engine
       end
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
-      // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
-      // counts only from the second cycle in IDLE or FILL.
-      nxt.frame_waiting = rx_valid && (cur.state[S_IDLE] || cur.state[S_FILL]);
+      // The FIFO sees the last pop of a frame a cycle late and registers its
+      // valid, so a waiting frame counts from the second cycle in IDLE or
+      // FILL, and from the third after SKIP, which may end with a pop.
+      nxt.skipped       = cur.state[S_SKIP];
+      nxt.frame_waiting = rx_valid && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
 
       unique case (1'b1)
         // frames go first, then a pending block request, then block datagrams
@@ -621,11 +622,11 @@ module host_engine
           end
         end
 
-        // Read the stored header, words 0 and 1 three cycles after their
+        // Read the stored header, words 0 and 1 four cycles after their
         // reads. A stored block read starts again.
         cur.state[S_LOAD]: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd4) begin
+          if (cur.part == 3'd5) begin
             nxt.part = '0;
             if (stored_block) begin
               nxt.block_active    = 1'b1;
@@ -766,8 +767,8 @@ module host_engine
   assign at_store          = control.state[S_STORE];
   assign at_send           = control.state[S_SEND];
   assign at_prepare_first  = control.state[S_PREPARE] && control.part == 3'd0;
-  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd3;
-  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd4;
+  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd4;
+  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd5;
   assign at_direct         = control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
   assign load_read_address = {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
 
@@ -1042,12 +1043,18 @@ module host_engine
     else if (fill_write) store[fill_address] <= fill_word;
   end
 
-  // The block RAM's output goes through a fabric register before the
-  // decoder, so a read takes three cycles to reach store_decoded.
+  // The block RAM's output goes through a fabric register, and the
+  // syndrome is registered before the correction, so a read takes four
+  // cycles to reach store_decoded.
+  logic [7:0]  store_syndrome;
+  logic [63:0] store_data;
+
   always_ff @(posedge clk) begin
-    store_q       <= store[at_send ? send_address : load_read_address];
-    store_pipe    <= store_q;
-    store_decoded <= secded_decode(store_pipe);
+    store_q        <= store[at_send ? send_address : load_read_address];
+    store_pipe     <= store_q;
+    store_syndrome <= secded_syndrome(store_pipe);
+    store_data     <= store_pipe[63:0];
+    store_decoded  <= secded_correct(store_data, store_syndrome);
   end
 
   // readout words: FIFO output a cycle after the read, registered, then written
@@ -1056,23 +1063,41 @@ module host_engine
       fill_valid   <= 1'b0;
       fill_write   <= 1'b0;
       fill_address <= BUFFER_BASE;
-      flag_write   <= 1'b0;
+      flag_line    <= '0;
     end else begin
       fill_valid <= readout_read[0] && readout_valid[0];
       fill_write <= fill_valid;
-      flag_write <= fill_write;
+      flag_line  <= {flag_line[1:0], fill_write};
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
       else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
   end
 
+  // The uncorrectable flag is found over three registered steps: the
+  // syndrome, then whether it is zero, of one bit or matches a data column
+  // in each group of eight, then the flag.
+  logic [7:0] fill_syndrome;
+  logic       syndrome_zero;
+  logic       syndrome_single;
+  logic [7:0] syndrome_column;
+  logic [2:0] flag_line;
+  logic [6:0] flag_index_line [2];
+
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
-    flag_value <= fill_decoded[65:64] == ECC_UNCORRECTABLE;
-    flag_index <= fill_address[6:0];
+    fill_syndrome   <= secded_syndrome(fill_word);
+    syndrome_zero   <= fill_syndrome == 8'h00;
+    syndrome_single <= $countones(fill_syndrome) == 1;
+    for (int group = 0; group < 8; group++) begin
+      syndrome_column[group] <= 1'b0;
+      for (int column = 8 * group; column < 8 * group + 8; column++)
+        if (fill_syndrome == secded_column(column)) syndrome_column[group] <= 1'b1;
+    end
+    flag_value         <= !syndrome_zero && !syndrome_single && syndrome_column == 8'h00;
+    flag_index_line[0] <= fill_address[6:0];
+    flag_index_line[1] <= flag_index_line[0];
+    flag_index         <= flag_index_line[1];
   end
-
-  assign fill_decoded = secded_decode(fill_word);
 
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
@@ -1158,61 +1183,74 @@ module host_engine
 
 
   // The first byte is loaded at the end of the checksum, the next one with
-  // every byte taken. Bytes below 64 are picked by position, the rest are
-  // flags or words.
+  // every byte taken. Header bytes are picked by a one-hot token that moves
+  // with the byte pointer, so the pick is an AND-OR of the fields instead
+  // of a 54-way select by the pointer. Bytes from 54 on are flags or words.
   logic [11:0] byte_index;
   logic [7:0]  next_byte;
   logic [7:0]  header_byte;
-  logic [5:0]  i;
+  logic [53:0] header_token;
   logic        arp;
 
   assign byte_index = byte_pointer;
-  assign i          = byte_index[5:0];
   assign arp        = send_arp;
+
+  function automatic logic [7:0] header_field(input int number);
+    logic [7:0] value;
+    value = 8'h00;
+    case (number)
+      0, 1, 2, 3, 4, 5:       value = peer_mac[8 * (5 - number) +: 8];
+      6, 7, 8, 9, 10, 11:     value = own_mac[8 * (11 - number) +: 8];
+      12:                                    value = 8'h08;
+      13:                                    value = arp ? 8'h06 : 8'h00;
+      14:                                    value = arp ? 8'h00 : 8'h45;
+      15:                                    value = arp ? 8'h01 : 8'h00;
+      16:                                    value = arp ? 8'h08 : ip_total[15:8];
+      17:                                    value = arp ? 8'h00 : ip_total[7:0];
+      18:                                    value = arp ? 8'h06 : 8'h00;
+      19:                                    value = arp ? 8'h04 : 8'h00;
+      20:                                    value = arp ? 8'h00 : 8'h40;
+      21:                                    value = arp ? 8'h02 : 8'h00;
+      22:                                    value = arp ? own_mac[47:40] : 8'h40;
+      23:                                    value = arp ? own_mac[39:32] : 8'h11;
+      24:                                    value = arp ? own_mac[31:24] : header_checksum[15:8];
+      25:                                    value = arp ? own_mac[23:16] : header_checksum[7:0];
+      26:                                    value = arp ? own_mac[15:8] : own_ip[31:24];
+      27:                                    value = arp ? own_mac[7:0] : own_ip[23:16];
+      28:                                    value = arp ? own_ip[31:24] : own_ip[15:8];
+      29:                                    value = arp ? own_ip[23:16] : own_ip[7:0];
+      30:                                    value = arp ? own_ip[15:8] : peer_ip[31:24];
+      31:                                    value = arp ? own_ip[7:0] : peer_ip[23:16];
+      32:                                    value = arp ? peer_mac[47:40] : peer_ip[15:8];
+      33:                                    value = arp ? peer_mac[39:32] : peer_ip[7:0];
+      34:                                    value = arp ? peer_mac[31:24] : own_port[15:8];
+      35:                                    value = arp ? peer_mac[23:16] : own_port[7:0];
+      36:                                    value = arp ? peer_mac[15:8] : peer_port[15:8];
+      37:                                    value = arp ? peer_mac[7:0] : peer_port[7:0];
+      38:                                    value = arp ? peer_ip[31:24] : udp_total[15:8];
+      39:                                    value = arp ? peer_ip[23:16] : udp_total[7:0];
+      40:                                    value = arp ? peer_ip[15:8] : 8'h00;
+      41:                                    value = arp ? peer_ip[7:0] : 8'h00;
+      42, 43, 44, 45:               value = reply_seq[8 * (45 - number) +: 8];
+      46:                                    value = reply_op;
+      47:                                    value = reply_status;
+      48:                                    value = reply_len[15:8];
+      49:                                    value = reply_len[7:0];
+      50, 51, 52, 53:               value = reply_addr[8 * (53 - number) +: 8];
+      default:                                  value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (at_prepare_clear) header_token <= 54'd1;
+    else if (load_byte)   header_token <= header_token << 1;
+  end
 
   always_comb begin
     header_byte = 8'h00;
-    case (i)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       header_byte = peer_mac[8 * (5 - i) +: 8];
-      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     header_byte = own_mac[8 * (11 - i) +: 8];
-      6'd12:                                    header_byte = 8'h08;
-      6'd13:                                    header_byte = arp ? 8'h06 : 8'h00;
-      6'd14:                                    header_byte = arp ? 8'h00 : 8'h45;
-      6'd15:                                    header_byte = arp ? 8'h01 : 8'h00;
-      6'd16:                                    header_byte = arp ? 8'h08 : ip_total[15:8];
-      6'd17:                                    header_byte = arp ? 8'h00 : ip_total[7:0];
-      6'd18:                                    header_byte = arp ? 8'h06 : 8'h00;
-      6'd19:                                    header_byte = arp ? 8'h04 : 8'h00;
-      6'd20:                                    header_byte = arp ? 8'h00 : 8'h40;
-      6'd21:                                    header_byte = arp ? 8'h02 : 8'h00;
-      6'd22:                                    header_byte = arp ? own_mac[47:40] : 8'h40;
-      6'd23:                                    header_byte = arp ? own_mac[39:32] : 8'h11;
-      6'd24:                                    header_byte = arp ? own_mac[31:24] : header_checksum[15:8];
-      6'd25:                                    header_byte = arp ? own_mac[23:16] : header_checksum[7:0];
-      6'd26:                                    header_byte = arp ? own_mac[15:8] : own_ip[31:24];
-      6'd27:                                    header_byte = arp ? own_mac[7:0] : own_ip[23:16];
-      6'd28:                                    header_byte = arp ? own_ip[31:24] : own_ip[15:8];
-      6'd29:                                    header_byte = arp ? own_ip[23:16] : own_ip[7:0];
-      6'd30:                                    header_byte = arp ? own_ip[15:8] : peer_ip[31:24];
-      6'd31:                                    header_byte = arp ? own_ip[7:0] : peer_ip[23:16];
-      6'd32:                                    header_byte = arp ? peer_mac[47:40] : peer_ip[15:8];
-      6'd33:                                    header_byte = arp ? peer_mac[39:32] : peer_ip[7:0];
-      6'd34:                                    header_byte = arp ? peer_mac[31:24] : own_port[15:8];
-      6'd35:                                    header_byte = arp ? peer_mac[23:16] : own_port[7:0];
-      6'd36:                                    header_byte = arp ? peer_mac[15:8] : peer_port[15:8];
-      6'd37:                                    header_byte = arp ? peer_mac[7:0] : peer_port[7:0];
-      6'd38:                                    header_byte = arp ? peer_ip[31:24] : udp_total[15:8];
-      6'd39:                                    header_byte = arp ? peer_ip[23:16] : udp_total[7:0];
-      6'd40:                                    header_byte = arp ? peer_ip[15:8] : 8'h00;
-      6'd41:                                    header_byte = arp ? peer_ip[7:0] : 8'h00;
-      6'd42, 6'd43, 6'd44, 6'd45:               header_byte = reply_seq[8 * (45 - i) +: 8];
-      6'd46:                                    header_byte = reply_op;
-      6'd47:                                    header_byte = reply_status;
-      6'd48:                                    header_byte = reply_len[15:8];
-      6'd49:                                    header_byte = reply_len[7:0];
-      6'd50, 6'd51, 6'd52, 6'd53:               header_byte = reply_addr[8 * (53 - i) +: 8];
-      default:                                  header_byte = 8'h00;
-    endcase
+    for (int number = 0; number < 54; number++)
+      header_byte = header_byte | ({8{header_token[number]}} & header_field(number));
   end
 
   // pick the candidates, then the byte, a register stage apart
@@ -1229,7 +1267,12 @@ module host_engine
   logic       flags_partial;
   logic [7:0] flags_partial_mask;
 
-  assign flags_byte    = byte_index[3:0] + 4'd10;
+  // the pointer plus 10, counted alongside it
+  always_ff @(posedge clk) begin
+    if (at_prepare_clear) flags_byte <= 4'd10;
+    else if (load_byte)   flags_byte <= flags_byte + 1'b1;
+  end
+
   assign flags_full    = control.step[7] || flags_byte < control.step[6:3];
   assign flags_partial = !control.step[7] && flags_byte == control.step[6:3];
 
@@ -1244,7 +1287,7 @@ module host_engine
     logic flag_memory [16];
 
     always_ff @(posedge clk) begin
-      if (flag_write && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
+      if (flag_line[2] && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
     end
 
     assign flags_read[column]  = flag_memory[flags_byte];
@@ -1275,20 +1318,15 @@ module host_engine
   logic [7:0] byte_ahead;
   logic [7:0] byte_later;
 
-  // Words are read three cycles before their first byte is picked, which is
-  // two bytes after the one on offer. The address follows the byte pointer
-  // a cycle ahead, and the word is taken when the pointer's low bits are 5
-  // (data starts at byte 54 or 70).
-  logic [11:0] word_offset;
-  logic [6:0]  word_index;
-  logic        send_slot;
-
-  assign word_offset = byte_pointer - (send_block ? 12'd65 : 12'd49);
-  assign word_index  = 7'(word_offset >> 3);
+  // Words are read five cycles before they are taken, which is when the
+  // pointer's low bits are 5 (data starts at byte 54 or 70). Word k is
+  // therefore read from pointer 48 + 8 k of a reply and 64 + 8 k of a block
+  // datagram, and the base takes off the pointer's whole words below those.
+  logic [7:0] send_base;
 
   always_ff @(posedge clk) begin
-    if (at_prepare) send_slot <= control.slot;
-    send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
+    if (at_prepare) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, control.slot, 6'd2} - 8'd6;
+    send_address <= send_base + byte_pointer[10:3];
   end
 
   always_ff @(posedge clk) begin
@@ -1345,7 +1383,7 @@ module host_engine
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], store_decoded[65:64],
-                    fill_decoded[63:0], checksum_high, request_len[15:14]};
+                    checksum_high, request_len[15:14]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

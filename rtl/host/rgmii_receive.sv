@@ -24,24 +24,32 @@ module rgmii_receive
   output logic        vote_mismatch
 );
 
-  localparam logic [2:0] IDLE     = 3'd0;
-  localparam logic [2:0] PREAMBLE = 3'd1;
-  localparam logic [2:0] DATA     = 3'd2;
-  localparam logic [2:0] DISCARD  = 3'd3;
-  localparam logic [2:0] SETTLE   = 3'd4;
-  localparam logic [2:0] FINISH   = 3'd5;
+  // states, one hot: each name is the index of its state bit
+  localparam int IDLE     = 0;
+  localparam int PREAMBLE = 1;
+  localparam int DATA     = 2;
+  localparam int DISCARD  = 3;
+  localparam int SETTLE   = 4;
+  localparam int FINISH   = 5;
+
+  function automatic logic [5:0] enter(input int state);
+    return 6'(1) << state;
+  endfunction
 
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb20e3;
   localparam int          MIN_FRAME   = 64;
 
+  // The count starts from zero with every frame, so filled and long_enough
+  // are set the first time its low bits reach 3 and MIN_FRAME - 1.
   typedef struct packed {
-    logic [2:0]  state;
+    logic [5:0]  state;
     logic [11:0] count;
     logic        overflow;
     logic        error;
     logic        filled;
     logic        long_enough;
     logic [1:0]  preamble;
+    logic        preamble_done;
   } receive_t;
 
   localparam int W = $bits(receive_t);
@@ -90,7 +98,7 @@ module rgmii_receive
     receive_t nxt;
     logic     ends_good;
 
-    tmr_reg #(.WIDTH(W), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE(W'(1) << (W - 6)), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -107,20 +115,19 @@ module rgmii_receive
       copy_overflow[k] = 1'b0;
       copy_shift[k]    = 1'b0;
       copy_length[k]   = {4'd0, cur.count - 12'd4};
-      case (cur.state)
-        IDLE: begin
-          if (in_valid) begin
-            nxt.state    = in_preamble ? PREAMBLE : DISCARD;
-            nxt.preamble = 2'd1;
-          end
+      unique case (1'b1)
+        cur.state[IDLE]: begin
+          nxt.preamble      = 2'd1;
+          nxt.preamble_done = 1'b0;
+          if (in_valid) nxt.state = in_preamble ? enter(PREAMBLE) : enter(DISCARD);
         end
         // The SFD is taken after three preamble bytes at least, so the FIFO
         // has finished the previous commit when the next frame opens.
-        PREAMBLE: begin
+        cur.state[PREAMBLE]: begin
           if (!in_valid) begin
-            nxt.state = IDLE;
-          end else if (in_sfd && cur.preamble == 2'd3) begin
-            nxt.state       = DATA;
+            nxt.state = enter(IDLE);
+          end else if (in_sfd && cur.preamble_done) begin
+            nxt.state       = enter(DATA);
             nxt.count       = '0;
             nxt.overflow    = 1'b0;
             nxt.error       = in_error;
@@ -128,38 +135,40 @@ module rgmii_receive
             nxt.long_enough = 1'b0;
             copy_open[k] = 1'b1;
           end else if (in_preamble) begin
-            if (cur.preamble != 2'd3) nxt.preamble = cur.preamble + 1'b1;
+            if (!cur.preamble_done) nxt.preamble = cur.preamble + 1'b1;
+            if (cur.preamble == 2'd2) nxt.preamble_done = 1'b1;
           end else begin
-            nxt.state = DISCARD;
+            nxt.state = enter(DISCARD);
           end
         end
-        DATA: begin
+        cur.state[DATA]: begin
           if (in_valid) begin
             copy_shift[k] = 1'b1;
             // A frame long enough to wrap the count has overflowed the FIFO.
             nxt.count = cur.count + 1'b1;
-            if (cur.count == 12'd3) nxt.filled = 1'b1;
-            if (cur.count == 12'(MIN_FRAME - 1)) nxt.long_enough = 1'b1;
+            if (cur.count[1:0] == 2'd3) nxt.filled = 1'b1;
+            if (cur.count[5:0] == 6'(MIN_FRAME - 1)) nxt.long_enough = 1'b1;
             if (in_error) nxt.error = 1'b1;
             if (cur.filled) begin
               if (fifo_ready) copy_write[k] = 1'b1;
               else            nxt.overflow  = 1'b1;
             end
           end else begin
-            nxt.state = SETTLE;
+            nxt.state = enter(SETTLE);
           end
         end
         // wait for the last byte to pass the CRC register
-        SETTLE: nxt.state = FINISH;
+        cur.state[SETTLE]: nxt.state = enter(FINISH);
         // judge the frame on the registered CRC match
-        FINISH: begin
-          nxt.state        = IDLE;
+        cur.state[FINISH]: begin
+          nxt.state        = enter(IDLE);
           copy_commit[k]   = ends_good;
           copy_good[k]     = ends_good;
           copy_overflow[k] = cur.overflow;
           copy_bad[k]      = !ends_good && !cur.overflow;
         end
-        default: if (!in_valid) nxt.state = IDLE;
+        cur.state[DISCARD]: if (!in_valid) nxt.state = enter(IDLE);
+        default: nxt.state = enter(IDLE);
       endcase
     end
   end

@@ -19,20 +19,29 @@ module rgmii_transmit
   output logic       vote_mismatch
 );
 
-  localparam logic [2:0] IDLE     = 3'd0;
-  localparam logic [2:0] PREAMBLE = 3'd1;
-  localparam logic [2:0] DATA     = 3'd2;
-  localparam logic [2:0] PAD      = 3'd3;
-  localparam logic [2:0] FCS      = 3'd4;
-  localparam logic [2:0] GAP      = 3'd5;
+  // states, one hot: each name is the index of its state bit
+  localparam int IDLE     = 0;
+  localparam int PREAMBLE = 1;
+  localparam int DATA     = 2;
+  localparam int PAD      = 3;
+  localparam int FCS      = 4;
+  localparam int GAP      = 5;
+
+  function automatic logic [5:0] enter(input int state);
+    return 6'(1) << state;
+  endfunction
 
   // 60 bytes before the check sequence, 12 byte times of gap
   localparam logic [10:0] MIN_DATA = 11'd60;
-  localparam logic [10:0] GAP_TIME = 11'd12;
+  localparam logic [3:0]  GAP_LAST = 4'd11;
 
+  // Every state counts from zero, and DATA and PAD count on together, so
+  // each end test looks only at the low bits. reached is set from the
+  // sixtieth byte on and stays set, so the count may wrap in a long frame.
   typedef struct packed {
-    logic [2:0]  state;
+    logic [5:0]  state;
     logic [10:0] count;
+    logic        reached;
   } transmit_t;
 
   localparam int W = $bits(transmit_t);
@@ -49,7 +58,7 @@ module rgmii_transmit
     transmit_t nxt;
     logic [7:0] fcs_byte;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE({IDLE, 11'd0}), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 11'd0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -65,62 +74,59 @@ module rgmii_transmit
     end
 
     always_comb begin
-      nxt               = cur;
-      copy_enable[k]    = 1'b0;
-      copy_byte[k]      = 8'h00;
-      copy_sent[k]      = 1'b0;
-      case (cur.state)
-        IDLE: begin
-          if (frame_valid) begin
-            nxt.state = PREAMBLE;
-            nxt.count = '0;
-          end
+      nxt            = cur;
+      nxt.count      = cur.count + 1'b1;
+      copy_enable[k] = 1'b0;
+      copy_byte[k]   = 8'h00;
+      copy_sent[k]   = 1'b0;
+      unique case (1'b1)
+        cur.state[IDLE]: begin
+          nxt.count   = '0;
+          nxt.reached = 1'b0;
+          if (frame_valid) nxt.state = enter(PREAMBLE);
         end
-        PREAMBLE: begin
-          copy_enable[k]    = 1'b1;
-          copy_byte[k]      = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
-          nxt.count         = cur.count + 1'b1;
+        cur.state[PREAMBLE]: begin
+          copy_enable[k] = 1'b1;
+          copy_byte[k]   = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
           if (cur.count[2:0] == 3'd7) begin
-            nxt.state = DATA;
+            nxt.state = enter(DATA);
             nxt.count = '0;
           end
         end
-        DATA: begin
-          copy_enable[k]   = 1'b1;
-          copy_byte[k]     = frame_data;
-          if (cur.count != 11'h7ff) nxt.count = cur.count + 1'b1;
+        cur.state[DATA]: begin
+          copy_enable[k] = 1'b1;
+          copy_byte[k]   = frame_data;
+          if (cur.count[5:0] == 6'(MIN_DATA - 2)) nxt.reached = 1'b1;
           if (frame_last) begin
-            if (cur.count + 1'b1 < MIN_DATA) begin
-              nxt.state = PAD;
-            end else begin
-              nxt.state = FCS;
+            if (cur.reached) begin
+              nxt.state = enter(FCS);
               nxt.count = '0;
+            end else begin
+              nxt.state = enter(PAD);
             end
           end
         end
-        PAD: begin
-          copy_enable[k]   = 1'b1;
-          nxt.count        = cur.count + 1'b1;
-          if (cur.count + 1'b1 == MIN_DATA) begin
-            nxt.state = FCS;
+        cur.state[PAD]: begin
+          copy_enable[k] = 1'b1;
+          if (cur.count[5:0] == 6'(MIN_DATA - 2)) nxt.reached = 1'b1;
+          if (cur.reached) begin
+            nxt.state = enter(FCS);
             nxt.count = '0;
           end
         end
-        FCS: begin
+        cur.state[FCS]: begin
           copy_enable[k] = 1'b1;
           copy_byte[k]   = fcs_byte;
-          nxt.count      = cur.count + 1'b1;
           if (cur.count[1:0] == 2'd3) begin
-            nxt.state    = GAP;
+            nxt.state    = enter(GAP);
             nxt.count    = '0;
             copy_sent[k] = 1'b1;
           end
         end
-        GAP: begin
-          nxt.count = cur.count + 1'b1;
-          if (cur.count + 1'b1 == GAP_TIME) nxt.state = IDLE;
+        cur.state[GAP]: begin
+          if (cur.count[3:0] == GAP_LAST) nxt.state = enter(IDLE);
         end
-        default: nxt.state = IDLE;
+        default: nxt.state = enter(IDLE);
       endcase
     end
   end
@@ -137,9 +143,9 @@ module rgmii_transmit
       crc_take  <= 1'b0;
       crc_data  <= 1'b0;
     end else begin
-      crc_clear <= gen_copy[0].nxt.state == IDLE || gen_copy[0].nxt.state == PREAMBLE;
-      crc_take  <= gen_copy[0].nxt.state == DATA || gen_copy[0].nxt.state == PAD;
-      crc_data  <= gen_copy[0].nxt.state == DATA;
+      crc_clear <= gen_copy[0].nxt.state[IDLE] || gen_copy[0].nxt.state[PREAMBLE];
+      crc_take  <= gen_copy[0].nxt.state[DATA] || gen_copy[0].nxt.state[PAD];
+      crc_data  <= gen_copy[0].nxt.state[DATA];
     end
   end
 
@@ -164,7 +170,7 @@ module rgmii_transmit
   // enables start at a flip-flop.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) frame_ready <= 1'b0;
-    else     frame_ready <= gen_copy[0].nxt.state == DATA;
+    else     frame_ready <= gen_copy[0].nxt.state[DATA];
   end
 
   assign frame_sent    = copy_sent[0];
