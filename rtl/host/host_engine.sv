@@ -172,7 +172,6 @@ module host_engine
   logic        arp_fields_ok;
   logic        ip_fields_ok;
   logic        damaged;
-  logic [15:0] checksum;
   logic [7:0]  checksum_high;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
@@ -234,8 +233,6 @@ module host_engine
   logic        parse_valid;
   logic        parse_first;
   logic        parse_frame;
-  logic        parse_near;
-  logic [5:0]  parse_position;
   logic [7:0]  parse_byte;
   logic        parse_damaged;
 
@@ -277,14 +274,7 @@ module host_engine
     end
   end
 
-  // checks on the parsed request
-  logic        request_ok;
-  logic        arp_ok;
-  logic [15:0] payload_bytes;
-  logic [7:0]  op_status;
-  logic [7:0]  op_words;
-
-  // the checks a cycle later, for the copies to decide on
+  // checks on the parsed request, registered for the copies
   logic        arp_ok_q;
   logic        request_ok_q;
   logic        block_count_q;
@@ -294,62 +284,6 @@ module host_engine
   logic        op_write;
   logic        op_block;
   logic        op_status_read;
-
-  assign payload_bytes = udp_length - 16'd8;
-
-  assign arp_ok = ethertype == ETHERTYPE_ARP && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
-
-  // A request needs an IPv4 header without options, the own addresses, a
-  // good header checksum and a UDP length that matches the IP length.
-  assign request_ok = ethertype == ETHERTYPE_IPV4 && to_own_mac && ip_fields_ok && !damaged
-                   && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
-                   && udp_length == ip_length - 16'd20;
-
-  // The length and address checks are registered before the status is
-  // picked, so the status is two cycles behind the fields. It is read only
-  // in DECIDE, which follows the settle cycles and the two CLASSIFY cycles.
-  logic register_length_bad;
-  logic register_address_bad;
-  logic block_length_bad;
-  logic block_address_bad;
-  logic status_length_bad;
-
-  always_ff @(posedge clk) begin
-    register_length_bad  <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
-                            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00}
-                                                                            : 16'd12);
-    register_address_bad <= request_addr[31:16] != 16'd0
-                            || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000;
-    block_length_bad     <= request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
-                            || request_count > 32'(SDRAM_WORDS);
-    block_address_bad    <= request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS);
-    status_length_bad    <= request_len != 16'd0 || payload_bytes != 16'd12;
-  end
-
-  // status and register count of an executed request
-  always_comb begin
-    op_words  = request_len[7:0];
-    op_status = STATUS_OK;
-    case (request_op)
-      OP_READ_REG, OP_WRITE_REG: begin
-        if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
-        else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
-      end
-      OP_READ_BLOCK: begin
-        op_words = 8'd0;
-        if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
-        else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
-      end
-      OP_STATUS: begin
-        op_words = 8'd8;
-        if (status_length_bad) op_status = STATUS_BAD_LENGTH;
-      end
-      default: begin
-        op_words  = 8'd0;
-        op_status = STATUS_BAD_OP;
-      end
-    endcase
-  end
 
   // Each copy decides from its vote, from registered inputs and from
   // compares that are held a cycle ahead, either in the copy (bytes left,
@@ -465,7 +399,7 @@ module host_engine
             nxt.left      = frame_rest;
             nxt.left_zero = 1'b0;
           end
-          if (cur.part == 3'd4) begin
+          if (cur.part == 3'd6) begin
             nxt.state = enter(cur.counted ? S_CLASSIFY : S_CHECK);
             nxt.part  = '0;
           end
@@ -565,7 +499,7 @@ module host_engine
         // pop the four data bytes, the last arrives with the access
         cur.state[S_WRITE_DATA]: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd6) begin
+          if (cur.part == 3'd7) begin
             copy_access[k] = 1'b1;
             nxt.state      = enter(S_WAIT);
           end else if (!cur.part[2]) begin
@@ -818,16 +752,13 @@ module host_engine
   endfunction
 
   // The pop reaches the FIFO through a register, and the byte arrives three
-  // cycles after the pop was decided. Each pop's position in the frame is
-  // carried alongside until then, and both are registered for the parse.
-  logic [5:0]       position;
+  // cycles after the pop was decided. Each pop's index is carried alongside
+  // until then, and decoded into the parse steps as the byte is registered.
   logic             parse_second;
   logic             wdata_take;
   logic [2:0]       pop_line_valid;
-  logic [2:0]       wdata_line;
-  logic [2:0][9:0]  pop_line;
-
-  assign position = control.index - 6'(F);
+  logic [3:0]       wdata_line;
+  logic [2:0][5:0]  pop_line;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -835,11 +766,11 @@ module host_engine
       wdata_line     <= '0;
     end else begin
       pop_line_valid <= {pop_line_valid[1:0], copy_parse[0]};
-      wdata_line     <= {wdata_line[1:0], copy_take_wdata[0]};
+      wdata_line     <= {wdata_line[2:0], copy_take_wdata[0]};
     end
   end
 
-  assign wdata_take = wdata_line[2];
+  assign wdata_take = wdata_line[3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) parse_valid <= 1'b0;
@@ -847,14 +778,92 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    pop_line <= {pop_line[1:0], {control.index == 6'd0, control.index == 6'd1, control.index >= 6'(F),
-                                 control.index >= 6'(F), position}};
+    pop_line <= {pop_line[1:0], control.index};
   end
 
+  function automatic logic in_field(input logic [5:0] index, input int first, input int count);
+    return int'(index) >= F + first && int'(index) < F + first + count;
+  endfunction
+
+  // parse steps of the byte, by frame position (index less F)
+  logic       check_mac;
+  logic       check_arp;
+  logic       check_ip;
+  logic       check_flags;
+  logic       take_peer_mac;
+  logic       take_ethertype;
+  logic       take_ip_length;
+  logic       take_peer_ip;
+  logic       take_peer_ip_arp;
+  logic       take_peer_port;
+  logic       take_udp_length;
+  logic       take_sum_high;
+  logic       take_sum_low;
+  logic       take_seq;
+  logic       take_op;
+  logic       take_len;
+  logic       take_addr;
+  logic       take_count;
+  logic [7:0] expect_arp;
+  logic [7:0] expect_ip;
+
+  // bytes the checks expect: the own addresses and the fixed header fields
+  function automatic logic [7:0] expected_ip(input logic [5:0] index);
+    logic [7:0] value;
+    value = 8'h00;
+    case (int'(index) - F)
+      0, 1, 2, 3, 4, 5: value = own_mac[8 * (5 - (int'(index) - F)) +: 8];
+      14:               value = 8'h45;
+      23:               value = 8'h11;
+      30, 31, 32, 33:   value = own_ip[8 * (33 - (int'(index) - F)) +: 8];
+      36, 37:           value = own_port[8 * (37 - (int'(index) - F)) +: 8];
+      default:          value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
+  // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
+  function automatic logic [7:0] expected_arp(input logic [5:0] index);
+    logic [7:0] value;
+    value = 8'h00;
+    case (int'(index) - F)
+      15, 21:         value = 8'h01;
+      16:             value = 8'h08;
+      18:             value = 8'h06;
+      19:             value = 8'h04;
+      38, 39, 40, 41: value = own_ip[8 * (41 - (int'(index) - F)) +: 8];
+      default:        value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
   always_ff @(posedge clk) begin
-    {parse_first, parse_second, parse_frame, parse_near, parse_position} <= pop_line[2];
-    parse_byte    <= rx_data;
-    parse_damaged <= rx_damaged;
+    parse_first      <= pop_line[2] == 6'd0;
+    parse_second     <= pop_line[2] == 6'd1;
+    parse_frame      <= pop_line[2] >= 6'(F);
+    check_mac        <= in_field(pop_line[2], 0, 6);
+    check_arp        <= in_field(pop_line[2], 14, 8) || in_field(pop_line[2], 38, 4);
+    check_ip         <= in_field(pop_line[2], 14, 1) || in_field(pop_line[2], 21, 1) || in_field(pop_line[2], 23, 1)
+                     || in_field(pop_line[2], 30, 4) || in_field(pop_line[2], 36, 2);
+    check_flags      <= in_field(pop_line[2], 20, 1);
+    take_peer_mac    <= in_field(pop_line[2], 6, 6);
+    take_ethertype   <= in_field(pop_line[2], 12, 2);
+    take_ip_length   <= in_field(pop_line[2], 16, 2);
+    take_peer_ip     <= in_field(pop_line[2], 26, 4);
+    take_peer_ip_arp <= in_field(pop_line[2], 28, 4);
+    take_peer_port   <= in_field(pop_line[2], 34, 2);
+    take_udp_length  <= in_field(pop_line[2], 38, 2);
+    take_sum_high    <= in_field(pop_line[2], 14, 20) && !pop_line[2][0];
+    take_sum_low     <= in_field(pop_line[2], 14, 20) && pop_line[2][0];
+    take_seq         <= in_field(pop_line[2], 42, 4);
+    take_op          <= in_field(pop_line[2], 46, 1);
+    take_len         <= in_field(pop_line[2], 48, 2);
+    take_addr        <= in_field(pop_line[2], 50, 4);
+    take_count       <= in_field(pop_line[2], 54, 4);
+    expect_ip        <= expected_ip(pop_line[2]);
+    expect_arp       <= expected_arp(pop_line[2]);
+    parse_byte       <= rx_data;
+    parse_damaged    <= rx_damaged;
   end
 
   // frame length from the two bytes ahead of the frame
@@ -869,16 +878,12 @@ module host_engine
     frame_rest <= {1'b0, frame_length} - 12'd54;
   end
 
-  function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
-    return near && int'(position_now) >= first && int'(position_now) < first + count;
-  endfunction
+  // parse the received bytes
+  logic [7:0]  b;
+  logic [19:0] checksum_sum;
+  logic        ethertype_arp;
+  logic        ethertype_ipv4;
 
-  // parse the received bytes by position
-  logic [5:0] p;
-  logic       n;
-  logic [7:0] b;
-  assign p = parse_position;
-  assign n = parse_near;
   assign b = parse_byte;
 
   always_ff @(posedge clk) begin
@@ -889,79 +894,142 @@ module host_engine
         arp_fields_ok <= 1'b1;
         ip_fields_ok  <= 1'b1;
         damaged       <= 1'b0;
-        checksum      <= '0;
+        checksum_sum  <= '0;
       end
       if (parse_damaged && parse_frame) damaged <= 1'b1;
 
-      // Ethernet header
-      if (at(n, p, 0, 6)) begin
-        if (b != own_mac[8 * (5 - p[2:0]) +: 8]) to_own_mac <= 1'b0;
-        if (b != 8'hff) to_broadcast <= 1'b0;
-      end
-      if (at(n, p, 6, 6)) peer_mac <= {peer_mac[39:0], b};
-      if (at(n, p, 12, 2)) ethertype <= {ethertype[7:0], b};
+      if (check_mac && b != expect_ip) to_own_mac <= 1'b0;
+      if (check_mac && b != 8'hff) to_broadcast <= 1'b0;
+      if (check_arp && b != expect_arp) arp_fields_ok <= 1'b0;
+      if (check_ip && b != expect_ip) ip_fields_ok <= 1'b0;
+      // IPv4 without options or fragments
+      if (check_flags && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
 
-      // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
-      if (n) begin
-        case (p)
-          6'd14, 6'd17, 6'd20: if (b != 8'h00) arp_fields_ok <= 1'b0;
-          6'd15, 6'd21:        if (b != 8'h01) arp_fields_ok <= 1'b0;
-          6'd16:               if (b != 8'h08) arp_fields_ok <= 1'b0;
-          6'd18:               if (b != 8'h06) arp_fields_ok <= 1'b0;
-          6'd19:               if (b != 8'h04) arp_fields_ok <= 1'b0;
-          default: ;
-        endcase
-      end
-      if (at(n, p, 38, 4) && b != own_ip[8 * (41 - p) +: 8]) arp_fields_ok <= 1'b0;
+      if (take_peer_mac) peer_mac <= {peer_mac[39:0], b};
+      if (take_ethertype) ethertype <= {ethertype[7:0], b};
+      if (take_ip_length) ip_length <= {ip_length[7:0], b};
+      // an ARP sender's IP address is at 28
+      if (ethertype_arp ? take_peer_ip_arp : take_peer_ip) peer_ip <= {peer_ip[23:0], b};
+      if (take_peer_port) peer_port <= {peer_port[7:0], b};
+      if (take_udp_length) udp_length <= {udp_length[7:0], b};
 
-      // IPv4 without options or fragments, UDP to the own port
-      if (at(n, p, 14, 1) && b != 8'h45) ip_fields_ok <= 1'b0;
-      if (at(n, p, 16, 2)) ip_length <= {ip_length[7:0], b};
-      if (at(n, p, 20, 1) && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
-      if (at(n, p, 21, 1) && b != 8'h00) ip_fields_ok <= 1'b0;
-      if (at(n, p, 23, 1) && b != 8'h11) ip_fields_ok <= 1'b0;
-      if (at(n, p, 30, 4) && b != own_ip[8 * (33 - p) +: 8]) ip_fields_ok <= 1'b0;
-      if (at(n, p, 36, 2) && b != own_port[8 * (37 - p) +: 8]) ip_fields_ok <= 1'b0;
-
-      // the sender's addresses; an ARP sender's IP address is at 28
-      if (ethertype == ETHERTYPE_ARP) begin
-        if (at(n, p, 28, 4)) peer_ip <= {peer_ip[23:0], b};
-      end else begin
-        if (at(n, p, 26, 4)) peer_ip <= {peer_ip[23:0], b};
-      end
-      if (at(n, p, 34, 2)) peer_port <= {peer_port[7:0], b};
-      if (at(n, p, 38, 2)) udp_length <= {udp_length[7:0], b};
-
-      // ones' complement sum of the IP header
-      if (at(n, p, 14, 20)) begin
-        if (!p[0]) checksum_high <= b;
-        else       checksum <= ones_add(checksum, {checksum_high, b});
-      end
+      // The IP header's words are added without their carries, which are
+      // folded in after the header.
+      if (take_sum_high) checksum_high <= b;
+      if (take_sum_low)  checksum_sum  <= checksum_sum + {4'd0, checksum_high, b};
 
       // request header and the block count
-      if (at(n, p, 42, 4)) request_seq <= {request_seq[23:0], b};
-      if (at(n, p, 46, 1)) request_op <= b;
-      if (at(n, p, 48, 2)) request_len <= {request_len[7:0], b};
-      if (at(n, p, 50, 4)) request_addr <= {request_addr[23:0], b};
-      if (at(n, p, 54, 4)) request_count <= {request_count[23:0], b};
+      if (take_seq) request_seq <= {request_seq[23:0], b};
+      if (take_op) request_op <= b;
+      if (take_len) request_len <= {request_len[7:0], b};
+      if (take_addr) request_addr <= {request_addr[23:0], b};
+      if (take_count) request_count <= {request_count[23:0], b};
     end
   end
 
-  // checks for the copies, a cycle behind the fields, with the end of the
-  // IP datagram added up a cycle before its compare
+  // The checks run over three registered steps: the fields' sums and
+  // compares, then each check, then what the copies read. Each result is
+  // ready at least a cycle before CHECK and two before DECIDE.
+  logic [16:0] checksum_fold;
+  logic [15:0] checksum_total;
+  logic        checksum_ok;
+  logic [15:0] payload_bytes;
+  logic [15:0] write_payload;
+  logic [15:0] udp_expected;
   logic [11:0] ip_end;
+  logic        ip_length_ok;
+  logic        length_zero;
+  logic        length_over;
+  logic        address_high;
+  logic [16:0] register_end;
+  logic [31:0] block_end;
+  logic        block_start_bad;
+  logic        count_bad;
+  logic        op_read;
+  logic        op_known;
 
   always_ff @(posedge clk) begin
-    ip_end        <= 12'(F + 14) + {1'b0, ip_length[10:0]};
-    arp_ok_q      <= arp_ok;
-    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= frame_end;
-    block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
-    op_write       <= request_op == OP_WRITE_REG;
-    op_block       <= request_op == OP_READ_BLOCK;
-    op_status_read <= request_op == OP_STATUS;
-    op_status_q    <= op_status[2:0];
-    op_failed      <= op_status != STATUS_OK;
-    op_words_last  <= op_words - 8'd1;
+    checksum_fold   <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+    checksum_total  <= checksum_fold[15:0] + {15'd0, checksum_fold[16]};
+    checksum_ok     <= checksum_total == 16'hffff;
+    ethertype_arp   <= ethertype == ETHERTYPE_ARP;
+    ethertype_ipv4  <= ethertype == ETHERTYPE_IPV4;
+    payload_bytes   <= udp_length - 16'd8;
+    write_payload   <= 16'd12 + {request_len[13:0], 2'b00};
+    udp_expected    <= ip_length - 16'd20;
+    ip_end          <= 12'(F + 14) + {1'b0, ip_length[10:0]};
+    ip_length_ok    <= ip_length >= 16'd40 && ip_length < 16'd2048;
+    length_zero     <= request_len == 16'd0;
+    length_over     <= request_len > 16'(REGISTER_WORDS);
+    address_high    <= request_addr[31:16] != 16'd0;
+    register_end    <= {1'b0, request_addr[15:0]} + {1'b0, request_len};
+    block_end       <= request_addr + request_count;
+    block_start_bad <= request_addr >= 32'(SDRAM_WORDS);
+    count_bad       <= request_count == 32'd0 || request_count > 32'(SDRAM_WORDS);
+    op_read         <= request_op == OP_READ_REG;
+    op_write        <= request_op == OP_WRITE_REG;
+    op_block        <= request_op == OP_READ_BLOCK;
+    op_status_read  <= request_op == OP_STATUS;
+  end
+
+  assign op_known = op_read || op_write || op_block || op_status_read;
+
+  // A request needs an IPv4 header without options, the own addresses, a
+  // good header checksum and a UDP length that matches the IP length.
+  logic request_fields_ok;
+  logic arp_request;
+  logic payload_short;
+  logic payload_block;
+  logic register_length_bad;
+  logic register_address_bad;
+  logic block_length_bad;
+  logic block_address_bad;
+  logic status_length_bad;
+
+  always_ff @(posedge clk) begin
+    request_fields_ok    <= ethertype_ipv4 && to_own_mac && ip_fields_ok && !damaged && checksum_ok
+                            && ip_length_ok && udp_length == udp_expected && ip_end <= frame_end;
+    arp_request          <= ethertype_arp && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
+    payload_short        <= payload_bytes < 16'd12;
+    payload_block        <= payload_bytes >= 16'd16;
+    register_length_bad  <= length_zero || length_over || payload_bytes != (op_write ? write_payload : 16'd12);
+    register_address_bad <= address_high || register_end > 17'h10000;
+    block_length_bad     <= !length_zero || payload_bytes != 16'd16 || count_bad;
+    block_address_bad    <= block_start_bad || block_end > 32'(SDRAM_WORDS);
+    status_length_bad    <= !length_zero || payload_bytes != 16'd12;
+  end
+
+  // status and register count of an executed request
+  logic [7:0] op_status;
+  logic [7:0] op_words;
+
+  always_comb begin
+    op_words  = request_len[7:0];
+    op_status = STATUS_OK;
+    if (op_read || op_write) begin
+      if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
+      else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
+    end else if (op_block) begin
+      op_words = 8'd0;
+      if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
+      else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
+    end else if (op_status_read) begin
+      op_words = 8'd8;
+      if (status_length_bad) op_status = STATUS_BAD_LENGTH;
+    end
+    if (!op_known) begin
+      op_words  = 8'd0;
+      op_status = STATUS_BAD_OP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arp_ok_q      <= arp_request;
+    request_ok_q  <= request_fields_ok && !payload_short;
+    block_count_q <= op_block && payload_block;
+    op_status_q   <= op_status[2:0];
+    op_failed     <= op_status != STATUS_OK;
+    op_words_last <= op_words - 8'd1;
   end
 
   // The sequence distance is taken a cycle before its compares, and both
@@ -976,8 +1044,9 @@ module host_engine
     step_final        <= control.step == op_words_last;
   end
 
+  // data bytes of a write, a cycle after the parse registered them
   always_ff @(posedge clk) begin
-    if (wdata_take) write_data <= {write_data[23:0], rx_data};
+    if (wdata_take) write_data <= {write_data[23:0], parse_byte};
   end
 
   // register accesses
@@ -985,7 +1054,7 @@ module host_engine
     if (copy_access[0]) begin
       access_address <= op_status_read ? status_address(control.step[2:0])
                                        : request_addr[15:0] + {8'd0, control.step};
-      access_wdata   <= wdata_take ? {write_data[23:0], rx_data} : write_data;
+      access_wdata   <= wdata_take ? {write_data[23:0], parse_byte} : write_data;
       access_write   <= request_op == OP_WRITE_REG;
     end
   end
@@ -1058,6 +1127,13 @@ module host_engine
   end
 
   // readout words: FIFO output a cycle after the read, registered, then written
+  logic [7:0] fill_syndrome;
+  logic       syndrome_zero;
+  logic       syndrome_single;
+  logic [7:0] syndrome_column;
+  logic [2:0] flag_line;
+  logic [6:0] flag_index_line [2];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_valid   <= 1'b0;
@@ -1076,13 +1152,6 @@ module host_engine
   // The uncorrectable flag is found over three registered steps: the
   // syndrome, then whether it is zero, of one bit or matches a data column
   // in each group of eight, then the flag.
-  logic [7:0] fill_syndrome;
-  logic       syndrome_zero;
-  logic       syndrome_single;
-  logic [7:0] syndrome_column;
-  logic [2:0] flag_line;
-  logic [6:0] flag_index_line [2];
-
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
     fill_syndrome   <= secded_syndrome(fill_word);
