@@ -10,6 +10,7 @@ module frame_fifo
   input  logic        wr_open,
   input  logic        wr_en,
   input  logic [7:0]  wr_data,
+  input  logic [4:0]  wr_check,
   input  logic        wr_commit,
   input  logic [15:0] wr_length,
   output logic        wr_ready,
@@ -26,8 +27,9 @@ module frame_fifo
   output logic        rd_vote_mismatch
 );
 
-  localparam int AW = $clog2(DEPTH);
-  localparam int PW = AW + 1;
+  localparam int AW    = $clog2(DEPTH);
+  localparam int PW    = AW + 1;
+  localparam int THIRD = PW / 3;
 
   // A frame is written after two reserved bytes. A commit fills them with the
   // frame length and only then publishes the write pointer, so the reader
@@ -73,11 +75,9 @@ module frame_fifo
   logic [2:0]         rd_mismatch;
   logic [2:0]         copy_ready;
   logic [2:0]         copy_valid;
-  logic [2:0]         copy_write;
   logic [2:0][AW-1:0] copy_write_address;
-  logic [2:0][12:0]   copy_write_word;
+  logic [2:0][AW-1:0] copy_committed;
   logic [2:0][AW-1:0] copy_read_address;
-  logic [15:0]        length_held;
 
   // synchronize every copy of each side's Gray pointer
   for (genvar k = 0; k < 3; k++) begin : gen_sync
@@ -93,7 +93,8 @@ module frame_fifo
     write_t        nxt;
     logic [PW-1:0] read_gray;
     logic [PW-1:0] read_gray_held;
-    logic [PW-1:0] read_upper;
+    logic [PW-1:0] read_top;
+    logic [PW-1:0] read_middle;
     logic [PW-1:0] read_seen;
     logic [PW-1:0] read_limit;
     logic [PW-1:0] used_ahead;
@@ -106,22 +107,26 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
 
-    // Convert the reader's Gray pointer to binary over two registered
-    // stages, the upper half first, then take off the two words in hand. The
-    // reader's pointer is seen four cycles late, which only leaves the room
+    // Convert the reader's Gray pointer to binary over three registered
+    // stages, the top third first, then take off the two words in hand. The
+    // reader's pointer is seen five cycles late, which only leaves the room
     // estimate low.
     always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) begin
         read_gray_held <= '0;
-        read_upper     <= '0;
+        read_top       <= '0;
+        read_middle    <= '0;
         read_seen      <= '0;
         read_limit     <= ~PW'(1);
       end else begin
         read_gray_held <= read_gray;
         for (int i = 0; i < PW; i++)
-          read_upper[i] <= i >= PW / 2 ? ^(read_gray_held >> i) : read_gray_held[i];
+          read_top[i] <= i >= 2 * THIRD ? ^(read_gray_held >> i) : read_gray_held[i];
         for (int i = 0; i < PW; i++)
-          read_seen[i] <= i >= PW / 2 ? read_upper[i] : read_upper[PW / 2] ^ (^(read_upper[PW/2-1:0] >> i));
+          read_middle[i] <= i >= THIRD && i < 2 * THIRD ? read_top[2 * THIRD] ^ (^(read_top[2*THIRD-1:0] >> i))
+                                                        : read_top[i];
+        for (int i = 0; i < PW; i++)
+          read_seen[i] <= i < THIRD ? read_middle[THIRD] ^ (^(read_middle[THIRD-1:0] >> i)) : read_middle[i];
         read_limit <= read_seen - PW'(2);
       end
     end
@@ -139,29 +144,20 @@ module frame_fifo
     // The pointer therefore takes every write and open without looking at
     // the phase or the room, so the write enable goes straight into the
     // carry chain and a single LUT follows it.
+    assign copy_write_address[k] = cur.tentative[AW-1:0];
+    assign copy_committed[k]     = cur.committed[AW-1:0];
+
     always_comb begin
-      nxt                   = cur;
-      nxt.room              = !used_ahead[AW];
-      nxt.tentative         = wr_open ? cur.restart : cur.tentative + PW'(wr_en);
-      copy_write[k]         = wr_en;
-      copy_write_address[k] = cur.tentative[AW-1:0];
-      copy_write_word[k]    = {byte_check(wr_data), wr_data};
+      nxt           = cur;
+      nxt.room      = !used_ahead[AW];
+      nxt.tentative = wr_open ? cur.restart : cur.tentative + PW'(wr_en);
       case (cur.phase)
         PHASE_DATA: begin
           if (wr_commit) nxt.phase = PHASE_HIGH;
         end
-        PHASE_HIGH: begin
-          copy_write[k]         = 1'b1;
-          copy_write_address[k] = cur.committed[AW-1:0];
-          copy_write_word[k]    = {byte_check(length_held[15:8]), length_held[15:8]};
-          nxt.phase             = PHASE_LOW;
-        end
-        PHASE_LOW: begin
-          copy_write[k]         = 1'b1;
-          copy_write_address[k] = cur.committed[AW-1:0] + 1'b1;
-          copy_write_word[k]    = {byte_check(length_held[7:0]), length_held[7:0]};
-          nxt.phase             = PHASE_PUBLISH;
-        end
+        // the length bytes are written in these two phases
+        PHASE_HIGH: nxt.phase = PHASE_LOW;
+        PHASE_LOW:  nxt.phase = PHASE_PUBLISH;
         // publish a cycle after the last write, which is registered
         default: begin
           nxt.phase     = PHASE_DATA;
@@ -211,22 +207,41 @@ module frame_fifo
   logic [12:0] popped_word;
   logic [8:0]  decoded;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_commit) length_held <= wr_length;
-  end
-
+  // The length bytes fill the two places held back at the frame's start,
+  // in the two cycles after the commit. Their words are formed at the
+  // commit, and the two cycles are told by registered commit flags, which
+  // the MAC's order keeps in step with the copies' phases.
   logic          write_enable;
+  logic          write_high;
+  logic          write_low;
   logic [AW-1:0] write_address;
   logic [12:0]   write_word;
+  logic [12:0]   length_high;
+  logic [12:0]   length_low;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) write_enable <= 1'b0;
-    else        write_enable <= copy_write[0];
+    if (wr_rst) begin
+      write_enable <= 1'b0;
+      write_high   <= 1'b0;
+      write_low    <= 1'b0;
+    end else begin
+      write_enable <= wr_en || write_high || write_low;
+      write_high   <= wr_commit;
+      write_low    <= write_high;
+    end
   end
 
   always_ff @(posedge wr_clk) begin
-    write_address <= copy_write_address[0];
-    write_word    <= copy_write_word[0];
+    if (wr_commit) begin
+      length_high <= {byte_check(wr_length[15:8]), wr_length[15:8]};
+      length_low  <= {byte_check(wr_length[7:0]), wr_length[7:0]};
+    end
+    if (write_high)     write_address <= copy_committed[0];
+    else if (write_low) write_address <= write_address + 1'b1;
+    else                write_address <= copy_write_address[0];
+    if (write_high)     write_word <= length_high;
+    else if (write_low) write_word <= length_low;
+    else                write_word <= {wr_check, wr_data};
     if (write_enable) memory[write_address] <= write_word;
   end
 
@@ -246,8 +261,8 @@ module frame_fifo
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_copies;
-  assign unused_copies = ^{copy_ready[2:1], copy_valid[2:1], copy_write[2:1], copy_write_address[2:1],
-                           copy_write_word[2:1], copy_read_address[2:1]};
+  assign unused_copies = ^{copy_ready[2:1], copy_valid[2:1], copy_write_address[2:1], copy_committed[2:1],
+                           copy_read_address[2:1]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -120,6 +120,7 @@ module host_engine
     logic [1:0]  in_flight;
     logic        more;
     logic        none;
+    logic        reading;
     logic        timer_out;
     logic        frame_waiting;
     logic        skipped;
@@ -322,7 +323,7 @@ module host_engine
     // served first. Neither reads another word.
     assign flight_clear = cur.in_flight == 2'd0 && !fill_valid && !fill_write;
     assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
-    assign fetch        = readout_read[k] && readout_valid[k];
+    assign fetch        = cur.reading && readout_valid[k];
 
     always_comb begin
       nxt                   = cur;
@@ -340,7 +341,7 @@ module host_engine
       copy_event_error[k]   = 1'b0;
       copy_event_ignored[k] = 1'b0;
       copy_event_block[k]   = 1'b0;
-      readout_read[k]       = 1'b0;
+      readout_read[k]       = cur.reading;
 
       // count the bytes left, and whether none is, a pop ahead
       if (pop) begin
@@ -556,11 +557,11 @@ module host_engine
           end
         end
 
-        // Read the stored header, words 0 and 1 four cycles after their
+        // Read the stored header, words 0 and 1 five cycles after their
         // reads. A stored block read starts again.
         cur.state[S_LOAD]: begin
           nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd5) begin
+          if (cur.part == 3'd6) begin
             nxt.part = '0;
             if (stored_block) begin
               nxt.block_active    = 1'b1;
@@ -631,8 +632,7 @@ module host_engine
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
-          readout_read[k] = cur.more && !fill_leave;
-          nxt.in_flight   = cur.in_flight + 2'(fetch) - 2'(fill_write);
+          nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
           if (fetch) begin
             nxt.to_fetch = cur.to_fetch - 1'b1;
             nxt.none     = 1'b0;
@@ -642,6 +642,11 @@ module host_engine
 
         default: nxt.state = enter(S_IDLE);
       endcase
+
+      // The FIFO's read enable is decided from the next state, so it leaves
+      // the copy from a flip-flop. It is on in FILL while words are missing,
+      // unless a frame waits before the first word.
+      nxt.reading = nxt.state[S_FILL] && nxt.more && !(nxt.none && (nxt.frame_waiting || !nxt.block_active));
     end
   end
 
@@ -694,22 +699,19 @@ module host_engine
   logic       at_load_header;
   logic       at_load_address;
   logic       at_direct;
-  logic [7:0] load_read_address;
 
   assign at_idle           = control.state[S_IDLE];
   assign at_decide         = control.state[S_DECIDE];
   assign at_store          = control.state[S_STORE];
   assign at_send           = control.state[S_SEND];
   assign at_prepare_first  = control.state[S_PREPARE] && control.part == 3'd0;
-  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd4;
-  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd5;
+  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd5;
+  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd6;
   assign at_direct         = control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
-  assign load_read_address = {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
 
   // PREPARE always runs its seven cycles, so its later steps follow its
   // first through a shift register
   logic [6:1] prepare_line;
-  logic       at_prepare;
   logic       at_prepare_second;
   logic       at_prepare_clear;
   logic       at_prepare_bytes;
@@ -720,9 +722,8 @@ module host_engine
     else     prepare_line <= {prepare_line[5:1], at_prepare_first};
   end
 
-  assign at_prepare        = at_prepare_first || |prepare_line;
   assign at_prepare_second = prepare_line[1];
-  assign at_prepare_clear  = at_prepare_first || |prepare_line[2:1];
+  assign at_prepare_clear  = |prepare_line[2:1];
   assign at_prepare_bytes  = |prepare_line[6:3];
   assign at_block_header   = at_prepare_first && control.send_kind == SEND_BLOCK;
 
@@ -1112,14 +1113,18 @@ module host_engine
     else if (fill_write) store[fill_address] <= fill_word;
   end
 
-  // The block RAM's output goes through a fabric register, and the
-  // syndrome is registered before the correction, so a read takes four
-  // cycles to reach store_decoded.
+  // The read address is registered, the block RAM's output goes through a
+  // fabric register, and the syndrome is registered before the correction,
+  // so a read takes five cycles to reach store_decoded.
   logic [7:0]  store_syndrome;
   logic [63:0] store_data;
+  logic        read_sending;
+  logic [7:0]  load_address;
 
   always_ff @(posedge clk) begin
-    store_q        <= store[at_send ? send_address : load_read_address];
+    read_sending   <= at_send;
+    load_address   <= {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
+    store_q        <= store[read_sending ? send_address : load_address];
     store_pipe     <= store_q;
     store_syndrome <= secded_syndrome(store_pipe);
     store_data     <= store_pipe[63:0];
@@ -1394,7 +1399,7 @@ module host_engine
   logic [7:0] send_base;
 
   always_ff @(posedge clk) begin
-    if (at_prepare) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, control.slot, 6'd2} - 8'd6;
+    if (prepare_line[2]) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, control.slot, 6'd2} - 8'd6;
     send_address <= send_base + byte_pointer[10:3];
   end
 

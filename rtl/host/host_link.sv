@@ -80,6 +80,7 @@ module host_link (
   logic        fifo_open;
   logic        fifo_write;
   logic [7:0]  fifo_data;
+  logic [4:0]  fifo_check;
   logic        fifo_commit;
   logic [15:0] fifo_length;
   logic        fifo_ready;
@@ -99,6 +100,7 @@ module host_link (
     .fifo_open      (fifo_open),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_data),
+    .fifo_check     (fifo_check),
     .fifo_commit    (fifo_commit),
     .fifo_length    (fifo_length),
     .fifo_ready     (fifo_ready),
@@ -114,6 +116,7 @@ module host_link (
     .wr_open          (fifo_open),
     .wr_en            (fifo_write),
     .wr_data          (fifo_data),
+    .wr_check         (fifo_check),
     .wr_commit        (fifo_commit),
     .wr_length        (fifo_length),
     .wr_ready         (fifo_ready),

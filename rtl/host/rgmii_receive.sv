@@ -13,6 +13,7 @@ module rgmii_receive
   output logic        fifo_open,
   output logic        fifo_write,
   output logic [7:0]  fifo_data,
+  output logic [4:0]  fifo_check,
   output logic        fifo_commit,
   output logic [15:0] fifo_length,
   input  logic        fifo_ready,
@@ -222,6 +223,7 @@ module rgmii_receive
 
   always_ff @(posedge clk) begin
     fifo_data   <= delay[3];
+    fifo_check  <= byte_check(delay[3]);
     fifo_length <= copy_length[0];
   end
 
