@@ -124,6 +124,7 @@ module host_engine
     logic        timer_out;
     logic        frame_waiting;
     logic        skipped;
+    logic        popping;
     logic [2:0]  part;
     logic [1:0]  then_action;
     logic [1:0]  send_kind;
@@ -282,6 +283,9 @@ module host_engine
   logic [2:0]  op_status_q;
   logic [7:0]  op_words_last;
   logic        op_failed;
+  logic        op_block_ok;
+  logic [24:0] block_load_offset;
+  logic [25:0] block_load_count;
   logic        op_write;
   logic        op_block;
   logic        op_status_read;
@@ -313,16 +317,24 @@ module host_engine
     assign replay_last     = cur.held && cur.seq_same;
     assign replay_previous = cur.held && cur.previous_valid && cur.older;
 
-    assign fill_words = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+    logic counting;
 
-    assign pop = cur.state[S_RECEIVE] || cur.state[S_COUNT] || (cur.state[S_WRITE_DATA] && !cur.part[2])
-              || (cur.state[S_SKIP] && !cur.left_zero);
+    assign pop = cur.popping;
+
+    // the steps that count their parts; every other state holds part at 0
+    assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || (cur.state[S_WRITE_DATA] && cur.part != 3'd7)
+                   || (cur.state[S_STORE] && !cur.part[0]) || (cur.state[S_LOAD] && cur.part != 3'd7)
+                   || (cur.state[S_PREPARE] && cur.part != 3'd6) || (cur.state[S_CLASSIFY] && !cur.part[0]);
 
     // After a cut, or a read that stalls, the words that arrived go out and
     // then a BUS_ERROR datagram. A frame waiting before the first word is
     // served first. Neither reads another word.
     assign flight_clear = cur.in_flight == 2'd0 && !fill_valid && !fill_write;
     assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
+
+    // The FIFO's words are counted from the remaining count whenever FILL is
+    // not running, so FILL starts from a settled count.
+    assign fill_words = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
     assign fetch        = cur.reading && readout_valid[k];
 
     always_comb begin
@@ -343,11 +355,18 @@ module host_engine
       copy_event_block[k]   = 1'b0;
       readout_read[k]       = cur.reading;
 
-      // count the bytes left, and whether none is, a pop ahead
-      if (pop) begin
+      // Count the bytes left, and whether none is, a pop ahead. The count
+      // is taken from the frame's length throughout RECEIVE.
+      if (cur.state[S_RECEIVE]) begin
+        nxt.left      = frame_rest;
+        nxt.left_zero = 1'b0;
+      end else if (pop) begin
         nxt.left      = cur.left - 1'b1;
         nxt.left_zero = cur.left == 12'd1;
       end
+
+      nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
+      nxt.to_fetch = fill_words;
 
       if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
       // The FIFO sees the last pop of a frame a cycle late and registers its
@@ -361,7 +380,6 @@ module host_engine
         cur.state[S_IDLE]: begin
           nxt.index      = '0;
           nxt.step       = '0;
-          nxt.part       = '0;
           nxt.in_flight  = '0;
           nxt.fill_timer = '0;
           nxt.timer_out  = 1'b0;
@@ -374,7 +392,6 @@ module host_engine
             nxt.block_pending   = 1'b0;
           end else if (cur.block_active && !cur.block_pending && !block_busy) begin
             copy_fill_clear[k] = 1'b1;
-            nxt.to_fetch       = fill_words;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
             nxt.state          = enter(S_FILL);
@@ -387,23 +404,13 @@ module host_engine
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 6'(F + 53)) begin
             nxt.state   = enter(S_SETTLE);
-            nxt.part    = '0;
             nxt.counted = 1'b0;
           end
         end
 
-        // Let the parsed fields and their checks settle. The bytes left are
-        // taken once, after the headers.
+        // let the parsed fields and their checks settle
         cur.state[S_SETTLE]: begin
-          nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd0 && !cur.counted) begin
-            nxt.left      = frame_rest;
-            nxt.left_zero = 1'b0;
-          end
-          if (cur.part == 3'd6) begin
-            nxt.state = enter(cur.counted ? S_CLASSIFY : S_CHECK);
-            nxt.part  = '0;
-          end
+          if (cur.part == 3'd6) nxt.state = enter(cur.counted ? S_CLASSIFY : S_CHECK);
         end
 
         cur.state[S_CHECK]: begin
@@ -423,7 +430,6 @@ module host_engine
 
         // take the sequence compares, then decide on them
         cur.state[S_CLASSIFY]: begin
-          nxt.part = 3'd1;
           if (cur.part == 3'd0) begin
             nxt.adjacent  = distance_adjacent;
             nxt.older     = distance_older;
@@ -442,14 +448,12 @@ module host_engine
           nxt.index     = cur.index + 1'b1;
           if (cur.index == 6'(F + 57)) begin
             nxt.state   = enter(S_SETTLE);
-            nxt.part    = '0;
             nxt.counted = 1'b1;
           end
         end
 
         cur.state[S_DECIDE]: begin
           nxt.step        = '0;
-          nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
           nxt.slot        = request_seq[0];
           if (cur.verdict == VERDICT_EXECUTE) begin
@@ -465,13 +469,13 @@ module host_engine
             if (cur.block_active) nxt.block_pending = 1'b1;
             if (op_failed) begin
               nxt.state = enter(S_STORE);
-            end else if (op_block) begin
+            end else if (op_block_ok) begin
               nxt.then_action     = THEN_IDLE;
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
               nxt.block_previous  = 1'b0;
-              nxt.block_offset    = request_addr[24:0];
-              nxt.block_remaining = request_count[25:0];
+              nxt.block_offset    = block_load_offset;
+              nxt.block_remaining = block_load_count;
               nxt.state           = enter(S_STORE);
             end else begin
               nxt.state = enter(S_ACCESS);
@@ -488,7 +492,6 @@ module host_engine
 
         // one register access per step, a write after its data word
         cur.state[S_ACCESS]: begin
-          nxt.part = '0;
           if (op_write) begin
             nxt.state = enter(S_WRITE_DATA);
           end else begin
@@ -499,7 +502,6 @@ module host_engine
 
         // pop the four data bytes, the last arrives with the access
         cur.state[S_WRITE_DATA]: begin
-          nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd7) begin
             copy_access[k] = 1'b1;
             nxt.state      = enter(S_WAIT);
@@ -510,7 +512,6 @@ module host_engine
 
         cur.state[S_WAIT]: begin
           if (bridge_done) begin
-            nxt.part            = '0;
             copy_take_rdata[k]  = 1'b1;
             copy_store_write[k] = !op_write;
             nxt.step            = cur.step + 1'b1;
@@ -529,13 +530,11 @@ module host_engine
         // write the reply header, words 0 and 1 of the slot
         cur.state[S_STORE]: begin
           copy_store_write[k] = 1'b1;
-          nxt.part            = cur.part + 1'b1;
           if (cur.part[0]) nxt.state = enter(S_SKIP);
         end
 
         // drop the rest of the frame
         cur.state[S_SKIP]: begin
-          nxt.part = '0;
           if (cur.left_zero) begin
             case (cur.then_action)
               THEN_REPLY: begin
@@ -558,18 +557,17 @@ module host_engine
         end
 
         // Read the stored header, words 0 and 1 five cycles after their
-        // reads. A stored block read starts again.
+        // reads, and take word 1 a cycle later. A stored block read starts
+        // again.
         cur.state[S_LOAD]: begin
-          nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd6) begin
-            nxt.part = '0;
+          if (cur.part == 3'd7) begin
             if (stored_block) begin
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
               nxt.block_cut       = 1'b0;
               nxt.block_previous  = cur.older;
-              nxt.block_offset    = store_decoded[56:32];
-              nxt.block_remaining = store_decoded[25:0];
+              nxt.block_offset    = block_load_offset;
+              nxt.block_remaining = block_load_count;
               nxt.state           = enter(S_IDLE);
             end else begin
               copy_event_error[k] = stored_error;
@@ -580,7 +578,6 @@ module host_engine
 
         // lengths and the checksum start, then the first four bytes
         cur.state[S_PREPARE]: begin
-          nxt.part = cur.part + 1'b1;
           if (cur.part == 3'd6) nxt.state = enter(S_SEND);
 
           // Move the block read past this datagram, whose header has the old
@@ -617,26 +614,26 @@ module host_engine
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
           if (fill_write) nxt.step = cur.step + 1'b1;
+          // Before the first word nothing is in flight and more is set, so
+          // a leave needs only that no stop is due.
           if (flight_clear && !cur.more) begin
             nxt.send_kind = SEND_BLOCK;
-            nxt.part      = '0;
             nxt.state     = enter(S_PREPARE);
           end else if (flight_clear && (cur.block_cut || cur.timer_out)) begin
             nxt.send_kind = SEND_BLOCK;
-            nxt.part      = '0;
             nxt.block_cut = 1'b1;
             nxt.state     = enter(S_PREPARE);
-          end else if (fill_leave) begin
+          end else if (fill_leave && !cur.block_cut && !cur.timer_out) begin
             nxt.state = enter(S_IDLE);
           end
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
           nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
+          nxt.to_fetch = cur.to_fetch - 8'(fetch);
           if (fetch) begin
-            nxt.to_fetch = cur.to_fetch - 1'b1;
-            nxt.none     = 1'b0;
-            nxt.more     = cur.to_fetch != 8'd1;
+            nxt.none = 1'b0;
+            nxt.more = cur.to_fetch != 8'd1;
           end
         end
 
@@ -647,6 +644,10 @@ module host_engine
       // the copy from a flip-flop. It is on in FILL while words are missing,
       // unless a frame waits before the first word.
       nxt.reading = nxt.state[S_FILL] && nxt.more && !(nxt.none && (nxt.frame_waiting || !nxt.block_active));
+
+      // the FIFO pop, decided from the next state in the same way
+      nxt.popping = nxt.state[S_RECEIVE] || nxt.state[S_COUNT] || (nxt.state[S_WRITE_DATA] && !nxt.part[2])
+                 || (nxt.state[S_SKIP] && !nxt.left_zero);
     end
   end
 
@@ -689,6 +690,16 @@ module host_engine
   tmr_vote #(.WIDTH(DW)) datapath_vote (
     .a(datapath_copy[0]), .b(datapath_copy[1]), .c(datapath_copy[2]), .voted(control));
 
+  // The reply store and the frame's header and lengths follow the control a
+  // cycle behind, from a register of the vote.
+  /* verilator lint_off UNUSEDSIGNAL */
+  datapath_t lagged;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    lagged <= control;
+  end
+
   // The state is one hot, so the datapath's steps are its voted state bits,
   // at most with the part alongside.
   logic       at_idle;
@@ -701,10 +712,10 @@ module host_engine
   logic       at_direct;
 
   assign at_idle           = control.state[S_IDLE];
-  assign at_decide         = control.state[S_DECIDE];
-  assign at_store          = control.state[S_STORE];
+  assign at_decide         = lagged.state[S_DECIDE];
+  assign at_store          = lagged.state[S_STORE];
   assign at_send           = control.state[S_SEND];
-  assign at_prepare_first  = control.state[S_PREPARE] && control.part == 3'd0;
+  assign at_prepare_first  = lagged.state[S_PREPARE] && lagged.part == 3'd0;
   assign at_load_header    = control.state[S_LOAD] && control.part == 3'd5;
   assign at_load_address   = control.state[S_LOAD] && control.part == 3'd6;
   assign at_direct         = control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
@@ -725,11 +736,12 @@ module host_engine
   assign at_prepare_second = prepare_line[1];
   assign at_prepare_clear  = |prepare_line[2:1];
   assign at_prepare_bytes  = |prepare_line[6:3];
-  assign at_block_header   = at_prepare_first && control.send_kind == SEND_BLOCK;
+  assign at_block_header   = at_prepare_first && lagged.send_kind == SEND_BLOCK;
 
-  // bytes are taken in the last cycles of PREPARE and whenever the MAC takes one
+  // Bytes are taken in the last cycles of PREPARE and whenever the MAC takes
+  // one. The MAC is ready only in its DATA state, which lies within SEND.
   logic load_byte;
-  assign load_byte = at_prepare_bytes || (at_send && tx_ready);
+  assign load_byte = at_prepare_bytes || tx_ready;
 
   // ---------------------------------------------------------------- datapath
 
@@ -1030,6 +1042,7 @@ module host_engine
     block_count_q <= op_block && payload_block;
     op_status_q   <= op_status[2:0];
     op_failed     <= op_status != STATUS_OK;
+    op_block_ok   <= op_block && op_status == STATUS_OK;
     op_words_last <= op_words - 8'd1;
   end
 
@@ -1065,11 +1078,15 @@ module host_engine
     else     access_start <= copy_access[0];
   end
 
-  // read words go into the slot in pairs; a failed STATUS word reads all ones
+  // Read words go into the slot in pairs, and a failed STATUS word reads
+  // all ones. The bridge's error is valid only with its done, so the word
+  // is taken then.
   logic [31:0] read_value;
+  logic [31:0] taken_value;
   assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
 
   always_ff @(posedge clk) begin
+    if (copy_take_rdata[0]) taken_value <= read_value;
     if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
     if (at_decide) failed <= '0;
     if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
@@ -1082,29 +1099,36 @@ module host_engine
 
   always_comb begin
     if (at_store) begin
-      if (control.part[0])
+      if (lagged.part[0])
         store_payload = {header_address, request_count};
       else
-        store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
+        store_payload = {request_seq, request_op | 8'h80, 5'd0, lagged.status, 8'd0, lagged.step};
     end else begin
-      store_payload = control.step[0] ? {first_word, read_value} : {read_value, 32'd0};
+      store_payload = lagged.step[0] ? {first_word, taken_value} : {taken_value, 32'd0};
     end
   end
 
-  // A reply word is written a cycle after it is formed. Nothing reads it
-  // sooner, because a load starts at least a cycle after the last store.
+  // A reply word is formed from the lagged control a cycle after the copy
+  // asks for it, and written a cycle later. Nothing reads it sooner, because
+  // SKIP lies between the last store and a load.
+  logic        store_request;
   logic        store_write;
   logic [7:0]  store_address;
   logic [63:0] store_word;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) store_write <= 1'b0;
-    else     store_write <= copy_store_write[0];
+    if (rst) begin
+      store_request <= 1'b0;
+      store_write   <= 1'b0;
+    end else begin
+      store_request <= copy_store_write[0];
+      store_write   <= store_request;
+    end
   end
 
   always_ff @(posedge clk) begin
-    store_address <= at_store ? {1'b0, control.slot, 5'd0, control.part[0]}
-                              : {1'b0, control.slot, 6'd0} + 8'd2 + {1'b0, control.step[7:1]};
+    store_address <= at_store ? {1'b0, lagged.slot, 5'd0, lagged.part[0]}
+                              : {1'b0, lagged.slot, 6'd0} + 8'd2 + {1'b0, lagged.step[7:1]};
     store_word    <= store_payload;
   end
 
@@ -1173,6 +1197,17 @@ module host_engine
     flag_index         <= flag_index_line[1];
   end
 
+  // where a block read starts, from the request or from a stored header
+  always_ff @(posedge clk) begin
+    if (control.state[S_LOAD]) begin
+      block_load_offset <= store_decoded[56:32];
+      block_load_count  <= store_decoded[25:0];
+    end else begin
+      block_load_offset <= request_addr[24:0];
+      block_load_count  <= request_count[25:0];
+    end
+  end
+
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
     if (at_load_header) begin
@@ -1189,11 +1224,11 @@ module host_engine
       reply_addr   <= request_addr;
     end
     if (at_block_header) begin
-      reply_seq    <= control.last - {31'd0, control.block_previous};
+      reply_seq    <= lagged.last - {31'd0, lagged.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
-      reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
-      reply_len    <= {8'd0, control.step};
-      reply_addr   <= {7'd0, control.block_offset};
+      reply_status <= lagged.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_len    <= {8'd0, lagged.step};
+      reply_addr   <= {7'd0, lagged.block_offset};
     end
   end
 
@@ -1208,14 +1243,14 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (at_prepare_first) begin
-      if (control.send_kind == SEND_BLOCK)
-        payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
+      if (lagged.send_kind == SEND_BLOCK)
+        payload_length <= 12'd28 + {1'b0, lagged.step, 3'd0};
       else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
         payload_length <= 12'd12 + {2'b00, reply_len[7:0], 2'd0};
       else
         payload_length <= 12'd12;
-      send_arp   <= control.send_kind == SEND_ARP;
-      send_block <= control.send_kind == SEND_BLOCK;
+      send_arp   <= lagged.send_kind == SEND_ARP;
+      send_block <= lagged.send_kind == SEND_BLOCK;
     end
     if (at_prepare_second) begin
       ip_total   <= 16'd28 + {4'd0, payload_length};
@@ -1347,11 +1382,11 @@ module host_engine
     else if (load_byte)   flags_byte <= flags_byte + 1'b1;
   end
 
-  assign flags_full    = control.step[7] || flags_byte < control.step[6:3];
-  assign flags_partial = !control.step[7] && flags_byte == control.step[6:3];
+  assign flags_full    = lagged.step[7] || flags_byte < lagged.step[6:3];
+  assign flags_partial = !lagged.step[7] && flags_byte == lagged.step[6:3];
 
   always_comb begin
-    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(control.step[2:0]);
+    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(lagged.step[2:0]);
   end
 
   // Uncorrectable flags, one small RAM per bit of a flags byte, written for
@@ -1399,7 +1434,7 @@ module host_engine
   logic [7:0] send_base;
 
   always_ff @(posedge clk) begin
-    if (prepare_line[2]) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, control.slot, 6'd2} - 8'd6;
+    if (prepare_line[2]) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, lagged.slot, 6'd2} - 8'd6;
     send_address <= send_base + byte_pointer[10:3];
   end
 
@@ -1422,7 +1457,7 @@ module host_engine
       byte_ahead <= byte_later;
       byte_later <= next_byte;
     end
-    if (load_byte && at_send && byte_pointer[2:0] == 3'd5)
+    if (load_byte && byte_pointer[2:0] == 3'd5)
       word_register <= store_decoded[63:0];
   end
 
