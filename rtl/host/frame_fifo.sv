@@ -39,13 +39,14 @@ module frame_fifo
     return value ^ (value >> 1);
   endfunction
 
-  localparam logic [1:0] PHASE_DATA    = 2'd0;
-  localparam logic [1:0] PHASE_HIGH    = 2'd1;
-  localparam logic [1:0] PHASE_LOW     = 2'd2;
-  localparam logic [1:0] PHASE_PUBLISH = 2'd3;
+  // phases, one hot: each name is the index of its bit
+  localparam int PHASE_DATA    = 0;
+  localparam int PHASE_HIGH    = 1;
+  localparam int PHASE_LOW     = 2;
+  localparam int PHASE_PUBLISH = 3;
 
   typedef struct packed {
-    logic [1:0]    phase;
+    logic [3:0]    phase;
     logic          room;
     logic [PW-1:0] tentative;
     logic [PW-1:0] restart;
@@ -63,7 +64,7 @@ module frame_fifo
   localparam int RW = $bits(read_t);
 
   // the first frame's data starts after its two reserved bytes
-  localparam logic [WW-1:0] WRITE_RESET = WW'(2) << (2 * PW);
+  localparam logic [WW-1:0] WRITE_RESET = (WW'(1) << (WW - 4)) | (WW'(2) << (2 * PW));
 
   logic [2:0][WW-1:0] wr_q;
   logic [2:0][RW-1:0] rd_q;
@@ -136,7 +137,7 @@ module frame_fifo
     // stay below 2 DEPTH, so their top bit alone tells DEPTH - 2 words or
     // more, and no logic follows the subtraction.
     assign used_ahead    = cur.tentative - read_limit;
-    assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;
+    assign copy_ready[k] = cur.phase[PHASE_DATA] && cur.room;
     assign wr_gray[k]    = cur.gray;
 
     // The receive MAC writes only after it saw ready, and it opens and
@@ -151,21 +152,17 @@ module frame_fifo
       nxt           = cur;
       nxt.room      = !used_ahead[AW];
       nxt.tentative = wr_open ? cur.restart : cur.tentative + PW'(wr_en);
-      case (cur.phase)
-        PHASE_DATA: begin
-          if (wr_commit) nxt.phase = PHASE_HIGH;
-        end
-        // the length bytes are written in these two phases
-        PHASE_HIGH: nxt.phase = PHASE_LOW;
-        PHASE_LOW:  nxt.phase = PHASE_PUBLISH;
-        // publish a cycle after the last write, which is registered
-        default: begin
-          nxt.phase     = PHASE_DATA;
-          nxt.committed = cur.tentative;
-          nxt.restart   = cur.tentative + PW'(2);
-          nxt.gray      = to_gray(cur.tentative);
-        end
-      endcase
+      // The length bytes are written in HIGH and LOW, and the frame is
+      // published a cycle after the last write, which is registered.
+      nxt.phase[PHASE_DATA]    = (cur.phase[PHASE_DATA] && !wr_commit) || cur.phase[PHASE_PUBLISH];
+      nxt.phase[PHASE_HIGH]    = cur.phase[PHASE_DATA] && wr_commit;
+      nxt.phase[PHASE_LOW]     = cur.phase[PHASE_HIGH];
+      nxt.phase[PHASE_PUBLISH] = cur.phase[PHASE_LOW];
+      if (cur.phase[PHASE_PUBLISH]) begin
+        nxt.committed = cur.tentative;
+        nxt.restart   = cur.tentative + PW'(2);
+        nxt.gray      = to_gray(cur.tentative);
+      end
     end
   end
 

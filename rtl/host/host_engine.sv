@@ -710,15 +710,39 @@ module host_engine
   logic       at_load_header;
   logic       at_load_address;
   logic       at_direct;
+  logic       at_block_header;
 
-  assign at_idle           = control.state[S_IDLE];
-  assign at_decide         = lagged.state[S_DECIDE];
-  assign at_store          = lagged.state[S_STORE];
-  assign at_send           = control.state[S_SEND];
-  assign at_prepare_first  = lagged.state[S_PREPARE] && lagged.part == 3'd0;
-  assign at_load_header    = control.state[S_LOAD] && control.part == 3'd5;
-  assign at_load_address   = control.state[S_LOAD] && control.part == 3'd6;
-  assign at_direct         = control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
+  // Every step the datapath acts on is decoded from the vote and
+  // registered, so its enables and selects leave flip-flops. The LOAD steps
+  // are decoded a part early to stay in line with the store's reads.
+  logic block_empty;
+
+  assign at_decide = lagged.state[S_DECIDE];
+  assign at_store  = lagged.state[S_STORE];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      at_idle          <= 1'b1;
+      at_send          <= 1'b0;
+      at_prepare_first <= 1'b0;
+      at_block_header  <= 1'b0;
+      at_load_header   <= 1'b0;
+      at_load_address  <= 1'b0;
+      at_direct        <= 1'b0;
+    end else begin
+      at_idle          <= control.state[S_IDLE];
+      at_send          <= control.state[S_SEND];
+      at_prepare_first <= control.state[S_PREPARE] && control.part == 3'd0;
+      at_block_header  <= control.state[S_PREPARE] && control.part == 3'd0 && control.send_kind == SEND_BLOCK;
+      at_load_header   <= control.state[S_LOAD] && control.part == 3'd4;
+      at_load_address  <= control.state[S_LOAD] && control.part == 3'd5;
+      at_direct        <= control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_empty <= control.step == 8'd0;
+  end
 
   // PREPARE always runs its seven cycles, so its later steps follow its
   // first through a shift register
@@ -726,7 +750,6 @@ module host_engine
   logic       at_prepare_second;
   logic       at_prepare_clear;
   logic       at_prepare_bytes;
-  logic       at_block_header;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) prepare_line <= '0;
@@ -736,7 +759,6 @@ module host_engine
   assign at_prepare_second = prepare_line[1];
   assign at_prepare_clear  = |prepare_line[2:1];
   assign at_prepare_bytes  = |prepare_line[6:3];
-  assign at_block_header   = at_prepare_first && lagged.send_kind == SEND_BLOCK;
 
   // Bytes are taken in the last cycles of PREPARE and whenever the MAC takes
   // one. The MAC is ready only in its DATA state, which lies within SEND.
@@ -1142,13 +1164,11 @@ module host_engine
   // so a read takes five cycles to reach store_decoded.
   logic [7:0]  store_syndrome;
   logic [63:0] store_data;
-  logic        read_sending;
   logic [7:0]  load_address;
 
   always_ff @(posedge clk) begin
-    read_sending   <= at_send;
     load_address   <= {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
-    store_q        <= store[read_sending ? send_address : load_address];
+    store_q        <= store[at_send ? send_address : load_address];
     store_pipe     <= store_q;
     store_syndrome <= secded_syndrome(store_pipe);
     store_data     <= store_pipe[63:0];
@@ -1226,7 +1246,7 @@ module host_engine
     if (at_block_header) begin
       reply_seq    <= lagged.last - {31'd0, lagged.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
-      reply_status <= lagged.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_status <= block_empty ? STATUS_BUS_ERROR : STATUS_OK;
       reply_len    <= {8'd0, lagged.step};
       reply_addr   <= {7'd0, lagged.block_offset};
     end

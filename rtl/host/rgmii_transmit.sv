@@ -73,60 +73,40 @@ module rgmii_transmit
       endcase
     end
 
+    // The next state is written out bit by bit, so each bit is a sum of a
+    // few terms instead of a priority chain over the states.
+    logic preamble_end;
+    logic data_end;
+    logic pad_end;
+    logic fcs_end;
+    logic gap_end;
+    logic restart;
+
+    assign preamble_end = cur.state[PREAMBLE] && cur.count[2:0] == 3'd7;
+    assign data_end     = cur.state[DATA] && frame_last;
+    assign pad_end      = cur.state[PAD] && cur.reached;
+    assign fcs_end      = cur.state[FCS] && cur.count[1:0] == 2'd3;
+    assign gap_end      = cur.state[GAP] && cur.count[3:0] == GAP_LAST;
+    assign restart      = cur.state[IDLE] || preamble_end || (data_end && cur.reached) || pad_end || fcs_end;
+
     always_comb begin
-      nxt            = cur;
-      nxt.count      = cur.count + 1'b1;
-      copy_enable[k] = 1'b0;
-      copy_byte[k]   = 8'h00;
-      copy_sent[k]   = 1'b0;
+      nxt.state[IDLE]     = (cur.state[IDLE] && !frame_valid) || gap_end;
+      nxt.state[PREAMBLE] = (cur.state[IDLE] && frame_valid) || (cur.state[PREAMBLE] && !preamble_end);
+      nxt.state[DATA]     = preamble_end || (cur.state[DATA] && !frame_last);
+      nxt.state[PAD]      = (data_end || cur.state[PAD]) && !cur.reached;
+      nxt.state[FCS]      = (data_end && cur.reached) || pad_end || (cur.state[FCS] && !fcs_end);
+      nxt.state[GAP]      = fcs_end || (cur.state[GAP] && !gap_end);
+      nxt.count           = restart ? 11'd0 : cur.count + 1'b1;
+      nxt.reached         = !cur.state[IDLE] && (cur.reached
+                            || ((cur.state[DATA] || cur.state[PAD]) && cur.count[5:0] == 6'(MIN_DATA - 2)));
+
+      copy_enable[k] = cur.state[PREAMBLE] || cur.state[DATA] || cur.state[PAD] || cur.state[FCS];
+      copy_sent[k]   = fcs_end;
       unique case (1'b1)
-        cur.state[IDLE]: begin
-          nxt.count   = '0;
-          nxt.reached = 1'b0;
-          if (frame_valid) nxt.state = enter(PREAMBLE);
-        end
-        cur.state[PREAMBLE]: begin
-          copy_enable[k] = 1'b1;
-          copy_byte[k]   = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
-          if (cur.count[2:0] == 3'd7) begin
-            nxt.state = enter(DATA);
-            nxt.count = '0;
-          end
-        end
-        cur.state[DATA]: begin
-          copy_enable[k] = 1'b1;
-          copy_byte[k]   = frame_data;
-          if (cur.count[5:0] == 6'(MIN_DATA - 2)) nxt.reached = 1'b1;
-          if (frame_last) begin
-            if (cur.reached) begin
-              nxt.state = enter(FCS);
-              nxt.count = '0;
-            end else begin
-              nxt.state = enter(PAD);
-            end
-          end
-        end
-        cur.state[PAD]: begin
-          copy_enable[k] = 1'b1;
-          if (cur.count[5:0] == 6'(MIN_DATA - 2)) nxt.reached = 1'b1;
-          if (cur.reached) begin
-            nxt.state = enter(FCS);
-            nxt.count = '0;
-          end
-        end
-        cur.state[FCS]: begin
-          copy_enable[k] = 1'b1;
-          copy_byte[k]   = fcs_byte;
-          if (cur.count[1:0] == 2'd3) begin
-            nxt.state    = enter(GAP);
-            nxt.count    = '0;
-            copy_sent[k] = 1'b1;
-          end
-        end
-        cur.state[GAP]: begin
-          if (cur.count[3:0] == GAP_LAST) nxt.state = enter(IDLE);
-        end
-        default: nxt.state = enter(IDLE);
+        cur.state[PREAMBLE]: copy_byte[k] = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
+        cur.state[DATA]:     copy_byte[k] = frame_data;
+        cur.state[FCS]:      copy_byte[k] = fcs_byte;
+        default:             copy_byte[k] = 8'h00;
       endcase
     end
   end
