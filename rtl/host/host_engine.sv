@@ -112,11 +112,11 @@ module host_engine
   typedef struct packed {
     logic [15:0] state;
     logic [5:0]  index;
-    logic [11:0] left;
+    logic [12:0] left;
     logic        left_zero;
     logic        counted;
     logic [7:0]  step;
-    logic [7:0]  to_fetch;
+    logic [8:0]  to_fetch;
     logic [1:0]  in_flight;
     logic        more;
     logic        none;
@@ -137,7 +137,10 @@ module host_engine
     logic        seq_same;
     logic        seq_ahead;
     logic        empty_datagram;
-    logic        final_datagram;
+    logic        remaining_zero;
+    logic        remaining_large;
+    logic        block_load;
+    logic        block_advance;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -218,7 +221,7 @@ module host_engine
 
   logic [10:0] frame_length;
   logic [11:0] frame_end;
-  logic [11:0] frame_rest;
+  logic [12:0] frame_rest;
   logic        stored_block;
   logic        stored_error;
 
@@ -245,6 +248,7 @@ module host_engine
 
   // actions of each copy; copy 0 drives the datapath
   logic [2:0]        copy_pop;
+  logic [2:0]        copy_fetch;
   logic [2:0]        copy_parse;
   logic [2:0]        copy_access;
   logic [2:0]        copy_take_wdata;
@@ -301,11 +305,14 @@ module host_engine
     logic       execute;
     logic       replay_last;
     logic       replay_previous;
-    logic [7:0] fill_words;
+    logic [8:0] fill_words;
     logic       pop;
     logic       fetch;
     logic       flight_clear;
     logic       fill_leave;
+    /* verilator lint_off UNUSEDSIGNAL */
+    engine_t    own;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
@@ -333,9 +340,17 @@ module host_engine
     assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
 
     // The FIFO's words are counted from the remaining count whenever FILL is
-    // not running, so FILL starts from a settled count.
-    assign fill_words = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+    // not running, so FILL starts from a settled count. The count is kept
+    // less two, so its sign bit tells the last word to fetch.
+    assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
     assign fetch        = cur.reading && readout_valid[k];
+    assign copy_fetch[k] = fetch;
+
+    // Each FIFO copy takes its read enable from this copy's own flip-flop,
+    // a LUT level ahead of the vote. An upset in it steps one FIFO copy
+    // alone, which that FIFO's vote then corrects.
+    assign own             = q[k];
+    assign readout_read[k] = own.reading;
 
     always_comb begin
       nxt                   = cur;
@@ -353,16 +368,31 @@ module host_engine
       copy_event_error[k]   = 1'b0;
       copy_event_ignored[k] = 1'b0;
       copy_event_block[k]   = 1'b0;
-      readout_read[k]       = cur.reading;
+      nxt.reading           = 1'b0;
 
       // Count the bytes left, and whether none is, a pop ahead. The count
-      // is taken from the frame's length throughout RECEIVE.
+      // is taken from the frame's length throughout RECEIVE and kept less
+      // two, so the sign bit marks the last byte.
       if (cur.state[S_RECEIVE]) begin
         nxt.left      = frame_rest;
         nxt.left_zero = 1'b0;
       end else if (pop) begin
         nxt.left      = cur.left - 1'b1;
-        nxt.left_zero = cur.left == 12'd1;
+        nxt.left_zero = cur.left[12];
+      end
+
+      // Load or move the block read a cycle after the step that asks for it,
+      // from flags held in the copy, and hold its compares a cycle ahead.
+      nxt.block_load      = 1'b0;
+      nxt.block_advance   = cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK;
+      nxt.remaining_zero  = cur.block_remaining == 26'd0;
+      nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
+      if (cur.block_load) begin
+        nxt.block_offset    = block_load_offset;
+        nxt.block_remaining = block_load_count;
+      end else if (cur.block_advance) begin
+        nxt.block_offset    = cur.block_offset + 25'(cur.step);
+        nxt.block_remaining = cur.block_remaining - 26'(cur.step);
       end
 
       nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
@@ -394,6 +424,7 @@ module host_engine
             copy_fill_clear[k] = 1'b1;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
+            nxt.reading        = !nxt.frame_waiting;
             nxt.state          = enter(S_FILL);
           end
         end
@@ -436,7 +467,8 @@ module host_engine
             nxt.seq_same  = distance_same;
             nxt.seq_ahead = distance_ahead;
           end else begin
-            nxt.state = enter(S_DECIDE);
+            nxt.state      = enter(S_DECIDE);
+            nxt.block_load = execute && op_block_ok;
             if (execute)                             nxt.verdict = VERDICT_EXECUTE;
             else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
             else                                     nxt.verdict = VERDICT_REFUSE;
@@ -474,8 +506,6 @@ module host_engine
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
               nxt.block_previous  = 1'b0;
-              nxt.block_offset    = block_load_offset;
-              nxt.block_remaining = block_load_count;
               nxt.state           = enter(S_STORE);
             end else begin
               nxt.state = enter(S_ACCESS);
@@ -560,14 +590,13 @@ module host_engine
         // reads, and take word 1 a cycle later. A stored block read starts
         // again.
         cur.state[S_LOAD]: begin
+          if (cur.part == 3'd6) nxt.block_load = stored_block;
           if (cur.part == 3'd7) begin
-            if (stored_block) begin
+            if (cur.block_load) begin
               nxt.block_active    = 1'b1;
               nxt.block_pending   = 1'b1;
               nxt.block_cut       = 1'b0;
               nxt.block_previous  = cur.older;
-              nxt.block_offset    = block_load_offset;
-              nxt.block_remaining = block_load_count;
               nxt.state           = enter(S_IDLE);
             end else begin
               copy_event_error[k] = stored_error;
@@ -580,21 +609,17 @@ module host_engine
         cur.state[S_PREPARE]: begin
           if (cur.part == 3'd6) nxt.state = enter(S_SEND);
 
-          // Move the block read past this datagram, whose header has the old
-          // offset. Whether it was empty or the last is held first, and the
-          // read ends two cycles later.
+          // The block read moves past this datagram, whose header has the
+          // old offset, at the end of part 1. Whether it was empty is held
+          // first, and the read ends at part 3, once the remaining count is
+          // compared.
           if (cur.send_kind == SEND_BLOCK) begin
-            if (cur.part == 3'd0) begin
-              nxt.block_offset    = cur.block_offset + 25'(cur.step);
-              nxt.block_remaining = cur.block_remaining - 26'(cur.step);
-              nxt.empty_datagram  = cur.step == 8'd0;
-            end
-            if (cur.part == 3'd1) nxt.final_datagram = cur.block_remaining == 26'd0;
-            if (cur.part == 3'd2) begin
+            if (cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
+            if (cur.part == 3'd3) begin
               if (cur.empty_datagram) begin
                 nxt.block_active = 1'b0;
                 nxt.block_cut    = 1'b0;
-              end else if (cur.final_datagram) begin
+              end else if (cur.remaining_zero) begin
                 nxt.block_active = 1'b0;
               end
             end
@@ -630,20 +655,20 @@ module host_engine
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
           nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
-          nxt.to_fetch = cur.to_fetch - 8'(fetch);
+          nxt.to_fetch = cur.to_fetch - 9'(fetch);
           if (fetch) begin
             nxt.none = 1'b0;
-            nxt.more = cur.to_fetch != 8'd1;
+            nxt.more = !cur.to_fetch[8];
           end
+
+          // The FIFO's read enable is decided from the next state, so it
+          // leaves the copy from a flip-flop. It is on while words are
+          // missing, unless a frame waits before the first word.
+          nxt.reading = nxt.state[S_FILL] && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
         end
 
         default: nxt.state = enter(S_IDLE);
       endcase
-
-      // The FIFO's read enable is decided from the next state, so it leaves
-      // the copy from a flip-flop. It is on in FILL while words are missing,
-      // unless a frame waits before the first word.
-      nxt.reading = nxt.state[S_FILL] && nxt.more && !(nxt.none && (nxt.frame_waiting || !nxt.block_active));
 
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = nxt.state[S_RECEIVE] || nxt.state[S_COUNT] || (nxt.state[S_WRITE_DATA] && !nxt.part[2])
@@ -841,6 +866,8 @@ module host_engine
   logic       take_count;
   logic [7:0] expect_arp;
   logic [7:0] expect_ip;
+  logic [7:0] expect_arp_ahead;
+  logic [7:0] expect_ip_ahead;
 
   // bytes the checks expect: the own addresses and the fixed header fields
   function automatic logic [7:0] expected_ip(input logic [5:0] index);
@@ -895,8 +922,10 @@ module host_engine
     take_len         <= in_field(pop_line[2], 48, 2);
     take_addr        <= in_field(pop_line[2], 50, 4);
     take_count       <= in_field(pop_line[2], 54, 4);
-    expect_ip        <= expected_ip(pop_line[2]);
-    expect_arp       <= expected_arp(pop_line[2]);
+    expect_ip_ahead  <= expected_ip(pop_line[1]);
+    expect_arp_ahead <= expected_arp(pop_line[1]);
+    expect_ip        <= expect_ip_ahead;
+    expect_arp       <= expect_arp_ahead;
     parse_byte       <= rx_data;
     parse_damaged    <= rx_damaged;
   end
@@ -908,9 +937,9 @@ module host_engine
     frame_end <= {1'b0, frame_length} + 12'(F);
   end
 
-  // bytes left after the F + 54 popped before SETTLE
+  // bytes left after the F + 54 popped before SETTLE, less two
   always_ff @(posedge clk) begin
-    frame_rest <= {1'b0, frame_length} - 12'd54;
+    frame_rest <= {2'b00, frame_length} - 13'd56;
   end
 
   // parse the received bytes
@@ -974,7 +1003,8 @@ module host_engine
   logic [11:0] ip_end;
   logic        ip_length_ok;
   logic        length_zero;
-  logic        length_over;
+  logic        length_bad;
+  logic        payload_twelve;
   logic        address_high;
   logic [16:0] register_end;
   logic [31:0] block_end;
@@ -995,7 +1025,8 @@ module host_engine
     ip_end          <= 12'(F + 14) + {1'b0, ip_length[10:0]};
     ip_length_ok    <= ip_length >= 16'd40 && ip_length < 16'd2048;
     length_zero     <= request_len == 16'd0;
-    length_over     <= request_len > 16'(REGISTER_WORDS);
+    length_bad      <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS);
+    payload_twelve  <= udp_length == 16'd20;
     address_high    <= request_addr[31:16] != 16'd0;
     register_end    <= {1'b0, request_addr[15:0]} + {1'b0, request_len};
     block_end       <= request_addr + request_count;
@@ -1027,11 +1058,11 @@ module host_engine
     arp_request          <= ethertype_arp && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
     payload_short        <= payload_bytes < 16'd12;
     payload_block        <= payload_bytes >= 16'd16;
-    register_length_bad  <= length_zero || length_over || payload_bytes != (op_write ? write_payload : 16'd12);
+    register_length_bad  <= length_bad || (op_write ? payload_bytes != write_payload : !payload_twelve);
     register_address_bad <= address_high || register_end > 17'h10000;
     block_length_bad     <= !length_zero || payload_bytes != 16'd16 || count_bad;
     block_address_bad    <= block_start_bad || block_end > 32'(SDRAM_WORDS);
-    status_length_bad    <= !length_zero || payload_bytes != 16'd12;
+    status_length_bad    <= !length_zero || !payload_twelve;
   end
 
   // status and register count of an executed request
@@ -1064,7 +1095,7 @@ module host_engine
     block_count_q <= op_block && payload_block;
     op_status_q   <= op_status[2:0];
     op_failed     <= op_status != STATUS_OK;
-    op_block_ok   <= op_block && op_status == STATUS_OK;
+    op_block_ok   <= op_block && !block_length_bad && !block_address_bad;
     op_words_last <= op_words - 8'd1;
   end
 
@@ -1091,7 +1122,7 @@ module host_engine
       access_address <= op_status_read ? status_address(control.step[2:0])
                                        : request_addr[15:0] + {8'd0, control.step};
       access_wdata   <= wdata_take ? {write_data[23:0], parse_byte} : write_data;
-      access_write   <= request_op == OP_WRITE_REG;
+      access_write   <= op_write;
     end
   end
 
@@ -1117,7 +1148,7 @@ module host_engine
   logic [63:0] store_payload;
   logic [31:0] header_address;
 
-  assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
+  assign header_address = op_status_read ? {24'd0, failed} : request_addr;
 
   always_comb begin
     if (at_store) begin
@@ -1190,7 +1221,7 @@ module host_engine
       fill_address <= BUFFER_BASE;
       flag_line    <= '0;
     end else begin
-      fill_valid <= readout_read[0] && readout_valid[0];
+      fill_valid <= copy_fetch[0];
       fill_write <= fill_valid;
       flag_line  <= {flag_line[1:0], fill_write};
       if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
@@ -1371,16 +1402,31 @@ module host_engine
     return value;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (at_prepare_clear) header_token <= 54'd1;
-    else if (load_byte)   header_token <= header_token << 1;
-  end
+  // The pick is split at the token register: each group of nine fields is
+  // picked by the token's next value and registered, and the groups are
+  // ORed after it.
+  logic [53:0]     token_next;
+  logic [5:0][7:0] group_next;
+  logic [5:0][7:0] header_group;
 
   always_comb begin
-    header_byte = 8'h00;
-    for (int number = 0; number < 54; number++)
-      header_byte = header_byte | ({8{header_token[number]}} & header_field(number));
+    token_next = header_token;
+    if (at_prepare_clear) token_next = 54'd1;
+    else if (load_byte)   token_next = header_token << 1;
+    for (int group = 0; group < 6; group++) begin
+      group_next[group] = 8'h00;
+      for (int number = 9 * group; number < 9 * group + 9; number++)
+        group_next[group] = group_next[group] | ({8{token_next[number]}} & header_field(number));
+    end
   end
+
+  always_ff @(posedge clk) begin
+    header_token <= token_next;
+    header_group <= group_next;
+  end
+
+  assign header_byte = header_group[0] | header_group[1] | header_group[2] | header_group[3]
+                     | header_group[4] | header_group[5];
 
   // pick the candidates, then the byte, a register stage apart
   logic [7:0] header_pick;
@@ -1506,7 +1552,7 @@ module host_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_access[2:1],
+  assign unused = ^{copy_pop[2:1], copy_fetch[2:1], copy_parse[2:1], copy_access[2:1],
                     copy_take_wdata[2:1], copy_take_rdata[2:1], copy_store_write[2:1],
                     copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
