@@ -22,6 +22,7 @@ module host_engine
   output logic [7:0]  tx_data,
   output logic        tx_last,
   input  logic        tx_ready,
+  input  logic        tx_ready_next,
 
   // register bridge
   output logic        access_start,
@@ -75,10 +76,6 @@ module host_engine
   localparam int S_FILL       = 13;
   localparam int S_SETTLE     = 14;
   localparam int S_CLASSIFY   = 15;
-
-  function automatic logic [15:0] enter(input int state);
-    return 16'(1) << state;
-  endfunction
 
   // what the sequence number asks for
   localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
@@ -339,6 +336,76 @@ module host_engine
     assign flight_clear = cur.in_flight == 2'd0 && !fill_valid && !fill_write;
     assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
 
+    // transitions
+    logic idle_receive;
+    logic idle_start;
+    logic idle_fill;
+    logic receive_done;
+    logic count_done;
+    logic settle_done;
+    logic check_count;
+    logic check_classify;
+    logic decide_store;
+    logic decide_access;
+    logic access_data;
+    logic access_wait;
+    logic data_done;
+    logic wait_error;
+    logic wait_store;
+    logic wait_access;
+    logic skip_enter;
+    logic skip_load;
+    logic skip_prepare;
+    logic skip_idle;
+    logic load_done;
+    logic load_idle;
+    logic load_prepare;
+    logic prepare_done;
+    logic send_done;
+    logic fill_send;
+    logic fill_idle;
+    logic fill_stay;
+
+    assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
+    assign idle_start     = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_pending && !block_busy
+                         && !readout_clear[k];
+    assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
+                         && !block_busy;
+    assign receive_done   = cur.state[S_RECEIVE] && cur.index == 6'(F + 53);
+    assign count_done     = cur.state[S_COUNT] && cur.index == 6'(F + 57);
+    assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
+    assign check_count    = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && block_count_q;
+    assign check_classify = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && !block_count_q;
+    assign decide_store   = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && (op_failed || op_block_ok);
+    assign decide_access  = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && !op_failed && !op_block_ok;
+    assign access_data    = cur.state[S_ACCESS] && op_write;
+    assign access_wait    = cur.state[S_ACCESS] && !op_write;
+    assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
+    assign wait_error     = bridge_error && !op_status_read;
+    assign wait_store     = cur.state[S_WAIT] && bridge_done && (wait_error || step_final);
+    assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
+    // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
+    assign skip_enter     = (cur.state[S_CHECK] && (arp_ok_q || !request_ok_q))
+                         || (cur.state[S_DECIDE] && cur.verdict != VERDICT_EXECUTE)
+                         || (cur.state[S_STORE] && cur.part[0]);
+    assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_action == THEN_REPLY
+                         && cur.source == SOURCE_STORE;
+    assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero
+                         && ((cur.then_action == THEN_REPLY && cur.source == SOURCE_DIRECT) || cur.then_action == THEN_ARP);
+    assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && cur.then_action != THEN_REPLY
+                         && cur.then_action != THEN_ARP;
+    assign load_done      = cur.state[S_LOAD] && cur.part == 3'd7;
+    assign load_idle      = load_done && cur.block_load;
+    assign load_prepare   = load_done && !cur.block_load;
+    assign prepare_done   = cur.state[S_PREPARE] && cur.part == 3'd6;
+    assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
+    // Before the first word nothing is in flight and more is set, so a leave
+    // needs only that no stop is due.
+    assign fill_send      = cur.state[S_FILL] && flight_clear && (!cur.more || cur.block_cut || cur.timer_out);
+    assign fill_idle      = cur.state[S_FILL] && fill_leave && !cur.block_cut && !cur.timer_out
+                         && !(flight_clear && !cur.more);
+    assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
+
     // The FIFO's words are counted from the remaining count whenever FILL is
     // not running, so FILL starts from a settled count. The count is kept
     // less two, so its sign bit tells the last word to fetch.
@@ -413,19 +480,17 @@ module host_engine
           nxt.in_flight  = '0;
           nxt.fill_timer = '0;
           nxt.timer_out  = 1'b0;
-          if (cur.frame_waiting) begin
-            nxt.state = enter(S_RECEIVE);
-          end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
+          if (idle_start) begin
             // A request is started only while the FIFO runs, so that its
             // write side clears for this request and not for the last one.
             copy_block_start[k] = 1'b1;
             nxt.block_pending   = 1'b0;
-          end else if (cur.block_active && !cur.block_pending && !block_busy) begin
+          end
+          if (idle_fill) begin
             copy_fill_clear[k] = 1'b1;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
             nxt.reading        = !nxt.frame_waiting;
-            nxt.state          = enter(S_FILL);
           end
         end
 
@@ -433,29 +498,15 @@ module host_engine
         cur.state[S_RECEIVE]: begin
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 6'(F + 53)) begin
-            nxt.state   = enter(S_SETTLE);
-            nxt.counted = 1'b0;
-          end
-        end
-
-        // let the parsed fields and their checks settle
-        cur.state[S_SETTLE]: begin
-          if (cur.part == 3'd6) nxt.state = enter(cur.counted ? S_CLASSIFY : S_CHECK);
+          nxt.counted   = 1'b0;
         end
 
         cur.state[S_CHECK]: begin
           if (arp_ok_q) begin
             nxt.then_action = THEN_ARP;
-            nxt.state       = enter(S_SKIP);
           end else if (!request_ok_q) begin
             copy_event_ignored[k] = 1'b1;
             nxt.then_action       = THEN_IDLE;
-            nxt.state             = enter(S_SKIP);
-          end else if (block_count_q) begin
-            nxt.state = enter(S_COUNT);
-          end else begin
-            nxt.state = enter(S_CLASSIFY);
           end
         end
 
@@ -467,7 +518,6 @@ module host_engine
             nxt.seq_same  = distance_same;
             nxt.seq_ahead = distance_ahead;
           end else begin
-            nxt.state      = enter(S_DECIDE);
             nxt.block_load = execute && op_block_ok;
             if (execute)                             nxt.verdict = VERDICT_EXECUTE;
             else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
@@ -478,10 +528,7 @@ module host_engine
         cur.state[S_COUNT]: begin
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 6'(F + 57)) begin
-            nxt.state   = enter(S_SETTLE);
-            nxt.counted = 1'b1;
-          end
+          nxt.counted   = 1'b1;
         end
 
         cur.state[S_DECIDE]: begin
@@ -499,45 +546,29 @@ module host_engine
             nxt.block_active = 1'b0;
             nxt.block_cut    = 1'b0;
             if (cur.block_active) nxt.block_pending = 1'b1;
-            if (op_failed) begin
-              nxt.state = enter(S_STORE);
-            end else if (op_block_ok) begin
-              nxt.then_action     = THEN_IDLE;
-              nxt.block_active    = 1'b1;
-              nxt.block_pending   = 1'b1;
-              nxt.block_previous  = 1'b0;
-              nxt.state           = enter(S_STORE);
-            end else begin
-              nxt.state = enter(S_ACCESS);
+            if (!op_failed && op_block_ok) begin
+              nxt.then_action    = THEN_IDLE;
+              nxt.block_active   = 1'b1;
+              nxt.block_pending  = 1'b1;
+              nxt.block_previous = 1'b0;
             end
           end else if (cur.verdict == VERDICT_REPLAY) begin
             copy_event_replay[k] = 1'b1;
             nxt.source           = SOURCE_STORE;
-            nxt.state            = enter(S_SKIP);
           end else begin
             nxt.source = SOURCE_DIRECT;
-            nxt.state  = enter(S_SKIP);
           end
         end
 
         // one register access per step, a write after its data word
         cur.state[S_ACCESS]: begin
-          if (op_write) begin
-            nxt.state = enter(S_WRITE_DATA);
-          end else begin
-            copy_access[k] = 1'b1;
-            nxt.state      = enter(S_WAIT);
-          end
+          copy_access[k] = !op_write;
         end
 
         // pop the four data bytes, the last arrives with the access
         cur.state[S_WRITE_DATA]: begin
-          if (cur.part == 3'd7) begin
-            copy_access[k] = 1'b1;
-            nxt.state      = enter(S_WAIT);
-          end else if (!cur.part[2]) begin
-            copy_take_wdata[k] = 1'b1;
-          end
+          copy_access[k]     = cur.part == 3'd7;
+          copy_take_wdata[k] = !cur.part[2];
         end
 
         cur.state[S_WAIT]: begin
@@ -545,14 +576,10 @@ module host_engine
             copy_take_rdata[k]  = 1'b1;
             copy_store_write[k] = !op_write;
             nxt.step            = cur.step + 1'b1;
-            nxt.state           = enter(S_ACCESS);
-            if (bridge_error && !op_status_read) begin
+            if (wait_error) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
-              nxt.state           = enter(S_STORE);
-            end else if (step_final) begin
-              nxt.state = enter(S_STORE);
             end
           end
         end
@@ -560,7 +587,6 @@ module host_engine
         // write the reply header, words 0 and 1 of the slot
         cur.state[S_STORE]: begin
           copy_store_write[k] = 1'b1;
-          if (cur.part[0]) nxt.state = enter(S_SKIP);
         end
 
         // drop the rest of the frame
@@ -568,20 +594,14 @@ module host_engine
           if (cur.left_zero) begin
             case (cur.then_action)
               THEN_REPLY: begin
-                nxt.send_kind = SEND_REPLY;
-                if (cur.source == SOURCE_STORE) begin
-                  nxt.state = enter(S_LOAD);
-                end else begin
-                  copy_event_error[k] = 1'b1;
-                  nxt.state           = enter(S_PREPARE);
-                end
+                nxt.send_kind       = SEND_REPLY;
+                copy_event_error[k] = cur.source == SOURCE_DIRECT;
               end
               THEN_ARP: begin
                 nxt.send_kind     = SEND_ARP;
                 copy_event_arp[k] = 1'b1;
-                nxt.state         = enter(S_PREPARE);
               end
-              default: nxt.state = enter(S_IDLE);
+              default: ;
             endcase
           end
         end
@@ -593,26 +613,20 @@ module host_engine
           if (cur.part == 3'd6) nxt.block_load = stored_block;
           if (cur.part == 3'd7) begin
             if (cur.block_load) begin
-              nxt.block_active    = 1'b1;
-              nxt.block_pending   = 1'b1;
-              nxt.block_cut       = 1'b0;
-              nxt.block_previous  = cur.older;
-              nxt.state           = enter(S_IDLE);
+              nxt.block_active   = 1'b1;
+              nxt.block_pending  = 1'b1;
+              nxt.block_cut      = 1'b0;
+              nxt.block_previous = cur.older;
             end else begin
               copy_event_error[k] = stored_error;
-              nxt.state           = enter(S_PREPARE);
             end
           end
         end
 
-        // lengths and the checksum start, then the first four bytes
+        // The block read moves past this datagram, whose header has the old
+        // offset, at the end of part 1. Whether it was empty is held first,
+        // and the read ends at part 3, once the remaining count is compared.
         cur.state[S_PREPARE]: begin
-          if (cur.part == 3'd6) nxt.state = enter(S_SEND);
-
-          // The block read moves past this datagram, whose header has the
-          // old offset, at the end of part 1. Whether it was empty is held
-          // first, and the read ends at part 3, once the remaining count is
-          // compared.
           if (cur.send_kind == SEND_BLOCK) begin
             if (cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
             if (cur.part == 3'd3) begin
@@ -628,10 +642,7 @@ module host_engine
 
         // the datapath flags the last byte, as it does for the MAC
         cur.state[S_SEND]: begin
-          if (tx_ready && at_last) begin
-            nxt.state           = enter(S_IDLE);
-            copy_event_block[k] = cur.send_kind == SEND_BLOCK;
-          end
+          copy_event_block[k] = send_done && cur.send_kind == SEND_BLOCK;
         end
 
         // move the next datagram's words into the buffer
@@ -639,18 +650,8 @@ module host_engine
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
           nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
           if (fill_write) nxt.step = cur.step + 1'b1;
-          // Before the first word nothing is in flight and more is set, so
-          // a leave needs only that no stop is due.
-          if (flight_clear && !cur.more) begin
-            nxt.send_kind = SEND_BLOCK;
-            nxt.state     = enter(S_PREPARE);
-          end else if (flight_clear && (cur.block_cut || cur.timer_out)) begin
-            nxt.send_kind = SEND_BLOCK;
-            nxt.block_cut = 1'b1;
-            nxt.state     = enter(S_PREPARE);
-          end else if (fill_leave && !cur.block_cut && !cur.timer_out) begin
-            nxt.state = enter(S_IDLE);
-          end
+          if (fill_send) nxt.send_kind = SEND_BLOCK;
+          if (fill_send && cur.more) nxt.block_cut = 1'b1;
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
@@ -664,15 +665,37 @@ module host_engine
           // The FIFO's read enable is decided from the next state, so it
           // leaves the copy from a flip-flop. It is on while words are
           // missing, unless a frame waits before the first word.
-          nxt.reading = nxt.state[S_FILL] && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
+          nxt.reading = fill_stay && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
         end
 
-        default: nxt.state = enter(S_IDLE);
+        default: ;
       endcase
 
+      // Each state bit is a sum of the transitions into it, so it does not
+      // pass through a select over every state.
+      nxt.state[S_IDLE]       = (cur.state[S_IDLE] && !idle_receive && !idle_fill) || skip_idle || load_idle
+                             || send_done || fill_idle || cur.state == 16'd0;
+      nxt.state[S_RECEIVE]    = idle_receive || (cur.state[S_RECEIVE] && !receive_done);
+      nxt.state[S_SETTLE]     = receive_done || count_done || (cur.state[S_SETTLE] && !settle_done);
+      nxt.state[S_CHECK]      = settle_done && !cur.counted;
+      nxt.state[S_CLASSIFY]   = (settle_done && cur.counted) || check_classify || (cur.state[S_CLASSIFY] && !cur.part[0]);
+      nxt.state[S_COUNT]      = check_count || (cur.state[S_COUNT] && !count_done);
+      nxt.state[S_DECIDE]     = cur.state[S_CLASSIFY] && cur.part[0];
+      nxt.state[S_ACCESS]     = decide_access || wait_access;
+      nxt.state[S_WRITE_DATA] = access_data || (cur.state[S_WRITE_DATA] && !data_done);
+      nxt.state[S_WAIT]       = access_wait || data_done || (cur.state[S_WAIT] && !bridge_done);
+      nxt.state[S_STORE]      = decide_store || wait_store || (cur.state[S_STORE] && !cur.part[0]);
+      nxt.state[S_SKIP]       = skip_enter || (cur.state[S_SKIP] && !cur.left_zero);
+      nxt.state[S_LOAD]       = skip_load || (cur.state[S_LOAD] && !load_done);
+      nxt.state[S_PREPARE]    = skip_prepare || load_prepare || fill_send || (cur.state[S_PREPARE] && !prepare_done);
+      nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
+      nxt.state[S_FILL]       = idle_fill || fill_stay;
+
       // the FIFO pop, decided from the next state in the same way
-      nxt.popping = nxt.state[S_RECEIVE] || nxt.state[S_COUNT] || (nxt.state[S_WRITE_DATA] && !nxt.part[2])
-                 || (nxt.state[S_SKIP] && !nxt.left_zero);
+      nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
+                 || (cur.state[S_COUNT] && !count_done) || access_data
+                 || (cur.state[S_WRITE_DATA] && cur.part < 3'd3)
+                 || ((skip_enter || (cur.state[S_SKIP] && !cur.left_zero)) && !nxt.left_zero);
     end
   end
 
@@ -774,7 +797,6 @@ module host_engine
   logic [6:1] prepare_line;
   logic       at_prepare_second;
   logic       at_prepare_clear;
-  logic       at_prepare_bytes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) prepare_line <= '0;
@@ -782,13 +804,31 @@ module host_engine
   end
 
   assign at_prepare_second = prepare_line[1];
-  assign at_prepare_clear  = |prepare_line[2:1];
-  assign at_prepare_bytes  = |prepare_line[6:3];
 
   // Bytes are taken in the last cycles of PREPARE and whenever the MAC takes
   // one. The MAC is ready only in its DATA state, which lies within SEND.
+  // The byte enable and the clear drive the whole send datapath, so both
+  // are registered from their next values, with a check in simulation.
   logic load_byte;
-  assign load_byte = at_prepare_bytes || tx_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_byte        <= 1'b0;
+      at_prepare_clear <= 1'b0;
+    end else begin
+      load_byte        <= |prepare_line[5:2] || tx_ready_next;
+      at_prepare_clear <= at_prepare_first || prepare_line[1];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && load_byte != (|prepare_line[6:3] || tx_ready))
+      $fatal(1, "host_engine: byte enable out of step with PREPARE and the MAC");
+    if (!rst && at_prepare_clear != |prepare_line[2:1])
+      $fatal(1, "host_engine: send clear out of step with PREPARE");
+  end
+`endif
 
   // ---------------------------------------------------------------- datapath
 

@@ -231,6 +231,7 @@ module host_link (
   logic [7:0] tx_data;
   logic       tx_last;
   logic       tx_ready;
+  logic       tx_ready_next;
   logic       engine_mismatch;
   logic       transmit_mismatch;
 
@@ -248,6 +249,7 @@ module host_link (
     .tx_data              (tx_data),
     .tx_last              (tx_last),
     .tx_ready             (tx_ready),
+    .tx_ready_next        (tx_ready_next),
     .access_start         (access_start),
     .access_write         (access_write),
     .access_address       (access_address),
@@ -283,6 +285,7 @@ module host_link (
     .frame_data    (tx_data),
     .frame_last    (tx_last),
     .frame_ready   (tx_ready),
+    .frame_ready_next (tx_ready_next),
     .rgmii_data    (rgmii_tx_data),
     .rgmii_ctl     (rgmii_tx_ctl),
     .frame_sent    (frame_sent),

@@ -10,6 +10,7 @@ module rgmii_transmit
   input  logic [7:0] frame_data,
   input  logic       frame_last,
   output logic       frame_ready,
+  output logic       frame_ready_next,
 
   // ODDRX1F inputs: [3:0] rising edge, [7:4] falling edge
   output logic [7:0] rgmii_data,
@@ -147,10 +148,13 @@ module rgmii_transmit
   end
 
   // Ready is registered from copy 0's next state, so the engine's byte
-  // enables start at a flip-flop.
+  // enables start at a flip-flop. The next state also goes to the engine,
+  // which registers its byte enable from it.
+  assign frame_ready_next = gen_copy[0].nxt.state[DATA];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) frame_ready <= 1'b0;
-    else     frame_ready <= gen_copy[0].nxt.state[DATA];
+    else     frame_ready <= frame_ready_next;
   end
 
   assign frame_sent    = copy_sent[0];
