@@ -249,7 +249,6 @@ module host_engine
   logic [2:0]        copy_parse;
   logic [2:0]        copy_access;
   logic [2:0]        copy_take_wdata;
-  logic [2:0]        copy_take_rdata;
   logic [2:0]        copy_store_write;
   logic [2:0]        copy_fill_clear;
   logic [2:0]        copy_block_start;
@@ -425,7 +424,6 @@ module host_engine
       copy_parse[k]         = 1'b0;
       copy_access[k]        = 1'b0;
       copy_take_wdata[k]    = 1'b0;
-      copy_take_rdata[k]    = 1'b0;
       copy_store_write[k]   = 1'b0;
       copy_fill_clear[k]    = 1'b0;
       copy_block_start[k]   = 1'b0;
@@ -573,7 +571,6 @@ module host_engine
 
         cur.state[S_WAIT]: begin
           if (bridge_done) begin
-            copy_take_rdata[k]  = 1'b1;
             copy_store_write[k] = !op_write;
             nxt.step            = cur.step + 1'b1;
             if (wait_error) begin
@@ -990,7 +987,28 @@ module host_engine
 
   assign b = parse_byte;
 
+  // The byte compares are registered and clear their checks a cycle later.
+  // The last checked byte (41) comes long before the request's last, and the
+  // first byte's reset wins over a compare left from the frame before.
+  logic mac_mismatch;
+  logic broadcast_mismatch;
+  logic arp_mismatch;
+  logic ip_mismatch;
+
   always_ff @(posedge clk) begin
+    mac_mismatch       <= parse_valid && check_mac && b != expect_ip;
+    broadcast_mismatch <= parse_valid && check_mac && b != 8'hff;
+    arp_mismatch       <= parse_valid && check_arp && b != expect_arp;
+    // IPv4 without options or fragments
+    ip_mismatch        <= parse_valid && ((check_ip && b != expect_ip) || (check_flags && (b[7] || b[5:0] != 6'd0)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_mismatch)       to_own_mac    <= 1'b0;
+    if (broadcast_mismatch) to_broadcast  <= 1'b0;
+    if (arp_mismatch)       arp_fields_ok <= 1'b0;
+    if (ip_mismatch)        ip_fields_ok  <= 1'b0;
+
     if (parse_valid) begin
       if (parse_first) begin
         to_own_mac    <= 1'b1;
@@ -1001,13 +1019,6 @@ module host_engine
         checksum_sum  <= '0;
       end
       if (parse_damaged && parse_frame) damaged <= 1'b1;
-
-      if (check_mac && b != expect_ip) to_own_mac <= 1'b0;
-      if (check_mac && b != 8'hff) to_broadcast <= 1'b0;
-      if (check_arp && b != expect_arp) arp_fields_ok <= 1'b0;
-      if (check_ip && b != expect_ip) ip_fields_ok <= 1'b0;
-      // IPv4 without options or fragments
-      if (check_flags && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
 
       if (take_peer_mac) peer_mac <= {peer_mac[39:0], b};
       if (take_ethertype) ethertype <= {ethertype[7:0], b};
@@ -1156,19 +1167,29 @@ module host_engine
     if (wdata_take) write_data <= {write_data[23:0], parse_byte};
   end
 
-  // register accesses
-  always_ff @(posedge clk) begin
-    if (copy_access[0]) begin
-      access_address <= op_status_read ? status_address(control.step[2:0])
-                                       : request_addr[15:0] + {8'd0, control.step};
-      access_wdata   <= wdata_take ? {write_data[23:0], parse_byte} : write_data;
-      access_write   <= op_write;
+  // Register accesses are formed a cycle after the copy asks for one, from
+  // a registered request, so the fields' enables start at a flip-flop. The
+  // step holds in WAIT until the access is done, and the last data byte of
+  // a write is in write_data by then.
+  logic access_request;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      access_request <= 1'b0;
+      access_start   <= 1'b0;
+    end else begin
+      access_request <= copy_access[0];
+      access_start   <= access_request;
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) access_start <= 1'b0;
-    else     access_start <= copy_access[0];
+  always_ff @(posedge clk) begin
+    if (access_request) begin
+      access_address <= op_status_read ? status_address(control.step[2:0])
+                                       : request_addr[15:0] + {8'd0, control.step};
+      access_wdata   <= write_data;
+      access_write   <= op_write;
+    end
   end
 
   // Read words go into the slot in pairs, and a failed STATUS word reads
@@ -1178,11 +1199,15 @@ module host_engine
   logic [31:0] taken_value;
   assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
 
+  // The word is taken on the datapath's own vote, as copy 0 takes it.
+  logic take_rdata;
+  assign take_rdata = control.state[S_WAIT] && bridge_done;
+
   always_ff @(posedge clk) begin
-    if (copy_take_rdata[0]) taken_value <= read_value;
-    if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
+    if (take_rdata) taken_value <= read_value;
+    if (take_rdata && !control.step[0]) first_word <= read_value;
     if (at_decide) failed <= '0;
-    if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
+    if (take_rdata && bridge_error) failed[control.step[2:0]] <= 1'b1;
   end
 
   logic [63:0] store_payload;
@@ -1254,17 +1279,23 @@ module host_engine
   logic [2:0] flag_line;
   logic [6:0] flag_index_line [2];
 
+  // The buffer address is cleared a cycle after FILL is entered, two before
+  // its first word can be written.
+  logic fill_clear;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_valid   <= 1'b0;
       fill_write   <= 1'b0;
+      fill_clear   <= 1'b0;
       fill_address <= BUFFER_BASE;
       flag_line    <= '0;
     end else begin
       fill_valid <= copy_fetch[0];
       fill_write <= fill_valid;
+      fill_clear <= copy_fill_clear[0];
       flag_line  <= {flag_line[1:0], fill_write};
-      if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
+      if (fill_clear)         fill_address <= BUFFER_BASE;
       else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
   end
@@ -1593,7 +1624,7 @@ module host_engine
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{copy_pop[2:1], copy_fetch[2:1], copy_parse[2:1], copy_access[2:1],
-                    copy_take_wdata[2:1], copy_take_rdata[2:1], copy_store_write[2:1],
+                    copy_take_wdata[2:1], copy_store_write[2:1],
                     copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
