@@ -135,6 +135,8 @@ module host_engine
     logic        seq_ahead;
     logic        empty_datagram;
     logic        remaining_zero;
+    logic        block_stop;
+    logic        index_end;
     logic        remaining_large;
     logic        block_load;
     logic        block_advance;
@@ -344,6 +346,7 @@ module host_engine
     logic settle_done;
     logic check_count;
     logic check_classify;
+    logic decide_execute;
     logic decide_store;
     logic decide_access;
     logic access_data;
@@ -370,11 +373,12 @@ module host_engine
                          && !readout_clear[k];
     assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
                          && !block_busy;
-    assign receive_done   = cur.state[S_RECEIVE] && cur.index == 6'(F + 53);
-    assign count_done     = cur.state[S_COUNT] && cur.index == 6'(F + 57);
+    assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
+    assign count_done     = cur.state[S_COUNT] && cur.index_end;
     assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
     assign check_count    = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && block_count_q;
     assign check_classify = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && !block_count_q;
+    assign decide_execute = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE;
     assign decide_store   = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && (op_failed || op_block_ok);
     assign decide_access  = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && !op_failed && !op_block_ok;
     assign access_data    = cur.state[S_ACCESS] && op_write;
@@ -463,7 +467,24 @@ module host_engine
       nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
       nxt.to_fetch = fill_words;
 
-      if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
+      // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
+      nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
+                   || (cur.state[S_COUNT] && cur.index == 6'(F + 56));
+
+      // A block datagram that was empty or the last ends the read at part 4
+      // of PREPARE, once the remaining count is compared.
+      nxt.block_stop = cur.state[S_PREPARE] && cur.part == 3'd3 && cur.send_kind == SEND_BLOCK
+                    && (cur.empty_datagram || cur.remaining_zero);
+
+      // The block read flags are sums of their few sources. A new sequence
+      // number (DECIDE with EXECUTE) ends the read in progress and leaves it
+      // pending for the stop request, and block_load starts a new one.
+      nxt.block_active  = (cur.block_active && !decide_execute && !cur.block_stop) || cur.block_load;
+      nxt.block_pending = (cur.block_pending && !idle_start) || (decide_execute && cur.block_active)
+                       || cur.block_load;
+      nxt.block_cut     = (fill_send && cur.more)
+                       || ((cur.block_cut || (block_cut && cur.block_active))
+                           && !decide_execute && !cur.block_load && !(cur.block_stop && cur.empty_datagram));
       // The FIFO sees the last pop of a frame a cycle late and registers its
       // valid, so a waiting frame counts from the second cycle in IDLE or
       // FILL, and from the third after SKIP, which may end with a pop.
@@ -482,7 +503,6 @@ module host_engine
             // A request is started only while the FIFO runs, so that its
             // write side clears for this request and not for the last one.
             copy_block_start[k] = 1'b1;
-            nxt.block_pending   = 1'b0;
           end
           if (idle_fill) begin
             copy_fill_clear[k] = 1'b1;
@@ -540,14 +560,8 @@ module host_engine
             nxt.previous_valid    = cur.held && cur.adjacent;
             nxt.source            = SOURCE_STORE;
             nxt.status            = op_status_q;
-            // a new sequence number ends the block read in progress
-            nxt.block_active = 1'b0;
-            nxt.block_cut    = 1'b0;
-            if (cur.block_active) nxt.block_pending = 1'b1;
             if (!op_failed && op_block_ok) begin
               nxt.then_action    = THEN_IDLE;
-              nxt.block_active   = 1'b1;
-              nxt.block_pending  = 1'b1;
               nxt.block_previous = 1'b0;
             end
           end else if (cur.verdict == VERDICT_REPLAY) begin
@@ -610,9 +624,6 @@ module host_engine
           if (cur.part == 3'd6) nxt.block_load = stored_block;
           if (cur.part == 3'd7) begin
             if (cur.block_load) begin
-              nxt.block_active   = 1'b1;
-              nxt.block_pending  = 1'b1;
-              nxt.block_cut      = 1'b0;
               nxt.block_previous = cur.older;
             end else begin
               copy_event_error[k] = stored_error;
@@ -621,20 +632,9 @@ module host_engine
         end
 
         // The block read moves past this datagram, whose header has the old
-        // offset, at the end of part 1. Whether it was empty is held first,
-        // and the read ends at part 3, once the remaining count is compared.
+        // offset, at the end of part 1. Whether it was empty is held first.
         cur.state[S_PREPARE]: begin
-          if (cur.send_kind == SEND_BLOCK) begin
-            if (cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
-            if (cur.part == 3'd3) begin
-              if (cur.empty_datagram) begin
-                nxt.block_active = 1'b0;
-                nxt.block_cut    = 1'b0;
-              end else if (cur.remaining_zero) begin
-                nxt.block_active = 1'b0;
-              end
-            end
-          end
+          if (cur.send_kind == SEND_BLOCK && cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
         end
 
         // the datapath flags the last byte, as it does for the MAC
@@ -648,7 +648,6 @@ module host_engine
           nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
           if (fill_write) nxt.step = cur.step + 1'b1;
           if (fill_send) nxt.send_kind = SEND_BLOCK;
-          if (fill_send && cur.more) nxt.block_cut = 1'b1;
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.

@@ -33,15 +33,15 @@ module rgmii_transmit
   endfunction
 
   // 60 bytes before the check sequence, 12 byte times of gap
-  localparam logic [10:0] MIN_DATA = 11'd60;
+  localparam logic [5:0]  MIN_DATA = 6'd60;
   localparam logic [3:0]  GAP_LAST = 4'd11;
 
-  // Every state counts from zero, and DATA and PAD count on together, so
-  // each end test looks only at the low bits. reached is set from the
-  // sixtieth byte on and stays set, so the count may wrap in a long frame.
+  // Every state counts from zero, and DATA and PAD count on together.
+  // reached is set from the sixtieth byte on and stays set, so the six-bit
+  // count may wrap in a long frame.
   typedef struct packed {
     logic [5:0]  state;
-    logic [10:0] count;
+    logic [5:0]  count;
     logic        reached;
   } transmit_t;
 
@@ -59,7 +59,7 @@ module rgmii_transmit
     transmit_t nxt;
     logic [7:0] fcs_byte;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 11'd0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 6'd0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -97,9 +97,9 @@ module rgmii_transmit
       nxt.state[PAD]      = (data_end || cur.state[PAD]) && !cur.reached;
       nxt.state[FCS]      = (data_end && cur.reached) || pad_end || (cur.state[FCS] && !fcs_end);
       nxt.state[GAP]      = fcs_end || (cur.state[GAP] && !gap_end);
-      nxt.count           = restart ? 11'd0 : cur.count + 1'b1;
+      nxt.count           = restart ? 6'd0 : cur.count + 1'b1;
       nxt.reached         = !cur.state[IDLE] && (cur.reached
-                            || ((cur.state[DATA] || cur.state[PAD]) && cur.count[5:0] == 6'(MIN_DATA - 2)));
+                            || ((cur.state[DATA] || cur.state[PAD]) && cur.count == MIN_DATA - 6'd2));
 
       copy_enable[k] = cur.state[PREAMBLE] || cur.state[DATA] || cur.state[PAD] || cur.state[FCS];
       copy_sent[k]   = fcs_end;
