@@ -19,7 +19,7 @@ module frame_fifo
   input  logic        rd_clk,
   input  logic        rd_rst,
   input  logic        rd_pop,
-  output logic        rd_valid,
+  output logic [2:0]  rd_valid,
   output logic [7:0]  rd_data,
   output logic        rd_damaged,
 
@@ -182,7 +182,8 @@ module frame_fifo
 
     // Valid is registered, so it stays up for a cycle after the last pop
     // of the last frame. The engine pops only inside a frame and looks for
-    // the next one a cycle later.
+    // the next one a cycle later. Each engine copy takes the valid of its
+    // own copy here.
     assign copy_valid[k] = cur.valid;
     assign rd_gray[k]    = cur.gray;
 
@@ -250,7 +251,7 @@ module frame_fifo
   assign decoded    = byte_decode(popped_word);
   assign rd_data    = decoded[7:0];
   assign rd_damaged = decoded[8];
-  assign rd_valid   = copy_valid[0];
+  assign rd_valid   = copy_valid;
   assign wr_ready   = copy_ready[0];
 
   assign wr_vote_mismatch = |wr_mismatch;
@@ -258,7 +259,7 @@ module frame_fifo
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_copies;
-  assign unused_copies = ^{copy_ready[2:1], copy_valid[2:1], copy_write_address[2:1], copy_committed[2:1],
+  assign unused_copies = ^{copy_ready[2:1], copy_write_address[2:1], copy_committed[2:1],
                            copy_read_address[2:1]};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -11,8 +11,8 @@ module host_engine
   input  logic [31:0] ip_address,
   input  logic [15:0] udp_port,
 
-  // receive frame FIFO, each frame led by its length
-  input  logic        rx_valid,
+  // receive frame FIFO, each frame led by its length, one valid per copy
+  input  logic [2:0]  rx_valid,
   input  logic [7:0]  rx_data,
   input  logic        rx_damaged,
   output logic        rx_pop,
@@ -115,6 +115,7 @@ module host_engine
     logic [7:0]  step;
     logic [8:0]  to_fetch;
     logic [1:0]  in_flight;
+    logic        flight_clear;
     logic        more;
     logic        none;
     logic        reading;
@@ -139,6 +140,7 @@ module host_engine
     logic        index_end;
     logic        remaining_large;
     logic        block_load;
+    logic        executing;
     logic        block_advance;
     // sequence state
     logic [31:0] last;
@@ -306,7 +308,6 @@ module host_engine
     logic [8:0] fill_words;
     logic       pop;
     logic       fetch;
-    logic       flight_clear;
     logic       fill_leave;
     /* verilator lint_off UNUSEDSIGNAL */
     engine_t    own;
@@ -333,9 +334,9 @@ module host_engine
 
     // After a cut, or a read that stalls, the words that arrived go out and
     // then a BUS_ERROR datagram. A frame waiting before the first word is
-    // served first. Neither reads another word.
-    assign flight_clear = cur.in_flight == 2'd0 && !fill_valid && !fill_write;
-    assign fill_leave   = cur.none && (cur.frame_waiting || !cur.block_active);
+    // served first. Neither reads another word. No word is in flight when
+    // flight_clear is set, which is held a cycle ahead below.
+    assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
 
     // transitions
     logic idle_receive;
@@ -378,9 +379,10 @@ module host_engine
     assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
     assign check_count    = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && block_count_q;
     assign check_classify = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && !block_count_q;
-    assign decide_execute = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE;
-    assign decide_store   = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && (op_failed || op_block_ok);
-    assign decide_access  = cur.state[S_DECIDE] && cur.verdict == VERDICT_EXECUTE && !op_failed && !op_block_ok;
+    // executing is set for exactly the DECIDE cycle of an EXECUTE verdict
+    assign decide_execute = cur.executing;
+    assign decide_store   = cur.executing && (op_failed || op_block_ok);
+    assign decide_access  = cur.executing && !op_failed && !op_block_ok;
     assign access_data    = cur.state[S_ACCESS] && op_write;
     assign access_wait    = cur.state[S_ACCESS] && !op_write;
     assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
@@ -389,7 +391,7 @@ module host_engine
     assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
     // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
     assign skip_enter     = (cur.state[S_CHECK] && (arp_ok_q || !request_ok_q))
-                         || (cur.state[S_DECIDE] && cur.verdict != VERDICT_EXECUTE)
+                         || (cur.state[S_DECIDE] && !cur.executing)
                          || (cur.state[S_STORE] && cur.part[0]);
     assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_action == THEN_REPLY
                          && cur.source == SOURCE_STORE;
@@ -404,9 +406,9 @@ module host_engine
     assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
     // Before the first word nothing is in flight and more is set, so a leave
     // needs only that no stop is due.
-    assign fill_send      = cur.state[S_FILL] && flight_clear && (!cur.more || cur.block_cut || cur.timer_out);
+    assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.block_cut || cur.timer_out);
     assign fill_idle      = cur.state[S_FILL] && fill_leave && !cur.block_cut && !cur.timer_out
-                         && !(flight_clear && !cur.more);
+                         && !(cur.flight_clear && !cur.more);
     assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
 
     // The FIFO's words are counted from the remaining count whenever FILL is
@@ -453,6 +455,7 @@ module host_engine
       // Load or move the block read a cycle after the step that asks for it,
       // from flags held in the copy, and hold its compares a cycle ahead.
       nxt.block_load      = 1'b0;
+      nxt.executing       = 1'b0;
       nxt.block_advance   = cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK;
       nxt.remaining_zero  = cur.block_remaining == 26'd0;
       nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
@@ -489,7 +492,7 @@ module host_engine
       // valid, so a waiting frame counts from the second cycle in IDLE or
       // FILL, and from the third after SKIP, which may end with a pop.
       nxt.skipped       = cur.state[S_SKIP];
-      nxt.frame_waiting = rx_valid && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
+      nxt.frame_waiting = rx_valid[k] && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
 
       unique case (1'b1)
         // frames go first, then a pending block request, then block datagrams
@@ -537,6 +540,7 @@ module host_engine
             nxt.seq_ahead = distance_ahead;
           end else begin
             nxt.block_load = execute && op_block_ok;
+            nxt.executing  = execute;
             if (execute)                             nxt.verdict = VERDICT_EXECUTE;
             else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
             else                                     nxt.verdict = VERDICT_REFUSE;
@@ -553,7 +557,7 @@ module host_engine
           nxt.step        = '0;
           nxt.then_action = THEN_REPLY;
           nxt.slot        = request_seq[0];
-          if (cur.verdict == VERDICT_EXECUTE) begin
+          if (cur.executing) begin
             copy_event_request[k] = 1'b1;
             nxt.held              = 1'b1;
             nxt.last              = request_seq;
@@ -687,6 +691,11 @@ module host_engine
       nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
       nxt.state[S_FILL]       = idle_fill || fill_stay;
 
+      // Nothing is in flight next cycle if the count will be zero, and the
+      // datapath's fill_valid and fill_write, which follow this fetch and
+      // fill_valid, will be clear.
+      nxt.flight_clear = nxt.in_flight == 2'd0 && !fetch && !fill_valid;
+
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
                  || (cur.state[S_COUNT] && !count_done) || access_data
@@ -819,6 +828,9 @@ module host_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && control.state[S_FILL]
+        && gen_copy[0].cur.flight_clear != (gen_copy[0].cur.in_flight == 2'd0 && !fill_valid && !fill_write))
+      $fatal(1, "host_engine: flight_clear out of step with the fill pipeline");
     if (!rst && load_byte != (|prepare_line[6:3] || tx_ready))
       $fatal(1, "host_engine: byte enable out of step with PREPARE and the MAC");
     if (!rst && at_prepare_clear != |prepare_line[2:1])

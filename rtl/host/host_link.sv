@@ -84,7 +84,7 @@ module host_link (
   logic        fifo_commit;
   logic [15:0] fifo_length;
   logic        fifo_ready;
-  logic        rx_valid;
+  logic [2:0]  rx_valid;
   logic [7:0]  rx_data;
   logic        rx_damaged;
   logic        rx_pop;
