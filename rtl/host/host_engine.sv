@@ -400,8 +400,8 @@ module host_engine
     assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && cur.then_action != THEN_REPLY
                          && cur.then_action != THEN_ARP;
     assign load_done      = cur.state[S_LOAD] && cur.part == 3'd7;
-    assign load_idle      = load_done && cur.block_load;
-    assign load_prepare   = load_done && !cur.block_load;
+    assign load_idle      = load_done && stored_block;
+    assign load_prepare   = load_done && !stored_block;
     assign prepare_done   = cur.state[S_PREPARE] && cur.part == 3'd6;
     assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
     // Before the first word nothing is in flight and more is set, so a leave
@@ -627,7 +627,7 @@ module host_engine
         cur.state[S_LOAD]: begin
           if (cur.part == 3'd6) nxt.block_load = stored_block;
           if (cur.part == 3'd7) begin
-            if (cur.block_load) begin
+            if (stored_block) begin
               nxt.block_previous = cur.older;
             end else begin
               copy_event_error[k] = stored_error;
@@ -694,7 +694,8 @@ module host_engine
       // Nothing is in flight next cycle if the count will be zero, and the
       // datapath's fill_valid and fill_write, which follow this fetch and
       // fill_valid, will be clear.
-      nxt.flight_clear = nxt.in_flight == 2'd0 && !fetch && !fill_valid;
+      nxt.flight_clear = !fetch && !fill_valid
+                      && (cur.state[S_IDLE] || cur.in_flight == (cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
 
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
@@ -1395,30 +1396,29 @@ module host_engine
 
   // The checksum runs through its own phases from the first checksum cycle,
   // one carry chain a cycle, and is ready long before byte 24 is picked.
-  logic [3:0] sum_phase;
+  // The phases are one hot, each bit a cycle after the one below.
+  logic [10:1] sum_phase;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                                   sum_phase <= '0;
-    else if (at_prepare_first)                                 sum_phase <= 4'd1;
-    else if (sum_phase == 4'd10)                               sum_phase <= '0;
-    else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
+    if (rst) sum_phase <= '0;
+    else     sum_phase <= {sum_phase[9:1], at_prepare_first};
   end
 
   always_ff @(posedge clk) begin
-    case (sum_phase)
-      4'd1:    sum_term <= 16'hc511;
-      4'd2:    sum_term <= own_ip[31:16];
-      4'd3:    sum_term <= ip_total;
-      4'd4:    sum_term <= own_ip[15:0];
-      4'd5:    sum_term <= peer_ip[31:16];
-      default: sum_term <= peer_ip[15:0];
+    unique case (1'b1)
+      sum_phase[1]: sum_term <= 16'hc511;
+      sum_phase[2]: sum_term <= own_ip[31:16];
+      sum_phase[3]: sum_term <= ip_total;
+      sum_phase[4]: sum_term <= own_ip[15:0];
+      sum_phase[5]: sum_term <= peer_ip[31:16];
+      default:      sum_term <= peer_ip[15:0];
     endcase
-    case (sum_phase)
-      4'd2:                               header_sum <= {4'd0, sum_term};
-      4'd3, 4'd4, 4'd5, 4'd6, 4'd7:       header_sum <= header_sum + {4'd0, sum_term};
-      4'd8:                               header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
-      4'd9:                               header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
-      4'd10:                              header_checksum <= ~header_sum[15:0];
+    unique case (1'b1)
+      sum_phase[2]:                 header_sum <= {4'd0, sum_term};
+      |sum_phase[7:3]:              header_sum <= header_sum + {4'd0, sum_term};
+      sum_phase[8]:                 header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
+      sum_phase[9]:                 header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
+      sum_phase[10]:                header_checksum <= ~header_sum[15:0];
       default: ;
     endcase
   end
