@@ -416,6 +416,9 @@ module host_engine
     // less two, so its sign bit tells the last word to fetch.
     assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
     assign fetch        = cur.reading && readout_valid[k];
+
+    logic [8:0] to_fetch_less;
+    assign to_fetch_less = cur.to_fetch - 9'd1;
     assign copy_fetch[k] = fetch;
 
     // Each FIFO copy takes its read enable from this copy's own flip-flop,
@@ -655,8 +658,10 @@ module host_engine
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
+          // The fetch picks the decremented count instead of entering the
+          // carry chain, because it arrives late from the FIFO's vote.
           nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
-          nxt.to_fetch = cur.to_fetch - 9'(fetch);
+          nxt.to_fetch  = fetch ? to_fetch_less : cur.to_fetch;
           if (fetch) begin
             nxt.none = 1'b0;
             nxt.more = !cur.to_fetch[8];
