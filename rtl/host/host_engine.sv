@@ -114,6 +114,7 @@ module host_engine
     logic        counted;
     logic [7:0]  step;
     logic [8:0]  to_fetch;
+    logic        fetched;
     logic [1:0]  in_flight;
     logic        flight_clear;
     logic        more;
@@ -417,8 +418,11 @@ module host_engine
     assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
     assign fetch        = cur.reading && readout_valid[k];
 
-    logic [8:0] to_fetch_less;
-    assign to_fetch_less = cur.to_fetch - 9'd1;
+    // The count takes each fetch a cycle late, from the copy's own record of
+    // it, so the late fetch from the FIFO's vote enters no carry chain.
+    // fetch_remaining is the count before this cycle's fetch, less two.
+    logic [8:0] fetch_remaining;
+    assign fetch_remaining = cur.to_fetch - 9'(cur.fetched);
     assign copy_fetch[k] = fetch;
 
     // Each FIFO copy takes its read enable from this copy's own flip-flop,
@@ -472,6 +476,7 @@ module host_engine
 
       nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
       nxt.to_fetch = fill_words;
+      nxt.fetched  = 1'b0;
 
       // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
       nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
@@ -658,13 +663,12 @@ module host_engine
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
-          // The fetch picks the decremented count instead of entering the
-          // carry chain, because it arrives late from the FIFO's vote.
           nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
-          nxt.to_fetch  = fetch ? to_fetch_less : cur.to_fetch;
+          nxt.to_fetch  = fetch_remaining;
+          nxt.fetched   = fetch;
           if (fetch) begin
             nxt.none = 1'b0;
-            nxt.more = !cur.to_fetch[8];
+            nxt.more = !fetch_remaining[8];
           end
 
           // The FIFO's read enable is decided from the next state, so it
