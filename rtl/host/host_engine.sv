@@ -295,6 +295,18 @@ module host_engine
   logic        op_block;
   logic        op_status_read;
 
+  // The readout FIFO's clear is registered, so a start waits a cycle longer
+  // once the FIFO runs again. With busy low the FIFO leaves its run state
+  // only after an SDRAM-side reset, which has already reset the request's
+  // host side, so a start in the late cycle meets the same reset as one a
+  // cycle earlier. Each copy registers its own FIFO copy's flag.
+  logic [2:0] clear_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clear_seen <= '1;
+    else     clear_seen <= readout_clear;
+  end
+
   // Each copy decides from its vote, from registered inputs and from
   // compares that are held a cycle ahead, either in the copy (bytes left,
   // words to fetch, the fill timer) or in the datapath (sequence distance,
@@ -372,7 +384,7 @@ module host_engine
 
     assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
     assign idle_start     = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_pending && !block_busy
-                         && !readout_clear[k];
+                         && !clear_seen[k];
     assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
                          && !block_busy;
     assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;

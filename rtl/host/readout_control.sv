@@ -70,15 +70,11 @@ module readout_control (
     assign nxt             = {cut_level, cur[0] ^ (start && !copy_busy[k])};
   end
 
-  // The fields follow the engine while no request is out, so they are
-  // taken at the start without a path from the start to their enables. The
-  // engine starts only while busy is low, and copy 0 is busy from the cycle
-  // after the toggle until the acknowledgement.
   always_ff @(posedge host_clk or posedge host_rst) begin
     if (host_rst) begin
       held_offset <= '0;
       held_count  <= '0;
-    end else if (!copy_busy[0]) begin
+    end else if (start && !copy_busy[0]) begin
       held_offset <= offset;
       held_count  <= count;
     end
