@@ -857,6 +857,8 @@ module host_engine
       $fatal(1, "host_engine: byte enable out of step with PREPARE and the MAC");
     if (!rst && at_prepare_clear != |prepare_line[2:1])
       $fatal(1, "host_engine: send clear out of step with PREPARE");
+    if (!rst && prepare_line[2] && load_byte)
+      $fatal(1, "host_engine: byte taken in the second clear cycle");
   end
 `endif
 
@@ -1507,14 +1509,16 @@ module host_engine
 
   // The pick is split at the token register: each group of nine fields is
   // picked by the token's next value and registered, and the groups are
-  // ORed after it.
+  // ORed after it. The token is cleared in the first of the two clear
+  // cycles only, so its clear has a flip-flop of its own. No byte is taken
+  // in the second.
   logic [53:0]     token_next;
   logic [5:0][7:0] group_next;
   logic [5:0][7:0] header_group;
 
   always_comb begin
     token_next = header_token;
-    if (at_prepare_clear) token_next = 54'd1;
+    if (prepare_line[1]) token_next = 54'd1;
     else if (load_byte)   token_next = header_token << 1;
     for (int group = 0; group < 6; group++) begin
       group_next[group] = 8'h00;
