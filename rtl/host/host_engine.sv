@@ -944,14 +944,22 @@ module host_engine
   // bytes the checks expect: the own addresses and the fixed header fields
   function automatic logic [7:0] expected_ip(input logic [5:0] index);
     logic [7:0] value;
-    value = 8'h00;
-    case (int'(index) - F)
-      0, 1, 2, 3, 4, 5: value = own_mac[8 * (5 - (int'(index) - F)) +: 8];
-      14:               value = 8'h45;
-      23:               value = 8'h11;
-      30, 31, 32, 33:   value = own_ip[8 * (33 - (int'(index) - F)) +: 8];
-      36, 37:           value = own_port[8 * (37 - (int'(index) - F)) +: 8];
-      default:          value = 8'h00;
+    case (index)
+      6'(F + 0):  value = own_mac[47:40];
+      6'(F + 1):  value = own_mac[39:32];
+      6'(F + 2):  value = own_mac[31:24];
+      6'(F + 3):  value = own_mac[23:16];
+      6'(F + 4):  value = own_mac[15:8];
+      6'(F + 5):  value = own_mac[7:0];
+      6'(F + 14): value = 8'h45;
+      6'(F + 23): value = 8'h11;
+      6'(F + 30): value = own_ip[31:24];
+      6'(F + 31): value = own_ip[23:16];
+      6'(F + 32): value = own_ip[15:8];
+      6'(F + 33): value = own_ip[7:0];
+      6'(F + 36): value = own_port[15:8];
+      6'(F + 37): value = own_port[7:0];
+      default:    value = 8'h00;
     endcase
     return value;
   endfunction
@@ -959,14 +967,16 @@ module host_engine
   // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
   function automatic logic [7:0] expected_arp(input logic [5:0] index);
     logic [7:0] value;
-    value = 8'h00;
-    case (int'(index) - F)
-      15, 21:         value = 8'h01;
-      16:             value = 8'h08;
-      18:             value = 8'h06;
-      19:             value = 8'h04;
-      38, 39, 40, 41: value = own_ip[8 * (41 - (int'(index) - F)) +: 8];
-      default:        value = 8'h00;
+    case (index)
+      6'(F + 15), 6'(F + 21): value = 8'h01;
+      6'(F + 16):             value = 8'h08;
+      6'(F + 18):             value = 8'h06;
+      6'(F + 19):             value = 8'h04;
+      6'(F + 38):             value = own_ip[31:24];
+      6'(F + 39):             value = own_ip[23:16];
+      6'(F + 40):             value = own_ip[15:8];
+      6'(F + 41):             value = own_ip[7:0];
+      default:                value = 8'h00;
     endcase
     return value;
   endfunction
