@@ -141,6 +141,7 @@ module host_engine
     logic        index_end;
     logic        remaining_large;
     logic        block_load;
+    logic        start_due;
     logic        executing;
     logic        block_advance;
     // sequence state
@@ -295,18 +296,6 @@ module host_engine
   logic        op_block;
   logic        op_status_read;
 
-  // The readout FIFO's clear is registered, so a start waits a cycle longer
-  // once the FIFO runs again. With busy low the FIFO leaves its run state
-  // only after an SDRAM-side reset, which has already reset the request's
-  // host side, so a start in the late cycle meets the same reset as one a
-  // cycle earlier. Each copy registers its own FIFO copy's flag.
-  logic [2:0] clear_seen;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) clear_seen <= '1;
-    else     clear_seen <= readout_clear;
-  end
-
   // Each copy decides from its vote, from registered inputs and from
   // compares that are held a cycle ahead, either in the copy (bytes left,
   // words to fetch, the fill timer) or in the datapath (sequence distance,
@@ -383,8 +372,7 @@ module host_engine
     logic fill_stay;
 
     assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
-    assign idle_start     = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_pending && !block_busy
-                         && !clear_seen[k];
+    assign idle_start     = cur.start_due;
     assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
                          && !block_busy;
     assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
@@ -522,11 +510,7 @@ module host_engine
           nxt.in_flight  = '0;
           nxt.fill_timer = '0;
           nxt.timer_out  = 1'b0;
-          if (idle_start) begin
-            // A request is started only while the FIFO runs, so that its
-            // write side clears for this request and not for the last one.
-            copy_block_start[k] = 1'b1;
-          end
+          copy_block_start[k] = idle_start;
           if (idle_fill) begin
             copy_fill_clear[k] = 1'b1;
             nxt.more           = 1'b1;
@@ -718,6 +702,17 @@ module host_engine
       nxt.flight_clear = !fetch && !fill_valid
                       && (cur.state[S_IDLE] || cur.in_flight == (cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
 
+      // A block request is started in IDLE with no frame waiting, from a
+      // flag decided a cycle ahead, so the request's field enables start at
+      // a flip-flop. It is started only while the readout FIFO runs, so that
+      // its write side clears for this request and not for the last one.
+      // Busy and the FIFO's clear are taken a cycle early, which can only
+      // delay a start: busy does not rise without one, and with busy low the
+      // FIFO leaves its run state only after an SDRAM-side reset, which has
+      // already reset the request's host side.
+      nxt.start_due = nxt.state[S_IDLE] && !nxt.frame_waiting && nxt.block_pending && !block_busy
+                   && !readout_clear[k];
+
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
                  || (cur.state[S_COUNT] && !count_done) || access_data
@@ -859,6 +854,8 @@ module host_engine
       $fatal(1, "host_engine: send clear out of step with PREPARE");
     if (!rst && prepare_line[2] && load_byte)
       $fatal(1, "host_engine: byte taken in the second clear cycle");
+    if (!rst && block_start && (block_busy || readout_clear[0] || !control.state[S_IDLE]))
+      $fatal(1, "host_engine: block request started while busy, cleared or out of IDLE");
   end
 `endif
 
@@ -1520,15 +1517,16 @@ module host_engine
   // The pick is split at the token register: each group of nine fields is
   // picked by the token's next value and registered, and the groups are
   // ORed after it. The token is cleared in the first of the two clear
-  // cycles only, so its clear has a flip-flop of its own. No byte is taken
-  // in the second.
+  // cycles only, from a flip-flop of its own without reset, so that it is
+  // not merged with prepare_line[1]. No byte is taken in the second.
+  logic            token_clear;
   logic [53:0]     token_next;
   logic [5:0][7:0] group_next;
   logic [5:0][7:0] header_group;
 
   always_comb begin
     token_next = header_token;
-    if (prepare_line[1]) token_next = 54'd1;
+    if (token_clear) token_next = 54'd1;
     else if (load_byte)   token_next = header_token << 1;
     for (int group = 0; group < 6; group++) begin
       group_next[group] = 8'h00;
@@ -1538,6 +1536,7 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
+    token_clear  <= at_prepare_first;
     header_token <= token_next;
     header_group <= group_next;
   end
