@@ -1518,8 +1518,11 @@ module host_engine
   // picked by the token's next value and registered, and the groups are
   // ORed after it. The token is cleared in the first of the two clear
   // cycles only, from a flip-flop of its own without reset, so that it is
-  // not merged with prepare_line[1]. No byte is taken in the second.
+  // not merged with prepare_line[1]. No byte is taken in the second. The
+  // token moves on a copy of load_byte, also without reset, which splits
+  // the byte enable's load between the token and the rest.
   logic            token_clear;
+  logic            token_load;
   logic [53:0]     token_next;
   logic [5:0][7:0] group_next;
   logic [5:0][7:0] header_group;
@@ -1527,7 +1530,7 @@ module host_engine
   always_comb begin
     token_next = header_token;
     if (token_clear) token_next = 54'd1;
-    else if (load_byte)   token_next = header_token << 1;
+    else if (token_load)  token_next = header_token << 1;
     for (int group = 0; group < 6; group++) begin
       group_next[group] = 8'h00;
       for (int number = 9 * group; number < 9 * group + 9; number++)
@@ -1537,9 +1540,17 @@ module host_engine
 
   always_ff @(posedge clk) begin
     token_clear  <= at_prepare_first;
+    token_load   <= |prepare_line[5:2] || tx_ready_next;
     header_token <= token_next;
     header_group <= group_next;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && token_load != load_byte)
+      $fatal(1, "host_engine: token enable differs from the byte enable");
+  end
+`endif
 
   assign header_byte = header_group[0] | header_group[1] | header_group[2] | header_group[3]
                      | header_group[4] | header_group[5];
