@@ -182,9 +182,14 @@ module frame_fifo
 
     // Valid is registered, so it stays up for a cycle after the last pop
     // of the last frame. The engine pops only inside a frame and looks for
-    // the next one a cycle later. Each engine copy takes the valid of its
-    // own copy here.
-    assign copy_valid[k] = cur.valid;
+    // the next one a cycle later. Each engine copy takes the valid flip-flop
+    // of its own copy here, ahead of the vote. The engine only waits on it
+    // in its next state, so an upset in it is corrected in both units.
+    /* verilator lint_off UNUSEDSIGNAL */
+    read_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign own           = rd_q[k];
+    assign copy_valid[k] = own.valid;
     assign rd_gray[k]    = cur.gray;
 
     always_comb begin

@@ -296,6 +296,15 @@ module host_engine
   logic        op_block;
   logic        op_status_read;
 
+  // An error that stops a request (any but a STATUS read's), registered
+  // beside bridge_error. The op stands still while an access runs.
+  logic        bridge_stop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) bridge_stop <= 1'b0;
+    else     bridge_stop <= access_error && !op_status_read;
+  end
+
   // Each copy decides from its vote, from registered inputs and from
   // compares that are held a cycle ahead, either in the copy (bytes left,
   // words to fetch, the fill timer) or in the datapath (sequence distance,
@@ -387,7 +396,7 @@ module host_engine
     assign access_data    = cur.state[S_ACCESS] && op_write;
     assign access_wait    = cur.state[S_ACCESS] && !op_write;
     assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
-    assign wait_error     = bridge_error && !op_status_read;
+    assign wait_error     = bridge_stop;
     assign wait_store     = cur.state[S_WAIT] && bridge_done && (wait_error || step_final);
     assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
     // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
@@ -1514,7 +1523,7 @@ module host_engine
     return value;
   endfunction
 
-  // The pick is split at the token register: each group of nine fields is
+  // The pick is split at the token register: each group of six fields is
   // picked by the token's next value and registered, and the groups are
   // ORed after it. The token is cleared in the first of the two clear
   // cycles only, from a flip-flop of its own without reset, so that it is
@@ -1524,16 +1533,16 @@ module host_engine
   logic            token_clear;
   logic            token_load;
   logic [53:0]     token_next;
-  logic [5:0][7:0] group_next;
-  logic [5:0][7:0] header_group;
+  logic [8:0][7:0] group_next;
+  logic [8:0][7:0] header_group;
 
   always_comb begin
     token_next = header_token;
     if (token_clear) token_next = 54'd1;
     else if (token_load)  token_next = header_token << 1;
-    for (int group = 0; group < 6; group++) begin
+    for (int group = 0; group < 9; group++) begin
       group_next[group] = 8'h00;
-      for (int number = 9 * group; number < 9 * group + 9; number++)
+      for (int number = 6 * group; number < 6 * group + 6; number++)
         group_next[group] = group_next[group] | ({8{token_next[number]}} & header_field(number));
     end
   end
@@ -1552,8 +1561,10 @@ module host_engine
   end
 `endif
 
-  assign header_byte = header_group[0] | header_group[1] | header_group[2] | header_group[3]
-                     | header_group[4] | header_group[5];
+  always_comb begin
+    header_byte = 8'h00;
+    for (int group = 0; group < 9; group++) header_byte = header_byte | header_group[group];
+  end
 
   // pick the candidates, then the byte, a register stage apart
   logic [7:0] header_pick;
