@@ -711,17 +711,16 @@ module host_engine
       nxt.flight_clear = !fetch && !fill_valid
                       && (cur.state[S_IDLE] || cur.in_flight == (cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
 
-      // A block request is started from a flag decided a cycle ahead, in
-      // the second cycle or later of IDLE with no frame waiting, so the
-      // request's field enables start at a flip-flop. It is started only
-      // while the readout FIFO runs, so that its write side clears for this
-      // request and not for the last one. Busy and the FIFO's clear are
-      // taken a cycle early, which can only delay a start: busy does not
-      // rise without one, and with busy low the FIFO leaves its run state
-      // only after an SDRAM-side reset, which has already reset the
-      // request's host side.
-      nxt.start_due = cur.state[S_IDLE] && !idle_receive && !idle_fill && !nxt.frame_waiting
-                   && cur.block_pending && !cur.start_due && !block_busy && !readout_clear[k];
+      // A block request is started in IDLE with no frame waiting, from a
+      // flag decided a cycle ahead, so the request's field enables start at
+      // a flip-flop. It is started only while the readout FIFO runs, so that
+      // its write side clears for this request and not for the last one.
+      // Busy and the FIFO's clear are taken a cycle early, which can only
+      // delay a start: busy does not rise without one, and with busy low the
+      // FIFO leaves its run state only after an SDRAM-side reset, which has
+      // already reset the request's host side.
+      nxt.start_due = nxt.state[S_IDLE] && !nxt.frame_waiting && nxt.block_pending && !block_busy
+                   && !readout_clear[k];
 
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
