@@ -2561,9 +2561,13 @@ host link decodes them.
      - in
      - one cycle: the read in progress has ended early (self-refresh entry)
 
-The link starts a new request only while the readout FIFO's read side runs.
-The request is crossed with a request toggle, and the link holds the readout
-FIFO in its joint reset from the request until the acknowledgement returns.
+The link starts a new request only when the readout FIFO's read side ran in
+the cycle before. With no request out, the read side stops running only for
+a reset of the ``sdram`` side, which resets the request's ``eth_tx`` side as
+well, so a request started in that cycle is lost like one started a cycle
+earlier. The request is crossed with a request toggle, and the link holds
+the readout FIFO in its joint reset from the request until the
+acknowledgement returns.
 The request is acknowledged in ``sdram_clk``, in the cycle of
 ``readout_start``, only once the FIFO's write side is in that joint reset, so
 no word of an abandoned read is sent and no word of the new read is cleared.
