@@ -18,7 +18,7 @@ so its totals are 69 to 83 cells above the flat synthesis.
 ## Where the cells go
 
 The RTL of 0dc6a73, the last commit, is that of 2a13799, where it was
-timed.
+timed, and seed 1 of 0dc6a73 gave the same cells and frequencies.
 
 | Module | 5208de5 LUT4 | CCU2C | Cells | 2a13799 LUT4 | CCU2C | Cells |
 |---|---|---|---|---|---|---|
