@@ -853,17 +853,26 @@ module host_engine
   end
 
 `ifndef SYNTHESIS
+  // Arm the checks from a flip-flop of their own, so that the reset stays an
+  // asynchronous input only.
+  logic checks_armed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) checks_armed <= 1'b0;
+    else     checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!rst && control.state[S_FILL]
+    if (checks_armed && control.state[S_FILL]
         && gen_copy[0].cur.flight_clear != (gen_copy[0].cur.in_flight == 2'd0 && !fill_valid && !fill_write))
       $fatal(1, "host_engine: flight_clear out of step with the fill pipeline");
-    if (!rst && load_byte != (|prepare_line[6:3] || tx_ready))
+    if (checks_armed && load_byte != (|prepare_line[6:3] || tx_ready))
       $fatal(1, "host_engine: byte enable out of step with PREPARE and the MAC");
-    if (!rst && at_prepare_clear != |prepare_line[2:1])
+    if (checks_armed && at_prepare_clear != |prepare_line[2:1])
       $fatal(1, "host_engine: send clear out of step with PREPARE");
-    if (!rst && prepare_line[2] && load_byte)
+    if (checks_armed && prepare_line[2] && load_byte)
       $fatal(1, "host_engine: byte taken in the second clear cycle");
-    if (!rst && block_start && (block_busy || readout_clear[0] || !control.state[S_IDLE]))
+    if (checks_armed && block_start && (block_busy || readout_clear[0] || !control.state[S_IDLE]))
       $fatal(1, "host_engine: block request started while busy, cleared or out of IDLE");
   end
 `endif
@@ -1556,7 +1565,7 @@ module host_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst && token_load != load_byte)
+    if (checks_armed && token_load != load_byte)
       $fatal(1, "host_engine: token enable differs from the byte enable");
   end
 `endif
