@@ -10,6 +10,7 @@ module frame_fifo
   input  logic        wr_open,
   input  logic        wr_en,
   input  logic [7:0]  wr_data,
+  input  logic [4:0]  wr_check,
   input  logic        wr_commit,
   input  logic [15:0] wr_length,
   output logic        wr_ready,
@@ -18,7 +19,7 @@ module frame_fifo
   input  logic        rd_clk,
   input  logic        rd_rst,
   input  logic        rd_pop,
-  output logic        rd_valid,
+  output logic [2:0]  rd_valid,
   output logic [7:0]  rd_data,
   output logic        rd_damaged,
 
@@ -26,8 +27,9 @@ module frame_fifo
   output logic        rd_vote_mismatch
 );
 
-  localparam int AW = $clog2(DEPTH);
-  localparam int PW = AW + 1;
+  localparam int AW    = $clog2(DEPTH);
+  localparam int PW    = AW + 1;
+  localparam int THIRD = PW / 3;
 
   // A frame is written after two reserved bytes. A commit fills them with the
   // frame length and only then publishes the write pointer, so the reader
@@ -37,15 +39,17 @@ module frame_fifo
     return value ^ (value >> 1);
   endfunction
 
-  localparam logic [1:0] PHASE_DATA    = 2'd0;
-  localparam logic [1:0] PHASE_HIGH    = 2'd1;
-  localparam logic [1:0] PHASE_LOW     = 2'd2;
-  localparam logic [1:0] PHASE_PUBLISH = 2'd3;
+  // phases, one hot: each name is the index of its bit
+  localparam int PHASE_DATA    = 0;
+  localparam int PHASE_HIGH    = 1;
+  localparam int PHASE_LOW     = 2;
+  localparam int PHASE_PUBLISH = 3;
 
   typedef struct packed {
-    logic [1:0]    phase;
+    logic [3:0]    phase;
     logic          room;
     logic [PW-1:0] tentative;
+    logic [PW-1:0] restart;
     logic [PW-1:0] committed;
     logic [PW-1:0] gray;
   } write_t;
@@ -53,10 +57,14 @@ module frame_fifo
   typedef struct packed {
     logic [PW-1:0] pointer;
     logic [PW-1:0] gray;
+    logic          valid;
   } read_t;
 
   localparam int WW = $bits(write_t);
   localparam int RW = $bits(read_t);
+
+  // the first frame's data starts after its two reserved bytes
+  localparam logic [WW-1:0] WRITE_RESET = (WW'(1) << (WW - 4)) | (WW'(2) << (2 * PW));
 
   logic [2:0][WW-1:0] wr_q;
   logic [2:0][RW-1:0] rd_q;
@@ -68,11 +76,9 @@ module frame_fifo
   logic [2:0]         rd_mismatch;
   logic [2:0]         copy_ready;
   logic [2:0]         copy_valid;
-  logic [2:0]         copy_write;
   logic [2:0][AW-1:0] copy_write_address;
-  logic [2:0][12:0]   copy_write_word;
+  logic [2:0][AW-1:0] copy_committed;
   logic [2:0][AW-1:0] copy_read_address;
-  logic [15:0]        length_held;
 
   // synchronize every copy of each side's Gray pointer
   for (genvar k = 0; k < 3; k++) begin : gen_sync
@@ -88,12 +94,13 @@ module frame_fifo
     write_t        nxt;
     logic [PW-1:0] read_gray;
     logic [PW-1:0] read_gray_held;
-    logic [PW-1:0] read_upper;
+    logic [PW-1:0] read_top;
+    logic [PW-1:0] read_middle;
     logic [PW-1:0] read_seen;
     logic [PW-1:0] read_limit;
     logic [PW-1:0] used_ahead;
 
-    tmr_reg #(.WIDTH(WW), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(WW), .RESET_VALUE(WRITE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(wr_clk), .rst(wr_rst),
       .copy_a(wr_q[(k + 1) % 3]), .copy_b(wr_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(wr_q[k]), .voted(cur), .mismatch(wr_mismatch[k]));
@@ -101,22 +108,26 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(rd_gray_seen[0]), .b(rd_gray_seen[1]), .c(rd_gray_seen[2]), .voted(read_gray));
 
-    // Convert the reader's Gray pointer to binary over two registered
-    // stages, the upper half first, then take off the two words in hand. The
-    // reader's pointer is seen four cycles late, which only leaves the room
+    // Convert the reader's Gray pointer to binary over three registered
+    // stages, the top third first, then take off the two words in hand. The
+    // reader's pointer is seen five cycles late, which only leaves the room
     // estimate low.
     always_ff @(posedge wr_clk or posedge wr_rst) begin
       if (wr_rst) begin
         read_gray_held <= '0;
-        read_upper     <= '0;
+        read_top       <= '0;
+        read_middle    <= '0;
         read_seen      <= '0;
         read_limit     <= ~PW'(1);
       end else begin
         read_gray_held <= read_gray;
         for (int i = 0; i < PW; i++)
-          read_upper[i] <= i >= PW / 2 ? ^(read_gray_held >> i) : read_gray_held[i];
+          read_top[i] <= i >= 2 * THIRD ? ^(read_gray_held >> i) : read_gray_held[i];
         for (int i = 0; i < PW; i++)
-          read_seen[i] <= i >= PW / 2 ? read_upper[i] : read_upper[PW / 2] ^ (^(read_upper[PW/2-1:0] >> i));
+          read_middle[i] <= i >= THIRD && i < 2 * THIRD ? read_top[2 * THIRD] ^ (^(read_top[2*THIRD-1:0] >> i))
+                                                        : read_top[i];
+        for (int i = 0; i < PW; i++)
+          read_seen[i] <= i < THIRD ? read_middle[THIRD] ^ (^(read_middle[THIRD-1:0] >> i)) : read_middle[i];
         read_limit <= read_seen - PW'(2);
       end
     end
@@ -126,45 +137,32 @@ module frame_fifo
     // stay below 2 DEPTH, so their top bit alone tells DEPTH - 2 words or
     // more, and no logic follows the subtraction.
     assign used_ahead    = cur.tentative - read_limit;
-    assign copy_ready[k] = cur.phase == PHASE_DATA && cur.room;
+    assign copy_ready[k] = cur.phase[PHASE_DATA] && cur.room;
     assign wr_gray[k]    = cur.gray;
 
+    // The receive MAC writes only after it saw ready, and it opens and
+    // writes only in the data phase, at least four cycles after a commit.
+    // The pointer therefore takes every write and open without looking at
+    // the phase or the room, so the write enable goes straight into the
+    // carry chain and a single LUT follows it.
+    assign copy_write_address[k] = cur.tentative[AW-1:0];
+    assign copy_committed[k]     = cur.committed[AW-1:0];
+
     always_comb begin
-      nxt                   = cur;
-      nxt.room              = !used_ahead[AW];
-      copy_write[k]         = 1'b0;
-      copy_write_address[k] = cur.tentative[AW-1:0];
-      copy_write_word[k]    = {byte_check(wr_data), wr_data};
-      case (cur.phase)
-        PHASE_DATA: begin
-          if (wr_open) begin
-            nxt.tentative = cur.committed + PW'(2);
-          end else if (wr_en && copy_ready[k]) begin
-            copy_write[k] = 1'b1;
-            nxt.tentative = cur.tentative + 1'b1;
-          end else if (wr_commit) begin
-            nxt.phase = PHASE_HIGH;
-          end
-        end
-        PHASE_HIGH: begin
-          copy_write[k]         = 1'b1;
-          copy_write_address[k] = cur.committed[AW-1:0];
-          copy_write_word[k]    = {byte_check(length_held[15:8]), length_held[15:8]};
-          nxt.phase             = PHASE_LOW;
-        end
-        PHASE_LOW: begin
-          copy_write[k]         = 1'b1;
-          copy_write_address[k] = cur.committed[AW-1:0] + 1'b1;
-          copy_write_word[k]    = {byte_check(length_held[7:0]), length_held[7:0]};
-          nxt.phase             = PHASE_PUBLISH;
-        end
-        // publish a cycle after the last write, which is registered
-        default: begin
-          nxt.phase     = PHASE_DATA;
-          nxt.committed = cur.tentative;
-          nxt.gray      = to_gray(cur.tentative);
-        end
-      endcase
+      nxt           = cur;
+      nxt.room      = !used_ahead[AW];
+      nxt.tentative = wr_open ? cur.restart : cur.tentative + PW'(wr_en);
+      // The length bytes are written in HIGH and LOW, and the frame is
+      // published a cycle after the last write, which is registered.
+      nxt.phase[PHASE_DATA]    = (cur.phase[PHASE_DATA] && !wr_commit) || cur.phase[PHASE_PUBLISH];
+      nxt.phase[PHASE_HIGH]    = cur.phase[PHASE_DATA] && wr_commit;
+      nxt.phase[PHASE_LOW]     = cur.phase[PHASE_HIGH];
+      nxt.phase[PHASE_PUBLISH] = cur.phase[PHASE_LOW];
+      if (cur.phase[PHASE_PUBLISH]) begin
+        nxt.committed = cur.tentative;
+        nxt.restart   = cur.tentative + PW'(2);
+        nxt.gray      = to_gray(cur.tentative);
+      end
     end
   end
 
@@ -182,12 +180,22 @@ module frame_fifo
     tmr_vote #(.WIDTH(PW)) seen_vote (
       .a(wr_gray_seen[0]), .b(wr_gray_seen[1]), .c(wr_gray_seen[2]), .voted(write_gray));
 
-    assign copy_valid[k] = cur.gray != write_gray;
+    // Valid is registered, so it stays up for a cycle after the last pop
+    // of the last frame. The engine pops only inside a frame and looks for
+    // the next one a cycle later. Each engine copy takes the valid flip-flop
+    // of its own copy here, ahead of the vote. The engine only waits on it
+    // in its next state, so an upset in it is corrected in both units.
+    /* verilator lint_off UNUSEDSIGNAL */
+    read_t own;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign own           = rd_q[k];
+    assign copy_valid[k] = own.valid;
     assign rd_gray[k]    = cur.gray;
 
     always_comb begin
-      nxt = cur;
-      if (rd_pop && copy_valid[k]) begin
+      nxt       = cur;
+      nxt.valid = cur.gray != write_gray;
+      if (rd_pop && cur.valid) begin
         nxt.pointer = cur.pointer + 1'b1;
         nxt.gray    = to_gray(cur.pointer + 1'b1);
       end
@@ -202,22 +210,41 @@ module frame_fifo
   logic [12:0] popped_word;
   logic [8:0]  decoded;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_commit) length_held <= wr_length;
-  end
-
+  // The length bytes fill the two places held back at the frame's start,
+  // in the two cycles after the commit. Their words are formed at the
+  // commit, and the two cycles are told by registered commit flags, which
+  // the MAC's order keeps in step with the copies' phases.
   logic          write_enable;
+  logic          write_high;
+  logic          write_low;
   logic [AW-1:0] write_address;
   logic [12:0]   write_word;
+  logic [12:0]   length_high;
+  logic [12:0]   length_low;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) write_enable <= 1'b0;
-    else        write_enable <= copy_write[0];
+    if (wr_rst) begin
+      write_enable <= 1'b0;
+      write_high   <= 1'b0;
+      write_low    <= 1'b0;
+    end else begin
+      write_enable <= wr_en || write_high || write_low;
+      write_high   <= wr_commit;
+      write_low    <= write_high;
+    end
   end
 
   always_ff @(posedge wr_clk) begin
-    write_address <= copy_write_address[0];
-    write_word    <= copy_write_word[0];
+    if (wr_commit) begin
+      length_high <= {byte_check(wr_length[15:8]), wr_length[15:8]};
+      length_low  <= {byte_check(wr_length[7:0]), wr_length[7:0]};
+    end
+    if (write_high)     write_address <= copy_committed[0];
+    else if (write_low) write_address <= write_address + 1'b1;
+    else                write_address <= copy_write_address[0];
+    if (write_high)     write_word <= length_high;
+    else if (write_low) write_word <= length_low;
+    else                write_word <= {wr_check, wr_data};
     if (write_enable) memory[write_address] <= write_word;
   end
 
@@ -229,7 +256,7 @@ module frame_fifo
   assign decoded    = byte_decode(popped_word);
   assign rd_data    = decoded[7:0];
   assign rd_damaged = decoded[8];
-  assign rd_valid   = copy_valid[0];
+  assign rd_valid   = copy_valid;
   assign wr_ready   = copy_ready[0];
 
   assign wr_vote_mismatch = |wr_mismatch;
@@ -237,8 +264,8 @@ module frame_fifo
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_copies;
-  assign unused_copies = ^{copy_ready[2:1], copy_valid[2:1], copy_write[2:1], copy_write_address[2:1],
-                           copy_write_word[2:1], copy_read_address[2:1]};
+  assign unused_copies = ^{copy_ready[2:1], copy_write_address[2:1], copy_committed[2:1],
+                           copy_read_address[2:1]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -11,8 +11,8 @@ module host_engine
   input  logic [31:0] ip_address,
   input  logic [15:0] udp_port,
 
-  // receive frame FIFO, each frame led by its length
-  input  logic        rx_valid,
+  // receive frame FIFO, each frame led by its length, one valid per copy
+  input  logic [2:0]  rx_valid,
   input  logic [7:0]  rx_data,
   input  logic        rx_damaged,
   output logic        rx_pop,
@@ -22,6 +22,7 @@ module host_engine
   output logic [7:0]  tx_data,
   output logic        tx_last,
   input  logic        tx_ready,
+  input  logic        tx_ready_next,
 
   // register bridge
   output logic        access_start,
@@ -76,10 +77,6 @@ module host_engine
   localparam int S_SETTLE     = 14;
   localparam int S_CLASSIFY   = 15;
 
-  function automatic logic [15:0] enter(input int state);
-    return 16'(1) << state;
-  endfunction
-
   // what the sequence number asks for
   localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
   localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
@@ -111,14 +108,22 @@ module host_engine
 
   typedef struct packed {
     logic [15:0] state;
-    logic [11:0] index;
-    logic [11:0] length;
+    logic [5:0]  index;
+    logic [12:0] left;
+    logic        left_zero;
+    logic        counted;
     logic [7:0]  step;
-    logic [7:0]  fetched;
-    logic [7:0]  fill_count;
+    logic [8:0]  to_fetch;
+    logic        fetched;
+    logic [1:0]  in_flight;
+    logic        flight_clear;
     logic        more;
     logic        none;
+    logic        reading;
+    logic        timer_out;
     logic        frame_waiting;
+    logic        skipped;
+    logic        popping;
     logic [2:0]  part;
     logic [1:0]  then_action;
     logic [1:0]  send_kind;
@@ -130,6 +135,15 @@ module host_engine
     logic        older;
     logic        seq_same;
     logic        seq_ahead;
+    logic        empty_datagram;
+    logic        remaining_zero;
+    logic        block_stop;
+    logic        index_end;
+    logic        remaining_large;
+    logic        block_load;
+    logic        start_due;
+    logic        executing;
+    logic        block_advance;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -166,7 +180,6 @@ module host_engine
   logic        arp_fields_ok;
   logic        ip_fields_ok;
   logic        damaged;
-  logic [15:0] checksum;
   logic [7:0]  checksum_high;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
@@ -197,7 +210,8 @@ module host_engine
 
   logic [71:0] store_pipe;
   logic [7:0]  send_address;
-  logic [11:0] last_index;
+  logic [11:0] last_pointer;
+  logic [11:0] last_before;
   logic [11:0] byte_pointer;
 
   // readout word in flight from the FIFO, then written to the buffer
@@ -205,22 +219,28 @@ module host_engine
   logic        fill_write;
   logic [71:0] fill_word;
   logic [7:0]  fill_address;
-  logic [65:0] fill_decoded;
-  logic        flag_write;
   logic        flag_value;
   logic [6:0]  flag_index;
 
   logic [10:0] frame_length;
   logic [11:0] frame_end;
+  logic [12:0] frame_rest;
   logic        stored_block;
   logic        stored_error;
+
+  // compares held for the copies
+  logic [31:0] seq_distance;
+  logic        distance_adjacent;
+  logic        distance_older;
+  logic        distance_same;
+  logic        distance_ahead;
+  logic        step_final;
+  logic        at_last;
 
   // received byte a cycle after its pop, with its position
   logic        parse_valid;
   logic        parse_first;
   logic        parse_frame;
-  logic        parse_near;
-  logic [5:0]  parse_position;
   logic [7:0]  parse_byte;
   logic        parse_damaged;
 
@@ -231,15 +251,12 @@ module host_engine
 
   // actions of each copy; copy 0 drives the datapath
   logic [2:0]        copy_pop;
+  logic [2:0]        copy_fetch;
   logic [2:0]        copy_parse;
   logic [2:0]        copy_access;
-  logic [2:0][15:0]  copy_access_address;
   logic [2:0]        copy_take_wdata;
-  logic [2:0]        copy_take_rdata;
   logic [2:0]        copy_store_write;
-  logic [2:0][7:0]   copy_store_address;
   logic [2:0]        copy_fill_clear;
-  logic [2:0]        copy_last;
   logic [2:0]        copy_block_start;
   logic [2:0]        copy_event_arp;
   logic [2:0]        copy_event_request;
@@ -265,91 +282,47 @@ module host_engine
     end
   end
 
-  // checks on the parsed request
-  logic        request_ok;
-  logic        arp_ok;
-  logic [15:0] payload_bytes;
-  logic [7:0]  op_status;
-  logic [7:0]  op_words;
-
-  // the checks a cycle later, for the copies to decide on
+  // checks on the parsed request, registered for the copies
   logic        arp_ok_q;
   logic        request_ok_q;
   logic        block_count_q;
-  logic [7:0]  op_status_q;
-  logic [7:0]  op_words_q;
+  logic [2:0]  op_status_q;
+  logic [7:0]  op_words_last;
+  logic        op_failed;
+  logic        op_block_ok;
+  logic [24:0] block_load_offset;
+  logic [25:0] block_load_count;
   logic        op_write;
   logic        op_block;
   logic        op_status_read;
 
-  assign payload_bytes = udp_length - 16'd8;
+  // An error that stops a request (any but a STATUS read's), registered
+  // beside bridge_error. The op stands still while an access runs.
+  logic        bridge_stop;
 
-  assign arp_ok = ethertype == ETHERTYPE_ARP && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
-
-  // A request needs an IPv4 header without options, the own addresses, a
-  // good header checksum and a UDP length that matches the IP length.
-  assign request_ok = ethertype == ETHERTYPE_IPV4 && to_own_mac && ip_fields_ok && !damaged
-                   && checksum == 16'hffff && ip_length >= 16'd40 && ip_length < 16'd2048
-                   && udp_length == ip_length - 16'd20;
-
-  // The length and address checks are registered before the status is
-  // picked, so the status is two cycles behind the fields. It is read only
-  // in DECIDE, which follows the settle cycles and the two CLASSIFY cycles.
-  logic register_length_bad;
-  logic register_address_bad;
-  logic block_length_bad;
-  logic block_address_bad;
-  logic status_length_bad;
-
-  always_ff @(posedge clk) begin
-    register_length_bad  <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS)
-                            || payload_bytes != (request_op == OP_WRITE_REG ? 16'd12 + {request_len[13:0], 2'b00}
-                                                                            : 16'd12);
-    register_address_bad <= request_addr[31:16] != 16'd0
-                            || {16'd0, request_addr[15:0]} + {16'd0, request_len} > 32'h10000;
-    block_length_bad     <= request_len != 16'd0 || payload_bytes != 16'd16 || request_count == 32'd0
-                            || request_count > 32'(SDRAM_WORDS);
-    block_address_bad    <= request_addr >= 32'(SDRAM_WORDS) || request_addr + request_count > 32'(SDRAM_WORDS);
-    status_length_bad    <= request_len != 16'd0 || payload_bytes != 16'd12;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) bridge_stop <= 1'b0;
+    else     bridge_stop <= access_error && !op_status_read;
   end
 
-  // status and register count of an executed request
-  always_comb begin
-    op_words  = request_len[7:0];
-    op_status = STATUS_OK;
-    case (request_op)
-      OP_READ_REG, OP_WRITE_REG: begin
-        if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
-        else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
-      end
-      OP_READ_BLOCK: begin
-        op_words = 8'd0;
-        if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
-        else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
-      end
-      OP_STATUS: begin
-        op_words = 8'd8;
-        if (status_length_bad) op_status = STATUS_BAD_LENGTH;
-      end
-      default: begin
-        op_words  = 8'd0;
-        op_status = STATUS_BAD_OP;
-      end
-    endcase
-  end
-
+  // Each copy decides from its vote, from registered inputs and from
+  // compares that are held a cycle ahead, either in the copy (bytes left,
+  // words to fetch, the fill timer) or in the datapath (sequence distance,
+  // last register step, last byte), where their inputs stand still for at
+  // least a cycle before a copy reads them.
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    engine_t     cur;
-    engine_t     nxt;
-    logic [31:0] seq_distance;
-    logic        execute;
-    logic        replay_last;
-    logic        replay_previous;
-    logic [7:0]  fill_words;
-    logic        fill_stop;
-    logic        last_fetch;
-    logic        fill_leave;
-    logic [7:0]  slot_base;
+    engine_t    cur;
+    engine_t    nxt;
+    logic       execute;
+    logic       replay_last;
+    logic       replay_previous;
+    logic [8:0] fill_words;
+    logic       pop;
+    logic       fetch;
+    logic       fill_leave;
+    /* verilator lint_off UNUSEDSIGNAL */
+    engine_t    own;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
@@ -357,119 +330,230 @@ module host_engine
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
-    assign seq_distance    = request_seq - cur.last;
     assign execute         = !cur.held || cur.seq_ahead;
     assign replay_last     = cur.held && cur.seq_same;
     assign replay_previous = cur.held && cur.previous_valid && cur.older;
 
-    assign slot_base   = {1'b0, cur.slot, 6'd0};
-    assign fill_words  = cur.block_remaining[25:7] != 19'd0 ? 8'(BLOCK_WORDS) : {1'b0, cur.block_remaining[6:0]};
+    logic counting;
+
+    assign pop = cur.popping;
+
+    // the steps that count their parts; every other state holds part at 0
+    assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || (cur.state[S_WRITE_DATA] && cur.part != 3'd7)
+                   || (cur.state[S_STORE] && !cur.part[0]) || (cur.state[S_LOAD] && cur.part != 3'd7)
+                   || (cur.state[S_PREPARE] && cur.part != 3'd6) || (cur.state[S_CLASSIFY] && !cur.part[0]);
 
     // After a cut, or a read that stalls, the words that arrived go out and
     // then a BUS_ERROR datagram. A frame waiting before the first word is
-    // served first. Neither reads another word.
-    assign fill_stop  = cur.fetched == cur.step && !fill_valid && !fill_write
-                     && (cur.block_cut || cur.fill_timer == FILL_TIMEOUT);
+    // served first. Neither reads another word. No word is in flight when
+    // flight_clear is set, which is held a cycle ahead below.
     assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
-    assign last_fetch = cur.fetched + 1'b1 == cur.fill_count;
+
+    // transitions
+    logic idle_receive;
+    logic idle_start;
+    logic idle_fill;
+    logic receive_done;
+    logic count_done;
+    logic settle_done;
+    logic check_count;
+    logic check_classify;
+    logic decide_execute;
+    logic decide_store;
+    logic decide_access;
+    logic access_data;
+    logic access_wait;
+    logic data_done;
+    logic wait_error;
+    logic wait_store;
+    logic wait_access;
+    logic skip_enter;
+    logic skip_load;
+    logic skip_prepare;
+    logic skip_idle;
+    logic load_done;
+    logic load_idle;
+    logic load_prepare;
+    logic prepare_done;
+    logic send_done;
+    logic fill_send;
+    logic fill_idle;
+    logic fill_stay;
+
+    assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
+    assign idle_start     = cur.start_due;
+    assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
+                         && !block_busy;
+    assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
+    assign count_done     = cur.state[S_COUNT] && cur.index_end;
+    assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
+    assign check_count    = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && block_count_q;
+    assign check_classify = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && !block_count_q;
+    // executing is set for exactly the DECIDE cycle of an EXECUTE verdict
+    assign decide_execute = cur.executing;
+    assign decide_store   = cur.executing && (op_failed || op_block_ok);
+    assign decide_access  = cur.executing && !op_failed && !op_block_ok;
+    assign access_data    = cur.state[S_ACCESS] && op_write;
+    assign access_wait    = cur.state[S_ACCESS] && !op_write;
+    assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
+    assign wait_error     = bridge_stop;
+    assign wait_store     = cur.state[S_WAIT] && bridge_done && (wait_error || step_final);
+    assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
+    // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
+    assign skip_enter     = (cur.state[S_CHECK] && (arp_ok_q || !request_ok_q))
+                         || (cur.state[S_DECIDE] && !cur.executing)
+                         || (cur.state[S_STORE] && cur.part[0]);
+    assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_action == THEN_REPLY
+                         && cur.source == SOURCE_STORE;
+    assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero
+                         && ((cur.then_action == THEN_REPLY && cur.source == SOURCE_DIRECT) || cur.then_action == THEN_ARP);
+    assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && cur.then_action != THEN_REPLY
+                         && cur.then_action != THEN_ARP;
+    assign load_done      = cur.state[S_LOAD] && cur.part == 3'd7;
+    assign load_idle      = load_done && stored_block;
+    assign load_prepare   = load_done && !stored_block;
+    assign prepare_done   = cur.state[S_PREPARE] && cur.part == 3'd6;
+    assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
+    // Before the first word nothing is in flight and more is set, so a leave
+    // needs only that no stop is due.
+    assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.block_cut || cur.timer_out);
+    assign fill_idle      = cur.state[S_FILL] && fill_leave && !cur.block_cut && !cur.timer_out
+                         && !(cur.flight_clear && !cur.more);
+    assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
+
+    // The FIFO's words are counted from the remaining count whenever FILL is
+    // not running, so FILL starts from a settled count. The count is kept
+    // less two, so its sign bit tells the last word to fetch.
+    assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
+    assign fetch        = cur.reading && readout_valid[k];
+
+    // The count takes each fetch a cycle late, from the copy's own record of
+    // it, so the late fetch from the FIFO's vote enters no carry chain.
+    // fetch_remaining is the count before this cycle's fetch, less two.
+    logic [8:0] fetch_remaining;
+    assign fetch_remaining = cur.to_fetch - 9'(cur.fetched);
+    assign copy_fetch[k] = fetch;
+
+    // Each FIFO copy takes its read enable from this copy's own flip-flop,
+    // a LUT level ahead of the vote. An upset in it steps one FIFO copy
+    // alone, which that FIFO's vote then corrects.
+    assign own             = q[k];
+    assign readout_read[k] = own.reading;
 
     always_comb begin
-      nxt                    = cur;
-      copy_pop[k]            = 1'b0;
-      copy_parse[k]          = 1'b0;
-      copy_access[k]         = 1'b0;
-      copy_access_address[k] = request_op == OP_STATUS ? status_address(cur.step[2:0])
-                                                       : request_addr[15:0] + {8'd0, cur.step};
-      copy_take_wdata[k]     = 1'b0;
-      copy_take_rdata[k]     = 1'b0;
-      copy_store_write[k]    = 1'b0;
-      copy_store_address[k]  = slot_base;
-      copy_fill_clear[k]     = 1'b0;
-      copy_last[k]           = cur.index == last_index;
-      copy_block_start[k]    = 1'b0;
-      copy_event_arp[k]      = 1'b0;
-      copy_event_request[k]  = 1'b0;
-      copy_event_replay[k]   = 1'b0;
-      copy_event_error[k]    = 1'b0;
-      copy_event_ignored[k]  = 1'b0;
-      copy_event_block[k]    = 1'b0;
-      readout_read[k]        = 1'b0;
+      nxt                   = cur;
+      copy_pop[k]           = pop;
+      copy_parse[k]         = 1'b0;
+      copy_access[k]        = 1'b0;
+      copy_take_wdata[k]    = 1'b0;
+      copy_store_write[k]   = 1'b0;
+      copy_fill_clear[k]    = 1'b0;
+      copy_block_start[k]   = 1'b0;
+      copy_event_arp[k]     = 1'b0;
+      copy_event_request[k] = 1'b0;
+      copy_event_replay[k]  = 1'b0;
+      copy_event_error[k]   = 1'b0;
+      copy_event_ignored[k] = 1'b0;
+      copy_event_block[k]   = 1'b0;
+      nxt.reading           = 1'b0;
 
-      if (block_cut && cur.block_active) nxt.block_cut = 1'b1;
-      // The FIFO sees the last pop of a frame a cycle late, so a waiting frame
-      // counts only from the second cycle in IDLE or FILL.
-      nxt.frame_waiting = rx_valid && (cur.state[S_IDLE] || cur.state[S_FILL]);
+      // Count the bytes left, and whether none is, a pop ahead. The count
+      // is taken from the frame's length throughout RECEIVE and kept less
+      // two, so the sign bit marks the last byte.
+      if (cur.state[S_RECEIVE]) begin
+        nxt.left      = frame_rest;
+        nxt.left_zero = 1'b0;
+      end else if (pop) begin
+        nxt.left      = cur.left - 1'b1;
+        nxt.left_zero = cur.left[12];
+      end
+
+      // Load or move the block read a cycle after the step that asks for it,
+      // from flags held in the copy, and hold its compares a cycle ahead.
+      nxt.block_load      = 1'b0;
+      nxt.executing       = 1'b0;
+      nxt.block_advance   = cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK;
+      nxt.remaining_zero  = cur.block_remaining == 26'd0;
+      nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
+      if (cur.block_load) begin
+        nxt.block_offset    = block_load_offset;
+        nxt.block_remaining = block_load_count;
+      end else if (cur.block_advance) begin
+        nxt.block_offset    = cur.block_offset + 25'(cur.step);
+        nxt.block_remaining = cur.block_remaining - 26'(cur.step);
+      end
+
+      nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
+      nxt.to_fetch = fill_words;
+      nxt.fetched  = 1'b0;
+
+      // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
+      nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
+                   || (cur.state[S_COUNT] && cur.index == 6'(F + 56));
+
+      // A block datagram that was empty or the last ends the read at part 4
+      // of PREPARE, once the remaining count is compared.
+      nxt.block_stop = cur.state[S_PREPARE] && cur.part == 3'd3 && cur.send_kind == SEND_BLOCK
+                    && (cur.empty_datagram || cur.remaining_zero);
+
+      // The block read flags are sums of their few sources. A new sequence
+      // number (DECIDE with EXECUTE) ends the read in progress and leaves it
+      // pending for the stop request, and block_load starts a new one.
+      nxt.block_active  = (cur.block_active && !decide_execute && !cur.block_stop) || cur.block_load;
+      nxt.block_pending = (cur.block_pending && !idle_start) || (decide_execute && cur.block_active)
+                       || cur.block_load;
+      nxt.block_cut     = (fill_send && cur.more)
+                       || ((cur.block_cut || (block_cut && cur.block_active))
+                           && !decide_execute && !cur.block_load && !(cur.block_stop && cur.empty_datagram));
+      // The FIFO sees the last pop of a frame a cycle late and registers its
+      // valid, so a waiting frame counts from the second cycle in IDLE or
+      // FILL, and from the third after SKIP, which may end with a pop.
+      nxt.skipped       = cur.state[S_SKIP];
+      nxt.frame_waiting = rx_valid[k] && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
 
       unique case (1'b1)
         // frames go first, then a pending block request, then block datagrams
         cur.state[S_IDLE]: begin
           nxt.index      = '0;
           nxt.step       = '0;
-          nxt.fetched    = '0;
-          nxt.part       = '0;
+          nxt.in_flight  = '0;
           nxt.fill_timer = '0;
-          if (cur.frame_waiting) begin
-            nxt.state = enter(S_RECEIVE);
-          end else if (cur.block_pending && !block_busy && !readout_clear[k]) begin
-            // A request is started only while the FIFO runs, so that its
-            // write side clears for this request and not for the last one.
-            copy_block_start[k] = 1'b1;
-            nxt.block_pending   = 1'b0;
-          end else if (cur.block_active && !cur.block_pending && !block_busy) begin
+          nxt.timer_out  = 1'b0;
+          copy_block_start[k] = idle_start;
+          if (idle_fill) begin
             copy_fill_clear[k] = 1'b1;
-            nxt.fill_count     = fill_words;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
-            nxt.state          = enter(S_FILL);
+            nxt.reading        = !nxt.frame_waiting;
           end
         end
 
         // pop the length and the headers up to the request's addr field
         cur.state[S_RECEIVE]: begin
-          copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 53)) begin
-            nxt.state = enter(S_SETTLE);
-            nxt.part  = '0;
-          end
-        end
-
-        // let the parsed fields and their checks settle
-        cur.state[S_SETTLE]: begin
-          nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd0) nxt.length = frame_end;
-          if (cur.part == 3'd4) begin
-            nxt.state = enter(cur.index == 12'(F + 54) ? S_CHECK : S_CLASSIFY);
-            nxt.part  = '0;
-          end
+          nxt.counted   = 1'b0;
         end
 
         cur.state[S_CHECK]: begin
           if (arp_ok_q) begin
             nxt.then_action = THEN_ARP;
-            nxt.state       = enter(S_SKIP);
           end else if (!request_ok_q) begin
             copy_event_ignored[k] = 1'b1;
             nxt.then_action       = THEN_IDLE;
-            nxt.state             = enter(S_SKIP);
-          end else if (block_count_q) begin
-            nxt.state = enter(S_COUNT);
-          end else begin
-            nxt.state = enter(S_CLASSIFY);
           end
         end
 
-        // compare the sequence number with L, then decide on the compares
+        // take the sequence compares, then decide on them
         cur.state[S_CLASSIFY]: begin
-          nxt.part = 3'd1;
           if (cur.part == 3'd0) begin
-            nxt.adjacent  = seq_distance == 32'd1;
-            nxt.older     = seq_distance == 32'hffffffff;
-            nxt.seq_same  = seq_distance == 32'd0;
-            nxt.seq_ahead = seq_distance != 32'd0 && seq_distance <= 32'h10000;
+            nxt.adjacent  = distance_adjacent;
+            nxt.older     = distance_older;
+            nxt.seq_same  = distance_same;
+            nxt.seq_ahead = distance_ahead;
           end else begin
-            nxt.state = enter(S_DECIDE);
+            nxt.block_load = execute && op_block_ok;
+            nxt.executing  = execute;
             if (execute)                             nxt.verdict = VERDICT_EXECUTE;
             else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
             else                                     nxt.verdict = VERDICT_REFUSE;
@@ -477,221 +561,183 @@ module host_engine
         end
 
         cur.state[S_COUNT]: begin
-          copy_pop[k]   = 1'b1;
           copy_parse[k] = 1'b1;
           nxt.index     = cur.index + 1'b1;
-          if (cur.index == 12'(F + 57)) begin
-            nxt.state = enter(S_SETTLE);
-            nxt.part  = '0;
-          end
+          nxt.counted   = 1'b1;
         end
 
         cur.state[S_DECIDE]: begin
           nxt.step        = '0;
-          nxt.part        = '0;
           nxt.then_action = THEN_REPLY;
           nxt.slot        = request_seq[0];
-          if (cur.verdict == VERDICT_EXECUTE) begin
+          if (cur.executing) begin
             copy_event_request[k] = 1'b1;
             nxt.held              = 1'b1;
             nxt.last              = request_seq;
             nxt.previous_valid    = cur.held && cur.adjacent;
             nxt.source            = SOURCE_STORE;
-            nxt.status            = op_status_q[2:0];
-            // a new sequence number ends the block read in progress
-            nxt.block_active = 1'b0;
-            nxt.block_cut    = 1'b0;
-            if (cur.block_active) nxt.block_pending = 1'b1;
-            if (op_status_q != STATUS_OK) begin
-              nxt.state = enter(S_STORE);
-            end else if (op_block) begin
-              nxt.then_action     = THEN_IDLE;
-              nxt.block_active    = 1'b1;
-              nxt.block_pending   = 1'b1;
-              nxt.block_previous  = 1'b0;
-              nxt.block_offset    = request_addr[24:0];
-              nxt.block_remaining = request_count[25:0];
-              nxt.state           = enter(S_STORE);
-            end else begin
-              nxt.state = enter(S_ACCESS);
+            nxt.status            = op_status_q;
+            if (!op_failed && op_block_ok) begin
+              nxt.then_action    = THEN_IDLE;
+              nxt.block_previous = 1'b0;
             end
           end else if (cur.verdict == VERDICT_REPLAY) begin
             copy_event_replay[k] = 1'b1;
             nxt.source           = SOURCE_STORE;
-            nxt.state            = enter(S_SKIP);
           end else begin
             nxt.source = SOURCE_DIRECT;
-            nxt.state  = enter(S_SKIP);
           end
         end
 
         // one register access per step, a write after its data word
         cur.state[S_ACCESS]: begin
-          nxt.part = '0;
-          if (op_write) begin
-            nxt.state = enter(S_WRITE_DATA);
-          end else begin
-            copy_access[k] = 1'b1;
-            nxt.state      = enter(S_WAIT);
-          end
+          copy_access[k] = !op_write;
         end
 
         // pop the four data bytes, the last arrives with the access
         cur.state[S_WRITE_DATA]: begin
-          nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd6) begin
-            copy_access[k] = 1'b1;
-            nxt.state      = enter(S_WAIT);
-          end else if (cur.part < 3'd4) begin
-            copy_pop[k]        = 1'b1;
-            copy_take_wdata[k] = 1'b1;
-            nxt.index          = cur.index + 1'b1;
-          end
+          copy_access[k]     = cur.part == 3'd7;
+          copy_take_wdata[k] = !cur.part[2];
         end
 
         cur.state[S_WAIT]: begin
           if (bridge_done) begin
-            nxt.part              = '0;
-            copy_take_rdata[k]    = 1'b1;
-            copy_store_write[k]   = !op_write;
-            copy_store_address[k] = slot_base + 8'd2 + {1'b0, cur.step[7:1]};
-            nxt.step              = cur.step + 1'b1;
-            nxt.state             = enter(S_ACCESS);
-            if (bridge_error && !op_status_read) begin
+            copy_store_write[k] = !op_write;
+            nxt.step            = cur.step + 1'b1;
+            if (wait_error) begin
               copy_store_write[k] = 1'b0;
               nxt.status          = STATUS_BUS_ERROR[2:0];
               nxt.step            = cur.step;
-              nxt.state           = enter(S_STORE);
-            end else if (cur.step + 1'b1 == op_words_q) begin
-              nxt.state = enter(S_STORE);
             end
           end
         end
 
         // write the reply header, words 0 and 1 of the slot
         cur.state[S_STORE]: begin
-          copy_store_write[k]   = 1'b1;
-          copy_store_address[k] = slot_base + {7'd0, cur.part[0]};
-          nxt.part              = cur.part + 1'b1;
-          if (cur.part[0]) nxt.state = enter(S_SKIP);
+          copy_store_write[k] = 1'b1;
         end
 
         // drop the rest of the frame
         cur.state[S_SKIP]: begin
-          nxt.part = '0;
-          if (cur.index == cur.length) begin
+          if (cur.left_zero) begin
             case (cur.then_action)
               THEN_REPLY: begin
-                nxt.send_kind = SEND_REPLY;
-                if (cur.source == SOURCE_STORE) begin
-                  nxt.state = enter(S_LOAD);
-                end else begin
-                  copy_event_error[k] = 1'b1;
-                  nxt.state           = enter(S_PREPARE);
-                end
+                nxt.send_kind       = SEND_REPLY;
+                copy_event_error[k] = cur.source == SOURCE_DIRECT;
               end
               THEN_ARP: begin
                 nxt.send_kind     = SEND_ARP;
                 copy_event_arp[k] = 1'b1;
-                nxt.state         = enter(S_PREPARE);
               end
-              default: nxt.state = enter(S_IDLE);
+              default: ;
             endcase
-          end else begin
-            copy_pop[k] = 1'b1;
-            nxt.index   = cur.index + 1'b1;
           end
         end
 
-        // Read the stored header, words 0 and 1 three cycles after their
-        // reads. A stored block read starts again.
+        // Read the stored header, words 0 and 1 five cycles after their
+        // reads, and take word 1 a cycle later. A stored block read starts
+        // again.
         cur.state[S_LOAD]: begin
-          nxt.part = cur.part + 1'b1;
-          if (cur.part == 3'd4) begin
-            nxt.part = '0;
+          if (cur.part == 3'd6) nxt.block_load = stored_block;
+          if (cur.part == 3'd7) begin
             if (stored_block) begin
-              nxt.block_active    = 1'b1;
-              nxt.block_pending   = 1'b1;
-              nxt.block_cut       = 1'b0;
-              nxt.block_previous  = cur.older;
-              nxt.block_offset    = store_decoded[56:32];
-              nxt.block_remaining = store_decoded[25:0];
-              nxt.state           = enter(S_IDLE);
+              nxt.block_previous = cur.older;
             end else begin
               copy_event_error[k] = stored_error;
-              nxt.state           = enter(S_PREPARE);
             end
           end
         end
 
-        // lengths and the checksum start, then the first four bytes
+        // The block read moves past this datagram, whose header has the old
+        // offset, at the end of part 1. Whether it was empty is held first.
         cur.state[S_PREPARE]: begin
-          nxt.part  = cur.part + 1'b1;
-          nxt.index = '0;
-          if (cur.part == 3'd6) nxt.state = enter(S_SEND);
-
-          // move the block read past this datagram, whose header has the old offset
-          if (cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) begin
-            if (cur.step == 8'd0) begin
-              nxt.block_active = 1'b0;
-              nxt.block_cut    = 1'b0;
-            end else begin
-              nxt.block_offset    = cur.block_offset + 25'(cur.step);
-              nxt.block_remaining = cur.block_remaining - 26'(cur.step);
-              if (cur.block_remaining == 26'(cur.step)) nxt.block_active = 1'b0;
-            end
-          end
+          if (cur.send_kind == SEND_BLOCK && cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
         end
 
+        // the datapath flags the last byte, as it does for the MAC
         cur.state[S_SEND]: begin
-          if (tx_ready) begin
-            nxt.index = cur.index + 1'b1;
-            if (copy_last[k]) begin
-              nxt.state           = enter(S_IDLE);
-              copy_event_block[k] = cur.send_kind == SEND_BLOCK;
-            end
-          end
+          copy_event_block[k] = send_done && cur.send_kind == SEND_BLOCK;
         end
 
         // move the next datagram's words into the buffer
         cur.state[S_FILL]: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
+          nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
           if (fill_write) nxt.step = cur.step + 1'b1;
-          if (cur.step == cur.fill_count && !fill_valid && !fill_write) begin
-            nxt.send_kind = SEND_BLOCK;
-            nxt.part      = '0;
-            nxt.state     = enter(S_PREPARE);
-          end else if (fill_stop) begin
-            nxt.send_kind = SEND_BLOCK;
-            nxt.part      = '0;
-            nxt.block_cut = 1'b1;
-            nxt.state     = enter(S_PREPARE);
-          end else if (fill_leave) begin
-            nxt.state = enter(S_IDLE);
-          end
+          if (fill_send) nxt.send_kind = SEND_BLOCK;
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
-          readout_read[k] = cur.more && !fill_leave;
-          if (readout_read[k] && readout_valid[k]) begin
-            nxt.fetched = cur.fetched + 1'b1;
-            nxt.none    = 1'b0;
-            nxt.more    = !last_fetch;
+          nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
+          nxt.to_fetch  = fetch_remaining;
+          nxt.fetched   = fetch;
+          if (fetch) begin
+            nxt.none = 1'b0;
+            nxt.more = !fetch_remaining[8];
           end
+
+          // The FIFO's read enable is decided from the next state, so it
+          // leaves the copy from a flip-flop. It is on while words are
+          // missing, unless a frame waits before the first word.
+          nxt.reading = fill_stay && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
         end
 
-        default: nxt.state = enter(S_IDLE);
+        default: ;
       endcase
+
+      // Each state bit is a sum of the transitions into it, so it does not
+      // pass through a select over every state.
+      nxt.state[S_IDLE]       = (cur.state[S_IDLE] && !idle_receive && !idle_fill) || skip_idle || load_idle
+                             || send_done || fill_idle || cur.state == 16'd0;
+      nxt.state[S_RECEIVE]    = idle_receive || (cur.state[S_RECEIVE] && !receive_done);
+      nxt.state[S_SETTLE]     = receive_done || count_done || (cur.state[S_SETTLE] && !settle_done);
+      nxt.state[S_CHECK]      = settle_done && !cur.counted;
+      nxt.state[S_CLASSIFY]   = (settle_done && cur.counted) || check_classify || (cur.state[S_CLASSIFY] && !cur.part[0]);
+      nxt.state[S_COUNT]      = check_count || (cur.state[S_COUNT] && !count_done);
+      nxt.state[S_DECIDE]     = cur.state[S_CLASSIFY] && cur.part[0];
+      nxt.state[S_ACCESS]     = decide_access || wait_access;
+      nxt.state[S_WRITE_DATA] = access_data || (cur.state[S_WRITE_DATA] && !data_done);
+      nxt.state[S_WAIT]       = access_wait || data_done || (cur.state[S_WAIT] && !bridge_done);
+      nxt.state[S_STORE]      = decide_store || wait_store || (cur.state[S_STORE] && !cur.part[0]);
+      nxt.state[S_SKIP]       = skip_enter || (cur.state[S_SKIP] && !cur.left_zero);
+      nxt.state[S_LOAD]       = skip_load || (cur.state[S_LOAD] && !load_done);
+      nxt.state[S_PREPARE]    = skip_prepare || load_prepare || fill_send || (cur.state[S_PREPARE] && !prepare_done);
+      nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
+      nxt.state[S_FILL]       = idle_fill || fill_stay;
+
+      // Nothing is in flight next cycle if the count will be zero, and the
+      // datapath's fill_valid and fill_write, which follow this fetch and
+      // fill_valid, will be clear.
+      nxt.flight_clear = !fetch && !fill_valid
+                      && (cur.state[S_IDLE] || cur.in_flight == (cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
+
+      // A block request is started in IDLE with no frame waiting, from a
+      // flag decided a cycle ahead, so the request's field enables start at
+      // a flip-flop. It is started only while the readout FIFO runs, so that
+      // its write side clears for this request and not for the last one.
+      // Busy and the FIFO's clear are taken a cycle early, which can only
+      // delay a start: busy does not rise without one, and with busy low the
+      // FIFO leaves its run state only after an SDRAM-side reset, which has
+      // already reset the request's host side.
+      nxt.start_due = nxt.state[S_IDLE] && !nxt.frame_waiting && nxt.block_pending && !block_busy
+                   && !readout_clear[k];
+
+      // the FIFO pop, decided from the next state in the same way
+      nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
+                 || (cur.state[S_COUNT] && !count_done) || access_data
+                 || (cur.state[S_WRITE_DATA] && cur.part < 3'd3)
+                 || ((skip_enter || (cur.state[S_SKIP] && !cur.left_zero)) && !nxt.left_zero);
     end
   end
 
   // The datapath reads its own vote of the fields it uses, so the copies'
   // voters drive only their next-state logic.
   typedef struct packed {
-    logic [11:0] index;
-    logic [11:0] length;
+    logic [15:0] state;
+    logic [5:0]  index;
     logic [7:0]  step;
-    logic        part;
+    logic [2:0]  part;
+    logic [1:0]  verdict;
     logic [2:0]  status;
     logic        slot;
     logic [1:0]  send_kind;
@@ -714,84 +760,122 @@ module host_engine
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign stored           = q[k];
-    assign datapath_copy[k] = {stored.index, stored.length, stored.step, stored.part[0], stored.status,
-                               stored.slot, stored.send_kind, stored.last, stored.held, stored.block_active,
-                               stored.block_previous, stored.block_offset, stored.block_remaining};
+    assign datapath_copy[k] = {stored.state, stored.index, stored.step, stored.part, stored.verdict,
+                               stored.status, stored.slot, stored.send_kind, stored.last, stored.held,
+                               stored.block_active, stored.block_previous, stored.block_offset,
+                               stored.block_remaining};
   end
 
   tmr_vote #(.WIDTH(DW)) datapath_vote (
     .a(datapath_copy[0]), .b(datapath_copy[1]), .c(datapath_copy[2]), .voted(control));
 
-  // Decode the datapath's steps a cycle ahead from copy 0's next state, so
-  // that the datapath's enables and selects start at flip-flops. Copy 0's
-  // next state is computed from its vote, so it is the voted state of the
-  // next cycle.
+  // The reply store and the frame's header and lengths follow the control a
+  // cycle behind, from a register of the vote.
   /* verilator lint_off UNUSEDSIGNAL */
-  engine_t ahead;
+  datapath_t lagged;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign ahead = gen_copy[0].nxt;
 
-  logic at_idle;
-  logic at_decide;
-  logic at_store;
-  logic at_send;
-  logic at_prepare_first;
-  logic at_load_header;
-  logic at_load_address;
-  logic at_direct;
-  logic at_last;
-  logic [7:0] load_read_address;
+  always_ff @(posedge clk) begin
+    lagged <= control;
+  end
+
+  // The state is one hot, so the datapath's steps are its voted state bits,
+  // at most with the part alongside.
+  logic       at_idle;
+  logic       at_decide;
+  logic       at_store;
+  logic       at_send;
+  logic       at_prepare_first;
+  logic       at_load_header;
+  logic       at_load_address;
+  logic       at_direct;
+  logic       at_block_header;
+
+  // Every step the datapath acts on is decoded from the vote and
+  // registered, so its enables and selects leave flip-flops. The LOAD steps
+  // are decoded a part early to stay in line with the store's reads.
+  logic block_empty;
+
+  assign at_decide = lagged.state[S_DECIDE];
+  assign at_store  = lagged.state[S_STORE];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      at_idle           <= 1'b1;
-      at_decide         <= 1'b0;
-      at_store          <= 1'b0;
-      at_send           <= 1'b0;
-      at_prepare_first  <= 1'b0;
-      at_load_header    <= 1'b0;
-      at_load_address   <= 1'b0;
-      at_direct         <= 1'b0;
-      at_last           <= 1'b0;
-      load_read_address <= '0;
+      at_idle          <= 1'b1;
+      at_send          <= 1'b0;
+      at_prepare_first <= 1'b0;
+      at_block_header  <= 1'b0;
+      at_load_header   <= 1'b0;
+      at_load_address  <= 1'b0;
+      at_direct        <= 1'b0;
     end else begin
-      at_idle           <= ahead.state[S_IDLE];
-      at_decide         <= ahead.state[S_DECIDE];
-      at_store          <= ahead.state[S_STORE];
-      at_send           <= ahead.state[S_SEND];
-      at_prepare_first  <= ahead.state[S_PREPARE] && ahead.part == 3'd0;
-      at_load_header    <= ahead.state[S_LOAD] && ahead.part == 3'd3;
-      at_load_address   <= ahead.state[S_LOAD] && ahead.part == 3'd4;
-      at_direct         <= ahead.state[S_DECIDE] && ahead.verdict != VERDICT_EXECUTE
-                           && ahead.verdict != VERDICT_REPLAY;
-      at_last           <= (tx_ready ? control.index + 12'd1 : control.index) == last_index;
-      load_read_address <= {1'b0, ahead.slot, 5'd0, ahead.state[S_LOAD] && ahead.part[0]};
+      at_idle          <= control.state[S_IDLE];
+      at_send          <= control.state[S_SEND];
+      at_prepare_first <= control.state[S_PREPARE] && control.part == 3'd0;
+      at_block_header  <= control.state[S_PREPARE] && control.part == 3'd0 && control.send_kind == SEND_BLOCK;
+      at_load_header   <= control.state[S_LOAD] && control.part == 3'd4;
+      at_load_address  <= control.state[S_LOAD] && control.part == 3'd5;
+      at_direct        <= control.state[S_DECIDE] && control.verdict == VERDICT_REFUSE;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    block_empty <= control.step == 8'd0;
   end
 
   // PREPARE always runs its seven cycles, so its later steps follow its
   // first through a shift register
   logic [6:1] prepare_line;
-  logic       at_prepare;
   logic       at_prepare_second;
   logic       at_prepare_clear;
-  logic       at_prepare_bytes;
-  logic       at_block_header;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) prepare_line <= '0;
     else     prepare_line <= {prepare_line[5:1], at_prepare_first};
   end
 
-  assign at_prepare        = at_prepare_first || |prepare_line;
   assign at_prepare_second = prepare_line[1];
-  assign at_prepare_clear  = at_prepare_first || |prepare_line[2:1];
-  assign at_prepare_bytes  = |prepare_line[6:3];
-  assign at_block_header   = at_prepare_first && control.send_kind == SEND_BLOCK;
 
-  // bytes are taken in the last cycles of PREPARE and whenever the MAC takes one
+  // Bytes are taken in the last cycles of PREPARE and whenever the MAC takes
+  // one. The MAC is ready only in its DATA state, which lies within SEND.
+  // The byte enable and the clear drive the whole send datapath, so both
+  // are registered from their next values, with a check in simulation.
   logic load_byte;
-  assign load_byte = at_prepare_bytes || (at_send && tx_ready);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_byte        <= 1'b0;
+      at_prepare_clear <= 1'b0;
+    end else begin
+      load_byte        <= |prepare_line[5:2] || tx_ready_next;
+      at_prepare_clear <= at_prepare_first || prepare_line[1];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Arm the checks from a flip-flop of their own, so that the reset stays an
+  // asynchronous input only.
+  logic checks_armed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) checks_armed <= 1'b0;
+    else     checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && control.state[S_FILL]
+        && gen_copy[0].cur.flight_clear != (gen_copy[0].cur.in_flight == 2'd0 && !fill_valid && !fill_write))
+      $fatal(1, "host_engine: flight_clear out of step with the fill pipeline");
+    if (checks_armed && load_byte != (|prepare_line[6:3] || tx_ready))
+      $fatal(1, "host_engine: byte enable out of step with PREPARE and the MAC");
+    if (checks_armed && at_prepare_clear != |prepare_line[2:1])
+      $fatal(1, "host_engine: send clear out of step with PREPARE");
+    if (checks_armed && prepare_line[2] && load_byte)
+      $fatal(1, "host_engine: byte taken in the second clear cycle");
+    if (checks_armed && block_start && (block_busy || readout_clear[0] || !control.state[S_IDLE]))
+      $fatal(1, "host_engine: block request started while busy, cleared or out of IDLE");
+  end
+`endif
 
   // ---------------------------------------------------------------- datapath
 
@@ -815,16 +899,13 @@ module host_engine
   endfunction
 
   // The pop reaches the FIFO through a register, and the byte arrives three
-  // cycles after the pop was decided. Each pop's position in the frame is
-  // carried alongside until then, and both are registered for the parse.
-  logic [11:0]      position;
+  // cycles after the pop was decided. Each pop's index is carried alongside
+  // until then, and decoded into the parse steps as the byte is registered.
   logic             parse_second;
   logic             wdata_take;
   logic [2:0]       pop_line_valid;
-  logic [2:0]       wdata_line;
-  logic [2:0][9:0]  pop_line;
-
-  assign position = control.index - 12'(F);
+  logic [3:0]       wdata_line;
+  logic [2:0][5:0]  pop_line;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -832,11 +913,11 @@ module host_engine
       wdata_line     <= '0;
     end else begin
       pop_line_valid <= {pop_line_valid[1:0], copy_parse[0]};
-      wdata_line     <= {wdata_line[1:0], copy_take_wdata[0]};
+      wdata_line     <= {wdata_line[2:0], copy_take_wdata[0]};
     end
   end
 
-  assign wdata_take = wdata_line[2];
+  assign wdata_take = wdata_line[3];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) parse_valid <= 1'b0;
@@ -844,14 +925,106 @@ module host_engine
   end
 
   always_ff @(posedge clk) begin
-    pop_line <= {pop_line[1:0], {control.index == 12'd0, control.index == 12'd1, control.index >= 12'(F),
-                                 position[11:6] == 6'd0, position[5:0]}};
+    pop_line <= {pop_line[1:0], control.index};
   end
 
+  function automatic logic in_field(input logic [5:0] index, input int first, input int count);
+    return int'(index) >= F + first && int'(index) < F + first + count;
+  endfunction
+
+  // parse steps of the byte, by frame position (index less F)
+  logic       check_mac;
+  logic       check_arp;
+  logic       check_ip;
+  logic       check_flags;
+  logic       take_peer_mac;
+  logic       take_ethertype;
+  logic       take_ip_length;
+  logic       take_peer_ip;
+  logic       take_peer_ip_arp;
+  logic       take_peer_port;
+  logic       take_udp_length;
+  logic       take_sum_high;
+  logic       take_sum_low;
+  logic       take_seq;
+  logic       take_op;
+  logic       take_len;
+  logic       take_addr;
+  logic       take_count;
+  logic [7:0] expect_arp;
+  logic [7:0] expect_ip;
+  logic [7:0] expect_arp_ahead;
+  logic [7:0] expect_ip_ahead;
+
+  // bytes the checks expect: the own addresses and the fixed header fields
+  function automatic logic [7:0] expected_ip(input logic [5:0] index);
+    logic [7:0] value;
+    case (index)
+      6'(F + 0):  value = own_mac[47:40];
+      6'(F + 1):  value = own_mac[39:32];
+      6'(F + 2):  value = own_mac[31:24];
+      6'(F + 3):  value = own_mac[23:16];
+      6'(F + 4):  value = own_mac[15:8];
+      6'(F + 5):  value = own_mac[7:0];
+      6'(F + 14): value = 8'h45;
+      6'(F + 23): value = 8'h11;
+      6'(F + 30): value = own_ip[31:24];
+      6'(F + 31): value = own_ip[23:16];
+      6'(F + 32): value = own_ip[15:8];
+      6'(F + 33): value = own_ip[7:0];
+      6'(F + 36): value = own_port[15:8];
+      6'(F + 37): value = own_port[7:0];
+      default:    value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
+  // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
+  function automatic logic [7:0] expected_arp(input logic [5:0] index);
+    logic [7:0] value;
+    case (index)
+      6'(F + 15), 6'(F + 21): value = 8'h01;
+      6'(F + 16):             value = 8'h08;
+      6'(F + 18):             value = 8'h06;
+      6'(F + 19):             value = 8'h04;
+      6'(F + 38):             value = own_ip[31:24];
+      6'(F + 39):             value = own_ip[23:16];
+      6'(F + 40):             value = own_ip[15:8];
+      6'(F + 41):             value = own_ip[7:0];
+      default:                value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
   always_ff @(posedge clk) begin
-    {parse_first, parse_second, parse_frame, parse_near, parse_position} <= pop_line[2];
-    parse_byte    <= rx_data;
-    parse_damaged <= rx_damaged;
+    parse_first      <= pop_line[2] == 6'd0;
+    parse_second     <= pop_line[2] == 6'd1;
+    parse_frame      <= pop_line[2] >= 6'(F);
+    check_mac        <= in_field(pop_line[2], 0, 6);
+    check_arp        <= in_field(pop_line[2], 14, 8) || in_field(pop_line[2], 38, 4);
+    check_ip         <= in_field(pop_line[2], 14, 1) || in_field(pop_line[2], 21, 1) || in_field(pop_line[2], 23, 1)
+                     || in_field(pop_line[2], 30, 4) || in_field(pop_line[2], 36, 2);
+    check_flags      <= in_field(pop_line[2], 20, 1);
+    take_peer_mac    <= in_field(pop_line[2], 6, 6);
+    take_ethertype   <= in_field(pop_line[2], 12, 2);
+    take_ip_length   <= in_field(pop_line[2], 16, 2);
+    take_peer_ip     <= in_field(pop_line[2], 26, 4);
+    take_peer_ip_arp <= in_field(pop_line[2], 28, 4);
+    take_peer_port   <= in_field(pop_line[2], 34, 2);
+    take_udp_length  <= in_field(pop_line[2], 38, 2);
+    take_sum_high    <= in_field(pop_line[2], 14, 20) && !pop_line[2][0];
+    take_sum_low     <= in_field(pop_line[2], 14, 20) && pop_line[2][0];
+    take_seq         <= in_field(pop_line[2], 42, 4);
+    take_op          <= in_field(pop_line[2], 46, 1);
+    take_len         <= in_field(pop_line[2], 48, 2);
+    take_addr        <= in_field(pop_line[2], 50, 4);
+    take_count       <= in_field(pop_line[2], 54, 4);
+    expect_ip_ahead  <= expected_ip(pop_line[1]);
+    expect_arp_ahead <= expected_arp(pop_line[1]);
+    expect_ip        <= expect_ip_ahead;
+    expect_arp       <= expect_arp_ahead;
+    parse_byte       <= rx_data;
+    parse_damaged    <= rx_damaged;
   end
 
   // frame length from the two bytes ahead of the frame
@@ -861,19 +1034,41 @@ module host_engine
     frame_end <= {1'b0, frame_length} + 12'(F);
   end
 
-  function automatic logic at(input logic near, input logic [5:0] position_now, input int first, input int count);
-    return near && int'(position_now) >= first && int'(position_now) < first + count;
-  endfunction
+  // bytes left after the F + 54 popped before SETTLE, less two
+  always_ff @(posedge clk) begin
+    frame_rest <= {2'b00, frame_length} - 13'd56;
+  end
 
-  // parse the received bytes by position
-  logic [5:0] p;
-  logic       n;
-  logic [7:0] b;
-  assign p = parse_position;
-  assign n = parse_near;
+  // parse the received bytes
+  logic [7:0]  b;
+  logic [19:0] checksum_sum;
+  logic        ethertype_arp;
+  logic        ethertype_ipv4;
+
   assign b = parse_byte;
 
+  // The byte compares are registered and clear their checks a cycle later.
+  // The last checked byte (41) comes long before the request's last, and the
+  // first byte's reset wins over a compare left from the frame before.
+  logic mac_mismatch;
+  logic broadcast_mismatch;
+  logic arp_mismatch;
+  logic ip_mismatch;
+
   always_ff @(posedge clk) begin
+    mac_mismatch       <= parse_valid && check_mac && b != expect_ip;
+    broadcast_mismatch <= parse_valid && check_mac && b != 8'hff;
+    arp_mismatch       <= parse_valid && check_arp && b != expect_arp;
+    // IPv4 without options or fragments
+    ip_mismatch        <= parse_valid && ((check_ip && b != expect_ip) || (check_flags && (b[7] || b[5:0] != 6'd0)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_mismatch)       to_own_mac    <= 1'b0;
+    if (broadcast_mismatch) to_broadcast  <= 1'b0;
+    if (arp_mismatch)       arp_fields_ok <= 1'b0;
+    if (ip_mismatch)        ip_fields_ok  <= 1'b0;
+
     if (parse_valid) begin
       if (parse_first) begin
         to_own_mac    <= 1'b1;
@@ -881,137 +1076,237 @@ module host_engine
         arp_fields_ok <= 1'b1;
         ip_fields_ok  <= 1'b1;
         damaged       <= 1'b0;
-        checksum      <= '0;
+        checksum_sum  <= '0;
       end
       if (parse_damaged && parse_frame) damaged <= 1'b1;
 
-      // Ethernet header
-      if (at(n, p, 0, 6)) begin
-        if (b != own_mac[8 * (5 - p[2:0]) +: 8]) to_own_mac <= 1'b0;
-        if (b != 8'hff) to_broadcast <= 1'b0;
-      end
-      if (at(n, p, 6, 6)) peer_mac <= {peer_mac[39:0], b};
-      if (at(n, p, 12, 2)) ethertype <= {ethertype[7:0], b};
+      if (take_peer_mac) peer_mac <= {peer_mac[39:0], b};
+      if (take_ethertype) ethertype <= {ethertype[7:0], b};
+      if (take_ip_length) ip_length <= {ip_length[7:0], b};
+      // an ARP sender's IP address is at 28
+      if (ethertype_arp ? take_peer_ip_arp : take_peer_ip) peer_ip <= {peer_ip[23:0], b};
+      if (take_peer_port) peer_port <= {peer_port[7:0], b};
+      if (take_udp_length) udp_length <= {udp_length[7:0], b};
 
-      // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
-      if (n) begin
-        case (p)
-          6'd14, 6'd17, 6'd20: if (b != 8'h00) arp_fields_ok <= 1'b0;
-          6'd15, 6'd21:        if (b != 8'h01) arp_fields_ok <= 1'b0;
-          6'd16:               if (b != 8'h08) arp_fields_ok <= 1'b0;
-          6'd18:               if (b != 8'h06) arp_fields_ok <= 1'b0;
-          6'd19:               if (b != 8'h04) arp_fields_ok <= 1'b0;
-          default: ;
-        endcase
-      end
-      if (at(n, p, 38, 4) && b != own_ip[8 * (41 - p) +: 8]) arp_fields_ok <= 1'b0;
-
-      // IPv4 without options or fragments, UDP to the own port
-      if (at(n, p, 14, 1) && b != 8'h45) ip_fields_ok <= 1'b0;
-      if (at(n, p, 16, 2)) ip_length <= {ip_length[7:0], b};
-      if (at(n, p, 20, 1) && (b[7] || b[5:0] != 6'd0)) ip_fields_ok <= 1'b0;
-      if (at(n, p, 21, 1) && b != 8'h00) ip_fields_ok <= 1'b0;
-      if (at(n, p, 23, 1) && b != 8'h11) ip_fields_ok <= 1'b0;
-      if (at(n, p, 30, 4) && b != own_ip[8 * (33 - p) +: 8]) ip_fields_ok <= 1'b0;
-      if (at(n, p, 36, 2) && b != own_port[8 * (37 - p) +: 8]) ip_fields_ok <= 1'b0;
-
-      // the sender's addresses; an ARP sender's IP address is at 28
-      if (ethertype == ETHERTYPE_ARP) begin
-        if (at(n, p, 28, 4)) peer_ip <= {peer_ip[23:0], b};
-      end else begin
-        if (at(n, p, 26, 4)) peer_ip <= {peer_ip[23:0], b};
-      end
-      if (at(n, p, 34, 2)) peer_port <= {peer_port[7:0], b};
-      if (at(n, p, 38, 2)) udp_length <= {udp_length[7:0], b};
-
-      // ones' complement sum of the IP header
-      if (at(n, p, 14, 20)) begin
-        if (!p[0]) checksum_high <= b;
-        else       checksum <= ones_add(checksum, {checksum_high, b});
-      end
+      // The IP header's words are added without their carries, which are
+      // folded in after the header.
+      if (take_sum_high) checksum_high <= b;
+      if (take_sum_low)  checksum_sum  <= checksum_sum + {4'd0, checksum_high, b};
 
       // request header and the block count
-      if (at(n, p, 42, 4)) request_seq <= {request_seq[23:0], b};
-      if (at(n, p, 46, 1)) request_op <= b;
-      if (at(n, p, 48, 2)) request_len <= {request_len[7:0], b};
-      if (at(n, p, 50, 4)) request_addr <= {request_addr[23:0], b};
-      if (at(n, p, 54, 4)) request_count <= {request_count[23:0], b};
+      if (take_seq) request_seq <= {request_seq[23:0], b};
+      if (take_op) request_op <= b;
+      if (take_len) request_len <= {request_len[7:0], b};
+      if (take_addr) request_addr <= {request_addr[23:0], b};
+      if (take_count) request_count <= {request_count[23:0], b};
     end
   end
 
-  // checks for the copies, a cycle behind the fields, with the end of the
-  // IP datagram added up a cycle before its compare
+  // The checks run over three registered steps: the fields' sums and
+  // compares, then each check, then what the copies read. Each result is
+  // ready at least a cycle before CHECK and two before DECIDE.
+  logic [16:0] checksum_fold;
+  logic [15:0] checksum_total;
+  logic        checksum_ok;
+  logic [15:0] payload_bytes;
+  logic [15:0] write_payload;
+  logic [15:0] udp_expected;
   logic [11:0] ip_end;
+  logic        ip_length_ok;
+  logic        length_zero;
+  logic        length_bad;
+  logic        payload_twelve;
+  logic        address_high;
+  logic [16:0] register_end;
+  logic [31:0] block_end;
+  logic        block_start_bad;
+  logic        count_bad;
+  logic        op_read;
+  logic        op_known;
 
   always_ff @(posedge clk) begin
-    ip_end        <= 12'(F + 14) + {1'b0, ip_length[10:0]};
-    arp_ok_q      <= arp_ok;
-    request_ok_q  <= request_ok && payload_bytes >= 16'd12 && ip_end <= control.length;
-    block_count_q <= request_op == OP_READ_BLOCK && payload_bytes >= 16'd16;
-    op_write       <= request_op == OP_WRITE_REG;
-    op_block       <= request_op == OP_READ_BLOCK;
-    op_status_read <= request_op == OP_STATUS;
-    op_status_q   <= op_status;
-    op_words_q    <= op_words;
+    checksum_fold   <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+    checksum_total  <= checksum_fold[15:0] + {15'd0, checksum_fold[16]};
+    checksum_ok     <= checksum_total == 16'hffff;
+    ethertype_arp   <= ethertype == ETHERTYPE_ARP;
+    ethertype_ipv4  <= ethertype == ETHERTYPE_IPV4;
+    payload_bytes   <= udp_length - 16'd8;
+    write_payload   <= 16'd12 + {request_len[13:0], 2'b00};
+    udp_expected    <= ip_length - 16'd20;
+    ip_end          <= 12'(F + 14) + {1'b0, ip_length[10:0]};
+    ip_length_ok    <= ip_length >= 16'd40 && ip_length < 16'd2048;
+    length_zero     <= request_len == 16'd0;
+    length_bad      <= request_len == 16'd0 || request_len > 16'(REGISTER_WORDS);
+    payload_twelve  <= udp_length == 16'd20;
+    address_high    <= request_addr[31:16] != 16'd0;
+    register_end    <= {1'b0, request_addr[15:0]} + {1'b0, request_len};
+    block_end       <= request_addr + request_count;
+    block_start_bad <= request_addr >= 32'(SDRAM_WORDS);
+    count_bad       <= request_count == 32'd0 || request_count > 32'(SDRAM_WORDS);
+    op_read         <= request_op == OP_READ_REG;
+    op_write        <= request_op == OP_WRITE_REG;
+    op_block        <= request_op == OP_READ_BLOCK;
+    op_status_read  <= request_op == OP_STATUS;
   end
 
+  assign op_known = op_read || op_write || op_block || op_status_read;
+
+  // A request needs an IPv4 header without options, the own addresses, a
+  // good header checksum and a UDP length that matches the IP length.
+  logic request_fields_ok;
+  logic arp_request;
+  logic payload_short;
+  logic payload_block;
+  logic register_length_bad;
+  logic register_address_bad;
+  logic block_length_bad;
+  logic block_address_bad;
+  logic status_length_bad;
+
   always_ff @(posedge clk) begin
-    if (wdata_take) write_data <= {write_data[23:0], rx_data};
+    request_fields_ok    <= ethertype_ipv4 && to_own_mac && ip_fields_ok && !damaged && checksum_ok
+                            && ip_length_ok && udp_length == udp_expected && ip_end <= frame_end;
+    arp_request          <= ethertype_arp && (to_own_mac || to_broadcast) && arp_fields_ok && !damaged;
+    payload_short        <= payload_bytes < 16'd12;
+    payload_block        <= payload_bytes >= 16'd16;
+    register_length_bad  <= length_bad || (op_write ? payload_bytes != write_payload : !payload_twelve);
+    register_address_bad <= address_high || register_end > 17'h10000;
+    block_length_bad     <= !length_zero || payload_bytes != 16'd16 || count_bad;
+    block_address_bad    <= block_start_bad || block_end > 32'(SDRAM_WORDS);
+    status_length_bad    <= !length_zero || !payload_twelve;
   end
 
-  // register accesses
-  always_ff @(posedge clk) begin
-    if (copy_access[0]) begin
-      access_address <= copy_access_address[0];
-      access_wdata   <= wdata_take ? {write_data[23:0], rx_data} : write_data;
-      access_write   <= request_op == OP_WRITE_REG;
+  // status and register count of an executed request
+  logic [7:0] op_status;
+  logic [7:0] op_words;
+
+  always_comb begin
+    op_words  = request_len[7:0];
+    op_status = STATUS_OK;
+    if (op_read || op_write) begin
+      if (register_length_bad)       op_status = STATUS_BAD_LENGTH;
+      else if (register_address_bad) op_status = STATUS_BAD_ADDRESS;
+    end else if (op_block) begin
+      op_words = 8'd0;
+      if (block_length_bad)       op_status = STATUS_BAD_LENGTH;
+      else if (block_address_bad) op_status = STATUS_BAD_ADDRESS;
+    end else if (op_status_read) begin
+      op_words = 8'd8;
+      if (status_length_bad) op_status = STATUS_BAD_LENGTH;
+    end
+    if (!op_known) begin
+      op_words  = 8'd0;
+      op_status = STATUS_BAD_OP;
     end
   end
+
+  always_ff @(posedge clk) begin
+    arp_ok_q      <= arp_request;
+    request_ok_q  <= request_fields_ok && !payload_short;
+    block_count_q <= op_block && payload_block;
+    op_status_q   <= op_status[2:0];
+    op_failed     <= op_status != STATUS_OK;
+    op_block_ok   <= op_block && !block_length_bad && !block_address_bad;
+    op_words_last <= op_words - 8'd1;
+  end
+
+  // The sequence distance is taken a cycle before its compares, and both
+  // long before CLASSIFY reads them. The last register step is compared
+  // while its access runs.
+  always_ff @(posedge clk) begin
+    seq_distance      <= request_seq - control.last;
+    distance_adjacent <= seq_distance == 32'd1;
+    distance_older    <= seq_distance == 32'hffffffff;
+    distance_same     <= seq_distance == 32'd0;
+    distance_ahead    <= seq_distance != 32'd0 && seq_distance <= 32'h10000;
+    step_final        <= control.step == op_words_last;
+  end
+
+  // data bytes of a write, a cycle after the parse registered them
+  always_ff @(posedge clk) begin
+    if (wdata_take) write_data <= {write_data[23:0], parse_byte};
+  end
+
+  // Register accesses are formed a cycle after the copy asks for one, from
+  // a registered request, so the fields' enables start at a flip-flop. The
+  // step holds in WAIT until the access is done, and the last data byte of
+  // a write is in write_data by then.
+  logic access_request;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) access_start <= 1'b0;
-    else     access_start <= copy_access[0];
+    if (rst) begin
+      access_request <= 1'b0;
+      access_start   <= 1'b0;
+    end else begin
+      access_request <= copy_access[0];
+      access_start   <= access_request;
+    end
   end
 
-  // read words go into the slot in pairs; a failed STATUS word reads all ones
+  always_ff @(posedge clk) begin
+    if (access_request) begin
+      access_address <= op_status_read ? status_address(control.step[2:0])
+                                       : request_addr[15:0] + {8'd0, control.step};
+      access_wdata   <= write_data;
+      access_write   <= op_write;
+    end
+  end
+
+  // Read words go into the slot in pairs, and a failed STATUS word reads
+  // all ones. The bridge's error is valid only with its done, so the word
+  // is taken then.
   logic [31:0] read_value;
+  logic [31:0] taken_value;
   assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
 
+  // The word is taken on the datapath's own vote, as copy 0 takes it.
+  logic take_rdata;
+  assign take_rdata = control.state[S_WAIT] && bridge_done;
+
   always_ff @(posedge clk) begin
-    if (copy_take_rdata[0] && !control.step[0]) first_word <= read_value;
+    if (take_rdata) taken_value <= read_value;
+    if (take_rdata && !control.step[0]) first_word <= read_value;
     if (at_decide) failed <= '0;
-    if (copy_take_rdata[0] && bridge_error) failed[control.step[2:0]] <= 1'b1;
+    if (take_rdata && bridge_error) failed[control.step[2:0]] <= 1'b1;
   end
 
   logic [63:0] store_payload;
   logic [31:0] header_address;
 
-  assign header_address = request_op == OP_STATUS ? {24'd0, failed} : request_addr;
+  assign header_address = op_status_read ? {24'd0, failed} : request_addr;
 
   always_comb begin
     if (at_store) begin
-      if (control.part)
+      if (lagged.part[0])
         store_payload = {header_address, request_count};
       else
-        store_payload = {request_seq, request_op | 8'h80, 5'd0, control.status, 8'd0, control.step};
+        store_payload = {request_seq, request_op | 8'h80, 5'd0, lagged.status, 8'd0, lagged.step};
     end else begin
-      store_payload = control.step[0] ? {first_word, read_value} : {read_value, 32'd0};
+      store_payload = lagged.step[0] ? {first_word, taken_value} : {taken_value, 32'd0};
     end
   end
 
-  // A reply word is written a cycle after it is formed. Nothing reads it
-  // sooner, because a load starts at least a cycle after the last store.
+  // A reply word is formed from the lagged control a cycle after the copy
+  // asks for it, and written a cycle later. Nothing reads it sooner, because
+  // SKIP lies between the last store and a load.
+  logic        store_request;
   logic        store_write;
   logic [7:0]  store_address;
   logic [63:0] store_word;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) store_write <= 1'b0;
-    else     store_write <= copy_store_write[0];
+    if (rst) begin
+      store_request <= 1'b0;
+      store_write   <= 1'b0;
+    end else begin
+      store_request <= copy_store_write[0];
+      store_write   <= store_request;
+    end
   end
 
   always_ff @(posedge clk) begin
-    store_address <= copy_store_address[0];
+    store_address <= at_store ? {1'b0, lagged.slot, 5'd0, lagged.part[0]}
+                              : {1'b0, lagged.slot, 6'd0} + 8'd2 + {1'b0, lagged.step[7:1]};
     store_word    <= store_payload;
   end
 
@@ -1020,37 +1315,80 @@ module host_engine
     else if (fill_write) store[fill_address] <= fill_word;
   end
 
-  // The block RAM's output goes through a fabric register before the
-  // decoder, so a read takes three cycles to reach store_decoded.
+  // The read address is registered, the block RAM's output goes through a
+  // fabric register, and the syndrome is registered before the correction,
+  // so a read takes five cycles to reach store_decoded.
+  logic [7:0]  store_syndrome;
+  logic [63:0] store_data;
+  logic [7:0]  load_address;
+
   always_ff @(posedge clk) begin
-    store_q       <= store[at_send ? send_address : load_read_address];
-    store_pipe    <= store_q;
-    store_decoded <= secded_decode(store_pipe);
+    load_address   <= {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
+    store_q        <= store[at_send ? send_address : load_address];
+    store_pipe     <= store_q;
+    store_syndrome <= secded_syndrome(store_pipe);
+    store_data     <= store_pipe[63:0];
+    store_decoded  <= secded_correct(store_data, store_syndrome);
   end
 
   // readout words: FIFO output a cycle after the read, registered, then written
+  logic [7:0] fill_syndrome;
+  logic       syndrome_zero;
+  logic       syndrome_single;
+  logic [7:0] syndrome_column;
+  logic [2:0] flag_line;
+  logic [6:0] flag_index_line [2];
+
+  // The buffer address is cleared a cycle after FILL is entered, two before
+  // its first word can be written.
+  logic fill_clear;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fill_valid   <= 1'b0;
       fill_write   <= 1'b0;
+      fill_clear   <= 1'b0;
       fill_address <= BUFFER_BASE;
-      flag_write   <= 1'b0;
+      flag_line    <= '0;
     end else begin
-      fill_valid <= readout_read[0] && readout_valid[0];
+      fill_valid <= copy_fetch[0];
       fill_write <= fill_valid;
-      flag_write <= fill_write;
-      if (copy_fill_clear[0]) fill_address <= BUFFER_BASE;
+      fill_clear <= copy_fill_clear[0];
+      flag_line  <= {flag_line[1:0], fill_write};
+      if (fill_clear)         fill_address <= BUFFER_BASE;
       else if (fill_write)    fill_address <= fill_address + 1'b1;
     end
   end
 
+  // The uncorrectable flag is found over three registered steps: the
+  // syndrome, then whether it is zero, of one bit or matches a data column
+  // in each group of eight, then the flag.
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
-    flag_value <= fill_decoded[65:64] == ECC_UNCORRECTABLE;
-    flag_index <= fill_address[6:0];
+    fill_syndrome   <= secded_syndrome(fill_word);
+    syndrome_zero   <= fill_syndrome == 8'h00;
+    syndrome_single <= $countones(fill_syndrome) == 1;
+    for (int group = 0; group < 8; group++) begin
+      syndrome_column[group] <= 1'b0;
+      for (int column = 8 * group; column < 8 * group + 8; column++)
+        if (fill_syndrome == secded_column(column)) syndrome_column[group] <= 1'b1;
+    end
+    flag_value         <= !syndrome_zero && !syndrome_single && syndrome_column == 8'h00;
+    flag_index_line[0] <= fill_address[6:0];
+    flag_index_line[1] <= flag_index_line[0];
+    flag_index         <= flag_index_line[1];
   end
 
-  assign fill_decoded = secded_decode(fill_word);
+  // where a block read starts, from the request or from a stored header
+  always_ff @(posedge clk) begin
+    if (control.state[S_LOAD]) begin
+      block_load_offset <= store_decoded[56:32];
+      block_load_count  <= store_decoded[25:0];
+    end else begin
+      block_load_offset <= request_addr[24:0];
+      block_load_count  <= request_count[25:0];
+    end
+  end
 
   // header of the frame to send, and what a stored header asks for
   always_ff @(posedge clk) begin
@@ -1068,11 +1406,11 @@ module host_engine
       reply_addr   <= request_addr;
     end
     if (at_block_header) begin
-      reply_seq    <= control.last - {31'd0, control.block_previous};
+      reply_seq    <= lagged.last - {31'd0, lagged.block_previous};
       reply_op     <= OP_READ_BLOCK | 8'h80;
-      reply_status <= control.step == 8'd0 ? STATUS_BUS_ERROR : STATUS_OK;
-      reply_len    <= {8'd0, control.step};
-      reply_addr   <= {7'd0, control.block_offset};
+      reply_status <= block_empty ? STATUS_BUS_ERROR : STATUS_OK;
+      reply_len    <= {8'd0, lagged.step};
+      reply_addr   <= {7'd0, lagged.block_offset};
     end
   end
 
@@ -1087,109 +1425,154 @@ module host_engine
 
   always_ff @(posedge clk) begin
     if (at_prepare_first) begin
-      if (control.send_kind == SEND_BLOCK)
-        payload_length <= 12'd28 + {1'b0, control.step, 3'd0};
+      if (lagged.send_kind == SEND_BLOCK)
+        payload_length <= 12'd28 + {1'b0, lagged.step, 3'd0};
       else if (reply_op == (OP_READ_REG | 8'h80) || reply_op == (OP_STATUS | 8'h80))
         payload_length <= 12'd12 + {2'b00, reply_len[7:0], 2'd0};
       else
         payload_length <= 12'd12;
-      send_arp   <= control.send_kind == SEND_ARP;
-      send_block <= control.send_kind == SEND_BLOCK;
+      send_arp   <= lagged.send_kind == SEND_ARP;
+      send_block <= lagged.send_kind == SEND_BLOCK;
     end
     if (at_prepare_second) begin
       ip_total   <= 16'd28 + {4'd0, payload_length};
       udp_total  <= 16'd8 + {4'd0, payload_length};
-      last_index <= send_arp ? 12'd41 : 12'd41 + payload_length;
+      last_pointer <= send_arp ? 12'd45 : 12'd45 + payload_length;
+      last_before  <= send_arp ? 12'd44 : 12'd44 + payload_length;
     end
   end
 
   // The checksum runs through its own phases from the first checksum cycle,
   // one carry chain a cycle, and is ready long before byte 24 is picked.
-  logic [3:0] sum_phase;
+  // The phases are one hot, each bit a cycle after the one below.
+  logic [10:1] sum_phase;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                                                   sum_phase <= '0;
-    else if (at_prepare_first)                                 sum_phase <= 4'd1;
-    else if (sum_phase == 4'd10)                               sum_phase <= '0;
-    else if (sum_phase != 4'd0)                                sum_phase <= sum_phase + 1'b1;
+    if (rst) sum_phase <= '0;
+    else     sum_phase <= {sum_phase[9:1], at_prepare_first};
   end
 
   always_ff @(posedge clk) begin
-    case (sum_phase)
-      4'd1:    sum_term <= 16'hc511;
-      4'd2:    sum_term <= own_ip[31:16];
-      4'd3:    sum_term <= ip_total;
-      4'd4:    sum_term <= own_ip[15:0];
-      4'd5:    sum_term <= peer_ip[31:16];
-      default: sum_term <= peer_ip[15:0];
+    unique case (1'b1)
+      sum_phase[1]: sum_term <= 16'hc511;
+      sum_phase[2]: sum_term <= own_ip[31:16];
+      sum_phase[3]: sum_term <= ip_total;
+      sum_phase[4]: sum_term <= own_ip[15:0];
+      sum_phase[5]: sum_term <= peer_ip[31:16];
+      default:      sum_term <= peer_ip[15:0];
     endcase
-    case (sum_phase)
-      4'd2:                               header_sum <= {4'd0, sum_term};
-      4'd3, 4'd4, 4'd5, 4'd6, 4'd7:       header_sum <= header_sum + {4'd0, sum_term};
-      4'd8:                               header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
-      4'd9:                               header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
-      4'd10:                              header_checksum <= ~header_sum[15:0];
+    unique case (1'b1)
+      sum_phase[2]:                 header_sum <= {4'd0, sum_term};
+      |sum_phase[7:3]:              header_sum <= header_sum + {4'd0, sum_term};
+      sum_phase[8]:                 header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
+      sum_phase[9]:                 header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
+      sum_phase[10]:                header_checksum <= ~header_sum[15:0];
       default: ;
     endcase
   end
 
 
   // The first byte is loaded at the end of the checksum, the next one with
-  // every byte taken. Bytes below 64 are picked by position, the rest are
-  // flags or words.
+  // every byte taken. Header bytes are picked by a one-hot token that moves
+  // with the byte pointer, so the pick is an AND-OR of the fields instead
+  // of a 54-way select by the pointer. Bytes from 54 on are flags or words.
   logic [11:0] byte_index;
   logic [7:0]  next_byte;
   logic [7:0]  header_byte;
-  logic [5:0]  i;
+  logic [53:0] header_token;
   logic        arp;
 
   assign byte_index = byte_pointer;
-  assign i          = byte_index[5:0];
   assign arp        = send_arp;
+
+  function automatic logic [7:0] header_field(input int number);
+    logic [7:0] value;
+    value = 8'h00;
+    case (number)
+      0, 1, 2, 3, 4, 5:       value = peer_mac[8 * (5 - number) +: 8];
+      6, 7, 8, 9, 10, 11:     value = own_mac[8 * (11 - number) +: 8];
+      12:                                    value = 8'h08;
+      13:                                    value = arp ? 8'h06 : 8'h00;
+      14:                                    value = arp ? 8'h00 : 8'h45;
+      15:                                    value = arp ? 8'h01 : 8'h00;
+      16:                                    value = arp ? 8'h08 : ip_total[15:8];
+      17:                                    value = arp ? 8'h00 : ip_total[7:0];
+      18:                                    value = arp ? 8'h06 : 8'h00;
+      19:                                    value = arp ? 8'h04 : 8'h00;
+      20:                                    value = arp ? 8'h00 : 8'h40;
+      21:                                    value = arp ? 8'h02 : 8'h00;
+      22:                                    value = arp ? own_mac[47:40] : 8'h40;
+      23:                                    value = arp ? own_mac[39:32] : 8'h11;
+      24:                                    value = arp ? own_mac[31:24] : header_checksum[15:8];
+      25:                                    value = arp ? own_mac[23:16] : header_checksum[7:0];
+      26:                                    value = arp ? own_mac[15:8] : own_ip[31:24];
+      27:                                    value = arp ? own_mac[7:0] : own_ip[23:16];
+      28:                                    value = arp ? own_ip[31:24] : own_ip[15:8];
+      29:                                    value = arp ? own_ip[23:16] : own_ip[7:0];
+      30:                                    value = arp ? own_ip[15:8] : peer_ip[31:24];
+      31:                                    value = arp ? own_ip[7:0] : peer_ip[23:16];
+      32:                                    value = arp ? peer_mac[47:40] : peer_ip[15:8];
+      33:                                    value = arp ? peer_mac[39:32] : peer_ip[7:0];
+      34:                                    value = arp ? peer_mac[31:24] : own_port[15:8];
+      35:                                    value = arp ? peer_mac[23:16] : own_port[7:0];
+      36:                                    value = arp ? peer_mac[15:8] : peer_port[15:8];
+      37:                                    value = arp ? peer_mac[7:0] : peer_port[7:0];
+      38:                                    value = arp ? peer_ip[31:24] : udp_total[15:8];
+      39:                                    value = arp ? peer_ip[23:16] : udp_total[7:0];
+      40:                                    value = arp ? peer_ip[15:8] : 8'h00;
+      41:                                    value = arp ? peer_ip[7:0] : 8'h00;
+      42, 43, 44, 45:               value = reply_seq[8 * (45 - number) +: 8];
+      46:                                    value = reply_op;
+      47:                                    value = reply_status;
+      48:                                    value = reply_len[15:8];
+      49:                                    value = reply_len[7:0];
+      50, 51, 52, 53:               value = reply_addr[8 * (53 - number) +: 8];
+      default:                                  value = 8'h00;
+    endcase
+    return value;
+  endfunction
+
+  // The pick is split at the token register: each group of six fields is
+  // picked by the token's next value and registered, and the groups are
+  // ORed after it. The token is cleared in the first of the two clear
+  // cycles only, from a flip-flop of its own without reset, so that it is
+  // not merged with prepare_line[1]. No byte is taken in the second. The
+  // token moves on a copy of load_byte, also without reset, which splits
+  // the byte enable's load between the token and the rest.
+  logic            token_clear;
+  logic            token_load;
+  logic [53:0]     token_next;
+  logic [8:0][7:0] group_next;
+  logic [8:0][7:0] header_group;
+
+  always_comb begin
+    token_next = header_token;
+    if (token_clear) token_next = 54'd1;
+    else if (token_load)  token_next = header_token << 1;
+    for (int group = 0; group < 9; group++) begin
+      group_next[group] = 8'h00;
+      for (int number = 6 * group; number < 6 * group + 6; number++)
+        group_next[group] = group_next[group] | ({8{token_next[number]}} & header_field(number));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_clear  <= at_prepare_first;
+    token_load   <= |prepare_line[5:2] || tx_ready_next;
+    header_token <= token_next;
+    header_group <= group_next;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (checks_armed && token_load != load_byte)
+      $fatal(1, "host_engine: token enable differs from the byte enable");
+  end
+`endif
 
   always_comb begin
     header_byte = 8'h00;
-    case (i)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:       header_byte = peer_mac[8 * (5 - i) +: 8];
-      6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     header_byte = own_mac[8 * (11 - i) +: 8];
-      6'd12:                                    header_byte = 8'h08;
-      6'd13:                                    header_byte = arp ? 8'h06 : 8'h00;
-      6'd14:                                    header_byte = arp ? 8'h00 : 8'h45;
-      6'd15:                                    header_byte = arp ? 8'h01 : 8'h00;
-      6'd16:                                    header_byte = arp ? 8'h08 : ip_total[15:8];
-      6'd17:                                    header_byte = arp ? 8'h00 : ip_total[7:0];
-      6'd18:                                    header_byte = arp ? 8'h06 : 8'h00;
-      6'd19:                                    header_byte = arp ? 8'h04 : 8'h00;
-      6'd20:                                    header_byte = arp ? 8'h00 : 8'h40;
-      6'd21:                                    header_byte = arp ? 8'h02 : 8'h00;
-      6'd22:                                    header_byte = arp ? own_mac[47:40] : 8'h40;
-      6'd23:                                    header_byte = arp ? own_mac[39:32] : 8'h11;
-      6'd24:                                    header_byte = arp ? own_mac[31:24] : header_checksum[15:8];
-      6'd25:                                    header_byte = arp ? own_mac[23:16] : header_checksum[7:0];
-      6'd26:                                    header_byte = arp ? own_mac[15:8] : own_ip[31:24];
-      6'd27:                                    header_byte = arp ? own_mac[7:0] : own_ip[23:16];
-      6'd28:                                    header_byte = arp ? own_ip[31:24] : own_ip[15:8];
-      6'd29:                                    header_byte = arp ? own_ip[23:16] : own_ip[7:0];
-      6'd30:                                    header_byte = arp ? own_ip[15:8] : peer_ip[31:24];
-      6'd31:                                    header_byte = arp ? own_ip[7:0] : peer_ip[23:16];
-      6'd32:                                    header_byte = arp ? peer_mac[47:40] : peer_ip[15:8];
-      6'd33:                                    header_byte = arp ? peer_mac[39:32] : peer_ip[7:0];
-      6'd34:                                    header_byte = arp ? peer_mac[31:24] : own_port[15:8];
-      6'd35:                                    header_byte = arp ? peer_mac[23:16] : own_port[7:0];
-      6'd36:                                    header_byte = arp ? peer_mac[15:8] : peer_port[15:8];
-      6'd37:                                    header_byte = arp ? peer_mac[7:0] : peer_port[7:0];
-      6'd38:                                    header_byte = arp ? peer_ip[31:24] : udp_total[15:8];
-      6'd39:                                    header_byte = arp ? peer_ip[23:16] : udp_total[7:0];
-      6'd40:                                    header_byte = arp ? peer_ip[15:8] : 8'h00;
-      6'd41:                                    header_byte = arp ? peer_ip[7:0] : 8'h00;
-      6'd42, 6'd43, 6'd44, 6'd45:               header_byte = reply_seq[8 * (45 - i) +: 8];
-      6'd46:                                    header_byte = reply_op;
-      6'd47:                                    header_byte = reply_status;
-      6'd48:                                    header_byte = reply_len[15:8];
-      6'd49:                                    header_byte = reply_len[7:0];
-      6'd50, 6'd51, 6'd52, 6'd53:               header_byte = reply_addr[8 * (53 - i) +: 8];
-      default:                                  header_byte = 8'h00;
-    endcase
+    for (int group = 0; group < 9; group++) header_byte = header_byte | header_group[group];
   end
 
   // pick the candidates, then the byte, a register stage apart
@@ -1206,12 +1589,17 @@ module host_engine
   logic       flags_partial;
   logic [7:0] flags_partial_mask;
 
-  assign flags_byte    = byte_index[3:0] + 4'd10;
-  assign flags_full    = control.step[7] || flags_byte < control.step[6:3];
-  assign flags_partial = !control.step[7] && flags_byte == control.step[6:3];
+  // the pointer plus 10, counted alongside it
+  always_ff @(posedge clk) begin
+    if (at_prepare_clear) flags_byte <= 4'd10;
+    else if (load_byte)   flags_byte <= flags_byte + 1'b1;
+  end
+
+  assign flags_full    = lagged.step[7] || flags_byte < lagged.step[6:3];
+  assign flags_partial = !lagged.step[7] && flags_byte == lagged.step[6:3];
 
   always_comb begin
-    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(control.step[2:0]);
+    for (int column = 0; column < 8; column++) flags_partial_mask[column] = column < int'(lagged.step[2:0]);
   end
 
   // Uncorrectable flags, one small RAM per bit of a flags byte, written for
@@ -1221,7 +1609,7 @@ module host_engine
     logic flag_memory [16];
 
     always_ff @(posedge clk) begin
-      if (flag_write && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
+      if (flag_line[2] && flag_index[2:0] == 3'(column)) flag_memory[flag_index[6:3]] <= flag_value;
     end
 
     assign flags_read[column]  = flag_memory[flags_byte];
@@ -1252,25 +1640,28 @@ module host_engine
   logic [7:0] byte_ahead;
   logic [7:0] byte_later;
 
-  // Words are read three cycles before their first byte is picked, which is
-  // two bytes after the one on offer. The address follows the byte pointer
-  // a cycle ahead, and the word is taken when the pointer's low bits are 5
-  // (data starts at byte 54 or 70).
-  logic [11:0] word_offset;
-  logic [6:0]  word_index;
-  logic        send_slot;
-
-  assign word_offset = byte_pointer - (send_block ? 12'd65 : 12'd49);
-  assign word_index  = 7'(word_offset >> 3);
+  // Words are read five cycles before they are taken, which is when the
+  // pointer's low bits are 5 (data starts at byte 54 or 70). Word k is
+  // therefore read from pointer 48 + 8 k of a reply and 64 + 8 k of a block
+  // datagram, and the base takes off the pointer's whole words below those.
+  logic [7:0] send_base;
 
   always_ff @(posedge clk) begin
-    if (at_prepare) send_slot <= control.slot;
-    send_address <= (send_block ? BUFFER_BASE : {1'b0, send_slot, 6'd2}) + {1'b0, word_index};
+    if (prepare_line[2]) send_base <= send_block ? BUFFER_BASE - 8'd8 : {1'b0, lagged.slot, 6'd2} - 8'd6;
+    send_address <= send_base + byte_pointer[10:3];
   end
 
   always_ff @(posedge clk) begin
     if (at_prepare_clear) byte_pointer <= '0;
     else if (load_byte)   byte_pointer <= byte_pointer + 1'b1;
+  end
+
+  // The byte on offer is four behind the pointer, so it is the last when
+  // the pointer stands at last_pointer.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            at_last <= 1'b0;
+    else if (load_byte) at_last <= byte_pointer == last_before;
+    else                at_last <= byte_pointer == last_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -1279,7 +1670,7 @@ module host_engine
       byte_ahead <= byte_later;
       byte_later <= next_byte;
     end
-    if (load_byte && at_send && byte_pointer[2:0] == 3'd5)
+    if (load_byte && byte_pointer[2:0] == 3'd5)
       word_register <= store_decoded[63:0];
   end
 
@@ -1308,14 +1699,13 @@ module host_engine
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{copy_pop[2:1], copy_parse[2:1], copy_access[2:1],
-                    copy_access_address[2:1], copy_take_wdata[2:1], copy_take_rdata[2:1],
-                    copy_store_write[2:1], copy_store_address[2:1],
+  assign unused = ^{copy_pop[2:1], copy_fetch[2:1], copy_parse[2:1], copy_access[2:1],
+                    copy_take_wdata[2:1], copy_store_write[2:1],
                     copy_fill_clear[2:1],
                     copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], store_decoded[65:64],
-                    fill_decoded[63:0], checksum_high, request_len[15:14]};
+                    checksum_high, request_len[15:14]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

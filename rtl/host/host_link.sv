@@ -80,10 +80,11 @@ module host_link (
   logic        fifo_open;
   logic        fifo_write;
   logic [7:0]  fifo_data;
+  logic [4:0]  fifo_check;
   logic        fifo_commit;
   logic [15:0] fifo_length;
   logic        fifo_ready;
-  logic        rx_valid;
+  logic [2:0]  rx_valid;
   logic [7:0]  rx_data;
   logic        rx_damaged;
   logic        rx_pop;
@@ -99,6 +100,7 @@ module host_link (
     .fifo_open      (fifo_open),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_data),
+    .fifo_check     (fifo_check),
     .fifo_commit    (fifo_commit),
     .fifo_length    (fifo_length),
     .fifo_ready     (fifo_ready),
@@ -114,6 +116,7 @@ module host_link (
     .wr_open          (fifo_open),
     .wr_en            (fifo_write),
     .wr_data          (fifo_data),
+    .wr_check         (fifo_check),
     .wr_commit        (fifo_commit),
     .wr_length        (fifo_length),
     .wr_ready         (fifo_ready),
@@ -228,6 +231,7 @@ module host_link (
   logic [7:0] tx_data;
   logic       tx_last;
   logic       tx_ready;
+  logic       tx_ready_next;
   logic       engine_mismatch;
   logic       transmit_mismatch;
 
@@ -245,6 +249,7 @@ module host_link (
     .tx_data              (tx_data),
     .tx_last              (tx_last),
     .tx_ready             (tx_ready),
+    .tx_ready_next        (tx_ready_next),
     .access_start         (access_start),
     .access_write         (access_write),
     .access_address       (access_address),
@@ -280,6 +285,7 @@ module host_link (
     .frame_data    (tx_data),
     .frame_last    (tx_last),
     .frame_ready   (tx_ready),
+    .frame_ready_next (tx_ready_next),
     .rgmii_data    (rgmii_tx_data),
     .rgmii_ctl     (rgmii_tx_ctl),
     .frame_sent    (frame_sent),

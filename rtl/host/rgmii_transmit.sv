@@ -10,6 +10,7 @@ module rgmii_transmit
   input  logic [7:0] frame_data,
   input  logic       frame_last,
   output logic       frame_ready,
+  output logic       frame_ready_next,
 
   // ODDRX1F inputs: [3:0] rising edge, [7:4] falling edge
   output logic [7:0] rgmii_data,
@@ -19,20 +20,29 @@ module rgmii_transmit
   output logic       vote_mismatch
 );
 
-  localparam logic [2:0] IDLE     = 3'd0;
-  localparam logic [2:0] PREAMBLE = 3'd1;
-  localparam logic [2:0] DATA     = 3'd2;
-  localparam logic [2:0] PAD      = 3'd3;
-  localparam logic [2:0] FCS      = 3'd4;
-  localparam logic [2:0] GAP      = 3'd5;
+  // states, one hot: each name is the index of its state bit
+  localparam int IDLE     = 0;
+  localparam int PREAMBLE = 1;
+  localparam int DATA     = 2;
+  localparam int PAD      = 3;
+  localparam int FCS      = 4;
+  localparam int GAP      = 5;
+
+  function automatic logic [5:0] enter(input int state);
+    return 6'(1) << state;
+  endfunction
 
   // 60 bytes before the check sequence, 12 byte times of gap
-  localparam logic [10:0] MIN_DATA = 11'd60;
-  localparam logic [10:0] GAP_TIME = 11'd12;
+  localparam logic [5:0]  MIN_DATA = 6'd60;
+  localparam logic [3:0]  GAP_LAST = 4'd11;
 
+  // Every state counts from zero, and DATA and PAD count on together.
+  // reached is set from the sixtieth byte on and stays set, so the six-bit
+  // count may wrap in a long frame.
   typedef struct packed {
-    logic [2:0]  state;
-    logic [10:0] count;
+    logic [5:0]  state;
+    logic [5:0]  count;
+    logic        reached;
   } transmit_t;
 
   localparam int W = $bits(transmit_t);
@@ -49,7 +59,7 @@ module rgmii_transmit
     transmit_t nxt;
     logic [7:0] fcs_byte;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE({IDLE, 11'd0}), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 6'd0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -64,63 +74,40 @@ module rgmii_transmit
       endcase
     end
 
+    // The next state is written out bit by bit, so each bit is a sum of a
+    // few terms instead of a priority chain over the states.
+    logic preamble_end;
+    logic data_end;
+    logic pad_end;
+    logic fcs_end;
+    logic gap_end;
+    logic restart;
+
+    assign preamble_end = cur.state[PREAMBLE] && cur.count[2:0] == 3'd7;
+    assign data_end     = cur.state[DATA] && frame_last;
+    assign pad_end      = cur.state[PAD] && cur.reached;
+    assign fcs_end      = cur.state[FCS] && cur.count[1:0] == 2'd3;
+    assign gap_end      = cur.state[GAP] && cur.count[3:0] == GAP_LAST;
+    assign restart      = cur.state[IDLE] || preamble_end || (data_end && cur.reached) || pad_end || fcs_end;
+
     always_comb begin
-      nxt               = cur;
-      copy_enable[k]    = 1'b0;
-      copy_byte[k]      = 8'h00;
-      copy_sent[k]      = 1'b0;
-      case (cur.state)
-        IDLE: begin
-          if (frame_valid) begin
-            nxt.state = PREAMBLE;
-            nxt.count = '0;
-          end
-        end
-        PREAMBLE: begin
-          copy_enable[k]    = 1'b1;
-          copy_byte[k]      = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
-          nxt.count         = cur.count + 1'b1;
-          if (cur.count[2:0] == 3'd7) begin
-            nxt.state = DATA;
-            nxt.count = '0;
-          end
-        end
-        DATA: begin
-          copy_enable[k]   = 1'b1;
-          copy_byte[k]     = frame_data;
-          if (cur.count != 11'h7ff) nxt.count = cur.count + 1'b1;
-          if (frame_last) begin
-            if (cur.count + 1'b1 < MIN_DATA) begin
-              nxt.state = PAD;
-            end else begin
-              nxt.state = FCS;
-              nxt.count = '0;
-            end
-          end
-        end
-        PAD: begin
-          copy_enable[k]   = 1'b1;
-          nxt.count        = cur.count + 1'b1;
-          if (cur.count + 1'b1 == MIN_DATA) begin
-            nxt.state = FCS;
-            nxt.count = '0;
-          end
-        end
-        FCS: begin
-          copy_enable[k] = 1'b1;
-          copy_byte[k]   = fcs_byte;
-          nxt.count      = cur.count + 1'b1;
-          if (cur.count[1:0] == 2'd3) begin
-            nxt.state    = GAP;
-            nxt.count    = '0;
-            copy_sent[k] = 1'b1;
-          end
-        end
-        GAP: begin
-          nxt.count = cur.count + 1'b1;
-          if (cur.count + 1'b1 == GAP_TIME) nxt.state = IDLE;
-        end
-        default: nxt.state = IDLE;
+      nxt.state[IDLE]     = (cur.state[IDLE] && !frame_valid) || gap_end;
+      nxt.state[PREAMBLE] = (cur.state[IDLE] && frame_valid) || (cur.state[PREAMBLE] && !preamble_end);
+      nxt.state[DATA]     = preamble_end || (cur.state[DATA] && !frame_last);
+      nxt.state[PAD]      = (data_end || cur.state[PAD]) && !cur.reached;
+      nxt.state[FCS]      = (data_end && cur.reached) || pad_end || (cur.state[FCS] && !fcs_end);
+      nxt.state[GAP]      = fcs_end || (cur.state[GAP] && !gap_end);
+      nxt.count           = restart ? 6'd0 : cur.count + 1'b1;
+      nxt.reached         = !cur.state[IDLE] && (cur.reached
+                            || ((cur.state[DATA] || cur.state[PAD]) && cur.count == MIN_DATA - 6'd2));
+
+      copy_enable[k] = cur.state[PREAMBLE] || cur.state[DATA] || cur.state[PAD] || cur.state[FCS];
+      copy_sent[k]   = fcs_end;
+      unique case (1'b1)
+        cur.state[PREAMBLE]: copy_byte[k] = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
+        cur.state[DATA]:     copy_byte[k] = frame_data;
+        cur.state[FCS]:      copy_byte[k] = fcs_byte;
+        default:             copy_byte[k] = 8'h00;
       endcase
     end
   end
@@ -137,9 +124,9 @@ module rgmii_transmit
       crc_take  <= 1'b0;
       crc_data  <= 1'b0;
     end else begin
-      crc_clear <= gen_copy[0].nxt.state == IDLE || gen_copy[0].nxt.state == PREAMBLE;
-      crc_take  <= gen_copy[0].nxt.state == DATA || gen_copy[0].nxt.state == PAD;
-      crc_data  <= gen_copy[0].nxt.state == DATA;
+      crc_clear <= gen_copy[0].nxt.state[IDLE] || gen_copy[0].nxt.state[PREAMBLE];
+      crc_take  <= gen_copy[0].nxt.state[DATA] || gen_copy[0].nxt.state[PAD];
+      crc_data  <= gen_copy[0].nxt.state[DATA];
     end
   end
 
@@ -161,10 +148,13 @@ module rgmii_transmit
   end
 
   // Ready is registered from copy 0's next state, so the engine's byte
-  // enables start at a flip-flop.
+  // enables start at a flip-flop. The next state also goes to the engine,
+  // which registers its byte enable from it.
+  assign frame_ready_next = gen_copy[0].nxt.state[DATA];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) frame_ready <= 1'b0;
-    else     frame_ready <= gen_copy[0].nxt.state == DATA;
+    else     frame_ready <= frame_ready_next;
   end
 
   assign frame_sent    = copy_sent[0];
