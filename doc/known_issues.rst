@@ -119,49 +119,45 @@ that settles it is in the repository.
      - open
    * - 11
      - Units miss their out-of-context targets
-     - Each unit was timed alone out of context a third above its
-       clock with the static placer. Met on at least two of four
-       seeds: the trace capture on trace_clk (126.84, 130.36, 142.59
-       and 136.18 MHz against 133) and decode_clk (104.79, 106.59,
-       112.42 and 112.12 MHz against 100), both on seeds 3 and 4
-       (commit 3e7929b, runs/size-capture.md), and the bank array
-       (108.37, 101.52, 97.09 and 96.70 MHz against 100, commit
-       3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
-       MHz before its size work). The bank array's reread of a failed
-       head (commit b37d465, 1,200 LUT4 more) and frame assembly's
-       check bits (commit 5f76929) were not timed alone. Missed: the
-       shared parser, rebuilt with per-beat entry-state tables and row
-       slots (commit 3793bff), reaches 73.72, 74.50, 75.25 and 76.99
-       MHz on seeds 1 to 4 against 100, so its 75 MHz clock is met on
-       two seeds only, with 12,544 LUT4 against 9,661 for the walk
-       engine (40.89 to 44.17 MHz, commits 96932a1 and 95daca3). The
-       header walk is no longer a loop; the worst path runs from a
-       window control copy's voter through the group's core into the
-       decoder's bank-full test, or stays inside the window's control
-       copies. Three local changes, a stage-ahead jump table and a
-       per-beat transition table were tried before
-       (runs/ooc-shared-parser.md, fourth attempt). The timing of
-       commit a59c173, which hands each window control copy its own
-       beat count, was not measured. The merge is known issue 10. The
-       trigger unit reaches 95.62, 93.25, 92.82 and 91.25 MHz on seeds
-       1 to 4 against 100 (commit 1dceafa, runs/ooc-trigger.md; 87.51
-       to 89.90 before), on the control votes through the decision and
-       on the match table repair's vote through its corrected flag and
-       read-address parity. The SDRAM capture unit, with its decisions
-       registered and applied a cycle later, reaches 108.12, 123.09,
-       111.01 and 97.29 MHz on seeds 1 to 4 against 133 (83.79 to
-       93.66 before), on paths of one to four LUT levels whose delay
-       is mostly routing across the unit, and the record FIFO's read
-       side 144.38, 132.66, 129.23 and 129.94 MHz, met on seed 1 only,
-       on the syndrome-to-status path, after four measured attempts
-       (commit 3ee8cb4, runs/ooc-sdram-133.md; the clear of the record
-       FIFO's read-ahead words added later was not timed). The host
-       link reaches 89.13 to 95.47 MHz on eth_tx_clk against 167 on
-       seeds 1 to 4 (commit 5208de5), below its 125 MHz clock, after
-       five runs (runs/ooc-host.md), on seven to nine LUT levels of
-       the engine's next-state logic from the copies' votes, and
-       eth_rx_clk 135.91 to 151.93 MHz, on the receive FIFO's write
-       pointer update.
+     - Each unit was timed alone out of context a third above its clock with
+       the static placer. Met on at least two of four seeds: the trace
+       capture on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against
+       133) and decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against
+       100), both on seeds 3 and 4 (commit 3e7929b, runs/size-capture.md),
+       and the bank array (108.37, 101.52, 97.09 and 96.70 MHz against 100,
+       commit 3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
+       MHz before its size work). The bank array's reread of a failed head
+       (commit b37d465, 1,200 LUT4 more) and frame assembly's check bits
+       (commit 5f76929) were not timed alone. Missed: the shared parser,
+       rebuilt with per-beat entry-state tables and row slots (commit
+       3793bff), reaches 73.72, 74.50, 75.25 and 76.99 MHz on seeds 1 to 4
+       against 100, so its 75 MHz clock is met on two seeds only, with 12,544
+       LUT4 against 9,661 for the walk engine (40.89 to 44.17 MHz, commits
+       96932a1 and 95daca3). The header walk is no longer a loop; the worst
+       path runs from a window control copy's voter through the group's core
+       into the decoder's bank-full test, or stays inside the window's
+       control copies. Three local changes, a stage-ahead jump table and a
+       per-beat transition table were tried before (runs/ooc-shared-
+       parser.md, fourth attempt). The timing of commit a59c173, which hands
+       each window control copy its own beat count, was not measured. The
+       merge is known issue 10. The trigger unit reaches 95.62, 93.25, 92.82
+       and 91.25 MHz on seeds 1 to 4 against 100 (commit 1dceafa, runs/ooc-
+       trigger.md; 87.51 to 89.90 before), on the control votes through the
+       decision and on the match table repair's vote through its corrected
+       flag and read-address parity. The SDRAM capture unit, with its
+       decisions registered and applied a cycle later, reaches 108.12,
+       123.09, 111.01 and 97.29 MHz on seeds 1 to 4 against 133 (83.79 to
+       93.66 before), on paths of one to four LUT levels whose delay is
+       mostly routing across the unit, and the record FIFO's read side
+       144.38, 132.66, 129.23 and 129.94 MHz, met on seed 1 only, on the
+       syndrome-to-status path, after four measured attempts (commit 3ee8cb4,
+       runs/ooc-sdram-133.md; the clear of the record FIFO's read-ahead words
+       added later was not timed). The host link reaches 132.84, 133.37,
+       128.73 and 122.35 MHz on eth_tx_clk against 167 on seeds 1 to 4
+       (commit 2a13799, whose RTL is that of 0dc6a73), above its 125 MHz
+       clock on three seeds, on paths of 7.5 to 8.2 ns that are mostly
+       routing and no longer share one cause, and eth_rx_clk 160.15 to 177.68
+       MHz, met on seeds 2 to 4 (runs/ooc-host.md).
      - open
    * - 12
      - Image not routed
@@ -341,10 +337,13 @@ that settles it is in the repository.
    * - 28
      - Asynchronous FIFO pointer update limits its sides
      - The full and empty flags of async_fifo are registered and raised one
-       entry early (commit 9a8586e), and the frame FIFO is on no worst path of
-       the capture unit alone. The pointer update (voted pointer, carry chain,
-       next state) still limits the host link's readout FIFO write side
-       (sdram_clk 142.86 to 149.52 MHz against 167, commit 5208de5).
+       entry early (commit 9a8586e), and the frame FIFO is on no worst path
+       of the capture unit alone. The host link's readout FIFO reaches 144.47
+       to 151.49 MHz on its sdram_clk write side, above the 133 MHz target
+       (commit 2a13799), but its read side, six to seven LUT levels from the
+       flag vote through the take and the empty compares, was the worst
+       eth_tx_clk path of three host link runs (runs/ooc-host.md). The module
+       is shared with the frame and record FIFOs and was left unchanged.
      - open
    * - 30
      - Words between the frame FIFO and the deformatter carry SECDED,
@@ -397,24 +396,29 @@ that settles it is in the repository.
      - open
    * - 39
      - Host link weaknesses
-     - The RGMII receive hold margin is 0.786 ns less the eth_rx_clk insertion
-       delay to the IDDR cells, which a primary clock network usually exceeds,
-       and the transmit skew is 0.634 ns plus the routed skew against an
-       assumed 0.5 ns. Neither term has been read from a routed image, and a
-       fixed DELAYG may be needed. The host link's datapath registers (parsed
-       request fields, reply header, byte pipeline) carry no parity, so an
-       upset can send a wrong reply with a good check sequence or access a
-       wrong address, and a double error in a stored reply is sent unflagged. A
-       full readout takes about 2.6 s (9.94 us a datagram, measured) against
-       the 2.3 s derived, because a datagram's words are fetched only after the
-       previous datagram is handed to the MAC. A reused sequence number is not
-       detected, a cut notice from an abandoned read can end the read that
-       replaced it, and a write that times out on the host side may still be
-       performed later. The uncorrectable flags of a block datagram sit in
-       distributed RAM, out of reach of the flip-flop fault injection. An empty
-       receive FIFO takes a frame of 2,046 bytes before its check sequence and
-       drops one of 2,047 (test receive_fifo_room), two more than the
-       specification's 2,044.
+     - The RGMII receive hold margin is 0.786 ns less the eth_rx_clk
+       insertion delay to the IDDR cells, which a primary clock network
+       usually exceeds, and the transmit skew is 0.634 ns plus the routed
+       skew against an assumed 0.5 ns. Neither term has been read from a
+       routed image, and a fixed DELAYG may be needed. The host link's
+       datapath registers (parsed request fields, reply header, byte
+       pipeline) carry no parity, so an upset can send a wrong reply with a
+       good check sequence or access a wrong address, and a double error in a
+       stored reply is sent unflagged. A full readout takes about 2.6 s (9.94
+       us a datagram, measured) against the 2.3 s derived, because a
+       datagram's words are fetched only after the previous datagram is
+       handed to the MAC. A reused sequence number is not detected, a cut
+       notice from an abandoned read can end the read that replaced it, and a
+       write that times out on the host side may still be performed later.
+       The uncorrectable flags of a block datagram sit in distributed RAM,
+       out of reach of the flip-flop fault injection. An empty receive FIFO
+       takes a frame of 2,046 bytes before its check sequence and drops one
+       of 2,047 (test receive_fifo_room), two more than the specification's
+       2,044. The decodes registered for timing in commit 2a13799 (byte
+       compares, access request, fill clear, byte and token enables, header
+       groups) are single registers without parity. A block request's start
+       reads busy and the readout FIFO's clear a cycle early, which can only
+       delay a start, but no test drives an SDRAM-side reset during one.
      - open
    * - 40
      - Single-copy registers on the SDRAM side
@@ -453,27 +457,25 @@ that settles it is in the repository.
      - open
    * - 44
      - Image too large for the device with room to place
-     - The image packs into 76,882 of 83,640 logic cells (91%) at
-       commit 01c1d95, up from 70,416 (84%) at 88061a2, against the
-       static placer's 70% target and the plan's estimate of about 66%
-       with the host link and supervisor included, and with its copies
-       in their regions the smaller image of 88061a2 did not route
-       (known issue 22). From the whole-image synthesis of 01c1d95, in
-       LUT4 and carry cells: merge 18,117 and 2,012, bank array 12,785
-       and 776, shared parser 12,817 and 106, trigger unit 8,747 and
-       800, trace capture 8,577 and 377, SDRAM capture 3,035 and 140,
-       record FIFO 1,332 and 60; 65,565 LUT4, 4,284 carry cells,
-       33,853 flip-flops and 136 DP16KD in all. The growth since
-       88061a2 comes from protection and timing work: the per-beat
-       table parser (+3,156 LUT4, twice as fast alone), the trigger's
-       counters in block RAM with SECDED (+2,630) and the banks'
-       reread of a failed head (+1,224). Per-copy next-state logic
-       roughly tripled the control logic of every unit. The host link
-       (8,532 logic cells alone) and the supervisor (5,159 LUT4 and
-       484 carry cells alone) would bring the image above the device's
-       size, so neither is in it. The merge, the bank array and the
-       parser, over half of the logic, are the largest items left to
-       cut.
+     - The image packs into 76,882 of 83,640 logic cells (91%) at commit
+       01c1d95, up from 70,416 (84%) at 88061a2, against the static placer's
+       70% target and the plan's estimate of about 66% with the host link and
+       supervisor included, and with its copies in their regions the smaller
+       image of 88061a2 did not route (known issue 22). From the whole-image
+       synthesis of 01c1d95, in LUT4 and carry cells: merge 18,117 and 2,012,
+       bank array 12,785 and 776, shared parser 12,817 and 106, trigger unit
+       8,747 and 800, trace capture 8,577 and 377, SDRAM capture 3,035 and
+       140, record FIFO 1,332 and 60; 65,565 LUT4, 4,284 carry cells, 33,853
+       flip-flops and 136 DP16KD in all. The growth since 88061a2 comes from
+       protection and timing work: the per-beat table parser (+3,156 LUT4,
+       twice as fast alone), the trigger's counters in block RAM with SECDED
+       (+2,630) and the banks' reread of a failed head (+1,224). Per-copy
+       next-state logic roughly tripled the control logic of every unit. The
+       host link (7,901 logic cells alone at commit 2a13799, 6,579 LUT4 and
+       661 carry cells) and the supervisor (5,159 LUT4 and 484 carry cells
+       alone) would bring the image above the device's size, so neither is in
+       it. The merge, the bank array and the parser, over half of the logic,
+       are the largest items left to cut.
      - open
    * - 45
      - Supervisor registers without check bits

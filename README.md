@@ -97,7 +97,7 @@ synthesis of 01c1d95, or of the unit alone where it is not in the image.
 | Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED | `test-trigger` 16 of 16 | 95.62, 93.25, 92.82, 91.25 MHz on seeds 1 to 4 (1dceafa), missed (runs/ooc-trigger.md) | 8,747 and 800 |
 | SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,035 and 140 |
 | Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 144.38, 132.66, 129.23, 129.94 MHz (3ee8cb4): met on seed 1 only (runs/ooc-sdram-133.md) | 1,332 and 60 |
-| Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 80.17 to 93.81 MHz (96b93aa), missed, below its 125 MHz clock; eth_rx_clk 120.54 to 149.25 MHz (runs/ooc-host.md) | 8,532 logic cells alone |
+| Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 132.84, 133.37, 128.73, 122.35 MHz on seeds 1 to 4 (2a13799), its 125 MHz clock met on three seeds, 167 missed; eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4 (runs/ooc-host.md) | 6,579 and 661 alone (7,901 logic cells) |
 | Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator and Icarus | 71.26, 69.73, 73.55, 70.49 MHz on seeds 1 to 4 (b172e70): met (runs/ooc-supervisor.md) | 5,117 and 489, 4 EBR alone |
 
 ### Targets
