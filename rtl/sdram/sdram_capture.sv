@@ -9,9 +9,10 @@ module sdram_capture
   input  logic        clk,
   input  logic        rst,
 
-  // records from the record FIFO, mark already applied
+  // records from the record FIFO, with byte parity
   input  logic        rec_valid,
   input  logic [63:0] rec_data,
+  input  logic [7:0]  rec_parity,
   output logic        rec_ready,
 
   // control, already in this clock domain
@@ -291,7 +292,13 @@ module sdram_capture
   logic read_slot;
   logic write_slot;
 
-  assign arriving_word = {secded_encode(rec_data), rec_data};
+  // mark a record that fails its parity, and correct the check bits for the mark
+  localparam logic [7:0] MARK_COLUMN = secded_column(56);
+
+  logic rec_bad;
+  assign rec_bad       = byte_parity64(rec_data) != rec_parity;
+  assign arriving_word = {secded_encode(rec_data) ^ ((rec_bad && !rec_data[56]) ? MARK_COLUMN : 8'h00),
+                          rec_data[63:57], rec_data[56] | rec_bad, rec_data[55:0]};
   assign rec_ready     = !c.record_spare;
   assign accept        = rec_valid && !c.record_spare;
   assign held_word     = input_word[read_slot];

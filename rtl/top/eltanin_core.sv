@@ -606,6 +606,7 @@ module eltanin_core
     .error_line          (lines[0]),
     .watchdog_line       (lines[1]),
     .start               (trigger_arm),
+    .keep_key            (!decode_start),
     .arm_command         (arm_command),
     .disarm_command      (disarm_command),
     .host_trigger        (host_trigger_applied),
@@ -666,6 +667,7 @@ module eltanin_core
 
   logic        record_valid;
   logic [63:0] record_data;
+  logic [7:0]  record_parity;
   logic        record_ready;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -674,11 +676,13 @@ module eltanin_core
     .wr_rst        (decode_rst),
     .in_valid      (stream_valid),
     .in_record     (stream_record),
+    .in_parity     (stream_parity),
     .in_ready      (stream_ready),
     .rd_clk        (sdram_clk),
     .rd_rst        (sdram_rst),
     .out_valid     (record_valid),
     .out_record    (record_data),
+    .out_parity    (record_parity),
     .out_ready     (record_ready),
     .corrected     (),
     .uncorrectable (),
@@ -705,6 +709,7 @@ module eltanin_core
     .rst                  (sdram_rst),
     .rec_valid            (record_valid),
     .rec_data             (record_data),
+    .rec_parity           (record_parity),
     .rec_ready            (record_ready),
     .arm                  (capture_start),
     .auto_start           (1'b0),
@@ -769,7 +774,7 @@ module eltanin_core
   logic unused_inputs;
   assign unused_inputs = ^{eth_tx_clk, eth_rx_clk, eth_tx_rst, eth_rx_rst, rgmii_rx_data, rgmii_rx_ctl,
                            eth_mdio_in, eth_int_n, release_key, trained, training_failed, invalid_frames,
-                           dropped_frames, discard_count, epoch_count, write_pointer, wrapped, stream_parity};
+                           dropped_frames, discard_count, epoch_count, write_pointer, wrapped};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

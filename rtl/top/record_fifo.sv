@@ -6,12 +6,14 @@ module record_fifo
   input  logic        wr_rst,
   input  logic        in_valid,
   input  logic [63:0] in_record,
+  input  logic [7:0]  in_parity,
   output logic        in_ready,
 
   input  logic        rd_clk,
   input  logic        rd_rst,
   output logic        out_valid,
   output logic [63:0] out_record,
+  output logic [7:0]  out_parity,
   input  logic        out_ready,
 
   output logic        corrected,
@@ -30,12 +32,24 @@ module record_fifo
   logic        wr_mismatch;
   logic        rd_mismatch;
 
-  // encode on the way in
+  // check the parity on the way in, mark a failing record and encode it
+  // The check bits are encoded from the record as it came and then corrected
+  // for the mark, which keeps the parity check beside the encoder.
+  localparam logic [7:0] MARK_COLUMN = secded_column(56);
+
+  logic        in_bad;
+  logic [63:0] in_marked;
+  logic [7:0]  in_check;
+
+  assign in_bad    = byte_parity64(in_record) != in_parity;
+  assign in_marked = {in_record[63:57], in_record[56] | in_bad, in_record[55:0]};
+  assign in_check  = secded_encode(in_record) ^ ((in_bad && !in_record[56]) ? MARK_COLUMN : 8'h00);
+
   async_fifo #(.WIDTH(72), .DEPTH(512)) fifo (
     .wr_clk           (wr_clk),
     .wr_rst           (wr_rst),
     .wr_en            ({3{in_valid}}),
-    .wr_data          ({secded_encode(in_record), in_record}),
+    .wr_data          ({in_check, in_marked}),
     .wr_ready         (wr_ready),
     .wr_clear         (wr_clear),
     .rd_clk           (rd_clk),
@@ -200,18 +214,32 @@ module record_fifo
   // correct into the output register, mark what cannot be corrected
   // The parity failure is held in a flag of its own and marks the record on
   // its way out, which keeps the parity compare off the correction's path.
+  // The record's parity is that of the word as read, with the byte of a
+  // corrected bit and the byte of the mark changed, so the capture unit's
+  // check covers the output register.
   logic [65:0] decoded;
   logic        damaged;
+  logic        unmarked_loss;
+  logic [7:0]  flipped;
   logic [63:0] record_q;
+  logic [7:0]  parity_q;
   logic [1:0]  status_q;
   logic        damaged_q;
 
-  assign decoded = secded_correct(check_data, check_syndrome);
-  assign damaged = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
+  assign decoded       = secded_correct(check_data, check_syndrome);
+  assign damaged       = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
+  assign unmarked_loss = decoded[65:64] == ECC_UNCORRECTABLE && !check_data[56];
+
+  always_comb
+    for (int b = 0; b < 8; b++) begin
+      flipped[b] = 1'b0;
+      for (int i = 8 * b; i < 8 * b + 8; i++) flipped[b] = flipped[b] | (check_syndrome == secded_column(i));
+    end
 
   always_ff @(posedge rd_clk) begin
     if (output_open) begin
       record_q  <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE), decoded[55:0]};
+      parity_q  <= check_parity ^ flipped ^ {unmarked_loss, 7'd0};
       status_q  <= decoded[65:64];
       damaged_q <= damaged;
     end
@@ -219,6 +247,7 @@ module record_fifo
 
   assign out_valid  = read.full;
   assign out_record = {record_q[63:57], record_q[56] | damaged_q, record_q[55:0]};
+  assign out_parity = {parity_q[7] ^ (damaged_q && !record_q[56]), parity_q[6:0]};
 
   assign corrected     = pop && status_q == ECC_CORRECTED && !damaged_q;
   assign uncorrectable = pop && (status_q == ECC_UNCORRECTABLE || damaged_q);

@@ -34,6 +34,7 @@ module trigger_filter
 
   // commands, one cycle each
   input  logic        start,               // a capture starts
+  input  logic        keep_key,            // the start ends a decode reset and keeps the release key
   input  logic        arm_command,
   input  logic        disarm_command,
   input  logic        host_trigger,
@@ -363,6 +364,7 @@ module trigger_filter
   logic [NUM_RANGES-1:0] held_ranges;
   logic                  held_filtered;
   logic [8:0]            held_bad;
+  logic [8:0]            held_parity;
   /* verilator lint_off UNUSEDSIGNAL */
   record_t              compared;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -399,6 +401,7 @@ module trigger_filter
   // decision register, and the queue register that lets the compare
   // register move on without waiting for this cycle's decision
   logic [63:0]            decide_record;
+  logic [7:0]             decide_parity;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
   flags_t                 queue_flags [3];
@@ -812,7 +815,7 @@ module trigger_filter
   // Each third of them follows a different copy's step, which splits the
   // load enables and the multiplexer selects into three nets.
   localparam int HELD_BITS   = HEAD_BITS + 9;
-  localparam int DECIDE_BITS = 64;
+  localparam int DECIDE_BITS = 64 + 8;
 
   logic [HELD_BITS-1:0]   held_word;
   logic [HELD_BITS-1:0]   held_next;
@@ -820,10 +823,26 @@ module trigger_filter
   logic [DECIDE_BITS-1:0] queue_word;
   logic [DECIDE_BITS-1:0] moving_word;
 
-  assign held_next   = {head_bad, head_word[HEAD_BITS-1:65], head_word[64], head_word[63:0]};
-  assign {held_bad, held_ranges, held_filtered, held_record} = held_word;
-  assign moving_word   = held_record;
-  assign decide_record = decide_word;
+  assign held_next = {head_parity, head_word};
+  assign {held_parity, held_ranges, held_filtered, held_record} = held_word;
+  assign {decide_parity, decide_record} = decide_word;
+
+  // check the held record again in every cycle that it waits
+  // The input stage's result is kept and an upset of the compare register
+  // adds to it, so the flags of a record that waited see the upset.
+  logic [8:0] held_recheck;
+  assign held_recheck = {^{held_ranges, held_filtered}, byte_parity64(held_record)} ^ held_parity;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            held_bad <= '0;
+    else if (step.load) held_bad <= head_bad;
+    else                held_bad <= held_bad | held_recheck;
+  end
+
+  // pass the parity on with the record
+  // A record that failed a check is written marked in any case, so it takes
+  // the parity of its bits as held, and the words written stay consistent.
+  assign moving_word = {held_parity[7:0] ^ ((held_bad != '0) ? held_recheck[7:0] : 8'h00), held_record};
 
   for (genvar k = 0; k < 3; k++) begin : gen_third
     localparam int HELD_LOW    = k * HELD_BITS / 3;
@@ -845,20 +864,26 @@ module trigger_filter
   // ---------------------------------------------------------------- written words
 
   // key of the last released ADDRESS, SYNC, GAP or OPEN_GAP, with parity
+  // The parity comes with the record, so an upset of the decision register
+  // fails the key's check. The key has no reset, because a decode reset
+  // keeps it for a TRIGGER ahead of the first record after the reset, and
+  // it is zero from configuration.
   logic [26:0] last_key;
   logic [3:0]  last_key_parity;
   logic        last_key_bad;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      last_key        <= '0;
-      last_key_parity <= '0;
-    end else if (start || (step.take && decide_flags[0].epoch)) begin
+  initial begin
+    last_key        = '0;
+    last_key_parity = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((start && !keep_key) || (step.take && decide_flags[0].epoch)) begin
       last_key        <= '0;
       last_key_parity <= '0;
     end else if (step.take && decide_flags[0].keyed) begin
       last_key        <= {decided.core, decided.time_low};
-      last_key_parity <= {^decided.core, ^decided.time_low[23:16], ^decided.time_low[15:8], ^decided.time_low[7:0]};
+      last_key_parity <= {decide_parity[7] ^ ^decided.kind ^ decided.mark, decide_parity[6:4]};
     end
   end
 
@@ -867,10 +892,15 @@ module trigger_filter
   // the four words that can be written, each with its parity
   // The parity is formed on every candidate before the choice, which keeps
   // the parity tree out of the path from the decision to the output stage.
+  // A word built from the decision register takes the parity that came with
+  // the record, changed only for the bits that it replaces, so that an
+  // upset of the register fails the record FIFO's check and marks the word.
   record_t    word_record;
   record_t    word_trigger;
   record_t    word_undecided;
   record_t    word_timebase;
+  logic [7:0] record_parity;
+  logic [7:0] timebase_parity;
 
   always_comb begin
     word_record               = decided;
@@ -888,6 +918,11 @@ module trigger_filter
     word_timebase.kind        = KIND_TIMEBASE;
     word_timebase.mark        = 1'b0;
     word_timebase.payload     = {8'd0, current.upper};
+
+    record_parity      = decide_parity;
+    record_parity[7]   = decide_parity[7] ^ (decide_flags[0].marked && !decided.mark);
+    timebase_parity    = {decide_parity[7] ^ ^decided.kind ^ decided.mark ^ ^KIND_TIMEBASE, decide_parity[6:4],
+                          byte_parity32({8'd0, current.upper})};
   end
 
   always_comb begin
@@ -902,11 +937,11 @@ module trigger_filter
       end
       SEND_TIMEBASE: begin
         send_record = word_timebase;
-        send_parity = byte_parity64(word_timebase);
+        send_parity = timebase_parity;
       end
       default: begin
         send_record = word_record;
-        send_parity = byte_parity64(word_record);
+        send_parity = record_parity;
       end
     endcase
   end

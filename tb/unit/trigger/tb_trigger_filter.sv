@@ -26,6 +26,7 @@ module tb_trigger_filter;
   logic        error_line;
   logic        watchdog_line;
   logic        start;
+  logic        keep_key;
   logic        arm_command;
   logic        disarm_command;
   logic        host_trigger;
@@ -91,6 +92,7 @@ module tb_trigger_filter;
   logic [63:0] sending  [$];
   logic [7:0]  bad_byte [$];
   logic [63:0] received [$];
+  logic        parity_marks;   // mark a word whose parity fails, as the record FIFO does
 
   function automatic logic [63:0] make(input logic [3:0] kind, input int core, input logic [23:0] time_low,
                                        input logic [31:0] payload);
@@ -127,8 +129,12 @@ module tb_trigger_filter;
 
   always @(posedge clk) begin
     if (out_valid && out_ready) begin
-      received.push_back(out_record);
-      if (out_parity != byte_parity64(out_record)) error($sformatf("output parity wrong on %h", out_record));
+      if (parity_marks)
+        received.push_back(out_record | ((out_parity != byte_parity64(out_record)) ? 64'h1 << 56 : 64'h0));
+      else
+        received.push_back(out_record);
+      if (!parity_marks && out_parity != byte_parity64(out_record))
+        error($sformatf("output parity wrong on %h", out_record));
     end
     if (table_uncorrectable) uncorrectable_seen++;
     if (scrub_dropped)       dropped_seen++;
@@ -171,6 +177,8 @@ module tb_trigger_filter;
     error_line       = 1'b0;
     watchdog_line    = 1'b0;
     start            = 1'b0;
+    keep_key         = 1'b0;
+    parity_marks     = 1'b0;
     arm_command      = 1'b0;
     disarm_command   = 1'b0;
     host_trigger     = 1'b0;
@@ -322,12 +330,22 @@ module tb_trigger_filter;
   logic [31:0] value;
   int          rate_cycles;
   int          pending_low;
+  int          upsets;
+
+  // the word that an upset of a time bit leaves, marked by its failing parity
+  task automatic note_upset(input logic [63:0] word, input int at);
+    for (int n = 0; n < expected.size(); n++)
+      if (expected[n] == word) expected[n] = (word ^ (64'h1 << at)) | (64'h1 << 56);
+    upsets++;
+  endtask
 
   initial begin
     void'($value$plusargs("plant=%d", plant));
     if (plant == 1) $display("planted fault 1: the filter range test drives a payload one above its range");
     if (plant == 2) $display("planted fault 2: the single-bit counter error is planted as a double-bit error");
     if (plant == 3) $display("planted fault 3: one pending count of the rate test is upset in all three copies");
+    if (plant == 4) $display("planted fault 4: each record upset inverts the parity of its byte as well");
+    if (plant == 5) $display("planted fault 5: the start that ends the reset does not keep the release key");
 
     // ------------------------------------------------------------ forwarding
     reset_unit();
@@ -871,6 +889,95 @@ module tb_trigger_filter;
     expected = '{make(KIND_TIMEBASE, 4, 24'h61, 32'h0), word_b};
     expect_words("after the start", expected);
     finish_case("trigger_then_start");
+
+    // ------------------------------------------------------------ upsets of the record registers
+    // One time bit of every register that holds a waiting record is inverted,
+    // and each such record must leave with a failing parity.
+    reset_unit();
+    parity_marks = 1'b1;
+    start_capture();
+    send(make(KIND_TIMEBASE, 0, 24'h70, 32'h0));
+    settle();
+    out_ready = 1'b0;
+    expected  = '{make(KIND_TIMEBASE, 0, 24'h70, 32'h0)};
+    for (int n = 0; n < 8; n++) begin
+      send(make(KIND_ADDRESS, n, 24'h71 + 24'(n), 32'h700 + 32'(n)));
+      expected.push_back(make(KIND_ADDRESS, n, 24'h71 + 24'(n), 32'h700 + 32'(n)));
+    end
+    cycles(20);
+    upsets = 0;
+    if (dut.input_stage.current.full) begin
+      note_upset(dut.input_stage.out_word[63:0], 40);
+      dut.input_stage.out_word[40] = ~dut.input_stage.out_word[40];
+      if (plant == 4) dut.input_stage.out_word[69 + 5] = ~dut.input_stage.out_word[69 + 5];
+    end
+    if (dut.current.compare_valid) begin
+      note_upset(dut.held_word[63:0], 40);
+      dut.held_word[40] = ~dut.held_word[40];
+      if (plant == 4) dut.held_word[69 + 5] = ~dut.held_word[69 + 5];
+    end
+    if (dut.current.queue_valid) begin
+      note_upset(dut.queue_word[63:0], 41);
+      dut.queue_word[41] = ~dut.queue_word[41];
+      if (plant == 4) dut.queue_word[64 + 5] = ~dut.queue_word[64 + 5];
+    end
+    if (dut.current.decide_valid) begin
+      note_upset(dut.decide_word[63:0], 42);
+      dut.decide_word[42] = ~dut.decide_word[42];
+      if (plant == 4) dut.decide_word[64 + 5] = ~dut.decide_word[64 + 5];
+    end
+    if (dut.output_stage.current.skid) begin
+      note_upset(dut.output_stage.skid_word[63:0], 43);
+      dut.output_stage.skid_word[43] = ~dut.output_stage.skid_word[43];
+      if (plant == 4) dut.output_stage.skid_word[64 + 5] = ~dut.output_stage.skid_word[64 + 5];
+    end
+    if (dut.output_stage.current.full) begin
+      note_upset(dut.output_stage.out_word[63:0], 44);
+      dut.output_stage.out_word[44] = ~dut.output_stage.out_word[44];
+      if (plant == 4) dut.output_stage.out_word[64 + 5] = ~dut.output_stage.out_word[64 + 5];
+    end
+    expect_value("registers holding a record", upsets, 6);
+    cycles(4);
+    out_ready = 1'b1;
+    settle();
+    expect_words("record upsets", expected);
+    finish_case("record_upsets");
+
+    // ------------------------------------------------------------ release key through a decode reset
+    // The start that ends a decode reset keeps the key, and a capture start
+    // clears it.
+    reset_unit();
+    start_capture();
+    word_a = make(KIND_ADDRESS, 6, 24'h80, 32'h80);
+    send(make(KIND_TIMEBASE, 6, 24'h80, 32'h0));
+    send(word_a);
+    settle();
+    expected = '{make(KIND_TIMEBASE, 6, 24'h80, 32'h0), word_a};
+    expect_words("before the reset", expected);
+    rst = 1'b1;
+    cycles(4);
+    rst = 1'b0;
+    cycles(2);
+    keep_key = (plant != 5);
+    pulse(start);
+    keep_key = 1'b0;
+    pulse(host_trigger);
+    word_b = make(KIND_ADDRESS, 6, 24'h90, 32'h90);
+    send(word_b);
+    settle();
+    expected = '{trigger_word(word_a, TRIGGER_HOST), make(KIND_TIMEBASE, 6, 24'h90, 32'h0), word_b};
+    expect_words("after the reset", expected);
+    rst = 1'b1;
+    cycles(4);
+    rst = 1'b0;
+    cycles(2);
+    pulse(start);
+    pulse(host_trigger);
+    send(word_b);
+    settle();
+    expected = '{trigger_word(64'd0, TRIGGER_HOST), make(KIND_TIMEBASE, 6, 24'h90, 32'h0), word_b};
+    expect_words("after a capture start", expected);
+    finish_case("decode_reset_key");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -22,13 +22,14 @@ $(TRIGGER_SIM)/tb_trigger_filter: $(TRIGGER_RTL) tb/unit/trigger/tb_trigger_filt
 
 # TRIGGER_PLANT=1 drives a record outside its filter range, which must fail.
 # The target then plants a double-bit error where the counter case expects a
-# single-bit one, and upsets one pending count in all three copies, and each
-# of those runs must fail its case.
+# single-bit one, upsets one pending count in all three copies, inverts the
+# parity with each upset record bit, and gives the start after a reset
+# without its kept key, and each of those runs must fail its case.
 test-trigger: $(TRIGGER_SIM)/tb_trigger_filter
 	@echo "test-trigger: running the unit testbench"
 	@$< +plant=$(TRIGGER_PLANT) | tee $(TRIGGER_SIM)/test.log
 	@grep -qx "[1-9][0-9]* passed, 0 failed" $(TRIGGER_SIM)/test.log
-	@for run in "2 counter_errors" "3 counter_rate"; do \
+	@for run in "2 counter_errors" "3 counter_rate" "4 record_upsets" "5 decode_reset_key"; do \
 	  set -- $$run; \
 	  echo "test-trigger: planted fault $$1, case $$2 must fail"; \
 	  $< +plant=$$1 > $(TRIGGER_SIM)/planted$$1.log; \
