@@ -34,7 +34,8 @@ $(RECORD_FIFO_SIM)/Vtb_record_fifo: $(RECORD_FIFO_RTL) tb/unit/sdram/tb_record_f
 	  $(RECORD_FIFO_RTL) tb/unit/sdram/tb_record_fifo.sv > $(RECORD_FIFO_SIM)/build.log 2>&1 \
 	  || { tail -20 $(RECORD_FIFO_SIM)/build.log; exit 1; }
 
-# run every seed and fail if any of them fails or ends without its count line
+# run every seed and fail if any of them fails or ends without its count line,
+# then a run whose output register upsets keep their parity, which must fail
 test-recordfifo: $(RECORD_FIFO_SIM)/Vtb_record_fifo
 	@pass=0; fail=0; \
 	for seed in $(RECORD_FIFO_SEEDS); do \
@@ -45,4 +46,9 @@ test-recordfifo: $(RECORD_FIFO_SIM)/Vtb_record_fifo
 	  grep -E '^(PASS|FAIL|[0-9]+ passed)|rror|  [0-9]+ (read cycles|upsets)' $(RECORD_FIFO_SIM)/seed$$seed.log | head -20; \
 	done; \
 	echo "record FIFO: $$pass passed, $$fail failed"; \
+	echo "== record FIFO planted fault 1, seed 1, must fail its output register upsets"; \
+	$< +seed=1 +plant=1 > $(RECORD_FIFO_SIM)/planted1.log 2>&1; \
+	if grep -q '^FAIL single-bit upsets in the output register' $(RECORD_FIFO_SIM)/planted1.log; then \
+	  echo "record FIFO: planted fault 1 caught"; \
+	else echo "record FIFO: planted fault 1 not caught"; fail=$$((fail + 1)); fi; \
 	test $$fail -eq 0

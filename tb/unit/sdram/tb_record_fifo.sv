@@ -10,9 +10,11 @@ module tb_record_fifo;
   logic        rd_rst = 1'b1;
   logic        in_valid = 1'b0;
   logic [63:0] in_record = '0;
+  logic [7:0]  in_parity = '0;
   logic        in_ready;
   logic        out_valid;
   logic [63:0] out_record;
+  logic [7:0]  out_parity;
   logic        out_ready = 1'b0;
   logic        corrected;
   logic        uncorrectable;
@@ -25,6 +27,7 @@ module tb_record_fifo;
   record_fifo dut (.*);
 
   logic [63:0] sent [$];
+  bit          sent_bad [$];
   int          received;
   int          errors;
   int          corrected_seen;
@@ -38,6 +41,11 @@ module tb_record_fifo;
   int          check_flip_pct;
   bit          check_flipped;
   bit          marked [int];
+  int          bad_pct;
+  int          bad_sent;
+  int          output_flip_pct;
+  int          output_flips;
+  int          plant;
 
   // offer records on the write side
   always @(negedge wr_clk) begin
@@ -46,12 +54,17 @@ module tb_record_fifo;
         in_valid  = $urandom_range(0, 99) < write_pct;
         in_record = {$urandom(), $urandom()};
         in_record[56] = 1'b0;
+        in_parity = byte_parity64(in_record);
+        if ($urandom_range(0, 999) < bad_pct) in_parity[$urandom_range(0, 7)] ^= 1'b1;
       end
     end
   end
 
   always @(posedge wr_clk) begin
-    if (!wr_rst && in_valid && in_ready) sent.push_back(in_record);
+    if (!wr_rst && in_valid && in_ready) begin
+      sent.push_back(in_record);
+      sent_bad.push_back(in_parity != byte_parity64(in_record));
+    end
   end
 
   // take records on the read side, and upset a word on its way to the queue now and then
@@ -76,6 +89,21 @@ module tb_record_fifo;
         marked[received + int'(dut.read.full)] = 1'b1;
         check_flipped = 1'b1;
       end
+
+      // an upset in the output register must fail the record's parity
+      // Planted fault 1 inverts the parity bit of the byte as well.
+      if (dut.read.full && !marked.exists(received) && $urandom_range(0, 999) < output_flip_pct) begin
+        int bit_index;
+        bit_index = $urandom_range(0, 71);
+        if (bit_index < 64) begin
+          dut.record_q[bit_index] = ~dut.record_q[bit_index];
+          if (plant == 1) dut.parity_q[bit_index / 8] = ~dut.parity_q[bit_index / 8];
+        end else begin
+          dut.parity_q[bit_index - 64] = ~dut.parity_q[bit_index - 64];
+        end
+        marked[received] = 1'b1;
+        output_flips++;
+      end
     end
   end
 
@@ -88,12 +116,27 @@ module tb_record_fifo;
           errors++;
         end else begin
           logic [63:0] expected;
+          logic [63:0] seen;
           expected = sent.pop_front();
+          if (sent_bad.pop_front()) begin
+            expected[56] = 1'b1;
+            bad_sent++;
+          end
+
+          // the capture unit marks a record whose parity fails
+          seen = out_record;
+          if (out_parity != byte_parity64(out_record)) begin
+            seen[56] = 1'b1;
+            if (!marked.exists(received)) begin
+              if (errors < 10) $display("  record %0d: %016x, parity %02x fails", received, out_record, out_parity);
+              errors++;
+            end
+          end
 
           // a marked record only has to carry its mark
-          if (marked.exists(received)) expected = out_record[56] ? out_record : expected | 64'h0100_0000_0000_0000;
-          if (out_record != expected) begin
-            if (errors < 10) $display("  record %0d: %016x, expected %016x", received, out_record, expected);
+          if (marked.exists(received)) expected = seen[56] ? seen : expected | 64'h0100_0000_0000_0000;
+          if (seen != expected) begin
+            if (errors < 10) $display("  record %0d: %016x, expected %016x", received, seen, expected);
             errors++;
           end
         end
@@ -152,8 +195,10 @@ module tb_record_fifo;
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("plant=%d", plant)) plant = 0;
     void'($urandom(seed));
     $display("record FIFO testbench, seed %0d", seed);
+    if (plant == 1) $display("planted fault 1: an upset of the output register inverts its parity bit as well");
     passed = 0;
     failed = 0;
     repeat (4) @(posedge wr_clk);
@@ -185,6 +230,22 @@ module tb_record_fifo;
     repeat (64) @(posedge rd_clk);
     $display("  %0d records marked, %0d expected", marked_seen, marked.num());
     verdict("upsets marked", marked_seen > 0 && marked_seen == marked.num());
+    bad_pct  = 20;
+    bad_sent = 0;
+    run("parity failures at the input", 20000, 60, 50, 0);
+    bad_pct = 0;
+    repeat (64) @(posedge rd_clk);
+    $display("  %0d records with a failing parity received marked", bad_sent);
+    verdict("input parity failures marked", bad_sent > 0);
+
+    output_flip_pct = 20;
+    output_flips    = 0;
+    run("single-bit upsets in the output register", 20000, 60, 50, 0);
+    output_flip_pct = 0;
+    repeat (64) @(posedge rd_clk);
+    $display("  %0d output register upsets, each with a failing parity or a mark", output_flips);
+    verdict("output register upsets marked", output_flips > 0);
+
     run("drain", 4000, 0, 100, 0);
     verdict("every record received", sent.size() == 0 && !out_valid);
 

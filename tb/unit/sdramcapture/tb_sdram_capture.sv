@@ -22,6 +22,7 @@ module tb_sdram_capture;
   logic        rst = 1'b1;
   logic        rec_valid = 1'b0;
   logic [63:0] rec_data = '0;
+  logic [7:0]  rec_parity = '0;
   logic        rec_ready;
   logic        arm = 1'b0;
   logic        hold_request = 1'b0;
@@ -56,6 +57,7 @@ module tb_sdram_capture;
     .rst                  (rst),
     .rec_valid            (rec_valid),
     .rec_data             (rec_data),
+    .rec_parity           (rec_parity),
     .rec_ready            (rec_ready),
     .arm                  (arm),
     .auto_start           (1'b0),
@@ -202,6 +204,7 @@ module tb_sdram_capture;
   // ---------------------------------------------------------------- records
 
   logic [63:0] sent [$];
+  int          bad_parity_sent;
 
   task automatic pulse_arm();
     @(negedge clk);
@@ -227,7 +230,10 @@ module tb_sdram_capture;
   // offer count records, with gaps now and then, and keep the accepted ones
   // The ready comes from flip-flops, so a record offered at the falling edge
   // is taken at the next rising edge when the ready is high then.
-  task automatic send_records(input int count, input int trigger_at, input int gap_percent);
+  // With bad_parity set, every 97th record fails its parity and must be
+  // written marked.
+  task automatic send_records(input int count, input int trigger_at, input int gap_percent,
+                              input bit bad_parity = 1'b0);
     int index;
     bit holding;
     index   = 0;
@@ -238,12 +244,19 @@ module tb_sdram_capture;
         if ($urandom_range(0, 99) < gap_percent) begin
           rec_valid = 1'b0;
         end else begin
-          rec_valid = 1'b1;
-          rec_data  = make_record(sent.size(), index == trigger_at);
+          rec_valid  = 1'b1;
+          rec_data   = make_record(sent.size(), index == trigger_at);
+          rec_parity = byte_parity64(rec_data);
+          if (bad_parity && index % 97 == 13 && index != trigger_at) rec_parity[index % 8] ^= 1'b1;
         end
       end
       if (rec_valid && rec_ready) begin
-        sent.push_back(rec_data);
+        if (rec_parity != byte_parity64(rec_data)) begin
+          sent.push_back(rec_data | 64'h0100_0000_0000_0000);
+          bad_parity_sent++;
+        end else begin
+          sent.push_back(rec_data);
+        end
         index++;
         holding = 1'b0;
       end else begin
@@ -364,7 +377,9 @@ module tb_sdram_capture;
     pulse_arm();
     wait_state(S_RUN, 200, reached);
     verdict("start in IDLE accepted", reached && accepted_count == 1 && !command_refused);
-    send_records(2500, 1200, 20);
+    bad_parity_sent = 0;
+    send_records(2500, 1200, 20, 1'b1);
+    $display("  %0d records sent with a failing parity, expected marked", bad_parity_sent);
     repeat (4) @(posedge clk);
     hold_request = 1'b1;
     wait_state(S_HOLD, 500, reached);
