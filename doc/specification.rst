@@ -945,9 +945,8 @@ GAP when no OPEN_GAP was released for that core since the start.
 The buffer stays in nondecreasing key order across the reset. A record was
 released before the reset only once every live stream had shown a larger key
 (its head or its watermark), and each stream's records after the reset come
-later in its stream than that key. Besides the TRIGGER described below, two
-cases break the order, because the release key that would have discarded the
-older records is lost: a stream that was closed at the reset and resumes with
+later in its stream than that key. Two cases break the order, because the
+release key that would have discarded the older records is lost: a stream that was closed at the reset and resumes with
 a SYNC older than records already released, and a processor whose timestamps
 were reset meanwhile.
 
@@ -961,9 +960,11 @@ decode reset, after a join timeout, or when the stream was closed before the
 capture start.
 
 A host command given in the first decode cycles after the reset waits until
-the trigger unit has armed again. The trigger unit has lost the key of the
-last released record, so the command's TRIGGER takes key 0 (time 0, core 0)
-and is written ahead of every record after the reset.
+the trigger unit has armed again. The trigger unit keeps the key of the last
+released record through the reset, because the start that ends the reset
+does not clear it. The command's TRIGGER therefore takes the key of the last
+ADDRESS, SYNC, GAP or OPEN_GAP written before the reset and is written ahead
+of every record after the reset, in key order.
 
 
 Records
@@ -1469,6 +1470,10 @@ decision register and output skid buffer add four cycles between the merge
 and the record FIFO when nothing stalls, and the rate stays one record per
 cycle. The record FIFO carries records from
 ``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
+It checks ``out_parity`` as it writes a record, and hands each record on to
+the capture unit with its byte parity (``rec_parity``), which the capture
+unit checks as it encodes the record. A record that fails either check is
+written with its mark set.
 
 
 Reorder bank
@@ -1879,6 +1884,15 @@ flip-flop per control copy. The control copies decide on the record in the
 decision register, and the output skid buffer hands the written words on.
 With nothing held, the unit passes one record per cycle.
 
+The record's byte parity goes with it through every register of the unit.
+The compare register checks the record again in every cycle that it waits,
+and a failure there marks the record like a failure at the input. The
+decision and queue registers hold the parity as it came, and the unit
+changes it only for the bits that it replaces in a written word (the mark,
+or the kind and payload of its own TIMEBASE), so an upset of either register
+fails the record FIFO's check. A record that failed a check leaves with the
+parity of its bits as held, since it is marked anyway.
+
 A record stays in the compare register and is compared again, a cycle each
 time, while the table showed an error in the cycle of its compares or the
 compare source disagreed with the control's vote. When :math:`W` is noted, the
@@ -1982,9 +1996,10 @@ records that arrive after the capture is DONE.
 
 A TRIGGER record "at the release key" takes the time and core of the last
 released ADDRESS, SYNC, GAP or OPEN_GAP record, filtered records included
-(0 and 0 when there is none since the capture start or the last EPOCH). The
-register that holds this key carries byte parity, and a TRIGGER record whose
-key fails the check is written marked. The TRIGGER record is inserted ahead
+(0 and 0 when there is none since the capture start or the last EPOCH). A
+decode-domain reset keeps the key (see `Decode-domain reset`_). The
+register that holds this key carries the byte parity that came with its
+record, and a TRIGGER record whose key fails the check is written marked. The TRIGGER record is inserted ahead
 of the next record, but never between a merge TIMEBASE and the record that
 TIMEBASE announces. When the last word taken was a merge TIMEBASE, the
 TRIGGER record follows the next record and takes its key.
@@ -2228,15 +2243,22 @@ head register hold the words still encoded. The syndrome register also holds
 the byte parity of the data and the overall parity of the word, which equals
 the parity of the syndrome because every column of the code has odd weight,
 so an upset there marks the record. The output register holds the corrected
-record and a flag for a parity failure, and the record leaves with its mark
-set for an uncorrectable word or a parity failure. A read is issued while the
+record, a flag for a parity failure and the record's byte parity, and the
+record leaves with its mark set for an uncorrectable word or a parity
+failure. The byte parity is the syndrome register's, with the parity of the
+byte of a corrected bit and of the mark's byte inverted where they change,
+so it is formed beside the correction and not from its result. A read is issued while the
 queue has room for every word in flight, so one record per cycle is sustained
 without the capture unit's ready in the FIFO's read enable. The room for the
 next read is registered for either outcome of the present cycle's read, so
 the read enable is a gate on registered flags.
 
-The capture unit encodes each record as it arrives and keeps it in one of
-two input registers, used in turn. Its ready is low only while both hold a
+The capture unit checks the byte parity of each record as it arrives and
+encodes the record with its mark set when the check fails. The check bits
+are encoded from the record as it came and then changed by the mark's
+column, so the check runs beside the encoder. An upset of the record FIFO's
+output register therefore reaches the buffer as a marked record. The unit
+keeps the encoded record in one of two input registers, used in turn. Its ready is low only while both hold a
 record, and the data word of a write is selected from registers only (the
 oldest input register, the block TIMEBASE or a descriptor word). The word
 passes the command stage before the output register. A record therefore
@@ -2659,7 +2681,8 @@ the domain are cleared, except where the table says otherwise.
        release key, epoch count), trigger and filter state with its input and
        output stages, frame FIFO and
        record FIFO (with their other sides), decode counters
-     - RW registers. CORE_ENABLE is applied as the domain leaves reset
+     - RW registers, and the trigger unit's key of the last released record.
+       CORE_ENABLE is applied as the domain leaves reset
      - if a capture is running, every enabled stream resumes at its first SYNC
        after the reset with a GAP of range start 0, and no OPEN_GAP is
        written (see `Decode-domain reset`_)

@@ -231,6 +231,8 @@ def run(scenario, timing=NOMINAL, trace=None):
         if decode_reset and reset_cycle <= cycle < resume_cycle:
             continue
         if decode_reset and cycle == resume_cycle:
+            # the trigger unit keeps the key of the last released record
+            later_trigger.last_key = trigger_unit.last_key
             merge, trigger_unit, parsers = later_merge, later_trigger, later_parsers
             merge.capture_start(cycle)
         for action, _ in controls.get(cycle, ()):

@@ -279,9 +279,12 @@ def test_decode_reset_with_a_host_trigger_after_it():
     words = records(result["words"])
     triggers = [index for index, word in enumerate(words) if word["kind"] == 5]
     assert len(triggers) == 1
-    # the trigger unit has lost the last key, so the TRIGGER takes key 0 and
-    # comes before every record after the reset
-    assert words[triggers[0]]["time"] == 0 and words[triggers[0]]["core"] == 0
+    # the trigger unit keeps the key of the last record released before the
+    # reset, so the TRIGGER takes it and the buffer stays in key order
+    before = [word for word in words[:triggers[0]] if word["kind"] in (ADDRESS, SYNC, GAP, OPEN_GAP)]
+    assert (words[triggers[0]]["time"], words[triggers[0]]["core"]) == (before[-1]["time"], before[-1]["core"])
+    keys = [(word["time"], word["core"]) for word in words if word["kind"] in (ADDRESS, SYNC, GAP, OPEN_GAP, 5)]
+    assert keys == sorted(keys)
     assert result["state"]["TRIGGER_POSITION"] == triggers[0]
     assert not [word for word in words[:triggers[0]] if word["kind"] == GAP]
 
