@@ -189,7 +189,7 @@ module trigger_filter
   logic                   table_in_error [3];
   logic [TABLE_WORDS-1:0] table_lost_copy [3];
   logic                   table_mismatch;
-  logic                   table_corrected;
+  logic                   table_corrected [3];
 
   trigger_match_table #(.NUM_ENTRIES(NUM_ENTRIES)) match_table (
     .clk              (clk),
@@ -1025,7 +1025,7 @@ module trigger_filter
         copy_events[k][DROP_EVENT + c] = dropping && retired_flags.core == 3'(c);
       for (int r = 0; r < NUM_RANGES; r++)
         copy_events[k][RANGE_EVENT + r] = dropping && retired_flags.ranges[r];
-      copy_events[k][REPAIR_EVENT] = table_corrected;
+      copy_events[k][REPAIR_EVENT] = table_corrected[k];
     end
   end
 

@@ -31,7 +31,7 @@ module trigger_match_table
   // and the words taken out
   output logic                    in_error [3],
   output logic [WORDS-1:0]        lost [3],
-  output logic                    corrected,
+  output logic                    corrected [3],
   output logic                    uncorrectable,
   output logic                    mismatch
 );
@@ -57,12 +57,14 @@ module trigger_match_table
   typedef struct packed {
     phase_t                  phase;
     logic [ADDRESS_BITS-1:0] address;
+    logic                    address_parity;
     logic                    dirty;       // the word was written after the repair read it
     logic [1:0]              rest;        // cycles until the flags show the word just written
     logic                    scrub_wait;  // a scrub read waits for the read path or for its address
     logic                    scrub_busy;  // the scrub read is on the read path
     logic                    scrub_dirty; // the scrubbed word was written after its read
     logic [ADDRESS_BITS-1:0] scrub_at;
+    logic                    scrub_parity;
     logic [WORDS-1:0]        lost;
   } repair_t;
 
@@ -98,7 +100,9 @@ module trigger_match_table
   // The read address is registered from copy 0's next state, which keeps the
   // votes and the address choice out of the read multiplexer's path. It
   // carries parity, and a word read from an address that fails the check is
-  // written back neither by the repair nor by the scrubber.
+  // written back neither by the repair nor by the scrubber. The parity is
+  // chosen with the address from the copy's state, where it was formed beside
+  // the address, so no parity tree follows the choice.
   logic [71:0] read_word;
   logic [71:0] fixed_word;
   logic        fixed_bad;
@@ -111,7 +115,11 @@ module trigger_match_table
   logic                    checked_misread;
   logic                    fixed_misread;
 
+  logic                    read_parity_next;
+
   assign read_address_next = (copy_next[0].phase == REPAIR_READ) ? copy_next[0].address : copy_next[0].scrub_at;
+  assign read_parity_next  = (copy_next[0].phase == REPAIR_READ) ? copy_next[0].address_parity
+                                                                 : copy_next[0].scrub_parity;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -119,7 +127,7 @@ module trigger_match_table
       read_address_parity <= 1'b0;
     end else begin
       read_address        <= read_address_next;
-      read_address_parity <= ^read_address_next;
+      read_address_parity <= read_parity_next;
     end
   end
 
@@ -163,22 +171,27 @@ module trigger_match_table
       logic [WORDS-1:0]        pending;
       logic [WORDS-1:0]        lowest;
       logic [ADDRESS_BITS-1:0] first;
+      logic                    first_parity;
       s       = copy_voted[k];
       pending = error_q[k] & ~s.lost;
 
       // lowest flagged word, one-hot and then as its address
       // A loop of priority selects became a chain of eight LUT levels.
       for (int w = 0; w < WORDS; w++) lowest[w] = pending[w] && (pending & WORDS'((1 << w) - 1)) == '0;
-      first = '0;
-      for (int w = 0; w < WORDS; w++)
+      first        = '0;
+      first_parity = 1'b0;
+      for (int w = 0; w < WORDS; w++) begin
         for (int b = 0; b < ADDRESS_BITS; b++)
           if (w[b]) first[b] = first[b] | lowest[w];
+        if (^ADDRESS_BITS'(w)) first_parity = first_parity | lowest[w];
+      end
 
       case (s.phase)
         REPAIR_IDLE: begin
           if (pending != '0 && s.rest == 2'd0) begin
-            s.phase   = REPAIR_READ;
-            s.address = first;
+            s.phase          = REPAIR_READ;
+            s.address        = first;
+            s.address_parity = first_parity;
           end
           if (s.rest != 2'd0) s.rest = s.rest - 2'd1;
         end
@@ -204,8 +217,9 @@ module trigger_match_table
         s.scrub_dirty = (store_q && store_address_q == s.scrub_at) || misread;
       end
       if (scrub_read) begin
-        s.scrub_wait = 1'b1;
-        s.scrub_at   = scrub_address;
+        s.scrub_wait   = 1'b1;
+        s.scrub_at     = scrub_address;
+        s.scrub_parity = ^scrub_address;
       end
 
       // note writes to the words being read back
@@ -217,6 +231,14 @@ module trigger_match_table
       copy_next[k] = s;
     end
     assign lost[k] = copy_voted[k].lost;
+
+    // note each repair write once per control copy, a cycle later, so that
+    // the vote and the write test stay out of the counters' adders
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) corrected[k] <= 1'b0;
+      else     corrected[k] <= copy_voted[k].phase == REPAIR_WRITE && !fixed_bad && !fixed_misread
+                               && !copy_voted[k].dirty && !(write && write_address == copy_voted[k].address);
+    end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -277,7 +299,6 @@ module trigger_match_table
   assign scrub_ack     = current.scrub_busy;
   assign scrub_word    = read_word;
   assign scrub_dropped = scrub_write && !scrub_writes;
-  assign corrected     = repair_writes;
   assign uncorrectable = current.phase == REPAIR_WRITE && fixed_bad && !fixed_misread && !current.dirty;
 
 endmodule
