@@ -610,7 +610,11 @@ module trigger_filter
     // the compare register moves on when the two registers ahead were not
     // both full, whatever this cycle's decision
     s.move = usable && !(c.decide_valid && c.queue_valid);
-    s.load = !n.replay && !c.replay && (!c.compare_valid || s.move);
+
+    // the compare register loads, written out flat from the votes and the
+    // two error flags, because it enables every bit of the compare register
+    s.load = !c.replay && (!c.compare_valid || ((c.compare_fresh ? !table_bad && !select_bad : c.compare_ok)
+                                                && !(c.decide_valid && c.queue_valid)));
     if (s.move && held_flags.timebase)   n.tail_upper = held.payload[23:0];
     else if (s.move && held_flags.epoch) n.tail_upper = 24'd0;
     if (s.take || !c.decide_valid) begin
@@ -786,9 +790,9 @@ module trigger_filter
         recheck_above[k] <= 1'b0;
       end else begin
         if (copy_step[k].load || copy_voted[k].replay) held_partial[k] <= partial;
-        if (copy_step[k].shift)       decide_flags[k] <= queue_flags[k];
-        if (copy_step[k].fill_decide) decide_flags[k] <= moving_flags[k];
-        if (copy_step[k].fill_queue)  queue_flags[k]  <= moving_flags[k];
+        if (copy_step[k].take || !copy_voted[k].decide_valid)
+          decide_flags[k] <= copy_voted[k].queue_valid ? queue_flags[k] : moving_flags[k];
+        if (!copy_voted[k].queue_valid) queue_flags[k] <= moving_flags[k];
         recheck_above[k] <= decided_above;
       end
     end
@@ -852,10 +856,10 @@ module trigger_filter
 
     always_ff @(posedge clk) begin
       if (copy_step[k].load) held_word[HELD_HIGH:HELD_LOW] <= held_next[HELD_HIGH:HELD_LOW];
-      if (copy_step[k].shift || copy_step[k].fill_decide)
-        decide_word[DECIDE_HIGH:DECIDE_LOW] <= copy_step[k].shift ? queue_word[DECIDE_HIGH:DECIDE_LOW]
-                                                                  : moving_word[DECIDE_HIGH:DECIDE_LOW];
-      if (copy_step[k].fill_queue) queue_word[DECIDE_HIGH:DECIDE_LOW] <= moving_word[DECIDE_HIGH:DECIDE_LOW];
+      if (copy_step[k].take || !copy_voted[k].decide_valid)
+        decide_word[DECIDE_HIGH:DECIDE_LOW] <= copy_voted[k].queue_valid ? queue_word[DECIDE_HIGH:DECIDE_LOW]
+                                                                         : moving_word[DECIDE_HIGH:DECIDE_LOW];
+      if (!copy_voted[k].queue_valid) queue_word[DECIDE_HIGH:DECIDE_LOW] <= moving_word[DECIDE_HIGH:DECIDE_LOW];
     end
   end
 
