@@ -165,30 +165,50 @@ module trigger_match_table
                       && !(write && write_address == current.address);
   assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
 
-  for (genvar k = 0; k < 3; k++) begin : gen_copy
-    always_comb begin
-      repair_t                 s;
-      logic [WORDS-1:0]        pending;
-      logic [WORDS-1:0]        lowest;
-      logic [ADDRESS_BITS-1:0] first;
-      logic                    first_parity;
-      s       = copy_voted[k];
-      pending = error_q[k] & ~s.lost;
+  if (WORDS != 16) begin : gen_words_check
+    $error("trigger_match_table: the repair's search is built for 16 words");
+  end
 
-      // lowest flagged word, one-hot and then as its address
-      // A loop of priority selects became a chain of eight LUT levels.
-      for (int w = 0; w < WORDS; w++) lowest[w] = pending[w] && (pending & WORDS'((1 << w) - 1)) == '0;
-      first        = '0;
-      first_parity = 1'b0;
-      for (int w = 0; w < WORDS; w++) begin
-        for (int b = 0; b < ADDRESS_BITS; b++)
-          if (w[b]) first[b] = first[b] | lowest[w];
-        if (^ADDRESS_BITS'(w)) first_parity = first_parity | lowest[w];
+  for (genvar k = 0; k < 3; k++) begin : gen_copy
+    logic [WORDS-1:0]        pending_q;
+    logic [ADDRESS_BITS-1:0] first;
+    logic                    first_parity;
+
+    // note the words that wait for the repair
+    // The flags are registered from the vote of the words taken out, which
+    // keeps the vote out of the search. The rest count after a write covers
+    // the extra cycle.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) pending_q <= '0;
+      else     pending_q <= error_q[k] & ~copy_voted[k].lost;
+    end
+
+    // lowest flagged word, found in groups of four
+    // A flat search became a chain of eight LUT levels. The group that holds
+    // the lowest flagged word then picks its own lowest word.
+    always_comb begin
+      logic [WORDS/4-1:0] any;
+      logic [1:0]         low [WORDS/4];
+      logic [1:0]         group;
+      for (int g = 0; g < WORDS / 4; g++) begin
+        any[g] = pending_q[4 * g +: 4] != 4'd0;
+        low[g] = pending_q[4 * g]     ? 2'd0
+               : pending_q[4 * g + 1] ? 2'd1
+               : pending_q[4 * g + 2] ? 2'd2 : 2'd3;
       end
+      group = 2'd0;
+      for (int g = WORDS / 4 - 1; g >= 0; g--) if (any[g]) group = 2'(g);
+      first        = {group, low[group]};
+      first_parity = ^first;
+    end
+
+    always_comb begin
+      repair_t s;
+      s = copy_voted[k];
 
       case (s.phase)
         REPAIR_IDLE: begin
-          if (pending != '0 && s.rest == 2'd0) begin
+          if (pending_q != '0 && s.rest == 2'd0) begin
             s.phase          = REPAIR_READ;
             s.address        = first;
             s.address_parity = first_parity;
@@ -203,7 +223,7 @@ module trigger_match_table
         REPAIR_FIX:   s.phase = REPAIR_WRITE;
         default: begin
           s.phase = REPAIR_IDLE;
-          s.rest  = 2'd2;
+          s.rest  = 2'd3;
           if (fixed_bad && !fixed_misread && !s.dirty) s.lost[s.address] = 1'b1;
         end
       endcase
