@@ -323,6 +323,7 @@ module trigger_filter
     logic        reload_pretrigger;
     logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
+    logic        upper_lost;    // the last TIMEBASE failed its payload check, so upper is stale
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
     logic [1:0]  line_first;    // one sample at the active level, not yet accepted
     logic [1:0]  line_held;
@@ -365,6 +366,7 @@ module trigger_filter
   logic                  held_filtered;
   logic [8:0]            held_bad;
   logic [8:0]            held_parity;
+  logic [8:0]            held_recheck;
   /* verilator lint_off UNUSEDSIGNAL */
   record_t              compared;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -413,6 +415,12 @@ module trigger_filter
   assign held    = record_t'(held_record);
   assign decided = record_t'(decide_record);
 
+  // check the payload of a TIMEBASE as the control takes its upper bits
+  // An upset of the decision register would otherwise reach all three copies
+  // of the upper bits, and the unit's own TIMEBASE would carry them unmarked.
+  logic upper_ok;
+  assign upper_ok = {^decided.payload[23:16], ^decided.payload[15:8], ^decided.payload[7:0]} == decide_parity[2:0];
+
   // bound compares: the record moving on, and the record held for a recheck
   // Each key is compared in both forms, as a TIMEBASE and with the upper
   // bits held as state, and the kind picks a result. A key chosen ahead of
@@ -438,15 +446,22 @@ module trigger_filter
                                                                                 : decided_upper_borrow[48]);
 
   // flags shared by the copies
+  // The mark takes this cycle's check of the compare register as well as the
+  // failures noted before, so that an upset in the cycle before the record
+  // moves on neither drops it through its filter bit nor lets it pass as a
+  // TIMEBASE or EPOCH. The match results were made before such an upset.
   flags_t held_flags;
+  logic   held_failed;
+  assign held_failed = held_bad != '0 || held_recheck != '0;
+
   always_comb begin
     held_flags             = '0;
     held_flags.above_bound = held_above;
     held_flags.undecided   = held_bad[7] || held_bad[3:0] != '0;
-    held_flags.marked      = held_bad != '0;
+    held_flags.marked      = held_failed;
     held_flags.filtered    = held_filtered;
-    held_flags.timebase    = held.kind == KIND_TIMEBASE && held_bad == '0;
-    held_flags.epoch       = held.kind == KIND_EPOCH && held_bad == '0;
+    held_flags.timebase    = held.kind == KIND_TIMEBASE && !held_failed;
+    held_flags.epoch       = held.kind == KIND_EPOCH && !held_failed;
     held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
                           || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
     held_flags.core        = held.core;
@@ -589,9 +604,11 @@ module trigger_filter
     if (s.send == SEND_TIMEBASE && send_ready) counts = 1'b1;
 
     if (s.take) begin
-      if (f.timebase) n.upper = decided.payload[23:0];
+      if (f.timebase && upper_ok) n.upper = decided.payload[23:0];
+      if (f.timebase)             n.upper_lost = !upper_ok;
       if (f.epoch) begin
-        n.upper = 24'd0;
+        n.upper      = 24'd0;
+        n.upper_lost = 1'b0;
         n.shown = '0;
       end
       n.after_timebase = f.timebase && !filtered && forwarding;
@@ -834,7 +851,6 @@ module trigger_filter
   // check the held record again in every cycle that it waits
   // The input stage's result is kept and an upset of the compare register
   // adds to it, so the flags of a record that waited see the upset.
-  logic [8:0] held_recheck;
   assign held_recheck = {^{held_ranges, held_filtered}, byte_parity64(held_record)} ^ held_parity;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -920,12 +936,13 @@ module trigger_filter
     word_undecided.payload    = {TRIGGER_ADDRESS_MATCH, 1'b1, 27'd0};
     word_timebase             = decided;
     word_timebase.kind        = KIND_TIMEBASE;
-    word_timebase.mark        = 1'b0;
+    word_timebase.mark        = current.upper_lost;
     word_timebase.payload     = {8'd0, current.upper};
 
     record_parity      = decide_parity;
     record_parity[7]   = decide_parity[7] ^ (decide_flags[0].marked && !decided.mark);
-    timebase_parity    = {decide_parity[7] ^ ^decided.kind ^ decided.mark ^ ^KIND_TIMEBASE, decide_parity[6:4],
+    timebase_parity    = {decide_parity[7] ^ ^decided.kind ^ decided.mark ^ ^KIND_TIMEBASE ^ current.upper_lost,
+                          decide_parity[6:4],
                           byte_parity32({8'd0, current.upper})};
   end
 
@@ -963,8 +980,15 @@ module trigger_filter
   end
 
   assign capturing      = !current.state[DONE];
+
   // report DONE once every word written before it has left the output stage
-  assign capture_done   = current.state[DONE] && !current.insert && send_empty;
+  // The flag is registered because it crosses to sdram_clk. One register is
+  // enough, since the capture unit holds only after 16 idle cycles of the
+  // request and an upset here lasts a single cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) capture_done <= 1'b0;
+    else     capture_done <= current.state[DONE] && !current.insert && send_empty;
+  end
 
   // status code
   always_comb begin
