@@ -946,26 +946,40 @@ module trigger_filter
                           byte_parity32({8'd0, current.upper})};
   end
 
+  // choose the word from the votes alone
+  // The choice leaves out every test that only decides whether a word is
+  // sent, which takes the decision off the path into the output stage. It
+  // equals the step's choice in every cycle with send_valid set.
+  logic choose_inserted;
+  logic choose_timebase;
+  assign choose_inserted = (current.insert || current.undecided) && !current.after_timebase;
+  assign choose_timebase = !current.forwarded && !decide_flags[0].timebase;
+
   always_comb begin
-    case (step.send)
-      SEND_TRIGGER: begin
-        send_record = word_trigger;
-        send_parity = byte_parity64(word_trigger);
-      end
-      SEND_UNDECIDED: begin
-        send_record = word_undecided;
-        send_parity = byte_parity64(word_undecided);
-      end
-      SEND_TIMEBASE: begin
-        send_record = word_timebase;
-        send_parity = timebase_parity;
-      end
-      default: begin
-        send_record = word_record;
-        send_parity = record_parity;
-      end
-    endcase
+    if (choose_inserted && current.insert) begin
+      send_record = word_trigger;
+      send_parity = byte_parity64(word_trigger);
+    end else if (choose_inserted) begin
+      send_record = word_undecided;
+      send_parity = byte_parity64(word_undecided);
+    end else if (choose_timebase) begin
+      send_record = word_timebase;
+      send_parity = timebase_parity;
+    end else begin
+      send_record = word_record;
+      send_parity = record_parity;
+    end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!rst && step.send_valid
+        && step.send != (!choose_inserted ? (choose_timebase ? SEND_TIMEBASE : SEND_RECORD)
+                                          : (current.insert ? SEND_TRIGGER : SEND_UNDECIDED)))
+      $error("trigger_filter: written word chosen apart from the step's choice");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign send_valid = step.send_valid;
 
