@@ -171,6 +171,8 @@ module sdram_capture
     logic          recovered;
     logic [23:0]   upper_time;      // timestamp bits 47:24 of the last record
     logic [23:0]   last_time;
+    logic          upper_lost;      // upper_time may be wrong, a record's kind or payload failed its parity
+    logic          time_lost;       // last_time may be wrong, the last record's time failed its parity
     logic          record_held;     // an input register holds a record
     logic          record_spare;    // both input registers hold one
     logic          input_read;      // input register of the oldest record
@@ -280,9 +282,14 @@ module sdram_capture
   // The records are encoded as they arrive and wait in a pair of input
   // registers used in turn, so that the ready is a flip-flop's, no decision
   // enables a data register, and the data word of a write is a selection
-  // among registers.
+  // among registers. The byte parity that came with a record is kept beside
+  // it for the control copies, which check the fields they take (byte 3 is
+  // not taken). Only the mark's change is folded into it, so a byte that
+  // failed on arrival still fails there.
   logic [71:0] input_word [2];
+  logic [6:0]  input_parity [2];
   logic [71:0] held_word;
+  logic [6:0]  held_parity;
   logic [71:0] arriving_word;
   logic        accept;
 
@@ -302,21 +309,31 @@ module sdram_capture
   assign rec_ready     = !c.record_spare;
   assign accept        = rec_valid && !c.record_spare;
   assign held_word     = input_word[read_slot];
+  assign held_parity   = input_parity[read_slot];
 
   always_ff @(posedge clk) begin
-    if (accept) input_word[write_slot] <= arriving_word;
+    if (accept) begin
+      input_word[write_slot]   <= arriving_word;
+      input_parity[write_slot] <= {rec_parity[7] ^ (rec_bad && !rec_data[56]), rec_parity[6:4], rec_parity[2:0]};
+    end
   end
 
-  // record classification
+  // record fields that the control copies take
   logic [3:0]  incoming_kind;
+  logic [3:0]  incoming_tag;
   logic [23:0] incoming_time;
   logic [23:0] incoming_upper;
-  assign incoming_kind  = held_word[63:60];
-  assign incoming_time  = held_word[55:32];
-  assign incoming_upper = held_word[23:0];
+  logic [6:0]  incoming_parity;
+  assign incoming_kind   = held_word[63:60];
+  assign incoming_tag    = held_word[59:56];
+  assign incoming_time   = held_word[55:32];
+  assign incoming_upper  = held_word[23:0];
+  assign incoming_parity = held_parity;
 
+  // A block TIMEBASE whose time or upper bits came from a record that failed
+  // its parity is written marked.
   logic [63:0] block_timebase;
-  assign block_timebase = {KIND_TIMEBASE, 3'd0, 1'b0, c.last_time, 8'h80, c.upper_time};
+  assign block_timebase = {KIND_TIMEBASE, 3'd0, c.time_lost || c.upper_lost, c.last_time, 8'h80, c.upper_time};
 
   // encode the block TIMEBASE and the descriptor words a cycle ahead
   // Their fields are stable for at least a cycle before they are written.
@@ -419,8 +436,10 @@ module sdram_capture
     logic                    recovered_triggered;
     logic [23:0]             recovered_upper;
     logic [3:0]              incoming_kind;
+    logic [3:0]              incoming_tag;
     logic [23:0]             incoming_time;
     logic [23:0]             incoming_upper;
+    logic [6:0]              incoming_parity;
   } copy_inputs_t;
 
   copy_inputs_t shared_inputs;
@@ -440,8 +459,10 @@ module sdram_capture
     recovered_triggered:  recovered_words[2][63],
     recovered_upper:      recovered_words[3][23:0],
     incoming_kind:        incoming_kind,
+    incoming_tag:         incoming_tag,
     incoming_time:        incoming_time,
-    incoming_upper:       incoming_upper
+    incoming_upper:       incoming_upper,
+    incoming_parity:      incoming_parity
   };
 
   // next state of one control copy, from its own vote
@@ -475,8 +496,18 @@ module sdram_capture
     logic [12:0]    target;
     logic [12:0]    after_descriptor;
     logic [12:0]    after_refresh;
+    logic           kind_ok;
+    logic           time_ok;
+    logic           upper_ok;
 
     a = now.action;
+
+    // parity of the fields taken from the oldest input register
+    kind_ok  = ^{shared.incoming_kind, shared.incoming_tag} == shared.incoming_parity[6];
+    time_ok  = {^shared.incoming_time[23:16], ^shared.incoming_time[15:8], ^shared.incoming_time[7:0]}
+               == shared.incoming_parity[5:3];
+    upper_ok = {^shared.incoming_upper[23:16], ^shared.incoming_upper[15:8], ^shared.incoming_upper[7:0]}
+               == shared.incoming_parity[2:0];
 
     timer_count   = now.timer - 14'(!now.timer_zero);
     settle_count  = (now.settle == 5'h1f) ? now.settle : now.settle + 5'd1;
@@ -601,8 +632,11 @@ module sdram_capture
     end
 
     // the first trigger record
+    // The position loads on any TRIGGER kind, but the flag is set only when
+    // the kind byte passes its parity, which keeps the check off the
+    // position's enable. A later TRIGGER then loads the position again.
     if (write_record && shared.incoming_kind == KIND_TRIGGER && !now.triggered) begin
-      n.triggered        = 1'b1;
+      n.triggered        = kind_ok;
       n.trigger_position = now.pointer;
     end else if (a.recover) begin
       n.triggered        = shared.recovered_triggered;
@@ -613,15 +647,29 @@ module sdram_capture
     end
 
     // times of the records, for the block TIMEBASE and the descriptor
+    // The times load as the kind says, and a failed parity is noted in a
+    // flag of its own, which keeps the checks off the wide enables. A record
+    // whose kind byte fails may have been a TIMEBASE or EPOCH, so it leaves
+    // the upper bits in doubt until the next good one.
     if (write_record) begin
       n.last_time = shared.incoming_time;
+      n.time_lost = !time_ok;
       if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
       if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
+      if (!kind_ok)
+        n.upper_lost = 1'b1;
+      else if (shared.incoming_kind == KIND_TIMEBASE)
+        n.upper_lost = !upper_ok;
+      else if (shared.incoming_kind == KIND_EPOCH)
+        n.upper_lost = 1'b0;
     end else if (a.recover) begin
       n.upper_time = shared.recovered_upper;
+      n.upper_lost = 1'b0;
     end else if (a.start) begin
       n.last_time  = 24'd0;
       n.upper_time = 24'd0;
+      n.upper_lost = 1'b0;
+      n.time_lost  = 1'b0;
     end
 
     // open rows: at the last column move to the row opened ahead

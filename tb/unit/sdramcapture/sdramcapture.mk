@@ -9,18 +9,21 @@ SDRAM_CAPTURE_FLAGS := --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wn
 
 # Planted faults, one for each check that the good run must pass:
 # a data bit of every record, a refresh interval of 10 us, starts accepted
-# in every state, and records taken without their parity check. Each is a
-# copy of sdram_capture.sv with one line changed. The reset without the
+# in every state, records taken without their parity check, and block
+# TIMEBASE words never marked. Each is a copy of sdram_capture.sv with one
+# line changed. The reset without the
 # handshake is a plusarg of the good build.
-SDRAM_CAPTURE_PLANTS := data refresh init_start parity
+SDRAM_CAPTURE_PLANTS := data refresh init_start parity block_mark
 SDRAM_CAPTURE_EDIT_data       := s/secded_encode(rec_data) ^/secded_encode({rec_data[63:1], !rec_data[0]}) ^/; s/rec_data\[55:0\]}/rec_data[55:1], !rec_data[0]}/
 SDRAM_CAPTURE_EDIT_refresh    := s/REFRESH_INTERVAL = 750/REFRESH_INTERVAL = 1000/
 SDRAM_CAPTURE_EDIT_init_start := s/acceptable = (wait_state && !a.start)/acceptable = (!a.start)/
 SDRAM_CAPTURE_EDIT_parity     := s/byte_parity64(rec_data) != rec_parity/rec_parity != rec_parity/
+SDRAM_CAPTURE_EDIT_block_mark := s/c.time_lost || c.upper_lost, c.last_time/c.time_lost \&\& !c.time_lost, c.last_time/
 SDRAM_CAPTURE_FAIL_data       := capture words
 SDRAM_CAPTURE_FAIL_refresh    := refresh interval
 SDRAM_CAPTURE_FAIL_init_start := start in INIT refused
 SDRAM_CAPTURE_FAIL_parity     := capture words
+SDRAM_CAPTURE_FAIL_block_mark := capture words
 
 TEST_TARGETS += test-sdramcapture
 
@@ -54,6 +57,7 @@ test-sdramcapture: $(SDRAM_CAPTURE_SIM)/good/tb $(addsuffix /tb,$(addprefix $(SD
 	    refresh) check="$(SDRAM_CAPTURE_FAIL_refresh)";; \
 	    init_start) check="$(SDRAM_CAPTURE_FAIL_init_start)";; \
 	    parity) check="$(SDRAM_CAPTURE_FAIL_parity)";; \
+	    block_mark) check="$(SDRAM_CAPTURE_FAIL_block_mark)";; \
 	  esac; \
 	  timeout 600 $(SDRAM_CAPTURE_SIM)/$$plant/tb > $(SDRAM_CAPTURE_SIM)/$$plant/run.log 2>&1; \
 	  if grep -qx "FAIL $$check" $(SDRAM_CAPTURE_SIM)/$$plant/run.log; then \

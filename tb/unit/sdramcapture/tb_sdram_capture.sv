@@ -205,6 +205,7 @@ module tb_sdram_capture;
 
   logic [63:0] sent [$];
   int          bad_parity_sent;
+  int          failed_byte [$];
 
   task automatic pulse_arm();
     @(negedge clk);
@@ -231,7 +232,8 @@ module tb_sdram_capture;
   // The ready comes from flip-flops, so a record offered at the falling edge
   // is taken at the next rising edge when the ready is high then.
   // With bad_parity set, every 97th record fails its parity and must be
-  // written marked.
+  // written marked. So do the last records ahead of the second and third
+  // block TIMEBASE, in a time byte, so that those two are written marked.
   task automatic send_records(input int count, input int trigger_at, input int gap_percent,
                               input bit bad_parity = 1'b0);
     int index;
@@ -247,15 +249,18 @@ module tb_sdram_capture;
           rec_valid  = 1'b1;
           rec_data   = make_record(sent.size(), index == trigger_at);
           rec_parity = byte_parity64(rec_data);
-          if (bad_parity && index % 97 == 13 && index != trigger_at) rec_parity[index % 8] ^= 1'b1;
+          if (bad_parity && (index % 97 == 13 || index == 1022 || index == 2045) && index != trigger_at)
+            rec_parity[index % 8] ^= 1'b1;
         end
       end
       if (rec_valid && rec_ready) begin
         if (rec_parity != byte_parity64(rec_data)) begin
           sent.push_back(rec_data | 64'h0100_0000_0000_0000);
+          failed_byte.push_back(index % 8);
           bad_parity_sent++;
         end else begin
           sent.push_back(rec_data);
+          failed_byte.push_back(-1);
         end
         index++;
         holding = 1'b0;
@@ -274,31 +279,44 @@ module tb_sdram_capture;
 
   // expected buffer from word 0 to the write pointer
   // Column 0 of every block holds the block TIMEBASE built from the last
-  // record written before it.
+  // record written before it. It is marked when that record's time failed
+  // its parity, or when the upper bits may be wrong: a record's kind byte
+  // failed, or a TIMEBASE's payload, and no good TIMEBASE or EPOCH came
+  // since.
   int          expected_trigger;
   logic [63:0] expected_words [$];
 
   function automatic void build_expected(input int words);
     logic [23:0] last_time;
     logic [23:0] upper_time;
+    bit          time_lost;
+    bit          upper_lost;
     int          next_record;
     expected_words.delete();
     expected_trigger = -1;
     last_time   = '0;
     upper_time  = '0;
+    time_lost   = 1'b0;
+    upper_lost  = 1'b0;
     next_record = 0;
     for (int word = 0; word < words; word++) begin
       if (word % 1024 == 0) begin
-        expected_words.push_back({KIND_TIMEBASE, 3'd0, 1'b0, last_time, 8'h80, upper_time});
+        expected_words.push_back({KIND_TIMEBASE, 3'd0, time_lost || upper_lost, last_time, 8'h80, upper_time});
       end else begin
         logic [63:0] record;
+        int          failed;
         record = sent[next_record];
+        failed = failed_byte[next_record];
         next_record++;
         expected_words.push_back(record);
         if (record[63:60] == KIND_TRIGGER && expected_trigger < 0) expected_trigger = word;
         last_time = record[55:32];
+        time_lost = failed >= 4 && failed <= 6;
         if (record[63:60] == KIND_TIMEBASE) upper_time = record[23:0];
         if (record[63:60] == KIND_EPOCH)    upper_time = '0;
+        if (failed == 7)                         upper_lost = 1'b1;
+        else if (record[63:60] == KIND_TIMEBASE) upper_lost = failed >= 0 && failed <= 2;
+        else if (record[63:60] == KIND_EPOCH)    upper_lost = 1'b0;
       end
     end
   endfunction
@@ -306,8 +324,11 @@ module tb_sdram_capture;
   // read the buffer back from the devices and compare it
   function automatic int compare_buffer(input string point, input int words);
     int mismatches;
-    mismatches = 0;
+    int marked_blocks;
+    mismatches    = 0;
+    marked_blocks = 0;
     build_expected(words);
+    for (int word = 0; word < words; word += 1024) marked_blocks += int'(expected_words[word][56]);
     for (int word = 0; word < words; word++) begin
       bit          present;
       logic [71:0] value;
@@ -319,7 +340,8 @@ module tb_sdram_capture;
                    expected_words[word]);
       end
     end
-    $display("  %s: %0d words compared, %0d mismatching", point, words, mismatches);
+    $display("  %s: %0d words compared, %0d mismatching, %0d block TIMEBASE words marked", point, words,
+             mismatches, marked_blocks);
     return mismatches;
   endfunction
 
@@ -395,6 +417,7 @@ module tb_sdram_capture;
     // a second capture, reset in mid-burst with a row open
     $display("  second capture with an sdram reset in a burst");
     sent.delete();
+    failed_byte.delete();
     pulse_arm();
     wait_state(S_RUN, 200, reached);
     verdict("start in HELD accepted", reached && accepted_count == 2);
