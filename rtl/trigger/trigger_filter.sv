@@ -454,6 +454,14 @@ module trigger_filter
   logic   held_failed;
   assign held_failed = held_bad != '0 || held_recheck != '0;
 
+  // The upper bits held behind the queue serve only the bound compare, so
+  // they take a TIMEBASE on the failures noted before, and this cycle's
+  // check stays off their path.
+  logic held_timebase;
+  logic held_epoch;
+  assign held_timebase = held.kind == KIND_TIMEBASE && held_bad == '0;
+  assign held_epoch    = held.kind == KIND_EPOCH && held_bad == '0;
+
   always_comb begin
     held_flags             = '0;
     held_flags.above_bound = held_above;
@@ -469,20 +477,27 @@ module trigger_filter
   end
 
   // ---------------------------------------------------------------- control
+  // tests of the two counts that a reload can take
+  // They sit in a kept instance, so that synthesis finishes the compares
+  // before it meets the votes. Merged into the control, they had the vote
+  // of the reload flag at the bottom of a five-level tree.
   logic count_zero;
   logic count_one;
+  logic count_two;
   logic pretrigger_zero;
-  assign count_zero      = post_trigger_count == 32'd0;
-  assign count_one       = post_trigger_count == 32'd1;
-  assign pretrigger_zero = pretrigger_count == 32'd0;
-
-  // tests of the two counts that a reload can take
   logic pretrigger_one;
   logic pretrigger_two;
-  logic count_two;
-  assign pretrigger_one = pretrigger_count == 32'd1;
-  assign pretrigger_two = pretrigger_count == 32'd2;
-  assign count_two      = post_trigger_count == 32'd2;
+
+  trigger_count_tests count_tests (
+    .post_trigger_count (post_trigger_count),
+    .pretrigger_count   (pretrigger_count),
+    .count_zero         (count_zero),
+    .count_one          (count_one),
+    .count_two          (count_two),
+    .pretrigger_zero    (pretrigger_zero),
+    .pretrigger_one     (pretrigger_one),
+    .pretrigger_two     (pretrigger_two)
+  );
 
   typedef enum logic [1:0] {
     SEND_RECORD,
@@ -632,8 +647,8 @@ module trigger_filter
     // two error flags, because it enables every bit of the compare register
     s.load = !c.replay && (!c.compare_valid || ((c.compare_fresh ? !table_bad && !select_bad : c.compare_ok)
                                                 && !(c.decide_valid && c.queue_valid)));
-    if (s.move && held_flags.timebase)   n.tail_upper = held.payload[23:0];
-    else if (s.move && held_flags.epoch) n.tail_upper = 24'd0;
+    if (s.move && held_timebase)   n.tail_upper = held.payload[23:0];
+    else if (s.move && held_epoch) n.tail_upper = 24'd0;
     if (s.take || !c.decide_valid) begin
       s.shift        = c.queue_valid;
       s.fill_decide  = !c.queue_valid && s.move;

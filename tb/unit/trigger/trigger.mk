@@ -2,7 +2,8 @@
 
 TRIGGER_RTL    := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_field.sv \
                   rtl/common/skid_buffer.sv rtl/trigger/trigger_counters.sv \
-                  rtl/trigger/trigger_match_table.sv rtl/trigger/trigger_filter.sv
+                  rtl/trigger/trigger_match_table.sv rtl/trigger/trigger_count_tests.sv \
+                  rtl/trigger/trigger_filter.sv
 TRIGGER_SIM    := $(BUILD)/trigger/sim
 TRIGGER_TIMING := $(BUILD)/trigger/timing
 TRIGGER_SEEDS  ?= 1 2 3 4
