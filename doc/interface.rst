@@ -1663,10 +1663,11 @@ period of skew among the bits of a Gray-coded pointer or counter.
      - 13.3 ns
    * - Capture done
      - decode, sdram
-     - level through a two-flop synchronizer, raised only after the last
-       record has left the trigger unit's output stage. The capture unit
-       holds once it sees the level and the record FIFO has stayed empty for
-       16 sdram cycles, which covers the FIFO's crossing delay
+     - level from a decode register through a two-flop synchronizer,
+       raised a cycle after the last record has left the trigger unit's
+       output stage. The capture unit holds once it sees the level and the
+       record FIFO has stayed empty for 16 sdram cycles, which covers the
+       FIFO's crossing delay
      - 10 ns
    * - Vote and ECC event counters
      - each domain, bus

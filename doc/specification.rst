@@ -1884,14 +1884,32 @@ flip-flop per control copy. The control copies decide on the record in the
 decision register, and the output skid buffer hands the written words on.
 With nothing held, the unit passes one record per cycle.
 
-The record's byte parity goes with it through every register of the unit.
-The compare register checks the record again in every cycle that it waits,
-and a failure there marks the record like a failure at the input. The
-decision and queue registers hold the parity as it came, and the unit
+The record's byte parity goes with it through every register of the unit,
+and an upset of any of them marks the record. The compare register checks
+the record again in every cycle that it holds it, the cycle in which the
+record moves on included, and keeps every failure. A record that fails
+there is treated like one that failed at the input (see `Parity failure at
+the input`_): it is written marked, is never dropped by the filter, and
+neither updates the upper timestamp bits nor counts as an EPOCH. Its match
+is undecided when byte 7 or one of bytes 0 to 3 failed before the cycle in
+which it moves on. A failure first seen in that cycle leaves the match
+decided, because the compares were made before it, and it does not reach
+the copy of the upper bits that the bound compare of the compare register
+uses.
+
+The decision and queue registers hold the parity as it came, and the unit
 changes it only for the bits that it replaces in a written word (the mark,
-or the kind and payload of its own TIMEBASE), so an upset of either register
-fails the record FIFO's check. A record that failed a check leaves with the
-parity of its bits as held, since it is marked anyway.
+or the kind and payload of its own TIMEBASE). An upset of either register
+therefore fails the record FIFO's check, and the record FIFO marks the
+record. The output skid buffer carries the parity as it came. A record that
+failed a check leaves with the parity of its bits as held, since it is
+marked anyway.
+
+The upper timestamp bits are control state taken from the decision
+register. When the unit takes them from a TIMEBASE, it checks the parity of
+payload bytes 0 to 2 in that cycle. On a failure it keeps the bits it had,
+and every TIMEBASE of its own is written marked until a TIMEBASE passes the
+check or an EPOCH is taken.
 
 A record stays in the compare register and is compared again, a cycle each
 time, while the table showed an error in the cycle of its compares or the
@@ -2043,7 +2061,7 @@ a write whose address fails the check is dropped rather than sent to another
 word.
 
 The held record is then compared again, so a single-bit upset in the table
-never changes a decision. The hold lasts about 8 cycles per corrected word. A
+never changes a decision. The hold lasts about 9 cycles per corrected word. A
 word with an uncorrectable error is taken out: its entry matches nothing,
 the word is shown in MATCH_TABLE_STATUS, and the stream is not held for it.
 A write to the word brings the entry back.
@@ -2081,6 +2099,9 @@ Post-trigger count
 After the trigger the unit is WAITING until the post-trigger count starts, then
 COUNTING while it forwards POST_COUNT more records, then DONE. In DONE it
 forwards nothing and tells the capture unit, which holds the capture. The
+DONE level is raised once the last word has left the output skid buffer,
+and it leaves the unit from a register, one decode cycle later, so that no
+logic lies ahead of its synchronizer in ``sdram_clk``. The
 count covers the words that the filter passes on. The TRIGGER record and the
 capture unit's block TIMEBASE records are not counted. With a POST_COUNT of 0
 the capture is held as soon as the count starts, and the word that would have
@@ -2258,13 +2279,51 @@ encodes the record with its mark set when the check fails. The check bits
 are encoded from the record as it came and then changed by the mark's
 column, so the check runs beside the encoder. An upset of the record FIFO's
 output register therefore reaches the buffer as a marked record. The unit
-keeps the encoded record in one of two input registers, used in turn. Its ready is low only while both hold a
+keeps the encoded record in one of two input registers, used in turn, with
+the record's byte parity beside it. Only the change of the mark is folded
+into that parity, so a byte that failed on arrival fails again when the
+control reads it. Its ready is low only while both registers hold a
 record, and the data word of a write is selected from registers only (the
 oldest input register, the block TIMEBASE or a descriptor word). The word
 passes the command stage before the output register. A record therefore
 reaches the data pins at the earliest 10 cycles after the read side first
 reads it. The capture unit still takes one record per cycle while a row is
 open.
+
+The input registers map to distributed RAM. A record word there carries
+its SECDED check bits from the encoder, so an upset of a stored bit is
+corrected when the buffer is read. The control copies take the fields they
+need from the oldest input register through one multiplexer, each copy
+through its own input instance, and each copy checks those fields against
+the parity kept with them as it writes the record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Field
+     - Bytes
+     - On a failure
+   * - kind
+     - 7
+     - a TRIGGER record sets no trigger position (the position is shown
+       not valid, and the next TRIGGER record sets it). The upper bits are
+       in doubt until a TIMEBASE passes both checks or an EPOCH passes
+       its kind check
+   * - time
+     - 4 to 6
+     - the time is in doubt until a record whose time passes is written
+   * - upper
+     - 0 to 2
+     - of a TIMEBASE only: the upper bits are in doubt, as for the kind
+
+The fields are taken as they are held, also when they fail, and the parity
+of the kept bytes passes the shared multiplexer with them, so an upset of a
+stored bit or a fault of the multiplexer fails the check. A block TIMEBASE
+is written marked while its time or its upper bits are in doubt. A capture
+start clears both doubts, and a restored descriptor the doubt about the
+upper bits. The fields of a record that failed its check on arrival fail
+here too, so a block TIMEBASE that follows such a record can be marked.
 
 Commands
 --------
