@@ -435,15 +435,25 @@ module trigger_filter
   logic [48:0] decided_upper_borrow;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign held_own_borrow      = {1'b0, current.bound} - {1'b0, held.payload[23:0], held.time_low};
-  assign held_upper_borrow    = {1'b0, current.bound} - {1'b0, current.tail_upper, held.time_low};
-  assign decided_own_borrow   = {1'b0, current.bound} - {1'b0, decided.payload[23:0], decided.time_low};
-  assign decided_upper_borrow = {1'b0, current.bound} - {1'b0, current.upper, decided.time_low};
+  // The two records take the bound from the votes of copies 1 and 2, which
+  // hold the same value, so that copy 0's voters do not drive all four
+  // chains and the datapath besides.
+  /* verilator lint_off UNUSEDSIGNAL */
+  ctrl_t held_view;
+  ctrl_t decided_view;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign held_view    = copy_voted[1];
+  assign decided_view = copy_voted[2];
 
-  assign held_above    = current.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
-                                                                             : held_upper_borrow[48]);
-  assign decided_above = current.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
-                                                                                : decided_upper_borrow[48]);
+  assign held_own_borrow      = {1'b0, held_view.bound} - {1'b0, held.payload[23:0], held.time_low};
+  assign held_upper_borrow    = {1'b0, held_view.bound} - {1'b0, held_view.tail_upper, held.time_low};
+  assign decided_own_borrow   = {1'b0, decided_view.bound} - {1'b0, decided.payload[23:0], decided.time_low};
+  assign decided_upper_borrow = {1'b0, decided_view.bound} - {1'b0, decided_view.upper, decided.time_low};
+
+  assign held_above    = held_view.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
+                                                                               : held_upper_borrow[48]);
+  assign decided_above = decided_view.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
+                                                                                     : decided_upper_borrow[48]);
 
   // flags shared by the copies
   // The mark takes this cycle's check of the compare register as well as the
@@ -912,13 +922,28 @@ module trigger_filter
     last_key_parity = '0;
   end
 
-  always_ff @(posedge clk) begin
-    if ((start && !keep_key) || (step.take && decide_flags[0].epoch)) begin
-      last_key        <= '0;
-      last_key_parity <= '0;
-    end else if (step.take && decide_flags[0].keyed) begin
-      last_key        <= {decided.core, decided.time_low};
-      last_key_parity <= {decide_parity[7] ^ ^decided.kind ^ decided.mark, decide_parity[6:4]};
+  logic [26:0] key_next;
+  logic [3:0]  key_parity_next;
+  assign key_next        = {decided.core, decided.time_low};
+  assign key_parity_next = {decide_parity[7] ^ ^decided.kind ^ decided.mark, decide_parity[6:4]};
+
+  // Copy 0's step loads the core and the top time byte, copies 1 and 2 one
+  // time byte each, which splits the enable into three nets. A byte that
+  // loaded apart from the others keeps its own parity and fails the check.
+  for (genvar k = 0; k < 3; k++) begin : gen_key
+    localparam int LOW         = (k == 0) ? 16 : (k == 1) ? 8 : 0;
+    localparam int HIGH        = (k == 0) ? 26 : (k == 1) ? 15 : 7;
+    localparam int PARITY_LOW  = (k == 0) ? 2 : (k == 1) ? 1 : 0;
+    localparam int PARITY_HIGH = (k == 0) ? 3 : (k == 1) ? 1 : 0;
+
+    always_ff @(posedge clk) begin
+      if ((start && !keep_key) || (copy_step[k].take && decide_flags[k].epoch)) begin
+        last_key[HIGH:LOW]                      <= '0;
+        last_key_parity[PARITY_HIGH:PARITY_LOW] <= '0;
+      end else if (copy_step[k].take && decide_flags[k].keyed) begin
+        last_key[HIGH:LOW]                      <= key_next[HIGH:LOW];
+        last_key_parity[PARITY_HIGH:PARITY_LOW] <= key_parity_next[PARITY_HIGH:PARITY_LOW];
+      end
     end
   end
 
