@@ -319,6 +319,8 @@ module trigger_filter
     logic        bound_none;
     logic [47:0] bound;
     logic [31:0] remaining;
+    logic        remaining_one; // remaining is 1
+    logic        remaining_two; // remaining is 2
     logic        reload;        // remaining takes its count in this cycle
     logic        reload_pretrigger;
     logic        counted;       // a word was counted and is not yet taken off remaining
@@ -494,9 +496,11 @@ module trigger_filter
   logic count_zero;
   logic count_one;
   logic count_two;
+  logic count_three;
   logic pretrigger_zero;
   logic pretrigger_one;
   logic pretrigger_two;
+  logic pretrigger_three;
 
   trigger_count_tests count_tests (
     .post_trigger_count (post_trigger_count),
@@ -504,9 +508,11 @@ module trigger_filter
     .count_zero         (count_zero),
     .count_one          (count_one),
     .count_two          (count_two),
+    .count_three        (count_three),
     .pretrigger_zero    (pretrigger_zero),
     .pretrigger_one     (pretrigger_one),
-    .pretrigger_two     (pretrigger_two)
+    .pretrigger_two     (pretrigger_two),
+    .pretrigger_three   (pretrigger_three)
   );
 
   typedef enum logic [1:0] {
@@ -563,14 +569,21 @@ module trigger_filter
     // later, below the decrement. The decision then drives one flag instead
     // of 32 selects, and the load and the decrement run from votes alone.
     // Every load in the cycle of a start takes the pretrigger count, every
-    // other load the post-trigger count.
+    // other load the post-trigger count. The tests for 1 and 2 are held as
+    // flags beside the count, so that only the flag for 2 waits for a
+    // compare of the count.
     if (c.reload) begin
-      n.remaining = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
-      last_one    = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
-                                        : (c.counted ? count_two : count_one);
+      n.remaining     = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
+      last_one        = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
+                                            : (c.counted ? count_two : count_one);
+      n.remaining_one = last_one;
+      n.remaining_two = c.reload_pretrigger ? (c.counted ? pretrigger_three : pretrigger_two)
+                                            : (c.counted ? count_three : count_two);
     end else begin
-      n.remaining = c.remaining - {31'd0, c.counted};
-      last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+      n.remaining     = c.remaining - {31'd0, c.counted};
+      last_one        = c.counted ? c.remaining_two : c.remaining_one;
+      n.remaining_one = last_one;
+      n.remaining_two = c.counted ? c.remaining == 32'd3 : c.remaining_two;
     end
     n.counted           = 1'b0;
     n.reload            = 1'b0;
@@ -1018,6 +1031,12 @@ module trigger_filter
         && step.send != (!choose_inserted ? (choose_timebase ? SEND_TIMEBASE : SEND_RECORD)
                                           : (current.insert ? SEND_TRIGGER : SEND_UNDECIDED)))
       $error("trigger_filter: written word chosen apart from the step's choice");
+
+  always @(posedge clk)
+    if (!rst && (current.remaining_one != (current.remaining == 32'd1)
+                 || current.remaining_two != (current.remaining == 32'd2)))
+      $error("trigger_filter: count flags %0d%0d apart from the count %0d", current.remaining_two,
+             current.remaining_one, current.remaining);
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
