@@ -752,16 +752,22 @@ module trigger_filter
     end
 
     // take W, then compare the held decision against it a cycle later
+    // The bound loads in every cycle of the wait for a value that passes its
+    // check, so that the check stays out of the bound's 48 enables. Nothing
+    // decides on the bound while the note waits, and every record that was
+    // compared against it meanwhile is compared again.
     if (c.noting) begin
       if (c.note_delay != 2'd0) begin
         n.note_delay = c.note_delay - 2'd1;
-      end else if (w_ok) begin
-        n.noting       = 1'b0;
-        n.bound        = tree_top.value;
-        n.bound_none   = !tree_top.shown;
-        n.recheck      = n.decide_valid;
-        n.queue_stale  = n.queue_valid;
-        n.recheck_wait = 1'b1;
+      end else begin
+        n.bound      = tree_top.value;
+        n.bound_none = !tree_top.shown;
+        if (w_ok) begin
+          n.noting       = 1'b0;
+          n.recheck      = n.decide_valid;
+          n.queue_stale  = n.queue_valid;
+          n.recheck_wait = 1'b1;
+        end
       end
     end
 
