@@ -2141,7 +2141,9 @@ gives the value of a cycle 4 cycles later, and the unit holds its decision
 register until then, so the first record after the TRIGGER record is
 compared against :math:`W` of the assertion cycle. A watermark or a result
 that fails its check delays the note to the next cycle whose values pass.
-:math:`W` is shown in WAIT_KEY.
+:math:`W` is shown in WAIT_KEY. While a note is delayed, WAIT_KEY shows the
+tree's value of each cycle, and it settles on :math:`W` when the note is
+taken.
 
 For a host command and an address match the count starts at once, with the
 first word after the TRIGGER record.

@@ -588,6 +588,13 @@ module trigger_filter
     n.counted           = 1'b0;
     n.reload            = 1'b0;
 
+    // A reload takes the pretrigger count exactly when it comes from a
+    // start, and the flag is read only with a reload, so it follows the
+    // start and stays off the decision's path. It is held in IDLE, where only
+    // a start reloads, because a plain copy of the start would be one LUT
+    // feeding all three copies.
+    n.reload_pretrigger = start || (c.reload_pretrigger && c.state[IDLE]);
+
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
     matched  = f.fires_match && !f.undecided;
@@ -704,7 +711,6 @@ module trigger_filter
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
       n.reload    = 1'b1;
-      n.reload_pretrigger = 1'b0;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -738,7 +744,6 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
-        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -777,7 +782,6 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
-        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -787,7 +791,6 @@ module trigger_filter
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
       n.reload    = 1'b1;
-      n.reload_pretrigger = 1'b1;
       n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
