@@ -1885,17 +1885,19 @@ decision register, and the output skid buffer hands the written words on.
 With nothing held, the unit passes one record per cycle.
 
 The record's byte parity goes with it through every register of the unit,
-and an upset of any of them marks the record. The compare register checks
-the record again in every cycle that it holds it, the cycle in which the
-record moves on included, and keeps every failure. A record that fails
-there is treated like one that failed at the input (see `Parity failure at
-the input`_): it is written marked, is never dropped by the filter, and
-neither updates the upper timestamp bits nor counts as an EPOCH. Its match
-is undecided when byte 7 or one of bytes 0 to 3 failed before the cycle in
-which it moves on. A failure first seen in that cycle leaves the match
-decided, because the compares were made before it, and it does not reach
-the copy of the upper bits that the bound compare of the compare register
-uses.
+and an upset of any of them marks the record. As a record enters the
+compare register, each control copy notes its filter decision, kind, core
+and ranges in flags of its own, and the control takes them from there, so
+an upset of the record bits in the compare register changes none of them.
+The compare register checks the record again in every cycle that it holds
+it and keeps every failure. A record that fails there before the cycle in
+which it moves on is treated like one that failed at the input (see
+`Parity failure at the input`_): it is written marked, is never dropped by
+the filter, and neither updates the upper timestamp bits nor counts as an
+EPOCH, and a failure in byte 7 or bytes 0 to 3 makes its match undecided. A
+failure first seen in the cycle in which the record moves on leaves its
+flags and its match as they were. The record moves on with its parity as
+held, so the record FIFO's check marks it, unless its filter drops it.
 
 The decision and queue registers hold the parity as it came, and the unit
 changes it only for the bits that it replaces in a written word (the mark,

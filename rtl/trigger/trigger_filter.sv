@@ -458,34 +458,45 @@ module trigger_filter
                                                                                      : decided_upper_borrow[48]);
 
   // flags shared by the copies
-  // The mark takes this cycle's check of the compare register as well as the
-  // failures noted before, so that an upset in the cycle before the record
-  // moves on neither drops it through its filter bit nor lets it pass as a
-  // TIMEBASE or EPOCH. The match results were made before such an upset.
   flags_t held_flags;
-  logic   held_failed;
-  assign held_failed = held_bad != '0 || held_recheck != '0;
-
-  // The upper bits held behind the queue serve only the bound compare, so
-  // they take a TIMEBASE on the failures noted before, and this cycle's
-  // check stays off their path.
-  logic held_timebase;
-  logic held_epoch;
-  assign held_timebase = held.kind == KIND_TIMEBASE && held_bad == '0;
-  assign held_epoch    = held.kind == KIND_EPOCH && held_bad == '0;
 
   always_comb begin
     held_flags             = '0;
     held_flags.above_bound = held_above;
     held_flags.undecided   = held_bad[7] || held_bad[3:0] != '0;
-    held_flags.marked      = held_failed;
-    held_flags.filtered    = held_filtered;
-    held_flags.timebase    = held.kind == KIND_TIMEBASE && !held_failed;
-    held_flags.epoch       = held.kind == KIND_EPOCH && !held_failed;
-    held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
-                          || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
-    held_flags.core        = held.core;
-    held_flags.ranges      = held_ranges;
+    held_flags.marked      = held_bad != '0;
+  end
+
+  // fields of the record as it entered the compare register
+  // Each copy keeps the filter decision, kind, core and ranges in flags of
+  // its own, loaded with the record, so an upset of the record bits in the
+  // compare register reaches none of them. Such an upset in the cycle that
+  // the record moves on is then left to the parity that travels with it.
+  typedef struct packed {
+    logic                  filtered;
+    logic                  timebase;
+    logic                  epoch;
+    logic                  keyed;
+    logic [2:0]            core;
+    logic [NUM_RANGES-1:0] ranges;
+  } entry_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t entering;
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_t  entering_flags;
+  entry_t  held_entry [3];
+
+  assign entering = record_t'(head_word[63:0]);
+
+  always_comb begin
+    entering_flags.filtered = head_word[64];
+    entering_flags.timebase = entering.kind == KIND_TIMEBASE;
+    entering_flags.epoch    = entering.kind == KIND_EPOCH;
+    entering_flags.keyed    = entering.kind == KIND_ADDRESS || entering.kind == KIND_SYNC
+                           || entering.kind == KIND_GAP || entering.kind == KIND_OPEN_GAP;
+    entering_flags.core     = entering.core;
+    entering_flags.ranges   = head_word[HEAD_BITS-1:65];
   end
 
   // ---------------------------------------------------------------- control
@@ -541,9 +552,9 @@ module trigger_filter
 
   // one cycle of the control state
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic step_t advance(input ctrl_t c, input flags_t f, input logic recheck_result,
-                                    input logic table_bad, input logic select_bad,
-                                    input logic [NUM_CORES-1:0] moved);
+  function automatic step_t advance(input ctrl_t c, input flags_t f, input flags_t m,
+                                    input logic recheck_result, input logic table_bad,
+                                    input logic select_bad, input logic [NUM_CORES-1:0] moved);
     step_t s;
     ctrl_t n;
     logic  held_back;
@@ -677,8 +688,8 @@ module trigger_filter
     // two error flags, because it enables every bit of the compare register
     s.load = !c.replay && (!c.compare_valid || ((c.compare_fresh ? !table_bad && !select_bad : c.compare_ok)
                                                 && !(c.decide_valid && c.queue_valid)));
-    if (s.move && held_timebase)   n.tail_upper = held.payload[23:0];
-    else if (s.move && held_epoch) n.tail_upper = 24'd0;
+    if (s.move && m.timebase)   n.tail_upper = held.payload[23:0];
+    else if (s.move && m.epoch) n.tail_upper = 24'd0;
     if (s.take || !c.decide_valid) begin
       s.shift        = c.queue_valid;
       s.fill_decide  = !c.queue_valid && s.move;
@@ -827,8 +838,8 @@ module trigger_filter
   end
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    always_comb copy_step[k] = advance(copy_voted[k], decide_flags[k], recheck_above[k], table_in_error[k],
-                                       select_bad_q[k], moved_q[k]);
+    always_comb copy_step[k] = advance(copy_voted[k], decide_flags[k], moving_flags[k], recheck_above[k],
+                                       table_in_error[k], select_bad_q[k], moved_q[k]);
     assign copy_next[k] = copy_step[k].next;
 
     // the compare source against this copy's vote
@@ -844,16 +855,24 @@ module trigger_filter
                                      & held_partial[k].below_high) != '0;
       moving_flags[k].hits        = held_partial[k].qualified & held_partial[k].above_low
                                   & held_partial[k].below_high;
+      moving_flags[k].filtered    = held_entry[k].filtered;
+      moving_flags[k].timebase    = held_entry[k].timebase && held_bad == '0;
+      moving_flags[k].epoch       = held_entry[k].epoch && held_bad == '0;
+      moving_flags[k].keyed       = held_entry[k].keyed;
+      moving_flags[k].core        = held_entry[k].core;
+      moving_flags[k].ranges      = held_entry[k].ranges;
     end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         held_partial[k]  <= '0;
+        held_entry[k]    <= '0;
         decide_flags[k]  <= '0;
         queue_flags[k]   <= '0;
         recheck_above[k] <= 1'b0;
       end else begin
         if (copy_step[k].load || copy_voted[k].replay) held_partial[k] <= partial;
+        if (copy_step[k].load) held_entry[k] <= entering_flags;
         if (copy_step[k].take || !copy_voted[k].decide_valid)
           decide_flags[k] <= copy_voted[k].queue_valid ? queue_flags[k] : moving_flags[k];
         if (!copy_voted[k].queue_valid) queue_flags[k] <= moving_flags[k];
