@@ -145,9 +145,20 @@ module trigger_counters
     end
   end
 
+  // encode each half of the sum on its own and take the saturated half's
+  // check bits as a constant, so that the XOR trees follow the carry chains
+  // at once
+  localparam logic [7:0] LOW_ONES  = secded_encode({32'd0, 32'hFFFF_FFFF});
+  localparam logic [7:0] HIGH_ONES = secded_encode({32'hFFFF_FFFF, 32'd0});
+
+  logic [7:0] low_check;
+  logic [7:0] high_check;
+  assign low_check  = sum[0][32] ? LOW_ONES  : secded_encode({32'd0, sum[0][31:0]});
+  assign high_check = sum[1][32] ? HIGH_ONES : secded_encode({sum[1][31:0], 32'd0});
+
   always_ff @(posedge clk) begin
     total_q       <= total;
-    total_check_q <= secded_encode(total);
+    total_check_q <= low_check ^ high_check;
     read_q        <= raw_q;
     syndrome_q    <= secded_syndrome(raw_q);
   end

@@ -159,9 +159,20 @@ module trigger_match_table
   end
 
   // writes this cycle
+  // The repair's write is noted a cycle ahead, from copy 0's next state and
+  // the word as checked, so that only the phase and a host write to the
+  // same word are tested as the store is chosen.
   logic repair_writes;
+  logic repair_ready;
   logic scrub_writes;
-  assign repair_writes = current.phase == REPAIR_WRITE && !fixed_bad && !fixed_misread && !current.dirty
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) repair_ready <= 1'b0;
+    else     repair_ready <= current.phase == REPAIR_FIX && correction[65:64] != ECC_UNCORRECTABLE
+                             && !checked_misread && !copy_next[0].dirty;
+  end
+
+  assign repair_writes = current.phase == REPAIR_WRITE && repair_ready
                       && !(write && write_address == current.address);
   assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
 
