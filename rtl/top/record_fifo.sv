@@ -217,7 +217,23 @@ module record_fifo
   // The record's parity is that of the word as read, with the byte of a
   // corrected bit and the byte of the mark changed, so the capture unit's
   // check covers the output register.
+  // status of a syndrome, with the one-hot test written out
+  // Synthesis builds the package's bit count as an adder, which put a carry
+  // chain between the syndrome register and the status.
+  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
+    logic hit;
+    hit = 1'b0;
+    for (int b = 0; b < 8; b++) hit = hit | (syndrome == 8'(1 << b));
+    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
+    if (syndrome == 8'h00) return ECC_OK;
+    if (hit)               return ECC_CORRECTED;
+    return ECC_UNCORRECTABLE;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] decoded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  status;
   logic        damaged;
   logic        unmarked_loss;
   logic [7:0]  flipped;
@@ -227,8 +243,9 @@ module record_fifo
   logic        damaged_q;
 
   assign decoded       = secded_correct(check_data, check_syndrome);
+  assign status        = syndrome_status(check_syndrome);
   assign damaged       = byte_parity64(check_data) != check_parity || ^check_syndrome != check_overall;
-  assign unmarked_loss = decoded[65:64] == ECC_UNCORRECTABLE && !check_data[56];
+  assign unmarked_loss = status == ECC_UNCORRECTABLE && !check_data[56];
 
   always_comb
     for (int b = 0; b < 8; b++) begin
@@ -238,9 +255,9 @@ module record_fifo
 
   always_ff @(posedge rd_clk) begin
     if (output_open) begin
-      record_q  <= {decoded[63:57], decoded[56] | (decoded[65:64] == ECC_UNCORRECTABLE), decoded[55:0]};
+      record_q  <= {decoded[63:57], decoded[56] | (status == ECC_UNCORRECTABLE), decoded[55:0]};
       parity_q  <= check_parity ^ flipped ^ {unmarked_loss, 7'd0};
-      status_q  <= decoded[65:64];
+      status_q  <= status;
       damaged_q <= damaged;
     end
   end

@@ -170,7 +170,29 @@ module trigger_counters
   // adds them, and re-encodes an uncorrectable word, which is counted once.
   // The choice needs only a nonzero syndrome, and the outcome is classified
   // beside it for the counts.
+  // status of a syndrome, with the one-hot test written out
+  // Synthesis builds the package's bit count as an adder, which put a carry
+  // chain between the syndrome register and the status.
+  function automatic logic single_bit(input logic [7:0] syndrome);
+    logic single;
+    single = 1'b0;
+    for (int b = 0; b < 8; b++) single = single | (syndrome == 8'(1 << b));
+    return single;
+  endfunction
+
+  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
+    logic hit;
+    hit = single_bit(syndrome);
+    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
+    if (syndrome == 8'h00) return ECC_OK;
+    if (hit)               return ECC_CORRECTED;
+    return ECC_UNCORRECTABLE;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] correction;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  status;
   logic        flagged;
   logic        misadded;
   logic        keeping;
@@ -179,10 +201,11 @@ module trigger_counters
   logic [71:0] fixed_word;
 
   assign correction = secded_correct(read_q[63:0], syndrome_q);
+  assign status     = syndrome_status(syndrome_q);
   assign flagged    = syndrome_q != 8'h00;
   assign misadded   = addend_chosen_q != current.chosen;
   assign keeping    = misadded || (flagged && !current.choose_zero && !current.choose_accept);
-  assign fixed_word = {read_q[71:64] ^ (($countones(syndrome_q) == 1) ? syndrome_q : 8'h00), correction[63:0]};
+  assign fixed_word = {read_q[71:64] ^ (single_bit(syndrome_q) ? syndrome_q : 8'h00), correction[63:0]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                 write_q <= '0;
@@ -196,8 +219,8 @@ module trigger_counters
       fixable_q <= 1'b0;
       broken_q  <= 1'b0;
     end else begin
-      fixable_q <= !current.choose_zero && !current.choose_accept && correction[65:64] == ECC_CORRECTED;
-      broken_q  <= !current.choose_zero && !current.choose_accept && correction[65:64] == ECC_UNCORRECTABLE;
+      fixable_q <= !current.choose_zero && !current.choose_accept && status == ECC_CORRECTED;
+      broken_q  <= !current.choose_zero && !current.choose_accept && status == ECC_UNCORRECTABLE;
     end
   end
 

@@ -141,7 +141,29 @@ module trigger_match_table
   // take the syndrome, then correct the data bits or the check bits it names
   logic [71:0] checked_word;
   logic [7:0]  checked_syndrome;
+  // status of a syndrome, with the one-hot test written out
+  // Synthesis builds the package's bit count as an adder, which put a carry
+  // chain between the syndrome register and the status.
+  function automatic logic single_bit(input logic [7:0] syndrome);
+    logic single;
+    single = 1'b0;
+    for (int b = 0; b < 8; b++) single = single | (syndrome == 8'(1 << b));
+    return single;
+  endfunction
+
+  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
+    logic hit;
+    hit = single_bit(syndrome);
+    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
+    if (syndrome == 8'h00) return ECC_OK;
+    if (hit)               return ECC_CORRECTED;
+    return ECC_UNCORRECTABLE;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] correction;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  status;
 
   always_ff @(posedge clk) begin
     checked_word     <= read_word;
@@ -150,11 +172,12 @@ module trigger_match_table
   end
 
   assign correction = secded_correct(checked_word[63:0], checked_syndrome);
+  assign status     = syndrome_status(checked_syndrome);
 
   always_ff @(posedge clk) begin
-    fixed_word <= {checked_word[71:64] ^ (($countones(checked_syndrome) == 1) ? checked_syndrome : 8'h00),
+    fixed_word <= {checked_word[71:64] ^ (single_bit(checked_syndrome) ? checked_syndrome : 8'h00),
                    correction[63:0]};
-    fixed_bad  <= correction[65:64] == ECC_UNCORRECTABLE;
+    fixed_bad  <= status == ECC_UNCORRECTABLE;
     fixed_misread <= checked_misread;
   end
 
@@ -168,7 +191,7 @@ module trigger_match_table
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) repair_ready <= 1'b0;
-    else     repair_ready <= current.phase == REPAIR_FIX && correction[65:64] != ECC_UNCORRECTABLE
+    else     repair_ready <= current.phase == REPAIR_FIX && status != ECC_UNCORRECTABLE
                              && !checked_misread && !copy_next[0].dirty;
   end
 
