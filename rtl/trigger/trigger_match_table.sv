@@ -183,9 +183,10 @@ module trigger_match_table
 
   // writes this cycle
   // The repair's write is noted a cycle ahead, from copy 0's next state and
-  // the word as checked, so that only the phase and a host write to the
-  // same word are tested as the store is chosen.
-  logic repair_writes;
+  // the word as checked. The store takes a host write first, so a host
+  // write to the word being repaired needs no test of its own, and the
+  // address compare stays out of the store's 77 enables.
+  logic repair_due;
   logic repair_ready;
   logic scrub_writes;
 
@@ -195,9 +196,8 @@ module trigger_match_table
                              && !checked_misread && !copy_next[0].dirty;
   end
 
-  assign repair_writes = current.phase == REPAIR_WRITE && repair_ready
-                      && !(write && write_address == current.address);
-  assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
+  assign repair_due    = current.phase == REPAIR_WRITE && repair_ready;
+  assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_due;
 
   if (WORDS != 16) begin : gen_words_check
     $error("trigger_match_table: the repair's search is built for 16 words");
@@ -278,7 +278,7 @@ module trigger_match_table
 
       // note writes to the words being read back
       if (write && write_address == copy_voted[k].address) s.dirty = 1'b1;
-      if ((write || repair_writes) && (write ? write_address : copy_voted[k].address) == s.scrub_at)
+      if ((write || repair_due) && (write ? write_address : copy_voted[k].address) == s.scrub_at)
         s.scrub_dirty = 1'b1;
       if (write) s.lost[write_address] = 1'b0;
 
@@ -307,9 +307,9 @@ module trigger_match_table
   /* verilator lint_on PINCONNECTEMPTY */
 
   always_comb begin
-    store         = write || repair_writes || scrub_writes;
-    store_address = write ? write_address : repair_writes ? current.address : current.scrub_at;
-    store_word    = write ? {secded_encode(write_data), write_data} : repair_writes ? fixed_word : scrub_write_word;
+    store         = write || repair_due || scrub_writes;
+    store_address = write ? write_address : repair_due ? current.address : current.scrub_at;
+    store_word    = write ? {secded_encode(write_data), write_data} : repair_due ? fixed_word : scrub_write_word;
   end
 
   // A control word holds 11 bits. The rest of its data bits are stored as
