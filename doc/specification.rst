@@ -1043,12 +1043,15 @@ Three units write TIMEBASE records:
   start or after an EPOCH. Its time and core are those of that next record,
   and its payload[23:0] that record's bits 47:24. The trigger unit writes one
   in the same form before the first record it forwards after a capture start,
-  unless that record is itself a TIMEBASE.
+  unless that record is itself a TIMEBASE. It is marked while the unit's
+  upper bits are in doubt (see `Trigger and filter`_).
 * The capture unit writes a block TIMEBASE (payload[31] = 1, core 0) as the
   first word of every 1,024-word block of the SDRAM buffer, just before the
   first record of that block, so a held buffer always ends with a record. Its
   time and upper bits are those of the last record written. They are zero in
   the first block of a capture, and they restart from zero after an EPOCH.
+  It is marked while its time or upper bits are in doubt (see `Record
+  path`_).
 
 A reader of the buffer therefore finds the full timestamp of every record from
 the nearest TIMEBASE before it, starting at the oldest complete block.
