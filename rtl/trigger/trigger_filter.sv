@@ -968,23 +968,13 @@ module trigger_filter
   assign key_next        = {decided.core, decided.time_low};
   assign key_parity_next = {decide_parity[7] ^ ^decided.kind ^ decided.mark, decide_parity[6:4]};
 
-  // Copy 0's step loads the core and the top time byte, copies 1 and 2 one
-  // time byte each, which splits the enable into three nets. A byte that
-  // loaded apart from the others keeps its own parity and fails the check.
-  for (genvar k = 0; k < 3; k++) begin : gen_key
-    localparam int LOW         = (k == 0) ? 16 : (k == 1) ? 8 : 0;
-    localparam int HIGH        = (k == 0) ? 26 : (k == 1) ? 15 : 7;
-    localparam int PARITY_LOW  = (k == 0) ? 2 : (k == 1) ? 1 : 0;
-    localparam int PARITY_HIGH = (k == 0) ? 3 : (k == 1) ? 1 : 0;
-
-    always_ff @(posedge clk) begin
-      if ((start && !keep_key) || (copy_step[k].take && decide_flags[k].epoch)) begin
-        last_key[HIGH:LOW]                      <= '0;
-        last_key_parity[PARITY_HIGH:PARITY_LOW] <= '0;
-      end else if (copy_step[k].take && decide_flags[k].keyed) begin
-        last_key[HIGH:LOW]                      <= key_next[HIGH:LOW];
-        last_key_parity[PARITY_HIGH:PARITY_LOW] <= key_parity_next[PARITY_HIGH:PARITY_LOW];
-      end
+  always_ff @(posedge clk) begin
+    if ((start && !keep_key) || (step.take && decide_flags[0].epoch)) begin
+      last_key        <= '0;
+      last_key_parity <= '0;
+    end else if (step.take && decide_flags[0].keyed) begin
+      last_key        <= key_next;
+      last_key_parity <= key_parity_next;
     end
   end
 
