@@ -68,15 +68,25 @@ where synthesis had built the package's bit count as a carry chain. Each
 of these keeps every copy's own next-state logic, and
 `scripts/tmr_check.py` passes on the image.
 
-The paths left at the last commit run from the input stage through the
-match compares into the compare register (seed 1), from the bound's
-recheck result through the decision into the release key's clear (seed 2)
-and from the counter store's syndrome register into its uncorrectable flag
-(seed 4), nine levels or fewer with 8.5 to 9.0 ns of routing:
+The release key was also loaded in three parts, each from its own copy's
+step, to split its enable. With one copy's decision flags upset, such a key
+could mix bytes of two records with every byte's parity intact, and taking
+both changes of 5d418cd out of 54bb894 gave 89.11, 94.44 and 89.79 MHz on
+seeds 1 to 3, no worse. The last commit loads the key from copy 0's step
+again. Its worst paths run from the compare register and the input stage
+through the match compares into the compare results (seeds 1 and 4), from
+the compare register's replay vote through its load into the input stage's
+enables (seed 2), and from a vote through the decision into the state
+(seed 3), nine LUT levels or fewer with 8.3 to 9.7 ns of routing:
 
-    Info:   clk-to-q  0.46  0.46 Source decided_above_TRELLIS_FF_DI_Q_LUT4_C_B_TRELLIS_FF_Q.Q
-    Info: 2.06 ns logic, 8.46 ns routing
-      clk                100.00     94.98  FAIL (misses by 5.02 MHz)
+    Info:   clk-to-q  0.46  0.46 Source u_ctrl.gen_copy[0].copy.q_TRELLIS_FF_Q_3.Q
+    Info: 1.71 ns logic, 9.69 ns routing
+      clk                100.00     87.72  FAIL (misses by 12.28 MHz)
+
+A next state formed for both outcomes of the take and chosen by it (the
+take settles last) was tried on the last commit. It added 96 LUT4 and left
+the deepest path at 9 levels by the netlist count, so it was not placed and
+not kept.
 
 | Commit | Change | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|---|
@@ -91,12 +101,14 @@ and from the counter store's syndrome register into its uncorrectable flag
 | 3b72f53 | repair write noted ahead, sum encoded in halves | 8,798 | 802 | 5,351 | 90.73 | 88.72 | 80.26 | not run |
 | 5be6bbc | SECDED status from a one-hot test | 8,821 | 800 | 5,351 | 88.39 | 90.20 | 92.72 | 95.10 |
 | 089f33d | store chosen from the repair's phase | 8,794 | 800 | 5,351 | 96.53 | 94.98 | 100.38 | 91.38 |
+| 7d94ddb | release key from copy 0 again | 8,796 | 800 | 5,345 | 94.79 | 87.72 | 97.80 | 95.37 |
 
 Achieved frequencies are in MHz against 100 MHz, from `make timing-trigger
 TRIGGER_SEEDS="1 2 3" TRIGGER_JOBS=3` on an export of each commit, and
 `make trigger-seed-4` for seed 4. LUT4, CCU2C and FF are the synthesis
-totals of that run. Seed 5 gave 91.20 MHz at 6f5f524, 91.94 at 5be6bbc
-and 98.89 at 089f33d.
+totals of that run. Seed 5 gave 91.20 MHz at 6f5f524, 91.94 at 5be6bbc,
+98.89 at 089f33d and 98.27 at 7d94ddb. 7d94ddb was timed from an export of
+its tree before a rewording of its message (7bf008d).
 From one commit to the next the same seed moved by up to 12 MHz while the
 deepest path fell, so a single commit's figures say little about its own
 change. The changes were kept for their LUT levels, which the netlist
@@ -106,7 +118,8 @@ count shows directly.
 
 `make timing-record-fifo SEED=n` and `make timing-sdram SEED=n` were run on
 exports of 433a08f and 5be6bbc (133 MHz), and seed 1 of the capture unit on
-54bb894, whose capture unit is the same. 089f33d changes neither unit.
+54bb894, whose capture unit is the same. Neither unit changed after
+5be6bbc.
 
 | Unit | Commit | LUT4 | CCU2C | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|
@@ -125,20 +138,20 @@ with fewer jobs at a time:
 | Instance | Commit | LUT4 | CCU2C | FF |
 |---|---|---|---|---|
 | core.trigger | 433a08f | 8,773 | 800 | 5,255 |
-| core.trigger | 089f33d | 8,733 | 800 | 5,351 |
+| core.trigger | 7d94ddb | 8,736 | 800 | 5,345 |
 | core.records | 433a08f | 1,363 | 62 | 675 |
-| core.records | 089f33d | 1,348 | 60 | 675 |
+| core.records | 7d94ddb | 1,348 | 60 | 675 |
 | core.sdram | 433a08f | 3,038 | 140 | 1,282 |
-| core.sdram | 089f33d | 3,156 | 140 | 1,288 |
+| core.sdram | 7d94ddb | 3,168 | 140 | 1,288 |
 | image | 433a08f | 65,767 | 4,286 | 33,895 |
-| image | 089f33d | 65,854 | 4,284 | 33,997 |
+| image | 7d94ddb | 65,875 | 4,284 | 33,991 |
 
 `scripts/tmr_check.py` on the image netlist passes 170 of 170 at 433a08f
-and 170 of 170 at 089f33d, with 3,105 and 3,110 triplicated bits.
+and 171 of 171 at 7d94ddb, with 3,105 and 3,110 triplicated bits.
 
 ## Checks run
 
-On 089f33d `make test-trigger` passes 18 of 18 cases and catches its four
+On 7d94ddb `make test-trigger` passes 18 of 18 cases and catches its four
 planted faults, and `make test-sdramcapture` passes 11 of 11 with two block
 TIMEBASE words expected marked, and catches its five planted faults, among
 them a copy that never marks a block TIMEBASE. `make test-recordfifo`
@@ -146,15 +159,17 @@ passes on three seeds and catches its planted fault. `make test-top` passes
 26 of 26 and `make test-top-decode-reset` passes with both bad runs caught,
 so the TRIGGER after a decode reset takes the kept key. `make lint`
 (65 files) and `make lint-top` are clean, and `make model-test` passes 573
-of 573. `make test-four-state` passes (23 outputs known after reset, and
-the planted copy caught). The two new simulation
-checks of the trigger unit failed once each on a copy of the RTL with a
-planted fault (a written word chosen without the TIMEBASE flag, and a flag
-for 2 that never set), and neither copy was kept.
+of 573. `make test-four-state` passed on 089f33d (23 outputs known after
+reset, and the planted copy caught) and was not run again after the key's
+change. The two new simulation checks of the trigger unit failed once each
+on a copy of the RTL with a planted fault (a written word chosen without
+the TIMEBASE flag, and a flag for 2 that never set), and neither copy was
+kept.
 
 ## What failed or was not checked
 
-The trigger unit still misses 100 MHz alone on three seeds of four. The
+The trigger unit still misses 100 MHz alone on every seed at the last
+commit (one seed of four met it at 089f33d). The
 record FIFO's read side misses 133 MHz on every seed, and so does the
 capture unit. The new rules of the trigger unit's compare and decision
 registers and of the capture unit's field checks have no directed test of
