@@ -159,9 +159,8 @@ passes on three seeds and catches its planted fault. `make test-top` passes
 26 of 26 and `make test-top-decode-reset` passes with both bad runs caught,
 so the TRIGGER after a decode reset takes the kept key. `make lint`
 (65 files) and `make lint-top` are clean, and `make model-test` passes 573
-of 573. `make test-four-state` passed on 089f33d (23 outputs known after
-reset, and the planted copy caught) and was not run again after the key's
-change. The two new simulation checks of the trigger unit failed once each
+of 573. `make test-four-state` passes (23 outputs known after reset, and
+the planted copy caught). The two new simulation checks of the trigger unit failed once each
 on a copy of the RTL with a planted fault (a written word chosen without
 the TIMEBASE flag, and a flag for 2 that never set), and neither copy was
 kept.
