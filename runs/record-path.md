@@ -108,11 +108,10 @@ TRIGGER_SEEDS="1 2 3" TRIGGER_JOBS=3` on an export of each commit, and
 `make trigger-seed-4` for seed 4. LUT4, CCU2C and FF are the synthesis
 totals of that run. Seed 5 gave 91.20 MHz at 6f5f524, 91.94 at 5be6bbc,
 98.89 at 089f33d and 98.27 at 7d94ddb. 7d94ddb was timed from an export of
-its tree before a rewording of its message (7bf008d).
-From one commit to the next the same seed moved by up to 12 MHz while the
-deepest path fell, so a single commit's figures say little about its own
-change. The changes were kept for their LUT levels, which the netlist
-count shows directly.
+its tree before a rewording of its message (7bf008d). From one commit to
+the next the same seed moved by up to 12 MHz while the deepest path fell,
+so a single commit's figures say little about its own change. The changes
+were kept for their LUT levels, which the netlist count shows directly.
 
 ## Record FIFO and capture unit timing
 
@@ -157,25 +156,24 @@ TIMEBASE words expected marked, and catches its five planted faults, among
 them a copy that never marks a block TIMEBASE. `make test-recordfifo`
 passes on three seeds and catches its planted fault. `make test-top` passes
 26 of 26 and `make test-top-decode-reset` passes with both bad runs caught,
-so the TRIGGER after a decode reset takes the kept key. `make lint`
-(65 files) and `make lint-top` are clean, and `make model-test` passes 573
-of 573. `make test-four-state` passes (23 outputs known after reset, and
-the planted copy caught). The two new simulation checks of the trigger unit failed once each
-on a copy of the RTL with a planted fault (a written word chosen without
-the TIMEBASE flag, and a flag for 2 that never set), and neither copy was
-kept.
+so the TRIGGER after a decode reset takes the kept key. `make lint` (65
+files) and `make lint-top` are clean, and `make model-test` passes 573 of
+573. `make test-four-state` passes (23 outputs known after reset, and the
+planted copy caught). The two new simulation checks of the trigger unit
+failed once each on a copy of the RTL with a planted fault (a written word
+chosen without the TIMEBASE flag, and a flag for 2 that never set), and
+neither copy was kept.
 
 ## What failed or was not checked
 
 The trigger unit still misses 100 MHz alone on every seed at the last
-commit (one seed of four met it at 089f33d). The
-record FIFO's read side misses 133 MHz on every seed, and so does the
-capture unit. The new rules of the trigger unit's compare and decision
-registers and of the capture unit's field checks have no directed test of
-their own apart from the two marked block TIMEBASE words, and the upset
-sample was not run on this RTL. The capture unit's input registers are
-distributed RAM, so the flip-flop campaign still cannot upset them. The
-flags of control copy 0 steer the written word, so an upset of copy 0's
-decision flags can still drop or change a word for one cycle. No image was
-placed and routed, so the crossing check did not see the registered
-capture_done.
+commit (one seed of four met it at 089f33d). The record FIFO's read side
+misses 133 MHz on every seed, and so does the capture unit. The new rules
+of the trigger unit's compare and decision registers and of the capture
+unit's field checks have no directed test of their own apart from the two
+marked block TIMEBASE words, and the upset sample was not run on this RTL.
+The capture unit's input registers are distributed RAM, so the flip-flop
+campaign still cannot upset them. The flags of control copy 0 steer the
+written word, so an upset of copy 0's decision flags can still drop or
+change a word for one cycle. No image was placed and routed, so the
+crossing check did not see the registered capture_done.
