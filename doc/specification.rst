@@ -952,9 +952,8 @@ GAP when no OPEN_GAP was released for that core since the start.
 The buffer stays in nondecreasing key order across the reset. A record was
 released before the reset only once every live stream had shown a larger key
 (its head or its watermark), and each stream's records after the reset come
-later in its stream than that key. Besides the TRIGGER described below, two
-cases break the order, because the release key that would have discarded the
-older records is lost: a stream that was closed at the reset and resumes with
+later in its stream than that key. Two cases break the order, because the
+release key that would have discarded the older records is lost: a stream that was closed at the reset and resumes with
 a SYNC older than records already released, and a processor whose timestamps
 were reset meanwhile.
 
@@ -968,9 +967,11 @@ decode reset, after a join timeout, or when the stream was closed before the
 capture start.
 
 A host command given in the first decode cycles after the reset waits until
-the trigger unit has armed again. The trigger unit has lost the key of the
-last released record, so the command's TRIGGER takes key 0 (time 0, core 0)
-and is written ahead of every record after the reset.
+the trigger unit has armed again. The trigger unit keeps the key of the last
+released record through the reset, because the start that ends the reset
+does not clear it. The command's TRIGGER therefore takes the key of the last
+ADDRESS, SYNC, GAP or OPEN_GAP written before the reset and is written ahead
+of every record after the reset, in key order.
 
 
 Records
@@ -1049,12 +1050,15 @@ Three units write TIMEBASE records:
   start or after an EPOCH. Its time and core are those of that next record,
   and its payload[23:0] that record's bits 47:24. The trigger unit writes one
   in the same form before the first record it forwards after a capture start,
-  unless that record is itself a TIMEBASE.
+  unless that record is itself a TIMEBASE. It is marked while the unit's
+  upper bits are in doubt (see `Trigger and filter`_).
 * The capture unit writes a block TIMEBASE (payload[31] = 1, core 0) as the
   first word of every 1,024-word block of the SDRAM buffer, just before the
   first record of that block, so a held buffer always ends with a record. Its
   time and upper bits are those of the last record written. They are zero in
   the first block of a capture, and they restart from zero after an EPOCH.
+  It is marked while its time or upper bits are in doubt (see `Record
+  path`_).
 
 A reader of the buffer therefore finds the full timestamp of every record from
 the nearest TIMEBASE before it, starting at the oldest complete block.
@@ -1476,6 +1480,10 @@ decision register and output skid buffer add four cycles between the merge
 and the record FIFO when nothing stalls, and the rate stays one record per
 cycle. The record FIFO carries records from
 ``decode_clk`` to ``sdram_clk``, 512 words of 72 bits (record and SECDED).
+It checks ``out_parity`` as it writes a record, and hands each record on to
+the capture unit with its byte parity (``rec_parity``), which the capture
+unit checks as it encodes the record. A record that fails either check is
+written with its mark set.
 
 
 Reorder bank
@@ -1886,6 +1894,35 @@ flip-flop per control copy. The control copies decide on the record in the
 decision register, and the output skid buffer hands the written words on.
 With nothing held, the unit passes one record per cycle.
 
+The record's byte parity goes with it through every register of the unit,
+and an upset of any of them marks the record. As a record enters the
+compare register, each control copy notes its filter decision, kind, core
+and ranges in flags of its own, and the control takes them from there, so
+an upset of the record bits in the compare register changes none of them.
+The compare register checks the record again in every cycle that it holds
+it and keeps every failure. A record that fails there before the cycle in
+which it moves on is treated like one that failed at the input (see
+`Parity failure at the input`_): it is written marked, is never dropped by
+the filter, and neither updates the upper timestamp bits nor counts as an
+EPOCH, and a failure in byte 7 or bytes 0 to 3 makes its match undecided. A
+failure first seen in the cycle in which the record moves on leaves its
+flags and its match as they were. The record moves on with its parity as
+held, so the record FIFO's check marks it, unless its filter drops it.
+
+The decision and queue registers hold the parity as it came, and the unit
+changes it only for the bits that it replaces in a written word (the mark,
+or the kind and payload of its own TIMEBASE). An upset of either register
+therefore fails the record FIFO's check, and the record FIFO marks the
+record. The output skid buffer carries the parity as it came. A record that
+failed a check leaves with the parity of its bits as held, since it is
+marked anyway.
+
+The upper timestamp bits are control state taken from the decision
+register. When the unit takes them from a TIMEBASE, it checks the parity of
+payload bytes 0 to 2 in that cycle. On a failure it keeps the bits it had,
+and every TIMEBASE of its own is written marked until a TIMEBASE passes the
+check or an EPOCH is taken.
+
 A record stays in the compare register and is compared again, a cycle each
 time, while the table showed an error in the cycle of its compares or the
 compare source disagreed with the control's vote. When :math:`W` is noted, the
@@ -1989,9 +2026,10 @@ records that arrive after the capture is DONE.
 
 A TRIGGER record "at the release key" takes the time and core of the last
 released ADDRESS, SYNC, GAP or OPEN_GAP record, filtered records included
-(0 and 0 when there is none since the capture start or the last EPOCH). The
-register that holds this key carries byte parity, and a TRIGGER record whose
-key fails the check is written marked. The TRIGGER record is inserted ahead
+(0 and 0 when there is none since the capture start or the last EPOCH). A
+decode-domain reset keeps the key (see `Decode-domain reset`_). The
+register that holds this key carries the byte parity that came with its
+record, and a TRIGGER record whose key fails the check is written marked. The TRIGGER record is inserted ahead
 of the next record, but never between a merge TIMEBASE and the record that
 TIMEBASE announces. When the last word taken was a merge TIMEBASE, the
 TRIGGER record follows the next record and takes its key.
@@ -2035,7 +2073,7 @@ a write whose address fails the check is dropped rather than sent to another
 word.
 
 The held record is then compared again, so a single-bit upset in the table
-never changes a decision. The hold lasts about 8 cycles per corrected word. A
+never changes a decision. The hold lasts about 9 cycles per corrected word. A
 word with an uncorrectable error is taken out: its entry matches nothing,
 the word is shown in MATCH_TABLE_STATUS, and the stream is not held for it.
 A write to the word brings the entry back.
@@ -2073,6 +2111,9 @@ Post-trigger count
 After the trigger the unit is WAITING until the post-trigger count starts, then
 COUNTING while it forwards POST_COUNT more records, then DONE. In DONE it
 forwards nothing and tells the capture unit, which holds the capture. The
+DONE level is raised once the last word has left the output skid buffer,
+and it leaves the unit from a register, one decode cycle later, so that no
+logic lies ahead of its synchronizer in ``sdram_clk``. The
 count covers the words that the filter passes on. The TRIGGER record and the
 capture unit's block TIMEBASE records are not counted. With a POST_COUNT of 0
 the capture is held as soon as the count starts, and the word that would have
@@ -2112,7 +2153,9 @@ gives the value of a cycle 4 cycles later, and the unit holds its decision
 register until then, so the first record after the TRIGGER record is
 compared against :math:`W` of the assertion cycle. A watermark or a result
 that fails its check delays the note to the next cycle whose values pass.
-:math:`W` is shown in WAIT_KEY.
+:math:`W` is shown in WAIT_KEY. While a note is delayed, WAIT_KEY shows the
+tree's value of each cycle, and it settles on :math:`W` when the note is
+taken.
 
 For a host command and an address match the count starts at once, with the
 first word after the TRIGGER record.
@@ -2235,21 +2278,66 @@ head register hold the words still encoded. The syndrome register also holds
 the byte parity of the data and the overall parity of the word, which equals
 the parity of the syndrome because every column of the code has odd weight,
 so an upset there marks the record. The output register holds the corrected
-record and a flag for a parity failure, and the record leaves with its mark
-set for an uncorrectable word or a parity failure. A read is issued while the
+record, a flag for a parity failure and the record's byte parity, and the
+record leaves with its mark set for an uncorrectable word or a parity
+failure. The byte parity is the syndrome register's, with the parity of the
+byte of a corrected bit and of the mark's byte inverted where they change,
+so it is formed beside the correction and not from its result. A read is issued while the
 queue has room for every word in flight, so one record per cycle is sustained
 without the capture unit's ready in the FIFO's read enable. The room for the
 next read is registered for either outcome of the present cycle's read, so
 the read enable is a gate on registered flags.
 
-The capture unit encodes each record as it arrives and keeps it in one of
-two input registers, used in turn. Its ready is low only while both hold a
+The capture unit checks the byte parity of each record as it arrives and
+encodes the record with its mark set when the check fails. The check bits
+are encoded from the record as it came and then changed by the mark's
+column, so the check runs beside the encoder. An upset of the record FIFO's
+output register therefore reaches the buffer as a marked record. The unit
+keeps the encoded record in one of two input registers, used in turn, with
+the record's byte parity beside it. Only the change of the mark is folded
+into that parity, so a byte that failed on arrival fails again when the
+control reads it. Its ready is low only while both registers hold a
 record, and the data word of a write is selected from registers only (the
 oldest input register, the block TIMEBASE or a descriptor word). The word
 passes the command stage before the output register. A record therefore
 reaches the data pins at the earliest 10 cycles after the read side first
 reads it. The capture unit still takes one record per cycle while a row is
 open.
+
+The input registers map to distributed RAM. A record word there carries
+its SECDED check bits from the encoder, so an upset of a stored bit is
+corrected when the buffer is read. The control copies take the fields they
+need from the oldest input register through one multiplexer, each copy
+through its own input instance, and each copy checks those fields against
+the parity kept with them as it writes the record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Field
+     - Bytes
+     - On a failure
+   * - kind
+     - 7
+     - a TRIGGER record sets no trigger position (the position is shown
+       not valid, and the next TRIGGER record sets it). The upper bits are
+       in doubt until a TIMEBASE passes both checks or an EPOCH passes
+       its kind check
+   * - time
+     - 4 to 6
+     - the time is in doubt until a record whose time passes is written
+   * - upper
+     - 0 to 2
+     - of a TIMEBASE only: the upper bits are in doubt, as for the kind
+
+The fields are taken as they are held, also when they fail, and the parity
+of the kept bytes passes the shared multiplexer with them, so an upset of a
+stored bit or a fault of the multiplexer fails the check. A block TIMEBASE
+is written marked while its time or its upper bits are in doubt. A capture
+start clears both doubts, and a restored descriptor the doubt about the
+upper bits. The fields of a record that failed its check on arrival fail
+here too, so a block TIMEBASE that follows such a record can be marked.
 
 Commands
 --------
@@ -2670,7 +2758,8 @@ the domain are cleared, except where the table says otherwise.
        release key, epoch count), trigger and filter state with its input and
        output stages, frame FIFO and
        record FIFO (with their other sides), decode counters
-     - RW registers. CORE_ENABLE is applied as the domain leaves reset
+     - RW registers, and the trigger unit's key of the last released record.
+       CORE_ENABLE is applied as the domain leaves reset
      - if a capture is running, every enabled stream resumes at its first SYNC
        after the reset with a GAP of range start 0, and no OPEN_GAP is
        written (see `Decode-domain reset`_)

@@ -34,6 +34,7 @@ module trigger_filter
 
   // commands, one cycle each
   input  logic        start,               // a capture starts
+  input  logic        keep_key,            // the start ends a decode reset and keeps the release key
   input  logic        arm_command,
   input  logic        disarm_command,
   input  logic        host_trigger,
@@ -188,7 +189,7 @@ module trigger_filter
   logic                   table_in_error [3];
   logic [TABLE_WORDS-1:0] table_lost_copy [3];
   logic                   table_mismatch;
-  logic                   table_corrected;
+  logic                   table_corrected [3];
 
   trigger_match_table #(.NUM_ENTRIES(NUM_ENTRIES)) match_table (
     .clk              (clk),
@@ -318,10 +319,13 @@ module trigger_filter
     logic        bound_none;
     logic [47:0] bound;
     logic [31:0] remaining;
+    logic        remaining_one; // remaining is 1
+    logic        remaining_two; // remaining is 2
     logic        reload;        // remaining takes its count in this cycle
     logic        reload_pretrigger;
     logic        counted;       // a word was counted and is not yet taken off remaining
     logic [23:0] upper;         // timestamp bits 47:24 of the merged stream
+    logic        upper_lost;    // the last TIMEBASE failed its payload check, so upper is stale
     logic [23:0] tail_upper;    // the same after the records in the decision and queue registers
     logic [1:0]  line_first;    // one sample at the active level, not yet accepted
     logic [1:0]  line_held;
@@ -363,6 +367,8 @@ module trigger_filter
   logic [NUM_RANGES-1:0] held_ranges;
   logic                  held_filtered;
   logic [8:0]            held_bad;
+  logic [8:0]            held_parity;
+  logic [8:0]            held_recheck;
   /* verilator lint_off UNUSEDSIGNAL */
   record_t              compared;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -399,6 +405,7 @@ module trigger_filter
   // decision register, and the queue register that lets the compare
   // register move on without waiting for this cycle's decision
   logic [63:0]            decide_record;
+  logic [7:0]             decide_parity;
   flags_t                 decide_flags [3];
   logic                   recheck_above [3];
   flags_t                 queue_flags [3];
@@ -409,6 +416,12 @@ module trigger_filter
   /* verilator lint_on UNUSEDSIGNAL */
   assign held    = record_t'(held_record);
   assign decided = record_t'(decide_record);
+
+  // check the payload of a TIMEBASE as the control takes its upper bits
+  // An upset of the decision register would otherwise reach all three copies
+  // of the upper bits, and the unit's own TIMEBASE would carry them unmarked.
+  logic upper_ok;
+  assign upper_ok = {^decided.payload[23:16], ^decided.payload[15:8], ^decided.payload[7:0]} == decide_parity[2:0];
 
   // bound compares: the record moving on, and the record held for a recheck
   // Each key is compared in both forms, as a TIMEBASE and with the upper
@@ -424,47 +437,94 @@ module trigger_filter
   logic [48:0] decided_upper_borrow;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign held_own_borrow      = {1'b0, current.bound} - {1'b0, held.payload[23:0], held.time_low};
-  assign held_upper_borrow    = {1'b0, current.bound} - {1'b0, current.tail_upper, held.time_low};
-  assign decided_own_borrow   = {1'b0, current.bound} - {1'b0, decided.payload[23:0], decided.time_low};
-  assign decided_upper_borrow = {1'b0, current.bound} - {1'b0, current.upper, decided.time_low};
+  // The two records take the bound from the votes of copies 1 and 2, which
+  // hold the same value, so that copy 0's voters do not drive all four
+  // chains and the datapath besides.
+  /* verilator lint_off UNUSEDSIGNAL */
+  ctrl_t held_view;
+  ctrl_t decided_view;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign held_view    = copy_voted[1];
+  assign decided_view = copy_voted[2];
 
-  assign held_above    = current.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
-                                                                             : held_upper_borrow[48]);
-  assign decided_above = current.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
-                                                                                : decided_upper_borrow[48]);
+  assign held_own_borrow      = {1'b0, held_view.bound} - {1'b0, held.payload[23:0], held.time_low};
+  assign held_upper_borrow    = {1'b0, held_view.bound} - {1'b0, held_view.tail_upper, held.time_low};
+  assign decided_own_borrow   = {1'b0, decided_view.bound} - {1'b0, decided.payload[23:0], decided.time_low};
+  assign decided_upper_borrow = {1'b0, decided_view.bound} - {1'b0, decided_view.upper, decided.time_low};
+
+  assign held_above    = held_view.bound_none || ((held.kind == KIND_TIMEBASE) ? held_own_borrow[48]
+                                                                               : held_upper_borrow[48]);
+  assign decided_above = decided_view.bound_none || ((decided.kind == KIND_TIMEBASE) ? decided_own_borrow[48]
+                                                                                     : decided_upper_borrow[48]);
 
   // flags shared by the copies
   flags_t held_flags;
+
   always_comb begin
     held_flags             = '0;
     held_flags.above_bound = held_above;
     held_flags.undecided   = held_bad[7] || held_bad[3:0] != '0;
     held_flags.marked      = held_bad != '0;
-    held_flags.filtered    = held_filtered;
-    held_flags.timebase    = held.kind == KIND_TIMEBASE && held_bad == '0;
-    held_flags.epoch       = held.kind == KIND_EPOCH && held_bad == '0;
-    held_flags.keyed       = held.kind == KIND_ADDRESS || held.kind == KIND_SYNC
-                          || held.kind == KIND_GAP || held.kind == KIND_OPEN_GAP;
-    held_flags.core        = held.core;
-    held_flags.ranges      = held_ranges;
+  end
+
+  // fields of the record as it entered the compare register
+  // Each copy keeps the filter decision, kind, core and ranges in flags of
+  // its own, loaded with the record, so an upset of the record bits in the
+  // compare register reaches none of them. Such an upset in the cycle that
+  // the record moves on is then left to the parity that travels with it.
+  typedef struct packed {
+    logic                  filtered;
+    logic                  timebase;
+    logic                  epoch;
+    logic                  keyed;
+    logic [2:0]            core;
+    logic [NUM_RANGES-1:0] ranges;
+  } entry_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t entering;
+  /* verilator lint_on UNUSEDSIGNAL */
+  entry_t  entering_flags;
+  entry_t  held_entry [3];
+
+  assign entering = record_t'(head_word[63:0]);
+
+  always_comb begin
+    entering_flags.filtered = head_word[64];
+    entering_flags.timebase = entering.kind == KIND_TIMEBASE;
+    entering_flags.epoch    = entering.kind == KIND_EPOCH;
+    entering_flags.keyed    = entering.kind == KIND_ADDRESS || entering.kind == KIND_SYNC
+                           || entering.kind == KIND_GAP || entering.kind == KIND_OPEN_GAP;
+    entering_flags.core     = entering.core;
+    entering_flags.ranges   = head_word[HEAD_BITS-1:65];
   end
 
   // ---------------------------------------------------------------- control
+  // tests of the two counts that a reload can take
+  // They sit in a kept instance, so that synthesis finishes the compares
+  // before it meets the votes. Merged into the control, they had the vote
+  // of the reload flag at the bottom of a five-level tree.
   logic count_zero;
   logic count_one;
+  logic count_two;
+  logic count_three;
   logic pretrigger_zero;
-  assign count_zero      = post_trigger_count == 32'd0;
-  assign count_one       = post_trigger_count == 32'd1;
-  assign pretrigger_zero = pretrigger_count == 32'd0;
-
-  // tests of the two counts that a reload can take
   logic pretrigger_one;
   logic pretrigger_two;
-  logic count_two;
-  assign pretrigger_one = pretrigger_count == 32'd1;
-  assign pretrigger_two = pretrigger_count == 32'd2;
-  assign count_two      = post_trigger_count == 32'd2;
+  logic pretrigger_three;
+
+  trigger_count_tests count_tests (
+    .post_trigger_count (post_trigger_count),
+    .pretrigger_count   (pretrigger_count),
+    .count_zero         (count_zero),
+    .count_one          (count_one),
+    .count_two          (count_two),
+    .count_three        (count_three),
+    .pretrigger_zero    (pretrigger_zero),
+    .pretrigger_one     (pretrigger_one),
+    .pretrigger_two     (pretrigger_two),
+    .pretrigger_three   (pretrigger_three)
+  );
 
   typedef enum logic [1:0] {
     SEND_RECORD,
@@ -492,9 +552,9 @@ module trigger_filter
 
   // one cycle of the control state
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic step_t advance(input ctrl_t c, input flags_t f, input logic recheck_result,
-                                    input logic table_bad, input logic select_bad,
-                                    input logic [NUM_CORES-1:0] moved);
+  function automatic step_t advance(input ctrl_t c, input flags_t f, input flags_t m,
+                                    input logic recheck_result, input logic table_bad,
+                                    input logic select_bad, input logic [NUM_CORES-1:0] moved);
     step_t s;
     ctrl_t n;
     logic  held_back;
@@ -520,17 +580,31 @@ module trigger_filter
     // later, below the decrement. The decision then drives one flag instead
     // of 32 selects, and the load and the decrement run from votes alone.
     // Every load in the cycle of a start takes the pretrigger count, every
-    // other load the post-trigger count.
+    // other load the post-trigger count. The tests for 1 and 2 are held as
+    // flags beside the count, so that only the flag for 2 waits for a
+    // compare of the count.
     if (c.reload) begin
-      n.remaining = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
-      last_one    = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
-                                        : (c.counted ? count_two : count_one);
+      n.remaining     = (c.reload_pretrigger ? pretrigger_count : post_trigger_count) - {31'd0, c.counted};
+      last_one        = c.reload_pretrigger ? (c.counted ? pretrigger_two : pretrigger_one)
+                                            : (c.counted ? count_two : count_one);
+      n.remaining_one = last_one;
+      n.remaining_two = c.reload_pretrigger ? (c.counted ? pretrigger_three : pretrigger_two)
+                                            : (c.counted ? count_three : count_two);
     end else begin
-      n.remaining = c.remaining - {31'd0, c.counted};
-      last_one    = c.counted ? c.remaining == 32'd2 : c.remaining == 32'd1;
+      n.remaining     = c.remaining - {31'd0, c.counted};
+      last_one        = c.counted ? c.remaining_two : c.remaining_one;
+      n.remaining_one = last_one;
+      n.remaining_two = c.counted ? c.remaining == 32'd3 : c.remaining_two;
     end
     n.counted           = 1'b0;
     n.reload            = 1'b0;
+
+    // A reload takes the pretrigger count exactly when it comes from a
+    // start, and the flag is read only with a reload, so it follows the
+    // start and stays off the decision's path. It is held in IDLE, where only
+    // a start reloads, because a plain copy of the start would be one LUT
+    // feeding all three copies.
+    n.reload_pretrigger = start || (c.reload_pretrigger && c.state[IDLE]);
 
     // a record that fails its check is never dropped, and fires no match
     filtered = f.filtered && !f.marked;
@@ -586,9 +660,11 @@ module trigger_filter
     if (s.send == SEND_TIMEBASE && send_ready) counts = 1'b1;
 
     if (s.take) begin
-      if (f.timebase) n.upper = decided.payload[23:0];
+      if (f.timebase && upper_ok) n.upper = decided.payload[23:0];
+      if (f.timebase)             n.upper_lost = !upper_ok;
       if (f.epoch) begin
-        n.upper = 24'd0;
+        n.upper      = 24'd0;
+        n.upper_lost = 1'b0;
         n.shown = '0;
       end
       n.after_timebase = f.timebase && !filtered && forwarding;
@@ -607,9 +683,13 @@ module trigger_filter
     // the compare register moves on when the two registers ahead were not
     // both full, whatever this cycle's decision
     s.move = usable && !(c.decide_valid && c.queue_valid);
-    s.load = !n.replay && !c.replay && (!c.compare_valid || s.move);
-    if (s.move && held_flags.timebase)   n.tail_upper = held.payload[23:0];
-    else if (s.move && held_flags.epoch) n.tail_upper = 24'd0;
+
+    // the compare register loads, written out flat from the votes and the
+    // two error flags, because it enables every bit of the compare register
+    s.load = !c.replay && (!c.compare_valid || ((c.compare_fresh ? !table_bad && !select_bad : c.compare_ok)
+                                                && !(c.decide_valid && c.queue_valid)));
+    if (s.move && m.timebase)   n.tail_upper = held.payload[23:0];
+    else if (s.move && m.epoch) n.tail_upper = 24'd0;
     if (s.take || !c.decide_valid) begin
       s.shift        = c.queue_valid;
       s.fill_decide  = !c.queue_valid && s.move;
@@ -642,7 +722,6 @@ module trigger_filter
     // post-trigger count; the word that passes W is the first one counted
     if (s.take && starts_count) begin
       n.reload    = 1'b1;
-      n.reload_pretrigger = 1'b0;
       n.counted   = s.write && !count_zero;
       n.state     = (count_zero || (s.write && count_one)) ? S_DONE : S_COUNTING;
     end else if (c.state[COUNTING] && counts) begin
@@ -676,7 +755,6 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
-        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -690,16 +768,22 @@ module trigger_filter
     end
 
     // take W, then compare the held decision against it a cycle later
+    // The bound loads in every cycle of the wait for a value that passes its
+    // check, so that the check stays out of the bound's 48 enables. Nothing
+    // decides on the bound while the note waits, and every record that was
+    // compared against it meanwhile is compared again.
     if (c.noting) begin
       if (c.note_delay != 2'd0) begin
         n.note_delay = c.note_delay - 2'd1;
-      end else if (w_ok) begin
-        n.noting       = 1'b0;
-        n.bound        = tree_top.value;
-        n.bound_none   = !tree_top.shown;
-        n.recheck      = n.decide_valid;
-        n.queue_stale  = n.queue_valid;
-        n.recheck_wait = 1'b1;
+      end else begin
+        n.bound      = tree_top.value;
+        n.bound_none = !tree_top.shown;
+        if (w_ok) begin
+          n.noting       = 1'b0;
+          n.recheck      = n.decide_valid;
+          n.queue_stale  = n.queue_valid;
+          n.recheck_wait = 1'b1;
+        end
       end
     end
 
@@ -709,7 +793,6 @@ module trigger_filter
         n.state = S_RUNNING;
       end else begin
         n.reload    = 1'b1;
-        n.reload_pretrigger = 1'b0;
         n.counted   = 1'b0;
         n.state     = count_zero ? S_DONE : S_COUNTING;
       end
@@ -719,7 +802,6 @@ module trigger_filter
       n.state     = (arm_mode && pretrigger_zero) ? S_ARMED : S_DISARMED;
       n.self_arm  = arm_mode && !pretrigger_zero;
       n.reload    = 1'b1;
-      n.reload_pretrigger = 1'b1;
       n.counted   = 1'b0;
       n.insert    = 1'b0;
       n.undecided = 1'b0;
@@ -756,8 +838,8 @@ module trigger_filter
   end
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    always_comb copy_step[k] = advance(copy_voted[k], decide_flags[k], recheck_above[k], table_in_error[k],
-                                       select_bad_q[k], moved_q[k]);
+    always_comb copy_step[k] = advance(copy_voted[k], decide_flags[k], moving_flags[k], recheck_above[k],
+                                       table_in_error[k], select_bad_q[k], moved_q[k]);
     assign copy_next[k] = copy_step[k].next;
 
     // the compare source against this copy's vote
@@ -773,19 +855,27 @@ module trigger_filter
                                      & held_partial[k].below_high) != '0;
       moving_flags[k].hits        = held_partial[k].qualified & held_partial[k].above_low
                                   & held_partial[k].below_high;
+      moving_flags[k].filtered    = held_entry[k].filtered;
+      moving_flags[k].timebase    = held_entry[k].timebase && held_bad == '0;
+      moving_flags[k].epoch       = held_entry[k].epoch && held_bad == '0;
+      moving_flags[k].keyed       = held_entry[k].keyed;
+      moving_flags[k].core        = held_entry[k].core;
+      moving_flags[k].ranges      = held_entry[k].ranges;
     end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
         held_partial[k]  <= '0;
+        held_entry[k]    <= '0;
         decide_flags[k]  <= '0;
         queue_flags[k]   <= '0;
         recheck_above[k] <= 1'b0;
       end else begin
         if (copy_step[k].load || copy_voted[k].replay) held_partial[k] <= partial;
-        if (copy_step[k].shift)       decide_flags[k] <= queue_flags[k];
-        if (copy_step[k].fill_decide) decide_flags[k] <= moving_flags[k];
-        if (copy_step[k].fill_queue)  queue_flags[k]  <= moving_flags[k];
+        if (copy_step[k].load) held_entry[k] <= entering_flags;
+        if (copy_step[k].take || !copy_voted[k].decide_valid)
+          decide_flags[k] <= copy_voted[k].queue_valid ? queue_flags[k] : moving_flags[k];
+        if (!copy_voted[k].queue_valid) queue_flags[k] <= moving_flags[k];
         recheck_above[k] <= decided_above;
       end
     end
@@ -812,7 +902,7 @@ module trigger_filter
   // Each third of them follows a different copy's step, which splits the
   // load enables and the multiplexer selects into three nets.
   localparam int HELD_BITS   = HEAD_BITS + 9;
-  localparam int DECIDE_BITS = 64;
+  localparam int DECIDE_BITS = 64 + 8;
 
   logic [HELD_BITS-1:0]   held_word;
   logic [HELD_BITS-1:0]   held_next;
@@ -820,10 +910,25 @@ module trigger_filter
   logic [DECIDE_BITS-1:0] queue_word;
   logic [DECIDE_BITS-1:0] moving_word;
 
-  assign held_next   = {head_bad, head_word[HEAD_BITS-1:65], head_word[64], head_word[63:0]};
-  assign {held_bad, held_ranges, held_filtered, held_record} = held_word;
-  assign moving_word   = held_record;
-  assign decide_record = decide_word;
+  assign held_next = {head_parity, head_word};
+  assign {held_parity, held_ranges, held_filtered, held_record} = held_word;
+  assign {decide_parity, decide_record} = decide_word;
+
+  // check the held record again in every cycle that it waits
+  // The input stage's result is kept and an upset of the compare register
+  // adds to it, so the flags of a record that waited see the upset.
+  assign held_recheck = {^{held_ranges, held_filtered}, byte_parity64(held_record)} ^ held_parity;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            held_bad <= '0;
+    else if (step.load) held_bad <= head_bad;
+    else                held_bad <= held_bad | held_recheck;
+  end
+
+  // pass the parity on with the record
+  // A record that failed a check is written marked in any case, so it takes
+  // the parity of its bits as held, and the words written stay consistent.
+  assign moving_word = {held_parity[7:0] ^ ((held_bad != '0) ? held_recheck[7:0] : 8'h00), held_record};
 
   for (genvar k = 0; k < 3; k++) begin : gen_third
     localparam int HELD_LOW    = k * HELD_BITS / 3;
@@ -833,10 +938,10 @@ module trigger_filter
 
     always_ff @(posedge clk) begin
       if (copy_step[k].load) held_word[HELD_HIGH:HELD_LOW] <= held_next[HELD_HIGH:HELD_LOW];
-      if (copy_step[k].shift || copy_step[k].fill_decide)
-        decide_word[DECIDE_HIGH:DECIDE_LOW] <= copy_step[k].shift ? queue_word[DECIDE_HIGH:DECIDE_LOW]
-                                                                  : moving_word[DECIDE_HIGH:DECIDE_LOW];
-      if (copy_step[k].fill_queue) queue_word[DECIDE_HIGH:DECIDE_LOW] <= moving_word[DECIDE_HIGH:DECIDE_LOW];
+      if (copy_step[k].take || !copy_voted[k].decide_valid)
+        decide_word[DECIDE_HIGH:DECIDE_LOW] <= copy_voted[k].queue_valid ? queue_word[DECIDE_HIGH:DECIDE_LOW]
+                                                                         : moving_word[DECIDE_HIGH:DECIDE_LOW];
+      if (!copy_voted[k].queue_valid) queue_word[DECIDE_HIGH:DECIDE_LOW] <= moving_word[DECIDE_HIGH:DECIDE_LOW];
     end
   end
 
@@ -845,20 +950,31 @@ module trigger_filter
   // ---------------------------------------------------------------- written words
 
   // key of the last released ADDRESS, SYNC, GAP or OPEN_GAP, with parity
+  // The parity comes with the record, so an upset of the decision register
+  // fails the key's check. The key has no reset, because a decode reset
+  // keeps it for a TRIGGER ahead of the first record after the reset, and
+  // it is zero from configuration.
   logic [26:0] last_key;
   logic [3:0]  last_key_parity;
   logic        last_key_bad;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      last_key        <= '0;
-      last_key_parity <= '0;
-    end else if (start || (step.take && decide_flags[0].epoch)) begin
+  initial begin
+    last_key        = '0;
+    last_key_parity = '0;
+  end
+
+  logic [26:0] key_next;
+  logic [3:0]  key_parity_next;
+  assign key_next        = {decided.core, decided.time_low};
+  assign key_parity_next = {decide_parity[7] ^ ^decided.kind ^ decided.mark, decide_parity[6:4]};
+
+  always_ff @(posedge clk) begin
+    if ((start && !keep_key) || (step.take && decide_flags[0].epoch)) begin
       last_key        <= '0;
       last_key_parity <= '0;
     end else if (step.take && decide_flags[0].keyed) begin
-      last_key        <= {decided.core, decided.time_low};
-      last_key_parity <= {^decided.core, ^decided.time_low[23:16], ^decided.time_low[15:8], ^decided.time_low[7:0]};
+      last_key        <= key_next;
+      last_key_parity <= key_parity_next;
     end
   end
 
@@ -867,10 +983,15 @@ module trigger_filter
   // the four words that can be written, each with its parity
   // The parity is formed on every candidate before the choice, which keeps
   // the parity tree out of the path from the decision to the output stage.
+  // A word built from the decision register takes the parity that came with
+  // the record, changed only for the bits that it replaces, so that an
+  // upset of the register fails the record FIFO's check and marks the word.
   record_t    word_record;
   record_t    word_trigger;
   record_t    word_undecided;
   record_t    word_timebase;
+  logic [7:0] record_parity;
+  logic [7:0] timebase_parity;
 
   always_comb begin
     word_record               = decided;
@@ -886,30 +1007,56 @@ module trigger_filter
     word_undecided.payload    = {TRIGGER_ADDRESS_MATCH, 1'b1, 27'd0};
     word_timebase             = decided;
     word_timebase.kind        = KIND_TIMEBASE;
-    word_timebase.mark        = 1'b0;
+    word_timebase.mark        = current.upper_lost;
     word_timebase.payload     = {8'd0, current.upper};
+
+    record_parity      = decide_parity;
+    record_parity[7]   = decide_parity[7] ^ (decide_flags[0].marked && !decided.mark);
+    timebase_parity    = {decide_parity[7] ^ ^decided.kind ^ decided.mark ^ ^KIND_TIMEBASE ^ current.upper_lost,
+                          decide_parity[6:4],
+                          byte_parity32({8'd0, current.upper})};
   end
 
+  // choose the word from the votes alone
+  // The choice leaves out every test that only decides whether a word is
+  // sent, which takes the decision off the path into the output stage. It
+  // equals the step's choice in every cycle with send_valid set.
+  logic choose_inserted;
+  logic choose_timebase;
+  assign choose_inserted = (current.insert || current.undecided) && !current.after_timebase;
+  assign choose_timebase = !current.forwarded && !decide_flags[0].timebase;
+
   always_comb begin
-    case (step.send)
-      SEND_TRIGGER: begin
-        send_record = word_trigger;
-        send_parity = byte_parity64(word_trigger);
-      end
-      SEND_UNDECIDED: begin
-        send_record = word_undecided;
-        send_parity = byte_parity64(word_undecided);
-      end
-      SEND_TIMEBASE: begin
-        send_record = word_timebase;
-        send_parity = byte_parity64(word_timebase);
-      end
-      default: begin
-        send_record = word_record;
-        send_parity = byte_parity64(word_record);
-      end
-    endcase
+    if (choose_inserted && current.insert) begin
+      send_record = word_trigger;
+      send_parity = byte_parity64(word_trigger);
+    end else if (choose_inserted) begin
+      send_record = word_undecided;
+      send_parity = byte_parity64(word_undecided);
+    end else if (choose_timebase) begin
+      send_record = word_timebase;
+      send_parity = timebase_parity;
+    end else begin
+      send_record = word_record;
+      send_parity = record_parity;
+    end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk)
+    if (!rst && step.send_valid
+        && step.send != (!choose_inserted ? (choose_timebase ? SEND_TIMEBASE : SEND_RECORD)
+                                          : (current.insert ? SEND_TRIGGER : SEND_UNDECIDED)))
+      $error("trigger_filter: written word chosen apart from the step's choice");
+
+  always @(posedge clk)
+    if (!rst && (current.remaining_one != (current.remaining == 32'd1)
+                 || current.remaining_two != (current.remaining == 32'd2)))
+      $error("trigger_filter: count flags %0d%0d apart from the count %0d", current.remaining_two,
+             current.remaining_one, current.remaining);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   assign send_valid = step.send_valid;
 
@@ -924,8 +1071,15 @@ module trigger_filter
   end
 
   assign capturing      = !current.state[DONE];
+
   // report DONE once every word written before it has left the output stage
-  assign capture_done   = current.state[DONE] && !current.insert && send_empty;
+  // The flag is registered because it crosses to sdram_clk. One register is
+  // enough, since the capture unit holds only after 16 idle cycles of the
+  // request and an upset here lasts a single cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) capture_done <= 1'b0;
+    else     capture_done <= current.state[DONE] && !current.insert && send_empty;
+  end
 
   // status code
   always_comb begin
@@ -990,7 +1144,7 @@ module trigger_filter
         copy_events[k][DROP_EVENT + c] = dropping && retired_flags.core == 3'(c);
       for (int r = 0; r < NUM_RANGES; r++)
         copy_events[k][RANGE_EVENT + r] = dropping && retired_flags.ranges[r];
-      copy_events[k][REPAIR_EVENT] = table_corrected;
+      copy_events[k][REPAIR_EVENT] = table_corrected[k];
     end
   end
 

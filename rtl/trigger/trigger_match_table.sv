@@ -31,7 +31,7 @@ module trigger_match_table
   // and the words taken out
   output logic                    in_error [3],
   output logic [WORDS-1:0]        lost [3],
-  output logic                    corrected,
+  output logic                    corrected [3],
   output logic                    uncorrectable,
   output logic                    mismatch
 );
@@ -57,12 +57,14 @@ module trigger_match_table
   typedef struct packed {
     phase_t                  phase;
     logic [ADDRESS_BITS-1:0] address;
+    logic                    address_parity;
     logic                    dirty;       // the word was written after the repair read it
     logic [1:0]              rest;        // cycles until the flags show the word just written
     logic                    scrub_wait;  // a scrub read waits for the read path or for its address
     logic                    scrub_busy;  // the scrub read is on the read path
     logic                    scrub_dirty; // the scrubbed word was written after its read
     logic [ADDRESS_BITS-1:0] scrub_at;
+    logic                    scrub_parity;
     logic [WORDS-1:0]        lost;
   } repair_t;
 
@@ -98,7 +100,9 @@ module trigger_match_table
   // The read address is registered from copy 0's next state, which keeps the
   // votes and the address choice out of the read multiplexer's path. It
   // carries parity, and a word read from an address that fails the check is
-  // written back neither by the repair nor by the scrubber.
+  // written back neither by the repair nor by the scrubber. The parity is
+  // chosen with the address from the copy's state, where it was formed beside
+  // the address, so no parity tree follows the choice.
   logic [71:0] read_word;
   logic [71:0] fixed_word;
   logic        fixed_bad;
@@ -111,7 +115,11 @@ module trigger_match_table
   logic                    checked_misread;
   logic                    fixed_misread;
 
+  logic                    read_parity_next;
+
   assign read_address_next = (copy_next[0].phase == REPAIR_READ) ? copy_next[0].address : copy_next[0].scrub_at;
+  assign read_parity_next  = (copy_next[0].phase == REPAIR_READ) ? copy_next[0].address_parity
+                                                                 : copy_next[0].scrub_parity;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -119,7 +127,7 @@ module trigger_match_table
       read_address_parity <= 1'b0;
     end else begin
       read_address        <= read_address_next;
-      read_address_parity <= ^read_address_next;
+      read_address_parity <= read_parity_next;
     end
   end
 
@@ -133,7 +141,29 @@ module trigger_match_table
   // take the syndrome, then correct the data bits or the check bits it names
   logic [71:0] checked_word;
   logic [7:0]  checked_syndrome;
+  // status of a syndrome, with the one-hot test written out
+  // Synthesis builds the package's bit count as an adder, which put a carry
+  // chain between the syndrome register and the status.
+  function automatic logic single_bit(input logic [7:0] syndrome);
+    logic single;
+    single = 1'b0;
+    for (int b = 0; b < 8; b++) single = single | (syndrome == 8'(1 << b));
+    return single;
+  endfunction
+
+  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
+    logic hit;
+    hit = single_bit(syndrome);
+    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
+    if (syndrome == 8'h00) return ECC_OK;
+    if (hit)               return ECC_CORRECTED;
+    return ECC_UNCORRECTABLE;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] correction;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  status;
 
   always_ff @(posedge clk) begin
     checked_word     <= read_word;
@@ -142,43 +172,80 @@ module trigger_match_table
   end
 
   assign correction = secded_correct(checked_word[63:0], checked_syndrome);
+  assign status     = syndrome_status(checked_syndrome);
 
   always_ff @(posedge clk) begin
-    fixed_word <= {checked_word[71:64] ^ (($countones(checked_syndrome) == 1) ? checked_syndrome : 8'h00),
+    fixed_word <= {checked_word[71:64] ^ (single_bit(checked_syndrome) ? checked_syndrome : 8'h00),
                    correction[63:0]};
-    fixed_bad  <= correction[65:64] == ECC_UNCORRECTABLE;
+    fixed_bad  <= status == ECC_UNCORRECTABLE;
     fixed_misread <= checked_misread;
   end
 
   // writes this cycle
-  logic repair_writes;
+  // The repair's write is noted a cycle ahead, from copy 0's next state and
+  // the word as checked. The store takes a host write first, so a host
+  // write to the word being repaired needs no test of its own, and the
+  // address compare stays out of the store's 77 enables.
+  logic repair_due;
+  logic repair_ready;
   logic scrub_writes;
-  assign repair_writes = current.phase == REPAIR_WRITE && !fixed_bad && !fixed_misread && !current.dirty
-                      && !(write && write_address == current.address);
-  assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_writes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) repair_ready <= 1'b0;
+    else     repair_ready <= current.phase == REPAIR_FIX && status != ECC_UNCORRECTABLE
+                             && !checked_misread && !copy_next[0].dirty;
+  end
+
+  assign repair_due    = current.phase == REPAIR_WRITE && repair_ready;
+  assign scrub_writes  = scrub_write && !current.scrub_dirty && !write && !repair_due;
+
+  if (WORDS != 16) begin : gen_words_check
+    $error("trigger_match_table: the repair's search is built for 16 words");
+  end
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    always_comb begin
-      repair_t                 s;
-      logic [WORDS-1:0]        pending;
-      logic [WORDS-1:0]        lowest;
-      logic [ADDRESS_BITS-1:0] first;
-      s       = copy_voted[k];
-      pending = error_q[k] & ~s.lost;
+    logic [WORDS-1:0]        pending_q;
+    logic [ADDRESS_BITS-1:0] first;
+    logic                    first_parity;
 
-      // lowest flagged word, one-hot and then as its address
-      // A loop of priority selects became a chain of eight LUT levels.
-      for (int w = 0; w < WORDS; w++) lowest[w] = pending[w] && (pending & WORDS'((1 << w) - 1)) == '0;
-      first = '0;
-      for (int w = 0; w < WORDS; w++)
-        for (int b = 0; b < ADDRESS_BITS; b++)
-          if (w[b]) first[b] = first[b] | lowest[w];
+    // note the words that wait for the repair
+    // The flags are registered from the vote of the words taken out, which
+    // keeps the vote out of the search. The rest count after a write covers
+    // the extra cycle.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) pending_q <= '0;
+      else     pending_q <= error_q[k] & ~copy_voted[k].lost;
+    end
+
+    // lowest flagged word, found in groups of four
+    // A flat search became a chain of eight LUT levels. The group that holds
+    // the lowest flagged word then picks its own lowest word.
+    always_comb begin
+      logic [WORDS/4-1:0] any;
+      logic [1:0]         low [WORDS/4];
+      logic [1:0]         group;
+      for (int g = 0; g < WORDS / 4; g++) begin
+        any[g] = pending_q[4 * g +: 4] != 4'd0;
+        low[g] = pending_q[4 * g]     ? 2'd0
+               : pending_q[4 * g + 1] ? 2'd1
+               : pending_q[4 * g + 2] ? 2'd2 : 2'd3;
+      end
+      group = 2'd0;
+      for (int g = WORDS / 4 - 1; g >= 0; g--) if (any[g]) group = 2'(g);
+      first        = {group, low[group]};
+      first_parity = ^first;
+    end
+
+    always_comb begin
+      repair_t s;
+      s = copy_voted[k];
 
       case (s.phase)
         REPAIR_IDLE: begin
-          if (pending != '0 && s.rest == 2'd0) begin
-            s.phase   = REPAIR_READ;
-            s.address = first;
+          if (pending_q != '0 && s.rest == 2'd0) begin
+            s.phase          = REPAIR_READ;
+            s.address        = first;
+            s.address_parity = first_parity;
           end
           if (s.rest != 2'd0) s.rest = s.rest - 2'd1;
         end
@@ -190,7 +257,7 @@ module trigger_match_table
         REPAIR_FIX:   s.phase = REPAIR_WRITE;
         default: begin
           s.phase = REPAIR_IDLE;
-          s.rest  = 2'd2;
+          s.rest  = 2'd3;
           if (fixed_bad && !fixed_misread && !s.dirty) s.lost[s.address] = 1'b1;
         end
       endcase
@@ -204,19 +271,28 @@ module trigger_match_table
         s.scrub_dirty = (store_q && store_address_q == s.scrub_at) || misread;
       end
       if (scrub_read) begin
-        s.scrub_wait = 1'b1;
-        s.scrub_at   = scrub_address;
+        s.scrub_wait   = 1'b1;
+        s.scrub_at     = scrub_address;
+        s.scrub_parity = ^scrub_address;
       end
 
       // note writes to the words being read back
       if (write && write_address == copy_voted[k].address) s.dirty = 1'b1;
-      if ((write || repair_writes) && (write ? write_address : copy_voted[k].address) == s.scrub_at)
+      if ((write || repair_due) && (write ? write_address : copy_voted[k].address) == s.scrub_at)
         s.scrub_dirty = 1'b1;
       if (write) s.lost[write_address] = 1'b0;
 
       copy_next[k] = s;
     end
     assign lost[k] = copy_voted[k].lost;
+
+    // note each repair write once per control copy, a cycle later, so that
+    // the vote and the write test stay out of the counters' adders
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) corrected[k] <= 1'b0;
+      else     corrected[k] <= copy_voted[k].phase == REPAIR_WRITE && !fixed_bad && !fixed_misread
+                               && !copy_voted[k].dirty && !(write && write_address == copy_voted[k].address);
+    end
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -231,9 +307,9 @@ module trigger_match_table
   /* verilator lint_on PINCONNECTEMPTY */
 
   always_comb begin
-    store         = write || repair_writes || scrub_writes;
-    store_address = write ? write_address : repair_writes ? current.address : current.scrub_at;
-    store_word    = write ? {secded_encode(write_data), write_data} : repair_writes ? fixed_word : scrub_write_word;
+    store         = write || repair_due || scrub_writes;
+    store_address = write ? write_address : repair_due ? current.address : current.scrub_at;
+    store_word    = write ? {secded_encode(write_data), write_data} : repair_due ? fixed_word : scrub_write_word;
   end
 
   // A control word holds 11 bits. The rest of its data bits are stored as
@@ -277,7 +353,6 @@ module trigger_match_table
   assign scrub_ack     = current.scrub_busy;
   assign scrub_word    = read_word;
   assign scrub_dropped = scrub_write && !scrub_writes;
-  assign corrected     = repair_writes;
   assign uncorrectable = current.phase == REPAIR_WRITE && fixed_bad && !fixed_misread && !current.dirty;
 
 endmodule
