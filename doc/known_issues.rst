@@ -140,33 +140,34 @@ that settles it is in the repository.
        per-beat transition table were tried before (runs/ooc-shared-
        parser.md, fourth attempt). The timing of commit a59c173, which hands
        each window control copy its own beat count, was not measured. The
-       merge is known issue 10. The trigger unit reaches 95.62, 93.25, 92.82
-       and 91.25 MHz on seeds 1 to 4 against 100 (commit 1dceafa, runs/ooc-
-       trigger.md; 87.51 to 89.90 before), on the control votes through the
-       decision and on the match table repair's vote through its corrected
-       flag and read-address parity. The SDRAM capture unit, with its
-       decisions registered and applied a cycle later, reaches 108.12,
-       123.09, 111.01 and 97.29 MHz on seeds 1 to 4 against 133 (83.79 to
-       93.66 before), on paths of one to four LUT levels whose delay is
-       mostly routing across the unit, and the record FIFO's read side
-       144.38, 132.66, 129.23 and 129.94 MHz, met on seed 1 only, on the
-       syndrome-to-status path, after four measured attempts (commit 3ee8cb4,
-       runs/ooc-sdram-133.md; the clear of the record FIFO's read-ahead words
-       added later was not timed). The host link reaches 132.84, 133.37,
-       128.73 and 122.35 MHz on eth_tx_clk against 167 on seeds 1 to 4
-       (commit 2a13799, whose RTL is that of 0dc6a73), above its 125 MHz
-       clock on three seeds, on paths of 7.5 to 8.2 ns that are mostly
-       routing and no longer share one cause, and eth_rx_clk 160.15 to 177.68
-       MHz, met on seeds 2 to 4 (runs/ooc-host.md).
+       merge is known issue 10. The trigger unit reaches 94.79, 87.72, 97.80
+       and 95.37 MHz on seeds 1 to 4 against 100 (commit 7d94ddb, 100.38 on
+       seed 3 at 089f33d, runs/record-path.md), on paths of nine LUT levels
+       or fewer with 8.3 to 9.7 ns of routing, from the compare register
+       through the match compares, from the replay vote into the input
+       stage's enables, and from a vote through the decision into the state.
+       The SDRAM capture unit reaches 124.86, 110.90, 117.88 and 112.93 MHz
+       on seeds 1 to 4 against 133 and the record FIFO's read side 131.70,
+       118.64, 124.83 and 127.29 MHz (commit 5be6bbc, runs/record-path.md;
+       97.29 to 123.09 and 129.23 to 144.38 at 3ee8cb4, runs/ooc-
+       sdram-133.md). The host link reaches 132.84, 133.37, 128.73 and 122.35
+       MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit 2a13799, whose
+       RTL is that of 0dc6a73), above its 125 MHz clock on three seeds, on
+       paths of 7.5 to 8.2 ns that are mostly routing and no longer share one
+       cause, and eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4
+       (runs/ooc-host.md).
      - open
    * - 12
      - Image not routed
-     - No run of the present RTL routed. Commit efa953f (84% of the logic
-       cells) placed with its copies in their regions on seeds 1 to 3, with
-       estimates of trace_clk 117.91 to 119.92, decode_clk 29.93 to 31.12 and
-       sdram_clk 86.99 to 89.76 MHz, but routing still had 95,468 to 96,662
-       overused wires after eight router2 iterations (2 h 35 min) when it was
-       stopped, and seed 4 did not leave strict legalisation
+     - No run of the present RTL routed. Seed 3 of commit c13800d (RTL of
+       01c1d95, 76,882 of 83,640 logic cells, 91%), with every copy in its
+       region, was still in strict legalisation after 52 minutes and was
+       stopped, as seed 4 of efa953f had been. Commit efa953f (84% of the
+       logic cells) placed with its copies in their regions on seeds 1 to 3,
+       with estimates of trace_clk 117.91 to 119.92, decode_clk 29.93 to
+       31.12 and sdram_clk 86.99 to 89.76 MHz, but routing still had 95,468
+       to 96,662 overused wires after eight router2 iterations (2 h 35 min)
+       when it was stopped, and seed 4 did not leave strict legalisation
        (runs/pnr-sized-image). decode_clk is limited by the shared parser and
        the merge, which miss their clock alone (known issues 10 and 11). The
        last routed image is seed 3 of run K (RTL of 07c47c0), whose seeds 1,
@@ -386,14 +387,6 @@ that settles it is in the repository.
        walk engine), but a longer burst of such frames would fill the
        FIFO.
      - open
-   * - 38
-     - Crossing path through logic before the first synchronizer
-     - The trigger unit's capture_done flag passes through a LUT before its
-       first synchronizer flip-flop (done_sync in sdram_clk), and a glitch of
-       that LUT can be captured as a false level. Found in the crossing check's
-       worst paths of run K; not tested. The other such path, the capture
-       unit's running flag into running_sync, is now registered in sdram_clk.
-     - open
    * - 39
      - Host link weaknesses
      - The RGMII receive hold margin is 0.786 ns less the eth_rx_clk
@@ -590,15 +583,6 @@ that settles it is in the repository.
        decision register holds the record without check bits. Hit
        counts no longer pass through it.
      - open
-   * - 55
-     - TRIGGER at key 0 after a decode reset
-     - The trigger unit loses the key of the last released record in a
-       decode-domain reset. A host command taken before the first
-       record after the reset therefore writes its TRIGGER with time 0
-       and core 0, after the records written before the reset, and the
-       buffer's key order breaks there (word 476 of the decode_reset
-       case, which the model expects).
-     - open
    * - 56
      - Unit-local reset synchronizers are single chains
      - The domain resets of clock_reset are voted from three chains,
@@ -620,4 +604,21 @@ that settles it is in the repository.
        minutes. A second dry run, of a0fd1fc, passed in 1,703 s (28.4
        minutes). The CI run of ca2618c took 2,387 s
        (runs/ci-duration.md).
+     - open
+   * - 58
+     - Trigger datapath steered by one control copy
+     - The trigger unit's record registers, the release key and the written
+       word are steered by control copy 0's step and by the decision flags
+       that copy 0 holds (decide_flags), which are kept per copy and not
+       voted before the datapath uses them. An upset of copy 0's flags is
+       voted out of the control state a cycle later, but in that cycle it can
+       load, skip or choose a word wrongly, so a word can be dropped or
+       changed. The compare, decision and queue registers load in thirds,
+       each from its own copy's step, and the release key was loaded the same
+       way in commit 5d418cd, where one copy's upset flags could mix bytes of
+       two records with every byte's parity intact, so commit 7d94ddb went
+       back to copy 0's step. A vote of the three copies' flags ahead of
+       every datapath enable is the fix to try, at one LUT level on the
+       trigger unit's limiting paths. No test or upset sample has hit these
+       flip-flops.
      - open
