@@ -65,6 +65,8 @@ module bank_array_slice
     logic        check_valid;       // the syndrome register holds it
     logic        readable;          // read pointer below the commit pointer
     logic        rereading;         // the head is being read again from the RAM
+    logic        hold;              // the read register keeps its word unless the head is popped
+    logic        hold_taken;        // the same with the head popped
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
@@ -101,13 +103,6 @@ module bank_array_slice
     return state.readable && (!full || take);
   endfunction
 
-  // A word moves on from the read register only if the slots will have room
-  // for it a cycle later without a pop. Otherwise it waits there, where SECDED
-  // still covers it, and no read is in flight behind it.
-  function automatic logic read_advance(input control_t state, input logic [SLOTS-1:0] filled_after);
-    return !state.decode_valid || !filled_after[SLOTS-1];
-  endfunction
-
   // The queue fill is a thermometer code, so that the slot controls and the
   // valid outputs are a gate or two from the flip-flops.
   function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
@@ -137,7 +132,9 @@ module bank_array_slice
     logic        take_copy;
     logic        reread_copy;
     logic        arrive_copy;
-    logic [11:0] head_entry;
+    logic [3:0]  behind_copy;
+    logic [11:0] step_copy;
+    logic        arrive_after;
     logic        advance_copy;
     logic [11:0] commit_after;
     logic        row_carry;
@@ -153,8 +150,12 @@ module bank_array_slice
     // The reread word replaces the head and takes no slot of its own.
     assign reread_copy = voted_copy.filled[0] && head_failed && !voted_copy.rereading && !take_copy;
     assign arrive_copy = voted_copy.check_valid && !voted_copy.rereading;
-    assign head_entry  = voted_copy.read_pointer - 12'(queue_count(voted_copy.filled)) -
-                         12'(voted_copy.fetch_valid) - 12'(voted_copy.decode_valid) - 12'(voted_copy.check_valid);
+
+    // Step the read pointer back to the head's entry, or on by an issued read,
+    // in one adder. A subtraction and a multiplexer cost twice the LUTs.
+    assign behind_copy = 4'(queue_count(voted_copy.filled)) + 4'(voted_copy.fetch_valid) +
+                         4'(voted_copy.decode_valid) + 4'(voted_copy.check_valid);
+    assign step_copy   = reread_copy ? {8'hff, ~behind_copy} : 12'd0;
 
     // add the pop and subtract the write in one adder
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
@@ -171,9 +172,9 @@ module bank_array_slice
       next_copy.commit_pointer = commit_after;
       next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
       next_copy.loaded         = rotate_count[c];
-      next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
+      next_copy.read_pointer   = voted_copy.read_pointer + step_copy + 12'(reread_copy || issue_copy);
       next_copy.filled         = queue_next(voted_copy.filled, arrive_copy, take_copy);
-      advance_copy             = read_advance(voted_copy, next_copy.filled);
+      advance_copy             = !(take_copy ? voted_copy.hold_taken : voted_copy.hold);
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
@@ -182,7 +183,6 @@ module bank_array_slice
 
       // drop the queue behind the head and every read in flight, then read from the head's entry
       if (reread_copy) begin
-        next_copy.read_pointer = head_entry;
         next_copy.filled       = SLOTS'(1);
         next_copy.fetch_valid  = 1'b0;
         next_copy.decode_valid = 1'b0;
@@ -190,6 +190,15 @@ module bank_array_slice
         next_copy.readable     = 1'b1;
         next_copy.rereading    = 1'b1;
       end
+
+      // A word moves on from the read register only if the slots will have
+      // room for it a cycle later without a pop. Otherwise it waits there,
+      // where SECDED still covers it, and no read is in flight behind it. The
+      // decision is made a cycle ahead for both values of the pop.
+      arrive_after         = next_copy.check_valid && !next_copy.rereading;
+      next_copy.hold       = next_copy.decode_valid && (arrive_after ? next_copy.filled[SLOTS-2]
+                                                                     : next_copy.filled[SLOTS-1]);
+      next_copy.hold_taken = next_copy.decode_valid && arrive_after && next_copy.filled[SLOTS-1];
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
@@ -261,7 +270,9 @@ module bank_array_slice
 
   assign take      = pop && control.filled[0];
 
-  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid && !control.rereading, take));
+  // The enable drives the whole read register, which sits by RAMs spread
+  // over many columns, so it is one LUT from the votes of the hold flags.
+  assign read_move = !(pop ? control.hold_taken : control.hold);
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
