@@ -89,28 +89,33 @@ module frame_assembly
   // stored bytes, so that an upset of a stored byte or check bit reaches the
   // frame FIFO as a single-bit error, which the deformatter corrects. Byte k
   // of the frame is data bits 8k-1:8k-8 of the word.
-  logic [7:0] beat_check_low;
-  logic [7:0] beat_check_high;
+  // A beat's bytes take one of three places in a half word, so the share of
+  // each place is registered in every clock and added a clock later at the
+  // beat position that needs it. The position select is then off the path
+  // from the beat vote through the encoder.
+  logic [7:0] share_first;   // three bytes at bits 23:0
+  logic [7:0] share_middle;  // four bytes at bits 55:24
+  logic [7:0] share_last;    // byte 0 of the beat at bits 63:56
 
-  always_comb begin
-    beat_check_low  = '0;
-    beat_check_high = '0;
-    if (position[0]) beat_check_low = secded_encode({40'd0, beat_bytes[3:1]});
-    if (position[1]) beat_check_low = secded_encode({8'd0, beat_bytes, 24'd0});
-    if (position[2]) begin
-      beat_check_low  = secded_encode({beat_bytes[0], 56'd0});
-      beat_check_high = secded_encode({40'd0, beat_bytes[3:1]});
+  always_ff @(posedge trace_clk or posedge trace_rst) begin
+    if (trace_rst) begin
+      share_first  <= '0;
+      share_middle <= '0;
+      share_last   <= '0;
+    end else begin
+      share_first  <= secded_encode({40'd0, beat_bytes[3:1]});
+      share_middle <= secded_encode({8'd0, beat_bytes, 24'd0});
+      share_last   <= secded_encode({beat_bytes[0], 56'd0});
     end
-    if (position[3]) beat_check_high = secded_encode({8'd0, beat_bytes, 24'd0});
   end
 
   // collect bytes 1..11 and their check bits, then pass the whole frame on at beat 3
+  // The shares of beat b are added in the clock of beat b + 1, and those of
+  // beat 3 as the frame word is formed.
   logic [11:1][7:0] frame_bytes;
   logic [7:0]       frame_check_low;
   logic [7:0]       frame_check_high;
   logic [15:1][7:0] out_bytes;
-  logic [7:0]       out_check_low;
-  logic [7:0]       out_check_high;
   logic [143:0]     frame_word;
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
@@ -119,32 +124,26 @@ module frame_assembly
       frame_check_low  <= '0;
       frame_check_high <= '0;
       out_bytes        <= '0;
-      out_check_low    <= '0;
-      out_check_high   <= '0;
     end else begin
-      if (position[0]) begin
-        frame_bytes[3:1] <= beat_bytes[3:1];
-        frame_check_low  <= beat_check_low;
-      end
+      if (position[0]) frame_bytes[3:1] <= beat_bytes[3:1];
       if (position[1]) begin
         frame_bytes[7:4] <= beat_bytes;
-        frame_check_low  <= frame_check_low ^ beat_check_low;
+        frame_check_low  <= share_first;
       end
       if (position[2]) begin
         frame_bytes[11:8] <= beat_bytes;
-        frame_check_low   <= frame_check_low ^ beat_check_low;
-        frame_check_high  <= beat_check_high;
+        frame_check_low   <= frame_check_low ^ share_middle;
       end
       if (position[3]) begin
-        out_bytes      <= {beat_bytes, frame_bytes};
-        out_check_low  <= frame_check_low;
-        out_check_high <= frame_check_high ^ beat_check_high;
+        out_bytes        <= {beat_bytes, frame_bytes};
+        frame_check_low  <= frame_check_low ^ share_last;
+        frame_check_high <= share_first;
       end
     end
   end
 
-  // Form the frame word at the following beat 0, adding the core's share of
-  // the check bits. The frame is offered to the FIFO from beat 2.
+  // Form the frame word at the following beat 0, adding the shares of beat 3
+  // and of the core. The frame is offered to the FIFO from beat 2.
   logic [2:0]  out_core_voted;
   logic [63:0] word_low;
   logic [63:0] word_high;
@@ -155,8 +154,8 @@ module frame_assembly
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) frame_word <= '0;
     else if (position[0])
-      frame_word <= {out_check_high ^ secded_encode({1'b0, out_core_voted, 60'd0}), word_high,
-                     out_check_low, word_low};
+      frame_word <= {frame_check_high ^ share_middle ^ secded_encode({1'b0, out_core_voted, 60'd0}), word_high,
+                     frame_check_low, word_low};
   end
 
   // The flag stays for the capture unit's status. An upset of the assembled

@@ -604,8 +604,8 @@ module tb_trace_capture;
           case (flips)
             0: dut.assembly.out_bytes[5][3]     = ~dut.assembly.out_bytes[5][3];
             1: dut.assembly.out_bytes[14][0]    = ~dut.assembly.out_bytes[14][0];
-            2: dut.assembly.out_check_low[1]    = ~dut.assembly.out_check_low[1];
-            3: dut.assembly.out_check_high[6]   = ~dut.assembly.out_check_high[6];
+            2: dut.assembly.frame_check_low[1]  = ~dut.assembly.frame_check_low[1];
+            3: dut.assembly.share_middle[6]     = ~dut.assembly.share_middle[6];
             4: dut.assembly.frame_check_low[4]  = ~dut.assembly.frame_check_low[4];
             default: dut.assembly.frame_bytes[2][7] = ~dut.assembly.frame_bytes[2][7];
           endcase
