@@ -166,10 +166,12 @@ module frame_assembly
     logic [7:0]  srcid;
     logic [7:0]  out_srcid;
     logic        out_core;
+    logic        out_idle;
     logic [2:0]  word_core;
     logic        pending;
     logic        was_running;
     logic        notice_due;
+    logic        offer;
     logic [7:0]  loss_mask;
     logic        count_invalid;
     logic        count_dropped;
@@ -183,8 +185,11 @@ module frame_assembly
   localparam int W = $bits(state_t);
 
   logic [2:0][W-1:0] copy_q;
+  state_t [2:0]      stored;
   state_t [2:0]      voted;
   logic [2:0]        mismatch;
+
+  assign stored = copy_q;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     state_t cur;
@@ -225,10 +230,10 @@ module frame_assembly
       if (position_voted[k][3]) begin
         nxt.out_srcid = cur.srcid;
         nxt.out_core  = running[k] && core_frame;
+        nxt.out_idle  = NEAR_IDLE[cur.srcid];
       end
 
       // a loss notice goes ahead of any later frame
-      attempt     = fifo_ready[k] && (cur.notice_due || cur.pending);
       notice      = attempt && cur.notice_due;
       frame_write = attempt && !cur.notice_due;
       drop        = cur.pending && !frame_write && position_voted[k][0];
@@ -262,8 +267,10 @@ module frame_assembly
         nxt.out_core   = 1'b0;
       end
 
+      nxt.offer = nxt.notice_due || nxt.pending;
+
       // compare a near-idle frame with the idle pattern lane by lane, report a cycle later
-      idle_candidate = NEAR_IDLE[cur.out_srcid];
+      idle_candidate = cur.out_idle;
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
       // Check only a frame whose source ID was taken while aligned. The
@@ -280,6 +287,13 @@ module frame_assembly
           if (frame_diff[2 * e + l / 8][l % 8]) nxt.check_error[l] = idle_candidate;
       end
     end
+
+    // Ask for a write on the vote of the three offer flags, taken in one LUT of
+    // this copy's own. The request sets the block RAM's write enable.
+    frame_offer offer_vote (
+      .ready (fifo_ready[k]),
+      .offer ({stored[2].offer, stored[1].offer, stored[0].offer}),
+      .write (attempt));
 
     assign fifo_write[k] = attempt;
 
@@ -305,10 +319,8 @@ module frame_assembly
 
   // Vote the notice flag apart from the copies' own voters, so that the wide
   // data select does not load the write request.
-  state_t [2:0] stored;
   logic         notice_voted;
 
-  assign stored       = copy_q;
   assign notice_voted = majority(stored[0].notice_due, stored[1].notice_due, stored[2].notice_due);
 
   // loss notice word: kind 0xF, core mask in the low byte
