@@ -418,27 +418,40 @@ module bank_array_slice
   assign after_status = slot_status[2];
 
   // delay the watermark by the write-to-head latency of an empty bank
-  logic [WM_DELAY-1:0]       delay_valid;
-  logic [WM_DELAY-1:0][47:0] delay_mark;
-  logic [WM_DELAY-1:0][5:0]  delay_parity;
+  // Hold the last valid watermark at the input and delay it without enables,
+  // so that no flip-flop deep in the slice enables all of wm_out.
+  logic [47:0]               held_mark;
+  logic [5:0]                held_parity;
+  logic [WM_DELAY-2:0][47:0] delay_mark;
+  logic [WM_DELAY-2:0][5:0]  delay_parity;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) delay_valid <= '0;
-    else     delay_valid <= {delay_valid[WM_DELAY-2:0], wm_in_valid};
+    if (rst) begin
+      held_mark   <= '0;
+      held_parity <= '0;
+    end else if (wm_in_valid) begin
+      held_mark   <= wm_in;
+      held_parity <= wm_in_parity;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    delay_mark   <= {delay_mark[WM_DELAY-2:0], wm_in};
-    delay_parity <= {delay_parity[WM_DELAY-2:0], wm_in_parity};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      delay_mark   <= '0;
+      delay_parity <= '0;
+    end else begin
+      delay_mark   <= {delay_mark[WM_DELAY-3:0], held_mark};
+      delay_parity <= {delay_parity[WM_DELAY-3:0], held_parity};
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wm_out        <= '0;
       wm_out_parity <= '0;
-    end else if (delay_valid[WM_DELAY-1]) begin
-      wm_out        <= delay_mark[WM_DELAY-1];
-      wm_out_parity <= delay_parity[WM_DELAY-1];
+    end else begin
+      wm_out        <= delay_mark[WM_DELAY-2];
+      wm_out_parity <= delay_parity[WM_DELAY-2];
     end
   end
 
