@@ -67,6 +67,7 @@ module bank_array_slice
     logic        rereading;         // the head is being read again from the RAM
     logic        hold;              // the read register keeps its word unless the head is popped
     logic        hold_taken;        // the same with the head popped
+    logic [SLOTS-1:0] land;         // slot that the word in the syndrome register lands in
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
@@ -199,6 +200,13 @@ module bank_array_slice
       next_copy.hold       = next_copy.decode_valid && (arrive_after ? next_copy.filled[SLOTS-2]
                                                                      : next_copy.filled[SLOTS-1]);
       next_copy.hold_taken = next_copy.decode_valid && arrive_after && next_copy.filled[SLOTS-1];
+
+      // The word in the syndrome register lands behind the last filled slot,
+      // or one slot lower when the head leaves in the same cycle. A reread
+      // word lands on the head.
+      next_copy.land = next_copy.rereading ? SLOTS'(next_copy.check_valid)
+                                           : {SLOTS{arrive_after}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
+                                             ~next_copy.filled;
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
@@ -377,11 +385,9 @@ module bank_array_slice
   logic [SLOTS-1:0]       load;
   logic [SLOTS-1:0]       enable;
 
-  // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle. A reread word
-  // lands on the head.
-  assign land = control.rereading ? SLOTS'(control.check_valid)
-                                  : {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
+  // The slot enables reach every bit of the queue, so they are one LUT from
+  // the votes of the landing slot, worked out a cycle ahead in the copies.
+  assign land = control.land;
 
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
