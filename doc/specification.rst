@@ -1500,9 +1500,11 @@ An upset in the output queue or the read register leaves an entry whose
 parity fails. When the head fails the merge's check of its kind, core and
 time bytes (see `Checked values`_), the merge neither releases nor pops it,
 and the bank reads it again from its RAM, which still holds it. The bank
-makes the same check on its head in every cycle. On a failure it drops the
+makes the same check on its head in every cycle and registers the result in
+three flip-flops, one for each control copy. It acts on a registered failure
+only when the head slot has kept its word since the check. It then drops the
 entries queued behind the head and the reads in flight, and reads again from
-the head's entry. The word read replaces the head 5 cycles after the failure,
+the head's entry. The word read replaces the head 6 cycles after the failure,
 and the entries behind it follow as after any read. A head that fails only
 in its payload bytes is released with its mark set (see `Datapath parity`_).
 

@@ -67,6 +67,7 @@ module bank_array_slice
     logic        rereading;         // the head is being read again from the RAM
     logic        hold;              // the read register keeps its word unless the head is popped
     logic        hold_taken;        // the same with the head popped
+    logic        settled;           // the head slot kept its word in the last cycle
     logic [SLOTS-1:0] land;         // slot that the word in the syndrome register lands in
   } control_t;
 
@@ -124,7 +125,7 @@ module bank_array_slice
   // Read the head again from the RAM when it fails the merge's own check,
   // because the merge then neither releases nor pops it. The entry is freed
   // only by a pop, so the RAM still holds it.
-  logic head_failed;
+  logic [2:0] head_failed;
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     control_t voted_copy;
@@ -149,7 +150,8 @@ module bank_array_slice
     assign issue_copy = read_issue(voted_copy, take_copy);
 
     // The reread word replaces the head and takes no slot of its own.
-    assign reread_copy = voted_copy.filled[0] && head_failed && !voted_copy.rereading && !take_copy;
+    assign reread_copy = voted_copy.filled[0] && voted_copy.settled && head_failed[c] && !voted_copy.rereading &&
+                         !take_copy;
     assign arrive_copy = voted_copy.check_valid && !voted_copy.rereading;
 
     // Step the read pointer back to the head's entry, or on by an issued read,
@@ -181,6 +183,7 @@ module bank_array_slice
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
       next_copy.rereading      = voted_copy.rereading && !voted_copy.check_valid;
+      next_copy.settled        = !(take_copy || voted_copy.land[0]);
 
       // drop the queue behind the head and every read in flight, then read from the head's entry
       if (reread_copy) begin
@@ -408,7 +411,18 @@ module bank_array_slice
     end
   end
 
-  assign head_failed = slot_status[0] != ECC_UNCORRECTABLE && !merge_pkg::steering_sound(slot_record[0], slot_parity[0]);
+  // Check the head a cycle ahead of its use, and use the check only while the
+  // head slot has kept its word since, so that the parity tree is off the path
+  // into the read pointer. Each control copy takes its own flip-flop of the
+  // result, because a false failure read by every copy would start a reread of
+  // a good head, which the merge could then pop.
+  for (genvar k = 0; k < 3; k++) begin : gen_head_check
+    bank_array_hold #(.WIDTH(1)) hold (
+      .clk (clk),
+      .d   (slot_status[0] != ECC_UNCORRECTABLE && !merge_pkg::steering_sound(slot_record[0], slot_parity[0])),
+      .q   (head_failed[k])
+    );
+  end
 
   assign head_valid  = control.filled[0];
   assign head_record = slot_record[0];
