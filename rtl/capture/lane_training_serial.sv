@@ -4,7 +4,7 @@ module lane_training_serial #(
 ) (
   input  logic                        trace_clk,
   input  logic                        trace_rst,
-  input  logic                        setting_rst,
+  input  logic [2:0]                  setting_rst,        // one per copy
 
   // lane samples per copy
   input  logic [2:0][LANES-1:0][9:0]  history,
@@ -367,7 +367,7 @@ module lane_training_serial #(
     // trace reset by register, because the DELAYF taps cannot be read back.
     // Their own reset comes from configuration and a clock loss only.
     tmr_reg #(.WIDTH(1), .REPORT_MISMATCH(k == 0)) kept_copy (
-      .clk(trace_clk), .rst(setting_rst),
+      .clk(trace_clk), .rst(setting_rst[k]),
       .copy_a(kept_q[(k + 1) % 3]), .copy_b(kept_q[(k + 2) % 3]),
       .load(1'b1), .next(act.pass || (kept_voted[k] && !act.forget)), .q(kept_q[k]),
       .voted(kept_voted[k]), .mismatch(kept_mismatch[k]));
@@ -375,13 +375,13 @@ module lane_training_serial #(
     // one tap and one slip per lane, as in the DSSC detector DAQ firmware paper, section III-C
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
       tmr_reg #(.WIDTH(7), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) tap_copy (
-        .clk(trace_clk), .rst(setting_rst),
+        .clk(trace_clk), .rst(setting_rst[k]),
         .copy_a(tap_q[(k + 1) % 3][l]), .copy_b(tap_q[(k + 2) % 3][l]),
         .load(tap_write_q[l]), .next(tap_value_q), .q(tap_q[k][l]), .voted(tap_voted[k][l]),
         .mismatch(tap_mismatch[k][l]));
 
       tmr_reg #(.WIDTH(3), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) slip_copy (
-        .clk(trace_clk), .rst(setting_rst),
+        .clk(trace_clk), .rst(setting_rst[k]),
         .copy_a(slip_q[(k + 1) % 3][l]), .copy_b(slip_q[(k + 2) % 3][l]),
         .load(slip_write_q[l]), .next(slip_value_q), .q(slip_q[k][l]), .voted(slip_voted[k][l]),
         .mismatch(slip_mismatch[k][l]));

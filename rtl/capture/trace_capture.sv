@@ -76,9 +76,16 @@ module trace_capture #(
 
   // Clear the lane settings, and so arm training, at configuration and on the
   // monitor's clock-loss request only. A trace reset by register keeps them.
-  logic setting_rst;
+  // Each training copy takes its settings reset from a chain of its own. One
+  // chain would reach over 500 setting flip-flops on one net, and an upset in
+  // it would clear the settings of every copy at once.
+  logic [2:0] setting_rst;
 
-  reset_sync setting_reset (.clk(trace_clk), .rst_in(por || trace_reset_request), .rst_out(setting_rst));
+  for (genvar k = 0; k < 3; k++) begin : gen_setting_reset
+    reset_sync_chain chain (
+      .clk(trace_clk), .rst_in(por || trace_reset_request), .locked(2'b11), .request(1'b0), .ready(1'b1),
+      .copy_a(1'b0), .copy_b(1'b0), .last(setting_rst[k]));
+  end
 
   lane_training_serial #(.LANES(LANES)) training (
     .trace_clk, .trace_rst, .setting_rst, .history, .beat, .idle_valid, .idle_error,

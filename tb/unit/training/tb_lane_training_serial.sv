@@ -159,7 +159,7 @@ module tb_lane_training_serial;
     .training_attempts(training_attempts[0]), .vote_mismatch(vote_mismatch[0]));
 
   lane_training_serial #(.LANES(LANES)) dut (
-    .trace_clk, .trace_rst, .setting_rst, .history(history[1]), .beat(beat[1]),
+    .trace_clk, .trace_rst, .setting_rst({3{setting_rst}}), .history(history[1]), .beat(beat[1]),
     .idle_valid(idle_valid[1]), .idle_error(idle_error[1]),
     .delay_loadn(delay_loadn[1]), .delay_move(delay_move[1]),
     .delay_direction(delay_direction[1]), .delay_cflag(delay_cflag[1]),
