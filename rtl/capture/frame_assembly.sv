@@ -289,13 +289,18 @@ module frame_assembly
     end
 
     // Ask for a write on the vote of the three offer flags, taken in one LUT of
-    // this copy's own. The request sets the block RAM's write enable.
-    frame_offer offer_vote (
-      .ready (fifo_ready[k]),
-      .offer ({stored[2].offer, stored[1].offer, stored[0].offer}),
-      .write (attempt));
+    // this copy's own. The FIFO gates the request with its own ready flag, so
+    // the request leaves out the ready and the FIFO's pointer logic does not
+    // wait for its own flag to pass through here.
+    logic request;
 
-    assign fifo_write[k] = attempt;
+    frame_offer offer_vote (
+      .ready   (fifo_ready[k]),
+      .offer   ({stored[2].offer, stored[1].offer, stored[0].offer}),
+      .request (request),
+      .write   (attempt));
+
+    assign fifo_write[k] = request;
 
 `ifndef SYNTHESIS
     // check that no count flag is raised in two clocks in a row

@@ -3,9 +3,11 @@
 module frame_offer (
   input  logic       ready,
   input  logic [2:0] offer,
+  output logic       request,
   output logic       write
 );
 
-  assign write = ready && ((offer[0] && offer[1]) || (offer[0] && offer[2]) || (offer[1] && offer[2]));
+  assign request = (offer[0] && offer[1]) || (offer[0] && offer[2]) || (offer[1] && offer[2]);
+  assign write   = ready && request;
 
 endmodule

@@ -59,3 +59,23 @@ timing-bankarray: $(BANK_ARRAY_BUILD)/timing/bank_array.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --router router2 \
 	  --threads 2 --seed $(BANK_ARRAY_SEED) --json $< --report $(BANK_ARRAY_PNR)/report.json \
 	  --log $(BANK_ARRAY_PNR)/nextpnr.log
+
+# The same run with the block RAMs on the sites that flow/bank_plan.py gives
+# them in the image. Without the plan the static placer scatters a bank's
+# RAMs across the device, which the image never does.
+BANK_ARRAY_PLANNED := $(BANK_ARRAY_BUILD)/planned
+
+.PHONY: timing-bankarray-planned
+
+$(BANK_ARRAY_PLANNED)/bank_array.json: $(BANK_ARRAY_RTL) tb/unit/bankarray/bank_array_planned.sv
+	mkdir -p $(BANK_ARRAY_PLANNED)
+	TMPDIR=/tmp yosys -q -l $(BANK_ARRAY_PLANNED)/yosys.log -p "read_slang --keep-hierarchy $(BANK_ARRAY_RTL) \
+	  tb/unit/bankarray/bank_array_planned.sv --top bank_array_planned; \
+	  synth_ecp5 -nowidelut -top bank_array_planned -json $@"
+
+timing-bankarray-planned: $(BANK_ARRAY_PLANNED)/bank_array.json
+	mkdir -p $(BANK_ARRAY_PLANNED)/seed$(BANK_ARRAY_SEED)
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static --router router2 \
+	  --threads 2 --seed $(BANK_ARRAY_SEED) --pre-place flow/bank_plan.py --json $< \
+	  --report $(BANK_ARRAY_PLANNED)/seed$(BANK_ARRAY_SEED)/report.json \
+	  --log $(BANK_ARRAY_PLANNED)/seed$(BANK_ARRAY_SEED)/nextpnr.log
