@@ -276,10 +276,7 @@ module bank_array_slice
   // The RAM output arrives late in the cycle, so nothing else comes before
   // this register.
   logic [71:0] read_word;
-  logic        take;
   logic        read_move;
-
-  assign take      = pop && control.filled[0];
 
   // The enable drives the whole read register, which sits by RAMs spread
   // over many columns, so it is one LUT from the votes of the hold flags.
@@ -385,13 +382,30 @@ module bank_array_slice
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
   logic [SLOTS-1:0]       land;
+  logic                   take;
   logic [SLOTS-1:0]       load;
   logic [SLOTS-1:0]       enable;
 
   // The slot enables reach every bit of the queue, so they are one LUT from
   // the votes of the landing slot, worked out a cycle ahead in the copies.
-  assign land = control.land;
+  // The head flag and the landing slot are voted here apart from the copies'
+  // own voters. Synthesis otherwise shares the head slot's enable with copy
+  // 0's next settled flag, which is its inverse, and the enable then passes
+  // through that copy's logic.
+  control_t   slot_copy [3];
+  logic       slot_head;
 
+  for (genvar k = 0; k < 3; k++) begin : gen_slot_copy
+    assign slot_copy[k] = control_q[k];
+  end
+
+  tmr_vote #(.WIDTH(SLOTS + 1)) slot_vote (
+    .a     ({slot_copy[0].filled[0], slot_copy[0].land}),
+    .b     ({slot_copy[1].filled[0], slot_copy[1].land}),
+    .c     ({slot_copy[2].filled[0], slot_copy[2].land}),
+    .voted ({slot_head, land}));
+
+  assign take   = pop && slot_head;
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
 

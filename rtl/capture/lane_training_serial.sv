@@ -373,15 +373,22 @@ module lane_training_serial #(
       .voted(kept_voted[k]), .mismatch(kept_mismatch[k]));
 
     // one tap and one slip per lane, as in the DSSC detector DAQ firmware paper, section III-C
+    // Each lane of each copy releases its settings from a flip-flop of its
+    // own, a clock after the copy's reset, so that no reset net reaches more
+    // than ten flip-flops of the lane array.
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
+      logic lane_rst;
+
+      setting_release release_reset (.clk(trace_clk), .rst_in(setting_rst[k]), .rst_out(lane_rst));
+
       tmr_reg #(.WIDTH(7), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) tap_copy (
-        .clk(trace_clk), .rst(setting_rst[k]),
+        .clk(trace_clk), .rst(lane_rst),
         .copy_a(tap_q[(k + 1) % 3][l]), .copy_b(tap_q[(k + 2) % 3][l]),
         .load(tap_write_q[l]), .next(tap_value_q), .q(tap_q[k][l]), .voted(tap_voted[k][l]),
         .mismatch(tap_mismatch[k][l]));
 
       tmr_reg #(.WIDTH(3), .USE_LOAD(1'b1), .REPORT_MISMATCH(k == 0)) slip_copy (
-        .clk(trace_clk), .rst(setting_rst[k]),
+        .clk(trace_clk), .rst(lane_rst),
         .copy_a(slip_q[(k + 1) % 3][l]), .copy_b(slip_q[(k + 2) % 3][l]),
         .load(slip_write_q[l]), .next(slip_value_q), .q(slip_q[k][l]), .voted(slip_voted[k][l]),
         .mismatch(slip_mismatch[k][l]));

@@ -76,9 +76,8 @@ module trace_capture #(
 
   // Clear the lane settings, and so arm training, at configuration and on the
   // monitor's clock-loss request only. A trace reset by register keeps them.
-  // Each training copy takes its settings reset from a chain of its own. One
-  // chain would reach over 500 setting flip-flops on one net, and an upset in
-  // it would clear the settings of every copy at once.
+  // Each training copy takes its settings reset from a chain of its own, so
+  // that an upset in a chain clears the settings of one copy only.
   logic [2:0] setting_rst;
 
   for (genvar k = 0; k < 3; k++) begin : gen_setting_reset

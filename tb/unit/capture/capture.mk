@@ -4,7 +4,7 @@ CAPTURE_BUILD   := build/capture/sim
 CAPTURE_SOURCES := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv \
                    rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
                    rtl/capture/lane_sample.sv rtl/capture/capture_lanes.sv \
-                   rtl/capture/lane_training_serial.sv rtl/capture/frame_offer.sv rtl/capture/frame_assembly.sv \
+                   rtl/capture/setting_release.sv rtl/capture/lane_training_serial.sv rtl/capture/frame_offer.sv rtl/capture/frame_assembly.sv \
                    rtl/capture/clock_toggle.sv rtl/capture/clock_monitor.sv \
                    rtl/capture/frame_steer.sv rtl/capture/deformatter.sv \
                    rtl/capture/trace_capture.sv

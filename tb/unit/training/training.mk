@@ -2,7 +2,7 @@
 
 TRAINING_BUILD  := build/training
 TRAINING_COMMON := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv rtl/common/tmr_field.sv
-TRAINING_DUT    ?= rtl/capture/lane_training_serial.sv
+TRAINING_DUT    ?= rtl/capture/setting_release.sv rtl/capture/lane_training_serial.sv
 TRAINING_SIM    := $(TRAINING_COMMON) rtl/common/reset_sync.sv rtl/capture/lane_sample.sv \
                    rtl/capture/capture_lanes.sv tb/unit/training/lane_training.sv $(TRAINING_DUT)
 TRAINING_TB     := sim/cells/DELAYF.sv tb/unit/training/tb_lane_training_serial.sv
