@@ -95,6 +95,8 @@ module deformatter
     logic                  held_open;
     logic                  held_beat;
     logic [CORES-1:0]      held_select;
+    logic                  fill_held;       // a core frame waits for an empty held stage
+    logic                  pass_held;       // a core frame waits for the held frame's last beat
     logic                  lost_seen;
     logic                  clear_seen;
     logic [CORES-1:0]      close_pending;
@@ -262,8 +264,7 @@ module deformatter
       load_fetched[k] = cur.inflight;
       load_raw[k]     = cur.fetched && (!cur.raw_valid || !cur.decoded_valid);
       load_decoded[k] = cur.raw_valid && !cur.decoded_valid;
-      load_held[k]    = cur.decoded_valid && cur.decoded_core
-                     && (!cur.held_valid || (cur.held_beat && cur.held_open && |(cur.held_select & in_ready)));
+      load_held[k]    = cur.fill_held || (cur.pass_held && |(cur.held_select & in_ready));
 
       // drop what is in flight when the FIFO is cleared or the clock is lost
       if (flush) begin
@@ -292,6 +293,12 @@ module deformatter
           nxt.close_cause[p]   = new_cause;
         end
       end
+
+      // Decide the held stage's load a clock ahead, but for the parser's
+      // ready. The load enables every held byte, and worked out from the
+      // state in the same clock it passed seven LUTs after the votes.
+      nxt.fill_held = nxt.decoded_valid && nxt.decoded_core && !nxt.held_valid;
+      nxt.pass_held = nxt.decoded_valid && nxt.decoded_core && nxt.held_beat && nxt.held_open;
     end
 
     for (genvar p = 0; p < CORES; p++) begin : gen_valid
@@ -306,6 +313,9 @@ module deformatter
     always @(posedge decode_clk) begin
       if (!decode_rst && cur.held_valid && cur.held_open == |(cur.held_select & cur.close_pending))
         $error("deformatter: copy %0d held frame open flag differs from its close request", k);
+      if (!decode_rst && (cur.fill_held != (cur.decoded_valid && cur.decoded_core && !cur.held_valid) ||
+                          cur.pass_held != (cur.decoded_valid && cur.decoded_core && cur.held_beat && cur.held_open)))
+        $error("deformatter: copy %0d held stage load flags differ from the state", k);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
