@@ -172,10 +172,22 @@ module bank_array
   // registered once here and again in every slice, so that the long routes to
   // the eight slices start at a flip-flop and each slice register drives only
   // its own RAMs.
+  // Each sub-bank word takes the rotation from a voter of its own, because a
+  // single vote would drive all 288 bits of the rotation from one net.
   logic [3:0][71:0] write_word;
+  stage_t           stage_copy [3];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) write_word[s] <= stage_word[2'(s) - stage.rotation];
+  for (genvar k = 0; k < 3; k++) begin : gen_stage_copy
+    assign stage_copy[k] = stage_q[k];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : gen_rotate
+    logic [1:0] rotation;
+
+    tmr_vote #(.WIDTH(2)) rotation_vote (
+      .a(stage_copy[0].rotation), .b(stage_copy[1].rotation), .c(stage_copy[2].rotation), .voted(rotation));
+
+    always_ff @(posedge clk) write_word[s] <= stage_word[2'(s) - rotation];
   end
 
   // per-core slices
