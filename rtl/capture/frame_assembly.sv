@@ -194,7 +194,6 @@ module frame_assembly
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     state_t cur;
     state_t nxt;
-    logic   attempt;
     logic   notice;
     logic   frame_write;
     logic   drop;
@@ -233,9 +232,11 @@ module frame_assembly
         nxt.out_idle  = NEAR_IDLE[cur.srcid];
       end
 
-      // a loss notice goes ahead of any later frame
-      notice      = attempt && cur.notice_due;
-      frame_write = attempt && !cur.notice_due;
+      // A loss notice goes ahead of any later frame. The offer flag is the
+      // notice or the pending frame, so each write is taken from the FIFO's
+      // ready and this copy's own vote rather than from the offer vote.
+      notice      = fifo_ready[k] && cur.notice_due;
+      frame_write = fifo_ready[k] && cur.pending && !cur.notice_due;
       drop        = cur.pending && !frame_write && position_voted[k][0];
 
       if (notice) begin
@@ -289,25 +290,19 @@ module frame_assembly
     end
 
     // Ask for a write on the vote of the three offer flags, taken in one LUT of
-    // this copy's own. The FIFO gates the request with its own ready flag, so
-    // the request leaves out the ready and the FIFO's pointer logic does not
-    // wait for its own flag to pass through here.
-    logic request;
-
+    // this copy's own. The FIFO gates the request with its own ready flag.
     frame_offer offer_vote (
-      .ready   (fifo_ready[k]),
       .offer   ({stored[2].offer, stored[1].offer, stored[0].offer}),
-      .request (request),
-      .write   (attempt));
-
-    assign fifo_write[k] = request;
+      .request (fifo_write[k]));
 
 `ifndef SYNTHESIS
-    // check that no count flag is raised in two clocks in a row
+    // check the count flags, and the write against the FIFO's own decision
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge trace_clk) begin
       if (!trace_rst && ((cur.count_invalid && nxt.count_invalid) || (cur.count_dropped && nxt.count_dropped)))
         $error("frame_assembly: copy %0d count flag raised in two clocks in a row", k);
+      if (!trace_rst && (notice || frame_write) != (fifo_ready[k] && fifo_write[k]))
+        $error("frame_assembly: copy %0d write differs from the FIFO's", k);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
