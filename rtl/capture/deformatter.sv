@@ -95,8 +95,6 @@ module deformatter
     logic                  held_open;
     logic                  held_beat;
     logic [CORES-1:0]      held_select;
-    logic                  raw_load;        // the raw stage loads in this clock
-    logic                  decoded_load;    // the decoded stage loads in this clock
     logic                  fill_held;       // a core frame waits for an empty held stage
     logic                  pass_held;       // a core frame waits for the held frame's last beat
     logic                  lost_seen;
@@ -134,7 +132,9 @@ module deformatter
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][W-1:0] copy_q;
   logic [2:0]        mismatch;
+  logic [2:0]        load_fetched;
   logic [2:0]        load_raw;
+  logic [2:0]        load_decoded;
   logic [2:0]        load_held;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
@@ -261,7 +261,9 @@ module deformatter
       nxt.raw_valid   = fetched_move || (cur.raw_valid && !raw_move);
       // Load the data stages without the flush term. A flush clears their
       // valid flags, so what they take then is never used.
-      load_raw[k]     = cur.raw_load;
+      load_fetched[k] = cur.inflight;
+      load_raw[k]     = cur.fetched && (!cur.raw_valid || !cur.decoded_valid);
+      load_decoded[k] = cur.raw_valid && !cur.decoded_valid;
       load_held[k]    = cur.fill_held || (cur.pass_held && |(cur.held_select & in_ready));
 
       // drop what is in flight when the FIFO is cleared or the clock is lost
@@ -292,14 +294,11 @@ module deformatter
         end
       end
 
-      // Decide the stage loads a clock ahead, the held stage's but for the
-      // parser's ready. Each load enables over a hundred flip-flops, and
-      // worked out in the same clock the held stage's passed seven LUTs after
-      // the votes.
-      nxt.raw_load     = nxt.fetched && (!nxt.raw_valid || !nxt.decoded_valid);
-      nxt.decoded_load = nxt.raw_valid && !nxt.decoded_valid;
-      nxt.fill_held    = nxt.decoded_valid && nxt.decoded_core && !nxt.held_valid;
-      nxt.pass_held    = nxt.decoded_valid && nxt.decoded_core && nxt.held_beat && nxt.held_open;
+      // Decide the held stage's load a clock ahead, but for the parser's
+      // ready. The load enables every held byte, and worked out from the
+      // state in the same clock it passed seven LUTs after the votes.
+      nxt.fill_held = nxt.decoded_valid && nxt.decoded_core && !nxt.held_valid;
+      nxt.pass_held = nxt.decoded_valid && nxt.decoded_core && nxt.held_beat && nxt.held_open;
     end
 
     for (genvar p = 0; p < CORES; p++) begin : gen_valid
@@ -314,11 +313,9 @@ module deformatter
     always @(posedge decode_clk) begin
       if (!decode_rst && cur.held_valid && cur.held_open == |(cur.held_select & cur.close_pending))
         $error("deformatter: copy %0d held frame open flag differs from its close request", k);
-      if (!decode_rst && (cur.raw_load != (cur.fetched && (!cur.raw_valid || !cur.decoded_valid)) ||
-                          cur.decoded_load != (cur.raw_valid && !cur.decoded_valid) ||
-                          cur.fill_held != (cur.decoded_valid && cur.decoded_core && !cur.held_valid) ||
+      if (!decode_rst && (cur.fill_held != (cur.decoded_valid && cur.decoded_core && !cur.held_valid) ||
                           cur.pass_held != (cur.decoded_valid && cur.decoded_core && cur.held_beat && cur.held_open)))
-        $error("deformatter: copy %0d stage load flags differ from the state", k);
+        $error("deformatter: copy %0d held stage load flags differ from the state", k);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -328,26 +325,16 @@ module deformatter
     return (a & b) | (a & c) | (b & c);
   endfunction
 
-  // Vote the enables of the first data stages from the copies' flip-flops,
-  // so that each is one LUT from a register.
-  state_t [2:0] stored;
-  logic         fetched_load;
-  logic         raw_load;
-  logic         decoded_load;
-
-  assign stored       = copy_q;
-  assign fetched_load = majority(stored[0].inflight, stored[1].inflight, stored[2].inflight);
-  assign raw_load     = majority(stored[0].raw_load, stored[1].raw_load, stored[2].raw_load);
-  assign decoded_load = majority(stored[0].decoded_load, stored[1].decoded_load, stored[2].decoded_load);
-
   // Take the stored word straight from the block RAM, whose output has no
   // register of its own and leaves too little of the clock for the syndrome.
   // The word is still in its SECDED code here.
   logic [143:0] fetched_word;
 
   always_ff @(posedge decode_clk or posedge decode_rst) begin
-    if (decode_rst)        fetched_word <= '0;
-    else if (fetched_load) fetched_word <= fifo_data;
+    if (decode_rst)
+      fetched_word <= '0;
+    else if (majority(load_fetched[0], load_fetched[1], load_fetched[2]))
+      fetched_word <= fifo_data;
   end
 
   // raw data with parity of the stored bits
@@ -355,7 +342,7 @@ module deformatter
     if (decode_rst) begin
       raw_data   <= '0;
       raw_parity <= '0;
-    end else if (raw_load) begin
+    end else if (majority(load_raw[0], load_raw[1], load_raw[2])) begin
       raw_data   <= {fetched_word[135:72], fetched_word[63:0]};
       raw_parity <= {byte_parity64(fetched_word[135:72]), byte_parity64(fetched_word[63:0])};
     end
@@ -391,7 +378,7 @@ module deformatter
       held_bytes     <= '0;
       held_parity    <= '0;
     end else begin
-      if (decoded_load) begin
+      if (majority(load_decoded[0], load_decoded[1], load_decoded[2])) begin
         decoded_bytes  <= {data_high[55:0], data_low};
         decoded_parity <= word_parity;
       end
