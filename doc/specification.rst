@@ -648,7 +648,11 @@ The tap and slip of every lane (LANE_SETTING) are kept through a trace reset
 by register, together with a flag that a training has passed with them. They
 have a reset of their own, which is asserted at configuration and by the
 clock monitor's loss request, so a clock loss clears them along with the
-trace domain and a reset by register does not. The training command and a
+trace domain and a reset by register does not. Each training copy takes this
+reset from a synchronizer chain of its own, and each lane of a copy releases
+its tap and slip from its own flip-flop one clock after that chain. An upset
+in a chain or a release flip-flop therefore clears the settings of one copy,
+which the other two restore. The training command and a
 failed attempt clear the flag. When the trace domain leaves reset with the
 flag set, the engine does not train. It keeps LOADN high and moves no tap,
 waits 4 steps, finds the frame-control pattern and checks it over 32 clocks as
