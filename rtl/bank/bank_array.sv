@@ -172,25 +172,10 @@ module bank_array
   // registered once here and again in every slice, so that the long routes to
   // the eight slices start at a flip-flop and each slice register drives only
   // its own RAMs.
-  // Rotate by two and then by one, so that the first step is shared by two
-  // words. Each word takes the rotation from a voter of its own, because a
-  // single vote would drive all 288 bits of a step from one net.
   logic [3:0][71:0] write_word;
-  logic [3:0][71:0] half_rotated;
-  logic [3:0][1:0]  rotation;
-  stage_t           stage_copy [3];
 
-  for (genvar k = 0; k < 3; k++) begin : gen_stage_copy
-    assign stage_copy[k] = stage_q[k];
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : gen_rotate
-    tmr_vote #(.WIDTH(2)) rotation_vote (
-      .a(stage_copy[0].rotation), .b(stage_copy[1].rotation), .c(stage_copy[2].rotation), .voted(rotation[s]));
-
-    assign half_rotated[s] = rotation[s][1] ? stage_word[2'(s) - 2'd2] : stage_word[s];
-
-    always_ff @(posedge clk) write_word[s] <= rotation[s][0] ? half_rotated[2'(s) - 2'd1] : half_rotated[s];
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) write_word[s] <= stage_word[2'(s) - stage.rotation];
   end
 
   // per-core slices
