@@ -1,9 +1,9 @@
 # Bank array timing with the reread of a failed head
 
 The reread of a failed head (commit b37d465) had not been timed. With it the
-bank array missed 100 MHz out of context on every seed run on main and on
-7c9b96a. Commits 3f2de69 and fa3b55b bring it back to 100 MHz on two of four
-seeds, and on all four with the block RAMs where the image puts them. The
+bank array met 100 MHz out of context on one seed of four on main, and on
+none with the block RAMs where the image puts them. Commits 3f2de69 and
+fa3b55b bring it to two seeds of four, and to all four with the RAMs placed. The
 bank RTL of the branch head (db0cf49) is that of fa3b55b.
 
 You run the unit alone with `make timing-bankarray BANK_ARRAY_SEED=n` (static
@@ -41,13 +41,15 @@ their own.
 
 | Commit | LUT4 | CCU2C | FF | Seeds 1 to 4 (MHz) | Planned, seeds 1 to 4 (MHz) |
 |---|---|---|---|---|---|
-| main | 12,775 | 776 | 12,226 | 90.76, 89.06, not run, not run | 90.90, 86.44, not run, not run |
+| main | 12,775 | 776 | 12,226 | 90.76, 89.06, 100.88, 91.65 | 90.90, 86.44, 90.69, 92.18 |
 | 7c9b96a | 12,907 | 776 | 12,338 | 87.40, 83.31, not run, not run | not run |
 | 3f2de69 | 12,728 | 776 | 12,386 | 99.64, 87.84, 84.42, 96.17 | 99.91, 107.42, 105.21, not run |
 | fa3b55b | 12,774 | 776 | 12,386 | 102.36, 99.67, 103.73, 97.08 | 102.75, 110.73, 102.09, 105.65 |
 | 16599ae | 12,774 | 776 | 12,386 | 93.24, 97.79, 86.83, not run | 102.15, 105.92, 98.95, 102.39 |
 
-The main row is the bank RTL of 874e72d, which main still has. The fa3b55b
+The main row is the bank RTL of 874e72d, which main still has. Its seeds 1
+and 2 miss on the read register's enable, four LUTs from the control votes
+(9.7 to 9.9 ns of routing), which eb39761 shortened. The fa3b55b
 row was run on fa3b55b and, for seed 4 and planned seeds 2 to 4, on db0cf49.
 Planned seeds 1 and 2 of 3f2de69 ran with two syntheses of the same netlist
 side by side.
@@ -80,7 +82,8 @@ added 114 LUT4 and 240 flip-flops and missed at 86.21 and 86.66 MHz on seeds
 
 All 776 CCU2C are in the slices. In the whole-image synthesis (flow/synth.py
 with two jobs) `core.banks` takes 12,785 LUT4, 776 CCU2C and 12,386
-flip-flops on db0cf49, against 12,785, 776 and 12,226 on main.
+flip-flops on db0cf49, against 12,785 and 776 in the whole-image synthesis
+of 01c1d95.
 
 ## Where a slice's LUTs go
 

@@ -2,8 +2,8 @@
 
 Frame assembly's SECDED check bits (commit 5f76929) and the lane settings
 kept through a reset by register (commit 16f3fef) had not been timed. With
-them the trace capture met both clocks on none of the seeds run on main and
-7c9b96a. The capture RTL of the branch head (db0cf49) is that of 9d5e3d6,
+them the trace capture met both clocks on none of the four seeds on main, nor
+on the two seeds run on 7c9b96a. The capture RTL of the branch head (db0cf49) is that of 9d5e3d6,
 which meets both clocks out of context on seeds 1 and 2.
 
 You time the unit with `make timing-capture CAPTURE_SEED=n` (static placer,
@@ -41,7 +41,7 @@ flags and the write decision with what they stand for, and each fired in
 
 | Commit | trace_clk, seeds 1 to 4 (MHz) | decode_clk, seeds 1 to 4 (MHz) | Both met |
 |---|---|---|---|
-| main | 130.60, 120.98, not run, not run | 103.73, 108.12, not run, not run | none |
+| main | 130.60, 120.98, 131.11, 115.85 | 103.73, 108.12, 97.39, 99.50 | none |
 | 7c9b96a | 124.15, 136.82, not run, not run | 107.82, 98.23, not run, not run | none |
 | 1b4bb67 | 139.26, 139.82, 128.62, 123.52 | 107.41, 103.96, 110.60, 98.07 | 1, 2 |
 | 6213464 | 95.64, 134.12, 127.45, not run | 108.17, 103.64, 110.66, not run | 2 |
@@ -76,7 +76,8 @@ move between these paths and the training's step logic from seed to seed.
 
 The flip-flops rise from 4,379 to 4,453, 51 of them the lane release
 flip-flops. In the whole-image synthesis (flow/synth.py with two jobs)
-`core.capture` takes 8,581 LUT4, 377 CCU2C and 4,396 flip-flops on db0cf49.
+`core.capture` takes 8,581 LUT4, 377 CCU2C and 4,396 flip-flops on db0cf49,
+against 8,577 and 377 in the whole-image synthesis of 01c1d95.
 No cut was found that keeps function and protection. The largest parts are
 the training's tap and slip copies (1,241 LUT4, a voter and a load
 multiplexer for every bit of every copy), the syndrome trees of the
