@@ -48,7 +48,7 @@ their own.
 | 16599ae | 12,774 | 776 | 12,386 | 93.24, 97.79, 86.83, not run | 102.15, 105.92, 98.95, 102.39 |
 
 The main row is the bank RTL of 874e72d, which main still has. Its seeds 1
-and 2 miss on the read register's enable, four LUTs from the control votes
+and 2 miss on the read register's enable, three LUTs after the control votes
 (9.7 to 9.9 ns of routing), which eb39761 shortened. The fa3b55b
 row was run on fa3b55b and, for seed 4 and planned seeds 2 to 4, on db0cf49.
 Planned seeds 1 and 2 of 3f2de69 ran with two syntheses of the same netlist
