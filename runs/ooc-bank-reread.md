@@ -1,10 +1,10 @@
 # Bank array timing with the reread of a failed head
 
 The reread of a failed head (commit b37d465) had not been timed. With it the
-bank array met 100 MHz out of context on one seed of four on main, and on
-none with the block RAMs where the image puts them. Commits 3f2de69 and
-fa3b55b bring it to two seeds of four, and to all four with the RAMs placed. The
-bank RTL of the branch head (db0cf49) is that of fa3b55b.
+bank array met 100 MHz out of context on one seed of four on main, and on none
+with the block RAMs where the image puts them. Commits 3f2de69 and fa3b55b
+bring it to two seeds of four, and to all four with the RAMs placed. The bank
+RTL of the branch head (db0cf49) is that of fa3b55b.
 
 You run the unit alone with `make timing-bankarray BANK_ARRAY_SEED=n` (static
 placer, two threads, 100 MHz). `make timing-bankarray-planned
@@ -15,27 +15,26 @@ cell counts come from `make synth-bankarray`, which keeps the hierarchy.
 
 ## Cause and fix
 
-On 7c9b96a the worst path of seeds 1 and 2 ran from the head slot through
-the merge's steering check into the read pointer's adder of a control copy,
-with over 9 ns of routing:
+On 7c9b96a the worst path of seeds 1 and 2 ran from the head slot through the
+merge's steering check into the read pointer's adder of a control copy, with
+over 9 ns of routing:
 
     Info:      logic  0.21  7.34 Source gen_core[0].slice.pop_LUT4_B_1_Z_LUT4_Z.F
     Info:    routing  1.17  8.51 Net gen_core[0].slice.pop_LUT4_B_1_Z[1] (84,21) -> (85,20)
     ERROR: Max frequency for clock 'clk': 87.40 MHz (FAIL at 100.00 MHz)
 
-Commit 3f2de69 registers the head check in three kept flip-flops, one for
-each control copy, and a new triplicated flag records that the head slot kept
-its word in the last cycle. A copy starts a reread only when both are set, so
-it never acts on the check of a word that has moved. A failed head is now
-good again after 6 cycles instead of 5. The check is held in three flip-flops
+Commit 3f2de69 registers the head check in three kept flip-flops, one for each
+control copy, and a new triplicated flag records that the head slot kept its
+word in the last cycle. A copy starts a reread only when both are set, so it
+never acts on the check of a word that has moved. A failed head is now good
+again after 6 cycles instead of 5. The check is held in three flip-flops
 because a false failure seen by every copy would start a reread of a good
 head, which the merge could then pop.
 
-The next-state logic of the new flag is the inverse of the head slot's
-enable, and synthesis shared the two, so on seed 1 of 3f2de69 the enable of
-370 slot flip-flops passed through copy 0's logic (99.64 MHz). Commit fa3b55b
-votes the head flag and the landing slot for the slot controls in a voter of
-their own.
+The next-state logic of the new flag is the inverse of the head slot's enable,
+and synthesis shared the two, so on seed 1 of 3f2de69 the enable of 370 slot
+flip-flops passed through copy 0's logic (99.64 MHz). Commit fa3b55b votes the
+head flag and the landing slot for the slot controls in a voter of their own.
 
 ## Results
 
@@ -47,27 +46,26 @@ their own.
 | fa3b55b | 12,774 | 776 | 12,386 | 102.36, 99.67, 103.73, 97.08 | 102.75, 110.73, 102.09, 105.65 |
 | 16599ae | 12,774 | 776 | 12,386 | 93.24, 97.79, 86.83, not run | 102.15, 105.92, 98.95, 102.39 |
 
-The main row is the bank RTL of 874e72d, which main still has. Its seeds 1
-and 2 miss on the read register's enable, three LUTs after the control votes
-(9.7 to 9.9 ns of routing), which eb39761 shortened. The fa3b55b
-row was run on fa3b55b and, for seed 4 and planned seeds 2 to 4, on db0cf49.
-Planned seeds 1 and 2 of 3f2de69 ran with two syntheses of the same netlist
-side by side.
+The main row is the bank RTL of 874e72d, which main still has. Its seeds 1 and
+2 miss on the read register's enable, three LUTs after the control votes (9.7
+to 9.9 ns of routing), which eb39761 shortened. The fa3b55b row was run on
+fa3b55b and, for seed 4 and planned seeds 2 to 4, on db0cf49. Planned seeds 1
+and 2 of 3f2de69 ran with two syntheses of the same netlist side by side.
 
 On fa3b55b seed 2 misses on the vote of the write rotation, one net to the
 rotation multiplexers of all four sub-bank words (5.13 ns of routing). Seed 4
 misses on the held syndrome through the vote, the nibble match and the byte
-flip into a slot's parity (8.59 of 10.30 ns routing). Commit 16599ae gave
-each sub-bank word a rotation voter of its own. It met 100 MHz on none of
-seeds 1 to 3, on routes from the slot controls and from a RAM 44 columns from
-its read register, and db0cf49 removes it:
+flip into a slot's parity (8.59 of 10.30 ns routing). Commit 16599ae gave each
+sub-bank word a rotation voter of its own. It met 100 MHz on none of seeds 1
+to 3, on routes from the slot controls and from a RAM 44 columns from its read
+register, and db0cf49 removes it:
 
     Info:   clk-to-q  5.05  5.05 Source gen_core[7].slice.gen_bank[1].ram.memory.0.1.DOB11
     Info:    routing  4.85  9.90 Net gen_core[7].slice.ram_read_word[101] (10,46) -> (54,45)
 
 Holding the byte flips and the status with the syndrome was also tried. It
-added 114 LUT4 and 240 flip-flops and missed at 86.21 and 86.66 MHz on seeds
-1 and 4, on the path from the read register into the hold, and was not kept.
+added 114 LUT4 and 240 flip-flops and missed at 86.21 and 86.66 MHz on seeds 1
+and 4, on the path from the read register into the hold, and was not kept.
 
 | Part (`make synth-bankarray`) | main LUT4 | db0cf49 LUT4 |
 |---|---|---|
@@ -81,9 +79,8 @@ added 114 LUT4 and 240 flip-flops and missed at 86.21 and 86.66 MHz on seeds
 | total | 12,775 | 12,774 |
 
 All 776 CCU2C are in the slices. In the whole-image synthesis (flow/synth.py
-with two jobs) `core.banks` takes 12,785 LUT4, 776 CCU2C and 12,386
-flip-flops on db0cf49, against 12,785 and 776 in the whole-image synthesis
-of 01c1d95.
+with two jobs) `core.banks` takes 12,785 LUT4, 776 CCU2C and 12,386 flip-flops
+on db0cf49, against 12,785 and 776 in the whole-image synthesis of 01c1d95.
 
 ## Where a slice's LUTs go
 
@@ -106,8 +103,8 @@ saving left is outside the slices. The parser writes the same records to all
 eight ports of the array, so the eight-way pick serves only the interface. A
 scratch copy of 3f2de69 that took the records of port 0 for every core took
 11,254 LUT4 against 12,728. It needs a single record port on the array and a
-change of its connection in the core, which this work did not make. The
-level output is not connected in the core either.
+change of its connection in the core, which this work did not make. The level
+output is not connected in the core either.
 
 ## Checks and what was not run
 

@@ -1,10 +1,10 @@
 # Trace capture timing with SECDED check bits in frame assembly
 
-Frame assembly's SECDED check bits (commit 5f76929) and the lane settings
-kept through a reset by register (commit 16f3fef) had not been timed. With
-them the trace capture met both clocks on none of the four seeds on main, nor
-on the two seeds run on 7c9b96a. The capture RTL of the branch head (db0cf49) is that of 9d5e3d6,
-which meets both clocks out of context on seeds 1 and 2.
+Frame assembly's SECDED check bits (commit 5f76929) and the lane settings kept
+through a reset by register (commit 16f3fef) had not been timed. With them the
+trace capture met both clocks on none of the four seeds on main, nor on the
+two seeds run on 7c9b96a. The capture RTL of the branch head (db0cf49) is that
+of 9d5e3d6, which meets both clocks out of context on seeds 1 and 2.
 
 You time the unit with `make timing-capture CAPTURE_SEED=n` (static placer,
 two threads, trace_clk at 133 MHz and decode_clk at 100 MHz), and you get the
@@ -12,19 +12,19 @@ LUT4 of each unit from `make lut-capture`, which keeps every module apart.
 
 ## Cause and fix
 
-Seed 1 of 7c9b96a missed trace_clk on the settings reset. One flip-flop
-reset the tap and slip copies of all 17 lanes in all three training copies:
+Seed 1 of 7c9b96a missed trace_clk on the settings reset. One flip-flop reset
+the tap and slip copies of all 17 lanes in all three training copies:
 
     Info:   clk-to-q  0.46  0.46 Source setting_reset.rst_out_TRELLIS_FF_Q.Q
     Info:    routing  7.24  7.70 Net setting_rst (62,49) -> (48,43)
     ERROR: Max frequency for clock  'trace_clk': 124.15 MHz (FAIL at 133.01 MHz)
 
-Commit 1b4bb67 gives each training copy a synchronizer chain of its own, so
-an upset in a chain clears one copy's settings, which the other two restore.
-Each chain still reached 170 reset pins, and seed 1 of 6213464 missed at
-95.64 MHz with 9.64 ns on one of them. Commit fa3b55b adds a kept release
-flip-flop for each lane of each copy, released a clock after its chain, so no
-reset net reaches more than ten setting flip-flops.
+Commit 1b4bb67 gives each training copy a synchronizer chain of its own, so an
+upset in a chain clears one copy's settings, which the other two restore. Each
+chain still reached 170 reset pins, and seed 1 of 6213464 missed at 95.64 MHz
+with 9.64 ns on one of them. Commit fa3b55b adds a kept release flip-flop for
+each lane of each copy, released a clock after its chain, so no reset net
+reaches more than ten setting flip-flops.
 
 The other misses were decisions that crossed from one unit's copies into
 another's. Commit 6213464 hands the frame FIFO the vote of the offer flags
@@ -56,12 +56,12 @@ The main row is the capture RTL of 874e72d, which main still has. Seed 1 of
 On 9d5e3d6 seeds 3 and 4 miss decode_clk on the enable of the deformatter's
 raw stage, the vote of the three copies' load decisions with 9.23 ns of
 routing after three LUTs. Seed 4 misses trace_clk on a beat's check-bit share,
-from the beat vote through a 3.11 ns route and four LUTs of the encoder
-(7.67 ns). Commit ec9c758 voted the raw and decoded stage enables from flags
-kept a clock ahead. It met both clocks on seed 4 only, with misses on the
-FIFO's write enable into the block RAM, a steering vote through the
-deformatter's close logic and the shares, and 3fc2bf4 reverts it. The misses
-move between these paths and the training's step logic from seed to seed.
+from the beat vote through a 3.11 ns route and four LUTs of the encoder (7.67
+ns). Commit ec9c758 voted the raw and decoded stage enables from flags kept a
+clock ahead. It met both clocks on seed 4 only, with misses on the FIFO's
+write enable into the block RAM, a steering vote through the deformatter's
+close logic and the shares, and 3fc2bf4 reverts it. The misses move between
+these paths and the training's step logic from seed to seed.
 
 | Unit (`make lut-capture`) | main LUT4 | db0cf49 LUT4 | CCU2C, both |
 |---|---|---|---|
