@@ -87,8 +87,9 @@ deformatter's three steering copies (465) and the copies' next-state logic.
 
 On db0cf49 `make test-capture` passes 12 of 12, `make test-deformatter`
 passes with its planted copy caught, `make test-top` passes 26 of 26, `make
-test-top-trace-reset` passes, and `make copy-check-capture` passes 44 of 44
-groups. `make test-training` passes seeds 2 and 3 and fails retrain in
+test-top-trace-reset` and `make test-top-decode-reset` pass, `make
+test-top-clock-loss` passes 16 of 16 (worst detection 834.7 ns, as before),
+and `make copy-check-capture` passes 44 of 44 groups. `make test-training` passes seeds 2 and 3 and fails retrain in
 traffic on seed 1 (lane 1 at tap 86 against 83), with logs identical to those
 of main. `scripts/tmr_check.py` on the whole-image netlist passed 188 checks.
 Seeds above 4, the whole-image place and route and the fault-injection
