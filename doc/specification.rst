@@ -655,7 +655,11 @@ The tap and slip of every lane (LANE_SETTING) are kept through a trace reset
 by register, together with a flag that a training has passed with them. They
 have a reset of their own, which is asserted at configuration and by the
 clock monitor's loss request, so a clock loss clears them along with the
-trace domain and a reset by register does not. The training command and a
+trace domain and a reset by register does not. Each training copy takes this
+reset from a synchronizer chain of its own, and each lane of a copy releases
+its tap and slip from its own flip-flop one clock after that chain. An upset
+in a chain or a release flip-flop therefore clears the settings of one copy,
+which the other two restore. The training command and a
 failed attempt clear the flag. When the trace domain leaves reset with the
 flag set, the engine does not train. It keeps LOADN high and moves no tap,
 waits 4 steps, finds the frame-control pattern and checks it over 32 clocks as
@@ -1515,9 +1519,11 @@ An upset in the output queue or the read register leaves an entry whose
 parity fails. When the head fails the merge's check of its kind, core and
 time bytes (see `Checked values`_), the merge neither releases nor pops it,
 and the bank reads it again from its RAM, which still holds it. The bank
-makes the same check on its head in every cycle. On a failure it drops the
+makes the same check on its head in every cycle and registers the result in
+three flip-flops, one for each control copy. It acts on a registered failure
+only when the head slot has kept its word since the check. It then drops the
 entries queued behind the head and the reads in flight, and reads again from
-the head's entry. The word read replaces the head 5 cycles after the failure,
+the head's entry. The word read replaces the head 6 cycles after the failure,
 and the entries behind it follow as after any read. A head that fails only
 in its payload bytes is released with its mark set (see `Datapath parity`_).
 

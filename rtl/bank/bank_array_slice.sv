@@ -65,6 +65,10 @@ module bank_array_slice
     logic        check_valid;       // the syndrome register holds it
     logic        readable;          // read pointer below the commit pointer
     logic        rereading;         // the head is being read again from the RAM
+    logic        hold;              // the read register keeps its word unless the head is popped
+    logic        hold_taken;        // the same with the head popped
+    logic        settled;           // the head slot kept its word in the last cycle
+    logic [SLOTS-1:0] land;         // slot that the word in the syndrome register lands in
   } control_t;
 
   localparam int       CONTROL_BITS  = $bits(control_t);
@@ -101,13 +105,6 @@ module bank_array_slice
     return state.readable && (!full || take);
   endfunction
 
-  // A word moves on from the read register only if the slots will have room
-  // for it a cycle later without a pop. Otherwise it waits there, where SECDED
-  // still covers it, and no read is in flight behind it.
-  function automatic logic read_advance(input control_t state, input logic [SLOTS-1:0] filled_after);
-    return !state.decode_valid || !filled_after[SLOTS-1];
-  endfunction
-
   // The queue fill is a thermometer code, so that the slot controls and the
   // valid outputs are a gate or two from the flip-flops.
   function automatic logic [SLOTS-1:0] queue_next(input logic [SLOTS-1:0] filled, input logic arrive,
@@ -128,7 +125,7 @@ module bank_array_slice
   // Read the head again from the RAM when it fails the merge's own check,
   // because the merge then neither releases nor pops it. The entry is freed
   // only by a pop, so the RAM still holds it.
-  logic head_failed;
+  logic [2:0] head_failed;
 
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     control_t voted_copy;
@@ -137,7 +134,9 @@ module bank_array_slice
     logic        take_copy;
     logic        reread_copy;
     logic        arrive_copy;
-    logic [11:0] head_entry;
+    logic [3:0]  behind_copy;
+    logic [11:0] step_copy;
+    logic        arrive_after;
     logic        advance_copy;
     logic [11:0] commit_after;
     logic        row_carry;
@@ -151,10 +150,15 @@ module bank_array_slice
     assign issue_copy = read_issue(voted_copy, take_copy);
 
     // The reread word replaces the head and takes no slot of its own.
-    assign reread_copy = voted_copy.filled[0] && head_failed && !voted_copy.rereading && !take_copy;
+    assign reread_copy = voted_copy.filled[0] && voted_copy.settled && head_failed[c] && !voted_copy.rereading &&
+                         !take_copy;
     assign arrive_copy = voted_copy.check_valid && !voted_copy.rereading;
-    assign head_entry  = voted_copy.read_pointer - 12'(queue_count(voted_copy.filled)) -
-                         12'(voted_copy.fetch_valid) - 12'(voted_copy.decode_valid) - 12'(voted_copy.check_valid);
+
+    // Step the read pointer back to the head's entry, or on by an issued read,
+    // in one adder. A subtraction and a multiplexer cost twice the LUTs.
+    assign behind_copy = 4'(queue_count(voted_copy.filled)) + 4'(voted_copy.fetch_valid) +
+                         4'(voted_copy.decode_valid) + 4'(voted_copy.check_valid);
+    assign step_copy   = reread_copy ? {8'hff, ~behind_copy} : 12'd0;
 
     // add the pop and subtract the write in one adder
     assign free_change = 4'(take_copy) - 4'(write_count[c]);
@@ -171,18 +175,18 @@ module bank_array_slice
       next_copy.commit_pointer = commit_after;
       next_copy.commit_row_after = voted_copy.commit_row_after + 10'(row_carry);
       next_copy.loaded         = rotate_count[c];
-      next_copy.read_pointer   = issue_copy ? read_after : voted_copy.read_pointer;
+      next_copy.read_pointer   = voted_copy.read_pointer + step_copy + 12'(reread_copy || issue_copy);
       next_copy.filled         = queue_next(voted_copy.filled, arrive_copy, take_copy);
-      advance_copy             = read_advance(voted_copy, next_copy.filled);
+      advance_copy             = !(take_copy ? voted_copy.hold_taken : voted_copy.hold);
       next_copy.fetch_valid    = issue_copy;
       next_copy.decode_valid   = advance_copy ? voted_copy.fetch_valid : 1'b1;
       next_copy.check_valid    = advance_copy && voted_copy.decode_valid;
       next_copy.readable       = issue_copy ? readable_after : readable_stay;
       next_copy.rereading      = voted_copy.rereading && !voted_copy.check_valid;
+      next_copy.settled        = !(take_copy || voted_copy.land[0]);
 
       // drop the queue behind the head and every read in flight, then read from the head's entry
       if (reread_copy) begin
-        next_copy.read_pointer = head_entry;
         next_copy.filled       = SLOTS'(1);
         next_copy.fetch_valid  = 1'b0;
         next_copy.decode_valid = 1'b0;
@@ -190,6 +194,22 @@ module bank_array_slice
         next_copy.readable     = 1'b1;
         next_copy.rereading    = 1'b1;
       end
+
+      // A word moves on from the read register only if the slots will have
+      // room for it a cycle later without a pop. Otherwise it waits there,
+      // where SECDED still covers it, and no read is in flight behind it. The
+      // decision is made a cycle ahead for both values of the pop.
+      arrive_after         = next_copy.check_valid && !next_copy.rereading;
+      next_copy.hold       = next_copy.decode_valid && (arrive_after ? next_copy.filled[SLOTS-2]
+                                                                     : next_copy.filled[SLOTS-1]);
+      next_copy.hold_taken = next_copy.decode_valid && arrive_after && next_copy.filled[SLOTS-1];
+
+      // The word in the syndrome register lands behind the last filled slot,
+      // or one slot lower when the head leaves in the same cycle. A reread
+      // word lands on the head.
+      next_copy.land = next_copy.rereading ? SLOTS'(next_copy.check_valid)
+                                           : {SLOTS{arrive_after}} & {next_copy.filled[SLOTS-2:0], 1'b1} &
+                                             ~next_copy.filled;
     end
 
     tmr_reg #(.WIDTH(CONTROL_BITS), .RESET_VALUE(CONTROL_RESET), .REPORT_MISMATCH(c == 0)) copy (
@@ -256,12 +276,11 @@ module bank_array_slice
   // The RAM output arrives late in the cycle, so nothing else comes before
   // this register.
   logic [71:0] read_word;
-  logic        take;
   logic        read_move;
 
-  assign take      = pop && control.filled[0];
-
-  assign read_move = read_advance(control, queue_next(control.filled, control.check_valid && !control.rereading, take));
+  // The enable drives the whole read register, which sits by RAMs spread
+  // over many columns, so it is one LUT from the votes of the hold flags.
+  assign read_move = !(pop ? control.hold_taken : control.hold);
 
   always_ff @(posedge clk) begin
     logic [71:0] merged;
@@ -363,15 +382,30 @@ module bank_array_slice
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
   logic [SLOTS-1:0]       land;
+  logic                   take;
   logic [SLOTS-1:0]       load;
   logic [SLOTS-1:0]       enable;
 
-  // The word in the syndrome register lands behind the last filled slot, or
-  // one slot lower when the head leaves in the same cycle. A reread word
-  // lands on the head.
-  assign land = control.rereading ? SLOTS'(control.check_valid)
-                                  : {SLOTS{control.check_valid}} & {control.filled[SLOTS-2:0], 1'b1} & ~control.filled;
+  // The slot enables reach every bit of the queue, so they are one LUT from
+  // the votes of the landing slot, worked out a cycle ahead in the copies.
+  // The head flag and the landing slot are voted here apart from the copies'
+  // own voters. Synthesis otherwise shares the head slot's enable with copy
+  // 0's next settled flag, which is its inverse, and the enable then passes
+  // through that copy's logic.
+  control_t   slot_copy [3];
+  logic       slot_head;
 
+  for (genvar k = 0; k < 3; k++) begin : gen_slot_copy
+    assign slot_copy[k] = control_q[k];
+  end
+
+  tmr_vote #(.WIDTH(SLOTS + 1)) slot_vote (
+    .a     ({slot_copy[0].filled[0], slot_copy[0].land}),
+    .b     ({slot_copy[1].filled[0], slot_copy[1].land}),
+    .c     ({slot_copy[2].filled[0], slot_copy[2].land}),
+    .voted ({slot_head, land}));
+
+  assign take   = pop && slot_head;
   assign load   = take ? {1'b0, land[SLOTS-1:1]} : land;
   assign enable = {SLOTS{take}} | land;
 
@@ -391,7 +425,18 @@ module bank_array_slice
     end
   end
 
-  assign head_failed = slot_status[0] != ECC_UNCORRECTABLE && !merge_pkg::steering_sound(slot_record[0], slot_parity[0]);
+  // Check the head a cycle ahead of its use, and use the check only while the
+  // head slot has kept its word since, so that the parity tree is off the path
+  // into the read pointer. Each control copy takes its own flip-flop of the
+  // result, because a false failure read by every copy would start a reread of
+  // a good head, which the merge could then pop.
+  for (genvar k = 0; k < 3; k++) begin : gen_head_check
+    bank_array_hold #(.WIDTH(1)) hold (
+      .clk (clk),
+      .d   (slot_status[0] != ECC_UNCORRECTABLE && !merge_pkg::steering_sound(slot_record[0], slot_parity[0])),
+      .q   (head_failed[k])
+    );
+  end
 
   assign head_valid  = control.filled[0];
   assign head_record = slot_record[0];
@@ -407,27 +452,40 @@ module bank_array_slice
   assign after_status = slot_status[2];
 
   // delay the watermark by the write-to-head latency of an empty bank
-  logic [WM_DELAY-1:0]       delay_valid;
-  logic [WM_DELAY-1:0][47:0] delay_mark;
-  logic [WM_DELAY-1:0][5:0]  delay_parity;
+  // Hold the last valid watermark at the input and delay it without enables,
+  // so that no flip-flop deep in the slice enables all of wm_out.
+  logic [47:0]               held_mark;
+  logic [5:0]                held_parity;
+  logic [WM_DELAY-2:0][47:0] delay_mark;
+  logic [WM_DELAY-2:0][5:0]  delay_parity;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) delay_valid <= '0;
-    else     delay_valid <= {delay_valid[WM_DELAY-2:0], wm_in_valid};
+    if (rst) begin
+      held_mark   <= '0;
+      held_parity <= '0;
+    end else if (wm_in_valid) begin
+      held_mark   <= wm_in;
+      held_parity <= wm_in_parity;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    delay_mark   <= {delay_mark[WM_DELAY-2:0], wm_in};
-    delay_parity <= {delay_parity[WM_DELAY-2:0], wm_in_parity};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      delay_mark   <= '0;
+      delay_parity <= '0;
+    end else begin
+      delay_mark   <= {delay_mark[WM_DELAY-3:0], held_mark};
+      delay_parity <= {delay_parity[WM_DELAY-3:0], held_parity};
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wm_out        <= '0;
       wm_out_parity <= '0;
-    end else if (delay_valid[WM_DELAY-1]) begin
-      wm_out        <= delay_mark[WM_DELAY-1];
-      wm_out_parity <= delay_parity[WM_DELAY-1];
+    end else begin
+      wm_out        <= delay_mark[WM_DELAY-2];
+      wm_out_parity <= delay_parity[WM_DELAY-2];
     end
   end
 

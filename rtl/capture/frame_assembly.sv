@@ -89,28 +89,33 @@ module frame_assembly
   // stored bytes, so that an upset of a stored byte or check bit reaches the
   // frame FIFO as a single-bit error, which the deformatter corrects. Byte k
   // of the frame is data bits 8k-1:8k-8 of the word.
-  logic [7:0] beat_check_low;
-  logic [7:0] beat_check_high;
+  // A beat's bytes take one of three places in a half word, so the share of
+  // each place is registered in every clock and added a clock later at the
+  // beat position that needs it. The position select is then off the path
+  // from the beat vote through the encoder.
+  logic [7:0] share_first;   // three bytes at bits 23:0
+  logic [7:0] share_middle;  // four bytes at bits 55:24
+  logic [7:0] share_last;    // byte 0 of the beat at bits 63:56
 
-  always_comb begin
-    beat_check_low  = '0;
-    beat_check_high = '0;
-    if (position[0]) beat_check_low = secded_encode({40'd0, beat_bytes[3:1]});
-    if (position[1]) beat_check_low = secded_encode({8'd0, beat_bytes, 24'd0});
-    if (position[2]) begin
-      beat_check_low  = secded_encode({beat_bytes[0], 56'd0});
-      beat_check_high = secded_encode({40'd0, beat_bytes[3:1]});
+  always_ff @(posedge trace_clk or posedge trace_rst) begin
+    if (trace_rst) begin
+      share_first  <= '0;
+      share_middle <= '0;
+      share_last   <= '0;
+    end else begin
+      share_first  <= secded_encode({40'd0, beat_bytes[3:1]});
+      share_middle <= secded_encode({8'd0, beat_bytes, 24'd0});
+      share_last   <= secded_encode({beat_bytes[0], 56'd0});
     end
-    if (position[3]) beat_check_high = secded_encode({8'd0, beat_bytes, 24'd0});
   end
 
   // collect bytes 1..11 and their check bits, then pass the whole frame on at beat 3
+  // The shares of beat b are added in the clock of beat b + 1, and those of
+  // beat 3 as the frame word is formed.
   logic [11:1][7:0] frame_bytes;
   logic [7:0]       frame_check_low;
   logic [7:0]       frame_check_high;
   logic [15:1][7:0] out_bytes;
-  logic [7:0]       out_check_low;
-  logic [7:0]       out_check_high;
   logic [143:0]     frame_word;
 
   always_ff @(posedge trace_clk or posedge trace_rst) begin
@@ -119,32 +124,26 @@ module frame_assembly
       frame_check_low  <= '0;
       frame_check_high <= '0;
       out_bytes        <= '0;
-      out_check_low    <= '0;
-      out_check_high   <= '0;
     end else begin
-      if (position[0]) begin
-        frame_bytes[3:1] <= beat_bytes[3:1];
-        frame_check_low  <= beat_check_low;
-      end
+      if (position[0]) frame_bytes[3:1] <= beat_bytes[3:1];
       if (position[1]) begin
         frame_bytes[7:4] <= beat_bytes;
-        frame_check_low  <= frame_check_low ^ beat_check_low;
+        frame_check_low  <= share_first;
       end
       if (position[2]) begin
         frame_bytes[11:8] <= beat_bytes;
-        frame_check_low   <= frame_check_low ^ beat_check_low;
-        frame_check_high  <= beat_check_high;
+        frame_check_low   <= frame_check_low ^ share_middle;
       end
       if (position[3]) begin
-        out_bytes      <= {beat_bytes, frame_bytes};
-        out_check_low  <= frame_check_low;
-        out_check_high <= frame_check_high ^ beat_check_high;
+        out_bytes        <= {beat_bytes, frame_bytes};
+        frame_check_low  <= frame_check_low ^ share_last;
+        frame_check_high <= share_first;
       end
     end
   end
 
-  // Form the frame word at the following beat 0, adding the core's share of
-  // the check bits. The frame is offered to the FIFO from beat 2.
+  // Form the frame word at the following beat 0, adding the shares of beat 3
+  // and of the core. The frame is offered to the FIFO from beat 2.
   logic [2:0]  out_core_voted;
   logic [63:0] word_low;
   logic [63:0] word_high;
@@ -155,8 +154,8 @@ module frame_assembly
   always_ff @(posedge trace_clk or posedge trace_rst) begin
     if (trace_rst) frame_word <= '0;
     else if (position[0])
-      frame_word <= {out_check_high ^ secded_encode({1'b0, out_core_voted, 60'd0}), word_high,
-                     out_check_low, word_low};
+      frame_word <= {frame_check_high ^ share_middle ^ secded_encode({1'b0, out_core_voted, 60'd0}), word_high,
+                     frame_check_low, word_low};
   end
 
   // The flag stays for the capture unit's status. An upset of the assembled
@@ -167,10 +166,12 @@ module frame_assembly
     logic [7:0]  srcid;
     logic [7:0]  out_srcid;
     logic        out_core;
+    logic        out_idle;
     logic [2:0]  word_core;
     logic        pending;
     logic        was_running;
     logic        notice_due;
+    logic        offer;
     logic [7:0]  loss_mask;
     logic        count_invalid;
     logic        count_dropped;
@@ -184,13 +185,15 @@ module frame_assembly
   localparam int W = $bits(state_t);
 
   logic [2:0][W-1:0] copy_q;
+  state_t [2:0]      stored;
   state_t [2:0]      voted;
   logic [2:0]        mismatch;
+
+  assign stored = copy_q;
 
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     state_t cur;
     state_t nxt;
-    logic   attempt;
     logic   notice;
     logic   frame_write;
     logic   drop;
@@ -226,12 +229,14 @@ module frame_assembly
       if (position_voted[k][3]) begin
         nxt.out_srcid = cur.srcid;
         nxt.out_core  = running[k] && core_frame;
+        nxt.out_idle  = NEAR_IDLE[cur.srcid];
       end
 
-      // a loss notice goes ahead of any later frame
-      attempt     = fifo_ready[k] && (cur.notice_due || cur.pending);
-      notice      = attempt && cur.notice_due;
-      frame_write = attempt && !cur.notice_due;
+      // A loss notice goes ahead of any later frame. The offer flag is the
+      // notice or the pending frame, so each write is taken from the FIFO's
+      // ready and this copy's own vote rather than from the offer vote.
+      notice      = fifo_ready[k] && cur.notice_due;
+      frame_write = fifo_ready[k] && cur.pending && !cur.notice_due;
       drop        = cur.pending && !frame_write && position_voted[k][0];
 
       if (notice) begin
@@ -263,8 +268,10 @@ module frame_assembly
         nxt.out_core   = 1'b0;
       end
 
+      nxt.offer = nxt.notice_due || nxt.pending;
+
       // compare a near-idle frame with the idle pattern lane by lane, report a cycle later
-      idle_candidate = NEAR_IDLE[cur.out_srcid];
+      idle_candidate = cur.out_idle;
       for (int n = 0; n < 16; n++)
         frame_diff[n] = ((n == 0) ? cur.out_srcid : out_bytes[n == 0 ? 1 : n]) ^ IDLE_FRAME[8*n +: 8];
       // Check only a frame whose source ID was taken while aligned. The
@@ -282,14 +289,20 @@ module frame_assembly
       end
     end
 
-    assign fifo_write[k] = attempt;
+    // Ask for a write on the vote of the three offer flags, taken in one LUT of
+    // this copy's own. The FIFO gates the request with its own ready flag.
+    frame_offer offer_vote (
+      .offer   ({stored[2].offer, stored[1].offer, stored[0].offer}),
+      .request (fifo_write[k]));
 
 `ifndef SYNTHESIS
-    // check that no count flag is raised in two clocks in a row
+    // check the count flags, and the write against the FIFO's own decision
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge trace_clk) begin
       if (!trace_rst && ((cur.count_invalid && nxt.count_invalid) || (cur.count_dropped && nxt.count_dropped)))
         $error("frame_assembly: copy %0d count flag raised in two clocks in a row", k);
+      if (!trace_rst && (notice || frame_write) != (fifo_ready[k] && fifo_write[k]))
+        $error("frame_assembly: copy %0d write differs from the FIFO's", k);
     end
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -306,10 +319,8 @@ module frame_assembly
 
   // Vote the notice flag apart from the copies' own voters, so that the wide
   // data select does not load the write request.
-  state_t [2:0] stored;
   logic         notice_voted;
 
-  assign stored       = copy_q;
   assign notice_voted = majority(stored[0].notice_due, stored[1].notice_due, stored[2].notice_due);
 
   // loss notice word: kind 0xF, core mask in the low byte
