@@ -121,41 +121,43 @@ that settles it is in the repository.
      - Units miss their out-of-context targets
      - Each unit was timed alone out of context a third above its clock with
        the static placer. Met on at least two of four seeds: the trace
-       capture on trace_clk (126.84, 130.36, 142.59 and 136.18 MHz against
-       133) and decode_clk (104.79, 106.59, 112.42 and 112.12 MHz against
-       100), both on seeds 3 and 4 (commit 3e7929b, runs/size-capture.md),
-       and the bank array (108.37, 101.52, 97.09 and 96.70 MHz against 100,
-       commit 3435d26, runs/size-banks.md; 108.01, 106.84, 101.96 and 89.40
-       MHz before its size work). The bank array's reread of a failed head
-       (commit b37d465, 1,200 LUT4 more) and frame assembly's check bits
-       (commit 5f76929) were not timed alone. Missed: the shared parser,
-       rebuilt with per-beat entry-state tables and row slots (commit
-       3793bff), reaches 73.72, 74.50, 75.25 and 76.99 MHz on seeds 1 to 4
-       against 100, so its 75 MHz clock is met on two seeds only, with 12,544
-       LUT4 against 9,661 for the walk engine (40.89 to 44.17 MHz, commits
-       96932a1 and 95daca3). The header walk is no longer a loop; the worst
-       path runs from a window control copy's voter through the group's core
-       into the decoder's bank-full test, or stays inside the window's
-       control copies. Three local changes, a stage-ahead jump table and a
-       per-beat transition table were tried before (runs/ooc-shared-
-       parser.md, fourth attempt). The timing of commit a59c173, which hands
-       each window control copy its own beat count, was not measured. The
-       merge is known issue 10. The trigger unit reaches 94.79, 87.72, 97.80
-       and 95.37 MHz on seeds 1 to 4 against 100 (commit 7d94ddb, 100.38 on
-       seed 3 at 089f33d, runs/record-path.md), on paths of nine LUT levels
-       or fewer with 8.3 to 9.7 ns of routing, from the compare register
-       through the match compares, from the replay vote into the input
-       stage's enables, and from a vote through the decision into the state.
-       The SDRAM capture unit reaches 124.86, 110.90, 117.88 and 112.93 MHz
-       on seeds 1 to 4 against 133 and the record FIFO's read side 131.70,
-       118.64, 124.83 and 127.29 MHz (commit 5be6bbc, runs/record-path.md;
-       97.29 to 123.09 and 129.23 to 144.38 at 3ee8cb4, runs/ooc-
-       sdram-133.md). The host link reaches 132.84, 133.37, 128.73 and 122.35
-       MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit 2a13799, whose
-       RTL is that of 0dc6a73), above its 125 MHz clock on three seeds, on
-       paths of 7.5 to 8.2 ns that are mostly routing and no longer share one
-       cause, and eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4
-       (runs/ooc-host.md).
+       capture with frame assembly's check bits (RTL of 9d5e3d6) on trace_clk
+       (143.58, 141.22, 140.08 and 130.33 MHz against 133) and decode_clk
+       (110.95, 115.02, 96.97 and 96.62 MHz against 100), both on seeds 1 and
+       2, limited by the deformatter's raw-stage enable and a beat's
+       check-bit share (runs/ooc-capture-check-bits.md), and the bank array
+       with its reread of a failed head (RTL of fa3b55b) at 102.36, 99.67,
+       103.73 and 97.08 MHz against 100, met on seeds 1 and 3, and 102.75,
+       110.73, 102.09 and 105.65 MHz with the RAMs on the image's sites (make
+       timing-bankarray-planned), limited by routes from scattered RAMs, the
+       rotation vote and the held syndrome into a slot's parity
+       (runs/ooc-bank-reread.md). Missed: the shared parser, rebuilt with
+       per-beat entry-state tables and row slots (commit 3793bff), reaches
+       73.72, 74.50, 75.25 and 76.99 MHz on seeds 1 to 4 against 100, so its
+       75 MHz clock is met on two seeds only, with 12,544 LUT4 against 9,661
+       for the walk engine (40.89 to 44.17 MHz, commits 96932a1 and 95daca3).
+       The header walk is no longer a loop; the worst path runs from a window
+       control copy's voter through the group's core into the decoder's
+       bank-full test, or stays inside the window's control copies. Three
+       local changes, a stage-ahead jump table and a per-beat transition
+       table were tried before (runs/ooc-shared-parser.md, fourth attempt).
+       The timing of commit a59c173, which hands each window control copy its
+       own beat count, was not measured. The merge is known issue 10. The
+       trigger unit reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4
+       against 100 (commit 7d94ddb, 100.38 on seed 3 at 089f33d,
+       runs/record-path.md), on paths of nine LUT levels or fewer with 8.3 to
+       9.7 ns of routing, from the compare register through the match
+       compares, from the replay vote into the input stage's enables, and
+       from a vote through the decision into the state. The SDRAM capture
+       unit reaches 124.86, 110.90, 117.88 and 112.93 MHz on seeds 1 to 4
+       against 133 and the record FIFO's read side 131.70, 118.64, 124.83 and
+       127.29 MHz (commit 5be6bbc, runs/record-path.md; 97.29 to 123.09 and
+       129.23 to 144.38 at 3ee8cb4, runs/ooc-sdram-133.md). The host link
+       reaches 132.84, 133.37, 128.73 and 122.35 MHz on eth_tx_clk against
+       167 on seeds 1 to 4 (commit 2a13799, whose RTL is that of 0dc6a73),
+       above its 125 MHz clock on three seeds, on paths of 7.5 to 8.2 ns that
+       are mostly routing and no longer share one cause, and eth_rx_clk
+       160.15 to 177.68 MHz, met on seeds 2 to 4 (runs/ooc-host.md).
      - open
    * - 12
      - Image not routed
@@ -367,12 +369,14 @@ that settles it is in the repository.
      - Retrain check of the lane training unit test fails on some seeds
      - The retrain checks compare two sweeps of the same skews within 2 taps
        and fail when one lane lands 3 taps away. With the two-clock training
-       engine of commit 14be546, make test-training fails on seed 3 (retrain in
-       traffic, lane 8 at 94 against 91). On seeds 1 to 10 the
-       retrain-in-traffic case failed on 7 seeds, against 3 with the engine of
-       ca2e022, and the spread of chosen taps against the parallel reference is
-       1.02 taps against 0.95. No cause beyond the testbench's edge jitter was
-       found. make check runs test-training as a listed miss.
+       engine of commit 14be546, make test-training failed on seed 3 (retrain
+       in traffic, lane 8 at 94 against 91). On the RTL of a93ef0e and of
+       db0cf49 it fails on seed 1 (retrain in traffic, lane 1 at 86 against
+       83), with equal logs on both, and seeds 2 and 3 pass. On seeds 1 to 10
+       the retrain-in-traffic case failed on 7 seeds, against 3 with the
+       engine of ca2e022, and the spread of chosen taps against the parallel
+       reference is 1.02 taps against 0.95. No cause beyond the testbench's
+       edge jitter was found. make check runs test-training as a listed miss.
      - open
    * - 35
      - Shared parser has no margin on the worst frame
@@ -621,4 +625,12 @@ that settles it is in the repository.
        every datapath enable is the fix to try, at one LUT level on the
        trigger unit's limiting paths. No test or upset sample has hit these
        flip-flops.
+     - open
+   * - 59
+     - Bank head-check copies not upset by a test
+     - The bank array registers each bank's head check in three flip-flops,
+       one per control copy, with a triplicated flag for a head slot that
+       kept its word (commit 3f2de69), and a failed head is good again after
+       6 cycles instead of 5. make test-bankarray does not upset these
+       flip-flops, and no upset sample has drawn them.
      - open

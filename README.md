@@ -90,9 +90,9 @@ synthesis of 01c1d95, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
-| Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 3, known issue 31) | trace_clk 126.84, 130.36, 142.59, 136.18 MHz and decode_clk 104.79, 106.59, 112.42, 112.12 MHz on seeds 1 to 4 (3e7929b): met on seeds 3 and 4 (runs/size-capture.md); the check bits were not timed | 8,577 and 377 |
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register, each training copy with its own settings reset | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 1, known issue 31) | trace_clk 143.58, 141.22, 140.08, 130.33 MHz and decode_clk 110.95, 115.02, 96.97, 96.62 MHz on seeds 1 to 4 (9d5e3d6): met on seeds 1 and 2 (runs/ooc-capture-check-bits.md) | 8,581 and 377 (db0cf49) |
 | Shared parser (all eight streams) | built, per-beat entry-state tables and row slots | `test-sharedparser`, `test-parserrate` (worst frame 2.9977 cycles) | 73.72, 74.50, 75.25, 76.99 MHz on seeds 1 to 4 (3793bff), missed, its 75 MHz clock met on two seeds (runs/ooc-shared-parser.md); not timed after the integration fixes | 12,817 and 106 |
-| Reorder banks (bank array) | built, five-slot output queue, a head that fails the merge's check read again from its RAM | `test-bankarray` | 108.37, 101.52, 97.09 MHz on seeds 1 to 3 (3435d26): met on two seeds (runs/size-banks.md); the reread was not timed | 12,785 and 776 |
+| Reorder banks (bank array) | built, five-slot output queue, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 102.36, 99.67, 103.73, 97.08 MHz on seeds 1 to 4 (fa3b55b): met on seeds 1 and 3, and on all four with the RAMs on the image's sites (runs/ooc-bank-reread.md) | 12,785 and 776 |
 | Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c), missed, below its 75 MHz clock; four changes measured and taken out (runs/merge-loop.md) | 18,117 and 2,012 |
 | Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED | `test-trigger` 16 of 16 | 95.62, 93.25, 92.82, 91.25 MHz on seeds 1 to 4 (1dceafa), missed (runs/ooc-trigger.md) | 8,747 and 800 |
 | SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,035 and 140 |
