@@ -838,18 +838,50 @@ are derived under `Parser cycles per frame`_.
 A close request is taken in a cycle without a beat and passes the pipeline
 as an entry of its own, behind every beat that the core sent before it.
 
-Every value that steers parsing is held in three copies or checked before
-use. A header byte whose input parity fails is treated as a reserved header.
-The results of the table stages carry a parity bit each, and a failed check
-makes the beat a decode error, after which the core hunts. Each entry of a
-packet list carries a parity bit over its position and slot tests, the header
-byte read for the group is classified again, and a packet whose entry fails
-its check or whose header disagrees with its slot tests becomes a decode
-error. The entry state of every core, the stage tags, the row slots' packet
-counts and cores, the packet step's position, each stream's state and its
-upper timestamp bytes are held in three copies, and each copy takes its next
-value from its own vote. The carried bytes, the lower timestamp bytes, the
-address and the range start of an open gap carry byte parity.
+Every value that steers parsing is held in three copies or checked in the
+cycle of use. A header byte whose input parity fails is treated as a reserved
+header. The checks inside the engine, and what the engine does when one
+fails, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Value
+     - Check
+     - On a failure
+   * - table stages (the walk tables, walk ends, rows and first pattern
+       ends)
+     - a parity bit per stage, checked with the walk step
+     - the walk step is withheld, and the beat passes the table stages again
+       from its bytes with the five beats behind it. The parser takes no beat
+       for 7 cycles.
+   * - header class of every byte position
+     - found from the byte when the beat enters the table stages, and carried
+       beside the bytes to the packet list
+     - the list takes the class from the byte while the byte's parity holds,
+       and from the carried class otherwise
+   * - packet list entry (position and class)
+     - a parity bit, checked when the group is read
+     - the packet becomes a decode error
+   * - slot select of each picked packet
+     - three copies
+     - masked
+   * - placed timestamps, and each byte of a record on the bank write port
+     - byte parity, checked where the records are built and at the port
+     - the byte is taken from a second register loaded beside the first
+
+The group's headers come from the list entries, so the header byte in a row
+slot steers nothing. A byte that failed its parity before one of these
+registers fails in both registers, and the bank marks its record. The 7
+cycles of a retake count only cycles in which the pipeline moves, and the
+frame FIFO bridges them.
+
+The entry state of every core, the stage tags, the row slots' packet counts
+and cores, the packet step's position, each stream's state and its upper
+timestamp bytes are held in three copies, and each copy takes its next value
+from its own vote. The carried bytes, the lower timestamp bytes, the address
+and the range start of an open gap carry byte parity.
 
 Until the first capture start after the decode domain leaves reset, every
 parser drops its bytes. From then on, a parser that is out of sync hunts for

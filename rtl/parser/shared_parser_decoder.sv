@@ -446,6 +446,8 @@ module shared_parser_decoder
   logic [3:0][3:0]      placed_cause;
   logic [3:0][1:0]      placed_event;
   logic [3:0][5:0][8:0] placed_stamp;
+  logic [3:0][5:0][8:0] placed_stamp_spare;
+  logic [3:0][5:0][8:0] placed_time;
   logic [2:0][3:0][8:0] placed_address;
   logic [3:0][8:0]      placed_gap_start;
   logic                 placed_range_lost;
@@ -477,6 +479,20 @@ module shared_parser_decoder
     placed_gap_start <= gap_start;
     placed_range_lost <= state_now[0].range_lost;
   end
+
+  shared_parser_spare #(.WIDTH($bits(placed_stamp))) stamp_spare (
+    .clk (clk),
+    .d   (decoded_stamp),
+    .q   (placed_stamp_spare)
+  );
+
+  // The placed timestamps key the records and the TIMEBASE payloads, which the merge orders by, so
+  // a mark alone would not keep the order. Each byte is taken from a second register when its
+  // parity fails. A byte that failed its parity before this stage fails in both and is marked.
+  always_comb
+    for (int e = 0; e < 4; e++)
+      for (int b = 0; b < 6; b++)
+        placed_time[e][b] = ^placed_stamp[e][b] ? placed_stamp_spare[e][b] : placed_stamp[e][b];
 
   // place the records of each event into the four write slots, in order, as selects per slot
   localparam logic [1:0] ROLE_ADDRESS  = 2'd0;
@@ -537,7 +553,7 @@ module shared_parser_decoder
     for (int r = 0; r < 4; r++) begin
       logic [5:0][8:0] stamp;
       logic [3:0][8:0] body;
-      stamp = placed_stamp[slot_stamp[r]];
+      stamp = placed_time[slot_stamp[r]];
       case (slot_role[r])
         ROLE_TIMEBASE: body = {9'd0, stamp[5], stamp[4], stamp[3]};
         ROLE_GAP:      body = placed_range_lost ? '0 : placed_gap_start;
@@ -562,8 +578,12 @@ module shared_parser_decoder
   );
 
   // bank write ports and watermarks; the records go to every bank and the count to one
-  logic [3:0][63:0] written_record;
-  logic [3:0][7:0]  written_parity;
+  logic [3:0][63:0]     written_record;
+  logic [3:0][7:0]      written_parity;
+  logic [3:0][7:0][8:0] written_spare;
+  logic [3:0][7:0][8:0] spare_next;
+  logic [3:0][63:0]     sent_record;
+  logic [3:0][7:0]      sent_parity;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -583,15 +603,36 @@ module shared_parser_decoder
     for (int p = 0; p < CORES; p++) begin
       if (tag.placed == 3'(p)) begin
         for (int b = 0; b < 6; b++) begin
-          wm_in[p][8*b +: 8] <= placed_stamp[3][b][7:0];
-          wm_in_parity[p][b] <= placed_stamp[3][b][8];
+          wm_in[p][8*b +: 8] <= placed_time[3][b][7:0];
+          wm_in_parity[p][b] <= placed_time[3][b][8];
         end
       end
     end
   end
 
-  assign wr_record = {CORES{written_record}};
-  assign wr_parity = {CORES{written_parity}};
+  always_comb
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < 8; b++) spare_next[r][b] = {records_parity[r][b], records[r][8*b +: 8]};
+
+  shared_parser_spare #(.WIDTH($bits(written_spare))) record_spare (
+    .clk (clk),
+    .d   (spare_next),
+    .q   (written_spare)
+  );
+
+  // The kind, core and time bytes steer the merge, and so does the payload of a TIMEBASE, so a byte
+  // that fails its parity here is sent from the second register instead of being marked.
+  always_comb begin
+    sent_record = written_record;
+    sent_parity = written_parity;
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < 8; b++)
+        if (^written_record[r][8*b +: 8] != written_parity[r][b])
+          {sent_parity[r][b], sent_record[r][8*b +: 8]} = written_spare[r][b];
+  end
+
+  assign wr_record = {CORES{sent_record}};
+  assign wr_parity = {CORES{sent_parity}};
 
   // Read the state of the group's core a cycle ahead, from the decode stage's result when the two
   // groups share a core, so that the state loop starts at a register and not at a table read.

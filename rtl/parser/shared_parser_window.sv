@@ -84,7 +84,9 @@ module shared_parser_window
     logic [2:0][2:0]   row_core;
     logic [2:0]        row_close;
     logic [2:0]        pick_core;
+    logic [2:0][1:0]   pick_slot;
     logic [2:0]        group_core;
+    logic [2:0]        retake;
   } control_t;
 
   function automatic control_t control_reset();
@@ -109,14 +111,34 @@ module shared_parser_window
   logic advance;
   logic [2:0] close_core;
 
+  // The input and history stages stop while a beat is taken again through the table stages. The
+  // stop starts in the cycle of the failed check, so the ready depends on the row check as well.
+  logic rows_bad;
+  logic rotating;
+  logic retake_start;
+  logic front;
+
   // Every stage moves on while a row slot is free, as each copy sees it. The slots are three, so
   // that the head row's successor is in place when the head row is used up.
   logic go_copy [3];
   assign advance = go_copy[0];
 
+  // Each copy also decides from its own vote whether the beat in the walk step is taken, or fails
+  // its row check and starts a retake, or waits while a retake is under way.
+  logic walk_copy [3];
+  logic fail_copy [3];
+
   always_comb
-    for (int c = 0; c < 3; c++)
-      go_copy[c] = ~control_voted[c].tag[STAGE_X].valid | control_voted[c].rows != 2'd3;
+    for (int c = 0; c < 3; c++) begin
+      go_copy[c]   = ~control_voted[c].tag[STAGE_X].valid | control_voted[c].rows != 2'd3;
+      fail_copy[c] = control_voted[c].retake == 3'd0 & control_voted[c].tag[STAGE_R].valid &
+                     ~control_voted[c].tag[STAGE_R].close & rows_bad;
+      walk_copy[c] = control_voted[c].retake == 3'd0 & control_voted[c].tag[STAGE_R].valid & ~fail_copy[c];
+    end
+
+  assign rotating     = control.retake != 3'd0;
+  assign retake_start = ~rotating & control.tag[STAGE_R].valid & ~control.tag[STAGE_R].close & rows_bad;
+  assign front        = advance & ~rotating & ~retake_start;
 
   // vote each core's beat valid and take the beat of the core that has one
   logic [CORES-1:0] core_valid;
@@ -138,15 +160,15 @@ module shared_parser_window
   end
 
   // A close request is registered and then taken in a cycle without a beat, which the port leaves
-  // at least every third cycle. The ready then depends on the row slots alone.
-  assign in_ready = {CORES{advance}};
+  // at least every third cycle.
+  assign in_ready = {CORES{front}};
 
   // input stage
   logic [7:0][8:0] a_byte;
   logic [3:0]      a_cause;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (front) begin
       for (int b = 0; b < 8; b++) a_byte[b] <= {beat_parity[b], beat_bytes[8*b +: 8]};
       a_cause <= close_cause[close_core];
     end
@@ -178,7 +200,7 @@ module shared_parser_window
   shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) history (
     .clk         (clk),
     .rst         (rst),
-    .write       (control.tag[STAGE_B].valid & advance),
+    .write       (control.tag[STAGE_B].valid & front),
     .write_index (control.tag[STAGE_B].core),
     .write_value (b_after),
     .read_index  (control.tag[STAGE_A].core),
@@ -189,7 +211,7 @@ module shared_parser_window
                      ? b_after : hist_stored;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (front) begin
       b_byte  <= a_byte;
       b_hist  <= hist_read;
       b_cause <= a_cause;
@@ -210,17 +232,63 @@ module shared_parser_window
     return ^value == 1'b0 && value[7:0] == pattern;
   endfunction
 
+  // Header class of every position, carried beside the bytes. The list takes a position's class
+  // from its byte while the byte's parity holds, and from here otherwise, so that an upset of a
+  // byte stage does not turn a header into a decode error.
+  localparam logic [3:0] CLASS_ERROR    = 4'd0;
+  localparam logic [3:0] CLASS_STAMP    = 4'd4;
+  localparam logic [3:0] CLASS_SYNC     = 4'd11;
+  localparam logic [3:0] CLASS_OVERFLOW = 4'd12;
+  localparam logic [3:0] CLASS_PAD      = 4'd13;
+  localparam logic [3:0] CLASS_FULL     = CLASS_STAMP + 4'd6;
+
+  function automatic logic [3:0] class_of(input header_t header);
+    case (header.kind)
+      PACKET_ADDRESS:   return 4'(header.size);
+      PACKET_TIMESTAMP: return CLASS_STAMP + 4'(header.size);
+      PACKET_SYNC:      return CLASS_SYNC;
+      PACKET_OVERFLOW:  return CLASS_OVERFLOW;
+      PACKET_PAD:       return CLASS_PAD;
+      default:          return CLASS_ERROR;
+    endcase
+  endfunction
+
+  function automatic header_t header_of(input logic [3:0] code);
+    header_t header;
+    header = '{PACKET_ERROR, 3'd0};
+    if (code >= 4'd1 && code <= 4'd4)                header = '{PACKET_ADDRESS, 3'(code)};
+    if (code > CLASS_STAMP && code <= CLASS_FULL)    header = '{PACKET_TIMESTAMP, 3'(code - CLASS_STAMP)};
+    if (code == CLASS_SYNC)                          header = '{PACKET_SYNC, 3'd7};
+    if (code == CLASS_OVERFLOW)                      header = '{PACKET_OVERFLOW, 3'd0};
+    if (code == CLASS_PAD)                           header = '{PACKET_PAD, 3'd0};
+    return header;
+  endfunction
+
+  // Enter the table stages from the history stage, or from the stage after the walk step while a
+  // retake is under way.
+  logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
+  logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
+  logic [15:0][3:0] c_class, d_class, e_class, f_class, g_class, r_class, h_class, i_class, j_class;
+  logic [15:0][8:0] ring_comb;
+  logic [15:0][3:0] ring_class;
+  logic [3:0]       ring_count;
+  logic [3:0]       ring_cause;
+
+  assign ring_comb  = rotating ? h_comb : b_comb;
+  assign ring_cause = rotating ? h_cause : b_cause;
+  assign ring_count = rotating ? control.tag[STAGE_H].count : control.tag[STAGE_B].count;
+
+  always_comb for (int j = 0; j < 16; j++) ring_class[j] = class_of(classify(ring_comb[j]));
+
   walk_t            c_walk_next;
-  logic [3:0]       b_count;
-  assign b_count = control.tag[STAGE_B].count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       header_t    header;
       logic       in_beat;
       logic [3:0] length;
-      header = classify(b_byte[i]);
-      in_beat = 4'(i) < b_count;
+      header = classify(ring_comb[i + 8]);
+      in_beat = 4'(i) < ring_count;
       length = 4'(header.size) + 4'd1;
       c_walk_next.to_pending[i] = in_beat & header.kind == PACKET_SYNC;
       c_walk_next.to_hunt[i]    = in_beat & header.kind == PACKET_ERROR;
@@ -228,20 +296,18 @@ module shared_parser_window
                                   ? 4'(i) + length : 4'(i);
       c_walk_next.seen[i]       = 8'(1 << i);
       c_walk_next.emits[i]      = in_beat & ((header.kind != PACKET_SYNC && header.kind != PACKET_PAD &&
-                                             4'(i) + length <= b_count) | header.kind == PACKET_ERROR);
-      c_walk_next.found[i]      = in_beat & byte_is(b_comb[i], 8'h3a) & byte_is(b_comb[i + 1], 8'hc5) &
-                                  byte_is(b_comb[i + 2], 8'h5c) & byte_is(b_comb[i + 3], 8'ha3) &
-                                  byte_is(b_comb[i + 8], 8'h26);
+                                             4'(i) + length <= ring_count) | header.kind == PACKET_ERROR);
+      c_walk_next.found[i]      = in_beat & byte_is(ring_comb[i], 8'h3a) & byte_is(ring_comb[i + 1], 8'hc5) &
+                                  byte_is(ring_comb[i + 2], 8'h5c) & byte_is(ring_comb[i + 3], 8'ha3) &
+                                  byte_is(ring_comb[i + 8], 8'h26);
     end
   end
 
-  // Table stages carry a parity bit over their steering fields. A failed check makes the beat a
-  // decode error in the walk step.
+  // Table stages carry a parity bit over their steering fields. A failed check withholds the walk
+  // step, and the beat passes the table stages again from its bytes.
   walk_t            c_walk, d_walk, e_walk, f_walk;
   logic             c_parity, d_parity, e_parity, f_parity;
   logic             c_bad, d_bad, e_bad, f_bad;
-  logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
-  logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
 
   // Follow the jumps from every start, over a few positions a stage. The bytes met so far replace
   // each start's mask, and the jumps stay those of single packets until the last stage.
@@ -303,7 +369,7 @@ module shared_parser_window
       e_parity <= ^e_walk_next;
       f_walk   <= f_walk_next;
       f_parity <= ^f_walk_next;
-      c_comb   <= b_comb;
+      c_comb   <= ring_comb;
       d_comb   <= c_comb;
       e_comb   <= d_comb;
       f_comb   <= e_comb;
@@ -312,7 +378,7 @@ module shared_parser_window
       h_comb   <= r_comb;
       i_comb   <= h_comb;
       j_comb   <= i_comb;
-      c_cause  <= b_cause;
+      c_cause  <= ring_cause;
       d_cause  <= c_cause;
       e_cause  <= d_cause;
       f_cause  <= e_cause;
@@ -321,6 +387,15 @@ module shared_parser_window
       h_cause  <= r_cause;
       i_cause  <= h_cause;
       j_cause  <= i_cause;
+      c_class  <= ring_class;
+      d_class  <= c_class;
+      e_class  <= d_class;
+      f_class  <= e_class;
+      g_class  <= f_class;
+      r_class  <= g_class;
+      h_class  <= r_class;
+      i_class  <= h_class;
+      j_class  <= i_class;
     end
   end
 
@@ -396,6 +471,7 @@ module shared_parser_window
   rows_t      r_rows;
   logic       r_rows_parity;
   ends_t      r_ends;
+  logic       r_ends_parity;
   logic       r_bad;
   logic [3:0] g_count;
   assign g_count = control.tag[STAGE_G].count;
@@ -438,15 +514,15 @@ module shared_parser_window
       r_rows        <= r_rows_next;
       r_rows_parity <= ^r_rows_next;
       r_ends        <= g_ends;
+      r_ends_parity <= g_parity;
     end
   end
 
   // The walk step: each copy takes its core's entry state (or the last exit when the beat before
   // was of the same core), picks that row, and writes the exit back. The row check runs beside it.
-  logic   rows_bad;
   state_t exit_copy [3];
   state_t entry_copy [3];
-  assign rows_bad = r_bad | (^{r_rows, r_rows_parity});
+  assign rows_bad = r_bad | (^{r_rows, r_rows_parity}) | (^{r_ends, r_ends_parity});
 
   function automatic row_t row_of(input rows_t rows, input logic [1:0] mode, input logic [3:0] d);
     row_t row;
@@ -476,8 +552,6 @@ module shared_parser_window
           MODE_PENDING: result.d = entry.d;
           default:      result.d = entry.d;
         endcase
-      end else if (rows_bad) begin
-        result = HUNT_HERE;
       end
       entry_copy[c] = entry;
       exit_copy[c]  = result;
@@ -493,7 +567,6 @@ module shared_parser_window
   /* verilator lint_off UNUSEDSIGNAL */
   ends_t           h_ends;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic            h_bad;
   state_t          h_entry;
   logic [3:0]      h_count;
   assign h_entry = control.entry;
@@ -540,15 +613,7 @@ module shared_parser_window
     if (control.tag[STAGE_H].close) begin
       h_start_next = '0;
       h_error_next = '0;
-    end else if (h_bad) begin
-      h_start_next = 16'h0100;
-      h_error_next = 16'h0100;
     end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)          h_bad <= 1'b0;
-    else if (advance) h_bad <= rows_bad & control.tag[STAGE_R].valid;
   end
 
   always_ff @(posedge clk) begin
@@ -559,13 +624,16 @@ module shared_parser_window
     end
   end
 
-  // rank the starts, then list them in stream order with their slot tests
-  typedef struct packed {
-    logic error;
-    logic full_stamp;
-    logic fits_third;
-    logic fits_second;
-  } meta_t;
+  // rank the starts, then list them in stream order with their header classes
+  typedef logic [3:0] meta_t;
+
+  function automatic logic fits_second(input meta_t code);
+    return header_of(code).size <= 3'd4;
+  endfunction
+
+  function automatic logic fits_third(input meta_t code);
+    return header_of(code).size <= 3'd2;
+  endfunction
 
   logic [15:0][3:0]     i_rank;
   logic [15:0]          i_start;
@@ -590,13 +658,8 @@ module shared_parser_window
     end
     i_total_next = rank;
     for (int j = 0; j < 16; j++) begin
-      header_t header;
-      header = classify(j_comb[j]);
-      if (i_error[j]) header = '{PACKET_ERROR, 3'd0};
-      i_meta[j].error       = header.kind == PACKET_ERROR;
-      i_meta[j].full_stamp  = header.kind == PACKET_TIMESTAMP && header.size == 3'd6;
-      i_meta[j].fits_third  = header.size <= 3'd2;
-      i_meta[j].fits_second = header.size <= 3'd4;
+      i_meta[j] = ^j_comb[j] == 1'b0 ? class_of(classify(j_comb[j])) : j_class[j];
+      if (i_error[j]) i_meta[j] = CLASS_ERROR;
     end
     for (int k = 0; k < LIST; k++) begin
       j_list_next[k] = '0;
@@ -705,8 +768,8 @@ module shared_parser_window
     has_second = left >= 4'd2 || (left == 4'd1 && next_total >= 4'd1);
     has_third  = left >= 4'd3 || (left == 4'd2 && next_total >= 4'd1) || (left == 4'd1 && next_total >= 4'd2);
     taken[0]   = has_first;
-    taken[1]   = taken[0] & has_second & ~first.error & second.fits_second;
-    taken[2]   = taken[1] & has_third & ~second.error & ~first.full_stamp & third.fits_third;
+    taken[1]   = taken[0] & has_second & first != CLASS_ERROR & fits_second(second);
+    taken[2]   = taken[1] & has_third & second != CLASS_ERROR & first != CLASS_FULL & fits_third(third);
     step.close     = head_valid & row_close[head];
     step.packets   = taken;
     step.done      = head_valid && (row_close[head] || left <= 4'(taken[0]) + 4'(taken[1]) + 4'(taken[2]));
@@ -724,8 +787,7 @@ module shared_parser_window
                              control_voted[c].row_total, control_voted[c].row_core, control_voted[c].row_close,
                              row_meta);
 
-  // pick the slot and position of each packet, then read their bytes a cycle later
-  logic [2:0][1:0] pick_slot;
+  // pick the position of each packet, then read their bytes a cycle later
   logic [2:0][3:0] pick_at;
   logic [2:0]      pick_packets;
   logic            pick_close;
@@ -753,28 +815,23 @@ module shared_parser_window
     cursor = control.cursor;
     left   = control.row_total[head] - cursor;
     pick_cause   <= row_cause[head];
-    pick_slot[0] <= head;
     pick_at[0]   <= row_list[head][cursor];
     pick_meta[0] <= row_meta[head][cursor];
     pick_check[0] <= row_check[head][cursor];
     if (left >= 4'd2) begin
-      pick_slot[1] <= head;
       pick_at[1]   <= row_list[head][cursor + 4'd1];
       pick_meta[1] <= row_meta[head][cursor + 4'd1];
       pick_check[1] <= row_check[head][cursor + 4'd1];
     end else begin
-      pick_slot[1] <= next;
       pick_at[1]   <= row_list[next][0];
       pick_meta[1] <= row_meta[next][0];
       pick_check[1] <= row_check[next][0];
     end
     if (left >= 4'd3) begin
-      pick_slot[2] <= head;
       pick_at[2]   <= row_list[head][cursor + 4'd2];
       pick_meta[2] <= row_meta[head][cursor + 4'd2];
       pick_check[2] <= row_check[head][cursor + 4'd2];
     end else begin
-      pick_slot[2] <= next;
       pick_at[2]   <= row_list[next][left == 4'd2 ? 4'd0 : 4'd1];
       pick_meta[2] <= row_meta[next][left == 4'd2 ? 4'd0 : 4'd1];
       pick_check[2] <= row_check[next][left == 4'd2 ? 4'd0 : 4'd1];
@@ -794,27 +851,23 @@ module shared_parser_window
     return result;
   endfunction
 
-  // Group from the picked packets. The header is classified again from its byte, and a packet whose
-  // listed slot tests disagree with it, or whose list entry fails its check, becomes a decode error.
+  // Group from the picked packets. The header comes from the list entry's class, and a packet whose
+  // list entry fails its check becomes a decode error.
   group_t group_next;
 
   always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [2:0][7:0][8:0] slot_byte;
-    for (int k = 0; k < 3; k++) slot_byte[k] = packet_from(row_comb[pick_slot[k]], pick_at[k]);
+    /* verilator lint_on UNUSEDSIGNAL */
+    for (int k = 0; k < 3; k++) slot_byte[k] = packet_from(row_comb[control.pick_slot[k]], pick_at[k]);
     group_next         = '0;
     group_next.close   = pick_close;
     group_next.cause   = pick_cause;
     group_next.packets = pick_packets;
     for (int k = 0; k < 3; k++) begin
       header_t header;
-      logic    agree;
-      header = classify(slot_byte[k][0]);
-      if (pick_meta[k].error) header = '{PACKET_ERROR, 3'd0};
-      agree  = pick_meta[k].fits_second == (header.size <= 3'd4) && pick_meta[k].fits_third == (header.size <= 3'd2) &&
-               pick_meta[k].full_stamp == (header.kind == PACKET_TIMESTAMP && header.size == 3'd6) &&
-               pick_meta[k].error == (header.kind == PACKET_ERROR) &&
-               ^{pick_at[k], pick_meta[k], pick_check[k]} == 1'b0;
-      group_next.kind[k] = agree ? header.kind : PACKET_ERROR;
+      header = header_of(pick_meta[k]);
+      group_next.kind[k] = ^{pick_at[k], pick_meta[k], pick_check[k]} == 1'b0 ? header.kind : PACKET_ERROR;
       group_next.size[k] = header.size;
     end
     for (int m = 0; m < 7; m++) group_next.first[m] = slot_byte[0][m + 1];
@@ -835,7 +888,7 @@ module shared_parser_window
   for (genvar c = 0; c < 3; c++) begin : gen_copy_context
     always_comb begin
       context_next[c] = context_voted[c];
-      if (control_voted[c].tag[STAGE_R].valid && go_copy[c])
+      if (walk_copy[c] && go_copy[c])
         context_next[c][control_voted[c].tag[STAGE_R].core] = exit_copy[c];
     end
 
@@ -859,11 +912,14 @@ module shared_parser_window
   // next control state, one copy per voter
   for (genvar c = 0; c < 3; c++) begin : gen_copy
     always_comb begin
+      control_t   voted;
       control_t   value;
       /* verilator lint_off UNUSEDSIGNAL */
       step_t      step;
       /* verilator lint_on UNUSEDSIGNAL */
       logic       go;
+      logic       rotating_copy;
+      logic       front_copy;
       logic       closing;
       logic [2:0] closing_core;
       logic       own_valid;
@@ -871,9 +927,13 @@ module shared_parser_window
       logic [3:0] own_count;
       logic       writing;
       logic [1:0] write_slot;
-      value = control_voted[c];
+      logic [3:0] left;
+      voted = control_voted[c];
+      value = voted;
       step  = step_copy[c];
       go    = go_copy[c];
+      rotating_copy = voted.retake != 3'd0;
+      front_copy    = ~rotating_copy & ~fail_copy[c];
 
       closing      = 1'b0;
       closing_core = '0;
@@ -893,45 +953,70 @@ module shared_parser_window
         end
 
       // row written from the last stage
-      writing    = go & control_voted[c].tag[STAGE_X].valid;
-      write_slot = slot_plus(control_voted[c].head, control_voted[c].rows);
+      writing    = go & voted.tag[STAGE_X].valid;
+      write_slot = slot_plus(voted.head, voted.rows);
       if (writing) begin
-        value.row_total[write_slot] = control_voted[c].total;
-        value.row_core[write_slot]  = control_voted[c].tag[STAGE_X].core;
-        value.row_close[write_slot] = control_voted[c].tag[STAGE_X].close;
+        value.row_total[write_slot] = voted.total;
+        value.row_core[write_slot]  = voted.tag[STAGE_X].core;
+        value.row_close[write_slot] = voted.tag[STAGE_X].close;
       end
 
       if (go) begin
         // stage tags move on
-        for (int s = STAGE_X; s > 0; s--) value.tag[s] = control_voted[c].tag[s - 1];
-        // A bubble keeps the count of the tag before it, so that each copy's count passes a
-        // multiplexer of its own and the deformatter's count drives no flip-flop of two copies.
-        value.tag[STAGE_A] = '{1'b0, 1'b0, control_voted[c].tag[STAGE_A].core, control_voted[c].tag[STAGE_A].count};
-        if (own_valid) begin
-          value.tag[STAGE_A] = '{1'b1, 1'b0, own_core, own_count};
-        end else if (closing) begin
-          value.tag[STAGE_A] = '{1'b1, 1'b1, closing_core, 4'd0};
-          value.close_done[closing_core] = 1'b1;
+        for (int s = STAGE_X; s > 0; s--) value.tag[s] = voted.tag[s - 1];
+
+        // A retake turns the table stages and the first stage after them into a ring, so every
+        // beat in it comes round once and the failed beat reaches the walk step first. The
+        // failing cycle leaves a bubble in front of the ring, and the stages ahead take bubbles.
+        if (rotating_copy) begin
+          value.tag[STAGE_H + 1]     = voted.tag[STAGE_H];
+          value.tag[STAGE_H + 1].valid = 1'b0;
+          value.tag[STAGE_H + 1].close = 1'b0;
+          value.tag[STAGE_B + 1]     = voted.tag[STAGE_H];
+          value.retake               = voted.retake - 3'd1;
+        end else if (fail_copy[c]) begin
+          value.tag[STAGE_B + 1].valid = 1'b0;
+          value.tag[STAGE_B + 1].close = 1'b0;
+          value.retake                 = 3'd6;
+        end
+
+        if (front_copy) begin
+          // A bubble keeps the count of the tag before it, so that each copy's count passes a
+          // multiplexer of its own and the deformatter's count drives no flip-flop of two copies.
+          value.tag[STAGE_A] = '{1'b0, 1'b0, voted.tag[STAGE_A].core, voted.tag[STAGE_A].count};
+          if (own_valid) begin
+            value.tag[STAGE_A] = '{1'b1, 1'b0, own_core, own_count};
+          end else if (closing) begin
+            value.tag[STAGE_A] = '{1'b1, 1'b1, closing_core, 4'd0};
+            value.close_done[closing_core] = 1'b1;
+          end
+        end else begin
+          value.tag[STAGE_A] = voted.tag[STAGE_A];
+          value.tag[STAGE_B] = voted.tag[STAGE_B];
         end
 
         // walk step and the entry read for the beat behind it
-        if (control_voted[c].tag[STAGE_R].valid) value.last = exit_copy[c];
-        value.same  = control_voted[c].tag[STAGE_G].valid & control_voted[c].tag[STAGE_R].valid &
-                      control_voted[c].tag[STAGE_G].core == control_voted[c].tag[STAGE_R].core;
-        value.pre   = context_voted[c][control_voted[c].tag[STAGE_G].core];
+        if (walk_copy[c]) value.last = exit_copy[c];
+        value.same  = voted.tag[STAGE_G].valid & voted.tag[STAGE_R].valid &
+                      voted.tag[STAGE_G].core == voted.tag[STAGE_R].core;
+        value.pre   = context_voted[c][voted.tag[STAGE_G].core];
         value.entry = entry_copy[c];
         // the count of a bubble is never used, and is cleared so that it holds no unwritten value
-        value.total = control_voted[c].tag[STAGE_X - 1].valid ? i_total : 4'd0;
+        value.total = voted.tag[STAGE_X - 1].valid ? i_total : 4'd0;
       end
-      for (int p = 0; p < CORES; p++) if (!control_voted[c].close_seen[p]) value.close_done[p] = 1'b0;
+      for (int p = 0; p < CORES; p++) if (!voted.close_seen[p]) value.close_done[p] = 1'b0;
       for (int p = 0; p < CORES; p++) value.close_seen[p] = close_req_tmr[p][c];
 
-      // packet step
+      // packet step, and the slots that the next packets are read from
       value.cursor = step.cursor;
       if (step.done) value.head = step.next_slot;
-      value.rows = control_voted[c].rows - 2'(step.done) + 2'(writing);
-      value.pick_core  = control_voted[c].row_core[control_voted[c].head];
-      value.group_core = control_voted[c].pick_core;
+      value.rows = voted.rows - 2'(step.done) + 2'(writing);
+      left = voted.row_total[voted.head] - voted.cursor;
+      value.pick_slot[0] = voted.head;
+      value.pick_slot[1] = left >= 4'd2 ? voted.head : step.next_slot;
+      value.pick_slot[2] = left >= 4'd3 ? voted.head : step.next_slot;
+      value.pick_core    = voted.row_core[voted.head];
+      value.group_core   = voted.pick_core;
       control_next[c] = value;
     end
 

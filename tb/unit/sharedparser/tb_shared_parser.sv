@@ -552,6 +552,7 @@ module tb_shared_parser;
     end
     errors          = 0;
     parity_errors   = 0;
+    retakes         = 0;
     total_records   = 0;
     accepted_cycles = 0;
     accepted_bytes  = 0;
@@ -685,6 +686,158 @@ module tb_shared_parser;
       repeat ($urandom_range(100, 800)) @(posedge clk);
       request_close($urandom_range(0, CORES - 1), $urandom_range(4, 7));
     end
+  endtask
+
+  // Upsets. A parity failure in the table stages must start exactly one retake, and the records
+  // must equal the golden decode with no byte failing its parity.
+  localparam int UPSET_TARGETS = 10;
+
+  int retakes;
+
+  always @(posedge clk) if (!rst && dut.window.retake_start && dut.window.advance) retakes++;
+
+  function automatic string upset_name(input int target);
+    case (target)
+      0:  return "table stage g_ends";
+      1:  return "table stage r_rows";
+      2:  return "table stage c_walk";
+      3:  return "table stage e_walk";
+      4:  return "table stage r_ends";
+      5:  return "header byte in h_comb";
+      6:  return "header byte in j_comb";
+      7:  return "row pick slot select";
+      8:  return "placed timestamp";
+      default: return "record register";
+    endcase
+  endfunction
+
+  function automatic bit upset_retakes(input int target);
+    return target <= 4;
+  endfunction
+
+  // A header byte only. An upset of a TIMESTAMP payload byte in these stages reaches the stream's
+  // timestamp with its parity failing, which the merge would order by.
+  function automatic int header_bit(input logic [15:0] starts);
+    int choice [$];
+    for (int j = 0; j < 16; j++) if (starts[j]) choice.push_back(j);
+    return 9 * choice[$urandom_range(0, choice.size() - 1)] + $urandom_range(0, 8);
+  endfunction
+
+  function automatic bit live_stage(input int stage);
+    return dut.window.control.tag[stage].valid && !dut.window.control.tag[stage].close;
+  endfunction
+
+  // wait for a live entry in the register, then invert one of its bits
+  int upsets_done;
+
+  task automatic upset(input int target);
+    int position;
+    int slot;
+    int waited;
+    waited = 0;
+    #2;
+    case (target)
+      0: begin
+        while (!(live_stage(6))) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.window.g_ends) - 1);
+        dut.window.g_ends[position] = ~dut.window.g_ends[position];
+      end
+      1: begin
+        while (!(live_stage(7))) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.window.r_rows) - 1);
+        dut.window.r_rows[position] = ~dut.window.r_rows[position];
+      end
+      2: begin
+        while (!(live_stage(2))) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.window.c_walk) - 1);
+        dut.window.c_walk[position] = ~dut.window.c_walk[position];
+      end
+      3: begin
+        while (!(live_stage(4))) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.window.e_walk) - 1);
+        dut.window.e_walk[position] = ~dut.window.e_walk[position];
+      end
+      4: begin
+        while (!(live_stage(7))) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.window.r_ends) - 1);
+        dut.window.r_ends[position] = ~dut.window.r_ends[position];
+      end
+      5: begin
+        while (!(live_stage(8) && dut.window.h_start_next != '0)) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = header_bit(dut.window.h_start_next);
+        dut.window.h_comb[position / 9][position % 9] = ~dut.window.h_comb[position / 9][position % 9];
+      end
+      6: begin
+        while (!(live_stage(10) && dut.window.i_start != '0)) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = header_bit(dut.window.i_start);
+        dut.window.j_comb[position / 9][position % 9] = ~dut.window.j_comb[position / 9][position % 9];
+      end
+      7: begin
+        // the slot selects are bits 11:6 of a control copy
+        while (!(dut.window.pick_packets != '0)) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = 6 + $urandom_range(0, 5);
+        case ($urandom_range(0, 2))
+          0: dut.window.gen_copy[0].copy.q[position] = ~dut.window.gen_copy[0].copy.q[position];
+          1: dut.window.gen_copy[1].copy.q[position] = ~dut.window.gen_copy[1].copy.q[position];
+          default: dut.window.gen_copy[2].copy.q[position] = ~dut.window.gen_copy[2].copy.q[position];
+        endcase
+      end
+      8: begin
+        while (!(dut.decoder.record_count != '0)) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        position = $urandom_range(0, $bits(dut.decoder.placed_stamp) - 1);
+        dut.decoder.placed_stamp[position / 54][position / 9 % 6][position % 9] =
+          ~dut.decoder.placed_stamp[position / 54][position / 9 % 6][position % 9];
+      end
+      default: begin
+        while (!(dut.wr_count != '0)) begin
+          if (++waited > 5000) return;
+          @(posedge clk);
+          #2;
+        end
+        slot = 0;
+        for (int c = 0; c < CORES; c++) if (dut.wr_count[c] != 0) slot = $urandom_range(0, int'(dut.wr_count[c]) - 1);
+        position = $urandom_range(0, 63);
+        dut.decoder.written_record[slot][position] = ~dut.decoder.written_record[slot][position];
+      end
+    endcase
+    upsets_done++;
+    $display("  %s bit %0d inverted at cycle %0d", upset_name(target), position, cycle);
   endtask
 
   initial begin
@@ -933,6 +1086,40 @@ module tb_shared_parser;
       $display("  %0d bytes in %0d cycles, %.2f bytes per cycle", stop_bytes - start_bytes,
                stop_cycle - start_cycle, rate);
       finish_test("all cores interleaved, rate on 2-byte packets", compare_cores(0, closures) && rate >= 5.0);
+    end
+
+    // one upset while every core runs
+    for (int t = 0; t < 4 * UPSET_TARGETS && selected("upsets"); t++) begin
+      int closures;
+      int target;
+      bit ok;
+      target = t % UPSET_TARGETS;
+      reset_run();
+      upsets_done = 0;
+      idle_pct = 10;
+      for (int c = 0; c < CORES; c++) begin
+        use_core(c);
+        generate_stream(200, 0, 0, 5, c % 2);
+        keep_core(c);
+      end
+      fork
+        drive_mixed();
+        begin
+          repeat ($urandom_range(200, 700)) @(posedge clk);
+          upset(target);
+        end
+      join
+      settle();
+      ok = compare_cores(0, closures);
+      if (upsets_done != 1) begin
+        $display("  no live entry to upset");
+        ok = 0;
+      end
+      if (retakes != int'(upset_retakes(target))) begin
+        $display("  %0d retakes", retakes);
+        ok = 0;
+      end
+      finish_test($sformatf("upset of %s %0d", upset_name(target), t / UPSET_TARGETS), ok);
     end
 
     // every core in turn with padded frames, fed a beat a cycle. The port sends a frame every three
