@@ -850,12 +850,15 @@ fails, are these:
    * - Value
      - Check
      - On a failure
-   * - table stages (the walk tables, walk ends, rows and first pattern
-       ends)
-     - a parity bit per stage, checked with the walk step
+   * - table stages ahead of the walk step (walk tables and walk ends)
+     - a parity bit per stage, checked as the beat enters the walk step's
+       stage
      - the walk step is withheld, and the beat passes the table stages again
-       from its bytes with the five beats behind it. The parser takes no beat
-       for 7 cycles.
+       from its bytes with the six beats behind it. The parser takes no beat
+       for 8 cycles.
+   * - rows and walk ends in the walk step's stage
+     - a parity bit each, checked where they are read
+     - the value is read from a second register loaded beside the first
    * - header class of every byte position
      - found from the byte when the beat enters the table stages, and carried
        beside the bytes to the packet list
@@ -867,15 +870,16 @@ fails, are these:
    * - slot select of each picked packet
      - three copies
      - masked
-   * - placed timestamps, and each byte of a record on the bank write port
-     - byte parity, checked where the records are built and at the port
+   * - placed timestamps
+     - byte parity, checked where the records are built
      - the byte is taken from a second register loaded beside the first
 
 The group's headers come from the list entries, so the header byte in a row
 slot steers nothing. A byte that failed its parity before one of these
-registers fails in both registers, and the bank marks its record. The 7
-cycles of a retake count only cycles in which the pipeline moves, and the
-frame FIFO bridges them.
+registers fails in both registers, and the bank marks its record. The
+records on the bank write port leave the parser's registers directly, so the
+bank's check of their parity is the last one. The 8 cycles of a retake count
+only cycles in which the pipeline moves, and the frame FIFO bridges them.
 
 The entry state of every core, the stage tags, the row slots' packet counts
 and cores, the packet step's position, each stream's state and its upper

@@ -241,14 +241,8 @@ module shared_parser_decoder
     group_free      = bank_free[group_core];
     group_in_flight = 4'(wr_count[group_core]) + (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
                       (tag.decoded == group_core ? 4'd4 : 4'd0);
-    bank_low_next   = 1'b1;
-    bank_open_next  = 1'b0;
-    for (int k = 0; k <= 12; k++) begin
-      if (group_in_flight == 4'(k)) begin
-        bank_low_next  = group_free[12:5] == 8'd0 && group_free[4:0] < 5'(FREE_CLOSE + k);
-        bank_open_next = (group_free[12:11] != 2'd0) || (group_free[10] && group_free[9:0] >= 10'(k));
-      end
-    end
+    bank_low_next   = group_free < 13'(FREE_CLOSE) + 13'(group_in_flight);
+    bank_open_next  = group_free >= 13'd1024 + 13'(group_in_flight);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -481,9 +475,10 @@ module shared_parser_decoder
   end
 
   shared_parser_spare #(.WIDTH($bits(placed_stamp))) stamp_spare (
-    .clk (clk),
-    .d   (decoded_stamp),
-    .q   (placed_stamp_spare)
+    .clk  (clk),
+    .load (1'b1),
+    .d    (decoded_stamp),
+    .q    (placed_stamp_spare)
   );
 
   // The placed timestamps key the records and the TIMEBASE payloads, which the merge orders by, so
@@ -578,12 +573,8 @@ module shared_parser_decoder
   );
 
   // bank write ports and watermarks; the records go to every bank and the count to one
-  logic [3:0][63:0]     written_record;
-  logic [3:0][7:0]      written_parity;
-  logic [3:0][7:0][8:0] written_spare;
-  logic [3:0][7:0][8:0] spare_next;
-  logic [3:0][63:0]     sent_record;
-  logic [3:0][7:0]      sent_parity;
+  logic [3:0][63:0] written_record;
+  logic [3:0][7:0]  written_parity;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -610,29 +601,8 @@ module shared_parser_decoder
     end
   end
 
-  always_comb
-    for (int r = 0; r < 4; r++)
-      for (int b = 0; b < 8; b++) spare_next[r][b] = {records_parity[r][b], records[r][8*b +: 8]};
-
-  shared_parser_spare #(.WIDTH($bits(written_spare))) record_spare (
-    .clk (clk),
-    .d   (spare_next),
-    .q   (written_spare)
-  );
-
-  // The kind, core and time bytes steer the merge, and so does the payload of a TIMEBASE, so a byte
-  // that fails its parity here is sent from the second register instead of being marked.
-  always_comb begin
-    sent_record = written_record;
-    sent_parity = written_parity;
-    for (int r = 0; r < 4; r++)
-      for (int b = 0; b < 8; b++)
-        if (^written_record[r][8*b +: 8] != written_parity[r][b])
-          {sent_parity[r][b], sent_record[r][8*b +: 8]} = written_spare[r][b];
-  end
-
-  assign wr_record = {CORES{sent_record}};
-  assign wr_parity = {CORES{sent_parity}};
+  assign wr_record = {CORES{written_record}};
+  assign wr_parity = {CORES{written_parity}};
 
   // Read the state of the group's core a cycle ahead, from the decode stage's result when the two
   // groups share a core, so that the state loop starts at a register and not at a table read.

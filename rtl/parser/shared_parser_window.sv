@@ -111,11 +111,10 @@ module shared_parser_window
   logic advance;
   logic [2:0] close_core;
 
-  // The input and history stages stop while a beat is taken again through the table stages. The
-  // stop starts in the cycle of the failed check, so the ready depends on the row check as well.
-  logic rows_bad;
+  // The input stage stops while a beat is taken again through the table stages. The stop starts in
+  // the cycle of the failed check, which is a register, so the ready still leaves a voter.
+  logic r_bad;
   logic rotating;
-  logic retake_start;
   logic front;
 
   // Every stage moves on while a row slot is free, as each copy sees it. The slots are three, so
@@ -124,7 +123,7 @@ module shared_parser_window
   assign advance = go_copy[0];
 
   // Each copy also decides from its own vote whether the beat in the walk step is taken, or fails
-  // its row check and starts a retake, or waits while a retake is under way.
+  // the table check and starts a retake, or waits while a retake is under way.
   logic walk_copy [3];
   logic fail_copy [3];
 
@@ -132,13 +131,19 @@ module shared_parser_window
     for (int c = 0; c < 3; c++) begin
       go_copy[c]   = ~control_voted[c].tag[STAGE_X].valid | control_voted[c].rows != 2'd3;
       fail_copy[c] = control_voted[c].retake == 3'd0 & control_voted[c].tag[STAGE_R].valid &
-                     ~control_voted[c].tag[STAGE_R].close & rows_bad;
+                     ~control_voted[c].tag[STAGE_R].close & r_bad;
       walk_copy[c] = control_voted[c].retake == 3'd0 & control_voted[c].tag[STAGE_R].valid & ~fail_copy[c];
     end
 
-  assign rotating     = control.retake != 3'd0;
-  assign retake_start = ~rotating & control.tag[STAGE_R].valid & ~control.tag[STAGE_R].close & rows_bad;
-  assign front        = advance & ~rotating & ~retake_start;
+  shared_parser_hold hold (
+    .advance      (advance),
+    .retake       (control.retake),
+    .valid        (control.tag[STAGE_R].valid),
+    .close        (control.tag[STAGE_R].close),
+    .tables_bad   (r_bad),
+    .rotating     (rotating),
+    .front        (front)
+  );
 
   // vote each core's beat valid and take the beat of the core that has one
   logic [CORES-1:0] core_valid;
@@ -177,6 +182,8 @@ module shared_parser_window
   // Each core's last eight bytes, kept whatever its walk state, so that a SYNC pattern and a
   // packet split across beats can be read from them. The beat before of the same core is
   // still in the history stage, so its result is taken from there.
+  logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
+  logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
   logic [7:0][8:0]  b_byte;
   logic [7:0][8:0]  b_hist;
   logic [3:0]       b_cause;
@@ -190,11 +197,7 @@ module shared_parser_window
       b_comb[j]     = b_hist[j];
       b_comb[j + 8] = b_byte[j];
     end
-    for (int i = 0; i < 8; i++) begin
-      b_after[i] = b_hist[i];
-      for (int v = 1; v <= 8; v++)
-        if (control.tag[STAGE_B].count == 4'(v)) b_after[i] = b_comb[i + v];
-    end
+    b_after = packet_from(b_comb, control.tag[STAGE_B].count);
   end
 
   shared_parser_store #(.WIDTH(72), .ENTRIES(CORES), .RESET(1'b0)) history (
@@ -210,11 +213,13 @@ module shared_parser_window
   assign hist_read = control.tag[STAGE_B].valid && control.tag[STAGE_B].core == control.tag[STAGE_A].core
                      ? b_after : hist_stored;
 
+  // The history stage takes a beat back from the stage after the walk step while a retake is
+  // under way.
   always_ff @(posedge clk) begin
-    if (front) begin
-      b_byte  <= a_byte;
-      b_hist  <= hist_read;
-      b_cause <= a_cause;
+    if (advance) begin
+      b_byte  <= rotating ? h_comb[15:8] : a_byte;
+      b_hist  <= rotating ? h_comb[7:0] : hist_read;
+      b_cause <= rotating ? h_cause : a_cause;
     end
   end
 
@@ -264,21 +269,12 @@ module shared_parser_window
     return header;
   endfunction
 
-  // Enter the table stages from the history stage, or from the stage after the walk step while a
-  // retake is under way.
-  logic [15:0][8:0] c_comb, d_comb, e_comb, f_comb, g_comb, r_comb, h_comb, i_comb, j_comb;
-  logic [3:0]       c_cause, d_cause, e_cause, f_cause, g_cause, r_cause, h_cause, i_cause, j_cause;
+  logic [15:0][3:0] b_class;
   logic [15:0][3:0] c_class, d_class, e_class, f_class, g_class, r_class, h_class, i_class, j_class;
-  logic [15:0][8:0] ring_comb;
-  logic [15:0][3:0] ring_class;
-  logic [3:0]       ring_count;
-  logic [3:0]       ring_cause;
+  logic [3:0]       b_count;
+  assign b_count = control.tag[STAGE_B].count;
 
-  assign ring_comb  = rotating ? h_comb : b_comb;
-  assign ring_cause = rotating ? h_cause : b_cause;
-  assign ring_count = rotating ? control.tag[STAGE_H].count : control.tag[STAGE_B].count;
-
-  always_comb for (int j = 0; j < 16; j++) ring_class[j] = class_of(classify(ring_comb[j]));
+  always_comb for (int j = 0; j < 16; j++) b_class[j] = class_of(classify(b_comb[j]));
 
   walk_t            c_walk_next;
 
@@ -287,8 +283,8 @@ module shared_parser_window
       header_t    header;
       logic       in_beat;
       logic [3:0] length;
-      header = classify(ring_comb[i + 8]);
-      in_beat = 4'(i) < ring_count;
+      header = classify(b_comb[i + 8]);
+      in_beat = 4'(i) < b_count;
       length = 4'(header.size) + 4'd1;
       c_walk_next.to_pending[i] = in_beat & header.kind == PACKET_SYNC;
       c_walk_next.to_hunt[i]    = in_beat & header.kind == PACKET_ERROR;
@@ -296,10 +292,10 @@ module shared_parser_window
                                   ? 4'(i) + length : 4'(i);
       c_walk_next.seen[i]       = 8'(1 << i);
       c_walk_next.emits[i]      = in_beat & ((header.kind != PACKET_SYNC && header.kind != PACKET_PAD &&
-                                             4'(i) + length <= ring_count) | header.kind == PACKET_ERROR);
-      c_walk_next.found[i]      = in_beat & byte_is(ring_comb[i], 8'h3a) & byte_is(ring_comb[i + 1], 8'hc5) &
-                                  byte_is(ring_comb[i + 2], 8'h5c) & byte_is(ring_comb[i + 3], 8'ha3) &
-                                  byte_is(ring_comb[i + 8], 8'h26);
+                                             4'(i) + length <= b_count) | header.kind == PACKET_ERROR);
+      c_walk_next.found[i]      = in_beat & byte_is(b_comb[i], 8'h3a) & byte_is(b_comb[i + 1], 8'hc5) &
+                                  byte_is(b_comb[i + 2], 8'h5c) & byte_is(b_comb[i + 3], 8'ha3) &
+                                  byte_is(b_comb[i + 8], 8'h26);
     end
   end
 
@@ -369,7 +365,7 @@ module shared_parser_window
       e_parity <= ^e_walk_next;
       f_walk   <= f_walk_next;
       f_parity <= ^f_walk_next;
-      c_comb   <= ring_comb;
+      c_comb   <= b_comb;
       d_comb   <= c_comb;
       e_comb   <= d_comb;
       f_comb   <= e_comb;
@@ -378,7 +374,7 @@ module shared_parser_window
       h_comb   <= r_comb;
       i_comb   <= h_comb;
       j_comb   <= i_comb;
-      c_cause  <= ring_cause;
+      c_cause  <= b_cause;
       d_cause  <= c_cause;
       e_cause  <= d_cause;
       f_cause  <= e_cause;
@@ -387,7 +383,7 @@ module shared_parser_window
       h_cause  <= r_cause;
       i_cause  <= h_cause;
       j_cause  <= i_cause;
-      c_class  <= ring_class;
+      c_class  <= b_class;
       d_class  <= c_class;
       e_class  <= d_class;
       f_class  <= e_class;
@@ -467,12 +463,14 @@ module shared_parser_window
     row_t [8:0] hunt;
   } rows_t;
 
-  rows_t      r_rows_next;
-  rows_t      r_rows;
-  logic       r_rows_parity;
-  ends_t      r_ends;
-  logic       r_ends_parity;
-  logic       r_bad;
+  rows_t       r_rows_next;
+  rows_t       r_rows;
+  rows_t       r_rows_spare;
+  logic        r_rows_parity;
+  logic        rows_bad;
+  ends_t       r_ends;
+  ends_t       r_ends_spare;
+  logic        r_ends_parity;
   logic [3:0] g_count;
   assign g_count = control.tag[STAGE_G].count;
 
@@ -522,7 +520,23 @@ module shared_parser_window
   // was of the same core), picks that row, and writes the exit back. The row check runs beside it.
   state_t exit_copy [3];
   state_t entry_copy [3];
-  assign rows_bad = r_bad | (^{r_rows, r_rows_parity}) | (^{r_ends, r_ends_parity});
+  // The rows and walk ends of the walk step's stage are read from a second register when their
+  // parity fails. A retake from here would have to stop the input in the same cycle.
+  assign rows_bad = ^{r_rows, r_rows_parity};
+
+  shared_parser_spare #(.WIDTH($bits(rows_t)), .USE_LOAD(1'b1)) rows_spare (
+    .clk  (clk),
+    .load (advance),
+    .d    (r_rows_next),
+    .q    (r_rows_spare)
+  );
+
+  shared_parser_spare #(.WIDTH($bits(ends_t)), .USE_LOAD(1'b1)) ends_spare (
+    .clk  (clk),
+    .load (advance),
+    .d    (g_ends),
+    .q    (r_ends_spare)
+  );
 
   function automatic row_t row_of(input rows_t rows, input logic [1:0] mode, input logic [3:0] d);
     row_t row;
@@ -540,7 +554,7 @@ module shared_parser_window
       state_t entry;
       state_t result;
       entry = control_voted[c].same ? control_voted[c].last : control_voted[c].pre;
-      row   = row_of(r_rows, entry.mode, entry.d);
+      row   = rows_bad ? row_of(r_rows_spare, entry.mode, entry.d) : row_of(r_rows, entry.mode, entry.d);
       result = row.exit;
       if (row.keep) result.m = entry.m + 3'(control_voted[c].tag[STAGE_R].count);
       // a close hunts from the first byte not yet decoded
@@ -618,7 +632,7 @@ module shared_parser_window
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      h_ends  <= r_ends;
+      h_ends  <= ^{r_ends, r_ends_parity} ? r_ends_spare : r_ends;
       h_start <= h_start_next;
       h_error <= h_error_next;
     end
@@ -965,19 +979,20 @@ module shared_parser_window
         // stage tags move on
         for (int s = STAGE_X; s > 0; s--) value.tag[s] = voted.tag[s - 1];
 
-        // A retake turns the table stages and the first stage after them into a ring, so every
-        // beat in it comes round once and the failed beat reaches the walk step first. The
-        // failing cycle leaves a bubble in front of the ring, and the stages ahead take bubbles.
+        // A retake closes the stages from the history stage to the one after the walk step into
+        // a ring of eight, so every beat in it comes round once and the failed beat reaches the
+        // walk step first. The failing cycle puts a bubble into the history stage, and the stage
+        // after the ring takes bubbles while it turns.
         if (rotating_copy) begin
-          value.tag[STAGE_H + 1]     = voted.tag[STAGE_H];
+          value.tag[STAGE_H + 1]       = voted.tag[STAGE_H];
           value.tag[STAGE_H + 1].valid = 1'b0;
           value.tag[STAGE_H + 1].close = 1'b0;
-          value.tag[STAGE_B + 1]     = voted.tag[STAGE_H];
-          value.retake               = voted.retake - 3'd1;
+          value.tag[STAGE_B]           = voted.tag[STAGE_H];
+          value.retake                 = voted.retake - 3'd1;
         end else if (fail_copy[c]) begin
-          value.tag[STAGE_B + 1].valid = 1'b0;
-          value.tag[STAGE_B + 1].close = 1'b0;
-          value.retake                 = 3'd6;
+          value.tag[STAGE_B].valid = 1'b0;
+          value.tag[STAGE_B].close = 1'b0;
+          value.retake             = 3'd7;
         end
 
         if (front_copy) begin
@@ -992,7 +1007,6 @@ module shared_parser_window
           end
         end else begin
           value.tag[STAGE_A] = voted.tag[STAGE_A];
-          value.tag[STAGE_B] = voted.tag[STAGE_B];
         end
 
         // walk step and the entry read for the beat behind it

@@ -3,7 +3,8 @@
 SHARED_PARSER_BUILD := build/sharedparser
 SHARED_PARSER_RTL   := rtl/common/eltanin_pkg.sv rtl/parser/parser_pkg.sv rtl/common/tmr_reg.sv \
                        rtl/parser/shared_parser_store.sv rtl/parser/shared_parser_store_copy.sv \
-                       rtl/parser/shared_parser_spare.sv rtl/parser/shared_parser_window.sv \
+                       rtl/parser/shared_parser_spare.sv rtl/parser/shared_parser_hold.sv \
+                       rtl/parser/shared_parser_window.sv \
                        rtl/parser/shared_parser_decoder.sv rtl/parser/shared_parser.sv
 SHARED_PARSER_SEEDS ?= 1 2 3 4
 SHARED_PARSER_PNR_SEEDS ?= 1 2 3 4

@@ -688,13 +688,13 @@ module tb_shared_parser;
     end
   endtask
 
-  // Upsets. A parity failure in the table stages must start exactly one retake, and the records
-  // must equal the golden decode with no byte failing its parity.
-  localparam int UPSET_TARGETS = 10;
+  // Upsets. A parity failure in the table stages ahead of the walk step must start exactly one
+  // retake, and the records must equal the golden decode with no byte failing its parity.
+  localparam int UPSET_TARGETS = 9;
 
   int retakes;
 
-  always @(posedge clk) if (!rst && dut.window.retake_start && dut.window.advance) retakes++;
+  always @(posedge clk) if (!rst && dut.window.hold.retake_start && dut.window.advance) retakes++;
 
   function automatic string upset_name(input int target);
     case (target)
@@ -706,13 +706,26 @@ module tb_shared_parser;
       5:  return "header byte in h_comb";
       6:  return "header byte in j_comb";
       7:  return "row pick slot select";
-      8:  return "placed timestamp";
-      default: return "record register";
+      default: return "placed timestamp";
     endcase
   endfunction
 
+  // the stages ahead of the walk step are retaken, and its own stage has a second register
   function automatic bit upset_retakes(input int target);
-    return target <= 4;
+    return target == 0 || target == 2 || target == 3;
+  endfunction
+
+  // first bit of the row that the walk step picks: rows of hunting, then pending, then in sync
+  function automatic int picked_row();
+    logic [1:0] mode;
+    logic [3:0] d;
+    mode = dut.window.entry_copy[0].mode;
+    d    = dut.window.entry_copy[0].d;
+    case (mode)
+      2'd0:    return 10 * (17 + int'(d[2:0]));
+      2'd1:    return 10 * (9 + int'(d[2:0]));
+      default: return 10 * int'(d);
+    endcase
   endfunction
 
   // A header byte only. An upset of a TIMESTAMP payload byte in these stages reaches the stream's
@@ -752,7 +765,7 @@ module tb_shared_parser;
           @(posedge clk);
           #2;
         end
-        position = $urandom_range(0, $bits(dut.window.r_rows) - 1);
+        position = picked_row() + $urandom_range(0, 9);
         dut.window.r_rows[position] = ~dut.window.r_rows[position];
       end
       2: begin
@@ -814,7 +827,7 @@ module tb_shared_parser;
           default: dut.window.gen_copy[2].copy.q[position] = ~dut.window.gen_copy[2].copy.q[position];
         endcase
       end
-      8: begin
+      default: begin
         while (!(dut.decoder.record_count != '0)) begin
           if (++waited > 5000) return;
           @(posedge clk);
@@ -823,17 +836,6 @@ module tb_shared_parser;
         position = $urandom_range(0, $bits(dut.decoder.placed_stamp) - 1);
         dut.decoder.placed_stamp[position / 54][position / 9 % 6][position % 9] =
           ~dut.decoder.placed_stamp[position / 54][position / 9 % 6][position % 9];
-      end
-      default: begin
-        while (!(dut.wr_count != '0)) begin
-          if (++waited > 5000) return;
-          @(posedge clk);
-          #2;
-        end
-        slot = 0;
-        for (int c = 0; c < CORES; c++) if (dut.wr_count[c] != 0) slot = $urandom_range(0, int'(dut.wr_count[c]) - 1);
-        position = $urandom_range(0, 63);
-        dut.decoder.written_record[slot][position] = ~dut.decoder.written_record[slot][position];
       end
     endcase
     upsets_done++;
