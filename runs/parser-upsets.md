@@ -129,6 +129,22 @@ The marked record register upset hit payload byte 1 of the first write slot
 flip-flops gave equal runs again (150 s). No TIMESTAMP payload byte was drawn
 in the byte stages this time.
 
+The sample of `make test-inject-sample` was then run on the same netlist with
+its settings (`campaign.py` called directly with seed 1, 150 flip-flops, 6
+bits of each memory, 12 SDRAM bits, the list of known misses, 4 at a time).
+Its 31 parser upsets were all equal, and the three listed misses are those of
+the capture unit's input bytes and the trigger unit's decision and output
+registers:
+
+```
+parser     parity-protected datapath            4         0         0         0         0
+parser     triplicated copy                     9         0         0         0         0
+parser     unprotected                         18         0         0         0         0
+total                                         167        12         5         3         0
+inject: 187 runs, 9.5 s a run on average, 544 s in all with 4 at a time
+inject: 184 passed, 3 listed misses, 0 misses
+```
+
 ## Timing
 
 `make timing-sharedparser` on seeds 1 to 4, two at a time, each run from a
@@ -195,5 +211,8 @@ TIMEBASE. A bank that took a second copy of the port, and chose each byte by
 its parity in its input stage, would close it. The stage registers after the
 walk step's stage (h_ends, h_start, i_rank, i_start, the list registers and
 the row slots) and the group register still have no second source. A packet
-whose list entry fails its check is still a decode error. The whole sample
-(`make test-inject-sample`) was not run, and hold was not checked.
+whose list entry fails its check is still a decode error. The sample was run
+by calling the campaign script on a netlist synthesized from a snapshot, not
+through `make test-inject-sample` from a clean checkout. The whole-netlist
+campaign, the rate runs (`make rate`) and hold were not run.
+`make test-top-decode-reset` passed on 9deb82c.
