@@ -792,7 +792,11 @@ module tb_shared_parser;
           @(posedge clk);
           #2;
         end
-        position = $urandom_range(0, $bits(dut.window.r_ends) - 1);
+        // the packet starts that a core in sync takes, at bits 44 and up, one byte per entry
+        if (dut.window.entry_copy[0].mode == 2'd0)
+          position = 44 + 8 * int'(dut.window.entry_copy[0].d[2:0]) + $urandom_range(0, 7);
+        else
+          position = $urandom_range(0, $bits(dut.window.r_ends) - 1);
         dut.window.r_ends[position] = ~dut.window.r_ends[position];
       end
       5: begin

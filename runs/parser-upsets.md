@@ -53,7 +53,9 @@ taken out (not committed). With the table check tied off, all 20 table cases
 failed on seed 1 with no retake. With the carried class left out, all 8 header
 byte cases failed. With the second timestamp register left out, 2 of the 4
 timestamp cases failed, and the other 2 had inverted a byte that no record
-used.
+used. On 9deb82c, with the second registers of the rows and walk ends left
+out, 4 of 4 row cases and 3 of 4 walk-end cases failed on seeds 1 and 2 once
+the walk-end case aimed at the packet starts that a core in sync reads.
 
 | Run | c1da070 | 9deb82c |
 |---|---|---|
