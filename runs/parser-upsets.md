@@ -5,11 +5,12 @@ parser (known issue 46). An upset of a table stage (g_ends) failed the stage
 parity and turned the beat into a decode error. Upsets of the byte stages
 (r_comb, j_comb) did the same through the header byte, because the packet
 list classified that byte again. The row pick's slot select (pick_slot) had
-no check. The decoder's placed timestamps (placed_stamp) and its record
-register before the bank write (written_record) gave records that were
-marked but keyed wrong, so the merge put them, and the records behind them,
-out of order. Each of these closed a stream with an unmarked OPEN_GAP or lost
-records, and the specification counts that as a miss.
+no check. Read from the sample's words, the decoder's placed timestamps
+(placed_stamp) and its record register before the bank write
+(written_record) gave records keyed wrong, so the merge put them and the
+records behind them out of order. Each upset closed a stream with an unmarked
+OPEN_GAP, lost records or reordered them, and the specification counts each
+of these as a miss.
 
 ## Fixes
 
@@ -50,7 +51,7 @@ equal the golden decode with no byte failing its parity.
 
 Each case was seen to fail on a scratch copy of c1da070 with its protection
 taken out (not committed). With the table check tied off, all 20 table cases
-failed on seed 1 with no retake. With the carried class left out, all 8 header
+failed on seed 1 because no retake started. With the carried class left out, all 8 header
 byte cases failed. With the second timestamp register left out, 2 of the 4
 timestamp cases failed, and the other 2 had inverted a byte that no record
 used. On 9deb82c, with the second registers of the rows and walk ends left
