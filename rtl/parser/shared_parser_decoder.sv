@@ -241,14 +241,8 @@ module shared_parser_decoder
     group_free      = bank_free[group_core];
     group_in_flight = 4'(wr_count[group_core]) + (tag.placed == group_core ? 4'(placed_count) : 4'd0) +
                       (tag.decoded == group_core ? 4'd4 : 4'd0);
-    bank_low_next   = 1'b1;
-    bank_open_next  = 1'b0;
-    for (int k = 0; k <= 12; k++) begin
-      if (group_in_flight == 4'(k)) begin
-        bank_low_next  = group_free[12:5] == 8'd0 && group_free[4:0] < 5'(FREE_CLOSE + k);
-        bank_open_next = (group_free[12:11] != 2'd0) || (group_free[10] && group_free[9:0] >= 10'(k));
-      end
-    end
+    bank_low_next   = group_free < 13'(FREE_CLOSE) + 13'(group_in_flight);
+    bank_open_next  = group_free >= 13'd1024 + 13'(group_in_flight);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -446,6 +440,8 @@ module shared_parser_decoder
   logic [3:0][3:0]      placed_cause;
   logic [3:0][1:0]      placed_event;
   logic [3:0][5:0][8:0] placed_stamp;
+  logic [3:0][5:0][8:0] placed_stamp_spare;
+  logic [3:0][5:0][8:0] placed_time;
   logic [2:0][3:0][8:0] placed_address;
   logic [3:0][8:0]      placed_gap_start;
   logic                 placed_range_lost;
@@ -477,6 +473,21 @@ module shared_parser_decoder
     placed_gap_start <= gap_start;
     placed_range_lost <= state_now[0].range_lost;
   end
+
+  shared_parser_spare #(.WIDTH($bits(placed_stamp))) stamp_spare (
+    .clk  (clk),
+    .load (1'b1),
+    .d    (decoded_stamp),
+    .q    (placed_stamp_spare)
+  );
+
+  // The placed timestamps key the records and the TIMEBASE payloads, which the merge orders by, so
+  // a mark alone would not keep the order. Each byte is taken from a second register when its
+  // parity fails. A byte that failed its parity before this stage fails in both and is marked.
+  always_comb
+    for (int e = 0; e < 4; e++)
+      for (int b = 0; b < 6; b++)
+        placed_time[e][b] = ^placed_stamp[e][b] ? placed_stamp_spare[e][b] : placed_stamp[e][b];
 
   // place the records of each event into the four write slots, in order, as selects per slot
   localparam logic [1:0] ROLE_ADDRESS  = 2'd0;
@@ -537,7 +548,7 @@ module shared_parser_decoder
     for (int r = 0; r < 4; r++) begin
       logic [5:0][8:0] stamp;
       logic [3:0][8:0] body;
-      stamp = placed_stamp[slot_stamp[r]];
+      stamp = placed_time[slot_stamp[r]];
       case (slot_role[r])
         ROLE_TIMEBASE: body = {9'd0, stamp[5], stamp[4], stamp[3]};
         ROLE_GAP:      body = placed_range_lost ? '0 : placed_gap_start;
@@ -583,8 +594,8 @@ module shared_parser_decoder
     for (int p = 0; p < CORES; p++) begin
       if (tag.placed == 3'(p)) begin
         for (int b = 0; b < 6; b++) begin
-          wm_in[p][8*b +: 8] <= placed_stamp[3][b][7:0];
-          wm_in_parity[p][b] <= placed_stamp[3][b][8];
+          wm_in[p][8*b +: 8] <= placed_time[3][b][7:0];
+          wm_in_parity[p][b] <= placed_time[3][b][8];
         end
       end
     end
