@@ -131,33 +131,33 @@ that settles it is in the repository.
        110.73, 102.09 and 105.65 MHz with the RAMs on the image's sites (make
        timing-bankarray-planned), limited by routes from scattered RAMs, the
        rotation vote and the held syndrome into a slot's parity
-       (runs/ooc-bank-reread.md). Missed: the shared parser, rebuilt with
-       per-beat entry-state tables and row slots (commit 3793bff), reaches
-       73.72, 74.50, 75.25 and 76.99 MHz on seeds 1 to 4 against 100, so its
-       75 MHz clock is met on two seeds only, with 12,544 LUT4 against 9,661
-       for the walk engine (40.89 to 44.17 MHz, commits 96932a1 and 95daca3).
-       The header walk is no longer a loop; the worst path runs from a window
-       control copy's voter through the group's core into the decoder's
-       bank-full test, or stays inside the window's control copies. Three
+       (runs/ooc-bank-reread.md). Missed: the shared parser reaches 77.80,
+       72.21, 77.44 and 75.15 MHz on seeds 1 to 4 against 100 (commit
+       9deb82c, runs/parser-upsets.md), with 14,364 LUT4 alone after the
+       upset fixes of known issue 46 (77.05, 78.16, 71.15 and 74.93 MHz with
+       12,724 LUT4 before them, and 73.72 to 76.99 MHz at 3793bff,
+       runs/ooc-shared-parser.md), so its 75 MHz clock is met on three seeds.
+       Its worst paths are the packet step inside the window's control copies
+       and the decoder's record build into the port's parity register. Three
        local changes, a stage-ahead jump table and a per-beat transition
-       table were tried before (runs/ooc-shared-parser.md, fourth attempt).
-       The timing of commit a59c173, which hands each window control copy its
-       own beat count, was not measured. The merge is known issue 10. The
-       trigger unit reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4
-       against 100 (commit 7d94ddb, 100.38 on seed 3 at 089f33d,
-       runs/record-path.md), on paths of nine LUT levels or fewer with 8.3 to
-       9.7 ns of routing, from the compare register through the match
-       compares, from the replay vote into the input stage's enables, and
-       from a vote through the decision into the state. The SDRAM capture
-       unit reaches 124.86, 110.90, 117.88 and 112.93 MHz on seeds 1 to 4
-       against 133 and the record FIFO's read side 131.70, 118.64, 124.83 and
-       127.29 MHz (commit 5be6bbc, runs/record-path.md; 97.29 to 123.09 and
-       129.23 to 144.38 at 3ee8cb4, runs/ooc-sdram-133.md). The host link
-       reaches 132.84, 133.37, 128.73 and 122.35 MHz on eth_tx_clk against
-       167 on seeds 1 to 4 (commit 2a13799, whose RTL is that of 0dc6a73),
-       above its 125 MHz clock on three seeds, on paths of 7.5 to 8.2 ns that
-       are mostly routing and no longer share one cause, and eth_rx_clk
-       160.15 to 177.68 MHz, met on seeds 2 to 4 (runs/ooc-host.md).
+       table were tried before (runs/ooc-shared-parser.md, fourth attempt),
+       and listing the slot tests beside each class gave 75.83 to 78.45 MHz
+       for 754 LUT4 more. The merge is known issue 10. The trigger unit
+       reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4 against 100
+       (commit 7d94ddb, 100.38 on seed 3 at 089f33d, runs/record-path.md), on
+       paths of nine LUT levels or fewer with 8.3 to 9.7 ns of routing, from
+       the compare register through the match compares, from the replay vote
+       into the input stage's enables, and from a vote through the decision
+       into the state. The SDRAM capture unit reaches 124.86, 110.90, 117.88
+       and 112.93 MHz on seeds 1 to 4 against 133 and the record FIFO's read
+       side 131.70, 118.64, 124.83 and 127.29 MHz (commit 5be6bbc,
+       runs/record-path.md; 97.29 to 123.09 and 129.23 to 144.38 at 3ee8cb4,
+       runs/ooc-sdram-133.md). The host link reaches 132.84, 133.37, 128.73
+       and 122.35 MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit
+       2a13799, whose RTL is that of 0dc6a73), above its 125 MHz clock on
+       three seeds, on paths of 7.5 to 8.2 ns that are mostly routing and no
+       longer share one cause, and eth_rx_clk 160.15 to 177.68 MHz, met on
+       seeds 2 to 4 (runs/ooc-host.md).
      - open
    * - 12
      - Image not routed
@@ -489,22 +489,27 @@ that settles it is in the repository.
    * - 46
      - Parser datapath upsets lose records
      - The specification counts a gap or a wrong record from a single
-       datapath upset as a miss. In the upset sample (seed 1) of the
-       RTL of e62d5de, an upset of the decoder's placed_stamp lost
-       core 0's records with no mark or gap. The per-beat table engine
-       of 01c1d95 replaced the walk engine's ring and pick byte, whose
-       upsets had closed a stream with an unmarked OPEN_GAP, but its
-       sample drew four misses in the window and one in the decoder.
-       Upsets of the table stages g_ends and r_comb failed the stage
-       parity, which turns the beat into a decode error and closes the
-       stream with an unmarked OPEN_GAP(DECODE_ERROR); an upset of the
-       row pick's slot select, which carries no check, did the same;
-       an upset of the byte stage j_comb gave an unmarked record of
-       another core; and an upset of the decoder's written_record was
-       stored as a wrong unmarked record. All are listed in
-       tb/inject/known_misses.txt. Taking the beat again from the held
-       bytes on a stage parity failure, and a check on the row pick
-       and the byte stages, are the fixes to try.
+       datapath upset as a miss. Since commits c1da070 and 9deb82c a failed
+       check of the table stages ahead of the walk step retakes the beat (8
+       cycles), the walk step's rows and walk ends and the placed timestamps
+       are read from a second register when their parity fails, each
+       position's header class is carried beside the bytes, and the row
+       pick's slot selects are triplicated. Upsets of g_ends, the rows,
+       r_comb, the header bytes of j_comb, the slot selects and placed_stamp
+       no longer miss: 72 upsets of the named registers on the netlist of
+       9deb82c and the CI sample's settings on it (187 runs, all 31 parser
+       upsets equal) found no parser miss (runs/parser-upsets.md). Three
+       weaknesses remain. An upset of a TIMESTAMP payload byte in a byte
+       stage reaches the stream's timestamp with failing parity, so a marked
+       TIMEBASE and the records after it are keyed from that byte (j_comb, on
+       c1da070). An upset of a kind, core, time or TIMEBASE payload byte of
+       the decoder's written_record is marked by the bank but keeps its wrong
+       key, and only a second copy of the record port at the bank, chosen by
+       byte parity, would fix it. The registers after the walk step's stage
+       and the group register have no second source, and a failed list entry
+       is still a decode error. The fixes made the parser 1,640 LUT4 larger
+       alone (12,724 to 14,364). Both are listed in
+       tb/inject/known_misses.txt.
      - open
    * - 47
      - Netlist simulation limits
