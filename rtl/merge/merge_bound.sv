@@ -23,23 +23,22 @@ module merge_bound
   input  logic        empty,
 
   // voted control
-  input  logic        popped,
   input  logic [2:0]  mode,
   input  logic [1:0]  state,
   input  logic [1:0]  closed_by,
   input  logic        stalled,
   input  logic [23:0] upper,
   input  logic [50:0] release_key,
+  input  logic [23:0] release_upper_next,
 
-  output bound_t       now,
-  output bound_t       next,
-  output logic         now_below,
-  output logic         now_equal,
-  output logic         next_below,
-  output logic         next_equal,
-  output bound_terms_t now_terms,
-  output bound_terms_t next_terms,
-  output logic         reload
+  // bounds of the head, the next entry and the entry after next
+  output bound_t [2:0]       bound,
+  output logic [2:0]         below,
+  output logic [2:0]         equal,
+  output bound_flags_t [2:0] flags,
+  output logic [1:0]         probe_below,
+  output upper_code_t        code,
+  output logic [1:0]         reload
 );
 
   localparam logic [2:0] CORE = 3'(INDEX);
@@ -51,52 +50,35 @@ module merge_bound
     logic [1:0]  status;
   } slot_t;
 
-  // entries at the head and next in the coming cycle, with their upper bits
-  slot_t       entry_now, entry_next;
-  logic [23:0] upper_second, upper_third;
-  logic [23:0] upper_now, upper_next;
+  slot_t slot [3];
 
-  assign upper_second = head_record[63:60] == KIND_TIMEBASE ? head_record[23:0] : upper;
-  assign upper_third  = next_record[63:60] == KIND_TIMEBASE ? next_record[23:0] : upper_second;
-
-  always_comb begin
-    if (popped) begin
-      entry_now  = '{next_valid, next_record, next_parity, next_status};
-      entry_next = '{after_valid, after_record, after_parity, after_status};
-      upper_now  = upper_second;
-      upper_next = upper_third;
-    end else begin
-      entry_now  = '{head_valid, head_record, head_parity, head_status};
-      entry_next = '{next_valid, next_record, next_parity, next_status};
-      upper_now  = upper;
-      upper_next = upper_second;
-    end
-  end
+  assign slot[0] = '{head_valid, head_record, head_parity, head_status};
+  assign slot[1] = '{next_valid, next_record, next_parity, next_status};
+  assign slot[2] = '{after_valid, after_record, after_parity, after_status};
 
   logic watermark_sound;
   assign watermark_sound = byte_parity48(watermark) == watermark_parity;
 
   // classify an entry by the stream's state; the key goes to the compares
-  function automatic bound_t classify(input slot_t slot, input logic [23:0] stream_upper,
-                                      input logic known_empty);
+  function automatic bound_t classify(input slot_t entry, input logic known_empty);
     bound_t     result;
     logic [3:0] kind;
     logic       good;
-    kind           = slot.record[63:60];
-    good           = slot.status != ECC_UNCORRECTABLE;
+    kind           = entry.record[63:60];
+    good           = entry.status != ECC_UNCORRECTABLE;
     result.action   = ACT_NONE;
     result.hold     = HOLD_ALL;
     result.raisable = 1'b0;
     result.strict   = 1'b0;
     result.checked  = 1'b0;
     result.passed   = 1'b1;
-    result.key      = kind == KIND_TIMEBASE ? {slot.record[23:0], 24'd0, CORE}
-                                           : {stream_upper, slot.record[55:32], CORE};
+    result.key      = kind == KIND_TIMEBASE ? {entry.record[23:0], 24'd0, CORE}
+                                            : {upper, entry.record[55:32], CORE};
     if (mode == MODE_IDLE) begin
       result.hold = HOLD_ALL;
-    end else if (slot.valid) begin
+    end else if (entry.valid) begin
       result.checked = good;
-      result.passed  = steering_sound(slot.record, slot.parity);
+      result.passed  = steering_sound(entry.record, entry.parity);
       begin
         unique case (state)
           STREAM_LIVE: begin
@@ -176,58 +158,107 @@ module merge_bound
     return result;
   endfunction
 
-  bound_t first, second;
+  // An entry behind the head counts only behind entries that are popped
+  // without a change of state, as a run of pops would leave them.
+  function automatic logic opens_behind(input logic valid, input logic [1:0] hold, input logic [3:0] action);
+    return valid && hold != HOLD_ALL && !changes_state(action) && pops(action);
+  endfunction
 
-  assign now  = first;
-  assign next = second;
+  bound_t raw [3];
+  logic   jump_known;
+  logic   behind_head, behind_next;
+
+  assign raw[0] = classify(slot[0], empty);
+  assign raw[1] = classify(slot[1], 1'b0);
+  assign raw[2] = classify(slot[2], 1'b0);
+
+  assign behind_head = opens_behind(slot[0].valid, raw[0].hold, raw[0].action);
+  assign behind_next = opens_behind(slot[1].valid, raw[1].hold, raw[1].action);
 
   always_comb begin
-    first  = classify(entry_now, upper_now, !popped && empty);
-    second = classify(entry_next, upper_next, 1'b0);
+    bound[0] = raw[0];
+    bound[1] = raw[1];
+    bound[2] = raw[2];
 
-    // the next bound only counts after a pop that leaves the state as it is
-    if (!entry_now.valid || first.hold == HOLD_ALL || changes_state(first.action) || !pops(first.action)) begin
-      second.action = ACT_NONE;
-      second.hold   = HOLD_ALL;
+    if (!behind_head) begin
+      bound[1].action = ACT_NONE;
+      bound[1].hold   = HOLD_ALL;
+    end
+    if (!behind_head || !behind_next || (code.jump && !jump_known)) begin
+      bound[2].action = ACT_NONE;
+      bound[2].hold   = HOLD_ALL;
     end
 
-    // Give the next bound the upper bits of the head bound, so that every
-    // compare of a stream shares one upper compare. A next bound that counts
-    // is an ordinary record behind a popped head, and its upper bits are
-    // then those of the head key. A TIMEBASE there is folded before anything
-    // is released, and a watermark there holds everything.
-    second.key[50:27] = first.key[50:27];
+    // A failed TIMEBASE payload fails the entry behind it as well.
+    if (code.jump) bound[2].passed = raw[2].passed && raw[1].passed;
+
+    // Every bound takes the upper bits of the head bound, so that the
+    // compares of a pair share one upper compare. An entry behind the head
+    // counts only behind a TIMEBASE or an ordinary record, and its upper
+    // bits are then those of the head key. The one exception, an entry
+    // behind a TIMEBASE with new upper bits in the next slot, is coded
+    // against the release key below.
+    bound[1].key[50:27] = raw[0].key[50:27];
+    bound[2].key[50:27] = raw[0].key[50:27];
   end
 
-  // against the release key, upper bits once for both bounds
-  logic upper_below, upper_equal;
+  // upper bits against the release key and the one after it
+  logic [23:0] head_upper;
+  logic [23:0] jump_upper;
+  logic        jump_at_key;
+  logic        jump_past_key;
 
-  assign upper_below = first.key[50:27] < release_key[50:27];
-  assign upper_equal = first.key[50:27] == release_key[50:27];
-  assign now_below   = upper_below || (upper_equal && first.key[26:0] < release_key[26:0]);
-  assign now_equal   = upper_equal && first.key[26:0] == release_key[26:0];
-  assign next_below  = upper_below || (upper_equal && second.key[26:0] < release_key[26:0]);
-  assign next_equal  = upper_equal && second.key[26:0] == release_key[26:0];
+  assign head_upper    = raw[0].key[50:27];
+  assign jump_upper    = next_record[23:0];
+  assign jump_at_key   = jump_upper == release_key[50:27];
+  assign jump_past_key = jump_upper == release_upper_next;
+  assign jump_known    = jump_at_key || jump_past_key;
 
-  // Terms of the flags for the choice. A record of a live stream below the
-  // release key is dropped, and its key still holds the others back until it
-  // has gone.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic bound_terms_t terms(input bound_t value, input logic below);
-    bound_terms_t result;
-    result.action       = value.action;
-    result.record_below = value.action == ACT_RECORD && below;
-    result.checked      = value.checked;
-    result.passed       = value.passed;
-    result.raisable     = value.raisable;
-    result.below        = below;
-    result.probe        = value.action == ACT_PROBE;
-    return result;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  always_comb begin
+    code.below_key = head_upper < release_key[50:27];
+    code.at_key    = head_upper == release_key[50:27];
+    code.past_key  = head_upper == release_upper_next;
+    code.jump_at   = jump_at_key;
+    code.jump_past = jump_past_key;
+    code.jump      = next_valid && next_record[63:60] == KIND_TIMEBASE &&
+                     !((jump_at_key && code.at_key) || (jump_past_key && code.past_key));
+  end
 
-  assign now_terms  = terms(first, now_below);
-  assign next_terms = terms(second, next_below);
-  assign reload     = entry_now.valid && first.checked && !first.passed;
+  // against the release key, the low bits of each bound
+  logic [2:0] low_below, low_equal;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      low_below[s] = bound[s].key[26:0] < release_key[26:0];
+      low_equal[s] = bound[s].key[26:0] == release_key[26:0];
+    end
+    for (int s = 0; s < 2; s++) begin
+      below[s] = code.below_key || (code.at_key && low_below[s]);
+      equal[s] = code.at_key && low_equal[s];
+    end
+    if (code.jump) begin
+      below[2] = jump_at_key && low_below[2];
+      equal[2] = jump_at_key && low_equal[2];
+    end else begin
+      below[2] = code.below_key || (code.at_key && low_below[2]);
+      equal[2] = code.at_key && low_equal[2];
+    end
+  end
+
+  // Flags for the choice. A record of a live stream below the release key
+  // becomes a discard, and its key still holds the others back until it has
+  // gone.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      flags[s].action = bound[s].action == ACT_RECORD && below[s] ? ACT_DISCARD : bound[s].action;
+      flags[s].sound  = !bound[s].checked || bound[s].passed;
+      flags[s].raised = bound[s].raisable && below[s];
+    end
+    for (int s = 0; s < 2; s++) probe_below[s] = bound[s].action == ACT_PROBE && below[s];
+  end
+
+  // a head that fails its check, before and after a pop
+  assign reload[0] = slot[0].valid && raw[0].checked && !raw[0].passed;
+  assign reload[1] = slot[1].valid && raw[1].checked && !raw[1].passed;
 
 endmodule

@@ -51,24 +51,6 @@ package merge_pkg;
     logic [50:0] key;
   } bound_t;
 
-  // one stream's results before the last logic level, which each copy adds
-  typedef struct packed {
-    logic [3:0] action;
-    logic       record_below; // a record below the release key, dropped
-    logic       checked;
-    logic       passed;
-    logic       raisable;
-    logic       below;
-    logic       probe;
-  } bound_terms_t;
-
-  // one order result before the last logic level: the key compare decides,
-  // or the flags force the value
-  typedef struct packed {
-    logic use_less;
-    logic forced;
-  } order_t;
-
   // registered results of one stream, one set per control copy; the choice
   // decodes its release and pop flags from the action
   typedef struct packed {
@@ -91,19 +73,34 @@ package merge_pkg;
     logic [STREAMS-1:0]         probe_below; // first SYNC or GAP after a drain below the release key
   } matrix_t;
 
-  // the shared compares, finished by each copy into its matrix_t
+  // one registered result as it stands after a pop of the first stream of
+  // its pair in the compare cycle, and otherwise
   typedef struct packed {
-    logic [PAIRS-1:0]           less_now;
-    logic [PAIRS-1:0]           less_a_next;
-    logic [PAIRS-1:0]           less_b_next;
-    order_t [PAIRS-1:0]         first_now;
-    order_t [PAIRS-1:0]         second_now;
-    order_t [PAIRS-1:0]         first_a_next;
-    order_t [PAIRS-1:0]         second_a_next;
-    order_t [PAIRS-1:0]         first_b_next;
-    order_t [PAIRS-1:0]         second_b_next;
-    bound_terms_t [STREAMS-1:0] now;
-    bound_terms_t [STREAMS-1:0] next;
+    logic popped;
+    logic stayed;
+  } shift_t;
+
+  // upper bits of a stream's head bound and of a TIMEBASE in its next slot,
+  // against the release key's upper bits and the value one above them
+  typedef struct packed {
+    logic below_key;
+    logic at_key;
+    logic past_key;
+    logic jump;        // a TIMEBASE with new upper bits in the next slot
+    logic jump_at;
+    logic jump_past;
+  } upper_code_t;
+
+  // the shared compares, picked by each copy into its matrix_t
+  typedef struct packed {
+    shift_t [PAIRS-1:0]              first_now;
+    shift_t [PAIRS-1:0]              second_now;
+    shift_t [PAIRS-1:0]              first_a_next;
+    shift_t [PAIRS-1:0]              second_a_next;
+    shift_t [PAIRS-1:0]              first_b_next;
+    shift_t [PAIRS-1:0]              second_b_next;
+    bound_flags_t [STREAMS-1:0][2:0] flags;        // head, next entry, entry after next
+    logic [STREAMS-1:0][1:0]         probe_below;
   } compare_t;
 
   // the choice issued in a cycle

@@ -3,42 +3,31 @@
 module merge_result
   import merge_pkg::*;
 (
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  compare_t compare,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output matrix_t  matrix
+  input  compare_t   compare,
+  input  logic [7:0] popped,
+  output matrix_t    matrix
 );
 
-  function automatic logic pick(input order_t order, input logic less);
-    return order.use_less ? less : order.forced;
-  endfunction
-
-  // Finish one stream's flags from its terms. A record below the release key
-  // becomes a discard here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic bound_flags_t finish(input bound_terms_t terms);
-    bound_flags_t flags;
-    flags.action = terms.record_below ? ACT_DISCARD : terms.action;
-    flags.sound  = !terms.checked || terms.passed;
-    flags.raised = terms.raisable && terms.below;
-    return flags;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // finish the pair comparisons
+  // Shift every result by this copy's own pop of the compare cycle. The
+  // compares read the bank slots as they stand, so a stream popped in that
+  // cycle has moved on by one entry when the results are read.
   always_comb begin
-    for (int p = 0; p < PAIRS; p++) begin
-      matrix.first_now[p]     = pick(compare.first_now[p], compare.less_now[p]);
-      matrix.second_now[p]    = pick(compare.second_now[p], !compare.less_now[p]);
-      matrix.first_a_next[p]  = pick(compare.first_a_next[p], compare.less_a_next[p]);
-      matrix.second_a_next[p] = pick(compare.second_a_next[p], !compare.less_a_next[p]);
-      matrix.first_b_next[p]  = pick(compare.first_b_next[p], compare.less_b_next[p]);
-      matrix.second_b_next[p] = pick(compare.second_b_next[p], !compare.less_b_next[p]);
+    for (int a = 0; a < STREAMS; a++) begin
+      for (int b = a + 1; b < STREAMS; b++) begin
+        int p;
+        p = pair_index(a, b);
+        matrix.first_now[p]     = popped[a] ? compare.first_now[p].popped     : compare.first_now[p].stayed;
+        matrix.second_now[p]    = popped[a] ? compare.second_now[p].popped    : compare.second_now[p].stayed;
+        matrix.first_a_next[p]  = popped[a] ? compare.first_a_next[p].popped  : compare.first_a_next[p].stayed;
+        matrix.second_a_next[p] = popped[a] ? compare.second_a_next[p].popped : compare.second_a_next[p].stayed;
+        matrix.first_b_next[p]  = popped[a] ? compare.first_b_next[p].popped  : compare.first_b_next[p].stayed;
+        matrix.second_b_next[p] = popped[a] ? compare.second_b_next[p].popped : compare.second_b_next[p].stayed;
+      end
     end
     for (int j = 0; j < STREAMS; j++) begin
-      matrix.now[j]         = finish(compare.now[j]);
-      matrix.next[j]        = finish(compare.next[j]);
-      matrix.probe_below[j] = compare.now[j].probe && compare.now[j].below;
+      matrix.now[j]         = popped[j] ? compare.flags[j][1] : compare.flags[j][0];
+      matrix.next[j]        = popped[j] ? compare.flags[j][2] : compare.flags[j][1];
+      matrix.probe_below[j] = popped[j] ? compare.probe_below[j][1] : compare.probe_below[j][0];
     end
   end
 

@@ -137,6 +137,7 @@ module timestamp_merge
     // no LUT feeds the flip-flops of two copies.
     merge_result result (
       .compare (comparison),
+      .popped  (loop_vote[k].choice.pop),
       .matrix  (matrix_next[k])
     );
 
@@ -200,107 +201,153 @@ module timestamp_merge
     );
   end
 
-  // bounds of every stream for the coming cycle
-  bound_t     bound_now  [8];
-  bound_t     bound_next [8];
-  logic [7:0] now_below, now_equal, next_below, next_equal;
-  logic [7:0] reload;
+  // bounds of every stream from the bank slots as they stand
+  bound_t [2:0]       bound [8];
+  logic [7:0][2:0]    below, equal;
+  upper_code_t        code [8];
+  logic [7:0][1:0]    reload_slot;
+  logic [7:0]         reload;
+  logic [23:0]        release_upper_next;
+
+  assign release_upper_next = steer.release_key[50:27] + 24'd1;
 
   for (genvar j = 0; j < STREAMS; j++) begin : gen_stream
     merge_bound #(.INDEX(j)) stream (
-      .head_valid       (head_valid[j]),
-      .head_record      (head_record[j]),
-      .head_parity      (head_parity[j]),
-      .head_status      (head_status[j]),
-      .next_valid       (next_valid[j]),
-      .next_record      (next_record[j]),
-      .next_parity      (next_parity[j]),
-      .next_status      (next_status[j]),
-      .after_valid      (after_valid[j]),
-      .after_record     (after_record[j]),
-      .after_parity     (after_parity[j]),
-      .after_status     (after_status[j]),
-      .watermark        (wm_out[j]),
-      .watermark_parity (wm_out_parity[j]),
-      .empty            (empty[j]),
-      .popped           (steer.choice.pop[j]),
-      .mode             (steer.mode),
-      .state            (steer.state[j]),
-      .closed_by        (steer.closed_by[j]),
-      .stalled          (stall_vote[0].stalled[j]),
-      .upper            (steer.upper[j]),
-      .release_key      (steer.release_key),
-      .now              (bound_now[j]),
-      .next             (bound_next[j]),
-      .now_below        (now_below[j]),
-      .now_equal        (now_equal[j]),
-      .next_below       (next_below[j]),
-      .next_equal       (next_equal[j]),
-      .now_terms        (comparison.now[j]),
-      .next_terms       (comparison.next[j]),
-      .reload           (reload[j])
+      .head_valid         (head_valid[j]),
+      .head_record        (head_record[j]),
+      .head_parity        (head_parity[j]),
+      .head_status        (head_status[j]),
+      .next_valid         (next_valid[j]),
+      .next_record        (next_record[j]),
+      .next_parity        (next_parity[j]),
+      .next_status        (next_status[j]),
+      .after_valid        (after_valid[j]),
+      .after_record       (after_record[j]),
+      .after_parity       (after_parity[j]),
+      .after_status       (after_status[j]),
+      .watermark          (wm_out[j]),
+      .watermark_parity   (wm_out_parity[j]),
+      .empty              (empty[j]),
+      .mode               (steer.mode),
+      .state              (steer.state[j]),
+      .closed_by          (steer.closed_by[j]),
+      .stalled            (stall_vote[0].stalled[j]),
+      .upper              (steer.upper[j]),
+      .release_key        (steer.release_key),
+      .release_upper_next (release_upper_next),
+      .bound              (bound[j]),
+      .below              (below[j]),
+      .equal              (equal[j]),
+      .flags              (comparison.flags[j]),
+      .probe_below        (comparison.probe_below[j]),
+      .code               (code[j]),
+      .reload             (reload_slot[j])
     );
+
+    // a head that fails its check, counted as the bank will present it
+    assign reload[j] = steer.choice.pop[j] ? reload_slot[j][1] : reload_slot[j][0];
   end
 
   // x goes before y when x is released. A gap below the release key takes
   // the release key, and a tie with it goes to the lower stream, except
   // against a watermark or TIMEBASE bound. Where none of these applies the
-  // key compare decides, which each copy selects itself.
+  // key compare decides.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic order_t ahead(input bound_t x, input bound_t y,
-                                   input logic x_below, input logic x_equal,
-                                   input logic y_below, input logic y_equal, input logic x_lower);
-    order_t result;
-    logic   x_raised, y_raised;
-    x_raised        = x.raisable && x_below;
-    y_raised        = y.raisable && y_below;
-    result.use_less = 1'b0;
-    if (y.hold == HOLD_ALL)        result.forced = 1'b0;
-    else if (y.hold == HOLD_NONE)  result.forced = 1'b1;
-    else if (x_raised && y_raised) result.forced = x_lower;
-    else if (x_raised)             result.forced = (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
-    else if (y_raised)             result.forced = x_equal && x_lower;
-    else begin
-      result.use_less = 1'b1;
-      result.forced   = 1'b0;
-    end
-    return result;
+  function automatic logic ahead(input bound_t x, input bound_t y,
+                                 input logic x_below, input logic x_equal,
+                                 input logic y_below, input logic y_equal, input logic x_lower,
+                                 input logic less);
+    logic x_raised, y_raised;
+    x_raised = x.raisable && x_below;
+    y_raised = y.raisable && y_below;
+    if (y.hold == HOLD_ALL)        return 1'b0;
+    else if (y.hold == HOLD_NONE)  return 1'b1;
+    else if (x_raised && y_raised) return x_lower;
+    else if (x_raised)             return (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
+    else if (y_raised)             return x_equal && x_lower;
+    else                           return less;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Comparison matrix of heads and next entries. Stream a < b goes first on
-  // equal timestamps, so a goes first when b's timestamp is not below its
-  // own. The next bounds carry the upper bits of their heads, so one upper
-  // compare serves the three compares of a pair, and each adds a 24-bit
-  // compare of the low timestamp bits.
+  // Comparison matrix of the three slots of every bank. A stream is popped
+  // at most once in the compare cycle and once in the choice cycle, and
+  // only one stream a cycle, so a pair needs its heads, a next entry
+  // against the other head, both next entries, and an entry after next
+  // against the other head. Stream a < b goes first on equal timestamps,
+  // so a goes first when b's timestamp is not below its own. Every bound
+  // carries the upper bits of its head, so one upper compare serves the
+  // six compares of a pair, and each adds a 24-bit compare of the low
+  // timestamp bits. An entry after next behind a TIMEBASE with new upper
+  // bits takes its upper relation from the release key codes instead.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
 
       logic upper_less, upper_equal;
+      logic jump_a_less, jump_a_equal;
+      logic jump_b_less, jump_b_equal;
+      logic less_00, less_10, less_01, less_20, less_02, less_11;
 
-      assign upper_less  = bound_now[a].key[50:27] < bound_now[b].key[50:27];
-      assign upper_equal = bound_now[a].key[50:27] == bound_now[b].key[50:27];
+      assign upper_less  = bound[a][0].key[50:27] < bound[b][0].key[50:27];
+      assign upper_equal = bound[a][0].key[50:27] == bound[b][0].key[50:27];
 
-      assign comparison.less_now[P]    = upper_less ||
-                                         (upper_equal && !(bound_now[b].key[26:3] < bound_now[a].key[26:3]));
-      assign comparison.less_a_next[P] = upper_less ||
-                                         (upper_equal && !(bound_now[b].key[26:3] < bound_next[a].key[26:3]));
-      assign comparison.less_b_next[P] = upper_less ||
-                                         (upper_equal && !(bound_next[b].key[26:3] < bound_now[a].key[26:3]));
+      // new upper bits of a against the head of b, and of b against the head of a
+      assign jump_a_less  = (code[a].jump_at && !code[b].below_key && !code[b].at_key) ||
+                            (code[a].jump_past && !code[b].below_key && !code[b].at_key && !code[b].past_key);
+      assign jump_a_equal = (code[a].jump_at && code[b].at_key) || (code[a].jump_past && code[b].past_key);
+      assign jump_b_less  = code[a].below_key || (code[a].at_key && code[b].jump_past);
+      assign jump_b_equal = (code[a].at_key && code[b].jump_at) || (code[a].past_key && code[b].jump_past);
 
-      assign comparison.first_now[P]     = ahead(bound_now[a], bound_now[b],
-                                              now_below[a], now_equal[a], now_below[b], now_equal[b], 1'b1);
-      assign comparison.second_now[P]    = ahead(bound_now[b], bound_now[a],
-                                              now_below[b], now_equal[b], now_below[a], now_equal[a], 1'b0);
-      assign comparison.first_a_next[P]  = ahead(bound_next[a], bound_now[b],
-                                              next_below[a], next_equal[a], now_below[b], now_equal[b], 1'b1);
-      assign comparison.second_a_next[P] = ahead(bound_now[b], bound_next[a],
-                                              now_below[b], now_equal[b], next_below[a], next_equal[a], 1'b0);
-      assign comparison.first_b_next[P]  = ahead(bound_now[a], bound_next[b],
-                                              now_below[a], now_equal[a], next_below[b], next_equal[b], 1'b1);
-      assign comparison.second_b_next[P] = ahead(bound_next[b], bound_now[a],
-                                              next_below[b], next_equal[b], now_below[a], now_equal[a], 1'b0);
+      assign less_00 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][0].key[26:3]));
+      assign less_10 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][1].key[26:3]));
+      assign less_01 = upper_less || (upper_equal && !(bound[b][1].key[26:3] < bound[a][0].key[26:3]));
+      assign less_11 = upper_less || (upper_equal && !(bound[b][1].key[26:3] < bound[a][1].key[26:3]));
+      assign less_20 = code[a].jump ?
+                         jump_a_less || (jump_a_equal && !(bound[b][0].key[26:3] < bound[a][2].key[26:3])) :
+                         upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][2].key[26:3]));
+      assign less_02 = code[b].jump ?
+                         jump_b_less || (jump_b_equal && !(bound[b][2].key[26:3] < bound[a][0].key[26:3])) :
+                         upper_less || (upper_equal && !(bound[b][2].key[26:3] < bound[a][0].key[26:3]));
+
+      // each variant both ways, first for a before b
+      logic first_00, first_10, first_01, first_11, first_20, first_02;
+      logic second_00, second_10, second_01, second_11, second_20, second_02;
+
+      assign first_00  = ahead(bound[a][0], bound[b][0], below[a][0], equal[a][0], below[b][0], equal[b][0],
+                               1'b1, less_00);
+      assign second_00 = ahead(bound[b][0], bound[a][0], below[b][0], equal[b][0], below[a][0], equal[a][0],
+                               1'b0, !less_00);
+      assign first_10  = ahead(bound[a][1], bound[b][0], below[a][1], equal[a][1], below[b][0], equal[b][0],
+                               1'b1, less_10);
+      assign second_10 = ahead(bound[b][0], bound[a][1], below[b][0], equal[b][0], below[a][1], equal[a][1],
+                               1'b0, !less_10);
+      assign first_01  = ahead(bound[a][0], bound[b][1], below[a][0], equal[a][0], below[b][1], equal[b][1],
+                               1'b1, less_01);
+      assign second_01 = ahead(bound[b][1], bound[a][0], below[b][1], equal[b][1], below[a][0], equal[a][0],
+                               1'b0, !less_01);
+      assign first_11  = ahead(bound[a][1], bound[b][1], below[a][1], equal[a][1], below[b][1], equal[b][1],
+                               1'b1, less_11);
+      assign second_11 = ahead(bound[b][1], bound[a][1], below[b][1], equal[b][1], below[a][1], equal[a][1],
+                               1'b0, !less_11);
+      assign first_20  = ahead(bound[a][2], bound[b][0], below[a][2], equal[a][2], below[b][0], equal[b][0],
+                               1'b1, less_20);
+      assign second_20 = ahead(bound[b][0], bound[a][2], below[b][0], equal[b][0], below[a][2], equal[a][2],
+                               1'b0, !less_20);
+      assign first_02  = ahead(bound[a][0], bound[b][2], below[a][0], equal[a][0], below[b][2], equal[b][2],
+                               1'b1, less_02);
+      assign second_02 = ahead(bound[b][2], bound[a][0], below[b][2], equal[b][2], below[a][0], equal[a][0],
+                               1'b0, !less_02);
+
+      // Shift by a pop of b here, and leave the pop of a to each copy.
+      logic popped_b;
+      assign popped_b = steer.choice.pop[b];
+
+      assign comparison.first_now[P]     = '{first_10, popped_b ? first_01 : first_00};
+      assign comparison.second_now[P]    = '{second_10, popped_b ? second_01 : second_00};
+      assign comparison.first_a_next[P]  = '{first_20, popped_b ? first_11 : first_10};
+      assign comparison.second_a_next[P] = '{second_20, popped_b ? second_11 : second_10};
+      assign comparison.first_b_next[P]  = '{first_11, popped_b ? first_02 : first_01};
+      assign comparison.second_b_next[P] = '{second_11, popped_b ? second_02 : second_01};
     end
   end
 
@@ -308,26 +355,34 @@ module timestamp_merge
   assign pop = reread[0] ? '0 : steer.choice.pop;
 
 `ifndef SYNTHESIS
-  // A next bound takes the upper bits of its head. Check that the order
-  // results of a next bound whose own upper bits differ, a live stream's
-  // TIMEBASE, are never read: when its stream pops, copy 0 either releases
-  // nothing or has a chore to choose ahead of any release.
+  // Every bound behind a head takes the head's upper bits. Check that the
+  // order results of a TIMEBASE bound whose own upper bits differ are never
+  // read: when such a bound is the one a stream will present, copy 0 either
+  // releases nothing or has a chore to choose ahead of any release.
   /* verilator lint_off SYNCASYNCNET */
-  logic [7:0] next_upper_differs;
+  logic [7:0][2:1] upper_differs;
+  logic [7:0]      popped_last;
 
   always @(posedge clk) begin
+    popped_last <= rst ? '0 : steer.choice.pop;
     for (int j = 0; j < STREAMS; j++) begin
-      logic [3:0]  kind;
-      logic [23:0] payload;
-      logic        valid;
-      kind    = steer.choice.pop[j] ? after_record[j][63:60] : next_record[j][63:60];
-      payload = steer.choice.pop[j] ? after_record[j][23:0] : next_record[j][23:0];
-      valid   = steer.choice.pop[j] ? after_valid[j] : next_valid[j];
-      next_upper_differs[j] <= !rst && valid && bound_next[j].hold == HOLD_KEY &&
-                               kind == KIND_TIMEBASE && payload != bound_next[j].key[50:27];
-      if (!rst && next_upper_differs[j] && steer.choice.pop[j] && gen_copy[0].control.running &&
-          !(|gen_copy[0].control.chore_pick))
-        $error("timestamp_merge: stream %0d's next TIMEBASE bound can steer a release", j);
+      upper_differs[j][1] <= !rst && next_valid[j] && bound[j][1].hold == HOLD_KEY &&
+                             next_record[j][63:60] == KIND_TIMEBASE &&
+                             next_record[j][23:0] != bound[j][1].key[50:27];
+      upper_differs[j][2] <= !rst && after_valid[j] && bound[j][2].hold == HOLD_KEY &&
+                             after_record[j][63:60] == KIND_TIMEBASE &&
+                             after_record[j][23:0] != (code[j].jump ? next_record[j][23:0] : bound[j][2].key[50:27]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && gen_copy[0].control.running && !(|gen_copy[0].control.chore_pick)) begin
+      for (int j = 0; j < STREAMS; j++) begin
+        int offset;
+        offset = int'(popped_last[j]) + int'(steer.choice.pop[j]);
+        if (offset > 0 && upper_differs[j][offset])
+          $error("timestamp_merge: stream %0d's TIMEBASE bound %0d behind the head can steer a release", j, offset);
+      end
     end
   end
   /* verilator lint_on SYNCASYNCNET */
