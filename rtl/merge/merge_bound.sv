@@ -72,8 +72,9 @@ module merge_bound
     result.strict   = 1'b0;
     result.checked  = 1'b0;
     result.passed   = 1'b1;
-    result.key      = kind == KIND_TIMEBASE ? {entry.record[23:0], 24'd0, CORE}
-                                            : {upper, entry.record[55:32], CORE};
+    if (!entry.valid)                result.key = {watermark, CORE};
+    else if (kind == KIND_TIMEBASE)  result.key = {entry.record[23:0], 24'd0, CORE};
+    else                             result.key = {upper, entry.record[55:32], CORE};
     if (mode == MODE_IDLE) begin
       result.hold = HOLD_ALL;
     end else if (entry.valid) begin
@@ -141,7 +142,6 @@ module merge_bound
       end
     end else if (state == STREAM_LIVE) begin
       // an empty bank is bounded by its watermark, unless entries are in flight
-      result.key    = {watermark, CORE};
       result.strict = !stalled;
       if (known_empty) begin
         result.hold    = HOLD_KEY;
@@ -158,33 +158,25 @@ module merge_bound
     return result;
   endfunction
 
-  // An entry behind the head counts only behind entries that are popped
-  // without a change of state, as a run of pops would leave them.
-  function automatic logic opens_behind(input logic valid, input logic [1:0] hold, input logic [3:0] action);
-    return valid && hold != HOLD_ALL && !changes_state(action) && pops(action);
-  endfunction
-
+  // An entry behind the head is read only once the entries before it have
+  // been popped, and a pop that changes the stream's state or fails its
+  // check holds every choice of the next cycle, so the entries behind the
+  // head are classified as if they were at the head. The one exception is
+  // an entry after next behind a TIMEBASE whose new upper bits the codes
+  // below cannot place, which holds everything for a cycle.
   bound_t raw [3];
   logic   jump_known;
-  logic   behind_head, behind_next;
 
   assign raw[0] = classify(slot[0], empty);
   assign raw[1] = classify(slot[1], 1'b0);
   assign raw[2] = classify(slot[2], 1'b0);
-
-  assign behind_head = opens_behind(slot[0].valid, raw[0].hold, raw[0].action);
-  assign behind_next = opens_behind(slot[1].valid, raw[1].hold, raw[1].action);
 
   always_comb begin
     bound[0] = raw[0];
     bound[1] = raw[1];
     bound[2] = raw[2];
 
-    if (!behind_head) begin
-      bound[1].action = ACT_NONE;
-      bound[1].hold   = HOLD_ALL;
-    end
-    if (!behind_head || !behind_next || (code.jump && !jump_known)) begin
+    if (code.jump && !jump_known) begin
       bound[2].action = ACT_NONE;
       bound[2].hold   = HOLD_ALL;
     end

@@ -712,6 +712,73 @@ module tb_timestamp_merge;
     end_case();
   endtask
 
+  // Streams that take turns: two streams on every record, all eight in
+  // turn, and runs of three records from each of four streams. The rate
+  // must stay at one record a cycle across every switch.
+  task automatic case_switch_rate(int ready);
+    logic [47:0] base;
+    logic [47:0] start;
+    int          order [8];
+    int          turn;
+    int          count;
+    int          core;
+    int          start_index;
+    int          span;
+    int          slow;
+    int          last;
+    string       name;
+
+    begin_case("switch_rate", ready);
+    base = 48'h0000_0200_0000;
+    join_all(base);
+
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      start = base + 48'h1000 * 48'(pattern + 1);
+      case (pattern)
+        0: begin name = "two streams, a switch every record";  order = '{1, 6, 1, 6, 1, 6, 1, 6}; turn = 1; count = 200; end
+        1: begin name = "eight streams, a switch every record"; order = '{0, 1, 2, 3, 4, 5, 6, 7}; turn = 1; count = 240; end
+        default: begin name = "four streams, a switch every third record"; order = '{0, 3, 4, 7, 0, 3, 4, 7}; turn = 3;
+                       count = 240; end
+      endcase
+
+      // Hold nothing back but the streams that take part
+      for (int c = 0; c < CORES; c++) set_watermark(c, start + 48'h0f00);
+      foreach (order[n]) set_watermark(order[n], start - 48'd1);
+      tick(BANK_DELAY + 2);
+      wait_drained(200, "switch set-up");
+
+      start_index = released_word.size();
+      for (int n = 0; n < count; n++) begin
+        core = order[(n / turn) % 8];
+        write_address(core, start + 48'(n));
+      end
+      for (int c = 0; c < CORES; c++) set_watermark(c, start + 48'h0f00);
+      wait_drained(8 * count, name);
+
+      // A stream whose bank runs dry holds the others until its watermark
+      // is seen, so measure up to the first stream's last record.
+      last = count - 1;
+      foreach (order[n]) begin
+        int final_index;
+        final_index = -1;
+        for (int k = 0; k < count; k++) if (order[(k / turn) % 8] == order[n]) final_index = k;
+        if (final_index < last) last = final_index;
+      end
+
+      if (released_word.size() - start_index != count) begin
+        fail($sformatf("%s: %0d words, %0d expected", name, released_word.size() - start_index, count));
+      end else if (ready == 100) begin
+        span = released_at[start_index + last] - released_at[start_index] + 1;
+        slow = 0;
+        for (int n = start_index + 1; n <= start_index + last; n++)
+          if (released_at[n] - released_at[n - 1] != 1) slow++;
+        $display("  %s: %0d words in %0d cycles", name, last + 1, span);
+        if (slow != 0) fail($sformatf("%s: %0d words left more than a cycle after the one before", name, slow));
+      end
+    end
+    end_case();
+  endtask
+
   // Eight streams with random keys, ties between cores, lagging watermarks
   // and long silent stretches
   task automatic case_release_rule(int ready, logic [7:0] enable, bit faults);
@@ -1222,6 +1289,7 @@ module tb_timestamp_merge;
     case_uncorrectable(70);
     case_parity(100);
     case_parity(70);
+    case_switch_rate(100);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "merge unit test failed");
