@@ -161,9 +161,7 @@ module merge_bound
   // An entry behind the head is read only once the entries before it have
   // been popped, and a pop that changes the stream's state or fails its
   // check holds every choice of the next cycle, so the entries behind the
-  // head are classified as if they were at the head. The one exception is
-  // an entry after next behind a TIMEBASE whose new upper bits the codes
-  // below cannot place, which holds everything for a cycle.
+  // head are classified as if they were at the head.
   bound_t raw [3];
   logic   jump_known;
 
@@ -176,13 +174,13 @@ module merge_bound
     bound[1] = raw[1];
     bound[2] = raw[2];
 
-    if (code.jump && !jump_known) begin
-      bound[2].action = ACT_NONE;
-      bound[2].hold   = HOLD_ALL;
+    // A failed TIMEBASE payload fails the entry behind it as well, and so do
+    // new upper bits that the codes below cannot place. Either holds every
+    // release for the cycle without a term in the pair compares.
+    if (code.jump) begin
+      bound[2].checked = 1'b1;
+      bound[2].passed  = (!raw[2].checked || raw[2].passed) && raw[1].passed && jump_known;
     end
-
-    // A failed TIMEBASE payload fails the entry behind it as well.
-    if (code.jump) bound[2].passed = raw[2].passed && raw[1].passed;
 
     // Every bound takes the upper bits of the head bound, so that the
     // compares of a pair share one upper compare. An entry behind the head

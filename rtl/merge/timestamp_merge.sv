@@ -409,19 +409,34 @@ module timestamp_merge
   logic        closing;
   entry_t      entry;
 
+  // Pick the chosen head by an AND-OR on the one-hot choice, with its flags
+  // decoded in every stream first, which keeps the core encoder and a
+  // multiplexer off the path from the voted choice.
+  logic [7:0] stream_bad;
+  logic [7:0] range_failed;
+
   always_comb begin
-    core = '0;
-    for (int j = 0; j < STREAMS; j++)
+    core             = '0;
+    head             = '0;
+    head_byte_parity = '0;
+    head_bad         = 1'b0;
+    range            = '0;
+    range_check      = '0;
+    range_bad        = 1'b0;
+    for (int j = 0; j < STREAMS; j++) begin
+      stream_bad[j]   = head_status[j] == ECC_UNCORRECTABLE;
+      range_failed[j] = byte_parity32(range_start[j]) != range_parity[j];
       if (steer.choice.stream[j]) core |= 3'(j);
+      head             |= head_record[j] & {64{steer.choice.stream[j]}};
+      head_byte_parity |= head_parity[j] & {8{steer.choice.stream[j]}};
+      head_bad         |= stream_bad[j] && steer.choice.stream[j];
+      range            |= range_start[j] & {32{steer.choice.stream[j]}};
+      range_check      |= range_parity[j] & {4{steer.choice.stream[j]}};
+      range_bad        |= range_failed[j] && steer.choice.stream[j];
+    end
   end
 
-  assign head             = head_record[core];
-  assign head_byte_parity = head_parity[core];
-  assign head_bad         = head_status[core] == ECC_UNCORRECTABLE;
   assign head_kind        = head[63:60];
-  assign range            = range_start[core];
-  assign range_check      = range_parity[core];
-  assign range_bad        = byte_parity32(range) != range_check;
   assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
 
   // Take the timestamp of the released record from control copy 0, which
