@@ -207,11 +207,17 @@ module timestamp_merge
   upper_code_t        code [8];
   logic [7:0][1:0]    reload_slot;
   logic [7:0]         reload;
-  logic [23:0]        release_upper_next;
+  logic [23:0]        release_upper_next [3];
 
-  assign release_upper_next = steer.release_key[50:27] + 24'd1;
+  for (genvar k = 0; k < 3; k++) begin : gen_upper_next
+    assign release_upper_next[k] = loop_vote[k].release_key[50:27] + 24'd1;
+  end
 
+  // Spread the streams over the voters of the three loop copies, which hold
+  // the same value, so that no voter drives the bounds of every stream.
   for (genvar j = 0; j < STREAMS; j++) begin : gen_stream
+    localparam int K = j % 3;
+
     merge_bound #(.INDEX(j)) stream (
       .head_valid         (head_valid[j]),
       .head_record        (head_record[j]),
@@ -228,13 +234,13 @@ module timestamp_merge
       .watermark          (wm_out[j]),
       .watermark_parity   (wm_out_parity[j]),
       .empty              (empty[j]),
-      .mode               (steer.mode),
-      .state              (steer.state[j]),
-      .closed_by          (steer.closed_by[j]),
-      .stalled            (stall_vote[0].stalled[j]),
-      .upper              (steer.upper[j]),
-      .release_key        (steer.release_key),
-      .release_upper_next (release_upper_next),
+      .mode               (loop_vote[K].mode),
+      .state              (loop_vote[K].state[j]),
+      .closed_by          (loop_vote[K].closed_by[j]),
+      .stalled            (stall_vote[K].stalled[j]),
+      .upper              (loop_vote[K].upper[j]),
+      .release_key        (loop_vote[K].release_key),
+      .release_upper_next (release_upper_next[K]),
       .bound              (bound[j]),
       .below              (below[j]),
       .equal              (equal[j]),
@@ -340,7 +346,7 @@ module timestamp_merge
 
       // Shift by a pop of b here, and leave the pop of a to each copy.
       logic popped_b;
-      assign popped_b = steer.choice.pop[b];
+      assign popped_b = loop_vote[b % 3].choice.pop[b];
 
       assign comparison.first_now[P]     = '{first_10, popped_b ? first_01 : first_00};
       assign comparison.second_now[P]    = '{second_10, popped_b ? second_01 : second_00};
