@@ -16,9 +16,12 @@ module merge_output_control
 );
 
   logic [2:0] count;
+  logic [2:0] count_next;
 
+  // The fill test for the next cycle is registered, which keeps the pointer
+  // subtract off the release loop's path from the voted state.
   assign count    = current.write_pointer - current.read_pointer;
-  assign room     = count <= 3'd2;
+  assign room     = !current.full;
   assign load     = count != '0 && (!current.out_valid || out_ready);
   assign timebase = !head_epoch && (current.timebase_due || head_upper != current.last_upper);
 
@@ -41,6 +44,9 @@ module merge_output_control
     end
 
     if (capture_start) next.timebase_due = 1'b1;
+
+    count_next = next.write_pointer - next.read_pointer;
+    next.full  = count_next > 3'd2;
   end
 
 endmodule

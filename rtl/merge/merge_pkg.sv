@@ -136,6 +136,7 @@ package merge_pkg;
     logic [15:0]      reload;
     logic [15:0]      mismatch;
     logic [15:0]      epoch;
+    logic             reload_seen;   // a head failed its check in the cycle before
   } status_t;
 
   // triplicated output control
@@ -144,6 +145,7 @@ package merge_pkg;
     logic [2:0]  read_pointer;
     logic        out_valid;
     logic        timebase_due;
+    logic        full;           // three or more entries queued
     logic [23:0] last_upper;
   } output_t;
 

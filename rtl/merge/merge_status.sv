@@ -35,7 +35,8 @@ module merge_status
   always_comb begin
     next = current;
     if (mismatch) next.mismatch = saturate_increment(current.mismatch);
-    if (reload) next.reload = saturate_increment(current.reload);
+    next.reload_seen = reload;
+    if (current.reload_seen) next.reload = saturate_increment(current.reload);
     if (epoch_now) next.epoch = current.epoch + 16'd1;
     for (int j = 0; j < STREAMS; j++)
       if (choice.stream[j] && discarding) next.discard[j] = saturate_increment(discard_chosen);

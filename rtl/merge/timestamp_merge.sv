@@ -541,7 +541,8 @@ module timestamp_merge
 
   // status counters
   // Register the joined mismatch flags once, so that the copies' counters
-  // take a flip-flop and not a shared LUT. The count lags by a cycle.
+  // take a flip-flop and not a shared LUT. The count lags by a cycle, and
+  // so does the reload count, whose flag each copy registers itself.
   logic mismatch_flag;
 
   assign mismatch = |{loop_mismatch, matrix_mismatch, stall_mismatch, status_mismatch, output_mismatch};
