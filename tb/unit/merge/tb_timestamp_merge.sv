@@ -111,6 +111,7 @@ module tb_timestamp_merge;
 
   typedef struct {
     logic [63:0] record;
+    logic [47:0] ts;
     logic [1:0]  status;
     int          written;
     int          bad_until;
@@ -316,6 +317,44 @@ module tb_timestamp_merge;
     if (word[63:60] == KIND_OPEN_GAP) last_open_gap[core] = ts[31:0];
   endfunction
 
+  // The compares of a pop's cycle read the banks two cycles before the pop,
+  // so check the release rule again on what the banks present at the pop.
+  // A record of a LIVE stream at or above the release key is released, and
+  // every other LIVE stream must then show a larger key: its sound ADDRESS
+  // or SYNC head, or its watermark when its bank is empty. Heads of other
+  // kinds and failed checks are left to the word checks.
+  int pops_checked;
+
+  function automatic bit plain_head(int core);
+    entry_t head;
+    head = bank[core][0];
+    return head.status != ECC_UNCORRECTABLE && head_record[core] === head.record &&
+           head.record[63:60] inside {KIND_ADDRESS, KIND_SYNC};
+  endfunction
+
+  function automatic void check_pop_order(int core);
+    logic [50:0] key;
+    logic [50:0] bound;
+    if (stream_state[core] != STATE_LIVE || !plain_head(core)) return;
+    key = {bank[core][0].ts, 3'(core)};
+    if (key < release_key) return;
+    pops_checked++;
+    for (int other = 0; other < CORES; other++) begin
+      if (other == core || stream_state[other] != STATE_LIVE) continue;
+      if (head_valid[other] && bank[other].size() > 0) begin
+        if (!plain_head(other)) continue;
+        bound = {bank[other][0].ts, 3'(other)};
+      end else if (empty[other] && wm_out_parity[other] == byte_parity48(wm_out[other])) begin
+        bound = {wm_out[other], 3'(other)};
+      end else begin
+        continue;
+      end
+      if (bound < key)
+        fail($sformatf("pop of %s on core %0d at key %h while core %0d shows key %h", show(bank[core][0].record),
+                       core, key, other, bound));
+    end
+  endfunction
+
   // Bank outputs, pops and the output sink, one decode cycle at a time
   always @(posedge clk) begin
     if (rst) begin
@@ -330,7 +369,10 @@ module tb_timestamp_merge;
       for (int c = 0; c < CORES; c++) begin
         if (pop[c]) begin
           if (!head_valid[c] || bank[c].size() == 0) fail($sformatf("pop of bank %0d without a head", c));
-          else void'(bank[c].pop_front());
+          else begin
+            check_pop_order(c);
+            void'(bank[c].pop_front());
+          end
         end
       end
 
@@ -383,6 +425,7 @@ module tb_timestamp_merge;
     entry_t  entry;
     expect_t item;
     entry.record    = record;
+    entry.ts        = ts;
     entry.status    = status;
     entry.written   = cycle;
     entry.bad_until = 0;
@@ -536,6 +579,7 @@ module tb_timestamp_merge;
   task automatic begin_case(string name, int ready);
     case_name = name;
     case_errors_before = errors;
+    pops_checked = 0;
     ready_percent = ready;
     $display("case %s (out_ready %0d%%): started", name, ready);
     reset_all();
@@ -630,6 +674,8 @@ module tb_timestamp_merge;
                      epochs_allowed));
     if (release_key !== key_released)
       fail($sformatf("release key %h, expected %h", release_key, key_released));
+    $display("  %0d record pops checked against the other banks", pops_checked);
+    if (pops_checked == 0) fail("no record pop was checked against the other banks");
     if (errors == case_errors_before) begin
       passed++;
       $display("case %s: pass (%0d words released)", case_name, released_word.size());
