@@ -36,6 +36,7 @@ module merge_bound
   output logic [2:0]         below,
   output logic [2:0]         equal,
   output bound_flags_t [2:0] flags,
+  output logic [1:0]         probe,
   output logic [1:0]         probe_below,
   output upper_code_t        code,
   output logic [1:0]         reload
@@ -244,7 +245,10 @@ module merge_bound
       flags[s].sound  = !bound[s].checked || bound[s].passed;
       flags[s].raised = bound[s].raisable && below[s];
     end
-    for (int s = 0; s < 2; s++) probe_below[s] = bound[s].action == ACT_PROBE && below[s];
+    for (int s = 0; s < 2; s++) begin
+      probe[s]       = bound[s].action == ACT_PROBE;
+      probe_below[s] = probe[s] && below[s];
+    end
   end
 
   // a head that fails its check, before and after a pop

@@ -74,13 +74,14 @@ module merge_control
 
   // The bounds of a cycle after a state change were formed from the old
   // state, and a gap's raise from a release key that may have moved since.
+  // Both tests are registered with the choice that they follow.
   logic blocked;
   logic fresh;
   logic running;
   logic unsound;
 
-  assign blocked = current.changed || (|current.choice.stream && changes_state(current.choice.action));
-  assign fresh   = !current.released_last && !(|current.choice.stream && is_release(current.choice.action));
+  assign blocked = current.held;
+  assign fresh   = !current.recent;
 
   always_comb begin
     unsound = 1'b0;
@@ -117,6 +118,20 @@ module merge_control
     else                                                      pick = '0;
   end
 
+  // Decode the flags of the next choice from every stream's own action, so
+  // that they are ready with the pick and not after the choice's action.
+  logic [7:0] pick_changes;
+  logic [7:0] pick_releases;
+  logic       issued;
+
+  always_comb
+    for (int j = 0; j < STREAMS; j++) begin
+      pick_changes[j]  = changes_state(flag[j].action);
+      pick_releases[j] = is_release(flag[j].action);
+    end
+
+  assign issued = !reread && !capture_start;
+
   choice_t choice;
 
   always_comb begin
@@ -145,7 +160,7 @@ module merge_control
     for (int j = 0; j < STREAMS; j++) begin
       if (current.state[j] == STREAM_WAIT_JOIN) all_joined = 1'b0;
       if (current.state[j] == STREAM_LIVE) any_live = 1'b1;
-      probe[j]       = matrix.now[j].action == ACT_PROBE;
+      probe[j]       = matrix.probe[j];
       probe_below[j] = matrix.probe_below[j];
     end
   end
@@ -310,6 +325,8 @@ module merge_control
     // a dropped choice leaves bounds formed for its pop, so wait for new ones
     next.changed = capture_start || next.mode != current.mode || entering || state_action || closing_bad ||
                    reread;
+    next.held    = next.changed || (issued && |(pick & pick_changes));
+    next.recent  = next.released_last || (issued && |(pick & pick_releases));
   end
 
 endmodule

@@ -45,7 +45,7 @@ module merge_output
       .timebase      (copy_timebase[k])
     );
 
-    tmr_reg #(.WIDTH($bits(output_t)), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH($bits(output_t)), .RESET_VALUE(OUTPUT_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (copy_q[(k + 1) % 3]),
@@ -59,7 +59,7 @@ module merge_output
   end
 
   assign mismatch = |copy_mismatch;
-  assign empty    = copy_vote[0].write_pointer == copy_vote[0].read_pointer && !copy_vote[0].out_valid;
+  assign empty    = !copy_vote[0].busy;
 
   // queue words
   always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module merge_output_control
   // The fill test for the next cycle is registered, which keeps the pointer
   // subtract off the release loop's path from the voted state.
   assign count    = current.write_pointer - current.read_pointer;
-  assign room     = !current.full;
+  assign room     = current.room;
   assign load     = count != '0 && (!current.out_valid || out_ready);
   assign timebase = !head_epoch && (current.timebase_due || head_upper != current.last_upper);
 
@@ -46,7 +46,8 @@ module merge_output_control
     if (capture_start) next.timebase_due = 1'b1;
 
     count_next = next.write_pointer - next.read_pointer;
-    next.full  = count_next > 3'd2;
+    next.room  = count_next <= 3'd2;
+    next.busy  = count_next != '0 || next.out_valid;
   end
 
 endmodule

@@ -70,7 +70,8 @@ package merge_pkg;
     logic [PAIRS-1:0]         second_b_next;
     bound_flags_t [STREAMS-1:0] now;
     bound_flags_t [STREAMS-1:0] next;
-    logic [STREAMS-1:0]         probe_below; // first SYNC or GAP after a drain below the release key
+    logic [STREAMS-1:0]         probe;       // first SYNC or GAP after a drain
+    logic [STREAMS-1:0]         probe_below; // and below the release key
   } matrix_t;
 
   // one registered result as it stands after a pop of the first stream of
@@ -100,6 +101,7 @@ package merge_pkg;
     shift_t [PAIRS-1:0]              first_b_next;
     shift_t [PAIRS-1:0]              second_b_next;
     bound_flags_t [STREAMS-1:0][2:0] flags;        // head, next entry, entry after next
+    logic [STREAMS-1:0][1:0]         probe;
     logic [STREAMS-1:0][1:0]         probe_below;
   } compare_t;
 
@@ -116,7 +118,9 @@ package merge_pkg;
     logic [2:0]        mode;
     logic [15:0]       join_count;
     logic              changed;        // state or mode changed at the last edge
+    logic              held;           // and the bounds of this cycle are not yet formed from it
     logic              released_last;  // a record left in the cycle before
+    logic              recent;         // or leaves in this cycle
     choice_t           choice;
     logic [7:0][1:0]   state;
     logic [7:0][1:0]   closed_by;
@@ -144,10 +148,13 @@ package merge_pkg;
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic        out_valid;
+    logic        busy;           // an entry queued or in the output register
     logic        timebase_due;
-    logic        full;           // three or more entries queued
+    logic        room;           // at most two entries queued
     logic [23:0] last_upper;
   } output_t;
+
+  localparam output_t OUTPUT_RESET = '{room: 1'b1, default: '0};
 
   // one entry of the output queue
   typedef struct packed {

@@ -27,6 +27,7 @@ module merge_result
     for (int j = 0; j < STREAMS; j++) begin
       matrix.now[j]         = popped[j] ? compare.flags[j][1] : compare.flags[j][0];
       matrix.next[j]        = popped[j] ? compare.flags[j][2] : compare.flags[j][1];
+      matrix.probe[j]       = popped[j] ? compare.probe[j][1] : compare.probe[j][0];
       matrix.probe_below[j] = popped[j] ? compare.probe_below[j][1] : compare.probe_below[j][0];
     end
   end

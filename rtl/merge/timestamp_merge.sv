@@ -245,6 +245,7 @@ module timestamp_merge
       .below              (below[j]),
       .equal              (equal[j]),
       .flags              (comparison.flags[j]),
+      .probe              (comparison.probe[j]),
       .probe_below        (comparison.probe_below[j]),
       .code               (code[j]),
       .reload             (reload_slot[j])
