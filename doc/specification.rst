@@ -1602,13 +1602,17 @@ merge releases its own TIMEBASE (see `TIMEBASE records`_).
 Release pipeline
 ----------------
 
-The release takes three stages. In every cycle the compare stage forms a
-bound for each stream from the bank's head and next entries as they will
-stand in the next cycle, compares the bounds and registers the results. In
-the following cycle the choice stage reads the registered results and picks
-the stream to serve in the cycle after, and that choice register pops the
-bank and loads the released record into the output queue. A record therefore
-leaves the bank two cycles after the heads it was compared with were formed.
+The release takes three stages. In cycle :math:`t` the compare stage reads
+the head, the next entry and the entry after next of every bank as the bank
+presents them in that cycle, forms a bound for each of them, compares the
+bounds and registers the results. The choice register of cycle :math:`t` pops
+its bank at the end of that cycle, and the results are shifted by that pop
+before they are registered, so in cycle :math:`t + 1` they describe the banks
+as they stand then. In cycle :math:`t + 1` the choice stage reads them and
+picks the stream to serve in cycle :math:`t + 2`, and in that cycle the
+choice register pops the bank and loads the released record into the output
+queue. A record therefore leaves its bank two cycles after the slots that it
+was compared in were read, and no pop sits in front of a compare.
 
 A stream's bound is its head key, its watermark when its bank is empty, no
 bound at all (CLOSED with an empty bank), or unknown (entries in flight, a
@@ -1634,34 +1638,62 @@ it:
      - a watermark, the first SYNC or GAP of a join wait, and a head held while
        the merge drains
 
-The compare stage reads three entries of each bank, the head, the next entry
-and the entry after next, because the choice of the current cycle can pop one
-of them. For every stream it forms the bound of the coming head and the bound
-that stream would have after one more pop, and for every pair of streams it
-registers three comparisons: head against head, the next entry of each
-against the head of the other. The choice stage picks among them by its own
-pop of that cycle, so a stream that is popped in every cycle is still
-compared with its next entry, and a run of one stream leaves one record in
-every cycle. The bank must keep at least three entries queued during such a
-run. Each bound is also compared with the release key, which tells a record
-to discard and a GAP or OPEN_GAP to raise.
+Two pops are in flight between the compare and the choice that uses it: the
+pop of cycle :math:`t` and the pop that the choice stage itself issues for
+cycle :math:`t + 1`. Each can move one stream on by one entry, and only one
+stream is popped in a cycle, so a stream's coming head is its slot 0, 1 or 2
+of cycle :math:`t`, and a pair of streams :math:`a < b` needs the six slot
+pairs below. Each is compared both ways (:math:`a` before :math:`b` and
+:math:`b` before :math:`a`).
 
-A next entry counts only when it is an ordinary record behind a popped head.
-A TIMEBASE there is folded before anything else is chosen, and a watermark
-there holds every release. The next bound therefore takes the upper
-timestamp bits of the head bound, and the three comparisons of a pair share
-one compare of the upper bits. Each bound's compare with the release key
-shares its upper bits the same way.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Slots of a, b
+     - Used when
+   * - 0, 0
+     - neither stream is popped
+   * - 1, 0 and 0, 1
+     - one of the two is popped once
+   * - 1, 1
+     - one is popped in cycle :math:`t` and the other in :math:`t + 1`
+   * - 2, 0 and 0, 2
+     - one stream is popped in both cycles, which is a run of one stream
+
+The shared logic applies the pop of cycle :math:`t` of the higher stream of
+a pair, and each control copy applies that of the lower stream in its own
+last logic level, so three results per direction are registered: head
+against head, the next entry of :math:`a` against the head of :math:`b`, and
+the head of :math:`a` against the next entry of :math:`b`. The choice stage
+picks one of them by its own pop of cycle :math:`t + 1`. A stream that is
+popped in every cycle is therefore still compared with its coming entry, and
+a run of one stream leaves one record in every cycle. The bank must keep at
+least three entries queued during such a run.
+
+Each bound is also compared with the release key, which tells a record to
+discard and a GAP or OPEN_GAP to raise, and its classification gives the
+action and parity result. These flags are registered per stream for the head
+and the next entry, shifted by the stream's own pop in the same way.
+
+An entry behind the head counts only behind an ordinary record or a
+TIMEBASE. A bound behind the head therefore takes the upper timestamp bits
+of the head bound, and the six comparisons of a pair share one compare of
+the upper bits. The one exception is an entry after a TIMEBASE with new upper
+bits in the next slot. Its upper bits are placed against the release key:
+they must equal the release key's upper bits or be one above them. New upper
+bits that are neither fail the entry's check, which holds every release
+until the entry is compared from the head.
 
 The comparators are shared, but each control copy adds the last logic level
 of every result itself and registers it in a flip-flop of its own. For an
-order result the shared logic gives the key compare, whether that compare
-decides, and the value when it does not, and the copy selects between them.
-For a classification it gives the action and flags before a record below the
-release key is turned into a discard, and the copy applies that. No LUT
-therefore feeds the result flip-flops of two copies. Each copy votes the
-results and makes its own choice, so an upset in a result is voted out like
-an upset in the control state. The registered results cover the following:
+order result the shared logic gives the result for both values of the lower
+stream's pop, and the copy selects between them. For a classification it
+gives the action and flags before a record below the release key is turned
+into a discard, and the copy applies that. No LUT therefore feeds the result
+flip-flops of two copies. Each copy votes the results and makes its own
+choice, so an upset in a result is voted out like an upset in the control
+state. Each copy registers the following:
 
 .. list-table::
    :header-rows: 1
@@ -1683,15 +1715,42 @@ an upset in the control state. The registered results cover the following:
    * - raised
      - 2 x 8
      - the bound key against the release key
-   * - first SYNC or GAP after a drain below the release key
-     - 8
+   * - first SYNC or GAP after a drain, and whether it is below the release
+       key
+     - 2 x 8
      - the head key against the release key
 
 Each copy decodes the release, pop and chore flags of a bound from its action
 and parity result where it makes the choice.
 
-Some choices are not taken at once, because their bounds were formed from a
-state or release key that the cycles in flight can change:
+Stale comparisons
+-----------------
+
+The results that the choice stage uses in cycle :math:`t + 1` were formed
+from the banks, watermarks, stream states and release key of cycle
+:math:`t`. The shift accounts for the pops in between. The rest can move as
+follows, and none of it changes the order:
+
+* The records behind a bound are never below it. Each stream's records are
+  in nondecreasing key order in its bank, a TIMEBASE bound is never above the
+  record behind it, a watermark only advances, and a record in flight is
+  never below the watermark published before it, because the watermark
+  advances only after every record written before it is visible at the
+  bank's read side. A release that the older bound allowed is therefore also
+  allowed by the fresh one, and one that it refused waits a cycle longer than
+  needed.
+* The release key only rises, and every key released in cycle :math:`t` or
+  :math:`t + 1` was ahead of the bound of every LIVE stream. Every entry of a
+  LIVE stream is at or above its bound, so none of them falls below the
+  release key in between, and a record's registered discard flag equals the
+  flag that the fresh release key would give. A GAP or OPEN_GAP is raised to
+  the release key itself, so it is released only when no record has been
+  released in the two cycles before. The release key is then that of cycle
+  :math:`t`.
+* After a state change nothing is chosen until the compare stage has formed
+  the bounds from the new state.
+
+The choice stage applies three rules of its own:
 
 * After a release that changes a stream's state (a GAP, an OPEN_GAP, a merge
   GAP, OPEN_GAP(STALL) or OPEN_GAP(BANK_UNCORRECTABLE)), and after any change
@@ -1703,8 +1762,32 @@ state or release key that the cycles in flight can change:
 * A pop that releases nothing is chosen ahead of any release, so that a
   closed stream's TIMEBASE or discard never waits behind a run of releases.
 
+The pipeline cannot see the following, and each is handled where named:
+
+* a record that arrives in an empty bank, or a watermark that advances,
+  within the two cycles (the release waits, as above)
+* an upset in a head after its compare (the check in the cycle of the pop,
+  see `Checked values`_)
+* new upper bits in a next slot that the release key cannot place (the
+  entry's check fails, see above)
+* a discard or fold that comes to the head behind a popped entry, which is
+  chosen at the earliest in the cycle after it is compared from the head
+
+The merge unit testbench checks the release rule again at every pop of an
+ADDRESS or SYNC of a LIVE stream that is not below the release key, on the
+values that the banks present in the cycle of the pop. Every other LIVE
+stream must then show a larger key, from its head when that is a sound
+ADDRESS or SYNC and from its watermark when its bank is empty. Other heads
+are left to the testbench's checks of the released words.
+
+Release loop and output queue
+-----------------------------
+
 The choice, the stream states, the release key, the upper bits of every
-stream, the mode and the join counter form the triplicated release loop. The
+stream, the mode and the join counter form the triplicated release loop.
+Each copy also registers whether the next cycle's choice must wait for new
+bounds and whether a record has left in the two cycles before, computed with
+the choice that they follow, so the choice stage starts from flip-flops. The
 stall timers, the status counters and the output queue's pointers have
 triplicated registers of their own, which are fed from the voted choice.
 
@@ -1713,8 +1796,9 @@ is loaded from it, so ``out_valid``, ``out_record`` and ``out_parity`` come from
 flip-flops (``out_valid`` through the vote of its three copies). The merge
 TIMEBASE is inserted when a record leaves the queue, and that record waits a
 cycle. The choice stage releases only while at most two entries are queued,
-which covers the two records in flight. ``idle`` is 1 when no record is in the
-queue, the output register or the choice register.
+which covers the two records in flight. Each queue copy registers that test
+for the next cycle together with its pointers. ``idle`` is 1 when no record is
+in the queue, the output register or the choice register.
 
 Join wait
 ---------
