@@ -225,7 +225,7 @@ module merge_control
   always_comb begin
     next               = current;
     next.choice        = reread ? '0 : choice;
-    next.released_last = taken && is_release(current.choice.action);
+    next.released_last = taken && current.releasing;
 
     // release key
     if (taken) begin
@@ -325,8 +325,9 @@ module merge_control
     // a dropped choice leaves bounds formed for its pop, so wait for new ones
     next.changed = capture_start || next.mode != current.mode || entering || state_action || closing_bad ||
                    reread;
-    next.held    = next.changed || (issued && |(pick & pick_changes));
-    next.recent  = next.released_last || (issued && |(pick & pick_releases));
+    next.held      = next.changed || (issued && |(pick & pick_changes));
+    next.releasing = issued && |(pick & pick_releases);
+    next.recent    = next.released_last || next.releasing;
   end
 
 endmodule

@@ -16,7 +16,7 @@ module merge_output_control
 );
 
   logic [2:0] count;
-  logic [2:0] count_next;
+  logic [2:0] count_read;
 
   // The fill test for the next cycle is registered, which keeps the pointer
   // subtract off the release loop's path from the voted state.
@@ -45,9 +45,11 @@ module merge_output_control
 
     if (capture_start) next.timebase_due = 1'b1;
 
-    count_next = next.write_pointer - next.read_pointer;
-    next.room  = count_next <= 3'd2;
-    next.busy  = count_next != '0 || next.out_valid;
+    // Count the entries left after this cycle's read, and add the push
+    // last, because it comes late from the release choice.
+    count_read = current.write_pointer - next.read_pointer;
+    next.room  = push ? count_read <= 3'd1 : count_read <= 3'd2;
+    next.busy  = push || count_read != '0 || next.out_valid;
   end
 
 endmodule

@@ -118,6 +118,7 @@ package merge_pkg;
     logic              held;           // and the bounds of this cycle are not yet formed from it
     logic              released_last;  // a record left in the cycle before
     logic              recent;         // or leaves in this cycle
+    logic              releasing;      // the choice releases a record
     choice_t           choice;
     logic [7:0][1:0]   state;
     logic [7:0][1:0]   closed_by;
@@ -136,7 +137,7 @@ package merge_pkg;
     logic [7:0][15:0] discard;
     logic [15:0]      reload;
     logic [15:0]      mismatch;
-    logic [15:0]      epoch;
+    logic [15:0]      epoch_next;    // number of the next EPOCH record
     logic             reload_seen;   // a head failed its check in the cycle before
   } status_t;
 
@@ -152,6 +153,7 @@ package merge_pkg;
   } output_t;
 
   localparam output_t OUTPUT_RESET = '{room: 1'b1, default: '0};
+  localparam status_t STATUS_RESET = '{epoch_next: 16'd1, default: '0};
 
   // one entry of the output queue
   typedef struct packed {

@@ -37,13 +37,13 @@ module merge_status
     if (mismatch) next.mismatch = saturate_increment(current.mismatch);
     next.reload_seen = reload;
     if (current.reload_seen) next.reload = saturate_increment(current.reload);
-    if (epoch_now) next.epoch = current.epoch + 16'd1;
+    if (epoch_now) next.epoch_next = current.epoch_next + 16'd1;
     for (int j = 0; j < STREAMS; j++)
       if (choice.stream[j] && discarding) next.discard[j] = saturate_increment(discard_chosen);
 
     if (capture_start) begin
       next.discard = '0;
-      next.epoch   = '0;
+      next.epoch_next = 16'd1;
     end
   end
 

@@ -153,8 +153,7 @@ module timestamp_merge
       .mismatch (matrix_mismatch[k])
     );
 
-    assign push[k] = epoch_now[k] ||
-                     (|loop_vote[k].choice.stream && is_release(loop_vote[k].choice.action) && !reread[k]);
+    assign push[k] = epoch_now[k] || (loop_vote[k].releasing && !reread[k]);
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -437,7 +436,7 @@ module timestamp_merge
   end
 
   assign head_kind        = head[63:60];
-  assign releasing        = |steer.choice.stream && is_release(steer.choice.action) && !reread[0];
+  assign releasing        = steer.releasing && !reread[0];
 
   // Take the timestamp of the released record from control copy 0, which
   // picks it for its release key by the vote that steers this record. The
@@ -495,7 +494,7 @@ module timestamp_merge
     // an EPOCH goes out alone
     if (epoch_now[0]) begin
       entry.epoch  = 1'b1;
-      entry.record = {KIND_EPOCH, 3'd0, 1'b0, 24'd0, 16'd0, status_vote[0].epoch + 16'd1};
+      entry.record = {KIND_EPOCH, 3'd0, 1'b0, 24'd0, 16'd0, status_vote[0].epoch_next};
       entry.parity = byte_parity64(entry.record);
     end
   end
@@ -558,7 +557,7 @@ module timestamp_merge
       .next          (status_next[k])
     );
 
-    tmr_reg #(.WIDTH($bits(status_t)), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH($bits(status_t)), .RESET_VALUE(STATUS_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (status_q[(k + 1) % 3]),
@@ -577,6 +576,6 @@ module timestamp_merge
   assign discard_count       = status_vote[0].discard;
   assign reload_count        = status_vote[0].reload;
   assign vote_mismatch_count = status_vote[0].mismatch;
-  assign epoch_count         = status_vote[0].epoch;
+  assign epoch_count         = status_vote[0].epoch_next - 16'd1;
 
 endmodule
