@@ -29,6 +29,7 @@ module merge_bound
   input  logic        stalled,
   input  logic [23:0] upper,
   input  logic [50:0] release_key,
+  input  logic [23:0] release_upper_next,
 
   // bounds of the head, the next entry and the entry after next
   output bound_t [2:0]       bound,
@@ -163,6 +164,7 @@ module merge_bound
   // check holds every choice of the next cycle, so the entries behind the
   // head are classified as if they were at the head.
   bound_t raw [3];
+  logic   jump_known;
 
   assign raw[0] = classify(slot[0], empty);
   assign raw[1] = classify(slot[1], 1'b0);
@@ -173,36 +175,45 @@ module merge_bound
     bound[1] = raw[1];
     bound[2] = raw[2];
 
-    // a failed TIMEBASE payload fails the entry behind it as well
+    // A failed TIMEBASE payload fails the entry behind it as well, and so do
+    // new upper bits that the codes below cannot place. Either holds every
+    // release for the cycle without a term in the pair compares.
     if (code.jump) begin
       bound[2].checked = 1'b1;
-      bound[2].passed  = (!raw[2].checked || raw[2].passed) && raw[1].passed;
+      bound[2].passed  = (!raw[2].checked || raw[2].passed) && raw[1].passed && jump_known;
     end
 
     // Every bound takes the upper bits of the head bound, so that the
     // compares of a pair share one upper compare. An entry behind the head
     // counts only behind a TIMEBASE or an ordinary record, and its upper
     // bits are then those of the head key. The one exception, an entry
-    // behind a TIMEBASE with new upper bits in the next slot, takes compares
-    // of its own on code.after.
+    // behind a TIMEBASE with new upper bits in the next slot, is coded
+    // against the release key below.
     bound[1].key[50:27] = raw[0].key[50:27];
     bound[2].key[50:27] = raw[0].key[50:27];
   end
 
-  // upper bits of the head and of the entry after a new TIMEBASE
-  logic below_key, at_key;
-  logic jump_below_key, jump_at_key;
+  // upper bits against the release key and the one after it
+  logic [23:0] head_upper;
+  logic [23:0] jump_upper;
+  logic        jump_at_key;
+  logic        jump_past_key;
+
+  assign head_upper    = raw[0].key[50:27];
+  assign jump_upper    = next_record[23:0];
+  assign jump_at_key   = jump_upper == release_key[50:27];
+  assign jump_past_key = jump_upper == release_upper_next;
+  assign jump_known    = jump_at_key || jump_past_key;
 
   always_comb begin
-    code.head  = raw[0].key[50:27];
-    code.after = next_record[23:0];
-    code.jump  = next_valid && next_record[63:60] == KIND_TIMEBASE && code.after != code.head;
+    code.below_key = head_upper < release_key[50:27];
+    code.at_key    = head_upper == release_key[50:27];
+    code.past_key  = head_upper == release_upper_next;
+    code.jump_at   = jump_at_key;
+    code.jump_past = jump_past_key;
+    code.jump      = next_valid && next_record[63:60] == KIND_TIMEBASE &&
+                     !((jump_at_key && code.at_key) || (jump_past_key && code.past_key));
   end
-
-  assign below_key      = code.head < release_key[50:27];
-  assign at_key         = code.head == release_key[50:27];
-  assign jump_below_key = code.after < release_key[50:27];
-  assign jump_at_key    = code.after == release_key[50:27];
 
   // against the release key, the low bits of each bound
   logic [2:0] low_below, low_equal;
@@ -213,15 +224,15 @@ module merge_bound
       low_equal[s] = bound[s].key[26:0] == release_key[26:0];
     end
     for (int s = 0; s < 2; s++) begin
-      below[s] = below_key || (at_key && low_below[s]);
-      equal[s] = at_key && low_equal[s];
+      below[s] = code.below_key || (code.at_key && low_below[s]);
+      equal[s] = code.at_key && low_equal[s];
     end
     if (code.jump) begin
-      below[2] = jump_below_key || (jump_at_key && low_below[2]);
+      below[2] = jump_at_key && low_below[2];
       equal[2] = jump_at_key && low_equal[2];
     end else begin
-      below[2] = below_key || (at_key && low_below[2]);
-      equal[2] = at_key && low_equal[2];
+      below[2] = code.below_key || (code.at_key && low_below[2]);
+      equal[2] = code.at_key && low_equal[2];
     end
   end
 

@@ -81,12 +81,15 @@ package merge_pkg;
     logic stayed;
   } shift_t;
 
-  // upper bits of a stream's head bound, and of the entry after next when a
-  // TIMEBASE with new upper bits sits in the next slot
+  // upper bits of a stream's head bound and of a TIMEBASE in its next slot,
+  // against the release key's upper bits and the value one above them
   typedef struct packed {
-    logic        jump;
-    logic [23:0] head;
-    logic [23:0] after;
+    logic below_key;
+    logic at_key;
+    logic past_key;
+    logic jump;        // a TIMEBASE with new upper bits in the next slot
+    logic jump_at;
+    logic jump_past;
   } upper_code_t;
 
   // the shared compares, picked by each copy into its matrix_t

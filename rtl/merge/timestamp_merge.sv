@@ -206,6 +206,11 @@ module timestamp_merge
   upper_code_t        code [8];
   logic [7:0][1:0]    reload_slot;
   logic [7:0]         reload;
+  logic [23:0]        release_upper_next [3];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_upper_next
+    assign release_upper_next[k] = loop_vote[k].release_key[50:27] + 24'd1;
+  end
 
   // Spread the streams over the voters of the three loop copies, which hold
   // the same value, so that no voter drives the bounds of every stream.
@@ -234,6 +239,7 @@ module timestamp_merge
       .stalled            (stall_vote[K].stalled[j]),
       .upper              (loop_vote[K].upper[j]),
       .release_key        (loop_vote[K].release_key),
+      .release_upper_next (release_upper_next[K]),
       .bound              (bound[j]),
       .below              (below[j]),
       .equal              (equal[j]),
@@ -278,7 +284,7 @@ module timestamp_merge
   // carries the upper bits of its head, so one upper compare serves the
   // six compares of a pair, and each adds a 24-bit compare of the low
   // timestamp bits. An entry after next behind a TIMEBASE with new upper
-  // bits compares those bits with the other head's upper bits instead.
+  // bits takes its upper relation from the release key codes instead.
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
@@ -292,10 +298,11 @@ module timestamp_merge
       assign upper_equal = bound[a][0].key[50:27] == bound[b][0].key[50:27];
 
       // new upper bits of a against the head of b, and of b against the head of a
-      assign jump_a_less  = code[a].after < code[b].head;
-      assign jump_a_equal = code[a].after == code[b].head;
-      assign jump_b_less  = code[a].head < code[b].after;
-      assign jump_b_equal = code[a].head == code[b].after;
+      assign jump_a_less  = (code[a].jump_at && !code[b].below_key && !code[b].at_key) ||
+                            (code[a].jump_past && !code[b].below_key && !code[b].at_key && !code[b].past_key);
+      assign jump_a_equal = (code[a].jump_at && code[b].at_key) || (code[a].jump_past && code[b].past_key);
+      assign jump_b_less  = code[a].below_key || (code[a].at_key && code[b].jump_past);
+      assign jump_b_equal = (code[a].at_key && code[b].jump_at) || (code[a].past_key && code[b].jump_past);
 
       assign less_00 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][0].key[26:3]));
       assign less_10 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][1].key[26:3]));
