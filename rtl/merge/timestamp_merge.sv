@@ -254,106 +254,28 @@ module timestamp_merge
     assign reload[j] = steer.choice.pop[j] ? reload_slot[j][1] : reload_slot[j][0];
   end
 
-  // x goes before y when x is released. A gap below the release key takes
-  // the release key, and a tie with it goes to the lower stream, except
-  // against a watermark or TIMEBASE bound. Where none of these applies the
-  // key compare decides.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic ahead(input bound_t x, input bound_t y,
-                                 input logic x_below, input logic x_equal,
-                                 input logic y_below, input logic y_equal, input logic x_lower,
-                                 input logic less);
-    logic x_raised, y_raised;
-    x_raised = x.raisable && x_below;
-    y_raised = y.raisable && y_below;
-    if (y.hold == HOLD_ALL)        return 1'b0;
-    else if (y.hold == HOLD_NONE)  return 1'b1;
-    else if (x_raised && y_raised) return x_lower;
-    else if (x_raised)             return (!y_below && !y_equal) || (y_equal && x_lower && !y.strict);
-    else if (y_raised)             return x_equal && x_lower;
-    else                           return less;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // Comparison matrix of the three slots of every bank. A stream is popped
-  // at most once in the compare cycle and once in the choice cycle, and
-  // only one stream a cycle, so a pair needs its heads, a next entry
-  // against the other head, both next entries, and an entry after next
-  // against the other head. Stream a < b goes first on equal timestamps,
-  // so a goes first when b's timestamp is not below its own. Every bound
-  // carries the upper bits of its head, so one upper compare serves the
-  // six compares of a pair, and each adds a 24-bit compare of the low
-  // timestamp bits. An entry after next behind a TIMEBASE with new upper
-  // bits takes its upper relation from the release key codes instead.
+  // comparison matrix, one instance for each pair of streams
   for (genvar a = 0; a < STREAMS; a++) begin : gen_row
     for (genvar b = a + 1; b < STREAMS; b++) begin : gen_pair
       localparam int P = pair_index(a, b);
 
-      logic upper_less, upper_equal;
-      logic jump_a_less, jump_a_equal;
-      logic jump_b_less, jump_b_equal;
-      logic less_00, less_10, less_01, less_20, less_02, less_11;
-
-      assign upper_less  = bound[a][0].key[50:27] < bound[b][0].key[50:27];
-      assign upper_equal = bound[a][0].key[50:27] == bound[b][0].key[50:27];
-
-      // new upper bits of a against the head of b, and of b against the head of a
-      assign jump_a_less  = (code[a].jump_at && !code[b].below_key && !code[b].at_key) ||
-                            (code[a].jump_past && !code[b].below_key && !code[b].at_key && !code[b].past_key);
-      assign jump_a_equal = (code[a].jump_at && code[b].at_key) || (code[a].jump_past && code[b].past_key);
-      assign jump_b_less  = code[a].below_key || (code[a].at_key && code[b].jump_past);
-      assign jump_b_equal = (code[a].at_key && code[b].jump_at) || (code[a].past_key && code[b].jump_past);
-
-      assign less_00 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][0].key[26:3]));
-      assign less_10 = upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][1].key[26:3]));
-      assign less_01 = upper_less || (upper_equal && !(bound[b][1].key[26:3] < bound[a][0].key[26:3]));
-      assign less_11 = upper_less || (upper_equal && !(bound[b][1].key[26:3] < bound[a][1].key[26:3]));
-      assign less_20 = code[a].jump ?
-                         jump_a_less || (jump_a_equal && !(bound[b][0].key[26:3] < bound[a][2].key[26:3])) :
-                         upper_less || (upper_equal && !(bound[b][0].key[26:3] < bound[a][2].key[26:3]));
-      assign less_02 = code[b].jump ?
-                         jump_b_less || (jump_b_equal && !(bound[b][2].key[26:3] < bound[a][0].key[26:3])) :
-                         upper_less || (upper_equal && !(bound[b][2].key[26:3] < bound[a][0].key[26:3]));
-
-      // each variant both ways, first for a before b
-      logic first_00, first_10, first_01, first_11, first_20, first_02;
-      logic second_00, second_10, second_01, second_11, second_20, second_02;
-
-      assign first_00  = ahead(bound[a][0], bound[b][0], below[a][0], equal[a][0], below[b][0], equal[b][0],
-                               1'b1, less_00);
-      assign second_00 = ahead(bound[b][0], bound[a][0], below[b][0], equal[b][0], below[a][0], equal[a][0],
-                               1'b0, !less_00);
-      assign first_10  = ahead(bound[a][1], bound[b][0], below[a][1], equal[a][1], below[b][0], equal[b][0],
-                               1'b1, less_10);
-      assign second_10 = ahead(bound[b][0], bound[a][1], below[b][0], equal[b][0], below[a][1], equal[a][1],
-                               1'b0, !less_10);
-      assign first_01  = ahead(bound[a][0], bound[b][1], below[a][0], equal[a][0], below[b][1], equal[b][1],
-                               1'b1, less_01);
-      assign second_01 = ahead(bound[b][1], bound[a][0], below[b][1], equal[b][1], below[a][0], equal[a][0],
-                               1'b0, !less_01);
-      assign first_11  = ahead(bound[a][1], bound[b][1], below[a][1], equal[a][1], below[b][1], equal[b][1],
-                               1'b1, less_11);
-      assign second_11 = ahead(bound[b][1], bound[a][1], below[b][1], equal[b][1], below[a][1], equal[a][1],
-                               1'b0, !less_11);
-      assign first_20  = ahead(bound[a][2], bound[b][0], below[a][2], equal[a][2], below[b][0], equal[b][0],
-                               1'b1, less_20);
-      assign second_20 = ahead(bound[b][0], bound[a][2], below[b][0], equal[b][0], below[a][2], equal[a][2],
-                               1'b0, !less_20);
-      assign first_02  = ahead(bound[a][0], bound[b][2], below[a][0], equal[a][0], below[b][2], equal[b][2],
-                               1'b1, less_02);
-      assign second_02 = ahead(bound[b][2], bound[a][0], below[b][2], equal[b][2], below[a][0], equal[a][0],
-                               1'b0, !less_02);
-
-      // Shift by a pop of b here, and leave the pop of a to each copy.
-      logic popped_b;
-      assign popped_b = loop_vote[b % 3].choice.pop[b];
-
-      assign comparison.first_now[P]     = '{first_10, popped_b ? first_01 : first_00};
-      assign comparison.second_now[P]    = '{second_10, popped_b ? second_01 : second_00};
-      assign comparison.first_a_next[P]  = '{first_20, popped_b ? first_11 : first_10};
-      assign comparison.second_a_next[P] = '{second_20, popped_b ? second_11 : second_10};
-      assign comparison.first_b_next[P]  = '{first_11, popped_b ? first_02 : first_01};
-      assign comparison.second_b_next[P] = '{second_11, popped_b ? second_02 : second_01};
+      merge_pair pair (
+        .a             (bound[a]),
+        .b             (bound[b]),
+        .a_below       (below[a]),
+        .a_equal       (equal[a]),
+        .b_below       (below[b]),
+        .b_equal       (equal[b]),
+        .a_code        (code[a]),
+        .b_code        (code[b]),
+        .popped_b      (loop_vote[b % 3].choice.pop[b]),
+        .first_now     (comparison.first_now[P]),
+        .second_now    (comparison.second_now[P]),
+        .first_a_next  (comparison.first_a_next[P]),
+        .second_a_next (comparison.second_a_next[P]),
+        .first_b_next  (comparison.first_b_next[P]),
+        .second_b_next (comparison.second_b_next[P])
+      );
     end
   end
 
