@@ -412,30 +412,56 @@ Merge comparators
 -----------------
 
 The merge's size follows from its comparators (see `Release pipeline`_).
-Every pair of the eight streams is compared three times, head against head
-and each next entry against the other head, 84 comparisons in all. A next
-entry that counts has the upper timestamp bits of its head, so each pair
-compares its upper bits (47:24) once, for less than on 12 carry cells and
-for equality on about 8 LUTs, and each of its three comparisons adds a
-less-than of the low bits (23:0) on 12 carry cells. The core bits need no
-compare, because the lower stream goes first on equal timestamps. Each of
-the 16 bounds is also compared with the release key, its stream's upper bits
-once on 12 carry cells and its low 27 bits on 14. That makes
-:math:`28 \times 48 = 1{,}344` carry cells for the pairs and
-:math:`8 \times 40 = 320` for the release key. The results (168 order bits
-and 104 flags) are registered three times, 816 flip-flops with one voter
-each.
+Every pair of the eight streams is compared for six pairs of bank slots, 168
+comparisons in all. Every bound carries the upper timestamp bits of its
+stream's head, so each pair compares its upper bits (47:24) once, for less
+than on 12 carry cells and for equality on about 8 LUTs, and each of its six
+comparisons adds a less-than of the low bits (23:0) on 12 carry cells. The
+core bits need no compare, because the lower stream goes first on equal
+timestamps. Each of the 24 bounds is also compared with the release key, its
+stream's upper bits once on 12 carry cells and each bound's low 27 bits on
+14. That makes :math:`28 \times 84 = 2{,}352` carry cells for the pairs and
+:math:`8 \times 54 = 432` for the release key. Each copy registers 168 order
+bits and 112 flags, 840 flip-flops in all with one voter each.
 
-The compare stage also classifies two entries of every stream and picks its
-operands by the choice of the cycle, about 4,200 LUTs for the eight streams,
-and the output stage picks the released record, about 1,100. Each of the
-three control copies takes about 1,500 LUTs for its choice and next state,
-most of them for picking the chosen stream's key, and the registers of all
-triplicated groups with their voters about 4,200. With the stall timers and
-counters, the merge is expected near 18,000 LUTs and 2,000 carry cells (the
-counters' carry cells included), against the customer's estimate of 4,000
-for the whole merge, and its out-of-context run records the figure. The
-design is neither padded nor cut to meet the estimate.
+The unit synthesis of commit cd9cbda (``make timing-merge``, Yosys
+``synth_ecp5`` with the hierarchy kept) splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - LUT4
+     - CCU2C
+     - FF
+   * - pair compares (``merge_pair``, 28)
+     - 3,976
+     - 2,352
+     - 0
+   * - bounds, release key compares, output record (``timestamp_merge``)
+     - 6,055
+     - 446
+     - 1,177
+   * - release loop copies (``merge_control``, 3)
+     - 4,701
+     - 48
+     - 0
+   * - triplicated registers and voters (``tmr_reg``, 15)
+     - 4,346
+     - 0
+     - 2,841
+   * - result copies, stall timers, status counters, output queue control
+     - 2,571
+     - 312
+     - 0
+   * - total
+     - 21,649
+     - 3,158
+     - 4,018
+
+This is against the customer's estimate of 4,000 LUTs for the whole merge.
+The design is neither padded nor cut to meet the estimate.
 
 Trace frame
 ===========
@@ -1785,9 +1811,10 @@ Release loop and output queue
 
 The choice, the stream states, the release key, the upper bits of every
 stream, the mode and the join counter form the triplicated release loop.
-Each copy also registers whether the next cycle's choice must wait for new
-bounds and whether a record has left in the two cycles before, computed with
-the choice that they follow, so the choice stage starts from flip-flops. The
+Each copy also registers the tests that the next choice starts from: whether
+it must wait for new bounds, whether a record has left in the two cycles
+before, and whether the choice releases a record. They are computed with the
+choice that they follow, so the choice stage starts from flip-flops. The
 stall timers, the status counters and the output queue's pointers have
 triplicated registers of their own, which are fed from the voted choice.
 
@@ -1910,14 +1937,13 @@ Because the compare stage reads an entry two cycles before the choice
 register pops it, the chosen head is checked again, as the bank presents it
 in the cycle of the pop. Every head is checked once in that cycle, and each
 control copy takes the result of the stream it has chosen. When that check
-fails, the cycle
-releases and pops nothing, changes no state, and is counted in
-HEAD_RELOAD_COUNT. The choice of the following cycle is then dropped, because
-its bounds were formed for the pop, and the head is compared again. A
-watermark that fails its check holds every release in the
-same way until its next update. The merge does not check payload bytes. They
-travel with their parity to the merge's output, where a failure marks the
-record.
+fails, the cycle releases and pops nothing, changes no state, and is counted
+in HEAD_RELOAD_COUNT. The choice of the following cycle is then dropped,
+because its bounds were formed for the pop, and the head is compared again.
+A watermark that fails its check holds every release in the same way until
+its next update. HEAD_RELOAD_COUNT takes each count one cycle after the
+failed check. The merge does not check payload bytes. They travel with their
+parity to the merge's output, where a failure marks the record.
 
 Drain and epoch
 ---------------
