@@ -328,6 +328,10 @@ module merge_control
     next.held      = next.changed || (issued && |(pick & pick_changes));
     next.releasing = issued && |(pick & pick_releases);
     next.recent    = next.released_last || next.releasing;
+
+    // Register the release key's upper bits plus one with the key, which
+    // keeps the increment off the bounds' compares.
+    next.upper_past = next.release_key[50:27] + 24'd1;
   end
 
 endmodule

@@ -126,6 +126,7 @@ package merge_pkg;
     logic [7:0][1:0]   state;
     logic [7:0][1:0]   closed_by;
     logic [50:0]       release_key;
+    logic [23:0]       upper_past;     // upper bits of the release key plus one
     logic [7:0][23:0]  upper;
   } loop_t;
 
@@ -155,6 +156,7 @@ package merge_pkg;
     logic [23:0] last_upper;
   } output_t;
 
+  localparam loop_t   LOOP_RESET   = '{upper_past: 24'd1, default: '0};
   localparam output_t OUTPUT_RESET = '{room: 1'b1, default: '0};
   localparam status_t STATUS_RESET = '{epoch_next: 16'd1, default: '0};
 

@@ -120,7 +120,7 @@ module timestamp_merge
       .stall_time    (stall_time[k])
     );
 
-    tmr_reg #(.WIDTH($bits(loop_t)), .REPORT_MISMATCH(k == 0)) loop (
+    tmr_reg #(.WIDTH($bits(loop_t)), .RESET_VALUE(LOOP_RESET), .REPORT_MISMATCH(k == 0)) loop (
       .clk      (clk),
       .rst      (rst),
       .copy_a   (loop_q[(k + 1) % 3]),
@@ -206,11 +206,6 @@ module timestamp_merge
   upper_code_t        code [8];
   logic [7:0][1:0]    reload_slot;
   logic [7:0]         reload;
-  logic [23:0]        release_upper_next [3];
-
-  for (genvar k = 0; k < 3; k++) begin : gen_upper_next
-    assign release_upper_next[k] = loop_vote[k].release_key[50:27] + 24'd1;
-  end
 
   // Spread the streams over the voters of the three loop copies, which hold
   // the same value, so that no voter drives the bounds of every stream.
@@ -239,7 +234,7 @@ module timestamp_merge
       .stalled            (stall_vote[K].stalled[j]),
       .upper              (loop_vote[K].upper[j]),
       .release_key        (loop_vote[K].release_key),
-      .release_upper_next (release_upper_next[K]),
+      .release_upper_next (loop_vote[K].upper_past),
       .bound              (bound[j]),
       .below              (below[j]),
       .equal              (equal[j]),
