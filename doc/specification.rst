@@ -424,7 +424,7 @@ stream's upper bits once on 12 carry cells and each bound's low 27 bits on
 :math:`8 \times 54 = 432` for the release key. Each copy registers 168 order
 bits and 112 flags, 840 flip-flops in all with one voter each.
 
-The unit synthesis of commit cd9cbda (``make timing-merge``, Yosys
+The unit synthesis of commit 3ca41c1 (``make timing-merge``, Yosys
 ``synth_ecp5`` with the hierarchy kept) splits as follows:
 
 .. list-table::
@@ -440,25 +440,28 @@ The unit synthesis of commit cd9cbda (``make timing-merge``, Yosys
      - 2,352
      - 0
    * - bounds, release key compares, output record (``timestamp_merge``)
-     - 6,055
-     - 446
+     - 5,922
+     - 410
      - 1,177
    * - release loop copies (``merge_control``, 3)
-     - 4,701
-     - 48
+     - 4,902
+     - 84
      - 0
    * - triplicated registers and voters (``tmr_reg``, 15)
-     - 4,346
+     - 4,449
      - 0
-     - 2,841
+     - 2,913
    * - result copies, stall timers, status counters, output queue control
      - 2,571
      - 312
      - 0
    * - total
-     - 21,649
+     - 21,820
      - 3,158
-     - 4,018
+     - 4,090
+
+The image's own flow (``flow/synth.py`` with ``-nowidelut``) maps the same
+RTL to 19,831 LUT4 and the same carry cells and flip-flops.
 
 This is against the customer's estimate of 4,000 LUTs for the whole merge.
 The design is neither padded nor cut to meet the estimate.
