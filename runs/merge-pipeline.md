@@ -12,7 +12,8 @@ MERGE_SEED=n` synthesizes the merge with `read_slang --keep-hierarchy` and
 `synth_ecp5` (wide LUTs allowed) and runs `nextpnr-ecp5 --85k --package
 CABGA554 --speed 7 --out-of-context --freq 100 --seed n --threads 2` with
 its default placer and router. The branch as it stood (184a53c) was timed
-with that target on seeds 1 to 3 side by side. Each later commit was
+with that target on seeds 1 to 3 side by side, and seed 4 was added later
+with the same command. Each later commit was
 synthesized by the same rule into a folder of its own (`MERGE_TIMING=`), and
 the same `nextpnr-ecp5` command was run on a copy of that netlist, so that
 three seeds could run while the tree moved on. The machine was shared with
@@ -53,7 +54,7 @@ record into the queue's RAM (the EPOCH number's increment and its parity).
 
 | Commit | Change | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|---|
-| 184a53c | before | 23,075 | 3,158 | 3,976 | 59.00 | 56.59 | 56.09 | not run |
+| 184a53c | before | 23,075 | 3,158 | 3,976 | 59.00 | 56.59 | 56.09 | 56.83 |
 | b34a71d | queue room and head reload flag registered | 22,002 | 3,158 | 3,982 | 59.38 | 57.68 | 56.47 | not run |
 | c503112 | hold, freshness, probe, room and busy flags registered with the values they follow | 22,223 | 3,158 | 4,015 | 59.47 | 57.53 | 58.09 | 56.40 |
 | 58131a7 | entry behind a new TIMEBASE compared directly with the other head | 24,240 | 3,890 | 4,015 | 57.59 | 54.73 | 56.21 | not run |
@@ -65,8 +66,10 @@ Figures are routed MHz against 100 MHz. nextpnr packed 28,468, 28,689,
 32,170, 28,115 and 28,286 LUT4 for b34a71d, c503112, 58131a7, cd9cbda and
 3ca41c1. Main (merge RTL of 874e72d), which pops the banks in front of its
 compares, gives 19,437 LUT4, 2,012 carry cells and 3,976 flip-flops in the
-same synthesis and routes at 53.34, 52.58 and 54.05 MHz on seeds 1 to 3 in
-the same flow (seed 4 not run).
+same synthesis and routes at 53.34, 52.58, 54.05 and 51.04 MHz on seeds 1
+to 4 in the same flow. Over four seeds the averages are 52.75 MHz for main,
+57.13 for 184a53c, 57.87 for c503112 and 56.61 for 3ca41c1, so the changes
+after 184a53c stay within the spread between seeds.
 
 The image's own synthesis (`flow/synth.py --depth 0` with `-nowidelut`, as
 `make ooc` runs it) counts the LUT4 differently:
@@ -75,6 +78,7 @@ The image's own synthesis (`flow/synth.py --depth 0` with `-nowidelut`, as
 |---|---|---|---|
 | main (874e72d) | 17,992 | 2,012 | 3,976 |
 | 184a53c | 19,604 | 3,158 | 3,976 |
+| c503112 | 19,924 | 3,158 | 4,015 |
 | cd9cbda | 19,908 | 3,158 | 4,018 |
 | 3ca41c1 | 19,831 | 3,158 | 4,090 |
 
@@ -172,7 +176,7 @@ one stream, 0.972 to 0.996 for the mixes) and fails with the rates scaled by
 cd9cbda). The unit test's case lines (words, cycles, folds) are the same as
 on 184a53c.
 
-Not run: seed 4 of 184a53c and of most later commits, hold (nextpnr-ecp5 reports none out of
+Not run: seed 4 of b34a71d, 58131a7 and 92a9724, hold (nextpnr-ecp5 reports none out of
 context), a formal proof of the stale-comparison argument, `make
 tmr-check` on the whole image, the whole image in place and route, the
 merge unit test on other stimulus seeds, and fault injection.
