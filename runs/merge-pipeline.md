@@ -87,6 +87,12 @@ own synthesis and 227 more in the image's, and more than main in both. The
 114 added flip-flops are the registered flags and the release key plus one,
 each with its three voters.
 
+In the whole-image synthesis (`make synth`, then `make pack`) the merge's
+partition of 3ca41c1 holds 20,057 LUT4, 3,158 carry cells and 4,090
+flip-flops, against 18,117, 2,012 and 3,976 for main (a93ef0e), and the
+image packs into 81,610 of 83,640 logic cells (97%) against 76,882 (91%).
+Most of the growth is the branch's six compares a pair in place of three.
+
 The registered flags are each computed from the next state that they follow
 (for example the hold flag from the next choice and the next change flag),
 so they equal the decodes they replace in every cycle, and test-merge and
@@ -178,6 +184,6 @@ test-top` passes 26 of 26 (also on cd9cbda). The unit test's case lines
 
 Not run: seed 4 of b34a71d, 58131a7 and 92a9724, hold (nextpnr-ecp5 reports
 none out of context), a formal proof of the stale-comparison argument, the
-whole-image synthesis, `make tmr-check` on the whole image and the whole
-image in place and route, the merge unit test on other stimulus seeds, and
-fault injection.
+whole image in place and route, the merge unit test on other stimulus seeds,
+and fault injection. `make tmr-check` on the whole image passes 171 checks with
+none failed (0 of 89 groups share next-state logic).
