@@ -180,10 +180,11 @@ test-mergerate` passes 8 of 8 with the release rates of 184a53c (1.000 for
 one stream, 0.972 to 0.996 for the mixes) and fails with the rates scaled by
 1.2 as it must, `make lint` and `make lint-merge` are clean, and `make
 test-top` passes 26 of 26 (also on cd9cbda). The unit test's case lines
-(words, cycles, folds) are the same as on 184a53c.
+(words, cycles, folds) are the same as on 184a53c. `make tmr-check` on the
+whole image passes 171 checks with none failed (0 of 89 groups share
+next-state logic).
 
 Not run: seed 4 of b34a71d, 58131a7 and 92a9724, hold (nextpnr-ecp5 reports
 none out of context), a formal proof of the stale-comparison argument, the
 whole image in place and route, the merge unit test on other stimulus seeds,
-and fault injection. `make tmr-check` on the whole image passes 171 checks with
-none failed (0 of 89 groups share next-state logic).
+and fault injection.
