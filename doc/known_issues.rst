@@ -87,34 +87,44 @@ that settles it is in the repository.
      - open, by design for the input pipeline
    * - 10
      - Timestamp merge misses its clock and its size estimate
-     - The merge has a registered compare stage and a choice register:
-       the bounds of every stream (head, next entry, entry after next,
-       watermark) are compared once, each result is registered in
-       three flip-flops with the last logic level in each copy, and
-       the banks are popped from the choice (runs/ooc-merge.md). It
-       releases a run from one stream at one record a cycle (merge
-       unit test, 502 words in 503 cycles), follows the
-       specification's gap rules and checks the banks' parity. Each
-       pair compares its upper timestamp bits once and adds a 24-bit
-       compare of the low bits for each of its three comparisons
-       (runs/size-merge.md). It takes 18,032 LUT4 and 2,012 carry
-       cells in the whole-image synthesis against the 4,000 estimate.
-       Alone it routes at 47.75, 47.45, 46.34 and 47.68 MHz on seeds 1
-       to 4 (RTL of ca2618c) against 100 MHz targeted, below its 75
-       MHz clock. Its limiting paths pass 11 to 13 LUTs with 17.8 to
-       18.2 ns of routing, from a loop copy's pop through a stream's
-       bound and release-key compare into a result flip-flop, or on
-       seed 3 through the loop's reread test. Four changes were
-       measured and taken out again: per-stream triplicated steering
-       copies, classification before the pop, the same copies with a
-       decoded mode, and release-key compares on one carry chain
-       (runs/merge-loop.md). None was faster on average, because one
-       stream's bound logic is spread over the unit by its seven pair
-       compares, so a local copy of its steering bits cannot sit
-       beside all its users. The merge needs a shorter compare stage
-       (a pipeline stage before the pair compares with one more bank
-       entry in view, to keep one record a cycle) or a floorplan that
-       keeps each stream's bounds with its pair compares. Hold was not
+     - The merge has a registered compare stage and a choice register: the
+       bounds of every stream (head, next entry, entry after next, watermark)
+       are compared once, each result is registered in three flip-flops with
+       the last logic level in each copy, and the banks are popped from the
+       choice (runs/ooc-merge.md). It releases a run from one stream at one
+       record a cycle (merge unit test, 502 words in 503 cycles), follows the
+       specification's gap rules and checks the banks' parity. Each pair
+       compares its upper timestamp bits once and adds a 24-bit compare of
+       the low bits for each of its three comparisons (runs/size-merge.md).
+       It takes 18,032 LUT4 and 2,012 carry cells in the whole-image
+       synthesis against the 4,000 estimate. Alone it routes at 47.75, 47.45,
+       46.34 and 47.68 MHz on seeds 1 to 4 (RTL of ca2618c) against 100 MHz
+       targeted, below its 75 MHz clock. Its limiting paths pass 11 to 13
+       LUTs with 17.8 to 18.2 ns of routing, from a loop copy's pop through a
+       stream's bound and release-key compare into a result flip-flop, or on
+       seed 3 through the loop's reread test. Four changes were measured and
+       taken out again: per-stream triplicated steering copies,
+       classification before the pop, the same copies with a decoded mode,
+       and release-key compares on one carry chain (runs/merge-loop.md). None
+       was faster on average, because one stream's bound logic is spread over
+       the unit by its seven pair compares, so a local copy of its steering
+       bits cannot sit beside all its users. The merge needs a shorter
+       compare stage (a pipeline stage before the pair compares with one more
+       bank entry in view, to keep one record a cycle) or a floorplan that
+       keeps each stream's bounds with its pair compares. In the flow of make
+       timing-merge (wide LUTs, default placer) the present merge routes at
+       53.34, 52.58, 54.05 and 51.04 MHz on seeds 1 to 4. A pipeline that
+       compares the bank slots as they stand and shifts the registered
+       results by the pop, so that no pop precedes a compare (commits bf34bbc
+       to 3ca41c1), routes there at 56.61, 57.60, 57.68 and 54.56 MHz after
+       three well-founded attempts at its limiting paths, but its six
+       compares a pair add 1,940 LUT4 and 1,146 carry cells to the image, so
+       it was not taken (runs/merge-pipeline.md). Both are limited by a
+       compare stage of at least eight logic levels at 1.3 to 1.7 ns a level,
+       mostly routing. A register ahead of the pair compares needs a fourth
+       entry of every bank in view, from the bank's read side or a head queue
+       in the merge, and was not tried. The merge unit test checks the
+       release rule again at every record pop (commit bf5ec9e). Hold was not
        run alone.
      - open
    * - 11
