@@ -352,8 +352,10 @@ the specification.
      - The bank shows the entry after next as well, the merge compares it,
        and the pop is issued from the choice.
      - merge unit test, case single_stream_run (one record a cycle over a
-       run of several hundred), rate runs ``single_core_even`` and
-       ``single_core_even_one_idle`` (runs/rate-single-core-even.md)
+       run of several hundred), ``make test-mergerate`` (release rate from a
+       full backlog, 0.99 a cycle from one stream and 0.84 in any mix), rate
+       runs ``single_core_even`` and ``single_core_even_one_idle``
+       (runs/rate-single-core-even.md)
    * - AR-02
      - An upset in a single registered comparison result flips the order of
        two good heads. All three control copies read the same flop, so the
