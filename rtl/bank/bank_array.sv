@@ -7,8 +7,8 @@ module bank_array
 
   // parser side
   input  logic [7:0][2:0]       wr_count,
-  input  logic [7:0][3:0][63:0] wr_record,
-  input  logic [7:0][3:0][7:0]  wr_parity,
+  input  logic [3:0][63:0]      wr_record,
+  input  logic [3:0][7:0]       wr_parity,
   input  logic [7:0][47:0]      wm_in,
   input  logic [7:0][5:0]       wm_in_parity,
   input  logic [7:0]            wm_in_valid,
@@ -37,13 +37,13 @@ module bank_array
 );
 
   // pick the writing core
-  // Only one core writes in a cycle. Should two write at once, the lowest
-  // core is taken and the records of the others are lost. Their pointers and
-  // free counts stay put, and neither a mark bit nor a gap shows the loss.
-  // Every control copy has its own grant, so no grant LUT feeds two copies.
+  // Only one core writes in a cycle. Should two write at once, the records on
+  // the bus go to the lowest core and the counts of the others are dropped.
+  // Their pointers and free counts stay put, and neither a mark bit nor a gap
+  // shows the loss. Every control copy has its own grant, so no grant LUT
+  // feeds two copies.
   logic [2:0][7:0]      granted_copy;
   logic [2:0][7:0][2:0] count_copy;
-  logic [7:0]           granted;
 
   for (genvar k = 0; k < 3; k++) begin : gen_grant_copy
     bank_array_grant grant (
@@ -52,29 +52,6 @@ module bank_array
       .write_count (count_copy[k])
     );
   end
-
-  assign granted = granted_copy[0];
-
-  // gather its records
-  // Pick from pairs of cores in their own hierarchy, then merge the pairs.
-  // Left flat, the one-hot select maps to nearly twice the LUTs.
-  localparam int PORT_BITS = 4 * 64 + 4 * 8;
-
-  logic [3:0][PORT_BITS-1:0] pair_port;
-  logic [3:0][63:0]          record;
-  logic [3:0][7:0]           parity;
-
-  for (genvar p = 0; p < 4; p++) begin : gen_pair
-    bank_array_pick #(.WIDTH(PORT_BITS)) pick (
-      .first_select  (granted[2*p]),
-      .first         ({wr_record[2*p], wr_parity[2*p]}),
-      .second_select (granted[2*p+1]),
-      .second        ({wr_record[2*p+1], wr_parity[2*p+1]}),
-      .picked        (pair_port[p])
-    );
-  end
-
-  assign {record, parity} = pair_port[0] | pair_port[1] | pair_port[2] | pair_port[3];
 
   // check parity into the mark bit, encode and register the records
   // Encode the record as received and fold the mark into the check bits
@@ -88,9 +65,9 @@ module bank_array
       logic [63:0] data;
       logic [7:0]  check;
       logic        mark;
-      data  = record[j];
-      check = secded_encode(record[j]);
-      mark  = byte_parity64(record[j]) != parity[j] && !data[56];
+      data  = wr_record[j];
+      check = secded_encode(wr_record[j]);
+      mark  = byte_parity64(wr_record[j]) != wr_parity[j] && !data[56];
       if (mark) begin
         data[56] = 1'b1;
         check    = check ^ MARK_COLUMN;

@@ -199,8 +199,11 @@ module eltanin_core
   // ---------------------------------------------------------------- parsers and banks
 
   logic [CORES-1:0][2:0]       wr_count;
+  // the bank array reads core 0's copy of the records only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [CORES-1:0][3:0][63:0] wr_record;
   logic [CORES-1:0][3:0][7:0]  wr_parity;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [CORES-1:0][47:0]      wm_in;
   logic [CORES-1:0][5:0]       wm_in_parity;
   logic [CORES-1:0]            wm_in_valid;
@@ -268,13 +271,15 @@ module eltanin_core
   // on consecutive cycles.
 
   // eight banks behind one write path, since one core is written a cycle
+  // The parser drives the same records on every core's port, so core 0's
+  // copy serves as the shared record bus and wr_count says whose they are.
   /* verilator lint_off PINCONNECTEMPTY */
   bank_array banks (
     .clk           (decode_clk),
     .rst           (decode_rst),
     .wr_count      (wr_count),
-    .wr_record     (wr_record),
-    .wr_parity     (wr_parity),
+    .wr_record     (wr_record[0]),
+    .wr_parity     (wr_parity[0]),
     .wm_in         (wm_in),
     .wm_in_parity  (wm_in_parity),
     .wm_in_valid   (wm_in_valid),

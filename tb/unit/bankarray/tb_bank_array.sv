@@ -8,8 +8,8 @@ module tb_bank_array;
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
   logic [7:0][2:0]       wr_count = '0;
-  logic [7:0][3:0][63:0] wr_record = '0;
-  logic [7:0][3:0][7:0]  wr_parity = '0;
+  logic [3:0][63:0]      wr_record = '0;
+  logic [3:0][7:0]       wr_parity = '0;
   logic [7:0][47:0]      wm_in = '0;
   logic [7:0][5:0]       wm_in_parity = '0;
   logic [7:0]            wm_in_valid = '0;
@@ -179,14 +179,14 @@ module tb_bank_array;
       int core;
       int count;
 
-      // every core offers random records, and one core at most has a count
+      // put random records and parity on the bus, and a count on one core at most
+      for (int j = 0; j < 4; j++) begin
+        wr_record[j] = {$urandom(), $urandom()};
+        wr_parity[j] = 8'($urandom());
+      end
       for (int c = 0; c < CORES; c++) begin
         wr_count[c] = '0;
-        for (int j = 0; j < 4; j++) begin
-          wr_record[c][j] = {$urandom(), $urandom()};
-          wr_parity[c][j] = 8'($urandom());
-        end
-        driven[c] = 0;
+        driven[c]   = 0;
       end
 
       // pick a core in random order, skipping full banks
@@ -208,14 +208,14 @@ module tb_bank_array;
           record             = {$urandom(), $urandom()};
           record[56]         = 1'b0;
           record[59:57]      = 3'(core);
-          wr_record[core][j] = record;
-          wr_parity[core][j] = parity_of(record);
+          wr_record[j]       = record;
+          wr_parity[j]       = parity_of(record);
           if (j < count) begin
             // a bad byte parity must come out marked
             if ($urandom_range(0, 999) < bad_parity_pct) begin
               int flipped;
               flipped = $urandom_range(0, 7);
-              wr_parity[core][j][flipped] = ~wr_parity[core][j][flipped];
+              wr_parity[j][flipped] = ~wr_parity[j][flipped];
               record[56] = 1'b1;
             end
             sent_record[core].push_back(record);
@@ -227,13 +227,13 @@ module tb_bank_array;
         if (core != last_core) core_switches++;
         last_core = core;
 
-        // a higher core writing in the same cycle loses its records
+        // A higher core given a count in the same cycle must write nothing,
+        // so its bank keeps its pointers and the bus records go to the lower core.
         if (core < CORES - 1 && $urandom_range(0, 99) < collide_pct) begin
           int other;
           other = $urandom_range(core + 1, CORES - 1);
           if (bank_free[other] != 0) begin
             wr_count[other] = 3'($urandom_range(1, bank_free[other] < 4 ? int'(bank_free[other]) : 4));
-            for (int j = 0; j < 4; j++) wr_parity[other][j] = parity_of(wr_record[other][j]);
             collisions++;
           end
         end
