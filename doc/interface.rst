@@ -1815,11 +1815,30 @@ EVENT_LOG_LOW) and the scrubber (reads and write-backs), all on ``bus_clk``.
 Reorder bank
 ------------
 
-An entry is never read in the cycle it is written, and the watermark never
-passes an entry that the merge cannot yet see (the delays are in the
-specification, section Reorder bank). An entry popped in one cycle is counted
-as free from the next cycle, so the parser never writes an entry in the cycle
-it is freed.
+The eight banks are written through one record bus (``wr_record``,
+``wr_parity``) with a write count per core (``wr_count``), as listed in the
+specification, section Parser to bank. The parser gives at most one core a
+count in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Meeting
+     - Outcome
+   * - counts for two or more cores in one cycle
+     - the lowest of these cores takes the records on the bus. The counts of
+       the others are dropped, their pointers and free counts stay put, and no
+       mark or gap shows the loss. The bank array's simulation assertion
+       reports every such cycle
+   * - read and write of one entry
+     - cannot meet. Reads stay below the commit pointer and writes start at it
+   * - pop and write in one cycle
+     - the popped entry is counted as free from the next cycle, so the parser
+       never writes an entry in the cycle it is freed
+
+The watermark never passes an entry that the merge cannot yet see (the delays
+are in the specification, section Reorder bank).
 
 Frame FIFO
 ----------

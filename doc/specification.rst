@@ -1412,6 +1412,12 @@ in which it takes the close.
 Parser to bank
 --------------
 
+The eight banks take their records from one record bus, because the parser
+writes one core's records in a cycle. Each core has its own write count, which
+acts as the write strobe of its bank, and its own watermark and free count.
+The parser drives the same records on a port for every core from one
+register, and eltanin_core connects the first of these ports to the bus.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 12 63
@@ -1419,21 +1425,22 @@ Parser to bank
    * - Signal
      - Direction
      - Meaning
-   * - ``wr_count[2:0]``
-     - to bank
-     - records written this cycle, 0 to 4
+   * - ``wr_count[7:0][2:0]``
+     - to bank array
+     - records written into each core's bank this cycle, 0 to 4. At most one
+       core has a count other than 0
    * - ``wr_record[3:0][63:0]``
-     - to bank
-     - the records, packed, entry 0 first
+     - to bank array
+     - the records on the shared bus, packed, entry 0 first
    * - ``wr_parity[3:0][7:0]``
-     - to bank
+     - to bank array
      - their byte parity
    * - ``wm_in[47:0]``, ``wm_in_parity[5:0]``, ``wm_in_valid``
-     - to bank
+     - to bank, per core
      - watermark and its parity, valid in every cycle in which the stream is
        open
    * - ``bank_free[12:0]``
-     - from bank
+     - from bank, per core
      - free entries
 
 Bank to merge
@@ -1500,10 +1507,17 @@ never share a sub-bank port. Each sub-bank has one write port and one read
 port.
 
 The eight banks share one write path, because only one core writes in a
-cycle. The bank array checks the parity of each written record, sets the mark
-on a failure, encodes SECDED and registers the words. It then rotates them
-onto the sub-banks of the writing core, registers them once more for all
-banks, and each bank registers them a third time next to its own RAMs. Reads
+cycle. The records arrive on one bus for all banks, and the write counts of
+the cores say which bank takes them. Each of the three copies of the write
+control finds the writing core from the counts with a grant of its own. The
+bank array checks the parity of the records on the bus, sets the mark on a
+failure, encodes SECDED and registers the words. It then rotates them onto
+the sub-banks of the writing core and registers them once more for all banks.
+Each bank registers them a third time next to its own RAMs, so that no
+register drives the RAMs of more than one bank. A single write register for
+all 128 RAMs limited the bank array's timing when synthesis merged the
+per-bank registers into one. The write addresses come from the triplicated
+pointers of each bank. Reads
 are issued only below the commit pointer and writes start at it, so no entry
 is read and written in one cycle (an assertion in the bank checks this). A
 read word is registered, its syndrome is registered in three flip-flops per
