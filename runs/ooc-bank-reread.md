@@ -116,3 +116,69 @@ every bank group at 204 flip-flops and 204 voters a slice. Seeds above 4 and
 placement and routing of the whole image were not run. The planned run
 places only the RAMs as in the image, not the copies' regions of
 flow/floorplan.py.
+
+## Shared record bus
+
+The parser drives the same records on all eight record ports of the array, so
+the eight-way pick in front of the parity check served only the interface.
+Commit 8c27e1d gives the array one record bus (`wr_record`, `wr_parity`) with
+a write count per core, and eltanin_core connects the parser's port of core 0
+to it. The grant in each control copy, the parity check into the mark bit, the
+per-bank write registers and the slices are unchanged. Two cores with a count
+in one cycle still write only the lowest core's bank, which now takes the
+records on the bus. The collision run of `make test-bankarray` fails with 3 of
+4 checks when the grants pass every writing core, and passes on 8c27e1d.
+
+The bank RTL of the branch start c517d0c is that of db0cf49, so its timing is
+the fa3b55b row above. Both cell counts below come from `make synth-bankarray`.
+
+| Part (`make synth-bankarray`) | c517d0c LUT4 | 8c27e1d LUT4 |
+|---|---|---|
+| shared write path (bank_array itself) | 1,463 | 1,127 |
+| writer grants, three copies | 114 | 114 |
+| record picks, four pairs | 1,152 | none |
+| shared write control, three copies | 133 | 133 |
+| eight slices, own logic | 7,472 | 7,480 |
+| slice control, 24 copies | 2,392 | 2,392 |
+| slot control voters, eight | 48 | 48 |
+| total | 12,774 | 11,294 |
+
+CCU2C stay at 776 and flip-flops at 12,386. The array itself loses the OR of
+the four pairs as well as the picks. In the whole-image synthesis `core.banks`
+goes from 12,773 to 11,291 LUT4 with 776 CCU2C, and the image from 65,705 to
+63,976 LUT4 and from 4,284 to 4,291 CCU2C. `make pack` gives 75,327 logic
+cells (90%) against 77,034 (92%) on c517d0c. The other partitions moved with
+unchanged RTL: the parser by -136 LUT4 and +7 CCU2C (its ports for cores 1 to
+7 are no longer read), the merge by -116, the trigger unit by +13, the SDRAM
+capture by -12 and the record FIFO by +4. A second synthesis of c517d0c gave
+the same figures as the first.
+
+| 100 MHz, seeds 1 to 4 (MHz) | c517d0c | 8c27e1d |
+|---|---|---|
+| `make timing-bankarray` | 102.36, 99.67, 103.73, 97.08 | 104.37, 110.77, 98.79, 95.65 |
+| `make timing-bankarray-planned` | 102.75, 110.73, 102.09, 105.65 | 98.22, 105.91, 108.64, 111.32 |
+
+Every miss of 8c27e1d lies inside a slice, which the change leaves as it was.
+Seed 3 and planned seed 1 miss on the same path, from one control copy's
+commit pointer to another copy's voter, through the commit adder and the
+readable compare into the readable flag:
+
+    Info:    routing  3.31  3.77 Net banks.gen_core[6].slice.control_q[30] (51,74) -> (51,80)
+    Info:    routing  1.46  7.28 Net banks.gen_core[6].slice.gen_copy[0].commit_after[6] (53,80) -> (54,80)
+    Info: 2.41 ns logic, 7.77 ns routing
+
+Seed 4 misses on the voted commit pointer into the write enable of a RAM 22
+rows away, which the planned run places beside its bank:
+
+    Info:    routing  4.62  6.38 Net gen_core[7].slice.control[31] (62,47) -> (58,48)
+    Info:    routing  2.90 10.23 Net gen_core[7].slice.gen_bank[2].ram.memory.0.0_WEA (58,48) -> (51,70)
+
+Taking the next commit pointer from a triplicated field of its own would take
+the adder off the first path, at about 36 flip-flops and voters a slice. It
+was not tried.
+
+`make test-bankarray` (seeds 1 to 3 and the collision run), `make test-top`
+(26 of 26), `make test-top-trace-reset` and `make test-top-decode-reset`
+passed on 8c27e1d, and `make tmr-check` passed 189 checks, with 90 flip-flops
+and voters in the shared write control and 204 in every slice. Placement and
+routing of the whole image, seeds above 4 and the coverage run were not run.
