@@ -381,6 +381,7 @@ module bank_array_slice
   logic [SLOTS-1:0][63:0] slot_record;
   logic [SLOTS-1:0][7:0]  slot_parity;
   logic [SLOTS-1:0][1:0]  slot_status;
+  logic [SLOTS-1:0][1:0]  status_copy [3];
   logic [SLOTS-1:0]       land;
   logic                   take;
   logic [SLOTS-1:0]       load;
@@ -415,15 +416,33 @@ module bank_array_slice
         if (load[i]) begin
           slot_record[i] <= check_data ^ flip;
           slot_parity[i] <= check_parity ^ byte_flip;
-          slot_status[i] <= read_status;
         end else if (i < SLOTS - 1) begin
           slot_record[i] <= slot_record[i+1];
           slot_parity[i] <= slot_parity[i+1];
-          slot_status[i] <= slot_status[i+1];
         end
       end
     end
   end
+
+  // Keep the slots' ECC status in three copies, each loaded, shifted and
+  // held from the vote. A single flipped status would show a good head as
+  // uncorrectable, which the merge closes with a gap.
+  for (genvar k = 0; k < 3; k++) begin : gen_status
+    bank_array_status #(.SLOTS(SLOTS)) queue (
+      .clk         (clk),
+      .enable      (enable),
+      .load        (load),
+      .read_status (read_status),
+      .voted       (slot_status),
+      .status      (status_copy[k])
+    );
+  end
+
+  tmr_vote #(.WIDTH(2 * SLOTS)) status_vote (
+    .a     (status_copy[0]),
+    .b     (status_copy[1]),
+    .c     (status_copy[2]),
+    .voted (slot_status));
 
   // Check the head a cycle ahead of its use, and use the check only while the
   // head slot has kept its word since, so that the parity tree is off the path

@@ -1,7 +1,7 @@
 # Bank array unit test, lint and out-of-context timing
 
 BANK_ARRAY_BUILD := build/bankarray
-BANK_ARRAY_RTL   := rtl/common/eltanin_pkg.sv rtl/merge/merge_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv rtl/bank/bank_array_grant.sv rtl/bank/bank_array_hold.sv \
+BANK_ARRAY_RTL   := rtl/common/eltanin_pkg.sv rtl/merge/merge_pkg.sv rtl/common/tmr_reg.sv rtl/common/tmr_vote.sv rtl/bank/bank_array_grant.sv rtl/bank/bank_array_hold.sv rtl/bank/bank_array_status.sv \
                     rtl/bank/bank_array_ram.sv rtl/bank/bank_array_slice.sv rtl/bank/bank_array.sv
 BANK_ARRAY_SEEDS ?= 1 2 3
 
