@@ -136,38 +136,40 @@ that settles it is in the repository.
        (110.95, 115.02, 96.97 and 96.62 MHz against 100), both on seeds 1 and
        2, limited by the deformatter's raw-stage enable and a beat's
        check-bit share (runs/ooc-capture-check-bits.md), and the bank array
-       with its reread of a failed head (RTL of fa3b55b) at 102.36, 99.67,
-       103.73 and 97.08 MHz against 100, met on seeds 1 and 3, and 102.75,
-       110.73, 102.09 and 105.65 MHz with the RAMs on the image's sites (make
-       timing-bankarray-planned), limited by routes from scattered RAMs, the
-       rotation vote and the held syndrome into a slot's parity
-       (runs/ooc-bank-reread.md). Missed: the shared parser reaches 77.80,
-       72.21, 77.44 and 75.15 MHz on seeds 1 to 4 against 100 (commit
-       9deb82c, runs/parser-upsets.md), with 14,364 LUT4 alone after the
-       upset fixes of known issue 46 (77.05, 78.16, 71.15 and 74.93 MHz with
-       12,724 LUT4 before them, and 73.72 to 76.99 MHz at 3793bff,
-       runs/ooc-shared-parser.md), so its 75 MHz clock is met on three seeds.
-       Its worst paths are the packet step inside the window's control copies
-       and the decoder's record build into the port's parity register. Three
-       local changes, a stage-ahead jump table and a per-beat transition
-       table were tried before (runs/ooc-shared-parser.md, fourth attempt),
-       and listing the slot tests beside each class gave 75.83 to 78.45 MHz
-       for 754 LUT4 more. The merge is known issue 10. The trigger unit
-       reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4 against 100
-       (commit 7d94ddb, 100.38 on seed 3 at 089f33d, runs/record-path.md), on
-       paths of nine LUT levels or fewer with 8.3 to 9.7 ns of routing, from
-       the compare register through the match compares, from the replay vote
-       into the input stage's enables, and from a vote through the decision
-       into the state. The SDRAM capture unit reaches 124.86, 110.90, 117.88
-       and 112.93 MHz on seeds 1 to 4 against 133 and the record FIFO's read
-       side 131.70, 118.64, 124.83 and 127.29 MHz (commit 5be6bbc,
-       runs/record-path.md; 97.29 to 123.09 and 129.23 to 144.38 at 3ee8cb4,
-       runs/ooc-sdram-133.md). The host link reaches 132.84, 133.37, 128.73
-       and 122.35 MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit
-       2a13799, whose RTL is that of 0dc6a73), above its 125 MHz clock on
-       three seeds, on paths of 7.5 to 8.2 ns that are mostly routing and no
-       longer share one cause, and eth_rx_clk 160.15 to 177.68 MHz, met on
-       seeds 2 to 4 (runs/ooc-host.md).
+       with its reread of a failed head and its shared record bus (commit
+       8c27e1d) at 104.37, 110.77, 98.79 and 95.65 MHz against 100, met on
+       seeds 1 and 2, and 98.22, 105.91, 108.64 and 111.32 MHz with the RAMs
+       on the image's sites (make timing-bankarray-planned), met on seeds 2
+       to 4, limited inside the slices by one control copy's commit pointer
+       routed to another copy's voter and by the voted commit pointer into
+       the write enable of a distant RAM (runs/ooc-bank-reread.md). The slot
+       status copies of commit 672d1c9 were not timed. Missed: the shared
+       parser reaches 77.80, 72.21, 77.44 and 75.15 MHz on seeds 1 to 4
+       against 100 (commit 9deb82c, runs/parser-upsets.md), with 14,364 LUT4
+       alone after the upset fixes of known issue 46 (77.05, 78.16, 71.15 and
+       74.93 MHz with 12,724 LUT4 before them, and 73.72 to 76.99 MHz at
+       3793bff, runs/ooc-shared-parser.md), so its 75 MHz clock is met on
+       three seeds. Its worst paths are the packet step inside the window's
+       control copies and the decoder's record build into the port's parity
+       register. Three local changes, a stage-ahead jump table and a per-beat
+       transition table were tried before (runs/ooc-shared-parser.md, fourth
+       attempt), and listing the slot tests beside each class gave 75.83 to
+       78.45 MHz for 754 LUT4 more. The merge is known issue 10. The trigger
+       unit reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4 against
+       100 (commit 7d94ddb, 100.38 on seed 3 at 089f33d,
+       runs/record-path.md), on paths of nine LUT levels or fewer with 8.3 to
+       9.7 ns of routing, from the compare register through the match
+       compares, from the replay vote into the input stage's enables, and
+       from a vote through the decision into the state. The SDRAM capture
+       unit reaches 124.86, 110.90, 117.88 and 112.93 MHz on seeds 1 to 4
+       against 133 and the record FIFO's read side 131.70, 118.64, 124.83 and
+       127.29 MHz (commit 5be6bbc, runs/record-path.md; 97.29 to 123.09 and
+       129.23 to 144.38 at 3ee8cb4, runs/ooc-sdram-133.md). The host link
+       reaches 132.84, 133.37, 128.73 and 122.35 MHz on eth_tx_clk against
+       167 on seeds 1 to 4 (commit 2a13799, whose RTL is that of 0dc6a73),
+       above its 125 MHz clock on three seeds, on paths of 7.5 to 8.2 ns that
+       are mostly routing and no longer share one cause, and eth_rx_clk
+       160.15 to 177.68 MHz, met on seeds 2 to 4 (runs/ooc-host.md).
      - open
    * - 12
      - Image not routed
@@ -337,15 +339,17 @@ that settles it is in the repository.
    * - 26
      - Checks with known gaps
      - The planted-bug runner counts a check that fails at lint or build as a
-       catch (P004 is caught by the lint step of test-capture). The lane error
-       counters of the serial training are one copy with parity, not three. If
-       two cores wrote the bank array in one cycle, the higher core's records
-       would be lost without a mark; the shared parser never does this, and the
-       testbench asserts it. The netlist check counts the shared parser's store
-       copies but not their votes, which synthesis merges into the users of the
-       read values. The shared parser's unit test catches a bank-full count
-       without the records in flight (12 and 15 of 32 bank cases on seeds 1 and
-       2), but the planted-bug table has no row for it.
+       catch (P004 is caught by the lint step of test-capture). The lane
+       error counters of the serial training are one copy with parity, not
+       three. If two cores had a write count in one cycle, only the lowest
+       core's bank would take the records on the bank array's shared record
+       bus (commit 8c27e1d), and the other counts would be dropped without a
+       mark. The shared parser never does this, and the bank testbench
+       asserts it. The netlist check counts the shared parser's store copies
+       but not their votes, which synthesis merges into the users of the read
+       values. The shared parser's unit test catches a bank-full count
+       without the records in flight (12 and 15 of 32 bank cases on seeds 1
+       and 2), but the planted-bug table has no row for it.
      - open
    * - 28
      - Asynchronous FIFO pointer update limits its sides

@@ -92,7 +92,7 @@ synthesis of 01c1d95, or of the unit alone where it is not in the image.
 |---|---|---|---|---|
 | Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register, each training copy with its own settings reset | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 1, known issue 31) | trace_clk 143.58, 141.22, 140.08, 130.33 MHz and decode_clk 110.95, 115.02, 96.97, 96.62 MHz on seeds 1 to 4 (9d5e3d6): met on seeds 1 and 2 (runs/ooc-capture-check-bits.md) | 8,581 and 377 (db0cf49) |
 | Shared parser (all eight streams) | built, per-beat entry-state tables and row slots, a beat taken again on a table-stage check failure, slot selects in three copies, second registers for the walk rows and placed timestamps | `test-sharedparser`, `test-parserrate` (worst frame 2.9977 cycles) | 77.80, 72.21, 77.44, 75.15 MHz on seeds 1 to 4 (9deb82c), missed, its 75 MHz clock met on three seeds (runs/parser-upsets.md) | 14,258 and 60 (9deb82c) |
-| Reorder banks (bank array) | built, five-slot output queue, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 102.36, 99.67, 103.73, 97.08 MHz on seeds 1 to 4 (fa3b55b): met on seeds 1 and 3, and on all four with the RAMs on the image's sites (runs/ooc-bank-reread.md) | 12,785 and 776 |
+| Reorder banks (bank array) | built, one shared record bus with a write strobe per core, five-slot output queue with its ECC status in three copies, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 104.37, 110.77, 98.79, 95.65 MHz on seeds 1 to 4 (8c27e1d): met on seeds 1 and 2, and on seeds 2 to 4 with the RAMs on the image's sites (runs/ooc-bank-reread.md); the status copies of 672d1c9 not timed | 11,291 and 776 (8c27e1d) |
 | Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c), missed, below its 75 MHz clock; four changes measured and taken out (runs/merge-loop.md) | 18,117 and 2,012 |
 | Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED | `test-trigger` 16 of 16 | 95.62, 93.25, 92.82, 91.25 MHz on seeds 1 to 4 (1dceafa), missed (runs/ooc-trigger.md) | 8,747 and 800 |
 | SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,035 and 140 |
