@@ -1,0 +1,439 @@
+#!/usr/bin/python3
+# Record path upset campaign
+import argparse
+import random
+import subprocess
+import sys
+from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+KIND_TIMEBASE = 2
+KIND_TRIGGER = 5
+KIND_EPOCH = 6
+MARK = 1 << 56
+BLOCK_WORDS = 1024
+UNDECIDED_PAYLOAD = 0x3800_0000
+
+# name, width, upset at chosen cycles, upset on chosen records
+# The capture unit's input registers are upset by cycle in either slot, and
+# by record in whichever slot takes the record.
+REGISTERS = [
+    ("trigger.input_stage.out_word", 78, True, True),
+    ("trigger.input_stage.skid_word", 78, True, True),
+    ("trigger.held_word", 78, True, True),
+    ("trigger.held_bad", 9, True, True),
+    ("trigger.decide_word", 72, True, True),
+    ("trigger.queue_word", 72, True, True),
+    ("trigger.output_stage.out_word", 72, True, True),
+    ("trigger.output_stage.skid_word", 72, True, True),
+    ("trigger.last_key", 27, True, False),
+    ("trigger.last_key_parity", 4, True, False),
+    ("fifo.fifo.rd_data", 72, True, True),
+    ("fifo.raw_word", 72, True, True),
+    ("fifo.front_word", 72, True, True),
+    ("fifo.check_data", 64, True, True),
+    ("fifo.check_syndrome", 8, True, True),
+    ("fifo.check_parity", 8, True, True),
+    ("fifo.check_overall", 1, True, True),
+    ("fifo.record_q", 64, True, True),
+    ("fifo.parity_q", 8, True, True),
+    ("fifo.damaged_q", 1, True, True),
+    ("capture.input_word[0]", 72, True, False),
+    ("capture.input_word[1]", 72, True, False),
+    ("capture.input_word", 72, False, True),
+    ("capture.input_parity[0]", 7, True, False),
+    ("capture.input_parity[1]", 7, True, False),
+    ("capture.input_parity", 7, False, True),
+    ("capture.stage_data", 72, True, True),
+    ("capture.sdram_dq_out", 72, True, True),
+    ("capture.block_check", 8, True, False),
+]
+
+
+def kind(word):
+    return word >> 60
+
+
+def time_of(word):
+    return (word >> 32) & 0xFF_FFFF
+
+
+def block_timebase(time, upper):
+    return (KIND_TIMEBASE << 60) | (time << 32) | 0x8000_0000 | upper
+
+
+class Run:
+    def __init__(self, text):
+        self.offered = []
+        self.failing = set()
+        self.busy = {}
+        self.dropped = []
+        self.starts = []
+        self.words = []
+        self.trigger = None
+        self.upset = None
+        self.verdicts = []
+        self.finished = False
+        self.traffic = {}
+        for line in text.splitlines():
+            field = line.split()
+            if not field or line[0].isspace():
+                continue
+            if field[0] == "word":
+                value, status = int(field[2], 16), int(field[3])
+                # an uncorrectable word reads as marked, an unwritten one as lost
+                if status == 2:
+                    value |= MARK
+                self.words.append(value if status != 3 else None)
+            elif field[0] == "offered":
+                self.offered.append(int(field[2], 16))
+                if int(field[3], 16):
+                    self.failing.add(len(self.offered) - 1)
+            elif field[0] == "busy":
+                self.busy.setdefault(field[1], []).append(int(field[2]))
+            elif field[0] == "dropped":
+                self.dropped.append(int(field[1], 16))
+            elif field[0] == "start":
+                self.starts.append(int(field[1]))
+            elif field[0] == "trigger":
+                self.trigger = (int(field[1]), int(field[2]))
+            elif field[0] == "upset":
+                self.upset = line
+            elif field[0] == "traffic":
+                self.traffic[field[1]] = (int(field[4]), int(field[7]))
+            elif field[0] in ("PASS", "FAIL"):
+                self.verdicts.append((field[0] == "PASS", " ".join(field[1:])))
+            elif line.endswith(" failed") and "passed," in line:
+                self.finished = True
+
+
+def simulate(binary, arguments, log):
+    with open(log, "w") as out:
+        subprocess.run([binary] + arguments, stdout=out, stderr=subprocess.STDOUT, timeout=120)
+    return Run(Path(log).read_text())
+
+
+def upper_states(words):
+    """Upper timestamp bits after each word, as the capture unit keeps them."""
+    upper, states = 0, []
+    for index, word in enumerate(words):
+        if word is not None and index % BLOCK_WORDS:
+            if kind(word) == KIND_TIMEBASE:
+                upper = word & 0xFF_FFFF
+            elif kind(word) == KIND_EPOCH:
+                upper = 0
+        states.append(upper)
+    return states
+
+
+def align(golden, victim, allowed_extra):
+    """Least-cost alignment of two record lists: pairs, extras and losses."""
+    start = 0
+    while start < min(len(golden), len(victim)) and golden[start] == victim[start]:
+        start += 1
+    end = 0
+    while (end < min(len(golden), len(victim)) - start
+           and golden[len(golden) - 1 - end] == victim[len(victim) - 1 - end]):
+        end += 1
+    middle_golden = golden[start:len(golden) - end]
+    middle_victim = victim[start:len(victim) - end]
+
+    # cost of a pairing, an extra victim record and a lost golden record
+    MISS = 1000
+
+    def pair_cost(g, v):
+        if v is None:
+            return MISS
+        return 0 if v == g or v & MARK else MISS
+
+    rows, columns = len(middle_golden), len(middle_victim)
+    if rows * columns > 1_000_000:
+        return None
+    cost = [[0] * (columns + 1) for _ in range(rows + 1)]
+    step = [[None] * (columns + 1) for _ in range(rows + 1)]
+    for i in range(rows + 1):
+        for j in range(columns + 1):
+            if i == 0 and j == 0:
+                continue
+            options = []
+            if i and j:
+                options.append((cost[i - 1][j - 1] + pair_cost(middle_golden[i - 1], middle_victim[j - 1]), "pair"))
+            if j:
+                extra = middle_victim[j - 1]
+                options.append((cost[i][j - 1] + (1 if allowed_extra(extra) else MISS), "extra"))
+            if i:
+                options.append((cost[i - 1][j] + MISS, "lost"))
+            cost[i][j], step[i][j] = min(options)
+
+    moves = []
+    i, j = rows, columns
+    while i or j:
+        move = step[i][j]
+        moves.append((move, start + i - 1, start + j - 1))
+        if move == "pair":
+            i, j = i - 1, j - 1
+        elif move == "extra":
+            j -= 1
+        else:
+            i -= 1
+    moves.reverse()
+    pairs = {n: n for n in range(start)}
+    pairs.update({len(golden) - 1 - n: len(victim) - 1 - n for n in range(end)})
+    extras, lost = [], []
+    for move, g, v in moves:
+        if move == "pair":
+            pairs[g] = v
+        elif move == "extra":
+            extras.append(v)
+        else:
+            lost.append(g)
+    return pairs, extras, lost
+
+
+def classify(golden, victim):
+    """Verdict of one upset run against the clean run: equal, marked or miss."""
+    if not victim.finished or victim.trigger is None:
+        return "miss", ["the run did not finish"]
+    problems, marks = [], []
+
+    golden_index = [n for n in range(len(golden.words)) if n % BLOCK_WORDS]
+    victim_index = [n for n in range(len(victim.words)) if n % BLOCK_WORDS]
+    golden_records = [golden.words[n] for n in golden_index]
+    victim_records = [victim.words[n] for n in victim_index]
+
+    # an extra record is allowed only as the specification makes one
+    dropped = [word & ~MARK for word in golden.dropped]
+
+    def kept_drop(word):
+        return next((d for d in dropped if bin((word & ~MARK) ^ d).count("1") <= 1), None)
+
+    def allowed_extra(word):
+        if word is None or not word & MARK:
+            return False
+        undecided = kind(word) == KIND_TRIGGER and word & 0xFFFF_FFFF == UNDECIDED_PAYLOAD
+        return undecided or kept_drop(word) is not None
+
+    aligned = align(golden_records, victim_records, allowed_extra)
+    if aligned is None:
+        return "miss", ["the record streams differ over more than a thousand records"]
+    pairs, extras, lost = aligned
+    for g, v in sorted(pairs.items()):
+        word, expected = victim_records[v], golden_records[g]
+        if word == expected:
+            continue
+        if word is not None and word & MARK:
+            marks.append(f"word {victim_index[v]} marked")
+        else:
+            problems.append(f"word {victim_index[v]} is {word or 0:016x} unmarked, expected {expected:016x}")
+    for v in extras:
+        marks.append(f"word {victim_index[v]} is an extra marked record {victim_records[v]:016x}")
+    for g in lost:
+        problems.append(f"record {golden_records[g]:016x} (word {golden_index[g]} of the clean run) is lost")
+
+    # every block TIMEBASE against the record written before it
+    golden_upper = upper_states(golden.words)
+    victim_to_golden = {victim_index[v]: golden_index[g] for g, v in pairs.items()}
+    extra_words = {victim_index[v] for v in extras}
+    for word_index in range(0, len(victim.words), BLOCK_WORDS):
+        word = victim.words[word_index]
+        if word_index == 0:
+            expected = block_timebase(0, 0)
+        elif word_index - 1 in victim_to_golden:
+            before = victim_to_golden[word_index - 1]
+            expected = block_timebase(time_of(golden.words[before]), golden_upper[before])
+        elif word_index - 1 in extra_words:
+            previous = victim.words[word_index - 1]
+            source = kept_drop(previous)
+            earlier = max((victim_to_golden[n] for n in victim_to_golden if n < word_index), default=0)
+            expected = block_timebase(time_of(source if source is not None else previous), golden_upper[earlier])
+        else:
+            problems.append(f"block TIMEBASE at word {word_index} follows a lost record")
+            continue
+        if word == expected:
+            continue
+        if word is not None and word & MARK:
+            marks.append(f"block TIMEBASE at word {word_index} marked")
+        else:
+            problems.append(f"block TIMEBASE at word {word_index} is {word or 0:016x} unmarked, "
+                            f"expected {expected:016x}")
+
+    # trigger position: that of the first TRIGGER record, or shown not valid
+    triggered, position = victim.trigger
+    first = next((n for n, w in enumerate(victim.words)
+                  if n % BLOCK_WORDS and w is not None and kind(w) == KIND_TRIGGER), None)
+    if triggered and position != first:
+        problems.append(f"trigger position {position}, first TRIGGER record at word {first}")
+    elif not triggered and golden.trigger[0]:
+        marks.append("trigger position shown not valid")
+
+    if problems:
+        return "miss", problems
+    if marks:
+        return "marked", marks
+    return "equal", []
+
+
+def directed_checks(golden, repeat):
+    """Checks of the clean run: its own verdicts, the block TIMEBASE rule, repeatability."""
+    results = list(golden.verdicts)
+    upper = upper_states(golden.words)
+    blocks_ok = len(golden.words) > BLOCK_WORDS
+    for word_index in range(0, len(golden.words), BLOCK_WORDS):
+        if word_index == 0:
+            expected = block_timebase(0, 0)
+        else:
+            expected = block_timebase(time_of(golden.words[word_index - 1]), upper[word_index - 1])
+        if golden.words[word_index] != expected:
+            print(f"  block TIMEBASE at word {word_index} is {golden.words[word_index] or 0:016x}, "
+                  f"expected {expected:016x}")
+            blocks_ok = False
+    results.append((blocks_ok, "block TIMEBASE of every block from the record before it"))
+    results.append((repeat.words == golden.words and repeat.trigger == golden.trigger,
+                    "a second clean run writes the same buffer"))
+    results.append((golden.finished and golden.trigger is not None and golden.trigger[0] == 1,
+                    "clean run held with its trigger position"))
+    return results
+
+
+def choose_bits(width, count, chooser):
+    """Bits spread over payload, time, mark, core and kind, and the parity above."""
+    if width < 64:
+        return [chooser.randrange(width) for _ in range(count)]
+    groups = [range(0, 32), range(32, 56), [56], range(57, 64)]
+    if width > 64:
+        groups.append(range(64, width))
+    return [chooser.choice(list(groups[n % len(groups)])) for n in range(count)]
+
+
+def plan(golden, per_register, seed):
+    """Upsets at random cycles, and upsets of chosen records in every register they pass."""
+    chooser = random.Random(seed)
+    offered = [word & ~MARK for word in golden.offered]
+
+    def offered_index(word):
+        try:
+            return offered.index(word & ~MARK)
+        except ValueError:
+            return None
+
+    # the records before each block boundary, the TIMEBASE records before
+    # each boundary and each start, and the record that fires the match
+    targets = []
+    for boundary in range(BLOCK_WORDS, len(golden.words), BLOCK_WORDS):
+        index = offered_index(golden.words[boundary - 1])
+        if index is not None:
+            targets.append((index, "record before a block"))
+        timebase = max((offered_index(w) for w in golden.words[:boundary] if kind(w) == KIND_TIMEBASE
+                        and offered_index(w) is not None), default=None)
+        if timebase is not None:
+            targets.append((timebase, "TIMEBASE before a block"))
+    for start in golden.starts:
+        timebase = max((n for n in range(start) if kind(offered[n]) == KIND_TIMEBASE), default=None)
+        if timebase is not None:
+            targets.append((timebase, "TIMEBASE before a start"))
+    match = next((n for n, w in enumerate(offered) if w & 0xFFFF_FFFF == 0xC0DE_1234), None)
+    if match is not None:
+        targets.append((match, "matching record"))
+
+    # a record offered with a failing parity would make a second fault
+    targets = [(index, reason) for index, reason in targets if index not in golden.failing]
+
+    # registers that seldom hold a word are upset in cycles in which they do
+    runs = []
+    for name, width, by_cycle, by_record in REGISTERS:
+        side = 1 if name.startswith(("fifo.", "capture.")) else 0
+        first, last = golden.traffic["from"][side], golden.traffic["to"][side]
+        for bit in choose_bits(width, per_register if by_cycle else 0, chooser):
+            busy = golden.busy.get(name)
+            cycle = chooser.choice(busy) if busy else chooser.randrange(first, last)
+            runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+cycle={cycle}"], f"bit {bit} at cycle {cycle}"))
+        if not by_record:
+            continue
+        for index, reason in targets:
+            if name.startswith("trigger.") or "before a block" in reason:
+                record = offered[index]
+                if width >= 64:
+                    low = chooser.randrange(0, 24) if kind(record) == KIND_TIMEBASE else chooser.randrange(0, 32)
+                    bits = [low, chooser.randrange(32, 56)]
+                    if kind(record) == KIND_TIMEBASE:
+                        bits[1] = chooser.randrange(60, 64)
+                else:
+                    bits = [chooser.randrange(width)]
+                for bit in bits:
+                    runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+record={index}"],
+                                 f"bit {bit} of record {index} ({reason})"))
+    return runs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("binary")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--per-register", type=int, default=6)
+    parser.add_argument("--plant", action="store_true", help="one run with a record changed past every check")
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    # The capture unit's own assertion on the check bits of a written word
+    # fires on every upset of its command stage and output register. The run
+    # goes on past it, because the read of the buffer decides the verdict.
+    common = [f"+seed={args.seed}", "+verilator+error+limit+1000000"]
+
+    print("recordmarks: clean run")
+    golden = simulate(args.binary, common + ["+directed"], work / "clean.log")
+    if not golden.finished or golden.trigger is None or not golden.words:
+        print("recordmarks: the clean run did not finish, see " + str(work / "clean.log"))
+        print("0 passed, 1 failed")
+        return 1
+    print(f"recordmarks: {len(golden.offered)} records offered, {len(golden.words)} words held, "
+          f"trigger at word {golden.trigger[1]}")
+
+    if args.plant:
+        runs = [("planted", common + ["+plant"], "payload bit 4 of record 700 with its parity formed again")]
+        results = []
+    else:
+        repeat = simulate(args.binary, common, work / "repeat.log")
+        results = directed_checks(golden, repeat)
+        for ok, name in results:
+            print(f"{'PASS' if ok else 'FAIL'} {name}")
+        runs = plan(golden, args.per_register, args.seed)
+    print(f"recordmarks: {len(runs)} upset runs, {args.jobs} at a time")
+
+    def one(item):
+        number, (name, arguments, what) = item
+        victim = simulate(args.binary, common + arguments, work / f"run{number}.log")
+        if victim.upset is None and name != "planted":
+            return name, what, "not reached", []
+        return name, what, *classify(golden, victim)
+
+    tally = {}
+    misses = []
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, what, verdict, notes in pool.map(one, enumerate(runs)):
+            counts = tally.setdefault(name, Counter())
+            counts[verdict] += 1
+            if verdict == "miss":
+                misses.append((name, what, notes))
+                print(f"MISS {name} {what}: {notes[0]}")
+                for note in notes[1:4]:
+                    print(f"     {note}")
+            if sum(counts.values()) == sum(1 for run in runs if run[0] == name):
+                print(f"  {name}: {counts['equal']} equal, {counts['marked']} marked, {counts['miss']} missed, "
+                      f"{counts['not reached']} not reached")
+
+    total = Counter()
+    for counts in tally.values():
+        total.update(counts)
+    print(f"recordmarks: {total['equal']} equal, {total['marked']} marked, {total['miss']} missed, "
+          f"{total['not reached']} upsets not reached")
+    passed = sum(ok for ok, _ in results) + total["equal"] + total["marked"]
+    failed = sum(not ok for ok, _ in results) + total["miss"]
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
