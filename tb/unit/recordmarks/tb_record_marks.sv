@@ -524,8 +524,9 @@ module tb_record_marks;
   // ---------------------------------------------------------------- upsets
   // +upset=<register> +bit=<n> and either +cycle=<n> (of the register's own
   // clock) or +record=<n> (the first cycle in which the register holds offered
-  // record n) with +delay=<cycles> after it. The bit is inverted just after
-  // the clock edge, so the register keeps it until it loads again.
+  // record n) with +delay=<cycles> after it. +word=<hex> stands for +record
+  // with a word that the trigger unit writes itself. The bit is inverted just
+  // after the clock edge, so the register keeps it until it loads again.
   string  upset_name = "";
   int     upset_bit = 0;
   longint upset_cycle = -1;
@@ -619,6 +620,7 @@ module tb_record_marks;
   endtask
 
   task automatic upset_step(input longint cycle);
+    string clock_name;
     if (upset_done || upset_name == "") return;
     if (upset_cycle >= 0 && cycle != upset_cycle) return;
     if (upset_record >= 0) begin
@@ -634,8 +636,8 @@ module tb_record_marks;
     end
     flip(upset_name, upset_bit);
     upset_done = 1'b1;
-    $display("upset %s bit %0d at %s cycle %0d", upset_name, upset_bit, sdram_side(upset_name) ? "sdram" : "decode",
-             cycle);
+    clock_name = sdram_side(upset_name) ? "sdram" : "decode";
+    $display("upset %s bit %0d at %s cycle %0d", upset_name, upset_bit, clock_name, cycle);
   endtask
 
   always @(posedge decode_clk) if (!decode_rst && !sdram_side(upset_name)) #0.1 upset_step(decode_cycle);
@@ -648,9 +650,14 @@ module tb_record_marks;
   always @(posedge decode_clk) begin
     #0.1;
     if (directed && !decode_rst) begin
-      if (trigger.input_stage.current.skid)  busy.push_back($sformatf("trigger.input_stage.skid_word %0d", decode_cycle));
-      if (trigger.output_stage.current.skid) busy.push_back($sformatf("trigger.output_stage.skid_word %0d", decode_cycle));
-      if (trigger.current.queue_valid)       busy.push_back($sformatf("trigger.queue_word %0d", decode_cycle));
+      if (trigger.input_stage.current.skid)
+        busy.push_back($sformatf("trigger.input_stage.skid_word %0d %016x", decode_cycle,
+                                 trigger.input_stage.skid_word[63:0]));
+      if (trigger.output_stage.current.skid)
+        busy.push_back($sformatf("trigger.output_stage.skid_word %0d %016x", decode_cycle,
+                                 trigger.output_stage.skid_word[63:0]));
+      if (trigger.current.queue_valid)
+        busy.push_back($sformatf("trigger.queue_word %0d %016x", decode_cycle, trigger.queue_word[63:0]));
     end
   end
 
@@ -710,6 +717,7 @@ module tb_record_marks;
     void'($value$plusargs("bit=%d", upset_bit));
     void'($value$plusargs("cycle=%d", upset_cycle));
     void'($value$plusargs("record=%d", upset_record));
+    if ($value$plusargs("word=%h", upset_target)) upset_record = RECORDS * 2;
     void'($value$plusargs("delay=%d", upset_delay));
     build_steps();
     begin

@@ -91,7 +91,7 @@ class Run:
                 if int(field[3], 16):
                     self.failing.add(len(self.offered) - 1)
             elif field[0] == "busy":
-                self.busy.setdefault(field[1], []).append(int(field[2]))
+                self.busy.setdefault(field[1], []).append((int(field[2]), int(field[3], 16)))
             elif field[0] == "dropped":
                 self.dropped.append(int(field[1], 16))
             elif field[0] == "start":
@@ -99,7 +99,7 @@ class Run:
             elif field[0] == "trigger":
                 self.trigger = (int(field[1]), int(field[2]))
             elif field[0] == "upset":
-                self.upset = line
+                self.upset = " ".join(field[-3:])
             elif field[0] == "traffic":
                 self.traffic[field[1]] = (int(field[4]), int(field[7]))
             elif field[0] in ("PASS", "FAIL"):
@@ -160,8 +160,7 @@ def align(golden, victim, allowed_extra):
             if i and j:
                 options.append((cost[i - 1][j - 1] + pair_cost(middle_golden[i - 1], middle_victim[j - 1]), "pair"))
             if j:
-                extra = middle_victim[j - 1]
-                options.append((cost[i][j - 1] + (1 if allowed_extra(extra) else MISS), "extra"))
+                options.append((cost[i][j - 1] + (1 if allowed_extra(start + j - 1) else MISS), "extra"))
             if i:
                 options.append((cost[i - 1][j] + MISS, "lost"))
             cost[i][j], step[i][j] = min(options)
@@ -208,10 +207,15 @@ def classify(golden, victim):
     def kept_drop(word):
         return next((d for d in dropped if bin((word & ~MARK) ^ d).count("1") <= 1), None)
 
-    def allowed_extra(word):
+    # a filtered record kept because it failed a check, or the undecided
+    # TRIGGER record that follows a record whose match failed a check
+    def allowed_extra(index):
+        word = victim_records[index]
         if word is None or not word & MARK:
             return False
-        undecided = kind(word) == KIND_TRIGGER and word & 0xFFFF_FFFF == UNDECIDED_PAYLOAD
+        previous = victim_records[index - 1] if index else None
+        undecided = (kind(word) == KIND_TRIGGER and word & 0xFFFF_FFFF == UNDECIDED_PAYLOAD
+                     and previous is not None and previous & MARK)
         return undecided or kept_drop(word) is not None
 
     aligned = align(golden_records, victim_records, allowed_extra)
@@ -227,7 +231,7 @@ def classify(golden, victim):
         else:
             problems.append(f"word {victim_index[v]} is {word or 0:016x} unmarked, expected {expected:016x}")
     for v in extras:
-        marks.append(f"word {victim_index[v]} is an extra marked record {victim_records[v]:016x}")
+        marks.append(f"extra marked record at word {victim_index[v]}")
     for g in lost:
         problems.append(f"record {golden_records[g]:016x} (word {golden_index[g]} of the clean run) is lost")
 
@@ -258,13 +262,18 @@ def classify(golden, victim):
             problems.append(f"block TIMEBASE at word {word_index} is {word or 0:016x} unmarked, "
                             f"expected {expected:016x}")
 
-    # trigger position: that of the first TRIGGER record, or shown not valid
+    # trigger position: that of the first TRIGGER record, or, after a TRIGGER
+    # record whose kind failed the capture unit's check, that of a later one
+    # or shown not valid
     triggered, position = victim.trigger
-    first = next((n for n, w in enumerate(victim.words)
-                  if n % BLOCK_WORDS and w is not None and kind(w) == KIND_TRIGGER), None)
-    if triggered and position != first:
-        problems.append(f"trigger position {position}, first TRIGGER record at word {first}")
-    elif not triggered and golden.trigger[0]:
+    triggers = [n for n, w in enumerate(victim.words) if n % BLOCK_WORDS and w is not None and kind(w) == KIND_TRIGGER]
+    if triggered and triggers and position == triggers[0]:
+        pass
+    elif triggered and position in triggers:
+        marks.append(f"trigger position moved to the TRIGGER record at word {position}")
+    elif triggered:
+        problems.append(f"the trigger position is {position}, the TRIGGER records are at words {triggers[:4]}")
+    elif golden.trigger[0]:
         marks.append("trigger position shown not valid")
 
     if problems:
@@ -335,6 +344,13 @@ def plan(golden, per_register, seed):
     match = next((n for n, w in enumerate(offered) if w & 0xFFFF_FFFF == 0xC0DE_1234), None)
     if match is not None:
         targets.append((match, "matching record"))
+    unique = {}
+    for index, reason in targets:
+        unique[index] = unique.get(index, []) + [reason]
+    targets = [(index, " and ".join(reasons)) for index, reasons in unique.items()]
+
+    # the TRIGGER record, which sets the capture unit's trigger position
+    trigger_word = golden.words[golden.trigger[1]]
 
     # a record offered with a failing parity would make a second fault
     targets = [(index, reason) for index, reason in targets if index not in golden.failing]
@@ -346,11 +362,22 @@ def plan(golden, per_register, seed):
         first, last = golden.traffic["from"][side], golden.traffic["to"][side]
         for bit in choose_bits(width, per_register if by_cycle else 0, chooser):
             busy = golden.busy.get(name)
-            cycle = chooser.choice(busy) if busy else chooser.randrange(first, last)
+            cycle = chooser.choice(busy)[0] if busy else chooser.randrange(first, last)
             runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+cycle={cycle}"], f"bit {bit} at cycle {cycle}"))
         if not by_record:
             continue
-        for index, reason in targets:
+        if not name.startswith("trigger.") and width >= 64:
+            for bit in (chooser.randrange(60, 64), chooser.randrange(32, 56)):
+                runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+word={trigger_word:016x}"],
+                             f"bit {bit} of the TRIGGER record"))
+        chosen = targets
+        if name in golden.busy:
+            held = {offered_index(word) for _, word in golden.busy[name]}
+            chosen = [(index, reason) for index, reason in targets if index in held]
+            timebases = sorted(index for index in held if index is not None and index not in golden.failing
+                               and kind(offered[index]) == KIND_TIMEBASE)
+            chosen += [(index, "TIMEBASE held here") for index in timebases[:3]]
+        for index, reason in chosen:
             if name.startswith("trigger.") or "before a block" in reason:
                 record = offered[index]
                 if width >= 64:
@@ -407,16 +434,18 @@ def main():
         victim = simulate(args.binary, common + arguments, work / f"run{number}.log")
         if victim.upset is None and name != "planted":
             return name, what, "not reached", []
-        return name, what, *classify(golden, victim)
+        return name, f"{what} ({victim.upset or 'no upset'})", *classify(golden, victim)
 
     tally = {}
-    misses = []
+    extras = 0
+    moved = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, what, verdict, notes in pool.map(one, enumerate(runs)):
             counts = tally.setdefault(name, Counter())
             counts[verdict] += 1
+            extras += any(note.startswith("extra") for note in notes)
+            moved += any(note.startswith("trigger position") for note in notes)
             if verdict == "miss":
-                misses.append((name, what, notes))
                 print(f"MISS {name} {what}: {notes[0]}")
                 for note in notes[1:4]:
                     print(f"     {note}")
@@ -429,6 +458,8 @@ def main():
         total.update(counts)
     print(f"recordmarks: {total['equal']} equal, {total['marked']} marked, {total['miss']} missed, "
           f"{total['not reached']} upsets not reached")
+    print(f"recordmarks: {extras} runs wrote an extra marked record, {moved} moved the trigger position "
+          "or showed it not valid")
     passed = sum(ok for ok, _ in results) + total["equal"] + total["marked"]
     failed = sum(not ok for ok, _ in results) + total["miss"]
     print(f"{passed} passed, {failed} failed")
