@@ -522,6 +522,8 @@ module tb_record_marks;
   endtask
 
   // ---------------------------------------------------------------- upsets
+  // The merge's output register is the record and parity that the feed
+  // offers, named merge.output, with the parity in bits 71:64.
   // +upset=<register> +bit=<n> and either +cycle=<n> (of the register's own
   // clock) or +record=<n> (the first cycle in which the register holds offered
   // record n) with +delay=<cycles> after it. +word=<hex> stands for +record
@@ -550,6 +552,7 @@ module tb_record_marks;
   // the slot that takes the record is chosen here.
   function automatic bit holds(input string name, input logic [63:0] record);
     case (name)
+      "merge.output":                  return in_valid && same(in_record, record);
       "trigger.input_stage.out_word":  return trigger.input_stage.current.full && same(trigger.input_stage.out_word[63:0], record);
       "trigger.input_stage.skid_word": return trigger.input_stage.current.skid && same(trigger.input_stage.skid_word[63:0], record);
       "trigger.held_word",
@@ -585,6 +588,9 @@ module tb_record_marks;
 
   task automatic flip(input string name, input int index);
     case (name)
+      "merge.output":
+        if (index < 64) in_record[index]      = ~in_record[index];
+        else            in_parity[index - 64] = ~in_parity[index - 64];
       "trigger.input_stage.out_word":  trigger.input_stage.out_word[index]   = ~trigger.input_stage.out_word[index];
       "trigger.input_stage.skid_word": trigger.input_stage.skid_word[index]  = ~trigger.input_stage.skid_word[index];
       "trigger.held_word":             trigger.held_word[index]              = ~trigger.held_word[index];
@@ -640,7 +646,10 @@ module tb_record_marks;
     $display("upset %s bit %0d at %s cycle %0d", upset_name, upset_bit, clock_name, cycle);
   endtask
 
-  always @(posedge decode_clk) if (!decode_rst && !sdram_side(upset_name)) #0.1 upset_step(decode_cycle);
+  // The feed loads the merge's output register at the falling edge.
+  always @(posedge decode_clk) if (!decode_rst && !sdram_side(upset_name) && upset_name != "merge.output")
+    #0.1 upset_step(decode_cycle);
+  always @(negedge decode_clk) if (!decode_rst && upset_name == "merge.output") #0.1 upset_step(decode_cycle);
   always @(posedge sdram_clk)  if (!sdram_rst && sdram_side(upset_name))   #0.1 upset_step(sdram_cycle);
 
   // cycles in which the registers that seldom hold a word hold one

@@ -19,6 +19,7 @@ UNDECIDED_PAYLOAD = 0x3800_0000
 # The capture unit's input registers are upset by cycle in either slot, and
 # by record in whichever slot takes the record.
 REGISTERS = [
+    ("merge.output", 72, True, True),
     ("trigger.input_stage.out_word", 78, True, True),
     ("trigger.input_stage.skid_word", 78, True, True),
     ("trigger.held_word", 78, True, True),
@@ -366,7 +367,7 @@ def plan(golden, per_register, seed):
             runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+cycle={cycle}"], f"bit {bit} at cycle {cycle}"))
         if not by_record:
             continue
-        if not name.startswith("trigger.") and width >= 64:
+        if not name.startswith(("merge.", "trigger.")) and width >= 64:
             for bit in (chooser.randrange(60, 64), chooser.randrange(32, 56)):
                 runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+word={trigger_word:016x}"],
                              f"bit {bit} of the TRIGGER record"))
@@ -378,7 +379,7 @@ def plan(golden, per_register, seed):
                                and kind(offered[index]) == KIND_TIMEBASE)
             chosen += [(index, "TIMEBASE held here") for index in timebases[:3]]
         for index, reason in chosen:
-            if name.startswith("trigger.") or "before a block" in reason:
+            if name.startswith(("merge.", "trigger.")) or "before a block" in reason:
                 record = offered[index]
                 if width >= 64:
                     low = chooser.randrange(0, 24) if kind(record) == KIND_TIMEBASE else chooser.randrange(0, 32)
