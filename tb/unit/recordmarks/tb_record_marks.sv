@@ -376,7 +376,7 @@ module tb_record_marks;
     end
   endfunction
 
-  // a merge TIMEBASE ahead of a record whose upper bits differ, as the merge writes it
+  // add random records, with a merge TIMEBASE ahead of every change of the upper bits
   function automatic void add_traffic(input int count, input bit jumps = 1'b0, input bit first_timebase = 1'b0);
     for (int n = 0; n < count; n++) begin
       logic [2:0]  core;
@@ -405,7 +405,7 @@ module tb_record_marks;
     add_record(make(KIND_ADDRESS, 3'd5, now[23:0], MATCH_ADDRESS));
   endfunction
 
-  // a TIMEBASE of new upper bits whose payload byte 0 fails its parity
+  // add a TIMEBASE of new upper bits whose payload byte 0 fails its parity
   function automatic void add_failing_timebase();
     now = now + 48'h1_000000;
     add_record(make(KIND_TIMEBASE, 3'd2, now[23:0], {8'd0, now[47:24]}), 8'h01);
@@ -451,7 +451,6 @@ module tb_record_marks;
 
   // ---------------------------------------------------------------- feed
   logic in_taken = 1'b0;
-  int   trigger_words = 0;
   logic [63:0] trigger_out [$];
   int   start_word [$];
   int   start_record [$];
@@ -533,6 +532,7 @@ module tb_record_marks;
   int     upset_bit = 0;
   longint upset_cycle = -1;
   int     upset_record = -1;
+  bit     upset_by_word = 1'b0;
   int     upset_delay = 0;
   bit     upset_done = 1'b0;
   bit     upset_armed = 1'b0;
@@ -629,7 +629,7 @@ module tb_record_marks;
     string clock_name;
     if (upset_done || upset_name == "") return;
     if (upset_cycle >= 0 && cycle != upset_cycle) return;
-    if (upset_record >= 0) begin
+    if (upset_record >= 0 || upset_by_word) begin
       if (!upset_armed) begin
         if (!holds(upset_name, upset_target)) return;
         upset_armed = 1'b1;
@@ -652,7 +652,7 @@ module tb_record_marks;
   always @(negedge decode_clk) if (!decode_rst && upset_name == "merge.output") #0.1 upset_step(decode_cycle);
   always @(posedge sdram_clk)  if (!sdram_rst && sdram_side(upset_name))   #0.1 upset_step(sdram_cycle);
 
-  // cycles in which the registers that seldom hold a word hold one
+  // log the cycles in which the registers that seldom hold a word hold one
   bit    directed;
   string busy [$];
 
@@ -680,7 +680,7 @@ module tb_record_marks;
     $display("%s %s", ok ? "PASS" : "FAIL", name);
   endtask
 
-  // the own TIMEBASE after every start, marked while the upper bits are in doubt
+  // check the own TIMEBASE after every start, marked while the upper bits are in doubt
   task automatic check_own_timebases();
     for (int i = 0; i < start_word.size(); i++) begin
       logic [63:0] word;
@@ -696,7 +696,7 @@ module tb_record_marks;
     end
   endtask
 
-  // the buffer, decoded
+  // read the buffer back and decode it
   function automatic logic [24:0] location(input logic [24:0] word);
     return {word[11:10], word[24:12], word[9:0]};
   endfunction
@@ -726,7 +726,7 @@ module tb_record_marks;
     void'($value$plusargs("bit=%d", upset_bit));
     void'($value$plusargs("cycle=%d", upset_cycle));
     void'($value$plusargs("record=%d", upset_record));
-    if ($value$plusargs("word=%h", upset_target)) upset_record = RECORDS * 2;
+    upset_by_word = $value$plusargs("word=%h", upset_target);
     void'($value$plusargs("delay=%d", upset_delay));
     build_steps();
     begin
@@ -745,7 +745,7 @@ module tb_record_marks;
     @(negedge sdram_clk);
     sdram_rst = 1'b0;
 
-    // match entry 0 on one address, fire enabled, every core
+    // match one address on entry 0, firing, for every core
     write_entry(0, MATCH_ADDRESS, MATCH_ADDRESS, 11'b101_1111_1111);
 
     // start the capture unit, then the trigger unit

@@ -1,6 +1,7 @@
 #!/usr/bin/python3
 # Record path upset campaign
 import argparse
+import copy
 import random
 import subprocess
 import sys
@@ -76,6 +77,7 @@ class Run:
         self.upset = None
         self.verdicts = []
         self.finished = False
+        self.held = False
         self.traffic = {}
         for line in text.splitlines():
             field = line.split()
@@ -99,6 +101,8 @@ class Run:
                 self.starts.append(int(field[1]))
             elif field[0] == "trigger":
                 self.trigger = (int(field[1]), int(field[2]))
+            elif field[0] == "held":
+                self.held = True
             elif field[0] == "upset":
                 self.upset = " ".join(field[-3:])
             elif field[0] == "traffic":
@@ -111,12 +115,15 @@ class Run:
 
 def simulate(binary, arguments, log):
     with open(log, "w") as out:
-        subprocess.run([binary] + arguments, stdout=out, stderr=subprocess.STDOUT, timeout=120)
+        try:
+            subprocess.run([binary] + arguments, stdout=out, stderr=subprocess.STDOUT, timeout=120)
+        except subprocess.TimeoutExpired:
+            out.write("\nERROR: no end after 120 s\n")
     return Run(Path(log).read_text())
 
 
 def upper_states(words):
-    """Upper timestamp bits after each word, as the capture unit keeps them."""
+    # follow the upper timestamp bits as the capture unit keeps them
     upper, states = 0, []
     for index, word in enumerate(words):
         if word is not None and index % BLOCK_WORDS:
@@ -129,7 +136,7 @@ def upper_states(words):
 
 
 def align(golden, victim, allowed_extra):
-    """Least-cost alignment of two record lists: pairs, extras and losses."""
+    # take the common ends, then the least-cost alignment of the rest
     start = 0
     while start < min(len(golden), len(victim)) and golden[start] == victim[start]:
         start += 1
@@ -192,8 +199,7 @@ def align(golden, victim, allowed_extra):
 
 
 def classify(golden, victim):
-    """Verdict of one upset run against the clean run: equal, marked or miss."""
-    if not victim.finished or victim.trigger is None:
+    if not (victim.finished and victim.held and victim.trigger):
         return "miss", ["the run did not finish"]
     problems, marks = [], []
 
@@ -232,7 +238,10 @@ def classify(golden, victim):
         else:
             problems.append(f"word {victim_index[v]} is {word or 0:016x} unmarked, expected {expected:016x}")
     for v in extras:
-        marks.append(f"extra marked record at word {victim_index[v]}")
+        if allowed_extra(v):
+            marks.append(f"extra marked record at word {victim_index[v]}")
+        else:
+            problems.append(f"word {victim_index[v]} is an extra record {victim_records[v] or 0:016x}")
     for g in lost:
         problems.append(f"record {golden_records[g]:016x} (word {golden_index[g]} of the clean run) is lost")
 
@@ -285,7 +294,6 @@ def classify(golden, victim):
 
 
 def directed_checks(golden, repeat):
-    """Checks of the clean run: its own verdicts, the block TIMEBASE rule, repeatability."""
     results = list(golden.verdicts)
     upper = upper_states(golden.words)
     blocks_ok = len(golden.words) > BLOCK_WORDS
@@ -306,8 +314,46 @@ def directed_checks(golden, repeat):
     return results
 
 
+def classifier_checks(golden):
+    # rebuild a buffer from changed records, with its block TIMEBASE words
+    records = [w for n, w in enumerate(golden.words) if n % BLOCK_WORDS]
+
+    def buffer_of(changed):
+        words, upper = [], 0
+        for word in changed:
+            if len(words) % BLOCK_WORDS == 0:
+                words.append(block_timebase(time_of(words[-1]) if words else 0, upper))
+            words.append(word)
+            if kind(word) == KIND_TIMEBASE:
+                upper = word & 0xFF_FFFF
+            elif kind(word) == KIND_EPOCH:
+                upper = 0
+        return words
+
+    middle = len(records) // 3
+    undecided = (KIND_TRIGGER << 60) | MARK | UNDECIDED_PAYLOAD
+    cases = [
+        ("a lost record", "miss", lambda r: r.pop(middle)),
+        ("an extra unmarked record", "miss", lambda r: r.insert(middle, r[middle - 1])),
+        ("an extra marked record that was never offered", "miss", lambda r: r.insert(middle, r[middle] ^ 1 | MARK)),
+        ("an undecided TRIGGER record after an unmarked one", "miss", lambda r: r.insert(middle, undecided)),
+        ("a changed unmarked record", "miss", lambda r: r.__setitem__(middle, r[middle] ^ 1 << 40)),
+        ("a changed marked record", "marked", lambda r: r.__setitem__(middle, r[middle] ^ 1 << 40 | MARK)),
+        ("a filtered record kept marked", "marked", lambda r: r.insert(middle, golden.dropped[0] | MARK)),
+    ]
+    results = []
+    for name, expected, change in cases:
+        changed = list(records)
+        change(changed)
+        victim = copy.copy(golden)
+        victim.words = buffer_of(changed)
+        verdict = classify(golden, victim)[0]
+        results.append((verdict == expected, f"classifier takes {name} as {expected}"))
+    return results
+
+
 def choose_bits(width, count, chooser):
-    """Bits spread over payload, time, mark, core and kind, and the parity above."""
+    # spread the bits over payload, time, mark, core and kind, and the parity above
     if width < 64:
         return [chooser.randrange(width) for _ in range(count)]
     groups = [range(0, 32), range(32, 56), [56], range(57, 64)]
@@ -317,7 +363,6 @@ def choose_bits(width, count, chooser):
 
 
 def plan(golden, per_register, seed):
-    """Upsets at random cycles, and upsets of chosen records in every register they pass."""
     chooser = random.Random(seed)
     offered = [word & ~MARK for word in golden.offered]
 
@@ -412,7 +457,7 @@ def main():
 
     print("recordmarks: clean run")
     golden = simulate(args.binary, common + ["+directed"], work / "clean.log")
-    if not golden.finished or golden.trigger is None or not golden.words:
+    if not (golden.finished and golden.held and golden.trigger and golden.words):
         print("recordmarks: the clean run did not finish, see " + str(work / "clean.log"))
         print("0 passed, 1 failed")
         return 1
@@ -424,7 +469,7 @@ def main():
         results = []
     else:
         repeat = simulate(args.binary, common, work / "repeat.log")
-        results = directed_checks(golden, repeat)
+        results = directed_checks(golden, repeat) + classifier_checks(golden)
         for ok, name in results:
             print(f"{'PASS' if ok else 'FAIL'} {name}")
         runs = plan(golden, args.per_register, args.seed)
@@ -435,7 +480,7 @@ def main():
         victim = simulate(args.binary, common + arguments, work / f"run{number}.log")
         if victim.upset is None and name != "planted":
             return name, what, "not reached", []
-        return name, f"{what} ({victim.upset or 'no upset'})", *classify(golden, victim)
+        return name, f"{what} ({victim.upset or 'planted'})", *classify(golden, victim)
 
     tally = {}
     extras = 0
@@ -461,8 +506,9 @@ def main():
           f"{total['not reached']} upsets not reached")
     print(f"recordmarks: {extras} runs wrote an extra marked record, {moved} moved the trigger position "
           "or showed it not valid")
+    # an upset that never landed is a check that did not run
     passed = sum(ok for ok, _ in results) + total["equal"] + total["marked"]
-    failed = sum(not ok for ok, _ in results) + total["miss"]
+    failed = sum(not ok for ok, _ in results) + total["miss"] + total["not reached"]
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
