@@ -454,6 +454,7 @@ module tb_record_marks;
   logic [63:0] trigger_out [$];
   int   start_word [$];
   int   start_record [$];
+  longint host_cycle [$];
 
   always @(posedge decode_clk) begin
     in_taken <= in_valid && in_ready;
@@ -493,7 +494,10 @@ module tb_record_marks;
           keep_key = 1'b0;
           repeat (4) @(negedge decode_clk);
         end
-        STEP_HOST: pulse_decode(host_trigger);
+        STEP_HOST: begin
+          host_cycle.push_back(decode_cycle);
+          pulse_decode(host_trigger);
+        end
         default: begin
           while (scatter(decode_cycle, 1) < 15) @(negedge decode_clk);
           in_valid  = 1'b1;
@@ -775,6 +779,7 @@ module tb_record_marks;
     foreach (offered[i]) $display("offered %0d %016x %02x", i, offered[i], offered_flip[i]);
     foreach (busy[i]) $display("busy %s", busy[i]);
     foreach (start_record[i]) $display("start %0d", start_record[i]);
+    foreach (host_cycle[i]) $display("host %0d", host_cycle[i]);
     foreach (steps[i]) if (steps[i].kind == STEP_RECORD && steps[i].dropped) $display("dropped %016x", steps[i].record);
     $display("trigger %0d %0d", triggered, trigger_position);
     $display("held at word %0d", write_pointer);

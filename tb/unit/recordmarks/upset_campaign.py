@@ -72,6 +72,7 @@ class Run:
         self.busy = {}
         self.dropped = []
         self.starts = []
+        self.hosts = []
         self.words = []
         self.trigger = None
         self.upset = None
@@ -99,6 +100,8 @@ class Run:
                 self.dropped.append(int(field[1], 16))
             elif field[0] == "start":
                 self.starts.append(int(field[1]))
+            elif field[0] == "host":
+                self.hosts.append(int(field[1]))
             elif field[0] == "trigger":
                 self.trigger = (int(field[1]), int(field[2]))
             elif field[0] == "held":
@@ -410,6 +413,13 @@ def plan(golden, per_register, seed):
             busy = golden.busy.get(name)
             cycle = chooser.choice(busy)[0] if busy else chooser.randrange(first, last)
             runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+cycle={cycle}"], f"bit {bit} at cycle {cycle}"))
+        # the kept key, in the cycles after the host trigger, before its TRIGGER record is written
+        if name.startswith("trigger.last_key"):
+            for host in golden.hosts:
+                for delay in (2, 3):
+                    bit = chooser.randrange(width)
+                    runs.append((name, [f"+upset={name}", f"+bit={bit}", f"+cycle={host + delay}"],
+                                 f"bit {bit} at cycle {host + delay}, {delay} after the host trigger"))
         if not by_record:
             continue
         if not name.startswith(("merge.", "trigger.")) and width >= 64:
@@ -445,7 +455,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--per-register", type=int, default=6)
+    parser.add_argument("--per-register", type=int, default=8)
     parser.add_argument("--plant", action="store_true", help="one run with a record changed past every check")
     args = parser.parse_args()
     work = Path(args.work)
