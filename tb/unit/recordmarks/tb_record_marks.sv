@@ -311,9 +311,9 @@ module tb_record_marks;
 
   // ---------------------------------------------------------------- stimulus
   // Each step offers a record, or pauses the stream for a start of the
-  // trigger unit or a host trigger. A record is offered with its byte parity
-  // and the bytes of flip inverted.
-  typedef enum logic [1:0] {STEP_RECORD, STEP_START, STEP_HOST} step_kind_t;
+  // trigger unit, a host trigger or a new capture. A record is offered with
+  // its byte parity and the bytes of flip inverted.
+  typedef enum logic [1:0] {STEP_RECORD, STEP_START, STEP_HOST, STEP_CAPTURE} step_kind_t;
 
   typedef struct {
     step_kind_t  kind;
@@ -446,7 +446,11 @@ module tb_record_marks;
     now         = 48'h0000_0000_0200;
     merge_upper = 24'd0;
     add_pause(STEP_START);
-    add_traffic(RECORDS - 1700, 1'b1);
+    add_traffic(RECORDS - 1800, 1'b1);
+
+    // a second capture, whose start clears the capture unit's doubts
+    add_pause(STEP_CAPTURE);
+    add_traffic(100, 1'b0, 1'b1);
   endfunction
 
   // ---------------------------------------------------------------- feed
@@ -454,6 +458,7 @@ module tb_record_marks;
   logic [63:0] trigger_out [$];
   int   start_word [$];
   int   start_record [$];
+  int   second_record [$];
   longint host_cycle [$];
 
   always @(posedge decode_clk) begin
@@ -482,6 +487,31 @@ module tb_record_marks;
     end
   endtask
 
+  // start the capture unit, then the trigger unit
+  task automatic start_capture();
+    @(negedge sdram_clk);
+    arm = 1'b1;
+    @(negedge sdram_clk);
+    arm = 1'b0;
+    wait (state_out == S_RUN);
+    pulse_decode(start);
+    repeat (4) @(negedge decode_clk);
+  endtask
+
+  // let the path empty, hold the capture and read it back
+  task automatic finish_capture(input string prefix);
+    drain();
+    repeat (300) @(negedge sdram_clk);
+    @(negedge sdram_clk);
+    hold_request = 1'b1;
+    wait (state_out == S_HOLD);
+    repeat (20) @(negedge sdram_clk);
+    hold_request = 1'b0;
+    $display("%strigger %0d %0d", prefix, triggered, trigger_position);
+    $display("%sheld at word %0d", prefix, write_pointer);
+    dump_buffer(prefix);
+  endtask
+
   task automatic feed();
     foreach (steps[i]) begin
       case (steps[i].kind)
@@ -497,6 +527,11 @@ module tb_record_marks;
         STEP_HOST: begin
           host_cycle.push_back(decode_cycle);
           pulse_decode(host_trigger);
+        end
+        STEP_CAPTURE: begin
+          finish_capture("");
+          second_record.push_back(offered.size());
+          start_capture();
         end
         default: begin
           while (scatter(decode_cycle, 1) < 15) @(negedge decode_clk);
@@ -705,14 +740,14 @@ module tb_record_marks;
     return {word[11:10], word[24:12], word[9:0]};
   endfunction
 
-  task automatic dump_buffer();
+  task automatic dump_buffer(input string prefix);
     for (int word = 0; word < int'(write_pointer); word++) begin
       bit          present;
       logic [71:0] value;
       logic [65:0] decoded;
       value   = memory.peek(location(25'(word)), present);
       decoded = secded_decode(value);
-      $display("word %0d %016x %0d", word, decoded[63:0], present ? int'(decoded[65:64]) : 3);
+      $display("%sword %0d %016x %0d", prefix, word, decoded[63:0], present ? int'(decoded[65:64]) : 3);
     end
   endtask
 
@@ -752,15 +787,8 @@ module tb_record_marks;
     // match one address on entry 0, firing, for every core
     write_entry(0, MATCH_ADDRESS, MATCH_ADDRESS, 11'b101_1111_1111);
 
-    // start the capture unit, then the trigger unit
     wait (state_out == S_IDLE);
-    @(negedge sdram_clk);
-    arm = 1'b1;
-    @(negedge sdram_clk);
-    arm = 1'b0;
-    wait (state_out == S_RUN);
-    pulse_decode(start);
-    repeat (4) @(negedge decode_clk);
+    start_capture();
 
     traffic_start = decode_cycle;
     $display("traffic from decode cycle %0d sdram cycle %0d", traffic_start, sdram_cycle);
@@ -768,22 +796,14 @@ module tb_record_marks;
     traffic_end = decode_cycle;
     $display("traffic to decode cycle %0d sdram cycle %0d", traffic_end, sdram_cycle);
 
-    // let the path empty, then hold the capture
-    drain();
-    repeat (300) @(negedge sdram_clk);
-    @(negedge sdram_clk);
-    hold_request = 1'b1;
-    wait (state_out == S_HOLD);
-    repeat (20) @(negedge sdram_clk);
+    finish_capture("second ");
 
     foreach (offered[i]) $display("offered %0d %016x %02x", i, offered[i], offered_flip[i]);
     foreach (busy[i]) $display("busy %s", busy[i]);
     foreach (start_record[i]) $display("start %0d", start_record[i]);
+    foreach (second_record[i]) $display("capture %0d", second_record[i]);
     foreach (host_cycle[i]) $display("host %0d", host_cycle[i]);
     foreach (steps[i]) if (steps[i].kind == STEP_RECORD && steps[i].dropped) $display("dropped %016x", steps[i].record);
-    $display("trigger %0d %0d", triggered, trigger_position);
-    $display("held at word %0d", write_pointer);
-    dump_buffer();
     if (directed) begin
       check_own_timebases();
       verdict("SDRAM timing", memory.errors == 0);

@@ -73,6 +73,7 @@ class Run:
         self.dropped = []
         self.starts = []
         self.hosts = []
+        self.captures = []
         self.words = []
         self.trigger = None
         self.upset = None
@@ -80,16 +81,19 @@ class Run:
         self.finished = False
         self.held = False
         self.traffic = {}
+        self.second = []
+        self.second_held = False
         for line in text.splitlines():
             field = line.split()
             if not field or line[0].isspace():
                 continue
-            if field[0] == "word":
-                value, status = int(field[2], 16), int(field[3])
-                # an uncorrectable word reads as marked, an unwritten one as lost
-                if status == 2:
-                    value |= MARK
-                self.words.append(value if status != 3 else None)
+            if field[0] == "second" and len(field) > 1:
+                if field[1] == "word":
+                    self.second.append(self.word_of(field[3], field[4]))
+                elif field[1] == "held":
+                    self.second_held = True
+            elif field[0] == "word":
+                self.words.append(self.word_of(field[2], field[3]))
             elif field[0] == "offered":
                 self.offered.append(int(field[2], 16))
                 if int(field[3], 16):
@@ -102,6 +106,8 @@ class Run:
                 self.starts.append(int(field[1]))
             elif field[0] == "host":
                 self.hosts.append(int(field[1]))
+            elif field[0] == "capture":
+                self.captures.append(int(field[1]))
             elif field[0] == "trigger":
                 self.trigger = (int(field[1]), int(field[2]))
             elif field[0] == "held":
@@ -114,6 +120,14 @@ class Run:
                 self.verdicts.append((field[0] == "PASS", " ".join(field[1:])))
             elif line.endswith(" failed") and "passed," in line:
                 self.finished = True
+
+
+    # an uncorrectable word reads as marked, an unwritten one as lost
+    @staticmethod
+    def word_of(value, status):
+        if int(status) == 3:
+            return None
+        return int(value, 16) | (MARK if int(status) == 2 else 0)
 
 
 def simulate(binary, arguments, log):
@@ -201,18 +215,15 @@ def align(golden, victim, allowed_extra):
     return pairs, extras, lost
 
 
-def classify(golden, victim):
-    if not (victim.finished and victim.held and victim.trigger):
-        return "miss", ["the run did not finish"]
+def compare_buffer(golden_words, victim_words, dropped_words, capture):
     problems, marks = [], []
-
-    golden_index = [n for n in range(len(golden.words)) if n % BLOCK_WORDS]
-    victim_index = [n for n in range(len(victim.words)) if n % BLOCK_WORDS]
-    golden_records = [golden.words[n] for n in golden_index]
-    victim_records = [victim.words[n] for n in victim_index]
+    golden_index = [n for n in range(len(golden_words)) if n % BLOCK_WORDS]
+    victim_index = [n for n in range(len(victim_words)) if n % BLOCK_WORDS]
+    golden_records = [golden_words[n] for n in golden_index]
+    victim_records = [victim_words[n] for n in victim_index]
 
     # an extra record is allowed only as the specification makes one
-    dropped = [word & ~MARK for word in golden.dropped]
+    dropped = [word & ~MARK for word in dropped_words]
 
     def kept_drop(word):
         return next((d for d in dropped if bin((word & ~MARK) ^ d).count("1") <= 1), None)
@@ -230,50 +241,65 @@ def classify(golden, victim):
 
     aligned = align(golden_records, victim_records, allowed_extra)
     if aligned is None:
-        return "miss", ["the record streams differ over more than a thousand records"]
+        return [f"{capture}: the record streams differ over more than a thousand records"], marks
     pairs, extras, lost = aligned
     for g, v in sorted(pairs.items()):
         word, expected = victim_records[v], golden_records[g]
         if word == expected:
             continue
         if word is not None and word & MARK:
-            marks.append(f"word {victim_index[v]} marked")
+            marks.append(f"{capture}: word {victim_index[v]} marked")
         else:
-            problems.append(f"word {victim_index[v]} is {word or 0:016x} unmarked, expected {expected:016x}")
+            problems.append(f"{capture}: word {victim_index[v]} is {word or 0:016x} unmarked, "
+                            f"expected {expected:016x}")
     for v in extras:
         if allowed_extra(v):
-            marks.append(f"extra marked record at word {victim_index[v]}")
+            marks.append(f"extra marked record at word {victim_index[v]} of the {capture}")
         else:
-            problems.append(f"word {victim_index[v]} is an extra record {victim_records[v] or 0:016x}")
+            problems.append(f"{capture}: word {victim_index[v]} is an extra record {victim_records[v] or 0:016x}")
     for g in lost:
-        problems.append(f"record {golden_records[g]:016x} (word {golden_index[g]} of the clean run) is lost")
+        problems.append(f"{capture}: record {golden_records[g]:016x} (word {golden_index[g]} of the clean run) "
+                        "is lost")
 
     # every block TIMEBASE against the record written before it
-    golden_upper = upper_states(golden.words)
+    # The first one follows a capture start, which clears both doubts, so it
+    # must be zero and unmarked.
+    golden_upper = upper_states(golden_words)
     victim_to_golden = {victim_index[v]: golden_index[g] for g, v in pairs.items()}
     extra_words = {victim_index[v] for v in extras}
-    for word_index in range(0, len(victim.words), BLOCK_WORDS):
-        word = victim.words[word_index]
+    for word_index in range(0, len(victim_words), BLOCK_WORDS):
+        word = victim_words[word_index]
         if word_index == 0:
             expected = block_timebase(0, 0)
         elif word_index - 1 in victim_to_golden:
             before = victim_to_golden[word_index - 1]
-            expected = block_timebase(time_of(golden.words[before]), golden_upper[before])
+            expected = block_timebase(time_of(golden_words[before]), golden_upper[before])
         elif word_index - 1 in extra_words:
-            previous = victim.words[word_index - 1]
+            previous = victim_words[word_index - 1]
             source = kept_drop(previous)
             earlier = max((victim_to_golden[n] for n in victim_to_golden if n < word_index), default=0)
             expected = block_timebase(time_of(source if source is not None else previous), golden_upper[earlier])
         else:
-            problems.append(f"block TIMEBASE at word {word_index} follows a lost record")
+            problems.append(f"{capture}: block TIMEBASE at word {word_index} follows a lost record")
             continue
+        marked = word is not None and word & MARK
         if word == expected:
             continue
-        if word is not None and word & MARK:
-            marks.append(f"block TIMEBASE at word {word_index} marked")
+        if marked and word_index:
+            marks.append(f"{capture}: block TIMEBASE at word {word_index} marked")
         else:
-            problems.append(f"block TIMEBASE at word {word_index} is {word or 0:016x} unmarked, "
-                            f"expected {expected:016x}")
+            problems.append(f"{capture}: block TIMEBASE at word {word_index} is {word or 0:016x}"
+                            f"{'' if marked else ' unmarked'}, expected {expected:016x}")
+    return problems, marks
+
+
+def classify(golden, victim):
+    if not (victim.finished and victim.held and victim.trigger and victim.second_held):
+        return "miss", ["the run did not finish"]
+    problems, marks = compare_buffer(golden.words, victim.words, golden.dropped, "first capture")
+    second_problems, second_marks = compare_buffer(golden.second, victim.second, golden.dropped, "second capture")
+    problems += second_problems
+    marks += second_marks
 
     # trigger position: that of the first TRIGGER record, or, after a TRIGGER
     # record whose kind failed the capture unit's check, that of a later one
@@ -298,20 +324,21 @@ def classify(golden, victim):
 
 def directed_checks(golden, repeat):
     results = list(golden.verdicts)
-    upper = upper_states(golden.words)
-    blocks_ok = len(golden.words) > BLOCK_WORDS
-    for word_index in range(0, len(golden.words), BLOCK_WORDS):
-        if word_index == 0:
-            expected = block_timebase(0, 0)
-        else:
-            expected = block_timebase(time_of(golden.words[word_index - 1]), upper[word_index - 1])
-        if golden.words[word_index] != expected:
-            print(f"  block TIMEBASE at word {word_index} is {golden.words[word_index] or 0:016x}, "
-                  f"expected {expected:016x}")
-            blocks_ok = False
+    blocks_ok = len(golden.words) > BLOCK_WORDS and len(golden.second) > 1
+    for words in (golden.words, golden.second):
+        upper = upper_states(words)
+        for word_index in range(0, len(words), BLOCK_WORDS):
+            if word_index == 0:
+                expected = block_timebase(0, 0)
+            else:
+                expected = block_timebase(time_of(words[word_index - 1]), upper[word_index - 1])
+            if words[word_index] != expected:
+                print(f"  block TIMEBASE at word {word_index} is {words[word_index] or 0:016x}, "
+                      f"expected {expected:016x}")
+                blocks_ok = False
     results.append((blocks_ok, "block TIMEBASE of every block from the record before it"))
-    results.append((repeat.words == golden.words and repeat.trigger == golden.trigger,
-                    "a second clean run writes the same buffer"))
+    results.append((repeat.words == golden.words and repeat.second == golden.second
+                    and repeat.trigger == golden.trigger, "a second clean run writes the same buffers"))
     results.append((golden.finished and golden.trigger is not None and golden.trigger[0] == 1,
                     "clean run held with its trigger position"))
     return results
@@ -390,6 +417,11 @@ def plan(golden, per_register, seed):
         timebase = max((n for n in range(start) if kind(offered[n]) == KIND_TIMEBASE), default=None)
         if timebase is not None:
             targets.append((timebase, "TIMEBASE before a start"))
+    for capture in golden.captures:
+        targets.append((capture - 1, "last record before the second capture"))
+        timebase = max((n for n in range(capture) if kind(offered[n]) == KIND_TIMEBASE), default=None)
+        if timebase is not None:
+            targets.append((timebase, "last TIMEBASE before the second capture"))
     match = next((n for n, w in enumerate(offered) if w & 0xFFFF_FFFF == 0xC0DE_1234), None)
     if match is not None:
         targets.append((match, "matching record"))
@@ -434,7 +466,7 @@ def plan(golden, per_register, seed):
                                and kind(offered[index]) == KIND_TIMEBASE)
             chosen += [(index, "TIMEBASE held here") for index in timebases[:3]]
         for index, reason in chosen:
-            if name.startswith(("merge.", "trigger.")) or "before a block" in reason:
+            if name.startswith(("merge.", "trigger.")) or "before a block" in reason or "capture" in reason:
                 record = offered[index]
                 if width >= 64:
                     low = chooser.randrange(0, 24) if kind(record) == KIND_TIMEBASE else chooser.randrange(0, 32)
@@ -467,7 +499,7 @@ def main():
 
     print("recordmarks: clean run")
     golden = simulate(args.binary, common + ["+directed"], work / "clean.log")
-    if not (golden.finished and golden.held and golden.trigger and golden.words):
+    if not (golden.finished and golden.held and golden.trigger and golden.words and golden.second):
         print("recordmarks: the clean run did not finish, see " + str(work / "clean.log"))
         print("0 passed, 1 failed")
         return 1
