@@ -331,8 +331,12 @@ module tb_record_marks;
   bit          own_mark  [$];
 
   // upper bits and doubt of the unit, by the rules for a TIMEBASE and an EPOCH
+  // With +doubt=<n> offered record n, a TIMEBASE, fails its payload check in
+  // the decision register, where an upset inverts the parity of its byte 0.
   logic [23:0] unit_upper;
   bit          unit_doubt;
+  int          doubt_record = -1;
+  int          records_added;
   logic [23:0] merge_upper;
   logic [47:0] now;
 
@@ -349,8 +353,9 @@ module tb_record_marks;
     step.dropped = (record[63:60] == KIND_ADDRESS || record[63:60] == KIND_SYNC) && flip == 8'h00 &&
                    record[31:0] >= FILTER_LOW && record[31:0] <= FILTER_HIGH;
     steps.push_back(step);
+    records_added++;
     if (record[63:60] == KIND_TIMEBASE) begin
-      if (flip[2:0] == 3'b000) begin
+      if (flip[2:0] == 3'b000 && records_added - 1 != doubt_record) begin
         unit_upper = record[23:0];
         unit_doubt = 1'b0;
       end else begin
@@ -417,6 +422,7 @@ module tb_record_marks;
     merge_upper = 24'hffffff;
     unit_upper  = '0;
     unit_doubt  = 1'b0;
+    records_added = 0;
 
     // capture start, the address match, then the trigger unit restarted
     add_traffic(420, 1'b1, 1'b1);
@@ -725,13 +731,18 @@ module tb_record_marks;
       logic [63:0] word;
       bit          ok;
       string       form;
+      if (start_record[i] <= doubt_record) continue;
       word = start_word[i] < trigger_out.size() ? trigger_out[start_word[i]] : '0;
       ok   = word[63:60] == KIND_TIMEBASE && word[31:24] == 8'd0 && word[56] == own_mark[i] &&
              word[23:0] == own_upper[i];
       form = own_mark[i] ? "marked" : "unmarked";
       $display("  start %0d: first word %016x, expected a TIMEBASE of upper bits %06x, %s", i + 1, word,
                own_upper[i], form);
-      verdict($sformatf("own TIMEBASE after start %0d %s", i + 1, form), ok);
+      if (doubt_record >= 0)
+        verdict($sformatf("own TIMEBASE after start %0d %s, record %0d failed in the decision register", i + 1,
+                          form, doubt_record), ok);
+      else
+        verdict($sformatf("own TIMEBASE after start %0d %s", i + 1, form), ok);
     end
   endtask
 
@@ -767,6 +778,11 @@ module tb_record_marks;
     void'($value$plusargs("record=%d", upset_record));
     upset_by_word = $value$plusargs("word=%h", upset_target);
     void'($value$plusargs("delay=%d", upset_delay));
+    if ($value$plusargs("doubt=%d", doubt_record)) begin
+      upset_name   = "trigger.decide_word";
+      upset_bit    = 64;
+      upset_record = doubt_record;
+    end
     build_steps();
     begin
       int index;
@@ -806,7 +822,7 @@ module tb_record_marks;
     foreach (steps[i]) if (steps[i].kind == STEP_RECORD && steps[i].dropped) $display("dropped %016x", steps[i].record);
     if (directed) begin
       check_own_timebases();
-      verdict("SDRAM timing", memory.errors == 0);
+      if (doubt_record < 0) verdict("SDRAM timing", memory.errors == 0);
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -512,6 +512,18 @@ def main():
     else:
         repeat = simulate(args.binary, common, work / "repeat.log")
         results = directed_checks(golden, repeat) + classifier_checks(golden)
+
+        # the doubt about the upper bits, from a TIMEBASE that fails in the
+        # decision register before the first and the fourth start, cleared
+        # by a passing TIMEBASE and by an EPOCH
+        for start in (golden.starts[0], golden.starts[3]):
+            timebase = max(n for n in range(start) if kind(golden.offered[n]) == KIND_TIMEBASE
+                           and n not in golden.failing)
+            doubt = simulate(args.binary, common + ["+directed", f"+doubt={timebase}"],
+                             work / f"doubt{timebase}.log")
+            if doubt.upset is None:
+                doubt.verdicts.append((False, f"record {timebase} never reached the decision register"))
+            results += doubt.verdicts
         for ok, name in results:
             print(f"{'PASS' if ok else 'FAIL'} {name}")
         runs = plan(golden, args.per_register, args.seed)
