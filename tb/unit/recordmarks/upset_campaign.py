@@ -322,6 +322,49 @@ def classify(golden, victim):
     return "equal", []
 
 
+def doubt_check(golden, victim, name, arguments):
+    # the capture unit's doubts after an upset of a record in its input registers
+    # A field that fails the control's check leaves the time or the upper bits
+    # in doubt, and every block TIMEBASE written in doubt must be marked. One
+    # written after the doubt has cleared must equal that of the clean run.
+    if not name.startswith(("capture.input_word", "capture.input_parity")):
+        return []
+    option = dict(argument[1:].split("=", 1) for argument in arguments)
+    if "record" not in option:
+        return []
+    record = golden.offered[int(option["record"])] & ~MARK
+    bit = int(option["bit"])
+    if name.startswith("capture.input_word"):
+        field = "kind" if 56 <= bit < 64 else "time" if 32 <= bit < 56 else "upper" if bit < 24 else None
+    else:
+        field = "kind" if bit == 6 else "time" if bit >= 3 else "upper"
+    if field == "upper" and kind(record) != KIND_TIMEBASE:
+        field = None
+    if field is None:
+        return []
+    position = next((n for n, w in enumerate(golden.words)
+                     if n % BLOCK_WORDS and w is not None and w & ~MARK == record), None)
+    if position is None:
+        return []
+    problems = []
+    for boundary in range(BLOCK_WORDS * (position // BLOCK_WORDS + 1), len(golden.words), BLOCK_WORDS):
+        between = [w for n, w in enumerate(golden.words[position + 1:boundary], position + 1) if n % BLOCK_WORDS]
+        if field == "time":
+            in_doubt = not between
+        else:
+            in_doubt = not any(kind(w) in (KIND_TIMEBASE, KIND_EPOCH) for w in between)
+        word = victim.words[boundary] if boundary < len(victim.words) else None
+        if in_doubt and not (word is not None and word & MARK):
+            problems.append(f"block TIMEBASE at word {boundary} is unmarked with the {field} field of word "
+                            f"{position} in doubt")
+        if not in_doubt and word != golden.words[boundary]:
+            problems.append(f"block TIMEBASE at word {boundary} is {word or 0:016x} after the doubt about the "
+                            f"{field} field of word {position} has cleared, expected {golden.words[boundary]:016x}")
+        if not in_doubt:
+            break
+    return problems
+
+
 def directed_checks(golden, repeat):
     results = list(golden.verdicts)
     blocks_ok = len(golden.words) > BLOCK_WORDS and len(golden.second) > 1
@@ -534,7 +577,11 @@ def main():
         victim = simulate(args.binary, common + arguments, work / f"run{number}.log")
         if victim.upset is None and name != "planted":
             return name, what, "not reached", []
-        return name, f"{what} ({victim.upset or 'planted'})", *classify(golden, victim)
+        verdict, notes = classify(golden, victim)
+        doubt_problems = doubt_check(golden, victim, name, arguments)
+        if doubt_problems:
+            verdict, notes = "miss", doubt_problems + notes
+        return name, f"{what} ({victim.upset or 'planted'})", verdict, notes
 
     tally = {}
     extras = 0
