@@ -8,6 +8,7 @@ RECORD_MARKS_RTL   := rtl/common/eltanin_pkg.sv rtl/common/tmr_reg.sv rtl/common
                       rtl/sdram/sdram_copy_inputs.sv rtl/sdram/sdram_capture_decide.sv rtl/sdram/sdram_capture.sv \
                       rtl/top/record_fifo.sv
 RECORD_MARKS_TB    := tb/top/sdram_model.sv tb/unit/recordmarks/tb_record_marks.sv
+# RECORD_MARKS_SEED picks the traffic and the upsets, RECORD_MARKS_JOBS the runs at a time
 RECORD_MARKS_JOBS  ?= 3
 RECORD_MARKS_SEED  ?= 1
 
