@@ -433,19 +433,23 @@ that settles it is in the repository.
      - open
    * - 40
      - Single-copy registers on the SDRAM side
-     - The record FIFO's output register holds the corrected record
-       without check bits until the capture unit encodes it again, so
-       an upset there is written unmarked, and the trigger unit's
-       output parity is not checked by the record FIFO. The capture
-       unit's two input registers map to distributed RAM, so the
-       fault-injection campaign's flip-flop upsets do not reach them
-       (their words carry SECDED), and the held record's fields reach
-       the three control copies through one shared multiplexer.
-       Confirmed by the upset samples: upsets of the record FIFO's
-       record_q (a time bit and a kind bit) and of the trigger unit's
-       held_word (a payload bit) on the RTL of e62d5de, and of the
-       trigger unit's out_record (a time bit) on the RTL of 01c1d95,
-       were written unmarked.
+     - The trigger unit's compare, decision, queue and output registers and
+       the record FIFO's output register carry the record's byte parity,
+       which the record FIFO and the capture unit check as they encode the
+       record (commits 9dc7a06 and 0710932). The capture unit keeps each
+       record's parity beside it in its input registers, and every control
+       copy checks the kind, time and upper bytes that it takes through the
+       shared multiplexer (commit a43e93a). In make test-recordmarks every
+       upset of the record FIFO's read-side registers and of the capture
+       unit's input registers, kept parity, command stage and output register
+       was corrected or marked (296 upsets, RTL of 672d1c9), and the record
+       FIFO's record_q line left tb/inject/known_misses.txt. The misses ahead
+       of the record FIFO are known issue 60. The capture unit's input
+       registers remain distributed RAM, out of reach of the netlist
+       campaign's flip-flop upsets, and faults of the shared multiplexer are
+       not tested. The upset samples of e62d5de and 01c1d95 found the trigger
+       unit's held_word and out_record written unmarked before these changes,
+       and their lines stay listed until a netlist run upsets them again.
      - open
    * - 41
      - Netlist check groups copies by generated names
@@ -512,7 +516,7 @@ that settles it is in the repository.
        r_comb, the header bytes of j_comb, the slot selects and placed_stamp
        no longer miss: 72 upsets of the named registers on the netlist of
        9deb82c and the CI sample's settings on it (187 runs, all 31 parser
-       upsets equal) found no parser miss (runs/parser-upsets.md). Three
+       upsets equal) found no parser miss (runs/parser-upsets.md). Four
        weaknesses remain. An upset of a TIMESTAMP payload byte in a byte
        stage reaches the stream's timestamp with failing parity, so a marked
        TIMEBASE and the records after it are keyed from that byte (j_comb, on
@@ -521,9 +525,12 @@ that settles it is in the repository.
        key, and only a second copy of the record port at the bank, chosen by
        byte parity, would fix it. The registers after the walk step's stage
        and the group register have no second source, and a failed list entry
-       is still a decode error. The fixes made the parser 1,640 LUT4 larger
-       alone (12,724 to 14,364). Both are listed in
-       tb/inject/known_misses.txt.
+       is still a decode error. The decoder's flags of the records to place
+       (placed_timebase, placed_gap and placed_main) are single registers
+       after copy 0's outcome, and the CI sample on the RTL of 672d1c9 found
+       an upset of placed_timebase that wrote a wrong record (word 307). The
+       fixes made the parser 1,640 LUT4 larger alone (12,724 to 14,364). Both
+       are listed in tb/inject/known_misses.txt.
      - open
    * - 47
      - Netlist simulation limits
@@ -590,21 +597,22 @@ that settles it is in the repository.
        coverage runs.
      - open
    * - 54
-     - Upset misses new in the samples of 88061a2 and 1dceafa
-     - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets)
-       found three new misses. Two are fixed: every domain's reset
-       synchronizer in clock_reset is now three chains voted at the
-       output (commit ff8f73d), and frame assembly carries SECDED
-       check bits instead of byte parity (commit 5f76929), because one
-       failing byte parity poisoned the whole frame, which the parser
-       then took as a reserved header and closed with an unmarked
-       OPEN_GAP(DECODE_ERROR). The same upsets at the same ticks leave
-       the buffer equal to the model on the new netlist
-       (runs/fault-injection.md). The third remains: an upset of
-       core.trigger.decide_word writes its record unmarked (payload
-       bit 18 in the sample of 1dceafa), because the trigger unit's
-       decision register holds the record without check bits. Hit
-       counts no longer pass through it.
+     - Upset misses of the samples of 88061a2 and 1dceafa
+     - The CI sample on the RTL of commit 88061a2 (seed 1, 181 upsets) found
+       three new misses. Two are fixed: every domain's reset synchronizer in
+       clock_reset is now three chains voted at the output (commit ff8f73d),
+       and frame assembly carries SECDED check bits instead of byte parity
+       (commit 5f76929), because one failing byte parity poisoned the whole
+       frame, which the parser then took as a reserved header and closed with
+       an unmarked OPEN_GAP(DECODE_ERROR). The same upsets at the same ticks
+       leave the buffer equal to the model on the new netlist
+       (runs/fault-injection.md). The third, an upset of
+       core.trigger.decide_word written unmarked (payload bit 18 in the
+       sample of 1dceafa), came from a decision register without check bits.
+       It now carries the record's parity, and in make test-recordmarks every
+       upset of it marks its own record (RTL of 672d1c9), but an upset of the
+       last record before a block still gives an unmarked block TIMEBASE
+       (known issue 60), so its line stays in tb/inject/known_misses.txt.
      - open
    * - 56
      - Unit-local reset synchronizers are single chains
@@ -652,4 +660,38 @@ that settles it is in the repository.
        kept its word (commit 3f2de69), and a failed head is good again after
        6 cycles instead of 5. make test-bankarray does not upset these
        flip-flops, and no upset sample has drawn them.
+     - open
+   * - 60
+     - Record path upsets written without a mark
+     - make test-recordmarks upsets the registers from the merge's output to
+       the SDRAM word one at a time in traffic and compares each buffer with
+       a clean run (466 upsets, seed 1, RTL of 672d1c9). It finds 40 misses,
+       all ahead of the record FIFO, and two failing directed checks. The
+       capture unit marks a block TIMEBASE only on its own field checks, so
+       an upset of the last record before a block, or of the TIMEBASE before
+       it, that was marked further up gives a block TIMEBASE with a wrong
+       time or wrong upper bits and no mark (26, for example
+       trigger.decide_word bit 33 at decode cycle 1707). A TIMEBASE that
+       fails at the trigger unit's input or in its compare register leaves
+       the upper bits unchanged without the doubt, so the unit's own TIMEBASE
+       after the next start carries the old bits unmarked (12, and the two
+       directed checks). A matching record whose time fails still fires, and
+       its TRIGGER record takes that time unmarked (2). No upset of the
+       record FIFO's read side or of the capture unit's registers was missed.
+       The specification does not say whether a record marked further up puts
+       the capture unit's block TIMEBASE in doubt, whether a TIMEBASE that
+       failed before the decision register counts for the trigger unit's
+       doubt, or whether a TRIGGER record that copies a failed time is
+       marked; the test expects the mark in all three. make check runs the
+       test as a listed miss.
+     - open
+   * - 61
+     - SDRAM address register upsets misplace a word
+     - The SDRAM address, bank and command output registers are one flip-flop
+       a pin, because each drives a pin. The CI sample on the RTL of 672d1c9
+       upset bit 1 of sdram_a during a write, and the word was written to
+       another address, where its check bits still matched, so the buffer
+       held a wrong unmarked record (word 38). Folding the word's address
+       into its check bits would let a read find such a word, and was not
+       tried. The line is listed in tb/inject/known_misses.txt.
      - open
