@@ -15,7 +15,8 @@ The test command is
     make check
 
 It lints the RTL, runs the reference model's tests, every unit testbench (the
-host link's under Verilator and Icarus, and the merge's release-rate test), the top-level testbench against the
+host link's under Verilator and Icarus, the merge's release-rate test and the
+record path's upset test), the top-level testbench against the
 reference model, the clock-loss timing test, the resets of the trace, decode
 and sdram domains alone, the reload of a held capture, the four-state run of the elaborated top level under
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
@@ -69,34 +70,36 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 01c1d95, whose RTL is that of this
-README's commit, unless a line names another run. The image packs into 91% of
-the logic cells, up from 84% at 88061a2, because the parser was rebuilt to run
-twice as fast and the trigger counters and bank heads gained protection. With
-its triplicated copies in their own regions the smaller image of 88061a2
-placed on three seeds of four but did not route (runs/pnr-sized-image), and
-the present image has not been placed. The merge misses its clock alone by
-a third, and the parser reaches it on two seeds of four. The host link and
-the supervisor are built and tested alone, but they do not fit beside the
-rest and are not in the image. The known-issues list holds every miss with
-its reason.
+The figures below come from commit 672d1c9, whose RTL is that of this
+README's commit, unless a line names another run. The image packs into 92% of
+the logic cells without the host link and the supervisor. The bank array now
+takes its records from one shared bus (1,482 LUT4 fewer), and the parser's
+upset fixes cost about 1,500 more. With its copies in their own regions the
+image of 01c1d95 (91%) did not leave strict legalisation on seed 3, and the
+present image has not been placed. Alone, the bank array and the trace
+capture meet their targets on two seeds of four, the host link runs faster
+than its 125 MHz clock on three seeds, and the parser meets its 75 MHz clock
+on three. The merge misses even its clock, and a pipelined merge that was a
+tenth faster was left out for its size. A new upset test of the record path
+finds 40 upsets ahead of the record FIFO written without a mark. The
+known-issues list holds every miss with its reason.
 
 ### Units
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
 and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks and
 67 MHz for bus_clk. Sizes are LUT4 and carry cells (CCU2C) of the whole-image
-synthesis of 01c1d95, or of the unit alone where it is not in the image.
+synthesis of 672d1c9, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
-| Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register, each training copy with its own settings reset | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 1, known issue 31) | trace_clk 143.58, 141.22, 140.08, 130.33 MHz and decode_clk 110.95, 115.02, 96.97, 96.62 MHz on seeds 1 to 4 (9d5e3d6): met on seeds 1 and 2 (runs/ooc-capture-check-bits.md) | 8,581 and 377 (db0cf49) |
-| Shared parser (all eight streams) | built, per-beat entry-state tables and row slots, a beat taken again on a table-stage check failure, slot selects in three copies, second registers for the walk rows and placed timestamps | `test-sharedparser`, `test-parserrate` (worst frame 2.9977 cycles) | 77.80, 72.21, 77.44, 75.15 MHz on seeds 1 to 4 (9deb82c), missed, its 75 MHz clock met on three seeds (runs/parser-upsets.md) | 14,258 and 60 (9deb82c) |
-| Reorder banks (bank array) | built, one shared record bus with a write strobe per core, five-slot output queue with its ECC status in three copies, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 104.37, 110.77, 98.79, 95.65 MHz on seeds 1 to 4 (8c27e1d): met on seeds 1 and 2, and on seeds 2 to 4 with the RAMs on the image's sites (runs/ooc-bank-reread.md); the status copies of 672d1c9 not timed | 11,291 and 776 (8c27e1d) |
-| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c), missed, below its 75 MHz clock; four changes measured and taken out (runs/merge-loop.md) | 18,117 and 2,012 |
-| Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED | `test-trigger` 16 of 16 | 95.62, 93.25, 92.82, 91.25 MHz on seeds 1 to 4 (1dceafa), missed (runs/ooc-trigger.md) | 8,747 and 800 |
-| SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD | `test-sdramcapture` 11 of 11 | 108.12, 123.09, 111.01, 97.29 MHz on seeds 1 to 4 (3ee8cb4), missed (runs/ooc-sdram-133.md) | 3,035 and 140 |
-| Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 144.38, 132.66, 129.23, 129.94 MHz (3ee8cb4): met on seed 1 only (runs/ooc-sdram-133.md) | 1,332 and 60 |
+| Trace capture, lane training, deformatter | built, three copies through slip and assembly, SECDED check bits from assembly on, lane settings kept through a trace reset by register, each training copy with its own settings reset | `test-capture`, `test-deformatter`, `test-training` (listed miss on seed 1, known issue 31) | trace_clk 143.58, 141.22, 140.08, 130.33 MHz and decode_clk 110.95, 115.02, 96.97, 96.62 MHz on seeds 1 to 4 (9d5e3d6): met on seeds 1 and 2 (runs/ooc-capture-check-bits.md) | 8,586 and 377 |
+| Shared parser (all eight streams) | built, per-beat entry-state tables and row slots, a beat taken again on a table-stage check failure, slot selects in three copies, second registers for the walk rows and placed timestamps | `test-sharedparser`, `test-parserrate` (worst frame 2.9977 cycles) | 77.80, 72.21, 77.44, 75.15 MHz on seeds 1 to 4 (9deb82c), missed, its 75 MHz clock met on three seeds (runs/parser-upsets.md) | 14,389 and 60 |
+| Reorder banks (bank array) | built, one shared record bus with a write strobe per core, five-slot output queue with its ECC status in three copies, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 104.37, 110.77, 98.79, 95.65 MHz on seeds 1 to 4 (8c27e1d): met on seeds 1 and 2, and on seeds 2 to 4 with the RAMs on the image's sites (runs/ooc-bank-reread.md); the status copies of 672d1c9 not timed | 11,740 and 776 |
+| Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` (release rule checked at every pop), `test-mergerate` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c, `make ooc`), and 53.34, 52.58, 54.05, 51.04 MHz in the flow of `make timing-merge`, missed, below its 75 MHz clock; a pipeline without a pop ahead of the compares reached 54.56 to 57.68 MHz there but was not taken for its size (runs/merge-loop.md, runs/merge-pipeline.md) | 18,029 and 2,012 |
+| Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED; byte parity through every record register | `test-trigger` 18 of 18, `test-recordmarks` (listed miss, known issue 60) | 94.79, 87.72, 97.80, 95.37 MHz on seeds 1 to 4 (7d94ddb), missed (runs/record-path.md) | 8,736 and 800 |
+| SDRAM capture | circular buffer, SECDED, refresh, descriptor, self-refresh, reset handshake, start refused outside IDLE and HELD, kept parity and field checks in its input registers | `test-sdramcapture` 11 of 11 | 124.86, 110.90, 117.88, 112.93 MHz on seeds 1 to 4 (5be6bbc), missed (runs/record-path.md) | 3,156 and 140 |
+| Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 131.70, 118.64, 124.83, 127.29 MHz (5be6bbc), missed (runs/record-path.md) | 1,354 and 60 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 24 of 24 under Verilator and Icarus | eth_tx_clk 132.84, 133.37, 128.73, 122.35 MHz on seeds 1 to 4 (2a13799), its 125 MHz clock met on three seeds, 167 missed; eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4 (runs/ooc-host.md) | 6,579 and 661 alone (7,901 logic cells) |
 | Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator and Icarus | 71.26, 69.73, 73.55, 70.49 MHz on seeds 1 to 4 (b172e70): met (runs/ooc-supervisor.md) | 5,117 and 489, 4 EBR alone |
 
@@ -114,15 +117,16 @@ synthesis of 01c1d95, or of the unit alone where it is not in the image.
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
 | Held capture survives a reload | met in simulation: self-refresh by request, every domain reset by PLL A's lock, the capture HELD again 100.8 us after the reset with its descriptor, buffer equal to the model; the reload is a reset, not a configuration, and the request is a stand-in net (known issue 30) (dd4040b) | `make test-top-reload` |
 | Murphi models of the host link and the merge's release pipeline | no error | runs/murphi-models.md |
-| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met: 88 groups of storage copies, 3,103 triplicated bits, 1 store group, 170 passed, 0 failed | `make tmr-check` |
-| Fits the LFE5U-85F with room to place | not met: 76,882 of 83,640 logic cells (91%), 33,853 flip-flops (40%), 136 of 208 EBR, 144 I/O pins, without the host link and supervisor | `make pack` |
-| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 of efa953f placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires; seed 4 did not leave legalisation; the RTL has changed and grown since and was not placed again | runs/pnr-sized-image |
+| Three flip-flops and a voter for every triplicated bit, no logic cell feeding two copies | met on 672d1c9: 106 groups of storage copies, 3,187 triplicated bits, 1 store group, 188 passed, 0 failed | `make tmr-check` |
+| Fits the LFE5U-85F with room to place | not met: 77,327 of 83,640 logic cells (92%), 35,704 flip-flops (42%), 136 of 208 EBR, 144 I/O pins, without the host link and supervisor (672d1c9) | `make pack` |
+| Whole image routed on four seeds, every clock and hold met | not met: seeds 1 to 3 of efa953f (84%) placed (decode_clk 29.93 to 31.12 MHz estimated) and stopped after 8 router2 iterations with about 96,000 overused wires, and seed 4 did not leave legalisation; seed 3 of c13800d (RTL of 01c1d95, 91%) was still in strict legalisation after 52 minutes and was stopped; the present RTL was not placed | runs/pnr-sized-image |
 | Copies in separate placement regions | met at placement on seeds 1 to 3 of efa953f, with 91 to 97 cells that could not be moved back; not routed | runs/pnr-sized-image |
 | Every clock-crossing path within its bound | met on seed 3 of run K (07c47c0) only; no routed run of the present RTL | `scripts/crossing_check.py` |
 | Hold check of the timing report | catches the hold violation of a small design | `make test-hold-report` |
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
-| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 186-upset sample runs in `make check`, and on the RTL of 01c1d95 it found 6 misses, five in the new parser engine, now listed (known issues 40 and 46); the reset synchronizer and frame parity misses of 88061a2 are fixed; the whole-netlist campaign has not been run | runs/fault-injection.md |
+| Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 186-upset sample runs in `make check`; on the RTL of 672d1c9 it found 2 new misses, a parser placement flag and an SDRAM address register bit, now listed (known issues 46 and 61), after the bank slot status miss that it found on 6541466 was fixed by three copies; 72 named parser upsets on 9deb82c found none (runs/parser-upsets.md); the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Testbench covers 90% of the RTL's lines | met: 2,805 of 3,031 lines (92.5%) on the RTL of 01c1d95; the trigger unit alone 87.7% | `make coverage`, runs/coverage.md |
 | Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
+| Every register of the record path corrected or marked after an upset | not met: 447 passed, 42 failed on 672d1c9; 40 upsets ahead of the record FIFO give an unmarked block TIMEBASE, own TIMEBASE or TRIGGER record, and none of the record FIFO's read side or the capture unit's registers (known issue 60) | `make test-recordmarks` |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
