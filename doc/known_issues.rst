@@ -315,26 +315,24 @@ that settles it is in the repository.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
-     - From the whole-image synthesis of commit 01c1d95, in LUT4 and
-       carry cells: merge 18,117 and 2,012 (estimate 4,000), bank
-       array 12,785 and 776 (5,600 for eight banks), trace capture
-       8,577 and 377 (2,000), shared parser 12,817 and 106 (22,400 for
-       eight parsers), trigger unit 8,747 and 800 (3,000), SDRAM
-       capture and record FIFO 4,367 and 200 (3,500). Alone, the host
-       link takes 7,140 and 696 (commit 5208de5; 4,000), 5,548 logic
-       cells of it in the protocol engine, and the supervisor 5,159
-       and 484 with 4 block RAMs (commit b172e70; 3,000 and 2). The
-       largest remaining items are the triplicated state itself (three
-       flip-flops, three voters and three copies of next-state logic
-       per bit, and a mismatch compare), the merge's stream bounds and
-       pair compares, the bank array's shared write path (record pick,
-       rotation and encoders, about 2,300 logic cells) and its reread
-       of a failed head, the parser's per-beat entry-state tables, the
-       trigger unit's table decode, watermark tree and counter store
-       (runs/size-merge.md, runs/size-banks.md,
-       runs/size-trigger-sdram.md, runs/ooc-shared-parser.md,
-       runs/ooc-trigger.md). The estimates are not targets, but the
-       sum does not leave the placer room (known issue 44).
+     - From the whole-image synthesis of commit 672d1c9, in LUT4 and carry
+       cells: merge 18,029 and 2,012 (estimate 4,000), bank array 11,740 and
+       776 (5,600 for eight banks), trace capture 8,586 and 377 (2,000),
+       shared parser 14,389 and 60 (22,400 for eight parsers), trigger unit
+       8,736 and 800 (3,000), SDRAM capture and record FIFO 4,510 and 200
+       (3,500). Alone, the host link takes 6,579 and 661 (commit 2a13799;
+       4,000), 5,016 logic cells of it in the protocol engine, and the
+       supervisor 5,159 and 484 with 4 block RAMs (commit b172e70; 3,000 and
+       2). The largest remaining items are the triplicated state itself
+       (three flip-flops, three voters and three copies of next-state logic
+       per bit, and a mismatch compare), the merge's stream bounds and pair
+       compares, the bank array's shared write path (parity check, encoders
+       and rotation, about 1,400 LUT4) and its reread of a failed head, the
+       parser's per-beat entry-state tables, the trigger unit's table decode,
+       watermark tree and counter store (runs/size-merge.md,
+       runs/size-banks.md, runs/size-trigger-sdram.md,
+       runs/ooc-shared-parser.md, runs/ooc-trigger.md). The estimates are not
+       targets, but the sum does not leave the placer room (known issue 44).
      - open
    * - 26
      - Checks with known gaps
@@ -472,25 +470,30 @@ that settles it is in the repository.
      - open
    * - 44
      - Image too large for the device with room to place
-     - The image packs into 76,882 of 83,640 logic cells (91%) at commit
-       01c1d95, up from 70,416 (84%) at 88061a2, against the static placer's
-       70% target and the plan's estimate of about 66% with the host link and
-       supervisor included, and with its copies in their regions the smaller
-       image of 88061a2 did not route (known issue 22). From the whole-image
-       synthesis of 01c1d95, in LUT4 and carry cells: merge 18,117 and 2,012,
-       bank array 12,785 and 776, shared parser 12,817 and 106, trigger unit
-       8,747 and 800, trace capture 8,577 and 377, SDRAM capture 3,035 and
-       140, record FIFO 1,332 and 60; 65,565 LUT4, 4,284 carry cells, 33,853
-       flip-flops and 136 DP16KD in all. The growth since 88061a2 comes from
-       protection and timing work: the per-beat table parser (+3,156 LUT4,
-       twice as fast alone), the trigger's counters in block RAM with SECDED
-       (+2,630) and the banks' reread of a failed head (+1,224). Per-copy
-       next-state logic roughly tripled the control logic of every unit. The
-       host link (7,901 logic cells alone at commit 2a13799, 6,579 LUT4 and
-       661 carry cells) and the supervisor (5,159 LUT4 and 484 carry cells
-       alone) would bring the image above the device's size, so neither is in
-       it. The merge, the bank array and the parser, over half of the logic,
-       are the largest items left to cut.
+     - The image packs into 77,327 of 83,640 logic cells (92%) at commit
+       672d1c9, against 76,882 (91%) at 01c1d95 and 70,416 (84%) at 88061a2,
+       above the static placer's 70% target and the plan's estimate of about
+       66% with the host link and supervisor included. With its copies in
+       their regions the image of 88061a2 did not route, and that of 01c1d95
+       did not leave strict legalisation on seed 3 (known issue 12). From the
+       whole-image synthesis of 672d1c9, in LUT4 and carry cells: merge
+       18,029 and 2,012, shared parser 14,389 and 60, bank array 11,740 and
+       776, trigger unit 8,736 and 800, trace capture 8,586 and 377, SDRAM
+       capture 3,156 and 140, record FIFO 1,354 and 60; 66,146 LUT4, 4,238
+       carry cells, 35,704 flip-flops and 136 DP16KD in all. Since 01c1d95
+       the bank array's shared record bus saved 1,482 LUT4 (commit 8c27e1d),
+       and the parser's upset fixes added about 1,500 (known issue 46). The
+       growth before that came from protection and timing work: the per-beat
+       table parser (+3,156 LUT4), the trigger's counters in block RAM with
+       SECDED (+2,630) and the banks' reread of a failed head (+1,224), and
+       per-copy next-state logic roughly tripled the control logic of every
+       unit. A pipelined merge without a pop ahead of its compares would add
+       1,940 LUT4 and 1,146 carry cells and was left out
+       (runs/merge-pipeline.md). The host link (7,901 logic cells alone at
+       commit 2a13799, 6,579 LUT4 and 661 carry cells) and the supervisor
+       (5,159 LUT4 and 484 carry cells alone) would bring the image above the
+       device's size, so neither is in it. The merge, the parser and the bank
+       array, over half of the logic, are the largest items left to cut.
      - open
    * - 45
      - Supervisor registers without check bits
