@@ -191,23 +191,27 @@ that settles it is in the repository.
      - open
    * - 13
      - Fault-injection campaign run on samples only
-     - make inject flips one flip-flop of the synthesized netlist at a
-       time and a sample of block RAM and SDRAM bits, during traffic
-       in the basic case, and classifies each upset against the
-       reference model (doc/fault_injection.rst). On the RTL of
-       e62d5de, 552 of 32,210 flip-flops were upset in three campaigns
-       (runs/fault-injection.md). Every input sampling register (102),
-       185 merge comparison results (AR-02), 123 slip and assembly
-       copies (AR-05) and 45 other triplicated copies left the buffer
-       equal to the model. The 186-upset sample (seed 1) runs in make
-       check through make test-inject-ci. It draws other flip-flops
-       whenever the netlist changes, and on the RTL of 01c1d95 (33,853
-       flip-flops) it found six misses, five in the new parser engine
-       and one in the trigger unit's output record (known issues 40
-       and 46), which are now listed. The whole-netlist run (about 11
-       hours on eight cores) has not been made, the distributed RAM
-       and the DELAYF tap state are not upset, and every upset falls
-       during traffic, none during start-up, training or a clock stop.
+     - make inject flips one flip-flop of the synthesized netlist at a time
+       and a sample of block RAM and SDRAM bits, during traffic in the basic
+       case, and classifies each upset against the reference model
+       (doc/fault_injection.rst). On the RTL of e62d5de, 552 of 32,210
+       flip-flops were upset in three campaigns (runs/fault-injection.md).
+       Every input sampling register (102), 185 merge comparison results
+       (AR-02), 123 slip and assembly copies (AR-05) and 45 other triplicated
+       copies left the buffer equal to the model. The 186-upset sample (seed
+       1) runs in make check through make test-inject-ci. It draws other
+       flip-flops whenever the netlist changes, and on the RTL of 01c1d95
+       (33,853 flip-flops) it found six misses, five in the new parser engine
+       and one in the trigger unit's output record (known issues 40 and 46),
+       which are now listed. On the RTL of 6541466 it found an upset of a
+       bank slot's ECC status that showed a good head as uncorrectable, so
+       the merge closed the stream with a gap, and the status is kept in
+       three copies since 672d1c9. On 672d1c9 it found two more, a parser
+       placement flag and an SDRAM address register bit (known issues 46 and
+       61), now listed. The whole-netlist run (about 11 hours on eight cores)
+       has not been made, the distributed RAM and the DELAYF tap state are
+       not upset, and every upset falls during traffic, none during start-up,
+       training or a clock stop.
      - open
    * - 15
      - Four-state run of the top level on the elaborated design only
