@@ -411,3 +411,32 @@ inject: 180 passed, 6 listed misses, 0 misses
 
 The lines listed for the ring and the pick byte of the walk engine named
 registers that no longer exist, and they were taken out of the list.
+
+## Samples of 6541466 and 672d1c9
+
+The CI sample (seed 1, 186 upsets) drew new flip-flops on the integrated
+netlists of this round, and each found misses that no earlier draw had
+reached. On 6541466:
+
+```
+inject: MISS, job 36 ff core.banks.gen_core[5].slice.slot_status_TRELLIS_FF_Q_6 at tick 9438: word 586: 0400143daa5804eb against 0a001436fed80434
+inject: 185 passed, 0 listed misses, 1 misses
+```
+
+A bank slot's two-bit ECC status was one flip-flop a bit, so an upset showed
+a good head as uncorrectable, and the merge released an OPEN_GAP and dropped
+the stream's records to its next SYNC. Commit 672d1c9 keeps the status in
+three copies, each loaded, shifted and held from their vote. On 672d1c9:
+
+```
+inject: MISS, job 87 ff core.parser.decoder.emit_timebase_TRELLIS_FF_DI_Q_TRELLIS_FF_Q at tick 8869: word 307: 020012229b309ff5 against 020012229b6a2b13
+inject: MISS, job 124 ff core.sdram.sdram_a_TRELLIS_FF_Q_1 at tick 8455: word 38: 0e001047a5e8b075 against 0600103e80b629d6
+inject: 183 passed, 0 listed misses, 2 misses
+```
+
+The first is the decoder's flag of a TIMEBASE to place, a single register
+after control copy 0's outcome, so a record too many shifted the buffer. The
+second is bit 1 of the SDRAM address output register, one flip-flop a pin,
+so a word went to another address with its check bits intact. Both are
+listed in tb/inject/known_misses.txt (known issues 46 and 61). The causes
+were read from the words and the register names, not traced in waveforms.
