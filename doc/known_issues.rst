@@ -204,14 +204,14 @@ that settles it is in the repository.
        (33,853 flip-flops) it found six misses, five in the new parser engine
        and one in the trigger unit's output record (known issues 40 and 46),
        which are now listed. On the RTL of 6541466 it found an upset of a
-       bank slot's ECC status that showed a good head as uncorrectable, so
-       the merge closed the stream with a gap, and the status is kept in
-       three copies since 672d1c9. On 672d1c9 it found two more, a parser
-       placement flag and an SDRAM address register bit (known issues 46 and
-       61), now listed. The whole-netlist run (about 11 hours on eight cores)
-       has not been made, the distributed RAM and the DELAYF tap state are
-       not upset, and every upset falls during traffic, none during start-up,
-       training or a clock stop.
+       bank slot's ECC status, which steers the merge, that put a record of
+       another core at word 586, and the status is kept in three copies since
+       672d1c9. On 672d1c9 it found two more, a parser placement flag and an
+       SDRAM address register bit (known issues 46 and 61), now listed. The
+       whole-netlist run (about 11 hours on eight cores) has not been made,
+       the distributed RAM and the DELAYF tap state are not upset, and every
+       upset falls during traffic, none during start-up, training or a clock
+       stop.
      - open
    * - 15
      - Four-state run of the top level on the elaborated design only

@@ -423,9 +423,11 @@ inject: MISS, job 36 ff core.banks.gen_core[5].slice.slot_status_TRELLIS_FF_Q_6 
 inject: 185 passed, 0 listed misses, 1 misses
 ```
 
-A bank slot's two-bit ECC status was one flip-flop a bit, so an upset showed
-a good head as uncorrectable, and the merge released an OPEN_GAP and dropped
-the stream's records to its next SYNC. Commit 672d1c9 keeps the status in
+A bank slot's two-bit ECC status was one flip-flop a bit, so an upset
+changed the status of an entry as the merge saw it, and from word 586 on the
+buffer held a record of core 5 where the model has one of core 2. The status
+steers the merge (an uncorrectable head is released as an OPEN_GAP and its
+stream dropped to its next SYNC), so it must not be a single flip-flop. Commit 672d1c9 keeps the status in
 three copies, each loaded, shifted and held from their vote. On 672d1c9:
 
 ```
