@@ -172,6 +172,25 @@ package eltanin_pkg;
     return {status, data};
   endfunction
 
+  // status of a syndrome, with the one-hot test written out
+  // Synthesis builds the bit count of secded_correct as an adder, which puts a
+  // carry chain between a syndrome register and the status.
+  function automatic logic single_bit(input logic [7:0] syndrome);
+    logic single;
+    single = 1'b0;
+    for (int b = 0; b < 8; b++) single = single | (syndrome == 8'(1 << b));
+    return single;
+  endfunction
+
+  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
+    logic hit;
+    hit = single_bit(syndrome);
+    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
+    if (syndrome == 8'h00) return ECC_OK;
+    if (hit)               return ECC_CORRECTED;
+    return ECC_UNCORRECTABLE;
+  endfunction
+
   function automatic logic [65:0] secded_decode(input logic [71:0] word);
     return secded_correct(word[63:0], secded_syndrome(word));
   endfunction

@@ -217,19 +217,6 @@ module record_fifo
   // The record's parity is that of the word as read, with the byte of a
   // corrected bit and the byte of the mark changed, so the capture unit's
   // check covers the output register.
-  // status of a syndrome, with the one-hot test written out
-  // Synthesis builds the package's bit count as an adder, which put a carry
-  // chain between the syndrome register and the status.
-  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
-    logic hit;
-    hit = 1'b0;
-    for (int b = 0; b < 8; b++) hit = hit | (syndrome == 8'(1 << b));
-    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
-    if (syndrome == 8'h00) return ECC_OK;
-    if (hit)               return ECC_CORRECTED;
-    return ECC_UNCORRECTABLE;
-  endfunction
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] decoded;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -170,25 +170,6 @@ module trigger_counters
   // adds them, and re-encodes an uncorrectable word, which is counted once.
   // The choice needs only a nonzero syndrome, and the outcome is classified
   // beside it for the counts.
-  // status of a syndrome, with the one-hot test written out
-  // Synthesis builds the package's bit count as an adder, which put a carry
-  // chain between the syndrome register and the status.
-  function automatic logic single_bit(input logic [7:0] syndrome);
-    logic single;
-    single = 1'b0;
-    for (int b = 0; b < 8; b++) single = single | (syndrome == 8'(1 << b));
-    return single;
-  endfunction
-
-  function automatic logic [1:0] syndrome_status(input logic [7:0] syndrome);
-    logic hit;
-    hit = single_bit(syndrome);
-    for (int i = 0; i < 64; i++) hit = hit | (syndrome == secded_column(i));
-    if (syndrome == 8'h00) return ECC_OK;
-    if (hit)               return ECC_CORRECTED;
-    return ECC_UNCORRECTABLE;
-  endfunction
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0] correction;
   /* verilator lint_on UNUSEDSIGNAL */
