@@ -2395,6 +2395,13 @@ start clears both doubts, and a restored descriptor the doubt about the
 upper bits. The fields of a record that failed its check on arrival fail
 here too, so a block TIMEBASE that follows such a record can be marked.
 
+A record that arrives marked counts as a failure of the fields that it
+sets, because a check further up may have found its time or payload wrong
+while its parity was formed again. A marked record puts the time in doubt, a
+marked TIMEBASE the upper bits, and a marked EPOCH leaves the upper bits in
+doubt at zero. A block TIMEBASE after a marked record is therefore written
+marked, even where the marked record's time was right.
+
 Commands
 --------
 

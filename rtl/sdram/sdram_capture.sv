@@ -650,18 +650,20 @@ module sdram_capture
     // The times load as the kind says, and a failed parity is noted in a
     // flag of its own, which keeps the checks off the wide enables. A record
     // whose kind byte fails may have been a TIMEBASE or EPOCH, so it leaves
-    // the upper bits in doubt until the next good one.
+    // the upper bits in doubt until the next good one. A record marked
+    // further up may carry a wrong time with good parity, so its mark counts
+    // as a failure of the fields that it sets.
     if (write_record) begin
       n.last_time = shared.incoming_time;
-      n.time_lost = !time_ok;
+      n.time_lost = !time_ok || shared.incoming_tag[0];
       if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
       if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
       if (!kind_ok)
         n.upper_lost = 1'b1;
       else if (shared.incoming_kind == KIND_TIMEBASE)
-        n.upper_lost = !upper_ok;
+        n.upper_lost = !upper_ok || shared.incoming_tag[0];
       else if (shared.incoming_kind == KIND_EPOCH)
-        n.upper_lost = 1'b0;
+        n.upper_lost = shared.incoming_tag[0];
     end else if (a.recover) begin
       n.upper_time = shared.recovered_upper;
       n.upper_lost = 1'b0;
