@@ -1,0 +1,39 @@
+# Shared parser upset marks
+
+PARSER_MARKS_BUILD := build/parsermarks
+PARSER_MARKS_BIN   := $(PARSER_MARKS_BUILD)/obj/tb_parser_marks
+PARSER_MARKS_DEPS  := $(sort $(wildcard rtl/common/*.sv rtl/parser/*.sv)) tb/unit/parsermarks/tb_parser_marks.sv
+PARSER_MARKS_SEED  ?= 1
+PARSER_MARKS_ARGS  ?=
+
+TEST_TARGETS += test-parsermarks
+
+.PHONY: test-parsermarks
+
+$(PARSER_MARKS_BIN): $(PARSER_MARKS_DEPS)
+	@mkdir -p $(PARSER_MARKS_BUILD)/obj
+	@echo "test-parsermarks: building, log in $(PARSER_MARKS_BUILD)/build.log"
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module tb_parser_marks -Mdir $(PARSER_MARKS_BUILD)/obj -o tb_parser_marks \
+	  -y rtl/common -y rtl/parser rtl/common/eltanin_pkg.sv rtl/parser/parser_pkg.sv \
+	  tb/unit/parsermarks/tb_parser_marks.sv > $(PARSER_MARKS_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(PARSER_MARKS_BUILD)/build.log; echo "test-parsermarks: build failed"; exit 1; }
+
+# Every upset run, then a short run with an unmarked record change planted after the parser, which
+# must fail. The target passes only if the first run passes and the planted run fails on its misses.
+test-parsermarks: $(PARSER_MARKS_BIN)
+	@echo "test-parsermarks: upset runs, log in $(PARSER_MARKS_BUILD)/sim.log"
+	@timeout 600 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) $(PARSER_MARKS_ARGS) \
+	  > $(PARSER_MARKS_BUILD)/sim.log 2>&1; echo $$? > $(PARSER_MARKS_BUILD)/sim.status
+	@grep -E "^(parser|scenario|  miss|[a-z_ ]+ +[0-9]+ bits|[0-9]+ passed)" $(PARSER_MARKS_BUILD)/sim.log
+	@echo "test-parsermarks: planted run, log in $(PARSER_MARKS_BUILD)/planted.log"
+	@timeout 300 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) +plant +upsets=1 +first=72 +last=76 \
+	  > $(PARSER_MARKS_BUILD)/planted.log 2>&1; echo $$? > $(PARSER_MARKS_BUILD)/planted.status
+	@grep -E "^([0-9]+ passed)" $(PARSER_MARKS_BUILD)/planted.log || true
+	@status=$$(cat $(PARSER_MARKS_BUILD)/sim.status); planted=$$(cat $(PARSER_MARKS_BUILD)/planted.status); \
+	if [ $$planted -ne 0 ] && grep -qx "3 passed, 15 failed" $(PARSER_MARKS_BUILD)/planted.log; then \
+	  echo "test-parsermarks: planted record changes reported as misses (pass)"; \
+	else echo "test-parsermarks: planted record changes not all reported (FAIL, exit $$planted)"; exit 1; fi; \
+	if [ $$status -eq 0 ] && grep -qx "[1-9][0-9]* passed, 0 failed" $(PARSER_MARKS_BUILD)/sim.log; then \
+	  echo "test-parsermarks: pass"; \
+	else echo "test-parsermarks: FAIL (exit $$status)"; exit 1; fi
