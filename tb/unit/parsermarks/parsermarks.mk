@@ -5,6 +5,7 @@ PARSER_MARKS_BIN   := $(PARSER_MARKS_BUILD)/obj/tb_parser_marks
 PARSER_MARKS_DEPS  := $(sort $(wildcard rtl/common/*.sv rtl/parser/*.sv)) tb/unit/parsermarks/tb_parser_marks.sv
 PARSER_MARKS_SEED  ?= 1
 PARSER_MARKS_ARGS  ?=
+PARSER_MARKS_SHOW  := "^(parser|planted|scenario|  [A-Z]|[a-z_ ]+ +[0-9]+ bits|[0-9]+ passed)"
 
 TEST_TARGETS += test-parsermarks
 
@@ -13,25 +14,26 @@ TEST_TARGETS += test-parsermarks
 $(PARSER_MARKS_BIN): $(PARSER_MARKS_DEPS)
 	@mkdir -p $(PARSER_MARKS_BUILD)/obj
 	@echo "test-parsermarks: building, log in $(PARSER_MARKS_BUILD)/build.log"
-	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
 	  --top-module tb_parser_marks -Mdir $(PARSER_MARKS_BUILD)/obj -o tb_parser_marks \
 	  -y rtl/common -y rtl/parser rtl/common/eltanin_pkg.sv rtl/parser/parser_pkg.sv \
 	  tb/unit/parsermarks/tb_parser_marks.sv > $(PARSER_MARKS_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(PARSER_MARKS_BUILD)/build.log; echo "test-parsermarks: build failed"; exit 1; }
 
-# Every upset run, then a short run with an unmarked record change planted after the parser, which
-# must fail. The target passes only if the first run passes and the planted run fails on its misses.
+# Every upset run, then a short run with an unmarked record change planted after the parser in each
+# upset run, which must fail on every one of them. The target passes only if both hold.
 test-parsermarks: $(PARSER_MARKS_BIN)
-	@echo "test-parsermarks: upset runs, log in $(PARSER_MARKS_BUILD)/sim.log"
-	@timeout 600 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) $(PARSER_MARKS_ARGS) \
-	  > $(PARSER_MARKS_BUILD)/sim.log 2>&1; echo $$? > $(PARSER_MARKS_BUILD)/sim.status
-	@grep -E "^(parser|scenario|  miss|[a-z_ ]+ +[0-9]+ bits|[0-9]+ passed)" $(PARSER_MARKS_BUILD)/sim.log
+	@echo "test-parsermarks: upset runs, misses in $(PARSER_MARKS_BUILD)/sim.log"
+	@{ timeout 600 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) $(PARSER_MARKS_ARGS); \
+	   echo $$? > $(PARSER_MARKS_BUILD)/sim.status; } 2>&1 \
+	  | tee $(PARSER_MARKS_BUILD)/sim.log | grep --line-buffered -E $(PARSER_MARKS_SHOW) || true
+	@echo "test-parsermarks: $$(grep -c '^  miss' $(PARSER_MARKS_BUILD)/sim.log) misses"
 	@echo "test-parsermarks: planted run, log in $(PARSER_MARKS_BUILD)/planted.log"
-	@timeout 300 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) +plant +upsets=1 +first=72 +last=76 \
-	  > $(PARSER_MARKS_BUILD)/planted.log 2>&1; echo $$? > $(PARSER_MARKS_BUILD)/planted.status
-	@grep -E "^([0-9]+ passed)" $(PARSER_MARKS_BUILD)/planted.log || true
+	@{ timeout 300 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) +plant +upsets=1 +first=72 +last=76; \
+	   echo $$? > $(PARSER_MARKS_BUILD)/planted.status; } > $(PARSER_MARKS_BUILD)/planted.log 2>&1
+	@grep -E "^[0-9]+ passed" $(PARSER_MARKS_BUILD)/planted.log || true
 	@status=$$(cat $(PARSER_MARKS_BUILD)/sim.status); planted=$$(cat $(PARSER_MARKS_BUILD)/planted.status); \
-	if [ $$planted -ne 0 ] && grep -qx "3 passed, 15 failed" $(PARSER_MARKS_BUILD)/planted.log; then \
+	if [ $$planted -ne 0 ] && grep -qx "6 passed, 15 failed" $(PARSER_MARKS_BUILD)/planted.log; then \
 	  echo "test-parsermarks: planted record changes reported as misses (pass)"; \
 	else echo "test-parsermarks: planted record changes not all reported (FAIL, exit $$planted)"; exit 1; fi; \
 	if [ $$status -eq 0 ] && grep -qx "[1-9][0-9]* passed, 0 failed" $(PARSER_MARKS_BUILD)/sim.log; then \

@@ -187,6 +187,13 @@ module tb_parser_marks;
     end
   endfunction
 
+  // The pick_slot target takes bits 11:6 of a window control copy, under group_core and retake.
+  // Check that those bits are the slot selects whenever the copies run.
+  bit layout_wrong = 0;
+
+  always @(negedge clk)
+    if (!rst && dut.window.gen_copy[0].copy.q[11:6] != dut.window.control_q[0].pick_slot) layout_wrong = 1;
+
   // Bank model
 
   // Every bank checks the parity of each written record and sets its mark on a failure.
@@ -205,6 +212,22 @@ module tb_parser_marks;
           written[c].push_back(record);
         end
   end
+
+  // count the checks that fire, to show that an equal run met its protection
+  int retakes;
+  int spare_reads;
+
+  always @(posedge clk)
+    if (!rst) begin
+      bit stamp_bad;
+      if (dut.window.hold.retake_start && dut.window.advance) retakes++;
+      if (dut.window.advance && (dut.window.rows_bad || ^{dut.window.r_ends, dut.window.r_ends_parity}))
+        spare_reads++;
+      stamp_bad = 0;
+      for (int e = 0; e < 4; e++)
+        for (int b = 0; b < 6; b++) stamp_bad |= ^dut.decoder.placed_stamp[e][b];
+      if (stamp_bad) spare_reads++;
+    end
 
   // Port driver
 
@@ -292,12 +315,14 @@ module tb_parser_marks;
     close_req_tmr <= '0;
     do @(posedge clk); while (close_ack != '0);
     for (int c = 0; c < CORES; c++) written[c].delete();
-    cycle = 0;
+    cycle       = 0;
+    retakes     = 0;
+    spare_reads = 0;
   endtask
 
   // Upset targets
 
-  localparam int TARGETS = 84;
+  localparam int TARGETS = 97;
 
   // Control copies must mask an upset. Any other register may mark the records it touched.
   typedef enum int {DATAPATH, CONTROL} protection_t;
@@ -444,6 +469,21 @@ module tb_parser_marks;
       `UPSET_COPIES(81, "decoder tag copy",    dut.decoder.gen_copy_tag, copy.q)
       `UPSET_COPIES(82, "stream state copy",   dut.decoder.gen_copy_state, copy.q)
       `UPSET_COPIES(83, "upper stamp copy",    dut.decoder.gen_copy_time, copy.entry[entry])
+      `UPSET_COPIES(84, "pick_slot copy",      dut.window.gen_copy, copy.q[11:6])
+      `UPSET_COPIES(85, "stream entry copy",   dut.decoder.gen_copy_entry, copy.q)
+
+      // single registers outside the protection list
+      `UPSET(86, "i_total",         DATAPATH, dut.window.i_total)
+      `UPSET(87, "decoded_close",   DATAPATH, dut.decoder.decoded_close)
+      `UPSET(88, "decoded_cause",   DATAPATH, dut.decoder.decoded_cause)
+      `UPSET(89, "bank_low",        DATAPATH, dut.decoder.bank_low)
+      `UPSET(90, "bank_open",       DATAPATH, dut.decoder.bank_open)
+      `UPSET(91, "placed_timebase", DATAPATH, dut.decoder.placed_timebase)
+      `UPSET(92, "placed_gap",      DATAPATH, dut.decoder.placed_gap)
+      `UPSET(93, "placed_event",    DATAPATH, dut.decoder.placed_event)
+      `UPSET(94, "placed_cause",    DATAPATH, dut.decoder.placed_cause)
+      `UPSET(95, "placed_range_lost", DATAPATH, dut.decoder.placed_range_lost)
+      `UPSET(96, "wr_count",        DATAPATH, dut.decoder.wr_count)
       default: begin
         name       = "none";
         protection = DATAPATH;
@@ -498,7 +538,7 @@ module tb_parser_marks;
           u++;
           continue;
         end
-        if (k >= clean[scenario][c].size())
+        if (k >= clean[scenario][c].size() || (u + 1 < written[c].size() && written[c][u + 1] == want))
           finding = $sformatf("core %0d extra unmarked record %0d (%016x)", c, u, got);
         else if (is_gap(got))
           finding = $sformatf("core %0d record %0d is an unmarked %s (%016x) in place of %016x", c, u,
@@ -517,7 +557,7 @@ module tb_parser_marks;
   function automatic string index_of(input int target, input int where);
     case (target)
       76, 77, 78: return $sformatf(" of entry %0d", (where >> 8) % CORES);
-      79, 80, 81, 82: return $sformatf(" of copy %0d", (where >> 8) % 3);
+      79, 80, 81, 82, 84, 85: return $sformatf(" of copy %0d", (where >> 8) % 3);
       83:         return $sformatf(" of copy %0d entry %0d", (where >> 8) % 3, (where >> 8) % CORES);
       default:    return "";
     endcase
@@ -529,6 +569,18 @@ module tb_parser_marks;
       foreach (written[c][i]) if (written[c][i] != clean[scenario][c][i]) return 0;
     end
     return 1;
+  endfunction
+
+  // the records of one core around a difference, upset run beside clean run
+  function automatic void show_core(input int scenario, input int core);
+    int first;
+    first = 0;
+    while (first < written[core].size() && first < clean[scenario][core].size() &&
+           written[core][first] == clean[scenario][core][first]) first++;
+    for (int i = first - 3; i < first + 12; i++)
+      if (i >= 0 && (i < written[core].size() || i < clean[scenario][core].size()))
+        $display("    %4d  %016x  %016x", i, i < written[core].size() ? written[core][i] : 64'd0,
+                 i < clean[scenario][core].size() ? clean[scenario][core][i] : 64'd0);
   endfunction
 
   // Runs
@@ -556,38 +608,50 @@ module tb_parser_marks;
     int first;
     int last;
     bit plant;
+    int replay_target;
     passed = 0;
     failed = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("upsets=%d", upsets)) upsets = 3;
+    if (!$value$plusargs("upsets=%d", upsets)) upsets = 6;
     if (!$value$plusargs("first=%d", first)) first = 0;
     if (!$value$plusargs("last=%d", last)) last = TARGETS - 1;
     plant = $test$plusargs("plant");
+    if ($value$plusargs("replay=%d", replay_target)) begin
+      first = replay_target;
+      last  = replay_target;
+    end else replay_target = -1;
     void'($urandom(seed));
-    $display("parser upset marks, seed %0d, %0d upsets per target and scenario%s", seed, upsets,
-             plant ? ", planted record changes" : "");
+    $display("parser upset marks, seed %0d, %0d upsets per target and scenario", seed, upsets);
+    if (plant) $display("planted record changes after the parser");
 
     // clean runs, each twice, which must agree and carry no mark
     for (int s = 0; s < SCENARIOS; s++) begin
       int records;
       int marks;
+      int kinds [8];
       bit same;
       build_scenario(s);
       clean_run(s);
       clean_end[s] = traffic_end;
       records = 0;
       marks   = 0;
+      kinds   = '{default: 0};
       for (int c = 0; c < CORES; c++) begin
         clean[s][c] = written[c];
         records += written[c].size();
-        foreach (written[c][i]) marks += int'(written[c][i][56]);
+        foreach (written[c][i]) begin
+          marks += int'(written[c][i][56]);
+          kinds[written[c][i][62:60]]++;
+        end
       end
       clean_run(s);
       same = same_records(s);
-      $display("scenario %0d (%s): %0d items, %0d records, traffic for %0d cycles, %0d marked, %s", s,
-               scenario_name[s], schedule[s].size(), records, clean_end[s], marks,
-               same ? "repeats exactly" : "DIFFERS WHEN REPEATED");
-      finish_test($sformatf("clean run of scenario %0d", s), same && marks == 0 && records > 0);
+      $display("scenario %0d (%s): %0d items, %0d records, traffic for %0d cycles, %0d marked", s,
+               scenario_name[s], schedule[s].size(), records, clean_end[s], marks);
+      if (!same) $display("  DIFFERS WHEN REPEATED");
+      $display("  ADDRESS %0d, SYNC %0d, TIMEBASE %0d, GAP %0d, OPEN_GAP %0d", kinds[0], kinds[1], kinds[2],
+               kinds[3], kinds[4]);
+      finish_test($sformatf("clean run of scenario %0d", s), same && marks == 0 && records > 0 && !layout_wrong);
     end
 
     // one upset per run
@@ -596,7 +660,11 @@ module tb_parser_marks;
       protection_t protection;
       int          width;
       int          counts [3];
-      counts = '{0, 0, 0};
+      int          target_retakes;
+      int          target_spare_reads;
+      counts             = '{0, 0, 0};
+      target_retakes     = 0;
+      target_spare_reads = 0;
       upset(t, 0, 0, name, protection, width);
       for (int s = 0; s < SCENARIOS; s++) begin
         for (int n = 0; n < upsets; n++) begin
@@ -604,9 +672,22 @@ module tb_parser_marks;
           int position;
           int at;
           int verdict;
+          bit unseen;
           position = $urandom_range(0, width - 1);
           where    = $urandom_range(0, 255) << 8;
           at       = $urandom_range(5, clean_end[s] + 20);
+
+          // replay one upset, given as +replay=target +scenario=s +bit=b +cycle=c +index=i
+          if (replay_target >= 0) begin
+            int index;
+            if (n != 0 || (!$value$plusargs("scenario=%d", index) || index != s)) continue;
+            if (!$value$plusargs("bit=%d", position) || !$value$plusargs("cycle=%d", at)) begin
+              $display("replay needs +scenario, +bit and +cycle");
+              failed++;
+              continue;
+            end
+            if ($value$plusargs("index=%d", index)) where = index << 8;
+          end
           mask     = '0;
           mask[position] = 1'b1;
           start_run();
@@ -619,6 +700,10 @@ module tb_parser_marks;
               repeat (at) @(posedge clk);
               #2;
               upset(t, 1, where, ignored_name, ignored_protection, ignored_width);
+
+              // a copy that the voters do not see was never upset
+              @(negedge clk);
+              unseen = protection == CONTROL && t != 83 && vote_mismatch == '0;
             end
           join
           settle();
@@ -633,16 +718,45 @@ module tb_parser_marks;
               end
           end
           verdict = classify(s, protection == CONTROL);
+          target_retakes     += retakes;
+          target_spare_reads += spare_reads;
+          if (unseen) begin
+            verdict = 2;
+            finding = "the voters never saw the upset";
+          end
           counts[verdict]++;
           if (verdict == 2)
             $display("  miss: %s bit %0d%s at cycle %0d of scenario %0d: %s", name, position,
                      index_of(t, where), at, s, finding);
+          if (replay_target >= 0) begin
+            $display("  replay of %s bit %0d%s at cycle %0d of scenario %0d, verdict %0d (0 equal, 1 marked, 2 missed)",
+                     name, position, index_of(t, where), at, s, verdict);
+            for (int c = 0; c < CORES; c++) begin
+              bit differs;
+              differs = written[c].size() != clean[s][c].size();
+              foreach (written[c][i]) if (i < clean[s][c].size() && written[c][i] != clean[s][c][i]) differs = 1;
+              if (differs) begin
+                $display("  core %0d, record, upset run, clean run", c);
+                show_core(s, c);
+              end
+            end
+          end
           finish_test($sformatf("%s bit %0d at cycle %0d of scenario %0d", name, position, at, s), verdict != 2);
         end
       end
-      $display("%-20s %4d bits, %s: %0d equal, %0d marked, %0d missed", name, width,
-               protection == CONTROL ? "copies" : "datapath", counts[0], counts[1], counts[2]);
+      $display("%-20s %0d bits, %s: %0d equal, %0d marked, %0d missed, %0d retakes, %0d second-register reads",
+               name, width, protection == CONTROL ? "copies" : "datapath", counts[0], counts[1], counts[2],
+               target_retakes, target_spare_reads);
     end
+
+    // the clean runs again, after every upset
+    for (int s = 0; s < SCENARIOS; s++) begin
+      clean_run(s);
+      if (same_records(s)) $display("scenario %0d after the upsets: repeats exactly", s);
+      else $display("scenario %0d after the upsets: DIFFERS FROM THE CLEAN RUN", s);
+      finish_test($sformatf("clean run of scenario %0d after the upsets", s), same_records(s) && !layout_wrong);
+    end
+    if (layout_wrong) $display("pick_slot is not at bits 11:6 of the window control copies");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "parser upset marks failed");
