@@ -20,8 +20,9 @@ $(PARSER_MARKS_BIN): $(PARSER_MARKS_DEPS)
 	  tb/unit/parsermarks/tb_parser_marks.sv > $(PARSER_MARKS_BUILD)/build.log 2>&1 \
 	  || { tail -30 $(PARSER_MARKS_BUILD)/build.log; echo "test-parsermarks: build failed"; exit 1; }
 
-# Every upset run, then a short run with an unmarked record change planted after the parser in each
-# upset run, which must fail on every one of them. The target passes only if both hold.
+# Every upset run, then a short planted run that must fail on every upset run: a datapath run gets
+# an unmarked record change after the parser, and a copy run inverts no bit, which the vote check
+# must report. The target passes only if the upset runs pass and the planted run fails.
 test-parsermarks: $(PARSER_MARKS_BIN)
 	@echo "test-parsermarks: upset runs, misses in $(PARSER_MARKS_BUILD)/sim.log"
 	@{ timeout 600 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) $(PARSER_MARKS_ARGS); \
@@ -29,11 +30,11 @@ test-parsermarks: $(PARSER_MARKS_BIN)
 	  | tee $(PARSER_MARKS_BUILD)/sim.log | grep --line-buffered -E $(PARSER_MARKS_SHOW) || true
 	@echo "test-parsermarks: $$(grep -c '^  miss' $(PARSER_MARKS_BUILD)/sim.log) misses"
 	@echo "test-parsermarks: planted run, log in $(PARSER_MARKS_BUILD)/planted.log"
-	@{ timeout 300 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) +plant +upsets=1 +first=72 +last=76; \
+	@{ timeout 300 $(PARSER_MARKS_BIN) +seed=$(PARSER_MARKS_SEED) +plant +upsets=1 +first=74 +last=81; \
 	   echo $$? > $(PARSER_MARKS_BUILD)/planted.status; } > $(PARSER_MARKS_BUILD)/planted.log 2>&1
 	@grep -E "^[0-9]+ passed" $(PARSER_MARKS_BUILD)/planted.log || true
 	@status=$$(cat $(PARSER_MARKS_BUILD)/sim.status); planted=$$(cat $(PARSER_MARKS_BUILD)/planted.status); \
-	if [ $$planted -ne 0 ] && grep -qx "6 passed, 15 failed" $(PARSER_MARKS_BUILD)/planted.log; then \
+	if [ $$planted -ne 0 ] && grep -qx "6 passed, 24 failed" $(PARSER_MARKS_BUILD)/planted.log; then \
 	  echo "test-parsermarks: planted record changes reported as misses (pass)"; \
 	else echo "test-parsermarks: planted record changes not all reported (FAIL, exit $$planted)"; exit 1; fi; \
 	if [ $$status -eq 0 ] && grep -qx "[1-9][0-9]* passed, 0 failed" $(PARSER_MARKS_BUILD)/sim.log; then \

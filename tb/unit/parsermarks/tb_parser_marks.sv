@@ -690,6 +690,9 @@ module tb_parser_marks;
           end
           mask     = '0;
           mask[position] = 1'b1;
+
+          // a planted copy upset inverts nothing, which the vote check must catch
+          if (plant && protection == CONTROL && t != 83) mask = '0;
           start_run();
           fork
             drive(s);
@@ -708,7 +711,7 @@ module tb_parser_marks;
           join
           settle();
           // flip a payload bit of one record after the parser, with no mark
-          if (plant) begin
+          if (plant && protection != CONTROL) begin
             for (int c = 0; c < CORES; c++)
               if (written[c].size() > 4) begin
                 int middle;
