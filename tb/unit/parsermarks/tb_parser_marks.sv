@@ -93,8 +93,8 @@ module tb_parser_marks;
     stamp_now = next;
   endfunction
 
-  // one stretch of a core's stream: a few bytes to hunt through, a SYNC, then packets of the
-  // scenario's sizes
+  // One stretch of a core's stream: a few random bytes, a SYNC, then packets of the scenario's
+  // sizes. Unless a close comes first, the random bytes end the stretch before with a decode error.
   function automatic void put_segment(input int scenario, input int packets);
     for (int i = $urandom_range(0, 5); i > 0; i--) segment.push_back(byte'($urandom_range(1, 255)));
     put_sync();
@@ -135,6 +135,7 @@ module tb_parser_marks;
     int           sent [CORES];
     int           core;
     int           run;
+    item_t        items [$];
     scenario_name[0] = "short packets, core switch every frame";
     scenario_name[1] = "long packets, runs of frames";
     scenario_name[2] = "mixed packets, idle cycles and closes";
@@ -163,8 +164,11 @@ module tb_parser_marks;
         run  = scenario == 1 ? $urandom_range(1, 6) : 1;
       end
       run--;
-      if (scenario == 2 && $urandom_range(0, 9) == 0)
-        for (int i = $urandom_range(1, 4); i > 0; i--) schedule[scenario].push_back('{ITEM_IDLE, 3'd0, 4'd0, 4'd0, 64'd0});
+      if (scenario == 2 && $urandom_range(0, 9) == 0) begin
+        item_t idle;
+        idle = '{ITEM_IDLE, 3'd0, 4'd0, 4'd0, 64'd0};
+        for (int i = $urandom_range(1, 4); i > 0; i--) items.push_back(idle);
+      end
       for (int half = 0; half < 2; half++) begin
         item_t item;
         int    count;
@@ -175,16 +179,19 @@ module tb_parser_marks;
         if (count == 0) break;
         item       = '{ITEM_BEAT, 3'(core), 4'(count), 4'd0, 64'd0};
         for (int b = 0; b < count; b++) item.bytes[8*b +: 8] = stream[core][sent[core] + b];
-        schedule[scenario].push_back(item);
+        items.push_back(item);
         sent[core] += count;
       end
       if (sent[core] == segment_end[core][0]) begin
+        item_t close;
+        close = '{ITEM_CLOSE, 3'(core), 4'd0, 4'($urandom_range(4, 7)), 64'd0};
         void'(segment_end[core].pop_front());
-        if (scenario == 2 && segment_end[core].size() != 0 && $urandom_range(0, 1))
-          schedule[scenario].push_back('{ITEM_CLOSE, 3'(core), 4'd0, 4'($urandom_range(4, 7)), 64'd0});
+        if (scenario == 2 && segment_end[core].size() != 0 && $urandom_range(0, 3) != 0)
+          items.push_back(close);
         run = 0;
       end
     end
+    schedule[scenario] = items;
   endfunction
 
   // The pick_slot target takes bits 11:6 of a window control copy, under group_core and retake.
@@ -328,12 +335,14 @@ module tb_parser_marks;
   typedef enum int {DATAPATH, CONTROL} protection_t;
 
   logic [MASK_BITS-1:0] mask;
+  logic [MASK_BITS-1:0] target_value;
 
   `define UPSET(number, label, kind, path) \
     number: begin \
       name       = label; \
       protection = kind; \
       width      = $bits(path); \
+      value      = path; \
       if (apply) path = path ^ mask; \
     end
 
@@ -343,6 +352,7 @@ module tb_parser_marks;
       name       = label; \
       protection = CONTROL; \
       width      = $bits(scope[0].path); \
+      value      = scope[0].path; \
       if (apply) \
         case (copy) \
           0:       scope[0].path = scope[0].path ^ mask; \
@@ -355,10 +365,12 @@ module tb_parser_marks;
   // the high bits of where.
   task automatic upset(input int target, input bit apply, input int where, output string name,
                        output protection_t protection, output int width);
+    logic [MASK_BITS-1:0] value;
     int entry;
     int copy;
     entry = (where >> 8) % CORES;
     copy  = (where >> 8) % 3;
+    value = '0;
     case (target)
       // input and history stages
       `UPSET(0,  "a_byte",          DATAPATH, dut.window.a_byte)
@@ -490,6 +502,7 @@ module tb_parser_marks;
         width      = 0;
       end
     endcase
+    target_value = value;
   endtask
 
   `undef UPSET
@@ -667,6 +680,40 @@ module tb_parser_marks;
       target_spare_reads = 0;
       upset(t, 0, 0, name, protection, width);
       for (int s = 0; s < SCENARIOS; s++) begin
+        int loads [$];
+
+        // find the cycles in which the register takes a new value, from a clean run
+        loads.delete();
+        if (protection == DATAPATH && index_of(t, 0) == "") begin
+          bit sampling;
+          start_run();
+          sampling = 1;
+          fork
+            begin
+              drive(s);
+              settle();
+              sampling = 0;
+            end
+            begin
+              logic [MASK_BITS-1:0] last_value;
+              string                ignored_name;
+              protection_t          ignored_protection;
+              int                   ignored_width;
+              int                   count;
+              count      = 0;
+              last_value = '0;
+              while (sampling) begin
+                @(posedge clk);
+                #2;
+                count++;
+                upset(t, 0, 0, ignored_name, ignored_protection, ignored_width);
+                if (target_value != last_value && count <= clean_end[s] + 20) loads.push_back(count);
+                last_value = target_value;
+              end
+            end
+          join
+        end
+
         for (int n = 0; n < upsets; n++) begin
           int where;
           int position;
@@ -676,6 +723,9 @@ module tb_parser_marks;
           position = $urandom_range(0, width - 1);
           where    = $urandom_range(0, 255) << 8;
           at       = $urandom_range(5, clean_end[s] + 20);
+
+          // every other upset follows a load, so that a register that seldom changes is hit live
+          if (n % 2 == 1 && loads.size() != 0) at = loads[$urandom_range(0, loads.size() - 1)];
 
           // replay one upset, given as +replay=target +scenario=s +bit=b +cycle=c +index=i
           if (replay_target >= 0) begin
