@@ -47,11 +47,13 @@ module tb_parser_marks;
     logic [63:0] bytes;
   } item_t;
 
-  item_t       schedule [SCENARIOS][$];
-  string       scenario_name [SCENARIOS];
-  byte unsigned segment [$];
+  item_t           schedule [SCENARIOS][$];
+  byte unsigned    segment [$];
   longint unsigned stamp_now;
-  int unsigned address_now;
+  int unsigned     address_now;
+  string           scenario_name [SCENARIOS] = '{"short packets, core switch every frame",
+                                                 "long packets, runs of frames",
+                                                 "mixed packets, idle cycles and closes"};
 
   function automatic void put_sync();
     longint unsigned stamp;
@@ -136,9 +138,6 @@ module tb_parser_marks;
     int           core;
     int           run;
     item_t        items [$];
-    scenario_name[0] = "short packets, core switch every frame";
-    scenario_name[1] = "long packets, runs of frames";
-    scenario_name[2] = "mixed packets, idle cycles and closes";
 
     // build each core's stream
     for (int c = 0; c < CORES; c++) begin
@@ -738,7 +737,7 @@ module tb_parser_marks;
             end
             if ($value$plusargs("index=%d", index)) where = index << 8;
           end
-          mask     = '0;
+          mask           = '0;
           mask[position] = 1'b1;
 
           // a planted copy upset inverts nothing, which the vote check must catch
@@ -760,6 +759,7 @@ module tb_parser_marks;
             end
           join
           settle();
+
           // flip a payload bit of one record after the parser, with no mark
           if (plant && protection != CONTROL) begin
             for (int c = 0; c < CORES; c++)
