@@ -513,54 +513,101 @@ module tb_parser_marks;
   int              clean_end [SCENARIOS];
   string           finding;
 
-  function automatic bit is_gap(input longint unsigned record);
-    return record[63:60] == 4'd3 || record[63:60] == 4'd4;
+  // Align one core's records with the clean run's. A marked record may stand in place of a clean
+  // record or be inserted before one, at no cost. Every lost, extra or unmarked changed record costs
+  // one. The records before the first and after the last difference are left out of the table, which
+  // then stays small.
+  function automatic int misaligned(input int scenario, input int core);
+    int head, tail, rows, columns;
+    int cost [];
+    head = 0;
+    while (head < written[core].size() && head < clean[scenario][core].size() &&
+           written[core][head] == clean[scenario][core][head]) head++;
+    tail = 0;
+    while (tail < written[core].size() - head && tail < clean[scenario][core].size() - head &&
+           written[core][written[core].size() - 1 - tail] ==
+           clean[scenario][core][clean[scenario][core].size() - 1 - tail]) tail++;
+    rows    = written[core].size() - head - tail;
+    columns = clean[scenario][core].size() - head - tail;
+    cost    = new[(rows + 1) * (columns + 1)];
+    for (int i = 0; i <= rows; i++)
+      for (int j = 0; j <= columns; j++) begin
+        int best;
+        longint unsigned got, want;
+        if (i == 0) begin
+          cost[j] = j;
+          continue;
+        end
+        got  = written[core][head + i - 1];
+        best = cost[(i - 1) * (columns + 1) + j] + (got[56] ? 0 : 1);
+        if (j > 0) begin
+          want = clean[scenario][core][head + j - 1];
+          best = min(best, cost[i * (columns + 1) + j - 1] + 1);
+          best = min(best, cost[(i - 1) * (columns + 1) + j - 1] + (got == want || got[56] ? 0 : 1));
+        end
+        cost[i * (columns + 1) + j] = best;
+      end
+    return cost[rows * (columns + 1) + columns];
   endfunction
 
-  // 0 equal, 1 marked, 2 miss. A marked record may stand in place of the clean run's record or be
-  // inserted before it. Anything else is a miss, and finding says what it was.
+  function automatic int min(input int a, input int b);
+    return a < b ? a : b;
+  endfunction
+
+  // Name the first difference of a missed run, walking both lists with marked records skipped.
+  function automatic string first_difference(input int scenario, input int c);
+    int u, k;
+    u = 0;
+    k = 0;
+    while (u < written[c].size() || k < clean[scenario][c].size()) begin
+      longint unsigned got, want;
+      if (u >= written[c].size())
+        return $sformatf("core %0d lost record %0d (%016x) at the end", c, k, clean[scenario][c][k]);
+      got = written[c][u];
+      if (k < clean[scenario][c].size()) want = clean[scenario][c][k];
+      if (k < clean[scenario][c].size() && got == want) begin
+        u++;
+        k++;
+        continue;
+      end
+      if (got[56]) begin
+        if (k < clean[scenario][c].size() && !(u + 1 < written[c].size() && written[c][u + 1] == want)) k++;
+        u++;
+        continue;
+      end
+      if (k >= clean[scenario][c].size() || (u + 1 < written[c].size() && written[c][u + 1] == want))
+        return $sformatf("core %0d extra unmarked record %0d (%016x)", c, u, got);
+      if (got[63:60] == 4'd4)
+        return $sformatf("core %0d record %0d is an unmarked OPEN_GAP (%016x) in place of %016x", c, u, got, want);
+      if (got[63:60] == 4'd3)
+        return $sformatf("core %0d record %0d is an unmarked GAP (%016x) in place of %016x", c, u, got, want);
+      if (k + 1 < clean[scenario][c].size() && got == clean[scenario][c][k + 1])
+        return $sformatf("core %0d lost record %0d (%016x)", c, k, want);
+      return $sformatf("core %0d record %0d wrong and unmarked: %016x, clean %016x", c, u, got, want);
+    end
+    return $sformatf("core %0d records do not align with the clean run", c);
+  endfunction
+
+  // 0 equal, 1 marked, 2 miss, with finding naming the first miss. After a control upset every
+  // record must be equal.
   function automatic int classify(input int scenario, input bit expect_equal);
     int verdict;
     verdict = 0;
     finding = "";
     for (int c = 0; c < CORES; c++) begin
-      int u, k;
-      u = 0;
-      k = 0;
-      while (u < written[c].size() || k < clean[scenario][c].size()) begin
-        longint unsigned got, want;
-        if (u >= written[c].size()) begin
-          finding = $sformatf("core %0d lost record %0d (%016x) at the end", c, k, clean[scenario][c][k]);
-          return 2;
-        end
-        got = written[c][u];
-        if (k < clean[scenario][c].size()) want = clean[scenario][c][k];
-        if (k < clean[scenario][c].size() && got == want) begin
-          u++;
-          k++;
-          continue;
-        end
-        if (got[56]) begin
-          verdict = 1;
-          if (expect_equal) begin
-            finding = $sformatf("core %0d record %0d marked (%016x) after a control upset", c, u, got);
-            return 2;
-          end
-          if (k < clean[scenario][c].size() && !(u + 1 < written[c].size() && written[c][u + 1] == want)) k++;
-          u++;
-          continue;
-        end
-        if (k >= clean[scenario][c].size() || (u + 1 < written[c].size() && written[c][u + 1] == want))
-          finding = $sformatf("core %0d extra unmarked record %0d (%016x)", c, u, got);
-        else if (is_gap(got))
-          finding = $sformatf("core %0d record %0d is an unmarked %s (%016x) in place of %016x", c, u,
-                              got[63:60] == 4'd4 ? "OPEN_GAP" : "GAP", got, want);
-        else if (k + 1 < clean[scenario][c].size() && got == clean[scenario][c][k + 1])
-          finding = $sformatf("core %0d lost record %0d (%016x)", c, k, want);
-        else
-          finding = $sformatf("core %0d record %0d wrong and unmarked: %016x, clean %016x", c, u, got, want);
+      bit differs;
+      differs = written[c].size() != clean[scenario][c].size();
+      foreach (written[c][i]) if (i < clean[scenario][c].size() && written[c][i] != clean[scenario][c][i]) differs = 1;
+      if (!differs) continue;
+      if (expect_equal) begin
+        finding = $sformatf("core %0d records differ after a copy upset: %s", c, first_difference(scenario, c));
         return 2;
       end
+      if (misaligned(scenario, c) != 0) begin
+        finding = first_difference(scenario, c);
+        return 2;
+      end
+      verdict = 1;
     end
     return verdict;
   endfunction
