@@ -519,25 +519,34 @@ that settles it is in the repository.
        cycles), the walk step's rows and walk ends and the placed timestamps
        are read from a second register when their parity fails, each
        position's header class is carried beside the bytes, and the row
-       pick's slot selects are triplicated. Upsets of g_ends, the rows,
-       r_comb, the header bytes of j_comb, the slot selects and placed_stamp
-       no longer miss: 72 upsets of the named registers on the netlist of
-       9deb82c and the CI sample's settings on it (187 runs, all 31 parser
-       upsets equal) found no parser miss (runs/parser-upsets.md). Four
-       weaknesses remain. An upset of a TIMESTAMP payload byte in a byte
-       stage reaches the stream's timestamp with failing parity, so a marked
-       TIMEBASE and the records after it are keyed from that byte (j_comb, on
-       c1da070). An upset of a kind, core, time or TIMEBASE payload byte of
-       the decoder's written_record is marked by the bank but keeps its wrong
-       key, and only a second copy of the record port at the bank, chosen by
-       byte parity, would fix it. The registers after the walk step's stage
-       and the group register have no second source, and a failed list entry
-       is still a decode error. The decoder's flags of the records to place
-       (placed_timebase, placed_gap and placed_main) are single registers
-       after copy 0's outcome, and the CI sample on the RTL of 672d1c9 found
-       an upset of placed_timebase that wrote a wrong record (word 307). The
-       fixes made the parser 1,640 LUT4 larger alone (12,724 to 14,364). Both
-       are listed in tb/inject/known_misses.txt.
+       pick's slot selects are triplicated. make test-parsermarks upsets 97
+       registers of the shared parser 18 times each against a clean run
+       (three scenarios, seed 1, RTL of 9deb82c), and 264 of 1,746 upset runs
+       miss. The table stages, the walk step's registers, the class stages,
+       the placed timestamps, the record register and every control copy
+       pass. The packet list entries (j_list, row_list, pick_at and their
+       meta and check bits) and the packet starts (h_start, i_start, i_rank,
+       h_ends, i_total) close a stream with an unmarked
+       OPEN_GAP(DECODE_ERROR) or lose records, and the specification's own
+       rule that a failed list entry becomes a decode error contradicts the
+       architecture's rule that a gap from a single upset is a miss. The
+       input and history bytes (a_byte, b_byte, b_hist, the history store) do
+       the same when a header or SYNC pattern byte fails its parity, and a
+       failed SYNC pattern byte in the hunt loses the core's whole segment.
+       The single registers pick_packets, pick_close, the group's kinds, the
+       decode stage's flags, bank_low, placed_main, placed_timebase,
+       placed_gap and wr_count write lost, extra or wrong records, and the CI
+       sample on the RTL of 672d1c9 found the same for placed_timebase (word
+       307). The close cause stages write a wrong unmarked cause. An upset of
+       an upper TIMESTAMP payload byte in a byte stage gives a marked
+       TIMEBASE, unmarked records keyed from it and a second unmarked
+       TIMEBASE (f_comb bit 77, and j_comb on c1da070). An upset of a kind,
+       core, time or TIMEBASE payload byte of written_record is marked by the
+       bank but keeps its wrong key. Checks on these registers, or three
+       copies of the single ones, are the fixes to try. The fixes so far made
+       the parser 1,640 LUT4 larger alone (12,724 to 14,364). make check runs
+       the test as a listed miss, and the sample's misses are listed in
+       tb/inject/known_misses.txt.
      - open
    * - 47
      - Netlist simulation limits
@@ -672,25 +681,26 @@ that settles it is in the repository.
      - Record path upsets written without a mark
      - make test-recordmarks upsets the registers from the merge's output to
        the SDRAM word one at a time in traffic and compares each buffer with
-       a clean run (466 upsets, seed 1, RTL of 672d1c9). It finds 40 misses,
-       all ahead of the record FIFO, and two failing directed checks. The
-       capture unit marks a block TIMEBASE only on its own field checks, so
-       an upset of the last record before a block, or of the TIMEBASE before
-       it, that was marked further up gives a block TIMEBASE with a wrong
-       time or wrong upper bits and no mark (26, for example
-       trigger.decide_word bit 33 at decode cycle 1707). A TIMEBASE that
-       fails at the trigger unit's input or in its compare register leaves
-       the upper bits unchanged without the doubt, so the unit's own TIMEBASE
-       after the next start carries the old bits unmarked (12, and the two
-       directed checks). A matching record whose time fails still fires, and
-       its TRIGGER record takes that time unmarked (2). No upset of the
-       record FIFO's read side or of the capture unit's registers was missed.
-       The specification does not say whether a record marked further up puts
-       the capture unit's block TIMEBASE in doubt, whether a TIMEBASE that
-       failed before the decision register counts for the trigger unit's
-       doubt, or whether a TRIGGER record that copies a failed time is
-       marked; the test expects the mark in all three. make check runs the
-       test as a listed miss.
+       a clean run (466 upsets, seed 1). On the RTL of 672d1c9 it found 40
+       misses, all ahead of the record FIFO, and two failing directed checks.
+       Since commit 96950f8 a record that arrives marked puts the capture
+       unit's time or upper bits in doubt, so the 26 block TIMEBASE records
+       that took a wrong time or wrong upper bits from a record marked
+       further up are now marked, and 22 misses remain (465 passed, 24
+       failed). A TIMEBASE that fails at the trigger unit's input or in its
+       compare register leaves the upper bits unchanged without the doubt, so
+       the unit's own TIMEBASE after the next start carries the old bits
+       unmarked (for example trigger.held_bad bit 5 at decode cycle 1629, and
+       the two directed checks), and a matching record whose time fails still
+       fires, and its TRIGGER record takes that time unmarked (for example
+       trigger.input_stage.out_word bit 50 at cycle 860). The misses fall in
+       the merge's output register and the trigger unit's input, compare,
+       decision and output registers. No upset of the record FIFO's read side
+       or of the capture unit's registers was missed. The specification does
+       not say whether a TIMEBASE that failed before the decision register
+       counts for the trigger unit's doubt, or whether a TRIGGER record that
+       copies a failed time is marked, and the test expects the mark in both.
+       make check runs the test as a listed miss.
      - open
    * - 61
      - SDRAM address register upsets misplace a word

@@ -16,7 +16,7 @@ The test command is
 
 It lints the RTL, runs the reference model's tests, every unit testbench (the
 host link's under Verilator and Icarus, the merge's release-rate test and the
-record path's upset test), the top-level testbench against the
+upset tests of the record path and the parser), the top-level testbench against the
 reference model, the clock-loss timing test, the resets of the trace, decode
 and sdram domains alone, the reload of a held capture, the four-state run of the elaborated top level under
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
@@ -80,9 +80,10 @@ present image has not been placed. Alone, the bank array and the trace
 capture meet their targets on two seeds of four, the host link runs faster
 than its 125 MHz clock on three seeds, and the parser meets its 75 MHz clock
 on three. The merge misses even its clock, and a pipelined merge that was a
-tenth faster was left out for its size. A new upset test of the record path
-finds 40 upsets ahead of the record FIFO written without a mark. The
-known-issues list holds every miss with its reason.
+tenth faster was left out for its size. New upset tests find 22 upsets of
+the record path and 264 of 1,752 in the parser that are written without a
+mark or close a stream. The known-issues list holds every miss with its
+reason.
 
 ### Units
 
@@ -128,5 +129,6 @@ synthesis of 672d1c9, or of the unit alone where it is not in the image.
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
 | Testbench covers 90% of the RTL's lines | met: 2,805 of 3,031 lines (92.5%) on the RTL of 01c1d95; the trigger unit alone 87.7% | `make coverage`, runs/coverage.md |
 | Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
-| Every register of the record path corrected or marked after an upset | not met: 447 passed, 42 failed on 672d1c9; 40 upsets ahead of the record FIFO give an unmarked block TIMEBASE, own TIMEBASE or TRIGGER record, and none of the record FIFO's read side or the capture unit's registers (known issue 60) | `make test-recordmarks` |
+| Every register of the record path corrected or marked after an upset | not met: 465 passed, 24 failed on 96950f8 (40 misses on 672d1c9 before the capture unit took a marked record as a doubt); 22 upsets ahead of the record FIFO give an unmarked own TIMEBASE or TRIGGER record, and none of the record FIFO's read side or the capture unit's registers (known issue 60) | `make test-recordmarks` |
+| Every datapath register of the shared parser corrected or marked after an upset | not met: 1,488 of 1,752 runs pass on seed 1; packet list entries, packet starts, unchecked single registers and header bytes before the class is taken close streams or lose records; the table stages, walk registers, class stages, placed timestamps and every control copy pass (known issue 46) | `make test-parsermarks` |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
