@@ -70,8 +70,11 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 672d1c9, whose RTL is that of this
-README's commit, unless a line names another run. The image packs into 92% of
+The figures below come from commit 672d1c9 and the runs that lines name.
+Since then the RTL changed only in the capture unit's doubt after a marked
+record (96950f8) and in where the syndrome status function is kept, and the
+full-length rate runs, coverage and the four-state run with traffic were
+made on eefba00, which lacks the first of these. The image packs into 92% of
 the logic cells without the host link and the supervisor. The bank array now
 takes its records from one shared bus (1,482 LUT4 fewer), and the parser's
 upset fixes cost about 1,500 more. With its copies in their own regions the
@@ -110,9 +113,9 @@ synthesis of 672d1c9, or of the unit alone where it is not in the image.
 |---|---|---|
 | SDRAM buffer equal to the reference model, bit for bit | met in 26 of 26 short scenarios | `make test-top` |
 | Reset of the trace, decode or sdram domain alone in traffic, with an access in the first cycle after it | met for trace and sdram (buffer equal to the model, no transfer into a reset, taps and slips kept, SDRAM timing kept) and for decode (every enabled stream resumed with a GAP of range start 0, buffer equal to the model); bus, eth_tx and eth_rx not tested (known issue 24) | `make test-top-trace-reset`, `make test-top-sdram-reset`, `make test-top-decode-reset`, runs/domain-resets.md |
-| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.50 records/us (a59c173) | runs/rate-table-parser.md |
-| One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks 3,734 to 3,762 of 4,083 (a59c173) | runs/rate-table-parser.md |
-| Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (99f18f7 and a59c173) | runs/rate-fast-clock.md, runs/rate-table-parser.md |
+| Full port at a 6-byte average (62.5 M records/s) for 1 ms with no probe-side loss | met: 62.50 records/us, bank peak 6, frame FIFO peak 2 of 512 (eefba00; 62.50 on a59c173) | runs/rate-table-parser.md |
+| One core at the port rate, and bursts of 2-byte packets on one and eight cores | met, no loss, bank peaks 3,722 to 3,762 of 4,083 (eefba00) | runs/rate-table-parser.md |
+| Full port and eight-core burst with the trace clock 100 ppm fast | met, no loss, frame FIFO peak 2 of 512 (eefba00) | runs/rate-fast-clock.md, runs/rate-table-parser.md |
 | Merge releases a run from one stream at one record a cycle | met: 502 words in 503 cycles | `make test-merge` |
 | Merge release rate from a full backlog, 0.99 a cycle from one stream and 0.84 in any mix | met on a93ef0e: 1.000 from one stream, 0.996 alternating, 0.972 for rotation, runs and random mixes (480 in 494 cycles, a 2-cycle pause where a bank runs empty); fails as it must with the figures scaled by 1.2 | `make test-mergerate` |
 | Trace-clock loss detected within 1 us | met, worst 834.7 ns over the 16 toggle phases | `make test-top-clock-loss` |
@@ -127,8 +130,8 @@ synthesis of 672d1c9, or of the unit alone where it is not in the image.
 | Planted bugs caught | 3 of 3 rows caught, 1 more shown equivalent | `make planted` |
 | Fault injection into every protected flip-flop | samples only: 552 flip-flops upset on e62d5de; the 186-upset sample runs in `make check`; on the RTL of 672d1c9 it found 2 new misses, a parser placement flag and an SDRAM address register bit, now listed (known issues 46 and 61), after the bank slot status miss that it found on 6541466 was fixed by three copies; 72 named parser upsets on 9deb82c found none (runs/parser-upsets.md); the whole-netlist campaign has not been run | runs/fault-injection.md |
 | Netlist smoke test | basic case passes bit for bit on efa953f; 4 of 7 cases pass, 3 fail on the match table readback (known issue 47) | `make test-top-netlist`, runs/fault-injection.md |
-| Testbench covers 90% of the RTL's lines | met: 2,805 of 3,031 lines (92.5%) on the RTL of 01c1d95; the trigger unit alone 87.7% | `make coverage`, runs/coverage.md |
-| Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on a59c173 with 23 outputs known (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
+| Testbench covers 90% of the RTL's lines | met: 2,941 of 3,188 lines (92.2%) on the RTL of eefba00, 28 runs passed | `make coverage`, runs/coverage.md |
+| Four-state run shows no unknown control output after reset | met on the elaborated top level: 23 outputs known in 60 us, none unknown; Icarus does not read the RTL itself (known issue 15); the run with traffic, outside `make check`, passed on eefba00 (runs/four-state.md) | `make test-four-state`, runs/four-state.md |
 | Every register of the record path corrected or marked after an upset | not met: 465 passed, 24 failed on 96950f8 (40 misses on 672d1c9 before the capture unit took a marked record as a doubt); 22 upsets ahead of the record FIFO give an unmarked own TIMEBASE or TRIGGER record, and none of the record FIFO's read side or the capture unit's registers (known issue 60) | `make test-recordmarks` |
 | Every datapath register of the shared parser corrected or marked after an upset | not met: 1,488 of 1,752 runs pass on seed 1; packet list entries, packet starts, unchecked single registers and header bytes before the class is taken close streams or lose records; the table stages, walk registers, class stages, placed timestamps and every control copy pass (known issue 46) | `make test-parsermarks` |
 | Host link and supervisor in the image, scrubbers of the trigger tables | not done | known issues 2 and 18 |
