@@ -639,18 +639,19 @@ that settles it is in the repository.
        release the reset it drives.
      - open
    * - 57
-     - make check takes longer than 20 minutes
-     - make check runs its steps six at a time, and the upset sample's
-       chain (synthesis, netlist, Verilator build, 186 runs twelve at
-       a time) is the longest. The CI dry run from a clean clone on
-       commit 01c1d95 took 1,590 s (26.5 minutes) on this machine with
-       one other job beside it: the Verilator build of the netlist
-       testbench took 691 s (elaboration 48 s after the upset index
-       became a port, conversion 398 s, C++ 199 s on 14 jobs) and the
-       sample 455 s; every other step had ended after about 11
-       minutes. A second dry run, of a0fd1fc, passed in 1,703 s (28.4
-       minutes). The CI run of ca2618c took 2,387 s
-       (runs/ci-duration.md).
+     - make check near the 20 minutes aimed at
+     - make check runs its steps six at a time, and the upset sample's chain
+       (synthesis, netlist, Verilator build, 186 runs twelve at a time) is
+       the longest. The CI dry run from a clean clone on commit 01c1d95 took
+       1,590 s (26.5 minutes) on this machine with one other job beside it:
+       the Verilator build of the netlist testbench took 691 s (elaboration
+       48 s after the upset index became a port, conversion 398 s, C++ 199 s
+       on 14 jobs) and the sample 455 s; every other step had ended after
+       about 11 minutes. A second dry run, of a0fd1fc, passed in 1,703 s
+       (28.4 minutes). The CI run of ca2618c took 2,387 s
+       (runs/ci-duration.md). On this machine make check of 6541466 took 795
+       s and of 672d1c9 733 s (12.2 minutes), with the sample's chain again
+       the longest (about 12 minutes, its Verilator build 435 s).
      - open
    * - 58
      - Trigger datapath steered by one control copy
