@@ -22,7 +22,7 @@ and sdram domains alone, the reload of a held capture, the four-state run of the
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the constraints
-and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own). The steps run six at a time, the upset sample's chain first, and make check took 26.5 and 28.4 minutes from clean clones of 01c1d95 and a0fd1fc against the 20 aimed at (known issue 57). It prints its progress and
+and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own). The steps run six at a time, the upset sample's chain first, and make check took 26.5 and 28.4 minutes from clean clones of 01c1d95 and a0fd1fc, and 12.9 minutes in the working tree of 6500a34 on this session's machine (31 passed, 0 failed, three listed misses), against the 20 aimed at (known issue 57). It prints its progress and
 ends with a line `N passed, N failed`. A step named in tests/known_misses.txt
 still runs, and its failure is printed with its reason instead of being
 counted. CI runs the same command through `.ci/run`, which installs what it
