@@ -1421,7 +1421,8 @@ Host link (0x0600)
      - RO
      - eth_rx
      - 0
-     - frames received with a good check sequence
+     - frames passed on: a good check sequence, no RX_ER, 64 bytes or more
+       and room in the receive FIFO
    * - 0x0611
      - RX_FCS_ERROR_COUNT
      - RC
