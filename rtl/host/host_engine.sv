@@ -1180,7 +1180,7 @@ module host_engine
   logic        payload_twelve;
   logic        address_high;
   logic [16:0] register_end;
-  logic [31:0] block_end;
+  logic [32:0] block_end;
   logic        block_start_bad;
   logic        count_bad;
   logic        op_read;
@@ -1202,7 +1202,7 @@ module host_engine
     payload_twelve  <= udp_length == 16'd20;
     address_high    <= request_addr[31:16] != 16'd0;
     register_end    <= {1'b0, request_addr[15:0]} + {1'b0, request_len};
-    block_end       <= request_addr + request_count;
+    block_end       <= {1'b0, request_addr} + {1'b0, request_count};
     block_start_bad <= request_addr >= 32'(SDRAM_WORDS);
     count_bad       <= request_count == 32'd0 || request_count > 32'(SDRAM_WORDS);
     op_read         <= request_op == OP_READ_REG;
@@ -1235,7 +1235,7 @@ module host_engine
     register_address_bad <= address_high || register_end > 17'h10000;
     block_length_bad     <= !length_zero || payload_bytes != 16'd16 || count_bad;
     // the end is judged only when the datagram carries the count
-    block_address_bad    <= block_start_bad || (block_end > 32'(SDRAM_WORDS) && payload_bytes >= 16'd16);
+    block_address_bad    <= block_start_bad || (block_end > 33'(SDRAM_WORDS) && payload_bytes >= 16'd16);
     status_length_bad    <= !length_zero || !payload_twelve;
   end
 
