@@ -453,8 +453,10 @@ ends it with ``bus_ack`` or ``bus_err`` as above, and until then it reads
 ``bus_write``, ``bus_addr`` and ``bus_wdata`` and ignores ``bus_req``.
 A master that is reset during an access must therefore keep these fields and
 start its next access only after that end, and it drops the answer. The
-register bridge clears its fields in its reset and does not wait (known issue
-63).
+register bridge drives the fields from ``bus_clk`` registers, which it loads
+only while no access is open. Through an eth_tx reset it follows an open
+access to its end (``bus_ack``, ``bus_err`` or its own time-out of 1,024 bus
+cycles), drops the answer and only then starts the next access.
 
 Register conventions
 --------------------
@@ -1721,9 +1723,11 @@ synchronizers.
      - none
    * - Register bridge
      - eth_tx, bus, and back
-     - request and acknowledge toggles, request fields and reply held. Both
-       sides are reset when either domain is. Time-outs of 1,024 bus cycles
-       and 4,096 eth_tx cycles
+     - request and acknowledge toggles, request fields and reply held. The
+       bus side takes the request fields into its own registers while no
+       access is open. Both toggles are reset when either domain is, and an
+       access open on the bus is followed to its end through an eth_tx
+       reset. Time-outs of 1,024 bus cycles and 4,096 eth_tx cycles
      - one destination period
      - none
    * - Block read request
