@@ -1737,7 +1737,9 @@ synchronizers.
        given only once the FIFO's write side is in that reset and the link
        has taken the last cut. ``readout_start``, ``readout_offset`` and
        ``readout_count`` are registered in ``sdram_clk`` after the
-       acknowledgement. Both sides are reset when either domain is
+       acknowledgement. Both sides are reset when either domain is, except
+       ``readout_offset`` and ``readout_count``, which only an sdram reset
+       clears
      - one destination period
      - none
    * - Block read cut

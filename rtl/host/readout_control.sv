@@ -11,7 +11,8 @@ module readout_control (
 
   // SDRAM side
   input  logic        sdram_clk,
-  input  logic        sdram_rst,
+  input  logic        sdram_rst,       // the sdram domain's own reset
+  input  logic        sdram_pair_rst,  // joint reset of the request
   output logic        readout_start,
   output logic [24:0] readout_offset,
   output logic [25:0] readout_count,
@@ -45,7 +46,7 @@ module readout_control (
   logic [25:0] held_count;
 
   for (genvar k = 0; k < 3; k++) begin : gen_sync
-    sync_bits #(.WIDTH(2)) to_sdram (.clk(sdram_clk), .rst(sdram_rst), .d({cut_taken[k], request_copy[k]}),
+    sync_bits #(.WIDTH(2)) to_sdram (.clk(sdram_clk), .rst(sdram_pair_rst), .d({cut_taken[k], request_copy[k]}),
                                      .q({taken_seen[k], request_seen[k]}));
     sync_bits #(.WIDTH(2)) to_host (.clk(host_clk), .rst(host_rst), .d({cut_copy[k], acknowledge_copy[k]}),
                                     .q({cut_seen[k], acknowledge_seen[k]}));
@@ -96,7 +97,7 @@ module readout_control (
     logic       cut_send;
 
     tmr_reg #(.WIDTH(5), .REPORT_MISMATCH(k == 0)) copy (
-      .clk(sdram_clk), .rst(sdram_rst),
+      .clk(sdram_clk), .rst(sdram_pair_rst),
       .copy_a(sdram_q[(k + 1) % 3]), .copy_b(sdram_q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(sdram_q[k]), .voted(cur), .mismatch(sdram_mismatch[k]));
 
@@ -130,7 +131,9 @@ module readout_control (
 
   // Load the offset and count for the capture unit a cycle after the
   // acknowledgement, so that their 51 enables start at the copies' vote, and
-  // raise readout_start with them.
+  // raise readout_start with them. Only the sdram domain's own reset clears
+  // them, because the capture unit goes on with its read through an eth_tx
+  // reset.
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
       readout_offset <= '0;
