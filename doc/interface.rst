@@ -1787,6 +1787,13 @@ synchronizers.
        adds the differences at least every 400 bus cycles
      - skew one source period, synchronizer input 20 ns
      - none
+   * - Event counter stop
+     - bus, each domain other than bus
+     - level from a supervisor flip-flop through a two-flop synchronizer,
+       which holds the domain's event counters while the domain is in reset
+       or about to be
+     - one destination period
+     - none
    * - Status bits (domain in reset, clock running, self-refresh, lock)
      - each domain, bus
      - single bits through two-flop synchronizers

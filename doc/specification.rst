@@ -348,9 +348,30 @@ Gray count (1,023) never wraps between two visits.
 
 The Gray counts are never reset, not even by their own domain's reset, so
 that a reset cannot move a count away from the value that the supervisor
-last added. At every visit the supervisor records the count it sees. While
-the word's domain is in reset or about to be, it adds nothing, so the
-events of that time are not counted.
+last added. Instead the counts of a domain stop while it is in reset or
+about to be, and at every visit the supervisor adds the difference between
+the count it sees and the count it recorded at the previous visit.
+
+The supervisor stops a domain's counts with a flip-flop of its own. It sets
+the flip-flop at the bus edge after it raises the domain's reset request or
+first sees the domain's reset status, and clears it at the bus edge after it
+sees the status fall with no request left. The requests are DOMAIN_RESET and
+DOMAIN_HOLD writes, a trace clock loss and the end of the 4,096-cycle delay
+of an eth_tx or eth_rx reset. The status crosses into ``bus_clk`` through a
+two-flop synchronizer, and the flip-flop reaches the counts through a
+two-flop synchronizer in the domain's clock. A count therefore takes the
+events sampled up to the second rising edge of its clock after the
+flip-flop is set, and again from the third edge after it is cleared, one
+edge later when a synchronizer flop goes metastable.
+
+Every event before the bus edge that takes a DOMAIN_RESET or DOMAIN_HOLD
+write is counted, and so are the events of at most one bus cycle and two
+domain cycles after it. A reset that comes from elsewhere stops the counts
+three bus cycles and two domain cycles after it begins, and the domain's
+logic sends no events in reset. Every count runs again three bus cycles and
+three domain cycles after its domain leaves reset. A count whose clock has
+stopped keeps its value and takes the stop when the clock returns, so the
+supervisor never waits for it.
 
 The events that the supervisor sees itself (resets, clock losses, bus errors
 and scrub passes) are counted in its own state and added to their word

@@ -105,6 +105,7 @@ module supervisor
     logic                    trace_held;
     logic [15:0]             steady;
     logic [TARGETS-1:0]      status_last;
+    logic [TARGETS-1:0]      stopped;
     logic                    reload;
     // clock monitors, trace then receive
     logic [1:0]              level;
@@ -124,7 +125,6 @@ module supervisor
     op_t                     s1;
     op_t                     sr;
     op_t                     s2;
-    logic                    s2_blocked;
     logic [7:0]              s2_amount;
     logic                    s3_write;
     logic                    s3_scrub;
@@ -165,6 +165,7 @@ module supervisor
     state_t value;
     value             = '0;
     value.status_last = '1;
+    value.stopped     = '1;
     value.sweep       = 1'b1;
     return value;
   endfunction
@@ -212,7 +213,19 @@ module supervisor
   // ---------------------------------------------------------------- event counts
 
   logic [DOMAINS-1:0] domain_clk;
+  logic [TARGETS-1:0] target_clk;
   assign domain_clk = {eth_rx_clk, eth_tx_clk, bus_clk, sdram_clk, decode_clk, trace_clk};
+  assign target_clk = {eth_rx_clk, eth_tx_clk, sdram_clk, decode_clk, trace_clk};
+
+  // Stop the counts of a domain while it is blocked, so that a visit can add
+  // whatever count it sees. The level has no reset, because a reset that is
+  // asynchronous to the domain's clock could catch a count in mid-step.
+  logic [TARGETS-1:0] count_stop;
+  logic [TARGETS-1:0] stop_seen;
+
+  for (genvar t = 0; t < TARGETS; t++) begin : gen_stop
+    sync_bits stop_sync (.clk(target_clk[t]), .rst(1'b0), .d(count_stop[t]), .q(stop_seen[t]));
+  end
 
   logic                     own_mismatch;
   logic                     log_corrected;
@@ -238,10 +251,18 @@ module supervisor
       assign gray_seen[s] = '0;
     end else begin : gen_count
       localparam int D = int'(source_domain(s));
+      localparam int T = int'(domain_target(4'(D)));
       logic [GRAY_BITS-1:0] count_gray;
+      logic                 hold;
+
+      if (T < TARGETS) begin : gen_held
+        assign hold = stop_seen[T];
+      end else begin : gen_free
+        assign hold = 1'b0;
+      end
 
       event_source #(.WIDTH(GRAY_BITS)) source (
-        .clk(domain_clk[D]), .event_in(source_event[s]), .count_gray(count_gray));
+        .clk(domain_clk[D]), .hold(hold), .event_in(source_event[s]), .count_gray(count_gray));
 
       for (genvar i = 0; i < GRAY_BITS; i++) begin : gen_bit
         sync_bits gray_sync (.clk(bus_clk), .rst(bus_rst), .d(count_gray[i]), .q(gray_seen[s][i]));
@@ -427,7 +448,8 @@ module supervisor
       end
 
       // end a reset pulse once the domain shows it
-      nxt.pulse = cur.pulse & ~status_seen;
+      nxt.pulse   = cur.pulse & ~status_seen;
+      nxt.stopped = blocked;
 
       // time each eth reset from its own write
       if (cur.eth_pending[0]) begin
@@ -657,7 +679,6 @@ module supervisor
         nxt.sr.drop    = cur.s1.drop || (cur.entry && entry_address == cur.s1.address);
         nxt.s2         = cur.sr;
         nxt.s2.drop    = cur.sr.drop || (cur.entry && entry_address == cur.sr.address);
-        nxt.s2_blocked = (blocked & word_targets(cur.sr.address[5:0])) != '0;
         nxt.s2_amount  = '0;
         for (int i = 0; i < LOCAL_EVENTS; i++) if (taken[i]) nxt.s2_amount = waiting_now[i];
         nxt.s2.plus    = nxt.s2_amount != 8'd0;
@@ -723,6 +744,7 @@ module supervisor
       assign keep_view    = kcur;
       assign state_view   = cur;
       assign request_view = reset_request;
+      assign count_stop   = own.stopped;
     end
   end
 
@@ -745,13 +767,13 @@ module supervisor
     source    = word_source(s2_word);
     gray_word = s2_word >= 6'h18;
     window    = keep_view.uptime[8:5];
-    if (gray_word) delta = state_view.s2_blocked ? '0 : {1'b0, s2_gray - s2_data[41:32]};
+    if (gray_word) delta = {1'b0, s2_gray - s2_data[41:32]};
     else           delta = 11'(state_view.s2_amount);
     count_sum = (state_view.s2.clear ? 33'd0 : {1'b0, s2_data[31:0]}) + 33'(delta);
     since_sum = {1'b0, s2_data[59:42]} + 19'(delta);
 
     // decide on an entry from compares, not from the sum
-    if (gray_word) since_grows = !state_view.s2_blocked && s2_gray != s2_data[41:32];
+    if (gray_word) since_grows = s2_gray != s2_data[41:32];
     else           since_grows = state_view.s2.plus;
     since_grows = since_grows || s2_data[59:42] != 18'd0;
 

@@ -116,15 +116,6 @@ package supervisor_pkg;
     endcase
   endfunction
 
-  // toggle pair whose domain feeds a counted word, as a mask
-  function automatic logic [TARGETS-1:0] word_targets(input logic [5:0] word);
-    logic [2:0] target;
-    if (word < 6'h18 || word == 6'h1E || word == 6'h1F) return '0;
-    if (word < 6'h20) target = domain_target(4'(word - 6'h18));
-    else              target = domain_target(memory_domain(int'(word[3:0])));
-    return target == TARGET_LOCAL ? '0 : TARGETS'(1) << target;
-  endfunction
-
   // Toggle pair, or the supervisor, that answers a register address. The
   // sets follow the interface description's tables, so that an address no
   // register answers ends after one cycle.
