@@ -1179,6 +1179,22 @@ module tb_host_link;
     end
     finish_test("readout_sdram_reset");
 
+    // 5 + 0xFFFFFFFC passes 2^32, and a 32-bit sum would wrap to 1
+    $display("test block_end_wrap: READ_BLOCK with addr + count past 2^32 or past 2^25 is BAD_ADDRESS, up to 2^25 is read");
+    request_words.delete();
+    request_words.push_back(32'hfffffffc);
+    send_request(32'd170, OP_READ_BLOCK, 16'd0, 32'd5);
+    check_reply(32'd170, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'd5);
+    request_words.delete();
+    request_words.push_back(32'd16);
+    send_request(32'd171, OP_READ_BLOCK, 16'd0, 32'h01fffff1);
+    check_reply(32'd171, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h01fffff1);
+    send_request(32'd172, OP_READ_BLOCK, 16'd0, 32'h01fffff0);
+    request_words.delete();
+    check_block(32'd172, 25'h1fffff0, 16);
+    expect_silence(20, "frames after the read that ends at the last word of the buffer");
+    finish_test("block_end_wrap");
+
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
     check(bad_frames == 0, $sformatf("%0d frames from the probe with a bad preamble or FCS", bad_frames));
