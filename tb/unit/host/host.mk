@@ -29,11 +29,20 @@ HOST_ASSERTIONS = awk '/^test [a-z_0-9]+:/ { name = $$2; sub(/:$$/, "", name) } 
   /%Error: .*Assertion failed|^ERROR: / { print "  FAIL " name ", design assertion: " $$0; fired++ } \
   END { if (fired) { print "test-host: " fired " design assertion messages"; exit 1 } }'
 
-# HOST_PLUSARGS=+bad_input sends every frame with a bad FCS, so the run must fail
+# HOST_PLUSARGS=+bad_input sends every frame with a bad FCS, so the run must
+# fail. The Verilator run takes every seed of HOST_SEEDS, the Icarus run seed 1.
+HOST_SEEDS ?= 1 2 3 4
+
 test-host-verilator: $(HOST_SIM)/verilator/tb_host_link
-	$(HOST_SIM)/verilator/tb_host_link +verilator+error+limit+1000 $(HOST_PLUSARGS) | tee $(HOST_SIM)/verilator.log
-	@$(HOST_ASSERTIONS) $(HOST_SIM)/verilator.log
-	grep -q '^[0-9]* passed, 0 failed' $(HOST_SIM)/verilator.log
+	@failed=""; \
+	for seed in $(HOST_SEEDS); do \
+	  echo "test-host: Verilator run, seed $$seed"; \
+	  $(HOST_SIM)/verilator/tb_host_link +verilator+error+limit+1000 +seed=$$seed $(HOST_PLUSARGS) \
+	    | tee $(HOST_SIM)/verilator_seed$$seed.log; \
+	  $(HOST_ASSERTIONS) $(HOST_SIM)/verilator_seed$$seed.log && \
+	    grep -q '^[0-9]* passed, 0 failed' $(HOST_SIM)/verilator_seed$$seed.log || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-host: Verilator run failed on seeds:$$failed"; exit 1; fi
 
 $(HOST_SIM)/icarus/tb_host_link.vvp: $(HOST_RTL) $(HOST_TB)
 	mkdir -p $(HOST_SIM)/icarus

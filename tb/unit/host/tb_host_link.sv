@@ -151,10 +151,52 @@ module tb_host_link;
     end
   end
 
+  // random numbers, the same sequence under both simulators
+  logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int random_range(input int low, input int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return low + int'(random_state[31:0] % 32'(high - low + 1));
+  endfunction
+
+  // With slow_target set, a read or write of an answering register ends
+  // 150 to 250 cycles after bus_req, and bus_req is ignored until then. The
+  // read data is taken at bus_req, so an answer handed to a later access
+  // carries the wrong address's word.
+  bit          slow_target = 1'b0;
+  bit          slow_busy   = 1'b0;
+  int          slow_wait   = 0;
+  logic        slow_write;
+  logic [15:0] slow_address;
+  logic [31:0] slow_wdata;
+  logic [31:0] slow_rdata;
+
   always @(posedge bus_clk) begin
     bus_ack <= 1'b0;
     bus_err <= 1'b0;
-    if (bus_req) begin
+    if (slow_busy) begin
+      if (slow_wait > 0) begin
+        slow_wait--;
+      end else begin
+        slow_busy = 1'b0;
+        bus_ack <= 1'b1;
+        bus_rdata <= slow_rdata;
+        if (slow_write) begin
+          registers[slow_address] <= slow_wdata;
+          write_counts[slow_address]++;
+        end
+      end
+    end else if (bus_req && slow_target && bus_addr < MISSING_BASE && bus_addr[15:8] != SILENT_BASE[15:8]) begin
+      bus_accesses++;
+      slow_busy    = 1'b1;
+      slow_wait    = random_range(150, 250) - 1;
+      slow_write   = bus_write;
+      slow_address = bus_addr;
+      slow_wdata   = bus_wdata;
+      slow_rdata   = registers[bus_addr];
+    end else if (bus_req) begin
       bus_accesses++;
       if (bus_addr >= MISSING_BASE || (sdram_in_reset && bus_addr[15:8] == SDRAM_BASE[15:8])) begin
         bus_err <= 1'b1;
@@ -167,6 +209,60 @@ module tb_host_link;
           bus_rdata <= registers[bus_addr];
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- bus monitor
+
+  // With bus_watch set, an access is open from bus_req to the bus_ack or
+  // bus_err that ends it. Its fields must hold, and no bus_req may come,
+  // until then.
+  bit          bus_watch       = 1'b0;
+  bit          access_open     = 1'b0;
+  bit          open_changed    = 1'b0;
+  logic        open_write;
+  logic [15:0] open_address;
+  logic [31:0] open_wdata;
+  realtime     open_time;
+  realtime     close_times [$];
+  int          watched_requests = 0;
+  int          changed_accesses = 0;
+  int          early_requests   = 0;
+  string       first_change     = "";
+  string       first_request    = "";
+
+  function automatic string fields_text(input logic write, input logic [15:0] address, input logic [31:0] wdata);
+    return $sformatf("write %0d addr 0x%04h wdata 0x%08h", write, address, wdata);
+  endfunction
+
+  always @(posedge bus_clk) begin
+    if (bus_watch && access_open) begin
+      if (!open_changed && {bus_write, bus_addr, bus_wdata} != {open_write, open_address, open_wdata}) begin
+        if (first_change == "")
+          first_change = $sformatf("%s at %0.0f ns, %0.0f ns after a bus_req with %s",
+                                   fields_text(bus_write, bus_addr, bus_wdata), $realtime, $realtime - open_time,
+                                   fields_text(open_write, open_address, open_wdata));
+        open_changed = 1'b1;
+        changed_accesses++;
+      end
+      if (bus_req) begin
+        if (first_request == "")
+          first_request = $sformatf("bus_req for 0x%04h at %0.0f ns, %0.0f ns into the access to 0x%04h",
+                                    bus_addr, $realtime, $realtime - open_time, open_address);
+        early_requests++;
+      end
+      if (bus_ack || bus_err) begin
+        access_open = 1'b0;
+        close_times.push_back($realtime);
+      end
+    end else if (bus_watch && bus_req) begin
+      access_open  = 1'b1;
+      open_changed = 1'b0;
+      open_write   = bus_write;
+      open_address = bus_addr;
+      open_wdata   = bus_wdata;
+      open_time    = $realtime;
+      watched_requests++;
     end
   end
 
@@ -703,9 +799,12 @@ module tb_host_link;
   bit short_run = 1'b0;
 
   initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     if ($test$plusargs("bad_input")) bad_input = 1'b1;
     short_run = $test$plusargs("short");
-    $display("host link testbench%s%s", bad_input ? ", every frame sent with a bad FCS" : "",
+    $display("host link testbench, seed %0d%s%s", seed, bad_input ? ", every frame sent with a bad FCS" : "",
              short_run ? ", one trial of each sweep" : "");
 
     repeat (10) @(posedge bus_clk);
@@ -1194,6 +1293,125 @@ module tb_host_link;
     check_block(32'd172, 25'h1fffff0, 16);
     expect_silence(20, "frames after the read that ends at the last word of the buffer");
     finish_test("block_end_wrap");
+
+    // Each round resets eth_tx alone while one of the first four accesses
+    // of a 40-register read is open, with the target answering 150 to 250
+    // bus cycles after bus_req. A READ_REG of 0x0022 follows 2 us after the
+    // reset, and in the last round as soon as the reset ends.
+    $display("test eth_tx_reset_access: an eth_tx reset in mid-access keeps the bus fields, and the next access waits for the answer");
+    slow_target = 1'b1;
+    bus_watch   = 1'b1;
+    begin
+      int rounds;
+      int overtaken;
+      rounds    = short_run ? 2 : 10;
+      overtaken = 0;
+      for (int round = 0; round < rounds; round++) begin
+        logic [31:0] seq;
+        bit          early;
+        bit          in_access;
+        int          target_access;
+        int          lead;
+        int          hold;
+        int          requests_before;
+        int          changes_before;
+        int          early_before;
+        int          closes_at_reset;
+        int          waited;
+        logic [15:0] reset_address;
+        realtime     reset_start;
+        realtime     reset_end;
+        realtime     sent_time;
+        realtime     answer_time;
+        seq             = 32'd200 + 32'(2 * round);
+        early           = round == rounds - 1;
+        target_access   = random_range(0, 3);
+        lead            = early ? random_range(1, 30) : random_range(1, 140);
+        hold            = random_range(20, 400);
+        requests_before = watched_requests;
+        changes_before  = changed_accesses;
+        early_before    = early_requests;
+
+        // open the read and wait for its chosen access
+        send_request(seq, OP_READ_REG, 16'd40, 32'h000003fb);
+        waited = 0;
+        while (watched_requests < requests_before + 1 && waited < 20000) begin
+          @(posedge bus_clk);
+          waited++;
+        end
+        check(watched_requests > requests_before && open_address == 16'h03fb,
+              $sformatf("round %0d: the read's first access is to 0x%04h, expected 0x03fb", round, open_address));
+        while (watched_requests < requests_before + target_access + 1 && waited < 20000) begin
+          @(posedge bus_clk);
+          waited++;
+        end
+        repeat (lead) @(posedge bus_clk);
+
+        // reset eth_tx alone
+        @(negedge eth_tx_clk);
+        in_access       = access_open;
+        reset_address   = open_address;
+        closes_at_reset = close_times.size();
+        reset_start     = $realtime;
+        eth_tx_rst      = 1'b1;
+        #(hold);
+        @(negedge eth_tx_clk);
+        eth_tx_rst = 1'b0;
+        reset_end  = $realtime;
+        $display("  round %0d: reset of %0.0f ns, %0d bus cycles into access %0d (0x%04h)", round,
+                 reset_end - reset_start, lead, target_access, reset_address);
+        check(in_access, $sformatf("round %0d: the reset did not fall inside an open access", round));
+
+        // send the next request and take its reply, asking once more if it was lost
+        if (!early) #2000;
+        send_request(seq + 32'd1, OP_READ_REG, 16'd3, 32'h00000022);
+        sent_time = $realtime;
+        waited    = 0;
+        while (seen_lengths.size() == 0 && waited < 100 * 125) begin
+          @(posedge eth_tx_clk);
+          waited++;
+        end
+        if (seen_lengths.size() == 0) begin
+          $display("  round %0d: no reply to seq %0d after 100 us, request repeated", round, seq + 32'd1);
+          send_request(seq + 32'd1, OP_READ_REG, 16'd3, 32'h00000022);
+        end
+        check_reply(seq + 32'd1, OP_READ_REG, STATUS_OK, 16'd3, 32'h00000022);
+        if (reply.size() >= 66)
+          for (int i = 0; i < 3; i++)
+            check(get32(54 + 4 * i) == registers[16'h0022 + i],
+                  $sformatf("round %0d: register 0x%04h read 0x%08h, expected 0x%08h", round, 16'h0022 + 16'(i),
+                            get32(54 + 4 * i), registers[16'h0022 + i]));
+
+        // let every access end, then judge the round
+        waited = 0;
+        while ((access_open || slow_busy) && waited < 1000) begin
+          @(posedge bus_clk);
+          waited++;
+        end
+        answer_time = close_times.size() > closes_at_reset ? close_times[closes_at_reset] : $realtime;
+        if (sent_time < answer_time) begin
+          overtaken++;
+          $display("  round %0d: next request received %0.0f ns after the reset, %0.0f ns before the answer", round,
+                   sent_time - reset_end, answer_time - sent_time);
+        end else begin
+          $display("  round %0d: next request received %0.0f ns after the reset, %0.0f ns after the answer", round,
+                   sent_time - reset_end, sent_time - answer_time);
+        end
+        if (early) check(sent_time < answer_time, $sformatf("round %0d: the next request came after the answer", round));
+        check(changed_accesses == changes_before,
+              $sformatf("round %0d: bus fields changed inside %0d accesses, first to %s", round,
+                        changed_accesses - changes_before, first_change));
+        check(early_requests == early_before,
+              $sformatf("round %0d: %0d bus_req inside an open access, first %s", round, early_requests - early_before,
+                        first_request));
+        first_change  = "";
+        first_request = "";
+      end
+      $display("  the next request came before the interrupted access ended in %0d of %0d rounds", overtaken, rounds);
+    end
+    bus_watch   = 1'b0;
+    slow_target = 1'b0;
+    finish_test("eth_tx_reset_access");
 
     $display("test vote_health: no copy disagreed during the run");
     check(count_mismatch == 0, $sformatf("%0d cycles with a vote mismatch", count_mismatch));
