@@ -28,11 +28,18 @@ $(SUPERVISOR_SIM)/verilator/tb_supervisor: $(SUPERVISOR_RTL) $(SUPERVISOR_TB)
 	  || { tail -30 $(SUPERVISOR_SIM)/verilator/build.log; echo "test-supervisor: Verilator build failed"; exit 1; }
 
 # SUPERVISOR_PLUSARGS=+plant_external_reset resets eth_tx from outside the supervisor in mid-access,
-# so the interrupted write is repeated and the run must fail
+# so the interrupted write is repeated and the run must fail. The Verilator run takes every seed of
+# SUPERVISOR_SEEDS, the Icarus run seed 1.
+SUPERVISOR_SEEDS ?= 1 2 3 4
+
 test-supervisor-verilator: $(SUPERVISOR_SIM)/verilator/tb_supervisor
-	@echo "test-supervisor: Verilator run"
-	@$< $(SUPERVISOR_PLUSARGS) | tee $(SUPERVISOR_SIM)/verilator.log
-	@grep -qx "[1-9][0-9]* passed, 0 failed" $(SUPERVISOR_SIM)/verilator.log
+	@failed=""; \
+	for seed in $(SUPERVISOR_SEEDS); do \
+	  echo "test-supervisor: Verilator run, seed $$seed"; \
+	  $< +seed=$$seed $(SUPERVISOR_PLUSARGS) | tee $(SUPERVISOR_SIM)/verilator_seed$$seed.log; \
+	  grep -qx "[1-9][0-9]* passed, 0 failed" $(SUPERVISOR_SIM)/verilator_seed$$seed.log || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-supervisor: Verilator run failed on seeds:$$failed"; exit 1; fi
 
 $(SUPERVISOR_SIM)/icarus/tb_supervisor.vvp: $(SUPERVISOR_RTL) $(SUPERVISOR_TB)
 	@mkdir -p $(SUPERVISOR_SIM)/icarus

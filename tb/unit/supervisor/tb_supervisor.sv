@@ -284,6 +284,16 @@ module tb_supervisor;
   logic [TARGETS-1:0] domain_status;
   assign domain_status = dut.gen_copy[0].blocked;
 
+  // random numbers, the same sequence under both simulators
+  logic [63:0] random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int random_range(input int low, input int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return low + int'(random_state[31:0] % 32'(high - low + 1));
+  endfunction
+
   // ---------------------------------------------------------------- bus master
 
   logic [31:0] reply;
@@ -606,8 +616,72 @@ module tb_supervisor;
     end_case();
   endtask
 
+  // n events of a domain's voter, then a DOMAIN_RESET of that domain 0 to
+  // 200 bus cycles after the last of them. The count must grow by n. The
+  // eth resets take effect 4,096 bus cycles after the write, so those
+  // domains have fewer trials and none under +short.
+  task events_before_reset_case();
+    begin_case("events_before_reset", "events that end before a DOMAIN_RESET write are all counted");
+    for (int t = 0; t < TARGETS; t++) begin
+      int         vote;
+      int         trials;
+      int         lost;
+      logic [4:0] mask;
+      vote   = t < 3 ? t : t + 1;
+      trials = t < 3 ? (short_run ? 2 : 15) : (short_run ? 0 : 5);
+      mask   = 5'(1) << t;
+      lost   = 0;
+      if (trials == 0) begin
+        $display("  domain %0d left out (+short)", t);
+        continue;
+      end
+      for (int trial = 0; trial < trials; trial++) begin
+        int          made;
+        int          gap;
+        logic [31:0] first_count;
+        logic [31:0] last_count;
+        realtime     last_event;
+        realtime     written;
+        made = random_range(20, 200);
+        gap  = trial == 0 ? 0 : (trial == 1 ? random_range(1, 8) : random_range(0, 200));
+        read_reg(16'h0018 + 16'(vote), first_count);
+        check(!domain_rst[t] && domain_status[t] == 1'b0,
+              $sformatf("domain %0d out of reset before trial %0d", t, trial));
+
+        // events, then the reset
+        hold_event(0, vote, made);
+        last_event = $realtime;
+        bus_cycles(gap);
+        @(negedge bus_clk);
+        written = $realtime;
+        start_access(1'b1, 16'h0004, 32'(mask));
+        check(!reply_error, $sformatf("DOMAIN_RESET = 0x%02h acknowledged", mask));
+
+        // wait for DOMAIN_STATUS to clear, then for the visits
+        value = 32'(mask);
+        while (value[t] && ($realtime - written) / 20 < 10000) begin
+          bus_cycles(t < 3 ? 5 : 50);
+          read_reg(16'h0006, value);
+        end
+        check(reset_rise[t] > written && reset_fall[t] > reset_rise[t] && !value[t],
+              $sformatf("domain %0d reset and released after DOMAIN_RESET in trial %0d", t, trial));
+        bus_cycles(470);
+        read_reg(16'h0018 + 16'(vote), last_count);
+        if (last_count - first_count != 32'(made)) lost++;
+        check(last_count - first_count == 32'(made),
+              $sformatf("VOTE_MISMATCH[%0d] grew by %0d for %0d events, the last %0.0f ns before DOMAIN_RESET = 0x%02h",
+                        vote, last_count - first_count, made, written - last_event, mask));
+      end
+      $display("  domain %0d: %0d trials, %0d with events not counted", t, trials, lost);
+    end
+    end_case();
+  endtask
+
   initial begin
-    $display("tb_supervisor: start");
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    $display("tb_supervisor: start, seed %0d", seed);
     plant_external_reset = $test$plusargs("plant_external_reset");
     short_run            = $test$plusargs("short");
     for (int i = 0; i < 64; i++) begin
@@ -1105,6 +1179,7 @@ module tb_supervisor;
     expect_reg(16'h0501, 32'hC0DE0006, "sdram register through its pair after the bus reset");
 
     reset_and_count_cases();
+    events_before_reset_case();
 
     // reload accepted in self-refresh, with the key only
     sdram_self_refresh = 1'b1;
