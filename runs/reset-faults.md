@@ -4,9 +4,11 @@ Three faults around domain resets were mended on commits 3411f3f, c15666c
 and fbc7cdd: the register bridge broke an open access in an eth_tx reset,
 the readout port's offset and count changed in an eth_tx reset, and the
 supervisor lost the events that came shortly before a domain reset. Each was
-shown before and after its change by a stimulus written for the purpose
-outside the repository, which is not committed. The cases belong in the host
-link's and the supervisor's own testbenches and are not yet there.
+first shown before and after its change by a stimulus outside the repository,
+which is not committed. The host link testbench's case eth_tx_reset_access
+and the supervisor testbench's case events_before_reset, written from the
+interface description and the specification, fail on 5a42c02 and pass on the
+merged commit 6ca9ad1 (below).
 
 ## Cause and fix
 
@@ -93,6 +95,17 @@ reset of `expect_ip_ahead`, with 7.09 ns of its 8.95 ns in routing, so the
 loss is taken as placement. The worst `bus_clk` path of seed 1 runs through
 the bridge's bus group, from its vote through the answer decision into the
 toggle group, 8.25 ns, as it did before the change (8.56 ns).
+
+The testbench cases on 6ca9ad1, Verilator seeds 1 to 4 and Icarus with
++short: `make test-host` 32 passed, 0 failed on every run, and `make
+test-supervisor` 6,433 passed (Verilator, each seed) and 3,327 (Icarus), 0
+failed. On 5a42c02 eth_tx_reset_access failed on all four seeds (the fields
+went to 0 in all 40 rounds, a second access before the answer in 3, 4, 2 and
+2 rounds, which then read the old access's word), and events_before_reset
+lost events in 11 of 180 trace, decode and sdram trials:
+
+    error: round 9: register 0x0022 read 0x59fd03fd, expected 0x5a220022
+    FAIL at 3577800000 ns: VOTE_MISMATCH[2] grew by 0 for 66 events, the last 10 ns before DOMAIN_RESET = 0x04
 
 ## What failed or was not checked
 
