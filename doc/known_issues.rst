@@ -516,11 +516,15 @@ that settles it is in the repository.
        log entry) and the bus reply registers hold data for one cycle without
        check bits, so an upset writes a wrong counter or entry as a valid
        codeword. The held address and data of each toggle pair are single
-       copies, as in the register bridge. The 10-bit event counts in their
+       copies, as are the register bridge's request fields and the bus_clk
+       registers that drive them onto the bus. The 10-bit event counts in their
        source domains and their synchronizers are single copies, so an upset
-       miscounts a VOTE_MISMATCH or ECC counter by up to 1,023. A DOMAIN_RESET
-       of eth_tx or eth_rx is applied 82 us after the write, not on a signal
-       that the reply has been sent.
+       miscounts a VOTE_MISMATCH or ECC counter by up to 1,023. The level that
+       stops a blocked domain's counts is taken from the first copy of the
+       supervisor's state and crosses in one two-flop synchronizer per domain,
+       so an upset there counts or drops the events of a few cycles. A
+       DOMAIN_RESET of eth_tx or eth_rx is applied 82 us after the write, not
+       on a signal that the reply has been sent.
      - open
    * - 46
      - Parser datapath upsets lose records
@@ -754,21 +758,6 @@ that settles it is in the repository.
        the supervisor no ECC_CORRECTED[11] or ECC_UNCORRECTABLE[11] event until
        it is in the image (known issue 2).
      - open
-   * - 63
-     - Register bridge breaks an access in progress when eth_tx is reset alone
-     - The register bridge's bus side is reset by ``eth_tx_rst`` as well as
-       ``bus_rst``, while the supervisor sees ``bus_rst`` only. In its reset
-       the bridge clears ``bus_write``, ``bus_addr`` and ``bus_wdata``, and
-       after it the bridge can start a new access at once. The supervisor
-       finishes an access in progress from those fields and ignores ``bus_req``
-       while it is busy. An eth_tx reset during an access can therefore change
-       the word that a waiting store access reads or clears, the data of a
-       SCRATCH write, the fields of a request issued after a late
-       acknowledgement and the address in LAST_BUS_ERROR, and a new access
-       started within 256 bus cycles can be lost and answered with the old
-       access's ``bus_ack`` or ``bus_err``. Neither unit is in the image, and
-       no test resets eth_tx during an access. Found by reading the RTL.
-     - open
    * - 64
      - Trace domain release after a clock loss can fall after the idle frames
        once the supervisor is in the image
@@ -855,4 +844,15 @@ that settles it is in the repository.
        (runs/sdram-io-timing.md). A
        tristate register in each data pin's I/O logic needs the same port
        change and was not tried.
+     - open
+   * - 71
+     - Register bridge leaves the engine waiting after a bus reset alone
+     - The register bridge's host side is reset by eth_tx_rst or bus_rst, so a
+       bus_rst alone during a register access returns the host side to idle
+       while the host engine waits for access_done, which then never comes, and
+       the engine's request is not answered. In the clock and reset plan
+       bus_rst comes only while a PLL is unlocked, which resets eth_tx as well,
+       so the case cannot arise in the image as planned, but the host link
+       alone does not bound it. No test resets bus alone during an access.
+       Found by reading the RTL.
      - open
