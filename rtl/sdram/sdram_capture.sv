@@ -133,6 +133,7 @@ module sdram_capture
   // decisions, registered and applied in the following cycle
   typedef struct packed {
     logic run_write;
+    logic run_record;
     logic run_close;
     logic run_open;
     logic run_close_old;
@@ -156,6 +157,7 @@ module sdram_capture
     logic refresh_return;
     logic write_open;
     logic write_descriptor;
+    logic write_last;
     logic write_done;
     logic self_refresh_issue;
     logic scrub_open;
@@ -311,9 +313,18 @@ module sdram_capture
   // A constant table indexed by the syndrome is read as a ROM, and synthesis
   // then moves read_syndrome behind the table, which puts the syndrome and the
   // lookup into the cycle after the I/O register. The compares below stay
-  // behind read_syndrome.
+  // behind read_syndrome. They take it through a kept instance, because
+  // synthesis otherwise shares them with the correction's compares and
+  // chains the status through seven LUT levels.
+  logic [7:0] status_syndrome;
   logic [1:0] read_status;
-  assign read_status = syndrome_status(read_syndrome);
+
+  sdram_copy_inputs #(.WIDTH(8)) status_input (
+    .shared (read_syndrome),
+    .own    (status_syndrome)
+  );
+
+  assign read_status = syndrome_status(status_syndrome);
 
   // command stage, a register ahead of the pins
   logic [3:0]  stage_cmd;
@@ -420,6 +431,9 @@ module sdram_capture
   } descriptor_fields_t;
 
   descriptor_fields_t read_fields [3];
+  logic [7:0]         magic_bytes;
+  logic               magic_arriving;
+  logic [1:0]         magic_copy;
   logic [2:0]         read_magic;
   logic [2:0]         read_bad;
   logic [3:0]         arriving_step;
@@ -430,6 +444,22 @@ module sdram_capture
   assign arriving      = read_pending[READ_LATENCY-1];
   assign arriving_step = read_index_pipe[READ_LATENCY-1];
   assign unreadable    = read_status == ECC_UNCORRECTABLE;
+
+  // compare the magic word a byte at a time, a cycle after the word arrives
+  // The correction and a 64-bit compare do not fit in the cycle behind
+  // read_syndrome. The flag of copy 2 is set at least five cycles before the
+  // copies are judged.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      magic_bytes    <= '0;
+      magic_arriving <= 1'b0;
+      magic_copy     <= 2'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) magic_bytes[b] <= read_decoded[8*b +: 8] == DESCRIPTOR_MAGIC[8*b +: 8];
+      magic_arriving <= arriving && arriving_step[1:0] == 2'd0;
+      magic_copy     <= arriving_step[3:2];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -444,13 +474,14 @@ module sdram_capture
       read_index_pipe[0] <= stage_read_index;
       for (int i = 1; i < READ_LATENCY; i++) read_index_pipe[i] <= read_index_pipe[i-1];
       for (int k = 0; k < 3; k++) begin
+        if (magic_arriving && magic_copy == 2'(k)) read_magic[k] <= &magic_bytes;
         if (arriving && arriving_step[3:2] == 2'(k)) begin
           case (arriving_step[1:0])
-            2'd0: read_magic[k] <= read_decoded[63:0] == DESCRIPTOR_MAGIC;
             2'd1: {read_fields[k].triggered, read_fields[k].state, read_fields[k].wrapped}
                     <= read_decoded[36:32];
             2'd2: read_fields[k].position <= read_decoded[24:0];
-            default: read_fields[k].number <= read_decoded[31:0];
+            2'd3: read_fields[k].number <= read_decoded[31:0];
+            default: ;
           endcase
           if (arriving_step[1:0] == 2'd1) read_fields[k].pointer <= read_decoded[24:0];
           read_bad[k] <= (read_bad[k] && arriving_step[1:0] != 2'd0) || unreadable;
@@ -700,7 +731,7 @@ module sdram_capture
     advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
     advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
 
-    write_record      = a.run_write && !now.pointer_flags.first_column;
+    write_record      = a.run_record;
     write_last_column = a.run_write && now.pointer_flags.last_column;
     in_run            = now.state[S_RUN];
     wait_state        = now.state[S_IDLE] || now.state[S_HOLD];
@@ -768,14 +799,14 @@ module sdram_capture
     // command timer, loaded only with values above zero
     timer_load  = write_last_column || a.run_close || a.run_open || a.init_open_descriptor || a.write_open ||
                   a.init_precharge || a.read_done || a.close_rows || a.write_done || a.init_refresh ||
-                  a.init_refresh_again || a.refresh_issue || (a.write_descriptor && now.step == 4'd11) ||
+                  a.init_refresh_again || a.refresh_issue || a.write_last ||
                   a.init_settle || a.init_done || a.init_mode;
     timer_value = ({14{write_last_column}}                                              & 14'(T_WR - 1))
                 | ({14{a.run_close}}                                                    & 14'd5)
                 | ({14{a.run_open || a.init_open_descriptor || a.write_open}}           & 14'(T_RCD - 1))
                 | ({14{a.init_precharge || a.read_done || a.close_rows || a.write_done}} & 14'(T_RP - 1))
                 | ({14{a.init_refresh || a.init_refresh_again || a.refresh_issue}}      & 14'(T_RFC - 1))
-                | ({14{a.write_descriptor && now.step == 4'd11}}                        & 14'(T_WR))
+                | ({14{a.write_last}}                                                   & 14'(T_WR))
                 | ({14{a.init_settle}}                                                  & 14'(INIT_WAIT))
                 | ({14{a.init_done}}                                                    & 14'(CKE_WAIT))
                 | ({14{a.init_mode}}                                                    & 14'(T_MRD - 1));
@@ -1013,6 +1044,7 @@ module sdram_capture
       .scrub_fix_pending      (voted_copy.scrub_fix != 8'd0),
       .scrub_reading          (voted_copy.action.scrub_read),
       .run_write              (decided.run_write),
+      .run_record             (decided.run_record),
       .run_close              (decided.run_close),
       .run_open               (decided.run_open),
       .run_close_old          (decided.run_close_old),
@@ -1036,6 +1068,7 @@ module sdram_capture
       .refresh_return         (decided.refresh_return),
       .write_open             (decided.write_open),
       .write_descriptor       (decided.write_descriptor),
+      .write_last             (decided.write_last),
       .write_done             (decided.write_done),
       .self_refresh_issue     (decided.self_refresh_issue),
       .scrub_open             (decided.scrub_open),
@@ -1064,7 +1097,7 @@ module sdram_capture
     // carry, which would run it through the whole carry chain.
     always_comb begin
       if (voted_copy.action.start) written_next = 32'd0;
-      else if (voted_copy.action.run_write && !voted_copy.pointer_flags.first_column)
+      else if (voted_copy.action.run_record)
         written_next = written_voted[k] + 32'd1;
       else
         written_next = written_voted[k];

@@ -35,6 +35,7 @@ module sdram_capture_decide #(
   input  logic       scrub_reading,   // a scrub read applies in this cycle
 
   output logic       run_write,
+  output logic       run_record,      // a write of a record, not of a block TIMEBASE
   output logic       run_close,
   output logic       run_open,
   output logic       run_close_old,
@@ -58,6 +59,7 @@ module sdram_capture_decide #(
   output logic       refresh_return,
   output logic       write_open,
   output logic       write_descriptor,
+  output logic       write_last,      // the write of the last descriptor word
   output logic       write_done,
   output logic       self_refresh_issue,
   output logic       scrub_open,
@@ -183,6 +185,11 @@ module sdram_capture_decide #(
 
   assign run_write     = in_run && !stop && ((writing && continues && record_after) ||
                                              (ready && row_ready && record_now));
+
+  // A write that follows another is never at column 0, because the last
+  // column does not continue. A first write is at column 0 when the pointer is.
+  assign run_record    = in_run && !stop && ((writing && continues && record_after) ||
+                                             (ready && row_ready && record_now && !first_column));
   assign run_close     = ready && in_run && stop;
   assign run_open      = ready && in_run && !stop && !row_open;
   assign run_close_old = ready && in_run && !stop && row_open && close_old_due;
@@ -194,6 +201,7 @@ module sdram_capture_decide #(
   assign refresh_return     = ready && in_refresh && !refresh_due;
   assign write_open         = ready && in_desc_write && step == 4'd0 && !row_open;
   assign write_descriptor   = ready && in_desc_write && !(step == 4'd0 && !row_open) && step < 4'd12;
+  assign write_last         = ready && in_desc_write && step == 4'd11;
   assign write_done         = ready && in_desc_write && !(step == 4'd0 && !row_open) && step >= 4'd12;
   assign self_refresh_issue = ready && in_self_refresh && step == 4'd0;
 
