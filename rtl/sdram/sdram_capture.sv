@@ -702,6 +702,7 @@ module sdram_capture
     logic           kind_ok;
     logic           holding;
     logic           trigger_record;
+    logic           trigger_ok;
     logic           time_ok;
     logic           upper_ok;
     logic           scrub_timer_load;
@@ -876,11 +877,15 @@ module sdram_capture
     // trigger records
     // Every TRIGGER record moves the position and asks for a descriptor
     // write. One whose kind byte fails its parity sets the position only
-    // while none is valid, and leaves it not valid.
+    // while none is valid, and leaves it not valid. The kind bits of a
+    // TRIGGER record have a known parity, so its kind byte is checked on the
+    // tag and the parity bit alone, which keeps the kind out of the check on
+    // the position's enable.
     trigger_record = write_record && shared.incoming_kind == KIND_TRIGGER;
-    n.descriptor_due = (trigger_record && kind_ok) || (now.descriptor_due && !a.write_done);
-    if (trigger_record && (kind_ok || !now.triggered)) begin
-      n.triggered        = kind_ok;
+    trigger_ok     = ^{KIND_TRIGGER, shared.incoming_tag} == shared.incoming_parity[6];
+    n.descriptor_due = (trigger_record && trigger_ok) || (now.descriptor_due && !a.write_done);
+    if (trigger_record && (trigger_ok || !now.triggered)) begin
+      n.triggered        = trigger_ok;
       n.trigger_position = now.pointer;
     end else if (a.recover) begin
       n.triggered        = shared.recovered_triggered;
