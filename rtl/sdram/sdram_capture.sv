@@ -302,7 +302,7 @@ module sdram_capture
   end
 
   logic [READ_LATENCY-1:0] read_pending;
-  logic [3:0]              read_index_pipe [READ_LATENCY];
+  logic [3:0]              read_index_pipe [READ_LATENCY-1];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0]             read_decoded;   // status bits unused, read_status below gives it
   /* verilator lint_on UNUSEDSIGNAL */
@@ -431,19 +431,15 @@ module sdram_capture
   } descriptor_fields_t;
 
   descriptor_fields_t read_fields [3];
+  logic [11:0]        word_arriving;   // by copy and word
   logic [7:0]         magic_bytes;
-  logic               magic_arriving;
-  logic [1:0]         magic_copy;
+  logic [2:0]         magic_arriving;
   logic [2:0]         read_magic;
   logic [2:0]         read_bad;
-  logic [3:0]         arriving_step;
-  logic               arriving;
   logic               unreadable;
   logic               judge;
 
-  assign arriving      = read_pending[READ_LATENCY-1];
-  assign arriving_step = read_index_pipe[READ_LATENCY-1];
-  assign unreadable    = read_status == ECC_UNCORRECTABLE;
+  assign unreadable = read_status == ECC_UNCORRECTABLE;
 
   // compare the magic word a byte at a time, a cycle after the word arrives
   // The correction and a 64-bit compare do not fit in the cycle behind
@@ -452,42 +448,41 @@ module sdram_capture
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       magic_bytes    <= '0;
-      magic_arriving <= 1'b0;
-      magic_copy     <= 2'd0;
+      magic_arriving <= '0;
     end else begin
       for (int b = 0; b < 8; b++) magic_bytes[b] <= read_decoded[8*b +: 8] == DESCRIPTOR_MAGIC[8*b +: 8];
-      magic_arriving <= arriving && arriving_step[1:0] == 2'd0;
-      magic_copy     <= arriving_step[3:2];
+      for (int k = 0; k < 3; k++) magic_arriving[k] <= word_arriving[4*k];
     end
   end
 
+  // take each word into its copy's fields
+  // The word that arrives is decoded a stage ahead, so that each field's
+  // enable comes straight from a flip-flop.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_pending <= '0;
-      read_magic   <= '0;
-      read_bad     <= '0;
-      judge        <= 1'b0;
-      for (int i = 0; i < READ_LATENCY; i++) read_index_pipe[i] <= 4'd0;
+      read_pending  <= '0;
+      word_arriving <= '0;
+      read_magic    <= '0;
+      read_bad      <= '0;
+      judge         <= 1'b0;
+      for (int i = 0; i < READ_LATENCY-1; i++) read_index_pipe[i] <= 4'd0;
       for (int k = 0; k < 3; k++) read_fields[k] <= '0;
     end else begin
       read_pending       <= {read_pending[READ_LATENCY-2:0], stage_read};
       read_index_pipe[0] <= stage_read_index;
-      for (int i = 1; i < READ_LATENCY; i++) read_index_pipe[i] <= read_index_pipe[i-1];
+      for (int i = 1; i < READ_LATENCY-1; i++) read_index_pipe[i] <= read_index_pipe[i-1];
+      word_arriving <= read_pending[READ_LATENCY-2] ? 12'(1) << read_index_pipe[READ_LATENCY-2] : 12'd0;
       for (int k = 0; k < 3; k++) begin
-        if (magic_arriving && magic_copy == 2'(k)) read_magic[k] <= &magic_bytes;
-        if (arriving && arriving_step[3:2] == 2'(k)) begin
-          case (arriving_step[1:0])
-            2'd1: {read_fields[k].triggered, read_fields[k].state, read_fields[k].wrapped}
-                    <= read_decoded[36:32];
-            2'd2: read_fields[k].position <= read_decoded[24:0];
-            2'd3: read_fields[k].number <= read_decoded[31:0];
-            default: ;
-          endcase
-          if (arriving_step[1:0] == 2'd1) read_fields[k].pointer <= read_decoded[24:0];
-          read_bad[k] <= (read_bad[k] && arriving_step[1:0] != 2'd0) || unreadable;
+        if (magic_arriving[k]) read_magic[k] <= &magic_bytes;
+        if (word_arriving[4*k+1]) begin
+          {read_fields[k].triggered, read_fields[k].state, read_fields[k].wrapped} <= read_decoded[36:32];
+          read_fields[k].pointer <= read_decoded[24:0];
         end
+        if (word_arriving[4*k+2]) read_fields[k].position <= read_decoded[24:0];
+        if (word_arriving[4*k+3]) read_fields[k].number <= read_decoded[31:0];
+        if (|word_arriving[4*k +: 4]) read_bad[k] <= (read_bad[k] && !word_arriving[4*k]) || unreadable;
       end
-      judge <= arriving && arriving_step == 4'd11;
+      judge <= word_arriving[11];
     end
   end
 
