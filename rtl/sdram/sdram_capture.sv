@@ -506,22 +506,30 @@ module sdram_capture
     end
   end
 
-  logic       used;
-  logic [1:0] chosen;
-
-  always_comb begin
-    used   = 1'b1;
-    chosen = 2'd0;
-    if (counts[0] && ((counts[1] && agree[0]) || (counts[2] && agree[1]))) chosen = 2'd0;
-    else if (counts[1] && counts[2] && agree[2])                           chosen = 2'd1;
-    else if (counts == 3'b001)                                             chosen = 2'd0;
-    else if (counts == 3'b010)                                             chosen = 2'd1;
-    else if (counts == 3'b100)                                             chosen = 2'd2;
-    else                                                                   used   = 1'b0;
-  end
-
   // the chosen copy, and whether it restores a held capture
   // The state is judged before the copy lands, so its own field is not read.
+  // The choice and its multiplexer sit in a kept instance, where synthesis
+  // maps them in four LUT levels rather than as deep as the unit's slowest path.
+  logic [2:0]         restoring;
+  logic               used;
+  logic               restores;
+  descriptor_fields_t chosen_fields;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      restoring[k] = read_fields[k].state == DESCRIPTOR_HELD || read_fields[k].state == DESCRIPTOR_SUSPENDED;
+  end
+
+  sdram_capture_choose #(.WIDTH($bits(descriptor_fields_t))) choose (
+    .counts      (counts),
+    .agree       (agree),
+    .restoring   (restoring),
+    .copies      ({read_fields[2], read_fields[1], read_fields[0]}),
+    .used        (used),
+    .restores    (restores),
+    .chosen_copy (chosen_fields)
+  );
+
   /* verilator lint_off UNUSEDSIGNAL */
   descriptor_fields_t recovered_fields;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -536,10 +544,9 @@ module sdram_capture
       copy_good        <= 1'b0;
       differed         <= 1'b0;
     end else begin
-      if (judged) recovered_fields <= read_fields[chosen];
+      if (judged) recovered_fields <= chosen_fields;
       copy_used <= judged && used;
-      copy_good <= judged && used && (read_fields[chosen].state == DESCRIPTOR_HELD ||
-                                      read_fields[chosen].state == DESCRIPTOR_SUSPENDED);
+      copy_good <= judged && restores;
       if (judged) differed <= |counts && !(counts == 3'b111 && agree[0] && agree[1]);
     end
   end
@@ -639,6 +646,15 @@ module sdram_capture
 
   copy_inputs_t shared_inputs;
 
+  // next values of the fields that a record write sets, from each copy's record instance
+  typedef struct packed {
+    logic        triggered;
+    logic [24:0] trigger_position;
+    logic        descriptor_due;
+    logic [23:0] last_time;
+    logic [23:0] upper_time;
+  } record_fields_t;
+
   assign shared_inputs = '{
     stop_request:         self_refresh_request || reset_request_sync,
     hold_request:         hold_request,
@@ -668,7 +684,8 @@ module sdram_capture
   // cycle, which are registered. The decisions exclude each other, so each
   // field below is an OR of the values its decisions select.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic ctrl_t advance(input ctrl_t now, input action_t decided, input copy_inputs_t shared);
+  function automatic ctrl_t advance(input ctrl_t now, input action_t decided, input copy_inputs_t shared,
+                                    input record_fields_t record);
     ctrl_t          n;
     action_t        a;
     pointer_flags_t advanced_flags;
@@ -696,8 +713,6 @@ module sdram_capture
     logic [12:0]    after_refresh;
     logic           kind_ok;
     logic           holding;
-    logic           trigger_record;
-    logic           trigger_ok;
     logic           time_ok;
     logic           upper_ok;
     logic           scrub_timer_load;
@@ -869,39 +884,21 @@ module sdram_capture
       n.wrapped       = 1'b0;
     end
 
-    // trigger records
-    // Every TRIGGER record moves the position and asks for a descriptor
-    // write. One whose kind byte fails its parity sets the position only
-    // while none is valid, and leaves it not valid. The kind bits of a
-    // TRIGGER record have a known parity, so its kind byte is checked on the
-    // tag and the parity bit alone, which keeps the kind out of the check on
-    // the position's enable.
-    trigger_record = write_record && shared.incoming_kind == KIND_TRIGGER;
-    trigger_ok     = ^{KIND_TRIGGER, shared.incoming_tag} == shared.incoming_parity[6];
-    n.descriptor_due = (trigger_record && trigger_ok) || (now.descriptor_due && !a.write_done);
-    if (trigger_record && (trigger_ok || !now.triggered)) begin
-      n.triggered        = trigger_ok;
-      n.trigger_position = now.pointer;
-    end else if (a.recover) begin
-      n.triggered        = shared.recovered_triggered;
-      n.trigger_position = shared.recovered_position;
-    end else if (a.start) begin
-      n.triggered        = 1'b0;
-      n.trigger_position = 25'd0;
-    end
+    // trigger position and record times
+    n.triggered        = record.triggered;
+    n.trigger_position = record.trigger_position;
+    n.descriptor_due   = record.descriptor_due;
+    n.last_time        = record.last_time;
+    n.upper_time       = record.upper_time;
 
-    // times of the records, for the block TIMEBASE and the descriptor
-    // The times load as the kind says, and a failed parity is noted in a
-    // flag of its own, which keeps the checks off the wide enables. A record
-    // whose kind byte fails may have been a TIMEBASE or EPOCH, so it leaves
-    // the upper bits in doubt until the next good one. A record marked
-    // further up may carry a wrong time with good parity, so its mark counts
-    // as a failure of the fields that it sets.
+    // doubts about the record times
+    // A failed parity is noted in a flag of its own, which keeps the checks
+    // off the wide enables. A record whose kind byte fails may have been a
+    // TIMEBASE or EPOCH, so it leaves the upper bits in doubt until the next
+    // good one. A record marked further up may carry a wrong time with good
+    // parity, so its mark counts as a failure of the fields that it sets.
     if (write_record) begin
-      n.last_time = shared.incoming_time;
       n.time_lost = !time_ok || shared.incoming_tag[0];
-      if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
-      if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
       if (!kind_ok)
         n.upper_lost = 1'b1;
       else if (shared.incoming_kind == KIND_TIMEBASE)
@@ -909,11 +906,8 @@ module sdram_capture
       else if (shared.incoming_kind == KIND_EPOCH)
         n.upper_lost = shared.incoming_tag[0];
     end else if (a.recover) begin
-      n.upper_time = 24'd0;
       n.upper_lost = 1'b0;
     end else if (a.start) begin
-      n.last_time  = 24'd0;
-      n.upper_time = 24'd0;
       n.upper_lost = 1'b0;
       n.time_lost  = 1'b0;
     end
@@ -1001,8 +995,9 @@ module sdram_capture
     ctrl_t        voted_copy;
     ctrl_t        next_copy;
     action_t      decided;
-    copy_inputs_t own;
-    logic [31:0]  written_next;
+    copy_inputs_t   own;
+    record_fields_t record_next;
+    logic [31:0]    written_next;
 
     assign voted_copy = ctrl_voted[k];
 
@@ -1078,7 +1073,36 @@ module sdram_capture
       .unknown                (decided.unknown)
     );
 
-    assign next_copy = advance(voted_copy, decided, own);
+    // fields that a record write sets, in a kept instance of their own
+    // Synthesis maps the unit's next state as deep as its slowest path
+    // allows, which put the wide enables from the record's kind among the
+    // slowest paths. Apart, they are mapped in three LUT levels.
+    sdram_capture_record record (
+      .write_record          (voted_copy.action.run_record),
+      .recover               (voted_copy.action.recover),
+      .start                 (voted_copy.action.start),
+      .write_done            (voted_copy.action.write_done),
+      .pointer               (voted_copy.pointer),
+      .triggered             (voted_copy.triggered),
+      .trigger_position      (voted_copy.trigger_position),
+      .descriptor_due        (voted_copy.descriptor_due),
+      .last_time             (voted_copy.last_time),
+      .upper_time            (voted_copy.upper_time),
+      .kind                  (own.incoming_kind),
+      .tag                   (own.incoming_tag),
+      .kind_parity           (own.incoming_parity[6]),
+      .time_field            (own.incoming_time),
+      .upper_field           (own.incoming_upper),
+      .recovered_triggered   (own.recovered_triggered),
+      .recovered_position    (own.recovered_position),
+      .triggered_next        (record_next.triggered),
+      .trigger_position_next (record_next.trigger_position),
+      .descriptor_due_next   (record_next.descriptor_due),
+      .last_time_next        (record_next.last_time),
+      .upper_time_next       (record_next.upper_time)
+    );
+
+    assign next_copy = advance(voted_copy, decided, own, record_next);
 
     tmr_reg #(.WIDTH(CTRL_BITS), .RESET_VALUE(reset_control()), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
@@ -1347,3 +1371,117 @@ module sdram_capture
 `endif
 
 endmodule
+
+/* verilator lint_off DECLFILENAME */
+
+// Fields that a record write sets, one control copy
+(* keep_hierarchy *)
+module sdram_capture_record
+  import eltanin_pkg::*;
+(
+  input  logic        write_record,
+  input  logic        recover,
+  input  logic        start,
+  input  logic        write_done,
+  input  logic [24:0] pointer,
+  input  logic        triggered,
+  input  logic [24:0] trigger_position,
+  input  logic        descriptor_due,
+  input  logic [23:0] last_time,
+  input  logic [23:0] upper_time,
+  input  logic [3:0]  kind,
+  input  logic [3:0]  tag,
+  input  logic        kind_parity,
+  input  logic [23:0] time_field,
+  input  logic [23:0] upper_field,
+  input  logic        recovered_triggered,
+  input  logic [24:0] recovered_position,
+  output logic        triggered_next,
+  output logic [24:0] trigger_position_next,
+  output logic        descriptor_due_next,
+  output logic [23:0] last_time_next,
+  output logic [23:0] upper_time_next
+);
+
+  logic trigger_record;
+  logic trigger_ok;
+
+  // trigger records
+  // Every TRIGGER record moves the position and asks for a descriptor write.
+  // One whose kind byte fails its parity sets the position only while none is
+  // valid, and leaves it not valid. The kind bits of a TRIGGER record have a
+  // known parity, so its kind byte is checked on the tag and the parity bit.
+  assign trigger_record      = write_record && kind == KIND_TRIGGER;
+  assign trigger_ok          = ^{KIND_TRIGGER, tag} == kind_parity;
+  assign descriptor_due_next = (trigger_record && trigger_ok) || (descriptor_due && !write_done);
+
+  always_comb begin
+    if (trigger_record && (trigger_ok || !triggered)) begin
+      triggered_next        = trigger_ok;
+      trigger_position_next = pointer;
+    end else if (recover) begin
+      triggered_next        = recovered_triggered;
+      trigger_position_next = recovered_position;
+    end else if (start) begin
+      triggered_next        = 1'b0;
+      trigger_position_next = 25'd0;
+    end else begin
+      triggered_next        = triggered;
+      trigger_position_next = trigger_position;
+    end
+  end
+
+  // times of the records, for the block TIMEBASE and the descriptor
+  // The times load as the kind says, whatever its parity.
+  always_comb begin
+    last_time_next  = last_time;
+    upper_time_next = upper_time;
+    if (write_record) begin
+      last_time_next = time_field;
+      if (kind == KIND_TIMEBASE) upper_time_next = upper_field;
+      if (kind == KIND_EPOCH)    upper_time_next = 24'd0;
+    end else if (recover) begin
+      upper_time_next = 24'd0;
+    end else if (start) begin
+      last_time_next  = 24'd0;
+      upper_time_next = 24'd0;
+    end
+  end
+
+endmodule
+
+// Descriptor copy chosen at start-up
+// Two counting copies that agree, or the only one that counts, give the
+// descriptor. Copy 0 is given when none is used.
+(* keep_hierarchy *)
+module sdram_capture_choose #(
+  parameter int WIDTH = 1
+) (
+  input  logic [2:0]            counts,
+  input  logic [2:0]            agree,       // copies 0 and 1, 0 and 2, 1 and 2
+  input  logic [2:0]            restoring,   // the copy's state restores a held capture
+  input  logic [2:0][WIDTH-1:0] copies,
+  output logic                  used,
+  output logic                  restores,    // the chosen copy is used and restores a held capture
+  output logic [WIDTH-1:0]      chosen_copy
+);
+
+  logic [1:0] chosen;
+
+  always_comb begin
+    used   = 1'b1;
+    chosen = 2'd0;
+    if (counts[0] && ((counts[1] && agree[0]) || (counts[2] && agree[1]))) chosen = 2'd0;
+    else if (counts[1] && counts[2] && agree[2])                           chosen = 2'd1;
+    else if (counts == 3'b001)                                             chosen = 2'd0;
+    else if (counts == 3'b010)                                             chosen = 2'd1;
+    else if (counts == 3'b100)                                             chosen = 2'd2;
+    else                                                                   used   = 1'b0;
+  end
+
+  assign chosen_copy = copies[chosen];
+  assign restores    = used && restoring[chosen];
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
