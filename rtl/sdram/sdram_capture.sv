@@ -646,15 +646,6 @@ module sdram_capture
 
   copy_inputs_t shared_inputs;
 
-  // next values of the fields that a record write sets, from each copy's record instance
-  typedef struct packed {
-    logic        triggered;
-    logic [24:0] trigger_position;
-    logic        descriptor_due;
-    logic [23:0] last_time;
-    logic [23:0] upper_time;
-  } record_fields_t;
-
   assign shared_inputs = '{
     stop_request:         self_refresh_request || reset_request_sync,
     hold_request:         hold_request,
@@ -678,6 +669,15 @@ module sdram_capture
     scrub_result:         scrub_result,
     scrub_fixed:          scrub_fixed
   };
+
+  // next values of the fields that a record write sets, from the copy's record instance
+  typedef struct packed {
+    logic        triggered;
+    logic [24:0] trigger_position;
+    logic        descriptor_due;
+    logic [23:0] last_time;
+    logic [23:0] upper_time;
+  } record_fields_t;
 
   // next state of one control copy, from its own vote
   // Every field but the decisions follows the decisions of the previous
@@ -1006,7 +1006,11 @@ module sdram_capture
       .own    (own)
     );
 
-    sdram_capture_decide #(.READ_SETTLE(READ_SETTLE)) decide (
+    // decisions, in a kept instance
+    // Synthesis maps the logic of one module only as shallow as its slowest
+    // path needs, so the decisions and the fields below are kept apart from
+    // the rest of the next state to be mapped in three or four LUT levels.
+    sdram_capture_decide #(.READ_SETTLE(READ_SETTLE), .READ_LATENCY(READ_LATENCY)) decide (
       .state                  (voted_copy.state),
       .timer_zero             (voted_copy.timer_zero),
       .settle                 (voted_copy.settle),
@@ -1029,14 +1033,14 @@ module sdram_capture
       .record_held            (voted_copy.record_held),
       .record_spare           (voted_copy.record_spare),
       .rec_valid              (own.rec_valid),
-      .reads_idle             (own.reads_in_flight == '0),
+      .reads_in_flight        (own.reads_in_flight),
       .copy_good              (own.copy_good),
-      .free                   (voted_copy.phase && !voted_copy.action.run_write),
+      .phase                  (voted_copy.phase),
       .writing                (voted_copy.action.run_write),
       .scrub_due              (voted_copy.scrub_due),
       .scrubbing              (voted_copy.scrubbing),
       .scrub_passing          (voted_copy.scrub_passing),
-      .scrub_fix_pending      (voted_copy.scrub_fix != 8'd0),
+      .scrub_fix              (voted_copy.scrub_fix),
       .scrub_reading          (voted_copy.action.scrub_read),
       .run_write              (decided.run_write),
       .run_record             (decided.run_record),
@@ -1073,10 +1077,7 @@ module sdram_capture
       .unknown                (decided.unknown)
     );
 
-    // fields that a record write sets, in a kept instance of their own
-    // Synthesis maps the unit's next state as deep as its slowest path
-    // allows, which put the wide enables from the record's kind among the
-    // slowest paths. Apart, they are mapped in three LUT levels.
+    // fields that a record write sets, in a kept instance
     sdram_capture_record record (
       .write_record          (voted_copy.action.run_record),
       .recover               (voted_copy.action.recover),
@@ -1451,8 +1452,6 @@ module sdram_capture_record
 endmodule
 
 // Descriptor copy chosen at start-up
-// Two counting copies that agree, or the only one that counts, give the
-// descriptor. Copy 0 is given when none is used.
 (* keep_hierarchy *)
 module sdram_capture_choose #(
   parameter int WIDTH = 1
@@ -1468,6 +1467,8 @@ module sdram_capture_choose #(
 
   logic [1:0] chosen;
 
+  // Two counting copies that agree, or the only one that counts, give the
+  // descriptor. Copy 0 is given when none is used.
   always_comb begin
     used   = 1'b1;
     chosen = 2'd0;

@@ -1,6 +1,8 @@
 // SDRAM capture branch decisions
+(* keep_hierarchy *)
 module sdram_capture_decide #(
-  parameter int READ_SETTLE = 3
+  parameter int READ_SETTLE  = 3,
+  parameter int READ_LATENCY = 6
 ) (
   input  logic [12:0] state,          // one-hot, indexed by the state codes
   input  logic       timer_zero,
@@ -24,14 +26,14 @@ module sdram_capture_decide #(
   input  logic       record_held,
   input  logic       record_spare,
   input  logic       rec_valid,
-  input  logic       reads_idle,
+  input  logic [READ_LATENCY:0] reads_in_flight,
   input  logic       copy_good,
-  input  logic       free,            // neither a write nor another decision applies in this cycle
+  input  logic       phase,           // decisions other than writes are taken in this cycle
   input  logic       writing,         // a write applies in this cycle
   input  logic       scrub_due,
   input  logic       scrubbing,       // a scrub burst holds its row open
   input  logic       scrub_passing,   // the burst passes over its words to write them back
-  input  logic       scrub_fix_pending,
+  input  logic [7:0] scrub_fix,       // words of the burst still to pass over that need a write-back
   input  logic       scrub_reading,   // a scrub read applies in this cycle
 
   output logic       run_write,
@@ -98,6 +100,9 @@ module sdram_capture_decide #(
   logic in_hold;
   logic in_self_refresh;
   logic wait_state;
+  logic free;
+  logic reads_idle;
+  logic scrub_fix_pending;
 
   assign in_init_wait      = state[S_INIT_WAIT];
   assign in_init_cke       = state[S_INIT_CKE];
@@ -114,6 +119,12 @@ module sdram_capture_decide #(
   assign in_self_refresh   = state[S_SELF_REFRESH];
   assign wait_state        = in_idle || in_hold;
   assign unknown           = state == '0;
+
+  // conditions from the voted fields
+  // A cycle is free when neither a write nor another decision applies in it.
+  assign free              = phase && !writing;
+  assign reads_idle        = reads_in_flight == '0;
+  assign scrub_fix_pending = scrub_fix != 8'd0;
 
   // A decision is taken only in a cycle in which no earlier one applies, so
   // that every decision sees the state its predecessor left. Writes are the
@@ -190,6 +201,7 @@ module sdram_capture_decide #(
   // column does not continue. A first write is at column 0 when the pointer is.
   assign run_record    = in_run && !stop && ((writing && continues && record_after) ||
                                              (ready && row_ready && record_now && !first_column));
+
   assign run_close     = ready && in_run && stop;
   assign run_open      = ready && in_run && !stop && !row_open;
   assign run_close_old = ready && in_run && !stop && row_open && close_old_due;
