@@ -133,6 +133,7 @@ module sdram_capture
   // decisions, registered and applied in the following cycle
   typedef struct packed {
     logic run_write;
+    logic run_record;
     logic run_close;
     logic run_open;
     logic run_close_old;
@@ -156,6 +157,7 @@ module sdram_capture
     logic refresh_return;
     logic write_open;
     logic write_descriptor;
+    logic write_last;
     logic write_done;
     logic self_refresh_issue;
     logic scrub_open;
@@ -300,7 +302,7 @@ module sdram_capture
   end
 
   logic [READ_LATENCY-1:0] read_pending;
-  logic [3:0]              read_index_pipe [READ_LATENCY];
+  logic [3:0]              read_index_pipe [READ_LATENCY-1];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [65:0]             read_decoded;   // status bits unused, read_status below gives it
   /* verilator lint_on UNUSEDSIGNAL */
@@ -311,9 +313,18 @@ module sdram_capture
   // A constant table indexed by the syndrome is read as a ROM, and synthesis
   // then moves read_syndrome behind the table, which puts the syndrome and the
   // lookup into the cycle after the I/O register. The compares below stay
-  // behind read_syndrome.
+  // behind read_syndrome. They take it through a kept instance, because
+  // synthesis otherwise shares them with the correction's compares and
+  // chains the status through seven LUT levels.
+  logic [7:0] status_syndrome;
   logic [1:0] read_status;
-  assign read_status = syndrome_status(read_syndrome);
+
+  sdram_copy_inputs #(.WIDTH(8)) status_input (
+    .shared (read_syndrome),
+    .own    (status_syndrome)
+  );
+
+  assign read_status = syndrome_status(status_syndrome);
 
   // command stage, a register ahead of the pins
   logic [3:0]  stage_cmd;
@@ -420,43 +431,58 @@ module sdram_capture
   } descriptor_fields_t;
 
   descriptor_fields_t read_fields [3];
+  logic [11:0]        word_arriving;   // by copy and word
+  logic [7:0]         magic_bytes;
+  logic [2:0]         magic_arriving;
   logic [2:0]         read_magic;
   logic [2:0]         read_bad;
-  logic [3:0]         arriving_step;
-  logic               arriving;
   logic               unreadable;
   logic               judge;
 
-  assign arriving      = read_pending[READ_LATENCY-1];
-  assign arriving_step = read_index_pipe[READ_LATENCY-1];
-  assign unreadable    = read_status == ECC_UNCORRECTABLE;
+  assign unreadable = read_status == ECC_UNCORRECTABLE;
 
+  // compare the magic word a byte at a time, a cycle after the word arrives
+  // The correction and a 64-bit compare do not fit in the cycle behind
+  // read_syndrome. The flag of copy 2 is set at least five cycles before the
+  // copies are judged.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_pending <= '0;
-      read_magic   <= '0;
-      read_bad     <= '0;
-      judge        <= 1'b0;
-      for (int i = 0; i < READ_LATENCY; i++) read_index_pipe[i] <= 4'd0;
+      magic_bytes    <= '0;
+      magic_arriving <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) magic_bytes[b] <= read_decoded[8*b +: 8] == DESCRIPTOR_MAGIC[8*b +: 8];
+      for (int k = 0; k < 3; k++) magic_arriving[k] <= word_arriving[4*k];
+    end
+  end
+
+  // take each word into its copy's fields
+  // The word that arrives is decoded a stage ahead, so that each field's
+  // enable comes straight from a flip-flop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_pending  <= '0;
+      word_arriving <= '0;
+      read_magic    <= '0;
+      read_bad      <= '0;
+      judge         <= 1'b0;
+      for (int i = 0; i < READ_LATENCY-1; i++) read_index_pipe[i] <= 4'd0;
       for (int k = 0; k < 3; k++) read_fields[k] <= '0;
     end else begin
       read_pending       <= {read_pending[READ_LATENCY-2:0], stage_read};
       read_index_pipe[0] <= stage_read_index;
-      for (int i = 1; i < READ_LATENCY; i++) read_index_pipe[i] <= read_index_pipe[i-1];
+      for (int i = 1; i < READ_LATENCY-1; i++) read_index_pipe[i] <= read_index_pipe[i-1];
+      word_arriving <= read_pending[READ_LATENCY-2] ? 12'(1) << read_index_pipe[READ_LATENCY-2] : 12'd0;
       for (int k = 0; k < 3; k++) begin
-        if (arriving && arriving_step[3:2] == 2'(k)) begin
-          case (arriving_step[1:0])
-            2'd0: read_magic[k] <= read_decoded[63:0] == DESCRIPTOR_MAGIC;
-            2'd1: {read_fields[k].triggered, read_fields[k].state, read_fields[k].wrapped}
-                    <= read_decoded[36:32];
-            2'd2: read_fields[k].position <= read_decoded[24:0];
-            default: read_fields[k].number <= read_decoded[31:0];
-          endcase
-          if (arriving_step[1:0] == 2'd1) read_fields[k].pointer <= read_decoded[24:0];
-          read_bad[k] <= (read_bad[k] && arriving_step[1:0] != 2'd0) || unreadable;
+        if (magic_arriving[k]) read_magic[k] <= &magic_bytes;
+        if (word_arriving[4*k+1]) begin
+          {read_fields[k].triggered, read_fields[k].state, read_fields[k].wrapped} <= read_decoded[36:32];
+          read_fields[k].pointer <= read_decoded[24:0];
         end
+        if (word_arriving[4*k+2]) read_fields[k].position <= read_decoded[24:0];
+        if (word_arriving[4*k+3]) read_fields[k].number <= read_decoded[31:0];
+        if (|word_arriving[4*k +: 4]) read_bad[k] <= (read_bad[k] && !word_arriving[4*k]) || unreadable;
       end
-      judge <= arriving && arriving_step == 4'd11;
+      judge <= word_arriving[11];
     end
   end
 
@@ -480,22 +506,30 @@ module sdram_capture
     end
   end
 
-  logic       used;
-  logic [1:0] chosen;
-
-  always_comb begin
-    used   = 1'b1;
-    chosen = 2'd0;
-    if (counts[0] && ((counts[1] && agree[0]) || (counts[2] && agree[1]))) chosen = 2'd0;
-    else if (counts[1] && counts[2] && agree[2])                           chosen = 2'd1;
-    else if (counts == 3'b001)                                             chosen = 2'd0;
-    else if (counts == 3'b010)                                             chosen = 2'd1;
-    else if (counts == 3'b100)                                             chosen = 2'd2;
-    else                                                                   used   = 1'b0;
-  end
-
   // the chosen copy, and whether it restores a held capture
   // The state is judged before the copy lands, so its own field is not read.
+  // The choice and its multiplexer sit in a kept instance, where synthesis
+  // maps them in four LUT levels rather than as deep as the unit's slowest path.
+  logic [2:0]         restoring;
+  logic               used;
+  logic               restores;
+  descriptor_fields_t chosen_fields;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      restoring[k] = read_fields[k].state == DESCRIPTOR_HELD || read_fields[k].state == DESCRIPTOR_SUSPENDED;
+  end
+
+  sdram_capture_choose #(.WIDTH($bits(descriptor_fields_t))) choose (
+    .counts      (counts),
+    .agree       (agree),
+    .restoring   (restoring),
+    .copies      ({read_fields[2], read_fields[1], read_fields[0]}),
+    .used        (used),
+    .restores    (restores),
+    .chosen_copy (chosen_fields)
+  );
+
   /* verilator lint_off UNUSEDSIGNAL */
   descriptor_fields_t recovered_fields;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -510,10 +544,9 @@ module sdram_capture
       copy_good        <= 1'b0;
       differed         <= 1'b0;
     end else begin
-      if (judged) recovered_fields <= read_fields[chosen];
+      if (judged) recovered_fields <= chosen_fields;
       copy_used <= judged && used;
-      copy_good <= judged && used && (read_fields[chosen].state == DESCRIPTOR_HELD ||
-                                      read_fields[chosen].state == DESCRIPTOR_SUSPENDED);
+      copy_good <= judged && restores;
       if (judged) differed <= |counts && !(counts == 3'b111 && agree[0] && agree[1]);
     end
   end
@@ -637,12 +670,22 @@ module sdram_capture
     scrub_fixed:          scrub_fixed
   };
 
+  // next values of the fields that a record write sets, from the copy's record instance
+  typedef struct packed {
+    logic        triggered;
+    logic [24:0] trigger_position;
+    logic        descriptor_due;
+    logic [23:0] last_time;
+    logic [23:0] upper_time;
+  } record_fields_t;
+
   // next state of one control copy, from its own vote
   // Every field but the decisions follows the decisions of the previous
   // cycle, which are registered. The decisions exclude each other, so each
   // field below is an OR of the values its decisions select.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic ctrl_t advance(input ctrl_t now, input action_t decided, input copy_inputs_t shared);
+  function automatic ctrl_t advance(input ctrl_t now, input action_t decided, input copy_inputs_t shared,
+                                    input record_fields_t record);
     ctrl_t          n;
     action_t        a;
     pointer_flags_t advanced_flags;
@@ -670,7 +713,6 @@ module sdram_capture
     logic [12:0]    after_refresh;
     logic           kind_ok;
     logic           holding;
-    logic           trigger_record;
     logic           time_ok;
     logic           upper_ok;
     logic           scrub_timer_load;
@@ -700,7 +742,7 @@ module sdram_capture
     advanced_flags.last_column      = now.pointer[9:0] == 10'd1022;
     advanced_flags.last_word        = now.pointer == USABLE_WORDS - 25'd2;
 
-    write_record      = a.run_write && !now.pointer_flags.first_column;
+    write_record      = a.run_record;
     write_last_column = a.run_write && now.pointer_flags.last_column;
     in_run            = now.state[S_RUN];
     wait_state        = now.state[S_IDLE] || now.state[S_HOLD];
@@ -768,14 +810,14 @@ module sdram_capture
     // command timer, loaded only with values above zero
     timer_load  = write_last_column || a.run_close || a.run_open || a.init_open_descriptor || a.write_open ||
                   a.init_precharge || a.read_done || a.close_rows || a.write_done || a.init_refresh ||
-                  a.init_refresh_again || a.refresh_issue || (a.write_descriptor && now.step == 4'd11) ||
+                  a.init_refresh_again || a.refresh_issue || a.write_last ||
                   a.init_settle || a.init_done || a.init_mode;
     timer_value = ({14{write_last_column}}                                              & 14'(T_WR - 1))
                 | ({14{a.run_close}}                                                    & 14'd5)
                 | ({14{a.run_open || a.init_open_descriptor || a.write_open}}           & 14'(T_RCD - 1))
                 | ({14{a.init_precharge || a.read_done || a.close_rows || a.write_done}} & 14'(T_RP - 1))
                 | ({14{a.init_refresh || a.init_refresh_again || a.refresh_issue}}      & 14'(T_RFC - 1))
-                | ({14{a.write_descriptor && now.step == 4'd11}}                        & 14'(T_WR))
+                | ({14{a.write_last}}                                                   & 14'(T_WR))
                 | ({14{a.init_settle}}                                                  & 14'(INIT_WAIT))
                 | ({14{a.init_done}}                                                    & 14'(CKE_WAIT))
                 | ({14{a.init_mode}}                                                    & 14'(T_MRD - 1));
@@ -842,35 +884,21 @@ module sdram_capture
       n.wrapped       = 1'b0;
     end
 
-    // trigger records
-    // Every TRIGGER record moves the position and asks for a descriptor
-    // write. One whose kind byte fails its parity sets the position only
-    // while none is valid, and leaves it not valid.
-    trigger_record = write_record && shared.incoming_kind == KIND_TRIGGER;
-    n.descriptor_due = (trigger_record && kind_ok) || (now.descriptor_due && !a.write_done);
-    if (trigger_record && (kind_ok || !now.triggered)) begin
-      n.triggered        = kind_ok;
-      n.trigger_position = now.pointer;
-    end else if (a.recover) begin
-      n.triggered        = shared.recovered_triggered;
-      n.trigger_position = shared.recovered_position;
-    end else if (a.start) begin
-      n.triggered        = 1'b0;
-      n.trigger_position = 25'd0;
-    end
+    // trigger position and record times
+    n.triggered        = record.triggered;
+    n.trigger_position = record.trigger_position;
+    n.descriptor_due   = record.descriptor_due;
+    n.last_time        = record.last_time;
+    n.upper_time       = record.upper_time;
 
-    // times of the records, for the block TIMEBASE and the descriptor
-    // The times load as the kind says, and a failed parity is noted in a
-    // flag of its own, which keeps the checks off the wide enables. A record
-    // whose kind byte fails may have been a TIMEBASE or EPOCH, so it leaves
-    // the upper bits in doubt until the next good one. A record marked
-    // further up may carry a wrong time with good parity, so its mark counts
-    // as a failure of the fields that it sets.
+    // doubts about the record times
+    // A failed parity is noted in a flag of its own, which keeps the checks
+    // off the wide enables. A record whose kind byte fails may have been a
+    // TIMEBASE or EPOCH, so it leaves the upper bits in doubt until the next
+    // good one. A record marked further up may carry a wrong time with good
+    // parity, so its mark counts as a failure of the fields that it sets.
     if (write_record) begin
-      n.last_time = shared.incoming_time;
       n.time_lost = !time_ok || shared.incoming_tag[0];
-      if (shared.incoming_kind == KIND_TIMEBASE) n.upper_time = shared.incoming_upper;
-      if (shared.incoming_kind == KIND_EPOCH)    n.upper_time = 24'd0;
       if (!kind_ok)
         n.upper_lost = 1'b1;
       else if (shared.incoming_kind == KIND_TIMEBASE)
@@ -878,11 +906,8 @@ module sdram_capture
       else if (shared.incoming_kind == KIND_EPOCH)
         n.upper_lost = shared.incoming_tag[0];
     end else if (a.recover) begin
-      n.upper_time = 24'd0;
       n.upper_lost = 1'b0;
     end else if (a.start) begin
-      n.last_time  = 24'd0;
-      n.upper_time = 24'd0;
       n.upper_lost = 1'b0;
       n.time_lost  = 1'b0;
     end
@@ -970,8 +995,9 @@ module sdram_capture
     ctrl_t        voted_copy;
     ctrl_t        next_copy;
     action_t      decided;
-    copy_inputs_t own;
-    logic [31:0]  written_next;
+    copy_inputs_t   own;
+    record_fields_t record_next;
+    logic [31:0]    written_next;
 
     assign voted_copy = ctrl_voted[k];
 
@@ -980,7 +1006,11 @@ module sdram_capture
       .own    (own)
     );
 
-    sdram_capture_decide #(.READ_SETTLE(READ_SETTLE)) decide (
+    // decisions, in a kept instance
+    // Synthesis maps the logic of one module only as shallow as its slowest
+    // path needs, so the decisions and the fields below are kept apart from
+    // the rest of the next state to be mapped in three or four LUT levels.
+    sdram_capture_decide #(.READ_SETTLE(READ_SETTLE), .READ_LATENCY(READ_LATENCY)) decide (
       .state                  (voted_copy.state),
       .timer_zero             (voted_copy.timer_zero),
       .settle                 (voted_copy.settle),
@@ -1003,16 +1033,17 @@ module sdram_capture
       .record_held            (voted_copy.record_held),
       .record_spare           (voted_copy.record_spare),
       .rec_valid              (own.rec_valid),
-      .reads_idle             (own.reads_in_flight == '0),
+      .reads_in_flight        (own.reads_in_flight),
       .copy_good              (own.copy_good),
-      .free                   (voted_copy.phase && !voted_copy.action.run_write),
+      .phase                  (voted_copy.phase),
       .writing                (voted_copy.action.run_write),
       .scrub_due              (voted_copy.scrub_due),
       .scrubbing              (voted_copy.scrubbing),
       .scrub_passing          (voted_copy.scrub_passing),
-      .scrub_fix_pending      (voted_copy.scrub_fix != 8'd0),
+      .scrub_fix              (voted_copy.scrub_fix),
       .scrub_reading          (voted_copy.action.scrub_read),
       .run_write              (decided.run_write),
+      .run_record             (decided.run_record),
       .run_close              (decided.run_close),
       .run_open               (decided.run_open),
       .run_close_old          (decided.run_close_old),
@@ -1036,6 +1067,7 @@ module sdram_capture
       .refresh_return         (decided.refresh_return),
       .write_open             (decided.write_open),
       .write_descriptor       (decided.write_descriptor),
+      .write_last             (decided.write_last),
       .write_done             (decided.write_done),
       .self_refresh_issue     (decided.self_refresh_issue),
       .scrub_open             (decided.scrub_open),
@@ -1045,7 +1077,33 @@ module sdram_capture
       .unknown                (decided.unknown)
     );
 
-    assign next_copy = advance(voted_copy, decided, own);
+    // fields that a record write sets, in a kept instance
+    sdram_capture_record record (
+      .write_record          (voted_copy.action.run_record),
+      .recover               (voted_copy.action.recover),
+      .start                 (voted_copy.action.start),
+      .write_done            (voted_copy.action.write_done),
+      .pointer               (voted_copy.pointer),
+      .triggered             (voted_copy.triggered),
+      .trigger_position      (voted_copy.trigger_position),
+      .descriptor_due        (voted_copy.descriptor_due),
+      .last_time             (voted_copy.last_time),
+      .upper_time            (voted_copy.upper_time),
+      .kind                  (own.incoming_kind),
+      .tag                   (own.incoming_tag),
+      .kind_parity           (own.incoming_parity[6]),
+      .time_field            (own.incoming_time),
+      .upper_field           (own.incoming_upper),
+      .recovered_triggered   (own.recovered_triggered),
+      .recovered_position    (own.recovered_position),
+      .triggered_next        (record_next.triggered),
+      .trigger_position_next (record_next.trigger_position),
+      .descriptor_due_next   (record_next.descriptor_due),
+      .last_time_next        (record_next.last_time),
+      .upper_time_next       (record_next.upper_time)
+    );
+
+    assign next_copy = advance(voted_copy, decided, own, record_next);
 
     tmr_reg #(.WIDTH(CTRL_BITS), .RESET_VALUE(reset_control()), .REPORT_MISMATCH(k == 0)) copy (
       .clk      (clk),
@@ -1064,7 +1122,7 @@ module sdram_capture
     // carry, which would run it through the whole carry chain.
     always_comb begin
       if (voted_copy.action.start) written_next = 32'd0;
-      else if (voted_copy.action.run_write && !voted_copy.pointer_flags.first_column)
+      else if (voted_copy.action.run_record)
         written_next = written_voted[k] + 32'd1;
       else
         written_next = written_voted[k];
@@ -1314,3 +1372,117 @@ module sdram_capture
 `endif
 
 endmodule
+
+/* verilator lint_off DECLFILENAME */
+
+// Fields that a record write sets, one control copy
+(* keep_hierarchy *)
+module sdram_capture_record
+  import eltanin_pkg::*;
+(
+  input  logic        write_record,
+  input  logic        recover,
+  input  logic        start,
+  input  logic        write_done,
+  input  logic [24:0] pointer,
+  input  logic        triggered,
+  input  logic [24:0] trigger_position,
+  input  logic        descriptor_due,
+  input  logic [23:0] last_time,
+  input  logic [23:0] upper_time,
+  input  logic [3:0]  kind,
+  input  logic [3:0]  tag,
+  input  logic        kind_parity,
+  input  logic [23:0] time_field,
+  input  logic [23:0] upper_field,
+  input  logic        recovered_triggered,
+  input  logic [24:0] recovered_position,
+  output logic        triggered_next,
+  output logic [24:0] trigger_position_next,
+  output logic        descriptor_due_next,
+  output logic [23:0] last_time_next,
+  output logic [23:0] upper_time_next
+);
+
+  logic trigger_record;
+  logic trigger_ok;
+
+  // trigger records
+  // Every TRIGGER record moves the position and asks for a descriptor write.
+  // One whose kind byte fails its parity sets the position only while none is
+  // valid, and leaves it not valid. The kind bits of a TRIGGER record have a
+  // known parity, so its kind byte is checked on the tag and the parity bit.
+  assign trigger_record      = write_record && kind == KIND_TRIGGER;
+  assign trigger_ok          = ^{KIND_TRIGGER, tag} == kind_parity;
+  assign descriptor_due_next = (trigger_record && trigger_ok) || (descriptor_due && !write_done);
+
+  always_comb begin
+    if (trigger_record && (trigger_ok || !triggered)) begin
+      triggered_next        = trigger_ok;
+      trigger_position_next = pointer;
+    end else if (recover) begin
+      triggered_next        = recovered_triggered;
+      trigger_position_next = recovered_position;
+    end else if (start) begin
+      triggered_next        = 1'b0;
+      trigger_position_next = 25'd0;
+    end else begin
+      triggered_next        = triggered;
+      trigger_position_next = trigger_position;
+    end
+  end
+
+  // times of the records, for the block TIMEBASE and the descriptor
+  // The times load as the kind says, whatever its parity.
+  always_comb begin
+    last_time_next  = last_time;
+    upper_time_next = upper_time;
+    if (write_record) begin
+      last_time_next = time_field;
+      if (kind == KIND_TIMEBASE) upper_time_next = upper_field;
+      if (kind == KIND_EPOCH)    upper_time_next = 24'd0;
+    end else if (recover) begin
+      upper_time_next = 24'd0;
+    end else if (start) begin
+      last_time_next  = 24'd0;
+      upper_time_next = 24'd0;
+    end
+  end
+
+endmodule
+
+// Descriptor copy chosen at start-up
+(* keep_hierarchy *)
+module sdram_capture_choose #(
+  parameter int WIDTH = 1
+) (
+  input  logic [2:0]            counts,
+  input  logic [2:0]            agree,       // copies 0 and 1, 0 and 2, 1 and 2
+  input  logic [2:0]            restoring,   // the copy's state restores a held capture
+  input  logic [2:0][WIDTH-1:0] copies,
+  output logic                  used,
+  output logic                  restores,    // the chosen copy is used and restores a held capture
+  output logic [WIDTH-1:0]      chosen_copy
+);
+
+  logic [1:0] chosen;
+
+  // Two counting copies that agree, or the only one that counts, give the
+  // descriptor. Copy 0 is given when none is used.
+  always_comb begin
+    used   = 1'b1;
+    chosen = 2'd0;
+    if (counts[0] && ((counts[1] && agree[0]) || (counts[2] && agree[1]))) chosen = 2'd0;
+    else if (counts[1] && counts[2] && agree[2])                           chosen = 2'd1;
+    else if (counts == 3'b001)                                             chosen = 2'd0;
+    else if (counts == 3'b010)                                             chosen = 2'd1;
+    else if (counts == 3'b100)                                             chosen = 2'd2;
+    else                                                                   used   = 1'b0;
+  end
+
+  assign chosen_copy = copies[chosen];
+  assign restores    = used && restoring[chosen];
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
