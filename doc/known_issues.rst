@@ -130,49 +130,48 @@ that settles it is in the repository.
    * - 11
      - Units miss their out-of-context targets
      - Each unit was timed alone out of context a third above its clock with
-       the static placer. Met on at least two of four seeds: the trace
-       capture with frame assembly's check bits (RTL of 9d5e3d6) on trace_clk
-       (143.58, 141.22, 140.08 and 130.33 MHz against 133) and decode_clk
-       (110.95, 115.02, 96.97 and 96.62 MHz against 100), both on seeds 1 and
-       2, limited by the deformatter's raw-stage enable and a beat's
-       check-bit share (runs/ooc-capture-check-bits.md), and the bank array
-       with its reread of a failed head and its shared record bus (commit
-       8c27e1d) at 104.37, 110.77, 98.79 and 95.65 MHz against 100, met on
-       seeds 1 and 2, and 98.22, 105.91, 108.64 and 111.32 MHz with the RAMs
-       on the image's sites (make timing-bankarray-planned), met on seeds 2
-       to 4, limited inside the slices by one control copy's commit pointer
-       routed to another copy's voter and by the voted commit pointer into
-       the write enable of a distant RAM (runs/ooc-bank-reread.md). The slot
-       status copies of commit 672d1c9 were not timed. Missed: the shared
-       parser reaches 77.80, 72.21, 77.44 and 75.15 MHz on seeds 1 to 4
-       against 100 (commit 9deb82c, runs/parser-upsets.md), with 14,364 LUT4
-       alone after the upset fixes of known issue 46 (77.05, 78.16, 71.15 and
-       74.93 MHz with 12,724 LUT4 before them, and 73.72 to 76.99 MHz at
-       3793bff, runs/ooc-shared-parser.md), so its 75 MHz clock is met on
-       three seeds. Its worst paths are the packet step inside the window's
-       control copies and the decoder's record build into the port's parity
-       register. Three local changes, a stage-ahead jump table and a per-beat
-       transition table were tried before (runs/ooc-shared-parser.md, fourth
-       attempt), and listing the slot tests beside each class gave 75.83 to
-       78.45 MHz for 754 LUT4 more. The merge is known issue 10. The trigger
-       unit reaches 94.79, 87.72, 97.80 and 95.37 MHz on seeds 1 to 4 against
-       100 (commit 7d94ddb, 100.38 on seed 3 at 089f33d,
-       runs/record-path.md), on paths of nine LUT levels or fewer with 8.3 to
-       9.7 ns of routing, from the compare register through the match
-       compares, from the replay vote into the input stage's enables, and
-       from a vote through the decision into the state. The SDRAM capture
-       unit with its scrubber reaches 100.70, 109.75, 98.56 and 110.17 MHz on
-       seeds 1 to 4 against 133 (commit a944870; 97.11, 107.58, 104.59 and
-       105.50 at 36279cb, runs/sdram-scrub-pass.md, and 113.06, 115.04,
-       110.51 and 108.20 before the scrubber), seed 3 below its 100 MHz clock
-       on a path from the input register slot select through the input
-       word's distributed RAM into copy 0's next state with 8.44 ns of
-       routing, and the record FIFO's read
-       side 131.70, 118.64, 124.83 and 127.29 MHz (commit 5be6bbc,
-       runs/record-path.md). The host link reaches 128.98, 121.05, 115.96
-       and 132.43 MHz on eth_tx_clk against 167 on seeds 1 to 4 (commit
-       65d9d9c, runs/ooc-host-readout.md), above its 125 MHz clock on two
-       seeds, on paths of seven LUT levels that are mostly routing, and
+       the static placer. Met on at least two of four seeds: the trace capture
+       with frame assembly's check bits (RTL of 9d5e3d6) on trace_clk (143.58,
+       141.22, 140.08 and 130.33 MHz against 133) and decode_clk (110.95,
+       115.02, 96.97 and 96.62 MHz against 100), both on seeds 1 and 2, limited
+       by the deformatter's raw-stage enable and a beat's check-bit share
+       (runs/ooc-capture-check-bits.md), and the bank array with its reread of
+       a failed head and its shared record bus (commit 8c27e1d) at 104.37,
+       110.77, 98.79 and 95.65 MHz against 100, met on seeds 1 and 2, and
+       98.22, 105.91, 108.64 and 111.32 MHz with the RAMs on the image's sites
+       (make timing-bankarray-planned), met on seeds 2 to 4, limited inside the
+       slices by one control copy's commit pointer routed to another copy's
+       voter and by the voted commit pointer into the write enable of a distant
+       RAM (runs/ooc-bank-reread.md). The slot status copies of commit 672d1c9
+       were not timed. Missed: the shared parser reaches 77.80, 72.21, 77.44
+       and 75.15 MHz on seeds 1 to 4 against 100 (commit 9deb82c,
+       runs/parser-upsets.md), with 14,364 LUT4 alone after the upset fixes of
+       known issue 46 (77.05, 78.16, 71.15 and 74.93 MHz with 12,724 LUT4
+       before them, and 73.72 to 76.99 MHz at 3793bff,
+       runs/ooc-shared-parser.md), so its 75 MHz clock is met on three seeds.
+       Its worst paths are the packet step inside the window's control copies
+       and the decoder's record build into the port's parity register. Three
+       local changes, a stage-ahead jump table and a per-beat transition table
+       were tried before (runs/ooc-shared-parser.md, fourth attempt), and
+       listing the slot tests beside each class gave 75.83 to 78.45 MHz for 754
+       LUT4 more. The merge is known issue 10. The trigger unit reaches 94.79,
+       87.72, 97.80 and 95.37 MHz on seeds 1 to 4 against 100 (commit 7d94ddb,
+       100.38 on seed 3 at 089f33d, runs/record-path.md), on paths of nine LUT
+       levels or fewer with 8.3 to 9.7 ns of routing, from the compare register
+       through the match compares, from the replay vote into the input stage's
+       enables, and from a vote through the decision into the state. The SDRAM
+       capture unit with its scrubber reaches 120.80, 117.40, 111.74, 126.21,
+       125.34, 120.86, 119.86 and 120.96 MHz on seeds 1 to 8 against 133
+       (commit d8d071f, runs/ooc-sdram-capture-restore.md; 100.70 to 110.17 MHz
+       at a944870 with seed 3 at 98.56, and 101.38 to 119.25 MHz at 976148b
+       before the scrubber), above its 100 MHz clock on every seed, on paths of
+       two to six LUTs with 6.2 to 7.7 ns of routing, worst from copy 0's vote
+       of the step through the write data select into the command stage, and
+       the record FIFO's read side 131.70, 118.64, 124.83 and 127.29 MHz
+       (commit 5be6bbc, runs/record-path.md). The host link reaches 128.98,
+       121.05, 115.96 and 132.43 MHz on eth_tx_clk against 167 on seeds 1 to 4
+       (commit 65d9d9c, runs/ooc-host-readout.md), above its 125 MHz clock on
+       two seeds, on paths of seven LUT levels that are mostly routing, and
        eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4 (commit 2a13799,
        runs/ooc-host.md).
      - open
