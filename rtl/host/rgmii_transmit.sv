@@ -38,11 +38,14 @@ module rgmii_transmit
 
   // Every state counts from zero, and DATA and PAD count on together.
   // reached is set from the sixtieth byte on and stays set, so the six-bit
-  // count may wrap in a long frame.
+  // count may wrap in a long frame. preamble_last marks the preamble's
+  // eighth byte, a cycle ahead, so that the engine's byte enable, which
+  // follows the next DATA bit, does not wait for the count.
   typedef struct packed {
     logic [5:0]  state;
     logic [5:0]  count;
     logic        reached;
+    logic        preamble_last;
   } transmit_t;
 
   localparam int W = $bits(transmit_t);
@@ -59,7 +62,7 @@ module rgmii_transmit
     transmit_t nxt;
     logic [7:0] fcs_byte;
 
-    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 6'd0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
+    tmr_reg #(.WIDTH(W), .RESET_VALUE({6'd1, 6'd0, 1'b0, 1'b0}), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
@@ -83,7 +86,7 @@ module rgmii_transmit
     logic gap_end;
     logic restart;
 
-    assign preamble_end = cur.state[PREAMBLE] && cur.count[2:0] == 3'd7;
+    assign preamble_end = cur.preamble_last;
     assign data_end     = cur.state[DATA] && frame_last;
     assign pad_end      = cur.state[PAD] && cur.reached;
     assign fcs_end      = cur.state[FCS] && cur.count[1:0] == 2'd3;
@@ -100,11 +103,12 @@ module rgmii_transmit
       nxt.count           = restart ? 6'd0 : cur.count + 1'b1;
       nxt.reached         = !cur.state[IDLE] && (cur.reached
                             || ((cur.state[DATA] || cur.state[PAD]) && cur.count == MIN_DATA - 6'd2));
+      nxt.preamble_last   = cur.state[PREAMBLE] && cur.count[2:0] == 3'd6;
 
       copy_enable[k] = cur.state[PREAMBLE] || cur.state[DATA] || cur.state[PAD] || cur.state[FCS];
       copy_sent[k]   = fcs_end;
       unique case (1'b1)
-        cur.state[PREAMBLE]: copy_byte[k] = cur.count[2:0] == 3'd7 ? 8'hd5 : 8'h55;
+        cur.state[PREAMBLE]: copy_byte[k] = cur.preamble_last ? 8'hd5 : 8'h55;
         cur.state[DATA]:     copy_byte[k] = frame_data;
         cur.state[FCS]:      copy_byte[k] = fcs_byte;
         default:             copy_byte[k] = 8'h00;
