@@ -114,13 +114,16 @@ module host_engine
     logic        counted;
     logic [7:0]  step;
     logic [8:0]  to_fetch;
+    logic        to_fetch_zero;
     logic        fetched;
     logic [1:0]  in_flight;
     logic        flight_clear;
     logic        more;
     logic        none;
     logic        reading;
+    logic        fetching;
     logic        timer_out;
+    logic        timer_due;
     logic        frame_waiting;
     logic        skipped;
     logic        popping;
@@ -144,6 +147,14 @@ module host_engine
     logic        start_due;
     logic        executing;
     logic        block_advance;
+    logic        fill_ready;
+    logic        fill_stop;
+    logic        leave_due;
+    logic        state_lost;
+    logic        then_load;
+    logic        then_prepare;
+    logic        load_end;
+    logic        prepare_end;
     // sequence state
     logic [31:0] last;
     logic        held;
@@ -259,7 +270,6 @@ module host_engine
   logic [2:0]        copy_store_write;
   logic [2:0]        copy_fill_clear;
   logic [2:0]        copy_block_start;
-  logic [2:0]        copy_keep_requester;
   logic [2:0]        copy_event_arp;
   logic [2:0]        copy_event_request;
   logic [2:0]        copy_event_replay;
@@ -318,13 +328,13 @@ module host_engine
   for (genvar k = 0; k < 3; k++) begin : gen_copy
     engine_t    cur;
     engine_t    nxt;
+    engine_t    settled;
     logic       execute;
     logic       replay_last;
     logic       replay_previous;
     logic [8:0] fill_words;
     logic       pop;
     logic       fetch;
-    logic       fill_leave;
     /* verilator lint_off UNUSEDSIGNAL */
     engine_t    own;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -332,7 +342,7 @@ module host_engine
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
-      .load(1'b1), .next(nxt), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
+      .load(1'b1), .next(settled), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
     // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
     assign execute         = !cur.held || cur.seq_ahead;
@@ -343,16 +353,17 @@ module host_engine
 
     assign pop = cur.popping;
 
-    // the steps that count their parts; every other state holds part at 0
-    assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || (cur.state[S_WRITE_DATA] && cur.part != 3'd7)
-                   || (cur.state[S_STORE] && !cur.part[0]) || (cur.state[S_LOAD] && cur.part != 3'd7)
+    // The steps that count their parts, every other state holds part at 0.
+    // WRITE_DATA and LOAD end at part 7, where the count wraps to 0 anyway.
+    assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || cur.state[S_WRITE_DATA]
+                   || (cur.state[S_STORE] && !cur.part[0]) || cur.state[S_LOAD]
                    || (cur.state[S_PREPARE] && cur.part != 3'd6) || (cur.state[S_CLASSIFY] && !cur.part[0]);
 
     // After a cut, or a read that stalls, the words that arrived go out and
     // then a BUS_ERROR datagram. A frame waiting before the first word is
     // served first. Neither reads another word. No word is in flight when
-    // flight_clear is set, which is held a cycle ahead below.
-    assign fill_leave = cur.none && (cur.frame_waiting || !cur.block_active);
+    // flight_clear is set. The leave and the stop are held a cycle ahead,
+    // as leave_due and fill_stop.
 
     // transitions
     logic idle_receive;
@@ -384,11 +395,12 @@ module host_engine
     logic fill_send;
     logic fill_idle;
     logic fill_stay;
+    logic start_entry;
 
     assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
     assign idle_start     = cur.start_due;
-    assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.block_active && !cur.block_pending
-                         && !block_busy && requester_in_peer;
+    assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.fill_ready && !block_busy
+                         && requester_in_peer;
     assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
     assign count_done     = cur.state[S_COUNT] && cur.index_end;
     assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
@@ -408,29 +420,25 @@ module host_engine
     assign skip_enter     = (cur.state[S_CHECK] && (arp_ok_q || !request_ok_q))
                          || (cur.state[S_DECIDE] && !cur.executing)
                          || (cur.state[S_STORE] && cur.part[0]);
-    assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_action == THEN_REPLY
-                         && cur.source == SOURCE_STORE;
-    assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero
-                         && ((cur.then_action == THEN_REPLY && cur.source == SOURCE_DIRECT) || cur.then_action == THEN_ARP);
-    assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && cur.then_action != THEN_REPLY
-                         && cur.then_action != THEN_ARP;
-    assign load_done      = cur.state[S_LOAD] && cur.part == 3'd7;
+    assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_load;
+    assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero && cur.then_prepare;
+    assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && !cur.then_load && !cur.then_prepare;
+    assign load_done      = cur.load_end;
     assign load_idle      = load_done && stored_block;
     assign load_prepare   = load_done && !stored_block;
-    assign prepare_done   = cur.state[S_PREPARE] && cur.part == 3'd6;
+    assign prepare_done   = cur.prepare_end;
     assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
     // Before the first word nothing is in flight and more is set, so a leave
     // needs only that no stop is due.
-    assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.block_cut || cur.timer_out);
-    assign fill_idle      = cur.state[S_FILL] && fill_leave && !cur.block_cut && !cur.timer_out
-                         && !(cur.flight_clear && !cur.more);
+    assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.fill_stop);
+    assign fill_idle      = cur.state[S_FILL] && cur.leave_due && !cur.fill_stop && !(cur.flight_clear && !cur.more);
     assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
 
     // The FIFO's words are counted from the remaining count whenever FILL is
     // not running, so FILL starts from a settled count. The count is kept
     // less two, so its sign bit tells the last word to fetch.
     assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
-    assign fetch        = cur.reading && readout_valid[k];
+    assign fetch        = cur.fetching && readout_valid[k];
 
     // The count takes each fetch a cycle late, from the copy's own record of
     // it, so the late fetch from the FIFO's vote enters no carry chain.
@@ -439,13 +447,21 @@ module host_engine
     assign fetch_remaining = cur.to_fetch - 9'(cur.fetched);
     assign copy_fetch[k] = fetch;
 
+    // The sign of the count after the late fetch is told from the count's
+    // sign and its compare with zero, held a cycle ahead, so that no carry
+    // chain lies before the read enable. The count stays above -256.
+    logic last_fetch;
+    assign last_fetch = cur.to_fetch[8] || (cur.fetched && cur.to_fetch_zero);
+
+    // step the block read moves by, zero unless it advances
+    logic [7:0] advance_step;
+    assign advance_step = cur.block_advance ? cur.step : 8'd0;
+
     // Each FIFO copy takes its read enable from this copy's own flip-flop,
     // a LUT level ahead of the vote. An upset in it steps one FIFO copy
     // alone, which that FIFO's vote then corrects.
     assign own             = q[k];
     assign readout_read[k] = own.reading;
-
-    assign copy_keep_requester[k] = cur.block_load;
 
     always_comb begin
       nxt                   = cur;
@@ -482,13 +498,10 @@ module host_engine
       nxt.block_advance   = cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK;
       nxt.remaining_zero  = cur.block_remaining == 26'd0;
       nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
-      if (cur.block_load) begin
-        nxt.block_offset    = block_load_offset;
-        nxt.block_remaining = block_load_count;
-      end else if (cur.block_advance) begin
-        nxt.block_offset    = cur.block_offset + 25'(cur.step);
-        nxt.block_remaining = cur.block_remaining - 26'(cur.step);
-      end
+      // The advance enters the adders as a zero step, so only the load
+      // selects after them, in a single LUT.
+      nxt.block_offset    = cur.block_load ? block_load_offset : cur.block_offset + 25'(advance_step);
+      nxt.block_remaining = cur.block_load ? block_load_count : cur.block_remaining - 26'(advance_step);
 
       nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
       nxt.to_fetch = fill_words;
@@ -511,6 +524,14 @@ module host_engine
       nxt.block_active  = (cur.block_active && !decide_execute && !cur.block_stop) || cur.block_load;
       nxt.block_pending = (cur.block_pending && !idle_start) || (decide_execute && cur.block_active)
                        || cur.block_load;
+
+      // An executed request's number becomes the last one in DECIDE. The
+      // load follows the executing flag alone, which is set in DECIDE only.
+      if (decide_execute) begin
+        nxt.held           = 1'b1;
+        nxt.last           = request_seq;
+        nxt.previous_valid = cur.held && cur.adjacent;
+      end
       nxt.block_cut     = (fill_send && cur.more)
                        || ((cur.block_cut || (block_cut && cur.block_active && !cur.block_pending))
                            && !decide_execute && !cur.block_load && !(cur.block_stop && cur.empty_datagram));
@@ -528,6 +549,7 @@ module host_engine
           nxt.in_flight  = '0;
           nxt.fill_timer = '0;
           nxt.timer_out  = 1'b0;
+          nxt.timer_due  = 1'b0;
           copy_block_start[k] = idle_start;
           if (idle_fill) begin
             copy_fill_clear[k] = 1'b1;
@@ -581,9 +603,6 @@ module host_engine
           nxt.slot        = request_seq[0];
           if (cur.executing) begin
             copy_event_request[k] = 1'b1;
-            nxt.held              = 1'b1;
-            nxt.last              = request_seq;
-            nxt.previous_valid    = cur.held && cur.adjacent;
             nxt.source            = SOURCE_STORE;
             nxt.status            = op_status_q;
             if (!op_failed && op_block_ok) begin
@@ -671,7 +690,10 @@ module host_engine
         // move the next datagram's words into the buffer
         cur.state[S_FILL]: begin
           nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
-          nxt.timer_out  = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd1;
+          nxt.timer_out  = !fill_write && cur.timer_due;
+
+          // the timer's compare, held a cycle ahead
+          nxt.timer_due = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd2;
           if (fill_write) nxt.step = cur.step + 1'b1;
           if (fill_send) nxt.send_kind = SEND_BLOCK;
 
@@ -682,7 +704,7 @@ module host_engine
           nxt.fetched   = fetch;
           if (fetch) begin
             nxt.none = 1'b0;
-            nxt.more = !fetch_remaining[8];
+            nxt.more = !last_fetch;
           end
 
           // The FIFO's read enable is decided from the next state, so it
@@ -697,7 +719,7 @@ module host_engine
       // Each state bit is a sum of the transitions into it, so it does not
       // pass through a select over every state.
       nxt.state[S_IDLE]       = (cur.state[S_IDLE] && !idle_receive && !idle_fill) || skip_idle || load_idle
-                             || send_done || fill_idle || cur.state == 16'd0;
+                             || send_done || fill_idle || cur.state_lost;
       nxt.state[S_RECEIVE]    = idle_receive || (cur.state[S_RECEIVE] && !receive_done);
       nxt.state[S_SETTLE]     = receive_done || count_done || (cur.state[S_SETTLE] && !settle_done);
       nxt.state[S_CHECK]      = settle_done && !cur.counted;
@@ -714,6 +736,23 @@ module host_engine
       nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
       nxt.state[S_FILL]       = idle_fill || fill_stay;
 
+      // Hold the FILL and IDLE conditions a cycle ahead, from the next values
+      // of their fields.
+      nxt.fill_ready = nxt.block_active && !nxt.block_pending;
+      nxt.fill_stop  = nxt.block_cut || nxt.timer_out;
+      nxt.leave_due  = nxt.none && (nxt.frame_waiting || !nxt.block_active);
+
+      // what follows SKIP, and the last parts of LOAD and PREPARE, a cycle ahead
+      nxt.then_load    = nxt.then_action == THEN_REPLY && nxt.source == SOURCE_STORE;
+      nxt.then_prepare = (nxt.then_action == THEN_REPLY && nxt.source == SOURCE_DIRECT) || nxt.then_action == THEN_ARP;
+      nxt.load_end     = cur.state[S_LOAD] && cur.part == 3'd6;
+      nxt.prepare_end  = cur.state[S_PREPARE] && cur.part == 3'd5;
+
+      // A state vote with no bit set is taken back to IDLE a cycle after it
+      // is seen, which keeps the sixteen-bit compare out of the next IDLE
+      // bit. Such a vote needs two copies upset alike.
+      nxt.state_lost = cur.state == 16'd0;
+
       // Nothing is in flight next cycle if the count will be zero, and the
       // datapath's fill_valid and fill_write, which follow this fetch and
       // fill_valid, will be clear.
@@ -728,14 +767,58 @@ module host_engine
       // delay a start: busy does not rise without one, and with busy low the
       // FIFO leaves its run state only after an SDRAM-side reset, which has
       // already reset the request's host side.
-      nxt.start_due = nxt.state[S_IDLE] && !nxt.frame_waiting && nxt.block_pending && !block_busy
-                   && !readout_clear[k];
+      // A request is never pending in FILL, nor does one become pending in
+      // IDLE, so the terms of the next IDLE bit that leave FILL or stay out
+      // of FILL are left out here. A check below holds the flag to the full
+      // next IDLE bit.
+      start_entry = (cur.state[S_IDLE] && !cur.frame_waiting && !(rx_valid[k] && !cur.skipped))
+                 || skip_idle || load_idle || send_done || cur.state_lost;
+      nxt.start_due = start_entry && nxt.block_pending && !block_busy && !readout_clear[k];
 
       // the FIFO pop, decided from the next state in the same way
       nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
                  || (cur.state[S_COUNT] && !count_done) || access_data
                  || (cur.state[S_WRITE_DATA] && cur.part < 3'd3)
                  || ((skip_enter || (cur.state[S_SKIP] && !cur.left_zero)) && !nxt.left_zero);
+
+      // The copies count their fetches from a second record of the read
+      // enable, so the flip-flops that drive the FIFO's enables serve the
+      // FIFO alone.
+      nxt.fetching = nxt.reading;
+
+      // whether the count to fetch is zero, a cycle ahead
+      nxt.to_fetch_zero = nxt.to_fetch == 9'd0;
+    end
+
+    // The readout FIFO's valid comes late from the FIFO's vote. The fields
+    // that a fetch changes, other than the read enables, are therefore
+    // worked out with and without a fetch, and the fetch picks one in a LUT
+    // of its own ahead of each flip-flop. Only FILL reads, so elsewhere both
+    // choices are the same, but a fetch always clears flight_clear.
+    logic [6:0] if_fetch;
+    logic [6:0] if_not;
+    logic [6:0] picked;
+
+    always_comb begin
+      if (cur.state[S_FILL]) begin
+        if_not   = {cur.more, cur.none, cur.in_flight - 2'(fill_write), 1'b0,
+                    !fill_valid && cur.in_flight == {1'b0, fill_write},
+                    cur.none && (nxt.frame_waiting || !nxt.block_active)};
+        if_fetch = {!last_fetch, 1'b0, cur.in_flight + 2'd1 - 2'(fill_write), 1'b1, 1'b0, 1'b0};
+      end else begin
+        if_not   = {nxt.more, nxt.none, nxt.in_flight, nxt.fetched,
+                    !fill_valid && (cur.state[S_IDLE] || cur.in_flight == 2'd0), nxt.leave_due};
+        if_fetch = {if_not[6:2], 1'b0, if_not[0]};
+      end
+    end
+
+    host_fetch_select #(.WIDTH(7)) fetch_select (
+      .fetch(fetch), .if_fetch(if_fetch), .if_not(if_not), .picked(picked));
+
+    always_comb begin
+      settled = nxt;
+      {settled.more, settled.none, settled.in_flight, settled.fetched, settled.flight_clear,
+       settled.leave_due} = picked;
     end
   end
 
@@ -754,6 +837,7 @@ module host_engine
     logic        held;
     logic        block_active;
     logic        block_previous;
+    logic        block_load;
     logic [24:0] block_offset;
     logic [25:0] block_remaining;
   } datapath_t;
@@ -771,8 +855,8 @@ module host_engine
     assign stored           = q[k];
     assign datapath_copy[k] = {stored.state, stored.index, stored.step, stored.part, stored.verdict,
                                stored.status, stored.slot, stored.send_kind, stored.last, stored.held,
-                               stored.block_active, stored.block_previous, stored.block_offset,
-                               stored.block_remaining};
+                               stored.block_active, stored.block_previous, stored.block_load,
+                               stored.block_offset, stored.block_remaining};
   end
 
   tmr_vote #(.WIDTH(DW)) datapath_vote (
@@ -881,6 +965,16 @@ module host_engine
       $fatal(1, "host_engine: send clear out of step with PREPARE");
     if (checks_armed && prepare_line[2] && load_byte)
       $fatal(1, "host_engine: byte taken in the second clear cycle");
+    if (checks_armed && {gen_copy[0].settled.more, gen_copy[0].settled.none, gen_copy[0].settled.in_flight,
+                         gen_copy[0].settled.fetched, gen_copy[0].settled.flight_clear, gen_copy[0].settled.leave_due}
+                     != {gen_copy[0].nxt.more, gen_copy[0].nxt.none, gen_copy[0].nxt.in_flight,
+                         gen_copy[0].nxt.fetched, gen_copy[0].nxt.flight_clear, gen_copy[0].nxt.leave_due})
+      $fatal(1, "host_engine: fields picked by the fetch differ from the next state");
+    if (checks_armed && gen_copy[0].last_fetch != gen_copy[0].fetch_remaining[8])
+      $fatal(1, "host_engine: last fetch flag differs from the count's sign");
+    if (checks_armed && gen_copy[0].nxt.start_due != (gen_copy[0].nxt.state[S_IDLE] && !gen_copy[0].nxt.frame_waiting
+                                                     && gen_copy[0].nxt.block_pending && !block_busy && !readout_clear[0]))
+      $fatal(1, "host_engine: block request start out of step with the next state");
     if (checks_armed && block_start && (block_busy || readout_clear[0] || !control.state[S_IDLE]))
       $fatal(1, "host_engine: block request started while busy, cleared or out of IDLE");
   end
@@ -962,48 +1056,70 @@ module host_engine
   logic       take_count;
   logic [7:0] expect_arp;
   logic [7:0] expect_ip;
-  logic [7:0] expect_arp_ahead;
-  logic [7:0] expect_ip_ahead;
 
-  // bytes the checks expect: the own addresses and the fixed header fields
-  function automatic logic [7:0] expected_ip(input logic [5:0] index);
+  // The bytes the checks expect are the own addresses and fixed header
+  // fields. They are picked over two registered steps: which address byte
+  // or which fixed value from the index, then the byte itself. The own
+  // addresses change only in IDLE, so the second step reads the same ones.
+  // Address byte n counts from the top of {own_mac, own_ip, own_port}.
+  logic [95:0] own_address;
+  logic [11:0] ip_pick;
+  logic [7:0]  ip_fixed;
+  logic [3:0]  arp_pick;
+  logic [7:0]  arp_fixed;
+
+  assign own_address = {own_mac, own_ip, own_port};
+
+  // where address byte n is in a request: MAC at 0, IP address at 30, port at 36
+  function automatic int address_position(input int n);
+    return n < 6 ? n : (n < 10 ? n + 24 : n + 26);
+  endfunction
+
+  function automatic logic [7:0] fixed_ip(input logic [5:0] index);
     logic [7:0] value;
     case (index)
-      6'(F + 0):  value = own_mac[47:40];
-      6'(F + 1):  value = own_mac[39:32];
-      6'(F + 2):  value = own_mac[31:24];
-      6'(F + 3):  value = own_mac[23:16];
-      6'(F + 4):  value = own_mac[15:8];
-      6'(F + 5):  value = own_mac[7:0];
       6'(F + 14): value = 8'h45;
       6'(F + 23): value = 8'h11;
-      6'(F + 30): value = own_ip[31:24];
-      6'(F + 31): value = own_ip[23:16];
-      6'(F + 32): value = own_ip[15:8];
-      6'(F + 33): value = own_ip[7:0];
-      6'(F + 36): value = own_port[15:8];
-      6'(F + 37): value = own_port[7:0];
       default:    value = 8'h00;
     endcase
     return value;
   endfunction
 
   // ARP request for the own address: Ethernet, IPv4, 6 and 4, request
-  function automatic logic [7:0] expected_arp(input logic [5:0] index);
+  function automatic logic [7:0] fixed_arp(input logic [5:0] index);
     logic [7:0] value;
     case (index)
       6'(F + 15), 6'(F + 21): value = 8'h01;
       6'(F + 16):             value = 8'h08;
       6'(F + 18):             value = 8'h06;
       6'(F + 19):             value = 8'h04;
-      6'(F + 38):             value = own_ip[31:24];
-      6'(F + 39):             value = own_ip[23:16];
-      6'(F + 40):             value = own_ip[15:8];
-      6'(F + 41):             value = own_ip[7:0];
       default:                value = 8'h00;
     endcase
     return value;
   endfunction
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 12; n++) ip_pick[n] <= pop_line[1] == 6'(F + address_position(n));
+    for (int n = 0; n < 4; n++) arp_pick[n] <= pop_line[1] == 6'(F + 38 + n);
+    ip_fixed  <= fixed_ip(pop_line[1]);
+    arp_fixed <= fixed_arp(pop_line[1]);
+  end
+
+  // pick the bytes; the ARP target address is the own IP address, bytes 6 to 9
+  logic [7:0] ip_picked;
+  logic [7:0] arp_picked;
+
+  always_comb begin
+    ip_picked  = ip_fixed;
+    arp_picked = arp_fixed;
+    for (int n = 0; n < 12; n++) ip_picked = ip_picked | ({8{ip_pick[n]}} & own_address[95 - 8 * n -: 8]);
+    for (int n = 0; n < 4; n++) arp_picked = arp_picked | ({8{arp_pick[n]}} & own_address[47 - 8 * n -: 8]);
+  end
+
+  always_ff @(posedge clk) begin
+    expect_ip  <= ip_picked;
+    expect_arp <= arp_picked;
+  end
 
   always_ff @(posedge clk) begin
     parse_first      <= pop_line[2] == 6'd0;
@@ -1028,10 +1144,6 @@ module host_engine
     take_len         <= in_field(pop_line[2], 48, 2);
     take_addr        <= in_field(pop_line[2], 50, 4);
     take_count       <= in_field(pop_line[2], 54, 4);
-    expect_ip_ahead  <= expected_ip(pop_line[1]);
-    expect_arp_ahead <= expected_arp(pop_line[1]);
-    expect_ip        <= expect_ip_ahead;
-    expect_arp       <= expect_arp_ahead;
     parse_byte       <= rx_data;
     parse_damaged    <= rx_damaged;
   end
@@ -1125,36 +1237,75 @@ module host_engine
   // an ARP sender's IP address is at 28
   assign take_mac_byte     = parse_valid && take_peer_mac;
   assign take_ip_port_byte = parse_valid && ((ethertype_arp ? take_peer_ip_arp : take_peer_ip) || take_peer_port);
-  assign exchanging        = |exchange_line;
   assign peer_ip           = peer_ip_port[47:16];
   assign peer_port         = peer_ip_port[15:0];
 
-  always_ff @(posedge clk) begin
-    if (take_mac_byte || exchanging)
-      peer_mac <= {peer_mac[39:0], exchanging ? requester_mac[47:40] : b};
-    if (take_ip_port_byte || exchanging)
-      peer_ip_port <= {peer_ip_port[39:0], exchanging ? requester_ip_port[47:40] : b};
-    if ((take_mac_byte && requester_in_peer) || exchanging)
-      requester_mac <= {requester_mac[39:0], peer_mac[47:40]};
-    if ((take_ip_port_byte && requester_in_peer) || exchanging)
-      requester_ip_port <= {requester_ip_port[39:0], peer_ip_port[47:40]};
-  end
+  // The four shifts and the exchange are decided a cycle ahead, from the
+  // parse's index line and the next exchange step, so their enables and the
+  // byte selects leave flip-flops. The ethertype compare is the one the
+  // parse holds, a cycle older, which is the same for every address byte
+  // because the ethertype comes twelve bytes before them. The checks below
+  // compare the shifts with the byte takes they stand for.
+  logic exchange_start;
+  logic exchange_next;
+  logic mac_byte_next;
+  logic ip_port_byte_next;
+  logic in_peer_next;
+  logic shift_peer_mac;
+  logic shift_peer_ip_port;
+  logic shift_requester_mac;
+  logic shift_requester_ip_port;
+
+  assign exchange_start    = at_idle && !requester_in_peer && !exchanging;
+  assign exchange_next     = exchange_start || |exchange_line[4:0];
+  assign mac_byte_next     = pop_line_valid[2] && in_field(pop_line[2], 6, 6);
+  assign ip_port_byte_next = pop_line_valid[2] && ((ethertype_arp ? in_field(pop_line[2], 28, 4)
+                                                                   : in_field(pop_line[2], 26, 4))
+                                                   || in_field(pop_line[2], 34, 2));
 
   // The parse has taken every address byte by SETTLE. A block read started
   // from the frame finds its requester in peer.
+  always_comb begin
+    in_peer_next = requester_in_peer;
+    if (exchange_line[5] || control.block_load) in_peer_next = 1'b1;
+    else if (control.state[S_SETTLE])            in_peer_next = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      exchange_line     <= '0;
-      requester_in_peer <= 1'b1;
+      exchange_line           <= '0;
+      exchanging              <= 1'b0;
+      requester_in_peer       <= 1'b1;
+      shift_peer_mac          <= 1'b0;
+      shift_peer_ip_port      <= 1'b0;
+      shift_requester_mac     <= 1'b0;
+      shift_requester_ip_port <= 1'b0;
     end else begin
-      exchange_line <= {exchange_line[4:0], at_idle && !requester_in_peer && !exchanging};
-      if (exchange_line[5] || copy_keep_requester[0]) requester_in_peer <= 1'b1;
-      else if (control.state[S_SETTLE])                requester_in_peer <= 1'b0;
+      exchange_line           <= {exchange_line[4:0], exchange_start};
+      exchanging              <= exchange_next;
+      requester_in_peer       <= in_peer_next;
+      shift_peer_mac          <= mac_byte_next || exchange_next;
+      shift_peer_ip_port      <= ip_port_byte_next || exchange_next;
+      shift_requester_mac     <= (mac_byte_next && in_peer_next) || exchange_next;
+      shift_requester_ip_port <= (ip_port_byte_next && in_peer_next) || exchange_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_peer_mac)          peer_mac <= {peer_mac[39:0], exchanging ? requester_mac[47:40] : b};
+    if (shift_peer_ip_port)      peer_ip_port <= {peer_ip_port[39:0], exchanging ? requester_ip_port[47:40] : b};
+    if (shift_requester_mac)     requester_mac <= {requester_mac[39:0], peer_mac[47:40]};
+    if (shift_requester_ip_port) requester_ip_port <= {requester_ip_port[39:0], peer_ip_port[47:40]};
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (checks_armed && (exchanging != |exchange_line
+                         || shift_peer_mac != (take_mac_byte || exchanging)
+                         || shift_peer_ip_port != (take_ip_port_byte || exchanging)
+                         || shift_requester_mac != ((take_mac_byte && requester_in_peer) || exchanging)
+                         || shift_requester_ip_port != ((take_ip_port_byte && requester_in_peer) || exchanging)))
+      $fatal(1, "host_engine: registered address shifts out of step with the parse and the exchange");
     if (checks_armed && exchanging && (take_mac_byte || take_ip_port_byte))
       $fatal(1, "host_engine: address byte parsed during the requester exchange");
     if (checks_armed && exchanging && (control.state[S_PREPARE] || control.state[S_SEND]))
@@ -1239,36 +1390,33 @@ module host_engine
     status_length_bad    <= !length_zero || !payload_twelve;
   end
 
-  // status and register count of an executed request
-  logic [7:0] op_status;
+  // Status and register count of an executed request. The op flags are
+  // compares with different codes, so at most one is set, and each fault is
+  // a plain sum over them instead of a select by op.
+  logic       address_fault;
+  logic       length_fault;
+  logic [2:0] op_status;
   logic [7:0] op_words;
 
   always_comb begin
-    op_words  = request_len[7:0];
-    op_status = STATUS_OK;
-    if (op_read || op_write) begin
-      if (register_address_bad)     op_status = STATUS_BAD_ADDRESS;
-      else if (register_length_bad) op_status = STATUS_BAD_LENGTH;
-    end else if (op_block) begin
-      op_words = 8'd0;
-      if (block_address_bad)     op_status = STATUS_BAD_ADDRESS;
-      else if (block_length_bad) op_status = STATUS_BAD_LENGTH;
-    end else if (op_status_read) begin
-      op_words = 8'd8;
-      if (status_length_bad) op_status = STATUS_BAD_LENGTH;
-    end
-    if (!op_known) begin
-      op_words  = 8'd0;
-      op_status = STATUS_BAD_OP;
-    end
+    address_fault = ((op_read || op_write) && register_address_bad) || (op_block && block_address_bad);
+    length_fault  = ((op_read || op_write) && register_length_bad) || (op_block && block_length_bad)
+                 || (op_status_read && status_length_bad);
+    if (!op_known)          op_status = STATUS_BAD_OP[2:0];
+    else if (address_fault) op_status = STATUS_BAD_ADDRESS[2:0];
+    else if (length_fault)  op_status = STATUS_BAD_LENGTH[2:0];
+    else                    op_status = STATUS_OK[2:0];
+    if (op_read || op_write) op_words = request_len[7:0];
+    else if (op_status_read) op_words = 8'd8;
+    else                     op_words = 8'd0;
   end
 
   always_ff @(posedge clk) begin
     arp_ok_q      <= arp_request;
     request_ok_q  <= request_fields_ok && !payload_short;
     block_count_q <= op_block && payload_block;
-    op_status_q   <= op_status[2:0];
-    op_failed     <= op_status != STATUS_OK;
+    op_status_q   <= op_status;
+    op_failed     <= !op_known || address_fault || length_fault;
     op_block_ok   <= op_block && !block_length_bad && !block_address_bad;
     op_words_last <= op_words - 8'd1;
   end
@@ -1322,15 +1470,27 @@ module host_engine
   logic [31:0] taken_value;
   assign read_value = bridge_error ? 32'hffffffff : bridge_rdata;
 
-  // The word is taken on the datapath's own vote, as copy 0 takes it.
-  logic take_rdata;
+  // The word is taken on the datapath's own vote, as copy 0 takes it. The
+  // step stands still in WAIT, which is never left and entered again in one
+  // cycle, so its decode is taken from a register of the cycle before.
+  logic       take_rdata;
+  logic [7:0] step_pick;
+  logic       step_even;
+
   assign take_rdata = control.state[S_WAIT] && bridge_done;
 
   always_ff @(posedge clk) begin
+    step_pick <= 8'd1 << control.step[2:0];
+    step_even <= !control.step[0];
+  end
+
+  always_ff @(posedge clk) begin
     if (take_rdata) taken_value <= read_value;
-    if (take_rdata && !control.step[0]) first_word <= read_value;
-    if (at_decide) failed <= '0;
-    if (take_rdata && bridge_error) failed[control.step[2:0]] <= 1'b1;
+    if (take_rdata && step_even) first_word <= read_value;
+    for (int word = 0; word < 8; word++) begin
+      if (at_decide) failed[word] <= 1'b0;
+      if (take_rdata && bridge_error && step_pick[word]) failed[word] <= 1'b1;
+    end
   end
 
   logic [63:0] store_payload;
@@ -1507,12 +1667,31 @@ module host_engine
 
   // The checksum runs through its own phases from the first checksum cycle,
   // one carry chain a cycle, and is ready long before byte 24 is picked.
-  // The phases are one hot, each bit a cycle after the one below.
+  // The phases are one hot, each bit a cycle after the one below. The sum's
+  // steps are registered from the phases a cycle ahead, so a single adder
+  // with flip-flop selects does all of them: the load adds the first term
+  // to zero, the next five add a term each, and two folds add the bits above
+  // 15, of which only bit 16 can be set in the second.
   logic [10:1] sum_phase;
+  logic        sum_load;
+  logic        sum_add;
+  logic        sum_fold;
+  logic        sum_step;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) sum_phase <= '0;
-    else     sum_phase <= {sum_phase[9:1], at_prepare_first};
+    if (rst) begin
+      sum_phase <= '0;
+      sum_load  <= 1'b0;
+      sum_add   <= 1'b0;
+      sum_fold  <= 1'b0;
+      sum_step  <= 1'b0;
+    end else begin
+      sum_phase <= {sum_phase[9:1], at_prepare_first};
+      sum_load  <= sum_phase[1];
+      sum_add   <= |sum_phase[6:2];
+      sum_fold  <= |sum_phase[8:7];
+      sum_step  <= |sum_phase[8:1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1524,14 +1703,10 @@ module host_engine
       sum_phase[5]: sum_term <= peer_ip[31:16];
       default:      sum_term <= peer_ip[15:0];
     endcase
-    unique case (1'b1)
-      sum_phase[2]:                 header_sum <= {4'd0, sum_term};
-      |sum_phase[7:3]:              header_sum <= header_sum + {4'd0, sum_term};
-      sum_phase[8]:                 header_sum <= {4'd0, header_sum[15:0]} + {16'd0, header_sum[19:16]};
-      sum_phase[9]:                 header_sum <= {4'd0, header_sum[15:0]} + {19'd0, header_sum[16]};
-      sum_phase[10]:                header_checksum <= ~header_sum[15:0];
-      default: ;
-    endcase
+    if (sum_step)
+      header_sum <= (sum_load ? 20'd0 : sum_add ? header_sum : {4'd0, header_sum[15:0]})
+                  + (sum_fold ? {16'd0, header_sum[19:16]} : {4'd0, sum_term});
+    if (sum_phase[10]) header_checksum <= ~header_sum[15:0];
   end
 
 
@@ -1596,40 +1771,69 @@ module host_engine
   endfunction
 
   // The pick is split at the token register: each group of six fields is
-  // picked by the token's next value and registered, and the groups are
-  // ORed after it. The token is cleared in the first of the two clear
-  // cycles only, from a flip-flop of its own without reset, so that it is
-  // not merged with prepare_line[1]. No byte is taken in the second. The
-  // token moves on a copy of load_byte, also without reset, which splits
-  // the byte enable's load between the token and the rest.
+  // picked for the token's next position and registered, and the groups are
+  // ORed after it. The token and the groups change only when the token
+  // moves, so the clear and the move reach their flip-flops as reset and
+  // clock enable, and only the fields pass through logic. A group that is
+  // held keeps the fields it was picked from, which stand still from
+  // PREPARE to the end of the frame. The token is cleared in the first of
+  // the two clear cycles only, from a flip-flop of its own without reset,
+  // so that it is not merged with prepare_line[1]. No byte is taken in the
+  // second. The token moves on a copy of load_byte, also without reset,
+  // which splits the byte enable's load between the token and the rest.
   logic            token_clear;
   logic            token_load;
-  logic [53:0]     token_next;
-  logic [8:0][7:0] group_next;
+  logic [53:0]     token_shifted;
+  logic [8:0][7:0] group_shifted;
   logic [8:0][7:0] header_group;
 
+  assign token_shifted = header_token << 1;
+
   always_comb begin
-    token_next = header_token;
-    if (token_clear) token_next = 54'd1;
-    else if (token_load)  token_next = header_token << 1;
     for (int group = 0; group < 9; group++) begin
-      group_next[group] = 8'h00;
+      group_shifted[group] = 8'h00;
       for (int number = 6 * group; number < 6 * group + 6; number++)
-        group_next[group] = group_next[group] | ({8{token_next[number]}} & header_field(number));
+        group_shifted[group] = group_shifted[group] | ({8{token_shifted[number]}} & header_field(number));
     end
   end
 
   always_ff @(posedge clk) begin
-    token_clear  <= at_prepare_first;
-    token_load   <= |prepare_line[5:2] || tx_ready_next;
-    header_token <= token_next;
-    header_group <= group_next;
+    token_clear <= at_prepare_first;
+    token_load  <= |prepare_line[5:2] || tx_ready_next;
+    if (token_clear) begin
+      header_token <= 54'd1;
+      header_group <= {64'd0, header_field(0)};
+    end else if (token_load) begin
+      header_token <= token_shifted;
+      header_group <= group_shifted;
+    end
   end
 
 `ifndef SYNTHESIS
+  // Pick the groups afresh every cycle, as from the token's next value, to
+  // check the held groups against them whenever a byte is taken.
+  logic [53:0]     token_check;
+  logic [8:0][7:0] group_check;
+
+  always_comb begin
+    token_check = header_token;
+    if (token_clear)     token_check = 54'd1;
+    else if (token_load) token_check = token_shifted;
+  end
+
+  always @(posedge clk) begin
+    for (int group = 0; group < 9; group++) begin
+      group_check[group] <= 8'h00;
+      for (int number = 6 * group; number < 6 * group + 6; number++)
+        if (token_check[number]) group_check[group] <= header_field(number);
+    end
+  end
+
   always @(posedge clk) begin
     if (checks_armed && token_load != load_byte)
       $fatal(1, "host_engine: token enable differs from the byte enable");
+    if (checks_armed && load_byte && header_group != group_check)
+      $fatal(1, "host_engine: held header group differs from the fields under the token");
   end
 `endif
 
@@ -1765,10 +1969,31 @@ module host_engine
   assign unused = ^{copy_pop[2:1], copy_fetch[2:1], copy_parse[2:1], copy_access[2:1],
                     copy_take_wdata[2:1], copy_store_write[2:1],
                     copy_fill_clear[2:1],
-                    copy_block_start[2:1], copy_keep_requester[2:1], copy_event_arp[2:1], copy_event_request[2:1],
+                    copy_block_start[2:1], copy_event_arp[2:1], copy_event_request[2:1],
                     copy_event_replay[2:1], copy_event_error[2:1], copy_event_ignored[2:1],
                     copy_event_block[2:1], store_decoded[65:64],
                     checksum_high, request_len[15:14]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
+
+/* verilator lint_off DECLFILENAME */
+
+// Late select of the engine fields that a readout fetch changes. It is kept
+// as a module of its own, so that synthesis leaves the fetch a single LUT
+// ahead of the flip-flops.
+(* keep_hierarchy *)
+module host_fetch_select #(
+  parameter int WIDTH = 1
+) (
+  input  logic             fetch,
+  input  logic [WIDTH-1:0] if_fetch,
+  input  logic [WIDTH-1:0] if_not,
+  output logic [WIDTH-1:0] picked
+);
+
+  assign picked = fetch ? if_fetch : if_not;
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
