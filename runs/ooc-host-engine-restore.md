@@ -109,6 +109,13 @@ its kept instances) passed on a1fc6cd with no shared next-state logic. The
 whole image, the fault injection campaign and the formal checks were not
 run.
 
+The five simulation checks added in a1fc6cd were each seen to fail once,
+with `make test-host-verilator` on a planted fault: the MAC byte shift one
+byte short, the cleared header group picking field 1, the no-fetch
+`in_flight` without its write, `last_fetch` without the fetch term, and
+`start_due` without the way from SKIP. Each run stopped at its check's
+`$fatal`.
+
 Four changes hold only on the states the engine reaches. Three are compared
 with the terms they replace by `$fatal` checks in simulation: the reduced
 `start_due` terms (no request is pending in FILL, none becomes pending in
