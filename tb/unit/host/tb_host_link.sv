@@ -450,6 +450,15 @@ module tb_host_link;
     send_frame();
   endtask
 
+  // send a READ_BLOCK with one count word and expect a refusal
+  task automatic refuse_block(input logic [31:0] seq, input logic [31:0] addr, input logic [31:0] count,
+                              input logic [7:0] status);
+    request_words.delete();
+    request_words.push_back(count);
+    send_request(seq, OP_READ_BLOCK, 16'd0, addr);
+    check_reply(seq, OP_READ_BLOCK, status, 16'd0, addr);
+  endtask
+
   // ---------------------------------------------------------------- host model, receiving
 
   byte unsigned seen_bytes   [$];
@@ -1089,14 +1098,8 @@ module tb_host_link;
     finish_test("block_short_flags");
 
     $display("test block_errors: a READ_BLOCK past the buffer or of no words is refused");
-    request_words.delete();
-    request_words.push_back(32'd16);
-    send_request(32'd137, OP_READ_BLOCK, 16'd0, 32'h01fffff8);
-    check_reply(32'd137, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h01fffff8);
-    request_words.delete();
-    request_words.push_back(32'd0);
-    send_request(32'd138, OP_READ_BLOCK, 16'd0, 32'd0);
-    check_reply(32'd138, OP_READ_BLOCK, STATUS_BAD_LENGTH, 16'd0, 32'd0);
+    refuse_block(32'd137, 32'h01fffff8, 32'd16, STATUS_BAD_ADDRESS);
+    refuse_block(32'd138, 32'd0, 32'd0, STATUS_BAD_LENGTH);
     request_words.delete();
     expect_silence(20, "block datagrams after a refused READ_BLOCK");
     finish_test("block_errors");
@@ -1158,10 +1161,7 @@ module tb_host_link;
     for (int i = 0; i < 70; i++) request_words.push_back(32'h0bad0000 + 32'(i));
     send_request(32'd143, OP_WRITE_REG, 16'd70, 32'h00010000);
     check_reply(32'd143, OP_WRITE_REG, STATUS_BAD_ADDRESS, 16'd0, 32'h00010000);
-    request_words.delete();
-    request_words.push_back(32'd0);
-    send_request(32'd144, OP_READ_BLOCK, 16'd0, 32'h04000000);
-    check_reply(32'd144, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h04000000);
+    refuse_block(32'd144, 32'h04000000, 32'd0, STATUS_BAD_ADDRESS);
     request_words.delete();
     expect_silence(20, "block datagrams after a refused READ_BLOCK");
     finish_test("check_order");
@@ -1280,14 +1280,8 @@ module tb_host_link;
 
     // 5 + 0xFFFFFFFC passes 2^32, and a 32-bit sum would wrap to 1
     $display("test block_end_wrap: READ_BLOCK with addr + count past 2^32 or past 2^25 is BAD_ADDRESS, up to 2^25 is read");
-    request_words.delete();
-    request_words.push_back(32'hfffffffc);
-    send_request(32'd170, OP_READ_BLOCK, 16'd0, 32'd5);
-    check_reply(32'd170, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'd5);
-    request_words.delete();
-    request_words.push_back(32'd16);
-    send_request(32'd171, OP_READ_BLOCK, 16'd0, 32'h01fffff1);
-    check_reply(32'd171, OP_READ_BLOCK, STATUS_BAD_ADDRESS, 16'd0, 32'h01fffff1);
+    refuse_block(32'd170, 32'd5, 32'hfffffffc, STATUS_BAD_ADDRESS);
+    refuse_block(32'd171, 32'h01fffff1, 32'd16, STATUS_BAD_ADDRESS);
     send_request(32'd172, OP_READ_BLOCK, 16'd0, 32'h01fffff0);
     request_words.delete();
     check_block(32'd172, 25'h1fffff0, 16);
