@@ -29,12 +29,12 @@ that settles it is in the repository.
        request and acknowledge pairs, the supervisor registers, event and ECC
        counters as SECDED words, the event log with its scrubber, the
        per-domain reset controller and the reload command) is built and passes
-       make test-supervisor, and meets 67 MHz alone on seeds 1 to 4 (72.04,
-       67.34, 68.54 and 67.28 MHz, commit bcdd625, runs/supervisor-faults.md),
-       on seeds 2 and 4 by less than 0.4 MHz. The host link (RGMII MAC, ARP, IPv4 and UDP,
-       the command protocol with replay, block reads and the register bridge)
-       is built in rtl/host and passes make test-host (30 cases under Verilator
-       and Icarus). Neither is wired into eltanin_core, the units have no
+       make test-supervisor, and meets 67 MHz alone on seeds 1 to 4 (76.32,
+       77.83, 74.81 and 73.88 MHz, commit 33b2210, runs/reset-faults.md). The
+       host link (RGMII MAC, ARP, IPv4 and UDP, the command protocol with
+       replay, block reads and the register bridge) is built in rtl/host and
+       passes make test-host (32 cases under Verilator on seeds 1 to 4 and
+       under Icarus). Neither is wired into eltanin_core, the units have no
        register ports, and clock_reset still takes the trace reset from the
        capture unit. Every register setting is still a net in eltanin_core,
        which the top-level testbench forces from the scenario, and the capture

@@ -112,11 +112,11 @@ synthesis of 9e48564, or of the unit alone where it is not in the image.
 | Reorder banks (bank array) | built, one shared record bus with a write strobe per core, five-slot output queue with its ECC status in three copies, a head that fails the merge's check read again from its RAM, head check in three flip-flops | `test-bankarray` | 104.37, 110.77, 98.79, 95.65 MHz on seeds 1 to 4 (8c27e1d): met on seeds 1 and 2, and on seeds 2 to 4 with the RAMs on the image's sites (runs/ooc-bank-reread.md); the status copies of 672d1c9 not timed | 11,744 and 776 |
 | Timestamp merge | registered compares, choice register, gap rules and parity of the specification | `test-merge` (release rule checked at every pop), `test-mergerate` | 47.75, 47.45, 46.34, 47.68 MHz on seeds 1 to 4 (RTL of ca2618c, `make ooc`), and 53.34, 52.58, 54.05, 51.04 MHz in the flow of `make timing-merge`, missed, below its 75 MHz clock; a pipeline without a pop ahead of the compares reached 54.56 to 57.68 MHz there but was not taken for its size (runs/merge-loop.md, runs/merge-pipeline.md) | 18,029 and 2,012 |
 | Trigger and filter | complete but for the ordered pair; event counters in block RAM with SECDED; byte parity through every record register | `test-trigger` 18 of 18, `test-recordmarks` (listed miss, known issue 60) | 94.79, 87.72, 97.80, 95.37 MHz on seeds 1 to 4 (7d94ddb), missed (runs/record-path.md) | 8,745 and 800 |
-| SDRAM capture | circular buffer, SECDED, refresh, descriptor in the specification's format with the two-of-three choice and written after every TRIGGER record, self-refresh, reset handshake, start refused outside IDLE and HELD, kept parity and field checks in its input registers, read data captured at CL + 2 in the I/O registers, scrubber | `test-sdramcapture` 32 of 32 at both corners of the SDRAM pins, `test-top-sdram` 3 of 3, `test-sdram-scrub-pass` (4.194 s a pass) | 100.70, 109.75, 98.56, 110.17 MHz on seeds 1 to 4 (a944870), missed, above its 100 MHz clock on three seeds (97.11 to 107.58 on 36279cb, runs/sdram-scrub-pass.md) | 4,473 and 283 |
+| SDRAM capture | circular buffer, SECDED, refresh, descriptor in the specification's format with the two-of-three choice and written after every TRIGGER record, self-refresh, reset handshake, start refused outside IDLE and HELD, kept parity and field checks in its input registers, read data captured at CL + 2 in the I/O registers, scrubber | `test-sdramcapture` 32 of 32 at both corners of the SDRAM pins, `test-top-sdram` 3 of 3, `test-sdram-scrub-pass` (4.194 s a pass) | 120.80, 117.40, 111.74, 126.21, 125.34, 120.86, 119.86, 120.96 MHz on seeds 1 to 8 (d8d071f), missed, above its 100 MHz clock on every seed (98.56 to 110.17 on a944870, runs/ooc-sdram-capture-restore.md) | 4,482 and 283 |
 | Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 131.70, 118.64, 124.83, 127.29 MHz (5be6bbc), missed (runs/record-path.md) | 1,358 and 60 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 30 of 30 under Verilator and Icarus | eth_tx_clk 128.98, 121.05, 115.96, 132.43 MHz on seeds 1 to 4 (65d9d9c), its 125 MHz clock met on two seeds, 167 missed; eth_rx_clk 160.15 to 177.68 MHz (2a13799), met on seeds 2 to 4 (runs/ooc-host-readout.md, runs/ooc-host.md) | 6,635 and 661 alone (7,957 logic cells) |
 | Asynchronous FIFO (frame, record and readout FIFOs) | Gray pointers, joint reset, assertions on each entry | `test-fifo` under Verilator and Icarus, with a planted read of an empty FIFO caught | | |
-| Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator (3,298 checks) and Icarus (3,237) | 72.04, 67.34, 68.54, 67.28 MHz on seeds 1 to 4 (bcdd625): met, on seeds 2 and 4 by under 0.4 MHz (runs/supervisor-faults.md) | 5,684 and 574, 4 EBR alone |
+| Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator (6,433 checks on each of seeds 1 to 4) and Icarus (3,327) | 76.32, 77.83, 74.81, 73.88 MHz on seeds 1 to 4 (33b2210): met (runs/reset-faults.md) | 5,679 and 574, 4 EBR alone |
 
 ### Targets
 

@@ -75,10 +75,11 @@ check finds no shared next-state logic in the 3 groups.
 | 5a42c02, before | 125.49, 126.66, 129.90, 126.41 | 116.75, 124.15, 104.44, 155.33 | 152.23, 152.37, 146.58, 143.74 |
 | fbc7cdd, after | 111.77, 126.15, 132.15, 133.28 | 121.24, 128.27, 127.65, 126.84 | 146.39, 142.53, 154.51, 157.95 |
 
-| Supervisor, commit | `bus_clk` seed 1 | `bus_clk` seed 2 |
-|---|---|---|
-| bcdd625 | 72.04 | 67.34 |
-| fbc7cdd | 76.32 | 77.83 |
+| Supervisor, commit | `bus_clk` seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| bcdd625 | 72.04 | 67.34 | 68.54 | 67.28 |
+| fbc7cdd | 76.32 | 77.83 | | |
+| 33b2210 (merged) | 76.32 | 77.83 | 74.81 | 73.88 |
 
 Frequencies are in MHz, from `make timing-host HOST_SEED=n` against 167 MHz
 and `make timing-supervisor SUPERVISOR_SEED=n` against 67 MHz, the figures
@@ -111,7 +112,8 @@ lost events in 11 of 180 trace, decode and sdram trials:
 
 `eth_tx_clk` of the host link misses 167 MHz on every seed, as before, and
 misses its own 125 MHz on seed 1 (111.77 MHz). The supervisor was timed on
-seeds 1 and 2 only, and hold was not checked. The stimuli ran the bridge
+seeds 1 and 2 at fbc7cdd and on seeds 1 to 4 at the merged 33b2210, whose
+supervisor RTL is the same, and hold was not checked. The stimuli ran the bridge
 under Icarus only and the counts under Verilator, with the boundary run under
 Icarus. Metastability is not simulated, so the extra domain edge that the
 specification allows for it was not seen. The host link and the supervisor
