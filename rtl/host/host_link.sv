@@ -202,7 +202,10 @@ module host_link (
   );
 
   // The read side holds the FIFO in its joint reset while a request is on
-  // its way, so no word of an abandoned read is sent.
+  // its way, so no word of an abandoned read is sent. The instance is kept,
+  // so that synthesis maps its pointer logic on its own, as shallow as the
+  // FIFO's slowest path needs and not as deep as the engine's.
+  (* keep_hierarchy *)
   async_fifo #(.WIDTH(72), .DEPTH(512)) readout_fifo (
     .wr_clk           (sdram_clk),
     .wr_rst           (sdram_rst),
