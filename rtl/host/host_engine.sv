@@ -120,7 +120,6 @@ module host_engine
     logic        flight_clear;
     logic        more;
     logic        none;
-    logic        reading;
     logic        fetching;
     logic        timer_out;
     logic        timer_due;
@@ -335,9 +334,8 @@ module host_engine
     logic [8:0] fill_words;
     logic       pop;
     logic       fetch;
-    /* verilator lint_off UNUSEDSIGNAL */
-    engine_t    own;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic       reading_next;
+    logic       reading;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
@@ -457,11 +455,16 @@ module host_engine
     logic [7:0] advance_step;
     assign advance_step = cur.block_advance ? cur.step : 8'd0;
 
-    // Each FIFO copy takes its read enable from this copy's own flip-flop,
-    // a LUT level ahead of the vote. An upset in it steps one FIFO copy
-    // alone, which that FIFO's vote then corrects.
-    assign own             = q[k];
-    assign readout_read[k] = own.reading;
+    // Each FIFO copy takes its read enable from a flip-flop of this copy
+    // that drives nothing else, so that it is placed at the FIFO. The copies
+    // count their fetches from the voted record in fetching. An upset in the
+    // enable steps one FIFO copy alone, which that FIFO's vote corrects.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) reading <= 1'b0;
+      else     reading <= reading_next;
+    end
+
+    assign readout_read[k] = reading;
 
     always_comb begin
       nxt                   = cur;
@@ -478,7 +481,7 @@ module host_engine
       copy_event_error[k]   = 1'b0;
       copy_event_ignored[k] = 1'b0;
       copy_event_block[k]   = 1'b0;
-      nxt.reading           = 1'b0;
+      reading_next          = 1'b0;
 
       // Count the bytes left, and whether none is, a pop ahead. The count
       // is taken from the frame's length throughout RECEIVE and kept less
@@ -555,7 +558,7 @@ module host_engine
             copy_fill_clear[k] = 1'b1;
             nxt.more           = 1'b1;
             nxt.none           = 1'b1;
-            nxt.reading        = !nxt.frame_waiting;
+            reading_next       = !nxt.frame_waiting;
           end
         end
 
@@ -710,7 +713,7 @@ module host_engine
           // The FIFO's read enable is decided from the next state, so it
           // leaves the copy from a flip-flop. It is on while words are
           // missing, unless a frame waits before the first word.
-          nxt.reading = fill_stay && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
+          reading_next = fill_stay && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
         end
 
         default: ;
@@ -784,7 +787,7 @@ module host_engine
       // The copies count their fetches from a second record of the read
       // enable, so the flip-flops that drive the FIFO's enables serve the
       // FIFO alone.
-      nxt.fetching = nxt.reading;
+      nxt.fetching = reading_next;
 
       // whether the count to fetch is zero, a cycle ahead
       nxt.to_fetch_zero = nxt.to_fetch == 9'd0;
