@@ -115,6 +115,7 @@ module host_engine
     logic [7:0]  step;
     logic [8:0]  to_fetch;
     logic        to_fetch_zero;
+    logic        to_fetch_one;
     logic        fetched;
     logic [1:0]  in_flight;
     logic        flight_clear;
@@ -145,7 +146,7 @@ module host_engine
     logic        block_load;
     logic        start_due;
     logic        executing;
-    logic        block_advance;
+    logic [7:0]  advance;
     logic        fill_ready;
     logic        fill_stop;
     logic        leave_due;
@@ -451,9 +452,13 @@ module host_engine
     logic last_fetch;
     assign last_fetch = cur.to_fetch[8] || (cur.fetched && cur.to_fetch_zero);
 
-    // step the block read moves by, zero unless it advances
-    logic [7:0] advance_step;
-    assign advance_step = cur.block_advance ? cur.step : 8'd0;
+    // The count is compared with zero and one a cycle ahead, from the
+    // remaining count outside FILL and from the compares themselves as FILL
+    // counts down, so that no carry chain lies before them.
+    logic fill_words_zero;
+    logic fill_words_one;
+    assign fill_words_zero = !cur.remaining_large && cur.block_remaining[6:0] == 7'd2;
+    assign fill_words_one  = !cur.remaining_large && cur.block_remaining[6:0] == 7'd3;
 
     // Each FIFO copy takes its read enable from a flip-flop of this copy
     // that drives nothing else, so that it is placed at the FIFO. The copies
@@ -496,19 +501,23 @@ module host_engine
 
       // Load or move the block read a cycle after the step that asks for it,
       // from flags held in the copy, and hold its compares a cycle ahead.
+      // The step it moves by is held as well, zero unless it advances, and
+      // PREPARE leaves the step as it is.
       nxt.block_load      = 1'b0;
       nxt.executing       = 1'b0;
-      nxt.block_advance   = cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK;
+      nxt.advance         = (cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) ? cur.step : 8'd0;
       nxt.remaining_zero  = cur.block_remaining == 26'd0;
       nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
-      // The advance enters the adders as a zero step, so only the load
+      // The advance enters the adders from the vote, so only the load
       // selects after them, in a single LUT.
-      nxt.block_offset    = cur.block_load ? block_load_offset : cur.block_offset + 25'(advance_step);
-      nxt.block_remaining = cur.block_load ? block_load_count : cur.block_remaining - 26'(advance_step);
+      nxt.block_offset    = cur.block_load ? block_load_offset : cur.block_offset + 25'(cur.advance);
+      nxt.block_remaining = cur.block_load ? block_load_count : cur.block_remaining - 26'(cur.advance);
 
-      nxt.part     = counting ? cur.part + 1'b1 : 3'd0;
-      nxt.to_fetch = fill_words;
-      nxt.fetched  = 1'b0;
+      nxt.part          = counting ? cur.part + 1'b1 : 3'd0;
+      nxt.to_fetch      = fill_words;
+      nxt.to_fetch_zero = fill_words_zero;
+      nxt.to_fetch_one  = fill_words_one;
+      nxt.fetched       = 1'b0;
 
       // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
       nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
@@ -702,9 +711,11 @@ module host_engine
 
           // A word read in the cycle of a stop is dropped, and the BUS_ERROR
           // datagram names it as not sent.
-          nxt.in_flight = cur.in_flight + 2'(fetch) - 2'(fill_write);
-          nxt.to_fetch  = fetch_remaining;
-          nxt.fetched   = fetch;
+          nxt.in_flight     = cur.in_flight + 2'(fetch) - 2'(fill_write);
+          nxt.to_fetch      = fetch_remaining;
+          nxt.to_fetch_zero = cur.fetched ? cur.to_fetch_one : cur.to_fetch_zero;
+          nxt.to_fetch_one  = cur.fetched ? (cur.to_fetch == 9'd2) : cur.to_fetch_one;
+          nxt.fetched       = fetch;
           if (fetch) begin
             nxt.none = 1'b0;
             nxt.more = !last_fetch;
@@ -788,9 +799,6 @@ module host_engine
       // enable, so the flip-flops that drive the FIFO's enables serve the
       // FIFO alone.
       nxt.fetching = reading_next;
-
-      // whether the count to fetch is zero, a cycle ahead
-      nxt.to_fetch_zero = nxt.to_fetch == 9'd0;
     end
 
     // The readout FIFO's valid comes late from the FIFO's vote. The fields
@@ -958,6 +966,15 @@ module host_engine
     else     checks_armed <= 1'b1;
   end
 
+  // The block read moves by the step of the cycle before, which PREPARE
+  // leaves as it is.
+  logic check_advance;
+
+  always_ff @(posedge clk) begin
+    check_advance <= gen_copy[0].cur.state[S_PREPARE] && gen_copy[0].cur.part == 3'd0
+                  && gen_copy[0].cur.send_kind == SEND_BLOCK;
+  end
+
   always @(posedge clk) begin
     if (checks_armed && control.state[S_FILL]
         && gen_copy[0].cur.flight_clear != (gen_copy[0].cur.in_flight == 2'd0 && !fill_valid && !fill_write))
@@ -975,6 +992,11 @@ module host_engine
       $fatal(1, "host_engine: fields picked by the fetch differ from the next state");
     if (checks_armed && gen_copy[0].last_fetch != gen_copy[0].fetch_remaining[8])
       $fatal(1, "host_engine: last fetch flag differs from the count's sign");
+    if (checks_armed && (gen_copy[0].cur.to_fetch_zero != (gen_copy[0].cur.to_fetch == 9'd0)
+                         || gen_copy[0].cur.to_fetch_one != (gen_copy[0].cur.to_fetch == 9'd1)))
+      $fatal(1, "host_engine: words to fetch out of step with their compares");
+    if (checks_armed && gen_copy[0].cur.advance != (check_advance ? gen_copy[0].cur.step : 8'd0))
+      $fatal(1, "host_engine: block read advance differs from the step");
     if (checks_armed && gen_copy[0].nxt.start_due != (gen_copy[0].nxt.state[S_IDLE] && !gen_copy[0].nxt.frame_waiting
                                                      && gen_copy[0].nxt.block_pending && !block_busy && !readout_clear[0]))
       $fatal(1, "host_engine: block request start out of step with the next state");
