@@ -59,115 +59,8 @@ module host_engine
   output logic        vote_mismatch
 );
 
-  // engine states, one hot: each name is the index of its state bit
-  localparam int S_IDLE       = 0;
-  localparam int S_RECEIVE    = 1;
-  localparam int S_CHECK      = 2;
-  localparam int S_COUNT      = 3;
-  localparam int S_DECIDE     = 4;
-  localparam int S_ACCESS     = 5;
-  localparam int S_WRITE_DATA = 6;
-  localparam int S_WAIT       = 7;
-  localparam int S_STORE      = 8;
-  localparam int S_SKIP       = 9;
-  localparam int S_LOAD       = 10;
-  localparam int S_PREPARE    = 11;
-  localparam int S_SEND       = 12;
-  localparam int S_FILL       = 13;
-  localparam int S_SETTLE     = 14;
-  localparam int S_CLASSIFY   = 15;
-
-  // what the sequence number asks for
-  localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
-  localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
-  localparam logic [1:0] VERDICT_REFUSE  = 2'd2;
-
-  // what follows the skip of the received frame
-  localparam logic [1:0] THEN_IDLE  = 2'd0;
-  localparam logic [1:0] THEN_REPLY = 2'd1;
-  localparam logic [1:0] THEN_ARP   = 2'd2;
-
-  // frame being sent
-  localparam logic [1:0] SEND_ARP   = 2'd0;
-  localparam logic [1:0] SEND_REPLY = 2'd1;
-  localparam logic [1:0] SEND_BLOCK = 2'd2;
-
-  // reply source
-  localparam logic SOURCE_STORE  = 1'b0;
-  localparam logic SOURCE_DIRECT = 1'b1;
-
-  // The frame starts after the two length bytes, so frame byte f is popped
-  // at index f + 2.
-  localparam int F = 2;
-
   // store map: reply slot s at 64 s, block buffer at 128
   localparam logic [7:0] BUFFER_BASE = 8'd128;
-
-  // a fill that sees no word for this long counts as cut off
-  localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
-
-  typedef struct packed {
-    logic [15:0] state;
-    logic [5:0]  index;
-    logic [12:0] left;
-    logic        left_zero;
-    logic        counted;
-    logic [7:0]  step;
-    logic [8:0]  to_fetch;
-    logic        to_fetch_zero;
-    logic        to_fetch_one;
-    logic        fetched;
-    logic [1:0]  in_flight;
-    logic        flight_clear;
-    logic        more;
-    logic        none;
-    logic        fetching;
-    logic        timer_out;
-    logic        timer_due;
-    logic        frame_waiting;
-    logic        skipped;
-    logic        popping;
-    logic [2:0]  part;
-    logic [1:0]  then_action;
-    logic [1:0]  send_kind;
-    logic        source;
-    logic        slot;
-    logic [2:0]  status;
-    logic [1:0]  verdict;
-    logic        adjacent;
-    logic        older;
-    logic        seq_same;
-    logic        seq_ahead;
-    logic        empty_datagram;
-    logic        remaining_zero;
-    logic        block_stop;
-    logic        index_end;
-    logic        remaining_large;
-    logic        block_load;
-    logic        start_due;
-    logic        executing;
-    logic [7:0]  advance;
-    logic        fill_ready;
-    logic        fill_stop;
-    logic        leave_due;
-    logic        state_lost;
-    logic        then_load;
-    logic        then_prepare;
-    logic        load_end;
-    logic        prepare_end;
-    // sequence state
-    logic [31:0] last;
-    logic        held;
-    logic        previous_valid;
-    // block read state
-    logic        block_active;
-    logic        block_pending;
-    logic        block_cut;
-    logic        block_previous;
-    logic [24:0] block_offset;
-    logic [25:0] block_remaining;
-    logic [11:0] fill_timer;
-  } engine_t;
 
   localparam int W = $bits(engine_t);
 
@@ -326,139 +219,138 @@ module host_engine
   // last register step, last byte), where their inputs stand still for at
   // least a cycle before a copy reads them.
   for (genvar k = 0; k < 3; k++) begin : gen_copy
-    engine_t    cur;
-    engine_t    nxt;
-    engine_t    settled;
-    logic       execute;
-    logic       replay_last;
-    logic       replay_previous;
-    logic [8:0] fill_words;
-    logic       pop;
-    logic       fetch;
-    logic       reading_next;
-    logic       reading;
+    engine_t     cur;
+    engine_t     nxt;
+    engine_t     settled;
+    logic [8:0]  if_fetch;
+    logic [8:0]  if_not;
+    logic [8:0]  picked;
+    logic        reading;
+    logic [5:0]  index_count;
+    logic [12:0] left_less;
+    logic [7:0]  step_more;
+    logic [11:0] timer_more;
+    logic [8:0]  fetch_remaining;
+    logic [8:0]  fill_words;
+    logic [24:0] offset_sum;
+    logic [25:0] remaining_less;
 
     tmr_reg #(.WIDTH(W), .RESET_VALUE(ENGINE_RESET), .REPORT_MISMATCH(k == 0)) copy (
       .clk(clk), .rst(rst),
       .copy_a(q[(k + 1) % 3]), .copy_b(q[(k + 2) % 3]),
       .load(1'b1), .next(settled), .q(q[k]), .voted(cur), .mismatch(mismatch[k]));
 
-    // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
-    assign execute         = !cur.held || cur.seq_ahead;
-    assign replay_last     = cur.held && cur.seq_same;
-    assign replay_previous = cur.held && cur.previous_valid && cur.older;
-
-    logic counting;
-
-    assign pop = cur.popping;
-
-    // The steps that count their parts, every other state holds part at 0.
-    // WRITE_DATA and LOAD end at part 7, where the count wraps to 0 anyway.
-    assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || cur.state[S_WRITE_DATA]
-                   || (cur.state[S_STORE] && !cur.part[0]) || cur.state[S_LOAD]
-                   || (cur.state[S_PREPARE] && cur.part != 3'd6) || (cur.state[S_CLASSIFY] && !cur.part[0]);
-
-    // After a cut, or a read that stalls, the words that arrived go out and
-    // then a BUS_ERROR datagram. A frame waiting before the first word is
-    // served first. Neither reads another word. No word is in flight when
-    // flight_clear is set. The leave and the stop are held a cycle ahead,
-    // as leave_due and fill_stop.
-
-    // transitions
-    logic idle_receive;
-    logic idle_start;
-    logic idle_fill;
-    logic receive_done;
-    logic count_done;
-    logic settle_done;
-    logic check_count;
-    logic check_classify;
-    logic decide_execute;
-    logic decide_store;
-    logic decide_access;
-    logic access_data;
-    logic access_wait;
-    logic data_done;
-    logic wait_error;
-    logic wait_store;
-    logic wait_access;
-    logic skip_enter;
-    logic skip_load;
-    logic skip_prepare;
-    logic skip_idle;
-    logic load_done;
-    logic load_idle;
-    logic load_prepare;
-    logic prepare_done;
-    logic send_done;
-    logic fill_send;
-    logic fill_idle;
-    logic fill_stay;
-    logic start_entry;
-
-    assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
-    assign idle_start     = cur.start_due;
-    assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.fill_ready && !block_busy
-                         && requester_in_peer;
-    assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
-    assign count_done     = cur.state[S_COUNT] && cur.index_end;
-    assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
-    assign check_count    = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && block_count_q;
-    assign check_classify = cur.state[S_CHECK] && !arp_ok_q && request_ok_q && !block_count_q;
-    // executing is set for exactly the DECIDE cycle of an EXECUTE verdict
-    assign decide_execute = cur.executing;
-    assign decide_store   = cur.executing && (op_failed || op_block_ok);
-    assign decide_access  = cur.executing && !op_failed && !op_block_ok;
-    assign access_data    = cur.state[S_ACCESS] && op_write;
-    assign access_wait    = cur.state[S_ACCESS] && !op_write;
-    assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
-    assign wait_error     = bridge_stop;
-    assign wait_store     = cur.state[S_WAIT] && bridge_done && (wait_error || step_final);
-    assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
-    // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
-    assign skip_enter     = (cur.state[S_CHECK] && (arp_ok_q || !request_ok_q))
-                         || (cur.state[S_DECIDE] && !cur.executing)
-                         || (cur.state[S_STORE] && cur.part[0]);
-    assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_load;
-    assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero && cur.then_prepare;
-    assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && !cur.then_load && !cur.then_prepare;
-    assign load_done      = cur.load_end;
-    assign load_idle      = load_done && stored_block;
-    assign load_prepare   = load_done && !stored_block;
-    assign prepare_done   = cur.prepare_end;
-    assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
-    // Before the first word nothing is in flight and more is set, so a leave
-    // needs only that no stop is due.
-    assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.fill_stop);
-    assign fill_idle      = cur.state[S_FILL] && cur.leave_due && !cur.fill_stop && !(cur.flight_clear && !cur.more);
-    assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
-
-    // The FIFO's words are counted from the remaining count whenever FILL is
-    // not running, so FILL starts from a settled count. The count is kept
-    // less two, so its sign bit tells the last word to fetch.
-    assign fill_words = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
-    assign fetch        = cur.fetching && readout_valid[k];
-
-    // The count takes each fetch a cycle late, from the copy's own record of
-    // it, so the late fetch from the FIFO's vote enters no carry chain.
-    // fetch_remaining is the count before this cycle's fetch, less two.
-    logic [8:0] fetch_remaining;
+    // counts, each a carry chain from the vote into the decisions
+    // The words to fetch are kept less two and take each fetch a cycle late,
+    // from the copy's own record of it. The block read moves by advance,
+    // which is zero unless it advances.
+    assign index_count     = cur.index + 1'b1;
+    assign left_less       = cur.left - 1'b1;
+    assign step_more       = cur.step + 1'b1;
+    assign timer_more      = cur.fill_timer + 1'b1;
     assign fetch_remaining = cur.to_fetch - 9'(cur.fetched);
-    assign copy_fetch[k] = fetch;
+    assign fill_words      = cur.remaining_large ? 9'(BLOCK_WORDS - 2) : {2'b00, cur.block_remaining[6:0]} - 9'd2;
+    assign offset_sum      = cur.block_offset + 25'(cur.advance);
+    assign remaining_less  = cur.block_remaining - 26'(cur.advance);
 
-    // The sign of the count after the late fetch is told from the count's
-    // sign and its compare with zero, held a cycle ahead, so that no carry
-    // chain lies before the read enable. The count stays above -256.
-    logic last_fetch;
-    assign last_fetch = cur.to_fetch[8] || (cur.fetched && cur.to_fetch_zero);
+    // Synthesis maps a module only as shallow as its slowest path needs, so
+    // the decisions are kept in an instance of their own, apart from the
+    // carry chains and the datapath, to be mapped in three or four LUT
+    // levels.
+    host_engine_decide decide (
+      .cur                  (cur),
+      .index_count          (index_count),
+      .left_less            (left_less),
+      .step_more            (step_more),
+      .timer_more           (timer_more),
+      .fetch_remaining      (fetch_remaining),
+      .fill_words           (fill_words),
+      .offset_sum           (offset_sum),
+      .remaining_less       (remaining_less),
+      .rx_valid             (rx_valid[k]),
+      .readout_clear        (readout_clear[k]),
+      .block_busy           (block_busy),
+      .block_cut            (block_cut),
+      .requester_in_peer    (requester_in_peer),
+      .frame_rest           (frame_rest),
+      .arp_ok               (arp_ok_q),
+      .request_ok           (request_ok_q),
+      .block_count          (block_count_q),
+      .op_failed            (op_failed),
+      .op_block_ok          (op_block_ok),
+      .op_write             (op_write),
+      .op_status            (op_status_q),
+      .request_seq          (request_seq),
+      .distance_adjacent    (distance_adjacent),
+      .distance_older       (distance_older),
+      .distance_same        (distance_same),
+      .distance_ahead       (distance_ahead),
+      .bridge_done          (bridge_done),
+      .bridge_stop          (bridge_stop),
+      .step_final           (step_final),
+      .stored_block         (stored_block),
+      .stored_error         (stored_error),
+      .load_offset          (block_load_offset),
+      .load_count           (block_load_count),
+      .tx_ready             (tx_ready),
+      .at_last              (at_last),
+      .fill_write           (fill_write),
+      .nxt                  (nxt),
+      .parse                (copy_parse[k]),
+      .access               (copy_access[k]),
+      .take_wdata           (copy_take_wdata[k]),
+      .store_write          (copy_store_write[k]),
+      .fill_clear           (copy_fill_clear[k]),
+      .block_start          (copy_block_start[k]),
+      .event_arp            (copy_event_arp[k]),
+      .event_request        (copy_event_request[k]),
+      .event_replay         (copy_event_replay[k]),
+      .event_error          (copy_event_error[k]),
+      .event_ignored        (copy_event_ignored[k]),
+      .event_block          (copy_event_block[k])
+    );
 
-    // The count is compared with zero and one a cycle ahead, from the
-    // remaining count outside FILL and from the compares themselves as FILL
-    // counts down, so that no carry chain lies before them.
-    logic fill_words_zero;
-    logic fill_words_one;
-    assign fill_words_zero = !cur.remaining_large && cur.block_remaining[6:0] == 7'd2;
-    assign fill_words_one  = !cur.remaining_large && cur.block_remaining[6:0] == 7'd3;
+    // The readout FIFO's valid comes late from the FIFO's vote. The fields
+    // that a fetch changes are therefore worked out with and without a
+    // fetch, in an instance of their own that needs fewer levels than the
+    // decisions, and the fetch picks one in a LUT of its own ahead of each
+    // flip-flop.
+    host_engine_fetch fetch_fields (
+      .idle              (cur.state[S_IDLE]),
+      .fill              (cur.state[S_FILL]),
+      .frame_waiting     (cur.frame_waiting),
+      .skipped           (cur.skipped),
+      .fill_ready        (cur.fill_ready),
+      .flight_clear      (cur.flight_clear),
+      .more              (cur.more),
+      .none              (cur.none),
+      .fill_stop         (cur.fill_stop),
+      .leave_due         (cur.leave_due),
+      .in_flight         (cur.in_flight),
+      .block_active      (cur.block_active),
+      .executing         (cur.executing),
+      .block_stop        (cur.block_stop),
+      .block_load        (cur.block_load),
+      .to_fetch_sign     (cur.to_fetch[8]),
+      .fetched           (cur.fetched),
+      .to_fetch_zero     (cur.to_fetch_zero),
+      .rx_valid          (rx_valid[k]),
+      .block_busy        (block_busy),
+      .requester_in_peer (requester_in_peer),
+      .fill_valid        (fill_valid),
+      .fill_write        (fill_write),
+      .if_fetch          (if_fetch),
+      .if_not            (if_not)
+    );
+
+    host_fetch_select #(.WIDTH(9)) fetch_select (
+      .fetching(cur.fetching), .valid(readout_valid[k]), .if_fetch(if_fetch), .if_not(if_not), .picked(picked));
+
+    always_comb begin
+      settled = nxt;
+      {settled.more, settled.none, settled.in_flight, settled.fetched, settled.flight_clear,
+       settled.leave_due, settled.fetching} = picked[8:1];
+    end
 
     // Each FIFO copy takes its read enable from a flip-flop of this copy
     // that drives nothing else, so that it is placed at the FIFO. The copies
@@ -466,371 +358,12 @@ module host_engine
     // enable steps one FIFO copy alone, which that FIFO's vote corrects.
     always_ff @(posedge clk or posedge rst) begin
       if (rst) reading <= 1'b0;
-      else     reading <= reading_next;
+      else     reading <= picked[0];
     end
 
     assign readout_read[k] = reading;
-
-    always_comb begin
-      nxt                   = cur;
-      copy_pop[k]           = pop;
-      copy_parse[k]         = 1'b0;
-      copy_access[k]        = 1'b0;
-      copy_take_wdata[k]    = 1'b0;
-      copy_store_write[k]   = 1'b0;
-      copy_fill_clear[k]    = 1'b0;
-      copy_block_start[k]   = 1'b0;
-      copy_event_arp[k]     = 1'b0;
-      copy_event_request[k] = 1'b0;
-      copy_event_replay[k]  = 1'b0;
-      copy_event_error[k]   = 1'b0;
-      copy_event_ignored[k] = 1'b0;
-      copy_event_block[k]   = 1'b0;
-      reading_next          = 1'b0;
-
-      // Count the bytes left, and whether none is, a pop ahead. The count
-      // is taken from the frame's length throughout RECEIVE and kept less
-      // two, so the sign bit marks the last byte.
-      if (cur.state[S_RECEIVE]) begin
-        nxt.left      = frame_rest;
-        nxt.left_zero = 1'b0;
-      end else if (pop) begin
-        nxt.left      = cur.left - 1'b1;
-        nxt.left_zero = cur.left[12];
-      end
-
-      // Load or move the block read a cycle after the step that asks for it,
-      // from flags held in the copy, and hold its compares a cycle ahead.
-      // The step it moves by is held as well, zero unless it advances, and
-      // PREPARE leaves the step as it is.
-      nxt.block_load      = 1'b0;
-      nxt.executing       = 1'b0;
-      nxt.advance         = (cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) ? cur.step : 8'd0;
-      nxt.remaining_zero  = cur.block_remaining == 26'd0;
-      nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
-      // The advance enters the adders from the vote, so only the load
-      // selects after them, in a single LUT.
-      nxt.block_offset    = cur.block_load ? block_load_offset : cur.block_offset + 25'(cur.advance);
-      nxt.block_remaining = cur.block_load ? block_load_count : cur.block_remaining - 26'(cur.advance);
-
-      nxt.part          = counting ? cur.part + 1'b1 : 3'd0;
-      nxt.to_fetch      = fill_words;
-      nxt.to_fetch_zero = fill_words_zero;
-      nxt.to_fetch_one  = fill_words_one;
-      nxt.fetched       = 1'b0;
-
-      // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
-      nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
-                   || (cur.state[S_COUNT] && cur.index == 6'(F + 56));
-
-      // A block datagram that was empty or the last ends the read at part 4
-      // of PREPARE, once the remaining count is compared.
-      nxt.block_stop = cur.state[S_PREPARE] && cur.part == 3'd3 && cur.send_kind == SEND_BLOCK
-                    && (cur.empty_datagram || cur.remaining_zero);
-
-      // The block read flags are sums of their few sources. A new sequence
-      // number (DECIDE with EXECUTE) ends the read in progress and leaves it
-      // pending for the stop request, and block_load starts a new one. A cut
-      // notice that arrives while the request is pending belongs to the read
-      // it replaces and is dropped.
-      nxt.block_active  = (cur.block_active && !decide_execute && !cur.block_stop) || cur.block_load;
-      nxt.block_pending = (cur.block_pending && !idle_start) || (decide_execute && cur.block_active)
-                       || cur.block_load;
-
-      // An executed request's number becomes the last one in DECIDE. The
-      // load follows the executing flag alone, which is set in DECIDE only.
-      if (decide_execute) begin
-        nxt.held           = 1'b1;
-        nxt.last           = request_seq;
-        nxt.previous_valid = cur.held && cur.adjacent;
-      end
-      nxt.block_cut     = (fill_send && cur.more)
-                       || ((cur.block_cut || (block_cut && cur.block_active && !cur.block_pending))
-                           && !decide_execute && !cur.block_load && !(cur.block_stop && cur.empty_datagram));
-      // The FIFO sees the last pop of a frame a cycle late and registers its
-      // valid, so a waiting frame counts from the second cycle in IDLE or
-      // FILL, and from the third after SKIP, which may end with a pop.
-      nxt.skipped       = cur.state[S_SKIP];
-      nxt.frame_waiting = rx_valid[k] && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
-
-      unique case (1'b1)
-        // frames go first, then a pending block request, then block datagrams
-        cur.state[S_IDLE]: begin
-          nxt.index      = '0;
-          nxt.step       = '0;
-          nxt.in_flight  = '0;
-          nxt.fill_timer = '0;
-          nxt.timer_out  = 1'b0;
-          nxt.timer_due  = 1'b0;
-          copy_block_start[k] = idle_start;
-          if (idle_fill) begin
-            copy_fill_clear[k] = 1'b1;
-            nxt.more           = 1'b1;
-            nxt.none           = 1'b1;
-            reading_next       = !nxt.frame_waiting;
-          end
-        end
-
-        // pop the length and the headers up to the request's addr field
-        cur.state[S_RECEIVE]: begin
-          copy_parse[k] = 1'b1;
-          nxt.index     = cur.index + 1'b1;
-          nxt.counted   = 1'b0;
-        end
-
-        cur.state[S_CHECK]: begin
-          if (arp_ok_q) begin
-            nxt.then_action = THEN_ARP;
-          end else if (!request_ok_q) begin
-            copy_event_ignored[k] = 1'b1;
-            nxt.then_action       = THEN_IDLE;
-          end
-        end
-
-        // take the sequence compares, then decide on them
-        cur.state[S_CLASSIFY]: begin
-          if (cur.part == 3'd0) begin
-            nxt.adjacent  = distance_adjacent;
-            nxt.older     = distance_older;
-            nxt.seq_same  = distance_same;
-            nxt.seq_ahead = distance_ahead;
-          end else begin
-            nxt.block_load = execute && op_block_ok;
-            nxt.executing  = execute;
-            if (execute)                             nxt.verdict = VERDICT_EXECUTE;
-            else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
-            else                                     nxt.verdict = VERDICT_REFUSE;
-          end
-        end
-
-        cur.state[S_COUNT]: begin
-          copy_parse[k] = 1'b1;
-          nxt.index     = cur.index + 1'b1;
-          nxt.counted   = 1'b1;
-        end
-
-        cur.state[S_DECIDE]: begin
-          nxt.step        = '0;
-          nxt.then_action = THEN_REPLY;
-          nxt.slot        = request_seq[0];
-          if (cur.executing) begin
-            copy_event_request[k] = 1'b1;
-            nxt.source            = SOURCE_STORE;
-            nxt.status            = op_status_q;
-            if (!op_failed && op_block_ok) begin
-              nxt.then_action    = THEN_IDLE;
-              nxt.block_previous = 1'b0;
-            end
-          end else if (cur.verdict == VERDICT_REPLAY) begin
-            copy_event_replay[k] = 1'b1;
-            nxt.source           = SOURCE_STORE;
-          end else begin
-            nxt.source = SOURCE_DIRECT;
-          end
-        end
-
-        // one register access per step, a write after its data word
-        cur.state[S_ACCESS]: begin
-          copy_access[k] = !op_write;
-        end
-
-        // pop the four data bytes, the last arrives with the access
-        cur.state[S_WRITE_DATA]: begin
-          copy_access[k]     = cur.part == 3'd7;
-          copy_take_wdata[k] = !cur.part[2];
-        end
-
-        cur.state[S_WAIT]: begin
-          if (bridge_done) begin
-            copy_store_write[k] = !op_write;
-            nxt.step            = cur.step + 1'b1;
-            if (wait_error) begin
-              copy_store_write[k] = 1'b0;
-              nxt.status          = STATUS_BUS_ERROR[2:0];
-              nxt.step            = cur.step;
-            end
-          end
-        end
-
-        // write the reply header, words 0 and 1 of the slot
-        cur.state[S_STORE]: begin
-          copy_store_write[k] = 1'b1;
-        end
-
-        // drop the rest of the frame
-        cur.state[S_SKIP]: begin
-          if (cur.left_zero) begin
-            case (cur.then_action)
-              THEN_REPLY: begin
-                nxt.send_kind       = SEND_REPLY;
-                copy_event_error[k] = cur.source == SOURCE_DIRECT;
-              end
-              THEN_ARP: begin
-                nxt.send_kind     = SEND_ARP;
-                copy_event_arp[k] = 1'b1;
-              end
-              default: ;
-            endcase
-          end
-        end
-
-        // Read the stored header, words 0 and 1 five cycles after their
-        // reads, and take word 1 a cycle later. A stored block read starts
-        // again.
-        cur.state[S_LOAD]: begin
-          if (cur.part == 3'd6) nxt.block_load = stored_block;
-          if (cur.part == 3'd7) begin
-            if (stored_block) begin
-              nxt.block_previous = cur.older;
-            end else begin
-              copy_event_error[k] = stored_error;
-            end
-          end
-        end
-
-        // The block read moves past this datagram, whose header has the old
-        // offset, at the end of part 1. Whether it was empty is held first.
-        cur.state[S_PREPARE]: begin
-          if (cur.send_kind == SEND_BLOCK && cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
-        end
-
-        // the datapath flags the last byte, as it does for the MAC
-        cur.state[S_SEND]: begin
-          copy_event_block[k] = send_done && cur.send_kind == SEND_BLOCK;
-        end
-
-        // move the next datagram's words into the buffer
-        cur.state[S_FILL]: begin
-          nxt.fill_timer = fill_write ? 12'd0 : cur.fill_timer + 1'b1;
-          nxt.timer_out  = !fill_write && cur.timer_due;
-
-          // the timer's compare, held a cycle ahead
-          nxt.timer_due = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd2;
-          if (fill_write) nxt.step = cur.step + 1'b1;
-          if (fill_send) nxt.send_kind = SEND_BLOCK;
-
-          // A word read in the cycle of a stop is dropped, and the BUS_ERROR
-          // datagram names it as not sent.
-          nxt.in_flight     = cur.in_flight + 2'(fetch) - 2'(fill_write);
-          nxt.to_fetch      = fetch_remaining;
-          nxt.to_fetch_zero = cur.fetched ? cur.to_fetch_one : cur.to_fetch_zero;
-          nxt.to_fetch_one  = cur.fetched ? (cur.to_fetch == 9'd2) : cur.to_fetch_one;
-          nxt.fetched       = fetch;
-          if (fetch) begin
-            nxt.none = 1'b0;
-            nxt.more = !last_fetch;
-          end
-
-          // The FIFO's read enable is decided from the next state, so it
-          // leaves the copy from a flip-flop. It is on while words are
-          // missing, unless a frame waits before the first word.
-          reading_next = fill_stay && nxt.more && !(nxt.none && (nxt.frame_waiting || !cur.block_active));
-        end
-
-        default: ;
-      endcase
-
-      // Each state bit is a sum of the transitions into it, so it does not
-      // pass through a select over every state.
-      nxt.state[S_IDLE]       = (cur.state[S_IDLE] && !idle_receive && !idle_fill) || skip_idle || load_idle
-                             || send_done || fill_idle || cur.state_lost;
-      nxt.state[S_RECEIVE]    = idle_receive || (cur.state[S_RECEIVE] && !receive_done);
-      nxt.state[S_SETTLE]     = receive_done || count_done || (cur.state[S_SETTLE] && !settle_done);
-      nxt.state[S_CHECK]      = settle_done && !cur.counted;
-      nxt.state[S_CLASSIFY]   = (settle_done && cur.counted) || check_classify || (cur.state[S_CLASSIFY] && !cur.part[0]);
-      nxt.state[S_COUNT]      = check_count || (cur.state[S_COUNT] && !count_done);
-      nxt.state[S_DECIDE]     = cur.state[S_CLASSIFY] && cur.part[0];
-      nxt.state[S_ACCESS]     = decide_access || wait_access;
-      nxt.state[S_WRITE_DATA] = access_data || (cur.state[S_WRITE_DATA] && !data_done);
-      nxt.state[S_WAIT]       = access_wait || data_done || (cur.state[S_WAIT] && !bridge_done);
-      nxt.state[S_STORE]      = decide_store || wait_store || (cur.state[S_STORE] && !cur.part[0]);
-      nxt.state[S_SKIP]       = skip_enter || (cur.state[S_SKIP] && !cur.left_zero);
-      nxt.state[S_LOAD]       = skip_load || (cur.state[S_LOAD] && !load_done);
-      nxt.state[S_PREPARE]    = skip_prepare || load_prepare || fill_send || (cur.state[S_PREPARE] && !prepare_done);
-      nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
-      nxt.state[S_FILL]       = idle_fill || fill_stay;
-
-      // Hold the FILL and IDLE conditions a cycle ahead, from the next values
-      // of their fields.
-      nxt.fill_ready = nxt.block_active && !nxt.block_pending;
-      nxt.fill_stop  = nxt.block_cut || nxt.timer_out;
-      nxt.leave_due  = nxt.none && (nxt.frame_waiting || !nxt.block_active);
-
-      // what follows SKIP, and the last parts of LOAD and PREPARE, a cycle ahead
-      nxt.then_load    = nxt.then_action == THEN_REPLY && nxt.source == SOURCE_STORE;
-      nxt.then_prepare = (nxt.then_action == THEN_REPLY && nxt.source == SOURCE_DIRECT) || nxt.then_action == THEN_ARP;
-      nxt.load_end     = cur.state[S_LOAD] && cur.part == 3'd6;
-      nxt.prepare_end  = cur.state[S_PREPARE] && cur.part == 3'd5;
-
-      // A state vote with no bit set is taken back to IDLE a cycle after it
-      // is seen, which keeps the sixteen-bit compare out of the next IDLE
-      // bit. Such a vote needs two copies upset alike.
-      nxt.state_lost = cur.state == 16'd0;
-
-      // Nothing is in flight next cycle if the count will be zero, and the
-      // datapath's fill_valid and fill_write, which follow this fetch and
-      // fill_valid, will be clear.
-      nxt.flight_clear = !fetch && !fill_valid
-                      && (cur.state[S_IDLE] || cur.in_flight == (cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
-
-      // A block request is started in IDLE with no frame waiting, from a
-      // flag decided a cycle ahead, so the request's field enables start at
-      // a flip-flop. It is started only while the readout FIFO runs, so that
-      // its write side clears for this request and not for the last one.
-      // Busy and the FIFO's clear are taken a cycle early, which can only
-      // delay a start: busy does not rise without one, and with busy low the
-      // FIFO leaves its run state only after an SDRAM-side reset, which has
-      // already reset the request's host side.
-      // A request is never pending in FILL, nor does one become pending in
-      // IDLE, so the terms of the next IDLE bit that leave FILL or stay out
-      // of FILL are left out here. A check below holds the flag to the full
-      // next IDLE bit.
-      start_entry = (cur.state[S_IDLE] && !cur.frame_waiting && !(rx_valid[k] && !cur.skipped))
-                 || skip_idle || load_idle || send_done || cur.state_lost;
-      nxt.start_due = start_entry && nxt.block_pending && !block_busy && !readout_clear[k];
-
-      // the FIFO pop, decided from the next state in the same way
-      nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
-                 || (cur.state[S_COUNT] && !count_done) || access_data
-                 || (cur.state[S_WRITE_DATA] && cur.part < 3'd3)
-                 || ((skip_enter || (cur.state[S_SKIP] && !cur.left_zero)) && !nxt.left_zero);
-
-      // The copies count their fetches from a second record of the read
-      // enable, so the flip-flops that drive the FIFO's enables serve the
-      // FIFO alone.
-      nxt.fetching = reading_next;
-    end
-
-    // The readout FIFO's valid comes late from the FIFO's vote. The fields
-    // that a fetch changes, other than the read enables, are therefore
-    // worked out with and without a fetch, and the fetch picks one in a LUT
-    // of its own ahead of each flip-flop. Only FILL reads, so elsewhere both
-    // choices are the same, but a fetch always clears flight_clear.
-    logic [6:0] if_fetch;
-    logic [6:0] if_not;
-    logic [6:0] picked;
-
-    always_comb begin
-      if (cur.state[S_FILL]) begin
-        if_not   = {cur.more, cur.none, cur.in_flight - 2'(fill_write), 1'b0,
-                    !fill_valid && cur.in_flight == {1'b0, fill_write},
-                    cur.none && (nxt.frame_waiting || !nxt.block_active)};
-        if_fetch = {!last_fetch, 1'b0, cur.in_flight + 2'd1 - 2'(fill_write), 1'b1, 1'b0, 1'b0};
-      end else begin
-        if_not   = {nxt.more, nxt.none, nxt.in_flight, nxt.fetched,
-                    !fill_valid && (cur.state[S_IDLE] || cur.in_flight == 2'd0), nxt.leave_due};
-        if_fetch = {if_not[6:2], 1'b0, if_not[0]};
-      end
-    end
-
-    host_fetch_select #(.WIDTH(7)) fetch_select (
-      .fetch(fetch), .if_fetch(if_fetch), .if_not(if_not), .picked(picked));
-
-    always_comb begin
-      settled = nxt;
-      {settled.more, settled.none, settled.in_flight, settled.fetched, settled.flight_clear,
-       settled.leave_due} = picked;
-    end
+    assign copy_fetch[k]   = cur.fetching && readout_valid[k];
+    assign copy_pop[k]     = cur.popping;
   end
 
   // The datapath reads its own vote of the fields it uses, so the copies'
@@ -966,6 +499,48 @@ module host_engine
     else     checks_armed <= 1'b1;
   end
 
+  // The fields a fetch changes, from the plain next-state rules of copy 0,
+  // to check the late select against.
+  logic       check_fetch;
+  logic       check_more;
+  logic       check_none;
+  logic [1:0] check_in_flight;
+  logic       check_fetched;
+  logic       check_clear;
+  logic       check_leave;
+  logic       check_reading;
+
+  always_comb begin
+    check_fetch     = gen_copy[0].cur.fetching && readout_valid[0];
+    check_more      = gen_copy[0].cur.more;
+    check_none      = gen_copy[0].cur.none;
+    check_in_flight = gen_copy[0].cur.in_flight;
+    check_fetched   = 1'b0;
+    check_reading   = 1'b0;
+    if (gen_copy[0].cur.state[S_IDLE]) begin
+      check_in_flight = 2'd0;
+      if (gen_copy[0].decide.idle_fill) begin
+        check_more    = 1'b1;
+        check_none    = 1'b1;
+        check_reading = !gen_copy[0].nxt.frame_waiting;
+      end
+    end
+    if (gen_copy[0].cur.state[S_FILL]) begin
+      check_in_flight = gen_copy[0].cur.in_flight + 2'(check_fetch) - 2'(fill_write);
+      check_fetched   = check_fetch;
+      if (check_fetch) begin
+        check_more = !gen_copy[0].fetch_remaining[8];
+        check_none = 1'b0;
+      end
+      check_reading = gen_copy[0].decide.fill_stay && check_more
+                   && !(check_none && (gen_copy[0].nxt.frame_waiting || !gen_copy[0].cur.block_active));
+    end
+    check_clear = !check_fetch && !fill_valid
+               && (gen_copy[0].cur.state[S_IDLE]
+                   || gen_copy[0].cur.in_flight == (gen_copy[0].cur.state[S_FILL] ? {1'b0, fill_write} : 2'd0));
+    check_leave = check_none && (gen_copy[0].nxt.frame_waiting || !gen_copy[0].nxt.block_active);
+  end
+
   // The block read moves by the step of the cycle before, which PREPARE
   // leaves as it is.
   logic check_advance;
@@ -986,11 +561,12 @@ module host_engine
     if (checks_armed && prepare_line[2] && load_byte)
       $fatal(1, "host_engine: byte taken in the second clear cycle");
     if (checks_armed && {gen_copy[0].settled.more, gen_copy[0].settled.none, gen_copy[0].settled.in_flight,
-                         gen_copy[0].settled.fetched, gen_copy[0].settled.flight_clear, gen_copy[0].settled.leave_due}
-                     != {gen_copy[0].nxt.more, gen_copy[0].nxt.none, gen_copy[0].nxt.in_flight,
-                         gen_copy[0].nxt.fetched, gen_copy[0].nxt.flight_clear, gen_copy[0].nxt.leave_due})
+                         gen_copy[0].settled.fetched, gen_copy[0].settled.flight_clear, gen_copy[0].settled.leave_due,
+                         gen_copy[0].settled.fetching, gen_copy[0].picked[0]}
+                     != {check_more, check_none, check_in_flight, check_fetched, check_clear, check_leave,
+                         check_reading, check_reading})
       $fatal(1, "host_engine: fields picked by the fetch differ from the next state");
-    if (checks_armed && gen_copy[0].last_fetch != gen_copy[0].fetch_remaining[8])
+    if (checks_armed && gen_copy[0].fetch_fields.last_fetch != gen_copy[0].fetch_remaining[8])
       $fatal(1, "host_engine: last fetch flag differs from the count's sign");
     if (checks_armed && (gen_copy[0].cur.to_fetch_zero != (gen_copy[0].cur.to_fetch == 9'd0)
                          || gen_copy[0].cur.to_fetch_one != (gen_copy[0].cur.to_fetch == 9'd1)))
@@ -2004,20 +1580,594 @@ endmodule
 
 /* verilator lint_off DECLFILENAME */
 
+// Next state of one host engine control copy
+(* keep_hierarchy *)
+module host_engine_decide
+  import host_pkg::*;
+(
+  input  engine_t     cur,
+
+  // counts from the vote
+  input  logic [5:0]  index_count,
+  input  logic [12:0] left_less,
+  input  logic [7:0]  step_more,
+  input  logic [11:0] timer_more,
+  input  logic [8:0]  fetch_remaining,
+  input  logic [8:0]  fill_words,
+  input  logic [24:0] offset_sum,
+  input  logic [25:0] remaining_less,
+
+  // this copy's receive and readout FIFO copies
+  input  logic        rx_valid,
+  input  logic        readout_clear,
+
+  // block read request
+  input  logic        block_busy,
+  input  logic        block_cut,
+  input  logic        requester_in_peer,
+
+  // registered results of the datapath
+  input  logic [12:0] frame_rest,
+  input  logic        arp_ok,
+  input  logic        request_ok,
+  input  logic        block_count,
+  input  logic        op_failed,
+  input  logic        op_block_ok,
+  input  logic        op_write,
+  input  logic [2:0]  op_status,
+  input  logic [31:0] request_seq,
+  input  logic        distance_adjacent,
+  input  logic        distance_older,
+  input  logic        distance_same,
+  input  logic        distance_ahead,
+  input  logic        bridge_done,
+  input  logic        bridge_stop,
+  input  logic        step_final,
+  input  logic        stored_block,
+  input  logic        stored_error,
+  input  logic [24:0] load_offset,
+  input  logic [25:0] load_count,
+  input  logic        tx_ready,
+  input  logic        at_last,
+  input  logic        fill_write,
+
+  // next state, but for the fields a fetch changes
+  output engine_t     nxt,
+
+  // actions, copy 0's drive the datapath
+  output logic        parse,
+  output logic        access,
+  output logic        take_wdata,
+  output logic        store_write,
+  output logic        fill_clear,
+  output logic        block_start,
+  output logic        event_arp,
+  output logic        event_request,
+  output logic        event_replay,
+  output logic        event_error,
+  output logic        event_ignored,
+  output logic        event_block
+);
+
+  // sequence window: execute L + 1 to L + 65536, replay L and a stored L - 1
+  logic execute;
+  logic replay_last;
+  logic replay_previous;
+
+  assign execute         = !cur.held || cur.seq_ahead;
+  assign replay_last     = cur.held && cur.seq_same;
+  assign replay_previous = cur.held && cur.previous_valid && cur.older;
+
+  // The steps that count their parts, every other state holds part at 0.
+  // WRITE_DATA and LOAD end at part 7, where the count wraps to 0 anyway.
+  logic counting;
+
+  assign counting = (cur.state[S_SETTLE] && cur.part != 3'd6) || cur.state[S_WRITE_DATA]
+                 || (cur.state[S_STORE] && !cur.part[0]) || cur.state[S_LOAD]
+                 || (cur.state[S_PREPARE] && cur.part != 3'd6) || (cur.state[S_CLASSIFY] && !cur.part[0]);
+
+  // After a cut, or a read that stalls, the words that arrived go out and
+  // then a BUS_ERROR datagram. A frame waiting before the first word is
+  // served first. Neither reads another word. No word is in flight when
+  // flight_clear is set. The leave and the stop are held a cycle ahead, as
+  // leave_due and fill_stop.
+
+  // transitions
+  logic idle_receive;
+  logic idle_start;
+  logic idle_fill;
+  logic receive_done;
+  logic count_done;
+  logic settle_done;
+  logic check_count;
+  logic check_classify;
+  logic decide_execute;
+  logic decide_store;
+  logic decide_access;
+  logic access_data;
+  logic access_wait;
+  logic data_done;
+  logic wait_error;
+  logic wait_store;
+  logic wait_access;
+  logic skip_enter;
+  logic skip_load;
+  logic skip_prepare;
+  logic skip_idle;
+  logic load_done;
+  logic load_idle;
+  logic load_prepare;
+  logic prepare_done;
+  logic send_done;
+  logic fill_send;
+  logic fill_idle;
+  logic fill_stay;
+  logic start_entry;
+
+  assign idle_receive   = cur.state[S_IDLE] && cur.frame_waiting;
+  assign idle_start     = cur.start_due;
+  assign idle_fill      = cur.state[S_IDLE] && !cur.frame_waiting && cur.fill_ready && !block_busy
+                       && requester_in_peer;
+  assign receive_done   = cur.state[S_RECEIVE] && cur.index_end;
+  assign count_done     = cur.state[S_COUNT] && cur.index_end;
+  assign settle_done    = cur.state[S_SETTLE] && cur.part == 3'd6;
+  assign check_count    = cur.state[S_CHECK] && !arp_ok && request_ok && block_count;
+  assign check_classify = cur.state[S_CHECK] && !arp_ok && request_ok && !block_count;
+  // executing is set for exactly the DECIDE cycle of an EXECUTE verdict
+  assign decide_execute = cur.executing;
+  assign decide_store   = cur.executing && (op_failed || op_block_ok);
+  assign decide_access  = cur.executing && !op_failed && !op_block_ok;
+  assign access_data    = cur.state[S_ACCESS] && op_write;
+  assign access_wait    = cur.state[S_ACCESS] && !op_write;
+  assign data_done      = cur.state[S_WRITE_DATA] && cur.part == 3'd7;
+  assign wait_error     = bridge_stop;
+  assign wait_store     = cur.state[S_WAIT] && bridge_done && (wait_error || step_final);
+  assign wait_access    = cur.state[S_WAIT] && bridge_done && !wait_error && !step_final;
+  // into SKIP from CHECK (ARP or ignored), DECIDE (replay or refuse) and STORE
+  assign skip_enter     = (cur.state[S_CHECK] && (arp_ok || !request_ok))
+                       || (cur.state[S_DECIDE] && !cur.executing)
+                       || (cur.state[S_STORE] && cur.part[0]);
+  assign skip_load      = cur.state[S_SKIP] && cur.left_zero && cur.then_load;
+  assign skip_prepare   = cur.state[S_SKIP] && cur.left_zero && cur.then_prepare;
+  assign skip_idle      = cur.state[S_SKIP] && cur.left_zero && !cur.then_load && !cur.then_prepare;
+  assign load_done      = cur.load_end;
+  assign load_idle      = load_done && stored_block;
+  assign load_prepare   = load_done && !stored_block;
+  assign prepare_done   = cur.prepare_end;
+  assign send_done      = cur.state[S_SEND] && tx_ready && at_last;
+  // Before the first word nothing is in flight and more is set, so a leave
+  // needs only that no stop is due.
+  assign fill_send      = cur.state[S_FILL] && cur.flight_clear && (!cur.more || cur.fill_stop);
+  assign fill_idle      = cur.state[S_FILL] && cur.leave_due && !cur.fill_stop && !(cur.flight_clear && !cur.more);
+  assign fill_stay      = cur.state[S_FILL] && !fill_send && !fill_idle;
+
+  // The words to fetch are compared with zero and one a cycle ahead, so
+  // that no carry chain lies before the read enable.
+  logic fill_words_zero;
+  logic fill_words_one;
+
+  assign fill_words_zero = !cur.remaining_large && cur.block_remaining[6:0] == 7'd2;
+  assign fill_words_one  = !cur.remaining_large && cur.block_remaining[6:0] == 7'd3;
+
+  always_comb begin
+    nxt           = cur;
+    parse         = 1'b0;
+    access        = 1'b0;
+    take_wdata    = 1'b0;
+    store_write   = 1'b0;
+    fill_clear    = 1'b0;
+    block_start   = 1'b0;
+    event_arp     = 1'b0;
+    event_request = 1'b0;
+    event_replay  = 1'b0;
+    event_error   = 1'b0;
+    event_ignored = 1'b0;
+    event_block   = 1'b0;
+
+    // Count the bytes left, and whether none is, a pop ahead. The count is
+    // taken from the frame's length throughout RECEIVE and kept less two, so
+    // the sign bit marks the last byte.
+    if (cur.state[S_RECEIVE]) begin
+      nxt.left      = frame_rest;
+      nxt.left_zero = 1'b0;
+    end else if (cur.popping) begin
+      nxt.left      = left_less;
+      nxt.left_zero = cur.left[12];
+    end
+
+    // Load or move the block read a cycle after the step that asks for it,
+    // from flags and the step held in the copy, and hold its compares a
+    // cycle ahead. PREPARE leaves the step as it is.
+    nxt.block_load      = 1'b0;
+    nxt.executing       = 1'b0;
+    nxt.advance         = (cur.state[S_PREPARE] && cur.part == 3'd0 && cur.send_kind == SEND_BLOCK) ? cur.step : 8'd0;
+    nxt.remaining_zero  = cur.block_remaining == 26'd0;
+    nxt.remaining_large = cur.block_remaining[25:7] != 19'd0;
+    nxt.block_offset    = cur.block_load ? load_offset : offset_sum;
+    nxt.block_remaining = cur.block_load ? load_count : remaining_less;
+
+    // The FIFO's words are counted from the remaining count whenever FILL is
+    // not running, so FILL starts from a settled count.
+    nxt.part          = counting ? cur.part + 1'b1 : 3'd0;
+    nxt.to_fetch      = fill_words;
+    nxt.to_fetch_zero = fill_words_zero;
+    nxt.to_fetch_one  = fill_words_one;
+
+    // the last pop of RECEIVE (index F + 53) and of COUNT (F + 57), a cycle ahead
+    nxt.index_end = (cur.state[S_RECEIVE] && cur.index == 6'(F + 52))
+                 || (cur.state[S_COUNT] && cur.index == 6'(F + 56));
+
+    // A block datagram that was empty or the last ends the read at part 4 of
+    // PREPARE, once the remaining count is compared.
+    nxt.block_stop = cur.state[S_PREPARE] && cur.part == 3'd3 && cur.send_kind == SEND_BLOCK
+                  && (cur.empty_datagram || cur.remaining_zero);
+
+    // The block read flags are sums of their few sources. A new sequence
+    // number (DECIDE with EXECUTE) ends the read in progress and leaves it
+    // pending for the stop request, and block_load starts a new one. A cut
+    // notice that arrives while the request is pending belongs to the read
+    // it replaces and is dropped.
+    nxt.block_active  = (cur.block_active && !decide_execute && !cur.block_stop) || cur.block_load;
+    nxt.block_pending = (cur.block_pending && !idle_start) || (decide_execute && cur.block_active)
+                     || cur.block_load;
+
+    // An executed request's number becomes the last one in DECIDE. The load
+    // follows the executing flag alone, which is set in DECIDE only.
+    if (decide_execute) begin
+      nxt.held           = 1'b1;
+      nxt.last           = request_seq;
+      nxt.previous_valid = cur.held && cur.adjacent;
+    end
+    nxt.block_cut     = (fill_send && cur.more)
+                     || ((cur.block_cut || (block_cut && cur.block_active && !cur.block_pending))
+                         && !decide_execute && !cur.block_load && !(cur.block_stop && cur.empty_datagram));
+    // The FIFO sees the last pop of a frame a cycle late and registers its
+    // valid, so a waiting frame counts from the second cycle in IDLE or
+    // FILL, and from the third after SKIP, which may end with a pop.
+    nxt.skipped       = cur.state[S_SKIP];
+    nxt.frame_waiting = rx_valid && !cur.skipped && (cur.state[S_IDLE] || cur.state[S_FILL]);
+
+    unique case (1'b1)
+      // frames go first, then a pending block request, then block datagrams
+      cur.state[S_IDLE]: begin
+        nxt.index      = '0;
+        nxt.step       = '0;
+        nxt.fill_timer = '0;
+        nxt.timer_out  = 1'b0;
+        nxt.timer_due  = 1'b0;
+        block_start    = idle_start;
+        fill_clear     = idle_fill;
+      end
+
+      // pop the length and the headers up to the request's addr field
+      cur.state[S_RECEIVE]: begin
+        parse       = 1'b1;
+        nxt.index   = index_count;
+        nxt.counted = 1'b0;
+      end
+
+      cur.state[S_CHECK]: begin
+        if (arp_ok) begin
+          nxt.then_action = THEN_ARP;
+        end else if (!request_ok) begin
+          event_ignored   = 1'b1;
+          nxt.then_action = THEN_IDLE;
+        end
+      end
+
+      // take the sequence compares, then decide on them
+      cur.state[S_CLASSIFY]: begin
+        if (cur.part == 3'd0) begin
+          nxt.adjacent  = distance_adjacent;
+          nxt.older     = distance_older;
+          nxt.seq_same  = distance_same;
+          nxt.seq_ahead = distance_ahead;
+        end else begin
+          nxt.block_load = execute && op_block_ok;
+          nxt.executing  = execute;
+          if (execute)                             nxt.verdict = VERDICT_EXECUTE;
+          else if (replay_last || replay_previous) nxt.verdict = VERDICT_REPLAY;
+          else                                     nxt.verdict = VERDICT_REFUSE;
+        end
+      end
+
+      cur.state[S_COUNT]: begin
+        parse       = 1'b1;
+        nxt.index   = index_count;
+        nxt.counted = 1'b1;
+      end
+
+      cur.state[S_DECIDE]: begin
+        nxt.step        = '0;
+        nxt.then_action = THEN_REPLY;
+        nxt.slot        = request_seq[0];
+        if (cur.executing) begin
+          event_request = 1'b1;
+          nxt.source    = SOURCE_STORE;
+          nxt.status    = op_status;
+          if (!op_failed && op_block_ok) begin
+            nxt.then_action    = THEN_IDLE;
+            nxt.block_previous = 1'b0;
+          end
+        end else if (cur.verdict == VERDICT_REPLAY) begin
+          event_replay = 1'b1;
+          nxt.source   = SOURCE_STORE;
+        end else begin
+          nxt.source = SOURCE_DIRECT;
+        end
+      end
+
+      // one register access per step, a write after its data word
+      cur.state[S_ACCESS]: begin
+        access = !op_write;
+      end
+
+      // pop the four data bytes, the last arrives with the access
+      cur.state[S_WRITE_DATA]: begin
+        access     = cur.part == 3'd7;
+        take_wdata = !cur.part[2];
+      end
+
+      cur.state[S_WAIT]: begin
+        if (bridge_done) begin
+          store_write = !op_write;
+          nxt.step    = step_more;
+          if (wait_error) begin
+            store_write = 1'b0;
+            nxt.status  = STATUS_BUS_ERROR[2:0];
+            nxt.step    = cur.step;
+          end
+        end
+      end
+
+      // write the reply header, words 0 and 1 of the slot
+      cur.state[S_STORE]: begin
+        store_write = 1'b1;
+      end
+
+      // drop the rest of the frame
+      cur.state[S_SKIP]: begin
+        if (cur.left_zero) begin
+          case (cur.then_action)
+            THEN_REPLY: begin
+              nxt.send_kind = SEND_REPLY;
+              event_error   = cur.source == SOURCE_DIRECT;
+            end
+            THEN_ARP: begin
+              nxt.send_kind = SEND_ARP;
+              event_arp     = 1'b1;
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      // Read the stored header, words 0 and 1 five cycles after their reads,
+      // and take word 1 a cycle later. A stored block read starts again.
+      cur.state[S_LOAD]: begin
+        if (cur.part == 3'd6) nxt.block_load = stored_block;
+        if (cur.part == 3'd7) begin
+          if (stored_block) begin
+            nxt.block_previous = cur.older;
+          end else begin
+            event_error = stored_error;
+          end
+        end
+      end
+
+      // The block read moves past this datagram, whose header has the old
+      // offset, at the end of part 1. Whether it was empty is held first.
+      cur.state[S_PREPARE]: begin
+        if (cur.send_kind == SEND_BLOCK && cur.part == 3'd0) nxt.empty_datagram = cur.step == 8'd0;
+      end
+
+      // the datapath flags the last byte, as it does for the MAC
+      cur.state[S_SEND]: begin
+        event_block = send_done && cur.send_kind == SEND_BLOCK;
+      end
+
+      // move the next datagram's words into the buffer
+      cur.state[S_FILL]: begin
+        nxt.fill_timer = fill_write ? 12'd0 : timer_more;
+        nxt.timer_out  = !fill_write && cur.timer_due;
+
+        // the timer's compare, held a cycle ahead
+        nxt.timer_due = !fill_write && cur.fill_timer == FILL_TIMEOUT - 12'd2;
+        if (fill_write) nxt.step = step_more;
+        if (fill_send) nxt.send_kind = SEND_BLOCK;
+
+        // The count takes each fetch a cycle late, and its compares with
+        // zero and one move with it.
+        nxt.to_fetch      = fetch_remaining;
+        nxt.to_fetch_zero = cur.fetched ? cur.to_fetch_one : cur.to_fetch_zero;
+        nxt.to_fetch_one  = cur.fetched ? (cur.to_fetch == 9'd2) : cur.to_fetch_one;
+      end
+
+      default: ;
+    endcase
+
+    // Each state bit is a sum of the transitions into it, so it does not
+    // pass through a select over every state.
+    nxt.state[S_IDLE]       = (cur.state[S_IDLE] && !idle_receive && !idle_fill) || skip_idle || load_idle
+                           || send_done || fill_idle || cur.state_lost;
+    nxt.state[S_RECEIVE]    = idle_receive || (cur.state[S_RECEIVE] && !receive_done);
+    nxt.state[S_SETTLE]     = receive_done || count_done || (cur.state[S_SETTLE] && !settle_done);
+    nxt.state[S_CHECK]      = settle_done && !cur.counted;
+    nxt.state[S_CLASSIFY]   = (settle_done && cur.counted) || check_classify || (cur.state[S_CLASSIFY] && !cur.part[0]);
+    nxt.state[S_COUNT]      = check_count || (cur.state[S_COUNT] && !count_done);
+    nxt.state[S_DECIDE]     = cur.state[S_CLASSIFY] && cur.part[0];
+    nxt.state[S_ACCESS]     = decide_access || wait_access;
+    nxt.state[S_WRITE_DATA] = access_data || (cur.state[S_WRITE_DATA] && !data_done);
+    nxt.state[S_WAIT]       = access_wait || data_done || (cur.state[S_WAIT] && !bridge_done);
+    nxt.state[S_STORE]      = decide_store || wait_store || (cur.state[S_STORE] && !cur.part[0]);
+    nxt.state[S_SKIP]       = skip_enter || (cur.state[S_SKIP] && !cur.left_zero);
+    nxt.state[S_LOAD]       = skip_load || (cur.state[S_LOAD] && !load_done);
+    nxt.state[S_PREPARE]    = skip_prepare || load_prepare || fill_send || (cur.state[S_PREPARE] && !prepare_done);
+    nxt.state[S_SEND]       = prepare_done || (cur.state[S_SEND] && !send_done);
+    nxt.state[S_FILL]       = idle_fill || fill_stay;
+
+    // Hold the FILL and IDLE conditions a cycle ahead, from the next values
+    // of their fields.
+    nxt.fill_ready = nxt.block_active && !nxt.block_pending;
+    nxt.fill_stop  = nxt.block_cut || nxt.timer_out;
+
+    // what follows SKIP, and the last parts of LOAD and PREPARE, a cycle ahead
+    nxt.then_load    = nxt.then_action == THEN_REPLY && nxt.source == SOURCE_STORE;
+    nxt.then_prepare = (nxt.then_action == THEN_REPLY && nxt.source == SOURCE_DIRECT) || nxt.then_action == THEN_ARP;
+    nxt.load_end     = cur.state[S_LOAD] && cur.part == 3'd6;
+    nxt.prepare_end  = cur.state[S_PREPARE] && cur.part == 3'd5;
+
+    // A state vote with no bit set is taken back to IDLE a cycle after it is
+    // seen, which keeps the sixteen-bit compare out of the next IDLE bit.
+    // Such a vote needs two copies upset alike.
+    nxt.state_lost = cur.state == 16'd0;
+
+    // A block request is started in IDLE with no frame waiting, from a flag
+    // decided a cycle ahead, so the request's field enables start at a
+    // flip-flop. It is started only while the readout FIFO runs, so that
+    // its write side clears for this request and not for the last one. Busy
+    // and the FIFO's clear are taken a cycle early, which can only delay a
+    // start: busy does not rise without one, and with busy low the FIFO
+    // leaves its run state only after an SDRAM-side reset, which has
+    // already reset the request's host side.
+    // A request is never pending in FILL, nor does one become pending in
+    // IDLE, so the terms of the next IDLE bit that leave FILL or stay out of
+    // FILL are left out here. A check in the engine holds the flag to the
+    // full next IDLE bit.
+    start_entry   = (cur.state[S_IDLE] && !cur.frame_waiting && !(rx_valid && !cur.skipped))
+                 || skip_idle || load_idle || send_done || cur.state_lost;
+    nxt.start_due = start_entry && nxt.block_pending && !block_busy && !readout_clear;
+
+    // the FIFO pop, decided from the next state in the same way
+    nxt.popping = idle_receive || (cur.state[S_RECEIVE] && !receive_done) || check_count
+               || (cur.state[S_COUNT] && !count_done) || access_data
+               || (cur.state[S_WRITE_DATA] && cur.part < 3'd3)
+               || ((skip_enter || (cur.state[S_SKIP] && !cur.left_zero)) && !nxt.left_zero);
+  end
+
+endmodule
+
+// Fields of one engine control copy that a readout fetch changes
+//
+// Each field is worked out with a fetch and without one, straight from the
+// vote and a few inputs, for the late select ahead of the flip-flops. Only
+// FILL reads, so elsewhere both choices are the same, but a fetch always
+// clears flight_clear. The bits are more, none, in_flight, fetched,
+// flight_clear, leave_due, the record of the read enable and the enable.
+(* keep_hierarchy *)
+module host_engine_fetch (
+  input  logic       idle,
+  input  logic       fill,
+  input  logic       frame_waiting,
+  input  logic       skipped,
+  input  logic       fill_ready,
+  input  logic       flight_clear,
+  input  logic       more,
+  input  logic       none,
+  input  logic       fill_stop,
+  input  logic       leave_due,
+  input  logic [1:0] in_flight,
+  input  logic       block_active,
+  input  logic       executing,
+  input  logic       block_stop,
+  input  logic       block_load,
+  input  logic       to_fetch_sign,
+  input  logic       fetched,
+  input  logic       to_fetch_zero,
+  input  logic       rx_valid,
+  input  logic       block_busy,
+  input  logic       requester_in_peer,
+  input  logic       fill_valid,
+  input  logic       fill_write,
+  output logic [8:0] if_fetch,
+  output logic [8:0] if_not
+);
+
+  // next frame_waiting and block_active, as the decisions form them
+  logic waiting_next;
+  logic active_next;
+
+  assign waiting_next = rx_valid && !skipped && (idle || fill);
+  assign active_next  = (block_active && !executing && !block_stop) || block_load;
+
+  logic idle_fill;
+  logic fill_send;
+  logic fill_idle;
+  logic fill_stay;
+
+  assign idle_fill = idle && !frame_waiting && fill_ready && !block_busy && requester_in_peer;
+  assign fill_send = fill && flight_clear && (!more || fill_stop);
+  assign fill_idle = fill && leave_due && !fill_stop && !(flight_clear && !more);
+  assign fill_stay = fill && !fill_send && !fill_idle;
+
+  // The sign of the words to fetch after the late fetch, told from the
+  // count's sign and its compare with zero, held a cycle ahead, so that no
+  // carry chain lies before the read enable. The count stays above -256.
+  logic last_fetch;
+
+  assign last_fetch = to_fetch_sign || (fetched && to_fetch_zero);
+
+  // The read enable is on while words are missing, unless a frame waits
+  // before the first word. A fetch clears none and sets more from the count.
+  logic       more_not;
+  logic       none_not;
+  logic [1:0] in_flight_not;
+  logic       clear_not;
+  logic       reading_not;
+  logic       reading_fetch;
+
+  always_comb begin
+    if (fill) begin
+      more_not      = more;
+      none_not      = none;
+      in_flight_not = in_flight - 2'(fill_write);
+      clear_not     = !fill_valid && in_flight == {1'b0, fill_write};
+      reading_not   = fill_stay && more && !(none && (waiting_next || !block_active));
+      reading_fetch = fill_stay && !last_fetch;
+    end else begin
+      more_not      = more || idle_fill;
+      none_not      = none || idle_fill;
+      in_flight_not = idle ? 2'd0 : in_flight;
+      clear_not     = !fill_valid && (idle || in_flight == 2'd0);
+      reading_not   = idle_fill && !waiting_next;
+      reading_fetch = reading_not;
+    end
+  end
+
+  // A FIFO word in flight is counted until it is written, and nothing is in
+  // flight next cycle if the count will be zero and the datapath's
+  // fill_valid and fill_write, which follow a fetch and fill_valid, will be
+  // clear.
+  logic leave_not;
+
+  assign leave_not = none_not && (waiting_next || !active_next);
+  assign if_not    = {more_not, none_not, in_flight_not, 1'b0, clear_not, leave_not, reading_not, reading_not};
+
+  always_comb begin
+    if (fill)
+      if_fetch = {!last_fetch, 1'b0, in_flight + 2'd1 - 2'(fill_write), 1'b1, 1'b0, 1'b0,
+                  reading_fetch, reading_fetch};
+    else
+      if_fetch = {more_not, none_not, in_flight_not, 1'b0, 1'b0, leave_not, reading_not, reading_not};
+  end
+
+endmodule
+
 // Late select of the engine fields that a readout fetch changes. It is kept
-// as a module of its own, so that synthesis leaves the fetch a single LUT
-// ahead of the flip-flops.
+// as a module of its own, so that synthesis leaves the fetch, the copy's
+// read record and the FIFO's valid, a single LUT ahead of the flip-flops.
 (* keep_hierarchy *)
 module host_fetch_select #(
   parameter int WIDTH = 1
 ) (
-  input  logic             fetch,
+  input  logic             fetching,
+  input  logic             valid,
   input  logic [WIDTH-1:0] if_fetch,
   input  logic [WIDTH-1:0] if_not,
   output logic [WIDTH-1:0] picked
 );
 
-  assign picked = fetch ? if_fetch : if_not;
+  assign picked = fetching && valid ? if_fetch : if_not;
 
 endmodule
 

@@ -22,6 +22,114 @@ package host_pkg;
   localparam int REGISTER_WORDS = 64;
   localparam int SDRAM_WORDS    = 1 << 25;
 
+  // host engine states, one hot: each name is the index of its state bit
+  localparam int S_IDLE       = 0;
+  localparam int S_RECEIVE    = 1;
+  localparam int S_CHECK      = 2;
+  localparam int S_COUNT      = 3;
+  localparam int S_DECIDE     = 4;
+  localparam int S_ACCESS     = 5;
+  localparam int S_WRITE_DATA = 6;
+  localparam int S_WAIT       = 7;
+  localparam int S_STORE      = 8;
+  localparam int S_SKIP       = 9;
+  localparam int S_LOAD       = 10;
+  localparam int S_PREPARE    = 11;
+  localparam int S_SEND       = 12;
+  localparam int S_FILL       = 13;
+  localparam int S_SETTLE     = 14;
+  localparam int S_CLASSIFY   = 15;
+
+  // what the sequence number asks for
+  localparam logic [1:0] VERDICT_EXECUTE = 2'd0;
+  localparam logic [1:0] VERDICT_REPLAY  = 2'd1;
+  localparam logic [1:0] VERDICT_REFUSE  = 2'd2;
+
+  // what follows the skip of the received frame
+  localparam logic [1:0] THEN_IDLE  = 2'd0;
+  localparam logic [1:0] THEN_REPLY = 2'd1;
+  localparam logic [1:0] THEN_ARP   = 2'd2;
+
+  // frame being sent
+  localparam logic [1:0] SEND_ARP   = 2'd0;
+  localparam logic [1:0] SEND_REPLY = 2'd1;
+  localparam logic [1:0] SEND_BLOCK = 2'd2;
+
+  // reply source
+  localparam logic SOURCE_STORE  = 1'b0;
+  localparam logic SOURCE_DIRECT = 1'b1;
+
+  // The engine pops two length bytes ahead of each frame, so frame byte f is
+  // popped at index f + 2.
+  localparam int F = 2;
+
+  // a fill that sees no word for this long counts as cut off
+  localparam logic [11:0] FILL_TIMEOUT = 12'd4095;
+
+  // control state of the host engine, one triplicated register
+  typedef struct packed {
+    logic [15:0] state;
+    logic [5:0]  index;
+    logic [12:0] left;
+    logic        left_zero;
+    logic        counted;
+    logic [7:0]  step;
+    logic [8:0]  to_fetch;
+    logic        to_fetch_zero;
+    logic        to_fetch_one;
+    logic        fetched;
+    logic [1:0]  in_flight;
+    logic        flight_clear;
+    logic        more;
+    logic        none;
+    logic        fetching;
+    logic        timer_out;
+    logic        timer_due;
+    logic        frame_waiting;
+    logic        skipped;
+    logic        popping;
+    logic [2:0]  part;
+    logic [1:0]  then_action;
+    logic [1:0]  send_kind;
+    logic        source;
+    logic        slot;
+    logic [2:0]  status;
+    logic [1:0]  verdict;
+    logic        adjacent;
+    logic        older;
+    logic        seq_same;
+    logic        seq_ahead;
+    logic        empty_datagram;
+    logic        remaining_zero;
+    logic        block_stop;
+    logic        index_end;
+    logic        remaining_large;
+    logic        block_load;
+    logic        start_due;
+    logic        executing;
+    logic [7:0]  advance;
+    logic        fill_ready;
+    logic        fill_stop;
+    logic        leave_due;
+    logic        state_lost;
+    logic        then_load;
+    logic        then_prepare;
+    logic        load_end;
+    logic        prepare_end;
+    // sequence state
+    logic [31:0] last;
+    logic        held;
+    logic        previous_valid;
+    // block read state
+    logic        block_active;
+    logic        block_pending;
+    logic        block_cut;
+    logic        block_previous;
+    logic [24:0] block_offset;
+    logic [25:0] block_remaining;
+    logic [11:0] fill_timer;
+  } engine_t;
+
   // Ethernet CRC-32, reflected, one byte at a time
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] next;
