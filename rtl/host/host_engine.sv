@@ -1756,13 +1756,16 @@ module host_engine_decide
     take_wdata    = 1'b0;
     store_write   = 1'b0;
     fill_clear    = 1'b0;
-    block_start   = 1'b0;
     event_arp     = 1'b0;
     event_request = 1'b0;
     event_replay  = 1'b0;
     event_error   = 1'b0;
     event_ignored = 1'b0;
     event_block   = 1'b0;
+
+    // start_due is set only with IDLE, so it starts the request without a
+    // decode of the state. A check in the engine holds it to the IDLE bit.
+    block_start = cur.start_due;
 
     // Count the bytes left, and whether none is, a pop ahead. The count is
     // taken from the frame's length throughout RECEIVE and kept less two, so
@@ -1835,7 +1838,6 @@ module host_engine_decide
         nxt.fill_timer = '0;
         nxt.timer_out  = 1'b0;
         nxt.timer_due  = 1'b0;
-        block_start    = idle_start;
         fill_clear     = idle_fill;
       end
 
