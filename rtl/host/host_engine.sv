@@ -1134,23 +1134,38 @@ module host_engine
     store_word    <= store_payload;
   end
 
+  // The write word, a reply word with its check bits or a readout word, is
+  // formed in a kept instance, so that the encode is mapped as shallow as
+  // it can be and not as deep as the rest of the link.
+  logic [71:0] write_word;
+
+  host_store_word write_pick (
+    .store_write (store_write),
+    .store_word  (store_word),
+    .fill_word   (fill_word),
+    .write_word  (write_word)
+  );
+
   always_ff @(posedge clk) begin
-    if (store_write)     store[store_address] <= {secded_encode(store_word), store_word};
-    else if (fill_write) store[fill_address] <= fill_word;
+    if (store_write)     store[store_address] <= write_word;
+    else if (fill_write) store[fill_address] <= write_word;
   end
 
   // The read address is registered, the block RAM's output goes through a
   // fabric register, and the syndrome is registered before the correction,
   // so a read takes five cycles to reach store_decoded.
   logic [7:0]  store_syndrome;
+  logic [7:0]  store_check;
   logic [63:0] store_data;
   logic [7:0]  load_address;
+
+  host_syndrome store_checker (.word(store_pipe), .syndrome(store_check));
 
   always_ff @(posedge clk) begin
     load_address   <= {1'b0, control.slot, 5'd0, control.state[S_LOAD] && control.part[0]};
     store_q        <= store[at_send ? send_address : load_address];
     store_pipe     <= store_q;
-    store_syndrome <= secded_syndrome(store_pipe);
+    store_syndrome <= store_check;
     store_data     <= store_pipe[63:0];
     store_decoded  <= secded_correct(store_data, store_syndrome);
   end
@@ -1187,11 +1202,24 @@ module host_engine
   // The uncorrectable flag is found over three registered steps: the
   // syndrome, then whether it is zero, of one bit or matches a data column
   // in each group of eight, then the flag.
+  logic [7:0] fill_check;
+  logic       fill_one_bit;
+
+  host_syndrome fill_checker (.word(fill_word), .syndrome(fill_check));
+
+  // exactly one bit set, by compares, since a count of the bits maps to a
+  // carry chain
+  always_comb begin
+    fill_one_bit = 1'b0;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      if (fill_syndrome == 8'd1 << bit_index) fill_one_bit = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (fill_valid) fill_word <= readout_word;
-    fill_syndrome   <= secded_syndrome(fill_word);
+    fill_syndrome   <= fill_check;
     syndrome_zero   <= fill_syndrome == 8'h00;
-    syndrome_single <= $countones(fill_syndrome) == 1;
+    syndrome_single <= fill_one_bit;
     for (int group = 0; group < 8; group++) begin
       syndrome_column[group] <= 1'b0;
       for (int column = 8 * group; column < 8 * group + 8; column++)
@@ -2152,6 +2180,34 @@ module host_engine_fetch (
     else
       if_fetch = {more_not, none_not, in_flight_not, 1'b0, 1'b0, leave_not, reading_not, reading_not};
   end
+
+endmodule
+
+// SECDED syndrome of a stored or readout word
+(* keep_hierarchy *)
+module host_syndrome
+  import eltanin_pkg::*;
+(
+  input  logic [71:0] word,
+  output logic [7:0]  syndrome
+);
+
+  assign syndrome = secded_syndrome(word);
+
+endmodule
+
+// Word written to the engine's reply store
+(* keep_hierarchy *)
+module host_store_word
+  import eltanin_pkg::*;
+(
+  input  logic        store_write,
+  input  logic [63:0] store_word,
+  input  logic [71:0] fill_word,
+  output logic [71:0] write_word
+);
+
+  assign write_word = store_write ? {secded_encode(store_word), store_word} : fill_word;
 
 endmodule
 
