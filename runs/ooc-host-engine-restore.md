@@ -125,3 +125,123 @@ older. The failed-word decode of the step from the cycle before rests on
 WAIT never being left and entered again in one cycle, which no check tests
 by itself. An all-zero state vote, which needs two copies upset alike, now
 returns to IDLE a cycle later than before, and no simulation covers it.
+
+# Merged RTL, second round
+
+The merge of a1fc6cd with the register bridge's bus-side open-access group
+and the readout control's reset (33b2210) left eth_tx_clk at 125 MHz or
+above on four seeds of eight, worst 115.22 MHz. This round ends at b25009e
+(RTL) on top of 33b2210. The figures of 33b2210 were read from the reports
+of `make timing-host` on that commit. Those of b25009e come from `make
+timing-host HOST_SEED=n` on it, six seeds at a time. The commits between
+were timed with the same nextpnr options on a synthesis of each commit by
+flow/synth.py outside the target, which gives the target's figures exactly
+on b25009e.
+
+## Cause and fix
+
+At 33b2210 the worst paths ran through three structures. Seed 1 went from
+the vote of executing through the next block_active and the fetch select
+into leave_due, five LUTs with a 4.06 ns net. Seeds 2, 3 and 5 to 7 went
+through carry chains of the copies' next state: the words to fetch less the
+late fetch into their compare with zero, and the zeroed step into the block
+read's offset adders. Seeds 4 and 8 went from copy 1's read enable to the
+readout FIFO's read flag:
+
+    routing  3.10  3.56  readout_read[1]  (98, 41)->(55, 49)
+    logic    0.21  5.07  readout_fifo.gen_rd_copy[1].nxt_LUT4_Z_15_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z
+    setup    0.00  8.51  readout_fifo.gen_rd_copy[1].copy.q_TRELLIS_FF_Q_30.DI
+    ERROR: Max frequency for clock 'eth_tx_clk': 117.58 MHz (FAIL at 167.00 MHz)
+
+The enable was a bit of the engine's triplicated state. Seed 4 run again on
+the netlist of 33b2210 with its placement written out put the three enables
+at x = 97 and 98, beside the other copies' voters of the bit, whose output
+is unused, and copy 0's mismatch compare at x = 90 to 95. Their FIFO logic
+sat at x = 55.
+
+The depth has one cause. abc9 maps a module for the best delay of its
+slowest path and then recovers area on every other path up to that delay.
+The host link is one module apart from its kept instances, and its slowest
+path was 2,939 ps in abc9's model, so the FIFO's read flag came out six LUT
+levels behind the vote, and start_due, the read enable, fetching and
+leave_due five or six, where three or four suffice. The first round's
+trials each moved the worst path to another cone of the same depth for this
+reason.
+
+| Commit | Change | eth_tx_clk, 8 seeds: at 125 or above, worst, mean |
+|---|---|---|
+| 33b2210 | | 4, 115.22, 122.8 |
+| df60f40 | readout FIFO instance kept, mapped on its own | 8, 129.70, 135.1 |
+| 52d90e2 | each FIFO copy's read enable a flip-flop of its own outside the vote | 8, 126.04, 131.1 |
+| 8ab8d75 | words to fetch compared with zero and one a cycle ahead, block read advance held a cycle ahead | 8, 127.21, 133.0 |
+| f99a1cd | copies' decisions in kept host_engine_decide, fetch fields in kept host_engine_fetch, select on the read record and the FIFO's valid | 8, 136.52, 139.9 |
+| 433bd8a | block request started from the vote of start_due | 8, 131.98, 137.5 |
+| b25009e | store write word and SECDED syndromes in kept instances, one-bit syndrome by compares | 8, 132.07, 143.1 |
+
+52d90e2 and 433bd8a gain nothing on these seeds by themselves. Each takes a
+LUT or a load off a path that was worst on some seed, and the worst path
+then moved to another structure. One more trial, a reset copy of parse_byte
+for the MAC, ARP and IP compares, gave 130.57 to 146.41 MHz (mean 139.9)
+and was not committed.
+
+Counted from flip-flop to flip-flop on the synthesized netlist, with the
+vote as one level, by a script that is not in the tree, the engine copies'
+deepest next-state paths went from six LUTs to five for the fetch fields
+(through the select) and four for the rest, the FIFO's read flag from six
+levels behind the vote and five behind the enable to four and four, and the
+unit's endpoints at six LUTs or more from 37 to 0. abc9 maps the host
+link's module against 2,374 ps, the decisions against 1,829 and the fetch
+fields against 1,695. The flat synthesis has 6,780 LUT4, 644 CCU2C and 4,484
+flip-flops against 6,546, 644 and 4,460 at 33b2210, and nextpnr packs 8,550
+TRELLIS_COMB against 8,316.
+
+## Results
+
+| Commit | `eth_tx_clk` seeds 1 to 8 (MHz) | At 125 or above | Worst | Mean |
+|---|---|---|---|---|
+| 33b2210 | 115.22, 126.58, 124.52, 117.58, 127.81, 116.24, 128.83, 125.69 | 4 | 115.22 | 122.8 |
+| b25009e | 144.20, 146.89, 145.43, 145.35, 138.79, 140.81, 151.06, 132.07 | 8 | 132.07 | 143.1 |
+
+| Commit | `eth_rx_clk` | `bus_clk` | `sdram_clk` |
+|---|---|---|---|
+| 33b2210 | 182.02, 175.81, 166.31, 167.11, 172.77, 153.09, 183.42, 183.25 | 141.42, 129.35, 117.03, 125.93, 122.64, 145.94, 135.24, 120.88 | 138.41, 140.79, 144.22, 151.95, 135.70, 145.03, 152.88, 139.30 |
+| b25009e | 179.86, 180.15, 168.21, 167.79, 165.81, 171.38, 167.06, 174.43 | 129.53, 137.49, 119.30, 157.18, 152.32, 126.73, 136.04, 151.47 | 145.94, 150.06, 137.97, 150.63, 152.30, 154.92, 158.38, 146.93 |
+
+At b25009e the worst paths are long nets into short logic: the readout
+FIFO's voted write pointer into its read flag (seed 8), parse_byte into
+the MAC compare (seed 6, 4.48 ns net) and the block header step into the
+reply fields' enables (seed 5). Seed 8:
+
+    routing  3.21  4.71  readout_fifo.gen_rd_copy[1].seen[7]  (65, 29)->(60, 30)
+    setup    0.00  7.57  readout_fifo.gen_rd_copy[1].copy.q_TRELLIS_FF_Q_30.DI
+    ERROR: Max frequency for clock 'eth_tx_clk': 132.07 MHz (FAIL at 167.00 MHz)
+
+## What failed or was not checked
+
+Every clock misses the unit's 167 MHz except `eth_rx_clk` on seven seeds
+(165.81 on seed 5). The other clocks stay above their own clocks. The
+readout FIFO's read side is still the worst on seed 8, through
+`async_fifo`, which was not changed. At 433bd8a seed 8 ended on the FIFO's
+block RAM output into fill_word, 5.05 ns clock to output and a 2.53 ns
+net with no logic, so that path has little room whatever the logic does.
+
+Hold was not checked. `make test-host` (Verilator seeds 1 to 4 and Icarus,
+32 cases each), `make test-fifo` and `make lint` pass at b25009e. The
+commits between were run with `make test-host-verilator` only, and df60f40
+with `make test-host`. The triplication check passed on the netlist of
+b25009e with its kept instances, 0 of 15 groups sharing next-state logic.
+The read enables form a group of their own (`engine.gen_copy[*]`). An upset
+in one of them now shows in the FIFO's mismatch flag instead of the
+engine's. The whole image, its floorplan with the new kept instances, the
+fault injection campaign and the formal checks were not run.
+
+Two changes hold only on the states the engine reaches, and simulation
+checks compare them in copy 0: the compares of the words to fetch with zero
+and one follow the count, and the held advance equals the step when PREPARE
+part 0 of a block datagram set it. Starting the request from start_due alone
+rests on start_due being set only with IDLE, which the existing check of
+start_due against the next IDLE bit holds. The check of the fetch select now
+compares it with the plain next-state rules. Each was seen to stop at its
+`$fatal` with `make test-host-verilator HOST_SEEDS=1` on a planted fault:
+the one flag set from a compare with three, the advance taken at part 1, a
+read enable that ignores the last fetch, and start_due set in SKIP.
