@@ -168,12 +168,14 @@ that settles it is in the repository.
        two to six LUTs with 6.2 to 7.7 ns of routing, worst from copy 0's vote
        of the step through the write data select into the command stage, and
        the record FIFO's read side 131.70, 118.64, 124.83 and 127.29 MHz
-       (commit 5be6bbc, runs/record-path.md). The host link reaches 128.98,
-       121.05, 115.96 and 132.43 MHz on eth_tx_clk against 167 on seeds 1 to 4
-       (commit 65d9d9c, runs/ooc-host-readout.md), above its 125 MHz clock on
-       two seeds, on paths of seven LUT levels that are mostly routing, and
-       eth_rx_clk 160.15 to 177.68 MHz, met on seeds 2 to 4 (commit 2a13799,
-       runs/ooc-host.md).
+       (commit 5be6bbc, runs/record-path.md). The host link reaches 144.20,
+       146.89, 145.43, 145.35, 138.79, 140.81, 151.06 and 132.07 MHz on
+       eth_tx_clk against 167 on seeds 1 to 8 (commit b25009e,
+       runs/ooc-host-engine-restore.md; 115.22 to 128.83 MHz at 33b2210 and
+       108.42 to 132.43 MHz at ea7f01f), above its 125 MHz clock on every seed.
+       On the three slowest seeds the worst paths have two to five LUTs with
+       6.0 to 6.3 ns of routing, most of it on one long net. eth_rx_clk reaches
+       165.81 to 180.15 MHz on the same runs, met on seven seeds.
      - open
    * - 12
      - Image not routed
