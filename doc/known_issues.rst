@@ -302,27 +302,28 @@ that settles it is in the repository.
      - open
    * - 24
      - Single-domain resets checked in part
-     - A reset of the trace, decode or sdram domain alone in traffic
-       is a top-level case: make test-top-trace-reset (1 us by
-       register, a core frame on the pins in the first trace cycle
-       after it, taps and slips kept, every stream closed with
-       FRAME_LOSS and resumed, buffer equal to the model), make
-       test-top-sdram-reset (30 us in a running capture with a start
-       in the first sdram cycle after it, or in the start-up wait,
-       refused; one start crosses, nothing forwarded, contents and
-       descriptor kept, no SDRAM timing violation, buffer equal to the
-       model) and make test-top-decode-reset (1 us in mid-traffic of
-       eight cores, a host trigger in its first decode cycle, every
-       enabled stream resumed with a GAP of range start 0, buffer
-       equal to the model). Port monitors in every case fail a
-       transfer across a crossing into a reset. The bus, eth_tx and
-       eth_rx resets are not tested, because the supervisor and the
-       host link are not in the image. A decode reset with no capture
-       running, in a held capture, next to a clock stop or another
-       domain reset, or with a disabled core is not a top-level case.
-       The time to find frame alignment after a trace reset has no
-       bound in the specification; the model assumes 40 ticks (0.4 us)
-       and the run took 48 clocks in the training unit test.
+     - A reset of the trace, decode or sdram domain alone in traffic is a
+       top-level case: make test-top-trace-reset (1 us by register, a core
+       frame on the pins in the first trace cycle after it, taps and slips
+       kept, every stream closed with FRAME_LOSS and resumed, buffer equal to
+       the model), make test-top-sdram-reset (30 us in a running capture with a
+       start in the first sdram cycle after it, or in the start-up wait,
+       refused; one start crosses, nothing forwarded, contents and descriptor
+       kept, no SDRAM timing violation, buffer equal to the model) and make
+       test-top-decode-reset (1 us in mid-traffic of eight cores, a host
+       trigger in its first decode cycle, every enabled stream resumed with a
+       GAP of range start 0, buffer equal to the model). Port monitors in every
+       case fail a transfer across a crossing into a reset. The bus, eth_tx and
+       eth_rx resets are not top-level cases, because the supervisor and the
+       host link are not in the image. In the host link's own testbench an
+       eth_tx reset of 20 to 400 ns falls inside an open register access, with
+       a request in the first cycle after it in one round
+       (eth_tx_reset_access), and a bus reset alone during an access is not
+       tested (known issue 71). A decode reset with no capture running, in a
+       held capture, next to a clock stop or another domain reset, or with a
+       disabled core is not a top-level case. The time to find frame alignment
+       after a trace reset has no bound in the specification; the model assumes
+       40 ticks (0.4 us) and the run took 48 clocks in the training unit test.
      - open
    * - 25
      - Unit sizes far above the customer's estimates
@@ -660,19 +661,19 @@ that settles it is in the repository.
    * - 57
      - make check near the 20 minutes aimed at
      - make check runs its steps six at a time, and the upset sample's chain
-       (synthesis, netlist, Verilator build, 186 runs twelve at a time) is
-       the longest. The CI dry run from a clean clone on commit 01c1d95 took
-       1,590 s (26.5 minutes) on this machine with one other job beside it:
-       the Verilator build of the netlist testbench took 691 s (elaboration
-       48 s after the upset index became a port, conversion 398 s, C++ 199 s
-       on 14 jobs) and the sample 455 s; every other step had ended after
-       about 11 minutes. A second dry run, of a0fd1fc, passed in 1,703 s
-       (28.4 minutes). The CI run of ca2618c took 2,387 s
-       (runs/ci-duration.md). On this machine make check of 6541466 took 795
-       s and of 672d1c9 733 s (12.2 minutes), with the sample's chain again
-       the longest (about 12 minutes, its Verilator build 435 s). The CI dry
-       run of 441f87c through .ci/run from a clean clone took 860 s (14.3
-       minutes) and that of 9e48564 955 s (15.9 minutes), the sample's chain
+       (synthesis, netlist, Verilator build, 186 runs twelve at a time) is the
+       longest. The CI dry run from a clean clone on commit 01c1d95 took 1,590
+       s (26.5 minutes) on this machine with one other job beside it: the
+       Verilator build of the netlist testbench took 691 s (elaboration 48 s
+       after the upset index became a port, conversion 398 s, C++ 199 s on 14
+       jobs) and the sample 455 s; every other step had ended after about 11
+       minutes. A second dry run, of a0fd1fc, passed in 1,703 s (28.4 minutes).
+       The CI run of ca2618c took 2,387 s (runs/ci-duration.md). On this
+       machine make check of 6541466 took 795 s and of 672d1c9 733 s (12.2
+       minutes), with the sample's chain again the longest (about 12 minutes,
+       its Verilator build 435 s). The CI dry run of 441f87c through .ci/run
+       from a clean clone took 860 s (14.3 minutes) that of 9e48564 955 s (15.9
+       minutes) and that of 8599c91 836 s (13.9 minutes), the sample's chain
        again the longest.
      - open
    * - 58
