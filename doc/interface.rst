@@ -723,10 +723,11 @@ within 64 bus cycles, and an access to a counter waits until then. UPTIME,
 EVENT_LOG_COUNT, the RW registers and the log entries are kept through a bus
 reset.
 
-A domain is held in reset while its DOMAIN_HOLD bit is set, for a
-DOMAIN_RESET pulse until the domain shows the reset, and after a trace clock
-loss until the merge has drained and the trace clock has run for
-TRACE_STEADY_TIME bus cycles. The supervisor counts a trace clock loss when it
+A domain is held in reset while its DOMAIN_HOLD bit is set, and after a
+trace clock loss until the merge has drained and the trace clock has run for
+TRACE_STEADY_TIME bus cycles. Every request, including a DOMAIN_RESET pulse,
+lasts at least until the domain shows the reset, so a DOMAIN_HOLD bit that you
+clear before the reset has begun still resets the domain once. The supervisor counts a trace clock loss when it
 sees no edge of its ``trace_clk``/16 toggle for 50 bus cycles, the same rule
 as for the receive clock. Every reset of a domain, whatever its cause, counts
 in RESET_COUNT once the domain shows it.

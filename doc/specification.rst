@@ -3470,10 +3470,11 @@ unlocked, which also resets the bus domain. The bus side of each register
 toggle pair refuses accesses from the moment it raises the request, but it
 clears its toggle only once it sees the domain in reset. The ``sdram``
 domain enters reset only after its handshake, and a toggle that fell before
-then would be taken by its target as a new access. The supervisor holds the
-request until it sees the domain in reset, so the target side is in reset
-when its toggle falls, is cleared before it can leave reset, and takes no
-access twice. ``eth_reset_n`` is low while either PLL is unlocked and is not
+then would be taken by its target as a new access. The supervisor holds every
+reset request until it sees the domain in reset, whatever its cause, so the
+target side is in reset when its toggle falls, is cleared before it can leave
+reset, and takes no access twice. A DOMAIN_HOLD bit or a trace clock loss
+that ends before the reset has begun therefore still resets the domain once. ``eth_reset_n`` is low while either PLL is unlocked and is not
 pulled by a domain reset.
 
 

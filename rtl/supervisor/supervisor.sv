@@ -99,7 +99,7 @@ module supervisor
     logic [1:0]              error_reason;
     logic [15:0]             error_address;
     // resets
-    logic [TARGETS-1:0]      pulse;
+    logic [TARGETS-1:0]      reset_kept;
     logic [1:0]              eth_pending;
     logic [1:0][11:0]        eth_timer;
     logic                    trace_held;
@@ -416,7 +416,7 @@ module supervisor
       nxt.err  = 1'b0;
 
       // domains held in reset, and the view of the bus
-      reset_request = cur.pulse | {2'b00, kcur.hold} | {{(TARGETS - 1){1'b0}}, cur.trace_held};
+      reset_request = cur.reset_kept | {2'b00, kcur.hold} | {{(TARGETS - 1){1'b0}}, cur.trace_held};
       blocked       = reset_request | status_seen;
 
       // count microseconds
@@ -447,22 +447,25 @@ module supervisor
         events[EVENT_RX_LOSS] = cur.running[1];
       end
 
-      // end a reset pulse once the domain shows it
-      nxt.pulse   = cur.pulse & ~status_seen;
+      // keep every reset request until the domain shows it
+      // A hold or a trace loss can end before the sdram handshake lets the
+      // reset begin, and the domain would then leave reset before its
+      // request toggle is cleared.
+      nxt.reset_kept = reset_request & ~status_seen;
       nxt.stopped = blocked;
 
       // time each eth reset from its own write
       if (cur.eth_pending[0]) begin
         nxt.eth_timer[0] = cur.eth_timer[0] + 12'd1;
         if (cur.eth_timer[0] == ETH_RESET_DELAY) begin
-          nxt.pulse[TARGET_ETH_TX] = 1'b1;
+          nxt.reset_kept[TARGET_ETH_TX] = 1'b1;
           nxt.eth_pending[0]       = 1'b0;
         end
       end
       if (cur.eth_pending[1]) begin
         nxt.eth_timer[1] = cur.eth_timer[1] + 12'd1;
         if (cur.eth_timer[1] == ETH_RESET_DELAY) begin
-          nxt.pulse[TARGET_ETH_RX] = 1'b1;
+          nxt.reset_kept[TARGET_ETH_RX] = 1'b1;
           nxt.eth_pending[1]       = 1'b0;
         end
       end
@@ -508,7 +511,7 @@ module supervisor
             if (bus_write) begin
               case (offset)
                 REG_DOMAIN_RESET: begin
-                  nxt.pulse[2:0] = nxt.pulse[2:0] | bus_wdata[2:0];
+                  nxt.reset_kept[2:0] = nxt.reset_kept[2:0] | bus_wdata[2:0];
                   if (bus_wdata[3]) begin
                     nxt.eth_pending[0] = 1'b1;
                     nxt.eth_timer[0]   = '0;
