@@ -3474,7 +3474,12 @@ then would be taken by its target as a new access. The supervisor holds every
 reset request until it sees the domain in reset, whatever its cause, so the
 target side is in reset when its toggle falls, is cleared before it can leave
 reset, and takes no access twice. A DOMAIN_HOLD bit or a trace clock loss
-that ends before the reset has begun therefore still resets the domain once. ``eth_reset_n`` is low while either PLL is unlocked and is not
+that ends before the reset has begun therefore still resets the domain once.
+A status that is already high when a request rises can belong to a reset that
+has just been released, so the supervisor takes it as the domain's answer
+only from the third bus cycle of the request on. A DOMAIN_RESET written just
+after a hold is cleared is therefore held until the domain is in reset again,
+or still in reset with the new request present. ``eth_reset_n`` is low while either PLL is unlocked and is not
 pulled by a domain reset.
 
 

@@ -100,6 +100,7 @@ module supervisor
     logic [15:0]             error_address;
     // resets
     logic [TARGETS-1:0]      reset_kept;
+    logic [TARGETS-1:0][1:0] request_age;
     logic [1:0]              eth_pending;
     logic [1:0][11:0]        eth_timer;
     logic                    trace_held;
@@ -382,6 +383,9 @@ module supervisor
 
     logic [TARGETS-1:0]      reset_request;
     logic [TARGETS-1:0]      blocked;
+    logic [TARGETS-1:0]      reset_shown;
+    logic [TARGETS-1:0][1:0] age_now;
+    logic [TARGETS-1:0][1:0] age_next;
     logic [LOCAL_EVENTS-1:0] events;
     logic [7:0]              offset;
     logic [2:0]              target;
@@ -450,8 +454,17 @@ module supervisor
       // keep every reset request until the domain shows it
       // A hold or a trace loss can end before the sdram handshake lets the
       // reset begin, and the domain would then leave reset before its
-      // request toggle is cleared.
-      nxt.reset_kept = reset_request & ~status_seen;
+      // request toggle is cleared. A status that is high as a request rises
+      // can still be the reset just released, so it ends the request only
+      // once the request has stood for the synchronizer's two cycles and one
+      // more.
+      age_now = cur.request_age;
+      for (int t = 0; t < TARGETS; t++) begin
+        age_next[t]    = !reset_request[t] ? 2'd0 : age_now[t] + 2'(age_now[t] != 2'd3);
+        reset_shown[t] = status_seen[t] && age_now[t] == 2'd3;
+      end
+      nxt.request_age = age_next;
+      nxt.reset_kept  = reset_request & ~reset_shown;
       nxt.stopped = blocked;
 
       // time each eth reset from its own write
