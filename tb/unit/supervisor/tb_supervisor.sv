@@ -150,6 +150,15 @@ module tb_supervisor;
     reset_last = domain_rst;
   end
 
+  // when the sdram reset request last rose
+  realtime sdram_request_rise = 0;
+  logic    sdram_request_last = 1'b0;
+
+  always @(domain_reset_request) begin
+    if (domain_reset_request[2] === 1'b1 && !sdram_request_last) sdram_request_rise = $realtime;
+    sdram_request_last = domain_reset_request[2] === 1'b1;
+  end
+
   // ---------------------------------------------------------------- device under test
 
   logic        bus_req   = 1'b0;
@@ -677,6 +686,122 @@ module tb_supervisor;
     end_case();
   endtask
 
+  // The last sdram access is a write, so the sdram toggle is 1, and
+  // DOMAIN_HOLD[2] is cleared by a write taken from 85 ns before to 85 ns
+  // after the sdram reset begins. Each of the nine bus cycle offsets gets
+  // four rounds (two under +short), half of them at each half of the bus
+  // cycle, which the parity of the handshake length decides. A clear taken
+  // before the reset begins may end the handshake, so the domain need not
+  // enter reset in that round. Every reset that does come must begin at
+  // the predicted time.
+  task hold_cleared_case();
+    localparam int BASE_DELAY = 293;
+    int      per_offset;
+    int      rounds;
+    realtime lead;
+    int      hits [18];
+    int      taken [9];
+    int      rounds_taken;
+    begin_case("hold_cleared_at_reset", "an sdram hold cleared as the reset begins takes no access again");
+    for (int i = 0; i < 18; i++) hits[i] = 0;
+    for (int i = 0; i < 9; i++) taken[i] = 0;
+    rounds_taken = 0;
+    per_offset   = short_run ? 2 : 4;
+    rounds       = 9 * per_offset;
+
+    // measure the handshake from the request to the reset
+    wait_reset_over(2, "sdram domain out of reset before the case");
+    sdram_reset_delay = BASE_DELAY;
+    write_reg(16'h0005, 32'h4);
+    while (!(reset_rise[2] > sdram_request_rise) && ($realtime - sdram_request_rise) / 20 < 1000) @(negedge bus_clk);
+    check(reset_rise[2] > sdram_request_rise, "sdram reset after its handshake");
+    lead = reset_rise[2] - sdram_request_rise;
+    $display("  sdram reset begins %0.0f ns after its request with a %0d-cycle handshake", lead, BASE_DELAY);
+    write_reg(16'h0005, 32'h0);
+    wait_reset_over(2, "sdram domain out of reset after the measured handshake");
+
+    for (int round = 0; round < rounds; round++) begin
+      int          offset;
+      int          edge_ns;
+      logic [31:0] interval;
+      logic [31:0] scrub;
+      realtime     predicted;
+      realtime     cleared;
+      bit          entered;
+      string       side;
+      offset   = round / per_offset - 4;
+      interval = 32'd700 + 32'(round);
+      scrub    = 32'h40 + 32'(round);
+
+      // make a write the last sdram access, so the toggle is 1
+      if (target_request[2] != 3'b000) read_reg(16'h050C, value);
+      before_accesses = accesses_of(2);
+      before_writes   = writes_of(2);
+      write_reg(16'h050C, interval);
+      check(accesses_of(2) == before_accesses + 1 && writes_of(2) == before_writes + 1,
+            $sformatf("round %0d: REFRESH_INTERVAL write reached the sdram unit once", round));
+      check(target_request[2] == 3'b111, $sformatf("round %0d: sdram toggle 1 before the hold", round));
+      before_accesses = accesses_of(2);
+      before_writes   = writes_of(2);
+
+      // hold, with the handshake length of this round
+      sdram_reset_delay = BASE_DELAY + 2 * random_range(-6, 6) + round % 2;
+      write_reg(16'h0005, 32'h4);
+      predicted = sdram_request_rise + lead + 10.0 * (sdram_reset_delay - BASE_DELAY);
+
+      // clear the hold so that the edge taking the write is within 5 ns of the aim
+      @(negedge bus_clk);
+      while ($realtime + 10 < predicted + 20 * offset - 5) @(negedge bus_clk);
+      cleared = $realtime + 10;
+      start_access(1'b1, 16'h0005, 32'h0);
+      check(!reply_error && reply_cycles == 1,
+            $sformatf("round %0d: DOMAIN_HOLD = 0 taken at the first edge and acknowledged", round));
+      edge_ns = int'(cleared - predicted);
+      if (edge_ns < 0) side = "before";
+      else             side = "after";
+      entered = reset_rise[2] > sdram_request_rise;
+      if (edge_ns >= -85 && edge_ns <= 85 && (edge_ns + 85) % 10 == 0) hits[(edge_ns + 85) / 10]++;
+      check((edge_ns < 0 || entered) && (!entered || reset_rise[2] == predicted),
+            $sformatf("round %0d: sdram reset at %0.0f ns, predicted %0.0f ns, hold cleared at %0.0f ns", round,
+                      entered ? reset_rise[2] : 0.0, predicted, cleared));
+
+      // no access during or after the hold
+      wait_reset_over(2, $sformatf("round %0d: sdram domain out of reset", round));
+      bus_cycles(20);
+      check(domain_status[2] == 1'b0, $sformatf("round %0d: DOMAIN_STATUS shows the sdram domain released", round));
+      if (accesses_of(2) != before_accesses) begin
+        rounds_taken++;
+        taken[offset + 4]++;
+      end
+      check(accesses_of(2) == before_accesses && writes_of(2) == before_writes,
+            $sformatf("round %0d: %0d accesses and %0d writes reached the sdram unit, hold cleared %0d ns %s %s",
+                      round, accesses_of(2) - before_accesses, writes_of(2) - before_writes,
+                      edge_ns < 0 ? -edge_ns : edge_ns, side, "the reset start"));
+
+      // a write and a read afterwards, each taken once
+      before_accesses = accesses_of(2);
+      before_writes   = writes_of(2);
+      write_reg(16'h050D, scrub);
+      check(accesses_of(2) == before_accesses + 1 && writes_of(2) == before_writes + 1 &&
+            last_address_of(2) == 11'h50D, $sformatf("round %0d: SCRUB_INTERVAL write taken once", round));
+      read_reg(16'h050D, value);
+      check(value === scrub, $sformatf("round %0d: SCRUB_INTERVAL reads 0x%08h, expected 0x%08h", round, value, scrub));
+      check(accesses_of(2) == before_accesses + 2 && writes_of(2) == before_writes + 1,
+            $sformatf("round %0d: SCRUB_INTERVAL read taken once", round));
+    end
+    sdram_reset_delay = 0;
+
+    // report the offsets reached
+    for (int k = 0; k < 9; k++) begin
+      $display("  cleared %0d bus cycles from the reset start: %0d at %0d ns and %0d at %0d ns, %0d with an access",
+               k - 4, hits[2 * k], 20 * k - 85, hits[2 * k + 1], 20 * k - 75, taken[k]);
+      check(hits[2 * k] > 0 && hits[2 * k + 1] > 0,
+            $sformatf("DOMAIN_HOLD cleared at %0d and %0d ns from the reset start", 20 * k - 85, 20 * k - 75));
+    end
+    $display("  %0d of %0d rounds took an sdram access during or after the hold", rounds_taken, rounds);
+    end_case();
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1180,6 +1305,7 @@ module tb_supervisor;
 
     reset_and_count_cases();
     events_before_reset_case();
+    hold_cleared_case();
 
     // reload accepted in self-refresh, with the key only
     sdram_self_refresh = 1'b1;
