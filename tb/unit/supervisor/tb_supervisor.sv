@@ -802,6 +802,160 @@ module tb_supervisor;
     end_case();
   endtask
 
+  // each domain's reset request as the bus negedges see it
+  realtime            request_start [TARGETS];
+  realtime            request_end   [TARGETS];
+  logic [TARGETS-1:0] request_seen   = '0;
+  logic [TARGETS-1:0] ended_in_reset = '0;
+
+  // how long each domain was out of reset before its last reset
+  realtime            left_reset    [TARGETS];
+  realtime            out_of_reset  [TARGETS];
+  logic [TARGETS-1:0] in_reset_seen = '0;
+
+  initial for (int t = 0; t < TARGETS; t++) begin
+    request_start[t] = 0;
+    request_end[t]   = 0;
+    left_reset[t]    = 0;
+    out_of_reset[t]  = 0;
+  end
+
+  always @(negedge bus_clk) begin
+    for (int t = 0; t < TARGETS; t++) begin
+      if (domain_reset_request[t] === 1'b1 && !request_seen[t]) request_start[t] = $realtime;
+      if (domain_reset_request[t] !== 1'b1 && request_seen[t]) begin
+        request_end[t]    = $realtime;
+        ended_in_reset[t] = domain_rst[t];
+      end
+      request_seen[t] = domain_reset_request[t] === 1'b1;
+    end
+  end
+
+  always @(domain_rst) begin
+    for (int t = 0; t < TARGETS; t++) begin
+      if (domain_rst[t] && !in_reset_seen[t]) out_of_reset[t] = $realtime - left_reset[t];
+      if (!domain_rst[t] && in_reset_seen[t]) left_reset[t] = $realtime;
+    end
+    in_reset_seen = domain_rst;
+  end
+
+  // A domain is held by DOMAIN_HOLD until the supervisor sees it in reset,
+  // the hold is cleared, and DOMAIN_RESET of the same domain follows 0 to 7
+  // idle bus cycles after the acknowledge, so the supervisor still sees the
+  // released reset as the new request rises. The request must last until
+  // the domain is in reset again or still in reset. Each gap takes sdram
+  // (a handshake of 55 sdram cycles), trace and decode in turn, and the
+  // RESET_COUNT words are read once their visits are due.
+  task hold_release_reset_case();
+    localparam int GAPS = 8;
+    int          order   [3];
+    string       name    [3];
+    logic [15:0] address [3];
+    logic [31:0] counts  [3];
+    int          least   [3];
+    int          most    [3];
+    string       outcome [3];
+    begin_case("reset_after_hold_release", "a DOMAIN_RESET written just after a hold is cleared resets the domain");
+    order   = '{2, 0, 1};
+    name    = '{"trace", "decode", "sdram"};
+    address = '{16'h0102, 16'h0302, 16'h050D};
+    sdram_reset_delay = 55;
+    bus_cycles(450);
+    for (int d = 0; d < 3; d++) read_reg(16'h0008 + 16'(d), counts[d]);
+
+    for (int gap = 0; gap < GAPS; gap++) begin
+      for (int i = 0; i < 3; i++) begin
+        int          t;
+        int          waited;
+        logic [4:0]  mask;
+        logic [31:0] data;
+        realtime     cleared;
+        realtime     written;
+        bit          again;
+        t    = order[i];
+        mask = 5'(1) << t;
+        data = 32'hD00D0000 + 32'(gap << 4) + 32'(t);
+
+        // leave the request toggle at 1, so a toggle kept through the reset is taken as an access
+        if (target_request[t] == 3'b000) read_reg(address[t], value);
+        check(target_request[t] == 3'b111, $sformatf("gap %0d: %s toggle 1 before the hold", gap, name[t]));
+        before_accesses = accesses_of(t);
+        before_writes   = writes_of(t);
+
+        // hold until the supervisor sees the domain in reset
+        write_reg(16'h0005, 32'(mask));
+        waited = 0;
+        while (!domain_rst[t] && waited < 1000) begin
+          @(negedge bus_clk);
+          waited++;
+        end
+        check(domain_rst[t], $sformatf("gap %0d: %s domain in reset by DOMAIN_HOLD", gap, name[t]));
+        bus_cycles(4);
+
+        // clear the hold, then DOMAIN_RESET after the gap
+        cleared = $realtime + 10;
+        start_access(1'b1, 16'h0005, 32'h0);
+        check(!reply_error && reply_cycles == 1, $sformatf("gap %0d: DOMAIN_HOLD = 0 acknowledged", gap));
+        bus_cycles(gap);
+        written = $realtime + 10;
+        start_access(1'b1, 16'h0004, 32'(mask));
+        check(!reply_error && reply_cycles == 1,
+              $sformatf("gap %0d: DOMAIN_RESET = 0x%02h acknowledged %0.0f ns after DOMAIN_HOLD = 0", gap, mask,
+                        written - cleared));
+
+        // DOMAIN_STATUS shows the domain until it is out of reset again
+        value = 32'(mask);
+        while (value[t] && ($realtime - written) / 20 < 2000) begin
+          read_reg(16'h0006, value);
+          if (!value[t])
+            check(request_end[t] > written && reset_fall[t] > request_end[t],
+                  $sformatf("gap %0d: DOMAIN_STATUS 0x%02h %0.0f ns after DOMAIN_RESET = 0x%02h, before a reset",
+                            gap, value[4:0], $realtime - written, mask));
+        end
+        check(!value[t], $sformatf("gap %0d: DOMAIN_STATUS shows the %s domain released", gap, name[t]));
+
+        // the request ends with the domain in reset
+        again = reset_rise[t] > cleared;
+        check(request_start[t] > written && request_end[t] > request_start[t],
+              $sformatf("gap %0d: %s reset request raised by DOMAIN_RESET and ended", gap, name[t]));
+        check(ended_in_reset[t], $sformatf("gap %0d: %s domain out of reset as its %0.0f ns request ended", gap,
+                                           name[t], request_end[t] - request_start[t]));
+        check(!domain_rst[t] && reset_fall[t] > request_end[t],
+              $sformatf("gap %0d: %s domain left reset after its request ended", gap, name[t]));
+        if (again)                  outcome[t] = $sformatf("%s %0.0f ns", name[t], out_of_reset[t]);
+        else if (ended_in_reset[t]) outcome[t] = $sformatf("%s 0 ns", name[t]);
+        else                        outcome[t] = $sformatf("%s not reset", name[t]);
+
+        // A dip of more than one bus cycle is sampled by the status
+        // synchronizer and counts as a second reset, a shorter one may not be.
+        least[t] = again && out_of_reset[t] > 20.0 ? 2 : 1;
+        most[t]  = again ? 2 : 1;
+
+        // a write and a read of the domain, the only accesses it takes
+        write_reg(address[t], data);
+        read_reg(address[t], value);
+        check(value === data, $sformatf("gap %0d: 0x%04h reads 0x%08h, expected 0x%08h", gap, address[t], value, data));
+        check(accesses_of(t) == before_accesses + 2 && writes_of(t) == before_writes + 1,
+              $sformatf("gap %0d: %0d accesses and %0d writes reached the %s unit for the resets, a write and a read",
+                        gap, accesses_of(t) - before_accesses, writes_of(t) - before_writes, name[t]));
+      end
+      $display("  gap %0d, time out of reset before the new reset: %s, %s, %s", gap, outcome[2], outcome[0],
+               outcome[1]);
+
+      // count the hold and the reset once the visits are due
+      bus_cycles(450);
+      for (int d = 0; d < 3; d++) begin
+        read_reg(16'h0008 + 16'(d), value);
+        check(int'(value - counts[d]) >= least[d] && int'(value - counts[d]) <= most[d],
+              $sformatf("gap %0d: RESET_COUNT[%0d] grew by %0d, expected %0d to %0d", gap, d, value - counts[d],
+                        least[d], most[d]));
+        counts[d] = value;
+      end
+    end
+    sdram_reset_delay = 0;
+    end_case();
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1306,6 +1460,7 @@ module tb_supervisor;
     reset_and_count_cases();
     events_before_reset_case();
     hold_cleared_case();
+    hold_release_reset_case();
 
     // reload accepted in self-refresh, with the key only
     sdram_self_refresh = 1'b1;
