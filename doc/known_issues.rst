@@ -29,8 +29,8 @@ that settles it is in the repository.
        request and acknowledge pairs, the supervisor registers, event and ECC
        counters as SECDED words, the event log with its scrubber, the
        per-domain reset controller and the reload command) is built and passes
-       make test-supervisor, and meets 67 MHz alone on seeds 1 to 4 (76.32,
-       77.83, 74.81 and 73.88 MHz, commit 33b2210, runs/reset-faults.md). The
+       make test-supervisor, and meets 67 MHz alone on seeds 1 to 4 (79.98,
+       72.75, 69.82 and 78.52 MHz, commit ebcfe60, runs/hold-release.md). The
        host link (RGMII MAC, ARP, IPv4 and UDP, the command protocol with
        replay, block reads and the register bridge) is built in rtl/host and
        passes make test-host (32 cases under Verilator on seeds 1 to 4 and

@@ -3477,7 +3477,8 @@ reset, and takes no access twice. A DOMAIN_HOLD bit or a trace clock loss
 that ends before the reset has begun therefore still resets the domain once.
 A status that is already high when a request rises can belong to a reset that
 has just been released, so the supervisor takes it as the domain's answer
-only from the third bus cycle of the request on. A DOMAIN_RESET written just
+only from the fourth bus cycle of the request on, one more than the
+synchronizer needs. A DOMAIN_RESET written just
 after a hold is cleared is therefore held until the domain is in reset again,
 or still in reset with the new request present. ``eth_reset_n`` is low while either PLL is unlocked and is not
 pulled by a domain reset.
