@@ -672,9 +672,9 @@ that settles it is in the repository.
        machine make check of 6541466 took 795 s and of 672d1c9 733 s (12.2
        minutes), with the sample's chain again the longest (about 12 minutes,
        its Verilator build 435 s). The CI dry run of 441f87c through .ci/run
-       from a clean clone took 860 s (14.3 minutes) that of 9e48564 955 s (15.9
-       minutes) and that of 8599c91 836 s (13.9 minutes), the sample's chain
-       again the longest.
+       from a clean clone took 860 s (14.3 minutes), that of 9e48564 955 s
+       (15.9 minutes), that of 8599c91 836 s (13.9 minutes) and that of 751f78c
+       734 s (12.2 minutes), the sample's chain again the longest.
      - open
    * - 58
      - Trigger datapath steered by one control copy
@@ -857,4 +857,17 @@ that settles it is in the repository.
        so the case cannot arise in the image as planned, but the host link
        alone does not bound it. No test resets bus alone during an access.
        Found by reading the RTL.
+     - open
+   * - 72
+     - Leave-self-refresh command not built
+     - The interface description gives CAPTURE_COMMAND[3] as leave
+       self-refresh, and the specification's Self-refresh and recovery section
+       has that command run the start-up sequence's steps 2 and 3 and return to
+       HELD when no reload follows. The capture unit has no input for it and
+       leaves SELF_REFRESH only through a reset of the sdram domain. After a
+       self-refresh request with no reload, the unit therefore stays in
+       self-refresh until the sdram domain is reset (DOMAIN_RESET bit 2), whose
+       start-up sequence restores a running or held capture as HELD. The
+       register ports of the units are not built yet (known issue 2). Found by
+       reading the RTL, and not tested.
      - open

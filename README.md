@@ -26,7 +26,7 @@ routed SDRAM I/O figures on a committed input, the four-state run of the elabora
 Icarus, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, checks the
 triplication in the netlist (and that the check fails on a design whose copies
 share next-state logic), the hold check of the timing report, the crossing check on a small routed design (and that it fails on a path that no row of its table names), the check runner on stand-in steps, the constraints
-and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own). The steps run six at a time, the upset sample's chain first, and make check took 13.9 minutes through `.ci/run` from a clean clone of 8599c91 with an empty home (36 passed, 0 failed, three listed misses), against the 20 aimed at; earlier machines took up to 28.4 (known issue 57). It prints its progress and
+and the pin plan, runs the planted-bug table, and runs the upset sample on the synthesized netlist (`make test-inject-ci`: `make test-inject-sample` and `make test-inject-planted` in a build folder of their own). The steps run six at a time, the upset sample's chain first, and make check took 12.2 minutes through `.ci/run` from a clean clone of 751f78c with an empty home (36 passed, 0 failed, three listed misses), against the 20 aimed at; earlier machines took up to 28.4 (known issue 57). It prints its progress and
 ends with a line `N passed, N failed`. A step named in tests/known_misses.txt
 still runs. It counts as a listed miss only when its closing summary gives
 exactly the items listed under it, and one that fails otherwise, times out,
@@ -77,29 +77,28 @@ nextpnr-ecp5 and ecppack, Verilator 5, Icarus 13, rumur (Debian's package, for
 
 ## Status
 
-The figures below come from commit 8599c91 and the runs that lines name;
-a figure from an older commit names it. This work keeps an open register
-access through an eth_tx reset (the register bridge follows it to its end,
-drops its answer and only then starts the next access, and the readout port
-keeps its offset and count), stops a blocked domain's event counts at their
-source so that every event before a domain reset request is counted, and
-answers a READ_BLOCK whose end passes 2^32 with BAD_ADDRESS. The SDRAM
-capture unit and the host link, which the earlier repairs had slowed, are
-again above their own clocks on every seed of eight out of context
-(111.74 MHz and 132.07 MHz at worst). The image packs into 94% of the logic
-cells without the host link and the supervisor, and has not been placed.
-The SDRAM I/O figures come from the capture unit alone with the image's
-pins, where every figure but the unreadable clock skew is within the
-budget. The merge misses even its clock, and the parser and record path
-upset tests still find unmarked misses. The known-issues list holds every
-miss with its reason.
+The figures below come from commit 751f78c and the runs that lines name; a
+figure from an older commit names it. This work holds every reset request of
+the supervisor until the domain shows the reset, so a DOMAIN_HOLD cleared as
+the sdram reset begins no longer lets the domain take its last register
+access again. It also takes a domain's status as the answer to a request
+only from the request's fourth bus cycle, so a DOMAIN_RESET written just
+after a hold is cleared is no longer lost to the status of the reset just
+released. The SDRAM capture unit and the host link are above their own
+clocks on every seed of eight out of context (111.74 MHz at d8d071f and
+132.07 MHz at b25009e at worst). The image packs into 94% of the logic cells without the host link
+and the supervisor, and has not been placed. The SDRAM I/O figures come from
+the capture unit alone with the image's pins, where every figure but the
+unreadable clock skew is within the budget. The merge misses even its clock,
+and the parser and record path upset tests still find unmarked misses. The
+known-issues list holds every miss with its reason.
 
 ### Units
 
 Out-of-context targets are a third above each clock: 133 MHz for trace_clk
 and sdram_clk, 100 MHz for decode_clk, 167 MHz for the Ethernet clocks and
 67 MHz for bus_clk. Sizes are LUT4 and carry cells (CCU2C) of the whole-image
-synthesis of 8599c91, or of the unit alone where it is not in the image.
+synthesis of 751f78c, or of the unit alone where it is not in the image.
 
 | Unit | State | Unit test | Alone, out of context | Size |
 |---|---|---|---|---|
@@ -112,7 +111,7 @@ synthesis of 8599c91, or of the unit alone where it is not in the image.
 | Record FIFO | SECDED, read-ahead queue cleared with its other side | `test-recordfifo` | read side 131.70, 118.64, 124.83, 127.29 MHz (5be6bbc), missed (runs/record-path.md) | 1,358 and 60 |
 | Ethernet host link and register bridge | built, not in the image | `test-host` 32 of 32 under Verilator on seeds 1 to 4 and under Icarus | eth_tx_clk 144.20, 146.89, 145.43, 145.35, 138.79, 140.81, 151.06, 132.07 MHz on seeds 1 to 8 (b25009e), its 125 MHz clock met on every seed, 167 missed; eth_rx_clk 165.81 to 180.15 MHz, met on seven seeds (runs/ooc-host-engine-restore.md) | 6,780 and 644 alone (8,550 logic cells) |
 | Asynchronous FIFO (frame, record and readout FIFOs) | Gray pointers, joint reset, assertions on each entry | `test-fifo` under Verilator and Icarus, with a planted read of an empty FIFO caught | | |
-| Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator (6,433 checks on each of seeds 1 to 4) and Icarus (3,327) | 76.32, 77.83, 74.81, 73.88 MHz on seeds 1 to 4 (33b2210): met (runs/reset-faults.md) | 5,679 and 574, 4 EBR alone |
+| Registers, vote health, supervision, event log scrubber | built, not in the image | `test-supervisor` under Verilator (8,500 checks on each of seeds 1 to 4) and Icarus (4,962) | 79.98, 72.75, 69.82, 78.52 MHz on seeds 1 to 4 (ebcfe60): met (runs/hold-release.md) | 5,811 and 576, 4 EBR alone |
 
 ### Targets
 
